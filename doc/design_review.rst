@@ -1,0 +1,148 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it. Each row gives the
+failing case they showed, its severity, the fix now in the specification, and the test or run
+that covers it. A second reading of the plan added rows 12 to 16. Rows added during the design
+start at 17. The "Status" column says whether the covering check exists and what it showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20 9
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - One lane fails just after its alignment word. The two-miss rule declares loss at 1.30 us,
+       a 256-tick ramp and the pin path bring the output to zero at about 1.97 us, and at 2.6 us
+       when garbage happens to match the 4-bit alignment word.
+     - high
+     - Lane frames are held until the CRC and the next alignment word are checked, and bad
+       frames are released as zeros. The ramp is 128 ticks.
+     - Top-level cases ``lane_loss`` and ``all_lane_loss``: time from the loss at the pins to a
+       zero DAC output, against 2 us
+     - open
+   * - 2
+     - Before loss is declared, corrupt samples reach the power detectors (a -40 dBFS slot returns
+       4 to 7 dB low) and, through the filter precursor, the DAC pins.
+     - high
+     - As row 1. A block that contains a bad frame is not used for a gain update.
+     - Top-level case ``lane_loss``: no DAC sample above the ramp envelope; gains read back
+       unchanged
+     - open
+   * - 3
+     - With one pulse generator per stage, 44% of peaks are dropped in stage 1 and about 5e-6 of
+       DAC samples clip.
+     - high
+     - At least two generators per stage, sized by the model.
+     - Model run "clipping" at 48 and 52 slots, overflow per stage
+     - open
+   * - 4
+     - Detection on the complex samples misses peaks on the odd DAC samples, which are halfband
+       values between composite samples.
+     - high
+     - Each stage checks all six real output samples per cycle with its own halfband odd-phase
+       filter and cancels with a real or imaginary coefficient at the integer or half-sample
+       pulse phase.
+     - Model run "clipping", clip count by phase; RTL testbench of ``pc_stage`` against the model
+     - open
+   * - 5
+     - A 15-tap halfband in 12 multipliers gives 34 dB where the mirror of a strong slot on a
+       slot 30 dB weaker needs about 60 dB, and a filter tuned for 48 slots changes every output
+       sample at 52.
+     - medium
+     - The halfband is built from LUT constant multipliers for the 52-slot band from the first
+       release. The slot map refuses bins outside -26 to 25.
+     - Model run "mirror rejection"; register test of an out-of-range bin
+     - open
+   * - 6
+     - Slot gain and IFFT need 36 multipliers in DSP row 58, but only 28 fit next to bank 6.
+     - medium
+     - Regions are defined by DSP column and every row's multiplier count is planned.
+     - Placement record in runs/ with multipliers per row and region
+     - open
+   * - 7
+     - The clk_dp and clk_dac boundary toggles, if synchronized like the link toggle, resolve
+       either way from reset to reset and add a second tick of latency spread.
+     - medium
+     - Only the link frame start is measured asynchronously. The other phases are fixed by
+       construction and read over timed paths.
+     - Timebase test sweeping the link phase; routed timing of the timebase paths
+     - open
+   * - 8
+     - The receive card reboots and its clock returns with a new frame phase while the frozen
+       receiver still believes it is in frame.
+     - high
+     - Clock loss holds the link domain in reset, stops its edge clock and resets its divider.
+       The receiver hunts from scratch and the output stays at zero until a fresh alignment.
+     - Top-level case ``clock_loss`` (stop mid-frame, restart at another frame phase)
+     - open
+   * - 9
+     - A target change reaches the pulse weight at once and the gain up to a block later, so the
+       slot's cancellation error reaches 30% in between.
+     - medium
+     - Map, enables, targets and the pulse bank switch together at the gain apply instant after
+       the pulse builder has finished. Generators latch their bank at the start of a span.
+     - Top-level case changing a target and swapping two slots in mid-traffic
+     - open
+   * - 10
+     - Alignment at +D of the wander followed by a swing to -D is a 2D excursion, so a FIFO
+       sized for D underflows.
+     - medium
+     - The slot FIFO is pre-filled and sized for plus and minus 2D, 2D is in the latency
+       budget, and an overflow or underflow is loss of framing.
+     - Top-level case drifting the link phase from +D to -D, and beyond 2D
+     - open
+   * - 11
+     - In the steady case, 17 to 34% of 10 us windows exceed the error budget by chance and
+       would back off the momentarily strongest slot.
+     - medium
+     - Only a slot whose short-term power exceeds its target by a margin is backed off, and the
+       backoff ends at its next block gain.
+     - Model run "gain settling": steady case without backoff, +20 dB step on the strongest slot
+     - open
+   * - 12
+     - After a link clock loss the only clock detector watches clk_link, which cannot toggle
+       while its edge clock is stopped and its divider held in reset, so the return of the clock
+       is never seen and the output stays at zero.
+     - high
+     - The monitor counts the forwarded clock ahead of ECLKSYNCB, outside the link reset, and
+       restarts the gearing once the clock has run steadily for a set time.
+     - Top-level case ``clock_loss``; ``link_monitor`` testbench
+     - open
+   * - 13
+     - On link return the ramp starts on gains measured before the outage. A slot that rose
+       20 dB during the outage takes the composite to 1.6 dB below full scale and it clips.
+     - high
+     - On return the accumulators restart and the output stays at zero until every enabled slot
+       has a gain from a complete new block and that data has reached the ramp.
+     - Model chain with a step during an outage; top-level ramp-up condition
+     - open
+   * - 14
+     - With lane skew, the common frame start can fall one word later after a restart in the
+       other divider phase, moving the latency by four DAC samples.
+     - high
+     - The frame toggle and the bit offset are both taken from lane 0 before deskew, and the
+       latency is defined at lane 0's pins.
+     - Top-level case ``skew`` in both divider phases
+     - open
+   * - 15
+     - While the link is down no AGC block ends, so a commit that waits for a block boundary
+       never completes and the host and the image wait for each other.
+     - medium
+     - While the AGC is held and the output is at zero, a pending commit applies as soon as the
+       pulse builder finishes, and the ramp never starts with a commit pending.
+     - Model rule in the AGC section; top-level case committing with the link down
+     - open
+   * - 16
+     - The crossing table synchronizes the clk_dac boundary toggle into clk_ts, a second
+       quantized measurement that can read tick n or n+1 between resets.
+     - medium
+     - The row is a synchronous capture on a chosen clk_ts edge, checked from the routed
+       delays at both corners.
+     - Routed timing report of the timebase capture paths
+     - open

@@ -1,0 +1,88 @@
+RTL structure
+=============
+
+The RTL is SystemVerilog. Common widths and types are in ``rtl/ifagg_pkg.sv`` and the generated
+tables in ``rtl/ifagg_tables_pkg.sv``. Every module has one clock per domain and an active-high
+synchronous reset per domain, already synchronized to that clock (``rst_<domain>``). A module
+accepts no transfer while its reset is asserted.
+
+Modules
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - File
+     - Clock
+   * - ``ifagg_top``
+     - ``rtl/ifagg_top.sv``
+     - all
+   * - ``clock_gen``, ``link_io``, ``dac_io``
+     - ``rtl/io/``
+     - PLL, link and DAC edge clocks
+   * - ``link_rx`` (aligners, CRC, frame hold, deskew), ``link_monitor``
+     - ``rtl/link/``
+     - clk_link, monitor on the forwarded clock
+   * - ``slot_fifo``
+     - ``rtl/link/``
+     - clk_link to clk_dp
+   * - ``slot_gain`` (three gain units, power detectors, gain controller, feedback)
+     - ``rtl/gain/``
+     - clk_dp
+   * - ``filterbank`` (frame assembler, ``ifft64``, three ``polyphase`` units)
+     - ``rtl/fb/``
+     - clk_dp
+   * - ``pc_stage``, ``pulse_builder``, ``halfband_odd``
+     - ``rtl/pc/``
+     - clk_dp
+   * - ``output_chain`` (interpolator, upconverter, ramp), ``dac_fifo``, ``dac_tx``, ``timebase``
+     - ``rtl/out/``
+     - clk_dp, clk_dac, clk_ts
+   * - ``spi_slave``, ``regs``, ``supervisor``, ``capture``
+     - ``rtl/ctl/``
+     - clk_ctl, clk_dp
+
+Datapath schedule
+-----------------
+
+The datapath runs a 32-cycle superframe of three slot periods. ``dp_start`` (one clk_dp cycle)
+marks cycle 0 of the superframe that holds period 0. Period ``3u + i`` (``i`` = 0, 1, 2) reads its
+nine slot words from the slot FIFO on superframe cycles ``11 i`` to ``11 i + 8``. The composite
+stream is continuous, three samples per cycle, from a fixed delay after ``dp_start``.
+
+Stream interfaces
+-----------------
+
+All streams below are in clk_dp and have a ``valid`` per cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Signals
+     - Meaning
+   * - Slot FIFO to ``slot_gain``
+     - ``slot_word_t word``, ``valid``
+     - one word per read, in period order, words 0 to 8
+   * - ``slot_gain`` to ``filterbank``
+     - ``bin_t x[6]``, ``word[3:0]``, ``period_last``, ``period_odd``, ``valid``
+     - gained samples of slots ``6 word`` to ``6 word + 5``; ``period_last`` on word 8;
+       ``period_odd`` is bit 0 of ``P``
+   * - ``filterbank`` to ``pc_stage`` and between stages
+     - ``comp_t z[3]``, ``frame_start[3]``, ``valid``
+     - composite samples ``3 t + l`` on lane ``l``; ``frame_start`` marks ``r = 0``
+   * - ``pc_stage`` to feedback
+     - ``energy[47:0]``, ``energy_valid``, ``overflow``
+     - ``sum c*c`` of the peaks whose ``n0`` lies in one composite frame, once per frame in
+       frame order; ``overflow`` pulses once per dropped peak
+   * - ``pulse_builder`` to ``pc_stage``
+     - ``wr_en``, ``wr_addr``, ``wr_data[35:0]``, ``bank_ready``, ``bank_swap``
+     - writes the shadow bank; ``bank_swap`` makes it the bank in force for spans that start
+       from then on
+   * - ``output_chain`` to ``dac_fifo``
+     - ``logic signed [15:0] dac[6]``, ``valid``
+     - DAC samples ``6 t`` to ``6 t + 5`` in order
+   * - ``dac_fifo`` to ``dac_tx``
+     - ``logic signed [15:0] dac[4]``, clk_dac
+     - four DAC samples per clk_dac cycle, sample 0 first on the wire
