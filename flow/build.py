@@ -1,0 +1,134 @@
+#!/usr/bin/env python3
+"""Image build stages"""
+
+import argparse
+import glob
+import hashlib
+import json
+import os
+import subprocess
+import sys
+import time
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+BUILD = os.path.join(ROOT, "build")
+DEVICE = ["--85k", "--package", "CABGA554", "--speed", "7"]
+SEEDS = [1, 2, 3, 4]
+
+
+def rtl_files():
+    files = sorted(glob.glob(os.path.join(ROOT, "rtl", "**", "*.sv"), recursive=True))
+    packages = [f for f in files if f.endswith("_pkg.sv")]
+    return packages + [f for f in files if f not in packages]
+
+
+def constraint_files():
+    return [os.path.join(ROOT, "constraints", name) for name in ("pins.lpf", "clocks.lpf")]
+
+
+def digest(command, inputs):
+    sha = hashlib.sha256(" ".join(command).encode())
+    for path in sorted(inputs):
+        sha.update(os.path.relpath(path, ROOT).encode())
+        with open(path, "rb") as handle:
+            sha.update(handle.read())
+    return sha.hexdigest()
+
+
+def stage(name, command, inputs, outputs, log_name):
+    """Run a command unless its inputs' content and the command are unchanged."""
+    folder = os.path.join(BUILD, name)
+    os.makedirs(folder, exist_ok=True)
+    for path in inputs:
+        if not os.path.exists(path):
+            sys.exit("error: %s: missing input %s" % (name, os.path.relpath(path, ROOT)))
+    key = digest(command, inputs)
+    stamp = os.path.join(folder, "stamp")
+    if os.path.exists(stamp) and open(stamp).read() == key and all(map(os.path.exists, outputs)):
+        print("%s: up to date" % name, flush=True)
+        return
+    if os.path.exists(stamp):
+        os.remove(stamp)
+    log_path = os.path.join(folder, log_name)
+    print("%s: running, log %s" % (name, os.path.relpath(log_path, ROOT)), flush=True)
+    start = time.time()
+    with open(log_path, "w") as log:
+        result = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
+    print("%s: exit %d after %.0f s" % (name, result.returncode, time.time() - start), flush=True)
+    if result.returncode != 0:
+        with open(log_path, errors="replace") as handle:
+            print("".join(handle.readlines()[-30:]))
+        sys.exit("error: %s failed" % name)
+    missing = [p for p in outputs if not os.path.exists(p)]
+    if missing:
+        sys.exit("error: %s did not write %s" % (name, ", ".join(missing)))
+    with open(stamp, "w") as handle:
+        handle.write(key)
+
+
+def synth():
+    netlist = os.path.join(BUILD, "synth", "ifagg.json")
+    script = os.path.join(ROOT, "flow", "synth.ys")
+    command = ["yosys", "-q", "-l", os.path.join(BUILD, "synth", "yosys.log"),
+               "-p", "read_slang --top ifagg_top " + " ".join(os.path.relpath(f, ROOT) for f in rtl_files()),
+               "-s", os.path.relpath(script, ROOT),
+               "-p", "write_json " + os.path.relpath(netlist, ROOT)]
+    stage("synth", command, rtl_files() + [script], [netlist], "stdout.log")
+    return netlist
+
+
+def pack():
+    netlist = synth()
+    report = os.path.join(BUILD, "pack", "report.json")
+    command = ["nextpnr-ecp5"] + DEVICE + ["--json", netlist, "--pack-only",
+                                           "--report", report]
+    for lpf in constraint_files():
+        command += ["--lpf", lpf]
+    stage("pack", command, [netlist] + constraint_files(), [report], "nextpnr.log")
+
+
+def pnr(seed):
+    netlist = synth()
+    name = "pnr-seed%d" % seed
+    folder = os.path.join(BUILD, name)
+    routed = os.path.join(folder, "routed.json")
+    report = os.path.join(folder, "report.json")
+    config = os.path.join(folder, "ifagg.config")
+    command = ["nextpnr-ecp5"] + DEVICE + ["--json", netlist, "--seed", str(seed),
+                                           "--placer", "static", "--report", report,
+                                           "--detailed-timing-report", "--write", routed,
+                                           "--textcfg", config]
+    for lpf in constraint_files():
+        command += ["--lpf", lpf]
+    stage(name, command, [netlist] + constraint_files(), [routed, report, config],
+          "nextpnr.log")
+    bitstream = os.path.join(folder, "ifagg.bit")
+    stage(name + "-bit", ["ecppack", "--compress", config, bitstream], [config], [bitstream],
+          "ecppack.log")
+    return folder
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("target", choices=["synth", "pack", "pnr", "seeds"])
+    parser.add_argument("--seed", type=int, default=SEEDS[0])
+    args = parser.parse_args()
+    if args.target == "synth":
+        synth()
+    elif args.target == "pack":
+        pack()
+    elif args.target == "pnr":
+        pnr(args.seed)
+    elif args.target == "seeds":
+        synth()
+        processes = [subprocess.Popen([sys.executable, __file__, "pnr", "--seed", str(s)])
+                     for s in SEEDS]
+        codes = [p.wait() for p in processes]
+        summary = {str(s): c for s, c in zip(SEEDS, codes)}
+        print(json.dumps({"exit codes by seed": summary}))
+        if any(codes):
+            sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,115 @@
+// Clock-domain crossing cells
+
+// two-flop synchronizer for a level
+module sync_level #(
+  parameter int WIDTH = 1,
+  parameter logic [WIDTH-1:0] INIT = '0
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+  (* async_reg = "true" *) logic [WIDTH-1:0] meta;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      meta <= INIT;
+      q    <= INIT;
+    end else begin
+      meta <= d;
+      q    <= meta;
+    end
+  end
+endmodule
+
+// pulse crossing through a toggle
+module sync_pulse (
+  input  logic src_clk,
+  input  logic src_rst,
+  input  logic src_pulse,
+  input  logic dst_clk,
+  input  logic dst_rst,
+  output logic dst_pulse
+);
+  logic src_toggle;
+  logic dst_toggle;
+  logic dst_toggle_d;
+
+  always_ff @(posedge src_clk) begin
+    if (src_rst) src_toggle <= 1'b0;
+    else if (src_pulse) src_toggle <= ~src_toggle;
+  end
+
+  sync_level u_sync (.clk(dst_clk), .rst(dst_rst), .d(src_toggle), .q(dst_toggle));
+
+  always_ff @(posedge dst_clk) begin
+    if (dst_rst) dst_toggle_d <= 1'b0;
+    else dst_toggle_d <= dst_toggle;
+  end
+
+  assign dst_pulse = dst_toggle ^ dst_toggle_d;
+endmodule
+
+// multi-bit value crossing with a request and acknowledge handshake
+module sync_bundle #(
+  parameter int WIDTH = 32,
+  parameter logic [WIDTH-1:0] INIT = '0
+) (
+  input  logic             src_clk,
+  input  logic             src_rst,
+  input  logic [WIDTH-1:0] src_value,
+  input  logic             dst_clk,
+  input  logic             dst_rst,
+  output logic [WIDTH-1:0] dst_value,
+  output logic             dst_updated
+);
+  // The held copy changes only while no request is in flight, so the destination
+  // samples it at least two of its own cycles after it last changed.
+  logic [WIDTH-1:0] held;
+  logic             req_toggle;
+  logic             ack_toggle_src;
+  logic             req_toggle_dst;
+  logic             req_toggle_dst_d;
+
+  sync_level u_ack (.clk(src_clk), .rst(src_rst), .d(req_toggle_dst_d), .q(ack_toggle_src));
+  sync_level u_req (.clk(dst_clk), .rst(dst_rst), .d(req_toggle), .q(req_toggle_dst));
+
+  always_ff @(posedge src_clk) begin
+    if (src_rst) begin
+      held       <= INIT;
+      req_toggle <= 1'b0;
+    end else if (ack_toggle_src == req_toggle && held != src_value) begin
+      held       <= src_value;
+      req_toggle <= ~req_toggle;
+    end
+  end
+
+  always_ff @(posedge dst_clk) begin
+    if (dst_rst) begin
+      req_toggle_dst_d <= 1'b0;
+      dst_value        <= INIT;
+      dst_updated      <= 1'b0;
+    end else begin
+      req_toggle_dst_d <= req_toggle_dst;
+      dst_updated      <= req_toggle_dst != req_toggle_dst_d;
+      if (req_toggle_dst != req_toggle_dst_d) dst_value <= held;
+    end
+  end
+endmodule
+
+// reset synchronizer: asynchronous assert, synchronous release
+module reset_sync (
+  input  logic clk,
+  input  logic rst_in,
+  output logic rst_out
+);
+  (* async_reg = "true" *) logic [2:0] stages;
+
+  always_ff @(posedge clk or posedge rst_in) begin
+    if (rst_in) stages <= '1;
+    else stages <= {stages[1:0], 1'b0};
+  end
+
+  assign rst_out = stages[2];
+endmodule

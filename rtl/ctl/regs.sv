@@ -1,0 +1,300 @@
+// Control registers
+
+module regs
+  import ifagg_pkg::*;
+#(
+  parameter int SLOTS_ACTIVE = 48
+) (
+  input  logic                     clk,
+  input  logic                     rst,
+
+  // SPI side
+  input  logic                     wr_en,
+  input  logic                     rd_en,
+  input  logic [14:0]              addr,
+  input  logic [31:0]              wr_data,
+  output logic [31:0]              rd_data,
+
+  // static settings
+  output logic                     manual_gain,
+  output logic                     feedback_enable,
+  output logic                     link_enable,
+  output logic [3:0]               block_length,
+  output logic [GAIN_W-1:0]        gain_min,
+  output logic [GAIN_W-1:0]        gain_max,
+  output logic [31:0]              fb_budget,
+  output logic [1:0]               fb_margin,
+  output logic [1:0]               fb_backoff,
+  output logic [11:0]              latency_target,
+  output logic [16:0]              ramp_step,
+  output logic [3:0]               soft_reset,
+  output logic [LANES-1:0][6:0]    lane_delay,
+
+  // shadow settings, stable while a commit is pending
+  output logic [SLOTS-1:0]         shadow_enable,
+  output logic [SLOTS-1:0][5:0]    shadow_bin,
+  output logic [SLOTS-1:0][30:0]   shadow_target,
+  output logic [SLOTS-1:0][GAIN_W-1:0] shadow_gain,
+  output logic [16:0]              shadow_threshold1,
+  output logic [16:0]              shadow_threshold2,
+
+  // commit handshake, toggles
+  output logic                     commit_toggle,
+  input  logic                     commit_done_toggle,
+  output logic                     commit_pending,
+
+  // status, already synchronized to clk
+  input  logic [15:0]              status,
+
+  // capture
+  output logic                     capture_arm,
+  output logic                     capture_force,
+  output logic [1:0]               capture_source,
+  output logic                     capture_tap_after,
+  output logic [12:0]              capture_pretrigger,
+  output logic [14:0]              capture_index,
+  input  logic [35:0]              capture_data,
+  input  logic                     capture_armed,
+  input  logic                     capture_done,
+  input  logic [12:0]              capture_trigger_row,
+
+  // read-back from the datapath domain
+  output logic [15:0]              remote_addr,
+  output logic                     remote_toggle,
+  input  logic [31:0]              remote_data,
+  input  logic                     remote_done_toggle
+);
+  localparam logic [31:0] ID_VALUE = 32'h1FA9_0001;
+
+  localparam logic [14:0] ADDR_ID             = 15'h0000;
+  localparam logic [14:0] ADDR_BUILD          = 15'h0001;
+  localparam logic [14:0] ADDR_CONTROL        = 15'h0002;
+  localparam logic [14:0] ADDR_STATUS         = 15'h0003;
+  localparam logic [14:0] ADDR_RESET          = 15'h0004;
+  localparam logic [14:0] ADDR_BLOCK_LENGTH   = 15'h0005;
+  localparam logic [14:0] ADDR_GAIN_MIN       = 15'h0006;
+  localparam logic [14:0] ADDR_GAIN_MAX       = 15'h0007;
+  localparam logic [14:0] ADDR_FB_BUDGET      = 15'h0008;
+  localparam logic [14:0] ADDR_FB_CONFIG      = 15'h0009;
+  localparam logic [14:0] ADDR_THRESHOLD1     = 15'h000A;
+  localparam logic [14:0] ADDR_THRESHOLD2     = 15'h000B;
+  localparam logic [14:0] ADDR_LATENCY_TARGET = 15'h000C;
+  localparam logic [14:0] ADDR_RAMP_STEP      = 15'h000D;
+  localparam logic [14:0] ADDR_ERROR          = 15'h0010;
+  localparam logic [14:0] ADDR_CAPTURE_CONTROL    = 15'h0400;
+  localparam logic [14:0] ADDR_CAPTURE_PRETRIGGER = 15'h0401;
+  localparam logic [14:0] ADDR_CAPTURE_STATUS     = 15'h0402;
+  localparam logic [14:0] ADDR_CAPTURE_INDEX      = 15'h0403;
+  localparam logic [14:0] ADDR_CAPTURE_DATA_I     = 15'h0404;
+  localparam logic [14:0] ADDR_CAPTURE_DATA_Q     = 15'h0405;
+
+  // error flags
+  localparam int ERROR_WRITE_PENDING = 0;
+  localparam int ERROR_BIN_RANGE     = 1;
+  localparam int ERROR_REMOTE        = 2;
+  localparam int ERROR_BAD_VALUE     = 3;
+
+  logic [3:0]  error_flags;
+  logic        commit_done_seen;
+
+  wire [5:0]  slot_index = addr[5:0];
+  wire        slot_valid = slot_index < 6'(SLOTS);
+  wire        is_slot_config = addr[14:6] == 9'h004 && slot_valid;
+  wire        is_slot_target = addr[14:6] == 9'h005 && slot_valid;
+  wire        is_slot_gain   = addr[14:6] == 9'h006 && slot_valid;
+  wire        is_lane_delay  = addr[14:5] == 10'h010 && addr[4:0] < 5'(LANES);
+  wire        is_remote      = addr[14:8] == 7'h01 && addr[7:6] >= 2'b10
+                               || addr[14:8] == 7'h02 && addr[7:5] == 3'b001
+                               || addr[14:8] == 7'h03;
+
+  wire signed [5:0] new_bin = wr_data[5:0];
+  wire        bin_in_range = new_bin >= -6'sd26 && new_bin <= 6'sd25;
+  wire        shadow_write = is_slot_config || is_slot_target || is_slot_gain
+                             || addr == ADDR_THRESHOLD1 || addr == ADDR_THRESHOLD2;
+
+  // register writes
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      manual_gain       <= 1'b0;
+      feedback_enable   <= 1'b1;
+      link_enable       <= 1'b1;
+      block_length      <= 4'd11;
+      gain_min          <= GAIN_W'(256);
+      gain_max          <= '1;
+      fb_budget         <= 32'hFFFF_FFFF;
+      fb_margin         <= 2'd2;
+      fb_backoff        <= 2'd3;
+      latency_target    <= 12'd2400;
+      ramp_step         <= 17'd64;
+      soft_reset        <= '0;
+      lane_delay        <= '0;
+      shadow_enable     <= '0;
+      shadow_bin        <= '0;
+      shadow_target     <= '0;
+      shadow_gain       <= '0;
+      shadow_threshold1 <= 17'd28000;
+      shadow_threshold2 <= 17'd30000;
+      commit_toggle     <= 1'b0;
+      commit_pending    <= 1'b0;
+      commit_done_seen  <= 1'b0;
+      error_flags       <= '0;
+      capture_arm       <= 1'b0;
+      capture_force     <= 1'b0;
+      capture_source    <= '0;
+      capture_tap_after <= 1'b0;
+      capture_pretrigger <= '0;
+      capture_index     <= '0;
+    end else begin
+      capture_arm   <= 1'b0;
+      capture_force <= 1'b0;
+
+      // step through the capture, lanes 0 to 2 of each row
+      if (rd_en && addr == ADDR_CAPTURE_DATA_Q)
+        capture_index <= capture_index[1:0] == 2'd2 ? {capture_index[14:2] + 13'd1, 2'd0}
+                                                   : capture_index + 15'd1;
+
+      // commit completes when the datapath echoes the toggle
+      commit_done_seen <= commit_done_toggle;
+      if (commit_pending && commit_done_toggle == commit_toggle
+          && commit_done_seen == commit_toggle)
+        commit_pending <= 1'b0;
+
+      if (wr_en && shadow_write && commit_pending) begin
+        error_flags[ERROR_WRITE_PENDING] <= 1'b1;
+      end else if (wr_en) begin
+        case (addr)
+          ADDR_CONTROL: begin
+            manual_gain     <= wr_data[1];
+            feedback_enable <= wr_data[2];
+            link_enable     <= wr_data[3];
+            if (wr_data[0] && !commit_pending) begin
+              commit_pending <= 1'b1;
+              commit_toggle  <= ~commit_toggle;
+            end
+          end
+          ADDR_RESET:          soft_reset <= wr_data[3:0];
+          ADDR_BLOCK_LENGTH:
+            if (wr_data[3:0] >= 4'd10 && wr_data[3:0] <= 4'd12) block_length <= wr_data[3:0];
+            else error_flags[ERROR_BAD_VALUE] <= 1'b1;
+          ADDR_GAIN_MIN:       gain_min <= wr_data[GAIN_W-1:0];
+          ADDR_GAIN_MAX:       gain_max <= wr_data[GAIN_W-1:0];
+          ADDR_FB_BUDGET:      fb_budget <= wr_data;
+          ADDR_FB_CONFIG: begin
+            fb_margin  <= wr_data[1:0];
+            fb_backoff <= wr_data[5:4];
+          end
+          ADDR_THRESHOLD1:     shadow_threshold1 <= wr_data[16:0];
+          ADDR_THRESHOLD2:     shadow_threshold2 <= wr_data[16:0];
+          ADDR_LATENCY_TARGET: latency_target <= wr_data[11:0];
+          ADDR_RAMP_STEP:      ramp_step <= wr_data[16:0];
+          ADDR_ERROR:          error_flags <= error_flags & ~wr_data[3:0];
+          ADDR_CAPTURE_CONTROL: begin
+            capture_arm       <= wr_data[0];
+            capture_force     <= wr_data[1];
+            capture_source    <= wr_data[3:2];
+            capture_tap_after <= wr_data[4];
+          end
+          ADDR_CAPTURE_PRETRIGGER: capture_pretrigger <= wr_data[12:0];
+          ADDR_CAPTURE_INDEX:
+            if (wr_data[1:0] != 2'd3) capture_index <= wr_data[14:0];
+            else error_flags[ERROR_BAD_VALUE] <= 1'b1;
+          default: begin
+            if (is_slot_config) begin
+              if (!bin_in_range) begin
+                error_flags[ERROR_BIN_RANGE] <= 1'b1;
+              end else begin
+                shadow_enable[slot_index] <= wr_data[31] && slot_index < 6'(SLOTS_ACTIVE);
+                shadow_bin[slot_index]    <= wr_data[5:0];
+              end
+            end
+            if (is_slot_target) shadow_target[slot_index] <= wr_data[30:0];
+            if (is_slot_gain)   shadow_gain[slot_index] <= wr_data[GAIN_W-1:0];
+            if (is_lane_delay)  lane_delay[addr[4:0]] <= wr_data[6:0];
+          end
+        endcase
+      end
+
+      if (remote_timeout) error_flags[ERROR_REMOTE] <= 1'b1;
+    end
+  end
+
+  // remote reads through the datapath domain
+  logic       remote_busy;
+  logic [5:0] remote_wait;
+  logic       remote_timeout;
+  logic       remote_done_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      remote_addr      <= '0;
+      remote_toggle    <= 1'b0;
+      remote_busy      <= 1'b0;
+      remote_wait      <= '0;
+      remote_timeout   <= 1'b0;
+      remote_done_seen <= 1'b0;
+    end else begin
+      remote_timeout   <= 1'b0;
+      remote_done_seen <= remote_done_toggle;
+      if (rd_en && is_remote) begin
+        remote_addr   <= {1'b0, addr};
+        remote_toggle <= ~remote_toggle;
+        remote_busy   <= 1'b1;
+        remote_wait   <= '0;
+      end else if (remote_busy) begin
+        remote_wait <= remote_wait + 6'd1;
+        if (remote_done_toggle == remote_toggle && remote_done_seen == remote_toggle) begin
+          remote_busy  <= 1'b0;
+        end else if (&remote_wait) begin
+          remote_busy    <= 1'b0;
+          remote_timeout <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // read mux
+  logic [31:0] local_value;
+
+  always_comb begin
+    local_value = '0;
+    case (addr)
+      ADDR_ID:             local_value = ID_VALUE;
+      ADDR_BUILD:          local_value = 32'(SLOTS_ACTIVE);
+      ADDR_CONTROL:        local_value = {28'd0, link_enable, feedback_enable, manual_gain,
+                                          commit_pending};
+      ADDR_STATUS:         local_value = {16'd0, status};
+      ADDR_RESET:          local_value = {28'd0, soft_reset};
+      ADDR_BLOCK_LENGTH:   local_value = {28'd0, block_length};
+      ADDR_GAIN_MIN:       local_value = 32'(gain_min);
+      ADDR_GAIN_MAX:       local_value = 32'(gain_max);
+      ADDR_FB_BUDGET:      local_value = fb_budget;
+      ADDR_FB_CONFIG:      local_value = {26'd0, fb_backoff, 2'd0, fb_margin};
+      ADDR_THRESHOLD1:     local_value = 32'(shadow_threshold1);
+      ADDR_THRESHOLD2:     local_value = 32'(shadow_threshold2);
+      ADDR_LATENCY_TARGET: local_value = 32'(latency_target);
+      ADDR_RAMP_STEP:      local_value = 32'(ramp_step);
+      ADDR_ERROR:          local_value = {28'd0, error_flags};
+      ADDR_CAPTURE_CONTROL:    local_value = {27'd0, capture_tap_after, capture_source, 2'd0};
+      ADDR_CAPTURE_PRETRIGGER: local_value = {19'd0, capture_pretrigger};
+      ADDR_CAPTURE_STATUS:     local_value = {3'd0, capture_trigger_row, 14'd0, capture_done,
+                                              capture_armed};
+      ADDR_CAPTURE_INDEX:      local_value = {17'd0, capture_index};
+      ADDR_CAPTURE_DATA_I:     local_value = {{14{capture_data[35]}}, capture_data[35:18]};
+      ADDR_CAPTURE_DATA_Q:     local_value = {{14{capture_data[17]}}, capture_data[17:0]};
+      default: begin
+        if (is_slot_config)
+          local_value = {shadow_enable[slot_index], 25'd0, shadow_bin[slot_index]};
+        if (is_slot_target) local_value = {1'b0, shadow_target[slot_index]};
+        if (is_lane_delay)  local_value = {25'd0, lane_delay[addr[4:0]]};
+      end
+    endcase
+  end
+
+  // read data, due at the last dummy bit of the SPI read
+  always_ff @(posedge clk) begin
+    if (rst) rd_data <= '0;
+    else if (rd_en) rd_data <= is_remote ? 32'hDEAD_0000 : local_value;
+    else if (remote_busy && remote_done_toggle == remote_toggle
+             && remote_done_seen == remote_toggle) rd_data <= remote_data;
+  end
+endmodule
