@@ -68,6 +68,7 @@ which is also one link bit period, and every latency figure is given in ticks.
 .. include:: spec/output.rst
 .. include:: spec/latency.rst
 .. include:: spec/clocks.rst
+.. include:: spec/resets.rst
 .. include:: spec/pins.rst
 .. include:: spec/io_timing.rst
 .. include:: spec/vectors.rst

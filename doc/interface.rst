@@ -1,0 +1,378 @@
+Uplink IF aggregator interface
+==============================
+
+This document describes the image as you see it from its pins and its registers. The package
+pins, banks and I/O standards of every port are given in the pin and bank plan of the
+specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Standard
+     - Function
+   * - ``refclk``
+     - in
+     - LVCMOS33
+     - 122.88 MHz board reference for the PLL
+   * - ``rst_n``
+     - in
+     - LVCMOS33
+     - board reset, active low, asynchronous
+   * - ``spi_sck``, ``spi_cs_n``, ``spi_mosi``
+     - in
+     - LVCMOS33
+     - host SPI, mode 0
+   * - ``spi_miso``
+     - out
+     - LVCMOS33
+     - host SPI read data, driven low while ``spi_cs_n`` is high
+   * - ``trig_in``
+     - in
+     - LVCMOS33
+     - capture trigger, rising edge, at least 50 ns high
+   * - ``status[3:0]``
+     - out
+     - LVCMOS33
+     - PLL lock, all lanes in frame, output active, alarm
+   * - ``link_clk``
+     - in
+     - LVDS
+     - forwarded link clock, 245.76 MHz, both edges carry data
+   * - ``link_d[19:0]``
+     - in
+     - LVDS
+     - link lanes, 491.52 Mb/s each, frame format in the specification
+   * - ``dac_d[15:0]``
+     - out
+     - LVDS
+     - DAC sample bits, one 16-bit two's complement sample per tick (491.52 MS/s)
+   * - ``dac_dci``
+     - out
+     - LVDS
+     - DAC data clock, 245.76 MHz, one edge per sample
+
+``status[3]`` (alarm) is high while any bit of the ERROR register is set, while the drift alarm
+is raised, or while the output is ramped down after the link had been running.
+
+SPI protocol
+------------
+
+The host is the SPI master, in mode 0 (SCK idle low, data sampled on the rising edge). Every
+transaction starts with ``spi_cs_n`` falling and carries one register access, most significant
+bit first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Write
+     - Read
+   * - 0
+     - 0
+     - 1
+   * - 1 to 15
+     - register address
+     - register address
+   * - 16 to 23
+     - data bits 31 to 24
+     - dummy bits, MISO low
+   * - 24 to 47
+     - data bits 23 to 0
+     - data bits 31 to 8 on MISO
+   * - 48 to 55
+     - not used
+     - data bits 7 to 0 on MISO
+
+A write takes effect when its 48th bit is sampled, and a read needs 56 bits. A transaction that
+ends early is discarded. Extra clocks after the last bit are ignored until ``spi_cs_n`` rises.
+
+The pins are sampled in clk_ctl (61.44 MHz, 16.28 ns) through two-flop synchronizers. The image
+presents each MISO bit after it has seen the preceding rising edge, so MISO changes between
+33 and 65 ns after a rising SCK edge (two to four clk_ctl cycles including the output delay).
+
+.. list-table:: SPI timing
+   :header-rows: 1
+
+   * - Parameter
+     - Minimum
+     - Maximum
+   * - SCK frequency
+     -
+     - 15 MHz
+   * - SCK high time, SCK low time
+     - 33 ns
+     -
+   * - CS_N falling to first SCK rising edge
+     - 33 ns
+     -
+   * - last SCK falling edge to CS_N rising
+     - 33 ns
+     -
+   * - CS_N high between transactions
+     - 50 ns
+     -
+   * - MOSI setup to SCK rising edge, hold after it (at the pins)
+     - 5 ns, 5 ns
+     -
+   * - MISO valid after SCK rising edge
+     - 33 ns (hold)
+     - 65 ns
+
+At 15 MHz the host samples MISO 66.7 ns after the edge that started the bit, which leaves
+1.7 ns for board delay and the host's setup time. Hosts with a longer path must run SCK slower.
+
+Registers
+---------
+
+Registers are 32 bits wide at 15-bit word addresses. Bits not listed read as zero and are
+ignored on write. RO registers ignore writes. A shadow register only takes effect at a commit.
+
+.. list-table:: Global registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ID
+     - RO
+     - 0x1FA90001
+     -
+   * - 0x0001
+     - BUILD
+     - RO
+     - 48
+     - [7:0] slots that the build can enable (48 in release 1, 52 in the field upgrade)
+   * - 0x0002
+     - CONTROL
+     - RW
+     - 0x0000000C
+     - [0] commit (write 1 to request, reads 1 while pending), [1] manual gain mode,
+       [2] gain feedback enable, [3] link enable
+   * - 0x0003
+     - STATUS
+     - RO
+     -
+     - [0] PLL lock, [1] link clock present, [2] all lanes in frame, [3] timebase aligned,
+       [4] output active (ramp at 1), [5] ramp moving, [6] commit pending, [7] drift alarm,
+       [8] gains valid
+   * - 0x0004
+     - RESET
+     - RW
+     - 0
+     - [0] link, [1] datapath, [2] DAC, [3] timebase; 1 holds that domain in reset
+   * - 0x0005
+     - BLOCK_LENGTH
+     - RW
+     - 11
+     - [3:0] nb, the AGC block is 2^nb slot periods; 10 to 12, other values are refused
+   * - 0x0006
+     - GAIN_MIN
+     - RW
+     - 256
+     - [16:0] lowest gain that the AGC sets
+   * - 0x0007
+     - GAIN_MAX
+     - RW
+     - 131071
+     - [16:0] highest gain that the AGC sets
+   * - 0x0008
+     - FB_BUDGET
+     - RW
+     - 0xFFFFFFFF
+     - [31:0] cancellation energy budget per feedback window, in units of 2^16 LSB^2
+   * - 0x0009
+     - FB_CONFIG
+     - RW
+     - 0x32
+     - [1:0] margin, a slot is hot above 2^margin times its target; [5:4] backoff shift
+   * - 0x000A
+     - PC_THRESHOLD1
+     - RW, shadow
+     - see tables
+     - [16:0] stage 1 threshold in DAC LSB
+   * - 0x000B
+     - PC_THRESHOLD2
+     - RW, shadow
+     - see tables
+     - [16:0] stage 2 threshold in DAC LSB
+   * - 0x000C
+     - LATENCY_TARGET
+     - RW
+     - see latency
+     - [11:0] pin-to-pin latency in ticks
+   * - 0x000D
+     - RAMP_STEP
+     - RW
+     - 64
+     - [16:0] ramp-up step per tick; 65536 is one step (immediate), 64 takes 1,024 ticks
+   * - 0x0010
+     - ERROR
+     - RW1C
+     - 0
+     - [0] shadow write refused during a commit, [1] slot bin out of range refused,
+       [2] read-back time-out, [3] value out of range refused
+
+.. list-table:: Per-slot and per-lane registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x0100 + s
+     - SLOT_CONFIG[s]
+     - RW, shadow
+     - [31] enable, [5:0] bin, signed, -26 to 25. A write with another bin is refused. The
+       enable of a slot at or above the BUILD count always reads 0.
+   * - 0x0140 + s
+     - SLOT_TARGET[s]
+     - RW, shadow
+     - [30:0] target output power ``T_s`` in LSB^2 of the 16-bit bin value
+   * - 0x0180 + s
+     - SLOT_GAIN[s]
+     - RW, shadow on write
+     - [16:0] a write sets the manual gain used in manual gain mode; a read returns the gain
+       in force, [20] backed off
+   * - 0x01C0 + s
+     - SLOT_POWER[s]
+     - RO
+     - [31:0] mean input power of the last complete block, ``A_s >> nb``
+   * - 0x0200 + L
+     - LANE_DELAY[L]
+     - RW
+     - [6:0] input delay taps of lane L (0 to 19), applied while the link domain is in reset
+   * - 0x0220 + L
+     - LANE_ERRORS[L]
+     - RO
+     - [15:0] bad lane frames since reset (saturating), [16] in frame, [18:17] bit offset
+
+.. list-table:: Statistics (read-only)
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Fields
+   * - 0x0300
+     - CLIP_EVEN
+     - even DAC samples at full scale, saturating
+   * - 0x0301
+     - CLIP_ODD
+     - odd DAC samples at full scale, saturating
+   * - 0x0302
+     - OVERFLOW1
+     - stage 1 peaks dropped for want of a generator
+   * - 0x0303
+     - OVERFLOW2
+     - stage 2 peaks dropped for want of a generator
+   * - 0x0304
+     - CANCEL_ENERGY
+     - ``E_w >> 16`` of the last feedback window
+   * - 0x0305
+     - BACKOFF_EVENTS
+     - slots backed off since reset
+   * - 0x0306
+     - FIFO_FILL
+     - [15:0] lowest and [31:16] highest slot FIFO fill since alignment, in words
+   * - 0x0307
+     - LATENCY
+     - measured latency in ticks at the last alignment
+   * - 0x0308
+     - FRAMING_LOSSES
+     - losses of framing since reset
+   * - 0x0309
+     - CLOCK_LOSSES
+     - link clock losses since reset
+
+.. list-table:: Capture registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x0400
+     - CAPTURE_CONTROL
+     - RW
+     - [0] arm (write 1), [1] trigger now (write 1), [3:2] source (0 register, 1 clip,
+       2 ``trig_in``), [4] tap after peak cancellation
+   * - 0x0401
+     - CAPTURE_PRETRIGGER
+     - RW
+     - [12:0] rows kept before the trigger
+   * - 0x0402
+     - CAPTURE_STATUS
+     - RO
+     - [0] armed, [1] done, [28:16] row of the trigger
+   * - 0x0403
+     - CAPTURE_INDEX
+     - RW
+     - [14:2] row counted from the oldest, [1:0] lane 0 to 2
+   * - 0x0404
+     - CAPTURE_DATA_I
+     - RO
+     - I of the sample at CAPTURE_INDEX, 18 bits sign-extended
+   * - 0x0405
+     - CAPTURE_DATA_Q
+     - RO
+     - Q of that sample; the read advances CAPTURE_INDEX to the next sample
+
+A capture holds 8,192 rows of three consecutive composite samples (24,576 samples, 100 us).
+Sample ``3 row + lane`` of the capture is read from row ``row`` and lane ``lane``. Rows written
+before the capture was armed may be stale, so arm it at least 8,192 rows (100 us) before a
+trigger if you need the full pre-trigger depth.
+
+Configuration commit
+--------------------
+
+Slot enables, bins, targets, manual gains and the cancellation thresholds are shadow registers.
+You write them in any order and then write CONTROL with bit 0 set. The pulse builder then
+computes the pulse from the shadow values, which takes about 90 us. The new map, enables,
+targets, thresholds and pulse bank take effect together at the next gain update after the
+builder has finished, and the gains computed at that update already use the new targets.
+CONTROL[0] reads 1 until then.
+
+In manual gain mode, and while the link is down and the output is at zero, the commit takes
+effect as soon as the builder finishes. The output never starts to ramp up while a commit is
+pending.
+
+Outcomes of colliding requests
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Shadow register write while a commit is pending
+     - The write is refused and ERROR[0] is set. The pending commit uses the values from before.
+   * - Commit request while a commit is pending
+     - Ignored. The pending commit completes as requested first.
+   * - Read of a shadow register while a commit is pending
+     - Returns the shadow value being committed.
+   * - Read of SLOT_GAIN during a gain update
+     - Returns either the old or the new gain of that slot, never a mix of the two.
+   * - Capture read while a capture is running or triggered
+     - Allowed. Rows not yet written in this capture return older data.
+   * - Arm while a capture is running
+     - The capture restarts and the earlier trigger is forgotten.
+   * - Trigger before the pre-trigger rows have been written
+     - The capture completes; the oldest rows hold data from before the arm.
+   * - Reset of the control domain (board reset or PLL unlock) during an SPI transaction
+     - The transaction is discarded. The next transaction starting after the reset ends is
+       decoded normally.
+   * - RESET write holding a domain in reset
+     - Registers stay accessible. Read-back of values kept in a domain held in reset returns
+       their reset values. A commit requested while the datapath is in reset stays pending
+       until the datapath leaves reset and the builder has run.
+   * - Read-back that gets no answer within 64 clk_ctl cycles
+     - Returns 0xDEAD0000 and sets ERROR[2].
+   * - LANE_DELAY write while the link is running
+     - Stored, and applied at the next restart of the link domain.
