@@ -171,8 +171,8 @@ ignored on write. RO registers ignore writes. A shadow register only takes effec
    * - 0x0005
      - BLOCK_LENGTH
      - RW
-     - 11
-     - [3:0] nb, the AGC block is 2^nb slot periods; 10 to 12, other values are refused
+     - 3
+     - [2:0] BL, the AGC block is 1024 BL slot periods; 1 to 4, other values are refused
    * - 0x0006
      - GAIN_MIN
      - RW
@@ -244,7 +244,8 @@ ignored on write. RO registers ignore writes. A shadow register only takes effec
    * - 0x01C0 + s
      - SLOT_POWER[s]
      - RO
-     - [31:0] mean input power of the last complete block, ``A_s >> nb``
+     - [31:0] input power sum of the last complete block, ``A_s >> 4``; divide by the block
+       length in periods for the mean
    * - 0x0200 + L
      - LANE_DELAY[L]
      - RW

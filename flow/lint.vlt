@@ -3,3 +3,5 @@
 lint_off -rule DECLFILENAME
 // packages define constants for all units
 lint_off -rule UNUSEDPARAM -file "*_pkg.sv"
+// the primitive models carry a timescale, the RTL does not
+lint_off -rule TIMESCALEMOD

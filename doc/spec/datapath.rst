@@ -68,28 +68,39 @@ Power detector
 Each slot sample gives ``e = I*I + Q*Q`` (0 to 2**23). Two sums are kept per slot:
 
 - the block sum ``A_s``, over block ``k``, which is periods ``k*N_b`` to ``(k+1)*N_b - 1`` with
-  ``N_b = 2**nb`` and ``nb`` in 10 to 12 (default 11, 266.7 us);
+  ``N_b = 1024 * BL`` and ``BL`` in 1 to 4 (default 3, 400 us);
 - the short sum ``S_s``, over window ``w``, which is periods ``64 w`` to ``64 w + 63`` (8.33 us).
 
 Both sums hold while the link is lost. A block that contains a period with its bad flag set is
 not used for a gain update.
+
+The default block of 3072 periods comes from the estimation noise of the block sum. A noise-like
+carrier that fills 3.6 MHz of its 7.68 MHz slot gives about 0.47 independent samples per period,
+so a block of 2048 periods has a gain error of 0.14 dB rms, and about one update in 2,600 is more
+than 0.5 dB off. At 3072 periods the error is 0.114 dB rms, 4.4 standard deviations inside
+0.5 dB, and the worst-case settling after a step (two blocks and the apply delay, 7168 periods)
+is 0.933 ms.
 
 Gain controller
 ---------------
 
 At the end of block ``k`` (if it is usable), the controller computes for every enabled slot::
 
-    q   = (T_s << (16 + nb)) // A_s          (A_s = 0 gives q = 2**40)
+    q   = ((T_s << 16) * N_b) // A_s          (A_s = 0 gives q = 2**40)
     g_s = clamp(isqrt(q), g_min, g_max)
-    H_s = (T_s << (22 + margin)) // (g_s * g_s)
+    H_s = (T_s << (22 + margin)) // (g_s * g_s)          (g_s = 0 gives no threshold)
 
 ``T_s`` is the slot's target power register (unsigned 31-bit, output LSB squared), ``g_min`` and
 ``g_max`` are registers, ``margin`` is the feedback margin register (0 to 3, default 2, which is
 6 dB) and ``H_s`` is the slot's hot threshold. The new ``g_s`` and ``H_s`` take effect for every
-period from ``(k+1)*N_b + 1024`` on, and the backoff of every slot is released at that same
-period. The 1024-period delay gives the serial divider and square root 10,922 clk_dp cycles for
-52 slots. A slot that is disabled keeps its gain. In manual gain mode the controller does not
-update and the host writes ``g_s`` directly.
+period from ``(k+1)*N_b + 1024`` on. At that period the backoff of every slot is released, except
+for a slot whose block sum is still above its new hot threshold scaled to the block,
+``A_s > H_s * N_b / 64``. Such a slot stays backed off, because a slot held hot (for example with
+its gain at ``g_min``) would otherwise run unprotected for 96 periods of every block, which clips
+the output at about 1e-4. The 1024-period delay gives the serial divider and square root 10,922
+clk_dp cycles for 52 slots. A slot that is disabled keeps its gain. In manual gain mode the
+controller does not update, the host writes ``g_s`` directly, ``H_s`` is computed from the written
+gain, and every backoff is released at each apply instant.
 
 Gain feedback
 -------------

@@ -1,0 +1,89 @@
+// Register read-back in the datapath domain
+
+module readback
+  import ifagg_pkg::*;
+(
+  input  logic                    clk_ctl,
+  input  logic                    rst_ctl,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [15:0]             remote_addr,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                    remote_toggle,
+  output logic [31:0]             remote_data,
+  output logic                    remote_done_toggle,
+
+  input  logic                    clk_dp,
+  input  logic                    rst_dp,
+
+  // per-slot values from slot_gain
+  output logic                    slot_request,
+  output logic [5:0]              slot_index,
+  input  logic                    slot_valid,
+  input  logic [GAIN_W-1:0]       slot_gain,
+  input  logic                    slot_backed_off,
+  input  logic [31:0]             slot_power,
+
+  // per-lane values
+  input  logic [LANES-1:0][15:0]  lane_errors,
+  input  logic [LANES-1:0]        lane_in_frame,
+
+  // statistics, 0x0300 to 0x030F
+  input  logic [15:0][31:0]       statistics
+);
+  // request from the control domain
+  logic [15:0] request;
+  logic        request_updated;
+
+  sync_bundle #(.WIDTH(16)) u_request (
+    .src_clk(clk_ctl), .src_rst(rst_ctl), .src_value({remote_toggle, remote_addr[14:0]}),
+    .dst_clk(clk_dp), .dst_rst(rst_dp), .dst_value(request), .dst_updated(request_updated)
+  );
+
+  wire [14:0] addr = request[14:0];
+  wire        is_gain  = addr[14:6] == 9'h006;
+  wire        is_power = addr[14:6] == 9'h007;
+
+  logic        busy;
+  logic [32:0] response;
+
+  always_ff @(posedge clk_dp) begin
+    if (rst_dp) begin
+      busy         <= 1'b0;
+      slot_request <= 1'b0;
+      slot_index   <= '0;
+      response     <= '0;
+    end else begin
+      slot_request <= 1'b0;
+      if (request_updated) begin
+        if ((is_gain || is_power) && addr[5:0] < 6'(SLOTS)) begin
+          busy         <= 1'b1;
+          slot_request <= 1'b1;
+          slot_index   <= addr[5:0];
+        end else begin
+          response <= {request[15], lookup(addr)};
+        end
+      end else if (busy && slot_valid) begin
+        busy     <= 1'b0;
+        response <= {request[15], is_gain ? {11'd0, slot_backed_off, 3'd0, slot_gain}
+                                          : slot_power};
+      end
+    end
+  end
+
+  function automatic logic [31:0] lookup(input logic [14:0] address);
+    lookup = 32'h0;
+    if (address[14:5] == 10'h011 && address[4:0] < 5'(LANES))
+      lookup = {15'd0, lane_in_frame[address[4:0]], lane_errors[address[4:0]]};
+    if (address[14:4] == 11'h030)
+      lookup = statistics[address[3:0]];
+  endfunction
+
+  // response back to the control domain
+  /* verilator lint_off PINCONNECTEMPTY */
+  sync_bundle #(.WIDTH(33)) u_response (
+    .src_clk(clk_dp), .src_rst(rst_dp), .src_value(response),
+    .dst_clk(clk_ctl), .dst_rst(rst_ctl), .dst_value({remote_done_toggle, remote_data}),
+    .dst_updated()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+endmodule

@@ -1,0 +1,221 @@
+// Datapath schedule and configuration commit
+
+module dp_control
+  import ifagg_pkg::*;
+#(
+  parameter int BUILD_PERIODS = 700
+) (
+  input  logic                         clk_dp,
+  input  logic                         rst_dp,
+
+  // superframe schedule
+  input  logic                         dp_start,
+  output logic                         fifo_rd_en,
+  output logic                         period_end,
+
+  // commit handshake with the control domain
+  input  logic                         commit_toggle,
+  output logic                         commit_done_toggle,
+  input  logic                         immediate,
+
+  // slot gain timing
+  input  logic                         block_end,
+  input  logic                         gain_apply,
+  output logic                         use_shadow,
+
+  // pulse builder
+  output logic                         build_start,
+  input  logic                         bank_ready,
+  output logic                         bank_swap,
+
+  // shadow values, quasi-static while a commit is pending
+  input  logic [SLOTS-1:0]             shadow_enable,
+  input  logic [SLOTS-1:0][5:0]        shadow_bin,
+  input  logic [SLOTS-1:0][30:0]       shadow_target,
+  input  logic [SLOTS-1:0][GAIN_W-1:0] shadow_gain,
+  input  logic [16:0]                  shadow_threshold1,
+  input  logic [16:0]                  shadow_threshold2,
+
+  // committed values
+  output logic [SLOTS-1:0]             slot_enable,
+  output logic [SLOTS-1:0][5:0]        slot_bin,
+  output logic [SLOTS-1:0][30:0]       slot_target,
+  output logic [16:0]                  threshold1,
+  output logic [16:0]                  threshold2,
+  output logic                         gain_write,
+  output logic [5:0]                   gain_write_slot,
+  output logic [GAIN_W-1:0]            gain_write_value,
+
+  output logic                         commit_pending,
+  output logic                         commit_late
+);
+  // read nine slot words per period on superframe cycles 0-8, 11-19 and 22-30
+  logic [4:0] cycle;
+  logic       running;
+
+  always_ff @(posedge clk_dp) begin
+    if (rst_dp) begin
+      cycle   <= '0;
+      running <= 1'b0;
+    end else if (dp_start) begin
+      cycle   <= 5'd1;
+      running <= 1'b1;
+    end else if (running) begin
+      cycle <= cycle + 5'd1;
+    end
+  end
+
+  wire [4:0] slot_cycle = dp_start ? 5'd0 : cycle;
+  wire       read_cycle = (dp_start || running)
+                          && (slot_cycle <= 5'd8
+                              || (slot_cycle >= 5'd11 && slot_cycle <= 5'd19)
+                              || (slot_cycle >= 5'd22 && slot_cycle <= 5'd30));
+
+  assign fifo_rd_en = read_cycle;
+  assign period_end = running && !dp_start && (cycle == 5'd8 || cycle == 5'd19 || cycle == 5'd30);
+
+  logic       period_tick;
+  logic [3:0] idle_cycles;
+
+  // commit request from the control domain
+  logic commit_level;
+  logic commit_level_d;
+
+  sync_level u_commit (.clk(clk_dp), .rst(rst_dp), .d(commit_toggle), .q(commit_level));
+
+  always_ff @(posedge clk_dp) begin
+    if (rst_dp) commit_level_d <= 1'b0;
+    else commit_level_d <= commit_level;
+  end
+
+  wire commit_request = commit_level != commit_level_d;
+
+  // The acknowledge echoes the request toggle that the commit served, so a reset of
+  // either side cannot leave the two out of step. After a datapath reset the shadow
+  // values are committed once without a request.
+  // A commit waits BUILD_PERIODS periods for the builder, then for the first block end
+  // after that, whose gains already use the shadow targets, and switches at that block's
+  // gain update. In manual gain mode or with the output held at zero it switches at once.
+  typedef enum logic [2:0] {
+    IDLE,
+    BUILD,
+    WAIT_BLOCK,
+    WAIT_APPLY,
+    LOAD_GAINS
+  } state_t;
+
+  state_t      state;
+  logic        requested;
+  logic [9:0]  periods;
+  logic [5:0]  load_slot;
+  logic        switch_now;
+  logic        done_value;
+
+  always_comb begin
+    switch_now = 1'b0;
+    if (state == BUILD && periods == 10'(BUILD_PERIODS) && immediate) switch_now = 1'b1;
+    if (state == WAIT_APPLY && gain_apply) switch_now = 1'b1;
+  end
+
+  always_ff @(posedge clk_dp) begin
+    if (rst_dp) begin
+      state              <= IDLE;
+      periods            <= '0;
+      load_slot          <= '0;
+      done_value         <= 1'b0;
+      build_start        <= 1'b0;
+      bank_swap          <= 1'b0;
+      use_shadow         <= 1'b0;
+      commit_done_toggle <= 1'b0;
+      commit_pending     <= 1'b0;
+      requested          <= 1'b1;
+      commit_late        <= 1'b0;
+      slot_enable        <= '0;
+      slot_bin           <= '0;
+      slot_target        <= '0;
+      threshold1         <= '0;
+      threshold2         <= '0;
+      gain_write         <= 1'b0;
+      gain_write_slot    <= '0;
+      gain_write_value   <= '0;
+    end else begin
+      build_start <= 1'b0;
+      bank_swap   <= 1'b0;
+      gain_write  <= 1'b0;
+
+      // a request during a commit runs again once it completes
+      if (commit_request) requested <= 1'b1;
+
+      unique case (state)
+        IDLE: begin
+          if (requested) begin
+            state          <= BUILD;
+            periods        <= '0;
+            build_start    <= 1'b1;
+            commit_pending <= 1'b1;
+            requested      <= commit_request;
+            done_value     <= commit_level;
+          end
+        end
+
+        BUILD: begin
+          if (periods != 10'(BUILD_PERIODS) && period_tick) periods <= periods + 10'd1;
+          if (periods == 10'(BUILD_PERIODS)) begin
+            if (!bank_ready) commit_late <= 1'b1;
+            if (!immediate) state <= WAIT_BLOCK;
+          end
+        end
+
+        WAIT_BLOCK: begin
+          if (immediate) state <= BUILD;
+          else if (block_end) begin
+            use_shadow <= 1'b1;
+            state      <= WAIT_APPLY;
+          end
+        end
+
+        WAIT_APPLY: ;
+
+        LOAD_GAINS: begin
+          gain_write       <= 1'b1;
+          gain_write_slot  <= load_slot;
+          gain_write_value <= shadow_gain[load_slot];
+          load_slot        <= load_slot + 6'd1;
+          if (load_slot == 6'(SLOTS - 1)) begin
+            state              <= IDLE;
+            commit_pending     <= 1'b0;
+            commit_done_toggle <= done_value;
+          end
+        end
+
+        default: state <= IDLE;
+      endcase
+
+      if (switch_now) begin
+        slot_enable <= shadow_enable;
+        slot_bin    <= shadow_bin;
+        slot_target <= shadow_target;
+        threshold1  <= shadow_threshold1;
+        threshold2  <= shadow_threshold2;
+        bank_swap   <= 1'b1;
+        use_shadow  <= 1'b0;
+        load_slot   <= '0;
+        state       <= LOAD_GAINS;
+      end
+    end
+  end
+
+  // period ticks: one per period while the datapath runs, one per 11 cycles otherwise
+
+  always_ff @(posedge clk_dp) begin
+    if (rst_dp) begin
+      idle_cycles <= '0;
+    end else if (idle_cycles == 4'd10) begin
+      idle_cycles <= '0;
+    end else begin
+      idle_cycles <= idle_cycles + 4'd1;
+    end
+  end
+
+  assign period_tick = running ? period_end : idle_cycles == 4'd10;
+endmodule
