@@ -232,6 +232,8 @@ def pulse_build(targets, enables, slot_map, w, L):
     sum_i = np.zeros(128, dtype=np.int64)
     for b, weight in weights:
         v = (weight << 16) // total
+
+        # Use the signed map entry, not the IFFT bin, because the odd taps tell b from b + 64
         index = (b * u) % 128
         sum_r += v * TRIG["Ec"][index]
         sum_i += v * TRIG["Es"][index]

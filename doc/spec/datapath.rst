@@ -181,15 +181,16 @@ formula are used by the detector of each cancellation stage and by the output in
 Peak cancellation stage
 -----------------------
 
-Stage ``s`` (1 or 2) has a threshold ``T_s`` (unsigned 17-bit register, DAC LSB) and ``G``
-pulse generators. It works on its input ``z`` as follows.
+Stage 1 has the threshold ``T1`` and stage 2 the threshold ``T2`` (unsigned 17-bit registers,
+DAC LSB), written ``T`` below, and each stage has ``G`` pulse generators. It works on its input ``z`` as follows.
 
 Detection. The detection sequence is ``d[2 n] = I[n]`` and ``d[2 n + 1] = Qodd[n]``, which are the
 DAC samples before the fs/4 signs. A peak is at ``m`` when::
 
-    |d[m]| > T_s  and  |d[m]| >= |d[m-1]|  and  |d[m]| > |d[m+1]|
+    |d[m]| > T  and  |d[m]| >= |d[m-1]|  and  |d[m]| > |d[m+1]|
 
-Its coefficient is ``c = d[m] - T_s`` if ``d[m] > 0``, otherwise ``c = d[m] + T_s``.
+with ``d[-1] = 0``. Its coefficient is ``c = d[m] - T`` if ``d[m] > 0``, otherwise
+``c = d[m] + T``.
 
 Span. For an even peak (``m = 2 n0``) the pulse covers composite samples ``n0 - L`` to ``n0 + L``
 and uses the half-sample taps ``h_idx = 2 (n - n0)``. For an odd peak (``m = 2 n0 + 1``) it covers
@@ -215,8 +216,9 @@ Pulse builder
 
 The pulse is held on a half-sample grid, ``p[h]`` for ``h = -2L .. 2L``, in a 36-bit word (18-bit
 real and imaginary parts, scaled by 2**16). It is built from the committed shadow values as
-follows. For each bin ``b`` that an enabled slot ``s`` maps to (the winner, as in the frame
-assembler)::
+follows. For each enabled slot ``s`` that wins its bin (as in the frame assembler), ``b`` is its
+signed map entry ``b_s`` (-26 to 25), not the IFFT bin ``b_s mod 64``, because the two differ in
+sign on the half-sample taps::
 
     W_b = isqrt(T_s)
     S   = sum_b W_b                      (if S = 0 the pulse is all zero)

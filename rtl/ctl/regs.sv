@@ -132,8 +132,8 @@ module regs
       shadow_bin        <= '0;
       shadow_target     <= '0;
       shadow_gain       <= '0;
-      shadow_threshold1 <= 17'd28000;
-      shadow_threshold2 <= 17'd30000;
+      shadow_threshold1 <= ifagg_tables_pkg::T1_DEFAULT;
+      shadow_threshold2 <= ifagg_tables_pkg::T2_DEFAULT;
       commit_toggle     <= 1'b0;
       commit_pending    <= 1'b0;
       commit_done_seen  <= 1'b0;
