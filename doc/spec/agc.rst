@@ -1,0 +1,199 @@
+Gain control and feedback
+=========================
+
+Each slot's gain is set once per AGC block from the slot's own input power, and the gain
+feedback backs off a slot that runs hot while the peak cancellation stages are over their error
+budget. The arithmetic of both is fixed in Datapath arithmetic (Power detector, Gain
+controller, Gain feedback). This section gives the timing of every change, the rules that the
+arithmetic leaves open, the default settings and how they were derived. The model in
+``model/agc.py`` follows it, and the RTL must give the same gain for every slot and period.
+
+Timing
+------
+
+Periods are counted from the datapath's period 0 after an alignment. With ``N_b = 2**nb``, the
+following changes take effect at the first slot sample of the period given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Period
+     - Condition
+   * - New ``g_s`` and ``H_s`` from block ``k``, every backoff released
+     - ``(k+1) N_b + 1024``
+     - block ``k`` usable, automatic gain mode
+   * - Every backoff released
+     - ``(k+1) N_b + 1024``
+     - manual gain mode
+   * - Backoff of the hot slots of window ``w``
+     - ``64 w + 96``
+     - ``(E_w >> 16) > fb_budget`` and the feedback enabled
+   * - Committed configuration
+     - see Configuration commit
+     -
+   * - Ramp-up start
+     - first period with an update from a block after the alignment, period 0 in manual mode
+     - no commit pending
+
+Because ``N_b`` and 1024 are multiples of 64, an update always falls on the first period of a
+feedback window. A step of input power is therefore followed by a correct gain at most
+``2 N_b + 1024`` periods later (5,120 periods, 0.667 ms, at ``nb = 11``): the block that holds
+the step gives a mixed estimate, and the next block is the first one clean.
+
+Rules for cases that the arithmetic leaves open
+------------------------------------------------
+
+Hot threshold used by a decision
+  The decision for window ``w`` compares ``S_s(w)`` with the ``H_s`` in force at period
+  ``64 w + 96``, the period at which the backoff would start. If an update falls at
+  ``64 (w + 1)``, the new ``H_s`` is used. ``S_s`` is an input power, so this asks whether the
+  slot is hot under the gain that the backoff would act on. The decision is needed in periods
+  ``64 w + 64`` to ``64 w + 95`` anyway, after that update.
+
+Backoff across an update
+  A backoff decided for window ``w`` starts at ``64 w + 96`` even when an update falls at
+  ``64 (w + 1)``, and lasts until the next update after it.
+
+Manual gain mode
+  ``H_s`` is computed from the written gain with the same formula as after an update, and
+  every backoff is released at each ``(k+1) N_b + 1024``, whether or not the block was usable.
+  Without this a backoff in manual mode would never end.
+
+Gain of zero
+  A slot whose gain is 0 has no hot threshold and is never backed off (the formula divides by
+  zero).
+
+Blocks and link loss
+  Periods in which the link is lost add nothing to ``A_s`` or ``S_s``, and a block that holds
+  such a period is not used, like a block with a bad frame. An update already computed but not
+  yet applied when the link is lost is dropped. Gains, ``H_s`` and backoffs hold through the
+  loss. After the next alignment the block count starts again from the new period 0 and the
+  partial block is discarded.
+
+Configuration commit
+--------------------
+
+Slot map, enables, targets, manual gains, stage thresholds and the pulse bank change together.
+A commit requested at period ``Pc`` (the first period that starts after the request has
+reached clk_dp) is built from the shadow values by period ``Pc + 700``. It takes effect:
+
+- in automatic gain mode, at the update of the first block that ends at or after ``Pc + 700``,
+  that is at ``(k+1) N_b + 1024`` for the smallest ``k`` with ``(k+1) N_b >= Pc + 700``. The
+  gain computed from block ``k`` already uses the new targets and enables;
+- in manual gain mode, and whenever the output is at zero (link lost, or before the ramp-up
+  start), at ``Pc + 700``.
+
+The ramp-up never starts while a commit is pending. If a commit is pending at the ramp-up
+start, the ramp-up starts at the period at which the commit takes effect.
+
+The map and enables apply to frames from the effective period ``P`` on. The new pulse bank is
+used by every generator whose span starts at composite index ``32 P`` or later, and the new
+thresholds apply to detection at DAC index ``64 P`` or later, in both stages.
+
+The rule ties a slot's pulse weight to the gain that was computed for its new target, so a
+changed target never meets a pulse built for the old one. The builder's end is placed on a
+block end, not on any period, because the gain that matches the new target only exists at an
+update. A block that ended before the builder finished was measured while the new values were
+not yet known to the controller, so it is not used for the commit.
+
+The figure of 700 periods (7,466 clk_dp cycles, 91 us) is the builder's budget. The two sums
+over 128 phases and up to 52 bins alone take 6,656 cycles on two multipliers, and the window
+takes 482 more, so the square roots and divisions of the weights must overlap with them. If
+the builder cannot meet the budget, this constant and the model change together.
+
+Default settings
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Default
+     - Reason
+   * - ``nb``
+     - 11 (2,048 periods)
+     - The longest settling is ``2 N_b + 1024`` periods, which must stay under 7,680
+       (1 ms). ``nb = 12`` gives 9,216 and fails. ``nb = 10`` settles faster but doubles the
+       variance of the estimate.
+   * - ``g_min``, ``g_max``
+     - 256, 131071
+     - ``g_max`` is the largest gain word. ``g_min`` (-24 dB) lets the weakest target of a
+       30 dB plan take an input up to -27 dBFS and the median one up to -11 dBFS.
+   * - ``margin``
+     - 2 (6 dB)
+     - See below.
+   * - backoff shift
+     - 3 (-18 dB)
+     - See below.
+   * - ``fb_budget``
+     - from the slot plan
+     - See below. The register resets to 0xFFFFFFFF, so the host must write it.
+
+AGC range
+~~~~~~~~~
+
+For a slot with target ``T`` the gain is unclamped while its input power
+``P = E[I*I + Q*Q]`` lies between ``T * 2**16 / g_max**2`` and ``T * 2**16 / g_min**2``. In
+the 48-slot plan of the model runs (targets spread over 30 dB, composite 12 dB below full
+scale) this is -80.7 to -26.6 dBFS for the weakest slot, -65.4 to -11.2 dBFS for the median
+one and -50.7 dBFS upwards for the strongest, where dBFS is the rms of I relative to 2048. A
+12-bit input with a Gaussian carrier cannot usefully exceed about -12 dBFS.
+
+Margin
+~~~~~~
+
+The short sum covers 64 periods. A noise-like carrier that fills 3.6 MHz of the 7.68 MHz slot
+has about ``64 * 3.6 / 7.68 = 30`` independent samples in it, so ``S_s`` of a slot at its
+target is close to a gamma variable of shape 30 with a relative standard deviation of 18%. With
+a margin of 1 (3 dB) such a slot exceeds ``H_s`` in 7 windows in a million, and in 2 in 10,000
+when its gain is 0.5 dB high. With 48 slots and 4% of windows over budget that is a false
+backoff about every second. With a margin of 2 (6 dB) the probability is below ``1e-18`` even
+with the gain 0.5 dB high, so a slot is only backed off when it is well above its target.
+
+Backoff shift
+~~~~~~~~~~~~~
+
+A hot slot of interest is 20 dB above its target (a carrier beyond the AGC range, or a step
+that the AGC has not yet followed). A shift of 3 brings it to 2 dB above its target, which
+removes 99% of its excess power. A shift of 2 leaves it 8 dB above, where the strongest slot
+of the 48-slot plan would carry about as much power as the whole composite.
+
+Feedback budget
+~~~~~~~~~~~~~~~
+
+Every slot's pulse weight is ``isqrt(T_s)``, so the share of the cancellation energy that
+falls into slot ``s`` is ``T_s / sum T``, and the slot's composite power is ``T_s``. The error
+added to every slot is then the same fraction of its power::
+
+    error**2 = E_w * E_p / (2048 * sum T)
+
+where ``E_w`` is the cancellation energy of one window (2,048 composite samples) and ``E_p`` is
+the energy of the pulse for a unit coefficient, averaged over its two phases::
+
+    E_p = (sum_h pr[h]**2 + pi[h]**2) / 2**33
+
+Setting the error to the 3% target gives::
+
+    fb_budget = floor(0.03**2 * 2048 * sum T / (E_p * 65536))
+
+For the 48-slot plan, ``sum T = 135,488,786`` and ``E_p = 3.771``, so ``fb_budget = 1010``.
+``model/runs_sys.py`` (``feedback_budget``) computes it for any plan. In the steady 48-slot
+case 149 of 3,599 windows are over this budget, and none leads to a backoff, because no slot
+is 6 dB above its target.
+
+Limits found by the model
+-------------------------
+
+The run records Model gain settling and Model hot carrier hold the figures. Two limits of the
+rules above were found there:
+
+- The block estimate of a noise-like carrier has a standard deviation of 0.14 dB at
+  ``nb = 11``, so about one gain update in 2,600 is more than 0.5 dB from the ideal gain for
+  that block. A block of 3,072 periods (not a power of two, outside the contract) settles in
+  at most 0.933 ms and brings the deviation to 0.114 dB, with no update beyond 0.5 dB in 30 ms.
+- A slot held hot beyond the AGC range is released at every update and runs unattenuated for
+  at least 96 periods of every block until the next decision. When that slot is strong, the
+  output clips in those periods. Keeping the backoff through an update while the slot's block
+  sum is still above ``H_s << (nb - 6)`` removes the problem in the model (option
+  ``hold_hot``, not in the contract).

@@ -1,0 +1,307 @@
+Testbench vectors
+=================
+
+The top-level testbench plays a link stimulus into the image's pins and compares the DAC pins
+with the bit-exact model. Each test case is a folder ``tests/cases/<name>/`` holding one
+``case.json``. You generate its vectors with::
+
+    python3 -m model.stimulus tests/cases/<name> <outdir>
+
+which writes ``link.hex``, ``config.json``, the reference DAC files and ``meta.json`` into
+``<outdir>`` (a folder under ``build/``; the generated files are never committed). The
+generator prints its progress and the receiver events it found.
+
+Time base
+---------
+
+Every time in the vectors is a tick, one link bit and one DAC sample (1/491.52 MHz). Tick 0 is
+the first bit of the first line of ``link.hex`` at the input pins. The reference lane is lane
+0: a frame's first bit is the tick at which bit 0 of that frame reaches the pins on lane 0,
+including lane 0's skew.
+
+The model counts datapath periods from the first period of a segment's frame 0 (a segment is a
+run of frames sent without a break, see below). DAC sample ``m`` of a segment is line ``m`` of
+its reference file and must appear at the DAC pins at tick::
+
+    dac0_pin_tick + m        with  dac0_pin_tick = first_bit_tick + LATENCY_TARGET - 223
+
+because pin-to-pin latency is measured to the centre of the impulse response of the frame's
+first slot sample, which is DAC sample 223 of its period (composite index 111.5).
+
+Case description (``case.json``)
+--------------------------------
+
+Keys that are left out take the default.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Default
+     - Meaning
+   * - ``title``
+     -
+     - One line saying what the case tests
+   * - ``seed``
+     - 1
+     - Seed of the slot plan and the carriers
+   * - ``slots``
+     - 48
+     - Slots 0 to ``slots - 1`` are enabled
+   * - ``bins``
+     - ``-(slots // 2)`` upwards
+     - Bin of each enabled slot, -26 to 25
+   * - ``spread_db``
+     - 30
+     - Target powers are spread evenly in dB over this range, in an order drawn from the seed
+   * - ``composite_dbfs``
+     - -12
+     - Rms of the real DAC signal that the targets add up to, relative to 32767
+   * - ``input_dbfs``
+     - ``[-27, -12]``
+     - Each slot's input level is drawn uniformly in dB from this range (rms of I relative to 2048)
+   * - ``preamble_frames``
+     - 12
+     - Frames with zero payload at the start of every segment
+   * - ``payload_frames``
+     - 16
+     - Frames of band-limited Gaussian carriers (3.6 MHz wide) after the preamble
+   * - ``tail_frames``
+     - 4
+     - Frames with zero payload at the end of every segment, which flush the filters
+   * - ``gain_mode``
+     - ``manual``
+     - Only manual gain mode is generated. Each gain is ``round(256 sqrt(T_s / P_s))`` for
+       the slot's measured input power ``P_s``
+   * - ``start_tick``
+     - 0
+     - Tick of frame 0's first bit before the skews
+   * - ``skews``
+     - 20 zeros
+     - Delay of each lane in bits, lane 0 first
+   * - ``skew_limit``
+     - 16
+     - Largest lane skew that the model receiver accepts
+   * - ``registers``
+     - ``{}``
+     - Overrides of ``config.json`` values by name
+   * - ``faults``
+     - ``[]``
+     - Faults, see below
+
+A fault names a frame of segment 0 and a bit in it (``bit``, default 4, the first bit after the
+alignment word). Its tick is ``start_tick + 320 frame + bit``, plus the lane's skew for a lane
+fault.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``kind``
+     - Other keys
+     - Effect
+   * - ``crc_error``
+     - ``lane``
+     - That one bit of the lane is inverted
+   * - ``lane_loss``
+     - ``lane``, ``value`` (0, 1 or ``"random"``)
+     - The lane is stuck at the value from the fault on
+   * - ``all_lane_loss``
+     - ``value``, ``restart``
+     - Every lane is stuck from the fault on
+   * - ``clock_loss``
+     - ``duration_us``, ``restart``
+     - The forwarded clock stops at the clk_link cycle that holds the fault, for the duration
+       rounded up to whole cycles
+
+``restart`` starts segment 1: ``{"frame": F, "preamble_frames": ..., "payload_frames": ...}``
+after an all-lane loss (segment 1 starts where frame ``F`` of segment 0 would have started,
+and the stuck lanes end there), or ``{"phase_bits": p, ...}`` after a clock stop (segment 1
+starts ``p`` ticks after the clock restarts). Segment 1 has its own preamble, so the output
+after recovery does not depend on the frame at which the receiver aligns.
+
+Link stimulus (``link.hex``)
+----------------------------
+
+One line per clk_link cycle (4 ticks), starting at tick 0. A line holds 20 hexadecimal digits,
+lane 19 first and lane 0 last (the rightmost digit). Bit 3 of a digit is the earliest of the
+cycle's four bits on the wire and bit 0 the latest, so line ``c`` digit of lane ``L`` holds the
+bits of ticks ``4c`` to ``4c + 3``. A line ``-`` is a cycle in which the forwarded clock is
+stopped and the lanes are undefined. Before a lane's first frame (its skew) and after its last
+one, the lane sends zeros.
+
+Configuration (``config.json``)
+-------------------------------
+
+The register-level configuration, by register or field name of the Interface register map.
+The testbench writes it over SPI, writes CONTROL with the commit bit, and waits until the
+commit is no longer pending before it starts ``link.hex``; otherwise the ramp-up start would
+depend on the commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Register
+   * - ``MANUAL_GAIN``, ``FB_ENABLE``
+     - CONTROL bits 1 and 2
+   * - ``BLOCK_LENGTH``, ``GAIN_MIN``, ``GAIN_MAX``, ``FB_BUDGET``
+     - registers of the same name
+   * - ``FB_MARGIN``, ``FB_BACKOFF_SHIFT``
+     - FB_CONFIG fields
+   * - ``PC_THRESHOLD1``, ``PC_THRESHOLD2``, ``LATENCY_TARGET``, ``RAMP_STEP``
+     - registers of the same name
+   * - ``SLOT_ENABLE[s]``, ``SLOT_BIN[s]``
+     - SLOT_CONFIG[s] bit 31 and bits 5:0, for s = 0 to 51
+   * - ``SLOT_TARGET[s]``, ``SLOT_GAIN[s]``
+     - SLOT_TARGET[s] and SLOT_GAIN[s]
+
+The cases keep the feedback disabled, because in manual gain mode its decisions depend on the
+position of the feedback windows, which the RTL sets at its own alignment. They use a ramp step
+of 512 (128 ticks) so that the ramp-up is over before the payload reaches the output.
+
+Reference output (DAC files)
+----------------------------
+
+A reference file holds one line per DAC sample of a segment, from ``m = 0``: four hexadecimal
+digits, the 16-bit two's complement DAC code. It is the model's output for the slot samples
+that the model receiver releases (a bad lane frame is zero, a frame not released is zero)
+with the ramp at one after the ramp-up.
+
+The output depends on where the datapath's period 0 falls. The sign ``(-1)**(k P)`` at the IFFT
+input depends on ``P`` mod 2 and the generators' cycle grouping ``floor(n / 3)`` on ``P`` mod 3,
+and the RTL sets ``P = 0`` at a frame of its own choosing. The generator therefore writes six
+files per segment. If the datapath's period 0 falls on frame ``F`` of the segment, the file of
+phase ``(5 F) mod 6`` applies, provided ``F`` lies in the segment's ``align_frames`` range.
+In that range the ramp-up ends before the first live sample, so the file is exact for every such
+``F``. For segment 0 phase 0 the file is ``dac.hex``, and every other file is
+``dac_s<segment>_p<phase>.hex``. You find ``F`` from the datapath's period count, not by trying
+every file.
+
+Expected results (``meta.json``)
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Meaning
+   * - ``link_cycles``, ``link_ticks``
+     - Lines of ``link.hex`` and the ticks they span
+   * - ``skews``, ``reference_lane``
+     - Lane skews in bits, and the lane that times the frames (0)
+   * - ``latency_ticks``
+     - The latency that the DAC pins must show, equal to ``LATENCY_TARGET``
+   * - ``impulse_centre_dac``
+     - 223
+   * - ``ramp_up_samples``
+     - Length of the ramp-up in DAC samples
+   * - ``segments[i]``
+     - ``first_bit_tick``, ``dac0_pin_tick``, ``dac_samples``, ``first_live_dac`` (first
+       non-zero reference sample), ``align_frames`` (range of ``F`` for which the files hold),
+       ``files`` (file per phase), and the model's clip, peak, overflow and bad-period counts
+   * - ``losses[i]``
+     - ``fault_tick`` (first corrupt bit, or the clock stop), ``frame_first_bit_tick``,
+       ``declared_tick`` and ``reason`` of the model receiver's loss of framing, and
+       ``zero_from_tick`` (fault plus 983 ticks, 2 us)
+   * - ``events``
+     - Model receiver events: ``link_in_frame``, ``bad_frame``, ``loss``, ``clock_restart``
+   * - ``lane_errors``
+     - Bad lane frames per lane counted by the model receiver
+   * - ``checks``
+     - Pin-tick intervals ``[from_tick, to_tick)`` with the rule for every DAC sample in them
+
+The rules are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Every DAC sample at a pin tick in the interval
+   * - ``exact``
+     - equals line ``tick - dac0_pin_tick`` of the segment's reference file for its phase
+   * - ``envelope``
+     - has a magnitude no larger than that reference line (the ramp-down may start anywhere in
+       the interval)
+   * - ``zero``
+     - is 0
+
+A case without a loss has one ``exact`` interval. A case with a loss is exact until the fault,
+within the envelope until 983 ticks after it, then zero until segment 1's reference begins,
+which is exact again. The model receiver's ``declared_tick`` is the tick at which the last bit
+that the decision needs has arrived, so the RTL declares the loss later by its own pipeline
+delay. The time to a zero output is judged against ``zero_from_tick`` only.
+
+Receiver reference
+------------------
+
+The model receiver follows Link and frame format (Receiver rules) with these choices, which
+the RTL must share for the event ticks to match:
+
+- A lane hunts for the first bit position at which the alignment word appears, then checks it
+  at 320-bit spacing. A failed check restarts the hunt one bit after the failed word's first
+  bit. The fourth correct word puts the lane in frame.
+- A lane frame is decided 324 ticks after its first bit, when the next alignment word is in.
+  It is bad if its CRC or the next alignment word is wrong. Its own alignment word is not
+  checked again.
+- The link is in frame when every lane is. The lanes' frames are matched to the last lane to
+  come in frame (within 160 bits), and a skew above ``skew_limit`` is loss of framing.
+- Until the link is in frame, a lane whose next alignment word is wrong hunts again by itself.
+- Loss of framing is declared at the decision that completes a rule: the second bad lane of one
+  frame, or the second of two consecutive bad frames of one lane. Lanes deciding at the same
+  tick are still counted. Every lane then hunts from that tick.
+- Loss of the link clock is declared 96 ticks (16 clk_dp cycles) after the last clock edge.
+  The receiver hunts from scratch when the clock returns.
+
+Loss timing
+~~~~~~~~~~~
+
+The model gives these declaration times, in ticks after the first bit of the frame in which the
+fault starts. The fault is at bit 4, just after the alignment word, which is the worst phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Declared
+     - Left of the 983-tick budget after the fault
+   * - One lane stuck at 0 or 1
+     - 644
+     - 343
+   * - One lane with random bits
+     - 644 in 99% of faults, 964 or 1284 otherwise
+     - 343, or 23 or none
+   * - Every lane stuck
+     - 324
+     - 663
+   * - Forwarded clock stopped at any tick
+     - stop plus 96
+     - 887
+
+The remainder must hold the RTL's decision pipeline, the crossing into clk_dp, the 128-tick
+ramp and the path to the pins. With random bits on a failing lane, the CRC and the next
+alignment word of a frame both pass by chance in one frame in 256, and that frame is released
+as good. Loss is then declared one or two frames later, beyond the 2 us budget. The top-level
+cases use stuck lanes, which are deterministic.
+
+Cases
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Content
+   * - ``smoke``
+     - 8 slots on bins -26 to 25, 12 payload frames, for CI
+   * - ``slots48``
+     - 48 slots over 30 dB, composite at -12 dBFS, 8-frame preamble and 40 payload frames
+   * - ``crc_error``
+     - One bit of lane 5 inverted in frame 20: one bad frame, released as zeros, no loss
+   * - ``lane_loss``
+     - Lane 7 stuck at 1 from bit 4 of frame 20: loss at 644 ticks, output zero after 2 us
+   * - ``all_lane_loss``
+     - Every lane stuck at 0 from bit 4 of frame 20, back at frame 40 with a new preamble
+   * - ``clock_loss``
+     - Clock stopped for 20 us from bit 150 of frame 20, restarted 123 bits off the old phase
+   * - ``skew``
+     - Lanes delayed by 0 to 7 bits

@@ -1,0 +1,394 @@
+# Link transmitter and receiver reference
+import heapq
+
+import numpy as np
+
+LANES = 20
+SLOTS = 52
+COLUMNS = 13
+FRAME_BITS = 320
+PAYLOAD_BITS = 312
+PERIODS_PER_FRAME = 5
+ALIGN_WORD = np.array([1, 1, 0, 1], dtype=np.uint8)
+TICKS_PER_CYCLE = 4
+
+# 16 clk_dp cycles of 6 ticks without clk_link activity
+CLOCK_LOSS_TICKS = 96
+
+# A frame is decided once the next frame's alignment word is in, 324 ticks after its first bit
+DECISION_TICKS = FRAME_BITS + 4
+
+GLOBAL = 20 * np.arange(COLUMNS)[None, :] + np.arange(LANES)[:, None]
+LANE_SLOT = GLOBAL % SLOTS
+LANE_PERIOD = GLOBAL // SLOTS
+
+
+def crc4_serial(bits):
+    register = 0
+    for bit in bits:
+        feedback = int(bit) ^ (register >> 3)
+        register = (register << 1) & 0xF
+        if feedback:
+            register ^= 0x3
+    return [(register >> (3 - i)) & 1 for i in range(4)]
+
+
+def _crc_matrix():
+    matrix = np.zeros((PAYLOAD_BITS, 4), dtype=np.int64)
+    for i in range(PAYLOAD_BITS):
+        unit = np.zeros(PAYLOAD_BITS, dtype=np.uint8)
+        unit[i] = 1
+        matrix[i] = crc4_serial(unit)
+    return matrix
+
+
+CRC_MATRIX = _crc_matrix()
+
+
+def crc4(bits):
+    """CRC-4 of payloads, bits (..., 312) in wire order, result (..., 4) MSB first."""
+    return ((np.asarray(bits, dtype=np.int64) @ CRC_MATRIX) & 1).astype(np.uint8)
+
+
+def sample_bits(values):
+    """12-bit two's complement values (...) to bits (..., 12), MSB first."""
+    raw = np.asarray(values, dtype=np.int64) & 0xFFF
+    shifts = np.arange(11, -1, -1)
+    return ((raw[..., None] >> shifts) & 1).astype(np.uint8)
+
+
+def bits_sample(bits):
+    shifts = np.arange(11, -1, -1)
+    raw = (np.asarray(bits, dtype=np.int64) << shifts).sum(axis=-1)
+    return np.where(raw >= 2048, raw - 4096, raw)
+
+
+def frames_from_periods(samples):
+    """Slot samples (periods, 52, 2) to lane samples (frames, 20, 13, 2)."""
+    samples = np.asarray(samples, dtype=np.int64)
+    frames = samples.shape[0] // PERIODS_PER_FRAME
+    grouped = samples[: frames * PERIODS_PER_FRAME].reshape(frames, PERIODS_PER_FRAME, SLOTS, 2)
+    return grouped[:, LANE_PERIOD, LANE_SLOT]
+
+
+def periods_from_frames(lane_samples):
+    """Lane samples (frames, 20, 13, 2) back to slot samples (frames * 5, 52, 2)."""
+    lane_samples = np.asarray(lane_samples, dtype=np.int64)
+    frames = lane_samples.shape[0]
+    grouped = np.zeros((frames, PERIODS_PER_FRAME, SLOTS, 2), dtype=np.int64)
+    grouped[:, LANE_PERIOD, LANE_SLOT] = lane_samples
+    return grouped.reshape(frames * PERIODS_PER_FRAME, SLOTS, 2)
+
+
+def lane_frames(lane_samples):
+    """Lane samples (frames, 20, 13, 2) to lane frame bits (frames, 20, 320)."""
+    frames = lane_samples.shape[0]
+    payload = sample_bits(lane_samples).reshape(frames, LANES, PAYLOAD_BITS)
+    word = np.broadcast_to(ALIGN_WORD, (frames, LANES, 4))
+    return np.concatenate([word, payload, crc4(payload)], axis=-1)
+
+
+def transmit(samples):
+    """Slot samples (periods, 52, 2) to lane bit streams (20, frames * 320)."""
+    bits = lane_frames(frames_from_periods(samples))
+    return bits.transpose(1, 0, 2).reshape(LANES, -1)
+
+
+class Wire:
+    """Bits at the receiver pins, one per lane and tick, and the forwarded clock per cycle."""
+
+    def __init__(self, ticks):
+        cycles = -(-ticks // TICKS_PER_CYCLE)
+        self.ticks = cycles * TICKS_PER_CYCLE
+        self.bits = np.zeros((LANES, self.ticks), dtype=np.uint8)
+        self.clock = np.ones(cycles, dtype=bool)
+        self.frame_id = [dict() for _ in range(LANES)]
+        self.faults = []
+
+    # place a transmitted segment
+    def place(self, stream, start, skews, segment, first_frame=0):
+        frames = stream.shape[1] // FRAME_BITS
+        for lane in range(LANES):
+            begin = start + int(skews[lane])
+            end = min(begin + stream.shape[1], self.ticks)
+            if end > begin:
+                self.bits[lane, begin:end] = stream[lane, : end - begin]
+            for f in range(frames):
+                self.frame_id[lane][begin + f * FRAME_BITS] = (segment, first_frame + f)
+
+    def flip(self, lane, tick):
+        self.bits[lane, tick] ^= 1
+        self.faults.append({"kind": "flip", "lane": lane, "tick": int(tick)})
+
+    def stuck(self, lane, start, end=None, value=0, seed=0):
+        end = self.ticks if end is None else end
+        if value == "random":
+            rng = np.random.default_rng(seed)
+            self.bits[lane, start:end] = rng.integers(0, 2, end - start, dtype=np.uint8)
+        else:
+            self.bits[lane, start:end] = int(value)
+        self.faults.append({"kind": "stuck", "lane": lane, "tick": int(start), "end": int(end),
+                            "value": value})
+
+    def stop_clock(self, start, end):
+        """Stop the forwarded clock for ticks start to end - 1 (cycle aligned)."""
+        if start % TICKS_PER_CYCLE or end % TICKS_PER_CYCLE:
+            raise ValueError("a clock stop must start and end on a clk_link cycle")
+        if end - start < CLOCK_LOSS_TICKS + TICKS_PER_CYCLE:
+            raise ValueError("a clock stop shorter than the loss timeout is not modelled")
+        self.clock[start // TICKS_PER_CYCLE: end // TICKS_PER_CYCLE] = False
+        self.bits[:, start:end] = 0
+        self.faults.append({"kind": "clock_stop", "tick": int(start), "end": int(end)})
+
+    def hex_lines(self):
+        """One line per clk_link cycle, lane 19 first, bit 3 of a digit the earliest bit."""
+        nibbles = self.bits.reshape(LANES, -1, TICKS_PER_CYCLE)
+        values = (nibbles[:, :, 0] << 3) | (nibbles[:, :, 1] << 2) | (nibbles[:, :, 2] << 1) \
+            | nibbles[:, :, 3]
+        digits = np.array(list("0123456789abcdef"))[values[::-1].T]
+        lines = ["".join(row) for row in digits]
+        return [line if on else "-" for line, on in zip(lines, self.clock)]
+
+    @classmethod
+    def from_hex(cls, lines):
+        wire = cls(len(lines) * TICKS_PER_CYCLE)
+        for cycle, line in enumerate(lines):
+            line = line.strip()
+            if line == "-":
+                wire.clock[cycle] = False
+                continue
+            if len(line) != LANES:
+                raise ValueError(f"link line {cycle + 1}: {len(line)} digits")
+            for position, digit in enumerate(line):
+                lane = LANES - 1 - position
+                value = int(digit, 16)
+                for b in range(4):
+                    wire.bits[lane, cycle * 4 + b] = (value >> (3 - b)) & 1
+        return wire
+
+    def clock_runs(self):
+        """Ticks where the clock stops and where it starts again."""
+        edges = np.diff(np.concatenate([[1], self.clock.astype(np.int8), [1]]))
+        stops = np.nonzero(edges == -1)[0] * TICKS_PER_CYCLE
+        starts = np.nonzero(edges == 1)[0] * TICKS_PER_CYCLE
+        return list(zip(stops.tolist(), starts.tolist()))
+
+
+class Receiver:
+    """Receiver reference: aligners, frame hold, loss-of-framing rules and release.
+
+    Every time is the tick at which the last bit that a decision needs has arrived, so
+    DECISION_TICKS after the first bit of a frame.  The RTL adds its own pipeline delay.
+    """
+
+    HUNT, CONFIRM, FRAMED = range(3)
+
+    def __init__(self, wire, skew_limit=16):
+        self.wire = wire
+        self.skew_limit = skew_limit
+        valid = np.repeat(wire.clock, TICKS_PER_CYCLE)
+        ticks = wire.ticks
+
+        # alignment word matches, all four bits with the clock running
+        match = np.ones((LANES, ticks), dtype=bool)
+        live = np.ones(ticks, dtype=bool)
+        for i in range(4):
+            shifted = np.zeros((LANES, ticks), dtype=bool)
+            shifted[:, : ticks - i] = wire.bits[:, i:] == ALIGN_WORD[i]
+            match &= shifted
+            ok = np.zeros(ticks, dtype=bool)
+            ok[: ticks - i] = valid[i:]
+            live &= ok
+        self.match = match & live[None, :]
+        self.stops = wire.clock_runs()
+        self.events = []
+        self.frames = []
+        self.lane_errors = np.zeros(LANES, dtype=np.int64)
+
+    # alignment and CRC checks
+    def _word_ok(self, lane, tick):
+        return tick + 4 <= self.wire.ticks and bool(self.match[lane, tick])
+
+    def _crc_ok(self, lane, start):
+        if start + FRAME_BITS > self.wire.ticks:
+            return False
+        frame = self.wire.bits[lane, start: start + FRAME_BITS]
+        return bool(np.array_equal(crc4(frame[4:316]), frame[316:320]))
+
+    def _hunt(self, lane, start):
+        hits = np.flatnonzero(self.match[lane, start:])
+        return None if hits.size == 0 else start + int(hits[0])
+
+    def _clock_alive(self, tick):
+        """True when every bit before this tick since the last restart arrived with the clock."""
+        for stop, restart in self.stops:
+            if stop < tick <= restart:
+                return False
+        return True
+
+    def run(self):
+        heap = []
+        generation = [0]
+        state = [self.HUNT] * LANES
+        count = [0] * LANES
+        offset = [None] * LANES
+        link_up = False
+        reference = {}
+        pending = {}
+        bad_history = {}
+
+        def event(tick, kind, **fields):
+            self.events.append(dict(tick=int(tick), kind=kind, **fields))
+
+        def start_hunt(lane, tick):
+            state[lane] = self.HUNT
+            count[lane] = 0
+            found = self._hunt(lane, tick)
+            if found is not None:
+                heapq.heappush(heap, (found + 4, 1, lane, found, generation[0]))
+
+        def restart_all(tick):
+            nonlocal link_up
+            generation[0] += 1
+            link_up = False
+            reference.clear()
+            pending.clear()
+            bad_history.clear()
+            for lane in range(LANES):
+                start_hunt(lane, tick)
+
+        # other lanes deciding at the same tick are still counted before the restart
+        lost = []
+
+        def loss(tick, reason, **fields):
+            if not lost:
+                event(tick, "loss", reason=reason, **fields)
+                lost.append(tick)
+
+        # clock stops and restarts
+        for stop, restart in self.stops:
+            heapq.heappush(heap, (stop + CLOCK_LOSS_TICKS, 0, -1, stop, -1))
+            heapq.heappush(heap, (restart, 0, -2, restart, -1))
+
+        restart_all(0)
+        while heap:
+            if lost and heap[0][0] > lost[0]:
+                restart_all(lost.pop())
+                continue
+            tick, _, lane, word, gen = heapq.heappop(heap)
+
+            # forwarded clock
+            if lane == -1:
+                generation[0] += 1
+                link_up = False
+                event(tick, "loss", reason="clock", stop=int(word))
+                continue
+            if lane == -2:
+                event(tick, "clock_restart")
+                restart_all(tick)
+                continue
+            if gen != generation[0] or tick > self.wire.ticks:
+                continue
+            if not self._clock_alive(tick):
+                continue
+
+            # aligner
+            if state[lane] == self.HUNT:
+                state[lane] = self.CONFIRM
+                count[lane] = 1
+                heapq.heappush(heap, (word + FRAME_BITS + 4, 1, lane, word + FRAME_BITS, gen))
+                continue
+            if state[lane] == self.CONFIRM:
+                if self._word_ok(lane, word):
+                    count[lane] += 1
+                    if count[lane] == 4:
+                        state[lane] = self.FRAMED
+                        offset[lane] = word
+                        event(tick, "lane_in_frame", lane=lane, start=int(word))
+                        heapq.heappush(heap, (word + DECISION_TICKS, 1, lane, word, gen))
+                        if all(s == self.FRAMED for s in state):
+                            link_up = self._link_up(tick, word, offset, reference, event)
+                            if not link_up:
+                                loss(tick, "skew")
+                        continue
+                    heapq.heappush(heap, (word + FRAME_BITS + 4, 1, lane, word + FRAME_BITS, gen))
+                else:
+                    start_hunt(lane, word + 1)
+                continue
+
+            # lane in frame: decide the frame that starts at word
+            good = self._crc_ok(lane, word) and self._word_ok(lane, word + FRAME_BITS)
+            if not link_up:
+                if not self._word_ok(lane, word + FRAME_BITS):
+                    start_hunt(lane, word + FRAME_BITS + 1)
+                    continue
+                heapq.heappush(heap, (word + FRAME_BITS + DECISION_TICKS, 1, lane,
+                                      word + FRAME_BITS, gen))
+                continue
+
+            if lost:
+                if not good:
+                    self.lane_errors[lane] += 1
+                    event(tick, "bad_frame", lane=lane, start=int(word))
+                continue
+            index = (word - reference[lane]) // FRAME_BITS
+            if index < 0:
+                heapq.heappush(heap, (word + FRAME_BITS + DECISION_TICKS, 1, lane,
+                                      word + FRAME_BITS, gen))
+                continue
+            entry = pending.setdefault(index, {})
+            entry[lane] = (good, tick, word)
+            if not good:
+                self.lane_errors[lane] += 1
+                event(tick, "bad_frame", lane=lane, start=int(word), index=int(index))
+                bads = [l for l, v in entry.items() if not v[0]]
+                if len(bads) >= 2:
+                    loss(tick, "lanes", lanes=sorted(bads), index=int(index))
+                    continue
+                if bad_history.get((lane, index - 1)):
+                    loss(tick, "consecutive", lane=lane, index=int(index))
+                    continue
+                bad_history[(lane, index)] = True
+            if len(entry) == LANES:
+                self._release(index, entry, tick)
+                del pending[index]
+            heapq.heappush(heap, (word + FRAME_BITS + DECISION_TICKS, 1, lane,
+                                  word + FRAME_BITS, gen))
+        self.events.sort(key=lambda e: e["tick"])
+        return self
+
+    def _link_up(self, tick, last_word, offset, reference, event):
+        reference.clear()
+        for lane in range(LANES):
+            delta = (offset[lane] - last_word) % FRAME_BITS
+            if delta > FRAME_BITS // 2:
+                delta -= FRAME_BITS
+            if abs(delta) > self.skew_limit:
+                return False
+            start = last_word + delta
+            reference[lane] = start
+        event(tick, "link_in_frame", start=int(last_word),
+              skew=[int(reference[l] - last_word) for l in range(LANES)])
+        return True
+
+    def _release(self, index, entry, tick):
+        bad = np.zeros(LANES, dtype=bool)
+        lane_samples = np.zeros((LANES, COLUMNS, 2), dtype=np.int64)
+        ids = set()
+        for lane, (good, _, word) in entry.items():
+            ids.add(self.wire.frame_id[lane].get(word))
+            if not good:
+                bad[lane] = True
+                continue
+            payload = self.wire.bits[lane, word + 4: word + 316].reshape(COLUMNS, 2, 12)
+            lane_samples[lane] = bits_sample(payload)
+        source = ids.pop() if len(ids) == 1 else None
+        start = entry[0][2]
+        self.frames.append({
+            "index": int(index),
+            "source": source,
+            "start": int(start),
+            "release": int(tick),
+            "bad": bad,
+            "samples": periods_from_frames(lane_samples[None]),
+        })

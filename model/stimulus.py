@@ -1,0 +1,463 @@
+# Testbench vectors from a case description
+import argparse
+import json
+import math
+import os
+import sys
+import time
+
+import numpy as np
+
+if __package__ in (None, ""):
+    sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+    __package__ = "model"
+
+from . import dsp, link
+from .agc import DEFAULTS, SlotConfig
+from .chain import Chain
+
+SLOTS = 52
+FULL_SCALE = 32767
+INPUT_SCALE = 2048
+IMPULSE_CENTRE_DAC = 223
+DAC_PER_PERIOD = 64
+DAC_PER_FRAME = 320
+RAMP_DOWN_TICKS = 128
+LOSS_DEADLINE_TICKS = 983
+PHASES = 6
+
+CASE_DEFAULTS = {
+    "seed": 1,
+    "slots": 48,
+    "bins": None,
+    "spread_db": 30.0,
+    "composite_dbfs": -12.0,
+    "input_dbfs": [-27.0, -12.0],
+    "preamble_frames": 12,
+    "payload_frames": 16,
+    "tail_frames": 4,
+    "gain_mode": "manual",
+    "start_tick": 0,
+    "skews": [0] * link.LANES,
+    "skew_limit": 16,
+    "faults": [],
+    "registers": {},
+}
+
+REGISTER_DEFAULTS = {
+    "BLOCK_LENGTH": DEFAULTS["nb"],
+    "GAIN_MIN": DEFAULTS["g_min"],
+    "GAIN_MAX": DEFAULTS["g_max"],
+    "FB_BUDGET": 0xFFFFFFFF,
+    "FB_MARGIN": DEFAULTS["margin"],
+    "FB_BACKOFF_SHIFT": DEFAULTS["backoff_shift"],
+    "FB_ENABLE": 0,
+    "LATENCY_TARGET": 2300,
+    "RAMP_STEP": 512,
+}
+
+
+# Slot plan and carriers
+
+def load_case(folder):
+    with open(os.path.join(folder, "case.json")) as handle:
+        raw = json.load(handle)
+    case = dict(CASE_DEFAULTS)
+    case.update(raw)
+    case["name"] = os.path.basename(os.path.normpath(folder))
+    return case
+
+
+def slot_plan(case, tables):
+    slots = int(case["slots"])
+    rng = np.random.default_rng(case["seed"])
+    bins = case["bins"] if case["bins"] is not None else list(range(-(slots // 2), slots - slots // 2))
+    if len(bins) != slots or any(b < -26 or b > 25 for b in bins):
+        raise ValueError("bins must list one bin in -26 to 25 per slot")
+
+    # target powers spread evenly in dB, composite rms from the case
+    levels = np.linspace(0.0, -float(case["spread_db"]), slots)[rng.permutation(slots)]
+    share = 10 ** (levels / 10)
+    y_rms = FULL_SCALE * 10 ** (case["composite_dbfs"] / 20)
+    targets = np.round(2 * y_rms ** 2 * share / share.sum()).astype(np.int64)
+
+    low, high = case["input_dbfs"]
+    input_dbfs = rng.uniform(low, high, slots)
+
+    enables = np.zeros(SLOTS, dtype=bool)
+    slot_map = np.zeros(SLOTS, dtype=np.int64)
+    target_words = np.zeros(SLOTS, dtype=np.int64)
+    enables[:slots] = True
+    slot_map[:slots] = bins
+    target_words[:slots] = targets
+    return {"enables": enables, "slot_map": slot_map, "targets": target_words,
+            "input_dbfs": input_dbfs, "levels_db": levels, "slots": slots}
+
+
+def carriers(periods, input_dbfs, seed, occupied_mhz):
+    """Band-limited complex Gaussian slot samples, shape (periods, 52, 2)."""
+    rng = np.random.default_rng(seed)
+    slots = len(input_dbfs)
+    result = np.zeros((periods, SLOTS, 2), dtype=np.int64)
+    if periods == 0:
+        return result
+    frequency = np.fft.fftfreq(periods, 1.0 / 7.68)
+    keep = np.abs(frequency) <= occupied_mhz / 2
+    for s in range(slots):
+        spectrum = rng.standard_normal(periods) + 1j * rng.standard_normal(periods)
+        spectrum[~keep] = 0
+        signal = np.fft.ifft(spectrum)
+        rms = INPUT_SCALE * 10 ** (input_dbfs[s] / 20)
+        signal *= rms * math.sqrt(2) / math.sqrt(np.mean(np.abs(signal) ** 2))
+        result[:, s, 0] = np.clip(np.round(signal.real), -2047, 2047)
+        result[:, s, 1] = np.clip(np.round(signal.imag), -2047, 2047)
+    return result
+
+
+def manual_gains(samples, targets, enables):
+    power = np.mean(samples[..., 0].astype(np.float64) ** 2 + samples[..., 1] ** 2, axis=0)
+    gains = np.zeros(SLOTS, dtype=np.int64)
+    on = enables & (power > 0)
+    gains[on] = np.round(256 * np.sqrt(targets[on] / power[on])).astype(np.int64)
+    return np.clip(gains, 0, 131071)
+
+
+# Link timeline
+
+def build_segments(case, plan, tables):
+    """Transmitted segments and the wire with faults, skews and clock stops."""
+    skews = np.asarray(case["skews"], dtype=np.int64)
+    start = int(case["start_tick"])
+    frames = case["preamble_frames"] + case["payload_frames"] + case["tail_frames"]
+    segments = [{"start": start, "frames": frames, "seed": case["seed"]}]
+    stops = []
+    stuck = []
+    flips = []
+
+    for fault in case["faults"]:
+        kind = fault["kind"]
+        base = segments[0]["start"] + link.FRAME_BITS * int(fault["frame"]) + int(fault.get("bit", 4))
+        if kind == "crc_error":
+            lane = int(fault["lane"])
+            flips.append((lane, base + int(skews[lane])))
+        elif kind == "lane_loss":
+            lane = int(fault["lane"])
+            stuck.append((lane, base + int(skews[lane]), fault.get("value", 1)))
+        elif kind == "all_lane_loss":
+            for lane in range(link.LANES):
+                stuck.append((lane, base + int(skews[lane]), fault.get("value", 0)))
+        elif kind == "clock_loss":
+            stop = base - base % link.TICKS_PER_CYCLE
+            length = math.ceil(fault["duration_us"] * 491.52 / link.TICKS_PER_CYCLE) * link.TICKS_PER_CYCLE
+            stops.append((stop, stop + length))
+        else:
+            raise ValueError(f"unknown fault kind {kind}")
+
+        # a later segment after a restore or a clock restart
+        restart = fault.get("restart")
+        if restart:
+            if kind == "clock_loss":
+                begin = stops[-1][1] + int(restart.get("phase_bits", 0))
+            else:
+                begin = segments[0]["start"] + link.FRAME_BITS * int(restart["frame"])
+            segments.append({"start": begin,
+                             "frames": restart["preamble_frames"] + restart["payload_frames"]
+                             + case["tail_frames"],
+                             "preamble_frames": restart["preamble_frames"],
+                             "payload_frames": restart["payload_frames"],
+                             "seed": case["seed"] + 1000 * len(segments)})
+    segments[0]["preamble_frames"] = case["preamble_frames"]
+    segments[0]["payload_frames"] = case["payload_frames"]
+
+    # end every segment where the next one or a clock stop begins
+    for index, segment in enumerate(segments):
+        end = segment["start"] + segment["frames"] * link.FRAME_BITS
+        limits = [s["start"] for s in segments[index + 1:]] + [stop for stop, _ in stops
+                                                                  if stop > segment["start"]]
+        segment["end"] = min([end] + limits)
+
+    # payload samples
+    for segment in segments:
+        periods = segment["frames"] * link.PERIODS_PER_FRAME
+        payload = carriers(segment["payload_frames"] * link.PERIODS_PER_FRAME, plan["input_dbfs"],
+                           segment["seed"], tables["occupied_mhz"])
+        samples = np.zeros((periods, SLOTS, 2), dtype=np.int64)
+        first = segment["preamble_frames"] * link.PERIODS_PER_FRAME
+        samples[first: first + payload.shape[0]] = payload
+        segment["samples"] = samples
+
+    # wire
+    # end the wire where the earliest lane ends, so no lane sees a missing alignment word
+    ticks = max(s["end"] for s in segments) + int(skews.min())
+    ticks -= ticks % link.TICKS_PER_CYCLE
+    wire = link.Wire(ticks)
+    for index, segment in enumerate(segments):
+        stream = link.transmit(segment["samples"])
+        stream = stream[:, : max(0, segment["end"] - segment["start"])]
+        wire.place(stream, segment["start"], skews, index)
+    for lane, tick, value in stuck:
+        limit = next((s["start"] + int(skews[lane]) for s in segments[1:] if s["start"] > tick), None)
+        wire.stuck(lane, tick, limit, value, seed=case["seed"] + lane)
+    for lane, tick in flips:
+        wire.flip(lane, tick)
+    for stop, restart in stops:
+        wire.stop_clock(stop, restart)
+    return segments, wire
+
+
+# Reference output
+
+def received_input(segment, index, frames):
+    """Slot samples as the receiver releases them: bad lane frames and lost frames are zero."""
+    samples = np.zeros_like(segment["samples"])
+    bad = np.zeros(samples.shape[0], dtype=bool)
+    for frame in frames:
+        if frame["source"] is None or frame["source"][0] != index:
+            continue
+        f = frame["source"][1]
+        rows = slice(f * link.PERIODS_PER_FRAME, (f + 1) * link.PERIODS_PER_FRAME)
+        samples[rows] = frame["samples"]
+        if frame["bad"].any():
+            bad[rows] = True
+    return samples, bad
+
+
+def reference_dac(samples, settings, schedule, thresholds, ramp_step, align_frame, flush):
+    """DAC codes indexed from the segment's period 0 with the datapath started at align_frame."""
+    first = align_frame * link.PERIODS_PER_FRAME
+    periods = samples.shape[0] - first
+    padded = np.concatenate([samples[first:], np.zeros((flush, SLOTS, 2), dtype=np.int64)])
+    chain = Chain(settings, schedule, thresholds=thresholds, ramp_step=ramp_step,
+                  keep=("dac", "y"))
+    chain.run(padded, periods + flush)
+    dac = chain.collected("dac")[: periods * DAC_PER_PERIOD]
+    y = chain.collected("y")[: periods * DAC_PER_PERIOD]
+    lead = np.zeros(first * DAC_PER_PERIOD, dtype=np.int64)
+    return np.concatenate([lead, dac]), np.concatenate([lead, y]), chain
+
+
+def write_hex(path, values):
+    with open(path, "w") as handle:
+        handle.write("\n".join(f"{int(v) & 0xFFFF:04x}" for v in values))
+        handle.write("\n")
+
+
+def registers(case, plan, gains, tables):
+    values = dict(REGISTER_DEFAULTS)
+    values["PC_THRESHOLD1"] = int(tables["T1"])
+    values["PC_THRESHOLD2"] = int(tables["T2"])
+    values.update(case["registers"])
+    manual = case["gain_mode"] == "manual"
+    return {
+        "title": f"Generated by model/stimulus.py from tests/cases/{case['name']}/case.json, do not edit",
+        "MANUAL_GAIN": int(manual),
+        "FB_ENABLE": int(values["FB_ENABLE"]),
+        "BLOCK_LENGTH": int(values["BLOCK_LENGTH"]),
+        "GAIN_MIN": int(values["GAIN_MIN"]),
+        "GAIN_MAX": int(values["GAIN_MAX"]),
+        "FB_BUDGET": int(values["FB_BUDGET"]),
+        "FB_MARGIN": int(values["FB_MARGIN"]),
+        "FB_BACKOFF_SHIFT": int(values["FB_BACKOFF_SHIFT"]),
+        "PC_THRESHOLD1": int(values["PC_THRESHOLD1"]),
+        "PC_THRESHOLD2": int(values["PC_THRESHOLD2"]),
+        "LATENCY_TARGET": int(values["LATENCY_TARGET"]),
+        "RAMP_STEP": int(values["RAMP_STEP"]),
+        "SLOT_ENABLE": [int(v) for v in plan["enables"]],
+        "SLOT_BIN": [int(v) for v in plan["slot_map"]],
+        "SLOT_TARGET": [int(v) for v in plan["targets"]],
+        "SLOT_GAIN": [int(v) for v in gains] if manual else [0] * SLOTS,
+    }
+
+
+def chain_settings(config):
+    return {
+        "nb": config["BLOCK_LENGTH"],
+        "g_min": config["GAIN_MIN"],
+        "g_max": config["GAIN_MAX"],
+        "margin": config["FB_MARGIN"],
+        "backoff_shift": config["FB_BACKOFF_SHIFT"],
+        "fb_enable": bool(config["FB_ENABLE"]),
+        "fb_budget": config["FB_BUDGET"],
+        "manual": bool(config["MANUAL_GAIN"]),
+        "gains": np.array(config["SLOT_GAIN"], dtype=np.int64),
+    }
+
+
+def generate(folder, outdir, progress=print):
+    started = time.time()
+    tables = dsp.default_tables()
+    case = load_case(folder)
+    os.makedirs(outdir, exist_ok=True)
+    progress(f"{case['name']}: building the slot plan and the link")
+
+    if case["gain_mode"] != "manual":
+        raise ValueError("vectors are generated for manual gain mode only")
+    plan = slot_plan(case, tables)
+    segments, wire = build_segments(case, plan, tables)
+    payload = np.concatenate([s["samples"] for s in segments])
+    gains = manual_gains(payload[np.any(payload != 0, axis=(1, 2))], plan["targets"], plan["enables"])
+    config = registers(case, plan, gains, tables)
+    settings = chain_settings(config)
+    schedule = [(0, SlotConfig(plan["enables"], plan["slot_map"], plan["targets"]))]
+    thresholds = (config["PC_THRESHOLD1"], config["PC_THRESHOLD2"])
+    latency = config["LATENCY_TARGET"]
+
+    # link file
+    lines = wire.hex_lines()
+    with open(os.path.join(outdir, "link.hex"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    progress(f"  link.hex: {len(lines)} cycles, {len(segments)} segment(s), "
+             f"{sum(1 for line in lines if line == '-')} cycles with the clock stopped")
+
+    # receiver reference
+    receiver = link.Receiver(wire, skew_limit=case["skew_limit"]).run()
+    events = receiver.events
+    losses = [e for e in events if e["kind"] == "loss"]
+    progress(f"  receiver: {len(receiver.frames)} frames released, {len(losses)} loss event(s), "
+             f"lane errors {receiver.lane_errors.tolist()}")
+
+    # reference DAC codes per segment and datapath phase
+    ramp_step = config["RAMP_STEP"]
+    ramp_samples = -(-65536 // ramp_step)
+    flush = 16
+    meta_segments = []
+    for index, segment in enumerate(segments):
+        samples, bad = received_input(segment, index, receiver.frames)
+        t0 = segment["start"] + int(case["skews"][0])
+        files = {}
+        references = {}
+        for phase in range(PHASES):
+            align = (5 * phase) % PHASES
+            name = "dac.hex" if (index, phase) == (0, 0) else f"dac_s{index}_p{phase}.hex"
+            dac, y, chain = reference_dac(samples, settings, schedule, thresholds, ramp_step, align, flush)
+            write_hex(os.path.join(outdir, name), dac)
+            files[str(phase)] = name
+            references[phase] = (dac, y, chain)
+            progress(f"  segment {index} phase {phase}: {name}, {len(dac)} samples, "
+                     f"clips {chain.clips['total']}, overflow {chain.peak_counts[:, 1].tolist()}")
+
+        # alignment frames for which the files hold: the ramp ends before the first live sample
+        y0 = references[0][1]
+        live = np.flatnonzero(y0)
+        first_live = int(live[0]) if live.size else len(y0)
+        last_align = (first_live - ramp_samples) // DAC_PER_FRAME
+        peaks = references[0][2].peak_counts
+        meta_segments.append({
+            "index": index,
+            "first_bit_tick": t0,
+            "frames": segment["frames"],
+            "preamble_frames": segment["preamble_frames"],
+            "payload_frames": segment["payload_frames"],
+            "dac_samples": len(y0),
+            "dac0_pin_tick": t0 + latency - IMPULSE_CENTRE_DAC,
+            "first_live_dac": first_live,
+            "align_frames": [0, int(min(last_align, segment["preamble_frames"]))],
+            "files": files,
+            "clips": references[0][2].clips,
+            "peaks": peaks[:, 0].tolist(),
+            "overflow": peaks[:, 1].tolist(),
+            "bad_periods": int(bad.sum()),
+        })
+
+    # checks over DAC pin ticks
+    checks, loss_meta = loss_checks(case, segments, wire, receiver, meta_segments, latency)
+
+    meta = {
+        "title": f"Generated by model/stimulus.py from tests/cases/{case['name']}/case.json, do not edit",
+        "case": case["name"],
+        "link_cycles": len(lines),
+        "link_ticks": wire.ticks,
+        "skews": [int(v) for v in case["skews"]],
+        "reference_lane": 0,
+        "latency_ticks": latency,
+        "impulse_centre_dac": IMPULSE_CENTRE_DAC,
+        "ramp_up_samples": ramp_samples,
+        "segments": meta_segments,
+        "losses": loss_meta,
+        "events": [e for e in events if e["kind"] in ("link_in_frame", "bad_frame", "loss",
+                                                      "clock_restart")],
+        "lane_errors": receiver.lane_errors.tolist(),
+        "checks": checks,
+        "slot_gains": config["SLOT_GAIN"],
+        "input_dbfs": [round(float(v), 3) for v in plan["input_dbfs"]],
+    }
+    with open(os.path.join(outdir, "config.json"), "w") as handle:
+        json.dump(config, handle, indent=1)
+        handle.write("\n")
+    with open(os.path.join(outdir, "meta.json"), "w") as handle:
+        json.dump(meta, handle, indent=1, default=_json_default)
+        handle.write("\n")
+    progress(f"  wrote {outdir} in {time.time() - started:.1f} s")
+    return meta
+
+
+def _json_default(value):
+    if isinstance(value, (np.integer,)):
+        return int(value)
+    if isinstance(value, np.ndarray):
+        return value.tolist()
+    raise TypeError(type(value))
+
+
+def loss_checks(case, segments, wire, receiver, meta_segments, latency):
+    """DAC pin-tick intervals and the rule each must meet."""
+    losses = []
+    for fault in case["faults"]:
+        if fault["kind"] == "crc_error":
+            continue
+        skews = case["skews"]
+        base = segments[0]["start"] + link.FRAME_BITS * int(fault["frame"]) + int(fault.get("bit", 4))
+        if fault["kind"] == "lane_loss":
+            fault_tick = base + int(skews[int(fault["lane"])])
+        elif fault["kind"] == "all_lane_loss":
+            fault_tick = base + min(int(v) for v in skews)
+        else:
+            fault_tick = next(f["tick"] for f in wire.faults if f["kind"] == "clock_stop")
+        declared = next((e for e in receiver.events if e["kind"] == "loss" and e["tick"] >= fault_tick),
+                        None)
+        frame_first_bit = segments[0]["start"] + link.FRAME_BITS * int(fault["frame"])
+        losses.append({
+            "kind": fault["kind"],
+            "fault_tick": int(fault_tick),
+            "frame_first_bit_tick": int(frame_first_bit),
+            "declared_tick": None if declared is None else declared["tick"],
+            "declared_after_frame_start": None if declared is None else declared["tick"] - frame_first_bit,
+            "reason": None if declared is None else declared["reason"],
+            "zero_from_tick": int(fault_tick + LOSS_DEADLINE_TICKS),
+        })
+
+    checks = []
+    first = meta_segments[0]
+    end0 = first["dac0_pin_tick"] + first["dac_samples"]
+    if not losses:
+        checks.append({"from_tick": first["dac0_pin_tick"], "to_tick": end0, "rule": "exact",
+                       "segment": 0})
+        return checks, losses
+    loss = losses[0]
+    checks.append({"from_tick": first["dac0_pin_tick"], "to_tick": loss["fault_tick"],
+                   "rule": "exact", "segment": 0})
+    checks.append({"from_tick": loss["fault_tick"], "to_tick": loss["zero_from_tick"],
+                   "rule": "envelope", "segment": 0})
+    if len(meta_segments) > 1:
+        second = meta_segments[1]
+        checks.append({"from_tick": loss["zero_from_tick"], "to_tick": second["dac0_pin_tick"],
+                       "rule": "zero"})
+        checks.append({"from_tick": second["dac0_pin_tick"],
+                       "to_tick": second["dac0_pin_tick"] + second["dac_samples"],
+                       "rule": "exact", "segment": 1})
+    else:
+        checks.append({"from_tick": loss["zero_from_tick"], "to_tick": wire.ticks + latency,
+                       "rule": "zero"})
+    return checks, losses
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write testbench vectors for one case")
+    parser.add_argument("case", help="folder holding case.json")
+    parser.add_argument("outdir")
+    args = parser.parse_args()
+    generate(args.case, args.outdir, progress=lambda text: print(text, flush=True))
+
+
+if __name__ == "__main__":
+    main()
