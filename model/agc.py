@@ -5,14 +5,23 @@ from .fixed import clamp, isqrt
 
 SLOTS = 52
 WINDOW = 64
+BLOCK_UNIT = 1024
 APPLY_DELAY = 1024
 BACKOFF_DELAY = 96
 BUILD_PERIODS = 700
 NO_THRESHOLD = (1 << 63) - 1
+DEFAULT_BL = 3
+
+
+def block_periods(bl):
+    """AGC block length in periods for the BLOCK_LENGTH register value BL."""
+    if int(bl) not in range(1, 5):
+        raise ValueError(f"BLOCK_LENGTH {bl} is outside 1 to 4")
+    return BLOCK_UNIT * int(bl)
+
 
 DEFAULTS = {
-    "nb": 11,
-    "hold_hot": True,
+    "block_length": block_periods(DEFAULT_BL),
     "g_min": 256,
     "g_max": 131071,
     "margin": 2,
@@ -80,10 +89,9 @@ class GainControl:
 
     def __init__(self, settings, config_schedule, gains=None, hot=None, backoff=None):
         self.settings = settings_with_defaults(settings)
-        self.nb = int(self.settings["nb"])
-
-        # A block of 3 * 2**10 periods is a proposal outside the datapath contract
-        self.block_length = int(self.settings.get("block_length") or (1 << self.nb))
+        self.block_length = int(self.settings["block_length"])
+        if self.block_length not in [block_periods(bl) for bl in range(1, 5)]:
+            raise ValueError(f"AGC block of {self.block_length} periods is not 1024 BL")
         self.schedule = sorted(config_schedule, key=lambda item: item[0])
         if self.schedule[0][0] != 0:
             raise ValueError("the configuration schedule must start at period 0")
@@ -169,10 +177,13 @@ class GainControl:
                 gain[s] = block_gain(config.targets[s], self.block_sum[s], self.block_length,
                                      self.settings["g_min"], self.settings["g_max"])
                 hot[s] = hot_threshold(config.targets[s], gain[s], self.settings["margin"])
-            # a slot whose block power is still above its new hot threshold keeps its backoff
-            keep = np.zeros(SLOTS, dtype=bool)
-            if self.settings.get("hold_hot"):
-                keep = self.block_sum > np.minimum(hot, NO_THRESHOLD >> 8) * (self.block_length // WINDOW)
+
+            # Keep the backoff of a slot whose block sum is still above its new hot threshold
+            # scaled to the block (A_s > H_s N_b / 64). A slot held hot at g_min would otherwise
+            # run unattenuated until the next feedback decision of every block and clip the output.
+            limited = hot != NO_THRESHOLD
+            scaled = np.where(limited, hot, 0) * (self.block_length // WINDOW)
+            keep = limited & (self.block_sum > scaled)
             self._schedule(instant, ("update", gain, hot, keep))
             self.update_log.append({"block": self.block, "period": instant,
                                     "sum": self.block_sum.copy(), "gain": gain.copy()})

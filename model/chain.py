@@ -240,7 +240,7 @@ class Chain:
         self.G = self.tables["G"] if G is None else G
         self.L = self.tables["L"]
         hb = self.tables["hb"]
-        block_length = int(self.settings.get("block_length") or (1 << int(self.settings["nb"])))
+        block_length = int(self.settings["block_length"])
         manual = bool(self.settings["manual"])
 
         # commits: at the builder's end in manual mode or before the ramp starts

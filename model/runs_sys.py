@@ -19,7 +19,7 @@ if __package__ in (None, ""):
     __package__ = "model"
 
 from . import dsp, link, measure, stimulus
-from .agc import SlotConfig
+from .agc import DEFAULT_BL, DEFAULTS, SlotConfig, block_periods
 from .chain import Chain
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -29,8 +29,8 @@ SETTLE_DB = 0.5
 SETTLE_PERIODS = PERIODS_PER_MS
 ERROR_TARGET = 0.03
 CLIP_TARGET = 1e-6
-G_MIN = 256
-G_MAX = 131071
+G_MIN = DEFAULTS["g_min"]
+G_MAX = DEFAULTS["g_max"]
 
 
 # Plan, carriers and settings
@@ -120,10 +120,27 @@ def feedback_budget(targets, enables, slot_map, error=ERROR_TARGET, tables=None)
 
 def agc_settings(plan, **overrides):
     budget, _ = feedback_budget(plan["targets"], plan["enables"], plan["slot_map"])
-    settings = {"nb": 11, "g_min": G_MIN, "g_max": G_MAX, "margin": 2, "backoff_shift": 3,
-                "fb_enable": True, "fb_budget": budget, "manual": False}
+    settings = dict(DEFAULTS)
+    settings.update(fb_enable=True, fb_budget=budget, manual=False)
     settings.update(overrides)
     return settings
+
+
+def chain_parameters(settings, tables):
+    """Settings and table values that a run record quotes."""
+    result = {k: (v.tolist() if isinstance(v, np.ndarray) else v) for k, v in settings.items()}
+    result.update(T1=tables["T1"], T2=tables["T2"], L=tables["L"], G=tables["G"])
+    return result
+
+
+def describe(settings, tables):
+    return (f"  block {settings['block_length']} periods, g_min {settings['g_min']}, "
+            f"fb_budget {settings['fb_budget']}, thresholds {tables['T1']} and {tables['T2']}, "
+            f"L {tables['L']}, G {tables['G']}")
+
+
+def block_option(args):
+    return "" if args.bl == DEFAULT_BL else f" --bl {args.bl}"
 
 
 def git_commit():
@@ -261,7 +278,7 @@ def run_settling(args):
     high = float(args.high_dbfs)
     base[stepped] = low
     base[strongest] = -32.0
-    block = args.block_length or (1 << 11)
+    block = block_periods(args.bl)
     step_up = 5 * block + 1
     step_down = step_up + 8 * block
     step_hot = step_down + 8 * block
@@ -274,7 +291,8 @@ def run_settling(args):
           flush=True)
     carriers = unit_carriers(periods, slots, args.seed + 11, tables["occupied_mhz"])
     source = Source(carriers, levels)
-    settings = agc_settings(plan, **({"block_length": block} if args.block_length else {}))
+    settings = agc_settings(plan, block_length=block)
+    print(describe(settings, tables), flush=True)
     schedule = [(0, SlotConfig(plan["enables"], plan["slot_map"], plan["targets"]))]
     chain = Chain(settings, schedule, keep=())
     recorder = GainRecorder(periods, slots)
@@ -288,12 +306,11 @@ def run_settling(args):
 
     # gain error against the ideal gain for the quantised input power of each stationary piece
     power_of = np.ones(slots)
-    command = "python3 -m model.runs_sys settling" + (
-        f" --block-length {args.block_length}" if args.block_length else "")
+    command = "python3 -m model.runs_sys settling" + block_option(args)
     result = {"command": command, "commit": git_commit(),
               "periods": periods, "stepped": stepped, "strongest": strongest,
               "levels": {"low_dbfs": low, "high_dbfs": high, "base_dbfs": base.tolist()},
-              "settings": {k: (v.tolist() if isinstance(v, np.ndarray) else v) for k, v in settings.items()},
+              "settings": chain_parameters(settings, tables),
               "steps": []}
     bounds = [3 * block + 1024] + [s[0] for s in steps] + [periods]
     for index in range(len(bounds) - 1):
@@ -356,7 +373,7 @@ def run_steady(args, hot=False):
     targets = plan["targets"][:slots].astype(np.float64)
     rng = np.random.default_rng(args.seed + 5)
     periods = int(round(args.ms * PERIODS_PER_MS))
-    overrides = {"block_length": args.block_length} if args.block_length else {}
+    overrides = {"block_length": block_periods(args.bl)}
     label = "steady"
     base = inside_range(rng.uniform(-40.0, -15.0, slots), targets, G_MIN, G_MAX)
     hot_slot = None
@@ -364,7 +381,6 @@ def run_steady(args, hot=False):
         label = "hot"
         g_min = int(args.g_min)
         overrides["g_min"] = g_min
-        overrides["hold_hot"] = bool(args.hold_hot)
 
         # hot slot: output at the level of the whole composite, 20 dB above its target,
         # with the input at -12 dBFS and the gain clamped at g_min
@@ -386,14 +402,15 @@ def run_steady(args, hot=False):
     levels = step_levels(base, [])
 
     print(f"{label}: {periods} periods ({args.ms} ms)" +
-          (f", hot slot {hot_slot} at {base[hot_slot]:.1f} dBFS, g_min {overrides['g_min']}, "
-           f"hold_hot {overrides['hold_hot']}" if hot else ""), flush=True)
+          (f", hot slot {hot_slot} at {base[hot_slot]:.1f} dBFS, g_min {overrides['g_min']}"
+           if hot else ""), flush=True)
     carriers = unit_carriers(periods, slots, args.seed + 13, tables["occupied_mhz"])
     source = Source(carriers, levels)
     settings = agc_settings(plan, **overrides)
     schedule = [(0, SlotConfig(plan["enables"], plan["slot_map"], plan["targets"]))]
     chain = Chain(settings, schedule, keep=(), reference_output=True)
-    block = settings.get("block_length") or (1 << settings["nb"])
+    block = settings["block_length"]
+    print(describe(settings, tables), flush=True)
     start = (3 * block + 1024 + 16) * 64
     meter = ErrorMeter(plan["slot_map"][:slots], tables["occupied_mhz"], start)
     recorder = GainRecorder(periods, slots)
@@ -417,12 +434,11 @@ def run_steady(args, hot=False):
         backed = g < settings["g_min"]
     peaks = chain.peak_counts
     result = {
-        "command": f"python3 -m model.runs_sys {label}" + (
-            f" --block-length {args.block_length}" if args.block_length else "") + (
-            f" --g-min {overrides['g_min']}" + (" --hold-hot" if overrides['hold_hot'] else "") if hot else ""),
+        "command": f"python3 -m model.runs_sys {label} --ms {args.ms:g}" + block_option(args) + (
+            f" --g-min {overrides['g_min']}" if hot else ""),
         "commit": git_commit(),
         "periods": periods,
-        "settings": {k: (v.tolist() if isinstance(v, np.ndarray) else v) for k, v in settings.items()},
+        "settings": chain_parameters(settings, tables),
         "hot_slot": hot_slot,
         "hot_input_dbfs": None if hot_slot is None else float(base[hot_slot]),
         "dac_samples_counted": meter.samples,
@@ -527,9 +543,8 @@ def main():
     parser.add_argument("--high-dbfs", type=float, default=-12.0)
     parser.add_argument("--g-min", type=int, default=4096)
     parser.add_argument("--hot-slot", type=int, default=None)
-    parser.add_argument("--hold-hot", action="store_true")
-    parser.add_argument("--block-length", type=int, default=None,
-                        help="AGC block in periods, for the proposal outside nb = 10 to 12")
+    parser.add_argument("--bl", type=int, default=DEFAULT_BL, choices=range(1, 5),
+                        help="BLOCK_LENGTH register, the AGC block is 1024 BL periods")
     parser.add_argument("--trials", type=int, default=2000)
     parser.add_argument("--out", default=None, help="write the figures as JSON")
     args = parser.parse_args()

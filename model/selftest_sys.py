@@ -155,7 +155,7 @@ def clock_restart():
 @check("AGC settles on a constant-power slot and holds its gain")
 def agc_constant():
     config = SlotConfig(np.arange(52) < 1, np.zeros(52, dtype=np.int64), np.full(52, 1 << 20))
-    control = GainControl({"nb": 10, "fb_enable": False}, [(0, config)])
+    control = GainControl({"block_length": 1024, "fb_enable": False}, [(0, config)])
     samples = np.zeros((6 * 1024, 52, 2), dtype=np.int64)
     phase = np.arange(samples.shape[0]) * 0.7
     samples[:, 0, 0] = np.round(300 * np.cos(phase))
@@ -174,8 +174,8 @@ def agc_constant():
 @check("a backoff decided after its period was used raises")
 def agc_late_decision():
     config = SlotConfig(np.ones(52, dtype=bool), np.zeros(52, dtype=np.int64), np.full(52, 100))
-    control = GainControl({"nb": 10, "fb_budget": 0, "manual": True, "gains": np.full(52, 4096)},
-                          [(0, config)])
+    settings = {"block_length": 1024, "fb_budget": 0, "manual": True, "gains": np.full(52, 4096)}
+    control = GainControl(settings, [(0, config)])
     samples = np.full((128, 52, 2), 1000, dtype=np.int64)
     control.accumulate(0, samples)
     control.gains(0, 128)
@@ -189,7 +189,7 @@ def agc_late_decision():
 @check("backoff from window w starts at 64 w + 96 and ends at the next update")
 def agc_backoff():
     config = SlotConfig(np.arange(52) < 2, np.zeros(52, dtype=np.int64), np.full(52, 1 << 16))
-    control = GainControl({"nb": 10, "fb_budget": 0, "backoff_shift": 3}, [(0, config)])
+    control = GainControl({"block_length": 1024, "fb_budget": 0, "backoff_shift": 3}, [(0, config)])
     samples = np.zeros((4096, 52, 2), dtype=np.int64)
     samples[:, 0, 0] = 200
     samples[:, 1, 0] = 200
@@ -206,6 +206,29 @@ def agc_backoff():
     assert gains[2048 + 95, 1] == first and gains[2048 + 96, 1] == first >> 3
     assert gains[3071, 1] == first >> 3 and gains[3072, 1] == first
     assert np.all(gains[2048:, 0] == gains[2048, 0])
+
+
+@check("a slot still hot at an update keeps its backoff, a cooled one is released")
+def agc_hold_hot():
+    config = SlotConfig(np.arange(52) < 2, np.zeros(52, dtype=np.int64), np.full(52, 1 << 16))
+    control = GainControl({"block_length": 1024, "fb_budget": 0, "g_min": 4096}, [(0, config)])
+    samples = np.zeros((5120, 52, 2), dtype=np.int64)
+    samples[:, :2, 0] = 2000
+    samples[2048:, 1, 0] = 20
+    gains = []
+    for first in range(0, 5120, 32):
+        control.accumulate(first, samples[first: first + 32])
+        if (first + 32) % 64 == 0:
+            window = (first + 32) // 64 - 1
+            control.feedback(window, (1 << 20) if window < 40 else 0)
+        gains.append(control.gains(first, 32))
+    gains = np.concatenate(gains)
+
+    # check both slots held at g_min far above their thresholds, slot 1 cooled from block 2 on
+    assert np.all(gains[2048:2080, :2] == 4096)
+    assert np.all(gains[2080:4096, :2] == 512), np.unique(gains[2080:4096, :2])
+    assert np.all(gains[4096:, 0] == 512), np.unique(gains[4096:, 0])
+    assert np.all(gains[4096:, 1] == 4096) and not control.backoff[1]
 
 
 # chain
@@ -264,7 +287,7 @@ def commits():
 
     # AGC mode: after the ramp has started, the gain update of the first block that ends
     # after the builder has finished, computed with the new targets
-    agc_settings = {"nb": 10, "fb_enable": False}
+    agc_settings = {"block_length": 1024, "fb_enable": False}
     long = np.tile(samples, (4, 1, 1))
     chain = Chain(agc_settings, [(0, first)], commits=[(2000, second)], keep=())
     assert [start for start, _ in chain.schedule] == [0, 4096]

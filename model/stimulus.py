@@ -13,7 +13,7 @@ if __package__ in (None, ""):
     __package__ = "model"
 
 from . import dsp, link
-from .agc import DEFAULTS, SlotConfig
+from .agc import DEFAULT_BL, DEFAULTS, SlotConfig, block_periods
 from .chain import Chain
 
 SLOTS = 52
@@ -45,10 +45,10 @@ CASE_DEFAULTS = {
 }
 
 REGISTER_DEFAULTS = {
-    "BLOCK_LENGTH": DEFAULTS["nb"],
+    "BLOCK_LENGTH": DEFAULT_BL,
     "GAIN_MIN": DEFAULTS["g_min"],
     "GAIN_MAX": DEFAULTS["g_max"],
-    "FB_BUDGET": 0xFFFFFFFF,
+    "FB_BUDGET": DEFAULTS["fb_budget"],
     "FB_MARGIN": DEFAULTS["margin"],
     "FB_BACKOFF_SHIFT": DEFAULTS["backoff_shift"],
     "FB_ENABLE": 0,
@@ -271,7 +271,7 @@ def registers(case, plan, gains, tables):
 
 def chain_settings(config):
     return {
-        "nb": config["BLOCK_LENGTH"],
+        "block_length": block_periods(config["BLOCK_LENGTH"]),
         "g_min": config["GAIN_MIN"],
         "g_max": config["GAIN_MAX"],
         "margin": config["FB_MARGIN"],

@@ -11,8 +11,9 @@ arithmetic leaves open, the default settings and how they were derived. The mode
 Timing
 ------
 
-Periods are counted from the datapath's period 0 after an alignment. With ``N_b = 2**nb``, the
-following changes take effect at the first slot sample of the period given.
+Periods are counted from the datapath's period 0 after an alignment. With ``N_b = 1024 BL``,
+where ``BL`` is the BLOCK_LENGTH register (1 to 4, default 3), the following changes take effect
+at the first slot sample of the period given.
 
 .. list-table::
    :header-rows: 1
@@ -20,7 +21,8 @@ following changes take effect at the first slot sample of the period given.
    * - Event
      - Period
      - Condition
-   * - New ``g_s`` and ``H_s`` from block ``k``, every backoff released
+   * - New ``g_s`` and ``H_s`` from block ``k``, every backoff released except that of a slot
+       with ``A_s > H_s N_b / 64``
      - ``(k+1) N_b + 1024``
      - block ``k`` usable, automatic gain mode
    * - Every backoff released
@@ -37,9 +39,10 @@ following changes take effect at the first slot sample of the period given.
      - no commit pending
 
 Because ``N_b`` and 1024 are multiples of 64, an update always falls on the first period of a
-feedback window. A step of input power is therefore followed by a correct gain at most
-``2 N_b + 1024`` periods later (5,120 periods, 0.667 ms, at ``nb = 11``): the block that holds
-the step gives a mixed estimate, and the next block is the first one clean.
+feedback window. A step of input power is followed by a correct gain at most ``2 N_b + 1024``
+periods later (7,168 periods, 0.933 ms, at ``BL = 3``), because the block that holds the step
+gives a mixed estimate and the next block is the first clean one. ``BL = 4`` would take
+9,216 periods (1.2 ms) and miss the 1 ms settling target.
 
 Rules for cases that the arithmetic leaves open
 ------------------------------------------------
@@ -53,7 +56,17 @@ Hot threshold used by a decision
 
 Backoff across an update
   A backoff decided for window ``w`` starts at ``64 w + 96`` even when an update falls at
-  ``64 (w + 1)``, and lasts until the next update after it.
+  ``64 (w + 1)``, and lasts until the next update after it at which the slot is no longer hot.
+
+Hot slot at an update
+  The hold rule of Datapath arithmetic (Gain controller) compares the block sum that the
+  update was computed from with the new ``H_s``. A slot with ``A_s > H_s * N_b / 64`` keeps
+  its backoff, and every other backoff is released. ``N_b / 64`` is ``16 BL``, so the product
+  is exact. The rule is applied to disabled slots too, where a backoff has no effect on the
+  output but shows in SLOT_GAIN bit 20. It matters for a slot whose input lies beyond the AGC
+  range. Such a slot stays at ``g_min`` and is hot under every new gain, so a release would let
+  it run unattenuated from the update to the next feedback decision, 96 periods or more of
+  every block.
 
 Manual gain mode
   ``H_s`` is computed from the written gain with the same formula as after an update, and
@@ -111,11 +124,11 @@ Default settings
    * - Setting
      - Default
      - Reason
-   * - ``nb``
-     - 11 (2,048 periods)
+   * - ``BL``
+     - 3 (3,072 periods)
      - The longest settling is ``2 N_b + 1024`` periods, which must stay under 7,680
-       (1 ms). ``nb = 12`` gives 9,216 and fails. ``nb = 10`` settles faster but doubles the
-       variance of the estimate.
+       (1 ms), so ``BL = 4`` fails. Shorter blocks settle faster but raise the estimation
+       noise (see Datapath arithmetic, Power detector).
    * - ``g_min``, ``g_max``
      - 256, 131071
      - ``g_max`` is the largest gain word. ``g_min`` (-24 dB) lets the weakest target of a
@@ -147,8 +160,9 @@ The short sum covers 64 periods. A noise-like carrier that fills 3.6 MHz of the 
 has about ``64 * 3.6 / 7.68 = 30`` independent samples in it, so ``S_s`` of a slot at its
 target is close to a gamma variable of shape 30 with a relative standard deviation of 18%. With
 a margin of 1 (3 dB) such a slot exceeds ``H_s`` in 7 windows in a million, and in 2 in 10,000
-when its gain is 0.5 dB high. With 48 slots and 4% of windows over budget that is a false
-backoff about every second. With a margin of 2 (6 dB) the probability is below ``1e-18`` even
+when its gain is 0.5 dB high. With 48 slots and 0.6% of windows over budget (the steady case
+below), that is a false backoff about every 4 seconds, and 6 per second while the gains are
+0.5 dB high. With a margin of 2 (6 dB) the probability is below ``1e-18`` even
 with the gain 0.5 dB high, so a slot is only backed off when it is well above its target.
 
 Backoff shift
@@ -177,23 +191,22 @@ Setting the error to the 3% target gives::
 
     fb_budget = floor(0.03**2 * 2048 * sum T / (E_p * 65536))
 
-For the 48-slot plan, ``sum T = 135,488,786`` and ``E_p = 3.771``, so ``fb_budget = 1010``.
-``model/runs_sys.py`` (``feedback_budget``) computes it for any plan. In the steady 48-slot
-case 149 of 3,599 windows are over this budget, and none leads to a backoff, because no slot
-is 6 dB above its target.
+For the 48-slot plan, ``sum T = 135,488,786`` and, with the pulse of ``L = 96``,
+``E_p = 3.189``, so ``fb_budget = 1194``. ``model/runs_sys.py`` (``feedback_budget``) computes
+it for any plan. The budget depends on the pulse and the targets only. The thresholds ``T1``
+and ``T2`` change how often a window goes over it, not the budget itself. In the steady 48-slot
+case at the default thresholds (31000 and 32000), 20 of 3,599 windows are over the budget, and
+none leads to a backoff, because no slot is 6 dB above its target.
 
 Limits found by the model
 -------------------------
 
-The run records Model gain settling and Model hot carrier hold the figures. Two limits of the
-rules above were found there:
+The run records Model gain settling and Model hot carrier hold the figures. At the defaults
+every settling, clipping and error target was met in those runs. One limit remains.
 
-- The block estimate of a noise-like carrier has a standard deviation of 0.14 dB at
-  ``nb = 11``, so about one gain update in 2,600 is more than 0.5 dB from the ideal gain for
-  that block. A block of 3,072 periods (not a power of two, outside the contract) settles in
-  at most 0.933 ms and brings the deviation to 0.114 dB, with no update beyond 0.5 dB in 30 ms.
-- A slot held hot beyond the AGC range is released at every update and runs unattenuated for
-  at least 96 periods of every block until the next decision. When that slot is strong, the
-  output clips in those periods. Keeping the backoff through an update while the slot's block
-  sum is still above ``H_s << (nb - 6)`` removes the problem in the model (option
-  ``hold_hot``, not in the contract).
+The block estimate of a noise-like carrier has a standard deviation of 0.114 dB at
+``BL = 3``. If the error is taken as Gaussian, one update in about 87,000 is more than 0.5 dB
+from the ideal gain for its block, which across 48 slots is about 1.4 such updates per second
+of operation. The 30 ms steady run had none in 3,504 updates, which is too few to show a rate
+that low. A longer block would lower the rate but cannot be had within the 1 ms settling
+target.

@@ -144,7 +144,9 @@ depend on the commit.
      - Register
    * - ``MANUAL_GAIN``, ``FB_ENABLE``
      - CONTROL bits 1 and 2
-   * - ``BLOCK_LENGTH``, ``GAIN_MIN``, ``GAIN_MAX``, ``FB_BUDGET``
+   * - ``BLOCK_LENGTH``
+     - BLOCK_LENGTH, the value ``BL`` (1 to 4, default 3) and not the block in periods
+   * - ``GAIN_MIN``, ``GAIN_MAX``, ``FB_BUDGET``
      - registers of the same name
    * - ``FB_MARGIN``, ``FB_BACKOFF_SHIFT``
      - FB_CONFIG fields

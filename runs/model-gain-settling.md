@@ -5,12 +5,12 @@ output), the AGC and the gain feedback, on the 48-slot plan of `model/runs_sys.p
 targets spread over 30 dB, composite 12 dB below full scale, bins -24 to 23). Carriers are
 band-limited complex Gaussian noise, 3.6 MHz wide.
 
-- Commands: `python3 -m model.runs_sys settling`, `python3 -m model.runs_sys steady --ms 30`,
-  and the same two with `--block-length 3072`
-- Commit: 27d41b3, with the model files that land together with this record
-- Settings: nb = 11, g_min = 256, g_max = 131071, margin 2, backoff shift 3,
-  fb_budget = 1010 (derived in Gain control and feedback), feedback enabled
-- Run time: 16 s for the settling run (7.7 ms of signal), 62 s for 30 ms of steady signal
+- Commands: `python3 -m model.runs_sys settling` and `python3 -m model.runs_sys steady --ms 30`
+- Commit: bf9543a, with the model files that land together with this record
+- Settings (the model defaults): BL = 3 (3,072 periods), g_min = 256, g_max = 131071,
+  margin 2, backoff shift 3, fb_budget = 1194 (derived in Gain control and feedback),
+  feedback enabled, thresholds T1 = 31000 and T2 = 32000, L = 96, G = 2 from `model/tables.json`
+- Run time: 19 s for the settling run (11.6 ms of signal), 49 s for 30 ms of steady signal
 
 ## How settling is measured
 
@@ -20,12 +20,12 @@ of input (rms of I relative to 2048). The other slots sit at random levels betwe
 
 | Step | Period | Slot | Input |
 |---|---|---|---|
-| up | 10,241 | 25 | -60 to -12 dBFS (48 dB) |
-| down | 26,625 | 25 | -12 to -60 dBFS |
-| +20 dB on the strongest slot | 43,009 | 47 | -32 to -12 dBFS |
+| up | 15,361 | 25 | -60 to -12 dBFS (48 dB) |
+| down | 39,937 | 25 | -12 to -60 dBFS |
+| +20 dB on the strongest slot | 64,513 | 47 | -32 to -12 dBFS |
 
-Each step comes one period after a block starts, the worst phase: the step-down then settles
-only with the second block after it.
+Each step comes one period after a block starts, which is the worst phase. The step-down then
+settles only with the second block after it.
 
 The primary measure is the gain error, `10 log10(g_eff^2 P / (65536 T))`, where `P` is the
 slot's measured input power over the stationary piece between steps. This is the deviation of
@@ -39,43 +39,67 @@ carrier's own power fluctuation from block to block.
 
 | Piece | Longest settling | Gain error after 1 ms, worst | Block output power after 1 ms, worst (rms) |
 |---|---|---|---|
-| step up | 0.400 ms (slot 25) | 0.434 dB | 0.475 dB (0.177 dB) |
-| step down | 0.667 ms (slot 25) | 0.315 dB | 0.569 dB (0.164 dB) |
-| strongest +20 dB | 0.400 ms (slot 47) | 0.409 dB | 0.514 dB (0.180 dB) |
-| steady, 30 ms | | 0.540 dB, 2 of 5,280 updates over 0.5 dB | |
+| step up | 0.533 ms (slot 25) | 0.312 dB | 0.470 dB (0.142 dB) |
+| step down | 0.933 ms (slot 25) | 0.264 dB | 0.366 dB (0.147 dB) |
+| strongest +20 dB | 0.533 ms (slot 47) | 0.291 dB | 0.426 dB (0.146 dB) |
+| steady, 30 ms | | 0.424 dB, 0 of 3,504 updates over 0.5 dB | |
 
-Every slot settles within 1 ms of its step. The step-up is followed by a backoff of the hot
-slot 95 periods later, a release at the update from the block before the step, a new backoff
-32 periods after that, and the settled gain 3,071 periods after the step. The +20 dB step
-behaves the same way. Slots that were not stepped were never backed off.
+Every slot settles within 1 ms of its step. The step-down takes 7,167 periods, one period
+short of the `2 N_b + 1024` bound, and leaves 0.067 ms of margin. From the run log:
 
-Steady case, 30 ms: 0 backoff events, although 149 of 3,599 feedback windows were over the
-budget (no slot was 6 dB above its target). Composite at -12.00 dBFS, 2 clipped samples in
-14.3 million (1.4e-7, 95% bound 4.4e-7), worst cancellation error 1.46% (slot 26).
+```
+  step up: longest settling 0.533 ms (slot 25), gain error after 1 ms at most 0.312 dB
+  step down: longest settling 0.933 ms (slot 25), gain error after 1 ms at most 0.264 dB
+  strongest +20 dB: longest settling 0.533 ms (slot 47), gain error after 1 ms at most 0.291 dB
+  backoff events 4, windows over budget 77, gains used [273, 71604], 19 s
+```
 
-## The miss: estimation noise
+After the step-up the hot slot is backed off at period 15,456 (95 periods after the step). The
+update at 16,384 comes from the block before the step, whose sum is below the new hot
+threshold, so the hold rule releases the slot, and it is backed off again at 16,416. The update
+at 19,456 brings the settled gain, 4,095 periods after the step, and releases it for good. The
++20 dB step runs the same way (backoff at 64,608, release at 65,536, backoff at 65,632,
+settled at 68,608). Slots that were not stepped were never backed off.
 
-The gain error of the steady case has a standard deviation of 0.140 dB, which is what a block
-of 2,048 periods of a carrier that fills 3.6/7.68 of the slot gives (`1/sqrt(2048 * 0.469)`,
-3.2% in power). Two updates in 30 ms were more than 0.5 dB off (the worst by 0.54 dB), so the 0.5 dB target is
-missed for one block at a time, about once in 2,600 updates. The block output power deviates by up to
-0.57 dB, since it adds the carrier's own fluctuation over the block.
+Steady case, 30 ms: 0 backoff events, and 20 of 3,599 feedback windows over the budget. The
+composite is at -12.01 dBFS, with 0 clipped samples in 14,088,750 (95% bound 2.1e-7) and a
+worst cancellation error of 0.76% (slot 16). Stage 1 saw 2,306 peaks (27 dropped for want of
+a generator) and stage 2 saw 16 (none dropped). The gain error per update has a standard
+deviation of 0.114 dB and a mean of -0.003 dB.
 
-A longer block lowers the noise but slows settling: nb = 12 would settle in 1.2 ms in the worst
-case. A block of 3,072 periods (3 * 2^10, outside the contract's nb = 10 to 12) was run as a
-proposal:
+## Before and after
 
-| Block | Longest settling (step down) | Gain error sigma | Updates over 0.5 dB in 30 ms | Worst |
-|---|---|---|---|---|
-| 2,048 (contract) | 0.667 ms | 0.140 dB | 2 of 5,280 | 0.540 dB |
-| 3,072 (proposal) | 0.933 ms | 0.114 dB | 0 of 3,504 | 0.424 dB |
+The earlier record ran with `nb = 11` (2,048 periods), thresholds of 28,800 and 30,000, a pulse
+that gave `fb_budget = 1010`, and the hold rule only as an option.
 
-The proposal changes the gain formula to `q = ((T_s << 16) * N_b) // A_s` and leaves 0.067 ms
-of settling margin. It is not in the datapath arithmetic, and the target stays listed as missed
-until the contract decides.
+| Figure | Before (2,048 periods) | After (BL = 3) |
+|---|---|---|
+| Longest settling, step up | 0.400 ms | 0.533 ms |
+| Longest settling, step down | 0.667 ms | 0.933 ms |
+| Longest settling, +20 dB on the strongest | 0.400 ms | 0.533 ms |
+| Gain error sigma, steady | 0.140 dB | 0.114 dB |
+| Updates over 0.5 dB in 30 ms (worst) | 2 of 5,280 (0.540 dB) | 0 of 3,504 (0.424 dB) |
+| Windows over budget, steady | 149 of 3,599 | 20 of 3,599 |
+| Backoff events, steady | 0 | 0 |
+| Clipped samples, steady (95% bound) | 2 (4.4e-7) | 0 (2.1e-7) |
+| Worst cancellation error, steady | 1.46% (slot 26) | 0.76% (slot 16) |
 
-## Not covered
+The longer block trades 0.27 ms of settling for less estimation noise, and the earlier miss
+(two updates beyond 0.5 dB in 30 ms) is gone. The gain figures equal those of the earlier
+3,072-period proposal run, because without a backoff the gains depend only on the inputs. Fewer
+windows go over the budget, as expected with higher thresholds and the larger budget of the
+shorter pulse, but the two causes were not run apart.
 
-Clipping during the steps themselves (18,913 full-scale samples in the settling run, nearly
-all while a slot was 30 to 48 dB hot) is not a target of this run. Only one seed and one slot
-plan were run. The 3,072-period block was run only in the model.
+## Not met or not checked
+
+No target was missed in these runs. These points remain open:
+
+- The estimation noise is not shown to be safe at low rates. With 0.114 dB rms and a Gaussian
+  error, one update in about 87,000 lands more than 0.5 dB off, which is about 1.4 updates per
+  second across 48 slots. The 30 ms run holds 3,504 updates and cannot show that rate.
+- The settling margin is 0.067 ms. It rests on the 1,024-period apply delay, so an RTL
+  controller that needs longer would miss the 1 ms target.
+- Clipping during the steps is not a target of this run. The settling run had 21,811 full-scale
+  samples, 19,833 of them while slot 25 was up to 48 dB hot after the step-up and 1,978 after
+  the +20 dB step, and none at any other time.
+- Only one seed and one slot plan were run, and BL = 1, 2 and 4 were not run.
