@@ -1,0 +1,150 @@
+# Lane frame, CRC-4 and sample order
+import numpy as np
+import pytest
+
+from model import link
+
+
+def remainder(bits):
+    """Remainder of a bit string (MSB first) divided by x^4 + x + 1."""
+    value = 0
+    for bit in bits:
+        value = (value << 1) | int(bit)
+    for position in range(value.bit_length() - 1, 3, -1):
+        if value >> position & 1:
+            value ^= 0b10011 << (position - 4)
+    return [value >> 3 & 1, value >> 2 & 1, value >> 1 & 1, value & 1]
+
+
+def crc_by_division(bits):
+    return remainder(list(bits) + [0, 0, 0, 0])
+
+
+def unit_payload(position):
+    bits = np.zeros(312, dtype=np.uint8)
+    bits[position] = 1
+    return bits
+
+
+@pytest.mark.parametrize("payload, expected", [
+    (np.zeros(312, dtype=np.uint8), [0, 0, 0, 0]),
+    (unit_payload(311), [0, 0, 1, 1]),      # x^4 = x + 1
+    (unit_payload(310), [0, 1, 1, 0]),      # x^5 = x^2 + x
+    (unit_payload(308), [1, 0, 1, 1]),      # x^7 = x^3 + x + 1
+    (unit_payload(296), [0, 0, 1, 1]),      # x^19 = x^4, because x^15 = 1
+])
+def test_crc_known_answers(payload, expected):
+    assert link.crc4(payload).tolist() == expected
+    assert link.crc4_serial(payload) == expected
+    assert crc_by_division(payload) == expected
+
+
+def test_crc_random_payloads():
+    rng = np.random.default_rng(3)
+    payloads = rng.integers(0, 2, (200, 312), dtype=np.uint8)
+    got = link.crc4(payloads)
+    for bits, crc in zip(payloads, got):
+        assert crc.tolist() == crc_by_division(bits)
+
+
+def test_crc_of_payload_and_crc_is_zero():
+    rng = np.random.default_rng(4)
+    bits = list(rng.integers(0, 2, 312, dtype=np.uint8))
+    assert remainder(bits + link.crc4(np.array(bits)).tolist()) == [0, 0, 0, 0]
+
+
+def period_samples(periods=5):
+    """Unique I and Q per period and slot so every position can be traced."""
+    samples = np.zeros((periods, 52, 2), dtype=np.int64)
+    for p in range(periods):
+        for s in range(52):
+            samples[p, s, 0] = p * 100 + s - 1000
+            samples[p, s, 1] = -(p * 100 + s) + 1000
+    return samples
+
+
+def test_sample_order():
+    samples = period_samples(10)
+    lanes = link.frames_from_periods(samples)
+    assert lanes.shape == (2, 20, 13, 2)
+    for F in range(2):
+        for L in range(20):
+            for j in range(13):
+                g = 20 * j + L
+                assert lanes[F, L, j].tolist() == samples[5 * F + g // 52, g % 52].tolist()
+    assert np.array_equal(link.periods_from_frames(lanes), samples)
+
+
+@pytest.mark.parametrize("value, bits", [
+    (0, "000000000000"), (-1, "111111111111"), (2047, "011111111111"), (-2048, "100000000000"),
+    (1, "000000000001"), (-2047, "100000000001"),
+])
+def test_sample_bits(value, bits):
+    assert "".join(str(b) for b in link.sample_bits(value)) == bits
+    assert int(link.bits_sample(link.sample_bits(value))) == value
+
+
+def test_lane_frame_layout():
+    samples = period_samples(5)
+    bits = link.lane_frames(link.frames_from_periods(samples))
+    assert bits.shape == (1, 20, 320)
+    for L in range(20):
+        frame = bits[0, L]
+        assert frame[:4].tolist() == [1, 1, 0, 1]
+        for j in range(13):
+            g = 20 * j + L
+            i, q = samples[g // 52, g % 52]
+            field = frame[4 + 24 * j: 4 + 24 * (j + 1)]
+            assert "".join(map(str, field[:12])) == format(int(i) & 0xFFF, "012b")
+            assert "".join(map(str, field[12:])) == format(int(q) & 0xFFF, "012b")
+        assert frame[316:].tolist() == crc_by_division(frame[4:316])
+
+
+def test_transmit_tick_order():
+    samples = period_samples(10)
+    stream = link.transmit(samples)
+    frames = link.lane_frames(link.frames_from_periods(samples))
+    assert stream.shape == (20, 640)
+    for F in range(2):
+        for L in range(20):
+            assert np.array_equal(stream[L, 320 * F: 320 * F + 320], frames[F, L])
+
+
+def test_receiver_releases_clean_frames_and_zeroes_a_bad_one():
+    rng = np.random.default_rng(5)
+    samples = rng.integers(-2047, 2048, (5 * 12, 52, 2))
+    stream = link.transmit(samples)
+    wire = link.Wire(stream.shape[1])
+    wire.place(stream, 0, [0] * 20, 0)
+    wire.flip(7, 320 * 9 + 100)
+    receiver = link.Receiver(wire).run()
+    assert not [e for e in receiver.events if e["kind"] == "loss"]
+    released = {f["source"][1]: f for f in receiver.frames}
+    assert len(released) >= 5
+    for index, frame in released.items():
+        expected = samples[5 * index: 5 * index + 5].copy()
+        if index == 9:
+            assert frame["bad"].tolist() == [lane == 7 for lane in range(20)]
+            g = 20 * np.arange(13) + 7
+            expected[g // 52, g % 52] = 0
+        else:
+            assert not frame["bad"].any()
+        assert np.array_equal(frame["samples"], expected)
+    assert receiver.lane_errors[7] == 1
+
+
+@pytest.mark.parametrize("flips, reason", [
+    ([(3, 320 * 8 + 50), (4, 320 * 8 + 60)], "lanes"),
+    ([(3, 320 * 8 + 50), (3, 320 * 9 + 50)], "consecutive"),
+])
+def test_receiver_loss_of_framing(flips, reason):
+    rng = np.random.default_rng(6)
+    samples = rng.integers(-2047, 2048, (5 * 12, 52, 2))
+    stream = link.transmit(samples)
+    wire = link.Wire(stream.shape[1])
+    wire.place(stream, 0, [0] * 20, 0)
+    for lane, tick in flips:
+        wire.flip(lane, tick)
+    receiver = link.Receiver(wire).run()
+    losses = [e for e in receiver.events if e["kind"] == "loss"]
+    assert losses and losses[0]["reason"] == reason

@@ -1,0 +1,28 @@
+# Unit testbenches
+
+These testbenches check single RTL units against the bit-exact model. Each folder has a
+`run.py` that writes stimulus and the model's expected outputs, compiles the testbench with
+Verilator (the objects are reused while the sources are unchanged), runs it and exits with a
+non-zero status on any mismatch, a build failure or a missing result line.
+
+| Folder | Unit | Model function | Stimulus |
+|---|---|---|---|
+| `ifft/` | `ifft64` | `model.dsp.ifft64` | random and full-scale frames, every single bin, frames at cycles 0, 11 and 22 and at 0, 8 and 16 of each 32 |
+| `polyphase/` | `stream_reorder` and three `polyphase` units, wired as in `filterbank` | `model.dsp.polyphase` | random 18-bit frames, a reset in mid-stream followed by a start from zero history, single-bin tones, saturating frames |
+| `pc/` | `pc_stage` and `pulse_builder` | `model.dsp.pc_stage`, `model.chain.StageStream`, `model.dsp.pulse_build` | filterbank composite, noise, dense clusters, placed events at the threshold, bank and threshold swaps, seven builder configurations |
+
+You run one with, for example:
+
+```
+python3 tb/unit/pc/run.py
+```
+
+Output goes to `build/unit/<unit>/` unless you give `--build`. With `--rtl` you can point a
+run at a copy of the RTL tree, which is how a planted fault is shown to be caught.
+
+The stage testbench checks every output sample, the overflow count of every cycle and every
+frame energy at the cycle given in Peak cancellation (Timing). It does not drive gaps in
+`valid_in` inside a stream, because the specification does not say how such a gap is
+numbered. The pulse builder's swap guard cannot be reached by legal use (a swap needs
+`bank_ready`, and a build takes longer than the guard), so only the absence of writes within
+1024 cycles of a swap is checked.
