@@ -165,6 +165,12 @@ class GainControl:
                 self._end_block()
         self.accumulated = first + count
 
+        # drop every gain update still pending when the link is lost
+        if lost.any():
+            loss = first + int(np.argmax(lost))
+            self.updates = [(period, action) for period, action in self.updates
+                            if not (action[0] == "update" and period > loss >= action[4])]
+
     def _end_block(self):
         instant = apply_instant(self.block, self.block_length)
         if self.block_usable and not self.settings["manual"]:
@@ -184,7 +190,8 @@ class GainControl:
             limited = hot != NO_THRESHOLD
             scaled = np.where(limited, hot, 0) * (self.block_length // WINDOW)
             keep = limited & (self.block_sum > scaled)
-            self._schedule(instant, ("update", gain, hot, keep))
+            self._schedule(instant, ("update", gain, hot, keep,
+                                     (self.block + 1) * self.block_length))
             self.update_log.append({"block": self.block, "period": instant,
                                     "sum": self.block_sum.copy(), "gain": gain.copy()})
         elif self.settings["manual"]:
