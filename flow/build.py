@@ -66,13 +66,24 @@ def stage(name, command, inputs, outputs, log_name):
         handle.write(key)
 
 
+def cell_library():
+    """ECP5 cell declarations that read_slang needs beside the RTL."""
+    datdir = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True,
+                            check=True).stdout.strip()
+    path = os.path.join(datdir, "ecp5", "cells_bb.v")
+    if not os.path.exists(path):
+        sys.exit("error: %s not found" % path)
+    return path
+
+
 def synth():
     netlist = os.path.join(BUILD, "synth", "ifagg.json")
     script = os.path.join(ROOT, "flow", "synth.ys")
-    command = ["yosys", "-q", "-l", os.path.join(BUILD, "synth", "yosys.log"),
-               "-p", "read_slang --top ifagg_top " + " ".join(os.path.relpath(f, ROOT) for f in rtl_files()),
-               "-s", os.path.relpath(script, ROOT),
-               "-p", "write_json " + os.path.relpath(netlist, ROOT)]
+    sources = " ".join(os.path.relpath(f, ROOT) for f in rtl_files())
+    command = ["yosys", "-q", "-l", os.path.join(BUILD, "synth", "yosys.log"), "-p",
+               "read_slang --top ifagg_top --empty-blackboxes %s %s; script %s; write_json %s"
+               % (cell_library(), sources, os.path.relpath(script, ROOT),
+                  os.path.relpath(netlist, ROOT))]
     stage("synth", command, rtl_files() + [script], [netlist], "stdout.log")
     return netlist
 
