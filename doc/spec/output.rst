@@ -1,0 +1,216 @@
+Output section
+==============
+
+The output section turns the composite stream of the last cancellation stage into DAC codes
+and sends them to the pins. ``output_chain`` (clk_dp) forms the odd interpolated samples,
+applies the fs/4 signs and the output ramp, and delivers six DAC samples per cycle.
+``dac_fifo`` moves them to clk_dac, four per cycle, and ``dac_tx`` rotates the stream by 0 to 3
+samples, counts full-scale codes and hands the samples to ``dac_io``. The arithmetic is fixed in
+Datapath arithmetic (Halfband odd phase, Output interpolator, upconverter and ramp), and the
+model in ``model/dsp.py`` and ``model/chain.py`` follows it. The timebase that places the
+stream in time is described in Fixed latency.
+
+Output chain
+------------
+
+Datapath
+~~~~~~~~
+
+The chain takes composite sample ``n = 3t + l`` on lane ``l`` of cycle ``t``. It uses its own copy
+of ``halfband_odd`` from the peak cancellation stage, and passes I and the stream flags through
+the halfband's side pipeline, so ``I[n]`` and ``Qodd[n]`` leave it together after
+``HB_LATENCY`` cycles (14 with the current table). One register later the chain forms
+``y[2n] = (-1)**n I[n]`` and ``y[2n + 1] = -(-1)**n Qodd[n]``. Each of the six values is then
+multiplied by its ramp gain on one MULT18X18D (18-bit ``y`` by the gain as an 18-bit signed
+value from 0 to 65536), rounded by 16 bits and clamped to -32768 .. 32767.
+
+Sample 0 is found by counting: composite sample 0 of period 0 must be on lane 0 exactly
+``DP_LATENCY`` cycles after the ``dp_start`` cycle. From that cycle on the stream is taken as it
+comes. Before it, and in any cycle without ``valid_in``, the chain feeds zeros, so the halfband
+history before period 0 is zero as the model assumes. If that cycle has no ``valid_in`` or no
+frame start on lane 0, ``schedule_error`` is set until the next ``dp_start``.
+
+Ramp
+~~~~
+
+The gain ``a`` is updated before every DAC sample. While ``ramp_down`` is high it falls by 512 per
+sample to 0. After a ramp-up starts it rises by ``ramp_step`` per sample to 65536 and stays there
+until ``ramp_down``. Otherwise it holds. The chain keeps the headroom ``65536 - a`` beside the gain,
+so the clamp at full scale is a compare that runs beside the add.
+
+The chain numbers the periods of the stream from the frame-start flags, period 0 being the one
+that starts with sample 0. A ramp-up starts at the first DAC sample (``m = 64 P``) of the first
+period ``P`` that meets all of the following at its start:
+
+- ``P >= ramp_up_period``,
+- ``ramp_up_enable`` is high,
+- ``ramp_down`` is low and no ramp-up is running.
+
+The supervisor sets ``ramp_up_period`` to ``2**nb + 1024`` for automatic gain and 0 for manual
+gain, and ``ramp_up_enable`` to gains valid, timebase aligned and no commit pending.
+``ramp_down`` acts from the first sample of a cycle.
+
+Both controls are sampled in the cycle in which a composite group enters the chain, and act on
+the group that entered ``HB_LATENCY + 1`` cycles earlier (15 cycles). For verification: if
+``ramp_down`` is first high in the cycle in which group ``t`` enters, the first gain that falls
+belongs to DAC sample ``6 (t - HB_LATENCY - 1)``.
+
+The gain does not change at a ``dp_start``. The supervisor must ramp down before it requests a
+new alignment, otherwise the jump of the stream reaches the pins.
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Meaning
+   * - ``z_in[3]``, ``frame_start_in[2:0]``, ``valid_in``
+     - in
+     - composite stream from stage 2
+   * - ``dp_start``
+     - in
+     - from the timebase, marks the cycle that reads period 0 from the slot FIFO
+   * - ``ramp_down``
+     - in
+     - level, link or framing lost
+   * - ``ramp_up_enable``, ``ramp_up_period[15:0]``
+     - in
+     - ramp-up condition, see above
+   * - ``ramp_step[16:0]``
+     - in
+     - RAMP_STEP register
+   * - ``dac[6]``
+     - out
+     - DAC samples ``6t`` to ``6t + 5`` after sample 0, in order
+   * - ``dac_first``
+     - out
+     - marks the cycle that carries DAC samples 0 to 5
+   * - ``ramp_zero``, ``ramp_full``
+     - out
+     - gain at 0, gain at 65536
+   * - ``schedule_error``
+     - out
+     - sample 0 was not where ``DP_LATENCY`` puts it
+
+The parameter ``DP_LATENCY`` is the number of clk_dp cycles from the ``dp_start`` cycle to the
+cycle in which composite sample 0 is at ``z_in[0]``. The top level sets it from the latencies
+of the slot gain, the filterbank and the two cancellation stages. The chain's own latency from
+``z_in`` to ``dac`` is ``HB_LATENCY + 5`` cycles (19), given in ``out_pkg`` as
+``CHAIN_STAGES = 5``.
+
+DAC FIFO
+--------
+
+clk_dp (81.92 MHz) and clk_dac (122.88 MHz) both come from the one PLL, and their rising edges
+meet every 24.4 ns (2 clk_dp and 3 clk_dac cycles). The crossing is
+therefore a timed transfer and not a synchronizing FIFO: a Gray-pointer FIFO would need its read
+start set by the timebase anyway, its pointer synchronizers would add a quantized event, and
+its flags would carry no information that the schedule does not already fix.
+
+The store is two rows of twelve samples in flip-flops, each row a block of 24 ticks. The write
+side starts with ``wr_first`` (DAC samples 0 to 5) at row 0, half 0, and writes six samples per
+clk_dp cycle. The read side starts with ``rd_start`` and reads four samples per clk_dac cycle in
+three phases per row. It takes the first group (samples 0 to 3) two clk_dac cycles after the
+edge that captures ``rd_start``.
+
+The timebase places the read of samples 0 to 3 6, 8 or 10 ticks after the clk_dp edge that
+writes samples 0 to 5. Within a block, sample ``s`` is written 0 or 6 ticks after the block
+start and read 0, 4 or 8 ticks after it, so every sample is read 4 to 14 ticks after its write,
+and its entry is written again 24 ticks after the write, which is 10 ticks or more after the
+read. The transfer is correct when:
+
+- the clk_dp to clk_dac paths of the store are shorter than 4 ticks (8.14 ns) less the skew
+  between the two clock trees, and
+- they meet hold against the same skew, with 10 ticks to spare.
+
+The routed delay of these paths must be read from every build and compared with the first
+bound (see the run record of the output section). Two rows are the least that hold 14 ticks of
+residence with room for hold, and they keep the read select at 6 to 1.
+
+Each half row carries a lap tag (1, 2 or 3, with 0 for a stale or cleared row) that the write
+side sets and the read side compares with its own lap. A read of a stale half row sets
+``error`` until the next ``rd_start`` and sends zeros, so a write side that has stopped or was
+reset never replays old samples.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Clock
+     - Meaning
+   * - ``wr_first``, ``wr_dac[6]``
+     - clk_dp
+     - from ``output_chain`` (``dac_first``, ``dac``)
+   * - ``rd_start``
+     - clk_dac
+     - from the timebase
+   * - ``rd_dac[4]``
+     - clk_dac
+     - sample ``4k + i`` on lane ``i``, zeros before the read start and for a stale row
+   * - ``rd_active``, ``error``
+     - clk_dac
+     - read running, lap tag mismatch since the last read start
+
+DAC transmitter
+---------------
+
+``dac_tx`` delays the stream by ``rotation`` samples, so wire lane ``i`` of cycle ``k`` carries
+stream sample ``4k + i - rotation``, and sends lane 0 first on the wire. The rotation is captured
+with the read start. The latency from ``rd_dac`` to ``dac_sample`` is one clk_dac cycle.
+
+Every sample at -32768 or 32767 is counted, in ``clip_even`` for even ``m`` (lanes 0 and 2 of
+``rd_dac``) and in ``clip_odd`` for odd ``m``. The counters are 32 bits, wrap, and clear with
+the DAC reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Meaning
+   * - ``fifo_dac[4]``
+     - from ``dac_fifo``
+   * - ``rotation[1:0]``
+     - from the timebase
+   * - ``dac_sample[3:0]``
+     - to ``dac_io``, sample 0 first
+   * - ``clip_even[31:0]``, ``clip_odd[31:0]``
+     - full-scale counts
+
+Resets
+------
+
+A datapath reset clears the gain to 0 and the stream of the chain, and the write side of the
+DAC FIFO, so the FIFO sends zeros. A DAC reset clears the read side, the rotation and the clip
+counters. The timebase restarts the read side on the old schedule (see Fixed latency), and
+the stream returns with its latency unchanged.
+
+Resources and timing
+--------------------
+
+Each unit was placed and routed alone (run record, Output section out of context). The
+interpolator and ramp use the six multipliers that the architecture gives them and no EBR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - LUT4
+     - Flip-flops
+     - MULT18X18D
+     - Fmax, target
+   * - ``output_chain``, halfband copy included
+     - 5,514
+     - 6,464
+     - 6
+     - 127.4 MHz, 110 MHz
+   * - ``dac_fifo`` and ``dac_tx``
+     - 586
+     - 648
+     - 0
+     - 197.0 MHz (clk_dac), 165 MHz; 234.9 MHz (clk_dp), 110 MHz
+
+The halfband copy alone takes about 4,190 LUT4 and 5,540 flip-flops, so the chain is above the
+architecture's estimate of 4,000 LUTs for the interpolator and ramp.

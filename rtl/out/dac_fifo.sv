@@ -1,0 +1,128 @@
+// DAC sample crossing, clk_dp to clk_dac
+
+module dac_fifo (
+  input  logic               clk_dp,
+  input  logic               rst_dp,
+  input  logic               wr_first,
+  input  logic signed [15:0] wr_dac [6],
+
+  input  logic               clk_dac,
+  input  logic               rst_dac,
+  input  logic               rd_start,
+  output logic signed [15:0] rd_dac [4],
+  output logic               rd_active,
+  output logic               error
+);
+
+  localparam int ROWS = 2;
+
+  // Both clocks come from one PLL, so this is a timed transfer and not a
+  // synchronizing FIFO. The write side starts at the first group of period 0 and
+  // the read side at the read start from the timebase, which places every read
+  // 4 to 14 ticks after the matching write and 10 ticks or more before the
+  // entry is written again. The lap tags catch a read start that breaks this,
+  // and a write side that has stopped.
+  logic signed [15:0] store [ROWS][12];
+  logic [1:0]         tag [ROWS][2];
+
+  logic       wr_active;
+  logic       wr_half;
+  logic       wr_row;
+  logic [1:0] wr_lap;
+
+  logic [1:0] rd_phase;
+  logic       rd_row;
+  logic [1:0] rd_lap;
+  logic       tag_mismatch;
+
+  // write six samples per clk_dp cycle, laps count 1 to 3 so that 0 marks a stale row
+  always_ff @(posedge clk_dp) begin
+    if (rst_dp) begin
+      wr_active <= 1'b0;
+      wr_half   <= 1'b0;
+      wr_row    <= 1'b0;
+      wr_lap    <= 2'd1;
+      for (int r = 0; r < ROWS; r++)
+        for (int h = 0; h < 2; h++)
+          tag[r][h] <= 2'd0;
+    end else if (wr_first) begin
+      wr_active <= 1'b1;
+      wr_half   <= 1'b1;
+      wr_row    <= 1'b0;
+      wr_lap    <= 2'd1;
+      for (int r = 0; r < ROWS; r++)
+        for (int h = 0; h < 2; h++)
+          tag[r][h] <= (r == 0 && h == 0) ? 2'd1 : 2'd0;
+    end else if (wr_active) begin
+      tag[wr_row][wr_half] <= wr_lap;
+      wr_half <= !wr_half;
+      if (wr_half) begin
+        wr_row <= !wr_row;
+        if (wr_row)
+          wr_lap <= (wr_lap == 2'd3) ? 2'd1 : wr_lap + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_dp) begin
+    for (int r = 0; r < ROWS; r++)
+      for (int h = 0; h < 2; h++)
+        if (wr_first ? (r == 0 && h == 0) : (wr_active && r == int'(wr_row) && h == int'(wr_half)))
+          for (int k = 0; k < 6; k++)
+            store[r][6 * h + k] <= wr_dac[k];
+  end
+
+  // read four samples per clk_dac cycle, three phases per row
+  always_ff @(posedge clk_dac) begin
+    if (rst_dac) begin
+      rd_active <= 1'b0;
+      rd_phase  <= 2'd0;
+      rd_row    <= 1'b0;
+      rd_lap    <= 2'd1;
+    end else if (rd_start) begin
+      rd_active <= 1'b1;
+      rd_phase  <= 2'd0;
+      rd_row    <= 1'b0;
+      rd_lap    <= 2'd1;
+    end else if (rd_active) begin
+      rd_phase <= (rd_phase == 2'd2) ? 2'd0 : rd_phase + 2'd1;
+      if (rd_phase == 2'd2) begin
+        rd_row <= !rd_row;
+        if (rd_row)
+          rd_lap <= (rd_lap == 2'd3) ? 2'd1 : rd_lap + 2'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    case (rd_phase)
+      2'd0:    tag_mismatch = tag[rd_row][0] != rd_lap;
+      2'd1:    tag_mismatch = tag[rd_row][0] != rd_lap || tag[rd_row][1] != rd_lap;
+      default: tag_mismatch = tag[rd_row][1] != rd_lap;
+    endcase
+  end
+
+  always_ff @(posedge clk_dac) begin
+    if (rst_dac) begin
+      error <= 1'b0;
+      for (int i = 0; i < 4; i++)
+        rd_dac[i] <= '0;
+    end else begin
+      if (rd_start)
+        error <= 1'b0;
+      else if (rd_active && tag_mismatch)
+        error <= 1'b1;
+      // send zeros for a stale row, so that a stopped write side never replays old samples
+      for (int i = 0; i < 4; i++)
+        if (!rd_active || tag_mismatch)
+          rd_dac[i] <= '0;
+        else
+          case (rd_phase)
+            2'd0:    rd_dac[i] <= store[rd_row][i];
+            2'd1:    rd_dac[i] <= store[rd_row][4 + i];
+            default: rd_dac[i] <= store[rd_row][8 + i];
+          endcase
+    end
+  end
+
+endmodule

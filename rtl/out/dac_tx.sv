@@ -1,0 +1,68 @@
+// DAC transmitter
+
+module dac_tx (
+  input  logic               clk_dac,
+  input  logic               rst_dac,
+
+  // from dac_fifo, sample 4k + i on lane i
+  input  logic signed [15:0] fifo_dac [4],
+
+  // from timebase, captured with the read start
+  input  logic [1:0]         rotation,
+
+  // to dac_io, sample 0 first on the wire
+  output logic [3:0][15:0]   dac_sample,
+
+  output logic [31:0]        clip_even,
+  output logic [31:0]        clip_odd
+);
+
+  logic signed [15:0] previous [4];
+  logic [1:0]         clip_flags_even;
+  logic [1:0]         clip_flags_odd;
+
+  function automatic logic full_scale(input logic signed [15:0] sample);
+    return sample == 16'sh7FFF || sample == 16'sh8000;
+  endfunction
+
+  // rotate by 0 to 3 samples: wire lane i carries stream sample 4k + i - rotation
+  always_ff @(posedge clk_dac) begin
+    if (rst_dac) begin
+      for (int i = 0; i < 4; i++) begin
+        previous[i]   <= '0;
+        dac_sample[i] <= '0;
+      end
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        previous[i] <= fifo_dac[i];
+        if (i >= int'(rotation))
+          dac_sample[i] <= fifo_dac[i - int'(rotation)];
+        else
+          dac_sample[i] <= previous[i + 4 - int'(rotation)];
+      end
+    end
+  end
+
+  // flag full-scale codes, lanes 0 and 2 hold even m
+  always_ff @(posedge clk_dac) begin
+    if (rst_dac) begin
+      clip_flags_even <= '0;
+      clip_flags_odd  <= '0;
+    end else begin
+      clip_flags_even <= {full_scale(fifo_dac[2]), full_scale(fifo_dac[0])};
+      clip_flags_odd  <= {full_scale(fifo_dac[3]), full_scale(fifo_dac[1])};
+    end
+  end
+
+  // count, wrapping at 2**32
+  always_ff @(posedge clk_dac) begin
+    if (rst_dac) begin
+      clip_even <= '0;
+      clip_odd  <= '0;
+    end else begin
+      clip_even <= clip_even + 32'(clip_flags_even[0]) + 32'(clip_flags_even[1]);
+      clip_odd  <= clip_odd + 32'(clip_flags_odd[0]) + 32'(clip_flags_odd[1]);
+    end
+  end
+
+endmodule

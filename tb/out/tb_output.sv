@@ -1,0 +1,235 @@
+// Output chain, DAC FIFO and DAC transmitter against the model
+`timescale 1ps / 1ps
+
+module tb_output;
+  import ifagg_pkg::*;
+
+  localparam longint TICK = 2048;
+  localparam int DP_LATENCY = 6;
+  localparam int HB_LATENCY = pc_pkg::HB_LATENCY;
+  localparam int MAX_GROUPS = 20000;
+
+  logic clk_dp = 0, clk_dac = 0;
+  logic rst_dp = 1, rst_dac = 1;
+
+  comp_t       z_in [COMP_LANES];
+  logic [2:0]  frame_start_in;
+  logic        valid_in;
+  logic        dp_start;
+  logic        ramp_down, ramp_up_enable;
+  logic [15:0] ramp_up_period;
+  logic [16:0] ramp_step;
+
+  logic signed [15:0] dac [DAC_PER_DP];
+  logic               dac_first;
+  logic               ramp_zero, ramp_full, schedule_error;
+
+  logic               rd_start;
+  logic signed [15:0] rd_dac [4];
+  logic               rd_active, fifo_error;
+  logic [1:0]         rotation;
+  logic [3:0][15:0]   dac_sample;
+  logic [31:0]        clip_even, clip_odd;
+
+  output_chain #(.DP_LATENCY(DP_LATENCY)) dut (
+    .clk_dp, .rst_dp, .z_in, .frame_start_in, .valid_in, .dp_start,
+    .ramp_down, .ramp_up_enable, .ramp_up_period, .ramp_step,
+    .dac, .dac_first, .ramp_zero, .ramp_full, .schedule_error
+  );
+
+  dac_fifo fifo (
+    .clk_dp, .rst_dp, .wr_first(dac_first), .wr_dac(dac),
+    .clk_dac, .rst_dac, .rd_start, .rd_dac, .rd_active, .error(fifo_error)
+  );
+
+  dac_tx tx (
+    .clk_dac, .rst_dac, .fifo_dac(rd_dac), .rotation, .dac_sample, .clip_even, .clip_odd
+  );
+
+  // clocks on one tick grid, clk_dp and clk_dac rising together every 24 ticks
+  longint step_count = 0;
+  initial begin
+    forever begin
+      clk_dp  = (step_count % 6) < 3;
+      clk_dac = (step_count % 4) < 2;
+      #(TICK);
+      step_count++;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // vectors
+
+  int        groups, step_setting, period_setting, clips_even, clips_odd;
+  logic [7:0]  flags [MAX_GROUPS];
+  logic [17:0] words [MAX_GROUPS][6];
+  logic [15:0] expected [6 * MAX_GROUPS];
+  string     directory;
+  int        shift;
+
+  task automatic load();
+    int fd, code;
+    if (!$value$plusargs("dir=%s", directory)) directory = ".";
+    if (!$value$plusargs("shift=%d", shift)) shift = 0;
+    fd = $fopen({directory, "/settings.txt"}, "r");
+    if (fd == 0) $fatal(1, "no settings.txt in %s", directory);
+    code = $fscanf(fd, "%d %d %d %d %d", groups, step_setting, period_setting, clips_even, clips_odd);
+    $fclose(fd);
+    if (code != 5 || groups > MAX_GROUPS) $fatal(1, "bad settings.txt");
+    fd = $fopen({directory, "/stream.txt"}, "r");
+    if (fd == 0) $fatal(1, "no stream.txt");
+    for (int t = 0; t < groups; t++) begin
+      code = $fscanf(fd, "%h %h %h %h %h %h %h", flags[t], words[t][0], words[t][1], words[t][2],
+                     words[t][3], words[t][4], words[t][5]);
+      if (code != 7) $fatal(1, "stream.txt line %0d unparsed", t + 1);
+    end
+    $fclose(fd);
+    fd = $fopen({directory, "/expected.txt"}, "r");
+    if (fd == 0) $fatal(1, "no expected.txt");
+    for (int m = 0; m < 6 * groups; m++) begin
+      code = $fscanf(fd, "%h", expected[m]);
+      if (code != 1) $fatal(1, "expected.txt line %0d unparsed", m + 1);
+    end
+    $fclose(fd);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // drive the stream: junk before sample 0, then the vectors, then zeros
+
+  int dp_cycle = -1000;
+  int stream_cycle;
+
+  always @(posedge clk_dp) begin
+    int g, c;
+    if (!rst_dp) dp_cycle <= dp_cycle + 1;
+    dp_start <= dp_cycle + 1 == 0;
+
+    // group g on the input in the cycle after this edge
+    g = dp_cycle + 1 - DP_LATENCY - shift;
+    if (g >= 0 && g < groups) begin
+      for (int l = 0; l < 3; l++) begin
+        z_in[l].i <= words[g][2 * l];
+        z_in[l].q <= words[g][2 * l + 1];
+      end
+      frame_start_in <= flags[g][4:2];
+      valid_in       <= flags[g][5];
+    end else if (g < 0) begin
+      for (int l = 0; l < 3; l++) begin
+        z_in[l].i <= 18'($urandom);
+        z_in[l].q <= 18'($urandom);
+      end
+      frame_start_in <= 3'($urandom);
+      valid_in       <= 1'b1;
+    end else begin
+      for (int l = 0; l < 3; l++) begin
+        z_in[l].i <= '0;
+        z_in[l].q <= '0;
+      end
+      frame_start_in <= '0;
+      valid_in       <= 1'b0;
+    end
+
+    // controls seen with group c go in with group c + HB_LATENCY + 1
+    c = g + shift - HB_LATENCY - 1;
+    if (c < 0) begin
+      ramp_down      <= 1'b1;
+      ramp_up_enable <= 1'b0;
+    end else if (c < groups) begin
+      ramp_down      <= flags[c][0];
+      ramp_up_enable <= flags[c][1];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // read start 6, 8 or 10 ticks after the first write, as the timebase places it
+
+  longint first_write = -1;
+  longint read_start_time = -1;
+  int     spacing;
+
+  always @(posedge clk_dp)
+    if (dac_first && first_write < 0) first_write = $time + 6 * TICK;
+
+  always @(posedge clk_dac) begin
+    rd_start <= 1'b0;
+    if (first_write >= 0 && read_start_time < 0 && $time + 8 * TICK - first_write >= longint'(spacing) * TICK) begin
+      rd_start        <= 1'b1;
+      read_start_time = $time;
+      spacing         = int'(($time + 8 * TICK - first_write) / TICK);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // collect the wire stream
+
+  int passed = 0, failed = 0, mismatches = 0, compared = 0;
+  int word_index = -1;
+
+  always @(posedge clk_dac) begin
+    if (read_start_time >= 0 && $time >= read_start_time + 16 * TICK) begin
+      word_index++;
+      for (int i = 0; i < 4; i++) begin
+        int m;
+        logic [15:0] want;
+        m = 4 * word_index + i - int'(rotation);
+        if (m < 6 * groups) begin
+          want = (m < 0) ? 16'h0000 : expected[m];
+          compared++;
+          if (dac_sample[i] !== want) begin
+            mismatches++;
+            if (mismatches <= 10)
+              $display("  DAC sample %0d: got %04h, model %04h", m, dac_sample[i], want);
+          end
+        end
+      end
+    end
+  end
+
+  task automatic check(input bit condition, input string what);
+    if (condition) begin
+      passed++;
+      $display("pass %s", what);
+    end else begin
+      failed++;
+      $display("FAIL %s", what);
+    end
+  endtask
+
+  initial begin
+    load();
+    ramp_up_period = 16'(period_setting);
+    ramp_step      = 17'(step_setting);
+    spacing        = 6 + 2 * ($urandom % 2);
+    rotation       = 2'($urandom);
+    dp_start = 0;
+    ramp_down = 1;
+    ramp_up_enable = 0;
+    $display("output bench: %0d groups, step %0d, up period %0d, rotation %0d, shift %0d",
+             groups, step_setting, period_setting, rotation, shift);
+    repeat (10) @(posedge clk_dp);
+    rst_dp = 0;
+    rst_dac = 0;
+    dp_cycle = -40 - int'($urandom % 2);
+    wait (compared >= 6 * groups + int'(rotation));
+    repeat (20) @(posedge clk_dac);
+    $display("read start %0d ticks after the first write; compared %0d DAC samples, %0d mismatches",
+             spacing, compared, mismatches);
+    check(spacing >= 6 && spacing <= 10, "read start inside the timed window");
+    check(mismatches == 0, "DAC samples equal the model");
+    check(!schedule_error, "sample 0 found where dp_start puts it");
+    check(!fifo_error, "no DAC FIFO lap error");
+    check(clip_even == 32'(clips_even) && clip_odd == 32'(clips_odd),
+          $sformatf("clip counts %0d even %0d odd, model %0d and %0d", clip_even, clip_odd, clips_even, clips_odd));
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  // give up rather than hang
+  initial begin
+    #(longint'(MAX_GROUPS) * 6 * TICK * 4 + 64'd1000000000);
+    $display("FAIL time-out");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,435 @@
+// Timebase, DAC FIFO and DAC transmitter against the pins
+`timescale 1ps / 1ps
+
+module tb_timebase;
+
+  localparam longint TICK = 2048;
+
+  // unit constants of this bench
+  localparam int LINK_FS_TICKS    = 360;
+  localparam int FIFO_READY_TICKS = 390;
+  localparam int TWO_D_TICKS      = 50;
+  localparam int WRITE_CYCLES     = 40;
+  localparam int IO_TICKS         = 8;
+  localparam int OUT_TICKS        = 8 + IO_TICKS;
+  localparam int LATENCY_MIN      = FIFO_READY_TICKS + TWO_D_TICKS + 223 + OUT_TICKS + 7 + 6 +
+                                    6 * WRITE_CYCLES;
+
+  // the link path is LINK_FS_TICKS long less this fraction of a tick
+  localparam longint LINK_SHORT = 700;
+  // a toggle this close to a sampling edge may resolve either way
+  localparam longint META_WINDOW = 60;
+
+  localparam int SAMPLES = 900;
+
+  logic clk_ts = 0, clk_dp = 0, clk_dac = 0;
+  logic rst_ts = 1, rst_dp = 1, rst_dac = 1;
+
+  logic        fs_toggle = 0;
+  logic [1:0]  bit_offset = 0;
+  logic [1:0]  delay_ui = 0;
+  logic        align_request = 0;
+  logic [11:0] latency_target = 12'd1000;
+
+  logic        armed, aligned, drift_alarm, target_low, align_error;
+  logic signed [15:0] drift;
+  logic [15:0] latency_measured;
+  logic        dp_start, rd_start;
+  logic [1:0]  rotation;
+
+  logic               wr_first;
+  logic signed [15:0] wr_dac [6];
+  logic signed [15:0] rd_dac [4];
+  logic               rd_active, fifo_error;
+  logic [3:0][15:0]   tx_dac;
+  logic [31:0]        clip_even, clip_odd;
+
+  timebase #(
+    .LINK_FS_TICKS(LINK_FS_TICKS), .FIFO_READY_TICKS(FIFO_READY_TICKS), .TWO_D_TICKS(TWO_D_TICKS),
+    .WRITE_CYCLES(WRITE_CYCLES), .OUT_TICKS(OUT_TICKS)
+  ) timebase (
+    .clk_ts, .rst_ts, .clk_dp, .rst_dp, .clk_dac, .rst_dac,
+    .fs_toggle, .bit_offset, .delay_ui, .align_request, .latency_target,
+    .armed, .aligned, .drift_alarm, .target_low, .align_error, .drift, .latency_measured,
+    .dp_start, .rd_start, .rotation
+  );
+
+  dac_fifo dac_fifo (
+    .clk_dp, .rst_dp, .wr_first, .wr_dac,
+    .clk_dac, .rst_dac, .rd_start, .rd_dac, .rd_active, .error(fifo_error)
+  );
+
+  dac_tx dac_tx (
+    .clk_dac, .rst_dac, .fifo_dac(rd_dac), .rotation, .dac_sample(tx_dac), .clip_even, .clip_odd
+  );
+
+  // ---------------------------------------------------------------------------
+  // clocks on one half-tick grid, clk_dp and clk_dac edges on clk_ts rising edges
+
+  int     dp_offset = 0;
+  int     dac_offset = 0;
+  longint step_count = 0;
+
+  initial begin
+    forever begin
+      clk_ts  = (step_count % 2) == 0;
+      clk_dp  = ((step_count - 2 * dp_offset) % 6 + 6) % 6 < 3;
+      clk_dac = ((step_count - 2 * dac_offset) % 4 + 4) % 4 < 2;
+      #(TICK);
+      step_count++;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // link: first bit of frame F at the pins at phase + 320 F ticks
+
+  longint link_phase = 0;
+  longint link_drift_per_frame = 0;
+  longint drift_from = 0;
+  longint frame_zero = 0;
+  longint last_frame = 0;
+  int     link_offset = 0;
+  bit     link_running = 0;
+  int     link_epoch = 0;
+
+  function automatic longint first_bit_time(longint frame);
+    return link_phase + frame * 320 * TICK +
+           ((frame > drift_from) ? (frame - drift_from) * link_drift_per_frame : 0);
+  endfunction
+
+  function automatic longint toggle_time(longint frame);
+    longint t, s;
+    t = first_bit_time(frame) - longint'(link_offset) * TICK + LINK_FS_TICKS * TICK - LINK_SHORT +
+        longint'(delay_ui) * TICK;
+    s = ((t + TICK / 2) / TICK) * TICK;
+    if (t > s - META_WINDOW && t < s + META_WINDOW)
+      t = ($urandom % 2) ? s - 1 : s + 1;
+    return t;
+  endfunction
+
+  initial begin
+    longint frame, t;
+    int epoch;
+    forever begin
+      wait (link_running);
+      epoch = link_epoch;
+      frame = frame_zero;
+      while (link_running && epoch == link_epoch) begin
+        t = toggle_time(frame);
+        // wait in short steps so that a stopped link never holds a stale toggle
+        while ($time < t - 2 * TICK && link_running && epoch == link_epoch)
+          #(TICK);
+        if (t > $time && link_running && epoch == link_epoch)
+          #(t - $time);
+        if (link_running && epoch == link_epoch) begin
+          fs_toggle = !fs_toggle;
+          last_frame = frame;
+        end
+        frame++;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // datapath stand-in: samples m + 1 in order, first group WRITE_CYCLES after dp_start
+
+  int     dp_cycle = -1;
+  int     dp_starts = 0;
+  longint write_time [SAMPLES / 6 + 8];
+
+  always @(posedge clk_dp) begin
+    if (rst_dp) begin
+      dp_cycle <= -1;
+    end else if (dp_start) begin
+      dp_cycle  <= 1;
+      dp_starts <= dp_starts + 1;
+    end else if (dp_cycle >= 0) begin
+      dp_cycle <= dp_cycle + 1;
+    end
+    if (!rst_dp && dp_cycle >= WRITE_CYCLES - 1 && dp_cycle - (WRITE_CYCLES - 1) < SAMPLES / 6 + 8)
+      write_time[dp_cycle - (WRITE_CYCLES - 1)] = $time;
+  end
+
+  always_comb begin
+    wr_first = dp_cycle == WRITE_CYCLES - 1;
+    for (int k = 0; k < 6; k++)
+      wr_dac[k] = (dp_cycle >= WRITE_CYCLES - 1 && dp_cycle - (WRITE_CYCLES - 1) < 5000) ?
+                  16'((dp_cycle - (WRITE_CYCLES - 1)) * 6 + k + 1) : 16'sd0;
+  end
+
+  // ---------------------------------------------------------------------------
+  // pins: the word launched at one clk_dac edge leaves from the next edge plus IO_TICKS
+
+  longint pin_time [SAMPLES];
+  longint pin_offset_min, pin_offset_max;
+  longint residence_min, residence_max;
+  int     order_errors;
+  int     last_value;
+
+  always @(posedge clk_dac) begin
+    for (int i = 0; i < 4; i++) begin
+      int value;
+      value = int'(signed'(tx_dac[i]));
+      if (value > 0) begin
+        longint offset;
+        offset = $time + (IO_TICKS + i) * TICK - longint'(value - 1) * TICK;
+        if (offset < pin_offset_min) pin_offset_min = offset;
+        if (offset > pin_offset_max) pin_offset_max = offset;
+      end
+      if (value != 0) begin
+        if (value > 0 && value <= SAMPLES)
+          pin_time[value - 1] = $time + (IO_TICKS + i) * TICK;
+        if (value != last_value + 1)
+          order_errors++;
+        last_value = value;
+      end else if (last_value != 0 && last_value < SAMPLES) begin
+        order_errors++;
+      end
+    end
+  end
+
+  // residence of each sample in the DAC FIFO, write edge to read edge
+  always @(posedge clk_dac) begin
+    #1;
+    for (int i = 0; i < 4; i++) begin
+      int value;
+      longint residence;
+      value = int'(rd_dac[i]);
+      if (value > 0 && value <= SAMPLES) begin
+        residence = ($time - 1) - write_time[(value - 1) / 6];
+        if (residence < residence_min) residence_min = residence;
+        if (residence > residence_max) residence_max = residence;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // checks
+
+  int passed = 0, failed = 0;
+
+  task automatic check(input bit condition, input string what);
+    if (condition) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("FAIL %s", what);
+    end
+  endtask
+
+  task automatic clear_records();
+    for (int m = 0; m < SAMPLES; m++)
+      pin_time[m] = -1;
+    pin_offset_min = 64'h7fffffffffff;
+    pin_offset_max = -64'h7fffffffffff;
+    residence_min = 64'h7fffffff;
+    residence_max = -1;
+    order_errors  = 0;
+    last_value    = 0;
+  endtask
+
+  task automatic wait_ts(input int cycles);
+    repeat (cycles) @(posedge clk_ts);
+  endtask
+
+  // reset every domain, release in a random order, align, return the latency error in ps
+  task automatic align_once(input int target, output longint error_ps, output bit ok);
+    longint t_ready;
+    link_running = 0;
+    link_epoch++;
+    align_request = 0;
+    rst_ts = 1; rst_dp = 1; rst_dac = 1;
+    link_offset = $urandom % 4;
+    bit_offset = 2'(link_offset);
+    delay_ui = 2'($urandom % 2);
+    latency_target = 12'(target);
+    #(longint'($urandom % 40 + 10) * TICK);
+    clear_records();
+    fork
+      begin #(longint'($urandom % 30) * TICK); @(posedge clk_ts); rst_ts = 0; end
+      begin #(longint'($urandom % 30) * TICK); @(posedge clk_dp); rst_dp = 0; end
+      begin #(longint'($urandom % 30) * TICK); @(posedge clk_dac); rst_dac = 0; end
+    join
+    wait_ts(20 + $urandom % 20);
+    align_request = 1;
+    wait (armed);
+    wait_ts(2);
+
+    // frame 0 is the first frame whose toggle comes after the timebase is armed
+    t_ready = $time + 40 * TICK;
+    frame_zero = (t_ready - link_phase) / (320 * TICK) + 1;
+    link_running = 1;
+
+    fork : wait_align
+      begin wait (aligned); end
+      begin wait (align_error); end
+      begin #(longint'(target + 1200) * TICK * 2); end
+    join_any
+    disable wait_align;
+
+    // run until the samples of interest have reached the pins
+    #(longint'(SAMPLES + 64) * TICK);
+    ok = aligned && !align_error && !fifo_error && pin_time[223] >= 0;
+    error_ps = pin_time[223] - first_bit_time(frame_zero) - longint'(timebase.latency_used) * TICK;
+  endtask
+
+  // wait for the next frame start toggle and its measurement, give the drift expected
+  task automatic next_measurement(output int expected);
+    logic level;
+    level = fs_toggle;
+    wait (fs_toggle != level);
+    wait_ts(20);
+    expected = int'((first_bit_time(last_frame) - link_phase - last_frame * 320 * TICK) / TICK);
+  endtask
+
+  longint error_ps, low_ps, high_ps, all_low, all_high;
+  bit     ok;
+  int     phases, runs;
+  bit     debug = 0;
+
+  initial begin
+    $display("timebase bench: tick %0d ps, latency minimum %0d ticks", TICK, LATENCY_MIN);
+    all_low  = 64'h7fffffff;
+    all_high = -64'h7fffffff;
+
+    // sweep the link phase over one clk_link period for three clock builds
+    phases = 64;
+    runs   = 4;
+    if ($test$plusargs("debug")) begin
+      debug = 1;
+      phases = 1;
+      runs = 1;
+    end
+    for (int build = 0; build < 3; build++) begin
+      int worst_spread;
+      dp_offset  = build;
+      dac_offset = build % 2;
+      worst_spread = 0;
+      for (int p = 0; p < phases; p++) begin
+        link_phase = longint'(p) * 4 * TICK / phases + 37;
+        low_ps  = 64'h7fffffff;
+        high_ps = -64'h7fffffff;
+        for (int r = 0; r < runs; r++) begin
+          align_once(LATENCY_MIN + int'($urandom % 600), error_ps, ok);
+          check(ok, $sformatf("build %0d phase %0d run %0d aligned without error", build, p, r));
+          check(order_errors == 0, $sformatf("build %0d phase %0d run %0d samples in order", build, p, r));
+          check(residence_min >= 4 * TICK && residence_max <= 14 * TICK,
+                $sformatf("build %0d phase %0d residence %0d..%0d ps", build, p, residence_min, residence_max));
+          check(dp_starts == 1, "one dp_start per alignment");
+          dp_starts = 0;
+          if (debug)
+            $display("  phase %0d run %0d offset %0d rotation %0d error %0d ps", p, r, link_offset,
+                     rotation, error_ps);
+          if (error_ps < low_ps) low_ps = error_ps;
+          if (error_ps > high_ps) high_ps = error_ps;
+        end
+        if (high_ps - low_ps > worst_spread) worst_spread = int'(high_ps - low_ps);
+        if (low_ps < all_low) all_low = low_ps;
+        if (high_ps > all_high) all_high = high_ps;
+        check(high_ps - low_ps <= TICK,
+              $sformatf("build %0d phase %0d spread %0d ps within one tick", build, p, high_ps - low_ps));
+      end
+      $display("build %0d (clk_dp offset %0d, clk_dac offset %0d): %0d phases x %0d resets, worst spread %0d ps",
+               build, dp_offset, dac_offset, phases, runs, worst_spread);
+    end
+    $display("latency error over all phases: %0d to %0d ps (tick %0d ps)", all_low, all_high, TICK);
+    check(all_high - all_low <= TICK + 2 * META_WINDOW, "latency error over all phases within one tick");
+    check(all_low >= -LINK_SHORT - META_WINDOW && all_high <= TICK - LINK_SHORT + META_WINDOW,
+          "latency error sits where the link constant puts it");
+
+    // a target below the minimum is raised to it
+    dp_offset = 1; dac_offset = 0;
+    link_phase = 1234;
+    align_once(LATENCY_MIN - 40, error_ps, ok);
+    check(ok && target_low && timebase.latency_used == LATENCY_MIN, "low target raised to the minimum");
+    check(error_ps >= -LINK_SHORT - META_WINDOW && error_ps <= TICK, "low target latency placed");
+    $display("low target: latency used %0d, error %0d ps", timebase.latency_used, error_ps);
+
+    // drift of the link after alignment is measured and raises the alarm beyond 2D
+    begin
+      int expected;
+      align_once(LATENCY_MIN + 100, error_ps, ok);
+      check(ok && drift_alarm == 0 && drift >= -1 && drift <= 1, "no drift while the link phase holds");
+      check(latency_measured == timebase.latency_used - 16'(drift), "measured latency follows the drift");
+      drift_from = last_frame + 1;
+      link_drift_per_frame = 3 * TICK;
+      for (int f = 0; f < 30; f++) begin
+        next_measurement(expected);
+        check(drift >= expected - 1 && drift <= expected + 1,
+              $sformatf("drift %0d ticks against %0d", drift, expected));
+        check(drift_alarm == (expected >= TWO_D_TICKS + 1) || expected == TWO_D_TICKS ||
+              expected == TWO_D_TICKS - 1, $sformatf("alarm %0d at drift %0d", drift_alarm, expected));
+        check(latency_measured == timebase.latency_used - 16'(drift), "measured latency follows the drift");
+      end
+      $display("drift +3 ticks per frame: reported %0d ticks, alarm %0d", drift, drift_alarm);
+      link_drift_per_frame = 0;
+    end
+
+    // a slow drift the other way stays below the alarm until it passes 2D
+    begin
+      int expected;
+      align_once(LATENCY_MIN + 100, error_ps, ok);
+      drift_from = last_frame + 1;
+      link_drift_per_frame = -2 * TICK;
+      for (int f = 0; f < 30; f++) begin
+        next_measurement(expected);
+        check(drift >= expected - 1 && drift <= expected + 1,
+              $sformatf("drift %0d ticks against %0d", drift, expected));
+        if (expected > -TWO_D_TICKS + 1)
+          check(!drift_alarm, $sformatf("no alarm at drift %0d", expected));
+        if (expected < -TWO_D_TICKS - 1)
+          check(drift_alarm, $sformatf("alarm at drift %0d", expected));
+      end
+      $display("drift -2 ticks per frame: reported %0d ticks, alarm %0d", drift, drift_alarm);
+      link_drift_per_frame = 0;
+    end
+
+    // a reset of the DAC domain alone restarts the read side on the old schedule
+    begin
+      longint offset_before;
+      align_once(LATENCY_MIN + 200, error_ps, ok);
+      check(ok && pin_offset_min == pin_offset_max, "aligned, one pin offset before the DAC reset");
+      offset_before = pin_offset_min;
+      @(posedge clk_dac);
+      rst_dac = 1;
+      wait_ts(37);
+      @(posedge clk_dac);
+      rst_dac = 0;
+      fork : wait_restart
+        begin wait (aligned); end
+        begin wait_ts(2000); end
+      join_any
+      disable wait_restart;
+      check(aligned && !align_error && !fifo_error, "aligned again after the DAC reset");
+      clear_records();
+      wait_ts(800);
+      check(pin_offset_min == offset_before && pin_offset_max == offset_before,
+            $sformatf("pin offset after the DAC restart %0d..%0d against %0d", pin_offset_min,
+                      pin_offset_max, offset_before));
+      check(!fifo_error, "no DAC FIFO error after the restart");
+    end
+
+    // a second alignment without a reset takes the next armed frame
+    begin
+      align_request = 0;
+      wait_ts(10);
+      link_running = 0;
+      link_epoch++;
+      clear_records();
+      align_request = 1;
+      wait (armed);
+      wait_ts(2);
+      frame_zero = ($time + 40 * TICK - link_phase) / (320 * TICK) + 1;
+      link_running = 1;
+      wait_ts(3000);
+      check(aligned && !align_error && !fifo_error, "realigned without a reset");
+      error_ps = pin_time[223] - first_bit_time(frame_zero) - longint'(timebase.latency_used) * TICK;
+      check(error_ps >= -LINK_SHORT - META_WINDOW && error_ps <= TICK - LINK_SHORT + META_WINDOW,
+            $sformatf("realigned latency error %0d ps", error_ps));
+    end
+
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+endmodule

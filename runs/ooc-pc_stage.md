@@ -1,0 +1,55 @@
+# Out-of-context run: peak cancellation stage and pulse builder
+
+Both units are synthesized alone with `synth_ecp5 -nowidelut` and placed and routed with
+`nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --freq 110`,
+by `flow/ooc/pc_stage.sh` (seed 1; `SEED=n` for others). Seeds 2 and 3 were run with the same
+nextpnr command on the same netlists. Tables in force: K = 13, L = 96, G = 2.
+
+## Result
+
+| Unit | Seed 1 | Seed 2 | Seed 3 | LUT4 | FF | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|---|---|
+| `pc_stage` | 118.47 MHz | 131.37 MHz | 130.50 MHz | 7,786 | 8,802 | 9 | 12 |
+| `pulse_builder` | 136.37 MHz | 137.29 MHz | 138.33 MHz | 1,386 (216 as RAM) | 819 | 3 | 2 |
+
+Every run meets 110 MHz. The stage latency is 60 clk_dp cycles.
+
+```
+pc_stage, seed 1
+Info:     Total LUT4s:      7786/83640     9%
+Info:         logic LUTs:   2128/83640     2%
+Info:         carry LUTs:   5656/83640     6%
+Info:      Total DFFs:      8802/83640    10%
+Info: 	              DP16KD:       9/    208     4%
+Info: 	          MULT18X18D:      12/    156     7%
+Info: Max frequency for clock 'clk': 118.47 MHz (PASS at 110.00 MHz)
+```
+
+The halfband odd phase, synthesized alone, is 4,191 LUT4 (2,064 carry cells) and 4,742 FF of
+the stage. It holds 51 CSD terms per output and three outputs per cycle. A generator is 704
+LUT4, of which about 240 rotate its three products onto the lanes. No constant multiplication
+was mapped to a DSP. `stat` shows the 12 MULT18X18D of the two generators and nothing else.
+
+The worst path of seed 1 runs from the allocation register through the 6:1 selection of `c`
+and its negation into the pending span of a generator (2.06 ns logic, 6.38 ns routing). Seed 2
+ends in the output subtraction and saturation, and seed 3 in a generator multiplier.
+
+## Runs that failed, and the fixes
+
+| Run | Worst path | Fmax | Fix | After |
+|---|---|---|---|---|
+| builder, seed 1 | bin range compare, `claimed` lookup and state decode in one cycle | 105.02 MHz | range and bin index registered with the slot read, lookup in its own state (one cycle per slot) | 136.37 MHz |
+| stage, seed 1 | energy accumulator adding two squares and the frame sum in one cycle | 116.27 MHz | squares split and summed a cycle earlier (energy latency 38 to 39) | 129.12 MHz |
+| stage, seed 1 | after the generator start was registered, `c` selected and negated twice into the pending span | 101.52 MHz | both coefficients negated once from magnitude and sign | 129.12 MHz |
+| stage, seed 3 | allocation loop, free flag to busy counter, 6.66 ns of routing | 113.80 MHz | busy counter loaded from the registered allocation, outside the loop | 130.50 MHz |
+
+The last row passed 110 MHz before the fix, but only by 3.5%, so the loop was shortened. The
+loop is now the free flags, the priority pick of up to three peaks and an AND.
+
+## Not checked
+
+These are OOC figures without floorplan regions, so the routing to the DSP columns that the
+stage will share with the filterbank is not in them. Hold time is not reported by these runs.
+The LUT count of a stage is above the 5,500 per stage of the customer's estimate, mostly
+because of the halfband copy. Two stages and the builder come to about 17,000 LUT4 against the
+16,000 in the architecture's table.
