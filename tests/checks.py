@@ -12,4 +12,6 @@ CHECKS = [
     {"name": "unit-polyphase", "command": "python3 tb/unit/polyphase/run.py", "timeout": 600},
     {"name": "unit-pc", "command": "python3 tb/unit/pc/run.py", "timeout": 900},
     {"name": "io", "command": "python3 tb/io/run.py", "timeout": 600},
+    {"name": "pc-developer", "command": "bash tb/pc/run.sh", "timeout": 900},
+    {"name": "output-developer", "command": "python3 tb/out/run.py", "timeout": 900},
 ]
