@@ -14,4 +14,5 @@ CHECKS = [
     {"name": "io", "command": "python3 tb/io/run.py", "timeout": 600},
     {"name": "pc-developer", "command": "bash tb/pc/run.sh", "timeout": 900},
     {"name": "output-developer", "command": "python3 tb/out/run.py", "timeout": 900},
+    {"name": "planted-bugs", "command": "python3 tests/mutation/run.py", "timeout": 1800},
 ]

@@ -12,7 +12,7 @@ ROOT = os.path.dirname(os.path.dirname(HERE))
 sys.path.insert(0, os.path.dirname(HERE))
 from checks import CHECKS  # noqa: E402
 
-COPY_DIRS = ["rtl", "tb", "model", "constraints", "flow", "scripts", "tests"]
+COPY_DIRS = ["rtl", "tb", "model", "constraints", "flow", "scripts", "tests", "doc"]
 
 
 def make_copy(folder):
