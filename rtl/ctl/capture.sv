@@ -6,8 +6,8 @@ module capture
   // datapath side
   input  logic                    clk_dp,
   input  logic                    rst_dp,
-  input  comp_t [COMP_LANES-1:0]  before_pc,
-  input  comp_t [COMP_LANES-1:0]  after_pc,
+  input  comp_t                  before_pc [COMP_LANES],
+  input  comp_t                  after_pc [COMP_LANES],
   input  logic                    comp_valid,
   input  logic                    clip_event,
   input  logic                    trig_pin,
@@ -114,8 +114,11 @@ module capture
   logic [35:0] memory2 [ROWS];
   wire write_enable = running && comp_valid;
 
-  comp_t [COMP_LANES-1:0] tap;
-  assign tap = tap_after_dp ? after_pc : before_pc;
+  comp_t tap [COMP_LANES];
+
+  always_comb begin
+    for (int l = 0; l < COMP_LANES; l++) tap[l] = tap_after_dp ? after_pc[l] : before_pc[l];
+  end
 
   always_ff @(posedge clk_dp) begin
     if (write_enable) begin

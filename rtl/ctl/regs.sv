@@ -96,6 +96,10 @@ module regs
 
   logic [3:0]  error_flags;
   logic        commit_done_seen;
+  logic        remote_busy;
+  logic [5:0]  remote_wait;
+  logic        remote_timeout;
+  logic        remote_done_seen;
 
   wire [5:0]  slot_index = addr[5:0];
   wire        slot_valid = slot_index < 6'(SLOTS);
@@ -219,10 +223,6 @@ module regs
   end
 
   // remote reads through the datapath domain
-  logic       remote_busy;
-  logic [5:0] remote_wait;
-  logic       remote_timeout;
-  logic       remote_done_seen;
 
   always_ff @(posedge clk) begin
     if (rst) begin
