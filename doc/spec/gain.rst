@@ -1,0 +1,284 @@
+Slot power detectors and gain
+=============================
+
+The slot gain unit (``slot_gain``, ``rtl/gain/``, clk_dp) applies each slot's gain to its
+samples, measures every slot's input power and runs the gain controller and the gain feedback. It
+follows Datapath arithmetic (Slot samples and slot words, Slot gain, Power detector, Gain
+controller, Gain feedback) to the bit, with the timing and the open rules of Gain control and
+feedback. Three gain units (``gain_unit``) of two lanes (``gain_lane``) take one slot word of six
+samples per cycle between them. Lane ``v`` handles sample ``v`` of every word, so it serves slots
+``6 w + v`` of words ``w`` = 0 to 8. Each lane multiplies I and Q by its slot's effective gain on
+two MULT18X18D, squares I and Q with a table in block RAM and keeps its slots' short sums in
+distributed RAM. A second block RAM per lane holds the block sums, both banks of hot thresholds
+and the finished short sums of the last window. The controller and the feedback are shared by
+all lanes.
+
+Gain path
+---------
+
+A word that enters the input register in cycle 0 leaves on ``x`` in cycle 5, so the latency from
+the ``in_word`` port to the ``x`` port is 6 clk_dp cycles, for every word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 0
+     - input register, period and block counters
+   * - 1
+     - the slot's bank, backoff and zero flag selected by word
+   * - 2
+     - gain read from the lane's table, shifted by the backoff
+   * - 3
+     - ``I * g_eff`` and ``Q * g_eff`` on the multipliers
+   * - 4
+     - rounding: bit 7 of the product is added to bits 29 to 8
+   * - 5
+     - symmetric saturation to 16 bits, output register
+
+Each lane keeps its gains in a distributed RAM of two banks of nine words. A per-slot bank bit
+selects the bank in force, so new gains are written into the idle bank while the old ones stay in
+use, and all new gains of an update take effect together when the bank bits of the updated slots
+flip. A per-slot zero flag makes the gain 0 until the slot's first gain, as required after a
+datapath reset. Positions 52 and 53 of word 8 hold no slot and always give 0.
+
+The bank bits, backoffs and flags change one cycle after the last word of a period has passed
+stage 0. The superframe schedule leaves at least one cycle between word 8 of a period and word 0
+of the next, so the next word always sees the new state. A word 0 that follows word 8 directly
+sets ``sequence_error``.
+
+Power detector
+--------------
+
+The square of a 12-bit sample is rebuilt from a table of ``(b * b) >> 2`` for ``b`` = 0 to 1023
+in one DP16KD per lane, whose two ports serve I and Q. For ``a = |x| = 2 b + c``,
+``a * a = 16 table[b] + 4 b[0] + c (4 b + 1)``, and ``a = 2048`` gives ``2**22`` directly. The
+power ``e = I*I + Q*Q`` is ready in stage 4. While the link is lost the table's read reset
+clears it, so a lost period adds nothing.
+
+Short sums are read in stage 4, added in stage 5 and written in stage 6. The first period of a
+window starts the sum again. In the last period of a window the finished sum is also written to
+the block memory, where the window scan reads it.
+
+The block sums are not accumulated per sample. Every window scan adds the window's short sums to
+the block sums, which gives the same ``A_s`` because a block of ``1024 BL`` periods is a whole
+number of windows. The first window of a block starts the block sum again through the block
+memory's read reset.
+
+.. list-table:: Word widths
+   :header-rows: 1
+
+   * - Value
+     - Range
+     - Bits
+   * - ``e``
+     - 0 to ``2**23``
+     - 24
+   * - ``S_s``
+     - at most ``64 * 2**23 = 2**29``
+     - 30
+   * - ``A_s``
+     - at most ``4096 * 2**23 = 2**35``
+     - 36
+   * - ``H_s`` as stored
+     - held to ``2**30 - 1``
+     - 30
+
+A stored ``H_s`` is held to ``2**30 - 1``, which changes no decision: no ``S_s`` exceeds
+``2**29``, and for the backoff hold ``A_s`` is at most ``BL * 2**33``, below
+``(2**30 - 1) * 16 BL``. A gain of 0 also stores ``2**30 - 1``, so such a slot is never hot.
+
+Window scan
+-----------
+
+Seven cycles after the last word of window ``w``, the scan visits the 54 positions of the nine
+words, one every five cycles. For each it reads the finished short sum, the hot threshold of both
+banks and the block sum from the slot's lane, compares the short sum with both thresholds, adds
+it to the block sum and writes the sum back. The scan takes 281 cycles in all and is done 27
+periods after the window ends, 60 cycles before the decision for the window at the end of period
+``64 w + 95`` needs its result. The fifth cycle of every position is free for a read by the
+controller or the host.
+
+Keeping the comparison for both banks lets the decision use the threshold in force at period
+``64 w + 96`` even when a manual commit flips a slot's bank between the scan and the decision.
+
+Gain feedback
+-------------
+
+The feedback sums ``energy[0]`` and ``energy[1]`` over 64 composite frames per stage, adds the
+two stage sums once both stages have finished a window and compares ``E_w`` with
+``fb_budget * 2**16 + 0xffff``, which is the same as ``(E_w >> 16) > fb_budget``. The frame
+count of each stage starts at 0 with ``dp_start``, so the first ``energy_valid`` of a stage after
+``dp_start`` must carry composite frame 0 (Assumptions).
+
+At the end of period ``64 w + 95`` the unit backs off every enabled slot whose gain is set and
+whose short sum exceeds its threshold in the bank in force, if the window is over budget, the
+feedback is enabled and the link was not lost from period ``64 w`` to then. The backoff applies
+from word 0 of period ``64 w + 96``. ``backoff_events`` counts the slots newly backed off. A
+decision that finds the scan or ``E_w`` unfinished is skipped and sets ``feedback_late``.
+
+Gain controller
+---------------
+
+When a usable block ends, the block sums of that block become readable once the scan of its
+last window is done, and the controller starts. It visits all 52 slots. For an enabled slot
+it reads ``A_s`` and ``T_s``, forms ``T_s * BL`` and runs three serial steps on one shared
+37-bit subtractor:
+
+- ``q = ((T_s * BL) << 26) // A_s`` by restoring division, 34 quotient bits. A quotient of
+  ``2**34`` or more cannot change the clamped gain, because ``isqrt`` of it is at least
+  ``2**17`` and above every ``g_max``. It is held there, and ``A_s = 0`` lands in the same case;
+- ``isqrt(q)`` two bits per step, then ``clamp`` as ``max(g_min, min(g_max, root))``;
+- ``g * g`` by shift and add, then ``H_s = (T_s << (22 + margin)) // (g * g)``, 30 quotient
+  bits, held to ``2**30 - 1``.
+
+For every slot, enabled or not, it then applies the hold rule: the backoff stays at the update
+when ``A_s >= H_s * 16 BL + 1``, with the new ``H_s`` of an enabled slot and the ``H_s`` in force
+of a disabled one. The gain and the threshold go to the idle bank, and the hold bit to a
+register. An enabled slot takes about 115 cycles and a disabled one about 15. The longest run in
+the testbench, with 52 enabled slots, is 5,996 cycles of the 10,922 that 1,024 periods give.
+
+At the end of period ``(k+1) N_b + 1023`` the updated slots' bank bits flip, their zero flags
+clear, and every backoff is released except those with the hold bit. If the run is not finished
+then, the update is skipped and ``controller_late`` is set.
+
+Manual gain mode
+----------------
+
+In manual gain mode the controller makes no update. A write on ``gain_write`` stages the gain in
+the idle bank and asks the controller for its threshold, computed from the written gain and the
+target on ``slot_target``. ``gain_commit`` makes every staged gain take effect, with its
+threshold, at the end of the next period (the period in which ``gain_commit`` arrives, if word 8
+of that period has not yet passed stage 0). A threshold takes about 60 cycles, and in the
+testbench 52 staged gains had their thresholds 4,330 to 5,058 cycles after the first write. This
+fits in the 700 periods (7,466 cycles) of a configuration commit if the gains are staged early in
+it. A commit that comes before all thresholds are done sets ``controller_late``. Every backoff is
+released at each ``(k+1) N_b + 1024``.
+
+Writes outside manual mode are ignored.
+
+Link loss and realignment
+-------------------------
+
+While ``hold`` is high the power detector adds nothing, the block is not used, an update already
+computed but not yet applied is dropped, and no decision is made for a window that saw the loss.
+Gains, thresholds and backoffs stay as they are.
+
+``dp_start`` makes the next word word 0 of period 0. The block and window counts, the feedback's
+frame counts and ``gains_valid`` start again, and a pending update is dropped. Gains, thresholds,
+backoffs and staged manual gains stay.
+
+A word with ``bad`` set makes its block unusable.
+
+Read-back and status
+--------------------
+
+A pulse on ``readback_request`` reads the slot on ``readback_slot``. The unit reads the gain in
+force from the lane's table in a cycle without a word, then the block sum in a free cycle of the
+block memory, and answers with ``readback_valid`` after 8 cycles or more. ``readback_power`` is
+``A_s >> 4`` of the last usable block since ``dp_start``, and 0 before the first one.
+
+``gains_valid`` is high while every enabled slot has a gain from a block of the current
+alignment and an update has been applied. It changes together with the first output word of a
+period.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Meaning
+   * - ``clk``, ``rst``
+     - in
+     - clk_dp and its synchronous reset
+   * - ``in_word`` (``slot_word_t``), ``in_valid``
+     - in
+     - slot words from the slot FIFO, words 0 to 8 of each period in order
+   * - ``dp_start``
+     - in
+     - the next word is word 0 of period 0; may coincide with that word
+   * - ``hold``
+     - in
+     - the link is lost
+   * - ``manual_gain``, ``feedback_enable``
+     - in
+     - CONTROL[1] and CONTROL[2]
+   * - ``block_length[2:0]``
+     - in
+     - BLOCK_LENGTH, ``BL`` from 1 to 4 (0 reads as 1, above 4 as 4); taken at each block start
+   * - ``gain_min``, ``gain_max``, ``fb_budget``, ``fb_config[5:0]``
+     - in
+     - GAIN_MIN, GAIN_MAX, FB_BUDGET, FB_CONFIG (margin in 1:0, backoff shift in 5:4)
+   * - ``slot_enable[51:0]``
+     - in
+     - committed enables
+   * - ``update_enable[51:0]``
+     - in
+     - enables for the update being computed: the shadow enables while a commit waits for this
+       update, otherwise the committed ones
+   * - ``target_slot[5:0]``, ``slot_target[30:0]``
+     - out, in
+     - target read port. ``slot_target`` must be valid ``TARGET_LATENCY`` cycles after
+       ``target_slot`` changes and hold while it stays, and must give the target that will be in
+       force when the result takes effect
+   * - ``gain_write``, ``gain_write_slot[5:0]``, ``gain_write_value[16:0]``, ``gain_commit``
+     - in
+     - staged manual gains and their commit
+   * - ``readback_request``, ``readback_slot[5:0]``
+     - in
+     - read-back request
+   * - ``readback_valid``, ``readback_gain[16:0]``, ``readback_backed_off``,
+       ``readback_power[31:0]``
+     - out
+     - SLOT_GAIN and SLOT_POWER of the requested slot
+   * - ``energy[2][47:0]``, ``energy_valid[1:0]``
+     - in
+     - cancellation energy per composite frame from the two ``pc_stage`` instances
+   * - ``x[6]`` (``bin_t``), ``word[3:0]``, ``period_last``, ``period_odd``, ``valid``
+     - out
+     - gained samples to the filterbank
+   * - ``block_end``
+     - out
+     - with output word 8 of the last period of every block
+   * - ``gain_apply``
+     - out
+     - with output word 8 of period ``(k+1) N_b + 1023`` of every block, used or not
+   * - ``gains_valid``
+     - out
+     - every enabled slot has a gain of this alignment, aligned with the output words
+   * - ``backoff_events[31:0]``
+     - out
+     - slots newly backed off since reset
+   * - ``controller_late``, ``feedback_late``, ``sequence_error``
+     - out
+     - sticky until reset: an update, scan or commit missed its time; a feedback decision was
+       skipped; the word order broke
+
+The parameter ``SLOTS_ACTIVE`` (48 in release 1) forces the enables of the slots above it to
+0. Every table and schedule is laid out for 52 slots either way.
+
+Assumptions
+-----------
+
+The unit relies on the following, which the testbench checks where it can.
+
+- Words arrive in the superframe schedule of RTL structure (Datapath schedule), with at least
+  one cycle between word 8 of a period and word 0 of the next (``sequence_error``).
+- Each ``pc_stage`` reports every composite frame once, in order, starting with frame 0 after
+  ``dp_start``, and reports frame ``64 w + 63`` before the end of period ``64 w + 95``
+  (``feedback_late``).
+- No read of the block memory whose data are used meets a write to the same address. The block
+  memories are built without collision logic for this reason, and the testbench checks every
+  cycle.
+
+Resources and timing
+--------------------
+
+Out of context (``flow/ooc/slot_gain.sh``) the unit takes 6,318 LUT4 before packing (3,978
+logic, 1,692 carry, 432 distributed RAM, 216 RAM write), 6,640 slice LUTs after packing, 4,640
+flip-flops, 12 DP16KD and 12 MULT18X18D, and reaches 118 MHz on seed 1 and 129 to 130 MHz on
+seeds 2 to 4 against the 110 MHz target. The run record OOC slot gain holds the figures.

@@ -1,0 +1,8 @@
+#!/usr/bin/env bash
+# Slot gain out of context: synthesis, then place and route at 110 MHz
+set -euo pipefail
+cd "$(dirname "$0")"
+mkdir -p ../../build/gain/ooc
+rm -f ../../build/gain/ooc/*
+yosys -q -l ../../build/gain/ooc/yosys.log slot_gain.ys
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --freq 110 --seed "${SEED:-1}" --json ../../build/gain/ooc/slot_gain.json --report ../../build/gain/ooc/report.json -l ../../build/gain/ooc/nextpnr.log
