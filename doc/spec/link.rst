@@ -1,0 +1,318 @@
+Link receiver
+=============
+
+The receive side turns the 20 lane streams of the link into slot words for the datapath. In
+clk_link, ``link_rx`` aligns every lane to its frame, checks each lane frame, holds it until the
+check is complete, deskews the lanes against lane 0 and writes the 260 samples of a frame into
+``slot_fifo`` as 45 slot words. ``slot_fifo`` carries the words to clk_dp, where the datapath
+reads them on its own schedule. ``link_monitor`` watches the forwarded clock ahead of its edge
+clock gate and tells the supervisor when the clock is lost and when it has returned. The frame
+format and the receiver rules are those of Link and frame format. This section fixes the
+points that those rules leave open, which the model's receiver must follow too.
+
+Times are given in lines. Line ``c`` is the 4-bit word that ``link_io`` presents on
+``lane_bits`` during clk_link cycle ``c``. It holds ticks ``4c`` to ``4c + 3``, and bit 3 of each
+lane's word is the earliest on the wire. An event is dated by the line that holds the last bit
+it needs.
+
+Lane alignment
+--------------
+
+Each lane has its own ``lane_aligner``. While hunting it compares the alignment word ``1101``
+with the four words that end in the current line and takes the earliest that matches, provided
+it starts at or after the lane's hunt floor. It then expects the alignment word 320 ticks
+later at the same bit offset. The lane is in frame after four correct alignment words, the
+first one included. A wrong word while confirming sends the lane back to hunting from the bit
+after the start of the failed word, which can already end in the same line.
+
+A lane in frame checks the CRC of every frame and the alignment word that follows it. The
+frame is good when both are right. This verdict falls in the line that holds the last bit of
+the next alignment word. Before the link is up a lane in frame ignores the CRC, and a wrong
+alignment word sends it back to hunting like a failed confirmation. Once the link is up a lane
+never leaves its alignment on its own.
+
+The bit offset of a lane is the wire position (0 for the earliest, 3 for the latest) of the last
+bit of its alignment word within its line. The first bit of a frame whose alignment word ends
+in line ``c`` is therefore tick ``4c + offset - 3``.
+
+Deskew and frame hold
+---------------------
+
+Every lane writes its aligned words into a 16-word deskew buffer at its own frame position,
+and all lanes are read back at a common master position that trails lane 0 by 8 cycles. A lane
+is inside the deskew window when its alignment word ends at most 8 lines before and at most 7
+lines after lane 0's, which is about 32 ticks ahead to 28 ticks behind it. The window is checked
+when the last lane comes into frame.
+
+The deskewed rows, 20 lanes of 4 bits, are written into three EBRs that hold two frames. A frame
+stays there until its verdicts are in. At master position 2 of the next frame (12 cycles after
+the line of lane 0's next alignment word) the frame is released. It is read back one row per
+cycle, 6 rows per column, and the lanes' samples are gathered and held per lane. A lane whose
+frame is bad contributes zeros. Lanes 0 to 8 are read one cycle ahead of lanes 9 to 19, so that
+a slot word that spans two columns finds its upper lanes still holding the older column. The
+45 slot words of a frame are written in period order at fixed readout cycles, 9 to 84 after the
+release, one word per cycle at most. ``frame_hold`` derives these cycles itself and refuses to
+elaborate if a word would miss its columns.
+
+A slot word holds six samples. Word ``w`` of period ``p`` carries slots ``6w`` to ``6w + 5`` of
+period ``p`` as ``sample[0]`` to ``sample[5]``, and slots 52 and 53 are zero. ``period_start`` is
+set on word 0, and ``bad`` is set when any of the word's samples comes from a bad lane frame.
+
+Link up and loss of framing
+---------------------------
+
+Let line ``c`` hold the fourth alignment word of the last lane to come into frame.
+
+- If any lane is outside the deskew window, that is loss of framing, declared in line ``c``.
+- A lane that drops its alignment in line ``c + 1`` stops the link coming up, and the lanes go
+  on as before.
+- A lane that drops its alignment in line ``c + 2`` or ``c + 3`` is loss of framing, declared in
+  that line. From line ``c + 4`` no lane drops its alignment.
+- Otherwise the link is up. The first frame written is the lane 0 frame whose alignment word
+  ends in lines ``c - 7`` to ``c + 8``.
+
+From that frame on, every verdict counts. A bad frame is counted for its lane, and every bad
+verdict is counted up to and including the line that declares a loss, even several in that
+line. Loss of framing is declared in the line of the verdict that makes it:
+
+- a second bad frame among the lanes' frames that belong to one lane 0 frame, or
+- a lane's second bad frame in a row.
+
+A slot FIFO overflow or underflow while the link is up is loss of framing as well, at a time
+set by the FIFO. A frame with a loss declared among its own verdicts is not written.
+
+After loss of framing declared in line ``c``, ``framing_lost`` pulses in cycle ``c + 4`` and every
+lane hunts again with its floor at tick ``4c + 13``, so that the words ending in line ``c + 4`` are
+the first it looks at. The lane 0 frame that was being written when the loss came is written to
+its end.
+
+A lane that fails just after its alignment word, say from tick ``t``, has its second bad frame
+decided in the line that holds tick ``t + 639``. ``framing_lost`` then rises 652 to 655 ticks
+after ``t`` at ``lane_bits``, or 660.5 to 663.5 ticks (1.344 to 1.350 µs) after the failing bit
+reached the pin, with the 8.5 ticks of ``link_io``. ``dp_framing_lost`` follows within four
+clk_dp cycles (49 ns).
+
+Link-up time
+~~~~~~~~~~~~
+
+Each lane hunts alone, and a false candidate in random payload costs one frame. Over 100 random
+streams of the reference in ``tb/link/lock_time.py`` the link came up a median of 20.2 frames
+after the hunt began, 32.3 frames at the 90th percentile and 41.2 frames at worst (13, 21 and
+27 µs).
+
+Timebase outputs and latency
+----------------------------
+
+``frame_toggle`` changes for every frame that the receiver writes, and also for a frame that a
+loss among its own verdicts then keeps back. It changes at master position 2, which is a fixed
+point of lane 0's frame and is not moved by the skew of the other lanes. ``lane0_offset`` is
+lane 0's bit offset. It changes only when lane 0 takes a candidate, so it is stable from more
+than three frames before the first change of the toggle. The
+toggle is not reset, so that a reset never looks like a frame start.
+
+In the table, lane 0's alignment word ends in line ``c0``, ``offset`` is ``lane0_offset`` and
+``T_k`` is the readout cycle of word ``k`` (9 for word 0, 84 for word 44). Pin times include the
+8.5 ticks of ``link_io`` from the pin to ``lane_bits``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - clk_link cycle
+     - Ticks from the frame's first bit at the pin
+   * - ``frame_toggle`` changes for the frame, ``link_up`` rises with the first one
+     - ``c0 + 13``
+     - ``63.5 - offset``
+   * - ``fifo_wr_en`` with word ``k`` of the frame
+     - ``c0 + 94 + T_k``
+     -
+   * - slot FIFO takes word 0 (edge ending cycle ``c0 + 103``)
+     - ``c0 + 104``
+     - ``427.5 - offset`` (863.6 to 869.8 ns)
+   * - earliest read of word 0 by the datapath
+     -
+     - ``461.5 - offset``
+
+The last row allows one clk_link cycle and three clk_dp cycles (44.8 ns) for the crossing of a
+word. With that, the datapath may start reading a frame 69.2 ns after the FIFO took its word 0,
+and the later words of every period are still written ahead of a read of nine words in nine
+cycles.
+
+Slot FIFO
+---------
+
+``slot_fifo`` holds 32 slot words. The samples are in four EBRs and the six flag bits in LUT
+RAM. The pointers cross in Gray code through two-flop synchronizers. The write side converts the
+read pointer a cycle early and writes the memory a cycle after accepting a word, both of which
+only make the FIFO look fuller. A read returns the word in the next cycle with ``rd_valid``,
+and ``rd_word`` holds the last word read while ``rd_valid`` is low.
+
+The writes of a frame are spread over 76 cycles and come no faster than the reads, so the fill
+does not carry a whole frame. With the datapath reading word 0 of each frame 69.2 ns after it
+was written, at most 7 words are in the FIFO. Each 100 ns that the read point lies later adds
+about 7 words, so with the drift margin of the Fixed latency section (D = 50 ns, *assumed*) the
+pre-fill is 2D (100 ns) and the fill reaches 21 words at a wander of +2D. 32 words leave 11 for
+the start quantization of the timebase. A read that finds the FIFO empty while the link is
+open is an underflow, and a write that finds it full is an overflow.
+
+Before its first write the receiver opens the FIFO one frame ahead, and the read side then
+empties itself, so that the first word of a run is word 0 of period 0 of its first frame. The
+words of the last frame of a run stay readable after a loss until the next run opens.
+``fill`` is the level seen by the read side, and ``fill_min`` and ``fill_max`` are its extremes
+from the first read of a run until ``fill_clear``.
+
+Clock monitor
+-------------
+
+``link_io`` divides the forwarded clock by 16 ahead of ECLKSYNCB, in a counter that no reset
+touches, and ``link_monitor`` samples the divided clock in clk_dp. Its level changes every 8
+forwarded clock cycles, 2.67 clk_dp cycles. The clock is lost when 16 clk_dp cycles pass without
+a change, which takes 16 to 19 cycles after the clock stops (18.1 measured). It has returned
+when, for 1,024 clk_dp cycles from the first change after a loss, no such gap occurs and 376 to
+392 changes are counted (384 nominal). ``clock_present`` is low from a reset until the first
+return.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+   * - link (``rst_link``)
+     - Lanes hunt, counts cleared in the 20 cycles after the release, FIFO closed. The FIFO takes
+       no write, and its read side takes no read while it sees the write side in reset. The
+       write pointer is never cleared. ``frame_toggle`` holds.
+   * - datapath (``rst_dp``)
+     - The read side empties the FIFO and takes no read. Writes are refused and reported as
+       overflow, which is loss of framing, so the link comes up again with a new first frame.
+       The clk_dp status and the clock monitor are cleared.
+
+Both sides of the FIFO see the other side's reset through a synchronizer that their own reset
+does not clear, so a side leaving reset knows the other side's state at once. A write in the
+first clk_link cycle after a link reset is accepted. A read in the first clk_dp cycle after a
+datapath reset finds the FIFO empty.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Carries
+     - Method
+   * - clk_link
+     - clk_dp
+     - slot FIFO write pointer, write side reset, FIFO open
+     - Gray code or level, two flops
+   * - clk_dp
+     - clk_link
+     - slot FIFO read pointer, read side reset, underflow
+     - Gray code or level, two flops, underflow by toggle
+   * - clk_link
+     - clk_dp
+     - lanes in frame, all in frame, link up, last loss cause
+     - levels, two flops each
+   * - clk_link
+     - clk_dp
+     - loss of framing
+     - toggle, neither side reset
+   * - clk_link
+     - clk_dp
+     - bad frame counts
+     - one lane at a time, lane and count held from a toggle until its acknowledge returns
+   * - forwarded clock
+     - clk_dp
+     - divided forwarded clock
+     - two flops
+   * - clk_link
+     - clk_ts
+     - ``frame_toggle``, ``lane0_offset``
+     - sampled by the timebase (Fixed latency)
+
+There is no multicycle or false path inside a clock domain.
+
+Ports
+-----
+
+``link_rx``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Clock
+     - Meaning
+   * - ``lane_bits[19:0][3:0]``
+     - clk_link
+     - from ``link_io``, bit 3 the earliest (parameter ``FIRST_BIT_HIGH``)
+   * - ``link_enable``
+     - clk_link
+     - CONTROL[3]; low holds every lane out of the hunt
+   * - ``fifo_open``, ``fifo_wr_en``, ``fifo_wr_word``
+     - clk_link
+     - to ``slot_fifo``
+   * - ``fifo_overflow``, ``fifo_underflow``
+     - clk_link
+     - from ``slot_fifo``, loss of framing while the link is up
+   * - ``frame_toggle``, ``lane0_offset[1:0]``
+     - clk_link
+     - to the timebase
+   * - ``link_up``, ``framing_lost``, ``loss_cause[4:0]``, ``lane_in_frame[19:0]``
+     - clk_link
+     - link up from the first frame written to a loss; loss pulse and its cause: two lanes,
+       a lane twice in a row, skew, FIFO, a lane dropped while coming up (bits 0 to 4)
+   * - ``dp_link_up``, ``dp_all_in_frame``, ``dp_lane_in_frame[19:0]``, ``dp_loss_cause[4:0]``
+     - clk_dp
+     - the levels above; use the fall of ``dp_link_up`` to hold the datapath
+   * - ``dp_framing_lost``
+     - clk_dp
+     - one cycle per loss of framing
+   * - ``dp_lane_errors[19:0][15:0]``, ``dp_status_updated``
+     - clk_dp
+     - LANE_ERRORS[15:0] per lane, saturating; a pulse when one lane's copy is written
+
+``slot_fifo``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Clock
+     - Meaning
+   * - ``wr_open``, ``wr_en``, ``wr_word``
+     - clk_link
+     - from ``link_rx``
+   * - ``wr_overflow``, ``wr_underflow``
+     - clk_link
+     - a write refused, an underflow seen by the read side
+   * - ``rd_en``
+     - clk_dp
+     - read one word
+   * - ``rd_valid``, ``rd_word``
+     - clk_dp
+     - the word, one cycle after ``rd_en``
+   * - ``rd_underflow``
+     - clk_dp
+     - ``rd_en`` on an empty FIFO while the link is open
+   * - ``fill[5:0]``, ``fill_min[5:0]``, ``fill_max[5:0]``, ``fill_clear``
+     - clk_dp
+     - level and its extremes, for FIFO fill statistics and the drift alarm
+
+``link_monitor``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Clock
+     - Meaning
+   * - ``fwd_div16``
+     - forwarded clock
+     - ``link_clk_div16`` of ``link_io``
+   * - ``clock_present``, ``clock_lost``, ``clock_returned``
+     - clk_dp
+     - level, and a pulse at each change

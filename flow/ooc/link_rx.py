@@ -1,0 +1,3 @@
+# Link receive side clocks
+ctx.addClock("clk_link", 165)
+ctx.addClock("clk_dp", 110)

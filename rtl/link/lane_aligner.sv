@@ -1,0 +1,192 @@
+// Link lane aligner
+
+module lane_aligner
+  import link_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+  input  logic [3:0]  bits,
+  input  logic        enable,
+  input  logic        restart,
+  input  logic        linked,
+  input  logic        counting,
+  output logic [3:0]  word,
+  output logic [6:0]  position,
+  output logic        positioned,
+  output logic        framed,
+  output logic [1:0]  offset,
+  output logic        failed,
+  output logic        lost
+);
+
+  // one-hot alignment state
+  logic       hunting;
+  logic       confirming;
+  logic       in_frame;
+  logic [6:0] pos;
+  logic       pos_start;
+  logic       pos_first;
+  logic       pos_crc;
+  logic       taken;
+  logic [3:0] offset_later;
+  logic [1:0] count;
+  logic [3:0] crc;
+  logic       crc_ok;
+  logic       prev_bad;
+  logic [2:0] prev;
+  logic [3:0] held;
+
+  // Register the pins' word and, beside it, where the alignment word ends in it. The compare
+  // is done a cycle early so that the hunt decision starts from flops.
+  logic [6:0] window;
+  logic [6:0] window_next;
+  logic [3:0] candidate [4];
+  logic [3:0] match;
+
+  assign window      = {prev, held};
+  assign window_next = {held[2:0], bits};
+
+  // The check at the current offset is registered too. A new offset only takes effect at
+  // the next alignment word, 80 cycles after it is set.
+  logic       word_ok;
+
+  always_ff @(posedge clk) begin
+    held    <= bits;
+    prev    <= held[2:0];
+    word_ok <= window_next[6-offset -: 4] == ALIGN_WORD;
+    for (int o = 0; o < 4; o++) match[o] <= window_next[6-o -: 4] == ALIGN_WORD;
+    if (rst) begin
+      held  <= 4'd0;
+      prev  <= 3'd0;
+      match <= 4'd0;
+    end
+  end
+
+  always_comb begin
+    for (int o = 0; o < 4; o++) candidate[o] = window[6-o -: 4];
+  end
+
+  // The position count restarts a cycle after a candidate is taken, with the word of that
+  // cycle at position 1, which keeps the take decision off the counter. A stray CRC position
+  // in that cycle is harmless, as the CRC result is written again before it is used.
+  logic [6:0] pos_now;
+  logic       at_first;
+
+  assign pos_now  = taken ? 7'd1 : pos;
+  assign at_first = pos_first || taken;
+
+  // check the expected alignment word
+  logic [3:0] current;
+  logic       decide;
+  logic       bad;
+
+  assign current = candidate[offset];
+  assign decide  = in_frame && pos_start;
+  assign bad     = !(crc_ok && word_ok);
+
+  logic kill;
+
+  assign kill = rst || !enable || restart;
+
+  // Arm the check of the next alignment word a cycle ahead, from the state at position 79,
+  // which keeps the global link state out of the hunt decision. The count is stale in the
+  // cycle after a take and must not arm the check then.
+  logic armed;
+
+  always_ff @(posedge clk)
+    armed <= pos_crc && !taken && !kill && (confirming || (in_frame && !linked));
+
+  // A lane that drops its alignment hunts on from the next bit, which may end in this cycle.
+  // The next state is written out flat, so that the hunt decision stays within four LUT levels.
+  logic       later_match;
+  logic       drop;
+  logic       take;
+  logic [3:0] eligible;
+  logic [1:0] take_offset;
+  logic       becomes_framed;
+
+  always_comb begin
+    later_match    = |(match & offset_later);
+    drop           = armed && !word_ok;
+    take           = (hunting && |match) || (drop && later_match);
+    eligible       = match & (hunting ? 4'b1111 : offset_later);
+    becomes_framed = confirming && pos_start && word_ok && count == 2'd3;
+
+    take_offset = 2'd0;
+    for (int o = 3; o >= 0; o--)
+      if (eligible[o]) take_offset = 2'(o);
+  end
+
+  // alignment state; the position decodes are kept as flags beside the count
+  always_ff @(posedge clk) begin
+    hunting    <= kill || ((hunting || drop) && !take);
+    confirming <= !kill && (take || (confirming && !drop && !becomes_framed));
+    in_frame   <= !kill && ((in_frame && !drop) || becomes_framed);
+
+    if (take) begin
+      offset <= take_offset;
+      count  <= 2'd1;
+      for (int o = 0; o < 4; o++) offset_later[o] <= o > int'(take_offset);
+    end else if (confirming && pos_start) begin
+      count <= count + 2'd1;
+    end
+
+    taken <= take;
+    if (taken) begin
+      pos       <= 7'd2;
+      pos_start <= 1'b0;
+      pos_first <= 1'b0;
+      pos_crc   <= 1'b0;
+    end else begin
+      pos       <= pos_crc ? 7'd0 : pos + 7'd1;
+      pos_start <= pos_crc && !take;
+      pos_first <= pos_start;
+      pos_crc   <= pos == 7'(FRAME_CYCLES - 2);
+    end
+
+    // Only the offset, which leaves the aligner, is cleared; the rest is read while aligned.
+    if (rst) offset <= 2'd0;
+  end
+
+  // payload CRC
+  always_ff @(posedge clk) begin
+    crc <= crc4_step(at_first ? 4'd0 : crc, current);
+
+    if (pos_crc) crc_ok <= crc == current;
+
+    if (rst) begin
+      crc    <= 4'd0;
+      crc_ok <= 1'b0;
+    end
+  end
+
+  // A lane's words count as positioned from the one after its candidate alignment word.
+  always_ff @(posedge clk) begin
+    word       <= current;
+    position   <= pos_now;
+    positioned <= !hunting && !drop && enable && !restart;
+    if (rst) positioned <= 1'b0;
+  end
+
+  assign framed = in_frame;
+
+  // bad frames while counting, and two in a row
+  logic counted;
+
+  assign counted = decide && counting && !restart;
+
+  always_ff @(posedge clk) begin
+    failed <= counted && bad;
+    lost   <= counted && bad && prev_bad;
+
+    if (counted) prev_bad <= bad;
+    if (!counting || restart) prev_bad <= 1'b0;
+
+    if (rst) begin
+      failed   <= 1'b0;
+      lost     <= 1'b0;
+      prev_bad <= 1'b0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,232 @@
+#!/usr/bin/env python3
+"""Link receiver test cases: wire streams from model/link.py and the expected receiver output.
+
+For each case this writes into the output folder:
+  <case>.lines   one hex line per clk_link cycle, lane 19 first, bit 3 of a digit the earliest
+  <case>.words   expected slot FIFO writes, "cycle hex" per line
+  <case>.events  expected events, "kind cycle value" per line (toggle, up, loss, offset)
+  <case>.errors  expected bad-frame count per lane after the run
+"""
+import argparse
+import os
+import sys
+
+import numpy as np
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, HERE)
+sys.path.insert(0, os.path.join(HERE, "..", ".."))
+
+from link_reference import LANES, FRAME_BITS, Reference, word_hex  # noqa: E402
+from model import link  # noqa: E402
+
+CAUSE_BITS = {"lanes": 1, "repeat": 2, "skew": 4, "fifo": 8, "dropped": 16}
+
+
+def stream(frames, seed):
+    rng = np.random.default_rng(seed)
+    periods = rng.integers(-2048, 2048, size=(frames * 5, link.SLOTS, 2))
+    return link.transmit(periods)
+
+
+def lane_skews(seed, spread):
+    rng = np.random.default_rng(seed)
+    skews = rng.integers(-spread, spread + 1, size=LANES)
+    skews[0] = 0
+    return skews
+
+
+def noisy_wire(ticks, seed, quiet_from):
+    wire = link.Wire(ticks)
+    rng = np.random.default_rng(seed)
+    wire.bits[:, :quiet_from] = rng.integers(0, 2, size=(LANES, quiet_from), dtype=np.uint8)
+    return wire
+
+
+def up_frame(wire, start):
+    """Lane 0 frame index, counted from start, of the first frame the clean wire releases."""
+    reference = Reference(wire).run()
+    if not reference.frames:
+        raise RuntimeError("the clean stream never links up")
+    return (reference.frames[0]["start"] - start) // FRAME_BITS
+
+
+def clean(name, start, frames, skews, noise_seed, data_seed):
+    wire = noisy_wire((frames + 4) * FRAME_BITS, noise_seed, start)
+    wire.place(stream(frames, data_seed), start, skews, name)
+    return wire
+
+
+# each case returns a wire and a note of what it covers
+def case_basic():
+    wire = clean("basic", 137, 40, lane_skews(2, 24), 1, 11)
+    return wire, "random skew within 24 ticks, noise before the stream, lane 0 start tick 137"
+
+
+def case_errors():
+    start, skews = 1002, lane_skews(4, 12)
+    wire = clean("errors", start, 80, skews, 3, 12)
+    first = up_frame(wire, start)
+    frame = lambda f, lane: start + skews[lane] + (first + f) * FRAME_BITS  # noqa: E731
+    wire.flip(5, frame(2, 5) + 100)           # payload bit
+    wire.flip(12, frame(5, 12) + 317)         # CRC bit
+    wire.flip(3, frame(8, 3) + 1)             # alignment word, so the frame before is bad
+    wire.flip(9, frame(11, 9) + 50)           # lane 9 twice, two frames apart: no loss
+    wire.flip(9, frame(13, 9) + 60)
+    return wire, "single bad frames on one lane: payload, CRC and alignment word errors"
+
+
+def case_two_lanes():
+    start, skews = 83, lane_skews(6, 16)
+    wire = clean("two_lanes", start, 90, skews, 5, 13)
+    first = up_frame(wire, start)
+    frame = lambda f, lane: start + skews[lane] + (first + f) * FRAME_BITS  # noqa: E731
+    wire.flip(2, frame(4, 2) + 40)
+    wire.flip(17, frame(4, 17) + 200)
+    return wire, "bad frames on two lanes in one frame, then the link hunts and returns"
+
+
+def case_lane_loss():
+    start, skews = 640, lane_skews(8, 20)
+    wire = clean("lane_loss", start, 100, skews, 7, 14)
+    first = up_frame(wire, start)
+    fail = start + skews[7] + (first + 4) * FRAME_BITS + 4
+    wire.stuck(7, fail, fail + 5 * FRAME_BITS, value="random", seed=9)
+    return wire, "lane 7 fails just after its alignment word for five frames"
+
+
+def case_lane_zero():
+    start, skews = 161, lane_skews(11, 8)
+    wire = clean("lane_zero", start, 90, skews, 10, 15)
+    first = up_frame(wire, start)
+    fail = start + (first + 3) * FRAME_BITS + 4
+    wire.stuck(0, fail, fail + 3 * FRAME_BITS, value=0)
+    return wire, "lane 0 stuck at zero after its alignment word: CRC passes, alignment fails"
+
+
+def case_skew_edges():
+    skews = lane_skews(13, 6)
+    skews[3] = -32
+    skews[4] = 28
+    wire = clean("skew_edges", 514, 60, skews, 12, 16)
+    return wire, "lanes at the deskew window edges: 8 cycles ahead of lane 0 and 7 behind"
+
+
+def case_skew_beyond():
+    skews = lane_skews(15, 6)
+    skews[4] = 32
+    wire = clean("skew_beyond", 514, 60, skews, 14, 17)
+    return wire, "one lane 8 cycles behind lane 0: loss of framing at every link-up"
+
+
+def drop_case(name, step):
+    """A lane in frame sees a wrong alignment word `step` lines after the line in which the last
+    lane came into frame. The first seed that puts some lane's word in that line is used."""
+    start = 300
+    skews = np.array([4 * ((7 * lane) % 15 - 7) for lane in range(LANES)])
+    skews[0] = 0
+    for seed in range(20):
+        wire = clean(name, start, 60, skews, 40 + seed, 60 + seed)
+        reference = Reference(wire).run()
+        linked = [e for e in reference.events if e[0] == "linked"][0]
+        target = linked[1] + step
+        for lane in range(1, LANES):
+            for frame in range(60):
+                word = start + skews[lane] + frame * FRAME_BITS
+                if (word + 3) // 4 == target:
+                    wire.flip(lane, word + 1)
+                    return wire, ("lane %d's alignment word ends %d lines after the last lane "
+                                  "came into frame" % (lane, step))
+    raise RuntimeError("no seed puts an alignment word in the line wanted")
+
+
+CASES = {
+    "basic": case_basic,
+    "errors": case_errors,
+    "two_lanes": case_two_lanes,
+    "lane_loss": case_lane_loss,
+    "lane_zero": case_lane_zero,
+    "skew_edges": case_skew_edges,
+    "skew_beyond": case_skew_beyond,
+    "drop_1": lambda: drop_case("drop_1", 1),
+    "drop_2": lambda: drop_case("drop_2", 2),
+    "drop_3": lambda: drop_case("drop_3", 3),
+    "drop_4": lambda: drop_case("drop_4", 4),
+}
+
+
+def model_check(name, wire, reference):
+    """Compare released frames with model/link.py's receiver over the frames both release
+    before any loss, where its rules and the RTL's coincide."""
+    model = link.Receiver(wire, skew_limit=4 * 16).run()
+    losses = [e for e in reference.events if e[0] == "loss"]
+    if losses:
+        cut = losses[0][1]
+        ours = [f for f in reference.frames if f["decision"] < cut]
+    else:
+        ours = reference.frames
+    theirs = {f["start"]: f for f in model.frames}
+    compared = mismatched = 0
+    for frame in ours:
+        other = theirs.get(frame["start"])
+        if other is None:
+            mismatched += 1
+            continue
+        compared += 1
+        if not (np.array_equal(other["bad"], frame["bad"])
+                and np.array_equal(other["samples"], frame["periods"])):
+            mismatched += 1
+    return compared, mismatched
+
+
+def write_case(name, folder):
+    wire, note = CASES[name]()
+    reference = Reference(wire).run()
+    lines = wire.hex_lines()
+    with open(os.path.join(folder, name + ".lines"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    with open(os.path.join(folder, name + ".words"), "w") as handle:
+        for cycle, word in reference.words:
+            handle.write("%d %s\n" % (cycle, word_hex(word)))
+    with open(os.path.join(folder, name + ".events"), "w") as handle:
+        for event in reference.events:
+            if event[0] == "toggle":
+                handle.write("toggle %d 0\n" % event[1])
+            elif event[0] == "link_up":
+                handle.write("up %d %d\n" % (event[1], event[2]))
+            elif event[0] == "loss":
+                cause = sum(CAUSE_BITS[c] for c in event[2])
+                handle.write("loss %d %d\n" % (event[1], cause))
+        # a lane that fails just after its alignment word: the tick of its first bad bit
+        for fault in wire.faults:
+            if fault["kind"] == "stuck":
+                handle.write("fail %d %d\n" % (fault["tick"], fault["lane"]))
+    with open(os.path.join(folder, name + ".errors"), "w") as handle:
+        handle.write("".join("%d\n" % n for n in reference.errors))
+    compared, mismatched = model_check(name, wire, reference)
+    losses = [e for e in reference.events if e[0] == "loss"]
+    print("%s: %s" % (name, note))
+    print("  %d lines, %d frames released, %d words, losses at %s, errors %s"
+          % (len(lines), len(reference.frames), len(reference.words),
+             [(e[1], e[2]) for e in losses], reference.errors.tolist()))
+    print("  model/link.py receiver: %d frames compared, %d differ" % (compared, mismatched))
+    return mismatched
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("folder")
+    parser.add_argument("cases", nargs="*", default=list(CASES))
+    args = parser.parse_args()
+    os.makedirs(args.folder, exist_ok=True)
+    differ = 0
+    for name in args.cases:
+        differ += write_case(name, args.folder)
+    if differ:
+        print("reference and model/link.py differ on %d frames" % differ)
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,407 @@
+// Link receiver testbench
+`timescale 1ps / 1ps
+
+module tb_link_rx;
+  import ifagg_pkg::*;
+
+  localparam int MAX_LINES  = 20000;
+  localparam int MAX_WORDS  = 8000;
+  localparam int MAX_EVENTS = 2000;
+
+  // clk_link 122.88 MHz and clk_dp 81.92 MHz, with a fixed phase between them
+  localparam time LINK_HALF = 4069;
+  localparam time DP_HALF   = 6104;
+
+  int passed = 0;
+  int failed = 0;
+  int misses = 0;
+
+  task automatic check(input bit ok, input string what);
+    if (ok) passed++;
+    else begin
+      failed++;
+      $display("  FAIL: %s", what);
+    end
+  endtask
+
+  // An x or z in any bit makes the reduction unknown.
+  function automatic bit known(input logic [511:0] value);
+    return (^value) !== 1'bx;
+  endfunction
+
+  // count mismatches of one kind and report the first few
+  task automatic miss(input string what);
+    misses++;
+    if (misses <= 12) $display("  miss: %s", what);
+  endtask
+
+  logic clk_link = 1'b0;
+  logic clk_dp   = 1'b0;
+  logic rst_link = 1'b1;
+  logic rst_dp   = 1'b1;
+
+  always #(LINK_HALF) clk_link = !clk_link;
+  initial begin
+    #(1700);
+    forever #(DP_HALF) clk_dp = !clk_dp;
+  end
+
+  // device under test: receiver and slot FIFO
+  logic [LANES-1:0][3:0]  lane_bits = '0;
+  logic                   fifo_open, fifo_wr_en, fifo_overflow, fifo_underflow;
+  slot_word_t             fifo_wr_word;
+  logic                   frame_toggle, link_up, framing_lost;
+  logic [1:0]             lane0_offset;
+  logic [4:0]             loss_cause, dp_loss_cause;
+  logic [LANES-1:0]       lane_in_frame, dp_lane_in_frame;
+  logic [LANES-1:0][15:0] dp_lane_errors;
+  logic                   dp_link_up, dp_all_in_frame, dp_framing_lost, dp_status_updated;
+  logic                   rd_en = 1'b0;
+  logic                   rd_valid, rd_underflow;
+  slot_word_t             rd_word;
+  logic [5:0]             fill, fill_min, fill_max;
+
+  link_rx u_rx (
+    .clk_link          (clk_link),
+    .rst_link          (rst_link),
+    .lane_bits         (lane_bits),
+    .link_enable       (1'b1),
+    .fifo_open         (fifo_open),
+    .fifo_wr_en        (fifo_wr_en),
+    .fifo_wr_word      (fifo_wr_word),
+    .fifo_overflow     (fifo_overflow),
+    .fifo_underflow    (fifo_underflow),
+    .frame_toggle      (frame_toggle),
+    .lane0_offset      (lane0_offset),
+    .link_up           (link_up),
+    .framing_lost      (framing_lost),
+    .loss_cause        (loss_cause),
+    .lane_in_frame     (lane_in_frame),
+    .clk_dp            (clk_dp),
+    .rst_dp            (rst_dp),
+    .dp_link_up        (dp_link_up),
+    .dp_all_in_frame   (dp_all_in_frame),
+    .dp_framing_lost   (dp_framing_lost),
+    .dp_loss_cause     (dp_loss_cause),
+    .dp_lane_in_frame  (dp_lane_in_frame),
+    .dp_lane_errors    (dp_lane_errors),
+    .dp_status_updated (dp_status_updated)
+  );
+
+  slot_fifo u_fifo (
+    .clk_link     (clk_link),
+    .rst_link     (rst_link),
+    .wr_open      (fifo_open),
+    .wr_en        (fifo_wr_en),
+    .wr_word      (fifo_wr_word),
+    .wr_overflow  (fifo_overflow),
+    .wr_underflow (fifo_underflow),
+    .clk_dp       (clk_dp),
+    .rst_dp       (rst_dp),
+    .rd_en        (rd_en),
+    .rd_valid     (rd_valid),
+    .rd_word      (rd_word),
+    .rd_underflow (rd_underflow),
+    .fill_clear   (1'b0),
+    .fill         (fill),
+    .fill_min     (fill_min),
+    .fill_max     (fill_max)
+  );
+
+  // case files
+  string case_path;
+  logic [79:0]  lines [MAX_LINES];
+  int           line_count;
+  int           word_cycle [MAX_WORDS];
+  logic [149:0] word_value [MAX_WORDS];
+  int           word_count;
+  string        event_kind [MAX_EVENTS];
+  int           event_cycle [MAX_EVENTS];
+  int           event_value [MAX_EVENTS];
+  int           event_count;
+  int           expect_errors [LANES];
+
+  task automatic load_case();
+    int    fd;
+    int    code;
+    int    cycle;
+    int    value;
+    string kind;
+    string text;
+    logic [149:0] data;
+
+    fd = $fopen({case_path, ".lines"}, "r");
+    if (fd == 0) $fatal(1, "cannot open %s.lines", case_path);
+    line_count = 0;
+    while (!$feof(fd) && line_count < MAX_LINES) begin
+      code = $fscanf(fd, "%s\n", text);
+      if (code != 1) break;
+      if (text == "-") $fatal(1, "a stopped clock is not handled by this testbench");
+      code = $sscanf(text, "%h", lines[line_count]);
+      line_count++;
+    end
+    $fclose(fd);
+
+    fd = $fopen({case_path, ".words"}, "r");
+    if (fd == 0) $fatal(1, "cannot open %s.words", case_path);
+    word_count = 0;
+    while ($fscanf(fd, "%d %h\n", cycle, data) == 2) begin
+      word_cycle[word_count] = cycle;
+      word_value[word_count] = data;
+      word_count++;
+    end
+    $fclose(fd);
+
+    fd = $fopen({case_path, ".events"}, "r");
+    if (fd == 0) $fatal(1, "cannot open %s.events", case_path);
+    event_count = 0;
+    while ($fscanf(fd, "%s %d %d\n", kind, cycle, value) == 3) begin
+      event_kind[event_count]  = kind;
+      event_cycle[event_count] = cycle;
+      event_value[event_count] = value;
+      event_count++;
+    end
+    $fclose(fd);
+
+    fd = $fopen({case_path, ".errors"}, "r");
+    if (fd == 0) $fatal(1, "cannot open %s.errors", case_path);
+    for (int lane = 0; lane < LANES; lane++) code = $fscanf(fd, "%d\n", expect_errors[lane]);
+    $fclose(fd);
+  endtask
+
+  // wire lines, one per clk_link cycle
+  int  cycle = -1;
+  bit  running_lines = 1'b0;
+
+  always @(posedge clk_link) begin
+    if (running_lines) begin
+      cycle <= cycle + 1;
+      lane_bits <= (cycle + 1 < line_count) ? lines[cycle + 1] : '0;
+    end
+  end
+
+  // compare the slot FIFO writes, the toggle and the loss events
+  int  next_word = 0;
+  int  written_words = 0;
+  int  word_misses = 0;
+  int  toggles_seen = 0;
+  realtime loss_time = 0;
+  realtime crossing_most = 0;
+  int  losses_seen = 0;
+  int  ups_seen = 0;
+  int  event_misses = 0;
+  logic toggle_before = 1'b0;
+  logic up_before = 1'b0;
+  logic [149:0] written [$];
+
+  function automatic int find_event(input string kind, input int cycle_now);
+    for (int i = 0; i < event_count; i++)
+      if (event_kind[i] == kind && event_cycle[i] == cycle_now) return i;
+    return -1;
+  endfunction
+
+  int unknown_cycles = 0;
+
+  always @(posedge clk_link) begin
+    if (running_lines && cycle >= 0) begin
+      if (!known({fifo_wr_en, framing_lost, link_up, frame_toggle})) unknown_cycles++;
+      if (fifo_wr_en) begin
+        written_words++;
+        written.push_back(fifo_wr_word);
+        if (next_word >= word_count) begin
+          word_misses++;
+          miss($sformatf("unexpected slot word at cycle %0d", cycle));
+        end else begin
+          if (word_cycle[next_word] != cycle || word_value[next_word] != fifo_wr_word) begin
+            word_misses++;
+            miss($sformatf("slot word %0d: cycle %0d data %h, expected cycle %0d data %h",
+                           next_word, cycle, fifo_wr_word, word_cycle[next_word],
+                           word_value[next_word]));
+          end
+          next_word++;
+        end
+      end
+
+      if (frame_toggle != toggle_before) begin
+        toggles_seen++;
+        if (find_event("toggle", cycle) < 0) begin
+          event_misses++;
+          miss($sformatf("frame toggle at cycle %0d not expected", cycle));
+        end
+      end
+
+      // The FIFO drops the words left from the last run when a new run opens.
+      if (link_up && !up_before) begin
+        int index;
+        written.delete();
+        ups_seen++;
+        index = find_event("up", cycle);
+        if (index < 0 || event_value[index] != int'(lane0_offset)) begin
+          event_misses++;
+          miss($sformatf("link up at cycle %0d with lane 0 offset %0d not expected", cycle,
+                         lane0_offset));
+        end
+      end
+
+      if (framing_lost) begin
+        int index;
+        losses_seen++;
+        loss_time = $realtime;
+        index = find_event("loss", cycle);
+        if (index < 0 || event_value[index] != int'(loss_cause)) begin
+          event_misses++;
+          miss($sformatf("loss at cycle %0d cause %b not expected", cycle, loss_cause));
+        end
+      end
+    end
+    toggle_before <= frame_toggle;
+    up_before     <= link_up;
+  end
+
+  // read the slot FIFO on the datapath schedule: nine words per period, three periods per
+  // 32 cycles, from a fixed delay after each link-up
+  localparam int READ_DELAY = 70;
+  int  dp_cycle = 0;
+  int  read_count = 0;
+  int  read_misses = 0;
+  int  underflows = 0;
+  int  overflows = 0;
+  int  start_countdown = -1;
+  bit  reading = 1'b0;
+  int  superframe = 0;
+  logic dp_toggle_seen;
+
+  always @(posedge clk_link) if (fifo_overflow && !rst_link) overflows++;
+
+  // Outputs are looked at only once the first resets are over, since flops start at random.
+  always @(posedge clk_dp) if (!rst_dp) begin
+    dp_cycle++;
+    if (dp_framing_lost || !dp_link_up) begin
+      reading <= 1'b0;
+      rd_en   <= 1'b0;
+      start_countdown <= -1;
+    end else if (!reading && start_countdown < 0 && dp_link_up) begin
+      start_countdown <= READ_DELAY;
+    end else if (start_countdown > 0) begin
+      start_countdown <= start_countdown - 1;
+    end else if (start_countdown == 0) begin
+      reading <= 1'b1;
+      superframe <= 0;
+      start_countdown <= -2;
+    end
+    if (reading) begin
+      superframe <= superframe == 31 ? 0 : superframe + 1;
+      rd_en <= (superframe % 11) < 9 && superframe < 31;
+    end
+    if (rd_underflow) underflows++;
+    if (dp_framing_lost && $realtime - loss_time > crossing_most) crossing_most = $realtime - loss_time;
+    if (rd_valid) begin
+      if (written.size() == 0 || rd_word != written[0]) begin
+        read_misses++;
+        miss($sformatf("slot FIFO read %0d differs from the word written", read_count));
+      end
+      if (written.size() != 0) void'(written.pop_front());
+      read_count++;
+    end
+  end
+
+  int toggles;
+  int losses;
+  int ups;
+  int wrong;
+
+  initial begin
+    if (!$value$plusargs("case=%s", case_path)) $fatal(1, "give +case=<path without suffix>");
+    load_case();
+    $display("tb_link_rx: %s, %0d lines, %0d words and %0d events expected", case_path,
+             line_count, word_count, event_count);
+
+    repeat (20) @(posedge clk_link);
+    rst_link = 1'b0;
+    rst_dp   = 1'b0;
+    @(posedge clk_link);
+    lane_bits = lines[0];
+    cycle = 0;
+    running_lines = 1'b1;
+    #1;
+
+    // no unknown control output after the resets
+    repeat (8) @(posedge clk_dp);
+    check(known({fifo_wr_en, fifo_open, framing_lost, link_up, frame_toggle, lane0_offset,
+                 loss_cause, lane_in_frame, fifo_overflow, fifo_underflow}),
+          "clk_link control outputs known after reset");
+    check(known({dp_link_up, dp_all_in_frame, dp_framing_lost, dp_loss_cause, dp_lane_in_frame,
+                 dp_lane_errors, rd_valid, rd_underflow, fill}),
+          "clk_dp control outputs known after reset");
+
+    while (cycle < line_count + 200) begin
+      @(posedge clk_link);
+      if (cycle % 2000 == 0 && cycle > 0)
+        $display("  cycle %0d: %0d words written, %0d read, link up %b", cycle, written_words,
+                 read_count, link_up);
+    end
+
+    // let the error counts reach clk_dp
+    repeat (2000) @(posedge clk_link);
+
+    check(next_word == word_count && word_misses == 0,
+          $sformatf("slot words: %0d of %0d written at the expected cycle with the expected data",
+                    next_word - word_misses, word_count));
+    begin
+      toggles = 0;
+      losses = 0;
+      ups = 0;
+      for (int i = 0; i < event_count; i++) begin
+        if (event_kind[i] == "toggle") toggles++;
+        if (event_kind[i] == "loss") losses++;
+        if (event_kind[i] == "up") ups++;
+      end
+      check(toggles_seen == toggles && ups_seen == ups && event_misses == 0,
+            $sformatf("frame toggle: %0d flips, %0d link-ups, expected %0d and %0d", toggles_seen,
+                      ups_seen, toggles, ups));
+      check(losses_seen == losses && event_misses == 0,
+            $sformatf("loss of framing: %0d at the expected cycle and cause, expected %0d",
+                      losses_seen, losses));
+    end
+    begin
+      wrong = 0;
+      for (int lane = 0; lane < LANES; lane++)
+        if (int'(dp_lane_errors[lane]) != expect_errors[lane]) begin
+          wrong++;
+          $display("  lane %0d: %0d bad frames counted, expected %0d", lane, dp_lane_errors[lane],
+                   expect_errors[lane]);
+        end
+      check(wrong == 0, "bad frame counts in clk_dp");
+    end
+    check(read_misses == 0 && (read_count > 0) == (word_count > 0),
+          $sformatf("slot FIFO: %0d words read in write order", read_count));
+    check(overflows == 0, $sformatf("slot FIFO: %0d overflows", overflows));
+    check(unknown_cycles == 0, $sformatf("%0d cycles with an unknown control output",
+                                         unknown_cycles));
+    $display("  slot FIFO fill %0d to %0d words while reading, %0d underflows after losses",
+             fill_min, fill_max, underflows);
+    if (losses_seen > 0)
+      $display("  loss of framing reaches clk_dp at most %.1f ns after the clk_link pulse",
+               crossing_most / 1000.0);
+
+    // A lane failing just after its alignment word is declared with the verdict of its
+    // second bad frame: 640 ticks, the next alignment word and 12 to 15 ticks of pipeline.
+    for (int i = 0; i < event_count; i++)
+      if (event_kind[i] == "fail") begin
+        int declared;
+        declared = -1;
+        for (int j = 0; j < event_count; j++)
+          if (event_kind[j] == "loss" && declared < 0 && 4 * event_cycle[j] > event_cycle[i])
+            declared = 4 * event_cycle[j] - event_cycle[i];
+        check(declared >= 652 && declared <= 655,
+              $sformatf("lane %0d failing at tick %0d: loss declared %0d ticks later at lane_bits",
+                        event_value[i], event_cycle[i], declared));
+        $display("  lane %0d failing at tick %0d: loss declared %0d ticks later at lane_bits",
+                 event_value[i], event_cycle[i], declared);
+      end
+
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+endmodule
