@@ -17,6 +17,7 @@ module dp_control
   input  logic                         commit_toggle,
   output logic                         commit_done_toggle,
   input  logic                         immediate,
+  input  logic                         manual_gain,
 
   // slot gain timing
   input  logic                         block_end,
@@ -45,6 +46,7 @@ module dp_control
   output logic                         gain_write,
   output logic [5:0]                   gain_write_slot,
   output logic [GAIN_W-1:0]            gain_write_value,
+  output logic                         gain_commit,
 
   output logic                         commit_pending,
   output logic                         commit_late
@@ -96,12 +98,11 @@ module dp_control
   // A commit waits BUILD_PERIODS periods for the builder, then for the first block end
   // after that, whose gains already use the shadow targets, and switches at that block's
   // gain update. In manual gain mode or with the output held at zero it switches at once.
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     IDLE,
     BUILD,
     WAIT_BLOCK,
-    WAIT_APPLY,
-    LOAD_GAINS
+    WAIT_APPLY
   } state_t;
 
   state_t      state;
@@ -110,10 +111,11 @@ module dp_control
   logic [5:0]  load_slot;
   logic        switch_now;
   logic        done_value;
+  logic        loading;
 
   always_comb begin
     switch_now = 1'b0;
-    if (state == BUILD && periods == 10'(BUILD_PERIODS) && immediate) switch_now = 1'b1;
+    if (state == BUILD && periods == 10'(BUILD_PERIODS) && immediate && !loading) switch_now = 1'b1;
     if (state == WAIT_APPLY && gain_apply) switch_now = 1'b1;
   end
 
@@ -138,10 +140,23 @@ module dp_control
       gain_write         <= 1'b0;
       gain_write_slot    <= '0;
       gain_write_value   <= '0;
+      gain_commit        <= 1'b0;
+      loading            <= 1'b0;
     end else begin
       build_start <= 1'b0;
       bank_swap   <= 1'b0;
       gain_write  <= 1'b0;
+      gain_commit <= 1'b0;
+
+      // stage the manual gains at the start of a build, with the new targets on the
+      // target port, so that their hot thresholds are ready at the switch
+      if (loading) begin
+        gain_write       <= 1'b1;
+        gain_write_slot  <= load_slot;
+        gain_write_value <= shadow_gain[load_slot];
+        load_slot        <= load_slot + 6'd1;
+        if (load_slot == 6'(SLOTS - 1)) loading <= 1'b0;
+      end
 
       // a request during a commit runs again once it completes
       if (commit_request) requested <= 1'b1;
@@ -155,6 +170,9 @@ module dp_control
             commit_pending <= 1'b1;
             requested      <= commit_request;
             done_value     <= commit_level;
+            load_slot      <= '0;
+            loading        <= manual_gain;
+            use_shadow     <= manual_gain;
           end
         end
 
@@ -176,18 +194,6 @@ module dp_control
 
         WAIT_APPLY: ;
 
-        LOAD_GAINS: begin
-          gain_write       <= 1'b1;
-          gain_write_slot  <= load_slot;
-          gain_write_value <= shadow_gain[load_slot];
-          load_slot        <= load_slot + 6'd1;
-          if (load_slot == 6'(SLOTS - 1)) begin
-            state              <= IDLE;
-            commit_pending     <= 1'b0;
-            commit_done_toggle <= done_value;
-          end
-        end
-
         default: state <= IDLE;
       endcase
 
@@ -198,9 +204,11 @@ module dp_control
         threshold1  <= shadow_threshold1;
         threshold2  <= shadow_threshold2;
         bank_swap   <= 1'b1;
+        gain_commit <= 1'b1;
         use_shadow  <= 1'b0;
-        load_slot   <= '0;
-        state       <= LOAD_GAINS;
+        state              <= IDLE;
+        commit_pending     <= 1'b0;
+        commit_done_toggle <= done_value;
       end
     end
   end

@@ -54,7 +54,9 @@ endmodule
 // multi-bit value crossing with a request and acknowledge handshake
 module sync_bundle #(
   parameter int WIDTH = 32,
-  parameter logic [WIDTH-1:0] INIT = '0
+  parameter logic [WIDTH-1:0] INIT = '0,
+  // resend the value continuously, so that a destination reset alone is refilled
+  parameter bit REFRESH = 1'b0
 ) (
   input  logic             src_clk,
   input  logic             src_rst,
@@ -79,7 +81,7 @@ module sync_bundle #(
     if (src_rst) begin
       held       <= INIT;
       req_toggle <= 1'b0;
-    end else if (ack_toggle_src == req_toggle && held != src_value) begin
+    end else if (ack_toggle_src == req_toggle && (REFRESH || held != src_value)) begin
       held       <= src_value;
       req_toggle <= ~req_toggle;
     end

@@ -5,12 +5,10 @@ module readback
 (
   input  logic                    clk_ctl,
   input  logic                    rst_ctl,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [15:0]             remote_addr,
-  /* verilator lint_on UNUSEDSIGNAL */
-  input  logic                    remote_toggle,
+  input  logic [14:0]             remote_addr,
+  input  logic [3:0]              remote_tag,
   output logic [31:0]             remote_data,
-  output logic                    remote_done_toggle,
+  output logic [3:0]              remote_done_tag,
 
   input  logic                    clk_dp,
   input  logic                    rst_dp,
@@ -31,11 +29,11 @@ module readback
   input  logic [15:0][31:0]       statistics
 );
   // request from the control domain
-  logic [15:0] request;
+  logic [18:0] request;
   logic        request_updated;
 
-  sync_bundle #(.WIDTH(16)) u_request (
-    .src_clk(clk_ctl), .src_rst(rst_ctl), .src_value({remote_toggle, remote_addr[14:0]}),
+  sync_bundle #(.WIDTH(19)) u_request (
+    .src_clk(clk_ctl), .src_rst(rst_ctl), .src_value({remote_tag, remote_addr}),
     .dst_clk(clk_dp), .dst_rst(rst_dp), .dst_value(request), .dst_updated(request_updated)
   );
 
@@ -44,7 +42,7 @@ module readback
   wire        is_power = addr[14:6] == 9'h007;
 
   logic        busy;
-  logic [32:0] response;
+  logic [35:0] response;
 
   always_ff @(posedge clk_dp) begin
     if (rst_dp) begin
@@ -60,11 +58,11 @@ module readback
           slot_request <= 1'b1;
           slot_index   <= addr[5:0];
         end else begin
-          response <= {request[15], lookup(addr)};
+          response <= {request[18:15], lookup(addr)};
         end
       end else if (busy && slot_valid) begin
         busy     <= 1'b0;
-        response <= {request[15], is_gain ? {11'd0, slot_backed_off, 3'd0, slot_gain}
+        response <= {request[18:15], is_gain ? {11'd0, slot_backed_off, 3'd0, slot_gain}
                                           : slot_power};
       end
     end
@@ -80,9 +78,9 @@ module readback
 
   // response back to the control domain
   /* verilator lint_off PINCONNECTEMPTY */
-  sync_bundle #(.WIDTH(33)) u_response (
+  sync_bundle #(.WIDTH(36)) u_response (
     .src_clk(clk_dp), .src_rst(rst_dp), .src_value(response),
-    .dst_clk(clk_ctl), .dst_rst(rst_ctl), .dst_value({remote_done_toggle, remote_data}),
+    .dst_clk(clk_ctl), .dst_rst(rst_ctl), .dst_value({remote_done_tag, remote_data}),
     .dst_updated()
   );
   /* verilator lint_on PINCONNECTEMPTY */

@@ -14,12 +14,13 @@ module regs
   input  logic [14:0]              addr,
   input  logic [31:0]              wr_data,
   output logic [31:0]              rd_data,
+  input  logic                     rd_take,
 
   // static settings
   output logic                     manual_gain,
   output logic                     feedback_enable,
   output logic                     link_enable,
-  output logic [3:0]               block_length,
+  output logic [2:0]               block_length,
   output logic [GAIN_W-1:0]        gain_min,
   output logic [GAIN_W-1:0]        gain_max,
   output logic [31:0]              fb_budget,
@@ -59,10 +60,10 @@ module regs
   input  logic [12:0]              capture_trigger_row,
 
   // read-back from the datapath domain
-  output logic [15:0]              remote_addr,
-  output logic                     remote_toggle,
+  output logic [14:0]              remote_addr,
+  output logic [3:0]               remote_tag,
   input  logic [31:0]              remote_data,
-  input  logic                     remote_done_toggle
+  input  logic [3:0]               remote_done_tag
 );
   localparam logic [31:0] ID_VALUE = 32'h1FA9_0001;
 
@@ -97,9 +98,9 @@ module regs
   logic [3:0]  error_flags;
   logic        commit_done_seen;
   logic        remote_busy;
-  logic [5:0]  remote_wait;
   logic        remote_timeout;
-  logic        remote_done_seen;
+
+  sync_level u_commit_done (.clk(clk), .rst(rst), .d(commit_done_toggle), .q(commit_done_seen));
 
   wire [5:0]  slot_index = addr[5:0];
   wire        slot_valid = slot_index < 6'(SLOTS);
@@ -122,7 +123,7 @@ module regs
       manual_gain       <= 1'b0;
       feedback_enable   <= 1'b1;
       link_enable       <= 1'b1;
-      block_length      <= 4'd11;
+      block_length      <= 3'd3;
       gain_min          <= GAIN_W'(256);
       gain_max          <= '1;
       fb_budget         <= 32'hFFFF_FFFF;
@@ -140,7 +141,6 @@ module regs
       shadow_threshold2 <= ifagg_tables_pkg::T2_DEFAULT;
       commit_toggle     <= 1'b0;
       commit_pending    <= 1'b0;
-      commit_done_seen  <= 1'b0;
       error_flags       <= '0;
       capture_arm       <= 1'b0;
       capture_force     <= 1'b0;
@@ -158,9 +158,7 @@ module regs
                                                    : capture_index + 15'd1;
 
       // commit completes when the datapath echoes the toggle
-      commit_done_seen <= commit_done_toggle;
-      if (commit_pending && commit_done_toggle == commit_toggle
-          && commit_done_seen == commit_toggle)
+      if (commit_pending && commit_done_seen == commit_toggle)
         commit_pending <= 1'b0;
 
       if (wr_en && shadow_write && commit_pending) begin
@@ -178,7 +176,7 @@ module regs
           end
           ADDR_RESET:          soft_reset <= wr_data[3:0];
           ADDR_BLOCK_LENGTH:
-            if (wr_data[3:0] >= 4'd10 && wr_data[3:0] <= 4'd12) block_length <= wr_data[3:0];
+            if (wr_data[31:0] >= 32'd1 && wr_data[31:0] <= 32'd4) block_length <= wr_data[2:0];
             else error_flags[ERROR_BAD_VALUE] <= 1'b1;
           ADDR_GAIN_MIN:       gain_min <= wr_data[GAIN_W-1:0];
           ADDR_GAIN_MAX:       gain_max <= wr_data[GAIN_W-1:0];
@@ -222,32 +220,27 @@ module regs
     end
   end
 
-  // remote reads through the datapath domain
+  // remote reads through the datapath domain, each tagged so that a late answer to an
+  // earlier read is never taken for the current one
+  wire remote_answered = remote_busy && remote_done_tag == remote_tag;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      remote_addr      <= '0;
-      remote_toggle    <= 1'b0;
-      remote_busy      <= 1'b0;
-      remote_wait      <= '0;
-      remote_timeout   <= 1'b0;
-      remote_done_seen <= 1'b0;
+      remote_addr    <= '0;
+      remote_tag     <= '0;
+      remote_busy    <= 1'b0;
+      remote_timeout <= 1'b0;
     end else begin
-      remote_timeout   <= 1'b0;
-      remote_done_seen <= remote_done_toggle;
+      remote_timeout <= 1'b0;
       if (rd_en && is_remote) begin
-        remote_addr   <= {1'b0, addr};
-        remote_toggle <= ~remote_toggle;
-        remote_busy   <= 1'b1;
-        remote_wait   <= '0;
-      end else if (remote_busy) begin
-        remote_wait <= remote_wait + 6'd1;
-        if (remote_done_toggle == remote_toggle && remote_done_seen == remote_toggle) begin
-          remote_busy  <= 1'b0;
-        end else if (&remote_wait) begin
-          remote_busy    <= 1'b0;
-          remote_timeout <= 1'b1;
-        end
+        remote_addr <= addr;
+        remote_tag  <= remote_tag + 4'd1;
+        remote_busy <= 1'b1;
+      end else if (remote_answered) begin
+        remote_busy <= 1'b0;
+      end else if (remote_busy && rd_take) begin
+        remote_busy    <= 1'b0;
+        remote_timeout <= 1'b1;
       end
     end
   end
@@ -264,7 +257,7 @@ module regs
                                           commit_pending};
       ADDR_STATUS:         local_value = {16'd0, status};
       ADDR_RESET:          local_value = {28'd0, soft_reset};
-      ADDR_BLOCK_LENGTH:   local_value = {28'd0, block_length};
+      ADDR_BLOCK_LENGTH:   local_value = {29'd0, block_length};
       ADDR_GAIN_MIN:       local_value = 32'(gain_min);
       ADDR_GAIN_MAX:       local_value = 32'(gain_max);
       ADDR_FB_BUDGET:      local_value = fb_budget;
@@ -294,7 +287,6 @@ module regs
   always_ff @(posedge clk) begin
     if (rst) rd_data <= '0;
     else if (rd_en) rd_data <= is_remote ? 32'hDEAD_0000 : local_value;
-    else if (remote_busy && remote_done_toggle == remote_toggle
-             && remote_done_seen == remote_toggle) rd_data <= remote_data;
+    else if (remote_answered) rd_data <= remote_data;
   end
 endmodule

@@ -13,7 +13,8 @@ module spi_slave (
   output logic        rd_en,
   output logic [14:0] addr,
   output logic [31:0] wr_data,
-  input  logic [31:0] rd_data
+  input  logic [31:0] rd_data,
+  output logic        rd_take
 );
   localparam int HEADER_BITS = 16;
   localparam int DUMMY_BITS  = 8;
@@ -55,11 +56,13 @@ module spi_slave (
       spi_miso  <= 1'b0;
       wr_en     <= 1'b0;
       rd_en     <= 1'b0;
+      rd_take   <= 1'b0;
       addr      <= '0;
       wr_data   <= '0;
     end else begin
-      wr_en <= 1'b0;
-      rd_en <= 1'b0;
+      wr_en   <= 1'b0;
+      rd_en   <= 1'b0;
+      rd_take <= 1'b0;
 
       if (cs_n_sync) begin
         bit_count <= '0;
@@ -82,6 +85,7 @@ module spi_slave (
 
         // present the next read bit right after the master sampled the current one
         if (is_read && bit_count == 6'(HEADER_BITS + DUMMY_BITS - 1)) begin
+          rd_take   <= 1'b1;
           spi_miso  <= rd_data[31];
           shift_out <= {rd_data[30:0], 1'b0};
         end else if (is_read && bit_count >= 6'(HEADER_BITS + DUMMY_BITS)) begin

@@ -1,0 +1,388 @@
+Top-level testbench
+===================
+
+The top-level testbench ``tb_top`` drives the pins of ``ifagg_top`` the way the board does and
+compares every DAC sample with the bit-exact model. The image runs on the behavioural models of
+the ECP5 primitives in ``tb/ecp5/``, so the PLL, both gearboxes and the input delays take part.
+Around the image sit four parts, all in ``tb/top/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Part
+   * - ``spi_master.sv``
+     - SPI host in mode 0 at 15 MHz, with reads, writes and cut-short transactions. It checks
+       that MISO only changes inside its window after each rising SCK edge.
+   * - ``link_driver.sv``
+     - Link transmitter. It plays ``link.hex`` bit by bit on the 20 lanes and the forwarded
+       clock, with lane skew, phase wander and clock stops.
+   * - ``dac_capture.sv``
+     - DAC capture. It samples ``dac_d`` half a tick after every ``dac_dci`` edge and checks that
+       the data only change at those edges.
+   * - ``tb_top.sv``
+     - Reference clock, board reset, the test sequence and every check.
+
+``run_top.py`` generates the vectors of a case, builds the simulator and runs it, and
+``config_spi.py`` turns a ``config.json`` into the register script that the SPI host plays.
+
+Running a case
+--------------
+
+You run one case with::
+
+    tb/top/run_top.py smoke
+
+The runner writes the vectors with ``python3 -m model.stimulus`` into ``build/tbtop/<case>/``,
+converts ``link.hex`` and ``config.json``, writes ``plan.txt`` for the testbench, builds the
+simulator with Verilator (``--binary --timing -O3``, C++ at ``-O1`` and the Verilator runtime at
+``-O2``) and runs it with a wall-clock time-out. It exits with 1 on any failed check, a missing
+summary line, a simulator error or a time-out. The
+build goes to ``build/tbtop/obj/<key>/``, where the key is a hash of the Verilator version, the
+flags and the content of every RTL and testbench source, so an unchanged tree is not built
+again. Runs started together wait for one build. A build takes about 40 s on four cores, and the smoke case then simulates in about 3 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Option
+     - Effect
+   * - ``--short``
+     - Cuts the payload of a case without faults or resets to 6 frames, for CI
+   * - ``--timeout S``
+     - Wall-clock limit of the simulation in seconds (1800)
+   * - ``--rtl DIR``
+     - Tests the RTL in ``DIR`` instead of ``rtl/``, for example a copy with a planted bug
+   * - ``--stub``
+     - Runs against the stand-in image instead of ``ifagg_top`` (see Self-test)
+   * - ``--plusarg ARG``
+     - Passes ``ARG`` to the simulator, for example a planted error of the stand-in
+
+The case argument may also be a folder that holds a ``case.json``.
+
+Test sequence
+-------------
+
+The testbench starts the 122.88 MHz reference clock, holds ``rst_n`` low for 1 us and waits for
+``status[0]`` (PLL lock). In the first ``clk_ctl`` cycle after the control domain leaves reset
+it reads ID. It then writes the configuration over SPI, writes CONTROL with bit 0 set and polls
+CONTROL until bit 0 reads 0. Only then does the forwarded clock start.
+
+``config_spi.py`` writes CONTROL (manual gain, feedback enable, link enable), every global
+register of ``config.json`` and FB_CONFIG, then SLOT_CONFIG, SLOT_TARGET and SLOT_GAIN of every
+slot whose value differs from its reset value of zero. At 15 MHz a write takes 3.3 us, so the
+smoke case spends about 110 us on its 34 writes and about 100 us waiting for the commit.
+
+The forwarded clock runs for 16 us with every lane at zero before tick 0 of ``link.hex``. The
+image releases the link domain only after its clock monitor has counted the forwarded clock over
+1,024 ``clk_dp`` cycles (12.5 us), and without this pre-roll the timebase would align after the
+preamble of the vectors. Lanes at zero carry no alignment word, so the model's receiver, which
+starts at tick 0, sees the same stream.
+
+After the last line of ``link.hex`` the testbench waits until the last checked DAC sample has
+reached the pins, evaluates the checks below, reads the statistics registers and ends with the
+line ``N passed, N failed``. A progress line is printed every 20 us of simulated time, and every
+edge of the status pins is printed with its tick.
+
+Link stimulus
+-------------
+
+Each line of ``link.hex`` is one ``clk_link`` cycle of four ticks. Every lane changes at the
+start of its bit and the forwarded clock toggles in the middle of each bit, so both clock edges
+carry data. A stopped-clock line leaves the clock low and the lanes at zero. Tick ``n`` starts
+at::
+
+    t(n) = t0 + n T + w(t0 + n T)        T = 1/491.52 MHz
+
+where ``t0`` is the start of tick 0 and ``w`` the phase wander of the link against the local
+clocks. The whole-bit lane skews of a case are already in ``link.hex``. The testbench adds the
+settings below, which a case can override under the ``testbench`` key of its ``case.json``
+(``model.stimulus`` ignores that key).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Default
+     - Meaning
+   * - ``wander_ns``
+     - 50
+     - Peak phase wander ``D`` of the link, ``w(t) = D sin(2 pi t / P + phi)``
+   * - ``wander_period_us``
+     - 80
+     - Period ``P`` of the wander
+   * - ``wander_phase_deg``
+     - 90
+     - Phase ``phi`` at tick 0, so the link aligns near ``+D`` and then drifts towards ``-D``
+   * - ``wander_hold_frames``
+     - 0
+     - Frames from tick 0 during which the wander is held at its value there (it is always
+       held before tick 0)
+   * - ``drift_ppm``
+     - 0
+     - A steady frequency offset of the link, added to the wander
+   * - ``lane_skew_ps``
+     - lane 0 at 0, the others at -360 to 360 ps in steps of 90 ps
+     - Skew of each lane in addition to its whole-bit skew, below 0.4 ticks
+   * - ``link_phase_ps``
+     - from the case name, below one reference period
+     - Offset of the link against the reference clock
+   * - ``preroll_us``
+     - 16
+     - Forwarded clock before tick 0, lanes at zero
+   * - ``runt``
+     - true
+     - A runt pulse of 0.2 ticks on the forwarded clock just after every clock stop
+   * - ``restart_shift_ps``
+     - 777
+     - Extra delay of every tick after the first clock stop, so the clock returns at another
+       phase of the local clocks
+   * - ``resets``
+     - none
+     - Domain resets in mid-traffic, see below
+
+With the defaults the link swings by about ``2D`` (100 ns) after an alignment at ``+D`` in a case
+of 50 frames, which the slot FIFO must absorb. The wander is far faster than a real one so that a
+short run covers it, and its slope (up to 3,900 ppm) stays well inside the 2 % rate window of
+the clock monitor.
+
+Alignment frame and time axis
+-----------------------------
+
+The reference files of a segment differ with the frame ``F`` on which the datapath starts its
+period 0. The testbench takes ``F`` from the timebase. At every falling edge of ``clk_ts`` it
+looks at the probes ``armed`` and ``fs_seen`` of ``u_dut.u_timebase``, and both high means that
+the timebase takes this frame start as frame 0. Four ``clk_ts`` cycles later it reads the
+timebase's ``first_bit``, the tick ``T0`` at which the timebase places the first bit of frame 0
+at the pins, and converts it to time with the timebase's own tick count (tick ``2c`` is the
+rising edge of ``clk_ts`` at which ``count`` reads ``c``). ``F`` is the frame of the segment whose
+first bit on lane 0 lies nearest to that time. The testbench prints the distance of ``T0`` from
+that first bit, which is the timebase's own error and whose effect the latency check judges, and
+the time from that first bit to the toggle. A ``T0`` off by more than half a frame would select the wrong
+frame, and the latency and data checks would then fail. The reference of that alignment is:
+
+- the model's file of phase ``(5 F) mod 6``, if this is the first alignment of the segment and
+  ``F`` lies in its ``align_frames`` range;
+- a realignment reference of frame ``F`` (see Domain resets), if one exists;
+- none otherwise, and every sample that needs it fails.
+
+The alignment also fixes the tick axis of the DAC pins. The start of tick ``n`` of the link is
+``t(n)``, and the drift after the alignment does not move the DAC, so a DAC sample whose DCI
+edge comes at time ``t`` is placed on tick::
+
+    round((t - t(320 F + f0)) / T) + 320 F + f0
+
+where ``f0`` is the segment's first-bit tick. The testbench prints the fractional part of that
+quotient for every alignment. A realignment moves the axis by the drift since the previous one,
+so a few ticks at the switch are skipped or seen twice. Those ticks must lie where the output is
+zero. The DAC sample ``m`` of a segment belongs on tick ``dac0_pin_tick + m``.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Passes when
+   * - PLL lock
+     - ``status[0]`` rises within 50 us of ``rst_n``
+   * - First access after the control reset
+     - A read of ID that starts in the first ``clk_ctl`` cycle after ``rst_ctl`` falls returns
+       0x1FA90001
+   * - Commit
+     - CONTROL[0] reads 0 within 400 us of the request
+   * - Alignment frame
+     - The first alignment of every segment falls in its ``align_frames`` range
+   * - Latency
+     - For every alignment, the pins match the reference completely at a shift of 0 ticks over
+       the first 2,048 samples from its first non-zero sample. Shifts of -16 to 16 ticks are
+       tried, and the latency is reported as the target plus the shift that matches.
+   * - ``exact`` interval of ``meta.json``
+     - Every DAC sample equals its reference line
+   * - ``envelope`` interval
+     - Every DAC sample has a magnitude no larger than its reference line
+   * - ``zero`` interval
+     - Every DAC sample is 0
+   * - Every interval
+     - No tick in it lacks a sample (except while the DAC domain is in reset) and none was
+       skipped by a realignment
+   * - Loss time
+     - The output was live in the 2,048 ticks before the fault, and the last non-zero sample
+       after it comes less than 983 ticks (2 us) after the fault tick
+   * - Idle output
+     - The pins are 0 before tick 0 and outside every checked interval
+   * - Sample placement
+     - No DAC sample lands on a tick already taken, and none outside the axis
+   * - DAC timing
+     - ``dac_d`` never changes later than its DCI edge
+   * - MISO timing
+     - MISO changes between 32.5 and 65 ns after a rising SCK edge. The interface gives 33 ns
+       including the output buffer, which the RTL lacks, so two ``clk_ctl`` cycles (32.55 ns)
+       are accepted.
+   * - Lane errors
+     - LANE_ERRORS[15:0] of every lane equals the model's count of bad lane frames
+   * - ERROR
+     - ERROR[3:0] reads 0 at the end, so no configuration write was refused and no read-back
+       timed out
+
+The statistics registers, STATUS and the status pin edges are printed but not judged.
+
+Loss cases
+----------
+
+A case with a fault carries the intervals of ``meta.json``: ``exact`` up to the fault tick,
+``envelope`` for 983 ticks, ``zero`` until the next segment's reference begins and ``exact``
+again for the next segment, which has its own alignment. The time from the fault to the last
+non-zero sample is printed with the model's declaration tick. The image declares the loss later
+than the model by its own pipeline, so only the 983-tick budget is judged.
+
+Domain resets
+-------------
+
+Cases with ``resets`` hold one clock domain at a time in reset through the RESET register while
+payload is flowing. An entry gives ``domain`` (``link``, ``datapath``, ``dac`` or
+``timebase``), the ``frame`` and ``bit`` of segment 0 at which the testbench starts the RESET
+write, and ``hold_us``. For each reset the testbench:
+
+1. writes RESET with the domain's bit and checks that the domain's reset rises;
+2. reads a register of that domain while it is held, which must return its reset value of 0,
+   and for the DAC domain checks that the pins are at zero;
+3. writes RESET back to 0 after ``hold_us`` and waits for the domain's reset to fall;
+4. starts a read of that domain's register in the first ``clk_ctl`` cycle after the release,
+   which must not return 0xDEAD0000, then checks that ERROR[2] (read-back time-out) is clear and
+   clears it;
+5. notes when ``status[2]`` (output active) rises again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Register read
+     - Windows after the reset
+   * - link
+     - LANE_ERRORS[0]
+     - envelope for 983 ticks, zero until the realigned output, exact from frame ``F'``
+   * - timebase
+     - LATENCY
+     - as the link
+   * - datapath
+     - SLOT_GAIN of the first slot
+     - envelope for 983 ticks, zero until the realigned output, envelope until 256 ticks after
+       ``status[2]`` rises, then exact from frame ``F'``
+   * - DAC
+     - CLIP_EVEN
+     - envelope with the earlier alignment until 256 ticks after ``status[2]`` rises, missing
+       samples allowed while the DAC clock is stopped, then exact
+
+Each reset's windows start at the tick where its RESET write begins, and the 983 ticks count
+from the rise of the domain's reset. ``F'`` is the first alignment after the reset. Because the image restarts its datapath at
+period 0 on that frame, ``run_top.py`` writes a realignment reference for each of the 48 frames
+after every reset with ``model.stimulus.reference_dac``, the same function that writes the
+phase files, started at that frame. The datapath restart waits for the commit that the image
+requests by itself, which takes about 90 us, so the datapath reset has its own case. The 983-tick
+budget for the ramp-down is the testbench's choice, taken from the loss requirement.
+
+Probes
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Use
+   * - ``u_dut.u_timebase.armed``, ``u_dut.u_timebase.fs_seen``
+     - Alignment event
+   * - ``u_dut.u_timebase.first_bit``, ``u_dut.u_timebase.count``
+     - Alignment frame ``F`` from ``T0``
+   * - ``u_dut.clk_ts``
+     - Sampling of the probes above
+   * - ``u_dut.clk_ctl``, ``u_dut.rst_ctl``
+     - First access after the control reset
+   * - ``u_dut.rst_link``, ``u_dut.rst_dp``, ``u_dut.rst_dac``, ``u_dut.rst_ts``
+     - Domain reset assertion and release
+
+Define ``DUT_TIMEBASE`` to move the timebase probe if the instance is renamed.
+
+Cases
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it adds to the checks above
+   * - ``smoke``
+     - 8 slots over the whole bin range, for CI
+   * - ``slots48``
+     - 48 slots, 40 payload frames, the full swing of the default wander
+   * - ``crc_error``
+     - One bad lane frame released as zeros, no loss, LANE_ERRORS[5] of 1
+   * - ``lane_loss``
+     - Loss by a stuck lane, time to zero, no recovery
+   * - ``all_lane_loss``
+     - Loss of every lane and recovery on a second segment
+   * - ``clock_loss``
+     - Clock stop with a runt pulse, restart 123 bits and 777 ps off the old phase, recovery
+   * - ``skew``
+     - Whole-bit lane skews of 0 to 7 bits on top of the sub-bit skews
+   * - ``resets``
+     - Link, timebase and DAC resets in mid-traffic
+   * - ``reset_datapath``
+     - Datapath reset in mid-traffic and recovery after the image's own commit
+   * - ``latency_sweep``
+     - Six timebase resets while the link drifts at 45 ppm, so that the realignments fall at
+       phases spread over more than one ``clk_link`` period. Each must give the target latency.
+
+Self-test
+---------
+
+``tb/top/stub_top.sv`` is a behavioural stand-in for the image with its pins and the probes
+above. It uses the real clock generator, SPI port and registers, echoes the commit after
+2,000 ``clk_ctl`` cycles, finds frame starts on lane 0, reports frame 3 to the probes 360 ticks
+after its first bit and plays the model's file of that frame's phase so that DAC sample 223 of
+frame 0 leaves the pins at the target latency. It handles cases without faults or resets only.
+
+``tb/top/selftest.py`` runs the smoke case with ``--short --stub`` once as it is, which must pass,
+and once with each planted error, which must fail with the message that names it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Error
+     - Expected failure
+   * - ``+stub_shift=1``, ``+stub_shift=-3``
+     - output 1 tick late, 3 ticks early
+     - latency 2,301 or 2,297 ticks against 2,300
+   * - ``+stub_phase=0``
+     - file of the wrong phase
+     - no shift matches
+   * - ``+stub_flip=4000``
+     - bit 0 of one sample inverted
+     - one mismatch in the exact interval
+   * - ``+stub_first_bit=200``
+     - T0 reported 200 ticks late
+     - alignment taken as frame 4
+
+Control register testbench
+--------------------------
+
+``tb/ctl/tb_ctl.sv`` tests ``spi_slave`` and ``regs`` alone through the same SPI host, with
+behavioural stand-ins for the commit echo and the read-back path of the datapath. You run it
+with ``tb/ctl/run.sh``. It checks the reset value of every register of the interface register
+map, write and read-back of every writable register with their unused bits, that the values
+reach the module's ports, the refused writes and the ERROR flags they set, RW1C clearing, that
+read-only registers ignore writes, the slot enables above the BUILD count, the commit handshake
+with its refused shadow writes and ignored second request, read-back answers, missing answers
+and late answers, the capture index stepping, cut-short and over-long transactions, and a
+control reset during a transaction followed by a transaction in the first cycle after it.
+
+Not covered
+-----------
+
+The capture buffer, ``trig_in``, the statistics values, LANE_DELAY taps other than zero, the
+gain feedback and automatic gain mode are not checked at the top level. A drift beyond ``2D``
+(drift alarm and slot FIFO overflow), a slot map or target change in mid-traffic, a control
+reset in mid-traffic and a four-state run have no case yet. The resets and the loss recovery are
+checked against the model only where the model's reference applies, as described above.

@@ -1,0 +1,396 @@
+#!/usr/bin/env python3
+"""Top-level testbench runner: vectors, build, run"""
+
+import argparse
+import fcntl
+import glob
+import hashlib
+import json
+import math
+import os
+import re
+import shutil
+import subprocess
+import sys
+import threading
+import time
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, ROOT)
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import config_spi  # noqa: E402
+
+BUILD = os.path.join(ROOT, "build", "tbtop")
+TICK_NS = 1.0e3 / 491.52
+FRAME_TICKS = 320
+LANES = 20
+
+# simulator builds kept in build/tbtop/obj
+KEEP_BUILDS = 4
+
+# frames after a reset for which a realignment reference is written
+REALIGN_FRAMES = 48
+
+# The model code is compiled at -O1 and the Verilator runtime at -O2. Verilator's default of -Os
+# took ten minutes to compile on a loaded machine and ran no faster.
+VERILATOR_FLAGS = ["--binary", "--timing", "-O3", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+                   "--top-module", "tb_top", "-j", "4",
+                   "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O2"]
+
+# testbench settings of a case, overridden by the "testbench" key of its case.json
+TB_DEFAULTS = {
+    "wander_ns": 50.0,
+    "wander_period_us": 80.0,
+    "wander_phase_deg": 90.0,
+    "wander_hold_frames": 0,
+    "drift_ppm": 0.0,
+    "lane_skew_ps": [0] + [((7 * lane) % 9 - 4) * 90 for lane in range(1, LANES)],
+    "link_phase_ps": None,
+    "restart_shift_ps": 777,
+    "runt": True,
+    "preroll_us": 16.0,
+    "resets": [],
+}
+
+DOMAINS = {"link": 0, "datapath": 1, "dac": 2, "timebase": 3}
+RECOVERY = {"link": "realign", "datapath": "ramp", "dac": "same", "timebase": "realign"}
+READ_AFTER = {"link": 0x0220, "dac": 0x0300, "timebase": 0x0307}
+
+
+def log(text):
+    print(text, flush=True)
+
+
+# RTL that the stand-in image uses
+STUB_RTL = ["ifagg_pkg.sv", "ifagg_tables_pkg.sv", "io/clock_gen.sv", "ctl/cdc.sv",
+            "ctl/spi_slave.sv", "ctl/regs.sv"]
+
+
+def sources(rtl_folder, stub=False):
+    top = os.path.join(ROOT, "tb", "top")
+    if stub:
+        files = [os.path.join(rtl_folder, name) for name in STUB_RTL]
+        files.append(os.path.join(top, "stub_top.sv"))
+    else:
+        rtl = sorted(glob.glob(os.path.join(rtl_folder, "**", "*.sv"), recursive=True))
+        packages = [f for f in rtl if f.endswith("_pkg.sv")]
+        files = packages + [f for f in rtl if f not in packages]
+    files += sorted(glob.glob(os.path.join(ROOT, "tb", "ecp5", "*.sv")))
+    files += [os.path.join(top, name) for name in ("spi_master.sv", "link_driver.sv",
+                                                    "dac_capture.sv", "tb_top.sv")]
+    return files
+
+
+def verilator_version():
+    result = subprocess.run(["verilator", "--version"], capture_output=True, text=True, check=True)
+    return result.stdout.strip()
+
+
+def build(rtl_folder, stub=False):
+    """Build the simulator, reusing a build of the same sources and flags."""
+    files = sources(rtl_folder, stub)
+    sha = hashlib.sha256(verilator_version().encode())
+    sha.update(" ".join(VERILATOR_FLAGS).encode())
+    for path in files:
+        sha.update(os.path.relpath(path, ROOT).encode())
+        with open(path, "rb") as handle:
+            sha.update(handle.read())
+    key = sha.hexdigest()[:16]
+    parent = os.path.join(BUILD, "obj")
+    folder = os.path.join(parent, key)
+    binary = os.path.join(folder, "tb_top")
+    os.makedirs(parent, exist_ok=True)
+
+    # one build per key at a time; runs started together wait for it
+    with open(os.path.join(parent, key + ".lock"), "w") as lock:
+        fcntl.flock(lock, fcntl.LOCK_EX)
+        if os.path.exists(binary):
+            log(f"build: up to date ({os.path.relpath(folder, ROOT)})")
+            return binary
+        work = folder + f".tmp{os.getpid()}"
+        log(f"build: verilating {len(files)} files into {os.path.relpath(folder, ROOT)}")
+        started = time.time()
+        shutil.rmtree(work, ignore_errors=True)
+        os.makedirs(work)
+        command = ["verilator"] + VERILATOR_FLAGS + ["--Mdir", work, "-o", "tb_top"] + files
+        log_path = os.path.join(work, "build.log")
+        with open(log_path, "w") as handle:
+            result = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT)
+        if result.returncode != 0 or not os.path.exists(os.path.join(work, "tb_top")):
+            with open(log_path, errors="replace") as handle:
+                log("".join(handle.readlines()[-30:]))
+            shutil.rmtree(work, ignore_errors=True)
+            raise SystemExit(f"build failed, exit {result.returncode}")
+        log(f"build: done in {time.time() - started:.0f} s")
+
+        # keep the simulator and its log only
+        for name in os.listdir(work):
+            if name not in ("tb_top", "build.log"):
+                path = os.path.join(work, name)
+                shutil.rmtree(path) if os.path.isdir(path) else os.remove(path)
+        os.rename(work, folder)
+
+    # keep the last few builds
+    builds = sorted((os.path.join(parent, name) for name in os.listdir(parent)
+                     if os.path.isdir(os.path.join(parent, name)) and ".tmp" not in name),
+                    key=os.path.getmtime, reverse=True)
+    for old in builds[KEEP_BUILDS:]:
+        shutil.rmtree(old, ignore_errors=True)
+        if os.path.exists(old + ".lock"):
+            os.remove(old + ".lock")
+    return binary
+
+
+def case_copy(name, short):
+    """The case folder to generate from; --short cuts the payload of a case without faults."""
+    folder = name if os.path.isdir(name) else os.path.join(ROOT, "tests", "cases", name)
+    if not os.path.exists(os.path.join(folder, "case.json")):
+        raise SystemExit(f"no case {name} in tests/cases")
+    with open(os.path.join(folder, "case.json")) as handle:
+        case = json.load(handle)
+    if not short:
+        return folder, case
+    if case.get("faults") or case.get("testbench", {}).get("resets"):
+        log(f"{name}: --short keeps the full length of a case with faults or resets")
+        return folder, case
+    case["payload_frames"] = min(int(case.get("payload_frames", 16)), 6)
+    copy = os.path.join(BUILD, "short", os.path.basename(os.path.normpath(name)))
+    os.makedirs(copy, exist_ok=True)
+    with open(os.path.join(copy, "case.json"), "w") as handle:
+        json.dump(case, handle, indent=1)
+    log(f"{name}: --short cuts the payload to {case['payload_frames']} frames")
+    return copy, case
+
+
+def generate(case_folder, outdir):
+    os.makedirs(outdir, exist_ok=True)
+    result = subprocess.run([sys.executable, "-m", "model.stimulus", case_folder, outdir], cwd=ROOT)
+    if result.returncode != 0:
+        raise SystemExit("vector generation failed")
+    with open(os.path.join(outdir, "meta.json")) as handle:
+        meta = json.load(handle)
+    with open(os.path.join(outdir, "config.json")) as handle:
+        config = json.load(handle)
+    return meta, config
+
+
+def convert_link(outdir, meta):
+    """link.hex to one 84-bit word per cycle, bit 80 marking a stopped clock."""
+    source = os.path.join(outdir, "link.hex")
+    target = os.path.join(outdir, "link_tb.hex")
+    count = 0
+    with open(source) as inp, open(target, "w") as out:
+        for line in inp:
+            line = line.strip()
+            if not line:
+                continue
+            if line == "-":
+                out.write("1" + "0" * LANES + "\n")
+            elif len(line) == LANES and all(c in "0123456789abcdefABCDEF" for c in line):
+                out.write("0" + line + "\n")
+            else:
+                raise SystemExit(f"link.hex line {count + 1}: cannot parse {line!r}")
+            count += 1
+    if count != meta["link_cycles"]:
+        raise SystemExit(f"link.hex holds {count} lines, meta.json says {meta['link_cycles']}")
+    return target, count
+
+
+def realign_references(case_folder, outdir, frames):
+    """Reference of segment 0 for a datapath restarted at each listed frame, up to its end."""
+    import numpy as np
+    from model import dsp, link, stimulus
+    from model.agc import SlotConfig
+
+    case = stimulus.load_case(case_folder)
+    tables = dsp.default_tables()
+    plan = stimulus.slot_plan(case, tables)
+    segments, wire = stimulus.build_segments(case, plan, tables)
+    payload = np.concatenate([s["samples"] for s in segments])
+    gains = stimulus.manual_gains(payload[np.any(payload != 0, axis=(1, 2))], plan["targets"],
+                                  plan["enables"])
+    config = stimulus.registers(case, plan, gains, tables)
+    settings = stimulus.chain_settings(config)
+    schedule = [(0, SlotConfig(plan["enables"], plan["slot_map"], plan["targets"]))]
+    thresholds = (config["PC_THRESHOLD1"], config["PC_THRESHOLD2"])
+    receiver = link.Receiver(wire, skew_limit=case["skew_limit"]).run()
+    samples, _ = stimulus.received_input(segments[0], 0, receiver.frames)
+    files = {}
+    for frame, end_frame in frames:
+        dac, _, _ = stimulus.reference_dac(samples, settings, schedule, thresholds,
+                                           config["RAMP_STEP"], frame, 16)
+        # the samples before the restart are zero and left out
+        first = FRAME_TICKS * frame
+        last = min(len(dac), FRAME_TICKS * end_frame)
+        path = os.path.join(outdir, f"realign_s0_f{frame}.hex")
+        stimulus.write_hex(path, dac[first:last])
+        files[frame] = (first, last - first, path)
+    return files
+
+
+def write_plan(outdir, meta, config, settings, case_folder, link_path, link_cycles):
+    lines = []
+    lines.append(f"link {link_path} {link_cycles} {meta['link_ticks']}")
+    spi_path = os.path.join(outdir, "spi.txt")
+    spi_lines = config_spi.script(config)
+    with open(spi_path, "w") as handle:
+        handle.write("\n".join(spi_lines) + "\n")
+    lines.append(f"spi {spi_path}")
+    lines.append(f"latency {meta['latency_ticks']}")
+
+    phase_ps = settings["link_phase_ps"]
+    if phase_ps is None:
+        phase_ps = (int(meta.get("skews", [0])[0]) + 1237 * sum(ord(c) for c in meta["case"])) % 8138
+    lines.append(f"link_phase {int(phase_ps)}")
+    hold_tick = int(settings["wander_hold_frames"]) * FRAME_TICKS
+    lines.append(f"wander {int(round(settings['wander_ns'] * 1000))} "
+                 f"{int(round(settings['wander_period_us'] * 1000))} "
+                 f"{int(round(math.radians(settings['wander_phase_deg']) * 1000))} {hold_tick}")
+    lines.append(f"drift {int(round(float(settings['drift_ppm']) * 1000))}")
+    for lane, skew in enumerate(settings["lane_skew_ps"]):
+        lines.append(f"skew {lane} {int(skew)}")
+    lines.append(f"restart_shift {int(settings['restart_shift_ps'])}")
+    lines.append(f"runt {int(bool(settings['runt']))}")
+    preroll = int(round(float(settings["preroll_us"]) * 1000 / TICK_NS)) // 4 * 4
+    lines.append(f"preroll {preroll}")
+
+    for segment in meta["segments"]:
+        low, high = segment["align_frames"]
+        lines.append(f"segment {segment['index']} {segment['first_bit_tick']} "
+                     f"{segment['dac0_pin_tick']} {segment['dac_samples']} {low} {high}")
+        for phase in range(6):
+            lines.append(f"reference {segment['index']} {phase} "
+                         f"{os.path.join(outdir, segment['files'][str(phase)])}")
+
+    resets = settings["resets"]
+    if resets:
+        # each reference runs until 16 frames after the next reset, or to the segment's end
+        total = meta["segments"][0]["frames"]
+        starts = sorted(int(r["frame"]) for r in resets)
+        frames = []
+        for index, start in enumerate(starts):
+            end = starts[index + 1] + 16 if index + 1 < len(starts) else total + 16
+            frames += [(frame, end) for frame in range(start, min(start + REALIGN_FRAMES, total))]
+        log(f"  realignment references for {len(frames)} frames")
+        for frame, (first, count, path) in realign_references(case_folder, outdir, frames).items():
+            lines.append(f"realign 0 {frame} {first} {count} {path}")
+
+    for check in meta["checks"]:
+        lines.append(f"check {check['rule']} {check['from_tick']} {check['to_tick']} "
+                     f"{check.get('segment', -1)}")
+    for loss in meta["losses"]:
+        declared = loss["declared_tick"] if loss["declared_tick"] is not None else -1
+        lines.append(f"loss {loss['kind']} {loss['fault_tick']} {loss['zero_from_tick']} {declared}")
+
+    first_slot = next((s for s, on in enumerate(config["SLOT_ENABLE"]) if on), 0)
+    for item in resets:
+        domain = item["domain"]
+        at_tick = meta["segments"][0]["first_bit_tick"] + FRAME_TICKS * int(item["frame"]) + \
+            int(item.get("bit", 0))
+        hold_ticks = int(round(float(item.get("hold_us", 2.0)) * 1000 / TICK_NS))
+        address = READ_AFTER.get(domain, 0x0180 + first_slot)
+        lines.append(f"reset {DOMAINS[domain]} {at_tick} {hold_ticks} {address:04x} {RECOVERY[domain]}")
+    lines.append("end")
+
+    path = os.path.join(outdir, "plan.txt")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    with open(os.path.join(outdir, "lane_errors.txt"), "w") as handle:
+        handle.write(" ".join(str(v) for v in meta["lane_errors"]) + "\n")
+    return path, len(spi_lines)
+
+
+def time_limit_us(meta, writes, settings):
+    link_us = meta["link_ticks"] * TICK_NS / 1000
+    resets_us = sum(float(r.get("hold_us", 2.0)) + 250 for r in settings["resets"])
+    return 100 + writes * 4 + 400 + float(settings["preroll_us"]) + link_us + meta["latency_ticks"] * TICK_NS / 1000 + resets_us + 100
+
+
+def run(binary, outdir, plan, limit_us, timeout, extra):
+    log_path = os.path.join(outdir, "run.log")
+    command = [binary, f"+plan={plan}", f"+lane_errors={os.path.join(outdir, 'lane_errors.txt')}",
+               f"+time_limit_us={limit_us:.0f}"] + extra
+    log(f"run: {' '.join(os.path.relpath(c, ROOT) if c.startswith(ROOT) else c for c in command)}")
+    started = time.time()
+    lines = []
+
+    # copy the output as it comes, so a silent hang still meets the time-out
+    def copy(stream, handle):
+        for line in stream:
+            handle.write(line)
+            handle.flush()
+            sys.stdout.write(line)
+            sys.stdout.flush()
+            lines.append(line.strip())
+
+    with open(log_path, "w") as handle:
+        process = subprocess.Popen(command, cwd=outdir, stdout=subprocess.PIPE,
+                                   stderr=subprocess.STDOUT, text=True)
+        reader = threading.Thread(target=copy, args=(process.stdout, handle))
+        reader.start()
+        try:
+            process.wait(timeout=timeout)
+        except subprocess.TimeoutExpired:
+            process.kill()
+            process.wait()
+            reader.join()
+            log(f"FAIL: time-out after {timeout} s")
+            return False, time.time() - started
+        reader.join()
+    seconds = time.time() - started
+    if process.returncode != 0:
+        log(f"FAIL: simulator exit {process.returncode}")
+        return False, seconds
+    summary = [line for line in lines if re.fullmatch(r"\d+ passed, \d+ failed", line)]
+    if len(summary) != 1:
+        log(f"FAIL: {len(summary)} summary lines from the simulator, expected one")
+        return False, seconds
+    passed, failed = (int(v) for v in re.findall(r"\d+", summary[0]))
+    return failed == 0 and passed > 0, seconds
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("case", help="case name in tests/cases, or a folder holding a case.json")
+    parser.add_argument("--short", action="store_true", help="cut the payload for CI")
+    parser.add_argument("--timeout", type=int, default=1800, help="wall-clock limit in seconds")
+    parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"),
+                        help="RTL folder to test, rtl/ by default (a copy with a planted bug, say)")
+    parser.add_argument("--stub", action="store_true",
+                        help="run against the behavioural stand-in of the image (tb/top/stub_top.sv)")
+    parser.add_argument("--plusarg", action="append", default=[],
+                        help="extra simulator argument, such as +stub_flip=5000")
+    args = parser.parse_args()
+
+    started = time.time()
+    case_folder, case = case_copy(args.case, args.short)
+    name = os.path.basename(os.path.normpath(args.case))
+    settings = dict(TB_DEFAULTS)
+    unknown = set(case.get("testbench", {})) - set(TB_DEFAULTS)
+    if unknown:
+        raise SystemExit(f"unknown testbench settings: {', '.join(sorted(unknown))}")
+    settings.update(case.get("testbench", {}))
+    for item in settings["resets"]:
+        if item.get("domain") not in DOMAINS:
+            raise SystemExit(f"reset of unknown domain {item.get('domain')!r}")
+    outdir = os.path.join(BUILD, name + ("-short" if args.short else "") + ("-stub" if args.stub else ""))
+    log(f"{name}: vectors into {os.path.relpath(outdir, ROOT)}")
+    meta, config = generate(case_folder, outdir)
+    link_path, link_cycles = convert_link(outdir, meta)
+    plan, writes = write_plan(outdir, meta, config, settings, case_folder, link_path, link_cycles)
+    extra = list(args.plusarg)
+    if args.stub:
+        if meta["losses"] or settings["resets"] or len(meta["segments"]) > 1:
+            raise SystemExit("the stand-in image plays cases without faults or resets only")
+        extra += [f"+stub_vectors={outdir}", f"+stub_samples={meta['segments'][0]['dac_samples']}"]
+    binary = build(os.path.abspath(args.rtl), args.stub)
+    ok, seconds = run(binary, outdir, plan, time_limit_us(meta, writes, settings), args.timeout,
+                      extra)
+    log(f"{name}: {'pass' if ok else 'FAIL'}, simulation {seconds:.0f} s, "
+        f"total {time.time() - started:.0f} s")
+    return 0 if ok else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

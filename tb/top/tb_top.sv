@@ -1,0 +1,1033 @@
+// Top-level testbench
+`timescale 1ps / 1fs
+
+// Probes into the image, for the alignment frame and the reset releases
+`ifndef DUT_TIMEBASE
+  `define DUT_TIMEBASE u_dut.u_timebase
+`endif
+
+module tb_top;
+  localparam int  LANES = 20;
+  localparam real TICK_PS = 1.0e6 / 491.52;
+  localparam real REF_PS = 1.0e6 / 122.88;
+  localparam int  FRAME_TICKS = 320;
+  localparam int  LOSS_BUDGET_TICKS = 983;
+  localparam int  RAMP_SETTLE_TICKS = 256;
+  localparam int  MAX_PINS = 1 << 18;
+  localparam int  REF_WORDS = 1 << 23;
+  localparam int  MAX_ALIGN = 32;
+
+  int passed = 0;
+  int failed = 0;
+
+  function automatic void check(input bit ok, input string what);
+    if (ok) begin
+      passed++;
+      $display("  pass: %s", what);
+    end else begin
+      failed++;
+      $display("  FAIL: %s", what);
+    end
+  endfunction
+
+  function automatic string us(input real t);
+    return $sformatf("%.3f us", t / 1.0e6);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // pins and the image
+
+  logic refclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic spi_sck, spi_cs_n, spi_mosi, spi_miso;
+  logic trig_in = 1'b0;
+  logic [3:0] status;
+  logic link_clk;
+  logic [LANES-1:0] link_d;
+  logic [15:0] dac_d;
+  logic dac_dci;
+
+  initial begin
+    for (longint half = 1; ; half++) begin
+      #(half * REF_PS / 2.0 - $realtime);
+      refclk = !refclk;
+    end
+  end
+
+  ifagg_top u_dut (
+    .refclk   (refclk),
+    .rst_n    (rst_n),
+    .spi_sck  (spi_sck),
+    .spi_cs_n (spi_cs_n),
+    .spi_mosi (spi_mosi),
+    .spi_miso (spi_miso),
+    .trig_in  (trig_in),
+    .status   (status),
+    .link_clk (link_clk),
+    .link_d   (link_d),
+    .dac_d    (dac_d),
+    .dac_dci  (dac_dci)
+  );
+
+  spi_master u_host (
+    .sck  (spi_sck),
+    .cs_n (spi_cs_n),
+    .mosi (spi_mosi),
+    .miso (spi_miso)
+  );
+
+  link_driver #(.LANES(LANES)) u_link (
+    .link_clk (link_clk),
+    .link_d   (link_d)
+  );
+
+  dac_capture u_capture (
+    .dac_d   (dac_d),
+    .dac_dci (dac_dci)
+  );
+
+  // ---------------------------------------------------------------------------
+  // test plan, written by run_top.py
+
+  string  link_path, spi_path;
+  int     link_cycles = 0;
+  longint link_ticks = 0;
+  int     latency = 0;
+  real    link_phase_ps = 0.0;
+
+  typedef struct {
+    longint first_bit;
+    longint dac0;
+    int     samples;
+    int     align_low;
+    int     align_high;
+  } segment_t;
+
+  typedef struct {
+    string  rule;
+    longint from_tick;
+    longint to_tick;
+    int     segment;
+  } interval_t;
+
+  typedef struct {
+    longint fault;
+    longint zero_from;
+    longint declared;
+    string  kind;
+  } loss_t;
+
+  typedef struct {
+    int     domain;
+    longint at_tick;
+    longint hold_ticks;
+    int     address;
+    string  recovery;
+  } reset_t;
+
+  segment_t  segments [$];
+  interval_t intervals [$];
+  loss_t     losses [$];
+  reset_t    resets [$];
+  int        phase_base [int];
+  int        realign_base [int];
+  int        realign_first [int];
+  int        realign_count [int];
+  logic [15:0] references [REF_WORDS];
+  int        ref_used = 0;
+
+  task automatic load_reference(input string path, input int count, output int base);
+    if (ref_used + count > REF_WORDS) $fatal(1, "reference memory full");
+    base = ref_used;
+    $readmemh(path, references, base, base + count - 1);
+    ref_used += count;
+  endtask
+
+  task automatic read_plan(input string path);
+    int fd, code;
+    string key;
+    fd = $fopen(path, "r");
+    if (fd == 0) $fatal(1, "cannot open plan %s", path);
+    forever begin
+      code = $fscanf(fd, "%s", key);
+      if (code != 1 || key == "end") break;
+      case (key)
+        "link": code = $fscanf(fd, "%s %d %d", link_path, link_cycles, link_ticks);
+        "spi": code = $fscanf(fd, "%s", spi_path);
+        "latency": code = $fscanf(fd, "%d", latency);
+        "link_phase": begin
+          int ps;
+          code = $fscanf(fd, "%d", ps);
+          link_phase_ps = real'(ps);
+        end
+        "segment": begin
+          segment_t segment;
+          int index;
+          code = $fscanf(fd, "%d %d %d %d %d %d", index, segment.first_bit, segment.dac0,
+                         segment.samples, segment.align_low, segment.align_high);
+          if (index != segments.size()) $fatal(1, "plan: segments out of order");
+          segments.push_back(segment);
+        end
+        "reference": begin
+          int index, phase, base;
+          string file;
+          code = $fscanf(fd, "%d %d %s", index, phase, file);
+          load_reference(file, segments[index].samples, base);
+          phase_base[10 * index + phase] = base;
+        end
+        "realign": begin
+          int index, frame, base, first, count;
+          string file;
+          code = $fscanf(fd, "%d %d %d %d %s", index, frame, first, count, file);
+          load_reference(file, count, base);
+          realign_base[1000 * index + frame] = base;
+          realign_first[1000 * index + frame] = first;
+          realign_count[1000 * index + frame] = count;
+        end
+        "check": begin
+          interval_t interval;
+          code = $fscanf(fd, "%s %d %d %d", interval.rule, interval.from_tick, interval.to_tick,
+                         interval.segment);
+          intervals.push_back(interval);
+        end
+        "loss": begin
+          loss_t loss;
+          code = $fscanf(fd, "%s %d %d %d", loss.kind, loss.fault, loss.zero_from, loss.declared);
+          losses.push_back(loss);
+        end
+        "wander": begin
+          int amplitude, period_ns, phase_mrad, hold_tick;
+          code = $fscanf(fd, "%d %d %d %d", amplitude, period_ns, phase_mrad, hold_tick);
+          u_link.wander_amplitude_ps = real'(amplitude);
+          u_link.wander_period_ps = 1000.0 * real'(period_ns);
+          u_link.wander_phase = real'(phase_mrad) / 1000.0;
+          u_link.hold_ticks = hold_tick;
+        end
+        "drift": begin
+          int ppb;
+          code = $fscanf(fd, "%d", ppb);
+          u_link.drift_ppm = real'(ppb) / 1000.0;
+        end
+        "skew": begin
+          int lane, ps;
+          code = $fscanf(fd, "%d %d", lane, ps);
+          u_link.lane_skew_ps[lane] = real'(ps);
+        end
+        "restart_shift": begin
+          int ps;
+          code = $fscanf(fd, "%d", ps);
+          u_link.restart_shift_ps = real'(ps);
+        end
+        "preroll": code = $fscanf(fd, "%d", u_link.preroll_ticks);
+        "runt": begin
+          int on;
+          code = $fscanf(fd, "%d", on);
+          u_link.runt = on != 0;
+        end
+        "reset": begin
+          reset_t item;
+          code = $fscanf(fd, "%d %d %d %h %s", item.domain, item.at_tick, item.hold_ticks,
+                         item.address, item.recovery);
+          resets.push_back(item);
+        end
+        default: $fatal(1, "plan: unknown key %s", key);
+      endcase
+      if (code <= 0) $fatal(1, "plan: cannot parse the line of %s", key);
+    end
+    $fclose(fd);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // alignment probe
+  // The timebase takes the next frame start while it is armed, computes from it the tick T0
+  // at which that frame's first bit reached the pins (first_bit), and starts period 0 on
+  // that frame. Its ticks are numbered 2c at the rising clk_ts edge where count reads c.
+
+  typedef struct {
+    real    time_ps;
+    int     segment;
+    int     frame;
+    real    error_ticks;
+    real    toggle_ticks;
+    real    origin_ps;
+    int     base;
+    int     first;
+    int     count;
+    string  source;
+  } alignment_t;
+
+  alignment_t alignments [$];
+  real axis_origin = 0.0;
+  bit  link_started = 1'b0;
+
+  always @(negedge u_dut.clk_ts) begin
+    if (link_started && `DUT_TIMEBASE.armed && `DUT_TIMEBASE.fs_seen)
+      fork
+        note_alignment($realtime);
+      join_none
+  end
+
+  task automatic note_alignment(input real t_seen);
+    alignment_t entry;
+    longint approx, frame_tick;
+    int segment, frame;
+    logic [15:0] first_bit, tick_now;
+    real t_first;
+
+    // read T0 once the timebase has computed it, and place it in time
+    repeat (4) @(negedge u_dut.clk_ts);
+    first_bit = `DUT_TIMEBASE.first_bit;
+    tick_now = 16'({`DUT_TIMEBASE.count, 1'b0}) - 16'd2;
+    t_first = $realtime - TICK_PS + real'(signed'(16'(first_bit - tick_now))) * TICK_PS;
+
+    // the frame whose first bit on lane 0 is nearest to T0
+    approx = u_link.nominal_tick(t_first);
+    segment = 0;
+    foreach (segments[index]) if (segments[index].first_bit <= approx + FRAME_TICKS / 2) segment = index;
+    frame = int'((approx - segments[segment].first_bit + FRAME_TICKS / 2) / FRAME_TICKS);
+    if (frame < 0) frame = 0;
+    frame_tick = segments[segment].first_bit + FRAME_TICKS * frame;
+    entry.time_ps = t_seen;
+    entry.segment = segment;
+    entry.frame = frame;
+    entry.error_ticks = (t_first - u_link.tick_time(frame_tick)) / TICK_PS;
+    entry.toggle_ticks = (t_seen - u_link.tick_time(frame_tick)) / TICK_PS;
+    entry.origin_ps = u_link.tick_time(frame_tick) - real'(frame_tick) * TICK_PS;
+    entry.base = -1;
+    entry.first = 0;
+    entry.count = segments[segment].samples;
+    entry.source = "none";
+
+    // the first alignment of a segment uses the model's file of its phase
+    if (frame >= segments[segment].align_low && frame <= segments[segment].align_high
+        && !segment_aligned(segment)) begin
+      entry.base = phase_base[10 * segment + (5 * frame) % 6];
+      entry.source = $sformatf("phase %0d file", (5 * frame) % 6);
+    end else if (realign_base.exists(1000 * segment + frame)) begin
+      entry.base = realign_base[1000 * segment + frame];
+      entry.first = realign_first[1000 * segment + frame];
+      entry.count = realign_count[1000 * segment + frame];
+      entry.source = $sformatf("realignment file of frame %0d", frame);
+    end
+    axis_origin = entry.origin_ps;
+    alignments.push_back(entry);
+    $display("[%s] timebase aligned on segment %0d frame %0d: its T0 is %.2f ticks from the frame's first bit, the toggle came %.1f ticks after it; reference: %s",
+             us(t_seen), segment, frame, entry.error_ticks, entry.toggle_ticks, entry.source);
+  endtask
+
+  function automatic bit segment_aligned(input int segment);
+    foreach (alignments[index]) if (alignments[index].segment == segment) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // DAC pins on the link tick axis
+
+  int  pins [MAX_PINS];
+  int  pin_alignment [MAX_PINS];
+  real offset_low [MAX_ALIGN];
+  real offset_high [MAX_ALIGN];
+  int  out_of_range = 0;
+  int  duplicates = 0;
+  int  nonzero = 0;
+  int  pre_link_nonzero = 0;
+
+  initial begin
+    foreach (pins[index]) begin
+      pins[index] = -1;
+      pin_alignment[index] = -1;
+    end
+    foreach (offset_low[index]) begin
+      offset_low[index] = 1.0;
+      offset_high[index] = -1.0;
+    end
+  end
+
+  // A realignment moves the tick axis by the drift since the last one, so at the switch a few
+  // ticks are skipped or taken twice. Those are marked, and must fall where the output is zero.
+  localparam int SKIPPED = -2;
+  longint last_pin_tick = -1;
+  int     overlap_nonzero = 0;
+  int     overlapped = 0;
+  int     skipped = 0;
+
+  always begin
+    @(u_capture.sampled);
+    while (u_capture.values.size() > 0) begin
+      real edge_time, position, fraction;
+      longint tick;
+      logic [15:0] value;
+      int current;
+      edge_time = u_capture.edge_times.pop_front();
+      value = u_capture.values.pop_front();
+      position = (edge_time - axis_origin) / TICK_PS;
+      tick = longint'(position);
+      fraction = position - real'(tick);
+      current = alignments.size() - 1;
+      if (value != 0) nonzero++;
+      if (!link_started || tick < 0) begin
+        if (value != 0) pre_link_nonzero++;
+      end else if (tick >= MAX_PINS) begin
+        out_of_range++;
+      end else if (last_pin_tick >= 0 && tick <= last_pin_tick && current >= 0
+                   && pin_alignment[last_pin_tick] != current) begin
+        overlapped++;
+        if (value != 0) overlap_nonzero++;
+      end else begin
+        if (pins[tick] >= 0) duplicates++;
+        if (last_pin_tick >= 0 && tick > last_pin_tick + 1 && pin_alignment[last_pin_tick] != current)
+          for (longint gap = last_pin_tick + 1; gap < tick; gap++) begin
+            pins[gap] = SKIPPED;
+            skipped++;
+          end
+        pins[tick] = int'(value);
+        pin_alignment[tick] = current;
+        last_pin_tick = tick;
+        if (current >= 0 && current < MAX_ALIGN) begin
+          if (fraction < offset_low[current]) offset_low[current] = fraction;
+          if (fraction > offset_high[current]) offset_high[current] = fraction;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // status pins and domain resets, as events on the tick axis
+
+  typedef struct {
+    real   time_ps;
+    string what;
+  } event_t;
+
+  event_t events [$];
+
+  function automatic void note(input string what);
+    event_t entry;
+    entry.time_ps = $realtime;
+    entry.what = what;
+    events.push_back(entry);
+    if (link_started)
+      $display("[%s] tick %0d: %s", us($realtime), u_link.nominal_tick($realtime), what);
+    else
+      $display("[%s] %s", us($realtime), what);
+  endfunction
+
+  always @(status[0]) note($sformatf("status[0] PLL lock %b", status[0]));
+  always @(status[1]) note($sformatf("status[1] all lanes in frame %b", status[1]));
+  always @(status[2]) note($sformatf("status[2] output active %b", status[2]));
+  always @(status[3]) note($sformatf("status[3] alarm %b", status[3]));
+
+  real reset_rise [4];
+  real reset_fall [4];
+  real ctl_reset_fall = -1.0;
+  initial foreach (reset_rise[index]) begin
+    reset_rise[index] = -1.0;
+    reset_fall[index] = -1.0;
+  end
+
+  always @(posedge u_dut.rst_link) reset_rise[0] = $realtime;
+  always @(negedge u_dut.rst_link) reset_fall[0] = $realtime;
+  always @(posedge u_dut.rst_dp)   reset_rise[1] = $realtime;
+  always @(negedge u_dut.rst_dp)   reset_fall[1] = $realtime;
+  always @(posedge u_dut.rst_dac)  reset_rise[2] = $realtime;
+  always @(negedge u_dut.rst_dac)  reset_fall[2] = $realtime;
+  always @(posedge u_dut.rst_ts)   reset_rise[3] = $realtime;
+  always @(negedge u_dut.rst_ts)   reset_fall[3] = $realtime;
+  always @(negedge u_dut.rst_ctl)  ctl_reset_fall = $realtime;
+
+  // ---------------------------------------------------------------------------
+  // register access
+
+  task automatic read_register(input logic [14:0] address, output logic [31:0] data);
+    u_host.read(address, data);
+  endtask
+
+  task automatic write_register(input logic [14:0] address, input logic [31:0] data);
+    u_host.write(address, data);
+  endtask
+
+  // run the register script: w address data, c address control (commit and wait)
+  task automatic configure(input string path);
+    int fd, code, writes;
+    string op;
+    int address, data;
+    fd = $fopen(path, "r");
+    if (fd == 0) $fatal(1, "cannot open %s", path);
+    writes = 0;
+    forever begin
+      code = $fscanf(fd, "%s %h %h", op, address, data);
+      if (code != 3) break;
+      case (op)
+        "w": begin
+          write_register(15'(address), data);
+          writes++;
+          if (writes % 25 == 0) $display("[%s] spi: %0d writes", us($realtime), writes);
+        end
+        "c": commit(data, writes);
+        default: $fatal(1, "spi script: unknown operation %s", op);
+      endcase
+    end
+    $fclose(fd);
+  endtask
+
+  task automatic commit(input logic [31:0] control, input int writes);
+    logic [31:0] value;
+    real start;
+    int polls;
+    $display("[%s] spi: %0d writes done, commit requested", us($realtime), writes);
+    write_register(15'h0002, control | 32'h1);
+    start = $realtime;
+    polls = 0;
+    do begin
+      read_register(15'h0002, value);
+      polls++;
+    end while (value[0] && $realtime - start < 400.0e6);
+    check(!value[0], $sformatf("commit completes, CONTROL[0] low after %0d polls, %s", polls,
+                               us($realtime - start)));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // domain resets through the RESET register in mid-traffic
+
+  string domain_names [4] = '{"link", "datapath", "DAC", "timebase"};
+
+  typedef struct {
+    int     domain;
+    longint start_tick;
+    real    asserted;
+    real    released;
+    string  recovery;
+  } reset_record_t;
+
+  reset_record_t reset_records [$];
+  real           active_again [$];
+
+  task automatic domain_reset(input reset_t item);
+    reset_record_t record;
+    logic [31:0] value;
+    real hold_start;
+    int domain;
+    domain = item.domain;
+    if (u_link.tick_time(item.at_tick) > $realtime) begin
+      #(u_link.tick_time(item.at_tick) - $realtime);
+      record.start_tick = item.at_tick;
+    end else begin
+      record.start_tick = u_link.nominal_tick($realtime);
+      $display("  the %s reset starts at tick %0d, after its planned tick %0d", domain_names[domain],
+               record.start_tick, item.at_tick);
+    end
+    note($sformatf("RESET[%0d] written, %s domain held in reset", domain, domain_names[domain]));
+    write_register(15'h0004, 32'(1 << domain));
+    record.domain = domain;
+    record.asserted = reset_rise[domain];
+    record.recovery = item.recovery;
+    check(reset_rise[domain] >= 0.0 && $realtime - reset_rise[domain] < 2.0e6,
+          $sformatf("%s reset asserted by the RESET write", domain_names[domain]));
+
+    // an access to the domain while it is held in reset
+    read_register(15'(item.address), value);
+    check(value === 32'h0,
+          $sformatf("read 0x%04h while the %s domain is held in reset returns its reset value 0 (0x%08h)",
+                    item.address, domain_names[domain], value));
+    if (domain == 2) check(dac_d === 16'h0, "DAC pins at zero while the DAC domain is in reset");
+
+    hold_start = $realtime;
+    #(real'(item.hold_ticks) * TICK_PS);
+    write_register(15'h0004, 32'h0);
+    wait (reset_fall[domain] > hold_start);
+    record.released = reset_fall[domain];
+    reset_records.push_back(record);
+    active_again.push_back(-1.0);
+
+    // an access starting in the first clk_ctl cycle after the reset ends
+    @(posedge u_dut.clk_ctl);
+    read_register(15'(item.address), value);
+    note($sformatf("%s reset released; read of 0x%04h starting %.1f ns after the release returns 0x%08h",
+                   domain_names[domain], item.address,
+                   ($realtime - u_host.transfer_ps - record.released) / 1000.0, value));
+    check(value !== 32'hDEAD_0000,
+          $sformatf("read 0x%04h in the first cycle after the %s reset is answered (0x%08h)",
+                    item.address, domain_names[domain], value));
+    read_register(15'h0010, value);
+    check(!value[2], $sformatf("no read-back time-out around the %s reset (ERROR 0x%0h)",
+                               domain_names[domain], value));
+    write_register(15'h0010, 32'h4);
+  endtask
+
+  always @(posedge status[2]) begin
+    int last;
+    last = reset_records.size() - 1;
+    if (last >= 0 && active_again[last] < 0.0 && $realtime > reset_records[last].released)
+      active_again[last] = $realtime;
+  end
+
+  // ---------------------------------------------------------------------------
+  // checks after the run
+
+  function automatic longint pin_tick(input real t, input int alignment);
+    real origin;
+    origin = alignment >= 0 ? alignments[alignment].origin_ps : axis_origin;
+    return longint'((t - origin) / TICK_PS);
+  endfunction
+
+  // reference value of a segment's DAC sample under one alignment
+  function automatic int reference_at(input int alignment, input longint tick, output bit ok);
+    int segment;
+    longint m;
+    ok = 1'b0;
+    if (alignment < 0 || alignments[alignment].base < 0) return 0;
+    segment = alignments[alignment].segment;
+    m = tick - segments[segment].dac0;
+    if (m < 0 || m >= segments[segment].samples) return 0;
+    ok = 1'b1;
+    if (m < alignments[alignment].first) return 0;
+    if (m >= alignments[alignment].first + alignments[alignment].count) begin
+      ok = 1'b0;
+      return 0;
+    end
+    return int'(references[alignments[alignment].base + int'(m) - alignments[alignment].first]);
+  endfunction
+
+  function automatic int magnitude(input int code);
+    int value;
+    value = code >= 32768 ? code - 65536 : code;
+    return value < 0 ? -value : value;
+  endfunction
+
+  typedef struct {
+    string  rule;
+    longint from_tick;
+    longint to_tick;
+    int     alignment;
+    bit     missing_allowed;
+    string  label;
+  } window_t;
+
+  window_t windows [$];
+
+  function automatic void add_window(input string rule, input longint from_tick,
+                                     input longint to_tick, input int alignment,
+                                     input string label, input bit missing_allowed = 1'b0);
+    window_t window;
+    if (to_tick <= from_tick) return;
+    window.rule = rule;
+    window.from_tick = from_tick;
+    window.to_tick = to_tick;
+    window.alignment = alignment;
+    window.missing_allowed = missing_allowed;
+    window.label = label;
+    windows.push_back(window);
+  endfunction
+
+  // first alignment of a segment, or -1
+  function automatic int first_alignment(input int segment, input real after_ps = 0.0);
+    foreach (alignments[index])
+      if (alignments[index].segment == segment && alignments[index].time_ps >= after_ps) return index;
+    return -1;
+  endfunction
+
+  function automatic void build_windows();
+    longint end_tick;
+    windows.delete();
+
+    // intervals of the model
+    foreach (intervals[index]) begin
+      interval_t interval;
+      int alignment;
+      longint to_tick;
+      interval = intervals[index];
+      alignment = interval.segment >= 0 ? first_alignment(interval.segment) : -1;
+      to_tick = interval.to_tick;
+      // resets cut the model's interval short and bring windows of their own
+      foreach (reset_records[r])
+        if (reset_records[r].start_tick < to_tick && reset_records[r].start_tick >= interval.from_tick)
+          to_tick = reset_records[r].start_tick;
+      add_window(interval.rule, interval.from_tick, to_tick, alignment,
+                 $sformatf("%s ticks %0d to %0d", interval.rule, interval.from_tick, to_tick));
+    end
+
+    // recovery after each domain reset
+    foreach (reset_records[r]) begin
+      reset_record_t record;
+      int prior, later;
+      longint start, zero_from, live_from, settled, stop;
+      record = reset_records[r];
+      prior = -1;
+      foreach (alignments[index]) if (alignments[index].time_ps < record.asserted) prior = index;
+      later = -1;
+      foreach (alignments[index])
+        if (later < 0 && alignments[index].time_ps > record.asserted) later = index;
+      start = record.start_tick;
+      stop = r + 1 < reset_records.size() ? reset_records[r + 1].start_tick
+                                          : intervals[intervals.size() - 1].to_tick;
+      zero_from = pin_tick(record.asserted, prior) + LOSS_BUDGET_TICKS;
+      settled = active_again[r] > 0.0
+                ? pin_tick(active_again[r], later >= 0 ? later : prior) + RAMP_SETTLE_TICKS
+                : stop;
+      add_window("envelope", start, zero_from, prior,
+                 $sformatf("%s reset: envelope for 983 ticks", domain_names[record.domain]),
+                 record.domain == 2);
+      if (record.recovery == "same") begin
+        add_window("envelope", zero_from, settled, prior,
+                   $sformatf("%s reset: envelope until the ramp is back at one",
+                             domain_names[record.domain]), 1'b1);
+        add_window("exact", settled, stop, prior,
+                   $sformatf("%s reset: exact after the recovery", domain_names[record.domain]));
+      end else begin
+        if (later < 0) begin
+          add_window("zero", zero_from, stop, prior,
+                     $sformatf("%s reset: zero, no realignment seen", domain_names[record.domain]));
+          continue;
+        end
+        live_from = segments[alignments[later].segment].dac0
+                    + FRAME_TICKS * alignments[later].frame;
+        add_window("zero", zero_from, live_from, later,
+                   $sformatf("%s reset: zero until the realigned output", domain_names[record.domain]));
+        if (record.recovery == "ramp") begin
+          add_window("envelope", live_from, settled, later,
+                     $sformatf("%s reset: envelope until the ramp is back at one",
+                               domain_names[record.domain]));
+          add_window("exact", settled > live_from ? settled : live_from, stop, later,
+                     $sformatf("%s reset: exact after the recovery", domain_names[record.domain]));
+        end else begin
+          add_window("exact", live_from, stop, later,
+                     $sformatf("%s reset: exact from the realigned frame", domain_names[record.domain]));
+        end
+      end
+    end
+  endfunction
+
+  task automatic evaluate_window(input window_t window);
+    int compared, mismatches, missing, shown, gaps;
+    compared = 0;
+    mismatches = 0;
+    missing = 0;
+    shown = 0;
+    gaps = 0;
+    for (longint tick = window.from_tick; tick < window.to_tick; tick++) begin
+      int got, expected;
+      bit ok, fail;
+      if (tick >= 0 && tick < MAX_PINS && pins[tick] == SKIPPED) begin
+        gaps++;
+        continue;
+      end
+      if (tick < 0 || tick >= MAX_PINS || pins[tick] < 0) begin
+        missing++;
+        continue;
+      end
+      got = pins[tick];
+      expected = 0;
+      ok = 1'b1;
+      if (window.rule != "zero") expected = reference_at(window.alignment, tick, ok);
+      if (!ok) begin
+        fail = 1'b1;
+      end else if (window.rule == "exact") begin
+        fail = got != expected;
+      end else if (window.rule == "envelope") begin
+        fail = magnitude(got) > magnitude(expected);
+      end else begin
+        fail = got != 0;
+      end
+      compared++;
+      if (fail) begin
+        mismatches++;
+        if (shown < 8) begin
+          shown++;
+          if (!ok)
+            $display("    tick %0d: no reference (alignment %0d), got %04h", tick,
+                     window.alignment, got);
+          else
+            $display("    tick %0d: %s, expected %04h, got %04h", tick, window.rule, expected, got);
+        end
+      end
+    end
+    if (window.missing_allowed) missing = 0;
+    if (window.rule == "zero") gaps = 0;
+    check(mismatches == 0 && missing == 0 && gaps == 0 && compared > 0,
+          $sformatf("%s: %0d samples compared, %0d mismatches, %0d missing, %0d skipped by a realignment",
+                    window.label, compared, mismatches, missing, gaps));
+  endtask
+
+  // measured latency: the shift of the pins against the reference that matches best
+  task automatic report_latency(input int alignment);
+    int best_shift, best_matches, tried;
+    longint first_live;
+    segment_t segment;
+    alignment_t entry;
+    entry = alignments[alignment];
+    if (entry.base < 0) begin
+      check(1'b0, $sformatf("alignment %0d (segment %0d frame %0d): no reference, latency not measured",
+                            alignment, entry.segment, entry.frame));
+      return;
+    end
+    segment = segments[entry.segment];
+    first_live = -1;
+    for (int m = FRAME_TICKS * entry.frame; m < entry.first + entry.count && first_live < 0; m++)
+      if (references[entry.base + m - entry.first] != 0) first_live = m;
+    if (first_live < 0) begin
+      $display("  alignment %0d: the reference is zero, latency not measured", alignment);
+      return;
+    end
+    best_shift = 0;
+    best_matches = -1;
+    tried = 0;
+    for (int shift = -16; shift <= 16; shift++) begin
+      int hits, compared;
+      hits = 0;
+      compared = 0;
+      for (longint m = first_live; m < first_live + 2048 && m < entry.first + entry.count; m++) begin
+        longint tick;
+        tick = segment.dac0 + m + shift;
+        if (tick < 0 || tick >= MAX_PINS || pins[tick] < 0 || pin_alignment[tick] != alignment)
+          continue;
+        compared++;
+        if (pins[tick] == int'(references[entry.base + int'(m) - entry.first])) hits++;
+      end
+      if (compared > tried) tried = compared;
+      if (hits > best_matches) begin
+        best_matches = hits;
+        best_shift = shift;
+      end
+    end
+    if (tried == 0) begin
+      check(1'b0, $sformatf("alignment %0d (segment %0d frame %0d): no live DAC samples of it at the pins, latency not measured",
+                            alignment, entry.segment, entry.frame));
+      return;
+    end
+    $display("  alignment %0d (segment %0d frame %0d): DCI edges %.3f to %.3f ticks from the tick grid",
+             alignment, entry.segment, entry.frame, offset_low[alignment], offset_high[alignment]);
+    if (best_matches == tried)
+      check(best_shift == 0, $sformatf("latency after alignment %0d is %0d ticks, target %0d",
+                                       alignment, latency + best_shift, latency));
+    else
+      check(1'b0, $sformatf("latency after alignment %0d not measured: no shift of -16 to 16 ticks matches all %0d samples (best %0d at %0d ticks)",
+                            alignment, tried, best_matches, latency + best_shift));
+  endtask
+
+  // time from each loss at the pins to a zero output, once the output was live before it
+  task automatic report_losses();
+    foreach (losses[index]) begin
+      longint last_live, limit;
+      int live_before;
+      limit = index + 1 < segments.size() ? segments[index + 1].dac0 : losses[index].zero_from + 4096;
+      live_before = 0;
+      for (longint tick = losses[index].fault - 2048; tick < losses[index].fault; tick++)
+        if (tick >= 0 && tick < MAX_PINS && pins[tick] > 0) live_before++;
+      last_live = losses[index].fault - 1;
+      for (longint tick = losses[index].fault; tick < limit && tick < MAX_PINS; tick++)
+        if (pins[tick] > 0) last_live = tick;
+      $display("  loss %0d (%s): fault at tick %0d, model declared at %0d, output zero from tick %0d, %0d non-zero samples in the 2048 ticks before the fault",
+               index, losses[index].kind, losses[index].fault, losses[index].declared, last_live + 1,
+               live_before);
+      if (live_before == 0)
+        check(1'b0, $sformatf("loss %0d: the output was not live before the fault, time to zero not measured",
+                              index));
+      else
+        check(last_live + 1 - losses[index].fault <= LOSS_BUDGET_TICKS,
+              $sformatf("loss %0d: output at zero %0d ticks after the fault, budget %0d", index,
+                        last_live + 1 - losses[index].fault, LOSS_BUDGET_TICKS));
+    end
+  endtask
+
+  // pins before the first window and after the last are zero
+  task automatic check_outside();
+    longint first_tick, last_tick;
+    int nonzero_outside;
+    first_tick = MAX_PINS;
+    last_tick = 0;
+    foreach (windows[index]) begin
+      if (windows[index].from_tick < first_tick) first_tick = windows[index].from_tick;
+      if (windows[index].to_tick > last_tick) last_tick = windows[index].to_tick;
+    end
+    nonzero_outside = 0;
+    for (longint tick = 0; tick < MAX_PINS; tick++)
+      if ((tick < first_tick || tick >= last_tick) && pins[tick] > 0) nonzero_outside++;
+    check(nonzero_outside == 0 && pre_link_nonzero == 0,
+          $sformatf("DAC pins zero before tick 0 (%0d non-zero) and outside the checked ticks (%0d non-zero)",
+                    pre_link_nonzero, nonzero_outside));
+  endtask
+
+  task automatic read_statistics();
+    logic [31:0] value;
+    string names [10] = '{"CLIP_EVEN", "CLIP_ODD", "OVERFLOW1", "OVERFLOW2", "CANCEL_ENERGY",
+                          "BACKOFF_EVENTS", "FIFO_FILL", "LATENCY", "FRAMING_LOSSES",
+                          "CLOCK_LOSSES"};
+    $display("registers after the run");
+    foreach (names[index]) begin
+      read_register(15'h0300 + 15'(index), value);
+      $display("  %-15s 0x%08h (%0d)", names[index], value, value);
+    end
+    read_register(15'h0003, value);
+    $display("  %-15s 0x%08h", "STATUS", value);
+    read_register(15'h0010, value);
+    check(value[3:0] == 4'b0000, $sformatf("ERROR register 0x%0h: no refused write and no read-back time-out",
+                                           value));
+  endtask
+
+  task automatic check_lane_errors(input string path);
+    int fd, code, expected;
+    logic [31:0] value;
+    int wrong;
+    fd = $fopen(path, "r");
+    if (fd == 0) return;
+    wrong = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      code = $fscanf(fd, "%d", expected);
+      read_register(15'h0220 + 15'(lane), value);
+      if (code != 1 || value[15:0] != 16'(expected)) begin
+        wrong++;
+        $display("    LANE_ERRORS[%0d] 0x%08h, model counted %0d bad frames", lane, value, expected);
+      end
+    end
+    $fclose(fd);
+    check(wrong == 0, $sformatf("LANE_ERRORS of every lane equal the model's bad frame counts (%0d differ)",
+                                wrong));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // progress
+
+  initial begin
+    forever begin
+      #(20.0e6);
+      $display("[%s] link cycle %0d of %0d, %0d DAC samples (%0d non-zero), status %b, %0d alignments",
+               us($realtime), u_link.current_cycle, link_cycles, u_capture.count, nonzero, status,
+               alignments.size());
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // sequence
+
+  string plan_path, lane_error_path;
+  real   time_limit_ps;
+
+  initial begin
+    logic [31:0] value;
+    if (!$value$plusargs("plan=%s", plan_path)) $fatal(1, "no +plan=");
+    if (!$value$plusargs("lane_errors=%s", lane_error_path)) lane_error_path = "";
+    read_plan(plan_path);
+    u_link.load(link_path, link_cycles);
+    $display("plan: %0d link cycles, %0d segments, %0d intervals, %0d losses, %0d resets, latency target %0d ticks",
+             link_cycles, segments.size(), intervals.size(), losses.size(), resets.size(), latency);
+
+    // board reset and PLL lock
+    #(1.0e6);
+    rst_n = 1'b1;
+    note("rst_n released");
+    fork
+      wait (status[0] === 1'b1);
+      #(50.0e6);
+    join_any
+    disable fork;
+    check(status[0] === 1'b1, "PLL locks");
+    wait (ctl_reset_fall > 0.0);
+
+    // a read starting in the first clk_ctl cycle after the control reset ends
+    @(posedge u_dut.clk_ctl);
+    begin
+      real start;
+      start = $realtime;
+      read_register(15'h0000, value);
+      check(value === 32'h1FA9_0001,
+            $sformatf("ID read starting %.1f ns after the control reset ends: 0x%08h",
+                      (start - ctl_reset_fall) / 1000.0, value));
+    end
+    read_register(15'h0001, value);
+    $display("  BUILD 0x%08h", value);
+
+    // configuration and commit
+    configure(spi_path);
+    read_register(15'h0003, value);
+    $display("[%s] STATUS 0x%08h before the link starts", us($realtime), value);
+
+    // link, tick 0 after the clock pre-roll
+    begin
+      real origin;
+      origin = $realtime + link_phase_ps + real'(u_link.preroll_ticks) * TICK_PS;
+      u_link.origin_ps = origin;
+      axis_origin = origin;
+      link_started = 1'b1;
+      note($sformatf("forwarded clock starts, %0d ticks before tick 0", u_link.preroll_ticks));
+      fork
+        u_link.run(origin);
+        foreach (resets[index]) domain_reset(resets[index]);
+      join
+    end
+    note("link stream ended");
+
+    // let the last samples reach the pins
+    begin
+      longint last_tick;
+      last_tick = 0;
+      foreach (intervals[index])
+        if (intervals[index].to_tick > last_tick) last_tick = intervals[index].to_tick;
+      if (u_link.tick_time(last_tick) + 512.0 * TICK_PS > $realtime)
+        #(u_link.tick_time(last_tick) + 512.0 * TICK_PS - $realtime);
+    end
+
+    // results
+    $display("results");
+    check(alignments.size() > 0, $sformatf("%0d timebase alignments seen", alignments.size()));
+    foreach (alignments[index]) begin
+      alignment_t entry;
+      entry = alignments[index];
+      if (index == first_alignment(entry.segment))
+        check(entry.frame >= segments[entry.segment].align_low
+              && entry.frame <= segments[entry.segment].align_high,
+              $sformatf("segment %0d aligned at frame %0d, inside the reference range %0d to %0d",
+                        entry.segment, entry.frame, segments[entry.segment].align_low,
+                        segments[entry.segment].align_high));
+      report_latency(index);
+    end
+    begin
+      real low, high;
+      low = 1.0;
+      high = -1.0;
+      foreach (alignments[index])
+        if (index < MAX_ALIGN && offset_low[index] <= offset_high[index]) begin
+          if (offset_low[index] < low) low = offset_low[index];
+          if (offset_high[index] > high) high = offset_high[index];
+        end
+      if (low <= high)
+        $display("  over %0d alignments the DCI edges lie %.3f to %.3f ticks from the tick grid",
+                 alignments.size(), low, high);
+    end
+    build_windows();
+    foreach (windows[index]) evaluate_window(windows[index]);
+    report_losses();
+    check_outside();
+    check(out_of_range == 0 && duplicates == 0 && overlap_nonzero == 0,
+          $sformatf("every DAC sample lands on its own tick (%0d out of range, %0d on a tick taken twice, %0d non-zero of %0d overlapping a realignment, %0d ticks skipped)",
+                    out_of_range, duplicates, overlap_nonzero, overlapped, skipped));
+    check(u_capture.late_changes == 0,
+          $sformatf("dac_d changes only at DCI edges (%0d late changes)", u_capture.late_changes));
+    check(u_host.miso_violations == 0,
+          $sformatf("MISO timing over %0d SPI transactions (%0d violations)", u_host.transactions,
+                    u_host.miso_violations));
+    foreach (reset_records[index]) begin
+      reset_record_t record;
+      record = reset_records[index];
+      $display("  %s reset: asserted %s, released %s, output active again %s", domain_names[record.domain],
+               us(record.asserted), us(record.released),
+               active_again[index] > 0.0 ? us(active_again[index]) : "never");
+      check(active_again[index] > 0.0,
+            $sformatf("output active again after the %s reset", domain_names[record.domain]));
+    end
+    if (lane_error_path != "") check_lane_errors(lane_error_path);
+    read_statistics();
+
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  // overall time-out
+  initial begin
+    if (!$value$plusargs("time_limit_us=%f", time_limit_ps)) time_limit_ps = 2000.0;
+    time_limit_ps *= 1.0e6;
+    #(time_limit_ps);
+    $display("FAIL: simulation time limit of %s reached", us(time_limit_ps));
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+endmodule
