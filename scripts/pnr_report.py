@@ -1,0 +1,157 @@
+#!/usr/bin/env python3
+"""Summary of a full place and route: clocks, crossings, utilization, DSP rows"""
+
+import argparse
+import collections
+import json
+import os
+import re
+import sys
+
+# clocks of the plan, by the net name nextpnr reports
+CLOCKS = {
+    "clk_ts": 245.76, "clk_link": 122.88, "clk_dac": 122.88, "clk_dp": 81.92,
+    "clk_ctl": 61.44, "link_clk_raw": 245.76,
+}
+
+# bound on the worst routed path of each crossing, in ns (Resets and clock-domain crossings)
+CROSSINGS = {
+    ("clk_link", "clk_dp"): 8.14,
+    ("clk_dp", "clk_link"): 8.14,
+    ("clk_link", "clk_ts"): 8.14,
+    ("clk_dp", "clk_dac"): 8.14,
+    ("clk_dac", "clk_dp"): 24.4,
+    ("clk_dp", "clk_ts"): 4.07,
+    ("clk_dac", "clk_ts"): 4.07,
+    ("clk_ts", "clk_dp"): 4.07,
+    ("clk_ts", "clk_dac"): 4.07,
+    ("clk_ctl", "clk_dp"): 24.4,
+    ("clk_ctl", "clk_link"): 16.3,
+    ("clk_ctl", "clk_dac"): 16.3,
+    ("clk_ctl", "clk_ts"): 8.14,
+    ("clk_dp", "clk_ctl"): 32.6,
+    ("clk_ts", "clk_ctl"): 32.6,
+    ("clk_link", "clk_ctl"): 32.6,
+    ("clk_dac", "clk_ctl"): 32.6,
+    ("link_clk_raw", "clk_dp"): 12.2,
+}
+
+# DSP rows of the 85F by tile row (Architecture, Resources and floorplan)
+DSP_ROWS = (10, 34, 58)
+
+CROSS = re.compile(r"Critical path report for cross-domain path '(\w+) ([^']+)' -> '(\w+) ([^']+)'")
+TOTAL = re.compile(r"Info:\s+([\d.]+) ns logic, ([\d.]+) ns routing")
+FMAX = re.compile(r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
+
+
+def clock_name(net):
+    return net.replace("$glbnet$", "")
+
+
+def crossings(log_text):
+    """Worst routed path of every cross-domain pair in the final timing report."""
+    found = {}
+    lines = log_text.splitlines()
+    # only the report after routing counts
+    start = max(i for i, line in enumerate(lines) if "Routing complete" in line or
+                "Router2 time" in line or "Finished routing" in line) if any(
+        "Routing complete" in line or "Finished routing" in line or "Router2 time" in line
+        for line in lines) else 0
+    pair = None
+    for line in lines[start:]:
+        match = CROSS.search(line)
+        if match:
+            pair = (clock_name(match.group(2)), clock_name(match.group(4)))
+            continue
+        total = TOTAL.search(line)
+        if total and pair:
+            found[pair] = float(total.group(1)) + float(total.group(2))
+            pair = None
+    return found
+
+
+def dsp_rows(routed_path):
+    design = json.load(open(routed_path))
+    rows = collections.Counter()
+    for module in design["modules"].values():
+        for cell in module.get("cells", {}).values():
+            if cell["type"] != "MULT18X18D":
+                continue
+            bel = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
+            match = re.match(r"X(\d+)/Y(\d+)/", bel)
+            if match:
+                y = int(match.group(2))
+                rows[min(DSP_ROWS, key=lambda r: abs(r - y))] += 1
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("folder", help="nextpnr output folder with nextpnr.log, report.json, routed.json")
+    args = parser.parse_args()
+    log_path = os.path.join(args.folder, "nextpnr.log")
+    report_path = os.path.join(args.folder, "report.json")
+    routed_path = os.path.join(args.folder, "routed.json")
+    for path in (log_path, report_path):
+        if not os.path.exists(path):
+            sys.exit("error: %s missing" % path)
+    log_text = open(log_path, errors="replace").read()
+    report = json.load(open(report_path))
+    errors = []
+
+    print("## Clocks\n")
+    print("| Clock | Constraint (MHz) | Achieved (MHz) | Result |")
+    print("|---|---|---|---|")
+    fmax = {clock_name(k): v for k, v in report["fmax"].items()}
+    for name, mhz in CLOCKS.items():
+        if name not in fmax:
+            print("| %s | %.2f | not reported | FAIL |" % (name, mhz))
+            errors.append("%s has no Fmax" % name)
+            continue
+        achieved = fmax[name]["achieved"]
+        ok = achieved >= mhz
+        print("| %s | %.2f | %.2f | %s |" % (name, mhz, achieved, "pass" if ok else "FAIL"))
+        if not ok:
+            errors.append("%s at %.2f MHz" % (name, achieved))
+
+    print("\n## Crossings\n")
+    print("| From | To | Worst routed path (ns) | Bound (ns) | Result |")
+    print("|---|---|---|---|---|")
+    for pair, delay in sorted(crossings(log_text).items()):
+        bound = CROSSINGS.get(pair)
+        if bound is None:
+            print("| %s | %s | %.2f | not listed | FAIL |" % (pair + (delay,)))
+            errors.append("crossing %s -> %s is not listed" % pair)
+        else:
+            ok = delay <= bound
+            print("| %s | %s | %.2f | %.2f | %s |" % (pair + (delay, bound, "pass" if ok else "FAIL")))
+            if not ok:
+                errors.append("crossing %s -> %s at %.2f ns" % (pair + (delay,)))
+
+    print("\n## Utilization\n")
+    print("| Resource | Used | Available |")
+    print("|---|---|---|")
+    for name in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "IOLOGIC",
+                 "TRELLIS_IO", "EHXPLLL"):
+        entry = report["utilization"].get(name)
+        if entry:
+            print("| %s | %d | %d |" % (name, entry["used"], entry["available"]))
+
+    if os.path.exists(routed_path):
+        print("\n## Multipliers by DSP row\n")
+        print("| Tile row | Multipliers | Capacity |")
+        print("|---|---|---|")
+        for row, count in sorted(dsp_rows(routed_path).items()):
+            print("| %d | %d | 52 |" % (row, count))
+    else:
+        errors.append("routed.json missing")
+
+    print("\n## Result\n")
+    for error in errors:
+        print("- " + error)
+    print("%d problems" % len(errors))
+    return 1 if errors else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
