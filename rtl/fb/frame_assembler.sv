@@ -1,0 +1,222 @@
+// Frame assembler and slot map
+
+module frame_assembler
+  import ifagg_pkg::*;
+(
+  input  logic                    clk_dp,
+  input  logic                    rst_dp,
+
+  // gained slot words
+  input  bin_t                    bin_x [WORD_SAMPLES],
+  input  logic [3:0]              bin_word,
+  input  logic                    bin_period_last,
+  input  logic                    bin_period_odd,
+  input  logic                    bin_valid,
+
+  // committed slot map
+  input  logic [SLOTS-1:0]        slot_enable,
+  input  logic [SLOTS-1:0][5:0]   slot_bin,
+
+  // bins 8 k1 + k2 on lane k1, k2 = 0 to 7 on eight consecutive cycles
+  output logic                    frame_valid,
+  output logic                    frame_odd,
+  output logic [1:0]              frame_mod3,
+  output logic signed [BIN_W-1:0] frame_re [8],
+  output logic signed [BIN_W-1:0] frame_im [8]
+);
+  localparam int BANKS = 8;
+
+  // Gather each lane's map entry for every word
+  logic [SLOT_WORDS-1:0]      word_enable [WORD_SAMPLES];
+  logic [5:0]                 word_bin [WORD_SAMPLES][SLOT_WORDS];
+
+  always_comb begin
+    for (int v = 0; v < WORD_SAMPLES; v++) begin
+      for (int w = 0; w < SLOT_WORDS; w++) begin
+        if (WORD_SAMPLES * w + v < SLOTS) begin
+          word_enable[v][w] = slot_enable[WORD_SAMPLES * w + v];
+          word_bin[v][w]    = slot_bin[WORD_SAMPLES * w + v];
+        end else begin
+          word_enable[v][w] = 1'b0;
+          word_bin[v][w]    = '0;
+        end
+      end
+    end
+  end
+
+  // Register the word with its map entries
+  bin_t                    lane_x [WORD_SAMPLES];
+  logic [WORD_SAMPLES-1:0] lane_enable;
+  logic [5:0]              lane_bin [WORD_SAMPLES];
+  logic                    word_first;
+  logic                    word_last;
+  logic                    word_odd;
+
+  always_ff @(posedge clk_dp) begin
+    if (rst_dp) begin
+      lane_enable <= '0;
+      word_first  <= 1'b0;
+      word_last   <= 1'b0;
+      word_odd    <= 1'b0;
+      for (int v = 0; v < WORD_SAMPLES; v++) begin
+        lane_x[v]   <= '0;
+        lane_bin[v] <= '0;
+      end
+    end else begin
+      word_first <= bin_valid && bin_word == 4'd0;
+      word_last  <= bin_valid && bin_period_last;
+      word_odd   <= bin_period_odd;
+      for (int v = 0; v < WORD_SAMPLES; v++) begin
+        lane_x[v]      <= bin_x[v];
+        lane_enable[v] <= bin_valid && bin_word < 4'(SLOT_WORDS) && word_enable[v][bin_word];
+        lane_bin[v]    <= word_bin[v][bin_word];
+      end
+    end
+  end
+
+  // Negate odd bins of odd periods; slot_gain saturates symmetrically, so this cannot overflow
+  logic [2*BIN_W-1:0] lane_data [WORD_SAMPLES];
+
+  always_comb begin
+    for (int v = 0; v < WORD_SAMPLES; v++) begin
+      bin_t sample;
+      sample = lane_x[v];
+      if (word_odd && lane_bin[v][0]) lane_data[v] = {-sample.i, -sample.q};
+      else lane_data[v] = sample;
+    end
+  end
+
+  // Track the winning lane of every bin in both frame buffers. The records stay in flip-flops,
+  // because Yosys otherwise maps each two-entry record to a distributed RAM of its own.
+  logic [63:0] bin_present [2];
+  (* ram_style = "logic" *) logic [2:0] bin_winner [2][64];
+  logic [63:0] bin_hit;
+  logic [2:0]  bin_lane [64];
+
+  always_comb begin
+    for (int k = 0; k < 64; k++) begin
+      bin_hit[k]  = 1'b0;
+      bin_lane[k] = '0;
+      for (int v = 0; v < WORD_SAMPLES; v++) begin
+        if (lane_enable[v] && lane_bin[v] == 6'(k)) begin
+          bin_hit[k]  = 1'b1;
+          bin_lane[k] = 3'(v);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_dp) begin
+    if (rst_dp) begin
+      bin_present[0] <= '0;
+      bin_present[1] <= '0;
+    end else if (word_first) begin
+      bin_present[word_odd] <= bin_hit;
+    end else begin
+      bin_present[word_odd] <= bin_present[word_odd] | bin_hit;
+    end
+  end
+
+  always_ff @(posedge clk_dp) begin
+    for (int k = 0; k < 64; k++) begin
+      if (bin_hit[k]) bin_winner[word_odd][k] <= bin_lane[k];
+    end
+  end
+
+  // Count periods and run the eight read cycles after the last word
+  logic [1:0] period_mod3;
+  logic       select_active;
+  logic [2:0] select_index;
+  logic       select_odd;
+  logic [1:0] select_mod3;
+
+  always_ff @(posedge clk_dp) begin
+    if (rst_dp) begin
+      period_mod3   <= '0;
+      select_active <= 1'b0;
+      select_index  <= '0;
+      select_odd    <= 1'b0;
+      select_mod3   <= '0;
+    end else begin
+      if (word_last) begin
+        period_mod3   <= period_mod3 == 2'd2 ? 2'd0 : period_mod3 + 2'd1;
+        select_active <= 1'b1;
+        select_index  <= '0;
+        select_odd    <= word_odd;
+        select_mod3   <= period_mod3;
+      end else if (select_active) begin
+        select_active <= select_index != 3'd7;
+        select_index  <= select_index + 3'd1;
+      end
+    end
+  end
+
+  // Look up the winning lane of bin 8 k1 + k2 one cycle ahead of the data
+  logic                    read_active;
+  logic [2:0]              read_index;
+  logic                    read_odd;
+  logic [1:0]              read_mod3;
+  logic [WORD_SAMPLES-1:0] read_lane [BANKS];
+
+  always_ff @(posedge clk_dp) begin
+    if (rst_dp) begin
+      read_active <= 1'b0;
+      read_index  <= '0;
+      read_odd    <= 1'b0;
+      read_mod3   <= '0;
+    end else begin
+      read_active <= select_active;
+      read_index  <= select_index;
+      read_odd    <= select_odd;
+      read_mod3   <= select_mod3;
+    end
+  end
+
+  always_ff @(posedge clk_dp) begin
+    for (int k1 = 0; k1 < BANKS; k1++) begin
+      logic [5:0] k;
+      k = {3'(k1), select_index};
+      for (int v = 0; v < WORD_SAMPLES; v++)
+        read_lane[k1][v] <= bin_present[select_odd][k] && bin_winner[select_odd][k] == 3'(v);
+    end
+  end
+
+  // Write each sample into the bank of its bin, one memory per lane and bank
+  logic [2*BIN_W-1:0] bank_data [WORD_SAMPLES][BANKS];
+
+  for (genvar v = 0; v < WORD_SAMPLES; v++) begin : g_lane
+    for (genvar b = 0; b < BANKS; b++) begin : g_bank
+      logic [2*BIN_W-1:0] memory [16];
+
+      always_ff @(posedge clk_dp) begin
+        if (lane_enable[v] && lane_bin[v][5:3] == 3'(b))
+          memory[{word_odd, lane_bin[v][2:0]}] <= lane_data[v];
+      end
+
+      assign bank_data[v][b] = memory[{read_odd, read_index}];
+    end
+  end
+
+  // Read bin 8 k1 + k2 from the lane that won it
+  always_ff @(posedge clk_dp) begin
+    if (rst_dp) begin
+      frame_valid <= 1'b0;
+      frame_odd   <= 1'b0;
+      frame_mod3  <= '0;
+    end else begin
+      frame_valid <= read_active;
+      frame_odd   <= read_odd;
+      frame_mod3  <= read_mod3;
+    end
+  end
+
+  always_ff @(posedge clk_dp) begin
+    for (int k1 = 0; k1 < BANKS; k1++) begin
+      logic [2*BIN_W-1:0] data;
+      data = '0;
+      for (int v = 0; v < WORD_SAMPLES; v++)
+        data = data | (bank_data[v][k1] & {(2*BIN_W){read_lane[k1][v]}});
+      {frame_re[k1], frame_im[k1]} <= data;
+    end
+  end
+endmodule

@@ -1,0 +1,96 @@
+# OOC filterbank
+
+`filterbank` (frame assembler, 64-point IFFT, reorder buffer and three polyphase units, clk_dp)
+was placed and routed alone against the 110 MHz target. Tools: Yosys 0.69+post, nextpnr-ecp5
+0.11.1.
+
+```
+sh flow/ooc/filterbank.sh                  # read_slang, filterbank.ys, nextpnr --freq 110, seed 1
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
+    --freq 110 --seed N --json build/fb/ooc/filterbank.json      # seeds 2 and 3
+```
+
+Synthesis takes about 2 minutes and each place and route 10 to 14 minutes. Outputs are in
+`build/fb/ooc/`.
+
+## Results
+
+| Seed | Fmax | LUT4 before packing (logic + carry + RAM + RAMW) | Slice LUTs after packing | FF | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|---|
+| 1 | 123.72 MHz | 16,795 (8,717 + 4,694 + 2,256 + 1,128) | 17,689 | 7,278 | 30 | 70 |
+| 2 | 115.11 MHz | same netlist | | | | |
+| 3 | 114.27 MHz | same netlist | | | | |
+
+```
+Info:     Total LUT4s:     16795/83640    20%
+Info:         logic LUTs:   8717/83640    10%
+Info:         carry LUTs:   4694/83640     5%
+Info:           RAM LUTs:   2256/10455    21%
+Info:          RAMW LUTs:   1128/20910     5%
+Info: 	              DP16KD:      30/    208    14%
+Info: 	          MULT18X18D:      70/    156    44%
+Info: Max frequency for clock 'clk_dp': 123.72 MHz (PASS at 110.00 MHz)
+Info: 2.44 ns logic, 5.64 ns routing
+```
+
+`stat` after `synth_ecp5` shows exactly 70 MULT18X18D: 28 in the twiddle stage (four per lane
+for lanes 1 to 7) and 14 in each polyphase unit. ROT45 and every other constant product are
+adders. The script stops with an error unless the count is 70. Its check was run once on a stat
+file edited to 74 and once on an empty one, and failed both times.
+
+The worst path of seed 1 ends in the saturation of the second eight-point transform, that of
+seed 2 runs from a polyphase product register into the first adder, and that of seed 3 ends in
+the rounding and saturation of a polyphase unit.
+
+Split by unit from a hierarchical synthesis of the same sources, which sums to 16,783 against
+16,795 flat (LUT4 counts a carry cell as two, and a distributed RAM of 16 by 4 as six):
+
+| Unit | LUT4 | Of which distributed RAM | DP16KD | MULT18X18D |
+|---|---|---|---|---|
+| Frame assembler | 5,472 | 2,304 (384 RAMs) | 0 | 0 |
+| IFFT corner turn and twiddle | 3,677 | 432 (72 RAMs) | 0 | 28 |
+| First and second eight-point transforms | 3,628 | 0 | 0 | 0 |
+| Reorder buffer | 1,399 | 648 (108 RAMs) | 0 | 0 |
+| Polyphase units (3) | 2,606 | 0 | 30 | 42 |
+
+The architecture gives 7,500 LUTs and 6 EBR to the IFFT and 7,200 LUTs and 24 EBR to the
+polyphase filter, and lists no separate frame assembler. The IFFT itself (7,305) and the
+polyphase units with the reorder buffer (4,005) are inside their lines, and the 30 DP16KD equal
+the two lines together. The frame assembler adds 5,472, so the unit as a whole is 2,095 LUT4
+(14%) over the 14,700 of the two lines.
+
+## Cause and fix
+
+The first complete version let Yosys infer the multipliers. It closed at 80.82 MHz: the placer
+put MULT18X18D blocks far from their registers, and the worst path was 4.04 ns of routing into
+the block, 3.50 ns through it and 4.38 ns out. The multipliers are now instantiated with their
+operand and product registers inside the block (`rtl/fb/fb_multiplier.sv`), which took the
+design to 92.37 MHz.
+
+Each run after it moved the worst path to a new place:
+
+| Run | Fmax, seed 1 | Worst path | Fix |
+|---|---|---|---|
+| 2 | 92.37 MHz | frame RAM read through a six-deep priority chain to the IFFT input | winner looked up a cycle ahead, one-hot AND-OR select (one cycle more latency) |
+| 3 | 72.43 MHz | twiddle table, six LUT levels from the row index into the multipliers | table and corner-turn output registered in the fabric, write register before the corner turn removed |
+| 4 | 97.95 MHz | reorder read address built by a Yosys divider from the stream position | address kept in registers, entries from a table; coefficients moved to block RAM |
+| 5 | 113.20 MHz | twiddle sum register into the second transform | none needed; seeds 2 and 3 gave 116.29 and 117.51 MHz |
+| 6 | 123.72 MHz | saturation in the second transform | comments and unused assignments tidied, no logic change intended; this is the recorded netlist |
+
+Runs 5 and 6 differ by almost nothing in the netlist, so the spread from 113 to 124 MHz over
+runs and seeds is placement noise. The margin on the worst seed is 4%.
+
+Two findings from these runs apply beyond this unit. A DP16KD read port without its output
+register takes 5.05 ns from the clock, so every block RAM read in the polyphase units is issued
+a cycle ahead and lands in a fabric register. Yosys turns a constant division such as `r / 3`
+into a divider with carry chains, and a constant product such as `18 * i` into a multiplier
+block, so both are written as tables.
+
+Moving the 21 coefficient tables from logic into 12 block RAMs (two taps per block, the zero of
+the masked taps from the read port reset) saved about 1,100 LUT4. Together with the divider and
+table fixes the LUT4 count went from 18,336 in run 4 to 16,791 in run 5 and 16,795 in run 6.
+
+## Not run
+
+Only seeds 1 to 3 were run. Hold time was not reported separately. The unit was not placed
+inside a floorplan region, so the figures do not show how it fits the DSP rows of the plan.
