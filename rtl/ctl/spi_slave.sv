@@ -42,8 +42,8 @@ module spi_slave (
   // shift in header and data
   logic [5:0]  bit_count;
   logic        is_read;
-  logic [15:0] header;
-  logic [31:0] shift_in;
+  logic [14:0] header;
+  logic [30:0] shift_in;
   logic [31:0] shift_out;
 
   always_ff @(posedge clk) begin
@@ -71,9 +71,9 @@ module spi_slave (
         if (bit_count != 6'd63) bit_count <= bit_count + 6'd1;
 
         if (bit_count < 6'(HEADER_BITS)) begin
-          header <= {header[14:0], mosi_sync};
+          header <= {header[13:0], mosi_sync};
         end else begin
-          shift_in <= {shift_in[30:0], mosi_sync};
+          shift_in <= {shift_in[29:0], mosi_sync};
         end
 
         // latch the address after the last header bit
@@ -96,7 +96,7 @@ module spi_slave (
         // write on the last data bit
         if (!is_read && bit_count == 6'(HEADER_BITS + DATA_BITS - 1)) begin
           wr_en   <= 1'b1;
-          wr_data <= {shift_in[30:0], mosi_sync};
+          wr_data <= {shift_in, mosi_sync};
         end
       end
     end

@@ -561,8 +561,16 @@ module slot_gain
   end
 
   // Staged manual gains switch with their thresholds at the first period end
-  // after the commit.
-  assign commit_now     = period_end && (commit_waiting || gain_commit) && manual_gain;
+  // after the commit, or at once before the first word after a reset.
+  logic words_seen;
+
+  always_ff @(posedge clk) begin
+    if (s0_valid) words_seen <= 1'b1;
+    if (rst) words_seen <= 1'b0;
+  end
+
+  assign commit_now     = (period_end || !words_seen) && (commit_waiting || gain_commit)
+                          && manual_gain;
   assign update_dropped = update_pending && (abort || (instant && !apply_now));
 
   always_ff @(posedge clk) begin

@@ -60,6 +60,7 @@ module tb_ctl;
   logic        wr_en, rd_en;
   logic [14:0] addr;
   logic [31:0] wr_data, rd_data;
+  logic        rd_take;
 
   spi_slave u_spi (
     .clk      (clk_ctl),
@@ -72,7 +73,8 @@ module tb_ctl;
     .rd_en    (rd_en),
     .addr     (addr),
     .wr_data  (wr_data),
-    .rd_data  (rd_data)
+    .rd_data  (rd_data),
+    .rd_take  (rd_take)
   );
 
   logic                         manual_gain, feedback_enable, link_enable;
@@ -100,10 +102,10 @@ module tb_ctl;
   logic                         capture_armed = 1'b1;
   logic                         capture_done = 1'b0;
   logic [12:0]                  capture_trigger_row = 13'h1ABC;
-  logic [15:0]                  remote_addr;
-  logic                         remote_toggle;
+  logic [14:0]                  remote_addr;
+  logic [3:0]                   remote_tag;
   logic [31:0]                  remote_data = '0;
-  logic                         remote_done_toggle = 1'b0;
+  logic [3:0]                   remote_done_tag = '0;
 
   regs #(.SLOTS_ACTIVE(SLOTS_ACTIVE)) u_regs (
     .clk                 (clk_ctl),
@@ -113,6 +115,7 @@ module tb_ctl;
     .addr                (addr),
     .wr_data             (wr_data),
     .rd_data             (rd_data),
+    .rd_take             (rd_take),
     .manual_gain         (manual_gain),
     .feedback_enable     (feedback_enable),
     .link_enable         (link_enable),
@@ -147,9 +150,9 @@ module tb_ctl;
     .capture_done        (capture_done),
     .capture_trigger_row (capture_trigger_row),
     .remote_addr         (remote_addr),
-    .remote_toggle       (remote_toggle),
+    .remote_tag          (remote_tag),
     .remote_data         (remote_data),
-    .remote_done_toggle  (remote_done_toggle)
+    .remote_done_tag     (remote_done_tag)
   );
 
   // capture RAM stand-in, the data name their own index
@@ -168,33 +171,33 @@ module tb_ctl;
     if (commit_wait >= 0) commit_wait--;
   end
 
-  // datapath side of the read-back: answer remote_cycles clk_dp cycles after the request
-  // arrives, then pass toggle and data through two clk_ctl flops as the response bundle does
+  // datapath side of the read-back: answer remote_cycles clk_dp cycles after a new request
+  // tag arrives, then pass tag and data through two clk_ctl flops as the response bundle does
   int   remote_cycles = 4;
   bit   remote_answer = 1'b1;
-  logic [2:0]  remote_sync = '0;
+  logic [2:0][3:0] remote_sync = '0;
   int   remote_wait = -1;
-  logic        response_toggle = 1'b0;
+  logic [3:0]  response_tag = '0;
   logic [31:0] response_data = '0;
-  logic [32:0] response_meta = '0;
+  logic [35:0] response_meta = '0;
 
   function automatic logic [31:0] remote_value(input logic [15:0] address);
     return {address, ~address};
   endfunction
 
   always @(posedge clk_dp) begin
-    remote_sync <= {remote_sync[1:0], remote_toggle};
+    remote_sync <= {remote_sync[1:0], remote_tag};
     if (remote_sync[2] != remote_sync[1]) remote_wait = remote_cycles;
     if (remote_wait == 0 && remote_answer) begin
-      response_toggle <= remote_sync[2];
-      response_data   <= remote_value(remote_addr);
+      response_tag  <= remote_sync[2];
+      response_data <= remote_value({1'b0, remote_addr});
     end
     if (remote_wait >= 0) remote_wait--;
   end
 
   always @(posedge clk_ctl) begin
-    response_meta <= {response_toggle, response_data};
-    {remote_done_toggle, remote_data} <= response_meta;
+    response_meta <= {response_tag, response_data};
+    {remote_done_tag, remote_data} <= response_meta;
   end
 
   // register access helpers
@@ -506,7 +509,7 @@ module tb_ctl;
 
     // let the datapath answer the outstanding requests, as after a reset release
     @(posedge clk_dp);
-    response_toggle <= remote_sync[2];
+    response_tag <= remote_sync[2];
     ctl_cycles(10);
     remote_answer = 1'b1;
     expect_read(15'h0188, remote_value(16'h0188), "read-back answered again after the time-outs");

@@ -1,0 +1,911 @@
+// Uplink IF aggregator top level
+
+module ifagg_top
+  import ifagg_pkg::*;
+#(
+  parameter int SLOTS_ACTIVE = 48
+) (
+  input  logic              refclk,
+  input  logic              rst_n,
+
+  input  logic              spi_sck,
+  input  logic              spi_cs_n,
+  input  logic              spi_mosi,
+  output logic              spi_miso,
+
+  input  logic              trig_in,
+  output logic [3:0]        status,
+
+  input  logic              link_clk,
+  input  logic [LANES-1:0]  link_d,
+
+  output logic [15:0]       dac_d,
+  output logic              dac_dci
+);
+  // datapath latencies in clk_dp cycles
+  localparam int GAIN_LATENCY   = 2;
+  localparam int READ_LATENCY   = 1;
+  localparam int SLOT_GAIN_PIPE = 6;
+  localparam int FB_LATENCY     = 48;
+  localparam int PC_LATENCY     = 60;
+  localparam int DP_LATENCY     = READ_LATENCY + SLOT_GAIN_PIPE + FB_LATENCY + 2 * PC_LATENCY;
+
+  // The slot FIFO holds the whole excess of the latency target over the least latency, up to
+  // 324 words at the largest target, so it takes the full depth of its block RAMs.
+  localparam int FIFO_ADDR_W = 9;
+
+  // The clock monitor must see the forwarded clock steady for 256 clk_dp cycles (3.1 us)
+  // before the link restarts, so that a recovery fits in the preamble of a segment. This is
+  // still 16 times the loss timeout. The window then holds 96 edges of the divided clock, and
+  // 2 either way keep the 2 % rate window.
+  localparam int CLOCK_RETURN_CYCLES = 256;
+  localparam int CLOCK_EDGES         = 96;
+  localparam int CLOCK_EDGE_SLACK    = 2;
+
+  // ---------------------------------------------------------------------------
+  // clocks and resets
+
+  logic pll_clkop;
+  logic clk_dp;
+  logic clk_ctl;
+  logic clk_ts;
+  logic clk_link;
+  logic clk_dac;
+  logic pll_lock;
+
+  clock_gen u_clock_gen (
+    .refclk    (refclk),
+    .pll_reset (!rst_n),
+    .pll_clkop (pll_clkop),
+    .clk_dp    (clk_dp),
+    .clk_ctl   (clk_ctl),
+    .clk_ts    (clk_ts),
+    .pll_lock  (pll_lock)
+  );
+
+  logic       rst_ctl;
+  logic       rst_dp_req, rst_dac_req, rst_ts_req, rst_link_req;
+  logic       dac_eclk_stop, dac_div_rst, link_eclk_stop, link_div_rst;
+  logic       link_running;
+  logic [3:0] soft_reset;
+  logic       link_enable;
+  logic       clock_present;
+
+  supervisor u_supervisor (
+    .clk_ctl            (clk_ctl),
+    .rst_n_pin          (rst_n),
+    .pll_lock           (pll_lock),
+    .soft_reset         (soft_reset),
+    .link_enable        (link_enable),
+    .link_clock_present (clock_present),
+    .rst_ctl            (rst_ctl),
+    .rst_dp_req         (rst_dp_req),
+    .rst_dac_req        (rst_dac_req),
+    .rst_ts_req         (rst_ts_req),
+    .rst_link_req       (rst_link_req),
+    .dac_eclk_stop      (dac_eclk_stop),
+    .dac_div_rst        (dac_div_rst),
+    .link_eclk_stop     (link_eclk_stop),
+    .link_div_rst       (link_div_rst),
+    .link_running       (link_running)
+  );
+
+  wire board_rst = !rst_n || !pll_lock;
+  logic rst_dp, rst_dac, rst_ts, rst_link;
+
+  reset_sync u_rst_dp   (.clk(clk_dp),   .rst_in(board_rst || rst_dp_req),   .rst_out(rst_dp));
+  reset_sync u_rst_dac  (.clk(clk_dac),  .rst_in(board_rst || rst_dac_req),  .rst_out(rst_dac));
+  reset_sync u_rst_ts   (.clk(clk_ts),   .rst_in(board_rst || rst_ts_req),   .rst_out(rst_ts));
+  reset_sync u_rst_link (.clk(clk_link), .rst_in(board_rst || rst_link_req), .rst_out(rst_link));
+
+  // ---------------------------------------------------------------------------
+  // control registers
+
+  logic        wr_en, rd_en;
+  logic [14:0] reg_addr;
+  logic [31:0] reg_wr_data, reg_rd_data;
+
+  spi_slave u_spi (
+    .clk      (clk_ctl),
+    .rst      (rst_ctl),
+    .spi_sck  (spi_sck),
+    .spi_cs_n (spi_cs_n),
+    .spi_mosi (spi_mosi),
+    .spi_miso (spi_miso),
+    .wr_en    (wr_en),
+    .rd_en    (rd_en),
+    .addr     (reg_addr),
+    .wr_data  (reg_wr_data),
+    .rd_data  (reg_rd_data),
+    .rd_take  (rd_take)
+  );
+
+  logic                         manual_gain, feedback_enable;
+  logic [2:0]                   block_length;
+  logic [GAIN_W-1:0]            gain_min, gain_max;
+  logic [31:0]                  fb_budget;
+  logic [1:0]                   fb_margin, fb_backoff;
+  logic [11:0]                  latency_target;
+  logic [16:0]                  ramp_step;
+  logic [LANES-1:0][6:0]        lane_delay;
+  logic [SLOTS-1:0]             shadow_enable;
+  logic [SLOTS-1:0][5:0]        shadow_bin;
+  logic [SLOTS-1:0][30:0]       shadow_target;
+  logic [SLOTS-1:0][GAIN_W-1:0] shadow_gain;
+  logic [16:0]                  shadow_threshold1, shadow_threshold2;
+  logic                         commit_toggle, commit_done_toggle;
+  logic [15:0]                  status_ctl;
+  logic [14:0]                  remote_addr;
+  logic [3:0]                   remote_tag, remote_done_tag;
+  logic                         rd_take;
+  logic [31:0]                  remote_data;
+  logic                         capture_arm, capture_force, capture_tap_after;
+  logic [1:0]                   capture_source;
+  logic [12:0]                  capture_pretrigger, capture_trigger_row;
+  logic [14:0]                  capture_index;
+  logic [35:0]                  capture_data;
+  logic                         capture_armed, capture_done;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  regs #(.SLOTS_ACTIVE(SLOTS_ACTIVE)) u_regs (
+    .clk                 (clk_ctl),
+    .rst                 (rst_ctl),
+    .wr_en               (wr_en),
+    .rd_en               (rd_en),
+    .addr                (reg_addr),
+    .wr_data             (reg_wr_data),
+    .rd_data             (reg_rd_data),
+    .rd_take             (rd_take),
+    .manual_gain         (manual_gain),
+    .feedback_enable     (feedback_enable),
+    .link_enable         (link_enable),
+    .block_length        (block_length),
+    .gain_min            (gain_min),
+    .gain_max            (gain_max),
+    .fb_budget           (fb_budget),
+    .fb_margin           (fb_margin),
+    .fb_backoff          (fb_backoff),
+    .latency_target      (latency_target),
+    .ramp_step           (ramp_step),
+    .soft_reset          (soft_reset),
+    .lane_delay          (lane_delay),
+    .shadow_enable       (shadow_enable),
+    .shadow_bin          (shadow_bin),
+    .shadow_target       (shadow_target),
+    .shadow_gain         (shadow_gain),
+    .shadow_threshold1   (shadow_threshold1),
+    .shadow_threshold2   (shadow_threshold2),
+    .commit_toggle       (commit_toggle),
+    .commit_done_toggle  (commit_done_toggle),
+    .commit_pending      (),
+    .status              (status_ctl),
+    .capture_arm         (capture_arm),
+    .capture_force       (capture_force),
+    .capture_source      (capture_source),
+    .capture_tap_after   (capture_tap_after),
+    .capture_pretrigger  (capture_pretrigger),
+    .capture_index       (capture_index),
+    .capture_data        (capture_data),
+    .capture_armed       (capture_armed),
+    .capture_done        (capture_done),
+    .capture_trigger_row (capture_trigger_row),
+    .remote_addr         (remote_addr),
+    .remote_tag          (remote_tag),
+    .remote_data         (remote_data),
+    .remote_done_tag     (remote_done_tag)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // static settings into the datapath domain
+  localparam int DP_SETTINGS_W = 1 + 1 + 3 + 2 * GAIN_W + 32 + 2 + 2 + 17;
+
+  logic                   manual_gain_dp, feedback_enable_dp;
+  logic [2:0]             block_length_dp;
+  logic [GAIN_W-1:0]      gain_min_dp, gain_max_dp;
+  logic [31:0]            fb_budget_dp;
+  logic [1:0]             fb_margin_dp, fb_backoff_dp;
+  logic [16:0]            ramp_step_dp;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  sync_bundle #(.WIDTH(DP_SETTINGS_W), .REFRESH(1'b1)) u_dp_settings (
+    .src_clk     (clk_ctl),
+    .src_rst     (rst_ctl),
+    .src_value   ({manual_gain, feedback_enable, block_length, gain_min, gain_max, fb_budget,
+                   fb_margin, fb_backoff, ramp_step}),
+    .dst_clk     (clk_dp),
+    .dst_rst     (rst_dp),
+    .dst_value   ({manual_gain_dp, feedback_enable_dp, block_length_dp, gain_min_dp, gain_max_dp,
+                   fb_budget_dp, fb_margin_dp, fb_backoff_dp, ramp_step_dp}),
+    .dst_updated ()
+  );
+
+  logic [11:0] latency_target_ts;
+
+  sync_bundle #(.WIDTH(12), .REFRESH(1'b1)) u_ts_settings (
+    .src_clk     (clk_ctl),
+    .src_rst     (rst_ctl),
+    .src_value   (latency_target),
+    .dst_clk     (clk_ts),
+    .dst_rst     (rst_ts),
+    .dst_value   (latency_target_ts),
+    .dst_updated ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // ---------------------------------------------------------------------------
+  // link
+
+  logic [LANES-1:0][3:0] lane_bits;
+  logic                  link_clk_div16;
+  logic                  tap_busy;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+
+  link_io #(.LANES(LANES)) u_link_io (
+    .link_clk       (link_clk),
+    .link_d         (link_d),
+    .eclk_stop      (link_eclk_stop),
+    .div_reset      (link_div_rst),
+    .clk_ctl        (clk_ctl),
+    .rst_ctl        (rst_ctl),
+    .lane_tap       (lane_delay),
+    .tap_load       (!link_running),
+    .tap_busy       (tap_busy),
+    .clk_link       (clk_link),
+    .lane_bits      (lane_bits),
+    .link_clk_raw   (),
+    .link_clk_div16 (link_clk_div16)
+  );
+
+  logic clock_lost;
+
+  link_monitor #(
+    .RETURN_CYCLES (CLOCK_RETURN_CYCLES),
+    .EDGES         (CLOCK_EDGES),
+    .EDGE_SLACK    (CLOCK_EDGE_SLACK)
+  ) u_link_monitor (
+    .fwd_div16      (link_clk_div16),
+    .clk_dp         (clk_dp),
+    .rst_dp         (rst_dp),
+    .clock_present  (clock_present),
+    .clock_lost     (clock_lost),
+    .clock_returned ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  logic                   link_enable_link;
+  logic                   fifo_open, fifo_wr_en, fifo_overflow, fifo_underflow;
+  slot_word_t             fifo_wr_word;
+  logic                   frame_toggle;
+  logic [1:0]             lane0_offset;
+  logic                   link_up;
+  logic                   dp_link_up, dp_all_in_frame, dp_framing_lost;
+  logic [LANES-1:0]       dp_lane_in_frame;
+  logic [LANES-1:0][15:0] dp_lane_errors;
+
+  // the receiver hunts only while the timebase waits for its frame 0 or is aligned
+  logic link_open_ts;
+
+  sync_level u_link_enable (.clk(clk_link), .rst(rst_link), .d(link_open_ts), .q(link_enable_link));
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  link_rx u_link_rx (
+    .clk_link          (clk_link),
+    .rst_link          (rst_link),
+    .lane_bits         (lane_bits),
+    .link_enable       (link_enable_link),
+    .fifo_open         (fifo_open),
+    .fifo_wr_en        (fifo_wr_en),
+    .fifo_wr_word      (fifo_wr_word),
+    .fifo_overflow     (fifo_overflow),
+    .fifo_underflow    (fifo_underflow),
+    .frame_toggle      (frame_toggle),
+    .lane0_offset      (lane0_offset),
+    .link_up           (link_up),
+    .framing_lost      (),
+    .loss_cause        (),
+    .lane_in_frame     (),
+    .clk_dp            (clk_dp),
+    .rst_dp            (rst_dp),
+    .dp_link_up        (dp_link_up),
+    .dp_all_in_frame   (dp_all_in_frame),
+    .dp_framing_lost   (dp_framing_lost),
+    .dp_loss_cause     (),
+    .dp_lane_in_frame  (dp_lane_in_frame),
+    .dp_lane_errors    (dp_lane_errors),
+    .dp_status_updated ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  logic       fifo_rd_en, fifo_rd_valid, fifo_rd_underflow;
+  slot_word_t fifo_rd_word;
+  logic [FIFO_ADDR_W:0] fifo_fill_min, fifo_fill_max;
+  logic                 dp_start;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  slot_fifo #(.ADDR_W(FIFO_ADDR_W)) u_slot_fifo (
+    .clk_link     (clk_link),
+    .rst_link     (rst_link),
+    .wr_open      (fifo_open),
+    .wr_en        (fifo_wr_en),
+    .wr_word      (fifo_wr_word),
+    .wr_overflow  (fifo_overflow),
+    .wr_underflow (fifo_underflow),
+    .clk_dp       (clk_dp),
+    .rst_dp       (rst_dp),
+    .rd_en        (fifo_rd_en),
+    .rd_valid     (fifo_rd_valid),
+    .rd_word      (fifo_rd_word),
+    .rd_underflow (fifo_rd_underflow),
+    .fill_clear   (dp_start),
+    .fill         (),
+    .fill_min     (fifo_fill_min),
+    .fill_max     (fifo_fill_max)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // ---------------------------------------------------------------------------
+  // timebase
+
+  logic        align_request_ts;
+  logic        ts_armed, ts_aligned, ts_drift_alarm, ts_align_error;
+  logic [15:0] ts_latency;
+  logic        dac_rd_start;
+  logic [1:0]  dac_rotation;
+  logic        ramp_zero;
+
+  // Arm the timebase before the receiver may write its first frame, and arm it again after
+  // every loss of framing, clock loss, alignment error or timebase reset. Each new alignment
+  // waits until the link is down and the output ramp has closed, because the slot FIFO must
+  // be empty when the receiver opens it and the stream jumps at the next dp_start.
+  logic       link_enable_ts, clock_present_ts, link_up_ts, ramp_zero_ts, tap_busy_ts;
+  logic       link_seen_up;
+  logic [5:0] settle;
+
+  sync_level #(.WIDTH(5)) u_align_inputs (
+    .clk (clk_ts),
+    .rst (rst_ts),
+    .d   ({link_enable, clock_present, link_up, ramp_zero, tap_busy}),
+    .q   ({link_enable_ts, clock_present_ts, link_up_ts, ramp_zero_ts, tap_busy_ts})
+  );
+
+  always_ff @(posedge clk_ts) begin
+    if (rst_ts) begin
+      align_request_ts <= 1'b0;
+      link_open_ts     <= 1'b0;
+      link_seen_up     <= 1'b0;
+      settle           <= '0;
+    end else if (!align_request_ts) begin
+      link_open_ts <= 1'b0;
+      link_seen_up <= 1'b0;
+      if (!link_enable_ts || !clock_present_ts || link_up_ts || !ramp_zero_ts || tap_busy_ts)
+        settle <= '0;
+      else if (settle != '1)
+        settle <= settle + 6'd1;
+      else
+        align_request_ts <= 1'b1;
+    end else begin
+      if (ts_armed) link_open_ts <= 1'b1;
+      if (link_up_ts) link_seen_up <= 1'b1;
+      if (!link_enable_ts || !clock_present_ts || (link_seen_up && !link_up_ts)
+          || (link_open_ts && ts_align_error)) begin
+        align_request_ts <= 1'b0;
+        link_open_ts     <= 1'b0;
+        settle           <= '0;
+      end
+    end
+  end
+
+  // whole UIs of the lane 0 input delay, with the assumed 25 ps tap rounded to the bit centre
+  logic [1:0] lane0_delay_ui;
+
+  always_ff @(posedge clk_ctl) begin
+    if (lane_delay[0] >= 7'd123)
+      lane0_delay_ui <= 2'd2;
+    else if (lane_delay[0] >= 7'd41)
+      lane0_delay_ui <= 2'd1;
+    else
+      lane0_delay_ui <= 2'd0;
+  end
+
+  // The toggle comes 63.5 ticks after the first bit of its frame less the bit offset, and the
+  // clk_link tree and the samplers add 2.8 in the simulation models. The DAC FIFO read to the
+  // pin measures 14 ticks in the simulation models, 2 less than the output section budgets.
+  /* verilator lint_off PINCONNECTEMPTY */
+  timebase #(
+    .LINK_FS_TICKS    (66),
+    .FIFO_READY_TICKS (462),
+    .OUT_TICKS        (14),
+    .WRITE_CYCLES     (DP_LATENCY + pc_pkg::HB_LATENCY + out_pkg::CHAIN_STAGES + 1)
+  ) u_timebase (
+    .clk_ts           (clk_ts),
+    .rst_ts           (rst_ts),
+    .clk_dp           (clk_dp),
+    .rst_dp           (rst_dp),
+    .clk_dac          (clk_dac),
+    .rst_dac          (rst_dac),
+    .fs_toggle        (frame_toggle),
+    .bit_offset       (lane0_offset),
+    .delay_ui         (lane0_delay_ui),
+    .align_request    (align_request_ts),
+    .latency_target   (latency_target_ts),
+    .armed            (ts_armed),
+    .aligned          (ts_aligned),
+    .drift_alarm      (ts_drift_alarm),
+    .target_low       (),
+    .align_error      (ts_align_error),
+    .drift            (),
+    .latency_measured (ts_latency),
+    .dp_start         (dp_start),
+    .rd_start         (dac_rd_start),
+    .rotation         (dac_rotation)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // ---------------------------------------------------------------------------
+  // datapath control and configuration commit
+
+  logic                   aligned_dp;
+  logic                   hold;
+  logic                   block_end, gain_apply, use_shadow;
+  logic                   build_start, bank_ready, bank_swap;
+  logic [SLOTS-1:0]       slot_enable;
+  logic [SLOTS-1:0][5:0]  slot_bin;
+  logic [SLOTS-1:0][30:0] slot_target;
+  logic [16:0]            threshold1, threshold2;
+  logic                   gain_write;
+  logic [5:0]             gain_write_slot;
+  logic [GAIN_W-1:0]      gain_write_value;
+  logic                   gain_commit;
+  logic                   commit_pending_dp, commit_late;
+  logic                   ramp_full;
+
+  sync_level u_aligned (.clk(clk_dp), .rst(rst_dp), .d(ts_aligned), .q(aligned_dp));
+
+  // hold from the fall of the link or the forwarded clock
+  assign hold = !dp_link_up || !clock_present;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  dp_control u_dp_control (
+    .clk_dp             (clk_dp),
+    .rst_dp             (rst_dp),
+    .dp_start           (dp_start),
+    .fifo_rd_en         (fifo_rd_en),
+    .period_end         (),
+    .commit_toggle      (commit_toggle),
+    .commit_done_toggle (commit_done_toggle),
+    .immediate          (manual_gain_dp || (hold && ramp_zero)),
+    .manual_gain        (manual_gain_dp),
+    .block_end          (block_end),
+    .gain_apply         (gain_apply),
+    .use_shadow         (use_shadow),
+    .build_start        (build_start),
+    .bank_ready         (bank_ready),
+    .bank_swap          (bank_swap),
+    .shadow_enable      (shadow_enable),
+    .shadow_bin         (shadow_bin),
+    .shadow_target      (shadow_target),
+    .shadow_gain        (shadow_gain),
+    .shadow_threshold1  (shadow_threshold1),
+    .shadow_threshold2  (shadow_threshold2),
+    .slot_enable        (slot_enable),
+    .slot_bin           (slot_bin),
+    .slot_target        (slot_target),
+    .threshold1         (threshold1),
+    .threshold2         (threshold2),
+    .gain_write         (gain_write),
+    .gain_write_slot    (gain_write_slot),
+    .gain_write_value   (gain_write_value),
+    .gain_commit        (gain_commit),
+    .commit_pending     (commit_pending_dp),
+    .commit_late        (commit_late)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // ---------------------------------------------------------------------------
+  // slot gain
+
+  logic [5:0]        target_slot;
+  logic [30:0]       target_value;
+  logic              readback_request, readback_valid, readback_backed_off;
+  logic [5:0]        readback_slot;
+  logic [GAIN_W-1:0] readback_gain;
+  logic [31:0]       readback_power;
+  logic [47:0]       stage_energy [2];
+  logic [1:0]        stage_energy_valid;
+  bin_t              gained_bins [WORD_SAMPLES];
+  logic [3:0]        bin_word;
+  logic              bin_period_last, bin_period_odd, bin_valid;
+  logic              gains_valid;
+  logic [31:0]       backoff_events;
+  logic              controller_late, feedback_late, sequence_error;
+
+  always_ff @(posedge clk_dp) begin
+    target_value <= use_shadow ? shadow_target[target_slot] : slot_target[target_slot];
+  end
+
+  slot_gain #(.SLOTS_ACTIVE(SLOTS_ACTIVE), .TARGET_LATENCY(GAIN_LATENCY)) u_slot_gain (
+    .clk                 (clk_dp),
+    .rst                 (rst_dp),
+    .in_word             (fifo_rd_word),
+    .in_valid            (fifo_rd_valid),
+    .dp_start            (dp_start),
+    .hold                (hold),
+    .manual_gain         (manual_gain_dp),
+    .feedback_enable     (feedback_enable_dp),
+    .block_length        (block_length_dp),
+    .gain_min            (gain_min_dp),
+    .gain_max            (gain_max_dp),
+    .fb_budget           (fb_budget_dp),
+    .fb_config           ({fb_backoff_dp, 2'b00, fb_margin_dp}),
+    .slot_enable         (slot_enable),
+    .update_enable       (use_shadow ? shadow_enable : slot_enable),
+    .target_slot         (target_slot),
+    .slot_target         (target_value),
+    .gain_write          (gain_write),
+    .gain_write_slot     (gain_write_slot),
+    .gain_write_value    (gain_write_value),
+    .gain_commit         (gain_commit),
+    .readback_request    (readback_request),
+    .readback_slot       (readback_slot),
+    .readback_valid      (readback_valid),
+    .readback_gain       (readback_gain),
+    .readback_backed_off (readback_backed_off),
+    .readback_power      (readback_power),
+    .energy              (stage_energy),
+    .energy_valid        (stage_energy_valid),
+    .x                   (gained_bins),
+    .word                (bin_word),
+    .period_last         (bin_period_last),
+    .period_odd          (bin_period_odd),
+    .valid               (bin_valid),
+    .block_end           (block_end),
+    .gain_apply          (gain_apply),
+    .gains_valid         (gains_valid),
+    .backoff_events      (backoff_events),
+    .controller_late     (controller_late),
+    .feedback_late       (feedback_late),
+    .sequence_error      (sequence_error)
+  );
+
+  // ---------------------------------------------------------------------------
+  // filterbank and peak cancellation
+
+  logic                  comp_valid [3];
+  comp_t                 comp_z [3][COMP_LANES];
+  logic [COMP_LANES-1:0] comp_frame_start [3];
+  logic                  swap_chain [3];
+  logic [1:0]            stage_overflow [2];
+
+  filterbank u_filterbank (
+    .clk_dp           (clk_dp),
+    .rst_dp           (rst_dp),
+    .bin_x            (gained_bins),
+    .bin_word         (bin_word),
+    .bin_period_last  (bin_period_last),
+    .bin_period_odd   (bin_period_odd),
+    .bin_valid        (bin_valid),
+    .slot_enable      (slot_enable),
+    .slot_bin         (slot_bin),
+    .comp_valid       (comp_valid[0]),
+    .comp_z           (comp_z[0]),
+    .comp_frame_start (comp_frame_start[0])
+  );
+
+  logic                            pulse_wr_en;
+  logic [pc_pkg::PULSE_ADDR_W-1:0] pulse_wr_addr;
+  logic [35:0]                     pulse_wr_data;
+  logic [5:0]                      builder_slot;
+  logic                            builder_enable;
+  logic signed [5:0]               builder_bin;
+  logic [30:0]                     builder_target;
+
+  // the builder reads the shadow values, which hold still while a commit is pending
+  always_ff @(posedge clk_dp) begin
+    builder_enable <= shadow_enable[builder_slot];
+    builder_bin    <= shadow_bin[builder_slot];
+    builder_target <= shadow_target[builder_slot];
+  end
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  pulse_builder u_pulse_builder (
+    .clk         (clk_dp),
+    .rst         (rst_dp),
+    .build_start (build_start),
+    .slot_index  (builder_slot),
+    .slot_enable (builder_enable),
+    .slot_bin    (builder_bin),
+    .slot_target (builder_target),
+    .bank_swap   (bank_swap),
+    .wr_en       (pulse_wr_en),
+    .wr_addr     (pulse_wr_addr),
+    .wr_data     (pulse_wr_data),
+    .bank_ready  (bank_ready),
+    .busy        ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  assign swap_chain[0] = bank_swap;
+
+  // A stage closes the frame that was open when the stream restarts, and reports it about
+  // PC_ENERGY_LATENCY cycles after frame 0 enters it. Drop that report, so that the first
+  // report of each stage after dp_start is composite frame 0, as the feedback counts.
+  localparam int STALE_CYCLES = READ_LATENCY + SLOT_GAIN_PIPE + FB_LATENCY
+                                + pc_pkg::PC_ENERGY_LATENCY + 10;
+
+  logic [1:0] energy_valid_raw;
+  logic [7:0] stale_count [2];
+
+  for (genvar s = 0; s < 2; s++) begin : g_stale
+    always_ff @(posedge clk_dp) begin
+      if (rst_dp)
+        stale_count[s] <= '0;
+      else if (dp_start)
+        stale_count[s] <= 8'(STALE_CYCLES + s * PC_LATENCY);
+      else if (stale_count[s] != '0)
+        stale_count[s] <= stale_count[s] - 8'd1;
+    end
+
+    assign stage_energy_valid[s] = energy_valid_raw[s] && stale_count[s] == '0;
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : g_stage
+    /* verilator lint_off PINCONNECTEMPTY */
+    pc_stage u_stage (
+      .clk             (clk_dp),
+      .rst             (rst_dp),
+      .threshold       (s == 0 ? threshold1 : threshold2),
+      .z_in            (comp_z[s]),
+      .frame_start_in  (comp_frame_start[s]),
+      .valid_in        (comp_valid[s]),
+      .bank_swap_in    (swap_chain[s]),
+      .z_out           (comp_z[s+1]),
+      .frame_start_out (comp_frame_start[s+1]),
+      .valid_out       (comp_valid[s+1]),
+      .bank_swap_out   (swap_chain[s+1]),
+      .energy          (stage_energy[s]),
+      .energy_valid    (energy_valid_raw[s]),
+      .overflow        (stage_overflow[s]),
+      .wr_en           (pulse_wr_en),
+      .wr_addr         (pulse_wr_addr),
+      .wr_data         (pulse_wr_data)
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+  end
+
+  // ---------------------------------------------------------------------------
+  // output
+
+  logic signed [15:0] dac_dp [DAC_PER_DP];
+  logic               dac_first;
+  logic               schedule_error;
+  logic               ramp_down, ramp_up_enable;
+  logic [15:0]        ramp_up_period;
+
+  // The timebase reports aligned only after the DAC read start, well after period 0 has entered
+  // the output chain, so the ramp opens from dp_start and closes when an alignment that was
+  // complete is lost (a DAC restart reopens it).
+  logic dp_started, dp_aligned_once;
+
+  always_ff @(posedge clk_dp) begin
+    if (rst_dp) begin
+      dp_started      <= 1'b0;
+      dp_aligned_once <= 1'b0;
+    end else if (dp_start) begin
+      dp_started      <= 1'b1;
+      dp_aligned_once <= 1'b0;
+    end else begin
+      if (hold) dp_started <= 1'b0;
+      if (aligned_dp) dp_aligned_once <= 1'b1;
+    end
+  end
+
+  assign ramp_down      = hold || !dp_started || (dp_aligned_once && !aligned_dp);
+  // In manual gain mode the gains in force are those of the last commit, which stay valid
+  // across alignments, while slot_gain reports gains_valid only after an automatic update.
+  assign ramp_up_enable = (gains_valid || manual_gain_dp) && dp_started && !commit_pending_dp
+                          && !hold;
+  assign ramp_up_period = manual_gain_dp ? 16'd0
+                                         : 16'({block_length_dp[2:0], 10'd0}) + 16'd1024;
+
+  output_chain #(.DP_LATENCY(DP_LATENCY)) u_output_chain (
+    .clk_dp         (clk_dp),
+    .rst_dp         (rst_dp),
+    .z_in           (comp_z[2]),
+    .frame_start_in (comp_frame_start[2]),
+    .valid_in       (comp_valid[2]),
+    .dp_start       (dp_start),
+    .ramp_down      (ramp_down),
+    .ramp_up_enable (ramp_up_enable),
+    .ramp_up_period (ramp_up_period),
+    .ramp_step      (ramp_step_dp),
+    .dac            (dac_dp),
+    .dac_first      (dac_first),
+    .ramp_zero      (ramp_zero),
+    .ramp_full      (ramp_full),
+    .schedule_error (schedule_error)
+  );
+
+  logic signed [15:0] dac_fifo_out [4];
+  logic [3:0][15:0]   dac_out;
+  logic               dac_fifo_error;
+  logic [31:0]        clip_even, clip_odd;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  dac_fifo u_dac_fifo (
+    .clk_dp    (clk_dp),
+    .rst_dp    (rst_dp),
+    .wr_first  (dac_first),
+    .wr_dac    (dac_dp),
+    .clk_dac   (clk_dac),
+    .rst_dac   (rst_dac),
+    .rd_start  (dac_rd_start),
+    .rd_dac    (dac_fifo_out),
+    .rd_active (),
+    .error     (dac_fifo_error)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  dac_tx u_dac_tx (
+    .clk_dac   (clk_dac),
+    .rst_dac   (rst_dac),
+    .fifo_dac  (dac_fifo_out),
+    .rotation  (dac_rotation),
+    .dac_sample (dac_out),
+    .clip_even (clip_even),
+    .clip_odd  (clip_odd)
+  );
+
+  dac_io u_dac_io (
+    .pll_clkop  (pll_clkop),
+    .eclk_stop  (dac_eclk_stop),
+    .div_reset  (dac_div_rst),
+    .clk_dac    (clk_dac),
+    .dac_sample (dac_out),
+    .dac_d      (dac_d),
+    .dac_dci    (dac_dci)
+  );
+
+  // ---------------------------------------------------------------------------
+  // capture
+
+  logic clip_event;
+  logic [31:0] clip_even_d, clip_odd_d;
+  logic        clip_event_dac;
+
+  sync_pulse u_clip_event (
+    .src_clk   (clk_dac),
+    .src_rst   (rst_dac),
+    .src_pulse (clip_event_dac),
+    .dst_clk   (clk_dp),
+    .dst_rst   (rst_dp),
+    .dst_pulse (clip_event)
+  );
+
+  always_ff @(posedge clk_dac) begin
+    clip_even_d    <= clip_even;
+    clip_odd_d     <= clip_odd;
+    clip_event_dac <= clip_even != clip_even_d || clip_odd != clip_odd_d;
+  end
+
+  capture u_capture (
+    .clk_dp        (clk_dp),
+    .rst_dp        (rst_dp),
+    .before_pc     (comp_z[0]),
+    .after_pc      (comp_z[2]),
+    .comp_valid    (comp_valid[0]),
+    .clip_event    (clip_event),
+    .trig_pin      (trig_in),
+    .clk_ctl       (clk_ctl),
+    .rst_ctl       (rst_ctl),
+    .arm           (capture_arm),
+    .force_trigger (capture_force),
+    .source        (capture_source),
+    .tap_after     (capture_tap_after),
+    .pretrigger    (capture_pretrigger),
+    .read_index    (capture_index),
+    .read_data     (capture_data),
+    .armed         (capture_armed),
+    .done          (capture_done),
+    .trigger_row   (capture_trigger_row)
+  );
+
+  // ---------------------------------------------------------------------------
+  // statistics and read-back
+
+  logic [31:0] clip_even_dp, clip_odd_dp;
+  logic [31:0] overflow_count [2];
+  logic [31:0] framing_losses, clock_losses;
+  logic [31:0] last_energy;
+  logic [15:0] latency_dp;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  sync_bundle #(.WIDTH(64)) u_clip_counts (
+    .src_clk(clk_dac), .src_rst(rst_dac), .src_value({clip_even, clip_odd}),
+    .dst_clk(clk_dp), .dst_rst(rst_dp), .dst_value({clip_even_dp, clip_odd_dp}),
+    .dst_updated()
+  );
+
+  sync_bundle #(.WIDTH(16)) u_latency (
+    .src_clk(clk_ts), .src_rst(rst_ts), .src_value(ts_latency),
+    .dst_clk(clk_dp), .dst_rst(rst_dp), .dst_value(latency_dp), .dst_updated()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  always_ff @(posedge clk_dp) begin
+    if (rst_dp) begin
+      overflow_count[0] <= '0;
+      overflow_count[1] <= '0;
+      framing_losses    <= '0;
+      clock_losses      <= '0;
+      last_energy       <= '0;
+    end else begin
+      overflow_count[0] <= overflow_count[0] + 32'(stage_overflow[0][0]) + 32'(stage_overflow[0][1]);
+      overflow_count[1] <= overflow_count[1] + 32'(stage_overflow[1][0]) + 32'(stage_overflow[1][1]);
+      if (dp_framing_lost) framing_losses <= framing_losses + 32'd1;
+      if (clock_lost) clock_losses <= clock_losses + 32'd1;
+      if (stage_energy_valid[1]) last_energy <= stage_energy[1][47:16];
+    end
+  end
+
+  logic [15:0][31:0] statistics;
+
+  always_comb begin
+    statistics     = '0;
+    statistics[0]  = clip_even_dp;
+    statistics[1]  = clip_odd_dp;
+    statistics[2]  = overflow_count[0];
+    statistics[3]  = overflow_count[1];
+    statistics[4]  = last_energy;
+    statistics[5]  = backoff_events;
+    statistics[6]  = {6'd0, fifo_fill_max, 6'd0, fifo_fill_min};
+    statistics[7]  = {16'd0, latency_dp};
+    statistics[8]  = framing_losses;
+    statistics[9]  = clock_losses;
+  end
+
+  readback u_readback (
+    .clk_ctl            (clk_ctl),
+    .rst_ctl            (rst_ctl),
+    .remote_addr        (remote_addr),
+    .remote_tag         (remote_tag),
+    .remote_data        (remote_data),
+    .remote_done_tag    (remote_done_tag),
+    .clk_dp             (clk_dp),
+    .rst_dp             (rst_dp),
+    .slot_request       (readback_request),
+    .slot_index         (readback_slot),
+    .slot_valid         (readback_valid),
+    .slot_gain          (readback_gain),
+    .slot_backed_off    (readback_backed_off),
+    .slot_power         (readback_power),
+    .lane_errors        (dp_lane_errors),
+    .lane_in_frame      (dp_lane_in_frame),
+    .statistics         (statistics)
+  );
+
+  // ---------------------------------------------------------------------------
+  // status
+
+  logic [8:0] status_sync;
+  logic       dac_alarm;
+
+  sync_level #(.WIDTH(9)) u_status (
+    .clk (clk_ctl),
+    .rst (rst_ctl),
+    .d   ({gains_valid, ts_drift_alarm, commit_pending_dp, !ramp_zero && !ramp_full, ramp_full,
+           ts_aligned, dp_all_in_frame, clock_present, pll_lock}),
+    .q   (status_sync)
+  );
+
+  assign status_ctl = {7'd0, status_sync};
+  assign dac_alarm  = dac_fifo_error || schedule_error || commit_late || controller_late
+                      || feedback_late || sequence_error || fifo_rd_underflow;
+
+  logic alarm_ctl;
+  sync_level u_alarm (.clk(clk_ctl), .rst(rst_ctl), .d(dac_alarm || ts_drift_alarm), .q(alarm_ctl));
+
+  always_ff @(posedge clk_ctl) begin
+    status <= {alarm_ctl, status_sync[4], status_sync[2], status_sync[0]};
+  end
+endmodule
