@@ -104,6 +104,7 @@ module ifagg_top
   logic        wr_en, rd_en;
   logic [14:0] reg_addr;
   logic [31:0] reg_wr_data, reg_rd_data;
+  logic        rd_take;
 
   spi_slave u_spi (
     .clk      (clk_ctl),
@@ -137,7 +138,6 @@ module ifagg_top
   logic [15:0]                  status_ctl;
   logic [14:0]                  remote_addr;
   logic [3:0]                   remote_tag, remote_done_tag;
-  logic                         rd_take;
   logic [31:0]                  remote_data;
   logic                         capture_arm, capture_force, capture_tap_after;
   logic [1:0]                   capture_source;
