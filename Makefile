@@ -2,15 +2,19 @@
 
 PYTHON ?= python3
 
-.PHONY: test pnr release runs
+.PHONY: test pnr seeds runs
 test:
 	$(PYTHON) tests/run_ci.py
 
 pnr:
 	$(PYTHON) flow/build.py pnr
+	$(PYTHON) scripts/pnr_report.py build/pnr-seed1
 
-release:
-	$(PYTHON) flow/build.py release
+seeds:
+	$(PYTHON) flow/build.py seeds
 
 runs:
-	$(PYTHON) flow/build.py runs
+	$(PYTHON) model/runs_dsp.py all
+	$(PYTHON) model/runs_sys.py settling
+	$(PYTHON) model/runs_sys.py steady
+	$(PYTHON) model/runs_sys.py hot --g-min 4096

@@ -44,10 +44,10 @@ Runs outside CI:
 | Command | Result |
 |---|---|
 | `python3 tb/top/run_top.py <case>` | one top-level case from `tests/cases/` |
-| `python3 model/runs_dsp.py all` | the clipping, cancellation error and mirror runs |
+| `make runs` | every model target run (clipping, cancellation error, mirror, gain settling, steady case, hot carrier) |
 | `python3 model/runs_sys.py settling` (also `steady`, `hot`) | the gain runs |
-| `python3 flow/build.py pnr` | full place and route into `build/pnr-seed1/` |
-| `python3 flow/build.py seeds` | place and route on seeds 1 to 4 side by side |
+| `make pnr` | full place and route into `build/pnr-seed1/` and its summary |
+| `make seeds` | place and route on seeds 1 to 4 side by side |
 | `python3 scripts/pnr_report.py build/pnr-seed1` | clocks, crossings, utilization and DSP rows of a run |
 
 Build stages rerun only when the content of their inputs changes.
