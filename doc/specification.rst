@@ -72,3 +72,4 @@ which is also one link bit period, and every latency figure is given in ticks.
 .. include:: spec/pins.rst
 .. include:: spec/io_timing.rst
 .. include:: spec/vectors.rst
+.. include:: spec/testbench.rst

@@ -73,9 +73,10 @@ All streams below are in clk_dp and have a ``valid`` per cycle.
      - ``comp_t z[3]``, ``frame_start[3]``, ``valid``
      - composite samples ``3 t + l`` on lane ``l``; ``frame_start`` marks ``r = 0``
    * - ``pc_stage`` to feedback
-     - ``energy[47:0]``, ``energy_valid``, ``overflow``
+     - ``energy[47:0]``, ``energy_valid``, ``overflow[1:0]``
      - ``sum c*c`` of the peaks whose ``n0`` lies in one composite frame, once per frame in
-       frame order; ``overflow`` pulses once per dropped peak
+       frame order, frame 0 first after ``dp_start``; ``overflow`` counts the peaks dropped
+       in one cycle (0 to 3)
    * - ``pulse_builder`` to ``pc_stage``
      - ``wr_en``, ``wr_addr``, ``wr_data[35:0]``, ``bank_ready``, ``bank_swap``
      - writes the shadow bank; ``bank_swap`` makes it the bank in force for spans that start
