@@ -9,7 +9,7 @@ FREQUENCY PORT "refclk" 122.88 MHz;
 FREQUENCY PORT "link_clk" 245.76 MHz;
 
 # link_clk_raw, the same clock on a primary clock through DCCA, for the monitor divider
-FREQUENCY NET "link_clk_raw" 245.76 MHz;
+FREQUENCY NET "u_link_io.link_clk_raw" 245.76 MHz;
 
 # eclk_link, link edge clock after ECLKSYNCB
 FREQUENCY NET "u_link_io.eclk_link" 245.76 MHz;

@@ -15,7 +15,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CLOCKS = {
     ("PORT", "refclk"): 122.88,
     ("PORT", "link_clk"): 245.76,
-    ("NET", "link_clk_raw"): 245.76,
+    ("NET", "u_link_io.link_clk_raw"): 245.76,
     ("NET", "u_link_io.eclk_link"): 245.76,
     ("NET", "clk_link"): 122.88,
     ("NET", "pll_clkop"): 245.76,

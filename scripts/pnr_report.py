@@ -11,7 +11,7 @@ import sys
 # clocks of the plan, by the net name nextpnr reports
 CLOCKS = {
     "clk_ts": 245.76, "clk_link": 122.88, "clk_dac": 122.88, "clk_dp": 81.92,
-    "clk_ctl": 61.44, "link_clk_raw": 245.76,
+    "clk_ctl": 61.44, "u_link_io.link_clk_raw": 245.76,
 }
 
 # bound on the worst routed path of each crossing, in ns (Resets and clock-domain crossings)
@@ -33,7 +33,7 @@ CROSSINGS = {
     ("clk_ts", "clk_ctl"): 32.6,
     ("clk_link", "clk_ctl"): 32.6,
     ("clk_dac", "clk_ctl"): 32.6,
-    ("link_clk_raw", "clk_dp"): 12.2,
+    ("u_link_io.link_clk_raw", "clk_dp"): 12.2,
 }
 
 # DSP rows of the 85F by tile row (Architecture, Resources and floorplan)

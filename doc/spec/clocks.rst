@@ -28,7 +28,7 @@ clk_ctl         PLL CLKOS2, VCO / 8                    61.44 MHz   primary clock
 clk_ts          PLL CLKOS3, VCO / 2                    245.76 MHz  primary clock, both edges used              ``clk_ts``
 link_clk        forwarded clock, LVDS pair H3/J3       245.76 MHz  PCLKT6_1, dedicated route to                ``link_clk`` (port)
                                                                    X0/Y47/ECLKSYNC0_BK6
-link_clk_raw    link_clk through DCCA                  245.76 MHz  primary clock for the monitor divider       ``link_clk_raw``
+link_clk_raw    link_clk through DCCA                  245.76 MHz  primary clock for the monitor divider       ``u_link_io.link_clk_raw``
 eclk_link       ECLKSYNCB of link_clk                  245.76 MHz  X0/Y47/ECLKSYNC0_BK6, drives bank 6 ECLK0   ``u_link_io.eclk_link``
 clk_link        CLKDIVF of eclk_link, DIV 2.0          122.88 MHz  X0/Y46/CLKDIV0, primary clock               ``clk_link``
 ==============  =====================================  ==========  ==========================================  ========================

@@ -25,7 +25,8 @@ module tb_polyphase;
   logic       stream_valid;
   comp_t      stream_lower [COMP_LANES], stream_upper [COMP_LANES];
   logic [4:0] stream_r [COMP_LANES];
-  logic [2:0] stream_period [COMP_LANES];
+  logic [4:0] next_r [COMP_LANES];
+  logic [2:0] next_period [COMP_LANES];
 
   stream_reorder u_reorder (
     .clk_dp        (clk_dp),
@@ -39,7 +40,8 @@ module tb_polyphase;
     .stream_lower  (stream_lower),
     .stream_upper  (stream_upper),
     .stream_r      (stream_r),
-    .stream_period (stream_period)
+    .next_r        (next_r),
+    .next_period   (next_period)
   );
 
   logic [COMP_LANES-1:0] z_valid;
@@ -54,7 +56,8 @@ module tb_polyphase;
       .stream_lower  (stream_lower),
       .stream_upper  (stream_upper),
       .stream_r      (stream_r[l]),
-      .stream_period (stream_period[l]),
+      .next_r        (next_r[l]),
+      .next_period   (next_period[l]),
       .z_valid       (z_valid[l]),
       .z             (z[l]),
       .z_frame_start (z_frame_start[l])
