@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it. Each row gives the
 failing case they showed, its severity, the fix now in the specification, and the test or run
-that covers it. A second reading of the plan added rows 12 to 16. Rows added during the design
-start at 17. The "Status" column says whether the covering check exists and what it showed.
+that covers it. A second reading of the plan added rows 12 to 16, and rows 17 to 23 are faults
+found during the design. The "Status" column says whether the covering check exists and what it
+showed.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +26,7 @@ start at 17. The "Status" column says whether the covering check exists and what
        frames are released as zeros. The ramp is 128 ticks.
      - Top-level cases ``lane_loss`` and ``all_lane_loss``: time from the loss at the pins to a
        zero DAC output, against 2 us
-     - open
+     - open: case not yet run on the image
    * - 2
      - Before loss is declared, corrupt samples reach the power detectors (a -40 dBFS slot returns
        4 to 7 dB low) and, through the filter precursor, the DAC pins.
@@ -33,14 +34,14 @@ start at 17. The "Status" column says whether the covering check exists and what
      - As row 1. A block that contains a bad frame is not used for a gain update.
      - Top-level case ``lane_loss``: no DAC sample above the ramp envelope; gains read back
        unchanged
-     - open
+     - open: case not yet run on the image
    * - 3
      - With one pulse generator per stage, 44% of peaks are dropped in stage 1 and about 5e-6 of
        DAC samples clip.
      - high
      - At least two generators per stage, sized by the model.
      - Model run "clipping" at 48 and 52 slots, overflow per stage
-     - open
+     - met in the model: 0 of 1.22e8 samples at full scale, stage 1 overflow 1.1%
    * - 4
      - Detection on the complex samples misses peaks on the odd DAC samples, which are halfband
        values between composite samples.
@@ -49,7 +50,7 @@ start at 17. The "Status" column says whether the covering check exists and what
        filter and cancels with a real or imaginary coefficient at the integer or half-sample
        pulse phase.
      - Model run "clipping", clip count by phase; RTL testbench of ``pc_stage`` against the model
-     - open
+     - met in the model (0 clips on either phase); ``pc_stage`` matches the model
    * - 5
      - A 15-tap halfband in 12 multipliers gives 34 dB where the mirror of a strong slot on a
        slot 30 dB weaker needs about 60 dB, and a filter tuned for 48 slots changes every output
@@ -58,13 +59,13 @@ start at 17. The "Status" column says whether the covering check exists and what
      - The halfband is built from LUT constant multipliers for the 52-slot band from the first
        release. The slot map refuses bins outside -26 to 25.
      - Model run "mirror rejection"; register test of an out-of-range bin
-     - open
+     - met: 75.4 dB against 70.5 dB; the register testbench sees out-of-range bins refused
    * - 6
      - Slot gain and IFFT need 36 multipliers in DSP row 58, but only 28 fit next to bank 6.
      - medium
      - Regions are defined by DSP column and every row's multiplier count is planned.
      - Placement record in runs/ with multipliers per row and region
-     - open
+     - open: first full place and route did not finish
    * - 7
      - The clk_dp and clk_dac boundary toggles, if synchronized like the link toggle, resolve
        either way from reset to reset and add a second tick of latency spread.
@@ -72,7 +73,7 @@ start at 17. The "Status" column says whether the covering check exists and what
      - Only the link frame start is measured asynchronously. The other phases are fixed by
        construction and read over timed paths.
      - Timebase test sweeping the link phase; routed timing of the timebase paths
-     - open
+     - timebase sweep passes within one tick; routed check open
    * - 8
      - The receive card reboots and its clock returns with a new frame phase while the frozen
        receiver still believes it is in frame.
@@ -80,7 +81,7 @@ start at 17. The "Status" column says whether the covering check exists and what
      - Clock loss holds the link domain in reset, stops its edge clock and resets its divider.
        The receiver hunts from scratch and the output stays at zero until a fresh alignment.
      - Top-level case ``clock_loss`` (stop mid-frame, restart at another frame phase)
-     - open
+     - open: case not yet run on the image
    * - 9
      - A target change reaches the pulse weight at once and the gain up to a block later, so the
        slot's cancellation error reaches 30% in between.
@@ -88,7 +89,7 @@ start at 17. The "Status" column says whether the covering check exists and what
      - Map, enables, targets and the pulse bank switch together at the gain apply instant after
        the pulse builder has finished. Generators latch their bank at the start of a span.
      - Top-level case changing a target and swapping two slots in mid-traffic
-     - open
+     - open: commit swap not aligned to the stage frame start
    * - 10
      - Alignment at +D of the wander followed by a swing to -D is a 2D excursion, so a FIFO
        sized for D underflows.
@@ -96,7 +97,7 @@ start at 17. The "Status" column says whether the covering check exists and what
      - The slot FIFO is pre-filled and sized for plus and minus 2D, 2D is in the latency
        budget, and an overflow or underflow is loss of framing.
      - Top-level case drifting the link phase from +D to -D, and beyond 2D
-     - open
+     - link testbench passes plus and minus 2D and fails beyond; top-level case open
    * - 11
      - In the steady case, 17 to 34% of 10 us windows exceed the error budget by chance and
        would back off the momentarily strongest slot.
@@ -104,7 +105,7 @@ start at 17. The "Status" column says whether the covering check exists and what
      - Only a slot whose short-term power exceeds its target by a margin is backed off, and the
        backoff ends at its next block gain.
      - Model run "gain settling": steady case without backoff, +20 dB step on the strongest slot
-     - open
+     - met in the model: no backoff in 30 ms, settling 0.533 ms
    * - 12
      - After a link clock loss the only clock detector watches clk_link, which cannot toggle
        while its edge clock is stopped and its divider held in reset, so the return of the clock
@@ -113,7 +114,7 @@ start at 17. The "Status" column says whether the covering check exists and what
      - The monitor counts the forwarded clock ahead of ECLKSYNCB, outside the link reset, and
        restarts the gearing once the clock has run steadily for a set time.
      - Top-level case ``clock_loss``; ``link_monitor`` testbench
-     - open
+     - link monitor testbench sees the return; top-level case open
    * - 13
      - On link return the ramp starts on gains measured before the outage. A slot that rose
        20 dB during the outage takes the composite to 1.6 dB below full scale and it clips.
@@ -121,7 +122,7 @@ start at 17. The "Status" column says whether the covering check exists and what
      - On return the accumulators restart and the output stays at zero until every enabled slot
        has a gain from a complete new block and that data has reached the ramp.
      - Model chain with a step during an outage; top-level ramp-up condition
-     - open
+     - slot gain testbench covers the realign; the ramp waits for valid gains
    * - 14
      - With lane skew, the common frame start can fall one word later after a restart in the
        other divider phase, moving the latency by four DAC samples.
@@ -129,7 +130,7 @@ start at 17. The "Status" column says whether the covering check exists and what
      - The frame toggle and the bit offset are both taken from lane 0 before deskew, and the
        latency is defined at lane 0's pins.
      - Top-level case ``skew`` in both divider phases
-     - open
+     - met: ``skew`` passes bit for bit at 2,300 ticks
    * - 15
      - While the link is down no AGC block ends, so a commit that waits for a block boundary
        never completes and the host and the image wait for each other.
@@ -137,7 +138,7 @@ start at 17. The "Status" column says whether the covering check exists and what
      - While the AGC is held and the output is at zero, a pending commit applies as soon as the
        pulse builder finishes, and the ramp never starts with a commit pending.
      - Model rule in the AGC section; top-level case committing with the link down
-     - open
+     - met: every top-level case commits with the link down first
    * - 16
      - The crossing table synchronizes the clk_dac boundary toggle into clk_ts, a second
        quantized measurement that can read tick n or n+1 between resets.
@@ -145,4 +146,60 @@ start at 17. The "Status" column says whether the covering check exists and what
      - The row is a synchronous capture on a chosen clk_ts edge, checked from the routed
        delays at both corners.
      - Routed timing report of the timebase capture paths
-     - open
+     - timebase reads the phases over timed paths; routed check open
+   * - 17
+     - A slot held hot with its gain at ``g_min`` is released from backoff at every gain update
+       and runs unprotected for 96 periods of every block, which clips 1.2e-4 of DAC samples.
+     - high
+     - A slot whose block power is still above its new hot threshold keeps its backoff across
+       the update.
+     - Model run "hot carrier"; slot gain testbench
+     - met: 0 clipped, other slots at most 0.77%
+   * - 18
+     - With a 2048-period AGC block, estimation noise alone puts one gain update in 2,600 more
+       than 0.5 dB off target.
+     - medium
+     - The block is 1024 BL periods with BL = 3 by default, which keeps the error at 4.4
+       standard deviations and settles a step in 0.933 ms.
+     - Model run "gain settling", steady case
+     - met: 0 of 3,504 updates off, worst 0.424 dB
+   * - 19
+     - A lane sending random data passes CRC-4 and the next alignment word once in 256 frames,
+       so loss is declared a frame late in about 0.7% of such failures and the 2 us ramp is
+       missed.
+     - medium
+     - None within the frame format. A longer check word would need a format change at both
+       ends of the link.
+     - Model loss timing
+     - open, listed
+   * - 20
+     - The output depends on the alignment frame modulo 6 (the odd-bin sign and the three-lane
+       cycle grouping), so a testbench that assumes frame 0 compares against the wrong
+       reference.
+     - low
+     - The testbench takes the alignment frame from the timebase and compares with the
+       reference of phase (5F) mod 6.
+     - Top-level testbench self-test with a wrong phase file
+     - met
+   * - 21
+     - A 32-word slot FIFO overflows, because the difference between the latency target and the
+       least latency (368 ticks at the default) waits in it.
+     - high
+     - The FIFO holds 512 words, enough for the largest target.
+     - Top-level ``smoke`` case
+     - met
+   * - 22
+     - The clk_ctl flop that stops the DAC edge clock is not timed by nextpnr. A route longer
+       than one edge-clock period moves the DAC divider phase by two ticks between builds.
+     - medium
+     - The routed delay of that net must be read from each build.
+     - Not yet checked
+     - open, listed
+   * - 23
+     - The assembled image uses 77% of the LUTs, and its first place and route had not routed
+       after more than an hour.
+     - high
+     - Regions per unit and moving one halfband copy onto the 42 spare multipliers; see the
+       place and route record.
+     - Place and route record in runs/
+     - open, listed
