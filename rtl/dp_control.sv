@@ -10,6 +10,7 @@ module dp_control
 
   // superframe schedule
   input  logic                         dp_start,
+  input  logic                         hold,
   output logic                         fifo_rd_en,
   output logic                         period_end,
 
@@ -55,6 +56,9 @@ module dp_control
   logic [4:0] cycle;
   logic       running;
 
+  // Stop reading at the first period end under hold and stay stopped until the next
+  // dp_start. The receiver reopens the slot FIFO a frame before its first write, and a
+  // read there would underflow or take period 0 ahead of the new schedule.
   always_ff @(posedge clk_dp) begin
     if (rst_dp) begin
       cycle   <= '0;
@@ -64,6 +68,7 @@ module dp_control
       running <= 1'b1;
     end else if (running) begin
       cycle <= cycle + 5'd1;
+      if (hold && period_end) running <= 1'b0;
     end
   end
 

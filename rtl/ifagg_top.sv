@@ -238,6 +238,20 @@ module ifagg_top
   logic [LANES-1:0][3:0] lane_bits;
   logic                  link_clk_div16;
   logic                  tap_busy;
+  logic                  tap_load;
+  logic [LANES-1:0][6:0] tap_loaded;
+
+  // Load the taps while the link is stopped, and only when LANE_DELAY differs from the
+  // taps in force. A load takes 8.4 us, and one left running at every clock loss would
+  // hold up the realignment after the clock returns by up to that much.
+  assign tap_load = !link_running && lane_delay != tap_loaded;
+
+  always_ff @(posedge clk_ctl) begin
+    if (rst_ctl)
+      tap_loaded <= '0;
+    else if (tap_load && !tap_busy)
+      tap_loaded <= lane_delay;
+  end
 
   /* verilator lint_off PINCONNECTEMPTY */
 
@@ -249,7 +263,7 @@ module ifagg_top
     .clk_ctl        (clk_ctl),
     .rst_ctl        (rst_ctl),
     .lane_tap       (lane_delay),
-    .tap_load       (!link_running),
+    .tap_load       (tap_load),
     .tap_busy       (tap_busy),
     .clk_link       (clk_link),
     .lane_bits      (lane_bits),
@@ -462,14 +476,21 @@ module ifagg_top
 
   sync_level u_aligned (.clk(clk_dp), .rst(rst_dp), .d(ts_aligned), .q(aligned_dp));
 
+  // A link reset stops clk_link with the receiver still up, so its levels freeze. Take the
+  // reset itself as a loss.
+  logic link_reset_dp;
+
+  sync_level u_link_reset (.clk(clk_dp), .rst(1'b0), .d(rst_link), .q(link_reset_dp));
+
   // hold from the fall of the link or the forwarded clock
-  assign hold = !dp_link_up || !clock_present;
+  assign hold = !dp_link_up || !clock_present || link_reset_dp;
 
   /* verilator lint_off PINCONNECTEMPTY */
   dp_control u_dp_control (
     .clk_dp             (clk_dp),
     .rst_dp             (rst_dp),
     .dp_start           (dp_start),
+    .hold               (hold),
     .fifo_rd_en         (fifo_rd_en),
     .period_end         (),
     .commit_toggle      (commit_toggle),
@@ -577,9 +598,19 @@ module ifagg_top
   logic                  swap_chain [3];
   logic [1:0]            stage_overflow [2];
 
+  // Hold the filterbank in reset from a closed ramp after a stop until the next dp_start.
+  // Its composite stream runs freely once started, so a restarted datapath would otherwise
+  // join the old stream's phase and period count and miss its DP_LATENCY.
+  logic dp_started, dp_aligned_once;
+  logic filterbank_rst;
+
+  always_ff @(posedge clk_dp) begin
+    filterbank_rst <= rst_dp || (!dp_started && !dp_start && ramp_zero);
+  end
+
   filterbank u_filterbank (
     .clk_dp           (clk_dp),
-    .rst_dp           (rst_dp),
+    .rst_dp           (filterbank_rst),
     .bin_x            (gained_bins),
     .bin_word         (bin_word),
     .bin_period_last  (bin_period_last),
@@ -685,7 +716,6 @@ module ifagg_top
   // The timebase reports aligned only after the DAC read start, well after period 0 has entered
   // the output chain, so the ramp opens from dp_start and closes when an alignment that was
   // complete is lost (a DAC restart reopens it).
-  logic dp_started, dp_aligned_once;
 
   always_ff @(posedge clk_dp) begin
     if (rst_dp) begin

@@ -168,8 +168,8 @@ Clock monitor
 touches, and ``link_monitor`` samples the divided clock in clk_dp. Its level changes every 8
 forwarded clock cycles, 2.67 clk_dp cycles. The clock is lost when 16 clk_dp cycles pass without
 a change, which takes 16 to 19 cycles after the clock stops (18.1 measured). It has returned
-when, for 1,024 clk_dp cycles from the first change after a loss, no such gap occurs and 376 to
-392 changes are counted (384 nominal). ``clock_present`` is low from a reset until the first
+when, for 256 clk_dp cycles (3.1 us) from the first change after a loss, no such gap occurs
+and 94 to 98 changes are counted (96 nominal). ``clock_present`` is low from a reset until the first
 return.
 
 Resets

@@ -75,7 +75,7 @@ smoke case spends about 110 us on its 34 writes and about 100 us waiting for the
 
 The forwarded clock runs for 16 us with every lane at zero before tick 0 of ``link.hex``. The
 image releases the link domain only after its clock monitor has counted the forwarded clock over
-1,024 ``clk_dp`` cycles (12.5 us), and without this pre-roll the timebase would align after the
+256 ``clk_dp`` cycles (3.1 us) and the gearbox has restarted (about 1 us), and without this pre-roll the timebase would align after the
 preamble of the vectors. Lanes at zero carry no alignment word, so the model's receiver, which
 starts at tick 0, sees the same stream.
 
@@ -196,8 +196,9 @@ Checks
      - The first alignment of every segment falls in its ``align_frames`` range
    * - Latency
      - For every alignment, the pins match the reference completely at a shift of 0 ticks over
-       the first 2,048 samples from its first non-zero sample. Shifts of -16 to 16 ticks are
-       tried, and the latency is reported as the target plus the shift that matches.
+       the first 2,048 samples from its first non-zero sample that lie in an ``exact`` window of
+       that alignment. Shifts of -16 to 16 ticks are tried, and the latency is reported as the
+       target plus the shift that matches.
    * - ``exact`` interval of ``meta.json``
      - Every DAC sample equals its reference line
    * - ``envelope`` interval
@@ -205,8 +206,8 @@ Checks
    * - ``zero`` interval
      - Every DAC sample is 0
    * - Every interval
-     - No tick in it lacks a sample (except while the DAC domain is in reset) and none was
-       skipped by a realignment
+     - No tick in it lacks a sample (except while the DAC domain is in reset), and no tick
+       whose reference is not zero was skipped by a realignment
    * - Loss time
      - The output was live in the 2,048 ticks before the fault, and the last non-zero sample
        after it comes less than 983 ticks (2 us) after the fault tick

@@ -707,8 +707,9 @@ module tb_top;
     for (longint tick = window.from_tick; tick < window.to_tick; tick++) begin
       int got, expected;
       bit ok, fail;
+      // a tick skipped by a realignment must fall where the reference is zero
       if (tick >= 0 && tick < MAX_PINS && pins[tick] == SKIPPED) begin
-        gaps++;
+        if (reference_at(window.alignment, tick, ok) != 0 || !ok) gaps++;
         continue;
       end
       if (tick < 0 || tick >= MAX_PINS || pins[tick] < 0) begin
@@ -748,10 +749,19 @@ module tb_top;
                     window.label, compared, mismatches, missing, gaps));
   endtask
 
+  function automatic bit exact_at(input longint tick, input int alignment);
+    foreach (windows[index])
+      if (windows[index].rule == "exact" && windows[index].alignment == alignment
+          && tick >= windows[index].from_tick && tick < windows[index].to_tick)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   // measured latency: the shift of the pins against the reference that matches best
   task automatic report_latency(input int alignment);
     int best_shift, best_matches, tried;
     longint first_live;
+    longint positions [$];
     segment_t segment;
     alignment_t entry;
     entry = alignments[alignment];
@@ -768,6 +778,10 @@ module tb_top;
       $display("  alignment %0d: the reference is zero, latency not measured", alignment);
       return;
     end
+    // take the first 2048 samples from there that the rules compare bit for bit
+    positions.delete();
+    for (longint m = first_live; m < entry.first + entry.count && positions.size() < 2048; m++)
+      if (exact_at(segment.dac0 + m, alignment)) positions.push_back(m);
     best_shift = 0;
     best_matches = -1;
     tried = 0;
@@ -775,8 +789,9 @@ module tb_top;
       int hits, compared;
       hits = 0;
       compared = 0;
-      for (longint m = first_live; m < first_live + 2048 && m < entry.first + entry.count; m++) begin
-        longint tick;
+      foreach (positions[index]) begin
+        longint m, tick;
+        m = positions[index];
         tick = segment.dac0 + m + shift;
         if (tick < 0 || tick >= MAX_PINS || pins[tick] < 0 || pin_alignment[tick] != alignment)
           continue;
@@ -790,7 +805,7 @@ module tb_top;
       end
     end
     if (tried == 0) begin
-      check(1'b0, $sformatf("alignment %0d (segment %0d frame %0d): no live DAC samples of it at the pins, latency not measured",
+      check(1'b0, $sformatf("alignment %0d (segment %0d frame %0d): no live DAC samples of it at the pins in an exact interval, latency not measured",
                             alignment, entry.segment, entry.frame));
       return;
     end
@@ -968,6 +983,7 @@ module tb_top;
 
     // results
     $display("results");
+    build_windows();
     check(alignments.size() > 0, $sformatf("%0d timebase alignments seen", alignments.size()));
     foreach (alignments[index]) begin
       alignment_t entry;
@@ -993,7 +1009,6 @@ module tb_top;
         $display("  over %0d alignments the DCI edges lie %.3f to %.3f ticks from the tick grid",
                  alignments.size(), low, high);
     end
-    build_windows();
     foreach (windows[index]) evaluate_window(windows[index]);
     report_losses();
     check_outside();
