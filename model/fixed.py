@@ -1,4 +1,4 @@
-# Fixed-point helpers
+# Fixed-point functions
 import math
 
 import numpy as np

@@ -23,7 +23,7 @@ def check(name, condition, detail=""):
 
 
 def test_fixed():
-    print("fixed-point helpers")
+    print("fixed-point functions")
     check("R rounds half up", R(np.array([3, -3, 2, -2, 5]), 1).tolist() == [2, -1, 1, -1, 3])
     check("SAT is symmetric", SAT(np.array([200000, -200000]), 18).tolist() == [131071, -131071])
     rng = np.random.default_rng(1)

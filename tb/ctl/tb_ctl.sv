@@ -200,7 +200,7 @@ module tb_ctl;
     {remote_done_tag, remote_data} <= response_meta;
   end
 
-  // register access helpers
+  // register access tasks
   logic [31:0] value;
 
   task automatic rd(input logic [14:0] address, output logic [31:0] data);

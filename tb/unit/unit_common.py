@@ -1,4 +1,4 @@
-# Build and run helpers for the unit testbenches
+# Build and run functions for the unit testbenches
 import argparse
 import hashlib
 import os
