@@ -64,9 +64,10 @@ Figures come from the run records in `runs/`; each names its command and commit.
 | Steady case backoff (model) | none | 0 in 30 ms | met |
 | Hot carrier (model) | others at most 3%, clipping below 1e-6 | 0.77%, 0 clipped | met |
 | Mirror rejection (model) | 70.5 dB derived | 75.4 dB at the band edge | met |
-| RTL against the model, top level | bit for bit | smoke, 48 slots and skew cases pass at latency 2,300 ticks | met for these cases |
-| Fixed latency | 2,300 ticks (4.68 us), same to one tick | measured 2,300 in every passing case | see known issues |
-| Loss to zero output | 2 us | not run at the top level | open |
+| RTL against the model, top level | bit for bit | smoke, 48-slot, skew, CRC error, lane loss, all-lane loss and clock loss cases pass | met for these cases |
+| Fixed latency | 2,300 ticks (4.68 us), same to one tick after every reset | 2,300 after every alignment and recovery of the passing cases | see known issues |
+| Loss to zero output | 983 ticks (2 us) | 846 ticks (one lane), 528 (all lanes), 276 (clock) | met |
+| No corrupt sample at the DAC pins after a loss | none above the model's envelope | none in the loss cases | met |
 | Place and route of the whole image | every clock met | see `runs/pnr-first.md` | open |
 
 ## Known issues
@@ -78,10 +79,9 @@ probe or by reasoning.
   routing in the session's time; see `runs/pnr-first.md` for the figures and what the next run
   must change.
 - nextpnr-ecp5 0.11 reports no hold timing, so hold is unchecked.
-- The loss, reset and latency-sweep cases of the top-level testbench (`crc_error`,
-  `lane_loss`, `all_lane_loss`, `clock_loss`, `resets`, `reset_datapath`, `latency_sweep`)
-  have not been run on the integrated image, so the 2 us loss target and the one-tick latency
-  spread after resets are not shown at the top level.
+- The top-level cases `resets`, `reset_datapath` and `latency_sweep` and the testbench's own
+  self-test fail and run in CI as listed misses; see the CI check list for the first failure
+  of each. The one-tick latency spread after resets is therefore not yet shown.
 - The DAC pin latency parameter of the timebase (`OUT_TICKS`) had to be 14 ticks in simulation
   where the output section's budget gives 16; the two ticks are not explained.
 - A configuration commit in mid-traffic switches the map, enables and pulse bank at the gain
