@@ -253,7 +253,10 @@ ignored on write. RO registers ignore writes. A shadow register only takes effec
    * - 0x0220 + L
      - LANE_ERRORS[L]
      - RO
-     - [15:0] bad lane frames since reset (saturating), [16] in frame, [18:17] bit offset
+     - [15:0] bad lane frames since reset (saturating) and [16] in frame.
+       The counts are kept while the link domain is held in reset for a missing or disabled
+       link clock, so that you can read them after a loss. A RESET write clears them. [16]
+       reads 0 while the link domain is in reset.
 
 .. list-table:: Statistics (read-only)
    :header-rows: 1
@@ -284,7 +287,7 @@ ignored on write. RO registers ignore writes. A shadow register only takes effec
      - [15:0] lowest and [31:16] highest slot FIFO fill since alignment, in words
    * - 0x0307
      - LATENCY
-     - measured latency in ticks at the last alignment
+     - measured latency in ticks at the last alignment, 0 while the timebase is in reset
    * - 0x0308
      - FRAMING_LOSSES
      - losses of framing since reset
@@ -371,8 +374,10 @@ Outcomes of colliding requests
        decoded normally.
    * - RESET write holding a domain in reset
      - Registers stay accessible. Read-back of values kept in a domain held in reset returns
-       their reset values. A commit requested while the datapath is in reset stays pending
-       until the datapath leaves reset and the builder has run.
+       their reset values, which are 0 for SLOT_GAIN, SLOT_POWER, LANE_ERRORS and the
+       statistics. While the datapath is in reset, every read of these registers is answered at
+       once with 0 and sets no ERROR flag. A commit requested while the datapath is in reset
+       stays pending until the datapath leaves reset and the builder has run.
    * - Read-back that gets no answer within 64 clk_ctl cycles
      - Returns 0xDEAD0000 and sets ERROR[2].
    * - LANE_DELAY write while the link is running

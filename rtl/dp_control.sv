@@ -95,7 +95,18 @@ module dp_control
     else commit_level_d <= commit_level;
   end
 
-  wire commit_request = commit_level != commit_level_d;
+  // Wait after a reset until the commit toggle and the settings from clk_ctl have crossed
+  // again. Otherwise the first crossing of the toggle looks like a new request, and the
+  // commit after the reset would start with the manual gain flag still at zero.
+  logic [4:0] settle;
+  wire        settled = settle == '1;
+
+  always_ff @(posedge clk_dp) begin
+    if (rst_dp) settle <= '0;
+    else if (!settled) settle <= settle + 5'd1;
+  end
+
+  wire commit_request = settled && commit_level != commit_level_d;
 
   // The acknowledge echoes the request toggle that the commit served, so a reset of
   // either side cannot leave the two out of step. After a datapath reset the shadow
@@ -168,7 +179,7 @@ module dp_control
 
       unique case (state)
         IDLE: begin
-          if (requested) begin
+          if (requested && settled) begin
             state          <= BUILD;
             periods        <= '0;
             build_start    <= 1'b1;

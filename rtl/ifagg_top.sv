@@ -297,6 +297,13 @@ module ifagg_top
   logic [LANES-1:0]       dp_lane_in_frame;
   logic [LANES-1:0][15:0] dp_lane_errors;
 
+  // A RESET write of the link domain also clears the receiver's clk_dp copies, so that
+  // LANE_ERRORS reads zero while it is held. A link held in reset for a missing or disabled
+  // clock keeps its counts readable.
+  logic link_clear_dp;
+
+  sync_level u_link_clear (.clk(clk_dp), .rst(rst_dp), .d(soft_reset[0]), .q(link_clear_dp));
+
   // the receiver hunts only while the timebase waits for its frame 0 or is aligned
   logic link_open_ts;
 
@@ -320,7 +327,7 @@ module ifagg_top
     .loss_cause        (),
     .lane_in_frame     (),
     .clk_dp            (clk_dp),
-    .rst_dp            (rst_dp),
+    .rst_dp            (rst_dp || link_clear_dp),
     .dp_link_up        (dp_link_up),
     .dp_all_in_frame   (dp_all_in_frame),
     .dp_framing_lost   (dp_framing_lost),
@@ -730,11 +737,31 @@ module ifagg_top
     end
   end
 
+  // Hold the ramp after a commit in mid-stream until the samples with the new gains, and the
+  // filter histories behind them, have reached the output chain. A commit after a datapath
+  // reset completes with the datapath running, and an open ramp would pass the filling filters.
+  // The count covers the wait for the next period end, the slot gain, filterbank, cancellation
+  // and halfband pipelines, seven periods of polyphase history and four periods of margin for
+  // the cancellation pulses.
+  localparam int GAIN_SETTLE_CYCLES = SLOT_GAIN_PIPE + FB_LATENCY + 2 * PC_LATENCY
+                                      + pc_pkg::HB_LATENCY + 1 + 12 * 11;
+
+  logic [8:0] gain_settle;
+
+  always_ff @(posedge clk_dp) begin
+    if (rst_dp)
+      gain_settle <= '0;
+    else if (gain_commit && dp_started)
+      gain_settle <= 9'(GAIN_SETTLE_CYCLES);
+    else if (gain_settle != '0)
+      gain_settle <= gain_settle - 9'd1;
+  end
+
   assign ramp_down      = hold || !dp_started || (dp_aligned_once && !aligned_dp);
   // In manual gain mode the gains in force are those of the last commit, which stay valid
   // across alignments, while slot_gain reports gains_valid only after an automatic update.
   assign ramp_up_enable = (gains_valid || manual_gain_dp) && dp_started && !commit_pending_dp
-                          && !hold;
+                          && !hold && gain_settle == '0;
   assign ramp_up_period = manual_gain_dp ? 16'd0
                                          : 16'({block_length_dp[2:0], 10'd0}) + 16'd1024;
 
@@ -791,7 +818,7 @@ module ifagg_top
     .eclk_stop  (dac_eclk_stop),
     .div_reset  (dac_div_rst),
     .clk_dac    (clk_dac),
-    .dac_sample (dac_out),
+    .dac_sample (rst_dac ? '0 : dac_out),
     .dac_d      (dac_d),
     .dac_dci    (dac_dci)
   );
@@ -849,16 +876,22 @@ module ifagg_top
   logic [31:0] last_energy;
   logic [15:0] latency_dp;
 
+  // clear the clk_dp copies while their source domain is in reset
+  logic dac_reset_dp, ts_reset_dp;
+
+  sync_level #(.INIT(1'b1)) u_dac_reset (.clk(clk_dp), .rst(rst_dp), .d(rst_dac), .q(dac_reset_dp));
+  sync_level #(.INIT(1'b1)) u_ts_reset (.clk(clk_dp), .rst(rst_dp), .d(rst_ts), .q(ts_reset_dp));
+
   /* verilator lint_off PINCONNECTEMPTY */
   sync_bundle #(.WIDTH(64)) u_clip_counts (
     .src_clk(clk_dac), .src_rst(rst_dac), .src_value({clip_even, clip_odd}),
-    .dst_clk(clk_dp), .dst_rst(rst_dp), .dst_value({clip_even_dp, clip_odd_dp}),
+    .dst_clk(clk_dp), .dst_rst(rst_dp || dac_reset_dp), .dst_value({clip_even_dp, clip_odd_dp}),
     .dst_updated()
   );
 
   sync_bundle #(.WIDTH(16)) u_latency (
     .src_clk(clk_ts), .src_rst(rst_ts), .src_value(ts_latency),
-    .dst_clk(clk_dp), .dst_rst(rst_dp), .dst_value(latency_dp), .dst_updated()
+    .dst_clk(clk_dp), .dst_rst(rst_dp || ts_reset_dp), .dst_value(latency_dp), .dst_updated()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -910,7 +943,7 @@ module ifagg_top
     .slot_backed_off    (readback_backed_off),
     .slot_power         (readback_power),
     .lane_errors        (dp_lane_errors),
-    .lane_in_frame      (dp_lane_in_frame),
+    .lane_in_frame      (link_reset_dp ? '0 : dp_lane_in_frame),
     .statistics         (statistics)
   );
 

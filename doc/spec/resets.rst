@@ -40,9 +40,13 @@ What a reset of one domain does
        configuration cleared. The slot FIFO read side accepts no read.
      - The DAC receives zeros. After the release the image requests a commit of the shadow
        registers by itself, and the output ramps up once the datapath is aligned and the gains
-       are valid.
+       are valid. A commit that completes while the datapath runs holds the ramp-up for
+       another 321 clk_dp cycles, until the samples with the new gains and the filter
+       histories behind them have reached the output chain.
    * - DAC (clk_dac)
-     - DAC FIFO emptied, the pins send zero, clip counters cleared.
+     - DAC FIFO emptied, the pins send zero, clip counters cleared. The samples in front of the
+       output gearboxes are cleared with the divider and held at zero until the reset falls, so
+       no sample from before the stop leaves when the clock starts again.
      - The datapath ramps the output down. After the release the timebase sets the DAC read
        start again from the last link alignment, and the output ramps up.
    * - timebase (clk_ts)
@@ -52,6 +56,12 @@ What a reset of one domain does
    * - control (clk_ctl)
      - Registers return to their reset values, SPI transaction discarded.
      - Only the board reset and PLL lock reset this domain, and they reset every domain.
+
+Registers stay readable while a domain is held in reset. The clk_dp copies of the lane error
+counts, the clip counts and the measured latency are cleared while their source domain is in
+reset, and the control side answers every read-back with 0 while the datapath itself is in
+reset. A link domain held in reset by the supervisor for a missing or disabled clock keeps its
+lane error counts readable, and only a RESET write of the link domain clears them.
 
 No port accepts a transfer while the logic behind it is in reset: the slot FIFO ignores writes
 while the link domain is in reset and reads while the datapath is in reset, the DAC FIFO neither

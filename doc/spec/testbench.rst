@@ -195,12 +195,17 @@ Checks
    * - Alignment frame
      - The first alignment of every segment falls in its ``align_frames`` range
    * - Latency
-     - For every alignment, the pins match the reference completely at a shift of 0 ticks over
-       the first 2,048 samples from its first non-zero sample that lie in an ``exact`` window of
-       that alignment. Shifts of -16 to 16 ticks are tried, and the latency is reported as the
-       target plus the shift that matches.
+     - For every alignment, the pins match the reference completely at a shift of -1, 0 or 1
+       tick over the first 2,048 samples from its first non-zero sample that lie in an
+       ``exact`` window of that alignment. Shifts of -16 to 16 ticks are tried, and the latency
+       is reported as the target plus the shift that matches. The one tick is the resolution of
+       the frame-start toggle (Fixed latency, Measurement).
+   * - Latency spread
+     - The measured latencies of all alignments of a run lie within one tick of each other
    * - ``exact`` interval of ``meta.json``
-     - Every DAC sample equals its reference line
+     - Every DAC sample equals its reference line, taken at the measured shift of the
+       interval's alignment (this shift also applies to ``envelope`` intervals). A tick that
+       the shift moves off either end of the segment expects 0
    * - ``envelope`` interval
      - Every DAC sample has a magnitude no larger than its reference line
    * - ``zero`` interval
@@ -280,7 +285,9 @@ Each reset's windows start at the tick where its RESET write begins, and the 983
 from the rise of the domain's reset. ``F'`` is the first alignment after the reset. Because the image restarts its datapath at
 period 0 on that frame, ``run_top.py`` writes a realignment reference for each of the 48 frames
 after every reset with ``model.stimulus.reference_dac``, the same function that writes the
-phase files, started at that frame. The datapath restart waits for the commit that the image
+phase files, started at that frame. A DAC reset keeps its alignment, so it gets no references of
+its own, and the reference of the previous alignment runs on to 16 frames after the next reset
+that realigns. The datapath restart waits for the commit that the image
 requests by itself, which takes about 90 us, so the datapath reset has its own case. The 983-tick
 budget for the ramp-down is the testbench's choice, taken from the loss requirement.
 
@@ -333,7 +340,8 @@ Cases
      - Datapath reset in mid-traffic and recovery after the image's own commit
    * - ``latency_sweep``
      - Six timebase resets while the link drifts at 45 ppm, so that the realignments fall at
-       phases spread over more than one ``clk_link`` period. Each must give the target latency.
+       phases spread over more than one ``clk_link`` period. Each must give the target latency
+       to one tick, and all of them must lie within one tick of each other.
 
 Self-test
 ---------
@@ -353,9 +361,9 @@ and once with each planted error, which must fail with the message that names it
    * - Plusarg
      - Error
      - Expected failure
-   * - ``+stub_shift=1``, ``+stub_shift=-3``
-     - output 1 tick late, 3 ticks early
-     - latency 2,301 or 2,297 ticks against 2,300
+   * - ``+stub_shift=2``, ``+stub_shift=-3``
+     - output 2 ticks late, 3 ticks early
+     - latency 2,302 or 2,297 ticks against 2,300
    * - ``+stub_phase=0``
      - file of the wrong phase
      - no shift matches
@@ -365,6 +373,9 @@ and once with each planted error, which must fail with the message that names it
    * - ``+stub_first_bit=200``
      - T0 reported 200 ticks late
      - alignment taken as frame 4
+
+A shift of one tick passes, as the latency check allows. The stand-in aligns once, so the
+latency spread over several alignments is not exercised by the self-test.
 
 Control register testbench
 --------------------------

@@ -42,7 +42,7 @@ module readback
   wire        is_power = addr[14:6] == 9'h007;
 
   logic        busy;
-  logic [35:0] response;
+  logic [36:0] response;
 
   always_ff @(posedge clk_dp) begin
     if (rst_dp) begin
@@ -58,12 +58,12 @@ module readback
           slot_request <= 1'b1;
           slot_index   <= addr[5:0];
         end else begin
-          response <= {request[18:15], lookup(addr)};
+          response <= {1'b1, request[18:15], lookup(addr)};
         end
       end else if (busy && slot_valid) begin
         busy     <= 1'b0;
-        response <= {request[18:15], is_gain ? {11'd0, slot_backed_off, 3'd0, slot_gain}
-                                          : slot_power};
+        response <= {1'b1, request[18:15], is_gain ? {11'd0, slot_backed_off, 3'd0, slot_gain}
+                                                : slot_power};
       end
     end
   end
@@ -77,11 +77,32 @@ module readback
   endfunction
 
   // response back to the control domain
+  logic        dp_reset_ctl;
+  logic        answer_valid;
+  logic [3:0]  answer_tag;
+  logic [31:0] answer_data;
+
+  sync_level #(.INIT(1'b1)) u_dp_reset (.clk(clk_ctl), .rst(rst_ctl), .d(rst_dp), .q(dp_reset_ctl));
+
+  // Clear the copy while the datapath is in reset, so that no answer from before the reset
+  // can match a later tag.
   /* verilator lint_off PINCONNECTEMPTY */
-  sync_bundle #(.WIDTH(36)) u_response (
+  sync_bundle #(.WIDTH(37)) u_response (
     .src_clk(clk_dp), .src_rst(rst_dp), .src_value(response),
-    .dst_clk(clk_ctl), .dst_rst(rst_ctl), .dst_value({remote_done_tag, remote_data}),
-    .dst_updated()
+    .dst_clk(clk_ctl), .dst_rst(rst_ctl || dp_reset_ctl),
+    .dst_value({answer_valid, answer_tag, answer_data}), .dst_updated()
   );
   /* verilator lint_on PINCONNECTEMPTY */
+
+  // answer with the reset value while the datapath is in reset
+  always_comb begin
+    remote_done_tag = ~remote_tag;
+    remote_data     = '0;
+    if (dp_reset_ctl) begin
+      remote_done_tag = remote_tag;
+    end else if (answer_valid) begin
+      remote_done_tag = answer_tag;
+      remote_data     = answer_data;
+    end
+  end
 endmodule

@@ -46,9 +46,13 @@ module dac_io (
   );
 
   // register the samples next to the pins
+  // Clear them with the divider so that no sample from before a DAC stop leaves at the restart.
   logic [3:0][15:0] sample_q;
 
-  always_ff @(posedge clk_dac) sample_q <= dac_sample;
+  always_ff @(posedge clk_dac or posedge div_reset) begin
+    if (div_reset) sample_q <= '0;
+    else sample_q <= dac_sample;
+  end
 
   // serialize the data bits
   for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : g_bit

@@ -265,9 +265,10 @@ def write_plan(outdir, meta, config, settings, case_folder, link_path, link_cycl
 
     resets = settings["resets"]
     if resets:
-        # each reference runs until 16 frames after the next reset, or to the segment's end
+        # A DAC reset keeps the alignment, so each reference runs until 16 frames after the
+        # next reset that realigns, or to the segment's end.
         total = meta["segments"][0]["frames"]
-        starts = sorted(int(r["frame"]) for r in resets)
+        starts = sorted(int(r["frame"]) for r in resets if RECOVERY[r["domain"]] != "same")
         frames = []
         for index, start in enumerate(starts):
             end = starts[index + 1] + 16 if index + 1 < len(starts) else total + 16

@@ -13,8 +13,8 @@ LOG = os.path.join(os.path.dirname(os.path.dirname(HERE)), "build", "tbtop", "sm
 
 # planted error, and a line the testbench must print for it
 PLANTED = [
-    ("+stub_shift=1", r"FAIL: latency after alignment 0 is 2301 ticks, target 2300"),
-    ("+stub_shift=-3", r"FAIL: latency after alignment 0 is 2297 ticks, target 2300"),
+    ("+stub_shift=2", r"FAIL: latency after alignment 0 is 2302 ticks, target 2300 to one tick"),
+    ("+stub_shift=-3", r"FAIL: latency after alignment 0 is 2297 ticks, target 2300 to one tick"),
     ("+stub_phase=0", r"FAIL: latency after alignment 0 not measured"),
     ("+stub_flip=4000", r"FAIL: exact ticks \d+ to \d+: \d+ samples compared, 1 mismatches"),
     ("+stub_first_bit=200", r"timebase aligned on segment 0 frame 4"),

@@ -54,6 +54,7 @@ module ifagg_top (
   logic        wr_en, rd_en;
   logic [14:0] reg_addr;
   logic [31:0] reg_wr_data, reg_rd_data;
+  logic        rd_take;
 
   spi_slave u_spi (
     .clk      (clk_ctl),
@@ -66,14 +67,15 @@ module ifagg_top (
     .rd_en    (rd_en),
     .addr     (reg_addr),
     .wr_data  (reg_wr_data),
-    .rd_data  (reg_rd_data)
+    .rd_data  (reg_rd_data),
+    .rd_take  (rd_take)
   );
 
   logic [11:0] latency_target;
   logic        commit_toggle;
   logic        commit_done_toggle = 1'b0;
-  logic        remote_toggle;
-  logic        remote_done_toggle = 1'b0;
+  logic [3:0]  remote_tag;
+  logic [3:0]  remote_done_tag = '0;
 
   /* verilator lint_off PINCONNECTEMPTY */
   regs u_regs (
@@ -84,6 +86,7 @@ module ifagg_top (
     .addr                (reg_addr),
     .wr_data             (reg_wr_data),
     .rd_data             (reg_rd_data),
+    .rd_take             (rd_take),
     .manual_gain         (),
     .feedback_enable     (),
     .link_enable         (),
@@ -118,20 +121,20 @@ module ifagg_top (
     .capture_done        (1'b0),
     .capture_trigger_row (13'd0),
     .remote_addr         (),
-    .remote_toggle       (remote_toggle),
+    .remote_tag          (remote_tag),
     .remote_data         (32'd0),
-    .remote_done_toggle  (remote_done_toggle)
+    .remote_done_tag     (remote_done_tag)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // echo a commit after 2,000 clk_ctl cycles and a read-back after 4
+  // echo a commit after 2,000 clk_ctl cycles and answer a read-back with zero at once
   int commit_wait = -1;
 
   always @(posedge clk_ctl) begin
     if (commit_toggle != commit_done_toggle && commit_wait < 0) commit_wait = 2000;
     if (commit_wait == 0) commit_done_toggle <= commit_toggle;
     if (commit_wait >= 0) commit_wait--;
-    remote_done_toggle <= remote_toggle;
+    remote_done_tag <= remote_tag;
   end
 
   // timebase probes and the local tick count

@@ -257,6 +257,7 @@ module tb_top;
   } alignment_t;
 
   alignment_t alignments [$];
+  int  alignment_shift [int];
   real axis_origin = 0.0;
   bit  link_started = 1'b0;
 
@@ -588,6 +589,13 @@ module tb_top;
     return int'(references[alignments[alignment].base + int'(m) - alignments[alignment].first]);
   endfunction
 
+  function automatic bit outside_segment(input int alignment, input longint tick);
+    segment_t segment;
+    if (alignment < 0) return 1'b0;
+    segment = segments[alignments[alignment].segment];
+    return tick < segment.dac0 || tick >= segment.dac0 + segment.samples;
+  endfunction
+
   function automatic int magnitude(input int code);
     int value;
     value = code >= 32768 ? code - 65536 : code;
@@ -698,7 +706,8 @@ module tb_top;
   endfunction
 
   task automatic evaluate_window(input window_t window);
-    int compared, mismatches, missing, shown, gaps;
+    int compared, mismatches, missing, shown, gaps, shift;
+    shift = alignment_shift.exists(window.alignment) ? alignment_shift[window.alignment] : 0;
     compared = 0;
     mismatches = 0;
     missing = 0;
@@ -709,7 +718,7 @@ module tb_top;
       bit ok, fail;
       // a tick skipped by a realignment must fall where the reference is zero
       if (tick >= 0 && tick < MAX_PINS && pins[tick] == SKIPPED) begin
-        if (reference_at(window.alignment, tick, ok) != 0 || !ok) gaps++;
+        if (reference_at(window.alignment, tick - shift, ok) != 0 || !ok) gaps++;
         continue;
       end
       if (tick < 0 || tick >= MAX_PINS || pins[tick] < 0) begin
@@ -719,7 +728,15 @@ module tb_top;
       got = pins[tick];
       expected = 0;
       ok = 1'b1;
-      if (window.rule != "zero") expected = reference_at(window.alignment, tick, ok);
+      if (window.rule != "zero") begin
+        expected = reference_at(window.alignment, tick - shift, ok);
+        // a shifted window reaches at most one shift past the segment, where the output is idle
+        if (!ok && shift != 0 && !outside_segment(window.alignment, tick)
+            && outside_segment(window.alignment, tick - shift)) begin
+          ok = 1'b1;
+          expected = 0;
+        end
+      end
       if (!ok) begin
         fail = 1'b1;
       end else if (window.rule == "exact") begin
@@ -811,10 +828,12 @@ module tb_top;
     end
     $display("  alignment %0d (segment %0d frame %0d): DCI edges %.3f to %.3f ticks from the tick grid",
              alignment, entry.segment, entry.frame, offset_low[alignment], offset_high[alignment]);
-    if (best_matches == tried)
-      check(best_shift == 0, $sformatf("latency after alignment %0d is %0d ticks, target %0d",
-                                       alignment, latency + best_shift, latency));
-    else
+    if (best_matches == tried) begin
+      alignment_shift[alignment] = best_shift;
+      check(best_shift >= -1 && best_shift <= 1,
+            $sformatf("latency after alignment %0d is %0d ticks, target %0d to one tick",
+                      alignment, latency + best_shift, latency));
+    end else
       check(1'b0, $sformatf("latency after alignment %0d not measured: no shift of -16 to 16 ticks matches all %0d samples (best %0d at %0d ticks)",
                             alignment, tried, best_matches, latency + best_shift));
   endtask
@@ -995,6 +1014,17 @@ module tb_top;
                         entry.segment, entry.frame, segments[entry.segment].align_low,
                         segments[entry.segment].align_high));
       report_latency(index);
+    end
+    if (alignment_shift.num() > 1) begin
+      int low, high;
+      low = 16;
+      high = -16;
+      foreach (alignment_shift[index]) begin
+        if (alignment_shift[index] < low) low = alignment_shift[index];
+        if (alignment_shift[index] > high) high = alignment_shift[index];
+      end
+      check(high - low <= 1, $sformatf("latency over %0d measured alignments spans %0d to %0d ticks, at most one tick apart",
+                                       alignment_shift.num(), latency + low, latency + high));
     end
     begin
       real low, high;
