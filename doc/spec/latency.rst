@@ -29,8 +29,10 @@ reached the pins at::
 
 ``LINK_FS_TICKS`` is the link's fixed delay from the first bit of the lane 0 word that holds the
 frame start, at the pin, to the toggle at the samplers. When the receiver flips the toggle as
-it releases a held frame, this delay includes the frame of hold (the default, 360 ticks, is an
-*estimate* of that case). The toggle must reach the timebase early enough for the calculation:
+it releases a held frame, this delay includes the frame of hold. The receiver flips it at lane
+0's own decision point, 63.5 ticks less the bit offset after the first bit (Link receiver), and
+the image uses 66 ticks, measured in simulation of the integrated image with the primitive
+models. The toggle must reach the timebase early enough for the calculation:
 ``LINK_FS_TICKS`` plus about 40 ticks of detection and calculation must stay below
 ``FIFO_READY_TICKS + 2D``, otherwise every alignment ends in ``align_error``.
 
@@ -100,15 +102,15 @@ it and ``target_low`` is set. The defaults of the timebase parameters are the fi
      - Source
    * - Link: pin to period 0 readable in the slot FIFO, with frame hold and crossing
        (``FIFO_READY_TICKS``)
-     - 390
-     - *estimated*: one frame of hold (320) and the next alignment word (4), 8 clk_link cycles
-       of receiver pipeline, 3 clk_dp cycles of FIFO crossing
+     - 462
+     - Link receiver: earliest read 461.5 ticks less the bit offset, rounded up
    * - Drift margin 2D (slot FIFO pre-fill)
      - 50
      - D = 50 ns *assumed*
-   * - Slot gain, frame assembler, IFFT and polyphase, ``dp_start`` to composite sample 0
-     - 360
-     - *estimated*, 60 clk_dp cycles
+   * - Slot FIFO read, slot gain, frame assembler, IFFT and polyphase, ``dp_start`` to
+       composite sample 0
+     - 330
+     - RTL, 1 + 6 + 48 clk_dp cycles
    * - Two peak cancellation stages
      - 720
      - 2 x 60 clk_dp cycles (Peak cancellation, Timing)
@@ -119,8 +121,9 @@ it and ``target_low`` is set. The defaults of the timebase parameters are the fi
      - 6
      - RTL, 6 to 10 by placement
    * - DAC transmitter and ``dac_io`` to the pin (``OUT_TICKS``)
-     - 16
-     - RTL 4, and 12 from I/O timing (DAC), *assumed* for silicon
+     - 14
+     - measured in simulation with the primitive models; the budget of RTL 4 and 12 from I/O
+       timing (DAC, *assumed* for silicon) gives 16, and the two ticks are not explained
    * - Centre of the impulse response of period 0
      - 223
      - Datapath arithmetic
@@ -128,18 +131,19 @@ it and ``target_low`` is set. The defaults of the timebase parameters are the fi
      - 7
      - timebase
    * - ``LATENCY_MIN``
-     - 1,892
-     - 3.85 us
+     - 1,932
+     - 3.93 us
    * - Default ``LATENCY_TARGET``
      - 2,400
      - 4.88 us, below the 5 us (2,457 ticks) of the requirement
 
 ``WRITE_CYCLES`` is the number of clk_dp cycles from the ``dp_start`` cycle to the DAC FIFO
-write of samples 0 to 5, which is ``DP_LATENCY`` of the output chain plus 20. With the
-estimates above it is 200. The default target leaves 508 ticks (1.03 us) for the estimated
-items. The excess of the target over ``LATENCY_MIN`` waits in the slot FIFO, which therefore
+write of samples 0 to 5, which is ``DP_LATENCY`` of the output chain (175) plus 20, so 195. The
+default target leaves 468 ticks (0.95 us) above ``LATENCY_MIN``, and the testbench cases use a
+target of 2,300 ticks (4.68 us). The excess of the target over ``LATENCY_MIN`` waits in the slot FIFO, which therefore
 needs room for ``LATENCY_TARGET - LATENCY_MIN + 4D`` ticks of slot words, 9 words per 64 ticks:
-86 words at the default target and 324 words at the largest target (4,095 ticks).
+80 words at the default target and 318 words at the largest target (4,095 ticks), and the
+FIFO holds 512.
 
 Link loss
 ---------
@@ -168,7 +172,9 @@ the ramp is at zero. With one lane failing just after its alignment word:
    * - Least latency for a clean close
      - 1,069
 
-Both ``LATENCY_MIN`` (1,892) and the default target (2,400) exceed 1,069 ticks.
+Both ``LATENCY_MIN`` (1,932) and the default target (2,400) exceed 1,069 ticks. The top-level
+lane loss case measured 846 ticks from the loss at the pins to a zero output, the all-lane loss
+case 528 and the clock loss case 276.
 
 Drift and status
 ----------------
