@@ -26,7 +26,7 @@ showed.
        frames are released as zeros. The ramp is 128 ticks.
      - Top-level cases ``lane_loss`` and ``all_lane_loss``: time from the loss at the pins to a
        zero DAC output, against 2 us
-     - open: case not yet run on the image
+     - met: 846 ticks for one lane and 528 for all lanes, against 983
    * - 2
      - Before loss is declared, corrupt samples reach the power detectors (a -40 dBFS slot returns
        4 to 7 dB low) and, through the filter precursor, the DAC pins.
@@ -34,7 +34,8 @@ showed.
      - As row 1. A block that contains a bad frame is not used for a gain update.
      - Top-level case ``lane_loss``: no DAC sample above the ramp envelope; gains read back
        unchanged
-     - open: case not yet run on the image
+     - DAC side met: no sample above the reference envelope in either loss case; the gain
+       read-back is not checked, because the cases run in manual gain mode
    * - 3
      - With one pulse generator per stage, 44% of peaks are dropped in stage 1 and about 5e-6 of
        DAC samples clip.
@@ -73,7 +74,7 @@ showed.
      - Only the link frame start is measured asynchronously. The other phases are fixed by
        construction and read over timed paths.
      - Timebase test sweeping the link phase; routed timing of the timebase paths
-     - timebase sweep passes within one tick; routed check open
+     - ``latency_sweep`` case: 2,301 then 2,300 ticks over seven alignments; routed check open
    * - 8
      - The receive card reboots and its clock returns with a new frame phase while the frozen
        receiver still believes it is in frame.
@@ -81,7 +82,7 @@ showed.
      - Clock loss holds the link domain in reset, stops its edge clock and resets its divider.
        The receiver hunts from scratch and the output stays at zero until a fresh alignment.
      - Top-level case ``clock_loss`` (stop mid-frame, restart at another frame phase)
-     - open: case not yet run on the image
+     - met: output back by itself, latency 2,300 after the recovery
    * - 9
      - A target change reaches the pulse weight at once and the gain up to a block later, so the
        slot's cancellation error reaches 30% in between.
@@ -97,7 +98,8 @@ showed.
      - The slot FIFO is pre-filled and sized for plus and minus 2D, 2D is in the latency
        budget, and an overflow or underflow is loss of framing.
      - Top-level case drifting the link phase from +D to -D, and beyond 2D
-     - link testbench passes plus and minus 2D and fails beyond; top-level case open
+     - top-level cases run with a wander of plus and minus D from +D; beyond 2D only in the
+       link testbench, which fails as it should
    * - 11
      - In the steady case, 17 to 34% of 10 us windows exceed the error budget by chance and
        would back off the momentarily strongest slot.
@@ -114,7 +116,7 @@ showed.
      - The monitor counts the forwarded clock ahead of ECLKSYNCB, outside the link reset, and
        restarts the gearing once the clock has run steadily for a set time.
      - Top-level case ``clock_loss``; ``link_monitor`` testbench
-     - link monitor testbench sees the return; top-level case open
+     - met: ``clock_loss`` recovers with the monitor's 256-cycle return window
    * - 13
      - On link return the ramp starts on gains measured before the outage. A slot that rose
        20 dB during the outage takes the composite to 1.6 dB below full scale and it clips.
