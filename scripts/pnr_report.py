@@ -92,6 +92,8 @@ def main():
     log_path = os.path.join(args.folder, "nextpnr.log")
     report_path = os.path.join(args.folder, "report.json")
     routed_path = os.path.join(args.folder, "routed.json")
+    if not os.path.exists(routed_path):
+        routed_path = os.path.join(args.folder, "placed.json")
     for path in (log_path, report_path):
         if not os.path.exists(path):
             sys.exit("error: %s missing" % path)
@@ -138,13 +140,13 @@ def main():
             print("| %s | %d | %d |" % (name, entry["used"], entry["available"]))
 
     if os.path.exists(routed_path):
-        print("\n## Multipliers by DSP row\n")
+        print("\n## Multipliers by DSP row (%s)\n" % os.path.basename(routed_path))
         print("| Tile row | Multipliers | Capacity |")
         print("|---|---|---|")
         for row, count in sorted(dsp_rows(routed_path).items()):
             print("| %d | %d | 52 |" % (row, count))
-    else:
-        errors.append("routed.json missing")
+    if not routed_path.endswith("routed.json"):
+        errors.append("routed.json missing: the design was not routed")
 
     print("\n## Result\n")
     for error in errors:
