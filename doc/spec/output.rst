@@ -46,8 +46,11 @@ period ``P`` that meets all of the following at its start:
 - ``ramp_up_enable`` is high,
 - ``ramp_down`` is low and no ramp-up is running.
 
-The supervisor sets ``ramp_up_period`` to ``2**nb + 1024`` for automatic gain and 0 for manual
-gain, and ``ramp_up_enable`` to gains valid, timebase aligned and no commit pending.
+The top level sets ``ramp_up_period`` to ``N_b + 1024`` (``N_b = 1024 BL``) for automatic gain
+and 0 for manual gain. It raises ``ramp_up_enable`` once the datapath has started after an
+alignment, the gains are valid (or manual gain mode is on), no commit is pending and the link
+is not held, and it keeps it low for 321 clk_dp cycles after a commit that completes while the
+datapath runs, until the gained samples reach the output.
 ``ramp_down`` acts from the first sample of a cycle.
 
 Both controls are sampled in the cycle in which a composite group enters the chain, and act on

@@ -68,20 +68,28 @@ Figures come from the run records in `runs/`; each names its command and commit.
 | Fixed latency | 2,300 ticks (4.68 us), same to one tick after every reset | 2,300 after every alignment and recovery of the passing cases | see known issues |
 | Loss to zero output | 983 ticks (2 us) | 846 ticks (one lane), 528 (all lanes), 276 (clock) | met |
 | No corrupt sample at the DAC pins after a loss | none above the model's envelope | none in the loss cases | met |
-| Place and route of the whole image | every clock met | see `runs/pnr-first.md` | open |
+| Place and route of the whole image | every clock met, hold too, on the committed seed and one of three others | placed at 77% of the logic cells, not routed; placement estimates miss every clock (clk_dp 45 to 56 MHz against 81.92), see `runs/pnr-first.md` (commit b07995e) | open |
+| Units alone (out of context) | a third above their clock | every unit at 110 MHz or better for clk_dp, 165 for clk_link and clk_dac; timebase 330 on two of four seeds, see `runs/ooc-*.md` | met except the timebase |
 
 ## Known issues
 
 Each item is a missed target, a failing or missing check, or a weakness found by a run, a
 probe or by reasoning.
 
-- The whole image does not close timing, and its first place and route had not finished
-  routing in the session's time; see `runs/pnr-first.md` for the figures and what the next run
-  must change.
+- The whole image does not route yet. Both placers spread every large unit over a third to a
+  half of the die at 77% of the logic cells, router2 stalls at about 24,000 overused wires, and
+  the placement estimates miss every clock. The next run needs per-unit regions by DSP column,
+  one halfband copy on the spare multipliers and the configuration tables in RAM; see
+  `runs/pnr-first.md`. Because nothing is routed, the crossing bounds, the DAC edge-clock stop
+  route and the timebase capture paths have no routed figures yet.
 - nextpnr-ecp5 0.11 reports no hold timing, so hold is unchecked.
-- The top-level cases `resets`, `reset_datapath` and `latency_sweep` and the testbench's own
-  self-test fail and run in CI as listed misses; see the CI check list for the first failure
-  of each. The one-tick latency spread after resets is therefore not yet shown.
+- `latency_sweep` measures 2,301 ticks on its first alignment and 2,300 on the six after it,
+  within the one-tick requirement but not identical.
+- Every top-level case runs in manual gain mode; the AGC and the gain feedback are checked in
+  the slot gain testbench against its reference and in the model, not at the top level.
+- After a commit in mid-stream the ramp stays closed for 321 clk_dp cycles, and after a
+  datapath reset the commit control waits 31 cycles for its settings; both counts come from
+  pipeline latencies and were seen to suffice only in the manual-gain cases.
 - The DAC pin latency parameter of the timebase (`OUT_TICKS`) had to be 14 ticks in simulation
   where the output section's budget gives 16; the two ticks are not explained.
 - A configuration commit in mid-traffic switches the map, enables and pulse bank at the gain
@@ -101,4 +109,9 @@ probe or by reasoning.
 - The DELAYF step (25 ps), the silicon latencies of IDDRX2F and ODDRX2F and every transmitter,
   board and DAC figure in the I/O budgets are assumed.
 - The timebase's 330 MHz out-of-context target is met on two of four seeds.
-- Coverage, the netlist smoke test and the four-state run of the release flow are not built.
+- Line coverage, the smoke test on the synthesized netlist, the four-state Icarus run of the
+  image and the four-seed release run are not built; `make seeds` exists but cannot pass until
+  the image routes.
+- The image is larger than the customer's estimates: the filterbank alone takes 16,800 LUTs
+  against 14,700 (its frame assembler 5,472), each cancellation stage about 7,800, and each of
+  the three halfband copies about 4,200.
