@@ -92,9 +92,11 @@ probe or by reasoning.
   pipeline latencies and were seen to suffice only in the manual-gain cases.
 - The DAC pin latency parameter of the timebase (`OUT_TICKS`) had to be 14 ticks in simulation
   where the output section's budget gives 16; the two ticks are not explained.
-- A configuration commit in mid-traffic switches the map, enables and pulse bank at the gain
-  update without aligning the bank swap to stage 1's frame start, so it is not bit-exact to the
-  model. No case commits in mid-traffic yet.
+- A configuration commit in mid-traffic switches the map, enables, gains and pulse bank in one
+  cycle at the gain update, without delaying the bank swap to stage 1's frame start, and the
+  commit control may count its 700 periods one period short; neither is shown, because the
+  vector writer can describe only one configuration written before traffic, so no case
+  commits in mid-traffic (review finding 9 stays open).
 - A lane sending random data passes its CRC-4 and the next alignment word once in 256 frames;
   such a frame is released as good, and loss is then declared one frame later (964 or 1,284
   ticks instead of 644), which misses the 2 us ramp in about 0.7% of random-data failures.
