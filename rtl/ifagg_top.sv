@@ -63,7 +63,7 @@ module ifagg_top
     .pll_lock  (pll_lock)
   );
 
-  logic       rst_ctl;
+  logic       rst_ctl, rst_ctl_local;
   logic       rst_dp_req, rst_dac_req, rst_ts_req, rst_link_req;
   logic       dac_eclk_stop, dac_div_rst, link_eclk_stop, link_div_rst;
   logic       link_running;
@@ -78,7 +78,7 @@ module ifagg_top
     .soft_reset         (soft_reset),
     .link_enable        (link_enable),
     .link_clock_present (clock_present),
-    .rst_ctl            (rst_ctl),
+    .rst_ctl            (rst_ctl_local),
     .rst_dp_req         (rst_dp_req),
     .rst_dac_req        (rst_dac_req),
     .rst_ts_req         (rst_ts_req),
@@ -91,12 +91,17 @@ module ifagg_top
   );
 
   wire board_rst = !rst_n || !pll_lock;
-  logic rst_dp, rst_dac, rst_ts, rst_link;
+  logic rst_dp, rst_dp_local, rst_dac, rst_ts, rst_link;
 
-  reset_sync u_rst_dp   (.clk(clk_dp),   .rst_in(board_rst || rst_dp_req),   .rst_out(rst_dp));
+  reset_sync u_rst_dp   (.clk(clk_dp),   .rst_in(board_rst || rst_dp_req),   .rst_out(rst_dp_local));
   reset_sync u_rst_dac  (.clk(clk_dac),  .rst_in(board_rst || rst_dac_req),  .rst_out(rst_dac));
   reset_sync u_rst_ts   (.clk(clk_ts),   .rst_in(board_rst || rst_ts_req),   .rst_out(rst_ts));
   reset_sync u_rst_link (.clk(clk_link), .rst_in(board_rst || rst_link_req), .rst_out(rst_link));
+
+  // The clk_dp and clk_ctl resets reach about 9,000 and 3,700 flip-flops across the die. A
+  // primary clock buffer carries each on a global line instead of the general routing.
+  DCCA u_rst_dp_buffer  (.CLKI(rst_dp_local),  .CE(1'b1), .CLKO(rst_dp));
+  DCCA u_rst_ctl_buffer (.CLKI(rst_ctl_local), .CE(1'b1), .CLKO(rst_ctl));
 
   // ---------------------------------------------------------------------------
   // control registers
