@@ -13,7 +13,7 @@ if __package__ in (None, ""):
     __package__ = "model"
 
 from . import dsp, link
-from .agc import DEFAULT_BL, DEFAULTS, SlotConfig, block_periods
+from .agc import BUILD_PERIODS, DEFAULT_BL, DEFAULTS, SlotConfig, block_periods
 from .chain import Chain
 
 SLOTS = 52
@@ -42,6 +42,7 @@ CASE_DEFAULTS = {
     "skew_limit": 16,
     "faults": [],
     "registers": {},
+    "commit": None,
 }
 
 REGISTER_DEFAULTS = {
@@ -120,6 +121,69 @@ def manual_gains(samples, targets, enables):
     on = enables & (power > 0)
     gains[on] = np.round(256 * np.sqrt(targets[on] / power[on])).astype(np.int64)
     return np.clip(gains, 0, 131071)
+
+
+def commit_plan(case, plan, gains, payload):
+    """Second configuration of a mid-traffic commit: new targets, bins, thresholds and manual
+    gains."""
+    commit = case["commit"]
+    if commit is None:
+        return None
+    if case["faults"]:
+        raise ValueError("a case with a commit cannot have faults")
+    if case["gain_mode"] != "manual":
+        raise ValueError("a commit is generated for manual gain mode only")
+    unknown = set(commit) - {"write_frame", "request_period", "targets_db", "bins", "thresholds"}
+    if unknown:
+        raise ValueError(f"unknown commit keys: {', '.join(sorted(unknown))}")
+    slots = plan["slots"]
+    enables = plan["enables"].copy()
+    slot_map = plan["slot_map"].copy()
+    targets = plan["targets"].copy()
+
+    # apply the changes of the case
+    for key, change in commit.get("targets_db", {}).items():
+        slot = int(key)
+        if not 0 <= slot < slots:
+            raise ValueError(f"commit: slot {slot} is not enabled")
+        targets[slot] = int(round(int(targets[slot]) * 10 ** (float(change) / 10)))
+        if not 0 < targets[slot] < 1 << 31:
+            raise ValueError(f"commit: target {targets[slot]} of slot {slot} does not fit SLOT_TARGET")
+    for key, value in commit.get("bins", {}).items():
+        slot = int(key)
+        if not 0 <= slot < slots or not -26 <= int(value) <= 25:
+            raise ValueError(f"commit: slot {slot} or bin {value} out of range")
+        slot_map[slot] = int(value)
+    thresholds = commit.get("thresholds")
+    if thresholds is not None:
+        thresholds = tuple(int(t) for t in thresholds)
+        if len(thresholds) != 2 or not all(0 < t < 1 << 17 for t in thresholds):
+            raise ValueError("commit: thresholds must be two values of 1 to 131071")
+    mapped = slot_map[enables].tolist()
+    if len(set(mapped)) != len(mapped):
+        raise ValueError("commit: two enabled slots share a bin")
+
+    # manual gains from the new targets, the same rule as the first configuration
+    new_gains = manual_gains(payload, targets, enables)
+    unchanged = targets == plan["targets"]
+    if np.any(new_gains[unchanged] != gains[unchanged]):
+        raise RuntimeError("commit: the gain of a slot with an unchanged target moved")
+    return {"write_frame": int(commit["write_frame"]),
+            "request_period": int(commit["request_period"]),
+            "enables": enables, "slot_map": slot_map, "targets": targets, "gains": new_gains,
+            "thresholds": thresholds}
+
+
+def commit_list(commit, align_frame):
+    """Commit of the chain model, requested in datapath periods from align_frame."""
+    if commit is None:
+        return []
+    request = commit["request_period"] - link.PERIODS_PER_FRAME * align_frame
+    if request <= 0:
+        raise ValueError(f"commit requested at period {commit['request_period']}, before the "
+                         f"datapath starts at frame {align_frame}")
+    return [(request, SlotConfig(commit["enables"], commit["slot_map"], commit["targets"],
+                                 gains=commit["gains"], thresholds=commit["thresholds"]))]
 
 
 # Link timeline
@@ -222,13 +286,14 @@ def received_input(segment, index, frames):
     return samples, bad
 
 
-def reference_dac(samples, settings, schedule, thresholds, ramp_step, align_frame, flush):
+def reference_dac(samples, settings, schedule, thresholds, ramp_step, align_frame, flush,
+                  commits=()):
     """DAC codes indexed from the segment's period 0 with the datapath started at align_frame."""
     first = align_frame * link.PERIODS_PER_FRAME
     periods = samples.shape[0] - first
     padded = np.concatenate([samples[first:], np.zeros((flush, SLOTS, 2), dtype=np.int64)])
     chain = Chain(settings, schedule, thresholds=thresholds, ramp_step=ramp_step,
-                  keep=("dac", "y"))
+                  keep=("dac", "y"), commits=commits)
     chain.run(padded, periods + flush)
     dac = chain.collected("dac")[: periods * DAC_PER_PERIOD]
     y = chain.collected("y")[: periods * DAC_PER_PERIOD]
@@ -301,6 +366,19 @@ def generate(folder, outdir, progress=print):
     schedule = [(0, SlotConfig(plan["enables"], plan["slot_map"], plan["targets"]))]
     thresholds = (config["PC_THRESHOLD1"], config["PC_THRESHOLD2"])
     latency = config["LATENCY_TARGET"]
+    commit = commit_plan(case, plan, gains, payload[np.any(payload != 0, axis=(1, 2))])
+    if commit is not None:
+        config["COMMIT"] = {
+            "write_frame": commit["write_frame"],
+            "request_period": commit["request_period"],
+            "SLOT_ENABLE": [int(v) for v in commit["enables"]],
+            "SLOT_BIN": [int(v) for v in commit["slot_map"]],
+            "SLOT_TARGET": [int(v) for v in commit["targets"]],
+            "SLOT_GAIN": [int(v) for v in commit["gains"]],
+        }
+        for stage, name in enumerate(("PC_THRESHOLD1", "PC_THRESHOLD2")):
+            config["COMMIT"][name] = config[name] if commit["thresholds"] is None else \
+                commit["thresholds"][stage]
 
     # link file
     lines = wire.hex_lines()
@@ -329,7 +407,8 @@ def generate(folder, outdir, progress=print):
         for phase in range(PHASES):
             align = (5 * phase) % PHASES
             name = "dac.hex" if (index, phase) == (0, 0) else f"dac_s{index}_p{phase}.hex"
-            dac, y, chain = reference_dac(samples, settings, schedule, thresholds, ramp_step, align, flush)
+            dac, y, chain = reference_dac(samples, settings, schedule, thresholds, ramp_step, align,
+                                          flush, commit_list(commit, align))
             write_hex(os.path.join(outdir, name), dac)
             files[str(phase)] = name
             references[phase] = (dac, y, chain)
@@ -361,6 +440,16 @@ def generate(folder, outdir, progress=print):
 
     # checks over DAC pin ticks
     checks, loss_meta = loss_checks(case, segments, wire, receiver, meta_segments, latency)
+    commit_meta = None
+    if commit is not None:
+        commit_meta = commit_effect(commit, segments[0], receiver, settings, schedule, thresholds,
+                                    ramp_step, flush, references[0][0], len(tables["hb"]))
+        commit_meta["write_tick"] = meta_segments[0]["first_bit_tick"] + \
+            DAC_PER_FRAME * commit["write_frame"]
+        progress(f"  commit requested at period {commit['request_period']}, in force from period "
+                 f"{commit_meta['effective_period']}: it changes {commit_meta['changed_samples']} "
+                 f"DAC samples from sample {commit_meta['first_changed_dac']}, and a commit one "
+                 f"period later would change {commit_meta['late_changed_samples']} of them")
 
     meta = {
         "title": f"Generated by model/stimulus.py from tests/cases/{case['name']}/case.json, do not edit",
@@ -378,6 +467,7 @@ def generate(folder, outdir, progress=print):
                                                       "clock_restart")],
         "lane_errors": receiver.lane_errors.tolist(),
         "checks": checks,
+        "commit": commit_meta,
         "slot_gains": config["SLOT_GAIN"],
         "input_dbfs": [round(float(v), 3) for v in plan["input_dbfs"]],
     }
@@ -389,6 +479,31 @@ def generate(folder, outdir, progress=print):
         handle.write("\n")
     progress(f"  wrote {outdir} in {time.time() - started:.1f} s")
     return meta
+
+
+def commit_effect(commit, segment, receiver, settings, schedule, thresholds, ramp_step, flush,
+                  reference, halfband_taps):
+    """Where the commit shows in the phase 0 reference, and how a late commit would differ."""
+    samples, _ = received_input(segment, 0, receiver.frames)
+    plain, _, _ = reference_dac(samples, settings, schedule, thresholds, ramp_step, 0, flush)
+    late = dict(commit, request_period=commit["request_period"] + 1)
+    shifted, _, _ = reference_dac(samples, settings, schedule, thresholds, ramp_step, 0, flush,
+                                  commit_list(late, 0))
+    changed = np.flatnonzero(plain != reference)
+    effective = commit["request_period"] + BUILD_PERIODS
+    if not changed.size:
+        raise RuntimeError("the commit changes no DAC sample")
+    # An odd DAC sample takes the halfband over K composite samples on either side, so a change
+    # can show up to 2K DAC samples before the period that holds it.
+    if changed[0] < DAC_PER_PERIOD * effective - halfband_taps:
+        raise RuntimeError(f"the reference changes at DAC sample {changed[0]}, before the commit")
+    return {"request_period": commit["request_period"],
+            "effective_period": effective,
+            "effective_dac": DAC_PER_PERIOD * effective,
+            "first_changed_dac": int(changed[0]),
+            "changed_samples": int(changed.size),
+            "late_changed_samples": int(np.count_nonzero(shifted != reference)),
+            "periods_after": int(len(reference) // DAC_PER_PERIOD - effective)}
 
 
 def _json_default(value):

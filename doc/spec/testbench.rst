@@ -58,7 +58,10 @@ again. Runs started together wait for one build. A build takes about 40 s on fou
    * - ``--plusarg ARG``
      - Passes ``ARG`` to the simulator, for example a planted error of the stand-in
 
-The case argument may also be a folder that holds a ``case.json``.
+The case argument may also be a folder that holds a ``case.json``. With
+``--plusarg=+dump_pins=FILE`` the testbench writes the DAC pin value of every tick to ``FILE``
+after the run, one line per tick and ``-`` where no sample landed, so that you can compare the
+pins with a model variant outside the testbench.
 
 Test sequence
 -------------
@@ -191,7 +194,11 @@ Checks
      - A read of ID that starts in the first ``clk_ctl`` cycle after ``rst_ctl`` falls returns
        0x1FA90001
    * - Commit
-     - CONTROL[0] reads 0 within 400 us of the request
+     - CONTROL[0] reads 0 within 400 us of the request, for the first commit and for a commit
+       in mid-traffic
+   * - Commit request
+     - The request of a commit in mid-traffic reaches ``clk_dp`` in the period before the planned
+       ``Pc``, at least 3 cycles from each period start (see Configuration commit in mid-traffic)
    * - Alignment frame
      - The first alignment of every segment falls in its ``align_frames`` range
    * - Latency
@@ -291,6 +298,52 @@ that realigns. The datapath restart waits for the commit that the image
 requests by itself, which takes about 90 us, so the datapath reset has its own case. The 983-tick
 budget for the ramp-down is the testbench's choice, taken from the loss requirement.
 
+Configuration commit in mid-traffic
+-----------------------------------
+
+For a case with a ``commit`` key, ``config_spi.py`` writes ``commit_spi.txt``: every shadow
+register whose value differs from the first configuration, then CONTROL with bit 0 set. At the
+first bit of ``write_frame`` the testbench writes the shadow registers. It then writes CONTROL at
+a time chosen so that the request reaches ``clk_dp`` in cycle 5 of datapath period ``Pc - 1``,
+where ``Pc`` is ``request_period - 5 F``, and polls CONTROL until bit 0 reads 0. The link keeps
+running throughout, and the single ``exact`` interval compares every DAC sample before, across
+and after the switch.
+
+The commit rule counts whole periods from the first period that starts after the request has
+reached ``clk_dp``, so the request must arrive well inside a period. The testbench counts
+``clk_dp`` cycles from ``dp_start``, and period ``3u + i`` starts in cycle ``32 u + 11 i``
+(RTL structure, Datapath schedule), so a period lasts 11, 11 or 10 cycles. The local clocks
+come from one PLL, so the time from the CONTROL write to the request varies only with the
+sampling of the SPI pins in ``clk_ctl`` and the crossing into ``clk_dp``, about two ``clk_dp``
+cycles in all. The testbench measures that time at the first commit, before the link starts,
+and aims the mid-traffic write with it. The request probe then gives the cycle at which the
+request arrived, and the Commit request check fails unless it lies at least 3 cycles from each
+period start. Any reading of the arrival or of the period start that differs by up to two cycles
+gives the same ``Pc``, which is why the reference is exact. If the shadow writes end too late to
+place the request, the testbench fails with "commit not placed" and does not commit.
+
+The testbench also prints the period in which the image swapped its pulse bank (probe
+``bank_swap``), for diagnosis only. Two plusargs plant errors in the placement, to show that the
+checks fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Error
+     - Expected failure
+   * - ``+commit_period_shift=N``
+     - request placed ``N`` periods after the plan, so the reference has the commit ``N``
+       periods late
+     - mismatches at the switch in the ``exact`` interval
+   * - ``+commit_aim=C``
+     - request aimed at cycle ``C`` of its period instead of 5
+     - Commit request, when the request arrives less than 3 cycles from a period start (``C``
+       of 0, for example)
+
+A case with a commit cannot also have domain resets, because the realignment references hold one
+configuration. The stand-in image plays no case with a commit.
+
 Probes
 ------
 
@@ -309,8 +362,15 @@ Probes
      - First access after the control reset
    * - ``u_dut.rst_link``, ``u_dut.rst_dp``, ``u_dut.rst_dac``, ``u_dut.rst_ts``
      - Domain reset assertion and release
+   * - ``u_dut.clk_dp``, ``u_dut.dp_start``
+     - Datapath cycle count and period 0, sampled on the falling edge
+   * - ``u_dut.u_dp_control.commit_request``
+     - Cycle at which a commit request reaches ``clk_dp``
+   * - ``u_dut.u_dp_control.bank_swap``
+     - Period of the image's configuration switch, printed only
 
-Define ``DUT_TIMEBASE`` to move the timebase probe if the instance is renamed.
+Define ``DUT_TIMEBASE`` or ``DUT_DP_CONTROL`` to move the timebase or commit probes if an
+instance is renamed.
 
 Cases
 -----
@@ -342,6 +402,11 @@ Cases
      - Six timebase resets while the link drifts at 45 ppm, so that the realignments fall at
        phases spread over more than one ``clk_link`` period. Each must give the target latency
        to one tick, and all of them must lie within one tick of each other.
+   * - ``commit_midtraffic``
+     - A commit in mid-traffic in manual gain mode that raises one target by 20 dB, lowers one
+       by 10 dB, swaps the bins of two slots and lowers both thresholds, with about 142 payload
+       frames after the switch. The lower thresholds keep both stages cancelling, and in the
+       model one pulse of each stage runs across the switch.
 
 Self-test
 ---------
@@ -350,7 +415,8 @@ Self-test
 above. It uses the real clock generator, SPI port and registers, echoes the commit after
 2,000 ``clk_ctl`` cycles, finds frame starts on lane 0, reports frame 3 to the probes 360 ticks
 after its first bit and plays the model's file of that frame's phase so that DAC sample 223 of
-frame 0 leaves the pins at the target latency. It handles cases without faults or resets only.
+frame 0 leaves the pins at the target latency. It handles cases without faults, resets or a
+commit only. Its probes for the commit request and the bank swap stay at 0.
 
 ``tb/top/selftest.py`` runs the smoke case with ``--short --stub`` once as it is, which must pass,
 and once with each planted error, which must fail with the message that names it:
@@ -395,6 +461,8 @@ Not covered
 
 The capture buffer, ``trig_in``, the statistics values, LANE_DELAY taps other than zero, the
 gain feedback and automatic gain mode are not checked at the top level. A drift beyond ``2D``
-(drift alarm and slot FIFO overflow), a slot map or target change in mid-traffic, a control
-reset in mid-traffic and a four-state run have no case yet. The resets and the loss recovery are
-checked against the model only where the model's reference applies, as described above.
+(drift alarm and slot FIFO overflow), a control reset in mid-traffic and a four-state run have no
+case yet. The commit in mid-traffic is checked in manual gain mode only, so the switch at an AGC
+block update and the ramp hold after a commit are not exercised, and no slot is enabled or
+disabled by it. The resets and the loss recovery are checked against the model only where the
+model's reference applies, as described above.

@@ -88,6 +88,9 @@ Keys that are left out take the default.
    * - ``faults``
      - ``[]``
      - Faults, see below
+   * - ``commit``
+     - none
+     - A second configuration committed in mid-traffic, see below
 
 A fault names a frame of segment 0 and a bit in it (``bit``, default 4, the first bit after the
 alignment word). Its tick is ``start_tick + 320 frame + bit``, plus the lane's skew for a lane
@@ -118,6 +121,38 @@ after an all-lane loss (segment 1 starts where frame ``F`` of segment 0 would ha
 and the stuck lanes end there), or ``{"phase_bits": p, ...}`` after a clock stop (segment 1
 starts ``p`` ticks after the clock restarts). Segment 1 has its own preamble, so the output
 after recovery does not depend on the frame at which the receiver aligns.
+
+Configuration commit in mid-traffic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A case can commit a second configuration while payload flows. The ``commit`` key holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Meaning
+   * - ``write_frame``
+     - Frame of segment 0 at whose first bit the host starts writing the shadow registers
+   * - ``request_period``
+     - The request period ``Pc`` of the commit rule (Gain control and feedback, Configuration
+       commit), counted in periods of segment 0 from its frame 0, five per frame
+   * - ``targets_db``
+     - Change of SLOT_TARGET in dB, by slot number. The slot's manual gain is computed again
+       from the new target with the rule of ``gain_mode``
+   * - ``bins``
+     - New SLOT_BIN, by slot number
+   * - ``thresholds``
+     - New PC_THRESHOLD1 and PC_THRESHOLD2 (optional)
+
+A commit is generated only in manual gain mode and for a case without faults, and every enabled
+slot must keep a bin of its own. The reference files hold the output with the second
+configuration in force from period ``request_period + 700`` of the segment, which is the commit
+rule of manual gain mode. The request is counted in periods of the segment rather than of the
+datapath, so the testbench places it at datapath period ``request_period - 5 F`` and the six
+phase files stay exact for every ``F`` in ``align_frames``. The generator stops with an error
+if the commit changes no DAC sample, or changes a sample that lies more than the halfband's
+length (26 taps) before the first sample of the effective period.
 
 Link stimulus (``link.hex``)
 ----------------------------
@@ -156,6 +191,9 @@ depend on the commit.
      - SLOT_CONFIG[s] bit 31 and bits 5:0, for s = 0 to 51
    * - ``SLOT_TARGET[s]``, ``SLOT_GAIN[s]``
      - SLOT_TARGET[s] and SLOT_GAIN[s]
+   * - ``COMMIT``
+     - The second configuration of a case with a ``commit``: ``write_frame``,
+       ``request_period``, and the slot and threshold values in the form above
 
 The cases keep the feedback disabled, because in manual gain mode its decisions depend on the
 position of the feedback windows, which the RTL sets at its own alignment. They use a ramp step
@@ -211,6 +249,11 @@ Expected results (``meta.json``)
      - Bad lane frames per lane counted by the model receiver
    * - ``checks``
      - Pin-tick intervals ``[from_tick, to_tick)`` with the rule for every DAC sample in them
+   * - ``commit``
+     - ``request_period``, ``effective_period``, ``effective_dac`` (its first DAC sample),
+       ``write_tick``, and from the phase 0 file ``first_changed_dac`` and ``changed_samples``
+       against the output without the commit, ``late_changed_samples`` against a commit one
+       period later, and ``periods_after`` (periods of the segment from the effective period)
 
 The rules are:
 
@@ -307,3 +350,6 @@ Cases
      - Clock stopped for 20 us from bit 150 of frame 20, restarted 123 bits off the old phase
    * - ``skew``
      - Lanes delayed by 0 to 7 bits
+   * - ``commit_midtraffic``
+     - 8 slots with thresholds of 24,000 and 25,000 and a commit requested at period 331: slot 7
+       up 20 dB, slot 1 down 10 dB, slots 2 and 5 swap bins, thresholds down to 22,000 and 23,000

@@ -55,6 +55,31 @@ def script(config):
     return lines
 
 
+def commit_script(config):
+    """Lines for the mid-traffic commit: the shadow registers that change, then "c" for CONTROL."""
+    second = config["COMMIT"]
+    writes = []
+    for name, address in GLOBAL_ADDRESSES:
+        if name in second and int(second[name]) != int(config[name]):
+            writes.append((address, int(second[name]) & 0xFFFFFFFF))
+    for slot in range(SLOTS):
+        before = (int(config["SLOT_ENABLE"][slot]) << 31) | (int(config["SLOT_BIN"][slot]) & 0x3F)
+        after = (int(second["SLOT_ENABLE"][slot]) << 31) | (int(second["SLOT_BIN"][slot]) & 0x3F)
+        if not -26 <= int(second["SLOT_BIN"][slot]) <= 25:
+            raise ValueError(f"slot {slot}: bin {second['SLOT_BIN'][slot]} outside -26 to 25")
+        if after != before:
+            writes.append((SLOT_CONFIG + slot, after))
+        if int(second["SLOT_TARGET"][slot]) != int(config["SLOT_TARGET"][slot]):
+            writes.append((SLOT_TARGET + slot, int(second["SLOT_TARGET"][slot]) & 0x7FFFFFFF))
+        if int(second["SLOT_GAIN"][slot]) != int(config["SLOT_GAIN"][slot]):
+            writes.append((SLOT_GAIN + slot, int(second["SLOT_GAIN"][slot]) & 0x1FFFF))
+    if not writes:
+        raise ValueError("the commit changes no register")
+    lines = [f"w {address:04x} {data:08x}" for address, data in writes]
+    lines.append(f"c {CONTROL:04x} {control_word(config):08x}")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("config", help="config.json written by model.stimulus")

@@ -151,8 +151,8 @@ def case_copy(name, short):
         case = json.load(handle)
     if not short:
         return folder, case
-    if case.get("faults") or case.get("testbench", {}).get("resets"):
-        log(f"{name}: --short keeps the full length of a case with faults or resets")
+    if case.get("faults") or case.get("testbench", {}).get("resets") or case.get("commit"):
+        log(f"{name}: --short keeps the full length of a case with faults, resets or a commit")
         return folder, case
     case["payload_frames"] = min(int(case.get("payload_frames", 16)), 6)
     copy = os.path.join(BUILD, "short", os.path.basename(os.path.normpath(name)))
@@ -237,6 +237,16 @@ def write_plan(outdir, meta, config, settings, case_folder, link_path, link_cycl
     with open(spi_path, "w") as handle:
         handle.write("\n".join(spi_lines) + "\n")
     lines.append(f"spi {spi_path}")
+    if config.get("COMMIT"):
+        commit_path = os.path.join(outdir, "commit_spi.txt")
+        commit_lines = config_spi.commit_script(config)
+        with open(commit_path, "w") as handle:
+            handle.write("\n".join(commit_lines) + "\n")
+        lines.append(f"commit {commit_path} {meta['commit']['write_tick']} "
+                     f"{meta['commit']['request_period']}")
+        log(f"  commit: {len(commit_lines) - 1} shadow writes from frame "
+            f"{config['COMMIT']['write_frame']}, request at period "
+            f"{meta['commit']['request_period']}")
     lines.append(f"latency {meta['latency_ticks']}")
 
     phase_ps = settings["link_phase_ps"]
@@ -305,7 +315,8 @@ def write_plan(outdir, meta, config, settings, case_folder, link_path, link_cycl
 def time_limit_us(meta, writes, settings):
     link_us = meta["link_ticks"] * TICK_NS / 1000
     resets_us = sum(float(r.get("hold_us", 2.0)) + 250 for r in settings["resets"])
-    return 100 + writes * 4 + 400 + float(settings["preroll_us"]) + link_us + meta["latency_ticks"] * TICK_NS / 1000 + resets_us + 100
+    commit_us = 400 if meta.get("commit") else 0
+    return 100 + writes * 4 + 400 + float(settings["preroll_us"]) + link_us + meta["latency_ticks"] * TICK_NS / 1000 + resets_us + commit_us + 100
 
 
 def run(binary, outdir, plan, limit_us, timeout, extra):
@@ -375,6 +386,9 @@ def main():
     for item in settings["resets"]:
         if item.get("domain") not in DOMAINS:
             raise SystemExit(f"reset of unknown domain {item.get('domain')!r}")
+    if settings["resets"] and case.get("commit"):
+        raise SystemExit("a case with domain resets cannot also commit in mid-traffic, because the "
+                         "realignment references hold one configuration")
     outdir = os.path.join(BUILD, name + ("-short" if args.short else "") + ("-stub" if args.stub else ""))
     log(f"{name}: vectors into {os.path.relpath(outdir, ROOT)}")
     meta, config = generate(case_folder, outdir)
@@ -382,8 +396,8 @@ def main():
     plan, writes = write_plan(outdir, meta, config, settings, case_folder, link_path, link_cycles)
     extra = list(args.plusarg)
     if args.stub:
-        if meta["losses"] or settings["resets"] or len(meta["segments"]) > 1:
-            raise SystemExit("the stand-in image plays cases without faults or resets only")
+        if meta["losses"] or settings["resets"] or len(meta["segments"]) > 1 or meta.get("commit"):
+            raise SystemExit("the stand-in image plays cases without faults, resets or a commit only")
         extra += [f"+stub_vectors={outdir}", f"+stub_samples={meta['segments'][0]['dac_samples']}"]
     binary = build(os.path.abspath(args.rtl), args.stub)
     ok, seconds = run(binary, outdir, plan, time_limit_us(meta, writes, settings), args.timeout,

@@ -3,7 +3,7 @@
 
 // It has the image's pins and the probes that tb_top reads, takes the first frame starts of
 // lane 0 from the pins, and plays the model's reference at the target latency. It serves only
-// to test the testbench on a case without faults or resets. Errors are planted by plusargs:
+// to test the testbench on a case without faults, resets or a commit. Errors are planted by plusargs:
 // +stub_shift=N moves the output by N ticks, +stub_phase=P plays the file of phase P,
 // +stub_flip=M inverts bit 0 of DAC sample M, +stub_first_bit=N moves the reported T0.
 
@@ -140,6 +140,10 @@ module ifagg_top (
   // timebase probes and the local tick count
   stub_timebase u_timebase (.clk_ts (clk_ts));
 
+  // commit probes, idle because the stand-in plays cases without a commit
+  logic dp_start = 1'b0;
+  stub_dp_control u_dp_control ();
+
   // tick 2c is the rising clk_ts edge at which count reads c
   longint rises = 0;
   longint tick_now = -1;
@@ -242,4 +246,9 @@ module stub_timebase (
   logic [15:0] first_bit = '0;
 
   always @(posedge clk_ts) count <= count + 15'd1;
+endmodule
+
+module stub_dp_control;
+  logic commit_request = 1'b0;
+  logic bank_swap = 1'b0;
 endmodule

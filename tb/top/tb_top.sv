@@ -1,9 +1,12 @@
 // Top-level testbench
 `timescale 1ps / 1fs
 
-// Probes into the image, for the alignment frame and the reset releases
+// Probes into the image, for the alignment frame, the commit request and the reset releases
 `ifndef DUT_TIMEBASE
   `define DUT_TIMEBASE u_dut.u_timebase
+`endif
+`ifndef DUT_DP_CONTROL
+  `define DUT_DP_CONTROL u_dut.u_dp_control
 `endif
 
 module tb_top;
@@ -90,6 +93,9 @@ module tb_top;
   // test plan, written by run_top.py
 
   string  link_path, spi_path;
+  string  commit_path = "";
+  longint commit_write_tick = 0;
+  int     commit_period = 0;
   int     link_cycles = 0;
   longint link_ticks = 0;
   int     latency = 0;
@@ -224,6 +230,7 @@ module tb_top;
           code = $fscanf(fd, "%d", on);
           u_link.runt = on != 0;
         end
+        "commit": code = $fscanf(fd, "%s %d %d", commit_path, commit_write_tick, commit_period);
         "reset": begin
           reset_t item;
           code = $fscanf(fd, "%d %d %d %h %s", item.domain, item.at_tick, item.hold_ticks,
@@ -476,6 +483,7 @@ module tb_top;
     real start;
     int polls;
     $display("[%s] spi: %0d writes done, commit requested", us($realtime), writes);
+    control_write_ps = $realtime;
     write_register(15'h0002, control | 32'h1);
     start = $realtime;
     polls = 0;
@@ -485,6 +493,185 @@ module tb_top;
     end while (value[0] && $realtime - start < 400.0e6);
     check(!value[0], $sformatf("commit completes, CONTROL[0] low after %0d polls, %s", polls,
                                us($realtime - start)));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // datapath schedule and commit request, counted in clk_dp cycles
+
+  localparam int SUPERFRAME_CYCLES = 32;
+  localparam int PERIOD_CYCLES = 11;
+  localparam int PERIODS_PER_FRAME = 5;
+  localparam int BUILD_PERIODS = 700;
+  localparam int REQUEST_MARGIN = 3;
+
+  longint dp_cycle = 0;
+  real    dp_edge_ps = 0.0;
+  longint dp_start_cycle = -1;
+  real    dp_start_ps = 0.0;
+  longint request_cycles [$];
+  real    request_times [$];
+  longint swap_cycles [$];
+  real    control_write_ps = -1.0;
+
+  always @(posedge u_dut.clk_dp) begin
+    dp_cycle++;
+    dp_edge_ps = $realtime;
+  end
+
+  // Sample the probes half a cycle after the edge, so the flops behind them have settled.
+  always @(negedge u_dut.clk_dp) begin
+    if (u_dut.dp_start === 1'b1) begin
+      dp_start_cycle = dp_cycle;
+      dp_start_ps = dp_edge_ps;
+    end
+    if (`DUT_DP_CONTROL.commit_request === 1'b1) begin
+      request_cycles.push_back(dp_cycle);
+      request_times.push_back(dp_edge_ps);
+    end
+    if (`DUT_DP_CONTROL.bank_swap === 1'b1) swap_cycles.push_back(dp_cycle);
+  end
+
+  // first cycle of datapath period k after dp_start
+  function automatic longint period_start(input longint k);
+    return dp_start_cycle + SUPERFRAME_CYCLES * (k / 3) + PERIOD_CYCLES * (k % 3);
+  endfunction
+
+  // datapath period holding a cycle, and the cycle's offset in it
+  function automatic void period_of(input longint cycle, output longint period, output int offset,
+                                    output int length);
+    longint since;
+    int     position;
+    since = cycle - dp_start_cycle;
+    position = int'(since % SUPERFRAME_CYCLES);
+    period = 3 * (since / SUPERFRAME_CYCLES) + (position < 11 ? 0 : position < 22 ? 1 : 2);
+    offset = position - PERIOD_CYCLES * int'(period % 3);
+    length = period % 3 == 2 ? SUPERFRAME_CYCLES - 2 * PERIOD_CYCLES : PERIOD_CYCLES;
+  endfunction
+
+  // first commit request seen after a time, or -1
+  function automatic int request_after(input real t);
+    foreach (request_times[index]) if (request_times[index] >= t) return index;
+    return -1;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // configuration commit in mid-traffic
+  // The commit rule counts whole periods from the first period that starts after the request
+  // has reached clk_dp. The CONTROL write is timed so that the request arrives in the middle of
+  // the period before the planned one, which leaves room for the crossing's spread of a few
+  // cycles, and the request probe then shows where it arrived.
+
+  int     commit_shift = 0;
+  int     request_aim = 5;
+  int     commit_alignment = -1;
+  longint commit_planned = -1;
+  real    commit_control_ps = -1.0;
+  bit     commit_placed = 1'b0;
+
+  task automatic midtraffic_commit();
+    int fd, code, writes, first;
+    string op;
+    int address, data;
+    logic [31:0] control, value;
+    real delay, cycle_ps, start;
+    longint target, datapath_period;
+    int polls;
+
+    if (!$value$plusargs("commit_period_shift=%d", commit_shift)) commit_shift = 0;
+    if (!$value$plusargs("commit_aim=%d", request_aim)) request_aim = 5;
+    if (u_link.tick_time(commit_write_tick) > $realtime)
+      #(u_link.tick_time(commit_write_tick) - $realtime);
+    note("host starts the shadow writes of the second configuration");
+
+    // write the shadow registers that change
+    fd = $fopen(commit_path, "r");
+    if (fd == 0) $fatal(1, "cannot open %s", commit_path);
+    writes = 0;
+    control = 32'h0;
+    forever begin
+      code = $fscanf(fd, "%s %h %h", op, address, data);
+      if (code != 3) break;
+      case (op)
+        "w": begin
+          write_register(15'(address), data);
+          writes++;
+        end
+        "c": control = data;
+        default: $fatal(1, "commit script: unknown operation %s", op);
+      endcase
+    end
+    $fclose(fd);
+    note($sformatf("%0d shadow writes done", writes));
+
+    // find the request period in datapath periods of the current alignment
+    commit_alignment = alignments.size() - 1;
+    first = request_after(control_write_ps);
+    if (commit_alignment < 0 || dp_start_cycle < 0 || dp_start_ps < alignments[commit_alignment].time_ps
+        || first < 0) begin
+      check(1'b0, "commit not placed: no alignment, no datapath start or no request delay measured");
+      return;
+    end
+    commit_planned = commit_period + commit_shift;
+    datapath_period = commit_planned - PERIODS_PER_FRAME * alignments[commit_alignment].frame;
+    delay = request_times[first] - control_write_ps;
+    cycle_ps = (dp_edge_ps - dp_start_ps) / real'(dp_cycle - dp_start_cycle);
+    target = period_start(datapath_period - 1) + request_aim;
+    start = dp_start_ps + real'(target - dp_start_cycle) * cycle_ps - delay;
+    if (commit_shift != 0 || request_aim != 5)
+      $display("  commit placed %0d periods off the plan and aimed at cycle %0d (+commit_period_shift, +commit_aim)",
+               commit_shift, request_aim);
+    if (start < $realtime) begin
+      check(1'b0, $sformatf("commit not placed: the request for period %0d would have to start %s ago",
+                            commit_planned, us($realtime - start)));
+      return;
+    end
+
+    // request the commit, then wait for it
+    #(start - $realtime);
+    commit_control_ps = $realtime;
+    commit_placed = 1'b1;
+    note($sformatf("CONTROL write with the commit bit, aimed at cycle %0d of datapath period %0d",
+                   request_aim, datapath_period - 1));
+    write_register(15'h0002, control | 32'h1);
+    polls = 0;
+    do begin
+      read_register(15'h0002, value);
+      polls++;
+    end while (value[0] && $realtime - commit_control_ps < 400.0e6);
+    note($sformatf("CONTROL[0] reads %0d", value[0]));
+    check(!value[0], $sformatf("mid-traffic commit completes, CONTROL[0] low after %0d polls, %s",
+                               polls, us($realtime - commit_control_ps)));
+  endtask
+
+  // where the request arrived, and which period that makes the commit's
+  task automatic report_commit();
+    int first, offset, length, alignment_frame;
+    longint period, request;
+    if (!commit_placed) return;
+    first = request_after(commit_control_ps);
+    if (first < 0) begin
+      check(1'b0, "no commit request reached clk_dp after the mid-traffic CONTROL write");
+      return;
+    end
+    alignment_frame = alignments[commit_alignment].frame;
+    period_of(request_cycles[first], period, offset, length);
+    request = period + 1 + PERIODS_PER_FRAME * alignment_frame;
+    $display("  commit request reached clk_dp %.1f ns after the CONTROL write began, in cycle %0d of the %0d of datapath period %0d",
+             (request_times[first] - commit_control_ps) / 1000.0, offset, length, period);
+    check(request == commit_planned && offset >= REQUEST_MARGIN && length - offset >= REQUEST_MARGIN,
+          $sformatf("commit request %0d cycles from the nearer period start (%0d needed), so Pc is period %0d of segment 0, planned %0d",
+                    offset < length - offset ? offset : length - offset, REQUEST_MARGIN, request,
+                    commit_planned));
+
+    // print the image's own switch, which only the DAC samples judge
+    foreach (swap_cycles[index])
+      if (swap_cycles[index] > request_cycles[first]) begin
+        period_of(swap_cycles[index], period, offset, length);
+        $display("  the image swapped its pulse bank in cycle %0d of segment period %0d (datapath period %0d), and the model puts the new configuration in force from segment period %0d",
+                 offset, period + PERIODS_PER_FRAME * alignment_frame, period,
+                 request + BUILD_PERIODS);
+        break;
+      end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -881,6 +1068,22 @@ module tb_top;
                     pre_link_nonzero, nonzero_outside));
   endtask
 
+  // write the DAC pin of every tick, "-" where none landed, for a look outside the testbench
+  string dump_path;
+
+  task automatic dump_pins(input string path);
+    int fd, last;
+    fd = $fopen(path, "w");
+    if (fd == 0) $fatal(1, "cannot write %s", path);
+    last = 0;
+    foreach (pins[tick]) if (pins[tick] != -1) last = tick;
+    for (int tick = 0; tick <= last; tick++)
+      if (pins[tick] < 0) $fdisplay(fd, "-");
+      else $fdisplay(fd, "%04h", 16'(pins[tick]));
+    $fclose(fd);
+    $display("  DAC pins of ticks 0 to %0d written to %s", last, path);
+  endtask
+
   task automatic read_statistics();
     logic [31:0] value;
     string names [10] = '{"CLIP_EVEN", "CLIP_ODD", "OVERFLOW1", "OVERFLOW2", "CANCEL_ENERGY",
@@ -986,6 +1189,7 @@ module tb_top;
       fork
         u_link.run(origin);
         foreach (resets[index]) domain_reset(resets[index]);
+        if (commit_path != "") midtraffic_commit();
       join
     end
     note("link stream ended");
@@ -1041,6 +1245,7 @@ module tb_top;
     end
     foreach (windows[index]) evaluate_window(windows[index]);
     report_losses();
+    report_commit();
     check_outside();
     check(out_of_range == 0 && duplicates == 0 && overlap_nonzero == 0,
           $sformatf("every DAC sample lands on its own tick (%0d out of range, %0d on a tick taken twice, %0d non-zero of %0d overlapping a realignment, %0d ticks skipped)",
@@ -1061,6 +1266,7 @@ module tb_top;
     end
     if (lane_error_path != "") check_lane_errors(lane_error_path);
     read_statistics();
+    if ($value$plusargs("dump_pins=%s", dump_path)) dump_pins(dump_path);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
