@@ -109,9 +109,6 @@ module capture
   end
 
   // three lanes of 8192 x 36 in dual-clock block RAM
-  logic [35:0] memory0 [ROWS];
-  logic [35:0] memory1 [ROWS];
-  logic [35:0] memory2 [ROWS];
   wire write_enable = running && comp_valid;
 
   comp_t tap [COMP_LANES];
@@ -120,35 +117,39 @@ module capture
     for (int l = 0; l < COMP_LANES; l++) tap[l] = tap_after_dp ? after_pc[l] : before_pc[l];
   end
 
-  always_ff @(posedge clk_dp) begin
-    if (write_enable) begin
-      memory0[write_row] <= tap[0];
-      memory1[write_row] <= tap[1];
-      memory2[write_row] <= tap[2];
-    end
-  end
-
   // read side: the index holds the row counted from the oldest, then the lane
   logic [12:0] read_row;
-  logic [1:0]  read_lane;
-  logic [1:0]  read_lane_d;
-  logic [35:0] word0, word1, word2;
-
-  assign read_row  = read_index[14:2] + trigger_row - pretrigger;
-  assign read_lane = read_index[1:0];
+  logic [1:0]  read_lane, read_lane_d;
+  logic [COMP_LANES-1:0][35:0] word;
 
   always_ff @(posedge clk_ctl) begin
-    word0       <= memory0[read_row];
-    word1       <= memory1[read_row];
-    word2       <= memory2[read_row];
+    read_row    <= read_index[14:2] + trigger_row - pretrigger;
+    read_lane   <= read_index[1:0];
     read_lane_d <= read_lane;
+  end
+
+  // Slice each lane into 8192 x 2 memories, one block RAM each, so that a read needs no
+  // multiplexer across 16 block RAMs. It costs two block RAMs per lane.
+  for (genvar l = 0; l < COMP_LANES; l++) begin : g_lane
+    for (genvar b = 0; b < 18; b++) begin : g_slice
+      logic [1:0] memory [ROWS];
+      logic [1:0] slice_word;
+
+      always_ff @(posedge clk_dp) begin
+        if (write_enable) memory[write_row] <= tap[l][2*b +: 2];
+      end
+
+      always_ff @(posedge clk_ctl) slice_word <= memory[read_row];
+
+      assign word[l][2*b +: 2] = slice_word;
+    end
   end
 
   always_comb begin
     unique case (read_lane_d)
-      2'd1:    read_data = word1;
-      2'd2:    read_data = word2;
-      default: read_data = word0;
+      2'd1:    read_data = word[1];
+      2'd2:    read_data = word[2];
+      default: read_data = word[0];
     endcase
   end
 
