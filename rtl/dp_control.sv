@@ -33,15 +33,17 @@ module dp_control
   // shadow values, quasi-static while a commit is pending
   input  logic [SLOTS-1:0]             shadow_enable,
   input  logic [SLOTS-1:0][5:0]        shadow_bin,
-  input  logic [SLOTS-1:0][30:0]       shadow_target,
-  input  logic [SLOTS-1:0][GAIN_W-1:0] shadow_gain,
   input  logic [16:0]                  shadow_threshold1,
   input  logic [16:0]                  shadow_threshold2,
+  output logic [5:0]                   load_slot,
+  input  logic [30:0]                  load_target,
+  input  logic [GAIN_W-1:0]            load_gain,
 
   // committed values
   output logic [SLOTS-1:0]             slot_enable,
   output logic [SLOTS-1:0][5:0]        slot_bin,
-  output logic [SLOTS-1:0][30:0]       slot_target,
+  input  logic [5:0]                   target_slot,
+  output logic [30:0]                  slot_target,
   output logic [16:0]                  threshold1,
   output logic [16:0]                  threshold2,
   output logic                         gain_write,
@@ -124,10 +126,14 @@ module dp_control
   state_t      state;
   logic        requested;
   logic [9:0]  periods;
-  logic [5:0]  load_slot;
   logic        switch_now;
   logic        done_value;
   logic        loading;
+  logic        load_gains;
+  logic        ended;
+  logic        skip_tick;
+  logic        target_bank;
+  logic        targets_valid;
 
   always_comb begin
     switch_now = 1'b0;
@@ -139,6 +145,8 @@ module dp_control
     if (rst_dp) begin
       state              <= IDLE;
       periods            <= '0;
+      ended              <= 1'b0;
+      skip_tick          <= 1'b0;
       load_slot          <= '0;
       done_value         <= 1'b0;
       build_start        <= 1'b0;
@@ -150,7 +158,8 @@ module dp_control
       commit_late        <= 1'b0;
       slot_enable        <= '0;
       slot_bin           <= '0;
-      slot_target        <= '0;
+      target_bank        <= 1'b0;
+      targets_valid      <= 1'b0;
       threshold1         <= '0;
       threshold2         <= '0;
       gain_write         <= 1'b0;
@@ -158,42 +167,54 @@ module dp_control
       gain_write_value   <= '0;
       gain_commit        <= 1'b0;
       loading            <= 1'b0;
+      load_gains         <= 1'b0;
     end else begin
       build_start <= 1'b0;
       bank_swap   <= 1'b0;
       gain_write  <= 1'b0;
       gain_commit <= 1'b0;
 
-      // stage the manual gains at the start of a build, with the new targets on the
-      // target port, so that their hot thresholds are ready at the switch
+      // Copy the shadow targets into the idle bank at the start of a build. In manual gain
+      // mode stage the manual gains alongside, with the new targets on the target port, so
+      // that their hot thresholds are ready at the switch.
       if (loading) begin
-        gain_write       <= 1'b1;
-        gain_write_slot  <= load_slot;
-        gain_write_value <= shadow_gain[load_slot];
-        load_slot        <= load_slot + 6'd1;
+        if (load_gains) begin
+          gain_write       <= 1'b1;
+          gain_write_slot  <= load_slot;
+          gain_write_value <= load_gain;
+        end
+        load_slot <= load_slot + 6'd1;
         if (load_slot == 6'(SLOTS - 1)) loading <= 1'b0;
       end
 
       // a request during a commit runs again once it completes
       if (commit_request) requested <= 1'b1;
 
+      // The commit counts its periods from the first period that starts after the request.
+      // Note whether the request's own period has ended, so that the build skips that end.
+      if (commit_request) ended <= period_tick;
+      else if (period_tick) ended <= 1'b1;
+
       unique case (state)
         IDLE: begin
           if (requested && settled) begin
             state          <= BUILD;
             periods        <= '0;
+            skip_tick      <= !(ended || period_tick);
             build_start    <= 1'b1;
             commit_pending <= 1'b1;
             requested      <= commit_request;
             done_value     <= commit_level;
             load_slot      <= '0;
-            loading        <= manual_gain;
+            loading        <= 1'b1;
+            load_gains     <= manual_gain;
             use_shadow     <= manual_gain;
           end
         end
 
         BUILD: begin
-          if (periods != 10'(BUILD_PERIODS) && period_tick) periods <= periods + 10'd1;
+          if (period_tick && skip_tick) skip_tick <= 1'b0;
+          else if (period_tick && periods != 10'(BUILD_PERIODS)) periods <= periods + 10'd1;
           if (periods == 10'(BUILD_PERIODS)) begin
             if (!bank_ready) commit_late <= 1'b1;
             if (!immediate) state <= WAIT_BLOCK;
@@ -214,20 +235,32 @@ module dp_control
       endcase
 
       if (switch_now) begin
-        slot_enable <= shadow_enable;
-        slot_bin    <= shadow_bin;
-        slot_target <= shadow_target;
-        threshold1  <= shadow_threshold1;
-        threshold2  <= shadow_threshold2;
-        bank_swap   <= 1'b1;
-        gain_commit <= 1'b1;
-        use_shadow  <= 1'b0;
+        slot_enable   <= shadow_enable;
+        slot_bin      <= shadow_bin;
+        target_bank   <= !target_bank;
+        targets_valid <= 1'b1;
+        threshold1    <= shadow_threshold1;
+        threshold2    <= shadow_threshold2;
+        bank_swap     <= 1'b1;
+        gain_commit   <= 1'b1;
+        use_shadow    <= 1'b0;
         state              <= IDLE;
         commit_pending     <= 1'b0;
         commit_done_toggle <= done_value;
       end
     end
   end
+
+  // Committed targets in two LUT RAM banks, the one in force and the one a build loads. The
+  // load ends 52 cycles into the build, long before the earliest switch after 700 periods.
+  // Until the first switch after a reset the targets read as zero.
+  (* ram_style = "distributed" *) logic [30:0] targets [128];
+
+  always_ff @(posedge clk_dp) begin
+    if (loading) targets[{!target_bank, load_slot}] <= load_target;
+  end
+
+  assign slot_target = targets_valid ? targets[{target_bank, target_slot}] : '0;
 
   // period ticks: one per period while the datapath runs, one per 11 cycles otherwise
 

@@ -136,9 +136,12 @@ module ifagg_top
   logic [LANES-1:0][6:0]        lane_delay;
   logic [SLOTS-1:0]             shadow_enable;
   logic [SLOTS-1:0][5:0]        shadow_bin;
-  logic [SLOTS-1:0][30:0]       shadow_target;
-  logic [SLOTS-1:0][GAIN_W-1:0] shadow_gain;
   logic [16:0]                  shadow_threshold1, shadow_threshold2;
+  logic [5:0]                   builder_slot, target_slot, load_slot;
+  logic                         shadow_builder_enable;
+  logic [5:0]                   shadow_builder_bin;
+  logic [30:0]                  shadow_builder_target, shadow_gain_target, load_target;
+  logic [GAIN_W-1:0]            load_gain;
   logic                         commit_toggle, commit_done_toggle;
   logic [15:0]                  status_ctl;
   logic [14:0]                  remote_addr;
@@ -176,10 +179,17 @@ module ifagg_top
     .lane_delay          (lane_delay),
     .shadow_enable       (shadow_enable),
     .shadow_bin          (shadow_bin),
-    .shadow_target       (shadow_target),
-    .shadow_gain         (shadow_gain),
     .shadow_threshold1   (shadow_threshold1),
     .shadow_threshold2   (shadow_threshold2),
+    .builder_slot        (builder_slot),
+    .builder_enable      (shadow_builder_enable),
+    .builder_bin         (shadow_builder_bin),
+    .builder_target      (shadow_builder_target),
+    .gain_target_slot    (target_slot),
+    .gain_target         (shadow_gain_target),
+    .load_slot           (load_slot),
+    .load_target         (load_target),
+    .load_gain           (load_gain),
     .commit_toggle       (commit_toggle),
     .commit_done_toggle  (commit_done_toggle),
     .commit_pending      (),
@@ -477,7 +487,7 @@ module ifagg_top
   logic                   build_start, bank_ready, bank_swap;
   logic [SLOTS-1:0]       slot_enable;
   logic [SLOTS-1:0][5:0]  slot_bin;
-  logic [SLOTS-1:0][30:0] slot_target;
+  logic [30:0]            slot_target;
   logic [16:0]            threshold1, threshold2;
   logic                   gain_write;
   logic [5:0]             gain_write_slot;
@@ -517,12 +527,14 @@ module ifagg_top
     .bank_swap          (bank_swap),
     .shadow_enable      (shadow_enable),
     .shadow_bin         (shadow_bin),
-    .shadow_target      (shadow_target),
-    .shadow_gain        (shadow_gain),
     .shadow_threshold1  (shadow_threshold1),
     .shadow_threshold2  (shadow_threshold2),
+    .load_slot          (load_slot),
+    .load_target        (load_target),
+    .load_gain          (load_gain),
     .slot_enable        (slot_enable),
     .slot_bin           (slot_bin),
+    .target_slot        (target_slot),
     .slot_target        (slot_target),
     .threshold1         (threshold1),
     .threshold2         (threshold2),
@@ -538,7 +550,6 @@ module ifagg_top
   // ---------------------------------------------------------------------------
   // slot gain
 
-  logic [5:0]        target_slot;
   logic [30:0]       target_value;
   logic              readback_request, readback_valid, readback_backed_off;
   logic [5:0]        readback_slot;
@@ -554,7 +565,7 @@ module ifagg_top
   logic              controller_late, feedback_late, sequence_error;
 
   always_ff @(posedge clk_dp) begin
-    target_value <= use_shadow ? shadow_target[target_slot] : slot_target[target_slot];
+    target_value <= use_shadow ? shadow_gain_target : slot_target;
   end
 
   slot_gain #(.SLOTS_ACTIVE(SLOTS_ACTIVE), .TARGET_LATENCY(GAIN_LATENCY)) u_slot_gain (
@@ -638,16 +649,38 @@ module ifagg_top
   logic                            pulse_wr_en;
   logic [pc_pkg::PULSE_ADDR_W-1:0] pulse_wr_addr;
   logic [35:0]                     pulse_wr_data;
-  logic [5:0]                      builder_slot;
   logic                            builder_enable;
   logic signed [5:0]               builder_bin;
   logic [30:0]                     builder_target;
+  logic                            stage_swap;
+
+  // Delay the swap to the frame start of the switch period at stage 1. The switch comes in
+  // the cycle in which that period's first composite sample would leave the filterbank if the
+  // filterbank had no latency, in every phase of the superframe, so a fixed delay lands on it.
+  // With the stream stopped there is no frame start, and the swap applies at once.
+  localparam int SWAP_DELAY = READ_LATENCY + SLOT_GAIN_PIPE + FB_LATENCY;
+
+  logic [SWAP_DELAY-1:0] swap_delay;
+
+  always_ff @(posedge clk_dp) begin
+    if (rst_dp) swap_delay <= '0;
+    else swap_delay <= {swap_delay[SWAP_DELAY-2:0], bank_swap};
+  end
+
+  assign stage_swap = swap_delay[SWAP_DELAY-1];
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk_dp) begin
+    if (!rst_dp && stage_swap && comp_valid[0] && comp_frame_start[0] == '0)
+      $error("ifagg_top: pulse bank swap reaches stage 1 outside a frame start");
+  end
+`endif
 
   // the builder reads the shadow values, which hold still while a commit is pending
   always_ff @(posedge clk_dp) begin
-    builder_enable <= shadow_enable[builder_slot];
-    builder_bin    <= shadow_bin[builder_slot];
-    builder_target <= shadow_target[builder_slot];
+    builder_enable <= shadow_builder_enable;
+    builder_bin    <= shadow_builder_bin;
+    builder_target <= shadow_builder_target;
   end
 
   /* verilator lint_off PINCONNECTEMPTY */
@@ -659,7 +692,7 @@ module ifagg_top
     .slot_enable (builder_enable),
     .slot_bin    (builder_bin),
     .slot_target (builder_target),
-    .bank_swap   (bank_swap),
+    .bank_swap   (stage_swap),
     .wr_en       (pulse_wr_en),
     .wr_addr     (pulse_wr_addr),
     .wr_data     (pulse_wr_data),
@@ -668,7 +701,7 @@ module ifagg_top
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  assign swap_chain[0] = bank_swap;
+  assign swap_chain[0] = stage_swap;
 
   // A stage closes the frame that was open when the stream restarts, and reports it about
   // PC_ENERGY_LATENCY cycles after frame 0 enters it. Drop that report, so that the first

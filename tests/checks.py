@@ -33,10 +33,7 @@ CHECKS = [
     {"name": "top-latency-sweep", "command": "python3 tb/top/run_top.py latency_sweep",
      "timeout": 900},
     {"name": "top-commit-midtraffic", "command": "python3 tb/top/run_top.py commit_midtraffic",
-     "timeout": 900,
-     "known_miss": "the image puts a mid-traffic commit in force at Pc + 699 instead of the "
-                   "commit rule's Pc + 700, and swaps the pulse bank and thresholds of both "
-                   "stages 5 to 6 periods earlier still"},
+     "timeout": 900},
     {"name": "top-selftest", "command": "python3 tb/top/selftest.py", "timeout": 900},
     {"name": "synth-pack", "command": "python3 flow/build.py pack && python3 scripts/check_constraints.py --log build/pack/nextpnr.log",
      "timeout": 2400},

@@ -128,8 +128,11 @@ Crossings
    * - clk_ctl
      - clk_dp
      - shadow configuration
-     - quasi-static: shadow writes are refused while a commit is pending, and the datapath reads
-       the values only between seeing the commit request and returning its acknowledge
+     - quasi-static. The enables, bins and thresholds are flip-flops, and the targets and manual
+       gains are LUT RAM with one asynchronous read port per reader. Shadow writes are refused
+       while a commit is pending, and the datapath reads the values only between seeing the
+       commit request and returning its acknowledge. The commit that a datapath reset starts by
+       itself has no request, so a write during it is not refused.
      - below two clk_dp periods (24.4 ns)
    * - clk_dp
      - clk_ctl

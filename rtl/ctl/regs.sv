@@ -34,10 +34,19 @@ module regs
   // shadow settings, stable while a commit is pending
   output logic [SLOTS-1:0]         shadow_enable,
   output logic [SLOTS-1:0][5:0]    shadow_bin,
-  output logic [SLOTS-1:0][30:0]   shadow_target,
-  output logic [SLOTS-1:0][GAIN_W-1:0] shadow_gain,
   output logic [16:0]              shadow_threshold1,
   output logic [16:0]              shadow_threshold2,
+
+  // shadow slot tables, read from clk_dp one slot at a time
+  input  logic [5:0]               builder_slot,
+  output logic                     builder_enable,
+  output logic [5:0]               builder_bin,
+  output logic [30:0]              builder_target,
+  input  logic [5:0]               gain_target_slot,
+  output logic [30:0]              gain_target,
+  input  logic [5:0]               load_slot,
+  output logic [30:0]              load_target,
+  output logic [GAIN_W-1:0]        load_gain,
 
   // commit handshake, toggles
   output logic                     commit_toggle,
@@ -114,6 +123,7 @@ module regs
 
   wire signed [5:0] new_bin = wr_data[5:0];
   wire        bin_in_range = new_bin >= -6'sd26 && new_bin <= 6'sd25;
+  wire        new_enable   = wr_data[31] && slot_index < 6'(SLOTS_ACTIVE);
   wire        shadow_write = is_slot_config || is_slot_target || is_slot_gain
                              || addr == ADDR_THRESHOLD1 || addr == ADDR_THRESHOLD2;
 
@@ -135,8 +145,6 @@ module regs
       lane_delay        <= '0;
       shadow_enable     <= '0;
       shadow_bin        <= '0;
-      shadow_target     <= '0;
-      shadow_gain       <= '0;
       shadow_threshold1 <= ifagg_tables_pkg::T1_DEFAULT;
       shadow_threshold2 <= ifagg_tables_pkg::T2_DEFAULT;
       commit_toggle     <= 1'b0;
@@ -205,12 +213,10 @@ module regs
               if (!bin_in_range) begin
                 error_flags[ERROR_BIN_RANGE] <= 1'b1;
               end else begin
-                shadow_enable[slot_index] <= wr_data[31] && slot_index < 6'(SLOTS_ACTIVE);
+                shadow_enable[slot_index] <= new_enable;
                 shadow_bin[slot_index]    <= wr_data[5:0];
               end
             end
-            if (is_slot_target) shadow_target[slot_index] <= wr_data[30:0];
-            if (is_slot_gain)   shadow_gain[slot_index] <= wr_data[GAIN_W-1:0];
             if (is_lane_delay)  lane_delay[addr[4:0]] <= wr_data[6:0];
           end
         endcase
@@ -219,6 +225,49 @@ module regs
       if (remote_timeout) error_flags[ERROR_REMOTE] <= 1'b1;
     end
   end
+
+  // Shadow slot tables in LUT RAM, one copy per read port. The clk_dp ports read without a
+  // synchronizer, between a commit request and its acknowledge, while shadow writes are
+  // refused, so every word they read holds still. The commit that a datapath reset starts by
+  // itself has no request, and a write during it is not refused. The enables and bins are
+  // kept in flip-flops as well for the readers that take all slots at once.
+  (* ram_style = "distributed" *) logic [6:0]        config_table [64];
+  (* ram_style = "distributed" *) logic [30:0]       target_table [64];
+  (* ram_style = "distributed" *) logic [GAIN_W-1:0] gain_table [64];
+
+  // Zero the tables one word per cycle after a reset and read zeros until then, because LUT
+  // RAM has no reset. A write needs 48 SCK edges after the reset (about 200 cycles), so none
+  // arrives during the 52 cycles.
+  logic [5:0] clear_slot;
+  logic       clearing;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clear_slot <= '0;
+      clearing   <= 1'b1;
+    end else if (clearing) begin
+      clear_slot <= clear_slot + 6'd1;
+      if (clear_slot == 6'(SLOTS - 1)) clearing <= 1'b0;
+    end
+  end
+
+  wire       table_write = wr_en && !commit_pending;
+  wire [5:0] table_slot  = clearing ? clear_slot : slot_index;
+
+  always_ff @(posedge clk) begin
+    if (clearing || (table_write && is_slot_config && bin_in_range))
+      config_table[table_slot] <= clearing ? '0 : {new_enable, wr_data[5:0]};
+    if (clearing || (table_write && is_slot_target))
+      target_table[table_slot] <= clearing ? '0 : wr_data[30:0];
+    if (clearing || (table_write && is_slot_gain))
+      gain_table[table_slot] <= clearing ? '0 : wr_data[GAIN_W-1:0];
+  end
+
+  assign {builder_enable, builder_bin} = clearing ? '0 : config_table[builder_slot];
+  assign builder_target = clearing ? '0 : target_table[builder_slot];
+  assign gain_target    = clearing ? '0 : target_table[gain_target_slot];
+  assign load_target    = clearing ? '0 : target_table[load_slot];
+  assign load_gain      = clearing ? '0 : gain_table[load_slot];
 
   // remote reads through the datapath domain, each tagged so that a late answer to an
   // earlier read is never taken for the current one
@@ -275,9 +324,9 @@ module regs
       ADDR_CAPTURE_DATA_I:     local_value = {{14{capture_data[35]}}, capture_data[35:18]};
       ADDR_CAPTURE_DATA_Q:     local_value = {{14{capture_data[17]}}, capture_data[17:0]};
       default: begin
-        if (is_slot_config)
-          local_value = {shadow_enable[slot_index], 25'd0, shadow_bin[slot_index]};
-        if (is_slot_target) local_value = {1'b0, shadow_target[slot_index]};
+        if (is_slot_config && !clearing)
+          local_value = {config_table[slot_index][6], 25'd0, config_table[slot_index][5:0]};
+        if (is_slot_target && !clearing) local_value = {1'b0, target_table[slot_index]};
         if (is_lane_delay)  local_value = {25'd0, lane_delay[addr[4:0]]};
       end
     endcase

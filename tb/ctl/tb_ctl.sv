@@ -88,8 +88,11 @@ module tb_ctl;
   logic [LANES-1:0][6:0]        lane_delay;
   logic [SLOTS-1:0]             shadow_enable;
   logic [SLOTS-1:0][5:0]        shadow_bin;
-  logic [SLOTS-1:0][30:0]       shadow_target;
-  logic [SLOTS-1:0][GAIN_W-1:0] shadow_gain;
+  logic [5:0]                   table_slot = '0;
+  logic                         builder_enable;
+  logic [5:0]                   builder_bin;
+  logic [30:0]                  builder_target, gain_target, load_target;
+  logic [GAIN_W-1:0]            load_gain;
   logic [16:0]                  shadow_threshold1, shadow_threshold2;
   logic                         commit_toggle, commit_pending;
   logic                         commit_done_toggle = 1'b0;
@@ -131,8 +134,15 @@ module tb_ctl;
     .lane_delay          (lane_delay),
     .shadow_enable       (shadow_enable),
     .shadow_bin          (shadow_bin),
-    .shadow_target       (shadow_target),
-    .shadow_gain         (shadow_gain),
+    .builder_slot        (table_slot),
+    .builder_enable      (builder_enable),
+    .builder_bin         (builder_bin),
+    .builder_target      (builder_target),
+    .gain_target_slot    (table_slot),
+    .gain_target         (gain_target),
+    .load_slot           (table_slot),
+    .load_target         (load_target),
+    .load_gain           (load_gain),
     .shadow_threshold1   (shadow_threshold1),
     .shadow_threshold2   (shadow_threshold2),
     .commit_toggle       (commit_toggle),
@@ -154,6 +164,21 @@ module tb_ctl;
     .remote_data         (remote_data),
     .remote_done_tag     (remote_done_tag)
   );
+
+  // Sample the datapath read ports of one slot per cycle. The copies are at most SLOTS cycles
+  // old, so wait that long after a write before checking them.
+  logic [SLOTS-1:0][30:0]       shadow_target;
+  logic [SLOTS-1:0][GAIN_W-1:0] shadow_gain;
+  logic [SLOTS-1:0]             ports_agree;
+
+  always @(posedge clk_ctl) begin
+    shadow_target[table_slot] <= load_target;
+    shadow_gain[table_slot]   <= load_gain;
+    ports_agree[table_slot]   <= builder_target === load_target && gain_target === load_target
+                                 && builder_enable === shadow_enable[table_slot]
+                                 && builder_bin === shadow_bin[table_slot];
+    table_slot <= table_slot == 6'(SLOTS - 1) ? '0 : table_slot + 6'd1;
+  end
 
   // capture RAM stand-in, the data name their own index
   assign capture_data = {3'b011, capture_index, 3'b101, capture_index};
@@ -288,7 +313,9 @@ module tb_ctl;
     end
     for (int lane = 0; lane < LANES; lane += 7)
       expect_read(15'h0200 + 15'(lane), 32'h0, $sformatf("LANE_DELAY[%0d] reset", lane));
-    check(shadow_gain == '0, "SLOT_GAIN shadow values reset to 0");
+    ctl_cycles(SLOTS + 1);
+    check(shadow_gain == '0 && shadow_target == '0 && ports_agree == '1,
+          "shadow targets and SLOT_GAIN values reset to 0 on the datapath ports");
     check(capture_arm == 1'b0 && capture_force == 1'b0, "capture strobes low after reset");
   endtask
 
@@ -353,8 +380,9 @@ module tb_ctl;
       expect_read(15'h0140 + 15'(slot), (32'hFFFF_FFFF - 32'(slot)) & 32'h7FFF_FFFF,
                   $sformatf("SLOT_TARGET[%0d]", slot));
       check(shadow_enable[slot] == (slot < SLOTS_ACTIVE) && shadow_bin[slot] == bin
-            && shadow_gain[slot] == 17'(slot * 2503),
-            $sformatf("slot %0d shadow enable, bin and manual gain reach their ports", slot));
+            && shadow_gain[slot] == 17'(slot * 2503)
+            && shadow_target[slot] == 31'(32'hFFFF_FFFF - 32'(slot)) && ports_agree[slot],
+            $sformatf("slot %0d shadow enable, bin, target and manual gain reach their ports", slot));
     end
     for (int lane = 0; lane < 32; lane++) begin
       wr(15'h0200 + 15'(lane), 32'hFFFF_FF80 | 32'(lane * 5));
@@ -435,6 +463,7 @@ module tb_ctl;
     rd(15'h0002, value);
     check(value[0] === 1'b1, "CONTROL[0] reads 1 while the commit is pending");
     check(commit_pending === 1'b1, "commit_pending is high");
+    ctl_cycles(SLOTS + 1);
     targets_before = shadow_target;
     toggle_before = commit_toggle;
 
@@ -442,7 +471,9 @@ module tb_ctl;
     wr(15'h0140, 32'd2222);
     wr(15'h000A, 32'd777);
     wr(15'h0100, {1'b1, 25'd0, 6'd1});
-    check(shadow_target == targets_before, "shadow targets unchanged by writes while pending");
+    ctl_cycles(SLOTS + 1);
+    check(shadow_target == targets_before && targets_before[0] == 31'd1111,
+          "shadow targets unchanged by writes while pending");
     expect_read(15'h0140, 32'd1111, "SLOT_TARGET read while pending returns the value being committed");
     expect_read(15'h0010, 32'h1, "ERROR[0] set by the refused shadow writes");
 
@@ -585,7 +616,11 @@ module tb_ctl;
 
   task automatic test_control_reset();
     logic [55:0] unused;
+    logic [SLOTS-1:0][30:0]       targets_held;
+    logic [SLOTS-1:0][GAIN_W-1:0] gains_held;
     $display("control reset during a transaction");
+    targets_held = shadow_target;
+    gains_held   = shadow_gain;
     wr(15'h0007, 32'd5000);
     fork
       u_host.partial(1'b0, 15'h0007, 32'd6000, 48);
@@ -599,6 +634,9 @@ module tb_ctl;
       end
     join
     expect_read(15'h0007, 32'd131071, "the write in flight during the reset is discarded");
+    ctl_cycles(SLOTS + 1);
+    check(targets_held != '0 && gains_held != '0 && shadow_target == '0 && shadow_gain == '0
+          && ports_agree == '1, "a control reset clears the shadow targets and manual gains");
 
     // a transaction that starts in the first cycle after the reset ends
     @(posedge clk_ctl);
