@@ -314,7 +314,8 @@ ignored on write. RO registers ignore writes. A shadow register only takes effec
    * - 0x0402
      - CAPTURE_STATUS
      - RO
-     - [0] armed, [1] done, [28:16] row of the trigger
+     - [0] armed, [1] done, [28:16] row of the trigger, counted from the oldest as in
+       CAPTURE_INDEX
    * - 0x0403
      - CAPTURE_INDEX
      - RW
@@ -331,7 +332,8 @@ ignored on write. RO registers ignore writes. A shadow register only takes effec
 A capture holds 8,192 rows of three consecutive composite samples (24,576 samples, 100 us).
 Sample ``3 row + lane`` of the capture is read from row ``row`` and lane ``lane``. Rows written
 before the capture was armed may be stale, so arm it at least 8,192 rows (100 us) before a
-trigger if you need the full pre-trigger depth.
+trigger if you need the full pre-trigger depth. The read mapping is fixed at the trigger, so a
+later write of CAPTURE_PRETRIGGER applies to the next capture only.
 
 Configuration commit
 --------------------

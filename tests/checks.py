@@ -19,6 +19,7 @@ CHECKS = [
     {"name": "gain-developer", "command": "python3 tb/gain/run.py", "timeout": 900},
     {"name": "filterbank-developer", "command": "sh tb/fb/run.sh", "timeout": 900},
     {"name": "registers", "command": "sh tb/ctl/run.sh", "timeout": 600},
+    {"name": "capture", "command": "python3 tb/ctl/capture/run.py", "timeout": 300},
     {"name": "top-smoke", "command": "python3 tb/top/run_top.py smoke", "timeout": 1200},
     {"name": "top-slots48", "command": "python3 tb/top/run_top.py slots48", "timeout": 900},
     {"name": "top-skew", "command": "python3 tb/top/run_top.py skew", "timeout": 900},

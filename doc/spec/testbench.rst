@@ -456,6 +456,9 @@ with its refused shadow writes and ignored second request, read-back answers, mi
 and late answers, the capture index stepping, cut-short and over-long transactions, and a
 control reset during a transaction followed by a transaction in the first cycle after it.
 
+The capture buffer testbench ``tb/ctl/capture/tb_capture.sv`` drives ``capture`` alone the way
+the register block does, and you run it with ``tb/ctl/capture/run.py``.
+
 Not covered
 -----------
 

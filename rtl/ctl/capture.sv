@@ -64,8 +64,10 @@ module capture
   logic        running;
   logic        triggered;
   logic        done_dp;
-  logic [12:0] trigger_row_dp;
   logic        trigger_now;
+  logic        trigger_held;
+  logic [12:0] oldest_dp;
+  logic [12:0] depth_dp;
 
   always_comb begin
     unique case (source_t'(source_dp))
@@ -73,7 +75,7 @@ module capture
       SOURCE_PIN:  trigger_now = pin_sync && !pin_prev;
       default:     trigger_now = 1'b0;
     endcase
-    trigger_now = trigger_now || force_dp;
+    trigger_now = trigger_now || force_dp || trigger_held;
   end
 
   always_ff @(posedge clk_dp) begin
@@ -83,10 +85,17 @@ module capture
       running        <= 1'b0;
       triggered      <= 1'b0;
       done_dp        <= 1'b0;
-      trigger_row_dp <= '0;
       pin_prev       <= 1'b0;
+      trigger_held   <= 1'b0;
+      oldest_dp      <= '0;
+      depth_dp       <= '0;
     end else begin
       pin_prev <= pin_sync;
+
+      // keep a trigger that comes in a cycle without a sample for the next sample
+      if (arm_dp) trigger_held <= 1'b0;
+      else if (running && !triggered && !comp_valid && trigger_now) trigger_held <= 1'b1;
+      else if (comp_valid) trigger_held <= 1'b0;
       if (arm_dp) begin
         running   <= 1'b1;
         triggered <= 1'b0;
@@ -95,11 +104,17 @@ module capture
         write_row <= write_row + 13'd1;
         if (!triggered && trigger_now) begin
           triggered      <= 1'b1;
-          trigger_row_dp <= write_row;
+          // latch the read mapping, so a later pretrigger write leaves the capture alone
+          oldest_dp      <= write_row - pretrigger_dp;
+          depth_dp       <= pretrigger_dp;
           remaining      <= 13'(ROWS - 1) - pretrigger_dp;
+          if (pretrigger_dp == 13'(ROWS - 1)) begin
+            running <= 1'b0;
+            done_dp <= 1'b1;
+          end
         end else if (triggered) begin
           remaining <= remaining - 13'd1;
-          if (remaining == 0) begin
+          if (remaining == 1) begin
             running <= 1'b0;
             done_dp <= 1'b1;
           end
@@ -119,11 +134,12 @@ module capture
 
   // read side: the index holds the row counted from the oldest, then the lane
   logic [12:0] read_row;
+  logic [12:0] oldest_ctl;
   logic [1:0]  read_lane, read_lane_d;
   logic [COMP_LANES-1:0][35:0] word;
 
   always_ff @(posedge clk_ctl) begin
-    read_row    <= read_index[14:2] + trigger_row - pretrigger;
+    read_row    <= read_index[14:2] + oldest_ctl;
     read_lane   <= read_index[1:0];
     read_lane_d <= read_lane;
   end
@@ -159,9 +175,14 @@ module capture
                                     .q({running_ctl, done}));
   assign armed = running_ctl;
 
-  // the trigger row is stable once done is seen
+  // The mapping holds still from the trigger on, and done crosses at least a cycle after it.
   always_ff @(posedge clk_ctl) begin
-    if (rst_ctl) trigger_row <= '0;
-    else if (!done) trigger_row <= trigger_row_dp;
+    if (rst_ctl) begin
+      trigger_row <= '0;
+      oldest_ctl <= '0;
+    end else if (!done) begin
+      trigger_row <= depth_dp;
+      oldest_ctl <= oldest_dp;
+    end
   end
 endmodule
