@@ -90,7 +90,8 @@ showed.
      - Map, enables, targets and the pulse bank switch together at the gain apply instant after
        the pulse builder has finished. Generators latch their bank at the start of a span.
      - Top-level case changing a target and swapping two slots in mid-traffic
-     - open: commit swap not aligned to the stage frame start
+     - met in manual gain mode: ``commit_midtraffic`` matches the model at every DAC sample
+       across the switch; the switch at an AGC block update is not exercised
    * - 10
      - Alignment at +D of the wander followed by a swing to -D is a 2D excursion, so a FIFO
        sized for D underflows.

@@ -31,8 +31,8 @@ make test
 runs every CI check in order and ends with a line `N passed, N failed`. Each check's log is in
 `build/ci/`. The checks are: tool versions, constraints against the clock and pin plan, table
 generation, the model's self-tests and unit tests, Verilator lint of the whole image, the unit
-and developer testbenches, the register testbench, the top-level smoke case bit for bit against
-the model, synthesis of the whole image with `synth_ecp5` and a nextpnr pack for the
+and developer testbenches, the register and capture buffer testbenches, every top-level case
+bit for bit against the model, synthesis of the whole image with `synth_ecp5` and a nextpnr pack for the
 LFE5U-85F in CABGA554, and three planted bugs that the checks must catch.
 
 The FPGA tools must be on the path: Yosys with `read_slang` built in, nextpnr-ecp5 with the
@@ -64,7 +64,7 @@ Figures come from the run records in `runs/`; each names its command and commit.
 | Steady case backoff (model) | none | 0 in 30 ms | met |
 | Hot carrier (model) | others at most 3%, clipping below 1e-6 | 0.77%, 0 clipped | met |
 | Mirror rejection (model) | 70.5 dB derived | 75.4 dB at the band edge | met |
-| RTL against the model, top level | bit for bit | smoke, 48-slot, skew, CRC error, lane loss, all-lane loss and clock loss cases pass | met for these cases |
+| RTL against the model, top level | bit for bit | smoke, 48-slot, skew, CRC error, lane loss, all-lane loss, clock loss, resets, datapath reset, latency sweep and mid-traffic commit cases pass | met for these cases |
 | Fixed latency | 2,300 ticks (4.68 us), same to one tick after every reset | 2,300 after every alignment and recovery of the passing cases | see known issues |
 | Loss to zero output | 983 ticks (2 us) | 846 ticks (one lane), 528 (all lanes), 276 (clock) | met |
 | No corrupt sample at the DAC pins after a loss | none above the model's envelope | none in the loss cases | met |
@@ -85,18 +85,29 @@ probe or by reasoning.
 - nextpnr-ecp5 0.11 reports no hold timing, so hold is unchecked.
 - `latency_sweep` measures 2,301 ticks on its first alignment and 2,300 on the six after it,
   within the one-tick requirement but not identical.
-- Every top-level case runs in manual gain mode; the AGC and the gain feedback are checked in
-  the slot gain testbench against its reference and in the model, not at the top level.
 - After a commit in mid-stream the ramp stays closed for 321 clk_dp cycles, and after a
   datapath reset the commit control waits 31 cycles for its settings; both counts come from
   pipeline latencies and were seen to suffice only in the manual-gain cases.
 - The DAC pin latency parameter of the timebase (`OUT_TICKS`) had to be 14 ticks in simulation
   where the output section's budget gives 16; the two ticks are not explained.
-- A configuration commit in mid-traffic switches the map, enables, gains and pulse bank in one
-  cycle at the gain update, without delaying the bank swap to stage 1's frame start, and the
-  commit control may count its 700 periods one period short; neither is shown, because the
-  vector writer can describe only one configuration written before traffic, so no case
-  commits in mid-traffic (review finding 9 stays open).
+- The mid-traffic commit is checked in manual gain mode only. The switch at an AGC block
+  update, the ramp hold after a commit and a commit that enables or disables a slot are not
+  exercised, and the case finds the request's arrival through a probe on the commit control.
+- Every top-level case runs in manual gain mode. The AGC and the gain feedback are checked in
+  the slot gain testbench against its reference and in the model, not at the top level, and a
+  wrong committed target bank or a wrong pulse builder target would still pass the top-level
+  cases; those read ports are checked only in the register testbench.
+- A datapath reset alone clears the commit acknowledge toggle. If the control side's toggle
+  is 1, a commit requested during that reset, or the one the datapath then starts by itself,
+  reads as complete at once, and shadow writes are accepted while the datapath builds. The
+  interface says such a commit stays pending. Found by reading, not by a case.
+- The statistics OVERFLOW1 and OVERFLOW2 read 344 and 122 in the RTL against 357 and 129 in
+  the model in the mid-traffic commit case. Statistics are not compared, and the cause is not
+  known.
+- The capture buffer takes its tap and source through a bundle synchronizer and its arm
+  through a pulse synchronizer, so the first rows after an arm may use the old tap and the old
+  source can still trigger. The after-cancellation tap is written with the filterbank's
+  valid, so at start-up those rows are not aligned with their valid.
 - A lane sending random data passes its CRC-4 and the next alignment word once in 256 frames;
   such a frame is released as good, and loss is then declared one frame later (964 or 1,284
   ticks instead of 644), which misses the 2 us ramp in about 0.7% of random-data failures.
