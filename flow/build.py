@@ -14,6 +14,9 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BUILD = os.path.join(ROOT, "build")
 DEVICE = ["--85k", "--package", "CABGA554", "--speed", "7"]
 SEEDS = [1, 2, 3, 4]
+PLACER = "static"
+THREADS = 3
+FLOORPLAN = os.path.join(ROOT, "flow", "floorplan.py")
 
 
 def rtl_files():
@@ -98,7 +101,7 @@ def pack():
     stage("pack", command, [netlist] + constraint_files(), [report], "nextpnr.log")
 
 
-def pnr(seed):
+def pnr(seed, threads=THREADS, allow_fail=False):
     netlist = synth()
     name = "pnr-seed%d" % seed
     folder = os.path.join(BUILD, name)
@@ -106,12 +109,17 @@ def pnr(seed):
     report = os.path.join(folder, "report.json")
     config = os.path.join(folder, "ifagg.config")
     command = ["nextpnr-ecp5"] + DEVICE + ["--json", netlist, "--seed", str(seed),
-                                           "--placer", "static", "--report", report,
-                                           "--detailed-timing-report", "--write", routed,
-                                           "--textcfg", config]
+                                           "--placer", PLACER, "--router", "router2",
+                                           "--pre-place", os.path.relpath(FLOORPLAN, ROOT),
+                                           "--threads", str(threads),
+                                           "--report", report, "--detailed-timing-report",
+                                           "--write", routed, "--textcfg", config]
     for lpf in constraint_files():
         command += ["--lpf", lpf]
-    stage(name, command, [netlist] + constraint_files(), [routed, report, config],
+    # a run that records figures of an image that misses timing
+    if allow_fail:
+        command += ["--timing-allow-fail"]
+    stage(name, command, [netlist, FLOORPLAN] + constraint_files(), [routed, report, config],
           "nextpnr.log")
     bitstream = os.path.join(folder, "ifagg.bit")
     stage(name + "-bit", ["ecppack", "--compress", config, bitstream], [config], [bitstream],
@@ -123,13 +131,16 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("target", choices=["synth", "pack", "pnr", "seeds"])
     parser.add_argument("--seed", type=int, default=SEEDS[0])
+    parser.add_argument("--threads", type=int, default=THREADS)
+    parser.add_argument("--timing-allow-fail", action="store_true",
+                        help="write the routed image and its report even if a clock fails")
     args = parser.parse_args()
     if args.target == "synth":
         synth()
     elif args.target == "pack":
         pack()
     elif args.target == "pnr":
-        pnr(args.seed)
+        pnr(args.seed, args.threads, args.timing_allow_fail)
     elif args.target == "seeds":
         synth()
         processes = [subprocess.Popen([sys.executable, __file__, "pnr", "--seed", str(s)])

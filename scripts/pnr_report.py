@@ -70,6 +70,44 @@ def crossings(log_text):
     return found
 
 
+def event_clock(event):
+    """Clock net of a path end as nextpnr names it ("posedge $glbnet$clk_dp"), or None."""
+    if event == "<async>":
+        return None
+    match = re.match(r"(?:posedge|negedge) (\S+)$", event)
+    if not match:
+        raise ValueError("unparsed clock event %r" % event)
+    return clock_name(match.group(1))
+
+
+def worst_paths(report, count=10):
+    """Reported critical paths with their requirement, worst slack first.
+
+    nextpnr-ecp5 0.11 reports one critical path per pair of clocks, so this is the worst path
+    of each pair, not the worst paths of one clock."""
+    rows = []
+    for path in report.get("critical_paths", []):
+        launch, capture = event_clock(path["from"]), event_clock(path["to"])
+        if launch is None or capture is None:
+            continue
+        arcs = path["path"]
+        if not arcs:
+            raise ValueError("empty critical path %s -> %s" % (launch, capture))
+        delay = sum(arc["delay"] for arc in arcs)
+        if launch == capture:
+            if launch not in CLOCKS:
+                raise ValueError("clock %s is not in the plan" % launch)
+            required = 1000.0 / CLOCKS[launch]
+        else:
+            required = CROSSINGS.get((launch, capture))
+            if required is None:
+                raise ValueError("crossing %s -> %s is not listed" % (launch, capture))
+        rows.append((required - delay, launch, capture, delay, required,
+                     arcs[0]["from"]["cell"], arcs[-1]["to"]["cell"]))
+    rows.sort()
+    return rows[:count]
+
+
 def dsp_rows(routed_path):
     design = json.load(open(routed_path))
     rows = collections.Counter()
@@ -129,6 +167,21 @@ def main():
             print("| %s | %s | %.2f | %.2f | %s |" % (pair + (delay, bound, "pass" if ok else "FAIL")))
             if not ok:
                 errors.append("crossing %s -> %s at %.2f ns" % (pair + (delay,)))
+
+    print("\n## Worst paths\n")
+    print("One path per pair of clocks, as nextpnr-ecp5 0.11 reports them; a crossing is held")
+    print("to its bound, a path inside one clock to the period.\n")
+    print("| Launch | Capture | Delay (ns) | Required (ns) | Slack (ns) | From | To |")
+    print("|---|---|---|---|---|---|---|")
+    try:
+        for slack, launch, capture, delay, required, start, end in worst_paths(report):
+            print("| %s | %s | %.2f | %.2f | %.2f | `%s` | `%s` |" % (launch, capture, delay, required,
+                                                                  slack, start[:60], end[:60]))
+    except (KeyError, ValueError) as error:
+        print("| cannot read the critical paths: %s |" % error)
+        errors.append("critical paths unreadable: %s" % error)
+    if not report.get("critical_paths"):
+        errors.append("report.json holds no critical paths")
 
     print("\n## Utilization\n")
     print("| Resource | Used | Available |")
