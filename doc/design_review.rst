@@ -66,7 +66,8 @@ showed.
      - medium
      - Regions are defined by DSP column and every row's multiplier count is planned.
      - Placement record in runs/ with multipliers per row and region
-     - open: first full place and route did not finish
+     - open: placed with unit regions, 29, 41 and 44 multipliers in rows 10, 34 and 58 with each
+       unit's count per row recorded, but not routed
    * - 7
      - The clk_dp and clk_dac boundary toggles, if synchronized like the link toggle, resolve
        either way from reset to reset and add a second tick of latency spread.
@@ -202,7 +203,8 @@ showed.
      - The assembled image uses 77% of the LUTs, and its first place and route had not routed
        after more than an hour.
      - high
-     - Regions per unit and moving one halfband copy onto the 42 spare multipliers; see the
-       place and route record.
+     - Regions per unit, the per-slot tables in LUT RAM and the capture buffer in sliced block
+       RAM, which bring the image to 71% of the logic cells. The halfband cannot move onto the
+       spare multipliers, because its pair sums are 19 bits wide.
      - Place and route record in runs/
-     - open, listed
+     - open, listed: the best route left 167 wires overused in the filterbank and diverged

@@ -30,6 +30,10 @@ PALETTE = [
 ]
 OTHER = (150, 150, 150)
 
+# groups shown in the key; the rest share one colour
+KEY_GROUPS = 30
+OTHER_GROUP = "other units"
+
 
 def find_tilegrid(database):
     if database:
@@ -144,6 +148,20 @@ def main():
         sys.exit("error: %d cells in %s are not placed" % (unplaced, args.routed))
     print("placed cells: %d in %d tiles, %d groups" % (sum(totals.values()), len(per_tile), len(totals)),
           flush=True)
+
+    # fold the smallest groups into one, so that the key fits below the picture
+    if len(totals) > KEY_GROUPS:
+        kept = {group for group, _ in totals.most_common(KEY_GROUPS - 1)}
+        folded = collections.Counter()
+        for group, count in totals.items():
+            folded[group if group in kept else OTHER_GROUP] += count
+        for tile, counts in per_tile.items():
+            merged = collections.Counter()
+            for group, count in counts.items():
+                merged[group if group in kept else OTHER_GROUP] += count
+            per_tile[tile] = merged
+        print("folded %d small groups into '%s'" % (len(totals) - len(kept), OTHER_GROUP), flush=True)
+        totals = folded
 
     # colour the groups, largest first
     colours = {}

@@ -47,6 +47,7 @@ Runs outside CI:
 | `make runs` | every model target run (clipping, cancellation error, mirror, gain settling, steady case, hot carrier) |
 | `python3 model/runs_sys.py settling` (also `steady`, `hot`) | the gain runs |
 | `make pnr` | full place and route into `build/pnr-seed1/` and its summary |
+| `python3 flow/build.py pnr --timing-allow-fail` | the same, but writes the routed image and report when a clock fails |
 | `make seeds` | place and route on seeds 1 to 4 side by side |
 | `python3 scripts/pnr_report.py build/pnr-seed1` | clocks, crossings, utilization and DSP rows of a run |
 
@@ -68,7 +69,7 @@ Figures come from the run records in `runs/`; each names its command and commit.
 | Fixed latency | 2,300 ticks (4.68 us), same to one tick after every reset | 2,300 after every alignment and recovery of the passing cases | see known issues |
 | Loss to zero output | 983 ticks (2 us) | 846 ticks (one lane), 528 (all lanes), 276 (clock) | met |
 | No corrupt sample at the DAC pins after a loss | none above the model's envelope | none in the loss cases | met |
-| Place and route of the whole image | every clock met, hold too, on the committed seed and one of three others | placed at 77% of the logic cells, not routed; placement estimates miss every clock (clk_dp 45 to 56 MHz against 81.92), see `runs/pnr-first.md` (commit b07995e) | open |
+| Place and route of the whole image | every clock met, hold too, on the committed seed and one of three others | placed with unit regions at 71% of the logic cells, best route left 167 wires overused, not routed; placement estimates clk_dp 54 to 57 MHz against 81.92, clk_ts 151 to 174 against 245.76, see `runs/pnr-second.md` (commit fa3617d) | open |
 | Units alone (out of context) | a third above their clock | every unit at 110 MHz or better for clk_dp, 165 for clk_link and clk_dac; timebase 330 on two of four seeds, see `runs/ooc-*.md` | met except the timebase |
 
 ## Known issues
@@ -76,12 +77,15 @@ Figures come from the run records in `runs/`; each names its command and commit.
 Each item is a missed target, a failing or missing check, or a weakness found by a run, a
 probe or by reasoning.
 
-- The whole image does not route yet. Both placers spread every large unit over a third to a
-  half of the die at 77% of the logic cells, router2 stalls at about 24,000 overused wires, and
-  the placement estimates miss every clock. The next run needs per-unit regions by DSP column,
-  one halfband copy on the spare multipliers and the configuration tables in RAM; see
-  `runs/pnr-first.md`. Because nothing is routed, the crossing bounds, the DAC edge-clock stop
-  route and the timebase capture paths have no routed figures yet.
+- The whole image does not route yet. With unit regions and the static placer, router2 came
+  down to 167 overused wires, all in the middle of the filterbank (IFFT second stage, stream
+  reorder, polyphase products), and then diverged on two seeds; see `runs/pnr-second.md`.
+  The placement estimates miss clk_dp (54 to 57 MHz against 81.92), clk_ts (151 to 174
+  against 245.76) and clk_link on most seeds, and the paths behind them are unknown because
+  nextpnr-ecp5 0.11 prints critical paths only after a complete route. Because nothing is
+  routed, the crossing bounds, the DAC edge-clock stop route and the timebase capture paths
+  have no routed figures yet. `flow/floorplan.py` runs only in the place and route stage, not
+  in CI.
 - nextpnr-ecp5 0.11 reports no hold timing, so hold is unchecked.
 - `latency_sweep` measures 2,301 ticks on its first alignment and 2,300 on the six after it,
   within the one-tick requirement but not identical.
@@ -125,6 +129,8 @@ probe or by reasoning.
 - Line coverage, the smoke test on the synthesized netlist, the four-state Icarus run of the
   image and the four-seed release run are not built; `make seeds` exists but cannot pass until
   the image routes.
+- The output halfband cannot move onto the spare multipliers: its symmetric pair sums are
+  19 bits wide, one more than a MULT18X18D port.
 - The image is larger than the customer's estimates: the filterbank alone takes 16,800 LUTs
   against 14,700 (its frame assembler 5,472), each cancellation stage about 7,800, and each of
   the three halfband copies about 4,200.
