@@ -65,11 +65,11 @@ Figures come from the run records in `runs/`; each names its command and commit.
 | Steady case backoff (model) | none | 0 in 30 ms | met |
 | Hot carrier (model) | others at most 3%, clipping below 1e-6 | 0.77%, 0 clipped | met |
 | Mirror rejection (model) | 70.5 dB derived | 75.4 dB at the band edge | met |
-| RTL against the model, top level | bit for bit | smoke, 48-slot, skew, CRC error, lane loss, all-lane loss, clock loss, resets, datapath reset, latency sweep and mid-traffic commit cases pass | met for these cases |
+| RTL against the model, top level | bit for bit | smoke, 48-slot, skew, CRC error, lane loss, all-lane loss, clock loss, resets, datapath reset, latency sweep and mid-traffic commit cases pass in CI at commit c0ed6e5 | met for these cases |
 | Fixed latency | 2,300 ticks (4.68 us), same to one tick after every reset | 2,300 after every alignment and recovery of the passing cases | see known issues |
 | Loss to zero output | 983 ticks (2 us) | 846 ticks (one lane), 528 (all lanes), 276 (clock) | met |
 | No corrupt sample at the DAC pins after a loss | none above the model's envelope | none in the loss cases | met |
-| Place and route of the whole image | every clock met, hold too, on the committed seed and one of three others | placed with unit regions at 71% of the logic cells, best route left 167 wires overused, not routed; placement estimates clk_dp 54 to 57 MHz against 81.92, clk_ts 151 to 174 against 245.76, see `runs/pnr-second.md` (commit fa3617d) | open |
+| Place and route of the whole image | every clock met, hold too, on the committed seed and one of three others | placed with unit regions at 71% of the logic cells, best route left 167 wires overused, not routed; placement estimates clk_dp 49 to 57 MHz against 81.92, clk_ts 151 to 212 against 245.76, see `runs/pnr-second.md` (commit fa3617d) | open |
 | Units alone (out of context) | a third above their clock | every unit at 110 MHz or better for clk_dp, 165 for clk_link and clk_dac; timebase 330 on two of four seeds, see `runs/ooc-*.md` | met except the timebase |
 
 ## Known issues
@@ -79,14 +79,18 @@ probe or by reasoning.
 
 - The whole image does not route yet. With unit regions and the static placer, router2 came
   down to 167 overused wires, all in the middle of the filterbank (IFFT second stage, stream
-  reorder, polyphase products), and then diverged on two seeds; see `runs/pnr-second.md`.
-  The placement estimates miss clk_dp (54 to 57 MHz against 81.92), clk_ts (151 to 174
+  reorder, polyphase products), and then diverged; other seeds and two region variants came
+  no closer, see `runs/pnr-second.md`.
+  The placement estimates miss clk_dp (49 to 57 MHz against 81.92), clk_ts (151 to 212
   against 245.76) and clk_link on most seeds, and the paths behind them are unknown because
   nextpnr-ecp5 0.11 prints critical paths only after a complete route. Because nothing is
   routed, the crossing bounds, the DAC edge-clock stop route and the timebase capture paths
   have no routed figures yet. `flow/floorplan.py` runs only in the place and route stage, not
   in CI.
 - nextpnr-ecp5 0.11 reports no hold timing, so hold is unchecked.
+- nextpnr-ecp5 0.11 routes at most eight nets on the global network, and the image uses all
+  eight (six clocks and the clk_dp and clk_ctl resets), so the filterbank's own reset
+  (563 loads, the heaviest net early in routing) stays on the fabric.
 - `latency_sweep` measures 2,301 ticks on its first alignment and 2,300 on the six after it,
   within the one-tick requirement but not identical.
 - After a commit in mid-stream the ramp stays closed for 321 clk_dp cycles, and after a

@@ -3,7 +3,7 @@
 The image at commit fa3617d (RTL; the netlist was synthesized from it) was placed with unit
 regions on the LFE5U-85F-7 in CABGA554, with the real pin plan and every clock constrained, and
 routed with router2. It came within 167 overused wires of a complete route and then diverged,
-so there is again no routed image, no routed Fmax and no list of routed paths. This record keeps
+and no other seed or region variant came closer, so there is again no routed image, no routed Fmax and no list of routed paths. This record keeps
 what changed since the first attempt, what each run reached, and what the next run must change.
 Tools: Yosys 0.69+post, nextpnr-ecp5 0.11.1.
 
@@ -45,6 +45,15 @@ setting. Runs marked "stopped" were ended by hand when they had diverged or fell
 | F5 | fa3617d | static, regions | 3 | 20,441, 6,699 | 502 at iteration 30 | rose to 809 by iteration 48, stopped |
 | F6 | F1's placement | `--router2-alt-weights` | 1 | 22,831, 13,537 | 5,689 at iteration 27 | stopped |
 | F7, F8 | fa3617d | static, filterbank box kept free of other cells | 1, 2 | | | strict legalisation unfinished after 25 min, stopped |
+| F9 | fa3617d | static, regions with less overlap | 1 | 19,182, 6,157 | 1,154 at iteration 27 | rose to 2,795 by iteration 40, stopped |
+| F10 | fa3617d | static, regions with less overlap | 3 | 20,184, 7,035 | 2,824 at iteration 19 | stopped while still falling, about 3 minutes per iteration |
+| F11 | fa3617d | static, regions with less overlap | 2 | 20,370, 7,866 | 6,736 at iteration 9 | stopped while still falling |
+
+In runs F9 to F11 the slot gain region ends at column 35 instead of 45 and stage 1 starts at
+column 66 instead of 50, so the filterbank's middle is shared only with the unconstrained
+cells. That did not help: F9 turned back at 1,154 overused wires, and F10 and F11 had more
+overused wires than F1 at every iteration they reached. The committed `flow/floorplan.py` is
+the one of runs F1 and F5.
 
 Runs with the HeAP placer (R1, R2b, F4) placed more slowly, 15 to 45 minutes with regions, and
 gave worse clock estimates (clk_dp 43 to 51 MHz); none was routed further.
@@ -60,17 +69,17 @@ all inside `u_filterbank`.
 
 These are the placer's estimates, not routed figures.
 
-| Clock | Constraint (MHz) | F1 | F5 |
-|---|---|---|---|
-| clk_ts | 245.76 | 173.61 | 150.76 |
-| clk_link | 122.88 | 95.08 | 121.20 |
-| clk_dac | 122.88 | 126.58 | 128.97 |
-| clk_dp | 81.92 | 54.11 | 57.25 |
-| clk_ctl | 61.44 | 61.26 | 64.63 |
-| u_link_io.link_clk_raw | 245.76 | 725.69 | 914.08 |
+| Clock | Constraint (MHz) | F1 | F5 | F9 | F10 | F11 |
+|---|---|---|---|---|---|---|
+| clk_ts | 245.76 | 173.61 | 150.76 | 184.47 | 173.46 | 212.27 |
+| clk_link | 122.88 | 95.08 | 121.20 | 116.13 | 99.65 | 108.17 |
+| clk_dac | 122.88 | 126.58 | 128.97 | 115.53 | 126.41 | 118.44 |
+| clk_dp | 81.92 | 54.11 | 57.25 | 50.79 | 48.86 | 57.19 |
+| clk_ctl | 61.44 | 61.26 | 64.63 | 64.46 | 57.37 | 64.14 |
+| u_link_io.link_clk_raw | 245.76 | 725.69 | 914.08 | 914.08 | 914.08 | 809.06 |
 
-The timebase box lifted clk_ts from 110 to 135 MHz (first attempt, no regions) to 150 to
-174 MHz. clk_dp stays near 55 MHz in every run, two thirds of its clock, although every clk_dp
+The timebase box lifted clk_ts from 110 to 135 MHz (no regions) to 151 to 212 MHz. clk_dp
+stays between 49 and 57 MHz in every run, two thirds of its clock, although every clk_dp
 unit reached 110 MHz or better alone; the paths that hold it back are not known, because
 nextpnr-ecp5 0.11 prints critical paths only after a complete route. nextpnr-ecp5 0.11 has no
 hold analysis.
