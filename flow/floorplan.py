@@ -1,4 +1,4 @@
-# Placement regions for nextpnr-ecp5 --pre-place
+# Placement regions and multiplier and block RAM sites for nextpnr-ecp5 --pre-place
 
 # Each unit gets a band of columns over the full height, so that it reaches the multipliers of
 # all three DSP rows and the block RAM of all four EBR rows. The bands follow the signal path
@@ -6,6 +6,13 @@
 # so that the placer can still balance them. Cells of the top level, the registers, the commit
 # control, the pulse builder and the capture buffer are left free. The clk_ts logic gets a small
 # box of its own beside the DAC FIFO, because at 245.76 MHz it cannot span the die.
+#
+# The static placer spreads the logic without regard to regions and to the few rows that hold
+# multipliers and block RAM, and then moves every multiplier and block RAM to a legal site at
+# once, which raised its wire length estimate from 406,000 to 620,000 in run F1 of the second
+# place and route record. So the
+# multipliers and block RAMs are bound here, before placement, in groups that follow the bands
+# (IP_GROUPS), and the placer spreads the logic around them.
 # (first column, first row, last column, last row) in tile coordinates
 REGIONS = [
     ("link", (2, 30, 30, 93), ["u_link_rx.", "u_link_io.", "u_slot_fifo.", "u_link_monitor."]),
@@ -29,6 +36,90 @@ def region_of(name):
             return region
     return None
 
+
+
+# Multiplier and block RAM sites by unit: (cell name prefix, bel type, rows, first column, last
+# column). A group takes the free sites of its rows in its columns, nearest to their middle
+# first, then the nearest free sites anywhere. Multipliers sit in rows 10, 34 and 58, block RAMs
+# in rows 22, 46, 70 and 82. The capture buffer, which only taps the datapath, takes row 82 and
+# the rest of row 70, away from the filterbank and the cancellation stages.
+IP_GROUPS = [
+    ("u_slot_gain.g_unit[0].", "MULT18X18D", [34], 4, 22),
+    ("u_slot_gain.g_unit[0].", "DP16KD", [46], 4, 22),
+    ("u_slot_gain.g_unit[1].", "MULT18X18D", [58], 4, 22),
+    ("u_slot_gain.g_unit[1].", "DP16KD", [70], 4, 22),
+    ("u_slot_gain.g_unit[2].", "MULT18X18D", [10], 4, 22),
+    ("u_slot_gain.g_unit[2].", "DP16KD", [22], 4, 22),
+    ("u_link_rx.", "DP16KD", [82], 4, 12),
+    ("u_slot_fifo.", "DP16KD", [82], 12, 22),
+    ("u_filterbank.u_ifft.", "MULT18X18D", [10], 24, 84),
+    ("u_filterbank.g_polyphase[0].", "MULT18X18D", [34, 58], 24, 42),
+    ("u_filterbank.g_polyphase[0].u_polyphase.g_tap", "DP16KD", [46], 24, 42),
+    ("u_filterbank.g_polyphase[0].u_polyphase.g_coefficient", "DP16KD", [22], 24, 42),
+    ("u_filterbank.g_polyphase[1].", "MULT18X18D", [34, 58], 42, 60),
+    ("u_filterbank.g_polyphase[1].u_polyphase.g_tap", "DP16KD", [46], 42, 60),
+    ("u_filterbank.g_polyphase[1].u_polyphase.g_coefficient", "DP16KD", [22], 42, 60),
+    ("u_filterbank.g_polyphase[2].", "MULT18X18D", [34, 58], 60, 78),
+    ("u_filterbank.g_polyphase[2].u_polyphase.g_tap", "DP16KD", [46], 60, 78),
+    ("u_filterbank.g_polyphase[2].u_polyphase.g_coefficient", "DP16KD", [22], 60, 78),
+    ("g_stage[0].", "MULT18X18D", [34, 58], 78, 96),
+    ("g_stage[0].", "DP16KD", [46], 78, 100),
+    ("u_pulse_builder.", "MULT18X18D", [58], 96, 104),
+    ("u_pulse_builder.", "DP16KD", [70], 88, 100),
+    ("g_stage[1].", "MULT18X18D", [10], 86, 122),
+    ("g_stage[1].", "DP16KD", [22], 86, 122),
+    ("u_output_chain.", "MULT18X18D", [34, 58], 100, 122),
+    ("u_capture.", "DP16KD", [82, 70], 22, 122),
+]
+
+ip_sites = {}
+for bel in ctx.getBels():
+    kind = ctx.getBelType(bel)
+    if kind in ("MULT18X18D", "DP16KD"):
+        location = ctx.getBelLocation(bel)
+        ip_sites[bel] = (kind, location.x, location.y)
+
+ip_cells = {}
+for name, cell in ctx.cells:
+    if cell.type in ("MULT18X18D", "DP16KD"):
+        ip_cells[name] = cell
+
+ip_bound = set()
+chosen = {}
+ip_taken = set()
+for prefix, kind, rows, first, last in IP_GROUPS:
+    group = sorted(n for n in ip_cells if n.startswith(prefix) and n not in ip_bound
+                   and ip_cells[n].type == kind)
+    middle_x = (first + last) / 2.0
+    middle_y = sum(rows) / float(len(rows))
+    inside = [b for b, (k, x, y) in ip_sites.items()
+              if k == kind and y in rows and first <= x <= last and b not in ip_taken]
+    inside.sort(key=lambda b: (abs(ip_sites[b][1] - middle_x), ip_sites[b][2]))
+    outside = [b for b, (k, x, y) in ip_sites.items() if k == kind and b not in ip_taken
+               and b not in inside]
+    outside.sort(key=lambda b: abs(ip_sites[b][1] - middle_x) + abs(ip_sites[b][2] - middle_y))
+    candidates = inside + outside
+    placed = 0
+    for name in group:
+        for bel in candidates:
+            if bel in ip_taken or not ctx.checkBelAvail(bel):
+                continue
+            ctx.bindBel(bel, ip_cells[name], STRENGTH_USER)
+            if not ctx.isBelLocationValid(bel, False):
+                ctx.unbindBel(bel)
+                continue
+            ip_taken.add(bel)
+            ip_bound.add(name)
+            chosen[name] = ip_sites[bel]
+            placed += 1
+            break
+    spill = sum(1 for n in group if n in ip_bound and
+                not (chosen[n][2] in rows and first <= chosen[n][1] <= last))
+    print("floorplan: %-55s %-10s %3d bound, %2d outside the box" % (prefix, kind, placed, spill))
+
+unbound = [n for n in ip_cells if n not in ip_bound]
+if unbound:
+    raise RuntimeError("floorplan: %d multipliers or block RAMs without a group, e.g. %s" % (len(unbound), unbound[0]))
 
 for region, (x0, y0, x1, y1), _ in REGIONS:
     ctx.createRectangularRegion(region, x0, y0, x1, y1)
@@ -87,7 +178,7 @@ for chain, names in members.items():
 
 counts = {region: 0 for region, _, _ in REGIONS}
 for name, cell in cells.items():
-    if cell.type in FIXED_TYPES:
+    if cell.type in FIXED_TYPES or name in ip_bound:
         continue
     region = assigned[name] if name in assigned else region_of(name)
     if region is not None:
