@@ -21,7 +21,9 @@ CROSSINGS = {
     ("clk_link", "clk_ts"): 8.14,
     ("clk_dp", "clk_dac"): 8.14,
     ("clk_dac", "clk_dp"): 24.4,
-    ("clk_dp", "clk_ts"): 4.07,
+    # the arming levels; the synchronous capture of the clk_dp cycle boundary is held to one
+    # clk_ts period through TIMED_CAPTURE below
+    ("clk_dp", "clk_ts"): 8.14,
     ("clk_dac", "clk_ts"): 4.07,
     ("clk_ts", "clk_dp"): 4.07,
     ("clk_ts", "clk_dac"): 4.07,
@@ -29,12 +31,21 @@ CROSSINGS = {
     ("clk_ctl", "clk_link"): 16.3,
     ("clk_ctl", "clk_dac"): 16.3,
     ("clk_ctl", "clk_ts"): 8.14,
+    ("clk_ts", "clk_link"): 8.14,
     ("clk_dp", "clk_ctl"): 32.6,
     ("clk_ts", "clk_ctl"): 32.6,
     ("clk_link", "clk_ctl"): 32.6,
     ("clk_dac", "clk_ctl"): 32.6,
     ("u_link_io.link_clk_raw", "clk_dp"): 12.2,
 }
+
+# nets of the synchronous capture of the cycle boundaries (Resets and clock-domain crossings:
+# no synchronizer, one clk_ts period from the source flip-flop to the sampler), in ns
+TIMED_CAPTURE = {
+    "u_timebase.dp_toggle": 4.07,
+    "u_timebase.dac_toggle": 4.07,
+}
+CLOCK_TO_Q = re.compile(r"clk-to-q\s+([\d.]+)\s+[\d.]+\s+Source \S*TRELLIS_FF\S*\.Q")
 
 # DSP rows of the 85F by tile row (Architecture, Resources and floorplan)
 DSP_ROWS = (10, 34, 58)
@@ -68,6 +79,24 @@ def crossings(log_text):
             found[pair] = float(total.group(1)) + float(total.group(2))
             pair = None
     return found
+
+
+def timed_captures(report, log_text):
+    """Source clock-to-q plus the routed delay of each capture net to its farthest sampler."""
+    clock_to_q = [float(v) for v in CLOCK_TO_Q.findall(log_text)]
+    if not clock_to_q:
+        raise ValueError("no flip-flop clock-to-q in the timing report")
+    nets = {entry["net"]: entry for entry in report.get("detailed_net_timings", [])}
+    rows = []
+    for name, bound in TIMED_CAPTURE.items():
+        if name not in nets:
+            raise ValueError("net %s is not in the detailed net timings" % name)
+        endpoints = nets[name]["endpoints"]
+        if not endpoints:
+            raise ValueError("net %s has no samplers" % name)
+        delay = max(clock_to_q) + max(max(e["delay"]) for e in endpoints)
+        rows.append((name, delay, bound))
+    return rows
 
 
 def event_clock(event):
@@ -167,6 +196,19 @@ def main():
             print("| %s | %s | %.2f | %.2f | %s |" % (pair + (delay, bound, "pass" if ok else "FAIL")))
             if not ok:
                 errors.append("crossing %s -> %s at %.2f ns" % (pair + (delay,)))
+
+    print("\n## Synchronous capture of the cycle boundaries\n")
+    print("| Net | Clock-to-q and routed delay (ns) | Bound (ns) | Result |")
+    print("|---|---|---|---|")
+    try:
+        for name, delay, bound in timed_captures(report, log_text):
+            ok = delay <= bound
+            print("| `%s` | %.2f | %.2f | %s |" % (name, delay, bound, "pass" if ok else "FAIL"))
+            if not ok:
+                errors.append("capture net %s at %.2f ns" % (name, delay))
+    except (KeyError, ValueError) as error:
+        print("| cannot check: %s |" % error)
+        errors.append("capture nets unreadable: %s" % error)
 
     print("\n## Worst paths\n")
     print("One path per pair of clocks, as nextpnr-ecp5 0.11 reports them; a crossing is held")

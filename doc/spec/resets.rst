@@ -113,6 +113,18 @@ Crossings
      - DAC samples
      - see the output section
      - see the output section
+   * - clk_ctl, clk_link, clk_dp
+     - clk_ts
+     - levels that gate the timebase arming: link enable, tap load busy (clk_ctl), link up
+       (clk_link), forwarded clock present and output ramp closed (clk_dp)
+     - two-flop synchronizers; the timebase arms only after 63 clk_ts cycles in which all of them
+       stayed in the arming state
+     - below two clk_ts periods (8.1 ns)
+   * - clk_ts
+     - clk_link
+     - link open: the receiver may start hunting
+     - two-flop synchronizer
+     - below one destination period (8.1 ns)
    * - clk_dp, clk_dac
      - clk_ts
      - cycle boundaries
