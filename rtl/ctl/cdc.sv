@@ -77,13 +77,22 @@ module sync_bundle #(
   sync_level u_ack (.clk(src_clk), .rst(src_rst), .d(req_toggle_dst_d), .q(ack_toggle_src));
   sync_level u_req (.clk(dst_clk), .rst(dst_rst), .d(req_toggle), .q(req_toggle_dst));
 
+  // The comparison is registered, so that a wide value does not put a compare tree in front of
+  // the load enable. It is one cycle stale only right after a load, when the request is still
+  // in flight and no load can happen.
+  logic differs;
+
   always_ff @(posedge src_clk) begin
     if (src_rst) begin
       held       <= INIT;
       req_toggle <= 1'b0;
-    end else if (ack_toggle_src == req_toggle && (REFRESH || held != src_value)) begin
-      held       <= src_value;
-      req_toggle <= ~req_toggle;
+      differs    <= 1'b0;
+    end else begin
+      differs <= held != src_value;
+      if (ack_toggle_src == req_toggle && (REFRESH || differs)) begin
+        held       <= src_value;
+        req_toggle <= ~req_toggle;
+      end
     end
   end
 

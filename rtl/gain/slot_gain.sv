@@ -71,9 +71,19 @@ module slot_gain
 
   typedef logic [PADDED-1:0] slot_bits_t;
 
-  // word and lane of a host slot number
+  // word and lane of a host slot number, as a 64-entry table so that it maps to a LUT tree
+  // rather than a divider; slot numbers from SLOTS up map to slot 0
+  function automatic logic [63:0][6:0] location_table();
+    logic [63:0][6:0] result;
+    for (int slot = 0; slot < 64; slot++)
+      result[slot] = slot < SLOTS ? {4'(slot / 6), 3'(slot % 6)} : 7'd0;
+    return result;
+  endfunction
+
+  localparam logic [63:0][6:0] LOCATION = location_table();
+
   function automatic logic [6:0] locate(logic [5:0] slot);
-    return {4'(slot / 6), 3'(slot % 6)};
+    return LOCATION[slot];
   endfunction
 
   logic [SLOTS-1:0] enabled, update_enabled;
@@ -649,7 +659,7 @@ module slot_gain
     case (read_state)
       READ_IDLE:
         if (readback_request) begin
-          power_location <= locate(readback_slot < 6'(SLOTS) ? readback_slot : 6'd0);
+          power_location <= locate(readback_slot);
           read_state     <= READ_SETTLE;
         end
       READ_SETTLE: read_state <= READ_GAIN;

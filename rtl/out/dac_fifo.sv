@@ -72,9 +72,16 @@ module dac_fifo (
             store[r][6 * h + k] <= wr_dac[k];
   end
 
+  // A copy of the clk_dac reset beside the read side: the reset synchronizer serves the whole
+  // clk_dac domain along the DAC banks, and its route to the FIFO set the clk_dac limit of the
+  // first routed image.
+  logic rst_read;
+
+  always_ff @(posedge clk_dac) rst_read <= rst_dac;
+
   // read four samples per clk_dac cycle, three phases per row
   always_ff @(posedge clk_dac) begin
-    if (rst_dac) begin
+    if (rst_read) begin
       rd_active <= 1'b0;
       rd_phase  <= 2'd0;
       rd_row    <= 1'b0;
@@ -103,7 +110,7 @@ module dac_fifo (
   end
 
   always_ff @(posedge clk_dac) begin
-    if (rst_dac) begin
+    if (rst_read) begin
       error <= 1'b0;
       for (int i = 0; i < 4; i++)
         rd_dac[i] <= '0;
