@@ -66,8 +66,9 @@ showed.
      - medium
      - Regions are defined by DSP column and every row's multiplier count is planned.
      - Placement record in runs/ with multipliers per row and region
-     - open: placed with unit regions, 29, 41 and 44 multipliers in rows 10, 34 and 58 with each
-       unit's count per row recorded, but not routed
+     - met: every multiplier and block RAM is bound to a planned row by unit before placement;
+       the routed image has 42, 35 and 37 multipliers in rows 10, 34 and 58, each unit's count
+       per row recorded (runs/pnr-third.md, run I1)
    * - 7
      - The clk_dp and clk_dac boundary toggles, if synchronized like the link toggle, resolve
        either way from reset to reset and add a second tick of latency spread.
@@ -75,7 +76,8 @@ showed.
      - Only the link frame start is measured asynchronously. The other phases are fixed by
        construction and read over timed paths.
      - Timebase test sweeping the link phase; routed timing of the timebase paths
-     - ``latency_sweep`` case: 2,301 then 2,300 ticks over seven alignments; routed check open
+     - ``latency_sweep`` case: 2,301 then 2,300 ticks over seven alignments; routed capture
+       nets 1.81 and 2.06 ns against 4.07 (runs/pnr-third.md, run I1), setup only; hold open
    * - 8
      - The receive card reboots and its clock returns with a new frame phase while the frozen
        receiver still believes it is in frame.
@@ -150,7 +152,9 @@ showed.
      - The row is a synchronous capture on a chosen clk_ts edge, checked from the routed
        delays at both corners.
      - Routed timing report of the timebase capture paths
-     - timebase reads the phases over timed paths; routed check open
+     - open: the timebase reads the phases over timed paths, and in the routed image the
+       capture nets take 1.81 and 2.06 ns against 4.07 (runs/pnr-third.md, run I1); nextpnr
+       models one corner and no hold, so the second corner and hold are not checked
    * - 17
      - A slot held hot with its gain at ``g_min`` is released from backoff at every gain update
        and runs unprotected for 96 periods of every block, which clips 1.2e-4 of DAC samples.

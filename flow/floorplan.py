@@ -23,6 +23,11 @@ REGIONS = [
     ("output", (90, 2, 124, 93), ["u_output_chain.", "u_dac_fifo.", "u_dac_tx."]),
     ("timebase", (96, 36, 124, 62), ["u_timebase.", "u_rst_ts.", "u_align_inputs.", "u_ts_settings.",
                                      "align_request_ts", "link_open_ts", "link_seen_up", "settle"]),
+    # the clk_ctl flops that stop and restart each edge clock, next to its ECLKSYNCB (DAC side
+    # at column 126, row 46; link side at column 0, row 47), so that the stop route stays
+    # shorter than one edge clock period (Clocks, Divider phase)
+    ("dac_clock_control", (118, 40, 124, 52), ["u_supervisor.dac_eclk_stop", "u_supervisor.dac_div_rst"]),
+    ("link_clock_control", (2, 40, 8, 54), ["u_supervisor.link_eclk_stop", "u_supervisor.link_div_rst"]),
 ]
 
 # cells that the packer or the global router places

@@ -45,10 +45,16 @@ TIMED_CAPTURE = {
     "u_timebase.dp_toggle": 4.07,
     "u_timebase.dac_toggle": 4.07,
 }
+# the clk_ctl flop that releases the DAC edge clock (Clocks, Divider phase): nextpnr does not
+# time its route to ECLKSYNCB STOP, and it must stay shorter than one edge clock period, in ns
+EDGE_CLOCK_STOP = {
+    "dac_eclk_stop": 4.07,
+}
 CLOCK_TO_Q = re.compile(r"clk-to-q\s+([\d.]+)\s+[\d.]+\s+Source \S*TRELLIS_FF\S*\.Q")
 
 # DSP rows of the 85F by tile row (Architecture, Resources and floorplan)
 DSP_ROWS = (10, 34, 58)
+EBR_ROWS = (22, 46, 70, 82)
 
 CROSS = re.compile(r"Critical path report for cross-domain path '(\w+) ([^']+)' -> '(\w+) ([^']+)'")
 TOTAL = re.compile(r"Info:\s+([\d.]+) ns logic, ([\d.]+) ns routing")
@@ -81,14 +87,14 @@ def crossings(log_text):
     return found
 
 
-def timed_captures(report, log_text):
-    """Source clock-to-q plus the routed delay of each capture net to its farthest sampler."""
+def timed_nets(report, log_text, table):
+    """Source clock-to-q plus the routed delay of each listed net to its farthest sink."""
     clock_to_q = [float(v) for v in CLOCK_TO_Q.findall(log_text)]
     if not clock_to_q:
         raise ValueError("no flip-flop clock-to-q in the timing report")
     nets = {entry["net"]: entry for entry in report.get("detailed_net_timings", [])}
     rows = []
-    for name, bound in TIMED_CAPTURE.items():
+    for name, bound in table.items():
         if name not in nets:
             raise ValueError("net %s is not in the detailed net timings" % name)
         endpoints = nets[name]["endpoints"]
@@ -137,18 +143,34 @@ def worst_paths(report, count=10):
     return rows[:count]
 
 
-def dsp_rows(routed_path):
+def unit_of(name):
+    """Top-level unit of a cell: its first hierarchy level, with the filterbank split in parts."""
+    parts = name.split(".")
+    if len(parts) < 2:
+        return "top level"
+    if parts[0] == "u_filterbank" and len(parts) > 2:
+        return "u_filterbank." + re.sub(r"\[\d+\]$", "", parts[1])
+    return parts[0]
+
+
+def block_rows(routed_path):
+    """Multipliers and block RAMs by unit and by DSP or EBR row."""
     design = json.load(open(routed_path))
-    rows = collections.Counter()
+    rows = {"MULT18X18D": collections.defaultdict(collections.Counter),
+            "DP16KD": collections.defaultdict(collections.Counter)}
     for module in design["modules"].values():
-        for cell in module.get("cells", {}).values():
-            if cell["type"] != "MULT18X18D":
+        for name, cell in module.get("cells", {}).items():
+            if cell["type"] not in rows:
                 continue
             bel = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
             match = re.match(r"X(\d+)/Y(\d+)/", bel)
-            if match:
-                y = int(match.group(2))
-                rows[min(DSP_ROWS, key=lambda r: abs(r - y))] += 1
+            if not match:
+                raise ValueError("%s %s has no bel" % (cell["type"], name))
+            y = int(match.group(2))
+            known = DSP_ROWS if cell["type"] == "MULT18X18D" else EBR_ROWS
+            if y not in known:
+                raise ValueError("%s %s in row %d, not a known row" % (cell["type"], name, y))
+            rows[cell["type"]][unit_of(name)][y] += 1
     return rows
 
 
@@ -197,18 +219,19 @@ def main():
             if not ok:
                 errors.append("crossing %s -> %s at %.2f ns" % (pair + (delay,)))
 
-    print("\n## Synchronous capture of the cycle boundaries\n")
+    print("\n## Timed nets: cycle boundary capture and edge clock stop\n")
     print("| Net | Clock-to-q and routed delay (ns) | Bound (ns) | Result |")
     print("|---|---|---|---|")
-    try:
-        for name, delay, bound in timed_captures(report, log_text):
-            ok = delay <= bound
-            print("| `%s` | %.2f | %.2f | %s |" % (name, delay, bound, "pass" if ok else "FAIL"))
-            if not ok:
-                errors.append("capture net %s at %.2f ns" % (name, delay))
-    except (KeyError, ValueError) as error:
-        print("| cannot check: %s |" % error)
-        errors.append("capture nets unreadable: %s" % error)
+    for title, table in (("capture", TIMED_CAPTURE), ("edge clock stop", EDGE_CLOCK_STOP)):
+        try:
+            for name, delay, bound in timed_nets(report, log_text, table):
+                ok = delay <= bound
+                print("| `%s` | %.2f | %.2f | %s |" % (name, delay, bound, "pass" if ok else "FAIL"))
+                if not ok:
+                    errors.append("%s net %s at %.2f ns" % (title, name, delay))
+        except (KeyError, ValueError) as error:
+            print("| cannot check: %s |" % error)
+            errors.append("%s nets unreadable: %s" % (title, error))
 
     print("\n## Worst paths\n")
     print("One path per pair of clocks, as nextpnr-ecp5 0.11 reports them; a crossing is held")
@@ -235,11 +258,25 @@ def main():
             print("| %s | %d | %d |" % (name, entry["used"], entry["available"]))
 
     if os.path.exists(routed_path):
-        print("\n## Multipliers by DSP row (%s)\n" % os.path.basename(routed_path))
-        print("| Tile row | Multipliers | Capacity |")
-        print("|---|---|---|")
-        for row, count in sorted(dsp_rows(routed_path).items()):
-            print("| %d | %d | 52 |" % (row, count))
+        try:
+            blocks = block_rows(routed_path)
+        except ValueError as error:
+            blocks = None
+            errors.append("block rows unreadable: %s" % error)
+        for kind, title, known in (("MULT18X18D", "Multipliers by unit and DSP row", DSP_ROWS),
+                                   ("DP16KD", "Block RAMs by unit and EBR row", EBR_ROWS)):
+            if blocks is None:
+                break
+            print("\n## %s (%s)\n" % (title, os.path.basename(routed_path)))
+            print("| Unit | " + " | ".join("row %d" % r for r in known) + " | total |")
+            print("|---" * (len(known) + 2) + "|")
+            table = blocks[kind]
+            for unit in sorted(table, key=lambda u: -sum(table[u].values())):
+                print("| %s | " % unit + " | ".join(str(table[unit][r]) for r in known)
+                      + " | %d |" % sum(table[unit].values()))
+            print("| all (52 per row) | " + " | ".join(str(sum(t[r] for t in table.values()))
+                                                     for r in known)
+                  + " | %d |" % sum(sum(t.values()) for t in table.values()))
     if not routed_path.endswith("routed.json"):
         errors.append("routed.json missing: the design was not routed")
 

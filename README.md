@@ -69,7 +69,7 @@ Figures come from the run records in `runs/`; each names its command and commit.
 | Fixed latency | 2,300 ticks (4.68 us), same to one tick after every reset | 2,300 after every alignment and recovery of the passing cases | see known issues |
 | Loss to zero output | 983 ticks (2 us) | 846 ticks (one lane), 528 (all lanes), 276 (clock) | met |
 | No corrupt sample at the DAC pins after a loss | none above the model's envelope | none in the loss cases | met |
-| Place and route of the whole image | every clock met, hold too, on the committed seed and one of three others | placed with unit regions at 71% of the logic cells, best route left 167 wires overused, not routed; placement estimates clk_dp 49 to 57 MHz against 81.92, clk_ts 151 to 212 against 245.76, see `runs/pnr-second.md` (commit fa3617d) | open |
+| Place and route of the whole image | every clock met, hold too, on the committed seed and one of three others | routed on seed 1 with multipliers and block RAMs bound by unit (71% of the logic cells); clk_dp 68.79 MHz against 81.92, clk_ts 163.21 against 245.76, clk_link 97.62 and clk_dac 94.55 against 122.88, clk_ctl 67.28 against 61.44 (met); every crossing within its bound; hold not analysed; see `runs/pnr-third.md` (netlist of commit fa3617d, floorplan of commit 1111cdb) | open |
 | Units alone (out of context) | a third above their clock | every unit at 110 MHz or better for clk_dp, 165 for clk_link and clk_dac; timebase 330 on two of four seeds, see `runs/ooc-*.md` | met except the timebase |
 
 ## Known issues
@@ -77,16 +77,15 @@ Figures come from the run records in `runs/`; each names its command and commit.
 Each item is a missed target, a failing or missing check, or a weakness found by a run, a
 probe or by reasoning.
 
-- The whole image does not route yet. With unit regions and the static placer, router2 came
-  down to 167 overused wires, all in the middle of the filterbank (IFFT second stage, stream
-  reorder, polyphase products), and then diverged; other seeds and two region variants came
-  no closer, see `runs/pnr-second.md`.
-  The placement estimates miss clk_dp (49 to 57 MHz against 81.92), clk_ts (151 to 212
-  against 245.76) and clk_link on most seeds, and the paths behind them are unknown because
-  nextpnr-ecp5 0.11 prints critical paths only after a complete route. Because nothing is
-  routed, the crossing bounds, the DAC edge-clock stop route and the timebase capture paths
-  have no routed figures yet. `flow/floorplan.py` runs only in the place and route stage, not
-  in CI.
+- Timing is not met. The first routed image (`runs/pnr-third.md`, netlist of commit
+  fa3617d) misses clk_dp (68.79 MHz against 81.92), clk_ts (163.21 against 245.76), clk_link
+  (97.62) and clk_dac (94.55 against 122.88), and the DAC edge clock stop route is too long
+  (next item). Commit a122859 shortens the clk_dp, clk_ts and
+  clk_dac worst paths of that run; the clk_link one (the bad-flag OR of the frame hold) is
+  not changed. nextpnr-ecp5 0.11 reports only the worst path of each clock pair, so the
+  paths behind these are unknown until the next routed run. The image has routed on one
+  seed only, and routing needed 83 router2 iterations, so a changed netlist may not route.
+  `flow/floorplan.py` runs only in the place and route stage, not in CI.
 - nextpnr-ecp5 0.11 reports no hold timing, so hold is unchecked.
 - nextpnr-ecp5 0.11 routes at most eight nets on the global network, and the image uses all
   eight (six clocks and the clk_dp and clk_ctl resets), so the filterbank's own reset
@@ -125,14 +124,16 @@ probe or by reasoning.
   hunts on its own.
 - `gains_valid` stays false in manual gain mode; the top level opens the ramp from the manual
   mode bit instead.
-- Timing of the clk_ctl flop that stops the DAC edge clock is not checked by nextpnr; a long
-  route would move the DAC divider phase by two ticks between builds.
+- The route from the clk_ctl flop that stops the DAC edge clock to its ECLKSYNCB is not timed
+  by nextpnr and took 5.42 ns in the routed image, against one edge clock period (4.07 ns), so
+  the DAC divider phase may move by two ticks between builds (`pnr_report.py` fails on it). The
+  floorplan now keeps that flop beside the bridge site; no routed run has this yet.
 - The DELAYF step (25 ps), the silicon latencies of IDDRX2F and ODDRX2F and every transmitter,
   board and DAC figure in the I/O budgets are assumed.
 - The timebase's 330 MHz out-of-context target is met on two of four seeds.
 - Line coverage, the smoke test on the synthesized netlist, the four-state Icarus run of the
   image and the four-seed release run are not built; `make seeds` exists but cannot pass until
-  the image routes.
+  timing is met.
 - The output halfband cannot move onto the spare multipliers: its symmetric pair sums are
   19 bits wide, one more than a MULT18X18D port.
 - The image is larger than the customer's estimates: the filterbank alone takes 16,800 LUTs
