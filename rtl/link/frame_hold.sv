@@ -230,6 +230,7 @@ module frame_hold
   logic [5:0] word_count;
   logic [3:0] slot_word;
   logic [9:0] pair;
+  logic [9:0] pair_flag_n;
   logic       start;
   logic       write;
 
@@ -245,6 +246,8 @@ module frame_hold
       word_count <= word_count == 6'(FRAME_WORDS - 1) ? 6'd0 : word_count + 6'd1;
       slot_word  <= slot_word == 4'(SLOT_WORDS - 1) ? 4'd0 : slot_word + 4'd1;
       pair       <= slot_word == 4'(SLOT_WORDS - 1) ? {pair[7:0], pair[9:8]} : {pair[6:0], pair[9:7]};
+      pair_flag_n <= ~(slot_word == 4'(SLOT_WORDS - 1) ? {pair[7:0], pair[9:8]}
+                                                       : {pair[6:0], pair[9:7]});
     end
 
     if (rst) begin
@@ -252,8 +255,15 @@ module frame_hold
       word_count  <= 6'd0;
       slot_word   <= 4'd0;
       pair        <= 10'd1;
+      pair_flag_n <= ~10'd1;
     end
   end
+
+  // The bad flag has its own copy of pair, next to its OR tree: pair itself steers 144 sample
+  // multiplexer inputs, and its route to the OR tree set the clk_link limit of the first routed
+  // image. The copy is stored inverted, so that synthesis does not merge it with pair.
+  logic [9:0] pair_flag;
+  assign pair_flag = ~pair_flag_n;
 
   // select six lanes, starting at lane 2 * (index of the set bit of pair)
   slot_sample_t [WORD_SAMPLES-1:0] samples;
@@ -268,7 +278,7 @@ module frame_hold
       value_bad = 1'b0;
       for (int i = 0; i < 10; i++) begin
         value     = value | ({24{pair[i]}} & held[(2 * i + v) % LANES]);
-        value_bad = value_bad | (pair[i] & held_bad[(2 * i + v) % LANES]);
+        value_bad = value_bad | (pair_flag[i] & held_bad[(2 * i + v) % LANES]);
       end
       if (slot_word == 4'(SLOT_WORDS - 1) && v >= SLOTS - WORD_SAMPLES * (SLOT_WORDS - 1)) begin
         value     = 24'd0;
