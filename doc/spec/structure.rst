@@ -87,3 +87,65 @@ All streams below are in clk_dp and have a ``valid`` per cycle.
    * - ``dac_fifo`` to ``dac_tx``
      - ``logic signed [15:0] dac[4]``, clk_dac
      - four DAC samples per clk_dac cycle, sample 0 first on the wire
+
+Floorplan
+---------
+
+The 85F has multipliers only in tile rows 10, 34 and 58 (52 per row) and block RAM only in rows
+22, 46, 70 and 82 (52 per row), and the link pins are on the left edge (bank 6) while the DAC
+pins are on the right (banks 2 and 3). The units therefore take bands of columns in signal
+order, and every multiplier and block RAM is bound to a planned row and column range before
+placement (``flow/floorplan.py``), because the placer otherwise spreads the logic first and
+moves all blocks to legal sites at the end, far from their logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Logic columns
+     - Multipliers (row: columns)
+     - Block RAM (row: columns)
+   * - link receiver, slot FIFO
+     - 2 to 30, rows 30 to 93
+     - none
+     - 82: 4 to 22
+   * - slot gain (three units)
+     - 2 to 45
+     - 34, 58 and 10: 4 to 22, one row per unit
+     - 46, 70 and 22: 4 to 22, one row per unit
+   * - filterbank IFFT
+     - 20 to 85
+     - 10: 24 to 84
+     - none
+   * - filterbank polyphase units
+     - 20 to 85
+     - 34 and 58: 24 to 42, 42 to 60 and 60 to 78, one range per unit
+     - history 46, coefficients 22, same ranges
+   * - stage 1
+     - 50 to 101
+     - 34 and 58: 78 to 96
+     - 46: 78 to 100
+   * - pulse builder
+     - free
+     - 58: 96 to 104
+     - 70: 88 to 100
+   * - stage 2
+     - 70 to 124
+     - 10: 86 to 122
+     - 22: 86 to 122
+   * - output chain, DAC FIFO, DAC transmitter
+     - 90 to 124
+     - 34 and 58: 100 to 122
+     - none
+   * - capture buffer
+     - free
+     - none
+     - 82 and 70: 22 to 122
+   * - timebase
+     - 96 to 124, rows 36 to 62
+     - none
+     - none
+
+The clk_ctl flops that stop and restart each edge clock sit in small boxes beside their
+ECLKSYNCB (Clocks, Divider phase). The register block, the commit control and the top-level
+glue are left free.
