@@ -83,8 +83,8 @@ probe or by reasoning.
   (next item). Commit a122859 shortens the clk_dp, clk_ts and
   clk_dac worst paths of that run; the clk_link one (the bad-flag OR of the frame hold) is
   not changed. nextpnr-ecp5 0.11 reports only the worst path of each clock pair, so the
-  paths behind these are unknown until the next routed run. The image has routed on one
-  seed only, and routing needed 83 router2 iterations, so a changed netlist may not route.
+  paths behind these are partly known from a second seed (run I3, same netlist, also routed).
+  Routing needed 83 and 88 router2 iterations, so a changed netlist may not route.
   `flow/floorplan.py` runs only in the place and route stage, not in CI.
 - nextpnr-ecp5 0.11 reports no hold timing, so hold is unchecked.
 - nextpnr-ecp5 0.11 routes at most eight nets on the global network, and the image uses all

@@ -4,7 +4,8 @@ The netlist of the second record (synthesized from commit fa3617d) was placed ag
 LFE5U-85F-7 in CABGA554 with the real pin plan and every clock constrained, this time with the
 multipliers and block RAMs bound by unit before placement (`flow/floorplan.py` at commit
 1111cdb). router2 finished with no overused wire after 83 iterations, and the router1 check
-that follows found the route legal. This is run I1. Timing is not met: four clocks fail.
+that follows found the route legal. This is run I1; run I3, the same on seed 3, routed too.
+Timing is not met: four clocks fail.
 Tools: Yosys 0.69+post, nextpnr-ecp5 0.11.1.
 
 ```
@@ -193,7 +194,7 @@ hand.
 | P4 | filterbank parts in boxes of their own (assembler, IFFT, reorder, polyphase) | 1,696 overused wires at iteration 19 (F1: 757); the congestion moved to stage 2's halfband; stopped |
 | N1 | `--no-tmdriv` | wire length 762,000, 92,596 overused wires at iteration 1; stopped |
 | J1 | blocks bound as in I1, no logic regions except the timebase | 2,103 overused wires at iteration 13 (I1: 1,175); stopped |
-| I3 | as I1, seed 3 | wire length 586,000 before refinement; 63 overused wires at iteration 39 (I1: 45), still routing when this record was written |
+| I3 | as I1, seed 3 | routed at router2 iteration 88 (placement 16 minutes, router2 1,348 s); clk_dp 66.62 MHz, clk_ts 162.65, clk_link 105.26, clk_dac 91.43, clk_ctl 65.37; every crossing within its bound; capture nets 1.75 and 1.51 ns; DAC edge clock stop route 4.49 ns, fails |
 
 ## What the next run must change
 
@@ -202,7 +203,12 @@ hand.
    reset at the DAC FIFO); the clk_link one is not yet: the bad-flag OR of the frame hold needs
    its per-pair terms one cycle ahead.
 2. nextpnr reports only the worst path of each clock pair, so each of these four hides the next
-   ones; expect another round per clock.
+   ones. Run I3 of the same netlist shows some of them: clk_dp, the same slot location
+   arithmetic on the host gain write (15.01 ns, also replaced by the table in a122859);
+   clk_dac, the DAC rotation from the timebase box to the DAC transmitter at row 5 (9.12 ns of
+   routing in 10.94); clk_link, the word aligner of lane 13 spread from column 26 to column 2
+   (7.64 ns of routing in 9.50). The DAC FIFO and transmitter need a box beside the DAC pins
+   and the timebase rather than the whole output band.
 3. The DAC edge clock stop route (5.42 ns against 4.07): the stop flops now have a box beside
    each ECLKSYNCB in `flow/floorplan.py`, not yet placed and routed.
 4. Hold is not analysed by nextpnr-ecp5 0.11; a hold check needs another tool or a script over
