@@ -20,7 +20,10 @@ REGIONS = [
     ("filterbank", (20, 2, 85, 93), ["u_filterbank."]),
     ("stage1", (50, 2, 101, 93), ["g_stage[0]."]),
     ("stage2", (70, 2, 124, 93), ["g_stage[1]."]),
-    ("output", (90, 2, 124, 93), ["u_output_chain.", "u_dac_fifo.", "u_dac_tx."]),
+    # the DAC FIFO's read side and the transmitter feed the DAC pins (column 126, rows 11 to 83)
+    # and take the rotation and start from the timebase box
+    ("dac", (110, 10, 124, 84), ["u_dac_fifo.", "u_dac_tx."]),
+    ("output", (90, 2, 124, 93), ["u_output_chain."]),
     ("timebase", (96, 36, 124, 62), ["u_timebase.", "u_rst_ts.", "u_align_inputs.", "u_ts_settings.",
                                      "align_request_ts", "link_open_ts", "link_seen_up", "settle"]),
     # the clk_ctl flops that stop and restart each edge clock, next to its ECLKSYNCB (DAC side

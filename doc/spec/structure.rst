@@ -133,9 +133,13 @@ moves all blocks to legal sites at the end, far from their logic.
      - 70 to 124
      - 10: 86 to 122
      - 22: 86 to 122
-   * - output chain, DAC FIFO, DAC transmitter
+   * - output chain
      - 90 to 124
      - 34 and 58: 100 to 122
+     - none
+   * - DAC FIFO, DAC transmitter
+     - 110 to 124, rows 10 to 84, beside the DAC pins
+     - none
      - none
    * - capture buffer
      - free
