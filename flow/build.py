@@ -38,8 +38,11 @@ def digest(command, inputs):
     return sha.hexdigest()
 
 
-def stage(name, command, inputs, outputs, log_name):
-    """Run a command unless its inputs' content and the command are unchanged."""
+def stage(name, command, inputs, outputs, log_name, clear_outputs=False):
+    """Run a command unless its inputs' content and the command are unchanged.
+
+    With clear_outputs the outputs are removed before the command runs, for a command whose
+    output is its only sign of success."""
     folder = os.path.join(BUILD, name)
     os.makedirs(folder, exist_ok=True)
     for path in inputs:
@@ -52,6 +55,10 @@ def stage(name, command, inputs, outputs, log_name):
         return
     if os.path.exists(stamp):
         os.remove(stamp)
+    if clear_outputs:
+        for path in outputs:
+            if os.path.exists(path):
+                os.remove(path)
     log_path = os.path.join(folder, log_name)
     print("%s: running, log %s" % (name, os.path.relpath(log_path, ROOT)), flush=True)
     start = time.time()
@@ -101,6 +108,21 @@ def pack():
     stage("pack", command, [netlist] + constraint_files(), [report], "nextpnr.log")
 
 
+def floorplan():
+    """Pack the netlist and apply the floorplan without placing, as a check for CI."""
+    netlist = synth()
+    result = os.path.join(BUILD, "floorplan", "result.txt")
+    script = os.path.join(ROOT, "flow", "check_floorplan.py")
+    command = ["nextpnr-ecp5"] + DEVICE + ["--json", netlist, "--run",
+                                           os.path.relpath(script, ROOT)]
+    for lpf in constraint_files():
+        command += ["--lpf", lpf]
+    os.environ["FLOORPLAN_RESULT"] = result
+    stage("floorplan", command, [netlist, script, FLOORPLAN] + constraint_files(), [result],
+          "nextpnr.log", clear_outputs=True)
+    print(open(result).read().strip())
+
+
 def pnr(seed, threads=THREADS, allow_fail=False):
     netlist = synth()
     name = "pnr-seed%d" % seed
@@ -129,7 +151,7 @@ def pnr(seed, threads=THREADS, allow_fail=False):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("target", choices=["synth", "pack", "pnr", "seeds"])
+    parser.add_argument("target", choices=["synth", "pack", "floorplan", "pnr", "seeds"])
     parser.add_argument("--seed", type=int, default=SEEDS[0])
     parser.add_argument("--threads", type=int, default=THREADS)
     parser.add_argument("--timing-allow-fail", action="store_true",
@@ -139,6 +161,8 @@ def main():
         synth()
     elif args.target == "pack":
         pack()
+    elif args.target == "floorplan":
+        floorplan()
     elif args.target == "pnr":
         pnr(args.seed, args.threads, args.timing_allow_fail)
     elif args.target == "seeds":

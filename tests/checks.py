@@ -38,5 +38,6 @@ CHECKS = [
     {"name": "top-selftest", "command": "python3 tb/top/selftest.py", "timeout": 900},
     {"name": "synth-pack", "command": "python3 flow/build.py pack && python3 scripts/check_constraints.py --log build/pack/nextpnr.log",
      "timeout": 2400},
+    {"name": "floorplan", "command": "python3 flow/build.py floorplan", "timeout": 900},
     {"name": "planted-bugs", "command": "python3 tests/mutation/run.py", "timeout": 1800},
 ]

@@ -33,7 +33,8 @@ runs every CI check in order and ends with a line `N passed, N failed`. Each che
 generation, the model's self-tests and unit tests, Verilator lint of the whole image, the unit
 and developer testbenches, the register and capture buffer testbenches, every top-level case
 bit for bit against the model, synthesis of the whole image with `synth_ecp5` and a nextpnr pack for the
-LFE5U-85F in CABGA554, and three planted bugs that the checks must catch.
+LFE5U-85F in CABGA554, the floorplan applied to the packed image (`flow/build.py floorplan`,
+no placement), and three planted bugs that the checks must catch.
 
 The FPGA tools must be on the path: Yosys with `read_slang` built in, nextpnr-ecp5 with the
 Trellis database, ecppack, Verilator 5.046 and Icarus Verilog. `.ci/run` checks them, installs
@@ -84,8 +85,8 @@ probe or by reasoning.
   clk_dac worst paths of that run; the clk_link one (the bad-flag OR of the frame hold) is
   not changed. nextpnr-ecp5 0.11 reports only the worst path of each clock pair, so the
   paths behind these are partly known from a second seed (run I3, same netlist, also routed).
-  Routing needed 83 and 88 router2 iterations, so a changed netlist may not route.
-  `flow/floorplan.py` runs only in the place and route stage, not in CI.
+  Routing needed 83 and 88 router2 iterations, so a changed netlist may not route. CI
+  applies `flow/floorplan.py` to the packed image but does not place or route.
 - nextpnr-ecp5 0.11 reports no hold timing, so hold is unchecked.
 - nextpnr-ecp5 0.11 routes at most eight nets on the global network, and the image uses all
   eight (six clocks and the clk_dp and clk_ctl resets), so the filterbank's own reset
