@@ -74,11 +74,12 @@ module dp_control
     end
   end
 
-  wire [4:0] slot_cycle = dp_start ? 5'd0 : cycle;
-  wire       read_cycle = (dp_start || running)
-                          && (slot_cycle <= 5'd8
-                              || (slot_cycle >= 5'd11 && slot_cycle <= 5'd19)
-                              || (slot_cycle >= 5'd22 && slot_cycle <= 5'd30));
+  // dp_start is cycle 0, a read cycle. It comes from the timebase across the die, so it only
+  // joins the read decision at the end and stays out of the cycle compares.
+  wire       read_cycle = dp_start
+                          || (running && (cycle <= 5'd8
+                                          || (cycle >= 5'd11 && cycle <= 5'd19)
+                                          || (cycle >= 5'd22 && cycle <= 5'd30)));
 
   assign fifo_rd_en = read_cycle;
   assign period_end = running && !dp_start && (cycle == 5'd8 || cycle == 5'd19 || cycle == 5'd30);

@@ -77,20 +77,24 @@ module sync_bundle #(
   sync_level u_ack (.clk(src_clk), .rst(src_rst), .d(req_toggle_dst_d), .q(ack_toggle_src));
   sync_level u_req (.clk(dst_clk), .rst(dst_rst), .d(req_toggle), .q(req_toggle_dst));
 
-  // The comparison is registered, so that a wide value does not put a compare tree in front of
-  // the load enable. It is one cycle stale only right after a load, when the request is still
-  // in flight and no load can happen.
-  logic differs;
+  // The source value is registered beside the held copy, and so is their comparison, so that
+  // neither the route from the source nor a wide compare tree sits in front of the load enable.
+  // The comparison is one cycle stale only right after a load, when the request is still in
+  // flight and no load can happen.
+  logic [WIDTH-1:0] source;
+  logic             differs;
 
   always_ff @(posedge src_clk) begin
     if (src_rst) begin
+      source     <= INIT;
       held       <= INIT;
       req_toggle <= 1'b0;
       differs    <= 1'b0;
     end else begin
-      differs <= held != src_value;
+      source  <= src_value;
+      differs <= held != source;
       if (ack_toggle_src == req_toggle && (REFRESH || differs)) begin
-        held       <= src_value;
+        held       <= source;
         req_toggle <= ~req_toggle;
       end
     end

@@ -18,8 +18,8 @@ module dac_tx (
 );
 
   logic signed [15:0] previous [4];
-  logic [1:0]         clip_flags_even;
-  logic [1:0]         clip_flags_odd;
+  logic [1:0]         clip_flags_even, clip_flags_odd;
+  logic [1:0]         clip_count_even, clip_count_odd;
 
   function automatic logic full_scale(input logic signed [15:0] sample);
     return sample == 16'sh7FFF || sample == 16'sh8000;
@@ -54,14 +54,20 @@ module dac_tx (
     end
   end
 
-  // count, wrapping at 2**32
+  // Count, wrapping at 2**32. The flags are registered once more on their way: the flags sit
+  // with the samples beside the DAC pins and the counters with the register read-back, and the
+  // route between them limited clk_dac.
   always_ff @(posedge clk_dac) begin
     if (rst_dac) begin
-      clip_even <= '0;
-      clip_odd  <= '0;
+      clip_count_even <= '0;
+      clip_count_odd  <= '0;
+      clip_even       <= '0;
+      clip_odd        <= '0;
     end else begin
-      clip_even <= clip_even + 32'(clip_flags_even[0]) + 32'(clip_flags_even[1]);
-      clip_odd  <= clip_odd + 32'(clip_flags_odd[0]) + 32'(clip_flags_odd[1]);
+      clip_count_even <= clip_flags_even;
+      clip_count_odd  <= clip_flags_odd;
+      clip_even <= clip_even + 32'(clip_count_even[0]) + 32'(clip_count_even[1]);
+      clip_odd  <= clip_odd + 32'(clip_count_odd[0]) + 32'(clip_count_odd[1]);
     end
   end
 
