@@ -70,7 +70,7 @@ Figures come from the run records in `runs/`; each names its command and commit.
 | Fixed latency | 2,300 ticks (4.68 us), same to one tick after every reset | 2,300 after every alignment and recovery of the passing cases | see known issues |
 | Loss to zero output | 983 ticks (2 us) | 846 ticks (one lane), 528 (all lanes), 276 (clock) | met |
 | No corrupt sample at the DAC pins after a loss | none above the model's envelope | none in the loss cases | met |
-| Place and route of the whole image | every clock met, hold too, on the committed seed and one of three others | routed on seed 1 with multipliers and block RAMs bound by unit (71% of the logic cells); clk_dp 68.79 MHz against 81.92, clk_ts 163.21 against 245.76, clk_link 97.62 and clk_dac 94.55 against 122.88, clk_ctl 67.28 against 61.44 (met); every crossing within its bound; hold not analysed; see `runs/pnr-third.md` (netlist of commit fa3617d, floorplan of commit 1111cdb) | open |
+| Place and route of the whole image | every clock met, hold too, on the committed seed and one of three others | routed on seed 1 with multipliers and block RAMs bound by unit (72% of the logic cells); clk_dp 74.21 MHz against 81.92, clk_ts 184.77 against 245.76, clk_link 110.34 and clk_dac 119.23 against 122.88, clk_ctl 72.34 against 61.44 (met); every crossing and timed net within its bound; hold not analysed; see `runs/pnr-fourth.md` (run P1: netlist of commit c4da5d2, floorplan of commit d330daf) and `runs/pnr-third.md` (two seeds of the netlist of fa3617d) | open |
 | Units alone (out of context) | a third above their clock | every unit at 110 MHz or better for clk_dp, 165 for clk_link and clk_dac; timebase 330 on two of four seeds, see `runs/ooc-*.md` | met except the timebase |
 
 ## Known issues
@@ -78,15 +78,14 @@ Figures come from the run records in `runs/`; each names its command and commit.
 Each item is a missed target, a failing or missing check, or a weakness found by a run, a
 probe or by reasoning.
 
-- Timing is not met. The first routed image (`runs/pnr-third.md`, netlist of commit
-  fa3617d) misses clk_dp (68.79 MHz against 81.92), clk_ts (163.21 against 245.76), clk_link
-  (97.62) and clk_dac (94.55 against 122.88), and the DAC edge clock stop route is too long
-  (next item). Commit a122859 shortens the clk_dp, clk_ts and
-  clk_dac worst paths of that run; the clk_link one (the bad-flag OR of the frame hold) is
-  not changed. nextpnr-ecp5 0.11 reports only the worst path of each clock pair, so the
-  paths behind these are partly known from a second seed (run I3, same netlist, also routed).
-  Routing needed 83 and 88 router2 iterations, so a changed netlist may not route. CI
-  applies `flow/floorplan.py` to the packed image but does not place or route.
+- Timing is not met. Run P1 (`runs/pnr-fourth.md`, netlist of commit c4da5d2) misses clk_dp
+  (74.21 MHz against 81.92), clk_ts (184.77 against 245.76), clk_link (110.34) and clk_dac
+  (119.23 against 122.88). Commit eed6287 changes the clk_ts, clk_dp and clk_dac worst paths
+  of that run and has not been placed and routed; the clk_link one (a lane aligner spread
+  across the link band) is not changed. nextpnr-ecp5 0.11 reports only the worst path of each
+  clock pair, so the paths behind these are not known. Routing needed 72 to 88 router2
+  iterations on the three routed runs, so a changed netlist may not route. CI applies
+  `flow/floorplan.py` to the packed image but does not place or route.
 - nextpnr-ecp5 0.11 reports no hold timing, so hold is unchecked.
 - nextpnr-ecp5 0.11 routes at most eight nets on the global network, and the image uses all
   eight (six clocks and the clk_dp and clk_ctl resets), so the filterbank's own reset
@@ -126,9 +125,9 @@ probe or by reasoning.
 - `gains_valid` stays false in manual gain mode; the top level opens the ramp from the manual
   mode bit instead.
 - The route from the clk_ctl flop that stops the DAC edge clock to its ECLKSYNCB is not timed
-  by nextpnr and took 5.42 ns in the routed image, against one edge clock period (4.07 ns), so
-  the DAC divider phase may move by two ticks between builds (`pnr_report.py` fails on it). The
-  floorplan now keeps that flop beside the bridge site; no routed run has this yet.
+  by nextpnr. `pnr_report.py` holds it to one edge clock period (4.07 ns): 5.42 and 4.49 ns
+  in runs I1 and I3, 2.77 ns in run P1 once the floorplan kept the flop beside the bridge
+  site. Each build must still be read, because nextpnr does not enforce it.
 - The DELAYF step (25 ps), the silicon latencies of IDDRX2F and ODDRX2F and every transmitter,
   board and DAC figure in the I/O budgets are assumed.
 - The timebase's 330 MHz out-of-context target is met on two of four seeds.

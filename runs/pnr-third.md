@@ -51,7 +51,8 @@ legalization, 544,000 after refinement.
 
 Slack histogram of the routed image (nextpnr, bins of 0.9 ns, one mark per 271 endpoints): two
 bins below -0.65 ns with fewer than 271 endpoints each, one bin from -0.65 to +0.25 ns with 271
-to 541; every other endpoint has more than 0.25 ns of slack.
+to 541; every other endpoint has more than 0.25 ns of slack. The lowest bin starts at -2.44 ns,
+the clk_dac worst path.
 
 Hold: nextpnr-ecp5 0.11 has no hold analysis, so hold was not checked. This stays open.
 

@@ -1,0 +1,87 @@
+# Fourth place and route of the whole image: the first round of path fixes
+
+Run P1 placed and routed the netlist of commit c4da5d2, which carries the fixes for the worst
+paths of the third record's runs I1 and I3 (commits a122859 and c4da5d2), with the floorplan of
+commit d330daf (boxes for the edge clock stop flops and for the DAC FIFO and transmitter). It
+routed with no overused wire after 72 router2 iterations. Timing is still not met, but every
+failing clock moved closer, and the DAC edge clock stop route now passes.
+Tools: Yosys 0.69+post, nextpnr-ecp5 0.11.1.
+
+```
+python3 flow/build.py pnr --seed 1 --timing-allow-fail      # synth 497 s, place and route 1,536 s
+python3 scripts/pnr_report.py build/pnr-seed1               # tables below
+python3 scripts/placement_png.py build/pnr-seed1/routed.json pnr-fourth.png
+```
+
+## Clocks after routing
+
+| Clock | Constraint (MHz) | P1 (MHz) | I1, third record (MHz) | Result |
+|---|---|---|---|---|
+| clk_ts | 245.76 | 184.77 | 163.21 | FAIL |
+| clk_link | 122.88 | 110.34 | 97.62 | FAIL |
+| clk_dac | 122.88 | 119.23 | 94.55 | FAIL |
+| clk_dp | 81.92 | 74.21 | 68.79 | FAIL |
+| clk_ctl | 61.44 | 72.34 | 67.28 | pass |
+| u_link_io.link_clk_raw | 245.76 | 618.05 | 560.85 | pass |
+
+Hold: not analysed (nextpnr-ecp5 0.11 has no hold analysis).
+
+nextpnr's slack histogram for this run has one to 294 endpoints between -3.8 and -2.8 ns, below
+the worst path that nextpnr reports for any one clock (-1.34 ns). Which endpoints these are was
+not found: nextpnr lists one path per clock pair, and the per-pair crossing paths are held to
+the crossing table's bounds below, not to nextpnr's slack. The run I1 histogram of the third
+record may hold such endpoints too.
+
+## Crossings and timed nets
+
+Every crossing passes its bound (worst routed path per pair, ns): clk_ctl to clk_dac 3.64,
+to clk_dp 5.43, to clk_link 3.77, to clk_ts 5.24; clk_dac to clk_ctl 4.22, to clk_dp 4.45, to
+clk_ts 1.06; clk_dp to clk_ctl 7.28, to clk_dac 6.21, to clk_link 2.61, to clk_ts 5.96;
+clk_link to clk_dp 6.28, to clk_ts 3.84; clk_ts to clk_ctl 1.86, to clk_dac 1.81, to clk_dp
+2.07, to clk_link 1.15; forwarded clock to clk_dp 1.30.
+
+| Net | Clock-to-q and routed delay (ns) | Bound (ns) | Result |
+|---|---|---|---|
+| `u_timebase.dp_toggle` | 1.54 | 4.07 | pass |
+| `u_timebase.dac_toggle` | 1.52 | 4.07 | pass |
+| `dac_eclk_stop` | 2.77 | 4.07 | pass (5.42 in run I1) |
+
+## Worst paths
+
+One per pair of clocks (all that nextpnr-ecp5 0.11 reports), the ten with the least slack.
+
+| Launch | Capture | Delay (ns) | Required (ns) | Slack (ns) | From | To |
+|---|---|---|---|---|---|---|
+| clk_ts | clk_ts | 5.41 | 4.07 | -1.34 | `u_timebase.latency_measured` | `u_latency.differs` |
+| clk_dp | clk_dp | 13.48 | 12.21 | -1.27 | `u_timebase.dp_start` | `u_slot_fifo.sample_mem` read enable |
+| clk_link | clk_link | 9.06 | 8.14 | -0.92 | `u_link_rx.g_lane[8].u_aligner.offset_later` | the same register's reset |
+| clk_dac | clk_dac | 8.39 | 8.14 | -0.25 | `u_dac_fifo.rd_dac` | `u_dac_tx.clip_flags_even` |
+| clk_link | clk_dp | 6.28 | 8.14 | 1.86 | `u_link_rx.sent_lane` | `u_link_rx.dp_lane_errors` |
+| clk_dp | clk_dac | 6.21 | 8.14 | 1.93 | `u_dac_fifo.tag` | `u_dac_fifo.rd_dac` |
+| clk_ts | clk_dp | 2.07 | 4.07 | 2.00 | `u_timebase.dp_window` | `u_timebase.dp_start` |
+| clk_dp | clk_ts | 5.96 | 8.14 | 2.18 | `u_link_monitor.clock_present` | `u_align_inputs.meta` |
+| clk_ts | clk_dac | 1.81 | 4.07 | 2.26 | `u_timebase.read_window` | `u_timebase.rotation` |
+| link_clk_raw | link_clk_raw | 1.62 | 4.07 | 2.45 | `u_link_io.monitor_count` | `link_clk_div16` |
+
+What the four failing ones are:
+
+- clk_ts: the latency value crosses from the timebase to the latency bundle 2.31 ns away and
+  then meets the bundle's 16-bit compare (four LUT levels) in the same cycle.
+- clk_dp: dp_start leaves the timebase box (column 107) for the slot FIFO (column 31), 6.65 ns,
+  and then passes the slot cycle compares and the FIFO's empty compare before the read enable
+  of its block RAM.
+- clk_link: a lane's word aligner spread over 24 columns of the link band (as in run I3).
+- clk_dac: the clip flags are computed beside the DAC FIFO's output at row 15 and registered
+  beside the clip counters at row 68 (4.30 ns of routing).
+
+## Resources and run time
+
+Logic cells 59,973 of 83,640 (72%), flip-flops 43,927, block RAM 124, multipliers 114 with the
+same rows and units as run I1 (`pnr-third.md`). Placement about 16 minutes (static placer with 3
+threads, 594 s of refinement), router2 443 s, router1 legality check 16 s.
+
+## What the next run must change
+
+The clk_ts, clk_dp and clk_dac paths above are changed in commit eed6287 (the bundle registers
+its source before the compare and joins the timebase box; dp_start joins the slot FIFO read
+decision last; the clip flags take one more register). The lane aligner is not changed.
