@@ -77,7 +77,8 @@ showed.
        construction and read over timed paths.
      - Timebase test sweeping the link phase; routed timing of the timebase paths
      - ``latency_sweep`` case: 2,301 then 2,300 ticks over seven alignments; routed capture
-       nets 1.81 and 2.06 ns against 4.07 (runs/pnr-third.md, run I1), setup only; hold open
+       nets 1.54 and 1.52 ns against 4.07 in run P1 (runs/pnr-fourth.md), 1.81 and 2.06 in
+       run I1 (runs/pnr-third.md), setup only; hold open
    * - 8
      - The receive card reboots and its clock returns with a new frame phase while the frozen
        receiver still believes it is in frame.
@@ -152,9 +153,10 @@ showed.
      - The row is a synchronous capture on a chosen clk_ts edge, checked from the routed
        delays at both corners.
      - Routed timing report of the timebase capture paths
-     - open: the timebase reads the phases over timed paths, and in the routed image the
-       capture nets take 1.81 and 2.06 ns against 4.07 (runs/pnr-third.md, run I1); nextpnr
-       models one corner and no hold, so the second corner and hold are not checked
+     - open: the timebase reads the phases over timed paths, and in the routed images the
+       capture nets take 1.54 and 1.52 ns (run P1, runs/pnr-fourth.md) and 1.81 and 2.06 ns
+       (run I1, runs/pnr-third.md) against 4.07; nextpnr models one corner and no hold, so
+       the second corner and hold are not checked
    * - 17
      - A slot held hot with its gain at ``g_min`` is released from backoff at every gain update
        and runs unprotected for 96 periods of every block, which clips 1.2e-4 of DAC samples.
