@@ -37,6 +37,13 @@ module readback
     .dst_clk(clk_dp), .dst_rst(rst_dp), .dst_value(request), .dst_updated(request_updated)
   );
 
+  // The statistics come from units all over the die. A copy beside the read-back multiplexer
+  // keeps their routes off the path through the multiplexer, which set the clk_dp limit of a
+  // routed image; a read takes the values of one cycle before.
+  logic [15:0][31:0] statistics_copy;
+
+  always_ff @(posedge clk_dp) statistics_copy <= statistics;
+
   wire [14:0] addr = request[14:0];
   wire        is_gain  = addr[14:6] == 9'h006;
   wire        is_power = addr[14:6] == 9'h007;
@@ -73,7 +80,7 @@ module readback
     if (address[14:5] == 10'h011 && address[4:0] < 5'(LANES))
       lookup = {15'd0, lane_in_frame[address[4:0]], lane_errors[address[4:0]]};
     if (address[14:4] == 11'h030)
-      lookup = statistics[address[3:0]];
+      lookup = statistics_copy[address[3:0]];
   endfunction
 
   // response back to the control domain
