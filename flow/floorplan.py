@@ -25,12 +25,8 @@ REGIONS = [
     ("dac", (110, 10, 124, 84), ["u_dac_fifo.", "u_dac_tx."]),
     ("output", (90, 2, 124, 93), ["u_output_chain."]),
     ("timebase", (96, 36, 124, 62), ["u_timebase.", "u_rst_ts.", "rst_ts", "u_align_inputs.",
-                                     "u_ts_settings.", "align_request_ts", "link_open_ts",
-                                     "link_seen_up", "settle",
-                                     # the clk_ts side of the latency bundle only; its clk_dp
-                                     # side feeds the register read-back
-                                     "u_latency.held", "u_latency.source", "u_latency.differs",
-                                     "u_latency.req_toggle_TRELLIS", "u_latency.u_ack."]),
+                                     "u_ts_settings.", "u_latency.", "align_request_ts",
+                                     "link_open_ts", "link_seen_up", "settle"]),
     # the clk_ctl flops that stop and restart each edge clock, next to its ECLKSYNCB (DAC side
     # at column 126, row 46; link side at column 0, row 47), so that the stop route stays
     # shorter than one edge clock period (Clocks, Divider phase)
