@@ -121,6 +121,13 @@ Crossings
        stayed in the arming state
      - below two clk_ts periods (8.1 ns)
    * - clk_ts
+     - clk_dp
+     - measured latency, for the read-back
+     - held copy with request and acknowledge toggles
+     - below two destination periods (24.4 ns); the place and route report holds it to one
+       clk_ts period, the bound of the dp_start capture, because nextpnr reports one path per
+       pair of clocks, so the bundle stays inside the timebase box
+   * - clk_ts
      - clk_link
      - link open: the receiver may start hunting
      - two-flop synchronizer
