@@ -70,7 +70,7 @@ Figures come from the run records in `runs/`; each names its command and commit.
 | Fixed latency | 2,300 ticks (4.68 us), same to one tick after every reset | 2,300 after every alignment and recovery of the passing cases | see known issues |
 | Loss to zero output | 983 ticks (2 us) | 846 ticks (one lane), 528 (all lanes), 276 (clock) | met |
 | No corrupt sample at the DAC pins after a loss | none above the model's envelope | none in the loss cases | met |
-| Place and route of the whole image | every clock met, hold too, on the committed seed and one of three others | routed on seed 1 with multipliers and block RAMs bound by unit (72% of the logic cells); clk_dp 74.21 MHz against 81.92, clk_ts 184.77 against 245.76, clk_link 110.34 and clk_dac 119.23 against 122.88, clk_ctl 72.34 against 61.44 (met); every crossing and timed net within its bound; hold not analysed; see `runs/pnr-fourth.md` (run P1: netlist of commit c4da5d2, floorplan of commit d330daf) and `runs/pnr-third.md` (two seeds of the netlist of fa3617d) | open |
+| Place and route of the whole image | every clock met, hold too, on the committed seed and one of three others | routed on seed 1 with multipliers and block RAMs bound by unit (72% of the logic cells); clk_dp 74.21 MHz against 81.92, clk_ts 184.77 against 245.76, clk_link 110.34 and clk_dac 119.23 against 122.88, clk_ctl 72.34 against 61.44 (met); every crossing and timed net within its bound; hold not analysed; see `runs/pnr-fourth.md` (run P1: netlist of commit c4da5d2, floorplan of commit d330daf; run P2 of eed6287 meets clk_dac at 140.45 but is slower on the rest) and `runs/pnr-third.md` (two seeds of the netlist of fa3617d) | open |
 | Units alone (out of context) | a third above their clock | every unit at 110 MHz or better for clk_dp, 165 for clk_link and clk_dac; timebase 330 on two of four seeds, see `runs/ooc-*.md` | met except the timebase |
 
 ## Known issues
@@ -80,9 +80,10 @@ probe or by reasoning.
 
 - Timing is not met. Run P1 (`runs/pnr-fourth.md`, netlist of commit c4da5d2) misses clk_dp
   (74.21 MHz against 81.92), clk_ts (184.77 against 245.76), clk_link (110.34) and clk_dac
-  (119.23 against 122.88). Commit eed6287 changes the clk_ts, clk_dp and clk_dac worst paths
-  of that run and has not been placed and routed; the clk_link one (a lane aligner spread
-  across the link band) is not changed. nextpnr-ecp5 0.11 reports only the worst path of each
+  (119.23 against 122.88). Run P2 (netlist of eed6287) meets clk_dac (140.45) but is slower on
+  the other three through paths that P1 did not show (67.57, 175.10, 99.13). Commit 2ebac1d
+  changes P2's clk_dp and clk_ts paths; the clk_link one (a lane aligner spread across the
+  link band) is not changed. nextpnr-ecp5 0.11 reports only the worst path of each
   clock pair, so the paths behind these are not known. Routing needed 72 to 88 router2
   iterations on the three routed runs, so a changed netlist may not route. CI applies
   `flow/floorplan.py` to the packed image but does not place or route.

@@ -10,7 +10,7 @@ Tools: Yosys 0.69+post, nextpnr-ecp5 0.11.1.
 ```
 python3 flow/build.py pnr --seed 1 --timing-allow-fail      # synth 497 s, place and route 1,536 s
 python3 scripts/pnr_report.py build/pnr-seed1               # tables below
-python3 scripts/placement_png.py build/pnr-seed1/routed.json pnr-fourth.png
+python3 scripts/placement_png.py build/pnr-seed1/routed.json pnr-fourth.png   # run P1; pnr-fourth-p2.png for run P2
 ```
 
 ## Clocks after routing
@@ -85,3 +85,37 @@ threads, 594 s of refinement), router2 443 s, router1 legality check 16 s.
 The clk_ts, clk_dp and clk_dac paths above are changed in commit eed6287 (the bundle registers
 its source before the compare and joins the timebase box; dp_start joins the slot FIFO read
 decision last; the clip flags take one more register). The lane aligner is not changed.
+
+## Run P2: the second round
+
+Run P2 placed and routed the netlist of commit eed6287 with its floorplan (the latency bundle
+joined the timebase box), seed 1, same command. It routed with no overused wire after 95
+router2 iterations (placement about 15 minutes with 404 s of refinement, router2 598 s).
+
+| Clock | Constraint (MHz) | P2 (MHz) | P1 (MHz) | Result |
+|---|---|---|---|---|
+| clk_ts | 245.76 | 175.10 | 184.77 | FAIL |
+| clk_link | 122.88 | 99.13 | 110.34 | FAIL |
+| clk_dac | 122.88 | 140.45 | 119.23 | pass |
+| clk_dp | 81.92 | 67.57 | 74.21 | FAIL |
+| clk_ctl | 61.44 | 72.76 | 72.34 | pass |
+| u_link_io.link_clk_raw | 245.76 | 427.17 | 618.05 | pass |
+
+clk_dac now meets its clock; its worst path is inside the DAC FIFO (7.12 ns against 8.14).
+Every crossing is within its bound (worst: clk_link to clk_dp 6.91 ns against 8.14), and the
+timed nets pass (`dp_toggle` 1.35 ns, `dac_toggle` 1.75, DAC edge clock stop 1.92, all against
+4.07). Logic cells 60,111, flip-flops 44,185. Hold not analysed.
+
+The three failing clocks show the paths behind P1's:
+
+| Clock | Delay (ns) | Required (ns) | Path |
+|---|---|---|---|
+| clk_dp | 14.80 | 12.21 | read-back address to the latency statistic, which moved into the timebase box with the bundle, and back to the read-back response: 13.09 ns of routing |
+| clk_link | 10.09 | 8.14 | a lane aligner's `offset_later` loop again (lane 18) |
+| clk_ts | 5.71 | 4.07 | the clk_ts reset flop, left outside the timebase box, 3.98 ns from the read phase logic |
+
+P2 is slower than P1 on clk_dp, clk_ts and clk_link, each through a path that the P1 fixes did
+not touch, so nextpnr's one path per clock is not enough to say that the round of fixes gained
+or lost anything beyond clk_dac. Commit 2ebac1d gives the read-back a registered copy of the
+statistics and puts the clk_ts reset flop in the timebase box; the lane aligner is still not
+changed.
