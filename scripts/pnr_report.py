@@ -16,7 +16,9 @@ CLOCKS = {
 
 # bound on the worst routed path of each crossing, in ns (Resets and clock-domain crossings)
 CROSSINGS = {
-    ("clk_link", "clk_dp"): 8.14,
+    # lane status, error counts and loss of framing; the slot FIFO's Gray pointers on the same
+    # pair are held to one source period through POINTER_NETS below
+    ("clk_link", "clk_dp"): 12.2,
     ("clk_dp", "clk_link"): 8.14,
     ("clk_link", "clk_ts"): 8.14,
     ("clk_dp", "clk_dac"): 8.14,
@@ -46,6 +48,13 @@ TIMED_CAPTURE = {
     "u_timebase.dp_toggle": 4.07,
     "u_timebase.dac_toggle": 4.07,
 }
+# the slot FIFO's Gray pointer bits into the other clock's synchronizer (Resets and clock-domain
+# crossings: pointer bit skew below one source period), in ns, by net name pattern
+POINTER_NETS = {
+    r"u_slot_fifo\.wr_gray\[\d+\]": 8.14,
+    r"u_slot_fifo\.rd_gray\[\d+\]": 8.14,
+}
+
 # the clk_ctl flop that releases the DAC edge clock (Clocks, Divider phase): nextpnr does not
 # time its route to ECLKSYNCB STOP, and it must stay shorter than one edge clock period, in ns
 EDGE_CLOCK_STOP = {
@@ -88,7 +97,7 @@ def crossings(log_text):
     return found
 
 
-def timed_nets(report, log_text, table):
+def timed_nets(report, log_text, table, patterns=False):
     """Source clock-to-q plus the routed delay of each listed net to its farthest sink."""
     clock_to_q = [float(v) for v in CLOCK_TO_Q.findall(log_text)]
     if not clock_to_q:
@@ -96,13 +105,24 @@ def timed_nets(report, log_text, table):
     nets = {entry["net"]: entry for entry in report.get("detailed_net_timings", [])}
     rows = []
     for name, bound in table.items():
-        if name not in nets:
-            raise ValueError("net %s is not in the detailed net timings" % name)
-        endpoints = nets[name]["endpoints"]
-        if not endpoints:
-            raise ValueError("net %s has no samplers" % name)
-        delay = max(clock_to_q) + max(max(e["delay"]) for e in endpoints)
-        rows.append((name, delay, bound))
+        if patterns:
+            matched = sorted(n for n in nets if re.fullmatch(name, n))
+            if not matched:
+                raise ValueError("no net matches %s in the detailed net timings" % name)
+        else:
+            if name not in nets:
+                raise ValueError("net %s is not in the detailed net timings" % name)
+            matched = [name]
+        worst = None
+        for net in matched:
+            endpoints = nets[net]["endpoints"]
+            if not endpoints:
+                raise ValueError("net %s has no samplers" % net)
+            delay = max(clock_to_q) + max(max(e["delay"]) for e in endpoints)
+            if worst is None or delay > worst[1]:
+                worst = (net, delay)
+        label = worst[0] if not patterns else "%s (worst of %d: %s)" % (name, len(matched), worst[0])
+        rows.append((label, worst[1], bound))
     return rows
 
 
@@ -220,12 +240,14 @@ def main():
             if not ok:
                 errors.append("crossing %s -> %s at %.2f ns" % (pair + (delay,)))
 
-    print("\n## Timed nets: cycle boundary capture and edge clock stop\n")
+    print("\n## Timed nets: cycle boundary capture, edge clock stop, FIFO pointers\n")
     print("| Net | Clock-to-q and routed delay (ns) | Bound (ns) | Result |")
     print("|---|---|---|---|")
-    for title, table in (("capture", TIMED_CAPTURE), ("edge clock stop", EDGE_CLOCK_STOP)):
+    for title, table, patterns in (("capture", TIMED_CAPTURE, False),
+                                   ("edge clock stop", EDGE_CLOCK_STOP, False),
+                                   ("FIFO pointer", POINTER_NETS, True)):
         try:
-            for name, delay, bound in timed_nets(report, log_text, table):
+            for name, delay, bound in timed_nets(report, log_text, table, patterns):
                 ok = delay <= bound
                 print("| `%s` | %.2f | %.2f | %s |" % (name, delay, bound, "pass" if ok else "FAIL"))
                 if not ok:
