@@ -15,7 +15,8 @@
 # (IP_GROUPS), and the placer spreads the logic around them.
 # (first column, first row, last column, last row) in tile coordinates
 REGIONS = [
-    ("link", (2, 30, 30, 93), ["u_link_rx.", "u_link_io.", "u_slot_fifo.", "u_link_monitor."]),
+    ("link", (2, 30, 30, 93), ["u_link_rx.", "u_link_io.", "u_slot_fifo.", "u_link_monitor.",
+                               "u_rst_link.", "rst_link", "u_link_enable."]),
     ("gain", (2, 2, 45, 93), ["u_slot_gain."]),
     ("filterbank", (20, 2, 85, 93), ["u_filterbank."]),
     ("stage1", (50, 2, 101, 93), ["g_stage[0]."]),
