@@ -1,16 +1,17 @@
-# Fourth place and route of the whole image: the first round of path fixes
+# Fourth place and route of the whole image: three rounds of path fixes
 
 Run P1 placed and routed the netlist of commit c4da5d2, which carries the fixes for the worst
 paths of the third record's runs I1 and I3 (commits a122859 and c4da5d2), with the floorplan of
 commit d330daf (boxes for the edge clock stop flops and for the DAC FIFO and transmitter). It
 routed with no overused wire after 72 router2 iterations. Timing is still not met, but every
-failing clock moved closer, and the DAC edge clock stop route now passes.
+failing clock moved closer, and the DAC edge clock stop route now passes. Runs P2 and P3, at
+the end, each take the fixes for the paths of the run before.
 Tools: Yosys 0.69+post, nextpnr-ecp5 0.11.1.
 
 ```
 python3 flow/build.py pnr --seed 1 --timing-allow-fail      # synth 497 s, place and route 1,536 s
 python3 scripts/pnr_report.py build/pnr-seed1               # tables below
-python3 scripts/placement_png.py build/pnr-seed1/routed.json pnr-fourth.png   # run P1; pnr-fourth-p2.png for run P2
+python3 scripts/placement_png.py build/pnr-seed1/routed.json pnr-fourth.png   # run P1; -p2, -p3 for P2, P3
 ```
 
 ## Clocks after routing
@@ -119,3 +120,40 @@ not touch, so nextpnr's one path per clock is not enough to say that the round o
 or lost anything beyond clk_dac. Commit 2ebac1d gives the read-back a registered copy of the
 statistics and puts the clk_ts reset flop in the timebase box; the lane aligner is still not
 changed.
+
+## Run P3: the third round
+
+Run P3 placed and routed the netlist of commit 2ebac1d (the read-back's copy of the
+statistics) with the floorplan of commit 950b438 (the clk_ts reset flop and the whole latency
+bundle in the timebase box), seed 1, same command. It routed after 85 router2 iterations
+(placement about 15 minutes with 398 s of refinement, router2 502 s).
+
+| Clock | Constraint (MHz) | P3 (MHz) | P2 (MHz) | P1 (MHz) | Result |
+|---|---|---|---|---|---|
+| clk_ts | 245.76 | 180.05 | 175.10 | 184.77 | FAIL |
+| clk_link | 122.88 | 87.21 | 99.13 | 110.34 | FAIL |
+| clk_dac | 122.88 | 135.01 | 140.45 | 119.23 | pass |
+| clk_dp | 81.92 | 75.70 | 67.57 | 74.21 | FAIL |
+| clk_ctl | 61.44 | 72.80 | 72.76 | 72.34 | pass |
+| u_link_io.link_clk_raw | 245.76 | 432.71 | 427.17 | 618.05 | pass |
+
+Logic cells 59,963, flip-flops 44,475. Hold not analysed. Timed nets: `dp_toggle` 1.74 ns,
+`dac_toggle` 1.51, DAC edge clock stop 1.96 (bounds 4.07); the slot FIFO's Gray pointer bits
+at most 1.78 ns (write) and 2.46 ns (read) against 8.14.
+
+Crossings: the worst clk_link to clk_dp path, a lane error count bundle, took 9.34 ns. It is
+within its own bound (one clk_dp period, 12.2 ns), but the report had held the whole pair to
+the 8.14 ns of the FIFO pointers, which nextpnr hides behind the worst path of the pair. The
+report now checks every Gray pointer net by name (above) and holds the pair to the status
+bound (commit bd323c2); with that change every crossing of P3 passes.
+
+| Clock | Delay (ns) | Required (ns) | Path |
+|---|---|---|---|
+| clk_link | 11.47 | 8.14 | the clk_link reset flop, placed at column 39 outside the link band, through the link enable logic to a lane aligner: 10.38 ns of routing |
+| clk_ts | 5.55 | 4.07 | the latency bundle's held copy to its registered comparison, a 16-bit compare tree |
+| clk_dp | 13.21 | 12.21 | forwarded clock present (link monitor) to the commit control state |
+| clk_dac | 7.41 | 8.14 | DAC rotation to the DAC transmitter (passes) |
+
+clk_dp is the best of the routed runs so far and clk_dac has met its clock in two runs in a
+row. The clk_link path moved from the lane aligner loop to the reset distribution; commit
+90d90f8 keeps the reset flop and the link enable synchronizer in the link band.
