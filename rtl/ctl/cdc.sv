@@ -77,22 +77,34 @@ module sync_bundle #(
   sync_level u_ack (.clk(src_clk), .rst(src_rst), .d(req_toggle_dst_d), .q(ack_toggle_src));
   sync_level u_req (.clk(dst_clk), .rst(dst_rst), .d(req_toggle), .q(req_toggle_dst));
 
-  // The source value is registered beside the held copy, and so is their comparison, so that
-  // neither the route from the source nor a wide compare tree sits in front of the load enable.
-  // The comparison is one cycle stale only right after a load, when the request is still in
-  // flight and no load can happen.
+  // The source value is registered beside the held copy, and their comparison takes two
+  // register stages (four bits, then the OR), so that neither the route from the source nor a
+  // wide compare tree sits in front of the load enable. After a load at edge t the load
+  // decisions at edges t + 1 and t + 2 see a stale comparison, but the acknowledge of that load
+  // passes a two-flop synchronizer and reaches the decision at edge t + 3 at the earliest, so
+  // no load happens on a stale comparison.
+  localparam int PARTS = (WIDTH + 3) / 4;
+
   logic [WIDTH-1:0] source;
+  logic [PARTS-1:0] differs_part;
   logic             differs;
 
   always_ff @(posedge src_clk) begin
     if (src_rst) begin
-      source     <= INIT;
-      held       <= INIT;
-      req_toggle <= 1'b0;
-      differs    <= 1'b0;
+      source       <= INIT;
+      held         <= INIT;
+      req_toggle   <= 1'b0;
+      differs_part <= '0;
+      differs      <= 1'b0;
     end else begin
-      source  <= src_value;
-      differs <= held != source;
+      source <= src_value;
+      for (int k = 0; k < PARTS; k++) begin
+        logic [3:0] held_part, source_part;
+        held_part   = 4'(held >> (4 * k));
+        source_part = 4'(source >> (4 * k));
+        differs_part[k] <= held_part != source_part;
+      end
+      differs <= |differs_part;
       if (ack_toggle_src == req_toggle && (REFRESH || differs)) begin
         held       <= source;
         req_toggle <= ~req_toggle;
