@@ -157,3 +157,25 @@ bound (commit bd323c2); with that change every crossing of P3 passes.
 clk_dp is the best of the routed runs so far and clk_dac has met its clock in two runs in a
 row. The clk_link path moved from the lane aligner loop to the reset distribution; commit
 90d90f8 keeps the reset flop and the link enable synchronizer in the link band.
+
+## Run P4: the link band floorplan change
+
+Run P4 placed and routed the netlist of run P3 again, with the floorplan of commit 90d90f8
+(the clk_link reset flop and the link enable synchronizer in the link band), seed 1. It routed
+after 109 router2 iterations (placement about 20 minutes with 590 s of refinement, router2
+496 s).
+
+| Clock | Constraint (MHz) | P4 (MHz) | P3 (MHz) | Result |
+|---|---|---|---|---|
+| clk_ts | 245.76 | 179.18 | 180.05 | FAIL |
+| clk_link | 122.88 | 93.00 | 87.21 | FAIL |
+| clk_dac | 122.88 | 133.53 | 135.01 | pass |
+| clk_dp | 81.92 | 74.68 | 75.70 | FAIL |
+| clk_ctl | 61.44 | 71.63 | 72.80 | pass |
+| u_link_io.link_clk_raw | 245.76 | 358.55 | 432.71 | pass |
+
+Every crossing and timed net passes (worst crossing clk_link to clk_dp 8.19 ns against 12.2;
+Gray pointers at most 2.08 ns; DAC edge clock stop 2.40 ns). The reset path is gone from the
+clk_link top, which is again a lane aligner's `offset_later` loop (lane 15, 10.75 ns). The
+clk_ts worst path is now the timebase arming logic (`link_seen_up` to `link_open_ts`, 5.58 ns)
+and the clk_dp one dp_start from the timebase to the output chain (13.39 ns).
