@@ -70,7 +70,7 @@ Figures come from the run records in `runs/`; each names its command and commit.
 | Fixed latency | 2,300 ticks (4.68 us), same to one tick after every reset | 2,300 after every alignment and recovery of the passing cases | see known issues |
 | Loss to zero output | 983 ticks (2 us) | 846 ticks (one lane), 528 (all lanes), 276 (clock) | met |
 | No corrupt sample at the DAC pins after a loss | none above the model's envelope | none in the loss cases | met |
-| Place and route of the whole image | every clock met, hold too, on the committed seed and one of three others | routed on seed 1 with multipliers and block RAMs bound by unit (72% of the logic cells). Run P3 (netlist of commit 2ebac1d, floorplan of 950b438): clk_dp 75.70 MHz against 81.92, clk_ts 180.05 against 245.76, clk_link 87.21 against 122.88, clk_dac 135.01 against 122.88 (met), clk_ctl 72.80 against 61.44 (met); every crossing and timed net within its bound; hold not analysed. Earlier runs of other netlists reached clk_ts 184.77 and clk_link 110.34 (run P1). See `runs/pnr-fourth.md` and `runs/pnr-third.md` | open |
+| Place and route of the whole image | every clock met, hold too, on the committed seed and one of three others | routed on seed 1 with multipliers and block RAMs bound by unit (72% of the logic cells). Run P5 (netlist of commit d3937dc, the current RTL; floorplan of 90d90f8): clk_dp 73.30 MHz against 81.92, clk_ts 197.08 against 245.76, clk_link 107.97 against 122.88, clk_dac 141.72 against 122.88 (met), clk_ctl 71.80 against 61.44 (met); every crossing and timed net within its bound; hold not analysed; other seeds not run on this netlist. See `runs/pnr-fourth.md` (runs P1 to P5) and `runs/pnr-third.md` (first routed image) | open |
 | Units alone (out of context) | a third above their clock | every unit at 110 MHz or better for clk_dp, 165 for clk_link and clk_dac; timebase 330 on two of four seeds, see `runs/ooc-*.md` | met except the timebase |
 
 ## Known issues
@@ -78,18 +78,16 @@ Figures come from the run records in `runs/`; each names its command and commit.
 Each item is a missed target, a failing or missing check, or a weakness found by a run, a
 probe or by reasoning.
 
-- Timing is not met. Run P3 (`runs/pnr-fourth.md`, netlist of commit 2ebac1d) misses clk_dp
-  (75.70 MHz against 81.92), clk_ts (180.05 against 245.76) and clk_link (87.21 against
-  122.88); clk_dac has met its clock in runs P2 and P3. Each round of fixes moved the worst
-  path of a clock to another path, so the figures go up and down between netlists (clk_link
-  110.34 in run P1, 87.21 in P3). The worst paths of P3 are the clk_link reset distribution
-  (its reset flop outside the link band; the floorplan change of 90d90f8 is not yet placed
-  and routed), the latency bundle's 16-bit compare (clk_ts), and the forwarded clock present
-  level into the commit control (clk_dp). A lane aligner's `offset_later` loop was the clk_link
-  path in runs I3, P1 and P2 and is not changed. nextpnr-ecp5 0.11 reports only the worst path of each
-  clock pair, so the paths behind these are not known. Routing needed 72 to 88 router2
-  iterations on the three routed runs, so a changed netlist may not route. CI applies
-  `flow/floorplan.py` to the packed image but does not place or route.
+- Timing is not met. Run P5 (`runs/pnr-fourth.md`, netlist of commit d3937dc, the current
+  RTL) misses clk_dp (73.30 MHz against 81.92), clk_ts (197.08 against 245.76) and clk_link
+  (107.97 against 122.88); clk_dac has met its clock in runs P2 to P5. nextpnr-ecp5 0.11
+  reports one path per clock pair, so each round of fixes showed only the next path, and the
+  figures moved up and down between netlists (clk_dp 67.57 to 75.70 over runs P1 to P5). The
+  recurring paths are dp_start from the timebase box to units across the die (clk_dp; it needs
+  the timebase to hand it over a cycle earlier) and a lane aligner's one-cycle `offset_later`
+  loop spread over the link band (clk_link). Routing took 72 to 111 router2 iterations, so a
+  changed netlist may not route. CI applies `flow/floorplan.py` to the packed image but does
+  not place or route.
 - nextpnr-ecp5 0.11 reports no hold timing, so hold is unchecked.
 - nextpnr-ecp5 0.11 routes at most eight nets on the global network, and the image uses all
   eight (six clocks and the clk_dp and clk_ctl resets), so the filterbank's own reset

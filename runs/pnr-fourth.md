@@ -179,3 +179,53 @@ Gray pointers at most 2.08 ns; DAC edge clock stop 2.40 ns). The reset path is g
 clk_link top, which is again a lane aligner's `offset_later` loop (lane 15, 10.75 ns). The
 clk_ts worst path is now the timebase arming logic (`link_seen_up` to `link_open_ts`, 5.58 ns)
 and the clk_dp one dp_start from the timebase to the output chain (13.39 ns).
+
+## Run P5: the netlist of the current RTL
+
+Run P5 placed and routed the netlist of commit d3937dc (the two-stage bundle comparison; the
+RTL has not changed since) with the floorplan of commit 90d90f8, seed 1, with the command of
+`flow/build.py pnr` run by hand in a folder of its own, without the bitstream:
+
+```
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json <netlist of d3937dc> --seed 1 \
+    --placer static --router router2 --pre-place flow/floorplan.py --threads 3 \
+    --report report.json --detailed-timing-report --write routed.json \
+    --lpf constraints/pins.lpf --lpf constraints/clocks.lpf --timing-allow-fail
+```
+
+It routed after 111 router2 iterations, 24 minutes in all (452 s of refinement, router2
+587 s).
+
+| Clock | Constraint (MHz) | P5 (MHz) | Best of the earlier runs (MHz) | Result |
+|---|---|---|---|---|
+| clk_ts | 245.76 | 197.08 | 184.77 (P1) | FAIL |
+| clk_link | 122.88 | 107.97 | 110.34 (P1) | FAIL |
+| clk_dac | 122.88 | 141.72 | 140.45 (P2) | pass |
+| clk_dp | 81.92 | 73.30 | 75.70 (P3) | FAIL |
+| clk_ctl | 61.44 | 71.80 | 72.80 (P3) | pass |
+| u_link_io.link_clk_raw | 245.76 | 376.51 | 618.05 (P1) | pass |
+
+Logic cells 59,966 of 83,640 (72%), flip-flops 44,514, block RAM 124, multipliers 114 in the
+same rows as run I1. Every crossing passes (worst clk_link to clk_dp 6.77 ns against 12.2,
+clk_ctl to clk_ts 6.69 against 8.14); timed nets: `dp_toggle` 1.63 ns, `dac_toggle` 1.52, DAC
+edge clock stop 2.24 (bounds 4.07), Gray pointers at most 1.77 ns (bound 8.14). Hold not
+analysed.
+
+| Clock | Delay (ns) | Required (ns) | Path |
+|---|---|---|---|
+| clk_dp | 13.64 | 12.21 | dp_start from the timebase box to the slot gain's run overrun flag |
+| clk_link | 9.26 | 8.14 | a lane aligner's `offset_later` loop (lane 13) |
+| clk_ts | 5.07 | 4.07 | the timebase's alignment delay to its offset adjustment |
+| clk_dac | 7.06 | 8.14 | clip counter to the clip event flag (passes) |
+
+## What the next run must change
+
+- dp_start has been the clk_dp worst path in three runs (P1, P4, P5), each time to another
+  unit: it leaves the timebase box beside the DAC pins for the slot FIFO, the slot gain and
+  the output chain across the die. It cannot take a register without moving the datapath
+  start, so the timebase must hand it over one clk_dp cycle earlier and the copies for the
+  far units take the register.
+- The lane aligner's `offset_later` loop (clk_link in runs I3, P1, P2, P4 and P5) is one
+  cycle by design; its flip-flops need to stay with the logic of their lane.
+- clk_ts is 197 MHz against 245.76 with the timebase's own arithmetic on top.
+- Hold is not analysed.
