@@ -1,4 +1,4 @@
-"""CI checks, in the order they run"""
+"""CI checks; "after" names checks that must end first, "weight" starts long ones early"""
 
 CHECKS = [
     {"name": "tools", "command": "python3 scripts/check_tools.py", "timeout": 60},
@@ -37,7 +37,9 @@ CHECKS = [
      "timeout": 900},
     {"name": "top-selftest", "command": "python3 tb/top/selftest.py", "timeout": 900},
     {"name": "synth-pack", "command": "python3 flow/build.py pack && python3 scripts/check_constraints.py --log build/pack/nextpnr.log",
-     "timeout": 2400},
-    {"name": "floorplan", "command": "python3 flow/build.py floorplan", "timeout": 900},
-    {"name": "planted-bugs", "command": "python3 tests/mutation/run.py", "timeout": 1800},
+     "timeout": 2400, "weight": 100},
+    {"name": "floorplan", "command": "python3 flow/build.py floorplan", "timeout": 900,
+     "after": ["synth-pack"]},
+    {"name": "planted-bugs", "command": "python3 tests/mutation/run.py", "timeout": 1800,
+     "weight": 90},
 ]

@@ -28,8 +28,8 @@ back into the slot gains, interpolates to a real IF and drives a 16-bit LVDS DAC
 make test
 ```
 
-runs every CI check in order and ends with a line `N passed, N failed`. Each check's log is in
-`build/ci/`. The checks are: tool versions, constraints against the clock and pin plan, table
+runs every CI check, five at a time (`CI_JOBS` sets the number), and ends with a line
+`N passed, N failed in S s`. Each check's log is in `build/ci/`. The checks are: tool versions, constraints against the clock and pin plan, table
 generation, the model's self-tests and unit tests, Verilator lint of the whole image, the unit
 and developer testbenches, the register and capture buffer testbenches, every top-level case
 bit for bit against the model, synthesis of the whole image with `synth_ecp5` and a nextpnr pack for the
