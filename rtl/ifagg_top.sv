@@ -356,7 +356,24 @@ module ifagg_top
   logic       fifo_rd_en, fifo_rd_valid, fifo_rd_underflow;
   slot_word_t fifo_rd_word;
   logic [FIFO_ADDR_W:0] fifo_fill_min, fifo_fill_max;
-  logic                 dp_start;
+
+  // ---------------------------------------------------------------------------
+  // dp_start copies
+
+  // The timebase raises dp_start_early one clk_dp cycle ahead, and every far unit takes its
+  // own registered copy, so the route from the timebase box gets a whole clk_dp period and
+  // each copy drives only its own unit. Every copy rises in the same cycle, the one the
+  // datapath schedule counts from. keep stops synthesis from merging the copies.
+  logic dp_start_early;
+  logic dp_start_fifo, dp_start_control, dp_start_gain, dp_start_filterbank, dp_start_ramp,
+        dp_start_output;
+
+  (* keep *) always_ff @(posedge clk_dp) dp_start_fifo <= rst_dp ? 1'b0 : dp_start_early;
+  (* keep *) always_ff @(posedge clk_dp) dp_start_control <= rst_dp ? 1'b0 : dp_start_early;
+  (* keep *) always_ff @(posedge clk_dp) dp_start_gain <= rst_dp ? 1'b0 : dp_start_early;
+  (* keep *) always_ff @(posedge clk_dp) dp_start_filterbank <= rst_dp ? 1'b0 : dp_start_early;
+  (* keep *) always_ff @(posedge clk_dp) dp_start_ramp <= rst_dp ? 1'b0 : dp_start_early;
+  (* keep *) always_ff @(posedge clk_dp) dp_start_output <= rst_dp ? 1'b0 : dp_start_early;
 
   /* verilator lint_off PINCONNECTEMPTY */
   slot_fifo #(.ADDR_W(FIFO_ADDR_W)) u_slot_fifo (
@@ -373,7 +390,7 @@ module ifagg_top
     .rd_valid     (fifo_rd_valid),
     .rd_word      (fifo_rd_word),
     .rd_underflow (fifo_rd_underflow),
-    .fill_clear   (dp_start),
+    .fill_clear   (dp_start_fifo),
     .fill         (),
     .fill_min     (fifo_fill_min),
     .fill_max     (fifo_fill_max)
@@ -472,7 +489,7 @@ module ifagg_top
     .align_error      (ts_align_error),
     .drift            (),
     .latency_measured (ts_latency),
-    .dp_start         (dp_start),
+    .dp_start_early   (dp_start_early),
     .rd_start         (dac_rd_start),
     .rotation         (dac_rotation)
   );
@@ -511,7 +528,7 @@ module ifagg_top
   dp_control u_dp_control (
     .clk_dp             (clk_dp),
     .rst_dp             (rst_dp),
-    .dp_start           (dp_start),
+    .dp_start           (dp_start_control),
     .hold               (hold),
     .fifo_rd_en         (fifo_rd_en),
     .period_end         (),
@@ -573,7 +590,7 @@ module ifagg_top
     .rst                 (rst_dp),
     .in_word             (fifo_rd_word),
     .in_valid            (fifo_rd_valid),
-    .dp_start            (dp_start),
+    .dp_start            (dp_start_gain),
     .hold                (hold),
     .manual_gain         (manual_gain_dp),
     .feedback_enable     (feedback_enable_dp),
@@ -628,7 +645,7 @@ module ifagg_top
   logic filterbank_rst;
 
   always_ff @(posedge clk_dp) begin
-    filterbank_rst <= rst_dp || (!dp_started && !dp_start && ramp_zero);
+    filterbank_rst <= rst_dp || (!dp_started && !dp_start_filterbank && ramp_zero);
   end
 
   filterbank u_filterbank (
@@ -716,7 +733,7 @@ module ifagg_top
     always_ff @(posedge clk_dp) begin
       if (rst_dp)
         stale_count[s] <= '0;
-      else if (dp_start)
+      else if (dp_start_gain)
         stale_count[s] <= 8'(STALE_CYCLES + s * PC_LATENCY);
       else if (stale_count[s] != '0)
         stale_count[s] <= stale_count[s] - 8'd1;
@@ -766,7 +783,7 @@ module ifagg_top
     if (rst_dp) begin
       dp_started      <= 1'b0;
       dp_aligned_once <= 1'b0;
-    end else if (dp_start) begin
+    end else if (dp_start_ramp) begin
       dp_started      <= 1'b1;
       dp_aligned_once <= 1'b0;
     end else begin
@@ -809,7 +826,7 @@ module ifagg_top
     .z_in           (comp_z[2]),
     .frame_start_in (comp_frame_start[2]),
     .valid_in       (comp_valid[2]),
-    .dp_start       (dp_start),
+    .dp_start       (dp_start_output),
     .ramp_down      (ramp_down),
     .ramp_up_enable (ramp_up_enable),
     .ramp_up_period (ramp_up_period),

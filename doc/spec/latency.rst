@@ -68,6 +68,8 @@ per clk_ts cycle:
      - captured by the clk_dac edge ``R0 - 4 READ_CYCLES``
    * - ``dp_start``
      - the clk_dp edge in ``Y - 4 .. Y`` with ``Y = R0 - FIFO_TICKS - 6 WRITE_CYCLES``
+   * - ``dp_start_early``
+     - the clk_dp edge 6 ticks before the ``dp_start`` edge
 
 Every DAC sample ``m`` then leaves the pins at ``T0 + L - 223 + m``, so sample 223 leaves ``L``
 ticks after the first bit. The DAC FIFO write of samples 0 to 5 falls 6, 8 or 10 ticks before
@@ -77,6 +79,33 @@ The timebase hands both starts over as windows: a clk_ts register rises one clk_
 the clk_dp or clk_dac edge that must take it and falls one cycle after that edge, so exactly
 one edge of the slower clock sees it, with a full clk_ts period (4.07 ns) of setup and of hold.
 The rotation is captured with the read start. ``aligned`` rises when both windows have passed.
+
+The timebase sits beside the DAC pins, and the units that act on ``dp_start`` are spread across
+the die. The timebase therefore hands over ``dp_start_early``, one clk_dp cycle ahead, and the
+top level registers one copy for each far unit. Every copy rises in the ``dp_start`` cycle, so
+the datapath schedule and the latency are exactly those of a single ``dp_start``, and the route
+from the timebase to each copy has a whole clk_dp period (12.2 ns) with no logic on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Loads
+   * - ``dp_start_fifo``
+     - slot FIFO ``fill_clear``
+   * - ``dp_start_control``
+     - ``dp_control``
+   * - ``dp_start_gain``
+     - ``slot_gain`` and the stale-report counters of the cancellation energy
+   * - ``dp_start_filterbank``
+     - the filterbank reset
+   * - ``dp_start_ramp``
+     - the ramp state (``dp_started``, ``dp_aligned_once``)
+   * - ``dp_start_output``
+     - ``output_chain``
+
+The copies carry the ``keep`` attribute, because synthesis would otherwise merge them into one
+flip-flop. A floorplan must place each copy beside its unit.
 The timebase checks before it schedules that both windows lie ahead and that both clocks are
 locked, and sets ``align_error`` otherwise.
 
@@ -221,9 +250,9 @@ change after ``armed`` belongs to frame 0.
    * - ``drift[15:0]``, ``latency_measured[15:0]``, ``drift_alarm``
      - clk_ts
      - drift monitor
-   * - ``dp_start``
+   * - ``dp_start_early``
      - clk_dp
-     - one cycle, the datapath reads period 0 from the slot FIFO
+     - one cycle, one cycle before the datapath reads period 0 from the slot FIFO
    * - ``rd_start``, ``rotation[1:0]``
      - clk_dac
      - DAC FIFO read start and the rotation for ``dac_tx``

@@ -362,7 +362,7 @@ Probes
      - First access after the control reset
    * - ``u_dut.rst_link``, ``u_dut.rst_dp``, ``u_dut.rst_dac``, ``u_dut.rst_ts``
      - Domain reset assertion and release
-   * - ``u_dut.clk_dp``, ``u_dut.dp_start``
+   * - ``u_dut.clk_dp``, ``u_dut.dp_start_ramp``
      - Datapath cycle count and period 0, sampled on the falling edge
    * - ``u_dut.u_dp_control.commit_request``
      - Cycle at which a commit request reaches ``clk_dp``

@@ -44,8 +44,8 @@ module timebase #(
   output logic signed [15:0] drift,
   output logic [15:0] latency_measured,
 
-  // clk_dp
-  output logic        dp_start,
+  // clk_dp, one cycle ahead of the period 0 read
+  output logic        dp_start_early,
 
   // clk_dac
   output logic        rd_start,
@@ -350,10 +350,11 @@ module timebase #(
     if (calc[3])
       read_zero <= dac_early - 16'(rotation_ts);
 
-    // clk_ts counts of the read start and of the earliest dp_start
+    // clk_ts counts of the read start and of the earliest dp_start_early, one
+    // clk_dp cycle (6 ticks) ahead of the dp_start that the datapath acts on
     if (calc[4]) begin
       read_count <= 15'((read_zero - 16'(4 * READ_CYCLES)) >> 1);
-      dp_count   <= 15'((read_zero - 16'(FIFO_TICKS + 6 * WRITE_CYCLES + 4)) >> 1);
+      dp_count   <= 15'((read_zero - 16'(FIFO_TICKS + 6 * WRITE_CYCLES + 4 + 6)) >> 1);
     end
 
     // both waits, valid from step 6 on, must lie four or more cycles ahead so
@@ -492,11 +493,13 @@ module timebase #(
   // ---------------------------------------------------------------------------
   // receivers in clk_dp and clk_dac
 
+  // Each far unit registers its own copy of this, so the start reaches every unit in the
+  // same cycle as before and the route across the die gets a whole clk_dp period.
   always_ff @(posedge clk_dp) begin
     if (rst_dp)
-      dp_start <= 1'b0;
+      dp_start_early <= 1'b0;
     else
-      dp_start <= dp_window != '0;
+      dp_start_early <= dp_window != '0;
   end
 
   always_ff @(posedge clk_dac) begin

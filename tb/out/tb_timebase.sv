@@ -34,7 +34,7 @@ module tb_timebase;
   logic        armed, aligned, drift_alarm, target_low, align_error;
   logic signed [15:0] drift;
   logic [15:0] latency_measured;
-  logic        dp_start, rd_start;
+  logic        dp_start_early, dp_start, rd_start;
   logic [1:0]  rotation;
 
   logic               wr_first;
@@ -51,8 +51,12 @@ module tb_timebase;
     .clk_ts, .rst_ts, .clk_dp, .rst_dp, .clk_dac, .rst_dac,
     .fs_toggle, .bit_offset, .delay_ui, .align_request, .latency_target,
     .armed, .aligned, .drift_alarm, .target_low, .align_error, .drift, .latency_measured,
-    .dp_start, .rd_start, .rotation
+    .dp_start_early, .rd_start, .rotation
   );
+
+  // registered copy, as each datapath unit takes it
+  always @(posedge clk_dp)
+    dp_start <= !rst_dp && dp_start_early;
 
   dac_fifo dac_fifo (
     .clk_dp, .rst_dp, .wr_first, .wr_dac,

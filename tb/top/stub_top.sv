@@ -148,7 +148,7 @@ module ifagg_top (
   stub_timebase u_timebase (.clk_ts (clk_ts));
 
   // commit probes, idle because the stand-in plays cases without a commit
-  logic dp_start = 1'b0;
+  logic dp_start_ramp = 1'b0;
   stub_dp_control u_dp_control ();
 
   // tick 2c is the rising clk_ts edge at which count reads c

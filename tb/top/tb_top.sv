@@ -520,7 +520,7 @@ module tb_top;
 
   // Sample the probes half a cycle after the edge, so the flops behind them have settled.
   always @(negedge u_dut.clk_dp) begin
-    if (u_dut.dp_start === 1'b1) begin
+    if (u_dut.dp_start_ramp === 1'b1) begin
       dp_start_cycle = dp_cycle;
       dp_start_ps = dp_edge_ps;
     end
