@@ -28,7 +28,6 @@ module lane_aligner
   logic       pos_first;
   logic       pos_crc;
   logic       taken;
-  logic [3:0] offset_later;
   logic [1:0] count;
   logic [3:0] crc;
   logic       crc_ok;
@@ -42,19 +41,50 @@ module lane_aligner
   logic [6:0] window_next;
   logic [3:0] candidate [4];
   logic [3:0] match;
+  logic [3:0] match_next;
+  logic [3:0] later_next;
+  logic [1:0] first_offset;
 
   assign window      = {prev, held};
   assign window_next = {held[2:0], bits};
+
+  always_comb begin
+    for (int o = 0; o < 4; o++) begin
+      match_next[o] = window_next[6-o -: 4] == ALIGN_WORD;
+      later_next[o] = match_next[o] && o > int'(offset);
+    end
+  end
+
+  function automatic logic [1:0] earliest(input logic [3:0] flags);
+    logic [1:0] found;
+    found = 2'd0;
+    for (int o = 3; o >= 0; o--)
+      if (flags[o]) found = 2'(o);
+    return found;
+  endfunction
 
   // The check at the current offset is registered too. A new offset only takes effect at
   // the next alignment word, 80 cycles after it is set.
   logic       word_ok;
 
+  // The later match, an alignment word that ends after the current offset, is registered
+  // from this cycle's offset, so it is stale in the cycle after the offset changes. Only a
+  // drop reads it, and no drop falls in that cycle. The offset changes on a take or a reset.
+  // A take while hunting leaves armed clear, because armed needs the lane confirming or in
+  // frame. A take on a drop comes a cycle after pos_crc, which is never set in two cycles in
+  // a row, so armed is clear again. A reset clears armed through kill. tb_link_rx checks
+  // this for every lane.
+  logic       later_match;
+  logic [1:0] later_offset;
+
   always_ff @(posedge clk) begin
-    held    <= bits;
-    prev    <= held[2:0];
-    word_ok <= window_next[6-offset -: 4] == ALIGN_WORD;
-    for (int o = 0; o < 4; o++) match[o] <= window_next[6-o -: 4] == ALIGN_WORD;
+    held         <= bits;
+    prev         <= held[2:0];
+    word_ok      <= window_next[6-offset -: 4] == ALIGN_WORD;
+    match        <= match_next;
+    first_offset <= earliest(match_next);
+    later_match  <= |later_next;
+    later_offset <= earliest(later_next);
     if (rst) begin
       held  <= 4'd0;
       prev  <= 3'd0;
@@ -97,25 +127,15 @@ module lane_aligner
     armed <= pos_crc && !taken && !kill && (confirming || (in_frame && !linked));
 
   // A lane that drops its alignment hunts on from the next bit, which may end in this cycle.
-  // The next state is written out flat, so that the hunt decision stays within four LUT levels.
-  logic       later_match;
-  logic       drop;
-  logic       take;
-  logic [3:0] eligible;
+  logic drop;
+  logic take;
   logic [1:0] take_offset;
-  logic       becomes_framed;
+  logic becomes_framed;
 
-  always_comb begin
-    later_match    = |(match & offset_later);
-    drop           = armed && !word_ok;
-    take           = (hunting && |match) || (drop && later_match);
-    eligible       = match & (hunting ? 4'b1111 : offset_later);
-    becomes_framed = confirming && pos_start && word_ok && count == 2'd3;
-
-    take_offset = 2'd0;
-    for (int o = 3; o >= 0; o--)
-      if (eligible[o]) take_offset = 2'(o);
-  end
+  assign drop           = armed && !word_ok;
+  assign take           = (hunting && |match) || (drop && later_match);
+  assign take_offset    = hunting ? first_offset : later_offset;
+  assign becomes_framed = confirming && pos_start && word_ok && count == 2'd3;
 
   // alignment state; the position decodes are kept as flags beside the count
   always_ff @(posedge clk) begin
@@ -126,7 +146,6 @@ module lane_aligner
     if (take) begin
       offset <= take_offset;
       count  <= 2'd1;
-      for (int o = 0; o < 4; o++) offset_later[o] <= o > int'(take_offset);
     end else if (confirming && pos_start) begin
       count <= count + 2'd1;
     end

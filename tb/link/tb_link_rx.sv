@@ -180,6 +180,40 @@ module tb_link_rx;
     end
   end
 
+  // Each aligner registers its later match from the offset of the cycle before, so a drop
+  // must never come in the cycle after a take or a kill, and must read the later match and
+  // its offset as the present offset gives them.
+  int drops_seen  = 0;
+  int drop_takes  = 0;
+  int stale_drops = 0;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_drop_check
+    logic       changed = 1'b0;
+    logic [3:0] later;
+    logic [1:0] earliest;
+    string      note;
+
+    always @(posedge clk_link) begin
+      later = u_rx.g_lane[lane].u_aligner.match & (4'b1110 << u_rx.g_lane[lane].u_aligner.offset);
+      earliest = 2'd0;
+      for (int o = 3; o >= 0; o--) if (later[o]) earliest = 2'(o);
+
+      if (!rst_link && u_rx.g_lane[lane].u_aligner.drop) begin
+        drops_seen++;
+        if (u_rx.g_lane[lane].u_aligner.take) drop_takes++;
+        note = changed ? " a cycle after a take or a kill" : "";
+        if (changed || u_rx.g_lane[lane].u_aligner.later_match !== |later
+            || (|later && u_rx.g_lane[lane].u_aligner.later_offset !== earliest)) begin
+          stale_drops++;
+          miss($sformatf("lane %0d drop at cycle %0d%s: later match %b at %0d, present offset gives %b at %0d",
+                         lane, cycle, note, u_rx.g_lane[lane].u_aligner.later_match,
+                         u_rx.g_lane[lane].u_aligner.later_offset, |later, earliest));
+        end
+      end
+      changed <= u_rx.g_lane[lane].u_aligner.take || u_rx.g_lane[lane].u_aligner.kill;
+    end
+  end
+
   // compare the slot FIFO writes, the toggle and the loss events
   int  next_word = 0;
   int  written_words = 0;
@@ -376,8 +410,13 @@ module tb_link_rx;
     check(read_misses == 0 && (read_count > 0) == (word_count > 0),
           $sformatf("slot FIFO: %0d words read in write order", read_count));
     check(overflows == 0, $sformatf("slot FIFO: %0d overflows", overflows));
+    check(stale_drops == 0,
+          $sformatf("lane aligners: %0d drops, %0d taking a later match, %0d reading a stale one",
+                    drops_seen, drop_takes, stale_drops));
     check(unknown_cycles == 0, $sformatf("%0d cycles with an unknown control output",
                                          unknown_cycles));
+    $display("  lane aligners: %0d drops, %0d of them taking a later match", drops_seen,
+             drop_takes);
     $display("  slot FIFO fill %0d to %0d words while reading, %0d underflows after losses",
              fill_min, fill_max, underflows);
     if (losses_seen > 0)
