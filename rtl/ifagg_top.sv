@@ -524,6 +524,13 @@ module ifagg_top
   // hold from the fall of the link or the forwarded clock
   assign hold = !dp_link_up || !clock_present || link_reset_dp;
 
+  // The commit control takes its switch-at-once flag a cycle late. The flag comes from the link
+  // band and the switch enables every committed setting, so the unregistered path crossed the
+  // die twice in one cycle. A commit under hold switches one cycle later at most.
+  logic commit_immediate;
+
+  always_ff @(posedge clk_dp) commit_immediate <= manual_gain_dp || (hold && ramp_zero);
+
   /* verilator lint_off PINCONNECTEMPTY */
   dp_control u_dp_control (
     .clk_dp             (clk_dp),
@@ -534,7 +541,7 @@ module ifagg_top
     .period_end         (),
     .commit_toggle      (commit_toggle),
     .commit_done_toggle (commit_done_toggle),
-    .immediate          (manual_gain_dp || (hold && ramp_zero)),
+    .immediate          (commit_immediate),
     .manual_gain        (manual_gain_dp),
     .block_end          (block_end),
     .gain_apply         (gain_apply),

@@ -49,23 +49,32 @@ module readback
   wire        is_power = addr[14:6] == 9'h007;
 
   logic        busy;
+  logic        direct;
+  logic [31:0] direct_value;
   logic [36:0] response;
+
+  // Register the multiplexer output every cycle and answer a direct read from it a cycle after
+  // the request, so that the request's route and the multiplexer get a cycle each.
+  always_ff @(posedge clk_dp) direct_value <= lookup(addr);
 
   always_ff @(posedge clk_dp) begin
     if (rst_dp) begin
       busy         <= 1'b0;
+      direct       <= 1'b0;
       slot_request <= 1'b0;
       slot_index   <= '0;
       response     <= '0;
     end else begin
       slot_request <= 1'b0;
+      direct       <= 1'b0;
+      if (direct) response <= {1'b1, request[18:15], direct_value};
       if (request_updated) begin
         if ((is_gain || is_power) && addr[5:0] < 6'(SLOTS)) begin
           busy         <= 1'b1;
           slot_request <= 1'b1;
           slot_index   <= addr[5:0];
         end else begin
-          response <= {1'b1, request[18:15], lookup(addr)};
+          direct <= 1'b1;
         end
       end else if (busy && slot_valid) begin
         busy     <= 1'b0;
