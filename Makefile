@@ -2,7 +2,7 @@
 
 PYTHON ?= python3
 
-.PHONY: test pnr seeds runs
+.PHONY: test pnr seeds release runs
 test:
 	$(PYTHON) tests/run_ci.py
 
@@ -12,6 +12,9 @@ pnr:
 
 seeds:
 	$(PYTHON) flow/build.py seeds
+
+release:
+	$(PYTHON) flow/build.py release
 
 runs:
 	$(PYTHON) model/runs_dsp.py all

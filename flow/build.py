@@ -149,9 +149,53 @@ def pnr(seed, threads=THREADS, allow_fail=False):
     return folder
 
 
+def seeds(extra=()):
+    synth()
+    processes = [subprocess.Popen([sys.executable, __file__, "pnr", "--seed", str(s)] + list(extra))
+                 for s in SEEDS]
+    codes = [p.wait() for p in processes]
+    summary = {str(s): c for s, c in zip(SEEDS, codes)}
+    print(json.dumps({"exit codes by seed": summary}), flush=True)
+    return codes
+
+
+def release():
+    """Every seed without a timing override, each reported; the committed seed and one other
+    must pass."""
+    codes = seeds()
+    folder = os.path.join(BUILD, "release")
+    os.makedirs(folder, exist_ok=True)
+    passed = {}
+    lines = ["| Seed | place and route | report | result |", "|---|---|---|---|"]
+    for seed, code in zip(SEEDS, codes):
+        run = os.path.join(BUILD, "pnr-seed%d" % seed)
+        report_path = os.path.join(folder, "seed%d.txt" % seed)
+        with open(report_path, "w") as handle:
+            result = subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "pnr_report.py"),
+                                     run], cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT)
+        passed[seed] = code == 0 and result.returncode == 0
+        lines.append("| %d | exit %d | exit %d, %s | %s |"
+                     % (seed, code, result.returncode, os.path.relpath(report_path, ROOT),
+                        "pass" if passed[seed] else "FAIL"))
+    committed = SEEDS[0]
+    others = [s for s in SEEDS[1:] if passed[s]]
+    verdict = passed[committed] and bool(others)
+    lines.append("")
+    lines.append("Committed seed %d: %s. Other seeds passing: %s. Release rule: %s."
+                 % (committed, "pass" if passed[committed] else "FAIL",
+                    ", ".join(map(str, others)) or "none", "met" if verdict else "NOT MET"))
+    text = "\n".join(lines) + "\n"
+    with open(os.path.join(folder, "summary.md"), "w") as handle:
+        handle.write(text)
+    print(text, flush=True)
+    if not verdict:
+        sys.exit(1)
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("target", choices=["synth", "pack", "floorplan", "pnr", "seeds"])
+    parser.add_argument("target", choices=["synth", "pack", "floorplan", "pnr", "seeds",
+                                           "release"])
     parser.add_argument("--seed", type=int, default=SEEDS[0])
     parser.add_argument("--threads", type=int, default=THREADS)
     parser.add_argument("--timing-allow-fail", action="store_true",
@@ -166,14 +210,11 @@ def main():
     elif args.target == "pnr":
         pnr(args.seed, args.threads, args.timing_allow_fail)
     elif args.target == "seeds":
-        synth()
-        processes = [subprocess.Popen([sys.executable, __file__, "pnr", "--seed", str(s)])
-                     for s in SEEDS]
-        codes = [p.wait() for p in processes]
-        summary = {str(s): c for s, c in zip(SEEDS, codes)}
-        print(json.dumps({"exit codes by seed": summary}))
+        codes = seeds()
         if any(codes):
             sys.exit(1)
+    elif args.target == "release":
+        release()
 
 
 if __name__ == "__main__":
