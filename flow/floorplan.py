@@ -16,15 +16,15 @@
 # (first column, first row, last column, last row) in tile coordinates
 REGIONS = [
     ("link", (2, 30, 30, 93), ["u_link_rx.", "u_link_io.", "u_slot_fifo.", "u_link_monitor.",
-                               "u_rst_link.", "rst_link", "u_link_enable."]),
-    ("gain", (2, 2, 45, 93), ["u_slot_gain."]),
-    ("filterbank", (20, 2, 85, 93), ["u_filterbank."]),
+                               "u_rst_link.", "rst_link", "u_link_enable.", "dp_start_fifo"]),
+    ("gain", (2, 2, 45, 93), ["u_slot_gain.", "dp_start_gain"]),
+    ("filterbank", (20, 2, 85, 93), ["u_filterbank.", "dp_start_filterbank"]),
     ("stage1", (50, 2, 101, 93), ["g_stage[0]."]),
     ("stage2", (70, 2, 124, 93), ["g_stage[1]."]),
     # the DAC FIFO's read side and the transmitter feed the DAC pins (column 126, rows 11 to 83)
     # and take the rotation and start from the timebase box
     ("dac", (110, 10, 124, 84), ["u_dac_fifo.", "u_dac_tx."]),
-    ("output", (90, 2, 124, 93), ["u_output_chain."]),
+    ("output", (90, 2, 124, 93), ["u_output_chain.", "dp_start_output"]),
     ("timebase", (96, 36, 124, 62), ["u_timebase.", "u_rst_ts.", "rst_ts", "u_align_inputs.",
                                      "u_ts_settings.", "u_latency.", "align_request_ts",
                                      "link_open_ts", "link_seen_up", "settle"]),
