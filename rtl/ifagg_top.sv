@@ -648,11 +648,18 @@ module ifagg_top
   // Hold the filterbank in reset from a closed ramp after a stop until the next dp_start.
   // Its composite stream runs freely once started, so a restarted datapath would otherwise
   // join the old stream's phase and period count and miss its DP_LATENCY.
+  // The reset has a copy per part of the filterbank, because one flop could not reach all of
+  // them within a cycle.
   logic dp_started, dp_aligned_once;
-  logic filterbank_rst;
+  logic [5:0] filterbank_rst;
 
-  always_ff @(posedge clk_dp) begin
-    filterbank_rst <= rst_dp || (!dp_started && !dp_start_filterbank && ramp_zero);
+  for (genvar part = 0; part < 6; part++) begin : g_filterbank_rst
+    (* keep *) logic copy;
+
+    always_ff @(posedge clk_dp)
+      copy <= rst_dp || (!dp_started && !dp_start_filterbank && ramp_zero);
+
+    assign filterbank_rst[part] = copy;
   end
 
   filterbank u_filterbank (

@@ -6,7 +6,8 @@ module filterbank
   parameter logic [224*18-1:0] PROTOTYPE = ifagg_tables_pkg::H_TABLE
 ) (
   input  logic                   clk_dp,
-  input  logic                   rst_dp,
+  // one reset copy per part: assembler, IFFT, reorder and the three polyphase units
+  input  logic [5:0]             rst_dp,
 
   // gained slot words from slot_gain
   input  bin_t                   bin_x [WORD_SAMPLES],
@@ -32,7 +33,7 @@ module filterbank
 
   frame_assembler u_assembler (
     .clk_dp          (clk_dp),
-    .rst_dp          (rst_dp),
+    .rst_dp          (rst_dp[0]),
     .bin_x           (bin_x),
     .bin_word        (bin_word),
     .bin_period_last (bin_period_last),
@@ -55,7 +56,7 @@ module filterbank
 
   ifft64 #(.TAG_W(3)) u_ifft (
     .clk_dp    (clk_dp),
-    .rst_dp    (rst_dp),
+    .rst_dp    (rst_dp[1]),
     .in_valid  (frame_valid),
     .in_tag    ({frame_odd, frame_mod3}),
     .in_re     (frame_re),
@@ -76,7 +77,7 @@ module filterbank
 
   stream_reorder u_reorder (
     .clk_dp        (clk_dp),
-    .rst_dp        (rst_dp),
+    .rst_dp        (rst_dp[2]),
     .ifft_valid    (ifft_valid),
     .ifft_index    (ifft_index),
     .ifft_tag      (ifft_tag),
@@ -96,7 +97,7 @@ module filterbank
   for (genvar l = 0; l < COMP_LANES; l++) begin : g_polyphase
     polyphase #(.LANE(l), .PROTOTYPE(PROTOTYPE)) u_polyphase (
       .clk_dp        (clk_dp),
-      .rst_dp        (rst_dp),
+      .rst_dp        (rst_dp[3 + l]),
       .stream_valid  (stream_valid),
       .stream_lower  (stream_lower),
       .stream_upper  (stream_upper),

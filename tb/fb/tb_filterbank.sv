@@ -32,7 +32,7 @@ module tb_filterbank;
 
   filterbank dut (
     .clk_dp           (clk_dp),
-    .rst_dp           (rst_dp),
+    .rst_dp           ({6{rst_dp}}),
     .bin_x            (bin_x),
     .bin_word         (bin_word),
     .bin_period_last  (bin_period_last),
