@@ -56,32 +56,46 @@ module timebase #(
                                FIFO_TICKS + 6 * WRITE_CYCLES;
   localparam int FRAME_TICKS = 320;
 
-  // Every step below is one add or a shallow decision between registers,
-  // because clk_ts must close at 330 MHz.
+  // clk_ts cycles from a count that equals a match value to the count at which its hit flag
+  // is high, one for each register stage of the compare
+  localparam int MATCH_LEAD = 4;
+  // least distance in clk_ts cycles from the sampled count to a match value; it covers the
+  // clk_dp steps and the synchronizer that arm the compare
+  localparam int WAIT_MIN = 32;
+
+  // Only what must run at tick rate is on clk_ts: the free count, the samplers, the
+  // phase trackers, the compares that fire the start windows and the windows themselves.
+  // The arithmetic and the alignment state run on clk_dp, which comes from the same PLL and
+  // keeps running through a reset of any one domain. clk_dac would not do: a DAC domain reset
+  // stops it with its edge clock.
+
+  // Take the timebase reset into clk_dp. The datapath reset plays no part: a datapath reset
+  // stops the clk_dp toggle, which unlocks clk_dp and ends the alignment as a slip.
+  logic calc_reset;
+
+  sync_level #(.INIT(1'b1)) u_calc_reset (.clk(clk_dp), .rst(1'b0), .d(rst_ts), .q(calc_reset));
+
+  // ===========================================================================
+  // clk_ts
 
   // ---------------------------------------------------------------------------
-  // clk_ts cycle count; a tick is {count, edge}
+  // free count; a tick is {count, edge}
 
-  // The copies run as separate counters or shift stages to keep the fan-out
-  // of each carry chain low.
   logic [14:0] count;
   logic [14:0] count_back1, count_back2;
-  logic [14:0] count_ahead5;
   logic        count_odd;
 
   always_ff @(posedge clk_ts) begin
     if (rst_ts) begin
-      count        <= '0;
-      count_back1  <= '1;
-      count_back2  <= 15'h7FFE;
-      count_ahead5 <= 15'd5;
-      count_odd    <= 1'b0;
+      count       <= '0;
+      count_back1 <= '1;
+      count_back2 <= 15'h7FFE;
+      count_odd   <= 1'b0;
     end else begin
-      count        <= count + 15'd1;
-      count_back1  <= count;
-      count_back2  <= count_back1;
-      count_ahead5 <= count_ahead5 + 15'd1;
-      count_odd    <= !count_odd;
+      count       <= count + 15'd1;
+      count_back1 <= count;
+      count_back2 <= count_back1;
+      count_odd   <= !count_odd;
     end
   end
 
@@ -118,7 +132,7 @@ module timebase #(
   logic       dp_error, dac_error, dp_seen, dac_seen;
   logic [2:0] dp_good, dac_good;
   logic       dp_locked, dac_locked;
-  logic       dp_slip, dac_slip;
+  logic       dac_parity;
 
   always_ff @(posedge clk_ts) begin
     dp_sample       <= dp_toggle;
@@ -153,7 +167,7 @@ module timebase #(
     end
   end
 
-  // lock after four good changes in a row, slip on any miss while locked
+  // lock after four good changes in a row; a miss unlocks, which the clk_dp side takes as a slip
   always_ff @(posedge clk_ts) begin
     if (rst_ts || dp_error) begin
       dp_good <= '0;
@@ -165,12 +179,14 @@ module timebase #(
     end else if (dac_seen && !dac_good[2]) begin
       dac_good <= dac_good + 3'd1;
     end
-    dp_slip  <= !rst_ts && dp_error && dp_locked;
-    dac_slip <= !rst_ts && dac_error && dac_locked;
   end
 
   assign dp_locked  = dp_good[2];
   assign dac_locked = dac_good[2];
+
+  // clk_dac edges fall on clk_ts cycles of this parity, constant while clk_dac is locked
+  always_ff @(posedge clk_ts)
+    dac_parity <= count_odd ^ dac_distance;
 
   // ---------------------------------------------------------------------------
   // frame start, the only asynchronous input, on both edges of clk_ts
@@ -179,10 +195,12 @@ module timebase #(
   (* keep *) logic fs_neg_meta, fs_neg;
   logic        fs_neg_retimed;
   logic        fs_last;
+  // read only by the top-level testbench, which marks each alignment with it
+  /* verilator lint_off UNUSEDSIGNAL */
   logic        fs_seen;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        fs_flag;
   logic [15:0] fs_tick;
-  logic [1:0]  offset_meta, offset;
-  logic [15:0] offset_adjust;
 
   always_ff @(posedge clk_ts) begin
     fs_pos_meta    <= fs_toggle;
@@ -195,212 +213,124 @@ module timebase #(
     fs_neg      <= fs_neg_meta;
   end
 
-  // The offset is quasi-static: the link sets it before the toggle runs and
-  // holds it while in frame, so plain registers are enough.
-  // The whole UIs of the lane 0 input delay tap come off as well, because
-  // the latency counts from the pin.
-  logic [1:0] delay_meta, delay;
-
-  always_ff @(posedge clk_ts) begin
-    offset_meta   <= bit_offset;
-    offset        <= offset_meta;
-    delay_meta    <= delay_ui;
-    delay         <= delay_meta;
-    offset_adjust <= 16'(offset) - 16'(delay) - 16'(LINK_FS_TICKS);
-  end
-
   // After edge c, fs_neg_retimed holds the sample of tick 2c - 3 and fs_pos that of 2c - 2.
+  // The tick is held until the next frame start, and fs_flag flips with it, so that clk_dp
+  // can read both at leisure.
   always_ff @(posedge clk_ts) begin
     if (rst_ts) begin
       fs_last <= 1'b0;
       fs_seen <= 1'b0;
+      fs_flag <= 1'b0;
       fs_tick <= '0;
     end else begin
       fs_last <= fs_pos;
       fs_seen <= (fs_neg_retimed != fs_last) || (fs_pos != fs_last);
-      fs_tick <= (fs_neg_retimed != fs_last) ? {count_back2, 1'b1} : {count_back1, 1'b0};
+      if ((fs_neg_retimed != fs_last) || (fs_pos != fs_last)) begin
+        fs_flag <= !fs_flag;
+        fs_tick <= (fs_neg_retimed != fs_last) ? {count_back2, 1'b1} : {count_back1, 1'b0};
+      end
     end
   end
 
   // ---------------------------------------------------------------------------
-  // latency target, raised to the least the design can reach
+  // state from clk_dp
 
-  logic        target_ok;
-  logic [11:0] latency_pick;
-  logic [15:0] target_offset;
-  logic [15:0] latency_offset;
+  // clk_dp registers, written by the arithmetic below
+  logic        in_wait, in_aligned;
+  logic        active;
+  logic        align_error_dp, target_low_dp, drift_alarm_dp;
+  logic        restart_request;
+  logic [14:0] read_match, dp_match;
+  logic [1:0]  rotation_dp;
 
-  always_ff @(posedge clk_ts) begin
-    target_ok      <= 32'(latency_target) >= LATENCY_MIN;
-    target_offset  <= 16'(latency_target) - 16'(CENTRE + OUT_TICKS);
-    latency_pick   <= target_ok ? latency_target : 12'(LATENCY_MIN);
-    latency_offset <= target_ok ? target_offset : 16'(LATENCY_MIN - CENTRE - OUT_TICKS);
-  end
+  // Nothing on clk_ts depends on the cycle in which these levels arrive, so they pass a
+  // synchronizer and the clk_dp to clk_ts pair keeps its bound of two clk_ts periods. The
+  // match values and the rotation are static from two clk_dp cycles before the schedule
+  // state is entered until the next alignment, so they are read as they are.
+  logic active_ts, restart_request_ts;
+
+  sync_level #(.WIDTH(7)) u_levels (
+    .clk (clk_ts),
+    .rst (rst_ts),
+    .d   ({active, restart_request, in_wait, in_aligned, align_error_dp, target_low_dp,
+           drift_alarm_dp}),
+    .q   ({active_ts, restart_request_ts, armed, aligned, align_error, target_low, drift_alarm})
+  );
+
+  logic [1:0] rotation_ts;
+
+  always_ff @(posedge clk_ts)
+    rotation_ts <= rotation_dp;
 
   // ---------------------------------------------------------------------------
-  // alignment
+  // start windows
 
-  // one-hot state, and one bit per calculation step
-  logic        in_idle, in_wait, in_calc, in_schedule, in_aligned, in_restart;
-  logic [9:0]  calc;
-  logic        request;
-  logic        leave;
-  logic        fail;
-
-  logic [15:0] frame_tick;
-  logic [15:0] frame_adjust;
-  logic [11:0] latency_used;
-  logic [15:0] latency_add;
-  logic [15:0] first_bit;
-  logic [15:0] dac_early;
-  logic [15:0] read_zero;
-  logic [1:0]  rotation_ts;
-  logic [14:0] read_count, dp_count;
-  // bits 1 and 0 of a wait play no part in the check that it lies ahead
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [14:0] read_wait, dp_wait;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic        calc_bad;
-  logic [3:0]  wait_bad;
-  logic        read_fired, dp_fired;
-  logic        fired;
-  logic [1:0]  read_window;
-  logic [2:0]  dp_window;
+  logic       quiet;
+  logic       read_armed, read_hit, read_fire, read_misplaced, dp_equal, dp_passed;
+  logic       read_fired, dp_fired, fired;
+  logic [1:0] read_window;
+  logic [2:0] dp_window;
+  logic       restart_ready, restart_fire, restart_ack;
+  logic       fire_error;
   logic [35:0] read_phase;
-  logic        read_misplaced;
-  logic        dac_parity;
-  logic        quiet;
-  logic        read_fire, dp_ready, restart_fire, restart_bad;
 
-  // clk_dac edges fall on clk_ts cycles of this parity
-  assign dac_parity = count_odd ^ dac_distance;
-
+  // Clear the windows and flags outside the schedule, aligned and restart states. The clear
+  // follows the state through the synchronizer, and no window fires before the state has
+  // armed it, so the late clear only delays the flags.
   always_ff @(posedge clk_ts)
-    request <= align_request;
+    quiet <= rst_ts || !active_ts;
 
-  // Leave any state other than idle when the request drops, a clock slips or
-  // the schedule misses. Every decision that steers the state is registered
-  // first, so each state bit is one small function of registers; this only
-  // delays the steps by a cycle or two.
-  logic trouble, trouble_error, abort, abort_error;
-  logic arm;
-  logic calc_pass, calc_fail;
-  logic schedule_done;
-
-  assign leave = !request || dp_slip || (dac_slip && !in_aligned);
-  assign fail  = read_misplaced || restart_bad;
+  // Compare the free count with each static match value, two bits per LUT, then two halves,
+  // then the whole. A hit is high after the edge at which count reaches match + 4.
+  logic [7:0] read_equal_part, dp_equal_part;
+  logic [1:0] read_equal_half, dp_equal_half;
 
   always_ff @(posedge clk_ts) begin
-    trouble       <= leave || fail;
-    trouble_error <= fail || dp_slip || dac_slip;
-    abort         <= trouble && !in_idle;
-    abort_error   <= trouble && trouble_error && !in_idle;
-    arm           <= in_idle && request && !abort && !arm;
-    calc_pass     <= calc[8] && !calc_bad;
-    calc_fail     <= calc[8] && calc_bad;
-    schedule_done <= in_schedule && fired;
-  end
-
-  always_ff @(posedge clk_ts) begin
-    if (rst_ts) begin
-      in_idle     <= 1'b1;
-      in_wait     <= 1'b0;
-      in_calc     <= 1'b0;
-      in_schedule <= 1'b0;
-      in_aligned  <= 1'b0;
-      in_restart  <= 1'b0;
-      calc        <= '0;
-      align_error <= 1'b0;
-    end else begin
-      calc        <= {calc[8:0], in_wait && fs_seen && !abort};
-      in_idle     <= abort || (in_idle && !arm) || calc_fail;
-      in_wait     <= !abort && (arm || (in_wait && !fs_seen));
-      in_calc     <= !abort && ((in_wait && fs_seen) || (in_calc && !calc[9]));
-      in_schedule <= !abort && (calc_pass || (in_schedule && !schedule_done));
-      in_aligned  <= !abort && (schedule_done || restart_fire || (in_aligned && !dac_slip));
-      in_restart  <= !abort && ((in_aligned && dac_slip) || (in_restart && !restart_fire));
-      align_error <= (align_error && !arm) || abort_error || calc_fail;
+    for (int k = 0; k < 8; k++) begin
+      read_equal_part[k] <= 2'({1'b0, count} >> (2 * k)) == 2'({1'b0, read_match} >> (2 * k));
+      dp_equal_part[k]   <= 2'({1'b0, count} >> (2 * k)) == 2'({1'b0, dp_match} >> (2 * k));
     end
+    read_equal_half <= {&read_equal_part[7:4], &read_equal_part[3:0]};
+    dp_equal_half   <= {&dp_equal_part[7:4], &dp_equal_part[3:0]};
+    read_armed      <= !quiet && !read_fired;
+    read_hit        <= read_armed && read_equal_half == 2'b11;
+    dp_equal        <= dp_equal_half == 2'b11;
+    if (quiet)
+      dp_passed <= 1'b0;
+    else if (dp_equal)
+      dp_passed <= 1'b1;
   end
 
-  assign armed   = in_wait;
-  assign aligned = in_aligned;
-
-  // compute the schedule, one add per step
+  // A restart of the DAC read side keeps the old schedule: it is placed a whole number of
+  // 72-tick DAC FIFO cycles after the first read start, where rows, phases and laps of both
+  // sides agree again. Each restart request from clk_dp is answered by one firing, which is
+  // decided one cycle ahead from bit 32 of the phase ring.
   always_ff @(posedge clk_ts) begin
-    if (in_wait) begin
-      frame_tick   <= fs_tick;
-      frame_adjust <= offset_adjust;
-      latency_used <= latency_pick;
-      latency_add  <= latency_offset;
-      target_low   <= !target_ok;
-    end
-
-    // place the first bit of frame 0 at the pins
-    if (calc[0])
-      first_bit <= frame_tick + frame_adjust;
-
-    // tick at which sample 0 must leave the DAC FIFO read, before the rotation
-    if (calc[1])
-      dac_early <= first_bit + latency_add;
-
-    // split it into a clk_dac edge and a rotation
-    if (calc[2])
-      rotation_ts <= dac_early[1:0] - {dac_parity, 1'b0};
-    if (calc[3])
-      read_zero <= dac_early - 16'(rotation_ts);
-
-    // clk_ts counts of the read start and of the earliest dp_start_early, one
-    // clk_dp cycle (6 ticks) ahead of the dp_start that the datapath acts on
-    if (calc[4]) begin
-      read_count <= 15'((read_zero - 16'(4 * READ_CYCLES)) >> 1);
-      dp_count   <= 15'((read_zero - 16'(FIFO_TICKS + 6 * WRITE_CYCLES + 4 + 6)) >> 1);
-    end
-
-    // both waits, valid from step 6 on, must lie four or more cycles ahead so
-    // that neither runs out before the schedule state, and both clocks must be
-    // locked
-    if (calc[7])
-      calc_bad <= wait_bad != '0 || !dp_locked || !dac_locked;
-
-    if (rst_ts) begin
-      target_low <= 1'b0;
-      calc_bad   <= 1'b0;
-    end
+    restart_ready <= !quiet && dac_locked && restart_request_ts != restart_ack;
+    restart_fire  <= restart_ready && read_phase[32];
+    if (rst_ts)
+      restart_ack <= 1'b0;
+    else if (restart_fire && dac_distance)
+      restart_ack <= !restart_ack;
   end
 
-  // Track the distance to each start window against the free-running count.
-  // After the edge of count c, a wait holds K - c - 4 for the window at count
-  // K, so bit 14 sets after the edge of count K - 3, and the registered fire
-  // flag acts at the edge of count K - 1. The subtract runs every cycle
-  // straight into its register, which keeps clk_ts free of a load mux.
+  // Fire the read at its match without regard to the clk_dac phase, and take a read whose
+  // clk_dac edge is one cycle late as an error, which the dac_distance of the next cycle shows.
+  // A restart fires only on the right phase and is an error otherwise.
+  logic restart_bad;
+
   always_ff @(posedge clk_ts) begin
-    read_wait <= read_count - count_ahead5;
-    dp_wait   <= dp_count - count_ahead5;
-    wait_bad  <= {read_wait[14:13] != 2'b00, read_wait[12:2] == '0,
-                  dp_wait[14:13] != 2'b00, dp_wait[12:2] == '0};
+    read_fire      <= read_hit || (restart_fire && dac_distance);
+    read_misplaced <= read_fire && dac_distance;
+    restart_bad    <= restart_fire && !dac_distance;
   end
 
-  // Decide each firing one cycle ahead. A restart of the DAC read side keeps
-  // the old schedule: it is placed a whole number of 72-tick DAC FIFO cycles
-  // after the first read start, where rows, phases and laps of both sides
-  // agree again.
   always_ff @(posedge clk_ts) begin
-    read_fire      <= (in_schedule && read_wait[14] && !read_fired && !read_fire) ||
-                      (in_restart && dac_locked && read_phase[33] && dac_distance);
-    read_misplaced <= in_schedule && read_wait[14] && !read_fired && !read_fire && !dac_distance;
-    dp_ready       <= in_schedule && dp_wait[14] && !dp_fired;
-    restart_fire   <= in_restart && dac_locked && read_phase[33] && dac_distance;
-    restart_bad    <= in_restart && dac_locked && read_phase[33] && !dac_distance;
+    if (quiet)
+      fire_error <= 1'b0;
+    else if (read_misplaced || restart_bad)
+      fire_error <= 1'b1;
   end
-
-  // Raise each window one clk_ts cycle before the clk_dp or clk_dac edge that
-  // must take it, and drop it one cycle after, so that exactly one edge of the
-  // slower clock samples it with a full clk_ts period of setup and hold.
-  // The clear follows the state one cycle late; no window fires outside the
-  // schedule and restart states, so the late clear only delays the flags.
-  always_ff @(posedge clk_ts)
-    quiet <= rst_ts || in_idle || in_wait || (in_calc && !calc[9]);
 
   // one-hot phase of the 72-tick DAC FIFO cycle, bit 0 at the read start
   always_ff @(posedge clk_ts) begin
@@ -412,6 +342,9 @@ module timebase #(
       read_phase <= {read_phase[34:0], read_phase[35]};
   end
 
+  // Raise each window one clk_ts cycle before the clk_dp or clk_dac edge that must take it,
+  // and drop it one cycle after, so that exactly one edge of the slower clock samples it with
+  // a full clk_ts period of setup and hold.
   always_ff @(posedge clk_ts) begin
     if (quiet) begin
       read_fired  <= 1'b0;
@@ -427,7 +360,7 @@ module timebase #(
         read_fired     <= 1'b1;
         read_window[0] <= 1'b1;
       end
-      if (dp_ready && !dp_fired && dp_distance == 2'd2) begin
+      if (dp_passed && !dp_fired && dp_distance == 2'd2) begin
         dp_fired     <= 1'b1;
         dp_window[0] <= 1'b1;
       end
@@ -435,60 +368,263 @@ module timebase #(
   end
 
   // ---------------------------------------------------------------------------
-  // drift against frame 0, one measurement per frame
+  // status to clk_ts
 
-  // Frame F is measured against frame 0 plus 320 F ticks, modulo 4096 ticks,
-  // which holds any drift the alarm can report. Each register here has one
-  // source, with its enable and clear on the flip-flop pins, and the alarm
-  // bounds ride on their own copies of 320 F.
-  logic        tracking;
-  logic [15:0] frame_first_bit;
-  logic [11:0] since_zero;
-  logic [11:0] frames_ticks, frames_high, frames_low;
-  logic [11:0] drift_short;
-  // only the sign of each bound check is used
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [11:0] beyond_high, beyond_low;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [2:0]  measure;
+  logic [15:0] drift_dp, latency_dp;
 
-  always_ff @(posedge clk_ts)
-    tracking <= !rst_ts && !in_idle && !in_wait && !in_calc;
+  /* verilator lint_off PINCONNECTEMPTY */
+  sync_bundle #(.WIDTH(32)) u_status (
+    .src_clk     (clk_dp),
+    .src_rst     (calc_reset),
+    .src_value   ({drift_dp, latency_dp}),
+    .dst_clk     (clk_ts),
+    .dst_rst     (rst_ts),
+    .dst_value   ({drift, latency_measured}),
+    .dst_updated ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
-  // beyond_high is drift - 2D and beyond_low drift + 2D - 1
-  always_ff @(posedge clk_ts) begin
-    frame_first_bit <= fs_tick + offset_adjust;
-    since_zero      <= 12'(frame_first_bit - first_bit);
-    beyond_high     <= since_zero - frames_high;
-    beyond_low      <= since_zero - frames_low;
+  // ===========================================================================
+  // clk_dp
+
+  // ---------------------------------------------------------------------------
+  // inputs from clk_ts
+
+  // Plain registers on timed paths, one clk_ts period from launch to capture. fs_flag and
+  // fs_tick change on the same clk_ts edge, so they are always taken together.
+  logic        request, fs_flag_dp, fs_flag_last, fs_new;
+  logic [15:0] fs_tick_dp;
+  logic [14:0] count_dp;
+  logic        dp_locked_dp, dac_locked_dp, dp_locked_last, dac_locked_last;
+  logic        dac_parity_dp;
+  logic        fired_dp, fire_error_dp, restart_ack_dp;
+  logic [11:0] target;
+
+  always_ff @(posedge clk_dp) begin
+    request        <= align_request;
+    fs_flag_dp     <= fs_flag;
+    fs_tick_dp     <= fs_tick;
+    count_dp       <= count;
+    dp_locked_dp   <= dp_locked;
+    dac_locked_dp  <= dac_locked;
+    dac_parity_dp  <= dac_parity;
+    fired_dp       <= fired;
+    fire_error_dp  <= fire_error;
+    restart_ack_dp <= restart_ack;
+    target         <= latency_target;
   end
 
-  always_ff @(posedge clk_ts) begin
-    if (!tracking) begin
-      measure      <= '0;
-      frames_ticks <= '0;
-      frames_high  <= 12'(TWO_D_TICKS);
-      frames_low   <= -12'(TWO_D_TICKS - 1);
-      drift_short  <= '0;
-      drift_alarm  <= 1'b0;
+  // A clk_ts lock counter needs eight or more clk_ts cycles to lock again after a miss, so a
+  // sample every three cycles sees every drop.
+  logic dp_slip, dac_slip;
+
+  always_ff @(posedge clk_dp) begin
+    fs_flag_last    <= fs_flag_dp;
+    dp_locked_last  <= dp_locked_dp;
+    dac_locked_last <= dac_locked_dp;
+  end
+
+  assign fs_new   = fs_flag_dp != fs_flag_last;
+  assign dp_slip  = dp_locked_last && !dp_locked_dp;
+  assign dac_slip = dac_locked_last && !dac_locked_dp;
+
+  // ---------------------------------------------------------------------------
+  // bit offset and delay tap
+
+  // The offset is quasi-static: the link sets it before the toggle runs and
+  // holds it while in frame, so plain registers are enough.
+  // The whole UIs of the lane 0 input delay tap come off as well, because
+  // the latency counts from the pin.
+  logic [1:0]  offset_meta, offset, delay_meta, delay;
+  logic [15:0] offset_adjust;
+
+  always_ff @(posedge clk_dp) begin
+    offset_meta   <= bit_offset;
+    offset        <= offset_meta;
+    delay_meta    <= delay_ui;
+    delay         <= delay_meta;
+    offset_adjust <= 16'(offset) - 16'(delay) - 16'(LINK_FS_TICKS);
+  end
+
+  // ---------------------------------------------------------------------------
+  // latency target, raised to the least the design can reach
+
+  logic        target_ok;
+  logic [11:0] latency_pick;
+  logic [15:0] target_offset;
+  logic [15:0] latency_offset;
+
+  always_ff @(posedge clk_dp) begin
+    target_ok      <= 32'(target) >= LATENCY_MIN;
+    target_offset  <= 16'(target) - 16'(CENTRE + OUT_TICKS);
+    latency_pick   <= target_ok ? target : 12'(LATENCY_MIN);
+    latency_offset <= target_ok ? target_offset : 16'(LATENCY_MIN - CENTRE - OUT_TICKS);
+  end
+
+  // ---------------------------------------------------------------------------
+  // alignment
+
+  typedef enum logic [2:0] {IDLE, WAIT, CALC, SCHEDULE, ALIGNED, RESTART} state_t;
+
+  state_t      state;
+  logic [7:0]  step;
+  logic        leave, fail;
+
+  logic [15:0] frame_tick;
+  logic [15:0] frame_adjust;
+  logic [11:0] latency_used;
+  logic [15:0] latency_add;
+  logic [15:0] first_bit;
+  logic [15:0] dac_early;
+  logic [15:0] read_zero;
+  logic [14:0] read_wait, dp_wait;
+  logic        calc_bad;
+
+  assign leave = !request || dp_slip || (dac_slip && state != ALIGNED);
+  assign fail  = fire_error_dp && (state == SCHEDULE || state == ALIGNED || state == RESTART);
+
+  always_ff @(posedge clk_dp) begin
+    if (calc_reset) begin
+      state           <= IDLE;
+      step            <= '0;
+      align_error_dp  <= 1'b0;
+      target_low_dp   <= 1'b0;
+      restart_request <= 1'b0;
+    end else if (state != IDLE && (leave || fail)) begin
+      state          <= IDLE;
+      align_error_dp <= fail || dp_slip || dac_slip;
     end else begin
-      measure <= {measure[1:0], fs_seen};
-      if (measure[0]) begin
-        frames_ticks <= frames_ticks + 12'(FRAME_TICKS);
-        frames_high  <= frames_high + 12'(FRAME_TICKS);
-        frames_low   <= frames_low + 12'(FRAME_TICKS);
-      end
-      if (measure[1])
-        drift_short <= since_zero - frames_ticks;
-      if (measure[2] && (!beyond_high[11] || beyond_low[11]))
-        drift_alarm <= 1'b1;
+      step <= {step[6:0], 1'b0};
+      case (state)
+        IDLE:
+          if (request) begin
+            state          <= WAIT;
+            align_error_dp <= 1'b0;
+          end
+        WAIT:
+          if (fs_new) begin
+            state         <= CALC;
+            step          <= 8'd1;
+            target_low_dp <= !target_ok;
+          end
+        CALC:
+          if (step[7]) begin
+            if (calc_bad) begin
+              state          <= IDLE;
+              align_error_dp <= 1'b1;
+            end else begin
+              state <= SCHEDULE;
+            end
+          end
+        SCHEDULE:
+          if (fired_dp)
+            state <= ALIGNED;
+        ALIGNED:
+          if (dac_slip) begin
+            state           <= RESTART;
+            restart_request <= !restart_request;
+          end
+        RESTART:
+          if (restart_ack_dp == restart_request)
+            state <= ALIGNED;
+        default:
+          state <= IDLE;
+      endcase
     end
   end
 
-  assign drift = 16'(signed'(drift_short));
+  assign in_wait     = state == WAIT;
+  assign in_aligned  = state == ALIGNED;
 
-  always_ff @(posedge clk_ts)
-    latency_measured <= 16'(latency_used) - 16'(drift);
+  always_ff @(posedge clk_dp)
+    active <= !calc_reset && (state == SCHEDULE || state == ALIGNED || state == RESTART);
+
+  // compute the schedule, one add per step
+  always_ff @(posedge clk_dp) begin
+    if (calc_reset)
+      latency_used <= '0;
+    else if (state == WAIT)
+      latency_used <= latency_pick;
+
+    if (state == WAIT) begin
+      frame_tick   <= fs_tick_dp;
+      frame_adjust <= offset_adjust;
+      latency_add  <= latency_offset;
+    end
+
+    // place the first bit of frame 0 at the pins
+    if (step[0])
+      first_bit <= frame_tick + frame_adjust;
+
+    // tick at which sample 0 must leave the DAC FIFO read, before the rotation
+    if (step[1])
+      dac_early <= first_bit + latency_add;
+
+    // split it into a clk_dac edge and a rotation
+    if (step[2])
+      rotation_dp <= dac_early[1:0] - {dac_parity_dp, 1'b0};
+    if (step[3])
+      read_zero <= dac_early - 16'(rotation_dp);
+
+    // Give the clk_ts match value of each window, which rises after the edge of count K - 1
+    // for a clk_dac or clk_dp edge at count K, so its hit flag must be high after count K - 2.
+    // The read window is K = (R0 - 4 READ_CYCLES) / 2, and dp_start_early is one clk_dp cycle
+    // (6 ticks) ahead of the dp_start that the datapath acts on.
+    if (step[4]) begin
+      read_match <= 15'((read_zero - 16'(4 * READ_CYCLES + 2 * (MATCH_LEAD + 2))) >> 1);
+      dp_match   <= 15'((read_zero - 16'(FIFO_TICKS + 6 * WRITE_CYCLES + 4 + 6 +
+                                         2 * (MATCH_LEAD + 2))) >> 1);
+    end
+
+    // both matches must lie WAIT_MIN or more clk_ts cycles ahead, and both clocks must be
+    // locked; steps 5 to 7 carry this check
+    read_wait <= read_match - count_dp;
+    dp_wait   <= dp_match - count_dp;
+    calc_bad  <= read_wait[14:13] != 2'b00 || read_wait[12:0] < 13'(WAIT_MIN) ||
+                 dp_wait[14:13] != 2'b00 || dp_wait[12:0] < 13'(WAIT_MIN) ||
+                 !dp_locked_dp || !dac_locked_dp;
+  end
+
+  // ---------------------------------------------------------------------------
+  // drift against frame 0, one measurement per frame
+
+  // Frame F is measured against frame 0 plus 320 F ticks, modulo 4096 ticks, which holds any
+  // drift the alarm can report.
+  logic        tracking;
+  logic [3:0]  measure;
+  logic [15:0] frame_first_bit;
+  logic [11:0] since_zero, frames_ticks;
+  logic signed [11:0] drift_short;
+
+  localparam logic signed [11:0] DRIFT_LIMIT = 12'(TWO_D_TICKS);
+
+  assign tracking = active;
+
+  always_ff @(posedge clk_dp) begin
+    if (!tracking) begin
+      measure        <= '0;
+      frames_ticks   <= '0;
+      drift_short    <= '0;
+      drift_alarm_dp <= 1'b0;
+    end else begin
+      measure <= {measure[2:0], fs_new};
+      if (measure[0]) begin
+        frame_first_bit <= fs_tick_dp + offset_adjust;
+        frames_ticks    <= frames_ticks + 12'(FRAME_TICKS);
+      end
+      if (measure[1])
+        since_zero <= 12'(frame_first_bit - first_bit);
+      if (measure[2])
+        drift_short <= signed'(since_zero - frames_ticks);
+      if (measure[3] && (drift_short >= DRIFT_LIMIT || drift_short <= -DRIFT_LIMIT))
+        drift_alarm_dp <= 1'b1;
+    end
+  end
+
+  assign drift_dp = 16'(drift_short);
+
+  always_ff @(posedge clk_dp)
+    latency_dp <= 16'(latency_used) - drift_dp;
 
   // ---------------------------------------------------------------------------
   // receivers in clk_dp and clk_dac

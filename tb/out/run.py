@@ -13,7 +13,7 @@ RESULT = re.compile(r"^(\d+) passed, (\d+) failed$")
 
 PACKAGES = ["rtl/ifagg_pkg.sv", "rtl/ifagg_tables_pkg.sv", "rtl/pc/pc_pkg.sv", "rtl/out/out_pkg.sv"]
 BENCHES = {
-    "tb_timebase": ["rtl/out/out_pkg.sv", "rtl/out/timebase.sv", "rtl/out/dac_fifo.sv",
+    "tb_timebase": ["rtl/out/out_pkg.sv", "rtl/ctl/cdc.sv", "rtl/out/timebase.sv", "rtl/out/dac_fifo.sv",
                     "rtl/out/dac_tx.sv", "tb/out/tb_timebase.sv"],
     "tb_output": PACKAGES + ["rtl/pc/halfband_odd.sv", "rtl/out/output_chain.sv", "rtl/out/dac_fifo.sv",
                              "rtl/out/dac_tx.sv", "tb/out/tb_output.sv"],

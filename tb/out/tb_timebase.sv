@@ -5,8 +5,9 @@ module tb_timebase;
 
   localparam longint TICK = 2048;
 
-  // unit constants of this bench
-  localparam int LINK_FS_TICKS    = 360;
+  // unit constants of this bench; the toggle must come 127 ticks or more before
+  // FIFO_READY_TICKS + 2D for the clk_dp arithmetic
+  localparam int LINK_FS_TICKS    = 300;
   localparam int FIFO_READY_TICKS = 390;
   localparam int TWO_D_TICKS      = 50;
   localparam int WRITE_CYCLES     = 40;
@@ -282,7 +283,7 @@ module tb_timebase;
     logic level;
     level = fs_toggle;
     wait (fs_toggle != level);
-    wait_ts(20);
+    wait_ts(60);
     expected = int'((first_bit_time(last_frame) - link_phase - last_frame * 320 * TICK) / TICK);
   endtask
 

@@ -282,8 +282,8 @@ module tb_top;
     logic [15:0] first_bit, tick_now;
     real t_first;
 
-    // read T0 once the timebase has computed it, and place it in time
-    repeat (4) @(negedge u_dut.clk_ts);
+    // read T0 once the timebase has computed it on clk_dp, and place it in time
+    repeat (40) @(negedge u_dut.clk_ts);
     first_bit = `DUT_TIMEBASE.first_bit;
     tick_now = 16'({`DUT_TIMEBASE.count, 1'b0}) - 16'd2;
     t_first = $realtime - TICK_PS + real'(signed'(16'(first_bit - tick_now))) * TICK_PS;
