@@ -462,13 +462,13 @@ module ifagg_top
   end
 
   // The toggle comes 63.5 ticks after the first bit of its frame less the bit offset, and the
-  // clk_link tree and the samplers add 2.8 in the simulation models. The DAC FIFO read to the
-  // pin measures 14 ticks in the simulation models, 2 less than the output section budgets.
+  // clk_link tree and the samplers add about 0.03 tick in the simulation models. The DAC FIFO
+  // read to the pin is the output section's 16 ticks.
   /* verilator lint_off PINCONNECTEMPTY */
   timebase #(
-    .LINK_FS_TICKS    (66),
+    .LINK_FS_TICKS    (64),
     .FIFO_READY_TICKS (462),
-    .OUT_TICKS        (14),
+    .OUT_TICKS        (16),
     .WRITE_CYCLES     (DP_LATENCY + pc_pkg::HB_LATENCY + out_pkg::CHAIN_STAGES + 1)
   ) u_timebase (
     .clk_ts           (clk_ts),

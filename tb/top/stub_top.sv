@@ -151,7 +151,7 @@ module ifagg_top (
   logic dp_start_ramp = 1'b0;
   stub_dp_control u_dp_control ();
 
-  // tick 2c is the rising clk_ts edge at which count reads c
+  // tick 2c is the rising clk_ts edge after which count reads c
   longint rises = 0;
   longint tick_now = -1;
   real    tick_time = 0.0;
@@ -247,7 +247,7 @@ endmodule
 module stub_timebase (
   input logic clk_ts
 );
-  logic [14:0] count = '0;
+  logic [14:0] count = '1;
   logic        armed = 1'b0;
   logic        fs_seen = 1'b0;
   logic [15:0] first_bit = '0;

@@ -248,7 +248,7 @@ module tb_top;
   // alignment probe
   // The timebase takes the next frame start while it is armed, computes from it the tick T0
   // at which that frame's first bit reached the pins (first_bit), and starts period 0 on
-  // that frame. Its ticks are numbered 2c at the rising clk_ts edge where count reads c.
+  // that frame. Its ticks are numbered 2c at the rising clk_ts edge after which count reads c.
 
   typedef struct {
     real    time_ps;
@@ -285,7 +285,7 @@ module tb_top;
     // read T0 once the timebase has computed it on clk_dp, and place it in time
     repeat (40) @(negedge u_dut.clk_ts);
     first_bit = `DUT_TIMEBASE.first_bit;
-    tick_now = 16'({`DUT_TIMEBASE.count, 1'b0}) - 16'd2;
+    tick_now = 16'({`DUT_TIMEBASE.count, 1'b0});
     t_first = $realtime - TICK_PS + real'(signed'(16'(first_bit - tick_now))) * TICK_PS;
 
     // the frame whose first bit on lane 0 is nearest to T0
