@@ -23,11 +23,13 @@ CROSSINGS = {
     ("clk_link", "clk_ts"): 8.14,
     ("clk_dp", "clk_dac"): 8.14,
     ("clk_dac", "clk_dp"): 24.4,
-    # the arming levels; the synchronous capture of the clk_dp cycle boundary is held to one
-    # clk_ts period through TIMED_CAPTURE below
+    # the arming levels and the timebase's clk_dp levels, bundle and static match values; the
+    # synchronous capture of the clk_dp cycle boundary is held to one clk_ts period through
+    # TIMED_CAPTURE below
     ("clk_dp", "clk_ts"): 8.14,
     ("clk_dac", "clk_ts"): 4.07,
-    # the dp_start capture; the latency bundle on the same pair is held to it as well
+    # the dp_start capture and the timebase's clk_dp inputs; the latency bundle on the same pair
+    # is held to it as well
     ("clk_ts", "clk_dp"): 4.07,
     ("clk_ts", "clk_dac"): 4.07,
     ("clk_ctl", "clk_dp"): 24.4,

@@ -3,9 +3,16 @@ Fixed latency
 
 The pin-to-pin latency runs from the first bit of lane frame 0 at the input pins to DAC sample
 ``m = 223`` at the output pins, which is the centre of the impulse response of period 0. The
-timebase (``timebase``, clk_ts at 245.76 MHz) makes it equal to ``LATENCY_TARGET`` ticks after
-every reset and every link recovery, to one tick. A tick is one DAC sample and one link bit,
-1/491.52 MHz = 2.0345 ns.
+timebase (``timebase``) makes it equal to ``LATENCY_TARGET`` ticks after every reset and every
+link recovery, to one tick. A tick is one DAC sample and one link bit, 1/491.52 MHz = 2.0345 ns.
+
+The timebase has two clock domains. clk_ts (245.76 MHz, both edges) keeps only what must run at
+tick rate: the free count, the frame-start samplers, the clk_dp and clk_dac phase trackers, the
+restart phase ring and the start windows, which fire from a compare of the free count with a
+static value. The offset arithmetic, the target check, the alignment state, the schedule, the
+drift measurement and the measured latency run on clk_dp (81.92 MHz). clk_dp comes from the
+same PLL and runs through a reset of any single domain. clk_dac would not do, because a DAC
+domain reset stops it together with its edge clock.
 
 Measurement
 -----------
@@ -13,17 +20,18 @@ Measurement
 The only asynchronous measurement is the frame-start toggle of lane 0, which the link receiver
 flips at a fixed point of every lane frame it writes into the slot FIFO. The timebase samples
 it on both edges of clk_ts, through two flip-flops on each edge, and numbers the samples in
-ticks: the rising edge of clk_ts count ``c`` is tick ``2c`` and the falling edge after it is tick
-``2c + 1``. The first sample that shows the new level gives the tick ``t_fs`` of the frame start.
-An edge close to a sampling point may resolve either way, which moves ``t_fs`` by one tick and
-never more, because only one of the two samplers can be close to it. The rising-edge and
-falling-edge samplers must be placed so that their routes from the toggle differ by less than
-one tick.
+ticks: the rising clk_ts edge after which the free count reads ``c`` is tick ``2c``, and the
+falling edge after it is tick ``2c + 1``. The first sample that shows the new level gives the
+tick ``t_fs`` of the frame start, which clk_ts holds until the next frame start together with a
+flag that flips with it. An edge close to a sampling point may resolve either way, which moves
+``t_fs`` by one tick and never more, because only one of the two samplers can be close to it.
+The rising-edge and falling-edge samplers must be placed so that their routes from the toggle
+differ by less than one tick.
 
 The link's bit offset (0 to 3) of lane 0 and the whole UIs that lane 0's input delay tap adds
 (``delay_ui``) are quasi-static: the link sets them before the toggle runs and holds them while
-in frame, and the timebase reads them through plain registers. The first bit of the frame then
-reached the pins at::
+in frame, and the timebase reads them into clk_dp through plain registers. The first bit of the
+frame then reached the pins at::
 
     T0 = t_fs - LINK_FS_TICKS + bit_offset - delay_ui
 
@@ -31,10 +39,8 @@ reached the pins at::
 frame start, at the pin, to the toggle at the samplers. When the receiver flips the toggle as
 it releases a held frame, this delay includes the frame of hold. The receiver flips it at lane
 0's own decision point, 63.5 ticks less the bit offset after the first bit (Link receiver), and
-the image uses 66 ticks, measured in simulation of the integrated image with the primitive
-models. The toggle must reach the timebase early enough for the calculation:
-``LINK_FS_TICKS`` plus about 40 ticks of detection and calculation must stay below
-``FIFO_READY_TICKS + 2D``, otherwise every alignment ends in ``align_error``.
+the clk_link tree and the samplers add about 0.03 tick in the simulation models, so the image
+uses 64 ticks.
 
 The phases of clk_dp and clk_dac against clk_ts are fixed by construction (Clocks, Divider
 phase) and are read, never measured. A toggle in each domain flips on every clock edge, and one
@@ -44,14 +50,31 @@ timebase must not put a synchronizer on it, because a second quantized event wou
 latency differ by two ticks from one reset to the next. From the captured toggles it keeps the
 distance to the next clk_dp edge (modulo 3 clk_ts cycles) and to the next clk_dac edge
 (modulo 2). Each distance locks after four changes in the right place, and any miss while
-locked is a slip.
+locked unlocks it. The clk_dp side takes a drop of the lock as a slip. A lock takes eight or
+more clk_ts cycles to return, so a clk_dp sample every three clk_ts cycles sees every drop.
+
+Spread
+------
+
+The sampling of the toggle places ``T0`` within one tick of the true first bit. With the
+route of the toggle adding ``r`` ticks to the receiver's 63.5, ``T0`` lies between ``r - 0.5``
+and ``r + 0.5`` ticks after the first bit, evenly over the link phase, and the latency at the
+pins spreads the same way around ``L``. In the simulation models ``r`` is about 0.03, so the
+latency lies between ``L - 0.47`` and ``L + 0.53`` ticks. The top-level testbench assigns each
+pin sample to the nearest link tick and reads ``L + 1`` whenever an alignment falls in the last
+0.03 tick of that range. The first alignment of ``latency_sweep`` (``T0`` 0.53 tick late) and
+the third of ``resets`` (0.51 tick late) read 2,301 ticks, every other alignment of the cases
+reads 2,300. This is the one tick that the requirement allows and no second quantized event.
+The clk_dp and clk_dac phases add nothing to it: ``tb_timebase`` finds at most one tick between
+four resets at one link phase, over 64 link phases and three placements of the clk_dp and
+clk_dac edges.
 
 Alignment
 ---------
 
-An alignment starts when ``align_request`` is high and the timebase is idle. ``armed`` is then
-high until the next toggle change, which the timebase takes as frame 0. It computes, one add
-per clk_ts cycle:
+An alignment starts when ``align_request`` is high and the clk_dp state is idle. ``armed`` is
+then high until the clk_dp side sees the next frame-start flag change, which it takes as
+frame 0. It computes, one add per clk_dp cycle:
 
 .. list-table::
    :header-rows: 1
@@ -78,13 +101,38 @@ ticks after the first bit. The DAC FIFO write of samples 0 to 5 falls 6, 8 or 10
 The timebase hands both starts over as windows: a clk_ts register rises one clk_ts cycle before
 the clk_dp or clk_dac edge that must take it and falls one cycle after that edge, so exactly
 one edge of the slower clock sees it, with a full clk_ts period (4.07 ns) of setup and of hold.
-The rotation is captured with the read start. ``aligned`` rises when both windows have passed.
+For a window whose edge lies at count ``K``, clk_dp gives clk_ts the match value ``K - 6``.
+clk_ts compares its free count with it in four registered stages (two bits per LUT, two halves,
+the whole, the fire flag), and the fire flag is high after the edge of count ``K - 2``. The read
+window fires at its match and checks the clk_dac phase one cycle later. The ``dp_start_early``
+window waits from its match for the clk_dp phase. The rotation is captured with the read start.
+``aligned`` rises when both windows have passed.
+
+Before it schedules, the clk_dp side checks that both match values lie 32 to 8,191 clk_ts
+cycles ahead of the free count, which it samples, and that both clocks are locked, and it sets
+``align_error`` otherwise. A match 15 or more cycles ahead of the sampled count is always taken
+(calculation steps, state register, synchronizer and compare), so 32 leaves 17 cycles of
+margin.
+
+The toggle must therefore reach the timebase early enough. The sampled count is at most 46
+ticks after the toggle: detection 6, the crossing into clk_dp 6, the wait state 6 and five
+calculation steps 30, less the count's own lag of 2. The ``dp_start_early`` match lies 22 ticks
+before ``Y``, and ``Y`` lies at least 4 ticks after ``T0 + FIFO_READY_TICKS + 2D``. With the 64
+ticks of the check this gives::
+
+    LINK_FS_TICKS + 128 <= FIFO_READY_TICKS + 2D
+
+otherwise alignments near ``LATENCY_MIN`` end in ``align_error``. The image has 64 + 128 = 192
+against 512. ``tb_timebase``, whose constants are its own (440 for the right-hand side), aligns
+without error with the toggle at 313 ticks, and at 320 ticks three of its 768 sweep alignments
+and the alignment at ``LATENCY_MIN`` end in ``align_error``.
 
 The timebase sits beside the DAC pins, and the units that act on ``dp_start`` are spread across
 the die. The timebase therefore hands over ``dp_start_early``, one clk_dp cycle ahead, and the
 top level registers one copy for each far unit. Every copy rises in the ``dp_start`` cycle, so
 the datapath schedule and the latency are exactly those of a single ``dp_start``, and the route
-from the timebase to each copy has a whole clk_dp period (12.2 ns) with no logic on it.
+from the timebase to each copy has a whole clk_dp period (12.2 ns). Synthesis puts one LUT,
+the datapath reset gate that all six copies share, on that route.
 
 .. list-table::
    :header-rows: 1
@@ -106,8 +154,21 @@ from the timebase to each copy has a whole clk_dp period (12.2 ns) with no logic
 
 The copies carry the ``keep`` attribute, because synthesis would otherwise merge them into one
 flip-flop. A floorplan must place each copy beside its unit.
-The timebase checks before it schedules that both windows lie ahead and that both clocks are
-locked, and sets ``align_error`` otherwise.
+
+Crossings inside the timebase
+-----------------------------
+
+clk_ts values reach clk_dp through plain registers on timed paths of one clk_ts period: the
+frame-start tick and its flag (which change on the same clk_ts edge and are held for a frame),
+the free count, the lock levels, the clk_dac parity, the fire flags, the restart acknowledge,
+``align_request`` and ``LATENCY_TARGET``. Nothing on clk_ts depends on the cycle in which clk_dp
+results arrive, so the levels back to clk_ts (active, restart request, ``armed``, ``aligned``,
+``align_error``, ``target_low``, ``drift_alarm``) pass two-flop synchronizers, and the drift and
+the measured latency pass a request and acknowledge bundle. The match values and the rotation
+are written four or more clk_dp cycles before the level that arms the compare and hold until the next
+alignment, so clk_ts reads them as they are. The timebase reset reaches clk_dp through a
+two-flop synchronizer. Neither the datapath reset nor the DAC reset touches the clk_dp state: a
+datapath reset stops the clk_dp toggle and ends the alignment as a slip, as before.
 
 Latency budget
 --------------
@@ -150,9 +211,8 @@ it and ``target_low`` is set. The defaults of the timebase parameters are the fi
      - 6
      - RTL, 6 to 10 by placement
    * - DAC transmitter and ``dac_io`` to the pin (``OUT_TICKS``)
-     - 14
-     - measured in simulation with the primitive models; the budget of RTL 4 and 12 from I/O
-       timing (DAC, *assumed* for silicon) gives 16, and the two ticks are not explained
+     - 16
+     - RTL 4 (``dac_tx``) and 12 from I/O timing (DAC, *assumed* for silicon)
    * - Centre of the impulse response of period 0
      - 223
      - Datapath arithmetic
@@ -160,7 +220,7 @@ it and ``target_low`` is set. The defaults of the timebase parameters are the fi
      - 7
      - timebase
    * - ``LATENCY_MIN``
-     - 1,932
+     - 1,934
      - 3.93 us
    * - Default ``LATENCY_TARGET``
      - 2,400
@@ -168,7 +228,7 @@ it and ``target_low`` is set. The defaults of the timebase parameters are the fi
 
 ``WRITE_CYCLES`` is the number of clk_dp cycles from the ``dp_start`` cycle to the DAC FIFO
 write of samples 0 to 5, which is ``DP_LATENCY`` of the output chain (175) plus 20, so 195. The
-default target leaves 468 ticks (0.95 us) above ``LATENCY_MIN``, and the testbench cases use a
+default target leaves 466 ticks (0.95 us) above ``LATENCY_MIN``, and the testbench cases use a
 target of 2,300 ticks (4.68 us). The excess of the target over ``LATENCY_MIN`` waits in the slot FIFO, which therefore
 needs room for ``LATENCY_TARGET - LATENCY_MIN + 4D`` ticks of slot words, 9 words per 64 ticks:
 80 words at the default target and 318 words at the largest target (4,095 ticks), and the
@@ -201,7 +261,7 @@ the ramp is at zero. With one lane failing just after its alignment word:
    * - Least latency for a clean close
      - 1,069
 
-Both ``LATENCY_MIN`` (1,932) and the default target (2,400) exceed 1,069 ticks. The top-level
+Both ``LATENCY_MIN`` (1,934) and the default target (2,400) exceed 1,069 ticks. The top-level
 lane loss case measured 846 ticks from the loss at the pins to a zero output, the all-lane loss
 case 528 and the clock loss case 276.
 
@@ -212,12 +272,14 @@ After the alignment the timebase measures every frame start against frame 0 plus
 frame. ``drift`` is the last difference in ticks (positive when the link is late), the
 measured latency is ``L - drift``, and ``drift_alarm`` rises when the drift reaches 50 ticks
 either way (more than 2D) and holds until the next alignment. The drift is kept modulo 4,096
-ticks.
+ticks. The measurement runs on clk_dp, and ``tb_timebase`` reads the status on clk_ts 60 clk_ts
+cycles after the frame start.
 
-A reset of the DAC domain alone stops the clk_dac toggle. The timebase then drops ``aligned``,
-waits for clk_dac to lock again, checks that its edges fall on the same clk_ts parity, and
-reissues the read start a whole number of 72-tick DAC FIFO cycles after the first one, where
-the rows, phases and laps of both FIFO sides agree again. The latency is unchanged. A slip of
+A reset of the DAC domain alone stops the clk_dac toggle. The clk_dp state, which the DAC
+reset does not touch, then drops ``aligned`` and sends clk_ts a restart request. clk_ts waits
+for clk_dac to lock again, checks that its edges fall on the same clk_ts parity, reissues the
+read start a whole number of 72-tick DAC FIFO cycles after the first one, where the rows,
+phases and laps of both FIFO sides agree again, and acknowledges the request. The latency is unchanged. A slip of
 clk_dp, a DAC phase of the other parity, or a dropped ``align_request`` returns the timebase to
 idle, the first two with ``align_error``.
 
@@ -278,8 +340,9 @@ change after ``armed`` belongs to frame 0.
 Resources and timing
 --------------------
 
-The timebase takes 357 LUT4 and 483 flip-flops. Placed and routed alone with clk_ts at
-330 MHz (run record, Output section out of context), it reaches 341.1 MHz on seed 1 and
-334.8 MHz on seed 4, and misses on seeds 2 and 3 (326.0 and 328.3 MHz). The crossings to and
-from clk_dp and clk_dac route in 1.8 ns or less against the bound of one clk_ts period less the
-clock skew.
+The timebase takes 402 LUT4 (168 logic, 234 in carry chains) and 621 flip-flops, of which 210
+are on clk_ts, 407 on clk_dp and 4 on clk_dac. Placed and routed alone with clk_ts at 330 MHz
+and clk_dp at 110 MHz (run record, Timebase out of context), clk_ts reaches 343.9, 346.7,
+346.9 and 365.1 MHz on seeds 1 to 4. The crossings between clk_ts and clk_dp route in 1.9 ns or
+less, and those between clk_ts and clk_dac in 2.2 ns or less, against the bound of one clk_ts
+period less the clock skew.

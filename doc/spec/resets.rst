@@ -50,7 +50,8 @@ What a reset of one domain does
      - The datapath ramps the output down. After the release the timebase sets the DAC read
        start again from the last link alignment, and the output ramps up.
    * - timebase (clk_ts)
-     - Alignment lost.
+     - Alignment lost. The timebase's clk_dp part is reset with it through a synchronizer; the
+       datapath and DAC resets leave that part alone.
      - As a link recovery: the output ramps to zero, and after the release the timebase aligns
        on the next frame start, restarts the datapath at period 0 and the output ramps up.
    * - control (clk_ctl)
@@ -92,10 +93,24 @@ Crossings
      - toggle source to first sampling flop below one tick (2.03 ns) of spread between the
        rising-edge and falling-edge samplers
    * - clk_link
-     - clk_ts
+     - clk_dp (timebase)
      - lane 0 bit offset
      - held stable from before the toggle until the next alignment, read after the toggle has
        been seen
+     - below one destination period (12.2 ns)
+   * - clk_ts
+     - clk_dp (timebase)
+     - frame-start tick and flag, free count, lock levels, clk_dac parity, fire flags, restart
+       acknowledge, ``align_request``, ``LATENCY_TARGET``
+     - plain registers on timed paths; the tick and its flag change on one clk_ts edge and are
+       held for a frame
+     - one clk_ts period (4.07 ns)
+   * - clk_dp (timebase)
+     - clk_ts
+     - alignment levels and status; match values and rotation; drift and measured latency
+     - two-flop synchronizers for the levels; the match values and the rotation are static
+       from four clk_dp cycles before the level that arms the compare; a request and
+       acknowledge bundle for drift and latency
      - below two clk_ts periods (8.1 ns)
    * - clk_link
      - clk_dp

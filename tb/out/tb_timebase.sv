@@ -5,7 +5,7 @@ module tb_timebase;
 
   localparam longint TICK = 2048;
 
-  // unit constants of this bench; the toggle must come 127 ticks or more before
+  // unit constants of this bench; the toggle must come 128 ticks or more before
   // FIFO_READY_TICKS + 2D for the clk_dp arithmetic
   localparam int LINK_FS_TICKS    = 300;
   localparam int FIFO_READY_TICKS = 390;

@@ -71,7 +71,7 @@ Figures come from the run records in `runs/`; each names its command and commit.
 | Loss to zero output | 983 ticks (2 us) | 846 ticks (one lane), 528 (all lanes), 276 (clock) | met |
 | No corrupt sample at the DAC pins after a loss | none above the model's envelope | none in the loss cases | met |
 | Place and route of the whole image | every clock met, hold too, on the committed seed and one of three others | routed on seed 1 with multipliers and block RAMs bound by unit (72% of the logic cells). Run P5 (netlist of commit d3937dc, the current RTL; floorplan of 90d90f8): clk_dp 73.30 MHz against 81.92, clk_ts 197.08 against 245.76, clk_link 107.97 against 122.88, clk_dac 141.72 against 122.88 (met), clk_ctl 71.80 against 61.44 (met); every crossing and timed net within its bound; hold not analysed; other seeds not run on this netlist. See `runs/pnr-fourth.md` (runs P1 to P5) and `runs/pnr-third.md` (first routed image) | open |
-| Units alone (out of context) | a third above their clock | every unit at 110 MHz or better for clk_dp, 165 for clk_link and clk_dac; timebase 330 on two of four seeds, see `runs/ooc-*.md` | met except the timebase |
+| Units alone (out of context) | a third above their clock | every unit at 110 MHz or better for clk_dp, 165 for clk_link and clk_dac; timebase 343.9 to 365.1 MHz for clk_ts against 330 on all four seeds (commit 43f1421, `runs/ooc-timebase.md`), see `runs/ooc-*.md` | met |
 
 ## Known issues
 
@@ -83,22 +83,27 @@ probe or by reasoning.
   (107.97 against 122.88); clk_dac has met its clock in runs P2 to P5. nextpnr-ecp5 0.11
   reports one path per clock pair, so each round of fixes showed only the next path, and the
   figures moved up and down between netlists (clk_dp 67.57 to 75.70 over runs P1 to P5). The
-  recurring paths are dp_start from the timebase box to units across the die (clk_dp; it needs
-  the timebase to hand it over a cycle earlier) and a lane aligner's one-cycle `offset_later`
-  loop spread over the link band (clk_link). Routing took 72 to 111 router2 iterations, so a
+  recurring paths are dp_start from the timebase box to units across the die (clk_dp) and a
+  lane aligner's one-cycle `offset_later` loop spread over the link band (clk_link). The
+  timebase now hands dp_start over a clk_dp cycle early to six registered copies, one per far
+  unit, and does its arithmetic on clk_dp; neither change has been placed and routed in the
+  image yet, and `flow/floorplan.py` has no place for the copies (`dp_start_fifo`,
+  `dp_start_control`, `dp_start_gain`, `dp_start_filterbank`, `dp_start_ramp`,
+  `dp_start_output`). Routing took 72 to 111 router2 iterations, so a
   changed netlist may not route. CI applies `flow/floorplan.py` to the packed image but does
   not place or route.
 - nextpnr-ecp5 0.11 reports no hold timing, so hold is unchecked.
 - nextpnr-ecp5 0.11 routes at most eight nets on the global network, and the image uses all
   eight (six clocks and the clk_dp and clk_ctl resets), so the filterbank's own reset
   (563 loads, the heaviest net early in routing) stays on the fabric.
-- `latency_sweep` measures 2,301 ticks on its first alignment and 2,300 on the six after it,
-  within the one-tick requirement but not identical.
+- The latency at the pins spreads over one tick from the sampling of the frame start, from
+  0.47 tick below to 0.53 tick above the target in the simulation models (Fixed latency,
+  Spread), so a whole-tick reading gives the target plus one for about 3% of link phases. The
+  first alignment of `latency_sweep` and, since the clk_dp timebase, the third of `resets`
+  read 2,301 ticks; the other 20 alignments of the cases read 2,300.
 - After a commit in mid-stream the ramp stays closed for 321 clk_dp cycles, and after a
   datapath reset the commit control waits 31 cycles for its settings; both counts come from
   pipeline latencies and were seen to suffice only in the manual-gain cases.
-- The DAC pin latency parameter of the timebase (`OUT_TICKS`) had to be 14 ticks in simulation
-  where the output section's budget gives 16; the two ticks are not explained.
 - The mid-traffic commit is checked in manual gain mode only. The switch at an AGC block
   update, the ramp hold after a commit and a commit that enables or disables a slot are not
   exercised, and the case finds the request's arrival through a probe on the commit control.
@@ -132,7 +137,10 @@ probe or by reasoning.
   site. Each build must still be read, because nextpnr does not enforce it.
 - The DELAYF step (25 ps), the silicon latencies of IDDRX2F and ODDRX2F and every transmitter,
   board and DAC figure in the I/O budgets are assumed.
-- The timebase's 330 MHz out-of-context target is met on two of four seeds.
+- A start window can still fire for up to about ten clk_ts cycles after the cause of an abort
+  (a dropped request or a slip), until the clk_dp state and its synchronized level clear the
+  windows; before the clk_dp rework this was three or four cycles. Found by reading, not by a
+  case.
 - Line coverage, the smoke test on the synthesized netlist, the four-state Icarus run of the
   image and the four-seed release run are not built; `make seeds` exists but cannot pass until
   timing is met.
