@@ -150,8 +150,8 @@ module frame_hold
   logic [6:0]       cycle;
   logic [6:0]       ahead;
   logic             slot_now;
-  logic             load_early;
-  logic             load_late;
+  logic             load_early_next;
+  logic             load_late_next;
   logic             at_first_slot;
   logic             at_mask;
   logic             read_parity;
@@ -164,8 +164,6 @@ module frame_hold
       cycle         <= 7'd0;
       ahead         <= 7'd1;
       slot_now      <= WRITE_SLOTS[0];
-      load_early    <= LOAD_EARLY[0];
-      load_late     <= LOAD_LATE[0];
       at_first_slot <= FIRST_SLOT == 0;
       at_mask       <= 1'b0;
       read_parity   <= !master_parity;
@@ -174,8 +172,6 @@ module frame_hold
       cycle         <= ahead;
       ahead         <= ahead == 7'(FRAME_CYCLES - 1) ? 7'd0 : ahead + 7'd1;
       slot_now      <= WRITE_SLOTS[ahead];
-      load_early    <= LOAD_EARLY[ahead];
-      load_late     <= LOAD_LATE[ahead];
       at_first_slot <= ahead == 7'(FIRST_SLOT);
       at_mask       <= ahead == 7'd1;
     end
@@ -186,8 +182,6 @@ module frame_hold
       cycle         <= 7'd0;
       ahead         <= 7'd1;
       slot_now      <= 1'b0;
-      load_early    <= 1'b0;
-      load_late     <= 1'b0;
       at_first_slot <= 1'b0;
       at_mask       <= 1'b0;
       read_parity   <= 1'b0;
@@ -195,6 +189,11 @@ module frame_hold
       bad_now       <= '0;
     end
   end
+
+  // Each column's load strobe is registered in its own lane, from this logic, so that the
+  // strobes do not share one net of some 500 clock enables across the frame hold.
+  assign load_early_next = !rst && (release_frame ? LOAD_EARLY[0] : LOAD_EARLY[ahead]);
+  assign load_late_next  = !rst && (release_frame ? LOAD_LATE[0] : LOAD_LATE[ahead]);
 
   // read rows and gather columns; the RAMs return a row two cycles after its address
   assign read_row_early = {read_parity, cycle + 7'd1};
@@ -210,11 +209,11 @@ module frame_hold
 
     if (lane < SPLIT) begin : g_early
       assign nibble = read_early[lane*4 +: 4];
-      assign load   = load_early;
     end else begin : g_late
       assign nibble = read_late[(lane-SPLIT)*4 +: 4];
-      assign load   = load_late;
     end
+
+    (* keep *) always_ff @(posedge clk) load <= lane < SPLIT ? load_early_next : load_late_next;
 
     // Load zeros for a lane whose frame failed its checks.
     always_ff @(posedge clk) begin

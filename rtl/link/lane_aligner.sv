@@ -4,10 +4,10 @@ module lane_aligner
   import link_pkg::*;
 (
   input  logic        clk,
-  input  logic        rst,
+  input  logic        rst_ahead,
   input  logic [3:0]  bits,
-  input  logic        enable,
-  input  logic        restart,
+  input  logic        enable_ahead,
+  input  logic        restart_ahead,
   input  logic        linked,
   input  logic        counting,
   output logic [3:0]  word,
@@ -18,6 +18,19 @@ module lane_aligner
   output logic        failed,
   output logic        lost
 );
+
+  // Register the lane's own copies of the link controls, which arrive a cycle ahead. The
+  // copies sit beside the lane's logic, so no control net from the middle of the receiver
+  // reaches a lane's state through logic. They are kept apart from the other lanes' copies.
+  logic rst;
+  logic restart;
+  logic kill;
+
+  (* keep *) always_ff @(posedge clk) begin
+    rst     <= rst_ahead;
+    restart <= restart_ahead;
+    kill    <= rst_ahead || !enable_ahead || restart_ahead;
+  end
 
   // one-hot alignment state
   logic       hunting;
@@ -114,10 +127,6 @@ module lane_aligner
   assign decide  = in_frame && pos_start;
   assign bad     = !(crc_ok && word_ok);
 
-  logic kill;
-
-  assign kill = rst || !enable || restart;
-
   // Arm the check of the next alignment word a cycle ahead, from the state at position 79,
   // which keeps the global link state out of the hunt decision. The count is stale in the
   // cycle after a take and must not arm the check then.
@@ -183,8 +192,7 @@ module lane_aligner
   always_ff @(posedge clk) begin
     word       <= current;
     position   <= pos_now;
-    positioned <= !hunting && !drop && enable && !restart;
-    if (rst) positioned <= 1'b0;
+    positioned <= !hunting && !drop && !kill;
   end
 
   assign framed = in_frame;

@@ -50,8 +50,19 @@ module link_rx
     end
   end
 
+  // The receiver takes the reset and the enable a cycle late, so that every lane can register
+  // its own copy of them, and of the loss, beside its logic and still act in the same cycle.
+  logic rst;
+  logic enable;
+
+  always_ff @(posedge clk_link) begin
+    rst    <= rst_link;
+    enable <= link_enable;
+  end
+
   // lane aligners
   logic                   restart;
+  logic                   loss_next;
   logic                   linked;
   logic                   running;
   logic [LANES-1:0][3:0]  word;
@@ -67,20 +78,20 @@ module link_rx
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     lane_aligner u_aligner (
-      .clk         (clk_link),
-      .rst         (rst_link),
-      .bits        (bits[lane]),
-      .enable      (link_enable),
-      .restart     (restart),
-      .linked      (linked),
-      .counting    (running),
-      .word        (word[lane]),
-      .position    (position[lane]),
-      .positioned  (positioned[lane]),
-      .framed      (framed[lane]),
-      .offset      (offset[lane]),
-      .failed      (failed[lane]),
-      .lost        (lost[lane])
+      .clk           (clk_link),
+      .rst_ahead     (rst_link),
+      .bits          (bits[lane]),
+      .enable_ahead  (link_enable),
+      .restart_ahead (loss_next),
+      .linked        (linked),
+      .counting      (running),
+      .word          (word[lane]),
+      .position      (position[lane]),
+      .positioned    (positioned[lane]),
+      .framed        (framed[lane]),
+      .offset        (offset[lane]),
+      .failed        (failed[lane]),
+      .lost          (lost[lane])
     );
   end
 
@@ -108,7 +119,7 @@ module link_rx
       if (master_end) master_parity <= !master_parity;
     end
 
-    if (rst_link) begin
+    if (rst) begin
       master        <= 7'd0;
       master_end    <= 1'b0;
       master_decide <= 1'b0;
@@ -122,7 +133,7 @@ module link_rx
   always_ff @(posedge clk_link) begin
     for (int lane = 0; lane < LANES; lane++)
       if (positioned[lane] && position[lane] == 7'd0) in_window[lane] <= master[6];
-    if (rst_link) in_window <= '0;
+    if (rst) in_window <= '0;
   end
 
   // bad frames of the current master frame
@@ -163,7 +174,7 @@ module link_rx
     all_framed <= &framed && !restart;
     fifo_fault <= fifo_overflow || fifo_underflow;
 
-    if (rst_link) begin
+    if (rst) begin
       two_bad    <= 1'b0;
       bad_frame  <= '0;
       bad_seen   <= 1'b0;
@@ -190,15 +201,15 @@ module link_rx
 
   assign lanes_loss  = two_bad && running;
   assign repeat_loss = any_lost && running;
+  assign loss_next   = !rst && !restart
+                       && (lanes_loss || repeat_loss || skew_fault || fifo_loss || dropped);
 
   always_ff @(posedge clk_link) begin
     dropped <= linked && !(&framed) && !restart;
-    restart <= !restart && (lanes_loss || repeat_loss || skew_fault || fifo_loss || dropped);
-    if (!restart && (lanes_loss || repeat_loss || skew_fault || fifo_loss || dropped))
-      loss_cause <= {dropped, fifo_loss, skew_fault, repeat_loss, lanes_loss};
-    if (rst_link) begin
+    restart <= loss_next;
+    if (loss_next) loss_cause <= {dropped, fifo_loss, skew_fault, repeat_loss, lanes_loss};
+    if (rst) begin
       dropped    <= 1'b0;
-      restart    <= 1'b0;
       loss_cause <= 5'd0;
     end
   end
@@ -213,7 +224,7 @@ module link_rx
   assign decision = master_decide && linked && !loss;
 
   always_ff @(posedge clk_link) begin
-    if (loss || !link_enable) begin
+    if (loss || !enable) begin
       linked  <= 1'b0;
       running <= 1'b0;
     end else begin
@@ -221,7 +232,7 @@ module link_rx
       if (decision) running <= 1'b1;
     end
 
-    if (rst_link) begin
+    if (rst) begin
       linked  <= 1'b0;
       running <= 1'b0;
     end
@@ -242,7 +253,7 @@ module link_rx
   // deskew, hold and slot words
   frame_hold u_hold (
     .clk           (clk_link),
-    .rst           (rst_link),
+    .rst           (rst),
     .word          (word),
     .position      (position),
     .positioned    (positioned),
@@ -265,7 +276,7 @@ module link_rx
   always_ff @(posedge clk_link) begin
     bad_verdict <= failed & {LANES{!restart}};
     bad_settled <= restart ? '0 : bad_verdict;
-    if (rst_link) begin
+    if (rst) begin
       bad_verdict <= '0;
       bad_settled <= '0;
     end
@@ -313,7 +324,7 @@ module link_rx
     scan <= scan == 5'(LANES - 1) ? 5'd0 : scan + 5'd1;
     if (scan == 5'(LANES - 1)) clearing <= 1'b0;
 
-    if (rst_link) begin
+    if (rst) begin
       pending  <= '0;
       scan     <= 5'd0;
       clearing <= 1'b1;
@@ -334,7 +345,7 @@ module link_rx
       send_toggle <= !send_toggle;
       send_lane   <= send_lane == 5'(LANES - 1) ? 5'd0 : send_lane + 5'd1;
     end
-    if (rst_link) begin
+    if (rst) begin
       send_toggle <= 1'b0;
       send_lane   <= 5'd0;
       sent_lane   <= 5'd0;
@@ -346,7 +357,7 @@ module link_rx
   logic receive_before;
 
   sync_level u_send (.clk (clk_dp), .rst (rst_dp), .d (send_toggle), .q (receive_toggle));
-  sync_level u_ack (.clk (clk_link), .rst (rst_link), .d (receive_before), .q (send_ack));
+  sync_level u_ack (.clk (clk_link), .rst (rst), .d (receive_before), .q (send_ack));
 
   // The lane and count stay put from the toggle until its acknowledge returns.
   always_ff @(posedge clk_dp) begin
