@@ -13,6 +13,7 @@ module lane_aligner
   output logic [3:0]  word,
   output logic [6:0]  position,
   output logic        positioned,
+  output logic        frame_start,
   output logic        framed,
   output logic [1:0]  offset,
   output logic        failed,
@@ -188,11 +189,13 @@ module lane_aligner
     end
   end
 
-  // A lane's words count as positioned from the one after its candidate alignment word.
+  // A lane's words count as positioned from the one after its candidate alignment word, and
+  // frame_start marks the positioned word at position 0.
   always_ff @(posedge clk) begin
-    word       <= current;
-    position   <= pos_now;
-    positioned <= !hunting && !drop && !kill;
+    word        <= current;
+    position    <= pos_now;
+    positioned  <= !hunting && !drop && !kill;
+    frame_start <= !hunting && !drop && !kill && pos_now == 7'd0;
   end
 
   assign framed = in_frame;

@@ -68,6 +68,7 @@ module link_rx
   logic [LANES-1:0][3:0]  word;
   logic [LANES-1:0][6:0]  position;
   logic [LANES-1:0]       positioned;
+  logic [LANES-1:0]       frame_start;
   logic [LANES-1:0]       framed;
   // Only lane 0's bit offset leaves the receiver.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -88,6 +89,7 @@ module link_rx
       .word          (word[lane]),
       .position      (position[lane]),
       .positioned    (positioned[lane]),
+      .frame_start   (frame_start[lane]),
       .framed        (framed[lane]),
       .offset        (offset[lane]),
       .failed        (failed[lane]),
@@ -105,7 +107,7 @@ module link_rx
   logic       master_parity;
   logic       master_set;
 
-  assign master_set = positioned[0] && position[0] == 7'd0;
+  assign master_set = frame_start[0];
 
   always_ff @(posedge clk_link) begin
     if (master_set) begin
@@ -128,12 +130,20 @@ module link_rx
   end
 
   // A lane is inside the deskew window when its frame starts while the master is at 64 to 79.
+  // The AND over the lanes is registered from the flags' next values, so that it reaches the
+  // link-up and loss decisions from one flop.
   logic [LANES-1:0] in_window;
+  logic [LANES-1:0] in_window_next;
+  logic             windows_ok;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++)
+      in_window_next[lane] = !rst && (frame_start[lane] ? master[6] : in_window[lane]);
+  end
 
   always_ff @(posedge clk_link) begin
-    for (int lane = 0; lane < LANES; lane++)
-      if (positioned[lane] && position[lane] == 7'd0) in_window[lane] <= master[6];
-    if (rst) in_window <= '0;
+    in_window  <= in_window_next;
+    windows_ok <= &in_window_next;
   end
 
   // bad frames of the current master frame
@@ -192,7 +202,7 @@ module link_rx
   logic skew_fault;
   logic fifo_loss;
 
-  assign skew_fault = all_framed && !linked && !(&in_window);
+  assign skew_fault = all_framed && !linked && !windows_ok;
   assign fifo_loss  = fifo_fault && running;
 
   // Verdicts still in the pipeline behind a loss must not declare it again.
@@ -228,7 +238,7 @@ module link_rx
       linked  <= 1'b0;
       running <= 1'b0;
     end else begin
-      if (all_framed && &framed && !linked && &in_window) linked <= 1'b1;
+      if (all_framed && &framed && !linked && windows_ok) linked <= 1'b1;
       if (decision) running <= 1'b1;
     end
 
