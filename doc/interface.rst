@@ -380,6 +380,11 @@ Outcomes of colliding requests
        statistics. While the datapath is in reset, every read of these registers is answered at
        once with 0 and sets no ERROR flag. A commit requested while the datapath is in reset
        stays pending until the datapath leaves reset and the builder has run.
+   * - Release of a RESET write of the datapath
+     - The datapath commits the shadow registers by itself. CONTROL[0] reads 1 from the
+       release until that commit has taken effect, and shadow writes are refused meanwhile as
+       for any pending commit. A commit requested during the reset or during that commit is
+       served by it.
    * - Read-back that gets no answer within 64 clk_ctl cycles
      - Returns 0xDEAD0000 and sets ERROR[2].
    * - LANE_DELAY write while the link is running

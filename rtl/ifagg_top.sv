@@ -193,6 +193,7 @@ module ifagg_top
     .commit_toggle       (commit_toggle),
     .commit_done_toggle  (commit_done_toggle),
     .commit_pending      (),
+    .datapath_reset      (rst_dp),
     .status              (status_ctl),
     .capture_arm         (capture_arm),
     .capture_force       (capture_force),
@@ -778,11 +779,15 @@ module ifagg_top
   // Hold the ramp after a commit in mid-stream until the samples with the new gains, and the
   // filter histories behind them, have reached the output chain. A commit after a datapath
   // reset completes with the datapath running, and an open ramp would pass the filling filters.
-  // The count covers the wait for the next period end, the slot gain, filterbank, cancellation
-  // and halfband pipelines, seven periods of polyphase history and four periods of margin for
-  // the cancellation pulses.
-  localparam int GAIN_SETTLE_CYCLES = SLOT_GAIN_PIPE + FB_LATENCY + 2 * PC_LATENCY
-                                      + pc_pkg::HB_LATENCY + 1 + 12 * 11;
+  // The count (343) is derived in the resets part of the specification: the wait for the
+  // next period end, the slot gain and filterbank pipelines, six periods of polyphase history,
+  // both cancellation stages with the reach of a pulse started on an older peak, and the
+  // output halfband.
+  localparam int PULSE_REACH = pc_pkg::HB_AHEAD + pc_pkg::SPAN_FIRST_MIN
+                               + pc_pkg::SPAN_CYCLES_MAX - 1;
+  localparam int GAIN_SETTLE_CYCLES = 11 + SLOT_GAIN_PIPE + FB_LATENCY + 2 * SUPERFRAME
+                                      + 2 * PC_LATENCY + 2 * PULSE_REACH + pc_pkg::HB_AHEAD
+                                      + pc_pkg::HB_LATENCY + 1;
 
   logic [8:0] gain_settle;
 

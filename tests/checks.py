@@ -31,6 +31,8 @@ CHECKS = [
     {"name": "top-resets", "command": "python3 tb/top/run_top.py resets", "timeout": 900},
     {"name": "top-reset-datapath", "command": "python3 tb/top/run_top.py reset_datapath",
      "timeout": 900},
+    {"name": "top-reset-commit", "command": "python3 tb/top/run_top.py reset_commit",
+     "timeout": 900},
     {"name": "top-latency-sweep", "command": "python3 tb/top/run_top.py latency_sweep",
      "timeout": 900},
     {"name": "top-commit-midtraffic", "command": "python3 tb/top/run_top.py commit_midtraffic",

@@ -49,7 +49,7 @@ period ``P`` that meets all of the following at its start:
 The top level sets ``ramp_up_period`` to ``N_b + 1024`` (``N_b = 1024 BL``) for automatic gain
 and 0 for manual gain. It raises ``ramp_up_enable`` once the datapath has started after an
 alignment, the gains are valid (or manual gain mode is on), no commit is pending and the link
-is not held, and it keeps it low for 321 clk_dp cycles after a commit that completes while the
+is not held, and it keeps it low for 343 clk_dp cycles after a commit that completes while the
 datapath runs, until the gained samples reach the output.
 ``ramp_down`` acts from the first sample of a cycle.
 

@@ -41,8 +41,7 @@ What a reset of one domain does
      - The DAC receives zeros. After the release the image requests a commit of the shadow
        registers by itself, and the output ramps up once the datapath is aligned and the gains
        are valid. A commit that completes while the datapath runs holds the ramp-up for
-       another 321 clk_dp cycles, until the samples with the new gains and the filter
-       histories behind them have reached the output chain.
+       another 343 clk_dp cycles (Ramp hold below).
    * - DAC (clk_dac)
      - DAC FIFO emptied, the pins send zero, clip counters cleared. The samples in front of the
        output gearboxes are cleared with the divider and held at zero until the reset falls, so
@@ -66,7 +65,88 @@ lane error counts readable, and only a RESET write of the link domain clears the
 No port accepts a transfer while the logic behind it is in reset: the slot FIFO ignores writes
 while the link domain is in reset and reads while the datapath is in reset, the DAC FIFO neither
 reads nor writes while either of its sides is in reset, and the SPI port discards every bit
-while the control domain is in reset.
+while the control domain is in reset. A DAC FIFO row is written once its lap tag is set. Its
+sample flops have no reset and can take one write on the first clk_dp edge of the reset, but
+the tags clear on that same edge, so no read returns it.
+
+Settle wait after a datapath reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After its reset the commit control in ``dp_control`` waits 31 clk_dp cycles before it starts
+the commit of its own. In that time the commit toggle and the datapath settings (manual gain
+mode among them) must have crossed from clk_ctl, or the first crossing of the toggle would be
+taken for a request and the commit would start in the wrong gain mode. A crossing takes up to
+three destination cycles (two synchronizer flops and the register behind them), and an
+acknowledge back into clk_ctl up to three clk_ctl cycles.
+
+After a RESET write of the datapath the request toggle has been held at 1 since the write, and
+the settings bundle has a request in flight that its source sent while the destination was in
+reset. Both arrive within three clk_dp cycles of the release.
+
+After the board reset or a PLL lock the control domain can leave reset up to three clk_ctl
+cycles after the datapath. Its first bundle request loads the reset value of the source
+register, so the settings arrive with the second request:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - control domain leaves reset after the datapath
+     - 3 clk_ctl cycles
+   * - first load, crossing, acknowledge
+     - 1 clk_ctl + 3 clk_dp + 3 clk_ctl cycles
+   * - second load and crossing
+     - 1 clk_ctl + 3 clk_dp cycles
+   * - total
+     - 8 x 16.28 ns + 6 x 12.21 ns = 203.5 ns, 17 clk_dp cycles
+
+The wait of 31 cycles leaves 14 cycles of margin. The testbench checks at the end of every
+wait that both have crossed (Top-level testbench, Reset monitor). In ``reset_commit`` and
+``reset_datapath`` they had crossed 11 cycles after the board reset and 4 cycles after the
+datapath reset.
+
+Ramp hold after a commit
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A commit that completes while the datapath runs, such as the one after a datapath reset, keeps
+``ramp_up_enable`` low for 343 clk_dp cycles. The first group that the ramp can open must be
+computed from the new configuration only, with no filter history and no cancellation pulse left
+from before. The count is the sum below, in clk_dp cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - the slot gain takes the new gains at the next period end
+     - 11
+   * - slot gain pipeline (``SLOT_GAIN_PIPE``)
+     - 6
+   * - filterbank, first bins of a period to its first composite sample (``FB_LATENCY``)
+     - 48
+   * - polyphase history: output frame ``k`` sums input frames ``k - 6`` to ``k``, so the first
+       frame with new gains only starts six periods (two superframes) after the first new one
+     - 64
+   * - two cancellation stages (``PC_LATENCY`` each)
+     - 120
+   * - in each stage, a peak decided up to ``HB_AHEAD`` cycles after the last old sample starts
+       a pulse that runs on for ``SPAN_FIRST_MIN + SPAN_CYCLES_MAX - 1`` cycles (5 + 32)
+     - 74
+   * - output halfband look-ahead (``HB_AHEAD``)
+     - 5
+   * - the ramp acts on the group that entered ``HB_LATENCY + 1`` cycles earlier
+     - 15
+   * - total
+     - 343
+
+The earlier count of 321 allowed seven periods of history and four periods for the pulses.
+Against the sum above it was 22 cycles short in the worst case, and the testbench's check
+found it 11 cycles short in ``reset_datapath`` with the count of commit 8ee9151. The testbench
+checks every hold against the composite frames it observes (Top-level testbench, Reset
+monitor). With 343 the first group that the ramp can open entered 11 cycles after the first
+clean one in ``reset_datapath`` and ``reset_commit``. There the first clean frame left stage 2
+239 cycles after the commit, against at most 249 by the sum.
 
 Crossings
 ---------
@@ -150,8 +230,10 @@ Crossings
      - quasi-static. The enables, bins and thresholds are flip-flops, and the targets and manual
        gains are LUT RAM with one asynchronous read port per reader. Shadow writes are refused
        while a commit is pending, and the datapath reads the values only between seeing the
-       commit request and returning its acknowledge. The commit that a datapath reset starts by
-       itself has no request, so a write during it is not refused.
+       commit request and returning its acknowledge. A datapath reset clears the acknowledge
+       toggle, so from a RESET write of the datapath until its release has been seen the
+       control side holds its request toggle at 1, and from the release it keeps the commit
+       pending until the datapath's own commit echoes that 1.
      - below two clk_dp periods (24.4 ns)
    * - clk_dp
      - clk_ctl

@@ -22,6 +22,8 @@ Around the image sit four parts, all in ``tb/top/``:
        the data only change at those edges.
    * - ``tb_top.sv``
      - Reference clock, board reset, the test sequence and every check.
+   * - ``reset_monitor.sv``
+     - Port, settle and ramp hold checks around resets and commits (see Reset monitor)
 
 ``run_top.py`` generates the vectors of a case, builds the simulator and runs it, and
 ``config_spi.py`` turns a ``config.json`` into the register script that the SPI host plays.
@@ -256,7 +258,8 @@ Domain resets
 Cases with ``resets`` hold one clock domain at a time in reset through the RESET register while
 payload is flowing. An entry gives ``domain`` (``link``, ``datapath``, ``dac`` or
 ``timebase``), the ``frame`` and ``bit`` of segment 0 at which the testbench starts the RESET
-write, and ``hold_us``. For each reset the testbench:
+write, ``hold_us`` and, for the datapath, ``commit`` (default false). For each reset the
+testbench:
 
 1. writes RESET with the domain's bit and checks that the domain's reset rises;
 2. reads a register of that domain while it is held, which must return its reset value of 0,
@@ -266,6 +269,12 @@ write, and ``hold_us``. For each reset the testbench:
    which must not return 0xDEAD0000, then checks that ERROR[2] (read-back time-out) is clear and
    clears it;
 5. notes when ``status[2]`` (output active) rises again.
+
+With ``commit`` set, the testbench writes CONTROL with bit 0 set while the datapath is held, and
+CONTROL[0] must then read 1. After every datapath reset it also checks that CONTROL[0] reads 1
+after the release, that a write of the first slot's SLOT_TARGET with its own value sets
+ERROR[0], and that the first read of CONTROL[0] as 0 ends after the datapath's own commit has
+switched (the fall of ``commit_pending`` in ``dp_control``).
 
 .. list-table::
    :header-rows: 1
@@ -297,6 +306,37 @@ its own, and the reference of the previous alignment runs on to 16 frames after 
 that realigns. The datapath restart waits for the commit that the image
 requests by itself, which takes about 90 us, so the datapath reset has its own case. The 983-tick
 budget for the ramp-down is the testbench's choice, taken from the loss requirement.
+
+Reset monitor
+-------------
+
+``reset_monitor.sv`` samples its probes half a cycle before the edge that acts on them and
+reports these checks at the end of every run of the image:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Passes when
+   * - Ports in reset
+     - No SPI register access (``wr_en``, ``rd_en``) at a clk_ctl edge in ``rst_ctl``, no slot
+       FIFO write (``accept``) in ``rst_link``, no slot FIFO read (``take``) in ``rst_dp``, no
+       DAC FIFO lap tag set on an edge in ``rst_dp`` and no DAC FIFO row read (``rd_active``
+       without a tag mismatch) in ``rst_dac``
+   * - First transfer
+     - After every release of the link and DAC domains in the run, the lanes deliver bits and
+       the DAC FIFO delivers a row. The cycle of the first one is printed.
+   * - Settle wait
+     - When ``dp_control`` ends its settle wait after a datapath reset, its copy of the commit
+       toggle equals the control side's toggle and the datapath settings equal their clk_ctl
+       source. The cycle from which both held is printed.
+   * - Ramp hold
+     - When the ramp hold after a commit in mid-stream ends, the first group that the ramp
+       can open entered the output chain no earlier than the first sample whose history holds
+       only the new configuration (Resets and clock-domain crossings, Ramp hold)
+
+A DAC FIFO row counts as written once its lap tag is set, because the sample flops have no
+reset and can take one write on the first edge of ``rst_dp``, which no read returns.
 
 Configuration commit in mid-traffic
 -----------------------------------
@@ -398,6 +438,9 @@ Cases
      - Link, timebase and DAC resets in mid-traffic
    * - ``reset_datapath``
      - Datapath reset in mid-traffic and recovery after the image's own commit
+   * - ``reset_commit``
+     - Datapath reset in mid-traffic with a commit requested while it is held, which stays
+       pending until the image's own commit has switched
    * - ``latency_sweep``
      - Six timebase resets while the link drifts at 45 ppm, so that the realignments fall at
        phases spread over more than one ``clk_link`` period. Each must give the target latency
@@ -465,7 +508,8 @@ Not covered
 The capture buffer, ``trig_in``, the statistics values, LANE_DELAY taps other than zero, the
 gain feedback and automatic gain mode are not checked at the top level. A drift beyond ``2D``
 (drift alarm and slot FIFO overflow), a control reset in mid-traffic and a four-state run have no
-case yet. The commit in mid-traffic is checked in manual gain mode only, so the switch at an AGC
+case yet. The control domain has no reset of its own, so the Ports in reset check sees
+``rst_ctl`` only at the board reset, before the host starts. The commit in mid-traffic is checked in manual gain mode only, so the switch at an AGC
 block update and the ramp hold after a commit are not exercised, and no slot is enabled or
 disabled by it. The resets and the loss recovery are checked against the model only where the
 model's reference applies, as described above.

@@ -52,6 +52,7 @@ module regs
   output logic                     commit_toggle,
   input  logic                     commit_done_toggle,
   output logic                     commit_pending,
+  input  logic                     datapath_reset,
 
   // status, already synchronized to clk
   input  logic [15:0]              status,
@@ -111,6 +112,20 @@ module regs
 
   sync_level u_commit_done (.clk(clk), .rst(rst), .d(commit_done_toggle), .q(commit_done_seen));
 
+  // A RESET write of the datapath clears its acknowledge toggle, and the datapath commits the
+  // shadow values by itself after the release. Hold the request toggle at 1 against the
+  // cleared acknowledge from the write until the release has been seen, and keep the commit
+  // pending from the release until that commit echoes the 1, so that neither a request made
+  // during the reset nor the commit after it reads as complete early.
+  logic datapath_reset_seen;
+  logic restart;
+  logic restart_seen;
+
+  sync_level #(.INIT(1'b1)) u_datapath_reset (.clk(clk), .rst(rst), .d(datapath_reset),
+                                              .q(datapath_reset_seen));
+
+  wire restart_end = restart_seen && !soft_reset[1] && !datapath_reset_seen;
+
   wire [5:0]  slot_index = addr[5:0];
   wire        slot_valid = slot_index < 6'(SLOTS);
   wire        is_slot_config = addr[14:6] == 9'h004 && slot_valid;
@@ -156,6 +171,8 @@ module regs
       capture_tap_after <= 1'b0;
       capture_pretrigger <= '0;
       capture_index     <= '0;
+      restart           <= 1'b0;
+      restart_seen      <= 1'b0;
     end else begin
       capture_arm   <= 1'b0;
       capture_force <= 1'b0;
@@ -166,7 +183,7 @@ module regs
                                                    : capture_index + 15'd1;
 
       // commit completes when the datapath echoes the toggle
-      if (commit_pending && commit_done_seen == commit_toggle)
+      if (commit_pending && !restart && commit_done_seen == commit_toggle)
         commit_pending <= 1'b0;
 
       if (wr_en && shadow_write && commit_pending) begin
@@ -223,14 +240,24 @@ module regs
       end
 
       if (remote_timeout) error_flags[ERROR_REMOTE] <= 1'b1;
+
+      // datapath restart through RESET[1]
+      if (soft_reset[1]) restart <= 1'b1;
+      if (restart && datapath_reset_seen) restart_seen <= 1'b1;
+      if (restart) commit_toggle <= 1'b1;
+      if (restart_end) begin
+        restart        <= 1'b0;
+        restart_seen   <= 1'b0;
+        commit_pending <= 1'b1;
+      end
     end
   end
 
   // Shadow slot tables in LUT RAM, one copy per read port. The clk_dp ports read without a
   // synchronizer, between a commit request and its acknowledge, while shadow writes are
-  // refused, so every word they read holds still. The commit that a datapath reset starts by
-  // itself has no request, and a write during it is not refused. The enables and bins are
-  // kept in flip-flops as well for the readers that take all slots at once.
+  // refused, so every word they read holds still. The commit that the datapath starts by
+  // itself after a RESET write is pending here too. The enables and bins are kept in
+  // flip-flops as well for the readers that take all slots at once.
   (* ram_style = "distributed" *) logic [6:0]        config_table [64];
   (* ram_style = "distributed" *) logic [30:0]       target_table [64];
   (* ram_style = "distributed" *) logic [GAIN_W-1:0] gain_table [64];

@@ -148,6 +148,7 @@ module tb_ctl;
     .commit_toggle       (commit_toggle),
     .commit_done_toggle  (commit_done_toggle),
     .commit_pending      (commit_pending),
+    .datapath_reset      (soft_reset[1]),
     .status              (status),
     .capture_arm         (capture_arm),
     .capture_force       (capture_force),

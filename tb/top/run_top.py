@@ -78,7 +78,10 @@ def sources(rtl_folder, stub=False):
         files = packages + [f for f in rtl if f not in packages]
     files += sorted(glob.glob(os.path.join(ROOT, "tb", "ecp5", "*.sv")))
     files += [os.path.join(top, name) for name in ("spi_master.sv", "link_driver.sv",
-                                                    "dac_capture.sv", "tb_top.sv")]
+                                                    "dac_capture.sv")]
+    if not stub:
+        files.append(os.path.join(top, "reset_monitor.sv"))
+    files.append(os.path.join(top, "tb_top.sv"))
     return files
 
 
@@ -302,6 +305,8 @@ def write_plan(outdir, meta, config, settings, case_folder, link_path, link_cycl
         hold_ticks = int(round(float(item.get("hold_us", 2.0)) * 1000 / TICK_NS))
         address = READ_AFTER.get(domain, 0x0180 + first_slot)
         lines.append(f"reset {DOMAINS[domain]} {at_tick} {hold_ticks} {address:04x} {RECOVERY[domain]}")
+        if item.get("commit"):
+            lines.append(f"reset_commit {resets.index(item)}")
     lines.append("end")
 
     path = os.path.join(outdir, "plan.txt")

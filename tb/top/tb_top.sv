@@ -89,6 +89,10 @@ module tb_top;
     .dac_dci (dac_dci)
   );
 
+`ifdef RESET_MONITOR
+  reset_monitor u_reset_monitor ();
+`endif
+
   // ---------------------------------------------------------------------------
   // test plan, written by run_top.py
 
@@ -129,6 +133,7 @@ module tb_top;
     longint hold_ticks;
     int     address;
     string  recovery;
+    bit     commit;
   } reset_t;
 
   segment_t  segments [$];
@@ -235,7 +240,13 @@ module tb_top;
           reset_t item;
           code = $fscanf(fd, "%d %d %d %h %s", item.domain, item.at_tick, item.hold_ticks,
                          item.address, item.recovery);
+          item.commit = 1'b0;
           resets.push_back(item);
+        end
+        "reset_commit": begin
+          int index;
+          code = $fscanf(fd, "%d", index);
+          resets[index].commit = 1'b1;
         end
         default: $fatal(1, "plan: unknown key %s", key);
       endcase
@@ -478,21 +489,31 @@ module tb_top;
     $fclose(fd);
   endtask
 
+  logic [31:0] control_value = 32'h0;
+
   task automatic commit(input logic [31:0] control, input int writes);
     logic [31:0] value;
     real start;
     int polls;
     $display("[%s] spi: %0d writes done, commit requested", us($realtime), writes);
     control_write_ps = $realtime;
+    control_value = control;
     write_register(15'h0002, control | 32'h1);
+    start = $realtime;
+    poll_commit(value, polls);
+    check(!value[0], $sformatf("commit completes, CONTROL[0] low after %0d polls, %s", polls,
+                               us($realtime - start)));
+  endtask
+
+  // read CONTROL until bit 0 falls, for at most 400 us
+  task automatic poll_commit(output logic [31:0] value, output int polls);
+    real start;
     start = $realtime;
     polls = 0;
     do begin
       read_register(15'h0002, value);
       polls++;
     end while (value[0] && $realtime - start < 400.0e6);
-    check(!value[0], $sformatf("commit completes, CONTROL[0] low after %0d polls, %s", polls,
-                               us($realtime - start)));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -690,6 +711,49 @@ module tb_top;
   reset_record_t reset_records [$];
   real           active_again [$];
 
+  // The datapath commits the shadow values by itself after its reset, and CONTROL[0] must read
+  // 1 until that commit has switched, with shadow writes refused meanwhile.
+  real dp_commit_done = -1.0;
+
+  always @(negedge u_dut.commit_pending_dp) dp_commit_done = $realtime;
+
+  reset_record_t restart_record;
+  int            restart_address;
+  int            restart_checked = 0;
+  event          restart_released;
+
+  always begin
+    @(restart_released);
+    restart_commit(restart_record, restart_address);
+    restart_checked = reset_records.size();
+  end
+
+  task automatic restart_commit(input reset_record_t record, input int gain_address);
+    logic [31:0] value, target;
+    real done;
+    int polls;
+    read_register(15'h0002, value);
+    check(value[0] === 1'b1 && dp_commit_done < record.released,
+          $sformatf("CONTROL[0] reads 1 after the datapath reset while its own commit builds (0x%08h)",
+                    value));
+
+    // a shadow write with the value in force, refused while that commit is pending
+    read_register(15'(gain_address - 'h40), target);
+    write_register(15'(gain_address - 'h40), target);
+    read_register(15'h0010, value);
+    check(value[0] === 1'b1 && dp_commit_done < record.released,
+          $sformatf("shadow write during the datapath's own commit refused (ERROR 0x%0h)", value));
+    write_register(15'h0010, 32'h1);
+
+    poll_commit(value, polls);
+    done = $realtime;
+    note($sformatf("CONTROL[0] reads 0 after %0d polls, the datapath's commit switched at %s",
+                   polls, dp_commit_done > record.released ? us(dp_commit_done) : "none"));
+    check(!value[0] && dp_commit_done > record.released && dp_commit_done < done,
+          $sformatf("commit after the datapath reset completes only once the datapath has switched, %s after the release",
+                    us(dp_commit_done - record.released)));
+  endtask
+
   task automatic domain_reset(input reset_t item);
     reset_record_t record;
     logic [31:0] value;
@@ -718,6 +782,13 @@ module tb_top;
           $sformatf("read 0x%04h while the %s domain is held in reset returns its reset value 0 (0x%08h)",
                     item.address, domain_names[domain], value));
     if (domain == 2) check(dac_d === 16'h0, "DAC pins at zero while the DAC domain is in reset");
+    if (item.commit) begin
+      write_register(15'h0002, control_value | 32'h1);
+      read_register(15'h0002, value);
+      note($sformatf("commit requested while the %s domain is held in reset, CONTROL reads 0x%08h",
+                     domain_names[domain], value));
+      check(value[0] === 1'b1, "a commit requested during the datapath reset reads as pending");
+    end
 
     hold_start = $realtime;
     #(real'(item.hold_ticks) * TICK_PS);
@@ -740,6 +811,12 @@ module tb_top;
     check(!value[2], $sformatf("no read-back time-out around the %s reset (ERROR 0x%0h)",
                                domain_names[domain], value));
     write_register(15'h0010, 32'h4);
+    if (domain == 1) begin
+      restart_record = record;
+      restart_address = item.address;
+      -> restart_released;
+      wait (restart_checked == reset_records.size());
+    end
   endtask
 
   always @(posedge status[2]) begin
@@ -1264,6 +1341,9 @@ module tb_top;
       check(active_again[index] > 0.0,
             $sformatf("output active again after the %s reset", domain_names[record.domain]));
     end
+`ifdef RESET_MONITOR
+    u_reset_monitor.report();
+`endif
     if (lane_error_path != "") check_lane_errors(lane_error_path);
     read_statistics();
     if ($value$plusargs("dump_pins=%s", dump_path)) dump_pins(dump_path);

@@ -94,9 +94,10 @@ probe or by reasoning.
   (563 loads, the heaviest net early in routing) stays on the fabric.
 - `latency_sweep` measures 2,301 ticks on its first alignment and 2,300 on the six after it,
   within the one-tick requirement but not identical.
-- After a commit in mid-stream the ramp stays closed for 321 clk_dp cycles, and after a
-  datapath reset the commit control waits 31 cycles for its settings; both counts come from
-  pipeline latencies and were seen to suffice only in the manual-gain cases.
+- The ramp hold after a commit (343 clk_dp cycles) and the settle wait after a datapath reset
+  (31 cycles) are derived in the specification and checked by the testbench, but only the
+  manual-gain datapath reset cases exercise them. The slot gain's switch in automatic gain
+  mode and a commit that ends a link loss are not covered.
 - The DAC pin latency parameter of the timebase (`OUT_TICKS`) had to be 14 ticks in simulation
   where the output section's budget gives 16; the two ticks are not explained.
 - The mid-traffic commit is checked in manual gain mode only. The switch at an AGC block
@@ -106,10 +107,6 @@ probe or by reasoning.
   the slot gain testbench against its reference and in the model, not at the top level, and a
   wrong committed target bank or a wrong pulse builder target would still pass the top-level
   cases; those read ports are checked only in the register testbench.
-- A datapath reset alone clears the commit acknowledge toggle. If the control side's toggle
-  is 1, a commit requested during that reset, or the one the datapath then starts by itself,
-  reads as complete at once, and shadow writes are accepted while the datapath builds. The
-  interface says such a commit stays pending. Found by reading, not by a case.
 - The statistics OVERFLOW1 and OVERFLOW2 read 344 and 122 in the RTL against 357 and 129 in
   the model in the mid-traffic commit case. Statistics are not compared, and the cause is not
   known.
