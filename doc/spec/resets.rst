@@ -54,7 +54,12 @@ What a reset of one domain does
        on the next frame start, restarts the datapath at period 0 and the output ramps up.
    * - control (clk_ctl)
      - Registers return to their reset values, SPI transaction discarded.
-     - Only the board reset and PLL lock reset this domain, and they reset every domain.
+     - Only the board reset and PLL lock reset this domain, and they reset every domain. A
+       reset of this domain alone, which the testbench makes by forcing the supervisor's
+       board reset input, resets every other domain as well through the supervisor's reset
+       requests. The datapath then commits the shadow registers by itself while the host is
+       writing them again, and the ramp opens on that configuration before the host's own
+       commit.
 
 Registers stay readable while a domain is held in reset. The clk_dp copies of the lane error
 counts, the clip counts and the measured latency are cleared while their source domain is in

@@ -256,8 +256,8 @@ Domain resets
 -------------
 
 Cases with ``resets`` hold one clock domain at a time in reset through the RESET register while
-payload is flowing. An entry gives ``domain`` (``link``, ``datapath``, ``dac`` or
-``timebase``), the ``frame`` and ``bit`` of segment 0 at which the testbench starts the RESET
+payload is flowing. An entry gives ``domain`` (``link``, ``datapath``, ``dac``,
+``timebase`` or ``control``), the ``frame`` and ``bit`` of segment 0 at which the testbench starts the RESET
 write, ``hold_us`` and, for the datapath, ``commit`` (default false). For each reset the
 testbench:
 
@@ -269,6 +269,13 @@ testbench:
    which must not return 0xDEAD0000, then checks that ERROR[2] (read-back time-out) is clear and
    clears it;
 5. notes when ``status[2]`` (output active) rises again.
+
+The control domain has no RESET bit. For ``control`` the testbench starts a write of RAMP_STEP
+at the planned time, holds the supervisor's board reset input (``board_rst``) high from 1.5 us
+into that write for ``hold_us`` after it, reads ID in the first clk_ctl cycle after ``rst_ctl``
+falls, checks that RAMP_STEP reads its reset value of 64, and then plays the register script of
+the case again, commit included. Its windows are those of the datapath, with missing samples
+allowed up to the realigned output because the DAC domain restarts too.
 
 With ``commit`` set, the testbench writes CONTROL with bit 0 set while the datapath is held, and
 CONTROL[0] must then read 1. After every datapath reset it also checks that CONTROL[0] reads 1
@@ -441,6 +448,10 @@ Cases
    * - ``reset_commit``
      - Datapath reset in mid-traffic with a commit requested while it is held, which stays
        pending until the image's own commit has switched
+   * - ``reset_control``
+     - Control reset in mid-traffic during an SPI write, the configuration written again after
+       it. A known miss: the exact window after the recovery fails (see Resets and clock-domain
+       crossings, What a reset of one domain does)
    * - ``latency_sweep``
      - Six timebase resets while the link drifts at 45 ppm, so that the realignments fall at
        phases spread over more than one ``clk_link`` period. Each must give the target latency
@@ -507,9 +518,9 @@ Not covered
 
 The capture buffer, ``trig_in``, the statistics values, LANE_DELAY taps other than zero, the
 gain feedback and automatic gain mode are not checked at the top level. A drift beyond ``2D``
-(drift alarm and slot FIFO overflow), a control reset in mid-traffic and a four-state run have no
-case yet. The control domain has no reset of its own, so the Ports in reset check sees
-``rst_ctl`` only at the board reset, before the host starts. The commit in mid-traffic is checked in manual gain mode only, so the switch at an AGC
+(drift alarm and slot FIFO overflow) and a four-state run have no case yet. The control domain
+has no reset of its own, so ``reset_control`` forces it, and the output after that recovery is
+not matched. The commit in mid-traffic is checked in manual gain mode only, so the switch at an AGC
 block update and the ramp hold after a commit are not exercised, and no slot is enabled or
 disabled by it. The resets and the loss recovery are checked against the model only where the
 model's reference applies, as described above.

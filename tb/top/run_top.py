@@ -53,9 +53,10 @@ TB_DEFAULTS = {
     "resets": [],
 }
 
-DOMAINS = {"link": 0, "datapath": 1, "dac": 2, "timebase": 3}
-RECOVERY = {"link": "realign", "datapath": "ramp", "dac": "same", "timebase": "realign"}
-READ_AFTER = {"link": 0x0220, "dac": 0x0300, "timebase": 0x0307}
+DOMAINS = {"link": 0, "datapath": 1, "dac": 2, "timebase": 3, "control": 4}
+RECOVERY = {"link": "realign", "datapath": "ramp", "dac": "same", "timebase": "realign",
+            "control": "ramp"}
+READ_AFTER = {"link": 0x0220, "dac": 0x0300, "timebase": 0x0307, "control": 0x0000}
 
 
 def log(text):

@@ -436,8 +436,8 @@ module tb_top;
   always @(status[2]) note($sformatf("status[2] output active %b", status[2]));
   always @(status[3]) note($sformatf("status[3] alarm %b", status[3]));
 
-  real reset_rise [4];
-  real reset_fall [4];
+  real reset_rise [5];
+  real reset_fall [5];
   real ctl_reset_fall = -1.0;
   initial foreach (reset_rise[index]) begin
     reset_rise[index] = -1.0;
@@ -453,6 +453,8 @@ module tb_top;
   always @(posedge u_dut.rst_ts)   reset_rise[3] = $realtime;
   always @(negedge u_dut.rst_ts)   reset_fall[3] = $realtime;
   always @(negedge u_dut.rst_ctl)  ctl_reset_fall = $realtime;
+  always @(posedge u_dut.rst_ctl)  reset_rise[4] = $realtime;
+  always @(negedge u_dut.rst_ctl)  reset_fall[4] = $realtime;
 
   // ---------------------------------------------------------------------------
   // register access
@@ -698,7 +700,7 @@ module tb_top;
   // ---------------------------------------------------------------------------
   // domain resets through the RESET register in mid-traffic
 
-  string domain_names [4] = '{"link", "datapath", "DAC", "timebase"};
+  string domain_names [5] = '{"link", "datapath", "DAC", "timebase", "control"};
 
   typedef struct {
     int     domain;
@@ -754,20 +756,81 @@ module tb_top;
                     us(dp_commit_done - record.released)));
   endtask
 
+  task automatic wait_reset_start(input reset_t item, output longint start_tick);
+    if (u_link.tick_time(item.at_tick) > $realtime) begin
+      #(u_link.tick_time(item.at_tick) - $realtime);
+      start_tick = item.at_tick;
+    end else begin
+      start_tick = u_link.nominal_tick($realtime);
+      $display("  the %s reset starts at tick %0d, after its planned tick %0d",
+               domain_names[item.domain], start_tick, item.at_tick);
+    end
+  endtask
+
+  // The control domain has no reset of its own. Holding the supervisor's board reset input
+  // resets it alone at its source, and the host then writes the configuration again.
+  // run from its own process, because Verilator 5.046 emits broken C++ for this task inside
+  // the sequence's fork
+  reset_t reset_item;
+  event   control_reset_start;
+  int     control_resets_done = 0;
+
+  always begin
+    @(control_reset_start);
+    control_reset(reset_item);
+    control_resets_done++;
+  end
+
+  task automatic control_reset(input reset_t item);
+    reset_record_t record;
+    logic [31:0] value;
+    real hold_start;
+    wait_reset_start(item, record.start_tick);
+
+    // a write cut by the reset half way, which must be discarded
+    note("RAMP_STEP write starts, control domain reset held half way through it");
+    fork
+      write_register(15'h000D, 32'h1234);
+      begin
+        #(1.5e6);
+        force u_dut.u_supervisor.board_rst = 1'b1;
+      end
+    join
+    record.domain = 4;
+    record.asserted = reset_rise[4];
+    record.recovery = item.recovery;
+    check(reset_rise[4] >= 0.0 && $realtime - reset_rise[4] < 2.0e6,
+          "control reset asserted during the SPI write");
+    hold_start = $realtime;
+    #(real'(item.hold_ticks) * TICK_PS);
+    release u_dut.u_supervisor.board_rst;
+    wait (reset_fall[4] > hold_start);
+    record.released = reset_fall[4];
+    reset_records.push_back(record);
+    active_again.push_back(-1.0);
+
+    // an access starting in the first clk_ctl cycle after the reset ends
+    @(posedge u_dut.clk_ctl);
+    read_register(15'h0000, value);
+    note($sformatf("control reset released; ID read starting %.1f ns after the release returns 0x%08h",
+                   ($realtime - u_host.transfer_ps - record.released) / 1000.0, value));
+    check(value === 32'h1FA9_0001,
+          $sformatf("ID read in the first cycle after the control reset (0x%08h)", value));
+    read_register(15'h000D, value);
+    check(value === 32'd64,
+          $sformatf("RAMP_STEP write during the control reset discarded, reads %0d", value));
+
+    // the host writes the configuration again
+    configure(spi_path);
+  endtask
+
   task automatic domain_reset(input reset_t item);
     reset_record_t record;
     logic [31:0] value;
     real hold_start;
     int domain;
     domain = item.domain;
-    if (u_link.tick_time(item.at_tick) > $realtime) begin
-      #(u_link.tick_time(item.at_tick) - $realtime);
-      record.start_tick = item.at_tick;
-    end else begin
-      record.start_tick = u_link.nominal_tick($realtime);
-      $display("  the %s reset starts at tick %0d, after its planned tick %0d", domain_names[domain],
-               record.start_tick, item.at_tick);
-    end
+    wait_reset_start(item, record.start_tick);
     note($sformatf("RESET[%0d] written, %s domain held in reset", domain, domain_names[domain]));
     write_register(15'h0004, 32'(1 << domain));
     record.domain = domain;
@@ -938,7 +1001,7 @@ module tb_top;
                 : stop;
       add_window("envelope", start, zero_from, prior,
                  $sformatf("%s reset: envelope for 983 ticks", domain_names[record.domain]),
-                 record.domain == 2);
+                 record.domain == 2 || record.domain == 4);
       if (record.recovery == "same") begin
         add_window("envelope", zero_from, settled, prior,
                    $sformatf("%s reset: envelope until the ramp is back at one",
@@ -954,7 +1017,8 @@ module tb_top;
         live_from = segments[alignments[later].segment].dac0
                     + FRAME_TICKS * alignments[later].frame;
         add_window("zero", zero_from, live_from, later,
-                   $sformatf("%s reset: zero until the realigned output", domain_names[record.domain]));
+                   $sformatf("%s reset: zero until the realigned output", domain_names[record.domain]),
+                   record.domain == 4);
         if (record.recovery == "ramp") begin
           add_window("envelope", live_from, settled, later,
                      $sformatf("%s reset: envelope until the ramp is back at one",
@@ -1265,7 +1329,15 @@ module tb_top;
       note($sformatf("forwarded clock starts, %0d ticks before tick 0", u_link.preroll_ticks));
       fork
         u_link.run(origin);
-        foreach (resets[index]) domain_reset(resets[index]);
+        foreach (resets[index])
+          if (resets[index].domain == 4) begin
+            reset_item = resets[index];
+            -> control_reset_start;
+            wait (control_resets_done == index + 1);
+          end else begin
+            control_resets_done = index + 1;
+            domain_reset(resets[index]);
+          end
         if (commit_path != "") midtraffic_commit();
       join
     end

@@ -107,6 +107,11 @@ probe or by reasoning.
   the slot gain testbench against its reference and in the model, not at the top level, and a
   wrong committed target bank or a wrong pulse builder target would still pass the top-level
   cases; those read ports are checked only in the register testbench.
+- A reset of the control domain alone (forced by the testbench in `reset_control`, since the
+  image has no such reset) resets every other domain through the supervisor. The datapath then
+  commits the shadow registers by itself while the host is writing them again, and the ramp
+  opens on that configuration before the host's commit, so the output after the recovery
+  differs from the model. `top-reset-control` is a known miss.
 - The statistics OVERFLOW1 and OVERFLOW2 read 344 and 122 in the RTL against 357 and 129 in
   the model in the mid-traffic commit case. Statistics are not compared, and the cause is not
   known.
