@@ -179,13 +179,20 @@ class Receiver:
 
     Every time is the tick at which the last bit that a decision needs has arrived, so
     DECISION_TICKS after the first bit of a frame.  The RTL adds its own pipeline delay.
+    Deskew, link-up and restart follow the lines of link_rx (line c holds ticks 4c to 4c + 3).
     """
 
     HUNT, CONFIRM, FRAMED = range(3)
 
-    def __init__(self, wire, skew_limit=16):
+    # lanes may lead lane 0 by 8 lines and trail it by 7
+    LEAD_LINES = 8
+    # lines after the last lane came into frame during which a dropped lane still counts
+    HOLD_LINES = 4
+    # after a loss in line c every lane hunts for words that start at tick 4c + 13 or later
+    RESTART_TICKS = 13
+
+    def __init__(self, wire):
         self.wire = wire
-        self.skew_limit = skew_limit
         valid = np.repeat(wire.clock, TICKS_PER_CYCLE)
         ticks = wire.ticks
 
@@ -204,6 +211,11 @@ class Receiver:
         self.events = []
         self.frames = []
         self.lane_errors = np.zeros(LANES, dtype=np.int64)
+
+    @staticmethod
+    def line(tick):
+        """Line that holds the last bit of a decision made at this tick."""
+        return (tick - 1) // TICKS_PER_CYCLE
 
     # alignment and CRC checks
     def _word_ok(self, lane, tick):
@@ -233,6 +245,7 @@ class Receiver:
         count = [0] * LANES
         offset = [None] * LANES
         link_up = False
+        framed_line = [None]
         reference = {}
         pending = {}
         bad_history = {}
@@ -251,13 +264,15 @@ class Receiver:
             nonlocal link_up
             generation[0] += 1
             link_up = False
+            framed_line[0] = None
             reference.clear()
             pending.clear()
             bad_history.clear()
             for lane in range(LANES):
                 start_hunt(lane, tick)
 
-        # other lanes deciding at the same tick are still counted before the restart
+        # Lanes deciding in the line of a loss are still counted; the hunt restarts four lines
+        # later from the words that end there.
         lost = []
 
         def loss(tick, reason, **fields):
@@ -272,8 +287,8 @@ class Receiver:
 
         restart_all(0)
         while heap:
-            if lost and heap[0][0] > lost[0]:
-                restart_all(lost.pop())
+            if lost and self.line(heap[0][0]) > self.line(lost[0]):
+                restart_all(TICKS_PER_CYCLE * self.line(lost.pop()) + self.RESTART_TICKS)
                 continue
             tick, _, lane, word, gen = heapq.heappop(heap)
 
@@ -281,6 +296,7 @@ class Receiver:
             if lane == -1:
                 generation[0] += 1
                 link_up = False
+                framed_line[0] = None
                 event(tick, "loss", reason="clock", stop=int(word))
                 continue
             if lane == -2:
@@ -288,6 +304,15 @@ class Receiver:
                 restart_all(tick)
                 continue
             if gen != generation[0] or tick > self.wire.ticks:
+                continue
+
+            # the end of the line in which the last lane came into frame
+            if lane == -3:
+                if framed_line[0] is None and all(s == self.FRAMED for s in state):
+                    framed_line[0] = self.line(tick)
+                    link_up = self._link_up(tick, offset, reference, event)
+                    if not link_up:
+                        loss(tick, "skew")
                 continue
             if not self._clock_alive(tick):
                 continue
@@ -307,9 +332,8 @@ class Receiver:
                         event(tick, "lane_in_frame", lane=lane, start=int(word))
                         heapq.heappush(heap, (word + DECISION_TICKS, 1, lane, word, gen))
                         if all(s == self.FRAMED for s in state):
-                            link_up = self._link_up(tick, word, offset, reference, event)
-                            if not link_up:
-                                loss(tick, "skew")
+                            end = TICKS_PER_CYCLE * (self.line(tick) + 1)
+                            heapq.heappush(heap, (end, 2, -3, 0, gen))
                         continue
                     heapq.heappush(heap, (word + FRAME_BITS + 4, 1, lane, word + FRAME_BITS, gen))
                 else:
@@ -317,11 +341,22 @@ class Receiver:
                 continue
 
             # lane in frame: decide the frame that starts at word
-            good = self._crc_ok(lane, word) and self._word_ok(lane, word + FRAME_BITS)
-            if not link_up:
-                if not self._word_ok(lane, word + FRAME_BITS):
-                    start_hunt(lane, word + FRAME_BITS + 1)
+            word_ok = self._word_ok(lane, word + FRAME_BITS)
+            good = self._crc_ok(lane, word) and word_ok
+            since = None if framed_line[0] is None else self.line(tick) - framed_line[0]
+            if not word_ok and (since is None or since < self.HOLD_LINES):
+                # a lane drops its alignment: before the last lane is in, or in the line after,
+                # it just hunts again; two or three lines after, it is loss of framing
+                if since is not None and since >= 2:
+                    loss(tick, "dropped", lane=lane)
                     continue
+                if since is not None:
+                    link_up = False
+                    framed_line[0] = None
+                    reference.clear()
+                start_hunt(lane, word + FRAME_BITS + 1)
+                continue
+            if not link_up:
                 heapq.heappush(heap, (word + FRAME_BITS + DECISION_TICKS, 1, lane,
                                       word + FRAME_BITS, gen))
                 continue
@@ -357,18 +392,27 @@ class Receiver:
         self.events.sort(key=lambda e: e["tick"])
         return self
 
-    def _link_up(self, tick, last_word, offset, reference, event):
+    def _link_up(self, tick, offset, reference, event):
+        """Deskew window against lane 0 and the first frame, as link_rx decides them."""
+        def word_line(start):
+            return (start + 3) // TICKS_PER_CYCLE
+
+        frame_lines = FRAME_BITS // TICKS_PER_CYCLE
+        skew = [(word_line(offset[lane]) - word_line(offset[0]) + frame_lines // 2) % frame_lines
+                - frame_lines // 2 for lane in range(LANES)]
+        if not all(-self.LEAD_LINES <= d <= self.LEAD_LINES - 1 for d in skew):
+            return False
+
+        # the first frame is lane 0's whose alignment word ends at most 8 lines before this one
+        start0 = offset[0]
+        while word_line(start0) < self.line(tick) - self.LEAD_LINES:
+            start0 += FRAME_BITS
         reference.clear()
         for lane in range(LANES):
-            delta = (offset[lane] - last_word) % FRAME_BITS
-            if delta > FRAME_BITS // 2:
-                delta -= FRAME_BITS
-            if abs(delta) > self.skew_limit:
-                return False
-            start = last_word + delta
-            reference[lane] = start
-        event(tick, "link_in_frame", start=int(last_word),
-              skew=[int(reference[l] - last_word) for l in range(LANES)])
+            delta = (offset[lane] - start0 + FRAME_BITS // 2) % FRAME_BITS - FRAME_BITS // 2
+            reference[lane] = start0 + delta
+        event(tick, "link_in_frame", start=int(start0),
+              skew=[int(reference[l] - start0) for l in range(LANES)])
         return True
 
     def _release(self, index, entry, tick):

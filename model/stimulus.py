@@ -39,7 +39,6 @@ CASE_DEFAULTS = {
     "gain_mode": "manual",
     "start_tick": 0,
     "skews": [0] * link.LANES,
-    "skew_limit": 16,
     "faults": [],
     "registers": {},
     "commit": None,
@@ -388,7 +387,7 @@ def generate(folder, outdir, progress=print):
              f"{sum(1 for line in lines if line == '-')} cycles with the clock stopped")
 
     # receiver reference
-    receiver = link.Receiver(wire, skew_limit=case["skew_limit"]).run()
+    receiver = link.Receiver(wire).run()
     events = receiver.events
     losses = [e for e in events if e["kind"] == "loss"]
     progress(f"  receiver: {len(receiver.frames)} frames released, {len(losses)} loss event(s), "

@@ -79,9 +79,6 @@ Keys that are left out take the default.
    * - ``skews``
      - 20 zeros
      - Delay of each lane in bits, lane 0 first
-   * - ``skew_limit``
-     - 16
-     - Largest lane skew that the model receiver accepts
    * - ``registers``
      - ``{}``
      - Overrides of ``config.json`` values by name
@@ -288,12 +285,18 @@ the RTL must share for the event ticks to match:
 - A lane frame is decided 324 ticks after its first bit, when the next alignment word is in.
   It is bad if its CRC or the next alignment word is wrong. Its own alignment word is not
   checked again.
-- The link is in frame when every lane is. The lanes' frames are matched to the last lane to
-  come in frame (within 160 bits), and a skew above ``skew_limit`` is loss of framing.
-- Until the link is in frame, a lane whose next alignment word is wrong hunts again by itself.
+- Line ``c`` holds ticks ``4c`` to ``4c + 3``, as in the link receiver. The link is in frame
+  at the end of the line in which the last lane comes into frame, if every lane's alignment
+  word ends at most 8 lines before and at most 7 lines after lane 0's. Otherwise that is loss
+  of framing. The first frame released is lane 0's whose alignment word ends no more than 8
+  lines before that line, and every lane's frame goes with the lane 0 frame nearest to it.
+- Until the last lane is in frame, a lane whose next alignment word is wrong hunts again by
+  itself. In the line after, it hunts again and the link does not come up. Two or three lines
+  after, that is loss of framing. Later, a wrong word only makes the frame bad.
 - Loss of framing is declared at the decision that completes a rule: the second bad lane of one
-  frame, or the second of two consecutive bad frames of one lane. Lanes deciding at the same
-  tick are still counted. Every lane then hunts from that tick.
+  frame, or the second of two consecutive bad frames of one lane. Lanes deciding in the same
+  line are still counted. Every lane then hunts for words that start at tick ``4c + 13`` or
+  later, ``c`` being the line of the loss.
 - Loss of the link clock is declared 96 ticks (16 clk_dp cycles) after the last clock edge.
   The receiver hunts from scratch when the clock returns.
 

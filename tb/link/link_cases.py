@@ -17,7 +17,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
 sys.path.insert(0, os.path.join(HERE, "..", ".."))
 
-from link_reference import LANES, FRAME_BITS, Reference, word_hex  # noqa: E402
+from link_reference import LANES, FRAME_BITS, LOSS_DELAY, Reference, word_hex  # noqa: E402
 from model import link  # noqa: E402
 
 CAUSE_BITS = {"lanes": 1, "repeat": 2, "skew": 4, "fifo": 8, "dropped": 16}
@@ -156,26 +156,27 @@ CASES = {
 
 
 def model_check(name, wire, reference):
-    """Compare released frames with model/link.py's receiver over the frames both release
-    before any loss, where its rules and the RTL's coincide."""
-    model = link.Receiver(wire, skew_limit=4 * 16).run()
-    losses = [e for e in reference.events if e[0] == "loss"]
-    if losses:
-        cut = losses[0][1]
-        ours = [f for f in reference.frames if f["decision"] < cut]
-    else:
-        ours = reference.frames
+    """Compare model/link.py's receiver with the reference: every released frame, the frames
+    that only one of them releases, the bad-frame counts and the line and cause of each loss."""
+    model = link.Receiver(wire).run()
     theirs = {f["start"]: f for f in model.frames}
     compared = mismatched = 0
-    for frame in ours:
-        other = theirs.get(frame["start"])
-        if other is None:
-            mismatched += 1
-            continue
+    for frame in reference.frames:
+        other = theirs.pop(frame["start"], None)
         compared += 1
-        if not (np.array_equal(other["bad"], frame["bad"])
-                and np.array_equal(other["samples"], frame["periods"])):
+        if other is None or not (np.array_equal(other["bad"], frame["bad"])
+                                 and np.array_equal(other["samples"], frame["periods"])):
             mismatched += 1
+    mismatched += len(theirs)
+    if not np.array_equal(model.lane_errors, reference.errors):
+        mismatched += 1
+    causes = {"consecutive": "repeat"}
+    ours = [(e[1], e[2]) for e in reference.events if e[0] == "loss"]
+    other_losses = [(link.Receiver.line(e["tick"]) + LOSS_DELAY,
+                     [causes.get(e["reason"], e["reason"])])
+                    for e in model.events if e["kind"] == "loss" and e["reason"] != "clock"]
+    if ours != other_losses:
+        mismatched += 1
     return compared, mismatched
 
 
@@ -223,7 +224,7 @@ def main():
     for name in args.cases:
         differ += write_case(name, args.folder)
     if differ:
-        print("reference and model/link.py differ on %d frames" % differ)
+        print("reference and model/link.py differ in %d frames, counts or losses" % differ)
         return 1
     return 0
 

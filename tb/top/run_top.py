@@ -218,7 +218,7 @@ def realign_references(case_folder, outdir, frames):
     settings = stimulus.chain_settings(config)
     schedule = [(0, SlotConfig(plan["enables"], plan["slot_map"], plan["targets"]))]
     thresholds = (config["PC_THRESHOLD1"], config["PC_THRESHOLD2"])
-    receiver = link.Receiver(wire, skew_limit=case["skew_limit"]).run()
+    receiver = link.Receiver(wire).run()
     samples, _ = stimulus.received_input(segments[0], 0, receiver.frames)
     files = {}
     for frame, end_frame in frames:

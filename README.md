@@ -122,8 +122,11 @@ probe or by reasoning.
 - A lane sending random data passes its CRC-4 and the next alignment word once in 256 frames;
   such a frame is released as good, and loss is then declared one frame later (964 or 1,284
   ticks instead of 644), which misses the 2 us ramp in about 0.7% of random-data failures.
-- The model's receiver differs from the RTL in three relink rules (deskew window, hunt restart
-  point, link-up window), so outputs after a relink are not compared bit for bit.
+- The model's receiver restarts its hunt when the forwarded clock returns, while the image
+  starts hunting only after its clock monitor and gearbox restart (about 4 us later). The
+  frames that only the model releases lie in the preamble of the restarted segment, whose
+  samples are zero, so the references do not depend on it; the loss cases do not show the
+  difference.
 - The link takes a median of 13 us and at most 27 us to come into frame, because each lane
   hunts on its own.
 - `gains_valid` stays false in manual gain mode; the top level opens the ramp from the manual
