@@ -53,9 +53,10 @@ TB_DEFAULTS = {
     "resets": [],
 }
 
-DOMAINS = {"link": 0, "datapath": 1, "dac": 2, "timebase": 3}
-RECOVERY = {"link": "realign", "datapath": "ramp", "dac": "same", "timebase": "realign"}
-READ_AFTER = {"link": 0x0220, "dac": 0x0300, "timebase": 0x0307}
+DOMAINS = {"link": 0, "datapath": 1, "dac": 2, "timebase": 3, "control": 4}
+RECOVERY = {"link": "realign", "datapath": "ramp", "dac": "same", "timebase": "realign",
+            "control": "ramp"}
+READ_AFTER = {"link": 0x0220, "dac": 0x0300, "timebase": 0x0307, "control": 0x0000}
 
 
 def log(text):
@@ -78,7 +79,10 @@ def sources(rtl_folder, stub=False):
         files = packages + [f for f in rtl if f not in packages]
     files += sorted(glob.glob(os.path.join(ROOT, "tb", "ecp5", "*.sv")))
     files += [os.path.join(top, name) for name in ("spi_master.sv", "link_driver.sv",
-                                                    "dac_capture.sv", "tb_top.sv")]
+                                                    "dac_capture.sv")]
+    if not stub:
+        files.append(os.path.join(top, "reset_monitor.sv"))
+    files.append(os.path.join(top, "tb_top.sv"))
     return files
 
 
@@ -214,7 +218,7 @@ def realign_references(case_folder, outdir, frames):
     settings = stimulus.chain_settings(config)
     schedule = [(0, SlotConfig(plan["enables"], plan["slot_map"], plan["targets"]))]
     thresholds = (config["PC_THRESHOLD1"], config["PC_THRESHOLD2"])
-    receiver = link.Receiver(wire, skew_limit=case["skew_limit"]).run()
+    receiver = link.Receiver(wire).run()
     samples, _ = stimulus.received_input(segments[0], 0, receiver.frames)
     files = {}
     for frame, end_frame in frames:
@@ -302,6 +306,8 @@ def write_plan(outdir, meta, config, settings, case_folder, link_path, link_cycl
         hold_ticks = int(round(float(item.get("hold_us", 2.0)) * 1000 / TICK_NS))
         address = READ_AFTER.get(domain, 0x0180 + first_slot)
         lines.append(f"reset {DOMAINS[domain]} {at_tick} {hold_ticks} {address:04x} {RECOVERY[domain]}")
+        if item.get("commit"):
+            lines.append(f"reset_commit {resets.index(item)}")
     lines.append("end")
 
     path = os.path.join(outdir, "plan.txt")

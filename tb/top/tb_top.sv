@@ -89,6 +89,10 @@ module tb_top;
     .dac_dci (dac_dci)
   );
 
+`ifdef RESET_MONITOR
+  reset_monitor u_reset_monitor ();
+`endif
+
   // ---------------------------------------------------------------------------
   // test plan, written by run_top.py
 
@@ -129,6 +133,7 @@ module tb_top;
     longint hold_ticks;
     int     address;
     string  recovery;
+    bit     commit;
   } reset_t;
 
   segment_t  segments [$];
@@ -235,7 +240,13 @@ module tb_top;
           reset_t item;
           code = $fscanf(fd, "%d %d %d %h %s", item.domain, item.at_tick, item.hold_ticks,
                          item.address, item.recovery);
+          item.commit = 1'b0;
           resets.push_back(item);
+        end
+        "reset_commit": begin
+          int index;
+          code = $fscanf(fd, "%d", index);
+          resets[index].commit = 1'b1;
         end
         default: $fatal(1, "plan: unknown key %s", key);
       endcase
@@ -425,8 +436,8 @@ module tb_top;
   always @(status[2]) note($sformatf("status[2] output active %b", status[2]));
   always @(status[3]) note($sformatf("status[3] alarm %b", status[3]));
 
-  real reset_rise [4];
-  real reset_fall [4];
+  real reset_rise [5];
+  real reset_fall [5];
   real ctl_reset_fall = -1.0;
   initial foreach (reset_rise[index]) begin
     reset_rise[index] = -1.0;
@@ -442,6 +453,8 @@ module tb_top;
   always @(posedge u_dut.rst_ts)   reset_rise[3] = $realtime;
   always @(negedge u_dut.rst_ts)   reset_fall[3] = $realtime;
   always @(negedge u_dut.rst_ctl)  ctl_reset_fall = $realtime;
+  always @(posedge u_dut.rst_ctl)  reset_rise[4] = $realtime;
+  always @(negedge u_dut.rst_ctl)  reset_fall[4] = $realtime;
 
   // ---------------------------------------------------------------------------
   // register access
@@ -478,21 +491,31 @@ module tb_top;
     $fclose(fd);
   endtask
 
+  logic [31:0] control_value = 32'h0;
+
   task automatic commit(input logic [31:0] control, input int writes);
     logic [31:0] value;
     real start;
     int polls;
     $display("[%s] spi: %0d writes done, commit requested", us($realtime), writes);
     control_write_ps = $realtime;
+    control_value = control;
     write_register(15'h0002, control | 32'h1);
+    start = $realtime;
+    poll_commit(value, polls);
+    check(!value[0], $sformatf("commit completes, CONTROL[0] low after %0d polls, %s", polls,
+                               us($realtime - start)));
+  endtask
+
+  // read CONTROL until bit 0 falls, for at most 400 us
+  task automatic poll_commit(output logic [31:0] value, output int polls);
+    real start;
     start = $realtime;
     polls = 0;
     do begin
       read_register(15'h0002, value);
       polls++;
     end while (value[0] && $realtime - start < 400.0e6);
-    check(!value[0], $sformatf("commit completes, CONTROL[0] low after %0d polls, %s", polls,
-                               us($realtime - start)));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -677,7 +700,7 @@ module tb_top;
   // ---------------------------------------------------------------------------
   // domain resets through the RESET register in mid-traffic
 
-  string domain_names [4] = '{"link", "datapath", "DAC", "timebase"};
+  string domain_names [5] = '{"link", "datapath", "DAC", "timebase", "control"};
 
   typedef struct {
     int     domain;
@@ -690,20 +713,124 @@ module tb_top;
   reset_record_t reset_records [$];
   real           active_again [$];
 
+  // The datapath commits the shadow values by itself after its reset, and CONTROL[0] must read
+  // 1 until that commit has switched, with shadow writes refused meanwhile.
+  real dp_commit_done = -1.0;
+
+  always @(negedge u_dut.commit_pending_dp) dp_commit_done = $realtime;
+
+  reset_record_t restart_record;
+  int            restart_address;
+  int            restart_checked = 0;
+  event          restart_released;
+
+  always begin
+    @(restart_released);
+    restart_commit(restart_record, restart_address);
+    restart_checked = reset_records.size();
+  end
+
+  task automatic restart_commit(input reset_record_t record, input int gain_address);
+    logic [31:0] value, target;
+    real done;
+    int polls;
+    read_register(15'h0002, value);
+    check(value[0] === 1'b1 && dp_commit_done < record.released,
+          $sformatf("CONTROL[0] reads 1 after the datapath reset while its own commit builds (0x%08h)",
+                    value));
+
+    // a shadow write with the value in force, refused while that commit is pending
+    read_register(15'(gain_address - 'h40), target);
+    write_register(15'(gain_address - 'h40), target);
+    read_register(15'h0010, value);
+    check(value[0] === 1'b1 && dp_commit_done < record.released,
+          $sformatf("shadow write during the datapath's own commit refused (ERROR 0x%0h)", value));
+    write_register(15'h0010, 32'h1);
+
+    poll_commit(value, polls);
+    done = $realtime;
+    note($sformatf("CONTROL[0] reads 0 after %0d polls, the datapath's commit switched at %s",
+                   polls, dp_commit_done > record.released ? us(dp_commit_done) : "none"));
+    check(!value[0] && dp_commit_done > record.released && dp_commit_done < done,
+          $sformatf("commit after the datapath reset completes only once the datapath has switched, %s after the release",
+                    us(dp_commit_done - record.released)));
+  endtask
+
+  task automatic wait_reset_start(input reset_t item, output longint start_tick);
+    if (u_link.tick_time(item.at_tick) > $realtime) begin
+      #(u_link.tick_time(item.at_tick) - $realtime);
+      start_tick = item.at_tick;
+    end else begin
+      start_tick = u_link.nominal_tick($realtime);
+      $display("  the %s reset starts at tick %0d, after its planned tick %0d",
+               domain_names[item.domain], start_tick, item.at_tick);
+    end
+  endtask
+
+  // The control domain has no reset of its own. Holding the supervisor's board reset input
+  // resets it alone at its source, and the host then writes the configuration again.
+  // run from its own process, because Verilator 5.046 emits broken C++ for this task inside
+  // the sequence's fork
+  reset_t reset_item;
+  event   control_reset_start;
+  int     control_resets_done = 0;
+
+  always begin
+    @(control_reset_start);
+    control_reset(reset_item);
+    control_resets_done++;
+  end
+
+  task automatic control_reset(input reset_t item);
+    reset_record_t record;
+    logic [31:0] value;
+    real hold_start;
+    wait_reset_start(item, record.start_tick);
+
+    // a write cut by the reset half way, which must be discarded
+    note("RAMP_STEP write starts, control domain reset held half way through it");
+    fork
+      write_register(15'h000D, 32'h1234);
+      begin
+        #(1.5e6);
+        force u_dut.u_supervisor.board_rst = 1'b1;
+      end
+    join
+    record.domain = 4;
+    record.asserted = reset_rise[4];
+    record.recovery = item.recovery;
+    check(reset_rise[4] >= 0.0 && $realtime - reset_rise[4] < 2.0e6,
+          "control reset asserted during the SPI write");
+    hold_start = $realtime;
+    #(real'(item.hold_ticks) * TICK_PS);
+    release u_dut.u_supervisor.board_rst;
+    wait (reset_fall[4] > hold_start);
+    record.released = reset_fall[4];
+    reset_records.push_back(record);
+    active_again.push_back(-1.0);
+
+    // an access starting in the first clk_ctl cycle after the reset ends
+    @(posedge u_dut.clk_ctl);
+    read_register(15'h0000, value);
+    note($sformatf("control reset released; ID read starting %.1f ns after the release returns 0x%08h",
+                   ($realtime - u_host.transfer_ps - record.released) / 1000.0, value));
+    check(value === 32'h1FA9_0001,
+          $sformatf("ID read in the first cycle after the control reset (0x%08h)", value));
+    read_register(15'h000D, value);
+    check(value === 32'd64,
+          $sformatf("RAMP_STEP write during the control reset discarded, reads %0d", value));
+
+    // the host writes the configuration again
+    configure(spi_path);
+  endtask
+
   task automatic domain_reset(input reset_t item);
     reset_record_t record;
     logic [31:0] value;
     real hold_start;
     int domain;
     domain = item.domain;
-    if (u_link.tick_time(item.at_tick) > $realtime) begin
-      #(u_link.tick_time(item.at_tick) - $realtime);
-      record.start_tick = item.at_tick;
-    end else begin
-      record.start_tick = u_link.nominal_tick($realtime);
-      $display("  the %s reset starts at tick %0d, after its planned tick %0d", domain_names[domain],
-               record.start_tick, item.at_tick);
-    end
+    wait_reset_start(item, record.start_tick);
     note($sformatf("RESET[%0d] written, %s domain held in reset", domain, domain_names[domain]));
     write_register(15'h0004, 32'(1 << domain));
     record.domain = domain;
@@ -718,6 +845,13 @@ module tb_top;
           $sformatf("read 0x%04h while the %s domain is held in reset returns its reset value 0 (0x%08h)",
                     item.address, domain_names[domain], value));
     if (domain == 2) check(dac_d === 16'h0, "DAC pins at zero while the DAC domain is in reset");
+    if (item.commit) begin
+      write_register(15'h0002, control_value | 32'h1);
+      read_register(15'h0002, value);
+      note($sformatf("commit requested while the %s domain is held in reset, CONTROL reads 0x%08h",
+                     domain_names[domain], value));
+      check(value[0] === 1'b1, "a commit requested during the datapath reset reads as pending");
+    end
 
     hold_start = $realtime;
     #(real'(item.hold_ticks) * TICK_PS);
@@ -740,6 +874,12 @@ module tb_top;
     check(!value[2], $sformatf("no read-back time-out around the %s reset (ERROR 0x%0h)",
                                domain_names[domain], value));
     write_register(15'h0010, 32'h4);
+    if (domain == 1) begin
+      restart_record = record;
+      restart_address = item.address;
+      -> restart_released;
+      wait (restart_checked == reset_records.size());
+    end
   endtask
 
   always @(posedge status[2]) begin
@@ -861,7 +1001,7 @@ module tb_top;
                 : stop;
       add_window("envelope", start, zero_from, prior,
                  $sformatf("%s reset: envelope for 983 ticks", domain_names[record.domain]),
-                 record.domain == 2);
+                 record.domain == 2 || record.domain == 4);
       if (record.recovery == "same") begin
         add_window("envelope", zero_from, settled, prior,
                    $sformatf("%s reset: envelope until the ramp is back at one",
@@ -877,7 +1017,8 @@ module tb_top;
         live_from = segments[alignments[later].segment].dac0
                     + FRAME_TICKS * alignments[later].frame;
         add_window("zero", zero_from, live_from, later,
-                   $sformatf("%s reset: zero until the realigned output", domain_names[record.domain]));
+                   $sformatf("%s reset: zero until the realigned output", domain_names[record.domain]),
+                   record.domain == 4);
         if (record.recovery == "ramp") begin
           add_window("envelope", live_from, settled, later,
                      $sformatf("%s reset: envelope until the ramp is back at one",
@@ -1188,7 +1329,15 @@ module tb_top;
       note($sformatf("forwarded clock starts, %0d ticks before tick 0", u_link.preroll_ticks));
       fork
         u_link.run(origin);
-        foreach (resets[index]) domain_reset(resets[index]);
+        foreach (resets[index])
+          if (resets[index].domain == 4) begin
+            reset_item = resets[index];
+            -> control_reset_start;
+            wait (control_resets_done == index + 1);
+          end else begin
+            control_resets_done = index + 1;
+            domain_reset(resets[index]);
+          end
         if (commit_path != "") midtraffic_commit();
       join
     end
@@ -1264,6 +1413,9 @@ module tb_top;
       check(active_again[index] > 0.0,
             $sformatf("output active again after the %s reset", domain_names[record.domain]));
     end
+`ifdef RESET_MONITOR
+    u_reset_monitor.report();
+`endif
     if (lane_error_path != "") check_lane_errors(lane_error_path);
     read_statistics();
     if ($value$plusargs("dump_pins=%s", dump_path)) dump_pins(dump_path);

@@ -101,9 +101,10 @@ probe or by reasoning.
   Spread), so a whole-tick reading gives the target plus one for about 3% of link phases. The
   first alignment of `latency_sweep` and, since the clk_dp timebase, the third of `resets`
   read 2,301 ticks; the other 20 alignments of the cases read 2,300.
-- After a commit in mid-stream the ramp stays closed for 321 clk_dp cycles, and after a
-  datapath reset the commit control waits 31 cycles for its settings; both counts come from
-  pipeline latencies and were seen to suffice only in the manual-gain cases.
+- The ramp hold after a commit (343 clk_dp cycles) and the settle wait after a datapath reset
+  (31 cycles) are derived in the specification and checked by the testbench, but only the
+  manual-gain datapath reset cases exercise them. The slot gain's switch in automatic gain
+  mode and a commit that ends a link loss are not covered.
 - The mid-traffic commit is checked in manual gain mode only. The switch at an AGC block
   update, the ramp hold after a commit and a commit that enables or disables a slot are not
   exercised, and the case finds the request's arrival through a probe on the commit control.
@@ -111,10 +112,11 @@ probe or by reasoning.
   the slot gain testbench against its reference and in the model, not at the top level, and a
   wrong committed target bank or a wrong pulse builder target would still pass the top-level
   cases; those read ports are checked only in the register testbench.
-- A datapath reset alone clears the commit acknowledge toggle. If the control side's toggle
-  is 1, a commit requested during that reset, or the one the datapath then starts by itself,
-  reads as complete at once, and shadow writes are accepted while the datapath builds. The
-  interface says such a commit stays pending. Found by reading, not by a case.
+- A reset of the control domain alone (forced by the testbench in `reset_control`, since the
+  image has no such reset) resets every other domain through the supervisor. The datapath then
+  commits the shadow registers by itself while the host is writing them again, and the ramp
+  opens on that configuration before the host's commit, so the output after the recovery
+  differs from the model. `top-reset-control` is a known miss.
 - The statistics OVERFLOW1 and OVERFLOW2 read 344 and 122 in the RTL against 357 and 129 in
   the model in the mid-traffic commit case. Statistics are not compared, and the cause is not
   known.
@@ -125,8 +127,11 @@ probe or by reasoning.
 - A lane sending random data passes its CRC-4 and the next alignment word once in 256 frames;
   such a frame is released as good, and loss is then declared one frame later (964 or 1,284
   ticks instead of 644), which misses the 2 us ramp in about 0.7% of random-data failures.
-- The model's receiver differs from the RTL in three relink rules (deskew window, hunt restart
-  point, link-up window), so outputs after a relink are not compared bit for bit.
+- The model's receiver restarts its hunt when the forwarded clock returns, while the image
+  starts hunting only after its clock monitor and gearbox restart (about 4 us later). The
+  frames that only the model releases lie in the preamble of the restarted segment, whose
+  samples are zero, so the references do not depend on it; the loss cases do not show the
+  difference.
 - The link takes a median of 13 us and at most 27 us to come into frame, because each lane
   hunts on its own.
 - `gains_valid` stays false in manual gain mode; the top level opens the ramp from the manual
