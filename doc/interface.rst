@@ -332,8 +332,11 @@ ignored on write. RO registers ignore writes. A shadow register only takes effec
 A capture holds 8,192 rows of three consecutive composite samples (24,576 samples, 100 us).
 Sample ``3 row + lane`` of the capture is read from row ``row`` and lane ``lane``. Rows written
 before the capture was armed may be stale, so arm it at least 8,192 rows (100 us) before a
-trigger if you need the full pre-trigger depth. The read mapping is fixed at the trigger, so a
-later write of CAPTURE_PRETRIGGER applies to the next capture only.
+trigger if you need the full pre-trigger depth. The source, the tap and the pre-trigger depth
+are taken when the capture is armed and the read mapping is fixed at the trigger, so a later
+write of CAPTURE_PRETRIGGER, or of CAPTURE_CONTROL without bit 0, applies to the next capture
+only. Rows are counted in samples of the selected tap, so the first row written after the arm
+already holds a sample of the new tap.
 
 Configuration commit
 --------------------

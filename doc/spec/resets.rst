@@ -146,6 +146,12 @@ Crossings
      - below two destination periods
    * - clk_ctl
      - clk_dp
+     - capture arm and trigger with the tap, source and depth
+     - one request word with request and acknowledge toggles; the word holds still while a
+       request is in flight, and a request that comes meanwhile is merged into the next word
+     - below two destination periods
+   * - clk_ctl
+     - clk_dp
      - shadow configuration
      - quasi-static. The enables, bins and thresholds are flip-flops, and the targets and manual
        gains are LUT RAM with one asynchronous read port per reader. Shadow writes are refused

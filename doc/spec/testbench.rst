@@ -457,7 +457,11 @@ and late answers, the capture index stepping, cut-short and over-long transactio
 control reset during a transaction followed by a transaction in the first cycle after it.
 
 The capture buffer testbench ``tb/ctl/capture/tb_capture.sv`` drives ``capture`` alone the way
-the register block does, and you run it with ``tb/ctl/capture/run.py``.
+the register block does, and you run it with ``tb/ctl/capture/run.py``. Its tap after
+cancellation carries the same samples 120 cycles later with its own valid, as the two stages
+do, so a row written with the other tap's valid reads back out of order. Capture K arms with a
+new source and tap during a run of clip events, which the old source must not turn into a
+trigger.
 
 Not covered
 -----------

@@ -7,8 +7,9 @@ module capture
   input  logic                    clk_dp,
   input  logic                    rst_dp,
   input  comp_t                  before_pc [COMP_LANES],
+  input  logic                    before_valid,
   input  comp_t                  after_pc [COMP_LANES],
-  input  logic                    comp_valid,
+  input  logic                    after_valid,
   input  logic                    clip_event,
   input  logic                    trig_pin,
 
@@ -34,24 +35,76 @@ module capture
     SOURCE_PIN
   } source_t;
 
-  // control to datapath
-  logic arm_dp;
-  logic force_dp;
-  logic tap_after_dp;
-  logic [1:0] source_dp;
-  logic [12:0] pretrigger_dp;
+  // control requests
+  // An arm and a trigger cross as one request word, which carries the tap, source and depth
+  // taken at the arm, so the datapath applies the arm and its settings in the same cycle. The
+  // word holds still from its toggle until the acknowledge returns, and a request that comes
+  // meanwhile is merged into the next word.
+  typedef struct packed {
+    logic        arm;
+    logic        force_trigger;
+    logic        tap_after;
+    logic [1:0]  source;
+    logic [12:0] pretrigger;
+  } request_t;
 
-  sync_pulse u_arm (.src_clk(clk_ctl), .src_rst(rst_ctl), .src_pulse(arm),
-                    .dst_clk(clk_dp), .dst_rst(rst_dp), .dst_pulse(arm_dp));
-  sync_pulse u_force (.src_clk(clk_ctl), .src_rst(rst_ctl), .src_pulse(force_trigger),
-                      .dst_clk(clk_dp), .dst_rst(rst_dp), .dst_pulse(force_dp));
-  /* verilator lint_off PINCONNECTEMPTY */
-  sync_bundle #(.WIDTH(16)) u_settings (
-    .src_clk(clk_ctl), .src_rst(rst_ctl), .src_value({tap_after, source, pretrigger}),
-    .dst_clk(clk_dp), .dst_rst(rst_dp), .dst_value({tap_after_dp, source_dp, pretrigger_dp}),
-    .dst_updated()
-  );
-  /* verilator lint_on PINCONNECTEMPTY */
+  request_t request;
+  request_t pending;
+  logic     request_toggle;
+  logic     ack_toggle_ctl;
+  logic     pending_valid;
+
+  always_ff @(posedge clk_ctl) begin
+    request_t merged;
+    merged = pending_valid ? pending : '0;
+    if (arm) begin
+      merged.arm        = 1'b1;
+      merged.tap_after  = tap_after;
+      merged.source     = source;
+      merged.pretrigger = pretrigger;
+    end
+    if (force_trigger) merged.force_trigger = 1'b1;
+
+    if (rst_ctl) begin
+      request        <= '0;
+      pending        <= '0;
+      request_toggle <= 1'b0;
+      pending_valid  <= 1'b0;
+    end else if (request_toggle == ack_toggle_ctl && (pending_valid || arm || force_trigger)) begin
+      request        <= merged;
+      request_toggle <= ~request_toggle;
+      pending_valid  <= 1'b0;
+    end else if (arm || force_trigger) begin
+      pending       <= merged;
+      pending_valid <= 1'b1;
+    end
+  end
+
+  // take the request word in clk_dp
+  logic       request_toggle_dp;
+  logic       request_toggle_seen;
+  logic [1:0] settle;
+  logic       request_event;
+
+  sync_level u_request (.clk(clk_dp), .rst(rst_dp), .d(request_toggle), .q(request_toggle_dp));
+  sync_level u_ack (.clk(clk_ctl), .rst(rst_ctl), .d(request_toggle_seen), .q(ack_toggle_ctl));
+
+  // After a datapath reset alone, follow the toggle for three cycles without acting on it, so
+  // that a request word left from before the reset is not taken again.
+  always_ff @(posedge clk_dp) begin
+    if (rst_dp) begin
+      request_toggle_seen <= 1'b0;
+      settle              <= '0;
+    end else begin
+      request_toggle_seen <= request_toggle_dp;
+      if (settle != 2'd3) settle <= settle + 2'd1;
+    end
+  end
+
+  assign request_event = settle == 2'd3 && request_toggle_dp != request_toggle_seen;
+
+  wire arm_dp   = request_event && request.arm;
+  wire force_dp = request_event && request.force_trigger;
 
   // external trigger pin
   logic pin_sync;
@@ -68,6 +121,12 @@ module capture
   logic        trigger_held;
   logic [12:0] oldest_dp;
   logic [12:0] depth_dp;
+  logic        tap_after_dp;
+  logic [1:0]  source_dp;
+  logic [12:0] pretrigger_dp;
+  logic        tap_valid;
+
+  assign tap_valid = tap_after_dp ? after_valid : before_valid;
 
   always_comb begin
     unique case (source_t'(source_dp))
@@ -89,18 +148,25 @@ module capture
       trigger_held   <= 1'b0;
       oldest_dp      <= '0;
       depth_dp       <= '0;
+      tap_after_dp   <= 1'b0;
+      source_dp      <= '0;
+      pretrigger_dp  <= '0;
     end else begin
       pin_prev <= pin_sync;
 
       // keep a trigger that comes in a cycle without a sample for the next sample
-      if (arm_dp) trigger_held <= 1'b0;
-      else if (running && !triggered && !comp_valid && trigger_now) trigger_held <= 1'b1;
-      else if (comp_valid) trigger_held <= 1'b0;
+      if (arm_dp) trigger_held <= force_dp;
+      else if (running && !triggered && !tap_valid && trigger_now) trigger_held <= 1'b1;
+      else if (tap_valid) trigger_held <= 1'b0;
+
       if (arm_dp) begin
-        running   <= 1'b1;
-        triggered <= 1'b0;
-        done_dp   <= 1'b0;
-      end else if (running && comp_valid) begin
+        running       <= 1'b1;
+        triggered     <= 1'b0;
+        done_dp       <= 1'b0;
+        tap_after_dp  <= request.tap_after;
+        source_dp     <= request.source;
+        pretrigger_dp <= request.pretrigger;
+      end else if (running && tap_valid) begin
         write_row <= write_row + 13'd1;
         if (!triggered && trigger_now) begin
           triggered      <= 1'b1;
@@ -124,7 +190,7 @@ module capture
   end
 
   // three lanes of 8192 x 36 in dual-clock block RAM
-  wire write_enable = running && comp_valid;
+  wire write_enable = running && tap_valid;
 
   comp_t tap [COMP_LANES];
 

@@ -78,6 +78,7 @@ module tb_capture;
   comp_t       before_pc [COMP_LANES];
   comp_t       after_pc [COMP_LANES];
   logic        comp_valid = 1'b0;
+  logic        after_valid = 1'b0;
   logic        clip_event = 1'b0;
   logic        trig_pin = 1'b0;
   logic        arm = 1'b0;
@@ -95,8 +96,9 @@ module tb_capture;
     .clk_dp        (clk_dp),
     .rst_dp        (rst_dp),
     .before_pc     (before_pc),
+    .before_valid  (comp_valid),
     .after_pc      (after_pc),
-    .comp_valid    (comp_valid),
+    .after_valid   (after_valid),
     .clip_event    (clip_event),
     .trig_pin      (trig_pin),
     .clk_ctl       (clk_ctl),
@@ -159,35 +161,67 @@ module tb_capture;
   endfunction
 
   // composite stream
+  // The tap after cancellation carries the same samples AFTER_DELAY cycles later with its own
+  // valid, as the two stages do, so a row written with the wrong valid reads back out of order.
   localparam int     STREAM_START = 200;
+  localparam int     AFTER_DELAY = 120;
   localparam longint JUNK = 64'd1 << 35;
 
   longint     next_row = 0;
+  longint     next_row_after = 0;
   longint     dp_cycle = 0;
   bit         stream_gaps = 1'b0;
   bit         stream_stop = 1'b0;
+  bit         clip_storm = 1'b0;
   longint     clip_row = -1;
+  longint     clip_row_after = -1;
   logic [15:0] gap_lfsr = 16'hACE1;
+  bit         delay_valid [$];
+  longint     delay_number [$];
 
   always @(posedge clk_dp) begin
     bit present;
+    bit later_present;
     longint number;
+    longint later_number;
 
     dp_cycle++;
     if (comp_valid) next_row++;
+    if (after_valid) next_row_after++;
 
     gap_lfsr = {gap_lfsr[14:0], gap_lfsr[15] ^ gap_lfsr[13] ^ gap_lfsr[12] ^ gap_lfsr[10]};
     present  = !rst_dp && dp_cycle > STREAM_START && !stream_stop
                && !(stream_gaps && gap_lfsr[3:0] == 4'd0);
+    number   = present ? 3 * next_row : JUNK + 3 * dp_cycle;
 
-    comp_valid <= present;
-    clip_event <= present && next_row == clip_row;
+    // delay line of the tap after cancellation
+    delay_valid.push_back(present);
+    delay_number.push_back(number);
+    later_present = 1'b0;
+    later_number  = JUNK + 3 * dp_cycle;
+    if (delay_valid.size() > AFTER_DELAY) begin
+      later_present = delay_valid.pop_front() && !rst_dp;
+      later_number  = delay_number.pop_front();
+      if (!later_present) later_number = JUNK + 3 * dp_cycle + 1;
+    end
+
+    comp_valid  <= present;
+    after_valid <= later_present;
+    clip_event  <= present && (next_row == clip_row || clip_storm);
+    if (present && next_row == clip_row) clip_row_after = next_row_after;
     for (int lane = 0; lane < COMP_LANES; lane++) begin
-      number = present ? 3 * next_row + lane : JUNK + 3 * dp_cycle + lane;
-      before_pc[lane] <= sample_of(number, 1'b0);
-      after_pc[lane]  <= sample_of(number, 1'b1);
+      before_pc[lane] <= sample_of(number + lane, 1'b0);
+      after_pc[lane]  <= sample_of(later_number + lane, 1'b1);
     end
   end
+
+  // row count of the tap in use, and of the tap before cancellation at the last arm
+  bit     current_tap = 1'b0;
+  longint arm_row_before = 0;
+
+  function automatic longint row_now();
+    return current_tap ? next_row_after : next_row;
+  endfunction
 
   task automatic wait_rows(input longint rows);
     longint end_row;
@@ -217,7 +251,11 @@ module tb_capture;
     force_trigger <= force_bit;
     source        <= source_value;
     tap_after     <= tap_value;
-    event_row = next_row;
+    if (arm_bit) begin
+      current_tap    = tap_value;
+      arm_row_before = next_row;
+    end
+    event_row = row_now();
     @(posedge clk_ctl);
     arm           <= 1'b0;
     force_trigger <= 1'b0;
@@ -233,11 +271,11 @@ module tb_capture;
                       output longint rows_at_set, output longint rows_at_take);
     @(posedge clk_ctl);
     read_index <= index;
-    rows_at_set = next_row;
+    rows_at_set = row_now();
     repeat (READ_CYCLES - 1) @(posedge clk_ctl);
     @(negedge clk_ctl);
     word = read_data;
-    rows_at_take = next_row;
+    rows_at_take = row_now();
   endtask
 
   task automatic take_word(input logic [14:0] index, output logic [35:0] word);
@@ -277,7 +315,7 @@ module tb_capture;
     longint limit;
     limit = next_row + 2 * ROWS;
     while (!done && next_row < limit) @(negedge clk_ctl);
-    done_row  = next_row;
+    done_row  = row_now();
     done_flag = 1'b1;
     finished  = done;
     check(done, $sformatf("%s: done within %0d rows", name, 2 * ROWS));
@@ -388,15 +426,15 @@ module tb_capture;
   task automatic pin_pulse(input real high_ps, output longint event_row);
     #(real'($urandom_range(0, 20000)));
     trig_pin  = 1'b1;
-    event_row = next_row;
+    event_row = row_now();
     #(high_ps);
     trig_pin  = 1'b0;
   endtask
 
   task automatic clip_after(input longint rows, output longint event_row);
     clip_row  = next_row + rows;
-    event_row = clip_row;
     while (next_row <= clip_row) @(posedge clk_dp);
+    event_row = current_tap ? clip_row_after : clip_row;
   endtask
 
   // one capture armed long before its trigger
@@ -673,6 +711,27 @@ module tb_capture;
     if (finished) begin
       find_trigger("J", 100, 1'b0, event_row, done_row, trigger);
       read_ends("J", 100, trigger, 1'b0);
+    end
+
+    // arm that switches the source and the tap while the old source fires
+    $display("capture K: arm to the register source and the tap after cancellation in a run of clip events");
+    write_pretrigger(ROWS - 1);
+    write_control(1'b1, 1'b0, SOURCE_CLIP, 1'b0, arm_row);
+    check_armed("K, first arm");
+    wait_rows(100);
+    clip_storm = 1'b1;
+    wait_rows(ROWS + 100);
+    write_control(1'b1, 1'b0, SOURCE_REGISTER, 1'b1, arm_row);
+    wait_rows(200);
+    clip_storm = 1'b0;
+    write_control(1'b0, 1'b1, SOURCE_REGISTER, 1'b1, event_row);
+    $display("  K: armed on row %0d (row %0d before cancellation), forced on row %0d", arm_row,
+             arm_row_before, event_row);
+    wait_done("K", ROWS - 1, done_row, finished);
+    if (finished) begin
+      find_trigger("K", ROWS - 1, 1'b1, event_row, done_row, trigger);
+      read_back("K", trigger - (ROWS - 1), 1'b1, arm_row + EVENT_ROWS - (trigger - (ROWS - 1)),
+                3 * arm_row_before);
     end
 
     $display("%0d passed, %0d failed", passed, failed);

@@ -113,10 +113,6 @@ probe or by reasoning.
 - The statistics OVERFLOW1 and OVERFLOW2 read 344 and 122 in the RTL against 357 and 129 in
   the model in the mid-traffic commit case. Statistics are not compared, and the cause is not
   known.
-- The capture buffer takes its tap and source through a bundle synchronizer and its arm
-  through a pulse synchronizer, so the first rows after an arm may use the old tap and the old
-  source can still trigger. The after-cancellation tap is written with the filterbank's
-  valid, so at start-up those rows are not aligned with their valid.
 - A lane sending random data passes its CRC-4 and the next alignment word once in 256 frames;
   such a frame is released as good, and loss is then declared one frame later (964 or 1,284
   ticks instead of 644), which misses the 2 us ramp in about 0.7% of random-data failures.
