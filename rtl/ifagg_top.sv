@@ -942,8 +942,9 @@ module ifagg_top
       clock_losses      <= '0;
       last_energy       <= '0;
     end else begin
-      overflow_count[0] <= overflow_count[0] + 32'(stage_overflow[0][0]) + 32'(stage_overflow[0][1]);
-      overflow_count[1] <= overflow_count[1] + 32'(stage_overflow[1][0]) + 32'(stage_overflow[1][1]);
+      // add the stage's count of peaks dropped in the cycle, 0 to 3
+      overflow_count[0] <= overflow_count[0] + 32'(stage_overflow[0]);
+      overflow_count[1] <= overflow_count[1] + 32'(stage_overflow[1]);
       if (dp_framing_lost) framing_losses <= framing_losses + 32'd1;
       if (clock_lost) clock_losses <= clock_losses + 32'd1;
       if (stage_energy_valid[1]) last_energy <= stage_energy[1][47:16];

@@ -110,9 +110,6 @@ probe or by reasoning.
   is 1, a commit requested during that reset, or the one the datapath then starts by itself,
   reads as complete at once, and shadow writes are accepted while the datapath builds. The
   interface says such a commit stays pending. Found by reading, not by a case.
-- The statistics OVERFLOW1 and OVERFLOW2 read 344 and 122 in the RTL against 357 and 129 in
-  the model in the mid-traffic commit case. Statistics are not compared, and the cause is not
-  known.
 - A lane sending random data passes its CRC-4 and the next alignment word once in 256 frames;
   such a frame is released as good, and loss is then declared one frame later (964 or 1,284
   ticks instead of 644), which misses the 2 us ramp in about 0.7% of random-data failures.
