@@ -175,9 +175,17 @@ Read-back and status
 --------------------
 
 A pulse on ``readback_request`` reads the slot on ``readback_slot``. The unit reads the gain in
-force from the lane's table in a cycle without a word, then the block sum in a free cycle of the
-block memory, and answers with ``readback_valid`` after 8 cycles or more. ``readback_power`` is
-``A_s >> 4`` of the last usable block since ``dp_start``, and 0 before the first one.
+force from the lane's table in a cycle without a word and the block sum in a free cycle of the
+block memory. The two reads wait side by side, and the unit answers with ``readback_valid``
+after 7 cycles or more. ``readback_power`` is ``A_s >> 4`` of the last usable block since
+``dp_start``, and 0 before the first one.
+
+The answer must reach clk_ctl before the last of the eight dummy bits of an SPI read, which at
+15 MHz is 32 clk_ctl cycles after the address. The two crossings take about 12 clk_ctl cycles,
+so the unit must answer within about 25 clk_dp cycles. With the two reads one after the other a
+read during a window scan and a controller run took 29 cycles and timed out in the top-level
+case ``agc_auto``. Side by side, the longest answer seen in that case was 17 cycles, answered
+26 clk_ctl cycles after the address.
 
 ``gains_valid`` is high while every enabled slot has a gain from a block of the current
 alignment and an update has been applied. It changes together with the first output word of a

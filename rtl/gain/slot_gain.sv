@@ -632,10 +632,11 @@ module slot_gain
   // The lanes register the lookup address, so a read is granted only when
   // the same requester drove it in the cycle before.
   typedef enum logic [2:0] {
-    READ_IDLE, READ_SETTLE, READ_GAIN, READ_POWER, READ_DONE
+    READ_IDLE, READ_SETTLE, READ_BUSY
   } read_state_t;
   read_state_t       read_state;
   logic [2:0]        power_taken;
+  logic              gain_done, power_asked, power_done;
   logic              lookup_taken, gain_request, gain_grant, lookup_controller;
   logic [GAIN_W-1:0] lookup_gain [WORD_SAMPLES];
   logic [3:0]        lookup_word;
@@ -643,46 +644,56 @@ module slot_gain
 
   assign gain_grant    = gain_request && lookup_controller && !stage_valid[1];
   assign lookup_word   = gain_request ? controller_word : power_location[6:3];
-  assign power_request = read_state == READ_POWER;
+  assign power_request = read_state == READ_BUSY && !power_asked;
 
   always_ff @(posedge clk) begin
     lookup_controller <= gain_request;
     lookup_lane       <= gain_request ? controller_lane : power_location[2:0];
   end
 
-  // host read-back: gain and backoff from the table, then the block sum
+  // Host read-back: gain and backoff from the table and the block sum, each in its first
+  // free cycle. The two reads wait side by side, because the answer must cross back to clk_ctl
+  // within the eight dummy bits of an SPI read at 15 MHz.
   always_ff @(posedge clk) begin
     readback_valid <= 1'b0;
-    lookup_taken   <= read_state == READ_GAIN && !stage_valid[1] && !gain_request
+    lookup_taken   <= read_state == READ_BUSY && !gain_done && !stage_valid[1] && !gain_request
                       && !lookup_controller;
     power_taken    <= {power_taken[1:0], power_grant};
     case (read_state)
       READ_IDLE:
         if (readback_request) begin
           power_location <= locate(readback_slot);
+          gain_done      <= 1'b0;
+          power_asked    <= 1'b0;
+          power_done     <= 1'b0;
           read_state     <= READ_SETTLE;
         end
-      READ_SETTLE: read_state <= READ_GAIN;
-      READ_GAIN:
-        if (lookup_taken) begin
+      READ_SETTLE: read_state <= READ_BUSY;
+      READ_BUSY: begin
+        if (lookup_taken && !gain_done) begin
           readback_gain       <= lookup_gain[lookup_lane];
           readback_backed_off <= lane_backoff[power_location[2:0]][power_location[6:3]];
-          read_state          <= READ_POWER;
+          gain_done           <= 1'b1;
         end
-      READ_POWER:
-        if (power_grant) read_state <= READ_DONE;
-      READ_DONE:
+        if (power_grant) power_asked <= 1'b1;
         if (power_taken[2]) begin
           readback_power <= done_ready ? read_data[35:4] : 32'd0;
+          power_done     <= 1'b1;
+        end
+        if (gain_done && power_done) begin
           readback_valid <= 1'b1;
           read_state     <= READ_IDLE;
         end
+      end
       default: read_state <= READ_IDLE;
     endcase
     if (rst) begin
       read_state     <= READ_IDLE;
       lookup_taken   <= 1'b0;
       power_location <= '0;
+      gain_done      <= 1'b0;
+      power_asked    <= 1'b0;
+      power_done     <= 1'b0;
     end
   end
 
