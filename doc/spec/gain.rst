@@ -166,8 +166,11 @@ computed but not yet applied is dropped, and no decision is made for a window th
 Gains, thresholds and backoffs stay as they are.
 
 ``dp_start`` makes the next word word 0 of period 0. The block and window counts, the feedback's
-frame counts and ``gains_valid`` start again, and a pending update is dropped. Gains, thresholds,
-backoffs and staged manual gains stay.
+frame counts and, in automatic gain mode, ``gains_valid`` start again, and a pending update is
+dropped. Gains, thresholds, backoffs and staged manual gains stay. In automatic gain mode
+``dp_start`` also sets a per-slot mute flag beside the zero flag, which makes the slot's
+effective gain 0 until an update writes its gain. Unlike the zero flag it does not act on the
+read-back, which returns the held gain.
 
 A word with ``bad`` set makes its block unusable.
 
@@ -187,9 +190,10 @@ read during a window scan and a controller run took 29 cycles and timed out in t
 case ``agc_auto``. Side by side, the longest answer seen in that case was 17 cycles, answered
 26 clk_ctl cycles after the address.
 
-``gains_valid`` is high while every enabled slot has a gain from a block of the current
-alignment and an update has been applied. It changes together with the first output word of a
-period.
+In automatic gain mode ``gains_valid`` is high while every enabled slot has a gain from a block
+of the current alignment and an update has been applied. In manual gain mode it is high from
+the first manual gain commit after a reset or after ``manual_gain`` last rose, across
+``dp_start``. It changes together with the first output word of a period.
 
 Ports
 -----
@@ -257,7 +261,8 @@ Ports
      - with output word 8 of period ``(k+1) N_b + 1023`` of every block, used or not
    * - ``gains_valid``
      - out
-     - every enabled slot has a gain of this alignment, aligned with the output words
+     - every enabled slot has a gain of this alignment (automatic gain mode), or manual gains
+       have been committed (manual gain mode), aligned with the output words
    * - ``backoff_events[31:0]``
      - out
      - slots newly backed off since reset

@@ -17,6 +17,7 @@ module gain_lane
   input  logic [8:0]           slot_bank,
   input  logic [8:0]           slot_backoff,
   input  logic [8:0]           slot_zero,
+  input  logic [8:0]           slot_mute,
   input  logic [1:0]           backoff_shift,
 
   // gain table
@@ -58,7 +59,7 @@ module gain_lane
     if (in_word < 4'd9) begin
       s1_bank  <= slot_bank[in_word];
       s1_shift <= slot_backoff[in_word] ? backoff_shift : 2'd0;
-      s1_zero  <= slot_zero[in_word];
+      s1_zero  <= slot_zero[in_word] || slot_mute[in_word];
     end
   end
 

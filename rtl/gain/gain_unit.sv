@@ -15,6 +15,7 @@ module gain_unit
   input  logic [8:0]           slot_bank [2],
   input  logic [8:0]           slot_backoff [2],
   input  logic [8:0]           slot_zero [2],
+  input  logic [8:0]           slot_mute [2],
   input  logic [1:0]           backoff_shift,
 
   input  logic [1:0]           table_write,
@@ -46,6 +47,7 @@ module gain_unit
       .slot_bank            (slot_bank[lane]),
       .slot_backoff         (slot_backoff[lane]),
       .slot_zero            (slot_zero[lane]),
+      .slot_mute            (slot_mute[lane]),
       .backoff_shift        (backoff_shift),
       .table_write          (table_write[lane]),
       .table_address        (table_address),

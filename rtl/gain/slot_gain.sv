@@ -273,7 +273,7 @@ module slot_gain
   end
 
   // per-slot state
-  slot_bits_t       bank, bank_next, zero, written, fresh;
+  slot_bits_t       bank, bank_next, zero, written, fresh, mute;
   logic [SLOTS-1:0] backoff_hold;
   logic             commit_waiting, commit_now, commit_event, commit_overrun;
   logic             update_dropped, drop_event;
@@ -288,6 +288,7 @@ module slot_gain
   logic [8:0] lane_bank [WORD_SAMPLES];
   logic [8:0] lane_backoff [WORD_SAMPLES];
   logic [8:0] lane_zero [WORD_SAMPLES];
+  logic [8:0] lane_mute [WORD_SAMPLES];
 
   always_comb
     for (int lane = 0; lane < WORD_SAMPLES; lane++)
@@ -295,6 +296,7 @@ module slot_gain
         lane_bank[lane][w]    = bank[6 * w + lane];
         lane_backoff[lane][w] = backoff_padded[6 * w + lane];
         lane_zero[lane][w]    = zero[6 * w + lane];
+        lane_mute[lane][w]    = mute[6 * w + lane];
       end
 
   // Window scan: for every slot, read the finished short sum, both hot
@@ -601,6 +603,7 @@ module slot_gain
     if (apply_event || commit_event) begin
       bank    <= bank_next;
       zero    <= zero & ~written;
+      mute    <= mute & ~written;
       written <= '0;
     end
     if (apply_event) begin
@@ -610,9 +613,13 @@ module slot_gain
     if (result_valid && result_new && !result_for_job) written[result_slot] <= 1'b1;
     if (result_valid && !result_for_job) backoff_hold[result_slot] <= result_hold;
     if (host_write) written[host_slot] <= 1'b1;
+    // Mute every slot from a realignment in automatic gain mode until its first gain of the
+    // new alignment. The held gain stays in force for the read-back, but samples taken with
+    // it must not reach the filter histories in front of the ramp.
     if (dp_start) begin
       fresh   <= '0;
       applied <= 1'b0;
+      mute    <= manual_gain ? '0 : '1;
     end
     if (rst) begin
       bank    <= '0;
@@ -620,12 +627,14 @@ module slot_gain
       written <= '0;
       fresh   <= '0;
       applied <= 1'b0;
+      mute    <= '0;
     end
     // positions 52 and 53 of word 8 hold no slot
     zero[PADDED-1:SLOTS]    <= '1;
     bank[PADDED-1:SLOTS]    <= '0;
     written[PADDED-1:SLOTS] <= '0;
     fresh[PADDED-1:SLOTS]   <= '0;
+    mute[PADDED-1:SLOTS]    <= '0;
   end
 
   // gain table reads in cycles without a word: controller first, then host.
@@ -703,6 +712,7 @@ module slot_gain
   logic [8:0]   unit_bank [3][2];
   logic [8:0]   unit_backoff [3][2];
   logic [8:0]   unit_zero [3][2];
+  logic [8:0]   unit_mute [3][2];
   logic [35:0]  unit_block_data [3][2];
   logic [GAIN_W-1:0] unit_lookup [3][2];
 
@@ -712,6 +722,7 @@ module slot_gain
       assign unit_bank[unit][lane]         = lane_bank[2 * unit + lane];
       assign unit_backoff[unit][lane]      = lane_backoff[2 * unit + lane];
       assign unit_zero[unit][lane]         = lane_zero[2 * unit + lane];
+      assign unit_mute[unit][lane]         = lane_mute[2 * unit + lane];
       assign block_data[2 * unit + lane]   = unit_block_data[unit][lane];
       assign lookup_gain[2 * unit + lane]  = unit_lookup[unit][lane];
       assign x[2 * unit + lane]            = unit_out[unit][lane];
@@ -728,6 +739,7 @@ module slot_gain
       .slot_bank            (unit_bank[unit]),
       .slot_backoff         (unit_backoff[unit]),
       .slot_zero            (unit_zero[unit]),
+      .slot_mute            (unit_mute[unit]),
       .backoff_shift        (fb_config[5:4]),
       .table_write          (table_write[2 * unit +: 2]),
       .table_address        ({host_write ? host_idle_bank : result_bank, table_word}),
@@ -820,11 +832,19 @@ module slot_gain
   logic [4:0] valid_pipe, last_pipe, odd_pipe, gains_pipe, block_pipe, apply_pipe;
   logic [3:0] word_pipe [5];
   logic       gains_ready;
+  logic       manual_valid;
+
+  // In manual gain mode the committed gains stay valid across alignments.
+  always_ff @(posedge clk) begin
+    if (commit_event) manual_valid <= 1'b1;
+    if (rst || !manual_gain) manual_valid <= 1'b0;
+  end
 
   always_comb begin
     gains_ready = applied;
     for (int s = 0; s < SLOTS; s++)
       if (enabled[s] && !fresh[s]) gains_ready = 1'b0;
+    if (manual_gain) gains_ready = manual_valid;
   end
 
   always_ff @(posedge clk) begin

@@ -88,6 +88,7 @@ class SlotGainReference:
         self.gain = [0] * SLOTS
         self.hot = [HOT_LIMIT] * SLOTS
         self.zero = [True] * SLOTS
+        self.manual_valid = False
         self.backoff = [False] * SLOTS
         self.backoff_events = 0
         self.effective = []      # per period: the 52 gains g >> b in force
@@ -106,6 +107,8 @@ class SlotGainReference:
         block_len = 1024 * c.bl
         fresh = [False] * SLOTS
         applied = False
+        # a realignment in automatic gain mode mutes every slot until its first gain of it
+        mute = [bool(periods) and not periods[0].manual] * SLOTS
         block_sum = [0] * SLOTS
         short_sum = [0] * SLOTS
         block_spoilt = False
@@ -120,15 +123,19 @@ class SlotGainReference:
 
         for p, period in enumerate(periods):
             # gains in force for this period
+            if not period.manual:
+                self.manual_valid = False
             gains_valid = applied and all(fresh[s] or not c.enabled(s) for s in range(SLOTS))
-            self.effective.append([0 if self.zero[s] else
+            if period.manual:
+                gains_valid = self.manual_valid
+            self.effective.append([0 if self.zero[s] or mute[s] else
                                    self.gain[s] >> (c.shift if self.backoff[s] else 0)
                                    for s in range(SLOTS)])
             for w in range(WORDS):
                 xs = []
                 for v in range(WORD_SAMPLES):
                     s = 6 * w + v
-                    if s >= SLOTS or self.zero[s]:
+                    if s >= SLOTS or self.zero[s] or mute[s]:
                         g_eff = 0
                     else:
                         g_eff = self.gain[s] >> (c.shift if self.backoff[s] else 0)
@@ -173,9 +180,11 @@ class SlotGainReference:
                     for s, value in self.staged.items():
                         self.gain[s] = value
                         self.zero[s] = False
+                        mute[s] = False
                         self.hot[s] = hot_limit(c.targets[s], value, c.margin)
                     self.staged = {}
                     self.commits += 1
+                    self.manual_valid = True
 
             # apply at the end of period E + 1024, in force from E + 1025; in manual
             # gain mode every backoff is released there instead
@@ -185,6 +194,7 @@ class SlotGainReference:
                     self.gain[s] = g
                     self.hot[s] = h
                     self.zero[s] = False
+                    mute[s] = False
                     fresh[s] = True
                 self.kept += sum(1 for b, k in zip(self.backoff, keep) if b and k)
                 self.backoff = [b and k for b, k in zip(self.backoff, keep)]
