@@ -29,6 +29,7 @@ module dp_control
   output logic                         build_start,
   input  logic                         bank_ready,
   output logic                         bank_swap,
+  output logic                         swap_at_apply,
 
   // shadow values, quasi-static while a commit is pending
   input  logic [SLOTS-1:0]             shadow_enable,
@@ -152,6 +153,7 @@ module dp_control
       done_value         <= 1'b0;
       build_start        <= 1'b0;
       bank_swap          <= 1'b0;
+      swap_at_apply      <= 1'b0;
       use_shadow         <= 1'b0;
       commit_done_toggle <= 1'b0;
       commit_pending     <= 1'b0;
@@ -172,6 +174,7 @@ module dp_control
     end else begin
       build_start <= 1'b0;
       bank_swap   <= 1'b0;
+      swap_at_apply <= 1'b0;
       gain_write  <= 1'b0;
       gain_commit <= 1'b0;
 
@@ -243,6 +246,7 @@ module dp_control
         threshold1    <= shadow_threshold1;
         threshold2    <= shadow_threshold2;
         bank_swap     <= 1'b1;
+        swap_at_apply <= state == WAIT_APPLY;
         gain_commit   <= 1'b1;
         use_shadow    <= 1'b0;
         state              <= IDLE;

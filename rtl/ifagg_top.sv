@@ -484,7 +484,7 @@ module ifagg_top
   logic                   aligned_dp;
   logic                   hold;
   logic                   block_end, gain_apply, use_shadow;
-  logic                   build_start, bank_ready, bank_swap;
+  logic                   build_start, bank_ready, bank_swap, swap_at_apply;
   logic [SLOTS-1:0]       slot_enable;
   logic [SLOTS-1:0][5:0]  slot_bin;
   logic [30:0]            slot_target;
@@ -525,6 +525,7 @@ module ifagg_top
     .build_start        (build_start),
     .bank_ready         (bank_ready),
     .bank_swap          (bank_swap),
+    .swap_at_apply      (swap_at_apply),
     .shadow_enable      (shadow_enable),
     .shadow_bin         (shadow_bin),
     .shadow_threshold1  (shadow_threshold1),
@@ -664,10 +665,21 @@ module ifagg_top
 
   always_ff @(posedge clk_dp) begin
     if (rst_dp) swap_delay <= '0;
-    else swap_delay <= {swap_delay[SWAP_DELAY-2:0], bank_swap};
+    else swap_delay <= {swap_delay[SWAP_DELAY-2:0], bank_swap && !swap_at_apply};
   end
 
-  assign stage_swap = swap_delay[SWAP_DELAY-1];
+  // A switch at a gain update comes with the slot gain unit's output word 8, SLOT_GAIN_PIPE
+  // cycles after an immediate switch at the same period end, so it takes a shorter delay.
+  localparam int APPLY_SWAP_DELAY = SWAP_DELAY - SLOT_GAIN_PIPE;
+
+  logic [APPLY_SWAP_DELAY-1:0] apply_swap_delay;
+
+  always_ff @(posedge clk_dp) begin
+    if (rst_dp) apply_swap_delay <= '0;
+    else apply_swap_delay <= {apply_swap_delay[APPLY_SWAP_DELAY-2:0], bank_swap && swap_at_apply};
+  end
+
+  assign stage_swap = swap_delay[SWAP_DELAY-1] || apply_swap_delay[APPLY_SWAP_DELAY-1];
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk_dp) begin
@@ -789,19 +801,33 @@ module ifagg_top
   always_ff @(posedge clk_dp) begin
     if (rst_dp)
       gain_settle <= '0;
-    else if (gain_commit && dp_started)
+    else if (gain_commit && dp_started && manual_gain_dp)
       gain_settle <= 9'(GAIN_SETTLE_CYCLES);
     else if (gain_settle != '0)
       gain_settle <= gain_settle - 9'd1;
   end
 
   assign ramp_down      = hold || !dp_started || (dp_aligned_once && !aligned_dp);
-  // In manual gain mode the gains in force are those of the last commit, which stay valid
-  // across alignments, while slot_gain reports gains_valid only after an automatic update.
-  assign ramp_up_enable = (gains_valid || manual_gain_dp) && dp_started && !commit_pending_dp
+  // Count the periods at the slot gain output. A ramp-up held for a commit at a gain update
+  // opens with the period from which that commit is in force, which the output chain numbers
+  // the same way, so no settling count is needed in automatic gain mode.
+  logic [15:0] gain_out_period, apply_period, first_update_period;
+
+  always_ff @(posedge clk_dp) begin
+    if (rst_dp || dp_start) begin
+      gain_out_period <= '0;
+      apply_period    <= '0;
+    end else begin
+      if (bin_valid && bin_period_last) gain_out_period <= gain_out_period + 16'd1;
+      if (bank_swap && swap_at_apply) apply_period <= gain_out_period;
+    end
+  end
+
+  assign first_update_period = 16'({block_length_dp[2:0], 10'd0}) + 16'd1024;
+  assign ramp_up_enable = gains_valid && dp_started && !commit_pending_dp
                           && !hold && gain_settle == '0;
   assign ramp_up_period = manual_gain_dp ? 16'd0
-                                         : 16'({block_length_dp[2:0], 10'd0}) + 16'd1024;
+                        : apply_period > first_update_period ? apply_period : first_update_period;
 
   output_chain #(.DP_LATENCY(DP_LATENCY)) u_output_chain (
     .clk_dp         (clk_dp),

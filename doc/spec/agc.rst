@@ -84,6 +84,23 @@ Blocks and link loss
   loss. After the next alignment the block count starts again from the new period 0 and the
   partial block is discarded.
 
+Slots after an alignment
+  In automatic gain mode every slot is muted from the alignment until it receives its first
+  gain of that alignment. Its samples enter the filterbank as zeros, while its held gain stays
+  in force and is what SLOT_GAIN reads back. Without the mute the periods before the first
+  update, gained with the values from before the loss, would fill the polyphase and halfband
+  histories that the first ramped samples are computed from, and a slot whose input rose
+  during the outage would reach the DAC in the first periods after the ramp opens. In manual
+  gain mode no slot is muted, because the committed gains hold for every alignment.
+
+Gains valid
+  ``gains_valid`` (STATUS[8]) is high in automatic gain mode once an update of the current
+  alignment has been applied and every enabled slot has a gain from a block of that
+  alignment. In manual gain mode it is high from the first commit of manual gains after a
+  datapath reset or after the mode was last switched to manual, and it stays high across
+  alignments. The ramp-up start requires it in both modes, so in manual gain mode the ramp
+  waits for the first commit.
+
 Configuration commit
 --------------------
 
@@ -98,7 +115,10 @@ reached clk_dp) is built from the shadow values by period ``Pc + 700``. It takes
   start), at ``Pc + 700``.
 
 The ramp-up never starts while a commit is pending. If a commit is pending at the ramp-up
-start, the ramp-up starts at the period at which the commit takes effect.
+start, the ramp-up starts at the period at which the commit takes effect. In automatic gain
+mode that is exactly the period of the gain update, counted at the output ramp like the first
+update. In manual gain mode the ramp waits a further 321 clk_dp cycles after the switch, so
+that the histories of the filters hold samples with the committed gains only.
 
 The map and enables apply to frames from the effective period ``P`` on. The new pulse bank is
 used by every generator whose span starts at composite index ``32 P`` or later, and the new

@@ -46,11 +46,12 @@ period ``P`` that meets all of the following at its start:
 - ``ramp_up_enable`` is high,
 - ``ramp_down`` is low and no ramp-up is running.
 
-The top level sets ``ramp_up_period`` to ``N_b + 1024`` (``N_b = 1024 BL``) for automatic gain
-and 0 for manual gain. It raises ``ramp_up_enable`` once the datapath has started after an
-alignment, the gains are valid (or manual gain mode is on), no commit is pending and the link
-is not held, and it keeps it low for 321 clk_dp cycles after a commit that completes while the
-datapath runs, until the gained samples reach the output.
+The top level sets ``ramp_up_period`` to 0 for manual gain. For automatic gain it sets it to
+``N_b + 1024`` (``N_b = 1024 BL``), or to the period of the last commit that switched at a gain
+update of this alignment if that is later. It raises ``ramp_up_enable`` once the datapath has
+started after an alignment, ``gains_valid`` is high, no commit is pending and the link is not
+held. In manual gain mode it keeps it low for 321 clk_dp cycles after a commit that completes
+while the datapath runs, until the gained samples reach the output.
 ``ramp_down`` acts from the first sample of a cycle.
 
 Both controls are sampled in the cycle in which a composite group enters the chain, and act on

@@ -40,9 +40,9 @@ What a reset of one domain does
        configuration cleared. The slot FIFO read side accepts no read.
      - The DAC receives zeros. After the release the image requests a commit of the shadow
        registers by itself, and the output ramps up once the datapath is aligned and the gains
-       are valid. A commit that completes while the datapath runs holds the ramp-up for
-       another 321 clk_dp cycles, until the samples with the new gains and the filter
-       histories behind them have reached the output chain.
+       are valid. In manual gain mode a commit that completes while the datapath runs holds
+       the ramp-up for another 321 clk_dp cycles, until the samples with the new gains and
+       the filter histories behind them have reached the output chain.
    * - DAC (clk_dac)
      - DAC FIFO emptied, the pins send zero, clip counters cleared. The samples in front of the
        output gearboxes are cleared with the divider and held at zero until the reset falls, so
