@@ -187,11 +187,10 @@ class GainControl:
             # Keep the backoff of a slot whose block sum is still above its new hot threshold
             # scaled to the block (A_s > H_s N_b / 64). A slot held hot at g_min would otherwise
             # run unattenuated until the next feedback decision of every block and clip the output.
-            limited = hot != NO_THRESHOLD
-            scaled = np.where(limited, hot, 0) * (self.block_length // WINDOW)
-            keep = limited & (self.block_sum > scaled)
+            keep = self._held(hot, self.block_sum)
             self._schedule(instant, ("update", gain, hot, keep,
-                                     (self.block + 1) * self.block_length))
+                                     (self.block + 1) * self.block_length,
+                                     config.enables.copy(), self.block_sum.copy()))
             self.update_log.append({"block": self.block, "period": instant,
                                     "sum": self.block_sum.copy(), "gain": gain.copy()})
         elif self.settings["manual"]:
@@ -201,6 +200,21 @@ class GainControl:
         self.block += 1
         self.block_sum = np.zeros(SLOTS, dtype=np.int64)
         self.block_usable = True
+
+    def _held(self, hot, block_sum):
+        limited = hot != NO_THRESHOLD
+        scaled = np.where(limited, hot, 0) * (self.block_length // WINDOW)
+        return limited & (block_sum > scaled)
+
+    def _merge(self, data):
+        """Gains, thresholds and kept backoffs of an update at its instant. A disabled slot
+        keeps the gain and threshold in force then, which with BL = 1 includes the update of
+        the block before, applied in the same period as this block's end."""
+        gain, hot, keep, _, updated, block_sum = data
+        gain = np.where(updated, gain, self.gain)
+        hot = np.where(updated, hot, self.hot)
+        keep = np.where(updated, keep, self._held(hot, block_sum))
+        return gain, hot, keep
 
     def _schedule(self, period, action):
         if period < self.horizon:
@@ -243,7 +257,8 @@ class GainControl:
             if at > period:
                 break
             if kind == "update":
-                gain, hot = data[0], data[1]
+                updated = data[4]
+                gain, hot = np.where(updated, data[0], gain), np.where(updated, data[1], hot)
             elif kind == "manual":
                 config = data[0]
                 gain = config.gains if config.gains is not None else gain
@@ -263,9 +278,9 @@ class GainControl:
             while self.updates and self.updates[0][0] <= period:
                 at, (kind, *data) = self.updates.pop(0)
                 if kind in ("update", "release"):
+                    keep = np.zeros(SLOTS, dtype=bool)
                     if kind == "update":
-                        self.gain, self.hot = data[0], data[1]
-                    keep = data[2] if kind == "update" else np.zeros(SLOTS, dtype=bool)
+                        self.gain, self.hot, keep = self._merge(data)
                     released = np.flatnonzero(self.backoff & ~keep).tolist()
                     self.backoff &= keep
                     if released:
