@@ -166,8 +166,11 @@ computed but not yet applied is dropped, and no decision is made for a window th
 Gains, thresholds and backoffs stay as they are.
 
 ``dp_start`` makes the next word word 0 of period 0. The block and window counts, the feedback's
-frame counts and ``gains_valid`` start again, and a pending update is dropped. Gains, thresholds,
-backoffs and staged manual gains stay.
+frame counts and, in automatic gain mode, ``gains_valid`` start again, and a pending update is
+dropped. Gains, thresholds, backoffs and staged manual gains stay. In automatic gain mode
+``dp_start`` also sets a per-slot mute flag beside the zero flag, which makes the slot's
+effective gain 0 until an update writes its gain. Unlike the zero flag it does not act on the
+read-back, which returns the held gain.
 
 A word with ``bad`` set makes its block unusable.
 
@@ -175,13 +178,22 @@ Read-back and status
 --------------------
 
 A pulse on ``readback_request`` reads the slot on ``readback_slot``. The unit reads the gain in
-force from the lane's table in a cycle without a word, then the block sum in a free cycle of the
-block memory, and answers with ``readback_valid`` after 8 cycles or more. ``readback_power`` is
-``A_s >> 4`` of the last usable block since ``dp_start``, and 0 before the first one.
+force from the lane's table in a cycle without a word and the block sum in a free cycle of the
+block memory. The two reads wait side by side, and the unit answers with ``readback_valid``
+after 7 cycles or more. ``readback_power`` is ``A_s >> 4`` of the last usable block since
+``dp_start``, and 0 before the first one.
 
-``gains_valid`` is high while every enabled slot has a gain from a block of the current
-alignment and an update has been applied. It changes together with the first output word of a
-period.
+The answer must reach clk_ctl before the last of the eight dummy bits of an SPI read, which at
+15 MHz is 32 clk_ctl cycles after the address. The two crossings take about 12 clk_ctl cycles,
+so the unit must answer within about 25 clk_dp cycles. With the two reads one after the other a
+read during a window scan and a controller run took 29 cycles and timed out in the top-level
+case ``agc_auto``. Side by side, the longest answer seen in that case was 17 cycles, answered
+26 clk_ctl cycles after the address.
+
+In automatic gain mode ``gains_valid`` is high while every enabled slot has a gain from a block
+of the current alignment and an update has been applied. In manual gain mode it is high from
+the first manual gain commit after a reset or after ``manual_gain`` last rose, across
+``dp_start``. It changes together with the first output word of a period.
 
 Ports
 -----
@@ -249,7 +261,8 @@ Ports
      - with output word 8 of period ``(k+1) N_b + 1023`` of every block, used or not
    * - ``gains_valid``
      - out
-     - every enabled slot has a gain of this alignment, aligned with the output words
+     - every enabled slot has a gain of this alignment (automatic gain mode), or manual gains
+       have been committed (manual gain mode), aligned with the output words
    * - ``backoff_events[31:0]``
      - out
      - slots newly backed off since reset
