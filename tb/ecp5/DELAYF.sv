@@ -38,7 +38,14 @@ module DELAYF #(
   assign CFLAG = DIRECTION ? (tap == 0) : (tap == LAST_TAP);
 
   // delay every edge, transport style
+  // Each edge gets its own process. Under Verilator 5.046 an intra-assignment delay dropped
+  // the edges that came while an earlier one was still in flight, so any tap above one bit
+  // (81 taps) lost the data.
   /* verilator lint_off ZERODLY */
-  always @(A) Z <= #(tap * TAP_PS) A;
+  always @(A)
+    fork
+      automatic logic value = A;
+      #(tap * TAP_PS) Z <= value;
+    join_none
   /* verilator lint_on ZERODLY */
 endmodule
