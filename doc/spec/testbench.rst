@@ -143,6 +143,25 @@ settings below, which a case can override under the ``testbench`` key of its ``c
    * - ``resets``
      - none
      - Domain resets in mid-traffic, see below
+   * - ``drift_start_frames``
+     - 0
+     - Frame from which ``drift_ppm`` acts
+   * - ``drift_stop_frames``
+     - none
+     - Frame at which ``drift_ppm`` stops acting. A case with ``fifo_fault`` stops it at the fault.
+   * - ``fifo_fault``
+     - none
+     - ``underflow`` or ``overflow``, the slot FIFO fault that the drift must cause (see Drift
+       beyond 2D)
+   * - ``realign_frames``
+     - none
+     - First and last frame of segment 0 that get a realignment reference
+   * - ``lane_delay_taps``
+     - none
+     - LANE_DELAY of the 20 lanes, written with the configuration before the first commit
+   * - ``divider_phase``
+     - none
+     - CLKDIVF phase (0 or 1) that ``link_phase_ps`` must give (see Link divider phase)
 
 With the defaults the link swings by about ``2D`` (100 ns) after an alignment at ``+D`` in a case
 of 50 frames, which the slot FIFO must absorb. The wander is far faster than a real one so that a
@@ -344,6 +363,62 @@ checks fail:
 A case with a commit cannot also have domain resets, because the realignment references hold one
 configuration. The stand-in image plays no case with a commit.
 
+Drift beyond 2D
+---------------
+
+A case with ``fifo_fault`` moves the link away from its alignment with a steady frequency offset
+(``drift_ppm`` from ``drift_start_frames`` on) until the slot FIFO runs empty (link late) or
+full (link early). The link delay is taken against the first alignment from the link driver's
+own phase, in ticks, positive when the link is late. The testbench notes the first rise of the
+timebase's ``drift_alarm`` and reads STATUS once after it. It notes the first slot FIFO fault
+after the first alignment and stops the frequency offset there, so that the realignment sees a
+steady link. The model's ``exact`` interval ends at the pin tick of the fault, and the windows
+after it follow a link reset: ``envelope`` for 983 ticks, ``zero`` until the realigned output and
+``exact`` from frame ``F'`` with the realignment reference of that frame. Set
+``realign_frames`` so that it holds ``F'``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Passes when
+   * - Drift alarm
+     - ``drift_alarm`` rises at a link delay of 49 ticks or more either way, and the delay one
+       frame and 100 ticks earlier was within 51 ticks
+   * - Alarm at the pins
+     - STATUS[7] and ``status[3]`` are set in the read after the alarm
+   * - Slot FIFO fault
+     - The first fault is the planned kind, comes after the alarm and at a link delay of at
+       least 2D (50 ticks)
+   * - Loss of framing
+     - ``dp_framing_lost`` rises after the fault with the FIFO cause (``loss_cause[3]``)
+   * - Time to zero
+     - The output is at zero, and stays so for 983 ticks, less than 983 ticks after the fault
+   * - Realignment
+     - A second alignment follows. Its latency is checked like the first one's, and the
+       latency spread covers both.
+   * - Alarm cleared
+     - STATUS[7] and ``drift_alarm`` are low at the end, after one rise in the run
+   * - Framing losses
+     - FRAMING_LOSSES reads 1
+
+The offset of 1% or more is far larger than a real one, so that a short run reaches the limits
+of the FIFO. The clock monitor checks the rate only when the clock returns, so it does not see
+the offset.
+
+Link divider phase
+------------------
+
+The CLKDIVF of the link divides the forwarded clock by two. At every rising ``clk_link`` edge
+after tick 0 the testbench finds the forwarded clock edge that made it (100 ps earlier, the
+divider model's insertion delay) and the tick in whose middle that edge lies. In phase 0 this is
+tick ``4k`` and in phase 1 tick ``4k + 2``, so the two phases split the lanes into words two
+bits apart. The phase follows from the time at which the supervisor starts the edge clock, on a
+``clk_ctl`` edge, against the link, so ``link_phase_ps`` values two ticks (4,069 ps) apart give
+the two phases. The testbench prints the phase of every case. With ``divider_phase`` set it
+checks that every edge of the run is in that phase, so a change that moves the phase fails the
+case instead of testing the other phase unnoticed.
+
 Probes
 ------
 
@@ -368,6 +443,14 @@ Probes
      - Cycle at which a commit request reaches ``clk_dp``
    * - ``u_dut.u_dp_control.bank_swap``
      - Period of the image's configuration switch, printed only
+   * - ``u_dut.u_link_io.clk_link``
+     - CLKDIVF phase of the link
+   * - ``u_dut.ts_drift_alarm``
+     - Drift alarm of the timebase
+   * - ``u_dut.fifo_rd_underflow``, ``u_dut.fifo_overflow``
+     - Slot FIFO underflow (``clk_dp``) and overflow (``clk_link``)
+   * - ``u_dut.dp_framing_lost``, ``u_dut.u_link_rx.loss_cause``
+     - Loss of framing and its cause
 
 Define ``DUT_TIMEBASE`` or ``DUT_DP_CONTROL`` to move the timebase or commit probes if an
 instance is renamed.
@@ -402,6 +485,14 @@ Cases
      - Six timebase resets while the link drifts at 45 ppm, so that the realignments fall at
        phases spread over more than one ``clk_link`` period. Each must give the target latency
        to one tick, and all of them must lie within one tick of each other.
+   * - ``lane_delay_phase0``, ``lane_delay_phase1``
+     - 48 slots, whole-bit lane skews of 0 to 7 bits with lane 0 three bits late, and LANE_DELAY
+       taps of 4 to 96 that put every lane's sampling point within 16 ps of its bit centre,
+       lane 0 at 82 taps (2,050 ps, one bit). The two cases differ only in the link phase,
+       which gives CLKDIVF phase 0 and phase 1, and both must give 2,300 ticks.
+   * - ``drift_underflow``
+     - The link drifts late at 1% from frame 20 until the slot FIFO underflows. Drift alarm,
+       loss of framing, realignment and the same latency after it.
    * - ``commit_midtraffic``
      - A commit in mid-traffic in manual gain mode that raises one target by 20 dB, lowers one
        by 10 dB, swaps the bins of two slots and lowers both thresholds, with about 142 payload
@@ -462,10 +553,10 @@ the register block does, and you run it with ``tb/ctl/capture/run.py``.
 Not covered
 -----------
 
-The capture buffer, ``trig_in``, the statistics values, LANE_DELAY taps other than zero, the
-gain feedback and automatic gain mode are not checked at the top level. A drift beyond ``2D``
-(drift alarm and slot FIFO overflow), a control reset in mid-traffic and a four-state run have no
-case yet. The commit in mid-traffic is checked in manual gain mode only, so the switch at an AGC
+The capture buffer, ``trig_in``, the statistics values other than FRAMING_LOSSES in the drift
+cases, the gain feedback and automatic gain mode are not checked at the top level. A control
+reset in mid-traffic and a four-state run have no case yet. A LANE_DELAY write while the link
+runs and lane 0 taps of 123 or more (two bits in the timebase's rounding) are not exercised. The commit in mid-traffic is checked in manual gain mode only, so the switch at an AGC
 block update and the ramp hold after a commit are not exercised, and no slot is enabled or
 disabled by it. The resets and the loss recovery are checked against the model only where the
 model's reference applies, as described above.

@@ -22,6 +22,8 @@ module link_driver #(
   real wander_phase = 0.0;
   real drift_ppm = 0.0;
   int  hold_ticks = 0;
+  longint drift_start_ticks = 0;
+  longint drift_stop_ticks = -1;
   real lane_skew_ps [LANES];
   real restart_shift_ps = 0.0;
   longint restart_tick = -1;
@@ -47,13 +49,26 @@ module link_driver #(
   endtask
 
   // Phase of the link against the local clocks at time t. Until hold_ticks after tick 0 the
-  // phase is held at its value there, so that the alignment happens at a chosen point.
+  // phase is held at its value there, so that the alignment happens at a chosen point. The
+  // frequency offset acts from drift_start_ticks to drift_stop_ticks (-1 for no end).
   function automatic real wander(input real t);
-    real at, hold_end;
+    real at, hold_end, drift_from, drift_to;
     hold_end = origin_ps + hold_ticks * TICK_PS;
     at = t < hold_end ? hold_end : t;
+    drift_from = origin_ps + drift_start_ticks * TICK_PS;
+    drift_to = drift_stop_ticks < 0 ? at : origin_ps + drift_stop_ticks * TICK_PS;
+    if (drift_to > at) drift_to = at;
+    if (drift_to < drift_from) drift_to = drift_from;
     return wander_amplitude_ps * $sin(TWO_PI * (at - origin_ps) / wander_period_ps + wander_phase)
-           + drift_ppm * 1.0e-6 * (at - origin_ps);
+           + drift_ppm * 1.0e-6 * (drift_to - drift_from);
+  endfunction
+
+  // link tick whose start is nearest to time t, with the wander taken into account
+  function automatic longint link_tick(input real t);
+    real base;
+    base = t;
+    repeat (4) base = t - wander(base);
+    return nominal_tick(base);
   endfunction
 
   // start of tick n at the pins of lane 0

@@ -51,7 +51,16 @@ TB_DEFAULTS = {
     "runt": True,
     "preroll_us": 16.0,
     "resets": [],
+    "drift_start_frames": 0,
+    "drift_stop_frames": None,
+    "fifo_fault": None,
+    "realign_frames": None,
+    "lane_delay_taps": None,
+    "divider_phase": None,
 }
+
+FIFO_FAULTS = ("underflow", "overflow")
+LANE_DELAY = 0x0200
 
 DOMAINS = {"link": 0, "datapath": 1, "dac": 2, "timebase": 3}
 RECOVERY = {"link": "realign", "datapath": "ramp", "dac": "same", "timebase": "realign"}
@@ -234,6 +243,8 @@ def write_plan(outdir, meta, config, settings, case_folder, link_path, link_cycl
     lines.append(f"link {link_path} {link_cycles} {meta['link_ticks']}")
     spi_path = os.path.join(outdir, "spi.txt")
     spi_lines = config_spi.script(config)
+    if settings["lane_delay_taps"] is not None:
+        spi_lines[-1:-1] = lane_delay_writes(settings["lane_delay_taps"])
     with open(spi_path, "w") as handle:
         handle.write("\n".join(spi_lines) + "\n")
     lines.append(f"spi {spi_path}")
@@ -258,6 +269,14 @@ def write_plan(outdir, meta, config, settings, case_folder, link_path, link_cycl
                  f"{int(round(settings['wander_period_us'] * 1000))} "
                  f"{int(round(math.radians(settings['wander_phase_deg']) * 1000))} {hold_tick}")
     lines.append(f"drift {int(round(float(settings['drift_ppm']) * 1000))}")
+    if settings["drift_start_frames"] or settings["drift_stop_frames"] is not None:
+        stop = settings["drift_stop_frames"]
+        lines.append(f"drift_window {FRAME_TICKS * int(settings['drift_start_frames'])} "
+                     f"{-1 if stop is None else FRAME_TICKS * int(stop)}")
+    if settings["fifo_fault"] is not None:
+        lines.append(f"fifo_fault {settings['fifo_fault']}")
+    if settings["divider_phase"] is not None:
+        lines.append(f"divider_phase {int(settings['divider_phase'])}")
     for lane, skew in enumerate(settings["lane_skew_ps"]):
         lines.append(f"skew {lane} {int(skew)}")
     lines.append(f"restart_shift {int(settings['restart_shift_ps'])}")
@@ -274,15 +293,21 @@ def write_plan(outdir, meta, config, settings, case_folder, link_path, link_cycl
                          f"{os.path.join(outdir, segment['files'][str(phase)])}")
 
     resets = settings["resets"]
+    total = meta["segments"][0]["frames"]
+    frames = []
     if resets:
         # A DAC reset keeps the alignment, so each reference runs until 16 frames after the
         # next reset that realigns, or to the segment's end.
-        total = meta["segments"][0]["frames"]
         starts = sorted(int(r["frame"]) for r in resets if RECOVERY[r["domain"]] != "same")
-        frames = []
         for index, start in enumerate(starts):
             end = starts[index + 1] + 16 if index + 1 < len(starts) else total + 16
             frames += [(frame, end) for frame in range(start, min(start + REALIGN_FRAMES, total))]
+
+    # realignments after a slot FIFO fault, at frames that the drift settings decide
+    if settings["realign_frames"] is not None:
+        low, high = (int(v) for v in settings["realign_frames"])
+        frames += [(frame, total + 16) for frame in range(low, min(high + 1, total))]
+    if frames:
         log(f"  realignment references for {len(frames)} frames")
         for frame, (first, count, path) in realign_references(case_folder, outdir, frames).items():
             lines.append(f"realign 0 {frame} {first} {count} {path}")
@@ -310,6 +335,13 @@ def write_plan(outdir, meta, config, settings, case_folder, link_path, link_cycl
     with open(os.path.join(outdir, "lane_errors.txt"), "w") as handle:
         handle.write(" ".join(str(v) for v in meta["lane_errors"]) + "\n")
     return path, len(spi_lines)
+
+
+def lane_delay_writes(taps):
+    """LANE_DELAY writes of every lane, placed ahead of the commit."""
+    if len(taps) != LANES or not all(0 <= int(tap) <= 127 for tap in taps):
+        raise SystemExit(f"lane_delay_taps must list {LANES} taps of 0 to 127")
+    return [f"w {LANE_DELAY + lane:04x} {int(tap):08x}" for lane, tap in enumerate(taps)]
 
 
 def time_limit_us(meta, writes, settings):
@@ -383,6 +415,12 @@ def main():
     if unknown:
         raise SystemExit(f"unknown testbench settings: {', '.join(sorted(unknown))}")
     settings.update(case.get("testbench", {}))
+    if settings["fifo_fault"] not in (None,) + FIFO_FAULTS:
+        raise SystemExit(f"fifo_fault must be one of {', '.join(FIFO_FAULTS)}")
+    if settings["fifo_fault"] is not None and settings["realign_frames"] is None:
+        raise SystemExit("a case with a slot FIFO fault needs realign_frames for its recovery")
+    if settings["divider_phase"] not in (None, 0, 1):
+        raise SystemExit("divider_phase must be 0 or 1")
     for item in settings["resets"]:
         if item.get("domain") not in DOMAINS:
             raise SystemExit(f"reset of unknown domain {item.get('domain')!r}")

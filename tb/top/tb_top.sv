@@ -230,6 +230,9 @@ module tb_top;
           code = $fscanf(fd, "%d", on);
           u_link.runt = on != 0;
         end
+        "drift_window": code = $fscanf(fd, "%d %d", u_link.drift_start_ticks, u_link.drift_stop_ticks);
+        "fifo_fault": code = $fscanf(fd, "%s", fifo_fault_expected);
+        "divider_phase": code = $fscanf(fd, "%d", divider_phase_expected);
         "commit": code = $fscanf(fd, "%s %d %d", commit_path, commit_write_tick, commit_period);
         "reset": begin
           reset_t item;
@@ -289,7 +292,7 @@ module tb_top;
     t_first = $realtime - TICK_PS + real'(signed'(16'(first_bit - tick_now))) * TICK_PS;
 
     // the frame whose first bit on lane 0 is nearest to T0
-    approx = u_link.nominal_tick(t_first);
+    approx = u_link.link_tick(t_first);
     segment = 0;
     foreach (segments[index]) if (segments[index].first_bit <= approx + FRAME_TICKS / 2) segment = index;
     frame = int'((approx - segments[segment].first_bit + FRAME_TICKS / 2) / FRAME_TICKS);
@@ -749,6 +752,205 @@ module tb_top;
       active_again[last] = $realtime;
   end
 
+
+  // ---------------------------------------------------------------------------
+  // CLKDIVF phase of the link gearing
+  // Phase 0 means that clk_link rises on the forwarded clock edge in the middle of ticks 4k,
+  // phase 1 on the edge in the middle of ticks 4k + 2. The edge comes 100 ps (the divider
+  // model's insertion delay) before clk_link.
+
+  int divider_phase_expected = -1;
+  int divider_phase_first = -1;
+  int divider_edges = 0;
+  int divider_other = 0;
+
+  always @(posedge u_dut.u_link_io.clk_link) begin
+    longint tick;
+    int phase;
+    if (link_started && (divider_phase_expected >= 0 || divider_phase_first < 0)) begin
+      tick = u_link.link_tick($realtime - 100.0 - TICK_PS / 2.0);
+      if (tick >= 0) begin
+        phase = int'(((tick % 4) + 4) % 4);
+        if (divider_phase_first < 0) begin
+          divider_phase_first = phase;
+          $display("[%s] tick %0d: clk_link rises in the middle of tick %0d, CLKDIVF phase %0d",
+                   us($realtime), tick, tick, phase / 2);
+        end
+        divider_edges++;
+        if (phase != divider_phase_first) divider_other++;
+      end
+    end
+  end
+
+  task automatic report_divider_phase();
+    if (divider_phase_expected < 0) return;
+    check(divider_edges > 0 && divider_other == 0 && divider_phase_first == 2 * divider_phase_expected,
+          $sformatf("CLKDIVF phase %0d on all %0d clk_link edges after tick 0 (%0d in the middle of an odd tick or of the other phase), planned %0d",
+                    divider_phase_first / 2, divider_edges, divider_other, divider_phase_expected));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // drift beyond 2D
+  // The link delay is taken against the first alignment, in ticks, positive when the link
+  // is late. The first slot FIFO fault after that alignment must be the planned kind. It is
+  // loss of framing, and its windows follow the rules of a link reset. The frequency offset
+  // stops at the fault unless the plan ends it earlier, so the realignment sees no drift.
+
+  localparam real TWO_D_TICKS = 50.0;
+
+  string fifo_fault_expected = "";
+  string fifo_fault_kind = "";
+  real   fifo_fault_ps = -1.0;
+  int    fifo_fault_alignment = -1;
+  real   drift_alarm_ps = -1.0;
+  int    drift_alarm_alignment = -1;
+  int    drift_alarm_rises = 0;
+  real   loss_of_framing_ps = -1.0;
+  bit    loss_by_fifo = 1'b0;
+  logic [31:0] alarm_status = '0;
+  bit    alarm_status_read = 1'b0;
+  bit    alarm_pin = 1'b0;
+
+  function automatic real link_delay_ticks(input real t, input int alignment);
+    if (alignment < 0) return 0.0;
+    return (u_link.origin_ps + u_link.wander(t) - alignments[alignment].origin_ps) / TICK_PS;
+  endfunction
+
+  function automatic longint fifo_fault_tick();
+    return pin_tick(fifo_fault_ps, fifo_fault_alignment);
+  endfunction
+
+  function automatic void note_fifo_fault(input string kind);
+    if (fifo_fault_expected == "" || fifo_fault_ps >= 0.0 || alignments.size() == 0) return;
+    fifo_fault_ps = $realtime;
+    fifo_fault_kind = kind;
+    fifo_fault_alignment = alignments.size() - 1;
+    if (u_link.drift_stop_ticks < 0) u_link.drift_stop_ticks = u_link.link_tick($realtime);
+    note($sformatf("slot FIFO %s, the link %.1f ticks late against the alignment", kind,
+                   link_delay_ticks($realtime, fifo_fault_alignment)));
+  endfunction
+
+  always @(posedge u_dut.clk_dp) if (u_dut.fifo_rd_underflow === 1'b1) note_fifo_fault("underflow");
+  always @(posedge u_dut.clk_link) if (u_dut.fifo_overflow === 1'b1) note_fifo_fault("overflow");
+
+  always @(posedge u_dut.ts_drift_alarm) begin
+    if (fifo_fault_expected != "" && alignments.size() > 0) begin
+      drift_alarm_rises++;
+      if (drift_alarm_ps < 0.0) begin
+        drift_alarm_ps = $realtime;
+        drift_alarm_alignment = alignments.size() - 1;
+        note($sformatf("drift alarm, the link %.1f ticks late against the alignment",
+                       link_delay_ticks($realtime, drift_alarm_alignment)));
+      end
+    end
+  end
+
+  always @(posedge u_dut.dp_framing_lost)
+    if (fifo_fault_ps >= 0.0 && loss_of_framing_ps < 0.0) begin
+      loss_of_framing_ps = $realtime;
+      loss_by_fifo = u_dut.u_link_rx.loss_cause[3];
+      note($sformatf("loss of framing, cause 0x%02h", u_dut.u_link_rx.loss_cause));
+    end
+
+  // read the alarm in STATUS and on the status pin once it has risen
+  task automatic drift_alarm_status();
+    wait (drift_alarm_ps >= 0.0 || u_link.finished);
+    if (drift_alarm_ps < 0.0) return;
+    read_register(15'h0003, alarm_status);
+    alarm_pin = status[3];
+    alarm_status_read = 1'b1;
+    note($sformatf("STATUS 0x%08h after the drift alarm, status[3] %b", alarm_status, alarm_pin));
+  endtask
+
+  // envelope for 983 ticks from the fault, zero until the realigned output, then exact
+  function automatic void fifo_fault_windows();
+    int later;
+    longint start, zero_from, live_from, stop;
+    if (fifo_fault_ps < 0.0) return;
+    later = -1;
+    foreach (alignments[index])
+      if (later < 0 && alignments[index].time_ps > fifo_fault_ps) later = index;
+    start = fifo_fault_tick();
+    zero_from = start + LOSS_BUDGET_TICKS;
+    stop = intervals[intervals.size() - 1].to_tick;
+    add_window("envelope", start, zero_from, fifo_fault_alignment,
+               $sformatf("slot FIFO %s: envelope for 983 ticks", fifo_fault_kind));
+    if (later < 0) begin
+      add_window("zero", zero_from, stop, fifo_fault_alignment,
+                 $sformatf("slot FIFO %s: zero, no realignment seen", fifo_fault_kind));
+      return;
+    end
+    live_from = segments[alignments[later].segment].dac0 + FRAME_TICKS * alignments[later].frame;
+    add_window("zero", zero_from, live_from, later,
+               $sformatf("slot FIFO %s: zero until the realigned output", fifo_fault_kind));
+    add_window("exact", live_from, stop, later,
+               $sformatf("slot FIFO %s: exact from the realigned frame", fifo_fault_kind));
+  endfunction
+
+  task automatic report_drift();
+    real alarm_delay, earlier_delay, fault_delay;
+    longint start, last_live, limit;
+    int later;
+    logic [31:0] value;
+
+    // the alarm rises within a frame of the link delay passing 2D, either way
+    if (drift_alarm_ps < 0.0) begin
+      check(1'b0, "no drift alarm after the first alignment");
+    end else begin
+      alarm_delay = link_delay_ticks(drift_alarm_ps, drift_alarm_alignment);
+      earlier_delay = link_delay_ticks(drift_alarm_ps - real'(FRAME_TICKS + 100) * TICK_PS,
+                                       drift_alarm_alignment);
+      check((alarm_delay >= TWO_D_TICKS - 1.0 || alarm_delay <= -(TWO_D_TICKS - 1.0))
+            && earlier_delay < TWO_D_TICKS + 1.0 && earlier_delay > -(TWO_D_TICKS + 1.0),
+            $sformatf("drift alarm at a link delay of %.1f ticks, %.1f ticks a frame before, 2D is %.0f",
+                      alarm_delay, earlier_delay, TWO_D_TICKS));
+      check(alarm_status_read && alarm_status[7] && alarm_pin,
+            $sformatf("STATUS[7] drift alarm and status[3] set after the alarm (STATUS 0x%08h, status[3] %b)",
+                      alarm_status, alarm_pin));
+    end
+
+    // the fault is the planned one, after the alarm and beyond 2D, and it is loss of framing
+    if (fifo_fault_ps < 0.0) begin
+      check(1'b0, $sformatf("no slot FIFO fault after the first alignment, planned %s",
+                            fifo_fault_expected));
+      return;
+    end
+    fault_delay = link_delay_ticks(fifo_fault_ps, fifo_fault_alignment);
+    check(fifo_fault_kind == fifo_fault_expected && drift_alarm_ps >= 0.0
+          && drift_alarm_ps < fifo_fault_ps
+          && (fault_delay >= TWO_D_TICKS || fault_delay <= -TWO_D_TICKS),
+          $sformatf("slot FIFO %s (planned %s) at a link delay of %.1f ticks, after the drift alarm",
+                    fifo_fault_kind, fifo_fault_expected, fault_delay));
+    check(loss_of_framing_ps > fifo_fault_ps && loss_by_fifo,
+          $sformatf("loss of framing with the FIFO cause %.0f ns after the fault",
+                    (loss_of_framing_ps - fifo_fault_ps) / 1000.0));
+
+    // time from the fault to the start of the first 983 ticks of zero output, so that the
+    // zero window alone judges any sample near the realignment
+    start = fifo_fault_tick();
+    later = -1;
+    foreach (alignments[index])
+      if (later < 0 && alignments[index].time_ps > fifo_fault_ps) later = index;
+    limit = later >= 0 ? segments[alignments[later].segment].dac0 + FRAME_TICKS * alignments[later].frame
+                       : start + 4096;
+    last_live = start - 1;
+    for (longint tick = start; tick < limit && tick < MAX_PINS && tick <= last_live + LOSS_BUDGET_TICKS; tick++)
+      if (tick >= 0 && pins[tick] > 0) last_live = tick;
+    check(last_live + 1 - start <= LOSS_BUDGET_TICKS,
+          $sformatf("output at zero %0d ticks after the slot FIFO %s, budget %0d",
+                    last_live + 1 - start, fifo_fault_kind, LOSS_BUDGET_TICKS));
+    check(later >= 0, $sformatf("realignment after the slot FIFO %s (%0d alignments)", fifo_fault_kind,
+                                alignments.size()));
+
+    // the realignment clears the alarm, and the drift stays within 2D after it
+    read_register(15'h0003, value);
+    check(!value[7] && u_dut.ts_drift_alarm === 1'b0 && drift_alarm_rises == 1,
+          $sformatf("drift alarm clear at the end (STATUS 0x%08h), %0d rises in the run", value,
+                    drift_alarm_rises));
+    read_register(15'h0308, value);
+    check(value == 32'd1, $sformatf("FRAMING_LOSSES reads %0d, one loss expected", value));
+  endtask
+
   // ---------------------------------------------------------------------------
   // checks after the run
 
@@ -837,9 +1039,13 @@ module tb_top;
       foreach (reset_records[r])
         if (reset_records[r].start_tick < to_tick && reset_records[r].start_tick >= interval.from_tick)
           to_tick = reset_records[r].start_tick;
+      if (fifo_fault_ps >= 0.0 && fifo_fault_tick() < to_tick && fifo_fault_tick() >= interval.from_tick)
+        to_tick = fifo_fault_tick();
       add_window(interval.rule, interval.from_tick, to_tick, alignment,
                  $sformatf("%s ticks %0d to %0d", interval.rule, interval.from_tick, to_tick));
     end
+
+    fifo_fault_windows();
 
     // recovery after each domain reset
     foreach (reset_records[r]) begin
@@ -1190,6 +1396,7 @@ module tb_top;
         u_link.run(origin);
         foreach (resets[index]) domain_reset(resets[index]);
         if (commit_path != "") midtraffic_commit();
+        if (fifo_fault_expected != "") drift_alarm_status();
       join
     end
     note("link stream ended");
@@ -1265,6 +1472,8 @@ module tb_top;
             $sformatf("output active again after the %s reset", domain_names[record.domain]));
     end
     if (lane_error_path != "") check_lane_errors(lane_error_path);
+    report_divider_phase();
+    if (fifo_fault_expected != "") report_drift();
     read_statistics();
     if ($value$plusargs("dump_pins=%s", dump_path)) dump_pins(dump_path);
 
