@@ -103,8 +103,9 @@ showed.
      - The slot FIFO is pre-filled and sized for plus and minus 2D, 2D is in the latency
        budget, and an overflow or underflow is loss of framing.
      - Top-level case drifting the link phase from +D to -D, and beyond 2D
-     - top-level cases run with a wander of plus and minus D from +D; beyond 2D only in the
-       link testbench, which fails as it should
+     - met: top-level cases run with a wander of plus and minus D from +D, and
+       ``drift_underflow`` and ``drift_overflow`` drift beyond 2D. The alarm rises past 2D,
+       each FIFO fault is loss of framing, and the realignment gives 2,300 ticks again.
    * - 11
      - In the steady case, 17 to 34% of 10 us windows exceed the error budget by chance and
        would back off the momentarily strongest slot.
@@ -137,7 +138,9 @@ showed.
      - The frame toggle and the bit offset are both taken from lane 0 before deskew, and the
        latency is defined at lane 0's pins.
      - Top-level case ``skew`` in both divider phases
-     - met: ``skew`` passes bit for bit at 2,300 ticks
+     - met: ``skew`` passes bit for bit at 2,300 ticks in divider phase 1, and
+       ``lane_delay_phase0`` and ``lane_delay_phase1`` force each phase, with lane 0 three bits
+       late and one more bit of delay tap, and give 2,300 ticks in both
    * - 15
      - While the link is down no AGC block ends, so a commit that waits for a block boundary
        never completes and the host and the image wait for each other.

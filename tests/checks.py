@@ -41,6 +41,8 @@ CHECKS = [
      "timeout": 900},
     {"name": "top-drift-underflow", "command": "python3 tb/top/run_top.py drift_underflow",
      "timeout": 900},
+    {"name": "top-drift-overflow", "command": "python3 tb/top/run_top.py drift_overflow",
+     "timeout": 900},
     {"name": "top-selftest", "command": "python3 tb/top/selftest.py", "timeout": 900},
     {"name": "synth-pack", "command": "python3 flow/build.py pack && python3 scripts/check_constraints.py --log build/pack/nextpnr.log",
      "timeout": 2400},

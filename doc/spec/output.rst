@@ -138,6 +138,12 @@ side sets and the read side compares with its own lap. A read of a stale half ro
 ``error`` until the next ``rd_start`` and sends zeros, so a write side that has stopped or was
 reset never replays old samples.
 
+Each tag also carries a run bit, which the write side flips at every ``wr_first`` and which no
+reset clears. The first read after ``rd_start`` takes the run bit of row 0, and every later read
+compares it as well. At a realignment the read side keeps its old schedule until the new
+``rd_start``, while the write side has already restarted its laps at 1. Without the run bit it
+could match a row of the new run and send a few ramp-up samples to the pins ahead of sample 0.
+
 .. list-table::
    :header-rows: 1
 

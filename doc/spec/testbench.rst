@@ -493,6 +493,9 @@ Cases
    * - ``drift_underflow``
      - The link drifts late at 1% from frame 20 until the slot FIFO underflows. Drift alarm,
        loss of framing, realignment and the same latency after it.
+   * - ``drift_overflow``
+     - The link drifts early at 1.5% from frame 20 until the slot FIFO overflows, about 3,100
+       ticks later, with the same checks as ``drift_underflow``
    * - ``commit_midtraffic``
      - A commit in mid-traffic in manual gain mode that raises one target by 20 dB, lowers one
        by 10 dB, swaps the bins of two slots and lowers both thresholds, with about 142 payload

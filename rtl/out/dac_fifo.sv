@@ -22,17 +22,28 @@ module dac_fifo (
   // 4 to 14 ticks after the matching write and 10 ticks or more before the
   // entry is written again. The lap tags catch a read start that breaks this,
   // and a write side that has stopped.
+  // A run bit beside each lap keeps a read side still on an old schedule from taking the
+  // rows of a new run, whose laps restart at 1. Without it, a realignment could send a few
+  // ramp-up samples of the new run to the pins ahead of its sample 0.
   logic signed [15:0] store [ROWS][12];
-  logic [1:0]         tag [ROWS][2];
+  logic [2:0]         tag [ROWS][2];
 
   logic       wr_active;
   logic       wr_half;
   logic       wr_row;
   logic [1:0] wr_lap;
 
+  // The run bit is never reset, so a datapath reset cannot bring back the bit of the run
+  // that an old read schedule follows.
+  /* verilator lint_off PROCASSINIT */
+  logic       wr_run = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   logic [1:0] rd_phase;
   logic       rd_row;
   logic [1:0] rd_lap;
+  logic       rd_run;
+  logic       rd_first;
   logic       tag_mismatch;
 
   // write six samples per clk_dp cycle, laps count 1 to 3 so that 0 marks a stale row
@@ -44,17 +55,18 @@ module dac_fifo (
       wr_lap    <= 2'd1;
       for (int r = 0; r < ROWS; r++)
         for (int h = 0; h < 2; h++)
-          tag[r][h] <= 2'd0;
+          tag[r][h] <= 3'd0;
     end else if (wr_first) begin
       wr_active <= 1'b1;
       wr_half   <= 1'b1;
       wr_row    <= 1'b0;
       wr_lap    <= 2'd1;
+      wr_run    <= !wr_run;
       for (int r = 0; r < ROWS; r++)
         for (int h = 0; h < 2; h++)
-          tag[r][h] <= (r == 0 && h == 0) ? 2'd1 : 2'd0;
+          tag[r][h] <= (r == 0 && h == 0) ? {!wr_run, 2'd1} : 3'd0;
     end else if (wr_active) begin
-      tag[wr_row][wr_half] <= wr_lap;
+      tag[wr_row][wr_half] <= {wr_run, wr_lap};
       wr_half <= !wr_half;
       if (wr_half) begin
         wr_row <= !wr_row;
@@ -80,18 +92,24 @@ module dac_fifo (
   always_ff @(posedge clk_dac) rst_read <= rst_dac;
 
   // read four samples per clk_dac cycle, three phases per row
+  // The first read after a read start takes the run bit of row 0, which the write side set
+  // 6 ticks or more before it.
   always_ff @(posedge clk_dac) begin
     if (rst_read) begin
       rd_active <= 1'b0;
       rd_phase  <= 2'd0;
       rd_row    <= 1'b0;
       rd_lap    <= 2'd1;
+      rd_first  <= 1'b0;
     end else if (rd_start) begin
       rd_active <= 1'b1;
       rd_phase  <= 2'd0;
       rd_row    <= 1'b0;
       rd_lap    <= 2'd1;
+      rd_first  <= 1'b1;
     end else if (rd_active) begin
+      rd_first <= 1'b0;
+      if (rd_first) rd_run <= tag[0][0][2];
       rd_phase <= (rd_phase == 2'd2) ? 2'd0 : rd_phase + 2'd1;
       if (rd_phase == 2'd2) begin
         rd_row <= !rd_row;
@@ -101,11 +119,15 @@ module dac_fifo (
     end
   end
 
+  logic [2:0] rd_tag;
+
+  assign rd_tag = {rd_first ? tag[0][0][2] : rd_run, rd_lap};
+
   always_comb begin
     case (rd_phase)
-      2'd0:    tag_mismatch = tag[rd_row][0] != rd_lap;
-      2'd1:    tag_mismatch = tag[rd_row][0] != rd_lap || tag[rd_row][1] != rd_lap;
-      default: tag_mismatch = tag[rd_row][1] != rd_lap;
+      2'd0:    tag_mismatch = tag[rd_row][0] != rd_tag;
+      2'd1:    tag_mismatch = tag[rd_row][0] != rd_tag || tag[rd_row][1] != rd_tag;
+      default: tag_mismatch = tag[rd_row][1] != rd_tag;
     endcase
   end
 
