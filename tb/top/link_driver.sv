@@ -63,12 +63,17 @@ module link_driver #(
            + drift_ppm * 1.0e-6 * (drift_to - drift_from);
   endfunction
 
-  // link tick whose start is nearest to time t, with the wander taken into account
-  function automatic longint link_tick(input real t);
+  // time without the wander of the link tick that is at the pins at time t
+  function automatic real nominal_time(input real t);
     real base;
     base = t;
     repeat (4) base = t - wander(base);
-    return nominal_tick(base);
+    return base;
+  endfunction
+
+  // link tick whose start is nearest to time t, with the wander taken into account
+  function automatic longint link_tick(input real t);
+    return nominal_tick(nominal_time(t));
   endfunction
 
   // start of tick n at the pins of lane 0

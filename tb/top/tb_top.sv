@@ -813,7 +813,8 @@ module tb_top;
 
   function automatic real link_delay_ticks(input real t, input int alignment);
     if (alignment < 0) return 0.0;
-    return (u_link.origin_ps + u_link.wander(t) - alignments[alignment].origin_ps) / TICK_PS;
+    return (u_link.origin_ps + u_link.wander(u_link.nominal_time(t)) - alignments[alignment].origin_ps)
+           / TICK_PS;
   endfunction
 
   function automatic longint fifo_fault_tick();
