@@ -18,3 +18,11 @@ runs:
 	$(PYTHON) model/runs_sys.py settling
 	$(PYTHON) model/runs_sys.py steady
 	$(PYTHON) model/runs_sys.py hot --g-min 4096
+
+# Release checks outside CI
+.PHONY: coverage netlist
+coverage:
+	$(PYTHON) scripts/coverage.py
+
+netlist:
+	$(PYTHON) tb/top/run_top.py smoke --netlist --timeout 7200

@@ -21,6 +21,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import config_spi  # noqa: E402
 
+sys.path.insert(0, os.path.join(ROOT, "tb", "netlist"))
+import netlist as netlist_build  # noqa: E402
+
 BUILD = os.path.join(ROOT, "build", "tbtop")
 TICK_NS = 1.0e3 / 491.52
 FRAME_TICKS = 320
@@ -67,9 +70,11 @@ STUB_RTL = ["ifagg_pkg.sv", "ifagg_tables_pkg.sv", "io/clock_gen.sv", "ctl/cdc.s
             "ctl/spi_slave.sv", "ctl/regs.sv"]
 
 
-def sources(rtl_folder, stub=False):
+def sources(rtl_folder, stub=False, netlist=False):
     top = os.path.join(ROOT, "tb", "top")
-    if stub:
+    if netlist:
+        files = netlist_build.sources()
+    elif stub:
         files = [os.path.join(rtl_folder, name) for name in STUB_RTL]
         files.append(os.path.join(top, "stub_top.sv"))
     else:
@@ -87,11 +92,12 @@ def verilator_version():
     return result.stdout.strip()
 
 
-def build(rtl_folder, stub=False):
+def build(rtl_folder, stub=False, netlist=False):
     """Build the simulator, reusing a build of the same sources and flags."""
-    files = sources(rtl_folder, stub)
+    files = sources(rtl_folder, stub, netlist)
+    flags = VERILATOR_FLAGS + (netlist_build.include_flags() if netlist else [])
     sha = hashlib.sha256(verilator_version().encode())
-    sha.update(" ".join(VERILATOR_FLAGS).encode())
+    sha.update(" ".join(flags).encode())
     for path in files:
         sha.update(os.path.relpath(path, ROOT).encode())
         with open(path, "rb") as handle:
@@ -113,7 +119,7 @@ def build(rtl_folder, stub=False):
         started = time.time()
         shutil.rmtree(work, ignore_errors=True)
         os.makedirs(work)
-        command = ["verilator"] + VERILATOR_FLAGS + ["--Mdir", work, "-o", "tb_top"] + files
+        command = ["verilator"] + flags + ["--Mdir", work, "-o", "tb_top"] + files
         log_path = os.path.join(work, "build.log")
         with open(log_path, "w") as handle:
             result = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT)
@@ -371,6 +377,8 @@ def main():
                         help="RTL folder to test, rtl/ by default (a copy with a planted bug, say)")
     parser.add_argument("--stub", action="store_true",
                         help="run against the behavioural stand-in of the image (tb/top/stub_top.sv)")
+    parser.add_argument("--netlist", action="store_true",
+                        help="run on the synthesized netlist of the image (tb/netlist/)")
     parser.add_argument("--plusarg", action="append", default=[],
                         help="extra simulator argument, such as +stub_flip=5000")
     args = parser.parse_args()
@@ -389,7 +397,8 @@ def main():
     if settings["resets"] and case.get("commit"):
         raise SystemExit("a case with domain resets cannot also commit in mid-traffic, because the "
                          "realignment references hold one configuration")
-    outdir = os.path.join(BUILD, name + ("-short" if args.short else "") + ("-stub" if args.stub else ""))
+    outdir = os.path.join(BUILD, name + ("-short" if args.short else "") + ("-stub" if args.stub else "")
+                          + ("-netlist" if args.netlist else ""))
     log(f"{name}: vectors into {os.path.relpath(outdir, ROOT)}")
     meta, config = generate(case_folder, outdir)
     link_path, link_cycles = convert_link(outdir, meta)
@@ -399,7 +408,9 @@ def main():
         if meta["losses"] or settings["resets"] or len(meta["segments"]) > 1 or meta.get("commit"):
             raise SystemExit("the stand-in image plays cases without faults, resets or a commit only")
         extra += [f"+stub_vectors={outdir}", f"+stub_samples={meta['segments'][0]['dac_samples']}"]
-    binary = build(os.path.abspath(args.rtl), args.stub)
+    if args.netlist and args.stub:
+        raise SystemExit("--netlist and --stub exclude each other")
+    binary = build(os.path.abspath(args.rtl), args.stub, args.netlist)
     ok, seconds = run(binary, outdir, plan, time_limit_us(meta, writes, settings), args.timeout,
                       extra)
     log(f"{name}: {'pass' if ok else 'FAIL'}, simulation {seconds:.0f} s, "

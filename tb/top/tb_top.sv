@@ -16,7 +16,7 @@ module tb_top;
   localparam int  FRAME_TICKS = 320;
   localparam int  LOSS_BUDGET_TICKS = 983;
   localparam int  RAMP_SETTLE_TICKS = 256;
-  localparam int  MAX_PINS = 1 << 18;
+  localparam int  MAX_PINS = 1 << 20;
   localparam int  REF_WORDS = 1 << 23;
   localparam int  MAX_ALIGN = 32;
 
@@ -1271,6 +1271,17 @@ module tb_top;
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
+
+  // ---------------------------------------------------------------------------
+  // slot FIFO overflow and underflow, counted for the full-length runs
+
+  int fifo_overflows = 0;
+  int fifo_underflows = 0;
+
+  always @(posedge u_dut.clk_link) if (u_dut.fifo_overflow === 1'b1) fifo_overflows++;
+  always @(posedge u_dut.clk_dp) if (u_dut.fifo_rd_underflow === 1'b1) fifo_underflows++;
+
+  final $display("slot FIFO: %0d overflows, %0d underflows", fifo_overflows, fifo_underflows);
 
   // overall time-out
   initial begin
