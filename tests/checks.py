@@ -36,6 +36,8 @@ CHECKS = [
     {"name": "top-commit-midtraffic", "command": "python3 tb/top/run_top.py commit_midtraffic",
      "timeout": 900},
     {"name": "top-selftest", "command": "python3 tb/top/selftest.py", "timeout": 900},
+    {"name": "netlist-primitives", "command": "python3 tb/netlist/primitives.py --plants",
+     "timeout": 600},
     {"name": "synth-pack", "command": "python3 flow/build.py pack && python3 scripts/check_constraints.py --log build/pack/nextpnr.log",
      "timeout": 2400},
     {"name": "floorplan", "command": "python3 flow/build.py floorplan", "timeout": 900},
