@@ -1,0 +1,110 @@
+#!/usr/bin/env python3
+"""Full-length top-level runs"""
+
+import argparse
+import json
+import os
+import re
+import subprocess
+import sys
+import time
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+WORK = os.path.join(ROOT, "build", "full")
+TICK_US = 1.0 / 491.52
+COMPARED = re.compile(r"pass: (.+?): (\d+) samples compared, 0 mismatches")
+FIFO = re.compile(r"^slot FIFO: (\d+) overflows, (\d+) underflows$")
+SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$")
+
+
+def say(text):
+    print(text, flush=True)
+
+
+def run_case(folder, timeout):
+    case = os.path.basename(os.path.normpath(folder))
+    log_path = os.path.join(WORK, case + ".log")
+    command = [sys.executable, os.path.join(ROOT, "tb", "top", "run_top.py"), folder,
+               "--timeout", str(timeout)]
+    say(f"{case}: {' '.join(command[1:])}, log {os.path.relpath(log_path, ROOT)}")
+    started = time.time()
+    with open(log_path, "w") as log:
+        result = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
+    seconds = time.time() - started
+    with open(log_path, errors="replace") as handle:
+        lines = [line.rstrip("\n") for line in handle]
+
+    summary = [SUMMARY.match(line.strip()) for line in lines]
+    summary = [m for m in summary if m]
+    fifo = [FIFO.match(line.strip()) for line in lines]
+    fifo = [m for m in fifo if m]
+    compared = sum(int(m.group(2)) for m in (COMPARED.search(line) for line in lines) if m)
+    meta_path = os.path.join(ROOT, "build", "tbtop", case, "meta.json")
+    meta = json.load(open(meta_path)) if os.path.exists(meta_path) else None
+
+    problems = []
+    if result.returncode != 0:
+        problems.append(f"run_top exit {result.returncode}")
+    if len(summary) != 1:
+        problems.append(f"{len(summary)} summary lines")
+    if len(fifo) != 1:
+        problems.append("no slot FIFO count")
+    if meta is None:
+        problems.append("no meta.json")
+    overflows = int(fifo[0].group(1)) if fifo else -1
+    underflows = int(fifo[0].group(2)) if fifo else -1
+
+    # Only a case without faults and resets must keep its slot FIFO clean
+    clean = meta is not None and not meta["losses"] and "reset " not in open(
+        os.path.join(ROOT, "build", "tbtop", case, "plan.txt")).read()
+    if clean and (overflows != 0 or underflows != 0):
+        problems.append(f"slot FIFO {overflows} overflows, {underflows} underflows")
+    record = {
+        "case": case,
+        "result": "pass" if not problems else "FAIL: " + ", ".join(problems),
+        "link_us": meta["link_ticks"] * TICK_US if meta else 0.0,
+        "dac_samples": sum(s["dac_samples"] for s in meta["segments"]) if meta else 0,
+        "compared": compared,
+        "overflows": overflows,
+        "underflows": underflows,
+        "fifo_judged": clean,
+        "checks": summary[0].group(0) if summary else "none",
+        "seconds": seconds,
+    }
+    say(f"{case}: {record['result']}, {record['link_us']:.0f} us of link, {compared} DAC samples "
+        f"compared, slot FIFO {overflows} overflows and {underflows} underflows, "
+        f"{seconds:.0f} s")
+    return record
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("cases", nargs="+", help="case names in tests/cases, or case folders")
+    parser.add_argument("--timeout", type=int, default=10800, help="wall-clock limit per case")
+    args = parser.parse_args()
+    os.makedirs(WORK, exist_ok=True)
+
+    records = [run_case(case, args.timeout) for case in args.cases]
+    commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], cwd=ROOT,
+                            capture_output=True, text=True).stdout.strip()
+    lines = [f"Full-length runs at commit {commit}, written by scripts/full_runs.py", "",
+             "| Case | Result | Link (us) | DAC samples | Compared | FIFO over/under | Checks | "
+             "Wall (s) |",
+             "|---|---|---|---|---|---|---|---|"]
+    for r in records:
+        fifo = f"{r['overflows']}/{r['underflows']}" + ("" if r["fifo_judged"] else " (not judged)")
+        lines.append(f"| {r['case']} | {r['result']} | {r['link_us']:.0f} | {r['dac_samples']} | "
+                     f"{r['compared']} | {fifo} | {r['checks']} | {r['seconds']:.0f} |")
+    summary_path = os.path.join(WORK, "summary.md")
+    with open(summary_path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    say("\n".join(lines))
+    say(f"summary in {os.path.relpath(summary_path, ROOT)}")
+    failed = [r["case"] for r in records if r["result"] != "pass"]
+    for case in failed:
+        say(f"FAIL: {case}")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
