@@ -60,7 +60,6 @@ POINTER_NETS = {
 EDGE_CLOCK_STOP = {
     "dac_eclk_stop": 4.07,
 }
-CLOCK_TO_Q = re.compile(r"clk-to-q\s+([\d.]+)\s+[\d.]+\s+Source \S*TRELLIS_FF\S*\.Q")
 
 # DSP rows of the 85F by tile row (Architecture, Resources and floorplan)
 DSP_ROWS = (10, 34, 58)
@@ -68,6 +67,8 @@ EBR_ROWS = (22, 46, 70, 82)
 
 CROSS = re.compile(r"Critical path report for cross-domain path '(\w+) ([^']+)' -> '(\w+) ([^']+)'")
 TOTAL = re.compile(r"Info:\s+([\d.]+) ns logic, ([\d.]+) ns routing")
+HOLD_COUNT = re.compile(r"^Info: (\d+) Hold/min time violations \(showing 10 worst paths\):$")
+HOLD_PATH = re.compile(r"^(Warning|ERROR): Hold/min time violation for (clock|path) '.+':$")
 FMAX = re.compile(r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
 
 
@@ -97,11 +98,11 @@ def crossings(log_text):
     return found
 
 
-def timed_nets(report, log_text, table, patterns=False):
-    """Source clock-to-q plus the routed delay of each listed net to its farthest sink."""
-    clock_to_q = [float(v) for v in CLOCK_TO_Q.findall(log_text)]
-    if not clock_to_q:
-        raise ValueError("no flip-flop clock-to-q in the timing report")
+def timed_nets(report, table, patterns=False):
+    """Arrival of each listed net at its farthest sink, from the launching clock edge.
+
+    The detailed net timings hold the arrival time at each sink, which already contains the
+    source flip-flop's clock-to-q."""
     nets = {entry["net"]: entry for entry in report.get("detailed_net_timings", [])}
     rows = []
     for name, bound in table.items():
@@ -118,12 +119,49 @@ def timed_nets(report, log_text, table, patterns=False):
             endpoints = nets[net]["endpoints"]
             if not endpoints:
                 raise ValueError("net %s has no samplers" % net)
-            delay = max(clock_to_q) + max(max(e["delay"]) for e in endpoints)
+            delay = max(max(e["delay"]) for e in endpoints)
             if worst is None or delay > worst[1]:
                 worst = (net, delay)
         label = worst[0] if not patterns else "%s (worst of %d: %s)" % (name, len(matched), worst[0])
         rows.append((label, worst[1], bound))
     return rows
+
+
+def hold_count(log_text):
+    """Hold violations in nextpnr's report after routing.
+
+    nextpnr-ecp5 0.11 prints its count line only when there are violations, so a final
+    timing report without the line counts as none. Any other form of a hold line fails."""
+    lines = log_text.splitlines()
+    marks = [i for i, line in enumerate(lines) if "Routing complete" in line]
+    if not marks:
+        raise ValueError("the log has no routing, so no final hold report")
+    tail = lines[marks[-1]:]
+    if not any("Critical path report for" in line or "Max frequency for clock" in line or
+               "No Fmax available" in line for line in tail):
+        raise ValueError("the log has no timing report after routing")
+    counts = []
+    for line in tail:
+        if "Hold/min" not in line:
+            continue
+        match = HOLD_COUNT.match(line)
+        if match:
+            counts.append(int(match.group(1)))
+        elif not HOLD_PATH.match(line):
+            raise ValueError("unparsed hold line: %s" % line.strip())
+    if len(counts) > 1:
+        raise ValueError("%d hold counts after routing" % len(counts))
+    return counts[0] if counts else 0
+
+
+def hold_check(log_text):
+    """Hold violations that nextpnr found after routing; rows and errors."""
+    try:
+        count = hold_count(log_text)
+    except ValueError as error:
+        return [], ["hold unreadable: %s" % error]
+    errors = ["%d hold violations after routing" % count] if count else []
+    return [("after routing", count)], errors
 
 
 def event_clock(event):
@@ -241,13 +279,13 @@ def main():
                 errors.append("crossing %s -> %s at %.2f ns" % (pair + (delay,)))
 
     print("\n## Timed nets: cycle boundary capture, edge clock stop, FIFO pointers\n")
-    print("| Net | Clock-to-q and routed delay (ns) | Bound (ns) | Result |")
+    print("| Net | Arrival at the farthest sink (ns) | Bound (ns) | Result |")
     print("|---|---|---|---|")
     for title, table, patterns in (("capture", TIMED_CAPTURE, False),
                                    ("edge clock stop", EDGE_CLOCK_STOP, False),
                                    ("FIFO pointer", POINTER_NETS, True)):
         try:
-            for name, delay, bound in timed_nets(report, log_text, table, patterns):
+            for name, delay, bound in timed_nets(report, table, patterns):
                 ok = delay <= bound
                 print("| `%s` | %.2f | %.2f | %s |" % (name, delay, bound, "pass" if ok else "FAIL"))
                 if not ok:
@@ -270,6 +308,16 @@ def main():
         errors.append("critical paths unreadable: %s" % error)
     if not report.get("critical_paths"):
         errors.append("report.json holds no critical paths")
+
+    print("\n## Hold\n")
+    print("nextpnr checks hold on every register input against a launch from the same clock and")
+    print("edge, or from a clock with one common driver, with the clock routing delays included.\n")
+    rows, hold_errors = hold_check(log_text)
+    for label, count in rows:
+        print("Hold violations %s: %d" % (label, count))
+    for error in hold_errors:
+        print("- " + error)
+    errors.extend(hold_errors)
 
     print("\n## Utilization\n")
     print("| Resource | Used | Available |")
