@@ -236,6 +236,8 @@ def block_rows(routed_path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder", help="nextpnr output folder with nextpnr.log, report.json, routed.json")
+    parser.add_argument("--no-endpoints", action="store_true",
+                        help="skip the analysis of every endpoint (scripts/timing_paths.py)")
     args = parser.parse_args()
     log_path = os.path.join(args.folder, "nextpnr.log")
     report_path = os.path.join(args.folder, "report.json")
@@ -318,6 +320,20 @@ def main():
     for error in hold_errors:
         print("- " + error)
     errors.extend(hold_errors)
+
+    # every endpoint, not one path per clock pair
+    if not args.no_endpoints:
+        import timing_paths
+        print("\n# Every endpoint\n")
+        try:
+            result = timing_paths.analyse(args.folder)
+            problems, faults = timing_paths.print_report(result, report_path, 3)
+            errors.extend(faults + problems)
+        except (timing_paths.TimingError, KeyError, ValueError) as error:
+            print("- cannot analyse every endpoint: %s" % error)
+            errors.append("every endpoint unreadable: %s" % error)
+    else:
+        print("\nEvery endpoint: not analysed (--no-endpoints).")
 
     print("\n## Utilization\n")
     print("| Resource | Used | Available |")

@@ -39,5 +39,9 @@ CHECKS = [
     {"name": "synth-pack", "command": "python3 flow/build.py pack && python3 scripts/check_constraints.py --log build/pack/nextpnr.log",
      "timeout": 2400},
     {"name": "floorplan", "command": "python3 flow/build.py floorplan", "timeout": 900},
+    {"name": "timing-reader", "command": "python3 scripts/timing_paths.py --case tests/cases/timing_small",
+     "timeout": 300},
+    {"name": "hold-planted", "command": "python3 scripts/timing_paths.py --case tests/cases/hold_planted",
+     "timeout": 300},
     {"name": "planted-bugs", "command": "python3 tests/mutation/run.py", "timeout": 1800},
 ]
