@@ -71,5 +71,6 @@ which is also one link bit period, and every latency figure is given in ticks.
 .. include:: spec/resets.rst
 .. include:: spec/pins.rst
 .. include:: spec/io_timing.rst
+.. include:: spec/timing.rst
 .. include:: spec/vectors.rst
 .. include:: spec/testbench.rst

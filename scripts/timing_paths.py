@@ -1011,7 +1011,8 @@ def print_report(result, report_path, paths):
     checked, failing = hold_summary(result)
     logged = logged_holds(result["log"])
     print("Pairs checked for hold (same clock and edge, or clocks with one common driver): %d." % len(checked))
-    print("Violations here: %d; in the log: %s." % (len(failing), logged))
+    print("Violations here: %d; in the log: %s. The least hold slack is %s." % (
+        len(failing), logged, "none" if not checked else "%.2f ns" % ns(min(e["hold"] for e in checked))))
     for entry in failing[:5]:
         print("- %.2f ns at `%s.%s` (%s -> %s)" % (ns(entry["hold"]), entry["key"][0], entry["key"][1],
                                                    event(entry["launch"]), event(entry["capture"])))

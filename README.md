@@ -34,7 +34,9 @@ generation, the model's self-tests and unit tests, Verilator lint of the whole i
 and developer testbenches, the register and capture buffer testbenches, every top-level case
 bit for bit against the model, synthesis of the whole image with `synth_ecp5` and a nextpnr pack for the
 LFE5U-85F in CABGA554, the floorplan applied to the packed image (`flow/build.py floorplan`,
-no placement), and three planted bugs that the checks must catch.
+no placement), the timing reader and nextpnr's hold check on two small routed cases
+(`tests/cases/timing_small`, `tests/cases/hold_planted`), and three planted bugs that the checks
+must catch.
 
 The FPGA tools must be on the path: Yosys with `read_slang` built in, nextpnr-ecp5 with the
 Trellis database, ecppack, Verilator 5.046 and Icarus Verilog. `.ci/run` checks them, installs
@@ -50,7 +52,8 @@ Runs outside CI:
 | `make pnr` | full place and route into `build/pnr-seed1/` and its summary |
 | `python3 flow/build.py pnr --timing-allow-fail` | the same, but writes the routed image and report when a clock fails |
 | `make seeds` | place and route on seeds 1 to 4 side by side |
-| `python3 scripts/pnr_report.py build/pnr-seed1` | clocks, crossings, utilization and DSP rows of a run |
+| `python3 scripts/pnr_report.py build/pnr-seed1` | clocks, crossings, hold, every endpoint, utilization and DSP rows of a run |
+| `python3 scripts/timing_paths.py <run folder> --list <file>` | every failing endpoint of a routed run by clock and unit (Specification, Reading routed timing) |
 
 Build stages rerun only when the content of their inputs changes.
 
@@ -70,7 +73,7 @@ Figures come from the run records in `runs/`; each names its command and commit.
 | Fixed latency | 2,300 ticks (4.68 us), same to one tick after every reset | 2,300 after every alignment and recovery of the passing cases | see known issues |
 | Loss to zero output | 983 ticks (2 us) | 846 ticks (one lane), 528 (all lanes), 276 (clock) | met |
 | No corrupt sample at the DAC pins after a loss | none above the model's envelope | none in the loss cases | met |
-| Place and route of the whole image | every clock met, hold too, on the committed seed and one of three others | routed on seed 1 with multipliers and block RAMs bound by unit (72% of the logic cells). Run P5 (netlist of commit d3937dc, the current RTL; floorplan of 90d90f8): clk_dp 73.30 MHz against 81.92, clk_ts 197.08 against 245.76, clk_link 107.97 against 122.88, clk_dac 141.72 against 122.88 (met), clk_ctl 71.80 against 61.44 (met); every crossing and timed net within its bound; hold not analysed; other seeds not run on this netlist. See `runs/pnr-fourth.md` (runs P1 to P5) and `runs/pnr-third.md` (first routed image) | open |
+| Place and route of the whole image | every clock met, hold too, on the committed seed and one of three others | routed on seed 1 with multipliers and block RAMs bound by unit (72% of the logic cells). Run P5 (netlist of commit d3937dc, the current RTL; floorplan of 90d90f8): clk_dp 73.30 MHz against 81.92, clk_ts 197.08 against 245.76, clk_link 107.97 against 122.88, clk_dac 141.72 against 122.88 (met), clk_ctl 71.80 against 61.44 (met); every crossing and timed net within its bound; 77 failing endpoints (clk_dp 45, clk_ts 25, clk_link 7) by `scripts/timing_paths.py`; no hold violation in nextpnr's check; other seeds not run on this netlist. See `runs/pnr-fourth.md` (runs P1 to P5) and `runs/pnr-third.md` (first routed image) | open |
 | Units alone (out of context) | a third above their clock | every unit at 110 MHz or better for clk_dp, 165 for clk_link and clk_dac; timebase 330 on two of four seeds, see `runs/ooc-*.md` | met except the timebase |
 
 ## Known issues
@@ -82,13 +85,19 @@ probe or by reasoning.
   RTL) misses clk_dp (73.30 MHz against 81.92), clk_ts (197.08 against 245.76) and clk_link
   (107.97 against 122.88); clk_dac has met its clock in runs P2 to P5. nextpnr-ecp5 0.11
   reports one path per clock pair, so each round of fixes showed only the next path, and the
-  figures moved up and down between netlists (clk_dp 67.57 to 75.70 over runs P1 to P5). The
+  figures moved up and down between netlists (clk_dp 67.57 to 75.70 over runs P1 to P5).
+  `scripts/timing_paths.py` lists all 77 failing endpoints of run P5, in eight groups by start
+  and end unit. The
   recurring paths are dp_start from the timebase box to units across the die (clk_dp; it needs
   the timebase to hand it over a cycle earlier) and a lane aligner's one-cycle `offset_later`
   loop spread over the link band (clk_link). Routing took 72 to 111 router2 iterations, so a
   changed netlist may not route. CI applies `flow/floorplan.py` to the packed image but does
   not place or route.
-- nextpnr-ecp5 0.11 reports no hold timing, so hold is unchecked.
+- nextpnr-ecp5 0.11 checks hold only within one clock edge and between clocks with a common
+  driver, and gives the global clock network no delay, so the skew of the global network in
+  silicon is not analysed. It also takes the late routing delay for the early arrival;
+  `timing_paths.py --early-hold` repeats the check with the least delays (0.39 ns least slack
+  on run P5).
 - nextpnr-ecp5 0.11 routes at most eight nets on the global network, and the image uses all
   eight (six clocks and the clk_dp and clk_ctl resets), so the filterbank's own reset
   (563 loads, the heaviest net early in routing) stays on the fabric.
