@@ -57,6 +57,10 @@ CHECKS = [
      "timeout": 2400, "weight": 100},
     {"name": "floorplan", "command": "python3 flow/build.py floorplan", "timeout": 900,
      "after": ["synth-pack"]},
+    {"name": "timing-reader", "command": "python3 scripts/timing_paths.py --case tests/cases/timing_small",
+     "timeout": 300},
+    {"name": "hold-planted", "command": "python3 scripts/timing_paths.py --case tests/cases/hold_planted",
+     "timeout": 300},
     {"name": "planted-bugs", "command": "python3 tests/mutation/run.py", "timeout": 1800,
      "weight": 90},
 ]
