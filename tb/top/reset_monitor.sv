@@ -169,7 +169,7 @@ module reset_monitor;
       hold_commit = -1;
       output_frame_cycle.delete();
     end else begin
-      if (tb_top.u_dut.dp_start === 1'b1) begin
+      if (tb_top.u_dut.dp_start_ramp === 1'b1) begin
         input_period = -1;
         output_frame = -1;
         output_frame_cycle.delete();

@@ -784,6 +784,37 @@ module tb_top;
     control_resets_done++;
   end
 
+  // The link stream with the case's resets, commit and drift checks beside it. The fork runs in
+  // a process of its own, because Verilator 5.046 splits the long initial block between two C++
+  // functions and leaves the fork's join out of scope, also for a task that it inlines there.
+  event stream_start;
+  bit   stream_done = 1'b0;
+  real  stream_origin;
+
+  always begin
+    @(stream_start);
+    fork
+      u_link.run(stream_origin);
+      run_resets();
+      if (commit_path != "") midtraffic_commit();
+      if (fifo_fault_expected != "") drift_alarm_status();
+    join
+    stream_done = 1'b1;
+  end
+
+  // the resets of the case in order, the control domain's through its own process
+  task automatic run_resets();
+    foreach (resets[index])
+      if (resets[index].domain == 4) begin
+        reset_item = resets[index];
+        -> control_reset_start;
+        wait (control_resets_done == index + 1);
+      end else begin
+        control_resets_done = index + 1;
+        domain_reset(resets[index]);
+      end
+  endtask
+
   task automatic control_reset(input reset_t item);
     reset_record_t record;
     logic [31:0] value;
@@ -1534,20 +1565,9 @@ module tb_top;
       axis_origin = origin;
       link_started = 1'b1;
       note($sformatf("forwarded clock starts, %0d ticks before tick 0", u_link.preroll_ticks));
-      fork
-        u_link.run(origin);
-        foreach (resets[index])
-          if (resets[index].domain == 4) begin
-            reset_item = resets[index];
-            -> control_reset_start;
-            wait (control_resets_done == index + 1);
-          end else begin
-            control_resets_done = index + 1;
-            domain_reset(resets[index]);
-          end
-        if (commit_path != "") midtraffic_commit();
-        if (fifo_fault_expected != "") drift_alarm_status();
-      join
+      stream_origin = origin;
+      -> stream_start;
+      wait (stream_done);
     end
     note("link stream ended");
 
