@@ -25,9 +25,8 @@ REGIONS = [
     # and take the rotation and start from the timebase box
     ("dac", (110, 10, 124, 84), ["u_dac_fifo.", "u_dac_tx."]),
     ("output", (90, 2, 124, 93), ["u_output_chain.", "dp_start_output"]),
-    ("timebase", (96, 36, 124, 62), ["u_timebase.", "u_rst_ts.", "rst_ts", "u_align_inputs.",
-                                     "u_ts_settings.", "u_latency.", "align_request_ts",
-                                     "link_open_ts", "link_seen_up", "settle"]),
+    ("timebase", (96, 36, 124, 62), ["u_timebase.", "u_rst_ts.", "rst_ts", "u_ts_settings.",
+                                     "u_latency."]),
     # the clk_ctl flops that stop and restart each edge clock, next to its ECLKSYNCB (DAC side
     # at column 126, row 46; link side at column 0, row 47), so that the stop route stays
     # shorter than one edge clock period (Clocks, Divider phase)

@@ -321,9 +321,9 @@ module ifagg_top
   sync_level u_link_clear (.clk(clk_dp), .rst(rst_dp), .d(soft_reset[0]), .q(link_clear_dp));
 
   // the receiver hunts only while the timebase waits for its frame 0 or is aligned
-  logic link_open_ts;
+  logic link_open_dp;
 
-  sync_level u_link_enable (.clk(clk_link), .rst(rst_link), .d(link_open_ts), .q(link_enable_link));
+  sync_level u_link_enable (.clk(clk_link), .rst(rst_link), .d(link_open_dp), .q(link_enable_link));
 
   /* verilator lint_off PINCONNECTEMPTY */
   link_rx u_link_rx (
@@ -401,8 +401,8 @@ module ifagg_top
   // ---------------------------------------------------------------------------
   // timebase
 
-  logic        align_request_ts;
-  logic        ts_armed, ts_aligned, ts_drift_alarm, ts_align_error;
+  logic        align_request;
+  logic        ts_aligned, ts_drift_alarm;
   logic [15:0] ts_latency;
   logic        dac_rd_start;
   logic [1:0]  dac_rotation;
@@ -412,40 +412,45 @@ module ifagg_top
   // every loss of framing, clock loss, alignment error or timebase reset. Each new alignment
   // waits until the link is down and the output ramp has closed, because the slot FIFO must
   // be empty when the receiver opens it and the stream jumps at the next dp_start.
-  logic       link_enable_ts, clock_present_ts, link_up_ts, ramp_zero_ts, tap_busy_ts;
+  // This runs on clk_dp beside the timebase's alignment state and is reset with the timebase.
+  logic       arm_reset;
+  logic       link_enable_dp, clock_present_arm, link_up_arm, ramp_zero_arm, tap_busy_dp;
+  logic       dp_armed, dp_align_error;
   logic       link_seen_up;
-  logic [5:0] settle;
+  logic [4:0] settle;
+
+  sync_level #(.INIT(1'b1)) u_arm_reset (.clk(clk_dp), .rst(1'b0), .d(rst_ts), .q(arm_reset));
 
   sync_level #(.WIDTH(5)) u_align_inputs (
-    .clk (clk_ts),
-    .rst (rst_ts),
+    .clk (clk_dp),
+    .rst (arm_reset),
     .d   ({link_enable, clock_present, link_up, ramp_zero, tap_busy}),
-    .q   ({link_enable_ts, clock_present_ts, link_up_ts, ramp_zero_ts, tap_busy_ts})
+    .q   ({link_enable_dp, clock_present_arm, link_up_arm, ramp_zero_arm, tap_busy_dp})
   );
 
-  always_ff @(posedge clk_ts) begin
-    if (rst_ts) begin
-      align_request_ts <= 1'b0;
-      link_open_ts     <= 1'b0;
-      link_seen_up     <= 1'b0;
-      settle           <= '0;
-    end else if (!align_request_ts) begin
-      link_open_ts <= 1'b0;
+  always_ff @(posedge clk_dp) begin
+    if (arm_reset) begin
+      align_request <= 1'b0;
+      link_open_dp  <= 1'b0;
+      link_seen_up  <= 1'b0;
+      settle        <= '0;
+    end else if (!align_request) begin
+      link_open_dp <= 1'b0;
       link_seen_up <= 1'b0;
-      if (!link_enable_ts || !clock_present_ts || link_up_ts || !ramp_zero_ts || tap_busy_ts)
+      if (!link_enable_dp || !clock_present_arm || link_up_arm || !ramp_zero_arm || tap_busy_dp)
         settle <= '0;
       else if (settle != '1)
-        settle <= settle + 6'd1;
+        settle <= settle + 5'd1;
       else
-        align_request_ts <= 1'b1;
+        align_request <= 1'b1;
     end else begin
-      if (ts_armed) link_open_ts <= 1'b1;
-      if (link_up_ts) link_seen_up <= 1'b1;
-      if (!link_enable_ts || !clock_present_ts || (link_seen_up && !link_up_ts)
-          || (link_open_ts && ts_align_error)) begin
-        align_request_ts <= 1'b0;
-        link_open_ts     <= 1'b0;
-        settle           <= '0;
+      if (dp_armed) link_open_dp <= 1'b1;
+      if (link_up_arm) link_seen_up <= 1'b1;
+      if (!link_enable_dp || !clock_present_arm || (link_seen_up && !link_up_arm)
+          || (link_open_dp && dp_align_error)) begin
+        align_request <= 1'b0;
+        link_open_dp  <= 1'b0;
+        settle        <= '0;
       end
     end
   end
@@ -481,16 +486,18 @@ module ifagg_top
     .fs_toggle        (frame_toggle),
     .bit_offset       (lane0_offset),
     .delay_ui         (lane0_delay_ui),
-    .align_request    (align_request_ts),
+    .align_request    (align_request),
     .latency_target   (latency_target_ts),
-    .armed            (ts_armed),
+    .armed            (),
     .aligned          (ts_aligned),
     .drift_alarm      (ts_drift_alarm),
     .target_low       (),
-    .align_error      (ts_align_error),
+    .align_error      (),
     .drift            (),
     .latency_measured (ts_latency),
     .dp_start_early   (dp_start_early),
+    .dp_armed         (dp_armed),
+    .dp_align_error   (dp_align_error),
     .rd_start         (dac_rd_start),
     .rotation         (dac_rotation)
   );

@@ -46,6 +46,9 @@ module timebase #(
 
   // clk_dp, one cycle ahead of the period 0 read
   output logic        dp_start_early,
+  // clk_dp copies of armed and align_error
+  output logic        dp_armed,
+  output logic        dp_align_error,
 
   // clk_dac
   output logic        rd_start,
@@ -534,6 +537,8 @@ module timebase #(
   end
 
   assign in_wait     = state == WAIT;
+  assign dp_armed       = in_wait;
+  assign dp_align_error = align_error_dp;
   assign in_aligned  = state == ALIGNED;
 
   always_ff @(posedge clk_dp)
