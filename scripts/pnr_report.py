@@ -23,7 +23,7 @@ CROSSINGS = {
     ("clk_link", "clk_ts"): 8.14,
     ("clk_dp", "clk_dac"): 8.14,
     ("clk_dac", "clk_dp"): 24.4,
-    # the arming levels and the timebase's clk_dp levels, bundle and static match values; the
+    # the timebase's clk_dp levels, bundle and static match values; the
     # synchronous capture of the clk_dp cycle boundary is held to one clk_ts period through
     # TIMED_CAPTURE below
     ("clk_dp", "clk_ts"): 8.14,

@@ -160,8 +160,9 @@ Crossings inside the timebase
 
 clk_ts values reach clk_dp through plain registers on timed paths of one clk_ts period: the
 frame-start tick and its flag (which change on the same clk_ts edge and are held for a frame),
-the free count, the lock levels, the clk_dac parity, the fire flags, the restart acknowledge,
-``align_request`` and ``LATENCY_TARGET``. Nothing on clk_ts depends on the cycle in which clk_dp
+the free count, the lock levels, the clk_dac parity, the fire flags, the restart acknowledge
+and ``LATENCY_TARGET``. The arming logic that raises ``align_request`` runs on clk_dp beside the
+alignment state and is reset with the timebase. Nothing on clk_ts depends on the cycle in which clk_dp
 results arrive, so the levels back to clk_ts (active, restart request, ``armed``, ``aligned``,
 ``align_error``, ``target_low``, ``drift_alarm``) pass two-flop synchronizers, and the drift and
 the measured latency pass a request and acknowledge bundle. The match values and the rotation

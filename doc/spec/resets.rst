@@ -186,7 +186,7 @@ Crossings
    * - clk_ts
      - clk_dp (timebase)
      - frame-start tick and flag, free count, lock levels, clk_dac parity, fire flags, restart
-       acknowledge, ``align_request``, ``LATENCY_TARGET``
+       acknowledge, ``LATENCY_TARGET``
      - plain registers on timed paths; the tick and its flag change on one clk_ts edge and are
        held for a frame
      - one clk_ts period (4.07 ns)
@@ -213,13 +213,13 @@ Crossings
      - DAC samples
      - see the output section
      - see the output section
-   * - clk_ctl, clk_link, clk_dp
-     - clk_ts
+   * - clk_ctl, clk_link
+     - clk_dp (arming)
      - levels that gate the timebase arming: link enable, tap load busy (clk_ctl), link up
-       (clk_link), forwarded clock present and output ramp closed (clk_dp)
-     - two-flop synchronizers; the timebase arms only after 63 clk_ts cycles in which all of them
-       stayed in the arming state
-     - below two clk_ts periods (8.1 ns)
+       (clk_link); forwarded clock present and output ramp closed come from clk_dp itself
+     - two-flop synchronizers; the timebase arms only after 31 clk_dp cycles in which all of
+       them stayed in the arming state
+     - below one destination period (12.2 ns)
    * - clk_ts
      - clk_dp
      - measured latency, for the read-back
@@ -227,7 +227,7 @@ Crossings
      - below two destination periods (24.4 ns); the place and route report holds it to one
        clk_ts period, the bound of the dp_start capture, because nextpnr reports one path per
        pair of clocks, so the bundle stays inside the timebase box
-   * - clk_ts
+   * - clk_dp (arming)
      - clk_link
      - link open: the receiver may start hunting
      - two-flop synchronizer
