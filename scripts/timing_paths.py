@@ -950,26 +950,24 @@ def print_report(result, report_path, paths):
     print("Every register input of the routed netlist, with the arrival times propagated here from")
     print("the routed delays and the Trellis timing database. A path inside one clock is held to")
     print("its period (half of it between opposite edges), a crossing to its bound.\n")
-    print("| Capture clock | Bound | Endpoints | Failing | Worst slack (ns) | Total negative slack (ns) |")
-    print("|---|---|---|---|---|---|")
-    table = collections.defaultdict(lambda: [set(), set(), None, 0])
+    print("| Capture clock | Bound | Endpoints | Failing | Worst slack (ns) | Total negative slack (ns) "
+          "| Failing below -1, -1 to -0.5, -0.5 to 0 ns |")
+    print("|---|---|---|---|---|---|---|")
+    table = collections.defaultdict(dict)
     for entry in analysis.endpoints:
         if entry["slack"] is None:
             continue
-        kind = entry["bound"]
-        row = table[(pnr_report.clock_name(entry["capture"][0]), kind)]
-        row[0].add(entry["key"])
-        if entry["slack"] < 0:
-            row[1].add(entry["key"])
-            row[3] += entry["slack"]
-        if row[2] is None or entry["slack"] < row[2]:
-            row[2] = entry["slack"]
-    for (clock, kind), (endpoints, failing, worst, total) in sorted(table.items()):
-        print("| %s | %s | %d | %d | %.2f | %.2f |" % (clock, kind, len(endpoints), len(failing), ns(worst),
-                                                       ns(total)))
+        row = table[(pnr_report.clock_name(entry["capture"][0]), entry["bound"])]
+        row[entry["key"]] = min(entry["slack"], row.get(entry["key"], entry["slack"]))
+    for (clock, kind), slacks in sorted(table.items()):
+        failing = [ns(v) for v in slacks.values() if v < 0]
+        bins = (sum(1 for v in failing if v < -1), sum(1 for v in failing if -1 <= v < -0.5),
+                sum(1 for v in failing if v >= -0.5))
+        worst = ns(min(slacks.values()))
+        print("| %s | %s | %d | %d | %.2f | %.2f | %d, %d, %d |" % ((clock, kind, len(slacks), len(failing), worst,
+                                                                   sum(failing)) + bins))
         if failing:
-            problems.append("%s: %d endpoints fail their %s, worst %.2f ns" % (clock, len(failing), kind,
-                                                                             ns(worst)))
+            problems.append("%s: %d endpoints fail their %s, worst %.2f ns" % (clock, len(failing), kind, worst))
     for reason, count in sorted(analysis.untimed.items()):
         print("\nNot timed: %d %s pairs (as in nextpnr)." % (count, reason))
 
