@@ -529,6 +529,8 @@ class Analysis:
                 if kind[0] == "reg_out":
                     clock = self.clock_of(cell, kind[1])
                     if clock is None:
+                        if self.users.get(cell.ports[port]):
+                            self.untimed["loaded register output without a clock"] += 1
                         continue
                     if kind[3] is None:
                         self.errors.append("no clock-to-out for %s.%s" % (cell.name, port))
@@ -612,12 +614,13 @@ class Analysis:
             kind = self.classes.get(key) or self.port_class(key)
             if kind[0] == "end":
                 for domain in times:
-                    self.untimed["asynchronous endpoint"] += 1
+                    self.untimed["arrivals at an asynchronous endpoint"] += 1
                 continue
             if kind[0] != "reg_in":
                 continue
             clock = self.clock_of(cell, kind[1])
             if clock is None:
+                self.untimed["register input without a clock"] += len(times)
                 continue
             capture = (clock, kind[2])
             skew = self.route_delay((cell.name, kind[1]))
@@ -625,7 +628,7 @@ class Analysis:
             required_max = skew[1] + kind[4][1]
             for launch, (low, high, _, _) in times.items():
                 if launch == ASYNC:
-                    self.untimed["asynchronous start"] += 1
+                    self.untimed["arrivals from an asynchronous start"] += 1
                     self.untimed_arrivals.append((key, capture, (low, high)))
                     continue
                 offset = clock_delays.get((launch[0], capture[0]), 0)
@@ -969,7 +972,9 @@ def print_report(result, report_path, paths):
         if failing:
             problems.append("%s: %d endpoints fail their %s, worst %.2f ns" % (clock, len(failing), kind, worst))
     for reason, count in sorted(analysis.untimed.items()):
-        print("\nNot timed: %d %s pairs (as in nextpnr)." % (count, reason))
+        print("\nNot timed: %d %s (as in nextpnr)." % (count, reason))
+        if "without a clock" in reason:
+            problems.append("not timed: %d %s" % (count, reason))
 
     grouped = failing_by_clock(analysis)
     print("\n## Failing endpoints by unit\n")

@@ -69,6 +69,9 @@ Each register input is held to a requirement:
    * - a pin or an asynchronous end
      - none, counted as not timed
 
+A register whose clock pin has no net is not timed by nextpnr either. The script counts each
+such register input, and each such output that drives a load, as a failure.
+
 The output lists, for each capture clock, the endpoints and failing endpoints with their worst
 and total negative slack, the failing endpoints grouped by start and end unit, and the full
 path of the worst few. ``--list`` writes every failing endpoint, grouped the same way, with the
