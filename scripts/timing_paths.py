@@ -1066,19 +1066,15 @@ def edit_copy(work, name, result):
     elif name == "route":
         worst = min((e for e in result["analysis"].endpoints if e["slack"] is not None),
                     key=lambda e: e["slack"])
-        cell, port = worst["key"]
         lines = open(os.path.join(folder, "routed.sdf")).read().split("\n")
-        pattern = re.compile(r"\s%s/%s \((\d+):(\d+):(\d+)\) \((\d+):(\d+):(\d+)\)\)"
-                             % (re.escape(re.sub(r"([\[\]$.])", r"\\\1", cell)), re.escape(port)))
         for index, line in enumerate(lines):
-            match = pattern.search(line)
-            if "INTERCONNECT" in line and match:
-                values = [int(v) + 300 for v in match.groups()]
-                lines[index] = line[:match.start()] + " %s/%s (%d:%d:%d) (%d:%d:%d))" % (
-                    (re.sub(r"([\[\]$.])", r"\\\1", cell), port) + tuple(values))
+            match = INTERCONNECT.search(line)
+            if match and split_pin(match.group(2)) == worst["key"]:
+                values = tuple(int(match.group(g)) + 300 for g in range(3, 9))
+                lines[index] = line[:match.start(3) - 1] + "(%d:%d:%d) (%d:%d:%d))" % values
                 break
         else:
-            raise TimingError("no SDF line for %s.%s" % (cell, port))
+            raise TimingError("no SDF line for %s.%s" % worst["key"])
         open(os.path.join(folder, "routed.sdf"), "w").write("\n".join(lines))
     elif name == "cell_type":
         design = json.load(open(os.path.join(folder, "routed.json")))
