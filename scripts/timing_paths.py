@@ -529,6 +529,8 @@ class Analysis:
                 if kind[0] == "reg_out":
                     clock = self.clock_of(cell, kind[1])
                     if clock is None:
+                        if self.users.get(cell.ports[port]):
+                            self.untimed["loaded register output without a clock"] += 1
                         continue
                     if kind[3] is None:
                         self.errors.append("no clock-to-out for %s.%s" % (cell.name, port))
@@ -612,12 +614,13 @@ class Analysis:
             kind = self.classes.get(key) or self.port_class(key)
             if kind[0] == "end":
                 for domain in times:
-                    self.untimed["asynchronous endpoint"] += 1
+                    self.untimed["arrivals at an asynchronous endpoint"] += 1
                 continue
             if kind[0] != "reg_in":
                 continue
             clock = self.clock_of(cell, kind[1])
             if clock is None:
+                self.untimed["register input without a clock"] += len(times)
                 continue
             capture = (clock, kind[2])
             skew = self.route_delay((cell.name, kind[1]))
@@ -625,7 +628,7 @@ class Analysis:
             required_max = skew[1] + kind[4][1]
             for launch, (low, high, _, _) in times.items():
                 if launch == ASYNC:
-                    self.untimed["asynchronous start"] += 1
+                    self.untimed["arrivals from an asynchronous start"] += 1
                     self.untimed_arrivals.append((key, capture, (low, high)))
                     continue
                 offset = clock_delays.get((launch[0], capture[0]), 0)
@@ -950,28 +953,28 @@ def print_report(result, report_path, paths):
     print("Every register input of the routed netlist, with the arrival times propagated here from")
     print("the routed delays and the Trellis timing database. A path inside one clock is held to")
     print("its period (half of it between opposite edges), a crossing to its bound.\n")
-    print("| Capture clock | Bound | Endpoints | Failing | Worst slack (ns) | Total negative slack (ns) |")
-    print("|---|---|---|---|---|---|")
-    table = collections.defaultdict(lambda: [set(), set(), None, 0])
+    print("| Capture clock | Bound | Endpoints | Failing | Worst slack (ns) | Total negative slack (ns) "
+          "| Failing below -1, -1 to -0.5, -0.5 to 0 ns |")
+    print("|---|---|---|---|---|---|---|")
+    table = collections.defaultdict(dict)
     for entry in analysis.endpoints:
         if entry["slack"] is None:
             continue
-        kind = entry["bound"]
-        row = table[(pnr_report.clock_name(entry["capture"][0]), kind)]
-        row[0].add(entry["key"])
-        if entry["slack"] < 0:
-            row[1].add(entry["key"])
-            row[3] += entry["slack"]
-        if row[2] is None or entry["slack"] < row[2]:
-            row[2] = entry["slack"]
-    for (clock, kind), (endpoints, failing, worst, total) in sorted(table.items()):
-        print("| %s | %s | %d | %d | %.2f | %.2f |" % (clock, kind, len(endpoints), len(failing), ns(worst),
-                                                       ns(total)))
+        row = table[(pnr_report.clock_name(entry["capture"][0]), entry["bound"])]
+        row[entry["key"]] = min(entry["slack"], row.get(entry["key"], entry["slack"]))
+    for (clock, kind), slacks in sorted(table.items()):
+        failing = [ns(v) for v in slacks.values() if v < 0]
+        bins = (sum(1 for v in failing if v < -1), sum(1 for v in failing if -1 <= v < -0.5),
+                sum(1 for v in failing if v >= -0.5))
+        worst = ns(min(slacks.values()))
+        print("| %s | %s | %d | %d | %.2f | %.2f | %d, %d, %d |" % ((clock, kind, len(slacks), len(failing), worst,
+                                                                   sum(failing)) + bins))
         if failing:
-            problems.append("%s: %d endpoints fail their %s, worst %.2f ns" % (clock, len(failing), kind,
-                                                                             ns(worst)))
+            problems.append("%s: %d endpoints fail their %s, worst %.2f ns" % (clock, len(failing), kind, worst))
     for reason, count in sorted(analysis.untimed.items()):
-        print("\nNot timed: %d %s pairs (as in nextpnr)." % (count, reason))
+        print("\nNot timed: %d %s (as in nextpnr)." % (count, reason))
+        if "without a clock" in reason:
+            problems.append("not timed: %d %s" % (count, reason))
 
     grouped = failing_by_clock(analysis)
     print("\n## Failing endpoints by unit\n")
@@ -1063,19 +1066,15 @@ def edit_copy(work, name, result):
     elif name == "route":
         worst = min((e for e in result["analysis"].endpoints if e["slack"] is not None),
                     key=lambda e: e["slack"])
-        cell, port = worst["key"]
         lines = open(os.path.join(folder, "routed.sdf")).read().split("\n")
-        pattern = re.compile(r"\s%s/%s \((\d+):(\d+):(\d+)\) \((\d+):(\d+):(\d+)\)\)"
-                             % (re.escape(re.sub(r"([\[\]$.])", r"\\\1", cell)), re.escape(port)))
         for index, line in enumerate(lines):
-            match = pattern.search(line)
-            if "INTERCONNECT" in line and match:
-                values = [int(v) + 300 for v in match.groups()]
-                lines[index] = line[:match.start()] + " %s/%s (%d:%d:%d) (%d:%d:%d))" % (
-                    (re.sub(r"([\[\]$.])", r"\\\1", cell), port) + tuple(values))
+            match = INTERCONNECT.search(line)
+            if match and split_pin(match.group(2)) == worst["key"]:
+                values = tuple(int(match.group(g)) + 300 for g in range(3, 9))
+                lines[index] = line[:match.start(3) - 1] + "(%d:%d:%d) (%d:%d:%d))" % values
                 break
         else:
-            raise TimingError("no SDF line for %s.%s" % (cell, port))
+            raise TimingError("no SDF line for %s.%s" % worst["key"])
         open(os.path.join(folder, "routed.sdf"), "w").write("\n".join(lines))
     elif name == "cell_type":
         design = json.load(open(os.path.join(folder, "routed.json")))
