@@ -130,18 +130,20 @@ def pnr(seed, threads=THREADS, allow_fail=False):
     routed = os.path.join(folder, "routed.json")
     report = os.path.join(folder, "report.json")
     config = os.path.join(folder, "ifagg.config")
+    sdf = os.path.join(folder, "routed.sdf")
     command = ["nextpnr-ecp5"] + DEVICE + ["--json", netlist, "--seed", str(seed),
                                            "--placer", PLACER, "--router", "router2",
                                            "--pre-place", os.path.relpath(FLOORPLAN, ROOT),
                                            "--threads", str(threads),
                                            "--report", report, "--detailed-timing-report",
-                                           "--write", routed, "--textcfg", config]
+                                           "--write", routed, "--textcfg", config,
+                                           "--sdf", sdf]
     for lpf in constraint_files():
         command += ["--lpf", lpf]
     # a run that records figures of an image that misses timing
     if allow_fail:
         command += ["--timing-allow-fail"]
-    stage(name, command, [netlist, FLOORPLAN] + constraint_files(), [routed, report, config],
+    stage(name, command, [netlist, FLOORPLAN] + constraint_files(), [routed, report, config, sdf],
           "nextpnr.log")
     bitstream = os.path.join(folder, "ifagg.bit")
     stage(name + "-bit", ["ecppack", "--compress", config, bitstream], [config], [bitstream],
