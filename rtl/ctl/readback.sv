@@ -49,32 +49,41 @@ module readback
   wire        is_power = addr[14:6] == 9'h007;
 
   logic        busy;
-  logic        direct;
+  logic [1:0]  direct;
+  logic [31:0] lane_value, statistic_value;
+  logic        lane_hit, statistic_hit;
   logic [31:0] direct_value;
   logic [36:0] response;
 
-  // Register the multiplexer output every cycle and answer a direct read from it a cycle after
-  // the request, so that the request's route and the multiplexer get a cycle each.
-  always_ff @(posedge clk_dp) direct_value <= lookup(addr);
+  // Select within the lane values and within the statistics in one cycle and between them in
+  // the next, and answer a direct read from the result two cycles after the request. The
+  // sources sit all over the die, so one multiplexer level per cycle leaves room for the routes.
+  always_ff @(posedge clk_dp) begin
+    lane_value      <= {15'd0, lane_in_frame[addr[4:0]], lane_errors[addr[4:0]]};
+    lane_hit        <= addr[14:5] == 10'h011 && addr[4:0] < 5'(LANES);
+    statistic_value <= statistics_copy[addr[3:0]];
+    statistic_hit   <= addr[14:4] == 11'h030;
+    direct_value    <= statistic_hit ? statistic_value : lane_hit ? lane_value : 32'h0;
+  end
 
   always_ff @(posedge clk_dp) begin
     if (rst_dp) begin
       busy         <= 1'b0;
-      direct       <= 1'b0;
+      direct       <= '0;
       slot_request <= 1'b0;
       slot_index   <= '0;
       response     <= '0;
     end else begin
       slot_request <= 1'b0;
-      direct       <= 1'b0;
-      if (direct) response <= {1'b1, request[18:15], direct_value};
+      direct       <= {direct[0], 1'b0};
+      if (direct[1]) response <= {1'b1, request[18:15], direct_value};
       if (request_updated) begin
         if ((is_gain || is_power) && addr[5:0] < 6'(SLOTS)) begin
           busy         <= 1'b1;
           slot_request <= 1'b1;
           slot_index   <= addr[5:0];
         end else begin
-          direct <= 1'b1;
+          direct[0] <= 1'b1;
         end
       end else if (busy && slot_valid) begin
         busy     <= 1'b0;
@@ -83,14 +92,6 @@ module readback
       end
     end
   end
-
-  function automatic logic [31:0] lookup(input logic [14:0] address);
-    lookup = 32'h0;
-    if (address[14:5] == 10'h011 && address[4:0] < 5'(LANES))
-      lookup = {15'd0, lane_in_frame[address[4:0]], lane_errors[address[4:0]]};
-    if (address[14:4] == 11'h030)
-      lookup = statistics_copy[address[3:0]];
-  endfunction
 
   // response back to the control domain
   logic        dp_reset_ctl;
