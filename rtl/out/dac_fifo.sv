@@ -41,6 +41,8 @@ module dac_fifo (
 
   logic [1:0] rd_phase;
   logic       rd_row;
+  (* keep *) logic [1:0] check_phase;
+  (* keep *) logic       check_row;
   logic [1:0] rd_lap;
   logic       rd_run;
   logic       rd_first;
@@ -94,6 +96,19 @@ module dac_fifo (
   // read four samples per clk_dac cycle, three phases per row
   // The first read after a read start takes the run bit of row 0, which the write side set
   // 6 ticks or more before it.
+  // The tag check reads its own copy of the phase and row. The copy that selects the samples
+  // drives some 200 multiplexer inputs along the DAC pins, and the check's branch of that net
+  // took 3.7 ns in run Q1.
+  always_ff @(posedge clk_dac) begin
+    if (rst_read || rd_start) begin
+      check_phase <= 2'd0;
+      check_row   <= 1'b0;
+    end else if (rd_active) begin
+      check_phase <= (check_phase == 2'd2) ? 2'd0 : check_phase + 2'd1;
+      if (check_phase == 2'd2) check_row <= !check_row;
+    end
+  end
+
   always_ff @(posedge clk_dac) begin
     if (rst_read) begin
       rd_active <= 1'b0;
@@ -124,10 +139,10 @@ module dac_fifo (
   assign rd_tag = {rd_first ? tag[0][0][2] : rd_run, rd_lap};
 
   always_comb begin
-    case (rd_phase)
-      2'd0:    tag_mismatch = tag[rd_row][0] != rd_tag;
-      2'd1:    tag_mismatch = tag[rd_row][0] != rd_tag || tag[rd_row][1] != rd_tag;
-      default: tag_mismatch = tag[rd_row][1] != rd_tag;
+    case (check_phase)
+      2'd0:    tag_mismatch = tag[check_row][0] != rd_tag;
+      2'd1:    tag_mismatch = tag[check_row][0] != rd_tag || tag[check_row][1] != rd_tag;
+      default: tag_mismatch = tag[check_row][1] != rd_tag;
     endcase
   end
 
