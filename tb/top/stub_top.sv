@@ -151,6 +151,15 @@ module ifagg_top (
   logic dp_start = 1'b0;
   stub_dp_control u_dp_control ();
 
+  // divider phase, drift and slot FIFO probes, idle because the stand-in has no link gearing
+  logic clk_link = 1'b0;
+  logic ts_drift_alarm = 1'b0;
+  logic fifo_rd_underflow = 1'b0;
+  logic fifo_overflow = 1'b0;
+  logic dp_framing_lost = 1'b0;
+  stub_link_io u_link_io ();
+  stub_link_rx u_link_rx ();
+
   // tick 2c is the rising clk_ts edge at which count reads c
   longint rises = 0;
   longint tick_now = -1;
@@ -258,4 +267,12 @@ endmodule
 module stub_dp_control;
   logic commit_request = 1'b0;
   logic bank_swap = 1'b0;
+endmodule
+
+module stub_link_io;
+  logic clk_link = 1'b0;
+endmodule
+
+module stub_link_rx;
+  logic [4:0] loss_cause = '0;
 endmodule
