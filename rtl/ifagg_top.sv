@@ -433,12 +433,14 @@ module ifagg_top
   end
 
   // whole UIs of the lane 0 input delay, with the assumed 25 ps tap rounded to the bit centre
+  // Take them from the taps in force. A LANE_DELAY write while the link runs waits for the
+  // next link restart, and a realignment before it must still use the old tap.
   logic [1:0] lane0_delay_ui;
 
   always_ff @(posedge clk_ctl) begin
-    if (lane_delay[0] >= 7'd123)
+    if (tap_loaded[0] >= 7'd123)
       lane0_delay_ui <= 2'd2;
-    else if (lane_delay[0] >= 7'd41)
+    else if (tap_loaded[0] >= 7'd41)
       lane0_delay_ui <= 2'd1;
     else
       lane0_delay_ui <= 2'd0;

@@ -39,6 +39,8 @@ CHECKS = [
      "timeout": 900},
     {"name": "top-lane-delay-phase1", "command": "python3 tb/top/run_top.py lane_delay_phase1",
      "timeout": 900},
+    {"name": "top-lane-delay-midtraffic", "command": "python3 tb/top/run_top.py lane_delay_midtraffic",
+     "timeout": 900},
     {"name": "top-drift-underflow", "command": "python3 tb/top/run_top.py drift_underflow",
      "timeout": 900},
     {"name": "top-drift-overflow", "command": "python3 tb/top/run_top.py drift_overflow",

@@ -21,7 +21,8 @@ falling-edge samplers must be placed so that their routes from the toggle differ
 one tick.
 
 The link's bit offset (0 to 3) of lane 0 and the whole UIs that lane 0's input delay tap adds
-(``delay_ui``) are quasi-static: the link sets them before the toggle runs and holds them while
+(``delay_ui``, from the tap in force and not from a LANE_DELAY value that waits for the next
+link restart) are quasi-static: the link sets them before the toggle runs and holds them while
 in frame, and the timebase reads them through plain registers. The first bit of the frame then
 reached the pins at::
 

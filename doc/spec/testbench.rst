@@ -162,6 +162,10 @@ settings below, which a case can override under the ``testbench`` key of its ``c
    * - ``divider_phase``
      - none
      - CLKDIVF phase (0 or 1) that ``link_phase_ps`` must give (see Link divider phase)
+   * - ``writes``
+     - none
+     - Register writes in mid-traffic, each with ``frame``, ``bit``, ``address`` and ``data``.
+       The SPI host serves one access at a time, so keep them a few frames clear of the resets.
 
 With the defaults the link swings by about ``2D`` (100 ns) after an alignment at ``+D`` in a case
 of 50 frames, which the slot FIFO must absorb. The wander is far faster than a real one so that a
@@ -490,6 +494,10 @@ Cases
        taps of 4 to 96 that put every lane's sampling point within 16 ps of its bit centre,
        lane 0 at 82 taps (2,050 ps, one bit). The two cases differ only in the link phase,
        which gives CLKDIVF phase 0 and phase 1, and both must give 2,300 ticks.
+   * - ``lane_delay_midtraffic``
+     - 16 slots with lane skews. LANE_DELAY[0] is written to 127 taps while the link runs, a
+       timebase reset realigns on the old tap and a link reset then loads the new one (two bits
+       in the timebase's rounding). All three alignments must give 2,300 ticks.
    * - ``drift_underflow``
      - The link drifts late at 1% from frame 20 until the slot FIFO underflows. Drift alarm,
        loss of framing, realignment and the same latency after it.
@@ -558,8 +566,8 @@ Not covered
 
 The capture buffer, ``trig_in``, the statistics values other than FRAMING_LOSSES in the drift
 cases, the gain feedback and automatic gain mode are not checked at the top level. A control
-reset in mid-traffic and a four-state run have no case yet. A LANE_DELAY write while the link
-runs and lane 0 taps of 123 or more (two bits in the timebase's rounding) are not exercised. The commit in mid-traffic is checked in manual gain mode only, so the switch at an AGC
-block update and the ramp hold after a commit are not exercised, and no slot is enabled or
-disabled by it. The resets and the loss recovery are checked against the model only where the
-model's reference applies, as described above.
+reset in mid-traffic and a four-state run have no case yet. The commit in mid-traffic is
+checked in manual gain mode only, so the switch at an AGC block update and the ramp hold after a
+commit are not exercised, and no slot is enabled or disabled by it. The resets and the loss
+recovery are checked against the model only where the model's reference applies, as described
+above.

@@ -57,6 +57,7 @@ TB_DEFAULTS = {
     "realign_frames": None,
     "lane_delay_taps": None,
     "divider_phase": None,
+    "writes": [],
 }
 
 FIFO_FAULTS = ("underflow", "overflow")
@@ -318,6 +319,11 @@ def write_plan(outdir, meta, config, settings, case_folder, link_path, link_cycl
     for loss in meta["losses"]:
         declared = loss["declared_tick"] if loss["declared_tick"] is not None else -1
         lines.append(f"loss {loss['kind']} {loss['fault_tick']} {loss['zero_from_tick']} {declared}")
+
+    for item in settings["writes"]:
+        at_tick = meta["segments"][0]["first_bit_tick"] + FRAME_TICKS * int(item["frame"]) + \
+            int(item.get("bit", 0))
+        lines.append(f"write {at_tick} {int(item['address']):04x} {int(item['data']):08x}")
 
     first_slot = next((s for s, on in enumerate(config["SLOT_ENABLE"]) if on), 0)
     for item in resets:

@@ -131,6 +131,13 @@ module tb_top;
     string  recovery;
   } reset_t;
 
+  typedef struct {
+    longint at_tick;
+    int     address;
+    int     data;
+  } plan_write_t;
+
+  plan_write_t plan_writes [$];
   segment_t  segments [$];
   interval_t intervals [$];
   loss_t     losses [$];
@@ -233,6 +240,11 @@ module tb_top;
         "drift_window": code = $fscanf(fd, "%d %d", u_link.drift_start_ticks, u_link.drift_stop_ticks);
         "fifo_fault": code = $fscanf(fd, "%s", fifo_fault_expected);
         "divider_phase": code = $fscanf(fd, "%d", divider_phase_expected);
+        "write": begin
+          plan_write_t item;
+          code = $fscanf(fd, "%d %h %h", item.at_tick, item.address, item.data);
+          plan_writes.push_back(item);
+        end
         "commit": code = $fscanf(fd, "%s %d %d", commit_path, commit_write_tick, commit_period);
         "reset": begin
           reset_t item;
@@ -752,6 +764,22 @@ module tb_top;
       active_again[last] = $realtime;
   end
 
+
+  // ---------------------------------------------------------------------------
+  // register writes in mid-traffic
+  // The SPI host serves one access at a time, so a case keeps these writes clear of its
+  // domain resets.
+
+  initial begin
+    wait (link_started);
+    foreach (plan_writes[index]) begin
+      if (u_link.tick_time(plan_writes[index].at_tick) > $realtime)
+        #(u_link.tick_time(plan_writes[index].at_tick) - $realtime);
+      note($sformatf("host writes 0x%08h to 0x%04h", plan_writes[index].data,
+                     plan_writes[index].address));
+      write_register(15'(plan_writes[index].address), plan_writes[index].data);
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // CLKDIVF phase of the link gearing
