@@ -120,6 +120,13 @@ probe or by reasoning.
 - A lane sending random data passes its CRC-4 and the next alignment word once in 256 frames;
   such a frame is released as good, and loss is then declared one frame later (964 or 1,284
   ticks instead of 644), which misses the 2 us ramp in about 0.7% of random-data failures.
+- The drift alarm (STATUS[7]) falls when the timebase leaves its alignment after a loss, not
+  at the next alignment as the specification's Fixed latency section says. In `drift_underflow`
+  it fell 6.2 us before the realignment, so a host that reads STATUS after the loss cannot
+  tell that drift caused it. The top-level cases do not judge this.
+- The slot FIFO faults are reached in `drift_underflow` and `drift_overflow` with a frequency
+  offset of 1% and 1.5%, far beyond a real link, so that a short run gets there. The clock
+  monitor does not check the rate while the clock is present.
 - The model's receiver differs from the RTL in three relink rules (deskew window, hunt restart
   point, link-up window), so outputs after a relink are not compared bit for bit.
 - The link takes a median of 13 us and at most 27 us to come into frame, because each lane
