@@ -950,9 +950,11 @@ module tb_top;
           && (fault_delay >= TWO_D_TICKS || fault_delay <= -TWO_D_TICKS),
           $sformatf("slot FIFO %s (planned %s) at a link delay of %.1f ticks, after the drift alarm",
                     fifo_fault_kind, fifo_fault_expected, fault_delay));
-    check(loss_of_framing_ps > fifo_fault_ps && loss_by_fifo,
-          $sformatf("loss of framing with the FIFO cause %.0f ns after the fault",
-                    (loss_of_framing_ps - fifo_fault_ps) / 1000.0));
+    if (loss_of_framing_ps < 0.0)
+      check(1'b0, "no loss of framing after the slot FIFO fault");
+    else
+      check(loss_by_fifo, $sformatf("loss of framing with the FIFO cause %.0f ns after the fault",
+                                    (loss_of_framing_ps - fifo_fault_ps) / 1000.0));
 
     // time from the fault to the start of the first 983 ticks of zero output, so that the
     // zero window alone judges any sample near the realignment
