@@ -410,6 +410,32 @@ The offset of 1% or more is far larger than a real one, so that a short run reac
 of the FIFO. The clock monitor checks the rate only when the clock returns, so it does not see
 the offset.
 
+The figures below come from ``make test`` at commit 35070a3. The underflow comes at the 368
+ticks of excess latency plus 2D plus the crossing allowance in ``FIFO_READY_TICKS``, and the
+overflow when the 512 words of the FIFO are full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Alarm at
+     - Fault at
+     - Loss declared after
+     - Output at zero after
+     - Latency before and after
+   * - ``drift_underflow``
+     - 51.9 ticks
+     - 436.9 ticks
+     - 61 ns
+     - 208 ticks
+     - 2,300 and 2,300
+   * - ``drift_overflow``
+     - -53.9 ticks
+     - -3,155.0 ticks
+     - 46 ns
+     - 200 ticks
+     - 2,300 and 2,300
+
 Link divider phase
 ------------------
 
@@ -502,8 +528,8 @@ Cases
      - The link drifts late at 1% from frame 20 until the slot FIFO underflows. Drift alarm,
        loss of framing, realignment and the same latency after it.
    * - ``drift_overflow``
-     - The link drifts early at 1.5% from frame 20 until the slot FIFO overflows, about 3,100
-       ticks later, with the same checks as ``drift_underflow``
+     - The link drifts early at 1.5% from frame 20 until the slot FIFO overflows, with the
+       same checks as ``drift_underflow``
    * - ``commit_midtraffic``
      - A commit in mid-traffic in manual gain mode that raises one target by 20 dB, lowers one
        by 10 dB, swaps the bins of two slots and lowers both thresholds, with about 142 payload
