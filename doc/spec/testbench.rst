@@ -410,9 +410,9 @@ The offset of 1% or more is far larger than a real one, so that a short run reac
 of the FIFO. The clock monitor checks the rate only when the clock returns, so it does not see
 the offset.
 
-The figures below come from ``make test`` at commit 35070a3. The underflow comes at the 368
-ticks of excess latency plus 2D plus the crossing allowance in ``FIFO_READY_TICKS``, and the
-overflow when the 512 words of the FIFO are full.
+The figures below come from ``make test`` at commit 35070a3. The underflow lies 19 ticks
+beyond the pre-fill of 418 ticks (the 368 ticks of the target above ``LATENCY_MIN`` plus 2D),
+and the overflow comes when the 512 words of the FIFO are full.
 
 .. list-table::
    :header-rows: 1
