@@ -164,6 +164,10 @@ settings below, which a case can override under the ``testbench`` key of its ``c
    * - ``divider_phase``
      - none
      - CLKDIVF phase (0 or 1) that ``link_phase_ps`` must give (see Link divider phase)
+   * - ``writes``
+     - none
+     - Register writes in mid-traffic, each with ``frame``, ``bit``, ``address`` and ``data``.
+       The SPI host serves one access at a time, so keep them a few frames clear of the resets.
 
 With the defaults the link swings by about ``2D`` (100 ns) after an alignment at ``+D`` in a case
 of 50 frames, which the slot FIFO must absorb. The wander is far faster than a real one so that a
@@ -453,6 +457,32 @@ The offset of 1% or more is far larger than a real one, so that a short run reac
 of the FIFO. The clock monitor checks the rate only when the clock returns, so it does not see
 the offset.
 
+The figures below come from ``make test`` at commit 35070a3. The underflow lies 19 ticks
+beyond the pre-fill of 418 ticks (the 368 ticks of the target above ``LATENCY_MIN`` plus 2D),
+and the overflow comes when the 512 words of the FIFO are full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Alarm at
+     - Fault at
+     - Loss declared after
+     - Output at zero after
+     - Latency before and after
+   * - ``drift_underflow``
+     - 51.9 ticks
+     - 436.9 ticks
+     - 61 ns
+     - 208 ticks
+     - 2,300 and 2,300
+   * - ``drift_overflow``
+     - -53.9 ticks
+     - -3,155.0 ticks
+     - 46 ns
+     - 200 ticks
+     - 2,300 and 2,300
+
 Link divider phase
 ------------------
 
@@ -544,12 +574,16 @@ Cases
        taps of 4 to 96 that put every lane's sampling point within 16 ps of its bit centre,
        lane 0 at 82 taps (2,050 ps, one bit). The two cases differ only in the link phase,
        which gives CLKDIVF phase 0 and phase 1, and both must give 2,300 ticks.
+   * - ``lane_delay_midtraffic``
+     - 16 slots with lane skews. LANE_DELAY[0] is written to 127 taps while the link runs, a
+       timebase reset realigns on the old tap and a link reset then loads the new one (two bits
+       in the timebase's rounding). All three alignments must give 2,300 ticks.
    * - ``drift_underflow``
      - The link drifts late at 1% from frame 20 until the slot FIFO underflows. Drift alarm,
        loss of framing, realignment and the same latency after it.
    * - ``drift_overflow``
-     - The link drifts early at 1.5% from frame 20 until the slot FIFO overflows, about 3,100
-       ticks later, with the same checks as ``drift_underflow``
+     - The link drifts early at 1.5% from frame 20 until the slot FIFO overflows, with the
+       same checks as ``drift_underflow``
    * - ``commit_midtraffic``
      - A commit in mid-traffic in manual gain mode that raises one target by 20 dB, lowers one
        by 10 dB, swaps the bins of two slots and lowers both thresholds, with about 142 payload
@@ -617,8 +651,8 @@ Not covered
 The capture buffer, ``trig_in``, the statistics values other than FRAMING_LOSSES in the drift
 cases, the gain feedback and automatic gain mode are not checked at the top level. A four-state
 run has no case yet. The control domain has no reset of its own, so ``reset_control`` forces
-it, and the output after that recovery is not matched. A LANE_DELAY write while the link runs
-and lane 0 taps of 123 or more (two bits in the timebase's rounding) are not exercised. The
+it, and the output after that recovery is not matched. Lane 0 taps of 123 or more (two bits in
+the timebase's rounding) are not exercised. The
 commit in mid-traffic is checked in manual gain mode only, so the switch at an AGC
 block update and the ramp hold after a commit are not exercised, and no slot is enabled or
 disabled by it. The resets and the loss recovery are checked against the model only where the

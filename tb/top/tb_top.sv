@@ -136,6 +136,13 @@ module tb_top;
     bit     commit;
   } reset_t;
 
+  typedef struct {
+    longint at_tick;
+    int     address;
+    int     data;
+  } plan_write_t;
+
+  plan_write_t plan_writes [$];
   segment_t  segments [$];
   interval_t intervals [$];
   loss_t     losses [$];
@@ -238,6 +245,11 @@ module tb_top;
         "drift_window": code = $fscanf(fd, "%d %d", u_link.drift_start_ticks, u_link.drift_stop_ticks);
         "fifo_fault": code = $fscanf(fd, "%s", fifo_fault_expected);
         "divider_phase": code = $fscanf(fd, "%d", divider_phase_expected);
+        "write": begin
+          plan_write_t item;
+          code = $fscanf(fd, "%d %h %h", item.at_tick, item.address, item.data);
+          plan_writes.push_back(item);
+        end
         "commit": code = $fscanf(fd, "%s %d %d", commit_path, commit_write_tick, commit_period);
         "reset": begin
           reset_t item;
@@ -925,6 +937,22 @@ module tb_top;
 
 
   // ---------------------------------------------------------------------------
+  // register writes in mid-traffic
+  // The SPI host serves one access at a time, so a case keeps these writes clear of its
+  // domain resets.
+
+  initial begin
+    wait (link_started);
+    foreach (plan_writes[index]) begin
+      if (u_link.tick_time(plan_writes[index].at_tick) > $realtime)
+        #(u_link.tick_time(plan_writes[index].at_tick) - $realtime);
+      note($sformatf("host writes 0x%08h to 0x%04h", plan_writes[index].data,
+                     plan_writes[index].address));
+      write_register(15'(plan_writes[index].address), plan_writes[index].data);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // CLKDIVF phase of the link gearing
   // Phase 0 means that clk_link rises on the forwarded clock edge in the middle of ticks 4k,
   // phase 1 on the edge in the middle of ticks 4k + 2. The edge comes 100 ps (the divider
@@ -1093,9 +1121,11 @@ module tb_top;
           && (fault_delay >= TWO_D_TICKS || fault_delay <= -TWO_D_TICKS),
           $sformatf("slot FIFO %s (planned %s) at a link delay of %.1f ticks, after the drift alarm",
                     fifo_fault_kind, fifo_fault_expected, fault_delay));
-    check(loss_of_framing_ps > fifo_fault_ps && loss_by_fifo,
-          $sformatf("loss of framing with the FIFO cause %.0f ns after the fault",
-                    (loss_of_framing_ps - fifo_fault_ps) / 1000.0));
+    if (loss_of_framing_ps < 0.0)
+      check(1'b0, "no loss of framing after the slot FIFO fault");
+    else
+      check(loss_by_fifo, $sformatf("loss of framing with the FIFO cause %.0f ns after the fault",
+                                    (loss_of_framing_ps - fifo_fault_ps) / 1000.0));
 
     // time from the fault to the start of the first 983 ticks of zero output, so that the
     // zero window alone judges any sample near the realignment

@@ -69,7 +69,7 @@ Figures come from the run records in `runs/`; each names its command and commit.
 | Steady case backoff (model) | none | 0 in 30 ms | met |
 | Hot carrier (model) | others at most 3%, clipping below 1e-6 | 0.77%, 0 clipped | met |
 | Mirror rejection (model) | 70.5 dB derived | 75.4 dB at the band edge | met |
-| RTL against the model, top level | bit for bit | smoke, 48-slot, skew, CRC error, lane loss, all-lane loss, clock loss, resets, datapath reset, latency sweep and mid-traffic commit cases pass in CI at commit c0ed6e5 | met for these cases |
+| RTL against the model, top level | bit for bit | smoke, 48-slot, skew, CRC error, lane loss, all-lane loss, clock loss, resets, datapath reset, latency sweep and mid-traffic commit cases pass in CI at commit c0ed6e5; the three LANE_DELAY cases (both CLKDIVF phases, a write in mid-traffic) and the drift cases (slot FIFO underflow and overflow) pass in `make test` at commit 35070a3 | met for these cases |
 | Fixed latency | 2,300 ticks (4.68 us), same to one tick after every reset | 2,300 after every alignment and recovery of the passing cases | see known issues |
 | Loss to zero output | 983 ticks (2 us) | 846 ticks (one lane), 528 (all lanes), 276 (clock) | met |
 | No corrupt sample at the DAC pins after a loss | none above the model's envelope | none in the loss cases | met |
@@ -130,6 +130,13 @@ probe or by reasoning.
   frames that only the model releases lie in the preamble of the restarted segment, whose
   samples are zero, so the references do not depend on it; the loss cases do not show the
   difference.
+- The drift alarm (STATUS[7]) falls when the timebase leaves its alignment after a loss, not
+  at the next alignment as the specification's Fixed latency section says. In `drift_underflow`
+  it fell 6.2 us before the realignment, so a host that reads STATUS after the loss cannot
+  tell that drift caused it. The top-level cases do not judge this.
+- The slot FIFO faults are reached in `drift_underflow` and `drift_overflow` with a frequency
+  offset of 1% and 1.5%, far beyond a real link, so that a short run gets there. The clock
+  monitor does not check the rate while the clock is present.
 - The link takes a median of 13 us and at most 27 us to come into frame, because each lane
   hunts on its own.
 - `gains_valid` stays false in manual gain mode; the top level opens the ramp from the manual
