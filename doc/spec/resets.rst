@@ -86,7 +86,8 @@ acknowledge back into clk_ctl up to three clk_ctl cycles.
 
 After a RESET write of the datapath the request toggle has been held at 1 since the write, and
 the settings bundle has a request in flight that its source sent while the destination was in
-reset. Both arrive within three clk_dp cycles of the release.
+reset. Both arrive within three clk_dp cycles of the release. The testbench, which counts
+falling edges from the last one in reset, sees them on the fourth.
 
 After the board reset or a PLL lock the control domain can leave reset up to three clk_ctl
 cycles after the datapath. Its first bundle request loads the reset value of the source

@@ -303,6 +303,9 @@ switched (the fall of ``commit_pending`` in ``dp_control``).
      - CLIP_EVEN
      - envelope with the earlier alignment until 256 ticks after ``status[2]`` rises, missing
        samples allowed while the DAC clock is stopped, then exact
+   * - control
+     - ID
+     - as the datapath, with missing samples allowed until the realigned output
 
 Each reset's windows start at the tick where its RESET write begins, and the 983 ticks count
 from the rise of the domain's reset. ``F'`` is the first alignment after the reset. Because the image restarts its datapath at

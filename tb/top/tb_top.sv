@@ -717,7 +717,10 @@ module tb_top;
   // 1 until that commit has switched, with shadow writes refused meanwhile.
   real dp_commit_done = -1.0;
 
+  // the stand-in image has no such probes, and plays no reset
+`ifdef RESET_MONITOR
   always @(negedge u_dut.commit_pending_dp) dp_commit_done = $realtime;
+`endif
 
   reset_record_t restart_record;
   int            restart_address;
@@ -793,7 +796,9 @@ module tb_top;
       write_register(15'h000D, 32'h1234);
       begin
         #(1.5e6);
+`ifdef RESET_MONITOR
         force u_dut.u_supervisor.board_rst = 1'b1;
+`endif
       end
     join
     record.domain = 4;
@@ -803,7 +808,9 @@ module tb_top;
           "control reset asserted during the SPI write");
     hold_start = $realtime;
     #(real'(item.hold_ticks) * TICK_PS);
+`ifdef RESET_MONITOR
     release u_dut.u_supervisor.board_rst;
+`endif
     wait (reset_fall[4] > hold_start);
     record.released = reset_fall[4];
     reset_records.push_back(record);
