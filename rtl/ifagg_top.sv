@@ -779,10 +779,9 @@ module ifagg_top
   // Hold the ramp after a commit in mid-stream until the samples with the new gains, and the
   // filter histories behind them, have reached the output chain. A commit after a datapath
   // reset completes with the datapath running, and an open ramp would pass the filling filters.
-  // The count (343) is derived in the resets part of the specification: the wait for the
-  // next period end, the slot gain and filterbank pipelines, six periods of polyphase history,
-  // both cancellation stages with the reach of a pulse started on an older peak, and the
-  // output halfband.
+  // The count (343) is the wait for the next period end, the slot gain and filterbank
+  // pipelines, six periods of polyphase history, both cancellation stages with the reach of a
+  // pulse started on an older peak, and the output halfband.
   localparam int PULSE_REACH = pc_pkg::HB_AHEAD + pc_pkg::SPAN_FIRST_MIN
                                + pc_pkg::SPAN_CYCLES_MAX - 1;
   localparam int GAIN_SETTLE_CYCLES = 11 + SLOT_GAIN_PIPE + FB_LATENCY + 2 * SUPERFRAME

@@ -112,11 +112,9 @@ module regs
 
   sync_level u_commit_done (.clk(clk), .rst(rst), .d(commit_done_toggle), .q(commit_done_seen));
 
-  // A RESET write of the datapath clears its acknowledge toggle, and the datapath commits the
-  // shadow values by itself after the release. Hold the request toggle at 1 against the
-  // cleared acknowledge from the write until the release has been seen, and keep the commit
-  // pending from the release until that commit echoes the 1, so that neither a request made
-  // during the reset nor the commit after it reads as complete early.
+  // A datapath reset clears the acknowledge toggle. Hold the request toggle at 1 from a RESET
+  // write of the datapath until its release is seen, then keep the commit pending until the
+  // datapath's own commit echoes the 1, so that it cannot read as complete early.
   logic datapath_reset_seen;
   logic restart;
   logic restart_seen;
