@@ -256,9 +256,9 @@ Domain resets
 -------------
 
 Cases with ``resets`` hold one clock domain at a time in reset through the RESET register while
-payload is flowing. An entry gives ``domain`` (``link``, ``datapath``, ``dac``,
-``timebase`` or ``control``), the ``frame`` and ``bit`` of segment 0 at which the testbench starts the RESET
-write, ``hold_us`` and, for the datapath, ``commit`` (default false). For each reset the
+payload is flowing. An entry gives ``domain`` (``link``, ``datapath``, ``dac``, ``timebase``
+or ``control``), the ``frame`` and ``bit`` of segment 0 at which the testbench starts the
+RESET write, ``hold_us`` and, for the datapath, ``commit`` (default false). For each reset the
 testbench:
 
 1. writes RESET with the domain's bit and checks that the domain's reset rises;
@@ -344,9 +344,6 @@ reports these checks at the end of every run of the image:
      - When the ramp hold after a commit in mid-stream ends, the first group that the ramp
        can open entered the output chain no earlier than the first sample whose history holds
        only the new configuration (Resets and clock-domain crossings, Ramp hold)
-
-A DAC FIFO row counts as written once its lap tag is set, because the sample flops have no
-reset and can take one write on the first edge of ``rst_dp``, which no read returns.
 
 Configuration commit in mid-traffic
 -----------------------------------
