@@ -279,9 +279,9 @@ Domain resets
 -------------
 
 Cases with ``resets`` hold one clock domain at a time in reset through the RESET register while
-payload is flowing. An entry gives ``domain`` (``link``, ``datapath``, ``dac``,
-``timebase`` or ``control``), the ``frame`` and ``bit`` of segment 0 at which the testbench starts the RESET
-write, ``hold_us`` and, for the datapath, ``commit`` (default false). For each reset the
+payload is flowing. An entry gives ``domain`` (``link``, ``datapath``, ``dac``, ``timebase``
+or ``control``), the ``frame`` and ``bit`` of segment 0 at which the testbench starts the
+RESET write, ``hold_us`` and, for the datapath, ``commit`` (default false). For each reset the
 testbench:
 
 1. writes RESET with the domain's bit and checks that the domain's reset rises;
@@ -326,6 +326,9 @@ switched (the fall of ``commit_pending`` in ``dp_control``).
      - CLIP_EVEN
      - envelope with the earlier alignment until 256 ticks after ``status[2]`` rises, missing
        samples allowed while the DAC clock is stopped, then exact
+   * - control
+     - ID
+     - as the datapath, with missing samples allowed until the realigned output
 
 Each reset's windows start at the tick where its RESET write begins, and the 983 ticks count
 from the rise of the domain's reset. ``F'`` is the first alignment after the reset. Because the image restarts its datapath at
@@ -364,9 +367,6 @@ reports these checks at the end of every run of the image:
      - When the ramp hold after a commit in mid-stream ends, the first group that the ramp
        can open entered the output chain no earlier than the first sample whose history holds
        only the new configuration (Resets and clock-domain crossings, Ramp hold)
-
-A DAC FIFO row counts as written once its lap tag is set, because the sample flops have no
-reset and can take one write on the first edge of ``rst_dp``, which no read returns.
 
 Configuration commit in mid-traffic
 -----------------------------------
