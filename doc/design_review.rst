@@ -217,3 +217,17 @@ showed.
        spare multipliers, because its pair sums are 19 bits wide.
      - Place and route record in runs/
      - open, listed: the best route left 167 wires overused in the filterbank and diverged
+   * - 24
+     - The slot gain unit writes ``scan_done`` and ``scan_block_done`` from two ``always_ff``
+       blocks. Lint and the gain testbench accept this, but synthesis resolves the conflict
+       with a constant: in the netlist of commit bda3f28 ``scan_block_done``,
+       ``done_ready`` and the gain controller's ``run_start`` are constant 0 and ``scan_done``
+       constant 1. In automatic gain mode, the reset default, no block gain is ever computed,
+       ``gains_valid`` stays low and the output never ramps up. Every top-level case and the
+       netlist smoke test run in manual gain mode, so none of them sees it.
+     - high
+     - Give each flag one driver, for example by setting them in the scan block from a
+       registered finish pulse of the read pipeline, and fail the build on any net with more
+       than one driver.
+     - ``synth-drivers`` check (``scripts/check_synth_log.py``) on the synthesis log
+     - open, listed: two nets with more than one driver at commit bda3f28

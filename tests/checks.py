@@ -63,4 +63,10 @@ CHECKS = [
      "timeout": 300},
     {"name": "planted-bugs", "command": "python3 tests/mutation/run.py", "timeout": 1800,
      "weight": 90},
+
+    # design review row 24
+    {"name": "synth-drivers", "command": "python3 scripts/check_synth_log.py", "timeout": 120,
+     "after": ["synth-pack"],
+     "known_miss": "scan_done and scan_block_done of the slot gain unit are written by two "
+                   "always_ff blocks, and synthesis ties them to constants"},
 ]
