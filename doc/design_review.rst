@@ -229,5 +229,19 @@ showed.
      - Give each flag one driver, for example by setting them in the scan block from a
        registered finish pulse of the read pipeline, and fail the build on any net with more
        than one driver.
-     - ``synth-drivers`` check (``scripts/check_synth_log.py``) on the synthesis log
+     - ``synth-drivers`` check (``scripts/check_synth.py drivers``) on the synthesis log
      - open, listed: two nets with more than one driver at commit bda3f28
+   * - 25
+     - The six filterbank reset copies, added to close the clk_dp path of run P6 (12.47 ns
+       against 12.21), are one flip-flop in the netlist of commit bda3f28:
+       ``g_filterbank_rst[5].copy`` drives the assembler, the IFFT, the reorder and all three
+       polyphase units as before. Their ``keep`` attribute sits on the wire, and synthesis still
+       merges flip-flops with equal inputs.
+     - medium
+     - Put ``keep`` on each copy's ``always_ff``, as the ``dp_start`` copies and the lane copies
+       have it. A synthesis of commit bda3f28 with only that change keeps six flip-flops, and
+       the check passes on it.
+     - ``kept-copies`` check (``scripts/check_synth.py copies``), which counts the flip-flops
+       behind every group of kept copies in the netlist
+     - open, listed: one flip-flop for the six filterbank copies at commit bda3f28; the
+       ``dp_start`` copies, the lane copies and the frame hold load strobes are kept apart

@@ -64,9 +64,13 @@ CHECKS = [
     {"name": "planted-bugs", "command": "python3 tests/mutation/run.py", "timeout": 1800,
      "weight": 90},
 
-    # design review row 24
-    {"name": "synth-drivers", "command": "python3 scripts/check_synth_log.py", "timeout": 120,
+    # design review rows 24 and 25
+    {"name": "synth-drivers", "command": "python3 scripts/check_synth.py drivers", "timeout": 120,
      "after": ["synth-pack"],
      "known_miss": "scan_done and scan_block_done of the slot gain unit are written by two "
                    "always_ff blocks, and synthesis ties them to constants"},
+    {"name": "kept-copies", "command": "python3 scripts/check_synth.py copies", "timeout": 120,
+     "after": ["synth-pack"],
+     "known_miss": "the keep attribute of the six filterbank reset copies sits on the wire, so "
+                   "synthesis merges them into one flip-flop"},
 ]

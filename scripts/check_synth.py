@@ -1,0 +1,109 @@
+#!/usr/bin/env python3
+"""Checks of the image synthesis: nets with two drivers, kept register copies"""
+
+import argparse
+import json
+import os
+import re
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+LOG = os.path.join(ROOT, "build", "synth", "yosys.log")
+NETLIST = os.path.join(ROOT, "build", "synth", "ifagg.json")
+
+# Yosys ties a net with two register drivers to one of them or to a constant, so the netlist
+# no longer does what the RTL simulation showed.
+CONFLICT = re.compile(r"^Warning: (multiple conflicting drivers for|Driver-driver conflict for) "
+                      r"(\S+)")
+
+# (group, net name pattern, copies expected)
+COPIES = [
+    ("dp_start copies", r"dp_start_(fifo|control|gain|filterbank|ramp|output)", 6),
+    ("filterbank reset copies", r"g_filterbank_rst\[\d+\]\.copy", 6),
+    ("lane reset copies", r"u_link_rx\.g_lane\[\d+\]\.u_aligner\.rst", 20),
+    ("lane restart copies", r"u_link_rx\.g_lane\[\d+\]\.u_aligner\.restart", 20),
+    ("lane kill copies", r"u_link_rx\.g_lane\[\d+\]\.u_aligner\.kill", 20),
+    ("frame hold load strobes", r"u_link_rx\.u_hold\.g_column\[\d+\]\.load", 20),
+]
+
+
+def log(text):
+    print(text, flush=True)
+
+
+def read(path, kind):
+    if not os.path.exists(path):
+        sys.exit("error: %s %s not found; run python3 flow/build.py synth first" % (kind, path))
+    log("%s %s" % (kind, path))
+    with open(path, errors="replace") as handle:
+        return handle.read()
+
+
+def check_drivers(path):
+    lines = read(path, "synthesis log").splitlines()
+    if not any(line.startswith("End of script.") for line in lines):
+        sys.exit("error: the synthesis log has no end of script, so it is incomplete")
+
+    nets = {}
+    for line in lines:
+        found = CONFLICT.match(line)
+        if found:
+            net = found.group(2).rstrip(":").replace("\\", "")
+            net = net[len("ifagg_top."):] if net.startswith("ifagg_top.") else net
+            nets.setdefault(net, set()).add(found.group(1))
+    for net, kinds in sorted(nets.items()):
+        log("FAIL: %s: %s" % (net, ", ".join(sorted(kinds))))
+    log("%d nets with more than one driver" % len(nets))
+    return len(nets)
+
+
+def check_copies(path):
+    netlist = json.loads(read(path, "netlist"))
+    tops = [m for m in netlist["modules"].values() if m.get("attributes", {}).get("top")]
+    if len(tops) != 1:
+        sys.exit("error: %d top modules in the netlist" % len(tops))
+    module = tops[0]
+
+    # map every flip-flop output bit to its cell
+    flop_of = {}
+    for cell_name, cell in module["cells"].items():
+        if cell["type"] == "TRELLIS_FF":
+            for bit in cell["connections"].get("Q", []):
+                flop_of[bit] = cell_name
+
+    failed = 0
+    for group, pattern, expected in COPIES:
+        regex = re.compile(pattern)
+        nets = {net: info["bits"][0] for net, info in module["netnames"].items()
+                if regex.fullmatch(net) and len(info["bits"]) == 1}
+        flops = {flop_of[bit] for bit in nets.values() if bit in flop_of}
+        ok = len(nets) == expected and len(flops) == expected
+        failed += not ok
+        log("%s: %s: %d nets, %d distinct flip-flops, %d expected"
+            % ("pass" if ok else "FAIL", group, len(nets), len(flops), expected))
+        if not ok:
+            shared = {}
+            for net, bit in sorted(nets.items()):
+                shared.setdefault(flop_of.get(bit, "no flip-flop"), []).append(net)
+            for flop, names in sorted(shared.items()):
+                if len(names) > 1 or flop == "no flip-flop":
+                    log("  %s drives %s" % (flop, ", ".join(names)))
+    log("%d of %d groups kept apart" % (len(COPIES) - failed, len(COPIES)))
+    return failed
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("check", choices=["drivers", "copies"])
+    parser.add_argument("path", nargs="?", help="synthesis log or netlist (default: build/synth)")
+    args = parser.parse_args()
+
+    if args.check == "drivers":
+        failures = check_drivers(args.path or LOG)
+    else:
+        failures = check_copies(args.path or NETLIST)
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
