@@ -245,3 +245,22 @@ showed.
        behind every group of kept copies in the netlist
      - open, listed: one flip-flop for the six filterbank copies at commit bda3f28; the
        ``dp_start`` copies, the lane copies and the frame hold load strobes are kept apart
+   * - 26
+     - A DAC domain reset that takes hold between ``dp_start`` and the DAC read start of an
+       alignment (about 2.4 us at the default figures) ends the alignment with ``align_error``
+       instead of restarting the read side, because the timebase takes a clk_dac slip outside
+       the aligned state as a failure. The link is closed and hunts again, twice more while
+       clk_dac is stopped, and the output returns 14 us after the release. The resets part of
+       the specification says that a DAC reset keeps the last link alignment, and the testbench
+       expects this, so it measures no latency after such a reset.
+     - low
+     - Either the timebase keeps the schedule through a clk_dac slip once ``dp_start`` has been
+       handed over and fires the read start on the 72-tick grid when clk_dac is locked again,
+       as a DAC restart does, or the specification states the realignment and the testbench
+       checks such a reset as one. The clk_ts state machine before the move to clk_dp had the
+       same rule.
+     - Top-level case ``dac_reset_schedule``
+     - open, listed: the reset takes hold at 248.93 us, 45 ns later the timebase leaves the
+       schedule with ``align_error``, the attempts on frames 12 and 22 fail while clk_dac is
+       stopped, the alignment on frame 38 succeeds and the output is active at 273.08 us
+       (release at 259.10 us)
