@@ -264,3 +264,17 @@ showed.
        schedule with ``align_error``, the attempts on frames 12 and 22 fail while clk_dac is
        stopped, the alignment on frame 38 succeeds and the output is active at 273.08 us
        (release at 259.10 us)
+   * - 27
+     - With lane 0's delay tap at 123 taps or more (``delay_ui`` = 2) and a bit offset of 0,
+       period 0 is readable in the slot FIFO 463.5 ticks after ``T0``, but ``FIFO_READY_TICKS``
+       is 462, which covers the bit offset only. At ``LATENCY_MIN`` ``dp_start`` can fall at
+       ``T0 + 512``, which leaves a pre-fill of 48.5 ticks against the 49.2 ticks of 2D. The
+       bound ``LINK_FS_TICKS + 128 <= FIFO_READY_TICKS + 2D`` on the toggle misses the same
+       ``delay_ui - bit_offset`` of up to 2 ticks.
+     - low
+     - Count the whole UIs of the tap in ``FIFO_READY_TICKS`` (461.5 + 2, rounded up to 464),
+       which raises ``LATENCY_MIN`` to 1,936 ticks and leaves the default target 464 ticks
+       above it, and add 2 ticks to the left-hand side of the bound (194 against 512 in the
+       image).
+     - Arithmetic in this row. No case runs at ``LATENCY_MIN`` with lane 0's tap at two UIs.
+     - open
