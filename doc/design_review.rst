@@ -223,8 +223,9 @@ showed.
        with a constant: in the netlist of commit bda3f28 ``scan_block_done``,
        ``done_ready`` and the gain controller's ``run_start`` are constant 0 and ``scan_done``
        constant 1. In automatic gain mode, the reset default, no block gain is ever computed,
-       ``gains_valid`` stays low and the output never ramps up. Every top-level case and the
-       netlist smoke test run in manual gain mode, so none of them sees it.
+       ``gains_valid`` stays low and the output never ramps up. In both modes ``SLOT_POWER``
+       reads 0. Every top-level case and the netlist smoke test run in manual gain mode, so
+       none of them sees it.
      - high
      - Give each flag one driver, for example by setting them in the scan block from a
        registered finish pulse of the read pipeline, and fail the build on any net with more
