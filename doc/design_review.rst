@@ -244,8 +244,8 @@ showed.
        the check passes on it.
      - ``kept-copies`` check (``scripts/check_synth.py copies``), which counts the flip-flops
        behind every group of kept copies in the netlist
-     - open, listed: one flip-flop for the six filterbank copies at commit bda3f28; the
-       ``dp_start`` copies, the lane copies and the frame hold load strobes are kept apart
+     - open, listed: one flip-flop for the six filterbank copies at commit bda3f28. The
+       ``dp_start`` copies, the lane copies and the frame hold load strobes are kept apart.
    * - 26
      - A DAC domain reset that takes hold between ``dp_start`` and the DAC read start of an
        alignment (about 2.4 us at the default figures) ends the alignment with ``align_error``
@@ -261,10 +261,10 @@ showed.
        checks such a reset as one. The clk_ts state machine before the move to clk_dp had the
        same rule.
      - Top-level case ``dac_reset_schedule``
-     - open, listed: the reset takes hold at 248.93 us, 45 ns later the timebase leaves the
-       schedule with ``align_error``, the attempts on frames 12 and 22 fail while clk_dac is
-       stopped, the alignment on frame 38 succeeds and the output is active at 273.08 us
-       (release at 259.10 us)
+     - open, listed: in the run of commit bda3f28 the reset takes hold at 248.93 us, and
+       45 ns later the timebase leaves the schedule with ``align_error``. The attempts on
+       frames 12 and 22 fail while clk_dac is stopped, the alignment on frame 38 succeeds, and
+       the output is active at 273.08 us (release at 259.10 us).
    * - 27
      - With lane 0's delay tap at 123 taps or more (``delay_ui`` = 2) and a bit offset of 0,
        period 0 is readable in the slot FIFO 463.5 ticks after ``T0``, but ``FIFO_READY_TICKS``
