@@ -217,3 +217,65 @@ showed.
        spare multipliers, because its pair sums are 19 bits wide.
      - Place and route record in runs/
      - open, listed: the best route left 167 wires overused in the filterbank and diverged
+   * - 24
+     - The slot gain unit writes ``scan_done`` and ``scan_block_done`` from two ``always_ff``
+       blocks. Lint and the gain testbench accept this, but synthesis resolves the conflict
+       with a constant: in the netlist of commit bda3f28 ``scan_block_done``,
+       ``done_ready`` and the gain controller's ``run_start`` are constant 0 and ``scan_done``
+       constant 1. In automatic gain mode, the reset default, no block gain is ever computed,
+       ``gains_valid`` stays low and the output never ramps up. In both modes ``SLOT_POWER``
+       reads 0. Every top-level case and the netlist smoke test run in manual gain mode, so
+       none of them sees it.
+     - high
+     - Give each flag one driver, for example by setting them in the scan block from a
+       registered finish pulse of the read pipeline, and fail the build on any net with more
+       than one driver.
+     - ``synth-drivers`` check (``scripts/check_synth.py drivers``) on the synthesis log
+     - open, listed: two nets with more than one driver at commit bda3f28
+   * - 25
+     - The six filterbank reset copies, added to close the clk_dp path of run P6 (12.47 ns
+       against 12.21), are one flip-flop in the netlist of commit bda3f28:
+       ``g_filterbank_rst[5].copy`` drives the assembler, the IFFT, the reorder and all three
+       polyphase units as before. Their ``keep`` attribute sits on the wire, and synthesis still
+       merges flip-flops with equal inputs.
+     - medium
+     - Put ``keep`` on each copy's ``always_ff``, as the ``dp_start`` copies and the lane copies
+       have it. A synthesis of commit bda3f28 with only that change keeps six flip-flops, and
+       the check passes on it.
+     - ``kept-copies`` check (``scripts/check_synth.py copies``), which counts the flip-flops
+       behind every group of kept copies in the netlist
+     - open, listed: one flip-flop for the six filterbank copies at commit bda3f28. The
+       ``dp_start`` copies, the lane copies and the frame hold load strobes are kept apart.
+   * - 26
+     - A DAC domain reset that takes hold between ``dp_start`` and the DAC read start of an
+       alignment (about 2.4 us at the default figures) ends the alignment with ``align_error``
+       instead of restarting the read side, because the timebase takes a clk_dac slip outside
+       the aligned state as a failure. The link is closed and hunts again, twice more while
+       clk_dac is stopped, and the output returns 14 us after the release. The resets part of
+       the specification says that a DAC reset keeps the last link alignment, and the testbench
+       expects this, so it measures no latency after such a reset.
+     - low
+     - Either the timebase keeps the schedule through a clk_dac slip once ``dp_start`` has been
+       handed over and fires the read start on the 72-tick grid when clk_dac is locked again,
+       as a DAC restart does, or the specification states the realignment and the testbench
+       checks such a reset as one. The clk_ts state machine before the move to clk_dp had the
+       same rule.
+     - Top-level case ``dac_reset_schedule``
+     - open, listed: in the run of commit bda3f28 the reset takes hold at 248.93 us, and
+       45 ns later the timebase leaves the schedule with ``align_error``. The attempts on
+       frames 12 and 22 fail while clk_dac is stopped, the alignment on frame 38 succeeds, and
+       the output is active at 273.08 us (release at 259.10 us).
+   * - 27
+     - With lane 0's delay tap at 123 taps or more (``delay_ui`` = 2) and a bit offset of 0,
+       period 0 is readable in the slot FIFO 463.5 ticks after ``T0``, but ``FIFO_READY_TICKS``
+       is 462, which covers the bit offset only. At ``LATENCY_MIN`` ``dp_start`` can fall at
+       ``T0 + 512``, which leaves a pre-fill of 48.5 ticks against the 49.2 ticks of 2D. The
+       bound ``LINK_FS_TICKS + 128 <= FIFO_READY_TICKS + 2D`` on the toggle misses the same
+       ``delay_ui - bit_offset`` of up to 2 ticks.
+     - low
+     - Count the whole UIs of the tap in ``FIFO_READY_TICKS`` (461.5 + 2, rounded up to 464),
+       which raises ``LATENCY_MIN`` to 1,936 ticks and leaves the default target 464 ticks
+       above it, and add 2 ticks to the left-hand side of the bound (194 against 512 in the
+       image).
+     - Arithmetic in this row. No case runs at ``LATENCY_MIN`` with lane 0's tap at two UIs.
+     - open
