@@ -231,7 +231,9 @@ showed.
        registered finish pulse of the read pipeline, and fail the build on any net with more
        than one driver.
      - ``synth-drivers`` check (``scripts/check_synth.py drivers``) on the synthesis log
-     - open, listed: two nets with more than one driver at commit bda3f28
+     - fixed: both flags are written in the scan block from the read pipeline's finish of the
+       last slot; no net has two drivers in the synthesis of the fix, and the gain testbench
+       passes
    * - 25
      - The six filterbank reset copies, added to close the clk_dp path of run P6 (12.47 ns
        against 12.21), are one flip-flop in the netlist of commit bda3f28:
@@ -244,8 +246,8 @@ showed.
        the check passes on it.
      - ``kept-copies`` check (``scripts/check_synth.py copies``), which counts the flip-flops
        behind every group of kept copies in the netlist
-     - open, listed: one flip-flop for the six filterbank copies at commit bda3f28. The
-       ``dp_start`` copies, the lane copies and the frame hold load strobes are kept apart.
+     - fixed: ``keep`` on each copy's ``always_ff``; the synthesis of the fix keeps every group
+       apart, the DAC FIFO's check copy of the read row included
    * - 26
      - A DAC domain reset that takes hold between ``dp_start`` and the DAC read start of an
        alignment (about 2.4 us at the default figures) ends the alignment with ``align_error``
@@ -278,4 +280,5 @@ showed.
        above it, and add 2 ticks to the left-hand side of the bound (194 against 512 in the
        image).
      - Arithmetic in this row. No case runs at ``LATENCY_MIN`` with lane 0's tap at two UIs.
-     - open
+     - fixed: ``FIFO_READY_TICKS`` is 464 and ``LATENCY_MIN`` 1,936 (Fixed latency); not
+       simulated at ``LATENCY_MIN``

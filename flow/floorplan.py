@@ -21,8 +21,14 @@ REGIONS = [
     ("filterbank", (20, 2, 85, 93), ["u_filterbank.", "dp_start_filterbank", "g_filterbank_rst"]),
     ("stage1", (50, 2, 101, 93), ["g_stage[0]."]),
     ("stage2", (70, 2, 124, 93), ["g_stage[1]."]),
-    # the DAC FIFO's read side and the transmitter feed the DAC pins (column 126, rows 11 to 83)
-    # and take the rotation and start from the timebase box
+    # The DAC FIFO's tag check, its lap and run state and the tags themselves sit together at
+    # the middle of the DAC pins, so that its four levels of compare stay local and only the
+    # clear of the read registers spans the pins. The rest of the read side and the
+    # transmitter feed the DAC pins (column 126, rows 11 to 83) and take the rotation and
+    # start from the timebase box.
+    ("dac_check", (112, 38, 124, 56), ["u_dac_fifo.check_", "u_dac_fifo.error", "u_dac_fifo.tag",
+                                       "u_dac_fifo.rd_run", "u_dac_fifo.rd_first",
+                                       "u_dac_fifo.rd_lap"]),
     ("dac", (110, 10, 124, 84), ["u_dac_fifo.", "u_dac_tx."]),
     ("output", (90, 2, 124, 93), ["u_output_chain.", "dp_start_output"]),
     ("timebase", (96, 36, 124, 62), ["u_timebase.", "u_rst_ts.", "rst_ts", "u_ts_settings.",

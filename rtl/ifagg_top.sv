@@ -475,7 +475,7 @@ module ifagg_top
   /* verilator lint_off PINCONNECTEMPTY */
   timebase #(
     .LINK_FS_TICKS    (64),
-    .FIFO_READY_TICKS (462),
+    .FIFO_READY_TICKS (464),
     .OUT_TICKS        (16),
     .WRITE_CYCLES     (DP_LATENCY + pc_pkg::HB_LATENCY + out_pkg::CHAIN_STAGES + 1)
   ) u_timebase (
@@ -665,9 +665,9 @@ module ifagg_top
   logic [5:0] filterbank_rst;
 
   for (genvar part = 0; part < 6; part++) begin : g_filterbank_rst
-    (* keep *) logic copy;
+    logic copy;
 
-    always_ff @(posedge clk_dp)
+    (* keep *) always_ff @(posedge clk_dp)
       copy <= rst_dp || (!dp_started && !dp_start_filterbank && ramp_zero);
 
     assign filterbank_rst[part] = copy;

@@ -24,6 +24,7 @@ COPIES = [
     ("lane restart copies", r"u_link_rx\.g_lane\[\d+\]\.u_aligner\.restart", 20),
     ("lane kill copies", r"u_link_rx\.g_lane\[\d+\]\.u_aligner\.kill", 20),
     ("frame hold load strobes", r"u_link_rx\.u_hold\.g_column\[\d+\]\.load", 20),
+    ("DAC FIFO read row and its check copy", r"u_dac_fifo\.(rd_row|check_row)", 2),
 ]
 
 

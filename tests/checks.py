@@ -66,15 +66,11 @@ CHECKS = [
     {"name": "planted-bugs", "command": "python3 tests/mutation/run.py", "timeout": 1800,
      "weight": 90},
 
-    # design review rows 24 to 26
+    # design review rows 24 to 26; the synthesis checks read the netlist of synth-pack
     {"name": "synth-drivers", "command": "python3 scripts/check_synth.py drivers", "timeout": 120,
-     "after": ["synth-pack"],
-     "known_miss": "scan_done and scan_block_done of the slot gain unit are written by two "
-                   "always_ff blocks, and synthesis ties them to constants"},
+     "after": ["synth-pack"]},
     {"name": "kept-copies", "command": "python3 scripts/check_synth.py copies", "timeout": 120,
-     "after": ["synth-pack"],
-     "known_miss": "the keep attribute of the six filterbank reset copies sits on the wire, so "
-                   "synthesis merges them into one flip-flop"},
+     "after": ["synth-pack"]},
     {"name": "top-dac-reset-schedule", "command": "python3 tb/top/run_top.py dac_reset_schedule",
      "timeout": 900,
      "known_miss": "a DAC reset between dp_start and the DAC read start ends the alignment with "

@@ -121,10 +121,10 @@ calculation steps 30, less the count's own lag of 2. The ``dp_start_early`` matc
 before ``Y``, and ``Y`` lies at least 4 ticks after ``T0 + FIFO_READY_TICKS + 2D``. With the 64
 ticks of the check this gives::
 
-    LINK_FS_TICKS + 128 <= FIFO_READY_TICKS + 2D
+    LINK_FS_TICKS + 128 + 2 <= FIFO_READY_TICKS + 2D
 
-otherwise alignments near ``LATENCY_MIN`` end in ``align_error``. The image has 64 + 128 = 192
-against 512. ``tb_timebase``, whose constants are its own (440 for the right-hand side), aligns
+otherwise alignments near ``LATENCY_MIN`` end in ``align_error``. The 2 ticks are the largest
+``delay_ui - bit_offset``. The image has 64 + 128 + 2 = 194 against 514. ``tb_timebase``, whose constants are its own (440 for the right-hand side), aligns
 without error with the toggle at 313 ticks, and at 320 ticks three of its 768 sweep alignments
 and the alignment at ``LATENCY_MIN`` end in ``align_error``.
 
@@ -194,8 +194,9 @@ it and ``target_low`` is set. The defaults of the timebase parameters are the fi
      - Source
    * - Link: pin to period 0 readable in the slot FIFO, with frame hold and crossing
        (``FIFO_READY_TICKS``)
-     - 462
-     - Link receiver: earliest read 461.5 ticks less the bit offset, rounded up
+     - 464
+     - Link receiver: earliest read 461.5 ticks less the bit offset plus the whole UIs of lane
+       0's delay tap (up to 2), rounded up
    * - Drift margin 2D (slot FIFO pre-fill)
      - 50
      - D = 50 ns *assumed*
@@ -222,7 +223,7 @@ it and ``target_low`` is set. The defaults of the timebase parameters are the fi
      - 7
      - timebase
    * - ``LATENCY_MIN``
-     - 1,934
+     - 1,936
      - 3.93 us
    * - Default ``LATENCY_TARGET``
      - 2,400
@@ -263,7 +264,7 @@ the ramp is at zero. With one lane failing just after its alignment word:
    * - Least latency for a clean close
      - 1,069
 
-Both ``LATENCY_MIN`` (1,934) and the default target (2,400) exceed 1,069 ticks. The top-level
+Both ``LATENCY_MIN`` (1,936) and the default target (2,400) exceed 1,069 ticks. The top-level
 lane loss case measured 846 ticks from the loss at the pins to a zero output, the all-lane loss
 case 528 and the clock loss case 276.
 

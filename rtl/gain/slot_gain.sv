@@ -326,10 +326,17 @@ module slot_gain
   assign scan_last_slot = scan_word == 4'd8 && scan_lane == 3'd5 && scan_phase == 3'd3;
   assign scan_reading   = scan_active && scan_phase != 3'd4;
 
+  // the block read of the last slot ends the scan
+  logic scan_finish;
+
+  assign scan_finish = back_valid && back_kind == READ_BLOCK && back_word == 4'd8
+                       && back_lane == 3'd5;
+
   always_ff @(posedge clk) begin
-    scan_block_done <= 1'b0;
+    scan_block_done <= scan_finish && scan_last;
     run_start       <= 1'b0;
 
+    if (scan_finish) scan_done <= 1'b1;
     if (scan_settle != 0) scan_settle <= scan_settle - 1'b1;
     if (window_end && scan_active) scan_overrun <= 1'b1;
     if (window_end) begin
@@ -473,10 +480,6 @@ module slot_gain
           scan_write <= 1'b1;
           write_word <= back_word;
           write_lane <= back_lane;
-          if (back_word == 4'd8 && back_lane == 3'd5) begin
-            scan_done       <= 1'b1;
-            scan_block_done <= scan_last;
-          end
         end
       endcase
 

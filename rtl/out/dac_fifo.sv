@@ -41,8 +41,8 @@ module dac_fifo (
 
   logic [1:0] rd_phase;
   logic       rd_row;
-  (* keep *) logic [1:0] check_phase;
-  (* keep *) logic       check_row;
+  logic [1:0] check_phase;
+  logic       check_row;
   logic [1:0] rd_lap;
   logic       rd_run;
   logic       rd_first;
@@ -99,7 +99,7 @@ module dac_fifo (
   // The tag check reads its own copy of the phase and row. The copy that selects the samples
   // drives some 200 multiplexer inputs along the DAC pins, and the check's branch of that net
   // took 3.7 ns in run Q1.
-  always_ff @(posedge clk_dac) begin
+  (* keep *) always_ff @(posedge clk_dac) begin
     if (rst_read || rd_start) begin
       check_phase <= 2'd0;
       check_row   <= 1'b0;
