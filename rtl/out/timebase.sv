@@ -56,8 +56,8 @@ module timebase #(
                                FIFO_TICKS + 6 * WRITE_CYCLES;
   localparam int FRAME_TICKS = 320;
 
-  // clk_ts cycles from a count that equals a match value to the count at which its hit flag
-  // is high, one for each register stage of the compare
+  // clk_ts cycles from a count that equals a match value to the count after which its fire
+  // flag (read_fire, dp_passed) is high, one for each register stage of the compare
   localparam int MATCH_LEAD = 4;
   // least distance in clk_ts cycles from the sampled count to a match value; it covers the
   // clk_dp steps and the synchronizer that arm the compare
@@ -245,8 +245,8 @@ module timebase #(
 
   // Nothing on clk_ts depends on the cycle in which these levels arrive, so they pass a
   // synchronizer and the clk_dp to clk_ts pair keeps its bound of two clk_ts periods. The
-  // match values and the rotation are static from two clk_dp cycles before the schedule
-  // state is entered until the next alignment, so they are read as they are.
+  // match values and the rotation are static from four clk_dp cycles before the level that
+  // arms the compare until the next alignment, so they are read as they are.
   logic active_ts, restart_request_ts;
 
   sync_level #(.WIDTH(7)) u_levels (
@@ -281,7 +281,7 @@ module timebase #(
     quiet <= rst_ts || !active_ts;
 
   // Compare the free count with each static match value, two bits per LUT, then two halves,
-  // then the whole. A hit is high after the edge at which count reaches match + 4.
+  // then the whole. The fire flag is high after the edge at which count reaches match + 4.
   logic [7:0] read_equal_part, dp_equal_part;
   logic [1:0] read_equal_half, dp_equal_half;
 
