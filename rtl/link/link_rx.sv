@@ -229,9 +229,12 @@ module link_rx
 
   // link up and release decisions
   logic decision;
+  logic release_frame;
+  logic linked_hold;
   logic busy;
 
-  assign decision = master_decide && linked && !loss;
+  assign decision      = master_decide && linked && !loss;
+  assign release_frame = master_decide && linked_hold && !loss;
 
   always_ff @(posedge clk_link) begin
     if (loss || !enable) begin
@@ -246,6 +249,14 @@ module link_rx
       linked  <= 1'b0;
       running <= 1'b0;
     end
+  end
+
+  // Keep a copy of linked for the frame hold's release. The lanes pull linked itself into
+  // the middle of the link band, away from the readout counters that the release restarts.
+  (* keep *) always_ff @(posedge clk_link) begin
+    if (loss || !enable) linked_hold <= 1'b0;
+    else if (all_framed && &framed && !linked && windows_ok) linked_hold <= 1'b1;
+    if (rst) linked_hold <= 1'b0;
   end
 
   assign link_up   = running;
@@ -270,7 +281,7 @@ module link_rx
     .master        (master),
     .master_parity (master_parity),
     .hold_write    (running || !busy),
-    .release_frame (decision),
+    .release_frame (release_frame),
     .release_go    (running),
     .release_bad   (bad_frame),
     .busy          (busy),
