@@ -20,9 +20,9 @@ module lane_aligner
   output logic        lost
 );
 
-  // Register the lane's own copies of the link controls, which arrive a cycle ahead. The
-  // copies sit beside the lane's logic, so no control net from the middle of the receiver
-  // reaches a lane's state through logic. They are kept apart from the other lanes' copies.
+  // Register the lane's own copies of the reset, the enable and the loss, which arrive a
+  // cycle ahead. The copies sit beside the lane's logic instead of one net fanning out across
+  // the link band, and are kept apart from the other lanes' copies.
   logic rst;
   logic restart;
   logic kill;
