@@ -165,7 +165,7 @@ module frame_hold
   logic             release_now;
 
   always_ff @(posedge clk) begin
-    if (release_frame) begin
+    if (release_frame || rst) begin
       cycle           <= 7'd0;
       ahead           <= 7'd1;
       soon            <= 7'd2;
@@ -191,19 +191,13 @@ module frame_hold
 
     if (at_mask) bad_now <= bad_next;
 
+    // A reset starts the count as a release does, with no word to write.
     if (rst) begin
-      cycle           <= 7'd0;
-      ahead           <= 7'd1;
-      soon            <= 7'd2;
-      slot_now        <= 1'b0;
-      slot_soon       <= WRITE_SLOTS[1];
-      load_early_soon <= LOAD_EARLY[1];
-      load_late_soon  <= LOAD_LATE[1];
-      at_first_slot   <= 1'b0;
-      at_mask         <= 1'b0;
-      read_parity     <= 1'b0;
-      bad_next        <= '0;
-      bad_now         <= '0;
+      slot_now      <= 1'b0;
+      at_first_slot <= 1'b0;
+      read_parity   <= 1'b0;
+      bad_next      <= '0;
+      bad_now       <= '0;
     end
   end
 
