@@ -12,43 +12,67 @@ and `--seed 2`, `3`, `4`.
 
 ## Result
 
+Netlist of commit 2de23ad, seed 1 from the script, seeds 2 to 4 from its nextpnr line:
+
 | Seed | clk_link Fmax | clk_dp Fmax |
 |---|---|---|
-| 1 | 184.30 MHz | 172.24 MHz |
-| 2 | 179.37 MHz | 181.79 MHz |
-| 3 | 177.59 MHz | 181.98 MHz |
-| 4 | 174.52 MHz | 191.98 MHz |
+| 1 | 177.27 MHz | 185.63 MHz |
+| 2 | 191.94 MHz | 190.66 MHz |
+| 3 | 182.78 MHz | 179.15 MHz |
+| 4 | 189.25 MHz | 178.86 MHz |
 
 | Resource | Used | Budget (receiver, deskew, framing, CRC) |
 |---|---|---|
-| LUTs (TRELLIS_COMB) | 3,549 | 4,000 |
-| of which logic, carry, RAM, RAM write | 2,913, 294, 128, 64 | |
-| Flip-flops | 3,253 | |
+| LUTs (TRELLIS_COMB) | 3,688 | 4,000 |
+| Flip-flops | 3,352 | |
 | EBR | 7 (3 frame hold, 4 slot FIFO) | 8 |
 | Multipliers | 0 | 0 |
-
-By module, after `synth_ecp5` alone: each `lane_aligner` 72 LUT4 and 4 CCU2C (20 of them),
-`frame_hold` 1,139 LUT4, 3 EBRs and 20 LUT RAMs (about 1,000 LUTs of it are the lane-to-word
-crossbar), `slot_fifo` 65 LUT4, 4 EBRs and 4 LUT RAMs, `link_monitor` 45 LUT4 and 23 CCU2C.
 
 Seed 1 report lines:
 
 ```
 Info: 	              DP16KD:       7/    208     3%
-Info: 	          TRELLIS_FF:    3253/  83640     3%
-Info: 	        TRELLIS_COMB:    3549/  83640     4%
-Info: Max frequency for clock 'clk_link': 184.30 MHz (PASS at 165.02 MHz)
-Info: Max frequency for clock   'clk_dp': 172.24 MHz (PASS at 110.01 MHz)
+Info: 	          TRELLIS_FF:    3352/  83640     4%
+Info: 	        TRELLIS_COMB:    3688/  83640     4%
+Info: Max frequency for clock 'clk_link': 177.27 MHz (PASS at 165.02 MHz)
+Info: Max frequency for clock   'clk_dp': 185.63 MHz (PASS at 110.01 MHz)
 ```
 
-The clk_link critical path of seed 1 is a lane's hunt decision: `hunting` to the offset of the
-candidate taken and the reset of `offset_later`, four LUT levels, 5.43 ns. The worst
-cross-domain routes are 1.30 ns (read pointer Gray code to its first synchronizer flop) and
-3.40 ns (held error count to the clk_dp copy's clock enable), both far below one period of the
-receiving clock. nextpnr does not constrain them; the bound comes from the
-design of the crossings (Link receiver, Crossings).
+The clk_link critical path of seed 1 is the error count scan, `count_full` through the count
+adder into the LUT RAM write data, 5.64 ns (2.07 ns logic, 3.57 ns routing). Seeds 2 and 4
+end in the frame hold's word table (`soon` to `slot_soon`, 5.21 and 5.28 ns) and seed 3 in
+the frame hold's copy of the link-up flag (`in_frame` of lane 14 to `linked_hold`, 5.47 ns).
+Every path stays inside one part of the receiver.
 
-## How it got there
+## The offset_later loop and the lane controls
+
+In the whole image the lane aligner's one-cycle `offset_later` loop was the clk_link worst
+path of runs I3, P1, P2, P4 and P5 (`runs/pnr-fourth.md`). All seven clk_link endpoints that
+fail in run P5 are flops of this loop, worst -1.124 ns in lane 13. Yosys had turned the take
+decision into the reset of the `offset_later` flops, and the placer put those flops up to 25
+columns from their lane. The routed run P5 also shows the next clk_link endpoints, from the
+pin arrival times in its report: the frame hold's readout restart (`u_hold.ahead`, slack 0.003 ns),
+the crossbar into the slot word (0.52 ns and up) and the link-up flag (`linked`, 0.64 ns).
+
+Five changes followed, each with the link testbench and the top-level cases passing
+unchanged:
+
+| Commit | Change | Out of context clk_link, seeds 1 to 4 |
+|---|---|---|
+| 43ebba1 | first closure, below | 184.30, 179.37, 177.59, 174.52 MHz |
+| 321472e | `offset_later` removed. The match after the current offset, its offset and the hunt offset are registered from the next match and the present offset, so the take decision is two LUT levels from flops. The proof that the stale cycle is never read is a comment in `lane_aligner.sv`, and `tb_link_rx` checks it on every drop of every lane. | 174.16, 184.60, 188.89 MHz (seed 4 not counted, its netlist was replaced during the run) |
+| 8b23311 | Every lane registers its own reset, enable and loss, a cycle ahead, and every frame hold column its own load strobe. The 82-load LUT of reset and enable and the two strobes of about 250 clock enables each are gone. | 171.59, 176.09, 179.69, 170.77 MHz |
+| 659179e | Each lane registers its frame start, and the 20-lane AND of the deskew window flags is registered from their next values. | 182.48, 184.37, 188.01, 179.99 MHz |
+| 415a136 | The frame hold's release takes its own copy of `linked`, and the slot FIFO's flag LUT RAM its own write address and enable. | 192.60, 166.42, 174.64, 187.69 MHz |
+| 37eee27, 2de23ad | The frame hold's word and load tables are looked up from a count two cycles ahead, so no table sits behind the count's adder (seed 2 of 415a136 ended there, four LUT levels and a carry). | 177.27, 191.94, 182.78, 189.25 MHz |
+
+The drop check in `tb_link_rx` was seen to fail on two planted versions of the aligner, one
+registering the later match from the present match instead of the next one (49 stale reads in
+the basic case) and one setting `pos_crc` for two cycles in a row (59 stale reads, each a cycle
+after a take). The correct aligner meets it in every case, with 182 to 833 drops per case and
+18 to 98 of them taking a later match.
+
+## First closure
 
 The first run of the complete receiver reached 100 MHz. The fixes, in order:
 
@@ -73,4 +97,6 @@ EBR output register (first slot word at `c0 + 103` instead of `c0 + 102`).
 mapping of the primitive (36-bit write and read, address on ADW0 to ADW7 and ADR5 to ADR12) has
 not been checked against a simulation model of the primitive, and no hardware was run. The
 placement here is out of context, without the rest of the image and without the
-floorplan region of the receiver.
+floorplan region of the receiver. The drop check sees no drop in the cycle after a reset,
+because the link testbench resets the receiver only at its start, so that part of the proof
+rests on the comment alone.
