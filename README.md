@@ -86,7 +86,11 @@ probe or by reasoning.
   recurring paths are dp_start from the timebase box to units across the die (clk_dp; it needs
   the timebase to hand it over a cycle earlier) and a lane aligner's one-cycle `offset_later`
   loop spread over the link band (clk_link). Routing took 72 to 111 router2 iterations, so a
-  changed netlist may not route. CI applies `flow/floorplan.py` to the packed image but does
+  changed netlist may not route. Commit 321472e removed the `offset_later` loop and the commits
+  after it gave the lanes and the frame hold their own control flops
+  (`runs/ooc-link_rx.md`). The one image run with them, of commit 415a136, did not route
+  (overuse 4,713 wires at router2 iteration 83, where it was stopped), so their routed
+  clk_link figure is not known. CI applies `flow/floorplan.py` to the packed image but does
   not place or route.
 - nextpnr-ecp5 0.11 reports no hold timing, so hold is unchecked.
 - nextpnr-ecp5 0.11 routes at most eight nets on the global network, and the image uses all

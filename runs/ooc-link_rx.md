@@ -72,6 +72,25 @@ the basic case) and one setting `pos_crc` for two cycles in a row (59 stale read
 after a take). The correct aligner meets it in every case, with 182 to 833 drops per case and
 18 to 98 of them taking a later match.
 
+## In the whole image
+
+The image was placed and routed once with these changes, the netlist of commit 415a136 (the
+frame hold table change was not in it), seed 1, with `python3 flow/build.py pnr
+--timing-allow-fail` and the floorplan of commit 90d90f8. It did not finish. Placement took
+575 s of refinement and gave 59,946 logic cells and 44,593 flip-flops (run P5: 59,966 and
+44,514). The estimate after placement was 94.45 MHz for clk_link against 91.97 MHz at the same
+point of run P5, which routed to 107.97 MHz, but router2 did not converge. The overuse fell to
+439 wires by iteration 28 and then grew again, to 4,713 at iteration 83, where run P5 had 2.
+The run was stopped there, after 40 minutes of routing, for lack of time:
+
+```
+Info:     iter=28 wires=1212554 overused=439 overuse=440 archfail=NA
+Info:     iter=83 wires=1240067 overused=4713 overuse=4766 archfail=NA
+```
+
+So the routed clk_link figure of these changes is not known. Whether the congestion comes from
+the new copies or from this one placement is not known either. Other seeds were not run.
+
 ## First closure
 
 The first run of the complete receiver reached 100 MHz. The fixes, in order:
