@@ -2,7 +2,7 @@
 
 PYTHON ?= python3
 
-.PHONY: test pnr seeds runs
+.PHONY: test pnr seeds runs top-long
 test:
 	$(PYTHON) tests/run_ci.py
 
@@ -18,3 +18,11 @@ runs:
 	$(PYTHON) model/runs_sys.py settling
 	$(PYTHON) model/runs_sys.py steady
 	$(PYTHON) model/runs_sys.py hot --g-min 4096
+
+# full-size automatic gain cases, outside CI
+LONG_CASES = agc_auto_long agc_step_long agc_hot_long agc_loss_long agc_commit_long
+
+top-long:
+	@failed=0; for case in $(LONG_CASES); do \
+	  $(PYTHON) tb/top/run_top.py $$case --timeout 3600 || failed=$$((failed + 1)); \
+	done; echo "top-long: $$failed of $(words $(LONG_CASES)) cases failed"; test $$failed -eq 0

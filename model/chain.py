@@ -325,7 +325,10 @@ class Chain:
             if start is not None:
                 self.first_update = start
                 self.ramp.add(64 * max(start, self.ramp_hold), "up")
-        gains = self.agc.gains(first, count)
+        if "gain_state" in self.keep:
+            gains = np.concatenate([self._gains_noted(first + offset) for offset in range(count)])
+        else:
+            gains = self.agc.gains(first, count)
         xi, xq = dsp.gain_apply(samples[..., 0], samples[..., 1], gains)
 
         # filterbank
@@ -352,10 +355,20 @@ class Chain:
                     "z2": (start2, z2i, z2q), "y": (m_first, y), "dac": (m_first, dac),
                     "y0": reference, "peaks": (peaks1, peaks2)}
         for name in self.keep:
-            if segments.get(name) is not None:
+            if name != "gain_state" and segments.get(name) is not None:
                 self.records[name].append(segments[name])
         for observer in self.observers:
             observer(self, segments)
+
+    def _gains_noted(self, period):
+        # Take the gains one period at a time and note each change of the gain in force or of
+        # a backoff, which is what SLOT_GAIN reads back.
+        gains = self.agc.gains(period, 1)
+        state = (self.agc.gain.copy(), self.agc.backoff.copy())
+        changes = self.records["gain_state"]
+        if not changes or np.any(changes[-1][1] != state[0]) or np.any(changes[-1][2] != state[1]):
+            changes.append((period, state[0], state[1]))
+        return gains
 
     def _account(self, peaks1, peaks2):
         for index, peaks in enumerate((peaks1, peaks2)):

@@ -43,7 +43,12 @@ CASE_DEFAULTS = {
     "faults": [],
     "registers": {},
     "commit": None,
+    "disabled": [],
+    "steps": [],
+    "input_dbfs_slots": {},
+    "gain_reads": False,
 }
+GAIN_MODES = ("manual", "automatic")
 
 REGISTER_DEFAULTS = {
     "BLOCK_LENGTH": DEFAULT_BL,
@@ -84,19 +89,28 @@ def slot_plan(case, tables):
 
     low, high = case["input_dbfs"]
     input_dbfs = rng.uniform(low, high, slots)
+    for key, level in case["input_dbfs_slots"].items():
+        input_dbfs[int(key)] = float(level)
 
     enables = np.zeros(SLOTS, dtype=bool)
     slot_map = np.zeros(SLOTS, dtype=np.int64)
     target_words = np.zeros(SLOTS, dtype=np.int64)
     enables[:slots] = True
+    for slot in case["disabled"]:
+        if not 0 <= int(slot) < slots:
+            raise ValueError(f"disabled slot {slot} carries no carrier")
+        enables[int(slot)] = False
     slot_map[:slots] = bins
     target_words[:slots] = targets
     return {"enables": enables, "slot_map": slot_map, "targets": target_words,
             "input_dbfs": input_dbfs, "levels_db": levels, "slots": slots}
 
 
-def carriers(periods, input_dbfs, seed, occupied_mhz):
-    """Band-limited complex Gaussian slot samples, shape (periods, 52, 2)."""
+def carriers(periods, input_dbfs, seed, occupied_mhz, steps=()):
+    """Band-limited complex Gaussian slot samples, shape (periods, 52, 2).
+
+    steps lists (first period, slot, dB): the slot's level changes by dB from that period on.
+    """
     rng = np.random.default_rng(seed)
     slots = len(input_dbfs)
     result = np.zeros((periods, SLOTS, 2), dtype=np.int64)
@@ -110,6 +124,9 @@ def carriers(periods, input_dbfs, seed, occupied_mhz):
         signal = np.fft.ifft(spectrum)
         rms = INPUT_SCALE * 10 ** (input_dbfs[s] / 20)
         signal *= rms * math.sqrt(2) / math.sqrt(np.mean(np.abs(signal) ** 2))
+        for first, slot, change in steps:
+            if slot == s:
+                signal[max(0, first):] *= 10 ** (change / 20)
         result[:, s, 0] = np.clip(np.round(signal.real), -2047, 2047)
         result[:, s, 1] = np.clip(np.round(signal.imag), -2047, 2047)
     return result
@@ -131,9 +148,9 @@ def commit_plan(case, plan, gains, payload):
         return None
     if case["faults"]:
         raise ValueError("a case with a commit cannot have faults")
-    if case["gain_mode"] != "manual":
-        raise ValueError("a commit is generated for manual gain mode only")
-    unknown = set(commit) - {"write_frame", "request_period", "targets_db", "bins", "thresholds"}
+    manual = case["gain_mode"] == "manual"
+    unknown = set(commit) - {"write_frame", "request_period", "targets_db", "bins", "thresholds",
+                             "enable", "disable", "align_frame"}
     if unknown:
         raise ValueError(f"unknown commit keys: {', '.join(sorted(unknown))}")
     slots = plan["slots"]
@@ -142,10 +159,16 @@ def commit_plan(case, plan, gains, payload):
     targets = plan["targets"].copy()
 
     # apply the changes of the case
+    for slot in commit.get("enable", []):
+        if not 0 <= int(slot) < slots:
+            raise ValueError(f"commit: slot {slot} carries no carrier")
+        enables[int(slot)] = True
+    for slot in commit.get("disable", []):
+        enables[int(slot)] = False
     for key, change in commit.get("targets_db", {}).items():
         slot = int(key)
         if not 0 <= slot < slots:
-            raise ValueError(f"commit: slot {slot} is not enabled")
+            raise ValueError(f"commit: slot {slot} carries no carrier")
         targets[slot] = int(round(int(targets[slot]) * 10 ** (float(change) / 10)))
         if not 0 < targets[slot] < 1 << 31:
             raise ValueError(f"commit: target {targets[slot]} of slot {slot} does not fit SLOT_TARGET")
@@ -164,12 +187,16 @@ def commit_plan(case, plan, gains, payload):
         raise ValueError("commit: two enabled slots share a bin")
 
     # manual gains from the new targets, the same rule as the first configuration
-    new_gains = manual_gains(payload, targets, enables)
-    unchanged = targets == plan["targets"]
-    if np.any(new_gains[unchanged] != gains[unchanged]):
-        raise RuntimeError("commit: the gain of a slot with an unchanged target moved")
+    if manual:
+        new_gains = manual_gains(payload, targets, enables)
+        unchanged = (targets == plan["targets"]) & (enables == plan["enables"])
+        if np.any(new_gains[unchanged] != gains[unchanged]):
+            raise RuntimeError("commit: the gain of a slot with an unchanged target moved")
+    else:
+        new_gains = None
     return {"write_frame": int(commit["write_frame"]),
             "request_period": int(commit["request_period"]),
+            "align_frame": int(commit.get("align_frame", 0)),
             "enables": enables, "slot_map": slot_map, "targets": targets, "gains": new_gains,
             "thresholds": thresholds}
 
@@ -186,6 +213,19 @@ def commit_list(commit, align_frame):
                                  gains=commit["gains"], thresholds=commit["thresholds"]))]
 
 
+def input_steps(case, segment):
+    """Level steps of segment 0 as (payload period, slot, dB); later segments take the restart's
+    input_db offsets over the whole payload."""
+    steps = []
+    if segment["index"] == 0:
+        for step in case["steps"]:
+            first = (int(step["frame"]) - segment["preamble_frames"]) * link.PERIODS_PER_FRAME
+            steps.append((first, int(step["slot"]), float(step["db"])))
+    for key, change in segment.get("input_db", {}).items():
+        steps.append((0, int(key), float(change)))
+    return steps
+
+
 # Link timeline
 
 def build_segments(case, plan, tables):
@@ -193,7 +233,7 @@ def build_segments(case, plan, tables):
     skews = np.asarray(case["skews"], dtype=np.int64)
     start = int(case["start_tick"])
     frames = case["preamble_frames"] + case["payload_frames"] + case["tail_frames"]
-    segments = [{"start": start, "frames": frames, "seed": case["seed"]}]
+    segments = [{"start": start, "frames": frames, "seed": case["seed"], "index": 0}]
     stops = []
     stuck = []
     flips = []
@@ -229,7 +269,9 @@ def build_segments(case, plan, tables):
                              + case["tail_frames"],
                              "preamble_frames": restart["preamble_frames"],
                              "payload_frames": restart["payload_frames"],
-                             "seed": case["seed"] + 1000 * len(segments)})
+                             "input_db": restart.get("input_db", {}),
+                             "seed": case["seed"] + 1000 * len(segments),
+                             "index": len(segments)})
     segments[0]["preamble_frames"] = case["preamble_frames"]
     segments[0]["payload_frames"] = case["payload_frames"]
 
@@ -244,7 +286,7 @@ def build_segments(case, plan, tables):
     for segment in segments:
         periods = segment["frames"] * link.PERIODS_PER_FRAME
         payload = carriers(segment["payload_frames"] * link.PERIODS_PER_FRAME, plan["input_dbfs"],
-                           segment["seed"], tables["occupied_mhz"])
+                           segment["seed"], tables["occupied_mhz"], input_steps(case, segment))
         samples = np.zeros((periods, SLOTS, 2), dtype=np.int64)
         first = segment["preamble_frames"] * link.PERIODS_PER_FRAME
         samples[first: first + payload.shape[0]] = payload
@@ -271,6 +313,18 @@ def build_segments(case, plan, tables):
 
 # Reference output
 
+def lost_periods(segment, events):
+    """Periods of a segment from the first loss that the receiver declares after its start,
+    or from its end if the loss comes later."""
+    periods = segment["frames"] * link.PERIODS_PER_FRAME
+    lost = np.zeros(periods, dtype=bool)
+    ticks = [e["tick"] for e in events if e["kind"] == "loss" and e["tick"] >= segment["start"]]
+    if ticks:
+        tick = min(ticks[0], segment["end"])
+        lost[max(0, (tick - segment["start"]) // DAC_PER_PERIOD):] = True
+    return lost
+
+
 def received_input(segment, index, frames):
     """Slot samples as the receiver releases them: bad lane frames and lost frames are zero."""
     samples = np.zeros_like(segment["samples"])
@@ -287,14 +341,21 @@ def received_input(segment, index, frames):
 
 
 def reference_dac(samples, settings, schedule, thresholds, ramp_step, align_frame, flush,
-                  commits=()):
-    """DAC codes indexed from the segment's period 0 with the datapath started at align_frame."""
+                  commits=(), lost=None, keep=("dac", "y"), bad=None):
+    """DAC codes indexed from the segment's period 0 with the datapath started at align_frame.
+
+    lost marks the segment's periods after a loss of the link, which the power detectors skip.
+    """
     first = align_frame * link.PERIODS_PER_FRAME
     periods = samples.shape[0] - first
     padded = np.concatenate([samples[first:], np.zeros((flush, SLOTS, 2), dtype=np.int64)])
+    if lost is not None:
+        lost = np.concatenate([lost[first:], np.ones(flush, dtype=bool)])
+    if bad is not None:
+        bad = np.concatenate([bad[first:], np.zeros(flush, dtype=bool)])
     chain = Chain(settings, schedule, thresholds=thresholds, ramp_step=ramp_step,
-                  keep=("dac", "y"), commits=commits)
-    chain.run(padded, periods + flush)
+                  keep=keep, commits=commits)
+    chain.run(padded, periods + flush, bad=bad, lost=lost)
     dac = chain.collected("dac")[: periods * DAC_PER_PERIOD]
     y = chain.collected("y")[: periods * DAC_PER_PERIOD]
     lead = np.zeros(first * DAC_PER_PERIOD, dtype=np.int64)
@@ -355,8 +416,9 @@ def generate(folder, outdir, progress=print):
     os.makedirs(outdir, exist_ok=True)
     progress(f"{case['name']}: building the slot plan and the link")
 
-    if case["gain_mode"] != "manual":
-        raise ValueError("vectors are generated for manual gain mode only")
+    if case["gain_mode"] not in GAIN_MODES:
+        raise ValueError(f"gain_mode must be one of {', '.join(GAIN_MODES)}")
+    automatic = case["gain_mode"] == "automatic"
     plan = slot_plan(case, tables)
     segments, wire = build_segments(case, plan, tables)
     payload = np.concatenate([s["samples"] for s in segments])
@@ -374,7 +436,8 @@ def generate(folder, outdir, progress=print):
             "SLOT_ENABLE": [int(v) for v in commit["enables"]],
             "SLOT_BIN": [int(v) for v in commit["slot_map"]],
             "SLOT_TARGET": [int(v) for v in commit["targets"]],
-            "SLOT_GAIN": [int(v) for v in commit["gains"]],
+            "SLOT_GAIN": config["SLOT_GAIN"] if commit["gains"] is None
+            else [int(v) for v in commit["gains"]],
         }
         for stage, name in enumerate(("PC_THRESHOLD1", "PC_THRESHOLD2")):
             config["COMMIT"][name] = config[name] if commit["thresholds"] is None else \
@@ -404,14 +467,25 @@ def generate(folder, outdir, progress=print):
         t0 = segment["start"] + int(case["skews"][0])
         files = {}
         references = {}
+        timelines = {}
+        # In automatic gain mode the blocks count from the alignment, so the power detectors
+        # are told where the link was lost and which frames were bad.
+        extra = {}
+        if automatic:
+            extra = {"lost": lost_periods(segment, events), "bad": bad,
+                     "keep": ("dac", "y", "gain_state")}
         for phase in range(PHASES):
             align = (5 * phase) % PHASES
             name = "dac.hex" if (index, phase) == (0, 0) else f"dac_s{index}_p{phase}.hex"
             dac, y, chain = reference_dac(samples, settings, schedule, thresholds, ramp_step, align,
-                                          flush, commit_list(commit, align))
+                                          flush, commit_list(commit, align) if index == 0 else (),
+                                          **extra)
             write_hex(os.path.join(outdir, name), dac)
             files[str(phase)] = name
             references[phase] = (dac, y, chain)
+            if automatic:
+                timelines[str(phase)] = [[int(p), g.tolist(), b.astype(int).tolist()]
+                                         for p, g, b in chain.records["gain_state"]]
             progress(f"  segment {index} phase {phase}: {name}, {len(dac)} samples, "
                      f"clips {chain.clips['total']}, overflow {chain.peak_counts[:, 1].tolist()}")
 
@@ -420,6 +494,10 @@ def generate(folder, outdir, progress=print):
         live = np.flatnonzero(y0)
         first_live = int(live[0]) if live.size else len(y0)
         last_align = (first_live - ramp_samples) // DAC_PER_FRAME
+        if automatic:
+            # The blocks count from the alignment frame, so only the six frames whose file was
+            # started there have an exact reference.
+            last_align = min(last_align, PHASES - 1)
         peaks = references[0][2].peak_counts
         meta_segments.append({
             "index": index,
@@ -436,20 +514,32 @@ def generate(folder, outdir, progress=print):
             "peaks": peaks[:, 0].tolist(),
             "overflow": peaks[:, 1].tolist(),
             "bad_periods": int(bad.sum()),
+            "gain_changes": timelines,
         })
 
     # checks over DAC pin ticks
     checks, loss_meta = loss_checks(case, segments, wire, receiver, meta_segments, latency)
     commit_meta = None
     if commit is not None:
+        align = commit["align_frame"]
         commit_meta = commit_effect(commit, segments[0], receiver, settings, schedule, thresholds,
-                                    ramp_step, flush, references[0][0], len(tables["hb"]))
+                                    ramp_step, flush, references[(5 * align) % PHASES],
+                                    len(tables["hb"]), align)
         commit_meta["write_tick"] = meta_segments[0]["first_bit_tick"] + \
             DAC_PER_FRAME * commit["write_frame"]
         progress(f"  commit requested at period {commit['request_period']}, in force from period "
                  f"{commit_meta['effective_period']}: it changes {commit_meta['changed_samples']} "
                  f"DAC samples from sample {commit_meta['first_changed_dac']}, and a commit one "
                  f"period later would change {commit_meta['late_changed_samples']} of them")
+
+    gain_reads = None
+    if case["gain_reads"]:
+        if not automatic:
+            raise ValueError("gain read-back is planned for automatic gain mode only")
+        gain_reads = read_rounds(case, plan, commit, segments, meta_segments, loss_meta, events,
+                                 int(settings["block_length"]))
+        progress(f"  gain read-back: {len(gain_reads['rounds'])} rounds of "
+                 f"{len(gain_reads['slots'])} slots")
 
     meta = {
         "title": f"Generated by model/stimulus.py from tests/cases/{case['name']}/case.json, do not edit",
@@ -469,6 +559,9 @@ def generate(folder, outdir, progress=print):
         "checks": checks,
         "commit": commit_meta,
         "slot_gains": config["SLOT_GAIN"],
+        "gain_mode": case["gain_mode"],
+        "gain_reads": gain_reads,
+        "expect": case.get("expect", {}),
         "input_dbfs": [round(float(v), 3) for v in plan["input_dbfs"]],
     }
     with open(os.path.join(outdir, "config.json"), "w") as handle:
@@ -482,28 +575,69 @@ def generate(folder, outdir, progress=print):
 
 
 def commit_effect(commit, segment, receiver, settings, schedule, thresholds, ramp_step, flush,
-                  reference, halfband_taps):
-    """Where the commit shows in the phase 0 reference, and how a late commit would differ."""
+                  reference, halfband_taps, align=0):
+    """Where the commit shows in the reference of an alignment on frame align, in segment
+    periods, and how a commit one period later would differ."""
+    reference, _, chain = reference
     samples, _ = received_input(segment, 0, receiver.frames)
-    plain, _, _ = reference_dac(samples, settings, schedule, thresholds, ramp_step, 0, flush)
+    plain, _, plain_chain = reference_dac(samples, settings, schedule, thresholds, ramp_step,
+                                          align, flush)
     late = dict(commit, request_period=commit["request_period"] + 1)
-    shifted, _, _ = reference_dac(samples, settings, schedule, thresholds, ramp_step, 0, flush,
-                                  commit_list(late, 0))
+    shifted, _, _ = reference_dac(samples, settings, schedule, thresholds, ramp_step, align, flush,
+                                  commit_list(late, align))
     changed = np.flatnonzero(plain != reference)
-    effective = commit["request_period"] + BUILD_PERIODS
+    lead = link.PERIODS_PER_FRAME * align
+    effective = chain.schedule[-1][0] + lead
     if not changed.size:
         raise RuntimeError("the commit changes no DAC sample")
+
+    # A commit still pending at the ramp-up start holds the ramp until it takes effect, so the
+    # output differs from the ramp-up start of the run without it.
+    earliest = effective
+    ramp_open = plain_chain.first_update if plain_chain.first_update is not None else 0
+    ramp_open += lead
+    if not settings["manual"] and chain.ramp_hold + lead > ramp_open:
+        earliest = min(effective, ramp_open)
     # An odd DAC sample takes the halfband over K composite samples on either side, so a change
     # can show up to 2K DAC samples before the period that holds it.
-    if changed[0] < DAC_PER_PERIOD * effective - halfband_taps:
+    if changed[0] < DAC_PER_PERIOD * earliest - halfband_taps:
         raise RuntimeError(f"the reference changes at DAC sample {changed[0]}, before the commit")
     return {"request_period": commit["request_period"],
-            "effective_period": effective,
+            "effective_period": int(effective),
+            "align_frame": align,
+            "ramp_start_period": int(max(chain.ramp_hold, chain.first_update or 0) + lead)
+            if not settings["manual"] else 0,
             "effective_dac": DAC_PER_PERIOD * effective,
             "first_changed_dac": int(changed[0]),
             "changed_samples": int(changed.size),
             "late_changed_samples": int(np.count_nonzero(shifted != reference)),
             "periods_after": int(len(reference) // DAC_PER_PERIOD - effective)}
+
+
+# The datapath takes a slot period about 20 periods after its first bit reaches the pins, and
+# it starts period 0 on one of frames 0 to 5. A round this far after an update of the phase 0
+# file therefore starts after the update for every alignment.
+READ_DELAY_PERIODS = 5 * PHASES + 64
+
+
+def read_rounds(case, plan, commit, segments, meta_segments, losses, events, block_length):
+    """Ticks at which the testbench reads SLOT_GAIN of the listed slots: once before the first
+    update, after every update of the phase 0 file, and after a loss of the link."""
+    slots = set(np.flatnonzero(plan["enables"]).tolist())
+    if commit is not None:
+        slots |= set(np.flatnonzero(commit["enables"]).tolist())
+    rounds = []
+    for segment, meta_segment in zip(segments, meta_segments):
+        base = meta_segment["first_bit_tick"]
+        changes = meta_segment["gain_changes"]["0"]
+        updates = [period for (period, gains, _), (_, previous, _) in zip(changes[1:], changes)
+                   if gains != previous]
+        last = segment["frames"] * link.PERIODS_PER_FRAME
+        periods = [block_length // 2] + [u + READ_DELAY_PERIODS for u in updates]
+        rounds += [base + DAC_PER_PERIOD * p for p in periods if p < last]
+    for loss in losses:
+        rounds.append(loss["fault_tick"] + DAC_PER_PERIOD * READ_DELAY_PERIODS)
+    return {"slots": sorted(slots), "rounds": sorted(set(int(r) for r in rounds))}
 
 
 def _json_default(value):

@@ -344,6 +344,43 @@ checks fail:
 A case with a commit cannot also have domain resets, because the realignment references hold one
 configuration. The stand-in image plays no case with a commit.
 
+Gain read-back
+--------------
+
+A case with ``gain_reads`` reads SLOT_GAIN of every slot that is enabled in either
+configuration, in rounds that start at the ticks listed in ``meta.json``. The read-back and the
+mid-traffic commit share the SPI host, and each claims it for one transaction at a time. The
+commit claims it 5 us before its timed CONTROL write, which is longer than a read, so a round
+cannot move the request. The testbench writes every read to ``gain_reads.txt`` with the tick at
+which it started, the alignment in force and the datapath periods at its start and end, counted
+as for the commit request. After the simulation ``run_top.py`` checks the file with
+``tb/top/gain_check.py``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Passes when
+   * - Read-back
+     - Every read (gain in bits 16:0, backoff in bit 20, the other bits 0) equals the model's
+       gain and backoff in force at some period between the read's start and end, in the file
+       of the alignment's frame. Before the first update of a later alignment the model's value
+       is the one held from the end of the previous segment, because the image holds its gains
+       through a loss
+   * - Updates
+     - After every gain update of the model up to the last read, every listed slot was read at
+       least once before the next update
+   * - Backoff (``expect.backoff_slots``)
+     - The slots read back with bit 20 set, and the slots the model backs off, are exactly the
+       listed ones
+   * - No clipping (``expect.no_clip_from_segment``)
+     - No DAC pin holds 0x7FFF or 0x8000 from that segment's first DAC tick on, the model's
+       reference has no clipped sample there, and the pins there are not all zero
+
+A read whose alignment changed during the transaction, an alignment on a frame above 5, a
+missing ``gain_reads.txt`` or a run without reads fails. The pins are taken from the
+``+dump_pins`` file, which ``run_top.py`` requests for every case with ``expect``.
+
 Probes
 ------
 
@@ -407,6 +444,37 @@ Cases
        by 10 dB, swaps the bins of two slots and lowers both thresholds, with about 142 payload
        frames after the switch. The lower thresholds keep both stages cancelling, and in the
        model one pulse of each stage runs across the switch.
+   * - ``agc_auto``
+     - Automatic gain mode, 8 slots over 30 dB, ``BL = 1``: pins and read-back across the
+       updates at periods 2,048 and 3,072
+   * - ``agc_step``
+     - As ``agc_auto`` with slot 5 stepping up by 20 dB in frame 300, inside the second block:
+       the mixed update at 3,072 and the clean one at 4,096
+   * - ``agc_hot``
+     - Feedback on, ``g_min`` of 4096, slot 6 held 20 dB above its target: it is backed off at
+       period 2,144, keeps the backoff at the update at 3,072, and no other slot is backed off
+   * - ``agc_loss``
+     - Every lane lost in frame 530, in the third block, and back at frame 610 with slot 4 (the
+       strongest target) 20 dB higher: gains read back unchanged through the outage and until
+       the first update of the new alignment, output exact from the realignment (zero until that
+       update), no full-scale pin after the return
+   * - ``agc_commit``
+     - A commit in mid-traffic requested at segment period 2,387 that enables slot 8 and
+       disables slot 2. For the alignment on frame 3 its 700 periods end exactly at the block
+       end 3,072, so it switches at the update at 4,096, and a request one period later would
+       switch at 5,120
+   * - ``agc_commit_hold``
+     - The same commit requested at segment period 1,915, before the ramp-up start, so it is
+       pending at the first update and holds the ramp closed until it switches at the update
+       at 4,096
+
+The full-size versions run outside CI with ``make top-long``: ``agc_auto_long``,
+``agc_step_long``, ``agc_hot_long``, ``agc_loss_long`` and ``agc_commit_long`` use 48 slots and
+the default ``BL = 3``, span two or three updates (a 20 dB step of slot 25, slot 39 held hot,
+a loss with slot 47 returning 20 dB higher, a commit enabling slot 5 and disabling slot 30 at
+the block end 6,144), and take 1,700 to 2,550 frames each. The 1 ms settling figure of a
+step stays with the model run (Model gain settling), because the pins only show whether the
+image follows the model.
 
 Self-test
 ---------
@@ -462,10 +530,12 @@ the register block does, and you run it with ``tb/ctl/capture/run.py``.
 Not covered
 -----------
 
-The capture buffer, ``trig_in``, the statistics values, LANE_DELAY taps other than zero, the
-gain feedback and automatic gain mode are not checked at the top level. A drift beyond ``2D``
-(drift alarm and slot FIFO overflow), a control reset in mid-traffic and a four-state run have no
-case yet. The commit in mid-traffic is checked in manual gain mode only, so the switch at an AGC
-block update and the ramp hold after a commit are not exercised, and no slot is enabled or
-disabled by it. The resets and the loss recovery are checked against the model only where the
-model's reference applies, as described above.
+The capture buffer, ``trig_in``, the statistics values and LANE_DELAY taps other than zero are
+not checked at the top level. A drift beyond ``2D`` (drift alarm and slot FIFO overflow), a
+control reset in mid-traffic and a four-state run have no case yet. The automatic gain cases
+align on frame 3, and their references hold for frames 0 to 5 only. A commit whose builder
+ends before the first update while the link is up, which the model applies at once and the
+image at a block update, has no case. No automatic gain case has a hot slot across a loss,
+where the image holds a backoff and the model of the next segment starts without one. The
+resets and the loss recovery are checked against the model only where the model's reference
+applies, as described above.

@@ -71,8 +71,27 @@ Keys that are left out take the default.
      - Frames with zero payload at the end of every segment, which flush the filters
    * - ``gain_mode``
      - ``manual``
-     - Only manual gain mode is generated. Each gain is ``round(256 sqrt(T_s / P_s))`` for
-       the slot's measured input power ``P_s``
+     - ``manual``: each gain is ``round(256 sqrt(T_s / P_s))`` for the slot's measured input
+       power ``P_s``. ``automatic``: SLOT_GAIN is not written and the model's AGC sets the
+       gains, see Automatic gain cases
+   * - ``disabled``
+     - ``[]``
+     - Slots below ``slots`` that carry a carrier but start disabled
+   * - ``input_dbfs_slots``
+     - ``{}``
+     - Input level in dBFS by slot number, in place of the drawn one
+   * - ``steps``
+     - ``[]``
+     - Level steps of segment 0, each ``{"slot", "frame", "db"}``: the slot's carrier changes
+       by ``db`` from the first period of that frame on
+   * - ``gain_reads``
+     - false
+     - Plan SLOT_GAIN reads for the testbench (automatic gain mode only)
+   * - ``expect``
+     - ``{}``
+     - Extra checks after the run: ``backoff_slots`` (the slots that must be read back and
+       modelled as backed off, and no others) and ``no_clip_from_segment`` (no DAC pin at a
+       full-scale code from that segment's first DAC tick on)
    * - ``start_tick``
      - 0
      - Tick of frame 0's first bit before the skews
@@ -120,7 +139,8 @@ fault.
 after an all-lane loss (segment 1 starts where frame ``F`` of segment 0 would have started,
 and the stuck lanes end there), or ``{"phase_bits": p, ...}`` after a clock stop (segment 1
 starts ``p`` ticks after the clock restarts). Segment 1 has its own preamble, so the output
-after recovery does not depend on the frame at which the receiver aligns.
+after recovery does not depend on the frame at which the receiver aligns. ``input_db`` in
+``restart`` changes the level of the listed slots by that many dB over segment 1.
 
 Configuration commit in mid-traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -144,15 +164,38 @@ A case can commit a second configuration while payload flows. The ``commit`` key
      - New SLOT_BIN, by slot number
    * - ``thresholds``
      - New PC_THRESHOLD1 and PC_THRESHOLD2 (optional)
+   * - ``enable``, ``disable``
+     - Slots that the commit enables or disables
+   * - ``align_frame``
+     - Alignment frame whose reference the generator's checks of the commit use (0)
 
-A commit is generated only in manual gain mode and for a case without faults, and every enabled
-slot must keep a bin of its own. The reference files hold the output with the second
+A commit is generated only for a case without faults, and every enabled slot must keep a bin
+of its own. The reference files hold the output with the second
 configuration in force from period ``request_period + 700`` of the segment, which is the commit
 rule of manual gain mode. The request is counted in periods of the segment rather than of the
 datapath, so the testbench places it at datapath period ``request_period - 5 F`` and the six
 phase files stay exact for every ``F`` in ``align_frames``. The generator stops with an error
 if the commit changes no DAC sample, or changes a sample that lies more than the halfband's
-length (26 taps) before the first sample of the effective period.
+length (26 taps) before the first sample of the effective period. In automatic gain mode the
+effective period is the gain update of the commit rule, so it depends on ``F``, and a commit
+still pending at the ramp-up start may change the output from the ramp-up start of the run
+without it.
+
+Automatic gain cases
+~~~~~~~~~~~~~~~~~~~~
+
+In automatic gain mode the blocks count from the datapath's period 0, so the output depends on
+``F`` itself and not only on its phase. The file of phase ``p`` is computed with period 0 on
+frame ``(5 p) mod 6``, which is exact for ``F`` of 0 to 5 only, and ``align_frames`` is cut to
+that range. The model is told which periods of a segment follow a loss of the link and which
+frames were bad, so that its blocks are used or skipped like the image's. Each segment and
+phase also carries ``gain_changes``: every period at which the gain in force or a backoff of
+some slot changes, with the 52 gains and backoff flags from then on. A later segment's model
+starts from gains of zero, and the testbench takes the gains that the image holds from the
+previous segment instead. With ``gain_reads``, ``meta.json`` lists ``gain_reads``: the slots
+to read and the ticks of the read rounds, one in the middle of the first block, one 94
+periods after every update of the phase 0 file (late enough for every ``F`` of 0 to 5) and one
+94 periods after a loss.
 
 Link stimulus (``link.hex``)
 ----------------------------
@@ -195,8 +238,10 @@ depend on the commit.
      - The second configuration of a case with a ``commit``: ``write_frame``,
        ``request_period``, and the slot and threshold values in the form above
 
-The cases keep the feedback disabled, because in manual gain mode its decisions depend on the
-position of the feedback windows, which the RTL sets at its own alignment. They use a ramp step
+The manual gain cases keep the feedback disabled, because in manual gain mode its decisions
+depend on the position of the feedback windows, which the RTL sets at its own alignment. The
+automatic gain cases ``agc_hot`` and ``agc_hot_long`` enable it, since there the references
+are computed for the alignment frame itself. They use a ramp step
 of 512 (128 ticks) so that the ramp-up is over before the payload reaches the output.
 
 Reference output (DAC files)
@@ -249,9 +294,11 @@ Expected results (``meta.json``)
      - Bad lane frames per lane counted by the model receiver
    * - ``checks``
      - Pin-tick intervals ``[from_tick, to_tick)`` with the rule for every DAC sample in them
+   * - ``gain_mode``, ``gain_reads``, ``expect``
+     - As in the case, with the read slots and round ticks in ``gain_reads``
    * - ``commit``
      - ``request_period``, ``effective_period``, ``effective_dac`` (its first DAC sample),
-       ``write_tick``, and from the phase 0 file ``first_changed_dac`` and ``changed_samples``
+       ``ramp_start_period``, ``write_tick``, and from the file of ``align_frame`` ``first_changed_dac`` and ``changed_samples``
        against the output without the commit, ``late_changed_samples`` against a commit one
        period later, and ``periods_after`` (periods of the segment from the effective period)
 

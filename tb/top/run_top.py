@@ -20,6 +20,7 @@ sys.path.insert(0, ROOT)
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import config_spi  # noqa: E402
+import gain_check  # noqa: E402
 
 BUILD = os.path.join(ROOT, "build", "tbtop")
 TICK_NS = 1.0e3 / 491.52
@@ -248,6 +249,9 @@ def write_plan(outdir, meta, config, settings, case_folder, link_path, link_cycl
             f"{config['COMMIT']['write_frame']}, request at period "
             f"{meta['commit']['request_period']}")
     lines.append(f"latency {meta['latency_ticks']}")
+    if meta.get("gain_reads"):
+        lines += [f"gainslot {slot}" for slot in meta["gain_reads"]["slots"]]
+        lines += [f"gainround {tick}" for tick in meta["gain_reads"]["rounds"]]
 
     phase_ps = settings["link_phase_ps"]
     if phase_ps is None:
@@ -399,9 +403,15 @@ def main():
         if meta["losses"] or settings["resets"] or len(meta["segments"]) > 1 or meta.get("commit"):
             raise SystemExit("the stand-in image plays cases without faults, resets or a commit only")
         extra += [f"+stub_vectors={outdir}", f"+stub_samples={meta['segments'][0]['dac_samples']}"]
+    if meta.get("gain_reads"):
+        extra.append(f"+gain_reads={os.path.join(outdir, 'gain_reads.txt')}")
+    if meta.get("expect"):
+        extra.append(f"+dump_pins={os.path.join(outdir, 'pins.txt')}")
     binary = build(os.path.abspath(args.rtl), args.stub)
     ok, seconds = run(binary, outdir, plan, time_limit_us(meta, writes, settings), args.timeout,
                       extra)
+    if ok and (meta.get("gain_reads") or meta.get("expect")):
+        ok = gain_check.run(meta, outdir, log) == 0
     log(f"{name}: {'pass' if ok else 'FAIL'}, simulation {seconds:.0f} s, "
         f"total {time.time() - started:.0f} s")
     return 0 if ok else 1

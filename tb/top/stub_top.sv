@@ -74,6 +74,9 @@ module ifagg_top (
   logic [11:0] latency_target;
   logic        commit_toggle;
   logic        commit_done_toggle = 1'b0;
+  // gains valid in manual gain mode from the first commit, as the image reports them
+  logic        manual_gain;
+  logic        commit_echoed = 1'b0;
   logic [3:0]  remote_tag;
   logic [3:0]  remote_done_tag = '0;
 
@@ -87,7 +90,7 @@ module ifagg_top (
     .wr_data             (reg_wr_data),
     .rd_data             (reg_rd_data),
     .rd_take             (rd_take),
-    .manual_gain         (),
+    .manual_gain         (manual_gain),
     .feedback_enable     (),
     .link_enable         (),
     .block_length        (),
@@ -116,7 +119,7 @@ module ifagg_top (
     .commit_toggle       (commit_toggle),
     .commit_done_toggle  (commit_done_toggle),
     .commit_pending      (),
-    .status              ({14'd0, status[1], pll_lock}),
+    .status              ({7'd0, manual_gain && commit_echoed, 6'd0, status[1], pll_lock}),
     .capture_arm         (),
     .capture_force       (),
     .capture_source      (),
@@ -139,7 +142,10 @@ module ifagg_top (
 
   always @(posedge clk_ctl) begin
     if (commit_toggle != commit_done_toggle && commit_wait < 0) commit_wait = 2000;
-    if (commit_wait == 0) commit_done_toggle <= commit_toggle;
+    if (commit_wait == 0) begin
+      commit_done_toggle <= commit_toggle;
+      commit_echoed      <= 1'b1;
+    end
     if (commit_wait >= 0) commit_wait--;
     remote_done_tag <= remote_tag;
   end

@@ -16,7 +16,7 @@ module tb_top;
   localparam int  FRAME_TICKS = 320;
   localparam int  LOSS_BUDGET_TICKS = 983;
   localparam int  RAMP_SETTLE_TICKS = 256;
-  localparam int  MAX_PINS = 1 << 18;
+  localparam int  MAX_PINS = 1 << 21;
   localparam int  REF_WORDS = 1 << 23;
   localparam int  MAX_ALIGN = 32;
 
@@ -96,6 +96,8 @@ module tb_top;
   string  commit_path = "";
   longint commit_write_tick = 0;
   int     commit_period = 0;
+  int     gain_slots [$];
+  longint gain_rounds [$];
   int     link_cycles = 0;
   longint link_ticks = 0;
   int     latency = 0;
@@ -231,6 +233,16 @@ module tb_top;
           u_link.runt = on != 0;
         end
         "commit": code = $fscanf(fd, "%s %d %d", commit_path, commit_write_tick, commit_period);
+        "gainslot": begin
+          int slot;
+          code = $fscanf(fd, "%d", slot);
+          gain_slots.push_back(slot);
+        end
+        "gainround": begin
+          longint tick;
+          code = $fscanf(fd, "%d", tick);
+          gain_rounds.push_back(tick);
+        end
         "reset": begin
           reset_t item;
           code = $fscanf(fd, "%d %d %d %h %s", item.domain, item.at_tick, item.hold_ticks,
@@ -493,6 +505,11 @@ module tb_top;
     end while (value[0] && $realtime - start < 400.0e6);
     check(!value[0], $sformatf("commit completes, CONTROL[0] low after %0d polls, %s", polls,
                                us($realtime - start)));
+
+    // gains valid after the first commit in manual gain mode only
+    read_register(15'h0003, value);
+    check(value[8] == control[1], $sformatf("STATUS[8] gains valid reads %0d after the first commit in %0s gain mode",
+                                           value[8], control[1] ? "manual" : "automatic"));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -581,6 +598,7 @@ module tb_top;
     if (!$value$plusargs("commit_aim=%d", request_aim)) request_aim = 5;
     if (u_link.tick_time(commit_write_tick) > $realtime)
       #(u_link.tick_time(commit_write_tick) - $realtime);
+    claim_spi();
     note("host starts the shadow writes of the second configuration");
 
     // write the shadow registers that change
@@ -601,6 +619,7 @@ module tb_top;
       endcase
     end
     $fclose(fd);
+    release_spi();
     note($sformatf("%0d shadow writes done", writes));
 
     // find the request period in datapath periods of the current alignment
@@ -626,6 +645,16 @@ module tb_top;
       return;
     end
 
+    // Take the SPI host 5 us ahead, which is longer than any read-back transaction.
+    if (start - 5.0e6 > $realtime) #(start - 5.0e6 - $realtime);
+    claim_spi();
+    if (start < $realtime) begin
+      release_spi();
+      check(1'b0, $sformatf("commit not placed: the SPI host was busy until %s after the planned request",
+                            us($realtime - start)));
+      return;
+    end
+
     // request the commit, then wait for it
     #(start - $realtime);
     commit_control_ps = $realtime;
@@ -633,11 +662,15 @@ module tb_top;
     note($sformatf("CONTROL write with the commit bit, aimed at cycle %0d of datapath period %0d",
                    request_aim, datapath_period - 1));
     write_register(15'h0002, control | 32'h1);
+    release_spi();
     polls = 0;
-    do begin
+    value = 32'h1;
+    while (value[0] && $realtime - commit_control_ps < 400.0e6) begin
+      claim_spi();
       read_register(15'h0002, value);
+      release_spi();
       polls++;
-    end while (value[0] && $realtime - commit_control_ps < 400.0e6);
+    end
     note($sformatf("CONTROL[0] reads %0d", value[0]));
     check(!value[0], $sformatf("mid-traffic commit completes, CONTROL[0] low after %0d polls, %s",
                                polls, us($realtime - commit_control_ps)));
@@ -667,11 +700,84 @@ module tb_top;
     foreach (swap_cycles[index])
       if (swap_cycles[index] > request_cycles[first]) begin
         period_of(swap_cycles[index], period, offset, length);
-        $display("  the image swapped its pulse bank in cycle %0d of segment period %0d (datapath period %0d), and the model puts the new configuration in force from segment period %0d",
-                 offset, period + PERIODS_PER_FRAME * alignment_frame, period,
+        $display("  the image swapped its pulse bank in cycle %0d of segment period %0d (datapath period %0d), and the builder's %0d periods end at segment period %0d",
+                 offset, period + PERIODS_PER_FRAME * alignment_frame, period, BUILD_PERIODS,
                  request + BUILD_PERIODS);
         break;
       end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // gain read-back in mid-traffic
+  // The mid-traffic commit and the read-back share the SPI host, so each claims it in turn. A
+  // read is logged with the datapath periods at its start and end, and run_top.py compares it
+  // with the gains of the model's run for the alignment in force.
+
+  int     gain_reads_done = 0;
+  bit     spi_claimed = 1'b0;
+  string  gain_log_path = "";
+
+  task automatic claim_spi();
+    while (spi_claimed) @(spi_claimed);
+    spi_claimed = 1'b1;
+  endtask
+
+  // Step past the release, so that a process already waiting takes the host before the
+  // releasing one can claim it again.
+  task automatic release_spi();
+    spi_claimed = 1'b0;
+    #1;
+  endtask
+
+  // datapath period of the current cycle under an alignment, -1 before its dp_start
+  function automatic longint current_period(input int alignment);
+    longint period;
+    int offset, length;
+    if (alignment < 0 || dp_start_cycle < 0 || dp_start_ps < alignments[alignment].time_ps)
+      return -1;
+    period_of(dp_cycle, period, offset, length);
+    return period;
+  endfunction
+
+  // A process of its own, because with a fourth branch in the fork of the test sequence the
+  // code generated by version 5.046 of the simulator split that function and lost the
+  // fork's join state.
+  bit gain_reads_finished = 1'b0;
+
+  initial begin
+    wait (link_started);
+    if (gain_rounds.size() > 0) gain_readback();
+    gain_reads_finished = 1'b1;
+  end
+
+  task automatic gain_readback();
+    int fd;
+    logic [31:0] value;
+    if (!$value$plusargs("gain_reads=%s", gain_log_path)) $fatal(1, "gain rounds planned but no +gain_reads=");
+    fd = $fopen(gain_log_path, "w");
+    if (fd == 0) $fatal(1, "cannot write %s", gain_log_path);
+    foreach (gain_rounds[round]) begin
+      if (u_link.tick_time(gain_rounds[round]) > $realtime)
+        #(u_link.tick_time(gain_rounds[round]) - $realtime);
+      note($sformatf("gain read-back round %0d of %0d", round + 1, gain_rounds.size()));
+      foreach (gain_slots[index]) begin
+        int alignment;
+        longint tick, first, last;
+        claim_spi();
+        alignment = alignments.size() - 1;
+        tick = u_link.nominal_tick($realtime);
+        first = current_period(alignment);
+        read_register(15'h0180 + 15'(gain_slots[index]), value);
+        last = alignments.size() - 1 == alignment ? current_period(alignment) : -2;
+        release_spi();
+        $fdisplay(fd, "read %0d %0d %0d %0d %0d %0d %0d %0d", tick, alignment,
+                  alignment >= 0 ? alignments[alignment].segment : -1,
+                  alignment >= 0 ? alignments[alignment].frame : -1, gain_slots[index], first,
+                  last, value);
+        gain_reads_done++;
+      end
+    end
+    $fclose(fd);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1193,6 +1299,7 @@ module tb_top;
       join
     end
     note("link stream ended");
+    wait (gain_reads_finished);
 
     // let the last samples reach the pins
     begin
@@ -1265,6 +1372,10 @@ module tb_top;
             $sformatf("output active again after the %s reset", domain_names[record.domain]));
     end
     if (lane_error_path != "") check_lane_errors(lane_error_path);
+    if (gain_rounds.size() > 0)
+      check(gain_reads_done == gain_rounds.size() * gain_slots.size(),
+            $sformatf("%0d of %0d planned SLOT_GAIN reads logged to %s for run_top.py", gain_reads_done,
+                      gain_rounds.size() * gain_slots.size(), gain_log_path));
     read_statistics();
     if ($value$plusargs("dump_pins=%s", dump_path)) dump_pins(dump_path);
 
