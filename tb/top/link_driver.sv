@@ -3,7 +3,7 @@
 
 module link_driver #(
   parameter int LANES      = 20,
-  parameter int MAX_CYCLES = 1 << 17
+  parameter int MAX_CYCLES = 1 << 19
 ) (
   output logic             link_clk,
   output logic [LANES-1:0] link_d
