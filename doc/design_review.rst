@@ -32,10 +32,11 @@ showed.
        4 to 7 dB low) and, through the filter precursor, the DAC pins.
      - high
      - As row 1. A block that contains a bad frame is not used for a gain update.
-     - Top-level case ``lane_loss``: no DAC sample above the ramp envelope; gains read back
-       unchanged
-     - DAC side met: no sample above the reference envelope in either loss case; the gain
-       read-back is not checked, because the cases run in manual gain mode
+     - Top-level case ``lane_loss``: no DAC sample above the ramp envelope; top-level case
+       ``agc_loss``: gains read back unchanged
+     - met: no sample above the reference envelope in either loss case; in ``agc_loss`` every
+       SLOT_GAIN read during the outage and after the return until the first new update
+       equals the gain held from before the loss
    * - 3
      - With one pulse generator per stage, 44% of peaks are dropped in stage 1 and about 5e-6 of
        DAC samples clip.
@@ -93,9 +94,13 @@ showed.
      - medium
      - Map, enables, targets and the pulse bank switch together at the gain apply instant after
        the pulse builder has finished. Generators latch their bank at the start of a span.
-     - Top-level case changing a target and swapping two slots in mid-traffic
-     - met in manual gain mode: ``commit_midtraffic`` matches the model at every DAC sample
-       across the switch; the switch at an AGC block update is not exercised
+     - Top-level case changing a target and swapping two slots in mid-traffic; top-level cases
+       ``agc_commit`` and ``agc_commit_hold`` in automatic gain mode
+     - met: ``commit_midtraffic`` (manual gain) and ``agc_commit`` (a switch at a block update
+       that enables one slot and disables another) match the model at every DAC sample across
+       the switch, and ``agc_commit_hold`` opens the held ramp at the model's period. The
+       automatic gain cases found a pulse bank swap 6 cycles late and a ramp 15 periods late,
+       both fixed
    * - 10
      - Alignment at +D of the wander followed by a swing to -D is a 2D excursion, so a FIFO
        sized for D underflows.
@@ -128,8 +133,11 @@ showed.
      - high
      - On return the accumulators restart and the output stays at zero until every enabled slot
        has a gain from a complete new block and that data has reached the ramp.
-     - Model chain with a step during an outage; top-level ramp-up condition
-     - slot gain testbench covers the realign; the ramp waits for valid gains
+     - Model chain with a step during an outage; top-level case ``agc_loss``
+     - met: ``agc_loss`` returns with the strongest slot 20 dB higher, matches the model from
+       the realignment with the output at zero until the first new update, and has no pin at
+       full scale. It first found samples gained with the held gains in the filter histories
+       at the ramp-up, now muted until each slot's first new gain
    * - 14
      - With lane skew, the common frame start can fall one word later after a restart in the
        other divider phase, moving the latency by four DAC samples.

@@ -196,6 +196,9 @@ Checks
    * - Commit
      - CONTROL[0] reads 0 within 400 us of the request, for the first commit and for a commit
        in mid-traffic
+   * - Gains valid
+     - After the first commit STATUS[8] reads 1 in manual gain mode and 0 in automatic gain
+       mode, where no update has been applied yet
    * - Commit request
      - The request of a commit in mid-traffic reaches ``clk_dp`` in the period before the planned
        ``Pc``, at least 3 cycles from each period start (see Configuration commit in mid-traffic)

@@ -45,6 +45,7 @@ Runs outside CI:
 | Command | Result |
 |---|---|
 | `python3 tb/top/run_top.py <case>` | one top-level case from `tests/cases/` |
+| `make top-long` | the five 48-slot automatic gain cases with the default AGC block (`agc_*_long`) |
 | `make runs` | every model target run (clipping, cancellation error, mirror, gain settling, steady case, hot carrier) |
 | `python3 model/runs_sys.py settling` (also `steady`, `hot`) | the gain runs |
 | `make pnr` | full place and route into `build/pnr-seed1/` and its summary |
@@ -94,18 +95,32 @@ probe or by reasoning.
   (563 loads, the heaviest net early in routing) stays on the fabric.
 - `latency_sweep` measures 2,301 ticks on its first alignment and 2,300 on the six after it,
   within the one-tick requirement but not identical.
-- After a commit in mid-stream the ramp stays closed for 321 clk_dp cycles, and after a
-  datapath reset the commit control waits 31 cycles for its settings; both counts come from
-  pipeline latencies and were seen to suffice only in the manual-gain cases.
+- In manual gain mode the ramp stays closed for 321 clk_dp cycles after a commit in
+  mid-stream, and after a datapath reset the commit control waits 31 cycles for its settings;
+  both counts come from pipeline latencies and were seen to suffice only in the manual-gain
+  cases.
 - The DAC pin latency parameter of the timebase (`OUT_TICKS`) had to be 14 ticks in simulation
   where the output section's budget gives 16; the two ticks are not explained.
-- The mid-traffic commit is checked in manual gain mode only. The switch at an AGC block
-  update, the ramp hold after a commit and a commit that enables or disables a slot are not
-  exercised, and the case finds the request's arrival through a probe on the commit control.
-- Every top-level case runs in manual gain mode. The AGC and the gain feedback are checked in
-  the slot gain testbench against its reference and in the model, not at the top level, and a
-  wrong committed target bank or a wrong pulse builder target would still pass the top-level
-  cases; those read ports are checked only in the register testbench.
+- The mid-traffic commit cases find the request's arrival through a probe on the commit
+  control. `agc_commit` puts the end of the builder's 700 periods exactly on a block end only
+  for an alignment on frame 3, which is where the image aligned in every run so far.
+- The automatic gain cases are exact only for an alignment on frames 0 to 5, because the AGC
+  blocks count from the alignment frame. They align on frame 3 today; a change that moves the
+  alignment later fails them with "no gain timeline" or an alignment outside the range.
+- A commit whose 700 periods end before the first update after an alignment, while the link
+  is up, takes effect at once in the model and the specification but waits for a block end in
+  the image, which would also hold the ramp for one more block. No case covers it. Found by
+  reading the commit control, not by a run.
+- After a loss the model of the next segment starts without backoffs, while the image holds
+  them through the loss. No case has a hot slot across a loss.
+- A SLOT_GAIN or SLOT_POWER read must be answered within the eight dummy bits, 32 clk_ctl
+  cycles at 15 MHz, and not within the 64 clk_ctl cycles that the interface names for the
+  read-back time-out. The slot gain unit answered within 17 clk_dp cycles in the automatic
+  gain cases (26 clk_ctl cycles from the address to the answer); its worst case has not been
+  derived.
+- The Commit check allows 400 us from the request. In automatic gain mode a commit can wait up
+  to `700 + N_b + 1024` periods (625 us at `BL = 3`) for its update, so a valid case with a
+  late request would fail that check.
 - A datapath reset alone clears the commit acknowledge toggle. If the control side's toggle
   is 1, a commit requested during that reset, or the one the datapath then starts by itself,
   reads as complete at once, and shadow writes are accepted while the datapath builds. The
@@ -124,8 +139,6 @@ probe or by reasoning.
   point, link-up window), so outputs after a relink are not compared bit for bit.
 - The link takes a median of 13 us and at most 27 us to come into frame, because each lane
   hunts on its own.
-- `gains_valid` stays false in manual gain mode; the top level opens the ramp from the manual
-  mode bit instead.
 - The route from the clk_ctl flop that stops the DAC edge clock to its ECLKSYNCB is not timed
   by nextpnr. `pnr_report.py` holds it to one edge clock period (4.07 ns): 5.42 and 4.49 ns
   in runs I1 and I3, 2.77 ns in run P1 once the floorplan kept the flop beside the bridge
