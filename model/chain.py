@@ -275,7 +275,10 @@ class Chain:
         self.reference = OutputStream(hb) if reference_output else None
         self.history = None
         self.period = 0
-        self.ramp = Ramp(ramp_step, 64 * ramp_start if manual else None)
+        # STATUS[8]: the manual gains of the first configuration are committed before period 0,
+        # and automatic gains are valid from the first update of the alignment
+        self.gains_valid_from = 0 if manual else None
+        self.ramp = Ramp(ramp_step, 64 * max(self.gains_valid_from, ramp_start) if manual else None)
         self.energy = {}
         self.decided = 0
         self.keep = keep
@@ -324,7 +327,8 @@ class Chain:
             start = next((at for at, (kind, *_) in self.agc.updates if kind == "update"), None)
             if start is not None:
                 self.first_update = start
-                self.ramp.add(64 * max(start, self.ramp_hold), "up")
+                self.gains_valid_from = start
+                self.ramp.add(64 * max(self.gains_valid_from, self.ramp_hold), "up")
         if "gain_state" in self.keep:
             gains = np.concatenate([self._gains_noted(first + offset) for offset in range(count)])
         else:
