@@ -42,6 +42,11 @@ CHECKS = [
     {"name": "top-agc-commit", "command": "python3 tb/top/run_top.py agc_commit", "timeout": 900},
     {"name": "top-agc-commit-hold", "command": "python3 tb/top/run_top.py agc_commit_hold",
      "timeout": 900},
+    {"name": "top-agc-commit-early", "command": "python3 tb/top/run_top.py agc_commit_early",
+     "timeout": 900,
+     "known_miss": "a commit whose builder ends before the first update with the link up takes "
+                   "effect at once in the model but at the next block update in the image, "
+                   "which opens the ramp one block late"},
     {"name": "top-selftest", "command": "python3 tb/top/selftest.py", "timeout": 900},
     {"name": "synth-pack", "command": "python3 flow/build.py pack && python3 scripts/check_constraints.py --log build/pack/nextpnr.log",
      "timeout": 2400},

@@ -470,6 +470,10 @@ Cases
      - The same commit requested at segment period 1,915, before the ramp-up start, so it is
        pending at the first update and holds the ramp closed until it switches at the update
        at 4,096
+   * - ``agc_commit_early``
+     - The same commit requested at segment period 515, so its 700 periods end inside the
+       second block, before the ramp-up start, where the commit rule applies it at once. The
+       image switches at the update at 3,072 instead, and the case is a known miss
 
 The full-size versions run outside CI with ``make top-long``: ``agc_auto_long``,
 ``agc_step_long``, ``agc_hot_long``, ``agc_loss_long`` and ``agc_commit_long`` use 48 slots and
@@ -536,9 +540,7 @@ Not covered
 The capture buffer, ``trig_in``, the statistics values and LANE_DELAY taps other than zero are
 not checked at the top level. A drift beyond ``2D`` (drift alarm and slot FIFO overflow), a
 control reset in mid-traffic and a four-state run have no case yet. The automatic gain cases
-align on frame 3, and their references hold for frames 0 to 5 only. A commit whose builder
-ends before the first update while the link is up, which the model applies at once and the
-image at a block update, has no case. No automatic gain case has a hot slot across a loss,
+align on frame 3, and their references hold for frames 0 to 5 only. No automatic gain case has a hot slot across a loss,
 where the image holds a backoff and the model of the next segment starts without one. The
 resets and the loss recovery are checked against the model only where the model's reference
 applies, as described above.

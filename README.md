@@ -108,9 +108,13 @@ probe or by reasoning.
   blocks count from the alignment frame. They align on frame 3 today; a change that moves the
   alignment later fails them with "no gain timeline" or an alignment outside the range.
 - A commit whose 700 periods end before the first update after an alignment, while the link
-  is up, takes effect at once in the model and the specification but waits for a block end in
-  the image, which would also hold the ramp for one more block. No case covers it. Found by
-  reading the commit control, not by a run.
+  is up, takes effect at once in the model and the specification but waits for the next block
+  update in the image, which holds the ramp closed until then. The case `agc_commit_early`
+  shows it (switch at segment period 3,087 against 1,215 in the model, 65,891 DAC samples off)
+  and stays in CI as a known miss. By reading the controller, switching at once is not enough:
+  the update of the first block, computed while the commit builds, would still use the old
+  enables and targets, so the controller must take the shadow values for an update that
+  applies after the switch.
 - After a loss the model of the next segment starts without backoffs, while the image holds
   them through the loss. No case has a hot slot across a loss.
 - A SLOT_GAIN or SLOT_POWER read must be answered within the eight dummy bits, 32 clk_ctl
