@@ -2,7 +2,7 @@
 
 PYTHON ?= python3
 
-.PHONY: test pnr seeds release runs
+.PHONY: test pnr seeds release runs top-long
 test:
 	$(PYTHON) tests/run_ci.py
 
@@ -35,3 +35,11 @@ FULL_CASES = slots48_long
 
 full:
 	$(PYTHON) scripts/full_runs.py $(FULL_CASES)
+
+# full-size automatic gain cases, outside CI
+LONG_CASES = agc_auto_long agc_step_long agc_hot_long agc_loss_long agc_commit_long
+
+top-long:
+	@failed=0; for case in $(LONG_CASES); do \
+	  $(PYTHON) tb/top/run_top.py $$case --timeout 3600 || failed=$$((failed + 1)); \
+	done; echo "top-long: $$failed of $(words $(LONG_CASES)) cases failed"; test $$failed -eq 0

@@ -275,7 +275,10 @@ class Chain:
         self.reference = OutputStream(hb) if reference_output else None
         self.history = None
         self.period = 0
-        self.ramp = Ramp(ramp_step, 64 * ramp_start if manual else None)
+        # STATUS[8]: the manual gains of the first configuration are committed before period 0,
+        # and automatic gains are valid from the first update of the alignment
+        self.gains_valid_from = 0 if manual else None
+        self.ramp = Ramp(ramp_step, 64 * max(self.gains_valid_from, ramp_start) if manual else None)
         self.energy = {}
         self.decided = 0
         self.keep = keep
@@ -324,8 +327,12 @@ class Chain:
             start = next((at for at, (kind, *_) in self.agc.updates if kind == "update"), None)
             if start is not None:
                 self.first_update = start
-                self.ramp.add(64 * max(start, self.ramp_hold), "up")
-        gains = self.agc.gains(first, count)
+                self.gains_valid_from = start
+                self.ramp.add(64 * max(self.gains_valid_from, self.ramp_hold), "up")
+        if "gain_state" in self.keep:
+            gains = np.concatenate([self._gains_noted(first + offset) for offset in range(count)])
+        else:
+            gains = self.agc.gains(first, count)
         xi, xq = dsp.gain_apply(samples[..., 0], samples[..., 1], gains)
 
         # filterbank
@@ -352,10 +359,20 @@ class Chain:
                     "z2": (start2, z2i, z2q), "y": (m_first, y), "dac": (m_first, dac),
                     "y0": reference, "peaks": (peaks1, peaks2)}
         for name in self.keep:
-            if segments.get(name) is not None:
+            if name != "gain_state" and segments.get(name) is not None:
                 self.records[name].append(segments[name])
         for observer in self.observers:
             observer(self, segments)
+
+    def _gains_noted(self, period):
+        # Take the gains one period at a time and note each change of the gain in force or of
+        # a backoff, which is what SLOT_GAIN reads back.
+        gains = self.agc.gains(period, 1)
+        state = (self.agc.gain.copy(), self.agc.backoff.copy())
+        changes = self.records["gain_state"]
+        if not changes or np.any(changes[-1][1] != state[0]) or np.any(changes[-1][2] != state[1]):
+            changes.append((period, state[0], state[1]))
+        return gains
 
     def _account(self, peaks1, peaks2):
         for index, peaks in enumerate((peaks1, peaks2)):

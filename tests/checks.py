@@ -52,6 +52,18 @@ CHECKS = [
      "timeout": 900},
     {"name": "top-drift-overflow", "command": "python3 tb/top/run_top.py drift_overflow",
      "timeout": 900},
+    {"name": "top-agc-auto", "command": "python3 tb/top/run_top.py agc_auto", "timeout": 900},
+    {"name": "top-agc-step", "command": "python3 tb/top/run_top.py agc_step", "timeout": 900},
+    {"name": "top-agc-hot", "command": "python3 tb/top/run_top.py agc_hot", "timeout": 900},
+    {"name": "top-agc-loss", "command": "python3 tb/top/run_top.py agc_loss", "timeout": 900},
+    {"name": "top-agc-commit", "command": "python3 tb/top/run_top.py agc_commit", "timeout": 900},
+    {"name": "top-agc-commit-hold", "command": "python3 tb/top/run_top.py agc_commit_hold",
+     "timeout": 900},
+    {"name": "top-agc-commit-early", "command": "python3 tb/top/run_top.py agc_commit_early",
+     "timeout": 900,
+     "known_miss": "a commit whose builder ends before the first update with the link up takes "
+                   "effect at once in the model but at the next block update in the image, "
+                   "which opens the ramp one block late"},
     {"name": "top-selftest", "command": "python3 tb/top/selftest.py", "timeout": 900},
     {"name": "netlist-primitives", "command": "python3 tb/netlist/primitives.py --plants",
      "timeout": 600},

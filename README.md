@@ -47,6 +47,7 @@ Runs outside CI:
 | Command | Result |
 |---|---|
 | `python3 tb/top/run_top.py <case>` | one top-level case from `tests/cases/` |
+| `make top-long` | the five 48-slot automatic gain cases with the default AGC block (`agc_*_long`) |
 | `make runs` | every model target run (clipping, cancellation error, mirror, gain settling, steady case, hot carrier) |
 | `python3 model/runs_sys.py settling` (also `steady`, `hot`) | the gain runs |
 | `make pnr` | full place and route into `build/pnr-seed1/` and its summary |
@@ -69,7 +70,7 @@ Figures come from the run records in `runs/`; each names its command and commit.
 | Steady case backoff (model) | none | 0 in 30 ms | met |
 | Hot carrier (model) | others at most 3%, clipping below 1e-6 | 0.77%, 0 clipped | met |
 | Mirror rejection (model) | 70.5 dB derived | 75.4 dB at the band edge | met |
-| RTL against the model, top level | bit for bit | smoke, 48-slot, skew, CRC error, lane loss, all-lane loss, clock loss, resets, datapath reset, commit during a datapath reset, latency sweep and mid-traffic commit cases pass in `make test` at commit e017edf (34 passed, 0 failed); the three LANE_DELAY cases and the two drift cases pass in `make test` at commit 35070a3; the control reset case fails after its recovery | met except the control reset |
+| RTL against the model, top level | bit for bit | smoke, 48-slot, skew, CRC error, lane loss, all-lane loss, clock loss, resets, datapath reset, latency sweep and mid-traffic commit cases pass in CI at commit c0ed6e5; with the automatic gain cases `agc_auto`, `agc_step`, `agc_hot`, `agc_loss`, `agc_commit` and `agc_commit_hold` (pins and SLOT_GAIN read-back) every case passed in `make test` at commit 9c92aab (39 checks passed), and the five `agc_*_long` cases of `make top-long` passed on the tree of commit 308dc25 ; the LANE_DELAY, drift and reset cases pass in `make test` at commits 35070a3 and e017edf; the control reset case fails after its recovery | met except the control reset |
 | Fixed latency | 2,300 ticks (4.68 us), same to one tick after every reset | 2,300 after every alignment and recovery of the passing cases | see known issues |
 | Loss to zero output | 983 ticks (2 us) | 846 ticks (one lane), 528 (all lanes), 276 (clock) | met |
 | No corrupt sample at the DAC pins after a loss | none above the model's envelope | none in the loss cases | met |
@@ -111,21 +112,37 @@ probe or by reasoning.
   first alignment of `latency_sweep` and, since the clk_dp timebase, the third of `resets`
   read 2,301 ticks; the other 20 alignments of the cases read 2,300.
 - The ramp hold after a commit (343 clk_dp cycles) and the settle wait after a datapath reset
-  (31 cycles) are derived in the specification and checked by the testbench, but only the
-  manual-gain datapath reset cases exercise them. The slot gain's switch in automatic gain
-  mode and a commit that ends a link loss are not covered.
-- The mid-traffic commit is checked in manual gain mode only. The switch at an AGC block
-  update, the ramp hold after a commit and a commit that enables or disables a slot are not
-  exercised, and the case finds the request's arrival through a probe on the commit control.
-- Every top-level case runs in manual gain mode. The AGC and the gain feedback are checked in
-  the slot gain testbench against its reference and in the model, not at the top level, and a
-  wrong committed target bank or a wrong pulse builder target would still pass the top-level
-  cases; those read ports are checked only in the register testbench.
+  (31 cycles) are derived in the specification and checked by the testbench, and apply in
+  manual gain mode only; in automatic gain mode the ramp opens at the commit's period.
 - A reset of the control domain alone (forced by the testbench in `reset_control`, since the
   image has no such reset) resets every other domain through the supervisor. The datapath then
   commits the shadow registers by itself while the host is writing them again, and the ramp
   opens on that configuration before the host's commit, so the output after the recovery
   differs from the model. `top-reset-control` is a known miss.
+- The mid-traffic commit cases find the request's arrival through a probe on the commit
+  control. `agc_commit` puts the end of the builder's 700 periods exactly on a block end only
+  for an alignment on frame 3, which is where the image aligned in every run so far.
+- The automatic gain cases are exact only for an alignment on frames 0 to 5, because the AGC
+  blocks count from the alignment frame. They align on frame 3 today; a change that moves the
+  alignment later fails them with "no gain timeline" or an alignment outside the range.
+- A commit whose 700 periods end before the first update after an alignment, while the link
+  is up, takes effect at once in the model and the specification but waits for the next block
+  update in the image, which holds the ramp closed until then. The case `agc_commit_early`
+  shows it (switch at segment period 3,087 against 1,215 in the model, 65,891 DAC samples off)
+  and stays in CI as a known miss. By reading the controller, switching at once is not enough:
+  the update of the first block, computed while the commit builds, would still use the old
+  enables and targets, so the controller must take the shadow values for an update that
+  applies after the switch.
+- After a loss the model of the next segment starts without backoffs, while the image holds
+  them through the loss. No case has a hot slot across a loss.
+- A SLOT_GAIN or SLOT_POWER read must be answered within the eight dummy bits, 32 clk_ctl
+  cycles at 15 MHz, and not within the 64 clk_ctl cycles that the interface names for the
+  read-back time-out. The slot gain unit answered within 17 clk_dp cycles in the automatic
+  gain cases (26 clk_ctl cycles from the address to the answer); its worst case has not been
+  derived.
+- The Commit check allows 400 us from the request. In automatic gain mode a commit can wait up
+  to `700 + N_b + 1024` periods (625 us at `BL = 3`) for its update, so a valid case with a
+  late request would fail that check.
 - A lane sending random data passes its CRC-4 and the next alignment word once in 256 frames;
   such a frame is released as good, and loss is then declared one frame later (964 or 1,284
   ticks instead of 644), which misses the 2 us ramp in about 0.7% of random-data failures.
@@ -143,8 +160,6 @@ probe or by reasoning.
   monitor does not check the rate while the clock is present.
 - The link takes a median of 13 us and at most 27 us to come into frame, because each lane
   hunts on its own.
-- `gains_valid` stays false in manual gain mode; the top level opens the ramp from the manual
-  mode bit instead.
 - The route from the clk_ctl flop that stops the DAC edge clock to its ECLKSYNCB is not timed
   by nextpnr. `pnr_report.py` holds it to one edge clock period (4.07 ns): 5.42 and 4.49 ns
   in runs I1 and I3, 2.77 ns in run P1 once the floorplan kept the flop beside the bridge
