@@ -278,7 +278,8 @@ ignored on write. RO registers ignore writes. A shadow register only takes effec
      - stage 2 peaks dropped for want of a generator
    * - 0x0304
      - CANCEL_ENERGY
-     - ``E_w >> 16`` of the last feedback window
+     - ``E_w >> 16`` of the last feedback window (composite frames ``64 w`` to ``64 w + 63``
+       from the datapath start), all ones above 2^32 - 1
    * - 0x0305
      - BACKOFF_EVENTS
      - slots backed off since reset

@@ -562,6 +562,7 @@ module ifagg_top
   logic              bin_period_last, bin_period_odd, bin_valid;
   logic              gains_valid;
   logic [31:0]       backoff_events;
+  logic [31:0]       cancel_energy;
   logic              controller_late, feedback_late, sequence_error;
 
   always_ff @(posedge clk_dp) begin
@@ -607,6 +608,7 @@ module ifagg_top
     .gain_apply          (gain_apply),
     .gains_valid         (gains_valid),
     .backoff_events      (backoff_events),
+    .window_energy       (cancel_energy),
     .controller_late     (controller_late),
     .feedback_late       (feedback_late),
     .sequence_error      (sequence_error)
@@ -705,9 +707,11 @@ module ifagg_top
 
   // A stage closes the frame that was open when the stream restarts, and reports it about
   // PC_ENERGY_LATENCY cycles after frame 0 enters it. Drop that report, so that the first
-  // report of each stage after dp_start is composite frame 0, as the feedback counts.
+  // report of each stage after dp_start is composite frame 0, as the feedback counts. The
+  // report of frame 0 follows 10 cycles later (frame 1 starts in cycle 10 of period 0), so the
+  // window ends half a frame after the stale report.
   localparam int STALE_CYCLES = READ_LATENCY + SLOT_GAIN_PIPE + FB_LATENCY
-                                + pc_pkg::PC_ENERGY_LATENCY + 10;
+                                + pc_pkg::PC_ENERGY_LATENCY + 5;
 
   logic [1:0] energy_valid_raw;
   logic [7:0] stale_count [2];
@@ -912,7 +916,6 @@ module ifagg_top
   logic [31:0] clip_even_dp, clip_odd_dp;
   logic [31:0] overflow_count [2];
   logic [31:0] framing_losses, clock_losses;
-  logic [31:0] last_energy;
   logic [15:0] latency_dp;
 
   // clear the clk_dp copies while their source domain is in reset
@@ -940,14 +943,12 @@ module ifagg_top
       overflow_count[1] <= '0;
       framing_losses    <= '0;
       clock_losses      <= '0;
-      last_energy       <= '0;
     end else begin
       // add the stage's count of peaks dropped in the cycle, 0 to 3
       overflow_count[0] <= overflow_count[0] + 32'(stage_overflow[0]);
       overflow_count[1] <= overflow_count[1] + 32'(stage_overflow[1]);
       if (dp_framing_lost) framing_losses <= framing_losses + 32'd1;
       if (clock_lost) clock_losses <= clock_losses + 32'd1;
-      if (stage_energy_valid[1]) last_energy <= stage_energy[1][47:16];
     end
   end
 
@@ -959,7 +960,7 @@ module ifagg_top
     statistics[1]  = clip_odd_dp;
     statistics[2]  = overflow_count[0];
     statistics[3]  = overflow_count[1];
-    statistics[4]  = last_energy;
+    statistics[4]  = cancel_energy;
     statistics[5]  = backoff_events;
     statistics[6]  = {6'd0, fifo_fill_max, 6'd0, fifo_fill_min};
     statistics[7]  = {16'd0, latency_dp};

@@ -34,6 +34,7 @@ module gain_feedback
 
   output logic [SLOTS-1:0]        backoff,
   output logic [31:0]             backoff_events,
+  output logic [31:0]             window_energy,
   output logic                    late
 );
 
@@ -90,6 +91,12 @@ module gain_feedback
       energy_windows <= '0;
       short_windows  <= '0;
     end
+  end
+
+  // E_w >> 16 of the last finished window for the statistics, all ones above 32 bits
+  always_ff @(posedge clk) begin
+    if (rst) window_energy <= '0;
+    else if (total_valid) window_energy <= |total[54:48] ? '1 : total[47:16];
   end
 
   // hot slots by word against each bank, taken from the bank in force when

@@ -61,6 +61,7 @@ module slot_gain
   // status
   output logic                 gains_valid,
   output logic [31:0]          backoff_events,
+  output logic [31:0]          window_energy,
   output logic                 controller_late,
   output logic                 feedback_late,
   output logic                 sequence_error
@@ -802,6 +803,7 @@ module slot_gain
     .backoff_hold    (backoff_hold),
     .backoff         (backoff),
     .backoff_events  (backoff_events),
+    .window_energy   (window_energy),
     .late            (feedback_late)
   );
 

@@ -40,6 +40,7 @@ module slot_gain_tb
   logic              block_end, gain_apply;
   logic              gains_valid;
   logic [31:0]       backoff_events;
+  logic [31:0]       window_energy;
   logic              controller_late, feedback_late, sequence_error;
 
   // no commits here, so updates use the enables in force
