@@ -287,13 +287,13 @@ def received_input(segment, index, frames):
 
 
 def reference_dac(samples, settings, schedule, thresholds, ramp_step, align_frame, flush,
-                  commits=()):
+                  commits=(), keep=("dac", "y")):
     """DAC codes indexed from the segment's period 0 with the datapath started at align_frame."""
     first = align_frame * link.PERIODS_PER_FRAME
     periods = samples.shape[0] - first
     padded = np.concatenate([samples[first:], np.zeros((flush, SLOTS, 2), dtype=np.int64)])
     chain = Chain(settings, schedule, thresholds=thresholds, ramp_step=ramp_step,
-                  keep=("dac", "y"), commits=commits)
+                  keep=tuple(keep), commits=commits)
     chain.run(padded, periods + flush)
     dac = chain.collected("dac")[: periods * DAC_PER_PERIOD]
     y = chain.collected("y")[: periods * DAC_PER_PERIOD]
