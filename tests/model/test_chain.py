@@ -81,9 +81,9 @@ def test_threshold_switch_applies_from_dac_index_of_switch():
     assert any(m >= 2 * switch for m, _ in got)
 
 
-def test_chain_matches_direct_composition():
-    periods = 96
-    rng = np.random.default_rng(35)
+def manual_chain(periods, seed, keep):
+    """48 slots in manual gain mode through the chain and through the direct composition."""
+    rng = np.random.default_rng(seed)
     samples = rng.integers(-2047, 2048, (periods, 52, 2))
     enables = np.zeros(52, dtype=bool)
     enables[:48] = True
@@ -92,10 +92,8 @@ def test_chain_matches_direct_composition():
     gains = np.full(52, 600, dtype=np.int64)
     settings = {"manual": True, "gains": gains, "block_length": 1024}
     run = chain.Chain(settings, [(0, SlotConfig(enables, slot_map, targets))], ramp_step=64,
-                      keep=("dac", "y"))
+                      keep=keep)
     run.run(samples, periods)
-    dac = run.collected("dac")
-    y = run.collected("y")
 
     xi, xq = dsp.gain_apply(samples[..., 0], samples[..., 1], np.broadcast_to(gains, (periods, 52)))
     x = dsp.ifft64(dsp.frame_assemble((xi, xq), enables, slot_map, 0))
@@ -103,6 +101,13 @@ def test_chain_matches_direct_composition():
     pulse = dsp.pulse_build(targets, enables, slot_map, TABLES["w"], L)
     a = np.minimum(64 * np.arange(1, 64 * periods + 1), 65536)
     direct = dsp.composite_to_dac(z, TABLES, (TABLES["T1"], TABLES["T2"]), pulse, a_schedule=a)
+    return run, direct
+
+
+def test_chain_matches_direct_composition():
+    run, direct = manual_chain(96, 35, ("dac", "y"))
+    dac = run.collected("dac")
+    y = run.collected("y")
     assert len(dac) > 32 * 64
     assert np.array_equal(y, direct["y"][:len(y)])
     assert np.array_equal(dac, direct["dac"][:len(dac)])

@@ -1,30 +1,13 @@
 # Capture taps and statistics of the chain
 import numpy as np
 
-from model import chain, dsp, readback
-from model.agc import SlotConfig
+from model import dsp, readback
 
-TABLES = dsp.default_tables()
+from test_chain import manual_chain
 
 
 def run_chain(periods, seed):
-    rng = np.random.default_rng(seed)
-    samples = rng.integers(-2047, 2048, (periods, 52, 2))
-    enables = np.zeros(52, dtype=bool)
-    enables[:48] = True
-    slot_map = np.arange(52) - 24
-    targets = np.full(52, 4 * 10 ** 6, dtype=np.int64)
-    gains = np.full(52, 600, dtype=np.int64)
-    settings = {"manual": True, "gains": gains, "block_length": 1024}
-    run = chain.Chain(settings, [(0, SlotConfig(enables, slot_map, targets))], ramp_step=64,
-                      keep=("dac", "z0", "z2"))
-    run.run(samples, periods)
-    xi, xq = dsp.gain_apply(samples[..., 0], samples[..., 1], np.broadcast_to(gains, (periods, 52)))
-    z = dsp.polyphase(dsp.ifft64(dsp.frame_assemble((xi, xq), enables, slot_map, 0)), TABLES["h"])
-    pulse = dsp.pulse_build(targets, enables, slot_map, TABLES["w"], TABLES["L"])
-    a = np.minimum(64 * np.arange(1, 64 * periods + 1), 65536)
-    direct = dsp.composite_to_dac(z, TABLES, (TABLES["T1"], TABLES["T2"]), pulse, a_schedule=a)
-    return run, direct
+    return manual_chain(periods, seed, ("dac", "z0", "z2"))
 
 
 def test_taps_equal_the_direct_composition():
