@@ -2,7 +2,7 @@
 
 PYTHON ?= python3
 
-.PHONY: test pnr seeds runs
+.PHONY: test pnr seeds runs capture-full
 test:
 	$(PYTHON) tests/run_ci.py
 
@@ -18,3 +18,6 @@ runs:
 	$(PYTHON) model/runs_sys.py settling
 	$(PYTHON) model/runs_sys.py steady
 	$(PYTHON) model/runs_sys.py hot --g-min 4096
+
+capture-full:
+	$(PYTHON) tb/top/run_top.py capture_full --timeout 7200

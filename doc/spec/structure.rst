@@ -88,6 +88,21 @@ All streams below are in clk_dp and have a ``valid`` per cycle.
      - ``logic signed [15:0] dac[4]``, clk_dac
      - four DAC samples per clk_dac cycle, sample 0 first on the wire
 
+Capture buffer
+--------------
+
+``capture`` writes rows of three composite samples into a ring of 8,192 rows in 48 block RAMs.
+It taps ``comp_z[0]`` with ``comp_valid[0]`` before cancellation and ``comp_z[2]`` with
+``comp_valid[2]`` after it, so each tap is written with its own valid and the write pointer
+counts rows of the tap in use. An arm or trigger written in clk_ctl crosses to clk_dp in one
+request word with the tap, source and depth, so the datapath switches the tap and the source in
+the cycle that starts the capture, and no trigger from the old source is taken after the arm.
+The capture testbench sees a forced trigger land 2 rows after its register strobe and allows
+8. After a datapath reset alone the datapath side
+follows the request toggle for three cycles before it acts on it, so a word from before the
+reset is not taken again. A request that reaches clk_dp within those three cycles is dropped,
+and CAPTURE_STATUS then shows the capture as not armed.
+
 Floorplan
 ---------
 

@@ -239,7 +239,8 @@ Checks
      - ERROR[3:0] reads 0 at the end, so no configuration write was refused and no read-back
        timed out
 
-The statistics registers, STATUS and the status pin edges are printed but not judged.
+STATUS and the status pin edges are printed but not judged, and so are the statistics registers
+unless the case sets ``testbench.statistics`` (see Capture and statistics).
 
 Loss cases
 ----------
@@ -344,6 +345,70 @@ checks fail:
 A case with a commit cannot also have domain resets, because the realignment references hold one
 configuration. The stand-in image plays no case with a commit.
 
+Capture and statistics
+----------------------
+
+A case can list captures under ``testbench.captures``. Each entry gives the tap (``before`` or
+``after`` peak cancellation), the trigger (``register`` or ``trig_in``), the pre-trigger depth in
+rows, the frames of segment 0 at which the testbench arms and triggers the capture, and the rows
+to read: ``read_rows`` from the oldest (a number, or ``all``) and ``tail_rows`` at the end. The
+testbench writes CAPTURE_PRETRIGGER and CAPTURE_CONTROL with bit 0 at the arm frame, then writes
+CAPTURE_CONTROL with bit 1 or drives ``trig_in`` high for 100 ns at the trigger frame. It polls
+CAPTURE_STATUS until done, checks the trigger row field and reads the rows through
+CAPTURE_INDEX, CAPTURE_DATA_I and CAPTURE_DATA_Q. A row costs six reads of 3.9 us each at
+15 MHz, so a full read-back takes 190 ms of simulated time.
+
+``model/readback.py`` writes the composite stream of each tap for every datapath phase, from
+composite sample 0 of period 0, as the chain model computes it. The testbench counts the valid
+cycles of each tap (probes ``comp_valid[0]`` and ``comp_valid[2]``) from ``dp_start``, so the
+trigger falls on a known row of the stream. For every trigger row from the count at the start of
+the trigger to 8 rows after its end, it compares the rows read with the model's stream of the
+alignment phase. The capture passes when exactly one trigger row matches every sample. Until the
+read-back ends the DAC pins are closed, and any non-zero sample there fails.
+
+With ``testbench.statistics`` set, the testbench compares the statistics with the chain model
+of the alignment phase once the output has ended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Expected
+   * - CLIP_EVEN, CLIP_ODD
+     - the model's full-scale DAC samples of each parity
+   * - OVERFLOW1, OVERFLOW2
+     - the model's peaks without a free generator in each stage
+   * - BACKOFF_EVENTS
+     - the model's backoff events
+   * - FRAMING_LOSSES
+     - the model receiver's loss events
+   * - CLOCK_LOSSES
+     - the clock stops of the case, plus one for the stop at the end of the stream
+   * - LATENCY
+     - the latency measured at the pins, to one tick
+   * - CANCEL_ENERGY
+     - read every 8,192 ticks in mid-traffic, each read equal to ``E_w >> 16`` of one of the
+       model's windows or 0, and at least one read not zero
+
+CANCEL_ENERGY is sampled only in a case without captures, because the capture read-back holds
+the SPI host. FIFO_FILL has no model figure and is printed only. The counts need exactly one
+alignment, so a case with statistics has no faults or resets.
+
+Two plusargs plant errors to show that these checks fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Error
+     - Expected failure
+   * - ``+capture_flip=N``
+     - bit 0 of read-back word ``N`` inverted
+     - no trigger row matches the model's stream
+   * - ``+stats_skew=NAME``
+     - the model's count of register ``NAME`` raised by one
+     - that register's check
+
 Probes
 ------
 
@@ -368,6 +433,8 @@ Probes
      - Cycle at which a commit request reaches ``clk_dp``
    * - ``u_dut.u_dp_control.bank_swap``
      - Period of the image's configuration switch, printed only
+   * - ``u_dut.comp_valid[0]``, ``u_dut.comp_valid[2]``
+     - Rows of the two capture taps since ``dp_start``
 
 Define ``DUT_TIMEBASE`` or ``DUT_DP_CONTROL`` to move the timebase or commit probes if an
 instance is renamed.
@@ -407,6 +474,19 @@ Cases
        by 10 dB, swaps the bins of two slots and lowers both thresholds, with about 142 payload
        frames after the switch. The lower thresholds keep both stages cancelling, and in the
        model one pulse of each stage runs across the switch.
+   * - ``capture_pin``
+     - A capture before cancellation triggered by ``trig_in``, 40 rows before the trigger, the
+       first 96 and the last 8 rows read, and the statistics
+   * - ``capture_register``
+     - A capture after cancellation triggered by CAPTURE_CONTROL, read as above, and the
+       statistics
+   * - ``capture_full``
+     - A capture after cancellation triggered by ``trig_in`` with 4,096 rows before the
+       trigger, all 24,576 samples read. It runs outside CI with ``make capture-full`` (about
+       30 minutes).
+   * - ``stats_clip``
+     - A composite at -8 dBFS with thresholds that leave clipped DAC samples and dropped peaks
+       in both stages, every statistic against the model and CANCEL_ENERGY in mid-traffic
 
 Self-test
 ---------
@@ -416,7 +496,8 @@ above. It uses the real clock generator, SPI port and registers, echoes the comm
 2,000 ``clk_ctl`` cycles, finds frame starts on lane 0, reports frame 3 to the probes 360 ticks
 after its first bit and plays the model's file of that frame's phase so that DAC sample 223 of
 frame 0 leaves the pins at the target latency. It handles cases without faults, resets or a
-commit only. Its probes for the commit request and the bank swap stay at 0.
+commit only. Its probes for the commit request, the bank swap and the capture tap valids stay
+at 0.
 
 ``tb/top/selftest.py`` runs the smoke case with ``--short --stub`` once as it is, which must pass,
 and once with each planted error, which must fail with the message that names it:
@@ -466,8 +547,10 @@ trigger.
 Not covered
 -----------
 
-The capture buffer, ``trig_in``, the statistics values, LANE_DELAY taps other than zero, the
-gain feedback and automatic gain mode are not checked at the top level. A drift beyond ``2D``
+LANE_DELAY taps other than zero, the gain feedback and automatic gain mode are not checked at
+the top level. The capture's clip trigger and an arm during a running capture are checked in
+the capture testbench only, FIFO_FILL is not checked, and the statistics are compared only in
+cases with one alignment. A drift beyond ``2D``
 (drift alarm and slot FIFO overflow), a control reset in mid-traffic and a four-state run have no
 case yet. The commit in mid-traffic is checked in manual gain mode only, so the switch at an AGC
 block update and the ramp hold after a commit are not exercised, and no slot is enabled or

@@ -51,6 +51,8 @@ TB_DEFAULTS = {
     "runt": True,
     "preroll_us": 16.0,
     "resets": [],
+    "captures": [],
+    "statistics": False,
 }
 
 DOMAINS = {"link": 0, "datapath": 1, "dac": 2, "timebase": 3}
@@ -229,6 +231,60 @@ def realign_references(case_folder, outdir, frames):
     return files
 
 
+# capture trigger sources and taps as CAPTURE_CONTROL codes them
+CAPTURE_SOURCES = {"register": 0, "trig_in": 2}
+CAPTURE_TAPS = {"before": 0, "after": 1}
+CAPTURE_ROWS = 8192
+READ_US_PER_ROW = 3 * 2 * 4.0
+
+
+def readback_plan(case_folder, outdir, meta, settings):
+    """Plan lines of the captures and the statistics, with the model's taps and counts."""
+    captures = settings["captures"]
+    if not captures and not settings["statistics"]:
+        return []
+    from model import readback
+
+    log("  capture taps and statistics from model/readback.py")
+    references = readback.write_references(case_folder, outdir, progress=log)
+    lines = []
+    for key, (path, count) in sorted(references["taps"].items()):
+        phase, tap = key.split()
+        lines.append(f"capture_ref {phase} {CAPTURE_TAPS[tap]} {count} {path}")
+
+    first_bit = meta["segments"][0]["first_bit_tick"]
+    for item in captures:
+        unknown = set(item) - {"tap", "trigger", "pretrigger", "arm_frame", "trigger_frame",
+                               "read_rows", "tail_rows"}
+        if unknown:
+            raise SystemExit(f"unknown capture keys: {', '.join(sorted(unknown))}")
+        head = CAPTURE_ROWS if item["read_rows"] == "all" else int(item["read_rows"])
+        tail = int(item.get("tail_rows", 0))
+        if not 0 < head + tail <= CAPTURE_ROWS:
+            raise SystemExit("a capture reads 1 to 8192 rows")
+        lines.append(f"capture {CAPTURE_TAPS[item['tap']]} {CAPTURE_SOURCES[item['trigger']]} "
+                     f"{int(item['pretrigger'])} {first_bit + FRAME_TICKS * int(item['arm_frame'])} "
+                     f"{first_bit + FRAME_TICKS * int(item['trigger_frame'])} {head} {tail}")
+
+    if settings["statistics"]:
+        clock_stops = sum(1 for e in meta["events"] if e["kind"] == "clock_restart")
+        framing = sum(1 for e in meta["events"] if e["kind"] == "loss")
+        for phase, counts in sorted(references["statistics"].items()):
+            # the link clock stops at the end of the stream, which is one more clock loss
+            expected = dict(counts, FRAMING_LOSSES=framing, CLOCK_LOSSES=clock_stops + 1)
+            for name, value in expected.items():
+                if name != "window_energy":
+                    lines.append(f"statistics {phase} {name} {value}")
+            lines += [f"energy_window {phase} {value}" for value in counts["window_energy"]]
+        # CANCEL_ENERGY is sampled in mid-traffic only where no capture holds the SPI host
+        if not captures:
+            segment = meta["segments"][0]
+            start = first_bit + FRAME_TICKS * (segment["preamble_frames"] + 16)
+            end = first_bit + FRAME_TICKS * (segment["preamble_frames"] + segment["payload_frames"])
+            lines.append(f"energy_sample {start} {end}")
+    return lines
+
+
 def write_plan(outdir, meta, config, settings, case_folder, link_path, link_cycles):
     lines = []
     lines.append(f"link {link_path} {link_cycles} {meta['link_ticks']}")
@@ -302,6 +358,7 @@ def write_plan(outdir, meta, config, settings, case_folder, link_path, link_cycl
         hold_ticks = int(round(float(item.get("hold_us", 2.0)) * 1000 / TICK_NS))
         address = READ_AFTER.get(domain, 0x0180 + first_slot)
         lines.append(f"reset {DOMAINS[domain]} {at_tick} {hold_ticks} {address:04x} {RECOVERY[domain]}")
+    lines += readback_plan(case_folder, outdir, meta, settings)
     lines.append("end")
 
     path = os.path.join(outdir, "plan.txt")
@@ -316,7 +373,10 @@ def time_limit_us(meta, writes, settings):
     link_us = meta["link_ticks"] * TICK_NS / 1000
     resets_us = sum(float(r.get("hold_us", 2.0)) + 250 for r in settings["resets"])
     commit_us = 400 if meta.get("commit") else 0
-    return 100 + writes * 4 + 400 + float(settings["preroll_us"]) + link_us + meta["latency_ticks"] * TICK_NS / 1000 + resets_us + commit_us + 100
+    capture_us = sum(250 + READ_US_PER_ROW * (CAPTURE_ROWS if c["read_rows"] == "all" else
+                                              int(c["read_rows"]) + int(c.get("tail_rows", 0)))
+                     for c in settings["captures"])
+    return 100 + writes * 4 + 400 + float(settings["preroll_us"]) + link_us + meta["latency_ticks"] * TICK_NS / 1000 + resets_us + commit_us + capture_us + 100
 
 
 def run(binary, outdir, plan, limit_us, timeout, extra):

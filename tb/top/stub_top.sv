@@ -151,6 +151,9 @@ module ifagg_top (
   logic dp_start = 1'b0;
   stub_dp_control u_dp_control ();
 
+  // capture tap probes, idle because the stand-in plays cases without a capture
+  logic comp_valid [3] = '{1'b0, 1'b0, 1'b0};
+
   // tick 2c is the rising clk_ts edge at which count reads c
   longint rises = 0;
   longint tick_now = -1;

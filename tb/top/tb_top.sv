@@ -131,6 +131,16 @@ module tb_top;
     string  recovery;
   } reset_t;
 
+  typedef struct {
+    int     tap;
+    int     source;
+    int     pretrigger;
+    longint arm_tick;
+    longint trigger_tick;
+    int     head_rows;
+    int     tail_rows;
+  } capture_plan_t;
+
   segment_t  segments [$];
   interval_t intervals [$];
   loss_t     losses [$];
@@ -237,6 +247,33 @@ module tb_top;
                          item.address, item.recovery);
           resets.push_back(item);
         end
+        "capture_ref": begin
+          int phase, tap, count;
+          string file;
+          code = $fscanf(fd, "%d %d %d %s", phase, tap, count, file);
+          load_capture_ref(phase, tap, file, count);
+        end
+        "capture": begin
+          capture_plan_t item;
+          code = $fscanf(fd, "%d %d %d %d %d %d %d", item.tap, item.source, item.pretrigger,
+                         item.arm_tick, item.trigger_tick, item.head_rows, item.tail_rows);
+          capture_plans.push_back(item);
+        end
+        "statistics": begin
+          int phase, value;
+          string name;
+          code = $fscanf(fd, "%d %s %d", phase, name, value);
+          stats_expected[$sformatf("%0d %s", phase, name)] = value;
+          stats_planned = 1'b1;
+        end
+        "energy_window": begin
+          int phase, value;
+          code = $fscanf(fd, "%d %d", phase, value);
+          if (!stats_window_count.exists(phase)) stats_window_count[phase] = 0;
+          stats_windows[100000 * phase + stats_window_count[phase]] = value;
+          stats_window_count[phase]++;
+        end
+        "energy_sample": code = $fscanf(fd, "%d %d", energy_first_tick, energy_last_tick);
         default: $fatal(1, "plan: unknown key %s", key);
       endcase
       if (code <= 0) $fatal(1, "plan: cannot parse the line of %s", key);
@@ -336,6 +373,8 @@ module tb_top;
   real offset_low [MAX_ALIGN];
   real offset_high [MAX_ALIGN];
   int  out_of_range = 0;
+  bit  pins_closed = 1'b0;
+  int  closed_nonzero = 0;
   int  duplicates = 0;
   int  nonzero = 0;
   int  pre_link_nonzero = 0;
@@ -373,7 +412,9 @@ module tb_top;
       fraction = position - real'(tick);
       current = alignments.size() - 1;
       if (value != 0) nonzero++;
-      if (!link_started || tick < 0) begin
+      if (pins_closed) begin
+        if (value != 0) closed_nonzero++;
+      end else if (!link_started || tick < 0) begin
         if (value != 0) pre_link_nonzero++;
       end else if (tick >= MAX_PINS) begin
         out_of_range++;
@@ -1122,6 +1163,299 @@ module tb_top;
   endtask
 
   // ---------------------------------------------------------------------------
+  // capture buffer and statistics over SPI
+  // The testbench arms each capture of the plan at its tick, triggers it by CAPTURE_CONTROL or
+  // by trig_in, polls CAPTURE_STATUS until done and reads rows back through CAPTURE_DATA_I and
+  // CAPTURE_DATA_Q. The rows are placed on the model's composite stream of the alignment phase
+  // from the count of valid rows of the tap since dp_start, probed on comp_valid.
+
+  localparam int CAPTURE_ROWS = 8192;
+  localparam int CAPTURE_EVENT_ROWS = 8;
+  localparam int CAPTURE_REF_WORDS = 1 << 22;
+
+  capture_plan_t capture_plans [$];
+  logic [35:0]   capture_refs [CAPTURE_REF_WORDS];
+  int            capture_ref_used = 0;
+  int            capture_ref_base [int];
+  int            capture_ref_count [int];
+  int            stats_expected [string];
+  int            stats_windows [int];
+  int            stats_window_count [int];
+  bit            stats_planned = 1'b0;
+  longint        energy_first_tick = -1;
+  longint        energy_last_tick = -1;
+  semaphore      spi_lock = new(1);
+
+  task automatic load_capture_ref(input int phase, input int tap, input string path,
+                                  input int count);
+    if (capture_ref_used + count > CAPTURE_REF_WORDS) $fatal(1, "capture reference memory full");
+    $readmemh(path, capture_refs, capture_ref_used, capture_ref_used + count - 1);
+    capture_ref_base[2 * phase + tap] = capture_ref_used;
+    capture_ref_count[2 * phase + tap] = count;
+    capture_ref_used += count;
+  endtask
+
+  task automatic locked_read(input logic [14:0] address, output logic [31:0] data);
+    spi_lock.get(1);
+    read_register(address, data);
+    spi_lock.put(1);
+  endtask
+
+  task automatic locked_write(input logic [14:0] address, input logic [31:0] data);
+    spi_lock.get(1);
+    write_register(address, data);
+    spi_lock.put(1);
+  endtask
+
+  // valid rows of each tap since the last dp_start
+  longint tap_rows [2] = '{0, 0};
+
+  always @(negedge u_dut.clk_dp) begin
+    if (u_dut.dp_start === 1'b1) begin
+      tap_rows[0] = 0;
+      tap_rows[1] = 0;
+    end else begin
+      if (u_dut.comp_valid[0] === 1'b1) tap_rows[0]++;
+      if (u_dut.comp_valid[2] === 1'b1) tap_rows[1]++;
+    end
+  end
+
+  task automatic wait_tick(input longint tick);
+    if (u_link.tick_time(tick) > $realtime) #(u_link.tick_time(tick) - $realtime);
+  endtask
+
+  // read rows first to first + count - 1 from the oldest into capture_words
+  logic [35:0] capture_words [$];
+
+  task automatic read_capture_rows(input int first, input int count);
+    logic [31:0] value_i, value_q;
+    locked_write(15'h0403, {first[12:0], 2'd0});
+    for (int k = 0; k < 3 * count; k++) begin
+      locked_read(15'h0404, value_i);
+      locked_read(15'h0405, value_q);
+      capture_words.push_back({value_i[17:0], value_q[17:0]});
+      if (value_i[31:18] != {14{value_i[17]}} || value_q[31:18] != {14{value_q[17]}})
+        $display("    capture word %0d: I 0x%08h or Q 0x%08h not sign-extended", k, value_i,
+                 value_q);
+    end
+  endtask
+
+  function automatic bit capture_matches(input int base, input int oldest, input int count,
+                                         input int first_row, input logic [35:0] words [$],
+                                         input int from);
+    for (int k = 0; k < 3 * count; k++) begin
+      longint index;
+      index = 3 * longint'(oldest) + 3 * first_row + k;
+      if (index < 0 || words[from + k] !== capture_refs[base + int'(index)]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic run_capture(input int number, input capture_plan_t plan);
+    string name, tap_name, source_name;
+    logic [31:0] value;
+    longint rows_low, rows_high;
+    real start, limit;
+    logic [35:0] words [$];
+    int phase, base, count, placements, trigger, mismatches, shown, flip;
+
+    tap_name = "before cancellation";
+    if (plan.tap != 0) tap_name = "after cancellation";
+    source_name = "register";
+    if (plan.source == 2) source_name = "trig_in";
+    name = $sformatf("capture %0d (tap %s, %s trigger, %0d rows before)", number, tap_name,
+                     source_name, plan.pretrigger);
+
+    // arm
+    wait_tick(plan.arm_tick);
+    locked_write(15'h0401, 32'(plan.pretrigger));
+    locked_write(15'h0400, 32'({plan.tap[0], plan.source[1:0], 2'b01}));
+    note($sformatf("%s armed", name));
+    locked_read(15'h0402, value);
+    check(value[0] && !value[1], $sformatf("%s: CAPTURE_STATUS 0x%08h reads armed", name, value));
+
+    // trigger
+    wait_tick(plan.trigger_tick);
+    rows_low = tap_rows[plan.tap];
+    if (plan.source == 2) begin
+      trig_in = 1'b1;
+      #(100000.0);
+      trig_in = 1'b0;
+    end else begin
+      locked_write(15'h0400, 32'({plan.tap[0], plan.source[1:0], 2'b10}));
+    end
+    rows_high = tap_rows[plan.tap];
+    note($sformatf("%s triggered between rows %0d and %0d of the tap", name, rows_low, rows_high));
+
+    // wait for done
+    start = $realtime;
+    limit = 2.0 * real'(CAPTURE_ROWS) * 3.0 / 245.76e-6;
+    do locked_read(15'h0402, value);
+    while (!value[1] && $realtime - start < limit);
+    check(value[1] && !value[0], $sformatf("%s: done %s after the trigger, CAPTURE_STATUS 0x%08h",
+                                           name, us($realtime - start), value));
+    if (!value[1]) return;
+    check(value[28:16] == 13'(plan.pretrigger),
+          $sformatf("%s: trigger row %0d in CAPTURE_STATUS", name, value[28:16]));
+
+    // read back
+    note($sformatf("%s: reading %0d rows from the oldest and the last %0d rows", name,
+                   plan.head_rows, plan.tail_rows));
+    capture_words.delete();
+    read_capture_rows(0, plan.head_rows);
+    if (plan.tail_rows > 0) read_capture_rows(CAPTURE_ROWS - plan.tail_rows, plan.tail_rows);
+    words = capture_words;
+    if ($value$plusargs("capture_flip=%d", flip) && flip < words.size()) begin
+      words[flip][0] = !words[flip][0];
+      $display("  planted error: bit 0 of capture word %0d inverted", flip);
+    end
+    note($sformatf("%s: %0d samples read", name, words.size()));
+
+    // place the rows on the model's stream of the alignment phase
+    if (alignments.size() != 1) begin
+      check(1'b0, $sformatf("%s: %0d alignments, the capture needs exactly one", name,
+                            alignments.size()));
+      return;
+    end
+    phase = (5 * alignments[0].frame) % 6;
+    base = capture_ref_base[2 * phase + plan.tap];
+    count = capture_ref_count[2 * phase + plan.tap];
+    placements = 0;
+    trigger = -1;
+    for (longint row = rows_low; row <= rows_high + CAPTURE_EVENT_ROWS; row++) begin
+      int oldest;
+      oldest = int'(row) - plan.pretrigger;
+      if (3 * (oldest + CAPTURE_ROWS) > count) continue;
+      if (capture_matches(base, oldest, plan.head_rows, 0, words, 0)
+          && (plan.tail_rows == 0
+              || capture_matches(base, oldest, plan.tail_rows, CAPTURE_ROWS - plan.tail_rows,
+                                 words, 3 * plan.head_rows))) begin
+        placements++;
+        trigger = int'(row);
+      end
+    end
+    if (placements == 1) begin
+      check(1'b1, $sformatf("%s: %0d samples equal the model's phase %0d stream with the trigger on row %0d, %0d rows after the event started",
+                            name, words.size(), phase, trigger, trigger - rows_low));
+      return;
+    end
+
+    // no unique place: show the first differences against the earliest trigger row allowed
+    mismatches = 0;
+    shown = 0;
+    foreach (words[k]) begin
+      longint index;
+      int row;
+      row = k < 3 * plan.head_rows ? k / 3 : CAPTURE_ROWS - plan.tail_rows + (k / 3 - plan.head_rows);
+      index = 3 * (rows_low - plan.pretrigger + row) + k % 3;
+      if (index < 0 || index >= count || words[k] !== capture_refs[base + int'(index)]) begin
+        mismatches++;
+        if (shown < 6) begin
+          shown++;
+          $display("    row %0d lane %0d: read %09h, model sample %0d is %09h", row, k % 3,
+                   words[k], index, index >= 0 && index < count ? capture_refs[base + int'(index)] : 36'h0);
+        end
+      end
+    end
+    check(1'b0, $sformatf("%s: %0d trigger rows from %0d to %0d match the model's phase %0d stream, expected one (%0d of %0d samples differ at the first)",
+                          name, placements, rows_low, rows_high + CAPTURE_EVENT_ROWS, phase,
+                          mismatches, words.size()));
+  endtask
+
+  task automatic run_captures();
+    foreach (capture_plans[index]) run_capture(index, capture_plans[index]);
+  endtask
+
+  // CANCEL_ENERGY read in mid-traffic, which must hold E_w >> 16 of a finished window
+  logic [31:0] energy_reads [$];
+
+  task automatic sample_energy(input longint first_tick, input longint last_tick);
+    logic [31:0] value;
+    if (first_tick < 0) return;
+    for (longint tick = first_tick; tick < last_tick; tick += 8192) begin
+      wait_tick(tick);
+      locked_read(15'h0304, value);
+      energy_reads.push_back(value);
+    end
+  endtask
+
+  bit readback_finished = 1'b0;
+
+  // Wait for the read-back to finish with the DAC pins closed, because a long read-back runs
+  // the pins past the tick axis. They must stay at zero meanwhile.
+  task automatic close_pins();
+    if (readback_finished) return;
+    pins_closed = 1'b1;
+    note("DAC pins closed while the read-back finishes");
+    wait (readback_finished);
+    check(closed_nonzero == 0, $sformatf("DAC pins zero during the read-back after the stream (%0d non-zero)",
+                                         closed_nonzero));
+  endtask
+
+  // Run from its own process so that the main sequence stays small enough for Verilator
+  // to keep its fork in one function.
+
+  initial begin
+    wait (link_started);
+    run_captures();
+    sample_energy(energy_first_tick, energy_last_tick);
+    readback_finished = 1'b1;
+  end
+
+  task automatic check_statistics();
+    string names [10] = '{"CLIP_EVEN", "CLIP_ODD", "OVERFLOW1", "OVERFLOW2", "CANCEL_ENERGY",
+                          "BACKOFF_EVENTS", "FIFO_FILL", "LATENCY", "FRAMING_LOSSES",
+                          "CLOCK_LOSSES"};
+    logic [31:0] value;
+    int phase, known, nonzero_reads;
+    string skewed;
+    if (alignments.size() != 1) begin
+      check(1'b0, $sformatf("statistics: %0d alignments, the model's counts need exactly one",
+                            alignments.size()));
+      return;
+    end
+    phase = (5 * alignments[0].frame) % 6;
+    $display("statistics against the model's phase %0d", phase);
+    if ($value$plusargs("stats_skew=%s", skewed)) begin
+      stats_expected[$sformatf("%0d %s", phase, skewed)]++;
+      $display("  planted error: model's %s raised by one", skewed);
+    end
+    foreach (names[index]) begin
+      string key;
+      key = $sformatf("%0d %s", phase, names[index]);
+      if (!stats_expected.exists(key)) continue;
+      locked_read(15'h0300 + 15'(index), value);
+      check(value == 32'(stats_expected[key]),
+            $sformatf("%s reads %0d, model %0d", names[index], value, stats_expected[key]));
+    end
+    if (alignment_shift.exists(0)) begin
+      locked_read(15'h0307, value);
+      check(int'(value) >= latency + alignment_shift[0] - 1 && int'(value) <= latency + alignment_shift[0] + 1,
+            $sformatf("LATENCY reads %0d, within one tick of %0d at the pins", value,
+                      latency + alignment_shift[0]));
+    end
+    if (energy_first_tick < 0) begin
+      $display("  CANCEL_ENERGY is not sampled in mid-traffic in this case");
+      return;
+    end
+    known = 0;
+    nonzero_reads = 0;
+    foreach (energy_reads[index]) begin
+      bit found;
+      found = energy_reads[index] == 0;
+      for (int window = 0; window < stats_window_count[phase]; window++)
+        if (energy_reads[index] == 32'(stats_windows[100000 * phase + window])) found = 1'b1;
+      if (found) known++;
+      else $display("    CANCEL_ENERGY read %0d is %0d, no window of the model has it", index,
+                    energy_reads[index]);
+      if (energy_reads[index] != 0) nonzero_reads++;
+    end
+    check(known == energy_reads.size() && nonzero_reads > 0,
+          $sformatf("CANCEL_ENERGY: %0d of %0d reads in mid-traffic equal E_w >> 16 of a window of the model, %0d of them not zero",
+                    known, energy_reads.size(), nonzero_reads));
+  endtask
+
+  // ---------------------------------------------------------------------------
   // progress
 
   initial begin
@@ -1203,6 +1537,7 @@ module tb_top;
       if (u_link.tick_time(last_tick) + 512.0 * TICK_PS > $realtime)
         #(u_link.tick_time(last_tick) + 512.0 * TICK_PS - $realtime);
     end
+    close_pins();
 
     // results
     $display("results");
@@ -1266,6 +1601,7 @@ module tb_top;
     end
     if (lane_error_path != "") check_lane_errors(lane_error_path);
     read_statistics();
+    if (stats_planned) check_statistics();
     if ($value$plusargs("dump_pins=%s", dump_path)) dump_pins(dump_path);
 
     $display("%0d passed, %0d failed", passed, failed);

@@ -50,6 +50,7 @@ Runs outside CI:
 | `make pnr` | full place and route into `build/pnr-seed1/` and its summary |
 | `python3 flow/build.py pnr --timing-allow-fail` | the same, but writes the routed image and report when a clock fails |
 | `make seeds` | place and route on seeds 1 to 4 side by side |
+| `make capture-full` | the top-level case that fills the capture buffer and reads all 24,576 samples over SPI (about 30 minutes) |
 | `python3 scripts/pnr_report.py build/pnr-seed1` | clocks, crossings, utilization and DSP rows of a run |
 
 Build stages rerun only when the content of their inputs changes.
@@ -110,6 +111,15 @@ probe or by reasoning.
   is 1, a commit requested during that reset, or the one the datapath then starts by itself,
   reads as complete at once, and shadow writes are accepted while the datapath builds. The
   interface says such a commit stays pending. Found by reading, not by a case.
+- CLIP_EVEN and CLIP_ODD wrap at 2^32 in `dac_tx`, while the interface calls them saturating.
+  No case reaches that count.
+- The statistics are compared with the model only in cases with a single alignment
+  (`capture_pin`, `capture_register`, `stats_clip`). CANCEL_ENERGY is judged from four reads in
+  mid-traffic in `stats_clip`, each of which must equal one of the model's window values, so a
+  window read in the wrong order would pass. The drop of the stale energy report after a
+  restart of the datapath or the link is not compared with the model.
+- The capture's clip trigger and a second arm during a running capture are checked in the
+  capture testbench only, not at the pins.
 - A lane sending random data passes its CRC-4 and the next alignment word once in 256 frames;
   such a frame is released as good, and loss is then declared one frame later (964 or 1,284
   ticks instead of 644), which misses the 2 us ramp in about 0.7% of random-data failures.
