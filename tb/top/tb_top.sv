@@ -1254,7 +1254,7 @@ module tb_top;
   task automatic run_capture(input int number, input capture_plan_t plan);
     string name, tap_name, source_name;
     logic [31:0] value;
-    longint rows_low, rows_high;
+    longint rows_arm, rows_low, rows_high;
     real start, limit;
     logic [35:0] words [$];
     int phase, base, count, placements, trigger, mismatches, shown, flip;
@@ -1271,6 +1271,7 @@ module tb_top;
     locked_write(15'h0401, 32'(plan.pretrigger));
     locked_write(15'h0400, 32'({plan.tap[0], plan.source[1:0], 2'b01}));
     note($sformatf("%s armed", name));
+    rows_arm = tap_rows[plan.tap];
     locked_read(15'h0402, value);
     check(value[0] && !value[1], $sformatf("%s: CAPTURE_STATUS 0x%08h reads armed", name, value));
 
@@ -1286,6 +1287,9 @@ module tb_top;
     end
     rows_high = tap_rows[plan.tap];
     note($sformatf("%s triggered between rows %0d and %0d of the tap", name, rows_low, rows_high));
+    check(rows_low - rows_arm > plan.pretrigger,
+          $sformatf("%s: %0d rows from the arm to the trigger, more than the %0d rows kept before it",
+                    name, rows_low - rows_arm, plan.pretrigger));
 
     // wait for done
     start = $realtime;
