@@ -353,8 +353,11 @@ A case can list captures under ``testbench.captures``. Each entry gives the tap 
 rows, the frames of segment 0 at which the testbench arms and triggers the capture, and the rows
 to read: ``read_rows`` from the oldest (a number, or ``all``) and ``tail_rows`` at the end. The
 testbench writes CAPTURE_PRETRIGGER and CAPTURE_CONTROL with bit 0 at the arm frame, then writes
-CAPTURE_CONTROL with bit 1 or drives ``trig_in`` high for 100 ns at the trigger frame. It polls
-CAPTURE_STATUS until done, checks the trigger row field and reads the rows through
+CAPTURE_CONTROL with bit 1 or drives ``trig_in`` high for 100 ns at the trigger frame, or at
+once if that frame has passed. The arm takes two writes and a status read, about 850 rows,
+which a case must allow for between its two frames. It polls
+CAPTURE_STATUS until done, checks the trigger row field and that more rows of the tap passed
+from the arm to the trigger than the capture keeps before it, and reads the rows through
 CAPTURE_INDEX, CAPTURE_DATA_I and CAPTURE_DATA_Q. A row costs six reads of 3.9 us each at
 15 MHz, so a full read-back takes 190 ms of simulated time.
 
