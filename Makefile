@@ -2,7 +2,7 @@
 
 PYTHON ?= python3
 
-.PHONY: test pnr seeds release runs top-long
+.PHONY: test pnr seeds release runs top-long capture-full
 test:
 	$(PYTHON) tests/run_ci.py
 
@@ -43,3 +43,7 @@ top-long:
 	@failed=0; for case in $(LONG_CASES); do \
 	  $(PYTHON) tb/top/run_top.py $$case --timeout 3600 || failed=$$((failed + 1)); \
 	done; echo "top-long: $$failed of $(words $(LONG_CASES)) cases failed"; test $$failed -eq 0
+
+# the capture case that fills all 24,576 samples, outside CI
+capture-full:
+	$(PYTHON) tb/top/run_top.py capture_full --timeout 7200

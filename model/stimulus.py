@@ -353,7 +353,7 @@ def reference_dac(samples, settings, schedule, thresholds, ramp_step, align_fram
     if bad is not None:
         bad = np.concatenate([bad[first:], np.zeros(flush, dtype=bool)])
     chain = Chain(settings, schedule, thresholds=thresholds, ramp_step=ramp_step,
-                  keep=keep, commits=commits)
+                  keep=tuple(keep), commits=commits)
     chain.run(padded, periods + flush, bad=bad, lost=lost)
     dac = chain.collected("dac")[: periods * DAC_PER_PERIOD]
     y = chain.collected("y")[: periods * DAC_PER_PERIOD]

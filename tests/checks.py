@@ -64,6 +64,10 @@ CHECKS = [
      "known_miss": "a commit whose builder ends before the first update with the link up takes "
                    "effect at once in the model but at the next block update in the image, "
                    "which opens the ramp one block late"},
+    {"name": "top-capture-pin", "command": "python3 tb/top/run_top.py capture_pin", "timeout": 900},
+    {"name": "top-capture-register", "command": "python3 tb/top/run_top.py capture_register",
+     "timeout": 900},
+    {"name": "top-stats-clip", "command": "python3 tb/top/run_top.py stats_clip", "timeout": 900},
     {"name": "top-selftest", "command": "python3 tb/top/selftest.py", "timeout": 900},
     {"name": "netlist-primitives", "command": "python3 tb/netlist/primitives.py --plants",
      "timeout": 600},

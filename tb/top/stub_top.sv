@@ -166,6 +166,9 @@ module ifagg_top (
   stub_link_io u_link_io ();
   stub_link_rx u_link_rx ();
 
+  // capture tap probes, idle because the stand-in plays cases without a capture
+  logic comp_valid [3] = '{1'b0, 1'b0, 1'b0};
+
   // tick 2c is the rising clk_ts edge after which count reads c
   longint rises = 0;
   longint tick_now = -1;

@@ -55,6 +55,7 @@ Runs outside CI:
 | `make seeds` | place and route on seeds 1 to 4 side by side |
 | `python3 scripts/pnr_report.py build/pnr-seed1` | clocks, crossings, hold, every endpoint, utilization and DSP rows of a run |
 | `python3 scripts/timing_paths.py <run folder> --list <file>` | every failing endpoint of a routed run by clock and unit (Specification, Reading routed timing) |
+| `make capture-full` | the top-level case that fills the capture buffer and reads all 24,576 samples over SPI (about 30 minutes) |
 
 Build stages rerun only when the content of their inputs changes.
 
@@ -71,6 +72,7 @@ Figures come from the run records in `runs/`; each names its command and commit.
 | Hot carrier (model) | others at most 3%, clipping below 1e-6 | 0.77%, 0 clipped | met |
 | Mirror rejection (model) | 70.5 dB derived | 75.4 dB at the band edge | met |
 | RTL against the model, top level | bit for bit | smoke, 48-slot, skew, CRC error, lane loss, all-lane loss, clock loss, resets, datapath reset, latency sweep and mid-traffic commit cases pass in CI at commit c0ed6e5; with the automatic gain cases `agc_auto`, `agc_step`, `agc_hot`, `agc_loss`, `agc_commit` and `agc_commit_hold` (pins and SLOT_GAIN read-back) every case passed in `make test` at commit 9c92aab (39 checks passed), and the five `agc_*_long` cases of `make top-long` passed on the tree of commit 308dc25 ; the LANE_DELAY, drift and reset cases pass in `make test` at commits 35070a3 and e017edf; the control reset case fails after its recovery | met except the control reset |
+| Capture and statistics against the model, top level | every sample read and every compared register equal | `capture_pin`, `capture_register` (312 samples each) and `stats_clip` pass in `make test` on the tree of commit ee78bd3 (the stand-in's new probe was added and its self-test rerun after that run); `make capture-full` reads all 24,576 samples equal at commit ddefdb5 (867 s of simulation) | met for these cases |
 | Fixed latency | 2,300 ticks (4.68 us), same to one tick after every reset | 2,300 after every alignment and recovery of the passing cases | see known issues |
 | Loss to zero output | 983 ticks (2 us) | 846 ticks (one lane), 528 (all lanes), 276 (clock) | met |
 | No corrupt sample at the DAC pins after a loss | none above the model's envelope | none in the loss cases | met |
@@ -143,6 +145,15 @@ probe or by reasoning.
 - The Commit check allows 400 us from the request. In automatic gain mode a commit can wait up
   to `700 + N_b + 1024` periods (625 us at `BL = 3`) for its update, so a valid case with a
   late request would fail that check.
+- CLIP_EVEN and CLIP_ODD wrap at 2^32 in `dac_tx`, while the interface calls them saturating.
+  No case reaches that count.
+- The statistics are compared with the model only in cases with a single alignment
+  (`capture_pin`, `capture_register`, `stats_clip`). CANCEL_ENERGY is judged from five reads in
+  mid-traffic in `stats_clip`, each of which must equal one of the model's window values, so a
+  window read in the wrong order would pass. The drop of the stale energy report after a
+  restart of the datapath or the link is not compared with the model.
+- The capture's clip trigger and a second arm during a running capture are checked in the
+  capture testbench only, not at the pins.
 - A lane sending random data passes its CRC-4 and the next alignment word once in 256 frames;
   such a frame is released as good, and loss is then declared one frame later (964 or 1,284
   ticks instead of 644), which misses the 2 us ramp in about 0.7% of random-data failures.
