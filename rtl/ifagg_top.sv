@@ -991,11 +991,13 @@ module ifagg_top
   logic [8:0] status_sync;
   logic       dac_alarm;
 
+  // The receiver's levels freeze while the link domain is in reset without a clock, and are
+  // unknown after power-up until the forwarded clock runs, so in frame reads 0 in that reset.
   sync_level #(.WIDTH(9)) u_status (
     .clk (clk_ctl),
     .rst (rst_ctl),
     .d   ({gains_valid, ts_drift_alarm, commit_pending_dp, !ramp_zero && !ramp_full, ramp_full,
-           ts_aligned, dp_all_in_frame, clock_present, pll_lock}),
+           ts_aligned, dp_all_in_frame && !link_reset_dp, clock_present, pll_lock}),
     .q   (status_sync)
   );
 
