@@ -184,9 +184,10 @@ def ranges(numbers):
 def commit():
     head = subprocess.run(["git", "rev-parse", "--short", "HEAD"], cwd=ROOT, capture_output=True,
                           text=True).stdout.strip()
-    dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], cwd=ROOT,
-                           capture_output=True, text=True).stdout.strip()
-    return head + (" with local changes" if dirty else "")
+    dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no", "--", "rtl",
+                            "tb", "tests", "scripts", "model"], cwd=ROOT, capture_output=True,
+                           text=True).stdout.strip()
+    return head + (" with local changes to the sources" if dirty else "")
 
 
 def report(files, results, data_files, points, path):
