@@ -69,7 +69,12 @@ def main():
     if not os.path.isfile(binary):
         sys.exit("verilator_line_coverage: no simulator at %s" % binary)
     with open(binary, "rb") as handle:
-        key = hashlib.sha256(handle.read()).hexdigest()[:12]
+        content = handle.read()
+
+    # keep the wrapper of an earlier build that make found up to date
+    if content.startswith(b"#!/bin/sh") and os.path.join(data, "bin").encode() in content:
+        return 0
+    key = hashlib.sha256(content).hexdigest()[:12]
     kept = os.path.join(data, "bin", "%s-%s" % (os.path.basename(name), key))
     os.makedirs(os.path.dirname(kept), exist_ok=True)
     shutil.move(binary, kept)
