@@ -1,0 +1,38 @@
+# Full-length top-level runs
+
+`make full` at commit cf4159e ran the one long case that exists, `slots48_long`: 48 slots spread
+over 30 dB with the composite 12 dB below full scale, 1,536 payload frames (1.0 ms of link at
+full load), manual gains from the targets, and the testbench's default phase wander of 50 ns
+over 80 us, which is about 12 wander periods. Every DAC sample of the run was compared with the
+model.
+
+| Case | Result | Link | DAC samples compared | Slot FIFO overflows / underflows | Checks | Wall time |
+|---|---|---|---|---|---|---|
+| slots48_long | pass | 1,011 us | 496,960 of 496,960, 0 mismatches | 0 / 0 | 13 passed, 0 failed | 41 s with the simulator already built (about 80 s more to build it) |
+
+From the log of the run:
+
+```
+  pass: latency after alignment 0 is 2300 ticks, target 2300 to one tick
+  pass: exact ticks 2077 to 499037: 496960 samples compared, 0 mismatches, 0 missing, 0 skipped by a realignment
+slot FIFO: 0 overflows, 0 underflows
+```
+
+The statistics read at the end gave CLIP_EVEN and CLIP_ODD of 0, FRAMING_LOSSES of 0, a slot
+FIFO fill of 49 to 72 words (FIFO_FILL 0x00480031) and OVERFLOW1 of 2, so stage 1 left two peaks
+to stage 2 for want of a free generator. The model's own count of those two peaks was not
+compared, because the testbench does not judge the statistics.
+
+## Check of the check
+
+The same script ran a case written only for this purpose (not committed): the smoke plan with
+200 payload frames and a link drift of 15,000 ppm, far outside the slot FIFO's margin. It
+failed as it should, with `run_top exit 1, slot FIFO 0 overflows, 2 underflows` and 38,566
+mismatching samples.
+
+## Not shown
+
+The run is in manual gain mode, because the vector generator writes manual gain cases only.
+The automatic gain control, the gain feedback and the capture buffer therefore did not act, and
+the run does not show AGC updates or a full capture at the pins. Long forms of the automatic gain
+and capture cases go into `FULL_CASES` in the `Makefile` once those cases exist.
