@@ -1002,8 +1002,10 @@ module ifagg_top
   );
 
   assign status_ctl = {7'd0, status_sync};
-  assign dac_alarm  = dac_fifo_error || schedule_error || commit_late || controller_late
-                      || feedback_late || sequence_error || fifo_rd_underflow;
+  // The DAC FIFO's error flag has only a clk_dac reset, and clk_dac stops while the DAC domain
+  // is in reset, so the flag is taken only outside that reset.
+  assign dac_alarm  = (dac_fifo_error && !rst_dac) || schedule_error || commit_late
+                      || controller_late || feedback_late || sequence_error || fifo_rd_underflow;
 
   logic alarm_ctl;
   sync_level u_alarm (.clk(clk_ctl), .rst(rst_ctl), .d(dac_alarm || ts_drift_alarm), .q(alarm_ctl));
