@@ -1,0 +1,42 @@
+# Smoke test on the synthesized netlist
+
+`make netlist` on the sources of commit 0f40537 synthesized the image as `flow/build.py synth` does
+(`synth_ecp5 -nowidelut`), wrote it as Verilog and ran the `smoke` case on it, bit for bit
+against the model. It passed.
+
+| Item | Figure |
+|---|---|
+| Cells | 25,155 LUT4, 11,905 CCU2C, 44,514 TRELLIS_FF, 1,028 TRELLIS_DPR16X4, 121 DP16KD, 3 PDPW16KD, 114 MULT18X18D, and the I/O and clock primitives |
+| Netlist | 59 MB of Verilog |
+| Verilator build | 891 s on four cores, 1,478 s for synthesis, netlist and build together |
+| Simulation | 393 us of simulated time in 42 s |
+| Result | 13 passed, 0 failed |
+
+From the log of the run:
+
+```
+  pass: latency after alignment 0 is 2300 ticks, target 2300 to one tick
+  pass: exact ticks 2077 to 12637: 10560 samples compared, 0 mismatches, 0 missing, 0 skipped by a realignment
+  pass: MISO timing over 64 SPI transactions (0 violations)
+```
+
+Two earlier runs on the netlist of the RTL of commit 8ee9151, before the two status fixes of the
+four-state run, also passed with the same checks: one with the first version of the primitive
+models and one at commit 7d0466d with the models as they are now.
+
+## Models
+
+The block RAM and multiplier models were checked on their own by `tb/netlist/primitives.py`,
+which synthesizes the image's uses of DP16KD (36-bit pseudo dual-port, 18-bit table with
+contents and a reset read, 36-bit table, 2-bit RAM on two clocks), PDPW16KD (the frame hold RAM)
+and MULT18X18D (registered, signed and unsigned) and runs the netlist against the RTL for 20,000
+random cycles. Each of four faults planted in copies of the models was caught: the 36-bit read
+halves swapped, the output register skipped, the table contents read at an 18-bit stride and the
+A operand taken as unsigned.
+
+## Not shown
+
+Only the `smoke` case ran on the netlist. The models of the 36-bit DP16KD port order and of a
+read that meets a write on the other port follow the Yosys mapping, not a statement of the
+usage guide, so a mismatch between Yosys and the silicon there would not be found. The netlist
+has no timing, so the run says nothing about clock crossings or hold.
