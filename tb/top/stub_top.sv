@@ -151,6 +151,11 @@ module ifagg_top (
   logic dp_start = 1'b0;
   stub_dp_control u_dp_control ();
 
+  // slot FIFO probes of the full-length runs, never raised
+  logic clk_link = 1'b0;
+  logic fifo_overflow = 1'b0;
+  logic fifo_rd_underflow = 1'b0;
+
   // tick 2c is the rising clk_ts edge at which count reads c
   longint rises = 0;
   longint tick_now = -1;
