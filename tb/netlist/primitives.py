@@ -26,7 +26,8 @@ SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$")
 # Faults planted in copies of the models, each of which the check must catch
 PLANTS = {
     "halves": ("EBR.sv", "PSEUDO ? do_b[17:0] : do_a[17:0]", "PSEUDO ? do_b[35:18] : do_a[17:0]"),
-    "output-register": ("EBR.sv", "assign do_b = OUTREG_B ? g_port[1].out_register : g_port[1].latch;",
+    "output-register": ("EBR.sv",
+                        "assign do_b = OUTREG_B ? g_port[1].out_register : g_port[1].latch;",
                         "assign do_b = g_port[1].latch;"),
     "init": ("EBR.sv", "memory[word] = INIT[20 * word +: 18];",
              "memory[word] = INIT[18 * word +: 18];"),
@@ -91,7 +92,8 @@ def synthesize():
     kinds = sorted({kind for kind, _ in blocks})
     log(f"synth: {len(blocks)} primitives of kinds {', '.join(kinds)}, DP16KD widths {widths}")
     if kinds != ["DP16KD", "MULT18X18D", "PDPW16KD"] or widths != [2, 18, 36]:
-        raise SystemExit("FAIL: the test design no longer maps onto the primitive modes of the image")
+        raise SystemExit("FAIL: the test design no longer maps onto the primitive modes of the "
+                         "image")
     return target
 
 
