@@ -1064,17 +1064,21 @@ module ifagg_top
   logic [8:0] status_sync;
   logic       dac_alarm;
 
+  // The receiver's levels freeze while the link domain is in reset without a clock, and are
+  // unknown after power-up until the forwarded clock runs, so in frame reads 0 in that reset.
   sync_level #(.WIDTH(9)) u_status (
     .clk (clk_ctl),
     .rst (rst_ctl),
     .d   ({gains_valid, ts_drift_alarm, commit_pending_dp, !ramp_zero && !ramp_full, ramp_full,
-           ts_aligned, dp_all_in_frame, clock_present, pll_lock}),
+           ts_aligned, dp_all_in_frame && !link_reset_dp, clock_present, pll_lock}),
     .q   (status_sync)
   );
 
   assign status_ctl = {7'd0, status_sync};
-  assign dac_alarm  = dac_fifo_error || schedule_error || commit_late || controller_late
-                      || feedback_late || sequence_error || fifo_rd_underflow;
+  // The DAC FIFO's error flag has only a clk_dac reset, and clk_dac stops while the DAC domain
+  // is in reset, so the flag is taken only outside that reset.
+  assign dac_alarm  = (dac_fifo_error && !rst_dac) || schedule_error || commit_late
+                      || controller_late || feedback_late || sequence_error || fifo_rd_underflow;
 
   logic alarm_ctl;
   sync_level u_alarm (.clk(clk_ctl), .rst(rst_ctl), .d(dac_alarm || ts_drift_alarm), .q(alarm_ctl));
