@@ -68,7 +68,7 @@ Figures come from the run records in `runs/`; each names its command and commit.
 | Hot carrier (model) | others at most 3%, clipping below 1e-6 | 0.77%, 0 clipped | met |
 | Mirror rejection (model) | 70.5 dB derived | 75.4 dB at the band edge | met |
 | RTL against the model, top level | bit for bit | smoke, 48-slot, skew, CRC error, lane loss, all-lane loss, clock loss, resets, datapath reset, latency sweep and mid-traffic commit cases pass in CI at commit c0ed6e5 | met for these cases |
-| Capture and statistics against the model, top level | every sample read and every compared register equal | `capture_pin`, `capture_register` (312 samples each) and `stats_clip` pass in `make test` on the tree of commit ee78bd3 (the stand-in's new probe was added and its self-test rerun after that run); `make capture-full` reads all 24,576 samples equal at commit ddefdb5 (867 s of simulation) | met for these cases |
+| Capture and statistics against the model, top level | every sample read and every compared register equal | `capture_pin`, `capture_register` (312 samples each) and `stats_clip` pass in `make test` at commit 82ba696 (36 passed, 0 failed); `make capture-full` reads all 24,576 samples equal at commit ddefdb5 (867 s of simulation) | met for these cases |
 | Fixed latency | 2,300 ticks (4.68 us), same to one tick after every reset | 2,300 after every alignment and recovery of the passing cases | see known issues |
 | Loss to zero output | 983 ticks (2 us) | 846 ticks (one lane), 528 (all lanes), 276 (clock) | met |
 | No corrupt sample at the DAC pins after a loss | none above the model's envelope | none in the loss cases | met |
