@@ -67,7 +67,7 @@ Figures come from the run records in `runs/`; each names its command and commit.
 | Steady case backoff (model) | none | 0 in 30 ms | met |
 | Hot carrier (model) | others at most 3%, clipping below 1e-6 | 0.77%, 0 clipped | met |
 | Mirror rejection (model) | 70.5 dB derived | 75.4 dB at the band edge | met |
-| RTL against the model, top level | bit for bit | smoke, 48-slot, skew, CRC error, lane loss, all-lane loss, clock loss, resets, datapath reset, latency sweep and mid-traffic commit cases pass in CI at commit c0ed6e5; with the automatic gain cases `agc_auto`, `agc_step`, `agc_hot`, `agc_loss`, `agc_commit` and `agc_commit_hold` (pins and SLOT_GAIN read-back) every case passed in `make test` at commit 9c92aab (39 checks passed), and the five `agc_*_long` cases of `make top-long` passed on the tree of commit 308dc25 | met for these cases |
+| RTL against the model, top level | bit for bit | smoke, 48-slot, skew, CRC error, lane loss, all-lane loss, clock loss, resets, datapath reset, latency sweep and mid-traffic commit cases pass in CI at commit c0ed6e5; with the automatic gain cases `agc_auto`, `agc_step`, `agc_hot`, `agc_loss`, `agc_commit` and `agc_commit_hold` (pins and SLOT_GAIN read-back) every case passed in `make test` at commits 9c92aab and 71dcd9d (39 checks passed, `agc_commit_early` a known miss at 71dcd9d), and `make top-long` passed its five `agc_*_long` cases at commit 71dcd9d | met for these cases except `agc_commit_early` |
 | Fixed latency | 2,300 ticks (4.68 us), same to one tick after every reset | 2,300 after every alignment and recovery of the passing cases | see known issues |
 | Loss to zero output | 983 ticks (2 us) | 846 ticks (one lane), 528 (all lanes), 276 (clock) | met |
 | No corrupt sample at the DAC pins after a loss | none above the model's envelope | none in the loss cases | met |
