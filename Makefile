@@ -20,12 +20,15 @@ runs:
 	$(PYTHON) model/runs_sys.py hot --g-min 4096
 
 # Release checks outside CI
-.PHONY: coverage netlist full
+.PHONY: coverage netlist fourstate full
 coverage:
 	$(PYTHON) scripts/coverage.py
 
 netlist:
 	$(PYTHON) tb/top/run_top.py smoke --netlist --timeout 7200
+
+fourstate:
+	$(PYTHON) tb/fourstate/run.py
 
 # Long forms of the top-level cases, each a folder in tests/cases
 FULL_CASES = slots48_long

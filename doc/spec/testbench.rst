@@ -368,6 +368,8 @@ Probes
      - Cycle at which a commit request reaches ``clk_dp``
    * - ``u_dut.u_dp_control.bank_swap``
      - Period of the image's configuration switch, printed only
+   * - ``u_dut.clk_link``, ``u_dut.fifo_overflow``, ``u_dut.fifo_rd_underflow``
+     - Slot FIFO overflows and underflows, counted for the full-length runs
 
 Define ``DUT_TIMEBASE`` or ``DUT_DP_CONTROL`` to move the timebase or commit probes if an
 instance is renamed.
@@ -459,13 +461,157 @@ control reset during a transaction followed by a transaction in the first cycle 
 The capture buffer testbench ``tb/ctl/capture/tb_capture.sv`` drives ``capture`` alone the way
 the register block does, and you run it with ``tb/ctl/capture/run.py``.
 
+Netlist smoke test
+------------------
+
+``make netlist`` runs the ``smoke`` case on the synthesized image instead of the RTL, bit for bit
+against the model as before. You can run any other case the same way with::
+
+    tb/top/run_top.py <case> --netlist
+
+``tb/netlist/netlist.py`` runs ``flow/build.py synth``, so the netlist is the one that the image
+build packs, and writes it as Verilog with ``write_verilog -noattr`` under the module name
+``ifagg_netlist``. The simulator then takes the cell models that Yosys installs
+(``common_sim.vh`` and ``ccu2c_sim.vh`` from ``yosys-config --datdir``, read in place) and models
+of its own for the three primitives that Yosys gives no simulation model:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Primitive
+     - Source and limits
+   * - ``tb/netlist/MULT18X18D.sv``
+     - MULT18X18D
+     - ECP5 and ECP5-5G sysDSP Usage Guide, section MULT18X18D. Input, pipeline and output
+       registers with their clock, enable and reset selection, signed or unsigned operands.
+       The shift and cascade paths, dynamic operand sources and the high-speed clock stop the
+       simulation.
+   * - ``tb/netlist/EBR.sv``
+     - DP16KD, PDPW16KD
+     - ECP5 and ECP5-5G Memory Usage Guide, sections True Dual-Port RAM and Pseudo Dual-Port
+       RAM. Widths of 1 to 18 bits per port, the 36-bit pseudo dual-port mode, byte enables,
+       the three write modes, the output register, chip select decoding and ``INITVAL``
+       contents.
+
+The I/O and clock primitives keep their models in ``tb/ecp5/``. The 36-bit mode of DP16KD writes
+``{DIB, DIA}`` on port A and reads ``{DOB, DOA}`` on port B, which is how Yosys maps it (read
+from the net names of the netlist), and a read on one port of the address that the other port
+writes on the same edge returns the old word, which the slot FIFO's delay line relies on. Neither
+is stated in the usage guide, so both are assumptions of the model.
+
+``tb/netlist/netlist_top.sv`` is a module ``ifagg_top`` that wraps the netlist and places the
+probes of the Probes table under their usual names, taken from the flattened names that Yosys
+keeps (``\u_timebase.armed``, for example). Synthesis merges ``commit_request`` into its load,
+so the wrapper rebuilds it from ``settled``, ``commit_level`` and ``commit_level_d``. The
+netlist is about 60 MB of Verilog, Verilator takes 15 to 17 minutes to build it on four cores,
+and the smoke case then simulates in about a minute, so the test runs outside CI.
+
+CI runs the shorter check ``tb/netlist/primitives.py --plants`` instead (about 80 s). It
+synthesizes ``tb/netlist/primitive_modes.sv``, which holds each use of the block RAMs and
+multipliers that the image makes (the 36-bit pseudo dual-port delay line, the 18-bit and 36-bit
+tables with contents, a table read held at zero in reset, a 2-bit RAM on two clocks, the frame
+hold RAM, the filterbank multiplier and inferred signed and unsigned products), with the image's
+``synth_ecp5`` options, and fails unless the netlist uses DP16KD at 2, 18 and 36 bits, PDPW16KD
+and MULT18X18D. It then runs the netlist against the RTL for 20,000 cycles of random inputs and
+compares every output. With ``--plants`` it repeats the run with each of four faults planted in
+copies of the models (36-bit read halves swapped, output register skipped, contents read at an
+18-bit stride, A operand taken as unsigned), and fails unless each one is caught.
+
+Four-state run
+--------------
+
+``make fourstate`` runs the image in Icarus Verilog, where a flip-flop without a reset and a block
+RAM that was never written read as unknown, and checks that no control output or status pin is
+unknown once its domain has left reset. ``tb/fourstate/run.py`` elaborates the RTL with
+``read_slang`` as the image build does (``SYNTHESIS`` defined, so the MULT18X18D and PDPW16KD
+instances stay) and writes it as plain Verilog after ``proc`` and ``bwmuxmap``, because Icarus 13
+cannot compile the RTL itself (``inside``, array slices on ports, packed array parameters). The
+primitives run on the models in ``tb/ecp5/`` and ``tb/netlist/``. Icarus 13 aborts when it
+compares string parameters of different lengths, so the runner compiles copies of the
+``tb/ecp5/`` models whose ``parameter string`` declarations lose their type.
+
+``tb/fourstate/tb_fourstate.sv`` pulls ``rst_n`` low just after time 0 and releases it after
+1 us, waits for PLL lock, reads ID, writes the register script of the ``smoke`` case cut with
+``--short`` and commits it, plays the case's link vectors with ``link_driver`` and runs 20 us
+past their end. It watches these signals from the first clock edge after their domain's reset
+falls, on every change and once at that edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signals
+     - Watched from
+   * - ``status[3:0]``, ``spi_miso``, the five domain resets
+     - the end of the control reset
+   * - ``dac_dci``, ``dac_d``
+     - the end of the DAC reset
+
+The run fails on any unknown value in them, on a commit that does not complete within 60 polls,
+on a missing PLL lock and on an ID or STATUS read with unknown bits. It ends with the line
+``N passed, N failed``. The netlist of the image is about 12 MB of Verilog, and Icarus takes
+about 7 minutes to compile it and about 13 minutes to simulate the 278 us of the run, so the run
+stays outside CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Option
+     - Effect
+   * - ``--zero-rams``
+     - Starts every array of 16 words or more at zero, as the configuration does in the device,
+       to tell an unknown from a RAM apart from one from a flip-flop
+   * - ``--plusarg=+dump_from_us=T``
+     - Writes ``build/fourstate/fourstate.vcd`` from ``T`` us for 1 us, or up to
+       ``+dump_to_us``
+   * - ``--rtl DIR``
+     - Tests the RTL in ``DIR``
+
+Line coverage
+-------------
+
+``make coverage`` runs every CI testbench outside ``tb/top`` and every case folder in
+``tests/cases/`` with Verilator line coverage of the RTL, merges the results and writes
+``runs/coverage.md``. A case that CI runs is run as CI runs it, and any other case folder with
+``--short``. ``scripts/coverage.py`` puts ``scripts/verilator_line_coverage.py`` first on the
+path under the name ``verilator``, so the runners build with ``--coverage-line`` without a
+change of their own. The wrapper leaves the testbench files uninstrumented, because Verilator
+5.046 writes C++ that does not compile for a fork in an instrumented testbench task, and it gives
+each simulator a coverage file of its own. The instance paths are dropped before the merge, so
+each RTL line counts once however many testbenches compile it.
+
+The target fails when a run fails that is not a known miss, when a run leaves no coverage file,
+or when fewer than 90% of the RTL lines are covered. ``runs/coverage.md`` gives the figure, the
+figure with partly covered lines counted as missed, the coverage points, every run, the figure of
+each RTL folder and the uncovered lines of each file. Lines of functions that only compute
+parameters show as uncovered, because they run at elaboration.
+
+Full-length runs
+----------------
+
+``make full`` runs the long forms of the top-level cases, listed in ``FULL_CASES`` in the
+``Makefile``, with ``scripts/full_runs.py``. Each runs through ``run_top.py`` with all of its
+checks, and the script adds one of its own: in a case without faults or resets, the slot FIFO
+must see no overflow and no underflow. ``tb_top`` counts both at the end of every run (line
+``slot FIFO: N overflows, N underflows``, from the probes ``u_dut.fifo_overflow`` and
+``u_dut.fifo_rd_underflow``). The summary table goes to ``build/full/summary.md``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Length
+   * - ``slots48_long``
+     - 48 slots over 30 dB at full load, manual gains, 1,536 payload frames (1.0 ms)
+
+The DAC pin buffer of ``tb_top`` holds 2^20 ticks (2.1 ms), which bounds the length of a case.
+
 Not covered
 -----------
 
 The capture buffer, ``trig_in``, the statistics values, LANE_DELAY taps other than zero, the
 gain feedback and automatic gain mode are not checked at the top level. A drift beyond ``2D``
-(drift alarm and slot FIFO overflow), a control reset in mid-traffic and a four-state run have no
-case yet. The commit in mid-traffic is checked in manual gain mode only, so the switch at an AGC
+(drift alarm and slot FIFO overflow) and a control reset in mid-traffic have no case yet. The commit in mid-traffic is checked in manual gain mode only, so the switch at an AGC
 block update and the ramp hold after a commit are not exercised, and no slot is enabled or
 disabled by it. The resets and the loss recovery are checked against the model only where the
 model's reference applies, as described above.

@@ -1,0 +1,82 @@
+# Four-state run of the image
+
+`make fourstate` runs the image in Icarus Verilog 13 from the `read_slang` elaboration of the
+RTL, with the `smoke` case cut to 6 payload frames, and fails on any unknown value on
+`status[3:0]`, `spi_miso`, `dac_dci`, `dac_d` or a domain reset once its domain has left reset.
+The first runs found two control outputs that start unknown. Both came from flip-flops whose only
+reset is synchronous to a clock that is stopped while their domain is held in reset, so the
+reset cannot act. In the silicon those flip-flops start at 0 from the configuration, so neither
+is unknown at power-up, but the same freeze holds a stale value through a stopped clock.
+
+## Causes and fixes
+
+`status[1]` (all lanes in frame) was unknown from the end of the control reset until the
+forwarded clock ran. It is `all_framed` of the link receiver, a `clk_link` flip-flop, passed
+through level synchronizers. The freeze is also seen in the RTL: in the `clock_loss` case
+`status[1]` stayed at 1 through the whole 20 us stop of the link clock (ticks 6,703 to 18,366).
+Commit cf4159e reads the bit as 0 while the link domain is in reset, as the register read-back
+of the lanes' in-frame bits already did. In `clock_loss` it now falls at tick 6,727, 24 ticks
+after the output went inactive.
+
+`status[3]` (alarm) was unknown for about 1 us after the end of the control reset, until
+`clk_dac` first ran. The DAC FIFO's error flag has only a `clk_dac` reset. Commit 0f40537 takes
+it into the alarm only outside the DAC reset. In the `resets` case this removes an alarm pulse
+of 16 ns that came during the DAC reset, at 335.4 us.
+
+A third unknown, on `rst_link`, came from the testbench. With `rst_n` low from time 0, the
+asynchronous set of the link's reset synchronizer saw no edge, and without a link clock nothing
+else sets it. The testbench now pulls `rst_n` low 1 ps after time 0.
+
+| Run | RTL | Unknown after reset |
+|---|---|---|
+| 1 | 8ee9151 | `status[1]` from 1.2 us until the run was stopped at 320 us (the other lines of its log were not kept) |
+| 2 | cf4159e, testbench before the `rst_n` change | `rst_link` and, through it, `status[1]`; `status[3]` at 1.225 us |
+| 3 | cf4159e | `status[3]` at 1.225 us |
+| 4 | 0f40537 | none up to 223.5 us; from there `dac_d` on every sample, and `status[3]`, `status[2]` and for a time `status[1]` |
+| 4, RAMs at zero | 0f40537, arrays of 16 words or more started at zero | the same, sample for sample |
+
+From the progress lines of run 1:
+
+```
+  [3.438 us] unknown status 00x1
+  pass: ID reads 1fa90001
+[10 us] status 00x1, rst_ctl 0, rst_dac 0, link cycle 0
+```
+
+From the log of run 4:
+
+```
+[220.227 us] link starts, tick 0 after the pre-roll
+  [223.515 us] unknown dac_d xxxx
+  [223.523 us] unknown status x001
+  [225.330 us] unknown status xx01
+  [237.634 us] unknown status xxx1
+  pass: STATUS register reads back without unknown bits
+  FAIL: no unknown value on status, spi_miso or dac_dci after reset (6 seen)
+  pass: no unknown domain reset after the control reset (0 seen)
+  FAIL: no unknown value on dac_d after the DAC reset (26604 seen)
+6 passed, 2 failed
+```
+
+## Open
+
+Run 4 fails, and the four-state run stays a listed miss. Up to the start of the forwarded clock
+every watched signal is known, through power-up, configuration and the commit. The unknown
+values start 3.3 us after the forwarded clock starts, which is when the clock monitor, after its
+256 `clk_dp` cycles, declares the clock present and the link leaves its hold. They do not come
+from the block RAMs: run 4 with every array of 16 words or more started at zero
+(`tb/fourstate/run.py --zero-rams`) gives the same unknown values at the same times. They come
+from flip-flops without a reset, or from the pessimism of four-state logic in the elaborated
+netlist, for example an unknown sample times a ramp gain of zero, which is unknown in Verilog
+but 0 in the silicon. Which of the two was not found before the deadline. STATUS, read over SPI
+at the end of the run, had no unknown bit (0x00000030) while the pins showed
+`status[3:2]` unknown.
+
+## Not checked
+
+The run covers power-up, configuration, one commit and 6 payload frames of the `smoke` case. It
+does not apply a domain reset in mid-traffic, lose the link or run the automatic gain control.
+Block RAMs read as unknown until written, which is more pessimistic than the silicon, whose
+block RAMs start at 0 (the `--zero-rams` run removes that difference). Icarus compiles the image
+in about 7 minutes and simulates the 278 us of the run in about 13 minutes, so the run stays
+outside CI.
