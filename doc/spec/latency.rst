@@ -159,7 +159,9 @@ Crossings inside the timebase
 -----------------------------
 
 clk_ts values reach clk_dp through plain registers on timed paths of one clk_ts period: the
-frame-start tick and its flag (which change on the same clk_ts edge and are held for a frame),
+frame-start tick and its flag (which change on the same clk_ts edge and are held for a frame;
+the tick is used a clk_dp cycle after its flag, so a slow tick bus cannot pair a new flag with
+an old tick),
 the free count, the lock levels, the clk_dac parity, the fire flags, the restart acknowledge,
 ``align_request`` and ``LATENCY_TARGET``. Nothing on clk_ts depends on the cycle in which clk_dp
 results arrive, so the levels back to clk_ts (active, restart request, ``armed``, ``aligned``,

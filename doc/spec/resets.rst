@@ -103,7 +103,7 @@ Crossings
      - frame-start tick and flag, free count, lock levels, clk_dac parity, fire flags, restart
        acknowledge, ``align_request``, ``LATENCY_TARGET``
      - plain registers on timed paths; the tick and its flag change on one clk_ts edge and are
-       held for a frame
+       held for a frame, and the tick is used a clk_dp cycle after its flag
      - one clk_ts period (4.07 ns)
    * - clk_dp (timebase)
      - clk_ts

@@ -391,7 +391,8 @@ module timebase #(
   // inputs from clk_ts
 
   // Plain registers on timed paths, one clk_ts period from launch to capture. fs_flag and
-  // fs_tick change on the same clk_ts edge, so they are always taken together.
+  // fs_tick change on the same clk_ts edge, and the tick, held for a frame, is used a clk_dp
+  // cycle after its flag.
   logic        request, fs_flag_dp, fs_flag_last, fs_new;
   logic [15:0] fs_tick_dp;
   logic [14:0] count_dp;
@@ -470,7 +471,6 @@ module timebase #(
   logic [7:0]  step;
   logic        leave, fail;
 
-  logic [15:0] frame_tick;
   logic [15:0] frame_adjust;
   logic [11:0] latency_used;
   logic [15:0] latency_add;
@@ -547,14 +547,14 @@ module timebase #(
       latency_used <= latency_pick;
 
     if (state == WAIT) begin
-      frame_tick   <= fs_tick_dp;
       frame_adjust <= offset_adjust;
       latency_add  <= latency_offset;
     end
 
-    // place the first bit of frame 0 at the pins
+    // Place the first bit of frame 0 at the pins. The tick is taken a clk_dp cycle after its
+    // flag, so a slow route on the tick bus cannot pair the new flag with the old tick.
     if (step[0])
-      first_bit <= frame_tick + frame_adjust;
+      first_bit <= fs_tick_dp + frame_adjust;
 
     // tick at which sample 0 must leave the DAC FIFO read, before the rotation
     if (step[1])
