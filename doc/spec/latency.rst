@@ -101,22 +101,24 @@ ticks after the first bit. The DAC FIFO write of samples 0 to 5 falls 6, 8 or 10
 The timebase hands both starts over as windows: a clk_ts register rises one clk_ts cycle before
 the clk_dp or clk_dac edge that must take it and falls one cycle after that edge, so exactly
 one edge of the slower clock sees it, with a full clk_ts period (4.07 ns) of setup and of hold.
-For a window whose edge lies at count ``K``, clk_dp gives clk_ts the match value ``K - 6``.
-clk_ts compares its free count with it in four registered stages (two bits per LUT, two halves,
-the whole, the fire flag), and the fire flag is high after the edge of count ``K - 2``. The read
+For a window whose edge lies at count ``K``, clk_dp gives clk_ts the match value ``K - 7``.
+clk_ts compares a copy of its free count, one cycle late, with it in four registered stages (two
+bits per LUT, two halves, the whole, the fire flag), and the fire flag is high after the edge of
+count ``K - 2``. The read
 window fires at its match and checks the clk_dac phase one cycle later. The ``dp_start_early``
 window waits from its match for the clk_dp phase. The rotation is captured with the read start.
 ``aligned`` rises when both windows have passed.
 
 Before it schedules, the clk_dp side checks that both match values lie 32 to 8,191 clk_ts
-cycles ahead of the free count, which it samples, and that both clocks are locked, and it sets
+cycles ahead of the late copy of the count, which it samples, and that both clocks are locked,
+and it sets
 ``align_error`` otherwise. A match 15 or more cycles ahead of the sampled count is always taken
 (calculation steps, state register, synchronizer and compare), so 32 leaves 17 cycles of
 margin.
 
-The toggle must therefore reach the timebase early enough. The sampled count is at most 46
+The toggle must therefore reach the timebase early enough. The sampled count is at most 44
 ticks after the toggle: detection 6, the crossing into clk_dp 6, the wait state 6 and five
-calculation steps 30, less the count's own lag of 2. The ``dp_start_early`` match lies 22 ticks
+calculation steps 30, less the lag of 4 of the late copy. The ``dp_start_early`` match lies 24 ticks
 before ``Y``, and ``Y`` lies at least 4 ticks after ``T0 + FIFO_READY_TICKS + 2D``. With the 64
 ticks of the check this gives::
 
@@ -342,9 +344,9 @@ change after ``armed`` belongs to frame 0.
 Resources and timing
 --------------------
 
-The timebase takes 402 LUT4 (168 logic, 234 in carry chains) and 621 flip-flops, of which 210
-are on clk_ts, 407 on clk_dp and 4 on clk_dac. Placed and routed alone with clk_ts at 330 MHz
-and clk_dp at 110 MHz (run record, Timebase out of context), clk_ts reaches 343.9, 346.7,
-346.9 and 365.1 MHz on seeds 1 to 4. The crossings between clk_ts and clk_dp route in 1.9 ns or
-less, and those between clk_ts and clk_dac in 2.2 ns or less, against the bound of one clk_ts
+The timebase takes 405 LUT4 (167 logic, 238 in carry chains) and 606 flip-flops, of which 210
+are on clk_ts, 392 on clk_dp and 4 on clk_dac. Placed and routed alone with clk_ts at 330 MHz
+and clk_dp at 110 MHz (run record, Timebase out of context), clk_ts reaches 344.0, 366.4,
+350.1 and 370.8 MHz on seeds 1 to 4. The crossings between clk_ts and clk_dp route in 2.1 ns or
+less, and those between clk_ts and clk_dac in 2.5 ns or less, against the bound of one clk_ts
 period less the clock skew.

@@ -58,7 +58,7 @@ module timebase #(
 
   // clk_ts cycles from a count that equals a match value to the count after which its fire
   // flag (read_fire, dp_passed) is high, one for each register stage of the compare
-  localparam int MATCH_LEAD = 4;
+  localparam int MATCH_LEAD = 5;
   // least distance in clk_ts cycles from the sampled count to a match value; it covers the
   // clk_dp steps and the synchronizer that arm the compare
   localparam int WAIT_MIN = 32;
@@ -82,7 +82,7 @@ module timebase #(
   // free count; a tick is {count, edge}
 
   logic [14:0] count;
-  logic [14:0] count_back1, count_back2;
+  logic [14:0] count_back1, count_back2, count_late;
   logic        count_odd;
 
   always_ff @(posedge clk_ts) begin
@@ -98,6 +98,11 @@ module timebase #(
       count_odd   <= !count_odd;
     end
   end
+
+  // The compares and the clk_dp side read their own copy of the count, one cycle late, so that
+  // the count's carry chain drives only itself and two copies. keep stops synthesis from
+  // merging it with count_back1.
+  (* keep *) always_ff @(posedge clk_ts) count_late <= rst_ts ? '1 : count;
 
   // ---------------------------------------------------------------------------
   // clk_dp and clk_dac phase
@@ -280,15 +285,15 @@ module timebase #(
   always_ff @(posedge clk_ts)
     quiet <= rst_ts || !active_ts;
 
-  // Compare the free count with each static match value, two bits per LUT, then two halves,
-  // then the whole. The fire flag is high after the edge at which count reaches match + 4.
+  // Compare the late count with each static match value, two bits per LUT, then two halves,
+  // then the whole. The fire flag is high after the edge at which count reaches match + 5.
   logic [7:0] read_equal_part, dp_equal_part;
   logic [1:0] read_equal_half, dp_equal_half;
 
   always_ff @(posedge clk_ts) begin
     for (int k = 0; k < 8; k++) begin
-      read_equal_part[k] <= 2'({1'b0, count} >> (2 * k)) == 2'({1'b0, read_match} >> (2 * k));
-      dp_equal_part[k]   <= 2'({1'b0, count} >> (2 * k)) == 2'({1'b0, dp_match} >> (2 * k));
+      read_equal_part[k] <= 2'({1'b0, count_late} >> (2 * k)) == 2'({1'b0, read_match} >> (2 * k));
+      dp_equal_part[k]   <= 2'({1'b0, count_late} >> (2 * k)) == 2'({1'b0, dp_match} >> (2 * k));
     end
     read_equal_half <= {&read_equal_part[7:4], &read_equal_part[3:0]};
     dp_equal_half   <= {&dp_equal_part[7:4], &dp_equal_part[3:0]};
@@ -405,7 +410,7 @@ module timebase #(
     request        <= align_request;
     fs_flag_dp     <= fs_flag;
     fs_tick_dp     <= fs_tick;
-    count_dp       <= count;
+    count_dp       <= count_late;
     dp_locked_dp   <= dp_locked;
     dac_locked_dp  <= dac_locked;
     dac_parity_dp  <= dac_parity;
