@@ -71,7 +71,7 @@ Figures come from the run records in `runs/`; each names its command and commit.
 | Loss to zero output | 983 ticks (2 us) | 846 ticks (one lane), 528 (all lanes), 276 (clock) | met |
 | No corrupt sample at the DAC pins after a loss | none above the model's envelope | none in the loss cases | met |
 | Place and route of the whole image | every clock met, hold too, on the committed seed and one of three others | routed on seed 1 with multipliers and block RAMs bound by unit (72% of the logic cells). Run P5 (netlist of commit d3937dc, the current RTL; floorplan of 90d90f8): clk_dp 73.30 MHz against 81.92, clk_ts 197.08 against 245.76, clk_link 107.97 against 122.88, clk_dac 141.72 against 122.88 (met), clk_ctl 71.80 against 61.44 (met); every crossing and timed net within its bound; hold not analysed; other seeds not run on this netlist. See `runs/pnr-fourth.md` (runs P1 to P5) and `runs/pnr-third.md` (first routed image) | open |
-| Units alone (out of context) | a third above their clock | every unit at 110 MHz or better for clk_dp, 165 for clk_link and clk_dac; timebase 343.9 to 365.1 MHz for clk_ts against 330 on all four seeds (commit 43f1421, `runs/ooc-timebase.md`), see `runs/ooc-*.md` | met |
+| Units alone (out of context) | a third above their clock | every unit at 110 MHz or better for clk_dp, 165 for clk_link and clk_dac; timebase 344.0 to 370.8 MHz for clk_ts against 330 on all four seeds (commit 713f564, `runs/ooc-timebase.md`), see `runs/ooc-*.md` | met |
 
 ## Known issues
 
@@ -86,10 +86,14 @@ probe or by reasoning.
   recurring paths are dp_start from the timebase box to units across the die (clk_dp) and a
   lane aligner's one-cycle `offset_later` loop spread over the link band (clk_link). The
   timebase now hands dp_start over a clk_dp cycle early to six registered copies, one per far
-  unit, and does its arithmetic on clk_dp; neither change has been placed and routed in the
-  image yet, and `flow/floorplan.py` has no place for the copies (`dp_start_fifo`,
-  `dp_start_control`, `dp_start_gain`, `dp_start_filterbank`, `dp_start_ramp`,
-  `dp_start_output`). Routing took 72 to 111 router2 iterations, so a
+  unit, and does its arithmetic on clk_dp. Run T1 (`runs/pnr-timebase.md`, netlist of commit
+  352cb8c) no longer has dp_start as the clk_dp worst path (the farthest copy is 7.36 ns of
+  route from the timebase), but every failing clock came out slower than in P5 through paths
+  the change did not touch (clk_dp 66.80 MHz through the filterbank reset, clk_ts 157.51
+  through the top-level arming loop, clk_link 85.60, and clk_dac 113.87, now failing).
+  `flow/floorplan.py` has no place for the copies (`dp_start_fifo`, `dp_start_control`,
+  `dp_start_gain`, `dp_start_filterbank`, `dp_start_ramp`, `dp_start_output`). Routing took 53
+  to 111 router2 iterations, so a
   changed netlist may not route. CI applies `flow/floorplan.py` to the packed image but does
   not place or route.
 - nextpnr-ecp5 0.11 reports no hold timing, so hold is unchecked.

@@ -14,21 +14,23 @@ SEED=2 bash flow/ooc/timebase.sh   # seeds 2 to 4 the same way
 
 ## Results
 
-RTL of commit 43f1421. Figures are the final ones of each nextpnr log.
+Figures are the final ones of each nextpnr log.
 
-| Version | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
-|---|---|---|---|---|
-| before the rework (output section record) | 341.06 | **325.95** | **328.30** | 334.78 |
-| clk_dp arithmetic, first attempt | **327.23** | **302.94** | **281.29** | **283.21** |
-| one registered read fire flag, restart decided from ring bit 32 | 343.88 | 346.74 | 346.86 | 365.10 |
+| Version | Commit | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| before the rework (output section record) | | 341.06 | **325.95** | **328.30** | 334.78 |
+| clk_dp arithmetic, first attempt | not committed | **327.23** | **302.94** | **281.29** | **283.21** |
+| one registered read fire flag, restart decided from ring bit 32 | 43f1421 | 343.88 | 346.74 | 346.86 | 365.10 |
+| tick taken a clk_dp cycle after its flag | d1c81a2 | 360.49 | 332.67 | **328.95** | 332.56 |
+| compares and clk_dp sample on a late copy of the count | 713f564 | 344.00 | 366.43 | 350.14 | 370.78 |
 
-clk_ts in MHz against 330; bold is a failure. On the committed version clk_dp reaches 201.73,
-230.95, 205.30 and 225.58 MHz against 110, and clk_dac is above 1,000 MHz on every seed.
+clk_ts in MHz against 330; bold is a failure. On commit 713f564 clk_dp reaches 214.45, 213.31,
+221.73 and 212.09 MHz against 110, and clk_dac is above 1,000 MHz on every seed.
 
 | Cells | LUT4 (logic + carry) | Flip-flops (clk_ts, clk_dp, clk_dac) |
 |---|---|---|
 | before the rework | 357 (105 + 252) | 483 |
-| committed | 402 (168 + 234) | 621 (210, 407, 4) |
+| commit 713f564 | 405 (167 + 238) | 606 (210, 392, 4) |
 
 ## Cause and fix
 
@@ -47,21 +49,26 @@ the fire flag is the OR of those two registers, so one LUT feeds the ring. The m
 moved back by one clk_ts cycle to keep every window on the same edge, which `tb_timebase`
 confirms (same latency error range, -677 to 1,371 ps, as before the rework).
 
-The worst paths of the committed version are single LUTs between neighbouring registers:
+Commit d1c81a2 changed only the clk_dp side, yet seed 3 then missed by 0.3% on the free
+count's carry chain: `count[0]` sat 1.29 ns from the chain's first cell, because every count
+bit also drove two compare LUTs and the clk_dp sample. Commit 713f564 gives the compares and
+the clk_dp sample a kept copy of the count, one cycle late, and moves the match values one cycle
+earlier. Its worst paths are short LUT paths between neighbouring registers and the count
+itself:
 
 ```
-seed 1: dp_change -> dp_distance reset, 2.91 ns (1.23 logic, 1.68 routing)
-seed 2: fs_neg_retimed -> fs_tick data, 2.88 ns (0.88 logic, 2.01 routing)
-seed 4: free count carry chain, 2.74 ns (1.62 logic, 1.12 routing)
+seed 1: dp_change -> dp_distance reset, 2.91 ns (1.23 logic, 1.67 routing)
+seed 3: dp_distance -> dp_distance reset, 2.86 ns (1.23 logic, 1.62 routing)
+seed 4: free count carry chain, 2.70 ns (1.62 logic, 1.07 routing)
 ```
 
-The crossings inside the timebase, from the same logs:
+The crossings inside the timebase on commit 713f564, seeds 1 to 4:
 
 ```
-Max delay posedge clk_dp  -> posedge clk_ts : 1.78, 1.87, 1.81, 1.79 ns
-Max delay posedge clk_ts  -> posedge clk_dp : 1.56, 1.59, 1.79, 1.58 ns
-Max delay posedge clk_ts  -> posedge clk_dac: 2.13, 1.88, 2.07, 1.65 ns
-Max delay posedge clk_dac -> posedge clk_ts : 1.08, 1.05, 1.06, 1.08 ns
+Max delay posedge clk_dp  -> posedge clk_ts : 1.83, 1.78, 1.80, 2.03 ns
+Max delay posedge clk_ts  -> posedge clk_dp : 1.55, 1.78, 1.68, 1.64 ns
+Max delay posedge clk_ts  -> posedge clk_dac: 1.87, 1.81, 2.42, 1.65 ns
+Max delay posedge clk_dac -> posedge clk_ts : 1.05, 0.90, 1.08, 1.06 ns
 ```
 
 All are below one clk_ts period (4.07 ns) less the skew. nextpnr does not check these paths
@@ -69,7 +76,7 @@ against a bound; they were compared by hand.
 
 ## Not checked
 
-- The timebase has not been placed and routed inside the whole image since the rework, so its
-  box, the six `dp_start` copies and the clk_dp path from the timebase box are unmeasured there.
+- The whole image was placed and routed once, on the netlist of commit 352cb8c, before the
+  last two commits (run T1, `runs/pnr-timebase.md`).
 - Hold is not analysed by nextpnr-ecp5 0.11.
 - The out-of-context run has no floorplan; in the image the timebase box is 29 by 27 tiles.
