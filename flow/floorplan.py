@@ -31,8 +31,7 @@ REGIONS = [
                                        "u_dac_fifo.rd_lap"]),
     ("dac", (110, 10, 124, 84), ["u_dac_fifo.", "u_dac_tx."]),
     ("output", (90, 2, 124, 93), ["u_output_chain.", "dp_start_output"]),
-    ("timebase", (96, 36, 124, 62), ["u_timebase.", "u_rst_ts.", "rst_ts", "u_ts_settings.",
-                                     "u_latency."]),
+    ("timebase", (96, 36, 124, 62), ["u_timebase.", "u_rst_ts.", "rst_ts", "u_ts_settings."]),
     # the clk_ctl flops that stop and restart each edge clock, next to its ECLKSYNCB (DAC side
     # at column 126, row 46; link side at column 0, row 47), so that the stop route stays
     # shorter than one edge clock period (Clocks, Divider phase)

@@ -59,7 +59,7 @@ def case_chains(case_folder, phases=range(stimulus.PHASES)):
     schedule = [(0, SlotConfig(plan["enables"], plan["slot_map"], plan["targets"]))]
     thresholds = (config["PC_THRESHOLD1"], config["PC_THRESHOLD2"])
     commit = stimulus.commit_plan(case, plan, gains, live)
-    receiver = link.Receiver(wire, skew_limit=case["skew_limit"]).run()
+    receiver = link.Receiver(wire).run()
     samples, _ = stimulus.received_input(segments[0], 0, receiver.frames)
     for phase in phases:
         align = (5 * phase) % stimulus.PHASES

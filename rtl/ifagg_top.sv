@@ -403,7 +403,7 @@ module ifagg_top
 
   logic        align_request;
   logic        ts_aligned, ts_drift_alarm;
-  logic [15:0] ts_latency;
+  logic [15:0] dp_latency;
   logic        dac_rd_start;
   logic [1:0]  dac_rotation;
   logic        ramp_zero;
@@ -496,10 +496,11 @@ module ifagg_top
     .target_low       (),
     .align_error      (),
     .drift            (),
-    .latency_measured (ts_latency),
+    .latency_measured (),
     .dp_start_early   (dp_start_early),
     .dp_armed         (dp_armed),
     .dp_align_error   (dp_align_error),
+    .dp_latency_measured (dp_latency),
     .rd_start         (dac_rd_start),
     .rotation         (dac_rotation)
   );
@@ -1001,11 +1002,11 @@ module ifagg_top
     .dst_updated()
   );
 
-  sync_bundle #(.WIDTH(16)) u_latency (
-    .src_clk(clk_ts), .src_rst(rst_ts), .src_value(ts_latency),
-    .dst_clk(clk_dp), .dst_rst(rst_dp || ts_reset_dp), .dst_value(latency_dp), .dst_updated()
-  );
   /* verilator lint_on PINCONNECTEMPTY */
+
+  // The timebase measures the latency on clk_dp, so the read-back takes it directly and reads 0
+  // while the datapath or the timebase is in reset.
+  always_ff @(posedge clk_dp) latency_dp <= (rst_dp || ts_reset_dp) ? 16'd0 : dp_latency;
 
   always_ff @(posedge clk_dp) begin
     if (rst_dp) begin

@@ -28,8 +28,7 @@ CROSSINGS = {
     # TIMED_CAPTURE below
     ("clk_dp", "clk_ts"): 8.14,
     ("clk_dac", "clk_ts"): 4.07,
-    # the dp_start capture and the timebase's clk_dp inputs; the latency bundle on the same pair
-    # is held to it as well
+    # the dp_start capture and the timebase's clk_dp inputs
     ("clk_ts", "clk_dp"): 4.07,
     ("clk_ts", "clk_dac"): 4.07,
     ("clk_ctl", "clk_dp"): 24.4,

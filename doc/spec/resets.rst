@@ -221,13 +221,6 @@ Crossings
      - two-flop synchronizers; the timebase arms only after 31 clk_dp cycles in which all of
        them stayed in the arming state
      - below one destination period (12.2 ns)
-   * - clk_ts
-     - clk_dp
-     - measured latency, for the read-back
-     - held copy with request and acknowledge toggles
-     - below two destination periods (24.4 ns); the place and route report holds it to one
-       clk_ts period, the bound of the dp_start capture, because nextpnr reports one path per
-       pair of clocks, so the bundle stays inside the timebase box
    * - clk_dp (arming)
      - clk_link
      - link open: the receiver may start hunting

@@ -49,6 +49,7 @@ module timebase #(
   // clk_dp copies of armed and align_error
   output logic        dp_armed,
   output logic        dp_align_error,
+  output logic [15:0] dp_latency_measured,
 
   // clk_dac
   output logic        rd_start,
@@ -379,6 +380,8 @@ module timebase #(
   // status to clk_ts
 
   logic [15:0] drift_dp, latency_dp;
+
+  assign dp_latency_measured = latency_dp;
 
   /* verilator lint_off PINCONNECTEMPTY */
   sync_bundle #(.WIDTH(32)) u_status (

@@ -145,6 +145,8 @@ module tb_top;
   } plan_write_t;
 
   plan_write_t plan_writes [$];
+
+  typedef struct {
     int     tap;
     int     source;
     int     pretrigger;
@@ -1728,11 +1730,11 @@ module tb_top;
     spi_lock.put(1);
   endtask
 
-  // valid rows of each tap since the last dp_start
+  // valid rows of each tap since the last dp_start (the ramp copy)
   longint tap_rows [2] = '{0, 0};
 
   always @(negedge u_dut.clk_dp) begin
-    if (u_dut.dp_start === 1'b1) begin
+    if (u_dut.dp_start_ramp === 1'b1) begin
       tap_rows[0] = 0;
       tap_rows[1] = 0;
     end else begin
