@@ -1,0 +1,81 @@
+# Fifth place and route of the whole image: every failing endpoint, and the next round of fixes
+
+From this record on, every run is read with `scripts/timing_paths.py` (Reading routed timing in
+the specification), which times every register input from the routed delays and the Trellis
+database for speed grade 7 and agrees with nextpnr's own figure for every clock to within
+0.001 ns on each run below. So a round of fixes no longer sees only one path per clock, and the
+endpoint counts below are complete. nextpnr's hold check (Reading routed timing, Hold) found no
+violation on any run here; the least hold slack within a clock was 0.44 to 0.46 ns.
+Tools: Yosys 0.69+post, nextpnr-ecp5 0.11.1, static placer, router2, 3 threads.
+
+```
+python3 flow/build.py pnr --seed N --timing-allow-fail     # runs P6, Q1 to Q3
+python3 scripts/timing_paths.py <run folder> --list failing.txt
+python3 scripts/placement_png.py <run folder>/routed.json pnr-fifth-<run>.png
+```
+
+## Runs
+
+| Run | Netlist (commit) | Seed | Router2 iterations | clk_ts (MHz) | clk_link | clk_dac | clk_dp | clk_ctl |
+|---|---|---|---|---|---|---|---|---|
+| constraint | | | | 245.76 | 122.88 | 122.88 | 81.92 | 61.44 |
+| P5 (fourth record) | d3937dc | 1 | 91 | 197.08 | 107.97 | 141.72 | 73.30 | 71.80 |
+| P6 | d3937dc | 2 | 54 | 172.71 | 102.08 | 138.16 | 77.83 | 71.46 |
+| Q1 | fde3ca6 | 1 | 116 | 178.99 | 127.70 | 97.99 | 80.85 | 74.25 |
+| Q2 | 7153237 | 2 | 72 | 153.92 | 124.08 | 107.84 | 80.94 | 73.81 |
+| Q3 | 4550d6e | 3 | did not route | | | | | |
+
+Every crossing and every timed net (cycle boundary captures, DAC edge clock stop, slot FIFO Gray
+pointers) passed its bound in P6, Q1 and Q2. The worst crossing was clk_dp to clk_dac, the DAC
+FIFO's tags into its read check: 7.31 ns against 8.14 in Q1. Logic cells 59,966 to 60,020 of
+83,640 (71 to 72%), flip-flops 44,514 to 44,595, block RAM 124, multipliers 114 in the rows of
+the fourth record. Placement 12 to 13 minutes of annealing, router2 13 to 17 minutes.
+
+P6 was run without `--timing-allow-fail`, to see what the release target gets from a failing
+run: nextpnr reports the failing clocks as errors and exits 1, but still writes the routed
+netlist, the report and the text configuration, so the release target can report every seed.
+
+## Failing endpoints
+
+| Run | clk_dp | clk_ts | clk_link | clk_dac |
+|---|---|---|---|---|
+| P5 | 45 (dp_start to the slot gain -1.44; link monitor through the hold to the commit switch -0.97; slot gain lookup -0.60; read-back multiplexer -0.45) | 25 (offset adjust -1.00; top-level arming -0.97; timebase reset -0.18) | 7 (lane aligner loop -1.12) | 0 |
+| P6 | 15 (IFFT row index to the reorder's write address -0.64; filterbank reset to the assembler -0.26; commit switch -0.19) | 13 (arming -1.72; offset adjust -0.87) | 14 (frame hold pair to its write word -1.66; aligner loop -1.37) | 0 |
+| Q1 | 3 (read-back multiplexer -0.16; reorder write -0.03) | 17 (arming -1.52; latency bundle compare -0.71; offset adjust -0.37) | 0 | 58 (DAC FIFO read row to the clear of its read registers -2.07) |
+| Q2 | 4 (read-back multiplexer -0.15; output chain multiplier -0.02) | 23 (arming -2.43; offset adjust -1.88) | 0 | 65 (DAC FIFO read phase to the same clear -1.14) |
+
+What the fixes between the runs did:
+
+- Q1 took the dp_start hand-over (six kept copies, one clk_dp cycle after the timebase's early
+  start), the registered commit-at-once flag, a registered read-back multiplexer and the first
+  lane aligner fix. The dp_start group, the commit switch group and the aligner loop are gone,
+  and clk_link passes (127.70 MHz).
+- The DAC FIFO's read check, which passed in P5 and P6, failed in Q1 and Q2. Its branch of the
+  read row net, which also selects the samples at some 200 multiplexer inputs along the DAC
+  pins, took 3.67 ns for two tiles in Q1, and the four levels of tag compare then cleared 64
+  read registers across the pins. Commit 193f565 gives the check its own kept copy of the phase
+  and row, and commit 301ca4c a floorplan box for the check and the tags at the middle of the
+  DAC pins.
+- The read-back multiplexer still failed in Q1 and Q2, because its inputs sit beside their
+  sources all over the die. Commit fbe0a31 splits it over two registered levels.
+- The arming logic and the latency bundle compare were the worst clk_ts paths. Commit 4550d6e
+  moves the arming to clk_dp, and commit d8fd4cc reads the latency on clk_dp directly. The
+  offset adjust is timebase arithmetic that the rework of commit 43f1421 (after Q2's netlist)
+  moves to clk_dp.
+- The filterbank reset copies of commit 7153237 were merged into one flip-flop by synthesis
+  (design review row 25) and so were not in Q2 either; commit 301ca4c keeps them apart.
+
+## Q3 and the other runs that did not route
+
+Q3 (seed 3, netlist of the timebase rework, the arming move and the first lane copies) placed
+with a wire length estimate of 561,000 after 10 annealing iterations, close to Q2's 556,000, but
+router2 diverged: 9,219 overused wires at iteration 78 and rising. It was stopped there. A run
+of the lane aligner's later commits (415a136, seed 1, outside this record's runs) also diverged
+after 28 iterations (439 overused wires, then 4,713 at iteration 83). Which part of the netlist
+made these two harder to route was not found. runs/pnr-timebase.md holds run T1 of the timebase
+rework alone (seed 1, routed after 53 iterations).
+
+## Not checked
+
+- Hold with the least routed delays (`timing_paths.py --early-hold`) on these runs.
+- The congestion of Q3: nextpnr writes no map of the overused wires in this flow.
