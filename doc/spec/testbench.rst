@@ -953,15 +953,20 @@ The DAC pin buffer of ``tb_top`` holds 2^20 ticks (2.1 ms), which bounds the len
 Not covered
 -----------
 
-The capture buffer, ``trig_in``, the statistics values other than FRAMING_LOSSES in the drift
-cases, the gain feedback and automatic gain mode are not checked at the top level. A four-state
-run has no case yet. The control domain has no reset of its own, so ``reset_control`` forces
-it, and the output after that recovery is not matched. Lane 0 taps of 123 or more (two bits in
-the timebase's rounding) are not exercised. The
-commit in mid-traffic is checked in manual gain mode only, so the switch at an AGC
-The capture buffer, ``trig_in``, the statistics values, LANE_DELAY taps other than zero, the
-gain feedback and automatic gain mode are not checked at the top level. A drift beyond ``2D``
-(drift alarm and slot FIFO overflow) and a control reset in mid-traffic have no case yet. The commit in mid-traffic is checked in manual gain mode only, so the switch at an AGC
-block update and the ramp hold after a commit are not exercised, and no slot is enabled or
-disabled by it. The resets and the loss recovery are checked against the model only where the
-model's reference applies, as described above.
+The capture's clip trigger and an arm during a running capture are checked in the capture
+testbench only, and FIFO_FILL is printed but not judged. The statistics are compared with the
+model only in cases with one alignment, and CANCEL_ENERGY is judged from five reads in
+mid-traffic, each of which must equal one of the model's window values. The automatic gain
+cases align on frame 3, and their references hold for alignment frames 0 to 5 only. No
+automatic gain case has a hot slot across a loss, where the image holds a backoff and the
+model of the next segment starts without one. Two cases stay in CI as known misses:
+``agc_commit_early`` (a commit whose build ends before the first update switches a block late
+in the image) and ``dac_reset_schedule`` (a DAC reset between ``dp_start`` and the read start
+ends the alignment). The control domain has no reset of its own, so ``reset_control`` forces
+the board reset, and the output after that recovery is not matched (a known miss). The link
+testbench resets only at its start, so the reset leg of the lane aligner's proof is not
+exercised. Lane 0 taps of 123 or more (two UIs in the timebase's rounding) are not exercised,
+and the CLKDIVF phase is forced and checked only in the two ``lane_delay_phase`` cases. The
+drift cases use frequency offsets of 1% and 1.5%, far beyond a real link, and the drift alarm's
+fall is not judged. The resets and the loss recovery are checked against the model only where
+the model's reference applies, as described above.
