@@ -62,15 +62,24 @@ From the log of run 4:
 
 Run 4 fails, and the four-state run stays a listed miss. Up to the start of the forwarded clock
 every watched signal is known, through power-up, configuration and the commit. The unknown
-values start 3.3 us after the forwarded clock starts, which is when the clock monitor, after its
+values start 3.3 us after the forwarded clock starts (220.227 us), which is when the clock monitor, after its
 256 `clk_dp` cycles, declares the clock present and the link leaves its hold. They do not come
 from the block RAMs: run 4 with every array of 16 words or more started at zero
-(`tb/fourstate/run.py --zero-rams`) gives the same unknown values at the same times. They come
-from flip-flops without a reset, or from the pessimism of four-state logic in the elaborated
-netlist, for example an unknown sample times a ramp gain of zero, which is unknown in Verilog
-but 0 in the silicon. Which of the two was not found before the deadline. STATUS, read over SPI
-at the end of the run, had no unknown bit (0x00000030) while the pins showed
-`status[3:2]` unknown.
+(`tb/fourstate/run.py --zero-rams`) gives the same unknown values at the same times.
+
+A fifth run dumped the image from 223.2 to 223.6 us (`--plusarg=+dump_from_us=223.2`). The first
+flip-flops to go unknown are those of the timebase's alignment request (`align_request_ts`,
+`settle`, `link_open_ts`, `link_seen_up`), 8 ns after the clock monitor's `clock_present` rises
+at 223.450 us. Their input
+`link_up_ts` is `link_up` of the receiver, a `clk_link` flip-flop whose reset has not yet acted,
+because the link's edge clock only starts after the supervisor's gear sequence. While
+`clock_present_ts` was low it masked that input. From the alignment request the unknown value
+reaches the timebase, the datapath start, the output ramp and the pins. It is the same freeze as
+the two fixed above: in the silicon `link_up` starts at 0, but after a link clock loss it holds
+its last value, 1, until the link's edge clock runs again, so the settling count waits for the
+link reset to act. Taking `link_up && !rst_link` into the timebase's synchronizer would give
+the silicon's power-up behaviour in every case. That change was not made, because it was found
+last and could not be run through the top-level cases and a new four-state run in time, and the frame start toggle from the link domain may then show the same freeze.
 
 ## Not checked
 
