@@ -398,10 +398,12 @@ module ifagg_top
   logic       link_seen_up;
   logic [5:0] settle;
 
+  // The receiver's link_up freezes while the link domain is in reset without a clock, so it is
+  // taken as down in that reset, which is the value the reset will give it.
   sync_level #(.WIDTH(5)) u_align_inputs (
     .clk (clk_ts),
     .rst (rst_ts),
-    .d   ({link_enable, clock_present, link_up, ramp_zero, tap_busy}),
+    .d   ({link_enable, clock_present, link_up && !rst_link, ramp_zero, tap_busy}),
     .q   ({link_enable_ts, clock_present_ts, link_up_ts, ramp_zero_ts, tap_busy_ts})
   );
 
