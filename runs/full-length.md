@@ -23,6 +23,9 @@ FIFO fill of 49 to 72 words (FIFO_FILL 0x00480031) and OVERFLOW1 of 2, so stage 
 to stage 2 for want of a free generator. The model's own count of those two peaks was not
 compared, because the testbench does not judge the statistics.
 
+The same run at commit 40c4dc2, after the last status and alignment change of the four-state
+run, gave the same figures (496,960 samples, 0 mismatches, FIFO 0 / 0, 34 s).
+
 ## Check of the check
 
 The same script ran a case written only for this purpose (not committed): the smoke plan with
