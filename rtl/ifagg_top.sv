@@ -421,10 +421,12 @@ module ifagg_top
 
   sync_level #(.INIT(1'b1)) u_arm_reset (.clk(clk_dp), .rst(1'b0), .d(rst_ts), .q(arm_reset));
 
+  // The receiver's link_up freezes while the link domain is in reset without a clock, so it is
+  // taken as down in that reset, which is the value the reset will give it.
   sync_level #(.WIDTH(5)) u_align_inputs (
     .clk (clk_dp),
     .rst (arm_reset),
-    .d   ({link_enable, clock_present, link_up, ramp_zero, tap_busy}),
+    .d   ({link_enable, clock_present, link_up && !rst_link, ramp_zero, tap_busy}),
     .q   ({link_enable_dp, clock_present_arm, link_up_arm, ramp_zero_arm, tap_busy_dp})
   );
 
