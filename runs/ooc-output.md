@@ -23,6 +23,8 @@ unless stated. Outputs are in `build/out/ooc/<unit>/`.
 | output_chain | clk_dp, 110 MHz | 127.42 MHz | 5,514 (786 + 4,728) | 6,464 | 6 | 0 |
 | dac_fifo + dac_tx | clk_dac, 165 MHz | 196.97 MHz | 586 (522 + 64) | 648 | 0 | 0 |
 | | clk_dp, 110 MHz | 234.85 MHz | | | | |
+| dac_fifo + dac_tx, run bit and check copy (commit 79b28fa) | clk_dac, 165 MHz | 170.47 MHz | 617 cells | 663 | 0 | 0 |
+| | clk_dp, 110 MHz | 231.54 MHz | | | | |
 | timebase, seed 1 | clk_ts, 330 MHz | 341.06 MHz | 357 (105 + 252) | 483 | 0 | 0 |
 | timebase, seed 2 | clk_ts, 330 MHz | **325.95 MHz, fail** | | | | |
 | timebase, seed 3 | clk_ts, 330 MHz | **328.30 MHz, fail** | | | | |

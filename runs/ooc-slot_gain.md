@@ -73,6 +73,7 @@ first two runs.
 | shared window scan | 6,530 | 6,852 | 107.81 MHz | read data mux into the hot comparison |
 | no collision logic | 6,278 | 6,600 | 108.53 MHz | feedback ready flag into the backoff set |
 | final | 6,318 | 6,640 | 118.30 MHz | feedback over flag into the backoff set |
+| one driver per scan flag, side-by-side read-back, muted slots (commit 79b28fa, seed 1) | | 6,659 | 129.80 MHz | |
 
 ## Not checked
 
