@@ -34,6 +34,7 @@ else sets it. The testbench now pulls `rst_n` low 1 ps after time 0.
 | 3 | cf4159e | `status[3]` at 1.225 us |
 | 4 | 0f40537 | none up to 223.5 us; from there `dac_d` on every sample, and `status[3]`, `status[2]` and for a time `status[1]` |
 | 4, RAMs at zero | 0f40537, arrays of 16 words or more started at zero | the same, sample for sample |
+| 5 | 40c4dc2 | none up to 224.3 us; from there the same signals as run 4 |
 
 From the progress lines of run 1:
 
@@ -60,26 +61,30 @@ From the log of run 4:
 
 ## Open
 
-Run 4 fails, and the four-state run stays a listed miss. Up to the start of the forwarded clock
-every watched signal is known, through power-up, configuration and the commit. The unknown
-values start 3.3 us after the forwarded clock starts (220.227 us), which is when the clock monitor, after its
-256 `clk_dp` cycles, declares the clock present and the link leaves its hold. They do not come
-from the block RAMs: run 4 with every array of 16 words or more started at zero
+Runs 4 and 5 fail, and the four-state run stays a listed miss. Up to the start of the forwarded
+clock every watched signal is known, through power-up, configuration and the commit. The unknown
+values start 3.3 us after the forwarded clock starts (220.227 us), which is when the clock
+monitor, after its 256 `clk_dp` cycles, declares the clock present and the link leaves its hold.
+They do not come from the block RAMs: run 4 with every array of 16 words or more started at zero
 (`tb/fourstate/run.py --zero-rams`) gives the same unknown values at the same times.
 
-A fifth run dumped the image from 223.2 to 223.6 us (`--plusarg=+dump_from_us=223.2`). The first
-flip-flops to go unknown are those of the timebase's alignment request (`align_request_ts`,
-`settle`, `link_open_ts`, `link_seen_up`), 8 ns after the clock monitor's `clock_present` rises
-at 223.450 us. Their input
-`link_up_ts` is `link_up` of the receiver, a `clk_link` flip-flop whose reset has not yet acted,
-because the link's edge clock only starts after the supervisor's gear sequence. While
-`clock_present_ts` was low it masked that input. From the alignment request the unknown value
-reaches the timebase, the datapath start, the output ramp and the pins. It is the same freeze as
-the two fixed above: in the silicon `link_up` starts at 0, but after a link clock loss it holds
-its last value, 1, until the link's edge clock runs again, so the settling count waits for the
-link reset to act. Taking `link_up && !rst_link` into the timebase's synchronizer would give
-the silicon's power-up behaviour in every case. That change was not made, because it was found
-last and could not be run through the top-level cases and a new four-state run in time, and the frame start toggle from the link domain may then show the same freeze.
+A further run of the RTL of run 4 dumped the image from 223.2 to 223.6 us
+(`--plusarg=+dump_from_us=223.2`). The first flip-flops to go unknown are those of the
+timebase's alignment request (`align_request_ts`, `settle`, `link_open_ts`, `link_seen_up`), 8
+ns after the clock monitor's `clock_present` rises at 223.450 us. Their input `link_up_ts` is
+`link_up` of the receiver, a `clk_link` flip-flop whose reset has not yet acted, because the
+link's edge clock only starts after the supervisor's gear sequence. While `clock_present_ts` was
+low it masked that input. From the alignment request the unknown value reaches the timebase, the
+datapath start, the output ramp and the pins. It is the same freeze as the two fixed above: in
+the silicon `link_up` starts at 0, but after a link clock loss it holds its last value, 1, until
+the link's edge clock runs again, so the settling count waits for the link reset to act. Commit
+40c4dc2 takes `link_up && !rst_link` into the timebase's synchronizer, which gives the silicon's
+power-up behaviour in every case, and all eleven top-level cases still pass with it (the latency
+sweep again at 2,301 ticks for its first alignment and 2,300 for the other six). In run 5 the
+first unknown value moved from 223.5 to 224.3 us, after the alignment request, so a second
+signal from the frozen link domain reaches the timebase once it is armed. The frame start toggle
+is the likely one, but the run was not dumped, so the source is not shown, and the four-state
+run stays a listed miss.
 
 ## Not checked
 
