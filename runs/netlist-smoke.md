@@ -39,4 +39,5 @@ A operand taken as unsigned.
 Only the `smoke` case ran on the netlist. The models of the 36-bit DP16KD port order and of a
 read that meets a write on the other port follow the Yosys mapping, not a statement of the
 usage guide, so a mismatch between Yosys and the silicon there would not be found. The netlist
-has no timing, so the run says nothing about clock crossings or hold.
+has no timing, so the run says nothing about clock crossings or hold. Commit 40c4dc2 changed the
+timebase's `link_up` input after this run, and the netlist of that commit was not simulated.
