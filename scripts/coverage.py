@@ -5,6 +5,7 @@ import argparse
 import glob
 import os
 import re
+import shutil
 import subprocess
 import sys
 import time
@@ -120,6 +121,7 @@ def merge():
         copies.append(copy)
     merged = os.path.join(WORK, "merged.dat")
     annotated = os.path.join(WORK, "annotated")
+    shutil.rmtree(annotated, ignore_errors=True)
     say("merge: %d coverage files" % len(copies))
     subprocess.run(["verilator_coverage", "-write", merged] + copies, cwd=ROOT, check=True,
                    stdout=subprocess.DEVNULL)
@@ -303,7 +305,12 @@ def main():
         say("note: no coverage point in " + ", ".join(missing))
     if figure < TARGET:
         say("FAIL: line coverage %.1f%% is below %.0f%%" % (figure, TARGET))
-    return 1 if failed or figure < TARGET else 0
+
+    # A file that no run compiled holds no point, so a partial run cannot give the figure
+    partial = bool(args.only) or args.report_only
+    if partial:
+        say("FAIL: --only and --report-only give no release figure")
+    return 1 if failed or figure < TARGET or partial else 0
 
 
 if __name__ == "__main__":
