@@ -20,10 +20,6 @@ CONFLICT = re.compile(r"^Warning: (multiple conflicting drivers for|Driver-drive
 COPIES = [
     ("dp_start copies", r"dp_start_(fifo|control|gain|filterbank|ramp|output)", 6),
     ("filterbank reset copies", r"g_filterbank_rst\[\d+\]\.copy", 6),
-    ("lane reset copies", r"u_link_rx\.g_lane\[\d+\]\.u_aligner\.rst", 20),
-    ("lane restart copies", r"u_link_rx\.g_lane\[\d+\]\.u_aligner\.restart", 20),
-    ("lane kill copies", r"u_link_rx\.g_lane\[\d+\]\.u_aligner\.kill", 20),
-    ("frame hold load strobes", r"u_link_rx\.u_hold\.g_column\[\d+\]\.load", 20),
     ("DAC FIFO read row and its check copy", r"u_dac_fifo\.(rd_row|check_row)", 2),
 ]
 

@@ -194,12 +194,6 @@ does not clear, so a side leaving reset knows the other side's state at once. A 
 first clk_link cycle after a link reset is accepted. A read in the first clk_dp cycle after a
 datapath reset finds the FIFO empty.
 
-Inside ``link_rx`` the reset and ``link_enable`` take effect one cycle late. Every lane registers
-its own copy of them and of the loss of framing, which it takes a cycle ahead, so that none
-of the three reaches a lane's state through one net fanning out across the lanes. The receiver
-therefore leaves reset one clk_link cycle after the slot FIFO. Its outputs keep their reset
-values in that cycle, and the FIFO sees neither an open nor a write.
-
 Crossings
 ---------
 

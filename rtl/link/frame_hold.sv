@@ -146,17 +146,12 @@ module frame_hold
     .read_address (read_row_late), .read_data (read_late[43:36])
   );
 
-  // Readout cycle, restarted by every release decision. The tables are looked up two cycles
-  // ahead from a count of their own, so that no table sits behind the count's adder.
+  // readout cycle, restarted by every release decision, with the tables looked up a cycle ahead
   logic [6:0]       cycle;
   logic [6:0]       ahead;
-  logic [6:0]       soon;
   logic             slot_now;
-  logic             slot_soon;
-  logic             load_early_soon;
-  logic             load_late_soon;
-  logic             load_early_next;
-  logic             load_late_next;
+  logic             load_early;
+  logic             load_late;
   logic             at_first_slot;
   logic             at_mask;
   logic             read_parity;
@@ -165,46 +160,41 @@ module frame_hold
   logic             release_now;
 
   always_ff @(posedge clk) begin
-    if (release_frame || rst) begin
-      cycle           <= 7'd0;
-      ahead           <= 7'd1;
-      soon            <= 7'd2;
-      slot_now        <= WRITE_SLOTS[0];
-      slot_soon       <= WRITE_SLOTS[1];
-      load_early_soon <= LOAD_EARLY[1];
-      load_late_soon  <= LOAD_LATE[1];
-      at_first_slot   <= FIRST_SLOT == 0;
-      at_mask         <= 1'b0;
-      read_parity     <= !master_parity;
-      bad_next        <= release_bad;
+    if (release_frame) begin
+      cycle         <= 7'd0;
+      ahead         <= 7'd1;
+      slot_now      <= WRITE_SLOTS[0];
+      load_early    <= LOAD_EARLY[0];
+      load_late     <= LOAD_LATE[0];
+      at_first_slot <= FIRST_SLOT == 0;
+      at_mask       <= 1'b0;
+      read_parity   <= !master_parity;
+      bad_next      <= release_bad;
     end else begin
-      cycle           <= ahead;
-      ahead           <= ahead == 7'(FRAME_CYCLES - 1) ? 7'd0 : ahead + 7'd1;
-      soon            <= soon == 7'(FRAME_CYCLES - 1) ? 7'd0 : soon + 7'd1;
-      slot_now        <= slot_soon;
-      slot_soon       <= WRITE_SLOTS[soon];
-      load_early_soon <= LOAD_EARLY[soon];
-      load_late_soon  <= LOAD_LATE[soon];
-      at_first_slot   <= ahead == 7'(FIRST_SLOT);
-      at_mask         <= ahead == 7'd1;
+      cycle         <= ahead;
+      ahead         <= ahead == 7'(FRAME_CYCLES - 1) ? 7'd0 : ahead + 7'd1;
+      slot_now      <= WRITE_SLOTS[ahead];
+      load_early    <= LOAD_EARLY[ahead];
+      load_late     <= LOAD_LATE[ahead];
+      at_first_slot <= ahead == 7'(FIRST_SLOT);
+      at_mask       <= ahead == 7'd1;
     end
 
     if (at_mask) bad_now <= bad_next;
 
-    // A reset starts the count as a release does, with no word to write.
     if (rst) begin
+      cycle         <= 7'd0;
+      ahead         <= 7'd1;
       slot_now      <= 1'b0;
+      load_early    <= 1'b0;
+      load_late     <= 1'b0;
       at_first_slot <= 1'b0;
+      at_mask       <= 1'b0;
       read_parity   <= 1'b0;
       bad_next      <= '0;
       bad_now       <= '0;
     end
   end
-
-  // Each column's load strobe is registered in its own lane, from this logic, so that the
-  // strobes do not share one net of some 500 clock enables across the frame hold.
-  assign load_early_next = !rst && (release_frame ? LOAD_EARLY[0] : load_early_soon);
-  assign load_late_next  = !rst && (release_frame ? LOAD_LATE[0] : load_late_soon);
 
   // read rows and gather columns; the RAMs return a row two cycles after its address
   assign read_row_early = {read_parity, cycle + 7'd1};
@@ -220,11 +210,11 @@ module frame_hold
 
     if (lane < SPLIT) begin : g_early
       assign nibble = read_early[lane*4 +: 4];
+      assign load   = load_early;
     end else begin : g_late
       assign nibble = read_late[(lane-SPLIT)*4 +: 4];
+      assign load   = load_late;
     end
-
-    (* keep *) always_ff @(posedge clk) load <= lane < SPLIT ? load_early_next : load_late_next;
 
     // Load zeros for a lane whose frame failed its checks.
     always_ff @(posedge clk) begin

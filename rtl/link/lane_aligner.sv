@@ -4,34 +4,20 @@ module lane_aligner
   import link_pkg::*;
 (
   input  logic        clk,
-  input  logic        rst_ahead,
+  input  logic        rst,
   input  logic [3:0]  bits,
-  input  logic        enable_ahead,
-  input  logic        restart_ahead,
+  input  logic        enable,
+  input  logic        restart,
   input  logic        linked,
   input  logic        counting,
   output logic [3:0]  word,
   output logic [6:0]  position,
   output logic        positioned,
-  output logic        frame_start,
   output logic        framed,
   output logic [1:0]  offset,
   output logic        failed,
   output logic        lost
 );
-
-  // Register the lane's own copies of the reset, the enable and the loss, which arrive a
-  // cycle ahead. The copies sit beside the lane's logic instead of one net fanning out across
-  // the link band, and are kept apart from the other lanes' copies.
-  logic rst;
-  logic restart;
-  logic kill;
-
-  (* keep *) always_ff @(posedge clk) begin
-    rst     <= rst_ahead;
-    restart <= restart_ahead;
-    kill    <= rst_ahead || !enable_ahead || restart_ahead;
-  end
 
   // one-hot alignment state
   logic       hunting;
@@ -128,6 +114,10 @@ module lane_aligner
   assign decide  = in_frame && pos_start;
   assign bad     = !(crc_ok && word_ok);
 
+  logic kill;
+
+  assign kill = rst || !enable || restart;
+
   // Arm the check of the next alignment word a cycle ahead, from the state at position 79,
   // which keeps the global link state out of the hunt decision. The count is stale in the
   // cycle after a take and must not arm the check then.
@@ -189,13 +179,12 @@ module lane_aligner
     end
   end
 
-  // A lane's words count as positioned from the one after its candidate alignment word, and
-  // frame_start marks the positioned word at position 0.
+  // A lane's words count as positioned from the one after its candidate alignment word.
   always_ff @(posedge clk) begin
-    word        <= current;
-    position    <= pos_now;
-    positioned  <= !hunting && !drop && !kill;
-    frame_start <= !hunting && !drop && !kill && pos_now == 7'd0;
+    word       <= current;
+    position   <= pos_now;
+    positioned <= !hunting && !drop && enable && !restart;
+    if (rst) positioned <= 1'b0;
   end
 
   assign framed = in_frame;

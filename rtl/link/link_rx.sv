@@ -50,25 +50,13 @@ module link_rx
     end
   end
 
-  // The receiver takes the reset and the enable a cycle late, so that every lane can register
-  // its own copy of them, and of the loss, beside its logic and still act in the same cycle.
-  logic rst;
-  logic enable;
-
-  always_ff @(posedge clk_link) begin
-    rst    <= rst_link;
-    enable <= link_enable;
-  end
-
   // lane aligners
   logic                   restart;
-  logic                   loss_next;
   logic                   linked;
   logic                   running;
   logic [LANES-1:0][3:0]  word;
   logic [LANES-1:0][6:0]  position;
   logic [LANES-1:0]       positioned;
-  logic [LANES-1:0]       frame_start;
   logic [LANES-1:0]       framed;
   // Only lane 0's bit offset leaves the receiver.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -79,21 +67,20 @@ module link_rx
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     lane_aligner u_aligner (
-      .clk           (clk_link),
-      .rst_ahead     (rst_link),
-      .bits          (bits[lane]),
-      .enable_ahead  (link_enable),
-      .restart_ahead (loss_next),
-      .linked        (linked),
-      .counting      (running),
-      .word          (word[lane]),
-      .position      (position[lane]),
-      .positioned    (positioned[lane]),
-      .frame_start   (frame_start[lane]),
-      .framed        (framed[lane]),
-      .offset        (offset[lane]),
-      .failed        (failed[lane]),
-      .lost          (lost[lane])
+      .clk         (clk_link),
+      .rst         (rst_link),
+      .bits        (bits[lane]),
+      .enable      (link_enable),
+      .restart     (restart),
+      .linked      (linked),
+      .counting    (running),
+      .word        (word[lane]),
+      .position    (position[lane]),
+      .positioned  (positioned[lane]),
+      .framed      (framed[lane]),
+      .offset      (offset[lane]),
+      .failed      (failed[lane]),
+      .lost        (lost[lane])
     );
   end
 
@@ -107,7 +94,7 @@ module link_rx
   logic       master_parity;
   logic       master_set;
 
-  assign master_set = frame_start[0];
+  assign master_set = positioned[0] && position[0] == 7'd0;
 
   always_ff @(posedge clk_link) begin
     if (master_set) begin
@@ -121,7 +108,7 @@ module link_rx
       if (master_end) master_parity <= !master_parity;
     end
 
-    if (rst) begin
+    if (rst_link) begin
       master        <= 7'd0;
       master_end    <= 1'b0;
       master_decide <= 1'b0;
@@ -130,20 +117,12 @@ module link_rx
   end
 
   // A lane is inside the deskew window when its frame starts while the master is at 64 to 79.
-  // The AND over the lanes is registered from the flags' next values, so that it reaches the
-  // link-up and loss decisions from one flop.
   logic [LANES-1:0] in_window;
-  logic [LANES-1:0] in_window_next;
-  logic             windows_ok;
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++)
-      in_window_next[lane] = !rst && (frame_start[lane] ? master[6] : in_window[lane]);
-  end
 
   always_ff @(posedge clk_link) begin
-    in_window  <= in_window_next;
-    windows_ok <= &in_window_next;
+    for (int lane = 0; lane < LANES; lane++)
+      if (positioned[lane] && position[lane] == 7'd0) in_window[lane] <= master[6];
+    if (rst_link) in_window <= '0;
   end
 
   // bad frames of the current master frame
@@ -184,7 +163,7 @@ module link_rx
     all_framed <= &framed && !restart;
     fifo_fault <= fifo_overflow || fifo_underflow;
 
-    if (rst) begin
+    if (rst_link) begin
       two_bad    <= 1'b0;
       bad_frame  <= '0;
       bad_seen   <= 1'b0;
@@ -202,7 +181,7 @@ module link_rx
   logic skew_fault;
   logic fifo_loss;
 
-  assign skew_fault = all_framed && !linked && !windows_ok;
+  assign skew_fault = all_framed && !linked && !(&in_window);
   assign fifo_loss  = fifo_fault && running;
 
   // Verdicts still in the pipeline behind a loss must not declare it again.
@@ -211,15 +190,15 @@ module link_rx
 
   assign lanes_loss  = two_bad && running;
   assign repeat_loss = any_lost && running;
-  assign loss_next   = !rst && !restart
-                       && (lanes_loss || repeat_loss || skew_fault || fifo_loss || dropped);
 
   always_ff @(posedge clk_link) begin
     dropped <= linked && !(&framed) && !restart;
-    restart <= loss_next;
-    if (loss_next) loss_cause <= {dropped, fifo_loss, skew_fault, repeat_loss, lanes_loss};
-    if (rst) begin
+    restart <= !restart && (lanes_loss || repeat_loss || skew_fault || fifo_loss || dropped);
+    if (!restart && (lanes_loss || repeat_loss || skew_fault || fifo_loss || dropped))
+      loss_cause <= {dropped, fifo_loss, skew_fault, repeat_loss, lanes_loss};
+    if (rst_link) begin
       dropped    <= 1'b0;
+      restart    <= 1'b0;
       loss_cause <= 5'd0;
     end
   end
@@ -229,34 +208,23 @@ module link_rx
 
   // link up and release decisions
   logic decision;
-  logic release_frame;
-  logic linked_hold;
   logic busy;
 
-  assign decision      = master_decide && linked && !loss;
-  assign release_frame = master_decide && linked_hold && !loss;
+  assign decision = master_decide && linked && !loss;
 
   always_ff @(posedge clk_link) begin
-    if (loss || !enable) begin
+    if (loss || !link_enable) begin
       linked  <= 1'b0;
       running <= 1'b0;
     end else begin
-      if (all_framed && &framed && !linked && windows_ok) linked <= 1'b1;
+      if (all_framed && &framed && !linked && &in_window) linked <= 1'b1;
       if (decision) running <= 1'b1;
     end
 
-    if (rst) begin
+    if (rst_link) begin
       linked  <= 1'b0;
       running <= 1'b0;
     end
-  end
-
-  // Keep a copy of linked for the frame hold's release. The lanes pull linked itself into
-  // the middle of the link band, away from the readout counters that the release restarts.
-  (* keep *) always_ff @(posedge clk_link) begin
-    if (loss || !enable) linked_hold <= 1'b0;
-    else if (all_framed && &framed && !linked && windows_ok) linked_hold <= 1'b1;
-    if (rst) linked_hold <= 1'b0;
   end
 
   assign link_up   = running;
@@ -274,14 +242,14 @@ module link_rx
   // deskew, hold and slot words
   frame_hold u_hold (
     .clk           (clk_link),
-    .rst           (rst),
+    .rst           (rst_link),
     .word          (word),
     .position      (position),
     .positioned    (positioned),
     .master        (master),
     .master_parity (master_parity),
     .hold_write    (running || !busy),
-    .release_frame (release_frame),
+    .release_frame (decision),
     .release_go    (running),
     .release_bad   (bad_frame),
     .busy          (busy),
@@ -297,7 +265,7 @@ module link_rx
   always_ff @(posedge clk_link) begin
     bad_verdict <= failed & {LANES{!restart}};
     bad_settled <= restart ? '0 : bad_verdict;
-    if (rst) begin
+    if (rst_link) begin
       bad_verdict <= '0;
       bad_settled <= '0;
     end
@@ -345,7 +313,7 @@ module link_rx
     scan <= scan == 5'(LANES - 1) ? 5'd0 : scan + 5'd1;
     if (scan == 5'(LANES - 1)) clearing <= 1'b0;
 
-    if (rst) begin
+    if (rst_link) begin
       pending  <= '0;
       scan     <= 5'd0;
       clearing <= 1'b1;
@@ -366,7 +334,7 @@ module link_rx
       send_toggle <= !send_toggle;
       send_lane   <= send_lane == 5'(LANES - 1) ? 5'd0 : send_lane + 5'd1;
     end
-    if (rst) begin
+    if (rst_link) begin
       send_toggle <= 1'b0;
       send_lane   <= 5'd0;
       sent_lane   <= 5'd0;
@@ -378,7 +346,7 @@ module link_rx
   logic receive_before;
 
   sync_level u_send (.clk (clk_dp), .rst (rst_dp), .d (send_toggle), .q (receive_toggle));
-  sync_level u_ack (.clk (clk_link), .rst (rst), .d (receive_before), .q (send_ack));
+  sync_level u_ack (.clk (clk_link), .rst (rst_link), .d (receive_before), .q (send_ack));
 
   // The lane and count stay put from the toggle until its acknowledge returns.
   always_ff @(posedge clk_dp) begin

@@ -102,17 +102,6 @@ module slot_fifo
                   && wr_ptr[ADDR_W] != rd_ptr_link[ADDR_W];
   assign accept = wr_en && !rst_link && !rd_reset_link && !full;
 
-  // The flag LUT RAM has its own copy of the write address and enable, because the block
-  // RAM row pulls the shared ones away from it.
-  logic              flag_write;
-  logic [ADDR_W-1:0] flag_address;
-
-  (* keep *) always_ff @(posedge clk_link) begin
-    flag_write   <= accept;
-    flag_address <= wr_ptr[ADDR_W-1:0];
-    if (rst_link) flag_write <= 1'b0;
-  end
-
   always_ff @(posedge clk_link) begin
     rd_ptr_link <= from_gray(rd_gray_link);
 
@@ -122,8 +111,10 @@ module slot_fifo
     mem_flags   <= wr_word[$bits(wr_word)-1 -: FLAGS_W];
     if (accept) wr_ptr <= wr_ptr + 1'b1;
 
-    if (mem_write) sample_mem[mem_address] <= mem_samples;
-    if (flag_write) flag_mem[flag_address] <= mem_flags;
+    if (mem_write) begin
+      sample_mem[mem_address] <= mem_samples;
+      flag_mem[mem_address]   <= mem_flags;
+    end
     wr_gray <= to_gray(wr_ptr);
 
     wr_overflow <= wr_en && !accept && !rst_link;
