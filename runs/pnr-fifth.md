@@ -24,6 +24,8 @@ python3 scripts/placement_png.py <run folder>/routed.json pnr-fifth-<run>.png
 | Q1 | fde3ca6 | 1 | 116 | 178.99 | 127.70 | 97.99 | 80.85 | 74.25 |
 | Q2 | 7153237 | 2 | 72 | 153.92 | 124.08 | 107.84 | 80.94 | 73.81 |
 | Q3 | 4550d6e | 3 | did not route | | | | | |
+| R1 | 48f3b6e | 1 | stopped, 3,808 overused at 19 | | | | | |
+| R2 | bfad77f | 2 | stopped, rising to 4,103 overused at 37 | | | | | |
 
 Every crossing and every timed net (cycle boundary captures, DAC edge clock stop, slot FIFO Gray
 pointers) passed its bound in P6, Q1 and Q2. The worst crossing was clk_dp to clk_dac, the DAC
@@ -65,9 +67,34 @@ What the fixes between the runs did:
 - The filterbank reset copies of commit 7153237 were merged into one flip-flop by synthesis
   (design review row 25) and so were not in Q2 either; commit 301ca4c keeps them apart.
 
-## Q3 and the other runs that did not route
+## Q3, R1, R2 and the other runs that did not route
 
-Q3 (seed 3, netlist of the timebase rework, the arming move and the first lane copies) placed
+Runs R1 and R2 placed the netlist with every change of this round merged: the timebase on
+clk_dp, the arming on clk_dp, the lane and frame hold copies, the automatic gain, capture,
+statistics and reset fixes, and the DAC FIFO's check copy and floorplan box. Neither routed.
+R1 had 6,334 overused wires at iteration 10 and 3,808 at iteration 19, where P5, P6, Q1 and Q2
+had 2,568 to 3,068 at iteration 10 and 253 to 407 at iteration 20, and was stopped. R2 came down to 2,106 at iteration 20 and
+then rose again, to 4,103 at iteration 37, and was stopped.
+
+The one figure that separates the runs that routed from those that did not is how far the
+static placer's legaliser moved the global placement ("HPWL after legalise" in the log):
+
+| Run | Lane and frame hold copies | Wire length added by the legaliser | Routed |
+|---|---|---|---|
+| P5, P6 | no | 64,700, 68,800 | yes |
+| Q1, Q2 | no | 72,500, 84,800 | yes |
+| T1 (runs/pnr-timebase.md) | no | 71,700 | yes |
+| Q3 | yes | 96,900 | no |
+| run of commit 415a136 | yes | 88,700 | no |
+| R1, R2 | yes | 102,800, 95,400 | no |
+
+The copies give each of the 20 lanes its own reset, enable and loss flip-flops and each frame
+hold column its own load strobe, so many more flip-flops carry a control set of their own, which
+a slice must not mix. Commit 6778d51 takes them back, with the deskew and look-ahead registers
+that came with them, and keeps the lane aligner's registered later match, which met clk_link in
+Q1 and Q2. The release run is the first routed run after that commit.
+
+Q3 (seed 3, netlist of commit 4550d6e: the timebase rework, the arming move and the first lane copies) placed
 with a wire length estimate of 561,000 after 10 annealing iterations, close to Q2's 556,000, but
 router2 diverged: 9,219 overused wires at iteration 78 and rising. It was stopped there. A run
 of the lane aligner's later commits (415a136, seed 1, outside this record's runs) also diverged
