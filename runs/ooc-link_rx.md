@@ -12,10 +12,10 @@ and `--seed 2`, `3`, `4`.
 
 ## Result
 
-The changes after commit 321472e were taken back in commit 6778d51, because they made the whole
+The changes after commit 321472e were taken back in commit 9d82d75, because they made the whole
 image harder to place and route (fifth place and route record), so the link receiver in the
 image is that of 321472e: 174.16, 184.60 and 188.89 MHz on seeds 1 to 3 in the table of commits
-below, against 165 MHz. The figures that follow are those of commit 2de23ad.
+below, and 171.64 MHz (clk_dp 165.13) on seed 4 of commit 9d82d75, against 165 MHz. The figures that follow are those of commit 2de23ad.
 
 Netlist of commit 2de23ad, seed 1 from the script, seeds 2 to 4 from its nextpnr line:
 

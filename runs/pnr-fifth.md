@@ -90,7 +90,7 @@ static placer's legaliser moved the global placement ("HPWL after legalise" in t
 
 The copies give each of the 20 lanes its own reset, enable and loss flip-flops and each frame
 hold column its own load strobe, so many more flip-flops carry a control set of their own, which
-a slice must not mix. Commit 6778d51 takes them back, with the deskew and look-ahead registers
+a slice must not mix. Commit 9d82d75 takes them back, with the deskew and look-ahead registers
 that came with them, and keeps the lane aligner's registered later match, which met clk_link in
 Q1 and Q2. The release run is the first routed run after that commit.
 
