@@ -152,6 +152,10 @@ moves all blocks to legal sites at the end, far from their logic.
      - 90 to 124
      - 34 and 58: 100 to 122
      - none
+   * - DAC FIFO tag check, its lap and run state and the tags
+     - 112 to 124, rows 38 to 56, at the middle of the DAC pins
+     - none
+     - none
    * - DAC FIFO, DAC transmitter
      - 110 to 124, rows 10 to 84, beside the DAC pins
      - none
@@ -166,5 +170,7 @@ moves all blocks to legal sites at the end, far from their logic.
      - none
 
 The clk_ctl flops that stop and restart each edge clock sit in small boxes beside their
-ECLKSYNCB (Clocks, Divider phase). The register block, the commit control and the top-level
-glue are left free.
+ECLKSYNCB (Clocks, Divider phase). The ``dp_start`` copies of the slot FIFO, the slot gain, the
+filterbank and the output chain, and the six filterbank reset copies, take the band of their
+unit. The timebase box holds the timebase with its clk_dp part and the clk_ts reset. The
+register block, the commit control, the timebase arming and the top-level glue are left free.
