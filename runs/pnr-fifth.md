@@ -102,7 +102,27 @@ after 28 iterations (439 overused wires, then 4,713 at iteration 83). Which part
 made these two harder to route was not found. runs/pnr-timebase.md holds run T1 of the timebase
 rework alone (seed 1, routed after 53 iterations).
 
+## Release attempt at commit 3a861ff
+
+`make release` ran from a clean clone of commit 3a861ff (the copies taken back, the latency read
+on clk_dp, the drift alarm held), seeds 1 to 4 side by side without a timing override. Synthesis
+took 524 s. All four seeds finished the static placer's global placement (wire length before
+legalisation 513,700 to 514,500, as in the runs above) and then stayed in its strict
+legalisation ("Strict legalising 46960 cells..."), which R1 and R2 had passed within the nine
+to thirteen minutes from the start of placement to the start of annealing. They were still there after more than an hour, with one core each busy. Two single
+runs of seed 1 did the same: one without the DAC FIFO check box, and one with the timebase box
+as in R2. So the release target produced no routed run, no bitstream and no figures for this
+commit.
+
+The static placer's strict legaliser (nextpnr 0.11) searches for each cell at random within a
+growing radius and has no bound on the search for a cell that is part of a cluster (a carry
+chain or a distributed RAM), so a cluster with no legal place left in its region loops for good.
+Which cell it is was not found: `--debug-placer` prints nothing in this step.
+BISECT_RESULT
+
 ## Not checked
 
 - Hold with the least routed delays (`timing_paths.py --early-hold`) on these runs.
-- The congestion of Q3: nextpnr writes no map of the overused wires in this flow.
+- The congestion of Q3, R1 and R2: nextpnr writes no map of the overused wires in this flow
+  (`--router2-heatmap` was not used).
+- Timing of the netlist of commit 3a861ff: it was never placed.
