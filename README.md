@@ -104,9 +104,10 @@ probe or by reasoning.
 - Timing is not met, and the netlist of the current commit has not been placed: the release
   target stayed in the static placer's strict legalisation on all four seeds, and so did two
   single runs with the DAC FIFO check box removed or the timebase box as in run R2
-  (`runs/pnr-fifth.md`). The last routed runs, Q1 and Q2, missed clk_ts (178.99 MHz at best,
-  limited by the top-level arming loop), clk_dac (107.84, the DAC FIFO's read check) and clk_dp
-  (80.94, the read-back multiplexer), and met clk_link. Three rounds of fixes went into each
+  (`runs/pnr-fifth.md`). The last routed runs, Q1 and Q2, missed clk_ts (178.99 MHz, limited
+  by the top-level arming loop; the best of all runs is 197.08 in run P5), clk_dac (107.84, the
+  DAC FIFO's read check; it met its clock in runs P2 to P6) and clk_dp (80.94, the read-back
+  multiplexer, the best of all runs), and met clk_link. Three rounds of fixes went into each
   failing clock, each from the full list of failing endpoints: for clk_ts the latency bundle
   and reset flop in the timebase box (runs P2 to P5), the timebase arithmetic moved to clk_dp
   (run T1, `runs/pnr-timebase.md`), and the arming and the latency read moved to clk_dp; for
