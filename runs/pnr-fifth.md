@@ -109,7 +109,21 @@ on clk_dp, the drift alarm held), seeds 1 to 4 side by side without a timing ove
 took 524 s. All four seeds finished the static placer's global placement (wire length before
 legalisation 513,700 to 514,500, as in the runs above) and then stayed in its strict
 legalisation ("Strict legalising 46960 cells..."), which R1 and R2 had passed within the nine
-to thirteen minutes from the start of placement to the start of annealing. They were still there after more than an hour, with one core each busy. Two single
+to thirteen minutes from the start of placement to the start of annealing. They were still there after 71 minutes, with one core each busy, and were stopped. The release
+target then reported every seed, as it must for a run without a report:
+
+```
+| Seed | place and route | report | result |
+|---|---|---|---|
+| 1 | exit 1 | exit 1, build/release/seed1.txt | FAIL |
+| 2 | exit 1 | exit 1, build/release/seed2.txt | FAIL |
+| 3 | exit 1 | exit 1, build/release/seed3.txt | FAIL |
+| 4 | exit 1 | exit 1, build/release/seed4.txt | FAIL |
+
+Committed seed 1: FAIL. Other seeds passing: none. Release rule: NOT MET.
+```
+
+Each seed's report says `error: .../pnr-seed1/report.json missing`. Two single
 runs of seed 1 did the same: one without the DAC FIFO check box, and one with the timebase box
 as in R2. So the release target produced no routed run, no bitstream and no figures for this
 commit.
