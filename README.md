@@ -182,6 +182,11 @@ probe or by reasoning.
   starts hunting only after its clock monitor and gearbox restart (about 4 us later). The
   frames that only the model releases lie in the preamble of the restarted segment, whose
   samples are zero, so the references do not depend on it.
+- The drift alarm (STATUS[7]) falls when the timebase leaves its alignment after a loss, not
+  at the next alignment as the specification's Fixed latency section says. In `drift_underflow`
+  it fell 6.2 us before the realignment, so a host that reads STATUS after the loss cannot
+  tell that drift caused it. The fix (commit 026076c) was taken back, because together with the
+  latency read on clk_dp its netlist never left the placer's legalisation.
 - The slot FIFO faults are reached in `drift_underflow` and `drift_overflow` with a frequency
   offset of 1% and 1.5%, far beyond a real link, so that a short run gets there. The clock
   monitor does not check the rate while the clock is present.
