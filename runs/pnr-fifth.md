@@ -132,7 +132,12 @@ The static placer's strict legaliser (nextpnr 0.11) searches for each cell at ra
 growing radius and has no bound on the search for a cell that is part of a cluster (a carry
 chain or a distributed RAM), so a cluster with no legal place left in its region loops for good.
 Which cell it is was not found: `--debug-placer` prints nothing in this step.
-BISECT_RESULT
+Three single runs of seed 1 then took one change out each. With the lane copies put back the
+legalisation still did not finish (stopped after 9 minutes). Without the drift alarm hold of
+commit 026076c it finished, adding 83,200 to the wire length; without the latency read of commit
+d8fd4cc it finished too, adding 80,500. So the two changes together, both in the timebase's
+clk_dp part, give a netlist that this legaliser cannot finish, and either alone does not.
+Commit 62048c7 takes back the drift alarm hold, and its netlist is that of the run without it.
 
 ## Not checked
 
