@@ -26,6 +26,7 @@ python3 scripts/placement_png.py <run folder>/routed.json pnr-fifth-<run>.png
 | Q3 | 4550d6e | 3 | did not route | | | | | |
 | R1 | 48f3b6e | 1 | stopped, 3,808 overused at 19 | | | | | |
 | R2 | bfad77f | 2 | stopped, rising to 4,103 overused at 37 | | | | | |
+| S1 | 62048c7 | 1 | 149 | 201.37 | 118.68 | 109.70 | 67.57 | 70.57 |
 
 Every crossing and every timed net (cycle boundary captures, DAC edge clock stop, slot FIFO Gray
 pointers) passed its bound in P6, Q1 and Q2. The worst crossing was clk_dp to clk_dac, the DAC
@@ -137,11 +138,41 @@ legalisation still did not finish (stopped after 9 minutes). Without the drift a
 commit 026076c it finished, adding 83,200 to the wire length; without the latency read of commit
 d8fd4cc it finished too, adding 80,500. So the two changes together, both in the timebase's
 clk_dp part, give a netlist that this legaliser cannot finish, and either alone does not.
-Commit 62048c7 takes back the drift alarm hold, and its netlist is that of the run without it.
+Commit 62048c7 takes back the drift alarm hold, and its netlist is that of the run without it
+(run S1 below).
+
+## Run S1: the netlist of commit 62048c7
+
+S1 is the single run of seed 1 without the drift alarm hold, on a clone whose RTL, constraints,
+floorplan and scripts equal commit 62048c7 (`python3 flow/build.py pnr --seed 1
+--timing-allow-fail`). It legalised (83,200 added), annealed for 464 s and routed after 149
+router2 iterations (700 s), the most of any run. Logic cells 60,475 of 83,640 (72%),
+flip-flops 44,849. nextpnr's hold check found no violation. Every clock but clk_ctl fails, and
+one crossing fails its bound: clk_dp to clk_dac, the DAC FIFO's tags into its read check, 8.34
+ns against 8.14.
+
+| Clock | Failing endpoints | Worst slack (ns) | Group |
+|---|---|---|---|
+| clk_dp | 15 | -2.59 | slot gain: the controller's slot to its `wanted` flag across 9.05 ns of route, and a lane's gain into its product |
+| clk_dac | 23, and 5 crossing | -0.98 | DAC FIFO read check into the clear of its read registers |
+| clk_ts | 21 | -0.90 | the clk_ts reset into the phase trackers' reset logic; a timebase synchronizer's second flop placed 50 columns away (`ts_aligned`) |
+| clk_link | 6 | -0.29 | the frame hold's lane pair register into its write word, which the copies taken back had registered |
+
+S1 has the best clk_ts of all runs, and clk_link fails by less than in any run before Q1, but
+clk_dp and clk_dac are worse than in Q1 and Q2. The slot gain path and the DAC FIFO check did
+not fail in the earlier runs, or not by this much, and the router needed more iterations than
+ever, so the placement of this netlist is more congested: the fixes of this round moved the
+worst paths to other units rather than removing them. What the next round must change: the
+slot gain controller's slot and the lanes' gain into registered copies beside each unit, the
+DAC FIFO check out of the path of the read register clear (a registered clear, with the samples
+of that cycle held), `ts_aligned` and the clk_ts reset's LSR logic into the timebase box, the
+frame hold pair register beside its lanes, and a smaller netlist (the halfband copies, the frame
+assembler) to bring the router back under 100 iterations.
 
 ## Not checked
 
 - Hold with the least routed delays (`timing_paths.py --early-hold`) on these runs.
 - The congestion of Q3, R1 and R2: nextpnr writes no map of the overused wires in this flow
   (`--router2-heatmap` was not used).
-- Timing of the netlist of commit 3a861ff: it was never placed.
+- Timing of the netlist of commit 3a861ff: it was never placed. Seeds 2 to 4 of commit 62048c7
+  (the release target was started on it; see the README for whether it finished).
