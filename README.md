@@ -67,10 +67,10 @@ Build stages rerun only when the content of their inputs changes.
 
 ## Status
 
-Release 1.0 is not declared. The release target ran from a clean checkout of commit 3a861ff
-and produced no routed run: all four seeds stayed in the static placer's strict legalisation
-(`runs/pnr-fifth.md`, Release attempt). The place and route figures below are those of the
-last routed runs, Q1 and Q2, of earlier netlists.
+Release 1.0 is not declared: timing is not met. The release target ran from a clean checkout
+of commit 3a861ff and never left the static placer's strict legalisation on any seed
+(`runs/pnr-fifth.md`, Release attempt). Commit 62048c7 takes back one of the two changes that
+caused this, and run S1 (seed 1 of its netlist) routed; it fails four clocks and one crossing.
 
 Figures come from the run records in `runs/`; each names its command and commit.
 
@@ -92,8 +92,8 @@ Figures come from the run records in `runs/`; each names its command and commit.
 | Line coverage | 90% of the RTL lines | 96.0% (2,067 of 2,153) at commit 5d1fa98 (`runs/coverage.md`) | met |
 | Smoke test on the synthesized netlist | bit for bit | passes at commit 0f40537 (`runs/netlist-smoke.md`) | met |
 | Four-state run, no unknown control output after reset | none | unknown `dac_d` and status[3:1] once the timebase is armed (`runs/fourstate.md`) | not met |
-| Place and route of the whole image | every clock met, hold too, on the committed seed and one of three others | last routed runs Q1 (netlist of fde3ca6, seed 1) and Q2 (7153237, seed 2): clk_ts 178.99 and 153.92 MHz against 245.76, clk_dac 97.99 and 107.84 against 122.88, clk_dp 80.85 and 80.94 against 81.92, clk_link 127.70 and 124.08 against 122.88 (met), clk_ctl 74.25 and 73.81 against 61.44 (met); nextpnr's hold check found no violation (least hold slack 0.46 ns). Later netlists did not route (R1, R2) or did not leave legalisation (commit 3a861ff). See `runs/pnr-fifth.md` | not met |
-| Crossings in the routed delays | every crossing listed, synchronized and within its bound | every crossing and timed net within its bound in runs P6, Q1 and Q2; worst clk_dp to clk_dac 7.31 ns against 8.14 (Q1) | met on the last routed runs; not run on commit 3a861ff |
+| Place and route of the whole image | every clock met, hold too, on the committed seed and one of three others | run S1 (netlist of commit 62048c7, seed 1): clk_ts 201.37 MHz against 245.76, clk_link 118.68 against 122.88, clk_dac 109.70 against 122.88, clk_dp 67.57 against 81.92, clk_ctl 70.57 against 61.44 (met); no hold violation in nextpnr's check. Best of all runs: clk_ts 201.37 (S1), clk_link 127.70 (Q1, met), clk_dac 141.72 (P5, met), clk_dp 80.94 (Q2). Seeds 2 to 4 of this netlist are not reported. See `runs/pnr-fifth.md` | not met |
+| Crossings in the routed delays | every crossing listed, synchronized and within its bound | run S1: every crossing within its bound except clk_dp to clk_dac, the DAC FIFO's tags into its read check, 8.34 ns against 8.14; the timed nets pass | not met |
 | Units alone (out of context) | a third above their clock | timebase 344.0 to 370.8 MHz for clk_ts against 330 on all four seeds (commit 713f564, `runs/ooc-timebase.md`); link receiver 171.64 to 188.89 MHz against 165 on four seeds (`runs/ooc-link_rx.md`); slot gain 129.80 MHz and DAC FIFO with transmitter 170.47 MHz (commit 79b28fa); the other units as in `runs/ooc-*.md` | met |
 
 ## Known issues
@@ -101,20 +101,26 @@ Figures come from the run records in `runs/`; each names its command and commit.
 Each item is a missed target, a failing or missing check, or a weakness found by a run, a
 probe or by reasoning.
 
-- Timing is not met, and the netlist of the current commit has not been placed: the release
-  target stayed in the static placer's strict legalisation on all four seeds, and so did two
-  single runs with the DAC FIFO check box removed or the timebase box as in run R2
-  (`runs/pnr-fifth.md`). The last routed runs, Q1 and Q2, missed clk_ts (178.99 MHz, limited
-  by the top-level arming loop; the best of all runs is 197.08 in run P5), clk_dac (107.84, the
-  DAC FIFO's read check; it met its clock in runs P2 to P6) and clk_dp (80.94, the read-back
-  multiplexer, the best of all runs), and met clk_link. Three rounds of fixes went into each
-  failing clock, each from the full list of failing endpoints: for clk_ts the latency bundle
-  and reset flop in the timebase box (runs P2 to P5), the timebase arithmetic moved to clk_dp
-  (run T1, `runs/pnr-timebase.md`), and the arming and the latency read moved to clk_dp; for
-  clk_dp the dp_start hand-over to six copies, the registered commit-at-once flag and read-back
-  multiplexer, and the two-level read-back and the filterbank reset copies; for clk_dac the
-  extra clip flag register (P2), then the DAC FIFO check's own copy of the read phase and its
-  floorplan box. The effect of the last round on a routed image is not known.
+- Timing is not met. Run S1 (`runs/pnr-fifth.md`, seed 1 of the netlist of commit 62048c7)
+  fails clk_dp (67.57 MHz: the slot gain controller's slot into its `wanted` flag across 9 ns of
+  route), clk_dac (109.70: the DAC FIFO's read check into the clear of its read registers),
+  clk_ts (201.37: the clk_ts reset into the phase trackers' reset logic, and a synchronizer flop
+  placed away from the timebase) and clk_link (118.68: the frame hold's pair register into its
+  write word), and the clk_dp to clk_dac crossing (8.34 ns against 8.14). The best figures of
+  all runs are clk_ts 201.37 (S1), clk_dp 80.94 (Q2); clk_link met in Q1 and Q2 and clk_dac in
+  P2 to P6. Three rounds of fixes went into each failing clock, each from the full list of
+  failing endpoints: for clk_ts the latency bundle and reset flop in the timebase box (runs P2
+  to P5), the timebase arithmetic moved to clk_dp (run T1, `runs/pnr-timebase.md`), and the
+  arming and the latency read moved to clk_dp; for clk_dp the dp_start hand-over to six copies,
+  the registered commit-at-once flag and read-back multiplexer, and the two-level read-back and
+  the filterbank reset copies; for clk_dac the extra clip flag register (P2), then the DAC FIFO
+  check's own copy of the read phase and its floorplan box. Each round moved the worst paths to
+  other units, and S1 needed 149 router2 iterations. Only seed 1 of the current netlist has
+  been placed and routed.
+- The release target on commit 3a861ff stayed in the static placer's strict legalisation on
+  all four seeds for 71 minutes. Single runs showed that the drift alarm hold and the latency
+  read on clk_dp together cause it, and either alone does not; the hold was taken back
+  (commit 62048c7). The cell that the legaliser cannot place was not found.
 - Router2 did not route the netlist that gave every lane and frame hold column its own control
   flip-flops (runs Q3, R1 and R2 of `runs/pnr-fifth.md`); those copies were taken back in
   commit 9d82d75. The runs that routed needed 54 to 116 iterations at 72% of the logic cells, so
