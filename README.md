@@ -68,9 +68,10 @@ Build stages rerun only when the content of their inputs changes.
 ## Status
 
 Release 1.0 is not declared: timing is not met. The release target ran from a clean checkout
-of commit 3a861ff and never left the static placer's strict legalisation on any seed
-(`runs/pnr-fifth.md`, Release attempt). Commit 62048c7 takes back one of the two changes that
-caused this, and run S1 (seed 1 of its netlist) routed; it fails four clocks and one crossing.
+of commit 62048c7 on seeds 1 to 4 (`runs/pnr-fifth.md`, Release run at commit 62048c7): every
+seed routed with no hold violation, but no seed meets every clock, clk_ts is met on none, and
+two seeds fail the clk_dp to clk_dac crossing. An earlier release attempt, at commit 3a861ff,
+never left placement.
 
 Figures come from the run records in `runs/`; each names its command and commit.
 
@@ -92,8 +93,8 @@ Figures come from the run records in `runs/`; each names its command and commit.
 | Line coverage | 90% of the RTL lines | 96.0% (2,067 of 2,153) at commit 5d1fa98 (`runs/coverage.md`) | met |
 | Smoke test on the synthesized netlist | bit for bit | passes at commit 0f40537 (`runs/netlist-smoke.md`) | met |
 | Four-state run, no unknown control output after reset | none | unknown `dac_d` and status[3:1] once the timebase is armed (`runs/fourstate.md`) | not met |
-| Place and route of the whole image | every clock met, hold too, on the committed seed and one of three others | run S1 (netlist of commit 62048c7, seed 1): clk_ts 201.37 MHz against 245.76, clk_link 118.68 against 122.88, clk_dac 109.70 against 122.88, clk_dp 67.57 against 81.92, clk_ctl 70.57 against 61.44 (met); no hold violation in nextpnr's check. Best of all runs: clk_ts 201.37 (S1), clk_link 127.70 (Q1, met), clk_dac 141.72 (P5, met), clk_dp 80.94 (Q2). Seeds 2 to 4 of this netlist are not reported. See `runs/pnr-fifth.md` | not met |
-| Crossings in the routed delays | every crossing listed, synchronized and within its bound | run S1: every crossing within its bound except clk_dp to clk_dac, the DAC FIFO's tags into its read check, 8.34 ns against 8.14; the timed nets pass | not met |
+| Place and route of the whole image | every clock met, hold too, on the committed seed and one of three others | release run of commit 62048c7, seeds 1 to 4: clk_ts 201.37, 205.38, 226.40, 229.62 MHz against 245.76; clk_link 118.68, 103.59, 131.82, 117.29 against 122.88; clk_dac 109.70, 126.84, 107.11, 140.25 against 122.88; clk_dp 67.57, 82.30, 80.25, 67.98 against 81.92; clk_ctl 69.17 to 71.65 against 61.44 (met on all); no hold violation (least hold slack 0.44 to 0.47 ns). No seed meets every clock. See `runs/pnr-fifth.md` | not met |
+| Crossings in the routed delays | every crossing listed, synchronized and within its bound | release run of commit 62048c7: every crossing within its bound on seeds 2 and 4; on seeds 1 and 3 clk_dp to clk_dac, the DAC FIFO's tags into its read check, takes 8.34 and 8.85 ns against 8.14; the timed nets pass | not met |
 | Units alone (out of context) | a third above their clock | timebase 344.0 to 370.8 MHz for clk_ts against 330 on all four seeds (commit 713f564, `runs/ooc-timebase.md`); link receiver 171.64 to 188.89 MHz against 165 on four seeds (`runs/ooc-link_rx.md`); slot gain 129.80 MHz and DAC FIFO with transmitter 170.47 MHz (commit 79b28fa); the other units as in `runs/ooc-*.md` | met |
 
 ## Known issues
@@ -101,22 +102,21 @@ Figures come from the run records in `runs/`; each names its command and commit.
 Each item is a missed target, a failing or missing check, or a weakness found by a run, a
 probe or by reasoning.
 
-- Timing is not met. Run S1 (`runs/pnr-fifth.md`, seed 1 of the netlist of commit 62048c7)
-  fails clk_dp (67.57 MHz: the slot gain controller's slot into its `wanted` flag across 9 ns of
-  route), clk_dac (109.70: the DAC FIFO's read check into the clear of its read registers),
-  clk_ts (201.37: the clk_ts reset into the phase trackers' reset logic, and a synchronizer flop
-  placed away from the timebase) and clk_link (118.68: the frame hold's pair register into its
-  write word), and the clk_dp to clk_dac crossing (8.34 ns against 8.14). The best figures of
-  all runs are clk_ts 201.37 (S1), clk_dp 80.94 (Q2); clk_link met in Q1 and Q2 and clk_dac in
-  P2 to P6. Three rounds of fixes went into each failing clock, each from the full list of
+- Timing is not met. In the release run of commit 62048c7 (`runs/pnr-fifth.md`) clk_ts is
+  met on no seed (best 229.62 MHz, seed 4: the clk_ts reset into the phase trackers' reset
+  logic), clk_dp on seed 2 only (82.30; elsewhere the slot gain controller's slot into its
+  `wanted` flag across 9 ns of route, 67.57 at worst), clk_link on seed 3 only (131.82;
+  elsewhere the frame hold's pair register into its write word, 103.59 at worst) and clk_dac on
+  seeds 2 and 4 (elsewhere the DAC FIFO's read check into the clear of its read registers,
+  107.11 at worst), and the clk_dp to clk_dac crossing fails on seeds 1 and 3. Three rounds of fixes went into each failing clock, each from the full list of
   failing endpoints: for clk_ts the latency bundle and reset flop in the timebase box (runs P2
   to P5), the timebase arithmetic moved to clk_dp (run T1, `runs/pnr-timebase.md`), and the
   arming and the latency read moved to clk_dp; for clk_dp the dp_start hand-over to six copies,
   the registered commit-at-once flag and read-back multiplexer, and the two-level read-back and
   the filterbank reset copies; for clk_dac the extra clip flag register (P2), then the DAC FIFO
   check's own copy of the read phase and its floorplan box. Each round moved the worst paths to
-  other units, and S1 needed 149 router2 iterations. Only seed 1 of the current netlist has
-  been placed and routed.
+  other units, and routing took 78 to 149 router2 iterations. The record lists what the next
+  round must change.
 - The release target on commit 3a861ff stayed in the static placer's strict legalisation on
   all four seeds for 71 minutes. Single runs showed that the drift alarm hold and the latency
   read on clk_dp together cause it, and either alone does not; the hold was taken back

@@ -169,10 +169,43 @@ of that cycle held), `ts_aligned` and the clk_ts reset's LSR logic into the time
 frame hold pair register beside its lanes, and a smaller netlist (the halfband copies, the frame
 assembler) to bring the router back under 100 iterations.
 
+## Release run at commit 62048c7
+
+`make release` from a clean clone of commit 62048c7, seeds 1 to 4 side by side without a timing
+override, finished in 73 minutes (synthesis 8, each seed about an hour). Every seed routed
+(router2 iterations 149, 80, 78, 115); seed 1 is identical to S1. nextpnr's hold check found no
+violation on any seed (least hold slack 0.44 to 0.47 ns). No seed meets every clock, so the
+release rule is not met.
+
+| Seed | clk_ts (MHz) | clk_link | clk_dac | clk_dp | clk_ctl | Failing crossing |
+|---|---|---|---|---|---|---|
+| constraint | 245.76 | 122.88 | 122.88 | 81.92 | 61.44 | |
+| 1 (committed) | 201.37 | 118.68 | 109.70 | 67.57 | 70.57 | clk_dp to clk_dac 8.34 ns |
+| 2 | 205.38 | 103.59 | 126.84 | 82.30 | 69.17 | none |
+| 3 | 226.40 | 131.82 | 107.11 | 80.25 | 70.71 | clk_dp to clk_dac 8.85 ns |
+| 4 | 229.62 | 117.29 | 140.25 | 67.98 | 71.65 | none |
+
+Failing endpoints by seed (from `build/release/seedN.txt`):
+
+```
+seed 1: clk_dac 23 (-0.98) and 5 crossing (-0.20); clk_dp 15 (-2.59); clk_link 6 (-0.29); clk_ts 21 (-0.90)
+seed 2: clk_link 60 (-1.51); clk_ts 49 (-0.80)
+seed 3: clk_dac 68 (-1.20) and 32 crossing (-0.70); clk_dp 6 (-0.25); clk_ts 9 (-0.35)
+seed 4: clk_dp 290 (-2.50); clk_link 12 (-0.39); clk_ts 8 (-0.29)
+
+Committed seed 1: FAIL. Other seeds passing: none. Release rule: NOT MET.
+```
+
+Each of clk_dp, clk_link and clk_dac is met on one seed or more (clk_dp on 2, clk_link on 3,
+clk_dac on 2 and 4), but never together, and clk_ts is met on none (229.62 MHz at best). The
+groups repeat those of S1: the DAC FIFO read check and its clear (clk_dac, and the crossing from
+the tags), the slot gain controller (clk_dp), the frame hold's pair register (clk_link) and the
+clk_ts reset logic. The placement of seed 3, with the best clk_ts and clk_link, is
+`pnr-fifth-release3.png`.
+
 ## Not checked
 
 - Hold with the least routed delays (`timing_paths.py --early-hold`) on these runs.
 - The congestion of Q3, R1 and R2: nextpnr writes no map of the overused wires in this flow
   (`--router2-heatmap` was not used).
-- Timing of the netlist of commit 3a861ff: it was never placed. Seeds 2 to 4 of commit 62048c7
-  (the release target was started on it; see the README for whether it finished).
+- Timing of the netlist of commit 3a861ff: it was never placed.
