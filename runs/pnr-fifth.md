@@ -172,7 +172,7 @@ assembler) to bring the router back under 100 iterations.
 ## Release run at commit 62048c7
 
 `make release` from a clean clone of commit 62048c7, seeds 1 to 4 side by side without a timing
-override, finished in 73 minutes (synthesis 8, each seed about an hour). Every seed routed
+override, finished in 39 minutes (synthesis 8 of them). Every seed routed
 (router2 iterations 149, 80, 78, 115); seed 1 is identical to S1. nextpnr's hold check found no
 violation on any seed (least hold slack 0.44 to 0.47 ns). No seed meets every clock, so the
 release rule is not met.
