@@ -310,9 +310,12 @@ change after ``armed`` belongs to frame 0.
    * - ``bit_offset[1:0]``, ``delay_ui[1:0]``
      - quasi-static
      - lane 0 bit offset, whole UIs of the lane 0 delay tap
-   * - ``align_request``, ``latency_target[11:0]``
+   * - ``align_request``
+     - clk_dp
+     - start an alignment
+   * - ``latency_target[11:0]``
      - clk_ts
-     - start an alignment, LATENCY_TARGET
+     - LATENCY_TARGET
    * - ``armed``, ``aligned``, ``align_error``, ``target_low``
      - clk_ts
      - state of the alignment
@@ -322,6 +325,10 @@ change after ``armed`` belongs to frame 0.
    * - ``dp_start_early``
      - clk_dp
      - one cycle, one cycle before the datapath reads period 0 from the slot FIFO
+   * - ``dp_armed``, ``dp_align_error``, ``dp_latency_measured[15:0]``
+     - clk_dp
+     - ``armed``, ``align_error`` and the measured latency on clk_dp, for the arming logic and
+       the read-back
    * - ``rd_start``, ``rotation[1:0]``
      - clk_dac
      - DAC FIFO read start and the rotation for ``dac_tx``

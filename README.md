@@ -87,8 +87,8 @@ Figures come from the run records in `runs/`; each names its command and commit.
 | Automatic gain at full size | bit for bit, 48 slots, default AGC block | the five `agc_*_long` cases of `make top-long` pass at commit 71dcd9d | met |
 | Capture of 24,576 samples | every sample equal to the model | `make capture-full` passes at commit ddefdb5 (867 s of simulation) | met |
 | Full-length run | 48 slots at full load, no FIFO overflow or underflow | `slots48_long`, 1.0 ms of link, 496,960 DAC samples equal, 0 overflows, 0 underflows, at commit 40c4dc2 (`runs/full-length.md`) | met (manual gain) |
-| Fixed latency | 2,300 ticks (4.68 us), same to one tick after every reset | 2,300 after every alignment of the passing cases, 2,301 on two (see known issues) | met to one tick |
-| Loss to zero output | 983 ticks (2 us) | 846 ticks (one lane), 528 (all lanes), 276 (clock) | met |
+| Fixed latency | 2,300 ticks (4.68 us), same to one tick after every reset | 2,300 after each of the seven alignments of `latency_sweep` and the three of `resets` in the clean-clone CI run of commit bd4c90b; 2,301 on one alignment of each at earlier commits (see known issues) | met to one tick |
+| Loss to zero output | 983 ticks (2 us) | 846 ticks (one lane), 528 (all lanes), 276 (clock) in the clean-clone CI run of commit bd4c90b | met |
 | No corrupt sample at the DAC pins after a loss | none above the model's envelope | none in the loss cases | met |
 | Line coverage | 90% of the RTL lines | 96.0% (2,067 of 2,153) at commit 5d1fa98 (`runs/coverage.md`) | met |
 | Smoke test on the synthesized netlist | bit for bit | passes at commit 0f40537 (`runs/netlist-smoke.md`) | met |
@@ -134,14 +134,18 @@ probe or by reasoning.
 - nextpnr-ecp5 0.11 routes at most eight nets on the global network, and the image uses all
   eight (six clocks and the clk_dp and clk_ctl resets), so the filterbank's resets stay on the
   fabric, as six kept copies.
+- The crossing table gives the timebase arming levels from clk_ctl into clk_dp a bound of one
+  clk_dp period (12.2 ns), but `pnr_report.py` holds the clk_ctl to clk_dp pair to 24.4 ns, the
+  bound of the other crossings on that pair, because nextpnr reports one path per pair. The
+  arming levels are not checked against their own bound.
 - The route from the clk_ctl flop that stops the DAC edge clock to its ECLKSYNCB is not timed by
   nextpnr. `pnr_report.py` holds it to one edge clock period (4.07 ns), and each build must be
   read, because nextpnr does not enforce it.
 - The latency at the pins spreads over one tick from the sampling of the frame start, from
   0.47 tick below to 0.53 tick above the target in the simulation models (Fixed latency,
   Spread), so a whole-tick reading gives the target plus one for about 3% of link phases. The
-  first alignment of `latency_sweep` and the third of `resets` read 2,301 ticks; the other
-  alignments of the cases read 2,300.
+  first alignment of `latency_sweep` read 2,301 ticks in runs at commits 713f564 and 4550d6e, and the third
+  of `resets` at 5623ee5; at commit bd4c90b every alignment of both read 2,300.
 - Three top-level cases fail and stay in CI as known misses:
   `reset_control` (the image has no reset of the control domain alone, so the testbench forces
   the board reset; the datapath then commits the shadow registers by itself while the host
