@@ -28,10 +28,12 @@ REGIONS = [
     # start from the timebase box.
     ("dac_check", (112, 38, 124, 56), ["u_dac_fifo.check_", "u_dac_fifo.error", "u_dac_fifo.tag",
                                        "u_dac_fifo.rd_run", "u_dac_fifo.rd_first",
-                                       "u_dac_fifo.rd_lap"]),
+                                       "u_dac_fifo.rd_lap", "u_dac_fifo.rd_zero"]),
     ("dac", (110, 10, 124, 84), ["u_dac_fifo.", "u_dac_tx."]),
     ("output", (90, 2, 124, 93), ["u_output_chain.", "dp_start_output"]),
-    ("timebase", (96, 36, 124, 62), ["u_timebase.", "u_rst_ts.", "rst_ts", "u_ts_settings."]),
+    # The status synchronizers' last flops take the top-level names of their outputs.
+    ("timebase", (96, 36, 124, 62), ["u_timebase.", "u_rst_ts.", "rst_ts", "u_ts_settings.",
+                                     "ts_aligned", "ts_drift_alarm"]),
     # the clk_ctl flops that stop and restart each edge clock, next to its ECLKSYNCB (DAC side
     # at column 126, row 46; link side at column 0, row 47), so that the stop route stays
     # shorter than one edge clock period (Clocks, Divider phase)

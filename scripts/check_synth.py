@@ -21,6 +21,7 @@ COPIES = [
     ("dp_start copies", r"dp_start_(fifo|control|gain|filterbank|ramp|output)", 6),
     ("filterbank reset copies", r"g_filterbank_rst\[\d+\]\.copy", 6),
     ("DAC FIFO read row and its check copy", r"u_dac_fifo\.(rd_row|check_row)", 2),
+    ("timebase reset copies", r"u_timebase\.rst_(count|track|window)", 3),
 ]
 
 

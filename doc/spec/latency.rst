@@ -12,7 +12,9 @@ restart phase ring and the start windows, which fire from a compare of the free 
 static value. The offset arithmetic, the target check, the alignment state, the schedule, the
 drift measurement and the measured latency run on clk_dp (81.92 MHz). clk_dp comes from the
 same PLL and runs through a reset of any single domain. clk_dac would not do, because a DAC
-domain reset stops it together with its edge clock.
+domain reset stops it together with its edge clock. The clk_ts logic takes the timebase reset
+through three local copies (count and frame start, phase trackers, windows), a cycle after the
+reset synchronizer, so that the reset's route is not in series with its LSR logic.
 
 Measurement
 -----------
@@ -117,18 +119,21 @@ and it sets
 (calculation steps, state register, synchronizer and compare), so 32 leaves 17 cycles of
 margin.
 
-The toggle must therefore reach the timebase early enough. The sampled count is at most 44
-ticks after the toggle: detection 6, the crossing into clk_dp 6, the wait state 6 and five
-calculation steps 30, less the lag of 4 of the late copy. The ``dp_start_early`` match lies 24 ticks
+The toggle must therefore reach the timebase early enough. The sampled count is at most 46
+ticks after the toggle: detection 8 (two sampler stages, the registered change and the tick),
+the crossing into clk_dp 6, the wait state 6 and five calculation steps 30, less the lag of 4
+of the late copy. The ``dp_start_early`` match lies 24 ticks
 before ``Y``, and ``Y`` lies at least 4 ticks after ``T0 + FIFO_READY_TICKS + 2D``. With the 64
 ticks of the check this gives::
 
-    LINK_FS_TICKS + 128 + 2 <= FIFO_READY_TICKS + 2D
+    LINK_FS_TICKS + 130 + 2 <= FIFO_READY_TICKS + 2D
 
 otherwise alignments near ``LATENCY_MIN`` end in ``align_error``. The 2 ticks are the largest
-``delay_ui - bit_offset``. The image has 64 + 128 + 2 = 194 against 514. ``tb_timebase``, whose constants are its own (440 for the right-hand side), aligns
-without error with the toggle at 313 ticks, and at 320 ticks three of its 768 sweep alignments
-and the alignment at ``LATENCY_MIN`` end in ``align_error``.
+``delay_ui - bit_offset``. The image has 64 + 130 + 2 = 196 against 514. ``tb_timebase``, whose
+constants are its own (440 for the right-hand side), aligned without error with the toggle at
+313 ticks, and at 320 ticks three of its 768 sweep alignments and the alignment at
+``LATENCY_MIN`` ended in ``align_error``. That probe was run before the detection took its
+eighth tick and was not repeated.
 
 The timebase sits beside the DAC pins, and the units that act on ``dp_start`` are spread across
 the die. The timebase therefore hands over ``dp_start_early``, one clk_dp cycle ahead, and the

@@ -137,7 +137,10 @@ residence with room for hold, and they keep the read select at 6 to 1.
 Each half row carries a lap tag (1, 2 or 3, with 0 for a stale or cleared row) that the write
 side sets and the read side compares with its own lap. A read of a stale half row sets
 ``error`` until the next ``rd_start`` and sends zeros, so a write side that has stopped or was
-reset never replays old samples.
+reset never replays old samples. The samples and the zero flag are registered apart and the
+flag is applied at ``rd_dac``, ahead of the transmitter's registers, because a registered clear
+of the 64 read registers along the DAC pins behind the four levels of tag compare did not fit
+a clk_dac cycle.
 
 Each tag also carries a run bit, which the write side flips at every ``wr_first`` and which no
 reset clears. The first read after ``rd_start`` takes the run bit of row 0, and every later read

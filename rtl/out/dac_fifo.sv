@@ -146,27 +146,37 @@ module dac_fifo (
     endcase
   end
 
+  // Register the samples and a zero flag apart, and apply the flag at the output. The flag
+  // comes from the four levels of tag compare beside the check, and as the clear of the 64
+  // read registers along the DAC pins it set the clk_dac limit of the release run of 62048c7.
+  logic signed [15:0] rd_sample [4];
+  logic               rd_zero;
+
   always_ff @(posedge clk_dac) begin
     if (rst_read) begin
-      error <= 1'b0;
-      for (int i = 0; i < 4; i++)
-        rd_dac[i] <= '0;
+      error   <= 1'b0;
+      rd_zero <= 1'b1;
     end else begin
       if (rd_start)
         error <= 1'b0;
       else if (rd_active && tag_mismatch)
         error <= 1'b1;
       // send zeros for a stale row, so that a stopped write side never replays old samples
-      for (int i = 0; i < 4; i++)
-        if (!rd_active || tag_mismatch)
-          rd_dac[i] <= '0;
-        else
-          case (rd_phase)
-            2'd0:    rd_dac[i] <= store[rd_row][i];
-            2'd1:    rd_dac[i] <= store[rd_row][4 + i];
-            default: rd_dac[i] <= store[rd_row][8 + i];
-          endcase
+      rd_zero <= !rd_active || tag_mismatch;
     end
   end
+
+  always_ff @(posedge clk_dac) begin
+    for (int i = 0; i < 4; i++)
+      case (rd_phase)
+        2'd0:    rd_sample[i] <= store[rd_row][i];
+        2'd1:    rd_sample[i] <= store[rd_row][4 + i];
+        default: rd_sample[i] <= store[rd_row][8 + i];
+      endcase
+  end
+
+  always_comb
+    for (int i = 0; i < 4; i++)
+      rd_dac[i] = rd_zero ? 16'sd0 : rd_sample[i];
 
 endmodule

@@ -82,23 +82,34 @@ module timebase #(
   // ===========================================================================
   // clk_ts
 
+  // Copy the timebase reset into each group of tick-rate logic, a cycle late. Synthesis folds
+  // the reset into the LSR logic of the trackers and the windows, and the route from the reset
+  // synchronizer to that logic set the clk_ts limit of the release run of 62048c7.
+  logic rst_count, rst_track, rst_window;
+
+  (* keep *) always_ff @(posedge clk_ts) rst_count <= rst_ts;
+  (* keep *) always_ff @(posedge clk_ts) rst_track <= rst_ts;
+  (* keep *) always_ff @(posedge clk_ts) rst_window <= rst_ts;
+
   // ---------------------------------------------------------------------------
   // free count; a tick is {count, edge}
 
   logic [14:0] count;
-  logic [14:0] count_back1, count_back2, count_late;
+  logic [14:0] count_back1, count_back2, count_back3, count_late;
   logic        count_odd;
 
   always_ff @(posedge clk_ts) begin
-    if (rst_ts) begin
+    if (rst_count) begin
       count       <= '0;
       count_back1 <= '1;
       count_back2 <= 15'h7FFE;
+      count_back3 <= 15'h7FFD;
       count_odd   <= 1'b0;
     end else begin
       count       <= count + 15'd1;
       count_back1 <= count;
       count_back2 <= count_back1;
+      count_back3 <= count_back2;
       count_odd   <= !count_odd;
     end
   end
@@ -106,7 +117,7 @@ module timebase #(
   // The compares and the clk_dp side read their own copy of the count, one cycle late, so that
   // the count's carry chain drives only itself and two copies. keep stops synthesis from
   // merging it with count_back1.
-  (* keep *) always_ff @(posedge clk_ts) count_late <= rst_ts ? '1 : count;
+  (* keep *) always_ff @(posedge clk_ts) count_late <= rst_count ? '1 : count;
 
   // ---------------------------------------------------------------------------
   // clk_dp and clk_dac phase
@@ -155,7 +166,7 @@ module timebase #(
   // track the distance to the next clk_dp edge in clk_ts cycles, modulo 3,
   // and to the next clk_dac edge, modulo 2
   always_ff @(posedge clk_ts) begin
-    if (rst_ts) begin
+    if (rst_track) begin
       dp_distance  <= 2'd0;
       dac_distance <= 1'b0;
       dp_error     <= 1'b1;
@@ -178,12 +189,12 @@ module timebase #(
 
   // lock after four good changes in a row; a miss unlocks, which the clk_dp side takes as a slip
   always_ff @(posedge clk_ts) begin
-    if (rst_ts || dp_error) begin
+    if (rst_track || dp_error) begin
       dp_good <= '0;
     end else if (dp_seen && !dp_good[2]) begin
       dp_good <= dp_good + 3'd1;
     end
-    if (rst_ts || dac_error) begin
+    if (rst_track || dac_error) begin
       dac_good <= '0;
     end else if (dac_seen && !dac_good[2]) begin
       dac_good <= dac_good + 3'd1;
@@ -204,6 +215,7 @@ module timebase #(
   (* keep *) logic fs_neg_meta, fs_neg;
   logic        fs_neg_retimed;
   logic        fs_last;
+  logic        fs_neg_change, fs_pos_change;
   // read only by the top-level testbench, which marks each alignment with it
   /* verilator lint_off UNUSEDSIGNAL */
   logic        fs_seen;
@@ -223,20 +235,26 @@ module timebase #(
   end
 
   // After edge c, fs_neg_retimed holds the sample of tick 2c - 3 and fs_pos that of 2c - 2.
-  // The tick is held until the next frame start, and fs_flag flips with it, so that clk_dp
-  // can read both at leisure.
+  // The change is registered before it picks the tick, so the tick takes the count from a
+  // cycle further back (the compare and the tick's enable in one cycle failed clk_ts in the
+  // release run of 62048c7). The tick is held until the next frame start, and fs_flag flips
+  // with it, so that clk_dp can read both at leisure.
   always_ff @(posedge clk_ts) begin
-    if (rst_ts) begin
-      fs_last <= 1'b0;
-      fs_seen <= 1'b0;
-      fs_flag <= 1'b0;
-      fs_tick <= '0;
+    if (rst_count) begin
+      fs_last       <= 1'b0;
+      fs_neg_change <= 1'b0;
+      fs_pos_change <= 1'b0;
+      fs_seen       <= 1'b0;
+      fs_flag       <= 1'b0;
+      fs_tick       <= '0;
     end else begin
-      fs_last <= fs_pos;
-      fs_seen <= (fs_neg_retimed != fs_last) || (fs_pos != fs_last);
-      if ((fs_neg_retimed != fs_last) || (fs_pos != fs_last)) begin
+      fs_last       <= fs_pos;
+      fs_neg_change <= fs_neg_retimed != fs_last;
+      fs_pos_change <= fs_pos != fs_last;
+      fs_seen       <= fs_neg_change || fs_pos_change;
+      if (fs_neg_change || fs_pos_change) begin
         fs_flag <= !fs_flag;
-        fs_tick <= (fs_neg_retimed != fs_last) ? {count_back2, 1'b1} : {count_back1, 1'b0};
+        fs_tick <= fs_neg_change ? {count_back3, 1'b1} : {count_back2, 1'b0};
       end
     end
   end
@@ -260,7 +278,7 @@ module timebase #(
 
   sync_level #(.WIDTH(7)) u_levels (
     .clk (clk_ts),
-    .rst (rst_ts),
+    .rst (rst_window),
     .d   ({active, restart_request, in_wait, in_aligned, align_error_dp, target_low_dp,
            drift_alarm_dp}),
     .q   ({active_ts, restart_request_ts, armed, aligned, align_error, target_low, drift_alarm})
@@ -287,7 +305,7 @@ module timebase #(
   // follows the state through the synchronizer, and no window fires before the state has
   // armed it, so the late clear only delays the flags.
   always_ff @(posedge clk_ts)
-    quiet <= rst_ts || !active_ts;
+    quiet <= rst_window || !active_ts;
 
   // Compare the late count with each static match value, two bits per LUT, then two halves,
   // then the whole. The fire flag is high after the edge at which count reaches match + 5.
@@ -317,7 +335,7 @@ module timebase #(
   always_ff @(posedge clk_ts) begin
     restart_ready <= !quiet && dac_locked && restart_request_ts != restart_ack;
     restart_fire  <= restart_ready && read_phase[32];
-    if (rst_ts)
+    if (rst_window)
       restart_ack <= 1'b0;
     else if (restart_fire && dac_distance)
       restart_ack <= !restart_ack;
@@ -343,7 +361,7 @@ module timebase #(
 
   // one-hot phase of the 72-tick DAC FIFO cycle, bit 0 at the read start
   always_ff @(posedge clk_ts) begin
-    if (rst_ts)
+    if (rst_window)
       read_phase <= '0;
     else if (read_fire)
       read_phase <= 36'd1 << 35;
@@ -389,7 +407,7 @@ module timebase #(
     .src_rst     (calc_reset),
     .src_value   ({drift_dp, latency_dp}),
     .dst_clk     (clk_ts),
-    .dst_rst     (rst_ts),
+    .dst_rst     (rst_window),
     .dst_value   ({drift, latency_measured}),
     .dst_updated ()
   );
