@@ -172,7 +172,9 @@ DAC transmitter
 
 ``dac_tx`` delays the stream by ``rotation`` samples, so wire lane ``i`` of cycle ``k`` carries
 stream sample ``4k + i - rotation``, and sends lane 0 first on the wire. The rotation is captured
-with the read start. The latency from ``rd_dac`` to ``dac_sample`` is one clk_dac cycle.
+with the read start, and the transmitter registers its own copy a cycle later, still a cycle
+before the first samples of the read reach it. The latency from ``rd_dac`` to ``dac_sample`` is
+one clk_dac cycle.
 
 Every sample at -32768 or 32767 is counted, in ``clip_even`` for even ``m`` (lanes 0 and 2 of
 ``rd_dac``) and in ``clip_odd`` for odd ``m``. The counters are 32 bits, wrap, and clear with

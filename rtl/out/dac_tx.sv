@@ -25,6 +25,19 @@ module dac_tx (
     return sample == 16'sh7FFF || sample == 16'sh8000;
   endfunction
 
+  // Take the rotation a cycle late into a register beside the multiplexers. The route from
+  // the timebase along the DAC pins took 5.8 ns in the release run of 62048c7. The first
+  // samples of a read reach this unit two cycles after the read start, and the FIFO sends
+  // zeros before them, so the late copy changes no sample.
+  logic [1:0] rotation_local;
+
+  always_ff @(posedge clk_dac) begin
+    if (rst_dac)
+      rotation_local <= '0;
+    else
+      rotation_local <= rotation;
+  end
+
   // rotate by 0 to 3 samples: wire lane i carries stream sample 4k + i - rotation
   always_ff @(posedge clk_dac) begin
     if (rst_dac) begin
@@ -35,10 +48,10 @@ module dac_tx (
     end else begin
       for (int i = 0; i < 4; i++) begin
         previous[i] <= fifo_dac[i];
-        if (i >= int'(rotation))
-          dac_sample[i] <= fifo_dac[i - int'(rotation)];
+        if (i >= int'(rotation_local))
+          dac_sample[i] <= fifo_dac[i - int'(rotation_local)];
         else
-          dac_sample[i] <= previous[i + 4 - int'(rotation)];
+          dac_sample[i] <= previous[i + 4 - int'(rotation_local)];
       end
     end
   end
