@@ -25,6 +25,10 @@ unless stated. Outputs are in `build/out/ooc/<unit>/`.
 | | clk_dp, 110 MHz | 234.85 MHz | | | | |
 | dac_fifo + dac_tx, run bit and check copy (commit 79b28fa) | clk_dac, 165 MHz | 170.47 MHz | 617 cells | 663 | 0 | 0 |
 | | clk_dp, 110 MHz | 231.54 MHz | | | | |
+| dac_fifo + dac_tx, registered zero flag and local rotation (commit 98675f8), seed 1 | clk_dac, 165 MHz | 214.64 MHz | 682 cells | 666 | 0 | 0 |
+| | clk_dp, 110 MHz | 232.18 MHz | | | | |
+| same, seed 2 | clk_dac, 165 MHz | 220.85 MHz | | | | |
+| | clk_dp, 110 MHz | 222.32 MHz | | | | |
 | timebase, seed 1 | clk_ts, 330 MHz | 341.06 MHz | 357 (105 + 252) | 483 | 0 | 0 |
 | timebase, seed 2 | clk_ts, 330 MHz | **325.95 MHz, fail** | | | | |
 | timebase, seed 3 | clk_ts, 330 MHz | **328.30 MHz, fail** | | | | |

@@ -23,6 +23,7 @@ Figures are the final ones of each nextpnr log.
 | one registered read fire flag, restart decided from ring bit 32 | 43f1421 | 343.88 | 346.74 | 346.86 | 365.10 |
 | tick taken a clk_dp cycle after its flag | d1c81a2 | 360.49 | 332.67 | **328.95** | 332.56 |
 | compares and clk_dp sample on a late copy of the count | 713f564 | 344.00 | 366.43 | 350.14 | 370.78 |
+| reset copies per group, registered frame-start change | 06b9df3 | 344.23 | 338.18 | 339.67 | 344.00 |
 
 clk_ts in MHz against 330; bold is a failure. On commit 713f564 clk_dp reaches 214.45, 213.31,
 221.73 and 212.09 MHz against 110, and clk_dac is above 1,000 MHz on every seed.
@@ -31,6 +32,7 @@ clk_ts in MHz against 330; bold is a failure. On commit 713f564 clk_dp reaches 2
 |---|---|---|
 | before the rework | 357 (105 + 252) | 483 |
 | commit 713f564 | 405 (167 + 238) | 606 (210, 392, 4) |
+| commit 06b9df3 | 407 (169 + 238) | 626 (not split by clock) |
 
 ## Cause and fix
 
@@ -73,6 +75,11 @@ Max delay posedge clk_dac -> posedge clk_ts : 1.05, 0.90, 1.08, 1.06 ns
 
 All are below one clk_ts period (4.07 ns) less the skew. nextpnr does not check these paths
 against a bound; they were compared by hand.
+
+Commit 06b9df3 takes the timebase reset through three kept copies, one per group of clk_ts
+logic, and registers the frame-start change before it picks the tick, for the paths that failed
+in the whole image (sixth place and route record). Alone, clk_ts then passes on all four seeds
+with less margin than on 713f564, and clk_dp reaches 202.59 to 229.62 MHz.
 
 ## Not checked
 
