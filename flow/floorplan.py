@@ -144,9 +144,17 @@ cells = {}
 for name, cell in ctx.cells:
     cells[name] = cell
 
-# Join carry cells into their chains. The packer renames every CCU2C, so a chain takes the
-# unit that most of its nets and the flip-flops it drives belong to, and all of it goes to
-# one region; a chain split between regions cannot be legalized.
+# Join the cells that must share slices into groups, and give each group one region. A carry
+# chain takes the unit that most of its nets belong to, because the packer renames every
+# CCU2C, and with it the flip-flops its sums drive. The other groups are a flip-flop on the
+# direct input (DI) of its LUT, a wide-function multiplexer and its LUTs, and a LUT RAM's write
+# port and its LUTs; they take the region that most of their cells' names give, a flip-flop
+# counting twice. Synthesis names a LUT after any net it merged, so a LUT can carry another
+# unit's name. A group split between two regions that do not overlap has no legal site, and
+# the static placer's strict legalisation then searches for one without end.
+SLICE_PORTS = {"TRELLIS_FF": ("DI",),
+               "TRELLIS_COMB": ("FCI", "FXA", "FXB", "WD0", "WD1", "WAD0", "WAD1", "WAD2", "WAD3",
+                                "WCK", "WRE")}
 parent = {}
 
 
@@ -156,41 +164,63 @@ def root(name):
     return name
 
 
+def join(first, second):
+    a, b = root(first), root(second)
+    if a != b:
+        parent[b] = a
+
+
+chain_cells = set()
 for name, cell in cells.items():
-    if cell.type != "TRELLIS_COMB":
-        continue
     for port, info in cell.ports:
-        if port == "FCO" and info.net is not None:
+        if port not in SLICE_PORTS.get(cell.type, ()) or info.net is None:
+            continue
+        driver = info.net.driver.cell if info.net.driver is not None else None
+        if driver is None or driver.type not in ("TRELLIS_COMB", "TRELLIS_RAMW"):
+            continue
+        join(driver.name, name)
+        if port == "FCI":
+            chain_cells.update((name, driver.name))
+
+for name in list(chain_cells):
+    for port, info in cells[name].ports:
+        if port in ("F0", "F1", "F") and info.net is not None:
             for user in info.net.users:
-                if user.port == "FCI":
-                    parent[root(user.cell.name)] = root(name)
+                if user.cell.type == "TRELLIS_FF":
+                    join(name, user.cell.name)
 
-votes = {}
-members = {}
-for name in list(parent.keys()) + list(set(parent.values())):
-    chain = root(name)
-    members.setdefault(chain, set()).add(name)
-
-for chain, names in members.items():
-    tally = {}
-    for name in list(names):
-        cell = cells[name]
-        for port, info in cell.ports:
-            if info.net is None:
-                continue
-            region = region_of(info.net.name)
-            if region is not None:
-                tally[region] = tally.get(region, 0) + 1
-            if port in ("F", "F1"):
-                for user in info.net.users:
-                    if user.cell.type == "TRELLIS_FF":
-                        names.add(user.cell.name)
-    votes[chain] = max(tally, key=tally.get) if tally else None
+groups = {}
+for name in list(parent.keys()):
+    groups.setdefault(root(name), set()).add(name)
+for group_root in list(groups):
+    groups[group_root].add(group_root)
 
 assigned = {}
-for chain, names in members.items():
+chains = 0
+chains_without_unit = 0
+regrouped = 0
+for group_root, names in groups.items():
+    tally = {}
+    chained = [name for name in names if name in chain_cells]
+    if chained:
+        for name in chained:
+            for port, info in cells[name].ports:
+                region = region_of(info.net.name) if info.net is not None else None
+                if region is not None:
+                    tally[region] = tally.get(region, 0) + 1
+    else:
+        for name in names:
+            region = region_of(name)
+            if region is not None:
+                tally[region] = tally.get(region, 0) + (2 if cells[name].type == "TRELLIS_FF" else 1)
+    region = max(sorted(tally), key=tally.get) if tally else None
+    if chained:
+        chains += 1
+        chains_without_unit += region is None
+    else:
+        regrouped += sum(1 for name in names if region_of(name) != region)
     for name in names:
-        assigned[name] = votes[chain]
+        assigned[name] = region
 
 counts = {region: 0 for region, _, _ in REGIONS}
 for name, cell in cells.items():
@@ -204,7 +234,8 @@ for name, cell in cells.items():
 for region, box, _ in REGIONS:
     print("floorplan: %-10s columns %3d-%3d rows %2d-%2d, %6d cells" % (region, box[0], box[2], box[1], box[3],
                                                                      counts[region]))
-print("floorplan: %d carry chains, %d without a unit" % (len(members),
-                                                        sum(1 for v in votes.values() if v is None)))
+print("floorplan: %d carry chains, %d without a unit" % (chains, chains_without_unit))
+print("floorplan: %d other slice groups, %d of their cells moved to the group's region"
+      % (len(groups) - chains, regrouped))
 if not all(counts.values()):
     raise RuntimeError("floorplan: a region received no cells, so a unit was renamed")

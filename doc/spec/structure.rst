@@ -172,5 +172,16 @@ moves all blocks to legal sites at the end, far from their logic.
 The clk_ctl flops that stop and restart each edge clock sit in small boxes beside their
 ECLKSYNCB (Clocks, Divider phase). The ``dp_start`` copies of the slot FIFO, the slot gain, the
 filterbank and the output chain, and the six filterbank reset copies, take the band of their
-unit. The timebase box holds the timebase with its clk_dp part and the clk_ts reset. The
-register block, the commit control, the timebase arming and the top-level glue are left free.
+unit. The timebase box holds the timebase with its clk_dp part, the clk_ts reset and the last
+flops of its status synchronizers. The register block, the commit control, the timebase arming
+and the top-level glue are left free.
+
+Cells are assigned by name, but the cells that the packer keeps in one slice must share a
+region: a carry chain with the flip-flops its sums drive, a flip-flop on the direct input of
+its LUT, a wide-function multiplexer with its LUTs, and a LUT RAM with its write port. Each such
+group takes one region, a carry chain by the names of its nets and every other group by the
+names of its cells. Synthesis names a LUT after any net it has merged, so a LUT can carry the
+name of another unit, and a pair split between two boxes that do not overlap has no legal site.
+The static placer's strict legalisation then searches without end, as it did for the netlists
+of commits 3a861ff and 06b9df3, where ten slot gain flip-flops had LUTs named after the output
+chain.

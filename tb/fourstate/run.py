@@ -94,7 +94,9 @@ def primitive_models():
     """Copies of the ECP5 primitive models that Icarus can compile.
 
     Icarus 13 aborts when it compares string-typed parameters of unequal length, so the copies
-    declare those parameters without a type."""
+    declare those parameters without a type. It also rejects the automatic variable in the
+    delay line's fork, which Verilator needs, so the copies use a plain transport delay, which
+    keeps every edge in Icarus."""
     folder = os.path.join(BUILD, "ecp5")
     os.makedirs(folder, exist_ok=True)
     copies = []
@@ -103,7 +105,13 @@ def primitive_models():
             text = handle.read()
         copy = os.path.join(folder, os.path.basename(path))
         with open(copy, "w") as handle:
-            handle.write(re.sub(r"\bparameter string\b", "parameter", text))
+            text = re.sub(r"\bparameter string\b", "parameter", text)
+            text, forks = re.subn(r"always @\(A\)\s*fork\s*automatic logic value = A;\s*"
+                                  r"#\(tap \* TAP_PS\) Z <= value;\s*join_none",
+                                  "always @(A) Z <= #(tap * TAP_PS) A;", text)
+            if os.path.basename(path) == "DELAYF.sv" and forks != 1:
+                raise SystemExit("FAIL: the DELAYF model's delay line was not found")
+            handle.write(text)
         copies.append(copy)
     if not copies:
         raise SystemExit("FAIL: no primitive models in tb/ecp5")
