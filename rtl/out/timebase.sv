@@ -633,10 +633,9 @@ module timebase #(
 
   always_ff @(posedge clk_dp) begin
     if (!tracking) begin
-      measure        <= '0;
-      frames_ticks   <= '0;
-      drift_short    <= '0;
-      drift_alarm_dp <= 1'b0;
+      measure      <= '0;
+      frames_ticks <= '0;
+      drift_short  <= '0;
     end else begin
       measure <= {measure[2:0], fs_new};
       if (measure[0]) begin
@@ -647,9 +646,17 @@ module timebase #(
         since_zero <= 12'(frame_first_bit - first_bit);
       if (measure[2])
         drift_short <= signed'(since_zero - frames_ticks);
-      if (measure[3] && (drift_short >= DRIFT_LIMIT || drift_short <= -DRIFT_LIMIT))
-        drift_alarm_dp <= 1'b1;
     end
+  end
+
+  // Hold the alarm until the schedule of the next alignment is computed, so that it is still
+  // set after the loss of framing that the drift caused.
+  always_ff @(posedge clk_dp) begin
+    if (calc_reset || (state == CALC && step[7] && !calc_bad))
+      drift_alarm_dp <= 1'b0;
+    else if (tracking && measure[3]
+             && (drift_short >= DRIFT_LIMIT || drift_short <= -DRIFT_LIMIT))
+      drift_alarm_dp <= 1'b1;
   end
 
   assign drift_dp = 16'(drift_short);
