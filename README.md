@@ -117,10 +117,13 @@ probe or by reasoning.
   check's own copy of the read phase and its floorplan box. Each round moved the worst paths to
   other units, and routing took 78 to 149 router2 iterations. The record lists what the next
   round must change.
-- The release target on commit 3a861ff stayed in the static placer's strict legalisation on
-  all four seeds for 71 minutes. Single runs showed that the drift alarm hold and the latency
-  read on clk_dp together cause it, and either alone does not; the hold was taken back
-  (commit 62048c7). The cell that the legaliser cannot place was not found.
+- The release target on commit 3a861ff, and all four seeds of commit 06b9df3, stayed in the
+  static placer's strict legalisation. The cause was a group of cells that must share a slice
+  (slot gain flip-flops on the direct input of LUTs that synthesis had named after an output
+  chain net) split between two boxes that do not overlap; the legaliser's search for such a
+  group has no bound. `flow/floorplan.py` now gives each such group one region (commit
+  01fac6b), and the drift alarm hold, taken back in 62048c7 on a wrong diagnosis, is back
+  (commit 9097bbf). No check outside the floorplan script looks for a split group.
 - Router2 did not route the netlist that gave every lane and frame hold column its own control
   flip-flops (runs Q3, R1 and R2 of `runs/pnr-fifth.md`); those copies were taken back in
   commit 9d82d75. The runs that routed needed 54 to 116 iterations at 72% of the logic cells, so
@@ -192,11 +195,6 @@ probe or by reasoning.
   starts hunting only after its clock monitor and gearbox restart (about 4 us later). The
   frames that only the model releases lie in the preamble of the restarted segment, whose
   samples are zero, so the references do not depend on it.
-- The drift alarm (STATUS[7]) falls when the timebase leaves its alignment after a loss, not
-  at the next alignment as the specification's Fixed latency section says. In `drift_underflow`
-  it fell 6.2 us before the realignment, so a host that reads STATUS after the loss cannot
-  tell that drift caused it. The fix (commit 026076c) was taken back, because together with the
-  latency read on clk_dp its netlist never left the placer's legalisation.
 - The slot FIFO faults are reached in `drift_underflow` and `drift_overflow` with a frequency
   offset of 1% and 1.5%, far beyond a real link, so that a short run gets there. The clock
   monitor does not check the rate while the clock is present.
