@@ -98,6 +98,12 @@ sub-bank ``r >= 16`` at entry ``{P mod 2, (r mod 16) / 3}``. The four samples of
 IFFT row delivers land in four different column and sub-bank pairs, so twelve distributed RAMs
 of 16 by 36 bits take every row in one cycle.
 
+The write enable, the write address and the lane select of each column and sub-bank pair are
+registered in the reorder buffer. The IFFT gives the valid flag, row index and tag of its next
+row one cycle ahead (``next_valid``, ``next_index``, ``next_tag``), so every RAM is still written
+in the cycle its row leaves the IFFT. The IFFT row counter drives only these registers, and the
+write data pass through one 2:1 select between the IFFT output register and the RAM.
+
 The stream starts 7 cycles after the first IFFT row of period 0 and then reads three samples of
 each half per cycle. With rows of period ``3 u + i`` written 11 and 22 cycles after those of
 period ``3 u``, 7 cycles is the least delay at which every sample has been written before it is

@@ -51,22 +51,30 @@ module filterbank
   // IFFT
   logic                    ifft_valid;
   logic [2:0]              ifft_index;
-  logic [2:0]              ifft_tag;
   logic signed [FFT_W-1:0] ifft_re [8], ifft_im [8];
+  logic                    ifft_next_valid;
+  logic [2:0]              ifft_next_index;
+  logic [2:0]              ifft_next_tag;
 
+  // Leave out_tag open because the reorder takes the tag a cycle ahead
+  /* verilator lint_off PINCONNECTEMPTY */
   ifft64 #(.TAG_W(3)) u_ifft (
-    .clk_dp    (clk_dp),
-    .rst_dp    (rst_dp[1]),
-    .in_valid  (frame_valid),
-    .in_tag    ({frame_odd, frame_mod3}),
-    .in_re     (frame_re),
-    .in_im     (frame_im),
-    .out_valid (ifft_valid),
-    .out_index (ifft_index),
-    .out_tag   (ifft_tag),
-    .out_re    (ifft_re),
-    .out_im    (ifft_im)
+    .clk_dp     (clk_dp),
+    .rst_dp     (rst_dp[1]),
+    .in_valid   (frame_valid),
+    .in_tag     ({frame_odd, frame_mod3}),
+    .in_re      (frame_re),
+    .in_im      (frame_im),
+    .out_valid  (ifft_valid),
+    .out_index  (ifft_index),
+    .out_tag    (),
+    .out_re     (ifft_re),
+    .out_im     (ifft_im),
+    .next_valid (ifft_next_valid),
+    .next_index (ifft_next_index),
+    .next_tag   (ifft_next_tag)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // Reorder into composite order
   logic       stream_valid;
@@ -76,19 +84,21 @@ module filterbank
   logic [2:0] next_period [COMP_LANES];
 
   stream_reorder u_reorder (
-    .clk_dp        (clk_dp),
-    .rst_dp        (rst_dp[2]),
-    .ifft_valid    (ifft_valid),
-    .ifft_index    (ifft_index),
-    .ifft_tag      (ifft_tag),
-    .ifft_re       (ifft_re),
-    .ifft_im       (ifft_im),
-    .stream_valid  (stream_valid),
-    .stream_lower  (stream_lower),
-    .stream_upper  (stream_upper),
-    .stream_r      (stream_r),
-    .next_r        (next_r),
-    .next_period   (next_period)
+    .clk_dp          (clk_dp),
+    .rst_dp          (rst_dp[2]),
+    .ifft_valid      (ifft_valid),
+    .ifft_index      (ifft_index),
+    .ifft_re         (ifft_re),
+    .ifft_im         (ifft_im),
+    .ifft_next_valid (ifft_next_valid),
+    .ifft_next_index (ifft_next_index),
+    .ifft_next_tag   (ifft_next_tag),
+    .stream_valid    (stream_valid),
+    .stream_lower    (stream_lower),
+    .stream_upper    (stream_upper),
+    .stream_r        (stream_r),
+    .next_r          (next_r),
+    .next_period     (next_period)
   );
 
   // Polyphase units, one per composite lane

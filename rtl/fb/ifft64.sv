@@ -19,7 +19,12 @@ module ifft64
   output logic [2:0]              out_index,
   output logic [TAG_W-1:0]        out_tag,
   output logic signed [17:0]      out_re [8],
-  output logic signed [17:0]      out_im [8]
+  output logic signed [17:0]      out_im [8],
+
+  // out_valid, out_index and out_tag of the next cycle
+  output logic                    next_valid,
+  output logic [2:0]              next_index,
+  output logic [TAG_W-1:0]        next_tag
 );
   // Register stages of idft8
   localparam int IDFT_LATENCY = 5;
@@ -209,4 +214,8 @@ module ifft64
   assign out_valid = row_valid[ROW_LATENCY-1];
   assign out_index = row_index[ROW_LATENCY-1];
   assign out_tag   = row_tag[ROW_LATENCY-1];
+
+  assign next_valid = row_valid[ROW_LATENCY-2];
+  assign next_index = row_index[ROW_LATENCY-2];
+  assign next_tag   = row_tag[ROW_LATENCY-2];
 endmodule

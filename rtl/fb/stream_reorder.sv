@@ -9,9 +9,13 @@ module stream_reorder
   // x[m1 + 8 m2] of frame P on lane m2, tag {P mod 2, P mod 3}
   input  logic                 ifft_valid,
   input  logic [2:0]           ifft_index,
-  input  logic [2:0]           ifft_tag,
   input  logic signed [17:0]   ifft_re [8],
   input  logic signed [17:0]   ifft_im [8],
+
+  // ifft_valid, ifft_index and ifft_tag of the next cycle
+  input  logic                 ifft_next_valid,
+  input  logic [2:0]           ifft_next_index,
+  input  logic [2:0]           ifft_next_tag,
 
   // lower half x_P[r] and upper half x_P[32 + r] of sample n = 32 P + r = 3 c + l on lane l
   output logic                 stream_valid,
@@ -40,19 +44,19 @@ module stream_reorder
     endcase
   endfunction
 
-  // Column of the first sample of this row: (2 (P mod 3) + m1) mod 3
+  // Column of the first sample of the next row: (2 (P mod 3) + m1) mod 3
   logic [1:0] column;
   logic [2:0] index_low;
   logic [2:0] index_high;
 
   always_comb begin
-    case ({ifft_tag[1:0], ifft_index})
+    case ({ifft_next_tag[1:0], ifft_next_index})
       5'o00, 5'o03, 5'o06, 5'o11, 5'o14, 5'o17, 5'o22, 5'o25: column = 2'd0;
       5'o01, 5'o04, 5'o07, 5'o12, 5'o15, 5'o20, 5'o23, 5'o26: column = 2'd1;
       default:                                                 column = 2'd2;
     endcase
-    index_low  = entry({1'b0, ifft_index});
-    index_high = entry({1'b1, ifft_index});
+    index_low  = entry({1'b0, ifft_next_index});
+    index_high = entry({1'b1, ifft_next_index});
   end
 
   logic [4:0] lane_r [COMP_LANES];
@@ -63,33 +67,38 @@ module stream_reorder
   // Sample r' of a half goes to column (32 P + r') mod 3, sub-bank r' >= 16, entry (r' mod 16) / 3
   logic [35:0] bank_data [2][3][2];
 
-  for (genvar half = 0; half < 2; half++) begin : g_half
-    for (genvar col = 0; col < 3; col++) begin : g_column
-      for (genvar sub = 0; sub < 2; sub++) begin : g_sub
+  for (genvar col = 0; col < 3; col++) begin : g_column
+    for (genvar sub = 0; sub < 2; sub++) begin : g_sub
+      logic       write;
+      logic       first;
+      logic [3:0] address;
+
+      // Register the write control a cycle ahead, so that the IFFT's row count does not reach
+      // the RAMs. Sub-bank 0 takes r' = m1 (column a) or m1 + 8 (column a + 2), sub-bank 1
+      // takes r' = m1 + 16 (column a + 1) or m1 + 24 (column a).
+      always_ff @(posedge clk_dp) begin
+        logic [1:0] other;
+        other = sub == 0 ? (column == 2'd0 ? 2'd2 : column - 2'd1)
+                         : (column == 2'd2 ? 2'd0 : column + 2'd1);
+        if (rst_dp) write <= 1'b0;
+        else        write <= ifft_next_valid && (2'(col) == column || 2'(col) == other);
+        first   <= 2'(col) == column;
+        address <= {ifft_next_tag[2], ((2'(col) == column) == (sub == 0)) ? index_low : index_high};
+      end
+
+      for (genvar half = 0; half < 2; half++) begin : g_half
+        localparam int LANE_FIRST = 4 * half + (sub == 0 ? 0 : 3);
+        localparam int LANE_OTHER = 4 * half + (sub == 0 ? 1 : 2);
+
         logic [35:0] memory [16];
-        logic        write;
-        logic [2:0]  index;
         logic [35:0] data;
 
-        // Sub-bank 0 takes r' = m1 (column a) or m1 + 8 (column a + 2); sub-bank 1 takes
-        // r' = m1 + 16 (column a + 1) or m1 + 24 (column a)
-        always_comb begin
-          int lane;
-          if (2'(col) == column) begin
-            write = ifft_valid;
-            lane  = sub == 0 ? 0 : 3;
-            index = sub == 0 ? index_low : index_high;
-          end else begin
-            write = ifft_valid && 2'(col) == (sub == 0 ? (column == 2'd0 ? 2'd2 : column - 2'd1)
-                                                       : (column == 2'd2 ? 2'd0 : column + 2'd1));
-            lane  = sub == 0 ? 1 : 2;
-            index = sub == 0 ? index_high : index_low;
-          end
-          data = {ifft_re[4 * half + lane], ifft_im[4 * half + lane]};
-        end
+        // Take lane 0 or 3 for column a, lane 1 or 2 for the others
+        assign data = first ? {ifft_re[LANE_FIRST], ifft_im[LANE_FIRST]}
+                            : {ifft_re[LANE_OTHER], ifft_im[LANE_OTHER]};
 
         always_ff @(posedge clk_dp) begin
-          if (write) memory[{ifft_tag[2], index}] <= data;
+          if (write) memory[address] <= data;
         end
 
         assign bank_data[half][col][sub] = memory[read_address[col]];

@@ -20,19 +20,25 @@ module tb_ifft;
   logic [2:0]         out_index;
   logic [2:0]         out_tag;
   logic signed [17:0] out_re [8], out_im [8];
+  logic               next_valid;
+  logic [2:0]         next_index;
+  logic [2:0]         next_tag;
 
   ifft64 #(.TAG_W(3)) dut (
-    .clk_dp    (clk_dp),
-    .rst_dp    (rst_dp),
-    .in_valid  (in_valid),
-    .in_tag    (in_tag),
-    .in_re     (in_re),
-    .in_im     (in_im),
-    .out_valid (out_valid),
-    .out_index (out_index),
-    .out_tag   (out_tag),
-    .out_re    (out_re),
-    .out_im    (out_im)
+    .clk_dp     (clk_dp),
+    .rst_dp     (rst_dp),
+    .in_valid   (in_valid),
+    .in_tag     (in_tag),
+    .in_re      (in_re),
+    .in_im      (in_im),
+    .out_valid  (out_valid),
+    .out_index  (out_index),
+    .out_tag    (out_tag),
+    .out_re     (out_re),
+    .out_im     (out_im),
+    .next_valid (next_valid),
+    .next_index (next_index),
+    .next_tag   (next_tag)
   );
 
   // Vectors
@@ -91,6 +97,9 @@ module tb_ifft;
     int    latency;
     int    starts [$];
     int    values_bad;
+    int    ahead_bad;
+    logic  ahead_valid;
+    logic  [2:0] ahead_index, ahead_tag;
 
     if (!$value$plusargs("vectors=%s", folder)) $fatal(1, "no +vectors= given");
     if (!$value$plusargs("cycles=%d", cycles)) $fatal(1, "no +cycles= given");
@@ -113,7 +122,11 @@ module tb_ifft;
     frame_in   = 0;
     frame_out  = 0;
     latency    = -1;
-    values_bad = 0;
+    values_bad  = 0;
+    ahead_bad   = 0;
+    ahead_valid = 1'b0;
+    ahead_index = '0;
+    ahead_tag   = '0;
     for (int t = 0; t < cycles + 64; t++) begin
       // Drive cycle t
       in_valid = t < cycles ? stim_valid[t] : 1'b0;
@@ -127,6 +140,16 @@ module tb_ifft;
         beat = (beat + 1) % 8;
       end
       @(negedge clk_dp);
+
+      // Compare the row control with the look-ahead of the cycle before
+      if (out_valid != ahead_valid || (out_valid && (out_index != ahead_index || out_tag != ahead_tag))) begin
+        ahead_bad++;
+        if (shown < SHOW) $display("  cycle %0d: next_valid, next_index or next_tag a cycle early differs", t);
+        shown++;
+      end
+      ahead_valid = next_valid;
+      ahead_index = next_index;
+      ahead_tag   = next_tag;
 
       // Compare the row that left in this cycle
       if (out_valid) begin
@@ -168,6 +191,7 @@ module tb_ifft;
     end
 
     check(row == rows, $sformatf("%0d rows came out, %0d expected", row, rows));
+    check(ahead_bad == 0, $sformatf("look-ahead row control differs in %0d cycles", ahead_bad));
     $display("ifft64: %0d rows compared, %0d differ from the model", row, values_bad);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -18,8 +18,10 @@ module tb_polyphase;
   // IFFT rows in
   logic               ifft_valid;
   logic [2:0]         ifft_index;
-  logic [2:0]         ifft_tag;
   logic signed [17:0] ifft_re [8], ifft_im [8];
+  logic               ifft_next_valid;
+  logic [2:0]         ifft_next_index;
+  logic [2:0]         ifft_next_tag;
 
   // Reorder and three polyphase units, wired as in the filterbank
   logic       stream_valid;
@@ -29,19 +31,21 @@ module tb_polyphase;
   logic [2:0] next_period [COMP_LANES];
 
   stream_reorder u_reorder (
-    .clk_dp        (clk_dp),
-    .rst_dp        (rst_dp),
-    .ifft_valid    (ifft_valid),
-    .ifft_index    (ifft_index),
-    .ifft_tag      (ifft_tag),
-    .ifft_re       (ifft_re),
-    .ifft_im       (ifft_im),
-    .stream_valid  (stream_valid),
-    .stream_lower  (stream_lower),
-    .stream_upper  (stream_upper),
-    .stream_r      (stream_r),
-    .next_r        (next_r),
-    .next_period   (next_period)
+    .clk_dp          (clk_dp),
+    .rst_dp          (rst_dp),
+    .ifft_valid      (ifft_valid),
+    .ifft_index      (ifft_index),
+    .ifft_re         (ifft_re),
+    .ifft_im         (ifft_im),
+    .ifft_next_valid (ifft_next_valid),
+    .ifft_next_index (ifft_next_index),
+    .ifft_next_tag   (ifft_next_tag),
+    .stream_valid    (stream_valid),
+    .stream_lower    (stream_lower),
+    .stream_upper    (stream_upper),
+    .stream_r        (stream_r),
+    .next_r          (next_r),
+    .next_period     (next_period)
   );
 
   logic [COMP_LANES-1:0] z_valid;
@@ -107,11 +111,13 @@ module tb_polyphase;
   task automatic idle();
     ifft_valid = 1'b0;
     ifft_index = '0;
-    ifft_tag   = '0;
     for (int k = 0; k < 8; k++) begin
       ifft_re[k] = '0;
       ifft_im[k] = '0;
     end
+    ifft_next_valid = 1'b0;
+    ifft_next_index = '0;
+    ifft_next_tag   = '0;
   endtask
 
   // Run one segment from reset; abort > 0 asserts reset at that cycle in mid-traffic
@@ -128,6 +134,12 @@ module tb_polyphase;
     rst_dp = 1'b1;
     repeat (3) @(negedge clk_dp);
     rst_dp = 1'b0;
+
+    // Lead the first row by an idle cycle, as the IFFT pipeline does
+    ifft_next_valid = row_valid[0];
+    ifft_next_index = row_index[0];
+    ifft_next_tag   = row_tag[0];
+    @(negedge clk_dp);
 
     first_row  = -1;
     first_out  = -1;
@@ -149,11 +161,15 @@ module tb_polyphase;
 
       ifft_valid = row_valid[t];
       ifft_index = row_index[t];
-      ifft_tag   = row_tag[t];
       for (int k = 0; k < 8; k++) begin
         ifft_re[k] = row_re[t][k];
         ifft_im[k] = row_im[t][k];
       end
+
+      // Give the row control of the next cycle as the IFFT does
+      ifft_next_valid = t + 1 < cycles && !(abort > 0 && t + 1 == abort) ? row_valid[t + 1] : 1'b0;
+      ifft_next_index = t + 1 < cycles ? row_index[t + 1] : '0;
+      ifft_next_tag   = t + 1 < cycles ? row_tag[t + 1] : '0;
       if (ifft_valid && first_row < 0) first_row = t;
       @(negedge clk_dp);
 
