@@ -68,7 +68,9 @@ Generators
 A taken peak waits in its generator as a pending span until its first cycle reaches the
 subtraction point, and then plays for 64 or 65 cycles. Because the rule admits a span only
 after the previous one's last cycle, a generator holds at most one pending and one playing
-span. A simulation assertion checks both facts.
+span. A simulation assertion checks both facts. The pending span holds the magnitude and sign
+of its coefficient, and the negation is done when the span starts to play, so the load path
+from the allocation to the pending registers contains no adder.
 
 Each generator reads three taps per cycle from its own copy of the bank, split into three
 sub-banks by tap index modulo 3, so that the three lanes never hit the same RAM. The taps go to

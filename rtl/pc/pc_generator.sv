@@ -46,8 +46,8 @@ module pc_generator (
   logic [ROW_W-1:0]        pending_last;
   logic [1:0]              pending_lane;
   logic                    pending_odd;
-  logic signed [17:0]      pending_c_a;
-  logic signed [17:0]      pending_c_b;
+  logic [16:0]             pending_magnitude;
+  logic                    pending_negative;
   logic                    pending_bank;
   logic                    fire;
 
@@ -57,15 +57,15 @@ module pc_generator (
       pending <= 1'b0;
       fire    <= 1'b0;
     end else if (load) begin
-      pending       <= 1'b1;
-      pending_count <= START_DELAY[8*load_position +: 8];
-      fire          <= START_DELAY[8*load_position +: 8] == 8'd0;
-      pending_last  <= ROW_W'(LAST_STEP[8*load_position +: 8]);
-      pending_lane  <= FIRST_LANE[8*load_position +: 2];
-      pending_odd   <= load_position[0];
-      pending_c_a   <= (load_negative ^ load_position[0]) ? -18'(load_magnitude) : 18'(load_magnitude);
-      pending_c_b   <= load_negative ? -18'(load_magnitude) : 18'(load_magnitude);
-      pending_bank  <= load_bank;
+      pending           <= 1'b1;
+      pending_count     <= START_DELAY[8*load_position +: 8];
+      fire              <= START_DELAY[8*load_position +: 8] == 8'd0;
+      pending_last      <= ROW_W'(LAST_STEP[8*load_position +: 8]);
+      pending_lane      <= FIRST_LANE[8*load_position +: 2];
+      pending_odd       <= load_position[0];
+      pending_magnitude <= load_magnitude;
+      pending_negative  <= load_negative;
+      pending_bank      <= load_bank;
     end else if (fire) begin
       pending <= 1'b0;
       fire    <= 1'b0;
@@ -97,8 +97,8 @@ module pc_generator (
       first_lane <= pending_lane;
       odd        <= pending_odd;
       bank       <= pending_bank;
-      c_a        <= pending_c_a;
-      c_b        <= pending_c_b;
+      c_a        <= (pending_negative ^ pending_odd) ? -18'(pending_magnitude) : 18'(pending_magnitude);
+      c_b        <= pending_negative ? -18'(pending_magnitude) : 18'(pending_magnitude);
     end else if (active) begin
       if (step == last_step) begin
         active <= 1'b0;
