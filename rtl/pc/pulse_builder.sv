@@ -67,6 +67,16 @@ module pulse_builder #(
   logic [15:0]        weight_negative [32];
   logic [21:0]        weight_sum;
 
+  // Claimed flags of bins +pair and -pair, indexed by pair without an adder
+  logic [31:0]        claimed_positive;
+  logic [31:0]        claimed_negative;
+
+  always_comb begin
+    claimed_positive = {6'd0, claimed[51:26]};
+    claimed_negative = '0;
+    for (int p = 1; p <= 26; p++) claimed_negative[p] = claimed[26 - p];
+  end
+
   // Folded amplitudes A_j = V_j + V_-j and B_j = V_j - V_-j
   logic signed [17:0] fold_sum [32];
   logic signed [17:0] fold_difference [32];
@@ -246,8 +256,8 @@ module pulse_builder #(
               phase      <= '0;
               state      <= SUMS;
             end else begin
-              use_positive       <= pair <= 5'd25 && claimed[6'(pair) + 6'd26] && weight_sum != 0;
-              use_negative       <= pair >= 5'd1 && claimed[6'd26 - 6'(pair)] && weight_sum != 0;
+              use_positive       <= claimed_positive[pair] && weight_sum != 0;
+              use_negative       <= claimed_negative[pair] && weight_sum != 0;
               odd_positive       <= weight_positive[pair][0];
               odd_negative       <= weight_negative[pair][0];
               rest_positive      <= 22'(weight_positive[pair] >> 1);
