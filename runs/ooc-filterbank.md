@@ -90,7 +90,65 @@ Moving the 21 coefficient tables from logic into 12 block RAMs (two taps per blo
 the masked taps from the read port reset) saved about 1,100 LUT4. Together with the divider and
 table fixes the LUT4 count went from 18,336 in run 4 to 16,791 in run 5 and 16,795 in run 6.
 
+## Reorder write control (commit 064b3ba)
+
+In the release run of the whole image at commit 62048c7, 284 clk_dp endpoints of seed 4 failed
+by up to 2.50 ns, all from the IFFT's row index register into the write ports of the reorder
+RAMs, and 4 endpoints of seed 3 by up to 0.03 ns. The reorder decoded the row index and tag
+into each RAM's write enable, write address and lane select, so the row count fanned out
+through three to four LUT levels to all 108 RAMs of 16 by 4 bits:
+
+```
+routing    5.37   8.40 (56,49)    ...g_half[0].g_column[0].g_sub[0].index_LUT4_Z_1_A_LUT4_D_Z[3] -> ...g_half[1].g_column[0].g_sub[1].data_LUT4_Z_D_LUT4_Z.D
+routing    4.76  13.37 (38,47)    ...g_half[1].g_column[0].g_sub[1].data_LUT4_Z_D[2] -> ...g_half[0].g_column[0].g_sub[1].data_LUT4_Z.D
+setup      0.00  14.71            ...g_half[0].g_column[0].g_sub[1].memory.0.5$DPRAM_COMB0.WD
+```
+
+The IFFT now also gives the valid flag, row index and tag of its next row, and the reorder
+registers the write enable, write address and lane select of each column and sub-bank pair
+from them. Each RAM is still written in the cycle its row leaves the IFFT, so the unit's
+ports keep their cycle timing. The pins of the reorder RAMs in the synthesized netlist, counted
+with a short script over `filterbank.json` (not kept in the repository):
+
+| Pins of the 108 reorder RAMs | Commit 8e05f66 | Commit 064b3ba |
+|---|---|---|
+| Write address (432) | 324 through 3 or 4 LUT levels, 108 from a register | 432 from a register |
+| Write enable (108) | 3 or 4 LUT levels | from a register |
+| Write data (432) | 3 or 4 LUT levels | 1 LUT level (the 2:1 lane select) |
+
+Both seeds were placed and routed side by side from one synthesis, run with the yosys command
+of `flow/ooc/filterbank.sh`:
+
+```
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
+    --freq 110 --seed N --json build/fb/ooc/filterbank.json \
+    --report build/fb/ooc/report-seedN.json --log build/fb/ooc/nextpnr-seedN.log --quiet
+```
+
+| Seed | Fmax, run 6 | Fmax, commit 064b3ba | Worst path at 064b3ba |
+|---|---|---|---|
+| 1 | 123.72 MHz | 119.36 MHz | twiddle sum register (`u_ifft.mid_re`) into the second transform's adder |
+| 2 | 115.11 MHz | **109.00 MHz, fail** | polyphase product into the first adder (`g_polyphase[2]`) |
+
+```
+Info: Max frequency for clock 'clk_dp': 119.36 MHz (PASS at 110.00 MHz)
+ERROR: Max frequency for clock 'clk_dp': 109.00 MHz (FAIL at 110.00 MHz)
+Info:     Total LUT4s:     16761/83640    20%
+Info: 	          TRELLIS_FF:    7315/  83640     8%
+Info: 	        TRELLIS_COMB:   17655/  83640    21%
+```
+
+Neither worst path passes through the reorder. Seed 2 misses the unit's 110 MHz target by
+1 MHz on a path that the change did not touch, of the same kind as the worst path of seed 2
+in run 6, so the drop is taken to be placement spread. It stays a miss. Both seeds
+are above the image's 81.92 MHz. The sources of commit 8e05f66 were not placed and routed
+again. Synthesized with the same script, they give 8,720 LUT4 and 7,290 registers, against 8,683
+and 7,315 at commit 064b3ba.
+
 ## Not run
 
-Only seeds 1 to 3 were run. Hold time was not reported separately. The unit was not placed
-inside a floorplan region, so the figures do not show how it fits the DSP rows of the plan.
+Only seeds 1 to 3 were run for run 6, and seeds 1 and 2 for commit 064b3ba. Hold time was not
+reported separately. The slack of the reorder's write endpoints in the out-of-context runs was
+not listed, because the routed netlists were not written, so only the worst path of each seed
+is known. The unit was not placed inside a floorplan region, so the figures do not show how it
+fits the DSP rows of the plan.
