@@ -138,6 +138,11 @@ Info: 	          TRELLIS_FF:    7315/  83640     8%
 Info: 	        TRELLIS_COMB:   17655/  83640    21%
 ```
 
+Seed 2 was run again with `--write` and `--sdf` into `build/fb/ooc/seed2/` (same 109.00 MHz),
+and `scripts/timing_paths.py build/fb/ooc/seed2 --list` found 3 of its clk_dp endpoints failing
+the 9.09 ns period, all in `g_polyphase[2]` (worst -0.08 ns). No reorder endpoint is among
+them, so every reorder write path of seed 2 meets 9.09 ns.
+
 Neither worst path passes through the reorder. Seed 2 misses the unit's 110 MHz target by
 1 MHz on a path that the change did not touch, of the same kind as the worst path of seed 2
 in run 6, so the drop is taken to be placement spread. It stays a miss. Both seeds
@@ -147,8 +152,10 @@ and 7,315 at commit 064b3ba.
 
 ## Not run
 
-Only seeds 1 to 3 were run for run 6, and seeds 1 and 2 for commit 064b3ba. Hold time was not
-reported separately. The slack of the reorder's write endpoints in the out-of-context runs was
-not listed, because the routed netlists were not written, so only the worst path of each seed
-is known. The unit was not placed inside a floorplan region, so the figures do not show how it
-fits the DSP rows of the plan.
+Only seeds 1 to 3 were run for run 6, and seeds 1 and 2 for commit 064b3ba. Hold was checked
+only on seed 2 of commit 064b3ba, where `scripts/timing_paths.py` found no violation (least
+hold slack 0.37 ns). The same run also reported that `report.json` has no detailed net
+timings to compare, because nextpnr was run without `--detailed-timing-report`. The reorder's
+write endpoints were not listed for seed 1, whose routed netlist was not written, so only its
+worst path is known. The unit was not placed inside a floorplan region, so the figures do not
+show how it fits the DSP rows of the plan.
