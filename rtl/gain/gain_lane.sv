@@ -44,20 +44,16 @@ module gain_lane
 
   // stage 1: per-slot flags
   logic         s1_valid;
-  logic [3:0]   s1_word;
-  logic         s1_bank, s1_zero;
+  logic         s1_zero;
   logic [1:0]   s1_shift;
   slot_sample_t s1_sample;
 
   always_ff @(posedge clk) begin
     s1_valid  <= in_valid;
-    s1_word   <= in_word;
     s1_sample <= in_sample;
-    s1_bank   <= 1'b0;
     s1_shift  <= '0;
     s1_zero   <= 1'b1;
     if (in_word < 4'd9) begin
-      s1_bank  <= slot_bank[in_word];
       s1_shift <= slot_backoff[in_word] ? backoff_shift : 2'd0;
       s1_zero  <= slot_zero[in_word] || slot_mute[in_word];
     end
@@ -65,7 +61,7 @@ module gain_lane
 
   // gain table, two banks of nine
   logic [GAIN_W-1:0] gain_table [32];
-  logic [4:0]        gain_address, lookup_address;
+  logic [4:0]        gain_address;
   logic              lookup_zero;
   logic [GAIN_W-1:0] table_gain;
 
@@ -75,36 +71,50 @@ module gain_lane
   // Outside words the table is read for the host and the controller. Their
   // address is registered first, so a requester holds it for two cycles.
   // The controller reads staged gains in the idle bank.
-  always_ff @(posedge clk) begin
-    lookup_address <= {slot_bank[lookup_word] ^ lookup_idle_bank, lookup_word};
-    lookup_zero    <= slot_zero[lookup_word] && !lookup_idle_bank;
+  always_ff @(posedge clk)
+    lookup_zero <= slot_zero[lookup_word] && !lookup_idle_bank;
+
+  // Select the table address a cycle ahead, the word's in stage 0 or the
+  // lookup's. keep gives every lane its own register beside its table,
+  // because the word bits are equal in all lanes and would be merged.
+  (* keep *) always_ff @(posedge clk) begin
+    if (!in_valid) gain_address <= {slot_bank[lookup_word] ^ lookup_idle_bank, lookup_word};
+    else if (in_word < 4'd9) gain_address <= {slot_bank[in_word], in_word};
+    else gain_address <= {1'b0, in_word};
   end
 
-  assign gain_address = s1_valid ? {s1_bank, s1_word} : lookup_address;
-  assign table_gain   = gain_table[gain_address];
+  assign table_gain = gain_table[gain_address];
 
   always_ff @(posedge clk)
     if (!s1_valid) lookup_gain <= lookup_zero ? '0 : table_gain;
 
-  // stage 2: effective gain
-  logic signed [SAMPLE_W-1:0] s2_i, s2_q;
-  logic [GAIN_W-1:0]          s2_gain;
+  // stages 2 and 3: effective gain and products
+  // The operand registers of stage 2 and the product register of stage 3 sit
+  // inside the multiplier blocks, because the placer can put a block far
+  // from the gain table. Rounding needs bit 7 of the product and up.
+  logic [GAIN_W-1:0] effective_gain;
+  logic signed [17:0] gain_operand;
 
-  always_ff @(posedge clk) begin
-    s2_i    <= s1_sample.i;
-    s2_q    <= s1_sample.q;
-    s2_gain <= s1_zero ? '0 : table_gain >> s1_shift;
-  end
+  assign effective_gain = s1_zero ? '0 : table_gain >> s1_shift;
+  assign gain_operand   = 18'(effective_gain);
 
-  // stage 3: products, of which rounding needs bit 7 and up
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [PRODUCT_W-1:0] s3_i, s3_q;
+  logic signed [35:0] s3_i, s3_q;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  always_ff @(posedge clk) begin
-    s3_i <= s2_i * $signed({1'b0, s2_gain});
-    s3_q <= s2_q * $signed({1'b0, s2_gain});
-  end
+  fb_multiplier multiplier_i (
+    .clk_dp (clk),
+    .a      (gain_operand),
+    .b      (18'($signed(s1_sample.i))),
+    .p      (s3_i)
+  );
+
+  fb_multiplier multiplier_q (
+    .clk_dp (clk),
+    .a      (gain_operand),
+    .b      (18'($signed(s1_sample.q))),
+    .p      (s3_q)
+  );
 
   // stage 4: round, adding 128 only carries bit 7 into bit 8
   logic signed [PRODUCT_W-9:0] s4_i, s4_q;

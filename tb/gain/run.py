@@ -14,7 +14,8 @@ import time
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
 OUT = os.path.join(ROOT, "build", "gain", "tb")
-RTL = [os.path.join(ROOT, "rtl", "ifagg_pkg.sv")] + [
+RTL = [os.path.join(ROOT, "rtl", "ifagg_pkg.sv"),
+       os.path.join(ROOT, "rtl", "fb", "fb_multiplier.sv")] + [
     os.path.join(ROOT, "rtl", "gain", name + ".sv") for name in (
         "power_detector", "gain_lane", "gain_unit", "gain_controller", "gain_feedback",
         "slot_gain")]
