@@ -69,6 +69,7 @@ module gain_controller
   logic        second, saturated, wanted;
   logic [17:0] root;
   logic [3:0]  shift;
+  logic [GAIN_W-1:0] square_term;
 
   // One comparison serves the saturation checks and the backoff hold. It
   // is registered, so each check waits a cycle after loading its operands.
@@ -91,6 +92,18 @@ module gain_controller
   assign dividend = second ? 33'(target) : scaled_target;
   assign shift    = second ? 4'(8 - margin) : 4'd8;
   assign root     = {saturated, quotient[16:0]};
+
+  // Register the gain limits beside the clamp, because they arrive from the
+  // settings crossing across the die. A new limit acts a cycle later, well
+  // within the crossing's own uncertainty of arrival.
+  logic [GAIN_W-1:0] limit_min, limit_max;
+  logic              limits_ordered;
+
+  always_ff @(posedge clk) begin
+    limit_min      <= gain_min;
+    limit_max      <= gain_max;
+    limits_ordered <= gain_max > gain_min;
+  end
 
   logic running;
   assign running    = state != IDLE && !job;
@@ -297,27 +310,30 @@ module gain_controller
 
       // clamp as max(g_min, min(g_max, root))
       CLAMP: begin
-        result_gain <= gain_min;
-        if (root > {1'b0, gain_max}) begin
-          if (gain_max > gain_min) result_gain <= gain_max;
-        end else if (root > {1'b0, gain_min}) begin
+        result_gain <= limit_min;
+        if (root > {1'b0, limit_max}) begin
+          if (limits_ordered) result_gain <= limit_max;
+        end else if (root > {1'b0, limit_min}) begin
           result_gain <= root[GAIN_W-1:0];
         end
         state <= SQUARE_INIT;
       end
 
       SQUARE_INIT: begin
-        low     <= {result_gain, 17'b0};
-        divisor <= '0;
-        count   <= 6'd17;
-        state   <= SQUARE_STEP;
+        low         <= {result_gain, 17'b0};
+        square_term <= result_gain[GAIN_W-1] ? result_gain : '0;
+        divisor     <= '0;
+        count       <= 6'd17;
+        state       <= SQUARE_STEP;
       end
 
-      // g * g, most significant multiplier bit first
+      // g * g, most significant multiplier bit first, with the term of
+      // each bit selected a step ahead
       SQUARE_STEP: begin
-        count   <= count - 1'b1;
-        low     <= low << 1;
-        divisor <= (divisor << 1) + (low[33] ? 36'(result_gain) : 36'd0);
+        count       <= count - 1'b1;
+        low         <= low << 1;
+        square_term <= low[32] ? result_gain : '0;
+        divisor     <= (divisor << 1) + 36'(square_term);
         if (count == 6'd1) begin
           second <= 1'b1;
           state  <= DIVIDE_INIT;
