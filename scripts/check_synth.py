@@ -16,11 +16,13 @@ NETLIST = os.path.join(ROOT, "build", "synth", "ifagg.json")
 CONFLICT = re.compile(r"^Warning: (multiple conflicting drivers for|Driver-driver conflict for) "
                       r"(\S+)")
 
-# (group, net name pattern, copies expected)
+# (group, net name pattern, copies expected, bit of a wider net or None for one-bit nets)
 COPIES = [
-    ("dp_start copies", r"dp_start_(fifo|control|gain|filterbank|ramp|output)", 6),
-    ("filterbank reset copies", r"g_filterbank_rst\[\d+\]\.copy", 6),
-    ("DAC FIFO read row and its check copy", r"u_dac_fifo\.(rd_row|check_row)", 2),
+    ("dp_start copies", r"dp_start_(fifo|control|gain|filterbank|ramp|output)", 6, None),
+    ("filterbank reset copies", r"g_filterbank_rst\[\d+\]\.copy", 6, None),
+    ("DAC FIFO read row and its check copy", r"u_dac_fifo\.(rd_row|check_row)", 2, None),
+    ("gain table address per lane, word bit 0",
+     r"u_slot_gain\.g_unit\[\d\]\.unit_inst\.g_lane\[\d\]\.lane_inst\.gain_address", 6, 0),
 ]
 
 
@@ -69,10 +71,14 @@ def check_copies(path):
                 flop_of[bit] = cell_name
 
     failed = 0
-    for group, pattern, expected in COPIES:
+    for group, pattern, expected, bit_index in COPIES:
         regex = re.compile(pattern)
-        nets = {net: info["bits"][0] for net, info in module["netnames"].items()
-                if regex.fullmatch(net) and len(info["bits"]) == 1}
+        if bit_index is None:
+            nets = {net: info["bits"][0] for net, info in module["netnames"].items()
+                    if regex.fullmatch(net) and len(info["bits"]) == 1}
+        else:
+            nets = {net: info["bits"][bit_index] for net, info in module["netnames"].items()
+                    if regex.fullmatch(net) and len(info["bits"]) > bit_index}
         flops = {flop_of[bit] for bit in nets.values() if bit in flop_of}
         ok = len(nets) == expected and len(flops) == expected
         failed += not ok
