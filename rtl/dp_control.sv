@@ -265,7 +265,19 @@ module dp_control
     if (loading) targets[{!target_bank, load_slot}] <= load_target;
   end
 
-  assign slot_target = targets_valid ? targets[{target_bank, target_slot}] : '0;
+  // Register the read address beside the table, so that the slot gain controller's slot
+  // register drives no table logic across the die. The slot takes one cycle more, which the
+  // gain unit's target latency of two cycles covers together with the read data register in
+  // the top level. The bank bit is taken at its next value, so a switch still reaches the read
+  // in the cycle in which the other committed settings change.
+  logic [6:0] target_address;
+
+  always_ff @(posedge clk_dp) begin
+    target_address <= {target_bank ^ switch_now, target_slot};
+    if (rst_dp) target_address <= '0;
+  end
+
+  assign slot_target = targets_valid ? targets[target_address] : '0;
 
   // period ticks: one per period while the datapath runs, one per 11 cycles otherwise
 
