@@ -27,15 +27,20 @@ the ``in_word`` port to the ``x`` port is 6 clk_dp cycles, for every word.
    * - 0
      - input register, period and block counters
    * - 1
-     - the slot's bank, backoff and zero flag selected by word
+     - the slot's backoff and zero flag selected by word, gain table address registered
    * - 2
-     - gain read from the lane's table, shifted by the backoff
+     - gain read from the lane's table, shifted by the backoff, into the multipliers
    * - 3
      - ``I * g_eff`` and ``Q * g_eff`` on the multipliers
    * - 4
      - rounding: bit 7 of the product is added to bits 29 to 8
    * - 5
      - symmetric saturation to 16 bits, output register
+
+The operand registers of stage 2 and the product registers of stage 3 are those inside the
+MULT18X18D, so no fabric route from the lane to its multipliers carries the gain on its own. The
+table address is chosen in stage 0, from the word or from a lookup, and every lane keeps its own
+copy of that register beside its table.
 
 Each lane keeps its gains in a distributed RAM of two banks of nine words. A per-slot bank bit
 selects the bank in force, so new gains are written into the idle bank while the old ones stay in
@@ -129,7 +134,9 @@ it reads ``A_s`` and ``T_s``, forms ``T_s * BL`` and runs three serial steps on 
 - ``q = ((T_s * BL) << 26) // A_s`` by restoring division, 34 quotient bits. A quotient of
   ``2**34`` or more cannot change the clamped gain, because ``isqrt`` of it is at least
   ``2**17`` and above every ``g_max``. It is held there, and ``A_s = 0`` lands in the same case;
-- ``isqrt(q)`` two bits per step, then ``clamp`` as ``max(g_min, min(g_max, root))``;
+- ``isqrt(q)`` two bits per step, then ``clamp`` as ``max(g_min, min(g_max, root))``, with
+  ``gain_min`` and ``gain_max`` taken from registers beside the clamp, one cycle after they
+  arrive;
 - ``g * g`` by shift and add, then ``H_s = (T_s << (22 + margin)) // (g * g)``, 30 quotient
   bits, held to ``2**30 - 1``.
 
@@ -236,7 +243,8 @@ Ports
      - out, in
      - target read port. ``slot_target`` must be valid ``TARGET_LATENCY`` cycles after
        ``target_slot`` changes and hold while it stays, and must give the target that will be in
-       force when the result takes effect
+       force when the result takes effect. In the image the target table registers the address
+       and the top level the data, which uses both cycles of ``TARGET_LATENCY`` = 2
    * - ``gain_write``, ``gain_write_slot[5:0]``, ``gain_write_value[16:0]``, ``gain_commit``
      - in
      - staged manual gains and their commit
@@ -291,7 +299,7 @@ The unit relies on the following, which the testbench checks where it can.
 Resources and timing
 --------------------
 
-Out of context (``flow/ooc/slot_gain.sh``) the unit takes 6,318 LUT4 before packing (3,978
-logic, 1,692 carry, 432 distributed RAM, 216 RAM write), 6,640 slice LUTs after packing, 4,640
-flip-flops, 12 DP16KD and 12 MULT18X18D, and reaches 118 MHz on seed 1 and 129 to 130 MHz on
-seeds 2 to 4 against the 110 MHz target. The run record OOC slot gain holds the figures.
+Out of context (``flow/ooc/slot_gain.sh``) the unit takes 6,709 LUT4 (4,441 logic, 1,620
+carry, 432 distributed RAM, 216 RAM write), 4,327 flip-flops, 12 DP16KD and 12 MULT18X18D, and
+reaches 117 MHz on seed 1 and 138 MHz on seed 2 against the 110 MHz target (commit 1d8d3d9).
+The run record OOC slot gain holds the figures.

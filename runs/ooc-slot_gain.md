@@ -75,8 +75,60 @@ first two runs.
 | final | 6,318 | 6,640 | 118.30 MHz | feedback over flag into the backoff set |
 | one driver per scan flag, side-by-side read-back, muted slots (commit 79b28fa, seed 1) | | 6,659 | 129.80 MHz | |
 
+## Paths into the multipliers and the controller (commit 1d8d3d9)
+
+The release run of the image at commit 62048c7 missed clk_dp (12.21 ns) in the slot gain unit by
+up to 2.59 ns on seed 1 and 0.99 ns on seed 4. `scripts/timing_paths.py --list` on both seeds gave
+15 failing endpoints in the unit on seed 1 and 3 on seed 4, in four groups:
+
+| Seed | Slack | Start | End | Cause |
+|---|---|---|---|---|
+| 1 | -2.59 ns | `controller.slot` | `controller.wanted` | a slot decode shared with the target table's read, 9.05 ns of route back |
+| 1 | -1.63 to -0.26 ns (13 endpoints) | lane `s2_gain` | `s3_i` through the MULT18X18D | 5.80 ns from the gain register to the block's A port |
+| 1 | -0.36 ns | `controller.slot` | `controller_idle_bank` | the same slot register |
+| 4 | -0.99 ns | `controller.low[33]` | `controller.divisor` | 4.41 ns from the shift register's top bit to the square adder |
+| 4 | -0.41 ns | lane `s2_gain` | `s3_i` through the MULT18X18D | the gain register away from its block |
+| 4 | -0.61 ns | `u_dp_settings` (`gain_max`) | `controller.result_gain` | 4.70 ns from the settings crossing into the clamp comparison |
+
+```
+routing    9.05  10.72 (14,59)    ..._LUT4_Z_39_D[1] -> u_slot_gain.controller.wanted_..._LUT4_Z.D
+routing    5.80   6.26 (13,58)    ...lane_inst.s2_gain[11] -> ...lane_inst.s2_i_MULT18X18D_B9.A11
+routing    4.41   4.87 (10,38)    u_slot_gain.controller.low[33] -> u_slot_gain.done_units_..._LUT4_Z.C
+routing    4.70   5.16 (15,47)    gain_max_dp[6] -> u_slot_gain.controller.saturated_..._CCU2C_CIN$CCU2_COMB0.B
+```
+
+Each lane's operand registers (stage 2) and product registers (stage 3) are now the ones inside
+its two MULT18X18D (`fb_multiplier`), so the product is made in the same cycle as before and no
+fabric register sits between the gain table and a distant DSP. Without the fabric register the
+table read, the backoff shift and the route to the block share one cycle, so the table address
+is now chosen a cycle ahead in a register of each lane (kept, so that synthesis does not merge
+the equal word bits of all lanes into one register that drives all three units). The controller
+selects the term of its square step a step ahead and compares the root with copies of the gain
+limits held beside the clamp. Outside this unit, the target table in `dp_control` registers its
+read address, so the controller's slot register no longer drives any table logic. That uses the
+spare cycle of the unit's target latency, as the specification's slot gain ports describe.
+
+Both netlists below were placed and routed with `flow/ooc/slot_gain.sh` (seed 1) and the
+`nextpnr-ecp5` command above with seed 2, against 110 MHz. Before is commit 8e05f66, after is
+commit 1d8d3d9.
+
+| Netlist | Seed 1 | Seed 2 | LUT4 (logic + carry + RAM + RAMW) | TRELLIS_COMB | FF | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|---|---|
+| before (8e05f66) | 129.80 MHz | 133.89 MHz | 6,659 (4,391 + 1,620 + 432 + 216) | 6,953 | 4,783 | 12 | 12 |
+| after (1d8d3d9) | 117.33 MHz | 138.05 MHz | 6,709 (4,441 + 1,620 + 432 + 216) | 7,003 | 4,327 | 12 | 12 |
+
+The worst path of seed 2 is now the lane's table read into a multiplier (1.36 ns logic, 5.89 ns
+routing), which before ran from the word register shared by all units through the table into
+`s2_gain`. The worst path of seed 1 runs from the feedback's over-budget flag, placed at column
+110, into the backoff set logic, with 4.61 ns of its 8.52 ns in the first route. The gain path's
+share of that seed was not measured separately. Seed 1 thus lost 12.47 MHz out of context while
+seed 2 gained 4.16 MHz, and both stay above the 110 MHz target.
+
 ## Not checked
 
 Hold timing is not reported separately by nextpnr-ecp5 out of context. The unit has not been
 placed inside the full image or in its DSP row region, so routes to the slot FIFO, the
-filterbank and the registers are not part of these figures.
+filterbank and the registers are not part of these figures. The changes of commit 1d8d3d9 and
+the target table's address register have not been placed and routed in the full image, so
+whether the release run's failing endpoints in this unit are gone is not yet shown. Seeds 3 and
+4 were not run out of context for them.
