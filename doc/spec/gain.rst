@@ -301,5 +301,6 @@ Resources and timing
 
 Out of context (``flow/ooc/slot_gain.sh``) the unit takes 6,709 LUT4 (4,441 logic, 1,620
 carry, 432 distributed RAM, 216 RAM write), 4,327 flip-flops, 12 DP16KD and 12 MULT18X18D, and
-reaches 117 MHz on seed 1 and 138 MHz on seed 2 against the 110 MHz target (commit 1d8d3d9).
+reaches 117 MHz on seed 1 and 133 to 138 MHz on seeds 2 to 4 against the 110 MHz target
+(commit 1d8d3d9).
 The run record OOC slot gain holds the figures.

@@ -117,6 +117,10 @@ commit 1d8d3d9.
 | before (8e05f66) | 129.80 MHz | 133.89 MHz | 6,659 (4,391 + 1,620 + 432 + 216) | 6,953 | 4,783 | 12 | 12 |
 | after (1d8d3d9) | 117.33 MHz | 138.05 MHz | 6,709 (4,441 + 1,620 + 432 + 216) | 7,003 | 4,327 | 12 | 12 |
 
+The netlist after was also routed with seeds 3 and 4, which reached 134.46 MHz (worst path from
+the feedback's over-budget flag) and 132.57 MHz (worst path from the controller's result strobe).
+Seeds 3 and 4 of the netlist before were not run in this comparison.
+
 The worst path of seed 2 is now the lane's table read into a multiplier (1.36 ns logic, 5.89 ns
 routing), which before ran from the word register shared by all units through the table into
 `s2_gain`. The worst path of seed 1 runs from the feedback's over-budget flag, placed at column
@@ -130,5 +134,4 @@ Hold timing is not reported separately by nextpnr-ecp5 out of context. The unit 
 placed inside the full image or in its DSP row region, so routes to the slot FIFO, the
 filterbank and the registers are not part of these figures. The changes of commit 1d8d3d9 and
 the target table's address register have not been placed and routed in the full image, so
-whether the release run's failing endpoints in this unit are gone is not yet shown. Seeds 3 and
-4 were not run out of context for them.
+whether the release run's failing endpoints in this unit are gone is not yet shown.
