@@ -89,21 +89,31 @@ module slot_fifo
 
   // write side
   // The read pointer is converted a cycle ahead and the memory written a cycle after the
-  // write is accepted. Both delays only make the FIFO look fuller or emptier for a cycle.
+  // write is accepted. The full flag is a flop, which compares the next write pointer with
+  // the read pointer of its own cycle, so the pointer compare stays off the write enable.
+  // These delays only make the FIFO look fuller or emptier for a cycle.
   logic [ADDR_W:0]      rd_ptr_link;
-  logic                 full;
+  logic [ADDR_W:0]      rd_ptr_near;
+  logic                 at_full;
+  logic                 near_full;
   logic                 accept;
   logic                 mem_write;
   logic [ADDR_W-1:0]    mem_address;
   logic [SAMPLES_W-1:0] mem_samples;
   logic [FLAGS_W-1:0]   mem_flags;
 
-  assign full   = wr_ptr[ADDR_W-1:0] == rd_ptr_link[ADDR_W-1:0]
-                  && wr_ptr[ADDR_W] != rd_ptr_link[ADDR_W];
-  assign accept = wr_en && !rst_link && !rd_reset_link && !full;
+  /* verilator lint_off PROCASSINIT */
+  logic full = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  assign at_full   = wr_ptr == {!rd_ptr_link[ADDR_W], rd_ptr_link[ADDR_W-1:0]};
+  assign near_full = wr_ptr == rd_ptr_near;
+  assign accept    = wr_en && !rst_link && !rd_reset_link && !full;
 
   always_ff @(posedge clk_link) begin
     rd_ptr_link <= from_gray(rd_gray_link);
+    rd_ptr_near <= from_gray(rd_gray_link) + (ADDR_W + 1)'(DEPTH - 1);
+    full        <= accept ? near_full : at_full;
 
     mem_write   <= accept;
     mem_address <= wr_ptr[ADDR_W-1:0];
