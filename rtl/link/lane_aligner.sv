@@ -6,7 +6,7 @@ module lane_aligner
   input  logic        clk,
   input  logic        rst,
   input  logic [3:0]  bits,
-  input  logic        enable,
+  input  logic        run,
   input  logic        restart,
   input  logic        linked,
   input  logic        counting,
@@ -32,27 +32,29 @@ module lane_aligner
   logic [3:0] crc;
   logic       crc_ok;
   logic       prev_bad;
-  logic [2:0] prev;
-  logic [3:0] held;
+  logic [2:0] held;
 
   // Register the pins' word and, beside it, where the alignment word ends in it. The compare
   // is done a cycle early so that the hunt decision starts from flops.
-  logic [6:0] window;
   logic [6:0] window_next;
-  logic [3:0] candidate [4];
   logic [3:0] match;
   logic [3:0] match_next;
   logic [3:0] later_next;
   logic [1:0] first_offset;
 
-  assign window      = {prev, held};
+  // The offsets after the current one are kept as flags beside it, so that the later match
+  // does not decode the offset.
+  logic [3:1] after;
+
+  function automatic logic [3:1] later_than(input logic [1:0] found);
+    return {found != 2'd3, found < 2'd2, found == 2'd0};
+  endfunction
+
   assign window_next = {held[2:0], bits};
 
   always_comb begin
-    for (int o = 0; o < 4; o++) begin
-      match_next[o] = window_next[6-o -: 4] == ALIGN_WORD;
-      later_next[o] = match_next[o] && o > int'(offset);
-    end
+    for (int o = 0; o < 4; o++) match_next[o] = window_next[6-o -: 4] == ALIGN_WORD;
+    later_next = match_next & {after, 1'b0};
   end
 
   function automatic logic [1:0] earliest(input logic [3:0] flags);
@@ -72,28 +74,22 @@ module lane_aligner
   // drop reads it, and no drop falls in that cycle. The offset changes on a take or a reset.
   // A take while hunting leaves armed clear, because armed needs the lane confirming or in
   // frame. A take on a drop comes a cycle after pos_crc, which is never set in two cycles in
-  // a row, so armed is clear again. A reset clears armed through kill. tb_link_rx checks
-  // this for every lane.
+  // a row, so armed is clear again. A reset clears armed. tb_link_rx checks this for every
+  // lane.
   logic       later_match;
   logic [1:0] later_offset;
 
   always_ff @(posedge clk) begin
-    held         <= bits;
-    prev         <= held[2:0];
+    held         <= bits[2:0];
     word_ok      <= window_next[6-offset -: 4] == ALIGN_WORD;
     match        <= match_next;
     first_offset <= earliest(match_next);
     later_match  <= |later_next;
     later_offset <= earliest(later_next);
     if (rst) begin
-      held  <= 4'd0;
-      prev  <= 3'd0;
+      held  <= 3'd0;
       match <= 4'd0;
     end
-  end
-
-  always_comb begin
-    for (int o = 0; o < 4; o++) candidate[o] = window[6-o -: 4];
   end
 
   // The position count restarts a cycle after a candidate is taken, with the word of that
@@ -105,26 +101,36 @@ module lane_aligner
   assign pos_now  = taken ? 7'd1 : pos;
   assign at_first = pos_first || taken;
 
-  // check the expected alignment word
+  // The word at the offset is registered from the next window too, so it is stale in the
+  // taken cycle, where it starts the CRC and is word 1 of the lane's first frame after the
+  // take. That frame is never used. Its CRC is not checked, because the lane confirms for
+  // three more alignment words, and it is not released: before the link is up no frame is,
+  // and a take on a drop takes the link down before the next release decision.
   logic [3:0] current;
   logic       decide;
   logic       bad;
 
-  assign current = candidate[offset];
+  always_ff @(posedge clk) current <= window_next[6-offset -: 4];
+
+  // check the expected alignment word
   assign decide  = in_frame && pos_start;
   assign bad     = !(crc_ok && word_ok);
 
+  // The receiver's run flop follows reset and enable a cycle late, so the alignment state
+  // is cleared a cycle after them.
   logic kill;
 
-  assign kill = rst || !enable || restart;
+  assign kill = !run || restart;
 
   // Arm the check of the next alignment word a cycle ahead, from the state at position 79,
   // which keeps the global link state out of the hunt decision. The count is stale in the
   // cycle after a take and must not arm the check then.
   logic armed;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     armed <= pos_crc && !taken && !kill && (confirming || (in_frame && !linked));
+    if (rst) armed <= 1'b0;
+  end
 
   // A lane that drops its alignment hunts on from the next bit, which may end in this cycle.
   logic drop;
@@ -145,6 +151,7 @@ module lane_aligner
 
     if (take) begin
       offset <= take_offset;
+      after  <= later_than(take_offset);
       count  <= 2'd1;
     end else if (confirming && pos_start) begin
       count <= count + 2'd1;
@@ -164,7 +171,10 @@ module lane_aligner
     end
 
     // Only the offset, which leaves the aligner, is cleared; the rest is read while aligned.
-    if (rst) offset <= 2'd0;
+    if (rst) begin
+      offset <= 2'd0;
+      after  <= 3'b111;
+    end
   end
 
   // payload CRC
@@ -183,7 +193,7 @@ module lane_aligner
   always_ff @(posedge clk) begin
     word       <= current;
     position   <= pos_now;
-    positioned <= !hunting && !drop && enable && !restart;
+    positioned <= !hunting && !drop && run && !restart;
     if (rst) positioned <= 1'b0;
   end
 
@@ -201,10 +211,10 @@ module lane_aligner
     if (counted) prev_bad <= bad;
     if (!counting || restart) prev_bad <= 1'b0;
 
+    // The count stops with the link state's own reset, so prev_bad needs no reset.
     if (rst) begin
-      failed   <= 1'b0;
-      lost     <= 1'b0;
-      prev_bad <= 1'b0;
+      failed <= 1'b0;
+      lost   <= 1'b0;
     end
   end
 

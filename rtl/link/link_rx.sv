@@ -50,6 +50,12 @@ module link_rx
     end
   end
 
+  // Reset and enable reach the lanes and the link state through one run flop, so that their
+  // logic stays out of the routes to the 20 lanes.
+  logic run;
+
+  always_ff @(posedge clk_link) run <= link_enable && !rst_link;
+
   // lane aligners
   logic                   restart;
   logic                   linked;
@@ -70,7 +76,7 @@ module link_rx
       .clk         (clk_link),
       .rst         (rst_link),
       .bits        (bits[lane]),
-      .enable      (link_enable),
+      .run         (run),
       .restart     (restart),
       .linked      (linked),
       .counting    (running),
@@ -213,7 +219,7 @@ module link_rx
   assign decision = master_decide && linked && !loss;
 
   always_ff @(posedge clk_link) begin
-    if (loss || !link_enable) begin
+    if (loss || !run) begin
       linked  <= 1'b0;
       running <= 1'b0;
     end else begin
