@@ -31,6 +31,9 @@ the next alignment word. Before the link is up a lane in frame ignores the CRC, 
 alignment word sends it back to hunting like a failed confirmation. Once the link is up a lane
 never leaves its alignment on its own.
 
+The aligners see the reset and ``link_enable`` through one run flop, so a lane leaves its
+alignment a cycle after either. The link-up state takes ``link_enable`` through the same flop.
+
 The bit offset of a lane is the wire position (0 for the earliest, 3 for the latest) of the last
 bit of its alignment word within its line. The first bit of a frame whose alignment word ends
 in line ``c`` is therefore tick ``4c + offset - 3``.
@@ -52,7 +55,9 @@ frame is bad contributes zeros. Lanes 0 to 8 are read one cycle ahead of lanes 9
 a slot word that spans two columns finds its upper lanes still holding the older column. The
 45 slot words of a frame are written in period order at fixed readout cycles, 9 to 84 after the
 release, one word per cycle at most. ``frame_hold`` derives these cycles itself and refuses to
-elaborate if a word would miss its columns.
+elaborate if a word would miss its columns. The six samples of a word are selected from the
+held lanes in two registered steps, and each column is loaded a cycle before it is complete
+in the gather registers, from the RAM output, so the words still leave at these cycles.
 
 A slot word holds six samples. Word ``w`` of period ``p`` carries slots ``6w`` to ``6w + 5`` of
 period ``p`` as ``sample[0]`` to ``sample[5]``, and slots 52 and 53 are zero. ``period_start`` is
@@ -143,8 +148,9 @@ Slot FIFO
 
 ``slot_fifo`` holds 32 slot words. The samples are in four EBRs and the six flag bits in LUT
 RAM. The pointers cross in Gray code through two-flop synchronizers. The write side converts the
-read pointer a cycle early and writes the memory a cycle after accepting a word, both of which
-only make the FIFO look fuller. A read returns the word in the next cycle with ``rd_valid``,
+read pointer a cycle early, registers its full flag from the read pointer of the cycle before
+and writes the memory a cycle after accepting a word, all of which only make the FIFO look
+fuller. A read returns the word in the next cycle with ``rd_valid``,
 and ``rd_word`` holds the last word read while ``rd_valid`` is low.
 
 The writes of a frame are spread over 76 cycles and come no faster than the reads, so the fill
