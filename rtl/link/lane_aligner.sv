@@ -128,8 +128,8 @@ module lane_aligner
   logic armed;
 
   always_ff @(posedge clk) begin
-    armed <= pos_crc && !taken && !kill && (confirming || (in_frame && !linked));
-    if (rst) armed <= 1'b0;
+    armed <= pos_crc && !taken && (confirming || (in_frame && !linked));
+    if (kill || rst) armed <= 1'b0;
   end
 
   // A lane that drops its alignment hunts on from the next bit, which may end in this cycle.
@@ -145,9 +145,9 @@ module lane_aligner
 
   // alignment state; the position decodes are kept as flags beside the count
   always_ff @(posedge clk) begin
-    hunting    <= kill || ((hunting || drop) && !take);
-    confirming <= !kill && (take || (confirming && !drop && !becomes_framed));
-    in_frame   <= !kill && ((in_frame && !drop) || becomes_framed);
+    hunting    <= (hunting || drop) && !take;
+    confirming <= take || (confirming && !drop && !becomes_framed);
+    in_frame   <= (in_frame && !drop) || becomes_framed;
 
     if (take) begin
       offset <= take_offset;
@@ -168,6 +168,13 @@ module lane_aligner
       pos_start <= pos_crc && !take;
       pos_first <= pos_start;
       pos_crc   <= pos == 7'(FRAME_CYCLES - 2);
+    end
+
+    // Kill is a synchronous set and reset, so it stays out of the state's LUTs.
+    if (kill) begin
+      hunting    <= 1'b1;
+      confirming <= 1'b0;
+      in_frame   <= 1'b0;
     end
 
     // Only the offset, which leaves the aligner, is cleared; the rest is read while aligned.
