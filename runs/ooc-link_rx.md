@@ -12,6 +12,70 @@ and `--seed 2`, `3`, `4`.
 
 ## Result
 
+The release run of commit 62048c7 (fifth place and route record) failed clk_link on seeds 1, 2
+and 4 in the receiver. The failing endpoints, listed with `scripts/timing_paths.py`, fall into
+five groups:
+
+| Seeds | Slack | Endpoints | Path |
+|---|---|---|---|
+| 1, 2 | -1.51 ns | `wr_word` (4) | `held` or `pair`, 5 to 6.5 ns of routing, then the 10-to-1 sample selection in three LUT levels |
+| 1 | -0.04 ns | `held` LSR (3) | `load_late` and the bad flags into the reset input of the late lanes' `held` flops |
+| 2 | -1.03 ns | 57 aligner and link-up flops | `rst_link`, two LUT levels with `link_enable` at the root, a 2.7 ns route, then the lane's LUT |
+| 4 | -0.39 ns | `wr_ptr` CE, `wr_overflow` (11) | the 6-bit full compare and `accept` in six LUT levels |
+| 1, 2, 4 | -0.66 to -0.05 ns | aligner `crc`, `later_match` (3) | `offset` through the 4-to-1 word mux into the CRC in five levels, and the later match in four |
+
+The fixes, commits 59d5d1d to a4e6112:
+
+- The frame hold selects a word's samples in two registered steps. The first ORs two of the
+  ten candidate lanes, so a route from `held` ends in one LUT level and a flop. The second ORs
+  the five parts and zeroes the samples of bad lanes, so the load strobes drive only clock
+  enables. Each column is loaded a cycle earlier, straight from the RAM output, so every word
+  is still written at the cycle the link testbench expects and the latency is unchanged.
+- The lanes take one run flop, `link_enable` AND NOT `rst_link`, and apply it as a synchronous
+  set and reset of their alignment state. No per-lane copy was added.
+- The slot FIFO's full flag is a flop, computed from the next write pointer and the read
+  pointer of its own cycle, so `accept` is one LUT from flops.
+- The aligner registers the word at its offset from the next window, and keeps the offsets
+  after the current one as three flags beside the offset. The stale cycle after a take is
+  proved harmless in a comment in `lane_aligner.sv`.
+
+LUT levels between flops, counted in the out-of-context netlists:
+
+| Path | 8e05f66 | a4e6112 |
+|---|---|---|
+| `held`, `pair` to the registered samples | 3 | 1, then 2 from the parts |
+| `held_bad` to `wr_word.bad` | 5 | 1, then 4 from the parts |
+| `rst_link`, `link_enable` to `hunting`, `confirming`, `in_frame`, `armed` | 3 | 1 into LSR, 2 for `armed` |
+| slot FIFO pointers to `wr_ptr` CE | 4 | 1 (`full` is a flop) |
+| `offset` to `crc` | 4 | 3 to `current`, 3 from `current` |
+| aligner input word to `later_match` | 4 | 3 |
+
+Out of context, seeds 1 and 2 of each netlist were run side by side with the nextpnr line of
+the script:
+
+| Netlist | Seed | clk_link Fmax | clk_dp Fmax |
+|---|---|---|---|
+| 8e05f66 | 1 | 174.16 MHz | 165.23 MHz |
+| 8e05f66 | 2 | 184.60 MHz | 159.52 MHz |
+| a4e6112 | 1 | 192.05 MHz | 184.74 MHz |
+| a4e6112 | 2 | 186.57 MHz | 173.43 MHz |
+
+```
+Info: 	          TRELLIS_FF:    4047/  83640     4%
+Info: 	        TRELLIS_COMB:    3610/  83640     4%
+Info: Max frequency for clock 'clk_link': 192.05 MHz (PASS at 165.02 MHz)
+```
+
+The selection adds 744 flip-flops (3,303 to 4,047), most of them in the slices of the first
+LUT level, and 93 logic cells. The worst clk_link paths of a4e6112 are the link-up flag
+(`in_frame` of lane 6 to the CE of `linked`, 5.21 ns, seed 1) and the error count write
+(`add_write` to the count LUT RAM, 5.36 ns, seed 2), which are not among the release run's
+failures. Out of context the long routes of the whole image do not appear, so these figures
+only show that nothing became slower. Whether the release run's clk_link paths now meet
+8.14 ns is known only from a place and route of the whole image, which was not run here.
+
+## Commit 2de23ad
+
 The changes after commit 321472e were taken back in commit 9d82d75, because they made the whole
 image harder to place and route (fifth place and route record), so the link receiver in the
 image is that of 321472e: 174.16, 184.60 and 188.89 MHz on seeds 1 to 3 in the table of commits
@@ -123,4 +187,7 @@ not been checked against a simulation model of the primitive, and no hardware wa
 placement here is out of context, without the rest of the image and without the
 floorplan region of the receiver. The drop check sees no drop in the cycle after a reset,
 because the link testbench resets the receiver only at its start, so that part of the proof
-rests on the comment alone.
+rests on the comment alone. So does the proof for the word at the offset, which is stale in
+the cycle after a take. No assertion checks that the frame it starts is never released. The
+link testbench compares every written word with the reference, which covers only the takes
+of its cases.
