@@ -218,7 +218,7 @@ module lane_aligner
     if (counted) prev_bad <= bad;
     if (!counting || restart) prev_bad <= 1'b0;
 
-    // The count stops with the link state's own reset, so prev_bad needs no reset.
+    // prev_bad needs no reset, because counting falls with the link state's reset and clears it.
     if (rst) begin
       failed <= 1'b0;
       lost   <= 1'b0;
