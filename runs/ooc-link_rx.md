@@ -50,6 +50,12 @@ LUT levels between flops, counted in the out-of-context netlists:
 | `offset` to `crc` | 4 | 3 to `current`, 3 from `current` |
 | aligner input word to `later_match` | 4 | 3 |
 
+The image's own synthesis of a4e6112 (`flow/build.py pack` in the CI run) gives the same
+levels for the sample selection and the lane controls, but ABC built the slot FIFO's new full
+flag as a chain of 6 LUT levels (4 out of context), and the word at the offset takes 4 levels
+from `offset` and the CRC 4 from `pos_first` and `taken`. These paths end in one flop each,
+next to their logic, but their routed delay in the image is not known.
+
 Out of context, seeds 1 and 2 of each netlist were run side by side with the nextpnr line of
 the script:
 
