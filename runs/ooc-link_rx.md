@@ -78,7 +78,10 @@ LUT level, and 93 logic cells. The worst clk_link paths of a4e6112 are the link-
 (`add_write` to the count LUT RAM, 5.36 ns, seed 2), which are not among the release run's
 failures. Out of context the long routes of the whole image do not appear, so these figures
 only show that nothing became slower. Whether the release run's clk_link paths now meet
-8.14 ns is known only from a place and route of the whole image, which was not run here.
+8.14 ns is known only from a routed image. One run of the whole image at commit 01c0ba4
+(`flow/build.py pnr --seed 2 --timing-allow-fail`) was stopped at the start of routing for
+lack of time. Its estimate after placement was 114.32 MHz for clk_link, against 110.60 MHz at
+the same point of seed 2 of the release run, which routed to 103.59 MHz.
 
 ## Commit 2de23ad
 
