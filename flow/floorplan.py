@@ -17,7 +17,7 @@
 REGIONS = [
     ("link", (2, 30, 30, 93), ["u_link_rx.", "u_link_io.", "u_slot_fifo.", "u_link_monitor.",
                                "u_rst_link.", "rst_link", "u_link_enable.", "dp_start_fifo"]),
-    ("gain", (2, 2, 45, 93), ["u_slot_gain.", "dp_start_gain"]),
+    ("gain", (2, 2, 45, 93), ["u_slot_gain.", "dp_start_gain", "block_length_gain"]),
     ("filterbank", (20, 2, 85, 93), ["u_filterbank.", "dp_start_filterbank", "g_filterbank_rst"]),
     ("stage1", (50, 2, 101, 93), ["g_stage[0]."]),
     ("stage2", (70, 2, 124, 93), ["g_stage[1]."]),

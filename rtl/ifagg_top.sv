@@ -607,6 +607,13 @@ module ifagg_top
     target_value <= use_shadow ? shadow_gain_target : slot_target;
   end
 
+  // Give the slot gain its own copy of the block length. Its block count and the ramp's first
+  // update period use the same expression of it, and synthesis shared that logic across the
+  // die, from the output chain's box into the slot gain's.
+  logic [2:0] block_length_gain;
+
+  always_ff @(posedge clk_dp) block_length_gain <= block_length_dp;
+
   slot_gain #(.SLOTS_ACTIVE(SLOTS_ACTIVE), .TARGET_LATENCY(GAIN_LATENCY)) u_slot_gain (
     .clk                 (clk_dp),
     .rst                 (rst_dp),
@@ -616,7 +623,7 @@ module ifagg_top
     .hold                (hold),
     .manual_gain         (manual_gain_dp),
     .feedback_enable     (feedback_enable_dp),
-    .block_length        (block_length_dp),
+    .block_length        (block_length_gain),
     .gain_min            (gain_min_dp),
     .gain_max            (gain_max_dp),
     .fb_budget           (fb_budget_dp),

@@ -49,21 +49,32 @@ module readback
   wire        is_power = addr[14:6] == 9'h007;
 
   logic        busy;
-  logic [1:0]  direct;
+  logic [2:0]  direct;
   logic [31:0] lane_value, statistic_value;
   logic        lane_hit, statistic_hit;
   logic [31:0] direct_value;
   logic [36:0] response;
 
-  // Select within the lane values and within the statistics in one cycle and between them in
-  // the next, and answer a direct read from the result two cycles after the request. The
-  // sources sit all over the die, so one multiplexer level per cycle leaves room for the routes.
+  // Select within the lane values, and within each quarter of the statistics, in one cycle,
+  // between the quarters in the next, and between lanes and statistics in the third. A direct
+  // read is answered from the result three cycles after the request. The sources sit all over
+  // the die, so one multiplexer level per cycle leaves room for the routes.
+  logic [3:0][31:0] statistic_quarter;
+  logic [1:0]       quarter;
+  logic [31:0]      lane_value_late;
+  logic             lane_hit_late;
+
   always_ff @(posedge clk_dp) begin
     lane_value      <= {15'd0, lane_in_frame[addr[4:0]], lane_errors[addr[4:0]]};
     lane_hit        <= addr[14:5] == 10'h011 && addr[4:0] < 5'(LANES);
-    statistic_value <= statistics_copy[addr[3:0]];
+    for (int q = 0; q < 4; q++)
+      statistic_quarter[q] <= statistics_copy[{2'(q), addr[1:0]}];
+    quarter         <= addr[3:2];
     statistic_hit   <= addr[14:4] == 11'h030;
-    direct_value    <= statistic_hit ? statistic_value : lane_hit ? lane_value : 32'h0;
+    lane_value_late <= lane_value;
+    lane_hit_late   <= lane_hit;
+    statistic_value <= statistic_quarter[quarter];
+    direct_value    <= statistic_hit ? statistic_value : lane_hit_late ? lane_value_late : 32'h0;
   end
 
   always_ff @(posedge clk_dp) begin
@@ -75,8 +86,8 @@ module readback
       response     <= '0;
     end else begin
       slot_request <= 1'b0;
-      direct       <= {direct[0], 1'b0};
-      if (direct[1]) response <= {1'b1, request[18:15], direct_value};
+      direct       <= {direct[1:0], 1'b0};
+      if (direct[2]) response <= {1'b1, request[18:15], direct_value};
       if (request_updated) begin
         if ((is_gain || is_power) && addr[5:0] < 6'(SLOTS)) begin
           busy         <= 1'b1;
