@@ -1,0 +1,69 @@
+# Sixth place and route of the whole image: the legalisation stall, and the fixes of the release run's failing groups
+
+The release run of commit 62048c7 (fifth record) failed one or more clocks on every seed. Its
+failing endpoints fell into a few groups per clock, and this round fixed each group at its
+cause (below). Every run is the release target, `python3 flow/build.py release`, on a fresh
+clone of the commit named, seeds 1 to 4 side by side, read with `scripts/timing_paths.py`.
+Tools: Yosys 0.69+post, nextpnr-ecp5 0.11.1, static placer, router2, 3 threads per seed.
+
+## The legalisation stall
+
+All four seeds of commit 06b9df3 (run U1) stayed in the static placer's strict legalisation
+for more than 20 minutes and were stopped, as the release attempt at commit 3a861ff had done
+for 71 minutes. The legaliser places a group of cells with relative constraints (a cluster)
+only where every member lies inside its own region, and it has no bound on that search. A probe
+of the packed netlist (nextpnr `--run`, the floorplan applied, every flip-flop on the direct
+input (DI) of its LUT compared with that LUT's region) found the group it could not place:
+
+```
+probe: DISJOINT FF u_slot_gain.block_remaining_TRELLIS_FF_Q_9 (gain) <- TRELLIS_COMB
+       u_output_chain.ramp_up_period_LUT4_Z_1_C_LUT4_Z_C_CCU2C_S1_..._LUT4_Z_6 (output)
+probe: DI pairs 25842, mixed regions 84, disjoint 10          (06b9df3)
+probe: DI pairs 25792, mixed regions 82, disjoint 12          (3a861ff)
+probe: DI pairs 25842, mixed regions 0, disjoint 0            (06b9df3, flow/floorplan.py of 01fac6b)
+```
+
+Synthesis had named the slot gain's LUTs after an output chain net, which put each pair into
+the gain box (columns 2 to 45) and the output box (columns 90 to 124) at once. Whether a netlist
+has such a pair depends on how synthesis names its LUTs, which is why the fifth record tied the
+stall to the drift alarm hold and the clk_dp latency read: each changed the names. Commit
+01fac6b gives each group of cells that share a slice one region (Floorplan in the
+specification), and commit 9097bbf restores the drift alarm hold. Every run since has
+legalised (wire length added by the legaliser 77,000 to 82,000).
+
+## Runs
+
+| Run | Commit | Content |
+|---|---|---|
+| U1 | 06b9df3 | DAC FIFO zero flag, timebase reset copies, registered frame-start change; stopped in legalisation |
+| U2 | 01fac6b | U1, the rotation copy in the DAC transmitter and the floorplan groups |
+
+| Run | Seed | Router2 iterations | clk_ts (MHz) | clk_link | clk_dac | clk_dp | clk_ctl | Hold slack (ns) |
+|---|---|---|---|---|---|---|---|---|
+| constraint | | | 245.76 | 122.88 | 122.88 | 81.92 | 61.44 | 0 |
+| release of 62048c7 | 1 to 4 | 78 to 149 | 201.37 to 229.62 | 103.59 to 131.82 | 107.11 to 140.25 | 67.57 to 82.30 | 69.17 to 71.65 | 0.44 to 0.47 |
+| U2 | 1 | 128 | 262.95 | 123.46 | 146.80 | **78.12** | 73.29 | 0.24 |
+| U2 | 2 | 111 | 265.39 | 126.97 | 134.17 | **74.00** | 71.69 | 0.44 |
+| U2 | 3 | 124 | 290.19 | **117.59** | **121.80** | **81.39** | 70.11 | 0.46 |
+| U2 | 4 | 150 | 288.68 | **108.35** | 148.77 | **77.06** | 69.70 | 0.37 |
+
+Bold is a failure. nextpnr's hold check found no violation on any seed. Every crossing and
+every timed net passed its bound on every seed of U2. Logic cells 60,469 of 83,640 (72%),
+flip-flops 44,872, block RAM 124, multipliers 114.
+
+U2 carries only the timebase and DAC side fixes, and clk_ts now passes on every seed, where it
+passed on none before, and clk_dac on three. clk_dp fails on every seed, on the groups that the
+slot gain, filterbank and link changes of run U3 and U4 address:
+
+```
+seed 1: slot gain controller slot -> target table -> target_value -0.59; block length ->
+        shared LUT in the output box -> slot gain block count -0.53; statistics select -0.48;
+        stage 2 generator pending coefficient -0.44
+seed 2: IFFT row index -> reorder write enable (76 endpoints) -1.31; IFFT second stage
+        output saturation -0.94; stage 2 pending coefficient -0.58
+seed 3: stage 2 multiplicand enable -0.08; clk_link linked flag -0.37; clk_dac clip flag -0.07
+seed 4: reorder write data -0.77; frame hold write word (clk_link) -1.09; slot gain feedback
+        enable -0.47; slot gain table -0.34; commit switch enable -0.31
+```
+
+Placement of seed 3 (best clk_ts): `pnr-sixth-u2s3.png`, key in `pnr-sixth-u2s3.txt`.
