@@ -55,26 +55,34 @@ module readback
   logic [31:0] direct_value;
   logic [36:0] response;
 
-  // Select within the lane values, and within each quarter of the statistics, in one cycle,
-  // between the quarters in the next, and between lanes and statistics in the third. A direct
-  // read is answered from the result three cycles after the request. The sources sit all over
-  // the die, so one multiplexer level per cycle leaves room for the routes.
+  // Select within groups of eight lanes and within quarters of the statistics in one cycle,
+  // between the groups and between the quarters in the next, and between lanes and statistics
+  // in the third. A direct read is answered from the result three cycles after the request.
+  // The sources sit all over the die, so one multiplexer level per cycle leaves room for the
+  // routes.
+  logic [2:0][16:0] lane_group;
+  logic [1:0]       group;
   logic [3:0][31:0] statistic_quarter;
   logic [1:0]       quarter;
-  logic [31:0]      lane_value_late;
   logic             lane_hit_late;
 
   always_ff @(posedge clk_dp) begin
-    lane_value      <= {15'd0, lane_in_frame[addr[4:0]], lane_errors[addr[4:0]]};
+    for (int g = 0; g < 3; g++) begin
+      lane_group[g] <= '0;
+      if (8 * g + int'(addr[2:0]) < LANES)
+        lane_group[g] <= {lane_in_frame[8 * g + int'(addr[2:0])],
+                          lane_errors[8 * g + int'(addr[2:0])]};
+    end
+    group           <= addr[4:3];
     lane_hit        <= addr[14:5] == 10'h011 && addr[4:0] < 5'(LANES);
     for (int q = 0; q < 4; q++)
       statistic_quarter[q] <= statistics_copy[{2'(q), addr[1:0]}];
     quarter         <= addr[3:2];
     statistic_hit   <= addr[14:4] == 11'h030;
-    lane_value_late <= lane_value;
+    lane_value      <= {15'd0, group < 2'd3 ? lane_group[group] : 17'd0};
     lane_hit_late   <= lane_hit;
     statistic_value <= statistic_quarter[quarter];
-    direct_value    <= statistic_hit ? statistic_value : lane_hit_late ? lane_value_late : 32'h0;
+    direct_value    <= statistic_hit ? statistic_value : lane_hit_late ? lane_value : 32'h0;
   end
 
   always_ff @(posedge clk_dp) begin

@@ -95,13 +95,19 @@ module slot_gain
   logic       s0_valid, s0_hold;
   slot_word_t s0_word;
 
+  // Decode the period's last word on its way in, so that the block and instant control
+  // starts from a register.
+  logic s0_last;
+
   always_ff @(posedge clk) begin
     s0_valid <= in_valid;
     s0_word  <= in_word;
     s0_hold  <= hold;
+    s0_last  <= in_valid && in_word.word == 4'd8;
     if (rst) begin
       s0_valid <= 1'b0;
       s0_hold  <= 1'b0;
+      s0_last  <= 1'b0;
     end
   end
 
@@ -136,7 +142,7 @@ module slot_gain
   logic        block_bank;
   logic        block_spoilt, window_hold, previous_window_hold, window_seen;
   logic        decide, decide_usable;
-  logic        instant_pending, instant, update_pending, apply_now, release_all;
+  logic        instant_pending, instant_due, instant, update_pending, apply_now, release_all;
   logic        apply_event, release_event, decide_event, decide_usable_event;
   logic [10:0] instant_count;
   logic        abort;
@@ -162,7 +168,7 @@ module slot_gain
     if (block_length > 3'd4) units_setting = 3'd4;
   end
 
-  assign period_end    = s0_valid && s0_word.word == 4'd8 && !dp_start;
+  assign period_end    = s0_last && !dp_start;
   assign block_last    = period_end && block_final;
   assign window_end    = period_end && window_position == 6'd63;
   assign block_usable  = !(block_spoilt || s0_word.bad || s0_hold);
@@ -173,10 +179,17 @@ module slot_gain
   // Every block has an instant 1024 periods after its end. An update from a
   // usable block is applied there, and in manual gain mode the backoffs are
   // released there whether or not the block was usable.
-  assign instant     = period_end && instant_pending && instant_count == 11'd1;
+  assign instant     = period_end && instant_due;
   assign apply_now   = instant && update_pending && !abort
                        && !controller_busy && !controller_write_request && !result_valid;
   assign release_all = instant && manual_gain && !s0_hold;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst && instant_due != (instant_pending && instant_count == 11'd1))
+      $error("slot_gain: instant_due out of step with the instant count");
+  end
+`endif
 
   // act on the period end in the following cycle
   always_ff @(posedge clk) begin
@@ -212,7 +225,9 @@ module slot_gain
         scan_units           <= block_units;
       end
 
+      // instant_due is instant_pending && instant_count == 1, kept as a register
       if (instant_pending) instant_count <= instant_count - 1'b1;
+      instant_due <= instant_pending && instant_count == 11'd2;
       if (instant) begin
         instant_pending <= 1'b0;
         update_pending  <= 1'b0;
@@ -229,6 +244,7 @@ module slot_gain
         block_spoilt       <= 1'b0;
         instant_pending    <= 1'b1;
         instant_count      <= 11'd1024;
+        instant_due        <= 1'b0;
         if (block_usable) begin
           block_bank <= !block_bank;
           if (!manual_gain) update_pending <= 1'b1;
@@ -250,6 +266,7 @@ module slot_gain
       previous_window_hold <= 1'b0;
       window_seen          <= 1'b0;
       instant_pending      <= 1'b0;
+      instant_due          <= 1'b0;
       update_pending       <= 1'b0;
     end
     if (rst) begin

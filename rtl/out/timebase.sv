@@ -82,14 +82,16 @@ module timebase #(
   // ===========================================================================
   // clk_ts
 
-  // Copy the timebase reset into each group of tick-rate logic, a cycle late. Synthesis folds
-  // the reset into the LSR logic of the trackers and the windows, and the route from the reset
-  // synchronizer to that logic set the clk_ts limit of the release run of 62048c7.
-  logic rst_count, rst_track, rst_window;
+  // Copy the timebase reset into each group of tick-rate logic, a cycle late, and give the
+  // 36-bit restart phase ring a copy of its own. Synthesis folds the reset into the LSR logic
+  // of the trackers and the windows, and the route from the reset synchronizer to that logic
+  // set the clk_ts limit of the release run of 62048c7.
+  logic rst_count, rst_track, rst_window, rst_ring;
 
   (* keep *) always_ff @(posedge clk_ts) rst_count <= rst_ts;
   (* keep *) always_ff @(posedge clk_ts) rst_track <= rst_ts;
   (* keep *) always_ff @(posedge clk_ts) rst_window <= rst_ts;
+  (* keep *) always_ff @(posedge clk_ts) rst_ring <= rst_ts;
 
   // ---------------------------------------------------------------------------
   // free count; a tick is {count, edge}
@@ -361,7 +363,7 @@ module timebase #(
 
   // one-hot phase of the 72-tick DAC FIFO cycle, bit 0 at the read start
   always_ff @(posedge clk_ts) begin
-    if (rst_window)
+    if (rst_ring)
       read_phase <= '0;
     else if (read_fire)
       read_phase <= 36'd1 << 35;
