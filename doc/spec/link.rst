@@ -55,9 +55,7 @@ frame is bad contributes zeros. Lanes 0 to 8 are read one cycle ahead of lanes 9
 a slot word that spans two columns finds its upper lanes still holding the older column. The
 45 slot words of a frame are written in period order at fixed readout cycles, 9 to 84 after the
 release, one word per cycle at most. ``frame_hold`` derives these cycles itself and refuses to
-elaborate if a word would miss its columns. The six samples of a word are selected from the
-held lanes in two registered steps, and each column is loaded a cycle before it is complete
-in the gather registers, from the RAM output, so the words still leave at these cycles.
+elaborate if a word would miss its columns.
 
 A slot word holds six samples. Word ``w`` of period ``p`` carries slots ``6w`` to ``6w + 5`` of
 period ``p`` as ``sample[0]`` to ``sample[5]``, and slots 52 and 53 are zero. ``period_start`` is

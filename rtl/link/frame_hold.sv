@@ -27,10 +27,9 @@ module frame_hold
 );
 
   // Lanes 0 to 8 are read from the hold one cycle ahead of lanes 9 to 19, so a word that
-  // spans two columns finds its upper lanes still holding the older column. A column is loaded
-  // in the cycle its last nibble leaves the RAM, a cycle before it is complete in gather.
+  // spans two columns finds its upper lanes still holding the older column.
   localparam int SPLIT      = 9;
-  localparam int LOAD_FIRST = 7;
+  localparam int LOAD_FIRST = 8;
 
   function automatic int lag(input int lane);
     return lane < SPLIT ? 0 : 1;
@@ -217,10 +216,11 @@ module frame_hold
       assign load   = load_late;
     end
 
+    // Load zeros for a lane whose frame failed its checks.
     always_ff @(posedge clk) begin
       gather[lane] <= {gather[lane][19:0], nibble};
       if (load) begin
-        held[lane]     <= {gather[lane][19:0], nibble};
+        held[lane]     <= bad_now[lane] ? 24'd0 : gather[lane];
         held_bad[lane] <= bad_now[lane];
       end
     end
@@ -234,11 +234,9 @@ module frame_hold
   logic       start;
   logic       write;
 
-  logic part_write;
-
   assign start = slot_now && at_first_slot && release_now;
   assign write = slot_now && (word_count != 6'd0 || start);
-  assign busy  = release_now || word_count != 6'd0 || part_write;
+  assign busy  = release_now || word_count != 6'd0;
 
   always_ff @(posedge clk) begin
     if (release_frame) release_now <= release_go;
@@ -267,55 +265,35 @@ module frame_hold
   logic [9:0] pair_flag;
   assign pair_flag = ~pair_flag_n;
 
-  // Select six lanes, starting at lane 2 * (index of the set bit of pair), in two registered
-  // steps. The first step ORs two of the ten candidates, so the long routes from held end in
-  // one LUT level. The loads and the slot table run a cycle ahead of the slot word for this.
+  // select six lanes, starting at lane 2 * (index of the set bit of pair)
   slot_sample_t [WORD_SAMPLES-1:0] samples;
-  logic [WORD_SAMPLES-1:0]         sample_bad;
-  logic [3:0]                      part_word;
-  logic                            part_last;
+  logic                            any_bad;
 
-  for (genvar v = 0; v < WORD_SAMPLES; v++) begin : g_sample
-    logic [4:0][23:0] part;
-    logic [4:0]       part_bad;
-
-    for (genvar m = 0; m < 5; m++) begin : g_part
-      always_ff @(posedge clk) begin
-        part[m]     <= ({24{pair[2*m]}} & held[(4 * m + v) % LANES])
-                       | ({24{pair[2*m+1]}} & held[(4 * m + 2 + v) % LANES]);
-        part_bad[m] <= (pair_flag[2*m] & held_bad[(4 * m + v) % LANES])
-                       | (pair_flag[2*m+1] & held_bad[(4 * m + 2 + v) % LANES]);
-      end
-    end
-
-    // Gather the parts, with zeros for a lane whose frame failed its checks and for the
-    // unused samples of a period's last word.
-    logic        blank;
+  always_comb begin
     logic [23:0] value;
-
-    assign blank = part_last && v >= SLOTS - WORD_SAMPLES * (SLOT_WORDS - 1);
-
-    always_comb begin
-      value = 24'd0;
-      for (int m = 0; m < 5; m++) if (!part_bad[m]) value = value | part[m];
+    logic        value_bad;
+    any_bad = 1'b0;
+    for (int v = 0; v < WORD_SAMPLES; v++) begin
+      value     = 24'd0;
+      value_bad = 1'b0;
+      for (int i = 0; i < 10; i++) begin
+        value     = value | ({24{pair[i]}} & held[(2 * i + v) % LANES]);
+        value_bad = value_bad | (pair_flag[i] & held_bad[(2 * i + v) % LANES]);
+      end
+      if (slot_word == 4'(SLOT_WORDS - 1) && v >= SLOTS - WORD_SAMPLES * (SLOT_WORDS - 1)) begin
+        value     = 24'd0;
+        value_bad = 1'b0;
+      end
+      samples[v] = value;
+      any_bad    = any_bad | value_bad;
     end
-
-    assign samples[v]    = blank ? 24'd0 : value;
-    assign sample_bad[v] = !blank && |part_bad;
   end
 
   always_ff @(posedge clk) begin
-    part_write <= write;
-    part_word  <= slot_word;
-    part_last  <= slot_word == 4'(SLOT_WORDS - 1);
-    if (rst) part_write <= 1'b0;
-  end
-
-  always_ff @(posedge clk) begin
-    wr_en                <= part_write;
-    wr_word.period_start <= part_word == 4'd0;
-    wr_word.bad          <= |sample_bad;
-    wr_word.word         <= part_word;
+    wr_en                <= write;
+    wr_word.period_start <= slot_word == 4'd0;
+    wr_word.bad          <= any_bad;
+    wr_word.word         <= slot_word;
     wr_word.sample       <= samples;
     if (rst) wr_en <= 1'b0;
   end

@@ -30,9 +30,7 @@ HUNT, CONFIRM, FRAMED = range(3)
 
 
 def word_times():
-    """Readout cycle of each slot word, a cycle before its write."""
-    # frame_hold loads each column a cycle earlier (7) and selects in two steps, which gives
-    # the same write cycles as a load at 8 and a one-step selection.
+    """Readout cycle of each slot word, as frame_hold derives it."""
     split, load_first, sample_cycles, columns = 9, 8, 6, 13
 
     def lag(lane):
