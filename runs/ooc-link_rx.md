@@ -26,7 +26,8 @@ five groups:
 
 The fixes, commits 59d5d1d to a4e6112:
 
-- The frame hold selects a word's samples in two registered steps. The first ORs two of the
+- The frame hold selects a word's samples in two registered steps (taken back in commit
+  47eea25, see below). The first ORs two of the
   ten candidate lanes, so a route from `held` ends in one LUT level and a flop. The second ORs
   the five parts and zeroes the samples of bad lanes, so the load strobes drive only clock
   enables. Each column is loaded a cycle earlier, straight from the RAM output, so every word
@@ -200,3 +201,14 @@ rests on the comment alone. So does the proof for the word at the offset, which 
 the cycle after a take. No assertion checks that the frame it starts is never released. The
 link testbench compares every written word with the reference, which covers only the takes
 of its cases.
+
+## The two-step selection taken back
+
+In the whole image the two-step selection's 720 flip-flops made the link band, already the most
+used part of the die, unroutable: run U4 of the sixth place and route record diverged in router2
+on three of four seeds, and its fourth seed routed with clk_link at 95.96 MHz on an 8.76 ns
+route from a first-step register. Commit 47eea25 restores the one-step selection, the zeroing of
+bad lanes at the load and the column load times of 8e05f66. The other fixes above stay, and
+the link testbench (132 checks) and the smoke, lane_loss and skew cases pass with them. The
+out-of-context figures above are those of a4e6112 and were not repeated on 47eea25.
+

@@ -37,6 +37,8 @@ legalised (wire length added by the legaliser 77,000 to 82,000).
 |---|---|---|
 | U1 | 06b9df3 | DAC FIFO zero flag, timebase reset copies, registered frame-start change; stopped in legalisation |
 | U2 | 01fac6b | U1, the rotation copy in the DAC transmitter and the floorplan groups |
+| U3 | 15caee4 | U2, the drift alarm hold, the filterbank and slot gain changes |
+| U4 | 7d10125 | U3 and the link receiver changes |
 
 | Run | Seed | Router2 iterations | clk_ts (MHz) | clk_link | clk_dac | clk_dp | clk_ctl | Hold slack (ns) |
 |---|---|---|---|---|---|---|---|---|
@@ -47,7 +49,14 @@ legalised (wire length added by the legaliser 77,000 to 82,000).
 | U2 | 3 | 124 | 290.19 | **117.59** | **121.80** | **81.39** | 70.11 | 0.46 |
 | U2 | 4 | 150 | 288.68 | **108.35** | 148.77 | **77.06** | 69.70 | 0.37 |
 
-Bold is a failure. nextpnr's hold check found no violation on any seed. Every crossing and
+| U3 | 1 | stopped at 223, 7,707 overused and rising | | | | | | |
+| U3 | 2 | 71 | **244.50** | **116.85** | 141.10 | **71.75** | 70.19 | 0.46 |
+| U3 | 3 | 203 | 251.51 | **120.55** | 144.91 | 83.53 | 75.48 | 0.44 |
+| U3 | 4 | 85 | **219.93** | **104.72** | 144.63 | **68.65** | 67.79 | 0.46 |
+| U4 | 1, 2, 4 | stopped at 75 to 370, overuse rising | | | | | | |
+| U4 | 3 | 157 | 293.69 | **95.96** | 127.80 | **74.43** | 71.06 | |
+
+Bold is a failure. nextpnr's hold check found no violation on any seed that routed. Every crossing and
 every timed net passed its bound on every seed of U2. Logic cells 60,469 of 83,640 (72%),
 flip-flops 44,872, block RAM 124, multipliers 114.
 
@@ -67,3 +76,34 @@ seed 4: reorder write data -0.77; frame hold write word (clk_link) -1.09; slot g
 ```
 
 Placement of seed 3 (best clk_ts): `pnr-sixth-u2s3.png`, key in `pnr-sixth-u2s3.txt`.
+
+## Runs U3 and U4
+
+U3 adds the filterbank's registered reorder write controls, the slot gain's operands in the
+multiplier registers and its registered target table address, and the pending coefficient of
+the cancellation generators stored as magnitude and sign. On seed 3 every clock but clk_link
+passes, and clk_link fails on one endpoint (-0.16 ns, the link reset and enable into an
+aligner), which the run flop of the link changes removes. Seeds 2 and 4 fail on the slot gain's
+instant logic (period end, instant, overrun flag: six LUT levels, -1.73 and -2.36 ns), the
+read-back selects (-0.55 and -1.33 ns), the IFFT second stage's saturation (-1.65 ns on seed 4,
+with routes of 5.6 and 4.3 ns between neighbouring tiles) and the commit switch's clock enable
+(-0.25 ns). Seed 1 did not route: router2's overuse rose from iteration 150 on, and the run
+was stopped at iteration 223.
+
+U4 adds the link receiver changes, among them a two-step sample selection in the frame hold
+with 720 more flip-flops in the link band. Three of four seeds diverged in router2 and were
+stopped, and seed 3 routed with clk_link at 95.96 MHz, its worst path a route of 8.76 ns between
+tiles five columns apart:
+
+```
+clk-to-q   0.46   0.46  u_link_rx.u_hold.g_sample[5].part_bad_TRELLIS_FF_Q_1.Q
+routing    8.76   9.22  u_link_rx.u_hold.g_sample[5].part_bad[1] (11,75) -> (16,77)
+```
+
+A count of the routed wires per 8 by 8 tiles of U3's seed 4 shows the link band (columns 16 to
+40, rows 72 to 88, 8,800 to 9,200 wires) as the most used part of the die, against 5,000 to
+8,000 elsewhere. Commit 47eea25 takes the two-step selection back and keeps the other link
+changes. Commit 4deb775 gives the slot gain its own block length register and splits the
+statistics select over two levels, commit 3fbc4f6 starts the slot gain's block control from
+registers, splits the lane select too and gives the restart phase ring its own reset copy.
+
