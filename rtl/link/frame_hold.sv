@@ -216,11 +216,15 @@ module frame_hold
       assign load   = load_late;
     end
 
-    // Load zeros for a lane whose frame failed its checks.
+    // Gather zeros for a lane whose frame failed its checks. Every nibble of a frame's columns
+    // enters after bad_now takes that frame's flags (readout cycle 1) and before it takes the
+    // next frame's, so this equals zeroing a column at its load. Zeroing at the load put the
+    // load strobe and the flag into the reset input of all 24 held flops of the lane, a path
+    // that failed clk_link in run U3.
     always_ff @(posedge clk) begin
-      gather[lane] <= {gather[lane][19:0], nibble};
+      gather[lane] <= {gather[lane][19:0], bad_now[lane] ? 4'd0 : nibble};
       if (load) begin
-        held[lane]     <= bad_now[lane] ? 24'd0 : gather[lane];
+        held[lane]     <= gather[lane];
         held_bad[lane] <= bad_now[lane];
       end
     end
