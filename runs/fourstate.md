@@ -8,6 +8,10 @@ reset is synchronous to a clock that is stopped while their domain is held in re
 reset cannot act. In the silicon those flip-flops start at 0 from the configuration, so neither
 is unknown at power-up, but the same freeze holds a stale value through a stopped clock.
 
+Between run 5 and run 6 `make fourstate` did not compile: Icarus rejects the automatic
+variable in the DELAYF model's fork, which Verilator needs. Since commit 01fac6b the run's
+copies of the primitive models use a plain transport delay for the delay line.
+
 ## Causes and fixes
 
 `status[1]` (all lanes in frame) was unknown from the end of the control reset until the
@@ -35,6 +39,7 @@ else sets it. The testbench now pulls `rst_n` low 1 ps after time 0.
 | 4 | 0f40537 | none up to 223.5 us; from there `dac_d` on every sample, and `status[3]`, `status[2]` and for a time `status[1]` |
 | 4, RAMs at zero | 0f40537, arrays of 16 words or more started at zero | the same, sample for sample |
 | 5 | 40c4dc2 | none up to 224.3 us; from there the same signals as run 4 |
+| 6 | d312cca | none up to 223.96 us; from there `status[3:1]` and `dac_d` as in runs 4 and 5 (`status x001` first, 26,380 unknown samples), 1,149 s |
 
 From the progress lines of run 1:
 
