@@ -465,6 +465,10 @@ module slot_gain
   logic [WORD_SAMPLES-1:0] hot0, hot1;
   logic                    hot_valid;
   logic [3:0]              hot_word;
+  logic                    compare_valid, compare_hot1;
+  logic [3:0]              compare_word;
+  logic [2:0]              compare_lane;
+  logic [29:0]             compare_short, compare_data;
 
   always_ff @(posedge clk) begin
     issue_valid  <= scan_reading;
@@ -479,20 +483,33 @@ module slot_gain
     back_kind    <= middle_kind;
     back_word    <= middle_word;
     back_lane    <= middle_lane;
-    scan_write   <= 1'b0;
-    hot_valid    <= 1'b0;
+    scan_write    <= 1'b0;
+    hot_valid     <= 1'b0;
+    compare_valid <= 1'b0;
+
+    // The hot compares take registered operands a cycle after the read returns, so the
+    // read register's wide fan-out ends at flip-flops. The last hot word is then written
+    // in the cycle that ready rises, which is before any decision reads it.
+    compare_short <= short_latch;
+    compare_data  <= read_data[29:0];
+    compare_hot1  <= back_kind == READ_HOT1;
+    compare_word  <= back_word;
+    compare_lane  <= back_lane;
+    if (compare_valid) begin
+      if (compare_hot1) begin
+        hot1[compare_lane] <= compare_short > compare_data;
+        if (compare_lane == 3'd5) begin
+          hot_valid <= 1'b1;
+          hot_word  <= compare_word;
+        end
+      end else
+        hot0[compare_lane] <= compare_short > compare_data;
+    end
 
     if (back_valid)
       case (back_kind)
         READ_SHORT: short_latch <= read_data[29:0];
-        READ_HOT0:  hot0[back_lane] <= short_latch > read_data[29:0];
-        READ_HOT1: begin
-          hot1[back_lane] <= short_latch > read_data[29:0];
-          if (back_lane == 3'd5) begin
-            hot_valid <= 1'b1;
-            hot_word  <= back_word;
-          end
-        end
+        READ_HOT0, READ_HOT1: compare_valid <= 1'b1;
         default: begin
           scan_sum   <= read_data + 36'(short_latch);
           scan_write <= 1'b1;
@@ -505,8 +522,9 @@ module slot_gain
       issue_valid  <= 1'b0;
       middle_valid <= 1'b0;
       back_valid   <= 1'b0;
-      scan_write   <= 1'b0;
-      hot_valid    <= 1'b0;
+      scan_write    <= 1'b0;
+      hot_valid     <= 1'b0;
+      compare_valid <= 1'b0;
     end
   end
 

@@ -388,24 +388,31 @@ module pc_stage
     logic        new_flag;
     logic        done;
 
+    // The count and done flag take the reset. The operand registers do not, so their
+    // enables are alloc alone and the count's decode stays out of them; what they hold
+    // matters only between a load and its done, and alloc is low in the cycle after reset.
     always_ff @(posedge clk) begin
       if (rst) begin
         count <= '0;
         done  <= 1'b0;
       end else if (alloc[i]) begin
+        count <= 5'd17;
+        done  <= 1'b0;
+      end else begin
+        done <= count == 5'd1;
+        if (count != 0) count <= count - 5'd1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (alloc[i]) begin
         multiplicand <= c_magnitude;
         bits_left    <= c_magnitude;
         accumulator  <= '0;
-        count        <= 5'd17;
         new_flag     <= new_frame;
-        done         <= 1'b0;
-      end else begin
-        done <= count == 5'd1;
-        if (count != 0) begin
-          accumulator <= (accumulator << 1) + (bits_left[16] ? 34'(multiplicand) : 34'd0);
-          bits_left   <= bits_left << 1;
-          count       <= count - 5'd1;
-        end
+      end else if (count != 0) begin
+        accumulator <= (accumulator << 1) + (bits_left[16] ? 34'(multiplicand) : 34'd0);
+        bits_left   <= bits_left << 1;
       end
     end
 
