@@ -107,3 +107,57 @@ changes. Commit 4deb775 gives the slot gain its own block length register and sp
 statistics select over two levels, commit 3fbc4f6 starts the slot gain's block control from
 registers, splits the lane select too and gives the restart phase ring its own reset copy.
 
+
+## Runs U6, U7 and U8 (commit 47eea25)
+
+U6 is the release target on commit 47eea25. The static placer's legalisation moved the
+wirelength by 88,000 to 95,000 against 77,000 to 82,000 for U2, and router2 diverged on all four
+seeds: overuse fell to a minimum and then rose to 23,000 to 26,000 wires at iterations 81 to
+127, where the runs were stopped. U8 repeated U6 with `--tmg-ripup` and diverged the same way on
+all four seeds; it was stopped. U7 was to compare the `abc9` mapping, but `synth_ecp5` already
+maps with abc9, and the netlist was the same, so it was stopped before placement. None of the
+three has routed figures.
+
+## Run U9 (commit 4c36e2d)
+
+The release target from a clean clone of commit 4c36e2d (the frame hold zeroes a bad lane's
+nibbles as they enter the gather register). Synthesis 605 s, each seed about 36 minutes.
+Legalisation moved the wirelength by 80,500, 80,000, 77,600 and 86,400 on seeds 1 to 4.
+Seeds 1 and 3 routed (router2 135 and 122 iterations, 657 s and 645 s); seeds 2 and 4 diverged
+(overuse above 20,000 at iterations 137 and 156, stopped). From `nextpnr.log`,
+`scripts/pnr_report.py` and `scripts/timing_paths.py --list`:
+
+| Clock | Constraint (MHz) | Seed 1 | Seed 3 |
+|---|---|---|---|
+| clk_ts | 245.76 | 258.80 | 273.30 |
+| clk_link | 122.88 | 127.28 | 121.98 (1 endpoint, -0.06 ns) |
+| clk_dac | 122.88 | 158.38 | 142.11 |
+| clk_dp | 81.92 | 73.07 (8 endpoints) | 77.94 (17 endpoints) |
+| clk_ctl | 61.44 | 73.90 | 69.10 |
+| link edge clock | 245.76 | 517.60 | 476.42 |
+
+Hold: no violation on either seed (least hold slack 0.24 and 0.47 ns). Every crossing and
+timed net within its bound on both. Utilization (seed 1): 60,307 LUTs, 44,538 flip-flops,
+1,028 LUT RAM write ports, 124 of 208 EBR, 114 of 156 multipliers (42, 35 and 37 in DSP rows 10,
+34 and 58).
+
+Seed 1 misses clk_dp only, at one group: the squarer of the polyphase stage 1 cancellation
+generator 0, where synthesis built the multiplicand registers' clock enable through the
+count decode (five LUT levels) and then a 7.11 ns route to the registers:
+
+```
+clk-to-q   0.46   0.46 (89,53)  g_stage[1].u_stage.g_generator[0].count_TRELLIS_FF_Q_4.Q
+logic      0.21   6.58 (102,47) ...done_TRELLIS_FF_Q_LSR_LUT4_D_Z_LUT4_Z.F
+routing    7.11  13.69 (92,28)  ...done_TRELLIS_FF_Q_LSR_LUT4_D_Z[1] -> ...multiplicand_TRELLIS_FF_Q.CE
+```
+
+Seed 3 misses clk_dp in the slot gain: the hot compares from the block read register (6.09 ns
+route out of the register, four LUT levels, -0.62 ns), the controller's `low` register enable
+from its state (-0.61 ns) and its remainder (-0.31 ns); clk_link misses on the frame hold's
+pair register into its write word (-0.06 ns).
+
+Fix that followed (commit e3307b5): the squarer's operand registers take no reset, so their
+enable is the registered allocation alone; the slot gain's hot compares take registered
+operands a cycle after the read returns (the last hot word is still written in the cycle in
+which the feedback's ready flag rises). Placement of seed 1: `pnr-sixth-u9s1.png`, key in
+`pnr-sixth-u9s1.txt`.
