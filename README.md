@@ -67,11 +67,15 @@ Build stages rerun only when the content of their inputs changes.
 
 ## Status
 
-Release 1.0 is not declared: timing is not met. The release target ran from a clean checkout
-of commit 62048c7 on seeds 1 to 4 (`runs/pnr-fifth.md`, Release run at commit 62048c7): every
-seed routed with no hold violation, but no seed meets every clock, clk_ts is met on none, and
-two seeds fail the clk_dp to clk_dac crossing. An earlier release attempt, at commit 3a861ff,
-never left placement.
+Release 1.0 is not declared: timing is not met. The latest release-target runs are in
+`runs/pnr-sixth.md`. At commit 4c36e2d (run U9, clean clone, seeds 1 to 4) seeds 1 and 3 routed
+with no hold violation and every crossing within its bound; seed 1 met every clock but clk_dp
+(73.07 MHz, one group of eight endpoints in a cancellation generator's squarer), seed 3 missed
+clk_dp (77.94) and clk_link (121.98); seeds 2 and 4 did not route (router2 diverged). Commit
+e3307b5 fixes the two clk_dp groups of U9; its release run (U10) diverged in router2 on all
+four seeds, and its extra seed 5 (run U11) met clk_dp (84.82), clk_ts,
+clk_dac and clk_ctl but missed clk_link (121.32, the link reset into the slot FIFO's full flag).
+The README's other figures are from the commits that each row names.
 
 Figures come from the run records in `runs/`; each names its command and commit.
 
@@ -93,30 +97,37 @@ Figures come from the run records in `runs/`; each names its command and commit.
 | Line coverage | 90% of the RTL lines | 96.0% (2,067 of 2,153) at commit 5d1fa98 (`runs/coverage.md`) | met |
 | Smoke test on the synthesized netlist | bit for bit | passes at commit 0f40537 (`runs/netlist-smoke.md`) | met |
 | Four-state run, no unknown control output after reset | none | unknown `dac_d` and status[3:1] once the timebase is armed (`runs/fourstate.md`) | not met |
-| Place and route of the whole image | every clock met, hold too, on the committed seed and one of three others | release run of commit 62048c7, seeds 1 to 4: clk_ts 201.37, 205.38, 226.40, 229.62 MHz against 245.76; clk_link 118.68, 103.59, 131.82, 117.29 against 122.88; clk_dac 109.70, 126.84, 107.11, 140.25 against 122.88; clk_dp 67.57, 82.30, 80.25, 67.98 against 81.92; clk_ctl 69.17 to 71.65 against 61.44 (met on all); no hold violation (least hold slack 0.44 to 0.47 ns). No seed meets every clock. See `runs/pnr-fifth.md` | not met |
-| Crossings in the routed delays | every crossing listed, synchronized and within its bound | release run of commit 62048c7: every crossing within its bound on seeds 2 and 4; on seeds 1 and 3 clk_dp to clk_dac, the DAC FIFO's tags into its read check, takes 8.34 and 8.85 ns against 8.14; the timed nets pass | not met |
-| Units alone (out of context) | a third above their clock | timebase 344.0 to 370.8 MHz for clk_ts against 330 on all four seeds (commit 713f564, `runs/ooc-timebase.md`); link receiver 171.64 to 188.89 MHz against 165 on four seeds (`runs/ooc-link_rx.md`); slot gain 129.80 MHz and DAC FIFO with transmitter 170.47 MHz (commit 79b28fa); the other units as in `runs/ooc-*.md` | met |
+| Place and route of the whole image | every clock met, hold too, on the committed seed and one of three others | run U9 (commit 4c36e2d, seeds 1 to 4): seed 1 clk_ts 258.80, clk_link 127.28, clk_dac 158.38, clk_dp 73.07, clk_ctl 73.90 MHz; seed 3 273.30, 121.98, 142.11, 77.94, 69.10 MHz; seeds 2 and 4 did not route; no hold violation (least hold slack 0.24 and 0.47 ns). Run U11 (commit e3307b5, seed 5, outside the release rule): clk_dp 84.82, clk_link 121.32, others met. No seed meets every clock. See `runs/pnr-sixth.md` | not met |
+| Crossings in the routed delays | every crossing listed, synchronized and within its bound | run U9 (commit 4c36e2d): every crossing and timed net within its bound on seeds 1 and 3, the two that routed | met on the routed seeds |
+| Units alone (out of context) | a third above their clock | timebase 338.18 to 344.23 MHz for clk_ts against 330 on all four seeds (commit 06b9df3, `runs/ooc-timebase.md`); link receiver 171.64 to 188.89 MHz against 165 on four seeds (`runs/ooc-link_rx.md`); slot gain 117.33 to 138.05 MHz against 110 on four seeds (commit 1d8d3d9, `runs/ooc-slot_gain.md`); DAC FIFO with transmitter 214.64 and 220.85 MHz against 165 (commit 98675f8, `runs/ooc-output.md`); filterbank 119.36 and **109.00 MHz** against 110 on seeds 1 and 2 (`runs/ooc-filterbank.md`), seed 2 short by 1 MHz in a polyphase adder; the other units as in `runs/ooc-*.md`. The changes after these commits were not run out of context | not met (filterbank seed 2) |
 
 ## Known issues
 
 Each item is a missed target, a failing or missing check, or a weakness found by a run, a
 probe or by reasoning.
 
-- Timing is not met. In the release run of commit 62048c7 (`runs/pnr-fifth.md`) clk_ts is
-  met on no seed (best 229.62 MHz, seed 4: the clk_ts reset into the phase trackers' reset
-  logic), clk_dp on seed 2 only (82.30; elsewhere the slot gain controller's slot into its
-  `wanted` flag across 9 ns of route, 67.57 at worst), clk_link on seed 3 only (131.82;
-  elsewhere the frame hold's pair register into its write word, 103.59 at worst) and clk_dac on
-  seeds 2 and 4 (elsewhere the DAC FIFO's read check into the clear of its read registers,
-  107.11 at worst), and the clk_dp to clk_dac crossing fails on seeds 1 and 3. Three rounds of fixes went into each failing clock, each from the full list of
-  failing endpoints: for clk_ts the latency bundle and reset flop in the timebase box (runs P2
-  to P5), the timebase arithmetic moved to clk_dp (run T1, `runs/pnr-timebase.md`), and the
-  arming and the latency read moved to clk_dp; for clk_dp the dp_start hand-over to six copies,
-  the registered commit-at-once flag and read-back multiplexer, and the two-level read-back and
-  the filterbank reset copies; for clk_dac the extra clip flag register (P2), then the DAC FIFO
-  check's own copy of the read phase and its floorplan box. Each round moved the worst paths to
-  other units, and routing took 78 to 149 router2 iterations. The record lists what the next
-  round must change.
+- Timing is not met. The best whole-image runs (`runs/pnr-sixth.md`): run U9 at commit
+  4c36e2d, seed 1, misses clk_dp only (73.07 MHz, the multiplicand enable of a cancellation
+  generator's squarer, built by synthesis through the count decode); seed 3 misses clk_dp
+  (77.94, the slot gain's hot compares and controller enables) and clk_link (121.98, -0.06 ns,
+  the frame hold's write word). Commit e3307b5 fixes both clk_dp groups; on its seed 5 (run U11)
+  clk_dp passes at 84.82 MHz and clk_link misses at 121.32 (the link reset from its flop at tile
+  (11,52) into the slot FIFO's full flag at (24,84), five LUT levels). A reset copy at the slot
+  FIFO is the next change and has not been made. Release run U10 of e3307b5 diverged in router2 on
+  all four seeds (overuse rising to 14,600 to 17,400 wires at iterations 78 to 226), and seed 6
+  of U11 too, so the committed seed of e3307b5 has no routed figures. Earlier rounds, each from the full list of failing
+  endpoints, are in `runs/pnr-fifth.md` and `runs/pnr-sixth.md`; each moved the worst paths to
+  other units.
+- Routability limits every round: the static placer's legalisation moves the wirelength by
+  77,000 to 100,000, and router2 diverged on all four seeds of 47eea25 (U6, moves of 88,000 to
+  95,000), on seeds 2 and 4 of U9 (80,000 and 86,400) and on seeds 1 to 4 of U10 and seed 6 of U11
+  (e3307b5, moves of 85,800 to 100,000). `--tmg-ripup` (U8) diverged the same way; U7 showed that `synth_ecp5`
+  already maps with abc9, so there was no other mapping to try. The link band (columns 16 to 40, rows 72 to 88)
+  carries the most routed wires per tile.
+- The slot gain's limit registers make GAIN_MIN and GAIN_MAX act one clk_dp cycle after the
+  controller's clamp would have read them directly, and the statistics and lane read-back
+  selects answer one clk_dp cycle later than before their split; the register testbenches pass
+  with both, but the specification's read-back timing was not re-read against them.
 - The release target on commit 3a861ff, and all four seeds of commit 06b9df3, stayed in the
   static placer's strict legalisation. The cause was a group of cells that must share a slice
   (slot gain flip-flops on the direct input of LUTs that synthesis had named after an output
