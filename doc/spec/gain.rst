@@ -103,7 +103,10 @@ banks and the block sum from the slot's lane, compares the short sum with both t
 it to the block sum and writes the sum back. The scan takes 281 cycles in all and is done 27
 periods after the window ends, 60 cycles before the decision for the window at the end of period
 ``64 w + 95`` needs its result. The fifth cycle of every position is free for a read by the
-controller or the host.
+controller or the host. The threshold comparisons take registered operands one cycle after
+the read returns, so the hot flags of the last word are written at the edge where the feedback's
+ready flag rises; a simulation assertion in the feedback fails if a hot word is written while
+ready is high.
 
 Keeping the comparison for both banks lets the decision use the threshold in force at period
 ``64 w + 96`` even when a manual commit flips a slot's bank between the scan and the decision.

@@ -120,6 +120,14 @@ module gain_feedback
 
   // Both are settled long before a decision, so a register is enough.
   always_ff @(posedge clk) ready <= scan_done && energy_windows == short_windows;
+
+`ifndef SYNTHESIS
+  // The scan's last hot word is written at the edge where ready rises, so no hot word may
+  // be pending while ready is high; a later write would let a decision read a stale word.
+  always_ff @(posedge clk)
+    if (!rst && ready && hot_valid)
+      $error("gain_feedback: hot word written while ready is high");
+`endif
   assign act   = decide && decide_usable && feedback_enable;
   assign set   = act && ready && over ? hot_flat & slot_enable : '0;
 

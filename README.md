@@ -99,7 +99,7 @@ Figures come from the run records in `runs/`; each names its command and commit.
 | Four-state run, no unknown control output after reset | none | unknown `dac_d` and status[3:1] once the timebase is armed (`runs/fourstate.md`) | not met |
 | Place and route of the whole image | every clock met, hold too, on the committed seed and one of three others | run U9 (commit 4c36e2d, seeds 1 to 4): seed 1 clk_ts 258.80, clk_link 127.28, clk_dac 158.38, clk_dp 73.07, clk_ctl 73.90 MHz; seed 3 273.30, 121.98, 142.11, 77.94, 69.10 MHz; seeds 2 and 4 did not route; no hold violation (least hold slack 0.24 and 0.47 ns). Run U11 (commit e3307b5, seed 5, outside the release rule): clk_dp 84.82, clk_link 121.32, others met. No seed meets every clock. See `runs/pnr-sixth.md` | not met |
 | Crossings in the routed delays | every crossing listed, synchronized and within its bound | run U9 (commit 4c36e2d): every crossing and timed net within its bound on seeds 1 and 3, the two that routed | met on the routed seeds |
-| Units alone (out of context) | a third above their clock | timebase 338.18 to 344.23 MHz for clk_ts against 330 on all four seeds (commit 06b9df3, `runs/ooc-timebase.md`); link receiver 171.64 to 188.89 MHz against 165 on four seeds (`runs/ooc-link_rx.md`); slot gain 117.33 to 138.05 MHz against 110 on four seeds (commit 1d8d3d9, `runs/ooc-slot_gain.md`); DAC FIFO with transmitter 214.64 and 220.85 MHz against 165 (commit 98675f8, `runs/ooc-output.md`); filterbank 119.36 and **109.00 MHz** against 110 on seeds 1 and 2 (`runs/ooc-filterbank.md`), seed 2 short by 1 MHz in a polyphase adder; the other units as in `runs/ooc-*.md`. The changes after these commits were not run out of context | not met (filterbank seed 2) |
+| Units alone (out of context) | a third above their clock | timebase 338.18 to 344.23 MHz for clk_ts against 330 on all four seeds (commit 06b9df3, `runs/ooc-timebase.md`); link receiver 171.64 to 188.89 MHz against 165 on four seeds (`runs/ooc-link_rx.md`); slot gain 117.33 to 138.05 MHz against 110 on four seeds (commit 1d8d3d9, `runs/ooc-slot_gain.md`); DAC FIFO with transmitter 214.64 and 220.85 MHz against 165 (commit 98675f8, `runs/ooc-output.md`); filterbank 119.36 and **109.00 MHz** against 110 on seeds 1 and 2 (commit 064b3ba, `runs/ooc-filterbank.md`), seed 2 short by 1 MHz in a polyphase adder; the other units as in `runs/ooc-*.md`. The changes after these commits were not run out of context | not met (filterbank seed 2) |
 
 ## Known issues
 

@@ -168,8 +168,8 @@ U10 is the release target from a clean clone of commit e3307b5; U11 places and r
 and 6 of the same netlist (`flow/build.py pnr --seed N`), outside the release rule.
 Legalisation moved the wirelength by 94,600, 100,000, 88,300 and 95,800 on seeds 1 to 4 and by
 83,400 and 85,800 on seeds 5 and 6. Router2 diverged on seeds 1 to 4 (overuse rising to 14,600
-to 17,400 wires at iterations 78 to 226) and on seed 6 (9,568 at iteration 402); these runs had
-not ended when the session's runs stopped, and have no figures. Seed 5 routed (129
+to 17,400 wires at iterations 78 to 226) and on seed 6 (9,568 at iteration 402); these runs were
+stopped while their overuse rose, and have no figures. Seed 5 routed (129
 iterations): clk_ts 272.55, clk_link 121.32 (fail), clk_dac 143.47, clk_dp 84.82, clk_ctl 69.70,
 link edge clock 382.41 MHz; nextpnr printed no hold violation. Its clk_link path starts at the
 link reset flop:
