@@ -6,6 +6,7 @@ import glob
 import hashlib
 import json
 import os
+import re
 import subprocess
 import sys
 import time
@@ -30,7 +31,9 @@ def constraint_files():
 
 
 def digest(command, inputs):
-    sha = hashlib.sha256(" ".join(command).encode())
+    # paths inside the checkout count by their place in it, so a stage of another clone of the
+    # same commit, copied into this build folder, is up to date
+    sha = hashlib.sha256(" ".join(command).replace(ROOT, ".").encode())
     for path in sorted(inputs):
         sha.update(os.path.relpath(path, ROOT).encode())
         with open(path, "rb") as handle:
@@ -38,11 +41,12 @@ def digest(command, inputs):
     return sha.hexdigest()
 
 
-def stage(name, command, inputs, outputs, log_name, clear_outputs=False):
+def stage(name, command, inputs, outputs, log_name, clear_outputs=False, watch=None):
     """Run a command unless its inputs' content and the command are unchanged.
 
     With clear_outputs the outputs are removed before the command runs, for a command whose
-    output is its only sign of success."""
+    output is its only sign of success. watch, if given, reads the log every 20 s and returns
+    a reason to stop the command, or None."""
     folder = os.path.join(BUILD, name)
     os.makedirs(folder, exist_ok=True)
     for path in inputs:
@@ -62,10 +66,24 @@ def stage(name, command, inputs, outputs, log_name, clear_outputs=False):
     log_path = os.path.join(folder, log_name)
     print("%s: running, log %s" % (name, os.path.relpath(log_path, ROOT)), flush=True)
     start = time.time()
+    stopped = None
     with open(log_path, "w") as log:
-        result = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
-    print("%s: exit %d after %.0f s" % (name, result.returncode, time.time() - start), flush=True)
-    if result.returncode != 0:
+        process = subprocess.Popen(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
+        while True:
+            try:
+                process.wait(timeout=20)
+                break
+            except subprocess.TimeoutExpired:
+                stopped = watch(log_path) if watch else None
+                if stopped:
+                    process.kill()
+                    process.wait()
+                    break
+    if stopped:
+        print("%s: stopped after %.0f s: %s" % (name, time.time() - start, stopped), flush=True)
+        sys.exit("error: %s failed: %s" % (name, stopped))
+    print("%s: exit %d after %.0f s" % (name, process.returncode, time.time() - start), flush=True)
+    if process.returncode != 0:
         with open(log_path, errors="replace") as handle:
             print("".join(handle.readlines()[-30:]))
         sys.exit("error: %s failed" % name)
@@ -123,7 +141,24 @@ def floorplan():
     print(open(result).read().strip())
 
 
-def pnr(seed, threads=THREADS, allow_fail=False):
+# router2 iterations after which a run counts as not routed. Every run that routed took 71 to
+# 203 iterations; runs whose overuse rose again were still above 9,000 overused wires at
+# iteration 402 (runs of the sixth place and route record).
+ROUTE_ITERATION_LIMIT = 350
+ITERATION = re.compile(r"^Info:\s+iter=(\d+) wires=\d+ overused=(\d+)", re.M)
+
+
+def route_watch(log_path):
+    """Reason to stop a place and route run: router2 past its iteration limit."""
+    with open(log_path, errors="replace") as handle:
+        found = ITERATION.findall(handle.read())
+    if found and int(found[-1][0]) > ROUTE_ITERATION_LIMIT:
+        return ("router2 did not converge: %s overused wires at iteration %s (limit %d)"
+                % (found[-1][1], found[-1][0], ROUTE_ITERATION_LIMIT))
+    return None
+
+
+def pnr(seed, threads=THREADS, allow_fail=False, heatmap=False):
     netlist = synth()
     name = "pnr-seed%d" % seed
     folder = os.path.join(BUILD, name)
@@ -143,8 +178,12 @@ def pnr(seed, threads=THREADS, allow_fail=False):
     # a run that records figures of an image that misses timing
     if allow_fail:
         command += ["--timing-allow-fail"]
+    # router2's overused wires per tile after each iteration, for a run that does not converge
+    if heatmap:
+        os.makedirs(os.path.join(folder, "heatmap"), exist_ok=True)
+        command += ["--router2-heatmap", os.path.relpath(os.path.join(folder, "heatmap", "r2"), ROOT)]
     stage(name, command, [netlist, FLOORPLAN] + constraint_files(), [routed, report, config, sdf],
-          "nextpnr.log")
+          "nextpnr.log", watch=route_watch)
     bitstream = os.path.join(folder, "ifagg.bit")
     stage(name + "-bit", ["ecppack", "--compress", config, bitstream], [config], [bitstream],
           "ecppack.log")
@@ -202,6 +241,8 @@ def main():
     parser.add_argument("--threads", type=int, default=THREADS)
     parser.add_argument("--timing-allow-fail", action="store_true",
                         help="write the routed image and its report even if a clock fails")
+    parser.add_argument("--heatmap", action="store_true",
+                        help="write router2's congestion per tile after each iteration")
     args = parser.parse_args()
     if args.target == "synth":
         synth()
@@ -210,7 +251,7 @@ def main():
     elif args.target == "floorplan":
         floorplan()
     elif args.target == "pnr":
-        pnr(args.seed, args.threads, args.timing_allow_fail)
+        pnr(args.seed, args.threads, args.timing_allow_fail, args.heatmap)
     elif args.target == "seeds":
         codes = seeds()
         if any(codes):

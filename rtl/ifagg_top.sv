@@ -96,7 +96,14 @@ module ifagg_top
   reset_sync u_rst_dp   (.clk(clk_dp),   .rst_in(board_rst || rst_dp_req),   .rst_out(rst_dp_local));
   reset_sync u_rst_dac  (.clk(clk_dac),  .rst_in(board_rst || rst_dac_req),  .rst_out(rst_dac));
   reset_sync u_rst_ts   (.clk(clk_ts),   .rst_in(board_rst || rst_ts_req),   .rst_out(rst_ts));
-  reset_sync u_rst_link (.clk(clk_link), .rst_in(board_rst || rst_link_req), .rst_out(rst_link));
+  // The slot FIFO's write side takes a copy of the link reset of its own, equal to rst_link in
+  // every cycle, so that the reset's route across the link band ends at a flip-flop beside the
+  // FIFO and not in its full flag's compare.
+  logic rst_link_fifo;
+
+  reset_sync #(.COPIES(2)) u_rst_link (
+    .clk(clk_link), .rst_in(board_rst || rst_link_req), .rst_out({rst_link_fifo, rst_link})
+  );
 
   // The clk_dp and clk_ctl resets reach about 9,000 and 3,700 flip-flops across the die. A
   // primary clock buffer carries each on a global line instead of the general routing.
@@ -379,7 +386,7 @@ module ifagg_top
   /* verilator lint_off PINCONNECTEMPTY */
   slot_fifo #(.ADDR_W(FIFO_ADDR_W)) u_slot_fifo (
     .clk_link     (clk_link),
-    .rst_link     (rst_link),
+    .rst_link     (rst_link_fifo),
     .wr_open      (fifo_open),
     .wr_en        (fifo_wr_en),
     .wr_word      (fifo_wr_word),

@@ -22,6 +22,7 @@ COPIES = [
     ("filterbank reset copies", r"g_filterbank_rst\[\d+\]\.copy", 6, None),
     ("DAC FIFO read row and its check copy", r"u_dac_fifo\.(rd_row|check_row)", 2, None),
     ("timebase reset copies", r"u_timebase\.rst_(count|track|window|ring)", 4, None),
+    ("link reset and its slot FIFO copy", r"rst_link(_fifo)?", 2, None),
     ("gain table address per lane, word bit 0",
      r"u_slot_gain\.g_unit\[\d\]\.unit_inst\.g_lane\[\d\]\.lane_inst\.gain_address", 6, 0),
 ]

@@ -126,17 +126,30 @@ module sync_bundle #(
 endmodule
 
 // reset synchronizer: asynchronous assert, synchronous release
-module reset_sync (
-  input  logic clk,
-  input  logic rst_in,
-  output logic rst_out
+// COPIES last stages take the same input and preset, so every copy equals the others in every
+// cycle; each drives its own part of the domain and is kept apart from the others.
+module reset_sync #(
+  parameter int COPIES = 1
+) (
+  input  logic              clk,
+  input  logic              rst_in,
+  output logic [COPIES-1:0] rst_out
 );
-  (* async_reg = "true" *) logic [2:0] stages;
+  (* async_reg = "true" *) logic [1:0] stages;
 
   always_ff @(posedge clk or posedge rst_in) begin
     if (rst_in) stages <= '1;
-    else stages <= {stages[1:0], 1'b0};
+    else stages <= {stages[0], 1'b0};
   end
 
-  assign rst_out = stages[2];
+  for (genvar i = 0; i < COPIES; i++) begin : g_copy
+    (* async_reg = "true" *) logic last;
+
+    (* keep *) always_ff @(posedge clk or posedge rst_in) begin
+      if (rst_in) last <= 1'b1;
+      else last <= stages[1];
+    end
+
+    assign rst_out[i] = last;
+  end
 endmodule
