@@ -18,6 +18,7 @@ SEEDS = [1, 2, 3, 4]
 PLACER = "static"
 THREADS = 3
 FLOORPLAN = os.path.join(ROOT, "flow", "floorplan.py")
+PLACEMENT_DUMP = os.path.join(ROOT, "flow", "placement_dump.py")
 
 
 def rtl_files():
@@ -169,6 +170,7 @@ def pnr(seed, threads=THREADS, allow_fail=False, heatmap=False):
     command = ["nextpnr-ecp5"] + DEVICE + ["--json", netlist, "--seed", str(seed),
                                            "--placer", PLACER, "--router", "router2",
                                            "--pre-place", os.path.relpath(FLOORPLAN, ROOT),
+                                           "--pre-route", os.path.relpath(PLACEMENT_DUMP, ROOT),
                                            "--threads", str(threads),
                                            "--report", report, "--detailed-timing-report",
                                            "--write", routed, "--textcfg", config,
@@ -182,8 +184,10 @@ def pnr(seed, threads=THREADS, allow_fail=False, heatmap=False):
     if heatmap:
         os.makedirs(os.path.join(folder, "heatmap"), exist_ok=True)
         command += ["--router2-heatmap", os.path.relpath(os.path.join(folder, "heatmap", "r2"), ROOT)]
-    stage(name, command, [netlist, FLOORPLAN] + constraint_files(), [routed, report, config, sdf],
-          "nextpnr.log", watch=route_watch)
+    # every placed cell and net box, written before routing (scripts/box_load.py reads them)
+    os.environ["PLACEMENT_DUMP"] = os.path.join(folder, "placed")
+    stage(name, command, [netlist, FLOORPLAN, PLACEMENT_DUMP] + constraint_files(),
+          [routed, report, config, sdf], "nextpnr.log", watch=route_watch)
     bitstream = os.path.join(folder, "ifagg.bit")
     stage(name + "-bit", ["ecppack", "--compress", config, bitstream], [config], [bitstream],
           "ecppack.log")

@@ -3,8 +3,9 @@
 # Each unit gets a band of columns over the full height, so that it reaches the multipliers of
 # all three DSP rows and the block RAM of all four EBR rows. The bands follow the signal path
 # from the link pins on the left edge to the DAC pins on the right edge, and neighbours overlap
-# so that the placer can still balance them. Cells of the top level, the registers, the commit
-# control, the pulse builder and the capture buffer are left free. The clk_ts logic gets a small
+# so that the placer can still balance them. The registers, the read-back and the SPI port get a
+# box right of the link's corner. Cells of the top level, the commit control, the pulse builder and the
+# capture buffer are left free. The clk_ts logic gets a small
 # box of its own beside the DAC FIFO, because at 245.76 MHz it cannot span the die.
 #
 # The static placer spreads the logic without regard to regions and to the few rows that hold
@@ -17,7 +18,13 @@
 REGIONS = [
     ("link", (2, 30, 30, 93), ["u_link_rx.", "u_link_io.", "u_slot_fifo.", "u_link_monitor.",
                                "u_rst_link.", "rst_link", "u_link_enable.", "dp_start_fifo"]),
-    ("gain", (2, 2, 45, 93), ["u_slot_gain.", "dp_start_gain", "block_length_gain"]),
+    # The slot gain stays above the link's corner (rows 67 to 93 of columns 2 to 30), where the
+    # frame hold's sample selection needs the routing: router2's overuse in the runs that did
+    # not converge lay in columns 8 to 31, rows 64 to 95.
+    ("gain", (2, 2, 45, 66), ["u_slot_gain.", "dp_start_gain", "block_length_gain"]),
+    # The registers, the read-back, the datapath settings and the SPI port sit right of the
+    # link's corner, where the placer had put most of them, and no longer share the corner.
+    ("control", (32, 50, 72, 93), ["u_regs.", "u_readback.", "u_dp_settings.", "u_spi."]),
     ("filterbank", (20, 2, 85, 93), ["u_filterbank.", "dp_start_filterbank", "g_filterbank_rst"]),
     ("stage1", (50, 2, 101, 93), ["g_stage[0]."]),
     ("stage2", (70, 2, 124, 93), ["g_stage[1]."]),
@@ -63,7 +70,7 @@ IP_GROUPS = [
     ("u_slot_gain.g_unit[0].", "MULT18X18D", [34], 4, 22),
     ("u_slot_gain.g_unit[0].", "DP16KD", [46], 4, 22),
     ("u_slot_gain.g_unit[1].", "MULT18X18D", [58], 4, 22),
-    ("u_slot_gain.g_unit[1].", "DP16KD", [70], 4, 22),
+    ("u_slot_gain.g_unit[1].", "DP16KD", [46], 4, 22),
     ("u_slot_gain.g_unit[2].", "MULT18X18D", [10], 4, 22),
     ("u_slot_gain.g_unit[2].", "DP16KD", [22], 4, 22),
     ("u_link_rx.", "DP16KD", [82], 4, 12),

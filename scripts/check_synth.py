@@ -23,6 +23,9 @@ COPIES = [
     ("DAC FIFO read row and its check copy", r"u_dac_fifo\.(rd_row|check_row)", 2, None),
     ("timebase reset copies", r"u_timebase\.rst_(count|track|window|ring)", 4, None),
     ("link reset and its slot FIFO copy", r"rst_link(_fifo)?", 2, None),
+    ("frame hold pair per sample position, bit 0",
+     r"u_link_rx\.u_hold\.g_pair_copy\[\d\]\.copy", 6, 0),
+    ("builder write address per stage, bit 0", r"g_stage\[\d\]\.u_stage\.wr_addr_in", 2, 0),
     ("gain table address per lane, word bit 0",
      r"u_slot_gain\.g_unit\[\d\]\.unit_inst\.g_lane\[\d\]\.lane_inst\.gain_address", 6, 0),
 ]

@@ -57,6 +57,9 @@ a slot word that spans two columns finds its upper lanes still holding the older
 release, one word per cycle at most. ``frame_hold`` derives these cycles itself and refuses to
 elaborate if a word would miss its columns.
 
+Each of the six sample positions of a word selects its lane with a one-hot register of its own
+(10 bits, one per starting lane pair), so that no flip-flop steers all 144 sample multiplexers.
+
 A slot word holds six samples. Word ``w`` of period ``p`` carries slots ``6w`` to ``6w + 5`` of
 period ``p`` as ``sample[0]`` to ``sample[5]``, and slots 52 and 53 are zero. ``period_start`` is
 set on word 0, and ``bad`` is set when any of the word's samples comes from a bad lane frame.
@@ -144,8 +147,9 @@ cycles.
 Slot FIFO
 ---------
 
-``slot_fifo`` holds 32 slot words. The samples are in four EBRs and the six flag bits in LUT
-RAM. The pointers cross in Gray code through two-flop synchronizers. The write side converts the
+``slot_fifo`` holds 512 slot words, the full depth of its block RAMs, enough for the excess of
+the largest latency target over the least latency (324 words). The samples are in four EBRs and
+the six flag bits in a fifth. The pointers cross in Gray code through two-flop synchronizers. The write side converts the
 read pointer a cycle early, registers its full flag from the read pointer of the cycle before
 and writes the memory a cycle after accepting a word, all of which only make the FIFO look
 fuller. A read returns the word in the next cycle with ``rd_valid``,
@@ -155,8 +159,9 @@ The writes of a frame are spread over 76 cycles and come no faster than the read
 does not carry a whole frame. With the datapath reading word 0 of each frame 69.2 ns after it
 was written, at most 7 words are in the FIFO. Each 100 ns that the read point lies later adds
 about 7 words, so with the drift margin of the Fixed latency section (D = 50 ns, *assumed*) the
-pre-fill is 2D (100 ns) and the fill reaches 21 words at a wander of +2D. 32 words leave 11 for
-the start quantization of the timebase. A read that finds the FIFO empty while the link is
+pre-fill is 2D (100 ns) and the fill reaches 21 words at a wander of +2D. To that the fill adds
+the excess of the latency target over the least latency (up to 324 words at the largest target)
+and the start quantization of the timebase, within the 512 words. A read that finds the FIFO empty while the link is
 open is an underflow, and a write that finds it full is an overflow.
 
 Before its first write the receiver opens the FIFO one frame ahead, and the read side then

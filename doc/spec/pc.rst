@@ -86,7 +86,13 @@ The builder writes tap ``h`` at address ``h + 2L``. The stage stores it in sub-b
 ``j mod 3``, row ``j / 3 + 1``, phase ``h mod 2``, where ``j = (h + 2L) / 2`` is the tap's index
 within its phase, and the odd phase is stored with its halves swapped, as (``pi``, ``pr``).
 Row 0 and the rows past the end of each phase are never written and stay zero, so the partial
-first and last cycles of a span need no masking.
+first and last cycles of a span need no masking. Each stage registers the builder's write on
+entry, with its own registers, and decodes it a cycle later, so a write lands in its sub-bank
+two cycles after the builder's cycle. The decode reads the bank in force in that later cycle,
+which is the bank of the builder's cycle because no swap comes in the cycle of a write (the
+builder raises ``bank_ready`` with its last write and waits 1024 cycles after a swap before its
+first). A simulation assertion in ``pc_stage`` stops a testbench that swaps in the cycle of a
+write.
 
 .. list-table:: RAM per stage
    :header-rows: 1

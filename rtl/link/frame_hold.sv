@@ -263,11 +263,29 @@ module frame_hold
     end
   end
 
-  // The bad flag has its own copy of pair, next to its OR tree: pair itself steers 144 sample
-  // multiplexer inputs, and its route to the OR tree set the clk_link limit of the first routed
-  // image. The copy is stored inverted, so that synthesis does not merge it with pair.
+  // The bad flag has its own copy of pair, next to its OR tree: the route from a pair that
+  // also steered the 144 sample multiplexers set the clk_link limit of the first routed image.
+  // The copy is stored inverted, so that synthesis does not merge it with pair.
   logic [9:0] pair_flag;
   assign pair_flag = ~pair_flag_n;
+
+  // Each sample position has its own copy of pair, which steers its 24 multiplexers of 10
+  // inputs, so that no flip-flop drives all 144 (the clk_link limit of run U12 seed 3 was a
+  // route of 3.19 ns from pair into the selection). Each copy rotates itself, and keep holds
+  // the copies apart.
+  logic [WORD_SAMPLES-1:0][9:0] pair_sample;
+
+  for (genvar v = 0; v < WORD_SAMPLES; v++) begin : g_pair_copy
+    logic [9:0] copy;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (write)
+        copy <= slot_word == 4'(SLOT_WORDS - 1) ? {copy[7:0], copy[9:8]} : {copy[6:0], copy[9:7]};
+      if (rst) copy <= 10'd1;
+    end
+
+    assign pair_sample[v] = copy;
+  end
 
   // select six lanes, starting at lane 2 * (index of the set bit of pair)
   slot_sample_t [WORD_SAMPLES-1:0] samples;
@@ -281,7 +299,7 @@ module frame_hold
       value     = 24'd0;
       value_bad = 1'b0;
       for (int i = 0; i < 10; i++) begin
-        value     = value | ({24{pair[i]}} & held[(2 * i + v) % LANES]);
+        value     = value | ({24{pair_sample[v][i]}} & held[(2 * i + v) % LANES]);
         value_bad = value_bad | (pair_flag[i] & held_bad[(2 * i + v) % LANES]);
       end
       if (slot_word == 4'(SLOT_WORDS - 1) && v >= SLOTS - WORD_SAMPLES * (SLOT_WORDS - 1)) begin

@@ -42,10 +42,12 @@ module slot_fifo
     return value;
   endfunction
 
-  // Samples go to block RAM and the six flag bits to LUT RAM, so the word fits four EBRs.
+  // The samples fill four EBRs and the six flag bits take a fifth. In LUT RAM the flags of 512
+  // words took 64 blocks and a 32-way read multiplexer in the link band, the most congested
+  // part of the die.
   (* ram_style = "block" *)
   logic [SAMPLES_W-1:0] sample_mem [DEPTH];
-  (* ram_style = "distributed" *)
+  (* ram_style = "block" *)
   logic [FLAGS_W-1:0]   flag_mem   [DEPTH];
 
   // Neither pointer is ever cleared. Each starts at zero on power-up and only counts, or in

@@ -333,25 +333,51 @@ module pc_stage
   logic [59:0]        gen_delta_i [G];
   logic [59:0]        gen_delta_q [G];
 
+  // The builder's write reaches both stages. Each stage registers it on entry, and keep holds
+  // the two stages' registers apart, so that synthesis cannot share one decode between the
+  // stages across the die (the clk_dp limit of run U12 seed 3 ran from the builder through a
+  // shared decode near stage 2 to stage 1's sub-bank enables). The write lands a cycle later.
+  // The decode then reads bank_now a cycle later too, which names the same bank unless a swap
+  // comes in the cycle of the builder's write. None does: the builder raises bank_ready with
+  // its last write, a swap can only follow it, and the builder's guard waits 1024 cycles after
+  // a swap before its first write. The assertion below holds the testbenches to that. A span
+  // reads the bank a swap puts in force from PC_PLAY_OFFSET cycles after the swap on, long
+  // after the last write has landed.
+  logic                    wr_en_in;
+  logic [PULSE_ADDR_W-1:0] wr_addr_in;
+  logic [35:0]             wr_data_in;
+
+  (* keep *) always_ff @(posedge clk) begin
+    wr_en_in   <= wr_en && !rst;
+    wr_addr_in <= wr_addr;
+    wr_data_in <= wr_data;
+  end
+
   // Decode the builder's tap address h + 2L into phase, lane residue and row
   logic [2:0]         wr_lane;
   logic [ROW_W+1:0]   wr_word;
   logic [35:0]        wr_word_data;
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && bank_swap_in && wr_en)
+      $error("pc_stage: bank swap in the cycle of a builder write");
+`endif
 
   always_ff @(posedge clk) begin
     logic [PULSE_ADDR_W-2:0] j;
     logic [PULSE_ADDR_W+7:0] scaled;
     logic [PULSE_ADDR_W-2:0] third;
     logic [1:0]              residue;
-    j       = wr_addr[PULSE_ADDR_W-1:1];
+    j       = wr_addr_in[PULSE_ADDR_W-1:1];
     // Divide by 3 as j * 171 >> 9, exact for j < 512
     scaled  = (PULSE_ADDR_W+8)'(j) + ((PULSE_ADDR_W+8)'(j) << 1) + ((PULSE_ADDR_W+8)'(j) << 3)
             + ((PULSE_ADDR_W+8)'(j) << 5) + ((PULSE_ADDR_W+8)'(j) << 7);
     third   = (PULSE_ADDR_W-1)'(scaled >> 9);
     residue = 2'(j - third - (third << 1));
-    wr_lane <= (rst || !wr_en) ? 3'b0 : 3'b1 << residue;
-    wr_word <= {~bank_now, wr_addr[0], ROW_W'(third) + ROW_W'(1)};
-    wr_word_data <= wr_addr[0] ? {wr_data[17:0], wr_data[35:18]} : wr_data;
+    wr_lane <= (rst || !wr_en_in) ? 3'b0 : 3'b1 << residue;
+    wr_word <= {~bank_now, wr_addr_in[0], ROW_W'(third) + ROW_W'(1)};
+    wr_word_data <= wr_addr_in[0] ? {wr_data_in[17:0], wr_data_in[35:18]} : wr_data_in;
   end
 
   for (genvar i = 0; i < G; i++) begin : g_generator
