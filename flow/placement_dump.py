@@ -17,7 +17,9 @@ with open(prefix + ".nets", "w") as out:
         if driver is None:
             continue
         points = [ctx.getBelLocation(driver.bel)]
-        points += [ctx.getBelLocation(user.cell.bel) for user in net.users]
+        # the users' iterator cannot be iterated again, as a comprehension would
+        for user in net.users:
+            points.append(ctx.getBelLocation(user.cell.bel))
         if len(points) < 2:
             continue
         xs = [p.x for p in points]

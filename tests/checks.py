@@ -77,6 +77,7 @@ CHECKS = [
      "after": ["synth-pack"]},
     {"name": "timing-reader", "command": "python3 scripts/timing_paths.py --case tests/cases/timing_small",
      "timeout": 300},
+    {"name": "placement-dump", "command": "sh flow/dump_check.sh", "timeout": 300},
     {"name": "hold-planted", "command": "python3 scripts/timing_paths.py --case tests/cases/hold_planted",
      "timeout": 300},
     {"name": "planted-bugs", "command": "python3 tests/mutation/run.py", "timeout": 1800,

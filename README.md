@@ -38,7 +38,8 @@ the block RAM and multiplier models of the netlist simulation, synthesis of the 
 with `synth_ecp5` and a nextpnr pack for the LFE5U-85F in CABGA554, the synthesis checks for
 nets with two drivers and for kept register copies, the floorplan applied to the packed image
 (`flow/build.py floorplan`, no placement), the timing reader and nextpnr's hold check on two
-small routed cases (`tests/cases/timing_small`, `tests/cases/hold_planted`), and three planted
+small routed cases (`tests/cases/timing_small`, `tests/cases/hold_planted`), the placement dump
+that every place and route run writes before routing (`flow/dump_check.sh`), and three planted
 bugs that the checks must catch. Three checks are known misses, listed under Known issues.
 
 The FPGA tools must be on the path: Yosys with `read_slang` built in, nextpnr-ecp5 with the
