@@ -89,10 +89,12 @@ Row 0 and the rows past the end of each phase are never written and stay zero, s
 first and last cycles of a span need no masking. Each stage registers the builder's write on
 entry, with its own registers, and decodes it a cycle later, so a write lands in its sub-bank
 two cycles after the builder's cycle. The decode reads the bank in force in that later cycle,
-which is the bank of the builder's cycle because no swap comes in the cycle of a write (the
-builder raises ``bank_ready`` with its last write and waits 1024 cycles after a swap before its
-first). A simulation assertion in ``pc_stage`` stops a testbench that swaps in the cycle of a
-write.
+which is the bank of the builder's cycle because no swap comes in the cycle of a write. A swap
+reaches stage 1 no earlier than 700 periods (7,466 cycles) after its build starts, a build takes
+at most 3,780 cycles, and the builder waits 1024 cycles after a swap before its first write.
+Stage 2 takes its swap 60 cycles after stage 1. A simulation assertion in ``pc_stage`` stops a
+testbench that swaps in the cycle of a write. In that case the tap would go to the bank just
+taken out of force.
 
 .. list-table:: RAM per stage
    :header-rows: 1

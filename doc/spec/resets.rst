@@ -7,9 +7,9 @@ Reset domains
 Every clock domain has its own reset, asserted asynchronously and released synchronously to its
 clock by a three-flop synchronizer. The link domain's synchronizer has two third flops with
 the same input and the same asynchronous preset, so the two copies are equal in every cycle:
-``rst_link`` for the receiver and a copy for the slot FIFO's write side, placed beside the FIFO,
-so that the reset's route across the link band ends at a flip-flop and not in the FIFO's full
-flag compare. The board reset (``rst_n``) and the PLL lock reset every domain. The RESET register holds one domain in reset alone. The supervisor in clk_ctl also
+``rst_link`` for the receiver and a copy that drives only the slot FIFO's write side, so that
+the placer can put it beside the FIFO and the reset's route across the link band ends at a
+flip-flop and not in the FIFO's full flag compare. The floorplan keeps it in the link band only. The board reset (``rst_n``) and the PLL lock reset every domain. The RESET register holds one domain in reset alone. The supervisor in clk_ctl also
 holds the link domain in reset while the link clock is absent or the link is disabled, and
 restarts both gearboxes with the sequence below.
 

@@ -2,7 +2,8 @@
 
 // Each block follows a use in the image: the cancellation stage's delay line, the polyphase
 // coefficient table with its reset read, the pulse builder's phasor table, a capture slice on
-// two clocks, the frame hold RAM, the filterbank multiplier and inferred multipliers.
+// two clocks, the slot FIFO's flags, the frame hold RAM, the filterbank multiplier and inferred
+// multipliers.
 module primitive_modes (
   input  logic               clk,
   input  logic               clk_read,
@@ -20,6 +21,7 @@ module primitive_modes (
   output logic [17:0]        coefficient_reset_out,
   output logic [35:0]        phasor_out,
   output logic [1:0]         slice_out,
+  output logic [5:0]         flag_out,
   output logic [35:0]        hold_out,
   output logic signed [35:0] registered_product,
   output logic signed [35:0] signed_product,
@@ -61,6 +63,12 @@ module primitive_modes (
 
   always_ff @(posedge clk) if (write) slice[row] <= data[1:0];
   always_ff @(posedge clk_read) slice_out <= slice[~row];
+
+  // slot FIFO flags, written on one clock and read with an enable on the other
+  (* ram_style = "block" *) logic [5:0] flag_ram [512];
+
+  always_ff @(posedge clk) if (write) flag_ram[address] <= data[5:0];
+  always_ff @(posedge clk_read) if (row[0]) flag_out <= flag_ram[~address];
 
   // frame hold RAM and filterbank multiplier, primitives in synthesis
   hold_ram #(.WIDTH(36)) u_hold (

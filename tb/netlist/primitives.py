@@ -91,7 +91,7 @@ def synthesize():
                      for w in re.findall(r"\.DATA_WIDTH_A\(32'd(\d+)\)", body)})
     kinds = sorted({kind for kind, _ in blocks})
     log(f"synth: {len(blocks)} primitives of kinds {', '.join(kinds)}, DP16KD widths {widths}")
-    if kinds != ["DP16KD", "MULT18X18D", "PDPW16KD"] or widths != [2, 18, 36]:
+    if kinds != ["DP16KD", "MULT18X18D", "PDPW16KD"] or widths != [2, 9, 18, 36]:
         raise SystemExit("FAIL: the test design no longer maps onto the primitive modes of the "
                          "image")
     return target

@@ -21,6 +21,7 @@ module tb_primitives;
   logic [17:0]  coefficient_reset_out [2];
   logic [35:0]  phasor_out [2];
   logic [1:0]   slice_out [2];
+  logic [5:0]   flag_out [2];
   logic [35:0]  hold_out [2];
   logic [35:0]  registered_product [2];
   logic [35:0]  signed_product [2];
@@ -30,7 +31,7 @@ module tb_primitives;
     .clk, .clk_read, .rst, .address, .table_address, .row, .write, .data, .a, .b, .c,
     .delay_out (delay_out[0]), .coefficient_out (coefficient_out[0]),
     .coefficient_reset_out (coefficient_reset_out[0]), .phasor_out (phasor_out[0]),
-    .slice_out (slice_out[0]), .hold_out (hold_out[0]),
+    .slice_out (slice_out[0]), .flag_out (flag_out[0]), .hold_out (hold_out[0]),
     .registered_product (registered_product[0]), .signed_product (signed_product[0]),
     .unsigned_product (unsigned_product[0])
   );
@@ -39,7 +40,7 @@ module tb_primitives;
     .clk, .clk_read, .rst, .address, .table_address, .row, .write, .data, .a, .b, .c,
     .delay_out (delay_out[1]), .coefficient_out (coefficient_out[1]),
     .coefficient_reset_out (coefficient_reset_out[1]), .phasor_out (phasor_out[1]),
-    .slice_out (slice_out[1]), .hold_out (hold_out[1]),
+    .slice_out (slice_out[1]), .flag_out (flag_out[1]), .hold_out (hold_out[1]),
     .registered_product (registered_product[1]), .signed_product (signed_product[1]),
     .unsigned_product (unsigned_product[1])
   );
@@ -48,10 +49,11 @@ module tb_primitives;
   always #5000 clk = !clk;
   always #3700 clk_read = !clk_read;
 
-  int mismatches [9] = '{default: 0};
-  string names [9] = '{"delay line", "coefficient table", "coefficient table with reset",
-                       "phasor table", "capture slice", "frame hold RAM",
-                       "MULT18X18D with registers", "signed product", "unsigned product"};
+  int mismatches [10] = '{default: 0};
+  string names [10] = '{"delay line", "coefficient table", "coefficient table with reset",
+                        "phasor table", "capture slice", "frame hold RAM",
+                        "MULT18X18D with registers", "signed product", "unsigned product",
+                        "slot FIFO flags"};
 
   // compare between the edges, once both have settled
   always @(negedge clk) if (!rst) begin
@@ -66,6 +68,7 @@ module tb_primitives;
   end
 
   always @(negedge clk_read) if (!rst && slice_out[0] !== slice_out[1]) mismatches[4]++;
+  always @(negedge clk_read) if (!rst && flag_out[0] !== flag_out[1]) mismatches[9]++;
 
   // random stimulus, with a reset now and then
   initial begin
