@@ -4,8 +4,10 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it. Each row gives the
 failing case they showed, its severity, the fix now in the specification, and the test or run
 that covers it. A second reading of the plan added rows 12 to 16, and rows 17 to 23 are faults
-found during the design. The "Status" column says whether the covering check exists and what it
-showed.
+found during the design. Rows 28 to 30 come from a separate reading of the link reset copy, the
+stages' builder write registers, the frame hold's pair copies and the slot FIFO's flag RAM
+against the specification. The "Status" column says whether the covering check exists and what
+it showed.
 
 .. list-table::
    :header-rows: 1
@@ -290,3 +292,34 @@ showed.
      - Arithmetic in this row. No case runs at ``LATENCY_MIN`` with lane 0's tap at two UIs.
      - fixed: ``FIFO_READY_TICKS`` is 464 and ``LATENCY_MIN`` 1,936 (Fixed latency); not
        simulated at ``LATENCY_MIN``
+   * - 28
+     - The slot FIFO's write side takes its own copy of the link reset. The reset monitor, the
+       top-level testbench and the four-state run watch only ``rst_link``, so a copy that
+       released a cycle late would refuse the first write after a link reset, which the link
+       section says is accepted, and no top-level check would see it.
+     - low
+     - The copies are two last stages of one synchronizer with the same input, clock and
+       asynchronous preset (Resets and clock-domain crossings, Reset domains).
+     - Kept-copies check of the synthesis (two distinct flip-flops). An equality probe of the
+       two copies in ``resets`` and ``clock_loss`` found no difference; it is not in CI.
+     - open, listed: no committed check compares the copies in simulation
+   * - 29
+     - Each cancellation stage registers the builder's write and decodes it a cycle later. A
+       swap in the cycle of a builder write would then send that tap to the bank just taken
+       out of force, where the earlier decode sent it to the new bank. This needs a build that
+       overruns its 700-period budget (builds take 2,949 to 3,781 cycles against 7,466), and
+       the commit control does not wait for ``bank_ready``.
+     - low
+     - A simulation assertion in ``pc_stage`` stops a run with a swap in the cycle of a builder
+       write. The pulse bank section names the budget, not ``bank_ready``, as the guarantee.
+     - CI check ``pc-swap-write``: a swap one cycle after the last write puts all six taps in
+       the bank in force, and a swap in the last write's cycle stops on the assertion
+     - met: both runs as stated; the check fails with the assertion removed
+   * - 30
+     - The slot FIFO's flag bits moved to a block RAM in 9-bit mode, the only such use in the
+       image, and the netlist model check covered widths 2, 18 and 36 only.
+     - low
+     - The netlist model check writes 6 bits of 512 words on one clock and reads them with an
+       enable on the other.
+     - CI check ``netlist-primitives``
+     - met: netlist equals RTL over 20,000 cycles

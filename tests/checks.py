@@ -14,6 +14,7 @@ CHECKS = [
     {"name": "unit-pc", "command": "python3 tb/unit/pc/run.py", "timeout": 900},
     {"name": "io", "command": "python3 tb/io/run.py", "timeout": 600},
     {"name": "pc-developer", "command": "bash tb/pc/run.sh", "timeout": 900},
+    {"name": "pc-swap-write", "command": "sh tb/pc/swap_check.sh", "timeout": 300},
     {"name": "output-developer", "command": "python3 tb/out/run.py", "timeout": 900},
     {"name": "link-developer", "command": "python3 tb/link/run.py", "timeout": 900},
     {"name": "gain-developer", "command": "python3 tb/gain/run.py", "timeout": 900},

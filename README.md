@@ -32,6 +32,7 @@ runs every CI check, five at a time (`CI_JOBS` sets the number), and ends with a
 `N passed, N failed in S s`. Each check's log is in `build/ci/`. The checks are: tool
 versions, constraints against the clock and pin plan, table generation, the model's self-tests
 and unit tests, Verilator lint of the whole image, the unit and developer testbenches, the
+cancellation stage's check of a bank swap against a builder write, the
 register and capture buffer testbenches, every top-level case bit for bit against the model
 (link, loss, reset, drift, LANE_DELAY, commit, automatic gain, capture and statistics cases),
 the block RAM and multiplier models of the netlist simulation, synthesis of the whole image
