@@ -3,9 +3,9 @@
 # Each unit gets a band of columns over the full height, so that it reaches the multipliers of
 # all three DSP rows and the block RAM of all four EBR rows. The bands follow the signal path
 # from the link pins on the left edge to the DAC pins on the right edge, and neighbours overlap
-# so that the placer can still balance them. The registers, the read-back and the SPI port get a
-# box right of the link's corner. Cells of the top level, the commit control, the pulse builder and the
-# capture buffer are left free. The clk_ts logic gets a small
+# so that the placer can still balance them. The registers, the read-back, the SPI port and the
+# datapath control get a box right of the link's corner, and the pulse builder one between the
+# stages. Cells of the top level and the capture buffer are left free. The clk_ts logic gets a small
 # box of its own beside the DAC FIFO, because at 245.76 MHz it cannot span the die.
 #
 # The static placer spreads the logic without regard to regions and to the few rows that hold
@@ -22,11 +22,16 @@ REGIONS = [
     # frame hold's sample selection needs the routing: router2's overuse in the runs that did
     # not converge lay in columns 8 to 31, rows 64 to 95.
     ("gain", (2, 2, 45, 66), ["u_slot_gain.", "dp_start_gain", "block_length_gain"]),
-    # The registers, the read-back, the datapath settings and the SPI port sit right of the
-    # link's corner, where the placer had put most of them, and no longer share the corner.
-    ("control", (32, 50, 72, 93), ["u_regs.", "u_readback.", "u_dp_settings.", "u_spi."]),
+    # The registers, the read-back, the datapath settings, the SPI port and the datapath control
+    # sit right of the link's corner, where the placer had put most of them, and no longer
+    # share the corner.
+    ("control", (32, 50, 72, 93), ["u_regs.", "u_readback.", "u_dp_settings.", "u_spi.",
+                                   "u_dp_control."]),
     ("filterbank", (20, 2, 85, 93), ["u_filterbank.", "dp_start_filterbank", "g_filterbank_rst"]),
     ("stage1", (50, 2, 101, 93), ["g_stage[0]."]),
+    # The pulse builder sits over its multipliers and block RAMs, between the two stages that it
+    # writes. Left free, it spread from column 75 to column 123 (clk_dp limit of run U14 seed 3).
+    ("builder", (84, 50, 110, 93), ["u_pulse_builder."]),
     ("stage2", (70, 2, 124, 93), ["g_stage[1]."]),
     # The DAC FIFO's tag check, its lap and run state and the tags themselves sit together at
     # the middle of the DAC pins, so that its four levels of compare stay local and only the

@@ -128,7 +128,7 @@ moves all blocks to legal sites at the end, far from their logic.
      - 2 to 45, rows 2 to 66
      - 34, 58 and 10: 4 to 22, one row per unit
      - 46, 46 and 22: 4 to 22
-   * - registers, read-back, datapath settings, SPI port
+   * - registers, read-back, datapath settings, SPI port, commit control
      - 32 to 72, rows 50 to 93, right of the link's corner
      - none
      - none
@@ -145,7 +145,7 @@ moves all blocks to legal sites at the end, far from their logic.
      - 34 and 58: 78 to 96
      - 46: 78 to 100
    * - pulse builder
-     - free
+     - 84 to 110, rows 50 to 93
      - 58: 96 to 104
      - 70: 88 to 100
    * - stage 2
@@ -177,15 +177,15 @@ The clk_ctl flops that stop and restart each edge clock sit in small boxes besid
 ECLKSYNCB (Clocks, Divider phase). The ``dp_start`` copies of the slot FIFO, the slot gain, the
 filterbank and the output chain, and the six filterbank reset copies, take the band of their
 unit. The timebase box holds the timebase with its clk_dp part, the clk_ts reset and the last
-flops of its status synchronizers. The commit control, the timebase arming and the top-level
-glue are left free.
+flops of its status synchronizers. The timebase arming and the top-level glue are left free.
 
 The corner of the link pins (columns 2 to 30, rows 67 to 93) holds the link receiver and the
 slot FIFO alone. The frame hold's sample selection there needs more routing per tile than any
 other unit: router2's overuse in two runs of the netlist of commit e3307b5 that did not converge lay in
 columns 8 to 31, rows 64 to 95, while the slot gain's second unit, the registers and the
 read-back shared that corner. The slot gain therefore ends at row 66, its second unit's block
-RAMs share row 46 with the first unit's, and the register block has its own box.
+RAMs share row 46 with the first unit's, and the register block and the commit control have
+their own box.
 
 Cells are assigned by name, but the cells that the packer keeps in one slice must share a
 region: a carry chain with the flip-flops its sums drive, a flip-flop on the direct input of

@@ -212,3 +212,10 @@ bad lanes at the load and the column load times of 8e05f66. The other fixes abov
 the link testbench (132 checks) and the smoke, lane_loss and skew cases pass with them. The
 out-of-context figures above are those of a4e6112 and were not repeated on 47eea25.
 
+
+## Commit acf84c7
+
+With the slot FIFO's flags in block RAM and the frame hold's pair copies (the wrapper takes the
+link reset as an input, so the FIFO's reset copy is not part of it), `flow/ooc/link_rx.sh` on
+fresh clones, seeds 1 and 2: clk_link 197.55 and 183.42 MHz
+against 165, clk_dp 189.47 and 190.26 MHz against 110. Seeds 3 and 4 were not run.

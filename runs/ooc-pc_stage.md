@@ -53,3 +53,9 @@ stage will share with the filterbank is not in them. Hold time is not reported b
 The LUT count of a stage is above the 5,500 per stage of the customer's estimate, mostly
 because of the halfband copy. Two stages and the builder come to about 17,000 LUT4 against the
 16,000 in the architecture's table.
+
+## Commit acf84c7
+
+With the stage's own registers on the builder's write, `flow/ooc/pc_stage.sh` on fresh clones,
+seeds 1 and 2: the stage 125.49 and 121.97 MHz, the pulse builder 130.12 and 139.98 MHz, against
+110. Seeds 3 and 4 were not run.

@@ -135,3 +135,9 @@ placed inside the full image or in its DSP row region, so routes to the slot FIF
 filterbank and the registers are not part of these figures. The changes of commit 1d8d3d9 and
 the target table's address register have not been placed and routed in the full image, so
 whether the release run's failing endpoints in this unit are gone is not yet shown.
+
+## Commit acf84c7
+
+The unit as it stands after the block control, hot compare and read-back changes, with
+`flow/ooc/slot_gain.sh` on fresh clones, seeds 1 and 2: 123.69 and 131.53 MHz against 110
+(6,656 LUT4, 4,398 flip-flops). Seeds 3 and 4 were not run.

@@ -1,0 +1,110 @@
+# Seventh place and route of the whole image: the link corner's congestion
+
+Runs of the release target follow the sixth record. Each is `python3 flow/build.py release` on a
+fresh clone of the commit named (seeds 1 to 4 side by side, 3 threads each), read with
+`scripts/pnr_report.py`; extra seeds are `flow/build.py pnr --seed N` on another clone of the same
+commit. Tools: Yosys 0.69+post, nextpnr-ecp5 0.11.1, static placer, router2. A run that router2
+does not bring to zero overused wires by iteration 350 is stopped by `flow/build.py` and counts
+as not routed; runs stopped by hand earlier are marked so.
+
+## Run H1: where router2 diverges (netlist of commit e3307b5)
+
+Commit bb984b6 differs from e3307b5 only in a simulation assertion, so its netlist is the one
+whose four release seeds diverged in run U10. H1 placed and routed seeds 1 and 2 of it with
+`--heatmap` (router2's overuse per tile after each iteration), and a third placement of seed 1
+wrote every placed cell and net box before routing (`flow/placement_dump.py`). Both seeds
+diverged as in U10 and were stopped at iterations 73 and 66. From `scripts/congestion_map.py`:
+
+| Seed | Least overuse (iteration) | Last overuse (iteration) | Share in the link region at the least | 8x8 tile blocks with the most overuse at the least |
+|---|---|---|---|---|
+| 1 | 905 (33) | 9,508 (73) | 865 of 905 | (8, 80), (16, 80), (16, 88), (8, 88), (16, 72) |
+| 2 | 1,266 (36) | 12,567 (66) | 1,204 of 1,266 | (16, 80), (24, 72), (8, 80), (16, 88), (16, 72) |
+
+Every tile block with overuse lies in columns 8 to 31, rows 64 to 95: the corner of the link
+pins. Stage 1, stage 2, the output chain and the DAC side had no overused wire at the least
+overuse and none at the end. The wire types with the most overuse are the length-2 and
+length-6 wires (H02, V02, V06, H06). The placement dump of seed 1 (`scripts/box_load.py`,
+columns 8 to 31, rows 64 to 95) shows what shared that corner:
+
+```
+cells in columns 8-31, rows 64-95, by unit:
+  u_link_rx.u_hold                   2364  DP16KD 2, TRELLIS_COMB 1149, TRELLIS_FF 1211, TRELLIS_RAMW 2
+  u_slot_fifo                        1065  DP16KD 4, TRELLIS_COMB 689, TRELLIS_FF 308, TRELLIS_RAMW 64
+  u_link_rx                           582  TRELLIS_COMB 150, TRELLIS_FF 432
+  u_slot_gain.g_unit[1]               541  DP16KD 4, TRELLIS_COMB 240, TRELLIS_FF 296, TRELLIS_RAMW 1
+  u_readback                          472  TRELLIS_COMB 318, TRELLIS_FF 154
+  u_regs                              465  TRELLIS_COMB 240, TRELLIS_FF 208, TRELLIS_RAMW 17
+  top level                           455  TRELLIS_COMB 311, TRELLIS_FF 144
+  u_link_io                           435  TRELLIS_COMB 328, TRELLIS_FF 107
+half-perimeter of the nets inside the box, by driver unit:
+  u_link_rx.u_hold                   11906
+  u_link_rx                           4431
+```
+
+The frame hold's sample selection (144 multiplexers of 10 inputs over 480 held bits) needs
+the most routing per tile of any unit, and it shared the corner with the slot FIFO's flag RAM
+(the FIFO is 512 words deep, so its six flag bits took 64 LUT RAM blocks and a 32-way read
+multiplexer), the slot gain's second unit (its block RAMs sat in row 70, columns 4 to 22) and
+the registers and read-back, which had no region.
+
+## Run U12 (commit 82f18e8)
+
+U12 adds the slot FIFO's own copy of the link reset (run U11 seed 5's clk_link path) to the
+netlist of U10. Synthesis 418 s. Legalisation moved the wirelength by 91,100, 95,800, 84,400 and
+90,800 on seeds 1 to 4. Seeds 1, 2 and 4 diverged (least overuse 573, 375 and 105 wires at
+iterations 30, 33 and 55, then rising to 7,500, 8,000 and 7,800 at iterations 70, 87 and 117,
+where they were stopped by hand). Seed 3 routed in 99 iterations (router2 594 s, place and route
+1,860 s) and met every clock:
+
+| Clock | Constraint (MHz) | Seed 3 |
+|---|---|---|
+| clk_ts | 245.76 | 294.46 |
+| clk_link | 122.88 | 124.83 |
+| clk_dac | 122.88 | 137.76 |
+| clk_dp | 81.92 | 82.26 |
+| clk_ctl | 61.44 | 75.59 |
+| link edge clock | 245.76 | 436.30 |
+
+Hold: no violation, least hold slack 0.44 ns over 97,760 pairs. Every crossing and timed net
+within its bound; no failing endpoint in any clock (`scripts/timing_paths.py` through
+`pnr_report.py`, which agreed with nextpnr's Fmax on every clock). Utilization: 60,389 LUTs,
+44,678 flip-flops, 1,028 LUT RAM write ports, 124 of 208 EBR, 114 of 156 multipliers (42, 35
+and 37 in DSP rows 10, 34 and 58). The release rule is not met: the committed seed did not
+route. Placement: `pnr-seventh-u12s3.png`, key in `pnr-seventh-u12s3.txt`.
+
+The two least slacks:
+
+```
+clk_dp   0.05 ns  u_pulse_builder.wr_addr -> decode shared by both stages near column 123
+                  -> g_stage[0] generator 0 sub-bank 2 write enable (12.16 ns, 2.82 + 1.80 ns routes)
+clk_link 0.13 ns  u_link_rx.u_hold.pair -> 3.19 ns route -> sample multiplexer -> wr_word
+```
+
+Synthesis had merged the two stages' identical decodes of the builder's write address into one,
+placed beside stage 2, so stage 1's sub-bank enables were reached across 22 columns.
+
+## Fixes that followed (commit c39ec7e)
+
+- The slot FIFO's flag bits go to a fifth block RAM (link region 8,085 cells to 7,460).
+- The slot gain's region ends at row 66, its second unit's block RAMs move from row 70 to row
+  46, and the registers, read-back, datapath settings and SPI port get a region of their own in
+  columns 32 to 72, rows 50 to 93, so the link corner holds the link receiver and the slot FIFO.
+- Each sample position of the frame hold has its own copy of the one-hot pair register.
+- Each cancellation stage registers the builder's write on entry in registers of its own.
+
+## Run U13 (commit c39ec7e)
+
+The release target and seeds 5 to 8 of commit c39ec7e stopped after placement, before routing,
+on all eight seeds: the placement dump that the build now runs before routing raised a Python
+error (nextpnr's iterator over a net's users cannot be iterated again, as a list comprehension
+does). So U13 has no routed figures. Its placements show the effect of the corner changes on
+the legaliser, whose moves had gone with router2's divergence before:
+
+| Run | Commit | Wirelength added by legalisation, seeds 1 to 4 | Seeds 5 to 8 |
+|---|---|---|---|
+| U10 | e3307b5 | 94,600, 100,000, 88,300, 95,800 | 83,400, 85,800 (seeds 5, 6) |
+| U12 | 82f18e8 | 91,100, 95,800, 84,400, 90,800 | |
+| U13 | c39ec7e | 83,000, 73,600, 74,700, 78,100 | 77,100, 75,700, 72,900, 75,300 |
+
+Commit e546cfb iterates in a loop, and a CI check (`flow/dump_check.sh`) now places a small
+case with the dump and reads it back; the check fails on the script of c39ec7e.
