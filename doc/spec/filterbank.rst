@@ -68,7 +68,9 @@ this period and which lane wrote it last. Words arrive in slot order and a word'
 wins, so that lane holds the highest-numbered slot, as the model requires. Word 0 of a period
 clears the records of its buffer. From the third cycle after word 8, the assembler reads bins
 ``8 k1 + k2`` for ``k2 = 0`` to 7 on eight consecutive cycles, taking each bin from the lane that
-won it, or zero if no slot wrote it.
+won it, or zero if no slot wrote it. Each bank copies its eight records into a shift register
+as word 8's hits are recorded, and shifts one bin out per cycle, so the lookup of the winning
+lane is one LUT level.
 
 IFFT
 ----

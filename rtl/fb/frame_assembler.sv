@@ -172,12 +172,32 @@ module frame_assembler
     end
   end
 
+  // Take each bank's eight records of the finished frame at its last word, as they are being
+  // written, and shift one bin out per select cycle, so that the lookup needs no multiplexer on
+  // select_index (the clk_dp limit of run U15 seed 1 ran through that multiplexer). The other
+  // frame buffer takes the next frame's words, so the records do not change while they shift.
+  logic [7:0]      shift_present [BANKS];
+  logic [7:0][2:0] shift_winner  [BANKS];
+
   always_ff @(posedge clk_dp) begin
     for (int k1 = 0; k1 < BANKS; k1++) begin
-      logic [5:0] k;
-      k = {3'(k1), select_index};
+      if (word_last) begin
+        for (int k2 = 0; k2 < 8; k2++) begin
+          shift_present[k1][k2] <= bin_hit[8*k1+k2] || (!word_first && bin_present[word_odd][8*k1+k2]);
+          shift_winner[k1][k2]  <= bin_hit[8*k1+k2] ? bin_lane[8*k1+k2] : bin_winner[word_odd][8*k1+k2];
+        end
+      end else begin
+        shift_present[k1] <= shift_present[k1] >> 1;
+        shift_winner[k1]  <= shift_winner[k1] >> 3;
+      end
+      if (rst_dp) shift_present[k1] <= '0;
+    end
+  end
+
+  always_ff @(posedge clk_dp) begin
+    for (int k1 = 0; k1 < BANKS; k1++) begin
       for (int v = 0; v < WORD_SAMPLES; v++)
-        read_lane[k1][v] <= bin_present[select_odd][k] && bin_winner[select_odd][k] == 3'(v);
+        read_lane[k1][v] <= shift_present[k1][0] && shift_winner[k1][0] == 3'(v);
     end
   end
 

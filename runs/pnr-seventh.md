@@ -108,3 +108,81 @@ the legaliser, whose moves had gone with router2's divergence before:
 
 Commit e546cfb iterates in a loop, and a CI check (`flow/dump_check.sh`) now places a small
 case with the dump and reads it back; the check fails on the script of c39ec7e.
+
+## Run U14 (commit e546cfb)
+
+The netlist of c39ec7e with the placement dump fixed. Release target on a clean clone (seeds 1
+to 4) and seeds 5 to 8 on another clone of the same commit, all with the same legalisation
+moves as U13. Half of the seeds routed, against one of four in U12, but no routed seed met
+every clock:
+
+| Seed | Legalisation move | Router2 | clk_ts | clk_link | clk_dac | clk_dp | clk_ctl |
+|---|---|---|---|---|---|---|---|
+| constraint | | | 245.76 | 122.88 | 122.88 | 81.92 | 61.44 |
+| 1 | 83,000 | least 334 overused at iteration 50, 6,608 at 89, stopped | | | | | |
+| 2 | 73,600 | routed, 84 iterations, 571 s | 295.68 | **103.92** | 147.49 | 82.92 | 78.20 |
+| 3 | 74,700 | routed, 79 iterations, 550 s | 256.02 | **120.03** | **118.64** | **77.21** | 71.78 |
+| 4 | 78,100 | least 142 at 48, 3,821 at 113, stopped | | | | | |
+| 5 | 77,100 | least 350 at 40, 8,245 at 85, stopped | | | | | |
+| 6 | 75,700 | routed, 72 iterations, 623 s | 258.46 | **112.38** | 150.94 | **70.00** | 78.60 |
+| 7 | 72,900 | routed, 112 iterations, 834 s | **209.16** | **102.84** | 144.13 | **81.69** | 73.21 |
+| 8 | 75,300 | least 9 at 126, 1,697 at 314, stopped | | | | | |
+
+Seeds 1, 4, 5 and 8 were stopped by hand while their overuse rose. nextpnr printed no hold
+violation on the routed seeds. On seed 2, `scripts/pnr_report.py` found five failing endpoints,
+all clk_link, all from one copy of the frame hold's pair register through an 8.25 ns route
+between tiles six rows apart (least hold slack 0.46 ns, every crossing within its bound):
+
+```
+clk-to-q   0.46   0.46 (19,72)    u_link_rx.u_hold.g_pair_copy[4].copy_TRELLIS_FF_Q_1.Q
+routing    8.25   8.71 (16,78)    u_link_rx.u_hold.pair_sample[41] -> ...wr_word_TRELLIS_FF_Q_98_DI_LUT4_Z_17_D_LUT4_Z_1.D
+```
+
+The heatmaps of seed 5 still put the overuse in the link corner (columns 16 to 31, rows 64 to
+95), and its placement dump shows the commit control (441 cells) and the slot gain's top level
+(410 cells, rows 64 to 66) in the freed tiles. The clk_dp limits of the other seeds were the
+pulse builder, spread from column 75 to 123 (seed 3), the capture buffer's write enables across
+the block RAM rows (seed 6) and a generator multiplier of stage 2 (seed 7). Placement of seed 2:
+`pnr-seventh-u14s2.png`, key in `pnr-seventh-u14s2.txt`.
+
+Commit fd9beaa puts the commit control in the control box and the pulse builder in a box of
+its own between the stages (columns 84 to 110, rows 50 to 93).
+
+## Run U15 (commit fd9beaa)
+
+Release target on a clean clone (seeds 1 to 4, synthesis from scratch) and seeds 5 to 8 on
+another clone of the same commit. Router2 converged on six of eight seeds, the most of any
+netlist so far, with least overuse of 9 to 97 wires on the seeds that did not:
+
+| Seed | Legalisation move | Router2 | clk_ts | clk_link | clk_dac | clk_dp | clk_ctl |
+|---|---|---|---|---|---|---|---|
+| constraint | | | 245.76 | 122.88 | 122.88 | 81.92 | 61.44 |
+| 1 | 75,700 | routed, 84 iterations, 607 s | 270.78 | 129.38 | 144.40 | **77.91** | 70.77 |
+| 2 | 72,100 | 435 overused at iteration 275, still above 0 | | | | | |
+| 3 | 77,600 | routed, 158 iterations, 898 s | 287.19 | 125.25 | 144.55 | **81.65** | **60.35** |
+| 4 | 72,600 | routed, 79 iterations, 657 s | **208.16** | **102.47** | 156.20 | **72.34** | 70.92 |
+| 5 | 77,900 | least 97 at 46, 3,780 at 123, stopped | | | | | |
+| 6 | 76,500 | routed, 129 iterations, 850 s | 286.86 | 127.44 | 135.52 | **75.06** | 75.49 |
+| 7 | 80,200 | routed, 63 iterations, 537 s | 265.32 | **111.73** | 151.17 | **79.25** | 76.85 |
+| 8 | 73,800 | least 40 at 155, 1,481 at 263, stopped | | | | | |
+
+nextpnr printed no hold violation on any routed seed. On seed 1, `scripts/pnr_report.py` finds
+six failing endpoints, all clk_dp and all in the filterbank's frame assembler (least hold slack
+0.24 ns, every crossing and timed net within its bound, no other failing endpoint):
+
+```
+posedge clk_dp -> posedge clk_dp, required 12.21 ns (period), slack -0.63 ns
+  clk-to-q   0.46   0.46 (52,23)    u_filterbank.u_assembler.select_index_TRELLIS_FF_Q.Q
+  routing    2.87   3.33 (37,35)    u_filterbank.u_assembler.select_index[0] -> ...read_lane[0]_..._LUT4_Z.D
+  routing    4.46   8.00 (26,60)    ... -> ...read_lane[1]_TRELLIS_FF_Q_17_DI_..._LUT4_Z_1.D
+  (four more LUT levels)            ... -> u_filterbank.u_assembler.read_lane[1]_TRELLIS_FF_Q_15.DI
+```
+
+The lookup of each bank's winning lane multiplexed the 16 records of the frame buffers on
+`select_index` and `select_odd` into six lane flags. The other limits: clk_dp in stage 2's
+generator product (seed 3, -0.04 ns), the slot gain controller (seed 4) and the assembler's
+winner records (seeds 6 and 7); clk_link in the frame hold's sample selection (seeds 4 and 7);
+clk_ctl from the lane delay register to the tap load flags of the top level (seed 3).
+Utilization of seed 1: 59,858 LUTs, 44,954 flip-flops, 964 LUT RAM write ports, 125 of 208
+EBR, 114 of 156 multipliers (42, 35 and 37 in DSP rows 10, 34 and 58). Placement of seed 1:
+`pnr-seventh-u15s1.png`, key in `pnr-seventh-u15s1.txt`. The release rule is not met.
