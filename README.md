@@ -69,14 +69,16 @@ Build stages rerun only when the content of their inputs changes.
 
 ## Status
 
-Release 1.0 is not declared: timing is not met. The latest release-target runs are in
-`runs/pnr-sixth.md`. At commit 4c36e2d (run U9, clean clone, seeds 1 to 4) seeds 1 and 3 routed
-with no hold violation and every crossing within its bound; seed 1 met every clock but clk_dp
-(73.07 MHz, one group of eight endpoints in a cancellation generator's squarer), seed 3 missed
-clk_dp (77.94) and clk_link (121.98); seeds 2 and 4 did not route (router2 diverged). Commit
-e3307b5 fixes the two clk_dp groups of U9; its release run (U10) diverged in router2 on all
-four seeds, and its extra seed 5 (run U11) met clk_dp (84.82), clk_ts,
-clk_dac and clk_ctl but missed clk_link (121.32, the link reset into the slot FIFO's full flag).
+Release 1.0 is not declared: no commit has met every clock on the committed seed and on one
+of three others. The latest place and route runs are in `runs/pnr-seventh.md`. Router2's
+overuse in the runs that did not converge lay in the corner of the link pins, and the commits
+that cleared that corner raised the share of seeds that route from one in four (run U12,
+commit 82f18e8) to six in eight (run U15, commit fd9beaa). Run U12's seed 3 met every clock
+with hold and every crossing (clk_dp 82.26 MHz), but its committed seed did not route. Run U15's
+committed seed met every clock but clk_dp (77.91 MHz, six endpoints in the frame assembler's
+lookup), with no hold violation and every crossing within its bound; its seeds 3, 4, 6 and 7
+each missed one to three clocks. Commit 44cc848 takes the assembler's lookup multiplexer out;
+its release run is U16 (below).
 The README's other figures are from the commits that each row names.
 
 Figures come from the run records in `runs/`; each names its command and commit.
@@ -99,33 +101,33 @@ Figures come from the run records in `runs/`; each names its command and commit.
 | Line coverage | 90% of the RTL lines | 96.0% (2,067 of 2,153) at commit 5d1fa98 (`runs/coverage.md`) | met |
 | Smoke test on the synthesized netlist | bit for bit | passes at commit 0f40537 (`runs/netlist-smoke.md`) | met |
 | Four-state run, no unknown control output after reset | none | unknown `dac_d` and status[3:1] once the timebase is armed (`runs/fourstate.md`) | not met |
-| Place and route of the whole image | every clock met, hold too, on the committed seed and one of three others | run U9 (commit 4c36e2d, seeds 1 to 4): seed 1 clk_ts 258.80, clk_link 127.28, clk_dac 158.38, clk_dp 73.07, clk_ctl 73.90 MHz; seed 3 273.30, 121.98, 142.11, 77.94, 69.10 MHz; seeds 2 and 4 did not route; no hold violation (least hold slack 0.24 and 0.47 ns). Run U11 (commit e3307b5, seed 5, outside the release rule): clk_dp 84.82, clk_link 121.32, others met. No seed meets every clock. See `runs/pnr-sixth.md` | not met |
-| Crossings in the routed delays | every crossing listed, synchronized and within its bound | run U9 (commit 4c36e2d): every crossing and timed net within its bound on seeds 1 and 3, the two that routed | met on the routed seeds |
-| Units alone (out of context) | a third above their clock | timebase 338.18 to 344.23 MHz for clk_ts against 330 on all four seeds (commit 06b9df3, `runs/ooc-timebase.md`); link receiver 171.64 to 188.89 MHz against 165 on four seeds (`runs/ooc-link_rx.md`); slot gain 117.33 to 138.05 MHz against 110 on four seeds (commit 1d8d3d9, `runs/ooc-slot_gain.md`); DAC FIFO with transmitter 214.64 and 220.85 MHz against 165 (commit 98675f8, `runs/ooc-output.md`); filterbank 119.36 and **109.00 MHz** against 110 on seeds 1 and 2 (commit 064b3ba, `runs/ooc-filterbank.md`), seed 2 short by 1 MHz in a polyphase adder; the other units as in `runs/ooc-*.md`. The changes after these commits were not run out of context | not met (filterbank seed 2) |
+| Place and route of the whole image | every clock met, hold too, on the committed seed and one of three others | run U15 (commit fd9beaa, release target seeds 1 to 4, clean clone): seed 1 clk_ts 270.78, clk_link 129.38, clk_dac 144.40, **clk_dp 77.91**, clk_ctl 70.77 MHz; seed 3 **clk_dp 81.65** and **clk_ctl 60.35**, others met; seed 4 **clk_ts 208.16, clk_link 102.47, clk_dp 72.34**; seed 2 did not route; no hold violation on the routed seeds (least hold slack 0.24 ns on seed 1). Run U12 (commit 82f18e8) seed 3 met every clock (clk_dp 82.26 MHz) but seeds 1, 2 and 4 did not route. See `runs/pnr-seventh.md` | not met |
+| Crossings in the routed delays | every crossing listed, synchronized and within its bound | run U15 seed 1 (commit fd9beaa) and run U12 seed 3 (commit 82f18e8): every crossing and timed net within its bound (`scripts/pnr_report.py`); the other routed seeds were not read with it | met on the seeds read |
+| Units alone (out of context) | a third above their clock | at commit acf84c7, seeds 1 and 2: slot gain 123.69 and 131.53 MHz against 110, link receiver clk_link 197.55 and 183.42 MHz against 165, cancellation stage 125.49 and 121.97 MHz and pulse builder 130.12 and 139.98 MHz against 110 (`runs/ooc-slot_gain.md`, `runs/ooc-link_rx.md`, `runs/ooc-pc_stage.md`); timebase 338.18 to 344.23 MHz for clk_ts against 330 on all four seeds (commit 06b9df3, `runs/ooc-timebase.md`); DAC FIFO with transmitter 214.64 and 220.85 MHz against 165 (commit 98675f8, `runs/ooc-output.md`); filterbank 119.36 and **109.00 MHz** against 110 on seeds 1 and 2 (commit 064b3ba, `runs/ooc-filterbank.md`), seed 2 short by 1 MHz in a polyphase adder. The filterbank's assembler change of 44cc848 was not run out of context | not met (filterbank seed 2) |
 
 ## Known issues
 
 Each item is a missed target, a failing or missing check, or a weakness found by a run, a
 probe or by reasoning.
 
-- Timing is not met. The best whole-image runs (`runs/pnr-sixth.md`): run U9 at commit
-  4c36e2d, seed 1, misses clk_dp only (73.07 MHz, the multiplicand enable of a cancellation
-  generator's squarer, built by synthesis through the count decode); seed 3 misses clk_dp
-  (77.94, the slot gain's hot compares and controller enables) and clk_link (121.98, -0.06 ns,
-  the frame hold's write word). Commit e3307b5 fixes both clk_dp groups; on its seed 5 (run U11)
-  clk_dp passes at 84.82 MHz and clk_link misses at 121.32 (the link reset from its flop at tile
-  (11,52) into the slot FIFO's full flag at (24,84), five LUT levels). A reset copy at the slot
-  FIFO is the next change and has not been made. Release run U10 of e3307b5 diverged in router2 on
-  all four seeds (overuse rising to 14,600 to 17,400 wires at iterations 78 to 226), and seed 6
-  of U11 too, so the committed seed of e3307b5 has no routed figures. Earlier rounds, each from the full list of failing
-  endpoints, are in `runs/pnr-fifth.md` and `runs/pnr-sixth.md`; each moved the worst paths to
-  other units.
-- Routability limits every round: the static placer's legalisation moves the wirelength by
-  77,000 to 100,000, and router2 diverged on all four seeds of 47eea25 (U6, moves of 88,000 to
-  95,000), on seeds 2 and 4 of U9 (80,000 and 86,400) and on seeds 1 to 4 of U10 and seed 6 of U11
-  (e3307b5, moves of 85,800 to 100,000). `--tmg-ripup` (U8) diverged the same way; U7 showed that `synth_ecp5`
-  already maps with abc9, so there was no other mapping to try. The link band (columns 16 to 40, rows 72 to 88)
-  carries the most routed wires per tile.
+- Timing is not met (`runs/pnr-seventh.md`). Run U15 at commit fd9beaa: the committed seed
+  misses clk_dp only (77.91 MHz, six endpoints of the frame assembler's winner lookup, five LUT
+  levels and a 4.46 ns route), seed 3 misses clk_dp by 0.04 ns (stage 2's generator product)
+  and clk_ctl (60.35 MHz, the lane delay register into the top level's tap load flags), seed 4
+  misses clk_ts, clk_link and clk_dp, and seed 2 did not route. Of the extra seeds, 6 and 7
+  routed and missed clk_dp (the assembler's winner records) and, on seed 7, clk_link (the
+  frame hold's sample selection). Commit 44cc848 changes the assembler's lookup; its release
+  run is U16. Each earlier round moved the worst paths to other units (`runs/pnr-fifth.md`,
+  `runs/pnr-sixth.md`).
+- Routability still limits each round, though less. Heatmaps of the runs that did not converge
+  (`scripts/congestion_map.py`) put the overuse in the corner of the link pins (columns 8 to
+  31, rows 64 to 95), where the frame hold's sample selection (144 multiplexers of 10 inputs)
+  needs the most routing per tile. Clearing the corner of the slot FIFO's flag RAM, the slot
+  gain's second unit, the registers and the commit control lowered the legaliser's moves from
+  84,000 to 100,000 to 72,000 to 80,000, and router2 converged on six of eight seeds of
+  fd9beaa against one of four of 82f18e8. Routes in the corner still reach 8 ns between tiles
+  six rows apart (run U14 seed 2), and the frame hold's selection is the clk_link limit of the
+  seeds that miss it. `--tmg-ripup` (U8) and abc9 (U7) gave nothing.
 - The slot gain's limit registers make GAIN_MIN and GAIN_MAX act one clk_dp cycle after the
   controller's clamp would have read them directly, and the statistics and lane read-back
   selects answer one clk_dp cycle later than before their split; the register testbenches pass
@@ -139,7 +141,7 @@ probe or by reasoning.
   (commit 9097bbf). No check outside the floorplan script looks for a split group.
 - Router2 did not route the netlist that gave every lane and frame hold column its own control
   flip-flops (runs Q3, R1 and R2 of `runs/pnr-fifth.md`); those copies were taken back in
-  commit 9d82d75. The runs that routed needed 54 to 116 iterations at 72% of the logic cells, so
+  commit 9d82d75. The runs that routed needed 54 to 158 iterations at 72% of the logic cells, so
   a changed netlist may not route. CI applies `flow/floorplan.py` to the packed image but does
   not place or route.
 - nextpnr-ecp5 0.11 checks hold only within one clock edge and between clocks with a common
@@ -226,6 +228,17 @@ probe or by reasoning.
   figure in the I/O budgets are assumed.
 - The output halfband cannot move onto the spare multipliers: its symmetric pair sums are
   19 bits wide, one more than a MULT18X18D port.
+- The slot FIFO's write side has its own copy of the link reset. The reset monitor, the
+  top-level testbench and the four-state run watch only `rst_link`, so no committed simulation
+  check compares the copy with it; the kept-copies check of the synthesis holds them apart
+  (design review row 28).
+- The commit control does not wait for the builder's `bank_ready`; what keeps a bank swap out
+  of a builder write's cycle is the 700-period budget against builds of at most 3,781 cycles
+  (design review row 29). A queued commit can swap while `bank_ready` is low, which the pulse
+  builder's port table says must not happen; it is harmless because the builder's guard
+  restarts. The comment in `pc_stage.sv` still names `bank_ready`. The automatic gain section
+  gives the builder's sums 6,656 cycles, while the builder testbench measures whole builds of
+  2,949 to 3,781; the figure was not traced.
 - The image is larger than the customer's estimates: the filterbank alone takes 16,800 LUTs
   against 14,700 (its frame assembler 5,472), each cancellation stage about 7,800, and each of
   the three halfband copies about 4,200.
