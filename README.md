@@ -77,8 +77,10 @@ commit 82f18e8) to six in eight (run U15, commit fd9beaa). Run U12's seed 3 met 
 with hold and every crossing (clk_dp 82.26 MHz), but its committed seed did not route. Run U15's
 committed seed met every clock but clk_dp (77.91 MHz, six endpoints in the frame assembler's
 lookup), with no hold violation and every crossing within its bound; its seeds 3, 4, 6 and 7
-each missed one to three clocks. Commit 44cc848 takes the assembler's lookup multiplexer out;
-its release run is U16 (below).
+each missed one to three clocks. Commit 44cc848 takes the assembler's lookup multiplexer out.
+Its release run U16 routed all four seeds with clk_dp met on each (82.32 to 89.14 MHz), but
+clk_link failed on each (91.55 to 115.01 MHz against 122.88), on one long route through the
+link corner inside the frame hold's sample selection, and seed 3 also missed clk_dac (120.22).
 The README's other figures are from the commits that each row names.
 
 Figures come from the run records in `runs/`; each names its command and commit.
@@ -101,7 +103,7 @@ Figures come from the run records in `runs/`; each names its command and commit.
 | Line coverage | 90% of the RTL lines | 96.0% (2,067 of 2,153) at commit 5d1fa98 (`runs/coverage.md`) | met |
 | Smoke test on the synthesized netlist | bit for bit | passes at commit 0f40537 (`runs/netlist-smoke.md`) | met |
 | Four-state run, no unknown control output after reset | none | unknown `dac_d` and status[3:1] once the timebase is armed (`runs/fourstate.md`) | not met |
-| Place and route of the whole image | every clock met, hold too, on the committed seed and one of three others | run U15 (commit fd9beaa, release target seeds 1 to 4, clean clone): seed 1 clk_ts 270.78, clk_link 129.38, clk_dac 144.40, **clk_dp 77.91**, clk_ctl 70.77 MHz; seed 3 **clk_dp 81.65** and **clk_ctl 60.35**, others met; seed 4 **clk_ts 208.16, clk_link 102.47, clk_dp 72.34**; seed 2 did not route; no hold violation on the routed seeds (least hold slack 0.24 ns on seed 1). Run U12 (commit 82f18e8) seed 3 met every clock (clk_dp 82.26 MHz) but seeds 1, 2 and 4 did not route. See `runs/pnr-seventh.md` | not met |
+| Place and route of the whole image | every clock met, hold too, on the committed seed and one of three others | run U16 (commit 44cc848, release target seeds 1 to 4, clean clone): every seed routed; clk_ts 260.35 to 310.85, **clk_link 98.86, 115.01, 112.50 and 91.55**, clk_dac 131.61 to 132.80 and **120.22** on seed 3, clk_dp 84.22, 88.12, 82.32 and 89.14, clk_ctl 63.11 to 72.37 MHz; nextpnr printed no hold violation. Run U15 (commit fd9beaa) seed 1 missed clk_dp only (77.91 MHz). Run U12 (commit 82f18e8) seed 3 met every clock (clk_dp 82.26 MHz) but seeds 1, 2 and 4 did not route. See `runs/pnr-seventh.md` | not met |
 | Crossings in the routed delays | every crossing listed, synchronized and within its bound | run U15 seed 1 (commit fd9beaa) and run U12 seed 3 (commit 82f18e8): every crossing and timed net within its bound (`scripts/pnr_report.py`); the other routed seeds were not read with it | met on the seeds read |
 | Units alone (out of context) | a third above their clock | at commit acf84c7, seeds 1 and 2: slot gain 123.69 and 131.53 MHz against 110, link receiver clk_link 197.55 and 183.42 MHz against 165, cancellation stage 125.49 and 121.97 MHz and pulse builder 130.12 and 139.98 MHz against 110 (`runs/ooc-slot_gain.md`, `runs/ooc-link_rx.md`, `runs/ooc-pc_stage.md`); timebase 338.18 to 344.23 MHz for clk_ts against 330 on all four seeds (commit 06b9df3, `runs/ooc-timebase.md`); DAC FIFO with transmitter 214.64 and 220.85 MHz against 165 (commit 98675f8, `runs/ooc-output.md`); filterbank 119.36 and **109.00 MHz** against 110 on seeds 1 and 2 (commit 064b3ba, `runs/ooc-filterbank.md`), seed 2 short by 1 MHz in a polyphase adder. The filterbank's assembler change of 44cc848 was not run out of context | not met (filterbank seed 2) |
 
@@ -110,14 +112,18 @@ Figures come from the run records in `runs/`; each names its command and commit.
 Each item is a missed target, a failing or missing check, or a weakness found by a run, a
 probe or by reasoning.
 
-- Timing is not met (`runs/pnr-seventh.md`). Run U15 at commit fd9beaa: the committed seed
+- Timing is not met (`runs/pnr-seventh.md`). Run U16 at commit 44cc848 routed all four release
+  seeds and met clk_dp on each, but missed clk_link on each (91.55 to 115.01 MHz), every time
+  on one route of 7 to 9.5 ns across four to nine rows of the link corner inside the frame
+  hold's sample selection (three LUT levels), and clk_dac on seed 3 (120.22 MHz). The
+  selection's wiring in that corner is the next change; it has not been made. `pnr_report.py`
+  was not run on U16. Run U15 at commit fd9beaa: the committed seed
   misses clk_dp only (77.91 MHz, six endpoints of the frame assembler's winner lookup, five LUT
   levels and a 4.46 ns route), seed 3 misses clk_dp by 0.04 ns (stage 2's generator product)
   and clk_ctl (60.35 MHz, the lane delay register into the top level's tap load flags), seed 4
   misses clk_ts, clk_link and clk_dp, and seed 2 did not route. Of the extra seeds, 6 and 7
   routed and missed clk_dp (the assembler's winner records) and, on seed 7, clk_link (the
-  frame hold's sample selection). Commit 44cc848 changes the assembler's lookup; its release
-  run is U16. Each earlier round moved the worst paths to other units (`runs/pnr-fifth.md`,
+  frame hold's sample selection). Commit 44cc848 changed the assembler's lookup. Each earlier round moved the worst paths to other units (`runs/pnr-fifth.md`,
   `runs/pnr-sixth.md`).
 - Routability still limits each round, though less. Heatmaps of the runs that did not converge
   (`scripts/congestion_map.py`) put the overuse in the corner of the link pins (columns 8 to

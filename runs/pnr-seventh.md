@@ -186,3 +186,37 @@ clk_ctl from the lane delay register to the tap load flags of the top level (see
 Utilization of seed 1: 59,858 LUTs, 44,954 flip-flops, 964 LUT RAM write ports, 125 of 208
 EBR, 114 of 156 multipliers (42, 35 and 37 in DSP rows 10, 34 and 58). Placement of seed 1:
 `pnr-seventh-u15s1.png`, key in `pnr-seventh-u15s1.txt`. The release rule is not met.
+
+## Run U16 (commit 44cc848)
+
+Release target on a clean clone (seeds 1 to 4) and seeds 5 to 8 on another clone of the same
+commit. All four release seeds routed, and clk_dp passed on every routed seed; clk_link failed
+on every one:
+
+| Seed | Legalisation move | Router2 | clk_ts | clk_link | clk_dac | clk_dp | clk_ctl |
+|---|---|---|---|---|---|---|---|
+| constraint | | | 245.76 | 122.88 | 122.88 | 81.92 | 61.44 |
+| 1 | 75,700 | routed, 75 iterations, 544 s | 310.85 | **98.86** | 131.61 | 84.22 | 72.22 |
+| 2 | 81,600 | routed, 94 iterations, 626 s | 295.95 | **115.01** | 132.17 | 88.12 | 63.11 |
+| 3 | 82,800 | routed, 68 iterations, 550 s | 293.69 | **112.50** | **120.22** | 82.32 | 72.37 |
+| 4 | 86,900 | routed, 76 iterations, 598 s | 260.35 | **91.55** | 132.80 | 89.14 | 70.18 |
+| 5 | 82,200 | least 5 overused at 143, 216 at 248, stopped | | | | | |
+| 6 | 81,100 | routed, 66 iterations, 602 s | 267.88 | **120.26** | 157.28 | 83.00 | 69.63 |
+| 7 | 80,700 | least 11 at 87, 342 at 300, stopped | | | | | |
+| 8 | 86,400 | least 8 at 132, 49 at 214, stopped | | | | | |
+
+Seeds 5, 7 and 8 were stopped by hand at the end of the session. nextpnr printed no hold
+violation on the routed seeds; `scripts/pnr_report.py` was not run on this run. The clk_link
+limit of every release seed is one long route inside the frame hold's sample selection, three
+LUT levels in all:
+
+```
+seed 1  routing 8.75 ns  u_link_rx.u_hold.pair_sample[31] (15,74) -> (15,83)   10.11 ns against 8.14
+seed 2  routing 6.99 ns  u_link_rx.u_hold.held[365] (16,77) -> (17,81)           8.69 ns
+seed 4  routing 9.55 ns  u_link_rx.u_hold.pair_sample[54] (17,71) -> (21,78)    10.92 ns
+```
+
+These routes cross four to nine rows of the link corner, where the routing is still the
+densest of the die, so the next change has to cut the selection's wiring there (fewer
+multiplexer inputs per output, or the selection spread over a wider region), not its logic
+depth. Placement of seed 1: `pnr-seventh-u16s1.png`, key in `pnr-seventh-u16s1.txt`.
