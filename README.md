@@ -73,7 +73,7 @@ Release 1.0 is not declared: no commit has met every clock on the committed seed
 of three others. The latest place and route runs are in `runs/pnr-seventh.md`. Router2's
 overuse in the runs that did not converge lay in the corner of the link pins, and the commits
 that cleared that corner raised the share of seeds that route from one in four (run U12,
-commit 82f18e8) to six in eight (run U15, commit fd9beaa). Run U12's seed 3 met every clock
+commit 82f18e8) to five in eight (runs U15 and U16, commits fd9beaa and 44cc848). Run U12's seed 3 met every clock
 with hold and every crossing (clk_dp 82.26 MHz), but its committed seed did not route. Run U15's
 committed seed met every clock but clk_dp (77.91 MHz, six endpoints in the frame assembler's
 lookup), with no hold violation and every crossing within its bound; its seeds 3, 4, 6 and 7
@@ -130,7 +130,7 @@ probe or by reasoning.
   31, rows 64 to 95), where the frame hold's sample selection (144 multiplexers of 10 inputs)
   needs the most routing per tile. Clearing the corner of the slot FIFO's flag RAM, the slot
   gain's second unit, the registers and the commit control lowered the legaliser's moves from
-  84,000 to 100,000 to 72,000 to 80,000, and router2 converged on six of eight seeds of
+  84,000 to 100,000 to 72,000 to 80,000, and router2 converged on five of eight seeds of
   fd9beaa against one of four of 82f18e8. Routes in the corner still reach 8 ns between tiles
   six rows apart (run U14 seed 2), and the frame hold's selection is the clk_link limit of the
   seeds that miss it. `--tmg-ripup` (U8) and abc9 (U7) gave nothing.

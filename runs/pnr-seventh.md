@@ -151,14 +151,14 @@ its own between the stages (columns 84 to 110, rows 50 to 93).
 ## Run U15 (commit fd9beaa)
 
 Release target on a clean clone (seeds 1 to 4, synthesis from scratch) and seeds 5 to 8 on
-another clone of the same commit. Router2 converged on six of eight seeds, the most of any
-netlist so far, with least overuse of 9 to 97 wires on the seeds that did not:
+another clone of the same commit. Router2 converged on five of eight seeds, the most of any
+netlist so far; the three that did not came down to 11, 97 and 40 overused wires before rising:
 
 | Seed | Legalisation move | Router2 | clk_ts | clk_link | clk_dac | clk_dp | clk_ctl |
 |---|---|---|---|---|---|---|---|
 | constraint | | | 245.76 | 122.88 | 122.88 | 81.92 | 61.44 |
 | 1 | 75,700 | routed, 84 iterations, 607 s | 270.78 | 129.38 | 144.40 | **77.91** | 70.77 |
-| 2 | 72,100 | 435 overused at iteration 275, still above 0 | | | | | |
+| 2 | 72,100 | least 11 at 149, 17,868 at 313, stopped by hand at the end of the session | | | | | |
 | 3 | 77,600 | routed, 158 iterations, 898 s | 287.19 | 125.25 | 144.55 | **81.65** | **60.35** |
 | 4 | 72,600 | routed, 79 iterations, 657 s | **208.16** | **102.47** | 156.20 | **72.34** | 70.92 |
 | 5 | 77,900 | least 97 at 46, 3,780 at 123, stopped | | | | | |
