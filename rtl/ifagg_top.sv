@@ -956,7 +956,7 @@ module ifagg_top
   // capture
 
   logic clip_event;
-  logic [31:0] clip_even_d, clip_odd_d;
+  logic [1:0]  clip_even_d, clip_odd_d;
   logic        clip_event_dac;
 
   sync_pulse u_clip_event (
@@ -968,10 +968,18 @@ module ifagg_top
     .dst_pulse (clip_event)
   );
 
+  // Compare the counters' two low bits only. A counter steps by 1 or 2, never by a multiple
+  // of 4, and the 64-bit compare set the clk_dac limit of run U16 seed 3. The reset keeps the
+  // counters' clear from looking like a clip.
   always_ff @(posedge clk_dac) begin
-    clip_even_d    <= clip_even;
-    clip_odd_d     <= clip_odd;
-    clip_event_dac <= clip_even != clip_even_d || clip_odd != clip_odd_d;
+    clip_even_d    <= clip_even[1:0];
+    clip_odd_d     <= clip_odd[1:0];
+    clip_event_dac <= clip_even[1:0] != clip_even_d || clip_odd[1:0] != clip_odd_d;
+    if (rst_dac) begin
+      clip_even_d    <= '0;
+      clip_odd_d     <= '0;
+      clip_event_dac <= 1'b0;
+    end
   end
 
   capture u_capture (

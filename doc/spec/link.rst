@@ -50,15 +50,34 @@ when the last lane comes into frame.
 The deskewed rows, 20 lanes of 4 bits, are written into three EBRs that hold two frames. A frame
 stays there until its verdicts are in. At master position 2 of the next frame (12 cycles after
 the line of lane 0's next alignment word) the frame is released. It is read back one row per
-cycle, 6 rows per column, and the lanes' samples are gathered and held per lane. A lane whose
-frame is bad contributes zeros. Lanes 0 to 8 are read one cycle ahead of lanes 9 to 19, so that
-a slot word that spans two columns finds its upper lanes still holding the older column. The
-45 slot words of a frame are written in period order at fixed readout cycles, 9 to 84 after the
-release, one word per cycle at most. ``frame_hold`` derives these cycles itself and refuses to
-elaborate if a word would miss its columns.
+cycle, 6 rows per column, and each lane gathers its six nibbles into a sample. A lane whose
+frame is bad gathers zeros. Column ``j`` is loaded into the hold registers at the edge that ends
+readout cycle ``6j + 8`` and is held in readout cycles ``6j + 9`` to ``6j + 14``, each sample
+with its lane's bad flag.
 
-Each of the six sample positions of a word selects its lane with a one-hot register of its own
-(10 bits, one per starting lane pair), so that no flip-flop steers all 144 sample multiplexers.
+After each of the first four held cycles the hold registers shift down by four lanes, so that
+in held cycle ``q`` (0 to 4, counted from ``6j + 9``) position ``i`` holds lane ``i + 4q``. The
+sixth held cycle keeps the fifth's contents, lanes 16 to 19 in positions 0 to 3. A slot word takes its samples from hold
+positions 0 to 7 and from the gather registers of lanes 0 to 3:
+
+- A word whose slots lie in column ``j`` and start at lane ``L`` is written in readout cycle
+  ``6j + 9 + floor(L / 4)``, and sample ``v`` comes from position ``L mod 4 + v``.
+- A word that starts at lane ``L`` (16 or 18) of column ``j`` and ends in column ``j + 1`` is
+  written in readout cycle ``6j + 14``, the last held cycle of column ``j``. Its samples of
+  lanes ``L`` to 19 come from positions ``L - 16`` to 3, and the rest from the gather registers
+  of lanes 0 and up, which hold column ``j + 1`` complete in that cycle.
+
+Slot ``s`` of period ``p`` is lane ``(52p + s) mod 20`` of column ``floor((52p + s) / 20)``. Every
+word starts at an even lane, and a word never spans two frames. The 45 slot words of a frame are
+therefore written in period order at fixed readout cycles, 9 to 85 after the release, one word
+per cycle at most. ``frame_hold`` derives these cycles and the selects from the same rules and
+refuses to elaborate if a word would fall outside its columns' hold cycles or two words would
+share a cycle.
+
+Each sample position has one select flip-flop for each source that it uses (2, 3 or 4), set
+from the schedule a cycle ahead, so that a select drives only its sample's 25 bits. Each lane has
+its own copies of the load and shift strobes, so that no flip-flop steers all 480 hold bits. A
+sample with no slot, and every cycle without a word, selects nothing and reads zero.
 
 A slot word holds six samples. Word ``w`` of period ``p`` carries slots ``6w`` to ``6w + 5`` of
 period ``p`` as ``sample[0]`` to ``sample[5]``, and slots 52 and 53 are zero. ``period_start`` is
@@ -117,7 +136,7 @@ than three frames before the first change of the toggle. The
 toggle is not reset, so that a reset never looks like a frame start.
 
 In the table, lane 0's alignment word ends in line ``c0``, ``offset`` is ``lane0_offset`` and
-``T_k`` is the readout cycle of word ``k`` (9 for word 0, 84 for word 44). Pin times include the
+``T_k`` is the readout cycle of word ``k`` (9 for word 0, 85 for word 44). Pin times include the
 8.5 ticks of ``link_io`` from the pin to ``lane_bits``.
 
 .. list-table::
@@ -142,7 +161,9 @@ In the table, lane 0's alignment word ends in line ``c0``, ``offset`` is ``lane0
 The last row allows one clk_link cycle and three clk_dp cycles (44.8 ns) for the crossing of a
 word. With that, the datapath may start reading a frame 69.2 ns after the FIFO took its word 0,
 and the later words of every period are still written ahead of a read of nine words in nine
-cycles.
+cycles. The datapath reads the periods 11, 11 and 10 clk_dp cycles apart, and the 69.2 ns are
+set by word 8 of period 1 when period 1 follows period 0 by 10 cycles. In the other two phases
+61.1 ns would do.
 
 Slot FIFO
 ---------
@@ -155,11 +176,11 @@ and writes the memory a cycle after accepting a word, all of which only make the
 fuller. A read returns the word in the next cycle with ``rd_valid``,
 and ``rd_word`` holds the last word read while ``rd_valid`` is low.
 
-The writes of a frame are spread over 76 cycles and come no faster than the reads, so the fill
+The writes of a frame are spread over 77 cycles and come no faster than the reads, so the fill
 does not carry a whole frame. With the datapath reading word 0 of each frame 69.2 ns after it
 was written, at most 7 words are in the FIFO. Each 100 ns that the read point lies later adds
 about 7 words, so with the drift margin of the Fixed latency section (D = 50 ns, *assumed*) the
-pre-fill is 2D (100 ns) and the fill reaches 21 words at a wander of +2D. To that the fill adds
+pre-fill is 2D (100 ns) and the fill reaches 20 words at a wander of +2D. To that the fill adds
 the excess of the latency target over the least latency (up to 324 words at the largest target)
 and the start quantization of the timebase, within the 512 words. A read that finds the FIFO empty while the link is
 open is an underflow, and a write that finds it full is an overflow.

@@ -180,12 +180,13 @@ unit. The timebase box holds the timebase with its clk_dp part, the clk_ts reset
 flops of its status synchronizers. The timebase arming and the top-level glue are left free.
 
 The corner of the link pins (columns 2 to 30, rows 67 to 93) holds the link receiver and the
-slot FIFO alone. The frame hold's sample selection there needs more routing per tile than any
-other unit: router2's overuse in two runs of the netlist of commit e3307b5 that did not converge lay in
+slot FIFO alone. The frame hold's sample selection, when each sample chose from ten lanes, needed
+more routing per tile there than any other unit: router2's overuse in two runs of the netlist of commit e3307b5 that did not converge lay in
 columns 8 to 31, rows 64 to 95, while the slot gain's second unit, the registers and the
 read-back shared that corner. The slot gain therefore ends at row 66, its second unit's block
 RAMs share row 46 with the first unit's, and the register block and the commit control have
-their own box.
+their own box. Each sample of a slot word now chooses from at most four hold and gather
+registers (Deskew and frame hold).
 
 Cells are assigned by name, but the cells that the packer keeps in one slice must share a
 region: a carry chain with the flip-flops its sums drive, a flip-flop on the direct input of

@@ -26,57 +26,77 @@ module frame_hold
   output slot_word_t              wr_word
 );
 
-  // Lanes 0 to 8 are read from the hold one cycle ahead of lanes 9 to 19, so a word that
-  // spans two columns finds its upper lanes still holding the older column.
-  localparam int SPLIT      = 9;
+  // Every lane's column is held for six cycles from the cycle after its load. The held samples
+  // shift down by four lanes in each of the first four of these cycles, so that positions 0 to 7
+  // always hold the lanes that the next slot word can start at, and each sample of a word
+  // chooses from at most four sources instead of ten lanes. A word that spans two columns is
+  // written in the last held cycle, from positions 0 to 3 (lanes 16 to 19 after four shifts)
+  // and the next column's first lanes, which are complete in the gather registers then.
   localparam int LOAD_FIRST = 8;
+  localparam int SHIFTS     = 4;
+  localparam int STEP       = 4;
+  localparam int POSITIONS  = 8;
+  localparam int HEADS      = 4;
+  localparam int SOURCES    = POSITIONS + HEADS;
 
-  function automatic int lag(input int lane);
-    return lane < SPLIT ? 0 : 1;
+  // first readout cycle in which column j is held
+  function automatic int held_first(input int column);
+    return SAMPLE_CYCLES * column + LOAD_FIRST + 1;
   endfunction
 
-  // readout cycle range over which a lane holds a column
-  function automatic int held_first(input int lane, input int column);
-    return SAMPLE_CYCLES * column + LOAD_FIRST + 1 + lag(lane);
+  // first slot of word k in the frame, its number of slots, its column and its first lane
+  function automatic int word_slot(input int k);
+    return SLOTS * (k / SLOT_WORDS) + WORD_SAMPLES * (k % SLOT_WORDS);
   endfunction
 
-  function automatic int held_last(input int lane, input int column);
-    if (column < COLUMNS - 1) return held_first(lane, column) + SAMPLE_CYCLES - 1;
-    return FRAME_CYCLES + LOAD_FIRST + lag(lane);
+  function automatic int word_size(input int k);
+    int rest;
+    rest = SLOTS - WORD_SAMPLES * (k % SLOT_WORDS);
+    return rest < WORD_SAMPLES ? rest : WORD_SAMPLES;
   endfunction
 
-  // earliest readout cycle for each word, one word per cycle in order
-  function automatic int word_time(input int target);
-    int t;
-    int low;
-    int g;
-    t = -1;
-    for (int k = 0; k <= target; k++) begin
-      low = 0;
-      for (int v = 0; v < WORD_SAMPLES; v++) begin
-        if (WORD_SAMPLES * (k % SLOT_WORDS) + v < SLOTS) begin
-          g = SLOTS * (k / SLOT_WORDS) + WORD_SAMPLES * (k % SLOT_WORDS) + v;
-          if (held_first(g % LANES, g / LANES) > low) low = held_first(g % LANES, g / LANES);
-        end
-      end
-      t = t + 1 > low ? t + 1 : low;
-    end
-    return t;
+  function automatic bit word_spans(input int k);
+    return word_slot(k) % LANES + word_size(k) > LANES;
+  endfunction
+
+  // readout cycle of word k: after (first lane / 4) shifts, or the last held cycle if it spans
+  function automatic int word_time(input int k);
+    int lane;
+    lane = word_slot(k) % LANES;
+    if (word_spans(k)) return held_first(word_slot(k) / LANES) + SAMPLE_CYCLES - 1;
+    return held_first(word_slot(k) / LANES) + lane / STEP;
+  endfunction
+
+  // source of sample v of word k: held positions 0 to 7, then the gather registers of lanes
+  // 0 to 3 as sources 8 to 11; -1 for a sample with no slot
+  function automatic int word_source(input int k, input int v);
+    int lane;
+    lane = word_slot(k) % LANES;
+    if (v >= word_size(k)) return -1;
+    if (!word_spans(k)) return lane % STEP + v;
+    if (lane + v < LANES) return lane + v - STEP * SHIFTS;
+    return POSITIONS + lane + v - LANES;
   endfunction
 
   function automatic bit schedule_ok();
-    int g;
-    int t;
+    int lane;
+    int source;
     for (int k = 0; k < FRAME_WORDS; k++) begin
-      t = word_time(k);
+      lane = word_slot(k) % LANES;
+      if (lane % 2 != 0) return 1'b0;
+      if (k > 0 && word_time(k) <= word_time(k - 1)) return 1'b0;
+      if (word_spans(k) && (lane < STEP * SHIFTS || word_slot(k) / LANES + 1 >= COLUMNS))
+        return 1'b0;
+      if (!word_spans(k) && lane / STEP > SHIFTS) return 1'b0;
       for (int v = 0; v < WORD_SAMPLES; v++) begin
-        if (WORD_SAMPLES * (k % SLOT_WORDS) + v < SLOTS) begin
-          g = SLOTS * (k / SLOT_WORDS) + WORD_SAMPLES * (k % SLOT_WORDS) + v;
-          if (t > held_last(g % LANES, g / LANES)) return 1'b0;
-        end
+        source = word_source(k, v);
+        if (source >= SOURCES) return 1'b0;
+        if (source >= POSITIONS && !word_spans(k)) return 1'b0;
       end
     end
-    return word_time(FRAME_WORDS - 1) < word_time(0) + FRAME_CYCLES;
+    // the last column is held, and its words written, before the next frame's first load
+    return word_time(FRAME_WORDS - 1) < word_time(0) + FRAME_CYCLES &&
+           held_first(COLUMNS - 1) + SAMPLE_CYCLES <= held_first(0) + FRAME_CYCLES;
   endfunction
 
   function automatic logic [FRAME_CYCLES-1:0] slot_table();
@@ -86,17 +106,43 @@ module frame_hold
     return table_bits;
   endfunction
 
-  function automatic logic [FRAME_CYCLES-1:0] load_table(input int delay);
+  // cycles in which sample v takes source s
+  function automatic logic [FRAME_CYCLES-1:0] source_table(input int v, input int s);
     logic [FRAME_CYCLES-1:0] table_bits;
     table_bits = '0;
-    for (int j = 0; j < COLUMNS; j++)
-      table_bits[(SAMPLE_CYCLES * j + LOAD_FIRST + delay) % FRAME_CYCLES] = 1'b1;
+    for (int k = 0; k < FRAME_WORDS; k++)
+      if (word_source(k, v) == s) table_bits[word_time(k) % FRAME_CYCLES] = 1'b1;
     return table_bits;
   endfunction
 
+  // cycles before a load edge, and cycles before a shift edge
+  function automatic logic [FRAME_CYCLES-1:0] load_table();
+    logic [FRAME_CYCLES-1:0] table_bits;
+    table_bits = '0;
+    for (int j = 0; j < COLUMNS; j++)
+      table_bits[(held_first(j) - 1) % FRAME_CYCLES] = 1'b1;
+    return table_bits;
+  endfunction
+
+  function automatic logic [FRAME_CYCLES-1:0] shift_table();
+    logic [FRAME_CYCLES-1:0] table_bits;
+    table_bits = '0;
+    for (int j = 0; j < COLUMNS; j++)
+      for (int q = 0; q < SHIFTS; q++)
+        table_bits[(held_first(j) + q) % FRAME_CYCLES] = 1'b1;
+    return table_bits;
+  endfunction
+
+  // a table one cycle later, for lookups registered twice
+  function automatic logic [FRAME_CYCLES-1:0] advance(input logic [FRAME_CYCLES-1:0] table_bits);
+    return {table_bits[0], table_bits[FRAME_CYCLES-1:1]};
+  endfunction
+
   localparam logic [FRAME_CYCLES-1:0] WRITE_SLOTS = slot_table();
-  localparam logic [FRAME_CYCLES-1:0] LOAD_EARLY  = load_table(0);
-  localparam logic [FRAME_CYCLES-1:0] LOAD_LATE   = load_table(1);
+  localparam logic [FRAME_CYCLES-1:0] LOADS       = load_table();
+  localparam logic [FRAME_CYCLES-1:0] SHIFT_EDGES = shift_table();
+  localparam logic [FRAME_CYCLES-1:0] LOADS_NEXT  = advance(LOADS);
+  localparam logic [FRAME_CYCLES-1:0] SHIFTS_NEXT = advance(SHIFT_EDGES);
   localparam int                      FIRST_SLOT  = word_time(0);
 
   if (!schedule_ok()) begin : g_schedule_check
@@ -126,32 +172,28 @@ module frame_hold
   end
 
   // hold RAMs, a row per master position, two frames deep
-  logic [SPLIT*4-1:0]         read_early;
-  logic [(LANES-SPLIT)*4-1:0] read_late;
-  logic [7:0]                 read_row_early;
-  logic [7:0]                 read_row_late;
+  logic [LANES*4-1:0] read_data;
+  logic [7:0]         read_row;
 
   hold_ram #(.WIDTH(36)) u_ram_early (
-    .clk (clk), .write (row_write), .write_address (row), .write_data (aligned[SPLIT-1:0]),
-    .read_address (read_row_early), .read_data (read_early)
+    .clk (clk), .write (row_write), .write_address (row), .write_data (aligned[8:0]),
+    .read_address (read_row), .read_data (read_data[35:0])
   );
 
   hold_ram #(.WIDTH(36)) u_ram_late (
-    .clk (clk), .write (row_write), .write_address (row), .write_data (aligned[17:SPLIT]),
-    .read_address (read_row_late), .read_data (read_late[35:0])
+    .clk (clk), .write (row_write), .write_address (row), .write_data (aligned[17:9]),
+    .read_address (read_row), .read_data (read_data[71:36])
   );
 
   hold_ram #(.WIDTH(8)) u_ram_last (
     .clk (clk), .write (row_write), .write_address (row), .write_data (aligned[LANES-1:18]),
-    .read_address (read_row_late), .read_data (read_late[43:36])
+    .read_address (read_row), .read_data (read_data[79:72])
   );
 
   // readout cycle, restarted by every release decision, with the tables looked up a cycle ahead
   logic [6:0]       cycle;
   logic [6:0]       ahead;
   logic             slot_now;
-  logic             load_early;
-  logic             load_late;
   logic             at_first_slot;
   logic             at_mask;
   logic             read_parity;
@@ -164,8 +206,6 @@ module frame_hold
       cycle         <= 7'd0;
       ahead         <= 7'd1;
       slot_now      <= WRITE_SLOTS[0];
-      load_early    <= LOAD_EARLY[0];
-      load_late     <= LOAD_LATE[0];
       at_first_slot <= FIRST_SLOT == 0;
       at_mask       <= 1'b0;
       read_parity   <= !master_parity;
@@ -174,8 +214,6 @@ module frame_hold
       cycle         <= ahead;
       ahead         <= ahead == 7'(FRAME_CYCLES - 1) ? 7'd0 : ahead + 7'd1;
       slot_now      <= WRITE_SLOTS[ahead];
-      load_early    <= LOAD_EARLY[ahead];
-      load_late     <= LOAD_LATE[ahead];
       at_first_slot <= ahead == 7'(FIRST_SLOT);
       at_mask       <= ahead == 7'd1;
     end
@@ -186,8 +224,6 @@ module frame_hold
       cycle         <= 7'd0;
       ahead         <= 7'd1;
       slot_now      <= 1'b0;
-      load_early    <= 1'b0;
-      load_late     <= 1'b0;
       at_first_slot <= 1'b0;
       at_mask       <= 1'b0;
       read_parity   <= 1'b0;
@@ -196,45 +232,82 @@ module frame_hold
     end
   end
 
-  // read rows and gather columns; the RAMs return a row two cycles after its address
-  assign read_row_early = {read_parity, cycle + 7'd1};
-  assign read_row_late  = {read_parity, cycle};
+  // read rows; the RAMs return a row two cycles after its address
+  assign read_row = {read_parity, cycle + 7'd1};
 
+  // Gather each lane's six nibbles into a sample, and hold it with the lane's bad flag. Every
+  // nibble of a frame's columns enters after bad_now takes that frame's flags (readout cycle 1)
+  // and before it takes the next frame's, so gathering zeros equals zeroing a column at its
+  // load. Each lane has its own copies of the load and shift strobes, taken from one lookup a
+  // cycle earlier, so that no flip-flop steers all 480 held bits and no copy waits on a table.
   logic [LANES-1:0][23:0] gather;
-  logic [LANES-1:0][23:0] held;
-  logic [LANES-1:0]       held_bad;
+  logic [LANES-1:0][24:0] held;
+  logic                   load_next;
+  logic                   shift_next;
+
+  always_ff @(posedge clk) begin
+    if (release_frame) begin
+      load_next  <= LOADS[1];
+      shift_next <= SHIFT_EDGES[1];
+    end else begin
+      load_next  <= LOADS_NEXT[ahead];
+      shift_next <= SHIFTS_NEXT[ahead];
+    end
+    if (rst) begin
+      load_next  <= 1'b0;
+      shift_next <= 1'b0;
+    end
+  end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_column
-    logic [3:0] nibble;
-    logic       load;
+    logic load;
 
-    if (lane < SPLIT) begin : g_early
-      assign nibble = read_early[lane*4 +: 4];
-      assign load   = load_early;
-    end else begin : g_late
-      assign nibble = read_late[(lane-SPLIT)*4 +: 4];
-      assign load   = load_late;
+    (* keep *) always_ff @(posedge clk) begin
+      if (release_frame) load <= LOADS[0];
+      else load <= load_next;
+      if (rst) load <= 1'b0;
     end
 
-    // Gather zeros for a lane whose frame failed its checks. Every nibble of a frame's columns
-    // enters after bad_now takes that frame's flags (readout cycle 1) and before it takes the
-    // next frame's, so this equals zeroing a column at its load. Zeroing at the load put the
-    // load strobe and the flag into the reset input of all 24 held flops of the lane, a path
-    // that failed clk_link in run U3.
     always_ff @(posedge clk) begin
-      gather[lane] <= {gather[lane][19:0], bad_now[lane] ? 4'd0 : nibble};
-      if (load) begin
-        held[lane]     <= gather[lane];
-        held_bad[lane] <= bad_now[lane];
+      gather[lane] <= {gather[lane][19:0], bad_now[lane] ? 4'd0 : read_data[lane*4 +: 4]};
+    end
+
+    // position lane takes lane + 4 on a shift; the last four positions only load
+    if (lane < LANES - STEP) begin : g_shift
+      logic shift;
+
+      (* keep *) always_ff @(posedge clk) begin
+        if (release_frame) shift <= SHIFT_EDGES[0];
+        else shift <= shift_next;
+        if (rst) shift <= 1'b0;
       end
+
+      always_ff @(posedge clk) begin
+        if (load) held[lane] <= {bad_now[lane], gather[lane]};
+        else if (shift) held[lane] <= held[lane + STEP];
+      end
+    end else begin : g_top
+      always_ff @(posedge clk) begin
+        if (load) held[lane] <= {bad_now[lane], gather[lane]};
+      end
+    end
+  end
+
+  // sources of the word's samples: held positions 0 to 7 and the gather registers of lanes
+  // 0 to 3, each a sample with its bad flag in bit 24
+  logic [SOURCES-1:0][24:0] source;
+
+  for (genvar s = 0; s < SOURCES; s++) begin : g_source
+    if (s < POSITIONS) begin : g_held
+      assign source[s] = held[s];
+    end else begin : g_head
+      assign source[s] = {bad_now[s - POSITIONS], gather[s - POSITIONS]};
     end
   end
 
   // word writer
   logic [5:0] word_count;
   logic [3:0] slot_word;
-  logic [9:0] pair;
-  logic [9:0] pair_flag_n;
   logic       start;
   logic       write;
 
@@ -249,72 +322,64 @@ module frame_hold
     if (write) begin
       word_count <= word_count == 6'(FRAME_WORDS - 1) ? 6'd0 : word_count + 6'd1;
       slot_word  <= slot_word == 4'(SLOT_WORDS - 1) ? 4'd0 : slot_word + 4'd1;
-      pair       <= slot_word == 4'(SLOT_WORDS - 1) ? {pair[7:0], pair[9:8]} : {pair[6:0], pair[9:7]};
-      pair_flag_n <= ~(slot_word == 4'(SLOT_WORDS - 1) ? {pair[7:0], pair[9:8]}
-                                                       : {pair[6:0], pair[9:7]});
     end
 
     if (rst) begin
       release_now <= 1'b0;
       word_count  <= 6'd0;
       slot_word   <= 4'd0;
-      pair        <= 10'd1;
-      pair_flag_n <= ~10'd1;
     end
   end
 
-  // The bad flag has its own copy of pair, next to its OR tree: the route from a pair that
-  // also steered the 144 sample multiplexers set the clk_link limit of the first routed image.
-  // The copy is stored inverted, so that synthesis does not merge it with pair.
-  logic [9:0] pair_flag;
-  assign pair_flag = ~pair_flag_n;
-
-  // Each sample position has its own copy of pair, which steers its 24 multiplexers of 10
-  // inputs, so that no flip-flop drives all 144 (the clk_link limit of run U12 seed 3 was a
-  // route of 3.19 ns from pair into the selection). Each copy rotates itself, and keep holds
-  // the copies apart.
-  logic [WORD_SAMPLES-1:0][9:0] pair_sample;
-
-  for (genvar v = 0; v < WORD_SAMPLES; v++) begin : g_pair_copy
-    logic [9:0] copy;
-
-    (* keep *) always_ff @(posedge clk) begin
-      if (write)
-        copy <= slot_word == 4'(SLOT_WORDS - 1) ? {copy[7:0], copy[9:8]} : {copy[6:0], copy[9:7]};
-      if (rst) copy <= 10'd1;
-    end
-
-    assign pair_sample[v] = copy;
-  end
-
-  // select six lanes, starting at lane 2 * (index of the set bit of pair)
+  // Each sample position has one select flip-flop per source that it uses, set from the tables
+  // in the cycles where a word takes that source, so that a select drives only its 25 bits. Like
+  // the strobes, each select is looked up a cycle earlier. A
+  // sample with no slot, or a cycle with no word, selects nothing and is zero.
   slot_sample_t [WORD_SAMPLES-1:0] samples;
-  logic                            any_bad;
+  logic [WORD_SAMPLES-1:0]         sample_bad;
 
-  always_comb begin
-    logic [23:0] value;
-    logic        value_bad;
-    any_bad = 1'b0;
-    for (int v = 0; v < WORD_SAMPLES; v++) begin
-      value     = 24'd0;
-      value_bad = 1'b0;
-      for (int i = 0; i < 10; i++) begin
-        value     = value | ({24{pair_sample[v][i]}} & held[(2 * i + v) % LANES]);
-        value_bad = value_bad | (pair_flag[i] & held_bad[(2 * i + v) % LANES]);
+  for (genvar v = 0; v < WORD_SAMPLES; v++) begin : g_sample
+    logic [SOURCES-1:0][24:0] chosen;
+
+    for (genvar s = 0; s < SOURCES; s++) begin : g_choice
+      localparam logic [FRAME_CYCLES-1:0] TAKES      = source_table(v, s);
+      localparam logic [FRAME_CYCLES-1:0] TAKES_NEXT = advance(TAKES);
+
+      if (TAKES != '0) begin : g_used
+        logic select_next;
+        logic select;
+
+        always_ff @(posedge clk) begin
+          if (release_frame) select_next <= TAKES[1];
+          else select_next <= TAKES_NEXT[ahead];
+          if (rst) select_next <= 1'b0;
+        end
+
+        (* keep *) always_ff @(posedge clk) begin
+          if (release_frame) select <= TAKES[0];
+          else select <= select_next;
+          if (rst) select <= 1'b0;
+        end
+
+        assign chosen[s] = {25{select}} & source[s];
+      end else begin : g_unused
+        assign chosen[s] = '0;
       end
-      if (slot_word == 4'(SLOT_WORDS - 1) && v >= SLOTS - WORD_SAMPLES * (SLOT_WORDS - 1)) begin
-        value     = 24'd0;
-        value_bad = 1'b0;
-      end
-      samples[v] = value;
-      any_bad    = any_bad | value_bad;
+    end
+
+    always_comb begin
+      logic [24:0] value;
+      value = '0;
+      for (int s = 0; s < SOURCES; s++) value = value | chosen[s];
+      samples[v]    = value[23:0];
+      sample_bad[v] = value[24];
     end
   end
 
   always_ff @(posedge clk) begin
     wr_en                <= write;
     wr_word.period_start <= slot_word == 4'd0;
-    wr_word.bad          <= any_bad;
+    wr_word.bad          <= |sample_bad;
     wr_word.word         <= slot_word;
     wr_word.sample       <= samples;
     if (rst) wr_en <= 1'b0;

@@ -3,7 +3,7 @@
 
 Line c holds ticks 4c to 4c + 3 and is the word at link_rx's lane_bits input during clk_link
 cycle c. Every event is dated by the line that holds the last bit it needs, and the receiver's
-outputs follow at fixed cycle offsets from that line (see doc/spec/link.rst).
+outputs follow at fixed cycle offsets from that line (Link receiver, in the specification).
 """
 import os
 import sys
@@ -30,21 +30,30 @@ HUNT, CONFIRM, FRAMED = range(3)
 
 
 def word_times():
-    """Readout cycle of each slot word, as frame_hold derives it."""
-    split, load_first, sample_cycles, columns = 9, 8, 6, 13
+    """Readout cycle of each slot word, from the column hold schedule of frame_hold."""
+    times = []
+    for k in range(SLOT_WORDS * link.PERIODS_PER_FRAME):
+        period, w = divmod(k, SLOT_WORDS)
+        first = link.SLOTS * period + WORD_SAMPLES * w
+        last = link.SLOTS * period + min(WORD_SAMPLES * (w + 1), link.SLOTS) - 1
+        column, lane = divmod(first, LANES)
 
-    def lag(lane):
-        return 0 if lane < split else 1
+        # check the word's lanes
+        if lane % 2:
+            raise ValueError("word %d starts at odd lane %d" % (k, lane))
+        if last // LANES >= link.COLUMNS:
+            raise ValueError("word %d runs past column %d" % (k, link.COLUMNS - 1))
 
-    times, t = [], -1
-    for k in range(45):
-        low = 0
-        for v in range(WORD_SAMPLES):
-            s = WORD_SAMPLES * (k % SLOT_WORDS) + v
-            if s < link.SLOTS:
-                g = link.SLOTS * (k // SLOT_WORDS) + s
-                low = max(low, sample_cycles * (g // LANES) + load_first + 1 + lag(g % LANES))
-        t = max(t + 1, low)
+        # pick a held cycle of its column, the last one for a word that spans two
+        if last // LANES == column:
+            t = 6 * column + 9 + lane // 4
+        else:
+            t = 6 * column + 14
+
+        # keep one word per cycle, in period order
+        if times and t <= times[-1]:
+            raise ValueError("word %d at readout cycle %d, word %d at %d"
+                             % (k - 1, times[-1], k, t))
         times.append(t)
     return times
 

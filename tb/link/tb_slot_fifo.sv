@@ -8,13 +8,12 @@ module tb_slot_fifo;
   localparam real DP_HALF   = 1.0e6 / 81.92 / 2.0;
   localparam real DRIFT     = 100.0e3;   // 2D in ps, with D = 50 ns assumed
 
-  // write slot of each word of a frame, in clk_link cycles from the release decision, as
-  // frame_hold schedules them
+  // write cycle of each word after the frame's release, on the frame hold's schedule
   function automatic int word_time(input int k);
     int times [45];
-    times = '{9, 10, 11, 15, 16, 17, 21, 22, 23, 24, 27, 28, 29, 33, 34, 35, 36, 39, 40, 41, 45,
-              46, 47, 48, 51, 52, 53, 57, 58, 59, 60, 63, 64, 65, 69, 70, 71, 72, 75, 76, 77, 81,
-              82, 83, 84};
+    times = '{9, 10, 12, 14, 16, 17, 20, 21, 23, 24, 26, 28, 29, 32, 33, 35, 36, 39, 40, 41, 44,
+              45, 47, 48, 51, 52, 54, 56, 57, 59, 60, 63, 64, 66, 68, 70, 71, 72, 75, 76, 78, 80,
+              82, 83, 85};
     return times[k];
   endfunction
 
