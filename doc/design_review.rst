@@ -6,8 +6,9 @@ failing case they showed, its severity, the fix now in the specification, and th
 that covers it. A second reading of the plan added rows 12 to 16, and rows 17 to 23 are faults
 found during the design. Rows 28 to 30 come from a separate reading of the link reset copy, the
 stages' builder write registers, the frame hold's pair copies and the slot FIFO's flag RAM
-against the specification. The "Status" column says whether the covering check exists and what
-it showed.
+against the specification. Rows 31 to 33 come from a review of the frame hold's shifted column
+hold (commit 391b3ce), its specification and the receiver testbench that checks it. The "Status"
+column says whether the covering check exists and what it showed.
 
 .. list-table::
    :header-rows: 1
@@ -323,3 +324,63 @@ it showed.
        enable on the other.
      - CI check ``netlist-primitives``
      - met: netlist equals RTL over 20,000 cycles
+   * - 31
+     - No fault was found in the shifted column hold. It was worked cycle by cycle for a bad frame
+       on each lane in turn and on lanes 16 to 19 and 0 to 3 in consecutive frames, which covers
+       the samples and the bad flag of every word that spans two columns. It was also worked for
+       a loss of framing while a frame is written, with words 41 to 44 at readout cycles 80, 82,
+       83 and 85 of the free-running count, and for release decisions 80 cycles apart and at any
+       count after a master jump or a reset. Word 44 is written before the next frame's first
+       load (readout cycle 8) and shift (cycle 9), slots 52 and 53 select nothing, and
+       ``bad_now`` changes after word 41 has taken it. A reset in mid-frame stops the writes
+       until the next release with ``release_go``. The two-step lookups equal the tables one
+       cycle later, and a release loads entries 0 and 1. Row 80, read in the release cycle,
+       leaves the gather registers before the load in readout cycle 8, so a four-state run
+       writes no unknown word. read_slang puts ``keep`` on the 18 select, 20 load and 16 shift
+       flip-flops, and opt_merge never merges two cells that both carry it.
+     - none
+     - None needed.
+     - ``tb_link_rx`` with the receiver cases ``every_lane``, ``spanning_lanes`` and
+       ``loss_writing`` (these bad lanes and losses), and ``tb_slot_fifo``. A testbench of
+       ``frame_hold`` alone with random bad lanes, losses, master jumps and resets against a copy
+       of the hold RAM was run but is not committed.
+     - met: 162 passed, 0 failed in Verilator and 324 in Verilator and Icarus together, every
+       case in both; the ``frame_hold`` testbench matched about 13,000 words per seed in
+       Verilator and 3,790 in Icarus. CI check ``kept-copies`` passes on the synthesis of
+       391b3ce (18 selects, 20 load and 16 shift strobes).
+   * - 32
+     - The link section says that the 69.2 ns read start is set by word 8 of period 1 when period
+       1 follows period 0 by 10 clk_dp cycles, and that 61.1 ns would do in the other phases. The
+       phases are fixed by ``dp_start``, which puts period 0 of frame 0 on superframe cycle 0.
+       Frames 1, 4, 7 and so on are read in the 10-cycle phase. Frame 1 has its period 0 read 54
+       cycles (659.2 ns) after that of frame 0, while its word 0 is written 651.0 ns later, and
+       the later frames repeat this. Their read start is therefore 8.1 ns later than that of
+       frame 0, and their word 8 of period 1 (readout cycle 39 in both schedules) needs only
+       61.1 ns at frame 0. Word 6 of period 0 set the 69.2 ns of the earlier schedule, and it
+       moved from readout cycle 21 to 20. With the 44.8 ns crossing the new schedule needs
+       61.1 ns, so the 69.2 ns budget holds 8.1 ns (4 ticks) that the text does not show.
+     - low
+     - State that the schedule needs 61.1 ns, set by word 6 of period 0 in frames read from
+       superframe cycle 0 and equally by word 8 of period 1 in frames read from cycle 22, and
+       that the budget keeps 69.2 ns as margin. ``FIFO_READY_TICKS`` is left at 464.
+     - Arithmetic in this row, from the write times of Deskew and frame hold and the read cycles
+       of Datapath schedule
+     - fixed: the link section now gives 61.1 ns and the 8.1 ns of margin
+   * - 33
+     - The receiver testbench ends the link reset and presents line 0 with blocking assignments
+       on a clk_link edge, so whether the receiver sees them at that edge depends on the
+       simulator. Verilator takes both at the edge, and Icarus takes each a cycle later. In a
+       case whose noise holds an alignment word that begins in line 0 (noise seed 28, lane 0
+       start tick 333), lane 5 takes that word in Verilator but a later one in Icarus. The link
+       then comes up at cycle 3,057 instead of 2,657, and Icarus fails the case on every slot
+       word, the toggles and the link-up. Only the first case runs in Icarus, and the basic case
+       has no such word, so the four-state run passes on its data alone.
+     - low
+     - Release both resets and present line 0 at the falling edge before the first sampling
+       edge, so that every simulator starts the wire in the same cycle, and run every receiver
+       case in Icarus. With that change the case passes in both simulators, and the basic and
+       spanning cases still pass in Verilator.
+     - ``tb_link_rx`` on every receiver case in Icarus (``tb/link/run.py --icarus``, outside
+       CI, now runs them all)
+     - fixed: the testbench changes its inputs at the falling edge; 324 passed, 0 failed with
+       every case in both simulators

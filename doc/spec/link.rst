@@ -76,7 +76,8 @@ share a cycle.
 
 Each sample position has one select flip-flop for each source that it uses (2, 3 or 4), set
 from the schedule a cycle ahead, so that a select drives only its sample's 25 bits. Each lane has
-its own copies of the load and shift strobes, so that no flip-flop steers all 480 hold bits. A
+its own load strobe, and each of lanes 0 to 15 its own shift strobe, so that no flip-flop
+steers all 480 hold bits. A
 sample with no slot, and every cycle without a word, selects nothing and reads zero.
 
 A slot word holds six samples. Word ``w`` of period ``p`` carries slots ``6w`` to ``6w + 5`` of
@@ -161,9 +162,10 @@ In the table, lane 0's alignment word ends in line ``c0``, ``offset`` is ``lane0
 The last row allows one clk_link cycle and three clk_dp cycles (44.8 ns) for the crossing of a
 word. With that, the datapath may start reading a frame 69.2 ns after the FIFO took its word 0,
 and the later words of every period are still written ahead of a read of nine words in nine
-cycles. The datapath reads the periods 11, 11 and 10 clk_dp cycles apart, and the 69.2 ns are
-set by word 8 of period 1 when period 1 follows period 0 by 10 cycles. In the other two phases
-61.1 ns would do.
+cycles. The word schedule above needs 61.1 ns. It is set by words 6 and 8 of period 0 in the
+frames whose period 0 is read at superframe cycle 0, and equally by word 8 of period 1 in those read
+from cycle 22. The budget keeps the 69.2 ns of the earlier schedule, which leaves 8.1 ns
+(4 ticks) of margin.
 
 Slot FIFO
 ---------
@@ -180,7 +182,7 @@ The writes of a frame are spread over 77 cycles and come no faster than the read
 does not carry a whole frame. With the datapath reading word 0 of each frame 69.2 ns after it
 was written, at most 7 words are in the FIFO. Each 100 ns that the read point lies later adds
 about 7 words, so with the drift margin of the Fixed latency section (D = 50 ns, *assumed*) the
-pre-fill is 2D (100 ns) and the fill reaches 20 words at a wander of +2D. To that the fill adds
+pre-fill is 2D (100 ns) and the fill reaches 21 words at a wander of +2D. To that the fill adds
 the excess of the latency target over the least latency (up to 324 words at the largest target)
 and the start quantization of the timebase, within the 512 words. A read that finds the FIFO empty while the link is
 open is an underflow, and a write that finds it full is an overflow.

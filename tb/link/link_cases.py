@@ -140,6 +140,41 @@ def drop_case(name, step):
     raise RuntimeError("no seed puts an alignment word in the line wanted")
 
 
+def case_every_lane():
+    start, skews = 517, lane_skews(21, 16)
+    wire = clean("every_lane", start, 70, skews, 22, 23)
+    first = up_frame(wire, start)
+    frame = lambda f, lane: start + skews[lane] + (first + f) * FRAME_BITS  # noqa: E731
+    for lane in range(LANES):
+        # one payload bit per lane, two frames apart, each column in turn
+        column = lane % 13
+        wire.flip(lane, frame(2 + 2 * lane, lane) + 4 + 24 * column + 7)
+    return wire, "one bad frame on every lane in turn, at a different column each"
+
+
+def case_spanning_lanes():
+    start, skews = 211, lane_skews(24, 10)
+    wire = clean("spanning_lanes", start, 40, skews, 25, 26)
+    first = up_frame(wire, start)
+    frame = lambda f, lane: start + skews[lane] + (first + f) * FRAME_BITS  # noqa: E731
+    for i, lane in enumerate((16, 17, 18, 19, 0, 1, 2, 3)):
+        wire.flip(lane, frame(2 + i, lane) + 4 + 24 * 11 + 3)
+    return wire, "bad frames on lanes 16 to 19 and 0 to 3 in consecutive frames"
+
+
+def case_loss_writing():
+    start, skews = 333, lane_skews(27, 12)
+    wire = clean("loss_writing", start, 60, skews, 28, 29)
+    first = up_frame(wire, start)
+    frame = lambda f, lane: start + skews[lane] + (first + f) * FRAME_BITS  # noqa: E731
+    # two lanes bad in one frame, a loss while the frame before is being written
+    wire.flip(18, frame(6, 18) + 300)
+    wire.flip(1, frame(6, 1) + 10)
+    wire.flip(19, frame(20, 19) + 5)
+    wire.flip(19, frame(21, 19) + 5)
+    return wire, "loss of framing from two lanes, then from one lane twice, while frames are written"
+
+
 CASES = {
     "basic": case_basic,
     "errors": case_errors,
@@ -152,6 +187,9 @@ CASES = {
     "drop_2": lambda: drop_case("drop_2", 2),
     "drop_3": lambda: drop_case("drop_3", 3),
     "drop_4": lambda: drop_case("drop_4", 4),
+    "every_lane": case_every_lane,
+    "spanning_lanes": case_spanning_lanes,
+    "loss_writing": case_loss_writing,
 }
 
 

@@ -2,8 +2,8 @@
 """Build and run the link receiver testbenches; ends with a line "N passed, N failed".
 
 The receiver cases are written by link_cases.py. Verilator runs every testbench; with
---icarus the receiver's basic case and the two small testbenches also run in Icarus, where
-unknown values show.
+--icarus every testbench and receiver case also runs in Icarus, where unknown values show
+(about ten minutes more).
 """
 import argparse
 import os
@@ -101,8 +101,7 @@ def main():
                 total_failed += 1
                 continue
             if name == "tb_link_rx":
-                runs = names if not icarus else names[:1]
-                for case in runs:
+                for case in names:
                     passed, failed = run("%s %s" % (name, case),
                                          command + ["+case=" + os.path.join(cases_folder, case)],
                                          1800)

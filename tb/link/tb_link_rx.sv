@@ -350,13 +350,17 @@ module tb_link_rx;
     $display("tb_link_rx: %s, %0d lines, %0d words and %0d events expected", case_path,
              line_count, word_count, event_count);
 
-    repeat (20) @(posedge clk_link);
+    // Release the resets and give line 0 between edges, so that every simulator takes them at
+    // the same clk_link edge.
+    repeat (19) @(posedge clk_link);
+    @(negedge clk_link);
     rst_link = 1'b0;
     rst_dp   = 1'b0;
-    @(posedge clk_link);
+    @(negedge clk_link);
     lane_bits = lines[0];
     cycle = 0;
     running_lines = 1'b1;
+    @(posedge clk_link);
     #1;
 
     // no unknown control output after the resets

@@ -150,6 +150,28 @@ are above the image's 81.92 MHz. The sources of commit 8e05f66 were not placed a
 again. Synthesized with the same script, they give 8,720 LUT4 and 7,290 registers, against 8,683
 and 7,315 at commit 064b3ba.
 
+## Commit 391b3ce
+
+The frame assembler's winner lookup changed in commit 44cc848, and the rest of the unit is as at
+064b3ba. `flow/ooc/filterbank.sh` on a copy of the commit's files (seed 1), and the nextpnr
+command above with `--detailed-timing-report` for seed 2, from the same synthesis:
+
+| Seed | Fmax | Worst path |
+|---|---|---|
+| 1 | 121.02 MHz | polyphase product (`g_polyphase[1]`, multiplier output P9) into the first adder, 8.26 ns |
+| 2 | 127.11 MHz | assembler frame register into the first eight-point transform's adder, 7.87 ns |
+
+```
+Info:     Total LUT4s:     17027/83640    20%
+Info: 	          TRELLIS_FF:    7570/  83640     9%
+Info: 	        TRELLIS_COMB:   17921/  83640    21%
+Info: Max frequency for clock 'clk_dp': 121.02 MHz (PASS at 110.00 MHz)
+```
+
+Both seeds pass the 110 MHz target. Seed 2, which missed by 1 MHz at 064b3ba on a polyphase
+adder, now passes by 17 MHz with a netlist whose polyphase units did not change, which supports
+the reading of that miss as placement spread. Seeds 3 and 4 were not run.
+
 ## Not run
 
 Only seeds 1 to 3 were run for run 6, and seeds 1 and 2 for commit 064b3ba. Hold was checked

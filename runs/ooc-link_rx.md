@@ -219,3 +219,19 @@ With the slot FIFO's flags in block RAM and the frame hold's pair copies (the wr
 link reset as an input, so the FIFO's reset copy is not part of it), `flow/ooc/link_rx.sh` on
 fresh clones, seeds 1 and 2: clk_link 197.55 and 183.42 MHz
 against 165, clk_dp 189.47 and 190.26 MHz against 110. Seeds 3 and 4 were not run.
+
+## Commit 391b3ce
+
+The frame hold's held samples now shift down four lanes per cycle, and each sample of a slot
+word chooses from 2 to 4 registers instead of 10 lanes (Deskew and frame hold).
+`flow/ooc/link_rx.sh` on copies of the commit's files, seeds 1 and 2:
+
+| Seed | clk_link (target 165) | clk_dp (target 110) | Total LUT4 | TRELLIS_FF |
+|---|---|---|---|---|
+| 1 | 181.85 MHz | 186.15 MHz | 2,965 | 3,405 |
+| 2 | 190.62 MHz | 180.96 MHz | 2,965 | 3,405 |
+| acf84c7, seeds 1 and 2 | 197.55 and 183.42 MHz | 189.47 and 190.26 MHz | 3,325 | 3,425 |
+
+The unit lost 360 LUT4. Seed 1's worst clk_link path is the lane 0 position compare into the
+master position's reset (5.50 ns, five LUT levels), not the frame hold. Seeds 3 and 4 were not
+run.
