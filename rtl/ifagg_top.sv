@@ -614,12 +614,18 @@ module ifagg_top
     target_value <= use_shadow ? shadow_gain_target : slot_target;
   end
 
-  // Give the slot gain its own copy of the block length. Its block count and the ramp's first
-  // update period use the same expression of it, and synthesis shared that logic across the
-  // die, from the output chain's box into the slot gain's.
+  // Give the slot gain its own copies of the block length and the manual gain flag. Its block
+  // count and the ramp's first update period use the same expression of the block length, and
+  // synthesis shared that logic across the die, from the output chain's box into the slot
+  // gain's. The flag's route from the settings in the control box set the clk_dp limit of run
+  // U17 seed 5.
   logic [2:0] block_length_gain;
+  logic       manual_gain_gain;
 
-  always_ff @(posedge clk_dp) block_length_gain <= block_length_dp;
+  always_ff @(posedge clk_dp) begin
+    block_length_gain <= block_length_dp;
+    manual_gain_gain  <= manual_gain_dp;
+  end
 
   slot_gain #(.SLOTS_ACTIVE(SLOTS_ACTIVE), .TARGET_LATENCY(GAIN_LATENCY)) u_slot_gain (
     .clk                 (clk_dp),
@@ -628,7 +634,7 @@ module ifagg_top
     .in_valid            (fifo_rd_valid),
     .dp_start            (dp_start_gain),
     .hold                (hold),
-    .manual_gain         (manual_gain_dp),
+    .manual_gain         (manual_gain_gain),
     .feedback_enable     (feedback_enable_dp),
     .block_length        (block_length_gain),
     .gain_min            (gain_min_dp),

@@ -80,7 +80,9 @@ cycle. Its outputs ``B[m1][k2]`` fit 18 bits, because each butterfly sum stays a
 316,432 before the shift by 2. A corner turn of eight distributed RAMs stores ``B[m1][k2]`` in
 bank ``(m1 + k2) mod 8`` at address ``m1``, double-buffered, so that one row ``m1`` can be read
 per cycle after the eighth column has arrived. A rotator of three mux levels on each side moves
-the lanes to and from the banks.
+the lanes to and from the banks. On the read side each bank counts its own read address and
+each output lane its own rotation, so that no register drives all 72 RAMs and their
+multiplexers.
 
 The twiddle stage multiplies lanes ``k2 = 1`` to 7 by ``W[k2 m1]`` on four MULT18X18D each (28
 in all), with the operand and product registers inside the blocks. Lane 0 is delayed to match.

@@ -13,8 +13,8 @@ static value. The offset arithmetic, the target check, the alignment state, the 
 drift measurement and the measured latency run on clk_dp (81.92 MHz). clk_dp comes from the
 same PLL and runs through a reset of any single domain. clk_dac would not do, because a DAC
 domain reset stops it together with its edge clock. The clk_ts logic takes the timebase reset
-through four local copies (count and frame start, phase trackers, windows, restart phase
-ring), a cycle after the reset synchronizer, so that the reset's route is not in series with
+through six local copies (count, late count, frame start, phase trackers, windows, restart
+phase ring), a cycle after the reset synchronizer, so that the reset's route is not in series with
 its LSR logic.
 
 Measurement

@@ -99,16 +99,29 @@ module ifft64
   logic       read_active;
   logic [2:0] read_index;
   logic       read_buffer;
+  logic       read_start;
   logic [7:0][35:0] bank_data;
 
+  assign read_start = write_valid && first_beat == 3'd7;
+
+  // Each bank counts its own read address, and each output lane its own rotation, the same way
+  // as read_index, so that no flip-flop drives all 72 RAMs and the 288 multiplexers. The route
+  // from read_index to the far banks set the clk_dp limit of run U17 seed 4.
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank
     logic [35:0] memory [16];
+    logic [3:0]  address;
 
     always_ff @(posedge clk_dp) begin
       if (write_valid) memory[{first_buffer, 3'(bank) - first_beat}] <= write_data[bank];
     end
 
-    assign bank_data[bank] = memory[{read_buffer, read_index}];
+    (* keep *) always_ff @(posedge clk_dp) begin
+      if (rst_dp) address <= '0;
+      else if (read_start) address <= {first_buffer, 3'd0};
+      else if (read_active) address[2:0] <= address[2:0] + 3'd1;
+    end
+
+    assign bank_data[bank] = memory[address];
   end
 
   // Read row m1 once all eight beats are in
@@ -117,7 +130,7 @@ module ifft64
       read_active <= 1'b0;
       read_index  <= '0;
       read_buffer <= 1'b0;
-    end else if (write_valid && first_beat == 3'd7) begin
+    end else if (read_start) begin
       read_active <= 1'b1;
       read_index  <= '0;
       read_buffer <= first_buffer;
@@ -132,7 +145,16 @@ module ifft64
   logic signed [17:0] turn_re [8], turn_im [8];
   logic signed [17:0] twiddle_re [8], twiddle_im [8];
 
-  assign bank_rotated = rotate(bank_data, read_index);
+  for (genvar lane = 0; lane < 8; lane++) begin : g_rotate
+    logic [2:0] amount;
+
+    (* keep *) always_ff @(posedge clk_dp) begin
+      if (rst_dp || read_start) amount <= '0;
+      else if (read_active) amount <= amount + 3'd1;
+    end
+
+    assign bank_rotated[lane] = bank_data[3'(lane) + amount];
+  end
 
   always_ff @(posedge clk_dp) begin
     for (int k2 = 0; k2 < 8; k2++) begin

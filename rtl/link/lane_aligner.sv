@@ -12,6 +12,7 @@ module lane_aligner
   input  logic        counting,
   output logic [3:0]  word,
   output logic [6:0]  position,
+  output logic        at_start,
   output logic        positioned,
   output logic        framed,
   output logic [1:0]  offset,
@@ -200,6 +201,7 @@ module lane_aligner
   always_ff @(posedge clk) begin
     word       <= current;
     position   <= pos_now;
+    at_start   <= pos_now == 7'd0;
     positioned <= !hunting && !drop && run && !restart;
     if (rst) positioned <= 1'b0;
   end

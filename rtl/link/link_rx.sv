@@ -63,6 +63,10 @@ module link_rx
   logic [LANES-1:0][3:0]  word;
   logic [LANES-1:0][6:0]  position;
   logic [LANES-1:0]       positioned;
+  // Only lane 0's start flag sets the master position.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [LANES-1:0]       at_start;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [LANES-1:0]       framed;
   // Only lane 0's bit offset leaves the receiver.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -82,6 +86,7 @@ module link_rx
       .counting    (running),
       .word        (word[lane]),
       .position    (position[lane]),
+      .at_start    (at_start[lane]),
       .positioned  (positioned[lane]),
       .framed      (framed[lane]),
       .offset      (offset[lane]),
@@ -100,7 +105,9 @@ module link_rx
   logic       master_parity;
   logic       master_set;
 
-  assign master_set = positioned[0] && position[0] == 7'd0;
+  // Lane 0's start flag is its position compare, registered beside the count: the compare
+  // after a route across the lanes set the clk_link limit of run U17 seed 5.
+  assign master_set = positioned[0] && at_start[0];
 
   always_ff @(posedge clk_link) begin
     if (master_set) begin
