@@ -21,12 +21,8 @@ REGIONS = [
     # The slot gain stays above the link's corner (rows 67 to 93 of columns 2 to 30), where the
     # frame hold's sample selection needs the routing: router2's overuse in the runs that did
     # not converge lay in columns 8 to 31, rows 64 to 95.
-    # The gain controller's sequential divider and its decisions keep to the left of the slot
-    # gain, over the first two units' block RAMs. Left to the gain band it spread from column 2
-    # to column 40 (clk_dp limit of run U17 seeds 1 and 2).
-    ("gain_control", (2, 36, 18, 66), ["u_slot_gain.controller."]),
     ("gain", (2, 2, 45, 66), ["u_slot_gain.", "dp_start_gain", "block_length_gain",
-                              "manual_gain_gain"]),
+                              "manual_gain_gain", "feedback_enable_gain"]),
     # The registers, the read-back, the datapath settings, the SPI port and the datapath control
     # sit right of the link's corner, where the placer had put most of them, and no longer
     # share the corner.

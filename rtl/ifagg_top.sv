@@ -617,14 +617,16 @@ module ifagg_top
   // Give the slot gain its own copies of the block length and the manual gain flag. Its block
   // count and the ramp's first update period use the same expression of the block length, and
   // synthesis shared that logic across the die, from the output chain's box into the slot
-  // gain's. The flag's route from the settings in the control box set the clk_dp limit of run
-  // U17 seed 5.
+  // gain's. The flags' routes from the settings in the control box set the clk_dp limit of
+  // run U17 seed 5 and run U18 seed 3.
   logic [2:0] block_length_gain;
   logic       manual_gain_gain;
+  logic       feedback_enable_gain;
 
   always_ff @(posedge clk_dp) begin
-    block_length_gain <= block_length_dp;
-    manual_gain_gain  <= manual_gain_dp;
+    block_length_gain    <= block_length_dp;
+    manual_gain_gain     <= manual_gain_dp;
+    feedback_enable_gain <= feedback_enable_dp;
   end
 
   slot_gain #(.SLOTS_ACTIVE(SLOTS_ACTIVE), .TARGET_LATENCY(GAIN_LATENCY)) u_slot_gain (
@@ -635,7 +637,7 @@ module ifagg_top
     .dp_start            (dp_start_gain),
     .hold                (hold),
     .manual_gain         (manual_gain_gain),
-    .feedback_enable     (feedback_enable_dp),
+    .feedback_enable     (feedback_enable_gain),
     .block_length        (block_length_gain),
     .gain_min            (gain_min_dp),
     .gain_max            (gain_max_dp),

@@ -128,10 +128,6 @@ moves all blocks to legal sites at the end, far from their logic.
      - 2 to 45, rows 2 to 66
      - 34, 58 and 10: 4 to 22, one row per unit
      - 46, 46 and 22: 4 to 22
-   * - gain controller
-     - 2 to 18, rows 36 to 66, inside the slot gain's box
-     - none
-     - none
    * - registers, read-back, datapath settings, SPI port, commit control
      - 32 to 72, rows 50 to 93, right of the link's corner
      - none
@@ -190,9 +186,7 @@ columns 8 to 31, rows 64 to 95, while the slot gain's second unit, the registers
 read-back shared that corner. The slot gain therefore ends at row 66, its second unit's block
 RAMs share row 46 with the first unit's, and the register block and the commit control have
 their own box. Each sample of a slot word now chooses from at most four hold and gather
-registers (Deskew and frame hold). The gain controller has a box of its own at the left of the
-slot gain (columns 2 to 18, rows 36 to 66), over the block RAMs of the first two units, because
-in the slot gain's band it spread from column 2 to column 40.
+registers (Deskew and frame hold).
 
 Cells are assigned by name, but the cells that the packer keeps in one slice must share a
 region: a carry chain with the flip-flops its sums drive, a flip-flop on the direct input of

@@ -105,6 +105,13 @@ module gain_controller
     limits_ordered <= gain_max > gain_min;
   end
 
+  // Take the block length at the start of each update, beside the scaling. The scan's copy sits
+  // with the slot gain's block logic, and its route into the scaled target and the hold
+  // threshold set the clk_dp limit of run U17 seeds 1 and 2. It changes only with the start.
+  logic [2:0] units;
+
+  always_ff @(posedge clk) if (start) units <= block_units;
+
   logic running;
   assign running    = state != IDLE && !job;
   assign job_busy   = state != IDLE && job;
@@ -230,7 +237,7 @@ module gain_controller
 
       // T * BL, BL being 1 to 4
       SCALE: begin
-        case (block_units)
+        case (units)
           3'd2:    scaled_target <= {1'b0, target, 1'b0};
           3'd3:    scaled_target <= {2'b0, target} + {1'b0, target, 1'b0};
           3'd4:    scaled_target <= {target, 2'b0};
@@ -344,12 +351,12 @@ module gain_controller
       // A saturated H keeps no backoff, as the true one would not: A is at
       // most BL * 2**33.
       KEEP_INIT: begin
-        case (block_units)
+        case (units)
           3'd2:    divisor <= 36'({result_hot, 1'b0});
           3'd4:    divisor <= 36'({result_hot, 2'b0});
           default: divisor <= 36'(result_hot);
         endcase
-        state <= block_units == 3'd3 ? KEEP_ADD : KEEP_LOAD;
+        state <= units == 3'd3 ? KEEP_ADD : KEEP_LOAD;
       end
 
       KEEP_ADD: begin

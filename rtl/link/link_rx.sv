@@ -243,12 +243,14 @@ module link_rx
   assign link_up   = running;
   assign fifo_open = running || busy;
 
-  // The toggle is left out of the reset so that a reset never looks like a frame start.
+  // The toggle is left out of the reset so that a reset never looks like a frame start. It
+  // holds while the link is in reset, because the first clk_link edges after power-up or a
+  // clock stop still see the decision frozen before the reset.
   /* verilator lint_off PROCASSINIT */
   logic toggle = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
-  always_ff @(posedge clk_link) if (decision) toggle <= !toggle;
+  always_ff @(posedge clk_link) if (decision && !rst_link) toggle <= !toggle;
 
   assign frame_toggle = toggle;
 

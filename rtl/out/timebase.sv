@@ -129,7 +129,11 @@ module timebase #(
   // clk_dp and clk_dac phase
 
   logic dp_toggle;
-  logic dac_toggle;
+  // Start the DAC toggle at 0 as the configuration does. clk_dac stops while the DAC domain is
+  // in reset, so the reset cannot act before clk_ts samples the toggle and arms its lock count.
+  /* verilator lint_off PROCASSINIT */
+  logic dac_toggle = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk_dp) begin
     if (rst_dp)

@@ -77,11 +77,15 @@ module pc_generator (
 
   // Play the span, three taps per clock
   logic                    active;
-  logic [ROW_W-1:0]        step;
   logic [ROW_W-1:0]        last_step;
-  logic [1:0]              first_lane;
-  logic                    odd;
-  logic                    bank;
+  // Start the span layout at 0 as the configuration does. An idle generator still reads its
+  // sub-banks at the address it forms, and only the zero coefficients clear its deltas.
+  /* verilator lint_off PROCASSINIT */
+  logic [ROW_W-1:0]        step       = '0;
+  logic [1:0]              first_lane = '0;
+  logic                    odd        = 1'b0;
+  logic                    bank       = 1'b0;
+  /* verilator lint_on PROCASSINIT */
   logic signed [17:0]      c_a;
   logic signed [17:0]      c_b;
 

@@ -235,3 +235,10 @@ word chooses from 2 to 4 registers instead of 10 lanes (Deskew and frame hold).
 The unit lost 360 LUT4. Seed 1's worst clk_link path is the lane 0 position compare into the
 master position's reset (5.50 ns, five LUT levels), not the frame hold. Seeds 3 and 4 were not
 run.
+
+## Commit a9b52a9
+
+Lane 0's start flag is registered beside its position count in the aligner, and the master
+position takes it instead of comparing the position. Seeds 1 and 2: clk_link 185.84 and
+184.57 MHz against 165, clk_dp 188.79 and 185.15 MHz against 110, 2,978 LUT4 and 3,406
+flip-flops.

@@ -81,6 +81,14 @@ logic, and registers the frame-start change before it picks the tick, for the pa
 in the whole image (sixth place and route record). Alone, clk_ts then passes on all four seeds
 with less margin than on 713f564, and clk_dp reaches 202.59 to 229.62 MHz.
 
+## Commit a9b52a9
+
+The late count and the frame start sampling take reset copies of their own, six copies in all
+(the count's copy had reached their LSR inputs over 3.4 to 4.0 ns in run U17 of the eighth place
+and route record). `flow/ooc/timebase.sh` on copies of the commit's files, seeds 1 to 4, after
+routing: clk_ts 355.87, 370.10, 363.64 and 351.74 MHz against 330, clk_dp 220.12, 208.94, 224.67
+and 223.26 MHz against 110.
+
 ## Not checked
 
 - The whole image was placed and routed once, on the netlist of commit 352cb8c, before the
