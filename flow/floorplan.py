@@ -22,7 +22,7 @@ REGIONS = [
     # frame hold's sample selection needs the routing: router2's overuse in the runs that did
     # not converge lay in columns 8 to 31, rows 64 to 95.
     ("gain", (2, 2, 45, 66), ["u_slot_gain.", "dp_start_gain", "block_length_gain",
-                              "manual_gain_gain", "feedback_enable_gain"]),
+                              "manual_gain_gain", "feedback_enable_gain", "target_value"]),
     # The registers, the read-back, the datapath settings, the SPI port and the datapath control
     # sit right of the link's corner, where the placer had put most of them, and no longer
     # share the corner.

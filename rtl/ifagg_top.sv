@@ -23,7 +23,7 @@ module ifagg_top
   output logic              dac_dci
 );
   // datapath latencies in clk_dp cycles
-  localparam int GAIN_LATENCY   = 2;
+  localparam int GAIN_LATENCY   = 3;
   localparam int READ_LATENCY   = 1;
   localparam int SLOT_GAIN_PIPE = 6;
   localparam int FB_LATENCY     = 48;
@@ -610,8 +610,14 @@ module ifagg_top
   logic [31:0]       cancel_energy;
   logic              controller_late, feedback_late, sequence_error;
 
+  // Register the target once more in the slot gain's box. The route from the register block
+  // into the controller's scaling set the clk_dp limit of run U19 seeds 2 and 3. The controller
+  // waits for its block sum longer than the three cycles, so its schedule does not change.
+  logic [30:0] target_read;
+
   always_ff @(posedge clk_dp) begin
-    target_value <= use_shadow ? shadow_gain_target : slot_target;
+    target_read  <= use_shadow ? shadow_gain_target : slot_target;
+    target_value <= target_read;
   end
 
   // Give the slot gain its own copies of the block length and the manual gain flag. Its block

@@ -247,7 +247,9 @@ Ports
      - target read port. ``slot_target`` must be valid ``TARGET_LATENCY`` cycles after
        ``target_slot`` changes and hold while it stays, and must give the target that will be in
        force when the result takes effect. In the image the target table registers the address
-       and the top level the data, which uses both cycles of ``TARGET_LATENCY`` = 2
+       and the top level the data twice, once beside the table and once beside the slot gain,
+       which uses the three cycles of ``TARGET_LATENCY`` = 3. The block sum fetch that runs
+       alongside takes longer, so the controller's schedule is the same as with 2
    * - ``gain_write``, ``gain_write_slot[5:0]``, ``gain_write_value[16:0]``, ``gain_commit``
      - in
      - staged manual gains and their commit

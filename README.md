@@ -102,10 +102,10 @@ Figures come from the run records in `runs/`; each names its command and commit.
 | No corrupt sample at the DAC pins after a loss | none above the model's envelope | none in the loss cases | met |
 | Line coverage | 90% of the RTL lines | 96.0% (2,067 of 2,153) at commit 5d1fa98 (`runs/coverage.md`) | met |
 | Smoke test on the synthesized netlist | bit for bit | passes at commit 0f40537 (`runs/netlist-smoke.md`) | met |
-| Four-state run, no unknown control output after reset | none | unknown `dac_d` and status[3:1] once the timebase is armed (`runs/fourstate.md`) | not met |
+| Four-state run, no unknown control output after reset | none | none on `status`, `spi_miso`, `dac_dci`, `dac_d` or a domain reset, 8 passed, 0 failed (`make fourstate` on a clone of commit ceb0e4f, `runs/fourstate.md`) | met |
 | Place and route of the whole image | every clock met, hold too, on the committed seed and one of three others | run U16 (commit 44cc848, release target seeds 1 to 4, clean clone): every seed routed; clk_ts 260.35 to 310.85, **clk_link 98.86, 115.01, 112.50 and 91.55**, clk_dac 131.61 to 132.80 and **120.22** on seed 3, clk_dp 84.22, 88.12, 82.32 and 89.14, clk_ctl 63.11 to 72.37 MHz; nextpnr printed no hold violation. Run U15 (commit fd9beaa) seed 1 missed clk_dp only (77.91 MHz). Run U12 (commit 82f18e8) seed 3 met every clock (clk_dp 82.26 MHz) but seeds 1, 2 and 4 did not route. See `runs/pnr-seventh.md` | not met |
 | Crossings in the routed delays | every crossing listed, synchronized and within its bound | run U15 seed 1 (commit fd9beaa) and run U12 seed 3 (commit 82f18e8): every crossing and timed net within its bound (`scripts/pnr_report.py`); the other routed seeds were not read with it | met on the seeds read |
-| Units alone (out of context) | a third above their clock | at commit acf84c7, seeds 1 and 2: slot gain 123.69 and 131.53 MHz against 110, link receiver clk_link 197.55 and 183.42 MHz against 165, cancellation stage 125.49 and 121.97 MHz and pulse builder 130.12 and 139.98 MHz against 110 (`runs/ooc-slot_gain.md`, `runs/ooc-link_rx.md`, `runs/ooc-pc_stage.md`); timebase 338.18 to 344.23 MHz for clk_ts against 330 on all four seeds (commit 06b9df3, `runs/ooc-timebase.md`); DAC FIFO with transmitter 214.64 and 220.85 MHz against 165 (commit 98675f8, `runs/ooc-output.md`); filterbank 119.36 and **109.00 MHz** against 110 on seeds 1 and 2 (commit 064b3ba, `runs/ooc-filterbank.md`), seed 2 short by 1 MHz in a polyphase adder. The filterbank's assembler change of 44cc848 was not run out of context | not met (filterbank seed 2) |
+| Units alone (out of context) | a third above their clock | seeds 1 and 2 after routing: slot gain 128.39 and 129.27 MHz against 110, cancellation stage 129.28 and 119.65 MHz and pulse builder 130.12 and 139.98 MHz against 110 (commit ceb0e4f, `runs/ooc-slot_gain.md`, `runs/ooc-pc_stage.md`); link receiver clk_link 185.84 and 184.57 MHz against 165 and timebase clk_ts 351.74 to 370.10 MHz against 330 on four seeds (commit a9b52a9, `runs/ooc-link_rx.md`, `runs/ooc-timebase.md`); DAC FIFO with transmitter 214.64 and 220.85 MHz against 165 (commit 98675f8, `runs/ooc-output.md`); filterbank 114.55 and **107.02 MHz** against 110 (commit a9b52a9, `runs/ooc-filterbank.md`), seed 2 short by 3 MHz on a polyphase product whose multiplier the unplanned placement put 64 columns from its adder (121.02 and 127.11 MHz at 391b3ce, before the corner turn's read counters) | not met (filterbank seed 2 at a9b52a9) |
 
 ## Known issues
 
@@ -180,10 +180,10 @@ probe or by reasoning.
   also need the shadow values for the first update) and `dac_reset_schedule` (a DAC reset
   between `dp_start` and the DAC read start ends the alignment, where the specification keeps
   it; design review row 26).
-- `make fourstate` fails: `dac_d` and status[3:1] go unknown from 224.3 us on, once the
-  timebase is armed. The likely source is a link-domain signal whose flip-flops cannot reset
-  while the link clock is stopped (the frame-start toggle); it was not traced. In the silicon
-  the flip-flops start at 0 from the configuration (`runs/fourstate.md`).
+- In the four-state run the receiver's `loss_toggle` goes unknown at the first link edge, as
+  the frame start toggle did, so FRAMING_LOSSES would read unknown over SPI; the run does not
+  read it. The cancellation stages' squarer state and the slot gain's `backoff_hold` start
+  unknown, and the smoke case does not exercise them (`runs/fourstate.md`).
 - The ramp hold after a commit (343 clk_dp cycles) and the settle wait after a datapath reset
   (31 cycles) are derived in the specification and checked by the testbench, and apply in
   manual gain mode only; in automatic gain mode the ramp opens at the commit's period.

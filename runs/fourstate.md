@@ -64,9 +64,9 @@ From the log of run 4:
 6 passed, 2 failed
 ```
 
-## Open
+## Open before ceb0e4f
 
-Runs 4 and 5 fail, and the four-state run stays a listed miss. Up to the start of the forwarded
+Runs 4 and 5 fail, and the four-state run stayed a listed miss. Up to the start of the forwarded
 clock every watched signal is known, through power-up, configuration and the commit. The unknown
 values start 3.3 us after the forwarded clock starts (220.227 us), which is when the clock
 monitor, after its 256 `clk_dp` cycles, declares the clock present and the link leaves its hold.
@@ -90,6 +90,56 @@ first unknown value moved from 223.5 to 224.3 us, after the alignment request, s
 signal from the frozen link domain reaches the timebase once it is armed. The frame start toggle
 is the likely one, but the run was not dumped, so the source is not shown, and the four-state
 run stays a listed miss.
+
+## Commit ceb0e4f: the run passes
+
+A dump of the run from 0 to 4 us and from 223.4 to 224.6 us showed that the first unknown came
+from the timebase, not from the frame start toggle. The DAC toggle is a clk_dac flip-flop whose
+only reset is `rst_dac`, and clk_dac does not run before 1.98 us. From the end of the timebase
+reset (1.208 us) clk_ts sampled the unknown toggle, so the DAC lock count went unknown at
+1.2166 us. Once clk_dac ran, every change was good, so nothing cleared the count, and
+`dac_locked` stayed unknown. It reached clk_dp when the alignment request rose (223.865 us), and
+from the alignment state it reached `status`, the start windows, the link enable, the ramp
+and `dac_d`. Every earlier run had it, hidden until 40c4dc2 let the alignment reach its wait
+state. In the silicon the toggle starts at 0 and the count recovers from the errors that the
+stopped clock gives.
+
+Fixing only the frame start toggle left the first unknown at 223.962 us. With the DAC toggle
+fixed as well, `status` stayed known and `dac_d` went unknown from 242.405 us (6,759 samples).
+The pulse generators' span registers (`step`, `bank`, `odd`, `first_lane`) have no reset, an
+idle generator reads its sub-banks at the address they form, and a zero coefficient times an
+unknown tap is unknown in simulation, so both stages' outputs were unknown.
+
+Commit ceb0e4f gives the DAC toggle and the generators' span registers an initial value of 0,
+as the configuration does, and holds the frame start toggle while the link is in reset. The
+last is also a fix for the silicon: a clock stop in the cycle after the release decision froze
+the decision at 1, and the first edge after the clock returned flipped the toggle, which the
+waiting timebase would take for a frame start.
+
+| Run | RTL | Unknown after reset |
+|---|---|---|
+| 7 | 391b3ce with the frame start toggle held in reset | `status x001` at 223.962 us, as in run 6 |
+| 8 | 391b3ce with both toggles fixed | `dac_d` from 242.405 us, 6,759 samples; `status` known |
+| 9 | 391b3ce with all three fixes | none, 8 passed, 0 failed |
+| 10 | ceb0e4f, `make fourstate` on a clone | none, 8 passed, 0 failed, 943 s |
+
+```
+  pass: no unknown value on status, spi_miso or dac_dci after reset (0 seen)
+  pass: no unknown domain reset after the control reset (0 seen)
+  pass: no unknown value on dac_d after the DAC reset (0 seen)
+8 passed, 0 failed
+fourstate: pass, 943 s
+```
+
+The `smoke`, `clock_loss`, `resets`, `dac_reset_schedule`, `reset_datapath`, `all_lane_loss`
+and `latency_sweep` cases gave logs identical to those of 391b3ce with the fixes of runs 8 and 9,
+and `make test` passes at ceb0e4f.
+
+Still unknown in the run, with no effect on the watched outputs: `loss_toggle` of the receiver
+has the toggle's pattern and goes unknown at the first link edge, so FRAMING_LOSSES would read
+unknown over SPI (the run does not read it). The slot FIFO's full flag and its clk_dp side
+are unknown until the link first opens, and the cancellation stages' squarer state and the
+slot gain's `backoff_hold` from power-up; the smoke case has no peaks and no backoff.
 
 ## Not checked
 

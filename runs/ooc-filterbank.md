@@ -172,6 +172,29 @@ Both seeds pass the 110 MHz target. Seed 2, which missed by 1 MHz at 064b3ba on 
 adder, now passes by 17 MHz with a netlist whose polyphase units did not change, which supports
 the reading of that miss as placement spread. Seeds 3 and 4 were not run.
 
+## Commit a9b52a9
+
+Each corner turn bank counts its own read address and each output lane its own rotation
+(Filterbank, IFFT). Same commands, seeds 1 and 2 from one synthesis:
+
+| Seed | Fmax | Worst path |
+|---|---|---|
+| 1 | 114.55 MHz | polyphase accumulator (`g_polyphase[2]`, `sum_i`) through its carry chain |
+| 2 | **107.02 MHz, fail** | polyphase product (`g_polyphase[1]`, multiplier at column 18, row 58) into its adder at column 82, a 4.79 ns route |
+
+```
+Info:     Total LUT4s:     17954/83640    21%
+Info: 	          TRELLIS_FF:    7625/  83640     9%
+ERROR: Max frequency for clock 'clk_dp': 107.02 MHz (FAIL at 110.00 MHz)
+```
+
+Seed 2 misses the 110 MHz target by 3 MHz. Its worst path does not touch the corner turn: the
+static placer put a polyphase multiplier 64 columns from its adder, which the whole image's
+floorplan prevents (its polyphase multipliers are bound to the unit's columns). It stays a
+listed miss. The unit grew by 927 LUT4 over 391b3ce. The copied counters and the per-lane
+selects of the corner turn are its only change since then; the split of the growth between
+them was not measured.
+
 ## Not run
 
 Only seeds 1 to 3 were run for run 6, and seeds 1 and 2 for commit 064b3ba. Hold was checked

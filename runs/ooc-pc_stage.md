@@ -59,3 +59,10 @@ because of the halfband copy. Two stages and the builder come to about 17,000 LU
 With the stage's own registers on the builder's write, `flow/ooc/pc_stage.sh` on fresh clones,
 seeds 1 and 2: the stage 125.49 and 121.97 MHz, the pulse builder 130.12 and 139.98 MHz, against
 110. Seeds 3 and 4 were not run.
+
+## Commit ceb0e4f
+
+The pulse generators' span registers start at 0 (an initial value, for the four-state run).
+`flow/ooc/pc_stage.sh` on clones of the commit, seeds 1 and 2: cancellation stage 129.28 and
+119.65 MHz, pulse builder 130.12 and 139.98 MHz, against 110 after routing. Seeds 3 and 4 were
+not run.

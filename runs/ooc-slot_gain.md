@@ -141,3 +141,9 @@ whether the release run's failing endpoints in this unit are gone is not yet sho
 The unit as it stands after the block control, hot compare and read-back changes, with
 `flow/ooc/slot_gain.sh` on fresh clones, seeds 1 and 2: 123.69 and 131.53 MHz against 110
 (6,656 LUT4, 4,398 flip-flops). Seeds 3 and 4 were not run.
+
+## Commit ceb0e4f
+
+The gain controller takes the block length with each update's start. `flow/ooc/slot_gain.sh`
+on clones of the commit, seeds 1 and 2: 128.39 and 129.27 MHz against 110 after routing.
+Seeds 3 and 4 were not run.

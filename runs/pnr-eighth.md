@@ -67,3 +67,80 @@ function or a placement box:
 
 Seed 8's path in stage 1 was left alone. Seed 6 was stopped at the end of the run while
 router2 still had overused wires.
+
+## Run U18 (commit a9b52a9)
+
+Release target on a clean clone. Seeds 5 to 8 were not run.
+
+| Seed | Router2 | clk_ts | clk_link | clk_dac | clk_dp | clk_ctl | Hold, least slack |
+|---|---|---|---|---|---|---|---|
+| 1 | 98 iterations, 614 s | 277.16 | 126.49 | 142.11 | **76.65** | 68.50 | met, 0.46 ns |
+| 2 | 38 wires overused at iteration 176, stopped | | | | | | |
+| 3 | 105 iterations, 781 s | 276.85 | 123.40 | 156.30 | **74.31** | 68.62 | met, 0.46 ns |
+| 4 | 71 iterations, 552 s | 293.00 | **120.31** | 157.85 | **81.13** | 70.75 | met, 0.46 ns |
+
+clk_ts now passes on every routed seed, with the two new reset copies. The IFFT's read index, the
+manual gain flag and lane 0's position compare no longer appear. The slot gain limits seeds 1
+and 3, and its paths have routes of 4 to 5.5 ns between tiles a few rows apart:
+
+```
+seed 1  -0.84 ns  u_slot_gain.controller.slot (18,66) -> job_return logic (17,62), 5.53 ns route, then 3.95 ns to (5,56), into controller_idle_bank
+seed 3  -1.25 ns  u_slot_gain.decide_event (19,56) -> feedback_enable_dp LUT (28,60) -> feedback (15,60), 5.11 ns route, into feedback.newly (26 endpoints)
+seed 4  -0.12 ns  u_filterbank.u_assembler.lane_enable into shift_winner
+seed 4  -0.17 ns  u_link_rx.g_lane[15].u_aligner into later_match
+```
+
+The gain controller's box (columns 2 to 18, rows 36 to 66) put 1,727 of its cells among the
+slot gain's top logic, the second unit and the frame assembler (7,900 cells in columns 2 to 30,
+rows 36 to 66 of seed 1), and router2 needed 71 to 105 iterations against 52 to 66 in U17. The box was taken back.
+The controller now takes the block length with its start, so that the scan's copy no longer
+reaches its scaling, and the slot gain has its own copy of the feedback enable, whose
+combination with the decision was placed at column 28 between the control box and the slot
+gain.
+Placement of seed 1: `pnr-eighth-u18s1.png`, key in `pnr-eighth-u18s1.txt`. Every crossing of the routed seeds is within its bound (`pnr_report.py`).
+
+## Run U19 (commit ceb0e4f)
+
+Release target on a clean clone, and seeds 5 to 8 on a second clone with the synthesis copied.
+The gain controller has no box again and takes the block length with its start, and the slot
+gain has its own feedback enable.
+
+| Seed | Router2 | clk_ts | clk_link | clk_dac | clk_dp | clk_ctl | Hold, least slack |
+|---|---|---|---|---|---|---|---|
+| 1 | 83 iterations, 823 s | 277.93 | **122.76** | **120.58** | **79.68** | 74.26 | met, 0.44 ns |
+| 2 | 92 iterations, 820 s | 273.07 | 128.21 | 146.26 | **76.07** | 72.13 | met, 0.24 ns |
+| 3 | 156 iterations, 1,119 s | 325.20 | 123.87 | 161.76 | **77.70** | 72.79 | met, 0.46 ns |
+| 4 | 114 iterations, 942 s | 308.45 | 130.57 | 149.88 | **70.47** | 70.74 | met, 0.44 ns |
+| 5 | 109 iterations, 896 s | 290.28 | 135.41 | 129.68 | **68.64** | 71.46 | met, 0.37 ns |
+| 6 | 102 iterations, 831 s | 285.80 | 132.35 | 163.29 | **67.03** | 64.22 | met, 0.46 ns |
+| 7 | 118 iterations, 884 s | 277.85 | 132.84 | 152.02 | **81.85** | 71.52 | met, 0.47 ns |
+| 8 | 78 iterations, 617 s | 259.74 | 129.53 | 160.62 | 84.35 | 70.01 | met, 0.24 ns |
+
+Every seed routed, and every crossing of every seed is within its bound. Seed 8 met every clock
+with hold, and `pnr_report.py` found no problem on it. The release rule is not met: the
+committed seed 1 missed clk_dp by 0.34 ns, clk_dac by 0.15 ns and clk_link by 0.01 ns. Seed 1
+used 55,660 LUT4 (66%) and 45,203 flip-flops, 895 LUT4 more than in U17; the filterbank alone
+grew by 927 LUT4 out of context with the IFFT's read counters.
+Router2 needed more iterations than in U17 (78 to 156 against 49 to 119).
+
+The slot gain set the clk_dp limit of seven of the eight seeds:
+
+| Seed | Failing clk_dp endpoints by unit (worst slack) |
+|---|---|
+| 1 | IFFT second transform (-0.34 ns, a 5.45 ns route inside it), slot gain arbitration into the controller (-0.34 ns) |
+| 2 | commit control into the slot gain (-0.94 ns), register block's target into the controller (-0.88 ns, a 5.64 ns route), stage 2 (-0.72 ns), assembler (-0.03 ns) |
+| 3 | slot gain controller (-0.66 ns), target into the controller (-0.58 ns), stage 2 generator (-0.56 ns) |
+| 4 | stage 2 peak search (-1.98 ns), slot gain controller (-1.01 ns, 13 endpoints) |
+| 5 | slot gain feedback (-2.36 ns), settings into the controller (-1.40 ns), IFFT (-0.12 ns) |
+| 6 | slot gain unit 1 lane multiplier inputs (-2.71 ns, 149 endpoints) |
+| 7 | slot gain controller (-0.01 ns) |
+
+Seed 1's clk_dac limit is the DAC FIFO's read phase into the sample multiplexers (a 6.39 ns
+route along the DAC pins), and its clk_link limit a lane aligner's `later_match`.
+
+The slot gain's control logic sits in the top of its band, beside the slot FIFO and the frame
+assembler, and its paths there are 6 to 8 LUT levels with routes of 1.5 to 5.6 ns. The commit
+that adds this record registers the slot target a second time beside the slot gain. The
+arbitration between the scan, the controller and the host (`fetch_grant` and the paths through
+it) is the recurring limit that no commit of this record has restructured.
+Placement of seed 1: `pnr-eighth-u19s1.png`, key in `pnr-eighth-u19s1.txt`.
