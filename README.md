@@ -70,17 +70,17 @@ Build stages rerun only when the content of their inputs changes.
 ## Status
 
 Release 1.0 is not declared: no commit has met every clock on the committed seed and on one
-of three others. The latest place and route runs are in `runs/pnr-seventh.md`. Router2's
-overuse in the runs that did not converge lay in the corner of the link pins, and the commits
-that cleared that corner raised the share of seeds that route from one in four (run U12,
-commit 82f18e8) to five in eight (runs U15 and U16, commits fd9beaa and 44cc848). Run U12's seed 3 met every clock
-with hold and every crossing (clk_dp 82.26 MHz), but its committed seed did not route. Run U15's
-committed seed met every clock but clk_dp (77.91 MHz, six endpoints in the frame assembler's
-lookup), with no hold violation and every crossing within its bound; its seeds 3, 4, 6 and 7
-each missed one to three clocks. Commit 44cc848 takes the assembler's lookup multiplexer out.
-Its release run U16 routed all four seeds with clk_dp met on each (82.32 to 89.14 MHz), but
-clk_link failed on each (91.55 to 115.01 MHz against 122.88), on one long route through the
-link corner inside the frame hold's sample selection, and seed 3 also missed clk_dac (120.22).
+of three others. The latest place and route runs are in `runs/pnr-eighth.md`. Commit 391b3ce
+rebuilt the frame hold's sample selection, whose wiring in the corner of the link pins had held
+router2's overuse and the clk_link limit of every earlier run. Since then router2 has converged
+on every seed that ran to its end but one, clk_link passes on most seeds, and clk_ts passes on every seed since a9b52a9.
+Run U17 (391b3ce) met every clock, with hold and every crossing, on seeds 3 and 7, and run U19
+(ceb0e4f) on seed 8, but the committed seed 1 missed clk_dp in each run (75.67, 76.65 and
+79.68 MHz in U17 to U19). The slot gain's control logic (its controller, the arbitration of its
+block memory and the feedback) set the clk_dp limit of most seeds of U19.
+Commit c4a0aa8 registers the slot target once more beside the slot gain. Its run U20 finished six
+of its eight seeds (two were stopped) and met clk_dp on none of them (74.59 to 80.87 MHz); the
+committed seed missed clk_dp by 0.16 ns and clk_link by 0.13 ns.
 The README's other figures are from the commits that each row names.
 
 Figures come from the run records in `runs/`; each names its command and commit.
@@ -103,8 +103,8 @@ Figures come from the run records in `runs/`; each names its command and commit.
 | Line coverage | 90% of the RTL lines | 96.0% (2,067 of 2,153) at commit 5d1fa98 (`runs/coverage.md`) | met |
 | Smoke test on the synthesized netlist | bit for bit | passes at commit 0f40537 (`runs/netlist-smoke.md`) | met |
 | Four-state run, no unknown control output after reset | none | none on `status`, `spi_miso`, `dac_dci`, `dac_d` or a domain reset, 8 passed, 0 failed (`make fourstate` on a clone of commit ceb0e4f, `runs/fourstate.md`) | met |
-| Place and route of the whole image | every clock met, hold too, on the committed seed and one of three others | run U16 (commit 44cc848, release target seeds 1 to 4, clean clone): every seed routed; clk_ts 260.35 to 310.85, **clk_link 98.86, 115.01, 112.50 and 91.55**, clk_dac 131.61 to 132.80 and **120.22** on seed 3, clk_dp 84.22, 88.12, 82.32 and 89.14, clk_ctl 63.11 to 72.37 MHz; nextpnr printed no hold violation. Run U15 (commit fd9beaa) seed 1 missed clk_dp only (77.91 MHz). Run U12 (commit 82f18e8) seed 3 met every clock (clk_dp 82.26 MHz) but seeds 1, 2 and 4 did not route. See `runs/pnr-seventh.md` | not met |
-| Crossings in the routed delays | every crossing listed, synchronized and within its bound | run U15 seed 1 (commit fd9beaa) and run U12 seed 3 (commit 82f18e8): every crossing and timed net within its bound (`scripts/pnr_report.py`); the other routed seeds were not read with it | met on the seeds read |
+| Place and route of the whole image | every clock met, hold too, on the committed seed and one of three others | run U19 (commit ceb0e4f, release target seeds 1 to 4 on a clean clone, seeds 5 to 8 from the same synthesis): every seed routed; seed 8 met every clock (clk_dp 84.35 MHz); the committed seed 1 missed **clk_dp 79.68**, **clk_dac 120.58** and **clk_link 122.76 MHz**; clk_dp 67.03 to 81.85 MHz on seeds 2 to 7; clk_ts 259.74 to 325.20 MHz; hold met on every seed (least slack 0.24 ns). Run U17 (commit 391b3ce) seeds 3 and 7 met every clock.  Run U20 (commit c4a0aa8, the current RTL): seeds 1, 2, 4, 5, 6 and 8 routed and missed clk_dp (74.59 to 80.87 MHz), seed 1 also clk_link (120.95 MHz); seeds 3 and 7 were stopped before their reports. See `runs/pnr-eighth.md` | not met |
+| Crossings in the routed delays | every crossing listed, synchronized and within its bound | every crossing and timed net within its bound on every routed seed of runs U17, U18 and U19 (`scripts/pnr_report.py`, 7, 3 and 8 seeds) | met |
 | Units alone (out of context) | a third above their clock | seeds 1 and 2 after routing: slot gain 128.39 and 129.27 MHz against 110, cancellation stage 129.28 and 119.65 MHz and pulse builder 130.12 and 139.98 MHz against 110 (commit ceb0e4f, `runs/ooc-slot_gain.md`, `runs/ooc-pc_stage.md`); link receiver clk_link 185.84 and 184.57 MHz against 165 and timebase clk_ts 351.74 to 370.10 MHz against 330 on four seeds (commit a9b52a9, `runs/ooc-link_rx.md`, `runs/ooc-timebase.md`); DAC FIFO with transmitter 214.64 and 220.85 MHz against 165 (commit 98675f8, `runs/ooc-output.md`); filterbank 114.55 and **107.02 MHz** against 110 (commit a9b52a9, `runs/ooc-filterbank.md`), seed 2 short by 3 MHz on a polyphase product whose multiplier the unplanned placement put 64 columns from its adder (121.02 and 127.11 MHz at 391b3ce, before the corner turn's read counters) | not met (filterbank seed 2 at a9b52a9) |
 
 ## Known issues
@@ -112,28 +112,26 @@ Figures come from the run records in `runs/`; each names its command and commit.
 Each item is a missed target, a failing or missing check, or a weakness found by a run, a
 probe or by reasoning.
 
-- Timing is not met (`runs/pnr-seventh.md`). Run U16 at commit 44cc848 routed all four release
-  seeds and met clk_dp on each, but missed clk_link on each (91.55 to 115.01 MHz), every time
-  on one route of 7 to 9.5 ns across four to nine rows of the link corner inside the frame
-  hold's sample selection (three LUT levels), and clk_dac on seed 3 (120.22 MHz). The
-  selection's wiring in that corner is the next change; it has not been made. `pnr_report.py`
-  was not run on U16. Run U15 at commit fd9beaa: the committed seed
-  misses clk_dp only (77.91 MHz, six endpoints of the frame assembler's winner lookup, five LUT
-  levels and a 4.46 ns route), seed 3 misses clk_dp by 0.04 ns (stage 2's generator product)
-  and clk_ctl (60.35 MHz, the lane delay register into the top level's tap load flags), seed 4
-  misses clk_ts, clk_link and clk_dp, and seed 2 did not route. Of the extra seeds, 6 and 7
-  routed and missed clk_dp (the assembler's winner records) and, on seed 7, clk_link (the
-  frame hold's sample selection). Commit 44cc848 changed the assembler's lookup. Each earlier round moved the worst paths to other units (`runs/pnr-fifth.md`,
-  `runs/pnr-sixth.md`).
-- Routability still limits each round, though less. Heatmaps of the runs that did not converge
-  (`scripts/congestion_map.py`) put the overuse in the corner of the link pins (columns 8 to
-  31, rows 64 to 95), where the frame hold's sample selection (144 multiplexers of 10 inputs)
-  needs the most routing per tile. Clearing the corner of the slot FIFO's flag RAM, the slot
-  gain's second unit, the registers and the commit control lowered the legaliser's moves from
-  84,000 to 100,000 to 72,000 to 80,000, and router2 converged on five of eight seeds of
-  fd9beaa against one of four of 82f18e8. Routes in the corner still reach 8 ns between tiles
-  six rows apart (run U14 seed 2), and the frame hold's selection is the clk_link limit of the
-  seeds that miss it. `--tmg-ripup` (U8) and abc9 (U7) gave nothing.
+- Timing is not met (`runs/pnr-eighth.md`). In run U19 (commit ceb0e4f) the committed seed
+  missed clk_dp by 0.34 ns (the IFFT's second transform and the slot gain's arbitration into
+  its controller), clk_dac by 0.15 ns (the DAC FIFO's read phase along the DAC pins) and
+  clk_link by 0.01 ns (a lane aligner). The slot gain limited clk_dp on seven of eight seeds,
+  by up to 2.71 ns: its controller, the arbitration of its block memory between the scan, the
+  controller and the host (`fetch_grant`), the feedback and, on one seed, a lane multiplier's
+  inputs. These paths have 6 to 8 LUT levels and routes of up to 5.6 ns in the top of the slot
+  gain's band, beside the slot FIFO and the frame assembler. A placement box for the
+  controller (run U18) made it worse and was taken back; the arbitration has not been
+  restructured. Stage 2 (seed 4, -1.98 ns) and the IFFT (seeds 1 and 5) also miss on some
+  seeds. Each earlier round moved the worst paths to other units (`runs/pnr-fifth.md` to
+  `runs/pnr-seventh.md`). In run U20 (commit c4a0aa8) no routed seed met clk_dp (0.16 to
+  1.20 ns short), in the slot gain, stage 2's peak search and the frame assembler.
+- Routability limits less since commit 391b3ce: every seed of runs U17 to U20 that ran to its
+  end routed but one (U18 seed 2, 38 wires overused at iteration 176), against five of eight of
+  44cc848. Router2
+  still needs 49 to 156 iterations at 66% of the LUTs, and U19 needed more than U17 (78 to 156
+  against 49 to 119) with 895 LUT4 more; the filterbank alone grew by 927 LUT4 out of context
+  with the IFFT's per-lane read counters.
+  `--tmg-ripup` (U8) and abc9 (U7) gave nothing.
 - The slot gain's limit registers make GAIN_MIN and GAIN_MAX act one clk_dp cycle after the
   controller's clamp would have read them directly, and the statistics and lane read-back
   selects answer one clk_dp cycle later than before their split; the register testbenches pass

@@ -144,3 +144,38 @@ that adds this record registers the slot target a second time beside the slot ga
 arbitration between the scan, the controller and the host (`fetch_grant` and the paths through
 it) is the recurring limit that no commit of this record has restructured.
 Placement of seed 1: `pnr-eighth-u19s1.png`, key in `pnr-eighth-u19s1.txt`.
+
+## Run U20 (commit c4a0aa8)
+
+Release target on a clean clone, and seeds 5 to 8 from the same synthesis. The slot target is
+registered a second time beside the slot gain.
+
+| Seed | Router2 | clk_ts | clk_link | clk_dac | clk_dp | clk_ctl | Hold, least slack |
+|---|---|---|---|---|---|---|---|
+| 1 | 57 iterations, 559 s | 287.85 | **120.95** | 146.09 | **80.87** | 76.01 | met, 0.37 ns |
+| 2 | 112 iterations, 732 s | 289.02 | 131.93 | 152.79 | **76.76** | 76.22 | met, 0.37 ns |
+| 3 | stopped at iteration 148 with no wire overused, before its timing report | | | | | | |
+| 4 | 83 iterations, 609 s | 320.72 | 127.60 | 148.85 | **76.70** | 73.91 | met, 0.46 ns |
+| 5 | 81 iterations, 675 s | 318.17 | 135.56 | 144.86 | **78.68** | 75.01 | met, 0.24 ns |
+| 6 | 105 iterations, 719 s | 310.27 | 125.30 | 143.16 | **74.59** | 75.64 | met, 0.44 ns |
+| 7 | stopped at iteration 72 with no wire overused, before its timing report | | | | | | |
+| 8 | 88 iterations, 625 s | 276.78 | 132.93 | 159.52 | **78.49** | 74.65 | met, 0.37 ns |
+
+Seeds 3 and 7 were stopped by hand to land the session's work, a few minutes before they would
+have finished; their figures are unknown. No routed seed met every clock. Every crossing of the
+routed seeds is within its bound. The committed seed missed clk_dp by 0.16 ns (the gain
+controller's divisor) and clk_link by 0.13 ns (a lane aligner's `later_match`). The failing
+clk_dp endpoints by unit:
+
+| Seed | Units (worst slack) |
+|---|---|
+| 1 | slot gain controller (-0.16 ns) |
+| 2 | stage 2 peak search (-0.82 ns), slot gain controller (-0.72 ns, 19 endpoints), IFFT corner turn write (-0.54 ns) |
+| 4 | frame assembler (-0.83 ns), slot gain unit 3 gain table write (-0.70 ns), commit control (-0.33 ns) |
+| 5 | stage 2 peak search (-0.50 ns) |
+| 6 | settings into the gain controller (-1.20 ns), gain controller (-0.65 ns) |
+| 8 | frame assembler (-0.53 ns) |
+
+The target's route no longer appears. clk_dp now misses by 0.16 to 1.20 ns on every routed seed,
+in the slot gain, stage 2's peak search and the frame assembler. Placement of seed 1:
+`pnr-eighth-u20s1.png`, key in `pnr-eighth-u20s1.txt`.
