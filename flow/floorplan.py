@@ -19,8 +19,9 @@ REGIONS = [
     ("link", (2, 30, 30, 93), ["u_link_rx.", "u_link_io.", "u_slot_fifo.", "u_link_monitor.",
                                "u_rst_link.", "rst_link", "u_link_enable.", "dp_start_fifo"]),
     # The slot gain stays above the link's corner (rows 67 to 93 of columns 2 to 30), where the
-    # frame hold's sample selection needs the routing: router2's overuse in the runs that did
-    # not converge lay in columns 8 to 31, rows 64 to 95.
+    # frame hold's sample selection needed the routing before it shifted its columns: router2's
+    # overuse in the runs that did not converge lay in columns 8 to 31, rows 64 to 95. The
+    # slot gain's own copies of the settings and the target take its band.
     ("gain", (2, 2, 45, 66), ["u_slot_gain.", "dp_start_gain", "block_length_gain",
                               "manual_gain_gain", "feedback_enable_gain", "target_value"]),
     # The registers, the read-back, the datapath settings, the SPI port and the datapath control

@@ -244,5 +244,10 @@ probe or by reasoning.
   gives the builder's sums 6,656 cycles, while the builder testbench measures whole builds of
   2,949 to 3,781; the figure was not traced.
 - The image is larger than the customer's estimates: the filterbank alone takes 16,800 LUTs
-  against 14,700 (its frame assembler 5,472), each cancellation stage about 7,800, and each of
-  the three halfband copies about 4,200.
+  against 14,700 (its frame assembler 5,472; 17,954 LUT4 out of context at commit a9b52a9 with
+  the IFFT's per-lane read counters), each cancellation stage about 7,800, and each of the three
+  halfband copies about 4,200.
+- The filterbank misses its out-of-context target on seed 2 at commit a9b52a9 (107.02 MHz
+  against 110), on a polyphase product whose multiplier the placement without a floorplan put
+  64 columns from its adder. Seed 1 passes (114.55 MHz), as did both seeds at 391b3ce
+  (`runs/ooc-filterbank.md`).
