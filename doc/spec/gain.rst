@@ -138,16 +138,19 @@ it reads ``A_s`` and ``T_s``, forms ``T_s * BL`` and runs three serial steps on 
   ``2**34`` or more cannot change the clamped gain, because ``isqrt`` of it is at least
   ``2**17`` and above every ``g_max``. It is held there, and ``A_s = 0`` lands in the same case;
 - ``isqrt(q)`` two bits per step, then ``clamp`` as ``max(g_min, min(g_max, root))``, with
-  ``gain_min`` and ``gain_max`` taken from registers beside the clamp, one cycle after they
-  arrive;
+  ``gain_min`` and ``gain_max`` taken from registers beside the clamp. The clamp's two compares
+  are registered with the limits they used in a cycle of their own after the last root step,
+  so a new limit acts two cycles after it arrives;
 - ``g * g`` by shift and add, then ``H_s = (T_s << (22 + margin)) // (g * g)``, 30 quotient
-  bits, held to ``2**30 - 1``.
+  bits, held to ``2**30 - 1``. The shift ``8 - margin`` is registered beside the divider, so a
+  new margin acts one cycle after it arrives.
 
 For every slot, enabled or not, it then applies the hold rule: the backoff stays at the update
 when ``A_s >= H_s * 16 BL + 1``, with the new ``H_s`` of an enabled slot and the ``H_s`` in force
 of a disabled one. The gain and the threshold go to the idle bank, and the hold bit to a
 register. An enabled slot takes about 115 cycles and a disabled one about 15. The longest run in
-the testbench, with 52 enabled slots, is 5,996 cycles of the 10,922 that 1,024 periods give.
+the slot gain testbench is 6,016 cycles of the 10,922 that 1,024 periods give. The state register
+is one-hot, one flip-flop per state.
 
 At the end of period ``(k+1) N_b + 1023`` the updated slots' bank bits flip, their zero flags
 clear, and every backoff is released except those with the hold bit. If the run is not finished

@@ -54,11 +54,14 @@ module gain_controller
   typedef enum logic [4:0] {
     IDLE, SELECT, CHECK, FETCH, FETCH_WAIT, HOT_FETCH, HOT_WAIT,
     GAIN_FETCH, GAIN_DATA, TARGET_WAIT, SCALE, DIVIDE_INIT, DIVIDE_WAIT, DIVIDE_CHECK,
-    DIVIDE_STEP, ROOT_STEP, CLAMP, SQUARE_INIT, SQUARE_STEP, KEEP_INIT, KEEP_ADD, KEEP_LOAD,
-    KEEP_WAIT, KEEP_CHECK, WRITE
+    DIVIDE_STEP, ROOT_STEP, CLAMP_WAIT, CLAMP, SQUARE_INIT, SQUARE_STEP, KEEP_INIT, KEEP_ADD,
+    KEEP_LOAD, KEEP_WAIT, KEEP_CHECK, WRITE
   } state_t;
 
-  state_t      state;
+  // One flip-flop per state, so that each datapath register's enable and multiplexer decode
+  // flags instead of five state bits. Synthesis keeps the binary encoding otherwise, and the
+  // state decode into the divisor set the clk_dp limit of run U20 seeds 1 and 2.
+  (* fsm_encoding = "one-hot" *) state_t state;
   logic        job;
   logic [36:0] remainder;
   logic [33:0] low;
@@ -89,8 +92,14 @@ module gain_controller
 
   // The quotient q takes bits 33 to 0 of (T * BL) << 26, and H takes bits
   // 29 to 0 of T << (22 + margin), which sit at the top of the same register.
+  // The margin comes from the settings crossing across the die, and its route into the
+  // dividend's shift set the clk_dp limit of run U20 seed 6. Its shift is registered here, so
+  // a new margin acts a cycle later, as the gain limits do.
+  logic [3:0] hot_shift;
+  always_ff @(posedge clk) hot_shift <= 4'(8 - margin);
+
   assign dividend = second ? 33'(target) : scaled_target;
-  assign shift    = second ? 4'(8 - margin) : 4'd8;
+  assign shift    = second ? hot_shift : 4'd8;
   assign root     = {saturated, quotient[16:0]};
 
   // Register the gain limits beside the clamp, because they arrive from the
@@ -103,6 +112,21 @@ module gain_controller
     limit_min      <= gain_min;
     limit_max      <= gain_max;
     limits_ordered <= gain_max > gain_min;
+  end
+
+  // The clamp's two compares are registered, with the limits they used, in the cycle after the
+  // last root step (CLAMP_WAIT), so that the clamp selects on flip-flops. The route from the
+  // limits into the compares set the clk_dp limit of run U20 seed 6. A limit therefore acts
+  // two cycles after it arrives.
+  logic [GAIN_W-1:0] clamp_min, clamp_max;
+  logic              clamp_ordered, above_max, above_min;
+
+  always_ff @(posedge clk) begin
+    clamp_min     <= limit_min;
+    clamp_max     <= limit_max;
+    clamp_ordered <= limits_ordered;
+    above_max     <= root > {1'b0, limit_max};
+    above_min     <= root > {1'b0, limit_min};
   end
 
   // Take the block length at the start of each update, beside the scaling. The scan's copy sits
@@ -271,7 +295,7 @@ module gain_controller
             state      <= job ? WRITE : KEEP_INIT;
           end else begin
             saturated <= 1'b1;
-            state     <= CLAMP;
+            state     <= CLAMP_WAIT;
           end
         end else begin
           state <= DIVIDE_STEP;
@@ -312,15 +336,18 @@ module gain_controller
           remainder <= 37'(root_shifted);
           quotient  <= {quotient[31:0], 1'b0};
         end
-        if (count == 6'd1) state <= CLAMP;
+        if (count == 6'd1) state <= CLAMP_WAIT;
       end
+
+      // the compares of the final root are registered
+      CLAMP_WAIT: state <= CLAMP;
 
       // clamp as max(g_min, min(g_max, root))
       CLAMP: begin
-        result_gain <= limit_min;
-        if (root > {1'b0, limit_max}) begin
-          if (limits_ordered) result_gain <= limit_max;
-        end else if (root > {1'b0, limit_min}) begin
+        result_gain <= clamp_min;
+        if (above_max) begin
+          if (clamp_ordered) result_gain <= clamp_max;
+        end else if (above_min) begin
           result_gain <= root[GAIN_W-1:0];
         end
         state <= SQUARE_INIT;

@@ -172,7 +172,12 @@ module pc_stage
   logic [5:0]         negative_p;
   logic [2:0]         start_p;
   logic               swap_p;
+  logic [5:0]         next_p;
 
+  // Which of the two thresholds each value takes depends on swap1 and start1 alone, so the
+  // choice is registered here beside start_p and swap_p, and the threshold compares start from
+  // a two-way multiplexer on flip-flops (stage 2's peak search set the clk_dp limit of run U20
+  // seeds 2 and 5).
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int k = 0; k < 6; k++) magnitude_p[k] <= '0;
@@ -180,8 +185,12 @@ module pc_stage
       negative_p   <= '0;
       start_p      <= '0;
       swap_p       <= 1'b0;
+      next_p       <= '0;
     end else begin
-      for (int k = 0; k < 6; k++) magnitude_p[k] <= magnitude[k];
+      for (int k = 0; k < 6; k++) begin
+        magnitude_p[k] <= magnitude[k];
+        next_p[k]      <= swap1 && (start1 == 3'b0 || (4'(start1) & ((4'd2 << (k / 2)) - 4'd1)) != 4'd0);
+      end
       before_first <= magnitude_p[5];
       negative_p   <= negative;
       start_p      <= start1;
@@ -220,12 +229,7 @@ module pc_stage
   end
 
   always_comb begin
-    for (int k = 0; k < 6; k++) begin
-      if (swap_p && (start_p == 3'b0 || (4'(start_p) & ((4'd2 << (k / 2)) - 4'd1)) != 4'd0))
-        limit[k] = limit_next;
-      else
-        limit[k] = limit_now;
-    end
+    for (int k = 0; k < 6; k++) limit[k] = next_p[k] ? limit_next : limit_now;
   end
 
   // Find local maxima above the threshold
