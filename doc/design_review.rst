@@ -7,8 +7,11 @@ that covers it. A second reading of the plan added rows 12 to 16, and rows 17 to
 found during the design. Rows 28 to 30 come from a separate reading of the link reset copy, the
 stages' builder write registers, the frame hold's pair copies and the slot FIFO's flag RAM
 against the specification. Rows 31 to 33 come from a review of the frame hold's shifted column
-hold (commit 391b3ce), its specification and the receiver testbench that checks it. The "Status"
-column says whether the covering check exists and what it showed.
+hold (commit 391b3ce), its specification and the receiver testbench that checks it. Rows 34 to
+39 come from a review of commit 27a335d, which registers the gain table writes beside the gain
+units, adds the controller's clamp cycle and one-hot state register, and registers the
+cancellation stage's threshold choice and the frame assembler's read addresses for clk_dp
+timing. The "Status" column says whether the covering check exists and what it showed.
 
 .. list-table::
    :header-rows: 1
@@ -384,3 +387,101 @@ column says whether the covering check exists and what it showed.
        CI, now runs them all)
      - fixed: the testbench changes its inputs at the falling edge; 324 passed, 0 failed with
        every case in both simulators
+   * - 34
+     - Automatic gain mode, a gain table write against the bank switch. The controller's last
+       write of an update is granted in cycle W and is ``table_write_now`` in W+1, so the units
+       write at the end of W+2. The controller is in SELECT in W+1, CHECK in W+2 and IDLE in W+3,
+       and ``busy`` (registered) is low from W+4. ``apply_now`` needs ``busy``,
+       ``write_request`` and ``result_valid`` low, so ``apply_event`` comes in W+5 at the
+       earliest. An aborted run writes no update result after the abort and clears
+       ``update_pending``, and a run still busy at the instant is not applied. The lanes take
+       the bank bit in stage 0 and read the table in the next cycle, the read-back reads the bank
+       in force, and a threshold job reads a staged gain in X+4 after its write in X (SELECT in
+       X+1, CHECK in X+2, request in X+3), so no read meets the write's extra cycle. No failing
+       case was found.
+     - none
+     - None needed.
+     - ``tb/gain/run.py`` and the top-level cases ``agc_auto`` and ``agc_commit``, run with the
+       change
+     - no fault: 553,428 passed, 0 failed, as at 5b7739f, and both top-level cases pass with no
+       assertion message
+   * - 35
+     - Manual gain mode as ``dp_control`` drives it. The 52 staged gains come in the 52 cycles
+       after a build start, and the commit 700 periods later. With the datapath running, the
+       switch follows the period tick of the read of word 8 in cycle c, so ``gain_commit`` is in
+       c+2. The slot FIFO returns the word a cycle after the read, so the period end reaches
+       ``slot_gain`` in c+2 as well and ``commit_event`` falls in c+3, two cycles before the
+       first write of any later build. Before the first word
+       after a reset, ``commit_now`` follows ``gain_commit`` in the same cycle. The register
+       block refuses a new request while a commit is pending, so a build can start only after
+       ``dp_control`` has switched. No failing case was found while the datapath runs (row 36
+       covers a stopped datapath).
+     - none
+     - None needed.
+     - ``tb/gain/run.py`` (scenarios ``events`` and ``gain``) and the top-level cases
+       ``slots48`` and ``reset_commit`` in manual gain mode, run with the change
+     - no fault: all pass with no assertion message
+   * - 36
+     - Manual gain mode, a link loss across a commit. The datapath has stopped at a period end
+       under hold, after words have been seen, when ``dp_control`` switches, so ``slot_gain``
+       keeps the commit waiting. The host reads the commit as complete and requests the next
+       one while the link is still lost. That build writes slot 0 in cycle B and slot 1 in B+1
+       (``table_write_now``), and the restarted datapath's first word 8 reaches stage 0 in B-1,
+       so ``commit_event`` is in B. Every staged slot flips at the end of B. Slots 0 and 1 take
+       their idle bank from the bank bits of B-1 and B, before the flip, so both new gains go
+       into the bank just put in force. Their ``written`` bits are set again after the flip, and
+       the next commit flips them back to the gains of two commits before (2000 and 2001 where
+       4000 and 4001 were staged). Nothing is pending when the commit is taken in B-1, so
+       ``controller_late`` stays low. With the word 8 in B+16, slots 17 and 18 are hit and
+       ``controller_late`` is set. 5b7739f gives the same read-backs and output words, so the
+       later unit write changes no gain, but the new assertion fires in B. The fault is older
+       than the change.
+     - medium
+     - Take a manual commit at once while the datapath is stopped after a period end under hold,
+       as before the first word after a reset, so that no commit waits for a restart. Also take
+       ``host_idle_bank`` from ``bank_next``, so that a write in the cycle after a switch goes to
+       the new idle bank. The assertion then holds as written.
+     - ``tb/gain/tb_commit_loss.sv``, which puts ``gain_commit`` in B-3 and starts the writes
+       at once, the earliest that ``dp_control`` can, run by CI check ``gain-commit-loss``
+       (``tb/gain/commit_loss.sh``) with ``commit_event`` 1, 2 and 3 cycles after
+       ``gain_commit``, as a known miss
+     - open: with the restart 3 cycles after the commit, 46 passed, 2 failed with the change and
+       at 5b7739f. A restart 1 cycle after passes, and 2 cycles after fails on slot 0 alone
+   * - 37
+     - Gain controller clamp cycle and one-hot state. CLAMP_WAIT registers both compares and
+       the limits from ``limit_min``, ``limit_max`` and ``limits_ordered`` of one cycle, the
+       cycle after the last root step, which is the sample the old CLAMP state used. Worked
+       through: a normal root, a saturated quotient (root ``2**17`` and up, above every
+       ``g_max``), limits with ``g_max <= g_min`` (``g_min`` in both versions), and a limit that
+       changes in the cycles around the clamp. The result is ``max(g_min, min(g_max, root))``
+       of the same sample in every case. The hot shift is used only in DIVIDE_INIT of the
+       second division. An enabled slot takes one cycle more, so 52 enabled slots with the
+       longest waits for the scan take about 7,100 cycles, within the 10,922 of 1,024 periods.
+       No state reads a value that is now a cycle stale.
+     - none
+     - None needed.
+     - ``tb/gain/run.py``, longest controller runs, and the synthesis log in ``build/synth``
+       (read, synthesis not run here)
+     - no fault: the longest run in ``agc_52`` is 6,016 cycles (5,996 at 5b7739f), and the log
+       recodes ``u_slot_gain.controller.state`` as one-hot
+   * - 38
+     - Cancellation stage threshold choice. ``next_p`` is loaded in the same branch as
+       ``start_p`` and ``swap_p``, from the same ``start1`` and ``swap1``, with the old
+       expression, and all three are cleared by the reset. From the first edge on, ``next_p[k]``
+       therefore equals the old decode of ``start_p`` and ``swap_p`` in every cycle, and after
+       the reset every value takes ``limit_now`` as before. No failing case was found.
+     - none
+     - None needed.
+     - ``tb/unit/pc/run.py``, run with the change
+     - no fault: 63,770 and 3,515 passed, 0 failed
+   * - 39
+     - Frame assembler read addresses. Each of the 48 ``address`` registers is loaded every
+       cycle with ``{select_odd, select_index}`` and cleared by ``rst_dp``, as ``read_odd`` and
+       ``read_index`` were, so it equals the old read address in every cycle, including the
+       reset and the cycle after ``word_last``, when ``select_index`` is 0 and ``select_odd``
+       takes ``word_odd``. No failing case was found.
+     - none
+     - None needed.
+     - ``tb/fb/run.sh``, run with the change. The kept copies in the netlist were not checked
+       here (``scripts/check_synth.py copies`` needs a synthesis)
+     - no fault: 7,762 passed, 0 failed

@@ -128,6 +128,7 @@ module dp_control
   state_t      state;
   logic        requested;
   logic [9:0]  periods;
+  logic        built;
   logic        switch_now;
   logic        done_value;
   logic        loading;
@@ -137,9 +138,17 @@ module dp_control
   logic        target_bank;
   logic        targets_valid;
 
+  // built is periods == BUILD_PERIODS, kept as a flag so that the switch, which enables
+  // every committed setting, does not decode the count (run U20 seed 4)
+`ifndef SYNTHESIS
+  always_ff @(posedge clk_dp)
+    if (!rst_dp && built != (periods == 10'(BUILD_PERIODS)))
+      $error("dp_control: built flag out of step with the period count");
+`endif
+
   always_comb begin
     switch_now = 1'b0;
-    if (state == BUILD && periods == 10'(BUILD_PERIODS) && immediate && !loading) switch_now = 1'b1;
+    if (state == BUILD && built && immediate && !loading) switch_now = 1'b1;
     if (state == WAIT_APPLY && gain_apply) switch_now = 1'b1;
   end
 
@@ -147,6 +156,7 @@ module dp_control
     if (rst_dp) begin
       state              <= IDLE;
       periods            <= '0;
+      built              <= 1'b0;
       ended              <= 1'b0;
       skip_tick          <= 1'b0;
       load_slot          <= '0;
@@ -204,6 +214,7 @@ module dp_control
           if (requested && settled) begin
             state          <= BUILD;
             periods        <= '0;
+            built          <= 1'b0;
             skip_tick      <= !(ended || period_tick);
             build_start    <= 1'b1;
             commit_pending <= 1'b1;
@@ -218,8 +229,11 @@ module dp_control
 
         BUILD: begin
           if (period_tick && skip_tick) skip_tick <= 1'b0;
-          else if (period_tick && periods != 10'(BUILD_PERIODS)) periods <= periods + 10'd1;
-          if (periods == 10'(BUILD_PERIODS)) begin
+          else if (period_tick && !built) begin
+            periods <= periods + 10'd1;
+            built   <= periods == 10'(BUILD_PERIODS - 1);
+          end
+          if (built) begin
             if (!bank_ready) commit_late <= 1'b1;
             if (!immediate) state <= WAIT_BLOCK;
           end

@@ -596,6 +596,8 @@ module slot_gain
   // three cycles after the controller's last write (apply_now waits for the controller to go
   // idle), and the staged manual gains are written at the start of a commit's build, so no
   // write meets the cycle of a bank switch, after whose edge it would land in the bank in force.
+  // A manual commit held over a link loss can still meet the next build's writes, which the
+  // assertion reports (tb/gain/commit_loss.sh).
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
     if (!rst && table_write_now && (apply_event || commit_event))

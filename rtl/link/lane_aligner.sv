@@ -80,12 +80,30 @@ module lane_aligner
   logic       later_match;
   logic [1:0] later_offset;
 
+  // Every later offset's compare reads bits[3], so the later match is built as three terms of
+  // four inputs each, then one LUT on them and bits[3]. Left to itself, synthesis shared the
+  // terms with later_offset and put four LUT levels between the pins' word and later_match
+  // (clk_link limit of runs U19 and U20 seed 1).
+  logic [3:1] later_part;
+  logic       later_any;
+
+  always_comb begin
+    for (int o = 1; o < 4; o++) begin
+      later_part[o] = after[o];
+      for (int i = 0; i < 4; i++)
+        if (i != o) later_part[o] = later_part[o] && window_next[3-o+i] == ALIGN_WORD[i];
+    end
+    later_any = 1'b0;
+    for (int o = 1; o < 4; o++)
+      later_any = later_any || (later_part[o] && window_next[3] == ALIGN_WORD[o]);
+  end
+
   always_ff @(posedge clk) begin
     held         <= bits[2:0];
     word_ok      <= window_next[6-offset -: 4] == ALIGN_WORD;
     match        <= match_next;
     first_offset <= earliest(match_next);
-    later_match  <= |later_next;
+    later_match  <= later_any;
     later_offset <= earliest(later_next);
     if (rst) begin
       held  <= 3'd0;

@@ -41,7 +41,7 @@ nets with two drivers, for the one-hot gain controller state and for kept regist
 (`flow/build.py floorplan`, no placement), the timing reader and nextpnr's hold check on two
 small routed cases (`tests/cases/timing_small`, `tests/cases/hold_planted`), the placement dump
 that every place and route run writes before routing (`flow/dump_check.sh`), and three planted
-bugs that the checks must catch. Three checks are known misses, listed under Known issues.
+bugs that the checks must catch. Four checks are known misses, listed under Known issues.
 
 The FPGA tools must be on the path: Yosys with `read_slang` built in, nextpnr-ecp5 with the
 Trellis database, ecppack, Verilator 5.046 and Icarus Verilog. `.ci/run` checks them, installs
@@ -178,6 +178,15 @@ probe or by reasoning.
   also need the shadow values for the first update) and `dac_reset_schedule` (a DAC reset
   between `dp_start` and the DAC read start ends the alignment, where the specification keeps
   it; design review row 26).
+- In manual gain mode a commit that `slot_gain` holds over a link loss can switch the banks
+  in the cycle of the next build's first gain writes, when the host requests that build while
+  the link is still lost and the datapath restarts two or more cycles after the commit. The
+  writes then land in the bank in force, and the following commit flips those slots back to the
+  gains of two commits before, without `controller_late` in some cases (design review row 36).
+  The slot gain testbench `tb/gain/commit_loss.sh` shows it and stays in CI as a known miss
+  (`gain-commit-loss`). The fault predates the gain units' registered table write, and the
+  suggested fix (take a manual commit at once while the datapath is stopped under hold) has not
+  been made.
 - In the four-state run the receiver's `loss_toggle` goes unknown at the first link edge, as
   the frame start toggle did, so FRAMING_LOSSES would read unknown over SPI; the run does not
   read it. The cancellation stages' squarer state and the slot gain's `backoff_hold` start
