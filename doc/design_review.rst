@@ -463,7 +463,9 @@ timing. The "Status" column says whether the covering check exists and what it s
      - ``tb/gain/run.py``, longest controller runs, and the synthesis log in ``build/synth``
        (read, synthesis not run here)
      - no fault: the longest run in ``agc_52`` is 6,016 cycles (5,996 at 5b7739f), and the log
-       recodes ``u_slot_gain.controller.state`` as one-hot
+       recodes ``u_slot_gain.controller.state`` as one-hot. The one-hot encoding was taken back
+       after run U21 (the controller grew by 366 cells and router2 diverged), and the clamp cycle
+       stays
    * - 38
      - Cancellation stage threshold choice. ``next_p`` is loaded in the same branch as
        ``start_p`` and ``swap_p``, from the same ``start1`` and ``swap1``, with the old

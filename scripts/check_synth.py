@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Checks of the image synthesis: nets with two drivers, state encodings, kept register copies"""
+"""Checks of the image synthesis: nets with two drivers, kept register copies"""
 
 import argparse
 import json
@@ -40,13 +40,6 @@ COPIES = [
      r"u_slot_gain\.g_unit\[\d\]\.unit_inst\.g_lane\[\d\]\.lane_inst\.gain_address", 6, 0),
 ]
 
-# state registers that the RTL asks to be one-hot (fsm_encoding), and the encoding that the
-# synthesis log must show for them
-ENCODINGS = [
-    ("u_slot_gain.controller.state", "one-hot"),
-]
-RECODE = re.compile(r"^Recoding FSM `\$fsm\$\\(\S+)\$\d+' from module `\\ifagg_top' using `([\w-]+)' encoding")
-
 
 def log(text):
     print(text, flush=True)
@@ -81,22 +74,6 @@ def check_drivers(path):
         log("FAIL: %s: %s" % (net, ", ".join(sorted(kinds))))
     log("%d nets with more than one driver" % len(nets))
     return len(nets)
-
-
-def check_encodings(path):
-    lines = read_log(path)
-    found = {}
-    for line in lines:
-        match = RECODE.match(line)
-        if match:
-            found[match.group(1)] = match.group(2)
-    failed = 0
-    for name, encoding in ENCODINGS:
-        ok = found.get(name) == encoding
-        failed += not ok
-        log("%s: %s: %s, %s expected" % ("pass" if ok else "FAIL", name,
-                                          found.get(name, "not recoded"), encoding))
-    return failed
 
 
 def check_copies(path):
@@ -140,14 +117,12 @@ def check_copies(path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("check", choices=["drivers", "encodings", "copies"])
+    parser.add_argument("check", choices=["drivers", "copies"])
     parser.add_argument("path", nargs="?", help="synthesis log or netlist (default: build/synth)")
     args = parser.parse_args()
 
     if args.check == "drivers":
         failures = check_drivers(args.path or LOG)
-    elif args.check == "encodings":
-        failures = check_encodings(args.path or LOG)
     else:
         failures = check_copies(args.path or NETLIST)
     return 1 if failures else 0

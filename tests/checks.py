@@ -93,8 +93,6 @@ CHECKS = [
      "after": ["synth-pack"]},
     {"name": "kept-copies", "command": "python3 scripts/check_synth.py copies", "timeout": 120,
      "after": ["synth-pack"]},
-    {"name": "state-encodings", "command": "python3 scripts/check_synth.py encodings",
-     "timeout": 120, "after": ["synth-pack"]},
     {"name": "top-dac-reset-schedule", "command": "python3 tb/top/run_top.py dac_reset_schedule",
      "timeout": 900,
      "known_miss": "a DAC reset between dp_start and the DAC read start ends the alignment with "

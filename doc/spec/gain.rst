@@ -149,8 +149,7 @@ For every slot, enabled or not, it then applies the hold rule: the backoff stays
 when ``A_s >= H_s * 16 BL + 1``, with the new ``H_s`` of an enabled slot and the ``H_s`` in force
 of a disabled one. The gain and the threshold go to the idle bank, and the hold bit to a
 register. An enabled slot takes about 115 cycles and a disabled one about 15. The longest run in
-the slot gain testbench is 6,016 cycles of the 10,922 that 1,024 periods give. The state register
-is one-hot, one flip-flop per state.
+the slot gain testbench is 6,016 cycles of the 10,922 that 1,024 periods give.
 
 At the end of period ``(k+1) N_b + 1023`` the updated slots' bank bits flip, their zero flags
 clear, and every backoff is released except those with the hold bit. If the run is not finished

@@ -58,10 +58,7 @@ module gain_controller
     KEEP_LOAD, KEEP_WAIT, KEEP_CHECK, WRITE
   } state_t;
 
-  // One flip-flop per state, so that each datapath register's enable and multiplexer decode
-  // flags instead of five state bits. Synthesis keeps the binary encoding otherwise, and the
-  // state decode into the divisor set the clk_dp limit of run U20 seeds 1 and 2.
-  (* fsm_encoding = "one-hot" *) state_t state;
+  state_t      state;
   logic        job;
   logic [36:0] remainder;
   logic [33:0] low;

@@ -37,7 +37,7 @@ register and capture buffer testbenches, every top-level case bit for bit agains
 (link, loss, reset, drift, LANE_DELAY, commit, automatic gain, capture and statistics cases),
 the block RAM and multiplier models of the netlist simulation, synthesis of the whole image
 with `synth_ecp5` and a nextpnr pack for the LFE5U-85F in CABGA554, the synthesis checks for
-nets with two drivers, for the one-hot gain controller state and for kept register copies, the floorplan applied to the packed image
+nets with two drivers and for kept register copies, the floorplan applied to the packed image
 (`flow/build.py floorplan`, no placement), the timing reader and nextpnr's hold check on two
 small routed cases (`tests/cases/timing_small`, `tests/cases/hold_planted`), the placement dump
 that every place and route run writes before routing (`flow/dump_check.sh`), and three planted
