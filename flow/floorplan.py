@@ -102,6 +102,14 @@ IP_GROUPS = [
     ("u_capture.", "DP16KD", [82, 70], 22, 122),
 ]
 
+# An out-of-context run of one unit names its instance in UNIT before it runs this file. Only
+# that unit's multipliers and block RAMs are then bound, under the unit's own cell names, and
+# no region is made.
+UNIT = globals().get("UNIT")
+if UNIT is not None:
+    IP_GROUPS = [(prefix[len(UNIT):], kind, rows, first, last)
+                 for prefix, kind, rows, first, last in IP_GROUPS if prefix.startswith(UNIT)]
+
 ip_sites = {}
 for bel in ctx.getBels():
     kind = ctx.getBelType(bel)
@@ -151,105 +159,106 @@ unbound = [n for n in ip_cells if n not in ip_bound]
 if unbound:
     raise RuntimeError("floorplan: %d multipliers or block RAMs without a group, e.g. %s" % (len(unbound), unbound[0]))
 
-for region, (x0, y0, x1, y1), _ in REGIONS:
-    ctx.createRectangularRegion(region, x0, y0, x1, y1)
+if UNIT is None:
+    for region, (x0, y0, x1, y1), _ in REGIONS:
+        ctx.createRectangularRegion(region, x0, y0, x1, y1)
 
-cells = {}
-for name, cell in ctx.cells:
-    cells[name] = cell
+    cells = {}
+    for name, cell in ctx.cells:
+        cells[name] = cell
 
-# Join the cells that must share slices into groups, and give each group one region. A carry
-# chain takes the unit that most of its nets belong to, because the packer renames every
-# CCU2C, and with it the flip-flops its sums drive. The other groups are a flip-flop on the
-# direct input (DI) of its LUT, a wide-function multiplexer and its LUTs, and a LUT RAM's write
-# port and its LUTs; they take the region that most of their cells' names give, a flip-flop
-# counting twice. Synthesis names a LUT after any net it merged, so a LUT can carry another
-# unit's name. A group split between two regions that do not overlap has no legal site, and
-# the static placer's strict legalisation then searches for one without end.
-SLICE_PORTS = {"TRELLIS_FF": ("DI",),
-               "TRELLIS_COMB": ("FCI", "FXA", "FXB", "WD0", "WD1", "WAD0", "WAD1", "WAD2", "WAD3",
-                                "WCK", "WRE")}
-parent = {}
-
-
-def root(name):
-    while parent.get(name, name) != name:
-        name = parent[name]
-    return name
+    # Join the cells that must share slices into groups, and give each group one region. A carry
+    # chain takes the unit that most of its nets belong to, because the packer renames every
+    # CCU2C, and with it the flip-flops its sums drive. The other groups are a flip-flop on the
+    # direct input (DI) of its LUT, a wide-function multiplexer and its LUTs, and a LUT RAM's write
+    # port and its LUTs; they take the region that most of their cells' names give, a flip-flop
+    # counting twice. Synthesis names a LUT after any net it merged, so a LUT can carry another
+    # unit's name. A group split between two regions that do not overlap has no legal site, and
+    # the static placer's strict legalisation then searches for one without end.
+    SLICE_PORTS = {"TRELLIS_FF": ("DI",),
+                   "TRELLIS_COMB": ("FCI", "FXA", "FXB", "WD0", "WD1", "WAD0", "WAD1", "WAD2", "WAD3",
+                                    "WCK", "WRE")}
+    parent = {}
 
 
-def join(first, second):
-    a, b = root(first), root(second)
-    if a != b:
-        parent[b] = a
+    def root(name):
+        while parent.get(name, name) != name:
+            name = parent[name]
+        return name
 
 
-chain_cells = set()
-for name, cell in cells.items():
-    for port, info in cell.ports:
-        if port not in SLICE_PORTS.get(cell.type, ()) or info.net is None:
-            continue
-        driver = info.net.driver.cell if info.net.driver is not None else None
-        if driver is None or driver.type not in ("TRELLIS_COMB", "TRELLIS_RAMW"):
-            continue
-        join(driver.name, name)
-        if port == "FCI":
-            chain_cells.update((name, driver.name))
+    def join(first, second):
+        a, b = root(first), root(second)
+        if a != b:
+            parent[b] = a
 
-for name in list(chain_cells):
-    for port, info in cells[name].ports:
-        if port in ("F0", "F1", "F") and info.net is not None:
-            for user in info.net.users:
-                if user.cell.type == "TRELLIS_FF":
-                    join(name, user.cell.name)
 
-groups = {}
-for name in list(parent.keys()):
-    groups.setdefault(root(name), set()).add(name)
-for group_root in list(groups):
-    groups[group_root].add(group_root)
+    chain_cells = set()
+    for name, cell in cells.items():
+        for port, info in cell.ports:
+            if port not in SLICE_PORTS.get(cell.type, ()) or info.net is None:
+                continue
+            driver = info.net.driver.cell if info.net.driver is not None else None
+            if driver is None or driver.type not in ("TRELLIS_COMB", "TRELLIS_RAMW"):
+                continue
+            join(driver.name, name)
+            if port == "FCI":
+                chain_cells.update((name, driver.name))
 
-assigned = {}
-chains = 0
-chains_without_unit = 0
-regrouped = 0
-for group_root, names in groups.items():
-    tally = {}
-    chained = [name for name in names if name in chain_cells]
-    if chained:
-        for name in chained:
-            for port, info in cells[name].ports:
-                region = region_of(info.net.name) if info.net is not None else None
+    for name in list(chain_cells):
+        for port, info in cells[name].ports:
+            if port in ("F0", "F1", "F") and info.net is not None:
+                for user in info.net.users:
+                    if user.cell.type == "TRELLIS_FF":
+                        join(name, user.cell.name)
+
+    groups = {}
+    for name in list(parent.keys()):
+        groups.setdefault(root(name), set()).add(name)
+    for group_root in list(groups):
+        groups[group_root].add(group_root)
+
+    assigned = {}
+    chains = 0
+    chains_without_unit = 0
+    regrouped = 0
+    for group_root, names in groups.items():
+        tally = {}
+        chained = [name for name in names if name in chain_cells]
+        if chained:
+            for name in chained:
+                for port, info in cells[name].ports:
+                    region = region_of(info.net.name) if info.net is not None else None
+                    if region is not None:
+                        tally[region] = tally.get(region, 0) + 1
+        else:
+            for name in names:
+                region = region_of(name)
                 if region is not None:
-                    tally[region] = tally.get(region, 0) + 1
-    else:
+                    tally[region] = tally.get(region, 0) + (2 if cells[name].type == "TRELLIS_FF" else 1)
+        region = max(sorted(tally), key=tally.get) if tally else None
+        if chained:
+            chains += 1
+            chains_without_unit += region is None
+        else:
+            regrouped += sum(1 for name in names if region_of(name) != region)
         for name in names:
-            region = region_of(name)
-            if region is not None:
-                tally[region] = tally.get(region, 0) + (2 if cells[name].type == "TRELLIS_FF" else 1)
-    region = max(sorted(tally), key=tally.get) if tally else None
-    if chained:
-        chains += 1
-        chains_without_unit += region is None
-    else:
-        regrouped += sum(1 for name in names if region_of(name) != region)
-    for name in names:
-        assigned[name] = region
+            assigned[name] = region
 
-counts = {region: 0 for region, _, _ in REGIONS}
-for name, cell in cells.items():
-    if cell.type in FIXED_TYPES or name in ip_bound:
-        continue
-    region = assigned[name] if name in assigned else region_of(name)
-    if region is not None:
-        ctx.constrainCellToRegion(name, region)
-        counts[region] += 1
+    counts = {region: 0 for region, _, _ in REGIONS}
+    for name, cell in cells.items():
+        if cell.type in FIXED_TYPES or name in ip_bound:
+            continue
+        region = assigned[name] if name in assigned else region_of(name)
+        if region is not None:
+            ctx.constrainCellToRegion(name, region)
+            counts[region] += 1
 
-for region, box, _ in REGIONS:
-    print("floorplan: %-10s columns %3d-%3d rows %2d-%2d, %6d cells" % (region, box[0], box[2], box[1], box[3],
-                                                                     counts[region]))
-print("floorplan: %d carry chains, %d without a unit" % (chains, chains_without_unit))
-print("floorplan: %d other slice groups, %d of their cells moved to the group's region"
-      % (len(groups) - chains, regrouped))
-if not all(counts.values()):
-    raise RuntimeError("floorplan: a region received no cells, so a unit was renamed")
+    for region, box, _ in REGIONS:
+        print("floorplan: %-10s columns %3d-%3d rows %2d-%2d, %6d cells" % (region, box[0], box[2], box[1], box[3],
+                                                                         counts[region]))
+    print("floorplan: %d carry chains, %d without a unit" % (chains, chains_without_unit))
+    print("floorplan: %d other slice groups, %d of their cells moved to the group's region"
+          % (len(groups) - chains, regrouped))
+    if not all(counts.values()):
+        raise RuntimeError("floorplan: a region received no cells, so a unit was renamed")

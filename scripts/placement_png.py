@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Placement picture of a routed nextpnr-ecp5 design"""
+"""Placement picture of a routed nextpnr-ecp5 design, or of the placement dump before routing"""
 
 import argparse
 import collections
@@ -69,6 +69,22 @@ def load_grid(path):
     return cols, rows, special
 
 
+def read_dump(path):
+    """Cells of a placement dump (name, type, column, row, index by tab) in the form of the JSON"""
+    cells = {}
+    try:
+        with open(path) as handle:
+            for number, line in enumerate(handle, 1):
+                fields = line.rstrip("\n").split("\t")
+                if len(fields) != 5 or not fields[2].isdigit() or not fields[3].isdigit():
+                    sys.exit("error: %s line %d is not name, type, column, row, index" % (path, number))
+                cells[fields[0]] = {"type": fields[1], "attributes": {
+                    "NEXTPNR_BEL": "X%s/Y%s/%s" % (fields[2], fields[3], fields[4])}}
+    except OSError as error:
+        sys.exit("error: cannot read %s: %s" % (path, error))
+    return cells
+
+
 def group_of(name, cell, depth):
     hdlname = cell.get("attributes", {}).get("hdlname", "")
     parts = hdlname.split() if hdlname else name.split(".")
@@ -102,7 +118,8 @@ def write_png(path, width, height, pixels):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("routed", help="JSON written by nextpnr-ecp5 --write")
+    parser.add_argument("routed", help="JSON written by nextpnr-ecp5 --write, or the placed.cells "
+                                       "dump that flow/placement_dump.py writes before routing")
     parser.add_argument("png", help="picture to write; the legend goes beside it as .txt")
     parser.add_argument("--scale", type=int, default=4, help="pixels per tile (default 4)")
     parser.add_argument("--depth", type=int, default=1, help="hierarchy levels per group (default 1)")
@@ -116,16 +133,19 @@ def main():
     cols, rows, special = load_grid(grid_path)
     print("grid: %d columns by %d rows from %s" % (cols, rows, grid_path), flush=True)
 
-    try:
-        with open(args.routed) as handle:
-            design = json.load(handle)
-    except (OSError, ValueError) as error:
-        sys.exit("error: cannot read %s: %s" % (args.routed, error))
-    modules = design.get("modules", {})
-    tops = [m for m in modules.values() if m.get("attributes", {}).get("top")] or list(modules.values())
-    if len(tops) != 1:
-        sys.exit("error: expected one top module in %s, found %d" % (args.routed, len(tops)))
-    cells = tops[0].get("cells", {})
+    if args.routed.endswith(".cells"):
+        cells = read_dump(args.routed)
+    else:
+        try:
+            with open(args.routed) as handle:
+                design = json.load(handle)
+        except (OSError, ValueError) as error:
+            sys.exit("error: cannot read %s: %s" % (args.routed, error))
+        modules = design.get("modules", {})
+        tops = [m for m in modules.values() if m.get("attributes", {}).get("top")] or list(modules.values())
+        if len(tops) != 1:
+            sys.exit("error: expected one top module in %s, found %d" % (args.routed, len(tops)))
+        cells = tops[0].get("cells", {})
 
     per_tile = collections.defaultdict(collections.Counter)
     totals = collections.Counter()

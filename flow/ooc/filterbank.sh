@@ -18,8 +18,10 @@ if [ "$multipliers" != 70 ]; then
   exit 1
 fi
 
+# the multipliers and block RAMs take their sites of the image floorplan (flow/floorplan.py)
 echo "place and route: nextpnr-ecp5 seed ${SEED:-1}, log build/fb/ooc/nextpnr.log"
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
+  --pre-place flow/ooc/filterbank_place.py \
   --freq 110 --seed "${SEED:-1}" --json build/fb/ooc/filterbank.json \
   --report build/fb/ooc/report.json --log build/fb/ooc/nextpnr.log --quiet
 grep "Max frequency" build/fb/ooc/nextpnr.log | tail -1
