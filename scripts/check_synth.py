@@ -29,7 +29,6 @@ COPIES = [
     ("frame hold shift strobe per lane",
      r"u_link_rx\.u_hold\.g_column\[\d+\]\.g_shift\.shift", 16, None),
     ("IFFT read address per bank, bit 0", r"u_filterbank\.u_ifft\.g_bank\[\d\]\.address", 8, 0),
-    ("IFFT write beat per bank, bit 0", r"u_filterbank\.u_ifft\.g_bank\[\d\]\.beat", 8, 0),
     ("IFFT rotation per lane, bit 0", r"u_filterbank\.u_ifft\.g_rotate\[\d\]\.amount", 8, 0),
     ("frame assembler read address per lane and bank, bit 0",
      r"u_filterbank\.u_assembler\.g_lane\[\d\]\.g_bank\[\d\]\.address", 48, 0),

@@ -63,15 +63,28 @@ module ifft64
     end
   end
 
+  // Rotate eight lanes so that lane j takes lane (j + amount) mod 8, in three mux levels
+  function automatic logic [7:0][35:0] rotate(input logic [7:0][35:0] value,
+                                              input logic [2:0]        amount);
+    logic [7:0][35:0] result;
+    result = value;
+    if (amount[0]) result = {result[0], result[7:1]};
+    if (amount[1]) result = {result[1:0], result[7:2]};
+    if (amount[2]) result = {result[3:0], result[7:4]};
+    return result;
+  endfunction
+
   // Corner turn: B[m1][k2] goes to bank (m1 + k2) mod 8 at address m1
   logic             write_valid;
   logic [TAG_W-1:0] buffer_tag [2];
   logic [7:0][35:0] first_lanes;
+  logic [7:0][35:0] write_data;
 
   assign write_valid = first_valid[IDFT_LATENCY-1];
 
   always_comb begin
     for (int m1 = 0; m1 < 8; m1++) first_lanes[m1] = {first_re[m1], first_im[m1]};
+    write_data = rotate(first_lanes, 3'd0 - first_beat);
   end
 
   always_ff @(posedge clk_dp) begin
@@ -91,28 +104,15 @@ module ifft64
 
   assign read_start = write_valid && first_beat == 3'd7;
 
-  // Each bank counts its own write beat and read address, and each output lane its own
-  // rotation, so that no flip-flop drives all 72 RAMs and the 288 multiplexers of either side.
-  // The routes from read_index (run U17 seed 4) and from first_beat (run U20 seed 2) to the far
-  // banks set the clk_dp limit. A bank writes lane (bank - beat) mod 8.
+  // Each bank counts its own read address, and each output lane its own rotation, the same way
+  // as read_index, so that no flip-flop drives all 72 RAMs and the 288 multiplexers. The route
+  // from read_index to the far banks set the clk_dp limit of run U17 seed 4.
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank
     logic [35:0] memory [16];
     logic [3:0]  address;
-    logic [2:0]  beat;
-    logic        buffer;
-
-    (* keep *) always_ff @(posedge clk_dp) begin
-      if (rst_dp) begin
-        beat   <= '0;
-        buffer <= 1'b0;
-      end else if (write_valid) begin
-        beat <= beat + 3'd1;
-        if (beat == 3'd7) buffer <= ~buffer;
-      end
-    end
 
     always_ff @(posedge clk_dp) begin
-      if (write_valid) memory[{buffer, 3'(bank) - beat}] <= first_lanes[3'(bank) - beat];
+      if (write_valid) memory[{first_buffer, 3'(bank) - first_beat}] <= write_data[bank];
     end
 
     (* keep *) always_ff @(posedge clk_dp) begin

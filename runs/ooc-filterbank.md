@@ -204,3 +204,14 @@ timings to compare, because nextpnr was run without `--detailed-timing-report`. 
 write endpoints were not listed for seed 1, whose routed netlist was not written, so only its
 worst path is known. The unit was not placed inside a floorplan region, so the figures do not
 show how it fits the DSP rows of the plan.
+
+## Commit 6275ca3
+
+The out-of-context run now binds the unit's multipliers and block RAMs to their sites of the
+image floorplan (`flow/ooc/filterbank_place.py` runs `flow/floorplan.py` for the unit alone).
+`flow/ooc/filterbank.sh` on clones of 06b0d33 (each IFFT bank counts its own write beat since
+af59cef) with the floorplan files of 6275ca3, seeds 1 and 2: 130.43 and 129.35 MHz against 110 after
+routing (19,770 logic cells, 70 MULT18X18D, 30 DP16KD). Before the binding, on clones of
+27a335d, seed 1 gave 111.81 MHz and seed 2 90.77 MHz, with polyphase 1's third multiplier at
+column 17 and its adder at columns 59 to 81. Seeds 3 and 4 were not run. The per-bank write
+selection took 911 logic cells more in the whole image (run U23) and was taken back after it.

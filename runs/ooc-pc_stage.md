@@ -66,3 +66,9 @@ The pulse generators' span registers start at 0 (an initial value, for the four-
 `flow/ooc/pc_stage.sh` on clones of the commit, seeds 1 and 2: cancellation stage 129.28 and
 119.65 MHz, pulse builder 130.12 and 139.98 MHz, against 110 after routing. Seeds 3 and 4 were
 not run.
+
+## Commit 27a335d
+
+The threshold choice of the peak search is registered. `flow/ooc/pc_stage.sh` on clones,
+seeds 1 and 2: cancellation stage 124.75 and 120.12 MHz, pulse builder 130.12 and 139.98 MHz,
+against 110 after routing. Seeds 3 and 4 were not run.

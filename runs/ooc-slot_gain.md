@@ -147,3 +147,11 @@ The unit as it stands after the block control, hot compare and read-back changes
 The gain controller takes the block length with each update's start. `flow/ooc/slot_gain.sh`
 on clones of the commit, seeds 1 and 2: 128.39 and 129.27 MHz against 110 after routing.
 Seeds 3 and 4 were not run.
+
+## Commits 27a335d and 06b0d33
+
+Commit 27a335d registers the gain table writes in each unit, the clamp's compares and the
+margin shift, and made the controller's state one-hot; 06b0d33 takes the one-hot encoding back.
+`flow/ooc/slot_gain.sh` on clones, seeds 1 and 2, after routing: 140.23 and 126.36 MHz at
+27a335d, 141.40 and 141.60 MHz at 06b0d33 (4,456 LUT4, 4,514 flip-flops), against 110. Seeds
+3 and 4 were not run.
