@@ -30,11 +30,7 @@ COPIES = [
      r"u_link_rx\.u_hold\.g_column\[\d+\]\.g_shift\.shift", 16, None),
     ("IFFT read address per bank, bit 0", r"u_filterbank\.u_ifft\.g_bank\[\d\]\.address", 8, 0),
     ("IFFT rotation per lane, bit 0", r"u_filterbank\.u_ifft\.g_rotate\[\d\]\.amount", 8, 0),
-    ("frame assembler read address per lane and bank, bit 0",
-     r"u_filterbank\.u_assembler\.g_lane\[\d\]\.g_bank\[\d\]\.address", 48, 0),
     ("builder write address per stage, bit 0", r"g_stage\[\d\]\.u_stage\.wr_addr_in", 2, 0),
-    ("gain table write data per slot gain unit, bit 0",
-     r"u_slot_gain\.g_unit\[\d\]\.table_data_unit", 3, 0),
     ("gain table address per lane, word bit 0",
      r"u_slot_gain\.g_unit\[\d\]\.unit_inst\.g_lane\[\d\]\.lane_inst\.gain_address", 6, 0),
 ]

@@ -151,9 +151,9 @@ module frame_assembler
     end
   end
 
-  // Look up the winning lane of bin 8 k1 + k2 one cycle ahead of the data. The read address
-  // is registered beside each lane's memory of each bank (below).
+  // Look up the winning lane of bin 8 k1 + k2 one cycle ahead of the data
   logic                    read_active;
+  logic [2:0]              read_index;
   logic                    read_odd;
   logic [1:0]              read_mod3;
   logic [WORD_SAMPLES-1:0] read_lane [BANKS];
@@ -161,10 +161,12 @@ module frame_assembler
   always_ff @(posedge clk_dp) begin
     if (rst_dp) begin
       read_active <= 1'b0;
+      read_index  <= '0;
       read_odd    <= 1'b0;
       read_mod3   <= '0;
     end else begin
       read_active <= select_active;
+      read_index  <= select_index;
       read_odd    <= select_odd;
       read_mod3   <= select_mod3;
     end
@@ -199,28 +201,19 @@ module frame_assembler
     end
   end
 
-  // Write each sample into the bank of its bin, one memory per lane and bank. Each memory has
-  // its own copy of the read address, the same register as read_odd with the select index,
-  // so that no flip-flop drives all 48 memories. The route from the one read address to the
-  // far memories set the clk_dp limit of run U20 seeds 4 and 8 (8.5 to 9.1 ns).
+  // Write each sample into the bank of its bin, one memory per lane and bank
   logic [2*BIN_W-1:0] bank_data [WORD_SAMPLES][BANKS];
 
   for (genvar v = 0; v < WORD_SAMPLES; v++) begin : g_lane
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
       logic [2*BIN_W-1:0] memory [16];
-      logic [3:0]         address;
 
       always_ff @(posedge clk_dp) begin
         if (lane_enable[v] && lane_bin[v][5:3] == 3'(b))
           memory[{word_odd, lane_bin[v][2:0]}] <= lane_data[v];
       end
 
-      (* keep *) always_ff @(posedge clk_dp) begin
-        if (rst_dp) address <= '0;
-        else address <= {select_odd, select_index};
-      end
-
-      assign bank_data[v][b] = memory[address];
+      assign bank_data[v][b] = memory[{read_odd, read_index}];
     end
   end
 

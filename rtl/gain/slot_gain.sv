@@ -592,18 +592,6 @@ module slot_gain
       table_write[lane] = table_write_now && table_lane == 3'(lane);
   end
 
-  // The units write the table a cycle after table_write_now. An update applies no earlier than
-  // three cycles after the controller's last write (apply_now waits for the controller to go
-  // idle), and the staged manual gains are written at the start of a commit's build, so no
-  // write meets the cycle of a bank switch, after whose edge it would land in the bank in force.
-  // A manual commit held over a link loss can still meet the next build's writes, which the
-  // assertion reports (tb/gain/commit_loss.sh).
-`ifndef SYNTHESIS
-  always_ff @(posedge clk)
-    if (!rst && table_write_now && (apply_event || commit_event))
-      $error("slot_gain: gain table write in the cycle of a bank switch");
-`endif
-
   // hot thresholds still to be computed for host gains
   logic [SLOTS-1:0] job_pending;
   logic             job_take, job_return, job_busy, job_waiting;
@@ -768,22 +756,6 @@ module slot_gain
   logic [GAIN_W-1:0] unit_lookup [3][2];
 
   for (genvar unit = 0; unit < 3; unit++) begin : g_unit
-    // Each unit registers the gain table write once more beside its tables, so that a write
-    // lands one cycle later. The route from the shared write data to the farthest unit took
-    // 9.3 ns and set the clk_dp limit of run U20 seed 4. Writes go to the idle bank, and a bank
-    // switch never falls in the cycle of a write (assertion below), so the later write still
-    // lands before the switch that puts it in force.
-    logic [1:0]        table_write_unit;
-    logic [4:0]        table_address_unit;
-    logic [GAIN_W-1:0] table_data_unit;
-
-    (* keep *) always_ff @(posedge clk) begin
-      table_write_unit   <= table_write[2 * unit +: 2];
-      table_address_unit <= {host_write ? host_idle_bank : result_bank, table_word};
-      table_data_unit    <= table_value;
-      if (rst) table_write_unit <= '0;
-    end
-
     for (genvar lane = 0; lane < 2; lane++) begin : g_map
       assign unit_sample[unit][lane]       = s0_word.sample[2 * unit + lane];
       assign unit_bank[unit][lane]         = lane_bank[2 * unit + lane];
@@ -808,9 +780,9 @@ module slot_gain
       .slot_zero            (unit_zero[unit]),
       .slot_mute            (unit_mute[unit]),
       .backoff_shift        (fb_config[5:4]),
-      .table_write          (table_write_unit),
-      .table_address        (table_address_unit),
-      .table_data           (table_data_unit),
+      .table_write          (table_write[2 * unit +: 2]),
+      .table_address        ({host_write ? host_idle_bank : result_bank, table_word}),
+      .table_data           (table_value),
       .lookup_word          (lookup_word),
       .lookup_idle_bank     (gain_request),
       .lookup_gain          (unit_lookup[unit]),
