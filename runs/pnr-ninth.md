@@ -46,3 +46,48 @@ Out of context at 27a335d (`flow/ooc/*.sh`, seeds 1 and 2, after routing): slot 
 against 110 MHz. The filterbank reached 111.81 MHz on seed 1 and 90.77 MHz on seed 2, where the
 placement without a floorplan put polyphase 1's third multiplier at column 17 and its adder at
 columns 59 to 81 (a 3.99 ns route from the product, then 2.05 and 1.54 ns inside the adder).
+
+## Run U23 (commit 06b0d33)
+
+Commit 06b0d33 is 27a335d and af59cef without the one-hot controller: the IFFT banks count
+their own write beats and select their lanes, the lane aligner's later match is written as
+three terms and one LUT, and the commit control keeps its build end as a flag. Release target
+on a clean clone (fresh synthesis), seeds 5 to 8 on a second clone.
+
+| Seed | Router2 | clk_ts | clk_link | clk_dac | clk_dp | clk_ctl | Hold, least slack |
+|---|---|---|---|---|---|---|---|
+| 1 | 86 iterations | 317.36 | **117.44** | 166.56 | **70.24** | 73.19 | met, 0.37 ns |
+| 2 | 152 iterations | 250.63 | 128.55 | 162.73 | **76.03** | 68.98 | met, 0.24 ns |
+| 3 | 990 wires overused at iteration 39 and rising, stopped | | | | | | |
+| 4 | 91 iterations | 332.89 | 134.64 | 162.36 | **72.99** | 76.64 | met, 0.24 ns |
+| 5 | 5,409 wires overused at iteration 67 and rising, stopped | | | | | | |
+| 6 | 3,409 wires overused at iteration 82 and rising, stopped | | | | | | |
+| 7 | 160 iterations | 260.96 | 124.02 | 152.49 | **67.06** | 71.53 | met, 0.46 ns |
+| 8 | 2,793 wires overused at iteration 41 and rising, stopped | | | | | | |
+
+Every crossing of the routed seeds is within its bound. Router2 diverged on half of the seeds,
+and clk_dp is worse than in run U20 (74.59 to 80.87 MHz) on every routed seed:
+
+| Seed | Failing clk_dp endpoints by unit (worst slack) |
+|---|---|
+| 1 | frame assembler bin tracking (-2.03 ns, 49 endpoints), gain controller (-1.13 ns) |
+| 2 | gain controller (-0.95 ns), frame assembler (-0.75 ns), stage 2 peak search (-0.54 ns), polyphase into the capture (-0.30 ns) |
+| 4 | stage 2 generator multiplier (-1.49 ns), IFFT write (-0.62 ns), stage 1 generator (-0.39 ns), slot gain (-0.07 ns) |
+| 7 | controller's gain lookup (-2.70 ns, 35 endpoints), IFFT write (-0.34 ns), read-back (-0.27 ns) |
+
+The worst paths are short distances with long detours, the mark of congestion rather than of
+logic depth:
+
+```
+seed 1  -2.03 ns  u_assembler.lane_bin[4] (36,51) -> (35,48), 8.13 ns route, then 6 LUTs to shift_winner
+seed 2  -0.54 ns  g_stage[1].u_stage.limit_next (104,28) -> (109,24), 5.55 ns route, into peak2
+seed 7  -2.70 ns  u_slot_gain.lookup_lane -> gain_data multiplexer, 11.83 ns route, into result_gain
+seed 1  -0.38 ns  lane_bits (9,45) -> aligner (9,71), 2.89 ns, then four LUTs to later_match
+```
+
+The image took 916 logic cells more than in run U20 (61,406 against 60,490 on seed 1). The
+IFFT alone took 911 more (9,142 against 8,231), from its per-bank 8-to-1 write multiplexers,
+which replaced the shared three-level rotation. Commit 6dd7d98 takes that change back. The
+later match still had four LUT levels on seed 1: synthesis reused the `match_next` compare of
+the next offset, and it maps paths well below the design's deepest one for area.
+Placement of seed 1: `pnr-ninth-u23s1.png`, key in `pnr-ninth-u23s1.txt`.
