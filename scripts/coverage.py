@@ -3,6 +3,7 @@
 
 import argparse
 import glob
+import json
 import os
 import re
 import shutil
@@ -21,6 +22,15 @@ ANNOTATION = re.compile(r"^([ %~])(\d{6}) ")
 
 def say(text):
     print(text, flush=True)
+
+
+# long cases whose checks need their full length (the SLOT_GAIN reads come after the point
+# where --short cuts), each under a minute
+FULL_LENGTH = {"agc_auto_long", "agc_hot_long", "agc_step_long"}
+
+# cases outside the figure, with the reason
+LEFT_OUT = {"capture_full": "about 30 minutes at full length, and its read-out of the whole "
+                            "buffer fails when cut"}
 
 
 def runs():
@@ -42,9 +52,19 @@ def runs():
             in_ci[words[words.index("tb/top/run_top.py") + 1]] = check
     for path in sorted(glob.glob(os.path.join(ROOT, "tests", "cases", "*", "case.json"))):
         case = os.path.basename(os.path.dirname(path))
+        with open(path) as handle:
+            # the timing reader's placement cases name their own top module
+            if "top" in json.load(handle):
+                continue
+        if case in LEFT_OUT:
+            say("left out: %s (%s)" % (case, LEFT_OUT[case]))
+            continue
         if case in in_ci:
             command = in_ci[case]["command"]
             known_miss = in_ci[case].get("known_miss")
+        elif case in FULL_LENGTH:
+            command = "python3 tb/top/run_top.py %s --timeout 3600" % case
+            known_miss = None
         else:
             command = "python3 tb/top/run_top.py %s --short" % case
             known_miss = None
@@ -232,6 +252,9 @@ def report(files, results, data_files, points, path):
     if points:
         lines[-1] += " verilator_coverage counts %s of the coverage points themselves." % points
     lines.append("")
+    for case, reason in sorted(LEFT_OUT.items()):
+        lines.append("Case `%s` is left out of the figure: %s." % (case, reason))
+        lines.append("")
     lines.append("| Run | Result | Coverage files | Seconds |")
     lines.append("|---|---|---|---|")
     for item in results:

@@ -19,12 +19,11 @@ module ifagg_top (
 );
   ifagg_netlist u_netlist (.*);
 
-  // clocks, resets and the datapath start
+  // clocks and resets
   wire clk_ts   = u_netlist.clk_ts;
   wire clk_dp   = u_netlist.clk_dp;
   wire clk_ctl  = u_netlist.clk_ctl;
   wire clk_link = u_netlist.clk_link;
-  wire dp_start = u_netlist.dp_start;
   wire rst_link = u_netlist.rst_link;
   wire rst_dp   = u_netlist.rst_dp;
   wire rst_dac  = u_netlist.rst_dac;
@@ -35,12 +34,43 @@ module ifagg_top (
   wire fifo_overflow     = u_netlist.fifo_overflow;
   wire fifo_rd_underflow = u_netlist.fifo_rd_underflow;
 
-  // timebase alignment
+  // loss, drift, ramp and commit checks
+  wire       dp_start_ramp     = u_netlist.dp_start_ramp;
+  wire       commit_pending_dp = u_netlist.commit_pending_dp;
+  wire       ts_drift_alarm    = u_netlist.ts_drift_alarm;
+  wire       dp_framing_lost   = u_netlist.dp_framing_lost;
+  wire [2:0] comp_valid        = u_netlist.comp_valid;
+
+  // The loss cause is taken where it enters the status synchronizer, because the receiver's
+  // own output is unconnected in the image and synthesis removed it.
+  if (1) begin : u_link_rx
+    wire [4:0] loss_cause = u_netlist.\u_link_rx.u_status_level.d [26:22];
+  end
+
+  if (1) begin : u_link_io
+    wire clk_link = u_netlist.\u_link_io.clk_link ;
+  end
+
+  // A force on this copy does not reach the netlist, so the cases that force the board reset
+  // cannot run here.
+  if (1) begin : u_supervisor
+    wire board_rst = u_netlist.\u_supervisor.board_rst ;
+  end
+
+  // Timebase alignment. Synthesis removed the clk_ts copy of the armed level and fs_seen, which
+  // only the testbench reads, so both are rebuilt here: armed through two clk_ts flops from the
+  // clk_dp level, as the timebase's synchronizer does, and fs_seen from the two change flags.
   if (1) begin : u_timebase
-    wire        armed     = u_netlist.\u_timebase.armed ;
-    wire        fs_seen   = u_netlist.\u_timebase.fs_seen ;
     wire [15:0] first_bit = u_netlist.\u_timebase.first_bit ;
     wire [14:0] count     = u_netlist.\u_timebase.count ;
+    logic [1:0] armed_sync = '0;
+    logic       fs_seen    = 1'b0;
+    wire        armed      = armed_sync[1];
+
+    always @(posedge clk_ts) begin
+      armed_sync <= {armed_sync[0], u_netlist.\u_timebase.in_wait };
+      fs_seen    <= u_netlist.\u_timebase.fs_neg_change | u_netlist.\u_timebase.fs_pos_change ;
+    end
   end
 
   // Rebuild the commit request from its inputs, because synthesis merged its own net away

@@ -98,7 +98,8 @@ def sources(rtl_folder, stub=False, netlist=False):
     files += sorted(glob.glob(os.path.join(ROOT, "tb", "ecp5", "*.sv")))
     files += [os.path.join(top, name) for name in ("spi_master.sv", "link_driver.sv",
                                                     "dac_capture.sv")]
-    if not stub:
+    # the reset monitor probes the RTL's own hierarchy, which the netlist no longer has
+    if not stub and not netlist:
         files.append(os.path.join(top, "reset_monitor.sv"))
     files.append(os.path.join(top, "tb_top.sv"))
     return files
