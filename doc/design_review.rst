@@ -11,7 +11,11 @@ hold (commit 391b3ce), its specification and the receiver testbench that checks 
 39 come from a review of commit 27a335d, which registers the gain table writes beside the gain
 units, adds the controller's clamp cycle and one-hot state register, and registers the
 cancellation stage's threshold choice and the frame assembler's read addresses for clk_dp
-timing. The "Status" column says whether the covering check exists and what it showed.
+timing. Of these, the one-hot state register was taken back in commit 06b0d33, and the gain
+units' registered table writes (row 34) and the assembler's read address copies (row 39) in
+commit 30ef51b, with the assertion that row 36 names, so those rows describe code that is no
+longer in the image. The fault of row 36 does not depend on them. The "Status" column says
+whether the covering check exists and what it showed.
 
 .. list-table::
    :header-rows: 1

@@ -236,6 +236,11 @@ Resources
    * - Fmax, seeds 1 to 3
      - 123.72, 115.11 and 114.27 MHz against 110 MHz
 
+The out-of-context run puts the multipliers and block RAMs on their sites of the image
+floorplan, because without them the placer can put a polyphase multiplier tens of columns from
+its adder. The table is from an earlier commit, and the run record OOC filterbank holds the
+figures of each commit since.
+
 The frame assembler takes 5,472 of the LUT4, most of it in its 384 distributed RAMs. Six
 write lanes and eight read lanes need that many, because any lane can write any bank.
 

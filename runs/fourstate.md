@@ -141,6 +141,11 @@ unknown over SPI (the run does not read it). The slot FIFO's full flag and its c
 are unknown until the link first opens, and the cancellation stages' squarer state and the
 slot gain's `backoff_hold` from power-up; the smoke case has no peaks and no backoff.
 
+## Commit 30ef51b
+
+`make fourstate` on a clean clone of the release candidate passed: 8 passed, 0 failed, 929 s,
+with no unknown value on `status`, `spi_miso`, `dac_dci` or `dac_d` and no unknown domain reset.
+
 ## Not checked
 
 The run covers power-up, configuration, one commit and 6 payload frames of the `smoke` case. It

@@ -26,6 +26,18 @@ compared, because the testbench does not judge the statistics.
 The same run at commit 40c4dc2, after the last status and alignment change of the four-state
 run, gave the same figures (496,960 samples, 0 mismatches, FIFO 0 / 0, 34 s).
 
+## Commit 30ef51b
+
+`make full` on a clean clone of the release candidate (`scripts/full_runs.py`):
+
+| Case | Result | Link (us) | DAC samples | Compared | FIFO over/under | Checks | Wall (s) |
+|---|---|---|---|---|---|---|---|
+| slots48_long | pass | 1011 | 496960 | 496960 | 0/0 | 16 passed, 0 failed | 100 |
+
+`make top-long` on a second clean clone passed all five 48-slot automatic gain cases
+(`top-long: 0 of 5 cases failed`), `agc_commit_long` with 144 SLOT_GAIN reads equal to the
+model's gain and backoff in force.
+
 ## Check of the check
 
 The same script ran a case written only for this purpose (not committed): the smoke plan with

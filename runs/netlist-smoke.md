@@ -24,6 +24,25 @@ Two earlier runs on the netlist of the RTL of commit 8ee9151, before the two sta
 four-state run, also passed with the same checks: one with the first version of the primitive
 models and one at commit 7d0466d with the models as they are now.
 
+## Commit 30ef51b
+
+`make netlist` on a clean clone of the release candidate, with the testbench probes of the
+commit that follows it, passed: 14 passed, 0 failed, the Verilator build 766 s and the whole
+run 805 s, 397 us of simulated time in 37 s.
+
+```
+  pass: 1 timebase alignments seen
+  pass: latency after alignment 0 is 2300 ticks, target 2300 to one tick
+  pass: exact ticks 2077 to 12637: 10560 samples compared, 0 mismatches, 0 missing, 0 skipped by a realignment
+```
+
+The run had failed to build since the top-level testbench gained probes of signals that
+synthesis removes or renames. The wrapper `tb/netlist/netlist_top.sv` now takes them from the
+netlist's names, rebuilds the timebase's clk_ts armed level and `fs_seen` from the signals that
+remain, and the reset monitor, which probes the RTL's own hierarchy, is left out of netlist
+runs. A first build with the armed level taken from the timebase's synchronizer output, whose
+flop synthesis had removed, saw no alignment and failed on all 10,560 samples.
+
 ## Models
 
 The block RAM and multiplier models were checked on their own by `tb/netlist/primitives.py`,

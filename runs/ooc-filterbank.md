@@ -215,3 +215,10 @@ routing (19,770 logic cells, 70 MULT18X18D, 30 DP16KD). Before the binding, on c
 27a335d, seed 1 gave 111.81 MHz and seed 2 90.77 MHz, with polyphase 1's third multiplier at
 column 17 and its adder at columns 59 to 81. Seeds 3 and 4 were not run. The per-bank write
 selection took 911 logic cells more in the whole image (run U23) and was taken back after it.
+
+## Commit 30ef51b
+
+The IFFT's shared write rotation is back (6dd7d98), and the frame assembler has one read address
+again. `flow/ooc/filterbank.sh` with the floorplan binding, on clones of the commit, seeds 1
+and 2: 125.57 and 120.88 MHz against 110 after routing (18,848 logic cells). Seeds 3 and 4 were
+not run.

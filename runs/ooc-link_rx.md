@@ -242,3 +242,9 @@ Lane 0's start flag is registered beside its position count in the aligner, and 
 position takes it instead of comparing the position. Seeds 1 and 2: clk_link 185.84 and
 184.57 MHz against 165, clk_dp 188.79 and 185.15 MHz against 110, 2,978 LUT4 and 3,406
 flip-flops.
+
+## Commit 30ef51b
+
+The lane aligner builds its later match as three terms and one LUT. `flow/ooc/link_rx.sh` on
+clones of the commit, seeds 1 and 2, after routing: clk_link 181.82 and 184.09 MHz against 165,
+clk_dp 152.81 and 174.64 MHz against 110. Seeds 3 and 4 were not run.

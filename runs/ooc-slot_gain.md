@@ -155,3 +155,9 @@ margin shift, and made the controller's state one-hot; 06b0d33 takes the one-hot
 `flow/ooc/slot_gain.sh` on clones, seeds 1 and 2, after routing: 140.23 and 126.36 MHz at
 27a335d, 141.40 and 141.60 MHz at 06b0d33 (4,456 LUT4, 4,514 flip-flops), against 110. Seeds
 3 and 4 were not run.
+
+## Commit 30ef51b
+
+Commit 30ef51b takes the registered table writes back and keeps the clamp cycle and the margin
+register. `flow/ooc/slot_gain.sh` on clones, seeds 1 and 2, after routing: 137.40 and
+137.44 MHz against 110. Seeds 3 and 4 were not run.

@@ -91,3 +91,76 @@ which replaced the shared three-level rotation. Commit 6dd7d98 takes that change
 later match still had four LUT levels on seed 1: synthesis reused the `match_next` compare of
 the next offset, and it maps paths well below the design's deepest one for area.
 Placement of seed 1: `pnr-ninth-u23s1.png`, key in `pnr-ninth-u23s1.txt`.
+
+## Runs U24 and U24b (commits 6dd7d98 and 30ef51b)
+
+Two netlists side by side, each with the release target on a clean clone (fresh synthesis) and
+seeds 5 and 6 on a second clone. Commit 6dd7d98 (U24) is 06b0d33 with the IFFT's shared write
+rotation back. Commit 30ef51b (U24b) also takes back the two register copies of 27a335d that
+sat in the crowded left of the die: the frame assembler's 48 read address registers and the
+gain units' registered table writes, so that its frame assembler and slot gain top are those of
+c4a0aa8. Both keep the gain controller's clamp cycle and margin register, the cancellation
+stage's registered threshold choice, the lane aligner's later match as three terms and the
+commit control's build flag.
+
+| Run | Seed | Router2 | clk_ts | clk_link | clk_dac | clk_dp | clk_ctl | Hold, least slack |
+|---|---|---|---|---|---|---|---|---|
+| U24 | 1 | 82 iterations | 294.12 | 124.53 | 159.85 | **79.23** | 70.02 | met, 0.46 ns |
+| U24 | 2 | 80 iterations | 290.44 | 132.91 | 155.40 | 83.18 | 71.78 | met, 0.44 ns |
+| U24 | 3 | 109 iterations | 318.57 | 131.18 | 135.74 | 87.37 | 68.43 | met, 0.37 ns |
+| U24 | 4 | 158 iterations | 288.52 | 129.10 | 152.88 | **78.81** | 65.57 | met, 0.37 ns |
+| U24 | 5 | 73 iterations | 272.18 | 126.58 | 146.82 | **74.33** | 70.14 | met, 0.24 ns |
+| U24 | 6 | 95 iterations | 310.95 | 125.53 | 145.33 | **79.67** | 69.16 | met, 0.24 ns |
+| U24b | 1 | 70 iterations | 309.98 | 131.70 | 139.39 | 84.28 | 73.80 | met, 0.46 ns |
+| U24b | 2 | 86 iterations | 301.75 | **119.35** | 148.63 | **77.50** | 72.33 | met, 0.37 ns |
+| U24b | 3 | 89 iterations | 297.09 | 136.63 | 147.10 | **70.21** | 68.28 | met, 0.37 ns |
+| U24b | 4 | 78 iterations | 259.88 | 133.26 | 140.75 | 86.76 | 71.68 | met, 0.44 ns |
+| U24b | 5 | 148 iterations | 317.46 | 136.86 | 147.89 | **65.53** | 66.56 | met, 0.46 ns |
+| U24b | 6 | 88 iterations | 259.07 | 125.60 | 153.54 | **79.08** | 74.07 | met, 0.46 ns |
+
+Every seed routed, in 70 to 158 iterations, and every crossing and timed net of every seed is
+within its bound (`pnr_report.py`).
+
+The release target of U24b met the release rule: seeds 1 and 4 met every clock with hold, and
+`pnr_report.py` found no problem on either (`build/release/summary.md`: "Committed seed 1:
+pass. Other seeds passing: 4. Release rule: met."). Its seed 1 used 60,530 logic cells (72%),
+45,280 flip-flops, 125 DP16KD and 114 MULT18X18D, and its bitstream was packed. In U24, seeds 2
+and 3 met every clock, but the committed seed missed clk_dp by 0.41 ns.
+
+```
+U24b seed 1  clk_dp  worst 0.34 ns  u_output_chain.enable -> u_output_chain.a, 80,729 endpoints, 0 failing
+U24b seed 1  clk_link worst 0.55 ns lane_bits -> g_lane[0] later_match
+U24b seed 4  clk_dp  worst 0.68 ns; clk_ts worst 0.22 ns (read_fire -> read_phase)
+```
+
+| Run, seed | Failing clk_dp endpoints by unit (worst slack) |
+|---|---|
+| U24, 1 | slot gain `controller_idle_bank` (-0.41 ns), stage 2 halfband reset (-0.25 ns) |
+| U24, 4 | gain controller remainder (-0.48 ns) |
+| U24, 5 | IFFT second transform (-1.25 ns), stage 2 generator multiplier (-0.60 ns) |
+| U24, 6 | gain controller (-0.34 ns), settings into the output chain (-0.17 ns) |
+| U24b, 2 | commit control into the slot gain's `host_idle_bank` (-0.70 ns); clk_link a later match (-0.24 ns) |
+| U24b, 3 | polyphase into the capture's write enable (-2.04 ns), power detector reset (-1.96 ns, 57 endpoints), stage 2 generator (-1.82 ns), IFFT (-0.77 ns) |
+| U24b, 6 | frame assembler (-0.44 ns), stage 1 generator (-0.43 ns), commit control into `target_read` (-0.27 ns) |
+
+Four or five of the six seeds of each netlist still miss clk_dp, by 0.17 to 2.04 ns, in units
+spread over the die, so the margin is small and the result depends on the seed. Commit
+30ef51b is the release candidate, and run U25 repeats its release target from a fresh clone.
+Placement of U24b seed 1: `pnr-ninth-u24bs1.png`, key in `pnr-ninth-u24bs1.txt`.
+
+## Run U25 (commit 30ef51b again)
+
+The release target on a fresh clone of 30ef51b, checked out by its hash, with an empty build
+folder. The synthesized netlist was byte for byte that of U24b, router2 took the same 70, 86,
+89 and 78 iterations, and every figure of the four reports equals U24b's:
+
+```
+Committed seed 1: pass. Other seeds passing: 4. Release rule: met.
+seed 1  clk_dp 84.28  clk_link 131.70 MHz   pass
+seed 2  clk_dp 77.50  clk_link 119.35 MHz   FAIL
+seed 3  clk_dp 70.21  clk_link 136.63 MHz   FAIL
+seed 4  clk_dp 86.76  clk_link 133.26 MHz   pass
+```
+
+Synthesis took 8 minutes, place and route 25 to 29 minutes per seed, and the whole release
+target 41 minutes, with about a dozen other runs on the machine.
