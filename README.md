@@ -69,15 +69,16 @@ Build stages rerun only when the content of their inputs changes.
 
 ## Status
 
-Release 1.0 is commit 30ef51b. The release target on a clean clone of it (run U24b,
-`runs/pnr-ninth.md`) met every clock with hold on the committed seed 1 (clk_dp 84.28 MHz) and
-on seed 4 (86.76 MHz), with every crossing and timed net within its bound, and packed the
-bitstream. A second run of the release target from a fresh clone (run U25) gave the same netlist and the same figures on all four seeds. Seeds 2
-and 3 missed clk_dp, so the timing margin is small (see Known issues). The full-length,
-automatic gain, four-state, coverage and netlist smoke runs were made on clean clones of the
-same commit. The commits after 30ef51b change only documents, run records, the netlist
-testbench's probes and the coverage script. Four CI checks are known misses, and the known
-issues list every open item.
+Release 1.0 is commit 30ef51b. The release target on a clean tree of it (run U24b,
+`runs/pnr-ninth.md`: the clone on which the commit was made, with an empty build folder) met
+every clock with hold on the committed seed 1 (clk_dp 84.28 MHz) and on seed 4 (86.76 MHz), with
+every crossing and timed net within its bound, and packed the bitstream. A second run of the
+release target from a fresh clone checked out at the commit (run U25) gave the same netlist and
+the same figures on all four seeds. Seeds 2 and 3 missed clk_dp, so the timing margin is small
+(see Known issues). The full-length, automatic gain, four-state, coverage and netlist smoke runs
+were made on clean clones of the same commit. The commits after 30ef51b change only documents,
+run records, the netlist testbench's probes and the coverage script. Four CI checks are known
+misses, and the known issues list every open item.
 
 Figures come from the run records in `runs/`; each names its command and commit.
 
@@ -89,12 +90,12 @@ Figures come from the run records in `runs/`; each names its command and commit.
 | Steady case backoff (model) | none | 0 in 30 ms | met |
 | Hot carrier (model) | others at most 3%, clipping below 1e-6 | 0.77%, 0 clipped | met |
 | Mirror rejection (model) | 70.5 dB derived | 75.4 dB at the band edge | met |
-| RTL against the model, top level | bit for bit | every top-level case in CI passes in `.ci/run` with an empty HOME on a clean clone of commit CLEAN_CI, except the known misses below: link, loss, reset, drift, LANE_DELAY, commit, automatic gain (pins and SLOT_GAIN read-back), capture and statistics cases | met except three cases |
+| RTL against the model, top level | bit for bit | every top-level case in CI passes in `.ci/run` with an empty HOME on a clean clone of commit 01a247d (55 passed, 0 failed, 597 s, four known misses), except the three top-level known misses below: link, loss, reset, drift, LANE_DELAY, commit, automatic gain (pins and SLOT_GAIN read-back), capture and statistics cases | met except three cases |
 | Automatic gain at full size | bit for bit, 48 slots, default AGC block | the five `agc_*_long` cases of `make top-long` pass on a clean clone of commit 30ef51b (`runs/full-length.md`) | met |
 | Capture of 24,576 samples | every sample equal to the model | `make capture-full` passes at commit ddefdb5 (867 s of simulation) | met |
 | Full-length run | 48 slots at full load, no FIFO overflow or underflow | `slots48_long`, 1.0 ms of link, 496,960 DAC samples equal, 0 overflows, 0 underflows, on a clean clone of commit 30ef51b (`runs/full-length.md`) | met (manual gain) |
-| Fixed latency | 2,300 ticks (4.68 us), same to one tick after every reset | 2,300 after each of the seven alignments of `latency_sweep` and the three of `resets` in the clean-clone CI run of commit bd4c90b; 2,301 on one alignment of each at earlier commits (see known issues) | met to one tick |
-| Loss to zero output | 983 ticks (2 us) | 846 ticks (one lane), 528 (all lanes), 276 (clock) in the clean-clone CI run of commit bd4c90b | met |
+| Fixed latency | 2,300 ticks (4.68 us), same to one tick after every reset | 2,300 after each of the seven alignments of `latency_sweep` and the three of `resets` in the clean-clone CI run of commit 01a247d; 2,301 on one alignment of each at earlier commits (see known issues) | met to one tick |
+| Loss to zero output | 983 ticks (2 us) | 846 ticks (one lane), 528 (all lanes), 276 (clock) in the clean-clone CI run of commit 01a247d | met |
 | No corrupt sample at the DAC pins after a loss | none above the model's envelope | none in the loss cases | met |
 | Line coverage | 90% of the RTL lines | 93.5% (1,499 of 1,603) on a clean clone of commit 30ef51b with the coverage script of the commit after it (`runs/coverage.md`); `capture_full` left out (30 minutes) | met |
 | Smoke test on the synthesized netlist | bit for bit | passes on the netlist of commit 30ef51b with the testbench probes of the commit after it, 14 passed, 0 failed (`runs/netlist-smoke.md`) | met |
@@ -108,16 +109,16 @@ Figures come from the run records in `runs/`; each names its command and commit.
 Each item is a missed target, a failing or missing check, or a weakness found by a run, a
 probe or by reasoning.
 
-- The clock margin is small. The release target of commit 30ef51b met every clock on seeds 1
-  and 4, but seeds 2 and 3 missed clk_dp (77.50 and 70.21 MHz) and seed 2 also clk_link
-  (119.35 MHz), and seed 6 missed clk_dp (79.08 MHz) (`runs/pnr-ninth.md`, run U24b). The
-  failing endpoints lie in several units, on routes of a few tiles that router2 detours around
-  crowded regions: the commit control into the slot gain, the polyphase into the capture's
-  write enable, the power detectors' reset, the cancellation generators' multipliers, the IFFT,
-  the frame assembler and a lane aligner's later match. Commit 6dd7d98, whose only difference is
-  two sets of register copies in the slot gain and the frame assembler, met every clock on
-  seeds 2 and 3 but missed clk_dp on seed 1 by 0.41 ns (run U24). A change to the netlist can
-  therefore lose the committed seed, and each change needs the release target again.
+- The clock margin is small. The release target of commit 30ef51b met every clock on seeds 1 and
+  4, but seeds 2 and 3 missed clk_dp (77.50 and 70.21 MHz) and seed 2 also clk_link (119.35
+  MHz), and seeds 5 and 6 missed clk_dp (65.53 and 79.08 MHz) (`runs/pnr-ninth.md`, run U24b).
+  The failing endpoints lie in several units, on routes of a few tiles that router2 detours
+  around crowded regions: the commit control into the slot gain, the polyphase into the
+  capture's write enable, the power detectors' reset, the cancellation generators' multipliers,
+  the IFFT, the frame assembler and a lane aligner's later match. Commit 6dd7d98, whose only
+  difference is two sets of register copies in the slot gain and the frame assembler, met every
+  clock on seeds 2 and 3 but missed clk_dp on seed 1 by 0.41 ns (run U24). A change to the
+  netlist can therefore lose the committed seed, and each change needs the release target again.
 - Router2 converged on every seed of runs U24 and U24b (70 to 158 iterations at 72% of the
   logic cells), but not with netlists that put more logic into the left part of the die: a
   one-hot gain controller (366 cells more, run U21) diverged on all eight seeds, and the IFFT's
@@ -158,8 +159,9 @@ probe or by reasoning.
 - The latency at the pins spreads over one tick from the sampling of the frame start, from
   0.47 tick below to 0.53 tick above the target in the simulation models (Fixed latency,
   Spread), so a whole-tick reading gives the target plus one for about 3% of link phases. The
-  first alignment of `latency_sweep` read 2,301 ticks in runs at commits 713f564 and 4550d6e, and the third
-  of `resets` at 5623ee5; at commit bd4c90b every alignment of both read 2,300.
+  first alignment of `latency_sweep` read 2,301 ticks in runs at commits 713f564 and 4550d6e,
+  and the third of `resets` at 5623ee5; at commits bd4c90b and 01a247d every alignment of both
+  read 2,300.
 - Three top-level cases fail and stay in CI as known misses:
   `reset_control` (the image has no reset of the control domain alone, so the testbench forces
   the board reset; the datapath then commits the shadow registers by itself while the host

@@ -94,8 +94,9 @@ Placement of seed 1: `pnr-ninth-u23s1.png`, key in `pnr-ninth-u23s1.txt`.
 
 ## Runs U24 and U24b (commits 6dd7d98 and 30ef51b)
 
-Two netlists side by side, each with the release target on a clean clone (fresh synthesis) and
-seeds 5 and 6 on a second clone. Commit 6dd7d98 (U24) is 06b0d33 with the IFFT's shared write
+Two netlists side by side, each with the release target and an empty build folder, and seeds 5
+and 6 on a second clone. U24 ran on a fresh clone of 6dd7d98. U24b ran on a fresh clone of
+6dd7d98 on which 30ef51b was then committed, with nothing else in the tree. Commit 6dd7d98 (U24) is 06b0d33 with the IFFT's shared write
 rotation back. Commit 30ef51b (U24b) also takes back the two register copies of 27a335d that
 sat in the crowded left of the die: the frame assembler's 48 read address registers and the
 gain units' registered table writes, so that its frame assembler and slot gain top are those of
