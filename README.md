@@ -180,6 +180,11 @@ probe or by reasoning.
   The slot gain testbench `tb/gain/commit_loss.sh` shows it and stays in CI as a known miss
   (`gain-commit-loss`). The suggested fix (take a manual commit at once while the datapath is
   stopped under hold) has not been made.
+- The lane aligner's comment says that its later match is built as three terms and one LUT,
+  but synthesis still shares the terms with the offset compares and put four LUT levels
+  between the pins' word and `later_match` on seed 1 of run U23. The path passed on the release
+  seeds (0.55 ns of slack on seed 1 of U24b) and missed on seed 2 (-0.24 ns). The comment was
+  left, so that the RTL would not change after the release run.
 - In the four-state run the receiver's `loss_toggle` goes unknown at the first link edge, as
   the frame start toggle did, so FRAMING_LOSSES would read unknown over SPI; the run does not
   read it. The cancellation stages' squarer state and the slot gain's `backoff_hold` start
