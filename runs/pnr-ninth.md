@@ -147,7 +147,8 @@ U24b seed 4  clk_dp  worst 0.68 ns; clk_ts worst 0.22 ns (read_fire -> read_phas
 Four or five of the six seeds of each netlist still miss clk_dp, by 0.17 to 2.04 ns, in units
 spread over the die, so the margin is small and the result depends on the seed. Commit
 30ef51b is the release candidate, and run U25 repeats its release target from a fresh clone.
-Placement of U24b seed 1: `pnr-ninth-u24bs1.png`, key in `pnr-ninth-u24bs1.txt`.
+Placement of U24b seed 1: `pnr-ninth-u24bs1.png`, key in `pnr-ninth-u24bs1.txt`; of U24 seed 1:
+`pnr-ninth-u24s1.png`, key in `pnr-ninth-u24s1.txt`.
 
 ## Run U25 (commit 30ef51b again)
 
