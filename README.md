@@ -119,7 +119,7 @@ probe or by reasoning.
   difference is two sets of register copies in the slot gain and the frame assembler, met every
   clock on seeds 2 and 3 but missed clk_dp on seed 1 by 0.41 ns (run U24). A change to the
   netlist can therefore lose the committed seed, and each change needs the release target again.
-- Router2 converged on every seed of runs U24 and U24b (70 to 158 iterations at 72% of the
+- Router2 converged on every seed of runs U24 and U24b (70 to 166 iterations at 72% of the
   logic cells), but not with netlists that put more logic into the left part of the die: a
   one-hot gain controller (366 cells more, run U21) diverged on all eight seeds, and the IFFT's
   per-bank write multiplexers (911 cells more, run U23) on half of them. `--tmg-ripup` (U8) and

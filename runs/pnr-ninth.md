@@ -20,8 +20,9 @@ Commit 27a335d takes each limit of run U20 at its cause:
 | gain table write data into the farthest unit (seed 4, a 9.28 ns route) | each unit registers the write once more beside its tables |
 
 Synthesis was taken from the working tree of the commit (same content). Router2 diverged on
-every seed. Overuse fell to 240 to 760 wires by iteration 40 and then rose again, to 2,000 to
-3,500 overused wires by iterations 54 to 101, when the eight runs were stopped:
+every seed. Overuse fell to a few hundred wires by iteration 30 to 40 and then rose again. When
+the eight runs were stopped it stood at 2,165 to 3,519 overused wires on seeds 1 to 6 and 8
+(iterations 54 to 101) and at 1,075 on seed 7 (iteration 159):
 
 ```
 seed 2  iter=20 overused=649   iter=30 overused=455   iter=40 overused=494   iter=50 overused=981   iter=60 overused=1824
@@ -116,10 +117,10 @@ commit control's build flag.
 | U24b | 2 | 86 iterations | 301.75 | **119.35** | 148.63 | **77.50** | 72.33 | met, 0.37 ns |
 | U24b | 3 | 89 iterations | 297.09 | 136.63 | 147.10 | **70.21** | 68.28 | met, 0.37 ns |
 | U24b | 4 | 78 iterations | 259.88 | 133.26 | 140.75 | 86.76 | 71.68 | met, 0.44 ns |
-| U24b | 5 | 148 iterations | 317.46 | 136.86 | 147.89 | **65.53** | 66.56 | met, 0.46 ns |
+| U24b | 5 | 166 iterations | 317.46 | 136.86 | 147.89 | **65.53** | 66.56 | met, 0.46 ns |
 | U24b | 6 | 88 iterations | 259.07 | 125.60 | 153.54 | **79.08** | 74.07 | met, 0.46 ns |
 
-Every seed routed, in 70 to 158 iterations, and every crossing and timed net of every seed is
+Every seed routed, in 70 to 166 iterations, and every crossing and timed net of every seed is
 within its bound (`pnr_report.py`).
 
 The release target of U24b met the release rule: seeds 1 and 4 met every clock with hold, and
