@@ -36,7 +36,6 @@ module ifagg_top (
 
   // loss, drift, ramp and commit checks
   wire       dp_start_ramp     = u_netlist.dp_start_ramp;
-  wire       commit_pending_dp = u_netlist.commit_pending_dp;
   wire       ts_drift_alarm    = u_netlist.ts_drift_alarm;
   wire       dp_framing_lost   = u_netlist.dp_framing_lost;
   wire [2:0] comp_valid        = u_netlist.comp_valid;
@@ -49,12 +48,6 @@ module ifagg_top (
 
   if (1) begin : u_link_io
     wire clk_link = u_netlist.\u_link_io.clk_link ;
-  end
-
-  // A force on this copy does not reach the netlist, so the cases that force the board reset
-  // cannot run here.
-  if (1) begin : u_supervisor
-    wire board_rst = u_netlist.\u_supervisor.board_rst ;
   end
 
   // Timebase alignment. Synthesis removed the clk_ts copy of the armed level and fs_seen, which
