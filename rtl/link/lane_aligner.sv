@@ -80,10 +80,10 @@ module lane_aligner
   logic       later_match;
   logic [1:0] later_offset;
 
-  // Every later offset's compare reads bits[3], so the later match is built as three terms of
-  // four inputs each, then one LUT on them and bits[3]. Left to itself, synthesis shared the
-  // terms with later_offset and put four LUT levels between the pins' word and later_match
-  // (clk_link limit of runs U19 and U20 seed 1).
+  // Every later offset's compare reads bits[3], so the later match is written as three terms
+  // of four inputs each and one term on bits[3]. Synthesis still merges the terms with the
+  // offset compares and leaves three to four LUT levels between the pins' word and
+  // later_match (clk_link limit of runs U19 and U20 seed 1, four levels on run U23 seed 1).
   logic [3:1] later_part;
   logic       later_any;
 

@@ -228,6 +228,9 @@ module tb_fourstate;
     u_host.read(15'h0001, value);
     $display("  STATUS reads %h", value);
     check(!$isunknown(value), "STATUS register reads back without unknown bits");
+    u_host.read(15'h0308, value);
+    $display("  FRAMING_LOSSES reads %h", value);
+    check(value === 32'd0, "FRAMING_LOSSES reads 0 without unknown bits");
 
     check(ctl_live && dac_live, "the control and DAC domains left reset");
     check(unknown_control == 0,

@@ -180,15 +180,14 @@ probe or by reasoning.
   The slot gain testbench `tb/gain/commit_loss.sh` shows it and stays in CI as a known miss
   (`gain-commit-loss`). The suggested fix (take a manual commit at once while the datapath is
   stopped under hold) has not been made.
-- The lane aligner's comment says that its later match is built as three terms and one LUT,
-  but synthesis still shares the terms with the offset compares and put four LUT levels
-  between the pins' word and `later_match` on seed 1 of run U23. The path passed on the release
-  seeds (0.55 ns of slack on seed 1 of U24b) and missed on seed 2 (-0.24 ns). The comment was
-  left, so that the RTL would not change after the release run.
-- In the four-state run the receiver's `loss_toggle` goes unknown at the first link edge, as
-  the frame start toggle did, so FRAMING_LOSSES would read unknown over SPI; the run does not
-  read it. The cancellation stages' squarer state and the slot gain's `backoff_hold` start
-  unknown, and the smoke case does not exercise them (`runs/fourstate.md`).
+- The lane aligner's later match is written as three terms and one LUT, but synthesis still
+  merges the terms with the offset compares and leaves three LUT levels between the pins' word
+  and `later_match` in the aligner alone and four on seed 1 of run U23; a `keep` on the terms
+  did not change that. The path passed on the release seeds (0.55 ns of slack on seed 1 of
+  U24b) and missed on seed 2 (-0.24 ns).
+- In the four-state run the cancellation stages' squarer state and the slot gain's
+  `backoff_hold` start unknown, and the smoke case does not exercise them
+  (`runs/fourstate.md`).
 - The ramp hold after a commit (343 clk_dp cycles) and the settle wait after a datapath reset
   (31 cycles) are derived in the specification and checked by the testbench, and apply in
   manual gain mode only; in automatic gain mode the ramp opens at the commit's period.
@@ -249,7 +248,7 @@ probe or by reasoning.
   of a builder write's cycle is the 700-period budget against builds of at most 3,781 cycles
   (design review row 29). A queued commit can swap while `bank_ready` is low, which the pulse
   builder's port table says must not happen; it is harmless because the builder's guard
-  restarts. The comment in `pc_stage.sv` still names `bank_ready`. The automatic gain section
+  restarts. The automatic gain section
   gives the builder's sums 6,656 cycles, while the builder testbench measures whole builds of
   2,949 to 3,781; the figure was not traced.
 - The image is larger than the customer's estimates: the filterbank alone takes 16,800 LUTs

@@ -146,6 +146,22 @@ slot gain's `backoff_hold` from power-up; the smoke case has no peaks and no bac
 `make fourstate` on a clean clone of the release candidate passed: 8 passed, 0 failed, 929 s,
 with no unknown value on `status`, `spi_miso`, `dac_dci` or `dac_d` and no unknown domain reset.
 
+## Loss toggle
+
+The run now reads FRAMING_LOSSES over SPI at its end and expects 0 with no unknown bit. On
+commit 9d185f0 with only that read added, `make fourstate` failed (7 passed, 2 failed, 1,065 s):
+
+```
+  FRAMING_LOSSES reads xxxxxxxx
+  FAIL: FRAMING_LOSSES reads 0 without unknown bits
+  FAIL: no unknown value on status, spi_miso or dac_dci after reset (1 seen)
+```
+
+The receiver's `restart` flop is unknown at the first clk_link edge after power-up, when
+`rst_link` is still set, and the loss toggle took it. The toggle now holds while the link is in
+reset, as the frame start toggle does. With that change the run passed: 9 passed, 0 failed,
+1,041 s, FRAMING_LOSSES reads 00000000.
+
 ## Not checked
 
 The run covers power-up, configuration, one commit and 6 payload frames of the `smoke` case. It
