@@ -441,16 +441,50 @@ whether the covering check exists and what it showed.
        later unit write changes no gain, but the new assertion fires in B. The fault is older
        than the change.
      - medium
-     - Take a manual commit at once while the datapath is stopped after a period end under hold,
-       as before the first word after a reset, so that no commit waits for a restart. Also take
-       ``host_idle_bank`` from ``bank_next``, so that a write in the cycle after a switch goes to
-       the new idle bank. The assertion then holds as written.
-     - ``tb/gain/tb_commit_loss.sv``, which puts ``gain_commit`` in B-3 and starts the writes
-       at once, the earliest that ``dp_control`` can, run by CI check ``gain-commit-loss``
-       (``tb/gain/commit_loss.sh``) with ``commit_event`` 1, 2 and 3 cycles after
-       ``gain_commit``, as a known miss
-     - open: with the restart 3 cycles after the commit, 46 passed, 2 failed with the change and
-       at 5b7739f. A restart 1 cycle after passes, and 2 cycles after fails on slot 0 alone
+     - ``slot_gain`` takes a manual commit at once while its words are stopped, as before the
+       first word after a reset. A registered flag is set on the third cycle in a row without a
+       word in stage 0 and cleared at the next period end. While the datapath runs, the
+       superframe schedule leaves at most two cycles without a word (two, two and one after the
+       word 8 of its three periods), so the flag never rises with traffic and a commit then
+       still switches at the first period end after it. Only an underflow of the slot FIFO can
+       drop enough words with the datapath running, and it is handled as a loss. The flag does
+       not use ``hold``, because ``dp_control`` reads on under hold up to the first period end,
+       a link reset stops the slot FIFO's reads in mid-period (after word 6 in ``clock_loss``,
+       seen with a simulation probe), and ``hold`` falls before the restart while the datapath
+       is still stopped. It lasts until the restarted stream's first period end, not its first
+       word, because ``tb_commit_loss`` puts ``gain_commit`` up to two cycles before that period
+       end. In the image ``dp_control`` switches either on an idle tick, so that ``gain_commit``
+       comes at most two cycles after ``dp_start``, no later than the first word reaches stage
+       0, or on the read of word 8, which reaches stage 0 together with ``gain_commit``. Both
+       ends therefore give the same switch there. A commit in the restarted stream's first
+       period can change gains in mid-period, but the ramp is closed then and the commit holds
+       it for 343 cycles. The flag replaces ``!words_seen`` in ``commit_now``, which keeps its
+       six inputs. The write side takes the idle bank after a flip in registered form.
+       ``host_flip`` registers the slot's ``written`` bit with the flip of the request cycle
+       beside ``host_idle_bank``, and the table address takes their XOR, which is ``!bank_next``
+       of the slot. Indexing ``bank_next`` itself put the 54-way mux behind the flip.
+     - ``tb/gain/tb_commit_loss.sv``, which puts ``gain_commit`` in B-3 and starts the writes at
+       once, the earliest that ``dp_control`` can, run by CI check ``gain-commit-loss``
+       (``tb/gain/commit_loss.sh``) with the restart 1, 2 and 3 cycles after the commit.
+       ``tb/gain/run.py``, the Verilator lint and the top-level loss, reset, commit and
+       automatic gain cases, run with the change
+     - fixed: ``gain-commit-loss`` gives 48 passed, 0 failed for each of the three restarts
+       (before, 48 and 0, 47 and 1, 46 and 2). The restart 2 case passes with ``host_flip``
+       alone and the restart 3 case needs the flag, and with the flag cleared at the first word
+       the restart 3 case still fails on slot 0. ``tb/gain/run.py`` gives 553,428 passed, 0
+       failed, and lint 0 messages. ``lane_loss``, ``all_lane_loss``, ``clock_loss``,
+       ``resets``, ``reset_datapath``, ``reset_commit``, ``commit_midtraffic`` and six of the
+       seven ``agc_*`` cases pass. ``reset_control``, ``agc_commit_early`` and
+       ``dac_reset_schedule`` fail on the same checks with the same counts as at the parent
+       commit. No top-level case takes a commit while the words are stopped. ``synth_ecp5`` of
+       the unit gives 4,447 LUT4 and 4,446 flip-flops against 4,404 and 4,442, with 6 LUT levels
+       from ``gain_write_slot`` into ``host_idle_bank`` as before and into ``host_flip``, and 2
+       into ``commit_event`` as before. With ``bank_next`` indexed it gave 7 from
+       ``commit_event`` and ``apply_event``. Out of context (``flow/ooc/slot_gain.sh``, seeds 1
+       to 4) the unit reached 127.40, 136.52, 131.93 and 123.89 MHz against 137.40, 137.44,
+       133.83 and 110.73 MHz for the parent commit, all above 110 MHz. The worst paths of these
+       runs lie in the feedback, the controller and the hot compare, not in the changed logic.
+       The image was not placed and routed, so the effect on the release seeds is unknown
    * - 37
      - Gain controller clamp cycle and one-hot state. CLAMP_WAIT registers both compares and
        the limits from ``limit_min``, ``limit_max`` and ``limits_ordered`` of one cycle, the
