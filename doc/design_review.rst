@@ -273,18 +273,31 @@ whether the covering check exists and what it showed.
        the aligned state as a failure. The link is closed and hunts again, twice more while
        clk_dac is stopped, and the output returns 14 us after the release. The resets part of
        the specification says that a DAC reset keeps the last link alignment, and the testbench
-       expects this, so it measures no latency after such a reset.
+       expects this, so it measures no latency after such a reset. The clk_ts state machine
+       before the move to clk_dp had the same rule.
      - low
-     - Either the timebase keeps the schedule through a clk_dac slip once ``dp_start`` has been
-       handed over and fires the read start on the 72-tick grid when clk_dac is locked again,
-       as a DAC restart does, or the specification states the realignment and the testbench
-       checks such a reset as one. The clk_ts state machine before the move to clk_dp had the
-       same rule.
+     - The timebase keeps the schedule through a clk_dac slip once ``dp_start`` has been handed
+       over. The read window still fires on its match while clk_dac is stopped and places the
+       restart phase ring, and when both windows have passed the clk_dp state goes to
+       ``RESTART``, which reissues the read start on the 72-tick grid once clk_dac is locked
+       again (Fixed latency, DAC restart). A slip before the hand-over still ends the
+       alignment. The output ramp, which the top level closes only after an alignment has
+       reached ``ALIGNED``, and the testbench's windows for a reset that starts before the
+       alignment's first DAC sample are unchanged.
      - Top-level case ``dac_reset_schedule``
-     - open, listed: in the run of commit bda3f28 the reset takes hold at 248.93 us, and
-       45 ns later the timebase leaves the schedule with ``align_error``. The attempts on
-       frames 12 and 22 fail while clk_dac is stopped, the alignment on frame 38 succeeds, and
-       the output is active at 273.08 us (release at 259.10 us).
+     - partly fixed: the alignment on frame 3 is now kept, with one alignment in the run
+       against four before. The reset holds from 252.76 to 262.94 us, the read restarts 28
+       clk_dac cycles after the release, and all 57,224 DAC samples from there to the end of
+       the run equal the model at 2,300 ticks. The case still fails four checks that the
+       timebase does not decide. The reset's first envelope window starts at tick 840, before
+       the first DAC sample at tick 2,077, and has no reference for 1,237 ticks. The model's
+       interval from tick 2,077 is not cut at a reset that starts before it, so the outage
+       (4,879 ticks without samples and 256 zero ticks before the restarted read) is judged
+       exact, and the latency is measured on 663 samples that include it. The ramp reaches one
+       at 254.20 us, during the reset, so ``status[2]`` does not rise after the release. The
+       case stays a known miss. ``tb_timebase`` passes 3,425 checks, and the timebase alone
+       reaches clk_ts 362.32 and 358.94 MHz against 330 and clk_dp 205.00 and 218.96 MHz
+       against 110 on seeds 1 and 2 (351.00, 335.68, 221.19 and 216.22 MHz on seeds 3 and 4).
    * - 27
      - With lane 0's delay tap at 123 taps or more (``delay_ui`` = 2) and a bit offset of 0,
        period 0 is readable in the slot FIFO 463.5 ticks after ``T0``, but ``FIFO_READY_TICKS``

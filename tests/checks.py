@@ -92,7 +92,9 @@ CHECKS = [
      "after": ["synth-pack"]},
     {"name": "top-dac-reset-schedule", "command": "python3 tb/top/run_top.py dac_reset_schedule",
      "timeout": 900,
-     "known_miss": "a DAC reset between dp_start and the DAC read start ends the alignment with "
-                   "align_error and the link realigns, where the specification and the "
-                   "testbench keep the alignment, so no latency is measured after it"},
+     "known_miss": "the image keeps the alignment through a DAC reset between dp_start and the "
+                   "read start and matches the model after the restart, but the case's reset "
+                   "starts before the first DAC sample, where its windows have no reference and "
+                   "do not cut the model's interval, and the ramp, which this reset does not "
+                   "close, is at one before the release (design review row 26)"},
 ]

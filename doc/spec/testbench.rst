@@ -961,8 +961,15 @@ cases align on frame 3, and their references hold for alignment frames 0 to 5 on
 automatic gain case has a hot slot across a loss, where the image holds a backoff and the
 model of the next segment starts without one. Two cases stay in CI as known misses:
 ``agc_commit_early`` (a commit whose build ends before the first update switches a block late
-in the image) and ``dac_reset_schedule`` (a DAC reset between ``dp_start`` and the read start
-ends the alignment). The control domain has no reset of its own, so ``reset_control`` forces
+in the image) and ``dac_reset_schedule``. In ``dac_reset_schedule`` the image keeps the
+alignment through a DAC reset between ``dp_start`` and the read start, and every DAC sample
+after the restarted read equals the reference at the target latency. The case still fails,
+because its reset starts before the first DAC sample of that alignment. The reset's windows
+begin at ticks that have no reference, and the model's interval is not cut at a reset that
+starts before it, so the outage is judged bit for bit and the latency is measured on it. The
+output ramp, which this reset does not close, also reaches one before the release, so
+``status[2]`` never rises after it. The control domain has no reset of its own, so
+``reset_control`` forces
 the board reset, and the output after that recovery is not matched (a known miss). The link
 testbench resets only at its start, so the reset leg of the lane aligner's proof is not
 exercised. Lane 0 taps of 123 or more (two UIs in the timebase's rounding) are not exercised,
