@@ -50,6 +50,8 @@ module timebase #(
   output logic        dp_armed,
   output logic        dp_align_error,
   output logic [15:0] dp_latency_measured,
+  // clk_dp, the read side waits for a DAC restart
+  output logic        dp_dac_wait,
 
   // clk_dac
   output logic        rd_start,
@@ -607,6 +609,9 @@ module timebase #(
 
   always_ff @(posedge clk_dp)
     active <= !calc_reset && (state == SCHEDULE || state == ALIGNED || state == RESTART);
+
+  always_ff @(posedge clk_dp)
+    dp_dac_wait <= !calc_reset && (dac_lost || state == RESTART);
 
   // compute the schedule, one add per step
   always_ff @(posedge clk_dp) begin
