@@ -281,23 +281,22 @@ whether the covering check exists and what it showed.
        restart phase ring, and when both windows have passed the clk_dp state goes to
        ``RESTART``, which reissues the read start on the 72-tick grid once clk_dac is locked
        again (Fixed latency, DAC restart). A slip before the hand-over still ends the
-       alignment. The output ramp, which the top level closes only after an alignment has
-       reached ``ALIGNED``, and the testbench's windows for a reset that starts before the
-       alignment's first DAC sample are unchanged.
+       alignment. The top level closes the output ramp while the read side waits for the
+       restart (``dp_dac_wait``, commit 9f2f544). The testbench starts a reset's windows no
+       earlier than the first DAC sample of the segment in force and cuts each model interval
+       at every reset that overlaps it in time (Top-level testbench, Domain resets).
      - Top-level case ``dac_reset_schedule``
-     - partly fixed: the alignment on frame 3 is now kept, with one alignment in the run
-       against four before. The reset holds from 252.76 to 262.94 us, the read restarts 28
-       clk_dac cycles after the release, and all 57,224 DAC samples from there to the end of
-       the run equal the model at 2,300 ticks. The case still fails four checks that the
-       timebase does not decide. The reset's first envelope window starts at tick 840, before
-       the first DAC sample at tick 2,077, and has no reference for 1,237 ticks. The model's
-       interval from tick 2,077 is not cut at a reset that starts before it, so the outage
-       (4,879 ticks without samples and 256 zero ticks before the restarted read) is judged
-       exact, and the latency is measured on 663 samples that include it. The ramp reaches one
-       at 254.20 us, during the reset, so ``status[2]`` does not rise after the release. The
-       case stays a known miss. ``tb_timebase`` passes 3,425 checks, and the timebase alone
-       reaches clk_ts 362.32 and 358.94 MHz against 330 and clk_dp 205.00 and 218.96 MHz
-       against 110 on seeds 1 and 2 (351.00, 335.68, 221.19 and 216.22 MHz on seeds 3 and 4).
+     - fixed: ``dac_reset_schedule`` passes 24 checks and fails none, against 22 and 3 before
+       the testbench change. The alignment on frame 3 is kept, with one alignment in the run.
+       The RESET write begins at tick 840, before the first DAC sample at tick 2,077, where the
+       reset's windows now start, and the reset holds from 252.76 to 262.94 us. The read
+       restarts 28 clk_dac cycles after the release and ``status[2]`` rises 0.63 us after it.
+       The envelope windows compare 361 and 696 samples, and the 56,784 samples from 256 ticks
+       after that rise to the end of the run equal the model at 2,300 ticks. ``tb_timebase``
+       passes 3,425 checks at commit 9f2f544. The timebase alone reached clk_ts 362.32 and
+       358.94 MHz against 330 and clk_dp 205.00 and 218.96 MHz against 110 on seeds 1 and 2
+       (351.00, 335.68, 221.19 and 216.22 MHz on seeds 3 and 4) at commit 9b009ab, and the
+       register that commit 9f2f544 adds was not placed out of context.
    * - 27
      - With lane 0's delay tap at 123 taps or more (``delay_ui`` = 2) and a bit offset of 0,
        period 0 is readable in the slot FIFO 463.5 ticks after ``T0``, but ``FIFO_READY_TICKS``

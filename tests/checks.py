@@ -91,10 +91,5 @@ CHECKS = [
     {"name": "kept-copies", "command": "python3 scripts/check_synth.py copies", "timeout": 120,
      "after": ["synth-pack"]},
     {"name": "top-dac-reset-schedule", "command": "python3 tb/top/run_top.py dac_reset_schedule",
-     "timeout": 900,
-     "known_miss": "the image keeps the alignment through a DAC reset between dp_start and the "
-                   "read start and matches the model after the restart, but the case's reset "
-                   "starts before the first DAC sample, where its windows have no reference and "
-                   "do not cut the model's interval, and the ramp, which this reset does not "
-                   "close, is at one before the release (design review row 26)"},
+     "timeout": 900},
 ]

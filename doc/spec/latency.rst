@@ -348,9 +348,12 @@ would have done. Every DAC sample ``m`` still leaves the pins at ``T0 + L - 223 
 parity of the clk_dac edges is checked again, and the gearbox start fixes it (Clocks, Divider
 phase).
 
-The top level opens the output ramp at ``dp_start`` and closes it only when an alignment that
-reached ``ALIGNED`` is lost. A slip kept in ``SCHEDULE`` does not close it, so the restarted read
-sends the stream at the ramp's current level, without a ramp-up (Design review, row 26).
+The top level opens the output ramp at ``dp_start`` and closes it when an alignment that
+reached ``ALIGNED`` is lost, and also while the read side waits for a DAC restart. The timebase
+raises ``dp_dac_wait`` from a slip kept in ``SCHEDULE`` until the state leaves ``RESTART``, and the
+top level adds it to ``ramp_down``. A DAC reset between ``dp_start`` and the first read start
+therefore ramps the output down and up again, as a DAC reset in ``ALIGNED`` does (Design review,
+row 26).
 
 Interfaces
 ----------

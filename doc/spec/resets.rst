@@ -52,8 +52,8 @@ What a reset of one domain does
      - The datapath ramps the output down. After the release the timebase sets the DAC read
        start again from the last link alignment, and the output ramps up. A reset that takes
        hold after ``dp_start`` and before the first read start of an alignment keeps that
-       alignment as well, but does not close the ramp, so the output returns at the ramp's
-       level (Fixed latency, DAC restart).
+       alignment as well. The ramp closes while the read side waits for the restart and opens
+       again after it (Fixed latency, DAC restart).
    * - timebase (clk_ts)
      - Alignment lost. The timebase's clk_dp part is reset with it through a synchronizer; the
        datapath and DAC resets leave that part alone.

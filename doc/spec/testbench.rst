@@ -334,8 +334,18 @@ switched (the fall of ``commit_pending`` in ``dp_control``).
      - ID
      - as the datapath, with missing samples allowed until the realigned output
 
-Each reset's windows start at the tick where its RESET write begins, and the 983 ticks count
-from the rise of the domain's reset. ``F'`` is the first alignment after the reset. Because the image restarts its datapath at
+Each reset's windows start at the tick where its RESET write begins, or at the first DAC
+sample of the segment of the alignment in force if that comes later, because no tick before it
+has a reference. The idle output check then keeps those earlier ticks at zero. The 983 ticks
+count from the rise of the domain's reset. A reset governs the output from the start of its
+windows until it has recovered, which is at the realigned output for the link and timebase
+resets and 256 ticks after ``status[2]`` rises for the others (never, if that was not seen).
+Every ``meta.json`` interval that overlaps this span is cut where the reset's windows start, so
+an interval that begins while a reset is still in force or still ramping is judged by the
+reset's windows alone, and an interval that begins after the recovery keeps its own rule. The
+reset's windows end at the start of the next reset's windows or at the end of the last
+interval that the span overlaps, whichever comes first. ``F'`` is the first alignment after the
+reset. Because the image restarts its datapath at
 period 0 on that frame, ``run_top.py`` writes a realignment reference for each of the 48 frames
 after every reset with ``model.stimulus.reference_dac``, the same function that writes the
 phase files, started at that frame. A DAC reset keeps its alignment, so it gets no references of
@@ -668,6 +678,11 @@ Cases
      - Whole-bit lane skews of 0 to 7 bits on top of the sub-bit skews
    * - ``resets``
      - Link, timebase and DAC resets in mid-traffic
+   * - ``dac_reset_schedule``
+     - DAC reset whose RESET write starts at frame 2, before the alignment on frame 3, and that
+       takes hold between ``dp_start`` and the first read start. The alignment must be kept, the
+       output must ramp down and up again, and the output after the restarted read must match
+       the model at the target latency.
    * - ``reset_datapath``
      - Datapath reset in mid-traffic and recovery after the image's own commit
    * - ``reset_commit``
@@ -959,17 +974,14 @@ model only in cases with one alignment, and CANCEL_ENERGY is judged from five re
 mid-traffic, each of which must equal one of the model's window values. The automatic gain
 cases align on frame 3, and their references hold for alignment frames 0 to 5 only. No
 automatic gain case has a hot slot across a loss, where the image holds a backoff and the
-model of the next segment starts without one. Two cases stay in CI as known misses:
-``agc_commit_early`` (a commit whose build ends before the first update switches a block late
-in the image) and ``dac_reset_schedule``. In ``dac_reset_schedule`` the image keeps the
-alignment through a DAC reset between ``dp_start`` and the read start, and every DAC sample
-after the restarted read equals the reference at the target latency. The case still fails,
-because its reset starts before the first DAC sample of that alignment. The reset's windows
-begin at ticks that have no reference, and the model's interval is not cut at a reset that
-starts before it, so the outage is judged bit for bit and the latency is measured on it. The
-output ramp, which this reset does not close, also reaches one before the release, so
-``status[2]`` never rises after it. The control domain has no reset of its own, so
-``reset_control`` forces
+model of the next segment starts without one. ``agc_commit_early`` stays in CI as a known miss
+(a commit whose build ends before the first update switches a block late in the image). The
+DAC reset of ``dac_reset_schedule`` is released after the read match, and ``tb_timebase`` resets
+the DAC domain only in ``ALIGNED``, so a DAC reset that takes hold after ``dp_start`` and ends
+before the read match, where the first read start is taken as scheduled and the restart repeats
+it on the grid, is not exercised. No case has a domain reset together with a loss or a second
+segment, so the cut of a later segment's interval by a reset is not exercised either. The
+control domain has no reset of its own, so ``reset_control`` forces
 the board reset, and the output after that recovery is not matched (a known miss). The link
 testbench resets only at its start, so the reset leg of the lane aligner's proof is not
 exercised. Lane 0 taps of 123 or more (two UIs in the timebase's rounding) are not exercised,

@@ -1380,11 +1380,50 @@ module tb_top;
     return -1;
   endfunction
 
+  // Pin ticks that a reset governs, from its first window until its recovery is complete. No
+  // reference exists before the first DAC sample of the segment in force, so a reset that
+  // starts earlier begins there and the idle check keeps the ticks before it at zero.
+  typedef struct {
+    int     prior;
+    int     later;
+    longint start;
+    longint recovered;
+  } reset_span_t;
+
+  function automatic reset_span_t reset_span(input int r);
+    reset_span_t span;
+    reset_record_t record;
+    longint first_sample;
+    record = reset_records[r];
+    span.prior = -1;
+    foreach (alignments[index]) if (alignments[index].time_ps < record.asserted) span.prior = index;
+    span.later = -1;
+    foreach (alignments[index])
+      if (span.later < 0 && alignments[index].time_ps > record.asserted) span.later = index;
+
+    span.start = record.start_tick;
+    if (span.prior >= 0) begin
+      first_sample = segments[alignments[span.prior].segment].dac0;
+      if (span.start < first_sample) span.start = first_sample;
+    end
+
+    // end at the realigned output or with the ramp back at one, never if neither was seen
+    span.recovered = MAX_PINS;
+    if (record.recovery == "realign") begin
+      if (span.later >= 0)
+        span.recovered = segments[alignments[span.later].segment].dac0
+                         + FRAME_TICKS * alignments[span.later].frame;
+    end else if (active_again[r] > 0.0) begin
+      span.recovered = pin_tick(active_again[r], span.later >= 0 ? span.later : span.prior)
+                       + RAMP_SETTLE_TICKS;
+    end
+    return span;
+  endfunction
+
   function automatic void build_windows();
-    longint end_tick;
     windows.delete();
 
-    // intervals of the model
+    // intervals of the model, each cut where the first reset that overlaps it begins
     foreach (intervals[index]) begin
       interval_t interval;
       int alignment;
@@ -1392,10 +1431,12 @@ module tb_top;
       interval = intervals[index];
       alignment = interval.segment >= 0 ? first_alignment(interval.segment) : -1;
       to_tick = interval.to_tick;
-      // resets cut the model's interval short and bring windows of their own
-      foreach (reset_records[r])
-        if (reset_records[r].start_tick < to_tick && reset_records[r].start_tick >= interval.from_tick)
-          to_tick = reset_records[r].start_tick;
+      foreach (reset_records[r]) begin
+        reset_span_t span;
+        span = reset_span(r);
+        if (span.start < to_tick && span.recovered > interval.from_tick)
+          to_tick = span.start > interval.from_tick ? span.start : interval.from_tick;
+      end
       if (fifo_fault_ps >= 0.0 && fifo_fault_tick() < to_tick && fifo_fault_tick() >= interval.from_tick)
         to_tick = fifo_fault_tick();
       add_window(interval.rule, interval.from_tick, to_tick, alignment,
@@ -1404,24 +1445,35 @@ module tb_top;
 
     fifo_fault_windows();
 
-    // recovery after each domain reset
+    // recovery after each domain reset, up to the next reset or the end of the last interval
+    // that the reset overlaps
     foreach (reset_records[r]) begin
       reset_record_t record;
+      reset_span_t span;
       int prior, later;
       longint start, zero_from, live_from, settled, stop;
       record = reset_records[r];
-      prior = -1;
-      foreach (alignments[index]) if (alignments[index].time_ps < record.asserted) prior = index;
-      later = -1;
-      foreach (alignments[index])
-        if (later < 0 && alignments[index].time_ps > record.asserted) later = index;
-      start = record.start_tick;
-      stop = r + 1 < reset_records.size() ? reset_records[r + 1].start_tick
-                                          : intervals[intervals.size() - 1].to_tick;
+      span = reset_span(r);
+      prior = span.prior;
+      later = span.later;
+      start = span.start;
+      stop = -1;
+      foreach (intervals[index])
+        if (intervals[index].from_tick < span.recovered && intervals[index].to_tick > start
+            && intervals[index].to_tick > stop)
+          stop = intervals[index].to_tick;
+      if (stop < 0) stop = intervals[intervals.size() - 1].to_tick;
+      if (r + 1 < reset_records.size()) begin
+        reset_span_t next;
+        next = reset_span(r + 1);
+        if (next.start < stop) stop = next.start;
+      end
       zero_from = pin_tick(record.asserted, prior) + LOSS_BUDGET_TICKS;
+      if (zero_from < start) zero_from = start;
       settled = active_again[r] > 0.0
                 ? pin_tick(active_again[r], later >= 0 ? later : prior) + RAMP_SETTLE_TICKS
                 : stop;
+      if (settled < start) settled = start;
       add_window("envelope", start, zero_from, prior,
                  $sformatf("%s reset: envelope for 983 ticks", domain_names[record.domain]),
                  record.domain == 2 || record.domain == 4);
@@ -1439,6 +1491,7 @@ module tb_top;
         end
         live_from = segments[alignments[later].segment].dac0
                     + FRAME_TICKS * alignments[later].frame;
+        if (live_from < start) live_from = start;
         add_window("zero", zero_from, live_from, later,
                    $sformatf("%s reset: zero until the realigned output", domain_names[record.domain]),
                    record.domain == 4);
