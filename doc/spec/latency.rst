@@ -394,6 +394,10 @@ change after ``armed`` belongs to frame 0.
      - clk_dp
      - ``armed``, ``align_error`` and the measured latency on clk_dp, for the arming logic and
        the read-back
+   * - ``dp_dac_wait``
+     - clk_dp
+     - high from a clk_dac slip kept in ``SCHEDULE`` until the restart acknowledge, and in
+       ``RESTART``; the top level closes the output ramp with it (DAC restart)
    * - ``rd_start``, ``rotation[1:0]``
      - clk_dac
      - DAC FIFO read start and the rotation for ``dac_tx``
