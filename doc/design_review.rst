@@ -282,7 +282,7 @@ whether the covering check exists and what it showed.
        ``RESTART``, which reissues the read start on the 72-tick grid once clk_dac is locked
        again (Fixed latency, DAC restart). A slip before the hand-over still ends the
        alignment. The top level closes the output ramp while the read side waits for the
-       restart (``dp_dac_wait``, commit 9f2f544). The testbench starts a reset's windows no
+       restart (``dp_dac_wait``, commit c493712). The testbench starts a reset's windows no
        earlier than the first DAC sample of the segment in force and cuts each model interval
        at every reset that overlaps it in time (Top-level testbench, Domain resets).
      - Top-level case ``dac_reset_schedule``
@@ -293,10 +293,10 @@ whether the covering check exists and what it showed.
        restarts 28 clk_dac cycles after the release and ``status[2]`` rises 0.63 us after it.
        The envelope windows compare 361 and 696 samples, and the 56,784 samples from 256 ticks
        after that rise to the end of the run equal the model at 2,300 ticks. ``tb_timebase``
-       passes 3,425 checks at commit 9f2f544. The timebase alone reached clk_ts 362.32 and
+       passes 3,425 checks at commit c493712. The timebase alone reached clk_ts 362.32 and
        358.94 MHz against 330 and clk_dp 205.00 and 218.96 MHz against 110 on seeds 1 and 2
-       (351.00, 335.68, 221.19 and 216.22 MHz on seeds 3 and 4) at commit 9b009ab, and the
-       register that commit 9f2f544 adds was not placed out of context.
+       (351.00, 335.68, 221.19 and 216.22 MHz on seeds 3 and 4) at commit 27fb597, and the
+       register that commit c493712 adds was not placed out of context.
    * - 27
      - With lane 0's delay tap at 123 taps or more (``delay_ui`` = 2) and a bit offset of 0,
        period 0 is readable in the slot FIFO 463.5 ticks after ``T0``, but ``FIFO_READY_TICKS``
