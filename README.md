@@ -76,9 +76,13 @@ every crossing and timed net within its bound, and packed the bitstream. A secon
 release target from a fresh clone checked out at the commit (run U25) gave the same netlist and
 the same figures on all four seeds. Seeds 2 and 3 missed clk_dp, so the timing margin is small
 (see Known issues). The full-length, automatic gain, four-state, coverage and netlist smoke runs
-were made on clean clones of the same commit. The commits after 30ef51b change only documents,
-run records, the netlist testbench's probes and the coverage script. Four CI checks are known
-misses, and the known issues list every open item.
+were made on clean clones of the same commit. The commits after 30ef51b leave the netlist
+unchanged: synthesis of the head's RTL gives the netlist of 30ef51b byte for byte, so the
+release runs stand for it. RTL fixes for the loss toggle and design review rows 26 and 36 were
+made after the release and taken back, because the release targets of the image with them
+(runs U26 and U27, `runs/pnr-tenth.md`) missed. The four-state run now also reads
+FRAMING_LOSSES and fails on the release RTL. Four CI checks are known misses, and the known
+issues list every open item.
 
 Figures come from the run records in `runs/`; each names its command and commit.
 
@@ -99,7 +103,7 @@ Figures come from the run records in `runs/`; each names its command and commit.
 | No corrupt sample at the DAC pins after a loss | none above the model's envelope | none in the loss cases | met |
 | Line coverage | 90% of the RTL lines | 93.5% (1,499 of 1,603) on a clean clone of commit 30ef51b with the coverage script of the commit after it (`runs/coverage.md`); `capture_full` left out (30 minutes) | met |
 | Smoke test on the synthesized netlist | bit for bit | passes on the netlist of commit 30ef51b with the testbench probes of the commit after it, 14 passed, 0 failed (`runs/netlist-smoke.md`) | met |
-| Four-state run, no unknown control output after reset | none | none on `status`, `spi_miso`, `dac_dci`, `dac_d` or a domain reset, 8 passed, 0 failed (`make fourstate` on a clean clone of commit 30ef51b, 929 s, `runs/fourstate.md`) | met |
+| Four-state run, no unknown control output after reset | none | none on `status`, `spi_miso`, `dac_dci`, `dac_d` or a domain reset, 8 passed, 0 failed (`make fourstate` on a clean clone of commit 30ef51b, 929 s); with the FRAMING_LOSSES read added after the release the run fails on the release RTL, which reads xxxxxxxx (7 passed, 2 failed, `runs/fourstate.md`) | not met |
 | Place and route of the whole image | every clock met, hold too, on the committed seed and one of three others | run U24b, release target on a clean clone of commit 30ef51b: seeds 1 and 4 met every clock (clk_dp 84.28 and 86.76, clk_link 131.70 and 133.26, clk_dac 139.39 and 140.75, clk_ts 309.98 and 259.88, clk_ctl 73.80 and 71.68 MHz), hold met (least slack 0.46 and 0.44 ns), `pnr_report.py` found no problem; seeds 2 and 3 missed clk_dp (77.50, 70.21 MHz), seed 2 also clk_link (119.35 MHz); seeds 5 and 6 missed clk_dp (65.53, 79.08 MHz). Run U25 repeated the release target from a fresh clone with the same figures. See `runs/pnr-ninth.md` | met |
 | Crossings in the routed delays | every crossing listed, synchronized and within its bound | every crossing and timed net within its bound on every seed of runs U24 and U24b (`scripts/pnr_report.py`, 12 seeds) | met |
 | Units alone (out of context) | a third above their clock | seeds 1 and 2 after routing, on clones of commit 30ef51b: slot gain 137.40 and 137.44 MHz against 110, link receiver clk_link 181.82 and 184.09 MHz against 165 (clk_dp 152.81 and 174.64), filterbank 125.57 and 120.88 MHz against 110 with its multipliers and block RAMs on their floorplan sites; cancellation stage 124.75 and 120.12 MHz and pulse builder 130.12 and 139.98 MHz against 110 (commit 27a335d, whose `rtl/pc` is that of 30ef51b); timebase clk_ts 351.74 to 370.10 MHz against 330 on four seeds (commit a9b52a9; one flip-flop's initial value has changed since); DAC FIFO with transmitter 214.64 and 220.85 MHz against 165 (commit 98675f8, same RTL) (`runs/ooc-*.md`) | met |
@@ -171,23 +175,36 @@ probe or by reasoning.
   waits for the next block update in the image; 65,891 DAC samples differ; the controller would
   also need the shadow values for the first update) and `dac_reset_schedule` (a DAC reset
   between `dp_start` and the DAC read start ends the alignment, where the specification keeps
-  it; design review row 26).
+  it; design review row 26). A fix in the timebase and the ramp (commits 27fb597 and c493712)
+  made the case pass with the testbench's new window rule, which stays, but was taken back
+  after run U27.
 - In manual gain mode a commit that `slot_gain` holds over a link loss can switch the banks
   in the cycle of the next build's first gain writes, when the host requests that build while
   the link is still lost and the datapath restarts two or more cycles after the commit. The
   writes then land in the bank in force, and the following commit flips those slots back to the
   gains of two commits before, without `controller_late` in some cases (design review row 36).
   The slot gain testbench `tb/gain/commit_loss.sh` shows it and stays in CI as a known miss
-  (`gain-commit-loss`). The suggested fix (take a manual commit at once while the datapath is
-  stopped under hold) has not been made.
+  (`gain-commit-loss`). A fix (commit 2b7ac4d: a commit is taken at once once the words have
+  stopped for three cycles) passed the check, but was taken back with the other RTL changes
+  after run U27.
 - The lane aligner's later match is written as three terms and one LUT, but synthesis still
   merges the terms with the offset compares and leaves three LUT levels between the pins' word
   and `later_match` in the aligner alone and four on seed 1 of run U23; a `keep` on the terms
   did not change that. The path passed on the release seeds (0.55 ns of slack on seed 1 of
   U24b) and missed on seed 2 (-0.24 ns).
-- In the four-state run the cancellation stages' squarer state and the slot gain's
-  `backoff_hold` start unknown, and the smoke case does not exercise them
+- In the four-state run the receiver's `loss_toggle` goes unknown at the first clk_link edge,
+  because `restart` is unknown while `rst_link` is still set, so FRAMING_LOSSES reads
+  xxxxxxxx over SPI and `make fourstate` fails (7 passed, 2 failed). Holding the toggle during
+  the link reset (commit 8a7bfe8) made it pass, but was taken back after run U27. In silicon
+  the flip-flops start at 0. The cancellation stages' squarer state and the slot gain's
+  `backoff_hold` also start unknown, and the smoke case does not exercise them
   (`runs/fourstate.md`).
+- The fixes made after release 1.0 did not keep the release rule. With the loss toggle gate
+  alone (run U26, commit 8a7bfe8) the committed seed did not route and seeds 3 and 4 missed
+  clk_dp in the gain controller. With the fixes of design review rows 26 and 36 as well (run
+  U27, commit c493712) seeds 1, 3 and 5 diverged and seeds 2, 4 and 6 missed clk_dp (77.81,
+  80.77 and 80.44 MHz), with limits in a cancellation generator, the commit control and the
+  frame assembler. The RTL was taken back (`runs/pnr-tenth.md`).
 - The ramp hold after a commit (343 clk_dp cycles) and the settle wait after a datapath reset
   (31 cycles) are derived in the specification and checked by the testbench, and apply in
   manual gain mode only; in automatic gain mode the ramp opens at the commit's period.

@@ -159,8 +159,13 @@ commit 9d185f0 with only that read added, `make fourstate` failed (7 passed, 2 f
 
 The receiver's `restart` flop is unknown at the first clk_link edge after power-up, when
 `rst_link` is still set, and the loss toggle took it. The toggle now holds while the link is in
-reset, as the frame start toggle does. With that change the run passed: 9 passed, 0 failed,
-1,041 s, FRAMING_LOSSES reads 00000000.
+reset, as the frame start toggle does. With that change (commit 8a7bfe8) the run passed: 9
+passed, 0 failed, 1,041 s, FRAMING_LOSSES reads 00000000, and again at commit c493712 (9 passed,
+0 failed, 1,045 s).
+
+The change was taken back with the other RTL changes after release 1.0, because their release
+targets missed (tenth place and route record). The image is again that of 30ef51b, on which
+the run with the FRAMING_LOSSES read fails as shown above, so `make fourstate` is a known miss.
 
 ## Not checked
 
