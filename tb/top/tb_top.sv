@@ -1387,6 +1387,8 @@ module tb_top;
     int     prior;
     int     later;
     longint start;
+    longint realigned;
+    longint settled;
     longint recovered;
   } reset_span_t;
 
@@ -1408,15 +1410,15 @@ module tb_top;
     end
 
     // end at the realigned output or with the ramp back at one, never if neither was seen
-    span.recovered = MAX_PINS;
-    if (record.recovery == "realign") begin
-      if (span.later >= 0)
-        span.recovered = segments[alignments[span.later].segment].dac0
-                         + FRAME_TICKS * alignments[span.later].frame;
-    end else if (active_again[r] > 0.0) begin
-      span.recovered = pin_tick(active_again[r], span.later >= 0 ? span.later : span.prior)
-                       + RAMP_SETTLE_TICKS;
-    end
+    span.realigned = MAX_PINS;
+    if (span.later >= 0)
+      span.realigned = segments[alignments[span.later].segment].dac0
+                       + FRAME_TICKS * alignments[span.later].frame;
+    span.settled = MAX_PINS;
+    if (active_again[r] > 0.0)
+      span.settled = pin_tick(active_again[r], span.later >= 0 ? span.later : span.prior)
+                     + RAMP_SETTLE_TICKS;
+    span.recovered = record.recovery == "realign" ? span.realigned : span.settled;
     return span;
   endfunction
 
@@ -1470,9 +1472,7 @@ module tb_top;
       end
       zero_from = pin_tick(record.asserted, prior) + LOSS_BUDGET_TICKS;
       if (zero_from < start) zero_from = start;
-      settled = active_again[r] > 0.0
-                ? pin_tick(active_again[r], later >= 0 ? later : prior) + RAMP_SETTLE_TICKS
-                : stop;
+      settled = active_again[r] > 0.0 ? span.settled : stop;
       if (settled < start) settled = start;
       add_window("envelope", start, zero_from, prior,
                  $sformatf("%s reset: envelope for 983 ticks", domain_names[record.domain]),
@@ -1489,8 +1489,7 @@ module tb_top;
                      $sformatf("%s reset: zero, no realignment seen", domain_names[record.domain]));
           continue;
         end
-        live_from = segments[alignments[later].segment].dac0
-                    + FRAME_TICKS * alignments[later].frame;
+        live_from = span.realigned;
         if (live_from < start) live_from = start;
         add_window("zero", zero_from, live_from, later,
                    $sformatf("%s reset: zero until the realigned output", domain_names[record.domain]),
