@@ -205,6 +205,12 @@ probe or by reasoning.
   U27, commit c493712) seeds 1, 3 and 5 diverged and seeds 2, 4 and 6 missed clk_dp (77.81,
   80.77 and 80.44 MHz), with limits in a cancellation generator, the commit control and the
   frame assembler. The RTL was taken back (`runs/pnr-tenth.md`).
+- The testbench cuts a model interval at every domain reset that overlaps it, but no case has
+  a reset together with a loss or a second segment, so that cut is not exercised. The model's
+  intervals after a realigning reset still take the segment's first alignment, so a loss after
+  a timebase or link reset would be judged against the wrong reference. The idle output check
+  looks only before the first window and after the last, so a gap between windows in mid-run
+  is not checked. Found by reading the testbench, not by a case.
 - The ramp hold after a commit (343 clk_dp cycles) and the settle wait after a datapath reset
   (31 cycles) are derived in the specification and checked by the testbench, and apply in
   manual gain mode only; in automatic gain mode the ramp opens at the commit's period.

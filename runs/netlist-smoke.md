@@ -43,6 +43,14 @@ remain, and the reset monitor, which probes the RTL's own hierarchy, is left out
 runs. A first build with the armed level taken from the timebase's synchronizer output, whose
 flop synthesis had removed, saw no alignment and failed on all 10,560 samples.
 
+## Commits 842c88e and c493712
+
+Commit 842c88e drops the wrapper's copies of `commit_pending_dp` and the supervisor's board
+reset, which the testbench reads only under the reset monitor that netlist runs leave out.
+`make netlist` on its working tree passed: 14 passed, 0 failed, 1,549 s with synthesis, 397 us
+of simulated time in 50 s. On a clean clone of commit c493712, whose RTL was later taken back,
+it passed as well: 14 passed, 0 failed, 1,520 s.
+
 ## Models
 
 The block RAM and multiplier models were checked on their own by `tb/netlist/primitives.py`,
