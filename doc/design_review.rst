@@ -280,23 +280,25 @@ whether the covering check exists and what it showed.
        over. The read window still fires on its match while clk_dac is stopped and places the
        restart phase ring, and when both windows have passed the clk_dp state goes to
        ``RESTART``, which reissues the read start on the 72-tick grid once clk_dac is locked
-       again. A slip before the hand-over still ends the alignment. The top level closes the
-       output ramp while the read side waits for the restart. The testbench starts a reset's
-       windows no earlier than the first DAC sample of the segment in force and cuts each model
-       interval at every reset that overlaps it in time (Top-level testbench, Domain resets).
-       The RTL part is not in the image (see the status).
+       again (Fixed latency, DAC restart). A slip before the hand-over still ends the
+       alignment. The top level closes the output ramp while the read side waits for the
+       restart (``dp_dac_wait``, commit c493712). The testbench starts a reset's windows no
+       earlier than the first DAC sample of the segment in force and cuts each model interval
+       at every reset that overlaps it in time (Top-level testbench, Domain resets).
      - Top-level case ``dac_reset_schedule``
-     - open, listed. With the fix (commits 27fb597, c493712 and 16feb9d) the case passed 24
-       checks and failed none: the alignment on frame 3 was kept, the read restarted 28 clk_dac
-       cycles after the release, ``status[2]`` rose 0.63 us after it, and the 56,784 samples from
-       256 ticks after that rise to the end of the run equalled the model at 2,300 ticks. The
-       timebase alone reached clk_ts 335.68 to 362.32 MHz against 330 on four seeds at 27fb597.
-       The release target of the image with this fix and that of row 36 (run U27 of the tenth
-       place and route record) routed neither the committed seed nor seed 3 and missed clk_dp on
-       seeds 2 and 4, so the RTL parts were taken back and the image is again that of release
-       1.0. The testbench's window rule stays. At the release RTL the reset ends the alignment
-       as in the run of commit bda3f28 (reset at 248.93 us, ``align_error`` 45 ns later,
-       alignment on frame 38, output active at 273.08 us after the release at 259.10 us)
+     - fixed: ``dac_reset_schedule`` passes 24 checks and fails none, against 22 and 3 before
+       the testbench change. The alignment on frame 3 is kept, with one alignment in the run.
+       The RESET write begins at tick 840, before the first DAC sample at tick 2,077, where the
+       reset's windows now start, and the reset holds from 252.76 to 262.94 us. The read
+       restarts 28 clk_dac cycles after the release and ``status[2]`` rises 0.63 us after it.
+       The envelope windows compare 361 and 696 samples, and the 56,784 samples from 256 ticks
+       after that rise to the end of the run equal the model at 2,300 ticks. ``tb_timebase``
+       passes 3,425 checks at commit c493712. The timebase alone reached clk_ts 362.32 and
+       358.94 MHz against 330 and clk_dp 205.00 and 218.96 MHz against 110 on seeds 1 and 2
+       (351.00, 335.68, 221.19 and 216.22 MHz on seeds 3 and 4) at commit 27fb597, and the
+       register that commit c493712 adds was not placed out of context. Release 1.0 (commit
+       30ef51b) does not hold the fix. It was taken out after run U27 of the tenth place and
+       route record and put back for release 1.1.
    * - 27
      - With lane 0's delay tap at 123 taps or more (``delay_ui`` = 2) and a bit offset of 0,
        period 0 is readable in the slot FIFO 463.5 ticks after ``T0``, but ``FIFO_READY_TICKS``
@@ -456,24 +458,48 @@ whether the covering check exists and what it showed.
      - ``slot_gain`` takes a manual commit at once while its words are stopped, as before the
        first word after a reset. A registered flag is set on the third cycle in a row without a
        word in stage 0 and cleared at the next period end. While the datapath runs, the
-       superframe schedule leaves at most two cycles without a word, so the flag never rises
-       with traffic. The flag does not use ``hold``, because a link reset stops the slot FIFO's
-       reads in mid-period and ``hold`` falls before the restart. The write side registers the
-       slot's flip of the request cycle beside ``host_idle_bank`` and takes their XOR, which is
-       ``!bank_next`` of the slot without the 54-way mux behind the flip. The RTL part is not in
-       the image (see the status).
+       superframe schedule leaves at most two cycles without a word (two, two and one after the
+       word 8 of its three periods), so the flag never rises with traffic and a commit then
+       still switches at the first period end after it. Only an underflow of the slot FIFO can
+       drop enough words with the datapath running, and it is handled as a loss. The flag does
+       not use ``hold``, because ``dp_control`` reads on under hold up to the first period end,
+       a link reset stops the slot FIFO's reads in mid-period (after word 6 in ``clock_loss``,
+       seen with a simulation probe), and ``hold`` falls before the restart while the datapath
+       is still stopped. It lasts until the restarted stream's first period end, not its first
+       word, because ``tb_commit_loss`` puts ``gain_commit`` up to two cycles before that period
+       end. In the image ``dp_control`` switches either on an idle tick, so that ``gain_commit``
+       comes at most two cycles after ``dp_start``, no later than the first word reaches stage
+       0, or on the read of word 8, which reaches stage 0 together with ``gain_commit``. Both
+       ends therefore give the same switch there. A commit in the restarted stream's first
+       period can change gains in mid-period, but the ramp is closed then and the commit holds
+       it for 343 cycles. The flag replaces ``!words_seen`` in ``commit_now``, which keeps its
+       six inputs. The write side takes the idle bank after a flip in registered form.
+       ``host_flip`` registers the slot's ``written`` bit with the flip of the request cycle
+       beside ``host_idle_bank``, and the table address takes their XOR, which is ``!bank_next``
+       of the slot. Indexing ``bank_next`` itself put the 54-way mux behind the flip.
      - ``tb/gain/tb_commit_loss.sv``, which puts ``gain_commit`` in B-3 and starts the writes at
        once, the earliest that ``dp_control`` can, run by CI check ``gain-commit-loss``
-       (``tb/gain/commit_loss.sh``) with the restart 1, 2 and 3 cycles after the commit, as a
-       known miss
-     - open, listed. With the fix (commit 2b7ac4d) ``gain-commit-loss`` gave 48 passed, 0
-       failed for each of the three restarts, ``tb/gain/run.py`` 553,428 passed, 0 failed, and
-       the loss, reset, commit and automatic gain cases passed. The unit grew from 4,404 to
-       4,447 LUT4 and reached 123.89 to 136.52 MHz alone on four seeds. The release target of
-       the image with this fix and that of row 26 (run U27 of the tenth place and route record)
-       missed, so the RTL part was taken back. At the release RTL the restart 3 cycles after the
-       commit gives 46 passed, 2 failed, a restart 1 cycle after passes, and 2 cycles after
-       fails on slot 0 alone
+       (``tb/gain/commit_loss.sh``) with the restart 1, 2 and 3 cycles after the commit.
+       ``tb/gain/run.py``, the Verilator lint and the top-level loss, reset, commit and
+       automatic gain cases, run with the change
+     - fixed: ``gain-commit-loss`` gives 48 passed, 0 failed for each of the three restarts
+       (before, 48 and 0, 47 and 1, 46 and 2). The restart 2 case passes with ``host_flip``
+       alone and the restart 3 case needs the flag, and with the flag cleared at the first word
+       the restart 3 case still fails on slot 0. ``tb/gain/run.py`` gives 553,428 passed, 0
+       failed, and lint 0 messages. ``lane_loss``, ``all_lane_loss``, ``clock_loss``,
+       ``resets``, ``reset_datapath``, ``reset_commit``, ``commit_midtraffic`` and six of the
+       seven ``agc_*`` cases pass. ``reset_control``, ``agc_commit_early`` and
+       ``dac_reset_schedule`` fail on the same checks with the same counts as at the parent
+       commit. No top-level case takes a commit while the words are stopped. ``synth_ecp5`` of
+       the unit gives 4,447 LUT4 and 4,446 flip-flops against 4,404 and 4,442, with 6 LUT levels
+       from ``gain_write_slot`` into ``host_idle_bank`` as before and into ``host_flip``, and 2
+       into ``commit_event`` as before. With ``bank_next`` indexed it gave 7 from
+       ``commit_event`` and ``apply_event``. Out of context (``flow/ooc/slot_gain.sh``, seeds 1
+       to 4) the unit reached 127.40, 136.52, 131.93 and 123.89 MHz against 137.40, 137.44,
+       133.83 and 110.73 MHz for the parent commit, all above 110 MHz. The worst paths of these
+       runs lie in the feedback, the controller and the hot compare, not in the changed logic.
+       Release 1.0 (commit 30ef51b) does not hold the fix. It was taken out after run U27 of
+       the tenth place and route record and put back for release 1.1
    * - 37
      - Gain controller clamp cycle and one-hot state. CLAMP_WAIT registers both compares and
        the limits from ``limit_min``, ``limit_max`` and ``limits_ordered`` of one cycle, the

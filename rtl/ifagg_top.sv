@@ -410,6 +410,7 @@ module ifagg_top
 
   logic        align_request;
   logic        ts_aligned, ts_drift_alarm;
+  logic        dac_wait_dp;
   logic [15:0] dp_latency;
   logic        dac_rd_start;
   logic [1:0]  dac_rotation;
@@ -510,6 +511,7 @@ module ifagg_top
     .dp_armed         (dp_armed),
     .dp_align_error   (dp_align_error),
     .dp_latency_measured (dp_latency),
+    .dp_dac_wait      (dac_wait_dp),
     .rd_start         (dac_rd_start),
     .rotation         (dac_rotation)
   );
@@ -848,7 +850,7 @@ module ifagg_top
 
   // The timebase reports aligned only after the DAC read start, well after period 0 has entered
   // the output chain, so the ramp opens from dp_start and closes when an alignment that was
-  // complete is lost (a DAC restart reopens it).
+  // complete is lost, or while the read side waits for a DAC restart (a restart reopens it).
 
   always_ff @(posedge clk_dp) begin
     if (rst_dp) begin
@@ -886,7 +888,8 @@ module ifagg_top
       gain_settle <= gain_settle - 9'd1;
   end
 
-  assign ramp_down      = hold || !dp_started || (dp_aligned_once && !aligned_dp);
+  assign ramp_down      = hold || !dp_started || (dp_aligned_once && !aligned_dp)
+                          || dac_wait_dp;
   // Count the periods at the slot gain output. A ramp-up held for a commit at a gain update
   // opens with the period from which that commit is in force, which the output chain numbers
   // the same way, so no settling count is needed in automatic gain mode.

@@ -18,10 +18,7 @@ CHECKS = [
     {"name": "output-developer", "command": "python3 tb/out/run.py", "timeout": 900},
     {"name": "link-developer", "command": "python3 tb/link/run.py", "timeout": 900},
     {"name": "gain-developer", "command": "python3 tb/gain/run.py", "timeout": 900},
-    {"name": "gain-commit-loss", "command": "sh tb/gain/commit_loss.sh", "timeout": 300,
-     "known_miss": "in manual gain mode a commit held over a link loss switches the banks in "
-                   "the cycle of the next build's first gain writes, which then land in the bank "
-                   "in force and are undone by the following commit (design review row 36)"},
+    {"name": "gain-commit-loss", "command": "sh tb/gain/commit_loss.sh", "timeout": 300},
     {"name": "filterbank-developer", "command": "sh tb/fb/run.sh", "timeout": 900},
     {"name": "registers", "command": "sh tb/ctl/run.sh", "timeout": 600},
     {"name": "capture", "command": "python3 tb/ctl/capture/run.py", "timeout": 300},
@@ -94,8 +91,5 @@ CHECKS = [
     {"name": "kept-copies", "command": "python3 scripts/check_synth.py copies", "timeout": 120,
      "after": ["synth-pack"]},
     {"name": "top-dac-reset-schedule", "command": "python3 tb/top/run_top.py dac_reset_schedule",
-     "timeout": 900,
-     "known_miss": "a DAC reset between dp_start and the DAC read start ends the alignment with "
-                   "align_error and the link realigns, where the specification and the "
-                   "testbench keep the alignment, so no latency is measured after it"},
+     "timeout": 900},
 ]

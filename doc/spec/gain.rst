@@ -160,13 +160,27 @@ Manual gain mode
 
 In manual gain mode the controller makes no update. A write on ``gain_write`` stages the gain in
 the idle bank and asks the controller for its threshold, computed from the written gain and the
-target on ``slot_target``. ``gain_commit`` makes every staged gain take effect, with its
-threshold, at the end of the next period (the period in which ``gain_commit`` arrives, if word 8
-of that period has not yet passed stage 0). A threshold takes about 60 cycles, and in the
-testbench 52 staged gains had their thresholds 4,330 to 5,058 cycles after the first write. This
-fits in the 700 periods (7,466 cycles) of a configuration commit if the gains are staged early in
-it. A commit that comes before all thresholds are done sets ``controller_late``. Every backoff is
-released at each ``(k+1) N_b + 1024``.
+target on ``slot_target``. The idle bank is taken as it is after a bank flip in the cycle of the
+write, so a write that arrives together with a switch goes to the new idle bank. ``gain_commit``
+makes every staged gain take effect, with its threshold, at the end of the next period (the
+period in which ``gain_commit`` arrives, if word 8 of that period has not yet passed stage 0). A
+threshold takes about 60 cycles, and in the testbench 52 staged gains had their thresholds 4,330
+to 5,058 cycles after the first write. This fits in the 700 periods (7,466 cycles) of a
+configuration commit if the gains are staged early in it. A commit that comes before all
+thresholds are done sets ``controller_late``. Every backoff is released at each
+``(k+1) N_b + 1024``.
+
+While the words are stopped a commit takes effect at once, and the bank bits flip at the end of
+the cycle after ``gain_commit``. A commit still waiting for its period end when the words stop
+takes effect then. The words count as stopped from a reset until the first word, and from the
+third cycle in a row without a word in stage 0 until the next period end. While the datapath
+runs, no more than two cycles pass without a word, so a commit with traffic still waits for its
+period end. The datapath stops at the first period end under ``hold``, or in mid-period when a
+link reset stops the slot FIFO's reads. A commit during the stop must not wait for the restart,
+because the first period end of the restarted stream can fall among the gain writes of the next
+build. The stop lasts until that period end, so a commit that arrives in the restarted stream's
+first period also takes effect at once. The output ramp is still closed in that period, and a
+commit there holds it as Resets and clock-domain crossings (Ramp hold after a commit) describes.
 
 Writes outside manual mode are ignored.
 
@@ -295,7 +309,12 @@ Assumptions
 The unit relies on the following, which the testbench checks where it can.
 
 - Words arrive in the superframe schedule of RTL structure (Datapath schedule), with at least
-  one cycle between word 8 of a period and word 0 of the next (``sequence_error``).
+  one cycle between word 8 of a period and word 0 of the next (``sequence_error``), and with no
+  more than two cycles in a row without a word while the datapath runs.
+- No ``gain_write`` arrives in the cycle in which a manual commit is taken, which is the period
+  end after ``gain_commit`` or, while the words are stopped, the cycle of ``gain_commit``. An
+  earlier write joins the commit and a later one goes to the new idle bank. ``dp_control``
+  writes two cycles after ``gain_commit`` at the earliest.
 - Each ``pc_stage`` reports every composite frame once, in order, starting with frame 0 after
   ``dp_start``, and reports frame ``64 w + 63`` before the end of period ``64 w + 95``
   (``feedback_late``).

@@ -111,7 +111,8 @@ bits per LUT, two halves, the whole, the fire flag), and the fire flag is high a
 count ``K - 2``. The read
 window fires at its match and checks the clk_dac phase one cycle later. The ``dp_start_early``
 window waits from its match for the clk_dp phase. The rotation is captured with the read start.
-``aligned`` rises when both windows have passed.
+``aligned`` rises when both windows have passed, unless clk_dac has slipped after the
+``dp_start`` hand-over (DAC restart below).
 
 Before it schedules, the clk_dp side checks that both match values lie 32 to 8,191 clk_ts
 cycles ahead of the late copy of the count, which it samples, and that both clocks are locked,
@@ -163,6 +164,37 @@ the datapath reset gate that all six copies share, on that route.
 
 The copies carry the ``keep`` attribute, because synthesis would otherwise merge them into one
 flip-flop. A floorplan must place each copy beside its unit.
+
+The alignment runs through the clk_dp states below. A slip of clk_dp, a clk_dac edge of the other
+parity at a read start, or a dropped ``align_request`` returns it to ``IDLE`` from any state,
+the first two with ``align_error``. A clk_dac slip acts as the last column gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Left
+     - clk_dac slip
+   * - ``IDLE``
+     - to ``WAIT`` when ``align_request`` is high
+     - no effect
+   * - ``WAIT`` (``armed``)
+     - to ``CALC`` at the next frame-start flag change
+     - to ``IDLE`` with ``align_error``
+   * - ``CALC``
+     - to ``SCHEDULE`` after the last step, or to ``IDLE`` with ``align_error`` when a match
+       is too close or a clock is not locked
+     - to ``IDLE`` with ``align_error``
+   * - ``SCHEDULE``
+     - to ``ALIGNED`` when both windows have passed, or to ``RESTART`` if clk_dac slipped after
+       the ``dp_start`` hand-over
+     - to ``IDLE`` with ``align_error`` before the ``dp_start`` hand-over, kept after it
+   * - ``ALIGNED`` (``aligned``)
+     - to ``RESTART`` on a clk_dac slip
+     - restart
+   * - ``RESTART``
+     - to ``ALIGNED`` at the restart acknowledge
+     - to ``IDLE`` with ``align_error``
 
 Crossings inside the timebase
 -----------------------------
@@ -288,13 +320,40 @@ either way (more than 2D) and holds until the next alignment. The drift is kept 
 ticks. The measurement runs on clk_dp, and ``tb_timebase`` reads the status on clk_ts 60 clk_ts
 cycles after the frame start.
 
-A reset of the DAC domain alone stops the clk_dac toggle. The clk_dp state, which the DAC
-reset does not touch, then drops ``aligned`` and sends clk_ts a restart request. clk_ts waits
-for clk_dac to lock again, checks that its edges fall on the same clk_ts parity, reissues the
-read start a whole number of 72-tick DAC FIFO cycles after the first one, where the rows,
-phases and laps of both FIFO sides agree again, and acknowledges the request. The latency is unchanged. A slip of
-clk_dp, a DAC phase of the other parity, or a dropped ``align_request`` returns the timebase to
-idle, the first two with ``align_error``.
+DAC restart
+-----------
+
+A reset of the DAC domain alone stops the clk_dac toggle, so the clk_dac lock drops and the
+clk_dp state, which the DAC reset does not touch, sees a slip. In ``ALIGNED`` it drops
+``aligned``, goes to ``RESTART`` and sends clk_ts a restart request. clk_ts waits for clk_dac to
+lock again, checks that its edges fall on the same clk_ts parity, reissues the read start a
+whole number of 72-tick DAC FIFO cycles after the first one, where the rows, phases and laps of
+both FIFO sides agree again, and acknowledges the request. The state then returns to
+``ALIGNED``.
+
+A slip in ``SCHEDULE`` after ``dp_start_early`` has been handed over is kept as well, because the
+datapath already runs on the schedule. The read window fires on its match whether clk_dac runs
+or not, and that fire places the restart phase ring. When both windows have passed, the state
+goes to ``RESTART`` instead of ``ALIGNED``, and clk_ts reissues the read start that clk_dac
+missed on the same 72-tick grid. If the DAC domain was released before the read match, the
+first read start is taken as scheduled and the restart repeats it on the grid, where the read
+side already stands at the same row, phase and lap, so no sample changes. A slip in
+``SCHEDULE`` before the hand-over still ends the alignment.
+
+The latency after a restart equals the latency without it, because nothing is computed again.
+``dp_start``, the rotation and the first read start ``R0`` all come from the calculation before
+the slip, and a restart only repeats the read start so that a read falls at ``R0 + 72 k``, which
+reads DAC samples ``72 k`` to ``72 k + 3`` with the same rotation, as the first read start
+would have done. Every DAC sample ``m`` still leaves the pins at ``T0 + L - 223 + m``. Only the
+parity of the clk_dac edges is checked again, and the gearbox start fixes it (Clocks, Divider
+phase).
+
+The top level opens the output ramp at ``dp_start`` and closes it when an alignment that
+reached ``ALIGNED`` is lost, and also while the read side waits for a DAC restart. The timebase
+raises ``dp_dac_wait`` from a slip kept in ``SCHEDULE`` until the state leaves ``RESTART``, and the
+top level adds it to ``ramp_down``. A DAC reset between ``dp_start`` and the first read start
+therefore ramps the output down and up again, as a DAC reset in ``ALIGNED`` does (Design review,
+row 26).
 
 Interfaces
 ----------
@@ -335,6 +394,10 @@ change after ``armed`` belongs to frame 0.
      - clk_dp
      - ``armed``, ``align_error`` and the measured latency on clk_dp, for the arming logic and
        the read-back
+   * - ``dp_dac_wait``
+     - clk_dp
+     - high from a clk_dac slip kept in ``SCHEDULE`` until the restart acknowledge, and in
+       ``RESTART``; the top level closes the output ramp with it (DAC restart)
    * - ``rd_start``, ``rotation[1:0]``
      - clk_dac
      - DAC FIFO read start and the rotation for ``dac_tx``

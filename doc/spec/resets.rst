@@ -50,7 +50,10 @@ What a reset of one domain does
        output gearboxes are cleared with the divider and held at zero until the reset falls, so
        no sample from before the stop leaves when the clock starts again.
      - The datapath ramps the output down. After the release the timebase sets the DAC read
-       start again from the last link alignment, and the output ramps up.
+       start again from the last link alignment, and the output ramps up. A reset that takes
+       hold after ``dp_start`` and before the first read start of an alignment keeps that
+       alignment as well. The ramp closes while the read side waits for the restart and opens
+       again after it (Fixed latency, DAC restart).
    * - timebase (clk_ts)
      - Alignment lost. The timebase's clk_dp part is reset with it through a synchronizer; the
        datapath and DAC resets leave that part alone.

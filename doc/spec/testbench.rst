@@ -974,11 +974,13 @@ model only in cases with one alignment, and CANCEL_ENERGY is judged from five re
 mid-traffic, each of which must equal one of the model's window values. The automatic gain
 cases align on frame 3, and their references hold for alignment frames 0 to 5 only. No
 automatic gain case has a hot slot across a loss, where the image holds a backoff and the
-model of the next segment starts without one. Two cases stay in CI as known misses:
-``agc_commit_early`` (a commit whose build ends before the first update switches a block late
-in the image) and ``dac_reset_schedule`` (a DAC reset between ``dp_start`` and the read start
-ends the alignment). No case has a domain reset together with a loss or a second segment, so
-the cut of a later segment's interval by a reset is not exercised. The
+model of the next segment starts without one. ``agc_commit_early`` stays in CI as a known miss
+(a commit whose build ends before the first update switches a block late in the image). The
+DAC reset of ``dac_reset_schedule`` is released after the read match, and ``tb_timebase`` resets
+the DAC domain only in ``ALIGNED``, so a DAC reset that takes hold after ``dp_start`` and ends
+before the read match, where the first read start is taken as scheduled and the restart repeats
+it on the grid, is not exercised. No case has a domain reset together with a loss or a second
+segment, so the cut of a later segment's interval by a reset is not exercised either. The
 control domain has no reset of its own, so ``reset_control`` forces
 the board reset, and the output after that recovery is not matched (a known miss). The link
 testbench resets only at its start, so the reset leg of the lane aligner's proof is not

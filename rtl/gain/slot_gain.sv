@@ -550,7 +550,7 @@ module slot_gain
   logic       host_write, host_request;
   logic [5:0] host_slot;
   logic [6:0] host_location;
-  logic       host_idle_bank;
+  logic       host_idle_bank, host_flip;
   logic [GAIN_W-1:0] host_value;
   logic       table_write_now;
   logic [3:0] table_word;
@@ -566,6 +566,8 @@ module slot_gain
     host_location        <= locate(gain_write_slot);
     host_value           <= gain_write_value;
     host_idle_bank       <= !bank[gain_write_slot];
+    // note a flip of the slot in the request cycle, so that the write takes the new idle bank
+    host_flip            <= written[gain_write_slot] && (apply_event || commit_event);
     controller_idle_bank <= !bank[controller_slot];
     result_valid         <= result_write;
     result_for_job       <= result_job;
@@ -611,16 +613,27 @@ module slot_gain
     end
   end
 
-  // Staged manual gains switch with their thresholds at the first period end
-  // after the commit, or at once before the first word after a reset.
-  logic words_seen;
+  // Staged manual gains switch with their thresholds at the first period end after the
+  // commit, or at once before the first word after a reset and while the words are stopped.
+  // Three cycles without a word count as a stop until the next period end. The schedule never
+  // leaves them while running, and a link reset can stop the words in mid-period. A commit
+  // held over a link loss would otherwise switch at the restart, among the next build's writes.
+  logic       words_seen, commit_at_once;
+  logic [1:0] quiet;
 
   always_ff @(posedge clk) begin
+    quiet <= {quiet[0], !s0_valid};
     if (s0_valid) words_seen <= 1'b1;
-    if (rst) words_seen <= 1'b0;
+    if (quiet == 2'b11 && !s0_valid) commit_at_once <= 1'b1;
+    if (period_end || (s0_valid && !words_seen)) commit_at_once <= 1'b0;
+    if (rst) begin
+      quiet          <= '0;
+      words_seen     <= 1'b0;
+      commit_at_once <= 1'b1;
+    end
   end
 
-  assign commit_now     = (period_end || !words_seen) && (commit_waiting || gain_commit)
+  assign commit_now     = (period_end || commit_at_once) && (commit_waiting || gain_commit)
                           && manual_gain;
   assign update_dropped = update_pending && (abort || (instant && !apply_now));
 
@@ -781,7 +794,7 @@ module slot_gain
       .slot_mute            (unit_mute[unit]),
       .backoff_shift        (fb_config[5:4]),
       .table_write          (table_write[2 * unit +: 2]),
-      .table_address        ({host_write ? host_idle_bank : result_bank, table_word}),
+      .table_address        ({host_write ? host_idle_bank ^ host_flip : result_bank, table_word}),
       .table_data           (table_value),
       .lookup_word          (lookup_word),
       .lookup_idle_bank     (gain_request),

@@ -384,14 +384,15 @@ module link_rx
   );
 
   // Neither side of the loss toggle is reset, so a reset of either domain is never taken
-  // for a loss.
+  // for a loss. The toggle holds while the link is in reset, as the frame start toggle does,
+  // because restart is unknown at the first clk_link edge after power-up.
   /* verilator lint_off PROCASSINIT */
   logic loss_toggle = 1'b0;
   /* verilator lint_on PROCASSINIT */
   logic loss_toggle_dp;
   logic loss_toggle_before;
 
-  always_ff @(posedge clk_link) if (loss) loss_toggle <= !loss_toggle;
+  always_ff @(posedge clk_link) if (loss && !rst_link) loss_toggle <= !loss_toggle;
 
   sync_level u_loss (.clk (clk_dp), .rst (1'b0), .d (loss_toggle), .q (loss_toggle_dp));
 

@@ -50,6 +50,8 @@ module timebase #(
   output logic        dp_armed,
   output logic        dp_align_error,
   output logic [15:0] dp_latency_measured,
+  // clk_dp, the read side waits for a DAC restart
+  output logic        dp_dac_wait,
 
   // clk_dac
   output logic        rd_start,
@@ -519,7 +521,20 @@ module timebase #(
   logic [14:0] read_wait, dp_wait;
   logic        calc_bad;
 
-  assign leave = !request || dp_slip || (dac_slip && state != ALIGNED);
+  // A clk_dac slip becomes a DAC restart in ALIGNED, and in SCHEDULE once dp_start has been
+  // handed over, since the datapath already runs on the schedule. The read window still fires
+  // on its match and places the restart phase ring, so a slip kept in SCHEDULE is served once
+  // both windows have passed. restart_ok is set with the state, so that leave need not decode it.
+  logic restart_ok, dac_lost;
+
+  always_ff @(posedge clk_dp) begin
+    if (state != SCHEDULE)
+      dac_lost <= 1'b0;
+    else if (dac_slip)
+      dac_lost <= 1'b1;
+  end
+
+  assign leave = !request || dp_slip || (dac_slip && !restart_ok);
   assign fail  = fire_error_dp && (state == SCHEDULE || state == ALIGNED || state == RESTART);
 
   always_ff @(posedge clk_dp) begin
@@ -529,8 +544,10 @@ module timebase #(
       align_error_dp  <= 1'b0;
       target_low_dp   <= 1'b0;
       restart_request <= 1'b0;
+      restart_ok      <= 1'b0;
     end else if (state != IDLE && (leave || fail)) begin
       state          <= IDLE;
+      restart_ok     <= 1'b0;
       align_error_dp <= fail || dp_slip || dac_slip;
     end else begin
       step <= {step[6:0], 1'b0};
@@ -556,18 +573,31 @@ module timebase #(
             end
           end
         SCHEDULE:
-          if (fired_dp)
-            state <= ALIGNED;
+          if (fired_dp && (dac_lost || dac_slip)) begin
+            state           <= RESTART;
+            restart_ok      <= 1'b0;
+            restart_request <= !restart_request;
+          end else if (fired_dp) begin
+            state      <= ALIGNED;
+            restart_ok <= 1'b1;
+          end else if (dp_start_early) begin
+            restart_ok <= 1'b1;
+          end
         ALIGNED:
           if (dac_slip) begin
             state           <= RESTART;
+            restart_ok      <= 1'b0;
             restart_request <= !restart_request;
           end
         RESTART:
-          if (restart_ack_dp == restart_request)
-            state <= ALIGNED;
-        default:
-          state <= IDLE;
+          if (restart_ack_dp == restart_request) begin
+            state      <= ALIGNED;
+            restart_ok <= 1'b1;
+          end
+        default: begin
+          state      <= IDLE;
+          restart_ok <= 1'b0;
+        end
       endcase
     end
   end
@@ -579,6 +609,9 @@ module timebase #(
 
   always_ff @(posedge clk_dp)
     active <= !calc_reset && (state == SCHEDULE || state == ALIGNED || state == RESTART);
+
+  always_ff @(posedge clk_dp)
+    dp_dac_wait <= !calc_reset && (dac_lost || state == RESTART);
 
   // compute the schedule, one add per step
   always_ff @(posedge clk_dp) begin

@@ -41,7 +41,7 @@ nets with two drivers and for kept register copies, the floorplan applied to the
 (`flow/build.py floorplan`, no placement), the timing reader and nextpnr's hold check on two
 small routed cases (`tests/cases/timing_small`, `tests/cases/hold_planted`), the placement dump
 that every place and route run writes before routing (`flow/dump_check.sh`), and three planted
-bugs that the checks must catch. Four checks are known misses, listed under Known issues.
+bugs that the checks must catch. Two checks are known misses, listed under Known issues.
 
 The FPGA tools must be on the path: Yosys with `read_slang` built in, nextpnr-ecp5 with the
 Trellis database, ecppack, Verilator 5.046 and Icarus Verilog. `.ci/run` checks them, installs
@@ -76,12 +76,12 @@ every crossing and timed net within its bound, and packed the bitstream. A secon
 release target from a fresh clone checked out at the commit (run U25) gave the same netlist and
 the same figures on all four seeds. Seeds 2 and 3 missed clk_dp, so the timing margin is small
 (see Known issues). The full-length, automatic gain, four-state, coverage and netlist smoke runs
-were made on clean clones of the same commit. The commits after 30ef51b leave the netlist
-unchanged: synthesis of the head's RTL gives the netlist of 30ef51b byte for byte, so the
-release runs stand for it. RTL fixes for the loss toggle and design review rows 26 and 36 were
-made after the release and taken back, because the release targets of the image with them
-(runs U26 and U27, `runs/pnr-tenth.md`) missed. The four-state run now also reads
-FRAMING_LOSSES and fails on the release RTL. Four CI checks are known misses, and the known
+were made on clean clones of the same commit. The head is work towards release 1.1, and its
+RTL is not that of the release. It holds again the fixes for the loss toggle and design review
+rows 26 and 36, which were taken out after the release because the release targets of the
+image with them (runs U26 and U27, `runs/pnr-tenth.md`) missed. The release figures below are
+those of 30ef51b and do not stand for the head's netlist. The four-state run also reads
+FRAMING_LOSSES, which fails on the release RTL. Two CI checks are known misses, and the known
 issues list every open item.
 
 Figures come from the run records in `runs/`; each names its command and commit.
@@ -166,37 +166,22 @@ probe or by reasoning.
   first alignment of `latency_sweep` read 2,301 ticks in runs at commits 713f564 and 4550d6e,
   and the third of `resets` at 5623ee5; at commits bd4c90b and 01a247d every alignment of both
   read 2,300.
-- Three top-level cases fail and stay in CI as known misses:
+- Two top-level cases fail and stay in CI as known misses:
   `reset_control` (the image has no reset of the control domain alone, so the testbench forces
   the board reset; the datapath then commits the shadow registers by itself while the host
-  writes them again, and the ramp opens on that configuration before the host's commit),
+  writes them again, and the ramp opens on that configuration before the host's commit) and
   `agc_commit_early` (a commit whose 700 periods end before the first update after an
   alignment, with the link up, takes effect at once in the model and the specification but
   waits for the next block update in the image; 65,891 DAC samples differ; the controller would
-  also need the shadow values for the first update) and `dac_reset_schedule` (a DAC reset
-  between `dp_start` and the DAC read start ends the alignment, where the specification keeps
-  it; design review row 26). A fix in the timebase and the ramp (commits 27fb597 and c493712)
-  made the case pass with the testbench's new window rule, which stays, but was taken back
-  after run U27.
-- In manual gain mode a commit that `slot_gain` holds over a link loss can switch the banks
-  in the cycle of the next build's first gain writes, when the host requests that build while
-  the link is still lost and the datapath restarts two or more cycles after the commit. The
-  writes then land in the bank in force, and the following commit flips those slots back to the
-  gains of two commits before, without `controller_late` in some cases (design review row 36).
-  The slot gain testbench `tb/gain/commit_loss.sh` shows it and stays in CI as a known miss
-  (`gain-commit-loss`). A fix (commit 2b7ac4d: a commit is taken at once once the words have
-  stopped for three cycles) passed the check, but was taken back with the other RTL changes
-  after run U27.
+  also need the shadow values for the first update).
 - The lane aligner's later match is written as three terms and one LUT, but synthesis still
   merges the terms with the offset compares and leaves three LUT levels between the pins' word
   and `later_match` in the aligner alone and four on seed 1 of run U23; a `keep` on the terms
   did not change that. The path passed on the release seeds (0.55 ns of slack on seed 1 of
   U24b) and missed on seed 2 (-0.24 ns).
-- In the four-state run the receiver's `loss_toggle` goes unknown at the first clk_link edge,
-  because `restart` is unknown while `rst_link` is still set, so FRAMING_LOSSES reads
-  xxxxxxxx over SPI and `make fourstate` fails (7 passed, 2 failed). Holding the toggle during
-  the link reset (commit 8a7bfe8) made it pass, but was taken back after run U27. In silicon
-  the flip-flops start at 0. The cancellation stages' squarer state and the slot gain's
+- Release 1.0 does not hold the loss toggle gate, so on the release RTL FRAMING_LOSSES reads
+  xxxxxxxx in the four-state run and `make fourstate` fails there (7 passed, 2 failed). In
+  silicon the flip-flops start at 0. The cancellation stages' squarer state and the slot gain's
   `backoff_hold` also start unknown, and the smoke case does not exercise them
   (`runs/fourstate.md`).
 - The fixes made after release 1.0 did not keep the release rule. With the loss toggle gate
@@ -204,7 +189,8 @@ probe or by reasoning.
   clk_dp in the gain controller. With the fixes of design review rows 26 and 36 as well (run
   U27, commit c493712) seeds 1, 3 and 5 diverged and seeds 2, 4 and 6 missed clk_dp (77.81,
   80.77 and 80.44 MHz), with limits in a cancellation generator, the commit control and the
-  frame assembler. The RTL was taken back (`runs/pnr-tenth.md`).
+  frame assembler. The RTL was taken out after that run and is back in the head for release
+  1.1 (`runs/pnr-tenth.md`).
 - The testbench cuts a model interval at every domain reset that overlaps it, but no case has
   a reset together with a loss or a second segment, so that cut is not exercised. The model's
   intervals after a realigning reset still take the segment's first alignment, so a loss after
