@@ -135,7 +135,7 @@ module pc_generator (
   end
 
   // Carry the coefficients and span layout alongside the read
-  logic signed [17:0] c_a1, c_b1, c_a2, c_b2;
+  logic signed [17:0] c_a1, c_b1;
   logic               odd1, odd2, odd3;
   logic [1:0]         lane1, lane2, lane3, lane4;
 
@@ -144,8 +144,6 @@ module pc_generator (
     c_b1  <= c_b;
     odd1  <= odd;
     lane1 <= first_lane;
-    c_a2  <= c_a1;
-    c_b2  <= c_b1;
     odd2  <= odd1;
     lane2 <= lane1;
     odd3  <= odd2;
@@ -153,21 +151,20 @@ module pc_generator (
     lane4 <= lane3;
   end
 
-  // Multiply on six MULT18X18D. The odd phase word is stored as (pi, pr).
-  logic signed [17:0] high [3];
-  logic signed [17:0] low [3];
+  // Multiply on six MULT18X18D. The odd phase word is stored as (pi, pr). The operand and
+  // product registers sit inside each multiplier, because its row can lie far from this logic.
   logic signed [35:0] product_a [3];
   logic signed [35:0] product_b [3];
   logic signed [19:0] round_a [3];
   logic signed [19:0] round_b [3];
 
+  for (genvar s = 0; s < 3; s++) begin : g_multiply
+    fb_multiplier u_multiply_a (.clk_dp (clk), .a (c_a1), .b (tap[s][35:18]), .p (product_a[s]));
+    fb_multiplier u_multiply_b (.clk_dp (clk), .a (c_b1), .b (tap[s][17:0]), .p (product_b[s]));
+  end
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < 3; s++) begin
-      high[s]      <= tap[s][35:18];
-      low[s]       <= tap[s][17:0];
-      product_a[s] <= c_a2 * high[s];
-      product_b[s] <= c_b2 * low[s];
-
       // Round the negated odd product with 0x7FFF, which gives -R(c pi, 16) exactly
       round_a[s] <= 20'((product_a[s] + (odd3 ? 36'sh7FFF : 36'sh8000)) >>> 16);
       round_b[s] <= 20'((product_b[s] + 36'sh8000) >>> 16);

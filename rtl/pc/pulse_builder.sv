@@ -383,22 +383,24 @@ module pulse_builder #(
 
   assign w1_q = q_read;
 
-  // Select the operands for the two multipliers
-  always_ff @(posedge clk) begin
+  // Select the operands for the two multipliers, whose operand and product registers sit
+  // inside the MULT18X18D
+  always_comb begin
     if (s1_run) begin
-      mul_a_left  <= s1_a;
-      mul_a_right <= s1_phasor[35:18];
-      mul_b_left  <= s1_b;
-      mul_b_right <= s1_phasor[17:0];
+      mul_a_left  = s1_a;
+      mul_a_right = s1_phasor[35:18];
+      mul_b_left  = s1_b;
+      mul_b_right = s1_phasor[17:0];
     end else begin
-      mul_a_left  <= w1_window;
-      mul_a_right <= w1_q[35:18];
-      mul_b_left  <= w1_window;
-      mul_b_right <= w1_q[17:0];
+      mul_a_left  = w1_window;
+      mul_a_right = w1_q[35:18];
+      mul_b_left  = w1_window;
+      mul_b_right = w1_q[17:0];
     end
-    product_a <= mul_a_left * mul_a_right;
-    product_b <= mul_b_left * mul_b_right;
   end
+
+  fb_multiplier u_multiply_a (.clk_dp (clk), .a (mul_a_left), .b (mul_a_right), .p (product_a));
+  fb_multiplier u_multiply_b (.clk_dp (clk), .a (mul_b_left), .b (mul_b_right), .p (product_b));
 
   // Accumulate over the pairs and round at the last one
   logic signed [39:0] sum_real;

@@ -7,7 +7,7 @@ mkdir -p $out
 
 python3 tb/pc/pc_vectors.py --out $out/vectors
 
-rtl="rtl/ifagg_pkg.sv rtl/ifagg_tables_pkg.sv rtl/pc/pc_pkg.sv rtl/pc/halfband_odd.sv
+rtl="rtl/ifagg_pkg.sv rtl/ifagg_tables_pkg.sv rtl/pc/pc_pkg.sv rtl/fb/fb_multiplier.sv rtl/pc/halfband_odd.sv
      rtl/pc/pc_generator.sv rtl/pc/pc_stage.sv rtl/pc/pulse_builder.sv"
 
 status=0

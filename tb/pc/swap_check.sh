@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../.."
 out=build/pc_swap
 mkdir -p $out
 
-rtl="rtl/ifagg_pkg.sv rtl/ifagg_tables_pkg.sv rtl/pc/pc_pkg.sv rtl/pc/halfband_odd.sv
+rtl="rtl/ifagg_pkg.sv rtl/ifagg_tables_pkg.sv rtl/pc/pc_pkg.sv rtl/fb/fb_multiplier.sv rtl/pc/halfband_odd.sv
      rtl/pc/pc_generator.sv rtl/pc/pc_stage.sv"
 
 echo "building tb_swap_write"

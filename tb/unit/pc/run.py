@@ -381,7 +381,7 @@ def main():
 
     here = os.path.dirname(os.path.abspath(__file__))
     packages = [os.path.join(args.rtl, name) for name in ("ifagg_pkg.sv", "ifagg_tables_pkg.sv", "pc/pc_pkg.sv")]
-    libraries = [os.path.join(args.rtl, "pc")]
+    libraries = [os.path.join(args.rtl, "pc"), os.path.join(args.rtl, "fb")]
     passed = failed = 0
     stage = common.build(args.build, "tb_pc_stage", packages + [os.path.join(here, "tb_pc_stage.sv")], libraries)
     builder = common.build(args.build, "tb_pulse_builder", packages + [os.path.join(here, "tb_pulse_builder.sv")],
