@@ -24,11 +24,13 @@ REGIONS = [
     # slot gain's own copies of the settings and the target take its band.
     ("gain", (2, 2, 45, 66), ["u_slot_gain.", "dp_start_gain", "block_length_gain",
                               "manual_gain_gain", "feedback_enable_gain", "target_value"]),
-    # The registers, the read-back, the datapath settings, the SPI port and the datapath control
-    # sit right of the link's corner, where the placer had put most of them, and no longer
-    # share the corner.
-    ("control", (32, 50, 72, 93), ["u_regs.", "u_readback.", "u_dp_settings.", "u_spi.",
-                                   "u_dp_control."]),
+    # The registers, the read-back, the datapath settings and the SPI port sit right of the
+    # link's corner, where the placer had put most of them, and no longer share the corner.
+    ("control", (32, 50, 72, 93), ["u_regs.", "u_readback.", "u_dp_settings.", "u_spi."]),
+    # The datapath control writes the slot gain's tables and commit, so it sits between the
+    # slot gain and the control box. In the control box its routes into the slot gain limited
+    # clk_dp on three seeds (runs U24b and U27).
+    ("commit", (24, 40, 56, 76), ["u_dp_control."]),
     ("filterbank", (20, 2, 85, 93), ["u_filterbank.", "dp_start_filterbank", "g_filterbank_rst"]),
     ("stage1", (50, 2, 101, 93), ["g_stage[0]."]),
     # The pulse builder sits over its multipliers and block RAMs, between the two stages that it
