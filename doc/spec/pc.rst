@@ -74,7 +74,8 @@ from the allocation to the pending registers contains no adder.
 
 Each generator reads three taps per cycle from its own copy of the bank, split into three
 sub-banks by tap index modulo 3, so that the three lanes never hit the same RAM. The taps go to
-six MULT18X18D, two per lane. For an odd peak the multipliers compute ``(-c) pi`` and ``c pr``,
+six MULT18X18D, two per lane, each with its operand and product registers inside the block,
+because the multiplier rows can lie far from the generator's logic. For an odd peak the multipliers compute ``(-c) pi`` and ``c pr``,
 and the first is rounded with 0x7FFF instead of 0x8000, which gives ``-R(c pi, 16)`` exactly.
 The three products are rotated onto the lanes by the span's first lane, the generators are
 summed per lane, and the sum is subtracted from the composite delayed in EBR.
@@ -176,7 +177,8 @@ Pulse builder
 
 The builder runs once per ``build_start``. It reads the 52 slots of the shadow configuration
 through a read port with a fixed latency (``CONFIG_LATENCY``, 2 in the testbench) and computes
-the pulse on two MULT18X18D in five passes:
+the pulse on two MULT18X18D, whose operand and product registers sit inside the blocks, in
+five passes:
 
 .. list-table::
    :header-rows: 1

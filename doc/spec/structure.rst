@@ -128,8 +128,12 @@ moves all blocks to legal sites at the end, far from their logic.
      - 2 to 45, rows 2 to 66
      - 34, 58 and 10: 4 to 22, one row per unit
      - 46, 46 and 22: 4 to 22
-   * - registers, read-back, datapath settings, SPI port, commit control
+   * - registers, read-back, datapath settings, SPI port
      - 32 to 72, rows 50 to 93, right of the link's corner
+     - none
+     - none
+   * - datapath control (commit control)
+     - 24 to 56, rows 40 to 76, between the slot gain and the registers
      - none
      - none
    * - filterbank IFFT
