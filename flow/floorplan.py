@@ -22,6 +22,9 @@ REGIONS = [
     # frame hold's sample selection needed the routing before it shifted its columns: router2's
     # overuse in the runs that did not converge lay in columns 8 to 31, rows 64 to 95. The
     # slot gain's own copies of the settings and the target take its band.
+    # The gain controller keeps off the left edge, whose routing the link pins take: there a
+    # route of six tiles from its state took 6.75 ns (run U28 seed 3).
+    ("gain_controller", (8, 26, 32, 60), ["u_slot_gain.controller."]),
     ("gain", (2, 2, 45, 66), ["u_slot_gain.", "dp_start_gain", "block_length_gain",
                               "manual_gain_gain", "feedback_enable_gain", "target_value"]),
     # The registers, the read-back, the datapath settings and the SPI port sit right of the
@@ -31,6 +34,9 @@ REGIONS = [
     # slot gain and the control box. In the control box its routes into the slot gain limited
     # clk_dp on three seeds (runs U24b and U27).
     ("commit", (24, 40, 56, 76), ["u_dp_control."]),
+    # The frame assembler's bin tracking spread over 50 rows, and a lane's bin took an 8.47 ns
+    # route to the tracking of its bins (run U28 seed 2).
+    ("assembler", (20, 14, 50, 58), ["u_filterbank.u_assembler."]),
     ("filterbank", (20, 2, 85, 93), ["u_filterbank.", "dp_start_filterbank", "g_filterbank_rst"]),
     ("stage1", (50, 2, 101, 93), ["g_stage[0]."]),
     # The pulse builder sits over its multipliers and block RAMs, between the two stages that it
@@ -100,7 +106,8 @@ IP_GROUPS = [
     ("u_pulse_builder.", "DP16KD", [70], 88, 100),
     ("g_stage[1].", "MULT18X18D", [10], 86, 122),
     ("g_stage[1].", "DP16KD", [22], 86, 122),
-    ("u_output_chain.", "MULT18X18D", [34, 58], 100, 122),
+    # one row, so that the ramp gain logic can sit beside all six operand registers
+    ("u_output_chain.", "MULT18X18D", [34], 100, 122),
     ("u_capture.", "DP16KD", [82, 70], 22, 122),
 ]
 
