@@ -34,6 +34,19 @@ def option(args, names, default=None):
     return default
 
 
+def testbench_off(folder):
+    """Leave the testbenches uninstrumented.
+
+    Verilator 5.046 writes C++ that does not compile for a fork in an instrumented testbench
+    task."""
+    config = os.path.join(folder, "testbench_off.vlt")
+    with open(config, "w") as handle:
+        handle.write("`verilator_config\n")
+        for pattern in ("tb/*", "*/tb/*", "*/yosys/*"):
+            handle.write('coverage_off -file "%s"\n' % pattern)
+    return config
+
+
 def main():
     args = sys.argv[1:]
     data = os.environ.get("IFAGG_COVERAGE_DIR")
@@ -50,13 +63,7 @@ def main():
     if "--binary" not in args:
         os.execv(verilator, [verilator] + args)
 
-    # Leave the testbenches uninstrumented. Verilator 5.046 writes C++ that does not compile for
-    # a fork in an instrumented testbench task.
-    config = os.path.join(data, "testbench_off.vlt")
-    with open(config, "w") as handle:
-        handle.write("`verilator_config\n")
-        for pattern in ("tb/*", "*/tb/*", "*/yosys/*"):
-            handle.write('coverage_off -file "%s"\n' % pattern)
+    config = testbench_off(data)
     result = subprocess.run([verilator, "--coverage-line", config] + args)
     if result.returncode != 0:
         return result.returncode

@@ -57,7 +57,7 @@ Runs outside CI:
 | `python3 flow/build.py pnr --seed N --timing-allow-fail` | one seed, writing the routed image and report when a clock fails |
 | `python3 scripts/pnr_report.py build/pnr-seed1` | clocks, crossings, hold, every endpoint, utilization and DSP rows of a run |
 | `python3 scripts/timing_paths.py <run folder> --list <file>` | every failing endpoint of a routed run by clock and unit (Specification, Reading routed timing) |
-| `make coverage` | line coverage of the RTL over every testbench, into `runs/coverage.md` |
+| `make coverage` | line coverage of every RTL file of the image over every testbench, into `runs/coverage.md`; it fails when a file or a line of the image is missing from the count |
 | `make netlist` | the smoke case on the synthesized netlist of the whole image |
 | `make fourstate` | the whole image in Icarus with four-state values, failing on an unknown control output |
 | `make full` | the long forms of the top-level cases (`slots48_long`: 48 slots for 1 ms) |
@@ -240,10 +240,19 @@ probe or by reasoning.
   windows. Found by reading, not by a case.
 - The full-length run (`make full`) covers manual gain only; the 48-slot automatic gain cases
   run with `make top-long`, and the full capture with `make capture-full`, which was not run on
-  the release commit. The coverage run at 30ef51b counts 1,603 RTL lines, against 2,153 at
-  commit 5d1fa98 (96.0%); the difference was not traced. The netlist smoke test had not built
-  since the testbench gained probes that synthesis removes, and ran again only after its
-  wrapper was fixed, after the release commit.
+  the release commit. The netlist smoke test had not built since the testbench gained probes
+  that synthesis removes, and ran again only after its wrapper was fixed, after the release
+  commit.
+- The coverage figures of commits 5d1fa98 (2,153 lines) and 30ef51b (1,603 lines) counted only
+  the lines whose count had at most six digits. The coverage script matched the annotation
+  with a six-digit pattern and skipped every line that did not match, while verilator_coverage
+  writes a count of a million or more in full. The counts of every instance and run are summed,
+  so most clocked logic passes a million, and each run added since 5d1fa98 (24 runs and 50
+  coverage files there, 49 runs and 79 files at 30ef51b) pushed more lines out of the count.
+  On the coverage data of commit 9aa5d83 the old reading gives 1,513 of 1,620 lines (93.4%) and the fixed
+  one 3,361 of 3,468 (96.9%), and each of the 1,848 lines that the old reading dropped has a
+  count of seven digits or more. The release figure of 30ef51b was not measured again with the
+  fixed script.
 - The DELAYF step (25 ps), the silicon latencies of IDDRX2F and ODDRX2F, the block RAM read
   during a write on the other port in the netlist model, and every transmitter, board and DAC
   figure in the I/O budgets are assumed.
