@@ -101,7 +101,7 @@ Figures come from the run records in `runs/`; each names its command and commit.
 | Fixed latency | 2,300 ticks (4.68 us), same to one tick after every reset | 2,300 after each of the seven alignments of `latency_sweep` and the three of `resets` in the clean-clone CI run of commit 01a247d; 2,301 on one alignment of each at earlier commits (see known issues) | met to one tick |
 | Loss to zero output | 983 ticks (2 us) | 846 ticks (one lane), 528 (all lanes), 276 (clock) in the clean-clone CI run of commit 01a247d | met |
 | No corrupt sample at the DAC pins after a loss | none above the model's envelope | none in the loss cases | met |
-| Line coverage | 90% of the RTL lines | 93.5% (1,499 of 1,603) on a clean clone of commit 30ef51b with the coverage script of the commit after it (`runs/coverage.md`); `capture_full` left out (30 minutes) | met |
+| Line coverage | 90% of the RTL lines | 96.9% (3,361 of 3,468) over the 43 RTL files of the image at commit a0f7c04, in 856 s of runs with an empty build folder (`runs/coverage.md`); `rtl/fb/polyphase.sv` 82.3% and `rtl/link/frame_hold.sv` 59.1%; `capture_full` left out (30 minutes). The release figure of 30ef51b (93.5% of 1,603 lines) counted only lines with counts below a million (see Known issues) | met at a0f7c04, not measured again on the release |
 | Smoke test on the synthesized netlist | bit for bit | passes on the netlist of commit 30ef51b with the testbench probes of the commit after it, 14 passed, 0 failed (`runs/netlist-smoke.md`) | met |
 | Four-state run, no unknown control output after reset | none | none on `status`, `spi_miso`, `dac_dci`, `dac_d` or a domain reset, 8 passed, 0 failed (`make fourstate` on a clean clone of commit 30ef51b, 929 s); with the FRAMING_LOSSES read added after the release the run fails on the release RTL, which reads xxxxxxxx (7 passed, 2 failed, `runs/fourstate.md`) | not met |
 | Place and route of the whole image | every clock met, hold too, on the committed seed and one of three others | run U24b, release target on a clean clone of commit 30ef51b: seeds 1 and 4 met every clock (clk_dp 84.28 and 86.76, clk_link 131.70 and 133.26, clk_dac 139.39 and 140.75, clk_ts 309.98 and 259.88, clk_ctl 73.80 and 71.68 MHz), hold met (least slack 0.46 and 0.44 ns), `pnr_report.py` found no problem; seeds 2 and 3 missed clk_dp (77.50, 70.21 MHz), seed 2 also clk_link (119.35 MHz); seeds 5 and 6 missed clk_dp (65.53, 79.08 MHz). Run U25 repeated the release target from a fresh clone with the same figures. See `runs/pnr-ninth.md` | met |
