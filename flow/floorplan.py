@@ -22,9 +22,6 @@ REGIONS = [
     # frame hold's sample selection needed the routing before it shifted its columns: router2's
     # overuse in the runs that did not converge lay in columns 8 to 31, rows 64 to 95. The
     # slot gain's own copies of the settings and the target take its band.
-    # The gain controller keeps off the left edge, whose routing the link pins take: there a
-    # route of six tiles from its state took 6.75 ns (run U28 seed 3).
-    ("gain_controller", (8, 26, 32, 60), ["u_slot_gain.controller."]),
     ("gain", (2, 2, 45, 66), ["u_slot_gain.", "dp_start_gain", "block_length_gain",
                               "manual_gain_gain", "feedback_enable_gain", "target_value"]),
     # The registers, the read-back, the datapath settings and the SPI port sit right of the
@@ -34,9 +31,6 @@ REGIONS = [
     # slot gain and the control box. In the control box its routes into the slot gain limited
     # clk_dp on three seeds (runs U24b and U27).
     ("commit", (24, 40, 56, 76), ["u_dp_control."]),
-    # The frame assembler's bin tracking spread over 50 rows, and a lane's bin took an 8.47 ns
-    # route to the tracking of its bins (run U28 seed 2).
-    ("assembler", (20, 14, 50, 58), ["u_filterbank.u_assembler."]),
     ("filterbank", (20, 2, 85, 93), ["u_filterbank.", "dp_start_filterbank", "g_filterbank_rst"]),
     ("stage1", (50, 2, 101, 93), ["g_stage[0]."]),
     # The pulse builder sits over its multipliers and block RAMs, between the two stages that it
@@ -52,7 +46,7 @@ REGIONS = [
                                        "u_dac_fifo.rd_run", "u_dac_fifo.rd_first",
                                        "u_dac_fifo.rd_lap", "u_dac_fifo.rd_zero"]),
     ("dac", (110, 10, 124, 84), ["u_dac_fifo.", "u_dac_tx."]),
-    ("output", (90, 2, 124, 93), ["u_output_chain.", "dp_start_output"]),
+    ("output", (90, 2, 124, 93), ["u_output_chain.", "dp_start_output", "ramp_step_output"]),
     # The status synchronizers' last flops take the top-level names of their outputs.
     ("timebase", (96, 36, 124, 62), ["u_timebase.", "u_rst_ts.", "rst_ts", "u_ts_settings.",
                                      "ts_aligned", "ts_drift_alarm"]),
@@ -106,8 +100,7 @@ IP_GROUPS = [
     ("u_pulse_builder.", "DP16KD", [70], 88, 100),
     ("g_stage[1].", "MULT18X18D", [10], 86, 122),
     ("g_stage[1].", "DP16KD", [22], 86, 122),
-    # one row, so that the ramp gain logic can sit beside all six operand registers
-    ("u_output_chain.", "MULT18X18D", [34], 100, 122),
+    ("u_output_chain.", "MULT18X18D", [34, 58], 100, 122),
     ("u_capture.", "DP16KD", [82, 70], 22, 122),
 ]
 

@@ -22,9 +22,7 @@ the halfband's side pipeline, so ``I[n]`` and ``Qodd[n]`` leave it together afte
 ``HB_LATENCY`` cycles (14 with the current table). One register later the chain forms
 ``y[2n] = (-1)**n I[n]`` and ``y[2n + 1] = -(-1)**n Qodd[n]``. Each of the six values is then
 multiplied by its ramp gain on one MULT18X18D (18-bit ``y`` by the gain as an 18-bit signed
-value from 0 to 65536), rounded by 16 bits and clamped to -32768 .. 32767. The registers of
-``y`` and of the gain are the multiplier's own operand registers, and the product register is
-its output register, so no route to a multiplier row adds to the multiply.
+value from 0 to 65536), rounded by 16 bits and clamped to -32768 .. 32767.
 
 Sample 0 is found by counting: composite sample 0 of period 0 must be on lane 0 exactly
 ``DP_LATENCY`` cycles after the ``dp_start`` cycle. From that cycle on the stream is taken as it

@@ -224,20 +224,17 @@ module output_chain
   end
 
   always_ff @(posedge clk_dp) begin
-    if (rst_dp)
+    if (rst_dp) begin
       odd_cycle <= 1'b0;
-    else
+      for (int k = 0; k < DAC_PER_DP; k++)
+        y[k] <= '0;
+    end else begin
       odd_cycle <= !(r_first ? 1'b0 : odd_cycle);
-  end
-
-  // y and a are held in the multipliers' operand registers, so their resets are selects here
-  always_comb begin
-    for (int l = 0; l < COMP_LANES; l++) begin
-      y[2 * l]     = lane_odd[l] ? -r_i[l] : r_i[l];
-      y[2 * l + 1] = lane_odd[l] ? r_qodd[l] : -r_qodd[l];
+      for (int l = 0; l < COMP_LANES; l++) begin
+        y[2 * l]     <= lane_odd[l] ? -r_i[l] : r_i[l];
+        y[2 * l + 1] <= lane_odd[l] ? r_qodd[l] : -r_qodd[l];
+      end
     end
-    if (rst_dp)
-      for (int k = 0; k < DAC_PER_DP; k++) y[k] = '0;
   end
 
   // ---------------------------------------------------------------------------
@@ -291,17 +288,14 @@ module output_chain
       gain      <= '0;
       headroom  <= 17'(RAMP_FULL);
       up_active <= 1'b0;
+      for (int k = 0; k < DAC_PER_DP; k++)
+        a[k] <= '0;
     end else begin
       gain      <= a_next[DAC_PER_DP - 1];
       headroom  <= headroom_next;
       up_active <= !down && (up_active || start_now);
+      a         <= a_next;
     end
-  end
-
-  always_comb begin
-    a = a_next;
-    if (rst_dp)
-      for (int k = 0; k < DAC_PER_DP; k++) a[k] = '0;
   end
 
   // ---------------------------------------------------------------------------
@@ -310,9 +304,9 @@ module output_chain
   logic signed [35:0] product [DAC_PER_DP];
   logic               product_first, y_first;
 
-  // Register y and a inside each MULT18X18D, whose rows lie away from this logic
-  for (genvar k = 0; k < DAC_PER_DP; k++) begin : g_multiply
-    fb_multiplier u_multiply (.clk_dp (clk_dp), .a (y[k]), .b ({1'b0, a[k]}), .p (product[k]));
+  always_ff @(posedge clk_dp) begin
+    for (int k = 0; k < DAC_PER_DP; k++)
+      product[k] <= y[k] * $signed({1'b0, a[k]});
   end
 
   always_ff @(posedge clk_dp) begin
