@@ -911,6 +911,13 @@ module ifagg_top
   assign ramp_up_period = manual_gain_dp ? 16'd0
                         : apply_period > first_update_period ? apply_period : first_update_period;
 
+  // Copy the ramp step beside the output chain. From the settings in the control box its
+  // route into the step multiples took 6.20 ns (run U28 seed 6). The setting crosses from
+  // clk_ctl on no fixed cycle, so the extra cycle is not seen.
+  logic [16:0] ramp_step_output;
+
+  always_ff @(posedge clk_dp) ramp_step_output <= ramp_step_dp;
+
   output_chain #(.DP_LATENCY(DP_LATENCY)) u_output_chain (
     .clk_dp         (clk_dp),
     .rst_dp         (rst_dp),
@@ -921,7 +928,7 @@ module ifagg_top
     .ramp_down      (ramp_down),
     .ramp_up_enable (ramp_up_enable),
     .ramp_up_period (ramp_up_period),
-    .ramp_step      (ramp_step_dp),
+    .ramp_step      (ramp_step_output),
     .dac            (dac_dp),
     .dac_first      (dac_first),
     .ramp_zero      (ramp_zero),
