@@ -14,8 +14,9 @@ cancellation stage's threshold choice and the frame assembler's read addresses f
 timing. Of these, the one-hot state register was taken back in commit 06b0d33, and the gain
 units' registered table writes (row 34) and the assembler's read address copies (row 39) in
 commit 30ef51b, with the assertion that row 36 names, so those rows describe code that is no
-longer in the image. The fault of row 36 does not depend on them. The "Status" column says
-whether the covering check exists and what it showed.
+longer in the image. The fault of row 36 does not depend on them. Row 40 is a fault that the
+top-level case ``reset_control`` showed. The "Status" column says whether the covering check
+exists and what it showed.
 
 .. list-table::
    :header-rows: 1
@@ -540,3 +541,34 @@ whether the covering check exists and what it showed.
      - ``tb/fb/run.sh``, run with the change. The kept copies in the netlist were not checked
        here (``scripts/check_synth.py copies`` needs a synthesis)
      - no fault: 7,762 passed, 0 failed
+   * - 40
+     - Board reset in mid-traffic, forced at the supervisor's board reset input during a
+       RAMP_STEP write at frame 20 (``reset_control``). Every domain is reset. The datapath
+       starts a commit of its own 31 cycles after the release and reads the shadow tables while
+       the host writes them again, and the control side, which knows of no pending commit,
+       refuses none of those writes. The timebase arms at once and aligns on frame 54 with the
+       reset value of LATENCY_TARGET (2,400 ticks against the host's 2,300). That commit
+       switches with 25 of the 34 writes done, the ramp opens at 363.0 us, and the host's own
+       commit, requested at 386.3 us, switches in mid-stream. The latency after the reset is
+       then not the one before it, against the requirement of the same latency after every
+       reset.
+     - high
+     - After a reset the commit control takes the crossed request toggle at the end of its
+       settle wait as its own request. The control side holds the toggle at 1 only from a
+       RESET write of the datapath, so the datapath commits by itself after that write and not
+       after a board reset. A clk_ctl flag set by the first commit that completes after the
+       control reset joins the timebase arming levels, so after a board reset the receiver
+       does not hunt and the output stays at zero until the host's commit has taken effect, and
+       the first alignment takes the host's target. The flag and the toggle sampling add no
+       logic to the commit control's switch or to the slot gain.
+     - Top-level case ``reset_control`` (160 more payload frames than before, 520 in all, with
+       realignment references for frames 352 to 399) and its check that no alignment after the
+       control reset comes before the last CONTROL read that found the commit pending. The
+       other CI top-level cases, run with the change and a pin dump against the parent commit
+     - fixed: ``reset_control`` gives 28 passed, 0 failed (26 and 2 before), aligned on frame
+       367 at 2,300 ticks and exact for 55,680 samples from there. With the parent RTL the new
+       check fails (alignment at 281.7 us, last pending read at 477.7 us). The other 28 cases
+       give the same DAC pins bit for bit and the same check counts, ``reset_datapath`` and
+       ``reset_commit`` with the image's own commit at the same time. ``synth_ecp5`` of
+       ``dp_control`` gives 272 LUT4 and 483 flip-flops before and after, and the whole image
+       45,291 flip-flops against 45,287

@@ -353,6 +353,14 @@ In manual gain mode, and while the link is down and the output is at zero, the c
 effect as soon as the builder finishes. The output never starts to ramp up while a commit is
 pending.
 
+After the board reset (``rst_n``) or a loss of PLL lock, every register holds its reset value
+and the image waits for your configuration. It neither hunts the link nor aligns, and the DAC
+pins stay at zero, until your first commit after the reset has taken effect. The image then
+aligns on the next frame start and ramps up on that commit's configuration, as at power-up.
+Write every register before that commit, LATENCY_TARGET included, because the alignment takes
+the target in force at that time. Note that the link runs meanwhile, so a LANE_DELAY write
+waits for the next restart of the link domain (see Outcomes of colliding requests).
+
 Outcomes of colliding requests
 ------------------------------
 
@@ -378,6 +386,12 @@ Outcomes of colliding requests
    * - Reset of the control domain (board reset or PLL unlock) during an SPI transaction
      - The transaction is discarded. The next transaction starting after the reset ends is
        decoded normally.
+   * - Board reset or PLL unlock while the link runs
+     - Every domain is reset, and the shadow registers return to their reset values. The
+       datapath makes no commit of its own, so your shadow writes after the reset are accepted
+       as before any commit. The output stays at zero and STATUS[2] and STATUS[3] read 0 until
+       your first commit has taken effect, and the output then returns on that commit's
+       configuration at LATENCY_TARGET.
    * - RESET write holding a domain in reset
      - Registers stay accessible. Read-back of values kept in a domain held in reset returns
        their reset values, which are 0 for SLOT_GAIN, SLOT_POWER, LANE_ERRORS and the

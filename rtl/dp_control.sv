@@ -113,8 +113,8 @@ module dp_control
   wire commit_request = settled && commit_level != commit_level_d;
 
   // The acknowledge echoes the request toggle that the commit served, so a reset of
-  // either side cannot leave the two out of step. After a datapath reset the shadow
-  // values are committed once without a request.
+  // either side cannot leave the two out of step. After a RESET write of the datapath the
+  // shadow values are committed once without a request.
   // A commit waits BUILD_PERIODS periods for the builder, then for the first block end
   // after that, whose gains already use the shadow targets, and switches at that block's
   // gain update. In manual gain mode or with the output held at zero it switches at once.
@@ -167,7 +167,7 @@ module dp_control
       use_shadow         <= 1'b0;
       commit_done_toggle <= 1'b0;
       commit_pending     <= 1'b0;
-      requested          <= 1'b1;
+      requested          <= 1'b0;
       commit_late        <= 1'b0;
       slot_enable        <= '0;
       slot_bin           <= '0;
@@ -200,6 +200,12 @@ module dp_control
         load_slot <= load_slot + 6'd1;
         if (load_slot == 6'(SLOTS - 1)) loading <= 1'b0;
       end
+
+      // Take the commit of its own from the request toggle at the end of the settle wait.
+      // The control side holds the toggle at 1 from a RESET write of the datapath. A board
+      // reset clears it, and the host then writes the shadow registers again with no pending
+      // commit to refuse the writes, so the datapath must not read them before its request.
+      if (!settled) requested <= commit_level;
 
       // a request during a commit runs again once it completes
       if (commit_request) requested <= 1'b1;

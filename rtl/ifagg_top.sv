@@ -149,7 +149,7 @@ module ifagg_top
   logic [5:0]                   shadow_builder_bin;
   logic [30:0]                  shadow_builder_target, shadow_gain_target, load_target;
   logic [GAIN_W-1:0]            load_gain;
-  logic                         commit_toggle, commit_done_toggle;
+  logic                         commit_toggle, commit_done_toggle, commit_pending_ctl;
   logic [15:0]                  status_ctl;
   logic [14:0]                  remote_addr;
   logic [3:0]                   remote_tag, remote_done_tag;
@@ -199,7 +199,7 @@ module ifagg_top
     .load_gain           (load_gain),
     .commit_toggle       (commit_toggle),
     .commit_done_toggle  (commit_done_toggle),
-    .commit_pending      (),
+    .commit_pending      (commit_pending_ctl),
     .datapath_reset      (rst_dp),
     .status              (status_ctl),
     .capture_arm         (capture_arm),
@@ -218,6 +218,21 @@ module ifagg_top
     .remote_done_tag     (remote_done_tag)
   );
   /* verilator lint_on PINCONNECTEMPTY */
+
+  // Note the first commit that completes after the board reset. Until then the timebase does
+  // not arm, so the first alignment takes the host's LATENCY_TARGET and the output stays at
+  // zero until the datapath runs on the host's configuration.
+  logic commit_pending_last, configured;
+
+  always_ff @(posedge clk_ctl) begin
+    if (rst_ctl) begin
+      commit_pending_last <= 1'b0;
+      configured          <= 1'b0;
+    end else begin
+      commit_pending_last <= commit_pending_ctl;
+      if (commit_pending_last && !commit_pending_ctl) configured <= 1'b1;
+    end
+  end
 
   // static settings into the datapath domain
   localparam int DP_SETTINGS_W = 1 + 1 + 3 + 2 * GAIN_W + 32 + 2 + 2 + 17;
@@ -423,6 +438,7 @@ module ifagg_top
   // This runs on clk_dp beside the timebase's alignment state and is reset with the timebase.
   logic       arm_reset;
   logic       link_enable_dp, clock_present_arm, link_up_arm, ramp_zero_arm, tap_busy_dp;
+  logic       configured_dp;
   logic       dp_armed, dp_align_error;
   logic       link_seen_up;
   logic [4:0] settle;
@@ -431,11 +447,12 @@ module ifagg_top
 
   // The receiver's link_up freezes while the link domain is in reset without a clock, so it is
   // taken as down in that reset, which is the value the reset will give it.
-  sync_level #(.WIDTH(5)) u_align_inputs (
+  sync_level #(.WIDTH(6)) u_align_inputs (
     .clk (clk_dp),
     .rst (arm_reset),
-    .d   ({link_enable, clock_present, link_up && !rst_link, ramp_zero, tap_busy}),
-    .q   ({link_enable_dp, clock_present_arm, link_up_arm, ramp_zero_arm, tap_busy_dp})
+    .d   ({link_enable, clock_present, link_up && !rst_link, ramp_zero, tap_busy, configured}),
+    .q   ({link_enable_dp, clock_present_arm, link_up_arm, ramp_zero_arm, tap_busy_dp,
+           configured_dp})
   );
 
   always_ff @(posedge clk_dp) begin
@@ -447,7 +464,8 @@ module ifagg_top
     end else if (!align_request) begin
       link_open_dp <= 1'b0;
       link_seen_up <= 1'b0;
-      if (!link_enable_dp || !clock_present_arm || link_up_arm || !ramp_zero_arm || tap_busy_dp)
+      if (!link_enable_dp || !clock_present_arm || link_up_arm || !ramp_zero_arm || tap_busy_dp
+          || !configured_dp)
         settle <= '0;
       else if (settle != '1)
         settle <= settle + 5'd1;

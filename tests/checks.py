@@ -36,10 +36,7 @@ CHECKS = [
     {"name": "top-reset-commit", "command": "python3 tb/top/run_top.py reset_commit",
      "timeout": 900},
     {"name": "top-reset-control", "command": "python3 tb/top/run_top.py reset_control",
-     "timeout": 900,
-     "known_miss": "after a control reset the datapath's own commit takes the shadow registers "
-                   "that the host is still writing and opens the ramp before the host's commit, "
-                   "so the output after the recovery differs from the model"},
+     "timeout": 900},
     {"name": "top-latency-sweep", "command": "python3 tb/top/run_top.py latency_sweep",
      "timeout": 900},
     {"name": "top-commit-midtraffic", "command": "python3 tb/top/run_top.py commit_midtraffic",

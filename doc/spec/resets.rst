@@ -41,9 +41,9 @@ What a reset of one domain does
    * - datapath (clk_dp)
      - Gains cleared to zero, filter histories and delay lines flushed, ramp at zero, committed
        configuration cleared. The slot FIFO read side accepts no read.
-     - The DAC receives zeros. After the release the image requests a commit of the shadow
-       registers by itself, and the output ramps up once the datapath is aligned and the gains
-       are valid. In manual gain mode a commit that completes while the datapath runs holds
+     - The DAC receives zeros. After the release of a RESET write the image requests a commit
+       of the shadow registers by itself, and the output ramps up once the datapath is aligned
+       and the gains are valid. In manual gain mode a commit that completes while the datapath runs holds
        the ramp-up for another 343 clk_dp cycles (Ramp hold below).
    * - DAC (clk_dac)
      - DAC FIFO emptied, the pins send zero, clip counters cleared. The samples in front of the
@@ -61,12 +61,13 @@ What a reset of one domain does
        on the next frame start, restarts the datapath at period 0 and the output ramps up.
    * - control (clk_ctl)
      - Registers return to their reset values, SPI transaction discarded.
-     - Only the board reset and PLL lock reset this domain, and they reset every domain. A
-       reset of this domain alone, which the testbench makes by forcing the supervisor's
-       board reset input, resets every other domain as well through the supervisor's reset
-       requests. The datapath then commits the shadow registers by itself while the host is
-       writing them again, and the ramp opens on that configuration before the host's own
-       commit.
+     - Only the board reset and PLL lock reset this domain, and they reset every domain, also
+       when the testbench forces the supervisor's board reset input alone. The shadow
+       registers return to their reset values while the host writes them again, so the
+       datapath makes no commit of its own. The timebase does not arm until the first commit
+       after the reset has completed in clk_ctl. Until then the receiver does not hunt and the
+       output stays at zero, and the first alignment takes the host's ``LATENCY_TARGET``. The
+       image then aligns and ramps up on that commit's configuration, as at power-up.
 
 Registers stay readable while a domain is held in reset. The clk_dp copies of the lane error
 counts, the clip counts and the measured latency are cleared while their source domain is in
@@ -95,6 +96,12 @@ After a RESET write of the datapath the request toggle has been held at 1 since 
 the settings bundle has a request in flight that its source sent while the destination was in
 reset. Both arrive within three clk_dp cycles of the release. The testbench, which counts
 falling edges from the last one in reset, sees them on the fourth.
+
+The commit control takes the crossed toggle at the end of the wait as the request of its own
+commit. After a RESET write it reads 1, so the datapath commits the shadow registers by itself.
+After the board reset or a PLL lock it reads 0, and no commit starts until the host requests
+one. The shadow tables are read across the clock boundary only while the control side refuses
+writes to them, and after the board reset the control side knows of no pending commit.
 
 After the board reset or a PLL lock the control domain can leave reset up to three clk_ctl
 cycles after the datapath. Its first bundle request loads the reset value of the source
@@ -222,8 +229,9 @@ Crossings
      - see the output section
    * - clk_ctl, clk_link
      - clk_dp (arming)
-     - levels that gate the timebase arming: link enable, tap load busy (clk_ctl), link up
-       (clk_link); forwarded clock present and output ramp closed come from clk_dp itself
+     - levels that gate the timebase arming: link enable, tap load busy, a commit completed
+       since the board reset (clk_ctl), link up (clk_link); forwarded clock present and output
+       ramp closed come from clk_dp itself
      - two-flop synchronizers; the timebase arms only after 31 clk_dp cycles in which all of
        them stayed in the arming state
      - below one destination period (12.2 ns)

@@ -157,7 +157,8 @@ settings below, which a case can override under the ``testbench`` key of its ``c
        beyond 2D)
    * - ``realign_frames``
      - none
-     - First and last frame of segment 0 that get a realignment reference
+     - First and last frame of segment 0 that get a realignment reference, for the recovery
+       from a slot FIFO fault or a control reset
    * - ``lane_delay_taps``
      - none
      - LANE_DELAY of the 20 lanes, written with the configuration before the first commit
@@ -301,8 +302,11 @@ The control domain has no RESET bit. For ``control`` the testbench starts a writ
 at the planned time, holds the supervisor's board reset input (``board_rst``) high from 1.5 us
 into that write for ``hold_us`` after it, reads ID in the first clk_ctl cycle after ``rst_ctl``
 falls, checks that RAMP_STEP reads its reset value of 64, and then plays the register script of
-the case again, commit included. Its windows are those of the datapath, with missing samples
-allowed up to the realigned output because the DAC domain restarts too.
+the case again, commit included. Its windows are those of the link, with missing samples
+allowed up to the realigned output because the DAC domain restarts too. The image aligns only
+once that commit has taken effect, so the case must give the frames of that alignment in
+``realign_frames``, and the testbench checks that no alignment after the release comes before
+the start of the last CONTROL read that found the commit pending.
 
 With ``commit`` set, the testbench writes CONTROL with bit 0 set while the datapath is held, and
 CONTROL[0] must then read 1. After every datapath reset it also checks that CONTROL[0] reads 1
@@ -332,14 +336,15 @@ switched (the fall of ``commit_pending`` in ``dp_control``).
        samples allowed while the DAC clock is stopped, then exact
    * - control
      - ID
-     - as the datapath, with missing samples allowed until the realigned output
+     - as the link, with missing samples allowed until the realigned output
 
 Each reset's windows start at the tick where its RESET write begins, or at the first DAC
 sample of the segment of the alignment in force if that comes later, because no tick before it
 has a reference. The idle output check then keeps those earlier ticks at zero. The 983 ticks
 count from the rise of the domain's reset. A reset governs the output from the start of its
-windows until it has recovered, which is at the realigned output for the link and timebase
-resets and 256 ticks after ``status[2]`` rises for the others (never, if that was not seen).
+windows until it has recovered, which is at the realigned output for the link, timebase and
+control resets and 256 ticks after ``status[2]`` rises for the others (never, if that was not
+seen).
 Every ``meta.json`` interval that overlaps this span is cut where the reset's windows start, so
 an interval that begins while a reset is still in force or still ramping is judged by the
 reset's windows alone, and an interval that begins after the recovery keeps its own rule. The
@@ -348,9 +353,10 @@ interval that the span overlaps, whichever comes first. ``F'`` is the first alig
 reset. Because the image restarts its datapath at
 period 0 on that frame, ``run_top.py`` writes a realignment reference for each of the 48 frames
 after every reset with ``model.stimulus.reference_dac``, the same function that writes the
-phase files, started at that frame. A DAC reset keeps its alignment, so it gets no references of
-its own, and the reference of the previous alignment runs on to 16 frames after the next reset
-that realigns. The datapath restart waits for the commit that the image
+phase files, started at that frame. A control reset takes its references from
+``realign_frames`` instead, because its alignment waits for the host's commit. A DAC reset
+keeps its alignment, so it gets no references of its own, and the reference of the previous
+alignment runs on to 16 frames after the next reset that realigns. The datapath restart waits for the commit that the image
 requests by itself, which takes about 90 us, so the datapath reset has its own case. The 983-tick
 budget for the ramp-down is the testbench's choice, taken from the loss requirement.
 
@@ -690,8 +696,9 @@ Cases
        pending until the image's own commit has switched
    * - ``reset_control``
      - Control reset in mid-traffic during an SPI write, the configuration written again after
-       it. A known miss: the exact window after the recovery fails (see Resets and clock-domain
-       crossings, What a reset of one domain does)
+       it. The output must stay at zero until the host's commit has taken effect, and it must
+       then match the model exactly from the realigned frame at the target latency. The
+       alignment falls on frame 367, inside the references of frames 352 to 399.
    * - ``latency_sweep``
      - Six timebase resets while the link drifts at 45 ppm, so that the realignments fall at
        phases spread over more than one ``clk_link`` period. Each must give the target latency
@@ -981,8 +988,10 @@ the DAC domain only in ``ALIGNED``, so a DAC reset that takes hold after ``dp_st
 before the read match, where the first read start is taken as scheduled and the restart repeats
 it on the grid, is not exercised. No case has a domain reset together with a loss or a second
 segment, so the cut of a later segment's interval by a reset is not exercised either. The
-control domain has no reset of its own, so ``reset_control`` forces
-the board reset, and the output after that recovery is not matched (a known miss). The link
+control domain has no reset of its own, so ``reset_control`` forces the supervisor's board
+reset input and moves neither ``rst_n`` nor the PLL lock. No case has LANE_DELAY taps across a
+board reset, where the taps wait for the next link restart, and none writes RESET before the
+first commit after a board reset. The link
 testbench resets only at its start, so the reset leg of the lane aligner's proof is not
 exercised. Lane 0 taps of 123 or more (two UIs in the timebase's rounding) are not exercised,
 and the CLKDIVF phase is forced and checked only in the two ``lane_delay_phase`` cases. The

@@ -71,7 +71,7 @@ LANE_DELAY = 0x0200
 
 DOMAINS = {"link": 0, "datapath": 1, "dac": 2, "timebase": 3, "control": 4}
 RECOVERY = {"link": "realign", "datapath": "ramp", "dac": "same", "timebase": "realign",
-            "control": "ramp"}
+            "control": "realign"}
 READ_AFTER = {"link": 0x0220, "dac": 0x0300, "timebase": 0x0307, "control": 0x0000}
 
 
@@ -369,10 +369,14 @@ def write_plan(outdir, meta, config, settings, case_folder, link_path, link_cycl
     frames = []
     if resets:
         # A DAC reset keeps the alignment, so each reference runs until 16 frames after the
-        # next reset that realigns, or to the segment's end.
-        starts = sorted(int(r["frame"]) for r in resets if RECOVERY[r["domain"]] != "same")
-        for index, start in enumerate(starts):
-            end = starts[index + 1] + 16 if index + 1 < len(starts) else total + 16
+        # next reset that realigns, or to the segment's end. A control reset realigns only
+        # after the host's commit, on the frames that realign_frames gives.
+        starts = sorted((int(r["frame"]), r["domain"]) for r in resets
+                        if RECOVERY[r["domain"]] != "same")
+        for index, (start, domain) in enumerate(starts):
+            if domain == "control":
+                continue
+            end = starts[index + 1][0] + 16 if index + 1 < len(starts) else total + 16
             frames += [(frame, end) for frame in range(start, min(start + REALIGN_FRAMES, total))]
 
     # realignments after a slot FIFO fault, at frames that the drift settings decide
@@ -504,6 +508,9 @@ def main():
         raise SystemExit(f"fifo_fault must be one of {', '.join(FIFO_FAULTS)}")
     if settings["fifo_fault"] is not None and settings["realign_frames"] is None:
         raise SystemExit("a case with a slot FIFO fault needs realign_frames for its recovery")
+    if any(r.get("domain") == "control" for r in settings["resets"]) and \
+            settings["realign_frames"] is None:
+        raise SystemExit("a case with a control reset needs realign_frames for its recovery")
     if settings["divider_phase"] not in (None, 0, 1):
         raise SystemExit("divider_phase must be 0 or 1")
     for item in settings["resets"]:

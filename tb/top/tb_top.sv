@@ -581,13 +581,18 @@ module tb_top;
                                            value[8], control[1] ? "manual" : "automatic"));
   endtask
 
-  // read CONTROL until bit 0 falls, for at most 400 us
+  // read CONTROL until bit 0 falls, for at most 400 us, and note the start of the last read
+  // that found the commit pending
+  real pending_read_ps = -1.0;
+
   task automatic poll_commit(output logic [31:0] value, output int polls);
-    real start;
+    real start, read_start;
     start = $realtime;
     polls = 0;
     do begin
+      read_start = $realtime;
       read_register(15'h0002, value);
+      if (value[0]) pending_read_ps = read_start;
       polls++;
     end while (value[0] && $realtime - start < 400.0e6);
   endtask
@@ -870,6 +875,7 @@ module tb_top;
     longint start_tick;
     real    asserted;
     real    released;
+    real    configured;
     string  recovery;
   } reset_record_t;
 
@@ -982,6 +988,7 @@ module tb_top;
     reset_record_t record;
     logic [31:0] value;
     real hold_start;
+    int index;
     wait_reset_start(item, record.start_tick);
 
     // a write cut by the reset half way, which must be discarded
@@ -1007,8 +1014,10 @@ module tb_top;
 `endif
     wait (reset_fall[4] > hold_start);
     record.released = reset_fall[4];
+    record.configured = -1.0;
     reset_records.push_back(record);
     active_again.push_back(-1.0);
+    index = reset_records.size() - 1;
 
     // an access starting in the first clk_ctl cycle after the reset ends
     @(posedge u_dut.clk_ctl);
@@ -1021,8 +1030,11 @@ module tb_top;
     check(value === 32'd64,
           $sformatf("RAMP_STEP write during the control reset discarded, reads %0d", value));
 
-    // the host writes the configuration again
+    // write the configuration again and note the last read that found its commit pending,
+    // before which the image must not align
+    pending_read_ps = -1.0;
     configure(spi_path);
+    reset_records[index].configured = pending_read_ps;
   endtask
 
   task automatic domain_reset(input reset_t item);
@@ -1059,6 +1071,7 @@ module tb_top;
     write_register(15'h0004, 32'h0);
     wait (reset_fall[domain] > hold_start);
     record.released = reset_fall[domain];
+    record.configured = -1.0;
     reset_records.push_back(record);
     active_again.push_back(-1.0);
 
@@ -2176,6 +2189,17 @@ module tb_top;
                active_again[index] > 0.0 ? us(active_again[index]) : "never");
       check(active_again[index] > 0.0,
             $sformatf("output active again after the %s reset", domain_names[record.domain]));
+      if (record.domain == 4) begin
+        int later;
+        later = -1;
+        foreach (alignments[a])
+          if (later < 0 && alignments[a].time_ps > record.released) later = a;
+        check(later >= 0 && record.configured > record.released
+              && alignments[later].time_ps > record.configured,
+              $sformatf("no alignment after the control reset while the host's commit is pending, read pending at %s (first alignment %s)",
+                        record.configured > 0.0 ? us(record.configured) : "none",
+                        later >= 0 ? us(alignments[later].time_ps) : "none"));
+      end
     end
 `ifdef RESET_MONITOR
     u_reset_monitor.report();
