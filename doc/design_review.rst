@@ -570,5 +570,7 @@ exists and what it showed.
        check fails (alignment at 281.7 us, last pending read at 477.7 us). The other 28 cases
        give the same DAC pins bit for bit and the same check counts, ``reset_datapath`` and
        ``reset_commit`` with the image's own commit at the same time. ``synth_ecp5`` of
-       ``dp_control`` gives 272 LUT4 and 483 flip-flops before and after, and the whole image
-       45,291 flip-flops against 45,287
+       ``dp_control`` gives 272 LUT4 and 483 flip-flops before and after. The whole image gives
+       45,291 flip-flops against 45,287, and 26,106 LUT4 and 11,948 CCU2C against 26,072 and
+       11,977, a shift between carry chains and LUTs that the flag does not explain and that was
+       not traced. The change has not been placed and routed
