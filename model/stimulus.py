@@ -340,10 +340,11 @@ def received_input(segment, index, frames):
 
 
 def reference_dac(samples, settings, schedule, thresholds, ramp_step, align_frame, flush,
-                  commits=(), lost=None, keep=("dac", "y"), bad=None):
+                  commits=(), lost=None, keep=("dac", "y"), bad=None, agc_state=None):
     """DAC codes indexed from the segment's period 0 with the datapath started at align_frame.
 
     lost marks the segment's periods after a loss of the link, which the power detectors skip.
+    agc_state holds the gain controller's state carried over from an earlier segment.
     """
     first = align_frame * link.PERIODS_PER_FRAME
     periods = samples.shape[0] - first
@@ -353,7 +354,7 @@ def reference_dac(samples, settings, schedule, thresholds, ramp_step, align_fram
     if bad is not None:
         bad = np.concatenate([bad[first:], np.zeros(flush, dtype=bool)])
     chain = Chain(settings, schedule, thresholds=thresholds, ramp_step=ramp_step,
-                  keep=tuple(keep), commits=commits)
+                  keep=tuple(keep), commits=commits, agc_state=agc_state)
     chain.run(padded, periods + flush, bad=bad, lost=lost)
     dac = chain.collected("dac")[: periods * DAC_PER_PERIOD]
     y = chain.collected("y")[: periods * DAC_PER_PERIOD]
@@ -461,6 +462,7 @@ def generate(folder, outdir, progress=print):
     ramp_samples = -(-65536 // ramp_step)
     flush = 16
     meta_segments = []
+    held_backoff = None
     for index, segment in enumerate(segments):
         samples, bad = received_input(segment, index, receiver.frames)
         t0 = segment["start"] + int(case["skews"][0])
@@ -473,6 +475,8 @@ def generate(folder, outdir, progress=print):
         if automatic:
             extra = {"lost": lost_periods(segment, events), "bad": bad,
                      "keep": ("dac", "y", "gain_state")}
+            if held_backoff is not None:
+                extra["agc_state"] = {"backoff": held_backoff}
         for phase in range(PHASES):
             align = (5 * phase) % PHASES
             name = "dac.hex" if (index, phase) == (0, 0) else f"dac_s{index}_p{phase}.hex"
@@ -487,6 +491,15 @@ def generate(folder, outdir, progress=print):
                                          for p, g, b in chain.records["gain_state"]]
             progress(f"  segment {index} phase {phase}: {name}, {len(dac)} samples, "
                      f"clips {chain.clips['total']}, overflow {chain.peak_counts[:, 1].tolist()}")
+
+        # Backoffs hold through a loss into the next segment. Its gains start at zero, which is
+        # the mute until each slot's first update, and SLOT_GAIN reads back the held gain then.
+        if automatic:
+            held = {tuple(references[phase][2].agc.held_state()[2].tolist()) for phase in references}
+            if len(held) > 1:
+                raise ValueError(f"segment {index}: the backoffs held at its end differ between "
+                                 "alignment phases, so the next segment has no single reference")
+            held_backoff = np.array(held.pop(), dtype=bool)
 
         # alignment frames for which the files hold: the ramp ends before the first live sample
         y0 = references[0][1]

@@ -92,4 +92,12 @@ CHECKS = [
      "after": ["synth-pack"]},
     {"name": "top-dac-reset-schedule", "command": "python3 tb/top/run_top.py dac_reset_schedule",
      "timeout": 900},
+    {"name": "top-reset-during-loss", "command": "python3 tb/top/run_top.py reset_during_loss",
+     "timeout": 900},
+    {"name": "top-reset-second-segment",
+     "command": "python3 tb/top/run_top.py reset_second_segment", "timeout": 900},
+    {"name": "top-agc-hot-loss", "command": "python3 tb/top/run_top.py agc_hot_loss",
+     "timeout": 900},
+    {"name": "top-agc-commit-late", "command": "python3 tb/top/run_top.py agc_commit_late",
+     "timeout": 900},
 ]

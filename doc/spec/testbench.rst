@@ -219,8 +219,10 @@ Checks
      - A read of ID that starts in the first ``clk_ctl`` cycle after ``rst_ctl`` falls returns
        0x1FA90001
    * - Commit
-     - CONTROL[0] reads 0 within 400 us of the request, for the first commit and for a commit
-       in mid-traffic
+     - CONTROL[0] reads 0 within the longest commit of automatic gain mode, for the first
+       commit, the commit after a datapath reset and a commit in mid-traffic. The limit is
+       ``700 + 1024 BL + 1024 + 1`` periods of 130.2 ns plus two SPI transactions, 632 us at
+       ``BL = 3`` and 366 us at ``BL = 1``, with ``BL`` from the case (see below)
    * - Gains valid
      - After the first commit STATUS[8] reads 1 in manual gain mode and 0 in automatic gain
        mode, where no update has been applied yet
@@ -252,7 +254,8 @@ Checks
      - The output was live in the 2,048 ticks before the fault, and the last non-zero sample
        after it comes less than 983 ticks (2 us) after the fault tick
    * - Idle output
-     - The pins are 0 before tick 0 and outside every checked interval
+     - The pins are 0 before tick 0 and on every tick that no window covers, before the first,
+       between two and after the last
    * - Sample placement
      - No DAC sample lands on a tick already taken, and none outside the axis
    * - DAC timing
@@ -270,6 +273,30 @@ Checks
 The statistics registers, STATUS and the status pin edges are printed but not judged, and so are the statistics registers
 unless the case sets ``testbench.statistics`` (see Capture and statistics).
 
+The commit limit follows from the commit rule of automatic gain mode (Gain control and
+feedback, Configuration commit). A request whose builder ends one period after a block end
+misses that block, so it waits for the next block end, ``1024 BL`` periods later, and for the
+update 1024 periods after it. That is ``700 + 1024 BL + 1024`` periods from ``Pc``, which is at
+most one period after the request, so the one period in the limit covers the crossings of the
+request and of the commit's end. The two SPI transactions are the CONTROL write and the poll
+that sees bit 0 fall. ``run_top.py`` passes ``BL`` in the plan. Manual gain mode and a commit
+while the output is at zero take 700 periods, but the same limit applies to them.
+
+Two plusargs plant errors in these checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Error
+     - Expected failure
+   * - ``+commit_limit_us=T``
+     - commit limit of ``T`` us
+     - Commit, when the commit takes longer (``agc_commit_late`` fails at 400 us)
+   * - ``+idle_gap=N``
+     - ticks ``N`` to ``N + 64`` cut out of the window that holds them
+     - Idle output, when the pins there are not zero
+
 Loss cases
 ----------
 
@@ -284,9 +311,9 @@ Domain resets
 
 Cases with ``resets`` hold one clock domain at a time in reset through the RESET register while
 payload is flowing. An entry gives ``domain`` (``link``, ``datapath``, ``dac``, ``timebase``
-or ``control``), the ``frame`` and ``bit`` of segment 0 at which the testbench starts the
-RESET write, ``hold_us`` and, for the datapath, ``commit`` (default false). For each reset the
-testbench:
+or ``control``), the ``segment`` (default 0) and the ``frame`` and ``bit`` of it at which the
+testbench starts the RESET write, ``hold_us`` and, for the datapath, ``commit`` (default false).
+For each reset the testbench:
 
 1. writes RESET with the domain's bit and checks that the domain's reset rises;
 2. reads a register of that domain while it is held, which must return its reset value of 0,
@@ -344,15 +371,29 @@ Every ``meta.json`` interval that overlaps this span is cut where the reset's wi
 an interval that begins while a reset is still in force or still ramping is judged by the
 reset's windows alone, and an interval that begins after the recovery keeps its own rule. The
 reset's windows end at the start of the next reset's windows or at the end of the last
-interval that the span overlaps, whichever comes first. ``F'`` is the first alignment after the
-reset. Because the image restarts its datapath at
+interval that the span overlaps, whichever comes first, and each of its windows is cut there.
+``F'`` is the first alignment after the reset. Because the image restarts its datapath at
 period 0 on that frame, ``run_top.py`` writes a realignment reference for each of the 48 frames
 after every reset with ``model.stimulus.reference_dac``, the same function that writes the
-phase files, started at that frame. A DAC reset keeps its alignment, so it gets no references of
-its own, and the reference of the previous alignment runs on to 16 frames after the next reset
-that realigns. The datapath restart waits for the commit that the image
-requests by itself, which takes about 90 us, so the datapath reset has its own case. The 983-tick
-budget for the ramp-down is the testbench's choice, taken from the loss requirement.
+phase files, started at that frame of the reset's segment. A DAC reset keeps its alignment, so
+it gets no references of its own, and the reference of the previous alignment runs on to 16
+frames after the next reset of the segment that realigns. The datapath restart waits for the
+commit that the image requests by itself, which takes about 90 us, so the datapath reset has its
+own case. The 983-tick budget for the ramp-down is the testbench's choice, taken from the loss
+requirement.
+
+A ``meta.json`` interval of a segment is judged against the alignment in force where it
+begins. That is the segment's first alignment, or a later alignment of the same segment whose
+realigned output starts at or before the interval, so the ramp-down after a loss that follows a
+timebase or link reset is compared with the reference of the realignment.
+
+A reset can also fall while the link is lost. The output is then already at zero, and the
+reset recovers with the next segment. Every reset whose release comes before a rise of
+``status[2]`` takes that rise as its own, and a DAC reset whose span holds a new alignment
+before the output is active again recovers like a link reset, with missing samples allowed
+until the realigned output because its clock stops. A link reset clears LANE_ERRORS, so the
+Lane errors check counts only the model's bad frames after the start of the case's last link
+reset, and a case must keep its bad frames clear of the link resets.
 
 Reset monitor
 -------------
@@ -688,6 +729,15 @@ Cases
    * - ``reset_commit``
      - Datapath reset in mid-traffic with a commit requested while it is held, which stays
        pending until the image's own commit has switched
+   * - ``reset_during_loss``
+     - Link, timebase and DAC resets, one after another, while every lane is lost from frame
+       20 to frame 150. Each must recover with the second segment, whose output must match its
+       phase file from the realigned frame.
+   * - ``reset_second_segment``
+     - A timebase reset in segment 0, then a loss of every lane at frame 70 and the link back
+       at frame 82, then link and DAC resets in segment 1. The ramp-down after the loss is
+       compared with the realignment's reference, and segment 1 takes realignment references
+       of its own.
    * - ``reset_control``
      - Control reset in mid-traffic during an SPI write, the configuration written again after
        it. A known miss: the exact window after the recovery fails (see Resets and clock-domain
@@ -756,6 +806,16 @@ Cases
      - The same commit requested at segment period 515, so its 700 periods end inside the
        second block, before the ramp-up start, where the commit rule applies it at once. The
        image switches at the update at 3,072 instead, and the case is a known miss
+   * - ``agc_commit_late``
+     - The same commit with the default ``BL = 3``, requested at segment period 5,460, so
+       that its 700 periods end one period after the block end 6,144. It switches at the
+       update at 10,240, and CONTROL[0] reads 1 for about 625 us after the request, the
+       longest commit that the rule allows
+   * - ``agc_hot_loss``
+     - As ``agc_hot``, with every lane lost in frame 500 while slot 6 is backed off and back at
+       frame 580 with the slot still hot. The backoff holds through the loss and the first
+       update of the new alignment at 2,048 keeps it, so the output after the return is
+       exact and has no full-scale pin
 
 The full-size versions run outside CI with ``make top-long``: ``agc_auto_long``,
 ``agc_step_long``, ``agc_hot_long``, ``agc_loss_long`` and ``agc_commit_long`` use 48 slots and
@@ -796,6 +856,12 @@ and once with each planted error, which must fail with the message that names it
    * - ``+stub_first_bit=200``
      - T0 reported 200 ticks late
      - alignment taken as frame 4
+   * - ``+idle_gap=7000``
+     - ticks 7,000 to 7,064 left out of the exact window
+     - Idle output, 64 non-zero samples outside the windows
+   * - ``+commit_limit_us=10``
+     - commit limit of 10 us
+     - Commit, the first commit not complete
 
 A shift of one tick passes, as the latency check allows. The stand-in aligns once, so the
 latency spread over several alignments is not exercised by the self-test.
@@ -972,16 +1038,18 @@ The capture's clip trigger and an arm during a running capture are checked in th
 testbench only, and FIFO_FILL is printed but not judged. The statistics are compared with the
 model only in cases with one alignment, and CANCEL_ENERGY is judged from five reads in
 mid-traffic, each of which must equal one of the model's window values. The automatic gain
-cases align on frame 3, and their references hold for alignment frames 0 to 5 only. No
-automatic gain case has a hot slot across a loss, where the image holds a backoff and the
-model of the next segment starts without one. ``agc_commit_early`` stays in CI as a known miss
+cases align on frame 3, and their references hold for alignment frames 0 to 5 only. A backoff
+of a disabled slot across a loss is not exercised, and there the model, whose hot thresholds
+start again after a loss, would release it at the first update while the image keeps it if the
+slot is still hot. ``agc_commit_early`` stays in CI as a known miss
 (a commit whose build ends before the first update switches a block late in the image). The
 DAC reset of ``dac_reset_schedule`` is released after the read match, and ``tb_timebase`` resets
 the DAC domain only in ``ALIGNED``, so a DAC reset that takes hold after ``dp_start`` and ends
 before the read match, where the first read start is taken as scheduled and the restart repeats
-it on the grid, is not exercised. No case has a domain reset together with a loss or a second
-segment, so the cut of a later segment's interval by a reset is not exercised either. The
-control domain has no reset of its own, so ``reset_control`` forces
+it on the grid, is not exercised. The resets during a loss are released before the link returns,
+so a reset held across the return is not exercised, nor is a datapath reset during a loss or in
+a second segment. The references after a reset are computed without the lost periods, so a
+reset in automatic gain mode is not exercised either. The control domain has no reset of its own, so ``reset_control`` forces
 the board reset, and the output after that recovery is not matched (a known miss). The link
 testbench resets only at its start, so the reset leg of the lane aligner's proof is not
 exercised. Lane 0 taps of 123 or more (two UIs in the timebase's rounding) are not exercised,

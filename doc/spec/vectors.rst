@@ -188,8 +188,17 @@ that range. The model is told which periods of a segment follow a loss of the li
 frames were bad, so that its blocks are used or skipped like the image's. Each segment and
 phase also carries ``gain_changes``: every period at which the gain in force or a backoff of
 some slot changes, with the 52 gains and backoff flags from then on. A later segment's model
-starts from gains of zero, and the testbench takes the gains that the image holds from the
-previous segment instead. With ``gain_reads``, ``meta.json`` lists ``gain_reads``: the slots
+starts with the backoffs held at the end of the previous segment, because backoffs hold through
+a loss (Gain control and feedback, Blocks and link loss), and a held backoff stays after the
+first update for a slot that is still hot. The held backoffs must be the same in every phase
+file of the previous segment, or the generation fails, because one reference serves whichever
+phase the image aligned on. The model's gains of that segment start from zero, which is the
+mute of every slot until its first update, and the testbench takes the gains that the image
+holds from the previous segment for the read-back. Its hot thresholds also start from none,
+while the image holds ``H_s``. No output depends on that difference, because every slot is
+muted until the first update, which gives each enabled slot a new ``H_s``, but a backoff of a
+disabled slot across a loss would be released at that update in the model and kept in the
+image if the slot is still hot. With ``gain_reads``, ``meta.json`` lists ``gain_reads``: the slots
 to read and the ticks of the read rounds, one in the middle of the first block, one 94
 periods after every update of the phase 0 file (late enough for every ``F`` of 0 to 5) and one
 94 periods after a loss.

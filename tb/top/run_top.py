@@ -222,7 +222,8 @@ def convert_link(outdir, meta):
 
 
 def realign_references(case_folder, outdir, frames):
-    """Reference of segment 0 for a datapath restarted at each listed frame, up to its end."""
+    """Reference of a segment for a datapath restarted at each listed (segment, frame, end
+    frame), up to that end."""
     import numpy as np
     from model import dsp, link, stimulus
     from model.agc import SlotConfig
@@ -239,17 +240,20 @@ def realign_references(case_folder, outdir, frames):
     schedule = [(0, SlotConfig(plan["enables"], plan["slot_map"], plan["targets"]))]
     thresholds = (config["PC_THRESHOLD1"], config["PC_THRESHOLD2"])
     receiver = link.Receiver(wire).run()
-    samples, _ = stimulus.received_input(segments[0], 0, receiver.frames)
+    received = {}
     files = {}
-    for frame, end_frame in frames:
-        dac, _, _ = stimulus.reference_dac(samples, settings, schedule, thresholds,
+    for segment, frame, end_frame in frames:
+        if segment not in received:
+            received[segment], _ = stimulus.received_input(segments[segment], segment,
+                                                           receiver.frames)
+        dac, _, _ = stimulus.reference_dac(received[segment], settings, schedule, thresholds,
                                            config["RAMP_STEP"], frame, 16)
         # the samples before the restart are zero and left out
         first = FRAME_TICKS * frame
         last = min(len(dac), FRAME_TICKS * end_frame)
-        path = os.path.join(outdir, f"realign_s0_f{frame}.hex")
+        path = os.path.join(outdir, f"realign_s{segment}_f{frame}.hex")
         stimulus.write_hex(path, dac[first:last])
-        files[frame] = (first, last - first, path)
+        files[segment, frame] = (first, last - first, path)
     return files
 
 
@@ -328,6 +332,7 @@ def write_plan(outdir, meta, config, settings, case_folder, link_path, link_cycl
             f"{config['COMMIT']['write_frame']}, request at period "
             f"{meta['commit']['request_period']}")
     lines.append(f"latency {meta['latency_ticks']}")
+    lines.append(f"block_length {int(config['BLOCK_LENGTH'])}")
     if meta.get("gain_reads"):
         lines += [f"gainslot {slot}" for slot in meta["gain_reads"]["slots"]]
         lines += [f"gainround {tick}" for tick in meta["gain_reads"]["rounds"]]
@@ -365,24 +370,28 @@ def write_plan(outdir, meta, config, settings, case_folder, link_path, link_cycl
                          f"{os.path.join(outdir, segment['files'][str(phase)])}")
 
     resets = settings["resets"]
-    total = meta["segments"][0]["frames"]
     frames = []
-    if resets:
+    for index, segment in enumerate(meta["segments"]):
         # A DAC reset keeps the alignment, so each reference runs until 16 frames after the
-        # next reset that realigns, or to the segment's end.
-        starts = sorted(int(r["frame"]) for r in resets if RECOVERY[r["domain"]] != "same")
-        for index, start in enumerate(starts):
-            end = starts[index + 1] + 16 if index + 1 < len(starts) else total + 16
-            frames += [(frame, end) for frame in range(start, min(start + REALIGN_FRAMES, total))]
+        # next reset of the segment that realigns, or to the segment's end.
+        total = segment["frames"]
+        starts = sorted(int(r["frame"]) for r in resets
+                        if RECOVERY[r["domain"]] != "same" and int(r.get("segment", 0)) == index)
+        for number, start in enumerate(starts):
+            end = starts[number + 1] + 16 if number + 1 < len(starts) else total + 16
+            frames += [(index, frame, end)
+                       for frame in range(start, min(start + REALIGN_FRAMES, total))]
 
     # realignments after a slot FIFO fault, at frames that the drift settings decide
     if settings["realign_frames"] is not None:
+        total = meta["segments"][0]["frames"]
         low, high = (int(v) for v in settings["realign_frames"])
-        frames += [(frame, total + 16) for frame in range(low, min(high + 1, total))]
+        frames += [(0, frame, total + 16) for frame in range(low, min(high + 1, total))]
     if frames:
         log(f"  realignment references for {len(frames)} frames")
-        for frame, (first, count, path) in realign_references(case_folder, outdir, frames).items():
-            lines.append(f"realign 0 {frame} {first} {count} {path}")
+        references = realign_references(case_folder, outdir, frames)
+        for (segment, frame), (first, count, path) in references.items():
+            lines.append(f"realign {segment} {frame} {first} {count} {path}")
 
     for check in meta["checks"]:
         lines.append(f"check {check['rule']} {check['from_tick']} {check['to_tick']} "
@@ -399,7 +408,8 @@ def write_plan(outdir, meta, config, settings, case_folder, link_path, link_cycl
     first_slot = next((s for s, on in enumerate(config["SLOT_ENABLE"]) if on), 0)
     for item in resets:
         domain = item["domain"]
-        at_tick = meta["segments"][0]["first_bit_tick"] + FRAME_TICKS * int(item["frame"]) + \
+        segment = meta["segments"][int(item.get("segment", 0))]
+        at_tick = segment["first_bit_tick"] + FRAME_TICKS * int(item["frame"]) + \
             int(item.get("bit", 0))
         hold_ticks = int(round(float(item.get("hold_us", 2.0)) * 1000 / TICK_NS))
         address = READ_AFTER.get(domain, 0x0180 + first_slot)
@@ -413,8 +423,23 @@ def write_plan(outdir, meta, config, settings, case_folder, link_path, link_cycl
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     with open(os.path.join(outdir, "lane_errors.txt"), "w") as handle:
-        handle.write(" ".join(str(v) for v in meta["lane_errors"]) + "\n")
+        handle.write(" ".join(str(v) for v in lane_errors(meta, settings)) + "\n")
     return path, len(spi_lines)
+
+
+def lane_errors(meta, settings):
+    """The model's bad lane frames, counted from the start of the last link reset, which
+    clears LANE_ERRORS. A case keeps its bad frames clear of its link resets."""
+    starts = [meta["segments"][int(r.get("segment", 0))]["first_bit_tick"]
+              + FRAME_TICKS * int(r["frame"]) + int(r.get("bit", 0))
+              for r in settings["resets"] if r["domain"] == "link"]
+    if not starts:
+        return meta["lane_errors"]
+    counts = [0] * LANES
+    for item in meta["events"]:
+        if item["kind"] == "bad_frame" and item["tick"] > max(starts):
+            counts[item["lane"]] += 1
+    return counts
 
 
 def lane_delay_writes(taps):
@@ -424,14 +449,19 @@ def lane_delay_writes(taps):
     return [f"w {LANE_DELAY + lane:04x} {int(tap):08x}" for lane, tap in enumerate(taps)]
 
 
-def time_limit_us(meta, writes, settings):
+def longest_commit_us(block_length):
+    """The testbench's commit limit, 700 + 1024 BL + 1024 periods, with room for the poll."""
+    return (700 + 1024 * block_length + 1024) * 64 * TICK_NS / 1000 + 10
+
+
+def time_limit_us(meta, writes, settings, block_length):
     link_us = meta["link_ticks"] * TICK_NS / 1000
     resets_us = sum(float(r.get("hold_us", 2.0)) + 250 for r in settings["resets"])
-    commit_us = 400 if meta.get("commit") else 0
+    commit_us = longest_commit_us(block_length) if meta.get("commit") else 0
     capture_us = sum(250 + READ_US_PER_ROW * (CAPTURE_ROWS if c["read_rows"] == "all" else
                                               int(c["read_rows"]) + int(c.get("tail_rows", 0)))
                      for c in settings["captures"])
-    return 100 + writes * 4 + 400 + float(settings["preroll_us"]) + link_us + meta["latency_ticks"] * TICK_NS / 1000 + resets_us + commit_us + capture_us + 100
+    return 100 + writes * 4 + longest_commit_us(block_length) + float(settings["preroll_us"]) + link_us + meta["latency_ticks"] * TICK_NS / 1000 + resets_us + commit_us + capture_us + 100
 
 
 def run(binary, outdir, plan, limit_us, timeout, extra):
@@ -509,6 +539,9 @@ def main():
     for item in settings["resets"]:
         if item.get("domain") not in DOMAINS:
             raise SystemExit(f"reset of unknown domain {item.get('domain')!r}")
+        unknown = set(item) - {"domain", "segment", "frame", "bit", "hold_us", "commit"}
+        if unknown:
+            raise SystemExit(f"unknown reset keys: {', '.join(sorted(unknown))}")
     if settings["resets"] and case.get("commit"):
         raise SystemExit("a case with domain resets cannot also commit in mid-traffic, because the "
                          "realignment references hold one configuration")
@@ -530,8 +563,8 @@ def main():
     if args.netlist and args.stub:
         raise SystemExit("--netlist and --stub exclude each other")
     binary = build(os.path.abspath(args.rtl), args.stub, args.netlist)
-    ok, seconds = run(binary, outdir, plan, time_limit_us(meta, writes, settings), args.timeout,
-                      extra)
+    limit_us = time_limit_us(meta, writes, settings, int(config["BLOCK_LENGTH"]))
+    ok, seconds = run(binary, outdir, plan, limit_us, args.timeout, extra)
     if ok and (meta.get("gain_reads") or meta.get("expect")):
         ok = gain_check.run(meta, outdir, log) == 0
     log(f"{name}: {'pass' if ok else 'FAIL'}, simulation {seconds:.0f} s, "

@@ -18,6 +18,9 @@ PLANTED = [
     ("+stub_phase=0", r"FAIL: latency after alignment 0 not measured"),
     ("+stub_flip=4000", r"FAIL: exact ticks \d+ to \d+: \d+ samples compared, 1 mismatches"),
     ("+stub_first_bit=200", r"timebase aligned on segment 0 frame 4"),
+    ("+idle_gap=7000", r"FAIL: DAC pins zero before tick 0 \(0 non-zero\) and on every tick outside "
+                       r"the windows \([1-9]\d* non-zero\)"),
+    ("+commit_limit_us=10", r"FAIL: commit completes, CONTROL\[0\] low after \d+ polls"),
 ]
 
 

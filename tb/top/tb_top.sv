@@ -186,6 +186,7 @@ module tb_top;
         "link": code = $fscanf(fd, "%s %d %d", link_path, link_cycles, link_ticks);
         "spi": code = $fscanf(fd, "%s", spi_path);
         "latency": code = $fscanf(fd, "%d", latency);
+        "block_length": code = $fscanf(fd, "%d", block_length);
         "link_phase": begin
           int ps;
           code = $fscanf(fd, "%d", ps);
@@ -581,7 +582,7 @@ module tb_top;
                                            value[8], control[1] ? "manual" : "automatic"));
   endtask
 
-  // read CONTROL until bit 0 falls, for at most 400 us
+  // read CONTROL until bit 0 falls, for at most the longest commit
   task automatic poll_commit(output logic [31:0] value, output int polls);
     real start;
     start = $realtime;
@@ -589,7 +590,7 @@ module tb_top;
     do begin
       read_register(15'h0002, value);
       polls++;
-    end while (value[0] && $realtime - start < 400.0e6);
+    end while (value[0] && $realtime - start < commit_limit_ps);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -600,6 +601,27 @@ module tb_top;
   localparam int PERIODS_PER_FRAME = 5;
   localparam int BUILD_PERIODS = 700;
   localparam int REQUEST_MARGIN = 3;
+  localparam int BLOCK_UNIT_PERIODS = 1024;
+  localparam int APPLY_PERIODS = 1024;
+  localparam real PERIOD_PS = real'(FRAME_TICKS / PERIODS_PER_FRAME) * TICK_PS;
+
+  // Allow the longest commit of automatic gain mode in every case. A request whose builder ends
+  // one period after a block end waits for the next block and the update 1024 periods after
+  // it, which is 700 + 1024 BL + 1024 periods from the request. One period more covers the
+  // crossings both ways, and two SPI transactions the CONTROL write and the last poll.
+  int  block_length = 3;
+  real commit_limit_ps = 0.0;
+
+  task automatic set_commit_limit();
+    real limit_us;
+    commit_limit_ps = real'(BUILD_PERIODS + BLOCK_UNIT_PERIODS * block_length + APPLY_PERIODS + 1)
+                      * PERIOD_PS + 2.0 * u_host.transfer_ps;
+    if ($value$plusargs("commit_limit_us=%f", limit_us)) begin
+      commit_limit_ps = limit_us * 1.0e6;
+      $display("  planted error: commit limit of %s (+commit_limit_us)", us(commit_limit_ps));
+    end
+    $display("  commit limit %s at BLOCK_LENGTH %0d", us(commit_limit_ps), block_length);
+  endtask
 
   longint dp_cycle = 0;
   real    dp_edge_ps = 0.0;
@@ -745,7 +767,7 @@ module tb_top;
     release_spi();
     polls = 0;
     value = 32'h1;
-    while (value[0] && $realtime - commit_control_ps < 400.0e6) begin
+    while (value[0] && $realtime - commit_control_ps < commit_limit_ps) begin
       claim_spi();
       read_register(15'h0002, value);
       release_spi();
@@ -1083,12 +1105,11 @@ module tb_top;
     end
   endtask
 
-  always @(posedge status[2]) begin
-    int last;
-    last = reset_records.size() - 1;
-    if (last >= 0 && active_again[last] < 0.0 && $realtime > reset_records[last].released)
-      active_again[last] = $realtime;
-  end
+  // Several resets inside one link loss all recover at the same rise.
+  always @(posedge status[2])
+    foreach (reset_records[index])
+      if (active_again[index] < 0.0 && $realtime > reset_records[index].released)
+        active_again[index] = $realtime;
 
 
   // ---------------------------------------------------------------------------
@@ -1358,6 +1379,7 @@ module tb_top;
   } window_t;
 
   window_t windows [$];
+  longint  idle_gap = -1;
 
   function automatic void add_window(input string rule, input longint from_tick,
                                      input longint to_tick, input int alignment,
@@ -1390,6 +1412,7 @@ module tb_top;
     longint realigned;
     longint settled;
     longint recovered;
+    string  recovery;
   } reset_span_t;
 
   function automatic reset_span_t reset_span(input int r);
@@ -1418,8 +1441,27 @@ module tb_top;
     if (active_again[r] > 0.0)
       span.settled = pin_tick(active_again[r], span.later >= 0 ? span.later : span.prior)
                      + RAMP_SETTLE_TICKS;
-    span.recovered = record.recovery == "realign" ? span.realigned : span.settled;
+
+    // A DAC reset during a link loss recovers on the next alignment, like a link reset.
+    span.recovery = record.recovery;
+    if (span.recovery == "same" && span.later >= 0
+        && (active_again[r] < 0.0 || alignments[span.later].time_ps < active_again[r]))
+      span.recovery = "realign";
+    span.recovered = span.recovery == "realign" ? span.realigned : span.settled;
     return span;
+  endfunction
+
+  // The alignment in force where an interval begins: the segment's first one, or a later one
+  // of the same segment whose realigned output starts at or before the interval.
+  function automatic int alignment_at(input int segment, input longint from_tick);
+    int found;
+    found = first_alignment(segment);
+    if (found < 0) return -1;
+    foreach (alignments[index])
+      if (index > found && alignments[index].segment == segment
+          && segments[segment].dac0 + FRAME_TICKS * alignments[index].frame <= from_tick)
+        found = index;
+    return found;
   endfunction
 
   function automatic void build_windows();
@@ -1431,7 +1473,7 @@ module tb_top;
       int alignment;
       longint to_tick;
       interval = intervals[index];
-      alignment = interval.segment >= 0 ? first_alignment(interval.segment) : -1;
+      alignment = interval.segment >= 0 ? alignment_at(interval.segment, interval.from_tick) : -1;
       to_tick = interval.to_tick;
       foreach (reset_records[r]) begin
         reset_span_t span;
@@ -1454,7 +1496,9 @@ module tb_top;
       reset_span_t span;
       int prior, later;
       longint start, zero_from, live_from, settled, stop;
+      string name;
       record = reset_records[r];
+      name = domain_names[record.domain];
       span = reset_span(r);
       prior = span.prior;
       later = span.later;
@@ -1472,40 +1516,56 @@ module tb_top;
       end
       zero_from = pin_tick(record.asserted, prior) + LOSS_BUDGET_TICKS;
       if (zero_from < start) zero_from = start;
+      if (zero_from > stop) zero_from = stop;
       settled = active_again[r] > 0.0 ? span.settled : stop;
       if (settled < start) settled = start;
+      if (settled > stop) settled = stop;
       add_window("envelope", start, zero_from, prior,
-                 $sformatf("%s reset: envelope for 983 ticks", domain_names[record.domain]),
+                 $sformatf("%s reset: envelope for 983 ticks", name),
                  record.domain == 2 || record.domain == 4);
-      if (record.recovery == "same") begin
+      if (span.recovery == "same") begin
         add_window("envelope", zero_from, settled, prior,
-                   $sformatf("%s reset: envelope until the ramp is back at one",
-                             domain_names[record.domain]), 1'b1);
+                   $sformatf("%s reset: envelope until the ramp is back at one", name), 1'b1);
         add_window("exact", settled, stop, prior,
-                   $sformatf("%s reset: exact after the recovery", domain_names[record.domain]));
+                   $sformatf("%s reset: exact after the recovery", name));
       end else begin
         if (later < 0) begin
           add_window("zero", zero_from, stop, prior,
-                     $sformatf("%s reset: zero, no realignment seen", domain_names[record.domain]));
+                     $sformatf("%s reset: zero, no realignment seen", name));
           continue;
         end
         live_from = span.realigned;
         if (live_from < start) live_from = start;
+        if (live_from > stop) live_from = stop;
         add_window("zero", zero_from, live_from, later,
-                   $sformatf("%s reset: zero until the realigned output", domain_names[record.domain]),
-                   record.domain == 4);
-        if (record.recovery == "ramp") begin
+                   $sformatf("%s reset: zero until the realigned output", name),
+                   record.domain == 2 || record.domain == 4);
+        if (span.recovery == "ramp") begin
           add_window("envelope", live_from, settled, later,
-                     $sformatf("%s reset: envelope until the ramp is back at one",
-                               domain_names[record.domain]));
+                     $sformatf("%s reset: envelope until the ramp is back at one", name));
           add_window("exact", settled > live_from ? settled : live_from, stop, later,
-                     $sformatf("%s reset: exact after the recovery", domain_names[record.domain]));
+                     $sformatf("%s reset: exact after the recovery", name));
         end else begin
           add_window("exact", live_from, stop, later,
-                     $sformatf("%s reset: exact from the realigned frame", domain_names[record.domain]));
+                     $sformatf("%s reset: exact from the realigned frame", name));
         end
       end
     end
+
+    // cut 64 ticks out of the window that holds them (+idle_gap, a planted error), which the
+    // idle check must then see as a gap in mid-run
+    if ($value$plusargs("idle_gap=%d", idle_gap))
+      foreach (windows[index])
+        if (windows[index].from_tick <= idle_gap && windows[index].to_tick >= idle_gap + 64) begin
+          window_t tail;
+          tail = windows[index];
+          tail.from_tick = idle_gap + 64;
+          windows[index].to_tick = idle_gap;
+          windows.push_back(tail);
+          $display("  planted error: ticks %0d to %0d cut out of %s (+idle_gap)", idle_gap,
+                   idle_gap + 64, windows[index].label);
+          break;
+        end
   endfunction
 
   task automatic evaluate_window(input window_t window);
@@ -1666,21 +1726,26 @@ module tb_top;
     end
   endtask
 
-  // pins before the first window and after the last are zero
+  // pins before tick 0 and on every tick that no window covers are zero
+  bit covered [MAX_PINS];
+
   task automatic check_outside();
-    longint first_tick, last_tick;
-    int nonzero_outside;
-    first_tick = MAX_PINS;
-    last_tick = 0;
-    foreach (windows[index]) begin
-      if (windows[index].from_tick < first_tick) first_tick = windows[index].from_tick;
-      if (windows[index].to_tick > last_tick) last_tick = windows[index].to_tick;
-    end
+    int nonzero_outside, shown;
+    foreach (windows[index])
+      for (longint tick = windows[index].from_tick; tick < windows[index].to_tick; tick++)
+        if (tick >= 0 && tick < MAX_PINS) covered[tick] = 1'b1;
     nonzero_outside = 0;
+    shown = 0;
     for (longint tick = 0; tick < MAX_PINS; tick++)
-      if ((tick < first_tick || tick >= last_tick) && pins[tick] > 0) nonzero_outside++;
+      if (!covered[tick] && pins[tick] > 0) begin
+        nonzero_outside++;
+        if (shown < 4) begin
+          shown++;
+          $display("    tick %0d: %04h outside every window", tick, pins[tick]);
+        end
+      end
     check(nonzero_outside == 0 && pre_link_nonzero == 0,
-          $sformatf("DAC pins zero before tick 0 (%0d non-zero) and outside the checked ticks (%0d non-zero)",
+          $sformatf("DAC pins zero before tick 0 (%0d non-zero) and on every tick outside the windows (%0d non-zero)",
                     pre_link_nonzero, nonzero_outside));
   endtask
 
@@ -2085,6 +2150,7 @@ module tb_top;
     end
     read_register(15'h0001, value);
     $display("  BUILD 0x%08h", value);
+    set_commit_limit();
 
     // configuration and commit
     configure(spi_path);

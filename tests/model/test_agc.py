@@ -183,3 +183,25 @@ def test_update_pending_at_link_loss_is_dropped():
     control.accumulate(0, steady(2200, np.full(SLOTS, 100)), lost=lost)
     gains = control.gains(0, 2200)
     assert (gains[1500:2200] == 777).all()
+
+
+def test_backoff_held_into_next_segment():
+    # Gain control and feedback, Blocks and link loss: backoffs hold through a loss. The next
+    # segment starts muted (gains of zero) with the held backoffs, and its first update keeps
+    # the backoff of a slot that is still hot and releases the others.
+    targets = np.zeros(SLOTS, dtype=np.int64)
+    targets[0] = 160000
+    targets[1] = 1000
+    enables = np.zeros(SLOTS, dtype=bool)
+    enables[:2] = True
+    levels = np.zeros(SLOTS, dtype=np.int64)
+    levels[:2] = 100
+    held = np.zeros(SLOTS, dtype=bool)
+    held[:2] = True
+    settings = {"block_length": 1024, "fb_enable": False, "backoff_shift": 3, "margin": 2}
+    control = GainControl(settings, [(0, config(targets, enables))], backoff=held)
+    control.accumulate(0, steady(2100, levels))
+    gains = control.gains(0, 2100)
+    assert (gains[:2048, :2] == 0).all()
+    assert control.backoff[1] and not control.backoff[0]
+    assert gains[2048, 0] == 1024 and gains[2048, 1] == 256 >> 3

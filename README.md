@@ -191,27 +191,31 @@ probe or by reasoning.
   80.77 and 80.44 MHz), with limits in a cancellation generator, the commit control and the
   frame assembler. The RTL was taken out after that run and is back in the head for release
   1.1 (`runs/pnr-tenth.md`).
-- The testbench cuts a model interval at every domain reset that overlaps it, but no case has
-  a reset together with a loss or a second segment, so that cut is not exercised. The model's
-  intervals after a realigning reset still take the segment's first alignment, so a loss after
-  a timebase or link reset would be judged against the wrong reference. The idle output check
-  looks only before the first window and after the last, so a gap between windows in mid-run
-  is not checked. Found by reading the testbench, not by a case.
+- The reset window rule is exercised with resets during a loss and in a second segment
+  (`reset_during_loss`, `reset_second_segment`), but every reset there is released before the
+  link returns, no datapath reset falls in a loss or a second segment, and no reset is made in
+  automatic gain mode, whose references after a reset would lack the lost periods. The Lane
+  errors check counts the model's bad frames from the last link reset only, which holds while
+  a case keeps its bad frames clear of its link resets.
 - The ramp hold after a commit (343 clk_dp cycles) and the settle wait after a datapath reset
   (31 cycles) are derived in the specification and checked by the testbench, and apply in
   manual gain mode only; in automatic gain mode the ramp opens at the commit's period.
 - The automatic gain cases are exact only for an alignment on frames 0 to 5, because the AGC
   blocks count from the alignment frame; they align on frame 3 today. `agc_commit` puts the end
   of the builder's 700 periods on a block end only for an alignment on frame 3.
-- After a loss the model of the next segment starts without backoffs, while the image holds
-  them through the loss. No case has a hot slot across a loss.
+- The model carries the backoffs through a loss into the next segment (`agc_hot_loss`), but
+  not the hot thresholds, which it starts again from none while the image holds them. A
+  backoff of a disabled slot across a loss would therefore be released at the first update in
+  the model and kept in the image if the slot is still hot. No case has one. The model also
+  needs the held backoffs to be the same in every phase file of the earlier segment.
 - A SLOT_GAIN or SLOT_POWER read must be answered within the eight dummy bits, 32 clk_ctl
   cycles at 15 MHz, and not within the 64 clk_ctl cycles that the interface names for the
   read-back time-out. The slot gain unit answered within 17 clk_dp cycles in the automatic
   gain cases; its worst case has not been derived.
-- The testbench's commit check allows 400 us from the request. In automatic gain mode a commit
-  can wait up to `700 + N_b + 1024` periods (625 us at `BL = 3`) for its update, so a valid case
-  with a late request would fail that check.
+- The testbench's commit check allows the longest commit of automatic gain mode (632 us at
+  `BL = 3`) in manual gain mode as well, where a commit takes 700 periods (91 us), so a manual
+  commit that is late by up to about 540 us still passes it. The first commit of every case
+  reads CONTROL[0] as 0 after about 100 us.
 - CLIP_EVEN and CLIP_ODD wrap at 2^32 in `dac_tx`, while the interface calls them saturating.
   No case reaches that count.
 - The statistics are compared with the model only in cases with a single alignment
