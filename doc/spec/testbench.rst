@@ -1037,20 +1037,20 @@ Not covered
 The capture's clip trigger and an arm during a running capture are checked in the capture
 testbench only, and FIFO_FILL is printed but not judged. The statistics are compared with the
 model only in cases with one alignment, and CANCEL_ENERGY is judged from five reads in
-mid-traffic, each of which must equal one of the model's window values. The automatic gain
-cases align on frame 3, and their references hold for alignment frames 0 to 5 only. A backoff
-of a disabled slot across a loss is not exercised, and there the model, whose hot thresholds
-start again after a loss, would release it at the first update while the image keeps it if the
-slot is still hot. ``agc_commit_early`` stays in CI as a known miss
-(a commit whose build ends before the first update switches a block late in the image). The
-DAC reset of ``dac_reset_schedule`` is released after the read match, and ``tb_timebase`` resets
-the DAC domain only in ``ALIGNED``, so a DAC reset that takes hold after ``dp_start`` and ends
-before the read match, where the first read start is taken as scheduled and the restart repeats
-it on the grid, is not exercised. The resets during a loss are released before the link returns,
-so a reset held across the return is not exercised, nor is a datapath reset during a loss or in
-a second segment. The references after a reset are computed without the lost periods, so a
-reset in automatic gain mode is not exercised either. The control domain has no reset of its own, so ``reset_control`` forces
-the board reset, and the output after that recovery is not matched (a known miss). The link
+mid-traffic, each of which must equal one of the model's window values. The automatic gain cases
+align on frame 3, and their references hold for alignment frames 0 to 5 only. A backoff of a
+disabled slot across a loss is not exercised, and there the model, whose hot thresholds start
+again after a loss, would release it at the first update while the image keeps it if the slot is
+still hot. ``agc_commit_early`` stays in CI as a known miss (a commit whose build ends before
+the first update switches a block late in the image). The DAC reset of ``dac_reset_schedule`` is
+released after the read match, and ``tb_timebase`` resets the DAC domain only in ``ALIGNED``, so
+a DAC reset that takes hold after ``dp_start`` and ends before the read match, where the first
+read start is taken as scheduled and the restart repeats it on the grid, is not exercised. The
+resets during a loss are released before the link returns, so a reset held across the return is
+not exercised, nor is a datapath reset during a loss or in a second segment. The references
+after a reset are computed without the lost periods, so a reset in automatic gain mode is not
+exercised either. The control domain has no reset of its own, so ``reset_control`` forces the
+board reset, and the output after that recovery is not matched (a known miss). The link
 testbench resets only at its start, so the reset leg of the lane aligner's proof is not
 exercised. Lane 0 taps of 123 or more (two UIs in the timebase's rounding) are not exercised,
 and the CLKDIVF phase is forced and checked only in the two ``lane_delay_phase`` cases. The
