@@ -36,8 +36,8 @@ def statistics(chain):
     """Statistics registers that the chain model gives, after the chain has run to its end."""
     windows = [min(record["energy"] >> 16, (1 << 32) - 1) for record in chain.agc.window_log]
     return {
-        "CLIP_EVEN": int(chain.clips["even"]),
-        "CLIP_ODD": int(chain.clips["odd"]),
+        "CLIP_EVEN": min(int(chain.clips["even"]), (1 << 32) - 1),
+        "CLIP_ODD": min(int(chain.clips["odd"]), (1 << 32) - 1),
         "OVERFLOW1": int(chain.peak_counts[0, 1]),
         "OVERFLOW2": int(chain.peak_counts[1, 1]),
         "BACKOFF_EVENTS": int(chain.agc.backoff_events()),

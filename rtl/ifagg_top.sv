@@ -933,6 +933,7 @@ module ifagg_top
   logic [3:0][15:0]   dac_out;
   logic               dac_fifo_error;
   logic [31:0]        clip_even, clip_odd;
+  logic               clip_counted;
 
   /* verilator lint_off PINCONNECTEMPTY */
   dac_fifo u_dac_fifo (
@@ -956,7 +957,8 @@ module ifagg_top
     .rotation  (dac_rotation),
     .dac_sample (dac_out),
     .clip_even (clip_even),
-    .clip_odd  (clip_odd)
+    .clip_odd  (clip_odd),
+    .clip_counted (clip_counted)
   );
 
   dac_io u_dac_io (
@@ -973,8 +975,7 @@ module ifagg_top
   // capture
 
   logic clip_event;
-  logic [1:0]  clip_even_d, clip_odd_d;
-  logic        clip_event_dac;
+  logic clip_event_dac;
 
   sync_pulse u_clip_event (
     .src_clk   (clk_dac),
@@ -985,18 +986,12 @@ module ifagg_top
     .dst_pulse (clip_event)
   );
 
-  // Compare the counters' two low bits only. A counter steps by 1 or 2, never by a multiple
-  // of 4, and the 64-bit compare set the clk_dac limit of run U16 seed 3. The reset keeps the
-  // counters' clear from looking like a clip.
+  // Take the clip event from the transmitter's count strobe, not from a change of the counts,
+  // because a saturated counter no longer changes. The event keeps the cycle that the compare
+  // of the counts' low bits gave it.
   always_ff @(posedge clk_dac) begin
-    clip_even_d    <= clip_even[1:0];
-    clip_odd_d     <= clip_odd[1:0];
-    clip_event_dac <= clip_even[1:0] != clip_even_d || clip_odd[1:0] != clip_odd_d;
-    if (rst_dac) begin
-      clip_even_d    <= '0;
-      clip_odd_d     <= '0;
-      clip_event_dac <= 1'b0;
-    end
+    clip_event_dac <= clip_counted;
+    if (rst_dac) clip_event_dac <= 1'b0;
   end
 
   capture u_capture (

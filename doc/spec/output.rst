@@ -177,8 +177,12 @@ before the first samples of the read reach it. The latency from ``rd_dac`` to ``
 one clk_dac cycle.
 
 Every sample at -32768 or 32767 is counted, in ``clip_even`` for even ``m`` (lanes 0 and 2 of
-``rd_dac``) and in ``clip_odd`` for odd ``m``. The counters are 32 bits, wrap, and clear with
-the DAC reset.
+``rd_dac``) and in ``clip_odd`` for odd ``m``. The counters are 32 bits, stop at 0xFFFFFFFF
+and clear with the DAC reset. A counter that is one below all ones takes only one of two
+samples in a cycle. ``clip_counted`` is registered with the counters and is high after every
+edge at which they count a full-scale sample, also once they are saturated. The capture's clip
+trigger is taken from it, because a saturated counter no longer changes, and it keeps the
+cycle that a comparison of the counts' low bits would give.
 
 .. list-table::
    :header-rows: 1
@@ -193,6 +197,8 @@ the DAC reset.
      - to ``dac_io``, sample 0 first
    * - ``clip_even[31:0]``, ``clip_odd[31:0]``
      - full-scale counts
+   * - ``clip_counted``
+     - a full-scale sample was counted at the last edge
 
 Resets
 ------

@@ -14,7 +14,10 @@ module dac_tx (
   output logic [3:0][15:0]   dac_sample,
 
   output logic [31:0]        clip_even,
-  output logic [31:0]        clip_odd
+  output logic [31:0]        clip_odd,
+
+  // a full-scale sample was counted, for the capture's clip trigger
+  output logic               clip_counted
 );
 
   logic signed [15:0] previous [4];
@@ -67,20 +70,40 @@ module dac_tx (
     end
   end
 
-  // Count, wrapping at 2**32. The flags are registered once more on their way: the flags sit
-  // with the samples beside the DAC pins and the counters with the register read-back, and the
-  // route between them limited clk_dac.
+  // Saturate at 2**32 - 1 by cutting the step to what is left below all ones. The all-ones
+  // flag of bits 31:2 is taken from a register, to keep its AND off the adder's path. It is a
+  // cycle late, which is safe: in the cycle in which bits 31:2 first read all ones the count is
+  // at most 0xFFFFFFFD, and a step is at most 2.
+  logic       even_high_full, odd_high_full;
+  logic [1:0] even_step, odd_step;
+
+  always_comb begin
+    even_step = 2'(clip_count_even[0]) + 2'(clip_count_even[1]);
+    odd_step  = 2'(clip_count_odd[0]) + 2'(clip_count_odd[1]);
+    if (even_high_full && even_step > ~clip_even[1:0]) even_step = ~clip_even[1:0];
+    if (odd_high_full && odd_step > ~clip_odd[1:0]) odd_step = ~clip_odd[1:0];
+  end
+
+  // Count. The flags are registered once more on their way: the flags sit with the samples
+  // beside the DAC pins and the counters with the register read-back, and the route between
+  // them limited clk_dac.
   always_ff @(posedge clk_dac) begin
     if (rst_dac) begin
       clip_count_even <= '0;
       clip_count_odd  <= '0;
       clip_even       <= '0;
       clip_odd        <= '0;
+      clip_counted    <= 1'b0;
+      even_high_full  <= 1'b0;
+      odd_high_full   <= 1'b0;
     end else begin
       clip_count_even <= clip_flags_even;
       clip_count_odd  <= clip_flags_odd;
-      clip_even <= clip_even + 32'(clip_count_even[0]) + 32'(clip_count_even[1]);
-      clip_odd  <= clip_odd + 32'(clip_count_odd[0]) + 32'(clip_count_odd[1]);
+      clip_even       <= clip_even + 32'(even_step);
+      clip_odd        <= clip_odd + 32'(odd_step);
+      clip_counted    <= |{clip_count_even, clip_count_odd};
+      even_high_full  <= &clip_even[31:2];
+      odd_high_full   <= &clip_odd[31:2];
     end
   end
 

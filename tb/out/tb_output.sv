@@ -43,7 +43,8 @@ module tb_output;
   );
 
   dac_tx tx (
-    .clk_dac, .rst_dac, .fifo_dac(rd_dac), .rotation, .dac_sample, .clip_even, .clip_odd
+    .clk_dac, .rst_dac, .fifo_dac(rd_dac), .rotation, .dac_sample, .clip_even, .clip_odd,
+    .clip_counted()
   );
 
   // clocks on one tick grid, clk_dp and clk_dac rising together every 24 ticks

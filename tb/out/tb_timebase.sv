@@ -65,7 +65,8 @@ module tb_timebase;
   );
 
   dac_tx dac_tx (
-    .clk_dac, .rst_dac, .fifo_dac(rd_dac), .rotation, .dac_sample(tx_dac), .clip_even, .clip_odd
+    .clk_dac, .rst_dac, .fifo_dac(rd_dac), .rotation, .dac_sample(tx_dac), .clip_even, .clip_odd,
+    .clip_counted()
   );
 
   // ---------------------------------------------------------------------------

@@ -50,3 +50,11 @@ def test_window_energy_covers_frames_64w_to_64w_63():
             energy += int((peaks["c"][inside].astype(object) ** 2).sum())
         assert value == energy >> 16
     assert max(counts["window_energy"]) > 0
+
+
+def test_clip_counts_saturate_at_all_ones():
+    run, _ = run_chain(64, 44)
+    run.clips = {"even": (1 << 32) + 5, "odd": (1 << 32) - 1, "total": (1 << 33) + 4}
+    counts = readback.statistics(run)
+    assert counts["CLIP_EVEN"] == 0xFFFF_FFFF
+    assert counts["CLIP_ODD"] == 0xFFFF_FFFF

@@ -29,6 +29,10 @@ unless stated. Outputs are in `build/out/ooc/<unit>/`.
 | | clk_dp, 110 MHz | 232.18 MHz | | | | |
 | same, seed 2 | clk_dac, 165 MHz | 220.85 MHz | | | | |
 | | clk_dp, 110 MHz | 222.32 MHz | | | | |
+| dac_fifo + dac_tx, saturating clip counts with the all-ones AND in front of the adders (not committed), seed 1 | clk_dac, 165 MHz | **153.94 MHz, fail** | | | | |
+| | clk_dp, 110 MHz | 211.73 MHz | | | | |
+| dac_fifo + dac_tx, saturating clip counts with a registered all-ones flag, seed 1 | clk_dac, 165 MHz | 215.33 MHz | 1,332 cells | 668 | 0 | 0 |
+| | clk_dp, 110 MHz | 217.20 MHz | | | | |
 | timebase, seed 1 | clk_ts, 330 MHz | 341.06 MHz | 357 (105 + 252) | 483 | 0 | 0 |
 | timebase, seed 2 | clk_ts, 330 MHz | **325.95 MHz, fail** | | | | |
 | timebase, seed 3 | clk_ts, 330 MHz | **328.30 MHz, fail** | | | | |
@@ -64,6 +68,31 @@ Info:   clk-to-q  0.46  0.46 Source u_fifo.tag[1]_TRELLIS_FF_Q.Q
 Info:    routing  1.24  4.76 Net u_fifo.rd_active_LUT4_A_Z (63,50) -> (68,45)
 Info:      setup  0.36  5.11 Source u_fifo.rd_dac_TRELLIS_FF_Q_44.LSR
 ```
+
+## Saturating clip counters
+
+CLIP_EVEN and CLIP_ODD were made to stop at 0xFFFFFFFF. The first version cut each counter's
+step with an AND of its bits 31:1, which put three LUT levels between the counter and its
+adder. Seed 1 then reached 153.94 MHz on clk_dac against 165 MHz:
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_tx.clip_even_TRELLIS_FF_Q_7.Q
+Info:    routing  0.77  4.68 Net u_tx.clip_count_even_LUT4_C_Z_CCU2C_A1_A0 (71,50) -> (71,49)
+ERROR: Max frequency for clock 'clk_dac': 153.94 MHz (FAIL at 165.02 MHz)
+```
+
+The committed version registers the all-ones flag of bits 31:2, one cycle late, which is safe
+because a step is at most 2 (Output section, DAC transmitter). The same script and seed on the
+commit before the change and on the committed version gave:
+
+| Version | clk_dac | clk_dp | Cells | FF |
+|---|---|---|---|---|
+| wrapping counters (commit 9aa5d83) | 214.64 MHz | 232.18 MHz | 1,306 | 666 |
+| saturating, registered flag | 215.33 MHz | 217.20 MHz | 1,332 | 668 |
+
+The clk_dp side holds no changed logic, so its drop is placement. The wrapper
+`flow/ooc/dac_tx.sv` leaves the new `clip_counted` output open, so synthesis removes that
+flip-flop here. Only seed 1 was run.
 
 ## Timebase at 330 MHz
 
