@@ -126,6 +126,64 @@ presents each MISO bit after it has seen the preceding rising edge, so MISO chan
 At 15 MHz the host samples MISO 66.7 ns after the edge that started the bit, which leaves
 1.7 ns for board delay and the host's setup time. Hosts with a longer path must run SCK slower.
 
+Read-back time
+--------------
+
+SLOT_GAIN, SLOT_POWER, LANE_ERRORS and the statistics are kept in clk_dp. A read of one of them
+is sent across to clk_dp once its last address bit (bit 15) has been sampled, and the answer
+must be back in the read data register one clk_ctl cycle before the image acts on the rising
+SCK edge of the last dummy bit (bit 23), because bit 31 of the data is put on MISO at that
+edge. That edge is the read-back time-out. A read whose answer is not back by then returns
+0xDEAD0000 and sets ERROR[2], and a late answer is dropped. The time-out is counted in SCK
+edges, so it grows as you run SCK slower. At 15 MHz the eight dummy bits take 533 ns, which is
+at least 32 clk_ctl cycles between the two sampled edges.
+
+The answer passes the request and response bundles (Resets and clock-domain crossings,
+Crossings) and waits in the slot gain unit for a free cycle of its gain table and of its block
+memory (Slot power detectors and gain, Read-back and status). The slot gain unit's answer time
+is counted in clk_dp cycles from its request to its answer. The return synchronizer and the
+read data register take three clk_ctl edges after the return toggle, so the toggle must be
+seen by edge 28 after the address. The table gives the worst case at 15 MHz, with each
+synchronizer missing an edge. The other registers in clk_dp are answered by the read-back unit
+itself three clk_dp cycles after the request, well inside the time-out.
+
+.. list-table:: Read-back time at 15 MHz, from the clk_ctl edge that takes bit 15
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - Time
+   * - address register and the request bundle's source side (copy, compare, load)
+     - 5 clk_ctl
+     - 81.4 ns
+   * - request synchronizer with one edge missed, and the read-back unit's register
+     - 4 clk_dp
+     - 48.8 ns
+   * - slot gain unit answer, worst case in automatic gain mode
+     - 21 clk_dp
+     - 256.3 ns
+   * - answer register and the response bundle's source side
+     - 5 clk_dp
+     - 61.0 ns
+   * - return toggle, worst case
+     -
+     - 447.6 ns
+   * - clk_ctl edge 28, the latest edge at which the toggle can be seen
+     -
+     - 455.7 ns
+   * - margin
+     -
+     - 8.1 ns
+
+The margin is less than one clk_dp cycle, so a slot gain answer of 22 clk_dp cycles can miss
+the dummy bits at 15 MHz, and the slot gain unit must answer within 21. In automatic gain mode
+it does so, also while a controller run meets a window scan. In manual gain mode the
+controller's threshold work for staged gains (about 60 us after a commit) takes the gain
+table's free cycles before the host, and a SLOT_GAIN or SLOT_POWER read then takes up to 25
+clk_dp cycles. Such a read misses the dummy bits at 15 MHz and returns 0xDEAD0000 with ERROR[2]
+set. At 14 MHz or below it is answered in time, because the dummy bits then last at least 35
+clk_ctl cycles.
+
 Registers
 ---------
 
@@ -266,10 +324,10 @@ ignored on write. RO registers ignore writes. A shadow register only takes effec
      - Fields
    * - 0x0300
      - CLIP_EVEN
-     - even DAC samples at full scale, saturating
+     - even DAC samples at full scale, stops at 0xFFFFFFFF
    * - 0x0301
      - CLIP_ODD
-     - odd DAC samples at full scale, saturating
+     - odd DAC samples at full scale, stops at 0xFFFFFFFF
    * - 0x0302
      - OVERFLOW1
      - stage 1 peaks dropped for want of a generator
@@ -389,7 +447,7 @@ Outcomes of colliding requests
        release until that commit has taken effect, and shadow writes are refused meanwhile as
        for any pending commit. A commit requested during the reset or during that commit is
        served by it.
-   * - Read-back that gets no answer within 64 clk_ctl cycles
-     - Returns 0xDEAD0000 and sets ERROR[2].
+   * - Read-back whose answer is not back by the last dummy bit (Read-back time)
+     - Returns 0xDEAD0000 and sets ERROR[2]. The late answer is dropped.
    * - LANE_DELAY write while the link is running
      - Stored, and applied at the next restart of the link domain.

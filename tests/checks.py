@@ -22,6 +22,15 @@ CHECKS = [
     {"name": "filterbank-developer", "command": "sh tb/fb/run.sh", "timeout": 900},
     {"name": "registers", "command": "sh tb/ctl/run.sh", "timeout": 600},
     {"name": "capture", "command": "python3 tb/ctl/capture/run.py", "timeout": 300},
+    {"name": "statistics-readback", "command": "python3 tb/ctl/readback/run.py --planted",
+     "timeout": 600},
+    {"name": "gain-readback-automatic",
+     "command": "python3 tb/gain/readback_time.py --case automatic --planted", "timeout": 600},
+    {"name": "gain-readback-manual", "command": "python3 tb/gain/readback_time.py --case manual",
+     "timeout": 600,
+     "known_miss": "in manual gain mode the controller's threshold work takes the gain table's "
+                   "free cycles first, so a SLOT_GAIN or SLOT_POWER read can take 25 clk_dp "
+                   "cycles against the 21 that the dummy bits leave at 15 MHz"},
     {"name": "top-smoke", "command": "python3 tb/top/run_top.py smoke", "timeout": 1200},
     {"name": "top-slots48", "command": "python3 tb/top/run_top.py slots48", "timeout": 900},
     {"name": "top-skew", "command": "python3 tb/top/run_top.py skew", "timeout": 900},

@@ -209,12 +209,39 @@ block memory. The two reads wait side by side, and the unit answers with ``readb
 after 7 cycles or more. ``readback_power`` is ``A_s >> 4`` of the last usable block since
 ``dp_start``, and 0 before the first one.
 
-The answer must reach clk_ctl before the last of the eight dummy bits of an SPI read, which at
-15 MHz is 32 clk_ctl cycles after the address. The two crossings take about 12 clk_ctl cycles,
-so the unit must answer within about 25 clk_dp cycles. With the two reads one after the other a
-read during a window scan and a controller run took 29 cycles and timed out in the top-level
-case ``agc_auto``. Side by side, the longest answer seen in that case was 17 cycles, answered
-26 clk_ctl cycles after the address.
+The answer must be back in clk_ctl by the read-back time-out, which at 15 MHz leaves the unit
+21 clk_dp cycles from ``readback_request`` to ``readback_valid`` (Interface, Read-back time).
+With the two reads one after the other a read during a window scan and a controller run took
+29 cycles and timed out in the top-level case ``agc_auto``, so they now wait side by side.
+
+The request is taken in cycle 0, and both reads can be granted from cycle 2 on. The answer
+comes 3 cycles after the gain read's grant or 5 cycles after the block sum read's grant,
+whichever is later, so it takes 5 cycles plus the gain read's wait or 7 plus the block sum
+read's wait.
+
+- The gain table is free in the cycles of the superframe without a word in stage 1. The
+  longest run of words is nine, so the gain read waits at most 9 cycles without threshold
+  work, and the answer then takes at most 14.
+- The block memory is free outside a window scan, except for the single cycles of the
+  controller's fetches. During a scan only the fifth cycle of each position is free, and the
+  controller is served first. For a disabled slot the controller fetches the block sum and then
+  the threshold in force, so it takes two free cycles five apart, and its next slot's fetch
+  comes at least twelve cycles after the second. A read that has just missed a free cycle
+  therefore waits at most 4 + 5 + 5 = 14 cycles, and the answer takes 21. An enabled slot
+  fetches once and then computes for about 115 cycles.
+- Threshold work in manual gain mode reads the gain table in a free cycle and blocks the
+  cycle after it as well, because the lanes register the lookup address. A read that starts
+  with a run of nine words and meets a threshold read at its end loses both free cycles of
+  that gap and waits for the next gap, 20 cycles in all, so the answer takes 25. The block
+  memory is not used by threshold work, and without controller runs a read waits at most 4
+  cycles for it.
+
+The answer-time testbench ``tb/gain/tb_readback_time.sv`` sends a request after every answer,
+with gaps of 0 to 6 cycles, on words of the superframe schedule. In automatic gain mode the
+longest answer is 19 cycles with 48 slots enabled, and 21 cycles with 6 slots at ``BL`` = 1 and
+with 4 slots at ``BL`` = 3, where the controller walks many disabled slots during window scans.
+In manual gain mode with eight rounds of 52 staged gains it is 25 cycles, which misses the
+read-back time-out at 15 MHz (see the known issues).
 
 In automatic gain mode ``gains_valid`` is high while every enabled slot has a gain from a block
 of the current alignment and an update has been applied. In manual gain mode it is high from

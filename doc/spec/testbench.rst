@@ -820,6 +820,58 @@ do, so a row written with the other tap's valid reads back out of order. Capture
 new source and tap during a run of clip events, which the old source must not turn into a
 trigger.
 
+Statistics and read-back testbench
+----------------------------------
+
+``tb/ctl/readback/tb_readback.sv`` connects ``spi_slave``, ``regs``, ``readback`` and
+``dac_tx`` as the image does, with the clip counts crossing to clk_dp in their own bundle and a
+stand-in for the slot gain unit that answers a set number of clk_dp cycles after its request.
+You run it with ``tb/ctl/readback/run.py`` (``--planted`` adds the planted faults below). The
+SPI host runs at 15 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Passes when
+   * - Clip counters
+     - With both counters forced a few counts below all ones, every cycle of 0, 1 or 2
+       full-scale samples per counter leaves them at the saturating sum, 100 cycles of full scale
+       leave 0xFFFFFFFF, CLIP_EVEN and CLIP_ODD read 0xFFFFFFFF over SPI with ERROR clear,
+       ``clip_counted`` rises for every cycle with a full-scale sample, also when saturated,
+       and a DAC reset clears both counters
+   * - Read-back at the bound
+     - 80 SLOT_GAIN reads, started at steps of 0.61 ns across the 48.8 ns in which clk_ctl
+       and clk_dp come back into step, with the answer 21 clk_dp cycles after the request,
+       all return the gain with ERROR[2] clear. The sweep is repeated at four phases of
+       clk_dp against clk_ctl, 1 ns apart
+   * - Read-back beyond the bound
+     - With answers 22, 23 and 25 cycles after the request, every read returns either the gain
+       with ERROR[2] clear or 0xDEAD0000 with ERROR[2] set. At 22 cycles 6 of the 80 reads
+       time out, at 25 cycles all of them
+   * - Read-back at 14 MHz
+     - A second build with SCK at 14 MHz answers every read with the answer 25 clk_dp cycles
+       after the request, at the four phases of clk_dp
+
+.. list-table:: Planted faults of ``--planted``
+   :header-rows: 1
+
+   * - Fault
+     - Caught by
+   * - the saturation of CLIP_EVEN removed in a copy of ``dac_tx``
+     - the clip counter checks (CLIP_EVEN wraps to 1)
+   * - ``regs`` judging the time-out on ``remote_busy`` of the cycle after the take, in a copy
+     - the read-back checks beyond the bound (0xDEAD0000 with ERROR[2] clear)
+   * - a bound of 22 clk_dp cycles
+     - the read-back check at the bound
+
+The slot gain unit's own answer time is measured by ``tb/gain/readback_time.py --case
+automatic`` and ``--case manual`` (Slot power detectors and gain, Read-back and status). The
+automatic case must stay within 21 cycles, and ``--planted`` reruns it with a bound of 20,
+which must fail. The manual case fails at 25 cycles and stays in CI as a known miss. The two
+benches together cover a read at the worst case, but no single simulation has a real slot gain
+unit behind a real SPI read.
+
 Netlist smoke test
 ------------------
 

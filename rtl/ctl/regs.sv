@@ -298,23 +298,30 @@ module regs
   // earlier read is never taken for the current one
   wire remote_answered = remote_busy && remote_done_tag == remote_tag;
 
+  // The SPI port takes rd_data at the edge before rd_take rises, so judge the time-out on
+  // remote_busy one cycle late. An answer at that edge or the next one came too late for
+  // MISO, and must still set ERROR[2].
+  logic remote_busy_before;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      remote_addr    <= '0;
-      remote_tag     <= '0;
-      remote_busy    <= 1'b0;
-      remote_timeout <= 1'b0;
+      remote_addr        <= '0;
+      remote_tag         <= '0;
+      remote_busy        <= 1'b0;
+      remote_busy_before <= 1'b0;
+      remote_timeout     <= 1'b0;
     end else begin
-      remote_timeout <= 1'b0;
+      remote_timeout     <= 1'b0;
+      remote_busy_before <= remote_busy;
       if (rd_en && is_remote) begin
         remote_addr <= addr;
         remote_tag  <= remote_tag + 4'd1;
         remote_busy <= 1'b1;
+      end else if (rd_take) begin
+        remote_busy    <= 1'b0;
+        remote_timeout <= remote_busy_before;
       end else if (remote_answered) begin
         remote_busy <= 1'b0;
-      end else if (remote_busy && rd_take) begin
-        remote_busy    <= 1'b0;
-        remote_timeout <= 1'b1;
       end
     end
   end

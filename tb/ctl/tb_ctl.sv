@@ -546,7 +546,7 @@ module tb_ctl;
     remote_answer = 1'b1;
     expect_read(15'h0188, remote_value(16'h0188), "read-back answered again after the time-outs");
 
-    // an answer after the MISO data starts but inside the 64-cycle time-out
+    // an answer that arrives after the MISO data has started
     remote_cycles = 34;
     rd(15'h0186, value);
     ctl_cycles(70);

@@ -1,0 +1,275 @@
+// Slot gain read-back answer time
+
+module tb_readback_time;
+  import ifagg_pkg::*;
+
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+
+  always #6.1 clk = !clk;
+
+  slot_word_t        in_word;
+  logic              in_valid = 1'b0;
+  logic              dp_start = 1'b0;
+  logic              manual_gain = 1'b0;
+  logic [2:0]        block_length = 3'd1;
+  logic [SLOTS-1:0]  slot_enable = '0;
+  logic              gain_write = 1'b0;
+  logic [5:0]        gain_write_slot = '0;
+  logic [GAIN_W-1:0] gain_write_value = '0;
+  logic              readback_request = 1'b0;
+  logic [5:0]        readback_slot = '0;
+  logic              readback_valid, readback_backed_off;
+  logic [GAIN_W-1:0] readback_gain;
+  logic [31:0]       readback_power, backoff_events, window_energy;
+  logic [47:0]       energy [2];
+  logic [5:0]        target_slot;
+  logic [30:0]       slot_target;
+  bin_t              x [WORD_SAMPLES];
+  logic [3:0]        word;
+  logic              period_last, period_odd, valid, block_end, gain_apply, gains_valid;
+  logic              controller_late, feedback_late, sequence_error;
+
+  assign energy[0] = '0;
+  assign energy[1] = '0;
+
+  slot_gain #(.SLOTS_ACTIVE(48), .TARGET_LATENCY(2)) dut (
+    .clk                 (clk),
+    .rst                 (rst),
+    .in_word             (in_word),
+    .in_valid            (in_valid),
+    .dp_start            (dp_start),
+    .hold                (1'b0),
+    .manual_gain         (manual_gain),
+    .feedback_enable     (1'b0),
+    .block_length        (block_length),
+    .gain_min            (GAIN_W'(256)),
+    .gain_max            ('1),
+    .fb_budget           ('1),
+    .fb_config           (6'h32),
+    .slot_enable         (slot_enable),
+    .update_enable       (slot_enable),
+    .target_slot         (target_slot),
+    .slot_target         (slot_target),
+    .gain_write          (gain_write),
+    .gain_write_slot     (gain_write_slot),
+    .gain_write_value    (gain_write_value),
+    .gain_commit         (1'b0),
+    .readback_request    (readback_request),
+    .readback_slot       (readback_slot),
+    .readback_valid      (readback_valid),
+    .readback_gain       (readback_gain),
+    .readback_backed_off (readback_backed_off),
+    .readback_power      (readback_power),
+    .energy              (energy),
+    .energy_valid        (2'b00),
+    .x                   (x),
+    .word                (word),
+    .period_last         (period_last),
+    .period_odd          (period_odd),
+    .valid               (valid),
+    .block_end           (block_end),
+    .gain_apply          (gain_apply),
+    .gains_valid         (gains_valid),
+    .backoff_events      (backoff_events),
+    .window_energy       (window_energy),
+    .controller_late     (controller_late),
+    .feedback_late       (feedback_late),
+    .sequence_error      (sequence_error)
+  );
+
+  // target table read two cycles after the address, as TARGET_LATENCY says
+  logic [30:0] target_pipe;
+
+  always_ff @(posedge clk) begin
+    target_pipe <= 31'd40000 + 31'(target_slot) * 31'd1000;
+    slot_target <= target_pipe;
+  end
+
+  int cycle = 0;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // Drive slot words on the superframe schedule from dp_start. Every word cycle carries a
+  // word, so the gain tables have no more free cycles than the schedule leaves.
+  int          start_cycle = 0;
+  logic        running = 1'b0;
+  int unsigned noise = 32'h1234_5678;
+
+  always @(negedge clk) begin
+    int offset, position;
+    in_valid = 1'b0;
+    in_word  = '0;
+    offset   = (cycle - start_cycle - 1) % SUPERFRAME;
+    position = offset <= 8 ? offset : offset >= 11 && offset <= 19 ? offset - 11
+             : offset >= 22 && offset <= 30 ? offset - 22 : -1;
+    if (running && cycle > start_cycle && position >= 0) begin
+      in_valid             = 1'b1;
+      in_word.word         = 4'(position);
+      in_word.period_start = position == 0;
+      for (int v = 0; v < WORD_SAMPLES; v++) begin
+        noise = noise * 1103515245 + 12345;
+        in_word.sample[v].i = 12'(noise >> 8);
+        in_word.sample[v].q = 12'(noise >> 20);
+      end
+    end
+  end
+
+  task automatic wait_until(int target);
+    while (cycle < target) @(negedge clk);
+  endtask
+
+  // Ask for one slot after another and time each answer in clk_dp cycles from the request.
+  // The gap before each request steps through 0 to 6 cycles, so the requests fall on every
+  // phase of the superframe, the scan and the controller.
+  bit reading = 1'b0;
+  int answer_longest = 0;
+  int answer_count = 0;
+  int answer_histogram [64];
+  int longest_cycle = 0;
+
+  initial begin
+    int gap;
+    gap = 0;
+    forever begin
+      @(negedge clk);
+      if (!reading) continue;
+      repeat (gap) @(negedge clk);
+      gap = gap == 6 ? 0 : gap + 1;
+      readback_slot    = 6'((answer_count * 7) % SLOTS);
+      readback_request = 1'b1;
+      begin
+        int asked, answer;
+        asked = cycle;
+        @(negedge clk);
+        readback_request = 1'b0;
+        while (!readback_valid) @(negedge clk);
+        answer = cycle - asked;
+        answer_count++;
+        if (answer < 64) answer_histogram[answer]++;
+        if (answer > answer_longest) begin
+          answer_longest = answer;
+          longest_cycle  = asked;
+        end
+      end
+    end
+  end
+
+  // stage every slot's gain, as dp_control does at a build start
+  task automatic stage_gains(int base);
+    for (int s = 0; s < SLOTS; s++) begin
+      gain_write       = 1'b1;
+      gain_write_slot  = 6'(s);
+      gain_write_value = GAIN_W'(base + 37 * s);
+      @(negedge clk);
+    end
+    gain_write = 1'b0;
+  endtask
+
+  int passed = 0;
+  int failed = 0;
+  int bound;
+
+  function automatic void check(input bit ok, input string what);
+    if (ok) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("FAIL: %s", what);
+    end
+  endfunction
+
+  task automatic report(string name);
+    string line;
+    line = "";
+    for (int a = 0; a < 64; a++)
+      if (answer_histogram[a] != 0) line = {line, $sformatf(" %0d:%0d", a, answer_histogram[a])};
+    $display("%s: %0d reads, longest answer %0d cycles (request at cycle %0d), answers by cycles%s",
+             name, answer_count, answer_longest, longest_cycle, line);
+    check(answer_count > 100 && answer_longest <= bound,
+          $sformatf("%s: longest answer %0d cycles over %0d reads, allowed %0d", name,
+                    answer_longest, answer_count, bound));
+    answer_longest = 0;
+    answer_count   = 0;
+    foreach (answer_histogram[a]) answer_histogram[a] = 0;
+  endtask
+
+  task automatic start_words();
+    dp_start    = 1'b1;
+    start_cycle = cycle;
+    running     = 1'b1;
+    @(negedge clk);
+    dp_start = 1'b0;
+  endtask
+
+  // automatic gain mode: four block updates with their window scans
+  task automatic automatic_case(string name, logic [SLOTS-1:0] enables, logic [2:0] units);
+    int finish;
+    $display("%s: automatic gain mode, BL = %0d, %0d slots enabled", name, units,
+             $countones(enables));
+    slot_enable  = enables;
+    block_length = units;
+    start_words();
+    finish = cycle + (4 * 1024 * int'(units) + 700) * SUPERFRAME / 3;
+    wait_until(cycle + 1024 * int'(units) * SUPERFRAME / 3);
+    reading = 1'b1;
+    wait_until(finish);
+    reading = 1'b0;
+    repeat (40) @(negedge clk);
+    running = 1'b0;
+    report(name);
+  endtask
+
+  // cycles in which a controller run meets a window scan, or threshold work is running
+  int overlap_cycles = 0;
+  int job_cycles = 0;
+
+  always @(posedge clk) begin
+    if (reading && dut.controller_busy && dut.scan_active) overlap_cycles++;
+    if (reading && dut.job_busy) job_cycles++;
+  end
+
+  string test_case;
+
+  initial begin
+    if (!$value$plusargs("bound=%d", bound)) bound = 21;
+    if (!$value$plusargs("case=%s", test_case)) test_case = "automatic";
+    $display("tb_readback_time: %s gain mode, longest answer allowed %0d clk_dp cycles",
+             test_case, bound);
+    repeat (5) @(negedge clk);
+    rst = 1'b0;
+    wait_until(20);
+
+    if (test_case == "automatic") begin
+      automatic_case("release slots", {4'h0, {48{1'b1}}}, 3'd1);
+      automatic_case("sparse slots", 52'h0_0000_0000_003F, 3'd1);
+      automatic_case("sparse slots BL 3", 52'h0_0000_0000_0C03, 3'd3);
+      $display("controller runs met window scans in %0d cycles of the reads", overlap_cycles);
+      check(overlap_cycles > 1000, "controller runs and window scans hardly met");
+    end else if (test_case == "manual") begin
+      $display("manual: manual gain mode with threshold work for staged gains");
+      manual_gain = 1'b1;
+      slot_enable = {4'h0, {48{1'b1}}};
+      start_words();
+      wait_until(cycle + 200);
+      reading = 1'b1;
+      for (int round = 0; round < 8; round++) begin
+        stage_gains(1000 * (round + 1));
+        wait_until(cycle + 5500);
+      end
+      reading = 1'b0;
+      repeat (40) @(negedge clk);
+      report("manual");
+      $display("threshold work ran in %0d cycles of the reads", job_cycles);
+      check(job_cycles > 10000, "threshold work hardly ran during the reads");
+    end else begin
+      check(1'b0, {"unknown case ", test_case});
+    end
+
+    check(!controller_late && !sequence_error,
+          $sformatf("controller_late %0d sequence_error %0d", controller_late, sequence_error));
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+endmodule

@@ -33,7 +33,9 @@ runs every CI check, five at a time (`CI_JOBS` sets the number), and ends with a
 versions, constraints against the clock and pin plan, table generation, the model's self-tests
 and unit tests, Verilator lint of the whole image, the unit and developer testbenches, the
 cancellation stage's check of a bank swap against a builder write, the
-register and capture buffer testbenches, every top-level case bit for bit against the model
+register and capture buffer testbenches, the statistics and read-back testbench (clip
+counters near saturation, read-back time at 15 MHz), the slot gain unit's read-back answer
+time in automatic and manual gain mode, every top-level case bit for bit against the model
 (link, loss, reset, drift, LANE_DELAY, commit, automatic gain, capture and statistics cases),
 the block RAM and multiplier models of the netlist simulation, synthesis of the whole image
 with `synth_ecp5` and a nextpnr pack for the LFE5U-85F in CABGA554, the synthesis checks for
@@ -41,7 +43,7 @@ nets with two drivers and for kept register copies, the floorplan applied to the
 (`flow/build.py floorplan`, no placement), the timing reader and nextpnr's hold check on two
 small routed cases (`tests/cases/timing_small`, `tests/cases/hold_planted`), the placement dump
 that every place and route run writes before routing (`flow/dump_check.sh`), and three planted
-bugs that the checks must catch. Two checks are known misses, listed under Known issues.
+bugs that the checks must catch. Three checks are known misses, listed under Known issues.
 
 The FPGA tools must be on the path: Yosys with `read_slang` built in, nextpnr-ecp5 with the
 Trellis database, ecppack, Verilator 5.046 and Icarus Verilog. `.ci/run` checks them, installs
@@ -81,7 +83,7 @@ RTL is not that of the release. It holds again the fixes for the loss toggle and
 rows 26 and 36, which were taken out after the release because the release targets of the
 image with them (runs U26 and U27, `runs/pnr-tenth.md`) missed. The release figures below are
 those of 30ef51b and do not stand for the head's netlist. The four-state run also reads
-FRAMING_LOSSES, which fails on the release RTL. Two CI checks are known misses, and the known
+FRAMING_LOSSES, which fails on the release RTL. Three CI checks are known misses, and the known
 issues list every open item.
 
 Figures come from the run records in `runs/`; each names its command and commit.
@@ -131,8 +133,9 @@ probe or by reasoning.
 - The slot gain's limit and clamp registers make GAIN_MIN and GAIN_MAX act two clk_dp cycles
   after they arrive, and its margin shift makes the margin act one cycle later. The statistics
   and lane read-back selects answer one clk_dp cycle later than before their split. The
-  register testbenches pass with both, but the specification's read-back timing was not
-  re-read against them.
+  register testbenches pass with both. The read-back time in the interface counts the later
+  select, and the GAIN_MIN, GAIN_MAX and margin timing was not re-read against the
+  specification.
 - The release target on commit 3a861ff, and all four seeds of commit 06b9df3, stayed in the
   static placer's strict legalisation. The cause was a group of cells that must share a slice
   (slot gain flip-flops on the direct input of LUTs that synthesis had named after an output
@@ -205,15 +208,24 @@ probe or by reasoning.
   of the builder's 700 periods on a block end only for an alignment on frame 3.
 - After a loss the model of the next segment starts without backoffs, while the image holds
   them through the loss. No case has a hot slot across a loss.
-- A SLOT_GAIN or SLOT_POWER read must be answered within the eight dummy bits, 32 clk_ctl
-  cycles at 15 MHz, and not within the 64 clk_ctl cycles that the interface names for the
-  read-back time-out. The slot gain unit answered within 17 clk_dp cycles in the automatic
-  gain cases; its worst case has not been derived.
+- In manual gain mode a SLOT_GAIN or SLOT_POWER read at 15 MHz can miss the read-back
+  time-out while the controller computes the thresholds of staged gains (about 60 us after a
+  commit). The read-back time-out leaves the slot gain unit 21 clk_dp cycles at 15 MHz, with
+  8.1 ns of margin (Interface, Read-back time). The unit answers within 21 cycles in automatic
+  gain mode, but its threshold work takes the gain table's free cycles before the host, so an
+  answer takes up to 25 cycles. Such a read returns 0xDEAD0000 with ERROR[2] set, and at
+  14 MHz it is answered in time. The check `gain-readback-manual` stays in CI as a known miss.
+  A fix needs the slot gain unit to give the host's gain read the first free cycle, and was not
+  made. No simulation has a real slot gain unit behind a real SPI read at the worst case, which
+  is covered by two testbenches instead (specification, Top-level testbench, Statistics and
+  read-back testbench).
 - The testbench's commit check allows 400 us from the request. In automatic gain mode a commit
   can wait up to `700 + N_b + 1024` periods (625 us at `BL = 3`) for its update, so a valid case
   with a late request would fail that check.
-- CLIP_EVEN and CLIP_ODD wrap at 2^32 in `dac_tx`, while the interface calls them saturating.
-  No case reaches that count.
+- CLIP_EVEN and CLIP_ODD saturate at 0xFFFFFFFF, which only the statistics and read-back
+  testbench reaches, by forcing the counters near the limit. No top-level case comes near it.
+  The out-of-context script of the DAC path leaves the transmitter's new `clip_counted` output
+  unconnected, so its figures do not include that flip-flop.
 - The statistics are compared with the model only in cases with a single alignment
   (`capture_pin`, `capture_register`, `stats_clip`). CANCEL_ENERGY is judged from five reads in
   mid-traffic, each of which must equal one of the model's window values, so a window read in
