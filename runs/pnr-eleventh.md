@@ -81,3 +81,47 @@ gain logic that feeds them all can be beside only one. Commit 97c5d2a takes thes
 boxes of their own for the gain controller (columns 8 to 32, rows 26 to 60) and the frame
 assembler (columns 20 to 50, rows 14 to 58), and one multiplier row for the output chain.
 Placement of seed 1: `pnr-eleventh-u28s1.png`, key in `pnr-eleventh-u28s1.txt`.
+
+Seeds 5 and 6 of run U28 (second clone, same synthesis) routed in 79 and 68 iterations with no
+overuse left and missed clk_dp (79.81 and 73.93 MHz) and clk_link (117.19 and 120.90 MHz).
+Seed 5 failed on one IFFT endpoint (-0.32 ns) and one lane aligner's later match (-0.40 ns).
+Seed 6 failed from the crossed settings in the control box into the output chain's ramp step
+multiples (37 endpoints, -1.32 ns, a 6.20 ns route from (54,65) to (104,51)) and on 50 paths
+of the output chain's ramp gain into the multipliers' operand registers (-0.79 ns).
+
+## Run U29 (commit 97c5d2a)
+
+The netlist of run U28 (synthesis up to date) with the three floorplan changes of commit
+97c5d2a.
+
+| Seed | Router2 iterations, least overuse | clk_ts | clk_link | clk_dac | clk_dp | clk_ctl | Hold, least slack |
+|---|---|---|---|---|---|---|---|
+| 1 | 79, 0 | 274.27 | **120.64** | **111.31** | **74.87** | 70.36 | met, 0.24 ns |
+| 2 | 98, 0 | 266.67 | 125.83 | 124.75 | **74.56** | 71.00 | met, 0.24 ns |
+| 3 | 156, 0 | 275.10 | 132.03 | 123.23 | **71.40** | 74.44 | met, 0.24 ns |
+| 4 | 117, 0 | 269.03 | 133.49 | 127.93 | **75.07** | 72.70 | met, 0.24 ns |
+
+No seed met every clock. The failing clk_dp endpoints (`timing_paths.py --list`):
+
+| Seed | Failing clk_dp endpoints by unit (worst slack) |
+|---|---|
+| 1 | datapath control into the pulse builder's `claimed` (68, -1.15 ns), output chain ramp gain into its multipliers (38, -1.14 ns), gain controller (7, -0.90 ns) |
+| 2 | output chain ramp gain into its multipliers (20, -1.21 ns), stage 1 generator 1 rotation (22, -1.17 ns) |
+| 3 | polyphase into the capture's write enable (4, -1.80 ns), stage 2 overflow count, frame assembler (9, -0.36 ns), gain controller (3, -0.22 ns), datapath control into the pulse builder (10, -0.16 ns) |
+| 4 | output chain ramp gain into its multipliers (46, -1.11 ns), frame assembler (33, -0.52 ns) |
+
+The boxes did not cure the units they were made for: the gain controller and the frame
+assembler failed again inside them, on seeds 1, 3 and 4. With all six multipliers in row 34 the
+output chain's ramp gain logic still sat at rows 63 to 72, and its path took seven LUT levels,
+one of them the reset select in front of the operand register, and a 3.45 ns route to the row:
+
+```
+seed 2  -1.21 ns  r_start_cover (123,72) -> enable, headroom and gain sums -> a reset select (111,40) -> multiplier 5 B11 (105,34)
+```
+
+Commit 96cc64c takes back the boxes and the one-row binding, and the output chain's multipliers
+are again those of release 1.0, combinational between fabric registers, where the ramp gain had
+0.34 ns of slack on the committed seed of run U24b. Commit d42f82f adds a clk_dp copy of the
+ramp step in the output chain's band for seed 6's route. The datapath control's box stays: its
+route into the pulse builder failed here, and its routes into the slot gain did not fail in run
+U28. Placement of seed 1: `pnr-eleventh-u29s1.png`, key in `pnr-eleventh-u29s1.txt`.
