@@ -43,6 +43,12 @@ CROSSINGS = {
     ("u_link_io.link_clk_raw", "clk_dp"): 12.2,
 }
 
+# crossings held to a bound of their own, by capture cell name pattern, in ns: the arming
+# levels into clk_dp (Resets and clock-domain crossings: below one destination period)
+ENDPOINT_BOUNDS = {
+    r"^u_align_inputs\.meta": 12.2,
+}
+
 # nets of the synchronous capture of the cycle boundaries (Resets and clock-domain crossings:
 # no synchronizer, one clk_ts period from the source flip-flop to the sampler), in ns
 TIMED_CAPTURE = {

@@ -664,6 +664,9 @@ def requirement(entry, periods, crossings):
         return (period if launch[1] == capture[1] else period // 2), (
             "period" if launch[1] == capture[1] else "half period")
     pair = (base_clock(launch[0]), base_clock(capture[0]))
+    for pattern, own in pnr_report.ENDPOINT_BOUNDS.items():
+        if re.search(pattern, entry["key"][0]):
+            return int(round(own * 1000)), "crossing bound"
     bound = crossings.get(pair)
     if bound is None:
         return None, "crossing %s -> %s is not listed" % pair
@@ -944,8 +947,9 @@ def write_list(path, result):
                 out.write("\n".join(format_path(analysis, members[0][0])[1:]) + "\n")
 
 
-def print_report(result, report_path, paths):
-    """Print the tables; returns the design's failures and the analysis' own failures."""
+def print_report(result, report_path, paths, own_bounds=True):
+    """Print the tables; returns the design's failures and the analysis' own failures. A small
+    case has none of the image's cells, so own_bounds leaves their bounds out."""
     analysis = result["analysis"]
     problems, faults = [], []
 
@@ -975,6 +979,23 @@ def print_report(result, report_path, paths):
         print("\nNot timed: %d %s (as in nextpnr)." % (count, reason))
         if "without a clock" in reason:
             problems.append("not timed: %d %s" % (count, reason))
+
+    # Show each crossing bound of its own, and fail when its endpoints are not found
+    print("\n## Crossings with bounds of their own\n")
+    print("| Capture cells | Endpoints | Worst arrival (ns) | Bound (ns) | Result |")
+    print("|---|---|---|---|---|")
+    for pattern, own in (pnr_report.ENDPOINT_BOUNDS.items() if own_bounds else ()):
+        members = [e for e in analysis.endpoints if re.search(pattern, e["key"][0])
+                   and e["launch"][0] != e["capture"][0] and e["launch"] != ASYNC]
+        if not members:
+            print("| `%s` | 0 | | %.2f | FAIL |" % (pattern, own))
+            faults.append("no crossing endpoint matches %s" % pattern)
+            continue
+        worst = max(ns(e["delay"]) for e in members)
+        print("| `%s` | %d | %.2f | %.2f | %s |" % (pattern, len(members), worst, own,
+                                                  "pass" if worst <= own else "FAIL"))
+        if worst > own:
+            problems.append("%s: worst arrival %.2f ns above its bound of %.2f ns" % (pattern, worst, own))
 
     grouped = failing_by_clock(analysis)
     print("\n## Failing endpoints by unit\n")
@@ -1103,7 +1124,7 @@ def quiet_check(folder, crossings):
     import io
     with contextlib.redirect_stdout(io.StringIO()):
         result = analyse(folder, crossings=crossings)
-        problems, faults = print_report(result, os.path.join(folder, "report.json"), 1)
+        problems, faults = print_report(result, os.path.join(folder, "report.json"), 1, own_bounds=False)
     return result, problems, faults
 
 

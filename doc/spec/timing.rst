@@ -65,7 +65,10 @@ Each register input is held to a requirement:
    * - same clock, opposite edges (clk_ts)
      - half the period
    * - two clocks
-     - the crossing's bound in ``pnr_report.py`` (Resets and clock-domain crossings)
+     - the crossing's bound in ``pnr_report.py`` (Resets and clock-domain crossings), or a
+       bound of its own for the capture cells in ``ENDPOINT_BOUNDS``: one clk_dp period for
+       the arming levels into ``u_align_inputs``, shown in a table of their own and failing
+       when no such endpoint is found
    * - a pin or an asynchronous end
      - none, counted as not timed
 
