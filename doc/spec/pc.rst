@@ -257,24 +257,28 @@ Each unit is placed and routed alone with ``flow/ooc/pc_stage.sh``. The results 
    :header-rows: 1
 
    * - Unit
-     - LUT4
+     - LUT4 (``TRELLIS_COMB``)
      - FF
      - DP16KD
      - MULT18X18D
+     - Fmax, seeds 1 and 2
    * - ``pc_stage`` (of which ``halfband_odd``)
-     - 7,786 (4,191)
-     - 8,802 (4,742)
+     - 8,800 (4,191)
+     - 8,184 (4,742)
      - 9
      - 12
+     - 118.37 and 116.33 MHz
    * - ``pulse_builder``
-     - 1,386, of which 216 as RAM
-     - 819
+     - 1,471, with 36 RAM write ports
+     - 679
      - 3
      - 2
+     - 118.29 and 115.70 MHz
 
-Both meet 110 MHz on seeds 1 to 3 (stage 118 to 131 MHz, builder 136 to 138 MHz). The
-allocation loop is short enough that the worst paths lie elsewhere: the selection of ``c`` into
-a generator, the output saturation and a generator multiplier.
+Both meet the 110 MHz target. The worst paths run from a tap or table RAM's output into a
+multiplier's operand register. The halfband figures are those of the unit synthesized alone
+(LUT4 counts each carry cell as two), and the halfband is within about 5% of the LUT4 that its
+adder tree needs (run record, eleventh place and route record).
 
 Verification
 ------------

@@ -72,3 +72,29 @@ not run.
 The threshold choice of the peak search is registered. `flow/ooc/pc_stage.sh` on clones,
 seeds 1 and 2: cancellation stage 124.75 and 120.12 MHz, pulse builder 130.12 and 139.98 MHz,
 against 110 after routing. Seeds 3 and 4 were not run.
+
+## Multipliers with inner registers (commit 81bbd41)
+
+The generators' six products and the builder's two now keep their operand and product
+registers inside the MULT18X18D. Both units were run again before (the RTL of release 1.0,
+commit b78e923) and after, seeds 1 and 2, with `flow/ooc/pc_stage.sh`. The counts are
+nextpnr's packed cells (`TRELLIS_COMB`, `TRELLIS_FF`) of seed 1.
+
+| Unit | Commit | Seed 1 | Seed 2 | TRELLIS_COMB | FF | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|---|---|
+| `pc_stage` | b78e923 | 124.75 MHz | 120.12 MHz | 8,794 | 8,814 | 9 | 12 |
+| `pc_stage` | 81bbd41 | 118.37 MHz | 116.33 MHz | 8,800 | 8,184 | 9 | 12 |
+| `pulse_builder` | b78e923 | 130.12 MHz | 139.98 MHz | 1,473 | 819 | 3 | 2 |
+| `pulse_builder` | 81bbd41 | 118.29 MHz | 115.70 MHz | 1,471 | 679 | 3 | 2 |
+
+Every run meets 110 MHz. The worst paths now run from a block RAM's output, whose clock-to-out
+is 4.85 to 5.05 ns, into a multiplier's operand register, and no longer through a multiplier:
+
+```
+pc_stage, seed 1       g_generator[1] tap RAM DOA17 (55,22) -> g_multiply[2].u_multiply_b B17 (69,34), 8.45 ns
+pulse_builder, seed 1  q_table DOB7 (64,46) -> operand select -> u_multiply_a B7 (59,34), 8.45 ns
+```
+
+The out-of-context runs place the multipliers freely, so these figures do not show the gain in
+the image, where a generator's logic and its multiplier row can lie 27 rows apart (run U27 of
+the tenth place and route record).
