@@ -14,7 +14,8 @@ cancellation stage's threshold choice and the frame assembler's read addresses f
 timing. Of these, the one-hot state register was taken back in commit 06b0d33, and the gain
 units' registered table writes (row 34) and the assembler's read address copies (row 39) in
 commit 30ef51b, with the assertion that row 36 names, so those rows describe code that is no
-longer in the image. The fault of row 36 does not depend on them. The "Status" column says
+longer in the image. The fault of row 36 does not depend on them. Row 40 is a fault that the
+top-level case ``agc_commit_early`` showed against the model. The "Status" column says
 whether the covering check exists and what it showed.
 
 .. list-table::
@@ -540,3 +541,28 @@ whether the covering check exists and what it showed.
      - ``tb/fb/run.sh``, run with the change. The kept copies in the netlist were not checked
        here (``scripts/check_synth.py copies`` needs a synthesis)
      - no fault: 7,762 passed, 0 failed
+   * - 40
+     - Commit before the first update. With ``BL = 1`` a commit requested at segment period 515
+       is built by 1,215, inside block 1 and before the ramp-up start, so the commit rule puts
+       it in force at once and the update at 2,048 uses the new targets and enables. The image
+       took the switch at once only with the link lost, so it waited for the end of block 1 at
+       2,048 and switched at that block's update at 3,072, with slot 8 ungained and the ramp
+       closed until then. 65,891 DAC samples differed. Switching at once alone is
+       not enough, because the run of block 0 starts about 27 periods after the block end with
+       the committed values, and a request up to ``Pc = N_b + 324`` must still reach it.
+     - medium
+     - The commit control also switches at once until the first ``gain_apply`` of the
+       alignment, a flag in the top level beside its switch-at-once register. At the commit's first counted period it turns the controller's targets and
+       enables to the shadow values if the period lies within 325 of the end of block 0, which
+       a 9-bit count in ``dp_control`` decides, and pulses ``update_restart``. The slot gain
+       then stops the controller for a cycle and starts the run of the pending update again.
+     - Top-level cases ``agc_commit_early`` (request before block 0 ends),
+       ``agc_commit_restart`` (request during the run of block 0), ``agc_commit_early_last``
+       (the last period that switches at once) and ``agc_commit_early_next`` (one period
+       later, switching at the update at 4,096)
+     - fixed: the four cases pass, exact at every compared tick and in all 36 SLOT_GAIN reads.
+       With the restart disabled ``agc_commit_early_last`` gave 65,891 mismatches and
+       ``agc_commit_restart`` 3 differing SLOT_GAIN reads. Out of context, seeds 1 and 2:
+       129.84 and 120.25 MHz against 127.40 and 136.52 before, 7,068 against 7,009 TRELLIS_COMB and
+       4,449 against 4,446 flip-flops. ``dp_control`` alone grew from 272 to 285 LUT4, 15 to
+       20 CCU2C and 483 to 495 flip-flops. Not placed and routed in the full image

@@ -349,9 +349,10 @@ targets, thresholds and pulse bank take effect together at the next gain update 
 builder has finished, and the gains computed at that update already use the new targets.
 CONTROL[0] reads 1 until then.
 
-In manual gain mode, and while the link is down and the output is at zero, the commit takes
-effect as soon as the builder finishes. The output never starts to ramp up while a commit is
-pending.
+In manual gain mode, while the link is down and the output is at zero, and after an alignment
+when the builder finishes by the first gain update, the commit takes effect as soon as the
+builder finishes. In the last case the first update already uses the new targets. The output
+never starts to ramp up while a commit is pending.
 
 Outcomes of colliding requests
 ------------------------------

@@ -18,12 +18,14 @@ module dp_control
   input  logic                         commit_toggle,
   output logic                         commit_done_toggle,
   input  logic                         immediate,
+  input  logic                         first_block,
   input  logic                         manual_gain,
 
   // slot gain timing
   input  logic                         block_end,
   input  logic                         gain_apply,
   output logic                         use_shadow,
+  output logic                         update_restart,
 
   // pulse builder
   output logic                         build_start,
@@ -118,6 +120,10 @@ module dp_control
   // A commit waits BUILD_PERIODS periods for the builder, then for the first block end
   // after that, whose gains already use the shadow targets, and switches at that block's
   // gain update. In manual gain mode or with the output held at zero it switches at once.
+  // Before the first update of an alignment the output is at zero, so a commit whose build ends
+  // by then also switches at once, and that update must be computed from the shadow values.
+  // The choice is made at the commit's first counted period, which starts Pc + 1 whether or
+  // not the request's own period was skipped.
   typedef enum logic [1:0] {
     IDLE,
     BUILD,
@@ -137,6 +143,9 @@ module dp_control
   logic        skip_tick;
   logic        target_bank;
   logic        targets_valid;
+  logic        first_count;
+  logic [8:0]  first_periods;
+  logic        first_late;
 
   // built is periods == BUILD_PERIODS, kept as a flag so that the switch, which enables
   // every committed setting, does not decode the count (run U20 seed 4)
@@ -165,6 +174,8 @@ module dp_control
       bank_swap          <= 1'b0;
       swap_at_apply      <= 1'b0;
       use_shadow         <= 1'b0;
+      update_restart     <= 1'b0;
+      first_count        <= 1'b0;
       commit_done_toggle <= 1'b0;
       commit_pending     <= 1'b0;
       requested          <= 1'b1;
@@ -183,6 +194,7 @@ module dp_control
       load_gains         <= 1'b0;
     end else begin
       build_start <= 1'b0;
+      update_restart <= 1'b0;
       bank_swap   <= 1'b0;
       swap_at_apply <= 1'b0;
       gain_write  <= 1'b0;
@@ -224,14 +236,20 @@ module dp_control
             loading        <= 1'b1;
             load_gains     <= manual_gain;
             use_shadow     <= manual_gain;
+            first_count    <= 1'b1;
           end
         end
 
         BUILD: begin
           if (period_tick && skip_tick) skip_tick <= 1'b0;
           else if (period_tick && !built) begin
-            periods <= periods + 10'd1;
-            built   <= periods == 10'(BUILD_PERIODS - 1);
+            periods     <= periods + 10'd1;
+            built       <= periods == 10'(BUILD_PERIODS - 1);
+            first_count <= 1'b0;
+            if (first_count && !first_late) begin
+              use_shadow     <= 1'b1;
+              update_restart <= 1'b1;
+            end
           end
           if (built) begin
             if (!bank_ready) commit_late <= 1'b1;
@@ -292,6 +310,22 @@ module dp_control
   end
 
   assign slot_target = targets_valid ? targets[target_address] : '0;
+
+  // Count the periods after the first block of the alignment. first_late rises at the start of
+  // period N_b + 325, so a commit whose first counted period starts no later has its build done
+  // by the first update at N_b + 1024.
+  always_ff @(posedge clk_dp) begin
+    if (rst_dp) begin
+      first_periods <= '0;
+      first_late    <= 1'b1;
+    end else if (first_block) begin
+      first_periods <= '0;
+      first_late    <= 1'b0;
+    end else if (period_tick && !first_late) begin
+      first_periods <= first_periods + 9'd1;
+      first_late    <= first_periods == 9'(1024 - BUILD_PERIODS);
+    end
+  end
 
   // period ticks: one per period while the datapath runs, one per 11 cycles otherwise
 

@@ -522,7 +522,7 @@ module ifagg_top
 
   logic                   aligned_dp;
   logic                   hold;
-  logic                   block_end, gain_apply, use_shadow;
+  logic                   block_end, gain_apply, use_shadow, update_restart;
   logic                   build_start, bank_ready, bank_swap, swap_at_apply;
   logic [SLOTS-1:0]       slot_enable;
   logic [SLOTS-1:0][5:0]  slot_bin;
@@ -546,12 +546,25 @@ module ifagg_top
   // hold from the fall of the link or the forwarded clock
   assign hold = !dp_link_up || !clock_present || link_reset_dp;
 
+  // Note the first block and the first gain update of each alignment. Until that update the
+  // output is at zero, so a commit switches at once. The commit control counts from the end of
+  // the first block to tell whether a commit's build ends by that update.
+  logic before_update, before_block;
+
+  always_ff @(posedge clk_dp) begin
+    if (rst_dp || gain_apply) before_update <= 1'b0;
+    else if (dp_start_control) before_update <= 1'b1;
+    if (rst_dp || block_end) before_block <= 1'b0;
+    else if (dp_start_control) before_block <= 1'b1;
+  end
+
   // The commit control takes its switch-at-once flag a cycle late. The flag comes from the link
   // band and the switch enables every committed setting, so the unregistered path crossed the
   // die twice in one cycle. A commit under hold switches one cycle later at most.
   logic commit_immediate;
 
-  always_ff @(posedge clk_dp) commit_immediate <= manual_gain_dp || (hold && ramp_zero);
+  always_ff @(posedge clk_dp)
+    commit_immediate <= manual_gain_dp || (hold && ramp_zero) || before_update;
 
   /* verilator lint_off PINCONNECTEMPTY */
   dp_control u_dp_control (
@@ -564,10 +577,12 @@ module ifagg_top
     .commit_toggle      (commit_toggle),
     .commit_done_toggle (commit_done_toggle),
     .immediate          (commit_immediate),
+    .first_block        (before_block),
     .manual_gain        (manual_gain_dp),
     .block_end          (block_end),
     .gain_apply         (gain_apply),
     .use_shadow         (use_shadow),
+    .update_restart     (update_restart),
     .build_start        (build_start),
     .bank_ready         (bank_ready),
     .bank_swap          (bank_swap),
@@ -674,6 +689,7 @@ module ifagg_top
     .valid               (bin_valid),
     .block_end           (block_end),
     .gain_apply          (gain_apply),
+    .update_restart      (update_restart),
     .gains_valid         (gains_valid),
     .backoff_events      (backoff_events),
     .window_energy       (cancel_energy),

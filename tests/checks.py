@@ -62,10 +62,13 @@ CHECKS = [
     {"name": "top-agc-commit-hold", "command": "python3 tb/top/run_top.py agc_commit_hold",
      "timeout": 900},
     {"name": "top-agc-commit-early", "command": "python3 tb/top/run_top.py agc_commit_early",
-     "timeout": 900,
-     "known_miss": "a commit whose builder ends before the first update with the link up takes "
-                   "effect at once in the model but at the next block update in the image, "
-                   "which opens the ramp one block late"},
+     "timeout": 900},
+    {"name": "top-agc-commit-early-last",
+     "command": "python3 tb/top/run_top.py agc_commit_early_last", "timeout": 900},
+    {"name": "top-agc-commit-early-next",
+     "command": "python3 tb/top/run_top.py agc_commit_early_next", "timeout": 900},
+    {"name": "top-agc-commit-restart", "command": "python3 tb/top/run_top.py agc_commit_restart",
+     "timeout": 900},
     {"name": "top-capture-pin", "command": "python3 tb/top/run_top.py capture_pin", "timeout": 900},
     {"name": "top-capture-register", "command": "python3 tb/top/run_top.py capture_register",
      "timeout": 900},

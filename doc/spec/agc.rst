@@ -112,7 +112,12 @@ reached clk_dp) is built from the shadow values by period ``Pc + 700``. It takes
   that is at ``(k+1) N_b + 1024`` for the smallest ``k`` with ``(k+1) N_b >= Pc + 700``. The
   gain computed from block ``k`` already uses the new targets and enables;
 - in manual gain mode, and whenever the output is at zero (link lost, or before the ramp-up
-  start), at ``Pc + 700``.
+  start), at ``Pc + 700``. Before the ramp-up start means ``Pc + 700 <= N_b + 1024``, the
+  period of the first update of the alignment, whether or not block 0 is usable.
+
+A commit that takes effect by the first update of an alignment is in force for that update, so
+the gain from block 0 is computed with the new targets and enables. This holds even when the
+request comes after block 0 has ended, up to ``Pc = N_b + 324``.
 
 The ramp-up never starts while a commit is pending. If a commit is pending at the ramp-up
 start, the ramp-up starts at the period at which the commit takes effect. In automatic gain

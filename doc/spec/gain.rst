@@ -155,6 +155,16 @@ At the end of period ``(k+1) N_b + 1023`` the updated slots' bank bits flip, the
 clear, and every backoff is released except those with the hold bit. If the run is not finished
 then, the update is skipped and ``controller_late`` is set.
 
+A commit that switches before the first update of an alignment changes the targets and enables
+of that update (Gain control and feedback, Configuration commit). ``dp_control`` then turns
+``update_enable`` and the target port to the shadow values at the commit's first counted
+period, ``Pc + 1``. If the run of block 0 has already started, ``update_restart`` runs it
+again. The unit stops the controller for one cycle, which drops its requests, and starts it
+one cycle later, so that a result granted in the stop cycle is written before the slots are
+cleared. Results of the first run that went to the idle bank are written over or stay unused.
+The latest restart comes at the start of period ``N_b + 325``, which leaves 699 periods
+(7,456 cycles) for a run of at most about 7,100 cycles with 52 enabled slots.
+
 Manual gain mode
 ----------------
 
@@ -257,7 +267,8 @@ Ports
    * - ``update_enable[51:0]``
      - in
      - enables for the update being computed: the shadow enables while a commit waits for this
-       update, otherwise the committed ones
+       update or will switch before the first update of the alignment, otherwise the committed
+       ones
    * - ``target_slot[5:0]``, ``slot_target[30:0]``
      - out, in
      - target read port. ``slot_target`` must be valid ``TARGET_LATENCY`` cycles after
@@ -288,6 +299,11 @@ Ports
    * - ``gain_apply``
      - out
      - with output word 8 of period ``(k+1) N_b + 1023`` of every block, used or not
+   * - ``update_restart``
+     - in
+     - one-cycle pulse: compute the pending update again from the start, because a commit
+       now changes its targets and enables. Ignored unless the update is pending and its
+       block sums are ready
    * - ``gains_valid``
      - out
      - every enabled slot has a gain of this alignment (automatic gain mode), or manual gains

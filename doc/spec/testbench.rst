@@ -754,8 +754,17 @@ Cases
        at 4,096
    * - ``agc_commit_early``
      - The same commit requested at segment period 515, so its 700 periods end inside the
-       second block, before the ramp-up start, where the commit rule applies it at once. The
-       image switches at the update at 3,072 instead, and the case is a known miss
+       second block, before the ramp-up start. It switches at once, at period 1,200 of the
+       alignment, and the update at 2,048 already gives slot 8 its gain
+   * - ``agc_commit_early_last``
+     - The same commit requested at segment period 1,363, after block 0 has ended and after
+       the run of its update has started. Its 700 periods end at 2,048, the first update, so
+       it still switches at once, and the run is restarted with the new targets and enables. A
+       request one period later would change 131,413 DAC samples
+   * - ``agc_commit_early_next``
+     - The same commit requested at segment period 1,364, one period too late to switch before
+       the first update, so it waits for the block that ends at 3,072 and switches at the
+       update at 4,096
 
 The full-size versions run outside CI with ``make top-long``: ``agc_auto_long``,
 ``agc_step_long``, ``agc_hot_long``, ``agc_loss_long`` and ``agc_commit_long`` use 48 slots and
@@ -974,8 +983,9 @@ model only in cases with one alignment, and CANCEL_ENERGY is judged from five re
 mid-traffic, each of which must equal one of the model's window values. The automatic gain
 cases align on frame 3, and their references hold for alignment frames 0 to 5 only. No
 automatic gain case has a hot slot across a loss, where the image holds a backoff and the
-model of the next segment starts without one. ``agc_commit_early`` stays in CI as a known miss
-(a commit whose build ends before the first update switches a block late in the image). The
+model of the next segment starts without one. The commit cases before the first update use
+``BL = 1`` and 9 slots only, so the restart of a run with 52 enabled slots, whose time budget
+is derived in Slot power detectors and gain (Gain controller), is not exercised at the pins. The
 DAC reset of ``dac_reset_schedule`` is released after the read match, and ``tb_timebase`` resets
 the DAC domain only in ``ALIGNED``, so a DAC reset that takes hold after ``dp_start`` and ends
 before the read match, where the first read start is taken as scheduled and the restart repeats

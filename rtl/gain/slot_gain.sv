@@ -57,6 +57,7 @@ module slot_gain
   // block timing for the configuration commit
   output logic                 block_end,
   output logic                 gain_apply,
+  input  logic                 update_restart,
 
   // status
   output logic                 gains_valid,
@@ -332,6 +333,7 @@ module slot_gain
   logic        done_ready, done_bank;
   logic [2:0]  done_units;
   logic        run_start, scan_overrun;
+  logic        update_restart_seen, rerun_stop, rerun_start;
 
   typedef enum logic [1:0] { READ_SHORT, READ_HOT0, READ_HOT1, READ_BLOCK } scan_read_t;
 
@@ -352,7 +354,6 @@ module slot_gain
 
   always_ff @(posedge clk) begin
     scan_block_done <= scan_finish && scan_last;
-    run_start       <= 1'b0;
 
     if (scan_finish) scan_done <= 1'b1;
     if (scan_settle != 0) scan_settle <= scan_settle - 1'b1;
@@ -395,7 +396,21 @@ module slot_gain
       done_ready <= 1'b1;
       done_bank  <= scan_block_bank;
       done_units <= scan_units;
-      run_start  <= !abort && update_pending;
+    end
+    run_start <= (scan_block_done || rerun_start) && !abort && update_pending;
+  end
+
+  // Run a pending update again when a commit switches before it with new targets and enables.
+  // Stop the controller two cycles ahead of the new start, which drops its requests, so that a
+  // result granted in the stop cycle has marked its slot before the start clears the marks.
+  always_ff @(posedge clk) begin
+    update_restart_seen <= update_restart;
+    rerun_stop          <= update_restart_seen && done_ready && update_pending && !abort;
+    rerun_start         <= rerun_stop;
+    if (rst) begin
+      update_restart_seen <= 1'b0;
+      rerun_stop          <= 1'b0;
+      rerun_start         <= 1'b0;
     end
   end
 
@@ -819,7 +834,7 @@ module slot_gain
     .clk           (clk),
     .rst           (rst),
     .start         (run_start),
-    .abort         (abort),
+    .abort         (abort || rerun_stop),
     .busy          (controller_busy),
     .job_pending   (job_pending),
     .job_waiting   (job_waiting),

@@ -41,7 +41,7 @@ nets with two drivers and for kept register copies, the floorplan applied to the
 (`flow/build.py floorplan`, no placement), the timing reader and nextpnr's hold check on two
 small routed cases (`tests/cases/timing_small`, `tests/cases/hold_planted`), the placement dump
 that every place and route run writes before routing (`flow/dump_check.sh`), and three planted
-bugs that the checks must catch. Two checks are known misses, listed under Known issues.
+bugs that the checks must catch. One check is a known miss, listed under Known issues.
 
 The FPGA tools must be on the path: Yosys with `read_slang` built in, nextpnr-ecp5 with the
 Trellis database, ecppack, Verilator 5.046 and Icarus Verilog. `.ci/run` checks them, installs
@@ -81,7 +81,7 @@ RTL is not that of the release. It holds again the fixes for the loss toggle and
 rows 26 and 36, which were taken out after the release because the release targets of the
 image with them (runs U26 and U27, `runs/pnr-tenth.md`) missed. The release figures below are
 those of 30ef51b and do not stand for the head's netlist. The four-state run also reads
-FRAMING_LOSSES, which fails on the release RTL. Two CI checks are known misses, and the known
+FRAMING_LOSSES, which fails on the release RTL. One CI check is a known miss, and the known
 issues list every open item.
 
 Figures come from the run records in `runs/`; each names its command and commit.
@@ -94,7 +94,7 @@ Figures come from the run records in `runs/`; each names its command and commit.
 | Steady case backoff (model) | none | 0 in 30 ms | met |
 | Hot carrier (model) | others at most 3%, clipping below 1e-6 | 0.77%, 0 clipped | met |
 | Mirror rejection (model) | 70.5 dB derived | 75.4 dB at the band edge | met |
-| RTL against the model, top level | bit for bit | every top-level case in CI passes in `.ci/run` with an empty HOME on a clean clone of commit e035358 (55 passed, 0 failed, 792 s, four known misses), except the three top-level known misses below: link, loss, reset, drift, LANE_DELAY, commit, automatic gain (pins and SLOT_GAIN read-back), capture and statistics cases | met except three cases |
+| RTL against the model, top level | bit for bit | every top-level case in CI passes in `.ci/run` with an empty HOME on a clean clone of commit e035358 (55 passed, 0 failed, 792 s, four known misses), except the top-level known misses of that commit: link, loss, reset, drift, LANE_DELAY, commit, automatic gain (pins and SLOT_GAIN read-back), capture and statistics cases. `agc_commit_early` passes since the fix of design review row 40, which added `agc_commit_early_last`, `agc_commit_early_next` and `agc_commit_restart`; `reset_control` is still a known miss | met except `reset_control` |
 | Automatic gain at full size | bit for bit, 48 slots, default AGC block | the five `agc_*_long` cases of `make top-long` pass on a clean clone of commit 30ef51b (`runs/full-length.md`) | met |
 | Capture of 24,576 samples | every sample equal to the model | `make capture-full` passes at commit ddefdb5 (867 s of simulation) | met |
 | Full-length run | 48 slots at full load, no FIFO overflow or underflow | `slots48_long`, 1.0 ms of link, 496,960 DAC samples equal, 0 overflows, 0 underflows, on a clean clone of commit 30ef51b (`runs/full-length.md`) | met (manual gain) |
@@ -166,14 +166,16 @@ probe or by reasoning.
   first alignment of `latency_sweep` read 2,301 ticks in runs at commits 713f564 and 4550d6e,
   and the third of `resets` at 5623ee5; at commits bd4c90b and 01a247d every alignment of both
   read 2,300.
-- Two top-level cases fail and stay in CI as known misses:
+- One top-level case fails and stays in CI as a known miss:
   `reset_control` (the image has no reset of the control domain alone, so the testbench forces
   the board reset; the datapath then commits the shadow registers by itself while the host
-  writes them again, and the ramp opens on that configuration before the host's commit) and
-  `agc_commit_early` (a commit whose 700 periods end before the first update after an
-  alignment, with the link up, takes effect at once in the model and the specification but
-  waits for the next block update in the image; 65,891 DAC samples differ; the controller would
-  also need the shadow values for the first update).
+  writes them again, and the ramp opens on that configuration before the host's commit).
+- A commit that switches before the first update of an alignment restarts the controller's
+  run of that update when the run has already begun (design review row 40). With 52 enabled
+  slots the latest restart leaves 7,456 cycles for a run of about 7,100, a figure derived and
+  not simulated: the commit cases at the pins have 9 slots. Out of context the slot gain grew
+  by 59 LUT4 and 3 flip-flops with that change (`runs/ooc-slot_gain.md`), more than the added
+  logic, and the change has not been placed and routed in the full image.
 - The lane aligner's later match is written as three terms and one LUT, but synthesis still
   merges the terms with the offset compares and leaves three LUT levels between the pins' word
   and `later_match` in the aligner alone and four on seed 1 of run U23; a `keep` on the terms

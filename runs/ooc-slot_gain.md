@@ -161,3 +161,36 @@ margin shift, and made the controller's state one-hot; 06b0d33 takes the one-hot
 Commit 30ef51b takes the registered table writes back and keeps the clamp cycle and the margin
 register. `flow/ooc/slot_gain.sh` on clones, seeds 1 and 2, after routing: 137.40 and
 137.44 MHz against 110. Seeds 3 and 4 were not run.
+
+## Restart of the first update (design review row 40)
+
+The slot gain gained the `update_restart` input, three flip-flops that stop the controller for
+one cycle and start the pending update's run again, and a wider start condition. The figures
+come from `SEED=1 bash flow/ooc/slot_gain.sh` and then `SEED=2`, one after the other, on a
+clone of the parent commit 9aa5d83 and on the change, after routing.
+
+| Figure | 9aa5d83 | With the restart |
+|---|---|---|
+| LUT4 after synthesis | 4,447 | 4,506 |
+| CCU2C after synthesis | 810 | 810 |
+| TRELLIS_COMB after packing | 7,009 | 7,068 |
+| TRELLIS_FF | 4,446 | 4,449 |
+| Fmax, seed 1 | 127.40 MHz | 129.84 MHz |
+| Fmax, seed 2 | 136.52 MHz | 120.25 MHz |
+
+The added logic accounts for a few LUTs only. The rest of the 59 comes from synthesis, which
+maps the unit differently after any change here: the restart without the controller stop
+gave 4,488 LUT4, and that version with its start condition written as two assignments 4,500.
+
+```
+after, seed 1: Info: Max frequency for clock 'clk': 129.84 MHz (PASS at 110.00 MHz)
+               s0_hold (61,61) -> (67,31) into the controller's write grant and slot_word
+               enable, 1.71 ns logic, 5.99 ns routing
+after, seed 2: Info: Max frequency for clock 'clk': 120.25 MHz (PASS at 110.00 MHz)
+               feedback.over into the backoff set logic, 1.29 ns logic, 7.02 ns routing
+```
+
+The worst path of seed 2 is the feedback's over-budget flag into the backoff set logic, which
+did not change. The path of seed 1 starts at `s0_hold`, which reaches the controller's stop
+with `rerun_stop` now, and crosses 30 rows in its first route. Both seeds stay above 110 MHz.
+Seeds 3 and 4 were not run, and the change has not been placed and routed in the full image.
