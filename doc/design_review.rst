@@ -559,10 +559,14 @@ whether the covering check exists and what it showed.
      - Top-level cases ``agc_commit_early`` (request before block 0 ends),
        ``agc_commit_restart`` (request during the run of block 0), ``agc_commit_early_last``
        (the last period that switches at once) and ``agc_commit_early_next`` (one period
-       later, switching at the update at 4,096)
+       later, switching at the update at 4,096). CI check ``gain-restart`` restarts the
+       unit's update runs with unchanged targets and enables
      - fixed: the four cases pass, exact at every compared tick and in all 36 SLOT_GAIN reads.
        With the restart disabled ``agc_commit_early_last`` gave 65,891 mismatches and
-       ``agc_commit_restart`` 3 differing SLOT_GAIN reads. Out of context, seeds 1 and 2:
+       ``agc_commit_restart`` 3 differing SLOT_GAIN reads. ``gain-restart`` passes with 69
+       restarts per scenario (68 during a run), fails with 309,865 checks when the restart only
+       stops the run, and also passes without the stop cycle, which it cannot tell apart.
+       Out of context, seeds 1 and 2:
        129.84 and 120.25 MHz against 127.40 and 136.52 before, 7,068 against 7,009 TRELLIS_COMB and
        4,449 against 4,446 flip-flops. ``dp_control`` alone grew from 272 to 285 LUT4, 15 to
        20 CCU2C and 483 to 495 flip-flops. Not placed and routed in the full image

@@ -18,6 +18,7 @@ CHECKS = [
     {"name": "output-developer", "command": "python3 tb/out/run.py", "timeout": 900},
     {"name": "link-developer", "command": "python3 tb/link/run.py", "timeout": 900},
     {"name": "gain-developer", "command": "python3 tb/gain/run.py", "timeout": 900},
+    {"name": "gain-restart", "command": "python3 tb/gain/run.py --restart-step 7", "timeout": 900},
     {"name": "gain-commit-loss", "command": "sh tb/gain/commit_loss.sh", "timeout": 300},
     {"name": "filterbank-developer", "command": "sh tb/fb/run.sh", "timeout": 900},
     {"name": "registers", "command": "sh tb/ctl/run.sh", "timeout": 600},

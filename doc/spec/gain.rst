@@ -165,6 +165,13 @@ cleared. Results of the first run that went to the idle bank are written over or
 The latest restart comes at the start of period ``N_b + 325``, which leaves 699 periods
 (7,456 cycles) for a run of at most about 7,100 cycles with 52 enabled slots.
 
+``tb/gain/run.py --restart-step 7`` (CI check ``gain-restart``) runs the automatic gain
+scenarios with every update run restarted, each restart 7 cycles later after its start than
+the one before, up to the latest restart that ``dp_control`` can ask for. The targets and
+enables stay the same, so every update must equal that of the undisturbed run. This shows that
+a restart in any controller state gives a complete update in time, but it cannot show a stale
+slot mark, because every slot is written again by the new run.
+
 Manual gain mode
 ----------------
 

@@ -765,6 +765,10 @@ Cases
      - The same commit requested at segment period 1,364, one period too late to switch before
        the first update, so it waits for the block that ends at 3,072 and switches at the
        update at 4,096
+   * - ``agc_commit_restart``
+     - The same commit requested at segment period 1,100, while the controller's run of the
+       first update is at slot 3. The run restarts with the new targets and enables, so slot 2
+       keeps its gain and slot 8 gets one at 2,048
 
 The full-size versions run outside CI with ``make top-long``: ``agc_auto_long``,
 ``agc_step_long``, ``agc_hot_long``, ``agc_loss_long`` and ``agc_commit_long`` use 48 slots and

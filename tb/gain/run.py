@@ -22,6 +22,7 @@ RTL = [os.path.join(ROOT, "rtl", "ifagg_pkg.sv"),
 LINT = os.path.join(HERE, "lint.vlt")
 BENCH = os.path.join(HERE, "slot_gain_tb.sv")
 SCENARIOS = (("agc", 48), ("agc_all", 48), ("agc_52", 52), ("events", 48), ("gain", 48))
+RESTART_SCENARIOS = ("agc", "agc_all", "agc_52")
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$", re.M)
 
 
@@ -38,12 +39,18 @@ def tail(path, lines=20):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--restart-step", type=int, default=0,
+                        help="restart every update run in mid-run, each restart this many "
+                             "cycles later than the last, on the automatic gain scenarios")
     args = parser.parse_args()
-    os.makedirs(OUT, exist_ok=True)
+    out = OUT + "_restart" if args.restart_step else OUT
+    scenarios = [(name, active) for name, active in SCENARIOS
+                 if not args.restart_step or name in RESTART_SCENARIOS]
+    os.makedirs(out, exist_ok=True)
     passed = failed = 0
 
     print("run: lint", flush=True)
-    log = os.path.join(OUT, "lint.log")
+    log = os.path.join(out, "lint.log")
     if run(["verilator", "--lint-only", "-Wall", LINT] + RTL + ["--top-module", "slot_gain"],
            log) == 0:
         passed += 1
@@ -53,12 +60,12 @@ def main():
 
     print("run: vectors", flush=True)
     jobs = {}
-    for name, _ in SCENARIOS:
-        log = os.path.join(OUT, "vectors_%s.log" % name)
+    for name, _ in scenarios:
+        log = os.path.join(out, "vectors_%s.log" % name)
         handle = open(log, "w")
         jobs[name] = (subprocess.Popen(
             [sys.executable, os.path.join(HERE, "gain_vectors.py"), name,
-             os.path.join(OUT, name), "--seed", str(args.seed)],
+             os.path.join(out, name), "--seed", str(args.seed)],
             stdout=handle, stderr=subprocess.STDOUT), handle, log)
     for name, (process, handle, log) in jobs.items():
         process.wait()
@@ -69,10 +76,10 @@ def main():
             failed += 1
 
     benches = {}
-    for active in sorted({active for _, active in SCENARIOS}):
+    for active in sorted({active for _, active in scenarios}):
         print("run: build with %d active slots" % active, flush=True)
-        obj = os.path.join(OUT, "obj%d" % active)
-        log = os.path.join(OUT, "build%d.log" % active)
+        obj = os.path.join(out, "obj%d" % active)
+        log = os.path.join(out, "build%d.log" % active)
         command = ["verilator", "--binary", "--timing", "-j", "4", "--timescale", "1ns/1ps",
                    "-O2", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-GSLOTS_ACTIVE=%d" % active,
                    "-Mdir", obj, LINT] + RTL + [BENCH, "--top-module", "slot_gain_tb"]
@@ -82,18 +89,20 @@ def main():
             continue
         benches[active] = os.path.join(obj, "Vslot_gain_tb")
 
-    for name, active in SCENARIOS:
+    for name, active in scenarios:
         if active not in benches:
             failed += 1
             continue
         print("run: %s" % name, flush=True)
         start = time.time()
-        log = os.path.join(OUT, "sim_%s.log" % name)
-        code = run([benches[active], "+vectors=" + os.path.join(OUT, name)], log)
+        log = os.path.join(out, "sim_%s.log" % name)
+        code = run([benches[active], "+vectors=" + os.path.join(out, name),
+                    "+restart_step=%d" % args.restart_step], log)
         text = open(log, errors="replace").read()
         found = SUMMARY.findall(text)
         for line in text.splitlines():
-            if line.startswith("slot_gain_tb:") and ("cycles," in line or "backoff events" in line):
+            if line.startswith("slot_gain_tb:") and ("cycles," in line or "backoff events" in line
+                                                     or "restarts" in line):
                 print("    " + line)
         if code != 0 or not found:
             print(tail(log))
@@ -105,7 +114,7 @@ def main():
         failed += int(found[-1][1])
 
     print("run: model comparison", flush=True)
-    log = os.path.join(OUT, "compare_model.log")
+    log = os.path.join(out, "compare_model.log")
     code = run([sys.executable, os.path.join(HERE, "compare_model.py"), "--seed",
                 str(args.seed)], log)
     text = open(log).read()

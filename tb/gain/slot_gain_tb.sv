@@ -38,6 +38,7 @@ module slot_gain_tb
   logic [3:0]        word;
   logic              period_last, period_odd, valid;
   logic              block_end, gain_apply;
+  logic              update_restart;
   logic              gains_valid;
   logic [31:0]       backoff_events;
   logic [31:0]       window_energy;
@@ -224,6 +225,40 @@ module slot_gain_tb
     end
   end
 
+  // With +restart_step, restart every update run in mid-run, each restart that many cycles
+  // later after its start than the one before, as long as the restart leaves the run the
+  // 699 periods of the latest one that dp_control asks for. The enables and targets do not
+  // change, so every update must come out as without the restarts.
+  int restart_step = 0;
+  int restart_delay = 0;
+  int restart_wait = -1;
+  int restarts = 0;
+  int restarts_busy = 0;
+
+  initial begin
+    update_restart = 1'b0;
+    if (!$value$plusargs("restart_step=%d", restart_step)) restart_step = 0;
+  end
+
+  always @(negedge clk) begin
+    update_restart = 1'b0;
+    if (!rst && restart_step != 0) begin
+      if (dut.run_start) begin
+        restart_wait = restart_delay;
+      end else if (restart_wait > 0) begin
+        restart_wait--;
+      end else if (restart_wait == 0) begin
+        restart_wait = -1;
+        if (dut.update_pending && dut.instant_pending && dut.instant_count >= 11'd700) begin
+          update_restart = 1'b1;
+          restarts++;
+          if (dut.controller_busy) restarts_busy++;
+          restart_delay = (restart_delay + restart_step) % 1500;
+        end
+      end
+    end
+  end
+
   // drive the stimulus on the falling edge
   initial begin
     string vectors;
@@ -329,6 +364,12 @@ module slot_gain_tb
              cycles, words_seen, readbacks_seen, instants_seen, run_longest);
     $display("slot_gain_tb: backoff events %0d, controller_late %0d, feedback_late %0d, sequence_error %0d, memory collisions %0d",
              backoff_events, controller_late, feedback_late, sequence_error, collisions);
+    if (restart_step != 0) begin
+      $display("slot_gain_tb: %0d restarts, %0d of them with the controller busy", restarts,
+               restarts_busy);
+      if (restarts_busy != 0) passed++;
+      else fail("no restart came during a controller run");
+    end
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

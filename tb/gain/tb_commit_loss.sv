@@ -67,6 +67,7 @@ module tb_commit_loss;
     .valid               (valid),
     .block_end           (block_end),
     .gain_apply          (gain_apply),
+    .update_restart      (1'b0),
     .gains_valid         (gains_valid),
     .backoff_events      (backoff_events),
     .window_energy       (window_energy),

@@ -31,7 +31,7 @@ make test
 runs every CI check, five at a time (`CI_JOBS` sets the number), and ends with a line
 `N passed, N failed in S s`. Each check's log is in `build/ci/`. The checks are: tool
 versions, constraints against the clock and pin plan, table generation, the model's self-tests
-and unit tests, Verilator lint of the whole image, the unit and developer testbenches, the
+and unit tests, Verilator lint of the whole image, the unit and developer testbenches (the slot gain's once more with every update run restarted), the
 cancellation stage's check of a bank swap against a builder write, the
 register and capture buffer testbenches, every top-level case bit for bit against the model
 (link, loss, reset, drift, LANE_DELAY, commit, automatic gain, capture and statistics cases),
@@ -172,10 +172,14 @@ probe or by reasoning.
   writes them again, and the ramp opens on that configuration before the host's commit).
 - A commit that switches before the first update of an alignment restarts the controller's
   run of that update when the run has already begun (design review row 40). With 52 enabled
-  slots the latest restart leaves 7,456 cycles for a run of about 7,100, a figure derived and
-  not simulated: the commit cases at the pins have 9 slots. Out of context the slot gain grew
-  by 59 LUT4 and 3 flip-flops with that change (`runs/ooc-slot_gain.md`), more than the added
-  logic, and the change has not been placed and routed in the full image.
+  slots the latest restart leaves 7,456 cycles for a run of about 7,100. The commit cases at
+  the pins have 9 slots, and `gain-restart` restarts 52-slot runs with unchanged targets and
+  enables, which cannot show a stale slot mark. The cycle in which the controller is stopped
+  before the new start is not shown to be needed: `gain-restart` also passes without it. Only
+  `agc_commit_restart` restarts a run whose enables change, at one phase of the run. Out of
+  context the slot gain grew by 59 LUT4 and 3 flip-flops with that change
+  (`runs/ooc-slot_gain.md`), more than the added logic, and the change has not been placed
+  and routed in the full image.
 - The lane aligner's later match is written as three terms and one LUT, but synthesis still
   merges the terms with the offset compares and leaves three LUT levels between the pins' word
   and `later_match` in the aligner alone and four on seed 1 of run U23; a `keep` on the terms
