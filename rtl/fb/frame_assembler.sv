@@ -93,16 +93,44 @@ module frame_assembler
   logic [63:0] bin_hit;
   logic [2:0]  bin_lane [64];
 
-  always_comb begin
-    for (int k = 0; k < 64; k++) begin
-      bin_hit[k]  = 1'b0;
-      bin_lane[k] = '0;
-      for (int v = 0; v < WORD_SAMPLES; v++) begin
-        if (lane_enable[v] && lane_bin[v] == 6'(k)) begin
-          bin_hit[k]  = 1'b1;
-          bin_lane[k] = 3'(v);
+  // Give each bank's tracking its own copy of the lanes' bins and enables, because one copy
+  // spread over all 64 bins took routes of up to 8.47 ns (runs U28 and U30)
+  for (genvar k1 = 0; k1 < BANKS; k1++) begin : g_track
+    logic [WORD_SAMPLES-1:0] track_enable;
+    logic [5:0]              track_bin [WORD_SAMPLES];
+
+    (* keep *) always_ff @(posedge clk_dp) begin
+      if (rst_dp) begin
+        track_enable <= '0;
+        for (int v = 0; v < WORD_SAMPLES; v++) track_bin[v] <= '0;
+      end else begin
+        for (int v = 0; v < WORD_SAMPLES; v++) begin
+          track_enable[v] <= bin_valid && bin_word < 4'(SLOT_WORDS) && word_enable[v][bin_word];
+          track_bin[v]    <= word_bin[v][bin_word];
         end
       end
+    end
+
+    logic [7:0] hit;
+    logic [2:0] lane [8];
+
+    always_comb begin
+      for (int k2 = 0; k2 < 8; k2++) begin
+        hit[k2]  = 1'b0;
+        lane[k2] = '0;
+        for (int v = 0; v < WORD_SAMPLES; v++) begin
+          if (track_enable[v] && track_bin[v] == 6'(8*k1+k2)) begin
+            hit[k2]  = 1'b1;
+            lane[k2] = 3'(v);
+          end
+        end
+      end
+    end
+
+    assign bin_hit[8*k1 +: 8] = hit;
+
+    for (genvar k2 = 0; k2 < 8; k2++) begin : g_bin
+      assign bin_lane[8*k1+k2] = lane[k2];
     end
   end
 
@@ -153,7 +181,6 @@ module frame_assembler
 
   // Look up the winning lane of bin 8 k1 + k2 one cycle ahead of the data
   logic                    read_active;
-  logic [2:0]              read_index;
   logic                    read_odd;
   logic [1:0]              read_mod3;
   logic [WORD_SAMPLES-1:0] read_lane [BANKS];
@@ -161,12 +188,10 @@ module frame_assembler
   always_ff @(posedge clk_dp) begin
     if (rst_dp) begin
       read_active <= 1'b0;
-      read_index  <= '0;
       read_odd    <= 1'b0;
       read_mod3   <= '0;
     end else begin
       read_active <= select_active;
-      read_index  <= select_index;
       read_odd    <= select_odd;
       read_mod3   <= select_mod3;
     end
@@ -201,6 +226,17 @@ module frame_assembler
     end
   end
 
+  // Give each bank's six memories their own read address, because one register driving all
+  // 48 took a route of 9.08 ns (run U30 seed 1)
+  for (genvar b = 0; b < BANKS; b++) begin : g_read
+    logic [3:0] read_address;
+
+    (* keep *) always_ff @(posedge clk_dp) begin
+      if (rst_dp) read_address <= '0;
+      else read_address <= {select_odd, select_index};
+    end
+  end
+
   // Write each sample into the bank of its bin, one memory per lane and bank
   logic [2*BIN_W-1:0] bank_data [WORD_SAMPLES][BANKS];
 
@@ -213,7 +249,7 @@ module frame_assembler
           memory[{word_odd, lane_bin[v][2:0]}] <= lane_data[v];
       end
 
-      assign bank_data[v][b] = memory[{read_odd, read_index}];
+      assign bank_data[v][b] = memory[g_read[b].read_address];
     end
   end
 
