@@ -125,3 +125,32 @@ are again those of release 1.0, combinational between fabric registers, where th
 ramp step in the output chain's band for seed 6's route. The datapath control's box stays: its
 route into the pulse builder failed here, and its routes into the slot gain did not fail in run
 U28. Placement of seed 1: `pnr-eleventh-u29s1.png`, key in `pnr-eleventh-u29s1.txt`.
+
+## Run U30 (commit 6efc5a1)
+
+Commit 6efc5a1 holds the netlist of run U28 with the output chain of release 1.0 again, the
+ramp step copy of d42f82f, the board reset rule (design review row 40: no commit of the
+datapath's own and no arming before the host's first commit), and the saturating clip counters
+with the read-back time-out fix in `regs`. Release target on a fresh clone.
+
+| Seed | Router2 iterations, least overuse | clk_ts | clk_link | clk_dac | clk_dp | clk_ctl | Hold, least slack |
+|---|---|---|---|---|---|---|---|
+| 1 | 83, 0 | 309.60 | **122.65** | 158.23 | **69.94** | 77.63 | met, 0.24 ns |
+| 2 | 51, 0 | 275.86 | 131.75 | 140.96 | **71.18** | 77.30 | met, 0.24 ns |
+| 3 | 54, 0 | 299.49 | 127.11 | 144.26 | **73.53** | 77.89 | met, 0.24 ns |
+| 4 | 95, 0 | 273.15 | 132.49 | 159.90 | **78.90** | 72.69 | met, 0.24 ns |
+
+Every seed routed and missed clk_dp, in two units above all:
+
+| Seed | Failing clk_dp endpoints by unit (worst slack) |
+|---|---|
+| 1 | frame assembler (53, -2.09 ns): `select_index` (53,23) to a lane memory's read address (21,60), a 9.08 ns route, then the lane selection; clk_link one later match (-0.01 ns) |
+| 2 | gain controller (13, -1.84 ns): `state` (2,45) through the slot gain's fetch grant and run start, routes of 5.42 and 3.20 ns at the left edge; frame assembler (1, -0.10 ns) |
+| 3 | IFFT bank rotation into a bank memory (12, -1.39 ns, a 7.09 ns route), stage 2 peak magnitude (1, -0.97 ns) |
+| 4 | frame assembler bin tracking (5, -0.47 ns) |
+
+The frame assembler failed on three seeds, through its one read address register for the 48
+lane memories and its one copy of the lanes' bins for the tracking of all 64 bins. Commit
+3a41bcb gives each of the eight banks a kept copy of both, loaded like the originals. The gain
+controller's loop through the slot gain's fetch grant was not changed. Placement of seed 1:
+`pnr-eleventh-u30s1.png`, key in `pnr-eleventh-u30s1.txt`.
