@@ -175,3 +175,16 @@ Block RAMs read as unknown until written, which is more pessimistic than the sil
 block RAMs start at 0 (the `--zero-rams` run removes that difference). Icarus compiles the image
 in about 7 minutes and simulates the 278 us of the run in about 13 minutes, so the run stays
 outside CI.
+
+## Commit 3a41bcb
+
+`make fourstate` on a clean clone of commit 3a41bcb, which holds the loss toggle gate again,
+passed: 9 passed, 0 failed in 399 s. FRAMING_LOSSES now reads 0 without unknown bits:
+
+```
+  pass: FRAMING_LOSSES reads 0 without unknown bits
+  pass: no unknown value on status, spi_miso or dac_dci after reset (0 seen)
+  pass: no unknown domain reset after the control reset (0 seen)
+  pass: no unknown value on dac_d after the DAC reset (0 seen)
+9 passed, 0 failed
+```

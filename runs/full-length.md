@@ -51,3 +51,20 @@ The run is in manual gain mode, because the vector generator writes manual gain 
 The automatic gain control, the gain feedback and the capture buffer therefore did not act, and
 the run does not show AGC updates or a full capture at the pins. Long forms of the automatic gain
 and capture cases go into `FULL_CASES` in the `Makefile` once those cases exist.
+
+## Commit 3a41bcb
+
+`make full` and `make top-long`, each on its own clean clone of commit 3a41bcb, with the other
+release runs of that commit on the machine at the same time.
+
+| Case | Result | DAC samples compared | Other checks | Wall (s) |
+|---|---|---|---|---|
+| slots48_long | pass | 496,960 of 496,960 | slot FIFO 0 overflows, 0 underflows, 16 passed, 0 failed | 79 |
+| agc_auto_long | pass | 550,720 | 144 SLOT_GAIN reads equal to the model | 84 |
+| agc_step_long | pass | 749,120 | 192 SLOT_GAIN reads equal to the model | 38 |
+| agc_hot_long | pass | 550,720 | 144 SLOT_GAIN reads equal to the model | 24 |
+| agc_loss_long | pass | 357,287 exact, 983 in the envelope, 97,046 at zero | | 38 |
+| agc_commit_long | pass | | 144 SLOT_GAIN reads equal to the model's gain and backoff in force | 31 |
+
+`make top-long` ended with `top-long: 0 of 5 cases failed` after 3 min 36 s, `make full` after
+1 min 19 s.
