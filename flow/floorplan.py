@@ -3,10 +3,11 @@
 # Each unit gets a band of columns over the full height, so that it reaches the multipliers of
 # all three DSP rows and the block RAM of all four EBR rows. The bands follow the signal path
 # from the link pins on the left edge to the DAC pins on the right edge, and neighbours overlap
-# so that the placer can still balance them. The registers, the read-back, the SPI port and the
-# datapath control get a box right of the link's corner, and the pulse builder one between the
-# stages. Cells of the top level and the capture buffer are left free. The clk_ts logic gets a small
-# box of its own beside the DAC FIFO, because at 245.76 MHz it cannot span the die.
+# so that the placer can still balance them. The registers, the read-back and the SPI port get a
+# box right of the link's corner, the datapath control one between it and the slot gain, and the
+# pulse builder one between the stages. Cells of the top level and the capture buffer are left
+# free. The clk_ts logic gets a small box of its own beside the DAC FIFO, because at 245.76 MHz
+# it cannot span the die.
 #
 # The static placer spreads the logic without regard to regions and to the few rows that hold
 # multipliers and block RAM, and then moves every multiplier and block RAM to a legal site at

@@ -33,6 +33,8 @@ COPIES = [
      r"u_filterbank\.u_assembler\.g_read\[\d\]\.read_address", 8, 0),
     ("frame assembler lane enables per bank, bit 0",
      r"u_filterbank\.u_assembler\.g_track\[\d\]\.track_enable", 8, 0),
+    ("frame assembler lane bins per bank, bit 0",
+     r"u_filterbank\.u_assembler\.g_track\[\d\]\.track_bin", 8, 0),
     ("IFFT rotation per lane, bit 0", r"u_filterbank\.u_ifft\.g_rotate\[\d\]\.amount", 8, 0),
     ("builder write address per stage, bit 0", r"g_stage\[\d\]\.u_stage\.wr_addr_in", 2, 0),
     ("gain table address per lane, word bit 0",

@@ -96,8 +96,9 @@ module frame_assembler
   // Give each bank's tracking its own copy of the lanes' bins and enables, because one copy
   // spread over all 64 bins took routes of up to 8.47 ns (runs U28 and U30)
   for (genvar k1 = 0; k1 < BANKS; k1++) begin : g_track
-    logic [WORD_SAMPLES-1:0] track_enable;
-    logic [5:0]              track_bin [WORD_SAMPLES];
+    // packed, because synthesis merged the copies of an unpacked array across the banks
+    logic [WORD_SAMPLES-1:0]      track_enable;
+    logic [WORD_SAMPLES-1:0][5:0] track_bin;
 
     (* keep *) always_ff @(posedge clk_dp) begin
       if (rst_dp) begin
