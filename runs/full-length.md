@@ -68,3 +68,12 @@ release runs of that commit on the machine at the same time.
 
 `make top-long` ended with `top-long: 0 of 5 cases failed` after 3 min 36 s, `make full` after
 1 min 19 s.
+
+`make capture-full` on a third clean clone of commit 3a41bcb passed: 30 passed, 0 failed, 738 s
+of simulation and 790 s in all. The buffer filled with all 24,576 samples, read over SPI, and
+every one equalled the model:
+
+```
+  pass: capture 0 (tap after cancellation, trig_in trigger, 4096 rows before): 24576 samples equal the model's phase 3 stream with the trigger on row 5064, 2 rows after the event started
+capture_full: pass, simulation 738 s, total 790 s
+```

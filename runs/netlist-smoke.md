@@ -68,3 +68,16 @@ read that meets a write on the other port follow the Yosys mapping, not a statem
 usage guide, so a mismatch between Yosys and the silicon there would not be found. The netlist
 has no timing, so the run says nothing about clock crossings or hold. Commit 40c4dc2 changed the
 timebase's `link_up` input after this run, and the netlist of that commit was not simulated.
+
+## Commit 3a41bcb
+
+`make netlist` on a clean clone of commit 3a41bcb passed: 14 passed, 0 failed, in 901 s
+(synthesis 324 s, Verilator build 544 s, 397 us of simulated time in 25 s). The netlist is the
+one that run U31 placed (MD5 26d09c1ba4c239052f9f7fb069791d35).
+
+```
+  pass: latency after alignment 0 is 2300 ticks, target 2300 to one tick
+  pass: exact ticks 2077 to 12637: 10560 samples compared, 0 mismatches, 0 missing, 0 skipped by a realignment
+  pass: ERROR register 0x0: no refused write and no read-back time-out
+14 passed, 0 failed
+```
