@@ -16,8 +16,10 @@ units' registered table writes (row 34) and the assembler's read address copies 
 commit 30ef51b, with the assertion that row 36 names, so those rows describe code that is no
 longer in the image. The fault of row 36 does not depend on them. Row 40 is a fault that the
 top-level case ``reset_control`` showed, and row 41 one that the top-level case
-``agc_commit_early`` showed against the model. The "Status" column says whether the covering
-check exists and what it showed.
+``agc_commit_early`` showed against the model. Rows 42 to 46 come from a separate reading of
+the structural changes made for release 1.1 (the multipliers' inner registers, the datapath
+control's box, the ramp step copy and the frame assembler's per-bank copies). The "Status"
+column says whether the covering check exists and what it showed.
 
 .. list-table::
    :header-rows: 1
@@ -604,3 +606,60 @@ check exists and what it showed.
        129.84 and 120.25 MHz against 127.40 and 136.52 before, 7,068 against 7,009 TRELLIS_COMB and
        4,449 against 4,446 flip-flops. ``dp_control`` alone grew from 272 to 285 LUT4, 15 to
        20 CCU2C and 483 to 495 flip-flops. Not placed and routed in the full image
+   * - 42
+     - Frame assembler bin copies of commit 3a41bcb, declared as an unpacked array. In the
+       synthesized image each of the 36 ``g_track[k].track_bin[v]`` bits of the eight banks is
+       driven by one flip-flop, which also drives ``lane_bin``, so one copy still feeds the
+       tracking of all 64 bins. The enable copies and the read addresses stayed apart. The
+       kept-copies check tested only the enables
+     - medium
+     - The bins are declared packed, which gives 8 distinct flip-flops per bit (commit
+       5e69071), and the kept-copies check gains the bins
+     - ``scripts/check_synth.py copies`` (CI ``kept-copies``), which fails on the netlist of
+       3a41bcb with 0 nets of the packed name
+     - fixed at 5e69071: 8 nets, 8 distinct flip-flops. Run U31 placed the netlist of
+       3a41bcb with the merged copies
+   * - 43
+     - Frame assembler copies, function: reset, the cycle after ``word_last``, odd and even
+       frames, and a slot map change in mid-frame, with each bank's read address and bin copy
+       loaded from the same expressions as ``{read_odd, read_index}``, ``lane_enable`` and
+       ``lane_bin``
+     - none
+     - none needed: the copies equal the old registers in every cycle
+     - A Verilator testbench running the old and new module side by side for 400,000 cycles
+       in each of two modes (ordered words with gaps, random words and period ends), with a
+       reset about every 3,000 cycles and a new slot map about every 500. A planted fault
+       (``word_odd`` in the read address) gave 716,045 differences. ``tb/fb/run.sh``
+     - no fault: 0 differences over 266,045 and 88,585 frame cycles
+   * - 44
+     - Generator and pulse builder multipliers with their registers inside the MULT18X18D
+       (commit 81bbd41): latency, signedness and reset of the products, in the behavioural
+       model and in synthesis with ``tb/netlist/MULT18X18D.sv``
+     - none
+     - none needed: the generator's product is still ``c_a * tap`` three edges after the
+       load, the builder's product still the operand selection two edges later, and neither the
+       removed fabric registers nor the DSP registers are reset, before or after
+     - Old and new side by side with random loads, pulse bank writes including -2^17 words and
+       resets, built without and with ``SYNTHESIS``: 300,000 cycles for the generator, 400,000
+       for the builder. ``tb/pc/run.sh``
+     - no fault: 0 differences in both builds
+   * - 45
+     - The datapath control's box between the slot gain and the control box (commit 4960bb8)
+       lies 28 columns from the pulse builder's box. In run U29 the datapath control's route
+       into the builder's ``claimed`` failed on seeds 1 and 3 (68 endpoints, -1.15 ns, and 10
+       endpoints, -0.16 ns), with boxes that were taken back afterwards
+     - low
+     - none while the path passes: it did not fail in runs U28 and U30. If it returns,
+       ``build_start`` is registered inside the builder's box
+     - ``timing_paths.py --list`` of every release run
+     - open, watched: see the eleventh place and route record for the runs after U30
+   * - 46
+     - Ramp step copy (commit d42f82f): a RAMP_STEP write while a ramp runs takes effect one
+       clk_dp cycle later than before. All six step multiples come from the one copy, so the
+       change takes effect whole at a cycle boundary, and the specification gives no cycle for
+       it. No testbench changes RAMP_STEP while a ramp runs, before or after the change
+     - low
+     - none: the setting crosses from clk_ctl on no fixed cycle. A ``tb/out`` case with a
+       mid-ramp change would show that each DAC cycle uses one step
+     - none
+     - open, listed in the known issues
