@@ -154,3 +154,36 @@ lane memories and its one copy of the lanes' bins for the tracking of all 64 bin
 3a41bcb gives each of the eight banks a kept copy of both, loaded like the originals. The gain
 controller's loop through the slot gain's fetch grant was not changed. Placement of seed 1:
 `pnr-eleventh-u30s1.png`, key in `pnr-eleventh-u30s1.txt`.
+
+## Run U31 (commit 3a41bcb)
+
+Commit 3a41bcb adds to 6efc5a1 the fix of design review row 41 (a commit switches at once
+before the first gain update, and that update's run restarts with the new values) and the
+frame assembler's per-bank read addresses and bin copies. `make release` on a clean clone of
+the commit with an empty build folder; the synthesized netlist (MD5
+26d09c1ba4c239052f9f7fb069791d35) is the one of the netlist smoke test of that commit.
+
+| Seed | Router2 iterations, least overuse | clk_ts | clk_link | clk_dac | clk_dp | clk_ctl | Hold, least slack |
+|---|---|---|---|---|---|---|---|
+| 1 | 147, 0 | 291.21 | **121.89** | 163.48 | **79.09** | 73.85 | met, 0.37 ns |
+| 2 | 70, 0 | 252.27 | 126.89 | 141.46 | **81.76** | 74.19 | met, 0.24 ns |
+| 3 | 87, 0 | 317.56 | 133.94 | 164.88 | **81.31** | 75.23 | met, 0.24 ns |
+| 4 | 113, 0 | 289.86 | 128.70 | 162.55 | **61.99** | 80.53 | met, 0.46 ns |
+
+No seed met clk_dp, but seeds 2 and 3 missed by one endpoint each:
+
+| Seed | Failing clk_dp endpoints by unit (worst slack) |
+|---|---|
+| 1 | stage 2 generator tap RAM into its multiplier (1, -0.44 ns), the slot gain's scan write into a block memory (4, -0.39 ns), one frame assembler memory write (1, -0.23 ns); clk_link three slot FIFO read pointer bits (-0.07 ns) |
+| 2 | the datapath control's target table write data (1, -0.02 ns) |
+| 3 | gain controller `low` (1, -0.09 ns) |
+| 4 | stage 2 generator tap RAM into its multiplier (8, -3.92 ns): a 12.23 ns route from (114,23) to (107,20) |
+
+The frame assembler's bin tracking no longer failed, although a separate reading of the
+netlist found that synthesis had merged the eight copies of the lanes' bins into one set of
+flip-flops (design review row 42); the read addresses and enable copies had stayed apart.
+Commit 5e69071 declares the bins packed. In each tap RAM, synthesis had built the logic that
+gives a read of a row being written its new data, a compare and a selection behind the block
+RAM's output, which lies on every path from the tap RAM to its multiplier. The builder writes
+only the idle bank, so commit 8c6f806 builds the tap RAMs without it. Placement of seed 1:
+`pnr-eleventh-u31s1.png`, key in `pnr-eleventh-u31s1.txt`.
