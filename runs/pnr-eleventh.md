@@ -183,7 +183,7 @@ The frame assembler's bin tracking no longer failed, although a separate reading
 netlist found that synthesis had merged the eight copies of the lanes' bins into one set of
 flip-flops (design review row 42); the read addresses and enable copies had stayed apart.
 Commit 5e69071 declares the bins packed. In each tap RAM, synthesis had built the logic that
-gives a read of a row being written its new data, a compare and a selection behind the block
-RAM's output, which lies on every path from the tap RAM to its multiplier. The builder writes
+gives a read of a row being written the row's old data, a compare and a selection behind the
+block RAM's output, which lies on every path from the tap RAM to its multiplier. The builder writes
 only the idle bank, so commit 8c6f806 builds the tap RAMs without it. Placement of seed 1:
 `pnr-eleventh-u31s1.png`, key in `pnr-eleventh-u31s1.txt`.
