@@ -156,10 +156,11 @@ probe or by reasoning.
 - nextpnr-ecp5 0.11 routes at most eight nets on the global network, and the image uses all
   eight (six clocks and the clk_dp and clk_ctl resets), so the filterbank's resets stay on the
   fabric, as six kept copies.
-- The crossing table gives the timebase arming levels from clk_ctl into clk_dp a bound of one
-  clk_dp period (12.2 ns), but `pnr_report.py` holds the clk_ctl to clk_dp pair to 24.4 ns, the
-  bound of the other crossings on that pair, because nextpnr reports one path per pair. The
-  arming levels are not checked against their own bound.
+- nextpnr reports one path per pair of clocks, so the arming levels into clk_dp are held to
+  their own bound of one clk_dp period (12.2 ns) by `timing_paths.py` from its list of every
+  endpoint (`ENDPOINT_BOUNDS` in `pnr_report.py`), not by nextpnr. Only the capture cells of
+  `u_align_inputs` are named there, so a new arming level must go through that synchronizer
+  to be checked.
 - The route from the clk_ctl flop that stops the DAC edge clock to its ECLKSYNCB is not timed by
   nextpnr. `pnr_report.py` holds it to one edge clock period (4.07 ns), and each build must be
   read, because nextpnr does not enforce it.
