@@ -103,6 +103,110 @@ follows the request toggle for three cycles before it acts on it, so a word from
 reset is not taken again. A request that reaches clk_dp within those three cycles is dropped,
 and CAPTURE_STATUS then shows the capture as not armed.
 
+Resources
+---------
+
+The table counts nextpnr's packed cells per unit with ``scripts/unit_resources.py``: LUT4 is
+``TRELLIS_COMB`` (logic, carry halves and distributed RAM), and the block RAM and multiplier
+counts are the same in both releases. Release 1.1 keeps its multiplier operand registers inside
+the blocks, which moves 630 flip-flops per cancellation stage and 140 in the pulse builder out of
+the fabric, and the frame assembler's per-bank copies add 359 flip-flops.
+
+.. list-table:: Resources per unit in the image, release 1.0 (commit 30ef51b, packed) and release 1.1 (commit 5e69071, run U32 seed 1)
+   :header-rows: 1
+
+   * - Unit
+     - LUT4, 1.0
+     - LUT4, 1.1
+     - Flip-flops, 1.0
+     - Flip-flops, 1.1
+     - DP16KD
+     - MULT18X18D
+   * - ``u_filterbank``
+     - 18,624
+     - 18,854
+     - 7,625
+     - 7,984
+     - 30
+     - 70
+   * - ``g_stage[0]``
+     - 8,898
+     - 8,900
+     - 8,814
+     - 8,184
+     - 9
+     - 12
+   * - ``g_stage[1]``
+     - 8,972
+     - 8,885
+     - 8,771
+     - 8,141
+     - 9
+     - 12
+   * - ``u_output_chain``
+     - 6,477
+     - 6,520
+     - 6,464
+     - 6,464
+     - 0
+     - 6
+   * - ``u_slot_gain``
+     - 6,936
+     - 6,978
+     - 4,436
+     - 4,443
+     - 12
+     - 12
+   * - ``u_link_rx``
+     - 2,879
+     - 2,879
+     - 3,105
+     - 3,105
+     - 3
+     - 0
+   * - ``u_regs``
+     - 2,167
+     - 2,106
+     - 750
+     - 751
+     - 0
+     - 0
+   * - ``u_pulse_builder``
+     - 1,462
+     - 1,473
+     - 818
+     - 678
+     - 3
+     - 2
+   * - ``u_readback``
+     - 633
+     - 653
+     - 772
+     - 772
+     - 0
+     - 0
+   * - ``u_dp_control``
+     - 682
+     - 692
+     - 483
+     - 495
+     - 0
+     - 0
+   * - ``u_timebase``
+     - 448
+     - 453
+     - 530
+     - 533
+     - 0
+     - 0
+   * - total
+     - 60,530
+     - 60,882
+     - 45,280
+     - 44,288
+     - 125
+     - 114
+
 Floorplan
 ---------
 

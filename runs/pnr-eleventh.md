@@ -187,3 +187,44 @@ gives a read of a row being written the row's old data, a compare and a selectio
 block RAM's output, which lies on every path from the tap RAM to its multiplier. The builder writes
 only the idle bank, so commit 8c6f806 builds the tap RAMs without it. Placement of seed 1:
 `pnr-eleventh-u31s1.png`, key in `pnr-eleventh-u31s1.txt`.
+
+## Run U32 (commit 5e69071), release 1.1
+
+Commit 5e69071 is 3a41bcb with the frame assembler's per-bank bin copies declared packed, so
+that synthesis keeps them apart (design review row 42). `make release` on a clean clone of the
+commit with an empty build folder. Synthesized netlist MD5 1959ba2490f3d61b527b82e5f39a3d7d.
+
+| Seed | Router2 iterations, least overuse | clk_ts | clk_link | clk_dac | clk_dp | clk_ctl | Hold, least slack | Early hold, least slack |
+|---|---|---|---|---|---|---|---|---|
+| 1 | 62, 0 | 311.53 | 126.07 | 147.28 | 82.14 | 72.26 | met, 0.47 ns | met, 0.39 ns |
+| 2 | 79, 0 | 262.54 | 135.19 | 152.28 | **78.18** | 75.44 | met, 0.24 ns | met, 0.23 ns |
+| 3 | 53, 0 | 305.81 | 130.36 | 149.16 | 85.34 | 72.06 | met, 0.24 ns | met, 0.23 ns |
+| 4 | 115, 0 | 270.27 | 127.80 | 141.18 | 83.91 | 75.98 | met, 0.24 ns | met, 0.23 ns |
+
+```
+Committed seed 1: pass. Other seeds passing: 3, 4. Release rule: met.
+```
+
+The committed seed and seeds 3 and 4 met every clock with hold, and `pnr_report.py` found 0
+problems on each: every crossing and timed net within its bound, the arming levels into clk_dp
+within 3.37 ns of their 12.2 ns bound on seed 1, and the bitstreams packed. The early hold
+column is `timing_paths.py --early-hold`, which takes the least routed delays on the early path.
+Seed 2 missed clk_dp in the slot gain (6 endpoints, -0.58 ns, into a lane multiplier's operand)
+and from the datapath control into the pulse builder's `claimed` (17 endpoints, -0.01 ns, design
+review row 45). Seed 1 used 60,882 `TRELLIS_COMB` of 83,640 (73%), 44,288 flip-flops, 125
+DP16KD and 114 MULT18X18D; the resources per unit against release 1.0 are in the specification
+(Structure, Resources). Placement of seed 1: `pnr-eleventh-u32s1.png`, key in
+`pnr-eleventh-u32s1.txt`.
+
+| Run | Commit | Seeds meeting every clock | Seeds that did not route |
+|---|---|---|---|
+| U28 | 4960bb8 | 1, 4 (of 1 to 6) | none |
+| U29 | 97c5d2a | none | none |
+| U30 | 6efc5a1 | none | none |
+| U31 | 3a41bcb | none (seeds 2 and 3 by one endpoint each) | none |
+| U32 | 5e69071 | 1, 3, 4 | none |
+
+Every seed of these runs routed, against three of six in run U27, so the generators' registered
+multipliers and the datapath control's box removed the divergence. Which seeds meet clk_dp still
+changes with each netlist, and the limits lie at the left of the die (slot gain, gain
+controller, frame assembler) and in single detours.
