@@ -224,7 +224,7 @@ DP16KD and 114 MULT18X18D; the resources per unit against release 1.0 are in the
 | U31 | 3a41bcb | none (seeds 2 and 3 by one endpoint each) | none |
 | U32 | 5e69071 | 1, 3, 4 | none |
 
-Every seed of these runs routed, against three of six in run U27, so the generators' registered
-multipliers and the datapath control's box removed the divergence. Which seeds meet clk_dp still
+Every seed of these runs routed, against three of six in run U27. The runs do not show which
+change did that, because each changed more than one thing. Which seeds meet clk_dp still
 changes with each netlist, and the limits lie at the left of the die (slot gain, gain
 controller, frame assembler) and in single detours.
