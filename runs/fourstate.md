@@ -188,3 +188,6 @@ passed: 9 passed, 0 failed in 399 s. FRAMING_LOSSES now reads 0 without unknown 
   pass: no unknown value on dac_d after the DAC reset (0 seen)
 9 passed, 0 failed
 ```
+
+`make fourstate` on a clean clone of commit 5e69071 (release 1.1) passed the same way: 9
+passed, 0 failed in 343 s, with FRAMING_LOSSES read as 0 without unknown bits.

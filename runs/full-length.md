@@ -77,3 +77,14 @@ every one equalled the model:
   pass: capture 0 (tap after cancellation, trig_in trigger, 4096 rows before): 24576 samples equal the model's phase 3 stream with the trigger on row 5064, 2 rows after the event started
 capture_full: pass, simulation 738 s, total 790 s
 ```
+
+## Commit 5e69071, release 1.1
+
+The same runs on clean clones of commit 5e69071, which differs from 3a41bcb only in the
+declaration of the frame assembler's per-bank bin copies, each in its own clone and side by side.
+
+| Run | Result | Figures | Wall |
+|---|---|---|---|
+| `make full` | pass | `slots48_long`: 496,960 of 496,960 DAC samples equal, slot FIFO 0 overflows and 0 underflows, 16 passed, 0 failed | 66 s |
+| `make top-long` | `top-long: 0 of 5 cases failed` | the same sample and SLOT_GAIN read counts as at 3a41bcb, 0 mismatches | 3 min 11 s |
+| `make capture-full` | pass, 30 passed, 0 failed | all 24,576 samples read over SPI equal the model, trigger on row 5064 | 676 s of simulation, 716 s in all |
