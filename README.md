@@ -97,7 +97,7 @@ Figures come from the run records in `runs/`; each names its command and commit.
 | Mirror rejection (model) | 70.5 dB derived | 75.4 dB at the band edge | met |
 | RTL against the model, top level | bit for bit | every top-level case in CI passes in `.ci/run` with an empty HOME on a clean clone of commit e035358 (55 passed, 0 failed, 792 s, four known misses), except the top-level known misses of that commit: link, loss, reset, drift, LANE_DELAY, commit, automatic gain (pins and SLOT_GAIN read-back), capture and statistics cases. `reset_control` passes since the board reset rule (design review row 40) and `agc_commit_early` since the fix of design review row 41, which added `agc_commit_early_last`, `agc_commit_early_next` and `agc_commit_restart` | met |
 | Automatic gain at full size | bit for bit, 48 slots, default AGC block | the five `agc_*_long` cases of `make top-long` pass on a clean clone of commit 5e69071 (`runs/full-length.md`) | met |
-| Capture of 24,576 samples | every sample equal to the model | `make capture-full` passes at commit ddefdb5 (867 s of simulation) | met |
+| Capture of 24,576 samples | every sample equal to the model | `make capture-full` passes on a clean clone of commit 5e69071 (676 s of simulation, `runs/full-length.md`) | met |
 | Full-length run | 48 slots at full load, no FIFO overflow or underflow | `slots48_long`, 1.0 ms of link, 496,960 DAC samples equal, 0 overflows, 0 underflows, on a clean clone of commit 5e69071 (`runs/full-length.md`) | met (manual gain) |
 | Fixed latency | 2,300 ticks (4.68 us), same to one tick after every reset | 2,300 after each of the seven alignments of `latency_sweep` and the three of `resets` in the clean-clone CI run of commit 01a247d; 2,301 on one alignment of each at earlier commits (see known issues) | met to one tick |
 | Loss to zero output | 983 ticks (2 us) | 846 ticks (one lane), 528 (all lanes), 276 (clock) in the clean-clone CI run of commit 01a247d | met |
