@@ -81,3 +81,9 @@ one that run U31 placed (MD5 26d09c1ba4c239052f9f7fb069791d35).
   pass: ERROR register 0x0: no refused write and no read-back time-out
 14 passed, 0 failed
 ```
+
+## Commit 5e69071, release 1.1
+
+`make netlist` on a clean clone of commit 5e69071 passed: 14 passed, 0 failed, in 834 s
+(synthesis 284 s, Verilator build 518 s, 25 s of simulation). The netlist (MD5
+1959ba2490f3d61b527b82e5f39a3d7d) is byte for byte the one that run U32 placed.

@@ -228,3 +228,24 @@ Every seed of these runs routed, against three of six in run U27. The runs do no
 change did that, because each changed more than one thing. Which seeds meet clk_dp still
 changes with each netlist, and the limits lie at the left of the die (slot gain, gain
 controller, frame assembler) and in single detours.
+
+## Run U33 (commit 8c6f806)
+
+Commit 8c6f806 is 5e69071 with the generators' tap RAMs built without collision logic
+(`no_rw_check`). Its release target on a clean clone ran beside run U32 and finished after
+release 1.1 had been decided on U32, so the commit was taken back (304dd33).
+
+| Seed | Router2 iterations, least overuse | clk_ts | clk_link | clk_dac | clk_dp | clk_ctl |
+|---|---|---|---|---|---|---|
+| 1 | 91, 0 | 273.22 | 130.28 | 164.69 | **73.08** | 75.21 |
+| 2 | 74, 0 | 271.81 | **120.05** | 149.81 | **67.07** | 73.70 |
+| 3 | 50, 0 | 280.35 | 127.13 | 127.99 | 83.07 | 74.74 |
+| 4 | 66, 0 | 249.56 | 131.35 | 160.08 | 82.04 | 76.76 |
+
+```
+Committed seed 1: FAIL. Other seeds passing: 3, 4. Release rule: NOT MET.
+```
+
+The failing endpoints of U33 were not listed. The change of one attribute on six RAMs moved the
+committed seed from 82.14 MHz (U32) to 73.08 MHz, which again shows how little margin the image
+has at clk_dp.
