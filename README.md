@@ -102,8 +102,8 @@ Figures come from the run records in `runs/`; each names its command and commit.
 | Fixed latency | 2,300 ticks (4.68 us), same to one tick after every reset | 2,300 after each of the seven alignments of `latency_sweep` and the three of `resets` in the clean-clone CI run of commit 01a247d; 2,301 on one alignment of each at earlier commits (see known issues) | met to one tick |
 | Loss to zero output | 983 ticks (2 us) | 846 ticks (one lane), 528 (all lanes), 276 (clock) in the clean-clone CI run of commit 01a247d | met |
 | No corrupt sample at the DAC pins after a loss | none above the model's envelope | none in the loss cases | met |
-| Line coverage | 90% of the RTL lines | 96.9% (3,361 of 3,468) over the 43 RTL files of the image at commit a0f7c04, in 856 s of runs with an empty build folder (`runs/coverage.md`); `rtl/fb/polyphase.sv` 82.3% and `rtl/link/frame_hold.sv` 59.1%; `capture_full` left out (30 minutes). The release figure of 30ef51b (93.5% of 1,603 lines) counted only lines with counts below a million (see Known issues) | met at a0f7c04, not measured again on the release |
-| Smoke test on the synthesized netlist | bit for bit | passes on the netlist of commit 30ef51b with the testbench probes of the commit after it, 14 passed, 0 failed (`runs/netlist-smoke.md`) | met |
+| Line coverage | 90% of the RTL lines | 97.0% (3,410 of 3,517) over the 43 RTL files of the image on a clean clone of commit 5e69071 (`runs/coverage.md`); `rtl/fb/polyphase.sv` 82.3% and `rtl/link/frame_hold.sv` 59.1%; `capture_full` left out (12 minutes alone). The release 1.0 figure (93.5% of 1,603 lines) counted only lines with counts below a million (see Known issues) | met |
+| Smoke test on the synthesized netlist | bit for bit | passes on the netlist of commit 5e69071, byte for byte that of run U32, 14 passed, 0 failed (`runs/netlist-smoke.md`) | met |
 | Four-state run, no unknown control output after reset | none | none on `status`, `spi_miso`, `dac_dci`, `dac_d` or a domain reset, and FRAMING_LOSSES reads 0, 9 passed, 0 failed (`make fourstate` on a clean clone of commit 5e69071, 343 s, `runs/fourstate.md`) | met |
 | Place and route of the whole image | every clock met, hold too, on the committed seed and one of three others | run U32, release target on a clean clone of commit 5e69071: seeds 1, 3 and 4 met every clock (clk_dp 82.14, 85.34 and 83.91, clk_link 126.07, 130.36 and 127.80, clk_dac 147.28, 149.16 and 141.18, clk_ts 311.53, 305.81 and 270.27, clk_ctl 72.26, 72.06 and 75.98 MHz), hold met (least slack 0.47, 0.24 and 0.24 ns; 0.39, 0.23 and 0.23 ns with the least routed delays, `timing_paths.py --early-hold`), `pnr_report.py` found no problem; seed 2 missed clk_dp (78.18 MHz). See `runs/pnr-eleventh.md` | met, and met on two of the three other seeds |
 | Crossings in the routed delays | every crossing listed, synchronized and within its bound | every crossing and timed net within its bound on every seed of run U32, and the arming levels into clk_dp within 3.37 ns of their bound of one clk_dp period on seed 1 (`scripts/pnr_report.py`) | met |
