@@ -652,7 +652,8 @@ column says whether the covering check exists and what it showed.
      - none while the path passes: it did not fail in runs U28 and U30. If it returns,
        ``build_start`` is registered inside the builder's box
      - ``timing_paths.py --list`` of every release run
-     - open, watched: see the eleventh place and route record for the runs after U30
+     - open: the path passed on the three release seeds of run U32 that met every clock and
+       failed on seed 2 by 0.01 ns (17 endpoints)
    * - 46
      - Ramp step copy (commit d42f82f): a RAMP_STEP write while a ramp runs takes effect one
        clk_dp cycle later than before. All six step multiples come from the one copy, so the
