@@ -31,9 +31,9 @@ make test
 runs every CI check, five at a time (`CI_JOBS` sets the number), and ends with a line
 `N passed, N failed in S s`. Each check's log is in `build/ci/`. The checks are: tool
 versions, constraints against the clock and pin plan, table generation, the model's self-tests
-and unit tests, Verilator lint of the whole image, the unit and developer testbenches (the slot gain's once more with every update run restarted), the
-cancellation stage's check of a bank swap against a builder write, the
-register and capture buffer testbenches, the statistics and read-back testbench (clip
+and unit tests, Verilator lint of the whole image, the unit and developer testbenches (the
+slot gain's once more with every update run restarted), the cancellation stage's check of a
+bank swap against a builder write, the register and capture buffer testbenches, the statistics and read-back testbench (clip
 counters near saturation, read-back time at 15 MHz), the slot gain unit's read-back answer
 time in automatic and manual gain mode, every top-level case bit for bit against the model
 (link, loss, reset, drift, LANE_DELAY, commit, automatic gain, capture and statistics cases),
@@ -95,7 +95,7 @@ Figures come from the run records in `runs/`; each names its command and commit.
 | Steady case backoff (model) | none | 0 in 30 ms | met |
 | Hot carrier (model) | others at most 3%, clipping below 1e-6 | 0.77%, 0 clipped | met |
 | Mirror rejection (model) | 70.5 dB derived | 75.4 dB at the band edge | met |
-| RTL against the model, top level | bit for bit | every top-level case in CI passes in `.ci/run` with an empty HOME on a clean clone of commit e035358 (55 passed, 0 failed, 792 s, four known misses), except the top-level known misses of that commit: link, loss, reset, drift, LANE_DELAY, commit, automatic gain (pins and SLOT_GAIN read-back), capture and statistics cases. `reset_control` passes since the board reset rule (design review row 40) and `agc_commit_early` since the fix of design review row 41, which added `agc_commit_early_last`, `agc_commit_early_next` and `agc_commit_restart` | met |
+| RTL against the model, top level | bit for bit | every top-level case in CI passes in `.ci/run` with an empty HOME on a clean clone of commit a797efa, whose RTL is that of release 1.1 (69 passed, 0 failed, 341 s, one known miss, `gain-readback-manual`, which is not a top-level case): link, loss, reset (board reset included), drift, LANE_DELAY, commit, automatic gain (pins and SLOT_GAIN read-back), capture and statistics cases | met |
 | Automatic gain at full size | bit for bit, 48 slots, default AGC block | the five `agc_*_long` cases of `make top-long` pass on a clean clone of commit 5e69071 (`runs/full-length.md`) | met |
 | Capture of 24,576 samples | every sample equal to the model | `make capture-full` passes on a clean clone of commit 5e69071 (676 s of simulation, `runs/full-length.md`) | met |
 | Full-length run | 48 slots at full load, no FIFO overflow or underflow | `slots48_long`, 1.0 ms of link, 496,960 DAC samples equal, 0 overflows, 0 underflows, on a clean clone of commit 5e69071 (`runs/full-length.md`) | met (manual gain) |
