@@ -82,7 +82,9 @@ and for timing the multipliers' inner registers in the cancellation stages and t
 builder, the datapath control's floorplan box, a ramp step copy and the frame assembler's
 per-bank copies. The full-length, automatic gain, capture, four-state, coverage and netlist
 smoke runs were made on clean clones of the same commit. The commits after it change only the
-documents and run records, and the RTL, flow and constraints are those of 5e69071. One CI check
+documents and run records, and the RTL, flow and constraints are those of 5e69071: synthesis in
+the clean-clone CI run of a797efa gave the netlist of run U32 byte for byte (MD5
+1959ba2490f3d61b527b82e5f39a3d7d). One CI check
 is a known miss, and the known issues list every open item.
 
 Figures come from the run records in `runs/`; each names its command and commit.
