@@ -275,7 +275,8 @@ Each unit is placed and routed alone with ``flow/ooc/pc_stage.sh``. The results 
      - 2
      - 118.29 and 115.70 MHz
 
-Both meet the 110 MHz target. The worst paths run from a tap or table RAM's output into a
+The figures are those of commit 81bbd41, whose ``rtl/pc`` is that of release 1.1. Both meet
+the 110 MHz target. The worst paths run from a tap or table RAM's output into a
 multiplier's operand register. The halfband figures are those of the unit synthesized alone
 (LUT4 counts each carry cell as two), and the halfband is within about 5% of the LUT4 that its
 adder tree needs (run record, eleventh place and route record).

@@ -15,7 +15,7 @@ PACKAGES = ["rtl/ifagg_pkg.sv", "rtl/ifagg_tables_pkg.sv", "rtl/pc/pc_pkg.sv", "
 BENCHES = {
     "tb_timebase": ["rtl/out/out_pkg.sv", "rtl/ctl/cdc.sv", "rtl/out/timebase.sv", "rtl/out/dac_fifo.sv",
                     "rtl/out/dac_tx.sv", "tb/out/tb_timebase.sv"],
-    "tb_output": PACKAGES + ["rtl/fb/fb_multiplier.sv", "rtl/pc/halfband_odd.sv", "rtl/out/output_chain.sv", "rtl/out/dac_fifo.sv",
+    "tb_output": PACKAGES + ["rtl/pc/halfband_odd.sv", "rtl/out/output_chain.sv", "rtl/out/dac_fifo.sv",
                              "rtl/out/dac_tx.sv", "tb/out/tb_output.sv"],
 }
 # the benches use plain delays and wide test arithmetic; the RTL itself is linted with -Wall
