@@ -81,11 +81,12 @@ the first gain update (row 41), the saturating clip counters and the read-back t
 and for timing the multipliers' inner registers in the cancellation stages and the pulse
 builder, the datapath control's floorplan box, a ramp step copy and the frame assembler's
 per-bank copies. The full-length, automatic gain, capture, four-state, coverage and netlist
-smoke runs were made on clean clones of the same commit. The commits after it change only the
-documents and run records, and the RTL, flow and constraints are those of 5e69071: synthesis in
-the clean-clone CI run of a797efa gave the netlist of run U32 byte for byte (MD5
-1959ba2490f3d61b527b82e5f39a3d7d). One CI check
-is a known miss, and the known issues list every open item.
+smoke runs were made on clean clones of the same commit. The commits after it change the
+documents and run records, and take the output chain's out-of-context script and testbench file
+list back to their release 1.0 form. The RTL, the image's flow and the constraints are those of
+5e69071, and synthesis in the clean-clone CI run of a797efa gave the netlist of run U32 byte for
+byte (MD5 1959ba2490f3d61b527b82e5f39a3d7d). One CI check is a known miss, and the known issues
+list every open item.
 
 Figures come from the run records in `runs/`; each names its command and commit.
 
