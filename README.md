@@ -84,7 +84,7 @@ per-bank copies. The full-length, automatic gain, capture, four-state, coverage 
 smoke runs were made on clean clones of the same commit. The commits after it change the
 documents and run records, and take the output chain's out-of-context script and testbench file
 list back to their release 1.0 form. The RTL, the image's flow and the constraints are those of
-5e69071, and synthesis in the clean-clone CI run of a797efa gave the netlist of run U32 byte for
+5e69071, and synthesis in the clean-clone CI run of 2d81433 gave the netlist of run U32 byte for
 byte (MD5 1959ba2490f3d61b527b82e5f39a3d7d). One CI check is a known miss, and the known issues
 list every open item.
 
@@ -98,7 +98,7 @@ Figures come from the run records in `runs/`; each names its command and commit.
 | Steady case backoff (model) | none | 0 in 30 ms | met |
 | Hot carrier (model) | others at most 3%, clipping below 1e-6 | 0.77%, 0 clipped | met |
 | Mirror rejection (model) | 70.5 dB derived | 75.4 dB at the band edge | met |
-| RTL against the model, top level | bit for bit | every top-level case in CI passes in `.ci/run` with an empty HOME on a clean clone of commit a797efa, whose RTL is that of release 1.1 (69 passed, 0 failed, 341 s, one known miss, `gain-readback-manual`, which is not a top-level case): link, loss, reset (board reset included), drift, LANE_DELAY, commit, automatic gain (pins and SLOT_GAIN read-back), capture and statistics cases | met |
+| RTL against the model, top level | bit for bit | every top-level case in CI passes in `.ci/run` with an empty HOME on a clean clone of commit 2d81433, whose RTL is that of release 1.1 (69 passed, 0 failed, 367 s, one known miss, `gain-readback-manual`, which is not a top-level case): link, loss, reset (board reset included), drift, LANE_DELAY, commit, automatic gain (pins and SLOT_GAIN read-back), capture and statistics cases | met |
 | Automatic gain at full size | bit for bit, 48 slots, default AGC block | the five `agc_*_long` cases of `make top-long` pass on a clean clone of commit 5e69071 (`runs/full-length.md`) | met |
 | Capture of 24,576 samples | every sample equal to the model | `make capture-full` passes on a clean clone of commit 5e69071 (676 s of simulation, `runs/full-length.md`) | met |
 | Full-length run | 48 slots at full load, no FIFO overflow or underflow | `slots48_long`, 1.0 ms of link, 496,960 DAC samples equal, 0 overflows, 0 underflows, on a clean clone of commit 5e69071 (`runs/full-length.md`) | met (manual gain) |
