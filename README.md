@@ -98,7 +98,7 @@ Figures come from the run records in `runs/`; each names its command and commit.
 | Steady case backoff (model) | none | 0 in 30 ms | met |
 | Hot carrier (model) | others at most 3%, clipping below 1e-6 | 0.77%, 0 clipped | met |
 | Mirror rejection (model) | 70.5 dB derived | 75.4 dB at the band edge | met |
-| RTL against the model, top level | bit for bit | every top-level case in CI passes in `.ci/run` with an empty HOME on a clean clone of commit 2d81433, whose RTL is that of release 1.1 (69 passed, 0 failed, 367 s, one known miss, `gain-readback-manual`, which is not a top-level case): link, loss, reset (board reset included), drift, LANE_DELAY, commit, automatic gain (pins and SLOT_GAIN read-back), capture and statistics cases | met |
+| RTL against the model, top level | bit for bit | every top-level case in CI passes in `.ci/run` with an empty HOME on a clean clone of commit 2d81433, whose RTL is that of release 1.1 (69 passed, 0 failed, 366 s, one known miss, `gain-readback-manual`, which is not a top-level case): link, loss, reset (board reset included), drift, LANE_DELAY, commit, automatic gain (pins and SLOT_GAIN read-back), capture and statistics cases | met |
 | Automatic gain at full size | bit for bit, 48 slots, default AGC block | the five `agc_*_long` cases of `make top-long` pass on a clean clone of commit 5e69071 (`runs/full-length.md`) | met |
 | Capture of 24,576 samples | every sample equal to the model | `make capture-full` passes on a clean clone of commit 5e69071 (676 s of simulation, `runs/full-length.md`) | met |
 | Full-length run | 48 slots at full load, no FIFO overflow or underflow | `slots48_long`, 1.0 ms of link, 496,960 DAC samples equal, 0 overflows, 0 underflows, on a clean clone of commit 5e69071 (`runs/full-length.md`) | met (manual gain) |
