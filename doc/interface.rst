@@ -206,8 +206,8 @@ ignored on write. RO registers ignore writes. A shadow register only takes effec
    * - 0x0001
      - BUILD
      - RO
-     - 48
-     - [7:0] slots that the build can enable (48 in release 1, 52 in the field upgrade)
+     - 52
+     - [7:0] slots that the build can enable (52 from release 2.0, 48 in release 1)
    * - 0x0002
      - CONTROL
      - RW

@@ -4,8 +4,8 @@ Uplink IF aggregator specification
 The image takes up to 52 slot streams from the receive card's LVDS link, sets each slot's gain
 from its own power detector, combines the slots in a 64-channel polyphase synthesis filterbank,
 cancels composite peaks with pulses held in RAM, and drives a real IF at 491.52 MS/s into a
-16-bit LVDS DAC. Release 1 enables 48 slots, and the field upgrade enables all 52 with the same
-pins, clocks and floorplan. The device is an LFE5U-85F, speed grade 7, in the CABGA554 package.
+16-bit LVDS DAC. Release 1 enables 48 slots, and release 2.0, the field upgrade, enables all 52
+with the same pins, clocks and floorplan. The device is an LFE5U-85F, speed grade 7, in the CABGA554 package.
 
 Data moves through two clock families. The link family is driven by the receive card's forwarded
 clock, and the local family (datapath, DAC, control and timebase) comes from one on-chip PLL fed

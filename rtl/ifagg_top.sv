@@ -3,7 +3,7 @@
 module ifagg_top
   import ifagg_pkg::*;
 #(
-  parameter int SLOTS_ACTIVE = 48
+  parameter int SLOTS_ACTIVE = 52
 ) (
   input  logic              refclk,
   input  logic              rst_n,

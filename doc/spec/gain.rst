@@ -350,8 +350,8 @@ Ports
      - sticky until reset: an update, scan or commit missed its time; a feedback decision was
        skipped; the word order broke
 
-The parameter ``SLOTS_ACTIVE`` (48 in release 1) forces the enables of the slots above it to
-0. Every table and schedule is laid out for 52 slots either way.
+The parameter ``SLOTS_ACTIVE`` (52 from release 2.0, 48 in release 1) forces the enables of
+the slots above it to 0. Every table and schedule is laid out for 52 slots either way.
 
 Assumptions
 -----------

@@ -3,7 +3,7 @@
 module regs
   import ifagg_pkg::*;
 #(
-  parameter int SLOTS_ACTIVE = 48
+  parameter int SLOTS_ACTIVE = 52
 ) (
   input  logic                     clk,
   input  logic                     rst,

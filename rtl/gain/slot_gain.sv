@@ -3,7 +3,7 @@
 module slot_gain
   import ifagg_pkg::*;
 #(
-  parameter int SLOTS_ACTIVE   = 48,
+  parameter int SLOTS_ACTIVE   = 52,
   parameter int TARGET_LATENCY = 2
 ) (
   input  logic                 clk,
