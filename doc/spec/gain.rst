@@ -255,10 +255,11 @@ read's wait.
 
 The answer-time testbench ``tb/gain/tb_readback_time.sv`` sends a request after every answer,
 with gaps of 0 to 6 cycles, on words of the superframe schedule. In automatic gain mode the
-longest answer is 19 cycles with 48 slots enabled, and 21 cycles with 6 slots at ``BL`` = 1 and
-with 4 slots at ``BL`` = 3, where the controller walks many disabled slots during window scans.
-In manual gain mode with eight rounds of 52 staged gains it is 25 cycles, which misses the
-read-back time-out at 15 MHz (see the known issues).
+longest answer is 19 cycles with 48 slots enabled, 16 cycles with 52, and 21 cycles with 6
+slots at ``BL`` = 1 and with 4 slots at ``BL`` = 3, where the controller walks many disabled
+slots during window scans. In manual gain mode with 52 slots enabled and eight rounds of 52
+staged gains it is 25 cycles, which misses the read-back time-out at 15 MHz (see the known
+issues).
 
 In automatic gain mode ``gains_valid`` is high while every enabled slot has a gain from a block
 of the current alignment and an update has been applied. In manual gain mode it is high from

@@ -1,12 +1,14 @@
 // SPI port and register testbench
 `timescale 1ps / 1fs
 
-module tb_ctl;
+module tb_ctl
   import ifagg_pkg::*;
+#(
+  parameter int SLOTS_ACTIVE = 52
+);
 
   localparam real CTL_PS = 1.0e6 / 61.44;
   localparam real DP_PS  = 1.0e6 / 81.92;
-  localparam int  SLOTS_ACTIVE = 48;
 
   int passed = 0;
   int failed = 0;

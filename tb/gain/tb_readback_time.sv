@@ -33,7 +33,7 @@ module tb_readback_time;
   assign energy[0] = '0;
   assign energy[1] = '0;
 
-  slot_gain #(.SLOTS_ACTIVE(48), .TARGET_LATENCY(2)) dut (
+  slot_gain #(.SLOTS_ACTIVE(52), .TARGET_LATENCY(2)) dut (
     .clk                 (clk),
     .rst                 (rst),
     .in_word             (in_word),
@@ -241,7 +241,8 @@ module tb_readback_time;
     wait_until(20);
 
     if (test_case == "automatic") begin
-      automatic_case("release slots", {4'h0, {48{1'b1}}}, 3'd1);
+      automatic_case("48 slots", {4'h0, {48{1'b1}}}, 3'd1);
+      automatic_case("52 slots", {52{1'b1}}, 3'd1);
       automatic_case("sparse slots", 52'h0_0000_0000_003F, 3'd1);
       automatic_case("sparse slots BL 3", 52'h0_0000_0000_0C03, 3'd3);
       $display("controller runs met window scans in %0d cycles of the reads", overlap_cycles);
@@ -249,7 +250,7 @@ module tb_readback_time;
     end else if (test_case == "manual") begin
       $display("manual: manual gain mode with threshold work for staged gains");
       manual_gain = 1'b1;
-      slot_enable = {4'h0, {48{1'b1}}};
+      slot_enable = '1;
       start_words();
       wait_until(cycle + 200);
       reading = 1'b1;
