@@ -69,6 +69,31 @@ Runs outside CI:
 
 Build stages rerun only when the content of their inputs changes.
 
+## Field upgrade to 52 slots
+
+Release 2.0 enables slots 48 to 51, which the link frame has always carried. You load the 2.0
+bitstream, configure the image as before, and then add the four slots with one commit, which
+you can make in mid-traffic.
+
+1. Read ID (0x0000) and BUILD (0x0001). The 2.0 image reads 0x1FA90001 and 52. An image of
+   release 1 reads 48, and keeps the enables of slots 48 to 51 at 0 whatever you write.
+2. For each new slot `s` from 48 to 51, write SLOT_TARGET[s] (0x0140 + s), in manual gain mode
+   SLOT_GAIN[s] (0x0180 + s), and then SLOT_CONFIG[s] (0x0100 + s) with bit 31 set and a bin
+   from -26 to 25 that no other enabled slot uses. Scale the targets of all enabled slots so
+   that their sum keeps the composite level that you had with 48 slots, because the clipping
+   figures hold for the composite level, not per slot.
+3. Write CONTROL (0x0002) with bit 0 set and bits 1 to 3 as they were, and read it until bit 0
+   reads 0. The new map, enables and targets take effect together at a gain update, as for any
+   commit (Interface, Configuration commit).
+4. Read ERROR (0x0010). Bit 0 set means that a shadow write came during a pending commit and
+   was refused, and bit 1 that a bin was out of range. Clear it by writing the bits back.
+5. Read SLOT_CONFIG[48] to SLOT_CONFIG[51]. Each must read bit 31 as 1 with the bin that you
+   wrote. SLOT_POWER[s] (0x01C0 + s) of a new slot then gives its input power over the last
+   complete block, and SLOT_GAIN[s] its gain in force.
+
+To take the four slots out again, write their SLOT_CONFIG with bit 31 clear and commit. With
+slots 48 to 51 disabled the 2.0 image gives the DAC output of release 1.1 bit for bit.
+
 ## Status
 
 Release 1.1 is commit 5e69071. The release target on a clean clone of it, with an empty build

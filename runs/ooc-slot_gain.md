@@ -194,3 +194,37 @@ The worst path of seed 2 is the feedback's over-budget flag into the backoff set
 did not change. The path of seed 1 starts at `s0_hold`, which reaches the controller's stop
 with `rerun_stop` now, and crosses 30 rows in its first route. Both seeds stay above 110 MHz.
 Seeds 3 and 4 were not run, and the change has not been placed and routed in the full image.
+
+## Release 2.0, 52 active slots
+
+Release 2.0 sets `SLOTS_ACTIVE` to 52, which lets the enables of slots 48 to 51 through to the
+controller, the feedback and the gain table. The figures come from `SEED=1 bash
+flow/ooc/slot_gain.sh` and `SEED=2`, each on its own clone, of the tag `release-1.1` (commit
+5e69071, 48 slots) and of commit 140d0bf (52 slots), after routing.
+
+| Figure | 1.1, 48 slots | 2.0, 52 slots | Change |
+|---|---|---|---|
+| LUT4 after synthesis | 4,506 | 4,498 | -8 |
+| CCU2C after synthesis | 810 | 810 | 0 |
+| TRELLIS_COMB after packing | 7,068 | 7,060 | -8 |
+| TRELLIS_FF | 4,449 | 4,465 | +16 (0.4%) |
+| DP16KD | 12 | 12 | 0 |
+| MULT18X18D | 12 | 12 | 0 |
+| Fmax, seed 1 | 129.84 MHz | 119.01 MHz | |
+| Fmax, seed 2 | 120.25 MHz | 140.88 MHz | |
+
+The gain table, block sums, thresholds and backoff flags were already 52 entries deep, so only
+the logic behind the enables grows. Among the flip-flops named after their nets, the feedback's
+hot flags gain 8 and its newly backed-off flags 4, which synthesis had removed as constant for
+slots 48 to 51 in release 1.1. The other names shift by a few flip-flops either way, as after
+any change to this unit. Both seeds stay above 110 MHz.
+
+```
+2.0, seed 1: Info: Max frequency for clock 'clk': 119.01 MHz (PASS at 110.00 MHz)
+             feedback.over (95,3) -> (46,37) 4.42 ns, then the newly backed-off flags,
+             1.29 ns logic, 7.11 ns routing
+2.0, seed 2: Info: Max frequency for clock 'clk': 140.88 MHz (PASS at 110.00 MHz)
+```
+
+The path of seed 1 is the one that limited seed 2 of the row 41 change above, with its first
+route across most of the die in this placement.
