@@ -34,13 +34,13 @@ fourstate:
 	$(PYTHON) tb/fourstate/run.py
 
 # Long forms of the top-level cases, each a folder in tests/cases
-FULL_CASES = slots48_long
+FULL_CASES = slots48_long slots52_long
 
 full:
 	$(PYTHON) scripts/full_runs.py $(FULL_CASES)
 
 # full-size automatic gain cases, outside CI
-LONG_CASES = agc_auto_long agc_step_long agc_hot_long agc_loss_long agc_commit_long
+LONG_CASES = agc_auto_long agc_step_long agc_hot_long agc_loss_long agc_commit_long agc_auto52_long
 
 top-long:
 	@failed=0; for case in $(LONG_CASES); do \

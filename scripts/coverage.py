@@ -35,9 +35,10 @@ def say(text):
     print(text, flush=True)
 
 
-# long cases whose checks need their full length (the SLOT_GAIN reads come after the point
-# where --short cuts), each under a minute
-FULL_LENGTH = {"agc_auto_long", "agc_hot_long", "agc_step_long"}
+# long cases whose checks need their full length (the SLOT_GAIN and CANCEL_ENERGY reads come
+# after the point where --short cuts)
+FULL_LENGTH = {"agc_auto_long", "agc_hot_long", "agc_step_long", "agc_auto52_long",
+               "slots52_long"}
 
 # cases outside the figure, with the reason
 LEFT_OUT = {"capture_full": "about 30 minutes at full length, and its read-out of the whole "

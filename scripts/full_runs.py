@@ -15,17 +15,21 @@ TICK_US = 1.0 / 491.52
 COMPARED = re.compile(r"pass: (.+?): (\d+) samples compared, 0 mismatches")
 FIFO = re.compile(r"^slot FIFO: (\d+) overflows, (\d+) underflows$")
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$")
+ALARM = re.compile(r"status\[3\] alarm ([01])$")
+CLIPS = re.compile(r"(?:pass|FAIL): (CLIP_EVEN|CLIP_ODD) reads (\d+), model (\d+)$")
 
 
 def say(text):
     print(text, flush=True)
 
 
-def run_case(folder, timeout):
+def run_case(folder, timeout, rtl):
     case = os.path.basename(os.path.normpath(folder))
     log_path = os.path.join(WORK, case + ".log")
     command = [sys.executable, os.path.join(ROOT, "tb", "top", "run_top.py"), folder,
                "--timeout", str(timeout)]
+    if rtl:
+        command += ["--rtl", os.path.abspath(rtl)]
     say(f"{case}: {' '.join(command[1:])}, log {os.path.relpath(log_path, ROOT)}")
     started = time.time()
     with open(log_path, "w") as log:
@@ -39,6 +43,9 @@ def run_case(folder, timeout):
     fifo = [FIFO.match(line.strip()) for line in lines]
     fifo = [m for m in fifo if m]
     compared = sum(int(m.group(2)) for m in (COMPARED.search(line) for line in lines) if m)
+    alarm = [m.group(1) for m in (ALARM.search(line.strip()) for line in lines) if m]
+    clips = {m.group(1): (int(m.group(2)), int(m.group(3)))
+             for m in (CLIPS.search(line.strip()) for line in lines) if m}
     meta_path = os.path.join(ROOT, "build", "tbtop", case, "meta.json")
     meta = json.load(open(meta_path)) if os.path.exists(meta_path) else None
 
@@ -51,6 +58,16 @@ def run_case(folder, timeout):
         problems.append("no slot FIFO count")
     if meta is None:
         problems.append("no meta.json")
+    # the testbench prints status[3] at time 0 and on every edge
+    if not alarm:
+        problems.append("no status[3] line")
+
+    # a case with the statistics setting must show both clip counters against the model
+    case_path = folder if os.path.isdir(folder) else os.path.join(ROOT, "tests", "cases", folder)
+    with open(os.path.join(case_path, "case.json")) as handle:
+        statistics = json.load(handle).get("testbench", {}).get("statistics", False)
+    if statistics and set(clips) != {"CLIP_EVEN", "CLIP_ODD"}:
+        problems.append("no CLIP_EVEN and CLIP_ODD comparison")
     overflows = int(fifo[0].group(1)) if fifo else -1
     underflows = int(fifo[0].group(2)) if fifo else -1
 
@@ -59,6 +76,12 @@ def run_case(folder, timeout):
         os.path.join(ROOT, "build", "tbtop", case, "plan.txt")).read()
     if clean and (overflows != 0 or underflows != 0):
         problems.append(f"slot FIFO {overflows} overflows, {underflows} underflows")
+
+    # The alarm pin covers the DAC FIFO's lap tag error, which a DAC FIFO overflow or
+    # underflow sets and only a new read start clears, so a clean case must never raise it.
+    rises = alarm.count("1")
+    if clean and rises:
+        problems.append(f"status[3] alarm rose {rises} time" + ("s" if rises != 1 else ""))
     record = {
         "case": case,
         "result": "pass" if not problems else "FAIL: " + ", ".join(problems),
@@ -68,12 +91,14 @@ def run_case(folder, timeout):
         "overflows": overflows,
         "underflows": underflows,
         "fifo_judged": clean,
+        "alarm_rises": rises,
+        "clips": clips,
         "checks": summary[0].group(0) if summary else "none",
         "seconds": seconds,
     }
     say(f"{case}: {record['result']}, {record['link_us']:.0f} us of link, {compared} DAC samples "
         f"compared, slot FIFO {overflows} overflows and {underflows} underflows, "
-        f"{seconds:.0f} s")
+        f"status[3] alarm {rises} rises, {seconds:.0f} s")
     return record
 
 
@@ -81,20 +106,29 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("cases", nargs="+", help="case names in tests/cases, or case folders")
     parser.add_argument("--timeout", type=int, default=10800, help="wall-clock limit per case")
+    parser.add_argument("--rtl", help="RTL folder to test instead of rtl/, a copy with a planted "
+                                      "bug for example")
     args = parser.parse_args()
     os.makedirs(WORK, exist_ok=True)
 
-    records = [run_case(case, args.timeout) for case in args.cases]
+    records = [run_case(case, args.timeout, args.rtl) for case in args.cases]
     commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], cwd=ROOT,
                             capture_output=True, text=True).stdout.strip()
     lines = [f"Full-length runs at commit {commit}, written by scripts/full_runs.py", "",
-             "| Case | Result | Link (us) | DAC samples | Compared | FIFO over/under | Checks | "
-             "Wall (s) |",
-             "|---|---|---|---|---|---|---|---|"]
+             "| Case | Result | Link (us) | DAC samples | Compared | FIFO over/under | Alarm rises | "
+             "CLIP_EVEN/CLIP_ODD (model) | Checks | Wall (s) |",
+             "|---|---|---|---|---|---|---|---|---|---|"]
     for r in records:
-        fifo = f"{r['overflows']}/{r['underflows']}" + ("" if r["fifo_judged"] else " (not judged)")
+        judged = "" if r["fifo_judged"] else " (not judged)"
+        fifo = f"{r['overflows']}/{r['underflows']}" + judged
+        clips = "not read"
+        if r["clips"]:
+            even = r["clips"].get("CLIP_EVEN", ("-", "-"))
+            odd = r["clips"].get("CLIP_ODD", ("-", "-"))
+            clips = f"{even[0]}/{odd[0]} ({even[1]}/{odd[1]})"
         lines.append(f"| {r['case']} | {r['result']} | {r['link_us']:.0f} | {r['dac_samples']} | "
-                     f"{r['compared']} | {fifo} | {r['checks']} | {r['seconds']:.0f} |")
+                     f"{r['compared']} | {fifo} | {r['alarm_rises']}{judged} | {clips} | "
+                     f"{r['checks']} | {r['seconds']:.0f} |")
     summary_path = os.path.join(WORK, "summary.md")
     with open(summary_path, "w") as handle:
         handle.write("\n".join(lines) + "\n")

@@ -1,5 +1,10 @@
 """CI checks; "after" names checks that must end first, "weight" starts long ones early"""
 
+# manual commit map timing, shared by two known misses
+MAP_MISS = ("in manual gain mode the committed slot map reaches the frame assembler before the "
+            "last period of the old map has passed it, so the slots of its later words (18 to "
+            "51 in both cases) take the new enables and bins one period early")
+
 CHECKS = [
     {"name": "tools", "command": "python3 scripts/check_tools.py", "timeout": 60},
     {"name": "constraints", "command": "python3 scripts/check_constraints.py", "timeout": 120},
@@ -109,5 +114,25 @@ CHECKS = [
     {"name": "top-agc-hot-loss", "command": "python3 tb/top/run_top.py agc_hot_loss",
      "timeout": 900},
     {"name": "top-agc-commit-late", "command": "python3 tb/top/run_top.py agc_commit_late",
+     "timeout": 900},
+
+    # 52 slots
+    {"name": "top-slots52", "command": "python3 tb/top/run_top.py slots52", "timeout": 900},
+    {"name": "top-agc-auto52", "command": "python3 tb/top/run_top.py agc_auto52", "timeout": 900},
+    {"name": "top-agc-hot52", "command": "python3 tb/top/run_top.py agc_hot52", "timeout": 900},
+    {"name": "top-commit-enable52", "command": "python3 tb/top/run_top.py commit_enable52",
+     "timeout": 900},
+    {"name": "top-commit-disable52", "command": "python3 tb/top/run_top.py commit_disable52",
+     "timeout": 900,
+     "known_miss": MAP_MISS},
+    {"name": "top-commit-bin-swap", "command": "python3 tb/top/run_top.py commit_bin_swap",
+     "timeout": 900,
+     "known_miss": MAP_MISS},
+    {"name": "top-lane-loss52", "command": "python3 tb/top/run_top.py lane_loss52", "timeout": 900},
+    {"name": "top-all-lane-loss52", "command": "python3 tb/top/run_top.py all_lane_loss52",
+     "timeout": 900},
+    {"name": "top-clock-loss52", "command": "python3 tb/top/run_top.py clock_loss52",
+     "timeout": 900},
+    {"name": "top-stats-clip52", "command": "python3 tb/top/run_top.py stats_clip52",
      "timeout": 900},
 ]
