@@ -836,12 +836,46 @@ Cases
        frame 580 with the slot still hot. The backoff holds through the loss and the first
        update of the new alignment at 2,048 keeps it, so the output after the return is
        exact and has no full-scale pin
+   * - ``slots52``
+     - As ``slots48`` with all 52 slots enabled, so slots 48 to 51 sit on bins 22 to 25
+   * - ``lane_loss52``, ``all_lane_loss52``, ``clock_loss52``
+     - The three loss cases with 52 slots, so the lost frames and the restarted segments carry
+       slots 48 to 51 as well
+   * - ``commit_enable52``
+     - 52 slots with slots 48 to 51 disabled, and a commit in mid-traffic in manual gain mode that
+       enables them. Thresholds of 26,000 and 28,000 keep both stages cancelling across the
+       switch, so pulses of both banks meet there.
+   * - ``commit_disable52``
+     - 52 slots and a commit in mid-traffic in manual gain mode that disables slots 48 to 51,
+       with the same thresholds. It fails, see Commit map timing.
+   * - ``commit_bin_swap``
+     - 48 slots and a commit in mid-traffic in manual gain mode that swaps the bins of slots 20
+       and 40, which travel in slot words 3 and 6. It fails, see Commit map timing.
+   * - ``stats_clip52``
+     - As ``stats_clip`` with 52 slots, so the clip counters and the dropped peaks are compared
+       with the model at 52 slots
+   * - ``agc_auto52``
+     - Automatic gain mode, 52 slots over 30 dB, ``BL = 2``: pins and read-back across the
+       updates at periods 3,072 and 5,120. The block is longer than in ``agc_auto`` because a
+       read-back round of 52 slots takes about 210 us, longer than the 133 us block of
+       ``BL = 1``, and the Updates check then finds slots that were not read before the next
+       update.
+   * - ``agc_hot52``
+     - Feedback on, ``g_min`` of 4096, ``BL = 2``, slot 48 held 20 dB above its target at
+       -12.1 dBFS: it is backed off at period 3,168, keeps the backoff at the update at 5,120,
+       and no other slot is backed off. FB_BUDGET is 1,296, the budget of Gain control and
+       feedback (Feedback budget) for the 52-slot plan of the case. The other inputs follow
+       the rule of the model's hot carrier run: drawn from -40 to -15 dBFS, held 3 dB inside
+       the AGC range and at least 3 dB above the input at which the gain would reach
+       ``g_min``, then rounded down to 0.1 dB.
 
 The full-size versions run outside CI with ``make top-long``: ``agc_auto_long``,
 ``agc_step_long``, ``agc_hot_long``, ``agc_loss_long`` and ``agc_commit_long`` use 48 slots and
 the default ``BL = 3``, span two or three updates (a 20 dB step of slot 25, slot 39 held hot,
 a loss with slot 47 returning 20 dB higher, a commit enabling slot 5 and disabling slot 30 at
-the block end 6,144), and take 1,700 to 2,550 frames each. The 1 ms settling figure of a
+the block end 6,144), and take 1,700 to 2,550 frames each. ``agc_auto52_long`` is the
+52-slot form of ``agc_auto_long`` with the default block, whose updates fall at 4,096 and
+7,168, in 1,781 frames. The 1 ms settling figure of a
 step stays with the model run (Model gain settling), because the pins only show whether the
 image follows the model.
 
@@ -1069,8 +1103,9 @@ Line coverage
 
 ``make coverage`` runs every CI testbench outside ``tb/top`` and every case folder in
 ``tests/cases/`` with Verilator line coverage of the RTL, merges the results and writes
-``runs/coverage.md``. A case that CI runs is run as CI runs it, and any other case folder with
-``--short``. ``scripts/coverage.py`` puts ``scripts/verilator_line_coverage.py`` first on the
+``runs/coverage.md``. A case that CI runs is run as CI runs it, a long case whose read-back
+needs its full length (``FULL_LENGTH`` in the script) at that length, and any other case folder
+with ``--short``. ``scripts/coverage.py`` puts ``scripts/verilator_line_coverage.py`` first on the
 path under the name ``verilator``, so the runners build with ``--coverage-line`` without a
 change of their own. The wrapper leaves the testbench files uninstrumented, because Verilator
 5.046 writes C++ that does not compile for a fork in an instrumented testbench task, and it gives
@@ -1088,10 +1123,31 @@ Full-length runs
 
 ``make full`` runs the long forms of the top-level cases, listed in ``FULL_CASES`` in the
 ``Makefile``, with ``scripts/full_runs.py``. Each runs through ``run_top.py`` with all of its
-checks, and the script adds one of its own: in a case without faults or resets, the slot FIFO
-must see no overflow and no underflow. ``tb_top`` counts both at the end of every run (line
-``slot FIFO: N overflows, N underflows``, from the probes ``u_dut.fifo_overflow`` and
-``u_dut.fifo_rd_underflow``). The summary table goes to ``build/full/summary.md``.
+checks, and the script adds these of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Fails when
+   * - Slot FIFO
+     - in a case without faults or resets, the slot FIFO overflows or underflows. ``tb_top``
+       counts both at the end of every run (line ``slot FIFO: N overflows, N underflows``, from
+       the probes ``u_dut.fifo_overflow`` and ``u_dut.fifo_rd_underflow``), and a log without
+       that line fails.
+   * - Alarm
+     - in a case without faults or resets, ``status[3]`` rises, or the log holds no
+       ``status[3]`` line. The DAC FIFO has no probe of its own, but an overflow or underflow
+       breaks its lap tags, which set the FIFO's error flag until the next read start, and the
+       flag drives ``status[3]``. The pin also rises on the drift alarm, a slot FIFO underflow
+       and the datapath's late and sequence flags, and any of them fails the case.
+   * - Clip counters
+     - a case with ``testbench.statistics`` shows no comparison of CLIP_EVEN and CLIP_ODD with
+       the model
+
+The summary table, with the clip counters against the model where they were read, goes to
+``build/full/summary.md``. ``--rtl DIR`` passes a copy of the RTL to every run, for example
+one with a planted bug.
 
 .. list-table::
    :header-rows: 1
@@ -1100,8 +1156,46 @@ must see no overflow and no underflow. ``tb_top`` counts both at the end of ever
      - Length
    * - ``slots48_long``
      - 48 slots over 30 dB at full load, manual gains, 1,536 payload frames (1.0 ms)
+   * - ``slots52_long``
+     - 52 slots over 30 dB at full load, manual gains, 1,536 payload frames (1.0 ms), with the
+       statistics against the model
 
 The DAC pin buffer of ``tb_top`` holds 2^20 ticks (2.1 ms), which bounds the length of a case.
+
+Commit map timing
+-----------------
+
+``commit_disable52`` and ``commit_bin_swap`` fail, and CI lists both as known misses. In manual
+gain mode ``dp_control`` switches the committed enables and bins at the end of the last period
+before the switch as the slot FIFO side counts it, but the gained words of that period reach
+the frame assembler through ``slot_gain`` several cycles later. In both cases the new map
+arrived while word 3 of datapath period 1,015 was at the assembler's input, so words 3 to 8 of
+that period (slots 18 to 51) were placed with the new map, one period before the model and the
+rule of Synthesis filterbank (Operation) place them. The DAC pins of each case equal, sample
+for sample, a model run in which the map of words 3 to 8 changes one period early, while the
+gains and the pulse bank change on time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Mismatches against the reference
+     - Against the model with the early map
+   * - ``commit_disable52``
+     - 537, DAC samples 65,919 to 66,513
+     - 0
+   * - ``commit_bin_swap``
+     - 419, DAC samples 65,921 to 66,367
+     - 0
+
+``commit_bin_swap`` fails in the same way on the RTL of release 1.1, so the fault is older
+than the 52-slot build. It stayed hidden because ``commit_midtraffic``, the only earlier commit
+case in manual gain mode, changes slots 1, 2, 5 and 7, which travel in words 0 and 1.
+``commit_enable52`` passes only because the gains of slots 48 to 51 are zero until the switch,
+so their early enables add nothing. A commit in automatic gain mode switches at a gain update
+instead, and ``agc_commit_long`` disables slot 30 (word 5) there without a mismatch. Both
+failing commits fell in a period of ``P mod 3 = 1``, and the periods of the other two lengths
+were not tried, so the first word that switches early may differ there.
 
 Not covered
 -----------
@@ -1109,7 +1203,13 @@ Not covered
 The capture's clip trigger and an arm during a running capture are checked in the capture
 testbench only, and FIFO_FILL is printed but not judged. The statistics are compared with the
 model only in cases with one alignment, and CANCEL_ENERGY is judged from five reads in
-mid-traffic, each of which must equal one of the model's window values. The automatic gain cases
+mid-traffic, each of which must equal one of the model's window values. A case cannot both read SLOT_GAIN
+in mid-traffic and compare the statistics, because the gain read-back claims the SPI host with
+its own flag and the statistics reads with a separate semaphore, so their transactions overlap.
+A trial of ``agc_hot52`` with the statistics gave 125 MISO timing violations and 14 of 54
+CANCEL_ENERGY reads that matched no window of the model. The clip counters at 52 slots are
+therefore compared in ``stats_clip52`` and ``slots52_long`` only, and in ``slots52_long`` both
+the image and the model count 0. The automatic gain cases
 align on frame 3, and their references hold for alignment frames 0 to 5 only. A backoff of a
 disabled slot across a loss is not exercised, and there the model, whose hot thresholds start
 again after a loss, would release it at the first update while the image keeps it if the slot is

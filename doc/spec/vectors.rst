@@ -167,7 +167,9 @@ A case can commit a second configuration while payload flows. The ``commit`` key
      - Alignment frame whose reference the generator's checks of the commit use (0)
 
 A commit is generated only for a case without faults, and every enabled slot must keep a bin
-of its own. The reference files hold the output with the second
+of its own. A case holds one commit, and the testbench plays one, so a change and its reversal
+are two cases (``commit_enable52`` enables slots 48 to 51 and ``commit_disable52`` disables
+them). The reference files hold the output with the second
 configuration in force from period ``request_period + 700`` of the segment, which is the commit
 rule of manual gain mode. The request is counted in periods of the segment rather than of the
 datapath, so the testbench places it at datapath period ``request_period - 5 F`` and the six
@@ -246,9 +248,9 @@ depend on the commit.
 
 The manual gain cases keep the feedback disabled, because in manual gain mode its decisions
 depend on the position of the feedback windows, which the RTL sets at its own alignment. The
-automatic gain cases ``agc_hot`` and ``agc_hot_long`` enable it, since there the references
-are computed for the alignment frame itself. They use a ramp step
-of 512 (128 ticks) so that the ramp-up is over before the payload reaches the output.
+automatic gain cases ``agc_hot``, ``agc_hot_long`` and ``agc_hot52`` enable it, since there the
+references are computed for the alignment frame itself. They use a ramp step of 512 (128
+ticks) so that the ramp-up is over before the payload reaches the output.
 
 Reference output (DAC files)
 ----------------------------
@@ -412,3 +414,22 @@ Cases
    * - ``commit_midtraffic``
      - 8 slots with thresholds of 24,000 and 25,000 and a commit requested at period 331: slot 7
        up 20 dB, slot 1 down 10 dB, slots 2 and 5 swap bins, thresholds down to 22,000 and 23,000
+   * - ``slots52``
+     - 52 slots over 30 dB on bins -26 to 25, composite at -12 dBFS, 8-frame preamble and 40
+       payload frames
+   * - ``slots52_long``
+     - As ``slots52`` with 1,536 payload frames (1.0 ms), outside CI
+   * - ``lane_loss52``, ``all_lane_loss52``, ``clock_loss52``
+     - The faults of ``lane_loss``, ``all_lane_loss`` and ``clock_loss`` with 52 slots
+   * - ``commit_enable52``
+     - 52 slots, slots 48 to 51 disabled, thresholds of 26,000 and 28,000, and a commit requested
+       at period 331 that enables slots 48 to 51
+   * - ``commit_disable52``
+     - 52 slots, the same thresholds, and a commit requested at period 331 that disables slots
+       48 to 51
+   * - ``commit_bin_swap``
+     - 48 slots and a commit requested at period 331 in which slots 20 and 40 swap bins (-4 and
+       16)
+   * - ``stats_clip52``
+     - 52 slots over 20 dB, composite at -8 dBFS, thresholds of 26,000 and 31,000
+

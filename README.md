@@ -43,7 +43,7 @@ nets with two drivers and for kept register copies, the floorplan applied to the
 (`flow/build.py floorplan`, no placement), the timing reader and nextpnr's hold check on two
 small routed cases (`tests/cases/timing_small`, `tests/cases/hold_planted`), the placement dump
 that every place and route run writes before routing (`flow/dump_check.sh`), and three planted
-bugs that the checks must catch. One check is a known miss, listed under Known issues.
+bugs that the checks must catch. Three checks are known misses, listed under Known issues.
 
 The FPGA tools must be on the path: Yosys with `read_slang` built in, nextpnr-ecp5 with the
 Trellis database, ecppack, Verilator 5.046 and Icarus Verilog. `.ci/run` checks them, installs
@@ -62,8 +62,8 @@ Runs outside CI:
 | `make coverage` | line coverage of every RTL file of the image over every testbench, into `runs/coverage.md`; it fails when a file or a line of the image is missing from the count |
 | `make netlist` | the smoke case on the synthesized netlist of the whole image |
 | `make fourstate` | the whole image in Icarus with four-state values, failing on an unknown control output |
-| `make full` | the long forms of the top-level cases (`slots48_long`: 48 slots for 1 ms) |
-| `make top-long` | the five 48-slot automatic gain cases with the default AGC block (`agc_*_long`) |
+| `make full` | the long forms of the top-level cases (`slots48_long` and `slots52_long`: 48 and 52 slots for 1 ms, the second with the statistics against the model) |
+| `make top-long` | the automatic gain cases with the default AGC block (`agc_*_long`), five with 48 slots and `agc_auto52_long` with 52 |
 | `make capture-full` | the capture case that fills the buffer and reads all 24,576 samples over SPI (about 30 minutes) |
 | `make runs` | every model target run (clipping, cancellation error, mirror, gain settling, steady case, hot carrier) |
 
@@ -92,16 +92,17 @@ Figures come from the run records in `runs/`; each names its command and commit.
 
 | Item | Target | Result | Status |
 |---|---|---|---|
-| Clipping, 48 and 52 slots (model) | below 1e-6, 95% bound below 1e-6 | 0 in 1.22e8 DAC samples, bound 2.5e-8 | met |
+| Clipping, 48 and 52 slots (model) | below 1e-6, 95% bound below 1e-6 | 0 in 1.22e8 DAC samples, bound 2.5e-8; at 52 slots the same again at commit 80aa66e, and the image's clip counters equal the model's in `slots52_long` (0 and 0) and `stats_clip52` (139 and 137) (`runs/clipping-52.md`) | met |
 | Cancellation error per slot (model) | at most 3% | worst 0.83% (48), 0.74% (52) | met |
 | Gain settling (model) | within 0.5 dB in 1 ms | 0.933 ms worst case, 0 of 3,504 steady updates off | met |
 | Steady case backoff (model) | none | 0 in 30 ms | met |
 | Hot carrier (model) | others at most 3%, clipping below 1e-6 | 0.77%, 0 clipped | met |
 | Mirror rejection (model) | 70.5 dB derived | 75.4 dB at the band edge | met |
 | RTL against the model, top level | bit for bit | every top-level case in CI passes in `.ci/run` with an empty HOME on a clean clone of commit 2d81433, whose RTL is that of release 1.1 (69 passed, 0 failed, 366 s, one known miss, `gain-readback-manual`, which is not a top-level case): link, loss, reset (board reset included), drift, LANE_DELAY, commit, automatic gain (pins and SLOT_GAIN read-back), capture and statistics cases | met |
-| Automatic gain at full size | bit for bit, 48 slots, default AGC block | the five `agc_*_long` cases of `make top-long` pass on a clean clone of commit 5e69071 (`runs/full-length.md`) | met |
+| RTL against the model, 52 slots | bit for bit | at commit 80aa66e the 52-slot cases pass (`slots52`, the three loss cases, `commit_enable52`, `stats_clip52`, `agc_auto52`, `agc_hot52`, `slots52_long`, `agc_auto52_long`), and `commit_disable52` fails, with `commit_bin_swap` at 48 slots, because a manual commit switches the map of the later slot words one period early (`runs/slots52-cases.md`) | not met |
+| Automatic gain at full size | bit for bit, 48 slots, default AGC block | the five `agc_*_long` cases of `make top-long` pass on a clean clone of commit 5e69071, and with `agc_auto52_long` (52 slots) in a working clone of commit 80aa66e (`runs/full-length.md`) | met |
 | Capture of 24,576 samples | every sample equal to the model | `make capture-full` passes on a clean clone of commit 5e69071 (676 s of simulation, `runs/full-length.md`) | met |
-| Full-length run | 48 slots at full load, no FIFO overflow or underflow | `slots48_long`, 1.0 ms of link, 496,960 DAC samples equal, 0 overflows, 0 underflows, on a clean clone of commit 5e69071 (`runs/full-length.md`) | met (manual gain) |
+| Full-length run | 48 and 52 slots at full load, no FIFO overflow or underflow | `slots48_long`, 1.0 ms of link, 496,960 DAC samples equal, 0 overflows, 0 underflows, on a clean clone of commit 5e69071; `slots52_long` the same in a working clone of commit 80aa66e, with no rise of the alarm pin, which the DAC FIFO's error drives, and the statistics equal to the model (`runs/full-length.md`) | met (manual gain) |
 | Fixed latency | 2,300 ticks (4.68 us), same to one tick after every reset | 2,300 after each of the seven alignments of `latency_sweep` and the three of `resets` in the clean-clone CI run of commit 01a247d; 2,301 on one alignment of each at earlier commits (see known issues) | met to one tick |
 | Loss to zero output | 983 ticks (2 us) | 846 ticks (one lane), 528 (all lanes), 276 (clock) in the clean-clone CI run of commit 01a247d | met |
 | No corrupt sample at the DAC pins after a loss | none above the model's envelope | none in the loss cases | met |
@@ -116,6 +117,31 @@ Figures come from the run records in `runs/`; each names its command and commit.
 
 Each item is a missed target, a failing or missing check, or a weakness found by a run, a
 probe or by reasoning.
+
+- A commit in manual gain mode switches the slot map one period early for the later slot words.
+  `dp_control` changes the enables and bins at the end of the last old period as the slot FIFO
+  side counts it, while the gained words of that period still pass through `slot_gain`, so in
+  both failing cases words 3 to 8 (slots 18 to 51) of that period took the new map. The CI
+  checks `top-commit-disable52` (slots 48 to 51 disabled, 537 mismatches) and
+  `top-commit-bin-swap` (slots 20 and 40 swap bins, 419 mismatches, also on the RTL of release
+  1.1) stay as known misses. Their pins equal the model with that early map sample for sample
+  (`runs/slots52-cases.md`). A fix needs the enables and bins delayed by the slot gain's
+  latency on their way to the filterbank, as the pulse bank swap already is, and was not made.
+  `commit_enable52` passes only because the new slots' gains are zero before the switch, and
+  only periods of `P mod 3 = 1` were tried.
+- A top-level case cannot read SLOT_GAIN in mid-traffic and compare the statistics as well,
+  because the two lock the SPI host separately and their transactions overlap (125 MISO timing
+  violations in a trial of `agc_hot52`). The clip counters at 52 slots are compared in
+  `stats_clip52` and in `slots52_long`, where both sides count 0, but not in `agc_hot52`.
+- With `BL = 1` a read-back round of 52 slots takes about 210 us, longer than the 133 us block,
+  so the 52-slot automatic gain cases use `BL = 2` (`agc_auto52`, `agc_hot52`) and `BL = 3`
+  (`agc_auto52_long`), and no 52-slot case runs the shortest block.
+- `status[3]` is driven by the DAC FIFO error, the datapath's late and sequence flags, a slot
+  FIFO underflow and the drift alarm. The interface describes it as the ERROR bits, the drift
+  alarm and a ramp-down after a loss, which the RTL does not follow. It also pulses for one
+  clk_ctl cycle about 230 ns before the output returns after a loss (`all_lane_loss` and the
+  52-slot loss cases). No check judges the pin except the alarm check of `make full`, and the
+  pulse was not traced.
 
 - The clock margin is small. The release target of commit 5e69071 met every clock on seeds 1, 3
   and 4, but seed 2 missed clk_dp (78.18 MHz) in the slot gain's lane multiplier operand and

@@ -88,3 +88,29 @@ declaration of the frame assembler's per-bank bin copies, each in its own clone 
 | `make full` | pass | `slots48_long`: 496,960 of 496,960 DAC samples equal, slot FIFO 0 overflows and 0 underflows, 16 passed, 0 failed | 66 s |
 | `make top-long` | `top-long: 0 of 5 cases failed` | the same sample and SLOT_GAIN read counts as at 3a41bcb, 0 mismatches | 3 min 11 s |
 | `make capture-full` | pass, 30 passed, 0 failed | all 24,576 samples read over SPI equal the model, trigger on row 5064 | 676 s of simulation, 716 s in all |
+
+## Commit 80aa66e, release 2.0
+
+`make full` now holds `slots52_long` as well: 52 slots over 30 dB at full load for 1,536 payload
+frames, manual gains, with the statistics compared with the model. `scripts/full_runs.py` also
+fails a clean case on a rise of `status[3]`, which the DAC FIFO's lap tag error drives, so the
+DAC FIFO is judged with the slot FIFO (record Top-level cases at 52 slots, where the check is
+shown to fail on a planted error). The run was made in a working clone, not a clean one.
+
+| Case | Result | DAC samples compared | Slot FIFO over/under | Alarm rises | CLIP_EVEN/CLIP_ODD (model) | Checks | Wall (s) |
+|---|---|---|---|---|---|---|---|
+| slots48_long | pass | 496,960 of 496,960 | 0/0 | 0 | not read | 16 passed, 0 failed | 24 |
+| slots52_long | pass | 496,960 of 496,960 | 0/0 | 0 | 0/0 (0/0) | 25 passed, 0 failed | 31 |
+
+From the log of `slots52_long`:
+
+```
+  pass: exact ticks 2077 to 499037: 496960 samples compared, 0 mismatches, 0 missing, 0 skipped by a realignment
+  pass: OVERFLOW1 reads 3, model 3
+  pass: CANCEL_ENERGY: 60 of 60 reads in mid-traffic equal E_w >> 16 of a window of the model, 29 of them not zero
+slot FIFO: 0 overflows, 0 underflows
+```
+
+FIFO_FILL read 0x00480031, a slot FIFO fill of 49 to 72 words as at 48 slots. `make top-long`
+at the same commit passed its six cases, `agc_auto52_long` among them with 569,920 DAC samples
+and 156 SLOT_GAIN reads equal to the model.
