@@ -873,11 +873,10 @@ The full-size versions run outside CI with ``make top-long``: ``agc_auto_long``,
 ``agc_step_long``, ``agc_hot_long``, ``agc_loss_long`` and ``agc_commit_long`` use 48 slots and
 the default ``BL = 3``, span two or three updates (a 20 dB step of slot 25, slot 39 held hot,
 a loss with slot 47 returning 20 dB higher, a commit enabling slot 5 and disabling slot 30 at
-the block end 6,144), and take 1,700 to 2,550 frames each. ``agc_auto52_long`` is the
-52-slot form of ``agc_auto_long`` with the default block, whose updates fall at 4,096 and
-7,168, in 1,781 frames. The 1 ms settling figure of a
-step stays with the model run (Model gain settling), because the pins only show whether the
-image follows the model.
+the block end 6,144), and take 1,700 to 2,550 frames each. ``agc_auto52_long`` is the 52-slot
+form of ``agc_auto_long`` with the default block, whose updates fall at 4,096 and 7,168, in
+1,781 frames. The 1 ms settling figure of a step stays with the model run (Model gain
+settling), because the pins only show whether the image follows the model.
 
 Self-test
 ---------
@@ -1105,8 +1104,8 @@ Line coverage
 ``tests/cases/`` with Verilator line coverage of the RTL, merges the results and writes
 ``runs/coverage.md``. A case that CI runs is run as CI runs it, a long case whose read-back
 needs its full length (``FULL_LENGTH`` in the script) at that length, and any other case folder
-with ``--short``. ``scripts/coverage.py`` puts ``scripts/verilator_line_coverage.py`` first on the
-path under the name ``verilator``, so the runners build with ``--coverage-line`` without a
+with ``--short``. ``scripts/coverage.py`` puts ``scripts/verilator_line_coverage.py`` first on
+the path under the name ``verilator``, so the runners build with ``--coverage-line`` without a
 change of their own. The wrapper leaves the testbench files uninstrumented, because Verilator
 5.046 writes C++ that does not compile for a fork in an instrumented testbench task, and it gives
 each simulator a coverage file of its own. The instance paths are dropped before the merge, so
@@ -1203,13 +1202,13 @@ Not covered
 The capture's clip trigger and an arm during a running capture are checked in the capture
 testbench only, and FIFO_FILL is printed but not judged. The statistics are compared with the
 model only in cases with one alignment, and CANCEL_ENERGY is judged from five reads in
-mid-traffic, each of which must equal one of the model's window values. A case cannot both read SLOT_GAIN
-in mid-traffic and compare the statistics, because the gain read-back claims the SPI host with
-its own flag and the statistics reads with a separate semaphore, so their transactions overlap.
-A trial of ``agc_hot52`` with the statistics gave 125 MISO timing violations and 14 of 54
-CANCEL_ENERGY reads that matched no window of the model. The clip counters at 52 slots are
-therefore compared in ``stats_clip52`` and ``slots52_long`` only, and in ``slots52_long`` both
-the image and the model count 0. The automatic gain cases
+mid-traffic, each of which must equal one of the model's window values. A case cannot both
+read SLOT_GAIN in mid-traffic and compare the statistics, because the gain read-back claims the
+SPI host with its own flag and the statistics reads with a separate semaphore, so their
+transactions overlap. A trial of ``agc_hot52`` with the statistics gave 125 MISO timing
+violations and 14 of 54 CANCEL_ENERGY reads that matched no window of the model. The clip
+counters at 52 slots are therefore compared in ``stats_clip52`` and ``slots52_long`` only, and
+in ``slots52_long`` both the image and the model count 0. The automatic gain cases
 align on frame 3, and their references hold for alignment frames 0 to 5 only. A backoff of a
 disabled slot across a loss is not exercised, and there the model, whose hot thresholds start
 again after a loss, would release it at the first update while the image keeps it if the slot is

@@ -99,7 +99,7 @@ Figures come from the run records in `runs/`; each names its command and commit.
 | Hot carrier (model) | others at most 3%, clipping below 1e-6 | 0.77%, 0 clipped | met |
 | Mirror rejection (model) | 70.5 dB derived | 75.4 dB at the band edge | met |
 | RTL against the model, top level | bit for bit | every top-level case in CI passes in `.ci/run` with an empty HOME on a clean clone of commit 2d81433, whose RTL is that of release 1.1 (69 passed, 0 failed, 366 s, one known miss, `gain-readback-manual`, which is not a top-level case): link, loss, reset (board reset included), drift, LANE_DELAY, commit, automatic gain (pins and SLOT_GAIN read-back), capture and statistics cases | met |
-| RTL against the model, 52 slots | bit for bit | at commit 80aa66e the 52-slot cases pass (`slots52`, the three loss cases, `commit_enable52`, `stats_clip52`, `agc_auto52`, `agc_hot52`, `slots52_long`, `agc_auto52_long`), and `commit_disable52` fails, with `commit_bin_swap` at 48 slots, because a manual commit switches the map of the later slot words one period early (`runs/slots52-cases.md`) | not met |
+| RTL against the model, 52 slots | bit for bit | at commit 80aa66e the 52-slot cases pass (`slots52`, the three loss cases, `commit_enable52`, `stats_clip52`, `agc_auto52`, `agc_hot52`, `slots52_long`, `agc_auto52_long`), and `commit_disable52` fails, with `commit_bin_swap` at 48 slots, because a manual commit switches the map of the later slot words one period early (`runs/slots52-cases.md`). `CI_JOBS=2 make test` at commit 505d26b in a working clone gave 77 passed, 0 failed in 604 s, with these two and `gain-readback-manual` as known misses | not met |
 | Automatic gain at full size | bit for bit, 48 slots, default AGC block | the five `agc_*_long` cases of `make top-long` pass on a clean clone of commit 5e69071, and with `agc_auto52_long` (52 slots) in a working clone of commit 80aa66e (`runs/full-length.md`) | met |
 | Capture of 24,576 samples | every sample equal to the model | `make capture-full` passes on a clean clone of commit 5e69071 (676 s of simulation, `runs/full-length.md`) | met |
 | Full-length run | 48 and 52 slots at full load, no FIFO overflow or underflow | `slots48_long`, 1.0 ms of link, 496,960 DAC samples equal, 0 overflows, 0 underflows, on a clean clone of commit 5e69071; `slots52_long` the same in a working clone of commit 80aa66e, with no rise of the alarm pin, which the DAC FIFO's error drives, and the statistics equal to the model (`runs/full-length.md`) | met (manual gain) |

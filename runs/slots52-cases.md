@@ -20,6 +20,8 @@ long cases ran with `make full` and `make top-long` at the same commit.
 | `slots52_long` | pass | 496,960 | slot FIFO 0/0, no alarm, statistics equal | 31 |
 | `agc_auto52_long` | pass | 569,920 | 156 reads, updates at 4,096 and 7,168 | 31 |
 
+`CI_JOBS=2 make test` at commit 505d26b ended with `77 passed, 0 failed in 604 s` and three
+known misses: `gain-readback-manual`, `top-commit-disable52` and `top-commit-bin-swap`.
 `make full` passed both long cases (`slots48_long` in 24 s and `slots52_long` in 31 s), and
 `make top-long` ended with `top-long: 0 of 6 cases failed` after 3 min 12 s. The vectors of
 the existing cases did not change, because `model/stimulus.py` was not changed.
