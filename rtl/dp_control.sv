@@ -3,7 +3,8 @@
 module dp_control
   import ifagg_pkg::*;
 #(
-  parameter int BUILD_PERIODS = 700
+  parameter int BUILD_PERIODS = 700,
+  parameter int MAP_DELAY     = 6
 ) (
   input  logic                         clk_dp,
   input  logic                         rst_dp,
@@ -44,7 +45,8 @@ module dp_control
 
   // committed values
   output logic [SLOTS-1:0]             slot_enable,
-  output logic [SLOTS-1:0][5:0]        slot_bin,
+  output logic [SLOTS-1:0]             map_enable,
+  output logic [SLOTS-1:0][5:0]        map_bin,
   input  logic [5:0]                   target_slot,
   output logic [30:0]                  slot_target,
   output logic [16:0]                  threshold1,
@@ -146,6 +148,7 @@ module dp_control
   logic        first_count;
   logic [8:0]  first_periods;
   logic        first_late;
+  logic [SLOTS-1:0][5:0] slot_bin;
 
   // built is periods == BUILD_PERIODS, kept as a flag so that the switch, which enables
   // every committed setting, does not decode the count (run U20 seed 4)
@@ -290,6 +293,29 @@ module dp_control
         state              <= IDLE;
         commit_pending     <= 1'b0;
         commit_done_toggle <= done_value;
+      end
+    end
+  end
+
+  // Switch the filterbank's map when the switch period's first word reaches it. A switch at
+  // a gain update comes with the slot gain unit's last output word of the old period, but an
+  // immediate switch comes at the period end at its input, while words 3 to 8 of the old
+  // period are still in the unit's pipeline, so the map follows MAP_DELAY cycles later.
+  logic [MAP_DELAY-1:0] map_delay;
+
+  always_ff @(posedge clk_dp) begin
+    if (rst_dp) begin
+      map_delay  <= '0;
+      map_enable <= '0;
+      map_bin    <= '0;
+    end else begin
+      map_delay <= {map_delay[MAP_DELAY-2:0], switch_now && state != WAIT_APPLY};
+      if (switch_now && state == WAIT_APPLY) begin
+        map_enable <= shadow_enable;
+        map_bin    <= shadow_bin;
+      end else if (map_delay[MAP_DELAY-1]) begin
+        map_enable <= slot_enable;
+        map_bin    <= slot_bin;
       end
     end
   end

@@ -543,7 +543,8 @@ module ifagg_top
   logic                   block_end, gain_apply, use_shadow, update_restart;
   logic                   build_start, bank_ready, bank_swap, swap_at_apply;
   logic [SLOTS-1:0]       slot_enable;
-  logic [SLOTS-1:0][5:0]  slot_bin;
+  logic [SLOTS-1:0]       map_enable;
+  logic [SLOTS-1:0][5:0]  map_bin;
   logic [30:0]            slot_target;
   logic [16:0]            threshold1, threshold2;
   logic                   gain_write;
@@ -585,7 +586,7 @@ module ifagg_top
     commit_immediate <= manual_gain_dp || (hold && ramp_zero) || before_update;
 
   /* verilator lint_off PINCONNECTEMPTY */
-  dp_control u_dp_control (
+  dp_control #(.MAP_DELAY(SLOT_GAIN_PIPE)) u_dp_control (
     .clk_dp             (clk_dp),
     .rst_dp             (rst_dp),
     .dp_start           (dp_start_control),
@@ -613,7 +614,8 @@ module ifagg_top
     .load_target        (load_target),
     .load_gain          (load_gain),
     .slot_enable        (slot_enable),
-    .slot_bin           (slot_bin),
+    .map_enable         (map_enable),
+    .map_bin            (map_bin),
     .target_slot        (target_slot),
     .slot_target        (slot_target),
     .threshold1         (threshold1),
@@ -750,8 +752,8 @@ module ifagg_top
     .bin_period_last  (bin_period_last),
     .bin_period_odd   (bin_period_odd),
     .bin_valid        (bin_valid),
-    .slot_enable      (slot_enable),
-    .slot_bin         (slot_bin),
+    .slot_enable      (map_enable),
+    .slot_bin         (map_bin),
     .comp_valid       (comp_valid[0]),
     .comp_z           (comp_z[0]),
     .comp_frame_start (comp_frame_start[0])
@@ -921,6 +923,22 @@ module ifagg_top
     else if (gain_settle != '0)
       gain_settle <= gain_settle - 9'd1;
   end
+
+`ifndef SYNTHESIS
+  // the filterbank's map changes only between two periods at its input
+  logic                  map_inside_period;
+  logic [SLOTS-1:0]      map_enable_last;
+  logic [SLOTS-1:0][5:0] map_bin_last;
+
+  always_ff @(posedge clk_dp) begin
+    map_enable_last <= map_enable;
+    map_bin_last    <= map_bin;
+    if (rst_dp) map_inside_period <= 1'b0;
+    else if (bin_valid) map_inside_period <= !bin_period_last;
+    if (!rst_dp && map_inside_period && (map_enable != map_enable_last || map_bin != map_bin_last))
+      $error("ifagg_top: slot map reaches the filterbank inside a period");
+  end
+`endif
 
   assign ramp_down      = hold || !dp_started || (dp_aligned_once && !aligned_dp)
                           || dac_wait_dp;

@@ -1,10 +1,5 @@
 """CI checks; "after" names checks that must end first, "weight" starts long ones early"""
 
-# manual commit map timing, shared by two known misses
-MAP_MISS = ("in manual gain mode the committed slot map reaches the frame assembler before the "
-            "last period of the old map has passed it, so the slots of its later words (18 to "
-            "51 in both cases) take the new enables and bins one period early")
-
 CHECKS = [
     {"name": "tools", "command": "python3 scripts/check_tools.py", "timeout": 60},
     {"name": "constraints", "command": "python3 scripts/check_constraints.py", "timeout": 120},
@@ -123,11 +118,9 @@ CHECKS = [
     {"name": "top-commit-enable52", "command": "python3 tb/top/run_top.py commit_enable52",
      "timeout": 900},
     {"name": "top-commit-disable52", "command": "python3 tb/top/run_top.py commit_disable52",
-     "timeout": 900,
-     "known_miss": MAP_MISS},
+     "timeout": 900},
     {"name": "top-commit-bin-swap", "command": "python3 tb/top/run_top.py commit_bin_swap",
-     "timeout": 900,
-     "known_miss": MAP_MISS},
+     "timeout": 900},
     {"name": "top-lane-loss52", "command": "python3 tb/top/run_top.py lane_loss52", "timeout": 900},
     {"name": "top-all-lane-loss52", "command": "python3 tb/top/run_top.py all_lane_loss52",
      "timeout": 900},

@@ -117,7 +117,12 @@ Frame assembler and slot map
 
 Each enabled slot ``s`` has a map entry ``b_s`` in -26 to 25. Its gain output is written to IFFT
 bin ``k = b_s mod 64`` of frame ``P``. A bin that no enabled slot maps to is zero. If two enabled
-slots map to one bin, the higher-numbered slot is used. The IFFT input is::
+slots map to one bin, the higher-numbered slot is used. A committed map must reach the assembler
+between word 8 of the last old period and word 0 of the first new one. The datapath control
+therefore gives the filterbank its own copy of the enables and bins. A switch at a gain update
+comes with the slot gain unit's last output word of the old period and loads the copy at once,
+while an immediate switch comes at the period end at the unit's input and loads it
+``SLOT_GAIN_PIPE`` (6) cycles later. The IFFT input is::
 
     X'[k] = (-1)**(k*P) * X[k]
 

@@ -847,10 +847,10 @@ Cases
        switch, so pulses of both banks meet there.
    * - ``commit_disable52``
      - 52 slots and a commit in mid-traffic in manual gain mode that disables slots 48 to 51,
-       with the same thresholds. It fails, see Commit map timing.
+       with the same thresholds (see Commit map timing).
    * - ``commit_bin_swap``
      - 48 slots and a commit in mid-traffic in manual gain mode that swaps the bins of slots 20
-       and 40, which travel in slot words 3 and 6. It fails, see Commit map timing.
+       and 40, which travel in slot words 3 and 6 (see Commit map timing).
    * - ``stats_clip52``
      - As ``stats_clip`` with 52 slots, so the clip counters and the dropped peaks are compared
        with the model at 52 slots
@@ -1164,37 +1164,42 @@ The DAC pin buffer of ``tb_top`` holds 2^20 ticks (2.1 ms), which bounds the len
 Commit map timing
 -----------------
 
-``commit_disable52`` and ``commit_bin_swap`` fail, and CI lists both as known misses. In manual
-gain mode ``dp_control`` switches the committed enables and bins at the end of the last period
-before the switch as the slot FIFO side counts it, but the gained words of that period reach
-the frame assembler through ``slot_gain`` several cycles later. In both cases the new map
-arrived while word 3 of datapath period 1,015 was at the assembler's input, so words 3 to 8 of
-that period (slots 18 to 51) were placed with the new map, one period before the model and the
-rule of Synthesis filterbank (Operation) place them. The DAC pins of each case equal, sample
+``commit_disable52`` and ``commit_bin_swap`` showed that a commit in manual gain mode switched
+the slot map one period early for the later slot words. ``dp_control`` switched the committed
+enables and bins at the end of the last period before the switch as the slot FIFO side counts
+it, while the gained words of that period were still in ``slot_gain``. In both cases the new
+map arrived while word 3 of datapath period 1,015 was at the frame assembler's input, so words
+3 to 8 of that period (slots 18 to 51) were placed with the new map, one period before the
+model and the rule of Synthesis filterbank (Operation). The pins of each case equalled, sample
 for sample, a model run in which the map of words 3 to 8 changes one period early, while the
-gains and the pulse bank change on time:
+gains and the pulse bank changed on time. ``commit_bin_swap`` failed in the same way on the RTL
+of release 1.1.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
-     - Mismatches against the reference
+     - Mismatches before the fix
      - Against the model with the early map
+     - After the fix
    * - ``commit_disable52``
      - 537, DAC samples 65,919 to 66,513
+     - 0
      - 0
    * - ``commit_bin_swap``
      - 419, DAC samples 65,921 to 66,367
      - 0
+     - 0
 
-``commit_bin_swap`` fails in the same way on the RTL of release 1.1, so the fault is older
-than the 52-slot build. It stayed hidden because ``commit_midtraffic``, the only earlier commit
-case in manual gain mode, changes slots 1, 2, 5 and 7, which travel in words 0 and 1.
-``commit_enable52`` passes only because the gains of slots 48 to 51 are zero until the switch,
-so their early enables add nothing. A commit in automatic gain mode switches at a gain update
-instead, and ``agc_commit_long`` disables slot 30 (word 5) there without a mismatch. Both
-failing commits fell in a period of ``P mod 3 = 1``, and the periods of the other two lengths
-were not tried, so the first word that switches early may differ there.
+The filterbank now takes its own copy of the map from ``dp_control``, loaded ``SLOT_GAIN_PIPE``
+cycles after an immediate switch, and at once for a switch at a gain update, which already
+comes with the slot gain unit's last output word of the old period. ``ifagg_top`` asserts in
+simulation that the filterbank's map changes only between two periods at its input. With the
+copy loaded two cycles after an immediate switch, ``commit_disable52`` stops on that assertion.
+``commit_enable52`` passes with or without the fix, because the gains of slots 48 to 51 are
+zero until the switch. Both failing commits fell in a period of ``P mod 3 = 1``. Which period
+lengths the switches of the other commit cases fall in was not traced, and the assertion stops
+any case whose switch lands inside a period.
 
 Not covered
 -----------

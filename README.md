@@ -43,7 +43,7 @@ nets with two drivers and for kept register copies, the floorplan applied to the
 (`flow/build.py floorplan`, no placement), the timing reader and nextpnr's hold check on two
 small routed cases (`tests/cases/timing_small`, `tests/cases/hold_planted`), the placement dump
 that every place and route run writes before routing (`flow/dump_check.sh`), and three planted
-bugs that the checks must catch. Three checks are known misses, listed under Known issues.
+bugs that the checks must catch. One check is a known miss, listed under Known issues.
 
 The FPGA tools must be on the path: Yosys with `read_slang` built in, nextpnr-ecp5 with the
 Trellis database, ecppack, Verilator 5.046 and Icarus Verilog. `.ci/run` checks them, installs
@@ -143,17 +143,6 @@ Figures come from the run records in `runs/`; each names its command and commit.
 Each item is a missed target, a failing or missing check, or a weakness found by a run, a
 probe or by reasoning.
 
-- A commit in manual gain mode switches the slot map one period early for the later slot words.
-  `dp_control` changes the enables and bins at the end of the last old period as the slot FIFO
-  side counts it, while the gained words of that period still pass through `slot_gain`, so in
-  both failing cases words 3 to 8 (slots 18 to 51) of that period took the new map. The CI
-  checks `top-commit-disable52` (slots 48 to 51 disabled, 537 mismatches) and
-  `top-commit-bin-swap` (slots 20 and 40 swap bins, 419 mismatches, also on the RTL of release
-  1.1) stay as known misses. Their pins equal the model with that early map sample for sample
-  (`runs/slots52-cases.md`). A fix needs the enables and bins delayed by the slot gain's
-  latency on their way to the filterbank, as the pulse bank swap already is, and was not made.
-  `commit_enable52` passes only because the new slots' gains are zero before the switch, and
-  only periods of `P mod 3 = 1` were tried.
 - A top-level case cannot read SLOT_GAIN in mid-traffic and compare the statistics as well,
   because the two lock the SPI host separately and their transactions overlap (125 MISO timing
   violations in a trial of `agc_hot52`). The clip counters at 52 slots are compared in
