@@ -105,3 +105,20 @@ against the RTL of release 1.1, which refuses the enables of slots 48 to 51 (13,
   lengths was tried.
 - The 52-slot loss cases show a one-cycle pulse on `status[3]` about 230 ns before the output
   returns, as `all_lane_loss` does at 48 slots. No check judges it, and its source was not traced.
+
+## Fix
+
+Commit faa3bb0 gives the filterbank its own copy of the map in `dp_control`, loaded
+`SLOT_GAIN_PIPE` (6) cycles after an immediate switch and at once for a switch at a gain
+update, and asserts in simulation that the filterbank's map changes only between two periods at
+its input. With the fix both cases pass, and `make test` in the working tree of faa3bb0 ended
+with `79 passed, 0 failed in 399 s` and `gain-readback-manual` as the one known miss.
+
+| Case | Before | After |
+|---|---|---|
+| `commit_disable52` | 537 mismatches | 0 of 114,240 |
+| `commit_bin_swap` | 419 mismatches | 0 of 114,240 |
+
+A copy of the RTL with the map loaded two cycles after the switch stops `commit_disable52` on
+the new assertion (`slot map reaches the filterbank inside a period`), so the assertion was
+seen to fail once.
