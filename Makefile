@@ -50,3 +50,10 @@ top-long:
 # the capture case that fills all 24,576 samples, outside CI
 capture-full:
 	$(PYTHON) tb/top/run_top.py capture_full --timeout 7200
+
+# DAC output of every top-level case against release 1.1, outside CI
+IDENTITY_JOBS ?= 4
+
+.PHONY: identity
+identity:
+	$(PYTHON) scripts/identity.py --jobs $(IDENTITY_JOBS)

@@ -81,6 +81,8 @@ CHECKS = [
      "timeout": 900},
     {"name": "top-stats-clip", "command": "python3 tb/top/run_top.py stats_clip", "timeout": 900},
     {"name": "top-selftest", "command": "python3 tb/top/selftest.py", "timeout": 900},
+    {"name": "identity-planted", "command": "python3 scripts/identity.py --planted",
+     "timeout": 900},
     {"name": "netlist-primitives", "command": "python3 tb/netlist/primitives.py --plants",
      "timeout": 600},
     {"name": "synth-pack", "command": "python3 flow/build.py pack && python3 scripts/check_constraints.py --log build/pack/nextpnr.log",

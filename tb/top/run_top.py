@@ -26,6 +26,9 @@ sys.path.insert(0, os.path.join(ROOT, "tb", "netlist"))
 import netlist as netlist_build  # noqa: E402
 
 BUILD = os.path.join(ROOT, "build", "tbtop")
+
+# slots that this release can enable, as BUILD must read them
+BUILD_SLOTS = 52
 TICK_NS = 1.0e3 / 491.52
 FRAME_TICKS = 320
 LANES = 20
@@ -166,7 +169,7 @@ def build(rtl_folder, stub=False, netlist=False):
     return binary
 
 
-def case_copy(name, short):
+def case_copy(name, short, tag=None):
     """The case folder to generate from; --short cuts the payload of a case without faults."""
     folder = name if os.path.isdir(name) else os.path.join(ROOT, "tests", "cases", name)
     if not os.path.exists(os.path.join(folder, "case.json")):
@@ -179,7 +182,8 @@ def case_copy(name, short):
         log(f"{name}: --short keeps the full length of a case with faults, resets or a commit")
         return folder, case
     case["payload_frames"] = min(int(case.get("payload_frames", 16)), 6)
-    copy = os.path.join(BUILD, "short", os.path.basename(os.path.normpath(name)))
+    # the copy keeps the case's own folder name, from which the vectors take the link phase
+    copy = os.path.join(BUILD, "short", *([tag] if tag else []), os.path.basename(os.path.normpath(name)))
     os.makedirs(copy, exist_ok=True)
     with open(os.path.join(copy, "case.json"), "w") as handle:
         json.dump(case, handle, indent=1)
@@ -311,9 +315,10 @@ def readback_plan(case_folder, outdir, meta, settings):
     return lines
 
 
-def write_plan(outdir, meta, config, settings, case_folder, link_path, link_cycles):
+def write_plan(outdir, meta, config, settings, case_folder, link_path, link_cycles, build_slots):
     lines = []
     lines.append(f"link {link_path} {link_cycles} {meta['link_ticks']}")
+    lines.append(f"build {build_slots}")
     spi_path = os.path.join(outdir, "spi.txt")
     spi_lines = config_spi.script(config)
     if settings["lane_delay_taps"] is not None:
@@ -523,10 +528,18 @@ def main():
                         help="run on the synthesized netlist of the image (tb/netlist/)")
     parser.add_argument("--plusarg", action="append", default=[],
                         help="extra simulator argument, such as +stub_flip=5000")
+    parser.add_argument("--build", type=int, default=BUILD_SLOTS,
+                        help=f"value that BUILD must read ({BUILD_SLOTS} in this release)")
+    parser.add_argument("--dump-dac", action="store_true",
+                        help="write every DAC sample with its tick to dac.txt in the output folder")
+    parser.add_argument("--tag", help="suffix of the output folder, so two runs of a case can go "
+                                      "side by side")
     args = parser.parse_args()
+    if args.tag is not None and not re.fullmatch(r"[A-Za-z0-9._-]+", args.tag):
+        raise SystemExit("--tag takes letters, digits, dots, dashes and underscores only")
 
     started = time.time()
-    case_folder, case = case_copy(args.case, args.short)
+    case_folder, case = case_copy(args.case, args.short, args.tag)
     name = os.path.basename(os.path.normpath(args.case))
     settings = dict(TB_DEFAULTS)
     unknown = set(case.get("testbench", {})) - set(TB_DEFAULTS)
@@ -552,12 +565,18 @@ def main():
         raise SystemExit("a case with domain resets cannot also commit in mid-traffic, because the "
                          "realignment references hold one configuration")
     outdir = os.path.join(BUILD, name + ("-short" if args.short else "") + ("-stub" if args.stub else "")
-                          + ("-netlist" if args.netlist else ""))
+                          + ("-netlist" if args.netlist else "") + (f"-{args.tag}" if args.tag else ""))
+    dump_path = os.path.join(outdir, "dac.txt")
+    if os.path.exists(dump_path):
+        os.remove(dump_path)
     log(f"{name}: vectors into {os.path.relpath(outdir, ROOT)}")
     meta, config = generate(case_folder, outdir)
     link_path, link_cycles = convert_link(outdir, meta)
-    plan, writes = write_plan(outdir, meta, config, settings, case_folder, link_path, link_cycles)
+    plan, writes = write_plan(outdir, meta, config, settings, case_folder, link_path, link_cycles,
+                              args.build)
     extra = list(args.plusarg)
+    if args.dump_dac:
+        extra.append(f"+dump_dac={dump_path}")
     if args.stub:
         if meta["losses"] or settings["resets"] or len(meta["segments"]) > 1 or meta.get("commit"):
             raise SystemExit("the stand-in image plays cases without faults, resets or a commit only")

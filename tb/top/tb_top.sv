@@ -106,6 +106,7 @@ module tb_top;
   longint link_ticks = 0;
   int     latency = 0;
   real    link_phase_ps = 0.0;
+  int     build_expected = -1;
 
   typedef struct {
     longint first_bit;
@@ -186,6 +187,7 @@ module tb_top;
         "link": code = $fscanf(fd, "%s %d %d", link_path, link_cycles, link_ticks);
         "spi": code = $fscanf(fd, "%s", spi_path);
         "latency": code = $fscanf(fd, "%d", latency);
+        "build": code = $fscanf(fd, "%d", build_expected);
         "block_length": code = $fscanf(fd, "%d", block_length);
         "link_phase": begin
           int ps;
@@ -450,6 +452,7 @@ module tb_top;
       position = (edge_time - axis_origin) / TICK_PS;
       tick = longint'(position);
       fraction = position - real'(tick);
+      dump_sample(tick, value);
       current = alignments.size() - 1;
       if (value != 0) nonzero++;
       if (pins_closed) begin
@@ -1778,6 +1781,51 @@ module tb_top;
     $display("  DAC pins of ticks 0 to %0d written to %s", last, path);
   endtask
 
+  // Write every captured DAC sample with its tick, as runs of one value on consecutive ticks,
+  // because the pins idle at zero for millions of ticks while a full capture is read back. The
+  // closing line "end N" gives the sample count and is written only at the end of the sequence,
+  // so a dump without it comes from a run that did not finish.
+  int          dac_dump = 0;
+  string       dac_dump_path;
+  longint      dumped_samples = 0;
+  longint      run_tick = 0;
+  logic [15:0] run_value = '0;
+  longint      run_length = 0;
+
+  initial begin
+    if ($value$plusargs("dump_dac=%s", dac_dump_path)) begin
+      dac_dump = $fopen(dac_dump_path, "w");
+      if (dac_dump == 0) $fatal(1, "cannot write %s", dac_dump_path);
+    end
+  end
+
+  function automatic void flush_dac_run();
+    if (run_length > 0) $fdisplay(dac_dump, "%0d %04h %0d", run_tick, run_value, run_length);
+    run_length = 0;
+  endfunction
+
+  function automatic void dump_sample(input longint tick, input logic [15:0] value);
+    if (dac_dump == 0) return;
+    dumped_samples++;
+    if (run_length > 0 && value == run_value && tick == run_tick + run_length) begin
+      run_length++;
+      return;
+    end
+    flush_dac_run();
+    run_tick = tick;
+    run_value = value;
+    run_length = 1;
+  endfunction
+
+  function automatic void close_dac_dump();
+    if (dac_dump == 0) return;
+    flush_dac_run();
+    $fdisplay(dac_dump, "end %0d", dumped_samples);
+    $fclose(dac_dump);
+    dac_dump = 0;
+    $display("  %0d DAC samples written to %s", dumped_samples, dac_dump_path);
+  endfunction
+
   task automatic read_statistics();
     logic [31:0] value;
     string names [10] = '{"CLIP_EVEN", "CLIP_ODD", "OVERFLOW1", "OVERFLOW2", "CANCEL_ENERGY",
@@ -2162,7 +2210,8 @@ module tb_top;
                       (start - ctl_reset_fall) / 1000.0, value));
     end
     read_register(15'h0001, value);
-    $display("  BUILD 0x%08h", value);
+    check(build_expected >= 0 && value === 32'(build_expected),
+          $sformatf("BUILD reads %0d, expected %0d", value, build_expected));
     set_commit_limit();
 
     // configuration and commit
@@ -2280,6 +2329,7 @@ module tb_top;
     read_statistics();
     if (stats_planned) check_statistics();
     if ($value$plusargs("dump_pins=%s", dump_path)) dump_pins(dump_path);
+    close_dac_dump();
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -1,0 +1,457 @@
+#!/usr/bin/env python3
+"""Bit identity of the DAC output with release 1.1"""
+
+import argparse
+import hashlib
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+import threading
+import time
+from concurrent.futures import ThreadPoolExecutor
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "tb", "top"))
+import run_top  # noqa: E402
+
+WORK = os.path.join(ROOT, "build", "identity")
+RUNNER = os.path.join(ROOT, "tb", "top", "run_top.py")
+CASES = os.path.join(ROOT, "tests", "cases")
+
+RELEASE_TAG = "release-1.1"
+RELEASE_COMMIT = "5e690712f76e78a363a00d4d89d87a1d2353c757"
+RELEASE_SLOTS = 48
+RELEASE_TREE = os.path.join(ROOT, "build", RELEASE_TAG)
+
+SLOT_CONFIG = 0x0100
+DUMP_LINE = re.compile(r"(-?\d+) ([0-9a-f]{4}) (\d+)")
+END_LINE = re.compile(r"end (\d+)")
+
+# The planted change inverts bit 0 of the sample on wire lane 0 of the DAC transmitter in a
+# single clk_dac cycle, 700 cycles after the first non-zero sample from the DAC FIFO. In the
+# smoke case that lands about 2,800 samples into the live output, past the 2,048 samples of
+# the latency measurement.
+PLANT_FILE = "out/dac_tx.sv"
+PLANT_ANCHOR = "  // rotate by 0 to 3 samples: wire lane i carries stream sample 4k + i - rotation\n"
+PLANT_BLOCK = """\
+  // planted difference: one sample of wire lane 0 with bit 0 inverted
+  localparam logic [15:0] PLANTED_CYCLE = 16'd700;
+  logic        planted_live = 1'b0;
+  logic [15:0] planted_cycles = '0;
+
+  always_ff @(posedge clk_dac) begin
+    if (fifo_dac[0] != 0) planted_live <= 1'b1;
+    if (planted_live && planted_cycles != 16'hFFFF) planted_cycles <= planted_cycles + 16'd1;
+  end
+
+"""
+PLANT_LINES = [
+    ("          dac_sample[i] <= fifo_dac[i - int'(rotation_local)];\n",
+     "          dac_sample[i] <= fifo_dac[i - int'(rotation_local)] "
+     "^ 16'(i == 0 && planted_cycles == PLANTED_CYCLE);\n"),
+    ("          dac_sample[i] <= previous[i + 4 - int'(rotation_local)];\n",
+     "          dac_sample[i] <= previous[i + 4 - int'(rotation_local)] "
+     "^ 16'(i == 0 && planted_cycles == PLANTED_CYCLE);\n"),
+]
+
+print_lock = threading.Lock()
+
+
+def say(text):
+    with print_lock:
+        print(text, flush=True)
+
+
+def git(*args, cwd=ROOT):
+    return subprocess.run(["git"] + list(args), cwd=cwd, capture_output=True, text=True)
+
+
+# release commit and worktree
+
+def release_commit():
+    """The commit of the release tag, or the commit written above when the clone has no tag."""
+    tagged = git("rev-parse", "--verify", "-q", RELEASE_TAG + "^{commit}")
+    if tagged.returncode != 0:
+        say(f"release: no tag {RELEASE_TAG} in this clone, using commit {RELEASE_COMMIT} "
+            f"written in scripts/identity.py")
+        if git("cat-file", "-e", RELEASE_COMMIT + "^{commit}").returncode != 0:
+            raise SystemExit(f"FAIL: commit {RELEASE_COMMIT} is not in this clone")
+        return RELEASE_COMMIT
+    commit = tagged.stdout.strip()
+    if commit != RELEASE_COMMIT:
+        raise SystemExit(f"FAIL: tag {RELEASE_TAG} points at {commit}, not at {RELEASE_COMMIT}")
+    say(f"release: tag {RELEASE_TAG} at commit {commit}")
+    return commit
+
+
+def release_tree(commit):
+    """A worktree of the release commit in build/, reused when it is clean and at that commit."""
+    if os.path.isdir(RELEASE_TREE):
+        top = git("rev-parse", "--show-toplevel", cwd=RELEASE_TREE)
+        head = git("rev-parse", "HEAD", cwd=RELEASE_TREE)
+        status = git("status", "--porcelain", cwd=RELEASE_TREE)
+        if (top.returncode == 0 and os.path.realpath(top.stdout.strip()) == os.path.realpath(RELEASE_TREE)
+                and head.stdout.strip() == commit and status.returncode == 0 and not status.stdout.strip()):
+            say(f"release: reusing the worktree {os.path.relpath(RELEASE_TREE, ROOT)}")
+            return RELEASE_TREE
+        say(f"release: {os.path.relpath(RELEASE_TREE, ROOT)} is not a clean worktree of "
+            f"{commit[:7]}, making it again")
+        git("worktree", "remove", "--force", RELEASE_TREE)
+        shutil.rmtree(RELEASE_TREE, ignore_errors=True)
+    git("worktree", "prune")
+    added = git("worktree", "add", "--detach", RELEASE_TREE, commit)
+    if added.returncode != 0:
+        raise SystemExit(f"FAIL: git worktree add: {added.stderr.strip()}")
+    say(f"release: worktree of {commit[:7]} in {os.path.relpath(RELEASE_TREE, ROOT)}")
+    return RELEASE_TREE
+
+
+def planted_copy(rtl, folder):
+    """A copy of an RTL folder with the planted change in the DAC transmitter."""
+    shutil.rmtree(folder, ignore_errors=True)
+    shutil.copytree(rtl, folder)
+    path = os.path.join(folder, PLANT_FILE)
+    with open(path) as handle:
+        text = handle.read()
+    for original, _ in [(PLANT_ANCHOR, None)] + PLANT_LINES:
+        if text.count(original) != 1:
+            raise SystemExit(f"FAIL: planted change: {original.strip()!r} found "
+                             f"{text.count(original)} times in {PLANT_FILE}")
+    text = text.replace(PLANT_ANCHOR, PLANT_BLOCK + PLANT_ANCHOR)
+    for original, planted in PLANT_LINES:
+        text = text.replace(original, planted)
+    with open(path, "w") as handle:
+        handle.write(text)
+    say(f"planted: bit 0 of one DAC sample inverted in {os.path.relpath(path, ROOT)}")
+    return folder
+
+
+# cases
+
+def top_level_cases():
+    """Case folders that run_top.py runs; the place and route cases name their own top."""
+    names = []
+    for name in sorted(os.listdir(CASES)):
+        path = os.path.join(CASES, name, "case.json")
+        if os.path.exists(path) and "top" not in json.load(open(path)):
+            names.append(name)
+    return names
+
+
+def slots_above(case, first):
+    """Slots at or above first that the case enables, in its configuration, commit or writes."""
+    slots = int(case.get("slots", 48))
+    high = {s for s in range(first, slots) if s not in {int(d) for d in case.get("disabled", [])}}
+    high |= {int(s) for s in (case.get("commit") or {}).get("enable", []) if int(s) >= first}
+    for write in case.get("testbench", {}).get("writes", []):
+        slot = int(write["address"]) - SLOT_CONFIG
+        if first <= slot < 64 and int(write["data"]) >> 31 & 1:
+            high.add(slot)
+    return sorted(high)
+
+
+def expected_seconds(case):
+    """Rough length of a case, so that the longest start first."""
+    frames = sum(int(case.get(k, 0)) for k in ("preamble_frames", "payload_frames", "tail_frames"))
+    rows = 0
+    for capture in case.get("testbench", {}).get("captures", []):
+        rows += 8192 if capture["read_rows"] == "all" else int(capture["read_rows"])
+    return frames * 0.65e-6 + rows * run_top.READ_US_PER_ROW * 1e-6
+
+
+def select(names, tree):
+    """Cases to compare, and the others with the reason each is not run."""
+    chosen, skipped = [], []
+    for name in names:
+        path = os.path.join(CASES, name, "case.json")
+        if not os.path.exists(path):
+            raise SystemExit(f"FAIL: no case {name} in tests/cases")
+        case = json.load(open(path))
+        if "top" in case:
+            raise SystemExit(f"FAIL: {name} is a place and route case")
+        high = slots_above(case, RELEASE_SLOTS)
+        if tree is not None and not os.path.exists(os.path.join(tree, "tests", "cases", name, "case.json")):
+            skipped.append((name, f"not in the tree of {RELEASE_TAG}"))
+        elif high:
+            skipped.append((name, f"enables slot {', '.join(str(s) for s in high)}, above the "
+                                  f"{RELEASE_SLOTS} of {RELEASE_TAG}"))
+        else:
+            chosen.append((name, expected_seconds(case)))
+    chosen.sort(key=lambda item: -item[1])
+    return [name for name, _ in chosen], skipped
+
+
+# runs
+
+def run_case(name, side, rtl, build_slots, timeout):
+    """One run of run_top.py with a DAC dump; returns its outcome."""
+    outdir = os.path.join(run_top.BUILD, f"{name}-{side}")
+    dump = os.path.join(outdir, "dac.txt")
+    if os.path.exists(dump):
+        os.remove(dump)
+    log_path = os.path.join(WORK, f"{name}-{side}.log")
+    command = [sys.executable, RUNNER, name, "--rtl", rtl, "--build", str(build_slots),
+               "--tag", side, "--dump-dac", "--timeout", str(timeout)]
+    say(f"[start] {name} {side}: rtl {os.path.relpath(rtl, ROOT)}, BUILD {build_slots}")
+    started = time.time()
+    with open(log_path, "w") as handle:
+        try:
+            # run_top.py holds its own wall-clock limit; this one only catches a hang around it
+            result = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT,
+                                    timeout=timeout + 3600)
+            code = result.returncode
+        except subprocess.TimeoutExpired:
+            code = None
+    seconds = time.time() - started
+    with open(log_path, errors="replace") as handle:
+        text = handle.read()
+    if code is None:
+        verdict = "FAIL (runner time-out)"
+    elif re.search(r"^FAIL: time-out after", text, re.M):
+        verdict = "FAIL (time-out)"
+    elif code == 0:
+        verdict = "pass"
+    else:
+        summary = re.findall(r"^(\d+) passed, (\d+) failed$", text, re.M)
+        verdict = f"FAIL ({summary[-1][1]} checks failed)" if summary else f"FAIL (exit {code})"
+    say(f"[done] {name} {side}: {verdict}, {seconds:.0f} s, log {os.path.relpath(log_path, ROOT)}")
+    return {"verdict": verdict, "seconds": seconds, "dump": dump, "outdir": outdir, "log": log_path}
+
+
+class DumpError(Exception):
+    pass
+
+
+def read_dump(path):
+    """Runs of (first tick, value, length) and the sample count of the closing line."""
+    if not os.path.exists(path):
+        raise DumpError(f"no dump {os.path.relpath(path, ROOT)}")
+    runs, count, total = [], None, 0
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.strip()
+            match = DUMP_LINE.fullmatch(line)
+            if match and count is None:
+                length = int(match.group(3))
+                if length < 1:
+                    raise DumpError(f"{os.path.relpath(path, ROOT)} line {number}: empty run")
+                runs.append((int(match.group(1)), int(match.group(2), 16), length))
+                total += length
+                continue
+            end = END_LINE.fullmatch(line)
+            if end and count is None:
+                count = int(end.group(1))
+                continue
+            raise DumpError(f"{os.path.relpath(path, ROOT)} line {number}: cannot parse {line!r}")
+    if count is None:
+        raise DumpError(f"{os.path.relpath(path, ROOT)} has no closing line, the run did not finish")
+    if count != total:
+        raise DumpError(f"{os.path.relpath(path, ROOT)} closes with {count} samples, its runs hold {total}")
+    if total == 0:
+        raise DumpError(f"{os.path.relpath(path, ROOT)} holds no sample")
+    return runs, total
+
+
+def compare_dumps(first_path, second_path, limit=1):
+    """Walk both dumps sample by sample. Returns the equal samples before the first difference,
+    up to limit differences (index, tick and value on each side) and both sample counts."""
+    first, first_count = read_dump(first_path)
+    second, second_count = read_dump(second_path)
+    differences = []
+    equal = 0
+    index = 0
+    i = j = 0
+    offset_i = offset_j = 0
+    while i < len(first) and j < len(second) and len(differences) < limit:
+        tick_i, value_i, length_i = first[i]
+        tick_j, value_j, length_j = second[j]
+        if value_i == value_j and tick_i + offset_i == tick_j + offset_j:
+            step = min(length_i - offset_i, length_j - offset_j)
+            if not differences:
+                equal += step
+        else:
+            step = 1
+            differences.append((index, tick_i + offset_i, value_i, tick_j + offset_j, value_j))
+        index += step
+        offset_i += step
+        offset_j += step
+        if offset_i == length_i:
+            i, offset_i = i + 1, 0
+        if offset_j == length_j:
+            j, offset_j = j + 1, 0
+    return equal, differences, first_count, second_count
+
+
+def stimuli_digest(outdir):
+    """Digest of what a run plays, with its own folder and the BUILD value taken out."""
+    digest = hashlib.sha256()
+    for name in ("link_tb.hex", "spi.txt", "plan.txt"):
+        path = os.path.join(outdir, name)
+        if not os.path.exists(path):
+            return None
+        text = open(path).read().replace(outdir, "<out>")
+        if name == "plan.txt":
+            text = "\n".join(line for line in text.splitlines() if not line.startswith("build "))
+        digest.update(text.encode())
+    return digest.hexdigest()
+
+
+def judge(name, runs, limit=1):
+    """Compare the dumps of a case's two runs; returns a record for the table."""
+    (side_a, a), (side_b, b) = runs
+    record = {"case": name, "runs": runs, "equal": 0, "differences": [], "status": "incomplete"}
+    if stimuli_digest(a["outdir"]) is None or stimuli_digest(a["outdir"]) != stimuli_digest(b["outdir"]):
+        record["reason"] = "the two runs did not play the same stimuli"
+        return record
+    try:
+        equal, differences, count_a, count_b = compare_dumps(a["dump"], b["dump"], limit)
+    except DumpError as error:
+        record["reason"] = str(error)
+        return record
+    record["equal"] = equal
+    record["differences"] = differences
+    if differences:
+        index, tick_a, value_a, tick_b, value_b = differences[0]
+        record["status"] = "differing"
+        record["reason"] = (f"sample {index}: {side_a} tick {tick_a} value {value_a:04x}, "
+                            f"{side_b} tick {tick_b} value {value_b:04x}")
+    elif count_a != count_b:
+        record["status"] = "differing"
+        record["reason"] = f"{count_a} samples from {side_a}, {count_b} from {side_b}"
+    else:
+        record["status"] = "identical"
+        record["reason"] = f"{equal} samples"
+    return record
+
+
+def run_pairs(names, sides, jobs, timeout, limit=1):
+    """Run both sides of every case side by side and judge each case as its pair ends."""
+    records = {}
+    with ThreadPoolExecutor(max_workers=jobs) as pool:
+        futures = {name: [(side, pool.submit(run_case, name, side, rtl, slots, timeout))
+                          for side, rtl, slots in sides] for name in names}
+        for name in names:
+            runs = [(side, future.result()) for side, future in futures[name]]
+            record = judge(name, runs, limit)
+            say(f"[compare] {name}: {record['status']}, {record['reason']}")
+            records[name] = record
+    return [records[name] for name in names]
+
+
+def table(records, skipped, sides, commit, release):
+    side_a, side_b = sides[0][0], sides[1][0]
+    lines = [f"Identity runs at commit {commit} against {release[:7]}, written by scripts/identity.py", "",
+             f"| Case | Result | Identical samples | {side_a} | {side_b} | Wall (s) |",
+             "|---|---|---|---|---|---|"]
+    for r in records:
+        runs = dict(r["runs"])
+        result = r["status"] if r["status"] == "identical" else f"{r['status']}: {r['reason']}"
+        wall = max(runs[side_a]["seconds"], runs[side_b]["seconds"])
+        lines.append(f"| {r['case']} | {result} | {r['equal']} | {runs[side_a]['verdict']} | "
+                     f"{runs[side_b]['verdict']} | {wall:.0f} |")
+    for name, reason in skipped:
+        lines.append(f"| {name} | not run: {reason} | | | | |")
+    return lines
+
+
+# planted difference
+
+def planted_verdict(record):
+    """The planted run must differ from this tree's in one sample only, bit 0, on the tick at
+    which its own testbench reports the single mismatch against the model."""
+    runs = dict(record["runs"])
+    problems = []
+    if record["status"] != "differing" or not record["differences"]:
+        return [f"no difference found ({record['status']}: {record['reason']})"]
+    index, tick, value, planted_tick, planted_value = record["differences"][0]
+    if planted_tick != tick or value ^ planted_value != 1:
+        problems.append(f"the first difference is not bit 0 of one sample: tick {tick} value "
+                        f"{value:04x} against tick {planted_tick} value {planted_value:04x}")
+    if len(record["differences"]) > 1:
+        later = record["differences"][1]
+        problems.append(f"a second difference at sample {later[0]} (tick {later[1]})")
+    if runs["head"]["verdict"] != "pass":
+        problems.append(f"the run of this tree's RTL failed: {runs['head']['verdict']}")
+    text = open(runs["planted"]["log"], errors="replace").read()
+    mismatches = re.findall(r"^\s+tick (\d+): exact, expected ([0-9a-f]{4}), got ([0-9a-f]{4})$", text, re.M)
+    counts = [int(c) for c in re.findall(r"samples compared, (\d+) mismatches", text)]
+    if mismatches != [(str(tick), f"{value:04x}", f"{planted_value:04x}")] or sum(counts) != 1:
+        problems.append(f"the planted run's testbench reports {sum(counts)} mismatches "
+                        f"{mismatches[:3]}, expected one at tick {tick}")
+    return problems
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("cases", nargs="*", help="cases to compare (every top-level case by default)")
+    parser.add_argument("--jobs", type=int, default=4, help="runs side by side")
+    parser.add_argument("--timeout", type=int, default=7200, help="wall-clock limit of each run in s")
+    parser.add_argument("--planted", action="store_true",
+                        help="compare this tree's RTL with a copy carrying a planted difference, on smoke")
+    parser.add_argument("--plant-release", action="store_true",
+                        help="put the planted difference into the release side")
+    args = parser.parse_args()
+    if args.jobs < 1:
+        raise SystemExit("--jobs must be at least 1")
+    os.makedirs(WORK, exist_ok=True)
+    started = time.time()
+    commit = git("rev-parse", "--short", "HEAD").stdout.strip()
+    rtl = os.path.join(ROOT, "rtl")
+
+    if args.planted:
+        names = args.cases or ["smoke"]
+        planted = planted_copy(rtl, os.path.join(WORK, "planted", "rtl"))
+        sides = [("head", rtl, run_top.BUILD_SLOTS), ("planted", planted, run_top.BUILD_SLOTS)]
+        chosen, skipped = select(names, None)
+        failed = 0
+        for record in run_pairs(chosen, sides, args.jobs, args.timeout, limit=2):
+            problems = planted_verdict(record)
+            if problems:
+                failed += 1
+                for problem in problems:
+                    say(f"FAIL: {record['case']}: {problem}")
+            else:
+                index, tick, value, _, planted_value = record["differences"][0]
+                say(f"pass: {record['case']}: the planted difference is found at sample {index}, "
+                    f"tick {tick} ({value:04x} against {planted_value:04x}), where the planted "
+                    f"run's testbench reports its one mismatch")
+        say(f"planted: {len(chosen) - failed} of {len(chosen)} cases found at the expected sample "
+            f"in {time.time() - started:.0f} s")
+        return 1 if failed or not chosen else 0
+
+    release = release_commit()
+    tree = release_tree(release)
+    release_rtl = os.path.join(tree, "rtl")
+    if args.plant_release:
+        release_rtl = planted_copy(release_rtl, os.path.join(WORK, "release-planted", "rtl"))
+    sides = [(RELEASE_TAG, release_rtl, RELEASE_SLOTS), ("head", rtl, run_top.BUILD_SLOTS)]
+    chosen, skipped = select(args.cases or top_level_cases(), tree)
+    for name, reason in skipped:
+        say(f"not run: {name}, {reason}")
+    say(f"identity: {len(chosen)} cases, {args.jobs} runs at a time")
+    records = run_pairs(chosen, sides, args.jobs, args.timeout)
+
+    lines = table(records, skipped, sides, commit, release)
+    summary_path = os.path.join(WORK, "summary.md")
+    with open(summary_path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    say("\n".join(lines))
+    say(f"table in {os.path.relpath(summary_path, ROOT)}")
+    counts = {status: sum(1 for r in records if r["status"] == status)
+              for status in ("identical", "differing", "incomplete")}
+    failed_runs = sum(1 for r in records for _, run in r["runs"] if run["verdict"] != "pass")
+    for r in records:
+        if r["status"] != "identical":
+            say(f"FAIL: {r['case']}: {r['status']}, {r['reason']}")
+    say(f"runs: {2 * len(records) - failed_runs} of {2 * len(records)} passed their own checks")
+    say(f"identity: {counts['identical']} identical, {counts['differing']} differing, "
+        f"{counts['incomplete']} incomplete, {len(skipped)} not run, in {time.time() - started:.0f} s")
+    ok = chosen and counts["identical"] == len(records) and failed_runs == 0
+    return 0 if ok else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
