@@ -11,7 +11,7 @@ import subprocess
 import sys
 import threading
 import time
-from concurrent.futures import ThreadPoolExecutor
+from concurrent.futures import ThreadPoolExecutor, as_completed
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "tb", "top"))
@@ -176,8 +176,9 @@ def select(names, tree):
         if tree is not None and not os.path.exists(os.path.join(tree, "tests", "cases", name, "case.json")):
             skipped.append((name, f"not in the tree of {RELEASE_TAG}"))
         elif high:
-            skipped.append((name, f"enables slot {', '.join(str(s) for s in high)}, above the "
-                                  f"{RELEASE_SLOTS} of {RELEASE_TAG}"))
+            skipped.append((name, f"enables {'slots' if len(high) > 1 else 'slot'} "
+                                  f"{', '.join(str(s) for s in high)}, which {RELEASE_TAG} cannot "
+                                  f"enable"))
         else:
             chosen.append((name, expected_seconds(case)))
     chosen.sort(key=lambda item: -item[1])
@@ -331,11 +332,14 @@ def run_pairs(names, sides, jobs, timeout, limit=1):
     """Run both sides of every case side by side and judge each case as its pair ends."""
     records = {}
     with ThreadPoolExecutor(max_workers=jobs) as pool:
-        futures = {name: [(side, pool.submit(run_case, name, side, rtl, slots, timeout))
-                          for side, rtl, slots in sides] for name in names}
-        for name in names:
-            runs = [(side, future.result()) for side, future in futures[name]]
-            record = judge(name, runs, limit)
+        pairs = {name: [(side, pool.submit(run_case, name, side, rtl, slots, timeout))
+                        for side, rtl, slots in sides] for name in names}
+        owner = {future: name for name, pair in pairs.items() for _, future in pair}
+        for future in as_completed(owner):
+            name = owner[future]
+            if name in records or not all(f.done() for _, f in pairs[name]):
+                continue
+            record = judge(name, [(side, f.result()) for side, f in pairs[name]], limit)
             say(f"[compare] {name}: {record['status']}, {record['reason']}")
             records[name] = record
     return [records[name] for name in names]
@@ -431,6 +435,8 @@ def main():
     chosen, skipped = select(args.cases or top_level_cases(), tree)
     for name, reason in skipped:
         say(f"not run: {name}, {reason}")
+    if not skipped:
+        say("not run: none, every top-level case is in the release tree and keeps slots 48 to 51 off")
     say(f"identity: {len(chosen)} cases, {args.jobs} runs at a time")
     records = run_pairs(chosen, sides, args.jobs, args.timeout)
 

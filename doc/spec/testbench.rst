@@ -59,6 +59,13 @@ again. Runs started together wait for one build. A build takes about 40 s on fou
      - Runs against the stand-in image instead of ``ifagg_top`` (see Self-test)
    * - ``--plusarg ARG``
      - Passes ``ARG`` to the simulator, for example a planted error of the stand-in
+   * - ``--build N``
+     - Value that BUILD must read (52, the slot count of this release)
+   * - ``--dump-dac``
+     - Writes every DAC sample with its tick to ``dac.txt`` in the output folder (see Bit
+       identity with release 1.1)
+   * - ``--tag NAME``
+     - Adds ``-NAME`` to the output folder, so that two runs of one case can go side by side
 
 The case argument may also be a folder that holds a ``case.json``. With
 ``--plusarg=+dump_pins=FILE`` the testbench writes the DAC pin value of every tick to ``FILE``
@@ -219,6 +226,8 @@ Checks
    * - First access after the control reset
      - A read of ID that starts in the first ``clk_ctl`` cycle after ``rst_ctl`` falls returns
        0x1FA90001
+   * - BUILD
+     - BUILD reads the slot count that ``run_top.py`` writes into the plan (``--build``)
    * - Commit
      - CONTROL[0] reads 0 within the longest commit of automatic gain mode, for the first
        commit, the commit after a datapath reset and a commit in mid-traffic. The limit is
@@ -1102,6 +1111,68 @@ must see no overflow and no underflow. ``tb_top`` counts both at the end of ever
      - 48 slots over 30 dB at full load, manual gains, 1,536 payload frames (1.0 ms)
 
 The DAC pin buffer of ``tb_top`` holds 2^20 ticks (2.1 ms), which bounds the length of a case.
+
+Bit identity with release 1.1
+-----------------------------
+
+With slots 48 to 51 off, the DAC output of this release must be bit-identical to that of
+release 1.1 (tag ``release-1.1``, commit 5e69071, BUILD 48). ``make identity`` runs
+``scripts/identity.py``, which plays every top-level case on both RTL trees with this tree's
+testbench and vectors and compares the two DAC outputs sample by sample.
+
+The script makes a git worktree of the release commit in ``build/release-1.1``, or reuses one
+that is clean and at that commit. In a clone without the tag it takes the commit written in the
+script and says so, and a tag at another commit fails the target. The top-level cases are the
+folders of ``tests/cases`` whose ``case.json`` names no ``top``, which leaves out the place and
+route cases. Each case that the release tree also holds is run twice through ``run_top.py``
+with ``--dump-dac``, once on ``build/release-1.1/rtl`` with ``--build 48 --tag release-1.1`` and
+once on ``rtl/`` with ``--build 52 --tag head``.
+
+A case that enables a slot above 47 (through ``slots``, a commit or a SLOT_CONFIG write of its
+``testbench`` settings) is not run, and neither is a case missing from the release tree. The
+script lists both kinds with the reason.
+
+The dump holds one line per run of equal samples on consecutive ticks, with the first tick, the
+value in hex and the number of samples, and ends with the line ``end N`` of the sample count.
+The testbench writes that line only when its sequence ends, so a crash or a time-out leaves a
+dump without it. The ticks are those of the DAC pin axis (Alignment frame and time axis), and
+before the forwarded clock starts they count from time 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - When
+   * - identical
+     - Every sample and its tick agree, and both dumps hold the same number of samples
+   * - differing
+     - A sample or its tick differs (the first is printed with its index, both ticks and both
+       values), or the sample counts differ
+   * - incomplete
+     - A dump is missing, empty, unreadable or lacks its closing line, or the two runs did not
+       play the same link vectors, register script and plan
+
+Each run's own verdict is reported as well. The target passes only when every case it runs is
+identical and every run passes its own checks, and it ends with the line ``identity: N
+identical, N differing, N incomplete, N not run``. The table goes to
+``build/identity/summary.md``. You can name cases on the command line to run only those.
+
+``--jobs N`` sets the runs side by side (4, or ``IDENTITY_JOBS`` of ``make identity``) and
+``--timeout S`` the wall-clock limit of each run (7200 s).
+
+``--planted`` compares ``rtl/`` with a copy that carries a planted difference, on ``smoke``, and
+``--plant-release`` puts the same difference into the release side of the full target. The
+planted difference is made in a copy in ``build/identity/``. Its DAC transmitter inverts bit 0
+of the sample on wire lane 0 in one ``clk_dac`` cycle, 700 cycles after the first non-zero
+sample from the DAC FIFO, which lies past the latency measurement of the ``smoke`` case.
+``--planted`` passes only when exactly one sample differs, in bit 0, on the tick at which the
+planted run's own testbench reports its single mismatch against the model, and when the run of
+``rtl/`` passes. CI runs it as ``identity-planted``.
+
+The comparison covers the RTL on the behavioural primitive models, not the synthesized
+netlists, which differ between the two builds. Register read-backs, capture words and the
+status pins are checked against the model in each run but are not compared between the two. No
+case enables slots 48 to 51 and then turns them off again.
 
 Not covered
 -----------

@@ -42,8 +42,9 @@ with `synth_ecp5` and a nextpnr pack for the LFE5U-85F in CABGA554, the synthesi
 nets with two drivers and for kept register copies, the floorplan applied to the packed image
 (`flow/build.py floorplan`, no placement), the timing reader and nextpnr's hold check on two
 small routed cases (`tests/cases/timing_small`, `tests/cases/hold_planted`), the placement dump
-that every place and route run writes before routing (`flow/dump_check.sh`), and three planted
-bugs that the checks must catch. One check is a known miss, listed under Known issues.
+that every place and route run writes before routing (`flow/dump_check.sh`), a one-sample
+difference planted in a copy of the RTL that the comparison with release 1.1 must find, and
+three planted bugs that the checks must catch. One check is a known miss, listed under Known issues.
 
 The FPGA tools must be on the path: Yosys with `read_slang` built in, nextpnr-ecp5 with the
 Trellis database, ecppack, Verilator 5.046 and Icarus Verilog. `.ci/run` checks them, installs
@@ -65,6 +66,7 @@ Runs outside CI:
 | `make full` | the long forms of the top-level cases (`slots48_long`: 48 slots for 1 ms) |
 | `make top-long` | the five 48-slot automatic gain cases with the default AGC block (`agc_*_long`) |
 | `make capture-full` | the capture case that fills the buffer and reads all 24,576 samples over SPI (about 30 minutes) |
+| `make identity` | every top-level case on the RTL of release 1.1 and on this tree's, with the DAC outputs compared sample for sample (Specification, Top-level testbench, Bit identity with release 1.1); `IDENTITY_JOBS` sets the runs side by side (4) |
 | `make runs` | every model target run (clipping, cancellation error, mirror, gain settling, steady case, hot carrier) |
 
 Build stages rerun only when the content of their inputs changes.
