@@ -133,6 +133,9 @@ def build(rtl_folder, stub=False, netlist=False):
     with open(os.path.join(parent, key + ".lock"), "w") as lock:
         fcntl.flock(lock, fcntl.LOCK_EX)
         if os.path.exists(binary):
+            # Touch the build, because the pruning below goes by its time and must not remove
+            # a build that runs are still starting from, such as one side of the identity run.
+            os.utime(folder)
             log(f"build: up to date ({os.path.relpath(folder, ROOT)})")
             return binary
         work = folder + f".tmp{os.getpid()}"
@@ -158,7 +161,7 @@ def build(rtl_folder, stub=False, netlist=False):
                 shutil.rmtree(path) if os.path.isdir(path) else os.remove(path)
         os.rename(work, folder)
 
-    # keep the last few builds
+    # keep the builds used last
     builds = sorted((os.path.join(parent, name) for name in os.listdir(parent)
                      if os.path.isdir(os.path.join(parent, name)) and ".tmp" not in name),
                     key=os.path.getmtime, reverse=True)
