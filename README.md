@@ -103,6 +103,7 @@ Figures come from the run records in `runs/`; each names its command and commit.
 | RTL against the model, top level | bit for bit | every top-level case in CI passes in `.ci/run` with an empty HOME on a clean clone of commit 2d81433, whose RTL is that of release 1.1 (69 passed, 0 failed, 366 s, one known miss, `gain-readback-manual`, which is not a top-level case): link, loss, reset (board reset included), drift, LANE_DELAY, commit, automatic gain (pins and SLOT_GAIN read-back), capture and statistics cases | met |
 | Automatic gain at full size | bit for bit, 48 slots, default AGC block | the five `agc_*_long` cases of `make top-long` pass on a clean clone of commit 5e69071 (`runs/full-length.md`) | met |
 | Capture of 24,576 samples | every sample equal to the model | `make capture-full` passes on a clean clone of commit 5e69071 (676 s of simulation, `runs/full-length.md`) | met |
+| Bit identity with release 1.1, slots 48 to 51 off | every DAC sample and its tick equal in every top-level case | 43 of 43 cases identical against the RTL of tag `release-1.1`, 86 of 86 runs passing their own checks (`make identity` at commit 76fb556, `runs/identity.md`) | met in RTL simulation |
 | Full-length run | 48 slots at full load, no FIFO overflow or underflow | `slots48_long`, 1.0 ms of link, 496,960 DAC samples equal, 0 overflows, 0 underflows, on a clean clone of commit 5e69071 (`runs/full-length.md`) | met (manual gain) |
 | Fixed latency | 2,300 ticks (4.68 us), same to one tick after every reset | 2,300 after each of the seven alignments of `latency_sweep` and the three of `resets` in the clean-clone CI run of commit 01a247d; 2,301 on one alignment of each at earlier commits (see known issues) | met to one tick |
 | Loss to zero output | 983 ticks (2 us) | 846 ticks (one lane), 528 (all lanes), 276 (clock) in the clean-clone CI run of commit 01a247d | met |
@@ -245,6 +246,11 @@ probe or by reasoning.
   made. No simulation has a real slot gain unit behind a real SPI read at the worst case, which
   is covered by two testbenches instead (specification, Top-level testbench, Statistics and
   read-back testbench).
+- The bit identity with release 1.1 is shown in RTL simulation at the DAC pins, with slots 48
+  to 51 left at their reset state. No case enables them and turns them off again, and the
+  read-backs, captures and status pins are not compared between the two trees. With a one-bit
+  change planted in the release side, five cases still passed their own checks, because the
+  changed sample fell in an envelope window after a domain reset (`runs/identity.md`).
 - CLIP_EVEN and CLIP_ODD saturate at 0xFFFFFFFF, which only the statistics and read-back
   testbench reaches, by forcing the counters near the limit. No top-level case comes near it.
   The out-of-context script of the DAC path leaves the transmitter's new `clip_counted` output

@@ -1,0 +1,139 @@
+# Bit identity with release 1.1
+
+Release 2.0 raises `SLOTS_ACTIVE` from 48 to 52, and with slots 48 to 51 off its DAC output must
+be bit-identical to that of release 1.1. `make identity IDENTITY_JOBS=6` at commit 76fb556 ran
+every top-level case of `tests/cases` twice with this tree's testbench and vectors, once on the
+RTL of tag `release-1.1` (commit 5e69071, BUILD 48) and once on this tree's RTL (BUILD 52), and
+compared the two DAC dumps sample by sample. The worktree in `build/release-1.1` was reused, and
+both simulators were already built from the same sources by earlier runs in the same build
+folder, so the wall times hold no Verilator build. Other runs shared the machine.
+
+```
+release: tag release-1.1 at commit 5e690712f76e78a363a00d4d89d87a1d2353c757
+release: reusing the worktree build/release-1.1
+not run: none, every top-level case is in the release tree and keeps slots 48 to 51 off
+identity: 43 cases, 6 runs at a time
+...
+runs: 86 of 86 passed their own checks
+identity: 43 identical, 0 differing, 0 incomplete, 0 not run, in 706 s
+```
+
+Every one of the 43 cases was identical, and each of the 86 runs passed its own checks, BUILD
+included (`pass: BUILD reads 48, expected 48` and `pass: BUILD reads 52, expected 52`). No case
+enables a slot above 47, and every case is also in the release tree, so none was left out.
+The wall time is the longer of a case's two runs.
+
+| Case | Result | Identical samples | Release 1.1 run | This tree's run | Wall (s) |
+|---|---|---|---|---|---|
+| capture_full | identical | 92,868,542 | pass | pass | 706 |
+| capture_pin | identical | 1,435,679 | pass | pass | 17 |
+| capture_register | identical | 1,437,253 | pass | pass | 15 |
+| agc_step_long | identical | 1,049,701 | pass | pass | 37 |
+| agc_commit_late | identical | 849,698 | pass | pass | 27 |
+| agc_commit_long | identical | 854,400 | pass | pass | 30 |
+| agc_auto_long | identical | 853,091 | pass | pass | 30 |
+| agc_hot_long | identical | 853,093 | pass | pass | 33 |
+| slots48_long | identical | 875,272 | pass | pass | 28 |
+| agc_loss_long | identical | 1,114,543 | pass | pass | 42 |
+| agc_commit | identical | 465,441 | pass | pass | 15 |
+| agc_commit_early | identical | 465,440 | pass | pass | 15 |
+| agc_commit_early_last | identical | 465,443 | pass | pass | 13 |
+| agc_commit_early_next | identical | 465,441 | pass | pass | 15 |
+| agc_commit_hold | identical | 465,440 | pass | pass | 15 |
+| agc_commit_restart | identical | 465,441 | pass | pass | 15 |
+| agc_step | identical | 455,812 | pass | pass | 15 |
+| drift_overflow | identical | 419,810 | pass | pass | 14 |
+| agc_auto | identical | 388,602 | pass | pass | 10 |
+| agc_hot | identical | 388,599 | pass | pass | 11 |
+| agc_hot_loss | identical | 510,213 | pass | pass | 14 |
+| agc_loss | identical | 532,618 | pass | pass | 17 |
+| reset_control | identical | 354,494 | pass | pass | 13 |
+| commit_midtraffic | identical | 297,941 | pass | pass | 8 |
+| latency_sweep | identical | 283,200 | pass | pass | 20 |
+| reset_commit | identical | 259,220 | pass | pass | 9 |
+| drift_underflow | identical | 255,405 | pass | pass | 6 |
+| dac_reset_schedule | identical | 241,503 | pass | pass | 4 |
+| reset_datapath | identical | 246,381 | pass | pass | 8 |
+| resets | identical | 233,503 | pass | pass | 10 |
+| lane_delay_midtraffic | identical | 274,110 | pass | pass | 10 |
+| reset_during_loss | identical | 238,626 | pass | pass | 10 |
+| stats_clip | identical | 243,879 | pass | pass | 8 |
+| reset_second_segment | identical | 246,971 | pass | pass | 9 |
+| slots48 | identical | 396,536 | pass | pass | 6 |
+| all_lane_loss | identical | 401,668 | pass | pass | 5 |
+| clock_loss | identical | 405,382 | pass | pass | 5 |
+| crc_error | identical | 391,421 | pass | pass | 5 |
+| lane_delay_phase0 | identical | 423,866 | pass | pass | 5 |
+| lane_delay_phase1 | identical | 423,864 | pass | pass | 4 |
+| lane_loss | identical | 391,646 | pass | pass | 4 |
+| skew | identical | 391,421 | pass | pass | 4 |
+| smoke | identical | 194,227 | pass | pass | 2 |
+
+The same target gave the same 43 identical cases at commits 1fdd232 and 29068e3 (730 s and
+708 s). The commits after 76fb556 change only documents.
+
+## Planted difference
+
+The planted copy of the DAC transmitter inverts bit 0 of the sample on wire lane 0 in one
+`clk_dac` cycle, 700 cycles after the first non-zero sample from the DAC FIFO. On `smoke`,
+`scripts/identity.py --planted` at commit 1fdd232 found it where the planted run's own
+testbench placed its single mismatch:
+
+```
+[compare] smoke: differing, sample 129540: head tick 8721 value ffef, planted tick 8721 value ffee
+pass: smoke: the planted difference is found at sample 129540, tick 8721 (ffef against ffee), where the planted run's testbench reports its one mismatch
+```
+
+With the planted block inserted but the two lines that apply it left unchanged, the same mode
+failed (`FAIL: smoke: no difference found (identical: 194227 samples)`), so the check does not
+pass on dumps that agree.
+
+`scripts/identity.py --jobs 6 --plant-release` at commit 29068e3 put the planted change into
+the release side of the full target. It failed with every case differing at the planted sample:
+
+```
+[compare] smoke: differing, sample 129540: release-1.1 tick 8721 value ffee, head tick 8721 value ffef
+runs: 48 of 86 passed their own checks
+identity: 0 identical, 43 differing, 0 incomplete, 0 not run, in 734 s
+```
+
+In 38 cases the planted release run also failed its own checks. In `latency_sweep`,
+`reset_commit`, `reset_datapath`, `resets` and `reset_second_segment` it passed them, because
+the flip turned a 0 into a 1 inside the envelope window after a domain reset, where every
+sample no larger than the model's passes. Only the comparison with the other tree caught those
+five.
+
+| Run | Commit | Result |
+|---|---|---|
+| `make identity IDENTITY_JOBS=6` | 76fb556 | 43 identical, 0 differing, 0 incomplete, 0 not run |
+| `--plant-release`, release side planted | 29068e3 | 0 identical, 43 differing, 38 planted runs failing their own checks |
+| `--planted` on `smoke` | 1fdd232 | found at sample 129,540, tick 8721 |
+| `--planted` with the change not applied | 1fdd232 | FAIL, no difference found |
+
+## Other checks of the check
+
+- `run_top.py smoke --rtl build/release-1.1/rtl --build 52` failed with `FAIL: BUILD reads 48,
+  expected 52`.
+- The dump reader was given damaged copies of the `smoke` dump. A copy without its closing line
+  and an empty file were judged incomplete, a copy one sample short gave counts of 194,227 and
+  194,226, and a copy with one run moved by a tick differed at sample 129,734 (tick 8915 against
+  8916). A missing dump was judged incomplete.
+- In a clone without tags the script took the commit written in it and said so. With
+  `release-1.1` moved to commit 140d0bf it stopped with `FAIL: tag release-1.1 points at
+  140d0bf..., not at 5e69071...`.
+- A stray file in `build/release-1.1` made the script remove the worktree and add it again.
+- The selection of cases was tried on temporary cases outside the repository: 52 slots, a
+  SLOT_CONFIG write that enables slot 50, and a case missing from the release tree were each
+  listed as not run with their reason, and 52 slots with slots 48 to 51 disabled was run.
+
+## Not checked
+
+- The comparison is of RTL simulation in Verilator, which is two-state, on the behavioural
+  primitive models. The synthesized netlists of the two builds differ and were not compared,
+  and neither was silicon.
+- Only the DAC pins are compared. SPI read-backs, capture words, statistics and the status pins
+  are judged against the model within each run but are not compared between the two trees.
+- No case enables slots 48 to 51 and turns them off again, so the identity holds here for the
+  new slots left at their reset state only.
+- No case of the current tree needed a slot above 47 or was missing from the release tree, so
+  the "not run" path ran only on the temporary cases above.
