@@ -42,8 +42,9 @@ with `synth_ecp5` and a nextpnr pack for the LFE5U-85F in CABGA554, the synthesi
 nets with two drivers and for kept register copies, the floorplan applied to the packed image
 (`flow/build.py floorplan`, no placement), the timing reader and nextpnr's hold check on two
 small routed cases (`tests/cases/timing_small`, `tests/cases/hold_planted`), the placement dump
-that every place and route run writes before routing (`flow/dump_check.sh`), and three planted
-bugs that the checks must catch. One check is a known miss, listed under Known issues.
+that every place and route run writes before routing (`flow/dump_check.sh`), a one-sample
+difference planted in a copy of the RTL that the comparison with release 1.1 must find, and
+three planted bugs that the checks must catch. One check is a known miss, listed under Known issues.
 
 The FPGA tools must be on the path: Yosys with `read_slang` built in, nextpnr-ecp5 with the
 Trellis database, ecppack, Verilator 5.046 and Icarus Verilog. `.ci/run` checks them, installs
@@ -65,6 +66,7 @@ Runs outside CI:
 | `make full` | the long forms of the top-level cases (`slots48_long` and `slots52_long`: 48 and 52 slots for 1 ms, the second with the statistics against the model) |
 | `make top-long` | the automatic gain cases with the default AGC block (`agc_*_long`), five with 48 slots and `agc_auto52_long` with 52 |
 | `make capture-full` | the capture case that fills the buffer and reads all 24,576 samples over SPI (about 30 minutes) |
+| `make identity` | every top-level case on the RTL of release 1.1 and on this tree's, with the DAC outputs compared sample for sample (Specification, Top-level testbench, Bit identity with release 1.1); `IDENTITY_JOBS` sets the runs side by side (4) |
 | `make runs` | every model target run (clipping, cancellation error, mirror, gain settling, steady case, hot carrier) |
 
 Build stages rerun only when the content of their inputs changes.
@@ -127,6 +129,7 @@ Figures come from the run records in `runs/`; each names its command and commit.
 | RTL against the model, 52 slots | bit for bit | at commit 80aa66e the 52-slot cases pass (`slots52`, the three loss cases, `commit_enable52`, `stats_clip52`, `agc_auto52`, `agc_hot52`, `slots52_long`, `agc_auto52_long`), and `commit_disable52` fails, with `commit_bin_swap` at 48 slots, because a manual commit switches the map of the later slot words one period early (`runs/slots52-cases.md`). `CI_JOBS=2 make test` at commit 505d26b in a working clone gave 77 passed, 0 failed in 604 s, with these two and `gain-readback-manual` as known misses | not met |
 | Automatic gain at full size | bit for bit, 48 slots, default AGC block | the five `agc_*_long` cases of `make top-long` pass on a clean clone of commit 5e69071, and with `agc_auto52_long` (52 slots) in a working clone of commit 80aa66e (`runs/full-length.md`) | met |
 | Capture of 24,576 samples | every sample equal to the model | `make capture-full` passes on a clean clone of commit 5e69071 (676 s of simulation, `runs/full-length.md`) | met |
+| Bit identity with release 1.1, slots 48 to 51 off | every DAC sample and its tick equal in every top-level case | 43 of 43 cases identical against the RTL of tag `release-1.1`, 86 of 86 runs passing their own checks (`make identity` at commit 76fb556, `runs/identity.md`) | met in RTL simulation |
 | Full-length run | 48 and 52 slots at full load, no FIFO overflow or underflow | `slots48_long`, 1.0 ms of link, 496,960 DAC samples equal, 0 overflows, 0 underflows, on a clean clone of commit 5e69071; `slots52_long` the same in a working clone of commit 80aa66e, with no rise of the alarm pin, which the DAC FIFO's error drives, and the statistics equal to the model (`runs/full-length.md`) | met (manual gain) |
 | Fixed latency | 2,300 ticks (4.68 us), same to one tick after every reset | 2,300 after each of the seven alignments of `latency_sweep` and the three of `resets` in the clean-clone CI run of commit 01a247d; 2,301 on one alignment of each at earlier commits (see known issues) | met to one tick |
 | Loss to zero output | 983 ticks (2 us) | 846 ticks (one lane), 528 (all lanes), 276 (clock) in the clean-clone CI run of commit 01a247d | met |
@@ -283,6 +286,11 @@ probe or by reasoning.
   made. No simulation has a real slot gain unit behind a real SPI read at the worst case, which
   is covered by two testbenches instead (specification, Top-level testbench, Statistics and
   read-back testbench).
+- The bit identity with release 1.1 is shown in RTL simulation at the DAC pins, with slots 48
+  to 51 left at their reset state. No case enables them and turns them off again, and the
+  read-backs, captures and status pins are not compared between the two trees. With a one-bit
+  change planted in the release side, five cases still passed their own checks, because the
+  changed sample fell in an envelope window after a domain reset (`runs/identity.md`).
 - CLIP_EVEN and CLIP_ODD saturate at 0xFFFFFFFF, which only the statistics and read-back
   testbench reaches, by forcing the counters near the limit. No top-level case comes near it.
   The out-of-context script of the DAC path leaves the transmitter's new `clip_counted` output
