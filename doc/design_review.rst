@@ -18,8 +18,11 @@ longer in the image. The fault of row 36 does not depend on them. Row 40 is a fa
 top-level case ``reset_control`` showed, and row 41 one that the top-level case
 ``agc_commit_early`` showed against the model. Rows 42 to 46 come from a separate reading of
 the structural changes made for release 1.1 (the multipliers' inner registers, the datapath
-control's box, the ramp step copy and the frame assembler's per-bank copies). The "Status"
-column says whether the covering check exists and what it showed.
+control's box, the ramp step copy and the frame assembler's per-bank copies). Rows 47 to 51
+come from a review of the field upgrade to 52 slots (release 2.0, commits 140d0bf and 4f32f5a),
+which also read the bit identity target of commit 29068e3 and the 52-slot cases of commit
+80aa66e as they stood then. The "Status" column says whether the covering check exists and
+what it showed.
 
 .. list-table::
    :header-rows: 1
@@ -664,3 +667,92 @@ column says whether the covering check exists and what it showed.
        mid-ramp change would show that each DAC cycle uses one step
      - none
      - open, listed in the known issues
+   * - 47
+     - The netlist of commit 140d0bf, placed and routed on the committed seed 1
+       (``flow/build.py pnr --seed 1 --timing-allow-fail``). With ``SLOTS_ACTIVE`` at 52 the
+       netlist is no longer that of run U32: 26,327 LUT4, 11,942 CCU2C and 44,304 flip-flops
+       against 26,304, 11,964 and 44,288. clk_dp reaches 72.12 MHz against 81.92, and 78
+       endpoints fail by up to 1.66 ns (69.80 ns in all), every one inside the slot gain, from
+       the gain controller's state register into its remainder through one route of 9.56 ns.
+       The requirement asks the upgraded image to close again, and the change has no place and
+       route run
+     - high
+     - none in this review. The path is the gain controller limit that the known issues
+       name. It needs a register between the state decode and the subtractor's operand
+       selection, or a floorplan change, and then the release target on all four seeds
+     - ``scripts/pnr_report.py`` and ``scripts/timing_paths.py --list`` of the seed 1 run,
+       and the same flow on the netlist of 5e69071 for comparison
+     - open: the netlist of 5e69071 in the same flow gives clk_dp 82.14 MHz and no problem,
+       as in run U32. Seed 3 of 140d0bf misses too, clk_dp at 79.53 MHz (8 endpoints, worst
+       -0.37 ns, in stage 2, from the datapath control into the pulse builder and in the
+       IFFT) and clk_link at 121.43 MHz (2 endpoints, -0.10 ns, in the link receiver), where
+       run U32 met 85.34 and 130.36 MHz on 5e69071. Seeds 2 and 4 were not run
+   * - 48
+     - Manual gain mode, a commit in mid-traffic that changes the enable or the bin of a slot
+       from 18 up, which every change of slots 48 to 51 does. ``dp_control`` switches the
+       committed map and enables right after the period end of its own schedule, which is the
+       read of word 8, while words 3 to 8 of that period are still in the slot gain (a word
+       reaches the frame assembler 7 cycles after its read). Slots 18 to 51 therefore take the
+       new enables and bins one period before the effective period, while their gains and the
+       pulse bank change at it. Release 1.1 has the same logic, so the identity target cannot
+       see it. A slot enabled with its gain still at 0 writes zeros one period early, which
+       does not show at the pins (``commit_enable52`` passes)
+     - medium
+     - Delay the map and enables into the filterbank by ``READ_LATENCY + SLOT_GAIN_PIPE``
+       cycles after a switch at once, as the pulse bank swap is delayed. A switch at a gain
+       update already comes with the slot gain's output word 8 and needs no delay
+     - Top-level cases ``commit_disable17``, ``commit_disable18`` and ``commit_disable49``
+       (each disables one slot, in force from segment period 1031), and ``commit_disable52`` and
+       ``commit_bin_swap`` of commit 80aa66e, which CI keeps as known misses
+     - open: ``commit_disable18`` and ``commit_disable49`` differ from the model in 449 and
+       416 DAC samples, and ``commit_disable17`` passes. A model variant that switches the
+       map and enables of slots 18 and up one period early matches both failing cases on all
+       114,240 compared samples, and gives 475 mismatches in ``commit_disable17`` when slot
+       17 is switched early too. With the request one and two periods later, so that the
+       last old period takes the other two places of the superframe, slot 18 fails (421 and
+       447) and matches the variant, and slot 17 passes
+   * - 49
+     - ``scripts/identity.py slots52_off``, a case with carriers on all 52 slots and slots 48
+       to 51 disabled, is not run, because the target runs only the cases that the tree of
+       release 1.1 also holds. None of those carries anything above slot 47, since every case
+       there has 48 slots or fewer, and ``make identity`` passes with the case listed as not
+       run. The target therefore shows the identity only with slots 48 to 51 silent on the
+       link, not while an upgraded receive card sends them and the host keeps them off
+     - low
+     - Run every case whose enables stay below slot 48, wherever it comes from, and add
+       ``slots52_off`` and ``agc_off52`` to the cases of the target
+     - ``slots52_off`` (manual gains) and ``agc_off52`` (automatic gain with the feedback) on
+       the RTL of 5e69071 and of 140d0bf with a DAC pin dump each
+     - no fault in the image: both pairs of pin dumps agree on every tick (81,074 and 293,600
+       ticks), and all four runs match the model. The target's selection is open
+   * - 50
+     - The requirement asks for the output of the first release, while the identity target
+       and the specification take release 1.1. Release 1.0 (commit 30ef51b) and this tree
+       differ at the DAC pins of ``agc_commit_early_last``, a case of 9 slots, on 65,891
+       ticks (134,121 to 200,027), because 1.0 switches that commit at the second update
+       (row 41). Row 40 changes the output after a board reset as well. A unit that goes
+       from 1.0 straight to 2.0 sees its output change with slots 48 to 51 off
+     - low
+     - none in the RTL, because taking back rows 40 and 41 would bring their faults back. The
+       specification must name release 1.1 as the reference of the identity and state where
+       1.0 differs, so that the customer can confirm which image the first release means
+     - ``agc_commit_early_last`` on the RTL of 30ef51b and of this tree with the testbench
+       of this tree and a pin dump each
+     - open: 1.0 gives 17 passed, 2 failed (65,891 mismatches against the model), this tree
+       19 passed, 0 failed
+   * - 51
+     - ``lane_loss`` (lane 7 stuck from frame 20, no return). The output is at zero from tick
+       7,250 to the end of the run, but ``status[3]`` stays low throughout. The interface
+       says the alarm pin is high while any ERROR bit is set, while the drift alarm is raised,
+       or while the output is ramped down after the link had been running. The image drives
+       it from the drift alarm and the datapath error flags only (``dac_alarm`` in
+       ``ifagg_top``). No top-level check reads the pin outside the drift cases, and the alarm
+       check that commit 80aa66e adds to ``scripts/full_runs.py`` counts any rise in a clean
+       case as a failure, which every case would give with the pin as specified, because
+       every case ends with the link clock stopped
+     - medium
+     - Add the ramp-down after a running link and the ERROR bits to the alarm, or correct the
+       interface. Judge ``status[3]`` in the loss cases, and let ``full_runs.py`` expect the
+       rise after the end of the stream
+     - none yet. The log of ``lane_loss`` notes the pin at 0 at time 0 and no change after it
+     - open, and in the known issues from commit 505d26b

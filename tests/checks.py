@@ -110,4 +110,19 @@ CHECKS = [
      "timeout": 900},
     {"name": "top-agc-commit-late", "command": "python3 tb/top/run_top.py agc_commit_late",
      "timeout": 900},
+
+    # design review rows 48 and 49: manual commit map timing, slots 48 to 51 off at 52 slots
+    {"name": "top-commit-disable17", "command": "python3 tb/top/run_top.py commit_disable17",
+     "timeout": 900},
+    {"name": "top-commit-disable18", "command": "python3 tb/top/run_top.py commit_disable18",
+     "timeout": 900,
+     "known_miss": "a manual commit switches the map and enables of slots 18 to 51 one period "
+                   "early (design review row 48)"},
+    {"name": "top-commit-disable49", "command": "python3 tb/top/run_top.py commit_disable49",
+     "timeout": 900,
+     "known_miss": "a manual commit switches the map and enables of slots 18 to 51 one period "
+                   "early (design review row 48)"},
+    {"name": "top-slots52-off", "command": "python3 tb/top/run_top.py slots52_off",
+     "timeout": 900},
+    {"name": "top-agc-off52", "command": "python3 tb/top/run_top.py agc_off52", "timeout": 900},
 ]

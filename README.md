@@ -43,7 +43,7 @@ nets with two drivers and for kept register copies, the floorplan applied to the
 (`flow/build.py floorplan`, no placement), the timing reader and nextpnr's hold check on two
 small routed cases (`tests/cases/timing_small`, `tests/cases/hold_planted`), the placement dump
 that every place and route run writes before routing (`flow/dump_check.sh`), and three planted
-bugs that the checks must catch. One check is a known miss, listed under Known issues.
+bugs that the checks must catch. Three checks are known misses, listed under Known issues.
 
 The FPGA tools must be on the path: Yosys with `read_slang` built in, nextpnr-ecp5 with the
 Trellis database, ecppack, Verilator 5.046 and Icarus Verilog. `.ci/run` checks them, installs
@@ -116,6 +116,21 @@ Figures come from the run records in `runs/`; each names its command and commit.
 
 Each item is a missed target, a failing or missing check, or a weakness found by a run, a
 probe or by reasoning.
+
+- The netlist of release 2.0 (commit 140d0bf) is not that of run U32, and it misses clk_dp on
+  the committed seed 1 at 72.12 MHz, with 78 endpoints in the gain controller's path from its
+  state register into the remainder (worst -1.66 ns). On seed 3 it misses clk_dp at 79.53 MHz
+  and clk_link at 121.43 MHz. The netlist of 5e69071 meets every clock on seed 1 in the same
+  flow. Seeds 2 and 4 were not run, and the release target is not met for 2.0 (design review
+  row 47).
+- A commit in manual gain mode switches the map and enables of slots 18 to 51 one period
+  early, while their gains and the pulse bank switch on time, so every change of slots 48 to
+  51 meets it. Release 1.1 has the same fault. `top-commit-disable18` and
+  `top-commit-disable49` stay in CI as known misses, and `top-commit-disable17` passes (design
+  review row 48).
+- `status[3]` does not follow the interface. It stays low while the output is ramped down
+  after a loss of the link and while an ERROR bit is set, and only the drift alarm and the
+  datapath's error flags drive it (design review row 51).
 
 - The clock margin is small. The release target of commit 5e69071 met every clock on seeds 1, 3
   and 4, but seed 2 missed clk_dp (78.18 MHz) in the slot gain's lane multiplier operand and
