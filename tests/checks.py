@@ -130,4 +130,14 @@ CHECKS = [
      "timeout": 900},
     {"name": "top-stats-clip52", "command": "python3 tb/top/run_top.py stats_clip52",
      "timeout": 900},
+    # manual commit map timing, slots 48 to 51 off at 52 slots
+    {"name": "top-commit-disable17", "command": "python3 tb/top/run_top.py commit_disable17",
+     "timeout": 900},
+    {"name": "top-commit-disable18", "command": "python3 tb/top/run_top.py commit_disable18",
+     "timeout": 900},
+    {"name": "top-commit-disable49", "command": "python3 tb/top/run_top.py commit_disable49",
+     "timeout": 900},
+    {"name": "top-slots52-off", "command": "python3 tb/top/run_top.py slots52_off",
+     "timeout": 900},
+    {"name": "top-agc-off52", "command": "python3 tb/top/run_top.py agc_off52", "timeout": 900},
 ]

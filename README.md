@@ -158,7 +158,7 @@ probe or by reasoning.
   alarm and a ramp-down after a loss, which the RTL does not follow. It also pulses for one
   clk_ctl cycle about 230 ns before the output returns after a loss (`all_lane_loss` and the
   52-slot loss cases). No check judges the pin except the alarm check of `make full`, and the
-  pulse was not traced.
+  pulse was not traced (design review row 51).
 
 - The clock margin is small. The release target of commit 5e69071 met every clock on seeds 1, 3
   and 4, but seed 2 missed clk_dp (78.18 MHz) in the slot gain's lane multiplier operand and
