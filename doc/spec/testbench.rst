@@ -851,6 +851,17 @@ Cases
    * - ``commit_bin_swap``
      - 48 slots and a commit in mid-traffic in manual gain mode that swaps the bins of slots 20
        and 40, which travel in slot words 3 and 6 (see Commit map timing).
+   * - ``commit_bin_swap_period0``, ``commit_disable52_period0``
+     - As ``commit_bin_swap`` and ``commit_disable52`` with the request two periods later, so
+       the switch follows word 8 of a period with ``P mod 3 = 0`` (see Commit map timing)
+   * - ``commit_bin_swap_period2``, ``commit_disable52_period2``
+     - As ``commit_bin_swap`` and ``commit_disable52`` with the request one period later, so
+       the switch follows word 8 of a period with ``P mod 3 = 2``, the one with a single idle
+       cycle before the next word 0 (see Commit map timing)
+   * - ``agc_commit_mode_switch``
+     - Automatic gain mode with the ramp open and a commit whose 700 periods end at period
+       2,985, inside a block. CONTROL is written to manual gain mode at frame 608 while the
+       commit waits for the block end. It fails, see Commit map timing.
    * - ``stats_clip52``
      - As ``stats_clip`` with 52 slots, so the clip counters and the dropped peaks are compared
        with the model at 52 slots
@@ -1197,9 +1208,57 @@ comes with the slot gain unit's last output word of the old period. ``ifagg_top`
 simulation that the filterbank's map changes only between two periods at its input. With the
 copy loaded two cycles after an immediate switch, ``commit_disable52`` stops on that assertion.
 ``commit_enable52`` passes with or without the fix, because the gains of slots 48 to 51 are
-zero until the switch. Both failing commits fell in a period of ``P mod 3 = 1``. Which period
-lengths the switches of the other commit cases fall in was not traced, and the assertion stops
-any case whose switch lands inside a period.
+zero until the switch. Both failing commits fell in a period of ``P mod 3 = 1``.
+
+An immediate switch follows the read of word 8 in cycle ``c`` by one cycle, and the filterbank
+then takes the new map in cycle ``c + 8``. Word 8 of the old period reaches the assembler in
+``c + 7`` and word 0 of the next one in ``c + 10`` after a period with ``P mod 3`` of 0 or 1,
+but in ``c + 9`` after a period with ``P mod 3 = 2``, because the superframe leaves one idle
+cycle there. ``MAP_DELAY`` can therefore be 6 to 8 in the first two periods and only 6 or 7
+in the third. The ``_period0`` and ``_period2`` cases place the switch after the other two
+period lengths. Their run logs print the bank swap, two cycles after the read of word 8, in
+cycle 10 of datapath period 1,017 and in cycle 0 of period 1,017 (after period 1,016).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``MAP_DELAY``
+     - ``commit_bin_swap``, ``commit_disable52``
+     - ``_period0`` cases
+     - ``_period2`` cases
+   * - 2
+     - assertion
+     - assertion
+     - assertion
+   * - 6 (the image)
+     - pass
+     - pass
+     - pass
+   * - 7
+     - pass
+     - pass
+     - pass
+   * - 8
+     - pass
+     - pass
+     - assertion
+
+With ``MAP_DELAY`` at 8 and the assertion removed, ``commit_bin_swap_period2`` passes against
+the model, because the word that takes the old map is word 0 (slots 0 to 5), which the commit
+does not change. In these cases only the assertion sees a map that lands one word late.
+
+A switch that leaves ``WAIT_BLOCK`` through ``BUILD`` comes in whatever cycle the switch-at-once
+flag rises, not after a read of word 8, so the delayed map can still land inside a period.
+``agc_commit_mode_switch`` shows this with the datapath running and the output open. The host
+sets manual gain mode while the commit waits for its block end, and ``ifagg_top`` stops on the
+map assertion at 628.49 us, 4.7 us after that CONTROL write. The model does not follow a
+change of gain mode in mid-traffic, so the case also needs a model change before it can pass.
+The same path is taken when ``before_update`` rises at a ``dp_start`` with a commit already
+waiting in ``WAIT_BLOCK``, and a manual commit whose last idle tick falls in the ``dp_start``
+cycle switches in cycle 1 of period 0. No case places a switch on either of these, because a
+case cannot combine a commit with a loss or a domain reset. A link reset can also stop the
+slot FIFO reads in mid-period, and the assertion then treats any later map change before the
+next word as inside a period.
 
 Not covered
 -----------

@@ -1128,7 +1128,8 @@ module tb_top;
   // ---------------------------------------------------------------------------
   // register writes in mid-traffic
   // The SPI host serves one access at a time, so a case keeps these writes clear of its
-  // domain resets.
+  // domain resets. Each write claims the host, because the commit's polls and the gain
+  // read-back run at the same time in a case with a commit.
 
   initial begin
     wait (link_started);
@@ -1137,7 +1138,9 @@ module tb_top;
         #(u_link.tick_time(plan_writes[index].at_tick) - $realtime);
       note($sformatf("host writes 0x%08h to 0x%04h", plan_writes[index].data,
                      plan_writes[index].address));
+      claim_spi();
       write_register(15'(plan_writes[index].address), plan_writes[index].data);
+      release_spi();
     end
   end
 
