@@ -21,8 +21,9 @@ the structural changes made for release 1.1 (the multipliers' inner registers, t
 control's box, the ramp step copy and the frame assembler's per-bank copies). Rows 47 to 51
 come from a review of the field upgrade to 52 slots (release 2.0, commits 140d0bf and 4f32f5a),
 which also read the bit identity target of commit 29068e3 and the 52-slot cases of commit
-80aa66e as they stood then. The "Status" column says whether the covering check exists and
-what it showed.
+80aa66e as they stood then. Row 52 comes from a separate reading of the commit map fix of row 48
+(commit faa3bb0). The "Status" column says whether the covering check exists and what it
+showed.
 
 .. list-table::
    :header-rows: 1
@@ -704,13 +705,16 @@ what it showed.
      - Top-level cases ``commit_disable17``, ``commit_disable18`` and ``commit_disable49``
        (each disables one slot, in force from segment period 1031), and ``commit_disable52`` and
        ``commit_bin_swap`` of commit 80aa66e, which CI keeps as known misses
-     - open: ``commit_disable18`` and ``commit_disable49`` differ from the model in 449 and
-       416 DAC samples, and ``commit_disable17`` passes. A model variant that switches the
-       map and enables of slots 18 and up one period early matches both failing cases on all
-       114,240 compared samples, and gives 475 mismatches in ``commit_disable17`` when slot
-       17 is switched early too. With the request one and two periods later, so that the
-       last old period takes the other two places of the superframe, slot 18 fails (421 and
-       447) and matches the variant, and slot 17 passes
+     - fixed in commit faa3bb0, which loads the filterbank's own map ``SLOT_GAIN_PIPE`` (6)
+       cycles after an immediate switch. Before it, ``commit_disable18`` and
+       ``commit_disable49`` differed from the model in 449 and 416 DAC samples and matched a
+       model variant that switches slots 18 and up one period early. With it, these cases,
+       ``commit_disable52``, ``commit_bin_swap`` and their copies with the last old period in
+       the other two places of the superframe pass, and an assertion that the filterbank's map
+       changes only between two periods holds in every top-level case in CI. A copy of the RTL
+       with the map loaded two cycles after the switch stops on that assertion. The delay of
+       7 also passes and 8 stops after a period of ``P mod 3 = 2``, so 6 is the earliest legal
+       cycle and leaves one cycle of room
    * - 49
      - ``scripts/identity.py slots52_off``, a case with carriers on all 52 slots and slots 48
        to 51 disabled, is not run, because the target runs only the cases that the tree of
@@ -756,3 +760,18 @@ what it showed.
        rise after the end of the stream
      - none yet. The log of ``lane_loss`` notes the pin at 0 at time 0 and no change after it
      - open, and in the known issues from commit 505d26b
+   * - 52
+     - ``agc_commit_mode_switch``: automatic gain mode with the output open, a commit whose 700
+       periods end inside a block, and CONTROL written to manual gain mode while the commit
+       waits for the block end. ``dp_control`` goes back from ``WAIT_BLOCK`` to ``BUILD`` with
+       ``built`` already set and switches in that cycle, which can lie inside a period, so the
+       filterbank's map changes between two words of one period. A commit that waits through
+       a loss in automatic gain mode and switches when ``before_update`` rises at the datapath
+       start can do the same (worked by hand, not run). Release 1.1 switches its map at once in
+       these cases as well
+     - medium
+     - none yet. The switch from ``BUILD`` after a return from ``WAIT_BLOCK`` must wait for
+       the next period end. The model keeps automatic gain mode for the whole case, so the case
+       also needs a model of the mode change before it can pass
+     - ``top-agc-commit-mode-switch`` in CI, a known miss
+     - open: the run stops at 628.49 us on ``slot map reaches the filterbank inside a period``

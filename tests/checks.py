@@ -131,6 +131,11 @@ CHECKS = [
      "command": "python3 tb/top/run_top.py commit_disable52_period0", "timeout": 900},
     {"name": "top-commit-disable52-period2",
      "command": "python3 tb/top/run_top.py commit_disable52_period2", "timeout": 900},
+    {"name": "top-agc-commit-mode-switch",
+     "command": "python3 tb/top/run_top.py agc_commit_mode_switch", "timeout": 900,
+     "known_miss": "a commit that waits for its block end in automatic gain mode switches at once "
+                   "when CONTROL selects manual gain mode, inside a period, and the image stops "
+                   "on the slot map assertion (design review row 52)"},
     {"name": "top-lane-loss52", "command": "python3 tb/top/run_top.py lane_loss52", "timeout": 900},
     {"name": "top-all-lane-loss52", "command": "python3 tb/top/run_top.py all_lane_loss52",
      "timeout": 900},

@@ -102,6 +102,7 @@ module link_rx
   logic [6:0] master;
   logic       master_end;
   logic       master_decide;
+  logic       master_clear;
   logic       master_parity;
   logic       master_set;
 
@@ -114,10 +115,12 @@ module link_rx
       master        <= 7'(FRAME_CYCLES - LEAD + 1);
       master_end    <= 1'b0;
       master_decide <= 1'b0;
+      master_clear  <= 7'(FRAME_CYCLES - LEAD + 1) == 7'd40;
     end else begin
       master        <= master_end ? 7'd0 : master + 7'd1;
       master_end    <= master == 7'(FRAME_CYCLES - 2);
       master_decide <= master == 7'(DECISION - 1);
+      master_clear  <= !master_end && master == 7'd39;
       if (master_end) master_parity <= !master_parity;
     end
 
@@ -125,9 +128,16 @@ module link_rx
       master        <= 7'd0;
       master_end    <= 1'b0;
       master_decide <= 1'b0;
+      master_clear  <= 1'b0;
       master_parity <= 1'b0;
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk_link)
+    if (!rst_link && master_clear != (master == 7'd40))
+      $error("link_rx: master_clear out of step with the master position");
+`endif
 
   // A lane is inside the deskew window when its frame starts while the master is at 64 to 79.
   logic [LANES-1:0] in_window;
@@ -167,7 +177,9 @@ module link_rx
 
     bad_frame <= bad_frame | failed;
     bad_seen  <= bad_seen || |failed;
-    if (master == 7'd40 || restart) begin
+    // master_clear is master == 40, registered beside the count: the decode into the bad frame
+    // flags' reset set the clk_link limit of run U35 seed 2
+    if (master_clear || restart) begin
       bad_frame <= '0;
       bad_seen  <= 1'b0;
     end

@@ -203,7 +203,9 @@ module pc_tap_ram #(
   output logic [35:0]       rd_data
 );
 
-  logic [35:0] memory [2**ADDR_W];
+  // The builder writes only the bank that is not in force, so a read never meets a write to
+  // the same row (pc-swap-write), and the RAM is built without collision logic
+  (* no_rw_check *) logic [35:0] memory [2**ADDR_W];
 
   // Clear every row, because rows that are never written end each span with zeros
   initial begin

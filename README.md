@@ -44,7 +44,7 @@ nets with two drivers and for kept register copies, the floorplan applied to the
 small routed cases (`tests/cases/timing_small`, `tests/cases/hold_planted`), the placement dump
 that every place and route run writes before routing (`flow/dump_check.sh`), a one-sample
 difference planted in a copy of the RTL that the comparison with release 1.1 must find, and
-three planted bugs that the checks must catch. One check is a known miss, listed under Known issues.
+three planted bugs that the checks must catch. Two checks are known misses, listed under Known issues.
 
 The FPGA tools must be on the path: Yosys with `read_slang` built in, nextpnr-ecp5 with the
 Trellis database, ecppack, Verilator 5.046 and Icarus Verilog. `.ci/run` checks them, installs
@@ -146,6 +146,14 @@ Figures come from the run records in `runs/`; each names its command and commit.
 Each item is a missed target, a failing or missing check, or a weakness found by a run, a
 probe or by reasoning.
 
+- A commit that waits for its block end in automatic gain mode switches at once when CONTROL
+  selects manual gain mode in that wait, and the switch can fall inside a period, so the
+  filterbank's map changes between two words of one period. `top-agc-commit-mode-switch` stays
+  in CI as a known miss: the image stops on the slot map assertion. A commit that waits through
+  a loss and switches at the datapath start in automatic gain mode can do the same, which was
+  worked out by hand and not run. Release 1.1 switched its map at once in these cases too. The
+  fix (the switch after a return from the block wait must wait for the next period end) and a
+  model of a mode change during a commit were not made (design review row 52).
 - A top-level case cannot read SLOT_GAIN in mid-traffic and compare the statistics as well,
   because the two lock the SPI host separately and their transactions overlap (125 MISO timing
   violations in a trial of `agc_hot52`). The clip counters at 52 slots are compared in
