@@ -352,7 +352,7 @@ Ports
        skipped; the word order broke
 
 The parameter ``SLOTS_ACTIVE`` (52 from release 2.0, 48 in release 1) forces the enables of
-the slots above it to 0. Every table and schedule is laid out for 52 slots either way.
+the slots at or above it to 0. Every table and schedule is laid out for 52 slots either way.
 
 Assumptions
 -----------

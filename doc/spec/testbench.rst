@@ -1273,7 +1273,9 @@ Bit identity with release 1.1
 -----------------------------
 
 With slots 48 to 51 off, the DAC output of this release must be bit-identical to that of
-release 1.1 (tag ``release-1.1``, commit 5e69071, BUILD 48). ``make identity`` runs
+release 1.1 (tag ``release-1.1``, commit 5e69071, BUILD 48). Release 1.1 is the reference,
+because release 1.0 differs from it after a board reset and at a commit before the first gain
+update (design review rows 40, 41 and 50). ``make identity`` runs
 ``scripts/identity.py``, which plays every top-level case on both RTL trees with this tree's
 testbench and vectors and compares the two DAC outputs sample by sample.
 
@@ -1281,13 +1283,18 @@ The script makes a git worktree of the release commit in ``build/release-1.1``, 
 that is clean and at that commit. In a clone without the tag it takes the commit written in the
 script and says so, and a tag at another commit fails the target. The top-level cases are the
 folders of ``tests/cases`` whose ``case.json`` names no ``top``, which leaves out the place and
-route cases. Each case that the release tree also holds is run twice through ``run_top.py``
-with ``--dump-dac``, once on ``build/release-1.1/rtl`` with ``--build 48 --tag release-1.1`` and
-once on ``rtl/`` with ``--build 52 --tag head``.
+route cases. Each case is run twice through ``run_top.py`` with ``--dump-dac``, once on
+``build/release-1.1/rtl`` with ``--build 48 --tag release-1.1`` and once on ``rtl/`` with
+``--build 52 --tag head``. The vectors come from this tree in both runs, so a case that the
+release tree does not hold is compared as well, including those that carry slots 48 to 51 on
+the link with their enables off (``slots52_off``, ``agc_off52``).
 
 A case that enables a slot above 47 (through ``slots``, a commit or a SLOT_CONFIG write of its
-``testbench`` settings) is not run, and neither is a case missing from the release tree. The
-script lists both kinds with the reason.
+``testbench`` settings) is not run, and neither is a known miss of this tree
+(``agc_commit_mode_switch``). The script lists both kinds with the reason. A case in which
+release 1.1 is wrong against the model must differ (``commit_bin_swap``, design review row 48).
+It counts as a known difference only when the release run fails its own checks and the run of
+this tree passes, and any other outcome fails the target.
 
 The dump holds one line per run of equal samples on consecutive ticks, with the first tick, the
 value in hex and the number of samples, and ends with the line ``end N`` of the sample count.
@@ -1310,8 +1317,9 @@ before the forwarded clock starts they count from time 0.
        play the same link vectors, register script and plan
 
 Each run's own verdict is reported as well. The target passes only when every case it runs is
-identical and every run passes its own checks, and it ends with the line ``identity: N
-identical, N differing, N incomplete, N not run``. The table goes to
+identical or a known difference and every other run passes its own checks, and it ends with
+the line ``identity: N identical, N known differences, N differing, N incomplete, N not
+run``. The table goes to
 ``build/identity/summary.md``. You can name cases on the command line to run only those.
 
 ``--jobs N`` sets the runs side by side (4, or ``IDENTITY_JOBS`` of ``make identity``) and

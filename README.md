@@ -5,7 +5,7 @@ grade 7, package CABGA554. It receives up to 52 slot streams over a 20-lane LVDS
 slot's gain from its own power detector, combines the slots in a 64-channel polyphase synthesis
 filterbank, cancels composite peaks with pulses held in RAM and feeds the cancellation error
 back into the slot gains, interpolates to a real IF and drives a 16-bit LVDS DAC at
-491.52 MS/s. Release 1 enables 48 slots.
+491.52 MS/s. Release 1 enables 48 slots, and release 2.0, the field upgrade, all 52.
 
 ## Layout
 
@@ -94,7 +94,12 @@ you can make in mid-traffic.
    complete block, and SLOT_GAIN[s] its gain in force.
 
 To take the four slots out again, write their SLOT_CONFIG with bit 31 clear and commit. With
-slots 48 to 51 disabled the 2.0 image gives the DAC output of release 1.1 bit for bit.
+slots 48 to 51 disabled the 2.0 image gives the DAC output of release 1.1 bit for bit in every
+top-level case (`make identity`), except where release 1.1 is wrong against the model: a manual
+commit that changes the enable or bin of a slot from 18 up, which release 1.1 applies one
+period early to that slot (design review row 48). Release 1.0 differs from 1.1, and so from
+2.0, after a board reset and at a commit before the first gain update (design review rows 40,
+41 and 50).
 
 ## Status
 

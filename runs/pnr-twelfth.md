@@ -1,0 +1,63 @@
+# Place and route, twelfth record
+
+Runs of the whole image towards release 2.0, which enables slots 48 to 51 with the pins,
+clocks and floorplan of release 1.1. Tools, device, options and scripts are those of the
+eleventh record: `make release` on a clean clone of the commit with an empty build folder
+(seeds 1 to 4 side by side), reports read with `scripts/pnr_report.py` and
+`scripts/timing_paths.py`, router2's figures from each `nextpnr.log`. `constraints/` and
+`flow/floorplan.py` are those of release 1.1 in every run here.
+
+## Run U34 (commit 140d0bf)
+
+`SLOTS_ACTIVE` at 52 is the only change from release 1.1. Synthesis gives 26,327 LUT4, 11,942
+CCU2C and 44,304 flip-flops against 26,304, 11,964 and 44,288 for run U32, so the netlist is
+new and every seed is a new placement.
+
+| Seed | Router2 iterations | clk_ts | clk_link | clk_dac | clk_dp | clk_ctl | Hold, least slack |
+|---|---|---|---|---|---|---|---|
+| 1 | 145 | 286.94 | 133.17 | 167.11 | **72.12** | 68.29 | met, 0.44 ns |
+| 2 | 60 | 284.82 | **106.26** | 152.84 | **77.36** | 73.97 | met, 0.24 ns |
+| 3 | 59 | 301.30 | **121.43** | 156.15 | **79.53** | 72.44 | met, 0.37 ns |
+| 4 | 89 | 308.74 | **118.58** | 127.05 | **75.53** | 71.75 | met, 0.46 ns |
+
+No seed met every clock. The limits were single long routes in crowded parts of the die, each
+in a different place:
+
+```
+seed 1: 78 endpoints in u_slot_gain, worst -1.658 ns, controller.state -> lookup decode,
+        then one route of 9.56 ns from (3,45) to (6,41) into the remainder's operand selection
+seed 2: clk_link, u_slot_fifo.rd_ptr_near from u_rd_ptr, worst -1.273 ns
+seed 4: u_slot_gain.host_write -> table_word, one route of 9.28 ns from (6,43) to (7,30)
+        into a gain table's write address, -1.032 ns
+```
+
+Run U34 also went through a reading of the upgrade (design review rows 47 to 51), whose row 48
+found that a manual commit moved the slot map of words 3 to 8 one period early. The fix
+(commit faa3bb0) changes the netlist again, so the next run took the fix and no timing change.
+
+## Run U35 (commit faa3bb0)
+
+The filterbank takes its own copy of the slot map, loaded `SLOT_GAIN_PIPE` cycles after an
+immediate switch, which adds 364 flip-flops to the datapath control.
+
+| Seed | Router2 iterations | clk_ts | clk_link | clk_dac | clk_dp | clk_ctl | Hold, least slack |
+|---|---|---|---|---|---|---|---|
+| 1 | 133 | 297.44 | 124.35 | 144.30 | **79.18** | 73.92 | met |
+| 2 | 65 | 314.07 | **114.51** | 177.68 | 84.24 | 74.35 | met |
+| 3 | diverged, 9,531 wires overused at iteration 87 (least 249 at 38), stopped | | | | 74.78 (placer) | | |
+| 4 | 97 | 246.91 | 133.56 | 158.43 | 88.03 | 74.31 | met, 0.24 ns (0.23 ns with the least delays) |
+
+Seed 4 met every clock with hold, with 0 problems from `pnr_report.py`, and its bitstream
+packed. The release rule was not met, because seed 1 missed clk_dp:
+
+```
+seed 1: g_stage[1] generator 0, tap RAM DOB11 (5.05 ns clock to out) -> the collision LUT
+        behind the RAM -> a route of 6.10 ns into multiplier 2's B11, -0.422 ns; and the
+        output chain's ramp from `down` into `a` and `headroom`, -0.242 ns
+seed 2: clk_link, u_link_rx.master -> the decode of master == 40 -> bad_frame LSR, -0.595 ns
+```
+
+Both limits have a structural cause that the next run removes. The tap RAMs lose the collision
+logic that synthesis adds behind a block RAM read (commit 8c6f806 had made the same change for
+release 1.1, which was decided first), and the link receiver registers its bad-frame clear
+beside the master count, as it already does for the frame end and the decision point.
