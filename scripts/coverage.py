@@ -504,7 +504,9 @@ def main():
         say("note: no run compiles %s" % name)
 
     failed = [r["name"] for r in results if r["status"] != "pass" and not r["known_miss"]]
-    failed += [r["name"] for r in results if r["files"] == 0 and r["name"] not in failed]
+    # a known miss that stops on an assertion writes no coverage data, which its miss explains
+    failed += [r["name"] for r in results if r["files"] == 0 and not r["known_miss"]
+               and r["name"] not in failed]
     for name in failed:
         say("FAIL: run %s" % name)
     if missing:

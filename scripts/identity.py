@@ -138,9 +138,12 @@ KNOWN_MISSES = {
     "agc_commit_mode_switch": "a known miss of this tree (design review row 52)",
 }
 
+MAP_EARLY = ("a manual commit moves the map of slot words 3 to 8 one period early in release 1.1 "
+             "(design review row 48)")
 KNOWN_DIFFERENCES = {
-    "commit_bin_swap": "a manual commit moves the map of slot words 3 to 8 one period early in "
-                       "release 1.1 (design review row 48)",
+    "commit_bin_swap": MAP_EARLY,
+    "commit_bin_swap_period0": MAP_EARLY,
+    "commit_bin_swap_period2": MAP_EARLY,
 }
 
 

@@ -207,6 +207,151 @@ the fabric, and the frame assembler's per-bank copies add 359 flip-flops.
      - 125
      - 114
 
+Growth in release 2.0
+~~~~~~~~~~~~~~~~~~~~~
+
+The gain state, the slot map and the pulse tables hold 52 slots in both releases, so enabling
+slots 48 to 51 only keeps the logic behind their enables, which synthesis removed as constant
+in release 1.1. The slot gain grows by 26 LUT4 and 16 flip-flops in the image (0.4%) and the
+register block by 52 LUT4 (2.5%), and the pulse builder not at all. Release 2.0 also holds
+three changes that are not part of the growth. The filterbank's own copy of the slot map for
+the commit timing of design review row 48 adds 364 flip-flops and 367 LUT4 to the datapath
+control, which is more than a tenth of that unit. The tap RAMs without collision logic take
+170 to 263 LUT4 and 90 flip-flops out of each cancellation stage, and the link receiver's
+registered bad-frame clear adds one flip-flop. The block RAM and multiplier counts do not
+change.
+
+.. list-table:: Resources per unit in the image, release 1.1 (commit 5e69071, run U32 seed 1) and release 2.0 (commit 9cc31ae, run U36 seed 1)
+   :header-rows: 1
+
+   * - Unit
+     - LUT4, 1.1
+     - LUT4, 2.0
+     - Flip-flops, 1.1
+     - Flip-flops, 2.0
+     - DP16KD
+     - MULT18X18D
+   * - ``u_filterbank``
+     - 18,854
+     - 18,789
+     - 7,984
+     - 7,984
+     - 30
+     - 70
+   * - ``g_stage[0]``
+     - 8,900
+     - 8,637
+     - 8,184
+     - 8,094
+     - 9
+     - 12
+   * - ``g_stage[1]``
+     - 8,885
+     - 8,715
+     - 8,141
+     - 8,051
+     - 9
+     - 12
+   * - ``u_output_chain``
+     - 6,520
+     - 6,498
+     - 6,464
+     - 6,464
+     - 0
+     - 6
+   * - ``u_slot_gain``
+     - 6,978
+     - 7,004
+     - 4,443
+     - 4,459
+     - 12
+     - 12
+   * - ``u_link_rx``
+     - 2,879
+     - 2,893
+     - 3,105
+     - 3,106
+     - 3
+     - 0
+   * - ``u_regs``
+     - 2,106
+     - 2,158
+     - 751
+     - 751
+     - 0
+     - 0
+   * - ``u_pulse_builder``
+     - 1,473
+     - 1,469
+     - 678
+     - 678
+     - 3
+     - 2
+   * - ``u_dp_control``
+     - 692
+     - 1,059
+     - 495
+     - 865
+     - 0
+     - 0
+   * - total
+     - 60,882
+     - 60,763
+     - 44,288
+     - 44,495
+     - 125
+     - 114
+
+Out of context the units are synthesized alone with their scripts in ``flow/ooc``, on the tag
+``release-1.1`` and on commit 9cc31ae. LUT4 here is the logic LUT4 of ``synth_ecp5`` before
+packing, without carry cells and distributed RAM, which do not change. Only the slot gain and
+the register block take ``SLOTS_ACTIVE``, and the link receiver and the cancellation stage
+change for timing as described above.
+
+.. list-table:: Resources per unit out of context, release 1.1 and release 2.0 (synthesis)
+   :header-rows: 1
+
+   * - Unit
+     - LUT4, 1.1
+     - LUT4, 2.0
+     - Flip-flops, 1.1
+     - Flip-flops, 2.0
+   * - link receiver
+     - 2,517
+     - 2,508
+     - 3,406
+     - 3,407
+   * - filterbank
+     - 10,150
+     - 10,150
+     - 7,984
+     - 7,984
+   * - slot gain
+     - 4,506
+     - 4,498
+     - 4,449
+     - 4,465
+   * - register block (synthesis of ``regs`` alone)
+     - 1,199
+     - 1,210
+     - 753
+     - 753
+   * - cancellation stage
+     - 2,050
+     - 1,798
+     - 8,184
+     - 8,094
+   * - pulse builder
+     - 749
+     - 749
+     - 679
+     - 679
+   * - output chain
+     - 786
+     - 786
+     - 6,464
+     - 6,464
+
 Floorplan
 ---------
 

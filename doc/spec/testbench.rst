@@ -1292,7 +1292,8 @@ the link with their enables off (``slots52_off``, ``agc_off52``).
 A case that enables a slot above 47 (through ``slots``, a commit or a SLOT_CONFIG write of its
 ``testbench`` settings) is not run, and neither is a known miss of this tree
 (``agc_commit_mode_switch``). The script lists both kinds with the reason. A case in which
-release 1.1 is wrong against the model must differ (``commit_bin_swap``, design review row 48).
+release 1.1 is wrong against the model must differ (``commit_bin_swap`` and its two copies in
+the other periods of the superframe, design review row 48).
 It counts as a known difference only when the release run fails its own checks and the run of
 this tree passes, and any other outcome fails the target.
 

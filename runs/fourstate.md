@@ -191,3 +191,9 @@ passed: 9 passed, 0 failed in 399 s. FRAMING_LOSSES now reads 0 without unknown 
 
 `make fourstate` on a clean clone of commit 5e69071 (release 1.1) passed the same way: 9
 passed, 0 failed in 343 s, with FRAMING_LOSSES read as 0 without unknown bits.
+
+## Commit 9cc31ae
+
+`make fourstate` on a clean clone of commit 9cc31ae (52 active slots, the commit map fix, the
+link receiver's registered bad-frame clear and the tap RAMs without collision logic) passed:
+9 passed, 0 failed in 357 s, with STATUS and FRAMING_LOSSES read without unknown bits.

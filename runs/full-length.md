@@ -114,3 +114,19 @@ slot FIFO: 0 overflows, 0 underflows
 FIFO_FILL read 0x00480031, a slot FIFO fill of 49 to 72 words as at 48 slots. `make top-long`
 at the same commit passed its six cases, `agc_auto52_long` among them with 569,920 DAC samples
 and 156 SLOT_GAIN reads equal to the model.
+
+## Commit 9cc31ae
+
+`make full`, `make top-long` and `make capture-full`, each on its own clean clone of commit
+9cc31ae, with the release place and route and the other release runs on the machine at the
+same time.
+
+| Case | Result | DAC samples compared | Other checks | Wall (s) |
+|---|---|---|---|---|
+| slots48_long | pass | 496,960 of 496,960 | slot FIFO 0/0, no alarm rise, 17 passed, 0 failed | 62 |
+| slots52_long | pass | 496,960 of 496,960 | slot FIFO 0/0, no alarm rise, CLIP_EVEN and CLIP_ODD 0 and 0 as in the model, 26 passed, 0 failed | 28 |
+| agc_auto_long, agc_step_long, agc_hot_long, agc_loss_long, agc_commit_long | pass | every sample | 144, 192, 144, 240 and 144 SLOT_GAIN reads equal to the model | 26 to 66 each |
+| agc_auto52_long | pass | every sample | 156 SLOT_GAIN reads equal to the model | 29 |
+| capture_full | pass | every sample, 24,576 captured samples equal to the model | LATENCY 2300, statistics equal to the model | 673 (632 of simulation) |
+
+`make top-long` ended with `top-long: 0 of 6 cases failed`.
