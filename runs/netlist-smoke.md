@@ -87,3 +87,10 @@ one that run U31 placed (MD5 26d09c1ba4c239052f9f7fb069791d35).
 `make netlist` on a clean clone of commit 5e69071 passed: 14 passed, 0 failed, in 834 s
 (synthesis 284 s, Verilator build 518 s, 25 s of simulation). The netlist (MD5
 1959ba2490f3d61b527b82e5f39a3d7d) is byte for byte the one that run U32 placed.
+
+## Commit 9cc31ae
+
+`make netlist` on a clean clone of commit 9cc31ae passed: 15 passed, 0 failed, 869 s with
+synthesis. Its netlist is byte for byte that of run U36 (MD5
+3bc2110249c7926459bee122cfbd657b), the place and route run of release 2.0. The one check more
+than before is the BUILD read, which now expects 52.

@@ -248,3 +248,9 @@ flip-flops.
 The lane aligner builds its later match as three terms and one LUT. `flow/ooc/link_rx.sh` on
 clones of the commit, seeds 1 and 2, after routing: clk_link 181.82 and 184.09 MHz against 165,
 clk_dp 152.81 and 174.64 MHz against 110. Seeds 3 and 4 were not run.
+
+## Commit 9cc31ae
+
+The bad-frame clear is registered beside the master count. `flow/ooc/link_rx.sh` on a clone of
+commit 9cc31ae, seed 1, after routing: clk_link 176.62 MHz against 165 and clk_dp 184.09 MHz
+against 110, with 3,130 `TRELLIS_COMB` and 3,407 flip-flops. Seed 2 was not run.

@@ -98,3 +98,17 @@ pulse_builder, seed 1  q_table DOB7 (64,46) -> operand select -> u_multiply_a B7
 The out-of-context runs place the multipliers freely, so these figures do not show the gain in
 the image, where a generator's logic and its multiplier row can lie 27 rows apart (run U27 of
 the tenth place and route record).
+
+## Commit 9cc31ae
+
+The tap RAMs are built without the collision logic that synthesis put behind their outputs,
+on the path into each multiplier. `SEED=1 bash flow/ooc/pc_stage.sh` on a clone of commit
+9cc31ae, after routing:
+
+| Unit | Commit | Seed 1 | TRELLIS_COMB | FF | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|---|
+| `pc_stage` | 9cc31ae | 121.36 MHz | 8,550 | 8,094 | 9 | 12 |
+| `pulse_builder` | 9cc31ae | 118.29 MHz | | 679 | 3 | 2 |
+
+Synthesis of the stage alone gives 1,798 LUT4 and 8,094 flip-flops against 2,050 and 8,184 at
+release 1.1. The pulse builder did not change and gives its earlier figure. Seed 2 was not run.

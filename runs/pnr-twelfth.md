@@ -61,3 +61,52 @@ Both limits have a structural cause that the next run removes. The tap RAMs lose
 logic that synthesis adds behind a block RAM read (commit 8c6f806 had made the same change for
 release 1.1, which was decided first), and the link receiver registers its bad-frame clear
 beside the master count, as it already does for the frame end and the decision point.
+
+## Run U36 (commit 9cc31ae)
+
+The tap RAMs are built without collision logic and the link receiver registers its bad-frame
+clear. Synthesis gives a netlist with MD5 3bc2110249c7926459bee122cfbd657b, which the clean
+clones of the other release runs reproduced. The image takes 60,763 `TRELLIS_COMB`, 44,495
+flip-flops, 125 DP16KD and 114 MULT18X18D on seed 1 (60,882, 44,288, 125 and 114 in run U32).
+
+| Seed | Router2 iterations | clk_ts | clk_link | clk_dac | clk_dp | clk_ctl | Hold, least slack |
+|---|---|---|---|---|---|---|---|
+| 1 | 70 | 253.49 | 132.59 | 153.23 | 84.95 | 74.70 | met, 0.37 ns (0.36 ns with the least delays) |
+| 2 | 130 | 254.71 | **100.17** | 163.72 | 82.30 | 73.38 | met |
+| 3 | 57 | 248.26 | **114.30** | 163.00 | **71.95** | 77.12 | met |
+| 4 | 168 | **230.57** | 129.18 | 141.94 | **81.63** | 74.96 | met |
+
+The committed seed 1 met every clock with hold, every crossing and timed net within its bound
+(the arming levels into clk_dp 3.73 ns against 12.2 ns), 0 problems from `pnr_report.py`, and its
+bitstream packed. No other seed met every clock, so the release rule was not met
+(`build/release/summary.md`: "Committed seed 1: pass. Other seeds passing: none."):
+
+```
+seed 2: clk_link, lane 14's later_match from u_link_io.lane_bits, -1.845 ns: a route of 4.70 ns
+        from (11,83) to (11,81) beside the pins, then three LUT levels spread to (17,74) and back
+seed 3: u_slot_gain controller.state -> divisor, -1.692 ns (11 endpoints), and clk_link in the
+        lane aligner's later_match again (-0.611 ns) and u_link_rx.linked (-0.559 ns)
+seed 4: clk_ts, u_timebase.fs_pos_change -> fs_flag CE, -0.268 ns (two routes of 1.54 and
+        2.13 ns); clk_dp, the IFFT's second stage into out_im LSR, -0.043 ns
+```
+
+## What the three runs show
+
+| Run | Change | Seeds meeting every clock | Committed seed 1 |
+|---|---|---|---|
+| U32 (release 1.1) | | 1, 3, 4 | pass, clk_dp 82.14 MHz |
+| U34 | 52 slots | none | clk_dp 72.12 MHz |
+| U35 | and the commit map fix | 4 | clk_dp 79.18 MHz |
+| U36 | and the tap RAMs and the bad-frame clear | 1 | pass, clk_dp 84.95 MHz |
+
+Release 2.0 misses the release rule in all three runs. U36 is the best of them, with the
+committed seed passing and seed 4 missing clk_dp by 0.043 ns. The limits of the failing seeds
+are single long routes in the crowded parts of the die, and they move with every change of the
+netlist: the lane aligner's later match beside the link pins (U34 seeds 2 to 4, U36 seeds 2 and
+3), the gain controller's state decode into its divider at the left edge (U34 seed 1, U36 seed
+3), the gain table's write port (U34 seed 4) and the clk_ts frame flag (U36 seed 4). The two
+fixes of U36 took away the limits of U35 seeds 1 and 2, and those paths do not appear in U36.
+The image takes 72.6% of the logic cells, with the pins, clocks and floorplan of release 1.1,
+which this release was not allowed to change. The remaining limits need a change of structure
+(a pipeline register at the aligner's input, which moves the link latency, or a controller
+decode that routed diverging in run U21) or a change of the floorplan, and neither was made.
