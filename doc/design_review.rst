@@ -683,11 +683,13 @@ showed.
        selection, or a floorplan change, and then the release target on all four seeds
      - ``scripts/pnr_report.py`` and ``scripts/timing_paths.py --list`` of the seed 1 run,
        and the same flow on the netlist of 5e69071 for comparison
-     - open: the netlist of 5e69071 in the same flow gives clk_dp 82.14 MHz and no problem,
-       as in run U32. Seed 3 of 140d0bf misses too, clk_dp at 79.53 MHz (8 endpoints, worst
-       -0.37 ns, in stage 2, from the datapath control into the pulse builder and in the
-       IFFT) and clk_link at 121.43 MHz (2 endpoints, -0.10 ns, in the link receiver), where
-       run U32 met 85.34 and 130.36 MHz on 5e69071. Seeds 2 and 4 were not run
+     - open. The release target ran three times on clean clones (runs U34 to U36 of the twelfth
+       place and route record). U34 (140d0bf) met no seed, U35 (faa3bb0, the fix of row 48) met
+       seed 4 only, and U36 (9cc31ae, the tap RAMs without collision logic and the registered
+       bad-frame clear, the limits of U35) met every clock on the committed seed 1 (clk_dp
+       84.95 MHz) and on no other seed. Seed 4 of U36 missed clk_dp by 0.043 ns and clk_ts by
+       0.268 ns. The controller decode limited U34 seed 1 and U36 seed 3, and the lane
+       aligner's later match U34 seed 2 and U36 seeds 2 and 3. Neither was changed
    * - 48
      - Manual gain mode, a commit in mid-traffic that changes the enable or the bin of a slot
        from 18 up, which every change of slots 48 to 51 does. ``dp_control`` switches the

@@ -472,6 +472,8 @@ def main():
             else:
                 say(f"FAIL: {r['case']}: expected a difference with {RELEASE_TAG} failing and this "
                     f"tree passing, got {r['status']} with runs {', '.join(verdicts)}")
+                r["reason"] = f"expected a known difference, got {r['status']}"
+                r["status"] = "differing"
     counts = {status: sum(1 for r in records if r["status"] == status)
               for status in ("identical", "known difference", "differing", "incomplete")}
     failed_runs = sum(1 for r in records for side, run in r["runs"] if run["verdict"] != "pass"
@@ -479,7 +481,9 @@ def main():
     for r in records:
         if r["status"] not in ("identical", "known difference"):
             say(f"FAIL: {r['case']}: {r['status']}, {r['reason']}")
-    say(f"runs: {2 * len(records) - failed_runs} of {2 * len(records)} passed their own checks")
+    required = sum(1 for r in records if r["status"] == "known difference")
+    say(f"runs: {2 * len(records) - failed_runs - required} of {2 * len(records)} passed their own "
+        f"checks, and {required} {RELEASE_TAG} runs of known differences failed as required")
     say(f"identity: {counts['identical']} identical, {counts['known difference']} known "
         f"differences, {counts['differing']} differing, {counts['incomplete']} incomplete, "
         f"{len(skipped)} not run, in {time.time() - started:.0f} s")

@@ -173,24 +173,32 @@ probe or by reasoning.
   52-slot loss cases). No check judges the pin except the alarm check of `make full`, and the
   pulse was not traced (design review row 51).
 
-- The clock margin is small. The release target of commit 5e69071 met every clock on seeds 1, 3
-  and 4, but seed 2 missed clk_dp (78.18 MHz) in the slot gain's lane multiplier operand and
-  from the datapath control into the pulse builder (`runs/pnr-eleventh.md`, run U32). The
-  netlists before it missed on every seed (runs U29 to U31), with limits in the gain controller
-  (a route of six tiles that took 6.75 ns at the left edge), the frame assembler, the IFFT's
-  bank rotation and single detours of up to 12.23 ns into a stage 2 multiplier. A change of a
-  few dozen cells still moves the passing seeds, and each change needs the release target
-  again. The gain controller's path through the slot gain's fetch grant and run start was not
-  changed.
+- Release 2.0 does not meet the release rule. In three runs of the release target on clean
+  clones (`runs/pnr-twelfth.md`) no netlist met every clock on the committed seed and on one of
+  the three others. The best, run U36 on commit 9cc31ae, met every clock with hold on the
+  committed seed 1 (clk_dp 84.95 MHz), and seed 4 missed clk_dp by 0.043 ns in the IFFT and
+  clk_ts by 0.268 ns at the timebase's frame flag. Seeds 2 and 3 missed clk_link in lane 14's
+  later match beside the link pins (-1.845 and -0.611 ns) and seed 3 clk_dp in the gain
+  controller's state decode into its divider (-1.692 ns). Runs U34 and U35 failed in other
+  places, each limit a single long route in a crowded part of the die that moves with every
+  netlist change. The pins, clocks and floorplan of release 1.1 were kept as the upgrade
+  requires, and no structural change for these limits was made (design review row 47).
+- The clock margin is small in release 1.1 as well. Its release target met every clock on
+  seeds 1, 3 and 4 of run U32, but seed 2 missed clk_dp (78.18 MHz) in the slot gain's lane
+  multiplier operand and from the datapath control into the pulse builder. The netlists before
+  it missed on every seed (runs U29 to U31), with limits in the gain controller, the frame
+  assembler, the IFFT's bank rotation and single detours of up to 12.23 ns into a stage 2
+  multiplier.
 - The halfbands were not made smaller. Their adder trees are within about 5% of the LUT4 that
   their CSD terms need, a register cut on every second tree level cost about 700 LUT4 per copy
   in synthesis, and only about 14 free multipliers lie beside the output chain
   (`runs/pnr-eleventh.md`, Where the image spends its logic). No floorplan spreading was kept:
   boxes for the gain controller and the frame assembler, and one multiplier row for the output
   chain, made every seed of run U29 fail and were taken back.
-- Commit 8c6f806 built the generators' tap RAMs without the collision logic that synthesis adds
-  behind their block RAM outputs, on the path into each multiplier. It was taken back in
-  304dd33, because release 1.1 was decided on run U32 first, and its own run is U33.
+- The generators' tap RAMs are built without the collision logic that synthesis adds behind a
+  block RAM read (commit 9cc31ae, as in 8c6f806 before release 1.1). That rests on the builder
+  writing only the bank that is not in force, which `pc-swap-write` checks for a swap against a
+  builder write, and the netlist smoke test does not reach a read that meets a write.
 - Router2 converged on every seed of runs U24 and U24b (70 to 166 iterations at 72% of the
   logic cells), but not with netlists that put more logic into the left part of the die: a
   one-hot gain controller (366 cells more, run U21) diverged on all eight seeds, and the IFFT's
@@ -332,11 +340,8 @@ probe or by reasoning.
 - A start window can still fire for up to about ten clk_ts cycles after the cause of an abort
   (a dropped request or a slip), until the clk_dp state and its synchronized level clear the
   windows. Found by reading, not by a case.
-- The full-length run (`make full`) covers manual gain only; the 48-slot automatic gain cases
-  run with `make top-long`, and the full capture with `make capture-full`, which was not run on
-  the release commit. The netlist smoke test had not built since the testbench gained probes
-  that synthesis removes, and ran again only after its wrapper was fixed, after the release
-  commit.
+- The full-length run (`make full`) covers manual gain only; the automatic gain cases at full
+  size run with `make top-long`, and the full capture with `make capture-full`.
 - The coverage figures of commits 5d1fa98 (2,153 lines) and 30ef51b (1,603 lines) counted only
   the lines whose count had at most six digits. The coverage script matched the annotation
   with a six-digit pattern and skipped every line that did not match, while verilator_coverage

@@ -135,5 +135,38 @@ five.
   are judged against the model within each run but are not compared between the two trees.
 - No case enables slots 48 to 51 and turns them off again, so the identity holds here for the
   new slots left at their reset state only.
-- No case of the current tree needed a slot above 47 or was missing from the release tree, so
-  the "not run" path ran only on the temporary cases above.
+- At commit 76fb556 no case of the tree needed a slot above 47 or was missing from the release
+  tree, so the "not run" path ran only on the temporary cases above. At commit c834be7 it ran
+  on 17 cases.
+
+## Commit c834be7
+
+`make identity IDENTITY_JOBS=6` on a clean clone of commit c834be7, whose RTL is that of
+release candidate 9cc31ae, 672 s. The target now compares every case with slots 48 to 51 off,
+also the cases that release 1.1 does not hold, because the vectors come from this tree on both
+sides, and it treats the cases in which release 1.1 is wrong against the model as known
+differences (design review row 48).
+
+```
+identity: 45 identical, 3 known differences, 0 differing, 0 incomplete, 17 not run, in 672 s
+runs: 96 of 96 passed their own checks
+```
+
+| Result | Cases |
+|---|---|
+| identical | the 43 cases of the earlier runs, and `slots52_off` and `agc_off52`, which carry slots 48 to 51 on the link with their enables off (409,514 and 544,181 samples) |
+| known difference | `commit_bin_swap`, `commit_bin_swap_period0` and `commit_bin_swap_period2`: release 1.1 differs from the first sample of the switch period (for example sample 383,460, tick 67,998, `fa8d` against `fa8c`) and fails against the model, and this tree passes |
+| not run | 16 cases that enable a slot from 48 up, and `agc_commit_mode_switch`, a known miss of this tree |
+
+The line `96 of 96` of that run counted the three release 1.1 runs of the known differences,
+which must fail, among those that passed. The script now prints them apart (`93 of 96 passed
+their own checks, and 3 release-1.1 runs of known differences failed as required`).
+
+`commit_disable52`, `commit_disable18` and `commit_disable49` enable slots 48 to 51 from the start,
+so the commit map fix is not compared with release 1.1 there.
+
+A first form of the known-difference rule let a listed case pass when it came out identical.
+Run with `smoke` listed as a known difference, the script printed the failure but ended with
+exit 0. It now counts such a case as differing, and the same run ends with `0 identical, 0
+known differences, 1 differing` and exit 1. `scripts/identity.py commit_bin_swap smoke` then
+gave `1 identical, 1 known differences, 0 differing` and exit 0.

@@ -102,11 +102,12 @@ seed 4: clk_ts, u_timebase.fs_pos_change -> fs_flag CE, -0.268 ns (two routes of
 Release 2.0 misses the release rule in all three runs. U36 is the best of them, with the
 committed seed passing and seed 4 missing clk_dp by 0.043 ns. The limits of the failing seeds
 are single long routes in the crowded parts of the die, and they move with every change of the
-netlist: the lane aligner's later match beside the link pins (U34 seeds 2 to 4, U36 seeds 2 and
-3), the gain controller's state decode into its divider at the left edge (U34 seed 1, U36 seed
-3), the gain table's write port (U34 seed 4) and the clk_ts frame flag (U36 seed 4). The two
-fixes of U36 took away the limits of U35 seeds 1 and 2, and those paths do not appear in U36.
-The image takes 72.6% of the logic cells, with the pins, clocks and floorplan of release 1.1,
-which this release was not allowed to change. The remaining limits need a change of structure
-(a pipeline register at the aligner's input, which moves the link latency, or a controller
-decode that routed diverging in run U21) or a change of the floorplan, and neither was made.
+netlist: the link receiver beside the link pins (U34 seeds 2 to 4, lane 11's later match among
+them on seed 2, and the lane aligner's later match on U36 seeds 2 and 3), the gain controller's
+state decode into its divider at the left edge (U34 seed 1, U36 seed 3), the gain table's write
+port (U34 seed 4) and the clk_ts frame flag (U36 seed 4). The two fixes of U36 took away the
+limits of U35 seeds 1 and 2, and those paths do not appear in U36. The image takes 72.6% of the
+logic cells, with the pins, clocks and floorplan of release 1.1, which this release was not
+allowed to change. The remaining limits need a change of structure (a pipeline register at the
+aligner's input, which moves the link latency, or a controller decode that routed diverging in
+run U21) or a change of the floorplan, and neither was made.
