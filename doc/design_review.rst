@@ -730,7 +730,8 @@ showed.
      - ``slots52_off`` (manual gains) and ``agc_off52`` (automatic gain with the feedback) on
        the RTL of 5e69071 and of 140d0bf with a DAC pin dump each
      - no fault in the image: both pairs of pin dumps agree on every tick (81,074 and 293,600
-       ticks), and all four runs match the model. The target's selection is open
+       ticks), and all four runs match the model. The target now runs every case with slots 48
+       to 51 off, and ``make identity`` at commit c834be7 found both cases identical
    * - 50
      - The requirement asks for the output of the first release, while the identity target
        and the specification take release 1.1. Release 1.0 (commit 30ef51b) and this tree
@@ -744,8 +745,10 @@ showed.
        1.0 differs, so that the customer can confirm which image the first release means
      - ``agc_commit_early_last`` on the RTL of 30ef51b and of this tree with the testbench
        of this tree and a pin dump each
-     - open: 1.0 gives 17 passed, 2 failed (65,891 mismatches against the model), this tree
-       19 passed, 0 failed
+     - 1.0 gives 17 passed, 2 failed (65,891 mismatches against the model), this tree 19
+       passed, 0 failed. The specification (Top-level testbench, Bit identity with release 1.1)
+       and the README's upgrade procedure now name release 1.1 as the reference and say where
+       1.0 differs. Whether the customer means 1.0 or 1.1 is open
    * - 51
      - ``lane_loss`` (lane 7 stuck from frame 20, no return). The output is at zero from tick
        7,250 to the end of the run, but ``status[3]`` stays low throughout. The interface
