@@ -142,7 +142,7 @@ Figures come from the run records in `runs/`; each names its command and commit.
 | Fixed latency | 2,300 ticks (4.68 us), same to one tick after every reset | 2,300 after each of the seven alignments of `latency_sweep` and the three of `resets` in the clean-clone CI run of commit 01a247d; 2,301 on one alignment of each at earlier commits (see known issues) | met to one tick |
 | Loss to zero output | 983 ticks (2 us) | 846 ticks (one lane), 528 (all lanes), 276 (clock) in the clean-clone CI run of commit 01a247d | met |
 | No corrupt sample at the DAC pins after a loss | none above the model's envelope | none in the loss cases | met |
-| Line coverage | 90% of the RTL lines | COVERAGE | met |
+| Line coverage | 90% of the RTL lines | 97.0% (3,434 of 3,541) over the 43 RTL files of the image on a clean clone of commit c834be7, whose RTL is that of the candidate (`runs/coverage.md`); `rtl/fb/polyphase.sv` 82.3% and `rtl/link/frame_hold.sv` 59.1%; `capture_full` left out (12 minutes alone), and the known miss `agc_commit_mode_switch` writes no coverage data because it stops on an assertion | met |
 | Smoke test on the synthesized netlist | bit for bit | passes on the netlist of commit 9cc31ae, byte for byte that of run U36, 15 passed, 0 failed (`runs/netlist-smoke.md`) | met |
 | Four-state run, no unknown control output after reset | none | none on `status`, `spi_miso`, `dac_dci`, `dac_d` or a domain reset, and FRAMING_LOSSES reads 0, 9 passed, 0 failed (`make fourstate` on a clean clone of commit 9cc31ae, 357 s, `runs/fourstate.md`) | met |
 | Place and route of the whole image | every clock met, hold too, on the committed seed and one of three others | release 2.0: run U36, release target on a clean clone of commit 9cc31ae: seed 1 met every clock (clk_dp 84.95, clk_link 132.59, clk_dac 153.23, clk_ts 253.49, clk_ctl 74.70 MHz) with hold (least slack 0.37 ns, 0.36 ns with the least delays) and no problem from `pnr_report.py`; seed 2 missed clk_link (100.17 MHz), seed 3 clk_link and clk_dp (114.30 and 71.95 MHz) and seed 4 clk_dp and clk_ts (81.63 and 230.57 MHz); runs U34 and U35 met no seed and seed 4 only (`runs/pnr-twelfth.md`). Release 1.1: run U32 met seeds 1, 3 and 4 (`runs/pnr-eleventh.md`) | not met for 2.0 (committed seed only); met for 1.1 |
@@ -267,8 +267,8 @@ probe or by reasoning.
   before the new start is not shown to be needed: `gain-restart` also passes without it. Only
   `agc_commit_restart` restarts a run whose enables change, at one phase of the run. Out of
   context the slot gain grew by 59 LUT4 and 3 flip-flops with that change
-  (`runs/ooc-slot_gain.md`), more than the added logic, and the change has not been placed
-  and routed in the full image.
+  (`runs/ooc-slot_gain.md`), more than the added logic. The change is in every place and
+  route run from U32 on.
 - The lane aligner's later match is written as three terms and one LUT, but synthesis still
   merges the terms with the offset compares and leaves three LUT levels between the pins' word
   and `later_match` in the aligner alone and four on seed 1 of run U23; a `keep` on the terms
