@@ -689,7 +689,10 @@ showed.
        bad-frame clear, the limits of U35) met every clock on the committed seed 1 (clk_dp
        84.95 MHz) and on no other seed. Seed 4 of U36 missed clk_dp by 0.043 ns and clk_ts by
        0.268 ns. The controller decode limited U34 seed 1 and U36 seed 3, and the lane
-       aligner's later match U34 seed 2 and U36 seeds 2 and 3. Neither was changed
+       aligner's later match U34 seed 2 and U36 seeds 2 and 3. Run U37 (efc1973) formed the
+       later match from registers and met clk_link on every seed, but missed clk_dp on every
+       seed, and was taken back. The controller decode and the builder's start were not
+       changed
    * - 48
      - Manual gain mode, a commit in mid-traffic that changes the enable or the bin of a slot
        from 18 up, which every change of slots 48 to 51 does. ``dp_control`` switches the

@@ -90,7 +90,39 @@ seed 4: clk_ts, u_timebase.fs_pos_change -> fs_flag CE, -0.268 ns (two routes of
         2.13 ns); clk_dp, the IFFT's second stage into out_im LSR, -0.043 ns
 ```
 
-## What the three runs show
+## Run U37 (commit efc1973, taken back)
+
+The lane aligner forms its later match and offset from registered compares and offset flags,
+one LUT level after registers, with a simulation check that both equal the registered form
+(seen to fail on a copy that drops the offset flags). Every CI check and every release run of
+the commit passed on clean clones (`make full`, `make top-long`, `make capture-full`, `make
+fourstate`, `make netlist`, coverage 97.0% of 3,539 lines and `make identity` with 45
+identical cases and 3 known differences).
+
+| Seed | Router2 iterations | clk_ts | clk_link | clk_dac | clk_dp | clk_ctl | Hold, least slack |
+|---|---|---|---|---|---|---|---|
+| 1 | 82 | 288.77 | 139.37 | 154.73 | **78.47** | 75.97 | met, 0.24 ns |
+| 2 | 55 | 268.67 | 135.92 | 158.23 | **81.92** | 69.06 | met, 0.24 ns |
+| 3 | 45 | 246.37 | 131.16 | 155.93 | **74.87** | 75.11 | met, 0.24 ns |
+| 4 | 95 | 287.60 | 137.63 | 144.22 | **75.23** | 74.83 | met, 0.24 ns |
+
+clk_link met its clock on every seed, with 131.16 to 139.37 MHz against 100.17 to 132.59 in
+run U36, so the later match was the clk_link limit. clk_dp missed on every seed. nextpnr gives
+seed 2 81.92 MHz and fails it, while `timing_paths.py` lists no endpoint below zero slack, so
+the miss lies below the 1.5 ps within which the two agree. The other limits:
+
+```
+seed 1: u_slot_gain controller.state -> at_least decode -> remainder, -0.537 ns (8 endpoints)
+seed 3: u_dp_control.build_start (29,76) -> a route of 5.80 ns to the pulse builder's claim at
+        (91,83) -> back to (59,75) -> claimed LSR at (102,89), -1.150 ns (74 endpoints)
+seed 4: u_slot_gain controller.state -> remainder, -1.085 ns, a route of 5.87 ns
+```
+
+Because no seed met every clock, and run U36 met them on the committed seed, commit 2055b8e
+takes the change back, and the image returns to the netlist of U36 byte for byte (MD5
+3bc2110249c7926459bee122cfbd657b).
+
+## What the four runs show
 
 | Run | Change | Seeds meeting every clock | Committed seed 1 |
 |---|---|---|---|
@@ -98,16 +130,19 @@ seed 4: clk_ts, u_timebase.fs_pos_change -> fs_flag CE, -0.268 ns (two routes of
 | U34 | 52 slots | none | clk_dp 72.12 MHz |
 | U35 | and the commit map fix | 4 | clk_dp 79.18 MHz |
 | U36 | and the tap RAMs and the bad-frame clear | 1 | pass, clk_dp 84.95 MHz |
+| U37 | and the registered later match (taken back) | none, seed 2 by less than 1.5 ps | clk_dp 78.47 MHz |
 
-Release 2.0 misses the release rule in all three runs. U36 is the best of them, with the
+Release 2.0 misses the release rule in all four runs. U36 is the best of them, with the
 committed seed passing and seed 4 missing clk_dp by 0.043 ns. The limits of the failing seeds
 are single long routes in the crowded parts of the die, and they move with every change of the
 netlist: the link receiver beside the link pins (U34 seeds 2 to 4, lane 11's later match among
 them on seed 2, and the lane aligner's later match on U36 seeds 2 and 3), the gain controller's
 state decode into its divider at the left edge (U34 seed 1, U36 seed 3), the gain table's write
 port (U34 seed 4) and the clk_ts frame flag (U36 seed 4). The two fixes of U36 took away the
-limits of U35 seeds 1 and 2, and those paths do not appear in U36. The image takes 72.6% of the
-logic cells, with the pins, clocks and floorplan of release 1.1, which this release was not
-allowed to change. The remaining limits need a change of structure (a pipeline register at the
-aligner's input, which moves the link latency, or a controller decode that routed diverging in
-run U21) or a change of the floorplan, and neither was made.
+limits of U35 seeds 1 and 2, and those paths do not appear in U36, and the change of U37 took
+away every clk_link limit while clk_dp failed on every seed in the gain controller and between
+the datapath control and the pulse builder. The image takes 72.6% of the logic cells, with the
+pins, clocks and floorplan of release 1.1, which this release was not allowed to change. The
+remaining clk_dp limits need a change of structure (a controller decode that routed diverging in
+run U21, or a registered build start beside the pulse builder, which moves the builder by a
+cycle) or a change of the floorplan, and neither was made.
