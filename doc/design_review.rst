@@ -683,7 +683,7 @@ showed.
        selection, or a floorplan change, and then the release target on all four seeds
      - ``scripts/pnr_report.py`` and ``scripts/timing_paths.py --list`` of the seed 1 run,
        and the same flow on the netlist of 5e69071 for comparison
-     - open. The release target ran three times on clean clones (runs U34 to U36 of the twelfth
+     - open. The release target ran four times on clean clones (runs U34 to U37 of the twelfth
        place and route record). U34 (140d0bf) met no seed, U35 (faa3bb0, the fix of row 48) met
        seed 4 only, and U36 (9cc31ae, the tap RAMs without collision logic and the registered
        bad-frame clear, the limits of U35) met every clock on the committed seed 1 (clk_dp
