@@ -33,10 +33,12 @@ runs every CI check, five at a time (`CI_JOBS` sets the number), and ends with a
 versions, constraints against the clock and pin plan, table generation, the model's self-tests
 and unit tests, Verilator lint of the whole image, the unit and developer testbenches (the
 slot gain's once more with every update run restarted), the cancellation stage's check of a
-bank swap against a builder write, the register and capture buffer testbenches, the statistics and read-back testbench (clip
+bank swap against a builder write, the register testbench at 52 and 48 active slots, the
+capture buffer testbench, the statistics and read-back testbench (clip
 counters near saturation, read-back time at 15 MHz), the slot gain unit's read-back answer
-time in automatic and manual gain mode, every top-level case bit for bit against the model
-(link, loss, reset, drift, LANE_DELAY, commit, automatic gain, capture and statistics cases),
+time in automatic and manual gain mode, every top-level case bit for bit against the model at
+48 and 52 slots (link, loss, reset, drift, LANE_DELAY, commit, commit map timing, automatic
+gain, capture and statistics cases),
 the block RAM and multiplier models of the netlist simulation, synthesis of the whole image
 with `synth_ecp5` and a nextpnr pack for the LFE5U-85F in CABGA554, the synthesis checks for
 nets with two drivers and for kept register copies, the floorplan applied to the packed image
@@ -133,14 +135,14 @@ Figures come from the run records in `runs/`; each names its command and commit.
 | Steady case backoff (model) | none | 0 in 30 ms | met |
 | Hot carrier (model) | others at most 3%, clipping below 1e-6 | 0.77%, 0 clipped | met |
 | Mirror rejection (model) | 70.5 dB derived | 75.4 dB at the band edge | met |
-| RTL against the model, top level | bit for bit | every top-level case in CI passes in `.ci/run` with an empty HOME on a clean clone of commit CIRUN, whose RTL is that of the candidate (CIRESULT): link, loss, reset (board reset included), drift, LANE_DELAY, commit, automatic gain (pins and SLOT_GAIN read-back), capture and statistics cases, at 48 and 52 slots | met |
+| RTL against the model, top level | bit for bit | every top-level case in CI passes in `.ci/run` with an empty HOME on a clean clone of commit 01a77dd, whose netlist is that of run U36 (89 passed, 0 failed, 440 s, two known misses, `gain-readback-manual`, which is not a top-level case, and `top-agc-commit-mode-switch`, design review row 52): link, loss, reset (board reset included), drift, LANE_DELAY, commit, commit map timing, automatic gain (pins and SLOT_GAIN read-back), capture and statistics cases, at 48 and 52 slots | met, except the known miss |
 | RTL against the model, 52 slots | bit for bit | `slots52`, `agc_auto52`, `agc_hot52` (slot 48 hot with the feedback), `commit_enable52` and `commit_disable52` (slots 48 to 51 enabled and disabled by a commit in mid-traffic), the three loss cases at 52 slots, `stats_clip52`, `slots52_off`, `agc_off52` and the commit map cases pass in CI; `slots52_long` and `agc_auto52_long` on clean clones of 9cc31ae (`runs/slots52-cases.md`, `runs/full-length.md`) | met |
 | Automatic gain at full size | bit for bit, default AGC block | the five 48-slot `agc_*_long` cases and `agc_auto52_long` of `make top-long` pass on a clean clone of commit 9cc31ae (`top-long: 0 of 6 cases failed`, `runs/full-length.md`) | met |
 | Capture of 24,576 samples | every sample equal to the model | `make capture-full` passes on a clean clone of commit 9cc31ae (632 s of simulation, `runs/full-length.md`) | met |
 | Bit identity with release 1.1, slots 48 to 51 off | every DAC sample and its tick equal in every top-level case | 45 cases identical against the RTL of tag `release-1.1`, among them `slots52_off` and `agc_off52` with slots 48 to 51 on the link and off; 3 known differences (`commit_bin_swap` and its two copies), where release 1.1 fails against the model (design review row 48); 17 not run (`make identity` on a clean clone of c834be7, `runs/identity.md`) | met in RTL simulation, except the fault that release 1.1 has |
 | Full-length run | 48 and 52 slots at full load, no FIFO overflow or underflow | `slots48_long` and `slots52_long`, 1.0 ms of link each, 496,960 DAC samples equal, 0 overflows, 0 underflows, no alarm rise, on a clean clone of commit 9cc31ae (`runs/full-length.md`) | met (manual gain) |
-| Fixed latency | 2,300 ticks (4.68 us), same to one tick after every reset | 2,300 after each of the seven alignments of `latency_sweep` and the three of `resets` in the clean-clone CI run of commit 01a247d; 2,301 on one alignment of each at earlier commits (see known issues) | met to one tick |
-| Loss to zero output | 983 ticks (2 us) | 846 ticks (one lane), 528 (all lanes), 276 (clock) in the clean-clone CI run of commit 01a247d | met |
+| Fixed latency | 2,300 ticks (4.68 us), same to one tick after every reset | 2,300 after each of the seven alignments of `latency_sweep` and the three of `resets` in the clean-clone CI run of commit 01a77dd; 2,301 on one alignment of each at earlier commits (see known issues) | met to one tick |
+| Loss to zero output | 983 ticks (2 us) | 846 ticks (one lane), 528 (all lanes), 276 (clock) in the clean-clone CI run of commit 01a77dd | met |
 | No corrupt sample at the DAC pins after a loss | none above the model's envelope | none in the loss cases | met |
 | Line coverage | 90% of the RTL lines | 97.0% (3,434 of 3,541) over the 43 RTL files of the image on a clean clone of commit c834be7, whose RTL is that of the candidate (`runs/coverage.md`); `rtl/fb/polyphase.sv` 82.3% and `rtl/link/frame_hold.sv` 59.1%; `capture_full` left out (12 minutes alone), and the known miss `agc_commit_mode_switch` writes no coverage data because it stops on an assertion | met |
 | Smoke test on the synthesized netlist | bit for bit | passes on the netlist of commit 9cc31ae, byte for byte that of run U36, 15 passed, 0 failed (`runs/netlist-smoke.md`) | met |
