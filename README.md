@@ -115,14 +115,16 @@ Seed 4 missed clk_dp by 0.043 ns and clk_ts by 0.268 ns. Every other release run
 candidate passed on clean clones of it or of a commit with the same netlist: `make full` at 48
 and 52 slots, `make top-long` with the 52-slot long case, `make capture-full`, `make
 fourstate`, `make netlist`, coverage and `make identity`, which shows the DAC output of
-release 1.1 bit for bit with slots 48 to 51 off. The pins, clocks, constraints and floorplan
+release 1.1 bit for bit with slots 48 to 51 off, except in the cases where release 1.1 is wrong
+against the model (design review row 48). The pins, clocks, constraints and floorplan
 are those of release 1.1, and the upgrade grows the slot gain by 0.4% and the register block by
 2.5% in the image (Specification, RTL structure, Growth in release 2.0).
 
 Release 1.1, commit 5e69071, stays the last closed release: its release target (run U32,
 `runs/pnr-eleventh.md`) met every clock with hold on the committed seed 1 and on seeds 3 and 4.
-The commits after the candidate change the documents, run records and check scripts only, so
-their synthesis gives the netlist of run U36 (MD5 3bc2110249c7926459bee122cfbd657b). Two CI
+The commits after the candidate change the documents, run records and check scripts, and add
+and take back the registered later match of run U37, so their synthesis gives the netlist of
+run U36 (MD5 3bc2110249c7926459bee122cfbd657b). Two CI
 checks are known misses, and the known issues list every open item.
 
 Figures come from the run records in `runs/`; each names its command and commit.
