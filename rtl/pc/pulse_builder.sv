@@ -72,8 +72,8 @@ module pulse_builder #(
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
-    if (!rst && start_clear && (state == LOOKUP || state == DECIDE))
-      $error("pulse_builder: claimed flags read before they clear");
+    if (!rst && start_clear && state != READ)
+      $error("pulse_builder: the claimed flags and the weight sum clear outside READ");
 `endif
 
   logic [51:0]        claimed;
