@@ -22,8 +22,9 @@ control's box, the ramp step copy and the frame assembler's per-bank copies). Ro
 come from a review of the field upgrade to 52 slots (release 2.0, commits 140d0bf and 4f32f5a),
 which also read the bit identity target of commit 29068e3 and the 52-slot cases of commit
 80aa66e as they stood then. Row 52 comes from a separate reading of the commit map fix of row 48
-(commit faa3bb0). The "Status" column says whether the covering check exists and what it
-showed.
+(commit faa3bb0), and row 53 from a separate reading of the registered later match of the lane
+aligner and the pulse builder's delayed clear (commits efc1973 and 9f584ef). The "Status"
+column says whether the covering check exists and what it showed.
 
 .. list-table::
    :header-rows: 1
@@ -783,3 +784,17 @@ showed.
        also needs a model of the mode change before it can pass
      - ``top-agc-commit-mode-switch`` in CI, a known miss
      - open: the run stops at 628.49 us on ``slot map reaches the filterbank inside a period``
+   * - 53
+     - The pulse builder's check of its delayed clear asserted that the clear never meets
+       LOOKUP or DECIDE. The clear always falls in READ, the state that the build start sets,
+       so the check could never fire, and it left out the later states that read or write the
+       claimed flags and the weight sum (NEXT_SLOT, DIVIDE, DIVIDE_STORE)
+     - low
+     - The check asserts that the clear falls in READ, which covers every reader and writer.
+       The reading found both changes sound: an equivalence proof of the old and new lane
+       aligner (``equiv_simple -seq 5`` and ``equiv_induct``, 93 cells proven) and a lockstep
+       run of the old and new pulse builder over 1.46 million cycles with starts during a
+       build, resets after a start and bank swaps gave no difference at the outputs (neither
+       the proof script nor the lockstep testbench is committed)
+     - ``unit-pc`` with the check; a copy that sets LOOKUP at the build start stops on it
+     - fixed in commit 1be45f5
