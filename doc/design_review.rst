@@ -684,7 +684,7 @@ column says whether the covering check exists and what it showed.
        selection, or a floorplan change, and then the release target on all four seeds
      - ``scripts/pnr_report.py`` and ``scripts/timing_paths.py --list`` of the seed 1 run,
        and the same flow on the netlist of 5e69071 for comparison
-     - open. The release target ran four times on clean clones (runs U34 to U37 of the twelfth
+     - open. The release target ran five times on clean clones (runs U34 to U38 of the twelfth
        place and route record). U34 (140d0bf) met no seed, U35 (faa3bb0, the fix of row 48) met
        seed 4 only, and U36 (9cc31ae, the tap RAMs without collision logic and the registered
        bad-frame clear, the limits of U35) met every clock on the committed seed 1 (clk_dp
@@ -692,8 +692,8 @@ column says whether the covering check exists and what it showed.
        0.268 ns. The controller decode limited U34 seed 1 and U36 seed 3, and the lane
        aligner's later match U34 seed 2 and U36 seeds 2 and 3. Run U37 (efc1973) formed the
        later match from registers and met clk_link on every seed, but missed clk_dp on every
-       seed, and was taken back. The controller decode and the builder's start were not
-       changed
+       seed, and was taken back, as was U38 (9f584ef), which added the builder's delayed clear
+       of row 53 and missed on seeds 1 and 2. The controller decode was not changed
    * - 48
      - Manual gain mode, a commit in mid-traffic that changes the enable or the bin of a slot
        from 18 up, which every change of slots 48 to 51 does. ``dp_control`` switches the
@@ -797,4 +797,5 @@ column says whether the covering check exists and what it showed.
        build, resets after a start and bank swaps gave no difference at the outputs (neither
        the proof script nor the lockstep testbench is committed)
      - ``unit-pc`` with the check; a copy that sets LOOKUP at the build start stops on it
-     - fixed in commit 1be45f5
+     - fixed in commit 1be45f5. Both changes were taken back in commit a478cc4 after run U38,
+       so this row describes code that is no longer in the image

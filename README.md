@@ -108,7 +108,7 @@ period early to that slot (design review row 48). Release 1.0 differs from 1.1, 
 Release 2.0, the field upgrade to 52 slots, is not closed: the release target was not met.
 Its candidate is commit 9cc31ae, with BUILD at 52, the commit map fix of design review row 48
 and, for timing, the generators' tap RAMs without collision logic and the link receiver's
-registered bad-frame clear. The best of four release runs on clean clones (run U36,
+registered bad-frame clear. The best of five release runs on clean clones (run U36,
 `runs/pnr-twelfth.md`) met every clock with hold on the committed seed 1 (clk_dp 84.95 MHz),
 every crossing within its bound, and packed the bitstream, but no other seed met every clock.
 Seed 4 missed clk_dp by 0.043 ns and clk_ts by 0.268 ns. Every other release run of the
@@ -123,7 +123,7 @@ are those of release 1.1, and the upgrade grows the slot gain by 0.4% and the re
 Release 1.1, commit 5e69071, stays the last closed release: its release target (run U32,
 `runs/pnr-eleventh.md`) met every clock with hold on the committed seed 1 and on seeds 3 and 4.
 The commits after the candidate change the documents, run records and check scripts, and add
-and take back the registered later match of run U37, so their synthesis gives the netlist of
+and take back the timing changes of runs U37 and U38, so their synthesis gives the netlist of
 run U36 (MD5 3bc2110249c7926459bee122cfbd657b). Two CI
 checks are known misses, and the known issues list every open item.
 
@@ -149,7 +149,7 @@ Figures come from the run records in `runs/`; each names its command and commit.
 | Line coverage | 90% of the RTL lines | 97.0% (3,434 of 3,541) over the 43 RTL files of the image on a clean clone of commit c834be7, whose RTL is that of the candidate (`runs/coverage.md`); `rtl/fb/polyphase.sv` 82.3% and `rtl/link/frame_hold.sv` 59.1%; `capture_full` left out (12 minutes alone), and the known miss `agc_commit_mode_switch` writes no coverage data because it stops on an assertion | met |
 | Smoke test on the synthesized netlist | bit for bit | passes on the netlist of commit 9cc31ae, byte for byte that of run U36, 15 passed, 0 failed (`runs/netlist-smoke.md`) | met |
 | Four-state run, no unknown control output after reset | none | none on `status`, `spi_miso`, `dac_dci`, `dac_d` or a domain reset, and FRAMING_LOSSES reads 0, 9 passed, 0 failed (`make fourstate` on a clean clone of commit 9cc31ae, 357 s, `runs/fourstate.md`) | met |
-| Place and route of the whole image | every clock met, hold too, on the committed seed and one of three others | release 2.0: run U36, release target on a clean clone of commit 9cc31ae: seed 1 met every clock (clk_dp 84.95, clk_link 132.59, clk_dac 153.23, clk_ts 253.49, clk_ctl 74.70 MHz) with hold (least slack 0.37 ns, 0.36 ns with the least delays) and no problem from `pnr_report.py`; seed 2 missed clk_link (100.17 MHz), seed 3 clk_link and clk_dp (114.30 and 71.95 MHz) and seed 4 clk_dp and clk_ts (81.63 and 230.57 MHz); runs U34, U35 and U37 met no seed, seed 4 only and no seed (`runs/pnr-twelfth.md`). Release 1.1: run U32 met seeds 1, 3 and 4 (`runs/pnr-eleventh.md`) | not met for 2.0 (committed seed only); met for 1.1 |
+| Place and route of the whole image | every clock met, hold too, on the committed seed and one of three others | release 2.0: run U36, release target on a clean clone of commit 9cc31ae: seed 1 met every clock (clk_dp 84.95, clk_link 132.59, clk_dac 153.23, clk_ts 253.49, clk_ctl 74.70 MHz) with hold (least slack 0.37 ns, 0.36 ns with the least delays) and no problem from `pnr_report.py`; seed 2 missed clk_link (100.17 MHz), seed 3 clk_link and clk_dp (114.30 and 71.95 MHz) and seed 4 clk_dp and clk_ts (81.63 and 230.57 MHz); runs U34, U35, U37 and U38 met no seed, seed 4 only, no seed and none of seeds 1 and 2 (`runs/pnr-twelfth.md`). Release 1.1: run U32 met seeds 1, 3 and 4 (`runs/pnr-eleventh.md`) | not met for 2.0 (committed seed only); met for 1.1 |
 | Crossings in the routed delays | every crossing listed, synchronized and within its bound | every crossing and timed net within its bound on seed 1 of run U36, and the arming levels into clk_dp at 3.73 ns against their bound of 12.2 ns (`scripts/pnr_report.py`) | met on the passing seed |
 | Units alone (out of context) | a third above their clock | slot gain at 52 slots 119.01 and 140.88 MHz against 110 (`runs/ooc-slot_gain.md`); cancellation stage 121.36 MHz and pulse builder 118.29 MHz against 110 and link receiver clk_link 176.62 MHz against 165, seed 1 at commit 9cc31ae (`runs/ooc-pc_stage.md`, `runs/ooc-link_rx.md`); filterbank 125.57 and 120.88 MHz against 110, timebase clk_ts 351.74 to 370.10 MHz against 330 and DAC FIFO with transmitter 214.64 and 220.85 MHz against 165 at earlier commits (`runs/ooc-*.md`); the datapath control's map copy was not run out of context | met where run |
 | Growth of the upgrade | under a tenth in gain state, slot mapping and pulse tables | in the image, slot gain +26 LUT4 and +16 flip-flops (0.4%), register block +52 LUT4 (2.5%), pulse builder none; the datapath control's map copy of the row 48 fix adds 367 LUT4 and 364 flip-flops, more than a tenth of that unit (Specification, RTL structure, Growth in release 2.0) | met for the upgrade; the fix is explained |
@@ -182,7 +182,7 @@ probe or by reasoning.
   52-slot loss cases). No check judges the pin except the alarm check of `make full`, and the
   pulse was not traced (design review row 51).
 
-- Release 2.0 does not meet the release rule. In four runs of the release target on clean
+- Release 2.0 does not meet the release rule. In five runs of the release target on clean
   clones (`runs/pnr-twelfth.md`) no netlist met every clock on the committed seed and on one of
   the three others. The best, run U36 on commit 9cc31ae, met every clock with hold on the
   committed seed 1 (clk_dp 84.95 MHz), and seed 4 missed clk_dp by 0.043 ns in the IFFT and
@@ -190,11 +190,13 @@ probe or by reasoning.
   later match beside the link pins (-1.845 and -0.611 ns) and seed 3 clk_dp in the gain
   controller's state decode into its divider (-1.692 ns). Run U37 formed the later match from
   registers and met clk_link on every seed, but missed clk_dp on every seed (seed 2 by less
-  than 1.5 ps) in the gain controller and between the datapath control and the pulse builder,
-  so it was taken back. Runs U34 and U35 failed in other places, each limit a single long
-  route in a crowded part of the die that moves with every netlist change. The pins, clocks
-  and floorplan of release 1.1 were kept as the upgrade requires, and no structural change for
-  the gain controller or the builder's start was made (design review row 47).
+  than 1.5 ps). Run U38 added a delayed clear of the pulse builder's flags against U37's limit
+  from the datapath control, and missed clk_dp on seeds 1 and 2 in the gain controller and from
+  the filterbank into the capture RAMs. Both were taken back. Every run's limits are single
+  long routes in crowded parts of the die that move with every netlist change, and the gain
+  controller limited a seed in four of the five runs. The pins, clocks and floorplan of release
+  1.1 were kept as the upgrade requires, and the gain controller was not restructured (design
+  review row 47).
 - The clock margin is small in release 1.1 as well. Its release target met every clock on
   seeds 1, 3 and 4 of run U32, but seed 2 missed clk_dp (78.18 MHz) in the slot gain's lane
   multiplier operand and from the datapath control into the pulse builder. The netlists before
@@ -279,8 +281,8 @@ probe or by reasoning.
 - The lane aligner's later match is written as three terms and one LUT, but synthesis still
   merges the terms with the offset compares and leaves three to four LUT levels between the
   pins' word and `later_match`. It limited clk_link on seeds 2 and 3 of run U36 (-1.845 and
-  -0.611 ns). Forming it from registered compares (run U37, commit efc1973) removed every
-  clk_link limit, and was taken back only because that netlist missed clk_dp on every seed.
+  -0.611 ns). Forming it from registered compares (runs U37 and U38) removed the clk_link
+  limits of U37, and was taken back because both netlists missed clk_dp on the committed seed.
 - The cancellation stages' squarer state and the slot gain's `backoff_hold` start unknown in
   the four-state run, and the smoke case does not exercise them (`runs/fourstate.md`). In
   silicon the flip-flops start at 0. Release 1.0 does not hold the loss toggle gate, so

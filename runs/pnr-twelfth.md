@@ -122,7 +122,35 @@ Because no seed met every clock, and run U36 met them on the committed seed, com
 takes the change back, and the image returns to the netlist of U36 byte for byte (MD5
 3bc2110249c7926459bee122cfbd657b).
 
-## What the four runs show
+## Run U38 (commit 9f584ef, taken back)
+
+The registered later match of U37 is back, and the pulse builder clears its claimed flags and
+weight sum one cycle after the build start from a register inside the unit, against the
+74 endpoints from the datapath control into the builder on U37 seed 3. A separate reading
+found both changes sound (design review row 53). `make full`, `make top-long`, `make
+capture-full`, `make fourstate`, `make netlist` (MD5 eef3f63aadaf625439d1ec50f2f966c2),
+coverage (97.0%) and `make identity` passed on clean clones of the commit.
+
+| Seed | Router2 iterations | clk_ts | clk_link | clk_dac | clk_dp | clk_ctl |
+|---|---|---|---|---|---|---|
+| 1 | 81 | 266.38 | **121.73** | 143.00 | **75.97** | 75.21 |
+| 2 | 104 | 291.63 | 129.90 | 150.51 | **69.16** | 76.58 |
+| 3 | stopped at iteration 74, 5 wires overused | | | | 78.29 | |
+| 4 | routed in 70 iterations, stopped before its timing report | | | | 82.58 (last estimate) | |
+
+Seeds 3 and 4 were stopped once seeds 1 and 2 had failed, because the committed seed decides
+the release rule. The limits:
+
+```
+seed 1: u_slot_gain controller.hot_shift -> remainder, -0.956 ns; a gain lane's multiplier
+        operand, -0.699 ns; clk_link, lane 12's first_offset from u_link_io.lane_bits, -0.077 ns
+seed 2: u_filterbank.g_polyphase[2].z_valid -> the capture RAMs' write enables, -2.252 ns
+```
+
+Commit a478cc4 takes both changes back, and the image returns to the netlist of U36 byte for
+byte.
+
+## What the five runs show
 
 | Run | Change | Seeds meeting every clock | Committed seed 1 |
 |---|---|---|---|
@@ -131,8 +159,9 @@ takes the change back, and the image returns to the netlist of U36 byte for byte
 | U35 | and the commit map fix | 4 | clk_dp 79.18 MHz |
 | U36 | and the tap RAMs and the bad-frame clear | 1 | pass, clk_dp 84.95 MHz |
 | U37 | and the registered later match (taken back) | none, seed 2 by less than 1.5 ps | clk_dp 78.47 MHz |
+| U38 | and the builder's delayed clear (taken back) | none of seeds 1 and 2 | clk_dp 75.97 MHz |
 
-Release 2.0 misses the release rule in all four runs. U36 is the best of them, with the
+Release 2.0 misses the release rule in all five runs. U36 is the best of them, with the
 committed seed passing and seed 4 missing clk_dp by 0.043 ns. The limits of the failing seeds
 are single long routes in the crowded parts of the die, and they move with every change of the
 netlist: the link receiver beside the link pins (U34 seeds 2 to 4, lane 11's later match among
@@ -140,9 +169,11 @@ them on seed 2, and the lane aligner's later match on U36 seeds 2 and 3), the ga
 state decode into its divider at the left edge (U34 seed 1, U36 seed 3), the gain table's write
 port (U34 seed 4) and the clk_ts frame flag (U36 seed 4). The two fixes of U36 took away the
 limits of U35 seeds 1 and 2, and those paths do not appear in U36, and the change of U37 took
-away every clk_link limit while clk_dp failed on every seed in the gain controller and between
-the datapath control and the pulse builder. The image takes 72.6% of the logic cells, with the
-pins, clocks and floorplan of release 1.1, which this release was not allowed to change. The
-remaining clk_dp limits need a change of structure (a controller decode that routed diverging in
-run U21, or a registered build start beside the pulse builder, which moves the builder by a
-cycle) or a change of the floorplan, and neither was made.
+away every clk_link limit of its seeds while clk_dp failed on every seed in the gain controller
+and between the datapath control and the pulse builder. With the builder's start kept inside the
+unit (U38) the limits moved again, to the gain controller and from the filterbank into the
+capture RAMs. The image takes 72.6% of the logic cells, with the pins, clocks and floorplan of
+release 1.1, which this release was not allowed to change. The gain controller limited a seed of
+every run except U35. Its decode of the state into the divider's operand selection needs a
+change of structure (a one-hot controller routed diverging in run U21) or a change of the
+floorplan, and neither was made.
