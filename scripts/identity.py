@@ -131,13 +131,13 @@ def planted_copy(rtl, folder):
 
 # cases
 
-# Cases in which release 1.1 is wrong against the model and this release is not. Each must
-# differ, with the release run failing its own checks and this tree's run passing.
 # Cases that fail on this tree, listed as known misses, and are not compared.
 KNOWN_MISSES = {
     "agc_commit_mode_switch": "a known miss of this tree (design review row 52)",
 }
 
+# Cases in which release 1.1 is wrong against the model and this release is not. Each must
+# differ, with the release run failing its own checks and this tree's run passing.
 MAP_EARLY = ("a manual commit moves the map of slot words 3 to 8 one period early in release 1.1 "
              "(design review row 48)")
 KNOWN_DIFFERENCES = {

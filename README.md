@@ -168,6 +168,15 @@ probe or by reasoning.
   worked out by hand and not run. Release 1.1 switched its map at once in these cases too. The
   fix (the switch after a return from the block wait must wait for the next period end) and a
   model of a mode change during a commit were not made (design review row 52).
+- The datapath control keeps the committed bins twice: `slot_bin`, loaded at the switch, now
+  feeds only the filterbank's copy `map_bin`, which loads from it `SLOT_GAIN_PIPE` cycles
+  later. Loading `map_bin` from the shadow bins at that time would save 312 flip-flops, since by
+  reasoning (not shown by a run) the host cannot write a shadow register again within 6 clk_dp
+  cycles of a switch, whose completion must first cross to clk_ctl and an SPI write take 48 SCK
+  edges. It changes the netlist and needs the release target again, so it was not made.
+- `commit_enable52` passes with or without the commit map fix, because the gains of slots 48 to
+  51 are zero until the switch, so it does not show the timing of an enable. The DAC FIFO is
+  judged by `make full` only through the alarm pin, `status[3]`.
 - A top-level case cannot read SLOT_GAIN in mid-traffic and compare the statistics as well,
   because the two lock the SPI host separately and their transactions overlap (125 MISO timing
   violations in a trial of `agc_hot52`). The clip counters at 52 slots are compared in
