@@ -137,7 +137,7 @@ Figures come from the run records in `runs/`; each names its command and commit.
 | Steady case backoff (model) | none | 0 in 30 ms | met |
 | Hot carrier (model) | others at most 3%, clipping below 1e-6 | 0.77%, 0 clipped | met |
 | Mirror rejection (model) | 70.5 dB derived | 75.4 dB at the band edge | met |
-| RTL against the model, top level | bit for bit | every top-level case in CI passes in `.ci/run` with an empty HOME on a clean clone of commit 85dfc4c, whose netlist is that of run U36 (89 passed, 0 failed, 395 s, two known misses, `gain-readback-manual`, which is not a top-level case, and `top-agc-commit-mode-switch`, design review row 52): link, loss, reset (board reset included), drift, LANE_DELAY, commit, commit map timing, automatic gain (pins and SLOT_GAIN read-back), capture and statistics cases, at 48 and 52 slots | met, except the known miss |
+| RTL against the model, top level | bit for bit | every top-level case in CI passes in `.ci/run` with an empty HOME on a clean clone of commit c66f32c, whose netlist is that of run U36 (89 passed, 0 failed, 387 s, two known misses, `gain-readback-manual`, which is not a top-level case, and `top-agc-commit-mode-switch`, design review row 52): link, loss, reset (board reset included), drift, LANE_DELAY, commit, commit map timing, automatic gain (pins and SLOT_GAIN read-back), capture and statistics cases, at 48 and 52 slots | met, except the known miss |
 | RTL against the model, 52 slots | bit for bit | `slots52`, `agc_auto52`, `agc_hot52` (slot 48 hot with the feedback), `commit_enable52` and `commit_disable52` (slots 48 to 51 enabled and disabled by a commit in mid-traffic), the three loss cases at 52 slots, `stats_clip52`, `slots52_off`, `agc_off52` and the commit map cases pass in CI; `slots52_long` and `agc_auto52_long` on clean clones of 9cc31ae (`runs/slots52-cases.md`, `runs/full-length.md`) | met |
 | Automatic gain at full size | bit for bit, default AGC block | the five 48-slot `agc_*_long` cases and `agc_auto52_long` of `make top-long` pass on a clean clone of commit 9cc31ae (`top-long: 0 of 6 cases failed`, `runs/full-length.md`) | met |
 | Capture of 24,576 samples | every sample equal to the model | `make capture-full` passes on a clean clone of commit 9cc31ae (632 s of simulation, `runs/full-length.md`) | met |
