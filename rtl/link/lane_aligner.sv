@@ -80,31 +80,45 @@ module lane_aligner
   logic       later_match;
   logic [1:0] later_offset;
 
-  // Every later offset's compare reads bits[3], so the later match is written as three terms
-  // of four inputs each and one term on bits[3]. Synthesis still merges the terms with the
-  // offset compares and leaves three to four LUT levels between the pins' word and
-  // later_match (clk_link limit of runs U19 and U20 seed 1, four levels on run U23 seed 1).
-  logic [3:1] later_part;
-  logic       later_any;
+  // Register the later offsets' compares and the flags after the offset, and form the later
+  // match from them. The match and the offset come out as before, where the compares, the
+  // flags and the priority formed three to four LUT levels after the pins' word (clk_link
+  // limit of runs U19, U20, U23, U34 seed 2 and U36 seeds 2 and 3).
+  logic [3:1] later_compare;
+  logic [3:1] later_after;
+  logic [3:1] later_flags;
 
-  always_comb begin
-    for (int o = 1; o < 4; o++) begin
-      later_part[o] = after[o];
-      for (int i = 0; i < 4; i++)
-        if (i != o) later_part[o] = later_part[o] && window_next[3-o+i] == ALIGN_WORD[i];
-    end
-    later_any = 1'b0;
-    for (int o = 1; o < 4; o++)
-      later_any = later_any || (later_part[o] && window_next[3] == ALIGN_WORD[o]);
+  always_ff @(posedge clk) begin
+    later_compare <= match_next[3:1];
+    later_after   <= after;
   end
+
+  assign later_flags  = later_compare & later_after;
+  assign later_match  = |later_flags;
+  assign later_offset = earliest({later_flags, 1'b0});
+
+`ifndef SYNTHESIS
+  // the registered form of the later match, to compare with
+  logic       later_match_registered;
+  logic [1:0] later_offset_registered;
+
+  always_ff @(posedge clk) begin
+    later_match_registered  <= |later_next;
+    later_offset_registered <= earliest(later_next);
+  end
+
+  always @(negedge clk) begin
+    if (later_match !== later_match_registered || later_offset !== later_offset_registered)
+      $error("lane_aligner: later match %b offset %0d, registered form %b offset %0d compare %b after %b",
+             later_match, later_offset, later_match_registered, later_offset_registered, later_compare, later_after);
+  end
+`endif
 
   always_ff @(posedge clk) begin
     held         <= bits[2:0];
     word_ok      <= window_next[6-offset -: 4] == ALIGN_WORD;
     match        <= match_next;
     first_offset <= earliest(match_next);
-    later_match  <= later_any;
-    later_offset <= earliest(later_next);
     if (rst) begin
       held  <= 3'd0;
       match <= 4'd0;

@@ -62,6 +62,20 @@ module pulse_builder #(
   end
 
   // per-bin weights, bins 0 to 25 and -1 to -26 in two tables
+  // Clear the claimed flags and the weight sum a cycle after the build start, from a register
+  // inside the unit. From the datapath control the start crossed the die into their resets
+  // (run U37 seed 3, -1.150 ns). The slot reads wait CONFIG_LATENCY cycles after the start,
+  // so nothing reads them before they clear.
+  logic               start_clear;
+
+  always_ff @(posedge clk) start_clear <= build_start && !rst;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && start_clear && state != READ)
+      $error("pulse_builder: the claimed flags and the weight sum clear outside READ");
+`endif
+
   logic [51:0]        claimed;
   logic [15:0]        weight_positive [32];
   logic [15:0]        weight_negative [32];
@@ -141,8 +155,6 @@ module pulse_builder #(
         state      <= READ;
         busy       <= 1'b1;
         bank_ready <= 1'b0;
-        claimed    <= '0;
-        weight_sum <= '0;
         slot       <= 6'(SLOTS - 1);
         wait_count <= '0;
         step       <= '0;
@@ -303,6 +315,11 @@ module pulse_builder #(
 
           default: state <= IDLE;
         endcase
+      end
+
+      if (start_clear) begin
+        claimed    <= '0;
+        weight_sum <= '0;
       end
     end
   end
