@@ -27,11 +27,8 @@ CHECKS = [
      "timeout": 600},
     {"name": "gain-readback-automatic",
      "command": "python3 tb/gain/readback_time.py --case automatic --planted", "timeout": 600},
-    {"name": "gain-readback-manual", "command": "python3 tb/gain/readback_time.py --case manual",
-     "timeout": 600,
-     "known_miss": "in manual gain mode the controller's threshold work takes the gain table's "
-                   "free cycles first, so a SLOT_GAIN or SLOT_POWER read can take 25 clk_dp "
-                   "cycles against the 21 that the dummy bits leave at 15 MHz"},
+    {"name": "gain-readback-manual",
+     "command": "python3 tb/gain/readback_time.py --case manual --planted", "timeout": 600},
     {"name": "top-smoke", "command": "python3 tb/top/run_top.py smoke", "timeout": 1200},
     {"name": "top-slots48", "command": "python3 tb/top/run_top.py slots48", "timeout": 900},
     {"name": "top-skew", "command": "python3 tb/top/run_top.py skew", "timeout": 900},

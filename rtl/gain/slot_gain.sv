@@ -704,27 +704,32 @@ module slot_gain
     mute[PADDED-1:SLOTS]    <= '0;
   end
 
-  // gain table reads in cycles without a word: controller first, then host.
-  // The lanes register the lookup address, so a read is granted only when
-  // the same requester drove it in the cycle before.
+  // Gain table reads in cycles without a word: host first, then controller. The lanes
+  // register the lookup address, so a read is granted only when the same requester drove it in
+  // the cycle before. The host keeps the table from its request until its read is taken, and
+  // threshold work waits meanwhile, because it has a whole commit to finish in.
   typedef enum logic [2:0] {
     READ_IDLE, READ_SETTLE, READ_BUSY
   } read_state_t;
   read_state_t       read_state;
   logic [2:0]        power_taken;
   logic              gain_done, power_asked, power_done;
-  logic              lookup_taken, gain_request, gain_grant, lookup_controller;
+  logic              lookup_taken, lookup_take, gain_request, gain_grant;
+  logic              host_lookup, controller_lookup, lookup_controller;
   logic [GAIN_W-1:0] lookup_gain [WORD_SAMPLES];
   logic [3:0]        lookup_word;
   logic [2:0]        lookup_lane;
 
-  assign gain_grant    = gain_request && lookup_controller && !stage_valid[1];
-  assign lookup_word   = gain_request ? controller_word : power_location[6:3];
-  assign power_request = read_state == READ_BUSY && !power_asked;
+  assign controller_lookup = gain_request && !host_lookup;
+  assign gain_grant        = controller_lookup && lookup_controller && !stage_valid[1];
+  assign lookup_word       = controller_lookup ? controller_word : power_location[6:3];
+  assign lookup_take       = read_state == READ_BUSY && !gain_done && !stage_valid[1]
+                             && !controller_lookup && !lookup_controller;
+  assign power_request     = read_state == READ_BUSY && !power_asked;
 
   always_ff @(posedge clk) begin
-    lookup_controller <= gain_request;
-    lookup_lane       <= gain_request ? controller_lane : power_location[2:0];
+    lookup_controller <= controller_lookup;
+    lookup_lane       <= controller_lookup ? controller_lane : power_location[2:0];
   end
 
   // Host read-back: gain and backoff from the table and the block sum, each in its first
@@ -732,12 +737,13 @@ module slot_gain
   // within the eight dummy bits of an SPI read at 15 MHz.
   always_ff @(posedge clk) begin
     readback_valid <= 1'b0;
-    lookup_taken   <= read_state == READ_BUSY && !gain_done && !stage_valid[1] && !gain_request
-                      && !lookup_controller;
+    lookup_taken   <= lookup_take;
     power_taken    <= {power_taken[1:0], power_grant};
+    if (lookup_take) host_lookup <= 1'b0;
     case (read_state)
       READ_IDLE:
         if (readback_request) begin
+          host_lookup    <= 1'b1;
           power_location <= locate(readback_slot);
           gain_done      <= 1'b0;
           power_asked    <= 1'b0;
@@ -766,6 +772,7 @@ module slot_gain
     if (rst) begin
       read_state     <= READ_IDLE;
       lookup_taken   <= 1'b0;
+      host_lookup    <= 1'b0;
       power_location <= '0;
       gain_done      <= 1'b0;
       power_asked    <= 1'b0;
@@ -812,7 +819,7 @@ module slot_gain
       .table_address        ({host_write ? host_idle_bank ^ host_flip : result_bank, table_word}),
       .table_data           (table_value),
       .lookup_word          (lookup_word),
-      .lookup_idle_bank     (gain_request),
+      .lookup_idle_bank     (controller_lookup),
       .lookup_gain          (unit_lookup[unit]),
       .block_read_address   (block_read_address),
       .block_data           (unit_block_data[unit]),

@@ -44,7 +44,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--case", choices=["automatic", "manual"], default="automatic")
     parser.add_argument("--planted", action="store_true",
-                        help="also run with a bound one cycle below the derived one, which must fail")
+                        help="also run a version that must fail: a bound one cycle below the "
+                             "derived one (automatic), or the controller first at the gain "
+                             "table (manual)")
     parser.add_argument("--timeout", type=float, default=300.0)
     args = parser.parse_args()
     if shutil.which("verilator") is None:
@@ -78,12 +80,16 @@ def main():
         failed += result[1]
 
     if args.planted:
-        result = simulate(binary, ["+case=" + args.case, "+bound=20"], args.timeout)
+        if args.case == "manual":
+            plusarg, fault = "+controller_first", "the controller first at the gain table"
+        else:
+            plusarg, fault = "+bound=20", "a bound of 20 clk_dp cycles"
+        result = simulate(binary, ["+case=" + args.case, plusarg], args.timeout)
         if result is not None and result[1] > 0:
-            print("planted fault caught: a bound of 20 clk_dp cycles fails")
+            print("planted fault caught: %s fails" % fault)
             passed += 1
         else:
-            print("planted fault missed: a bound of 20 clk_dp cycles passes")
+            print("planted fault missed: %s passes" % fault)
             failed += 1
 
     print("%d passed, %d failed" % (passed, failed))

@@ -123,10 +123,12 @@ module tb_readback_time;
   // The gap before each request steps through 0 to 6 cycles, so the requests fall on every
   // phase of the superframe, the scan and the controller.
   bit reading = 1'b0;
+  int read_period = 0;
   int answer_longest = 0;
   int answer_count = 0;
   int answer_histogram [64];
   int longest_cycle = 0;
+  int last_asked = 0;
 
   initial begin
     int gap;
@@ -136,8 +138,10 @@ module tb_readback_time;
       if (!reading) continue;
       repeat (gap) @(negedge clk);
       gap = gap == 6 ? 0 : gap + 1;
+      wait_until(last_asked + read_period);
       readback_slot    = 6'((answer_count * 7) % SLOTS);
       readback_request = 1'b1;
+      last_asked       = cycle;
       begin
         int asked, answer;
         asked = cycle;
@@ -229,10 +233,20 @@ module tb_readback_time;
     if (reading && dut.job_busy) job_cycles++;
   end
 
+  // Staged gains must have their thresholds within the 700 periods of a configuration commit.
+  localparam int COMMIT_CYCLES = 7466;
+  localparam int SPI_READ_CYCLES = 310;
+  int threshold_longest = 0;
+  int threshold_stress = 0;
   string test_case;
 
   initial begin
     if (!$value$plusargs("bound=%d", bound)) bound = 21;
+    // give the controller the gain table first, as before the host took priority
+    if ($test$plusargs("controller_first")) begin
+      $display("tb_readback_time: controller first at the gain table");
+      force dut.host_lookup = 1'b0;
+    end
     if (!$value$plusargs("case=%s", test_case)) test_case = "automatic";
     $display("tb_readback_time: %s gain mode, longest answer allowed %0d clk_dp cycles",
              test_case, bound);
@@ -254,15 +268,36 @@ module tb_readback_time;
       start_words();
       wait_until(cycle + 200);
       reading = 1'b1;
-      for (int round = 0; round < 8; round++) begin
+      for (int round = 0; round < 10; round++) begin
+        int staged, took;
+        string pace;
+
+        // The last two rounds read as fast as an SPI host at 15 MHz can, one read per
+        // 56 bits and the gap between transactions. The threshold bound holds for them only,
+        // since the reads of the other rounds hold the gain table twenty times as often.
+        if (round == 8) read_period = SPI_READ_CYCLES;
+        staged = cycle;
         stage_gains(1000 * (round + 1));
-        wait_until(cycle + 5500);
+        while (dut.job_pending != '0 || dut.job_waiting || dut.job_busy) @(negedge clk);
+        took = cycle - staged;
+        pace = read_period == 0 ? "back to back" : "at the SPI rate";
+        $display("manual: round %0d, reads %s, thresholds of %0d staged gains done %0d cycles after the first write",
+                 round, pace, SLOTS, took);
+        if (read_period == 0 && took > threshold_stress) threshold_stress = took;
+        if (read_period != 0 && took > threshold_longest) threshold_longest = took;
+        wait_until(staged + 8000);
       end
       reading = 1'b0;
+      read_period = 0;
       repeat (40) @(negedge clk);
       report("manual");
       $display("threshold work ran in %0d cycles of the reads", job_cycles);
       check(job_cycles > 10000, "threshold work hardly ran during the reads");
+      $display("manual: thresholds took at most %0d cycles with reads back to back, %0d at the SPI rate, allowed %0d",
+               threshold_stress, threshold_longest, COMMIT_CYCLES);
+      check(threshold_longest > 0 && threshold_longest <= COMMIT_CYCLES,
+            $sformatf("thresholds took %0d cycles at the SPI read rate, allowed %0d",
+                      threshold_longest, COMMIT_CYCLES));
     end else begin
       check(1'b0, {"unknown case ", test_case});
     end
