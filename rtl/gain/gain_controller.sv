@@ -53,22 +53,72 @@ module gain_controller
 
   typedef enum logic [4:0] {
     IDLE, SELECT, CHECK, FETCH, FETCH_WAIT, HOT_FETCH, HOT_WAIT,
-    GAIN_FETCH, GAIN_DATA, TARGET_WAIT, SCALE, DIVIDE_INIT, DIVIDE_WAIT, DIVIDE_CHECK,
+    GAIN_FETCH, GAIN_DATA, TARGET_WAIT, SCALE, HOT_SCALE, DIVIDE_INIT, DIVIDE_WAIT, DIVIDE_CHECK,
     DIVIDE_STEP, ROOT_STEP, CLAMP_WAIT, CLAMP, SQUARE_INIT, SQUARE_STEP, KEEP_INIT, KEEP_ADD,
     KEEP_LOAD, KEEP_WAIT, KEEP_CHECK, WRITE
   } state_t;
 
+  // The arithmetic registers are steered by flags that are set together with the state that
+  // uses them, and with the block length for the scaling. The state's decode into the operand
+  // selection of the divider, the root and the square limited clk_dp in runs U34 to U38.
+  typedef struct packed {
+    logic scale_one;
+    logic scale_two;
+    logic scale_three;
+    logic scale_four;
+    logic hot_scale;
+    logic fetch;
+    logic hot;
+    logic load;
+    logic check;
+    logic divide;
+    logic root;
+    logic square_load;
+    logic square;
+    logic accumulate;
+    logic keep_one;
+    logic keep_two;
+    logic keep_four;
+    logic keep_add;
+    logic keep_load;
+  } steps_t;
+
+  function automatic steps_t steps_of(state_t value, logic [2:0] length);
+    steps_t steps;
+    steps.scale_one   = value == SCALE && length != 3'd2 && length != 3'd3 && length != 3'd4;
+    steps.scale_two   = value == SCALE && length == 3'd2;
+    steps.scale_three = value == SCALE && length == 3'd3;
+    steps.scale_four  = value == SCALE && length == 3'd4;
+    steps.hot_scale   = value == HOT_SCALE;
+    steps.fetch       = value == FETCH_WAIT;
+    steps.hot         = value == HOT_WAIT;
+    steps.load        = value == DIVIDE_INIT;
+    steps.check       = value == DIVIDE_CHECK;
+    steps.divide      = value == DIVIDE_STEP;
+    steps.root        = value == ROOT_STEP;
+    steps.square_load = value == SQUARE_INIT;
+    steps.square      = value == SQUARE_STEP;
+    steps.accumulate  = value == SQUARE_STEP || value == KEEP_ADD;
+    steps.keep_one    = value == KEEP_INIT && length != 3'd2 && length != 3'd4;
+    steps.keep_two    = value == KEEP_INIT && length == 3'd2;
+    steps.keep_four   = value == KEEP_INIT && length == 3'd4;
+    steps.keep_add    = value == KEEP_ADD;
+    steps.keep_load   = value == KEEP_LOAD;
+    return steps;
+  endfunction
+
   state_t      state;
+  steps_t      step;
   logic        job;
   logic [36:0] remainder;
-  logic [33:0] low;
+  logic [33:0] low, numerator;
   logic [35:0] divisor, block_sum;
-  logic [32:0] quotient, scaled_target, dividend;
+  logic [32:0] quotient;
   logic [5:0]  count;
   logic [2:0]  wait_count;
   logic        second, saturated, wanted;
+  logic        final_step, root_start;
   logic [17:0] root;
-  logic [3:0]  shift;
   logic [GAIN_W-1:0] square_term;
 
   // One comparison serves the saturation checks and the backoff hold. It
@@ -87,17 +137,16 @@ module gain_controller
   assign root_shifted    = {remainder[17:0], low[33:32]};
   assign root_difference = root_shifted - {1'b0, quotient[16:0], 2'b01};
 
-  // The quotient q takes bits 33 to 0 of (T * BL) << 26, and H takes bits
-  // 29 to 0 of T << (22 + margin), which sit at the top of the same register.
+  // The quotient q takes bits 33 to 0 of (T * BL) << 26, and H takes bits 29 to 0 of
+  // T << (22 + margin). Both dividends are shifted into the numerator a cycle before the
+  // division, which then always loads the same bits of it.
   // The margin comes from the settings crossing across the die, and its route into the
-  // dividend's shift set the clk_dp limit of run U20 seed 6. Its shift is registered here, so
+  // dividend's shift set the clk_dp limit of run U20 seed 6. It is registered here, so
   // a new margin acts a cycle later, as the gain limits do.
-  logic [3:0] hot_shift;
-  always_ff @(posedge clk) hot_shift <= 4'(8 - margin);
+  logic [1:0] hot_margin;
+  always_ff @(posedge clk) hot_margin <= margin;
 
-  assign dividend = second ? 33'(target) : scaled_target;
-  assign shift    = second ? hot_shift : 4'd8;
-  assign root     = {saturated, quotient[16:0]};
+  assign root = {saturated, quotient[16:0]};
 
   // Register the gain limits beside the clamp, because they arrive from the
   // settings crossing across the die. A new limit acts a cycle later, well
@@ -141,6 +190,12 @@ module gain_controller
   always_ff @(posedge clk) busy <= running && !rst;
   assign result_job = job;
 
+  // enter a state with its flags
+  task automatic go(state_t value);
+    state <= value;
+    step  <= steps_of(value, units);
+  endtask
+
   // step to the next slot, lane first
   task automatic next_slot();
     slot <= slot + 1'b1;
@@ -156,7 +211,7 @@ module gain_controller
     slot      <= '0;
     slot_word <= '0;
     slot_lane <= '0;
-    state     <= SELECT;
+    go(SELECT);
   endtask
 
   always_ff @(posedge clk) begin
@@ -178,27 +233,27 @@ module gain_controller
       // disabled slots too. Threshold work skips slots without a new gain.
       SELECT: begin
         wanted <= slot < 6'(SLOTS) && (!job || job_pending[slot]);
-        state  <= CHECK;
+        go(CHECK);
       end
 
       CHECK:
         if (slot == 6'(SLOTS)) begin
-          job   <= 1'b0;
-          state <= IDLE;
+          job <= 1'b0;
+          go(IDLE);
         end else if (!wanted) begin
           next_slot();
-          state <= SELECT;
+          go(SELECT);
         end else begin
           wait_count    <= 3'(TARGET_LATENCY);
           result_update <= !job && slot_enable[slot];
           if (job) begin
             job_take     <= 1'b1;
             gain_request <= 1'b1;
-            state        <= GAIN_FETCH;
+            go(GAIN_FETCH);
           end else begin
             fetch_request <= 1'b1;
             fetch_hot     <= 1'b0;
-            state         <= FETCH;
+            go(FETCH);
           end
         end
 
@@ -207,20 +262,18 @@ module gain_controller
         fetch_request <= 1'b1;
         if (fetch_grant) begin
           fetch_request <= 1'b0;
-          state         <= FETCH_WAIT;
+          go(FETCH_WAIT);
         end
       end
 
       FETCH_WAIT:
         if (fetch_valid) begin
-          divisor   <= fetch_data;
-          block_sum <= fetch_data;
           if (result_update) begin
-            state <= TARGET_WAIT;
+            go(TARGET_WAIT);
           end else begin
             fetch_request <= 1'b1;
             fetch_hot     <= 1'b1;
-            state         <= HOT_FETCH;
+            go(HOT_FETCH);
           end
         end
 
@@ -229,115 +282,70 @@ module gain_controller
         fetch_request <= 1'b1;
         if (fetch_grant) begin
           fetch_request <= 1'b0;
-          state         <= HOT_WAIT;
+          go(HOT_WAIT);
         end
       end
 
       HOT_WAIT:
-        if (fetch_valid) begin
-          result_hot <= fetch_data[29:0];
-          state      <= KEEP_INIT;
-        end
+        if (fetch_valid) go(KEEP_INIT);
 
       // read the gain the host wrote
       GAIN_FETCH: begin
         gain_request <= 1'b1;
         if (gain_grant) begin
           gain_request <= 1'b0;
-          state        <= GAIN_DATA;
+          go(GAIN_DATA);
         end
       end
 
       GAIN_DATA: begin
         result_gain <= gain_data;
-        state       <= SQUARE_INIT;
+        go(SQUARE_INIT);
       end
 
       TARGET_WAIT:
-        if (wait_count == 0) state <= SCALE;
+        if (wait_count == 0) go(SCALE);
 
-      // T * BL, BL being 1 to 4
       SCALE: begin
-        case (units)
-          3'd2:    scaled_target <= {1'b0, target, 1'b0};
-          3'd3:    scaled_target <= {2'b0, target} + {1'b0, target, 1'b0};
-          3'd4:    scaled_target <= {target, 2'b0};
-          default: scaled_target <= {2'b0, target};
-        endcase
         second <= 1'b0;
-        state  <= DIVIDE_INIT;
+        go(DIVIDE_INIT);
       end
+
+      HOT_SCALE: go(DIVIDE_INIT);
 
       // q = ((T << 16) * N_b) // A or H = (T << (22 + margin)) // (g * g)
       DIVIDE_INIT: begin
-        case (shift)
-          4'd5:    begin remainder <= 37'(dividend[32:5]); low <= {dividend[4:0], 29'b0}; end
-          4'd6:    begin remainder <= 37'(dividend[32:6]); low <= {dividend[5:0], 28'b0}; end
-          4'd7:    begin remainder <= 37'(dividend[32:7]); low <= {dividend[6:0], 27'b0}; end
-          default: begin remainder <= 37'(dividend[32:8]); low <= {dividend[7:0], 26'b0}; end
-        endcase
-        quotient  <= '0;
         saturated <= 1'b0;
-        count     <= second ? 6'd30 : 6'd34;
-        state     <= DIVIDE_WAIT;
+        go(DIVIDE_WAIT);
       end
 
-      DIVIDE_WAIT: state <= DIVIDE_CHECK;
+      DIVIDE_WAIT: go(DIVIDE_CHECK);
 
       // a quotient that would not fit saturates
       DIVIDE_CHECK:
         if (at_least) begin
           if (second) begin
-            result_hot <= '1;
-            state      <= job ? WRITE : KEEP_INIT;
+            go(job ? WRITE : KEEP_INIT);
           end else begin
             saturated <= 1'b1;
-            state     <= CLAMP_WAIT;
+            go(CLAMP_WAIT);
           end
         end else begin
-          state <= DIVIDE_STEP;
+          go(DIVIDE_STEP);
         end
 
-      DIVIDE_STEP: begin
-        low   <= low << 1;
-        count <= count - 1'b1;
-        if (!difference[37]) begin
-          remainder <= difference[36:0];
-          quotient  <= {quotient[31:0], 1'b1};
-        end else begin
-          remainder <= shifted;
-          quotient  <= {quotient[31:0], 1'b0};
+      DIVIDE_STEP:
+        if (final_step) begin
+          if (second) go(job ? WRITE : KEEP_INIT);
+          else go(ROOT_STEP);
         end
-        if (count == 6'd1) begin
-          if (second) begin
-            result_hot <= {quotient[28:0], !difference[37]};
-            state      <= job ? WRITE : KEEP_INIT;
-          end else begin
-            low       <= {quotient, !difference[37]};
-            remainder <= '0;
-            quotient  <= '0;
-            count     <= 6'd17;
-            state     <= ROOT_STEP;
-          end
-        end
-      end
 
       // isqrt(q), two radicand bits per step
-      ROOT_STEP: begin
-        low   <= low << 2;
-        count <= count - 1'b1;
-        if (!root_difference[19]) begin
-          remainder <= 37'(root_difference);
-          quotient  <= {quotient[31:0], 1'b1};
-        end else begin
-          remainder <= 37'(root_shifted);
-          quotient  <= {quotient[31:0], 1'b0};
-        end
-        if (count == 6'd1) state <= CLAMP_WAIT;
-      end
+      ROOT_STEP:
+        if (final_step) go(CLAMP_WAIT);
 
       // the compares of the final root are registered
-      CLAMP_WAIT: state <= CLAMP;
+      CLAMP_WAIT: go(CLAMP);
 
       // clamp as max(g_min, min(g_max, root))
       CLAMP: begin
@@ -347,58 +355,31 @@ module gain_controller
         end else if (above_min) begin
           result_gain <= root[GAIN_W-1:0];
         end
-        state <= SQUARE_INIT;
+        go(SQUARE_INIT);
       end
 
-      SQUARE_INIT: begin
-        low         <= {result_gain, 17'b0};
-        square_term <= result_gain[GAIN_W-1] ? result_gain : '0;
-        divisor     <= '0;
-        count       <= 6'd17;
-        state       <= SQUARE_STEP;
-      end
+      SQUARE_INIT: go(SQUARE_STEP);
 
-      // g * g, most significant multiplier bit first, with the term of
-      // each bit selected a step ahead
-      SQUARE_STEP: begin
-        count       <= count - 1'b1;
-        low         <= low << 1;
-        square_term <= low[32] ? result_gain : '0;
-        divisor     <= (divisor << 1) + 36'(square_term);
-        if (count == 6'd1) begin
+      SQUARE_STEP:
+        if (final_step) begin
           second <= 1'b1;
-          state  <= DIVIDE_INIT;
+          go(HOT_SCALE);
         end
-      end
 
       // The backoff is kept when A > H * 16 * BL, that is A >= H * 16 * BL + 1.
       // A saturated H keeps no backoff, as the true one would not: A is at
       // most BL * 2**33.
-      KEEP_INIT: begin
-        case (units)
-          3'd2:    divisor <= 36'({result_hot, 1'b0});
-          3'd4:    divisor <= 36'({result_hot, 2'b0});
-          default: divisor <= 36'(result_hot);
-        endcase
-        state <= units == 3'd3 ? KEEP_ADD : KEEP_LOAD;
-      end
+      KEEP_INIT: go(units == 3'd3 ? KEEP_ADD : KEEP_LOAD);
 
-      KEEP_ADD: begin
-        divisor <= (divisor << 1) + 36'(result_hot);
-        state   <= KEEP_LOAD;
-      end
+      KEEP_ADD: go(KEEP_LOAD);
 
-      KEEP_LOAD: begin
-        remainder <= {1'b0, block_sum};
-        divisor   <= {divisor[31:0], 4'b0001};
-        state     <= KEEP_WAIT;
-      end
+      KEEP_LOAD: go(KEEP_WAIT);
 
-      KEEP_WAIT: state <= KEEP_CHECK;
+      KEEP_WAIT: go(KEEP_CHECK);
 
       KEEP_CHECK: begin
         result_keep <= at_least;
-        state       <= WRITE;
+        go(WRITE);
       end
 
       WRITE: begin
@@ -406,11 +387,11 @@ module gain_controller
         if (write_grant) begin
           write_request <= 1'b0;
           next_slot();
-          state <= SELECT;
+          go(SELECT);
         end
       end
 
-      default: state <= IDLE;
+      default: go(IDLE);
     endcase
 
     // A block update preempts threshold work, which is picked up again later.
@@ -421,7 +402,7 @@ module gain_controller
     end
 
     if (rst || (abort && running)) begin
-      state         <= IDLE;
+      go(IDLE);
       fetch_request <= 1'b0;
       write_request <= 1'b0;
     end
@@ -434,5 +415,92 @@ module gain_controller
       slot_lane    <= '0;
     end
   end
+
+  // Division, root, square and hold arithmetic, steered by the flags alone. Each register
+  // takes the OR of its flagged terms, whose flags are never set together. The last step of
+  // each loop is flagged a cycle ahead from the count.
+  logic [36:0] remainder_next;
+  logic [33:0] numerator_next, low_next;
+  logic [35:0] sum, divisor_next;
+  logic [29:0] addend;
+  logic [GAIN_W-1:0] term_next;
+
+  assign addend = step.keep_add ? result_hot : 30'(square_term);
+  assign sum    = (divisor << 1) + 36'(addend);
+
+  always_comb begin
+    // T * BL with BL from 1 to 4, or T << margin for the threshold
+    numerator_next = {34{step.scale_one}} & 34'(target)
+                   | {34{step.scale_two}} & 34'({target, 1'b0})
+                   | {34{step.scale_three}} & 34'({2'b0, target} + {1'b0, target, 1'b0})
+                   | {34{step.scale_four}} & 34'({target, 2'b0})
+                   | {34{step.hot_scale}} & 34'(34'(target) << hot_margin);
+
+    remainder_next = {37{step.load}} & 37'(numerator[33:8])
+                   | {37{step.divide}} & (difference[37] ? shifted : difference[36:0])
+                   | {37{step.root}} & 37'(root_difference[19] ? root_shifted : root_difference)
+                   | {37{step.keep_load}} & {1'b0, block_sum};
+
+    low_next = {34{step.load}} & {numerator[7:0], 26'b0}
+             | {34{step.divide || step.square}} & {low[32:0], 1'b0}
+             | {34{step.root}} & {low[31:0], 2'b0}
+             | {34{step.square_load}} & {result_gain, 17'b0};
+
+    divisor_next = {36{step.fetch}} & fetch_data
+                 | {36{step.accumulate}} & sum
+                 | {36{step.keep_one}} & 36'(result_hot)
+                 | {36{step.keep_two}} & 36'({result_hot, 1'b0})
+                 | {36{step.keep_four}} & 36'({result_hot, 2'b0})
+                 | {36{step.keep_load}} & {divisor[31:0], 4'b0001};
+
+    term_next = (step.square_load ? result_gain[GAIN_W-1] : low[32]) ? result_gain : '0;
+  end
+
+  always_ff @(posedge clk) begin
+    final_step <= (step.divide || step.root || step.square) && count == 6'd2;
+    root_start <= step.divide && !second && count == 6'd2;
+
+    if (step.scale_one || step.scale_two || step.scale_three || step.scale_four || step.hot_scale)
+      numerator <= numerator_next;
+    if (step.load || step.divide || step.root || step.keep_load) remainder <= remainder_next;
+    if (step.load || step.divide || step.root || step.square_load || step.square) low <= low_next;
+    if ((step.fetch && fetch_valid) || step.accumulate || step.keep_one || step.keep_two
+        || step.keep_four || step.keep_load)
+      divisor <= divisor_next;
+    if (step.fetch && fetch_valid) block_sum <= fetch_data;
+    if (step.square_load || step.square) square_term <= term_next;
+
+    if (step.divide || step.root)
+      quotient <= {quotient[31:0], step.divide ? !difference[37] : !root_difference[19]};
+    if (step.load) quotient <= '0;
+
+    if (step.divide || step.root || step.square) count <= count - 1'b1;
+    if (step.load) count <= second ? 6'd30 : 6'd34;
+    if (step.square_load) count <= 6'd17;
+
+    // hand the first quotient to the root
+    if (step.divide && root_start) begin
+      low       <= {quotient, !difference[37]};
+      remainder <= '0;
+      quotient  <= '0;
+      count     <= 6'd17;
+    end
+
+    if (step.square_load) divisor <= '0;
+
+    // the threshold in force of a disabled slot, or a new one, saturated or from the last step
+    if (step.hot && fetch_valid) result_hot <= fetch_data[29:0];
+    if (step.check && at_least && second) result_hot <= '1;
+    if (step.divide && final_step && second) result_hot <= {quotient[28:0], !difference[37]};
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst && step != steps_of(state, units))
+      $error("gain_controller: step flags out of step with the state");
+    if (!rst && (step.divide || step.root || step.square) && final_step != (count == 6'd1))
+      $error("gain_controller: last step flag out of step with the count");
+  end
+`endif
 
 endmodule
