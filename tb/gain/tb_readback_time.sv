@@ -15,6 +15,7 @@ module tb_readback_time;
   logic [2:0]        block_length = 3'd1;
   logic [SLOTS-1:0]  slot_enable = '0;
   logic              gain_write = 1'b0;
+  logic              gain_commit = 1'b0;
   logic [5:0]        gain_write_slot = '0;
   logic [GAIN_W-1:0] gain_write_value = '0;
   logic              readback_request = 1'b0;
@@ -54,7 +55,7 @@ module tb_readback_time;
     .gain_write          (gain_write),
     .gain_write_slot     (gain_write_slot),
     .gain_write_value    (gain_write_value),
-    .gain_commit         (1'b0),
+    .gain_commit         (gain_commit),
     .readback_request    (readback_request),
     .readback_slot       (readback_slot),
     .readback_valid      (readback_valid),
@@ -130,6 +131,16 @@ module tb_readback_time;
   int longest_cycle = 0;
   int last_asked = 0;
 
+  // In manual gain mode every answer must carry the gain in force, which a commit changes.
+  // Answers that meet a commit are not compared.
+  bit checking = 1'b0;
+  int in_force [SLOTS];
+  int compared = 0;
+  int wrong = 0;
+  int commit_cycle = -100;
+
+  always @(posedge clk) if (dut.commit_event) commit_cycle <= cycle;
+
   initial begin
     int gap;
     gap = 0;
@@ -143,12 +154,22 @@ module tb_readback_time;
       readback_request = 1'b1;
       last_asked       = cycle;
       begin
-        int asked, answer;
+        int asked, answer, slot;
         asked = cycle;
+        slot  = int'(readback_slot);
         @(negedge clk);
         readback_request = 1'b0;
         while (!readback_valid) @(negedge clk);
         answer = cycle - asked;
+        if (checking && commit_cycle < asked - 2 && !dut.commit_event) begin
+          compared++;
+          if (int'(readback_gain) != in_force[slot]) begin
+            wrong++;
+            if (wrong <= 5)
+              $display("FAIL: slot %0d read %0d at cycle %0d, in force %0d", slot,
+                       readback_gain, cycle, in_force[slot]);
+          end
+        end
         answer_count++;
         if (answer < 64) answer_histogram[answer]++;
         if (answer > answer_longest) begin
@@ -159,8 +180,26 @@ module tb_readback_time;
     end
   end
 
+  // The controller must take each staged gain for its threshold.
+  int staged_base = 0;
+  int fetched = 0;
+  int fetched_wrong = 0;
+
+  always @(posedge clk)
+    if (dut.controller.step.square_load && dut.controller.job) begin
+      fetched++;
+      if (int'(dut.controller.result_gain) != staged_base + 37 * int'(dut.controller_slot)) begin
+        fetched_wrong++;
+        if (fetched_wrong <= 5)
+          $display("FAIL: threshold work for slot %0d took gain %0d, staged %0d",
+                   dut.controller_slot, dut.controller.result_gain,
+                   staged_base + 37 * int'(dut.controller_slot));
+      end
+    end
+
   // stage every slot's gain, as dp_control does at a build start
   task automatic stage_gains(int base);
+    staged_base = base;
     for (int s = 0; s < SLOTS; s++) begin
       gain_write       = 1'b1;
       gain_write_slot  = 6'(s);
@@ -265,9 +304,11 @@ module tb_readback_time;
       $display("manual: manual gain mode with threshold work for staged gains");
       manual_gain = 1'b1;
       slot_enable = '1;
+      foreach (in_force[s]) in_force[s] = 0;
       start_words();
       wait_until(cycle + 200);
-      reading = 1'b1;
+      reading  = 1'b1;
+      checking = 1'b1;
       for (int round = 0; round < 10; round++) begin
         int staged, took;
         string pace;
@@ -285,11 +326,25 @@ module tb_readback_time;
                  round, pace, SLOTS, took);
         if (read_period == 0 && took > threshold_stress) threshold_stress = took;
         if (read_period != 0 && took > threshold_longest) threshold_longest = took;
+
+        // commit the staged gains
+        gain_commit = 1'b1;
+        @(negedge clk);
+        gain_commit = 1'b0;
+        while (!dut.commit_event) @(negedge clk);
+        foreach (in_force[s]) in_force[s] = 1000 * (round + 1) + 37 * s;
         wait_until(staged + 8000);
       end
-      reading = 1'b0;
+      reading     = 1'b0;
       read_period = 0;
       repeat (40) @(negedge clk);
+      checking = 1'b0;
+      $display("manual: %0d answers compared with the gains in force, %0d wrong", compared, wrong);
+      check(compared > 1000 && wrong == 0, $sformatf("%0d of %0d answers wrong", wrong, compared));
+      $display("manual: %0d staged gains taken by threshold work, %0d wrong", fetched,
+               fetched_wrong);
+      check(fetched == 10 * SLOTS && fetched_wrong == 0,
+            $sformatf("%0d of %0d staged gains taken wrong", fetched_wrong, fetched));
       report("manual");
       $display("threshold work ran in %0d cycles of the reads", job_cycles);
       check(job_cycles > 10000, "threshold work hardly ran during the reads");
