@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Slot gain out of context: synthesis, then place and route at 110 MHz
+# Slot gain out of context: synthesis, place and route at 110 MHz, controller operand sources
 set -euo pipefail
 cd "$(dirname "$0")"
 mkdir -p ../../build/gain/ooc
@@ -9,3 +9,4 @@ sources="../../rtl/ifagg_pkg.sv ../../rtl/fb/fb_multiplier.sv $(echo ../../rtl/g
 yosys -q -l ../../build/gain/ooc/yosys.log \
   -p "read_slang --empty-blackboxes $cells $sources --top slot_gain; script slot_gain.ys"
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --freq 110 --seed "${SEED:-1}" --json ../../build/gain/ooc/slot_gain.json --report ../../build/gain/ooc/report.json -l ../../build/gain/ooc/nextpnr.log
+python3 ../../tb/gain/operand_sources.py ../../build/gain/ooc/slot_gain.json
