@@ -228,3 +228,67 @@ any change to this unit. Both seeds stay above 110 MHz.
 
 The path of seed 1 is the one that limited seed 2 of the row 41 change above, with its first
 route across most of the die in this placement.
+
+## Controller step flags and host-first read-back
+
+Commit 44ddfd0 gives the host's read-back the gain table ahead of the controller's threshold
+work. Commit 89d11ed steers the controller's divider, root, square and hold registers from flags
+that are set together with the state, and shifts both dividends into a numerator register in the
+cycle before the division, so that neither the state nor the margin reaches the operand
+selection. The figures come from `SEED=1 bash flow/ooc/slot_gain.sh` and `SEED=2`, each on its
+own clone, of 77dc47f (before), 44ddfd0 (seed 1 only) and 89d11ed (after), after routing. The
+RTL of the later commits on this branch is that of 89d11ed.
+
+| Figure | 77dc47f | 44ddfd0 | 89d11ed |
+|---|---|---|---|
+| LUT4 after synthesis | 4,498 | 4,493 | 4,382 |
+| CCU2C after synthesis | 810 | 810 | 792 |
+| TRELLIS_COMB after packing | 7,060 | 7,055 | 6,904 |
+| TRELLIS_FF | 4,465 | 4,466 | 4,486 |
+| DP16KD, MULT18X18D | 12, 12 | 12, 12 | 12, 12 |
+| Fmax, seed 1 | 119.01 MHz | 118.34 MHz | 138.60 MHz |
+| Fmax, seed 2 | 140.88 MHz | not run | 139.14 MHz |
+
+```
+77dc47f, seed 1: 119.01 MHz (PASS at 110.00 MHz), feedback.over (95,3) -> (46,37) 4.42 ns,
+                 into the newly backed-off flags, 1.29 ns logic, 7.11 ns routing
+77dc47f, seed 2: 140.88 MHz, compare_short into hot1, 1.50 ns logic, 5.60 ns routing
+89d11ed, seed 1: 138.60 MHz, compare_data into hot0, 1.29 ns logic, 5.92 ns routing
+89d11ed, seed 2: 139.14 MHz, feedback.backoff into a lane's s1_shift LSR, 1.65 ns logic,
+                 5.54 ns routing
+```
+
+No worst path of these runs lies in the controller, before or after, so the out-of-context Fmax
+does not show the paths that limited the release runs U34 to U38 at the left edge of the die.
+The netlist shows the change instead. `flow/ooc/slot_gain.sh` now ends with
+`tb/gain/operand_sources.py` on the synthesized netlist, which gives, for each operand register,
+the deepest path in LUT levels and carry cells from any register. It fails when the controller's
+state or its registered margin (`hot_shift` before, `hot_margin` after) reaches one of them,
+the numerator's margin shift excepted:
+
+| Register | 77dc47f LUT levels | 77dc47f forbidden sources | 89d11ed LUT levels | 89d11ed forbidden sources |
+|---|---|---|---|---|
+| remainder | 5 (19 carry cells) | state, hot_shift | 3 (19) | none |
+| divisor | 6 (17) | state | 3 (17) | none |
+| quotient | 5 (19) | state | 2 (19) | none |
+| low | 6 (19) | state, hot_shift | 4 (19) | none |
+| square_term | 3 | state | 1 | none |
+| block_sum | 3 | state | 1 | none |
+| result_hot | 5 (19) | state | 3 (19) | none |
+| numerator | not present (`scaled_target` held T * BL) | | 4 | none |
+
+The check fails on the netlist of 77dc47f (0 passed, 8 failed, the numerator being absent there)
+and passes on 89d11ed (8 passed). The state register still drives the controller's requests,
+slot counters and the flags themselves, with up to 6 LUT levels as before.
+
+A first form of the flags, written as a chain of `if` statements, came to 4,536 LUT4 with the
+read-back change and left 6 LUT levels into `divisor` and `low`, from the block length decode
+and the priority of the chain. Writing each register as an OR of flagged terms, and taking the
+block length into the scaling and hold flags, gave the figures above. An enabled slot and a
+threshold take one cycle more (the numerator load), so the longest controller run of `agc_52`
+in `tb/gain/run.py` went from 6,016 to 6,081 cycles, and with `--restart-step 7` from 6,033 to
+6,079, against the 7,456 that the latest restart leaves.
+
+Seeds 3 and 4 were not run, hold timing is not reported out of context, and the change has not
+been placed and routed in the full image, so whether the controller's limits of runs U34 to U38
+are gone is not shown.
