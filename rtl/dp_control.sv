@@ -266,9 +266,13 @@ module dp_control
           end
         end
 
+        // Go back to the switch at once only from a period end, so that the switch falls in
+        // the cycle after period_tick as an ordinary one does. A return in mid-period would
+        // change the filterbank's map between two words of one period.
         WAIT_BLOCK: begin
-          if (immediate) state <= BUILD;
-          else if (block_end) begin
+          if (immediate) begin
+            if (period_tick) state <= BUILD;
+          end else if (block_end) begin
             use_shadow <= 1'b1;
             state      <= WAIT_APPLY;
           end
