@@ -148,7 +148,9 @@ module dp_control
   logic        first_count;
   logic [8:0]  first_periods;
   logic        first_late;
-  logic [SLOTS-1:0][5:0] slot_bin;
+  logic        acknowledge;
+  logic        map_load;
+  logic [MAP_DELAY-1:0] map_delay;
 
   // built is periods == BUILD_PERIODS, kept as a flag so that the switch, which enables
   // every committed setting, does not decode the count (run U20 seed 4)
@@ -180,11 +182,11 @@ module dp_control
       update_restart     <= 1'b0;
       first_count        <= 1'b0;
       commit_done_toggle <= 1'b0;
+      acknowledge        <= 1'b0;
       commit_pending     <= 1'b0;
       requested          <= 1'b0;
       commit_late        <= 1'b0;
       slot_enable        <= '0;
-      slot_bin           <= '0;
       target_bank        <= 1'b0;
       targets_valid      <= 1'b0;
       threshold1         <= '0;
@@ -285,7 +287,6 @@ module dp_control
 
       if (switch_now) begin
         slot_enable   <= shadow_enable;
-        slot_bin      <= shadow_bin;
         target_bank   <= !target_bank;
         targets_valid <= 1'b1;
         threshold1    <= shadow_threshold1;
@@ -296,8 +297,10 @@ module dp_control
         use_shadow    <= 1'b0;
         state              <= IDLE;
         commit_pending     <= 1'b0;
-        commit_done_toggle <= done_value;
+        acknowledge        <= done_value;
       end
+      if (switch_now && state == WAIT_APPLY) commit_done_toggle <= done_value;
+      else if (map_delay[MAP_DELAY-1]) commit_done_toggle <= acknowledge;
     end
   end
 
@@ -305,7 +308,9 @@ module dp_control
   // a gain update comes with the slot gain unit's last output word of the old period, but an
   // immediate switch comes at the period end at its input, while words 3 to 8 of the old
   // period are still in the unit's pipeline, so the map follows MAP_DELAY cycles later.
-  logic [MAP_DELAY-1:0] map_delay;
+  // The map is taken from the shadow registers then, which is why the acknowledge waits for
+  // it. Until the control side sees the acknowledge it refuses every shadow write.
+  assign map_load = (switch_now && state == WAIT_APPLY) || map_delay[MAP_DELAY-1];
 
   always_ff @(posedge clk_dp) begin
     if (rst_dp) begin
@@ -314,15 +319,26 @@ module dp_control
       map_bin    <= '0;
     end else begin
       map_delay <= {map_delay[MAP_DELAY-2:0], switch_now && state != WAIT_APPLY};
-      if (switch_now && state == WAIT_APPLY) begin
+      if (map_load) begin
         map_enable <= shadow_enable;
         map_bin    <= shadow_bin;
-      end else if (map_delay[MAP_DELAY-1]) begin
-        map_enable <= slot_enable;
-        map_bin    <= slot_bin;
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // check that the shadow map holds still from the switch to the map load
+  logic [SLOTS-1:0]      shadow_enable_last;
+  logic [SLOTS-1:0][5:0] shadow_bin_last;
+
+  always_ff @(posedge clk_dp) begin
+    shadow_enable_last <= shadow_enable;
+    shadow_bin_last    <= shadow_bin;
+    if (!rst_dp && map_delay != '0
+        && (shadow_enable != shadow_enable_last || shadow_bin != shadow_bin_last))
+      $error("dp_control: shadow map changed between the switch and the map load");
+  end
+`endif
 
   // Committed targets in two LUT RAM banks, the one in force and the one a build loads. The
   // load ends 52 cycles into the build, long before the earliest switch after 700 periods.
