@@ -160,9 +160,19 @@ module dp_control
       $error("dp_control: built flag out of step with the period count");
 `endif
 
+  // Switch at once only in the cycle after a period tick, where the filterbank's delayed map
+  // lands between two periods. An idle tick in the dp_start cycle does not count, because
+  // after it the map would reach word 1 of period 0.
+  logic switch_tick;
+
+  always_ff @(posedge clk_dp) begin
+    if (rst_dp) switch_tick <= 1'b0;
+    else switch_tick <= period_tick && !dp_start;
+  end
+
   always_comb begin
     switch_now = 1'b0;
-    if (state == BUILD && built && immediate && !loading) switch_now = 1'b1;
+    if (state == BUILD && built && immediate && !loading && switch_tick) switch_now = 1'b1;
     if (state == WAIT_APPLY && gain_apply) switch_now = 1'b1;
   end
 
@@ -268,13 +278,9 @@ module dp_control
           end
         end
 
-        // Go back to the switch at once only from a period end, so that the switch falls in
-        // the cycle after period_tick as an ordinary one does. A return in mid-period would
-        // change the filterbank's map between two words of one period.
         WAIT_BLOCK: begin
-          if (immediate) begin
-            if (period_tick) state <= BUILD;
-          end else if (block_end) begin
+          if (immediate) state <= BUILD;
+          else if (block_end) begin
             use_shadow <= 1'b1;
             state      <= WAIT_APPLY;
           end

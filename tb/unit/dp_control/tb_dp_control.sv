@@ -190,6 +190,23 @@ module tb_dp_control;
     check(switch_at_apply && map_cycle == switch_cycle + 1 && done_cycle == map_cycle,
           "gain update: map and acknowledge in the cycle after the switch");
 
+    // an ordinary switch whose last build tick is an idle tick in the dp_start cycle
+    $display("manual gain mode, the build ends on an idle tick in the dp_start cycle");
+    immediate = 1'b1;
+    hold = 1'b1;
+    wait_cycles(40);
+    hold = 1'b0;
+    earlier = switches;
+    request(19);
+    wait (u_dut.state == 2'd1 && u_dut.periods == 10'(BUILD - 1));
+    do @(negedge clk_dp); while (u_dut.idle_cycles != 4'd10);
+    dp_start = 1'b1;
+    @(negedge clk_dp) dp_start = 1'b0;
+    check_commit("idle tick at dp_start", earlier);
+    check(switch_cycle == start_cycle + 9,
+          $sformatf("idle tick at dp_start: switch %0d cycles after dp_start, after the end of period 0",
+                    switch_cycle - start_cycle));
+
     // a shadow write between the switch and the map load, which the image must never see
     if (early_write) begin
       $display("manual gain mode, a shadow write 3 cycles after the switch");
