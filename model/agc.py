@@ -53,17 +53,29 @@ def apply_instant(block, block_length):
     return (block + 1) * block_length + APPLY_DELAY
 
 
-def commit_instant(request, block_length, immediate=False):
+def commit_instant(request, block_length, immediate=False, manual_from=None):
     """Period at which a commit requested at period request takes effect.
 
     The builder finishes BUILD_PERIODS later.  In manual gain mode, and while the output is at
     zero, the commit applies then; otherwise at the first apply instant whose block ended at or
-    after that.
+    after that.  manual_from is the first period in manual gain mode after CONTROL switched it
+    from automatic.  A commit still waiting for its block end then applies at manual_from, or
+    when the builder finishes if that is later.
     """
     ready = request + BUILD_PERIODS
     if immediate:
         return ready
     block = max(0, -(-ready // block_length) - 1)
+    block_end = (block + 1) * block_length
+    if manual_from is not None:
+        if manual_from <= block_end:
+            return max(ready, manual_from)
+
+        # The block end reaches the commit control in mid-period, so a mode change in the
+        # period after it can meet the commit on either side of it.
+        if manual_from == block_end + 1:
+            raise ValueError(f"manual gain mode from period {manual_from}, right after the "
+                             f"commit's block end at {block_end}: the cycle decides the switch")
     return apply_instant(block, block_length)
 
 
@@ -89,6 +101,7 @@ class GainControl:
 
     def __init__(self, settings, config_schedule, gains=None, hot=None, backoff=None):
         self.settings = settings_with_defaults(settings)
+        self.manual_from = self.settings.get("manual_from")
         self.block_length = int(self.settings["block_length"])
         if self.block_length not in [block_periods(bl) for bl in range(1, 5)]:
             raise ValueError(f"AGC block of {self.block_length} periods is not 1024 BL")
@@ -173,7 +186,15 @@ class GainControl:
 
     def _end_block(self):
         instant = apply_instant(self.block, self.block_length)
-        if self.block_usable and not self.settings["manual"]:
+        if self.settings["manual"]:
+            self._schedule(instant, ("release",))
+        elif self._manual_at(instant):
+            # Manual gain mode drops an update that is still pending and makes none of its own,
+            # but the backoffs are released at every instant as in manual mode.
+            self._schedule(instant, ("release",))
+            self.update_log.append({"block": self.block, "period": instant, "skipped": True,
+                                    "manual": True})
+        elif self.block_usable:
             config = self.config_at(instant)
             gain = self.gain.copy()
             hot = self.hot.copy()
@@ -193,13 +214,14 @@ class GainControl:
                                      config.enables.copy(), self.block_sum.copy()))
             self.update_log.append({"block": self.block, "period": instant,
                                     "sum": self.block_sum.copy(), "gain": gain.copy()})
-        elif self.settings["manual"]:
-            self._schedule(instant, ("release",))
         else:
             self.update_log.append({"block": self.block, "period": instant, "skipped": True})
         self.block += 1
         self.block_sum = np.zeros(SLOTS, dtype=np.int64)
         self.block_usable = True
+
+    def _manual_at(self, period):
+        return self.manual_from is not None and period >= self.manual_from
 
     def _held(self, hot, block_sum):
         limited = hot != NO_THRESHOLD

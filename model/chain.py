@@ -246,14 +246,21 @@ class Chain:
         # commits: at the builder's end in manual mode or before the ramp starts
         schedule = sorted(config_schedule, key=lambda item: item[0])
         ramp_start = 0 if manual else block_length + APPLY_DELAY
+        manual_from = self.settings.get("manual_from")
         for request, config in sorted(commits, key=lambda item: item[0]):
             immediate = manual or request + BUILD_PERIODS <= ramp_start
-            effective = commit_instant(request, block_length, immediate)
+            effective = commit_instant(request, block_length, immediate, manual_from)
             if request <= ramp_start < effective:
                 ramp_start = effective
             schedule.append((effective, config))
         self.schedule = sorted(schedule, key=lambda item: item[0])
         self.ramp_hold = ramp_start
+
+        # A change to manual gain mode is modelled with the ramp open only. Before the ramp-up
+        # it would also move the ramp start and the settling wait of manual gain mode.
+        if manual_from is not None and (manual or manual_from <= ramp_start):
+            raise ValueError(f"manual gain mode from period {manual_from}: the model takes a "
+                             f"change from automatic gain mode after period {ramp_start} only")
 
         # pulse banks and thresholds switch with the configuration
         thresholds = tuple(thresholds or (self.tables["T1"], self.tables["T2"]))

@@ -49,6 +49,8 @@ CASE_DEFAULTS = {
 }
 GAIN_MODES = ("manual", "automatic")
 
+CONTROL = 0x0002
+
 REGISTER_DEFAULTS = {
     "BLOCK_LENGTH": DEFAULT_BL,
     "GAIN_MIN": DEFAULTS["g_min"],
@@ -149,7 +151,7 @@ def commit_plan(case, plan, gains, payload):
         raise ValueError("a case with a commit cannot have faults")
     manual = case["gain_mode"] == "manual"
     unknown = set(commit) - {"write_frame", "request_period", "targets_db", "bins", "thresholds",
-                             "enable", "disable", "align_frame"}
+                             "enable", "disable", "align_frame", "manual_period"}
     if unknown:
         raise ValueError(f"unknown commit keys: {', '.join(sorted(unknown))}")
     slots = plan["slots"]
@@ -193,9 +195,11 @@ def commit_plan(case, plan, gains, payload):
             raise RuntimeError("commit: the gain of a slot with an unchanged target moved")
     else:
         new_gains = None
+    manual_period = commit.get("manual_period")
     return {"write_frame": int(commit["write_frame"]),
             "request_period": int(commit["request_period"]),
             "align_frame": int(commit.get("align_frame", 0)),
+            "manual_period": None if manual_period is None else int(manual_period),
             "enables": enables, "slot_map": slot_map, "targets": targets, "gains": new_gains,
             "thresholds": thresholds}
 
@@ -210,6 +214,47 @@ def commit_list(commit, align_frame):
                          f"datapath starts at frame {align_frame}")
     return [(request, SlotConfig(commit["enables"], commit["slot_map"], commit["targets"],
                                  gains=commit["gains"], thresholds=commit["thresholds"]))]
+
+
+def mode_change(case, config, commit):
+    """Segment period from which a CONTROL write of the testbench has put the datapath in
+    manual gain mode, or None.
+
+    The testbench places its writes by link tick and waits for the SPI host, which the commit's
+    CONTROL polls keep busy, so the period cannot follow from the write. The commit gives it as
+    manual_period, counted like request_period: the period after the first period end at or
+    after the cycle in which the mode reaches the commit control.
+    """
+    writes = [item for item in case.get("testbench", {}).get("writes", [])
+              if int(item["address"]) == CONTROL]
+    period = None if commit is None else commit["manual_period"]
+    if not writes:
+        if period is not None:
+            raise ValueError("commit: manual_period needs a CONTROL write among the testbench writes")
+        return None
+
+    # check that the write changes nothing but the gain mode
+    if len(writes) > 1:
+        raise ValueError("the model takes one CONTROL write in mid-traffic")
+    data = int(writes[0]["data"])
+    if config["MANUAL_GAIN"] or not data & 0x2:
+        raise ValueError("the model takes a CONTROL write from automatic to manual gain mode only")
+    if data & 0x1 or not data & 0x8 or bool(data & 0x4) != bool(config["FB_ENABLE"]):
+        raise ValueError(f"CONTROL write 0x{data:x}: the model changes the gain mode only, so the "
+                         "write must keep the feedback and link enables and request no commit")
+    if period is None:
+        raise ValueError("a CONTROL write selects manual gain mode, and the commit must give the "
+                         "period from which the datapath takes it as manual_period")
+    if period <= link.PERIODS_PER_FRAME * int(writes[0]["frame"]):
+        raise ValueError(f"commit: manual_period {period} lies before the CONTROL write")
+    return period
+
+
+def mode_settings(settings, period, align_frame):
+    """Chain settings with the change to manual gain mode counted from align_frame."""
+    if period is None:
+        return settings
+    return dict(settings, manual_from=period - link.PERIODS_PER_FRAME * align_frame)
 
 
 def input_steps(case, segment):
@@ -429,6 +474,7 @@ def generate(folder, outdir, progress=print):
     thresholds = (config["PC_THRESHOLD1"], config["PC_THRESHOLD2"])
     latency = config["LATENCY_TARGET"]
     commit = commit_plan(case, plan, gains, payload[np.any(payload != 0, axis=(1, 2))])
+    manual_period = mode_change(case, config, commit)
     if commit is not None:
         config["COMMIT"] = {
             "write_frame": commit["write_frame"],
@@ -480,7 +526,10 @@ def generate(folder, outdir, progress=print):
         for phase in range(PHASES):
             align = (5 * phase) % PHASES
             name = "dac.hex" if (index, phase) == (0, 0) else f"dac_s{index}_p{phase}.hex"
-            dac, y, chain = reference_dac(samples, settings, schedule, thresholds, ramp_step, align,
+            dac, y, chain = reference_dac(samples,
+                                          mode_settings(settings, manual_period, align)
+                                          if index == 0 else settings,
+                                          schedule, thresholds, ramp_step, align,
                                           flush, commit_list(commit, align) if index == 0 else (),
                                           **extra)
             write_hex(os.path.join(outdir, name), dac)
@@ -534,8 +583,9 @@ def generate(folder, outdir, progress=print):
     commit_meta = None
     if commit is not None:
         align = commit["align_frame"]
-        commit_meta = commit_effect(commit, segments[0], receiver, settings, schedule, thresholds,
-                                    ramp_step, flush, references[(5 * align) % PHASES],
+        commit_meta = commit_effect(commit, segments[0], receiver,
+                                    mode_settings(settings, manual_period, align), schedule,
+                                    thresholds, ramp_step, flush, references[(5 * align) % PHASES],
                                     len(tables["hb"]), align)
         commit_meta["write_tick"] = meta_segments[0]["first_bit_tick"] + \
             DAC_PER_FRAME * commit["write_frame"]
@@ -543,6 +593,8 @@ def generate(folder, outdir, progress=print):
                  f"{commit_meta['effective_period']}: it changes {commit_meta['changed_samples']} "
                  f"DAC samples from sample {commit_meta['first_changed_dac']}, and a commit one "
                  f"period later would change {commit_meta['late_changed_samples']} of them")
+        if manual_period is not None:
+            progress(f"  manual gain mode from period {manual_period}, with the commit pending")
 
     gain_reads = None
     if case["gain_reads"]:
@@ -615,6 +667,7 @@ def commit_effect(commit, segment, receiver, settings, schedule, thresholds, ram
     if changed[0] < DAC_PER_PERIOD * earliest - halfband_taps:
         raise RuntimeError(f"the reference changes at DAC sample {changed[0]}, before the commit")
     return {"request_period": commit["request_period"],
+            "manual_period": commit["manual_period"],
             "effective_period": int(effective),
             "align_frame": align,
             "ramp_start_period": int(max(chain.ramp_hold, chain.first_update or 0) + lead)

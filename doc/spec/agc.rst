@@ -71,7 +71,9 @@ Hot slot at an update
 Manual gain mode
   ``H_s`` is computed from the written gain with the same formula as after an update, and
   every backoff is released at each ``(k+1) N_b + 1024``, whether or not the block was usable.
-  Without this a backoff in manual mode would never end.
+  Without this a backoff in manual mode would never end. A change from automatic to manual
+  gain mode drops every update not yet applied, so the gains in force stay until manual gains
+  are committed.
 
 Gain of zero
   A slot whose gain is 0 has no hot threshold and is never backed off (the formula divides by
@@ -118,6 +120,22 @@ reached clk_dp) is built from the shadow values by period ``Pc + 700``. It takes
 A commit that takes effect by the first update of an alignment is in force for that update, so
 the gain from block 0 is computed with the new targets and enables. This holds even when the
 request comes after block 0 has ended, up to ``Pc = N_b + 324``.
+
+A commit that waits for its block end in automatic gain mode stops waiting when the mode
+changes to manual. It then takes effect at ``Pm``, the period after the first period end
+that comes at or after the cycle in which manual gain mode reaches the commit control, or at
+``Pc + 700`` if that is later. Its gains and thresholds are not staged, because the build
+started in automatic gain mode, so the gains in force stay. The block end reaches the commit
+control a few cycles into period ``(k+1) N_b``, so a change of mode in that period can find the
+commit on either side of it. After the block end the commit keeps its period
+``(k+1) N_b + 1024``. A commit that waits through a loss of the link, and whose build ends after
+the link has returned but before the datapath has started, takes effect at period 1 of the new
+alignment.
+
+A switch at once always follows a period end by one cycle, whether it comes at ``Pc + 700`` or
+after one of these waits, so that the map reaches the filterbank between two periods
+(Synthesis filterbank, Operation). An idle tick of the stopped datapath that falls in the
+cycle of ``dp_start`` is not such a period end.
 
 The ramp-up never starts while a commit is pending. If a commit is pending at the ramp-up
 start, the ramp-up starts at the period at which the commit takes effect. In automatic gain

@@ -52,6 +52,21 @@ def test_commit_instant(request_period, immediate, expected):
     assert agc.commit_instant(request_period, 3072, immediate) == expected
 
 
+@pytest.mark.parametrize("request_period, manual_from, expected", [
+    (100, 500, 800), (100, 2000, 2000), (100, 3072, 3072), (2372, 3000, 3072),
+    (2372, 3072, 3072), (2373, 3074, 3074), (2373, 6144, 6144), (100, 3074, 4096),
+    (100, 9000, 4096),
+])
+def test_commit_instant_after_change_to_manual(request_period, manual_from, expected):
+    # a commit waiting for its block end switches with the mode, not before its build ends
+    assert agc.commit_instant(request_period, 3072, False, manual_from) == expected
+
+
+def test_commit_instant_mode_change_after_block_end_is_refused():
+    with pytest.raises(ValueError):
+        agc.commit_instant(100, 3072, False, 3073)
+
+
 def test_apply_period_and_first_gain():
     targets = np.zeros(SLOTS, dtype=np.int64)
     targets[0] = 160000
@@ -105,7 +120,7 @@ def test_disabled_slot_keeps_its_gain():
     assert gains[2047, 4] == 777 and gains[2048, 4] == 777 and gains[2048, 3] == 1024
 
 
-def backoff_setup(g_min=256):
+def backoff_setup(g_min=256, **extra):
     targets = np.zeros(SLOTS, dtype=np.int64)
     targets[0] = 160000      # gain 1024 matches its input, never hot after the update
     targets[1] = 1000        # beyond the AGC range: clamped at g_min and hot
@@ -117,7 +132,7 @@ def backoff_setup(g_min=256):
     levels = np.zeros(SLOTS, dtype=np.int64)
     levels[:4] = 100
     settings = {"block_length": 1024, "fb_budget": 0, "fb_enable": True, "backoff_shift": 3,
-                "margin": 2, "g_min": g_min}
+                "margin": 2, "g_min": g_min, **extra}
     return GainControl(settings, [(0, config(targets, enables))], gains=start), levels
 
 
@@ -205,3 +220,25 @@ def test_backoff_held_into_next_segment():
     assert (gains[:2048, :2] == 0).all()
     assert control.backoff[1] and not control.backoff[0]
     assert gains[2048, 0] == 1024 and gains[2048, 1] == 256 >> 3
+
+
+@pytest.mark.parametrize("manual_from, applied", [(2049, True), (2048, False), (1500, False)])
+def test_change_to_manual_drops_pending_update(manual_from, applied):
+    targets = np.full(SLOTS, 160000, dtype=np.int64)
+    start = np.full(SLOTS, 777, dtype=np.int64)
+    settings = {"block_length": 1024, "manual_from": manual_from}
+    control = GainControl(settings, [(0, config(targets))], gains=start)
+    control.accumulate(0, steady(3200, np.full(SLOTS, 100)))
+    gains = control.gains(0, 3200)
+    assert (gains[2047] == 777).all()
+    assert (gains[2048] == (1024 if applied else 777)).all()
+    assert (gains[3199] == gains[2048]).all()
+
+
+def test_change_to_manual_releases_backoffs_at_each_instant():
+    control, levels = backoff_setup(manual_from=1000)
+    control.accumulate(0, steady(2200, levels))
+    control.feedback(0, 1 << 16)
+    gains = control.gains(0, 2200)
+    assert gains[96, 1] == 32 and gains[2047, 1] == 32
+    assert gains[2048, 1] == 256 and gains[2048, 0] == 4096

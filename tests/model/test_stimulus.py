@@ -52,3 +52,22 @@ def test_manual_gains_match_target_power():
     xi, xq = dsp.gain_apply(samples[..., 0], samples[..., 1], np.broadcast_to(gains, (2000, 52)))
     power = np.mean(xi.astype(float) ** 2 + xq.astype(float) ** 2, axis=0)
     assert np.all(np.abs(10 * np.log10(power / 10 ** 7)) < 0.05)
+
+
+def test_mode_change_needs_the_period_and_a_plain_mode_write():
+    config = {"MANUAL_GAIN": 0, "FB_ENABLE": 0}
+    case = {"testbench": {"writes": [{"frame": 600, "address": 2, "data": 0xA}]}}
+    assert stimulus.mode_change(case, config, {"manual_period": 3062}) == 3062
+    assert stimulus.mode_change({"testbench": {}}, config, {"manual_period": None}) is None
+    with pytest.raises(ValueError):
+        stimulus.mode_change(case, config, {"manual_period": None})
+    with pytest.raises(ValueError):
+        stimulus.mode_change(case, config, {"manual_period": 3000})
+    with pytest.raises(ValueError):
+        stimulus.mode_change({"testbench": {}}, config, {"manual_period": 3062})
+    for data in (0xB, 0xE, 0x2, 0x8):
+        bad = {"testbench": {"writes": [{"frame": 600, "address": 2, "data": data}]}}
+        with pytest.raises(ValueError):
+            stimulus.mode_change(bad, config, {"manual_period": 3062})
+    assert stimulus.mode_settings({"manual": False}, 3062, 3) == {"manual": False,
+                                                                  "manual_from": 3047}
