@@ -779,11 +779,17 @@ column says whether the covering check exists and what it showed.
        start can do the same (worked by hand, not run). Release 1.1 switches its map at once in
        these cases as well
      - medium
-     - none yet. The switch from ``BUILD`` after a return from ``WAIT_BLOCK`` must wait for
-       the next period end. The model keeps automatic gain mode for the whole case, so the case
-       also needs a model of the mode change before it can pass
-     - ``top-agc-commit-mode-switch`` in CI, a known miss
-     - open: the run stops at 628.49 us on ``slot map reaches the filterbank inside a period``
+     - A switch at once is taken only in the cycle after a period tick, and an idle tick in
+       the ``dp_start`` cycle does not count (commits 1a13e63 and 598d6a4). The model takes a
+       change to manual gain mode during a commit, at the period that the case gives as
+       ``manual_period`` (commit 42d2a7e)
+     - ``top-agc-commit-mode-switch`` in CI, a known miss, and ``tb/unit/dp_control``, which
+       is not in CI
+     - fixed in the RTL and the model. A copy of the case with ``manual_period`` 3,062 passes
+       (291,520 DAC samples, 0 mismatches, 18 SLOT_GAIN reads equal), and copies with 3,061 and
+       3,063 fail. The case itself gives no ``manual_period``, so its vectors are refused and it
+       stays a known miss. The unit testbench shows the restart and idle-tick switches 3 and 1
+       cycles after ``dp_start`` before the fix and 9 cycles after it with the fix
    * - 53
      - The pulse builder's check of its delayed clear asserted that the clear never meets
        LOOKUP or DECIDE. The clear always falls in READ, the state that the build start sets,

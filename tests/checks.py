@@ -133,9 +133,9 @@ CHECKS = [
      "command": "python3 tb/top/run_top.py commit_disable52_period2", "timeout": 900},
     {"name": "top-agc-commit-mode-switch",
      "command": "python3 tb/top/run_top.py agc_commit_mode_switch", "timeout": 900,
-     "known_miss": "a commit that waits for its block end in automatic gain mode switches at once "
-                   "when CONTROL selects manual gain mode, inside a period, and the image stops "
-                   "on the slot map assertion (design review row 52)"},
+     "known_miss": "the case writes CONTROL to manual gain mode but gives no manual_period, the "
+                   "period from which the datapath takes it, so the vectors are refused; with "
+                   "manual_period 3062 in a copy the image matches the model (design review row 52)"},
     {"name": "top-lane-loss52", "command": "python3 tb/top/run_top.py lane_loss52", "timeout": 900},
     {"name": "top-all-lane-loss52", "command": "python3 tb/top/run_top.py all_lane_loss52",
      "timeout": 900},

@@ -481,6 +481,15 @@ checks fail:
      - Commit request, when the request arrives less than 3 cycles from a period start (``C``
        of 0, for example)
 
+A CONTROL write among the ``writes`` that selects manual gain mode needs ``manual_period`` in the
+``commit`` key. It is the segment period from which the datapath is in manual gain mode, counted
+like ``request_period`` (Gain control and feedback, Configuration commit). The testbench places
+the write by tick, and the write then waits for the SPI host, which the commit's polls keep
+busy, so the vectors cannot derive the period and ``model.stimulus`` refuses the case without
+it. The testbench does not check where the mode arrived, so a wrong ``manual_period`` shows only
+as mismatches around the switch (421 and 389 in copies of ``agc_commit_mode_switch`` with 3,061
+and 3,063).
+
 A case with a commit cannot also have domain resets, because the realignment references hold one
 configuration. The stand-in image plays no case with a commit.
 
@@ -870,7 +879,8 @@ Cases
    * - ``agc_commit_mode_switch``
      - Automatic gain mode with the ramp open and a commit whose 700 periods end at period
        2,985, inside a block. CONTROL is written to manual gain mode at frame 608 while the
-       commit waits for the block end. It fails, see Commit map timing.
+       commit waits for the block end. The case gives no ``manual_period``, so its vectors
+       are refused (see Configuration commit in mid-traffic and Commit map timing).
    * - ``stats_clip52``
      - As ``stats_clip`` with 52 slots, so the clip counters and the dropped peaks are compared
        with the model at 52 slots
@@ -1256,18 +1266,23 @@ With ``MAP_DELAY`` at 8 and the assertion removed, ``commit_bin_swap_period2`` p
 the model, because the word that takes the old map is word 0 (slots 0 to 5), which the commit
 does not change. In these cases only the assertion sees a map that lands one word late.
 
-A switch that leaves ``WAIT_BLOCK`` through ``BUILD`` comes in whatever cycle the switch-at-once
-flag rises, not after a read of word 8, so the delayed map can still land inside a period.
-``agc_commit_mode_switch`` shows this with the datapath running and the output open. The host
-sets manual gain mode while the commit waits for its block end, and ``ifagg_top`` stops on the
-map assertion at 628.49 us, 4.7 us after that CONTROL write. The model does not follow a
-change of gain mode in mid-traffic, so the case also needs a model change before it can pass.
-The same path is taken when ``before_update`` rises at a ``dp_start`` with a commit already
-waiting in ``WAIT_BLOCK``, and a manual commit whose last idle tick falls in the ``dp_start``
-cycle switches in cycle 1 of period 0. No case places a switch on either of these, because a
-case cannot combine a commit with a loss or a domain reset. A link reset can also stop the
-slot FIFO reads in mid-period, and the assertion then treats any later map change before the
-next word as inside a period.
+A switch at once is taken only in the cycle after a period tick (``switch_tick`` in
+``dp_control``), whichever way the commit reaches it. Before, a commit that went back from
+``WAIT_BLOCK`` to ``BUILD`` switched in whatever cycle the switch-at-once flag rose.
+``agc_commit_mode_switch`` showed this with the datapath running and the output open. The host
+sets manual gain mode while the commit waits for its block end, and ``ifagg_top`` stopped on
+the map assertion at 628.49 us, 4.7 us after that CONTROL write. With the fix the image
+switches after the read of word 8 of datapath period 3,046, and a copy of the case whose
+``commit`` gives ``manual_period`` 3,062 (segment periods) matches the model on every DAC
+sample and SLOT_GAIN read. The same path was taken when ``before_update`` rose at a
+``dp_start`` with a commit already waiting in ``WAIT_BLOCK``, which switched 3 cycles after
+``dp_start``, and a commit whose last build tick was an idle tick in the ``dp_start`` cycle
+switched 1 cycle after it. The unit testbench ``tb/unit/dp_control`` places a switch on each of
+these and checks that it now comes 9 cycles after ``dp_start``, after the read of word 8 of
+period 0. The RTL before the fix fails these checks. No top-level case places a switch there,
+because a case cannot combine a commit with a loss or a domain reset. A link reset can also
+stop the slot FIFO reads in mid-period, and the assertion then treats any later map change
+before the next word as inside a period.
 
 Bit identity with release 1.1
 -----------------------------
