@@ -31,6 +31,8 @@ module spi_master #(
   real miso_latest = 0.0;
   real last_rise = 0.0;
   bit  in_transfer = 1'b0;
+  bit  busy = 1'b0;
+  int  waits = 0;
 
   // check that MISO only moves inside its window after each rising edge
   always @(miso) begin
@@ -49,9 +51,14 @@ module spi_master #(
   end
 
   // shift count bits out and in, MSB first, mode 0
+  // Every user of the host goes through this task, so one transaction at a time owns the pins.
+  // The CS_N gap belongs to the transaction, so the next one cannot start inside it.
   task automatic transfer(input logic [55:0] out_bits, input int count,
                           output logic [55:0] in_bits);
     real start;
+    if (busy) waits++;
+    while (busy) @(busy);
+    busy = 1'b1;
     start = $realtime;
     in_bits = '0;
     in_transfer = 1'b1;
@@ -72,6 +79,10 @@ module spi_master #(
     transactions++;
     #(CS_GAP_PS);
     transfer_ps = $realtime - start;
+    busy = 1'b0;
+
+    // Step past the release, so that a waiting user takes the pins before this one returns.
+    #1;
   endtask
 
   task automatic write(input logic [14:0] address, input logic [31:0] data);

@@ -504,10 +504,27 @@ module tb_top;
       $display("[%s] %s", us($realtime), what);
   endfunction
 
-  always @(status[0]) note($sformatf("status[0] PLL lock %b", status[0]));
-  always @(status[1]) note($sformatf("status[1] all lanes in frame %b", status[1]));
-  always @(status[2]) note($sformatf("status[2] output active %b", status[2]));
-  always @(status[3]) note($sformatf("status[3] alarm %b", status[3]));
+  typedef struct {
+    real time_ps;
+    int  pin;
+    bit  level;
+  } pin_edge_t;
+
+  pin_edge_t pin_edges [$];
+
+  function automatic void note_pin(input int pin, input logic level, input string what);
+    pin_edge_t entry;
+    entry.time_ps = $realtime;
+    entry.pin = pin;
+    entry.level = level === 1'b1;
+    pin_edges.push_back(entry);
+    note($sformatf("status[%0d] %s %b", pin, what, level));
+  endfunction
+
+  always @(status[0]) note_pin(0, status[0], "PLL lock");
+  always @(status[1]) note_pin(1, status[1], "all lanes in frame");
+  always @(status[2]) note_pin(2, status[2], "output active");
+  always @(status[3]) note_pin(3, status[3], "alarm");
 
   real reset_rise [5];
   real reset_fall [5];
@@ -532,12 +549,21 @@ module tb_top;
   // ---------------------------------------------------------------------------
   // register access
 
+  // A read-back time-out sets ERROR[2], and a write of that bit to ERROR clears it. The status
+  // pin check needs both times.
+  real error_set_ps = -1.0;
+  real error_clear_ps = -1.0;
+  real link_start_ps = -1.0;
+  real stream_end_ps = -1.0;
+
   task automatic read_register(input logic [14:0] address, output logic [31:0] data);
     u_host.read(address, data);
+    if (data === 32'hDEAD_0000 && error_set_ps < 0.0) error_set_ps = $realtime;
   endtask
 
   task automatic write_register(input logic [14:0] address, input logic [31:0] data);
     u_host.write(address, data);
+    if (address == 15'h0010 && data[2] && error_set_ps >= 0.0) error_clear_ps = $realtime;
   endtask
 
   // run the register script: w address data, c address control (commit and wait)
@@ -819,9 +845,11 @@ module tb_top;
 
   // ---------------------------------------------------------------------------
   // gain read-back in mid-traffic
-  // The mid-traffic commit and the read-back share the SPI host, so each claims it in turn. A
-  // read is logged with the datapath periods at its start and end, and run_top.py compares it
-  // with the gains of the model's run for the alignment in force.
+  // The host itself never lets two transactions overlap. A user that needs the host for a
+  // timed access or a sequence (the mid-traffic commit, the read-back rounds, the capture and
+  // statistics reads, the planned writes) also claims it here, so no other claimant can slip
+  // in between. A read is logged with the datapath periods at its start and end, and
+  // run_top.py compares it with the gains of the model's run for the alignment in force.
 
   int     gain_reads_done = 0;
   bit     spi_claimed = 1'b0;
@@ -994,6 +1022,7 @@ module tb_top;
       if (fifo_fault_expected != "") drift_alarm_status();
     join
     stream_done = 1'b1;
+    stream_end_ps = $realtime;
   end
 
   // the resets of the case in order, the control domain's through its own process
@@ -1888,7 +1917,6 @@ module tb_top;
   bit            stats_planned = 1'b0;
   longint        energy_first_tick = -1;
   longint        energy_last_tick = -1;
-  semaphore      spi_lock = new(1);
 
   task automatic load_capture_ref(input int phase, input int tap, input string path,
                                   input int count);
@@ -1900,15 +1928,15 @@ module tb_top;
   endtask
 
   task automatic locked_read(input logic [14:0] address, output logic [31:0] data);
-    spi_lock.get(1);
+    claim_spi();
     read_register(address, data);
-    spi_lock.put(1);
+    release_spi();
   endtask
 
   task automatic locked_write(input logic [14:0] address, input logic [31:0] data);
-    spi_lock.get(1);
+    claim_spi();
     write_register(address, data);
-    spi_lock.put(1);
+    release_spi();
   endtask
 
   // valid rows of each tap since the last dp_start (the ramp copy)
@@ -2164,6 +2192,189 @@ module tb_top;
   endtask
 
   // ---------------------------------------------------------------------------
+  // status pins against the interface
+  // Each pin is judged over windows in which the interface fixes its level, and left free
+  // around every change of state for the loss budget and the synchronizers. The windows come
+  // from the link stimulus and the alignments, not from the image's own state.
+
+  localparam real STATUS_SYNC_PS = 500000.0;
+  localparam real STREAM_TAIL_PS = 5.0e6;
+
+  int  status_windows [4] = '{0, 0, 0, 0};
+  int  status_wrong [4] = '{0, 0, 0, 0};
+
+  typedef struct {
+    real   time_ps;
+    string kind;
+    real   until_ps;
+  } disturbance_t;
+
+  disturbance_t disturbances [$];
+
+  function automatic bit pin_level(input int pin, input real t);
+    bit level;
+    level = 1'b0;
+    foreach (pin_edges[index])
+      if (pin_edges[index].pin == pin && pin_edges[index].time_ps <= t)
+        level = pin_edges[index].level;
+    return level;
+  endfunction
+
+  function automatic real first_edge(input int pin, input real from, input real to);
+    foreach (pin_edges[index])
+      if (pin_edges[index].pin == pin && pin_edges[index].time_ps > from
+          && pin_edges[index].time_ps < to)
+        return pin_edges[index].time_ps;
+    return -1.0;
+  endfunction
+
+  // one window in which a pin must hold one level
+  function automatic void judge_pin(input int pin, input bit level, input real from,
+                                    input real to, input string why);
+    real edge_ps;
+    if (to <= from) return;
+    status_windows[pin]++;
+    edge_ps = first_edge(pin, from, to);
+    if (pin_level(pin, from) == level && edge_ps < 0.0) return;
+    status_wrong[pin]++;
+    if (status_wrong[pin] <= 5)
+      $display("    status[%0d] must be %0d from %s to %s (%s), but %s", pin, level, us(from),
+               us(to), why, pin_level(pin, from) != level ? $sformatf("reads %0d at the start", !level)
+                                                          : $sformatf("changes at %s", us(edge_ps)));
+  endfunction
+
+  function automatic real next_disturbance(input real t, input real stop);
+    real next;
+    next = stop;
+    foreach (disturbances[index])
+      if (disturbances[index].time_ps > t && disturbances[index].time_ps < next)
+        next = disturbances[index].time_ps;
+    return next;
+  endfunction
+
+  function automatic real next_alignment(input real t, input real stop);
+    foreach (alignments[index])
+      if (alignments[index].time_ps > t && alignments[index].time_ps < stop)
+        return alignments[index].time_ps;
+    return stop;
+  endfunction
+
+  function automatic real next_segment(input real t, input real stop);
+    foreach (segments[index])
+      if (u_link.tick_time(segments[index].first_bit) > t
+          && u_link.tick_time(segments[index].first_bit) < stop)
+        return u_link.tick_time(segments[index].first_bit);
+    return stop;
+  endfunction
+
+  function automatic void add_disturbance(input real t, input string kind, input real recovered);
+    disturbance_t entry;
+    entry.time_ps = t;
+    entry.kind = kind;
+    entry.until_ps = recovered;
+    disturbances.push_back(entry);
+  endfunction
+
+  task automatic check_status_pins();
+    real stop, lock_ps, from, to, hold;
+    int  running;
+    string names [4] = '{"PLL lock", "all lanes in frame", "output active", "alarm"};
+
+    // leave the pins time to show the end of the stream
+    if (stream_end_ps + STREAM_TAIL_PS + real'(LOSS_BUDGET_TICKS) * TICK_PS + STATUS_SYNC_PS > $realtime)
+      #(stream_end_ps + STREAM_TAIL_PS + real'(LOSS_BUDGET_TICKS) * TICK_PS + STATUS_SYNC_PS - $realtime);
+    stop = $realtime;
+    $display("status pins against the interface");
+
+    // collect the faults, resets and the end of the stream
+    disturbances.delete();
+    foreach (losses[index]) add_disturbance(u_link.tick_time(losses[index].fault), "loss", -1.0);
+    if (fifo_fault_ps >= 0.0) add_disturbance(fifo_fault_ps, "slot FIFO fault", -1.0);
+    if (drift_alarm_ps >= 0.0) add_disturbance(drift_alarm_ps, "drift alarm", -1.0);
+    foreach (reset_records[index])
+      add_disturbance(u_link.tick_time(reset_records[index].start_tick),
+                      $sformatf("%s reset", domain_names[reset_records[index].domain]),
+                      active_again[index] > 0.0 ? active_again[index] : stop);
+    add_disturbance(stream_end_ps, "end of the stream", -1.0);
+
+    // PLL lock, free only while the board reset input is forced
+    lock_ps = -1.0;
+    foreach (pin_edges[index])
+      if (lock_ps < 0.0 && pin_edges[index].pin == 0 && pin_edges[index].level) lock_ps = pin_edges[index].time_ps;
+    from = lock_ps;
+    foreach (reset_records[index])
+      if (reset_records[index].domain == 4) begin
+        judge_pin(0, 1'b1, from, u_link.tick_time(reset_records[index].start_tick), "PLL locked");
+        from = reset_records[index].released + STATUS_SYNC_PS;
+      end
+    if (lock_ps >= 0.0) judge_pin(0, 1'b1, from, stop, "PLL locked");
+
+    // nothing in frame, active or alarmed before the forwarded clock starts
+    judge_pin(1, 1'b0, lock_ps + 1.0e6, link_start_ps, "no link yet");
+    judge_pin(2, 1'b0, lock_ps + 1.0e6, link_start_ps, "no link yet");
+    judge_pin(3, 1'b0, lock_ps + 1.0e6, link_start_ps, "no link yet");
+
+    // output running: every lane in frame, ramp at 1, no alarm unless an ERROR bit is set
+    running = 0;
+    foreach (pin_edges[index])
+      if (pin_edges[index].pin == 2 && pin_edges[index].level) begin
+        from = pin_edges[index].time_ps;
+        to = next_disturbance(from, stop);
+        running++;
+        judge_pin(2, 1'b1, from, to, "output running");
+        judge_pin(1, 1'b1, from, to, "output running");
+        if (error_set_ps >= from && error_set_ps < to) begin
+          judge_pin(3, 1'b0, from + STATUS_SYNC_PS, error_set_ps, "output running");
+          judge_pin(3, 1'b1, error_set_ps + STATUS_SYNC_PS,
+                    error_clear_ps > error_set_ps && error_clear_ps < to ? error_clear_ps : to,
+                    "ERROR[2] set by a read-back time-out");
+        end else begin
+          judge_pin(3, error_set_ps >= 0.0 && error_set_ps < from
+                       && !(error_clear_ps > error_set_ps && error_clear_ps < from),
+                    from + STATUS_SYNC_PS, to, "output running");
+        end
+      end
+    check(running > 0, $sformatf("status[2] output active rose %0d times", running));
+
+    // Ramped down after running: alarm high and nothing active until the next alignment.
+    // A reset leaves the pins free until its recovery.
+    foreach (disturbances[index]) begin
+      disturbance_t item;
+      bit ran;
+      item = disturbances[index];
+      if (item.until_ps >= 0.0 || item.kind == "drift alarm") continue;
+      ran = 1'b0;
+      foreach (pin_edges[edge_index])
+        if (pin_edges[edge_index].pin == 2 && pin_edges[edge_index].level
+            && pin_edges[edge_index].time_ps < item.time_ps)
+          ran = 1'b1;
+      if (!ran) begin
+        $display("    %s at %s: the output had not been active, so the alarm is not judged", item.kind,
+                 us(item.time_ps));
+        continue;
+      end
+      from = item.time_ps + real'(LOSS_BUDGET_TICKS) * TICK_PS + STATUS_SYNC_PS;
+      to = next_alignment(item.time_ps, stop);
+      foreach (disturbances[other])
+        if (disturbances[other].until_ps >= 0.0 && disturbances[other].time_ps > item.time_ps
+            && disturbances[other].time_ps < to)
+          to = disturbances[other].time_ps;
+      if (item.kind == "end of the stream")
+        check(to - from >= STREAM_TAIL_PS, $sformatf("status pins seen for %s after the end of the stream",
+                                                     us(to - from)));
+      judge_pin(2, 1'b0, from, to, $sformatf("ramped down after the %s", item.kind));
+      judge_pin(3, 1'b1, from, to, $sformatf("ramped down after the %s", item.kind));
+      if (item.kind != "slot FIFO fault")
+        judge_pin(1, 1'b0, from, next_segment(item.time_ps, to), $sformatf("link lost by the %s", item.kind));
+    end
+
+    foreach (names[pin])
+      check(status_wrong[pin] == 0,
+            $sformatf("status[%0d] %s as the interface says in %0d of %0d windows", pin, names[pin],
+                      status_windows[pin] - status_wrong[pin], status_windows[pin]));
+  endtask
+
+  // ---------------------------------------------------------------------------
   // progress
 
   initial begin
@@ -2229,6 +2440,7 @@ module tb_top;
       u_link.origin_ps = origin;
       axis_origin = origin;
       link_started = 1'b1;
+      link_start_ps = $realtime;
       note($sformatf("forwarded clock starts, %0d ticks before tick 0", u_link.preroll_ticks));
       stream_origin = origin;
       -> stream_start;
@@ -2297,8 +2509,8 @@ module tb_top;
     check(u_capture.late_changes == 0,
           $sformatf("dac_d changes only at DCI edges (%0d late changes)", u_capture.late_changes));
     check(u_host.miso_violations == 0,
-          $sformatf("MISO timing over %0d SPI transactions (%0d violations)", u_host.transactions,
-                    u_host.miso_violations));
+          $sformatf("MISO timing over %0d SPI transactions (%0d violations, %0d waited for the host)",
+                    u_host.transactions, u_host.miso_violations, u_host.waits));
     foreach (reset_records[index]) begin
       reset_record_t record;
       record = reset_records[index];
@@ -2331,6 +2543,7 @@ module tb_top;
                       gain_rounds.size() * gain_slots.size(), gain_log_path));
     read_statistics();
     if (stats_planned) check_statistics();
+    check_status_pins();
     if ($value$plusargs("dump_pins=%s", dump_path)) dump_pins(dump_path);
     close_dac_dump();
 
