@@ -19,6 +19,11 @@ BENCHES = {
                              "rtl/out/dac_tx.sv", "tb/out/tb_output.sv"],
 }
 # the benches use plain delays and wide test arithmetic; the RTL itself is linted with -Wall
+# vectors with a ramp of 64 steps, and the edges after which RAMP_STEP changes, counted from the
+# first cycle of the ramp
+STEP_SEED = 1
+STEP_OFFSETS = [-3, -2, -1, 0, 1, 2, 40]
+
 BENCH_WAIVERS = ["-Wno-fatal", "-Wno-WIDTH", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY"]
 
 
@@ -95,6 +100,28 @@ def main():
         passed, failed = tally(result.stdout, "tb_output seed %d" % seed)
         total_passed += passed
         total_failed += failed + (result.returncode != 0)
+
+    # RAMP_STEP written while a ramp runs, from just before the ramp start to its middle
+    vectors = os.path.join(BUILD, "vectors", "seed%d" % STEP_SEED)
+    with open(os.path.join(vectors, "settings.txt")) as handle:
+        step = int(handle.read().split()[1])
+    result = run([binary, "+dir=" + vectors], os.path.join(BUILD, "tb_output", "run_step_base.log"))
+    start = re.search(r"ramp rising from dp cycle (-?\d+)", result.stdout)
+    if step >= 4096 or start is None or int(start.group(1)) < 0:
+        print("ramp step change: seed %d gives no ramp to change (step %d), counted as a failure"
+              % (STEP_SEED, step), flush=True)
+        total_failed += 1
+    else:
+        first = int(start.group(1))
+        for offset in STEP_OFFSETS:
+            label = "tb_output, step %d to %d after dp cycle %d (ramp from %d)" % (
+                step, 3 * step + 7, first + offset, first)
+            result = run([binary, "+dir=" + vectors,
+                          "+step_change=%d,%d" % (first + offset, 3 * step + 7)],
+                         os.path.join(BUILD, "tb_output", "run_step%+d.log" % offset))
+            passed, failed = tally(result.stdout, label)
+            total_passed += passed
+            total_failed += failed + (result.returncode != 0)
 
     if args.planted:
         vectors = os.path.join(BUILD, "vectors", "seed1")

@@ -186,6 +186,80 @@ module tb_output;
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // ramp step per cycle
+  // With +step_change=C,V the step changes to V just after clk_dp edge C, at an arbitrary
+  // point of the cycle. Every cycle of the ramp-up must then add one step value to all six
+  // samples, the old one up to the change and the new one from a cycle that starts within
+  // four clk_dp edges of it. Cycles are counted as dp_cycle reads after their edge. The cycle
+  // that starts a ramp takes its steps one edge earlier than a running ramp, so a change just
+  // before the start shows one cycle later there.
+
+  int          change_cycle = -1000000;
+  int          change_value = -1;
+  int          ramp_start_cycle = -1;
+  int          ramp_cycles = 0;
+  int          first_rise_cycle = -1;
+  int          mixed_cycles = 0;
+  int          step_errors = 0;
+  int          first_new_cycle = -1;
+  logic [16:0] gain_before = '0;
+  logic        down_before = 1'b1;
+
+  initial begin
+    string setting;
+    if ($value$plusargs("step_change=%s", setting))
+      if ($sscanf(setting, "%d,%d", change_cycle, change_value) != 2)
+        $fatal(1, "+step_change takes CYCLE,VALUE");
+  end
+
+  always @(posedge clk_dp)
+    if (dp_cycle == change_cycle && change_value >= 0) begin
+      #(TICK + TICK / 3);
+      ramp_step = 17'(change_value);
+      $display("ramp step changed from %0d to %0d after dp cycle %0d", step_setting, change_value,
+               change_cycle);
+    end
+
+  // Sample the ramp gains half a cycle after each edge, when the edge's updates have settled.
+  // The gains after an edge were computed with the down flag of the cycle before it.
+  always @(negedge clk_dp) begin
+    int steps [$];
+    int step;
+    steps.delete();
+    if (!rst_dp && !down_before && (dut.up_active || dut.a[5] != gain_before)) begin
+      if (ramp_start_cycle < 0) ramp_start_cycle = dp_cycle;
+      for (int k = 0; k < DAC_PER_DP; k++) begin
+        int rise;
+        rise = int'(dut.a[k]) - (k == 0 ? int'(gain_before) : int'(dut.a[k - 1]));
+        if (rise != 0 && dut.a[k] != 17'(out_pkg::RAMP_FULL)) steps.push_back(rise);
+      end
+      if (steps.size() > 0) begin
+        if (ramp_cycles == 0) first_rise_cycle = dp_cycle;
+        ramp_cycles++;
+        step = steps[0];
+        foreach (steps[k]) if (steps[k] != step) step = -1;
+        if (step < 0) begin
+          mixed_cycles++;
+          if (mixed_cycles <= 5)
+            $display("  dp cycle %0d: the six ramp gains rise by different steps (%0d, %0d, %0d, %0d, %0d, %0d)",
+                     dp_cycle, int'(dut.a[0]) - int'(gain_before), int'(dut.a[1]) - int'(dut.a[0]),
+                     int'(dut.a[2]) - int'(dut.a[1]), int'(dut.a[3]) - int'(dut.a[2]),
+                     int'(dut.a[4]) - int'(dut.a[3]), int'(dut.a[5]) - int'(dut.a[4]));
+        end else if (change_value >= 0 && step == change_value && step != step_setting) begin
+          if (first_new_cycle < 0) first_new_cycle = dp_cycle;
+        end else if (step != step_setting || first_new_cycle >= 0) begin
+          step_errors++;
+          if (step_errors <= 5)
+            $display("  dp cycle %0d: ramp step %0d, expected %0d", dp_cycle, step,
+                     first_new_cycle >= 0 ? change_value : step_setting);
+        end
+      end
+    end
+    gain_before = dut.a[5];
+    down_before = dut.down;
+  end
+
   task automatic check(input bit condition, input string what);
     if (condition) begin
       passed++;
@@ -216,11 +290,24 @@ module tb_output;
     $display("read start %0d ticks after the first write; compared %0d DAC samples, %0d mismatches",
              spacing, compared, mismatches);
     check(spacing >= 6 && spacing <= 10, "read start inside the timed window");
-    check(mismatches == 0, "DAC samples equal the model");
+    $display("ramp rising from dp cycle %0d", ramp_start_cycle);
+    if (change_value < 0) begin
+      check(mismatches == 0, "DAC samples equal the model");
+    end else begin
+      $display("DAC samples not compared, because the model's vectors hold one ramp step");
+      check(first_new_cycle > change_cycle
+            && first_new_cycle <= (first_rise_cycle > change_cycle + 4 ? first_rise_cycle : change_cycle + 4),
+            $sformatf("new ramp step first used in dp cycle %0d, change after cycle %0d, first rise in cycle %0d",
+                      first_new_cycle, change_cycle, first_rise_cycle));
+    end
+    check((ramp_cycles > 0 || step_setting >= out_pkg::RAMP_FULL) && mixed_cycles == 0 && step_errors == 0,
+          $sformatf("ramp: %0d rising cycles, %0d with mixed steps, %0d with a wrong step",
+                    ramp_cycles, mixed_cycles, step_errors));
     check(!schedule_error, "sample 0 found where dp_start puts it");
     check(!fifo_error, "no DAC FIFO lap error");
-    check(clip_even == 32'(clips_even) && clip_odd == 32'(clips_odd),
-          $sformatf("clip counts %0d even %0d odd, model %0d and %0d", clip_even, clip_odd, clips_even, clips_odd));
+    if (change_value < 0)
+      check(clip_even == 32'(clips_even) && clip_odd == 32'(clips_odd),
+            $sformatf("clip counts %0d even %0d odd, model %0d and %0d", clip_even, clip_odd, clips_even, clips_odd));
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
