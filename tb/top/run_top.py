@@ -67,6 +67,8 @@ TB_DEFAULTS = {
     "writes": [],
     "captures": [],
     "statistics": False,
+    "gains_before_commit": [],
+    "reads": [],
 }
 
 FIFO_FAULTS = ("underflow", "overflow")
@@ -326,6 +328,8 @@ def write_plan(outdir, meta, config, settings, case_folder, link_path, link_cycl
     spi_lines = config_spi.script(config)
     if settings["lane_delay_taps"] is not None:
         spi_lines[-1:-1] = lane_delay_writes(settings["lane_delay_taps"])
+    if settings["gains_before_commit"]:
+        spi_lines[-1:-1] = early_gain_writes(config, settings["gains_before_commit"])
     with open(spi_path, "w") as handle:
         handle.write("\n".join(spi_lines) + "\n")
     lines.append(f"spi {spi_path}")
@@ -458,6 +462,25 @@ def lane_delay_writes(taps):
     if len(taps) != LANES or not all(0 <= int(tap) <= 127 for tap in taps):
         raise SystemExit(f"lane_delay_taps must list {LANES} taps of 0 to 127")
     return [f"w {LANE_DELAY + lane:04x} {int(tap):08x}" for lane, tap in enumerate(taps)]
+
+
+def early_gain_writes(config, slots):
+    """SLOT_GAIN writes of disabled slots with the gain that the mid-traffic commit gives them,
+    placed ahead of the first commit. The gain of a disabled slot never reaches the output, so
+    the model's reference holds, and the slot then shows at the pins from the first period in
+    which the image enables it."""
+    second = config.get("COMMIT")
+    if second is None or config["MANUAL_GAIN"] != 1:
+        raise SystemExit("gains_before_commit needs a mid-traffic commit in manual gain mode")
+    lines = []
+    for slot in slots:
+        slot = int(slot)
+        gain = int(second["SLOT_GAIN"][slot])
+        if config["SLOT_ENABLE"][slot] or not second["SLOT_ENABLE"][slot] or gain == 0:
+            raise SystemExit(f"gains_before_commit: slot {slot} must be disabled first, enabled by "
+                             f"the commit and get a gain from it")
+        lines.append(f"w {0x0180 + slot:04x} {gain:08x}")
+    return lines
 
 
 def longest_commit_us(block_length):
