@@ -67,6 +67,8 @@ def main():
     parser.add_argument("--seeds", type=int, default=4, help="vector sets for the output bench")
     parser.add_argument("--planted", action="store_true",
                         help="also run the output bench on a stream one cycle late, which must fail")
+    parser.add_argument("--aborts", action="store_true",
+                        help="run only the timebase bench's aborts in SCHEDULE")
     args = parser.parse_args()
 
     for tool in ("verilator",):
@@ -76,6 +78,17 @@ def main():
     total_passed = total_failed = 0
 
     binary = build("tb_timebase")
+    if args.aborts:
+        print("running tb_timebase +aborts", flush=True)
+        result = run([binary, "+aborts"], os.path.join(BUILD, "tb_timebase", "run_aborts.log"))
+        for line in result.stdout.splitlines():
+            if line.startswith(("  abort", "aborts", "FAIL")):
+                print(line, flush=True)
+        passed, failed = tally(result.stdout, "tb_timebase aborts")
+        failed += result.returncode != 0
+        print("%d passed, %d failed" % (passed, failed), flush=True)
+        sys.exit(1 if failed else 0)
+
     print("running tb_timebase", flush=True)
     result = run([binary], os.path.join(BUILD, "tb_timebase", "run.log"))
     passed, failed = tally(result.stdout, "tb_timebase")

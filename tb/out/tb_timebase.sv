@@ -238,8 +238,8 @@ module tb_timebase;
     repeat (cycles) @(posedge clk_ts);
   endtask
 
-  // reset every domain, release in a random order, align, return the latency error in ps
-  task automatic align_once(input int target, output longint error_ps, output bit ok);
+  // reset every domain, release in a random order, arm and start the link
+  task automatic arm_alignment(input int target);
     longint t_ready;
     link_running = 0;
     link_epoch++;
@@ -265,6 +265,11 @@ module tb_timebase;
     t_ready = $time + 40 * TICK;
     frame_zero = (t_ready - link_phase) / (320 * TICK) + 1;
     link_running = 1;
+  endtask
+
+  // align once and return the latency error in ps
+  task automatic align_once(input int target, output longint error_ps, output bit ok);
+    arm_alignment(target);
 
     fork : wait_align
       begin wait (aligned); end
@@ -288,13 +293,102 @@ module tb_timebase;
     expected = int'((first_bit_time(last_frame) - link_phase - last_frame * 320 * TICK) / TICK);
   endtask
 
+  // ---------------------------------------------------------------------------
+  // start windows after an abort
+  // The alignment is aborted in SCHEDULE, by a dropped request or by a datapath reset (a slip),
+  // from 16 clk_ts cycles before a window's match to 4 after it. The abort takes effect at the
+  // clk_dp edge at which the state reads IDLE, and no window may be taken after that edge. A
+  // window taken by that edge itself is counted apart and not judged, because the clk_ts side
+  // cannot learn of the abort before it.
+
+  bit     debug = 0;
+  int     at_edge = 0;
+  real    dp_fire_time = -1.0;
+  real    read_fire_time = -1.0;
+
+  always @(posedge dp_start_early) dp_fire_time = $realtime;
+  always @(posedge rd_start) read_fire_time = $realtime;
+
+  task automatic abort_run(input int cause, input int window, input int lead, output int late,
+                           output bit placed);
+    logic [14:0] match;
+    real cause_time, abort_time;
+    late = 0;
+    placed = 1'b0;
+    arm_alignment(LATENCY_MIN + 100 + int'($urandom % 300));
+    fork : wait_schedule
+      begin wait (int'(timebase.state) == 3); end
+      begin wait_ts(8000); end
+    join_any
+    disable wait_schedule;
+    if (int'(timebase.state) != 3) return;
+
+    // meet the match of the chosen window, lead clk_ts cycles early
+    match = 15'((window == 0 ? timebase.dp_match : timebase.read_match) - 15'(lead));
+    fork : wait_match
+      begin
+        do @(posedge clk_ts); while (timebase.count_late != match);
+      end
+      begin wait_ts(16000); end
+    join_any
+    disable wait_match;
+    if (timebase.count_late != match || int'(timebase.state) != 3) return;
+    #(TICK / 2);
+    dp_fire_time = -1.0;
+    read_fire_time = -1.0;
+    cause_time = $realtime;
+    if (cause == 0) align_request = 0;
+    else rst_dp = 1;
+    wait (int'(timebase.state) == 0);
+    abort_time = $realtime;
+    placed = 1'b1;
+    wait_ts(80);
+    if (dp_fire_time > abort_time) late++;
+    if (read_fire_time > abort_time) late++;
+    if (dp_fire_time == abort_time || read_fire_time == abort_time) at_edge++;
+    if (late > 0 || dp_fire_time == abort_time || read_fire_time == abort_time || debug)
+      $display("  abort by %s %0d clk_ts cycles before the %s match: state IDLE %.1f ns after the cause, dp_start_early %s, rd_start %s",
+               cause == 0 ? "a dropped request" : "a datapath reset", lead,
+               window == 0 ? "dp_start" : "read", (abort_time - cause_time) / 1000.0,
+               dp_fire_time < 0.0 ? "not taken" : $sformatf("taken %.1f ns after the abort", (dp_fire_time - abort_time) / 1000.0),
+               read_fire_time < 0.0 ? "not taken" : $sformatf("taken %.1f ns after the abort", (read_fire_time - abort_time) / 1000.0));
+    rst_dp = 0;
+  endtask
+
+  task automatic abort_sweep();
+    int late, late_runs, runs, unplaced;
+    bit placed;
+    late_runs = 0;
+    runs = 0;
+    unplaced = 0;
+    for (int cause = 0; cause < 2; cause++)
+      for (int window = 0; window < 2; window++)
+        for (int lead = 16; lead >= -4; lead--) begin
+          abort_run(cause, window, lead, late, placed);
+          runs++;
+          if (!placed) unplaced++;
+          if (late > 0) late_runs++;
+        end
+    $display("aborts: %0d runs, %0d not placed, %0d with a window taken after the abort, %0d at its edge",
+             runs, unplaced, late_runs, at_edge);
+    check(unplaced == 0, $sformatf("every abort placed in SCHEDULE before its match (%0d not)", unplaced));
+    check(late_runs == 0, $sformatf("no start window taken after an abort (%0d of %0d runs)", late_runs, runs));
+  endtask
+
   longint error_ps, low_ps, high_ps, all_low, all_high;
   bit     ok;
   int     phases, runs;
-  bit     debug = 0;
 
   initial begin
     $display("timebase bench: tick %0d ps, latency minimum %0d ticks", TICK, LATENCY_MIN);
+    if ($test$plusargs("aborts")) begin
+      dp_offset = 1;
+      dac_offset = 1;
+      link_phase = 777;
+      abort_sweep();
+      $display("%0d passed, %0d failed", passed, failed);
+      $finish;
+    end
     all_low  = 64'h7fffffff;
     all_high = -64'h7fffffff;
 

@@ -420,6 +420,19 @@ def write_plan(outdir, meta, config, settings, case_folder, link_path, link_cycl
             int(item.get("bit", 0))
         lines.append(f"write {at_tick} {int(item['address']):04x} {int(item['data']):08x}")
 
+    for item in settings["reads"]:
+        unknown = set(item) - {"frame", "bit", "slot", "count"}
+        if unknown:
+            raise SystemExit(f"unknown read keys: {', '.join(sorted(unknown))}")
+        slot = int(item["slot"])
+        at_tick = meta["segments"][0]["first_bit_tick"] + FRAME_TICKS * int(item["frame"]) + \
+            int(item.get("bit", 0))
+        before = int(config["SLOT_GAIN"][slot])
+        after = int(config.get("COMMIT", config)["SLOT_GAIN"][slot])
+        if config["MANUAL_GAIN"] != 1:
+            raise SystemExit("reads of SLOT_GAIN need manual gain mode, where the gains are known")
+        lines.append(f"read_gain {at_tick} {0x0180 + slot:04x} {int(item['count'])} {before} {after}")
+
     first_slot = next((s for s, on in enumerate(config["SLOT_ENABLE"]) if on), 0)
     for item in resets:
         domain = item["domain"]

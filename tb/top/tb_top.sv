@@ -148,6 +148,16 @@ module tb_top;
   plan_write_t plan_writes [$];
 
   typedef struct {
+    longint at_tick;
+    int     address;
+    int     count;
+    int     old_gain;
+    int     new_gain;
+  } plan_read_t;
+
+  plan_read_t plan_reads [$];
+
+  typedef struct {
     int     tap;
     int     source;
     int     pretrigger;
@@ -265,6 +275,12 @@ module tb_top;
           plan_write_t item;
           code = $fscanf(fd, "%d %h %h", item.at_tick, item.address, item.data);
           plan_writes.push_back(item);
+        end
+        "read_gain": begin
+          plan_read_t item;
+          code = $fscanf(fd, "%d %h %d %d %d", item.at_tick, item.address, item.count, item.old_gain,
+                         item.new_gain);
+          plan_reads.push_back(item);
         end
         "commit": code = $fscanf(fd, "%s %d %d", commit_path, commit_write_tick, commit_period);
         "gainslot": begin
@@ -664,6 +680,7 @@ module tb_top;
   longint request_cycles [$];
   real    request_times [$];
   longint swap_cycles [$];
+  real    swap_times [$];
   real    control_write_ps = -1.0;
 
   always @(posedge u_dut.clk_dp) begin
@@ -681,7 +698,10 @@ module tb_top;
       request_cycles.push_back(dp_cycle);
       request_times.push_back(dp_edge_ps);
     end
-    if (`DUT_DP_CONTROL.bank_swap === 1'b1) swap_cycles.push_back(dp_cycle);
+    if (`DUT_DP_CONTROL.bank_swap === 1'b1) begin
+      swap_cycles.push_back(dp_cycle);
+      swap_times.push_back(dp_edge_ps);
+    end
   end
 
   // first cycle of datapath period k after dp_start
@@ -917,6 +937,75 @@ module tb_top;
     end
     $fclose(fd);
   endtask
+
+  // ---------------------------------------------------------------------------
+  // manual gains read back in mid-traffic
+  // Each read must return the gain before or after the commit, never 0xDEAD0000, and once the
+  // new gain has been read the old one must not come back.
+
+  // Answer time of the slot gain unit in clk_dp cycles, and reads that met threshold work,
+  // printed for diagnosis. The netlist keeps neither signal.
+  int  answer_cycles = -1;
+  int  answer_longest = 0;
+  int  answers_in_work = 0;
+  bit  answer_in_work = 1'b0;
+
+`ifdef RESET_MONITOR
+  always @(posedge u_dut.clk_dp) begin
+    if (u_dut.u_slot_gain.readback_request === 1'b1) begin
+      answer_cycles = 0;
+      answer_in_work = 1'b0;
+    end else if (answer_cycles >= 0) begin
+      answer_cycles++;
+    end
+    if (answer_cycles >= 0 && u_dut.u_slot_gain.controller.job_busy === 1'b1) answer_in_work = 1'b1;
+    if (answer_cycles >= 0 && u_dut.u_slot_gain.readback_valid === 1'b1) begin
+      if (plan_reads.size() > 0 && answer_cycles > answer_longest) answer_longest = answer_cycles;
+      if (plan_reads.size() > 0 && answer_in_work) answers_in_work++;
+      answer_cycles = -1;
+    end
+  end
+`endif
+
+  int  gain_plan_reads = 0;
+  int  gain_plan_wrong = 0;
+  int  gain_plan_timeouts = 0;
+  bit  plan_reads_finished = 1'b0;
+
+  initial begin
+    wait (link_started);
+    foreach (plan_reads[index]) begin
+      bit switched;
+      switched = 1'b0;
+      if (u_link.tick_time(plan_reads[index].at_tick) > $realtime)
+        #(u_link.tick_time(plan_reads[index].at_tick) - $realtime);
+      note($sformatf("host reads 0x%04h %0d times", plan_reads[index].address, plan_reads[index].count));
+      for (int k = 0; k < plan_reads[index].count; k++) begin
+        logic [31:0] value;
+        real start;
+        claim_spi();
+        start = $realtime;
+        read_register(15'(plan_reads[index].address), value);
+        release_spi();
+        gain_plan_reads++;
+        if (value === 32'hDEAD_0000) begin
+          gain_plan_timeouts++;
+          $display("  [%s] read %0d of 0x%04h timed out (0xDEAD0000)", us(start), k,
+                   plan_reads[index].address);
+        end else if (value === 32'(plan_reads[index].new_gain)) begin
+          if (!switched) note($sformatf("read of 0x%04h starting %s returns the new gain %0d",
+                                        plan_reads[index].address, us(start), value));
+          switched = 1'b1;
+        end else if (value !== 32'(plan_reads[index].old_gain) || switched) begin
+          gain_plan_wrong++;
+          $display("  [%s] read %0d of 0x%04h returns 0x%08h, gain %0d before a commit and %0d after it",
+                   us(start), k, plan_reads[index].address, value, plan_reads[index].old_gain,
+                   plan_reads[index].new_gain);
+        end
+      end
+    end
+    plan_reads_finished = 1'b1;
+  end
 
   // ---------------------------------------------------------------------------
   // domain resets through the RESET register in mid-traffic
@@ -1163,6 +1252,8 @@ module tb_top;
   // domain resets. Each write claims the host, because the commit's polls and the gain
   // read-back run at the same time in a case with a commit.
 
+  real planned_commit_ps = -1.0;
+
   initial begin
     wait (link_started);
     foreach (plan_writes[index]) begin
@@ -1171,10 +1262,26 @@ module tb_top;
       note($sformatf("host writes 0x%08h to 0x%04h", plan_writes[index].data,
                      plan_writes[index].address));
       claim_spi();
+      if (plan_writes[index].address == 'h0002 && plan_writes[index].data[0]) planned_commit_ps = $realtime;
       write_register(15'(plan_writes[index].address), plan_writes[index].data);
       release_spi();
     end
   end
+
+  // A commit requested by a planned CONTROL write must have switched by the end of the run.
+  task automatic report_planned_commit();
+    logic [31:0] value;
+    real swap_ps;
+    if (planned_commit_ps < 0.0) return;
+    swap_ps = -1.0;
+    foreach (swap_times[index])
+      if (swap_ps < 0.0 && swap_times[index] > planned_commit_ps) swap_ps = swap_times[index];
+    read_register(15'h0002, value);
+    $display("  the commit of the planned CONTROL write at %s swapped the pulse bank at %s",
+             us(planned_commit_ps), swap_ps < 0.0 ? "no time" : us(swap_ps));
+    check(!value[0] && swap_ps > 0.0,
+          $sformatf("commit of the planned CONTROL write completed, CONTROL 0x%08h at the end", value));
+  endtask
 
   // ---------------------------------------------------------------------------
   // CLKDIVF phase of the link gearing
@@ -2537,10 +2644,19 @@ module tb_top;
     if (lane_error_path != "") check_lane_errors(lane_error_path);
     report_divider_phase();
     if (fifo_fault_expected != "") report_drift();
+    if (plan_reads.size() > 0) begin
+      wait (plan_reads_finished);
+      $display("  slot gain unit: longest answer %0d clk_dp cycles after the request, %0d answers met threshold work",
+               answer_longest, answers_in_work);
+      check(gain_plan_wrong == 0 && gain_plan_timeouts == 0,
+            $sformatf("%0d SLOT_GAIN reads in mid-traffic: %0d read-back time-outs, %0d other values than the gain in force",
+                      gain_plan_reads, gain_plan_timeouts, gain_plan_wrong));
+    end
     if (gain_rounds.size() > 0)
       check(gain_reads_done == gain_rounds.size() * gain_slots.size(),
             $sformatf("%0d of %0d planned SLOT_GAIN reads logged to %s for run_top.py", gain_reads_done,
                       gain_rounds.size() * gain_slots.size(), gain_log_path));
+    report_planned_commit();
     read_statistics();
     if (stats_planned) check_statistics();
     check_status_pins();
