@@ -16,6 +16,7 @@ COMPARED = re.compile(r"pass: (.+?): (\d+) samples compared, 0 mismatches")
 FIFO = re.compile(r"^slot FIFO: (\d+) overflows, (\d+) underflows$")
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$")
 ALARM = re.compile(r"status\[3\] alarm ([01])$")
+STREAM_END = "link stream ended"
 CLIPS = re.compile(r"(?:pass|FAIL): (CLIP_EVEN|CLIP_ODD) reads (\d+), model (\d+)$")
 
 
@@ -43,7 +44,11 @@ def run_case(folder, timeout, rtl):
     fifo = [FIFO.match(line.strip()) for line in lines]
     fifo = [m for m in fifo if m]
     compared = sum(int(m.group(2)) for m in (COMPARED.search(line) for line in lines) if m)
+    # alarm pin edges before and after the end of the stream, which stops the link clock
+    ended = next((n for n, line in enumerate(lines) if STREAM_END in line), len(lines))
     alarm = [m.group(1) for m in (ALARM.search(line.strip()) for line in lines) if m]
+    alarm_before = [m.group(1) for m in (ALARM.search(line.strip()) for line in lines[:ended]) if m]
+    alarm_after = [m.group(1) for m in (ALARM.search(line.strip()) for line in lines[ended:]) if m]
     clips = {m.group(1): (int(m.group(2)), int(m.group(3)))
              for m in (CLIPS.search(line.strip()) for line in lines) if m}
     meta_path = os.path.join(ROOT, "build", "tbtop", case, "meta.json")
@@ -77,11 +82,16 @@ def run_case(folder, timeout, rtl):
     if clean and (overflows != 0 or underflows != 0):
         problems.append(f"slot FIFO {overflows} overflows, {underflows} underflows")
 
-    # The alarm pin covers the DAC FIFO's lap tag error, which a DAC FIFO overflow or
-    # underflow sets and only a new read start clears, so a clean case must never raise it.
-    rises = alarm.count("1")
+    # A clean case must not raise the alarm while the stream runs. The output ramps down after
+    # the end of the stream, and the pin must then rise and stay high.
+    rises = alarm_before.count("1")
     if clean and rises:
-        problems.append(f"status[3] alarm rose {rises} time" + ("s" if rises != 1 else ""))
+        problems.append(f"status[3] alarm rose {rises} time" + ("s" if rises != 1 else "")
+                        + " before the end of the stream")
+    if ended == len(lines):
+        problems.append("no end of the stream in the log")
+    elif clean and (not alarm_after or alarm_after[-1] != "1"):
+        problems.append("status[3] alarm not high after the end of the stream")
     record = {
         "case": case,
         "result": "pass" if not problems else "FAIL: " + ", ".join(problems),
@@ -98,7 +108,8 @@ def run_case(folder, timeout, rtl):
     }
     say(f"{case}: {record['result']}, {record['link_us']:.0f} us of link, {compared} DAC samples "
         f"compared, slot FIFO {overflows} overflows and {underflows} underflows, "
-        f"status[3] alarm {rises} rises, {seconds:.0f} s")
+        f"status[3] alarm {rises} rises before the end of the stream, "
+        f"{'high' if alarm_after and alarm_after[-1] == '1' else 'not high'} after it, {seconds:.0f} s")
     return record
 
 
@@ -115,7 +126,7 @@ def main():
     commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], cwd=ROOT,
                             capture_output=True, text=True).stdout.strip()
     lines = [f"Full-length runs at commit {commit}, written by scripts/full_runs.py", "",
-             "| Case | Result | Link (us) | DAC samples | Compared | FIFO over/under | Alarm rises | "
+             "| Case | Result | Link (us) | DAC samples | Compared | FIFO over/under | Alarm rises in the stream | "
              "CLIP_EVEN/CLIP_ODD (model) | Checks | Wall (s) |",
              "|---|---|---|---|---|---|---|---|---|---|"]
     for r in records:

@@ -191,9 +191,12 @@ module ifagg_top (
   longint t0_tick = -1;
   bit     in_frame = 1'b0;
 
+  real    last_link_edge = 0.0;
+
   always @(link_clk) begin
     real    bit_start;
     longint start_tick;
+    last_link_edge = $realtime;
     bit_start = $realtime - TICK_PS / 2.0;
     if (link_d[0] && zeros >= 200) begin
       frames++;
@@ -259,7 +262,18 @@ module ifagg_top (
     dac_d = dac0_tick >= 0 && m >= 0 && m < samples ? reference[int'(m)] : 16'h0;
   endfunction
 
-  assign status = {1'b0, dac0_tick >= 0 && tick_now >= dac0_tick, in_frame, pll_lock};
+  // leave frame when the forwarded clock stops
+  always begin
+    #(10000.0);
+    if (in_frame && $realtime - last_link_edge > 100000.0) in_frame = 1'b0;
+  end
+
+  // active from the first sample while in frame, and the alarm once that has ended
+  logic output_ran, output_active;
+
+  assign output_ran    = dac0_tick >= 0 && tick_now >= dac0_tick;
+  assign output_active = output_ran && in_frame;
+  assign status        = {output_ran && !output_active, output_active, in_frame, pll_lock};
 endmodule
 
 module stub_timebase (

@@ -565,16 +565,22 @@ module tb_top;
   // ---------------------------------------------------------------------------
   // register access
 
-  // A read-back time-out sets ERROR[2], and a write of that bit to ERROR clears it. The status
-  // pin check needs both times.
+  // A read-back time-out sets ERROR[2] during the read that returns 0xDEAD0000, and a write of
+  // that bit to ERROR clears it. The status pin check needs these times.
   real error_set_ps = -1.0;
+  real error_seen_ps = -1.0;
   real error_clear_ps = -1.0;
   real link_start_ps = -1.0;
   real stream_end_ps = -1.0;
 
   task automatic read_register(input logic [14:0] address, output logic [31:0] data);
+    real start;
+    start = $realtime;
     u_host.read(address, data);
-    if (data === 32'hDEAD_0000 && error_set_ps < 0.0) error_set_ps = $realtime;
+    if (data === 32'hDEAD_0000 && error_set_ps < 0.0) begin
+      error_set_ps = start;
+      error_seen_ps = $realtime;
+    end
   endtask
 
   task automatic write_register(input logic [14:0] address, input logic [31:0] data);
@@ -2432,7 +2438,7 @@ module tb_top;
         judge_pin(1, 1'b1, from, to, "output running");
         if (error_set_ps >= from && error_set_ps < to) begin
           judge_pin(3, 1'b0, from + STATUS_SYNC_PS, error_set_ps, "output running");
-          judge_pin(3, 1'b1, error_set_ps + STATUS_SYNC_PS,
+          judge_pin(3, 1'b1, error_seen_ps + STATUS_SYNC_PS,
                     error_clear_ps > error_set_ps && error_clear_ps < to ? error_clear_ps : to,
                     "ERROR[2] set by a read-back time-out");
         end else begin
