@@ -153,4 +153,29 @@ CHECKS = [
     {"name": "top-slots52-off", "command": "python3 tb/top/run_top.py slots52_off",
      "timeout": 900},
     {"name": "top-agc-off52", "command": "python3 tb/top/run_top.py agc_off52", "timeout": 900},
+
+    # enable timing, read-back during threshold work, a commit through a loss, start windows
+    {"name": "top-commit-enable52-gain", "command": "python3 tb/top/run_top.py commit_enable52_gain",
+     "timeout": 900},
+    {"name": "top-readback-threshold52",
+     "command": "python3 tb/top/run_top.py readback_threshold52", "timeout": 900,
+     "known_miss": "in manual gain mode the controller's threshold work delays a SLOT_GAIN read to "
+                   "24 clk_dp cycles, so 2 of 216 reads at 15 MHz return 0xDEAD0000 and set "
+                   "ERROR[2], and the alarm pin ignores the ERROR bits (design review row 51)"},
+    {"name": "top-agc-commit-loss", "command": "python3 tb/top/run_top.py agc_commit_loss",
+     "timeout": 900},
+    {"name": "timebase-aborts", "command": "python3 tb/out/run.py --aborts", "timeout": 300,
+     "known_miss": "a start window of the timebase is still taken up to 28.7 ns after the clk_dp "
+                   "state has left SCHEDULE on a dropped request or a datapath reset, in 21 of "
+                   "84 aborts"},
 ]
+
+# The alarm pin does not rise while the output is ramped down after the link had been running,
+# which every top-level case shows at the end of its stream (design review row 51).
+ALARM_MISS = ("status[3] stays low while the output is ramped down after a loss and after the "
+              "end of the stream (design review row 51)")
+
+for entry in CHECKS:
+    if entry["name"].startswith("top-") and entry["name"] != "top-selftest" \
+            and "known_miss" not in entry:
+        entry["known_miss"] = ALARM_MISS

@@ -12,8 +12,9 @@ Around the image sit four parts, all in ``tb/top/``:
    * - File
      - Part
    * - ``spi_master.sv``
-     - SPI host in mode 0 at 15 MHz, with reads, writes and cut-short transactions. It checks
-       that MISO only changes inside its window after each rising SCK edge.
+     - SPI host in mode 0 at 15 MHz, with reads, writes and cut-short transactions. It serves
+       one transaction at a time, whichever part of the testbench asks, and checks that MISO
+       only changes inside its window after each rising SCK edge.
    * - ``link_driver.sv``
      - Link transmitter. It plays ``link.hex`` bit by bit on the 20 lanes and the forwarded
        clock, with lane skew, phase wander and clock stops.
@@ -176,6 +177,14 @@ settings below, which a case can override under the ``testbench`` key of its ``c
      - none
      - Register writes in mid-traffic, each with ``frame``, ``bit``, ``address`` and ``data``.
        The SPI host serves one access at a time, so keep them a few frames clear of the resets.
+   * - ``reads``
+     - none
+     - SLOT_GAIN reads in mid-traffic in manual gain mode, each entry with ``frame``, ``bit``,
+       ``slot`` and ``count``. The reads run back to back from that tick (see Gain read-back)
+   * - ``gains_before_commit``
+     - none
+     - Slots that the mid-traffic commit enables and whose manual gain from that commit is
+       written with the first configuration already (see Commit map timing)
 
 With the defaults the link swings by about ``2D`` (100 ns) after an alignment at ``+D`` in a case
 of 50 frames, which the slot FIFO must absorb. The wander is far faster than a real one so that a
@@ -280,8 +289,9 @@ Checks
      - ERROR[3:0] reads 0 at the end, so no configuration write was refused and no read-back
        timed out
 
-The statistics registers, STATUS and the status pin edges are printed but not judged, and so are the statistics registers
-unless the case sets ``testbench.statistics`` (see Capture and statistics).
+STATUS is printed but not judged, and so are the statistics registers unless the case sets
+``testbench.statistics`` (see Capture and statistics). The status pins are judged in every
+case (see Status pins).
 
 The commit limit follows from the commit rule of automatic gain mode (Gain control and
 feedback, Configuration commit). A request whose builder ends one period after a block end
@@ -306,6 +316,59 @@ Two plusargs plant errors in these checks:
    * - ``+idle_gap=N``
      - ticks ``N`` to ``N + 64`` cut out of the window that holds them
      - Idle output, when the pins there are not zero
+
+Status pins
+-----------
+
+The testbench notes every edge of ``status[3:0]`` and judges the pins at the end of the run
+against the interface (Interface, Ports). Each pin must hold one level over a window in which
+the interface fixes it. The windows start and end at events that the testbench knows from the
+stimulus and its probes: the PLL lock, the start of the forwarded clock, the alignments, the
+fault tick of every loss, the slot FIFO fault and drift alarm of a drift case, the RESET write of
+every domain reset and the end of the stream, which stops the forwarded clock in every case.
+The pins are free around each event for the loss budget of 983 ticks and 500 ns for the
+synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - ``status[0]``
+     - ``status[1]``
+     - ``status[2]``
+     - ``status[3]``
+   * - From 1 us after the PLL lock to the start of the forwarded clock
+     - 1
+     - 0
+     - 0
+     - 0
+   * - Output running, from a rise of ``status[2]`` to the next event
+     - 1
+     - 1
+     - 1
+     - 0, or 1 from a read that returned 0xDEAD0000 until ERROR[2] is cleared
+   * - Ramped down, from 983 ticks and 500 ns after a loss, a slot FIFO fault or the end of
+       the stream to the next alignment or reset
+     - 1
+     - 0 until the next segment starts, free after a slot FIFO fault
+     - 0
+     - 1
+
+A ramp-down counts only when ``status[2]`` rose before it, because the interface raises the
+alarm only after the link had been running. The check also fails when ``status[2]`` never rises
+or when the pins were watched for less than 5 us after the ramp-down at the end of the stream.
+The testbench waits for that time before it evaluates the pins. A domain reset leaves every pin
+free from its RESET write until the output is active again, and a control reset also frees
+``status[0]``, because the forced board reset input clears the status register. The check
+prints the first five windows of each pin that fail and one line per pin with the number of
+windows that held.
+
+The image of this release drives ``status[3]`` from the drift alarm and the datapath's error
+flags only, so the alarm windows fail in every case, at the latest after the end of the stream
+(design review row 51). A copy of the RTL whose alarm is the drift alarm, any ERROR bit and the
+output below full scale after it had been active passes the check in ``smoke``, ``lane_loss``,
+``all_lane_loss``, ``resets``, ``drift_underflow`` and ``readback_threshold52``. That copy is
+not committed.
 
 Loss cases
 ----------
@@ -570,10 +633,13 @@ Gain read-back
 --------------
 
 A case with ``gain_reads`` reads SLOT_GAIN of every slot that is enabled in either
-configuration, in rounds that start at the ticks listed in ``meta.json``. The read-back and the
-mid-traffic commit share the SPI host, and each claims it for one transaction at a time. The
-commit claims it 5 us before its timed CONTROL write, which is longer than a read, so a round
-cannot move the request. The testbench writes every read to ``gain_reads.txt`` with the tick at
+configuration, in rounds that start at the ticks listed in ``meta.json``. The host model never
+lets two transactions overlap. Every part that needs the host in mid-traffic (the commit, the
+read-back rounds, the planned writes and reads, the capture and the statistics reads) also
+claims it for a transaction or a timed sequence, so that no other part can slip in between.
+The commit claims it 5 us before its timed CONTROL write, which is longer than a read, so a
+round cannot move the request. The MISO timing line gives the number of transactions that had
+to wait for the host itself, which stays 0 while every part claims it. The testbench writes every read to ``gain_reads.txt`` with the tick at
 which it started, the alignment in force and the datapath periods at its start and end, counted
 as for the commit request. After the simulation ``run_top.py`` checks the file with
 ``tb/top/gain_check.py``:
@@ -602,6 +668,13 @@ as for the commit request. After the simulation ``run_top.py`` checks the file w
 A read whose alignment changed during the transaction, an alignment on a frame above 5, a
 missing ``gain_reads.txt`` or a run without reads fails. The pins are taken from the
 ``+dump_pins`` file, which ``run_top.py`` requests for every case with ``expect``.
+
+The ``reads`` setting of a case in manual gain mode reads SLOT_GAIN of one slot ``count`` times
+back to back. Each read must return the manual gain before or after the mid-traffic commit
+(the same value in a case without one), never 0xDEAD0000, and once the new gain has been read
+the old one must not come back. The testbench also prints the longest answer of the slot gain
+unit in clk_dp cycles from its request and the number of answers that met threshold work of
+the gain controller, both from probes that only the RTL has.
 
 Capture and statistics
 ----------------------
@@ -887,7 +960,24 @@ Cases
        feedback (Feedback budget) for the 52-slot plan of the case. The other inputs follow
        the rule of the model's hot carrier run: drawn from -40 to -15 dBFS, held 3 dB inside
        the AGC range and at least 3 dB above the input at which the gain would reach
-       ``g_min``, then rounded down to 0.1 dB.
+       ``g_min``, then rounded down to 0.1 dB. The statistics are compared with the model as
+       well, CANCEL_ENERGY included, while the read-back rounds run.
+   * - ``commit_enable52_gain``
+     - As ``commit_enable52``, with the manual gains that the commit gives slots 48 to 51
+       written with the first configuration (``gains_before_commit``), so each of the four
+       slots reaches the pins from the first period in which the image enables it (see Commit
+       map timing)
+   * - ``readback_threshold52``
+     - 52 slots in manual gain mode, nine commits that change no register, written as CONTROL
+       in mid-traffic 150 frames apart, and 24 reads of SLOT_GAIN[20] back to back from 6
+       frames after each write, 216 reads in all. Each commit stages every manual gain again,
+       so the gain controller computes the hot thresholds while the reads run (see Read-back
+       during threshold work)
+   * - ``agc_commit_loss``
+     - As ``agc_loss`` with the loss at frame 590 and the return at frame 670, and a commit
+       requested at frame 428, after the ramp has opened, that changes only the bin of
+       disabled slot 40. Its builder ends at frame 568, so it waits for the block end 3,072
+       when the link is lost (see Commit through a loss)
 
 The full-size versions run outside CI with ``make top-long``: ``agc_auto_long``,
 ``agc_step_long``, ``agc_hot_long``, ``agc_loss_long`` and ``agc_commit_long`` use 48 slots and
@@ -1007,9 +1097,76 @@ SPI host runs at 15 MHz.
 The slot gain unit's own answer time is measured by ``tb/gain/readback_time.py --case
 automatic`` and ``--case manual`` (Slot power detectors and gain, Read-back and status). The
 automatic case must stay within 21 cycles, and ``--planted`` reruns it with a bound of 20,
-which must fail. The manual case fails at 25 cycles and stays in CI as a known miss. The two
-benches together cover a read at the worst case, but no single simulation has a real slot gain
-unit behind a real SPI read.
+which must fail. The manual case fails at 25 cycles and stays in CI as a known miss.
+
+Read-back during threshold work
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top-level case ``readback_threshold52`` puts a real SPI read at 15 MHz in front of a real
+slot gain unit while the gain controller computes hot thresholds for staged manual gains. Each
+of its nine commits stages all 52 manual gains, and 24 reads of SLOT_GAIN[20] follow each
+CONTROL write. Of the 216 reads, 146 answers met threshold work, the longest answer took 24
+clk_dp cycles from the request, and 2 reads returned 0xDEAD0000 and set ERROR[2]. A trial with
+one commit and 36 reads had 9 answers during threshold work, none longer than 21 cycles, and
+twelve start offsets of 1 to 233 ticks gave the same result, so the case needs the nine
+commits to meet the slow answers. It stays in CI as a known miss.
+
+Output section benches
+----------------------
+
+``tb/out/run.py`` runs the timebase bench ``tb_timebase`` and the output bench ``tb_output``
+(CI check ``output-developer``), and with ``--aborts`` only the timebase bench's aborts (CI
+check ``timebase-aborts``).
+
+RAMP_STEP write during a ramp
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In every run of ``tb_output`` the bench reads the six ramp gains of each clk_dp cycle half a
+cycle after its edge and checks that every sample of a rising cycle adds the same step, apart
+from a sample clamped at full scale. ``+step_change=C,V`` changes the step input to ``V`` one
+and a third ticks after clk_dp edge ``C``, which stands for a RAMP_STEP write that reaches the
+output chain in the middle of a ramp. The bench then checks that the old step holds up to the
+change and the new one from a cycle that starts within four clk_dp edges of it, and it does not
+compare the DAC samples or the clip counts, whose vectors hold one step. The runner plays the
+vectors of seed 1 (step 64, a ramp of 171 cycles) with the step changed to 199 after the edges
+3, 2 and 1 before the ramp's first rising cycle, at it, 1 and 2 after it and 40 after it. All
+seven runs pass. The cycle that starts a ramp takes its steps one edge earlier than a running
+ramp, so a change three edges before the start first shows in the cycle after it.
+
+A copy of ``output_chain`` that forms the multiples 4 to 6 of the step from a register one cycle
+late fails the check: with the change at the ramp start and 40 cycles into the ramp, one cycle
+each rises by 199, 199, 199, -341, 64 and 64. The copy is not committed. The crossing of
+RAMP_STEP from clk_ctl is not part of this bench.
+
+Start windows after an abort
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``+aborts`` the timebase bench aligns 84 times and aborts each alignment in ``SCHEDULE``,
+by dropping ``align_request`` or by a datapath reset, which the clk_dp state sees as a slip.
+The cause comes at half a tick after the clk_ts edge at which the late count stands 16 to -4
+cycles before the match of the ``dp_start`` window or of the read window. The abort takes
+effect at the clk_dp edge at which the state reads ``IDLE``. The check fails when
+``dp_start_early`` or ``rd_start`` rises after that edge. A window taken by that edge itself is
+printed and counted apart, because the clk_ts side cannot learn of the abort before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Aborts with a window taken after the abort
+     - Taken at the abort edge
+     - Latest window after the abort
+   * - this tree
+     - 21 of 84
+     - 7
+     - 28.7 ns
+   * - a copy that gates the ``dp_start`` window with the clk_dp state
+     - 17 of 84, all of them the read window
+     - 2
+     - 28.7 ns
+
+That copy is not committed. Its read window is still taken up to 28.7 ns after the abort, so
+the check fails until the abort closes both windows.
 
 Netlist smoke test
 ------------------
@@ -1155,11 +1312,12 @@ checks, and the script adds these of its own:
        the probes ``u_dut.fifo_overflow`` and ``u_dut.fifo_rd_underflow``), and a log without
        that line fails.
    * - Alarm
-     - in a case without faults or resets, ``status[3]`` rises, or the log holds no
-       ``status[3]`` line. The DAC FIFO has no probe of its own, but an overflow or underflow
-       breaks its lap tags, which set the FIFO's error flag until the next read start, and the
-       flag drives ``status[3]``. The pin also rises on the drift alarm, a slot FIFO underflow
-       and the datapath's late and sequence flags, and any of them fails the case.
+     - in a case without faults or resets, ``status[3]`` rises before the line ``link stream
+       ended``, or is not high at its last edge after that line, or the log holds no
+       ``status[3]`` line or no end of the stream. The output ramps down when the stream ends,
+       so the interface wants the pin high from then on. While the stream runs, the DAC FIFO's
+       lap tag error, the drift alarm, a slot FIFO underflow and the datapath's late and
+       sequence flags all raise the pin in this release, and any of them fails the case.
    * - Clip counters
      - a case with ``testbench.statistics`` shows no comparison of CLIP_EVEN and CLIP_ODD with
        the model
@@ -1264,10 +1422,54 @@ map assertion at 628.49 us, 4.7 us after that CONTROL write. The model does not 
 change of gain mode in mid-traffic, so the case also needs a model change before it can pass.
 The same path is taken when ``before_update`` rises at a ``dp_start`` with a commit already
 waiting in ``WAIT_BLOCK``, and a manual commit whose last idle tick falls in the ``dp_start``
-cycle switches in cycle 1 of period 0. No case places a switch on either of these, because a
-case cannot combine a commit with a loss or a domain reset. A link reset can also stop the
-slot FIFO reads in mid-period, and the assertion then treats any later map change before the
-next word as inside a period.
+cycle switches in cycle 1 of period 0. The model cannot combine a commit with a loss or a
+domain reset, so no case places a switch on either of these with a change that reaches the
+pins (see Commit through a loss). A link reset can also stop the slot FIFO reads in mid-period,
+and the assertion then treats any later map change before the next word as inside a period.
+
+Enable timing
+~~~~~~~~~~~~~
+
+``commit_enable52_gain`` writes the manual gains that the commit gives slots 48 to 51 with the
+first configuration, while the slots are still disabled. The gain of a disabled slot never
+reaches the filterbank, so the model's reference holds, and each slot then shows at the pins
+from the period in which its enable takes effect. The case was run on two copies of the RTL
+with the map assertion removed, one that loads the filterbank's map two cycles after an
+immediate switch instead of six (words 3 to 8 of the last old period, slots 48 to 51 among
+them, take the new map one period early) and one that loads it 17 cycles after the switch (a
+period late).
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``commit_enable52_gain``, exact interval of 114,240 samples
+   * - this tree
+     - 0 mismatches
+   * - map two cycles after the switch
+     - 467 mismatches
+   * - map 17 cycles after the switch
+     - 452 mismatches
+
+Commit through a loss
+~~~~~~~~~~~~~~~~~~~~~
+
+``agc_commit_loss`` requests a commit in automatic gain mode whose builder ends inside a block,
+so it waits for the block end, and loses every lane before that block end. The commit changes
+only the bin of disabled slot 40, which never reaches the pins, so the model's reference holds
+without the commit, and the map assertion of ``ifagg_top`` judges where the map changes. A
+planned CONTROL write with bit 0 set makes the testbench print the first pulse bank swap after
+it and check that CONTROL[0] reads 0 at the end.
+
+The image does not carry the commit through the loss. Once the ramp is at zero with the link
+down, the switch-at-once flag rises (``hold`` and ``ramp_zero``), and the commit switches
+during the outage, 2 us after the loss (pulse bank swap at 606.54 us). The pins then equal the
+model in both segments. A copy of the RTL that takes the flag from ``hold`` only before the
+datapath has first started, so that the commit waits through the outage and switches when
+``before_update`` rises at the next ``dp_start``, stops on the map assertion at 661.38 us, just
+after the return. This is the second path of design review row 52, which had been worked by
+hand only. The copy is not committed. A commit whose change reaches the pins across a loss
+needs a model that combines a commit with a fault, which ``model.stimulus`` refuses.
 
 Bit identity with release 1.1
 -----------------------------
@@ -1346,13 +1548,9 @@ Not covered
 The capture's clip trigger and an arm during a running capture are checked in the capture
 testbench only, and FIFO_FILL is printed but not judged. The statistics are compared with the
 model only in cases with one alignment, and CANCEL_ENERGY is judged from five reads in
-mid-traffic, each of which must equal one of the model's window values. A case cannot both
-read SLOT_GAIN in mid-traffic and compare the statistics, because the gain read-back claims the
-SPI host with its own flag and the statistics reads with a separate semaphore, so their
-transactions overlap. A trial of ``agc_hot52`` with the statistics gave 125 MISO timing
-violations and 14 of 54 CANCEL_ENERGY reads that matched no window of the model. The clip
-counters at 52 slots are therefore compared in ``stats_clip52`` and ``slots52_long`` only, and
-in ``slots52_long`` both the image and the model count 0. The automatic gain cases
+mid-traffic, each of which must equal one of the model's window values. The clip counters at
+52 slots are compared in ``stats_clip52``, ``agc_hot52`` and ``slots52_long``, and in
+``slots52_long`` both the image and the model count 0. The automatic gain cases
 align on frame 3, and their references hold for alignment frames 0 to 5 only. A backoff of a
 disabled slot across a loss is not exercised, and there the model, whose hot thresholds start
 again after a loss, would release it at the first update while the image keeps it if the slot is
@@ -1374,4 +1572,10 @@ exercised. Lane 0 taps of 123 or more (two UIs in the timebase's rounding) are n
 and the CLKDIVF phase is forced and checked only in the two ``lane_delay_phase`` cases. The
 drift cases use frequency offsets of 1% and 1.5%, far beyond a real link, and the drift alarm's
 fall is not judged. The resets and the loss recovery are checked against the model only where
-the model's reference applies, as described above.
+the model's reference applies, as described above. The status pins are not judged from the
+RESET write of a domain reset until the output is active again, so the alarm's rise during a
+ramp-down for a reset is not checked, and neither is the level of ``status[1]`` after a slot
+FIFO fault. ``agc_commit_loss`` can show only where the map changes, not a commit's effect on
+the pins, because the model does not combine a commit with a loss. ``readback_threshold52``
+meets the slow read-back answer in 2 of 216 reads, so a change that makes it rarer can pass the
+case without removing it.
