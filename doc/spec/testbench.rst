@@ -327,7 +327,8 @@ stimulus and its probes: the PLL lock, the start of the forwarded clock, the ali
 fault tick of every loss, the slot FIFO fault and drift alarm of a drift case, the RESET write of
 every domain reset and the end of the stream, which stops the forwarded clock in every case.
 The pins are free around each event for the loss budget of 983 ticks and 500 ns for the
-synchronizers.
+synchronizers, and the alarm is free for 500 ns after each edge of the drift alarm and during
+the read that sets ERROR[2].
 
 .. list-table::
    :header-rows: 1
@@ -346,7 +347,8 @@ synchronizers.
      - 1
      - 1
      - 1
-     - 0, or 1 from a read that returned 0xDEAD0000 until ERROR[2] is cleared
+     - 1 while the timebase's drift alarm (probe ``ts_drift_alarm``) is raised and from a
+       read that returned 0xDEAD0000 until ERROR[2] is cleared, 0 otherwise
    * - Ramped down, from 983 ticks and 500 ns after a loss, a slot FIFO fault or the end of
        the stream to the next alignment or reset
      - 1
@@ -365,7 +367,10 @@ windows that held.
 
 The image of this release drives ``status[3]`` from the drift alarm and the datapath's error
 flags only, so the alarm windows fail in every case, at the latest after the end of the stream
-(design review row 51). A copy of the RTL whose alarm is the drift alarm, any ERROR bit and the
+(design review row 51). The cases with a loss fail in the window after the loss as well,
+``readback_threshold52`` while ERROR[2] is set, and ``drift_underflow`` while the realigned
+output runs, where the pin stays high from the drift alarm to the end although the drift alarm
+fell at 356.98 us and ERROR reads 0. A copy of the RTL whose alarm is the drift alarm, any ERROR bit and the
 output below full scale after it had been active passes the check in ``smoke``, ``lane_loss``,
 ``all_lane_loss``, ``resets``, ``drift_underflow`` and ``readback_threshold52``. That copy is
 not committed.

@@ -2388,6 +2388,85 @@ module tb_top;
     disturbances.push_back(entry);
   endfunction
 
+  // drift alarm of the timebase, which the alarm pin must follow
+  typedef struct {
+    real lo;
+    real hi;
+  } span_t;
+
+  span_t drift_high [$];
+
+  always @(u_dut.ts_drift_alarm)
+    if (!link_started) begin
+    end else if (u_dut.ts_drift_alarm === 1'b1) begin
+      span_t entry;
+      entry.lo = $realtime;
+      entry.hi = -1.0;
+      drift_high.push_back(entry);
+    end else if (drift_high.size() > 0 && drift_high[drift_high.size() - 1].hi < 0.0) begin
+      drift_high[drift_high.size() - 1].hi = $realtime;
+      note("drift alarm of the timebase falls");
+    end
+
+  // alarm level that the interface gives while the output runs
+  function automatic bit alarm_expected(input real t);
+    foreach (drift_high[index])
+      if (t >= drift_high[index].lo && (drift_high[index].hi < 0.0 || t < drift_high[index].hi))
+        return 1'b1;
+    return error_set_ps >= 0.0 && t >= error_set_ps
+           && !(error_clear_ps > error_set_ps && t >= error_clear_ps);
+  endfunction
+
+  // Judge the alarm between from and to, free for the synchronizers after each change of the
+  // drift alarm and ERROR[2], and during the read that sets the bit.
+  function automatic void judge_alarm(input real from, input real to);
+    span_t frees [$];
+    span_t entry;
+    real start;
+    foreach (drift_high[index]) begin
+      entry.lo = drift_high[index].lo;
+      entry.hi = drift_high[index].lo + STATUS_SYNC_PS;
+      frees.push_back(entry);
+      if (drift_high[index].hi >= 0.0) begin
+        entry.lo = drift_high[index].hi;
+        entry.hi = drift_high[index].hi + STATUS_SYNC_PS;
+        frees.push_back(entry);
+      end
+    end
+    if (error_set_ps >= 0.0) begin
+      entry.lo = error_set_ps;
+      entry.hi = error_seen_ps + STATUS_SYNC_PS;
+      frees.push_back(entry);
+    end
+    if (error_clear_ps > error_set_ps && error_set_ps >= 0.0) begin
+      entry.lo = error_clear_ps - 4.0e6;
+      entry.hi = error_clear_ps + STATUS_SYNC_PS;
+      frees.push_back(entry);
+    end
+
+    // walk the windows between the free spans, in time order
+    start = from;
+    while (start < to) begin
+      real stop;
+      bit moved;
+      do begin
+        moved = 1'b0;
+        foreach (frees[index])
+          if (frees[index].lo <= start && frees[index].hi > start) begin
+            start = frees[index].hi;
+            moved = 1'b1;
+          end
+      end while (moved);
+      if (start >= to) break;
+      stop = to;
+      foreach (frees[index]) if (frees[index].lo > start && frees[index].lo < stop) stop = frees[index].lo;
+      judge_pin(3, alarm_expected((start + stop) / 2.0), start, stop,
+                alarm_expected((start + stop) / 2.0) ? "output running, ERROR[2] or the drift alarm set"
+                                                     : "output running");
+      start = stop;
+    end
+  endfunction
+
   task automatic check_status_pins();
     real stop, lock_ps, from, to, hold;
     int  running;
@@ -2436,16 +2515,7 @@ module tb_top;
         running++;
         judge_pin(2, 1'b1, from, to, "output running");
         judge_pin(1, 1'b1, from, to, "output running");
-        if (error_set_ps >= from && error_set_ps < to) begin
-          judge_pin(3, 1'b0, from + STATUS_SYNC_PS, error_set_ps, "output running");
-          judge_pin(3, 1'b1, error_seen_ps + STATUS_SYNC_PS,
-                    error_clear_ps > error_set_ps && error_clear_ps < to ? error_clear_ps : to,
-                    "ERROR[2] set by a read-back time-out");
-        end else begin
-          judge_pin(3, error_set_ps >= 0.0 && error_set_ps < from
-                       && !(error_clear_ps > error_set_ps && error_clear_ps < from),
-                    from + STATUS_SYNC_PS, to, "output running");
-        end
+        judge_alarm(from + STATUS_SYNC_PS, to);
       end
     check(running > 0, $sformatf("status[2] output active rose %0d times", running));
 
