@@ -2308,7 +2308,7 @@ module tb_top;
   // status pins against the interface
   // Each pin is judged over windows in which the interface fixes its level, and left free
   // around every change of state for the loss budget and the synchronizers. The windows come
-  // from the link stimulus and the alignments, not from the image's own state.
+  // from the stimulus, the alignments, the drift alarm probe and the rises of status[2].
 
   localparam real STATUS_SYNC_PS = 500000.0;
   localparam real STREAM_TAIL_PS = 5.0e6;
@@ -2506,7 +2506,7 @@ module tb_top;
     judge_pin(2, 1'b0, lock_ps + 1.0e6, link_start_ps, "no link yet");
     judge_pin(3, 1'b0, lock_ps + 1.0e6, link_start_ps, "no link yet");
 
-    // output running: every lane in frame, ramp at 1, no alarm unless an ERROR bit is set
+    // output running: every lane in frame, ramp at 1, alarm only for ERROR[2] or drift
     running = 0;
     foreach (pin_edges[index])
       if (pin_edges[index].pin == 2 && pin_edges[index].level) begin
