@@ -606,8 +606,9 @@ def main():
     outdir = os.path.join(BUILD, name + ("-short" if args.short else "") + ("-stub" if args.stub else "")
                           + ("-netlist" if args.netlist else "") + (f"-{args.tag}" if args.tag else ""))
     dump_path = os.path.join(outdir, "dac.txt")
-    if os.path.exists(dump_path):
-        os.remove(dump_path)
+    for stale in (dump_path, os.path.join(outdir, "gain_reads.txt"), os.path.join(outdir, "pins.txt")):
+        if os.path.exists(stale):
+            os.remove(stale)
     log(f"{name}: vectors into {os.path.relpath(outdir, ROOT)}")
     meta, config = generate(case_folder, outdir)
     link_path, link_cycles = convert_link(outdir, meta)
@@ -629,8 +630,10 @@ def main():
     binary = build(os.path.abspath(args.rtl), args.stub, args.netlist)
     limit_us = time_limit_us(meta, writes, settings, int(config["BLOCK_LENGTH"]))
     ok, seconds = run(binary, outdir, plan, limit_us, args.timeout, extra)
-    if ok and (meta.get("gain_reads") or meta.get("expect")):
-        ok = gain_check.run(meta, outdir, log) == 0
+
+    # check the read-back after a failed run as well, so that a known miss still shows it
+    if meta.get("gain_reads") or meta.get("expect"):
+        ok = gain_check.run(meta, outdir, log) == 0 and ok
     log(f"{name}: {'pass' if ok else 'FAIL'}, simulation {seconds:.0f} s, "
         f"total {time.time() - started:.0f} s")
     return 0 if ok else 1
