@@ -370,7 +370,10 @@ flags only, so the alarm windows fail in every case, at the latest after the end
 (design review row 51). The cases with a loss fail in the window after the loss as well,
 ``readback_threshold52`` while ERROR[2] is set, and ``drift_underflow`` while the realigned
 output runs, where the pin stays high from the drift alarm to the end although the drift alarm
-fell at 356.98 us and ERROR reads 0. A copy of the RTL whose alarm is the drift alarm, any ERROR bit and the
+fell at 356.98 us and ERROR reads 0. Until the pin follows the interface, every run of the
+image through ``run_top.py`` fails, so ``make full``, ``make top-long``, ``make capture-full``,
+``make netlist``, ``make identity`` and ``make coverage`` fail as well, and CI lists every
+top-level case and ``identity-planted`` as known misses. A copy of the RTL whose alarm is the drift alarm, any ERROR bit and the
 output below full scale after it had been active passes the check in ``smoke``, ``lane_loss``,
 ``all_lane_loss``, ``resets``, ``drift_underflow`` and ``readback_threshold52``. That copy is
 not committed.
@@ -646,8 +649,8 @@ The commit claims it 5 us before its timed CONTROL write, which is longer than a
 round cannot move the request. The MISO timing line gives the number of transactions that had
 to wait for the host itself, which stays 0 while every part claims it. The testbench writes every read to ``gain_reads.txt`` with the tick at
 which it started, the alignment in force and the datapath periods at its start and end, counted
-as for the commit request. After the simulation ``run_top.py`` checks the file with
-``tb/top/gain_check.py``:
+as for the commit request. After the simulation, also one that failed, ``run_top.py`` checks
+the file with ``tb/top/gain_check.py``:
 
 .. list-table::
    :header-rows: 1
