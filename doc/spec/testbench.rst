@@ -1004,7 +1004,10 @@ above. It uses the real clock generator, SPI port and registers, echoes the comm
 2,000 ``clk_ctl`` cycles, finds frame starts on lane 0, reports frame 3 to the probes 360 ticks
 after its first bit and plays the model's file of that frame's phase so that DAC sample 223 of
 frame 0 leaves the pins at the target latency. It handles cases without faults, resets or a
-commit only. Its probes for the commit request and the bank swap stay at 0.
+commit only. Its probes for the commit request and the bank swap stay at 0. Its status pins
+follow the interface: in frame from the fourth frame start until the forwarded clock has
+stopped for 100 ns, output active from the first sample while in frame, and the alarm once the
+output has stopped after that.
 
 ``tb/top/selftest.py`` runs the smoke case with ``--short --stub`` once as it is, which must pass,
 and once with each planted error, which must fail with the message that names it:
