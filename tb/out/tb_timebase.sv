@@ -309,7 +309,7 @@ module tb_timebase;
   always @(posedge dp_start_early) dp_fire_time = $realtime;
   always @(posedge rd_start) read_fire_time = $realtime;
 
-  task automatic abort_run(input int cause, input int window, input int lead, output int late,
+  task automatic abort_run(input int cause, input int window, input int early, output int late,
                            output bit placed);
     logic [14:0] match;
     real cause_time, abort_time;
@@ -323,8 +323,8 @@ module tb_timebase;
     disable wait_schedule;
     if (int'(timebase.state) != 3) return;
 
-    // meet the match of the chosen window, lead clk_ts cycles early
-    match = 15'((window == 0 ? timebase.dp_match : timebase.read_match) - 15'(lead));
+    // meet the match of the chosen window, early clk_ts cycles ahead
+    match = 15'((window == 0 ? timebase.dp_match : timebase.read_match) - 15'(early));
     fork : wait_match
       begin
         do @(posedge clk_ts); while (timebase.count_late != match);
@@ -348,7 +348,7 @@ module tb_timebase;
     if (dp_fire_time == abort_time || read_fire_time == abort_time) at_edge++;
     if (late > 0 || dp_fire_time == abort_time || read_fire_time == abort_time || debug)
       $display("  abort by %s %0d clk_ts cycles before the %s match: state IDLE %.1f ns after the cause, dp_start_early %s, rd_start %s",
-               cause == 0 ? "a dropped request" : "a datapath reset", lead,
+               cause == 0 ? "a dropped request" : "a datapath reset", early,
                window == 0 ? "dp_start" : "read", (abort_time - cause_time) / 1000.0,
                dp_fire_time < 0.0 ? "not taken" : $sformatf("taken %.1f ns after the abort", (dp_fire_time - abort_time) / 1000.0),
                read_fire_time < 0.0 ? "not taken" : $sformatf("taken %.1f ns after the abort", (read_fire_time - abort_time) / 1000.0));
@@ -363,8 +363,8 @@ module tb_timebase;
     unplaced = 0;
     for (int cause = 0; cause < 2; cause++)
       for (int window = 0; window < 2; window++)
-        for (int lead = 16; lead >= -4; lead--) begin
-          abort_run(cause, window, lead, late, placed);
+        for (int early = 16; early >= -4; early--) begin
+          abort_run(cause, window, early, late, placed);
           runs++;
           if (!placed) unplaced++;
           if (late > 0) late_runs++;
