@@ -67,6 +67,8 @@ TB_DEFAULTS = {
     "writes": [],
     "captures": [],
     "statistics": False,
+    "gains_before_commit": [],
+    "reads": [],
 }
 
 FIFO_FAULTS = ("underflow", "overflow")
@@ -326,6 +328,8 @@ def write_plan(outdir, meta, config, settings, case_folder, link_path, link_cycl
     spi_lines = config_spi.script(config)
     if settings["lane_delay_taps"] is not None:
         spi_lines[-1:-1] = lane_delay_writes(settings["lane_delay_taps"])
+    if settings["gains_before_commit"]:
+        spi_lines[-1:-1] = early_gain_writes(config, settings["gains_before_commit"])
     with open(spi_path, "w") as handle:
         handle.write("\n".join(spi_lines) + "\n")
     lines.append(f"spi {spi_path}")
@@ -416,6 +420,19 @@ def write_plan(outdir, meta, config, settings, case_folder, link_path, link_cycl
             int(item.get("bit", 0))
         lines.append(f"write {at_tick} {int(item['address']):04x} {int(item['data']):08x}")
 
+    for item in settings["reads"]:
+        unknown = set(item) - {"frame", "bit", "slot", "count"}
+        if unknown:
+            raise SystemExit(f"unknown read keys: {', '.join(sorted(unknown))}")
+        slot = int(item["slot"])
+        at_tick = meta["segments"][0]["first_bit_tick"] + FRAME_TICKS * int(item["frame"]) + \
+            int(item.get("bit", 0))
+        before = int(config["SLOT_GAIN"][slot])
+        after = int(config.get("COMMIT", config)["SLOT_GAIN"][slot])
+        if config["MANUAL_GAIN"] != 1:
+            raise SystemExit("reads of SLOT_GAIN need manual gain mode, where the gains are known")
+        lines.append(f"read_gain {at_tick} {0x0180 + slot:04x} {int(item['count'])} {before} {after}")
+
     first_slot = next((s for s, on in enumerate(config["SLOT_ENABLE"]) if on), 0)
     for item in resets:
         domain = item["domain"]
@@ -458,6 +475,25 @@ def lane_delay_writes(taps):
     if len(taps) != LANES or not all(0 <= int(tap) <= 127 for tap in taps):
         raise SystemExit(f"lane_delay_taps must list {LANES} taps of 0 to 127")
     return [f"w {LANE_DELAY + lane:04x} {int(tap):08x}" for lane, tap in enumerate(taps)]
+
+
+def early_gain_writes(config, slots):
+    """SLOT_GAIN writes of disabled slots with the gain that the mid-traffic commit gives them,
+    placed ahead of the first commit. The gain of a disabled slot never reaches the output, so
+    the model's reference holds, and the slot then shows at the pins from the first period in
+    which the image enables it."""
+    second = config.get("COMMIT")
+    if second is None or config["MANUAL_GAIN"] != 1:
+        raise SystemExit("gains_before_commit needs a mid-traffic commit in manual gain mode")
+    lines = []
+    for slot in slots:
+        slot = int(slot)
+        gain = int(second["SLOT_GAIN"][slot])
+        if config["SLOT_ENABLE"][slot] or not second["SLOT_ENABLE"][slot] or gain == 0:
+            raise SystemExit(f"gains_before_commit: slot {slot} must be disabled first, enabled by "
+                             f"the commit and get a gain from it")
+        lines.append(f"w {0x0180 + slot:04x} {gain:08x}")
+    return lines
 
 
 def longest_commit_us(block_length):
@@ -570,8 +606,9 @@ def main():
     outdir = os.path.join(BUILD, name + ("-short" if args.short else "") + ("-stub" if args.stub else "")
                           + ("-netlist" if args.netlist else "") + (f"-{args.tag}" if args.tag else ""))
     dump_path = os.path.join(outdir, "dac.txt")
-    if os.path.exists(dump_path):
-        os.remove(dump_path)
+    for stale in (dump_path, os.path.join(outdir, "gain_reads.txt"), os.path.join(outdir, "pins.txt")):
+        if os.path.exists(stale):
+            os.remove(stale)
     log(f"{name}: vectors into {os.path.relpath(outdir, ROOT)}")
     meta, config = generate(case_folder, outdir)
     link_path, link_cycles = convert_link(outdir, meta)
@@ -593,8 +630,10 @@ def main():
     binary = build(os.path.abspath(args.rtl), args.stub, args.netlist)
     limit_us = time_limit_us(meta, writes, settings, int(config["BLOCK_LENGTH"]))
     ok, seconds = run(binary, outdir, plan, limit_us, args.timeout, extra)
-    if ok and (meta.get("gain_reads") or meta.get("expect")):
-        ok = gain_check.run(meta, outdir, log) == 0
+
+    # check the read-back after a failed run as well, so that a known miss still shows it
+    if meta.get("gain_reads") or meta.get("expect"):
+        ok = gain_check.run(meta, outdir, log) == 0 and ok
     log(f"{name}: {'pass' if ok else 'FAIL'}, simulation {seconds:.0f} s, "
         f"total {time.time() - started:.0f} s")
     return 0 if ok else 1

@@ -148,6 +148,16 @@ module tb_top;
   plan_write_t plan_writes [$];
 
   typedef struct {
+    longint at_tick;
+    int     address;
+    int     count;
+    int     old_gain;
+    int     new_gain;
+  } plan_read_t;
+
+  plan_read_t plan_reads [$];
+
+  typedef struct {
     int     tap;
     int     source;
     int     pretrigger;
@@ -265,6 +275,12 @@ module tb_top;
           plan_write_t item;
           code = $fscanf(fd, "%d %h %h", item.at_tick, item.address, item.data);
           plan_writes.push_back(item);
+        end
+        "read_gain": begin
+          plan_read_t item;
+          code = $fscanf(fd, "%d %h %d %d %d", item.at_tick, item.address, item.count, item.old_gain,
+                         item.new_gain);
+          plan_reads.push_back(item);
         end
         "commit": code = $fscanf(fd, "%s %d %d", commit_path, commit_write_tick, commit_period);
         "gainslot": begin
@@ -504,10 +520,27 @@ module tb_top;
       $display("[%s] %s", us($realtime), what);
   endfunction
 
-  always @(status[0]) note($sformatf("status[0] PLL lock %b", status[0]));
-  always @(status[1]) note($sformatf("status[1] all lanes in frame %b", status[1]));
-  always @(status[2]) note($sformatf("status[2] output active %b", status[2]));
-  always @(status[3]) note($sformatf("status[3] alarm %b", status[3]));
+  typedef struct {
+    real time_ps;
+    int  pin;
+    bit  level;
+  } pin_edge_t;
+
+  pin_edge_t pin_edges [$];
+
+  function automatic void note_pin(input int pin, input logic level, input string what);
+    pin_edge_t entry;
+    entry.time_ps = $realtime;
+    entry.pin = pin;
+    entry.level = level === 1'b1;
+    pin_edges.push_back(entry);
+    note($sformatf("status[%0d] %s %b", pin, what, level));
+  endfunction
+
+  always @(status[0]) note_pin(0, status[0], "PLL lock");
+  always @(status[1]) note_pin(1, status[1], "all lanes in frame");
+  always @(status[2]) note_pin(2, status[2], "output active");
+  always @(status[3]) note_pin(3, status[3], "alarm");
 
   real reset_rise [5];
   real reset_fall [5];
@@ -532,12 +565,27 @@ module tb_top;
   // ---------------------------------------------------------------------------
   // register access
 
+  // A read-back time-out sets ERROR[2] during the read that returns 0xDEAD0000, and a write of
+  // that bit to ERROR clears it. The status pin check needs these times.
+  real error_set_ps = -1.0;
+  real error_seen_ps = -1.0;
+  real error_clear_ps = -1.0;
+  real link_start_ps = -1.0;
+  real stream_end_ps = -1.0;
+
   task automatic read_register(input logic [14:0] address, output logic [31:0] data);
+    real start;
+    start = $realtime;
     u_host.read(address, data);
+    if (data === 32'hDEAD_0000 && error_set_ps < 0.0) begin
+      error_set_ps = start;
+      error_seen_ps = $realtime;
+    end
   endtask
 
   task automatic write_register(input logic [14:0] address, input logic [31:0] data);
     u_host.write(address, data);
+    if (address == 15'h0010 && data[2] && error_set_ps >= 0.0) error_clear_ps = $realtime;
   endtask
 
   // run the register script: w address data, c address control (commit and wait)
@@ -638,6 +686,7 @@ module tb_top;
   longint request_cycles [$];
   real    request_times [$];
   longint swap_cycles [$];
+  real    swap_times [$];
   real    control_write_ps = -1.0;
 
   always @(posedge u_dut.clk_dp) begin
@@ -655,7 +704,10 @@ module tb_top;
       request_cycles.push_back(dp_cycle);
       request_times.push_back(dp_edge_ps);
     end
-    if (`DUT_DP_CONTROL.bank_swap === 1'b1) swap_cycles.push_back(dp_cycle);
+    if (`DUT_DP_CONTROL.bank_swap === 1'b1) begin
+      swap_cycles.push_back(dp_cycle);
+      swap_times.push_back(dp_edge_ps);
+    end
   end
 
   // first cycle of datapath period k after dp_start
@@ -819,9 +871,11 @@ module tb_top;
 
   // ---------------------------------------------------------------------------
   // gain read-back in mid-traffic
-  // The mid-traffic commit and the read-back share the SPI host, so each claims it in turn. A
-  // read is logged with the datapath periods at its start and end, and run_top.py compares it
-  // with the gains of the model's run for the alignment in force.
+  // The host itself never lets two transactions overlap. A user that needs the host for a
+  // timed access or a sequence (the mid-traffic commit, the read-back rounds, the capture and
+  // statistics reads, the planned writes) also claims it here, so no other claimant can slip
+  // in between. A read is logged with the datapath periods at its start and end, and
+  // run_top.py compares it with the gains of the model's run for the alignment in force.
 
   int     gain_reads_done = 0;
   bit     spi_claimed = 1'b0;
@@ -889,6 +943,75 @@ module tb_top;
     end
     $fclose(fd);
   endtask
+
+  // ---------------------------------------------------------------------------
+  // manual gains read back in mid-traffic
+  // Each read must return the gain before or after the commit, never 0xDEAD0000, and once the
+  // new gain has been read the old one must not come back.
+
+  // Answer time of the slot gain unit in clk_dp cycles, and reads that met threshold work,
+  // printed for diagnosis. The netlist keeps neither signal.
+  int  answer_cycles = -1;
+  int  answer_longest = 0;
+  int  answers_in_work = 0;
+  bit  answer_in_work = 1'b0;
+
+`ifdef RESET_MONITOR
+  always @(posedge u_dut.clk_dp) begin
+    if (u_dut.u_slot_gain.readback_request === 1'b1) begin
+      answer_cycles = 0;
+      answer_in_work = 1'b0;
+    end else if (answer_cycles >= 0) begin
+      answer_cycles++;
+    end
+    if (answer_cycles >= 0 && u_dut.u_slot_gain.controller.job_busy === 1'b1) answer_in_work = 1'b1;
+    if (answer_cycles >= 0 && u_dut.u_slot_gain.readback_valid === 1'b1) begin
+      if (plan_reads.size() > 0 && answer_cycles > answer_longest) answer_longest = answer_cycles;
+      if (plan_reads.size() > 0 && answer_in_work) answers_in_work++;
+      answer_cycles = -1;
+    end
+  end
+`endif
+
+  int  gain_plan_reads = 0;
+  int  gain_plan_wrong = 0;
+  int  gain_plan_timeouts = 0;
+  bit  plan_reads_finished = 1'b0;
+
+  initial begin
+    wait (link_started);
+    foreach (plan_reads[index]) begin
+      bit switched;
+      switched = 1'b0;
+      if (u_link.tick_time(plan_reads[index].at_tick) > $realtime)
+        #(u_link.tick_time(plan_reads[index].at_tick) - $realtime);
+      note($sformatf("host reads 0x%04h %0d times", plan_reads[index].address, plan_reads[index].count));
+      for (int k = 0; k < plan_reads[index].count; k++) begin
+        logic [31:0] value;
+        real start;
+        claim_spi();
+        start = $realtime;
+        read_register(15'(plan_reads[index].address), value);
+        release_spi();
+        gain_plan_reads++;
+        if (value === 32'hDEAD_0000) begin
+          gain_plan_timeouts++;
+          $display("  [%s] read %0d of 0x%04h timed out (0xDEAD0000)", us(start), k,
+                   plan_reads[index].address);
+        end else if (value === 32'(plan_reads[index].new_gain)) begin
+          if (!switched) note($sformatf("read of 0x%04h starting %s returns the new gain %0d",
+                                        plan_reads[index].address, us(start), value));
+          switched = 1'b1;
+        end else if (value !== 32'(plan_reads[index].old_gain) || switched) begin
+          gain_plan_wrong++;
+          $display("  [%s] read %0d of 0x%04h returns 0x%08h, gain %0d before a commit and %0d after it",
+                   us(start), k, plan_reads[index].address, value, plan_reads[index].old_gain,
+                   plan_reads[index].new_gain);
+        end
+      end
+    end
+    plan_reads_finished = 1'b1;
+  end
 
   // ---------------------------------------------------------------------------
   // domain resets through the RESET register in mid-traffic
@@ -994,6 +1117,7 @@ module tb_top;
       if (fifo_fault_expected != "") drift_alarm_status();
     join
     stream_done = 1'b1;
+    stream_end_ps = $realtime;
   end
 
   // the resets of the case in order, the control domain's through its own process
@@ -1134,6 +1258,8 @@ module tb_top;
   // domain resets. Each write claims the host, because the commit's polls and the gain
   // read-back run at the same time in a case with a commit.
 
+  real planned_commit_ps = -1.0;
+
   initial begin
     wait (link_started);
     foreach (plan_writes[index]) begin
@@ -1142,10 +1268,26 @@ module tb_top;
       note($sformatf("host writes 0x%08h to 0x%04h", plan_writes[index].data,
                      plan_writes[index].address));
       claim_spi();
+      if (plan_writes[index].address == 'h0002 && plan_writes[index].data[0]) planned_commit_ps = $realtime;
       write_register(15'(plan_writes[index].address), plan_writes[index].data);
       release_spi();
     end
   end
+
+  // A commit requested by a planned CONTROL write must have switched by the end of the run.
+  task automatic report_planned_commit();
+    logic [31:0] value;
+    real swap_ps;
+    if (planned_commit_ps < 0.0) return;
+    swap_ps = -1.0;
+    foreach (swap_times[index])
+      if (swap_ps < 0.0 && swap_times[index] > planned_commit_ps) swap_ps = swap_times[index];
+    read_register(15'h0002, value);
+    $display("  the commit of the planned CONTROL write at %s swapped the pulse bank at %s",
+             us(planned_commit_ps), swap_ps < 0.0 ? "no time" : us(swap_ps));
+    check(!value[0] && swap_ps > 0.0,
+          $sformatf("commit of the planned CONTROL write completed, CONTROL 0x%08h at the end", value));
+  endtask
 
   // ---------------------------------------------------------------------------
   // CLKDIVF phase of the link gearing
@@ -1888,7 +2030,6 @@ module tb_top;
   bit            stats_planned = 1'b0;
   longint        energy_first_tick = -1;
   longint        energy_last_tick = -1;
-  semaphore      spi_lock = new(1);
 
   task automatic load_capture_ref(input int phase, input int tap, input string path,
                                   input int count);
@@ -1900,15 +2041,15 @@ module tb_top;
   endtask
 
   task automatic locked_read(input logic [14:0] address, output logic [31:0] data);
-    spi_lock.get(1);
+    claim_spi();
     read_register(address, data);
-    spi_lock.put(1);
+    release_spi();
   endtask
 
   task automatic locked_write(input logic [14:0] address, input logic [31:0] data);
-    spi_lock.get(1);
+    claim_spi();
     write_register(address, data);
-    spi_lock.put(1);
+    release_spi();
   endtask
 
   // valid rows of each tap since the last dp_start (the ramp copy)
@@ -2164,6 +2305,259 @@ module tb_top;
   endtask
 
   // ---------------------------------------------------------------------------
+  // status pins against the interface
+  // Each pin is judged over windows in which the interface fixes its level, and left free
+  // around every change of state for the loss budget and the synchronizers. The windows come
+  // from the stimulus, the alignments, the drift alarm probe and the rises of status[2].
+
+  localparam real STATUS_SYNC_PS = 500000.0;
+  localparam real STREAM_TAIL_PS = 5.0e6;
+
+  int  status_windows [4] = '{0, 0, 0, 0};
+  int  status_wrong [4] = '{0, 0, 0, 0};
+
+  typedef struct {
+    real   time_ps;
+    string kind;
+    real   until_ps;
+  } disturbance_t;
+
+  disturbance_t disturbances [$];
+
+  function automatic bit pin_level(input int pin, input real t);
+    bit level;
+    level = 1'b0;
+    foreach (pin_edges[index])
+      if (pin_edges[index].pin == pin && pin_edges[index].time_ps <= t)
+        level = pin_edges[index].level;
+    return level;
+  endfunction
+
+  function automatic real first_edge(input int pin, input real from, input real to);
+    foreach (pin_edges[index])
+      if (pin_edges[index].pin == pin && pin_edges[index].time_ps > from
+          && pin_edges[index].time_ps < to)
+        return pin_edges[index].time_ps;
+    return -1.0;
+  endfunction
+
+  // one window in which a pin must hold one level
+  function automatic void judge_pin(input int pin, input bit level, input real from,
+                                    input real to, input string why);
+    real edge_ps;
+    if (to <= from) return;
+    status_windows[pin]++;
+    edge_ps = first_edge(pin, from, to);
+    if (pin_level(pin, from) == level && edge_ps < 0.0) return;
+    status_wrong[pin]++;
+    if (status_wrong[pin] <= 5)
+      $display("    status[%0d] must be %0d from %s to %s (%s), but %s", pin, level, us(from),
+               us(to), why, pin_level(pin, from) != level ? $sformatf("reads %0d at the start", !level)
+                                                          : $sformatf("changes at %s", us(edge_ps)));
+  endfunction
+
+  function automatic real next_disturbance(input real t, input real stop);
+    real next;
+    next = stop;
+    foreach (disturbances[index])
+      if (disturbances[index].time_ps > t && disturbances[index].time_ps < next)
+        next = disturbances[index].time_ps;
+    return next;
+  endfunction
+
+  function automatic real next_alignment(input real t, input real stop);
+    foreach (alignments[index])
+      if (alignments[index].time_ps > t && alignments[index].time_ps < stop)
+        return alignments[index].time_ps;
+    return stop;
+  endfunction
+
+  function automatic real next_segment(input real t, input real stop);
+    foreach (segments[index])
+      if (u_link.tick_time(segments[index].first_bit) > t
+          && u_link.tick_time(segments[index].first_bit) < stop)
+        return u_link.tick_time(segments[index].first_bit);
+    return stop;
+  endfunction
+
+  function automatic void add_disturbance(input real t, input string kind, input real recovered);
+    disturbance_t entry;
+    entry.time_ps = t;
+    entry.kind = kind;
+    entry.until_ps = recovered;
+    disturbances.push_back(entry);
+  endfunction
+
+  // drift alarm of the timebase, which the alarm pin must follow
+  typedef struct {
+    real lo;
+    real hi;
+  } span_t;
+
+  span_t drift_high [$];
+
+  always @(u_dut.ts_drift_alarm)
+    if (!link_started) begin
+    end else if (u_dut.ts_drift_alarm === 1'b1) begin
+      span_t entry;
+      entry.lo = $realtime;
+      entry.hi = -1.0;
+      drift_high.push_back(entry);
+    end else if (drift_high.size() > 0 && drift_high[drift_high.size() - 1].hi < 0.0) begin
+      drift_high[drift_high.size() - 1].hi = $realtime;
+      note("drift alarm of the timebase falls");
+    end
+
+  // alarm level that the interface gives while the output runs
+  function automatic bit alarm_expected(input real t);
+    foreach (drift_high[index])
+      if (t >= drift_high[index].lo && (drift_high[index].hi < 0.0 || t < drift_high[index].hi))
+        return 1'b1;
+    return error_set_ps >= 0.0 && t >= error_set_ps
+           && !(error_clear_ps > error_set_ps && t >= error_clear_ps);
+  endfunction
+
+  // Judge the alarm between from and to, free for the synchronizers after each change of the
+  // drift alarm and ERROR[2], and during the read that sets the bit.
+  function automatic void judge_alarm(input real from, input real to);
+    span_t frees [$];
+    span_t entry;
+    real start;
+    foreach (drift_high[index]) begin
+      entry.lo = drift_high[index].lo;
+      entry.hi = drift_high[index].lo + STATUS_SYNC_PS;
+      frees.push_back(entry);
+      if (drift_high[index].hi >= 0.0) begin
+        entry.lo = drift_high[index].hi;
+        entry.hi = drift_high[index].hi + STATUS_SYNC_PS;
+        frees.push_back(entry);
+      end
+    end
+    if (error_set_ps >= 0.0) begin
+      entry.lo = error_set_ps;
+      entry.hi = error_seen_ps + STATUS_SYNC_PS;
+      frees.push_back(entry);
+    end
+    if (error_clear_ps > error_set_ps && error_set_ps >= 0.0) begin
+      entry.lo = error_clear_ps - 4.0e6;
+      entry.hi = error_clear_ps + STATUS_SYNC_PS;
+      frees.push_back(entry);
+    end
+
+    // walk the windows between the free spans, in time order
+    start = from;
+    while (start < to) begin
+      real stop;
+      bit moved;
+      do begin
+        moved = 1'b0;
+        foreach (frees[index])
+          if (frees[index].lo <= start && frees[index].hi > start) begin
+            start = frees[index].hi;
+            moved = 1'b1;
+          end
+      end while (moved);
+      if (start >= to) break;
+      stop = to;
+      foreach (frees[index]) if (frees[index].lo > start && frees[index].lo < stop) stop = frees[index].lo;
+      judge_pin(3, alarm_expected((start + stop) / 2.0), start, stop,
+                alarm_expected((start + stop) / 2.0) ? "output running, ERROR[2] or the drift alarm set"
+                                                     : "output running");
+      start = stop;
+    end
+  endfunction
+
+  task automatic check_status_pins();
+    real stop, lock_ps, from, to, hold;
+    int  running;
+    string names [4] = '{"PLL lock", "all lanes in frame", "output active", "alarm"};
+
+    // leave the pins time to show the end of the stream
+    if (stream_end_ps + STREAM_TAIL_PS + real'(LOSS_BUDGET_TICKS) * TICK_PS + STATUS_SYNC_PS > $realtime)
+      #(stream_end_ps + STREAM_TAIL_PS + real'(LOSS_BUDGET_TICKS) * TICK_PS + STATUS_SYNC_PS - $realtime);
+    stop = $realtime;
+    $display("status pins against the interface");
+
+    // collect the faults, resets and the end of the stream
+    disturbances.delete();
+    foreach (losses[index]) add_disturbance(u_link.tick_time(losses[index].fault), "loss", -1.0);
+    if (fifo_fault_ps >= 0.0) add_disturbance(fifo_fault_ps, "slot FIFO fault", -1.0);
+    if (drift_alarm_ps >= 0.0) add_disturbance(drift_alarm_ps, "drift alarm", -1.0);
+    foreach (reset_records[index])
+      add_disturbance(u_link.tick_time(reset_records[index].start_tick),
+                      $sformatf("%s reset", domain_names[reset_records[index].domain]),
+                      active_again[index] > 0.0 ? active_again[index] : stop);
+    add_disturbance(stream_end_ps, "end of the stream", -1.0);
+
+    // PLL lock, free only while the board reset input is forced
+    lock_ps = -1.0;
+    foreach (pin_edges[index])
+      if (lock_ps < 0.0 && pin_edges[index].pin == 0 && pin_edges[index].level) lock_ps = pin_edges[index].time_ps;
+    from = lock_ps;
+    foreach (reset_records[index])
+      if (reset_records[index].domain == 4) begin
+        judge_pin(0, 1'b1, from, u_link.tick_time(reset_records[index].start_tick), "PLL locked");
+        from = reset_records[index].released + STATUS_SYNC_PS;
+      end
+    if (lock_ps >= 0.0) judge_pin(0, 1'b1, from, stop, "PLL locked");
+
+    // nothing in frame, active or alarmed before the forwarded clock starts
+    judge_pin(1, 1'b0, lock_ps + 1.0e6, link_start_ps, "no link yet");
+    judge_pin(2, 1'b0, lock_ps + 1.0e6, link_start_ps, "no link yet");
+    judge_pin(3, 1'b0, lock_ps + 1.0e6, link_start_ps, "no link yet");
+
+    // output running: every lane in frame, ramp at 1, alarm only for ERROR[2] or drift
+    running = 0;
+    foreach (pin_edges[index])
+      if (pin_edges[index].pin == 2 && pin_edges[index].level) begin
+        from = pin_edges[index].time_ps;
+        to = next_disturbance(from, stop);
+        running++;
+        judge_pin(2, 1'b1, from, to, "output running");
+        judge_pin(1, 1'b1, from, to, "output running");
+        judge_alarm(from + STATUS_SYNC_PS, to);
+      end
+    check(running > 0, $sformatf("status[2] output active rose %0d times", running));
+
+    // Ramped down after running: alarm high and nothing active until the next alignment.
+    // A reset leaves the pins free until its recovery.
+    foreach (disturbances[index]) begin
+      disturbance_t item;
+      bit ran;
+      item = disturbances[index];
+      if (item.until_ps >= 0.0 || item.kind == "drift alarm") continue;
+      ran = 1'b0;
+      foreach (pin_edges[edge_index])
+        if (pin_edges[edge_index].pin == 2 && pin_edges[edge_index].level
+            && pin_edges[edge_index].time_ps < item.time_ps)
+          ran = 1'b1;
+      if (!ran) begin
+        $display("    %s at %s: the output had not been active, so the alarm is not judged", item.kind,
+                 us(item.time_ps));
+        continue;
+      end
+      from = item.time_ps + real'(LOSS_BUDGET_TICKS) * TICK_PS + STATUS_SYNC_PS;
+      to = next_alignment(item.time_ps, stop);
+      foreach (disturbances[other])
+        if (disturbances[other].until_ps >= 0.0 && disturbances[other].time_ps > item.time_ps
+            && disturbances[other].time_ps < to)
+          to = disturbances[other].time_ps;
+      if (item.kind == "end of the stream")
+        check(to - from >= STREAM_TAIL_PS, $sformatf("status pins seen for %s after the end of the stream",
+                                                     us(to - from)));
+      judge_pin(2, 1'b0, from, to, $sformatf("ramped down after the %s", item.kind));
+      judge_pin(3, 1'b1, from, to, $sformatf("ramped down after the %s", item.kind));
+      if (item.kind != "slot FIFO fault")
+        judge_pin(1, 1'b0, from, next_segment(item.time_ps, to), $sformatf("link lost by the %s", item.kind));
+    end
+
+    foreach (names[pin])
+      check(status_wrong[pin] == 0,
+            $sformatf("status[%0d] %s as the interface says in %0d of %0d windows", pin, names[pin],
+                      status_windows[pin] - status_wrong[pin], status_windows[pin]));
+  endtask
+
+  // ---------------------------------------------------------------------------
   // progress
 
   initial begin
@@ -2229,6 +2623,7 @@ module tb_top;
       u_link.origin_ps = origin;
       axis_origin = origin;
       link_started = 1'b1;
+      link_start_ps = $realtime;
       note($sformatf("forwarded clock starts, %0d ticks before tick 0", u_link.preroll_ticks));
       stream_origin = origin;
       -> stream_start;
@@ -2297,8 +2692,8 @@ module tb_top;
     check(u_capture.late_changes == 0,
           $sformatf("dac_d changes only at DCI edges (%0d late changes)", u_capture.late_changes));
     check(u_host.miso_violations == 0,
-          $sformatf("MISO timing over %0d SPI transactions (%0d violations)", u_host.transactions,
-                    u_host.miso_violations));
+          $sformatf("MISO timing over %0d SPI transactions (%0d violations, %0d waited for the host)",
+                    u_host.transactions, u_host.miso_violations, u_host.waits));
     foreach (reset_records[index]) begin
       reset_record_t record;
       record = reset_records[index];
@@ -2325,12 +2720,22 @@ module tb_top;
     if (lane_error_path != "") check_lane_errors(lane_error_path);
     report_divider_phase();
     if (fifo_fault_expected != "") report_drift();
+    if (plan_reads.size() > 0) begin
+      wait (plan_reads_finished);
+      $display("  slot gain unit: longest answer %0d clk_dp cycles after the request, %0d answers met threshold work",
+               answer_longest, answers_in_work);
+      check(gain_plan_wrong == 0 && gain_plan_timeouts == 0,
+            $sformatf("%0d SLOT_GAIN reads in mid-traffic: %0d read-back time-outs, %0d other values than the gain in force",
+                      gain_plan_reads, gain_plan_timeouts, gain_plan_wrong));
+    end
     if (gain_rounds.size() > 0)
       check(gain_reads_done == gain_rounds.size() * gain_slots.size(),
             $sformatf("%0d of %0d planned SLOT_GAIN reads logged to %s for run_top.py", gain_reads_done,
                       gain_rounds.size() * gain_slots.size(), gain_log_path));
+    report_planned_commit();
     read_statistics();
     if (stats_planned) check_statistics();
+    check_status_pins();
     if ($value$plusargs("dump_pins=%s", dump_path)) dump_pins(dump_path);
     close_dac_dump();
 
