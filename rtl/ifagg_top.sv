@@ -151,6 +151,8 @@ module ifagg_top
   logic [GAIN_W-1:0]            load_gain;
   logic                         commit_toggle, commit_done_toggle, commit_pending_ctl;
   logic [15:0]                  status_ctl;
+  logic [2:0]                   error_fault;
+  logic                         error_any;
   logic [14:0]                  remote_addr;
   logic [3:0]                   remote_tag, remote_done_tag;
   logic [31:0]                  remote_data;
@@ -202,6 +204,8 @@ module ifagg_top
     .commit_pending      (commit_pending_ctl),
     .datapath_reset      (rst_dp),
     .status              (status_ctl),
+    .fault               (error_fault),
+    .error_any           (error_any),
     .capture_arm         (capture_arm),
     .capture_force       (capture_force),
     .capture_source      (capture_source),
@@ -1158,7 +1162,6 @@ module ifagg_top
   // status
 
   logic [8:0] status_sync;
-  logic       dac_alarm;
 
   // The receiver's levels freeze while the link domain is in reset without a clock, and are
   // unknown after power-up until the forwarded clock runs, so in frame reads 0 in that reset.
@@ -1171,13 +1174,62 @@ module ifagg_top
   );
 
   assign status_ctl = {7'd0, status_sync};
-  // The DAC FIFO's error flag has only a clk_dac reset, and clk_dac stops while the DAC domain
-  // is in reset, so the flag is taken only outside that reset.
-  assign dac_alarm  = (dac_fifo_error && !rst_dac) || schedule_error || commit_late
-                      || controller_late || feedback_late || sequence_error || fifo_rd_underflow;
 
-  logic alarm_ctl;
-  sync_level u_alarm (.clk(clk_ctl), .rst(rst_ctl), .d(dac_alarm || ts_drift_alarm), .q(alarm_ctl));
+  // fault flags into ERROR[6:4]
+
+  // Stretch each fault to eight cycles of its own clock, so that a one-cycle slot FIFO
+  // underflow or a DAC FIFO error that a read start clears at once still spans two clk_ctl
+  // edges at the synchronizer.
+  logic       datapath_late;
+  logic [2:0] underflow_stretch, datapath_stretch, dac_stretch;
+  logic       fault_underflow_dp, fault_datapath_dp, fault_dac;
+
+  assign datapath_late = schedule_error || commit_late || controller_late || feedback_late
+                         || sequence_error;
+
+  always_ff @(posedge clk_dp) begin
+    if (rst_dp) begin
+      underflow_stretch <= '0;
+      datapath_stretch  <= '0;
+    end else begin
+      underflow_stretch <= fifo_rd_underflow ? 3'd7 : underflow_stretch - 3'(underflow_stretch != '0);
+      datapath_stretch  <= datapath_late ? 3'd7 : datapath_stretch - 3'(datapath_stretch != '0);
+    end
+  end
+
+  always_ff @(posedge clk_dac) begin
+    if (rst_dac)
+      dac_stretch <= '0;
+    else
+      dac_stretch <= dac_fifo_error ? 3'd7 : dac_stretch - 3'(dac_stretch != '0);
+  end
+
+  assign fault_underflow_dp = fifo_rd_underflow || underflow_stretch != '0;
+  assign fault_datapath_dp  = datapath_late || datapath_stretch != '0;
+  // clk_dac stops while the DAC domain is in reset, so its flag is taken only outside it
+  assign fault_dac          = (dac_fifo_error || dac_stretch != '0) && !rst_dac;
+
+  sync_level #(.WIDTH(3)) u_faults (
+    .clk (clk_ctl),
+    .rst (rst_ctl),
+    .d   ({fault_datapath_dp, fault_dac, fault_underflow_dp}),
+    .q   (error_fault)
+  );
+
+  // alarm pin
+
+  // Raise the alarm while an ERROR bit is set, while the drift alarm is raised, and while the
+  // output is below full scale after it has once been active since the board reset.
+  logic output_seen, alarm_ctl;
+
+  always_ff @(posedge clk_ctl) begin
+    if (rst_ctl)
+      output_seen <= 1'b0;
+    else if (status_sync[4])
+      output_seen <= 1'b1;
+  end
+
+  assign alarm_ctl = error_any || status_sync[7] || (output_seen && !status_sync[4]);
 
   always_ff @(posedge clk_ctl) begin
     status <= {alarm_ctl, status_sync[4], status_sync[2], status_sync[0]};

@@ -56,6 +56,9 @@ module regs
 
   // status, already synchronized to clk
   input  logic [15:0]              status,
+  // fault levels for ERROR[6:4], already synchronized to clk, and any ERROR bit set
+  input  logic [2:0]               fault = '0,
+  output logic                     error_any,
 
   // capture
   output logic                     capture_arm,
@@ -104,8 +107,9 @@ module regs
   localparam int ERROR_BIN_RANGE     = 1;
   localparam int ERROR_REMOTE        = 2;
   localparam int ERROR_BAD_VALUE     = 3;
+  localparam int ERROR_FAULT         = 4;
 
-  logic [3:0]  error_flags;
+  logic [6:0]  error_flags;
   logic        commit_done_seen;
   logic        remote_busy;
   logic        remote_timeout;
@@ -212,7 +216,7 @@ module regs
           ADDR_THRESHOLD2:     shadow_threshold2 <= wr_data[16:0];
           ADDR_LATENCY_TARGET: latency_target <= wr_data[11:0];
           ADDR_RAMP_STEP:      ramp_step <= wr_data[16:0];
-          ADDR_ERROR:          error_flags <= error_flags & ~wr_data[3:0];
+          ADDR_ERROR:          error_flags <= error_flags & ~wr_data[6:0];
           ADDR_CAPTURE_CONTROL: begin
             capture_arm       <= wr_data[0];
             capture_force     <= wr_data[1];
@@ -238,6 +242,10 @@ module regs
       end
 
       if (remote_timeout) error_flags[ERROR_REMOTE] <= 1'b1;
+
+      // a fault sets its bit again while it lasts, after a clear in the same cycle too
+      for (int k = 0; k < 3; k++)
+        if (fault[k]) error_flags[ERROR_FAULT + k] <= 1'b1;
 
       // datapath restart through RESET[1]
       if (soft_reset[1]) restart <= 1'b1;
@@ -287,6 +295,8 @@ module regs
     if (clearing || (table_write && is_slot_gain))
       gain_table[table_slot] <= clearing ? '0 : wr_data[GAIN_W-1:0];
   end
+
+  assign error_any = |error_flags;
 
   assign {builder_enable, builder_bin} = clearing ? '0 : config_table[builder_slot];
   assign builder_target = clearing ? '0 : target_table[builder_slot];
@@ -347,7 +357,7 @@ module regs
       ADDR_THRESHOLD2:     local_value = 32'(shadow_threshold2);
       ADDR_LATENCY_TARGET: local_value = 32'(latency_target);
       ADDR_RAMP_STEP:      local_value = 32'(ramp_step);
-      ADDR_ERROR:          local_value = {28'd0, error_flags};
+      ADDR_ERROR:          local_value = {25'd0, error_flags};
       ADDR_CAPTURE_CONTROL:    local_value = {27'd0, capture_tap_after, capture_source, 2'd0};
       ADDR_CAPTURE_PRETRIGGER: local_value = {19'd0, capture_pretrigger};
       ADDR_CAPTURE_STATUS:     local_value = {3'd0, capture_trigger_row, 14'd0, capture_done,

@@ -153,16 +153,31 @@ module dac_fifo (
   logic               rd_zero;
 
   always_ff @(posedge clk_dac) begin
-    if (rst_read) begin
-      error   <= 1'b0;
+    if (rst_read)
       rd_zero <= 1'b1;
-    end else begin
-      if (rd_start)
-        error <= 1'b0;
-      else if (rd_active && tag_mismatch)
-        error <= 1'b1;
+    else
       // send zeros for a stale row, so that a stopped write side never replays old samples
       rd_zero <= !rd_active || tag_mismatch;
+  end
+
+  // Report only a mismatch inside one run. A write side held in reset (lap 0 in row 0) or
+  // started on a new run (other run bit in row 0) is expected to mismatch until the next read
+  // start, which comes one clk_dac cycle after the new run's first write at a realignment.
+  // The mismatch and the run check are registered apart and joined a cycle later.
+  logic check_mismatch, check_foreign;
+
+  always_ff @(posedge clk_dac) begin
+    if (rst_read) begin
+      check_mismatch <= 1'b0;
+      check_foreign  <= 1'b0;
+      error          <= 1'b0;
+    end else begin
+      check_mismatch <= rd_active && !rd_start && tag_mismatch;
+      check_foreign  <= tag[0][0][1:0] == 2'd0 || tag[0][0][2] != rd_tag[2];
+      if (rd_start)
+        error <= 1'b0;
+      else if (check_mismatch && !check_foreign)
+        error <= 1'b1;
     end
   end
 

@@ -534,12 +534,18 @@ module timebase #(
       dac_lost <= 1'b1;
   end
 
+  // The windows clear through the synchronized active level, up to about ten clk_ts cycles
+  // after the state has gone. in_schedule follows the state exactly and gates dp_start_early
+  // where clk_dp takes it, so that no datapath start comes after the state has left SCHEDULE.
+  logic in_schedule;
+
   assign leave = !request || dp_slip || (dac_slip && !restart_ok);
   assign fail  = fire_error_dp && (state == SCHEDULE || state == ALIGNED || state == RESTART);
 
   always_ff @(posedge clk_dp) begin
     if (calc_reset) begin
       state           <= IDLE;
+      in_schedule     <= 1'b0;
       step            <= '0;
       align_error_dp  <= 1'b0;
       target_low_dp   <= 1'b0;
@@ -547,6 +553,7 @@ module timebase #(
       restart_ok      <= 1'b0;
     end else if (state != IDLE && (leave || fail)) begin
       state          <= IDLE;
+      in_schedule    <= 1'b0;
       restart_ok     <= 1'b0;
       align_error_dp <= fail || dp_slip || dac_slip;
     end else begin
@@ -569,17 +576,20 @@ module timebase #(
               state          <= IDLE;
               align_error_dp <= 1'b1;
             end else begin
-              state <= SCHEDULE;
+              state       <= SCHEDULE;
+              in_schedule <= 1'b1;
             end
           end
         SCHEDULE:
           if (fired_dp && (dac_lost || dac_slip)) begin
             state           <= RESTART;
+            in_schedule     <= 1'b0;
             restart_ok      <= 1'b0;
             restart_request <= !restart_request;
           end else if (fired_dp) begin
-            state      <= ALIGNED;
-            restart_ok <= 1'b1;
+            state       <= ALIGNED;
+            in_schedule <= 1'b0;
+            restart_ok  <= 1'b1;
           end else if (dp_start_early) begin
             restart_ok <= 1'b1;
           end
@@ -595,8 +605,9 @@ module timebase #(
             restart_ok <= 1'b1;
           end
         default: begin
-          state      <= IDLE;
-          restart_ok <= 1'b0;
+          state       <= IDLE;
+          in_schedule <= 1'b0;
+          restart_ok  <= 1'b0;
         end
       endcase
     end
@@ -716,7 +727,7 @@ module timebase #(
     if (rst_dp)
       dp_start_early <= 1'b0;
     else
-      dp_start_early <= dp_window != '0;
+      dp_start_early <= dp_window != '0 && in_schedule;
   end
 
   always_ff @(posedge clk_dac) begin

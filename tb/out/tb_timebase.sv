@@ -59,9 +59,12 @@ module tb_timebase;
   always @(posedge clk_dp)
     dp_start <= !rst_dp && dp_start_early;
 
+  // a read start planted off the schedule, which the DAC FIFO must report
+  logic planted_read = 0;
+
   dac_fifo dac_fifo (
     .clk_dp, .rst_dp, .wr_first, .wr_dac,
-    .clk_dac, .rst_dac, .rd_start, .rd_dac, .rd_active, .error(fifo_error)
+    .clk_dac, .rst_dac, .rd_start(rd_start || planted_read), .rd_dac, .rd_active, .error(fifo_error)
   );
 
   dac_tx dac_tx (
@@ -210,6 +213,23 @@ module tb_timebase;
   end
 
   // ---------------------------------------------------------------------------
+  // datapath starts after the alignment state has left SCHEDULE, and DAC FIFO error rises
+
+  localparam int SCHEDULE = 3;
+
+  int late_starts = 0;
+  int fifo_error_rises = 0;
+  bit schedule_before = 0;
+
+  always @(posedge clk_dp) begin
+    if (!rst_dp && dp_start_early && !schedule_before)
+      late_starts++;
+    schedule_before <= int'(timebase.state) == SCHEDULE;
+  end
+
+  always @(posedge fifo_error) fifo_error_rises++;
+
+  // ---------------------------------------------------------------------------
   // checks
 
   int passed = 0, failed = 0;
@@ -286,6 +306,42 @@ module tb_timebase;
     wait (fs_toggle != level);
     wait_ts(60);
     expected = int'((first_bit_time(last_frame) - link_phase - last_frame * 320 * TICK) / TICK);
+  endtask
+
+  // align as align_once, but drop the request lead clk_ts cycles before the late count reaches
+  // the dp_start match
+  task automatic abort_at(input int lead);
+    link_running = 0;
+    link_epoch++;
+    align_request = 0;
+    rst_ts = 1; rst_dp = 1; rst_dac = 1;
+    link_offset = $urandom % 4;
+    bit_offset = 2'(link_offset);
+    delay_ui = 0;
+    latency_target = 12'(LATENCY_MIN + 100);
+    #(longint'($urandom % 40 + 10) * TICK);
+    clear_records();
+    @(posedge clk_ts); rst_ts = 0;
+    @(posedge clk_dp); rst_dp = 0;
+    @(posedge clk_dac); rst_dac = 0;
+    wait_ts(30);
+    dp_starts = 0;
+    align_request = 1;
+    wait (armed);
+    wait_ts(2);
+    frame_zero = ($time + 40 * TICK - link_phase) / (320 * TICK) + 1;
+    link_running = 1;
+    fork : wait_schedule
+      begin wait (int'(timebase.state) == SCHEDULE); end
+      begin wait_ts(4000); end
+    join_any
+    disable wait_schedule;
+    check(int'(timebase.state) == SCHEDULE, $sformatf("lead %0d: schedule reached", lead));
+    wait (timebase.count_late == 15'(timebase.dp_match - 15'(lead)));
+    align_request = 0;
+    wait_ts(200);
+    link_running = 0;
+    link_epoch++;
   endtask
 
   longint error_ps, low_ps, high_ps, all_low, all_high;
@@ -415,23 +471,73 @@ module tb_timebase;
       check(!fifo_error, "no DAC FIFO error after the restart");
     end
 
-    // a second alignment without a reset takes the next armed frame
+    // a second alignment without a reset takes the next armed frame, and the old read side
+    // meets the new run's first rows without an error
     begin
-      align_request = 0;
-      wait_ts(10);
-      link_running = 0;
-      link_epoch++;
-      clear_records();
-      align_request = 1;
-      wait (armed);
-      wait_ts(2);
-      frame_zero = ($time + 40 * TICK - link_phase) / (320 * TICK) + 1;
-      link_running = 1;
-      wait_ts(3000);
-      check(aligned && !align_error && !fifo_error, "realigned without a reset");
-      error_ps = pin_time[223] - first_bit_time(frame_zero) - longint'(timebase.latency_used) * TICK;
-      check(error_ps >= -LINK_SHORT - META_WINDOW && error_ps <= TICK - LINK_SHORT + META_WINDOW,
-            $sformatf("realigned latency error %0d ps", error_ps));
+      int rises, realigned;
+      rises = fifo_error_rises;
+      realigned = 0;
+      for (int build = 0; build < 3; build++) begin
+        dp_offset  = build;
+        dac_offset = build % 2;
+        for (int p = 0; p < 8; p++) begin
+          link_phase = longint'(p) * 4 * TICK / 8 + 411;
+          align_once(LATENCY_MIN + 150 + 3 * p, error_ps, ok);
+          align_request = 0;
+          wait_ts(10);
+          link_running = 0;
+          link_epoch++;
+          clear_records();
+          align_request = 1;
+          wait (armed);
+          wait_ts(2);
+          frame_zero = ($time + 40 * TICK - link_phase) / (320 * TICK) + 1;
+          link_running = 1;
+          wait_ts(3000);
+          check(aligned && !align_error && !fifo_error,
+                $sformatf("build %0d phase %0d realigned without a reset", build, p));
+          error_ps = pin_time[223] - first_bit_time(frame_zero) - longint'(timebase.latency_used) * TICK;
+          check(error_ps >= -LINK_SHORT - META_WINDOW && error_ps <= TICK - LINK_SHORT + META_WINDOW,
+                $sformatf("build %0d phase %0d realigned latency error %0d ps", build, p, error_ps));
+          realigned++;
+        end
+      end
+      $display("realignment without a reset: %0d runs, %0d DAC FIFO error rises", realigned,
+               fifo_error_rises - rises);
+      check(fifo_error_rises == rises, "no DAC FIFO error while a new run replaces the old");
+    end
+
+    // an off-schedule read start breaks the lap tags and sets the error
+    begin
+      int rises;
+      rises = fifo_error_rises;
+      wait_ts(100);
+      @(posedge clk_dac iff dac_fifo.rd_phase == 0 && !dac_fifo.rd_row && dac_fifo.rd_lap == 1);
+      repeat (9) @(negedge clk_dac);
+      planted_read = 1;
+      @(negedge clk_dac);
+      planted_read = 0;
+      wait_ts(80);
+      check(fifo_error && fifo_error_rises == rises + 1, $sformatf("DAC FIFO error after a read start off the schedule (error %0d, %0d rises)", fifo_error, fifo_error_rises - rises));
+    end
+
+    // drop the request around the dp_start match; a start may come before the abort, never after
+    begin
+      int started, stopped;
+      started = 0;
+      stopped = 0;
+      late_starts = 0;
+      dp_offset = 2; dac_offset = 1;
+      for (int lead = -8; lead <= 24; lead++) begin
+        abort_at(lead);
+        if (dp_starts != 0) started++;
+        else stopped++;
+        dp_starts = 0;
+      end
+      $display("abort sweep: %0d runs started the datapath before the abort, %0d did not, %0d late starts",
+               started, stopped, late_starts);
+      check(late_starts == 0, "no datapath start after the alignment state has left SCHEDULE");
+      check(started > 0 && stopped > 0, "the abort sweep crosses the dp_start window");
     end
 
     $display("%0d passed, %0d failed", passed, failed);
