@@ -15,7 +15,9 @@ TICK_US = 1.0 / 491.52
 COMPARED = re.compile(r"pass: (.+?): (\d+) samples compared, 0 mismatches")
 FIFO = re.compile(r"^slot FIFO: (\d+) overflows, (\d+) underflows$")
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$")
-ALARM = re.compile(r"status\[3\] alarm ([01])$")
+ALARM = re.compile(r"^\[([0-9.]+) us\].*status\[3\] alarm ([01])$")
+OUTPUT = re.compile(r"^\[([0-9.]+) us\].*status\[2\] output active ([01])$")
+ERROR = re.compile(r"ERROR register 0x([0-9a-fA-F]+)")
 CLIPS = re.compile(r"(?:pass|FAIL): (CLIP_EVEN|CLIP_ODD) reads (\d+), model (\d+)$")
 
 
@@ -43,7 +45,10 @@ def run_case(folder, timeout, rtl):
     fifo = [FIFO.match(line.strip()) for line in lines]
     fifo = [m for m in fifo if m]
     compared = sum(int(m.group(2)) for m in (COMPARED.search(line) for line in lines) if m)
-    alarm = [m.group(1) for m in (ALARM.search(line.strip()) for line in lines) if m]
+    alarm = [(float(m.group(1)), m.group(2)) for m in (ALARM.search(line.strip()) for line in lines) if m]
+    output = [(float(m.group(1)), m.group(2)) for m in (OUTPUT.search(line.strip()) for line in lines)
+              if m]
+    error = [int(m.group(1), 16) for m in (ERROR.search(line) for line in lines) if m]
     clips = {m.group(1): (int(m.group(2)), int(m.group(3)))
              for m in (CLIPS.search(line.strip()) for line in lines) if m}
     meta_path = os.path.join(ROOT, "build", "tbtop", case, "meta.json")
@@ -61,6 +66,10 @@ def run_case(folder, timeout, rtl):
     # the testbench prints status[3] at time 0 and on every edge
     if not alarm:
         problems.append("no status[3] line")
+    if not output:
+        problems.append("no status[2] line")
+    if len(error) != 1:
+        problems.append(f"{len(error)} ERROR register lines")
 
     # a case with the statistics setting must show both clip counters against the model
     case_path = folder if os.path.isdir(folder) else os.path.join(ROOT, "tests", "cases", folder)
@@ -77,11 +86,19 @@ def run_case(folder, timeout, rtl):
     if clean and (overflows != 0 or underflows != 0):
         problems.append(f"slot FIFO {overflows} overflows, {underflows} underflows")
 
-    # The alarm pin covers the DAC FIFO's lap tag error, which a DAC FIFO overflow or
-    # underflow sets and only a new read start clears, so a clean case must never raise it.
-    rises = alarm.count("1")
-    if clean and rises:
-        problems.append(f"status[3] alarm rose {rises} time" + ("s" if rises != 1 else ""))
+    # The alarm pin rises when the output goes down at the end of the stream. Before that, a
+    # clean case must not raise it, nor leave a fault in ERROR[6:4] (the DAC FIFO's lap tag
+    # error, a slot FIFO underflow, a late or out-of-order datapath step).
+    rises = sum(1 for _, level in alarm if level == "1")
+    falls = [time for time, level in output if level == "0" and time > 0.0]
+    end = falls[-1] if falls else None
+    early = [time for time, level in alarm if level == "1" and (end is None or time < end)]
+    if clean and early:
+        problems.append(f"status[3] alarm rose {len(early)} time" + ("s" if len(early) != 1 else "")
+                        + " before the output went down at the end")
+    faults = (error[0] >> 4) & 0x7 if error else 0
+    if clean and faults:
+        problems.append(f"ERROR[6:4] reads {faults:03b}")
     record = {
         "case": case,
         "result": "pass" if not problems else "FAIL: " + ", ".join(problems),
@@ -92,13 +109,16 @@ def run_case(folder, timeout, rtl):
         "underflows": underflows,
         "fifo_judged": clean,
         "alarm_rises": rises,
+        "alarm_early": len(early),
+        "error": error[0] if error else None,
         "clips": clips,
         "checks": summary[0].group(0) if summary else "none",
         "seconds": seconds,
     }
     say(f"{case}: {record['result']}, {record['link_us']:.0f} us of link, {compared} DAC samples "
         f"compared, slot FIFO {overflows} overflows and {underflows} underflows, "
-        f"status[3] alarm {rises} rises, {seconds:.0f} s")
+        f"status[3] alarm {rises} rises ({len(early)} before the end), ERROR "
+        f"{'0x%x' % error[0] if error else 'not read'}, {seconds:.0f} s")
     return record
 
 
@@ -115,9 +135,10 @@ def main():
     commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], cwd=ROOT,
                             capture_output=True, text=True).stdout.strip()
     lines = [f"Full-length runs at commit {commit}, written by scripts/full_runs.py", "",
-             "| Case | Result | Link (us) | DAC samples | Compared | FIFO over/under | Alarm rises | "
+             "| Case | Result | Link (us) | DAC samples | Compared | FIFO over/under | "
+             "Alarm rises (before the end) | ERROR | "
              "CLIP_EVEN/CLIP_ODD (model) | Checks | Wall (s) |",
-             "|---|---|---|---|---|---|---|---|---|---|"]
+             "|---|---|---|---|---|---|---|---|---|---|---|"]
     for r in records:
         judged = "" if r["fifo_judged"] else " (not judged)"
         fifo = f"{r['overflows']}/{r['underflows']}" + judged
@@ -127,7 +148,8 @@ def main():
             odd = r["clips"].get("CLIP_ODD", ("-", "-"))
             clips = f"{even[0]}/{odd[0]} ({even[1]}/{odd[1]})"
         lines.append(f"| {r['case']} | {r['result']} | {r['link_us']:.0f} | {r['dac_samples']} | "
-                     f"{r['compared']} | {fifo} | {r['alarm_rises']}{judged} | {clips} | "
+                     f"{r['compared']} | {fifo} | {r['alarm_rises']} ({r['alarm_early']}){judged} | "
+                     f"{'0x%x' % r['error'] if r['error'] is not None else 'not read'} | {clips} | "
                      f"{r['checks']} | {r['seconds']:.0f} |")
     summary_path = os.path.join(WORK, "summary.md")
     with open(summary_path, "w") as handle:
