@@ -767,8 +767,18 @@ column says whether the covering check exists and what it showed.
      - Add the ramp-down after a running link and the ERROR bits to the alarm, or correct the
        interface. Judge ``status[3]`` in the loss cases, and let ``full_runs.py`` expect the
        rise after the end of the stream
-     - none yet. The log of ``lane_loss`` notes the pin at 0 at time 0 and no change after it
-     - open, and in the known issues from commit 505d26b
+     - ``full_runs.py`` fails a clean case on a rise of the pin before the output's fall at the
+       end and on a fault bit in ERROR[6:4]; a copy whose output chain always raises its
+       schedule error fails ``smoke`` on both. ``tb_timebase`` realigns 24 times without a
+       reset and counts DAC FIFO error rises (6 with the old check, 0 with the new)
+     - fixed in the RTL. The pin follows the interface: ERROR bits, the drift alarm, and the
+       output below full scale after it was active once. The DAC FIFO error, the slot FIFO
+       underflow and the datapath's late and sequence flags set ERROR[6:4] instead of the pin.
+       The pulse before the output returned was the DAC FIFO's error flag for the one clk_dac
+       cycle between a new run's first write and its read start, and the flag now counts a
+       mismatch within one run only. ``all_lane_loss`` shows the pin rise with the loss and fall
+       when the output is active again. No top-level check judges the pin in the loss cases
+       (known issues)
    * - 52
      - ``agc_commit_mode_switch``: automatic gain mode with the output open, a commit whose 700
        periods end inside a block, and CONTROL written to manual gain mode while the commit

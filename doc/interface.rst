@@ -57,7 +57,13 @@ Ports
      - DAC data clock, 245.76 MHz, one edge per sample
 
 ``status[3]`` (alarm) is high while any bit of the ERROR register is set, while the drift alarm
-is raised, or while the output is ramped down after the link had been running.
+(STATUS[7]) is raised, or while the output is below full scale (STATUS[4] low) after it has been
+active once since the board reset. The pin therefore rises when the output starts to ramp down
+for a loss of the link clock or of framing, a slot FIFO fault, a realignment or a RESET write,
+and falls when the output is back at full scale, unless an ERROR bit or the drift alarm still
+holds it. After the board reset it stays low until the output has first been active, and a
+loss during that first ramp-up does not raise it. It follows the STATUS bits one clk_ctl cycle
+later.
 
 SPI protocol
 ------------
@@ -276,7 +282,8 @@ ignored on write. RO registers ignore writes. A shadow register only takes effec
      - RW1C
      - 0
      - [0] shadow write refused during a commit, [1] slot bin out of range refused,
-       [2] read-back time-out, [3] value out of range refused
+       [2] read-back time-out, [3] value out of range refused, [4] slot FIFO read underflow,
+       [5] DAC FIFO read out of place, [6] datapath step late or out of order
 
 .. list-table:: Per-slot and per-lane registers
    :header-rows: 1
@@ -396,6 +403,31 @@ are taken when the capture is armed and the read mapping is fixed at the trigger
 write of CAPTURE_PRETRIGGER, or of CAPTURE_CONTROL without bit 0, applies to the next capture
 only. Rows are counted in samples of the selected tap, so the first row written after the arm
 already holds a sample of the new tap.
+
+ERROR[6:4] report faults of the image itself, which no top-level case gives without a planted
+fault or a drift beyond the slot FIFO's margin. Each bit is set while its fault lasts, so a
+clear by writing 1 holds only once the fault has passed.
+
+.. list-table:: Fault bits of ERROR
+   :header-rows: 1
+
+   * - Bit
+     - Set by
+     - Fault lasts until
+   * - 4
+     - a read of the empty slot FIFO while it is open (the drift beyond 2D that
+       ``drift_underflow`` plays), which also ends the alignment as a loss of framing
+     - eight clk_dp cycles after the last read that finds it empty
+   * - 5
+     - a DAC FIFO read whose lap tag does not match within one run, as a read start off the
+       schedule gives. The expected mismatches at a realignment and while the datapath is in
+       reset send zeros and do not set it
+     - the next DAC read start
+   * - 6
+     - the output chain not finding sample 0 where the schedule puts it, a commit whose pulse
+       bank was not ready at its switch, a gain controller or gain feedback run that missed its
+       deadline, or a slot word out of order at the slot gain input
+     - the next datapath reset, and for the output chain's check also the next datapath start
 
 Configuration commit
 --------------------

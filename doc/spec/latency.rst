@@ -196,6 +196,23 @@ the first two with ``align_error``. A clk_dac slip acts as the last column gives
      - to ``ALIGNED`` at the restart acknowledge
      - to ``IDLE`` with ``align_error``
 
+The windows are cleared through the synchronized ``active`` level, which follows the clk_dp
+state about ten clk_ts cycles late, so a window can still fire just after an abort (a dropped
+``align_request``, a slip or a misplaced read). clk_dp therefore takes ``dp_start_early`` only
+while ``in_schedule``, a flip-flop that is set and cleared with the ``SCHEDULE`` state, is high.
+A datapath start then comes at the latest in the cycle in which the state leaves ``SCHEDULE``,
+and the datapath sees it as an abort just after the hand-over, which it already handles. The
+gate changes nothing in an alignment that is not aborted. ``tb_timebase`` drops the request at
+33 points from 24 clk_ts cycles before to 8 cycles after the ``dp_start`` match. Without the
+gate 6 of them started the datapath after the state had left ``SCHEDULE``, and with it none.
+
+The read start window is not gated, because a gate in clk_dac would need a new crossing from
+clk_dp. Its match lies about 1,180 ticks after the ``dp_start`` match, so an abort that it can
+outlast comes after the hand-over, when the datapath already writes the DAC FIFO on this
+schedule. The late read start places the read side on that same schedule while the output ramp
+closes (a loss), or the write side is in reset and the read sends zeros (a datapath reset). The
+next alignment places the read start again. This was argued from the RTL and not run as a case.
+
 Crossings inside the timebase
 -----------------------------
 

@@ -135,18 +135,26 @@ bound (see the run record of the output section). Two rows are the least that ho
 residence with room for hold, and they keep the read select at 6 to 1.
 
 Each half row carries a lap tag (1, 2 or 3, with 0 for a stale or cleared row) that the write
-side sets and the read side compares with its own lap. A read of a stale half row sets
-``error`` until the next ``rd_start`` and sends zeros, so a write side that has stopped or was
-reset never replays old samples. The samples and the zero flag are registered apart and the
-flag is applied at ``rd_dac``, ahead of the transmitter's registers, because a registered clear
-of the 64 read registers along the DAC pins behind the four levels of tag compare did not fit
-a clk_dac cycle.
+side sets and the read side compares with its own lap. A read of a stale half row sends zeros,
+so a write side that has stopped or was reset never replays old samples. The samples and the
+zero flag are registered apart and the flag is applied at ``rd_dac``, ahead of the
+transmitter's registers, because a registered clear of the 64 read registers along the DAC pins
+behind the four levels of tag compare did not fit a clk_dac cycle.
 
 Each tag also carries a run bit, which the write side flips at every ``wr_first`` and which no
 reset clears. The first read after ``rd_start`` takes the run bit of row 0, and every later read
 compares it as well. At a realignment the read side keeps its old schedule until the new
 ``rd_start``, while the write side has already restarted its laps at 1. Without the run bit it
 could match a row of the new run and send a few ramp-up samples to the pins ahead of sample 0.
+
+``error`` reports a mismatch inside one run only, which a read start off the schedule or a
+broken write-to-read spacing gives. It is set one clk_dac cycle after such a read and held
+until the next ``rd_start``. Two mismatches are expected and leave it clear: a write side in
+reset (row 0 holds lap 0) and a write side on a newer run than the read side (row 0 holds the
+other run bit). The second happens at every realignment, for the one clk_dac cycle between the
+new run's first write and the new ``rd_start``. The mismatch and the run check are registered
+apart and joined one cycle later, so the check adds no logic level behind the tag compare. The
+top level takes ``error`` into ERROR[5] (Interface).
 
 .. list-table::
    :header-rows: 1
@@ -165,7 +173,7 @@ could match a row of the new run and send a few ramp-up samples to the pins ahea
      - sample ``4k + i`` on lane ``i``, zeros before the read start and for a stale row
    * - ``rd_active``, ``error``
      - clk_dac
-     - read running, lap tag mismatch since the last read start
+     - read running, lap tag mismatch within one run since the last read start
 
 DAC transmitter
 ---------------

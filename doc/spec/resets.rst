@@ -284,6 +284,14 @@ Crossings
      - clip counts
      - request and response bundle
      - below two clk_dp periods
+   * - clk_dp, clk_ts, clk_dac
+     - clk_ctl
+     - STATUS levels, and the fault flags of ERROR[6:4] (slot FIFO underflow and the datapath's
+       late flags from clk_dp, the DAC FIFO error from clk_dac)
+     - two-flop synchronizers. Each fault flag is first stretched to eight cycles of its own
+       clock, so that it spans two clk_ctl edges, and the DAC FIFO flag is taken only outside the
+       DAC reset, because clk_dac stops in it
+     - below two destination periods (32.6 ns)
    * - pins
      - clk_ctl, clk_dp
      - SPI, ``rst_n``, PLL lock, ``trig_in``

@@ -1155,11 +1155,15 @@ checks, and the script adds these of its own:
        the probes ``u_dut.fifo_overflow`` and ``u_dut.fifo_rd_underflow``), and a log without
        that line fails.
    * - Alarm
-     - in a case without faults or resets, ``status[3]`` rises, or the log holds no
-       ``status[3]`` line. The DAC FIFO has no probe of its own, but an overflow or underflow
-       breaks its lap tags, which set the FIFO's error flag until the next read start, and the
-       flag drives ``status[3]``. The pin also rises on the drift alarm, a slot FIFO underflow
-       and the datapath's late and sequence flags, and any of them fails the case.
+     - in a case without faults or resets, ``status[3]`` rises before the last fall of
+       ``status[2]`` (output active), which comes when the link stops at the end of the stream,
+       or the log holds no ``status[3]`` or ``status[2]`` line. The pin rises with the output's
+       fall at the end of every case, and before it only on the drift alarm or an ERROR bit.
+   * - Fault bits
+     - in a case without faults or resets, ERROR[6:4] read at the end of the run is not zero,
+       or the log holds no ``ERROR register`` line. The DAC FIFO has no probe of its own, but
+       an overflow or underflow breaks its lap tags within one run, which sets ERROR[5]. A slot
+       FIFO underflow sets ERROR[4], and the datapath's late and sequence flags set ERROR[6].
    * - Clip counters
      - a case with ``testbench.statistics`` shows no comparison of CLIP_EVEN and CLIP_ODD with
        the model

@@ -535,8 +535,8 @@ module timebase #(
   end
 
   // The windows clear through the synchronized active level, up to about ten clk_ts cycles
-  // after the state has gone. in_schedule follows the state exactly and gates dp_start_early
-  // where clk_dp takes it, so that no datapath start comes after the state has left SCHEDULE.
+  // after the state has left SCHEDULE. in_schedule is set and cleared with that state and
+  // gates dp_start_early, so that no datapath start follows an abort.
   logic in_schedule;
 
   assign leave = !request || dp_slip || (dac_slip && !restart_ok);
@@ -723,12 +723,18 @@ module timebase #(
 
   // Each far unit registers its own copy of this, so the start reaches every unit in the
   // same cycle as before and the route across the die gets a whole clk_dp period.
+  // The state gate follows the window's register, so that the clk_ts side and the timed
+  // window path stay as they were, and shares a LUT with the reset gate of the copies.
+  logic dp_window_seen;
+
   always_ff @(posedge clk_dp) begin
     if (rst_dp)
-      dp_start_early <= 1'b0;
+      dp_window_seen <= 1'b0;
     else
-      dp_start_early <= dp_window != '0 && in_schedule;
+      dp_window_seen <= dp_window != '0;
   end
+
+  assign dp_start_early = dp_window_seen && in_schedule;
 
   always_ff @(posedge clk_dac) begin
     if (rst_dac) begin

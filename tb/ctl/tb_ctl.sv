@@ -111,6 +111,8 @@ module tb_ctl
   logic [3:0]                   remote_tag;
   logic [31:0]                  remote_data = '0;
   logic [3:0]                   remote_done_tag = '0;
+  logic [2:0]                   fault = '0;
+  logic                         error_any;
 
   regs #(.SLOTS_ACTIVE(SLOTS_ACTIVE)) u_regs (
     .clk                 (clk_ctl),
@@ -152,6 +154,8 @@ module tb_ctl
     .commit_pending      (commit_pending),
     .datapath_reset      (soft_reset[1]),
     .status              (status),
+    .fault               (fault),
+    .error_any           (error_any),
     .capture_arm         (capture_arm),
     .capture_force       (capture_force),
     .capture_source      (capture_source),
@@ -248,7 +252,7 @@ module tb_ctl
   endtask
 
   task automatic clear_errors();
-    wr(15'h0010, 32'hF);
+    wr(15'h0010, 32'h7F);
   endtask
 
   task automatic ctl_cycles(input int count);
@@ -453,6 +457,26 @@ module tb_ctl
     wr(15'h0010, 32'h0);
     expect_read(15'h0010, 32'h8, "writing 0 leaves ERROR[3]");
     clear_errors();
+  endtask
+
+  // fault levels set ERROR[6:4], which a write of 1 clears only once the fault has passed
+  task automatic test_fault_bits();
+    check(!error_any, "no ERROR bit before the faults");
+    for (int k = 0; k < 3; k++) begin
+      @(posedge clk_ctl) fault <= 3'(1 << k);
+      @(posedge clk_ctl) fault <= '0;
+      expect_read(15'h0010, 32'(1 << (4 + k)), $sformatf("ERROR[%0d] set by a one-cycle fault", 4 + k));
+      check(error_any, $sformatf("ERROR[%0d] counts as an ERROR bit", 4 + k));
+      wr(15'h0010, 32'(1 << (4 + k)));
+      expect_read(15'h0010, 32'h0, $sformatf("ERROR[%0d] cleared by writing 1", 4 + k));
+    end
+    @(posedge clk_ctl) fault <= 3'b100;
+    wr(15'h0010, 32'h40);
+    expect_read(15'h0010, 32'h40, "ERROR[6] stays set while its fault lasts");
+    @(posedge clk_ctl) fault <= '0;
+    wr(15'h0010, 32'h40);
+    expect_read(15'h0010, 32'h0, "ERROR[6] cleared once its fault has passed");
+    check(!error_any, "no ERROR bit after the clears");
   endtask
 
   task automatic test_commit();
@@ -667,6 +691,7 @@ module tb_ctl
     test_reset_values();
     test_read_write();
     test_refused_writes();
+    test_fault_bits();
     test_commit();
     test_remote_reads();
     test_capture_registers();

@@ -219,13 +219,10 @@ module tb_timebase;
 
   int late_starts = 0;
   int fifo_error_rises = 0;
-  bit schedule_before = 0;
 
-  always @(posedge clk_dp) begin
-    if (!rst_dp && dp_start_early && !schedule_before)
+  always @(posedge clk_dp)
+    if (!rst_dp && dp_start_early && int'(timebase.state) != SCHEDULE)
       late_starts++;
-    schedule_before <= int'(timebase.state) == SCHEDULE;
-  end
 
   always @(posedge fifo_error) fifo_error_rises++;
 

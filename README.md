@@ -176,7 +176,7 @@ probe or by reasoning.
   edges. It changes the netlist and needs the release target again, so it was not made.
 - `commit_enable52` passes with or without the commit map fix, because the gains of slots 48 to
   51 are zero until the switch, so it does not show the timing of an enable. The DAC FIFO is
-  judged by `make full` only through the alarm pin, `status[3]`.
+  judged by `make full` only through ERROR[5] and the alarm pin, `status[3]`.
 - A top-level case cannot read SLOT_GAIN in mid-traffic and compare the statistics as well,
   because the two lock the SPI host separately and their transactions overlap (125 MISO timing
   violations in a trial of `agc_hot52`). The clip counters at 52 slots are compared in
@@ -184,12 +184,11 @@ probe or by reasoning.
 - With `BL = 1` a read-back round of 52 slots takes about 210 us, longer than the 133 us block,
   so the 52-slot automatic gain cases use `BL = 2` (`agc_auto52`, `agc_hot52`) and `BL = 3`
   (`agc_auto52_long`), and no 52-slot case runs the shortest block.
-- `status[3]` is driven by the DAC FIFO error, the datapath's late and sequence flags, a slot
-  FIFO underflow and the drift alarm. The interface describes it as the ERROR bits, the drift
-  alarm and a ramp-down after a loss, which the RTL does not follow. It also pulses for one
-  clk_ctl cycle about 230 ns before the output returns after a loss (`all_lane_loss` and the
-  52-slot loss cases). No check judges the pin except the alarm check of `make full`, and the
-  pulse was not traced (design review row 51).
+- No top-level check judges `status[3]` in a case with a loss or a reset. The testbench logs
+  every change of the pin, `make full` judges it in clean cases only, and the testbench's check
+  of ERROR at the end of a run covers bits 3 to 0, not the fault bits 6 to 4. The pin stays low
+  when a loss comes during the first ramp-up after the board reset, because it counts a
+  ramp-down only after the output has once been active (design review row 51).
 
 - Release 2.0 does not meet the release rule. In five runs of the release target on clean
   clones (`runs/pnr-twelfth.md`) no netlist met every clock on the committed seed and on one of
@@ -360,9 +359,12 @@ probe or by reasoning.
 - The link takes a median of 13 us and at most 27 us to come into frame, because each lane
   hunts on its own. The link testbench resets only at its start, so the reset leg of the lane
   aligner's proof is not exercised.
-- A start window can still fire for up to about ten clk_ts cycles after the cause of an abort
-  (a dropped request or a slip), until the clk_dp state and its synchronized level clear the
-  windows. Found by reading, not by a case.
+- The read start window can still fire for up to about ten clk_ts cycles after the cause of an
+  abort (a dropped request or a slip), until the clk_dp state and its synchronized level clear
+  the windows. Only the `dp_start` window is gated by the clk_dp state. A late read start can
+  only follow an abort after the `dp_start` hand-over and places the read side on the schedule
+  that the datapath already writes, which was argued from the RTL and not run as a case
+  (Fixed latency, Alignment).
 - The full-length run (`make full`) covers manual gain only; the automatic gain cases at full
   size run with `make top-long`, and the full capture with `make capture-full`.
 - The coverage figures of commits 5d1fa98 (2,153 lines) and 30ef51b (1,603 lines) counted only
