@@ -198,13 +198,15 @@ the first two with ``align_error``. A clk_dac slip acts as the last column gives
 
 The windows are cleared through the synchronized ``active`` level, which follows the clk_dp
 state about ten clk_ts cycles late, so a window can still fire just after an abort (a dropped
-``align_request``, a slip or a misplaced read). clk_dp therefore takes ``dp_start_early`` only
-while ``in_schedule``, a flip-flop that is set and cleared with the ``SCHEDULE`` state, is high.
-A datapath start then comes at the latest in the cycle in which the state leaves ``SCHEDULE``,
-and the datapath sees it as an abort just after the hand-over, which it already handles. The
-gate changes nothing in an alignment that is not aborted. ``tb_timebase`` drops the request at
-33 points from 24 clk_ts cycles before to 8 cycles after the ``dp_start`` match. Without the
-gate 6 of them started the datapath after the state had left ``SCHEDULE``, and with it none.
+``align_request``, a slip or a misplaced read). ``dp_start_early`` is therefore the AND of the
+window's clk_dp register with ``in_schedule``, a flip-flop that is set and cleared with the
+``SCHEDULE`` state. It is high only while the state is ``SCHEDULE``, so the far copies start the
+datapath at the latest on the edge at which the state leaves it, which the datapath sees as an
+abort just after the hand-over and already handles. The gate changes nothing in an alignment
+that is not aborted. ``tb_timebase`` drops the request at 33 points from 24 clk_ts cycles
+before to 8 cycles after the ``dp_start`` match and counts the cycles in which
+``dp_start_early`` is high outside ``SCHEDULE``. Without the gate 9 of the 33 drops gave such a
+cycle, and with it none.
 
 The read start window is not gated, because a gate in clk_dac would need a new crossing from
 clk_dp. Its match lies about 1,180 ticks after the ``dp_start`` match, so an abort that it can

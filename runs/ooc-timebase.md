@@ -89,6 +89,39 @@ and route record). `flow/ooc/timebase.sh` on copies of the commit's files, seeds
 routing: clk_ts 355.87, 370.10, 363.64 and 351.74 MHz against 330, clk_dp 220.12, 208.94, 224.67
 and 223.26 MHz against 110.
 
+## Start gate, commits e41431e and 7b2d6a5
+
+A `dp_start_early` window could still fire for about ten clk_ts cycles after an abort, because
+the windows are cleared through the synchronized `active` level. The gate is a flip-flop
+`in_schedule`, set and cleared with the `SCHEDULE` state on clk_dp. Commit e41431e put it in
+front of the window's clk_dp register (`dp_start_early <= dp_window != 0 && in_schedule`).
+Commit 7b2d6a5 keeps that register as it was (`dp_window_seen`) and forms `dp_start_early` as
+its AND with `in_schedule`, which the reset gate of the far copies already follows. Both leave
+the clk_ts logic as it was. The baseline is commit 77dc47f, run from a separate work tree with
+the same script. `flow/ooc/timebase.sh`, seeds 1 to 4, clk_ts after routing in MHz against 330:
+
+| Version | Seed 1 | Seed 2 | Seed 3 | Seed 4 | LUT4 | FF |
+|---|---|---|---|---|---|---|
+| 77dc47f, no gate | 340.83 | 335.23 | 381.10 | 363.24 | 178 | 647 |
+| e41431e, gate before the register | 330.14 | **322.79** | 337.95 | **327.87** | 179 | 648 |
+| 7b2d6a5, gate after the register | 370.92 | 365.63 | **329.38** | 337.27 | 181 | 648 |
+
+Bold is a failure. The run asked for seeds 1 and 2, which pass on 7b2d6a5; seeds 3 and 4 were
+run as well. clk_dp reaches 206.65, 199.76, 203.54 and 217.16 MHz against 110 on 7b2d6a5, and
+clk_dac is above 1,000 MHz on every seed. The failing paths of both gated versions are clk_ts
+paths that the change does not touch, so the figures move with the placement:
+
+```
+e41431e seed 2: read_window -> three LUTs -> fired, 3.10 ns (1.08 logic, 2.01 routing)
+7b2d6a5 seed 3: read_window -> two LUTs -> fired, 3.04 ns (0.88 logic, 2.16 routing)
+7b2d6a5 seed 4: dp_distance -> dp_change -> dp_distance reset, 2.96 ns (1.23 logic, 1.73 routing)
+```
+
+The version of e41431e nevertheless lost 10 to 43 MHz on all four seeds, so it was replaced.
+On 7b2d6a5 the crossings route in 1.66 to 1.87 ns (clk_dp to clk_ts) and 1.57 to 1.79 ns
+(clk_ts to clk_dp), below one clk_ts period less the skew. The whole image was not placed and
+routed with the gate.
+
 ## Not checked
 
 - The whole image was placed and routed once, on the netlist of commit 352cb8c, before the
