@@ -405,19 +405,20 @@ only. Rows are counted in samples of the selected tap, so the first row written 
 already holds a sample of the new tap.
 
 ERROR[6:4] report faults of the image itself, which no top-level case gives without a planted
-fault or a drift beyond the slot FIFO's margin. Each bit is set while its fault lasts, so a
-clear by writing 1 holds only once the fault has passed.
+fault or a drift beyond the slot FIFO's margin. Each bit is set when its fault flag rises and
+stays set until you write 1 to it. A flag that stays raised sets its bit only once, so the bit
+can be cleared while the flag is still up, and it is set again only by the next rise.
 
 .. list-table:: Fault bits of ERROR
    :header-rows: 1
 
    * - Bit
      - Set by
-     - Fault lasts until
+     - Flag held until
    * - 4
-     - a read of the empty slot FIFO while it is open (the drift beyond 2D that
-       ``drift_underflow`` plays), which also ends the alignment as a loss of framing
-     - eight clk_dp cycles after the last read that finds it empty
+     - a read of the empty slot FIFO while it is open, which also ends the alignment as a loss
+       of framing
+     - eight clk_dp cycles after the last such read
    * - 5
      - a DAC FIFO read whose lap tag does not match within one run, as a read start off the
        schedule gives. The expected mismatches at a realignment and while the datapath is in
@@ -428,6 +429,9 @@ clear by writing 1 holds only once the fault has passed.
        bank was not ready at its switch, a gain controller or gain feedback run that missed its
        deadline, or a slot word out of order at the slot gain input
      - the next datapath reset, and for the output chain's check also the next datapath start
+
+A slot FIFO underflow sets ERROR[4] and, about 120 ns later, ERROR[6], because the missing words
+break the word order at the slot gain input (``drift_underflow`` ends with ERROR at 0x50).
 
 Configuration commit
 --------------------

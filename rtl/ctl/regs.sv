@@ -110,6 +110,7 @@ module regs
   localparam int ERROR_FAULT         = 4;
 
   logic [6:0]  error_flags;
+  logic [2:0]  fault_last;
   logic        commit_done_seen;
   logic        remote_busy;
   logic        remote_timeout;
@@ -167,6 +168,7 @@ module regs
       commit_toggle     <= 1'b0;
       commit_pending    <= 1'b0;
       error_flags       <= '0;
+      fault_last        <= '0;
       capture_arm       <= 1'b0;
       capture_force     <= 1'b0;
       capture_source    <= '0;
@@ -243,9 +245,12 @@ module regs
 
       if (remote_timeout) error_flags[ERROR_REMOTE] <= 1'b1;
 
-      // a fault sets its bit again while it lasts, after a clear in the same cycle too
+      // Set a fault bit when its level rises, also in the cycle of a clear. The slot gain's
+      // word order flag holds until a datapath reset, and a bit set on the level could not be
+      // cleared without one.
+      fault_last <= fault;
       for (int k = 0; k < 3; k++)
-        if (fault[k]) error_flags[ERROR_FAULT + k] <= 1'b1;
+        if (fault[k] && !fault_last[k]) error_flags[ERROR_FAULT + k] <= 1'b1;
 
       // datapath restart through RESET[1]
       if (soft_reset[1]) restart <= 1'b1;

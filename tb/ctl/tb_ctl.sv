@@ -459,7 +459,7 @@ module tb_ctl
     clear_errors();
   endtask
 
-  // fault levels set ERROR[6:4], which a write of 1 clears only once the fault has passed
+  // fault levels set ERROR[6:4] as they rise, and a write of 1 clears them
   task automatic test_fault_bits();
     check(!error_any, "no ERROR bit before the faults");
     for (int k = 0; k < 3; k++) begin
@@ -471,11 +471,15 @@ module tb_ctl
       expect_read(15'h0010, 32'h0, $sformatf("ERROR[%0d] cleared by writing 1", 4 + k));
     end
     @(posedge clk_ctl) fault <= 3'b100;
+    expect_read(15'h0010, 32'h40, "ERROR[6] set by a lasting fault");
     wr(15'h0010, 32'h40);
-    expect_read(15'h0010, 32'h40, "ERROR[6] stays set while its fault lasts");
+    expect_read(15'h0010, 32'h0, "ERROR[6] cleared while its fault lasts");
+    @(posedge clk_ctl) fault <= '0;
+    ctl_cycles(3);
+    @(posedge clk_ctl) fault <= 3'b100;
+    expect_read(15'h0010, 32'h40, "ERROR[6] set again by the next rise");
     @(posedge clk_ctl) fault <= '0;
     wr(15'h0010, 32'h40);
-    expect_read(15'h0010, 32'h0, "ERROR[6] cleared once its fault has passed");
     check(!error_any, "no ERROR bit after the clears");
   endtask
 
