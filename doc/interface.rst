@@ -404,8 +404,9 @@ write of CAPTURE_PRETRIGGER, or of CAPTURE_CONTROL without bit 0, applies to the
 only. Rows are counted in samples of the selected tap, so the first row written after the arm
 already holds a sample of the new tap.
 
-ERROR[6:4] report faults of the image itself, which no top-level case gives without a planted
-fault or a drift beyond the slot FIFO's margin. Each bit is set when its fault flag rises and
+ERROR[6:4] report faults of the image itself. Of the top-level cases only ``drift_underflow``,
+whose link drifts beyond the slot FIFO's margin, sets any of them. A slot FIFO overflow has no
+bit, and shows as a loss of framing and in FRAMING_LOSSES. Each bit is set when its fault flag rises and
 stays set until you write 1 to it. A flag that stays raised sets its bit only once, so the bit
 can be cleared while the flag is still up, and it is set again only by the next rise.
 

@@ -154,7 +154,10 @@ reset (row 0 holds lap 0) and a write side on a newer run than the read side (ro
 other run bit). The second happens at every realignment, for the one clk_dac cycle between the
 new run's first write and the new ``rd_start``. The mismatch and the run check are registered
 apart and joined one cycle later, so the check adds no logic level behind the tag compare. The
-top level takes ``error`` into ERROR[5] (Interface).
+top level takes ``error`` into ERROR[5] (Interface). ``tb_timebase`` realigns 24 times without
+a reset (three placements of the clk_dp and clk_dac edges, eight link phases) and requires that
+``error`` never rises, which the check without the run test failed 6 times. It also plants a
+read start nine clk_dac cycles off the schedule, which must set ``error``.
 
 .. list-table::
    :header-rows: 1

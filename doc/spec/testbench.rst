@@ -946,8 +946,9 @@ Control register testbench
 behavioural stand-ins for the commit echo and the read-back path of the datapath. You run it
 with ``tb/ctl/run.sh``. It checks the reset value of every register of the interface register
 map, write and read-back of every writable register with their unused bits, that the values
-reach the module's ports, the refused writes and the ERROR flags they set, RW1C clearing, that
-read-only registers ignore writes, the slot enables above the BUILD count, the commit handshake
+reach the module's ports, the refused writes and the ERROR flags they set, RW1C clearing, the
+fault bits ERROR[6:4] set on the rise of a one-cycle or lasting fault level and cleared while it
+lasts, that read-only registers ignore writes, the slot enables above the BUILD count, the commit handshake
 with its refused shadow writes and ignored second request, read-back answers, missing answers
 and late answers, the capture index stepping, cut-short and over-long transactions, and a
 control reset during a transaction followed by a transaction in the first cycle after it.

@@ -359,6 +359,15 @@ probe or by reasoning.
 - The link takes a median of 13 us and at most 27 us to come into frame, because each lane
   hunts on its own. The link testbench resets only at its start, so the reset leg of the lane
   aligner's proof is not exercised.
+- The `dp_start` gate of the timebase (`in_schedule`) was placed and routed out of context only.
+  clk_ts met 330 MHz on seeds 1 and 2 (370.92 and 365.63 MHz) but missed it on seed 3 (329.38)
+  and passed seed 4 with less margin than before (337.27 against 363.24 MHz), on clk_ts paths
+  that the gate does not touch (`runs/ooc-timebase.md`). The whole image was not placed and
+  routed with it.
+- The slot gain's word order flag (`sequence_error`) is cleared only by a datapath reset. A slot
+  FIFO underflow raises it, so after `drift_underflow` ERROR[6] is set with ERROR[4], and a
+  later word order fault would not set ERROR[6] again until a datapath reset. A slot FIFO
+  overflow has no ERROR bit and shows only as a loss of framing.
 - The read start window can still fire for up to about ten clk_ts cycles after the cause of an
   abort (a dropped request or a slip), until the clk_dp state and its synchronized level clear
   the windows. Only the `dp_start` window is gated by the clk_dp state. A late read start can
