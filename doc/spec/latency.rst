@@ -141,8 +141,10 @@ The timebase sits beside the DAC pins, and the units that act on ``dp_start`` ar
 the die. The timebase therefore hands over ``dp_start_early``, one clk_dp cycle ahead, and the
 top level registers one copy for each far unit. Every copy rises in the ``dp_start`` cycle, so
 the datapath schedule and the latency are exactly those of a single ``dp_start``, and the route
-from the timebase to each copy has a whole clk_dp period (12.2 ns). Synthesis puts one LUT,
-the datapath reset gate that all six copies share, on that route.
+from the timebase to each copy has a whole clk_dp period (12.2 ns). Synthesis puts one LUT4,
+which all six copies share, on that route. It holds the datapath reset gate and the state gate
+below (``dp_window_seen`` and ``in_schedule``), as the synthesized netlist of commit 0675d66
+shows.
 
 .. list-table::
    :header-rows: 1

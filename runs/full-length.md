@@ -130,3 +130,22 @@ same time.
 | capture_full | pass | every sample, 24,576 captured samples equal to the model | LATENCY 2300, statistics equal to the model | 673 (632 of simulation) |
 
 `make top-long` ended with `top-long: 0 of 6 cases failed`.
+
+## Commit 1d5b321, alarm pin and fault bits
+
+`status[3]` now rises whenever the output goes down after it was active, which every case does
+when its link stops, and the DAC FIFO, slot FIFO and datapath faults set ERROR[6:4] instead of
+the pin. `scripts/full_runs.py` therefore fails a clean case on a rise of the pin before the last
+fall of `status[2]` and on a fault bit in the ERROR value read at the end. `make full` in the
+working tree of commit 1d5b321, not on a clean clone:
+
+| Case | Result | DAC samples compared | Alarm rises (before the end) | ERROR | Other checks | Wall (s) |
+|---|---|---|---|---|---|---|
+| slots48_long | pass | 496,960 of 496,960 | 1 (0) | 0x0 | slot FIFO 0/0, 17 passed, 0 failed | 27 |
+| slots52_long | pass | 496,960 of 496,960 | 1 (0) | 0x0 | slot FIFO 0/0, CLIP_EVEN and CLIP_ODD 0 and 0 as in the model, 26 passed, 0 failed | 34 |
+
+The new checks were seen to fail once: `smoke` through `full_runs.py --rtl` on a copy whose
+output chain raises its schedule error at every start gave `status[3] alarm rose 1 time before
+the output went down at the end, ERROR[6:4] reads 100`. `make top-long` and `make capture-full`
+were not run for this change.
+
