@@ -197,3 +197,12 @@ passed, 0 failed in 343 s, with FRAMING_LOSSES read as 0 without unknown bits.
 `make fourstate` on a clean clone of commit 9cc31ae (52 active slots, the commit map fix, the
 link receiver's registered bad-frame clear and the tap RAMs without collision logic) passed:
 9 passed, 0 failed in 357 s, with STATUS and FRAMING_LOSSES read without unknown bits.
+
+## Commit 940ba7c, alarm pin and fault bits
+
+The alarm pin now comes from the ERROR register, STATUS[7] and a clk_ctl flag of the output's
+first activity, and the DAC FIFO error reaches it through a clk_dac stretch counter and ERROR[5].
+That counter has only a synchronous `clk_dac` reset, so it is taken only outside the DAC reset,
+as the error flag was. `make fourstate` in the working tree of commit 940ba7c, not on a clean
+clone, passed: 9 passed, 0 failed in 555 s, no unknown value on `status`. `status[3]` rose at
+the end of the cut link (status 1001 at 260 us).

@@ -94,3 +94,10 @@ one that run U31 placed (MD5 26d09c1ba4c239052f9f7fb069791d35).
 synthesis. Its netlist is byte for byte that of run U36 (MD5
 3bc2110249c7926459bee122cfbd657b), the place and route run of release 2.0. The one check more
 than before is the BUILD read, which now expects 52.
+
+## Commit 940ba7c, alarm pin and start gate
+
+`make netlist` in the working tree of commit 940ba7c, not on a clean clone, on the netlist that
+CI had synthesized from the same RTL (commit 0675d66), passed: 15 passed, 0 failed, 591 s
+without synthesis. `status[3]` rose with the fall of `status[2]` at the end of the link
+(269.519 us) and not before.
