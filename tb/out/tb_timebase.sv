@@ -305,9 +305,9 @@ module tb_timebase;
     expected = int'((first_bit_time(last_frame) - link_phase - last_frame * 320 * TICK) / TICK);
   endtask
 
-  // align as align_once, but drop the request lead clk_ts cycles before the late count reaches
+  // align as align_once, but drop the request ahead clk_ts cycles before the late count reaches
   // the dp_start match
-  task automatic abort_at(input int lead);
+  task automatic abort_at(input int ahead);
     link_running = 0;
     link_epoch++;
     align_request = 0;
@@ -333,8 +333,8 @@ module tb_timebase;
       begin wait_ts(4000); end
     join_any
     disable wait_schedule;
-    check(int'(timebase.state) == SCHEDULE, $sformatf("lead %0d: schedule reached", lead));
-    wait (timebase.count_late == 15'(timebase.dp_match - 15'(lead)));
+    check(int'(timebase.state) == SCHEDULE, $sformatf("%0d cycles ahead: schedule reached", ahead));
+    wait (timebase.count_late == 15'(timebase.dp_match - 15'(ahead)));
     align_request = 0;
     wait_ts(200);
     link_running = 0;
@@ -525,8 +525,8 @@ module tb_timebase;
       stopped = 0;
       late_starts = 0;
       dp_offset = 2; dac_offset = 1;
-      for (int lead = -8; lead <= 24; lead++) begin
-        abort_at(lead);
+      for (int ahead = -8; ahead <= 24; ahead++) begin
+        abort_at(ahead);
         if (dp_starts != 0) started++;
         else stopped++;
         dp_starts = 0;
