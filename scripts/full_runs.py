@@ -17,6 +17,7 @@ FIFO = re.compile(r"^slot FIFO: (\d+) overflows, (\d+) underflows$")
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$")
 ALARM = re.compile(r"status\[3\] alarm ([01])$")
 STREAM_END = "link stream ended"
+ERROR = re.compile(r"ERROR register 0x([0-9a-fA-F]+)")
 CLIPS = re.compile(r"(?:pass|FAIL): (CLIP_EVEN|CLIP_ODD) reads (\d+), model (\d+)$")
 
 
@@ -49,6 +50,7 @@ def run_case(folder, timeout, rtl):
     alarm = [m.group(1) for m in (ALARM.search(line.strip()) for line in lines) if m]
     alarm_before = [m.group(1) for m in (ALARM.search(line.strip()) for line in lines[:ended]) if m]
     alarm_after = [m.group(1) for m in (ALARM.search(line.strip()) for line in lines[ended:]) if m]
+    error = [int(m.group(1), 16) for m in (ERROR.search(line) for line in lines) if m]
     clips = {m.group(1): (int(m.group(2)), int(m.group(3)))
              for m in (CLIPS.search(line.strip()) for line in lines) if m}
     meta_path = os.path.join(ROOT, "build", "tbtop", case, "meta.json")
@@ -66,6 +68,10 @@ def run_case(folder, timeout, rtl):
     # the testbench prints status[3] at time 0 and on every edge
     if not alarm:
         problems.append("no status[3] line")
+    if not output:
+        problems.append("no status[2] line")
+    if len(error) != 1:
+        problems.append(f"{len(error)} ERROR register lines")
 
     # a case with the statistics setting must show both clip counters against the model
     case_path = folder if os.path.isdir(folder) else os.path.join(ROOT, "tests", "cases", folder)
@@ -92,6 +98,13 @@ def run_case(folder, timeout, rtl):
         problems.append("no end of the stream in the log")
     elif clean and (not alarm_after or alarm_after[-1] != "1"):
         problems.append("status[3] alarm not high after the end of the stream")
+    # ERROR[6:4] holds the DAC FIFO's lap tag error, a slot FIFO underflow and a late or
+    # out-of-order datapath step, none of which a clean case may leave
+    faults = (error[0] >> 4) & 0x7 if error else 0
+    if not error:
+        problems.append("no ERROR register line in the log")
+    elif clean and faults:
+        problems.append(f"ERROR[6:4] reads {faults:03b}")
     record = {
         "case": case,
         "result": "pass" if not problems else "FAIL: " + ", ".join(problems),
@@ -102,6 +115,8 @@ def run_case(folder, timeout, rtl):
         "underflows": underflows,
         "fifo_judged": clean,
         "alarm_rises": rises,
+        "alarm_after": "high" if alarm_after and alarm_after[-1] == "1" else "not high",
+        "error": error[0] if error else None,
         "clips": clips,
         "checks": summary[0].group(0) if summary else "none",
         "seconds": seconds,
@@ -109,7 +124,8 @@ def run_case(folder, timeout, rtl):
     say(f"{case}: {record['result']}, {record['link_us']:.0f} us of link, {compared} DAC samples "
         f"compared, slot FIFO {overflows} overflows and {underflows} underflows, "
         f"status[3] alarm {rises} rises before the end of the stream, "
-        f"{'high' if alarm_after and alarm_after[-1] == '1' else 'not high'} after it, {seconds:.0f} s")
+        f"{'high' if alarm_after and alarm_after[-1] == '1' else 'not high'} after it, ERROR "
+        f"{'0x%x' % error[0] if error else 'not read'}, {seconds:.0f} s")
     return record
 
 
@@ -126,9 +142,10 @@ def main():
     commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], cwd=ROOT,
                             capture_output=True, text=True).stdout.strip()
     lines = [f"Full-length runs at commit {commit}, written by scripts/full_runs.py", "",
-             "| Case | Result | Link (us) | DAC samples | Compared | FIFO over/under | Alarm rises in the stream | "
+             "| Case | Result | Link (us) | DAC samples | Compared | FIFO over/under | "
+             "Alarm rises in the stream | ERROR | "
              "CLIP_EVEN/CLIP_ODD (model) | Checks | Wall (s) |",
-             "|---|---|---|---|---|---|---|---|---|---|"]
+             "|---|---|---|---|---|---|---|---|---|---|---|"]
     for r in records:
         judged = "" if r["fifo_judged"] else " (not judged)"
         fifo = f"{r['overflows']}/{r['underflows']}" + judged
@@ -138,7 +155,8 @@ def main():
             odd = r["clips"].get("CLIP_ODD", ("-", "-"))
             clips = f"{even[0]}/{odd[0]} ({even[1]}/{odd[1]})"
         lines.append(f"| {r['case']} | {r['result']} | {r['link_us']:.0f} | {r['dac_samples']} | "
-                     f"{r['compared']} | {fifo} | {r['alarm_rises']}{judged} | {clips} | "
+                     f"{r['compared']} | {fifo} | {r['alarm_rises']}, {r['alarm_after']} after the end | "
+                     f"{'0x%x' % r['error'] if r['error'] is not None else 'not read'} | {clips} | "
                      f"{r['checks']} | {r['seconds']:.0f} |")
     summary_path = os.path.join(WORK, "summary.md")
     with open(summary_path, "w") as handle:

@@ -141,8 +141,10 @@ The timebase sits beside the DAC pins, and the units that act on ``dp_start`` ar
 the die. The timebase therefore hands over ``dp_start_early``, one clk_dp cycle ahead, and the
 top level registers one copy for each far unit. Every copy rises in the ``dp_start`` cycle, so
 the datapath schedule and the latency are exactly those of a single ``dp_start``, and the route
-from the timebase to each copy has a whole clk_dp period (12.2 ns). Synthesis puts one LUT,
-the datapath reset gate that all six copies share, on that route.
+from the timebase to each copy has a whole clk_dp period (12.2 ns). Synthesis puts one LUT4,
+which all six copies share, on that route. It holds the datapath reset gate and the state gate
+below (``dp_window_seen`` and ``in_schedule``), as the synthesized netlist of commit 0675d66
+shows.
 
 .. list-table::
    :header-rows: 1
@@ -195,6 +197,25 @@ the first two with ``align_error``. A clk_dac slip acts as the last column gives
    * - ``RESTART``
      - to ``ALIGNED`` at the restart acknowledge
      - to ``IDLE`` with ``align_error``
+
+The windows are cleared through the synchronized ``active`` level, which follows the clk_dp
+state about ten clk_ts cycles late, so a window can still fire just after an abort (a dropped
+``align_request``, a slip or a misplaced read). ``dp_start_early`` is therefore the AND of the
+window's clk_dp register with ``in_schedule``, a flip-flop that is set and cleared with the
+``SCHEDULE`` state. It is high only while the state is ``SCHEDULE``, so the far copies start the
+datapath at the latest on the edge at which the state leaves it, which the datapath sees as an
+abort just after the hand-over and already handles. The gate changes nothing in an alignment
+that is not aborted. ``tb_timebase`` drops the request at 33 points from 24 clk_ts cycles
+before to 8 cycles after the ``dp_start`` match and counts the cycles in which
+``dp_start_early`` is high outside ``SCHEDULE``. Without the gate 9 of the 33 drops gave such a
+cycle, and with it none.
+
+The read start window is not gated, because a gate in clk_dac would need a new crossing from
+clk_dp. Its match lies about 1,180 ticks after the ``dp_start`` match, so an abort that it can
+outlast comes after the hand-over, when the datapath already writes the DAC FIFO on this
+schedule. The late read start places the read side on that same schedule while the output ramp
+closes (a loss), or the write side is in reset and the read sends zeros (a datapath reset). The
+next alignment places the read start again. This was argued from the RTL and not run as a case.
 
 Crossings inside the timebase
 -----------------------------

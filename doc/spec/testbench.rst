@@ -1057,8 +1057,9 @@ Control register testbench
 behavioural stand-ins for the commit echo and the read-back path of the datapath. You run it
 with ``tb/ctl/run.sh``. It checks the reset value of every register of the interface register
 map, write and read-back of every writable register with their unused bits, that the values
-reach the module's ports, the refused writes and the ERROR flags they set, RW1C clearing, that
-read-only registers ignore writes, the slot enables above the BUILD count, the commit handshake
+reach the module's ports, the refused writes and the ERROR flags they set, RW1C clearing, the
+fault bits ERROR[6:4] set on the rise of a one-cycle or lasting fault level and cleared while it
+lasts, that read-only registers ignore writes, the slot enables above the BUILD count, the commit handshake
 with its refused shadow writes and ignored second request, read-back answers, missing answers
 and late answers, the capture index stepping, cut-short and over-long transactions, and a
 control reset during a transaction followed by a transaction in the first cycle after it.
@@ -1336,9 +1337,13 @@ checks, and the script adds these of its own:
      - in a case without faults or resets, ``status[3]`` rises before the line ``link stream
        ended``, or is not high at its last edge after that line, or the log holds no
        ``status[3]`` line or no end of the stream. The output ramps down when the stream ends,
-       so the interface wants the pin high from then on. While the stream runs, the DAC FIFO's
-       lap tag error, the drift alarm, a slot FIFO underflow and the datapath's late and
-       sequence flags all raise the pin in this release, and any of them fails the case.
+       so the interface wants the pin high from then on. While the stream runs, only the drift alarm or
+       an ERROR bit raises the pin, and either fails the case.
+   * - Fault bits
+     - in a case without faults or resets, ERROR[6:4] read at the end of the run is not zero,
+       or the log holds no ``ERROR register`` line. The DAC FIFO has no probe of its own, but
+       an overflow or underflow breaks its lap tags within one run, which sets ERROR[5]. A slot
+       FIFO underflow sets ERROR[4], and the datapath's late and sequence flags set ERROR[6].
    * - Clip counters
      - a case with ``testbench.statistics`` shows no comparison of CLIP_EVEN and CLIP_ODD with
        the model
