@@ -228,6 +228,11 @@ def mode_change(case, config, commit):
     writes = [item for item in case.get("testbench", {}).get("writes", [])
               if int(item["address"]) == CONTROL]
     period = None if commit is None else commit["manual_period"]
+
+    # A write that keeps bits 1 to 3 is a commit request or a rewrite, which the model does not
+    # follow, so the case must keep such a commit away from the pins.
+    kept = (0x2 if config["MANUAL_GAIN"] else 0) | (0x4 if config["FB_ENABLE"] else 0) | 0x8
+    writes = [item for item in writes if int(item["data"]) & 0xE != kept]
     if not writes:
         if period is not None:
             raise ValueError("commit: manual_period needs a CONTROL write among the testbench writes")

@@ -156,10 +156,7 @@ CHECKS = [
     {"name": "top-commit-enable52-gain", "command": "python3 tb/top/run_top.py commit_enable52_gain",
      "timeout": 900},
     {"name": "top-readback-threshold52",
-     "command": "python3 tb/top/run_top.py readback_threshold52", "timeout": 900,
-     "known_miss": "in manual gain mode the controller's threshold work delays a SLOT_GAIN read to "
-                   "24 clk_dp cycles, so 2 of 216 reads at 15 MHz return 0xDEAD0000 and set "
-                   "ERROR[2], and the alarm pin ignores the ERROR bits (design review row 51)"},
+     "command": "python3 tb/top/run_top.py readback_threshold52", "timeout": 900},
     {"name": "top-agc-commit-loss", "command": "python3 tb/top/run_top.py agc_commit_loss",
      "timeout": 900},
     {"name": "timebase-aborts", "command": "python3 tb/out/run.py --aborts", "timeout": 300,
@@ -167,31 +164,3 @@ CHECKS = [
                    "state has left SCHEDULE on a dropped request or a datapath reset, in 21 of "
                    "84 aborts"},
 ]
-
-# The alarm pin of this release does not follow the interface (design review row 51). It stays
-# low while the output is ramped down after the end of the stream, which fails every top-level
-# case, and after a loss, and in drift_underflow it stays high after the drift alarm has fallen.
-# The identity target needs the run of this tree to pass, so its planted check fails as well.
-ALARM_MISS = ("status[3] stays low while the output is ramped down after a loss and after the "
-              "end of the stream, and ignores the ERROR bits (design review row 51)")
-ALARM_MISSES = [
-    "top-smoke", "top-slots48", "top-skew", "top-crc-error", "top-lane-loss",
-    "top-all-lane-loss", "top-clock-loss", "top-resets", "top-reset-datapath",
-    "top-reset-commit", "top-reset-control", "top-latency-sweep", "top-commit-midtraffic",
-    "top-lane-delay-phase0", "top-lane-delay-phase1", "top-lane-delay-midtraffic",
-    "top-drift-underflow", "top-drift-overflow", "top-agc-auto", "top-agc-step", "top-agc-hot",
-    "top-agc-loss", "top-agc-commit", "top-agc-commit-hold", "top-agc-commit-early",
-    "top-agc-commit-early-last", "top-agc-commit-early-next", "top-agc-commit-restart",
-    "top-capture-pin", "top-capture-register", "top-stats-clip", "identity-planted",
-    "top-dac-reset-schedule", "top-reset-during-loss", "top-reset-second-segment",
-    "top-agc-hot-loss", "top-agc-commit-late", "top-slots52", "top-agc-auto52", "top-agc-hot52",
-    "top-commit-enable52", "top-commit-disable52", "top-commit-bin-swap",
-    "top-commit-bin-swap-period0", "top-commit-bin-swap-period2", "top-commit-disable52-period0",
-    "top-commit-disable52-period2", "top-lane-loss52", "top-all-lane-loss52", "top-clock-loss52",
-    "top-stats-clip52", "top-commit-disable17", "top-commit-disable18", "top-commit-disable49",
-    "top-slots52-off", "top-agc-off52", "top-commit-enable52-gain", "top-agc-commit-loss",
-]
-
-for entry in CHECKS:
-    if entry["name"] in ALARM_MISSES and "known_miss" not in entry:
-        entry["known_miss"] = ALARM_MISS

@@ -583,9 +583,19 @@ module tb_top;
     end
   endtask
 
+  // A slot FIFO underflow sets ERROR[4] (Interface, ERROR), which holds the alarm until the host
+  // clears the bit. ERROR[5] and ERROR[6] have no probe, so a case that sets them without an
+  // underflow fails the alarm check.
+  real underflow_ps = -1.0;
+  real underflow_clear_ps = -1.0;
+
+  always @(posedge u_dut.clk_dp)
+    if (u_dut.fifo_rd_underflow === 1'b1 && underflow_ps < 0.0) underflow_ps = $realtime;
+
   task automatic write_register(input logic [14:0] address, input logic [31:0] data);
     u_host.write(address, data);
     if (address == 15'h0010 && data[2] && error_set_ps >= 0.0) error_clear_ps = $realtime;
+    if (address == 15'h0010 && data[4] && underflow_ps >= 0.0) underflow_clear_ps = $realtime;
   endtask
 
   // run the register script: w address data, c address control (commit and wait)
@@ -2413,12 +2423,15 @@ module tb_top;
     foreach (drift_high[index])
       if (t >= drift_high[index].lo && (drift_high[index].hi < 0.0 || t < drift_high[index].hi))
         return 1'b1;
+    if (underflow_ps >= 0.0 && t >= underflow_ps
+        && !(underflow_clear_ps > underflow_ps && t >= underflow_clear_ps))
+      return 1'b1;
     return error_set_ps >= 0.0 && t >= error_set_ps
            && !(error_clear_ps > error_set_ps && t >= error_clear_ps);
   endfunction
 
   // Judge the alarm between from and to, free for the synchronizers after each change of the
-  // drift alarm and ERROR[2], and during the read that sets the bit.
+  // drift alarm, ERROR[2] and ERROR[4], and during the read that sets ERROR[2].
   function automatic void judge_alarm(input real from, input real to);
     span_t frees [$];
     span_t entry;
@@ -2436,6 +2449,16 @@ module tb_top;
     if (error_set_ps >= 0.0) begin
       entry.lo = error_set_ps;
       entry.hi = error_seen_ps + STATUS_SYNC_PS;
+      frees.push_back(entry);
+    end
+    if (underflow_ps >= 0.0) begin
+      entry.lo = underflow_ps;
+      entry.hi = underflow_ps + STATUS_SYNC_PS;
+      frees.push_back(entry);
+    end
+    if (underflow_clear_ps > underflow_ps && underflow_ps >= 0.0) begin
+      entry.lo = underflow_clear_ps - 4.0e6;
+      entry.hi = underflow_clear_ps + STATUS_SYNC_PS;
       frees.push_back(entry);
     end
     if (error_clear_ps > error_set_ps && error_set_ps >= 0.0) begin
@@ -2461,7 +2484,7 @@ module tb_top;
       stop = to;
       foreach (frees[index]) if (frees[index].lo > start && frees[index].lo < stop) stop = frees[index].lo;
       judge_pin(3, alarm_expected((start + stop) / 2.0), start, stop,
-                alarm_expected((start + stop) / 2.0) ? "output running, ERROR[2] or the drift alarm set"
+                alarm_expected((start + stop) / 2.0) ? "output running, ERROR[2], ERROR[4] or the drift alarm set"
                                                      : "output running");
       start = stop;
     end
