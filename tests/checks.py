@@ -21,6 +21,7 @@ CHECKS = [
     {"name": "gain-restart", "command": "python3 tb/gain/run.py --restart-step 7", "timeout": 900},
     {"name": "gain-commit-loss", "command": "sh tb/gain/commit_loss.sh", "timeout": 300},
     {"name": "filterbank-developer", "command": "sh tb/fb/run.sh", "timeout": 900},
+    {"name": "assembler-lockstep", "command": "python3 tb/fb/run_assembler.py", "timeout": 300},
     {"name": "registers", "command": "sh tb/ctl/run.sh", "timeout": 600},
     {"name": "capture", "command": "python3 tb/ctl/capture/run.py", "timeout": 300},
     {"name": "statistics-readback", "command": "python3 tb/ctl/readback/run.py --planted",
