@@ -86,70 +86,103 @@ module frame_assembler
     end
   end
 
-  // Track the winning lane of every bin in both frame buffers. The records stay in flip-flops,
-  // because Yosys otherwise maps each two-entry record to a distributed RAM of its own.
-  logic [63:0] bin_present [2];
-  (* ram_style = "logic" *) logic [2:0] bin_winner [2][64];
-  logic [63:0] bin_hit;
-  logic [2:0]  bin_lane [64];
+  // Drop a lane whose bin a higher lane of the same word also takes, so that at most one lane
+  // of a word hits a bin and the records below need no priority encoder
+  logic [WORD_SAMPLES-1:0] lane_keep;
 
-  // Give each bank's tracking its own copy of the lanes' bins and enables, because one copy
-  // spread over all 64 bins took routes of up to 8.47 ns (runs U28 and U30)
+  always_comb begin
+    for (int v = 0; v < WORD_SAMPLES; v++) begin
+      lane_keep[v] = lane_enable[v];
+      for (int u = v + 1; u < WORD_SAMPLES; u++)
+        if (lane_enable[u] && lane_bin[u] == lane_bin[v]) lane_keep[v] = 1'b0;
+    end
+  end
+
+  // Mark word 8 at the records and the cycle after it
+  logic track_last;
+  logic track_second;
+
+  always_ff @(posedge clk_dp) begin
+    if (rst_dp) begin
+      track_last   <= 1'b0;
+      track_second <= 1'b0;
+    end else begin
+      track_last   <= word_last;
+      track_second <= track_last;
+    end
+  end
+
+  // Track the winning lane of every bin, one-hot, a cycle behind the memory writes. Each bank
+  // has its own copy of the kept lanes and their bins, because one copy spread over all 64
+  // bins took routes of up to 8.47 ns (runs U28 and U30).
+  logic [WORD_SAMPLES-1:0] bank_lane [BANKS];
+
   for (genvar k1 = 0; k1 < BANKS; k1++) begin : g_track
     // packed, because synthesis merged the copies of an unpacked array across the banks
     logic [WORD_SAMPLES-1:0]      track_enable;
     logic [WORD_SAMPLES-1:0][5:0] track_bin;
+    logic                         track_first;
 
     (* keep *) always_ff @(posedge clk_dp) begin
       if (rst_dp) begin
         track_enable <= '0;
+        track_first  <= 1'b0;
         for (int v = 0; v < WORD_SAMPLES; v++) track_bin[v] <= '0;
       end else begin
-        for (int v = 0; v < WORD_SAMPLES; v++) begin
-          track_enable[v] <= bin_valid && bin_word < 4'(SLOT_WORDS) && word_enable[v][bin_word];
-          track_bin[v]    <= word_bin[v][bin_word];
-        end
+        track_enable <= lane_keep;
+        track_first  <= word_first;
+        for (int v = 0; v < WORD_SAMPLES; v++) track_bin[v] <= lane_bin[v];
       end
     end
 
-    logic [7:0] hit;
-    logic [2:0] lane [8];
+    logic [WORD_SAMPLES-1:0] match [8];
+    logic [7:0]              hit;
 
     always_comb begin
       for (int k2 = 0; k2 < 8; k2++) begin
-        hit[k2]  = 1'b0;
-        lane[k2] = '0;
-        for (int v = 0; v < WORD_SAMPLES; v++) begin
-          if (track_enable[v] && track_bin[v] == 6'(8*k1+k2)) begin
-            hit[k2]  = 1'b1;
-            lane[k2] = 3'(v);
-          end
-        end
+        for (int v = 0; v < WORD_SAMPLES; v++)
+          match[k2][v] = track_enable[v] && track_bin[v] == 6'(8*k1+k2);
+        hit[k2] = |match[k2];
       end
     end
 
-    assign bin_hit[8*k1 +: 8] = hit;
+    // Record each bin's last hit, clearing at word 0 the bins it misses. Both frame buffers
+    // share the records, which holds while every period starts with word 0 (slot_gain checks
+    // the word order) or after a reset.
+    logic [WORD_SAMPLES-1:0] winner [8];
 
-    for (genvar k2 = 0; k2 < 8; k2++) begin : g_bin
-      assign bin_lane[8*k1+k2] = lane[k2];
+    always_ff @(posedge clk_dp) begin
+      for (int k2 = 0; k2 < 8; k2++) begin
+        if (rst_dp) winner[k2] <= '0;
+        else if (track_first || hit[k2]) winner[k2] <= match[k2];
+      end
     end
-  end
 
-  always_ff @(posedge clk_dp) begin
-    if (rst_dp) begin
-      bin_present[0] <= '0;
-      bin_present[1] <= '0;
-    end else if (word_first) begin
-      bin_present[word_odd] <= bin_hit;
-    end else begin
-      bin_present[word_odd] <= bin_present[word_odd] | bin_hit;
-    end
-  end
+    // Look up bin 8 k1 + k2 one cycle ahead of the data. Bin 0 takes word 8's hit on its way
+    // into the record and bin 1 the finished record. Bins 2 to 7 shift out of a copy taken in
+    // that same cycle, because the next period's word 0 can clear the records at its end.
+    logic [WORD_SAMPLES-1:0] held [2:7];
 
-  always_ff @(posedge clk_dp) begin
-    for (int k = 0; k < 64; k++) begin
-      if (bin_hit[k]) bin_winner[word_odd][k] <= bin_lane[k];
+    always_ff @(posedge clk_dp) begin
+      if (rst_dp) begin
+        for (int k2 = 2; k2 < 8; k2++) held[k2] <= '0;
+      end else if (track_second) begin
+        for (int k2 = 2; k2 < 8; k2++) held[k2] <= winner[k2];
+      end else begin
+        for (int k2 = 2; k2 < 7; k2++) held[k2] <= held[k2+1];
+        held[7] <= '0;
+      end
     end
+
+    logic [WORD_SAMPLES-1:0] read_lane;
+
+    always_ff @(posedge clk_dp) begin
+      if (track_last) read_lane <= track_first || hit[0] ? match[0] : winner[0];
+      else if (track_second) read_lane <= winner[1];
+      else read_lane <= held[2];
+    end
+
+    assign bank_lane[k1] = read_lane;
   end
 
   // Count periods and run the eight read cycles after the last word
@@ -180,11 +213,10 @@ module frame_assembler
     end
   end
 
-  // Look up the winning lane of bin 8 k1 + k2 one cycle ahead of the data
-  logic                    read_active;
-  logic                    read_odd;
-  logic [1:0]              read_mod3;
-  logic [WORD_SAMPLES-1:0] read_lane [BANKS];
+  // Follow the read cycles one cycle behind the selection
+  logic       read_active;
+  logic       read_odd;
+  logic [1:0] read_mod3;
 
   always_ff @(posedge clk_dp) begin
     if (rst_dp) begin
@@ -195,35 +227,6 @@ module frame_assembler
       read_active <= select_active;
       read_odd    <= select_odd;
       read_mod3   <= select_mod3;
-    end
-  end
-
-  // Take each bank's eight records of the finished frame at its last word, as they are being
-  // written, and shift one bin out per select cycle, so that the lookup needs no multiplexer on
-  // select_index (the clk_dp limit of run U15 seed 1 ran through that multiplexer). The other
-  // frame buffer takes the next frame's words, so the records do not change while they shift.
-  logic [7:0]      shift_present [BANKS];
-  logic [7:0][2:0] shift_winner  [BANKS];
-
-  always_ff @(posedge clk_dp) begin
-    for (int k1 = 0; k1 < BANKS; k1++) begin
-      if (word_last) begin
-        for (int k2 = 0; k2 < 8; k2++) begin
-          shift_present[k1][k2] <= bin_hit[8*k1+k2] || (!word_first && bin_present[word_odd][8*k1+k2]);
-          shift_winner[k1][k2]  <= bin_hit[8*k1+k2] ? bin_lane[8*k1+k2] : bin_winner[word_odd][8*k1+k2];
-        end
-      end else begin
-        shift_present[k1] <= shift_present[k1] >> 1;
-        shift_winner[k1]  <= shift_winner[k1] >> 3;
-      end
-      if (rst_dp) shift_present[k1] <= '0;
-    end
-  end
-
-  always_ff @(posedge clk_dp) begin
-    for (int k1 = 0; k1 < BANKS; k1++) begin
-      for (int v = 0; v < WORD_SAMPLES; v++)
-        read_lane[k1][v] <= shift_present[k1][0] && shift_winner[k1][0] == 3'(v);
     end
   end
 
@@ -272,7 +275,7 @@ module frame_assembler
       logic [2*BIN_W-1:0] data;
       data = '0;
       for (int v = 0; v < WORD_SAMPLES; v++)
-        data = data | (bank_data[v][k1] & {(2*BIN_W){read_lane[k1][v]}});
+        data = data | (bank_data[v][k1] & {(2*BIN_W){bank_lane[k1][v]}});
       {frame_re[k1], frame_im[k1]} <= data;
     end
   end
