@@ -18,10 +18,40 @@ if [ "$multipliers" != 70 ]; then
   exit 1
 fi
 
-# the multipliers and block RAMs take their sites of the image floorplan (flow/floorplan.py)
-echo "place and route: nextpnr-ecp5 seed ${SEED:-1}, log build/fb/ooc/nextpnr.log"
-nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
-  --pre-place flow/ooc/filterbank_place.py \
-  --freq 110 --seed "${SEED:-1}" --json build/fb/ooc/filterbank.json \
-  --report build/fb/ooc/report.json --log build/fb/ooc/nextpnr.log --quiet
-grep "Max frequency" build/fb/ooc/nextpnr.log | tail -1
+# Place and route each seed side by side from the one synthesis; the multipliers and block
+# RAMs take their sites of the image floorplan (flow/floorplan.py)
+seeds=${SEEDS:-1 2}
+for seed in $seeds; do
+  out=build/fb/ooc/seed$seed
+  mkdir -p $out
+  echo "place and route: nextpnr-ecp5 seed $seed, log $out/nextpnr.log"
+  rm -f $out/status $out/nextpnr.log
+  ( if nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
+         --pre-place flow/ooc/filterbank_place.py \
+         --freq 110 --seed "$seed" --json build/fb/ooc/filterbank.json --write $out/routed.json \
+         --report $out/report.json --log $out/nextpnr.log --quiet
+    then echo 0; else echo $?; fi > $out/status ) &
+done
+wait
+
+# Report every seed, and fail if any seed failed or left no frequency line
+failed=0
+for seed in $seeds; do
+  out=build/fb/ooc/seed$seed
+  line=$(grep "Max frequency for clock 'clk_dp'" $out/nextpnr.log 2>/dev/null | tail -1)
+  status=$(cat $out/status 2>/dev/null || echo none)
+  echo "seed $seed: ${line:-no frequency line}, exit $status"
+  if [ "$status" != 0 ] || [ -z "$line" ]; then
+    failed=$((failed + 1))
+  fi
+done
+
+# Count the frame assembler's cells in the first seed's packed netlist
+first=$(echo $seeds | cut -d' ' -f1)
+if [ -f build/fb/ooc/seed$first/routed.json ]; then
+  python3 scripts/unit_resources.py build/fb/ooc/seed$first/routed.json
+fi
+if [ $failed != 0 ]; then
+  echo "error: $failed of $(echo $seeds | wc -w) seeds failed" >&2
+  exit 1
+fi
