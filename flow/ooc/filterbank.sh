@@ -24,13 +24,15 @@ seeds=${SEEDS:-1 2}
 for seed in $seeds; do
   out=build/fb/ooc/seed$seed
   mkdir -p $out
-  echo "place and route: nextpnr-ecp5 seed $seed, log $out/nextpnr.log"
-  rm -f $out/status $out/nextpnr.log
-  ( if nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
-         --pre-place flow/ooc/filterbank_place.py \
-         --freq 110 --seed "$seed" --json build/fb/ooc/filterbank.json --write $out/routed.json \
-         --report $out/report.json --log $out/nextpnr.log --quiet
-    then echo 0; else echo $?; fi > $out/status ) &
+  echo "place and route: nextpnr-ecp5 seed $seed, log $out/nextpnr.log, floorplan binding $out/floorplan.txt"
+  rm -f $out/status $out/nextpnr.log $out/routed.json $out/report.json
+  ( status=0
+    nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
+      --pre-place flow/ooc/filterbank_place.py \
+      --freq 110 --seed "$seed" --json build/fb/ooc/filterbank.json --write $out/routed.json \
+      --report $out/report.json --log $out/nextpnr.log --quiet > $out/floorplan.txt 2>&1 \
+      || status=$?
+    echo $status > $out/status ) &
 done
 wait
 
