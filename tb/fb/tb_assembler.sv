@@ -80,7 +80,7 @@ module tb_assembler;
     bin_t sample;
     case ($urandom_range(7))
       0: sample = {16'sh8000, 16'sh7fff};
-      1: sample = {16'sh7fff, 16'sh8001};
+      1: sample = {16'sh7fff, 16'sh8000};
       default: sample = bin_t'($urandom);
     endcase
     return sample;
