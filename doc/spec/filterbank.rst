@@ -63,14 +63,22 @@ its input lane ``v`` and the bank ``k1 = k >> 3`` of its bin ``k``, at address
 write port each, so the six lanes of a word never collide, and a bank holds exactly the eight
 bins that IFFT lane ``k1`` reads.
 
-A register per bin and frame buffer records whether any enabled slot has written the bin in
-this period and which lane wrote it last. Words arrive in slot order and a word's higher lane
-wins, so that lane holds the highest-numbered slot, as the model requires. Word 0 of a period
-clears the records of its buffer. From the third cycle after word 8, the assembler reads bins
-``8 k1 + k2`` for ``k2 = 0`` to 7 on eight consecutive cycles, taking each bin from the lane that
-won it, or zero if no slot wrote it. Each bank copies its eight records into a shift register
-as word 8's hits are recorded, and shifts one bin out per cycle, so the lookup of the winning
-lane is one LUT level.
+An enabled lane is left out of the bin tracking when a higher enabled lane of the same word
+has the same bin, so at most one lane of a word hits any bin. Six registers per bin then
+record, one-hot, the lane that hit the bin last in this period. Words arrive in slot order, so
+that lane holds the highest-numbered slot, as the model requires, and a bin with no bit set
+reads as zero. The records follow the RAM writes by one cycle. Word 0 of a period clears every
+record that it does not hit, and a reset clears them all. Both frame buffers share one set of
+records. That is exact because every period starts with word 0 or follows a reset, which the
+slot gain's word order check ensures.
+
+From the third cycle after word 8, the assembler reads bins ``8 k1 + k2`` for ``k2 = 0`` to 7
+on eight consecutive cycles, taking each bin from the lane that won it, or zero if no slot
+wrote it. The winning lane is looked up a cycle ahead of the data. Bin ``8 k1`` takes word 8's
+hits on their way into the records, and bin ``8 k1 + 1`` the finished records in the next
+cycle. In that cycle each bank also copies the records of its bins 2 to 7 into a shift register
+and shifts one bin out per cycle, because the next period's word 0 can clear the records at
+the end of that cycle even when it follows word 8 without a gap.
 
 IFFT
 ----
@@ -241,8 +249,9 @@ floorplan, because without them the placer can put a polyphase multiplier tens o
 its adder. The table is from an earlier commit, and the run record OOC filterbank holds the
 figures of each commit since.
 
-The frame assembler takes 5,472 of the LUT4, most of it in its 384 distributed RAMs. Six
-write lanes and eight read lanes need that many, because any lane can write any bank.
+The frame assembler takes 5,297 of the unit's 18,392 logic cells after packing (commit
+a7dbba5, run record OOC filterbank), most of them in its 384 distributed RAMs. Six write lanes
+and eight read lanes need that many, because any lane can write any bank.
 
 Developer testbench
 -------------------
@@ -274,3 +283,37 @@ flag, every IFFT row inside the unit, and the cycle of the first output.
      - random traffic, reset in mid-traffic after about 200 cycles
    * - random
      - a new run from period 0 right after that reset, against the model with zero history
+
+Frame assembler lockstep testbench
+----------------------------------
+
+``tb/fb/run_assembler.py`` builds ``tb/fb/tb_assembler.sv`` in Verilator with the assembler
+and ``frame_assembler_reference``, the release 1.1 assembler that
+``tb/fb/assembler_reference.py`` writes from the history. Both get the same inputs, and every
+output of the two is compared in every cycle, including the frame data outside
+``frame_valid``. Two seeds of two million cycles each run in CI (``assembler-lockstep``), and the
+run ends with ``N passed, N failed`` over the compared cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Content
+   * - Periods
+     - nine words on the superframe schedule (gaps of 2, 2 and 1 cycles), or with random gaps
+       of 0 to 40 cycles
+   * - Slot maps
+     - random 6-bit bins, bins -26 to 25, up to six shared bins, the identity with two entries
+       swapped, bins of banks 0 and 1 only, and slot number plus 0 to 2, each with all, none,
+       48, about nine in ten or half of the slots enabled
+   * - Map changes
+     - in any cycle from word 8 to the next word 0, and in one mode at any word inside a period
+   * - Parity
+     - alternating, and repeated in one period of 20, as after a restart
+   * - Resets
+     - one per 300 periods, 1 to 6 cycles long, at any word or gap, with random inputs during
+       the reset, and the words resuming at word 0 or inside a period
+   * - Samples
+     - random, with -32768 and 32767 in both halves
+   * - Cycles without a word
+     - random word number, last-word flag, parity and samples
