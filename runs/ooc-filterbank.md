@@ -5,13 +5,14 @@ was placed and routed alone against the 110 MHz target. Tools: Yosys 0.69+post, 
 0.11.1.
 
 ```
-sh flow/ooc/filterbank.sh                  # read_slang, filterbank.ys, nextpnr --freq 110, seed 1
-nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
-    --freq 110 --seed N --json build/fb/ooc/filterbank.json      # seeds 2 and 3
+sh flow/ooc/filterbank.sh                  # read_slang, filterbank.ys, nextpnr --freq 110, seeds 1 and 2
+SEEDS="3 4" sh flow/ooc/filterbank.sh      # other seeds, side by side from one synthesis
 ```
 
 Synthesis takes about 2 minutes and each place and route 10 to 14 minutes. Outputs are in
-`build/fb/ooc/`.
+`build/fb/ooc/`, one folder per seed. The script ends with each seed's clk_dp line and the
+cells per unit of the first seed (`scripts/unit_resources.py`), and fails if any seed fails or
+leaves no frequency line. Runs before commit c0b3a69 ran one seed per call.
 
 ## Results
 
@@ -222,3 +223,53 @@ The IFFT's shared write rotation is back (6dd7d98), and the frame assembler has 
 again. `flow/ooc/filterbank.sh` with the floorplan binding, on clones of the commit, seeds 1
 and 2: 125.57 and 120.88 MHz against 110 after routing (18,848 logic cells). Seeds 3 and 4 were
 not run.
+
+## Frame assembler bin records (commit b35b7c7)
+
+The assembler now drops a lane from the bin tracking when a higher lane of the same word has
+the same bin, and records the winning lane of each bin one-hot in a single set of records
+that word 0 clears (Filterbank, Frame assembler). The per-bin priority encoders, the second
+frame buffer's records and the bypass into the old shift registers are gone. The RAMs, the
+read select and every output cycle are as before. The lockstep testbench
+(`tb/fb/run_assembler.py`, CI `assembler-lockstep`) ran the new assembler beside the release
+1.1 copy for 2 seeds of 2,000,000 cycles and found no differing cycle.
+
+`flow/ooc/filterbank.sh` ran seeds 1 and 2 side by side on a worktree of 77dc47f (before, with
+the new script) and on the branch at a7dbba5 (after):
+
+| | Before (77dc47f) | After (a7dbba5) |
+|---|---|---|
+| Fmax, seed 1 | 128.16 MHz | 133.26 MHz |
+| Fmax, seed 2 | 132.19 MHz | 133.51 MHz |
+| Total LUT4 of the filterbank | 18,228 | 17,498 |
+| Logic LUT4 (carry 4,694, RAM 2,256, RAMW 1,128 in both) | 10,150 | 9,420 |
+| Logic cells (`TRELLIS_COMB`) of the filterbank | 19,122 | 18,392 |
+| Flip-flops of the filterbank | 7,984 | 7,904 |
+| Frame assembler logic cells, `scripts/unit_resources.py` on seed 1 | 5,980 | 5,297 |
+| Frame assembler flip-flops | 1,688 | 1,608 |
+| Frame assembler alone, `synth_ecp5 -nowidelut`: LUT4, CCU2C, DPR16X4 | 3,521, 96, 384 | 2,798, 96, 384 |
+
+```
+Info:     Total LUT4s:     17498/83640    20%
+Info:         logic LUTs:   9420/83640    11%
+Info: 	        TRELLIS_COMB:   18392/  83640    21%
+seed 1: Info: Max frequency for clock 'clk_dp': 133.26 MHz (PASS at 110.00 MHz), exit 0
+seed 2: Info: Max frequency for clock 'clk_dp': 133.51 MHz (PASS at 110.00 MHz), exit 0
+```
+
+Both seeds pass the 110 MHz target before and after, which is more than a third above clk_dp.
+The worst paths lie in the IFFT on every run: before, a twiddle product into the `mid_im` adder
+(seed 1, 1.80 ns logic and 6.00 ns routing) and `mid_re` into the second transform (seed 2);
+after, `mid_re` into the second transform on both seeds (7.50 and 7.49 ns). The assembler's
+own worst path was not listed. The after run was made twice with the same figures.
+
+The assembler shrank by 683 logic cells (11%), not by half. A synthesis of the assembler alone
+with the bin tracking removed and the read lanes taken from a port, made only to measure,
+gives 1,554 LUT4, 96 CCU2C and 384 DPR16X4. Counting a carry cell as two LUT4 and a RAM as six,
+that is 4,050 LUT4 against 6,017 for the release assembler, so half (3,009) lies below what the
+RAMs (2,304), the six-to-one read select of 256 bits (about 1,024) and the negation on the
+way in need without any tracking. The tracking, taken as the difference to that synthesis,
+went from 1,967 to 1,244 LUT4. It still decodes the bin of each of the six lanes into the eight
+bins of every bank (384 matches) and keeps a copy of bins 2 to 7 for the read cycles (288
+flip-flops, each loaded through a multiplexer). Fewer RAMs would need fewer write lanes per
+bank, which the six lanes of a word with an arbitrary map do not allow.
