@@ -273,3 +273,11 @@ went from 1,967 to 1,244 LUT4. It still decodes the bin of each of the six lanes
 bins of every bank (384 matches) and keeps a copy of bins 2 to 7 for the read cycles (288
 flip-flops, each loaded through a multiplexer). Fewer RAMs would need fewer write lanes per
 bank, which the six lanes of a word with an arbitrary map do not allow.
+
+A bin-to-slot table built from the map, with a slot-ordered buffer read in bin order, was
+considered and not built. The map can change at any period boundary and the table must hold
+for the new map's first period, so it has to be built within the nine words of that period,
+which is the same 52 slots against 64 bins per period that the per-word tracking compares. A
+slot-ordered buffer would have to give eight slots of any word and lane in one cycle, which
+takes eight copies of six lane memories of 18 entries each (two words of nine), more RAM than
+the present 48 memories of 16 entries.
