@@ -234,13 +234,15 @@ read select and every output cycle are as before. The lockstep testbench
 (`tb/fb/run_assembler.py`, CI `assembler-lockstep`) ran the new assembler beside the release
 1.1 copy for 2 seeds of 2,000,000 cycles and found no differing cycle.
 
-`flow/ooc/filterbank.sh` ran seeds 1 and 2 side by side on a worktree of 77dc47f (before, with
-the new script) and on the branch at a7dbba5 (after):
+`flow/ooc/filterbank.sh` ran seeds 1 and 2, and then seeds 3 and 4, side by side on a worktree
+of 77dc47f (before, with the new script) and on the branch at a7dbba5 (after):
 
 | | Before (77dc47f) | After (a7dbba5) |
 |---|---|---|
 | Fmax, seed 1 | 128.16 MHz | 133.26 MHz |
 | Fmax, seed 2 | 132.19 MHz | 133.51 MHz |
+| Fmax, seed 3 | 129.89 MHz | 131.49 MHz |
+| Fmax, seed 4 | 131.06 MHz | 128.83 MHz |
 | Total LUT4 of the filterbank | 18,228 | 17,498 |
 | Logic LUT4 (carry 4,694, RAM 2,256, RAMW 1,128 in both) | 10,150 | 9,420 |
 | Logic cells (`TRELLIS_COMB`) of the filterbank | 19,122 | 18,392 |
@@ -257,11 +259,13 @@ seed 1: Info: Max frequency for clock 'clk_dp': 133.26 MHz (PASS at 110.00 MHz),
 seed 2: Info: Max frequency for clock 'clk_dp': 133.51 MHz (PASS at 110.00 MHz), exit 0
 ```
 
-Both seeds pass the 110 MHz target before and after, which is more than a third above clk_dp.
-The worst paths lie in the IFFT on every run: before, a twiddle product into the `mid_im` adder
-(seed 1, 1.80 ns logic and 6.00 ns routing) and `mid_re` into the second transform (seed 2);
-after, `mid_re` into the second transform on both seeds (7.50 and 7.49 ns). The assembler's
-own worst path was not listed. The after run was made twice with the same figures.
+Every seed passes the 110 MHz target before and after, which is more than a third above
+clk_dp. No worst path touches the assembler. Before, seed 1 ends in a twiddle product into the
+`mid_im` adder (1.80 ns logic and 6.00 ns routing), seeds 2 and 3 run from `mid_re` into the
+second transform, and seed 4 from a product of polyphase unit 1 into its adder. After, seeds
+1 to 3 run from `mid_re` into the second transform (7.50, 7.49 and 7.60 ns) and seed 4 from a
+product of polyphase unit 1 into its adder (7.76 ns). The assembler's own worst path was not
+listed. Seeds 1 and 2 after the change were run twice with the same figures.
 
 The assembler shrank by 683 logic cells (11%), not by half. A synthesis of the assembler alone
 with the bin tracking removed and the read lanes taken from a port, made only to measure,
