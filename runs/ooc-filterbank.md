@@ -235,7 +235,9 @@ read select and every output cycle are as before. The lockstep testbench
 1.1 copy for 2 seeds of 2,000,000 cycles and found no differing cycle.
 
 `flow/ooc/filterbank.sh` ran seeds 1 and 2, and then seeds 3 and 4, side by side on a worktree
-of 77dc47f (before, with the new script) and on the branch at a7dbba5 (after):
+of 77dc47f (before) and on the branch at a7dbba5 (after). The before runs used the script of
+c0b3a69, which read the floorplan printout as the exit status and so reported every seed as
+failed. Their logs end normally with the figures below, and the nextpnr command is the same.
 
 | | Before (77dc47f) | After (a7dbba5) |
 |---|---|---|
