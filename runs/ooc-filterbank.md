@@ -5,13 +5,14 @@ was placed and routed alone against the 110 MHz target. Tools: Yosys 0.69+post, 
 0.11.1.
 
 ```
-sh flow/ooc/filterbank.sh                  # read_slang, filterbank.ys, nextpnr --freq 110, seed 1
-nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
-    --freq 110 --seed N --json build/fb/ooc/filterbank.json      # seeds 2 and 3
+sh flow/ooc/filterbank.sh                  # read_slang, filterbank.ys, nextpnr --freq 110, seeds 1 and 2
+SEEDS="3 4" sh flow/ooc/filterbank.sh      # other seeds, side by side from one synthesis
 ```
 
 Synthesis takes about 2 minutes and each place and route 10 to 14 minutes. Outputs are in
-`build/fb/ooc/`.
+`build/fb/ooc/`, one folder per seed. The script ends with each seed's clk_dp line and the
+cells per unit of the first seed (`scripts/unit_resources.py`), and fails if any seed fails or
+leaves no frequency line. Runs before commit c0b3a69 ran one seed per call.
 
 ## Results
 
@@ -222,3 +223,67 @@ The IFFT's shared write rotation is back (6dd7d98), and the frame assembler has 
 again. `flow/ooc/filterbank.sh` with the floorplan binding, on clones of the commit, seeds 1
 and 2: 125.57 and 120.88 MHz against 110 after routing (18,848 logic cells). Seeds 3 and 4 were
 not run.
+
+## Frame assembler bin records (commit b35b7c7)
+
+The assembler now drops a lane from the bin tracking when a higher lane of the same word has
+the same bin, and records the winning lane of each bin one-hot in a single set of records
+that word 0 clears (Filterbank, Frame assembler). The per-bin priority encoders, the second
+frame buffer's records and the bypass into the old shift registers are gone. The RAMs, the
+read select and every output cycle are as before. The lockstep testbench
+(`tb/fb/run_assembler.py`, CI `assembler-lockstep`) ran the new assembler beside the release
+1.1 copy for 2 seeds of 2,000,000 cycles and found no differing cycle.
+
+`flow/ooc/filterbank.sh` ran seeds 1 and 2, and then seeds 3 and 4, side by side on a worktree
+of 77dc47f (before) and on the branch at a7dbba5 (after). The before runs used the script of
+c0b3a69, which read the floorplan printout as the exit status and so reported every seed as
+failed. Their logs end normally with the figures below, and the nextpnr command is the same.
+
+| | Before (77dc47f) | After (a7dbba5) |
+|---|---|---|
+| Fmax, seed 1 | 128.16 MHz | 133.26 MHz |
+| Fmax, seed 2 | 132.19 MHz | 133.51 MHz |
+| Fmax, seed 3 | 129.89 MHz | 131.49 MHz |
+| Fmax, seed 4 | 131.06 MHz | 128.83 MHz |
+| Total LUT4 of the filterbank | 18,228 | 17,498 |
+| Logic LUT4 (carry 4,694, RAM 2,256, RAMW 1,128 in both) | 10,150 | 9,420 |
+| Logic cells (`TRELLIS_COMB`) of the filterbank | 19,122 | 18,392 |
+| Flip-flops of the filterbank | 7,984 | 7,904 |
+| Frame assembler logic cells, `scripts/unit_resources.py` on seed 1 | 5,980 | 5,297 |
+| Frame assembler flip-flops | 1,688 | 1,608 |
+| Frame assembler alone, `synth_ecp5 -nowidelut`: LUT4, CCU2C, DPR16X4 | 3,521, 96, 384 | 2,798, 96, 384 |
+
+```
+Info:     Total LUT4s:     17498/83640    20%
+Info:         logic LUTs:   9420/83640    11%
+Info: 	        TRELLIS_COMB:   18392/  83640    21%
+seed 1: Info: Max frequency for clock 'clk_dp': 133.26 MHz (PASS at 110.00 MHz), exit 0
+seed 2: Info: Max frequency for clock 'clk_dp': 133.51 MHz (PASS at 110.00 MHz), exit 0
+```
+
+Every seed passes the 110 MHz target before and after, which is more than a third above
+clk_dp. No worst path touches the assembler. Before, seed 1 ends in a twiddle product into the
+`mid_im` adder (1.80 ns logic and 6.00 ns routing), seeds 2 and 3 run from `mid_re` into the
+second transform, and seed 4 from a product of polyphase unit 1 into its adder. After, seeds
+1 to 3 run from `mid_re` into the second transform (7.50, 7.49 and 7.60 ns) and seed 4 from a
+product of polyphase unit 1 into its adder (7.76 ns). The assembler's own worst path was not
+listed. Seeds 1 and 2 after the change were run twice with the same figures.
+
+The assembler shrank by 683 logic cells (11%), not by half. A synthesis of the assembler alone
+with the bin tracking removed and the read lanes taken from a port, made only to measure,
+gives 1,554 LUT4, 96 CCU2C and 384 DPR16X4. Counting a carry cell as two LUT4 and a RAM as six,
+that is 4,050 LUT4 against 6,017 for the release assembler, so half (3,009) lies below what the
+RAMs (2,304), the six-to-one read select of 256 bits (about 1,024) and the negation on the
+way in need without any tracking. The tracking, taken as the difference to that synthesis,
+went from 1,967 to 1,244 LUT4. It still decodes the bin of each of the six lanes into the eight
+bins of every bank (384 matches) and keeps a copy of bins 2 to 7 for the read cycles (288
+flip-flops, each loaded through a multiplexer). Fewer RAMs would need fewer write lanes per
+bank, which the six lanes of a word with an arbitrary map do not allow.
+
+A bin-to-slot table built from the map, with a slot-ordered buffer read in bin order, was
+considered and not built. The map can change at any period boundary and the table must hold
+for the new map's first period, so it has to be built within the nine words of that period,
+which is the same 52 slots against 64 bins per period that the per-word tracking compares. A
+slot-ordered buffer would have to give eight slots of any word and lane in one cycle, which
+takes eight copies of six lane memories of 18 entries each (two words of nine), more RAM than
+the present 48 memories of 16 entries.
