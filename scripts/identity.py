@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Bit identity of the DAC output with release 1.1"""
+"""Bit identity of the DAC output with the release 2.0 candidate"""
 
 import argparse
 import hashlib
@@ -21,9 +21,9 @@ WORK = os.path.join(ROOT, "build", "identity")
 RUNNER = os.path.join(ROOT, "tb", "top", "run_top.py")
 CASES = os.path.join(ROOT, "tests", "cases")
 
-RELEASE_TAG = "release-1.1"
-RELEASE_COMMIT = "5e690712f76e78a363a00d4d89d87a1d2353c757"
-RELEASE_SLOTS = 48
+RELEASE_TAG = "release-2.0-candidate"
+RELEASE_COMMIT = "9cc31aee7a7191bf8ce036e2f62d9e92d4acf036"
+RELEASE_SLOTS = 52
 RELEASE_TREE = os.path.join(ROOT, "build", RELEASE_TAG)
 
 SLOT_CONFIG = 0x0100
@@ -132,19 +132,44 @@ def planted_copy(rtl, folder):
 # cases
 
 # Cases that fail on this tree, listed as known misses, and are not compared.
-KNOWN_MISSES = {
-    "agc_commit_mode_switch": "a known miss of this tree (design review row 52)",
+KNOWN_MISSES = {}
+
+# Cases in which the release 2.0 candidate is wrong against the model and this release is not.
+# Each must differ or stop early on the release side, with the release run failing its own
+# checks and this tree's run passing.
+MODE_SWITCH = ("a commit waiting for its block end switches inside a period when CONTROL selects "
+               "manual gain mode, and the 2.0 candidate stops on the slot map assertion "
+               "(design review row 52)")
+KNOWN_DIFFERENCES = {
+    "agc_commit_mode_switch": MODE_SWITCH,
 }
 
-# Cases in which release 1.1 is wrong against the model and this release is not. Each must
-# differ, with the release run failing its own checks and this tree's run passing.
-MAP_EARLY = ("a manual commit moves the map of slot words 3 to 8 one period early in release 1.1 "
-             "(design review row 48)")
-KNOWN_DIFFERENCES = {
-    "commit_bin_swap": MAP_EARLY,
-    "commit_bin_swap_period0": MAP_EARLY,
-    "commit_bin_swap_period2": MAP_EARLY,
-}
+# Checks of the testbench that the release 2.0 candidate fails while its DAC output stays that
+# of this tree. A release run whose failed checks all match one of these counts as passing the
+# rest; any other failed check of the release side fails the comparison.
+RELEASE_CHECK_FAILURES = [
+    (re.compile(r"status\[3\] alarm as the interface says"),
+     "the alarm pin of the 2.0 candidate does not follow the interface (design review row 51)"),
+    (re.compile(r"ERROR register"),
+     "ERROR of the 2.0 candidate has no fault bits and no read-back time-out fix"),
+    (re.compile(r"SLOT_GAIN|SLOT_POWER|read-back"),
+     "a manual gain mode read of the 2.0 candidate can take 25 clk_dp cycles against 21"),
+]
+
+
+def release_failures(log_path):
+    """Failed check lines of a release run that none of RELEASE_CHECK_FAILURES explains,
+    and the reasons of those it does explain."""
+    text = open(log_path, errors="replace").read()
+    failed = re.findall(r"^\s+FAIL: (.*)$", text, re.M)
+    unexplained, reasons = [], set()
+    for line in failed:
+        matches = [reason for pattern, reason in RELEASE_CHECK_FAILURES if pattern.search(line)]
+        if matches:
+            reasons.add(matches[0])
+        else:
+            unexplained.append(line)
+    return failed, unexplained, sorted(reasons)
 
 
 def top_level_cases():
@@ -456,16 +481,11 @@ def main():
     say(f"identity: {len(chosen)} cases, {args.jobs} runs at a time")
     records = run_pairs(chosen, sides, args.jobs, args.timeout)
 
-    lines = table(records, skipped, sides, commit, release)
-    summary_path = os.path.join(WORK, "summary.md")
-    with open(summary_path, "w") as handle:
-        handle.write("\n".join(lines) + "\n")
-    say("\n".join(lines))
-    say(f"table in {os.path.relpath(summary_path, ROOT)}")
     for r in records:
         if r["case"] in KNOWN_DIFFERENCES:
             verdicts = [run["verdict"] for _, run in r["runs"]]
-            if r["status"] == "differing" and verdicts[0].startswith("FAIL") and verdicts[1] == "pass":
+            if (r["status"] in ("differing", "incomplete") and verdicts[0].startswith("FAIL")
+                    and verdicts[1] == "pass"):
                 say(f"known difference: {r['case']}: {KNOWN_DIFFERENCES[r['case']]}; "
                     f"{r['reason']}, {RELEASE_TAG} fails against the model and this tree passes")
                 r["status"] = "known difference"
@@ -474,16 +494,46 @@ def main():
                     f"tree passing, got {r['status']} with runs {', '.join(verdicts)}")
                 r["reason"] = f"expected a known difference, got {r['status']}"
                 r["status"] = "differing"
+
+    # release runs that fail only checks of the faults that this tree fixes
+    explained = 0
+    for r in records:
+        runs = dict(r["runs"])
+        run = runs[RELEASE_TAG]
+        if r["status"] != "identical" or not run["verdict"].startswith("FAIL ("):
+            continue
+        if not run["verdict"].endswith("checks failed)"):
+            continue
+        failed, unexplained, reasons = release_failures(run["log"])
+        if failed and not unexplained:
+            run["verdict"] = f"pass but for fixed faults ({len(failed)} checks)"
+            run["explained"] = True
+            explained += 1
+            say(f"fixed faults: {r['case']}: {RELEASE_TAG} fails only {len(failed)} checks of "
+                f"faults fixed here: {'; '.join(reasons)}")
+        else:
+            say(f"FAIL: {r['case']}: {RELEASE_TAG} fails checks that no fixed fault explains: "
+                f"{'; '.join(unexplained[:3])}")
+
+    lines = table(records, skipped, sides, commit, release)
+    summary_path = os.path.join(WORK, "summary.md")
+    with open(summary_path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    say("\n".join(lines))
+    say(f"table in {os.path.relpath(summary_path, ROOT)}")
+
     counts = {status: sum(1 for r in records if r["status"] == status)
               for status in ("identical", "known difference", "differing", "incomplete")}
-    failed_runs = sum(1 for r in records for side, run in r["runs"] if run["verdict"] != "pass"
+    failed_runs = sum(1 for r in records for side, run in r["runs"]
+                      if run["verdict"] != "pass" and not run.get("explained")
                       and not (r["status"] == "known difference" and side == RELEASE_TAG))
     for r in records:
         if r["status"] not in ("identical", "known difference"):
             say(f"FAIL: {r['case']}: {r['status']}, {r['reason']}")
     required = sum(1 for r in records if r["status"] == "known difference")
-    say(f"runs: {2 * len(records) - failed_runs - required} of {2 * len(records)} passed their own "
-        f"checks, and {required} {RELEASE_TAG} runs of known differences failed as required")
+    say(f"runs: {2 * len(records) - failed_runs - required - explained} of {2 * len(records)} "
+        f"passed their own checks, {explained} {RELEASE_TAG} runs failed only checks of faults "
+        f"fixed here, and {required} {RELEASE_TAG} runs of known differences failed as required")
     say(f"identity: {counts['identical']} identical, {counts['known difference']} known "
         f"differences, {counts['differing']} differing, {counts['incomplete']} incomplete, "
         f"{len(skipped)} not run, in {time.time() - started:.0f} s")
