@@ -667,8 +667,12 @@ column says whether the covering check exists and what it showed.
      - low
      - none: the setting crosses from clk_ctl on no fixed cycle. A ``tb/out`` case with a
        mid-ramp change would show that each DAC cycle uses one step
-     - none
-     - open, listed in the known issues
+     - the output bench (``tb/out``) changes RAMP_STEP at seven points around the ramp start
+       and in mid-ramp and checks that every clk_dp cycle of the ramp rises by one step; a
+       copy that takes three of the step multiples a cycle late fails it
+     - no fault: every change takes effect whole at a cycle boundary. The first cycle of a ramp
+       takes a new step one edge later than a running ramp does. The crossing from clk_ctl is
+       not in the bench
    * - 47
      - The netlist of commit 140d0bf, placed and routed on the committed seed 1
        (``flow/build.py pnr --seed 1 --timing-allow-fail``). With ``SLOTS_ACTIVE`` at 52 the
@@ -777,8 +781,9 @@ column says whether the covering check exists and what it showed.
        The pulse before the output returned was the DAC FIFO's error flag for the one clk_dac
        cycle between a new run's first write and its read start, and the flag now counts a
        mismatch within one run only. ``all_lane_loss`` shows the pin rise with the loss and fall
-       when the output is active again. No top-level check judges the pin in the loss cases
-       (known issues)
+       when the output is active again. Every top-level case now judges the four status pins
+       against the interface in windows (Top-level testbench, Status pins), the loss cases
+       included, and all pass
    * - 52
      - ``agc_commit_mode_switch``: automatic gain mode with the output open, a commit whose 700
        periods end inside a block, and CONTROL written to manual gain mode while the commit

@@ -183,12 +183,10 @@ itself three clk_dp cycles after the request, well inside the time-out.
 
 The margin is less than one clk_dp cycle, so a slot gain answer of 22 clk_dp cycles can miss
 the dummy bits at 15 MHz, and the slot gain unit must answer within 21. In automatic gain mode
-it does so, also while a controller run meets a window scan. In manual gain mode the
-controller's threshold work for staged gains (about 60 us after a commit) takes the gain
-table's free cycles before the host, and a SLOT_GAIN or SLOT_POWER read then takes up to 25
-clk_dp cycles. Such a read misses the dummy bits at 15 MHz and returns 0xDEAD0000 with ERROR[2]
-set. At 14 MHz or below it is answered in time, because the dummy bits then last at least 35
-clk_ctl cycles.
+it does so, also while a controller run meets a window scan. In manual gain mode the host's
+read takes the gain table ahead of the controller's threshold work for staged gains, and
+answers within 14 clk_dp cycles. At 14 MHz or below a read has more room, because the dummy
+bits then last at least 35 clk_ctl cycles.
 
 Registers
 ---------

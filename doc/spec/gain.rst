@@ -142,14 +142,21 @@ it reads ``A_s`` and ``T_s``, forms ``T_s * BL`` and runs three serial steps on 
   are registered with the limits they used in a cycle of their own after the last root step,
   so a new limit acts two cycles after it arrives;
 - ``g * g`` by shift and add, then ``H_s = (T_s << (22 + margin)) // (g * g)``, 30 quotient
-  bits, held to ``2**30 - 1``. The shift ``8 - margin`` is registered beside the divider, so a
-  new margin acts one cycle after it arrives.
+  bits, held to ``2**30 - 1``. The margin is registered beside the divider, so a new margin
+  acts one cycle after it arrives.
 
 For every slot, enabled or not, it then applies the hold rule: the backoff stays at the update
 when ``A_s >= H_s * 16 BL + 1``, with the new ``H_s`` of an enabled slot and the ``H_s`` in force
 of a disabled one. The gain and the threshold go to the idle bank, and the hold bit to a
-register. An enabled slot takes about 115 cycles and a disabled one about 15. The longest run in
-the slot gain testbench is 6,016 cycles of the 10,922 that 1,024 periods give.
+register. An enabled slot takes about 116 cycles and a disabled one about 15. The longest run in
+the slot gain testbench is 6,081 cycles of the 10,922 that 1,024 periods give.
+
+The divider, the root, the square and the hold compare take their operands from registers that
+are steered by step flags, which are set in the same cycle as the state that uses them. No
+decode of the state lies between a register and the subtractor, because that decode limited
+clk_dp in the release place and route runs of 2.0. Both dividends are shifted into the
+numerator register a cycle before the division, which costs one cycle per enabled slot and one
+per threshold.
 
 At the end of period ``(k+1) N_b + 1023`` the updated slots' bank bits flip, their zero flags
 clear, and every backoff is released except those with the hold bit. If the run is not finished
@@ -163,7 +170,7 @@ again. The unit stops the controller for one cycle, which drops its requests, an
 one cycle later, so that a result granted in the stop cycle is written before the slots are
 cleared. Results of the first run that went to the idle bank are written over or stay unused.
 The latest restart comes at the start of period ``N_b + 325``, which leaves 699 periods
-(7,456 cycles) for a run of at most about 7,100 cycles with 52 enabled slots.
+(7,456 cycles) for a run of at most about 7,150 cycles with 52 enabled slots.
 
 ``tb/gain/run.py --restart-step 7`` (CI check ``gain-restart``) runs the automatic gain
 scenarios with every update run restarted, each restart 7 cycles later after its start than
@@ -181,8 +188,8 @@ target on ``slot_target``. The idle bank is taken as it is after a bank flip in 
 write, so a write that arrives together with a switch goes to the new idle bank. ``gain_commit``
 makes every staged gain take effect, with its threshold, at the end of the next period (the
 period in which ``gain_commit`` arrives, if word 8 of that period has not yet passed stage 0). A
-threshold takes about 60 cycles, and in the testbench 52 staged gains had their thresholds 4,330
-to 5,058 cycles after the first write. This fits in the 700 periods (7,466 cycles) of a
+threshold takes about 61 cycles, and in the testbench 52 staged gains had all their thresholds
+within 5,224 cycles of the first write while the host read at the fastest rate of a 15 MHz SPI. This fits in the 700 periods (7,466 cycles) of a
 configuration commit if the gains are staged early in it. A commit that comes before all
 thresholds are done sets ``controller_late``. Every backoff is released at each
 ``(k+1) N_b + 1024``.
@@ -246,20 +253,21 @@ read's wait.
   comes at least twelve cycles after the second. A read that has just missed a free cycle
   therefore waits at most 4 + 5 + 5 = 14 cycles, and the answer takes 21. An enabled slot
   fetches once and then computes for about 115 cycles.
-- Threshold work in manual gain mode reads the gain table in a free cycle and blocks the
-  cycle after it as well, because the lanes register the lookup address. A read that starts
-  with a run of nine words and meets a threshold read at its end loses both free cycles of
-  that gap and waits for the next gap, 20 cycles in all, so the answer takes 25. The block
-  memory is not used by threshold work, and without controller runs a read waits at most 4
-  cycles for it.
+- The host's gain read goes ahead of threshold work in manual gain mode. The host keeps the
+  gain table from its request until its read is taken, and threshold work waits meanwhile,
+  because it has a whole commit to finish in. The block memory is not used by threshold work,
+  and without controller runs a read waits at most 4 cycles for it.
 
 The answer-time testbench ``tb/gain/tb_readback_time.sv`` sends a request after every answer,
 with gaps of 0 to 6 cycles, on words of the superframe schedule. In automatic gain mode the
 longest answer is 19 cycles with 48 slots enabled, 16 cycles with 52, and 21 cycles with 6
 slots at ``BL`` = 1 and with 4 slots at ``BL`` = 3, where the controller walks many disabled
 slots during window scans. In manual gain mode with 52 slots enabled and eight rounds of 52
-staged gains it is 25 cycles, which misses the read-back time-out at 15 MHz (see the known
-issues).
+staged gains it is 14 cycles over 4,719 reads, and every answer equals the gain in force.
+With the host reading at the fastest rate that a 15 MHz SPI allows (one read per 310 cycles),
+the thresholds of 52 staged gains finish within 5,224 cycles of the 7,466 of a commit, which
+the testbench checks. ``--planted`` gives the controller the table first again, which brings
+back answers of 25 cycles and must fail.
 
 In automatic gain mode ``gains_valid`` is high while every enabled slot has a gain from a block
 of the current alignment and an update has been applied. In manual gain mode it is high from

@@ -1119,7 +1119,8 @@ SPI host runs at 15 MHz.
 The slot gain unit's own answer time is measured by ``tb/gain/readback_time.py --case
 automatic`` and ``--case manual`` (Slot power detectors and gain, Read-back and status). The
 automatic case must stay within 21 cycles, and ``--planted`` reruns it with a bound of 20,
-which must fail. The manual case fails at 25 cycles and stays in CI as a known miss.
+which must fail. The manual case must stay within 21 cycles as well, and its ``--planted``
+run, with the controller served first, must fail.
 
 Read-back during threshold work
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -157,54 +157,98 @@ Figures come from the run records in `runs/`; each names its command and commit.
 
 ## Known issues
 
-Each item is a missed target, a failing or missing check, or a weakness found by a run, a
-probe or by reasoning.
+Each item is a fault of the image, a missed target, a limit of the checks or a limit of the
+tools, found by a run, a probe or by reasoning.
 
-- A commit that waits for its block end in automatic gain mode switches at once when CONTROL
-  selects manual gain mode in that wait, and the switch can fall inside a period, so the
-  filterbank's map changes between two words of one period. `top-agc-commit-mode-switch` stays
-  in CI as a known miss: the image stops on the slot map assertion. A commit that waits through
-  a loss and switches at the datapath start in automatic gain mode can do the same, which was
-  worked out by hand and not run. Release 1.1 switched its map at once in these cases too. The
-  fix (the switch after a return from the block wait must wait for the next period end) and a
-  model of a mode change during a commit were not made (design review row 52).
-- The datapath control keeps the committed bins twice: `slot_bin`, loaded at the switch, now
-  feeds only the filterbank's copy `map_bin`, which loads from it `SLOT_GAIN_PIPE` cycles
-  later. Loading `map_bin` from the shadow bins at that time would save 312 flip-flops, since by
-  reasoning (not shown by a run) the host cannot write a shadow register again within 6 clk_dp
-  cycles of a switch, whose completion must first cross to clk_ctl and an SPI write take 48 SCK
-  edges. It changes the netlist and needs the release target again, so it was not made.
-- `commit_enable52` passes with or without the commit map fix, because the gains of slots 48 to
-  51 are zero until the switch, so it does not show the timing of an enable. The DAC FIFO is
-  judged by `make full` only through ERROR[5] and the alarm pin, `status[3]`.
-- A top-level case cannot read SLOT_GAIN in mid-traffic and compare the statistics as well,
-  because the two lock the SPI host separately and their transactions overlap (125 MISO timing
-  violations in a trial of `agc_hot52`). The clip counters at 52 slots are compared in
-  `stats_clip52` and in `slots52_long`, where both sides count 0, but not in `agc_hot52`.
-- With `BL = 1` a read-back round of 52 slots takes about 210 us, longer than the 133 us block,
-  so the 52-slot automatic gain cases use `BL = 2` (`agc_auto52`, `agc_hot52`) and `BL = 3`
-  (`agc_auto52_long`), and no 52-slot case runs the shortest block.
-- No top-level check judges `status[3]` in a case with a loss or a reset. The testbench logs
-  every change of the pin, `make full` judges it in clean cases only, and the testbench's check
-  of ERROR at the end of a run covers bits 3 to 0, not the fault bits 6 to 4. The pin stays low
-  when a loss comes during the first ramp-up after the board reset, because it counts a
-  ramp-down only after the output has once been active (design review row 51).
+### Faults of the image
 
-- Release 2.0 does not meet the release rule. In five runs of the release target on clean
-  clones (`runs/pnr-twelfth.md`) no netlist met every clock on the committed seed and on one of
-  the three others. The best, run U36 on commit 9cc31ae, met every clock with hold on the
-  committed seed 1 (clk_dp 84.95 MHz), and seed 4 missed clk_dp by 0.043 ns in the IFFT and
-  clk_ts by 0.268 ns at the timebase's frame flag. Seeds 2 and 3 missed clk_link in lane 14's
-  later match beside the link pins (-1.845 and -0.611 ns) and seed 3 clk_dp in the gain
-  controller's state decode into its divider (-1.692 ns). Run U37 formed the later match from
-  registers and met clk_link on every seed, but missed clk_dp on every seed (seed 2 by less
-  than 1.5 ps). Run U38 added a delayed clear of the pulse builder's flags against U37's limit
-  from the datapath control, and missed clk_dp on seeds 1 and 2 in the gain controller and from
-  the filterbank into the capture RAMs. Both were taken back. Every run's limits are single
-  long routes in crowded parts of the die that move with every netlist change, and the gain
-  controller limited a seed in four of the five runs. The pins, clocks and floorplan of release
-  1.1 were kept as the upgrade requires, and the gain controller was not restructured (design
-  review row 47).
+- The read start window of the timebase can still fire for up to about ten clk_ts cycles after
+  the cause of an abort (a dropped request or a slip), until the clk_dp state and its
+  synchronized level clear the windows. Only the `dp_start` window is gated by the clk_dp
+  state. `timebase-aborts` stays in CI as a known miss: 17 of 84 aborts on a dropped request or
+  a datapath reset take a read start after the abort. A late read start can only follow an abort
+  after the `dp_start` hand-over and places the read side on the schedule that the datapath
+  already writes, which was argued from the RTL and not run as a top-level case (Fixed latency,
+  Alignment). Gating it needs a crossing from clk_dp into clk_dac, which was not made.
+- The slot gain's word order flag (`sequence_error`) is cleared only by a datapath reset. A slot
+  FIFO underflow raises it, so after `drift_underflow` ERROR[6] is set with ERROR[4], and a
+  later word order fault would not set ERROR[6] again until a datapath reset. A slot FIFO
+  overflow has no ERROR bit and shows only as a loss of framing.
+- The alarm pin counts a ramp-down only after the output has once been active, so it stays low
+  when a loss comes during the first ramp-up after a board reset. Every RESET write and every
+  realignment raises it (Interface, Status pins). After an alignment that aborts after the
+  datapath start with no read start to follow, the DAC FIFO's lap faults stay masked until the
+  next read start.
+- The frame assembler keeps one set of bin records for both frame buffers. That is exact when
+  every period starts at word 0 or follows a reset. A period that starts in mid-period without a
+  reset, which the slot gain reports as a sequence error, takes the bins of the period before,
+  where release 2.0 took those of two periods before. The lockstep testbench does not drive that
+  case.
+- The acknowledge of a commit now waits for the filterbank's map load, so CONTROL[0] falls about
+  6 clk_dp cycles later than in release 2.0. A host that writes a shadow register without
+  polling could otherwise reach the shadow map about 49 ns after a switch, before the map load
+  at about 73 ns. No check looks at the later fall.
+- In automatic gain mode a SLOT_GAIN or SLOT_POWER read still answers in up to 21 clk_dp
+  cycles against the 21 that the dummy bits leave at 15 MHz, because the controller's fetch keeps
+  priority at the block memory. With host reads back to back, about 20 times faster than the SPI
+  allows, threshold work in manual gain mode takes up to 7,496 cycles, over the 7,466 of a
+  commit, so the bound holds at the SPI rate only.
+- The generators' tap RAMs are built without the collision logic that synthesis adds behind a
+  block RAM read (commit 9cc31ae, as in 8c6f806 before release 1.1). That rests on the builder
+  writing only the bank that is not in force, which `pc-swap-write` checks for a swap against a
+  builder write, and the netlist smoke test does not reach a read that meets a write.
+- The slot gain's limit and clamp registers make GAIN_MIN and GAIN_MAX act two clk_dp cycles
+  after they arrive, and its margin shift makes the margin act one cycle later. The statistics
+  and lane read-back selects answer one clk_dp cycle later than before their split. The
+  register testbenches pass with both. The read-back time in the interface counts the later
+  select, and the GAIN_MIN, GAIN_MAX and margin timing was not re-read against the
+  specification.
+- The latency at the pins spreads over one tick from the sampling of the frame start, from
+  0.47 tick below to 0.53 tick above the target in the simulation models (Fixed latency,
+  Spread), so a whole-tick reading gives the target plus one for about 3% of link phases. The
+  first alignment of `latency_sweep` read 2,301 ticks in runs at commits 713f564 and 4550d6e,
+  and the third of `resets` at 5623ee5; at commits bd4c90b and 01a247d every alignment of both
+  read 2,300.
+- After a board reset or a PLL lock the image makes no commit of its own and does not arm the
+  timebase until the host's first commit has completed, so the output stays at zero until then
+  and returns on that configuration at its LATENCY_TARGET (Resets and clock-domain crossings,
+  What a reset of one domain does). Before this rule `reset_control` failed, because the
+  datapath committed the shadow registers that the host was still writing and the timebase
+  aligned on the reset value of LATENCY_TARGET (2,400 ticks). A board on which the link runs
+  from power-up therefore no longer aligns before the first commit. A LANE_DELAY write after a
+  board reset still waits for the next restart of the link domain, because the link clock runs
+  meanwhile. `reset_control` forces the supervisor's board reset input, so `rst_n` and the PLL
+  lock themselves are not moved in mid-traffic.
+- A commit that switches before the first update of an alignment restarts the controller's
+  run of that update when the run has already begun (design review row 41). With 52 enabled
+  slots the latest restart leaves 7,456 cycles for a run of about 7,150. The commit cases at
+  the pins have 9 slots, and `gain-restart` restarts 52-slot runs with unchanged targets and
+  enables, which cannot show a stale slot mark. The cycle in which the controller is stopped
+  before the new start is not shown to be needed: `gain-restart` also passes without it. Only
+  `agc_commit_restart` restarts a run whose enables change, at one phase of the run. Out of
+  context the slot gain grew by 59 LUT4 and 3 flip-flops with that change
+  (`runs/ooc-slot_gain.md`), more than the added logic. The change is in every place and
+  route run from U32 on.
+- The ramp hold after a commit (343 clk_dp cycles) and the settle wait after a datapath reset
+  (31 cycles) are derived in the specification and checked by the testbench, and apply in
+  manual gain mode only; in automatic gain mode the ramp opens at the commit's period.
+- A lane sending random data passes its CRC-4 and the next alignment word once in 256 frames;
+  such a frame is released as good, and loss is then declared one frame later (964 or 1,284
+  ticks instead of 644), which misses the 2 us ramp in about 0.7% of random-data failures.
+- The link takes a median of 13 us and at most 27 us to come into frame, because each lane
+  hunts on its own. The link testbench resets only at its start, so the reset leg of the lane
+  aligner's proof is not exercised.
+- The commit control does not wait for the builder's `bank_ready`; what keeps a bank swap out
+  of a builder write's cycle is the 700-period budget against builds of at most 3,781 cycles
+  (design review row 29). A queued commit can swap while `bank_ready` is low, which the pulse
+  builder's port table says must not happen; it is harmless because the builder's guard
+  restarts. The automatic gain section
+  gives the builder's sums 6,656 cycles, while the builder testbench measures whole builds of
+  2,949 to 3,781; the figure was not traced.
+
+### Missed targets
+
+@@RELEASE@@
 - The clock margin is small in release 1.1 as well. Its release target met every clock on
   seeds 1, 3 and 4 of run U32, but seed 2 missed clk_dp (78.18 MHz) in the slot gain's lane
   multiplier operand and from the datapath control into the pulse builder. The netlists before
@@ -217,21 +261,118 @@ probe or by reasoning.
   (`runs/pnr-eleventh.md`, Where the image spends its logic). No floorplan spreading was kept:
   boxes for the gain controller and the frame assembler, and one multiplier row for the output
   chain, made every seed of run U29 fail and were taken back.
-- The generators' tap RAMs are built without the collision logic that synthesis adds behind a
-  block RAM read (commit 9cc31ae, as in 8c6f806 before release 1.1). That rests on the builder
-  writing only the bank that is not in force, which `pc-swap-write` checks for a swap against a
-  builder write, and the netlist smoke test does not reach a read that meets a write.
+- The output halfband cannot move onto the spare multipliers: its symmetric pair sums are
+  19 bits wide, one more than a MULT18X18D port.
+- The frame assembler was not halved. Its one-hot bin records took it from 5,980 to 5,297
+  logic cells and from 1,688 to 1,608 flip-flops out of context (`runs/ooc-filterbank.md`). Its
+  floor without any bin tracking is about 4,050 LUT4 (48 lane memories, the six-to-one read
+  select and the negation) against the 3,009 that half would be. A bin-to-slot table built at
+  the commit would need as much comparing per period to be ready for the first period of a new
+  map, and a slot-ordered buffer read in bin order eight copies of the lane memories.
+- The image is larger than the customer's estimates: the filterbank alone takes 16,800 LUTs
+  against 14,700 (17,498 LUT4 out of context with the frame assembler's one-hot records), each cancellation stage about 7,800, and each of the three
+  halfband copies about 4,200.
+
+### Limits of the checks
+
+- With `BL = 1` a read-back round of 52 slots takes about 210 us, longer than the 133 us block,
+  so the 52-slot automatic gain cases use `BL = 2` (`agc_auto52`, `agc_hot52`) and `BL = 3`
+  (`agc_auto52_long`), and no 52-slot case runs the shortest block.
+- The status pins are not judged from a RESET write until the output is active again.
+  `status[1]` is not judged after a slot FIFO fault, and `status[2]` is only required to rise at
+  least once. ERROR[5] and ERROR[6] have no probe in the testbench, so the alarm check expects
+  them clear, and a case that sets them without a slot FIFO underflow fails it. Abort windows
+  taken at the abort edge itself (2 of 84) are counted but not judged.
+- `readback_threshold52` met a slow read on the release 2.0 candidate in 2 of 216 reads, so a
+  change that makes such reads rarer could pass it. `agc_commit_loss` relies on the map
+  assertion, which treats any map change after a link reset that stops the reads in
+  mid-period as inside a period. The loss-and-restart and idle-tick switches of a commit are
+  placed by the unit testbench `tb/unit/dp_control` only, because the model cannot combine a
+  commit with a loss or a domain reset.
+- The model follows a change from automatic to manual gain mode during a pending commit, after
+  the ramp-up and in the first segment only, and refuses a mode change in the period right after
+  the block end, where the exact cycle decides. It passes over CONTROL writes that keep the gain
+  mode and the feedback (commit requests), so a case must keep such commits away from the pins.
+  STATUS[8] is not checked after a mode change.
+- `tb/gain/operand_sources.py`, which shows that no state or margin register reaches the gain
+  controller's operand registers, runs in the slot gain's out-of-context script and not in CI.
+  The read-back answer check skips reads within 2 cycles of a commit.
+- The cancellation stages' squarer state and the slot gain's `backoff_hold` start unknown in
+  the four-state run, and the smoke case does not exercise them (`runs/fourstate.md`). In
+  silicon the flip-flops start at 0. Release 1.0 does not hold the loss toggle gate, so
+  FRAMING_LOSSES reads xxxxxxxx in the four-state run of its RTL.
+- The reset window rule is exercised with resets during a loss and in a second segment
+  (`reset_during_loss`, `reset_second_segment`), but every reset there is released before the
+  link returns, no datapath reset falls in a loss or a second segment, and no reset is made in
+  automatic gain mode, whose references after a reset would lack the lost periods. The Lane
+  errors check counts the model's bad frames from the last link reset only, which holds while
+  a case keeps its bad frames clear of its link resets.
+- The automatic gain cases are exact only for an alignment on frames 0 to 5, because the AGC
+  blocks count from the alignment frame; they align on frame 3 today. `agc_commit` puts the end
+  of the builder's 700 periods on a block end only for an alignment on frame 3.
+- The model carries the backoffs through a loss into the next segment (`agc_hot_loss`), but
+  not the hot thresholds, which it starts again from none while the image holds them. A
+  backoff of a disabled slot across a loss would therefore be released at the first update in
+  the model and kept in the image if the slot is still hot. No case has one. The model also
+  needs the held backoffs to be the same in every phase file of the earlier segment.
+- The testbench's commit check allows the longest commit of automatic gain mode (632 us at
+  `BL = 3`) in manual gain mode as well, where a commit takes 700 periods (91 us), so a manual
+  commit that is late by up to about 540 us still passes it. The first commit of every case
+  reads CONTROL[0] as 0 after about 100 us.
+@@IDENTITY@@
+- CLIP_EVEN and CLIP_ODD saturate at 0xFFFFFFFF, which only the statistics and read-back
+  testbench reaches, by forcing the counters near the limit. No top-level case comes near it.
+  The out-of-context script of the DAC path leaves the transmitter's new `clip_counted` output
+  unconnected, so its figures do not include that flip-flop.
+- The statistics are compared with the model only in cases with a single alignment
+  (`capture_pin`, `capture_register`, `stats_clip`, `agc_hot52`). CANCEL_ENERGY is judged from five reads in
+  mid-traffic, each of which must equal one of the model's window values, so a window read in
+  the wrong order would pass. The drop of the stale energy report after a restart is not
+  compared with the model, and the CANCEL_ENERGY window fix was checked against the model at the
+  first datapath start in manual gain mode only.
+- The capture's clip trigger and a second arm during a running capture are checked in the
+  capture testbench only, not at the pins.
+- The model's receiver restarts its hunt when the forwarded clock returns, while the image
+  starts hunting only after its clock monitor and gearbox restart (about 4 us later). The
+  frames that only the model releases lie in the preamble of the restarted segment, whose
+  samples are zero, so the references do not depend on it.
+- The slot FIFO faults are reached in `drift_underflow` and `drift_overflow` with a frequency
+  offset of 1% and 1.5%, far beyond a real link, so that a short run gets there. The clock
+  monitor does not check the rate while the clock is present.
+- The full-length run (`make full`) covers manual gain only; the automatic gain cases at full
+  size run with `make top-long`, and the full capture with `make capture-full`.
+- The coverage figures of commits 5d1fa98 (2,153 lines) and 30ef51b (1,603 lines) counted only
+  the lines whose count had at most six digits. The coverage script matched the annotation
+  with a six-digit pattern and skipped every line that did not match, while verilator_coverage
+  writes a count of a million or more in full. The counts of every instance and run are summed,
+  so most clocked logic passes a million, and each run added since 5d1fa98 (24 runs and 50
+  coverage files there, 49 runs and 79 files at 30ef51b) pushed more lines out of the count.
+  On the coverage data of commit 9aa5d83 the old reading gives 1,513 of 1,620 lines (93.4%) and the fixed
+  one 3,361 of 3,468 (96.9%), and each of the 1,848 lines that the old reading dropped has a
+  count of seven digits or more. The release figure of 30ef51b was not measured again with the
+  fixed script.
+- The DELAYF step (25 ps), the silicon latencies of IDDRX2F and ODDRX2F, the block RAM read
+  during a write on the other port in the netlist model, and every transmitter, board and DAC
+  figure in the I/O budgets are assumed.
+- The slot FIFO's write side has its own copy of the link reset. The reset monitor, the
+  top-level testbench and the four-state run watch only `rst_link`, so no committed simulation
+  check compares the copy with it; the kept-copies check of the synthesis holds them apart
+  (design review row 28).
+- The filterbank's out-of-context run binds its multipliers and block RAMs to their sites of
+  the image floorplan. Without that binding it missed 110 MHz on seed 2 at commits a9b52a9 and
+  27a335d (107.02 and 90.77 MHz), with a polyphase multiplier placed 42 to 64 columns from its
+  adder (`runs/ooc-filterbank.md`).
+- The out-of-context run of the timebase with its `dp_start` gate met clk_ts on seeds 1, 2 and 4
+  and missed it on seed 3 (329.38 MHz against 330) on paths that the gate does not touch
+  (`runs/ooc-timebase.md`).
+
+### Limits of the tools
+
 - Router2 converged on every seed of runs U24 and U24b (70 to 166 iterations at 72% of the
   logic cells), but not with netlists that put more logic into the left part of the die: a
   one-hot gain controller (366 cells more, run U21) diverged on all eight seeds, and the IFFT's
   per-bank write multiplexers (911 cells more, run U23) on half of them. `--tmg-ripup` (U8) and
   abc9 (U7) gave nothing.
-- The slot gain's limit and clamp registers make GAIN_MIN and GAIN_MAX act two clk_dp cycles
-  after they arrive, and its margin shift makes the margin act one cycle later. The statistics
-  and lane read-back selects answer one clk_dp cycle later than before their split. The
-  register testbenches pass with both. The read-back time in the interface counts the later
-  select, and the GAIN_MIN, GAIN_MAX and margin timing was not re-read against the
-  specification.
 - The release target on commit 3a861ff, and all four seeds of commit 06b9df3, stayed in the
   static placer's strict legalisation. The cause was a group of cells that must share a slice
   (slot gain flip-flops on the direct input of LUTs that synthesis had named after an output
@@ -260,153 +401,9 @@ probe or by reasoning.
 - The route from the clk_ctl flop that stops the DAC edge clock to its ECLKSYNCB is not timed by
   nextpnr. `pnr_report.py` holds it to one edge clock period (4.07 ns), and each build must be
   read, because nextpnr does not enforce it.
-- The latency at the pins spreads over one tick from the sampling of the frame start, from
-  0.47 tick below to 0.53 tick above the target in the simulation models (Fixed latency,
-  Spread), so a whole-tick reading gives the target plus one for about 3% of link phases. The
-  first alignment of `latency_sweep` read 2,301 ticks in runs at commits 713f564 and 4550d6e,
-  and the third of `resets` at 5623ee5; at commits bd4c90b and 01a247d every alignment of both
-  read 2,300.
-- After a board reset or a PLL lock the image makes no commit of its own and does not arm the
-  timebase until the host's first commit has completed, so the output stays at zero until then
-  and returns on that configuration at its LATENCY_TARGET (Resets and clock-domain crossings,
-  What a reset of one domain does). Before this rule `reset_control` failed, because the
-  datapath committed the shadow registers that the host was still writing and the timebase
-  aligned on the reset value of LATENCY_TARGET (2,400 ticks). A board on which the link runs
-  from power-up therefore no longer aligns before the first commit. A LANE_DELAY write after a
-  board reset still waits for the next restart of the link domain, because the link clock runs
-  meanwhile. `reset_control` forces the supervisor's board reset input, so `rst_n` and the PLL
-  lock themselves are not moved in mid-traffic.
-- A commit that switches before the first update of an alignment restarts the controller's
-  run of that update when the run has already begun (design review row 41). With 52 enabled
-  slots the latest restart leaves 7,456 cycles for a run of about 7,100. The commit cases at
-  the pins have 9 slots, and `gain-restart` restarts 52-slot runs with unchanged targets and
-  enables, which cannot show a stale slot mark. The cycle in which the controller is stopped
-  before the new start is not shown to be needed: `gain-restart` also passes without it. Only
-  `agc_commit_restart` restarts a run whose enables change, at one phase of the run. Out of
-  context the slot gain grew by 59 LUT4 and 3 flip-flops with that change
-  (`runs/ooc-slot_gain.md`), more than the added logic. The change is in every place and
-  route run from U32 on.
-- The lane aligner's later match is written as three terms and one LUT, but synthesis still
-  merges the terms with the offset compares and leaves three to four LUT levels between the
-  pins' word and `later_match`. It limited clk_link on seeds 2 and 3 of run U36 (-1.845 and
-  -0.611 ns). Forming it from registered compares (runs U37 and U38) removed the clk_link
-  limits of U37, and was taken back because both netlists missed clk_dp on the committed seed.
-- The cancellation stages' squarer state and the slot gain's `backoff_hold` start unknown in
-  the four-state run, and the smoke case does not exercise them (`runs/fourstate.md`). In
-  silicon the flip-flops start at 0. Release 1.0 does not hold the loss toggle gate, so
-  FRAMING_LOSSES reads xxxxxxxx in the four-state run of its RTL.
-- The RAMP_STEP copy beside the output chain makes a RAMP_STEP write take effect one clk_dp
-  cycle later, and no testbench changes RAMP_STEP while a ramp runs (design review row 46).
-- The reset window rule is exercised with resets during a loss and in a second segment
-  (`reset_during_loss`, `reset_second_segment`), but every reset there is released before the
-  link returns, no datapath reset falls in a loss or a second segment, and no reset is made in
-  automatic gain mode, whose references after a reset would lack the lost periods. The Lane
-  errors check counts the model's bad frames from the last link reset only, which holds while
-  a case keeps its bad frames clear of its link resets.
-- The ramp hold after a commit (343 clk_dp cycles) and the settle wait after a datapath reset
-  (31 cycles) are derived in the specification and checked by the testbench, and apply in
-  manual gain mode only; in automatic gain mode the ramp opens at the commit's period.
-- The automatic gain cases are exact only for an alignment on frames 0 to 5, because the AGC
-  blocks count from the alignment frame; they align on frame 3 today. `agc_commit` puts the end
-  of the builder's 700 periods on a block end only for an alignment on frame 3.
-- The model carries the backoffs through a loss into the next segment (`agc_hot_loss`), but
-  not the hot thresholds, which it starts again from none while the image holds them. A
-  backoff of a disabled slot across a loss would therefore be released at the first update in
-  the model and kept in the image if the slot is still hot. No case has one. The model also
-  needs the held backoffs to be the same in every phase file of the earlier segment.
-- The testbench's commit check allows the longest commit of automatic gain mode (632 us at
-  `BL = 3`) in manual gain mode as well, where a commit takes 700 periods (91 us), so a manual
-  commit that is late by up to about 540 us still passes it. The first commit of every case
-  reads CONTROL[0] as 0 after about 100 us.
-- In manual gain mode a SLOT_GAIN or SLOT_POWER read at 15 MHz can miss the read-back
-  time-out while the controller computes the thresholds of staged gains (about 60 us after a
-  commit). The read-back time-out leaves the slot gain unit 21 clk_dp cycles at 15 MHz, with
-  8.1 ns of margin (Interface, Read-back time). The unit answers within 21 cycles in automatic
-  gain mode, but its threshold work takes the gain table's free cycles before the host, so an
-  answer takes up to 25 cycles. Such a read returns 0xDEAD0000 with ERROR[2] set, and at
-  14 MHz it is answered in time. The check `gain-readback-manual` stays in CI as a known miss.
-  A fix needs the slot gain unit to give the host's gain read the first free cycle, and was not
-  made. No simulation has a real slot gain unit behind a real SPI read at the worst case, which
-  is covered by two testbenches instead (specification, Top-level testbench, Statistics and
-  read-back testbench).
-- The bit identity with release 1.1 is shown in RTL simulation at the DAC pins, with slots 48
-  to 51 left at their reset state. No case enables them and turns them off again, and the
-  read-backs, captures and status pins are not compared between the two trees. With a one-bit
-  change planted in the release side, five cases still passed their own checks, because the
-  changed sample fell in an envelope window after a domain reset (`runs/identity.md`).
-- CLIP_EVEN and CLIP_ODD saturate at 0xFFFFFFFF, which only the statistics and read-back
-  testbench reaches, by forcing the counters near the limit. No top-level case comes near it.
-  The out-of-context script of the DAC path leaves the transmitter's new `clip_counted` output
-  unconnected, so its figures do not include that flip-flop.
-- The statistics are compared with the model only in cases with a single alignment
-  (`capture_pin`, `capture_register`, `stats_clip`). CANCEL_ENERGY is judged from five reads in
-  mid-traffic, each of which must equal one of the model's window values, so a window read in
-  the wrong order would pass. The drop of the stale energy report after a restart is not
-  compared with the model, and the CANCEL_ENERGY window fix was checked against the model at the
-  first datapath start in manual gain mode only.
-- The capture's clip trigger and a second arm during a running capture are checked in the
-  capture testbench only, not at the pins.
-- A lane sending random data passes its CRC-4 and the next alignment word once in 256 frames;
-  such a frame is released as good, and loss is then declared one frame later (964 or 1,284
-  ticks instead of 644), which misses the 2 us ramp in about 0.7% of random-data failures.
-- The model's receiver restarts its hunt when the forwarded clock returns, while the image
-  starts hunting only after its clock monitor and gearbox restart (about 4 us later). The
-  frames that only the model releases lie in the preamble of the restarted segment, whose
-  samples are zero, so the references do not depend on it.
-- The slot FIFO faults are reached in `drift_underflow` and `drift_overflow` with a frequency
-  offset of 1% and 1.5%, far beyond a real link, so that a short run gets there. The clock
-  monitor does not check the rate while the clock is present.
-- The link takes a median of 13 us and at most 27 us to come into frame, because each lane
-  hunts on its own. The link testbench resets only at its start, so the reset leg of the lane
-  aligner's proof is not exercised.
-- The `dp_start` gate of the timebase (`in_schedule`) was placed and routed out of context only.
-  clk_ts met 330 MHz on seeds 1 and 2 (370.92 and 365.63 MHz) but missed it on seed 3 (329.38)
-  and passed seed 4 with less margin than before (337.27 against 363.24 MHz), on clk_ts paths
-  that the gate does not touch (`runs/ooc-timebase.md`). The whole image was not placed and
-  routed with it.
-- The slot gain's word order flag (`sequence_error`) is cleared only by a datapath reset. A slot
-  FIFO underflow raises it, so after `drift_underflow` ERROR[6] is set with ERROR[4], and a
-  later word order fault would not set ERROR[6] again until a datapath reset. A slot FIFO
-  overflow has no ERROR bit and shows only as a loss of framing.
-- The read start window can still fire for up to about ten clk_ts cycles after the cause of an
-  abort (a dropped request or a slip), until the clk_dp state and its synchronized level clear
-  the windows. Only the `dp_start` window is gated by the clk_dp state. A late read start can
-  only follow an abort after the `dp_start` hand-over and places the read side on the schedule
-  that the datapath already writes, which was argued from the RTL and not run as a case
-  (Fixed latency, Alignment).
-- The full-length run (`make full`) covers manual gain only; the automatic gain cases at full
-  size run with `make top-long`, and the full capture with `make capture-full`.
-- The coverage figures of commits 5d1fa98 (2,153 lines) and 30ef51b (1,603 lines) counted only
-  the lines whose count had at most six digits. The coverage script matched the annotation
-  with a six-digit pattern and skipped every line that did not match, while verilator_coverage
-  writes a count of a million or more in full. The counts of every instance and run are summed,
-  so most clocked logic passes a million, and each run added since 5d1fa98 (24 runs and 50
-  coverage files there, 49 runs and 79 files at 30ef51b) pushed more lines out of the count.
-  On the coverage data of commit 9aa5d83 the old reading gives 1,513 of 1,620 lines (93.4%) and the fixed
-  one 3,361 of 3,468 (96.9%), and each of the 1,848 lines that the old reading dropped has a
-  count of seven digits or more. The release figure of 30ef51b was not measured again with the
-  fixed script.
-- The DELAYF step (25 ps), the silicon latencies of IDDRX2F and ODDRX2F, the block RAM read
-  during a write on the other port in the netlist model, and every transmitter, board and DAC
-  figure in the I/O budgets are assumed.
-- The output halfband cannot move onto the spare multipliers: its symmetric pair sums are
-  19 bits wide, one more than a MULT18X18D port.
-- The slot FIFO's write side has its own copy of the link reset. The reset monitor, the
-  top-level testbench and the four-state run watch only `rst_link`, so no committed simulation
-  check compares the copy with it; the kept-copies check of the synthesis holds them apart
-  (design review row 28).
-- The commit control does not wait for the builder's `bank_ready`; what keeps a bank swap out
-  of a builder write's cycle is the 700-period budget against builds of at most 3,781 cycles
-  (design review row 29). A queued commit can swap while `bank_ready` is low, which the pulse
-  builder's port table says must not happen; it is harmless because the builder's guard
-  restarts. The automatic gain section
-  gives the builder's sums 6,656 cycles, while the builder testbench measures whole builds of
-  2,949 to 3,781; the figure was not traced.
-- The image is larger than the customer's estimates: the filterbank alone takes 16,800 LUTs
-  against 14,700 (its frame assembler 5,472; 17,954 LUT4 out of context at commit a9b52a9 with
-  the IFFT's per-lane read counters), each cancellation stage about 7,800, and each of the three
-  halfband copies about 4,200.
-- The filterbank's out-of-context run binds its multipliers and block RAMs to their sites of
-  the image floorplan. Without that binding it missed 110 MHz on seed 2 at commits a9b52a9 and
-  27a335d (107.02 and 90.77 MHz), with a polyphase multiplier placed 42 to 64 columns from its
-  adder (`runs/ooc-filterbank.md`).
+- Icarus warns of a constant initial value in the frame assembler's loop that drops the lanes
+  that a higher lane of their word overrides. A form without the warning cost 4 LUT4 in
+  synthesis, so the loop stays.
+- In Verilator, a check in a posedge `always_ff` saw a continuous assign of registers at a
+  different value than the same check at the negedge. The lane aligner's check of its registered
+  later match uses the negedge. The cause was not traced.
