@@ -73,6 +73,7 @@ TB_DEFAULTS = {
 
 FIFO_FAULTS = ("underflow", "overflow")
 LANE_DELAY = 0x0200
+CONTROL = 0x0002
 
 DOMAINS = {"link": 0, "datapath": 1, "dac": 2, "timebase": 3, "control": 4}
 RECOVERY = {"link": "realign", "datapath": "ramp", "dac": "same", "timebase": "realign",
@@ -415,10 +416,25 @@ def write_plan(outdir, meta, config, settings, case_folder, link_path, link_cycl
         declared = loss["declared_tick"] if loss["declared_tick"] is not None else -1
         lines.append(f"loss {loss['kind']} {loss['fault_tick']} {loss['zero_from_tick']} {declared}")
 
+    manual_period = (meta.get("commit") or {}).get("manual_period")
     for item in settings["writes"]:
+        unknown = set(item) - {"frame", "bit", "address", "data"}
+        if unknown:
+            raise SystemExit(f"unknown write keys: {', '.join(sorted(unknown))}")
         at_tick = meta["segments"][0]["first_bit_tick"] + FRAME_TICKS * int(item["frame"]) + \
             int(item.get("bit", 0))
-        lines.append(f"write {at_tick} {int(item['address']):04x} {int(item['data']):08x}")
+        address, data = int(item["address"]), int(item["data"])
+
+        # The change to manual gain mode is aimed at the commit's manual_period, and its frame
+        # only says when the host starts to wait for it.
+        if address == CONTROL and data & 0x2 and not config["MANUAL_GAIN"]:
+            if manual_period is None:
+                raise SystemExit("a CONTROL write to manual gain mode needs the commit's manual_period")
+            log(f"  gain mode write from frame {item['frame']}, aimed at manual gain mode from "
+                f"period {manual_period}")
+            lines.append(f"mode_write {at_tick} {address:04x} {data:08x} {int(manual_period)}")
+        else:
+            lines.append(f"write {at_tick} {address:04x} {data:08x}")
 
     for item in settings["reads"]:
         unknown = set(item) - {"frame", "bit", "slot", "count"}

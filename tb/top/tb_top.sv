@@ -143,6 +143,7 @@ module tb_top;
     longint at_tick;
     int     address;
     int     data;
+    longint period;
   } plan_write_t;
 
   plan_write_t plan_writes [$];
@@ -274,6 +275,12 @@ module tb_top;
         "write": begin
           plan_write_t item;
           code = $fscanf(fd, "%d %h %h", item.at_tick, item.address, item.data);
+          item.period = -1;
+          plan_writes.push_back(item);
+        end
+        "mode_write": begin
+          plan_write_t item;
+          code = $fscanf(fd, "%d %h %h %d", item.at_tick, item.address, item.data, item.period);
           plan_writes.push_back(item);
         end
         "read_gain": begin
@@ -1265,6 +1272,10 @@ module tb_top;
     foreach (plan_writes[index]) begin
       if (u_link.tick_time(plan_writes[index].at_tick) > $realtime)
         #(u_link.tick_time(plan_writes[index].at_tick) - $realtime);
+      if (plan_writes[index].period >= 0) begin
+        mode_write(plan_writes[index]);
+        continue;
+      end
       note($sformatf("host writes 0x%08h to 0x%04h", plan_writes[index].data,
                      plan_writes[index].address));
       claim_spi();
@@ -1273,6 +1284,134 @@ module tb_top;
       release_spi();
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // change to manual gain mode aimed at a datapath period
+  // The gain mode reaches clk_dp through the settings bundle, which the commit request does not
+  // use. Both leave clk_ctl in the same cycle of a CONTROL write, so the request delay measured
+  // at the configuration commit gives the time up to that cycle. The bundle reloads its held
+  // copy every 4 or 5 clk_ctl cycles, its input register adds one, and the destination loads
+  // the copy one clk_dp cycle after the request flops would. The flag therefore comes 2 to 6
+  // clk_ctl cycles plus one clk_dp cycle after the request would, 3.7 to 9.0 clk_dp cycles with
+  // one more either side for the sampling, and the write is timed so that the middle of that
+  // window falls in cycle 5 of the period before the planned one. The probe of the flag at the commit control then
+  // shows where it arrived. The commit control and the slot gain unit each take their own copy
+  // one cycle later, so the flag must come at least MODE_MARGIN cycles from either period start.
+
+  localparam int  MODE_MARGIN = 2;
+  localparam real CTL_PS = 1.0e6 / 61.44;
+  localparam real BUNDLE_EARLY_CTL = 2.0;
+  localparam real BUNDLE_LATE_CTL = 6.0;
+
+  int     mode_shift = 0;
+  int     mode_aim = 5;
+  int     mode_alignment = -1;
+  longint mode_planned = -1;
+  real    mode_write_ps = -1.0;
+  real    mode_window_ps [2];
+  real    mode_cycle_ps = 0.0;
+  longint mode_cycles [$];
+  real    mode_times [$];
+
+  // rises of the manual gain flag at the commit control; the stand-in image and the netlist
+  // have no such probe
+`ifdef RESET_MONITOR
+  logic mode_last = 1'b0;
+
+  always @(negedge u_dut.clk_dp) begin
+    if (`DUT_DP_CONTROL.manual_gain === 1'b1 && mode_last !== 1'b1) begin
+      mode_cycles.push_back(dp_cycle);
+      mode_times.push_back(dp_edge_ps);
+    end
+    mode_last = `DUT_DP_CONTROL.manual_gain;
+  end
+`endif
+
+  task automatic mode_write(input plan_write_t item);
+    int first;
+    real request_delay, early_ps, late_ps, cycle_ps, arrival, start;
+    longint datapath_period;
+
+    if (!$value$plusargs("mode_period_shift=%d", mode_shift)) mode_shift = 0;
+    if (!$value$plusargs("mode_aim=%d", mode_aim)) mode_aim = 5;
+    mode_planned = item.period + mode_shift;
+    mode_alignment = alignments.size() - 1;
+    first = request_after(control_write_ps);
+    if (mode_alignment < 0 || dp_start_cycle < 0 || dp_start_ps < alignments[mode_alignment].time_ps
+        || first < 0) begin
+      check(1'b0, "gain mode write not placed: no alignment, no datapath start or no request delay measured");
+      return;
+    end
+
+    // time the write from the request delay and the bundle's window
+    datapath_period = mode_planned - PERIODS_PER_FRAME * alignments[mode_alignment].frame;
+    request_delay = request_times[first] - control_write_ps;
+    cycle_ps = (dp_edge_ps - dp_start_ps) / real'(dp_cycle - dp_start_cycle);
+    early_ps = request_delay + BUNDLE_EARLY_CTL * CTL_PS + cycle_ps;
+    late_ps = request_delay + BUNDLE_LATE_CTL * CTL_PS + cycle_ps;
+    arrival = dp_start_ps + real'(period_start(datapath_period - 1) + mode_aim - dp_start_cycle) * cycle_ps;
+    start = arrival - (early_ps + late_ps) / 2.0;
+    if (mode_shift != 0 || mode_aim != 5)
+      $display("  gain mode write placed %0d periods off the plan and aimed at cycle %0d (+mode_period_shift, +mode_aim)",
+               mode_shift, mode_aim);
+    if (start < $realtime) begin
+      check(1'b0, $sformatf("gain mode write not placed: it would have to start %s ago for period %0d",
+                            us($realtime - start), mode_planned));
+      return;
+    end
+
+    // Take the SPI host 5 us ahead, which is longer than any other transaction.
+    if (start - 5.0e6 > $realtime) #(start - 5.0e6 - $realtime);
+    claim_spi();
+    if (start < $realtime) begin
+      release_spi();
+      check(1'b0, $sformatf("gain mode write not placed: the SPI host was busy until %s after the planned start",
+                            us($realtime - start)));
+      return;
+    end
+    #(start - $realtime);
+    mode_write_ps = $realtime;
+    mode_window_ps[0] = mode_write_ps + early_ps;
+    mode_window_ps[1] = mode_write_ps + late_ps;
+    mode_cycle_ps = cycle_ps;
+    note($sformatf("host writes 0x%08h to 0x%04h, gain mode aimed at cycle %0d of datapath period %0d",
+                   item.data, item.address, mode_aim, datapath_period - 1));
+    write_register(15'(item.address), item.data);
+    release_spi();
+  endtask
+
+  // where the manual gain flag arrived, and which period that makes the first in manual mode
+  task automatic report_mode_write();
+    int first, offset, length;
+    longint period, manual;
+    if (mode_planned < 0) return;
+    if (mode_write_ps < 0.0) begin
+      check(1'b0, "gain mode write never made");
+      return;
+    end
+    first = -1;
+    foreach (mode_times[index]) if (first < 0 && mode_times[index] >= mode_write_ps) first = index;
+`ifndef RESET_MONITOR
+    check(1'b0, "gain mode arrival not checked: this build has no probe of the manual gain flag");
+    return;
+`endif
+    if (first < 0) begin
+      check(1'b0, "the manual gain flag never reached the commit control after the gain mode write");
+      return;
+    end
+    period_of(mode_cycles[first], period, offset, length);
+    manual = period + 1 + PERIODS_PER_FRAME * alignments[mode_alignment].frame;
+    $display("  manual gain flag reached clk_dp %.1f ns after the CONTROL write began, in cycle %0d of the %0d of datapath period %0d (window %.1f to %.1f ns)",
+             (mode_times[first] - mode_write_ps) / 1000.0, offset, length, period,
+             (mode_window_ps[0] - mode_write_ps) / 1000.0, (mode_window_ps[1] - mode_write_ps) / 1000.0);
+    check(mode_times[first] >= mode_window_ps[0] - mode_cycle_ps
+          && mode_times[first] <= mode_window_ps[1] + mode_cycle_ps,
+          "manual gain flag arrived inside the crossing window, with one clk_dp cycle either side");
+    check(manual == mode_planned && offset >= MODE_MARGIN && length - offset >= MODE_MARGIN,
+          $sformatf("manual gain flag %0d cycles from the nearer period start (%0d needed), so manual gain mode starts at period %0d of segment 0, planned %0d",
+                    offset < length - offset ? offset : length - offset, MODE_MARGIN, manual,
+                    mode_planned));
+  endtask
 
   // A commit requested by a planned CONTROL write must have switched by the end of the run.
   task automatic report_planned_commit();
@@ -2733,6 +2872,7 @@ module tb_top;
             $sformatf("%0d of %0d planned SLOT_GAIN reads logged to %s for run_top.py", gain_reads_done,
                       gain_rounds.size() * gain_slots.size(), gain_log_path));
     report_planned_commit();
+    report_mode_write();
     read_statistics();
     if (stats_planned) check_statistics();
     check_status_pins();
