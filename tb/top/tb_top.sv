@@ -1293,11 +1293,16 @@ module tb_top;
   // copy every 4 or 5 clk_ctl cycles, its input register adds one, and the destination loads
   // the copy one clk_dp cycle after the request flops would. The flag therefore comes 2 to 6
   // clk_ctl cycles plus one clk_dp cycle after the request would, 3.7 to 9.0 clk_dp cycles with
-  // one more either side for the sampling, and the write is timed so that the middle of that
-  // window falls in cycle 5 of the period before the planned one. The probe of the flag at the commit control then
-  // shows where it arrived. The commit control and the slot gain unit each take their own copy
-  // one cycle later, so the flag must come at least MODE_MARGIN cycles from either period start.
+  // one more either side for the sampling.
+  // The commit control registers the flag, leaves its block wait a cycle later and switches in
+  // the cycle after a period end, which is cycle 8 of a period here. A flag seen up to cycle 7
+  // of period p therefore starts manual gain mode at p + 1 and one seen from cycle 8 at p + 2,
+  // so the testbench counts the flag's periods SWITCH_LEAD cycles late. The write is timed so
+  // that the middle of the window falls in cycle 5 of that count, and the probe of the flag at
+  // the commit control then shows where it arrived. The slot gain unit takes its own copy one
+  // cycle later, so the flag must come at least MODE_MARGIN cycles from either end.
 
+  localparam int  SWITCH_LEAD = 8;
   localparam int  MODE_MARGIN = 2;
   localparam real CTL_PS = 1.0e6 / 61.44;
   localparam real BUNDLE_EARLY_CTL = 2.0;
@@ -1349,7 +1354,8 @@ module tb_top;
     cycle_ps = (dp_edge_ps - dp_start_ps) / real'(dp_cycle - dp_start_cycle);
     early_ps = request_delay + BUNDLE_EARLY_CTL * CTL_PS + cycle_ps;
     late_ps = request_delay + BUNDLE_LATE_CTL * CTL_PS + cycle_ps;
-    arrival = dp_start_ps + real'(period_start(datapath_period - 1) + mode_aim - dp_start_cycle) * cycle_ps;
+    arrival = dp_start_ps + real'(period_start(datapath_period - 2) + SWITCH_LEAD + mode_aim
+                                  - dp_start_cycle) * cycle_ps;
     start = arrival - (early_ps + late_ps) / 2.0;
     if (mode_shift != 0 || mode_aim != 5)
       $display("  gain mode write placed %0d periods off the plan and aimed at cycle %0d (+mode_period_shift, +mode_aim)",
@@ -1374,8 +1380,8 @@ module tb_top;
     mode_window_ps[0] = mode_write_ps + early_ps;
     mode_window_ps[1] = mode_write_ps + late_ps;
     mode_cycle_ps = cycle_ps;
-    note($sformatf("host writes 0x%08h to 0x%04h, gain mode aimed at cycle %0d of datapath period %0d",
-                   item.data, item.address, mode_aim, datapath_period - 1));
+    note($sformatf("host writes 0x%08h to 0x%04h, gain mode aimed at cycle %0d after the start of datapath period %0d",
+                   item.data, item.address, SWITCH_LEAD + mode_aim, datapath_period - 2));
     write_register(15'(item.address), item.data);
     release_spi();
   endtask
@@ -1400,15 +1406,16 @@ module tb_top;
       return;
     end
     period_of(mode_cycles[first], period, offset, length);
-    manual = period + 1 + PERIODS_PER_FRAME * alignments[mode_alignment].frame;
     $display("  manual gain flag reached clk_dp %.1f ns after the CONTROL write began, in cycle %0d of the %0d of datapath period %0d (window %.1f to %.1f ns)",
              (mode_times[first] - mode_write_ps) / 1000.0, offset, length, period,
              (mode_window_ps[0] - mode_write_ps) / 1000.0, (mode_window_ps[1] - mode_write_ps) / 1000.0);
+    period_of(mode_cycles[first] - SWITCH_LEAD, period, offset, length);
+    manual = period + 2 + PERIODS_PER_FRAME * alignments[mode_alignment].frame;
     check(mode_times[first] >= mode_window_ps[0] - mode_cycle_ps
           && mode_times[first] <= mode_window_ps[1] + mode_cycle_ps,
           "manual gain flag arrived inside the crossing window, with one clk_dp cycle either side");
     check(manual == mode_planned && offset >= MODE_MARGIN && length - offset >= MODE_MARGIN,
-          $sformatf("manual gain flag %0d cycles from the nearer period start (%0d needed), so manual gain mode starts at period %0d of segment 0, planned %0d",
+          $sformatf("manual gain flag %0d cycles from the nearer switch point (%0d needed), so manual gain mode starts at period %0d of segment 0, planned %0d",
                     offset < length - offset ? offset : length - offset, MODE_MARGIN, manual,
                     mode_planned));
   endtask
