@@ -130,10 +130,7 @@ CHECKS = [
     {"name": "top-commit-disable52-period2",
      "command": "python3 tb/top/run_top.py commit_disable52_period2", "timeout": 900},
     {"name": "top-agc-commit-mode-switch",
-     "command": "python3 tb/top/run_top.py agc_commit_mode_switch", "timeout": 900,
-     "known_miss": "the case writes CONTROL to manual gain mode but gives no manual_period, the "
-                   "period from which the datapath takes it, so the vectors are refused; with "
-                   "manual_period 3062 in a copy the image matches the model (design review row 52)"},
+     "command": "python3 tb/top/run_top.py agc_commit_mode_switch", "timeout": 900},
     {"name": "top-lane-loss52", "command": "python3 tb/top/run_top.py lane_loss52", "timeout": 900},
     {"name": "top-all-lane-loss52", "command": "python3 tb/top/run_top.py all_lane_loss52",
      "timeout": 900},
@@ -190,6 +187,7 @@ ALARM_MISSES = [
     "top-commit-disable52-period2", "top-lane-loss52", "top-all-lane-loss52", "top-clock-loss52",
     "top-stats-clip52", "top-commit-disable17", "top-commit-disable18", "top-commit-disable49",
     "top-slots52-off", "top-agc-off52", "top-commit-enable52-gain", "top-agc-commit-loss",
+    "top-agc-commit-mode-switch",
 ]
 
 for entry in CHECKS:

@@ -177,6 +177,9 @@ settings below, which a case can override under the ``testbench`` key of its ``c
      - none
      - Register writes in mid-traffic, each with ``frame``, ``bit``, ``address`` and ``data``.
        The SPI host serves one access at a time, so keep them a few frames clear of the resets.
+       A CONTROL write to manual gain mode is aimed at the commit's ``manual_period``, and its
+       ``frame`` only sets when the host starts to wait for it (see Configuration commit in
+       mid-traffic)
    * - ``reads``
      - none
      - SLOT_GAIN reads in mid-traffic in manual gain mode, each entry with ``frame``, ``bit``,
@@ -551,15 +554,37 @@ checks fail:
      - request aimed at cycle ``C`` of its period instead of 5
      - Commit request, when the request arrives less than 3 cycles from a period start (``C``
        of 0, for example)
+   * - ``+mode_period_shift=N``
+     - gain mode write aimed ``N`` periods after ``manual_period``, so the reference has the
+       change ``N`` periods early
+     - mismatches around the switch in the ``exact`` interval (377 for 1, 392 for -1 in
+       ``agc_commit_mode_switch``)
+   * - ``+mode_aim=C``
+     - gain mode write aimed at cycle ``C`` of its count instead of 5
+     - Manual gain flag, when the flag arrives less than 2 cycles from a switch point (``C`` of 0
+       or 10)
 
-A CONTROL write among the ``writes`` that selects manual gain mode needs ``manual_period`` in the
-``commit`` key. It is the segment period from which the datapath is in manual gain mode, counted
-like ``request_period`` (Gain control and feedback, Configuration commit). The testbench places
-the write by tick, and the write then waits for the SPI host, which the commit's polls keep
-busy, so the vectors cannot derive the period and ``model.stimulus`` refuses the case without
-it. The testbench does not check where the mode arrived, so a wrong ``manual_period`` shows only
-as mismatches around the switch (421 and 389 in copies of ``agc_commit_mode_switch`` with 3,061
-and 3,063).
+A CONTROL write among the ``writes`` that changes automatic gain mode to manual needs
+``manual_period`` in the ``commit`` key. It is the segment period from which the datapath is in
+manual gain mode, counted like ``request_period`` (Gain control and feedback, Configuration
+commit). The testbench waits for the host from the write's ``frame`` and then aims the write at
+``manual_period`` the way it aims the commit request. The mode does not travel with the request
+but through the settings bundle into ``clk_dp``, which adds 2 to 6 ``clk_ctl`` cycles and one
+``clk_dp`` cycle to the measured request delay, because the bundle reloads its copy every 4 or 5
+``clk_ctl`` cycles. The commit control registers the flag and switches in the cycle after a
+period end, so a flag seen up to cycle 7 of period ``p`` puts manual gain mode at ``p + 1`` and
+one seen from cycle 8 at ``p + 2``. The testbench therefore counts the flag's periods from
+cycle 8 and times the write so that the middle of the bundle's window falls in cycle 5 of that
+count.
+
+The probe of the manual gain flag at ``dp_control`` then shows where the flag arrived, and two
+checks use it. Crossing window fails when the flag arrives more than one ``clk_dp`` cycle
+outside the window. Manual gain flag fails unless the flag gives ``manual_period`` and lies at
+least 2 cycles from each switch point, because the slot gain unit takes its own copy a cycle
+later. The stand-in image and the netlist have no such probe, so in those builds the second
+check fails. In ``agc_commit_mode_switch`` the flag arrives 3,334 ns after the write begins,
+inside the window of 3,289 to 3,354 ns and 5 cycles from the nearer switch point. Copies of the
+case with ``manual_period`` 3,049 and 3,051 are aimed accordingly and match the model as well.
 
 A case with a commit cannot also have domain resets, because the realignment references hold one
 configuration. The stand-in image plays no case with a commit.
@@ -959,9 +984,9 @@ Cases
        cycle before the next word 0 (see Commit map timing)
    * - ``agc_commit_mode_switch``
      - Automatic gain mode with the ramp open and a commit whose 700 periods end at period
-       2,985, inside a block. CONTROL is written to manual gain mode at frame 608 while the
-       commit waits for the block end. The case gives no ``manual_period``, so its vectors
-       are refused (see Configuration commit in mid-traffic and Commit map timing).
+       2,985, inside a block. CONTROL is written to manual gain mode while the commit waits for
+       the block end, aimed so that manual gain mode starts at segment period 3,050 (see
+       Configuration commit in mid-traffic and Commit map timing).
    * - ``stats_clip52``
      - As ``stats_clip`` with 52 slots, so the clip counters and the dropped peaks are compared
        with the model at 52 slots
@@ -1441,8 +1466,8 @@ A switch at once is taken only in the cycle after a period tick (``switch_tick``
 ``agc_commit_mode_switch`` showed this with the datapath running and the output open. The host
 sets manual gain mode while the commit waits for its block end, and ``ifagg_top`` stopped on
 the map assertion at 628.49 us, 4.7 us after that CONTROL write. With the fix the image
-switches after the read of word 8 of datapath period 3,046, and a copy of the case whose
-``commit`` gives ``manual_period`` 3,062 (segment periods) matches the model on every DAC
+switches after the read of word 8 of the period before ``manual_period``, and the case, whose
+write is aimed at ``manual_period`` 3,050 (segment periods), matches the model on every DAC
 sample and SLOT_GAIN read. The same path was taken when ``before_update`` rose at a
 ``dp_start`` with a commit already waiting in ``WAIT_BLOCK``, which switched 3 cycles after
 ``dp_start``, and a commit whose last build tick was an idle tick in the ``dp_start`` cycle
