@@ -561,8 +561,8 @@ checks fail:
        ``agc_commit_mode_switch``)
    * - ``+mode_aim=C``
      - gain mode write aimed at cycle ``C`` of its count instead of 5
-     - Manual gain flag, when the flag arrives less than 2 cycles from a switch point (``C`` of 0
-       or 10)
+     - Manual gain flag, when the flag cannot move 2 cycles either way inside its period count
+       (``C`` of 0 or 10)
 
 A CONTROL write among the ``writes`` that changes automatic gain mode to manual needs
 ``manual_period`` in the ``commit`` key. It is the segment period from which the datapath is in
@@ -579,12 +579,12 @@ count.
 
 The probe of the manual gain flag at ``dp_control`` then shows where the flag arrived, and two
 checks use it. Crossing window fails when the flag arrives more than one ``clk_dp`` cycle
-outside the window. Manual gain flag fails unless the flag gives ``manual_period`` and lies at
-least 2 cycles from each switch point, because the slot gain unit takes its own copy a cycle
-later. The stand-in image and the netlist have no such probe, so in those builds the second
-check fails. In ``agc_commit_mode_switch`` the flag arrives 3,334 ns after the write begins,
-inside the window of 3,289 to 3,354 ns and 5 cycles from the nearer switch point. Copies of the
-case with ``manual_period`` 3,049 and 3,051 are aimed accordingly and match the model as well.
+outside the window. Manual gain flag fails unless the flag gives ``manual_period`` and could
+move 2 cycles either way and still give it, because the slot gain unit takes its own copy a
+cycle later. The stand-in image and the netlist have no such probe, so in those builds the
+second check fails. In ``agc_commit_mode_switch`` the flag arrives 3,334 ns after the write
+begins, inside the window of 3,289 to 3,354 ns. Copies of the case with ``manual_period`` 3,049
+and 3,051 are aimed accordingly and match the model as well.
 
 A case with a commit cannot also have domain resets, because the realignment references hold one
 configuration. The stand-in image plays no case with a commit.

@@ -1300,7 +1300,8 @@ module tb_top;
   // so the testbench counts the flag's periods SWITCH_LEAD cycles late. The write is timed so
   // that the middle of the window falls in cycle 5 of that count, and the probe of the flag at
   // the commit control then shows where it arrived. The slot gain unit takes its own copy one
-  // cycle later, so the flag must come at least MODE_MARGIN cycles from either end.
+  // cycle later, so the flag must be able to move MODE_MARGIN cycles either way and still give
+  // the same period.
 
   localparam int  SWITCH_LEAD = 8;
   localparam int  MODE_MARGIN = 2;
@@ -1388,7 +1389,7 @@ module tb_top;
 
   // where the manual gain flag arrived, and which period that makes the first in manual mode
   task automatic report_mode_write();
-    int first, offset, length;
+    int first, offset, length, slack;
     longint period, manual;
     if (mode_planned < 0) return;
     if (mode_write_ps < 0.0) begin
@@ -1414,10 +1415,10 @@ module tb_top;
     check(mode_times[first] >= mode_window_ps[0] - mode_cycle_ps
           && mode_times[first] <= mode_window_ps[1] + mode_cycle_ps,
           "manual gain flag arrived inside the crossing window, with one clk_dp cycle either side");
-    check(manual == mode_planned && offset >= MODE_MARGIN && length - offset >= MODE_MARGIN,
-          $sformatf("manual gain flag %0d cycles from the nearer switch point (%0d needed), so manual gain mode starts at period %0d of segment 0, planned %0d",
-                    offset < length - offset ? offset : length - offset, MODE_MARGIN, manual,
-                    mode_planned));
+    slack = offset < length - 1 - offset ? offset : length - 1 - offset;
+    check(manual == mode_planned && slack >= MODE_MARGIN,
+          $sformatf("manual gain flag can move %0d cycles either way inside its period count (%0d needed), so manual gain mode starts at period %0d of segment 0, planned %0d",
+                    slack, MODE_MARGIN, manual, mode_planned));
   endtask
 
   // A commit requested by a planned CONTROL write must have switched by the end of the run.
