@@ -575,7 +575,8 @@ but through the settings bundle into ``clk_dp``, which adds 2 to 6 ``clk_ctl`` c
 period end, so a flag seen up to cycle 7 of period ``p`` puts manual gain mode at ``p + 1`` and
 one seen from cycle 8 at ``p + 2``. The testbench therefore counts the flag's periods from
 cycle 8 and times the write so that the middle of the bundle's window falls in cycle 5 of that
-count.
+count. It takes the host 5 us ahead of the write, and if the write would have to start before
+``frame`` or the host is still busy then, the testbench fails with "gain mode write not placed".
 
 The probe of the manual gain flag at ``dp_control`` then shows where the flag arrived, and two
 checks use it. Crossing window fails when the flag arrives more than one ``clk_dp`` cycle
