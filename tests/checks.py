@@ -131,10 +131,7 @@ CHECKS = [
     {"name": "top-commit-disable52-period2",
      "command": "python3 tb/top/run_top.py commit_disable52_period2", "timeout": 900},
     {"name": "top-agc-commit-mode-switch",
-     "command": "python3 tb/top/run_top.py agc_commit_mode_switch", "timeout": 900,
-     "known_miss": "the case writes CONTROL to manual gain mode but gives no manual_period, the "
-                   "period from which the datapath takes it, so the vectors are refused; with "
-                   "manual_period 3062 in a copy the image matches the model (design review row 52)"},
+     "command": "python3 tb/top/run_top.py agc_commit_mode_switch", "timeout": 900},
     {"name": "top-lane-loss52", "command": "python3 tb/top/run_top.py lane_loss52", "timeout": 900},
     {"name": "top-all-lane-loss52", "command": "python3 tb/top/run_top.py all_lane_loss52",
      "timeout": 900},
@@ -161,7 +158,7 @@ CHECKS = [
     {"name": "top-agc-commit-loss", "command": "python3 tb/top/run_top.py agc_commit_loss",
      "timeout": 900},
     {"name": "timebase-aborts", "command": "python3 tb/out/run.py --aborts", "timeout": 300,
-     "known_miss": "a start window of the timebase is still taken up to 28.7 ns after the clk_dp "
-                   "state has left SCHEDULE on a dropped request or a datapath reset, in 21 of "
-                   "84 aborts"},
+     "known_miss": "the read start window of the timebase is still taken up to 28.7 ns after "
+                   "the clk_dp state has left SCHEDULE on a dropped request or a datapath reset, "
+                   "in 17 of 84 aborts; the dp_start window is gated"},
 ]
