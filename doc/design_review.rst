@@ -798,13 +798,15 @@ column says whether the covering check exists and what it showed.
        the ``dp_start`` cycle does not count (commits 1a13e63 and 598d6a4). The model takes a
        change to manual gain mode during a commit, at the period that the case gives as
        ``manual_period`` (commit 42d2a7e)
-     - ``top-agc-commit-mode-switch`` in CI, a known miss, and ``tb/unit/dp_control``, which
-       is not in CI
-     - fixed in the RTL and the model. A copy of the case with ``manual_period`` 3,062 passes
-       (291,520 DAC samples, 0 mismatches, 18 SLOT_GAIN reads equal), and copies with 3,061 and
-       3,063 fail. The case itself gives no ``manual_period``, so its vectors are refused and it
-       stays a known miss. The unit testbench shows the restart and idle-tick switches 3 and 1
-       cycles after ``dp_start`` before the fix and 9 cycles after it with the fix
+     - ``top-agc-commit-mode-switch`` and ``unit-dp-control`` in CI
+     - fixed in the RTL and the model. The testbench aims the CONTROL write at the case's
+       ``manual_period`` (3,050) from the request delay that it measures at the first commit
+       and the derived crossing window, and checks on a probe of the commit control that the
+       flag arrives inside the window with 2 cycles to spare either way. The case passes
+       (291,520 DAC samples, 0 mismatches), and moving the flag's period by one either way
+       (``+mode_period_shift``) gives 377 and 392 mismatches. The unit testbench shows the
+       restart and idle-tick switches 3 and 1 cycles after ``dp_start`` before the fix and 9
+       cycles after it with the fix
    * - 53
      - The pulse builder's check of its delayed clear asserted that the clear never meets
        LOOKUP or DECIDE. The clear always falls in READ, the state that the build start sets,

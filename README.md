@@ -294,6 +294,12 @@ tools, found by a run, a probe or by reasoning.
   the block end, where the exact cycle decides. It passes over CONTROL writes that keep the gain
   mode and the feedback (commit requests), so a case must keep such commits away from the pins.
   STATUS[8] is not checked after a mode change.
+- The testbench's check of a commit request's period demands 3 clk_dp cycles from its own
+  period start, while the commit control's boundary lies after cycle 8, so the check passes a
+  request with no slack left (a request at cycle 8 of `commit_midtraffic` still gave the planned
+  period). The aim of a gain mode write rests on a crossing window that is derived from the RTL
+  by hand (about 9.3 clk_dp cycles against a period of 10 or 11) and on the measured request
+  delay of the first commit.
 - `tb/gain/operand_sources.py`, which shows that no state or margin register reaches the gain
   controller's operand registers, runs in the slot gain's out-of-context script and not in CI.
   The read-back answer check skips reads within 2 cycles of a commit.
