@@ -64,7 +64,7 @@ again. Runs started together wait for one build. A build takes about 40 s on fou
      - Value that BUILD must read (52, the slot count of this release)
    * - ``--dump-dac``
      - Writes every DAC sample with its tick to ``dac.txt`` in the output folder (see Bit
-       identity with release 1.1)
+       identity with release 2.0)
    * - ``--tag NAME``
      - Adds ``-NAME`` to the output folder, so that two runs of one case can go side by side
 
@@ -368,18 +368,12 @@ free from its RESET write until the output is active again, and a control reset 
 prints the first five windows of each pin that fail and one line per pin with the number of
 windows that held.
 
-The image of this release drives ``status[3]`` from the drift alarm and the datapath's error
-flags only, so the alarm windows fail in every case, at the latest after the end of the stream
-(design review row 51). The cases with a loss fail in the window after the loss as well,
-``readback_threshold52`` while ERROR[2] is set, and ``drift_underflow`` while the realigned
-output runs, where the pin stays high from the drift alarm to the end although the drift alarm
-fell at 356.98 us and ERROR reads 0. Until the pin follows the interface, every run of the
-image through ``run_top.py`` fails, so ``make full``, ``make top-long``, ``make capture-full``,
-``make netlist``, ``make identity`` and ``make coverage`` fail as well, and CI lists every
-top-level case and ``identity-planted`` as known misses. A copy of the RTL whose alarm is the drift alarm, any ERROR bit and the
-output below full scale after it had been active passes the check in ``smoke``, ``lane_loss``,
-``all_lane_loss``, ``resets``, ``drift_underflow`` and ``readback_threshold52``. That copy is
-not committed.
+The alarm window expects the pin high while ERROR[2] is set by a read-back time-out, while the
+drift alarm is raised, and from the first slot FIFO underflow, which sets ERROR[4], until the
+host clears that bit. ERROR[5] and ERROR[6] have no probe in the testbench, so a case that sets
+them without an underflow fails the window. On the release 2.0 candidate, whose alarm follows
+the drift alarm and the datapath's error flags only (design review row 51), every top-level
+case fails the check, at the latest after the end of the stream.
 
 Loss cases
 ----------
@@ -1529,33 +1523,34 @@ just after the return. This is the second path of design review row 52, which ha
 by hand only. The copy is not committed, and the same copy of the fixed RTL was not run. A commit whose change reaches the pins across a loss
 needs a model that combines a commit with a fault, which ``model.stimulus`` refuses.
 
-Bit identity with release 1.1
+Bit identity with release 2.0
 -----------------------------
 
-With slots 48 to 51 off, the DAC output of this release must be bit-identical to that of
-release 1.1 (tag ``release-1.1``, commit 5e69071, BUILD 48). Release 1.1 is the reference,
-because release 1.0 differs from it after a board reset and at a commit before the first gain
-update (design review rows 40, 41 and 50). ``make identity`` runs
-``scripts/identity.py``, which plays every top-level case on both RTL trees with this tree's
-testbench and vectors and compares the two DAC outputs sample by sample.
+Apart from the faults that this release fixes, its DAC output must be bit-identical to that of
+the release 2.0 candidate (tag ``release-2.0-candidate``, commit 9cc31ae, BUILD 52). ``make
+identity`` runs ``scripts/identity.py``, which plays every top-level case on both RTL trees
+with this tree's testbench and vectors and compares the two DAC outputs sample by sample.
 
-The script makes a git worktree of the release commit in ``build/release-1.1``, or reuses one
-that is clean and at that commit. In a clone without the tag it takes the commit written in the
-script and says so, and a tag at another commit fails the target. The top-level cases are the
-folders of ``tests/cases`` whose ``case.json`` names no ``top``, which leaves out the place and
-route cases. Each case is run twice through ``run_top.py`` with ``--dump-dac``, once on
-``build/release-1.1/rtl`` with ``--build 48 --tag release-1.1`` and once on ``rtl/`` with
-``--build 52 --tag head``. The vectors come from this tree in both runs, so a case that the
-release tree does not hold is compared as well, including those that carry slots 48 to 51 on
-the link with their enables off (``slots52_off``, ``agc_off52``).
+The script makes a git worktree of the candidate in ``build/release-2.0-candidate``, or reuses
+one that is clean and at that commit. In a clone without the tag it takes the commit written in
+the script and says so, and a tag at another commit fails the target. The top-level cases are
+the folders of ``tests/cases`` whose ``case.json`` names no ``top``, which leaves out the place
+and route cases. Each case is run twice through ``run_top.py`` with ``--dump-dac``, once on
+the candidate's ``rtl`` with ``--build 52 --tag release-2.0-candidate`` and once on ``rtl/``
+with ``--build 52 --tag head``. The vectors come from this tree in both runs, so a case that the
+candidate's tree does not hold is compared as well.
 
-A case that enables a slot above 47 (through ``slots``, a commit or a SLOT_CONFIG write of its
-``testbench`` settings) is not run, and neither is a known miss of this tree
-(``agc_commit_mode_switch``). The script lists both kinds with the reason. A case in which
-release 1.1 is wrong against the model must differ (``commit_bin_swap`` and its two copies in
-the other periods of the superframe, design review row 48).
-It counts as a known difference only when the release run fails its own checks and the run of
-this tree passes, and any other outcome fails the target.
+A case in which the candidate is wrong against the model must differ, or stop early on the
+candidate's side: ``agc_commit_mode_switch``, where the candidate switches inside a period and
+stops on the slot map assertion (design review row 52). It counts as a known difference only
+when the candidate's run fails its own checks and the run of this tree passes, and any other
+outcome fails the target.
+
+The candidate also fails checks of this testbench whose faults it has while its DAC output is
+that of this tree: the alarm pin (design review row 51), the fault bits of ERROR, and a manual
+gain mode read during threshold work. A candidate run whose failed checks all match one of these
+(``RELEASE_CHECK_FAILURES`` in the script, by the check's text) counts as passing the rest, and
+the script prints the reasons. A failed check of any other kind fails the target.
 
 The dump holds one line per run of equal samples on consecutive ticks, with the first tick, the
 value in hex and the number of samples, and ends with the line ``end N`` of the sample count.
@@ -1578,7 +1573,8 @@ before the forwarded clock starts they count from time 0.
        play the same link vectors, register script and plan
 
 Each run's own verdict is reported as well. The target passes only when every case it runs is
-identical or a known difference and every other run passes its own checks, and it ends with
+identical or a known difference and every other run passes its own checks, or fails only the
+checks of fixed faults on the candidate's side, and it ends with
 the line ``identity: N identical, N known differences, N differing, N incomplete, N not
 run``. The table goes to
 ``build/identity/summary.md``. You can name cases on the command line to run only those.
@@ -1597,8 +1593,7 @@ planted run's own testbench reports its single mismatch against the model, and w
 
 The comparison covers the RTL on the behavioural primitive models, not the synthesized
 netlists, which differ between the two builds. Register read-backs, capture words and the
-status pins are checked against the model in each run but are not compared between the two. No
-case enables slots 48 to 51 and then turns them off again.
+status pins are checked against the model in each run but are not compared between the two.
 
 Not covered
 -----------
