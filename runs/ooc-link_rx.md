@@ -254,3 +254,10 @@ clk_dp 152.81 and 174.64 MHz against 110. Seeds 3 and 4 were not run.
 The bad-frame clear is registered beside the master count. `flow/ooc/link_rx.sh` on a clone of
 commit 9cc31ae, seed 1, after routing: clk_link 176.62 MHz against 165 and clk_dp 184.09 MHz
 against 110, with 3,130 `TRELLIS_COMB` and 3,407 flip-flops. Seed 2 was not run.
+
+## Commit 2594f8d
+
+The lane aligner forms its later match from registered compares again (design review row 53).
+`flow/ooc/link_rx.sh` on clones of commit 2594f8d, seeds 1 and 2 side by side, after routing:
+clk_link 176.77 and 180.90 MHz against 165, clk_dp 195.54 and 185.43 MHz against 110, with
+3,140 `TRELLIS_COMB` and 3,467 flip-flops. Seeds 3 and 4 were not run.

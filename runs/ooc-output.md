@@ -161,3 +161,11 @@ timebase bench against a copy of the timebase that samples the toggle on the ris
 - The timebase parameters are estimates (Fixed latency, Latency budget) until the link, slot
   gain and filterbank give their latencies; the top-level test must set them and measure.
 - No seed other than 1 was run for `output_chain` and the DAC path.
+
+## DAC FIFO error within one run (commit 2594f8d)
+
+The DAC FIFO reports a lap tag mismatch only within one run, from a register of its own beside
+the tag compare. `flow/ooc/dac_tx.sh` on clones of commit 2594f8d, seeds 1 and 2 side by side,
+after routing: clk_dac 205.13 and 187.09 MHz against 165, clk_dp 250.88 and 214.45 MHz against
+110. The worst clk_dac path of seed 1 runs from the write half flag through the lap enable into
+a row's clock enable. Seeds 3 and 4 were not run.

@@ -112,3 +112,12 @@ on the path into each multiplier. `SEED=1 bash flow/ooc/pc_stage.sh` on a clone 
 
 Synthesis of the stage alone gives 1,798 LUT4 and 8,094 flip-flops against 2,050 and 8,184 at
 release 1.1. The pulse builder did not change and gives its earlier figure. Seed 2 was not run.
+
+## Commit 2594f8d
+
+The pulse builder clears its claimed flags and weight sum from a start register inside the
+unit (design review row 53). `flow/ooc/pc_stage.sh` on clones of commit 2594f8d, seeds 1 and 2
+side by side, after routing: cancellation stage 121.36 and 120.02 MHz, pulse builder 114.52
+and 114.90 MHz, against 110. The builder has 712 `TRELLIS_COMB` and 670 flip-flops in its
+run. It lost about 4 MHz against commit 9cc31ae (118.29 MHz, seed 1) and keeps 4.1% above its
+target. Seeds 3 and 4 were not run.
