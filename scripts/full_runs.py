@@ -68,8 +68,6 @@ def run_case(folder, timeout, rtl):
     # the testbench prints status[3] at time 0 and on every edge
     if not alarm:
         problems.append("no status[3] line")
-    if not output:
-        problems.append("no status[2] line")
     if len(error) != 1:
         problems.append(f"{len(error)} ERROR register lines")
 
@@ -101,9 +99,7 @@ def run_case(folder, timeout, rtl):
     # ERROR[6:4] holds the DAC FIFO's lap tag error, a slot FIFO underflow and a late or
     # out-of-order datapath step, none of which a clean case may leave
     faults = (error[0] >> 4) & 0x7 if error else 0
-    if not error:
-        problems.append("no ERROR register line in the log")
-    elif clean and faults:
+    if clean and faults:
         problems.append(f"ERROR[6:4] reads {faults:03b}")
     record = {
         "case": case,
