@@ -69,6 +69,7 @@ TB_DEFAULTS = {
     "statistics": False,
     "gains_before_commit": [],
     "reads": [],
+    "commit_in_outage": False,
 }
 
 FIFO_FAULTS = ("underflow", "overflow")
@@ -554,6 +555,34 @@ def run(binary, outdir, plan, limit_us, timeout, extra):
     return failed == 0 and passed > 0, seconds
 
 
+def check_commit_in_outage(outdir):
+    """A planned commit pending at a loss of every lane must switch before the link returns."""
+    times = {"swap": None, "loss": None, "return": None}
+    pattern = re.compile(r"\[([0-9.]+) us\] tick -?\d+: status\[1\] all lanes in frame ([01])")
+    with open(os.path.join(outdir, "run.log")) as handle:
+        for line in handle:
+            found = re.search(r"planned CONTROL write at [0-9.]+ us swapped the pulse bank at ([0-9.]+) us",
+                              line)
+            if found:
+                times["swap"] = float(found.group(1))
+            found = pattern.search(line)
+            if found and found.group(2) == "0" and times["loss"] is None and times["return"] is None:
+                times["loss"] = float(found.group(1))
+            elif found and found.group(2) == "1" and times["loss"] is not None and times["return"] is None:
+                times["return"] = float(found.group(1))
+
+    # every time must be found, or the check fails
+    if None in times.values():
+        log(f"FAIL: commit in the outage: missing from the log: "
+            f"{', '.join(k for k, v in times.items() if v is None)}")
+        return False
+    inside = times["loss"] < times["swap"] < times["return"]
+    log(f"{'pass' if inside else 'FAIL'}: commit in the outage: the pulse bank swapped at "
+        f"{times['swap']:.3f} us, the lanes were lost at {times['loss']:.3f} us and back in frame at "
+        f"{times['return']:.3f} us")
+    return inside
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("case", help="case name in tests/cases, or a folder holding a case.json")
@@ -630,6 +659,9 @@ def main():
     binary = build(os.path.abspath(args.rtl), args.stub, args.netlist)
     limit_us = time_limit_us(meta, writes, settings, int(config["BLOCK_LENGTH"]))
     ok, seconds = run(binary, outdir, plan, limit_us, args.timeout, extra)
+
+    if settings["commit_in_outage"]:
+        ok = check_commit_in_outage(outdir) and ok
 
     # check the read-back after a failed run as well, so that a known miss still shows it
     if meta.get("gain_reads") or meta.get("expect"):
