@@ -207,6 +207,23 @@ module tb_dp_control;
           $sformatf("idle tick at dp_start: switch %0d cycles after dp_start, after the end of period 0",
                     switch_cycle - start_cycle));
 
+    // An idle tick in the cycle before dp_start is a period end for the switch, which then
+    // falls in the dp_start cycle and reaches word 0 of period 0.
+    $display("manual gain mode, the build ends on an idle tick in the cycle before dp_start");
+    hold = 1'b1;
+    wait_cycles(40);
+    hold = 1'b0;
+    earlier = switches;
+    request(23);
+    wait (u_dut.state == 2'd1 && u_dut.periods == 10'(BUILD - 1));
+    do @(negedge clk_dp); while (u_dut.idle_cycles != 4'd10);
+    @(negedge clk_dp) dp_start = 1'b1;
+    @(negedge clk_dp) dp_start = 1'b0;
+    check_commit("idle tick before dp_start", earlier);
+    check(switch_cycle == start_cycle,
+          $sformatf("idle tick before dp_start: switch %0d cycles after dp_start, in its cycle",
+                    switch_cycle - start_cycle));
+
     // a shadow write between the switch and the map load, which the image must never see
     if (early_write) begin
       $display("manual gain mode, a shadow write 3 cycles after the switch");
