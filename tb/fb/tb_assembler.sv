@@ -128,6 +128,7 @@ module tb_assembler;
   longint unsigned repeated_parity = 0;
   longint unsigned partial_periods = 0;
   longint unsigned inner_changes = 0;
+  longint unsigned headless_periods = 0;
   longint unsigned total_cycles = 1000000;
   longint unsigned next_report = 200000;
 
@@ -147,8 +148,11 @@ module tb_assembler;
     int          wait_cycles = 0;
     logic        odd = 1'b0;
     logic        reset_due;
+    int          first_word;
+    bit          headless;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cycles=%d", total_cycles));
+    headless = $test$plusargs("headless");
     void'($urandom(seed));
     $display("seed %0d, %0d cycles", seed, total_cycles);
     for (int v = 0; v < WORD_SAMPLES; v++) bin_x[v] = '0;
@@ -229,7 +233,14 @@ module tb_assembler;
       // parity alternates, and a restart can repeat it
       if ($urandom_range(19) == 0) repeated_parity++;
       else odd = !odd;
-      for (int w = 0; w < SLOT_WORDS; w++) begin
+      // With +headless a period now and then starts after word 0 without a reset, as a slot
+      // FIFO underflow gives. The release copy keeps a record per frame buffer there.
+      first_word = 0;
+      if (headless && $urandom_range(49) == 0) begin
+        first_word = $urandom_range(1, SLOT_WORDS - 1);
+        headless_periods++;
+      end
+      for (int w = first_word; w < SLOT_WORDS; w++) begin
         bin_valid       = 1'b1;
         bin_word        = 4'(w);
         bin_period_last = w == SLOT_WORDS - 1;
@@ -248,6 +259,7 @@ module tb_assembler;
              periods, resets, map_changes, repeated_parity);
     $display("periods resumed after a reset %0d, map changes inside a period %0d",
              partial_periods, inner_changes);
+    if (headless) $display("periods started after word 0 without a reset %0d", headless_periods);
     $display("map styles: random %0d, -26 to 25 %0d, pooled %0d, identity %0d, two banks %0d, near %0d",
              map_style_count[0], map_style_count[1], map_style_count[2], map_style_count[3],
              map_style_count[4], map_style_count[5]);
