@@ -23,8 +23,12 @@ come from a review of the field upgrade to 52 slots (release 2.0, commits 140d0b
 which also read the bit identity target of commit 29068e3 and the 52-slot cases of commit
 80aa66e as they stood then. Row 52 comes from a separate reading of the commit map fix of row 48
 (commit faa3bb0), and row 53 from a separate reading of the registered later match of the lane
-aligner and the pulse builder's delayed clear (commits efc1973 and 9f584ef). The "Status"
-column says whether the covering check exists and what it showed.
+aligner and the pulse builder's delayed clear (commits efc1973 and 9f584ef). Rows 54 to 60 come
+from a separate reading of the changes between commit 77dc47f and commit 2594f8d (the datapath
+control's switch at once and map load, the slot gain's read-back order and the controller's
+step flags, the frame assembler's shared records, the alarm pin and the fault bits of ERROR,
+and the re-applied lane aligner and pulse builder forms). The "Status" column says whether the
+covering check exists and what it showed.
 
 .. list-table::
    :header-rows: 1
@@ -815,3 +819,122 @@ column says whether the covering check exists and what it showed.
      - ``unit-pc`` with the check; a copy that sets LOOKUP at the build start stops on it
      - fixed in commit 1be45f5. Both changes were taken back in commit a478cc4 after run U38,
        so this row describes code that is no longer in the image
+   * - 54
+     - ``agc_commit_loss_apply``: automatic gain mode at ``BL`` 1, a commit whose build ends at
+       about 592 us inside a block, whose block ends at about 623 us, and every lane lost at
+       690.91 us, before that block's gain update. ``dp_control`` waits in ``WAIT_APPLY`` for
+       ``gain_apply`` and does not look at the switch-at-once flag that the loss raises. The
+       datapath start of the new alignment clears the slot gain's pending instant, so the next
+       ``gain_apply`` is the first update of the new alignment. The pulse bank swaps at
+       1,012.61 us, 268 us after the alignment at 744.22 us, and CONTROL[0] reads 1 and every
+       shadow write is refused for the whole outage. The same commit switches 0.3 us into the
+       outage when the loss comes before its block end (``agc_commit_loss``). The AGC
+       specification (Configuration commit) says that a commit takes effect at ``Pc + 700``
+       whenever the output is at zero with the link lost, and the interface gives no outcome
+       for a loss between the block end and the update
+     - low
+     - None made. Suggested: let ``WAIT_APPLY`` go back to ``BUILD`` as ``WAIT_BLOCK`` does when
+       the switch-at-once flag rises with ``hold`` and ``ramp_zero``, so that the commit switches
+       at the next idle tick of the outage and the dropped update leaves the gains in force.
+       Otherwise the interface and the AGC specification must state that such a commit waits
+       for the first update of the next alignment
+     - ``agc_commit_loss_apply`` with the testbench setting ``commit_in_outage``, which requires
+       the planned commit's bank swap between the loss and the return (not in CI). A copy of
+       ``agc_commit_loss`` with the setting passes (swap at 606.555 us, outage 606.254 to
+       659.558 us)
+     - open. The case fails on the setting only (swap at 1,012.61 us against an outage from
+       690.91 to 744.18 us). Its DAC pins equal the model in all four windows and its 48
+       SLOT_GAIN reads match, because the commit changes only the bin of disabled slot 40
+   * - 55
+     - The host's gain read goes ahead of threshold work since commit 44ddfd0, and
+       ``gain-readback-manual`` answers 4,719 reads within 14 clk_dp cycles with 52 staged
+       gains. The interface (Read-back time), the gain specification (Read-back and status),
+       the testbench specification (Statistics and read-back testbench) and the README's known
+       issues still say that threshold work takes the gain table first, that a manual-mode read
+       takes up to 25 cycles and returns 0xDEAD0000 with ERROR[2] at 15 MHz, and that
+       ``gain-readback-manual`` stays a known miss
+     - low
+     - Describe the host-first order and the 14-cycle answer in those four places. Not made
+       here, because this reading changes no document but this table
+     - ``gain-readback-manual`` in CI: pass, longest answer 14 cycles, and its planted
+       controller-first run fails at 25
+     - open
+   * - 56
+     - A reading of the datapath control's switch at once, its map load from the shadow
+       registers and its delayed acknowledge (commits 1a13e63, 598d6a4 and b0ec31a) against the
+       slot gain pipeline and the frame assembler: a switch at once, at a gain update, after a
+       return from the block wait, at a datapath start and after a reset. A word read from the
+       slot FIFO in cycle ``r`` reaches the assembler's map registers in cycle ``r + 7``, and the
+       map loaded ``MAP_DELAY`` cycles after a switch in cycle ``s`` is first used by the word
+       read in cycle ``s``. A switch one cycle after a period tick therefore lands between two
+       periods, also across the single idle cycle 31 of the superframe and in the ``dp_start``
+       cycle. The staged manual gains commit at the slot gain's period end in cycle 10 of the
+       period that the switch closes, the cycle in which ``gain_commit`` arrives, also after a
+       restart while ``commit_at_once`` is still set. The acknowledge leaves only with the map
+       load, and after a datapath reset release the control side marks the commit pending
+       within three clk_ctl cycles, ahead of the 32-cycle settle, so no shadow write reaches
+       the map. No fault was found
+     - none
+     - None needed
+     - ``tb/unit/dp_control`` with a build end on an idle tick in the cycle before
+       ``dp_start`` added: the switch falls in the ``dp_start`` cycle and the map 7 cycles
+       later (21 passed, the planted shadow write stops the run). ``top-agc-commit-loss``,
+       ``top-agc-commit-restart``, ``top-commit-enable52-gain`` and ``top-reset-datapath`` pass
+     - no fault found
+   * - 57
+     - A reading of the read-back order at the gain table (commit 44ddfd0) and the gain
+       controller's step flags (commit 89d11ed) against threshold work and block updates. The
+       host holds the table from its request until its take, which needs one cycle without a
+       word in stage 1, so each SPI read costs threshold work a few cycles, and a host at
+       15 MHz reads at most once in 306 clk_dp cycles. Block updates in automatic gain mode do
+       not read the gain table. The step flags follow the block length latched at the run
+       start, which an assertion checks. With reads at the SPI rate, thresholds for 52 staged
+       gains took at most 5,224 cycles against the 7,466 of 700 periods. With reads back to
+       back, which no SPI host can issue, they took 7,496 cycles, beyond 700 periods, and the
+       testbench judges only the SPI rate. No fault was found
+     - none
+     - None needed
+     - ``gain-readback-manual`` (4,711 answers and 520 staged gains compared, none wrong),
+       ``gain-readback-automatic``, ``gain-restart``, ``gain-commit-loss`` and
+       ``top-readback-threshold52`` pass
+     - no fault found
+   * - 58
+     - A reading of the frame assembler's one-hot records shared by both frame buffers
+       (commit b35b7c7) against the filterbank: periods that start without word 0, resets, a
+       period right after word 8, and map changes at the first period of a new map. The
+       lockstep testbench now takes ``+headless``, which starts about one period in 50 after
+       word 0 without a reset. Seeds 1 and 2 then differ from release 1.1 in 11,129 and 12,015
+       of 2,000,000 cycles, because the shared records keep the previous period's winners where
+       release 1.1 keeps those of two periods back. Only a slot FIFO underflow gives such a
+       period, and ``drift_underflow`` is identical at the DAC pins to the release 2.0
+       candidate. No fault was found at the pins
+     - none
+     - None needed. ``+headless`` stays out of CI, because the two copies must differ there
+     - ``assembler-lockstep`` (4,000,005 cycles, none differing) and ``make identity`` on
+       ``drift_underflow`` (255,405 DAC samples identical)
+     - no fault at the pins
+   * - 59
+     - The alarm pin after a board reset. The host writes SLOT_CONFIG with bin 30 before its
+       first commit. ERROR[1] is set at the end of clk_ctl cycle ``t``, ``error_any`` is high in
+       cycle ``t + 1`` and ``status[3]`` in cycle ``t + 2``, while the output has never been
+       active. The interface (Pins) says that after the board reset the pin stays low until the
+       output has first been active, which holds only while no ERROR bit is set. The rest of the
+       alarm pin, the fault bits ERROR[6:4], the DAC FIFO's run check and the timebase's
+       ``dp_start`` gate were read against the interface (Fault bits of ERROR) without a
+       further fault
+     - low
+     - Say in the interface that the pin stays low after the board reset unless an ERROR bit
+       is set. Not made here
+     - Worked by hand from ``regs`` and ``ifagg_top``, not run. ``top-drift-underflow`` ends
+       with ERROR at 0x50 and the alarm pin as the interface says in 5 of 5 windows, and
+       ``top-all-lane-loss`` and ``top-reset-datapath`` pass
+     - open
+   * - 60
+     - A reading of the lane aligner's registered later match and the pulse builder's delayed
+       clear as re-applied in commit 56049a6. Both files are identical to those of commit
+       1be45f5 that row 53 read, so that row's proof and lockstep run apply. No fault was found
+     - none
+     - None needed
+     - ``unit-pc`` passes with the check of row 53. The proof and the lockstep run of row 53
+       were not repeated
+     - no fault found
