@@ -861,11 +861,10 @@ covering check exists and what it showed.
        takes up to 25 cycles and returns 0xDEAD0000 with ERROR[2] at 15 MHz, and that
        ``gain-readback-manual`` stays a known miss
      - low
-     - Describe the host-first order and the 14-cycle answer in those four places. Not made
-       here, because this reading changes no document but this table
+     - Describe the host-first order and the 14-cycle answer in those four places
      - ``gain-readback-manual`` in CI: pass, longest answer 14 cycles, and its planted
        controller-first run fails at 25
-     - open
+     - fixed in commit 9263cd9
    * - 56
      - A reading of the datapath control's switch at once, its map load from the shadow
        registers and its delayed acknowledge (commits 1a13e63, 598d6a4 and b0ec31a) against the
@@ -931,11 +930,11 @@ covering check exists and what it showed.
        further fault
      - low
      - Say in the interface that the pin stays low after the board reset unless an ERROR bit
-       is set. Not made here
+       is set
      - Worked by hand from ``regs`` and ``ifagg_top``, not run. ``top-drift-underflow`` ends
        with ERROR at 0x50 and the alarm pin as the interface says in 5 of 5 windows, and
        ``top-all-lane-loss`` and ``top-reset-datapath`` pass
-     - open
+     - fixed in the interface text (Pins); no case sets an ERROR bit before the first commit
    * - 60
      - A reading of the lane aligner's registered later match and the pulse builder's delayed
        clear as re-applied in commit 56049a6. Both files are identical to those of commit

@@ -61,8 +61,8 @@ Ports
 active once since the board reset. The pin therefore rises when the output starts to ramp down
 for a loss of the link clock or of framing, a slot FIFO fault, a realignment or a RESET write,
 and falls when the output is back at full scale, unless an ERROR bit or the drift alarm still
-holds it. After the board reset it stays low until the output has first been active, and a
-loss during that first ramp-up does not raise it. It follows the STATUS bits one clk_ctl cycle
+holds it. After the board reset it stays low until the output has first been active, unless
+an ERROR bit is set, and a loss during that first ramp-up does not raise it. It follows the STATUS bits one clk_ctl cycle
 later.
 
 SPI protocol
