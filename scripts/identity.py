@@ -144,6 +144,14 @@ KNOWN_DIFFERENCES = {
     "agc_commit_mode_switch": MODE_SWITCH,
 }
 
+# Cases whose DAC output moves with a change of this release that both trees make correctly
+# against the model. Each must differ, with both runs passing their own checks.
+ACCEPTED_DIFFERENCES = {
+    "reset_control": ("the commit acknowledge waits for the filterbank's map load, about 6 clk_dp "
+                      "cycles later, so after a control reset the lanes start their hunt later and "
+                      "come into frame 7 frames later (design review row 61)"),
+}
+
 # Checks of the testbench that the release 2.0 candidate fails while its DAC output stays that
 # of this tree. A release run whose failed checks all match one of these counts as passing the
 # rest; any other failed check of the release side fails the comparison.
@@ -154,6 +162,9 @@ RELEASE_CHECK_FAILURES = [
      "ERROR of the 2.0 candidate has no fault bits and no read-back time-out fix"),
     (re.compile(r"SLOT_GAIN|SLOT_POWER|read-back"),
      "a manual gain mode read of the 2.0 candidate can take 25 clk_dp cycles against 21"),
+    (re.compile(r"commit in the outage"),
+     "a commit of the 2.0 candidate that has passed its block end waits through a whole loss "
+     "(design review row 54)"),
 ]
 
 
@@ -161,7 +172,7 @@ def release_failures(log_path):
     """Failed check lines of a release run that none of RELEASE_CHECK_FAILURES explains,
     and the reasons of those it does explain."""
     text = open(log_path, errors="replace").read()
-    failed = re.findall(r"^\s+FAIL: (.*)$", text, re.M)
+    failed = re.findall(r"^\s*FAIL: (.*)$", text, re.M)
     unexplained, reasons = [], set()
     for line in failed:
         matches = [reason for pattern, reason in RELEASE_CHECK_FAILURES if pattern.search(line)]
@@ -500,7 +511,9 @@ def main():
     for r in records:
         runs = dict(r["runs"])
         run = runs[RELEASE_TAG]
-        if r["status"] != "identical" or not run["verdict"].startswith("FAIL ("):
+        if r["status"] not in ("identical", "differing") or not run["verdict"].startswith("FAIL ("):
+            continue
+        if r["status"] == "differing" and r["case"] not in ACCEPTED_DIFFERENCES:
             continue
         if not run["verdict"].endswith("checks failed)"):
             continue
@@ -515,6 +528,20 @@ def main():
             say(f"FAIL: {r['case']}: {RELEASE_TAG} fails checks that no fixed fault explains: "
                 f"{'; '.join(unexplained[:3])}")
 
+    for r in records:
+        if r["case"] in ACCEPTED_DIFFERENCES:
+            verdicts = [run["verdict"] for _, run in r["runs"]]
+            passing = [run["verdict"] == "pass" or run.get("explained") for _, run in r["runs"]]
+            if r["status"] == "differing" and all(passing):
+                say(f"accepted difference: {r['case']}: {ACCEPTED_DIFFERENCES[r['case']]}; "
+                    f"{r['reason']}, both runs pass against the model")
+                r["status"] = "accepted difference"
+            else:
+                say(f"FAIL: {r['case']}: expected an accepted difference with both runs passing, "
+                    f"got {r['status']} with runs {', '.join(verdicts)}")
+                r["reason"] = f"expected an accepted difference, got {r['status']}"
+                r["status"] = "differing"
+
     lines = table(records, skipped, sides, commit, release)
     summary_path = os.path.join(WORK, "summary.md")
     with open(summary_path, "w") as handle:
@@ -523,21 +550,24 @@ def main():
     say(f"table in {os.path.relpath(summary_path, ROOT)}")
 
     counts = {status: sum(1 for r in records if r["status"] == status)
-              for status in ("identical", "known difference", "differing", "incomplete")}
+              for status in ("identical", "known difference", "accepted difference", "differing",
+                             "incomplete")}
     failed_runs = sum(1 for r in records for side, run in r["runs"]
                       if run["verdict"] != "pass" and not run.get("explained")
                       and not (r["status"] == "known difference" and side == RELEASE_TAG))
     for r in records:
-        if r["status"] not in ("identical", "known difference"):
+        if r["status"] not in ("identical", "known difference", "accepted difference"):
             say(f"FAIL: {r['case']}: {r['status']}, {r['reason']}")
     required = sum(1 for r in records if r["status"] == "known difference")
     say(f"runs: {2 * len(records) - failed_runs - required - explained} of {2 * len(records)} "
         f"passed their own checks, {explained} {RELEASE_TAG} runs failed only checks of faults "
         f"fixed here, and {required} {RELEASE_TAG} runs of known differences failed as required")
     say(f"identity: {counts['identical']} identical, {counts['known difference']} known "
-        f"differences, {counts['differing']} differing, {counts['incomplete']} incomplete, "
+        f"differences, {counts['accepted difference']} accepted differences, "
+        f"{counts['differing']} differing, {counts['incomplete']} incomplete, "
         f"{len(skipped)} not run, in {time.time() - started:.0f} s")
-    ok = chosen and counts["identical"] + counts["known difference"] == len(records) and failed_runs == 0
+    settled = counts["identical"] + counts["known difference"] + counts["accepted difference"]
+    ok = chosen and settled == len(records) and failed_runs == 0
     return 0 if ok else 1
 
 
