@@ -849,8 +849,8 @@ covering check exists and what it showed.
        period after the update, and the AGC specification and the interface state both cases
        (commits bbd6d1c and 8b42eaa)
      - ``agc_commit_loss_apply`` with the testbench setting ``commit_in_outage``, which requires
-       the planned commit's bank swap between the loss and the return (not in CI). A copy of
-       ``agc_commit_loss`` with the setting passes (swap at 606.555 us, outage 606.254 to
+       the planned commit's bank swap between the loss and the return, in CI as
+       ``top-agc-commit-loss-apply``. A copy of ``agc_commit_loss`` with the setting passes (swap at 606.555 us, outage 606.254 to
        659.558 us)
      - fixed. ``top-agc-commit-loss-apply`` passes in CI, with the bank swap at 691.284 us
        against an outage from 690.906 to 744.177 us, 0 mismatches in all four DAC windows and
@@ -949,3 +949,24 @@ covering check exists and what it showed.
      - ``unit-pc`` passes with the check of row 53. The proof and the lockstep run of row 53
        were not repeated
      - no fault found
+   * - 61
+     - ``reset_control`` on this tree and on the release 2.0 candidate (``make identity``). The
+       DAC outputs differ from tick 119,526 on, while both runs pass every check against the
+       model. After the control reset the lanes come into frame at 491.39 us instead of
+       486.84 us, and the timebase aligns on frame 374 instead of 367. The commit acknowledge
+       now waits for the filterbank's map load (row 56), about 6 clk_dp cycles after the switch,
+       and the lanes start their hunt only after the host's first commit has completed (row
+       40), so their hunt starts later and ends on another frame. The same tree with the
+       datapath control of the candidate comes into frame at 486.84 us again, and with the
+       candidate's lane aligner it stays at 491.39 us
+     - low
+     - None in the RTL. The acknowledge must wait for the map load, because the map now loads
+       from the shadow registers, which a host that does not poll could otherwise write
+       between the switch and the load. The realignment lands on whichever frame its hunt ends
+       on, which the model follows. The identity target lists the case as an accepted
+       difference, which must differ with both runs passing
+     - ``make identity`` with ``ACCEPTED_DIFFERENCES`` in ``scripts/identity.py``, and
+       ``reset_control`` on copies of this tree with the candidate's ``dp_control.sv`` and with
+       its ``lane_aligner.sv`` (not committed)
+     - accepted: the DAC output after a control reset is not that of the candidate, and it
+       equals the model in both trees
