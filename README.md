@@ -32,21 +32,25 @@ runs every CI check, five at a time (`CI_JOBS` sets the number), and ends with a
 `N passed, N failed in S s`. Each check's log is in `build/ci/`. The checks are: tool
 versions, constraints against the clock and pin plan, table generation, the model's self-tests
 and unit tests, Verilator lint of the whole image, the unit and developer testbenches (the
-slot gain's once more with every update run restarted), the cancellation stage's check of a
+slot gain's once more with every update run restarted), the datapath control's commit switch
+testbench, the frame assembler's lockstep run beside its release 1.1 form, the timebase's start
+windows after an abort, the cancellation stage's check of a
 bank swap against a builder write, the register testbench at 52 and 48 active slots, the
 capture buffer testbench, the statistics and read-back testbench (clip
 counters near saturation, read-back time at 15 MHz), the slot gain unit's read-back answer
 time in automatic and manual gain mode, every top-level case bit for bit against the model at
-48 and 52 slots (link, loss, reset, drift, LANE_DELAY, commit, commit map timing, automatic
-gain, capture and statistics cases),
+48 and 52 slots with the four status pins judged against the interface (link, loss, reset,
+drift, LANE_DELAY, commit, commit map timing, enable timing, a mode change and a loss during a
+commit, automatic gain, read-back during threshold work, capture and statistics cases),
 the block RAM and multiplier models of the netlist simulation, synthesis of the whole image
 with `synth_ecp5` and a nextpnr pack for the LFE5U-85F in CABGA554, the synthesis checks for
 nets with two drivers and for kept register copies, the floorplan applied to the packed image
 (`flow/build.py floorplan`, no placement), the timing reader and nextpnr's hold check on two
 small routed cases (`tests/cases/timing_small`, `tests/cases/hold_planted`), the placement dump
 that every place and route run writes before routing (`flow/dump_check.sh`), a one-sample
-difference planted in a copy of the RTL that the comparison with release 1.1 must find, and
-three planted bugs that the checks must catch. Two checks are known misses, listed under Known issues.
+difference planted in a copy of the RTL that the comparison with release 2.0 must find, and
+three planted bugs that the checks must catch. One check, `timebase-aborts`, is a known miss,
+listed under Known issues.
 
 The FPGA tools must be on the path: Yosys with `read_slang` built in, nextpnr-ecp5 with the
 Trellis database, ecppack, Verilator 5.046 and Icarus Verilog. `.ci/run` checks them, installs
@@ -68,7 +72,7 @@ Runs outside CI:
 | `make full` | the long forms of the top-level cases (`slots48_long` and `slots52_long`: 48 and 52 slots for 1 ms, the second with the statistics against the model) |
 | `make top-long` | the automatic gain cases with the default AGC block (`agc_*_long`), five with 48 slots and `agc_auto52_long` with 52 |
 | `make capture-full` | the capture case that fills the buffer and reads all 24,576 samples over SPI (about 30 minutes) |
-| `make identity` | every top-level case on the RTL of release 1.1 and on this tree's, with the DAC outputs compared sample for sample (Specification, Top-level testbench, Bit identity with release 1.1); `IDENTITY_JOBS` sets the runs side by side (4) |
+| `make identity` | every top-level case on the RTL of the release 2.0 candidate and on this tree's, with the DAC outputs compared sample for sample (Specification, Top-level testbench, Bit identity with release 2.0); `IDENTITY_JOBS` sets the runs side by side (4) |
 | `make runs` | every model target run (clipping, cancellation error, mirror, gain settling, steady case, hot carrier) |
 
 Build stages rerun only when the content of their inputs changes.
