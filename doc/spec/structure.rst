@@ -352,6 +352,124 @@ change for timing as described above.
      - 6,464
      - 6,464
 
+Changes in release 2.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 keeps the arithmetic and rebuilds the units that limited timing or took the most
+logic for their work. The datapath control loads the filterbank's map from the shadow
+registers and drops its second committed copy of the bins, which saves 310 flip-flops and 367
+LUT4. The frame assembler records each bin's winning lane one-hot in one set of records for
+both frame buffers, after dropping a lane that a higher lane of its word overrides, which takes
+426 LUT4 and 80 flip-flops out of the filterbank. The gain controller's operand registers are
+steered by step flags (125 LUT4 fewer and 21 flip-flops more in the slot gain, with the
+host-first read order). The lane aligner's registered later match adds 60 flip-flops to the
+link receiver. The alarm pin and the fault bits of ERROR add a few cells to the top level and
+the register block. The block RAM and multiplier counts do not change. The image is 954 LUT4
+and 285 flip-flops smaller. Small moves in units that did not change (the output chain, the
+cancellation stages) come from synthesis.
+
+.. list-table:: Resources per unit in the image, release 2.0 (commit 9cc31ae) and release 2.1 (commit 2594f8d, run U39), packed
+   :header-rows: 1
+
+   * - Unit
+     - LUT4, 2.0
+     - LUT4, 2.1
+     - Flip-flops, 2.0
+     - Flip-flops, 2.1
+     - DP16KD
+     - MULT18X18D
+   * - ``u_filterbank``
+     - 18,789
+     - 18,363
+     - 7,984
+     - 7,904
+     - 30
+     - 70
+   * - ``g_stage[0]``
+     - 8,637
+     - 8,635
+     - 8,094
+     - 8,094
+     - 9
+     - 12
+   * - ``g_stage[1]``
+     - 8,715
+     - 8,734
+     - 8,051
+     - 8,051
+     - 9
+     - 12
+   * - ``u_output_chain``
+     - 6,498
+     - 6,416
+     - 6,464
+     - 6,464
+     - 0
+     - 6
+   * - ``u_slot_gain``
+     - 7,004
+     - 6,879
+     - 4,459
+     - 4,480
+     - 12
+     - 12
+   * - ``u_link_rx``
+     - 2,893
+     - 2,885
+     - 3,106
+     - 3,166
+     - 3
+     - 0
+   * - ``u_regs``
+     - 2,158
+     - 2,081
+     - 751
+     - 757
+     - 0
+     - 0
+   * - ``u_pulse_builder``
+     - 1,469
+     - 1,468
+     - 678
+     - 679
+     - 3
+     - 2
+   * - ``u_dp_control``
+     - 1,059
+     - 692
+     - 865
+     - 555
+     - 0
+     - 0
+   * - ``u_readback``
+     - 643
+     - 648
+     - 772
+     - 772
+     - 0
+     - 0
+   * - ``u_timebase``
+     - 454
+     - 456
+     - 533
+     - 534
+     - 0
+     - 0
+   * - ``u_dac_fifo``
+     - 306
+     - 308
+     - 480
+     - 482
+     - 0
+     - 0
+   * - total
+     - 60,763
+     - 59,809
+     - 44,495
+     - 44,210
+     - 125
+     - 114
+
 Floorplan
 ---------
 
