@@ -5,7 +5,7 @@ grade 7, package CABGA554. It receives up to 52 slot streams over a 20-lane LVDS
 slot's gain from its own power detector, combines the slots in a 64-channel polyphase synthesis
 filterbank, cancels composite peaks with pulses held in RAM and feeds the cancellation error
 back into the slot gains, interpolates to a real IF and drives a 16-bit LVDS DAC at
-491.52 MS/s. Release 1 enables 48 slots, and release 2.0, the field upgrade, all 52.
+491.52 MS/s. Release 1 enables 48 slots, and release 2.1, the field upgrade image, all 52.
 
 ## Layout
 
@@ -79,11 +79,11 @@ Build stages rerun only when the content of their inputs changes.
 
 ## Field upgrade to 52 slots
 
-Release 2.0 enables slots 48 to 51, which the link frame has always carried. You load the 2.0
-bitstream, configure the image as before, and then add the four slots with one commit, which
-you can make in mid-traffic.
+Release 2.1 is the field upgrade image. It enables slots 48 to 51, which the link frame has
+always carried. You load the 2.1 bitstream, configure the image as before, and then add the
+four slots with one commit, which you can make in mid-traffic.
 
-1. Read ID (0x0000) and BUILD (0x0001). The 2.0 image reads 0x1FA90001 and 52. An image of
+1. Read ID (0x0000) and BUILD (0x0001). The 2.1 image reads 0x1FA90001 and 52. An image of
    release 1 reads 48, and keeps the enables of slots 48 to 51 at 0 whatever you write.
 2. For each new slot `s` from 48 to 51, write SLOT_TARGET[s] (0x0140 + s), in manual gain mode
    SLOT_GAIN[s] (0x0180 + s), and then SLOT_CONFIG[s] (0x0100 + s) with bit 31 set and a bin
@@ -94,18 +94,26 @@ you can make in mid-traffic.
    reads 0. The new map, enables and targets take effect together at a gain update, as for any
    commit (Interface, Configuration commit).
 4. Read ERROR (0x0010). Bit 0 set means that a shadow write came during a pending commit and
-   was refused, and bit 1 that a bin was out of range. Clear it by writing the bits back.
+   was refused, and bit 1 that a bin was out of range. Bits 4 to 6 report a slot FIFO
+   underflow, a DAC FIFO fault and a late or out-of-order datapath step (Interface, Registers).
+   Clear the bits by writing them back. The alarm pin `status[3]` is high while any bit is
+   set.
 5. Read SLOT_CONFIG[48] to SLOT_CONFIG[51]. Each must read bit 31 as 1 with the bin that you
    wrote. SLOT_POWER[s] (0x01C0 + s) of a new slot then gives its input power over the last
    complete block, and SLOT_GAIN[s] its gain in force.
 
-To take the four slots out again, write their SLOT_CONFIG with bit 31 clear and commit. With
-slots 48 to 51 disabled the 2.0 image gives the DAC output of release 1.1 bit for bit in every
-top-level case (`make identity`), except where release 1.1 is wrong against the model: a manual
-commit that changes the enable or bin of a slot from 18 up, which release 1.1 applies one
-period early to that slot (design review row 48). Release 1.0 differs from 1.1, and so from
-2.0, after a board reset and at a commit before the first gain update (design review rows 40,
-41 and 50).
+To take the four slots out again, write their SLOT_CONFIG with bit 31 clear and commit.
+
+In every top-level case the 2.1 image gives the DAC output of the release 2.0 candidate bit for
+bit (`make identity`), with two exceptions. In `agc_commit_mode_switch` the candidate switches
+its slot map inside a period and stops, which 2.1 fixes (design review row 52). In
+`reset_control` the lanes come into frame 7 frames later after a control reset, because the
+commit acknowledge now waits for the filterbank's map load, and both images match the model
+(design review row 61). With slots 48 to 51 disabled the 2.0 candidate gave the DAC output of
+release 1.1 bit for bit, except where release 1.1 is wrong against the model: a manual commit
+that changes the enable or bin of a slot from 18 up, which release 1.1 applies one period early
+(design review row 48). Release 1.0 differs from 1.1 after a board reset and at a commit before
+the first gain update (design review rows 40, 41 and 50).
 
 ## Status
 
