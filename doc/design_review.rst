@@ -847,11 +847,14 @@ covering check exists and what it showed.
        for the first update of the next alignment
      - ``agc_commit_loss_apply`` with the testbench setting ``commit_in_outage``, which requires
        the planned commit's bank swap between the loss and the return, in CI as
-       ``top-agc-commit-loss-apply``. A copy of ``agc_commit_loss`` with the setting passes (swap at 606.555 us, outage 606.254 to
-       659.558 us)
+       ``top-agc-commit-loss-apply``, a known miss. A copy of ``agc_commit_loss`` with the
+       setting passes (swap at 606.555 us, outage 606.254 to 659.558 us)
      - open. The case fails on the setting only (swap at 1,012.61 us against an outage from
        690.91 to 744.18 us). Its DAC pins equal the model in all four windows and its 48
-       SLOT_GAIN reads match, because the commit changes only the bin of disabled slot 40
+       SLOT_GAIN reads match, because the commit changes only the bin of disabled slot 40. The
+       suggested fix (commit bbd6d1c, with the model in 8b42eaa) passed ``make test`` with the
+       case, but its netlist missed the release rule in run U40 (the committed seed diverged in
+       router2 and seed 2 missed clk_dp), so it was taken back in commit e60e5ed
    * - 55
      - The host's gain read goes ahead of threshold work since commit 44ddfd0, and
        ``gain-readback-manual`` answers 4,719 reads within 14 clk_dp cycles with 52 staged

@@ -49,8 +49,8 @@ nets with two drivers and for kept register copies, the floorplan applied to the
 small routed cases (`tests/cases/timing_small`, `tests/cases/hold_planted`), the placement dump
 that every place and route run writes before routing (`flow/dump_check.sh`), a one-sample
 difference planted in a copy of the RTL that the comparison with release 2.0 must find, and
-three planted bugs that the checks must catch. One check, `timebase-aborts`, is a known miss,
-listed under Known issues.
+three planted bugs that the checks must catch. Two checks, `top-agc-commit-loss-apply` and
+`timebase-aborts`, are known misses, listed under Known issues.
 
 The FPGA tools must be on the path: Yosys with `read_slang` built in, nextpnr-ecp5 with the
 Trellis database, ecppack, Verilator 5.046 and Icarus Verilog. `.ci/run` checks them, installs
@@ -174,6 +174,13 @@ tools, found by a run, a probe or by reasoning.
 
 ### Faults of the image
 
+- A commit in automatic gain mode that has passed its block end waits in `WAIT_APPLY` through a
+  whole loss, and switches at the first gain update of the next alignment (268 us after the
+  return in `agc_commit_loss_apply`), while CONTROL[0] reads 1 and every shadow write is
+  refused. The same commit switches in the outage when the loss comes before its block end.
+  `top-agc-commit-loss-apply` stays in CI as a known miss. A fix that lets `WAIT_APPLY` go back
+  to `BUILD` passed `make test`, but its netlist missed the release rule in run U40 and was
+  taken back (design review row 54).
 - The read start window of the timebase can still fire for up to about ten clk_ts cycles after
   the cause of an abort (a dropped request or a slip), until the clk_dp state and its
   synchronized level clear the windows. Only the `dp_start` window is gated by the clk_dp
