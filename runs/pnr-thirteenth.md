@@ -63,3 +63,31 @@ seeds. The margin is still small: seed 4 keeps 0.22 ns on clk_dp and 0.17 ns on 
 Seed 3's clk_dp limit runs from the read-back's slot location through the gain table's lookup
 select into a gain lane, the select that the host-first read order changed. The placement of seed 1 is in
 `pnr-thirteenth-u39s1.png`.
+
+## Run U40 (commit 02e156c)
+
+A reading of the release 2.1 changes (design review row 54) found that a commit which has
+passed its block end waits through a whole loss. The fix lets `WAIT_APPLY` go back to `BUILD`
+when the switch-at-once flag rises, and adds one LUT4 to the datapath control in synthesis
+(291 against 290 alone). The netlist is new (MD5 fc17bc067e71a9824b893730bf47a3a8), so every
+seed is a new placement.
+
+| Seed | Router2 iterations | clk_ts | clk_link | clk_dac | clk_dp | clk_ctl | Hold |
+|---|---|---|---|---|---|---|---|
+| 1 | diverged: 173 wires overused at iteration 52, 4,079 at 94, stopped | | | | 76.02 (placer) | | |
+| 2 | 73 | 297.97 | 143.31 | 138.31 | **77.26** | 68.53 | met |
+| 3 | 87 | 274.12 | 144.70 | 157.33 | 84.94 | 72.63 | met, 0 problems |
+| 4 | 63 | 284.17 | 125.17 | 139.18 | 83.80 | 68.26 | met, 0 problems |
+
+The committed seed did not route, so the release rule was missed. Seed 2's limit is a route of
+7.69 ns from the capture buffer's trigger logic into one capture RAM's write enable, a unit
+that the floorplan leaves free and that the fix does not touch:
+
+```
+seed 2: clk_dp -0.74 ns  u_capture.tap_after_dp -> write_enable -> g_lane[2].g_slice[4] WEA
+```
+
+Neither limit lies in the changed logic. They show how little room the image has: one LUT4 more
+moved the committed seed from 68 router2 iterations to divergence. The fix was taken back in
+commit e60e5ed, so the release keeps the netlist of run U39, and `agc_commit_loss_apply` stays
+a known miss (design review row 54). The placement of seed 2 is in `pnr-thirteenth-u40s2.png`.
