@@ -206,3 +206,8 @@ That counter has only a synchronous `clk_dac` reset, so it is taken only outside
 as the error flag was. `make fourstate` in the working tree of commit 940ba7c, not on a clean
 clone, passed: 9 passed, 0 failed in 555 s, no unknown value on `status`. `status[3]` rose at
 the end of the cut link (status 1001 at 260 us).
+
+## Release 2.1 (the netlist of run U39)
+
+`make fourstate` on a clean clone of commit 0dec541, whose RTL is that of run U39, passed: 9
+passed, 0 failed in 713 s, with other runs on the machine.

@@ -149,3 +149,19 @@ output chain raises its schedule error at every start gave `status[3] alarm rose
 the output went down at the end, ERROR[6:4] reads 100`. `make top-long` and `make capture-full`
 were not run for this change.
 
+
+## Release 2.1 (the netlist of run U39)
+
+Each target ran on its own clean clone of a commit whose RTL is that of run U39 (commit
+2594f8d): `make full` on commit 939ae84, the others on commit 0dec541.
+
+| Target | Result |
+|---|---|
+| `make full` | both cases pass, as below |
+| `make top-long` | `top-long: 0 of 6 cases failed`, `agc_auto52_long` with 156 of 156 SLOT_GAIN reads |
+| `make capture-full` | pass, 37 passed, 0 failed, 912 s of simulation, 1,000 s in all |
+
+| Case | Result | Link | DAC samples compared | Slot FIFO overflows / underflows | Alarm | ERROR | CLIP_EVEN / CLIP_ODD (model) | Checks |
+|---|---|---|---|---|---|---|---|---|
+| slots48_long | pass | 1,011 us | 496,960 of 496,960 | 0 / 0 | no rise in the stream, high after its end | 0x0 | not read | 23 passed, 0 failed |
+| slots52_long | pass | 1,011 us | 496,960 of 496,960 | 0 / 0 | no rise in the stream, high after its end | 0x0 | 0 / 0 (0 / 0) | 32 passed, 0 failed |

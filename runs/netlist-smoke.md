@@ -101,3 +101,10 @@ than before is the BUILD read, which now expects 52.
 CI had synthesized from the same RTL (commit 0675d66), passed: 15 passed, 0 failed, 591 s
 without synthesis. `status[3]` rose with the fall of `status[2]` at the end of the link
 (269.519 us) and not before.
+
+## Release 2.1 (run U39)
+
+`make netlist` on a clean clone of commit 0dec541 passed: 21 passed, 0 failed, with synthesis.
+Its netlist is byte for byte that of run U39 (MD5 eab78538ebbc4e90c7d1f4d8a2dea1c4), the place
+and route run of release 2.1. The six checks added since 9cc31ae are those of the four status pins, the rise of `status[2]`
+and the time the pins were watched after the end of the stream.
