@@ -117,27 +117,31 @@ the first gain update (design review rows 40, 41 and 50).
 
 ## Status
 
-Release 2.0, the field upgrade to 52 slots, is not closed: the release target was not met.
-Its candidate is commit 9cc31ae, with BUILD at 52, the commit map fix of design review row 48
-and, for timing, the generators' tap RAMs without collision logic and the link receiver's
-registered bad-frame clear. The best of five release runs on clean clones (run U36,
-`runs/pnr-twelfth.md`) met every clock with hold on the committed seed 1 (clk_dp 84.95 MHz),
-every crossing within its bound, and packed the bitstream, but no other seed met every clock.
-Seed 4 missed clk_dp by 0.043 ns and clk_ts by 0.268 ns. Every other release run of the
-candidate passed on clean clones of it or of a commit with the same netlist: `make full` at 48
-and 52 slots, `make top-long` with the 52-slot long case, `make capture-full`, `make
-fourstate`, `make netlist`, coverage and `make identity`, which shows the DAC output of
-release 1.1 bit for bit with slots 48 to 51 off, except in the cases where release 1.1 is wrong
-against the model (design review row 48). The pins, clocks, constraints and floorplan
-are those of release 1.1, and the upgrade grows the slot gain by 0.4% and the register block by
-2.5% in the image (Specification, RTL structure, Growth in release 2.0).
+Release 2.1 is the field upgrade image: commit 2594f8d, with BUILD at 52. Its release target
+(run U39, `runs/pnr-thirteenth.md`) met every clock with hold on all four seeds on a clean clone
+(clk_dp 87.10, 88.05, 84.51 and 83.42 MHz against 81.92), with every crossing and timed net
+within its bound, no violation from `timing_paths.py --early-hold`, and every bitstream packed.
+Against the 2.0 candidate it fixes the switch of a waiting commit inside a period (design review
+row 52), the manual gain mode read-back that could miss its time-out, and the alarm pin, which now
+follows the interface with new fault bits in ERROR (row 51). It rebuilds the gain controller's
+operand selection, the frame assembler's bin records and the datapath control's map copy, and
+takes up again the registered later match and the builder's delayed clear of runs U37 and U38. The
+image is 954 LUT4 and 285 flip-flops smaller (Specification, RTL structure, Changes in release
+2.1). The pins, clocks, constraints and floorplan are those of release 1.1.
 
-Release 1.1, commit 5e69071, stays the last closed release: its release target (run U32,
-`runs/pnr-eleventh.md`) met every clock with hold on the committed seed 1 and on seeds 3 and 4.
-The commits after the candidate change the documents, run records and check scripts, and add
-and take back the timing changes of runs U37 and U38, so their synthesis gives the netlist of
-run U36 (MD5 3bc2110249c7926459bee122cfbd657b). Two CI
-checks are known misses, and the known issues list every open item.
+Every release run passed on clean clones of commits whose netlist is byte for byte that of run
+U39 (MD5 eab78538ebbc4e90c7d1f4d8a2dea1c4): `make full` at 48 and 52 slots, `make top-long`,
+`make capture-full`, `make fourstate`, `make netlist`, coverage of 97.2%, and `make identity`,
+which shows the DAC output of the 2.0 candidate bit for bit except in the fixed case and in
+`reset_control` (design review row 61). A fix of design review row 54 was taken back after its
+netlist missed the release rule (run U40). The commits after 2594f8d change the testbench, the
+checks, the documents and the run records, and take that fix in and out again, so their
+synthesis gives the netlist of run U39. Two CI checks are known misses, and the known issues
+list every open item.
+
+Release 1.1, commit 5e69071, was the last release before: its release target (run U32,
+`runs/pnr-eleventh.md`) met every clock with hold on seeds 1, 3 and 4. The 2.0 candidate, commit
+9cc31ae, met the committed seed only (run U36, `runs/pnr-twelfth.md`).
 
 Figures come from the run records in `runs/`; each names its command and commit.
 
@@ -149,22 +153,22 @@ Figures come from the run records in `runs/`; each names its command and commit.
 | Steady case backoff (model) | none | 0 in 30 ms | met |
 | Hot carrier (model) | others at most 3%, clipping below 1e-6 | 0.77%, 0 clipped | met |
 | Mirror rejection (model) | 70.5 dB derived | 75.4 dB at the band edge | met |
-| RTL against the model, top level | bit for bit | every top-level case in CI passes in `.ci/run` with an empty HOME on a clean clone of commit c66f32c, whose netlist is that of run U36 (89 passed, 0 failed, 387 s, two known misses, `gain-readback-manual`, which is not a top-level case, and `top-agc-commit-mode-switch`, design review row 52): link, loss, reset (board reset included), drift, LANE_DELAY, commit, commit map timing, automatic gain (pins and SLOT_GAIN read-back), capture and statistics cases, at 48 and 52 slots | met, except the known miss |
-| RTL against the model, 52 slots | bit for bit | `slots52`, `agc_auto52`, `agc_hot52` (slot 48 hot with the feedback), `commit_enable52` and `commit_disable52` (slots 48 to 51 enabled and disabled by a commit in mid-traffic), the three loss cases at 52 slots, `stats_clip52`, `slots52_off`, `agc_off52` and the commit map cases pass in CI; `slots52_long` and `agc_auto52_long` on clean clones of 9cc31ae (`runs/slots52-cases.md`, `runs/full-length.md`) | met |
-| Automatic gain at full size | bit for bit, default AGC block | the five 48-slot `agc_*_long` cases and `agc_auto52_long` of `make top-long` pass on a clean clone of commit 9cc31ae (`top-long: 0 of 6 cases failed`, `runs/full-length.md`) | met |
-| Capture of 24,576 samples | every sample equal to the model | `make capture-full` passes on a clean clone of commit 9cc31ae (632 s of simulation, `runs/full-length.md`) | met |
-| Bit identity with release 1.1, slots 48 to 51 off | every DAC sample and its tick equal in every top-level case | 45 cases identical against the RTL of tag `release-1.1`, among them `slots52_off` and `agc_off52` with slots 48 to 51 on the link and off; 3 known differences (`commit_bin_swap` and its two copies), where release 1.1 fails against the model (design review row 48); 17 not run (`make identity` on a clean clone of c834be7, `runs/identity.md`) | met in RTL simulation, except the fault that release 1.1 has |
-| Full-length run | 48 and 52 slots at full load, no FIFO overflow or underflow | `slots48_long` and `slots52_long`, 1.0 ms of link each, 496,960 DAC samples equal, 0 overflows, 0 underflows, no alarm rise, on a clean clone of commit 9cc31ae (`runs/full-length.md`) | met (manual gain) |
-| Fixed latency | 2,300 ticks (4.68 us), same to one tick after every reset | 2,300 after each of the seven alignments of `latency_sweep` and the three of `resets` in the clean-clone CI run of commit 01a77dd; 2,301 on one alignment of each at earlier commits (see known issues) | met to one tick |
-| Loss to zero output | 983 ticks (2 us) | 846 ticks (one lane), 528 (all lanes), 276 (clock) in the clean-clone CI run of commit 01a77dd | met |
+| RTL against the model, top level | bit for bit | every top-level case in CI passes in `make test` on a clean clone of commit ba9c32d, whose netlist is that of run U39 (96 passed, 0 failed, 492 s, two known misses, `top-agc-commit-loss-apply`, design review row 54, and `timebase-aborts`, which is not a top-level case), with the four status pins judged against the interface in every case: link, loss, reset (board reset included), drift, LANE_DELAY, commit, commit map and enable timing, a mode change during a commit, a loss during a commit, automatic gain (pins and SLOT_GAIN read-back), read-back during threshold work, capture and statistics cases, at 48 and 52 slots. The CI run of the landed head is named below | met, except the known miss |
+| RTL against the model, 52 slots | bit for bit | `slots52`, `agc_auto52`, `agc_hot52` (slot 48 hot with the feedback, now with the clip counters and CANCEL_ENERGY against the model), `commit_enable52`, `commit_enable52_gain` (an enable one period early or late fails it) and `commit_disable52`, `readback_threshold52`, the three loss cases at 52 slots, `stats_clip52`, `slots52_off`, `agc_off52` and the commit map cases pass in CI; `slots52_long` and `agc_auto52_long` on clean clones with the RTL of run U39 (`runs/full-length.md`) | met |
+| Automatic gain at full size | bit for bit, default AGC block | the five 48-slot `agc_*_long` cases and `agc_auto52_long` of `make top-long` pass on a clean clone of commit 0dec541, whose RTL is that of run U39 (`top-long: 0 of 6 cases failed`, `runs/full-length.md`) | met |
+| Capture of 24,576 samples | every sample equal to the model | `make capture-full` passes on a clean clone of commit 0dec541 (37 passed, 0 failed, 912 s of simulation, `runs/full-length.md`) | met |
+| Bit identity with the release 2.0 candidate | every DAC sample and its tick equal in every top-level case, except where this release fixes a fault | 66 cases identical against the RTL of the 2.0 candidate (commit 9cc31ae); 1 known difference, `agc_commit_mode_switch`, where the candidate stops on the slot map assertion (design review row 52); 1 accepted difference, `reset_control`, which realigns 7 frames later after a control reset and matches the model in both trees (row 61); 66 candidate runs fail only checks of faults fixed here (alarm pin, fault bits, manual read-back); 1 not run, the known miss `agc_commit_loss_apply` (`make identity` on a clean clone of commit ba9c32d, `runs/identity.md`) | met in RTL simulation, with one accepted difference |
+| Full-length run | 48 and 52 slots at full load, no FIFO overflow or underflow | `slots48_long` and `slots52_long`, 1.0 ms of link each, 496,960 DAC samples equal, 0 overflows, 0 underflows, no alarm rise in the stream and the alarm high after its end, ERROR 0x0, on a clean clone of commit 939ae84, whose RTL is that of run U39 (`runs/full-length.md`) | met (manual gain) |
+| Fixed latency | 2,300 ticks (4.68 us), same to one tick after every reset | 2,300 after each of the seven alignments of `latency_sweep` and the three of `resets` in `make test` on a clean clone of commit ba9c32d; 2,301 on one alignment of each at earlier commits (see known issues) | met to one tick |
+| Loss to zero output | 983 ticks (2 us) | 846 ticks (one lane), 528 (all lanes), 276 (clock) in `make test` on a clean clone of commit ba9c32d | met |
 | No corrupt sample at the DAC pins after a loss | none above the model's envelope | none in the loss cases | met |
-| Line coverage | 90% of the RTL lines | 97.0% (3,434 of 3,541) over the 43 RTL files of the image on a clean clone of commit c834be7, whose RTL is that of the candidate (`runs/coverage.md`); `rtl/fb/polyphase.sv` 82.3% and `rtl/link/frame_hold.sv` 59.1%; `capture_full` left out (12 minutes alone), and the known miss `agc_commit_mode_switch` writes no coverage data because it stops on an assertion | met |
-| Smoke test on the synthesized netlist | bit for bit | passes on the netlist of commit 9cc31ae, byte for byte that of run U36, 15 passed, 0 failed (`runs/netlist-smoke.md`) | met |
-| Four-state run, no unknown control output after reset | none | none on `status`, `spi_miso`, `dac_dci`, `dac_d` or a domain reset, and FRAMING_LOSSES reads 0, 9 passed, 0 failed (`make fourstate` on a clean clone of commit 9cc31ae, 357 s, `runs/fourstate.md`) | met |
-| Place and route of the whole image | every clock met, hold too, on the committed seed and one of three others | release 2.0: run U36, release target on a clean clone of commit 9cc31ae: seed 1 met every clock (clk_dp 84.95, clk_link 132.59, clk_dac 153.23, clk_ts 253.49, clk_ctl 74.70 MHz) with hold (least slack 0.37 ns, 0.36 ns with the least delays) and no problem from `pnr_report.py`; seed 2 missed clk_link (100.17 MHz), seed 3 clk_link and clk_dp (114.30 and 71.95 MHz) and seed 4 clk_dp and clk_ts (81.63 and 230.57 MHz); runs U34, U35, U37 and U38 met no seed, seed 4 only, no seed and none of seeds 1 and 2 (`runs/pnr-twelfth.md`). Release 1.1: run U32 met seeds 1, 3 and 4 (`runs/pnr-eleventh.md`) | not met for 2.0 (committed seed only); met for 1.1 |
-| Crossings in the routed delays | every crossing listed, synchronized and within its bound | every crossing and timed net within its bound on seed 1 of run U36, and the arming levels into clk_dp at 3.73 ns against their bound of 12.2 ns (`scripts/pnr_report.py`) | met on the passing seed |
-| Units alone (out of context) | a third above their clock | slot gain at 52 slots 119.01 and 140.88 MHz against 110 (`runs/ooc-slot_gain.md`); cancellation stage 121.36 MHz and pulse builder 118.29 MHz against 110 and link receiver clk_link 176.62 MHz against 165, seed 1 at commit 9cc31ae (`runs/ooc-pc_stage.md`, `runs/ooc-link_rx.md`); filterbank 125.57 and 120.88 MHz against 110, timebase clk_ts 351.74 to 370.10 MHz against 330 and DAC FIFO with transmitter 214.64 and 220.85 MHz against 165 at earlier commits (`runs/ooc-*.md`); the datapath control's map copy was not run out of context | met where run |
-| Growth of the upgrade | under a tenth in gain state, slot mapping and pulse tables | in the image, slot gain +26 LUT4 and +16 flip-flops (0.4%), register block +52 LUT4 (2.5%), pulse builder none; the datapath control's map copy of the row 48 fix adds 367 LUT4 and 364 flip-flops, more than a tenth of that unit (Specification, RTL structure, Growth in release 2.0) | met for the upgrade; the fix is explained |
+| Line coverage | 90% of the RTL lines | 97.2% (3,487 of 3,589) over the 43 RTL files of the image on a clean clone of commit 0dec541, whose RTL is that of run U39 (`runs/coverage.md`); `rtl/fb/polyphase.sv` 82.3% and `rtl/link/frame_hold.sv` 59.1%, whose uncovered lines are elaboration-time functions except the polyphase filter's saturation, which no case reaches (`runs/coverage-low-files.md`); `capture_full` left out (12 minutes alone) | met |
+| Smoke test on the synthesized netlist | bit for bit | passes on the netlist of run U39 (MD5 eab78538…) on a clean clone of commit 0dec541, 21 passed, 0 failed (`runs/netlist-smoke.md`) | met |
+| Four-state run, no unknown control output after reset | none | none on `status`, `spi_miso`, `dac_dci`, `dac_d` or a domain reset, and FRAMING_LOSSES reads 0, 9 passed, 0 failed (`make fourstate` on a clean clone of commit 0dec541, 713 s, `runs/fourstate.md`) | met |
+| Place and route of the whole image | every clock met, hold and early hold too, on the committed seed and at least two of three others | run U39, release target on a clean clone of commit 2594f8d: all four seeds met every clock with hold (clk_dp 87.10, 88.05, 84.51, 83.42; clk_link 128.97, 139.78, 127.21, 125.52; clk_ts at least 269.54; clk_dac at least 134.35; clk_ctl at least 74.94 MHz), least hold slack 0.24 ns (0.23 ns with the least delays), router2 51 to 72 iterations, 0 problems from `pnr_report.py` and `timing_paths.py --early-hold` (`runs/pnr-thirteenth.md`). Run U40, with the fix of design review row 54, missed the committed seed and was taken back | met |
+| Crossings in the routed delays | every crossing listed, synchronized and within its bound | every crossing and timed net within its bound on all four seeds of run U39, the status levels and fault flags into clk_ctl included (`scripts/pnr_report.py`) | met |
+| Units alone (out of context) | a third above their clock | at the RTL of release 2.1: slot gain 138.60 and 139.14 MHz against 110 (`runs/ooc-slot_gain.md`); filterbank with the new frame assembler 133.26, 133.51, 131.49 and 128.83 MHz against 110 (`runs/ooc-filterbank.md`); link receiver clk_link 176.77 and 180.90 MHz against 165; cancellation stage 121.36 and 120.02 and pulse builder 114.52 and 114.90 MHz against 110; DAC FIFO with transmitter clk_dac 205.13 and 187.09 MHz against 165 (`runs/ooc-link_rx.md`, `runs/ooc-pc_stage.md`, `runs/ooc-output.md`); timebase clk_ts 370.92, 365.63 and 337.27 MHz on seeds 1, 2 and 4 and 329.38 MHz on seed 3 against 330 (`runs/ooc-timebase.md`); output chain at earlier commits; the datapath control and the register block were not run alone | met where run, except the timebase's seed 3 |
+| Growth of the upgrade | under a tenth in gain state, slot mapping and pulse tables | in release 2.0, slot gain +26 LUT4 and +16 flip-flops (0.4%), register block +52 LUT4 (2.5%), pulse builder none; release 2.1 is 954 LUT4 and 285 flip-flops smaller than the 2.0 candidate (Specification, RTL structure, Growth in release 2.0 and Changes in release 2.1) | met |
 | Same pins, clocks and floorplan | those of release 1.1 | `constraints/` and `flow/floorplan.py` unchanged from tag `release-1.1` (`git diff release-1.1 -- constraints flow/floorplan.py` is empty) | met |
 
 ## Known issues
@@ -267,7 +271,11 @@ tools, found by a run, a probe or by reasoning.
 
 ### Missed targets
 
-@@RELEASE@@
+- The clock margin stays small. Run U39 met every clock on all four seeds, but seed 4 kept
+  0.22 ns on clk_dp and 0.17 ns on clk_link. Run U40, one LUT4 more in the datapath control for
+  the fix of design review row 54, sent the committed seed into router2 divergence and gave
+  seed 2 a route of 7.69 ns into a capture RAM's write enable (clk_dp 77.26 MHz), so the fix
+  could not land (`runs/pnr-thirteenth.md`). The capture buffer has no floorplan box.
 - The clock margin is small in release 1.1 as well. Its release target met every clock on
   seeds 1, 3 and 4 of run U32, but seed 2 missed clk_dp (78.18 MHz) in the slot gain's lane
   multiplier operand and from the datapath control into the pulse builder. The netlists before
@@ -344,7 +352,14 @@ tools, found by a run, a probe or by reasoning.
   `BL = 3`) in manual gain mode as well, where a commit takes 700 periods (91 us), so a manual
   commit that is late by up to about 540 us still passes it. The first commit of every case
   reads CONTROL[0] as 0 after about 100 us.
-@@IDENTITY@@
+- The bit identity with the release 2.0 candidate is shown in RTL simulation at the DAC pins.
+  Read-backs, captures and status pins are not compared between the two trees. The candidate
+  fails checks of the faults fixed since (the alarm pin, the fault bits, the manual read-back,
+  the commit in an outage), and `make identity` forgives those by the text of the failed check
+  (`RELEASE_CHECK_FAILURES`), so a new check whose text matches would be forgiven as well. With a
+  one-bit change planted in the release side of release 1.1, five cases still passed their own
+  checks, because the changed sample fell in an envelope window after a domain reset
+  (`runs/identity.md`).
 - CLIP_EVEN and CLIP_ODD saturate at 0xFFFFFFFF, which only the statistics and read-back
   testbench reaches, by forcing the counters near the limit. No top-level case comes near it.
   The out-of-context script of the DAC path leaves the transmitter's new `clip_counted` output

@@ -170,3 +170,27 @@ Run with `smoke` listed as a known difference, the script printed the failure bu
 exit 0. It now counts such a case as differing, and the same run ends with `0 identical, 0
 known differences, 1 differing` and exit 1. `scripts/identity.py commit_bin_swap smoke` then
 gave `1 identical, 1 known differences, 0 differing` and exit 0.
+
+## Release 2.1 against the release 2.0 candidate
+
+From release 2.1 on, `make identity` compares with the RTL of the 2.0 candidate (tag
+`release-2.0-candidate`, commit 9cc31ae, BUILD 52) and runs every top-level case. `make
+identity` on a clean clone of commit ba9c32d, whose netlist is that of run U39, 4 runs at a
+time, with other runs on the machine:
+
+```
+not run: agc_commit_loss_apply, a known miss of this tree (design review row 54)
+identity: 68 cases, 4 runs at a time
+known difference: agc_commit_mode_switch: ... the 2.0 candidate stops on the slot map assertion (design review row 52)
+accepted difference: reset_control: the commit acknowledge waits for the filterbank's map load, ... (design review row 61)
+runs: 69 of 136 passed their own checks, 66 release-2.0-candidate runs failed only checks of faults fixed here, and 1 release-2.0-candidate runs of known differences failed as required
+identity: 66 identical, 1 known differences, 1 accepted differences, 0 differing, 0 incomplete, 1 not run, in 969 s
+```
+
+The candidate's runs fail the alarm pin check in every case, and in `readback_threshold52` also
+the ERROR and SLOT_GAIN read checks, which the faults fixed here explain. A first run at commit
+0dec541 found `reset_control` differing from tick 119,526 on with both runs passing against the
+model. Copies of the tree with the candidate's `dp_control.sv` and with its `lane_aligner.sv`
+traced it to the later commit acknowledge (design review row 61), and the script then took the
+case as an accepted difference, which must differ with both runs passing. Listing the identical
+`smoke` as an accepted difference in a scratch copy of the script made it fail.
