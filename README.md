@@ -210,7 +210,9 @@ tools, found by a run, a probe or by reasoning.
 - The acknowledge of a commit now waits for the filterbank's map load, so CONTROL[0] falls about
   6 clk_dp cycles later than in release 2.0. A host that writes a shadow register without
   polling could otherwise reach the shadow map about 49 ns after a switch, before the map load
-  at about 73 ns. No check looks at the later fall.
+  at about 73 ns. No check looks at the later fall. After a control reset the lanes start their
+  hunt from the host's first commit, so `reset_control` comes into frame 7 frames later than on
+  the 2.0 candidate, which the model follows (design review row 61).
 - In automatic gain mode a SLOT_GAIN or SLOT_POWER read still answers in up to 21 clk_dp
   cycles against the 21 that the dummy bits leave at 15 MHz, because the controller's fetch keeps
   priority at the block memory. With host reads back to back, about 20 times faster than the SPI
