@@ -701,7 +701,10 @@ covering check exists and what it showed.
        aligner's later match U34 seed 2 and U36 seeds 2 and 3. Run U37 (efc1973) formed the
        later match from registers and met clk_link on every seed, but missed clk_dp on every
        seed, and was taken back, as was U38 (9f584ef), which added the builder's delayed clear
-       of row 53 and missed on seeds 1 and 2. The controller decode was not changed
+       of row 53 and missed on seeds 1 and 2. The controller decode was not changed in 2.0.
+       Release 2.1 steers the controller's operand registers by step flags and takes up the
+       changes of U37 and U38 again, and run U39 (commit 2594f8d) met every clock with hold and
+       early hold on all four seeds (thirteenth place and route record)
    * - 48
      - Manual gain mode, a commit in mid-traffic that changes the enable or the bin of a slot
        from 18 up, which every change of slots 48 to 51 does. ``dp_control`` switches the
