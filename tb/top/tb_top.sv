@@ -770,6 +770,7 @@ module tb_top;
     int address, data;
     logic [31:0] control, value;
     real delay, cycle_ps, start;
+    bit placed;
     longint target, datapath_period;
     int polls;
 
@@ -824,15 +825,8 @@ module tb_top;
       return;
     end
 
-    // Take the SPI host 5 us ahead, which is longer than any read-back transaction.
-    if (start - 5.0e6 > $realtime) #(start - 5.0e6 - $realtime);
-    claim_spi();
-    if (start < $realtime) begin
-      release_spi();
-      check(1'b0, $sformatf("commit not placed: the SPI host was busy until %s after the planned request",
-                            us($realtime - start)));
-      return;
-    end
+    claim_spi_ahead(start, "commit not placed", "the planned request", placed);
+    if (!placed) return;
 
     // request the commit, then wait for it
     #(start - $realtime);
@@ -908,6 +902,20 @@ module tb_top;
   task automatic release_spi();
     spi_claimed = 1'b0;
     #1;
+  endtask
+
+  // Take the SPI host 5 us ahead of start, which is longer than any read-back transaction,
+  // and fail the placement if another user kept it past start.
+  task automatic claim_spi_ahead(input real start, input string what, input string planned,
+                                 output bit placed);
+    if (start - 5.0e6 > $realtime) #(start - 5.0e6 - $realtime);
+    claim_spi();
+    placed = start >= $realtime;
+    if (!placed) begin
+      release_spi();
+      check(1'b0, $sformatf("%s: the SPI host was busy until %s after %s", what,
+                            us($realtime - start), planned));
+    end
   endtask
 
   // datapath period of the current cycle under an alignment, -1 before its dp_start
@@ -1346,6 +1354,7 @@ module tb_top;
   task automatic mode_write(input plan_write_t item);
     int first;
     real request_delay, early_ps, late_ps, cycle_ps, arrival, start;
+    bit placed;
     longint datapath_period;
 
     if (!$value$plusargs("mode_period_shift=%d", mode_shift)) mode_shift = 0;
@@ -1377,15 +1386,8 @@ module tb_top;
       return;
     end
 
-    // Take the SPI host 5 us ahead, which is longer than any other transaction.
-    if (start - 5.0e6 > $realtime) #(start - 5.0e6 - $realtime);
-    claim_spi();
-    if (start < $realtime) begin
-      release_spi();
-      check(1'b0, $sformatf("gain mode write not placed: the SPI host was busy until %s after the planned start",
-                            us($realtime - start)));
-      return;
-    end
+    claim_spi_ahead(start, "gain mode write not placed", "the planned start", placed);
+    if (!placed) return;
     #(start - $realtime);
     mode_write_ps = $realtime;
     mode_window_ps[0] = mode_write_ps + early_ps;

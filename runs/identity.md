@@ -194,3 +194,5 @@ model. Copies of the tree with the candidate's `dp_control.sv` and with its `lan
 traced it to the later commit acknowledge (design review row 61), and the script then took the
 case as an accepted difference, which must differ with both runs passing. Listing the identical
 `smoke` as an accepted difference in a scratch copy of the script made it fail.
+With the alarm pin's pattern taken out of `RELEASE_CHECK_FAILURES` in a scratch copy, `smoke`
+failed on "release-2.0-candidate fails checks that no fixed fault explains", exit 1.
