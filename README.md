@@ -153,7 +153,7 @@ Figures come from the run records in `runs/`; each names its command and commit.
 | Steady case backoff (model) | none | 0 in 30 ms | met |
 | Hot carrier (model) | others at most 3%, clipping below 1e-6 | 0.77%, 0 clipped | met |
 | Mirror rejection (model) | 70.5 dB derived | 75.4 dB at the band edge | met |
-| RTL against the model, top level | bit for bit | every top-level case in CI passes in `make test` on a clean clone of commit ba9c32d, whose netlist is that of run U39 (96 passed, 0 failed, 492 s, two known misses, `top-agc-commit-loss-apply`, design review row 54, and `timebase-aborts`, which is not a top-level case), with the four status pins judged against the interface in every case: link, loss, reset (board reset included), drift, LANE_DELAY, commit, commit map and enable timing, a mode change during a commit, a loss during a commit, automatic gain (pins and SLOT_GAIN read-back), read-back during threshold work, capture and statistics cases, at 48 and 52 slots; `.ci/run` with an empty HOME on a clean clone of commit 26cb8d4 gave the same, 96 passed, 0 failed, 427 s (the commits after it change only documents) | met, except the known miss |
+| RTL against the model, top level | bit for bit | every top-level case in CI passes in `make test` on a clean clone of commit ba9c32d, whose netlist is that of run U39 (96 passed, 0 failed, 492 s, two known misses, `top-agc-commit-loss-apply`, design review row 54, and `timebase-aborts`, which is not a top-level case), with the four status pins judged against the interface in every case: link, loss, reset (board reset included), drift, LANE_DELAY, commit, commit map and enable timing, a mode change during a commit, a loss during a commit, automatic gain (pins and SLOT_GAIN read-back), read-back during threshold work, capture and statistics cases, at 48 and 52 slots; `.ci/run` with an empty HOME on a clean clone of commit ed3a5bf gave the same, 96 passed, 0 failed, 466 s (the commits after it change only documents) | met, except the known miss |
 | RTL against the model, 52 slots | bit for bit | `slots52`, `agc_auto52`, `agc_hot52` (slot 48 hot with the feedback, now with the clip counters and CANCEL_ENERGY against the model), `commit_enable52`, `commit_enable52_gain` (an enable one period early or late fails it) and `commit_disable52`, `readback_threshold52`, the three loss cases at 52 slots, `stats_clip52`, `slots52_off`, `agc_off52` and the commit map cases pass in CI; `slots52_long` and `agc_auto52_long` on clean clones with the RTL of run U39 (`runs/full-length.md`) | met |
 | Automatic gain at full size | bit for bit, default AGC block | the five 48-slot `agc_*_long` cases and `agc_auto52_long` of `make top-long` pass on a clean clone of commit 0dec541, whose RTL is that of run U39 (`top-long: 0 of 6 cases failed`, `runs/full-length.md`) | met |
 | Capture of 24,576 samples | every sample equal to the model | `make capture-full` passes on a clean clone of commit 0dec541 (37 passed, 0 failed, 912 s of simulation, `runs/full-length.md`) | met |
