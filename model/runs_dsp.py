@@ -212,7 +212,7 @@ def record_header(title, command, seconds):
             f"Commit: {commit_text()}  ",
             f"Run on: {datetime.datetime.now(datetime.timezone.utc).strftime('%Y-%m-%d %H:%M UTC')}, "
             f"wall time {seconds:.0f} s on up to 6 processes  ",
-            f"Tables: K = {tables['K']}, L = {tables['L']}, G = {tables['G']}, T1 = {tables['T1']}, "
+            f"Tables: K = {tables['K']}, KD = {tables['KD']}, L = {tables['L']}, G = {tables['G']}, T1 = {tables['T1']}, "
             f"T2 = {tables['T2']}, window beta {tables['window_beta']}", ""]
 
 

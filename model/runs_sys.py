@@ -35,9 +35,9 @@ G_MAX = DEFAULTS["g_max"]
 
 # Plan, carriers and settings
 
-def plan48(seed=48):
+def slot_plan(seed=48, slots=48):
     case = dict(stimulus.CASE_DEFAULTS)
-    case.update(seed=seed, slots=48)
+    case.update(seed=seed, slots=slots)
     return stimulus.slot_plan(case, dsp.default_tables())
 
 
@@ -129,7 +129,7 @@ def agc_settings(plan, **overrides):
 def chain_parameters(settings, tables):
     """Settings and table values that a run record quotes."""
     result = {k: (v.tolist() if isinstance(v, np.ndarray) else v) for k, v in settings.items()}
-    result.update(T1=tables["T1"], T2=tables["T2"], L=tables["L"], G=tables["G"])
+    result.update(T1=tables["T1"], T2=tables["T2"], L=tables["L"], G=tables["G"], KD=tables["KD"])
     return result
 
 
@@ -140,7 +140,9 @@ def describe(settings, tables):
 
 
 def block_option(args):
-    return "" if args.bl == DEFAULT_BL else f" --bl {args.bl}"
+    text = "" if args.bl == DEFAULT_BL else f" --bl {args.bl}"
+    text += "" if args.slots == 48 else f" --slots {args.slots}"
+    return text + (f" --tables {args.tables}" if args.tables else "")
 
 
 def git_commit():
@@ -264,7 +266,7 @@ def settling_errors(recorder, plan, levels, carriers_power, first, last):
 def run_settling(args):
     started = time.time()
     tables = dsp.default_tables()
-    plan = plan48(args.seed)
+    plan = slot_plan(args.seed, args.slots)
     slots = plan["slots"]
     targets = plan["targets"][:slots]
     rng = np.random.default_rng(args.seed + 7)
@@ -368,7 +370,7 @@ def run_settling(args):
 def run_steady(args, hot=False):
     started = time.time()
     tables = dsp.default_tables()
-    plan = plan48(args.seed)
+    plan = slot_plan(args.seed, args.slots)
     slots = plan["slots"]
     targets = plan["targets"][:slots].astype(np.float64)
     rng = np.random.default_rng(args.seed + 5)
@@ -436,6 +438,7 @@ def run_steady(args, hot=False):
     result = {
         "command": f"python3 -m model.runs_sys {label} --ms {args.ms:g}" + block_option(args) + (
             f" --g-min {overrides['g_min']}" if hot else ""),
+        "slots": slots,
         "commit": git_commit(),
         "periods": periods,
         "settings": chain_parameters(settings, tables),
@@ -546,8 +549,12 @@ def main():
     parser.add_argument("--bl", type=int, default=DEFAULT_BL, choices=range(1, 5),
                         help="BLOCK_LENGTH register, the AGC block is 1024 BL periods")
     parser.add_argument("--trials", type=int, default=2000)
+    parser.add_argument("--slots", type=int, default=48, choices=(48, 52))
+    parser.add_argument("--tables", help="read this tables file instead of model/tables.json")
     parser.add_argument("--out", default=None, help="write the figures as JSON")
     args = parser.parse_args()
+    if args.tables:
+        dsp._default_tables = dsp.load_tables(args.tables)
 
     if args.run == "settling":
         result = run_settling(args)
