@@ -18,9 +18,11 @@ release:
 
 runs:
 	$(PYTHON) model/runs_dsp.py all
-	$(PYTHON) model/runs_sys.py settling
-	$(PYTHON) model/runs_sys.py steady
-	$(PYTHON) model/runs_sys.py hot --g-min 4096
+	for slots in 48 52; do \
+	  $(PYTHON) model/runs_sys.py settling --slots $$slots --out build/runs/settling-$$slots.json && \
+	  $(PYTHON) model/runs_sys.py steady --slots $$slots --out build/runs/steady-$$slots.json && \
+	  $(PYTHON) model/runs_sys.py hot --g-min 4096 --slots $$slots --out build/runs/hot-$$slots.json || exit 1; \
+	done
 
 # Release checks outside CI
 .PHONY: coverage netlist fourstate full
