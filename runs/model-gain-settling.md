@@ -103,3 +103,32 @@ No target was missed in these runs. These points remain open:
   samples, 19,833 of them while slot 25 was up to 48 dB hot after the step-up and 1,978 after
   the +20 dB step, and none at any other time.
 - Only one seed and one slot plan were run, and BL = 1, 2 and 4 were not run.
+
+## Release 2.2: detection interpolator, 48 and 52 slots
+
+The same runs were repeated with the tables of release 2.2 (detector `KD = 4`, thresholds
+28,634 and 29,557) at both slot counts, by `make runs` on commit 8d672f6
+(`python3 model/runs_sys.py settling|steady --slots 48|52`). The 52-slot plan (seed 48, bins -26
+to 25) steps slot 37 and puts +20 dB on slot 51.
+
+| Figure | 48 slots, release 2.1 | 48 slots | 52 slots |
+|---|---|---|---|
+| Longest settling, step up | 0.533 ms | 0.533 ms | 0.533 ms |
+| Longest settling, step down | 0.933 ms | 0.933 ms | 0.933 ms |
+| Longest settling, +20 dB on the strongest | 0.533 ms | 0.533 ms | 0.533 ms |
+| Gain error after 1 ms, worst | 0.312 dB | 0.312 dB | 0.316 dB |
+| Steady: gain error per update, worst and sigma | 0.424 dB, 0.114 dB | 0.424 dB, 0.114 dB | 0.423 dB, 0.114 dB |
+| Steady: updates over 0.5 dB | 0 of 3,504 | 0 of 3,504 | 0 of 3,796 |
+| Steady: backoff events | 0 | 0 | 0 |
+| Steady: windows over budget | 20 of 3,599 | 113 of 3,599 | 85 of 3,599 |
+| Steady: clipped samples (95% bound) | 0 (2.1e-7) | 1 (3.4e-7) | 0 (2.1e-7) |
+| Steady: worst cancellation error | 0.76% (slot 16) | 1.41% (slot 16) | 1.34% (slot 29) |
+| Steady: stage 1 peaks (dropped) | 2,306 (27) | 7,254 (327) | 6,938 (265) |
+
+The settling figures do not move, because the gains depend on the inputs only while no slot is
+backed off, and the lower thresholds cause no backoff. The cancellation error and the windows
+over budget grow with the three times larger number of peaks, and stay well inside the 3% target.
+The one full-scale sample of the 48-slot steady run is the only one in 14.1 million and needs no
+backoff. The settling runs had 22,188 (48 slots) and 21,266 (52 slots) full-scale samples, nearly
+all during the deliberate overloads after the steps, as before.
+

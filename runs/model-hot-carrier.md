@@ -82,3 +82,21 @@ more often than the target allows. The hold rule removes those periods.
   `model/selftest_sys.py`.
 - A hot slot at the default `g_min` of 256 was not run, because no slot of the plan can be
   held 20 dB hot there.
+
+## Release 2.2: detection interpolator, 48 and 52 slots
+
+The hot run was repeated with the tables of release 2.2 (detector `KD = 4`, thresholds 28,634
+and 29,557) by `make runs` on commit 8d672f6 (`python3 model/runs_sys.py hot --g-min 4096
+--slots 48|52`). At 52 slots the run picks slot 11 as the hot slot, with its input at
+-12.1 dBFS.
+
+| Run | Clipped samples | Clip rate (95% bound) | Worst other slot error | Hot slot error | Backoff events |
+|---|---|---|---|---|---|
+| 48 slots, release 2.1 | 0 | 0 (2.1e-7) | 0.77% (slot 16) | 0.59% | 1 |
+| 48 slots, hot slot 39 | 0 | 0 (2.1e-7) | 1.44% (slot 16) | 1.10% | 1 |
+| 52 slots, hot slot 11 | 0 | 0 (2.1e-7) | 1.38% (slot 29) | 1.06% | 1 |
+
+Both targets hold at both slot counts. The hot slot is backed off by its first decision and held
+there for the whole run, as before. Stage 1 saw 7,524 peaks (365 dropped) at 48 slots and 7,222
+(309) at 52, against 2,429 (38) in release 2.1.
+
