@@ -31,7 +31,7 @@ module ifagg_top
   localparam int DP_LATENCY     = READ_LATENCY + SLOT_GAIN_PIPE + FB_LATENCY + 2 * PC_LATENCY;
 
   // The slot FIFO holds the whole excess of the latency target over the least latency, up to
-  // 324 words at the largest target, so it takes the full depth of its block RAMs.
+  // 327 words at the largest target, so it takes the full depth of its block RAMs.
   localparam int FIFO_ADDR_W = 9;
 
   // The clock monitor must see the forwarded clock steady for 256 clk_dp cycles (3.1 us)

@@ -8,8 +8,8 @@ cancellation pulse around every peak that a free generator takes. The pulse buil
 the shadow pulse bank of both stages. The arithmetic is fixed in Datapath arithmetic (Halfband
 odd phase, Peak cancellation stage, Pulse builder), and the model in ``model/dsp.py`` and
 ``model/chain.py`` follows it. This section gives the structure, the timing and the rules that
-the arithmetic leaves to the RTL. The figures are for the tables in force (K = 13, L = 96,
-G = 2). Every one of them is derived in ``rtl/pc/pc_pkg.sv`` from ``K`` and ``L``, so a new table
+the arithmetic leaves to the RTL. The figures are for the tables in force (KD = 4, L = 96,
+G = 2). Every one of them is derived in ``rtl/pc/pc_pkg.sv`` from ``KD`` and ``L``, so a new table
 only changes the numbers.
 
 Stage
@@ -18,12 +18,17 @@ Stage
 Detection
 ~~~~~~~~~
 
-The stage keeps its own copy of the halfband odd phase (``halfband_odd``), so it sees
-``d[2n] = I[n]`` and ``d[2n+1] = Qodd[n]`` for the three samples of a cycle. The halfband adds the
-symmetric pairs first and then sums the non-adjacent-form digits of ``hb[0..K-1]`` in an adder
-tree sorted by shift, one register per level. With the current table that is 51 terms in six
+The stage estimates the odd samples with its own detection interpolator (``halfband_odd`` with
+``DETECTOR = 1``, table ``hd``), so it sees ``d[2n] = I[n]`` and ``d[2n+1]`` the estimate of
+``Qodd[n]`` for the three samples of a cycle. The estimate may differ from the odd sample that
+the output chain makes with ``hb``, and the thresholds carry the margin that covers the
+difference (DSP tables and parameters, Detection interpolator). The interpolator adds the
+symmetric pairs first and then sums the non-adjacent-form digits of ``hd[0..KD-1]`` in an adder
+tree sorted by shift, one register per level. With the current table that is 10 terms in four
 levels per output, built from carry chains only, so no multiplier is used. Its latency is
-``ceil(K/3) + 3 + levels`` cycles (14).
+``ceil(KD/3) + 3 + levels`` cycles (9). The output chain uses the same module with
+``DETECTOR = 0`` and ``hb`` (51 terms in six levels, 14 cycles). Up to release 2.1 the stage
+used that copy of ``hb`` as well.
 
 One cycle later each of the six values is compared with its two neighbours and with the
 threshold. A value in a cycle without valid input counts as zero, so a peak is found at the
@@ -93,7 +98,7 @@ two cycles after the builder's cycle. The decode reads the bank in force in that
 which is the bank of the builder's cycle because no swap comes in the cycle of a write. A swap
 reaches stage 1 no earlier than 700 periods (7,466 cycles) after its build starts, a build takes
 at most 3,780 cycles, and the builder waits 1024 cycles after a swap before its first write.
-Stage 2 takes its swap 60 cycles after stage 1. A simulation assertion in ``pc_stage`` stops a
+Stage 2 takes its swap 55 cycles after stage 1. A simulation assertion in ``pc_stage`` stops a
 testbench that swaps in the cycle of a write. In that case the tap would go to the bank just
 taken out of force.
 
@@ -106,7 +111,7 @@ taken out of force.
    * - Tap sub-banks, 3 per generator, word = bank, phase, 7-bit row
      - 512 x 36
      - 6
-   * - Composite delay, 56 cycles in a 64-entry ring
+   * - Composite delay, 51 cycles in a 64-entry ring
      - 64 x 108
      - 3
 
@@ -131,11 +136,11 @@ Timing
    * - Event
      - Cycles after the input cycle that causes it
    * - ``z_out``, ``frame_start_out``, ``valid_out``, ``bank_swap_out``
-     - 60 (``PC_LATENCY``), fixed
+     - 55 (``PC_LATENCY``), fixed
    * - ``overflow`` for the peaks of a cycle
-     - 19 (``PC_ALLOCATION_LATENCY``)
+     - 14 (``PC_ALLOCATION_LATENCY``)
    * - ``energy`` of frame ``f``
-     - 39 (``PC_ENERGY_LATENCY``) after the cycle with the first sample of frame ``f + 1``
+     - 34 (``PC_ENERGY_LATENCY``) after the cycle with the first sample of frame ``f + 1``
 
 The latency is the allocation latency, plus the 32 cycles by which a span starts before its
 peak, plus the pipeline of a generator (9 cycles).
@@ -213,9 +218,9 @@ error otherwise. Bins outside -26 to 25 are ignored. The register map refuses th
 model never sees one.
 
 The guard keeps the bank that a swap has just taken out of force from being rewritten while a
-span still reads it. The last such span starts at stage 2 at most 60 cycles after the swap
-reaches stage 1, plays from 53 cycles after its first sample enters stage 2 and lasts 65 cycles,
-so the bank is read until 178 cycles after the swap. The guard of 1024 cycles leaves room for
+span still reads it. The last such span starts at stage 2 at most 55 cycles after the swap
+reaches stage 1, plays from 48 cycles after its first sample enters stage 2 and lasts 65 cycles,
+so the bank is read until 168 cycles after the swap. The guard of 1024 cycles leaves room for
 the stage latencies to grow with the tables.
 
 .. list-table:: ``pulse_builder``
