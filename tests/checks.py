@@ -12,6 +12,7 @@ CHECKS = [
     {"name": "unit-ifft", "command": "python3 tb/unit/ifft/run.py", "timeout": 600},
     {"name": "unit-polyphase", "command": "python3 tb/unit/polyphase/run.py", "timeout": 600},
     {"name": "unit-pc", "command": "python3 tb/unit/pc/run.py", "timeout": 900},
+    {"name": "unit-halfband", "command": "python3 tb/unit/halfband/run.py", "timeout": 600},
     {"name": "unit-dp-control", "command": "python3 tb/unit/dp_control/run.py", "timeout": 300},
     {"name": "io", "command": "python3 tb/io/run.py", "timeout": 600},
     {"name": "pc-developer", "command": "bash tb/pc/run.sh", "timeout": 900},

@@ -18,8 +18,10 @@ VERILATOR_FLAGS = ["--binary", "--timing", "-O2", "-Wno-lint", "-Wno-style", "-W
 RESULT_LINE = re.compile(r"^(\d+) passed, (\d+) failed$")
 
 
-def arguments(unit, description):
+def arguments(unit, description, options=()):
     parser = argparse.ArgumentParser(description=description)
+    for flag, settings in options:
+        parser.add_argument(flag, **settings)
     parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"),
                         help="RTL folder to test (default: the repository's rtl/)")
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "unit", unit),
