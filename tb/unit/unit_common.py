@@ -10,6 +10,7 @@ import threading
 import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+INCLUDE = os.path.dirname(os.path.abspath(__file__))
 if ROOT not in sys.path:
     sys.path.insert(0, ROOT)
 
@@ -56,9 +57,10 @@ def build(build_dir, top, sources, libraries=(), flags=()):
     for folder in libraries:
         if not os.path.isdir(folder):
             fail(f"missing RTL folder {folder}")
-    flags = list(flags) + [item for folder in libraries for item in ("-y", folder)]
+    flags = list(flags) + [item for folder in libraries for item in ("-y", folder)] + [f"-I{INCLUDE}"]
     library_files = sorted(os.path.join(folder, name) for folder in libraries
                            for name in os.listdir(folder) if name.endswith(".sv"))
+    library_files += sorted(os.path.join(INCLUDE, name) for name in os.listdir(INCLUDE) if name.endswith(".svh"))
     digest = hashlib.sha256()
     digest.update(tool_version().encode())
     digest.update(" ".join(VERILATOR_FLAGS + list(flags) + [top]).encode())

@@ -39,25 +39,13 @@ module tb_halfband #(
   logic [17:0]      want_q [MAX_CYCLES][3];
   logic [AUX_W-1:0] want_aux [MAX_CYCLES];
 
-  int passed = 0;
-  int failed = 0;
-  int shown  = 0;
+  `include "unit_check.svh"
 
   int run_samples [MAX_RUNS];
   int run_bad [MAX_RUNS];
   int run_aux [MAX_RUNS];
   int run_aux_bad [MAX_RUNS];
   int run_latency [MAX_RUNS];
-
-  task automatic check(input bit ok, input string what);
-    if (ok) begin
-      passed++;
-    end else begin
-      failed++;
-      if (shown < SHOW) $display("  FAIL %s", what);
-      shown++;
-    end
-  endtask
 
   task automatic load(input string folder, input string expected, input int cycles);
     int fd;

@@ -48,19 +48,7 @@ module tb_ifft;
   logic [2:0]  want_index [MAX_ROWS], want_tag [MAX_ROWS];
   logic [17:0] want_re [MAX_ROWS][8], want_im [MAX_ROWS][8];
 
-  int passed = 0;
-  int failed = 0;
-  int shown  = 0;
-
-  task automatic check(input bit ok, input string what);
-    if (ok) begin
-      passed++;
-    end else begin
-      failed++;
-      if (shown < SHOW) $display("  FAIL %s", what);
-      shown++;
-    end
-  endtask
+  `include "unit_check.svh"
 
   task automatic load(input string folder, input int cycles, input int rows);
     int fd;

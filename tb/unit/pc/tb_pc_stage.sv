@@ -72,19 +72,8 @@ module tb_pc_stage;
   int latency;
   int allocation;
   int energy_latency;
-  int passed = 0;
-  int failed = 0;
-  int shown  = 0;
 
-  task automatic note(input bit ok, input string what);
-    if (ok) begin
-      passed++;
-    end else begin
-      failed++;
-      if (shown < SHOW) $display("    FAIL %s", what);
-      shown++;
-    end
-  endtask
+  `include "unit_check.svh"
 
   task automatic load(input string base, input int cycles, input int frames);
     int fd;
@@ -128,8 +117,8 @@ module tb_pc_stage;
 
   // Outside the stream nothing may leave the stage
   task automatic expect_quiet(input string what);
-    note(!valid_out && !bank_swap_out && overflow == 0 && !energy_valid,
-         $sformatf("%s: output active outside the stream", what));
+    check(!valid_out && !bank_swap_out && overflow == 0 && !energy_valid,
+          $sformatf("%s: output active outside the stream", what));
   endtask
 
   task automatic run_stream(input string base, input int cycles, input logic [16:0] first_threshold,
@@ -260,11 +249,12 @@ module tb_pc_stage;
         $display("    cycle %0d: %0d samples compared, %0d differ", i + 1, samples_seen, samples_bad);
     end
 
-    note(samples_bad == 0, $sformatf("%s: %0d of %0d samples differ from the model", base, samples_bad, samples_seen));
-    note(flags_bad == 0, $sformatf("%s: valid, frame start or swap wrong in %0d cycles", base, flags_bad));
-    note(dropped_bad == 0, $sformatf("%s: overflow wrong in %0d cycles", base, dropped_bad));
-    note(energy_bad == 0, $sformatf("%s: %0d frame energies wrong", base, energy_bad));
-    if (stop_at < 0) note(energy_next == frames, $sformatf("%s: %0d of %0d frame energies due", base, energy_next, frames));
+    check(samples_bad == 0, $sformatf("%s: %0d of %0d samples differ from the model", base, samples_bad, samples_seen));
+    check(flags_bad == 0, $sformatf("%s: valid, frame start or swap wrong in %0d cycles", base, flags_bad));
+    check(dropped_bad == 0, $sformatf("%s: overflow wrong in %0d cycles", base, dropped_bad));
+    check(energy_bad == 0, $sformatf("%s: %0d frame energies wrong", base, energy_bad));
+    if (stop_at < 0)
+      check(energy_next == frames, $sformatf("%s: %0d of %0d frame energies due", base, energy_next, frames));
     if (samples_bad == 0) passed += samples_seen;
     if (energy_bad == 0) passed += energy_next;
     $display("    %0d samples, %0d frame energies and %0d dropped peaks checked", samples_seen, energy_next,
@@ -298,7 +288,7 @@ module tb_pc_stage;
       count++;
     end
     $fclose(fd);
-    note(count > 0, "no streams");
+    check(count > 0, "no streams");
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

@@ -88,22 +88,11 @@ module tb_pulse_builder;
     end
   end
 
-  int passed = 0;
-  int failed = 0;
-  int shown  = 0;
+  `include "unit_check.svh"
+
   int limit;
   int fastest = 1 << 30;
   int slowest = 0;
-
-  task automatic note(input bit ok, input string what);
-    if (ok) begin
-      passed++;
-    end else begin
-      failed++;
-      if (shown < SHOW) $display("    FAIL %s", what);
-      shown++;
-    end
-  endtask
 
   task automatic load(input string base, output logic [35:0] bank [TAPS]);
     int fd;
@@ -134,14 +123,14 @@ module tb_pulse_builder;
     @(negedge clk);
     build_start = 1'b0;
     cycles = 1;
-    note(busy && !bank_ready, $sformatf("%s: busy %0b, ready %0b after the start", base, busy, bank_ready));
+    check(busy && !bank_ready, $sformatf("%s: busy %0b, ready %0b after the start", base, busy, bank_ready));
     while (!bank_ready && cycles < 4 * limit) begin
       if (abort_after > 0 && cycles == abort_after) return;
       @(negedge clk);
       cycles++;
     end
-    note(bank_ready && !busy, $sformatf("%s: no bank after %0d cycles", base, cycles));
-    note(cycles <= limit, $sformatf("%s: build took %0d cycles, limit %0d", base, cycles, limit));
+    check(bank_ready && !busy, $sformatf("%s: no bank after %0d cycles", base, cycles));
+    check(cycles <= limit, $sformatf("%s: build took %0d cycles, limit %0d", base, cycles, limit));
     if (cycles < fastest) fastest = cycles;
     if (cycles > slowest) slowest = cycles;
 
@@ -157,8 +146,8 @@ module tb_pulse_builder;
         shown++;
       end
     end
-    note(missing == 0, $sformatf("%s: %0d taps never written", base, missing));
-    note(differ == 0, $sformatf("%s: %0d taps differ from the model", base, differ));
+    check(missing == 0, $sformatf("%s: %0d taps never written", base, missing));
+    check(differ == 0, $sformatf("%s: %0d taps differ from the model", base, differ));
     if (differ == 0 && missing == 0) passed += TAPS;
     $display("    %s: %0d cycles, %0d taps differ, %0d missing", base, cycles, differ, missing);
   endtask
@@ -188,7 +177,7 @@ module tb_pulse_builder;
     repeat (4) @(negedge clk);
     rst = 1'b0;
     @(negedge clk);
-    note(!busy && !bank_ready, "busy or ready out of reset");
+    check(!busy && !bank_ready, "busy or ready out of reset");
 
     // Every configuration from idle
     foreach (names[i]) begin
@@ -202,7 +191,7 @@ module tb_pulse_builder;
     bank_swap = 1'b1;
     @(negedge clk);
     bank_swap = 1'b0;
-    note(!bank_ready, "ready still set after a swap");
+    check(!bank_ready, "ready still set after a swap");
     load(names[0], bank);
     build(names[0], bank, 0);
 
@@ -213,8 +202,8 @@ module tb_pulse_builder;
     load(names[2], bank);
     build(names[2], bank, 0);
 
-    note(early_writes == 0, $sformatf("%0d writes within %0d cycles of a swap", early_writes, GUARD));
-    note(bad_addresses == 0, $sformatf("%0d writes beyond the bank", bad_addresses));
+    check(early_writes == 0, $sformatf("%0d writes within %0d cycles of a swap", early_writes, GUARD));
+    check(bad_addresses == 0, $sformatf("%0d writes beyond the bank", bad_addresses));
     $display("pulse_builder: builds took %0d to %0d cycles, limit %0d", fastest, slowest, limit);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

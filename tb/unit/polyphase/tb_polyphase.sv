@@ -74,20 +74,9 @@ module tb_polyphase;
   logic [17:0] row_re [MAX_CYCLES][8], row_im [MAX_CYCLES][8];
   logic [17:0] want_i [MAX_SAMPLES], want_q [MAX_SAMPLES];
 
-  int passed = 0;
-  int failed = 0;
-  int shown  = 0;
-  int first_latency = -1;
+  `include "unit_check.svh"
 
-  task automatic check(input bit ok, input string what);
-    if (ok) begin
-      passed++;
-    end else begin
-      failed++;
-      if (shown < SHOW) $display("  FAIL %s", what);
-      shown++;
-    end
-  endtask
+  int first_latency = -1;
 
   task automatic load(input string base, input int cycles, input int samples);
     int fd;
