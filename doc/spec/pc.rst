@@ -266,25 +266,31 @@ Each unit is placed and routed alone with ``flow/ooc/pc_stage.sh``. The results 
      - FF
      - DP16KD
      - MULT18X18D
-     - Fmax, seeds 1 and 2
-   * - ``pc_stage`` (of which ``halfband_odd``)
-     - 8,800 (4,191)
-     - 8,184 (4,742)
+     - Fmax
+   * - ``pc_stage`` (of which the detector)
+     - 4,355 (1,095)
+     - 4,298 (1,773)
      - 9
      - 12
-     - 118.37 and 116.33 MHz
+     - 120.18, 123.59, 117.32 and 123.67 MHz, seeds 1 to 4
+   * - ``pc_stage`` of release 2.1 (of which the copy of ``hb``)
+     - 7,454 (4,191)
+     - 8,094 (5,554)
+     - 9
+     - 12
+     - 121.36 and 120.02 MHz, seeds 1 and 2
    * - ``pulse_builder``
-     - 1,471, with 36 RAM write ports
-     - 679
+     - 712, with 36 RAM write ports
+     - 670
      - 3
      - 2
-     - 118.29 and 115.70 MHz
+     - 114.52 and 114.90 MHz, seeds 1 and 2
 
-The figures are those of commit 81bbd41, whose ``rtl/pc`` is that of release 1.1. Both meet
-the 110 MHz target. The worst paths run from a tap or table RAM's output into a
-multiplier's operand register. The halfband figures are those of the unit synthesized alone
-(LUT4 counts each carry cell as two), and the halfband is within about 5% of the LUT4 that its
-adder tree needs (run record, eleventh place and route record).
+The stage figures are those of commit fe8fc43 and of release 2.1 (commit 89dc2e2, whose
+``rtl/pc`` is that of commit 2594f8d), and the builder's are those of commit 2594f8d. Every run
+meets the 110 MHz target. The worst paths of the stage's seeds 1 and 3 run from the registered
+bank write address through its decode. The detector and halfband figures are those of the module synthesized
+alone with the stage's 59-bit side pipeline (LUT4 counts each carry cell as two).
 
 Verification
 ------------
@@ -299,5 +305,8 @@ energy and the overflow count of every cycle is compared with ``model.chain.Stag
 first stream is also cut off halfway, so that the next reset falls with the pipeline full.
 ``tb_pulse_builder`` compares every tap of eight configurations with ``model.dsp.pulse_build``
 and checks the build time, then repeats one with a swap just before the window pass and with a
-restart. Neither testbench covers gaps in ``valid_in``. The RTL also compiles in Icarus, but the
+restart. Neither testbench covers gaps in ``valid_in``. ``tb/unit/halfband/run.py`` drives
+``halfband_odd`` with ``DETECTOR = 0`` and ``1`` and compares every output with
+``model.dsp.halfband_odd`` on ``hb`` and ``hd``, with saturated sums, rounding ties on every tap
+and resets in mid-stream, and checks the latencies of 14 and 9 cycles. The RTL also compiles in Icarus, but the
 testbenches run in Verilator only.

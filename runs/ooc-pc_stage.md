@@ -121,3 +121,25 @@ side by side, after routing: cancellation stage 121.36 and 120.02 MHz, pulse bui
 and 114.90 MHz, against 110. The builder has 712 `TRELLIS_COMB` and 670 flip-flops in its
 run. It lost about 4 MHz against commit 9cc31ae (118.29 MHz, seed 1) and keeps 4.1% above its
 target. Seeds 3 and 4 were not run.
+
+## Commit fe8fc43, detection interpolator
+
+Each stage detects with the four-pair interpolator `hd` instead of its copy of the output
+halfband. `flow/ooc/pc_stage.sh` was run as one synthesis and four nextpnr seeds side by side on
+clones of commit fe8fc43 and of commit 89dc2e2 (release 2.1's `rtl/pc`), after routing. The
+counts are nextpnr's packed cells of seed 1. The interpolator alone was synthesized with
+`read_slang ... halfband_odd.sv -G AUX_W=59 [-G DETECTOR=1]` and `synth_ecp5 -nowidelut`.
+
+| Unit | Commit | Seed 1 | Seed 2 | Seed 3 | Seed 4 | TRELLIS_COMB | FF |
+|---|---|---|---|---|---|---|---|
+| `pc_stage` | 89dc2e2 | 121.36 MHz | 120.02 MHz | | | 7,454 | 8,094 |
+| `pc_stage` | fe8fc43 | 120.18 MHz | 123.59 MHz | 117.32 MHz | 123.67 MHz | 4,355 | 4,298 |
+| `halfband_odd`, `hb` | 89dc2e2 | | | | | 4,191 (2,064 carry) | 5,554 |
+| `halfband_odd`, `hd` | fe8fc43 | | | | | 1,095 (516 carry) | 1,773 |
+
+Every seed meets 110 MHz, the lowest by 6.7%. The stage is 3,099 LUT4 and 3,796 flip-flops
+smaller out of context. The worst paths of seeds 1 and 3 run from the registered bank write
+address through its decode, which the smaller stage now leaves as the longest logic path.
+The pulse builder did not change and was not run again. Seeds 3 and 4 of commit 89dc2e2 were
+not run.
+
