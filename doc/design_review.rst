@@ -27,7 +27,8 @@ aligner and the pulse builder's delayed clear (commits efc1973 and 9f584ef). Row
 from a separate reading of the changes between commit 77dc47f and commit 2594f8d (the datapath
 control's switch at once and map load, the slot gain's read-back order and the controller's
 step flags, the frame assembler's shared records, the alarm pin and the fault bits of ERROR,
-and the re-applied lane aligner and pulse builder forms). The "Status" column says whether the
+and the re-applied lane aligner and pulse builder forms). Rows 62 to 67 come from a separate
+reading of the detection interpolator change (commits fe8fc43 to 111766a). The "Status" column says whether the
 covering check exists and what it showed.
 
 .. list-table::
@@ -971,3 +972,84 @@ covering check exists and what it showed.
        its ``lane_aligner.sv`` (not committed)
      - accepted: the DAC output after a control reset is not that of the candidate, and it
        equals the model in both trees
+   * - 62
+     - A Q-only tone at 101.76 MHz of amplitude 31002, its crest on an odd sample, gives 31000
+       through ``hb`` (the stage 1 level) and 28634 through ``hd``, which equals ``T1``, so the
+       peak is not detected. The margin is ``ceil(e L)`` with ``e`` the absolute response
+       error 7.6319%, but a peak of height ``v`` from parts in phase is misread by ``v`` times
+       ``|A_hd - A_hb| / A_hb``, 7.6325% at 101.76 MHz, which needs 2366.07 LSB against the margin
+       of 2366. The rounding of the two filter outputs adds up to 1 LSB
+     - low
+     - Open. Take the margin from the largest ``|A_hd - A_hb| / A_hb`` and add 1 LSB for rounding,
+       or detect at ``|d| >= T``
+     - ``test_in_phase_peak_at_level_is_detected`` in ``tests/detector``
+     - open, the case fails
+   * - 63
+     - 48 slots spread over 30 dB at -12 dBFS, the strongest next to bins -16 and 16 (the
+       arrangement of the clipping run with another order of the slots). Over 96 segments
+       (1.22e8 samples), 123 odd samples above ``T1`` are misread by more than 2366, by up to
+       8.78% of the sample against ``e = 7.63%``. Composite sample 365156 of segment seed
+       1480024 reads 31004 through ``hb`` and 28577 through ``hd``, so a peak above the stage 1
+       level goes undetected. At 52 slots the same order gives 125 such samples and one missed
+       peak (-31026 read as -28563). The bound ``e v`` holds only where the parts add in phase,
+       and the detector record runs one slot order
+     - medium
+     - Open. Derive the margin from a run over several slot orders (or over the worst order for
+       the error curve of ``hd``), or take a longer ``hd``, and run the detector record on them
+     - ``test_no_peak_at_level_read_below_threshold_with_strong_slots_near_61_mhz`` in
+       ``tests/detector``
+     - open, the case fails
+   * - 64
+     - 52 slots spread over 30 dB, the strongest on bin -26 and the weakest on bin 25. At
+       composite sample 525670 of segment seed 1520087 (DAC index 1051341) the detection values are
+       22069, -38349 and -38308 through ``hb``. ``hd`` reads the odd sample as -38127, below its
+       even neighbour, so the stage cancels the even sample and the true peak keeps 33086 after
+       stage 1, against the residue bound ``T1 + e v = 31561`` of the derivation. The derivation
+       counts a peak as detected once its estimate is above ``T``, but detection also needs a
+       local maximum, which ``hd`` can move to a neighbour. Over 96 segments, 40 peaks move and 8
+       exceed the bound. With the strongest slot on bin 23 at 48 slots, 29 move and 6 exceed it
+     - medium
+     - Open. Add the local maximum to the derivation, for example by taking an odd estimate as
+       the peak when it lies within the margin of its larger even neighbour, and state the
+       residue bound that results
+     - ``test_peak_residue_within_bound_with_strong_slots_at_low_band_edge`` in
+       ``tests/detector``
+     - open, the case fails
+   * - 65
+     - Full-scale samples of the clipping run (1.22e8 samples, 30 dB spread, -12 dBFS) in other
+       slot orders, with ``hd`` and with the arithmetic of release 2.1: at 48 slots 48 and 5
+       (outer bins strongest), 39 and 20 (centre strongest), 37 and 12 (bins near 16 strongest),
+       12 and 1 (bin 23 strongest). At 52 slots 38 and 1 (outer), 47 and 16 (centre). The
+       largest 95% bound is 5.0e-7, so the target holds in every order run, with half the room
+       that the 12 samples of the record suggest
+     - low
+     - None needed for the target. The clipping record states one slot order only, and these
+       orders were run outside the project's run scripts (not committed)
+     - the model runs of this reading
+     - recorded
+   * - 66
+     - ``chain.StageStream`` with ``hd`` against ``dsp.pc_stage`` on the whole stream: 24 bank
+       switches with the input cut 6, 4, 3 and 1 samples before the switch, at it and 1, 3 and
+       4 after it, and 16 threshold switches fed one sample at a time. The stream stays exact,
+       and its look-ahead of ``KD`` samples is enough. No fault was found. The bank test fails
+       when the stream is given ``hb`` instead of ``hd``
+     - none
+     - none
+     - ``tests/model/test_detector_stream.py``
+     - passes
+   * - 67
+     - A reading of the derived constants against ``KD = 4``: ``HD_LATENCY`` 9 (2 + 3 + 4 tree
+       levels), ``PC_ALLOCATION_LATENCY`` 14, ``PC_PLAY_OFFSET`` 48, ``PC_LATENCY`` 55, the
+       bank history of 46 cycles against its oldest read of 45, the composite delay ring of
+       51, ``STALE_CYCLES`` 94 and 149 (8-bit count), ``PULSE_REACH`` 34,
+       ``GAIN_SETTLE_CYCLES`` 327, ``WRITE_CYCLES`` 185, ``LATENCY_MIN`` 1,876 ticks, 327
+       slot FIFO words of 512, and the pulse builder's last old-bank read 168 cycles after a
+       swap within its guard of 1024. The stages use ``HD_AHEAD`` and the output chain
+       ``HB_*`` everywhere. On the record's own slot order no peak moves to a neighbour, the
+       largest misreading is 1,904 and 1,837, and the full-scale samples (12 and 11) all come
+       from dropped peaks. No fault was found
+     - none
+     - none
+     - top-level cases ``slots48``, ``slots52``, ``agc_commit_hold``, ``commit_midtraffic`` and
+       ``latency_sweep`` (all pass), ``tests/model`` (190 tests pass)
+     - passes
