@@ -262,6 +262,6 @@ after the alignment (period ``N_b + 1024``), or of period 0 in manual gain mode.
 Generated tables
 ----------------
 
-The tables ``h``, ``hb``, ``w`` and the parameters ``K``, ``L`` and ``G`` are written by
+The tables ``h``, ``hb``, ``hd``, ``w`` and the parameters ``K``, ``KD``, ``L`` and ``G`` are written by
 ``model/design_tables.py`` into ``model/tables.json`` and ``rtl/ifagg_tables_pkg.sv``, so that the
 model and the RTL read the same numbers.

@@ -237,10 +237,14 @@ three outputs per cycle.
 
 Each stage holds the output to a level, 31000 for stage 1 and 32000 for stage 2 (Generators and
 thresholds). Its threshold is the level less a margin ``M = ceil(e L)``, with ``e`` taken at 52
-slots, so that one table serves both plans. A peak at or above the level is then estimated at
-least at ``v - e v``, which is above the threshold, so no such peak goes undetected. After its
-pulse the peak lies at the threshold plus the misreading, at most ``T + e v``, which is the level
-for a peak at the level. With ``KD = 4``, ``e = 7.63%``:
+slots, so that one table serves both plans. The intent is that a peak at or above the level is
+estimated at least at ``v - e v``, above the threshold, and that after its pulse it lies at the
+threshold plus the misreading, at most ``T + e v``. Design review rows 62 to 64 show three ways in
+which this does not hold exactly: the error relative to ``hb``'s own response at the band edge
+is 7.6325%, so a peak exactly at the level can tie with the threshold; parts that do not add in
+phase are misread by up to 8.78% of the sample with other slot orders; and the detector can move
+a peak onto its even neighbour, whose pulse leaves a larger residue. The model targets rest on
+the runs below, not on this bound. With ``KD = 4``, ``e = 7.63%``:
 
 - ``M1 = ceil(0.0763 x 31000) = 2366``, ``T1 = 31000 - 2366 = 28634``
 - ``M2 = ceil(0.0763 x 32000) = 2443``, ``T2 = 32000 - 2443 = 29557``
@@ -251,9 +255,12 @@ is 36,008 at 48 slots and 40,490 at 52, both after a dropped peak. Note that the
 ``e v`` assumes parts in phase. Over every 18-bit input the misreading is bounded only by the sum
 of ``|hd - hb|`` times 131071 (47,000 LSB), which no margin can cover. The record Model detection
 interpolator run therefore compares ``hd`` with ``hb`` at every odd sample above each threshold
-over the 1.22e8 samples of the clipping run. The largest misreading is 1,904 LSB (6.83% of its
-sample at most), inside both margins, and no peak more than a margin above its threshold is
-missed.
+over the 1.22e8 samples of the clipping run. On its slot order the largest misreading is 1,904
+LSB (6.83% of its sample at most), inside both margins, and no peak more than a margin above its
+threshold is missed. With the strongest slots near bins -16 and 16, 123 samples above ``T1`` are
+misread by more than the margin (design review row 63), and other slot orders clip up to 48
+times in 1.22e8 samples, against up to 20 for release 2.1, with a 95% bound of at most 5.0e-7
+(row 65).
 
 The shortest detector that meets every model target at 48 and at 52 slots with its margin was
 taken (record Model study of the detection interpolator). ``KD = 3`` misses the clipping target at
