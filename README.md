@@ -6,6 +6,8 @@ slot's gain from its own power detector, combines the slots in a 64-channel poly
 filterbank, cancels composite peaks with pulses held in RAM and feeds the cancellation error
 back into the slot gains, interpolates to a real IF and drives a 16-bit LVDS DAC at
 491.52 MS/s. Release 1 enables 48 slots, and release 2.1, the field upgrade image, all 52.
+Release 2.2 gives the cancellation stages a short detection interpolator in place of their
+copies of the output halfband.
 
 ## Layout
 
@@ -48,9 +50,11 @@ nets with two drivers and for kept register copies, the floorplan applied to the
 (`flow/build.py floorplan`, no placement), the timing reader and nextpnr's hold check on two
 small routed cases (`tests/cases/timing_small`, `tests/cases/hold_planted`), the placement dump
 that every place and route run writes before routing (`flow/dump_check.sh`), a one-sample
-difference planted in a copy of the RTL that the comparison with release 2.0 must find, and
-three planted bugs that the checks must catch. Two checks, `top-agc-commit-loss-apply` and
-`timebase-aborts`, are known misses, listed under Known issues.
+difference planted in a copy of the RTL that the comparison with release 2.0 must find, the
+detection interpolator's own unit testbench at both tables (`unit-halfband`), three margin
+cases of the detector (`detector-margin-cases`), and three planted bugs that the checks must
+catch. Three checks, `top-agc-commit-loss-apply`, `timebase-aborts` and
+`detector-margin-cases`, are known misses, listed under Known issues.
 
 The FPGA tools must be on the path: Yosys with `read_slang` built in, nextpnr-ecp5 with the
 Trellis database, ecppack, Verilator 5.046 and Icarus Verilog. `.ci/run` checks them, installs
@@ -72,8 +76,8 @@ Runs outside CI:
 | `make full` | the long forms of the top-level cases (`slots48_long` and `slots52_long`: 48 and 52 slots for 1 ms, the second with the statistics against the model) |
 | `make top-long` | the automatic gain cases with the default AGC block (`agc_*_long`), five with 48 slots and `agc_auto52_long` with 52 |
 | `make capture-full` | the capture case that fills the buffer and reads all 24,576 samples over SPI (about 30 minutes) |
-| `make identity` | every top-level case on the RTL of the release 2.0 candidate and on this tree's, with the DAC outputs compared sample for sample (Specification, Top-level testbench, Bit identity with release 2.0); `IDENTITY_JOBS` sets the runs side by side (4) |
-| `make runs` | every model target run (clipping, cancellation error, mirror, gain settling, steady case, hot carrier) |
+| `make identity` | every top-level case on the RTL of the release 2.0 candidate and on this tree's, with the DAC outputs compared sample for sample (Specification, Top-level testbench, Bit identity with release 2.0); `IDENTITY_JOBS` sets the runs side by side (4). Release 2.2 changes the arithmetic, so this comparison cannot hold for it and was not run |
+| `make runs` | every model target run (clipping, cancellation error, mirror, detector misreading, and gain settling, steady case and hot carrier at 48 and 52 slots) |
 
 Build stages rerun only when the content of their inputs changes.
 
@@ -117,27 +121,41 @@ the first gain update (design review rows 40, 41 and 50).
 
 ## Status
 
-Release 2.1 is the field upgrade image: commit 2594f8d, with BUILD at 52. Its release target
-(run U39, `runs/pnr-thirteenth.md`) met every clock with hold on all four seeds on a clean clone
-(clk_dp 87.10, 88.05, 84.51 and 83.42 MHz against 81.92), with every crossing and timed net
-within its bound, no violation from `timing_paths.py --early-hold`, and every bitstream packed.
-Against the 2.0 candidate it fixes the switch of a waiting commit inside a period (design review
-row 52), the manual gain mode read-back that could miss its time-out, and the alarm pin, which now
-follows the interface with new fault bits in ERROR (row 51). It rebuilds the gain controller's
-operand selection, the frame assembler's bin records and the datapath control's map copy, and
-takes up again the registered later match and the builder's delayed clear of runs U37 and U38. The
-image is 954 LUT4 and 285 flip-flops smaller (Specification, RTL structure, Changes in release
-2.1). The pins, clocks, constraints and floorplan are those of release 1.1.
+Release 2.2 is commit fe8fc43 and the commits after it up to this README, whose synthesis
+gives the same netlist (MD5 1df8ac979c80e0df94f7683dab8ae02f, run U41). BUILD stays at 52. Only
+the arithmetic of the cancellation stages changed:
 
-Every release run passed on clean clones of commits whose netlist is byte for byte that of run
-U39 (MD5 eab78538ebbc4e90c7d1f4d8a2dea1c4): `make full` at 48 and 52 slots, `make top-long`,
-`make capture-full`, `make fourstate`, `make netlist`, coverage of 97.2%, and `make identity`,
-which shows the DAC output of the 2.0 candidate bit for bit except in the fixed case and in
-`reset_control` (design review row 61). A fix of design review row 54 was taken back after its
-netlist missed the release rule (run U40). The commits after 2594f8d change the testbench, the
-checks, the documents and the run records, and take that fix in and out again, so their
-synthesis gives the netlist of run U39. Two CI checks are known misses, and the known issues
-list every open item.
+- Each stage finds its peaks with a detection interpolator `hd` of four symmetric pairs (10 CSD
+  digits) instead of its own copy of the output halfband `hb` (13 pairs, 51 digits). The output
+  chain keeps `hb`, so the mirror rejection does not move.
+- `hd` misreads a peak by at most 7.63% of its height where its parts add in phase in the
+  52-slot band, and both thresholds drop by that share of the levels that the stages hold:
+  `T1` from 31000 to 28634 and `T2` from 32000 to 29557 (Specification, DSP tables and
+  parameters, Detection interpolator).
+- The stages take 55 clk_dp cycles instead of 60, so `LATENCY_MIN` drops from 1,936 to 1,876
+  ticks and the ramp hold after a manual commit from 343 to 327 cycles. The pin-to-pin latency
+  is the target and does not change.
+- The image is 7,261 LUT4 and 7,592 flip-flops smaller, 52,548 against 59,809 packed
+  (Specification, RTL structure, Changes in release 2.2, and `runs/image-logic.md`).
+
+`KD = 4` is the shortest detector that met every model target at 48 and 52 slots. `KD = 3`
+missed the clipping bound at 48 slots and clipped with a hot carrier
+(`runs/model-detector-study.md`). The room is paid for in cancellation error, which moved from
+0.83% to 1.50% (48 slots) and from 0.74% to 1.43% (52), and in clipping, which moved from none to
+12 and 11 full-scale samples in 1.22e8 (bound 1.6e-7). A separate reading of the change found
+that the margin does not hold exactly in three cases (design review rows 62 to 64), which stay
+open, and that other slot orders clip more than release 2.1 while meeting the target (row 65).
+
+Run U41 (`make release` on a clean clone of fe8fc43, `runs/pnr-fourteenth.md`) met every clock
+with hold on all four seeds, with 0 problems from `timing_paths.py --early-hold` and every
+crossing within its bound. The release runs below passed on clean clones of commit 5310ff7,
+whose netlist is that of run U41. `make identity` against release 2.1 cannot hold, because the
+arithmetic changed, and was not run. The pins, clocks, constraints and floorplan are those of
+release 1.1.
+
+Release 2.1, commit 2594f8d, was the field upgrade image before: run U39 met every clock with
+hold on all four seeds, and its DAC output equals that of the 2.0 candidate except where it
+fixes a fault (`runs/pnr-thirteenth.md`, `runs/identity.md`).
 
 Release 1.1, commit 5e69071, was the last release before: its release target (run U32,
 `runs/pnr-eleventh.md`) met every clock with hold on seeds 1, 3 and 4. The 2.0 candidate, commit
@@ -147,27 +165,27 @@ Figures come from the run records in `runs/`; each names its command and commit.
 
 | Item | Target | Result | Status |
 |---|---|---|---|
-| Clipping, 48 and 52 slots (model) | below 1e-6, 95% bound below 1e-6 | 0 in 1.22e8 DAC samples, bound 2.5e-8, at 48 and at 52 slots (52 again at commit 80aa66e, whose model is that of the candidate); the image's clip counters equal the model's in `slots52_long` (0 and 0, clean clone of 9cc31ae) and `stats_clip52` (139 and 137) (`runs/clipping-52.md`) | met |
-| Cancellation error per slot (model) | at most 3% | worst 0.83% (48), 0.74% (52) | met |
-| Gain settling (model) | within 0.5 dB in 1 ms | 0.933 ms worst case, 0 of 3,504 steady updates off | met |
-| Steady case backoff (model) | none | 0 in 30 ms | met |
-| Hot carrier (model) | others at most 3%, clipping below 1e-6 | 0.77%, 0 clipped | met |
-| Mirror rejection (model) | 70.5 dB derived | 75.4 dB at the band edge | met |
+| Clipping, 48 and 52 slots (model) | below 1e-6, 95% bound below 1e-6 | 12 (48 slots) and 11 (52 slots) in 1.22e8 DAC samples, bounds 1.6e-7 and 1.5e-7, against none in release 2.1 (`runs/model-clipping.md`, commit 8d672f6); other slot orders up to 48, bound at most 5.0e-7 (design review row 65) | met |
+| Cancellation error per slot (model) | at most 3% | worst 1.50% (48), 1.43% (52), against 0.83% and 0.74% in release 2.1 (`runs/model-cancellation-error.md`, commit 8d672f6) | met |
+| Gain settling (model) | within 0.5 dB in 1 ms | 0.933 ms worst case at 48 and at 52 slots, 0 of 3,504 (48) and 3,796 (52) steady updates off, unchanged (`runs/model-gain-settling.md`, commit 8d672f6) | met |
+| Steady case backoff (model) | none | 0 in 30 ms at 48 and at 52 slots; one full-scale sample in 14.1 million at 48 slots (`runs/model-gain-settling.md`) | met |
+| Hot carrier (model) | others at most 3%, clipping below 1e-6 | 1.44% (48) and 1.38% (52), 0 clipped at both (`runs/model-hot-carrier.md`, commit 8d672f6) | met |
+| Mirror rejection (model) | 70.5 dB derived | 75.4 dB at the band edge, output halfband unchanged (`runs/model-mirror-rejection.md`) | met |
 | RTL against the model, top level | bit for bit | every top-level case in CI passes in `make test` on a clean clone of commit ba9c32d, whose netlist is that of run U39 (96 passed, 0 failed, 492 s, two known misses, `top-agc-commit-loss-apply`, design review row 54, and `timebase-aborts`, which is not a top-level case), with the four status pins judged against the interface in every case: link, loss, reset (board reset included), drift, LANE_DELAY, commit, commit map and enable timing, a mode change during a commit, a loss during a commit, automatic gain (pins and SLOT_GAIN read-back), read-back during threshold work, capture and statistics cases, at 48 and 52 slots; `.ci/run` with an empty HOME on a clean clone of commit ed3a5bf gave the same, 96 passed, 0 failed, 466 s (the commits after it change only documents) | met, except the known miss |
 | RTL against the model, 52 slots | bit for bit | `slots52`, `agc_auto52`, `agc_hot52` (slot 48 hot with the feedback, now with the clip counters and CANCEL_ENERGY against the model), `commit_enable52`, `commit_enable52_gain` (an enable one period early or late fails it) and `commit_disable52`, `readback_threshold52`, the three loss cases at 52 slots, `stats_clip52`, `slots52_off`, `agc_off52` and the commit map cases pass in CI; `slots52_long` and `agc_auto52_long` on clean clones with the RTL of run U39 (`runs/full-length.md`) | met |
-| Automatic gain at full size | bit for bit, default AGC block | the five 48-slot `agc_*_long` cases and `agc_auto52_long` of `make top-long` pass on a clean clone of commit 0dec541, whose RTL is that of run U39 (`top-long: 0 of 6 cases failed`, `runs/full-length.md`) | met |
-| Capture of 24,576 samples | every sample equal to the model | `make capture-full` passes on a clean clone of commit 0dec541 (37 passed, 0 failed, 912 s of simulation, `runs/full-length.md`) | met |
-| Bit identity with the release 2.0 candidate | every DAC sample and its tick equal in every top-level case, except where this release fixes a fault | 66 cases identical against the RTL of the 2.0 candidate (commit 9cc31ae); 1 known difference, `agc_commit_mode_switch`, where the candidate stops on the slot map assertion (design review row 52); 1 accepted difference, `reset_control`, which realigns 7 frames later after a control reset and matches the model in both trees (row 61); 66 candidate runs fail only checks of faults fixed here (alarm pin, fault bits, manual read-back); 1 not run, the known miss `agc_commit_loss_apply` (`make identity` on a clean clone of commit ba9c32d, `runs/identity.md`) | met in RTL simulation, with one accepted difference |
-| Full-length run | 48 and 52 slots at full load, no FIFO overflow or underflow | `slots48_long` and `slots52_long`, 1.0 ms of link each, 496,960 DAC samples equal, 0 overflows, 0 underflows, no alarm rise in the stream and the alarm high after its end, ERROR 0x0, on a clean clone of commit 939ae84, whose RTL is that of run U39 (`runs/full-length.md`) | met (manual gain) |
+| Automatic gain at full size | bit for bit, default AGC block | the five 48-slot `agc_*_long` cases and `agc_auto52_long` pass on a clean clone of commit 5310ff7 (`top-long: 0 of 6 cases failed`, `runs/full-length.md`) | met |
+| Capture of 24,576 samples | every sample equal to the model | `make capture-full` passes on a clean clone of commit 5310ff7 (37 passed, 0 failed, 648 s of simulation, `runs/full-length.md`) | met |
+| Bit identity with release 2.1 | not a target of release 2.2 | the arithmetic of the stages changed, so the DAC output cannot equal that of release 2.1; `make identity` was not run. The planted one-sample difference is still found in CI (`identity-planted`). Release 2.1 itself equalled the 2.0 candidate except where it fixed a fault (`runs/identity.md`) | not applicable |
+| Full-length run | 48 and 52 slots at full load, no FIFO overflow or underflow | `slots48_long` and `slots52_long`, 1.0 ms of link each, 496,960 DAC samples equal, 0 overflows, 0 underflows, no alarm rise in the stream and the alarm high after its end, ERROR 0x0, on a clean clone of commit 5310ff7 (`runs/full-length.md`) | met (manual gain) |
 | Fixed latency | 2,300 ticks (4.68 us), same to one tick after every reset | 2,300 after each of the seven alignments of `latency_sweep` and the three of `resets` in `make test` on a clean clone of commit ba9c32d; 2,301 on one alignment of each at earlier commits (see known issues) | met to one tick |
 | Loss to zero output | 983 ticks (2 us) | 846 ticks (one lane), 528 (all lanes), 276 (clock) in `make test` on a clean clone of commit ba9c32d | met |
 | No corrupt sample at the DAC pins after a loss | none above the model's envelope | none in the loss cases | met |
 | Line coverage | 90% of the RTL lines | 97.2% (3,487 of 3,589) over the 43 RTL files of the image on a clean clone of commit 0dec541, whose RTL is that of run U39 (`runs/coverage.md`); `rtl/fb/polyphase.sv` 82.3% and `rtl/link/frame_hold.sv` 59.1%, whose uncovered lines are elaboration-time functions except the polyphase filter's saturation, which no case reaches (`runs/coverage-low-files.md`); `capture_full` left out (12 minutes alone) | met |
-| Smoke test on the synthesized netlist | bit for bit | passes on the netlist of run U39 (MD5 eab78538…) on a clean clone of commit 0dec541, 21 passed, 0 failed (`runs/netlist-smoke.md`) | met |
-| Four-state run, no unknown control output after reset | none | none on `status`, `spi_miso`, `dac_dci`, `dac_d` or a domain reset, and FRAMING_LOSSES reads 0, 9 passed, 0 failed (`make fourstate` on a clean clone of commit 0dec541, 713 s, `runs/fourstate.md`) | met |
-| Place and route of the whole image | every clock met, hold and early hold too, on the committed seed and at least two of three others | run U39, release target on a clean clone of commit 2594f8d: all four seeds met every clock with hold (clk_dp 87.10, 88.05, 84.51, 83.42; clk_link 128.97, 139.78, 127.21, 125.52; clk_ts at least 269.54; clk_dac at least 134.35; clk_ctl at least 74.94 MHz), least hold slack 0.24 ns (0.23 ns with the least delays), router2 51 to 72 iterations, 0 problems from `pnr_report.py` and `timing_paths.py --early-hold` (`runs/pnr-thirteenth.md`). Run U40, with the fix of design review row 54, missed the committed seed and was taken back | met |
-| Crossings in the routed delays | every crossing listed, synchronized and within its bound | every crossing and timed net within its bound on all four seeds of run U39, the status levels and fault flags into clk_ctl included (`scripts/pnr_report.py`) | met |
-| Units alone (out of context) | a third above their clock | at the RTL of release 2.1: slot gain 138.60 and 139.14 MHz against 110 (`runs/ooc-slot_gain.md`); filterbank with the new frame assembler 133.26, 133.51, 131.49 and 128.83 MHz against 110 (`runs/ooc-filterbank.md`); link receiver clk_link 176.77 and 180.90 MHz against 165; cancellation stage 121.36 and 120.02 and pulse builder 114.52 and 114.90 MHz against 110; DAC FIFO with transmitter clk_dac 205.13 and 187.09 MHz against 165 (`runs/ooc-link_rx.md`, `runs/ooc-pc_stage.md`, `runs/ooc-output.md`); timebase clk_ts 370.92, 365.63 and 337.27 MHz on seeds 1, 2 and 4 and 329.38 MHz on seed 3 against 330 (`runs/ooc-timebase.md`); output chain at earlier commits; the datapath control and the register block were not run alone | met where run, except the timebase's seed 3 |
+| Smoke test on the synthesized netlist | bit for bit | passes on the netlist of run U41 (MD5 1df8ac97…) on a clean clone of commit 5310ff7, 21 passed, 0 failed (`runs/netlist-smoke.md`) | met |
+| Four-state run, no unknown control output after reset | none | none on `status`, `spi_miso`, `dac_dci`, `dac_d` or a domain reset, and FRAMING_LOSSES reads 0, 9 passed, 0 failed (`make fourstate` on a clean clone of commit 5310ff7, 223 s, `runs/fourstate.md`) | met |
+| Place and route of the whole image | every clock met, hold and early hold too, on the committed seed and at least two of three others | run U41, release target on a clean clone of commit fe8fc43: all four seeds met every clock with hold (clk_dp 86.80, 85.62, 83.91, 84.22; clk_link 133.99, 131.80, 145.86, 138.10; clk_ts at least 264.06; clk_dac at least 148.94; clk_ctl at least 76.77 MHz), least hold slack 0.24 ns (0.23 ns with the least delays), router2 35 to 74 iterations, 0 problems from `timing_paths.py --early-hold` (`runs/pnr-fourteenth.md`) | met |
+| Crossings in the routed delays | every crossing listed, synchronized and within its bound | every crossing and timed net within its bound on all four seeds of run U41 (`timing_paths.py`, least clk_dp crossing margin 1.84 ns) | met |
+| Units alone (out of context) | a third above their clock | cancellation stage with the detector 120.18, 123.59, 117.32 and 123.67 MHz against 110 at commit fe8fc43 (`runs/ooc-pc_stage.md`); at the RTL of release 2.1, unchanged since: slot gain 138.60 and 139.14 MHz against 110 (`runs/ooc-slot_gain.md`); filterbank 133.26, 133.51, 131.49 and 128.83 MHz against 110 (`runs/ooc-filterbank.md`); link receiver clk_link 176.77 and 180.90 MHz against 165; pulse builder 114.52 and 114.90 MHz against 110; DAC FIFO with transmitter clk_dac 205.13 and 187.09 MHz against 165 (`runs/ooc-link_rx.md`, `runs/ooc-output.md`); timebase clk_ts 370.92, 365.63 and 337.27 MHz on seeds 1, 2 and 4 and 329.38 MHz on seed 3 against 330 (`runs/ooc-timebase.md`); output chain at earlier commits; the datapath control and the register block were not run alone | met where run, except the timebase's seed 3 |
 | Growth of the upgrade | under a tenth in gain state, slot mapping and pulse tables | in release 2.0, slot gain +26 LUT4 and +16 flip-flops (0.4%), register block +52 LUT4 (2.5%), pulse builder none; release 2.1 is 954 LUT4 and 285 flip-flops smaller than the 2.0 candidate (Specification, RTL structure, Growth in release 2.0 and Changes in release 2.1) | met |
 | Same pins, clocks and floorplan | those of release 1.1 | `constraints/` and `flow/floorplan.py` unchanged from tag `release-1.1` (`git diff release-1.1 -- constraints flow/floorplan.py` is empty) | met |
 
@@ -178,6 +196,21 @@ tools, found by a run, a probe or by reasoning.
 
 ### Faults of the image
 
+- The detector's margin does not hold exactly (design review rows 62 to 64, open). A peak
+  exactly at a stage's level can tie with the threshold and go undetected, because the margin
+  is taken from the absolute response error (7.6319%) and not from the error relative to `hb`
+  at the band edge (7.6325%). With the strongest slots near bins -16 and 16, parts out of phase
+  are misread by up to 8.78% of the sample, and a peak at the level was read below `T1`. At the
+  low band edge the detector can move a peak onto its even neighbour, whose pulse left 33,086
+  after stage 1 against the derivation's 31,561. Every model target is still met on the slot
+  orders run, and stage 2 and the generators' headroom absorb these cases there, but the margin
+  is not a guarantee. `detector-margin-cases` holds the three cases as a known miss. A fix needs
+  a relative margin with 1 LSB more, and a margin or a detection rule that covers out-of-phase
+  parts and moved peaks, each with the model targets run again.
+- The thresholds apply to even samples too, which the detector does not misread, so even peaks
+  between the thresholds and the levels are now cancelled although the output would hold them.
+  This is part of the cancellation error that moved from 0.83% to 1.50% and was not measured
+  apart.
 - A commit in automatic gain mode that has passed its block end waits in `WAIT_APPLY` through a
   whole loss, and switches at the first gain update of the next alignment (268 us after the
   return in `agc_commit_loss_apply`), while CONTROL[0] reads 1 and every shadow write is
@@ -284,8 +317,8 @@ tools, found by a run, a probe or by reasoning.
   it missed on every seed (runs U29 to U31), with limits in the gain controller, the frame
   assembler, the IFFT's bank rotation and single detours of up to 12.23 ns into a stage 2
   multiplier.
-- The halfbands were not made smaller. Their adder trees are within about 5% of the LUT4 that
-  their CSD terms need, a register cut on every second tree level cost about 700 LUT4 per copy
+- The output halfband was not made smaller (release 2.2 replaced only the stages' copies). Its
+  adder tree is within about 5% of the LUT4 that its CSD terms need, a register cut on every second tree level cost about 700 LUT4 per copy
   in synthesis, and only about 14 free multipliers lie beside the output chain
   (`runs/pnr-eleventh.md`, Where the image spends its logic). No floorplan spreading was kept:
   boxes for the gain controller and the frame assembler, and one multiplier row for the output
@@ -304,6 +337,19 @@ tools, found by a run, a probe or by reasoning.
 
 ### Limits of the checks
 
+- The detector study ran one slot order per slot count for every target, with gains from the
+  targets for clipping and error and the AGC for the system runs. Other slot orders were run for
+  clipping only (design review row 65: up to 48 full-scale samples in 1.22e8, bound 5.0e-7),
+  not with the AGC, and composite content outside 101.76 MHz (filterbank images), where the
+  detector's response error reaches 28%, was not studied. Coefficient slack other than 1 dB
+  was designed but not run, and detectors other than `KD = 4` were not synthesized.
+- The stages' floorplan boxes were not shrunk to the smaller stages, and no run tried it.
+- The adder tree of `halfband_odd` has no reset, so `qodd` in the cycles after a reset is not
+  defined by the specification and no bench checks it; the side data that carries the valid
+  flags is reset and checked (`unit-halfband`).
+- `make identity` cannot hold against release 2.1 and was not run for release 2.2, so the
+  parts of the image that release 2.2 did not change are covered by the top-level cases
+  against the new model only, not by a comparison with release 2.1.
 - With `BL = 1` a read-back round of 52 slots takes about 210 us, longer than the 133 us block,
   so the 52-slot automatic gain cases use `BL = 2` (`agc_auto52`, `agc_hot52`) and `BL = 3`
   (`agc_auto52_long`), and no 52-slot case runs the shortest block.

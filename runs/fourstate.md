@@ -211,3 +211,9 @@ the end of the cut link (status 1001 at 260 us).
 
 `make fourstate` on a clean clone of commit 0dec541, whose RTL is that of run U39, passed: 9
 passed, 0 failed in 713 s, with other runs on the machine.
+
+## Release 2.2 (commit 5310ff7)
+
+`make fourstate` on a clean clone of commit 5310ff7: `fourstate: pass, 223 s`, 9 passed,
+0 failed, among them "no unknown value on status, spi_miso or dac_dci after reset (0 seen)" and
+"no unknown value on dac_d after the DAC reset (0 seen)".

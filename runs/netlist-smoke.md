@@ -108,3 +108,9 @@ without synthesis. `status[3]` rose with the fall of `status[2]` at the end of t
 Its netlist is byte for byte that of run U39 (MD5 eab78538ebbc4e90c7d1f4d8a2dea1c4), the place
 and route run of release 2.1. The six checks added since 9cc31ae are those of the four status pins, the rise of `status[2]`
 and the time the pins were watched after the end of the stream.
+
+## Release 2.2 (commit 5310ff7)
+
+`make netlist` on a clean clone of commit 5310ff7: the synthesized netlist (MD5 1df8ac97…, that
+of run U41) passes `smoke` against the release 2.2 model, 21 passed, 0 failed, 26 s of
+simulation and 673 s in all.
