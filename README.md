@@ -171,14 +171,14 @@ Figures come from the run records in `runs/`; each names its command and commit.
 | Steady case backoff (model) | none | 0 in 30 ms at 48 and at 52 slots; one full-scale sample in 14.1 million at 48 slots (`runs/model-gain-settling.md`) | met |
 | Hot carrier (model) | others at most 3%, clipping below 1e-6 | 1.44% (48) and 1.38% (52), 0 clipped at both (`runs/model-hot-carrier.md`, commit 8d672f6) | met |
 | Mirror rejection (model) | 70.5 dB derived | 75.4 dB at the band edge, output halfband unchanged (`runs/model-mirror-rejection.md`) | met |
-| RTL against the model, top level | bit for bit | every top-level case in CI passes in `make test` on a clean clone of commit ba9c32d, whose netlist is that of run U39 (96 passed, 0 failed, 492 s, two known misses, `top-agc-commit-loss-apply`, design review row 54, and `timebase-aborts`, which is not a top-level case), with the four status pins judged against the interface in every case: link, loss, reset (board reset included), drift, LANE_DELAY, commit, commit map and enable timing, a mode change during a commit, a loss during a commit, automatic gain (pins and SLOT_GAIN read-back), read-back during threshold work, capture and statistics cases, at 48 and 52 slots; `.ci/run` with an empty HOME on a clean clone of commit ed3a5bf gave the same, 96 passed, 0 failed, 466 s (the commits after it change only documents) | met, except the known miss |
-| RTL against the model, 52 slots | bit for bit | `slots52`, `agc_auto52`, `agc_hot52` (slot 48 hot with the feedback, now with the clip counters and CANCEL_ENERGY against the model), `commit_enable52`, `commit_enable52_gain` (an enable one period early or late fails it) and `commit_disable52`, `readback_threshold52`, the three loss cases at 52 slots, `stats_clip52`, `slots52_off`, `agc_off52` and the commit map cases pass in CI; `slots52_long` and `agc_auto52_long` on clean clones with the RTL of run U39 (`runs/full-length.md`) | met |
+| RTL against the model, top level | bit for bit | every top-level case in CI passes against the release 2.2 model: `.ci/run` with an empty HOME on a clean clone of commit 10da3fd, whose netlist is that of run U41, gave 97 passed, 0 failed, 340 s, with three known misses (`top-agc-commit-loss-apply`, design review row 54, `timebase-aborts` and `detector-margin-cases`, rows 62 to 64, neither a top-level case), the four status pins judged against the interface in every case (link, loss, reset, drift, LANE_DELAY, commit, commit map and enable timing, a mode change and a loss during a commit, automatic gain, read-back during threshold work, capture and statistics cases), at 48 and 52 slots. The commits after 10da3fd change only documents | met, except the known miss |
+| RTL against the model, 52 slots | bit for bit | `slots52`, `agc_auto52`, `agc_hot52`, `commit_enable52`, `commit_enable52_gain`, `commit_disable52`, `readback_threshold52`, the three loss cases at 52 slots, `stats_clip52`, `slots52_off`, `agc_off52` and the commit map cases pass in the CI run above; `slots52_long` and `agc_auto52_long` on clean clones of commit 5310ff7 (`runs/full-length.md`) | met |
 | Automatic gain at full size | bit for bit, default AGC block | the five 48-slot `agc_*_long` cases and `agc_auto52_long` pass on a clean clone of commit 5310ff7 (`top-long: 0 of 6 cases failed`, `runs/full-length.md`) | met |
 | Capture of 24,576 samples | every sample equal to the model | `make capture-full` passes on a clean clone of commit 5310ff7 (37 passed, 0 failed, 648 s of simulation, `runs/full-length.md`) | met |
 | Bit identity with release 2.1 | not a target of release 2.2 | the arithmetic of the stages changed, so the DAC output cannot equal that of release 2.1; `make identity` was not run. The planted one-sample difference is still found in CI (`identity-planted`). Release 2.1 itself equalled the 2.0 candidate except where it fixed a fault (`runs/identity.md`) | not applicable |
 | Full-length run | 48 and 52 slots at full load, no FIFO overflow or underflow | `slots48_long` and `slots52_long`, 1.0 ms of link each, 496,960 DAC samples equal, 0 overflows, 0 underflows, no alarm rise in the stream and the alarm high after its end, ERROR 0x0, on a clean clone of commit 5310ff7 (`runs/full-length.md`) | met (manual gain) |
-| Fixed latency | 2,300 ticks (4.68 us), same to one tick after every reset | 2,300 after each of the seven alignments of `latency_sweep` and the three of `resets` in `make test` on a clean clone of commit ba9c32d; 2,301 on one alignment of each at earlier commits (see known issues) | met to one tick |
-| Loss to zero output | 983 ticks (2 us) | 846 ticks (one lane), 528 (all lanes), 276 (clock) in `make test` on a clean clone of commit ba9c32d | met |
+| Fixed latency | 2,300 ticks (4.68 us), same to one tick after every reset | 2,300 after each of the seven alignments of `latency_sweep` and the three of `resets` in the CI run of commit 10da3fd; `LATENCY_MIN` is now 1,876 ticks (Specification, Fixed latency); 2,301 on one alignment of each at earlier commits (see known issues) | met to one tick |
+| Loss to zero output | 983 ticks (2 us) | 846 ticks (one lane), 528 (all lanes), 276 (clock) in the CI run of commit 10da3fd | met |
 | No corrupt sample at the DAC pins after a loss | none above the model's envelope | none in the loss cases | met |
 | Line coverage | 90% of the RTL lines | 97.2% (3,487 of 3,589) over the 43 RTL files of the image on a clean clone of commit 0dec541, whose RTL is that of run U39 (`runs/coverage.md`); `rtl/fb/polyphase.sv` 82.3% and `rtl/link/frame_hold.sv` 59.1%, whose uncovered lines are elaboration-time functions except the polyphase filter's saturation, which no case reaches (`runs/coverage-low-files.md`); `capture_full` left out (12 minutes alone) | met |
 | Smoke test on the synthesized netlist | bit for bit | passes on the netlist of run U41 (MD5 1df8ac97…) on a clean clone of commit 5310ff7, 21 passed, 0 failed (`runs/netlist-smoke.md`) | met |
