@@ -180,7 +180,7 @@ Figures come from the run records in `runs/`; each names its command and commit.
 | Fixed latency | 2,300 ticks (4.68 us), same to one tick after every reset | 2,300 after each of the seven alignments of `latency_sweep` and the three of `resets` in the CI run of commit 10da3fd; `LATENCY_MIN` is now 1,876 ticks (Specification, Fixed latency); 2,301 on one alignment of each at earlier commits (see known issues) | met to one tick |
 | Loss to zero output | 983 ticks (2 us) | 846 ticks (one lane), 528 (all lanes), 276 (clock) in the CI run of commit 10da3fd | met |
 | No corrupt sample at the DAC pins after a loss | none above the model's envelope | none in the loss cases | met |
-| Line coverage | 90% of the RTL lines | 97.2% (3,487 of 3,589) over the 43 RTL files of the image on a clean clone of commit 0dec541, whose RTL is that of run U39 (`runs/coverage.md`); `rtl/fb/polyphase.sv` 82.3% and `rtl/link/frame_hold.sv` 59.1%, whose uncovered lines are elaboration-time functions except the polyphase filter's saturation, which no case reaches (`runs/coverage-low-files.md`); `capture_full` left out (12 minutes alone) | met |
+| Line coverage | 90% of the RTL lines | 97.2% (3,487 of 3,589) over the 43 RTL files of the image on a clean clone of commit 5310ff7, whose netlist is that of run U41 (`runs/coverage.md`), `rtl/pc/halfband_odd.sv` 29 of 29; `rtl/fb/polyphase.sv` 82.3% and `rtl/link/frame_hold.sv` 59.1%, whose uncovered lines are elaboration-time functions except the polyphase filter's saturation, which no case reaches (`runs/coverage-low-files.md`, read at release 2.1, files unchanged since); `capture_full` left out (about 30 minutes) | met |
 | Smoke test on the synthesized netlist | bit for bit | passes on the netlist of run U41 (MD5 1df8ac97…) on a clean clone of commit 5310ff7, 21 passed, 0 failed (`runs/netlist-smoke.md`) | met |
 | Four-state run, no unknown control output after reset | none | none on `status`, `spi_miso`, `dac_dci`, `dac_d` or a domain reset, and FRAMING_LOSSES reads 0, 9 passed, 0 failed (`make fourstate` on a clean clone of commit 5310ff7, 223 s, `runs/fourstate.md`) | met |
 | Place and route of the whole image | every clock met, hold and early hold too, on the committed seed and at least two of three others | run U41, release target on a clean clone of commit fe8fc43: all four seeds met every clock with hold (clk_dp 86.80, 85.62, 83.91, 84.22; clk_link 133.99, 131.80, 145.86, 138.10; clk_ts at least 264.06; clk_dac at least 148.94; clk_ctl at least 76.77 MHz), least hold slack 0.24 ns (0.23 ns with the least delays), router2 35 to 74 iterations, 0 problems from `timing_paths.py --early-hold` (`runs/pnr-fourteenth.md`) | met |
