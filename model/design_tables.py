@@ -148,15 +148,11 @@ def _minimax(basis, target, iterations):
     return solution, float(np.abs(basis @ solution - target).max())
 
 
-def design_halfband(K=K, design_db=HALFBAND_DESIGN_DB):
-    f = _halfband_grid()
-    basis = 2 * np.cos(2 * np.pi * np.outer(f, np.arange(K) + 0.5))
-    ideal, _ = _minimax(basis, np.ones(len(f)), 150)
-
-    # Fix the largest coefficients first, each to the fewest CSD digits that still
-    # lets the free ones meet the design rejection
+def _round_to_csd(basis, target, ideal, accept):
+    # Fix the largest coefficients first, each to the fewest CSD digits for which the free
+    # ones can still bring the error to an accepted value
     fixed = {}
-    free = list(range(K))
+    free = list(range(basis.shape[1]))
     current = ideal.copy()
     for j in np.argsort(-np.abs(ideal)):
         free.remove(j)
@@ -166,18 +162,26 @@ def design_halfband(K=K, design_db=HALFBAND_DESIGN_DB):
             trial[j] = candidate
             contribution = sum(basis[:, i] * trial[i] / 2 ** 17 for i in trial)
             if free:
-                _, error = _minimax(basis[:, free], 1 - contribution, 60)
+                _, error = _minimax(basis[:, free], target - contribution, 60)
             else:
-                error = float(np.abs(contribution - 1).max())
-            if 20 * np.log10(error / 2) <= design_db:
+                error = float(np.abs(contribution - target).max())
+            if accept(error):
                 break
         fixed[j] = candidate
         if free:
             contribution = sum(basis[:, i] * fixed[i] / 2 ** 17 for i in fixed)
-            current[free], _ = _minimax(basis[:, free], 1 - contribution, 150)
+            current[free], _ = _minimax(basis[:, free], target - contribution, 150)
 
-    half = np.array([fixed[i] for i in range(K)], dtype=np.int64)
+    half = np.array([fixed[i] for i in range(basis.shape[1])], dtype=np.int64)
     return np.concatenate([half[::-1], half])
+
+
+def design_halfband(K=K, design_db=HALFBAND_DESIGN_DB):
+    f = _halfband_grid()
+    basis = 2 * np.cos(2 * np.pi * np.outer(f, np.arange(K) + 0.5))
+    target = np.ones(len(f))
+    ideal, _ = _minimax(basis, target, 150)
+    return _round_to_csd(basis, target, ideal, lambda error: 20 * np.log10(error / 2) <= design_db)
 
 
 # Detection interpolator
@@ -193,38 +197,15 @@ def design_detector(hb_table, KD=KD, slack_db=DETECTOR_SLACK_DB):
     """Odd phase of KD pairs that follows the output halfband's response over the passband.
 
     The detector only has to match hb, so the design error is taken against hb's own
-    response. Coefficients are fixed from the largest, each to the fewest CSD digits that
-    still lets the free ones come within slack_db of the unrounded minimax error.
+    response. The CSD rounding may leave the error up to slack_db above the unrounded
+    minimax error.
     """
     f = _halfband_grid()
     target = halfband_response(hb_table, f * COMPOSITE_RATE_MHZ)
     basis = 2 * np.cos(2 * np.pi * np.outer(f, np.arange(KD) + 0.5))
     ideal, best = _minimax(basis, target, 150)
     allowed = best * 10 ** (slack_db / 20)
-
-    fixed = {}
-    free = list(range(KD))
-    current = ideal.copy()
-    for j in np.argsort(-np.abs(ideal)):
-        free.remove(j)
-        for digits in range(1, 10):
-            candidate = _nearest_with_digits(current[j] * 2 ** 17, digits)
-            trial = dict(fixed)
-            trial[j] = candidate
-            contribution = sum(basis[:, i] * trial[i] / 2 ** 17 for i in trial)
-            if free:
-                _, error = _minimax(basis[:, free], target - contribution, 60)
-            else:
-                error = float(np.abs(contribution - target).max())
-            if error <= allowed:
-                break
-        fixed[j] = candidate
-        if free:
-            contribution = sum(basis[:, i] * fixed[i] / 2 ** 17 for i in fixed)
-            current[free], _ = _minimax(basis[:, free], target - contribution, 150)
-
-    half = np.array([fixed[i] for i in range(KD)], dtype=np.int64)
-    return np.concatenate([half[::-1], half]), best
+    return _round_to_csd(basis, target, ideal, lambda error: error <= allowed), best
 
 
 def detector_figures(hd_table, hb_table, best=None):

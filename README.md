@@ -344,6 +344,9 @@ tools, found by a run, a probe or by reasoning.
   detector's response error reaches 28%, was not studied. Coefficient slack other than 1 dB
   was designed but not run, and detectors other than `KD = 4` were not synthesized.
 - The stages' floorplan boxes were not shrunk to the smaller stages, and no run tried it.
+- The stage unit testbench (`unit-pc`) drives fixed thresholds (31000, 30000 and 32000, 29000
+  and 31500, 20000), not the new defaults. The developer testbench (`pc-developer`) and every
+  top-level case use the defaults 28634 and 29557.
 - The adder tree of `halfband_odd` has no reset, so `qodd` in the cycles after a reset is not
   defined by the specification and no bench checks it; the side data that carries the valid
   flags is reset and checked (`unit-halfband`).

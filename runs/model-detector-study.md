@@ -7,8 +7,9 @@ symmetric pairs, lowers both thresholds by the margin that covers its error, and
 model target at 48 and 52 slots for each length. The derivation is in the specification
 (DSP tables and parameters, Detection interpolator).
 
-- Model: commit fe8fc43 (the detector is a table of `model/tables.json`, read by
-  `dsp.detect_peaks` and `chain.StageStream`)
+- Model: the model files of commit fe8fc43 (the detector is a table of `model/tables.json`,
+  read by `dsp.detect_peaks` and `chain.StageStream`). The runs were made from the working tree
+  just before that commit, whose model code they equal except the header line of the records
 - Candidate tables: `python3 model/design_tables.py --kd N --json kdN.json --sv kdN.sv`
   (coefficient slack 1 dB), and a baseline table with `hd = hb`, T1 = 31000 and T2 = 32000,
   which is release 2.1's arithmetic
@@ -65,6 +66,13 @@ Stage 1 takes about three times as many peaks and drops 4.6% of them instead of 
 clipping runs now show 12 and 11 full-scale samples where release 2.1 showed none, a rate 6 to 7
 times below the target by its 95% bound. The steady run at 48 slots has one full-scale sample
 in 14.1 million, which needs no backoff.
+
+## Checks of the checks
+
+`python3 model/runs_dsp.py detector --segments 6 --tables bad.json`, with the margins of the
+tables set to 500, reported "Margin exceeded" (570 samples beyond the margin and 42 missed peaks
+at stage 1 with 48 slots) and "target missed". `model/selftest_dsp.py` with `T1` one above the
+derived value failed "thresholds carry the detector margin" (43 passed, 1 failed).
 
 ## Not covered
 
