@@ -39,8 +39,8 @@ package pc_pkg;
   endfunction
 
   // Build an adder tree of hb or hd once. The terms are the non-adjacent-form digits of
-  // taps 0 to K-1 (KD-1 for hd) sorted by shift. Node (level, index) adds the terms from index << level to
-  // ((index + 1) << level) - 1 and holds the sum in units of its lowest shift. A node word
+  // taps 0 to K-1 (KD-1 for hd) sorted by shift. Node (level, index) adds the terms from
+  // index << level to ((index + 1) << level) - 1 and holds the sum in units of its lowest shift. A node word
   // holds width [5:0], shift step to the right child [11:6], subtract [12], pass [13],
   // tap [18:14], lowest shift [23:19] and sign [24].
   function automatic logic [HB_PLAN_W-1:0] hb_build_plan(input bit detector);
@@ -157,10 +157,8 @@ package pc_pkg;
   function automatic bit hb_symmetric(input bit detector);
     int pairs;
     pairs = table_pairs(detector);
-    for (int i = 0; i < pairs; i++) begin
-      if (detector && ifagg_tables_pkg::hd_tap(i) != ifagg_tables_pkg::hd_tap(2*pairs-1-i)) return 1'b0;
-      if (!detector && ifagg_tables_pkg::hb_tap(i) != ifagg_tables_pkg::hb_tap(2*pairs-1-i)) return 1'b0;
-    end
+    for (int i = 0; i < pairs; i++)
+      if (table_tap(detector, i) != table_tap(detector, 2*pairs-1-i)) return 1'b0;
     return 1'b1;
   endfunction
 
