@@ -121,7 +121,8 @@ module dp_control
   // shadow values are committed once without a request.
   // A commit waits BUILD_PERIODS periods for the builder, then for the first block end
   // after that, whose gains already use the shadow targets, and switches at that block's
-  // gain update. In manual gain mode or with the output held at zero it switches at once.
+  // gain update. In manual gain mode or with the output held at zero it switches at once,
+  // also after its block end.
   // Before the first update of an alignment the output is at zero, so a commit whose build ends
   // by then also switches at once, and that update must be computed from the shadow values.
   // The choice is made at the commit's first counted period, which starts Pc + 1 whether or
@@ -286,7 +287,9 @@ module dp_control
           end
         end
 
-        WAIT_APPLY: ;
+        // A loss or manual gain mode drops the pending update, so take the next switch at
+        // once. use_shadow stays up, as the shadow targets become the committed ones there.
+        WAIT_APPLY: if (immediate) state <= BUILD;
 
         default: state <= IDLE;
       endcase

@@ -122,8 +122,32 @@ module tb_dp_control;
           $sformatf("%s: acknowledge with the map load", name));
   endtask
 
+  // wait a bounded time for the next switch
+  task automatic wait_switch(input string name, input int earlier, input int limit,
+                             output bit seen);
+    int waited = 0;
+    while (switches <= earlier && waited < limit) begin
+      @(posedge clk_dp);
+      waited++;
+    end
+    seen = switches > earlier;
+    check(seen, $sformatf("%s: switch within %0d cycles", name, limit));
+  endtask
+
+  // bring a commit in automatic gain mode to its wait for the gain update
+  task automatic reach_apply_wait(input string name, input int bin_base);
+    request(bin_base);
+    wait (u_dut.state == 2'd2);
+    @(negedge clk_dp) block_end = 1'b1;
+    @(negedge clk_dp) block_end = 1'b0;
+    check(u_dut.state == 2'd3 && use_shadow,
+          $sformatf("%s: waits for the gain update with the shadow targets", name));
+  endtask
+
   int earlier;
   longint mode_cycle;
+  bit seen;
+  int late_switches;
 
   initial begin
     bit early_write;
@@ -189,6 +213,54 @@ module tb_dp_control;
     wait_cycles(3);
     check(switch_at_apply && map_cycle == switch_cycle + 1 && done_cycle == map_cycle,
           "gain update: map and acknowledge in the cycle after the switch");
+
+    // A change to manual gain mode after the block end drops the update. The commit must
+    // switch at the end of the period instead of waiting for a gain update.
+    $display("automatic gain mode, then manual gain mode while the commit waits for its update");
+    immediate = 1'b0;
+    earlier = switches;
+    reach_apply_wait("mode change after block end", 29);
+    wait_cycles(40);
+    while (u_dut.cycle != 5'd13) @(negedge clk_dp);
+    immediate = 1'b1;
+    mode_cycle = cycle;
+    wait_switch("mode change after block end", earlier, 40, seen);
+    if (seen) begin
+      check_commit("mode change after block end", earlier);
+      check(switch_cycle == mode_cycle + 7,
+            $sformatf("mode change after block end: switch %0d cycles after immediate rose in cycle 13",
+                      switch_cycle - mode_cycle));
+      check(!use_shadow, "mode change after block end: committed targets in use after the switch");
+    end
+
+    // a late gain update of the dropped block switches nothing
+    late_switches = switches;
+    @(negedge clk_dp) gain_apply = 1'b1;
+    @(negedge clk_dp) gain_apply = 1'b0;
+    wait_cycles(MAP_DELAY + 4);
+    check(switches == late_switches && !commit_pending,
+          "late gain update: no switch without a pending commit");
+
+    // A loss after the block end drops the update too, and the commit must switch at an idle
+    // tick of the outage instead of at the first update of the next alignment.
+    $display("automatic gain mode, a loss while the commit waits for its update");
+    immediate = 1'b0;
+    earlier = switches;
+    reach_apply_wait("loss after block end", 37);
+    wait_cycles(30);
+    hold = 1'b1;
+    wait_cycles(40);
+    @(negedge clk_dp) immediate = 1'b1;
+    mode_cycle = cycle;
+    wait_switch("loss after block end", earlier, 40, seen);
+    if (seen) begin
+      check_commit("loss after block end", earlier);
+      check(switch_cycle - mode_cycle <= 13,
+            $sformatf("loss after block end: switch %0d cycles after immediate rose, at an idle tick",
+                      switch_cycle - mode_cycle));
+      check(!use_shadow && !commit_pending,
+            "loss after block end: commit complete with the committed targets in use");
+    end
 
     // an ordinary switch whose last build tick is an idle tick in the dp_start cycle
     $display("manual gain mode, the build ends on an idle tick in the dp_start cycle");
