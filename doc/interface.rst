@@ -446,8 +446,9 @@ In manual gain mode, while the link is down and the output is at zero, and after
 when the builder finishes by the first gain update, the commit takes effect as soon as the
 builder finishes. In the last case the first update already uses the new targets. A commit
 whose builder finishes after a lost link has returned, but before the datapath has restarted,
-takes effect after the first period of the restart. The output never starts to ramp up while a
-commit is pending.
+takes effect after the first period of the restart. A commit that already waits for its gain
+update when the link is lost takes effect once the output has reached zero, because the loss
+drops that update. The output never starts to ramp up while a commit is pending.
 
 After the board reset (``rst_n``) or a loss of PLL lock, every register holds its reset value
 and the image waits for your configuration. It neither hunts the link nor aligns, and the DAC
@@ -470,10 +471,9 @@ Outcomes of colliding requests
    * - Commit request while a commit is pending
      - Ignored. The pending commit completes as requested first.
    * - CONTROL write selecting manual gain mode while a commit waits for its gain update
-     - Until the block before that update has ended, the commit takes effect at the end of the
-       period in which the new mode reaches the datapath, or when the builder finishes if that
-       is later. After that block end it takes effect at the update as planned. Either way the
-       update's gains are dropped and the gains in force stay.
+     - The commit takes effect at the end of the period in which the new mode reaches the
+       datapath, or when the builder finishes if that is later. The update's gains are dropped
+       and the gains in force stay.
    * - Read of a shadow register while a commit is pending
      - Returns the shadow value being committed.
    * - Read of SLOT_GAIN during a gain update

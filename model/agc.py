@@ -59,24 +59,28 @@ def commit_instant(request, block_length, immediate=False, manual_from=None):
     The builder finishes BUILD_PERIODS later.  In manual gain mode, and while the output is at
     zero, the commit applies then; otherwise at the first apply instant whose block ended at or
     after that.  manual_from is the first period in manual gain mode after CONTROL switched it
-    from automatic.  A commit still waiting for its block end then applies at manual_from, or
-    when the builder finishes if that is later.
+    from automatic.  A commit still waiting for its block end or its update then applies at
+    manual_from, or when the builder finishes if that is later.
     """
     ready = request + BUILD_PERIODS
     if immediate:
         return ready
     block = max(0, -(-ready // block_length) - 1)
     block_end = (block + 1) * block_length
+    instant = apply_instant(block, block_length)
     if manual_from is not None:
         if manual_from <= block_end:
             return max(ready, manual_from)
 
-        # The block end reaches the commit control in mid-period, so a mode change in the
-        # period after it can meet the commit on either side of it.
-        if manual_from == block_end + 1:
-            raise ValueError(f"manual gain mode from period {manual_from}, right after the "
-                             f"commit's block end at {block_end}: the cycle decides the switch")
-    return apply_instant(block, block_length)
+        # The block end and the update reach the commit control in mid-period, so a mode
+        # change in the period after either can meet the commit on both sides of it.
+        for edge, name in ((block_end, "block end"), (instant, "update")):
+            if manual_from == edge + 1:
+                raise ValueError(f"manual gain mode from period {manual_from}, right after the "
+                                 f"commit's {name} at {edge}: the cycle decides the switch")
+        if manual_from <= instant:
+            return manual_from
+    return instant
 
 
 class SlotConfig:

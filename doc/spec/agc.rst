@@ -121,16 +121,20 @@ A commit that takes effect by the first update of an alignment is in force for t
 the gain from block 0 is computed with the new targets and enables. This holds even when the
 request comes after block 0 has ended, up to ``Pc = N_b + 324``.
 
-A commit that waits for its block end in automatic gain mode stops waiting when the mode
-changes to manual. It then takes effect at ``Pm``, the period after the first period end
-that comes at or after the cycle in which manual gain mode reaches the commit control, or at
-``Pc + 700`` if that is later. Its gains and thresholds are not staged, because the build
+A commit that waits for its block end or its update in automatic gain mode stops waiting when
+the mode changes to manual. It then takes effect at ``Pm``, the period after the first period
+end that comes at or after the cycle in which manual gain mode reaches the commit control, or
+at ``Pc + 700`` if that is later. Its gains and thresholds are not staged, because the build
 started in automatic gain mode, so the gains in force stay. The block end reaches the commit
-control a few cycles into period ``(k+1) N_b``, so a change of mode in that period can find the
-commit on either side of it. After the block end the commit keeps its period
-``(k+1) N_b + 1024``. A commit that waits through a loss of the link, and whose build ends after
-the link has returned but before the datapath has started, takes effect at period 1 of the new
-alignment.
+control a few cycles into period ``(k+1) N_b``, and the update a few cycles into period
+``(k+1) N_b + 1024``. A change of mode in either of these periods can find the commit on both
+sides of the event, so the reference model refuses a case with ``Pm`` one period after
+either. A change of mode after the update leaves the commit at ``(k+1) N_b + 1024``.
+
+A loss of the link drops the update that a commit waits for, so a commit that has passed its
+block end also takes effect in the outage, at the first idle tick after the output has reached
+zero. A commit that waits through a loss of the link, and whose build ends after the link has
+returned but before the datapath has started, takes effect at period 1 of the new alignment.
 
 A switch at once always follows a period end by one cycle, whether it comes at ``Pc + 700`` or
 after one of these waits, so that the map reaches the filterbank between two periods
