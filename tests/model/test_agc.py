@@ -54,17 +54,18 @@ def test_commit_instant(request_period, immediate, expected):
 
 @pytest.mark.parametrize("request_period, manual_from, expected", [
     (100, 500, 800), (100, 2000, 2000), (100, 3072, 3072), (2372, 3000, 3072),
-    (2372, 3072, 3072), (2373, 3074, 3074), (2373, 6144, 6144), (100, 3074, 4096),
-    (100, 9000, 4096),
+    (2372, 3072, 3072), (2373, 3074, 3074), (2373, 6144, 6144), (100, 3074, 3074),
+    (100, 4096, 4096), (100, 4098, 4096), (100, 9000, 4096),
 ])
 def test_commit_instant_after_change_to_manual(request_period, manual_from, expected):
-    # a commit waiting for its block end switches with the mode, not before its build ends
+    # a commit waiting for its block end or update switches with the mode, not before its build ends
     assert agc.commit_instant(request_period, 3072, False, manual_from) == expected
 
 
-def test_commit_instant_mode_change_after_block_end_is_refused():
+@pytest.mark.parametrize("manual_from", [3073, 4097])
+def test_commit_instant_mode_change_after_block_end_or_update_is_refused(manual_from):
     with pytest.raises(ValueError):
-        agc.commit_instant(100, 3072, False, 3073)
+        agc.commit_instant(100, 3072, False, manual_from)
 
 
 def test_apply_period_and_first_gain():
