@@ -844,21 +844,23 @@ covering check exists and what it showed.
        whenever the output is at zero with the link lost, and the interface gives no outcome
        for a loss between the block end and the update
      - low
-     - None made. Suggested: let ``WAIT_APPLY`` go back to ``BUILD`` as ``WAIT_BLOCK`` does when
-       the switch-at-once flag rises with ``hold`` and ``ramp_zero``, so that the commit switches
-       at the next idle tick of the outage and the dropped update leaves the gains in force.
-       Otherwise the interface and the AGC specification must state that such a commit waits
-       for the first update of the next alignment
+     - ``WAIT_APPLY`` goes back to ``BUILD`` when the switch-at-once flag rises, as
+       ``WAIT_BLOCK`` does, so the commit switches at the next ``switch_tick`` through the
+       ``MAP_DELAY`` map path, and the dropped update leaves the gains in force. ``use_shadow``
+       stays set until the switch, because the shadow targets are committed there. A change to
+       manual gain mode after the block end now also switches the commit at once, at ``Pm``,
+       instead of at the dropped update. The model follows and refuses a mode change in the
+       period after the update, and the AGC specification and the interface state both cases
+       (commits bbd6d1c and 8b42eaa)
      - ``agc_commit_loss_apply`` with the testbench setting ``commit_in_outage``, which requires
        the planned commit's bank swap between the loss and the return, in CI as
-       ``top-agc-commit-loss-apply``, a known miss. A copy of ``agc_commit_loss`` with the
-       setting passes (swap at 606.555 us, outage 606.254 to 659.558 us)
-     - open. The case fails on the setting only (swap at 1,012.61 us against an outage from
-       690.91 to 744.18 us). Its DAC pins equal the model in all four windows and its 48
-       SLOT_GAIN reads match, because the commit changes only the bin of disabled slot 40. The
-       suggested fix (commit bbd6d1c, with the model in 8b42eaa) passed ``make test`` with the
-       case, but its netlist missed the release rule in run U40 (the committed seed diverged in
-       router2 and seed 2 missed clk_dp), so it was taken back in commit e60e5ed
+       ``top-agc-commit-loss-apply``. A copy of ``agc_commit_loss`` with the setting passes
+       (swap at 606.555 us, outage 606.254 to 659.558 us)
+     - fixed. ``top-agc-commit-loss-apply`` passes in CI, with the bank swap at 691.284 us
+       against an outage from 690.906 to 744.177 us, 0 mismatches in all four DAC windows and
+       48 of 48 SLOT_GAIN reads. ``unit-dp-control`` has a loss and a mode change during the
+       wait for the update, and both fail on the previous RTL (no switch within 40 cycles).
+       No top-level case changes the mode after a block end
    * - 55
      - The host's gain read goes ahead of threshold work since commit 44ddfd0, and
        ``gain-readback-manual`` answers 4,719 reads within 14 clk_dp cycles with 52 staged
