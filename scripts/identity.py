@@ -132,9 +132,7 @@ def planted_copy(rtl, folder):
 # cases
 
 # Cases that fail on this tree, listed as known misses, and are not compared.
-KNOWN_MISSES = {
-    "agc_commit_loss_apply": "a known miss of this tree (design review row 54)",
-}
+KNOWN_MISSES = {}
 
 # Cases in which the release 2.0 candidate is wrong against the model and this release is not.
 # Each must differ or stop early on the release side, with the release run failing its own
