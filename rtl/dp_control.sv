@@ -119,7 +119,8 @@ module dp_control
   // The acknowledge echoes the request toggle that the commit served, so a reset of
   // either side cannot leave the two out of step. After a RESET write of the datapath the
   // shadow values are committed once without a request.
-  // A commit waits BUILD_PERIODS periods for the builder, then for the first block end
+  // A commit waits BUILD_PERIODS periods for the builder, and further whole periods while the
+  // builder has not finished, then for the first block end
   // after that, whose gains already use the shadow targets, and switches at that block's
   // gain update. In manual gain mode or with the output held at zero it switches at once,
   // also after its block end.
@@ -150,6 +151,8 @@ module dp_control
   logic [8:0]  first_periods;
   logic        first_late;
   logic        acknowledge;
+  logic        bank_ready_dp;
+  logic        bank_wait;
   logic        map_load;
   logic [MAP_DELAY-1:0] map_delay;
 
@@ -169,6 +172,19 @@ module dp_control
   always_ff @(posedge clk_dp) begin
     if (rst_dp) switch_tick <= 1'b0;
     else switch_tick <= period_tick && !dp_start;
+  end
+
+  // Hold the last build period open until the pulse builder has finished, so that no switch
+  // comes while the builder can still write the bank. bank_ready comes from the builder's box
+  // and is registered here before its compare.
+  always_ff @(posedge clk_dp) begin
+    if (rst_dp) begin
+      bank_ready_dp <= 1'b0;
+      bank_wait     <= 1'b0;
+    end else begin
+      bank_ready_dp <= bank_ready;
+      bank_wait     <= !bank_ready_dp && periods == 10'(BUILD_PERIODS - 1);
+    end
   end
 
   always_comb begin
@@ -264,6 +280,7 @@ module dp_control
 
         BUILD: begin
           if (period_tick && skip_tick) skip_tick <= 1'b0;
+          else if (period_tick && bank_wait) commit_late <= 1'b1;
           else if (period_tick && !built) begin
             periods     <= periods + 10'd1;
             built       <= periods == 10'(BUILD_PERIODS - 1);
@@ -273,10 +290,7 @@ module dp_control
               update_restart <= 1'b1;
             end
           end
-          if (built) begin
-            if (!bank_ready) commit_late <= 1'b1;
-            if (!immediate) state <= WAIT_BLOCK;
-          end
+          if (built && !immediate) state <= WAIT_BLOCK;
         end
 
         WAIT_BLOCK: begin

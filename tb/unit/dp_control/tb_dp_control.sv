@@ -144,8 +144,20 @@ module tb_dp_control;
           $sformatf("%s: waits for the gain update with the shadow targets", name));
   endtask
 
+  // wait a bounded time for the last build period of a commit
+  task automatic wait_periods_done(input string name, output bit seen);
+    int waited = 0;
+    while (!(u_dut.state == 2'd1 && u_dut.periods == 10'(BUILD - 1)) && waited < 200) begin
+      @(posedge clk_dp);
+      waited++;
+    end
+    seen = waited < 200;
+    check(seen, $sformatf("%s: last build period reached", name));
+  endtask
+
   int earlier;
   longint mode_cycle;
+  longint ready_cycle;
   bit seen;
   int late_switches;
 
@@ -213,6 +225,57 @@ module tb_dp_control;
     wait_cycles(3);
     check(switch_at_apply && map_cycle == switch_cycle + 1 && done_cycle == map_cycle,
           "gain update: map and acknowledge in the cycle after the switch");
+
+    // The builder still running at the end of the budget holds the switch until bank_ready,
+    // so that no swap can meet a builder write.
+    $display("manual gain mode, the builder not finished when the build periods end");
+    check(!commit_late, "late bank: commit_late low while every bank was ready");
+    immediate = 1'b1;
+    bank_ready = 1'b0;
+    earlier = switches;
+    request(31);
+    wait_periods_done("late bank", seen);
+    wait_cycles(5 * 11);
+    check(switches == earlier && commit_pending,
+          "late bank: no switch at once while bank_ready is low");
+    @(negedge clk_dp) bank_ready = 1'b1;
+    ready_cycle = cycle;
+    wait_switch("late bank", earlier, 40, seen);
+    if (seen) begin
+      check_commit("late bank", earlier);
+      check(switch_cycle > ready_cycle && switch_cycle <= ready_cycle + 14,
+            $sformatf("late bank: switch %0d cycles after bank_ready rose, at the next period end",
+                      switch_cycle - ready_cycle));
+    end
+    check(commit_late, "late bank: commit_late set");
+
+    $display("automatic gain mode, the builder not finished when the build periods end");
+    immediate = 1'b0;
+    bank_ready = 1'b0;
+    earlier = switches;
+    request(43);
+    wait_periods_done("late bank at the update", seen);
+    wait_cycles(5 * 11);
+    @(negedge clk_dp) block_end = 1'b1;
+    @(negedge clk_dp) block_end = 1'b0;
+    wait_cycles(20);
+    @(negedge clk_dp) gain_apply = 1'b1;
+    @(negedge clk_dp) gain_apply = 1'b0;
+    wait_cycles(MAP_DELAY + 4);
+    check(switches == earlier && commit_pending && !use_shadow,
+          "late bank at the update: no switch and no shadow targets while bank_ready is low");
+    @(negedge clk_dp) bank_ready = 1'b1;
+    wait_cycles(14);
+    check(u_dut.state == 2'd2, "late bank at the update: waits for its block once bank_ready rose");
+    @(negedge clk_dp) block_end = 1'b1;
+    @(negedge clk_dp) block_end = 1'b0;
+    wait_cycles(20);
+    @(negedge clk_dp) gain_apply = 1'b1;
+    @(negedge clk_dp) gain_apply = 1'b0;
+    wait_switch("late bank at the update", earlier, 4, seen);
+    wait_cycles(3);
+    check(seen && switch_at_apply && map_cycle == switch_cycle + 1 && done_cycle == map_cycle,
+          "late bank at the update: map and acknowledge in the cycle after the switch");
 
     // A change to manual gain mode after the block end drops the update. The commit must
     // switch at the end of the period instead of waiting for a gain update.
