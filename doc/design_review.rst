@@ -346,11 +346,17 @@ covering check exists and what it showed.
        overruns its 700-period budget (builds take 2,949 to 3,781 cycles against 7,466), and
        the commit control does not wait for ``bank_ready``.
      - low
-     - A simulation assertion in ``pc_stage`` stops a run with a swap in the cycle of a builder
-       write. The pulse bank section names the budget, not ``bank_ready``, as the guarantee.
+     - The commit control now holds the last build period until ``bank_ready``, and sets
+       ERROR[6] when it does, so a swap always follows the builder's last write. A queued
+       build that starts before the swap reaches the builder waits out the 1024-cycle guard.
+       A simulation assertion in ``pc_stage`` stops a run with a swap in the cycle of a builder
+       write. The pulse bank section names ``bank_ready`` and the guard as the guarantee
      - CI check ``pc-swap-write``: a swap one cycle after the last write puts all six taps in
-       the bank in force, and a swap in the last write's cycle stops on the assertion
-     - met: both runs as stated; the check fails with the assertion removed
+       the bank in force, and a swap in the last write's cycle stops on the assertion.
+       ``unit-dp-control`` holds ``bank_ready`` low past the build periods in manual and
+       automatic gain mode
+     - fixed. ``unit-dp-control`` passes, and four of its checks fail on the commit control
+       that did not wait (a switch 45 cycles before ``bank_ready`` rose)
    * - 30
      - The slot FIFO's flag bits moved to a block RAM in 9-bit mode, the only such use in the
        image, and the netlist model check covered widths 2, 18 and 36 only.

@@ -425,8 +425,8 @@ can be cleared while the flag is still up, and it is set again only by the next 
      - the next DAC read start
    * - 6
      - the output chain not finding sample 0 where the schedule puts it, a commit whose pulse
-       bank was not ready at its switch, a gain controller or gain feedback run that missed its
-       deadline, or a slot word out of order at the slot gain input
+       builder had not finished when its 700 build periods ended, a gain controller or gain
+       feedback run that missed its deadline, or a slot word out of order at the slot gain input
      - the next datapath reset, and for the output chain's check also the next datapath start
 
 A slot FIFO underflow sets ERROR[4] and, about 120 ns later, ERROR[6], because the missing words
@@ -440,7 +440,9 @@ You write them in any order and then write CONTROL with bit 0 set. The pulse bui
 computes the pulse from the shadow values, which takes about 90 us. The new map, enables,
 targets, thresholds and pulse bank take effect together at the next gain update after the
 builder has finished, and the gains computed at that update already use the new targets.
-CONTROL[0] reads 1 until then.
+CONTROL[0] reads 1 until then. A commit never takes effect before the builder has finished.
+Its build ends within 46 us, so the 700-period wait covers it, and a build that ran longer
+would hold the commit and set ERROR[6].
 
 In manual gain mode, while the link is down and the output is at zero, and after an alignment
 when the builder finishes by the first gain update, the commit takes effect as soon as the

@@ -157,10 +157,33 @@ block end, not on any period, because the gain that matches the new target only 
 update. A block that ended before the builder finished was measured while the new values were
 not yet known to the controller, so it is not used for the commit.
 
-The figure of 700 periods (7,466 clk_dp cycles, 91 us) is the builder's budget. The two sums
-over 128 phases and up to 52 bins alone take 6,656 cycles on two multipliers, and the window
-takes 482 more, so the square roots and divisions of the weights must overlap with them. If
-the builder cannot meet the budget, this constant and the model change together.
+The figure of 700 periods (7,466 clk_dp cycles, 91 us) is the builder's budget. Summed over
+128 phases and 52 bins, the pulse would take 6,656 cycles on two multipliers. The builder folds
+bins ``j`` and ``-j`` into 27 pairs and takes phases 65 to 127 from the sums of phases 63 to 1,
+so its sums take 65 x 27 = 1,755 cycles. With a configuration read latency of ``c`` cycles a
+build of ``n`` claimed bins takes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Cycles
+   * - Slots
+     - 52 (``c`` + 4) + 16 ``n``
+   * - Divide
+     - 28 + 27 x 17 = 487
+   * - Sums
+     - 65 x 27 = 1,755
+   * - Window
+     - 4L + 1 = 385
+   * - Pass changes and pipeline drain
+     - 10
+
+The image reads with ``c`` = 1, so a build takes 2,897 + 16 ``n`` cycles, at most 3,729 with
+52 claimed bins. The builder testbench reads with ``c`` = 2 and measures 2,949 cycles with no
+bin claimed and 3,781 with 52, as the sum gives. If a build ever ended after the budget, the
+commit would hold its last build period until the builder raises ``bank_ready``, and set
+ERROR[6]. No configuration reaches that wait, and the model does not include it.
 
 Default settings
 ----------------

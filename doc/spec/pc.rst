@@ -95,9 +95,11 @@ Row 0 and the rows past the end of each phase are never written and stay zero, s
 first and last cycles of a span need no masking. Each stage registers the builder's write on
 entry, with its own registers, and decodes it a cycle later, so a write lands in its sub-bank
 two cycles after the builder's cycle. The decode reads the bank in force in that later cycle,
-which is the bank of the builder's cycle because no swap comes in the cycle of a write. A swap
-reaches stage 1 no earlier than 700 periods (7,466 cycles) after its build starts, a build takes
-at most 3,780 cycles, and the builder waits 1024 cycles after a swap before its first write.
+which is the bank of the builder's cycle because no swap comes in the cycle of a write. The
+commit control switches only once the builder has raised ``bank_ready`` after its last write,
+and the swap reaches the builder and stage 1 ``SWAP_DELAY`` (55) cycles later. A build that a
+queued commit starts meanwhile is still in its slot pass then, and it holds its first write until
+1024 cycles after the swap (Guard).
 Stage 2 takes its swap 55 cycles after stage 1. A simulation assertion in ``pc_stage`` stops a
 testbench that swaps in the cycle of a write. In that case the tap would go to the bank just
 taken out of force.
@@ -211,8 +213,9 @@ five passes:
      - ``p[h]`` for ``h`` = -2L to 2L, one tap per cycle, written to both stages
      - 4L + 1
 
-A full build takes 2,950 to 3,780 cycles (36 to 46 us) in the testbench, against 700 slot
-periods (7,466 cycles) allowed. The folded sums are exact only if ``Ec[128 - i] = Ec[i]`` and
+A full build takes 2,949 to 3,781 cycles (36 to 46 us) in the testbench, against 700 slot
+periods (7,466 cycles) allowed. The automatic gain section (Configuration commit) adds up the
+passes. The folded sums are exact only if ``Ec[128 - i] = Ec[i]`` and
 ``Es[128 - i] = -Es[i]``. The builder checks that on the table at elaboration and stops with an
 error otherwise. Bins outside -26 to 25 are ignored. The register map refuses them, so the
 model never sees one.
@@ -249,8 +252,11 @@ the stage latencies to grow with the tables.
      - out
      - the shadow bank is complete; a build is running
 
-You must assert ``bank_swap`` only while ``bank_ready`` is high, and no more often than once
-per 1024 cycles.
+A swap must never come while the builder writes, and no more often than once per 1024 cycles.
+The datapath control switches only while ``bank_ready`` is high, so the bank it puts in force is
+complete. Its swap can still reach the builder with ``bank_ready`` low, when a queued commit has
+started a new build in the ``SWAP_DELAY`` cycles between, and that build then waits out the
+guard before its window pass.
 
 Resources and timing
 --------------------

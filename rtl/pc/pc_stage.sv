@@ -342,10 +342,10 @@ module pc_stage
   // stages across the die (the clk_dp limit of run U12 seed 3 ran from the builder through a
   // shared decode near stage 2 to stage 1's sub-bank enables). The write lands a cycle later.
   // The decode then reads bank_now a cycle later too, which names the same bank unless a swap
-  // comes in the cycle of the builder's write. None does, because a commit swaps the banks at
-  // the end of its 700-period budget (7,466 cycles), and the builds measured in the builder's
-  // testbench end within 3,781 cycles. The commit control does not wait for bank_ready. The
-  // assertion below holds the testbenches to that. A span reads the bank a swap puts in force
+  // comes in the cycle of the builder's write. None does, because the commit control swaps the
+  // banks only once the builder has raised bank_ready, and a build that a queued commit starts
+  // before the swap arrives holds its writes until 1024 cycles after it. The assertion below
+  // holds the testbenches to that. A span reads the bank a swap puts in force
   // from PC_PLAY_OFFSET cycles after the swap on, long after the last write has landed.
   logic                    wr_en_in;
   logic [PULSE_ADDR_W-1:0] wr_addr_in;

@@ -11,7 +11,7 @@ non-zero status on any mismatch, a build failure or a missing result line.
 | `polyphase/` | `stream_reorder` and three `polyphase` units, wired as in `filterbank` | `model.dsp.polyphase` | random 18-bit frames, a reset in mid-stream followed by a start from zero history, single-bin tones, saturating frames |
 | `pc/` | `pc_stage` and `pulse_builder` | `model.dsp.pc_stage`, `model.chain.StageStream`, `model.dsp.pulse_build` | filterbank composite, noise, dense clusters, placed events at the threshold, bank and threshold swaps, seven builder configurations |
 | `halfband/` | `halfband_odd`, built with `DETECTOR` = 0 (`hb`) and 1 (`hd`) | `model.dsp.halfband_odd` | random 18-bit streams, samples at the saturation limits, impulses on each lane, impulses that round on a tie at every tap, resets in mid-stream followed by a start from zero history |
-| `dp_control/` | `dp_control` | none (cycle checks) | switches at once after a build end, after a change to manual gain mode in the block wait, after a restart and on an idle tick in the `dp_start` cycle, and a switch at a gain update; a second run writes a shadow bin between a switch and its map load |
+| `dp_control/` | `dp_control` | none (cycle checks) | switches at once after a build end, after a change to manual gain mode in the block or update wait, after a loss in the update wait, after a restart and on an idle tick in the `dp_start` cycle, a switch at a gain update, and a pulse bank still not ready at the end of the build periods in both gain modes; a second run writes a shadow bin between a switch and its map load |
 
 You run one with, for example:
 
@@ -40,4 +40,4 @@ is not checked there. With `--tables hb,hb` the `hd` build is compared with `hb`
 The `dp_control` testbench checks that every switch at once comes in the cycle after a period
 tick, that the filterbank's map loads `MAP_DELAY` cycles later with the shadow values of the
 switch, and that the acknowledge leaves with it. Its second run must stop on the assertion that
-the shadow map holds still until the map load. It is not among the CI checks.
+the shadow map holds still until the map load. CI runs it as `unit-dp-control`.
