@@ -5,9 +5,9 @@
 # from the link pins on the left edge to the DAC pins on the right edge, and neighbours overlap
 # so that the placer can still balance them. The registers, the read-back and the SPI port get a
 # box right of the link's corner, the datapath control one between it and the slot gain, and the
-# pulse builder one between the stages. Cells of the top level and the capture buffer are left
-# free. The clk_ts logic gets a small box of its own beside the DAC FIFO, because at 245.76 MHz
-# it cannot span the die.
+# pulse builder one between the stages, and the capture buffer one over its block RAMs. Cells of
+# the top level are left free. The clk_ts logic gets a small box of its own beside the DAC FIFO,
+# because at 245.76 MHz it cannot span the die.
 #
 # The static placer spreads the logic without regard to regions and to the few rows that hold
 # multipliers and block RAM, and then moves every multiplier and block RAM to a legal site at
@@ -51,6 +51,11 @@ REGIONS = [
     # The status synchronizers' last flops take the top-level names of their outputs.
     ("timebase", (96, 36, 124, 62), ["u_timebase.", "u_rst_ts.", "rst_ts", "u_ts_settings.",
                                      "ts_aligned", "ts_drift_alarm"]),
+    # The capture buffer's write enable and write row reach all 54 of its block RAMs, which
+    # take columns 40 to 105 of rows 70 and 82. Left free, its logic spread from the bottom
+    # edge to row 40, and its write enable took a route of 7.69 ns into a block RAM 33 columns
+    # away (run U40 seed 2).
+    ("capture", (38, 64, 106, 93), ["u_capture."]),
     # the clk_ctl flops that stop and restart each edge clock, next to its ECLKSYNCB (DAC side
     # at column 126, row 46; link side at column 0, row 47), so that the stop route stays
     # shorter than one edge clock period (Clocks, Divider phase)
@@ -75,7 +80,8 @@ def region_of(name):
 # column). A group takes the free sites of its rows in its columns, nearest to their middle
 # first, then the nearest free sites anywhere. Multipliers sit in rows 10, 34 and 58, block RAMs
 # in rows 22, 46, 70 and 82. The capture buffer, which only taps the datapath, takes row 82 and
-# the rest of row 70, away from the filterbank and the cancellation stages.
+# the rest of row 70, away from the filterbank and the cancellation stages, nearest to column
+# 72 first, so that its box lies over them.
 IP_GROUPS = [
     ("u_slot_gain.g_unit[0].", "MULT18X18D", [34], 4, 22),
     ("u_slot_gain.g_unit[0].", "DP16KD", [46], 4, 22),

@@ -651,9 +651,9 @@ moves all blocks to legal sites at the end, far from their logic.
      - none
      - none
    * - capture buffer
-     - free
+     - 38 to 106, rows 64 to 93, over its block RAMs
      - none
-     - 82 and 70: 22 to 122
+     - 82 and 70: 22 to 122, nearest to column 72 first (columns 40 to 105 in use)
    * - timebase
      - 96 to 124, rows 36 to 62
      - none
@@ -664,6 +664,10 @@ ECLKSYNCB (Clocks, Divider phase). The ``dp_start`` copies of the slot FIFO, the
 filterbank and the output chain, and the six filterbank reset copies, take the band of their
 unit. The timebase box holds the timebase with its clk_dp part, the clk_ts reset and the last
 flops of its status synchronizers. The timebase arming and the top-level glue are left free.
+
+The capture buffer's write enable and write row drive all 54 of its block RAMs, so its logic
+is kept over them. Left free in run U40, it spread up to row 40, and one route of its write
+enable took 7.69 ns (Place and route, thirteenth record).
 
 The corner of the link pins (columns 2 to 30, rows 67 to 93) holds the link receiver and the
 slot FIFO alone. The frame hold's sample selection, when each sample chose from ten lanes, needed
