@@ -280,8 +280,7 @@ module dp_control
 
         BUILD: begin
           if (period_tick && skip_tick) skip_tick <= 1'b0;
-          else if (period_tick && bank_wait) commit_late <= 1'b1;
-          else if (period_tick && !built) begin
+          else if (period_tick && !built && !bank_wait) begin
             periods     <= periods + 10'd1;
             built       <= periods == 10'(BUILD_PERIODS - 1);
             first_count <= 1'b0;
@@ -291,6 +290,7 @@ module dp_control
             end
           end
           if (built && !immediate) state <= WAIT_BLOCK;
+          if (period_tick && bank_wait) commit_late <= 1'b1;
         end
 
         WAIT_BLOCK: begin
