@@ -28,7 +28,9 @@ from a separate reading of the changes between commit 77dc47f and commit 2594f8d
 control's switch at once and map load, the slot gain's read-back order and the controller's
 step flags, the frame assembler's shared records, the alarm pin and the fault bits of ERROR,
 and the re-applied lane aligner and pulse builder forms). Rows 62 to 67 come from a separate
-reading of the detection interpolator change (commits fe8fc43 to 111766a). The "Status" column says whether the
+reading of the detection interpolator change (commits fe8fc43 to 111766a) of release 2.2. Release
+2.3 withdrew that interpolator, and both stages detect with ``hb`` again, so rows 62 to 67
+describe code that is no longer in the image, and the checks they name left with it. The "Status" column says whether the
 covering check exists and what it showed.
 
 .. list-table::
@@ -980,10 +982,10 @@ covering check exists and what it showed.
        ``|A_hd - A_hb| / A_hb``, 7.6325% at 101.76 MHz, which needs 2366.07 LSB against the margin
        of 2366. The rounding of the two filter outputs adds up to 1 LSB
      - low
-     - Open. Take the margin from the largest ``|A_hd - A_hb| / A_hb`` and add 1 LSB for rounding,
+     - Closed by release 2.3, which withdrew ``hd``. The fix proposed for ``hd`` was to take the margin from the largest ``|A_hd - A_hb| / A_hb`` and add 1 LSB for rounding,
        or detect at ``|d| >= T``
      - ``test_in_phase_peak_at_level_is_detected`` in ``tests/detector``
-     - open, the case fails
+     - closed, ``hd`` withdrawn with its check
    * - 63
      - 48 slots spread over 30 dB at -12 dBFS, the strongest next to bins -16 and 16 (the
        arrangement of the clipping run with another order of the slots). Over 96 segments
@@ -994,11 +996,11 @@ covering check exists and what it showed.
        peak (-31026 read as -28563). The bound ``e v`` holds only where the parts add in phase,
        and the detector record runs one slot order
      - medium
-     - Open. Derive the margin from a run over several slot orders (or over the worst order for
+     - Closed by release 2.3, which withdrew ``hd``. The fix proposed for ``hd`` was to derive the margin from a run over several slot orders (or over the worst order for
        the error curve of ``hd``), or take a longer ``hd``, and run the detector record on them
      - ``test_no_peak_at_level_read_below_threshold_with_strong_slots_near_61_mhz`` in
        ``tests/detector``
-     - open, the case fails
+     - closed, ``hd`` withdrawn with its check
    * - 64
      - 52 slots spread over 30 dB, the strongest on bin -26 and the weakest on bin 25. At
        composite sample 525670 of segment seed 1520087 (DAC index 1051341) the detection values are
@@ -1009,12 +1011,12 @@ covering check exists and what it showed.
        local maximum, which ``hd`` can move to a neighbour. Over 96 segments, 40 peaks move and 8
        exceed the bound. With the strongest slot on bin 23 at 48 slots, 29 move and 6 exceed it
      - medium
-     - Open. Add the local maximum to the derivation, for example by taking an odd estimate as
+     - Closed by release 2.3, which withdrew ``hd``. The fix proposed for ``hd`` was to add the local maximum to the derivation, for example by taking an odd estimate as
        the peak when it lies within the margin of its larger even neighbour, and state the
        residue bound that results
      - ``test_peak_residue_within_bound_with_strong_slots_at_low_band_edge`` in
        ``tests/detector``
-     - open, the case fails
+     - closed, ``hd`` withdrawn with its check
    * - 65
      - Full-scale samples of the clipping run (1.22e8 samples, 30 dB spread, -12 dBFS) in other
        slot orders, with ``hd`` and with the arithmetic of release 2.1: at 48 slots 48 and 5
@@ -1024,9 +1026,9 @@ covering check exists and what it showed.
        that the 12 samples of the record suggest
      - low
      - None needed for the target. The clipping record states one slot order only, and these
-       orders were run outside the project's run scripts (not committed)
+       orders were run outside the project's run scripts (not committed). Release 2.3 withdrew ``hd``, so the arithmetic of release 2.1 applies again
      - the model runs of this reading
-     - recorded
+     - closed, ``hd`` withdrawn
    * - 66
      - ``chain.StageStream`` with ``hd`` against ``dsp.pc_stage`` on the whole stream: 24 bank
        switches with the input cut 6, 4, 3 and 1 samples before the switch, at it and 1, 3 and

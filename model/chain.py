@@ -35,10 +35,10 @@ class StageStream:
     the threshold in force at composite index m // 2.
     """
 
-    def __init__(self, G, banks, hd, L):
+    def __init__(self, G, banks, hb, L):
         self.G = G
-        self.hd = hd
-        self.K = len(hd) // 2
+        self.hb = hb
+        self.K = len(hb) // 2
         self.L = L
         self.banks = banks
         self.zi = np.zeros(0, dtype=np.int64)
@@ -68,7 +68,7 @@ class StageStream:
             if end <= begin:
                 continue
             m, c = dsp.detect_peaks(self.zi[low - self.base:], self.zq[low - self.base:],
-                                    bank[2], self.hd)
+                                    bank[2], self.hb)
             m = m + 2 * low
             keep = (m >= begin) & (m < end)
             found_m.append(m[keep])
@@ -277,7 +277,7 @@ class Chain:
 
         state = agc_state or {}
         self.agc = GainControl(self.settings, self.schedule, **state)
-        self.stages = [StageStream(self.G, banks[i], self.tables["hd"], self.L) for i in range(2)]
+        self.stages = [StageStream(self.G, banks[i], hb, self.L) for i in range(2)]
         self.output = OutputStream(hb)
         self.reference = OutputStream(hb) if reference_output else None
         self.history = None

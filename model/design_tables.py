@@ -31,17 +31,12 @@ PROTOTYPE_STOP_WEIGHT = 100.0
 K = 13
 HALFBAND_DESIGN_DB = -74.0
 
-# Detection interpolator of the cancellation stages
-KD = 4
-DETECTOR_SLACK_DB = 1.0
-SLOTS_48_PASS_MHZ = 24 * BIN_SPACING_MHZ + OCCUPIED_MHZ / 2
-
-# Pulse and stages, with the output levels that the two stages hold before the detector margin
+# Pulse and stages
 L = 96
 WINDOW_BETA = 4.5
 G = 2
-LEVEL1 = 31000
-LEVEL2 = 32000
+T1 = 31000
+T2 = 32000
 
 
 # Prototype filter
@@ -148,11 +143,15 @@ def _minimax(basis, target, iterations):
     return solution, float(np.abs(basis @ solution - target).max())
 
 
-def _round_to_csd(basis, target, ideal, accept):
-    # Fix the largest coefficients first, each to the fewest CSD digits for which the free
-    # ones can still bring the error to an accepted value
+def design_halfband(K=K, design_db=HALFBAND_DESIGN_DB):
+    f = _halfband_grid()
+    basis = 2 * np.cos(2 * np.pi * np.outer(f, np.arange(K) + 0.5))
+    ideal, _ = _minimax(basis, np.ones(len(f)), 150)
+
+    # Fix the largest coefficients first, each to the fewest CSD digits that still
+    # lets the free ones meet the design rejection
     fixed = {}
-    free = list(range(basis.shape[1]))
+    free = list(range(K))
     current = ideal.copy()
     for j in np.argsort(-np.abs(ideal)):
         free.remove(j)
@@ -162,77 +161,18 @@ def _round_to_csd(basis, target, ideal, accept):
             trial[j] = candidate
             contribution = sum(basis[:, i] * trial[i] / 2 ** 17 for i in trial)
             if free:
-                _, error = _minimax(basis[:, free], target - contribution, 60)
+                _, error = _minimax(basis[:, free], 1 - contribution, 60)
             else:
-                error = float(np.abs(contribution - target).max())
-            if accept(error):
+                error = float(np.abs(contribution - 1).max())
+            if 20 * np.log10(error / 2) <= design_db:
                 break
         fixed[j] = candidate
         if free:
             contribution = sum(basis[:, i] * fixed[i] / 2 ** 17 for i in fixed)
-            current[free], _ = _minimax(basis[:, free], target - contribution, 150)
+            current[free], _ = _minimax(basis[:, free], 1 - contribution, 150)
 
-    half = np.array([fixed[i] for i in range(basis.shape[1])], dtype=np.int64)
+    half = np.array([fixed[i] for i in range(K)], dtype=np.int64)
     return np.concatenate([half[::-1], half])
-
-
-def design_halfband(K=K, design_db=HALFBAND_DESIGN_DB):
-    f = _halfband_grid()
-    basis = 2 * np.cos(2 * np.pi * np.outer(f, np.arange(K) + 0.5))
-    target = np.ones(len(f))
-    ideal, _ = _minimax(basis, target, 150)
-    return _round_to_csd(basis, target, ideal, lambda error: 20 * np.log10(error / 2) <= design_db)
-
-
-# Detection interpolator
-
-def halfband_response(table, f_mhz):
-    table = np.asarray(table, dtype=np.float64) / 2 ** 17
-    K = len(table) // 2
-    offset = np.arange(2 * K) - K + 0.5
-    return np.cos(2 * np.pi * np.outer(np.asarray(f_mhz) / COMPOSITE_RATE_MHZ, offset)) @ table
-
-
-def design_detector(hb_table, KD=KD, slack_db=DETECTOR_SLACK_DB):
-    """Odd phase of KD pairs that follows the output halfband's response over the passband.
-
-    The detector only has to match hb, so the design error is taken against hb's own
-    response. The CSD rounding may leave the error up to slack_db above the unrounded
-    minimax error.
-    """
-    f = _halfband_grid()
-    target = halfband_response(hb_table, f * COMPOSITE_RATE_MHZ)
-    basis = 2 * np.cos(2 * np.pi * np.outer(f, np.arange(KD) + 0.5))
-    ideal, best = _minimax(basis, target, 150)
-    allowed = best * 10 ** (slack_db / 20)
-    return _round_to_csd(basis, target, ideal, lambda error: error <= allowed), best
-
-
-def detector_figures(hd_table, hb_table, best=None):
-    """Worst relative magnitude error of the detector against hb, and the threshold margins."""
-    figures = {}
-    for name, edge in (("48", SLOTS_48_PASS_MHZ), ("52", HALFBAND_PASS_MHZ)):
-        f_mhz = np.linspace(0, edge, 4001)
-        error = np.abs(halfband_response(hd_table, f_mhz) - halfband_response(hb_table, f_mhz))
-        figures[f"error_{name}"] = float(error.max())
-    width = max(len(hd_table), len(hb_table))
-    pad = lambda t: np.pad(np.asarray(t, dtype=np.int64), ((width - len(t)) // 2,))
-    figures["error_l1"] = float(np.abs(pad(hd_table) - pad(hb_table)).sum() / 2 ** 17)
-    if best is not None:
-        figures["error_52_unrounded"] = float(best)
-    K = len(hd_table) // 2
-    digits = csd_digits(hd_table[K:])
-    figures["csd_digits"] = digits
-    figures["csd_digits_total"] = int(sum(digits))
-    figures["coefficient_sum"] = int(np.sum(hd_table))
-    figures["margin1"] = detector_margin(figures["error_52"], LEVEL1)
-    figures["margin2"] = detector_margin(figures["error_52"], LEVEL2)
-    return figures
-
-
-def detector_margin(error, level):
-    # A peak at the level, built from in-band parts in phase, is misread by at most error * level
-    return int(np.ceil(error * level))
 
 
 def halfband_figures(hb_table):
@@ -298,21 +238,15 @@ def pulse_spread(L=L, beta=WINDOW_BETA, slots=48, occupied_mhz=OCCUPIED_MHZ):
 
 # Output files
 
-def build(K=K, KD=KD, slack_db=DETECTOR_SLACK_DB, L=L, beta=WINDOW_BETA, G=G):
+def build(K=K, L=L, beta=WINDOW_BETA, G=G, T1=T1, T2=T2):
     h_float = design_prototype()
     h = quantise_prototype(h_float)
     hb = design_halfband(K)
-    hd, best = design_detector(hb, KD, slack_db)
-    detector = detector_figures(hd, hb, best)
-    T1 = LEVEL1 - detector["margin1"]
-    T2 = LEVEL2 - detector["margin2"]
     w = design_window(L, beta)
     trig = trig_tables()
     tables = {
         "title": "Generated by model/design_tables.py, do not edit",
         "K": K,
-        "KD": KD,
-        "detector_slack_db": slack_db,
         "L": L,
         "G": G,
         "H_TAPS": H_TAPS,
@@ -322,7 +256,6 @@ def build(K=K, KD=KD, slack_db=DETECTOR_SLACK_DB, L=L, beta=WINDOW_BETA, G=G):
         "occupied_mhz": OCCUPIED_MHZ,
         "h": h.tolist(),
         "hb": hb.tolist(),
-        "hd": hd.tolist(),
         "w": w.tolist(),
         "w_index": "w[abs(h)] for h = -2L .. 2L",
         "W_cos": trig["W_cos"].tolist(),
@@ -332,7 +265,6 @@ def build(K=K, KD=KD, slack_db=DETECTOR_SLACK_DB, L=L, beta=WINDOW_BETA, G=G):
         "figures": {
             "prototype": prototype_figures(h),
             "halfband": halfband_figures(hb),
-            "detector": detector,
             "required_mirror_rejection_db": float(required_mirror_rejection_db()),
             "pulse_48": pulse_spread(L, beta, 48),
             "pulse_52": pulse_spread(L, beta, 52),
@@ -360,12 +292,10 @@ def sv_text(tables):
             "package ifagg_tables_pkg;",
             "",
             f"  localparam int K = {tables['K']};",
-            f"  localparam int KD = {tables['KD']};",
             f"  localparam int L = {tables['L']};",
             f"  localparam int G = {tables['G']};",
             f"  localparam int H_TAPS = {tables['H_TAPS']};",
             "  localparam int HB_TAPS = 2 * K;",
-            "  localparam int HD_TAPS = 2 * KD;",
             "  localparam int WIN_TAPS = 2 * L + 1;",
             f"  localparam logic [16:0] T1_DEFAULT = 17'd{tables['T1']};",
             f"  localparam logic [16:0] T2_DEFAULT = 17'd{tables['T2']};",
@@ -374,8 +304,6 @@ def sv_text(tables):
             _sv_table("H_TABLE", "h_tap", tables["h"]),
             "  // Halfband odd phase hb[0..HB_TAPS-1], scaled by 2**17",
             _sv_table("HB_TABLE", "hb_tap", tables["hb"]),
-            "  // Detection interpolator hd[0..HD_TAPS-1], scaled by 2**17",
-            _sv_table("HD_TABLE", "hd_tap", tables["hd"]),
             "  // Pulse window w[|h|] for h = -2L .. 2L, scaled by 2**16",
             _sv_table("WIN_TABLE", "win_tap", tables["w"]),
             "  // IFFT twiddles W[i], scaled by 2**16",
@@ -389,7 +317,7 @@ def sv_text(tables):
     return "\n".join(text)
 
 
-TABLE_KEYS = ("K", "KD", "L", "G", "H_TAPS", "T1", "T2", "h", "hb", "hd", "w", "W_cos", "W_sin", "Ec", "Es")
+TABLE_KEYS = ("K", "L", "G", "H_TAPS", "T1", "T2", "h", "hb", "w", "W_cos", "W_sin", "Ec", "Es")
 
 
 def check(tables, json_path, sv_path):
@@ -415,13 +343,10 @@ def main():
     parser.add_argument("--json", default=os.path.join(ROOT, "model", "tables.json"))
     parser.add_argument("--sv", default=os.path.join(ROOT, "rtl", "ifagg_tables_pkg.sv"))
     parser.add_argument("--check", action="store_true", help="compare with the files instead of writing")
-    parser.add_argument("--kd", type=int, default=KD, help="detector pairs, for a candidate table")
-    parser.add_argument("--slack-db", type=float, default=DETECTOR_SLACK_DB,
-                        help="detector coefficient slack over the unrounded minimax error")
     args = parser.parse_args()
 
-    print("designing prototype, halfband, detector and window")
-    tables = build(KD=args.kd, slack_db=args.slack_db)
+    print("designing prototype, halfband and window")
+    tables = build()
     if args.check:
         problems = check(tables, args.json, args.sv)
         for problem in problems:
@@ -436,8 +361,8 @@ def main():
         handle.write(sv_text(tables))
 
     figures = tables["figures"]
-    print(f"K={tables['K']} KD={tables['KD']} L={tables['L']} G={tables['G']} T1={tables['T1']} T2={tables['T2']}")
-    for group in ("prototype", "halfband", "detector", "pulse_48", "pulse_52"):
+    print(f"K={tables['K']} L={tables['L']} G={tables['G']} T1={tables['T1']} T2={tables['T2']}")
+    for group in ("prototype", "halfband", "pulse_48", "pulse_52"):
         for key, value in figures[group].items():
             print(f"  {group} {key}: {value}")
     print(f"  required mirror rejection: {figures['required_mirror_rejection_db']:.1f} dB")

@@ -32,7 +32,7 @@ def load_tables(path=None):
     with open(path or TABLES_PATH) as handle:
         raw = json.load(handle)
     tables = dict(raw)
-    for key in ("h", "hb", "hd", "w", "W_cos", "W_sin", "Ec", "Es"):
+    for key in ("h", "hb", "w", "W_cos", "W_sin", "Ec", "Es"):
         tables[key] = np.array(raw[key], dtype=np.int64)
     return tables
 
@@ -249,9 +249,8 @@ def pulse_build(targets, enables, slot_map, w, L):
 
 # Peak cancellation stage
 
-def detect_peaks(zi, zq, threshold, hd):
-    # The detection interpolator only estimates the odd samples that the output halfband makes
-    qodd = halfband_odd(zq, hd)
+def detect_peaks(zi, zq, threshold, hb):
+    qodd = halfband_odd(zq, hb)
     d = np.empty(2 * len(zi), dtype=np.int64)
     d[0::2] = zi
     d[1::2] = qodd
@@ -323,14 +322,14 @@ def _subtract_pulses(length, n0, c, odd, pulse, L):
     return np.rint(delta_i[keep]).astype(np.int64), np.rint(delta_q[keep]).astype(np.int64)
 
 
-def pc_stage(zi, zq, threshold, pulse, G, pulse_bank_schedule=None, hd=None):
-    if hd is None:
-        hd = default_tables()["hd"]
+def pc_stage(zi, zq, threshold, pulse, G, pulse_bank_schedule=None, hb=None):
+    if hb is None:
+        hb = default_tables()["hb"]
     zi = np.asarray(zi, dtype=np.int64)
     zq = np.asarray(zq, dtype=np.int64)
     L = (len(pulse[0]) - 1) // 4
 
-    m, c = detect_peaks(zi, zq, int(threshold), hd)
+    m, c = detect_peaks(zi, zq, int(threshold), hb)
     generator = allocate_generators(m, L, G)
     peaks = np.zeros(len(m), dtype=PEAK_DTYPE)
     peaks["m"] = m
@@ -391,13 +390,12 @@ def composite_to_dac(z, tables, thresholds, pulse, G=None, a_schedule=65536, can
                      bank_schedule_1=None, bank_schedule_2=None):
     zi, zq = (np.asarray(part, dtype=np.int64) for part in z)
     hb = tables["hb"]
-    hd = tables["hd"]
     G = tables["G"] if G is None else G
     result = {"z0": (zi, zq)}
 
     if cancel:
-        zi1, zq1, peaks1 = pc_stage(zi, zq, thresholds[0], pulse, G, bank_schedule_1, hd)
-        zi2, zq2, peaks2 = pc_stage(zi1, zq1, thresholds[1], pulse, G, bank_schedule_2, hd)
+        zi1, zq1, peaks1 = pc_stage(zi, zq, thresholds[0], pulse, G, bank_schedule_1, hb)
+        zi2, zq2, peaks2 = pc_stage(zi1, zq1, thresholds[1], pulse, G, bank_schedule_2, hb)
     else:
         zi1, zq1, zi2, zq2 = zi, zq, zi, zq
         peaks1 = peaks2 = np.zeros(0, dtype=PEAK_DTYPE)

@@ -144,26 +144,6 @@ def run_segment(job):
     pulse = dsp.pulse_build(targets, np.ones(slots, dtype=bool), bins, tables["w"], tables["L"])
     chain = dsp.composite_to_dac((zi, zq), tables, job["thresholds"], pulse, G=job["G"])
     y = chain["y"]
-
-    # Compare the detector's odd samples with the output halfband's at each stage input
-    if job.get("detector"):
-        for stage, key in ((1, "z0"), (2, "z1")):
-            q = chain[key][1]
-            exact = dsp.halfband_odd(q, hb)[window]
-            estimate = dsp.halfband_odd(q, tables["hd"])[window]
-            level = job["thresholds"][stage - 1]
-            near = np.maximum(np.abs(exact), np.abs(estimate)) > level
-            misread = np.abs(estimate - exact)[near]
-            relative = misread / np.abs(exact[near]).clip(1)
-            result[f"detector{stage}"] = {
-                "samples": int(np.count_nonzero(near)),
-                "misread_max": int(misread.max()) if misread.size else 0,
-                "relative_max": float(relative.max()) if misread.size else 0.0,
-                "over_margin": int(np.count_nonzero(misread > tables["figures"]["detector"][f"margin{stage}"])),
-                "missed": int(np.count_nonzero((np.abs(exact) > level + tables["figures"]["detector"][f"margin{stage}"])
-                                               & (np.abs(estimate) <= level))),
-            }
-        return result
     magnitude = np.abs(y[window])
     result.update(
         clips=dsp.clip_counts(chain["dac"][window], first),
@@ -203,14 +183,6 @@ def run_segments(job, segments, processes, label):
     for key in ("peaks1", "peaks2", "overflow1", "overflow2"):
         if key in results[0]:
             total[key] = sum(r[key] for r in results)
-    for key in ("detector1", "detector2"):
-        if key in results[0]:
-            parts = [r[key] for r in results]
-            total[key] = {"samples": sum(p["samples"] for p in parts),
-                          "misread_max": max(p["misread_max"] for p in parts),
-                          "relative_max": max(p["relative_max"] for p in parts),
-                          "over_margin": sum(p["over_margin"] for p in parts),
-                          "missed": sum(p["missed"] for p in parts)}
     if "above" in results[0]:
         total["peak_abs_y"] = max(r["peak_abs_y"] for r in results)
         total["above"] = {level: sum(r["above"][level] for r in results) for level in NEAR_FULL_SCALE}
@@ -240,7 +212,7 @@ def record_header(title, command, seconds):
             f"Commit: {commit_text()}  ",
             f"Run on: {datetime.datetime.now(datetime.timezone.utc).strftime('%Y-%m-%d %H:%M UTC')}, "
             f"wall time {seconds:.0f} s on up to 6 processes  ",
-            f"Tables: K = {tables['K']}, KD = {tables['KD']}, L = {tables['L']}, G = {tables['G']}, T1 = {tables['T1']}, "
+            f"Tables: K = {tables['K']}, L = {tables['L']}, G = {tables['G']}, T1 = {tables['T1']}, "
             f"T2 = {tables['T2']}, window beta {tables['window_beta']}", ""]
 
 
@@ -478,52 +450,6 @@ def run_mirror(args):
     return 1 if missed else 0
 
 
-# Detector run
-
-def run_detector(args):
-    tables = dsp.default_tables()
-    figures = tables["figures"]["detector"]
-    thresholds = (tables["T1"], tables["T2"])
-    started = time.time()
-    totals = {}
-    for slots in (48, 52):
-        job = {"slots": slots, "frames": args.frames, "seed": 1_000_000 + 10_000 * slots,
-               "thresholds": thresholds, "G": tables["G"], "detector": True}
-        totals[slots] = run_segments(job, args.segments, args.processes, f"detector {slots} slots")
-    seconds = time.time() - started
-
-    rows = ["| Slots | Stage input | Odd samples above the threshold | Largest misreading | Margin | Largest share of the sample | Misread beyond the margin | Missed peaks |",
-            "|---|---|---|---|---|---|---|---|"]
-    missed = []
-    for slots, total in totals.items():
-        for stage in (1, 2):
-            part = total[f"detector{stage}"]
-            margin = figures[f"margin{stage}"]
-            rows.append(f"| {slots} | {stage} | {part['samples']:,} | {part['misread_max']} | {margin} | "
-                        f"{100 * part['relative_max']:.2f}% | {part['over_margin']} | {part['missed']} |")
-            if part["over_margin"] or part["missed"]:
-                missed.append(f"{slots} slots, stage {stage}: {part['over_margin']} beyond the margin, "
-                              f"{part['missed']} missed")
-
-    verdict = ("No odd sample above the threshold is misread by more than the margin, and no peak more than "
-               "the margin above the threshold goes undetected." if not missed
-               else "Margin exceeded: " + "; ".join(missed) + ".")
-    lines = record_header("Model detection interpolator run", args.command, seconds) + [
-        "At the input of each cancellation stage the run computes the odd samples twice, with the "
-        "detection interpolator hd and with the output halfband hb, on the composite of the clipping "
-        "run. Every odd sample at which either value exceeds the stage threshold is counted, and the "
-        "misreading is the difference of the two values. The margin is the one the tables derive from "
-        f"the detector's worst response error over the 52-slot band ({100 * figures['error_52']:.2f}%). "
-        "A missed peak is a sample that hb puts more than the margin above the threshold and hd puts "
-        "at or below it.", "",
-        signal_text(args.frames, args.segments), "",
-        "## Misreading at the stage inputs", ""] + rows + ["", verdict, "",
-        "Not covered by this run: slot plans other than this permutation, the AGC and configuration "
-        "changes.", ""]
-    write_record(args.record or os.path.join(ROOT, "runs", "model-detector.md"), lines)
-    return 1 if missed else 0
-
-
 # Parameter study
 
 STUDY = (
@@ -565,7 +491,7 @@ def run_study(args):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("run", choices=("clipping", "error", "mirror", "detector", "study", "all"))
+    parser.add_argument("run", choices=("clipping", "error", "mirror", "study", "all"))
     parser.add_argument("--segments", type=int)
     parser.add_argument("--frames", type=int, default=20000)
     parser.add_argument("--processes", type=int, default=6)
@@ -579,14 +505,13 @@ def main():
     if args.tables:
         dsp._default_tables = dsp.load_tables(args.tables)
 
-    defaults = {"clipping": 96, "error": 48, "study": 96, "mirror": 1, "detector": 96}
+    defaults = {"clipping": 96, "error": 48, "study": 96, "mirror": 1}
     status = 0
-    for run in (("clipping", "error", "mirror", "detector") if args.run == "all" else (args.run,)):
+    for run in (("clipping", "error", "mirror") if args.run == "all" else (args.run,)):
         print(f"run {run}", flush=True)
         segments = args.segments
         args.segments = segments or defaults[run]
-        status |= {"clipping": run_clipping, "error": run_error, "mirror": run_mirror, "detector": run_detector,
-                   "study": run_study}[run](args)
+        status |= {"clipping": run_clipping, "error": run_error, "mirror": run_mirror, "study": run_study}[run](args)
         args.segments = segments
     print("targets met" if status == 0 else "target missed")
     return status

@@ -129,7 +129,7 @@ def agc_settings(plan, **overrides):
 def chain_parameters(settings, tables):
     """Settings and table values that a run record quotes."""
     result = {k: (v.tolist() if isinstance(v, np.ndarray) else v) for k, v in settings.items()}
-    result.update(T1=tables["T1"], T2=tables["T2"], L=tables["L"], G=tables["G"], KD=tables["KD"])
+    result.update(T1=tables["T1"], T2=tables["T2"], L=tables["L"], G=tables["G"])
     return result
 
 

@@ -10,7 +10,7 @@ if __package__ in (None, ""):
     __package__ = "model"
 
 from . import dsp, measure
-from .design_tables import LEVEL1, LEVEL2, csd_digits, required_mirror_rejection_db
+from .design_tables import csd_digits, required_mirror_rejection_db
 from .fixed import R, SAT, isqrt
 
 results = {"passed": 0, "failed": 0}
@@ -109,19 +109,6 @@ def test_halfband(tables):
     digits = csd_digits(hb[len(hb) // 2:])
     check("CSD digits reported", sum(digits) > 0, f"{digits}")
 
-    print("detection interpolator")
-    hd = tables["hd"]
-    figures = tables["figures"]["detector"]
-    check("hd is symmetric", np.array_equal(hd, hd[::-1]))
-    estimate = dsp.halfband_odd(q, hd)
-    error = np.abs(estimate - qodd)[100:-100].max()
-    bound = 60000 * figures["error_52"] + 2
-    check("detector follows hb on a tone within its band error", error <= bound,
-          f"max error {error:.0f}, bound {bound:.0f}")
-    check("thresholds carry the detector margin",
-          tables["T1"] + figures["margin1"] == LEVEL1 and tables["T2"] + figures["margin2"] == LEVEL2,
-          f"T1 {tables['T1']}, T2 {tables['T2']}")
-
 
 def test_pulse(tables):
     print("pulse builder")
@@ -141,7 +128,6 @@ def test_stage(tables):
     print("peak cancellation stage")
     L = tables["L"]
     hb = tables["hb"]
-    hd = tables["hd"]
     bins = np.arange(48) - 24
     pulse = dsp.pulse_build(np.full(48, 10 ** 6), np.ones(48, dtype=bool), bins, tables["w"], L)
 
@@ -153,7 +139,7 @@ def test_stage(tables):
     zq = np.zeros(n, dtype=np.int64)
     zi[1000 - L:1000 + L + 1] += R(40000 * pulse[0][0::2], 16)
     zq[1000 - L:1000 + L + 1] += R(40000 * pulse[1][0::2], 16)
-    out_i, out_q, peaks = dsp.pc_stage(zi, zq, threshold, pulse, 2, hd=hd)
+    out_i, out_q, peaks = dsp.pc_stage(zi, zq, threshold, pulse, 2, hb=hb)
     main = peaks[peaks["m"] == 2000]
     check("even peak found", len(main) == 1 and main["generator"][0] == 0 and main["c"][0] == zi[1000] - threshold,
           f"{len(peaks)} peaks in all")
@@ -165,7 +151,7 @@ def test_stage(tables):
     for centre in (1000, 1040, 1080):
         zi[centre - L:centre + L + 1] += R(40000 * pulse[0][0::2], 16)
         zq[centre - L:centre + L + 1] += R(40000 * pulse[1][0::2], 16)
-    _, _, peaks = dsp.pc_stage(zi, zq, threshold, pulse, 2, hd=hd)
+    _, _, peaks = dsp.pc_stage(zi, zq, threshold, pulse, 2, hb=hb)
     main = peaks[np.isin(peaks["m"], [2000, 2080, 2160])]
     check("third peak overflows with two generators", main["generator"].tolist() == [0, 1, -1], f"{main['generator'].tolist()}")
 
@@ -181,21 +167,11 @@ def test_stage(tables):
     centre = 2000
     zi[centre - L + 1:centre + L + 1] -= R(40000 * pulse[1][1::2], 16)
     zq[centre - L + 1:centre + L + 1] += R(40000 * pulse[0][1::2], 16)
-    out_i, out_q, peaks = dsp.pc_stage(zi, zq, threshold, pulse, 2, hd=hd)
+    out_i, out_q, peaks = dsp.pc_stage(zi, zq, threshold, pulse, 2, hb=hb)
     odd_peak = peaks[peaks["m"] == 2 * centre + 1]
     after = dsp.halfband_odd(out_q, hb)[centre]
-    estimate = dsp.halfband_odd(zq, hd)[centre]
-    true_value = dsp.halfband_odd(zq, hb)[centre]
-    check("odd peak detected on the detector's Qodd", len(odd_peak) == 1 and odd_peak["generator"][0] == 0)
-    check("odd peak coefficient from the detector", odd_peak["c"][0] == estimate - threshold,
-          f"c = {odd_peak['c'][0]}, estimate {estimate}")
-
-    # The output's Qodd lands at the threshold plus the detector's misreading of the peak
-    misread = int(true_value - estimate)
-    bound = tables["figures"]["detector"]["error_52"] * abs(int(true_value)) + 300
-    check("odd peak cancelled to the threshold within the detector error",
-          abs(int(after) - threshold - misread) < 300 and abs(misread) <= bound,
-          f"Qodd = {after}, misread {misread}, bound {bound:.0f}")
+    check("odd peak detected on Qodd", len(odd_peak) == 1 and odd_peak["generator"][0] == 0)
+    check("odd peak cancelled to the threshold", abs(int(after) - threshold) < 300, f"Qodd = {after}")
 
     # Later bank applies to spans that start after the switch
     other = (pulse[0] // 2, pulse[1] // 2)
@@ -203,7 +179,7 @@ def test_stage(tables):
     zq = np.zeros(n, dtype=np.int64)
     for centre in (1000, 3000):
         zi[centre] = 40000
-    out_i, _, _ = dsp.pc_stage(zi, zq, threshold, pulse, 2, [(2000, other)], hd=hd)
+    out_i, _, _ = dsp.pc_stage(zi, zq, threshold, pulse, 2, [(2000, other)], hb=hb)
     expected_first = 40000 - R(15000 * pulse[0][2 * L], 16)
     expected_second = 40000 - R(15000 * other[0][2 * L], 16)
     check("bank in force at span start is used", out_i[1000] == expected_first and out_i[3000] == expected_second,

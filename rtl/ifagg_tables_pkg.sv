@@ -2,15 +2,13 @@
 package ifagg_tables_pkg;
 
   localparam int K = 13;
-  localparam int KD = 4;
   localparam int L = 96;
   localparam int G = 2;
   localparam int H_TAPS = 224;
   localparam int HB_TAPS = 2 * K;
-  localparam int HD_TAPS = 2 * KD;
   localparam int WIN_TAPS = 2 * L + 1;
-  localparam logic [16:0] T1_DEFAULT = 17'd28634;
-  localparam logic [16:0] T2_DEFAULT = 17'd29557;
+  localparam logic [16:0] T1_DEFAULT = 17'd31000;
+  localparam logic [16:0] T2_DEFAULT = 17'd32000;
 
   // Prototype h[0..H_TAPS-1], scaled by 2**16
   localparam logic [224*18-1:0] H_TABLE = {
@@ -58,15 +56,6 @@ package ifagg_tables_pkg;
 
   function automatic logic signed [17:0] hb_tap(input int i);
     return $signed(HB_TABLE[18*i +: 18]);
-  endfunction
-
-  // Detection interpolator hd[0..HD_TAPS-1], scaled by 2**17
-  localparam logic [8*18-1:0] HD_TABLE = {
-    -18'sd8448, 18'sd12800, -18'sd25088, 18'sd81920, 18'sd81920, -18'sd25088, 18'sd12800, -18'sd8448
-  };
-
-  function automatic logic signed [17:0] hd_tap(input int i);
-    return $signed(HD_TABLE[18*i +: 18]);
   endfunction
 
   // Pulse window w[|h|] for h = -2L .. 2L, scaled by 2**16

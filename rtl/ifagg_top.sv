@@ -27,11 +27,11 @@ module ifagg_top
   localparam int READ_LATENCY   = 1;
   localparam int SLOT_GAIN_PIPE = 6;
   localparam int FB_LATENCY     = 48;
-  localparam int PC_LATENCY     = pc_pkg::PC_LATENCY;
+  localparam int PC_LATENCY     = 60;
   localparam int DP_LATENCY     = READ_LATENCY + SLOT_GAIN_PIPE + FB_LATENCY + 2 * PC_LATENCY;
 
   // The slot FIFO holds the whole excess of the latency target over the least latency, up to
-  // 327 words at the largest target, so it takes the full depth of its block RAMs.
+  // 324 words at the largest target, so it takes the full depth of its block RAMs.
   localparam int FIFO_ADDR_W = 9;
 
   // The clock monitor must see the forwarded clock steady for 256 clk_dp cycles (3.1 us)
@@ -908,10 +908,10 @@ module ifagg_top
   // Hold the ramp after a commit in mid-stream until the samples with the new gains, and the
   // filter histories behind them, have reached the output chain. A commit after a datapath
   // reset completes with the datapath running, and an open ramp would pass the filling filters.
-  // The count (327) is the wait for the next period end, the slot gain and filterbank
+  // The count (343) is the wait for the next period end, the slot gain and filterbank
   // pipelines, six periods of polyphase history, both cancellation stages with the reach of a
   // pulse started on an older peak, and the output halfband.
-  localparam int PULSE_REACH = pc_pkg::HD_AHEAD + pc_pkg::SPAN_FIRST_MIN
+  localparam int PULSE_REACH = pc_pkg::HB_AHEAD + pc_pkg::SPAN_FIRST_MIN
                                + pc_pkg::SPAN_CYCLES_MAX - 1;
   localparam int GAIN_SETTLE_CYCLES = 11 + SLOT_GAIN_PIPE + FB_LATENCY + 2 * SUPERFRAME
                                       + 2 * PC_LATENCY + 2 * PULSE_REACH + pc_pkg::HB_AHEAD

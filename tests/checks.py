@@ -8,10 +8,6 @@ CHECKS = [
     {"name": "model-selftest-sys", "command": "python3 -m model.selftest_sys", "timeout": 600},
     {"name": "model-unit-tests", "command": "python3 -m pytest -q -p no:cacheprovider tests/model",
      "timeout": 600},
-    {"name": "detector-margin-cases", "command": "python3 -m pytest -q -p no:cacheprovider tests/detector",
-     "timeout": 300,
-     "known_miss": "three cases in which the detection interpolator leaves a peak at or above "
-                   "the stage 1 level undetected or over its residue bound (design review rows 62 to 64)"},
     {"name": "lint", "command": "python3 scripts/lint.py", "timeout": 300},
     {"name": "unit-ifft", "command": "python3 tb/unit/ifft/run.py", "timeout": 600},
     {"name": "unit-polyphase", "command": "python3 tb/unit/polyphase/run.py", "timeout": 600},

@@ -140,7 +140,7 @@ cycle of ``dp_start`` is not such a period end.
 The ramp-up never starts while a commit is pending. If a commit is pending at the ramp-up
 start, the ramp-up starts at the period at which the commit takes effect. In automatic gain
 mode that is exactly the period of the gain update, counted at the output ramp like the first
-update. In manual gain mode the ramp waits a further 327 clk_dp cycles after the switch, so
+update. In manual gain mode the ramp waits a further 321 clk_dp cycles after the switch, so
 that the histories of the filters hold samples with the committed gains only.
 
 The map and enables apply to frames from the effective period ``P`` on. The new pulse bank is
@@ -238,9 +238,8 @@ For the 48-slot plan, ``sum T = 135,488,786`` and, with the pulse of ``L = 96``,
 ``E_p = 3.189``, so ``fb_budget = 1194``. ``model/runs_sys.py`` (``feedback_budget``) computes
 it for any plan. The budget depends on the pulse and the targets only. The thresholds ``T1``
 and ``T2`` change how often a window goes over it, not the budget itself. In the steady 48-slot
-case at the default thresholds (28634 and 29557), 113 of 3,599 windows are over the budget, and
-none leads to a backoff, because no slot is 6 dB above its target. Release 2.1, with the
-thresholds 31000 and 32000, had 20 windows over the budget.
+case at the default thresholds (31000 and 32000), 20 of 3,599 windows are over the budget, and
+none leads to a backoff, because no slot is 6 dB above its target.
 
 Limits found by the model
 -------------------------

@@ -180,11 +180,8 @@ position ``n + 1/2`` needs only the quadrature part::
 
     Qodd[n] = SAT(R(sum_{i=0..2K-1} hb[i] * Q[n - K + 1 + i], 17), 18)
 
-``hb`` is a symmetric 18-bit table (scaled by 2**17, sum close to 2**17), used by the output
-interpolator. Each cancellation stage estimates the odd samples with the same formula and its
-detection table ``hd`` of ``KD`` pairs (symmetric, scaled by 2**17)::
-
-    Qdet[n] = SAT(R(sum_{i=0..2KD-1} hd[i] * Q[n - KD + 1 + i], 17), 18)
+``hb`` is a symmetric 18-bit table (scaled by 2**17, sum close to 2**17). The same table and
+formula are used by the detector of each cancellation stage and by the output interpolator.
 
 Peak cancellation stage
 -----------------------
@@ -192,8 +189,8 @@ Peak cancellation stage
 Stage 1 has the threshold ``T1`` and stage 2 the threshold ``T2`` (unsigned 17-bit registers,
 DAC LSB), written ``T`` below, and each stage has ``G`` pulse generators. It works on its input ``z`` as follows.
 
-Detection. The detection sequence is ``d[2 n] = I[n]`` and ``d[2 n + 1] = Qdet[n]``, the DAC
-samples before the fs/4 signs with the odd ones estimated. A peak is at ``m`` when::
+Detection. The detection sequence is ``d[2 n] = I[n]`` and ``d[2 n + 1] = Qodd[n]``, which are the
+DAC samples before the fs/4 signs. A peak is at ``m`` when::
 
     |d[m]| > T  and  |d[m]| >= |d[m-1]|  and  |d[m]| > |d[m+1]|
 
@@ -262,6 +259,6 @@ after the alignment (period ``N_b + 1024``), or of period 0 in manual gain mode.
 Generated tables
 ----------------
 
-The tables ``h``, ``hb``, ``hd``, ``w`` and the parameters ``K``, ``KD``, ``L`` and ``G`` are written by
+The tables ``h``, ``hb``, ``w`` and the parameters ``K``, ``L`` and ``G`` are written by
 ``model/design_tables.py`` into ``model/tables.json`` and ``rtl/ifagg_tables_pkg.sv``, so that the
 model and the RTL read the same numbers.

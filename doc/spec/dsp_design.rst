@@ -2,8 +2,8 @@ DSP tables and parameters
 =========================
 
 Datapath arithmetic fixes every width and rounding but leaves the filter tables, the pulse
-window, the halfband length ``K``, the detector length ``KD``, the pulse half-length ``L``, the
-generator count ``G`` and the default thresholds open. This section gives the values and how they were derived. All of them
+window, the halfband length ``K``, the pulse half-length ``L``, the generator count ``G`` and the
+default thresholds open. This section gives the values and how they were derived. All of them
 are written by ``model/design_tables.py`` into ``model/tables.json`` and
 ``rtl/ifagg_tables_pkg.sv``, so the model and the RTL read the same numbers. You never edit
 either file by hand: change the design constants at the top of the script and run
@@ -22,9 +22,6 @@ either file differs from them.
    * - ``K``
      - 13
      - 26 odd-phase taps, 51 nonzero CSD digits on one side
-   * - ``KD``
-     - 4
-     - detection interpolator ``hd`` of both stages, 8 taps, 10 nonzero CSD digits on one side
    * - ``L``
      - 96
      - pulse span 193 composite samples (about 65 clk_dp cycles), 385 words per bank
@@ -35,9 +32,8 @@ either file differs from them.
      - 2
      - 6 multipliers per generator, 24 in both stages
    * - ``T1``, ``T2``
-     - 28634, 29557
-     - reset values of the stage threshold registers, the levels 31000 and 32000 less the
-       detector margins 2366 and 2443
+     - 31000, 32000
+     - reset values of the stage threshold registers (0.946 and 0.977 of full scale)
 
 The package ``ifagg_tables_pkg`` holds each table as one flat vector with element 0 in the low
 bits, because Icarus Verilog accepts no array parameters. You read an element through its
@@ -55,9 +51,6 @@ function, which is constant when its argument is.
    * - ``hb_tap(i)``
      - 0 to ``HB_TAPS - 1`` (``2K``)
      - halfband odd phase ``hb``
-   * - ``hd_tap(i)``
-     - 0 to ``HD_TAPS - 1`` (``2KD``)
-     - detection interpolator ``hd``
    * - ``win_tap(i)``
      - 0 to ``2L`` (``WIN_TAPS - 1``)
      - window ``w[|h|]``
@@ -68,7 +61,7 @@ function, which is constant when its argument is.
      - 0 to 127
      - pulse builder ``Ec[i]``, ``Es[i]``
 
-Every element is 18-bit signed. The package also gives ``K``, ``KD``, ``L``, ``G``, ``H_TAPS``,
+Every element is 18-bit signed. The package also gives ``K``, ``L``, ``G``, ``H_TAPS``,
 ``T1_DEFAULT`` and ``T2_DEFAULT``.
 
 Design basis
@@ -127,11 +120,10 @@ onto bin ``-b``, and the strongest slot can be the mirror of the weakest. The re
 be at least 70.5 dB over the whole passband to 101.76 MHz, the outer edge of bin -26.
 
 The odd phase is designed for minimax error on 0 to 101.76 MHz by iteratively reweighted least
-squares. Because every coefficient is a LUT shift-add multiplier, the coefficients are then
-fixed one at a time from the largest, each to the value with the fewest nonzero CSD digits that
-still lets the remaining free coefficients reach 74 dB. With ``K = 12`` the rounded design
-reaches only 71.0 dB, so ``K = 13`` was chosen. Only the output chain carries ``hb``. Up to
-release 2.1 each cancellation stage carried a copy as well.
+squares. Because every coefficient is a LUT shift-add multiplier in three copies (two detectors
+and the output), the coefficients are then fixed one at a time from the largest, each to the
+value with the fewest nonzero CSD digits that still lets the remaining free coefficients reach
+74 dB. With ``K = 12`` the rounded design reaches only 71.0 dB, so ``K = 13`` was chosen.
 
 .. list-table::
    :header-rows: 1
@@ -182,113 +174,6 @@ release 2.1 each cancellation stage carried a copy as well.
 The table sums to 131122. The worst mirror rejection over the passband is 74.0 dB, and averaged
 over the carrier band it is 78.0 dB on bin -26 and 75.6 dB on bin 25. The bit-exact model
 measures 77.9 dB and 75.4 dB at those bins (record Model halfband mirror rejection run).
-
-Detection interpolator
-----------------------
-
-A cancellation stage needs the odd samples only to find its peaks and to size their
-coefficients. It estimates them with a short odd phase ``hd`` of ``KD`` symmetric pairs, computed
-with the arithmetic of the halfband (Datapath arithmetic, Halfband odd phase), and the output
-chain still makes the odd samples that reach the DAC with ``hb``.
-
-The estimate differs from the odd sample that ``hb`` makes by the composite filtered with
-``hd - hb``, whose response is ``E(f) = A_hd(f) - A_hb(f)``. Take ``e`` as the largest ``|E(f)|``
-over the passband of the plan. A peak forms where the parts of the composite add in phase, and
-a peak of height ``v`` whose parts lie in the passband and add in phase is misread by at most
-``e v``. The design therefore fits ``hd`` to the response of ``hb``, not to 1, by minimax over 0
-to 101.76 MHz. It then fixes the coefficients from the largest, as for ``hb``, each to the fewest
-CSD digits that keep the error within 1 dB of the unrounded minimax (the coefficient slack).
-The table gives ``e`` at 52 slots by length and precision. Every digit is an adder per output,
-three outputs per cycle.
-
-.. list-table::
-   :header-rows: 1
-
-   * - ``KD``
-     - Unrounded
-     - Slack 0.25 dB
-     - Slack 1 dB
-     - Slack 3 dB
-   * - 3
-     - 13.75%
-     - 14.04%, 8 digits
-     - 15.10%, 5 digits
-     - 15.10%, 5 digits
-   * - 4
-     - 7.05%
-     - 7.22%, 12 digits
-     - 7.63%, 10 digits
-     - 9.33%, 7 digits
-   * - 5
-     - 3.73%
-     - 3.81%, 15 digits
-     - 4.14%, 14 digits
-     - 4.94%, 11 digits
-   * - 6
-     - 1.99%
-     - 2.05%, 25 digits
-     - 2.19%, 15 digits
-     - 2.80%, 12 digits
-   * - 8
-     - 0.59%
-     - 0.61%, 31 digits
-     - 0.66%, 26 digits
-     - 0.84%, 23 digits
-
-Each stage holds the output to a level, 31000 for stage 1 and 32000 for stage 2 (Generators and
-thresholds). Its threshold is the level less a margin ``M = ceil(e L)``, with ``e`` taken at 52
-slots, so that one table serves both plans. The intent is that a peak at or above the level is
-estimated at least at ``v - e v``, above the threshold, and that after its pulse it lies at the
-threshold plus the misreading, at most ``T + e v``. Design review rows 62 to 64 show three ways in
-which this does not hold exactly: the error relative to ``hb``'s own response at the band edge
-is 7.6325%, so a peak exactly at the level can tie with the threshold; parts that do not add in
-phase are misread by up to 8.78% of the sample with other slot orders; and the detector can move
-a peak onto its even neighbour, whose pulse leaves a larger residue. The model targets rest on
-the runs below, not on this bound. With ``KD = 4``, ``e = 7.63%``:
-
-- ``M1 = ceil(0.0763 x 31000) = 2366``, ``T1 = 31000 - 2366 = 28634``
-- ``M2 = ceil(0.0763 x 32000) = 2443``, ``T2 = 32000 - 2443 = 29557``
-
-A larger peak leaves a larger residue. Stage 2 keeps it below full scale for any peak up to
-``(32767 - 29557) / 0.0763 = 42060`` at its input, and the largest output of the clipping runs
-is 36,008 at 48 slots and 40,490 at 52, both after a dropped peak. Note that the bound
-``e v`` assumes parts in phase. Over every 18-bit input the misreading is bounded only by the sum
-of ``|hd - hb|`` times 131071 (47,000 LSB), which no margin can cover. The record Model detection
-interpolator run therefore compares ``hd`` with ``hb`` at every odd sample above each threshold
-over the 1.22e8 samples of the clipping run. On its slot order the largest misreading is 1,904
-LSB (6.83% of its sample at most), inside both margins, and no peak more than a margin above its
-threshold is missed. With the strongest slots near bins -16 and 16, 123 samples above ``T1`` are
-misread by more than the margin (design review row 63), and other slot orders clip up to 48
-times in 1.22e8 samples, against up to 20 for release 2.1, with a 95% bound of at most 5.0e-7
-(row 65).
-
-The shortest detector that meets every model target at 48 and at 52 slots with its margin was
-taken (record Model study of the detection interpolator). ``KD = 3`` misses the clipping target at
-48 slots (95% bound 1.13e-6) and clips 18 samples with a hot carrier, because its margin of
-4,682 LSB lowers the thresholds until stage 1 drops 16% of its peaks. ``KD = 5`` and ``KD = 6``
-meet the targets with less error and cost 4 and 5 more digits. The room is paid for in
-cancellation error, as the table of results shows.
-
-.. list-table::
-   :header-rows: 1
-
-   * - ``j``
-     - ``hd[KD + j] = hd[KD - 1 - j]``
-     - CSD digits
-   * - 0
-     - 81920
-     - 2
-   * - 1
-     - -25088
-     - 3
-   * - 2
-     - 12800
-     - 3
-   * - 3
-     - -8448
-     - 2
-
-The table sums to 122368, so the detector reads a DC composite 6.6% low, inside ``e``.
 
 Pulse window and length
 -----------------------
@@ -342,9 +227,7 @@ Generators and thresholds
 The thresholds and the generator count were set from the model by
 ``python3 model/runs_dsp.py study`` (48 slots, 1.22e8 DAC samples per row, the same signal on
 every row, about 5 minutes on 6 processes). Rows above -12 dBFS show the margin against a
-composite that runs hot. The rows come from the model of release 2.1, in which both stages
-detected with ``hb``, so its ``T1`` and ``T2`` are the levels that the stages now hold with the
-detector margin. The study now runs with ``hd`` and was not run again.
+composite that runs hot.
 
 .. list-table::
    :header-rows: 1
@@ -491,9 +374,8 @@ Stage 2 leaves the largest output sample only a few LSB above ``T2`` unless it o
 Results
 -------
 
-These figures come from ``python3 model/runs_dsp.py all`` (under 2 minutes on 6 processes) on
-commit 8d672f6, which writes one record per run in ``runs/``. The figures of release 2.1 are
-given for comparison.
+These figures come from ``python3 model/runs_dsp.py all`` (under 2 minutes on 6 processes),
+which writes one record per run in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -502,32 +384,18 @@ given for comparison.
      - Requirement
      - 48 slots
      - 52 slots
-     - Release 2.1, 48 and 52 slots
    * - DAC samples at full scale (1.22e8 samples each)
      - rate and 95% upper bound below 1e-6
-     - 12 (rate 9.8e-8, bound 1.6e-7)
-     - 11 (rate 9.0e-8, bound 1.5e-7)
-     - 0 and 0 (bound 2.5e-8)
+     - 0 (bound 2.5e-8)
+     - 0 (bound 2.5e-8)
    * - Largest cancellation error of any slot
      - 3%
-     - 1.50%
-     - 1.43%
-     - 0.83% and 0.74%
-   * - Stage 1 peaks dropped
-     - none
-     - 4.65%
-     - 4.51%
-     - 1.14% and 1.03%
-   * - Largest detector misreading above a threshold
-     - within the margin (2366 and 2443)
-     - 1,904
-     - 1,837
-     - none (``hd = hb``)
+     - 0.83%
+     - 0.74%
    * - Mirror rejection on bins -26 and 25
      - 70.5 dB
      - covered by the 52-slot edges
      - 77.9 dB and 75.4 dB
-     - the same (the output chain is unchanged)
 
 The error measurement reads a planted 3% error as 3.000% and shows at most 0.054% on any other
 slot, so its floor is far below the target. The runs use gains set directly from the slot

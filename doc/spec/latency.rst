@@ -268,8 +268,8 @@ it and ``target_low`` is set. The defaults of the timebase parameters are the fi
      - 330
      - RTL, 1 + 6 + 48 clk_dp cycles
    * - Two peak cancellation stages
-     - 660
-     - 2 x 55 clk_dp cycles (Peak cancellation, Timing), 2 x 60 up to release 2.1
+     - 720
+     - 2 x 60 clk_dp cycles (Peak cancellation, Timing)
    * - Output chain, input to DAC FIFO write (``HB_LATENCY`` + 5 + 1 cycles)
      - 120
      - RTL, 20 clk_dp cycles
@@ -286,19 +286,18 @@ it and ``target_low`` is set. The defaults of the timebase parameters are the fi
      - 7
      - timebase
    * - ``LATENCY_MIN``
-     - 1,876
-     - 3.82 us (1,936 up to release 2.1)
+     - 1,936
+     - 3.93 us
    * - Default ``LATENCY_TARGET``
      - 2,400
      - 4.88 us, below the 5 us (2,457 ticks) of the requirement
 
 ``WRITE_CYCLES`` is the number of clk_dp cycles from the ``dp_start`` cycle to the DAC FIFO
-write of samples 0 to 5, which is ``DP_LATENCY`` of the output chain (165) plus 20, so 185. The
-default target leaves 524 ticks (1.07 us) above ``LATENCY_MIN``, and the testbench cases use a
-target of 2,300 ticks (4.68 us). The pin-to-pin latency is the target, so the shorter stages of
-release 2.2 lower ``LATENCY_MIN`` and leave the latency of every case at 2,300 ticks. The excess of the target over ``LATENCY_MIN`` waits in the slot FIFO, which therefore
+write of samples 0 to 5, which is ``DP_LATENCY`` of the output chain (175) plus 20, so 195. The
+default target leaves 466 ticks (0.95 us) above ``LATENCY_MIN``, and the testbench cases use a
+target of 2,300 ticks (4.68 us). The excess of the target over ``LATENCY_MIN`` waits in the slot FIFO, which therefore
 needs room for ``LATENCY_TARGET - LATENCY_MIN + 4D`` ticks of slot words, 9 words per 64 ticks:
-88 words at the default target and 327 words at the largest target (4,095 ticks), and the
+80 words at the default target and 318 words at the largest target (4,095 ticks), and the
 FIFO holds 512.
 
 Link loss
@@ -328,7 +327,7 @@ the ramp is at zero. With one lane failing just after its alignment word:
    * - Least latency for a clean close
      - 1,069
 
-Both ``LATENCY_MIN`` (1,876) and the default target (2,400) exceed 1,069 ticks. The top-level
+Both ``LATENCY_MIN`` (1,936) and the default target (2,400) exceed 1,069 ticks. The top-level
 lane loss case measured 846 ticks from the loss at the pins to a zero output, the all-lane loss
 case 528 and the clock loss case 276.
 

@@ -171,7 +171,7 @@ Slot FIFO
 ---------
 
 ``slot_fifo`` holds 512 slot words, the full depth of its block RAMs, enough for the excess of
-the largest latency target over the least latency (327 words). The samples are in four EBRs and
+the largest latency target over the least latency (324 words). The samples are in four EBRs and
 the six flag bits in a fifth. The pointers cross in Gray code through two-flop synchronizers. The write side converts the
 read pointer a cycle early, registers its full flag from the read pointer of the cycle before
 and writes the memory a cycle after accepting a word, all of which only make the FIFO look
@@ -183,7 +183,7 @@ does not carry a whole frame. With the datapath reading word 0 of each frame 69.
 was written, at most 7 words are in the FIFO. Each 100 ns that the read point lies later adds
 about 7 words, so with the drift margin of the Fixed latency section (D = 50 ns, *assumed*) the
 pre-fill is 2D (100 ns) and the fill reaches 21 words at a wander of +2D. To that the fill adds
-the excess of the latency target over the least latency (up to 327 words at the largest target)
+the excess of the latency target over the least latency (up to 324 words at the largest target)
 and the start quantization of the timebase, within the 512 words. A read that finds the FIFO empty while the link is
 open is an underflow, and a write that finds it full is an overflow.
 

@@ -50,7 +50,7 @@ The top level sets ``ramp_up_period`` to 0 for manual gain. For automatic gain i
 ``N_b + 1024`` (``N_b = 1024 BL``), or to the period of the last commit that switched at a gain
 update of this alignment if that is later. It raises ``ramp_up_enable`` once the datapath has
 started after an alignment, ``gains_valid`` is high, no commit is pending and the link is not
-held. In manual gain mode it keeps it low for 327 clk_dp cycles after a commit that completes
+held. In manual gain mode it keeps it low for 343 clk_dp cycles after a commit that completes
 while the datapath runs, until the gained samples reach the output.
 ``ramp_down`` acts from the first sample of a cycle.
 

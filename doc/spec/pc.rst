@@ -8,8 +8,8 @@ cancellation pulse around every peak that a free generator takes. The pulse buil
 the shadow pulse bank of both stages. The arithmetic is fixed in Datapath arithmetic (Halfband
 odd phase, Peak cancellation stage, Pulse builder), and the model in ``model/dsp.py`` and
 ``model/chain.py`` follows it. This section gives the structure, the timing and the rules that
-the arithmetic leaves to the RTL. The figures are for the tables in force (KD = 4, L = 96,
-G = 2). Every one of them is derived in ``rtl/pc/pc_pkg.sv`` from ``KD`` and ``L``, so a new table
+the arithmetic leaves to the RTL. The figures are for the tables in force (K = 13, L = 96,
+G = 2). Every one of them is derived in ``rtl/pc/pc_pkg.sv`` from ``K`` and ``L``, so a new table
 only changes the numbers.
 
 Stage
@@ -18,17 +18,12 @@ Stage
 Detection
 ~~~~~~~~~
 
-The stage estimates the odd samples with its own detection interpolator (``halfband_odd`` with
-``DETECTOR = 1``, table ``hd``), so it sees ``d[2n] = I[n]`` and ``d[2n+1]`` the estimate of
-``Qodd[n]`` for the three samples of a cycle. The estimate may differ from the odd sample that
-the output chain makes with ``hb``, and the thresholds carry the margin that covers the
-difference (DSP tables and parameters, Detection interpolator). The interpolator adds the
-symmetric pairs first and then sums the non-adjacent-form digits of ``hd[0..KD-1]`` in an adder
-tree sorted by shift, one register per level. With the current table that is 10 terms in four
+The stage keeps its own copy of the halfband odd phase (``halfband_odd``), so it sees
+``d[2n] = I[n]`` and ``d[2n+1] = Qodd[n]`` for the three samples of a cycle. The halfband adds the
+symmetric pairs first and then sums the non-adjacent-form digits of ``hb[0..K-1]`` in an adder
+tree sorted by shift, one register per level. With the current table that is 51 terms in six
 levels per output, built from carry chains only, so no multiplier is used. Its latency is
-``ceil(KD/3) + 3 + levels`` cycles (9). The output chain uses the same module with
-``DETECTOR = 0`` and ``hb`` (51 terms in six levels, 14 cycles). Up to release 2.1 the stage
-used that copy of ``hb`` as well.
+``ceil(K/3) + 3 + levels`` cycles (14).
 
 One cycle later each of the six values is compared with its two neighbours and with the
 threshold. A value in a cycle without valid input counts as zero, so a peak is found at the
@@ -98,7 +93,7 @@ two cycles after the builder's cycle. The decode reads the bank in force in that
 which is the bank of the builder's cycle because no swap comes in the cycle of a write. A swap
 reaches stage 1 no earlier than 700 periods (7,466 cycles) after its build starts, a build takes
 at most 3,780 cycles, and the builder waits 1024 cycles after a swap before its first write.
-Stage 2 takes its swap 55 cycles after stage 1. A simulation assertion in ``pc_stage`` stops a
+Stage 2 takes its swap 60 cycles after stage 1. A simulation assertion in ``pc_stage`` stops a
 testbench that swaps in the cycle of a write. In that case the tap would go to the bank just
 taken out of force.
 
@@ -111,7 +106,7 @@ taken out of force.
    * - Tap sub-banks, 3 per generator, word = bank, phase, 7-bit row
      - 512 x 36
      - 6
-   * - Composite delay, 51 cycles in a 64-entry ring
+   * - Composite delay, 56 cycles in a 64-entry ring
      - 64 x 108
      - 3
 
@@ -136,11 +131,11 @@ Timing
    * - Event
      - Cycles after the input cycle that causes it
    * - ``z_out``, ``frame_start_out``, ``valid_out``, ``bank_swap_out``
-     - 55 (``PC_LATENCY``), fixed
+     - 60 (``PC_LATENCY``), fixed
    * - ``overflow`` for the peaks of a cycle
-     - 14 (``PC_ALLOCATION_LATENCY``)
+     - 19 (``PC_ALLOCATION_LATENCY``)
    * - ``energy`` of frame ``f``
-     - 34 (``PC_ENERGY_LATENCY``) after the cycle with the first sample of frame ``f + 1``
+     - 39 (``PC_ENERGY_LATENCY``) after the cycle with the first sample of frame ``f + 1``
 
 The latency is the allocation latency, plus the 32 cycles by which a span starts before its
 peak, plus the pipeline of a generator (9 cycles).
@@ -218,9 +213,9 @@ error otherwise. Bins outside -26 to 25 are ignored. The register map refuses th
 model never sees one.
 
 The guard keeps the bank that a swap has just taken out of force from being rewritten while a
-span still reads it. The last such span starts at stage 2 at most 55 cycles after the swap
-reaches stage 1, plays from 48 cycles after its first sample enters stage 2 and lasts 65 cycles,
-so the bank is read until 168 cycles after the swap. The guard of 1024 cycles leaves room for
+span still reads it. The last such span starts at stage 2 at most 60 cycles after the swap
+reaches stage 1, plays from 53 cycles after its first sample enters stage 2 and lasts 65 cycles,
+so the bank is read until 178 cycles after the swap. The guard of 1024 cycles leaves room for
 the stage latencies to grow with the tables.
 
 .. list-table:: ``pulse_builder``
@@ -266,31 +261,25 @@ Each unit is placed and routed alone with ``flow/ooc/pc_stage.sh``. The results 
      - FF
      - DP16KD
      - MULT18X18D
-     - Fmax
-   * - ``pc_stage`` (of which the detector)
-     - 4,355 (1,095)
-     - 4,298 (1,773)
+     - Fmax, seeds 1 and 2
+   * - ``pc_stage`` (of which ``halfband_odd``)
+     - 8,800 (4,191)
+     - 8,184 (4,742)
      - 9
      - 12
-     - 120.18, 123.59, 117.32 and 123.67 MHz, seeds 1 to 4
-   * - ``pc_stage`` of release 2.1 (of which the copy of ``hb``)
-     - 7,454 (4,191)
-     - 8,094 (5,554)
-     - 9
-     - 12
-     - 121.36 and 120.02 MHz, seeds 1 and 2
+     - 118.37 and 116.33 MHz
    * - ``pulse_builder``
-     - 712, with 36 RAM write ports
-     - 670
+     - 1,471, with 36 RAM write ports
+     - 679
      - 3
      - 2
-     - 114.52 and 114.90 MHz, seeds 1 and 2
+     - 118.29 and 115.70 MHz
 
-The stage figures are those of commit fe8fc43 and of release 2.1 (commit 89dc2e2, whose
-``rtl/pc`` is that of commit 2594f8d), and the builder's are those of commit 2594f8d. Every run
-meets the 110 MHz target. The worst paths of the stage's seeds 1 and 3 run from the registered
-bank write address through its decode. The detector and halfband figures are those of the module synthesized
-alone with the stage's 59-bit side pipeline (LUT4 counts each carry cell as two).
+The figures are those of commit 81bbd41, whose ``rtl/pc`` is that of release 1.1. Both meet
+the 110 MHz target. The worst paths run from a tap or table RAM's output into a
+multiplier's operand register. The halfband figures are those of the unit synthesized alone
+(LUT4 counts each carry cell as two), and the halfband is within about 5% of the LUT4 that its
+adder tree needs (run record, eleventh place and route record).
 
 Verification
 ------------
@@ -305,8 +294,5 @@ energy and the overflow count of every cycle is compared with ``model.chain.Stag
 first stream is also cut off halfway, so that the next reset falls with the pipeline full.
 ``tb_pulse_builder`` compares every tap of eight configurations with ``model.dsp.pulse_build``
 and checks the build time, then repeats one with a swap just before the window pass and with a
-restart. Neither testbench covers gaps in ``valid_in``. ``tb/unit/halfband/run.py`` drives
-``halfband_odd`` with ``DETECTOR = 0`` and ``1`` and compares every output with
-``model.dsp.halfband_odd`` on ``hb`` and ``hd``, with saturated sums, rounding ties on every tap
-and resets in mid-stream, and checks the latencies of 14 and 9 cycles. The RTL also compiles in Icarus, but the
+restart. Neither testbench covers gaps in ``valid_in``. The RTL also compiles in Icarus, but the
 testbenches run in Verilator only.

@@ -44,7 +44,7 @@ What a reset of one domain does
      - The DAC receives zeros. After the release of a RESET write the image requests a commit
        of the shadow registers by itself, and the output ramps up once the datapath is aligned
        and the gains are valid. In manual gain mode a commit that completes while the datapath runs holds
-       the ramp-up for another 327 clk_dp cycles (Ramp hold below).
+       the ramp-up for another 343 clk_dp cycles (Ramp hold below).
    * - DAC (clk_dac)
      - DAC FIFO emptied, the pins send zero, clip counters cleared. The samples in front of the
        output gearboxes are cleared with the divider and held at zero until the reset falls, so
@@ -130,7 +130,7 @@ Ramp hold after a commit
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A commit that completes while the datapath runs, such as the one after a datapath reset, keeps
-``ramp_up_enable`` low for 327 clk_dp cycles. The first group that the ramp can open must be
+``ramp_up_enable`` low for 343 clk_dp cycles. The first group that the ramp can open must be
 computed from the new configuration only, with no filter history and no cancellation pulse left
 from before. The count is the sum below, in clk_dp cycles:
 
@@ -149,23 +149,22 @@ from before. The count is the sum below, in clk_dp cycles:
        frame with new gains only starts six periods (two superframes) after the first new one
      - 64
    * - two cancellation stages (``PC_LATENCY`` each)
-     - 110
-   * - in each stage, a peak decided up to ``HD_AHEAD`` cycles after the last old sample starts
-       a pulse that runs on for ``SPAN_FIRST_MIN + SPAN_CYCLES_MAX - 1`` cycles (2 + 32)
-     - 68
+     - 120
+   * - in each stage, a peak decided up to ``HB_AHEAD`` cycles after the last old sample starts
+       a pulse that runs on for ``SPAN_FIRST_MIN + SPAN_CYCLES_MAX - 1`` cycles (5 + 32)
+     - 74
    * - output halfband look-ahead (``HB_AHEAD``)
      - 5
    * - the ramp acts on the group that entered ``HB_LATENCY + 1`` cycles earlier
      - 15
    * - total
-     - 327
+     - 343
 
-Release 2.1 held for 343 cycles, because its stages took 60 cycles each and looked 5 cycles
-ahead. The earlier count of 321 allowed seven periods of history and four periods for the pulses.
+The earlier count of 321 allowed seven periods of history and four periods for the pulses.
 Against the sum above it was 22 cycles short in the worst case, and the testbench's check
 found it 11 cycles short in ``reset_datapath`` with the count of commit 8ee9151. The testbench
 checks every hold against the composite frames it observes (Top-level testbench, Reset
-monitor). With 343 (release 2.1) the first group that the ramp can open entered 11 cycles after the first
+monitor). With 343 the first group that the ramp can open entered 11 cycles after the first
 clean one in ``reset_datapath`` and ``reset_commit``. There the first clean frame left stage 2
 239 cycles after the commit, against at most 249 by the sum.
 

@@ -470,121 +470,6 @@ cancellation stages) come from synthesis.
      - 125
      - 114
 
-Changes in release 2.2
-~~~~~~~~~~~~~~~~~~~~~~
-
-Release 2.2 changes the arithmetic of the cancellation stages only. Each stage finds its peaks
-with the four-pair detection interpolator instead of its own copy of the output halfband
-(Peak cancellation, Detection), which takes 3,642 and 3,714 LUT4 and 3,796 flip-flops out of
-each stage. Synthesized alone with the stage's 59-bit side pipeline, the detector is 1,095 LUT4
-(516 carry cells) and 1,773 flip-flops against 4,191 LUT4 and 5,554 flip-flops for the copy of
-``hb``, whose side pipeline is five cycles longer. The image is 7,261 LUT4 and 7,592 flip-flops smaller, 62.8% of the
-device's logic cells against 71.5%. The block RAM and multiplier counts do not change, and the
-small moves in the other units come from synthesis. The record Where the image spends its logic
-gives the shares per unit.
-
-.. list-table:: Resources per unit in the image, release 2.1 (commit 2594f8d, run U39) and release 2.2 (commit fe8fc43, run U41), packed
-   :header-rows: 1
-
-   * - Unit
-     - LUT4, 2.1
-     - LUT4, 2.2
-     - Flip-flops, 2.1
-     - Flip-flops, 2.2
-     - DP16KD
-     - MULT18X18D
-   * - ``u_filterbank``
-     - 18,363
-     - 18,431
-     - 7,904
-     - 7,904
-     - 30
-     - 70
-   * - ``g_stage[0]``
-     - 8,635
-     - 4,993
-     - 8,094
-     - 4,298
-     - 9
-     - 12
-   * - ``g_stage[1]``
-     - 8,734
-     - 5,020
-     - 8,051
-     - 4,255
-     - 9
-     - 12
-   * - ``u_output_chain``
-     - 6,416
-     - 6,499
-     - 6,464
-     - 6,464
-     - 0
-     - 6
-   * - ``u_slot_gain``
-     - 6,879
-     - 6,836
-     - 4,480
-     - 4,480
-     - 12
-     - 12
-   * - ``u_link_rx``
-     - 2,885
-     - 2,881
-     - 3,166
-     - 3,166
-     - 3
-     - 0
-   * - ``u_regs``
-     - 2,081
-     - 2,112
-     - 757
-     - 757
-     - 0
-     - 0
-   * - ``u_pulse_builder``
-     - 1,468
-     - 1,471
-     - 679
-     - 679
-     - 3
-     - 2
-   * - ``u_dp_control``
-     - 692
-     - 710
-     - 555
-     - 555
-     - 0
-     - 0
-   * - ``u_readback``
-     - 648
-     - 636
-     - 772
-     - 772
-     - 0
-     - 0
-   * - ``u_timebase``
-     - 456
-     - 461
-     - 534
-     - 534
-     - 0
-     - 0
-   * - ``u_dac_fifo``
-     - 308
-     - 309
-     - 482
-     - 482
-     - 0
-     - 0
-   * - total
-     - 59,809
-     - 52,548
-     - 44,210
-     - 36,618
-     - 125
-     - 114
-
 Floorplan
 ---------
 

@@ -1526,13 +1526,6 @@ needs a model that combines a commit with a fault, which ``model.stimulus`` refu
 Bit identity with release 2.0
 -----------------------------
 
-Release 2.2 changes the arithmetic of the cancellation stages (DSP tables and parameters,
-Detection interpolator), so its DAC output cannot equal that of release 2.1 or of the 2.0
-candidate in any case in which a composite sample comes near a threshold, and ``make identity``
-is not a release check for it. It was not run for release 2.2. The planted difference below
-still runs in CI (``identity-planted``) against this tree's own output, so the comparison
-itself stays checked. The rest of this section describes the target as release 2.1 used it.
-
 Apart from the faults that this release fixes, its DAC output must be bit-identical to that of
 the release 2.0 candidate (tag ``release-2.0-candidate``, commit 9cc31ae, BUILD 52). ``make
 identity`` runs ``scripts/identity.py``, which plays every top-level case on both RTL trees

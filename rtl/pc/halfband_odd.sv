@@ -1,8 +1,7 @@
 // Halfband odd phase, three outputs per cycle
 
 module halfband_odd #(
-  parameter int AUX_W    = 1,
-  parameter bit DETECTOR = 1'b0
+  parameter int AUX_W = 1
 ) (
   input  logic                    clk,
   input  logic                    rst,
@@ -14,23 +13,14 @@ module halfband_odd #(
 
   import pc_pkg::*;
 
-  // Select the output halfband hb or the detection interpolator hd
-  localparam logic [HB_PLAN_W-1:0] PLAN = DETECTOR ? HD_PLAN : HB_PLAN;
-  localparam int PAIRS   = DETECTOR ? KD : K;
-  localparam int AHEAD   = DETECTOR ? HD_AHEAD : HB_AHEAD;
-  localparam int TERMS   = int'(PLAN[32*WORD_TERMS +: 32]);
-  localparam int LEVELS  = int'(PLAN[32*WORD_LEVELS +: 32]);
-  localparam int NODES   = int'(PLAN[32*WORD_NODES +: 32]);
-  localparam int NODE_W  = int'(PLAN[32*WORD_WIDEST +: 32]);
-  localparam int LATENCY = AHEAD + 3 + LEVELS;
-  localparam int HISTORY = 3 * AHEAD + PAIRS + 2;
+  localparam int HISTORY = 3 * HB_AHEAD + K + 2;
 
-  if (!hb_symmetric(DETECTOR)) begin : g_table_check
-    $error("halfband_odd: the table is not symmetric");
+  if (!hb_symmetric()) begin : g_table_check
+    $error("halfband_odd: the hb table is not symmetric");
   end
 
-  if (TERMS > HB_TERM_MAX) begin : g_term_check
-    $error("halfband_odd: the table has more CSD terms than the plan holds");
+  if (HB_TERMS > HB_TERM_MAX) begin : g_term_check
+    $error("halfband_odd: the hb table has more CSD terms than the plan holds");
   end
 
   // Shift in one group per cycle, newest sample at index 0
@@ -48,52 +38,52 @@ module halfband_odd #(
   end
 
   // Align the side data with the output
-  logic [AUX_W-1:0] aux_pipe [LATENCY];
+  logic [AUX_W-1:0] aux_pipe [HB_LATENCY];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int j = 0; j < LATENCY; j++) aux_pipe[j] <= '0;
+      for (int j = 0; j < HB_LATENCY; j++) aux_pipe[j] <= '0;
     end else begin
       aux_pipe[0] <= aux_in;
-      for (int j = 1; j < LATENCY; j++) aux_pipe[j] <= aux_pipe[j-1];
+      for (int j = 1; j < HB_LATENCY; j++) aux_pipe[j] <= aux_pipe[j-1];
     end
   end
 
-  assign aux_out = aux_pipe[LATENCY-1];
+  assign aux_out = aux_pipe[HB_LATENCY-1];
 
   for (genvar lane = 0; lane < 3; lane++) begin : g_lane
 
-    // Pre-add the symmetric pairs of output 3u + lane, where u lags the newest group by AHEAD
-    logic signed [HB_LEAF_W-1:0] pair [PAIRS];
+    // Pre-add the symmetric pairs of output 3u + lane, where u lags the newest group by HB_AHEAD
+    logic signed [HB_LEAF_W-1:0] pair [K];
 
-    for (genvar i = 0; i < PAIRS; i++) begin : g_pair
-      localparam int EARLY = 3 * AHEAD + 2 - (lane - PAIRS + 1 + i);
-      localparam int LATE  = 3 * AHEAD + 2 - (lane + PAIRS - i);
+    for (genvar i = 0; i < K; i++) begin : g_pair
+      localparam int EARLY = 3 * HB_AHEAD + 2 - (lane - K + 1 + i);
+      localparam int LATE  = 3 * HB_AHEAD + 2 - (lane + K - i);
 
       always_ff @(posedge clk)
         pair[i] <= HB_LEAF_W'(history[EARLY]) + HB_LEAF_W'(history[LATE]);
     end
 
     // Sum the CSD terms in a tree, one register per level
-    logic signed [NODE_W-1:0] node [NODES];
+    logic signed [HB_NODE_W-1:0] node [HB_NODES];
 
-    for (genvar t = 0; t < TERMS; t++) begin : g_leaf
-      localparam int TAP = int'(PLAN[32*(WORD_NODE+t)+14 +: 5]);
+    for (genvar t = 0; t < HB_TERMS; t++) begin : g_leaf
+      localparam int TAP = int'(HB_PLAN[32*(WORD_NODE+t)+14 +: 5]);
 
-      assign node[t] = NODE_W'(pair[TAP]);
+      assign node[t] = HB_NODE_W'(pair[TAP]);
     end
 
-    for (genvar level = 1; level <= LEVELS; level++) begin : g_level
-      localparam int BASE      = int'(PLAN[32*(WORD_BASE+level) +: 32]);
-      localparam int BASE_DOWN = int'(PLAN[32*(WORD_BASE+level-1) +: 32]);
+    for (genvar level = 1; level <= HB_LEVELS; level++) begin : g_level
+      localparam int BASE      = int'(HB_PLAN[32*(WORD_BASE+level) +: 32]);
+      localparam int BASE_DOWN = int'(HB_PLAN[32*(WORD_BASE+level-1) +: 32]);
 
       for (genvar index = 0; index < (BASE - BASE_DOWN + 1) / 2; index++) begin : g_node
         localparam int SELF  = BASE + index;
         localparam int LEFT  = BASE_DOWN + 2 * index;
         localparam int RIGHT = LEFT + 1;
-        localparam logic [31:0] PLAN_SELF  = PLAN[32*(WORD_NODE+SELF) +: 32];
-        localparam logic [31:0] PLAN_LEFT  = PLAN[32*(WORD_NODE+LEFT) +: 32];
-        localparam logic [31:0] PLAN_RIGHT = PLAN[32*(WORD_NODE+RIGHT) +: 32];
+        localparam logic [31:0] PLAN_SELF  = HB_PLAN[32*(WORD_NODE+SELF) +: 32];
+        localparam logic [31:0] PLAN_LEFT  = HB_PLAN[32*(WORD_NODE+LEFT) +: 32];
+        localparam logic [31:0] PLAN_RIGHT = HB_PLAN[32*(WORD_NODE+RIGHT) +: 32];
         localparam int W  = int'(PLAN_SELF[5:0]);
         localparam int WL = int'(PLAN_LEFT[5:0]);
 
@@ -130,12 +120,12 @@ module halfband_odd #(
 
         always_ff @(posedge clk) sum_q <= sum;
 
-        assign node[SELF] = NODE_W'(sum_q);
+        assign node[SELF] = HB_NODE_W'(sum_q);
       end
     end
 
     // Round by 17 and saturate to 18 bits
-    localparam logic [31:0] PLAN_ROOT = PLAN[32*(WORD_NODE+NODES-1) +: 32];
+    localparam logic [31:0] PLAN_ROOT = HB_PLAN[32*(WORD_NODE+HB_NODES-1) +: 32];
     localparam int WROOT = int'(PLAN_ROOT[5:0]);
     localparam int SHIFT = int'(PLAN_ROOT[23:19]);
     localparam int WFULL = WROOT + SHIFT + 2;
@@ -144,7 +134,7 @@ module halfband_odd #(
     logic signed [WFULL-18:0] rounded;
 
     always_comb begin
-      total = WFULL'($signed(node[NODES-1][WROOT-1:0])) <<< SHIFT;
+      total = WFULL'($signed(node[HB_NODES-1][WROOT-1:0])) <<< SHIFT;
       if (PLAN_ROOT[24]) total = -total;
       rounded = (WFULL-17)'((total + WFULL'(65536)) >>> 17);
     end

@@ -2,9 +2,7 @@
 
 package pc_pkg;
 
-  localparam int K  = ifagg_tables_pkg::K;
-  localparam int KD = ifagg_tables_pkg::KD;
-  localparam int K_MAX = (K > KD) ? K : KD;
+  localparam int K = ifagg_tables_pkg::K;
   localparam int L = ifagg_tables_pkg::L;
   localparam int G = ifagg_tables_pkg::G;
 
@@ -14,9 +12,8 @@ package pc_pkg;
   localparam int HB_LEAF_W    = 19;
   localparam longint HB_LEAF_MAX = 64'd262144;
 
-  // look-ahead of the output halfband and of the detection interpolator in cycles
+  // look-ahead of the halfband in cycles
   localparam int HB_AHEAD = (K + 2) / 3;
-  localparam int HD_AHEAD = (KD + 2) / 3;
 
   // plan layout, header words 0 to 15 and then one word per node
   localparam int HB_NODE_MAX = 2 * HB_TERM_MAX;
@@ -29,27 +26,17 @@ package pc_pkg;
   localparam int WORD_BASE   = 4;
   localparam int WORD_NODE   = 16;
 
-  // half-table taps of the output halfband hb or of the detection interpolator hd
-  function automatic int table_pairs(input bit detector);
-    return detector ? KD : K;
-  endfunction
-
-  function automatic longint table_tap(input bit detector, input int i);
-    return detector ? longint'(ifagg_tables_pkg::hd_tap(i)) : longint'(ifagg_tables_pkg::hb_tap(i));
-  endfunction
-
-  // Build an adder tree of hb or hd once. The terms are the non-adjacent-form digits of
-  // taps 0 to K-1 (KD-1 for hd) sorted by shift. Node (level, index) adds the terms from
-  // index << level to ((index + 1) << level) - 1 and holds the sum in units of its lowest shift. A node word
+  // Build the halfband adder tree once. The terms are the non-adjacent-form digits of
+  // hb[0..K-1] sorted by shift. Node (level, index) adds the terms from index << level to
+  // ((index + 1) << level) - 1 and holds the sum in units of its lowest shift. A node word
   // holds width [5:0], shift step to the right child [11:6], subtract [12], pass [13],
   // tap [18:14], lowest shift [23:19] and sign [24].
-  function automatic logic [HB_PLAN_W-1:0] hb_build_plan(input bit detector);
+  function automatic logic [HB_PLAN_W-1:0] hb_build_plan();
     logic [HB_PLAN_W-1:0] plan;
     int     shift [HB_TERM_MAX];
     int     tap [HB_TERM_MAX];
     bit     negative [HB_TERM_MAX];
-    int     digit [K_MAX*HB_DIGITS];
-    int     pairs;
+    int     digit [K*HB_DIGITS];
     longint v;
     int     terms;
     int     levels;
@@ -64,11 +51,10 @@ package pc_pkg;
     longint bound;
 
     plan = '0;
-    pairs = table_pairs(detector);
 
     // Digits of each coefficient
-    for (int i = 0; i < pairs; i++) begin
-      v = table_tap(detector, i);
+    for (int i = 0; i < K; i++) begin
+      v = longint'(ifagg_tables_pkg::hb_tap(i));
       for (int b = 0; b < HB_DIGITS; b++) begin
         digit[i*HB_DIGITS+b] = 0;
         if (v[0]) begin
@@ -82,7 +68,7 @@ package pc_pkg;
     // Terms in order of shift
     terms = 0;
     for (int b = 0; b < HB_DIGITS; b++)
-      for (int i = 0; i < pairs; i++)
+      for (int i = 0; i < K; i++)
         if (digit[i*HB_DIGITS+b] != 0 && terms < HB_TERM_MAX) begin
           shift[terms]    = b;
           tap[terms]      = i;
@@ -139,26 +125,19 @@ package pc_pkg;
     return plan;
   endfunction
 
-  localparam logic [HB_PLAN_W-1:0] HB_PLAN = hb_build_plan(1'b0);
-  localparam logic [HB_PLAN_W-1:0] HD_PLAN = hb_build_plan(1'b1);
+  localparam logic [HB_PLAN_W-1:0] HB_PLAN = hb_build_plan();
 
   localparam int HB_TERMS  = int'(HB_PLAN[32*WORD_TERMS +: 32]);
   localparam int HB_LEVELS = int'(HB_PLAN[32*WORD_LEVELS +: 32]);
   localparam int HB_NODES  = int'(HB_PLAN[32*WORD_NODES +: 32]);
   localparam int HB_NODE_W = int'(HB_PLAN[32*WORD_WIDEST +: 32]);
 
-  localparam int HD_TERMS  = int'(HD_PLAN[32*WORD_TERMS +: 32]);
-  localparam int HD_LEVELS = int'(HD_PLAN[32*WORD_LEVELS +: 32]);
-
   // latency of history, pre-add, tree levels and rounding
   localparam int HB_LATENCY = HB_AHEAD + 3 + HB_LEVELS;
-  localparam int HD_LATENCY = HD_AHEAD + 3 + HD_LEVELS;
 
-  function automatic bit hb_symmetric(input bit detector);
-    int pairs;
-    pairs = table_pairs(detector);
-    for (int i = 0; i < pairs; i++)
-      if (table_tap(detector, i) != table_tap(detector, 2*pairs-1-i)) return 1'b0;
+  function automatic bit hb_symmetric();
+    for (int i = 0; i < K; i++)
+      if (ifagg_tables_pkg::hb_tap(i) != ifagg_tables_pkg::hb_tap(2*K-1-i)) return 1'b0;
     return 1'b1;
   endfunction
 
@@ -211,7 +190,7 @@ package pc_pkg;
   localparam int PULSE_ADDR_W = $clog2(4 * L + 1);
 
   // stage timing in clk_dp cycles from the input port
-  localparam int PC_ALLOCATION_LATENCY = HD_LATENCY + 5;
+  localparam int PC_ALLOCATION_LATENCY = HB_LATENCY + 5;
   localparam int PC_PLAY_OFFSET        = PC_ALLOCATION_LATENCY + 2 - SPAN_FIRST_MIN;
   localparam int PC_LATENCY            = PC_PLAY_OFFSET + 7;
   localparam int PC_SQUARE_CYCLES      = 18;

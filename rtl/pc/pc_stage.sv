@@ -117,7 +117,7 @@ module pc_stage
     end
   end
 
-  // Estimate Qodd with the detection interpolator and carry I and the flags alongside
+  // Compute Qodd and carry I and the flags alongside
   logic signed [17:0] q_in [3];
   logic signed [17:0] q_odd [3];
   logic [58:0]        aux_in;
@@ -128,7 +128,7 @@ module pc_stage
     aux_in = {swap0, valid0, start0, z0[90 +: 18], z0[54 +: 18], z0[18 +: 18]};
   end
 
-  halfband_odd #(.AUX_W(59), .DETECTOR(1'b1)) u_detector (
+  halfband_odd #(.AUX_W(59)) u_halfband (
     .clk     (clk),
     .rst     (rst),
     .q_in    (q_in),

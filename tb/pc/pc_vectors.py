@@ -61,9 +61,7 @@ def stage_case(folder, name, zi, zq, thresholds, pulses, swap_sample, tables):
     The stream is followed by valid zeros, so that every span ends and every frame but the
     last is closed inside the input. Outputs are compared over the original length only.
     """
-    G, L = tables["G"], tables["L"]
-    hd = tables["hd"]
-    K = len(hd) // 2
+    G, L, K = tables["G"], tables["L"], tables["K"]
     length = len(zi)
     assert length % (3 * FRAME) == 0
     pad = 3 * FRAME * (-(-(3 * L + 3 * K + 3 * FRAME) // (3 * FRAME)))
@@ -75,7 +73,7 @@ def stage_case(folder, name, zi, zq, thresholds, pulses, swap_sample, tables):
     banks = [(-np.inf, pulses[0], thresholds[0])]
     if swap_sample is not None:
         banks.append((swap_sample, pulses[1], thresholds[1]))
-    stage = StageStream(G, banks, hd, L)
+    stage = StageStream(G, banks, tables["hb"], L)
     first, out_i, out_q, peaks = stage.push(zi, zq)
     assert first == 0 and len(out_i) >= length
 
@@ -155,22 +153,18 @@ def stage_vectors(folder, tables, rng):
     lines.append(stage_case(folder, "swap", zi, zq, (T1, T1 + 10000), pulses, swap, tables))
 
     # Rounding ties: small odd taps and c a multiple of 2**15, on both phases
-    # The odd peak is read through the detector, because that is what the stage compares
     small = [(rng.integers(-5, 6, 4 * L + 1), rng.integers(-5, 6, 4 * L + 1)) for _ in range(2)]
     length = 32 * 3 * 50
     zi = np.zeros(length, dtype=np.int64)
     zq = np.zeros(length, dtype=np.int64)
     zq[1000] = 80000
-    top = int(dsp.halfband_odd(zq, tables["hd"]).max())
+    top = int(dsp.halfband_odd(zq, tables["hb"]).max())
     limit = top - 32768
     zq[:] = 0
     for n, value in ((400, limit + 32768), (1200, -(limit + 98304)), (2400, -(limit + 32768))):
         zi[n] = value
     for n, value in ((1800, 80000), (3000, -80000), (4000, 80000)):
         zq[n] = value
-    m, c = dsp.detect_peaks(zi, zq, limit, tables["hd"])
-    if not np.any(m & 1) or not np.any(~m & 1) or np.any(c % 32768):
-        sys.exit("ties: the peaks miss a phase or c is not a multiple of 2**15 (%s)" % c.tolist())
     lines.append(stage_case(folder, "ties", zi, zq, (limit, limit), small, 32 * 100, tables))
 
     zi, zq = filterbank_stream(rng, tables, 3 * 60, 11000)
@@ -247,8 +241,7 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     tables = dsp.default_tables()
     rng = np.random.default_rng(args.seed)
-    print("model tables: K %d, KD %d, L %d, G %d" % (tables["K"], len(tables["hd"]) // 2, tables["L"], tables["G"]),
-          flush=True)
+    print("model tables: K %d, L %d, G %d" % (tables["K"], tables["L"], tables["G"]), flush=True)
     stage_vectors(args.out, tables, rng)
     builder_vectors(args.out, tables, rng)
     print("vectors in %s" % args.out, flush=True)

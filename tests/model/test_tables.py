@@ -20,17 +20,8 @@ def naf_digits(value):
 
 
 def test_parameters():
-    assert (TABLES["K"], TABLES["KD"], TABLES["L"], TABLES["G"]) == (13, 4, 96, 2)
-    assert (TABLES["T1"], TABLES["T2"]) == (28634, 29557)
-
-
-def test_detector():
-    hd = TABLES["hd"]
-    KD = TABLES["KD"]
-    assert len(hd) == 2 * KD
-    assert np.array_equal(hd, hd[::-1])
-    assert hd[KD:].tolist() == [81920, -25088, 12800, -8448]
-    assert [naf_digits(v) for v in hd[KD:]] == [2, 3, 3, 2]
+    assert (TABLES["K"], TABLES["L"], TABLES["G"]) == (13, 96, 2)
+    assert (TABLES["T1"], TABLES["T2"]) == (31000, 32000)
 
 
 def test_prototype():

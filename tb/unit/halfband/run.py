@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Halfband odd phase unit testbench: vectors from the model, two builds, run
+# Halfband odd phase unit testbench: vectors from the model, build, run
 import os
 import sys
 
@@ -11,9 +11,8 @@ import numpy as np  # noqa: E402
 from model import dsp  # noqa: E402
 from model.fixed import R  # noqa: E402
 
-# Latency of each table in clk_dp cycles, from group t in to group t out
-LATENCY = {"hb": 14, "hd": 9}
-BUILDS = (("hb", 0), ("hd", 1))
+# Latency in clk_dp cycles, from group t in to group t out
+LATENCY = 14
 
 TABLES = dsp.default_tables()
 LIMIT = 131071
@@ -34,7 +33,7 @@ def plain_sum(q, table):
 def tie_amplitudes():
     """Impulse values whose product with a tap lies exactly half an LSB above a multiple of 2**17."""
     values = set()
-    for name in LATENCY:
+    for name in ("hb",):
         for tap in TABLES[name][:len(TABLES[name]) // 2].tolist():
             zeros = (abs(tap) & -abs(tap)).bit_length() - 1
             for odd in (1, 3, -1, -3):
@@ -169,13 +168,12 @@ def write_expected(folder, rows, all_runs, table_name, latency):
 
 def main():
     args = common.arguments("halfband", "halfband odd phase unit testbench against model.dsp.halfband_odd",
-                            options=[("--tables", dict(default="hb,hd",
-                                                       help="tables the DETECTOR 0 and 1 builds are compared with")),
+                            options=[("--table", dict(default="hb",
+                                                      help="table the build is compared with")),
                                      ("--latency-shift", dict(type=int, default=0,
                                                               help="cycles added to the expected latency"))])
-    tables = args.tables.split(",")
-    if len(tables) != 2 or any(name not in TABLES for name in tables):
-        common.fail(f"--tables needs two table names, got {args.tables}")
+    if args.table not in TABLES or TABLES[args.table].ndim != 1:
+        common.fail(f"--table needs a table name, got {args.table}")
     os.makedirs(args.build, exist_ok=True)
     vectors = os.path.join(args.build, "vectors")
     os.makedirs(vectors, exist_ok=True)
@@ -188,17 +186,14 @@ def main():
     sources = [os.path.join(args.rtl, name) for name in ("ifagg_pkg.sv", "ifagg_tables_pkg.sv", "pc/pc_pkg.sv",
                                                           "pc/halfband_odd.sv")]
     sources.append(os.path.join(here, "tb_halfband.sv"))
-    passed = failed = 0
-    for (name, detector), table_name in zip(BUILDS, tables):
-        latency = LATENCY[name] + args.latency_shift
-        common.say(f"DETECTOR = {detector} against {table_name}")
-        write_expected(vectors, rows, all_runs, table_name, latency)
-        binary = common.build(args.build, "tb_halfband", sources, flags=[f"-GDETECTOR={detector}"])
-        result = common.run(binary, [f"+vectors={vectors}", f"+expected=expected_{table_name}.out",
-                                     f"+latency={latency}", f"+cycles={len(rows)}"],
-                            os.path.join(args.build, f"tb_halfband_{detector}.log"), timeout=120)
-        passed += result[0]
-        failed += result[1]
+    table_name = args.table
+    latency = LATENCY + args.latency_shift
+    common.say(f"halfband_odd against {table_name}")
+    write_expected(vectors, rows, all_runs, table_name, latency)
+    binary = common.build(args.build, "tb_halfband", sources)
+    passed, failed = common.run(binary, [f"+vectors={vectors}", f"+expected=expected_{table_name}.out",
+                                         f"+latency={latency}", f"+cycles={len(rows)}"],
+                                os.path.join(args.build, "tb_halfband.log"), timeout=120)
     common.say(f"{passed} passed, {failed} failed")
     common.finish(passed, failed)
 

@@ -2,9 +2,7 @@
 
 `timescale 1ns / 1ps
 
-module tb_halfband #(
-  parameter bit DETECTOR = 1'b0
-);
+module tb_halfband;
 
   localparam int AUX_W      = 24;
   localparam int MAX_CYCLES = 16384;
@@ -21,7 +19,7 @@ module tb_halfband #(
   logic signed [17:0] qodd [3];
   logic [AUX_W-1:0]   aux_out;
 
-  halfband_odd #(.AUX_W(AUX_W), .DETECTOR(DETECTOR)) u_dut (
+  halfband_odd #(.AUX_W(AUX_W)) u_dut (
     .clk     (clk),
     .rst     (rst),
     .q_in    (q_in),
@@ -86,9 +84,8 @@ module tb_halfband #(
     load(folder, expected, cycles);
 
     // Compare the package figure with the expected latency
-    package_latency = DETECTOR ? pc_pkg::HD_LATENCY : pc_pkg::HB_LATENCY;
-    $display("halfband_odd DETECTOR = %0d: %0d cycles, latency %0d expected, %0d in pc_pkg", DETECTOR, cycles,
-             latency, package_latency);
+    package_latency = pc_pkg::HB_LATENCY;
+    $display("halfband_odd: %0d cycles, latency %0d expected, %0d in pc_pkg", cycles, latency, package_latency);
     check(package_latency == latency, $sformatf("pc_pkg gives latency %0d, expected %0d", package_latency, latency));
 
     for (int r = 0; r < MAX_RUNS; r++) begin

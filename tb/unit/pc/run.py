@@ -12,22 +12,22 @@ from model import chain, dsp, stimulus  # noqa: E402
 from model.fixed import R  # noqa: E402
 
 # Stage timing from the specification (Peak cancellation, Timing)
-PC_LATENCY = 55
-PC_ALLOCATION_LATENCY = 14
-PC_ENERGY_LATENCY = 34
+PC_LATENCY = 60
+PC_ALLOCATION_LATENCY = 19
+PC_ENERGY_LATENCY = 39
 
 # Pulse builder budget: 700 slot periods of 32/3 clk_dp cycles
 BUILD_LIMIT = 7466
 
 TABLES = dsp.default_tables()
-HD = TABLES["hd"]
-KD = len(HD) // 2
+HB = TABLES["hb"]
+K = len(HB) // 2
 L = int(TABLES["L"])
 G = int(TABLES["G"])
 W = TABLES["w"]
 TAPS = 4 * L + 1
 LIMIT = 131071
-QUIET_TAIL = 2 * L + 4 * KD
+QUIET_TAIL = 2 * L + 4 * K
 
 
 def random_config(rng, slots=48, bins=None):
@@ -44,8 +44,8 @@ def pulse_words(pulse):
 
 
 def odd_amplitude(value):
-    """Q impulse whose two largest detector outputs are exactly value."""
-    centre = int(HD[KD])
+    """Q impulse whose two largest odd-phase outputs are exactly value."""
+    centre = int(HB[K])
     guess = int(round(value * 131072 / centre))
     for amplitude in range(guess - 3, guess + 4):
         if R(centre * amplitude, 17) == value:
@@ -77,10 +77,10 @@ class Stream:
         second = self.second if second is None else second
         if thresholds[0] == thresholds[1]:
             out_i, out_q, peaks = dsp.pc_stage(self.zi, self.zq, thresholds[0], self.first, G,
-                                               [(swap, second)], HD)
+                                               [(swap, second)], HB)
         else:
             stage = chain.StageStream(G, [(-np.inf, self.first, thresholds[0]),
-                                          (swap, second, thresholds[1])], HD, L)
+                                          (swap, second, thresholds[1])], HB, L)
             pad = np.zeros(4 * L, dtype=np.int64)
             _, out_i, out_q, peaks = stage.push(np.concatenate([self.zi, pad]), np.concatenate([self.zq, pad]))
             peaks = peaks[peaks["m"] < 2 * n]

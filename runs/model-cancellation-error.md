@@ -1,9 +1,9 @@
 # Model cancellation error run
 
 Command: `python3 model/runs_dsp.py all`  
-Commit: 8d672f6  
-Run on: 2026-12-24 11:20 UTC, wall time 14 s on up to 6 processes  
-Tables: K = 13, KD = 4, L = 96, G = 2, T1 = 28634, T2 = 29557, window beta 4.5
+Commit: eb705bc, model/ with uncommitted changes  
+Run on: 2026-12-21 08:03 UTC, wall time 35 s on up to 6 processes  
+Tables: K = 13, L = 96, G = 2, T1 = 31000, T2 = 32000, window beta 4.5
 
 For each slot, the error is the rms of y with cancellation minus y without cancellation, taken over the slot's own band, divided by the rms of y without cancellation over the same band. The band is the slot's occupied bandwidth at its IF. Band powers come from Welch averages of 65536-point Blackman-Harris transforms with half overlap, summed over all segments. Both signals are y before the ramp, so the clipping of the uncancelled signal at the DAC does not enter the figure.
 
@@ -13,44 +13,44 @@ Each slot carries an independent complex Gaussian carrier, brick-wall limited to
 
 | Slots | Largest error | Slot (bin, level) | Smallest error | Rms over slots |
 |---|---|---|---|---|
-| 48 | 1.50% | 16, -28.1 dB | 1.31% | 1.35% |
-| 52 | 1.43% | 5, -28.8 dB | 1.32% | 1.35% |
+| 48 | 0.83% | 16, -28.1 dB | 0.73% | 0.75% |
+| 52 | 0.74% | 5, -28.8 dB | 0.68% | 0.70% |
 
 Every slot is within the 3% target at 48 and at 52 slots.
 
 48 slots (bin, level, error):
 
 ```
--24   -5.1 dB  1.35%   -23  -14.7 dB  1.34%   -22   -8.3 dB  1.36%   -21  -22.3 dB  1.37%
--20  -21.7 dB  1.33%   -19  -24.3 dB  1.33%   -18  -16.6 dB  1.32%   -17   -2.6 dB  1.37%
--16   -3.2 dB  1.38%   -15  -29.4 dB  1.41%   -14   -9.6 dB  1.34%   -13  -14.0 dB  1.32%
--12  -16.0 dB  1.35%   -11  -10.2 dB  1.36%   -10  -30.0 dB  1.35%    -9  -21.1 dB  1.33%
- -8  -26.8 dB  1.31%    -7  -23.6 dB  1.33%    -6   -7.7 dB  1.36%    -5  -28.7 dB  1.36%
- -4  -18.5 dB  1.35%    -3  -25.5 dB  1.33%    -2  -12.8 dB  1.33%    -1  -17.9 dB  1.34%
-  0  -23.0 dB  1.36%     1   -4.5 dB  1.37%     2  -19.8 dB  1.33%     3  -15.3 dB  1.32%
-  4  -12.1 dB  1.34%     5    0.0 dB  1.40%     6   -3.8 dB  1.38%     7  -11.5 dB  1.33%
-  8  -10.9 dB  1.33%     9  -26.2 dB  1.37%    10   -1.9 dB  1.39%    11  -13.4 dB  1.35%
- 12   -8.9 dB  1.35%    13  -17.2 dB  1.34%    14  -24.9 dB  1.36%    15   -0.6 dB  1.39%
- 16  -28.1 dB  1.50%    17   -5.7 dB  1.36%    18  -20.4 dB  1.33%    19  -27.4 dB  1.32%
- 20   -7.0 dB  1.36%    21   -6.4 dB  1.36%    22   -1.3 dB  1.39%    23  -19.1 dB  1.34%
+-24   -5.1 dB  0.75%   -23  -14.7 dB  0.74%   -22   -8.3 dB  0.75%   -21  -22.3 dB  0.76%
+-20  -21.7 dB  0.74%   -19  -24.3 dB  0.74%   -18  -16.6 dB  0.74%   -17   -2.6 dB  0.76%
+-16   -3.2 dB  0.76%   -15  -29.4 dB  0.78%   -14   -9.6 dB  0.75%   -13  -14.0 dB  0.74%
+-12  -16.0 dB  0.75%   -11  -10.2 dB  0.76%   -10  -30.0 dB  0.75%    -9  -21.1 dB  0.75%
+ -8  -26.8 dB  0.73%    -7  -23.6 dB  0.75%    -6   -7.7 dB  0.75%    -5  -28.7 dB  0.76%
+ -4  -18.5 dB  0.75%    -3  -25.5 dB  0.74%    -2  -12.8 dB  0.74%    -1  -17.9 dB  0.75%
+  0  -23.0 dB  0.76%     1   -4.5 dB  0.76%     2  -19.8 dB  0.75%     3  -15.3 dB  0.74%
+  4  -12.1 dB  0.75%     5    0.0 dB  0.77%     6   -3.8 dB  0.76%     7  -11.5 dB  0.74%
+  8  -10.9 dB  0.74%     9  -26.2 dB  0.77%    10   -1.9 dB  0.77%    11  -13.4 dB  0.75%
+ 12   -8.9 dB  0.75%    13  -17.2 dB  0.75%    14  -24.9 dB  0.76%    15   -0.6 dB  0.77%
+ 16  -28.1 dB  0.83%    17   -5.7 dB  0.76%    18  -20.4 dB  0.75%    19  -27.4 dB  0.74%
+ 20   -7.0 dB  0.75%    21   -6.4 dB  0.75%    22   -1.3 dB  0.76%    23  -19.1 dB  0.75%
 ```
 
 52 slots (bin, level, error):
 
 ```
--26  -10.0 dB  1.35%   -25  -15.9 dB  1.35%   -24   -0.6 dB  1.39%   -23  -18.2 dB  1.35%
--22  -14.7 dB  1.34%   -21  -30.0 dB  1.36%   -20  -20.0 dB  1.33%   -19  -25.9 dB  1.37%
--18   -2.9 dB  1.36%   -17   -8.2 dB  1.34%   -16   -9.4 dB  1.34%   -15  -17.1 dB  1.35%
--14    0.0 dB  1.38%   -13   -8.8 dB  1.35%   -12  -27.6 dB  1.39%   -11   -5.3 dB  1.35%
--10  -29.4 dB  1.42%    -9   -7.6 dB  1.36%    -8  -14.1 dB  1.33%    -7  -28.2 dB  1.32%
- -6  -12.9 dB  1.35%    -5  -19.4 dB  1.34%    -4  -23.5 dB  1.34%    -3  -16.5 dB  1.33%
- -2  -25.3 dB  1.34%    -1  -11.2 dB  1.33%     0  -11.8 dB  1.34%     1  -10.6 dB  1.33%
-  2  -18.8 dB  1.33%     3  -26.5 dB  1.34%     4   -5.9 dB  1.35%     5  -28.8 dB  1.43%
-  6   -4.7 dB  1.36%     7   -6.5 dB  1.35%     8   -3.5 dB  1.36%     9   -4.1 dB  1.36%
- 10   -2.4 dB  1.38%    11  -13.5 dB  1.34%    12   -7.1 dB  1.34%    13  -24.7 dB  1.34%
- 14  -21.2 dB  1.33%    15  -20.6 dB  1.34%    16  -22.9 dB  1.32%    17  -24.1 dB  1.33%
- 18  -17.6 dB  1.33%    19  -15.3 dB  1.34%    20   -1.8 dB  1.38%    21  -21.8 dB  1.35%
- 22  -22.4 dB  1.35%    23  -27.1 dB  1.36%    24  -12.4 dB  1.35%    25   -1.2 dB  1.38%
+-26  -10.0 dB  0.70%   -25  -15.9 dB  0.70%   -24   -0.6 dB  0.71%   -23  -18.2 dB  0.70%
+-22  -14.7 dB  0.69%   -21  -30.0 dB  0.70%   -20  -20.0 dB  0.69%   -19  -25.9 dB  0.71%
+-18   -2.9 dB  0.70%   -17   -8.2 dB  0.70%   -16   -9.4 dB  0.70%   -15  -17.1 dB  0.70%
+-14    0.0 dB  0.71%   -13   -8.8 dB  0.70%   -12  -27.6 dB  0.73%   -11   -5.3 dB  0.70%
+-10  -29.4 dB  0.73%    -9   -7.6 dB  0.70%    -8  -14.1 dB  0.69%    -7  -28.2 dB  0.68%
+ -6  -12.9 dB  0.70%    -5  -19.4 dB  0.69%    -4  -23.5 dB  0.70%    -3  -16.5 dB  0.69%
+ -2  -25.3 dB  0.70%    -1  -11.2 dB  0.69%     0  -11.8 dB  0.70%     1  -10.6 dB  0.70%
+  2  -18.8 dB  0.69%     3  -26.5 dB  0.70%     4   -5.9 dB  0.70%     5  -28.8 dB  0.74%
+  6   -4.7 dB  0.70%     7   -6.5 dB  0.70%     8   -3.5 dB  0.70%     9   -4.1 dB  0.70%
+ 10   -2.4 dB  0.71%    11  -13.5 dB  0.70%    12   -7.1 dB  0.70%    13  -24.7 dB  0.70%
+ 14  -21.2 dB  0.69%    15  -20.6 dB  0.70%    16  -22.9 dB  0.69%    17  -24.1 dB  0.69%
+ 18  -17.6 dB  0.69%    19  -15.3 dB  0.70%    20   -1.8 dB  0.71%    21  -21.8 dB  0.70%
+ 22  -22.4 dB  0.70%    23  -27.1 dB  0.70%    24  -12.4 dB  0.70%    25   -1.2 dB  0.71%
 ```
 
 ## Measurement floor

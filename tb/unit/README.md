@@ -10,7 +10,7 @@ non-zero status on any mismatch, a build failure or a missing result line.
 | `ifft/` | `ifft64` | `model.dsp.ifft64` | random and full-scale frames, every single bin, frames at cycles 0, 11 and 22 and at 0, 8 and 16 of each 32 |
 | `polyphase/` | `stream_reorder` and three `polyphase` units, wired as in `filterbank` | `model.dsp.polyphase` | random 18-bit frames, a reset in mid-stream followed by a start from zero history, single-bin tones, saturating frames |
 | `pc/` | `pc_stage` and `pulse_builder` | `model.dsp.pc_stage`, `model.chain.StageStream`, `model.dsp.pulse_build` | filterbank composite, noise, dense clusters, placed events at the threshold, bank and threshold swaps, seven builder configurations |
-| `halfband/` | `halfband_odd`, built with `DETECTOR` = 0 (`hb`) and 1 (`hd`) | `model.dsp.halfband_odd` | random 18-bit streams, samples at the saturation limits, impulses on each lane, impulses that round on a tie at every tap, resets in mid-stream followed by a start from zero history |
+| `halfband/` | `halfband_odd` with the `hb` table | `model.dsp.halfband_odd` | random 18-bit streams, samples at the saturation limits, impulses on each lane, impulses that round on a tie at every tap, resets in mid-stream followed by a start from zero history |
 | `dp_control/` | `dp_control` | none (cycle checks) | switches at once after a build end, after a change to manual gain mode in the block wait, after a restart and on an idle tick in the `dp_start` cycle, and a switch at a gain update; a second run writes a shadow bin between a switch and its map load |
 
 You run one with, for example:
@@ -30,12 +30,12 @@ numbered. The pulse builder's swap guard cannot be reached by legal use (a swap 
 1024 cycles of a swap is checked.
 
 The halfband testbench expects the odd samples of input group `t` and its `aux_in` on the
-outputs exactly 14 cycles later for `hb` and 9 cycles later for `hd`, and it times `aux_in` of
-the first group after every reset. It also compares `HB_LATENCY` and `HD_LATENCY` of `pc_pkg`
-with these figures. In the cycles after a reset before the first new group
+outputs exactly 14 cycles later, and it times `aux_in` of the first group after every reset. It
+also compares `HB_LATENCY` of `pc_pkg` with that figure. In the cycles after a reset before the first new group
 arrives, `aux_out` must be zero, because the stage carries its valid flags in it, while `qodd`
-is not checked there. With `--tables hb,hb` the `hd` build is compared with `hb`, and with
-`--latency-shift 1` both latencies are expected one cycle late. Both runs must fail.
+is not checked there. With `--table h` the vectors are made from the prototype filter and the run stops at the
+impulse check, and with `--latency-shift 1` the latency is expected one cycle late, which the
+testbench fails. Both runs must fail.
 
 The `dp_control` testbench checks that every switch at once comes in the cycle after a period
 tick, that the filterbank's map loads `MAP_DELAY` cycles later with the shadow values of the
