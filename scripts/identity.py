@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Bit identity of the DAC output with the release 2.0 candidate"""
+"""Bit identity of the DAC output with release 2.1"""
 
 import argparse
 import hashlib
@@ -21,10 +21,10 @@ WORK = os.path.join(ROOT, "build", "identity")
 RUNNER = os.path.join(ROOT, "tb", "top", "run_top.py")
 CASES = os.path.join(ROOT, "tests", "cases")
 
-RELEASE_TAG = "release-2.0-candidate"
-RELEASE_COMMIT = "9cc31aee7a7191bf8ce036e2f62d9e92d4acf036"
+RELEASE_COMMIT = "2594f8d4444adc4644233f6be55b4fbd26b87c4e"
+RELEASE_TAG = RELEASE_COMMIT[:7]
 RELEASE_SLOTS = 52
-RELEASE_TREE = os.path.join(ROOT, "build", RELEASE_TAG)
+RELEASE_TREE = os.path.join(ROOT, "build", f"release-{RELEASE_TAG}")
 
 SLOT_CONFIG = 0x0100
 DUMP_LINE = re.compile(r"(-?\d+) ([0-9a-f]{4}) (\d+)")
@@ -72,19 +72,11 @@ def git(*args, cwd=ROOT):
 # release commit and worktree
 
 def release_commit():
-    """The commit of the release tag, or the commit written above when the clone has no tag."""
-    tagged = git("rev-parse", "--verify", "-q", RELEASE_TAG + "^{commit}")
-    if tagged.returncode != 0:
-        say(f"release: no tag {RELEASE_TAG} in this clone, using commit {RELEASE_COMMIT} "
-            f"written in scripts/identity.py")
-        if git("cat-file", "-e", RELEASE_COMMIT + "^{commit}").returncode != 0:
-            raise SystemExit(f"FAIL: commit {RELEASE_COMMIT} is not in this clone")
-        return RELEASE_COMMIT
-    commit = tagged.stdout.strip()
-    if commit != RELEASE_COMMIT:
-        raise SystemExit(f"FAIL: tag {RELEASE_TAG} points at {commit}, not at {RELEASE_COMMIT}")
-    say(f"release: tag {RELEASE_TAG} at commit {commit}")
-    return commit
+    """The release commit, which a clone of this repository always holds."""
+    if git("cat-file", "-e", RELEASE_COMMIT + "^{commit}").returncode != 0:
+        raise SystemExit(f"FAIL: commit {RELEASE_COMMIT} is not in this clone")
+    say(f"release: commit {RELEASE_COMMIT}")
+    return RELEASE_COMMIT
 
 
 def release_tree(commit):
@@ -131,43 +123,25 @@ def planted_copy(rtl, folder):
 
 # cases
 
-# Cases that fail on this tree, listed as known misses, and are not compared.
-KNOWN_MISSES = {
-    "agc_commit_loss_apply": "a known miss of this tree (design review row 54)",
-}
+# Cases that fail on this tree, listed as known misses, and are not compared
+KNOWN_MISSES = {}
 
-# Cases in which the release 2.0 candidate is wrong against the model and this release is not.
-# Each must differ or stop early on the release side, with the release run failing its own
-# checks and this tree's run passing.
-MODE_SWITCH = ("a commit waiting for its block end switches inside a period when CONTROL selects "
-               "manual gain mode, and the 2.0 candidate stops on the slot map assertion "
-               "(design review row 52)")
+# Cases in which release 2.1 is wrong and this tree is not. Each must differ or stop early on
+# the release side, with the release run failing its own checks and this tree's run passing.
 KNOWN_DIFFERENCES = {
-    "agc_commit_mode_switch": MODE_SWITCH,
+    "agc_commit_loss_apply": ("a commit in automatic gain mode that has passed its block end "
+                              "waits through a whole loss in release 2.1 and switches in the "
+                              "outage here (design review row 54)"),
 }
 
 # Cases whose DAC output moves with a change of this release that both trees make correctly
-# against the model. Each must differ, with both runs passing their own checks.
-ACCEPTED_DIFFERENCES = {
-    "reset_control": ("the commit acknowledge waits for the filterbank's map load, about 6 clk_dp "
-                      "cycles later, so after a control reset the lanes start their hunt later and "
-                      "come into frame 7 frames later (design review row 61)"),
-}
+# against their own model. Each must differ, with both runs passing their own checks.
+ACCEPTED_DIFFERENCES = {}
 
-# Checks of the testbench that the release 2.0 candidate fails while its DAC output stays that
+# Checks that a release 2.1 run fails on this tree's testbench while its DAC output stays that
 # of this tree. A release run whose failed checks all match one of these counts as passing the
 # rest; any other failed check of the release side fails the comparison.
-RELEASE_CHECK_FAILURES = [
-    (re.compile(r"status\[3\] alarm as the interface says"),
-     "the alarm pin of the 2.0 candidate does not follow the interface (design review row 51)"),
-    (re.compile(r"ERROR register"),
-     "ERROR of the 2.0 candidate has no fault bits and no read-back time-out fix"),
-    (re.compile(r"SLOT_GAIN|SLOT_POWER|read-back"),
-     "a manual gain mode read of the 2.0 candidate can take 25 clk_dp cycles against 21"),
-    (re.compile(r"commit in the outage"),
-     "a commit of the 2.0 candidate that has passed its block end waits through a whole loss "
-     "(design review row 54)"),
-]
+RELEASE_CHECK_FAILURES = []
 
 
 def release_failures(log_path):
@@ -241,21 +215,40 @@ def select(names, tree):
 
 # runs
 
-def run_case(name, side, rtl, build_slots, timeout):
-    """One run of run_top.py with a DAC dump; returns its outcome."""
-    outdir = os.path.join(run_top.BUILD, f"{name}-{side}")
+def own_testbench(name, tree):
+    """The release tree itself when it holds this case unchanged, so that its run is judged
+    against its own model and testbench; otherwise this tree."""
+    if tree is None:
+        return ROOT
+    ours = os.path.join(CASES, name)
+    theirs = os.path.join(tree, "tests", "cases", name)
+    if not os.path.isdir(theirs) or sorted(os.listdir(ours)) != sorted(os.listdir(theirs)):
+        return ROOT
+    for item in os.listdir(ours):
+        first, second = os.path.join(ours, item), os.path.join(theirs, item)
+        if not (os.path.isfile(first) and os.path.isfile(second)):
+            return ROOT
+        if open(first, "rb").read() != open(second, "rb").read():
+            return ROOT
+    return tree
+
+
+def run_case(name, side, rtl, build_slots, timeout, root=ROOT):
+    """One run of run_top.py of the tree at root with a DAC dump; returns its outcome."""
+    outdir = os.path.join(root, "build", "tbtop", f"{name}-{side}")
     dump = os.path.join(outdir, "dac.txt")
     if os.path.exists(dump):
         os.remove(dump)
     log_path = os.path.join(WORK, f"{name}-{side}.log")
-    command = [sys.executable, RUNNER, name, "--rtl", rtl, "--build", str(build_slots),
-               "--tag", side, "--dump-dac", "--timeout", str(timeout)]
-    say(f"[start] {name} {side}: rtl {os.path.relpath(rtl, ROOT)}, BUILD {build_slots}")
+    command = [sys.executable, os.path.join(root, "tb", "top", "run_top.py"), name, "--rtl", rtl,
+               "--build", str(build_slots), "--tag", side, "--dump-dac", "--timeout", str(timeout)]
+    bench = "its own testbench and model" if root != ROOT else "this tree's testbench and model"
+    say(f"[start] {name} {side}: rtl {os.path.relpath(rtl, ROOT)}, BUILD {build_slots}, {bench}")
     started = time.time()
     with open(log_path, "w") as handle:
         try:
             # run_top.py holds its own wall-clock limit; this one only catches a hang around it
-            result = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT,
+            result = subprocess.run(command, cwd=root, stdout=handle, stderr=subprocess.STDOUT,
                                     timeout=timeout + 3600)
             code = result.returncode
         except subprocess.TimeoutExpired:
@@ -273,7 +266,8 @@ def run_case(name, side, rtl, build_slots, timeout):
         summary = re.findall(r"^(\d+) passed, (\d+) failed$", text, re.M)
         verdict = f"FAIL ({summary[-1][1]} checks failed)" if summary else f"FAIL (exit {code})"
     say(f"[done] {name} {side}: {verdict}, {seconds:.0f} s, log {os.path.relpath(log_path, ROOT)}")
-    return {"verdict": verdict, "seconds": seconds, "dump": dump, "outdir": outdir, "log": log_path}
+    return {"verdict": verdict, "seconds": seconds, "dump": dump, "outdir": outdir, "log": log_path,
+            "own": root != ROOT}
 
 
 class DumpError(Exception):
@@ -382,12 +376,14 @@ def judge(name, runs, limit=1):
     return record
 
 
-def run_pairs(names, sides, jobs, timeout, limit=1):
-    """Run both sides of every case side by side and judge each case as its pair ends."""
+def run_pairs(names, sides, jobs, timeout, limit=1, tree=None):
+    """Run both sides of every case side by side and judge each case as its pair ends. The
+    release side runs on the release tree's own testbench wherever that holds the case."""
     records = {}
     with ThreadPoolExecutor(max_workers=jobs) as pool:
-        pairs = {name: [(side, pool.submit(run_case, name, side, rtl, slots, timeout))
-                        for side, rtl, slots in sides] for name in names}
+        pairs = {name: [(side, pool.submit(run_case, name, side, rtl, slots, timeout,
+                                           own_testbench(name, tree) if index == 0 else ROOT))
+                        for index, (side, rtl, slots) in enumerate(sides)] for name in names}
         owner = {future: name for name, pair in pairs.items() for _, future in pair}
         for future in as_completed(owner):
             name = owner[future]
@@ -408,7 +404,8 @@ def table(records, skipped, sides, commit, release):
         runs = dict(r["runs"])
         result = r["status"] if r["status"] == "identical" else f"{r['status']}: {r['reason']}"
         wall = max(runs[side_a]["seconds"], runs[side_b]["seconds"])
-        lines.append(f"| {r['case']} | {result} | {r['equal']} | {runs[side_a]['verdict']} | "
+        bench = "" if runs[side_a].get("own") else " (this tree's testbench)"
+        lines.append(f"| {r['case']} | {result} | {r['equal']} | {runs[side_a]['verdict']}{bench} | "
                      f"{runs[side_b]['verdict']} | {wall:.0f} |")
     for name, reason in skipped:
         lines.append(f"| {name} | not run: {reason} | | | | |")
@@ -492,7 +489,7 @@ def main():
     if not skipped:
         say("not run: none, every top-level case keeps slots 48 to 51 off")
     say(f"identity: {len(chosen)} cases, {args.jobs} runs at a time")
-    records = run_pairs(chosen, sides, args.jobs, args.timeout)
+    records = run_pairs(chosen, sides, args.jobs, args.timeout, tree=tree)
 
     for r in records:
         if r["case"] in KNOWN_DIFFERENCES:

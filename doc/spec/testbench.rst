@@ -1523,34 +1523,32 @@ just after the return. This is the second path of design review row 52, which ha
 by hand only. The copy is not committed, and the same copy of the fixed RTL was not run. A commit whose change reaches the pins across a loss
 needs a model that combines a commit with a fault, which ``model.stimulus`` refuses.
 
-Bit identity with release 2.0
+Bit identity with release 2.1
 -----------------------------
 
-Apart from the faults that this release fixes, its DAC output must be bit-identical to that of
-the release 2.0 candidate (tag ``release-2.0-candidate``, commit 9cc31ae, BUILD 52). ``make
-identity`` runs ``scripts/identity.py``, which plays every top-level case on both RTL trees
-with this tree's testbench and vectors and compares the two DAC outputs sample by sample.
+With slots 48 to 51 off, the DAC output of this release must be bit-identical to that of release
+2.1 (commit 2594f8d, BUILD 52), apart from the cases that a fault fixed since changes. ``make
+identity`` runs ``scripts/identity.py``, which plays every top-level case on both RTL trees and
+compares the two DAC outputs sample by sample.
 
-The script makes a git worktree of the candidate in ``build/release-2.0-candidate``, or reuses
-one that is clean and at that commit. In a clone without the tag it takes the commit written in
-the script and says so, and a tag at another commit fails the target. The top-level cases are
-the folders of ``tests/cases`` whose ``case.json`` names no ``top``, which leaves out the place
-and route cases. Each case is run twice through ``run_top.py`` with ``--dump-dac``, once on
-the candidate's ``rtl`` with ``--build 52 --tag release-2.0-candidate`` and once on ``rtl/``
-with ``--build 52 --tag head``. The vectors come from this tree in both runs, so a case that the
-candidate's tree does not hold is compared as well.
+The script makes a git worktree of commit 2594f8d in ``build/release-2594f8d``, or reuses one
+that is clean and at that commit. The top-level cases are the folders of ``tests/cases`` whose
+``case.json`` names no ``top``, which leaves out the place and route cases. Each case is run
+twice with ``--dump-dac`` and ``--build 52``, once with ``--tag 2594f8d`` and once with ``--tag
+head``. Where the release tree holds the case folder unchanged, its run uses the release
+tree's own ``run_top.py``, testbench and model, so that each tree is judged against its own
+model. A case that the release tree does not hold, or holds in another form, runs on this
+tree's testbench and vectors with the release RTL, and the table marks it.
 
-A case in which the candidate is wrong against the model must differ, or stop early on the
-candidate's side: ``agc_commit_mode_switch``, where the candidate switches inside a period and
-stops on the slot map assertion (design review row 52). It counts as a known difference only
-when the candidate's run fails its own checks and the run of this tree passes, and any other
-outcome fails the target.
-
-The candidate also fails checks of this testbench whose faults it has while its DAC output is
-that of this tree: the alarm pin (design review row 51), the fault bits of ERROR, and a manual
-gain mode read during threshold work. A candidate run whose failed checks all match one of these
-(``RELEASE_CHECK_FAILURES`` in the script, by the check's text) counts as passing the rest, and
-the script prints the reasons. A failed check of any other kind fails the target.
+A case in which release 2.1 is wrong must differ, or stop early on the release side, with the
+release run failing its own checks and this tree's run passing. ``KNOWN_DIFFERENCES`` in the
+script names each with its fault (``agc_commit_loss_apply``, design review row 54, and the
+cases of the faults fixed in release 2.3), and any other outcome fails the target. A case whose
+output moves with a change that both trees make correctly against their own models is listed
+in ``ACCEPTED_DIFFERENCES`` and must differ with both runs passing. A release run on this
+tree's testbench whose failed checks all match ``RELEASE_CHECK_FAILURES`` (by the check's text)
+counts as passing the rest, and the script prints the reasons. A failed check of any other kind
+fails the target.
 
 The dump holds one line per run of equal samples on consecutive ticks, with the first tick, the
 value in hex and the number of samples, and ends with the line ``end N`` of the sample count.
@@ -1574,9 +1572,8 @@ before the forwarded clock starts they count from time 0.
 
 Each run's own verdict is reported as well. The target passes only when every case it runs is
 identical or a known difference and every other run passes its own checks, or fails only the
-checks of fixed faults on the candidate's side, and it ends with
-the line ``identity: N identical, N known differences, N differing, N incomplete, N not
-run``. The table goes to
+checks of fixed faults on the release side, and it ends with the line ``identity: N
+identical, N known differences, N accepted differences, N differing, N incomplete, N not run``. The table goes to
 ``build/identity/summary.md``. You can name cases on the command line to run only those.
 
 ``--jobs N`` sets the runs side by side (4, or ``IDENTITY_JOBS`` of ``make identity``) and
