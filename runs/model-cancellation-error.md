@@ -1,8 +1,8 @@
 # Model cancellation error run
 
 Command: `python3 model/runs_dsp.py all`  
-Commit: eb705bc, model/ with uncommitted changes  
-Run on: 2026-12-21 08:03 UTC, wall time 35 s on up to 6 processes  
+Commit: e18651f  
+Run on: 2026-12-24 15:42 UTC, wall time 55 s on up to 6 processes  
 Tables: K = 13, L = 96, G = 2, T1 = 31000, T2 = 32000, window beta 4.5
 
 For each slot, the error is the rms of y with cancellation minus y without cancellation, taken over the slot's own band, divided by the rms of y without cancellation over the same band. The band is the slot's occupied bandwidth at its IF. Band powers come from Welch averages of 65536-point Blackman-Harris transforms with half overlap, summed over all segments. Both signals are y before the ramp, so the clipping of the uncancelled signal at the DAC does not enter the figure.

@@ -1,8 +1,8 @@
 # Model clipping run
 
 Command: `python3 model/runs_dsp.py all`  
-Commit: eb705bc, model/ with uncommitted changes  
-Run on: 2026-12-21 08:02 UTC, wall time 45 s on up to 6 processes  
+Commit: e18651f  
+Run on: 2026-12-24 15:41 UTC, wall time 53 s on up to 6 processes  
 Tables: K = 13, L = 96, G = 2, T1 = 31000, T2 = 32000, window beta 4.5
 
 The bit-exact model runs the composite through both cancellation stages and the output interpolator, with thresholds 31000 and 32000 and 2 generators per stage, and counts DAC codes at -32768 or 32767. The same composite without cancellation is counted for contrast.

@@ -132,3 +132,27 @@ The one full-scale sample of the 48-slot steady run is the only one in 14.1 mill
 backoff. The settling runs had 22,188 (48 slots) and 21,266 (52 slots) full-scale samples, nearly
 all during the deliberate overloads after the steps, as before.
 
+
+## Release 2.3: arithmetic of release 2.1, 48 and 52 slots
+
+Release 2.3 withdrew the detection interpolator, so both stages detect with `hb` again at the
+thresholds 31,000 and 32,000. The runs were repeated at both slot counts by `make runs` on
+commit e18651f (`python3 model/runs_sys.py settling|steady --slots 48|52`). The 48-slot figures
+equal those of release 2.1 above.
+
+| Figure | 48 slots | 52 slots |
+|---|---|---|
+| Longest settling, step up | 0.533 ms | 0.533 ms |
+| Longest settling, step down | 0.933 ms | 0.933 ms |
+| Longest settling, +20 dB on the strongest | 0.533 ms | 0.533 ms |
+| Gain error after 1 ms, worst | 0.312 dB | 0.316 dB |
+| Steady: gain error per update, worst and sigma | 0.424 dB, 0.114 dB | 0.423 dB, 0.114 dB |
+| Steady: updates over 0.5 dB | 0 of 3,504 | 0 of 3,796 |
+| Steady: backoff events | 0 | 0 |
+| Steady: windows over budget | 20 of 3,599 | 19 of 3,599 |
+| Steady: clipped samples (95% bound) | 0 (2.1e-07) | 0 (2.1e-07) |
+| Steady: worst cancellation error | 0.76% (slot 16) | 0.73% (slot 29) |
+| Steady: stage 1 peaks (dropped) | 2,306 (27) | 2,383 (14) |
+
+The settling runs had 21,811 (48 slots) and 20,841 (52 slots) full-scale samples,
+during the deliberate overloads after the steps, as before.

@@ -100,3 +100,17 @@ Both targets hold at both slot counts. The hot slot is backed off by its first d
 there for the whole run, as before. Stage 1 saw 7,524 peaks (365 dropped) at 48 slots and 7,222
 (309) at 52, against 2,429 (38) in release 2.1.
 
+
+## Release 2.3: arithmetic of release 2.1, 48 and 52 slots
+
+The hot run was repeated with the arithmetic of release 2.1 (thresholds 31,000 and 32,000, both
+stages detecting with `hb`) by `make runs` on commit e18651f (`python3 model/runs_sys.py hot
+--g-min 4096 --slots 48|52`).
+
+| Run | Clipped samples | Clip rate (95% bound) | Worst other slot error | Hot slot error | Backoff events |
+|---|---|---|---|---|---|
+| 48 slots, hot slot 39 | 0 | 0 (2.1e-07) | 0.77% (slot 16) | 0.59% | 1 |
+| 52 slots, hot slot 11 | 0 | 0 (2.1e-07) | 0.75% (slot 29) | 0.58% | 1 |
+
+Both targets hold at both slot counts. Stage 1 saw 2,429 peaks (38 dropped) at 48 slots and
+2,524 (30) at 52.

@@ -1,8 +1,8 @@
 # Model halfband mirror rejection run
 
 Command: `python3 model/runs_dsp.py all`  
-Commit: eb705bc, model/ with uncommitted changes  
-Run on: 2026-12-21 08:03 UTC, wall time 2 s on up to 6 processes  
+Commit: e18651f  
+Run on: 2026-12-24 15:42 UTC, wall time 1 s on up to 6 processes  
 Tables: K = 13, L = 96, G = 2, T1 = 31000, T2 = 32000, window beta 4.5
 
 One slot is enabled at a band edge of the 52-slot plan and carries a 3.6 MHz Gaussian carrier at the full composite level (-12 dBFS rms of y). The bit-exact composite goes through the output interpolator and upconverter without cancellation. The mirror of composite frequency f lands at the IF of -f, so the carrier on bin b puts its mirror on bin -b. Rejection is the carrier band power over the mirror band power, both over the occupied 3.6 MHz. The floor is the same ratio taken against an empty band.
