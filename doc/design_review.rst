@@ -859,7 +859,9 @@ covering check exists and what it showed.
        manual gain mode after the block end now also switches the commit at once, at ``Pm``,
        instead of at the dropped update. The model follows and refuses a mode change in the
        period after the update, and the AGC specification and the interface state both cases
-       (commits bbd6d1c and 8b42eaa)
+       (commits bbd6d1c and 8b42eaa). It was taken back in commit e60e5ed after run U40 and
+       applied again in commits bee7a22 and e26e627, together with a floorplan box for the
+       capture buffer, whose write enable limited seed 2 of run U40
      - ``agc_commit_loss_apply`` with the testbench setting ``commit_in_outage``, which requires
        the planned commit's bank swap between the loss and the return, in CI as
        ``top-agc-commit-loss-apply``. A copy of ``agc_commit_loss`` with the setting passes
