@@ -69,8 +69,11 @@ record, one-hot, the lane that hit the bin last in this period. Words arrive in 
 that lane holds the highest-numbered slot, as the model requires, and a bin with no bit set
 reads as zero. The records follow the RAM writes by one cycle. Word 0 of a period clears every
 record that it does not hit, and a reset clears them all. Both frame buffers share one set of
-records. That is exact because every period starts with word 0 or follows a reset, which the
-slot gain's word order check ensures.
+records. That is exact while every period starts with word 0 or follows a reset. A period that
+starts after word 0 without a reset keeps the records of the period before in the bins that
+its missing words feed, and reads those bins from the RAMs of the lanes that won them in that
+period. The slot gain reports the missing words as a word order fault, and Interface (Fault
+bits of ERROR) gives the outcome at the pins.
 
 From the third cycle after word 8, the assembler reads bins ``8 k1 + k2`` for ``k2 = 0`` to 7
 on eight consecutive cycles, taking each bin from the lane that won it, or zero if no slot
@@ -291,8 +294,19 @@ Frame assembler lockstep testbench
 and ``frame_assembler_reference``, the release 1.1 assembler that
 ``tb/fb/assembler_reference.py`` writes from the history. Both get the same inputs, and every
 output of the two is compared in every cycle, including the frame data outside
-``frame_valid``. Two seeds of two million cycles each run in CI (``assembler-lockstep``), and the
-run ends with ``N passed, N failed`` over the compared cycles.
+``frame_valid``. Two seeds of two million cycles each run in CI (``assembler-lockstep``), and a
+third seed with ``+headless``. The run ends with ``N passed, N failed`` over the compared cycles
+and checked frames.
+
+With ``+headless``, about one period in 50 that follows a full period without a reset starts
+at word 1 to 8, with idle cycles in place of its missing words. The testbench keeps its own
+copy of the lane RAMs and the bin records as this section describes them, and checks the frame
+of that period and of the full period after it against that copy in every bin. The release 1.1
+assembler keeps a record per frame buffer and differs in the first of these frames, so the
+lockstep compare is left out there and its differing cycles are counted. The two periods after
+a headless period keep alternating parity and have no reset before them, so that no write or
+reset meets a checked frame while it is read. A run without a headless frame, a following
+frame or a bin that keeps a nonzero record of the period before fails.
 
 .. list-table::
    :header-rows: 1
@@ -313,6 +327,9 @@ run ends with ``N passed, N failed`` over the compared cycles.
    * - Resets
      - one per 300 periods, 1 to 6 cycles long, at any word or gap, with random inputs during
        the reset, and the words resuming at word 0 or inside a period
+   * - Periods without their first words (``+headless``)
+     - one in 50 of the periods that follow a full period without a reset, starting at a
+       random word from 1 to 8
    * - Samples
      - random, with -32768 and 32767 in both halves
    * - Cycles without a word

@@ -19,11 +19,13 @@ def main():
                os.path.join(HERE, "frame_assembler_reference.sv"), os.path.join(HERE, "tb_assembler.sv")]
     binary = common.build(args.build, "tb_assembler", sources)
 
-    # Run two seeds of two million cycles each
+    # Run two seeds of two million cycles each, and a third with periods that start after word 0
     total_passed = total_failed = 0
-    for seed in (args.seed, args.seed + 1):
-        passed, failed = common.run(binary, [f"+seed={seed}", "+cycles=2000000"],
-                                    os.path.join(args.build, f"tb_assembler-seed{seed}.log"), timeout=150)
+    runs = [(args.seed, []), (args.seed + 1, []), (args.seed + 2, ["+headless"])]
+    for seed, options in runs:
+        name = f"tb_assembler-seed{seed}" + ("-headless" if options else "")
+        passed, failed = common.run(binary, [f"+seed={seed}", "+cycles=2000000"] + options,
+                                    os.path.join(args.build, name + ".log"), timeout=150)
         total_passed += passed
         total_failed += failed
     common.say(f"total: {total_passed} passed, {total_failed} failed")

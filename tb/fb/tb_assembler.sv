@@ -95,22 +95,150 @@ module tb_assembler;
     for (int v = 0; v < WORD_SAMPLES; v++) bin_x[v] = draw_sample();
   endtask
 
-  // Compare every output after each rising edge
+  // Results
   longint unsigned passed = 0;
   longint unsigned failed = 0;
   longint unsigned frame_cycles = 0;
   longint unsigned nonzero_bins = 0;
+  longint unsigned headless_frames = 0;
+  longint unsigned after_frames = 0;
+  longint unsigned headless_hit_bins = 0;
+  longint unsigned headless_kept_bins = 0;
+  longint unsigned headless_kept_nonzero = 0;
+  longint unsigned headless_release_differs = 0;
+  longint unsigned unknown_bins = 0;
 
+  // Track the RAM contents and the bin records as the assembler documents them. A period that
+  // starts after word 0 without a reset keeps the records of the period before, so its bins
+  // that the missing words carried read the RAM of the lane that won them in that period.
+  typedef enum int {FRAME_HEADLESS, FRAME_AFTER} frame_kind_t;
+
+  typedef struct {
+    frame_kind_t     kind;
+    longint unsigned last_edge;
+    logic [31:0]     data [64];
+    bit              known [64];
+  } expected_frame_t;
+
+  logic [31:0]       model_memory [WORD_SAMPLES][64][2];
+  bit                model_written [WORD_SAMPLES][64][2];
+  int                model_record [64];
+  bit                model_hit [64];
+  bit                model_after_last = 1'b1;
+  bit                checked_period = 1'b0;
+  frame_kind_t       checked_kind = FRAME_HEADLESS;
+  expected_frame_t   expected [$];
+  longint unsigned   edges = 0;
+
+  initial begin
+    for (int k = 0; k < 64; k++) model_record[k] = -1;
+    for (int v = 0; v < WORD_SAMPLES; v++)
+      for (int k = 0; k < 64; k++) model_written[v][k] = '{0, 0};
+  end
+
+  always @(posedge clk_dp) begin
+    edges++;
+    if (rst_dp) begin
+      for (int k = 0; k < 64; k++) model_record[k] = -1;
+      model_after_last = 1'b1;
+    end else if (bin_valid && bin_word < 4'(SLOT_WORDS)) begin
+      if (model_after_last)
+        for (int k = 0; k < 64; k++) model_hit[k] = 1'b0;
+      model_after_last = bin_period_last;
+      if (bin_word == 4'd0)
+        for (int k = 0; k < 64; k++) model_record[k] = -1;
+
+      // write every enabled lane, the highest lane of a word winning its bin
+      for (int v = 0; v < WORD_SAMPLES; v++) begin
+        int   s;
+        int   k;
+        bin_t sample;
+        s = WORD_SAMPLES * int'(bin_word) + v;
+        k = s < SLOTS ? int'(slot_bin[s]) : 0;
+        sample = bin_x[v];
+        if (s < SLOTS && slot_enable[s]) begin
+          if (bin_period_odd && k % 2 == 1) begin
+            sample.i = -sample.i;
+            sample.q = -sample.q;
+          end
+          model_memory[v][k][bin_period_odd]  = sample;
+          model_written[v][k][bin_period_odd] = 1'b1;
+          model_record[k] = v;
+          model_hit[k]    = 1'b1;
+        end
+      end
+
+      // take the expected frame of a checked period at its last word
+      if (bin_period_last && checked_period) begin
+        expected_frame_t frame;
+        frame.kind = checked_kind;
+        frame.last_edge = edges;
+        for (int k = 0; k < 64; k++) begin
+          int v;
+          v = model_record[k];
+          frame.known[k] = v < 0 || model_written[v][k][bin_period_odd];
+          frame.data[k]  = v < 0 ? 32'd0 : model_memory[v][k][bin_period_odd];
+          if (checked_kind == FRAME_HEADLESS && v >= 0) begin
+            if (model_hit[k]) headless_hit_bins++;
+            else begin
+              headless_kept_bins++;
+              if (frame.data[k] != 0) headless_kept_nonzero++;
+            end
+          end
+        end
+        expected.push_back(frame);
+      end
+    end
+  end
+
+  // Compare every output after each rising edge
   always @(negedge clk_dp) begin
     logic same;
+    bit   in_headless;
     same = new_valid === old_valid && new_odd === old_odd && new_mod3 === old_mod3;
     for (int k = 0; k < 8; k++) begin
       if (new_re[k] !== old_re[k] || new_im[k] !== old_im[k]) same = 1'b0;
       if (old_valid && (old_re[k] != 0 || old_im[k] != 0)) nonzero_bins++;
     end
     if (old_valid) frame_cycles++;
+
+    // Check the frame of a checked period against the model. The release copy keeps one
+    // record per frame buffer, so it may differ in the frame of a headless period only.
+    in_headless = 1'b0;
+    if (expected.size() != 0 && edges >= expected[0].last_edge + 3) begin
+      int    k2;
+      bit    right;
+      string kind;
+      k2    = int'(edges - expected[0].last_edge - 3);
+      right = new_valid === 1'b1;
+      kind  = expected[0].kind == FRAME_HEADLESS ? "headless" : "following";
+      for (int k1 = 0; k1 < 8; k1++) begin
+        int k;
+        k = 8 * k1 + k2;
+        if (!expected[0].known[k]) unknown_bins++;
+        else if ({new_re[k1], new_im[k1]} !== expected[0].data[k]) right = 1'b0;
+      end
+      in_headless = expected[0].kind == FRAME_HEADLESS;
+      if (right) begin
+        passed++;
+      end else begin
+        failed++;
+        if (failed <= 10)
+          $display("%s period frame at %0t, bins %0d + 8 k1: valid %b re[0] %0d im[0] %0d, expected %0d %0d",
+                   kind, $time, k2, new_valid, new_re[0], new_im[0],
+                   $signed(expected[0].data[k2][31:16]), $signed(expected[0].data[k2][15:0]));
+      end
+      if (k2 == 7) begin
+        if (expected[0].kind == FRAME_HEADLESS) headless_frames++;
+        else after_frames++;
+        void'(expected.pop_front());
+      end
+    end
+
     if (same) begin
       passed++;
+    end else if (in_headless) begin
+      headless_release_differs++;
     end else begin
       failed++;
       if (failed <= 10)
@@ -150,6 +278,9 @@ module tb_assembler;
     logic        reset_due;
     int          first_word;
     bit          headless;
+    bit          previous_full = 1'b0;
+    int          steady = 0;
+    bit          alternate;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cycles=%d", total_cycles));
     headless = $test$plusargs("headless");
@@ -173,7 +304,7 @@ module tb_assembler;
         1: wait_cycles = $urandom_range(1, 12);
         default: wait_cycles = $urandom_range(3) == 0 ? $urandom_range(40) : $urandom_range(2);
       endcase
-      reset_due = $urandom_range(299) == 0;
+      reset_due = $urandom_range(299) == 0 && steady == 0;
       for (int g = 0; g < wait_cycles; g++) begin
         idle_inputs();
         if ($urandom_range(schedule == 0 ? 59 : 3) == 0) begin
@@ -204,6 +335,7 @@ module tb_assembler;
         end
         rst_dp = 1'b0;
         resets++;
+        previous_full = 1'b0;
         idle_inputs();
         odd = 1'b0;
         repeat ($urandom_range(3)) step();
@@ -230,15 +362,34 @@ module tb_assembler;
         map_changes++;
       end
 
-      // parity alternates, and a restart can repeat it
-      if ($urandom_range(19) == 0) repeated_parity++;
-      else odd = !odd;
-      // With +headless a period now and then starts after word 0 without a reset, as a slot
-      // FIFO underflow gives. The release copy keeps a record per frame buffer there.
+      // With +headless a period now and then starts after word 0 without a reset, right after
+      // a full period, as lost slot words would give. Its missing words leave idle cycles, so
+      // that its frame does not cut into the read of the frame before. The two periods after
+      // it alternate parity and have no reset, so that nothing overwrites the two checked
+      // frames while they are read.
       first_word = 0;
-      if (headless && $urandom_range(49) == 0) begin
-        first_word = $urandom_range(1, SLOT_WORDS - 1);
+      checked_period = 1'b0;
+      alternate = steady > 0;
+      if (steady > 0) begin
+        checked_period = steady == 2;
+        checked_kind   = FRAME_AFTER;
+        steady--;
+      end else if (headless && previous_full && !reset_due && $urandom_range(49) == 0) begin
+        first_word     = $urandom_range(1, SLOT_WORDS - 1);
+        checked_period = 1'b1;
+        checked_kind   = FRAME_HEADLESS;
+        steady         = 2;
+        alternate      = 1'b1;
         headless_periods++;
+      end
+
+      // parity alternates, and a restart can repeat it
+      if ($urandom_range(19) == 0 && !alternate) repeated_parity++;
+      else odd = !odd;
+
+      for (int w = 0; w < first_word; w++) begin
+        idle_inputs();
+        step();
       end
       for (int w = first_word; w < SLOT_WORDS; w++) begin
         bin_valid       = 1'b1;
@@ -252,14 +403,32 @@ module tb_assembler;
         end
         step();
       end
+      previous_full = first_word == 0;
       periods++;
+    end
+    checked_period = 1'b0;
+    repeat (16) begin
+      idle_inputs();
+      step();
     end
 
     $display("periods %0d, resets %0d, map changes %0d, repeated parities %0d",
              periods, resets, map_changes, repeated_parity);
     $display("periods resumed after a reset %0d, map changes inside a period %0d",
              partial_periods, inner_changes);
-    if (headless) $display("periods started after word 0 without a reset %0d", headless_periods);
+    if (headless) begin
+      $display("periods started after word 0 without a reset %0d, their frames %0d, frames after them %0d",
+               headless_periods, headless_frames, after_frames);
+      $display("bins of those frames: %0d hit in the period, %0d from the records of the period before (%0d of them nonzero)",
+               headless_hit_bins, headless_kept_bins, headless_kept_nonzero);
+      $display("frame cycles in which release 1.1 differs there %0d, bins whose RAM entry was never written %0d",
+               headless_release_differs, unknown_bins);
+      if (headless_frames == 0 || after_frames == 0 || headless_kept_nonzero == 0
+          || expected.size() != 0) begin
+        $display("error: the headless periods were not checked");
+        failed++;
+      end
+    end
     $display("map styles: random %0d, -26 to 25 %0d, pooled %0d, identity %0d, two banks %0d, near %0d",
              map_style_count[0], map_style_count[1], map_style_count[2], map_style_count[3],
              map_style_count[4], map_style_count[5]);
