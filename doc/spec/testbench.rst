@@ -1154,6 +1154,57 @@ one commit and 36 reads had 9 answers during threshold work, none longer than 21
 twelve start offsets of 1 to 233 ticks gave the same result, so the case needs the nine
 commits to meet the slow answers. It stays in CI as a known miss.
 
+Link receiver testbench
+-----------------------
+
+``tb/link/run.py`` (CI check ``link-developer``) builds ``tb_link_rx``, ``tb_slot_fifo`` and
+``tb_link_monitor`` in Verilator. ``tb/link/link_cases.py`` writes the receiver cases from the
+transmitter of ``model/link.py``, with the slot words, frame toggles, link-ups, losses and bad
+frame counts that the cycle reference ``tb/link/link_reference.py`` expects, and compares that
+reference with the receiver of ``model/link.py``. ``tb_link_rx`` drives each case into
+``link_rx`` and ``slot_fifo`` and compares every slot FIFO write, cycle and data, and every
+event.
+
+The case ``resets`` holds the link domain alone in reset twice while ``rst_dp`` stays low: for
+65 clk_link cycles while the lanes hunt and confirm, and for 3 cycles in frame while the words
+of a frame are being written. Lane 0's alignment word lies wholly in the first line after each
+reset, and lanes 1 and 3 have theirs across the reset's end. In the reference nothing that the
+receiver shows from the cycle after the first reset edge survives, no word written from the
+first reset cycle on is accepted, the bad frame counts start again from zero, and the lanes
+hunt from the first line after the reset, where only an alignment word that lies wholly in that
+line can be taken because the bits before it read as zeros. The receiver of ``model/link.py``
+has no reset, so this case is judged by the reference alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - Nothing passes in reset
+     - The slot FIFO accepts no write at a reset edge and its write pointer stays still. From
+       the cycle after the first reset edge there is no slot FIFO write, link-up, loss, open
+       FIFO, frame toggle or positioned lane word, and from a cycle later no lane is in frame.
+   * - Lane word after the reset
+     - No lane takes a candidate in the first cycle after the reset. In the second, exactly
+       the lanes that the reference lists take one: lanes 0 and 2 after both resets, and lanes
+       12 and 19, on payload words, after the second.
+   * - Slot FIFO read after the reset
+     - The testbench holds its reads from the reset until the read side sees it, reads in
+       every cycle while it does, and reads once in the first cycle after. The reads in reset
+       are refused, and the read after takes the oldest word left from before the reset when
+       one is left, which it is after the reset in frame.
+   * - Return
+     - The link comes up again after each reset at the reference's cycle (2,488 and 5,608),
+       with the reference's slot words after it. A bad frame of lane 5 before the second reset
+       is cleared from the count, and one of lane 9 after it is counted.
+   * - Drop check
+     - The aligners' check of a drop against a stale later match takes a reset edge as an
+       offset change, as it does a take or a kill. The first reset meets two armed checks.
+
+Copies of the RTL in which the slot FIFO accepts a write in reset, an aligner keeps its last
+three bits through a reset, the read side ignores the link reset, or the receiver's run flop
+ignores the reset each fail the case.
+
 Output section benches
 ----------------------
 
@@ -1627,8 +1678,10 @@ exercised either. The control domain has no reset of its own, so ``reset_control
 supervisor's board reset input and moves neither ``rst_n`` nor the PLL lock. No case has
 LANE_DELAY taps across a board reset, where the taps wait for the next link restart, and none
 writes RESET before the first commit after a board reset. The link
-testbench resets only at its start, so the reset leg of the lane aligner's proof is not
-exercised. Lane 0 taps of 123 or more (two UIs in the timebase's rounding) are not exercised,
+testbench's resets last 3 and 65 clk_link cycles, so the cycle after the first reset edge is
+always still in reset and no drop is judged there. The clear of ``armed`` by the reset, which
+matters only for a one-cycle reset because the run flop's kill clears ``armed`` a cycle later,
+is therefore not exercised. Lane 0 taps of 123 or more (two UIs in the timebase's rounding) are not exercised,
 and the CLKDIVF phase is forced and checked only in the two ``lane_delay_phase`` cases. The
 drift cases use frequency offsets of 1% and 1.5%, far beyond a real link, and the drift alarm's
 fall is not judged. The resets and the loss recovery are checked against the model only where

@@ -4,7 +4,9 @@
 For each case this writes into the output folder:
   <case>.lines   one hex line per clk_link cycle, lane 19 first, bit 3 of a digit the earliest
   <case>.words   expected slot FIFO writes, "cycle hex" per line
-  <case>.events  expected events, "kind cycle value" per line (toggle, up, loss, offset)
+  <case>.events  expected events, "kind cycle value" per line (toggle, up, loss, fail, and for a
+                 link reset the reset with its length and each lane taking an alignment word
+                 in the first line after it)
   <case>.errors  expected bad-frame count per lane after the run
 """
 import argparse
@@ -175,6 +177,41 @@ def case_loss_writing():
     return wire, "loss of framing from two lanes, then from one lane twice, while frames are written"
 
 
+def case_resets():
+    """Two link resets: one while the lanes hunt and confirm, one in frame with words being
+    written. Lane 0's alignment word lies wholly in the first line after each, and lanes 1 and
+    3 have theirs across the reset's end, so they must wait for their next one."""
+    start, frames = 300, 120
+    skews = lane_skews(31, 20)
+    skews[1], skews[2], skews[3] = -2, 0, -1
+    wire = clean("resets", start, frames, skews, 32, 33)
+    frame = lambda f, lane: start + skews[lane] + f * FRAME_BITS  # noqa: E731
+
+    def reset_before(f, length):
+        last = frame(f, 0) // 4 - 1
+        return (last - length + 1, last)
+
+    def up_after(resets):
+        """Lane 0 frame of the link-up after the last reset."""
+        ups = [e[1] for e in Reference(wire, resets).run().events
+               if e[0] == "link_up" and e[1] > resets[-1][1]]
+        if not ups:
+            raise RuntimeError("the link does not come up after the reset")
+        return (4 * ups[0] - start) // FRAME_BITS + 1
+
+    # one bad frame before the second reset, which clears its count, and one after
+    resets = [reset_before(3, 65)]
+    up = up_after(resets)
+    wire.flip(5, frame(up + 3, 5) + 150)
+    resets.append(reset_before(up + 6, 3))
+    up = up_after(resets)
+    if up + 5 > frames:
+        raise RuntimeError("the link comes up too late after the second reset")
+    wire.flip(9, frame(up + 3, 9) + 150)
+    return wire, ("link resets while the lanes hunt (65 cycles) and in frame (3 cycles), lane 0's "
+                  "alignment word in the first line after each"), resets
+
+
 CASES = {
     "basic": case_basic,
     "errors": case_errors,
@@ -190,6 +227,7 @@ CASES = {
     "every_lane": case_every_lane,
     "spanning_lanes": case_spanning_lanes,
     "loss_writing": case_loss_writing,
+    "resets": case_resets,
 }
 
 
@@ -219,8 +257,9 @@ def model_check(name, wire, reference):
 
 
 def write_case(name, folder):
-    wire, note = CASES[name]()
-    reference = Reference(wire).run()
+    wire, note, *more = CASES[name]()
+    resets = more[0] if more else []
+    reference = Reference(wire, resets).run()
     lines = wire.hex_lines()
     with open(os.path.join(folder, name + ".lines"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -236,18 +275,29 @@ def write_case(name, folder):
             elif event[0] == "loss":
                 cause = sum(CAUSE_BITS[c] for c in event[2])
                 handle.write("loss %d %d\n" % (event[1], cause))
+            elif event[0] == "first_take":
+                handle.write("first_take %d %d\n" % (event[1], event[2]))
+        for first, last in resets:
+            handle.write("reset %d %d\n" % (first, last - first + 1))
         # a lane that fails just after its alignment word: the tick of its first bad bit
         for fault in wire.faults:
             if fault["kind"] == "stuck":
                 handle.write("fail %d %d\n" % (fault["tick"], fault["lane"]))
     with open(os.path.join(folder, name + ".errors"), "w") as handle:
         handle.write("".join("%d\n" % n for n in reference.errors))
-    compared, mismatched = model_check(name, wire, reference)
     losses = [e for e in reference.events if e[0] == "loss"]
     print("%s: %s" % (name, note))
     print("  %d lines, %d frames released, %d words, losses at %s, errors %s"
           % (len(lines), len(reference.frames), len(reference.words),
              [(e[1], e[2]) for e in losses], reference.errors.tolist()))
+    if resets:
+        # The model's receiver has no reset, so only the reference judges this case.
+        takes = [(e[1], e[2]) for e in reference.events if e[0] == "first_take"]
+        print("  link resets in cycles %s, lanes taking a word in the first line after: %s"
+              % (["%d to %d" % r for r in resets], takes))
+        print("  model/link.py receiver: not compared, it has no link reset")
+        return 0
+    compared, mismatched = model_check(name, wire, reference)
     print("  model/link.py receiver: %d frames compared, %d differ" % (compared, mismatched))
     return mismatched
 

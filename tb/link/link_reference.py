@@ -89,10 +89,18 @@ def word_hex(word):
 
 
 class Reference:
-    """Receiver decisions for one wire, in clk_link cycles."""
+    """Receiver decisions for one wire, in clk_link cycles.
 
-    def __init__(self, wire):
+    Each reset (first, last) holds rst_link high in clk_link cycles first to last. Nothing that
+    the receiver would show from cycle first + 1 on, and no word it would write from cycle first
+    on, survives the reset, and the bad frame counts start again from zero. The aligners hunt
+    from line last + 1, whose word meets zeros in place of the bits before it, so only an
+    alignment word that lies wholly in that line or later can be taken.
+    """
+
+    def __init__(self, wire, resets=()):
         self.wire = wire
+        self.resets = sorted(resets)
         bits = wire.bits
         ticks = bits.shape[1]
         self.lines = ticks // 4
@@ -137,6 +145,8 @@ class Reference:
             for o in range(4):
                 s = 4 * c + o - 3
                 if s >= low and self.ok(lane, s):
+                    if c in reset_ends:
+                        self.events.append(("first_take", c, lane))
                     state[lane] = CONFIRM
                     expect[lane] = s + FRAME_BITS
                     count[lane] = 1
@@ -147,8 +157,31 @@ class Reference:
 
         lane0_start = [None]
         loss_line = None
+        reset_starts = {first: last for first, last in self.resets}
+        reset_ends = {last + 1 for first, last in self.resets}
 
         for c in range(self.lines):
+            # link domain reset
+            if c in reset_starts:
+                self.events = [e for e in self.events if e[1] <= c]
+                self.words = [w for w in self.words if w[0] < c]
+                self.errors[:] = 0
+                for lane in range(LANES):
+                    state[lane] = HUNT
+                    prev_bad[lane] = False
+                loss_line = None
+                all_framed_line = None
+                linked_cycle = None
+                running_cycle = None
+                decisions.clear()
+                frame_bad.clear()
+                frame_starts.clear()
+                lane0_start[0] = None
+                skip_until = reset_starts[c]
+            if c in reset_ends:
+                for lane in range(LANES):
+                    floor[lane] = 4 * c
+
             # restart after a loss
             if loss_line is not None and c == loss_line + LOSS_DELAY:
                 for lane in range(LANES):

@@ -60,7 +60,7 @@ def run(label, command, timeout):
         return 0, 1
     lines = [line for line in result.stdout.splitlines() if not line.startswith("- ")]
     for line in lines:
-        if "FAIL" in line or "miss:" in line or line.startswith("  pass"):
+        if "FAIL" in line or "miss:" in line or line.startswith(("  pass", "  link resets")):
             print(line)
     found = [SUMMARY.match(line.strip()) for line in lines]
     found = [m for m in found if m]

@@ -56,7 +56,7 @@ module tb_link_rx;
   logic [LANES-1:0]       lane_in_frame, dp_lane_in_frame;
   logic [LANES-1:0][15:0] dp_lane_errors;
   logic                   dp_link_up, dp_all_in_frame, dp_framing_lost, dp_status_updated;
-  logic                   rd_en = 1'b0;
+  logic                   rd_en;
   logic                   rd_valid, rd_underflow;
   slot_word_t             rd_word;
   logic [5:0]             fill, fill_min, fill_max;
@@ -120,6 +120,8 @@ module tb_link_rx;
   int           event_value [MAX_EVENTS];
   int           event_count;
   int           expect_errors [LANES];
+  int           reset_first [$];
+  int           reset_last [$];
 
   task automatic load_case();
     int    fd;
@@ -160,6 +162,10 @@ module tb_link_rx;
       event_cycle[event_count] = cycle;
       event_value[event_count] = value;
       event_count++;
+      if (kind == "reset") begin
+        reset_first.push_back(cycle);
+        reset_last.push_back(cycle + value - 1);
+      end
     end
     $fclose(fd);
 
@@ -180,9 +186,18 @@ module tb_link_rx;
     end
   end
 
+  // Hold the link domain alone in reset in the case's cycles, set between edges
+  function automatic bit in_reset(input int at);
+    foreach (reset_first[r])
+      if (at >= reset_first[r] && at <= reset_last[r]) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  always @(negedge clk_link) if (running_lines) rst_link = in_reset(cycle);
+
   // Each aligner registers its later match from the offset of the cycle before, so a drop
-  // must never come in the cycle after a take or a kill, and must read the later match and
-  // its offset as the present offset gives them.
+  // must never come in the cycle after a take, a kill or a reset, and must read the later
+  // match and its offset as the present offset gives them.
   int drops_seen  = 0;
   int drop_takes  = 0;
   int stale_drops = 0;
@@ -201,7 +216,7 @@ module tb_link_rx;
       if (!rst_link && u_rx.g_lane[lane].u_aligner.drop) begin
         drops_seen++;
         if (u_rx.g_lane[lane].u_aligner.take) drop_takes++;
-        note = changed ? " a cycle after a take or a kill" : "";
+        note = changed ? " a cycle after a take, a kill or a reset" : "";
         if (changed || u_rx.g_lane[lane].u_aligner.later_match !== |later
             || (|later && u_rx.g_lane[lane].u_aligner.later_offset !== earliest)) begin
           stale_drops++;
@@ -210,7 +225,7 @@ module tb_link_rx;
                          u_rx.g_lane[lane].u_aligner.later_offset, |later, earliest));
         end
       end
-      changed <= u_rx.g_lane[lane].u_aligner.take || u_rx.g_lane[lane].u_aligner.kill;
+      changed <= u_rx.g_lane[lane].u_aligner.take || u_rx.g_lane[lane].u_aligner.kill || rst_link;
     end
   end
 
@@ -227,6 +242,7 @@ module tb_link_rx;
   logic toggle_before = 1'b0;
   logic up_before = 1'b0;
   logic [149:0] written [$];
+  int  up_cycles [$];
 
   function automatic int find_event(input string kind, input int cycle_now);
     for (int i = 0; i < event_count; i++)
@@ -239,7 +255,7 @@ module tb_link_rx;
   always @(posedge clk_link) begin
     if (running_lines && cycle >= 0) begin
       if (!known({fifo_wr_en, framing_lost, link_up, frame_toggle})) unknown_cycles++;
-      if (fifo_wr_en) begin
+      if (fifo_wr_en && !rst_link) begin
         written_words++;
         written.push_back(fifo_wr_word);
         if (next_word >= word_count) begin
@@ -269,6 +285,7 @@ module tb_link_rx;
         int index;
         written.delete();
         ups_seen++;
+        up_cycles.push_back(cycle);
         index = find_event("up", cycle);
         if (index < 0 || event_value[index] != int'(lane0_offset)) begin
           event_misses++;
@@ -302,6 +319,7 @@ module tb_link_rx;
   int  overflows = 0;
   int  start_countdown = -1;
   bit  reading = 1'b0;
+  logic schedule_read = 1'b0;
   int  superframe = 0;
   logic dp_toggle_seen;
 
@@ -312,7 +330,7 @@ module tb_link_rx;
     dp_cycle++;
     if (dp_framing_lost || !dp_link_up) begin
       reading <= 1'b0;
-      rd_en   <= 1'b0;
+      schedule_read <= 1'b0;
       start_countdown <= -1;
     end else if (!reading && start_countdown < 0 && dp_link_up) begin
       start_countdown <= READ_DELAY;
@@ -325,7 +343,7 @@ module tb_link_rx;
     end
     if (reading) begin
       superframe <= superframe == 31 ? 0 : superframe + 1;
-      rd_en <= (superframe % 11) < 9 && superframe < 31;
+      schedule_read <= (superframe % 11) < 9 && superframe < 31;
     end
     if (rd_underflow) underflows++;
     if (dp_framing_lost && $realtime - loss_time > crossing_most) crossing_most = $realtime - loss_time;
@@ -336,6 +354,134 @@ module tb_link_rx;
       end
       if (written.size() != 0) void'(written.pop_front());
       read_count++;
+    end
+  end
+
+  // Nothing may pass while the link domain is in reset. The registered outputs are judged
+  // from the cycle after the first reset edge, and the lanes' in-frame flags a cycle later,
+  // because the aligners are cleared through the receiver's run flop.
+  logic [LANES-1:0] armed_now;
+  logic [LANES-1:0] take_now;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_reset_probe
+    assign armed_now[lane] = u_rx.g_lane[lane].u_aligner.armed;
+    assign take_now[lane]  = u_rx.g_lane[lane].u_aligner.take;
+  end
+
+  int reset_cycles = 0;
+  int reset_faults = 0;
+  int armed_at_reset = 0;
+  int first_take_misses = 0;
+  int first_takes_seen = 0;
+  logic [1:0] reset_before = 2'b00;
+  logic [5:0] pointer_before;
+  logic       pointer_held = 1'b0;
+
+  function automatic bit take_expected(input int line, input int lane);
+    for (int i = 0; i < event_count; i++)
+      if (event_kind[i] == "first_take" && event_cycle[i] == line && event_value[i] == lane)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  always @(posedge clk_link) if (running_lines) begin
+    if (rst_link) begin
+      reset_cycles++;
+      if (u_fifo.accept) begin
+        reset_faults++;
+        miss($sformatf("slot FIFO accepts a write at cycle %0d in reset", cycle));
+      end
+      for (int lane = 0; lane < LANES; lane++) if (armed_now[lane]) armed_at_reset++;
+    end
+    if (reset_before[0]) begin
+      if (fifo_wr_en || link_up || framing_lost || fifo_open || frame_toggle != toggle_before
+          || |u_rx.positioned) begin
+        reset_faults++;
+        miss($sformatf("receiver output at cycle %0d in reset: write %b, up %b, loss %b, open %b, toggle %b, lanes positioned %h",
+                       cycle, fifo_wr_en, link_up, framing_lost, fifo_open,
+                       frame_toggle != toggle_before, u_rx.positioned));
+      end
+      if (&reset_before && lane_in_frame != '0) begin
+        reset_faults++;
+        miss($sformatf("lanes %h in frame at cycle %0d in reset", lane_in_frame, cycle));
+      end
+    end
+
+    // Only lanes whose alignment word lies wholly in the first line after a reset take it,
+    // in the second cycle after, and none takes one in the first.
+    foreach (reset_last[r]) begin
+      if (cycle == reset_last[r] + 1 || cycle == reset_last[r] + 2)
+        for (int lane = 0; lane < LANES; lane++) begin
+          bit seen;
+          bit wanted;
+          seen   = take_now[lane];
+          wanted = cycle == reset_last[r] + 2 && take_expected(reset_last[r] + 1, lane);
+          if (seen) first_takes_seen++;
+          if (seen != wanted) begin
+            first_take_misses++;
+            miss($sformatf("lane %0d %0s a candidate at cycle %0d after the reset ending at %0d",
+                           lane, seen ? "takes" : "does not take", cycle, reset_last[r]));
+          end
+        end
+    end
+    reset_before <= {reset_before[0], rst_link};
+  end
+
+  // The FIFO's write pointer must not move at an edge in reset.
+  always @(negedge clk_link) begin
+    if (pointer_held && u_fifo.wr_ptr != pointer_before) begin
+      reset_faults++;
+      miss($sformatf("slot FIFO write pointer moves in reset at cycle %0d", cycle));
+    end
+    pointer_held   = rst_link;
+    pointer_before = u_fifo.wr_ptr;
+  end
+
+  // Read the slot FIFO through every link reset: hold reads back from the reset until the read
+  // side sees it, read in every cycle while it does, which must be refused, and read once in
+  // the first cycle after, which must take the oldest word left from before the reset.
+  logic probe_active = 1'b0;
+  logic probe_read = 1'b0;
+  logic probe_reset_before = 1'b0;
+  logic probe_refused = 1'b0;
+  logic probe_after = 1'b0;
+  logic probe_word = 1'b0;
+  int   refused_reads = 0;
+  int   reads_after = 0;
+  int   words_after = 0;
+  int   probe_faults = 0;
+
+  assign rd_en = probe_active ? probe_read : schedule_read;
+
+  always @(negedge clk_dp) begin
+    if (rst_link && running_lines) probe_active = 1'b1;
+    else if (probe_active && !u_fifo.wr_reset_dp && !probe_reset_before && probe_read)
+      probe_active = 1'b0;
+    probe_read = probe_active && (u_fifo.wr_reset_dp || probe_reset_before);
+    probe_reset_before = u_fifo.wr_reset_dp;
+  end
+
+  always @(posedge clk_dp) begin
+    if (probe_refused && rd_valid) begin
+      probe_faults++;
+      miss($sformatf("slot FIFO read taken while its write side is in reset, clk_dp cycle %0d", dp_cycle));
+    end
+    if (probe_after && rd_valid != probe_word) begin
+      probe_faults++;
+      miss($sformatf("slot FIFO read in the first cycle after a link reset: valid %b, %0s word left",
+                     rd_valid, probe_word ? "a" : "no"));
+    end
+    if (probe_active && rd_underflow) begin
+      probe_faults++;
+      miss("slot FIFO underflow around a link reset");
+    end
+    probe_refused = probe_active && rd_en && u_fifo.wr_reset_dp;
+    probe_after   = probe_active && rd_en && !u_fifo.wr_reset_dp;
+    probe_word    = !u_fifo.empty;
+    if (probe_refused) refused_reads++;
+    if (probe_after) begin
+      reads_after++;
+      if (probe_word) words_after++;
     end
   end
 
@@ -419,6 +565,29 @@ module tb_link_rx;
                     drops_seen, drop_takes, stale_drops));
     check(unknown_cycles == 0, $sformatf("%0d cycles with an unknown control output",
                                          unknown_cycles));
+    if (reset_first.size() != 0) begin
+      check(reset_faults == 0,
+            $sformatf("link resets: %0d cycles in reset, %0d outputs or writes passed",
+                      reset_cycles, reset_faults));
+      check(first_take_misses == 0,
+            $sformatf("link resets: %0d lanes take a candidate in the first line after a reset, %0d differ from the reference",
+                      first_takes_seen, first_take_misses));
+      check(probe_faults == 0 && reads_after == reset_first.size() && refused_reads > 0
+            && words_after > 0,
+            $sformatf("link resets: %0d slot FIFO reads refused in reset, %0d reads after, %0d of them taking a word left, %0d faults",
+                      refused_reads, reads_after, words_after, probe_faults));
+      foreach (reset_last[r]) begin
+        int back;
+        back = -1;
+        foreach (up_cycles[u]) if (back < 0 && up_cycles[u] > reset_last[r]) back = up_cycles[u];
+        check(back > 0, $sformatf("link resets: link up again after the reset in cycles %0d to %0d",
+                                  reset_first[r], reset_last[r]));
+        $display("  link resets: reset in cycles %0d to %0d, link up again at cycle %0d",
+                 reset_first[r], reset_last[r], back);
+      end
+      $display("  link resets: %0d slot FIFO reads refused, %0d of %0d reads after taking a word, %0d lanes taking a candidate in the first line after, %0d armed lane checks met",
+               refused_reads, words_after, reads_after, first_takes_seen, armed_at_reset);
+    end
     $display("  lane aligners: %0d drops, %0d of them taking a later match", drops_seen,
              drop_takes);
     $display("  slot FIFO fill %0d to %0d words while reading, %0d underflows after losses",
