@@ -436,13 +436,16 @@ A period that starts after word 0 without a datapath reset before it, because it
 never reached the slot gain, sets ERROR[6] through the same word order check. The output is not
 ramped down for it. The filterbank builds that period's frame from the words that arrived, and
 those bins are exact. A bin that only the missing words feed keeps its record from the period
-before. It then takes the last sample that the slot which won the bin in the period before
-wrote into the frame buffer of this period's parity, which with an unchanged slot map is that
-slot's own sample of two periods before. A bin that no slot fed in the period before reads as
+before. It then takes the last sample written for that bin into the frame buffer of this
+period's parity by a slot in the same word position (the same ``s mod 6``) as the slot that won
+the bin in the period before. With an unchanged slot map that is the winning slot's own sample
+of two periods before. A bin that no slot fed in the period before reads as
 zero. The next period starts at word 0 and its frame is exact again. Because the polyphase
 filter keeps every frame for seven periods, the DAC output carries the old samples in the
 composite of that period and of the six periods after it, and in whatever the cancellation
-stages derive from those samples.
+stages derive from those samples. The frames are checked in the frame assembler's lockstep
+testbench (Synthesis filterbank, Frame assembler lockstep testbench), and the DAC output
+follows from them through the filterbank.
 
 Configuration commit
 --------------------
