@@ -53,7 +53,7 @@ top-long:
 capture-full:
 	$(PYTHON) tb/top/run_top.py capture_full --timeout 7200
 
-# DAC output of every top-level case against release 1.1, outside CI
+# DAC output of every top-level case against the 2.0 candidate (commit 9cc31ae), outside CI
 IDENTITY_JOBS ?= 4
 
 .PHONY: identity

@@ -21,10 +21,12 @@ WORK = os.path.join(ROOT, "build", "identity")
 RUNNER = os.path.join(ROOT, "tb", "top", "run_top.py")
 CASES = os.path.join(ROOT, "tests", "cases")
 
-RELEASE_TAG = "release-2.0-candidate"
+# The release is taken by its commit. Its name labels the runs and the worktree, and a tag of
+# that name, where a clone has one, must point at the commit.
 RELEASE_COMMIT = "9cc31aee7a7191bf8ce036e2f62d9e92d4acf036"
+RELEASE_NAME = "release-2.0-candidate"
 RELEASE_SLOTS = 52
-RELEASE_TREE = os.path.join(ROOT, "build", RELEASE_TAG)
+RELEASE_TREE = os.path.join(ROOT, "build", RELEASE_NAME)
 
 SLOT_CONFIG = 0x0100
 DUMP_LINE = re.compile(r"(-?\d+) ([0-9a-f]{4}) (\d+)")
@@ -72,19 +74,15 @@ def git(*args, cwd=ROOT):
 # release commit and worktree
 
 def release_commit():
-    """The commit of the release tag, or the commit written above when the clone has no tag."""
-    tagged = git("rev-parse", "--verify", "-q", RELEASE_TAG + "^{commit}")
-    if tagged.returncode != 0:
-        say(f"release: no tag {RELEASE_TAG} in this clone, using commit {RELEASE_COMMIT} "
-            f"written in scripts/identity.py")
-        if git("cat-file", "-e", RELEASE_COMMIT + "^{commit}").returncode != 0:
-            raise SystemExit(f"FAIL: commit {RELEASE_COMMIT} is not in this clone")
-        return RELEASE_COMMIT
-    commit = tagged.stdout.strip()
-    if commit != RELEASE_COMMIT:
-        raise SystemExit(f"FAIL: tag {RELEASE_TAG} points at {commit}, not at {RELEASE_COMMIT}")
-    say(f"release: tag {RELEASE_TAG} at commit {commit}")
-    return commit
+    """The release commit written above, checked against a tag of the release name if any."""
+    if git("cat-file", "-e", RELEASE_COMMIT + "^{commit}").returncode != 0:
+        raise SystemExit(f"FAIL: commit {RELEASE_COMMIT} is not in this clone")
+    tagged = git("rev-parse", "--verify", "-q", RELEASE_NAME + "^{commit}")
+    if tagged.returncode == 0 and tagged.stdout.strip() != RELEASE_COMMIT:
+        raise SystemExit(f"FAIL: tag {RELEASE_NAME} points at {tagged.stdout.strip()}, "
+                         f"not at {RELEASE_COMMIT}")
+    say(f"release: {RELEASE_NAME} at commit {RELEASE_COMMIT}")
+    return RELEASE_COMMIT
 
 
 def release_tree(commit):
@@ -231,7 +229,7 @@ def select(names, tree):
             skipped.append((name, KNOWN_MISSES[name]))
         elif high:
             skipped.append((name, f"enables {'slots' if len(high) > 1 else 'slot'} "
-                                  f"{', '.join(str(s) for s in high)}, which {RELEASE_TAG} cannot "
+                                  f"{', '.join(str(s) for s in high)}, which {RELEASE_NAME} cannot "
                                   f"enable"))
         else:
             chosen.append((name, expected_seconds(case)))
@@ -485,7 +483,7 @@ def main():
     release_rtl = os.path.join(tree, "rtl")
     if args.plant_release:
         release_rtl = planted_copy(release_rtl, os.path.join(WORK, "release-planted", "rtl"))
-    sides = [(RELEASE_TAG, release_rtl, RELEASE_SLOTS), ("head", rtl, run_top.BUILD_SLOTS)]
+    sides = [(RELEASE_NAME, release_rtl, RELEASE_SLOTS), ("head", rtl, run_top.BUILD_SLOTS)]
     chosen, skipped = select(args.cases or top_level_cases(), tree)
     for name, reason in skipped:
         say(f"not run: {name}, {reason}")
@@ -500,10 +498,10 @@ def main():
             if (r["status"] in ("differing", "incomplete") and verdicts[0].startswith("FAIL")
                     and verdicts[1] == "pass"):
                 say(f"known difference: {r['case']}: {KNOWN_DIFFERENCES[r['case']]}; "
-                    f"{r['reason']}, {RELEASE_TAG} fails against the model and this tree passes")
+                    f"{r['reason']}, {RELEASE_NAME} fails against the model and this tree passes")
                 r["status"] = "known difference"
             else:
-                say(f"FAIL: {r['case']}: expected a difference with {RELEASE_TAG} failing and this "
+                say(f"FAIL: {r['case']}: expected a difference with {RELEASE_NAME} failing and this "
                     f"tree passing, got {r['status']} with runs {', '.join(verdicts)}")
                 r["reason"] = f"expected a known difference, got {r['status']}"
                 r["status"] = "differing"
@@ -512,7 +510,7 @@ def main():
     explained = 0
     for r in records:
         runs = dict(r["runs"])
-        run = runs[RELEASE_TAG]
+        run = runs[RELEASE_NAME]
         if r["status"] not in ("identical", "differing") or not run["verdict"].startswith("FAIL ("):
             continue
         if r["status"] == "differing" and r["case"] not in ACCEPTED_DIFFERENCES:
@@ -524,10 +522,10 @@ def main():
             run["verdict"] = f"pass but for fixed faults ({len(failed)} checks)"
             run["explained"] = True
             explained += 1
-            say(f"fixed faults: {r['case']}: {RELEASE_TAG} fails only {len(failed)} checks of "
+            say(f"fixed faults: {r['case']}: {RELEASE_NAME} fails only {len(failed)} checks of "
                 f"faults fixed here: {'; '.join(reasons)}")
         else:
-            say(f"FAIL: {r['case']}: {RELEASE_TAG} fails checks that no fixed fault explains: "
+            say(f"FAIL: {r['case']}: {RELEASE_NAME} fails checks that no fixed fault explains: "
                 f"{'; '.join(unexplained[:3])}")
 
     for r in records:
@@ -556,14 +554,14 @@ def main():
                              "incomplete")}
     failed_runs = sum(1 for r in records for side, run in r["runs"]
                       if run["verdict"] != "pass" and not run.get("explained")
-                      and not (r["status"] == "known difference" and side == RELEASE_TAG))
+                      and not (r["status"] == "known difference" and side == RELEASE_NAME))
     for r in records:
         if r["status"] not in ("identical", "known difference", "accepted difference"):
             say(f"FAIL: {r['case']}: {r['status']}, {r['reason']}")
     required = sum(1 for r in records if r["status"] == "known difference")
     say(f"runs: {2 * len(records) - failed_runs - required - explained} of {2 * len(records)} "
-        f"passed their own checks, {explained} {RELEASE_TAG} runs failed only checks of faults "
-        f"fixed here, and {required} {RELEASE_TAG} runs of known differences failed as required")
+        f"passed their own checks, {explained} {RELEASE_NAME} runs failed only checks of faults "
+        f"fixed here, and {required} {RELEASE_NAME} runs of known differences failed as required")
     say(f"identity: {counts['identical']} identical, {counts['known difference']} known "
         f"differences, {counts['accepted difference']} accepted differences, "
         f"{counts['differing']} differing, {counts['incomplete']} incomplete, "

@@ -302,8 +302,8 @@ change.
      - 125
      - 114
 
-Out of context the units are synthesized alone with their scripts in ``flow/ooc``, on the tag
-``release-1.1`` and on commit 9cc31ae. LUT4 here is the logic LUT4 of ``synth_ecp5`` before
+Out of context the units are synthesized alone with their scripts in ``flow/ooc``, on commit
+5e69071 (release 1.1) and on commit 9cc31ae. LUT4 here is the logic LUT4 of ``synth_ecp5`` before
 packing, without carry cells and distributed RAM, which do not change. Only the slot gain and
 the register block take ``SLOTS_ACTIVE``, and the link receiver and the cancellation stage
 change for timing as described above.

@@ -1526,25 +1526,25 @@ needs a model that combines a commit with a fault, which ``model.stimulus`` refu
 Bit identity with release 2.0
 -----------------------------
 
-Release 2.2 changes the arithmetic of the cancellation stages (DSP tables and parameters,
-Detection interpolator), so its DAC output cannot equal that of release 2.1 or of the 2.0
-candidate in any case in which a composite sample comes near a threshold, and ``make identity``
-is not a release check for it. It was not run for release 2.2. The planted difference below
-still runs in CI (``identity-planted``) against this tree's own output, so the comparison
-itself stays checked. The rest of this section describes the target as release 2.1 used it.
+Release 2.2 (commit fe8fc43) changed the arithmetic of the cancellation stages, so its DAC
+output could not equal that of release 2.1 or of the 2.0 candidate in any case in which a
+composite sample comes near a threshold, and ``make identity`` was not run for it. Release 2.3
+goes back to the arithmetic of release 2.1, and the target applies again. The planted difference
+below runs in CI (``identity-planted``) against this tree's own output in every release.
 
-Apart from the faults that this release fixes, its DAC output must be bit-identical to that of
-the release 2.0 candidate (tag ``release-2.0-candidate``, commit 9cc31ae, BUILD 52). ``make
-identity`` runs ``scripts/identity.py``, which plays every top-level case on both RTL trees
-with this tree's testbench and vectors and compares the two DAC outputs sample by sample.
+Apart from the faults that a release fixes, its DAC output must be bit-identical to that of
+the release 2.0 candidate (commit 9cc31ae, BUILD 52). ``make identity`` runs
+``scripts/identity.py``, which plays every top-level case on both RTL trees with this tree's
+testbench and vectors and compares the two DAC outputs sample by sample.
 
-The script makes a git worktree of the candidate in ``build/release-2.0-candidate``, or reuses
-one that is clean and at that commit. In a clone without the tag it takes the commit written in
-the script and says so, and a tag at another commit fails the target. The top-level cases are
-the folders of ``tests/cases`` whose ``case.json`` names no ``top``, which leaves out the place
-and route cases. Each case is run twice through ``run_top.py`` with ``--dump-dac``, once on
-the candidate's ``rtl`` with ``--build 52 --tag release-2.0-candidate`` and once on ``rtl/``
-with ``--build 52 --tag head``. The vectors come from this tree in both runs, so a case that the
+The script takes the candidate by the commit written in it and makes a git worktree of that
+commit in ``build/release-2.0-candidate``, or reuses one that is clean and at that commit. A
+clone needs no tag. Where a clone holds a tag ``release-2.0-candidate`` at another commit, the
+target fails. The top-level cases are the folders of ``tests/cases`` whose ``case.json`` names
+no ``top``, which leaves out the place and route cases. Each case is run twice through
+``run_top.py`` with ``--dump-dac``, once on the candidate's ``rtl`` with ``--build 52 --tag
+release-2.0-candidate`` and once on ``rtl/`` with ``--build 52 --tag head``, the tag naming only
+the run's output folder. The vectors come from this tree in both runs, so a case that the
 candidate's tree does not hold is compared as well.
 
 A case in which the candidate is wrong against the model must differ, or stop early on the
