@@ -72,7 +72,7 @@ failed in three worked cases (design review rows 62 to 64).
 Release 2.2 (commit fe8fc43)
 ----------------------------
 
-Release 2.2 changed only the arithmetic of the cancellation stages. BUILD stays at 52.
+Release 2.2 changed only the arithmetic of the cancellation stages. BUILD stayed at 52.
 
 - Each stage found its peaks with a detection interpolator ``hd`` of four symmetric pairs (10
   CSD digits) instead of its own copy of the output halfband ``hb`` (13 pairs, 51 digits). The
@@ -107,11 +107,12 @@ the error was not measured apart.
        76.77 MHz, least hold slack 0.24 ns (0.23 ns with the least delays), router2 35 to 74
        iterations, 0 problems from ``timing_paths.py --early-hold``, least clk_dp crossing
        margin 1.84 ns. Netlist MD5 1df8ac979c80e0df94f7683dab8ae02f
-   * - Model (commit 8d672f6)
-     - clipping 12 (48) and 11 (52) in 1.22e8, other slot orders up to 48 with bound at most
-       5.0e-7 (design review row 65); cancellation error 1.50% and 1.43%; hot carrier 1.44% and
-       1.38%, 0 clipped; settling 0.933 ms, 0 of 3,504 (48) and 3,796 (52) steady updates off,
-       one full-scale sample in 14.1 million in the steady case at 48 slots; mirror 75.4 dB
+   * - Model (commit 8d672f6, ``runs/model-clipping.md`` and the other model records)
+     - Clipping 12 (48 slots) and 11 (52) in 1.22e8, and in other slot orders up to 48 with a
+       bound of at most 5.0e-7 (design review row 65). Cancellation error 1.50% and 1.43%, hot
+       carrier 1.44% and 1.38% with 0 clipped, settling 0.933 ms with 0 of 3,504 (48) and 3,796
+       (52) steady updates off, one full-scale sample in 14.1 million in the steady case at 48
+       slots, mirror rejection 75.4 dB
    * - CI
      - ``.ci/run`` with an empty HOME on a clean clone of 10da3fd: 97 passed, 0 failed, 340 s,
        known misses ``top-agc-commit-loss-apply``, ``timebase-aborts`` and
@@ -155,12 +156,12 @@ Release 2.1 (commit 2594f8d)
 
 Release 2.1 was the field upgrade image until release 2.3. Its RTL is that of commit 89dc2e2.
 Against the 2.0 candidate it fixes the switch of a waiting commit inside a period (design review
-row 52), the manual gain mode read-back that could miss its time-out (row 55), and the alarm
-pin, which follows the interface with the fault bits ERROR[6:4] (row 51). It loads the
+row 52), the manual gain mode read-back that could miss its time-out (commit 44ddfd0), and the
+alarm pin, which follows the interface with the fault bits ERROR[6:4] (row 51). It loads the
 filterbank's map from the shadow registers, records each bin's winning lane one-hot in one set
-of records for both frame buffers, steers the gain controller's operand registers by step
-flags, and takes up again the lane aligner's registered later match and the builder's delayed
-clear of runs U37 and U38. The image is 954 LUT4 and 285 flip-flops smaller (Specification, RTL
+of records for both frame buffers, steers the gain controller's operand registers by step flags,
+and takes up again the lane aligner's registered later match and the builder's delayed clear of
+runs U37 and U38. The image is 954 LUT4 and 285 flip-flops smaller (Specification, RTL
 structure, Changes in release 2.1).
 
 .. list-table:: Runs of release 2.1
@@ -181,18 +182,32 @@ structure, Changes in release 2.1).
    * - CI
      - ``make test`` on a clean clone of ba9c32d: 96 passed, 0 failed, 492 s, known misses
        ``top-agc-commit-loss-apply`` and ``timebase-aborts``. ``.ci/run`` with an empty HOME on
-       a clean clone of ed3a5bf gave the same in 466 s
+       a clean clone of ed3a5bf gave the same in 466 s. The 52-slot cases (``slots52``,
+       ``agc_auto52``, ``agc_hot52``, ``commit_enable52``, ``commit_enable52_gain``,
+       ``commit_disable52``, ``readback_threshold52``, the three loss cases, ``stats_clip52``,
+       ``slots52_off``, ``agc_off52`` and the commit map cases) pass among them. Latency 2,300
+       ticks (4.68 us) on every alignment of ``latency_sweep`` and ``resets``, loss to zero in
+       846 (one lane), 528 (all lanes) and 276 ticks (clock)
    * - Release runs
-     - ``make full`` at 48 and 52 slots on a clean clone of 939ae84, 496,960 DAC samples equal,
-       no FIFO fault, ERROR 0x0; ``make top-long`` (0 of 6 failed) and ``make capture-full``
-       (37 passed, 912 s) on 0dec541; coverage 97.2% (3,487 of 3,589 lines) on 0dec541;
-       ``make netlist`` 21 passed; ``make fourstate`` 9 passed in 713 s
+     - ``make full`` (``slots48_long`` and ``slots52_long``, 1.0 ms of link each) on a clean
+       clone of 939ae84: 496,960 DAC samples equal, no FIFO overflow or underflow, no alarm rise
+       in the stream, ERROR 0x0. On clean clones of 0dec541: ``make top-long`` (``top-long: 0
+       of 6 cases failed``), ``make capture-full`` (37 passed, 912 s), ``make netlist`` on the
+       netlist of U39 (21 passed), ``make fourstate`` (9 passed in 713 s, no unknown value on
+       ``status``, ``spi_miso``, ``dac_dci``, ``dac_d`` or a domain reset, FRAMING_LOSSES 0),
+       and coverage of 97.2% (3,487 of 3,589 lines over the 43 RTL files, ``capture_full``
+       left out). ``rtl/fb/polyphase.sv`` reached 82.3% and ``rtl/link/frame_hold.sv`` 59.1%,
+       whose uncovered lines are elaboration-time functions except the polyphase filter's
+       saturation (``runs/coverage-low-files.md``)
    * - Units alone
-     - slot gain 138.60 and 139.14 MHz, filterbank 133.26, 133.51, 131.49 and 128.83 MHz,
-       cancellation stage 121.36 and 120.02 MHz, pulse builder 114.52 and 114.90 MHz against
-       110; link receiver 176.77 and 180.90 MHz and DAC FIFO with transmitter 205.13 and
-       187.09 MHz against 165; timebase 370.92, 365.63 and 337.27 MHz on seeds 1, 2 and 4 and
-       329.38 MHz on seed 3 against 330, on paths that its ``dp_start`` gate does not touch
+     - Slot gain 138.60 and 139.14 MHz, filterbank 133.26, 133.51, 131.49 and 128.83 MHz,
+       cancellation stage 121.36 and 120.02 MHz and pulse builder 114.52 and 114.90 MHz against
+       110. Link receiver 176.77 and 180.90 MHz and DAC FIFO with transmitter 205.13 and
+       187.09 MHz against 165 (``runs/ooc-link_rx.md``, ``runs/ooc-output.md``). Timebase
+       370.92, 365.63 and 337.27 MHz on seeds 1, 2 and 4 and 329.38 MHz on seed 3 against 330,
+       on paths that its ``dp_start`` gate does not touch (``runs/ooc-timebase.md``). The output
+       chain was run at earlier commits, and the datapath control and the register block were
+       not run alone
    * - Bit identity with the 2.0 candidate
      - ``make identity`` on a clean clone of ba9c32d (``runs/identity.md``): 66 cases identical,
        1 known difference, 1 accepted difference, 1 not run (the known miss
@@ -252,7 +267,8 @@ What release 2.1 left open:
   (design review row 29). A queued commit can swap while ``bank_ready`` is low, which the pulse
   builder's port table says must not happen. It is harmless, because the builder's guard
   restarts. Gain control and feedback (Configuration commit) gives the builder's sums 6,656
-  cycles, while the builder testbench measures whole builds of 2,949 to 3,781. The figure was not traced.
+  cycles, while the builder testbench measures whole builds of 2,949 to 3,781. The figure was
+  not traced.
 - The ramp hold after a commit (343 cycles) and the settle wait after a datapath reset (31
   cycles) are derived in the specification and checked by the testbench in manual gain mode.
   In automatic gain mode the ramp opens at the commit's period.
@@ -337,8 +353,8 @@ What release 1.1 left open:
   and the timebase aligned on the reset value of LATENCY_TARGET (2,400 ticks). A board on which
   the link runs from power-up therefore no longer aligns before the first commit. A LANE_DELAY
   write after a board reset still waits for the next restart of the link domain, because the
-  link clock runs meanwhile (design review row 40; Resets and clock-domain crossings, What a
-  reset of one domain does).
+  link clock runs meanwhile (design review row 40, and Resets and clock-domain crossings, What
+  a reset of one domain does).
   ``reset_control`` forces the supervisor's board reset input, so ``rst_n`` and the PLL lock
   are not moved in mid-traffic.
 - A commit that switches before the first update of an alignment restarts the controller's run
@@ -358,9 +374,13 @@ What release 1.1 left open:
   specification.
 - The coverage figures of commits 5d1fa98 (2,153 lines) and 30ef51b (1,603 lines) counted only
   lines whose count had at most six digits, because the coverage script matched a six-digit
-  pattern while verilator_coverage writes a count of a million or more in full. On the data of
-  commit 9aa5d83 the old reading gives 1,513 of 1,620 lines (93.4%) and the fixed one 3,361 of
-  3,468 (96.9%). The figure of 30ef51b was not measured again.
+  pattern while verilator_coverage writes a count of a million or more in full. The counts of
+  every instance and run are summed, so most clocked logic passes a million, and each run added
+  since 5d1fa98 (24 runs and 50 coverage files there, 49 runs and 79 files at 30ef51b) pushed
+  more lines out of the count. On the data of commit 9aa5d83 the old reading gives 1,513 of
+  1,620 lines (93.4%) and the fixed one 3,361 of 3,468 (96.9%), and each of the 1,848 lines
+  that the old reading dropped has a count of seven digits or more. The figure of 30ef51b was
+  not measured again with the fixed script.
 
 Release 1.0 (commit 30ef51b)
 ----------------------------
@@ -461,8 +481,9 @@ Checks:
 - The cancellation stages' squarer state and the slot gain's ``backoff_hold`` start unknown in
   the four-state run, and the smoke case does not exercise them (``runs/fourstate.md``). In
   silicon the flip-flops start at 0. The adder tree of ``halfband_odd`` has no reset, so its
-  odd output in the cycles after a reset is not defined by the specification and no bench
-  checks it. The side data that carries the valid flags is reset and checked.
+  odd output ``qodd`` in the cycles after a reset is not defined by the specification and no
+  bench checks it. The side data that carries the valid flags is reset and checked
+  (``unit-halfband``).
 - The slot FIFO's write side has its own copy of the link reset. The reset monitor, the
   top-level testbench and the four-state run watch only ``rst_link``, so no committed
   simulation check compares the copy with it. The kept-copies check of the synthesis holds

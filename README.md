@@ -13,8 +13,8 @@ back into the slot gains, interpolates to a real IF and drives a 16-bit LVDS DAC
 | `doc/interface.rst` | ports and registers as seen from outside |
 | `doc/design_review.rst` | review findings, fixes and the checks that cover them |
 | `doc/releases.rst` | what each release changed, named by commit, with its runs |
-| `model/`, `rtl/`, `tb/` | bit-exact Python model, SystemVerilog RTL (top `rtl/ifagg_top.sv`), testbenches |
-| `constraints/`, `flow/` | pin, bank and clock constraints, synthesis, place and route |
+| `model/`, `rtl/`, `tb/` | bit-exact Python model, SystemVerilog RTL (top `rtl/ifagg_top.sv`), testbenches and primitive models |
+| `constraints/`, `flow/` | constraints (`pins.lpf` from `scripts/pinplan.py`), synthesis, place and route |
 | `tests/` | CI check list, model tests, test cases and planted bugs |
 | `runs/` | records of the runs that decided something |
 
@@ -38,8 +38,7 @@ Release runs, made outside CI from a clean checkout:
 | `python3 tb/top/run_top.py <case>` | one case of `tests/cases/` (`--netlist` on the synthesized image) |
 | `make release` | seeds 1 to 4 side by side without a timing override, release rule in `build/release/summary.md` |
 | `make pnr` | seed 1 into `build/pnr-seed1/` (`flow/build.py pnr --seed N --timing-allow-fail` keeps a failing run) |
-| `python3 scripts/pnr_report.py <run>` | clocks, crossings, hold and utilization of a routed run |
-| `python3 scripts/timing_paths.py <run> --list <file>` | failing endpoints by clock and unit (`--early-hold` with the least delays) |
+| `scripts/pnr_report.py <run>`, `scripts/timing_paths.py <run> --list <file>` | clocks, crossings, hold and utilization of a routed run, failing endpoints by unit (`--early-hold` with the least delays) |
 | `make full`, `make top-long`, `make capture-full` | full-length cases at 48 and 52 slots, full-size automatic gain cases, a capture of 24,576 samples (30 minutes) |
 | `make coverage`, `make netlist`, `make fourstate` | line coverage into `runs/coverage.md`, the smoke case on the netlist, the four-state run (Top-level testbench) |
 | `make identity` | every case on the RTL of the 2.0 candidate (commit 9cc31ae) and of this tree, DAC outputs compared (Top-level testbench, Bit identity) |
@@ -50,8 +49,8 @@ Build stages rerun only when the content of their inputs changes.
 ## Field upgrade to 52 slots
 
 The upgrade enables slots 48 to 51, which the link frame has always carried. You load the
-upgrade bitstream, configure the image as before, and add the four slots with one commit,
-which you can make in mid-traffic.
+bitstream, configure the image as before, and add the four slots with one commit, which you can
+make in mid-traffic.
 
 1. Read ID (0x0000) and BUILD (0x0001). The upgrade image reads 0x1FA90001 and 52. An image of
    release 1 reads 48 and keeps the enables of slots 48 to 51 at 0 whatever you write.
@@ -102,7 +101,7 @@ Figures of release 2.1 (commit 2594f8d) hold for the arithmetic that release 2.3
 | RTL equals the model | @@TBD@@ passed, 2 known misses | `make test` at @@TBD@@ | @@TBD@@ |
 | Full-size runs | @@TBD@@ | `runs/full-length.md` | @@TBD@@ |
 | Output of the first release, slots 48 to 51 off | 2.1: 66 identical, 2 explained | `runs/identity.md`, 2.3 @@TBD@@ | @@TBD@@ |
-| Latency 2,300 ticks, to one tick after every reset | 2,300 | `latency_sweep`, `resets`, 2.3 @@TBD@@ | met to one tick |
+| Latency 2,300 ticks (4.68 us), to one tick after every reset | 2,300 | `latency_sweep`, `resets`, 2.3 @@TBD@@ | met to one tick |
 | Output at zero within 2 us (983 ticks) of a loss | 846 (lane), 528 (all), 276 (clock) | loss cases, 2.3 @@TBD@@ | open, row 19 |
 | No corrupt sample after a loss | none | loss cases | met |
 | Line coverage 90% | 2.1: 97.2% | `runs/coverage.md`, 2.3 @@TBD@@ | @@TBD@@ |
@@ -124,8 +123,8 @@ are described at length in Release history.
   268 us after the return, refusing shadow writes meanwhile (`top-agc-commit-loss-apply`,
   design review row 54). Release 2.3: the fix again, with a capture buffer floorplan box,
   @@TBD@@.
-- The timebase's read start window can fire up to about ten clk_ts cycles after an abort (17 of
-  84 aborts), because only `dp_start` is gated by the clk_dp state (`timebase-aborts`, Fixed
+- The timebase's read start window is still taken up to 28.7 ns after an abort (17 of 84
+  aborts), because only `dp_start` is gated by the clk_dp state (`timebase-aborts`, Fixed
   latency, Alignment). Release 2.3: read start gated from the clk_dp state through a new
   crossing, @@TBD@@.
 - A lane of random data passes CRC-4 and the next alignment word once in 256 frames. Loss then
@@ -165,13 +164,12 @@ are described at length in Release history.
 ### Missed targets
 
 - The clock margin is small. U39 seed 4 kept 0.22 ns on clk_dp and 0.17 ns on clk_link, and
-  U40, one LUT4 more for row 54, diverged on seed 1 and missed clk_dp on seed 2 through a capture
-  RAM's write enable (`runs/pnr-thirteenth.md`). Release 2.3 place and route: @@TBD@@.
+  U40, one LUT4 more for row 54, missed on seeds 1 and 2 (`runs/pnr-thirteenth.md`). Release 2.3 place and route: @@TBD@@.
 - The image is larger than the customer's estimates. In release 2.1 the filterbank takes 16,800
   LUTs against 14,700, each cancellation stage about 7,800 and each of the three halfband copies
   about 4,200 (Specification, RTL structure). Release 2.3: @@TBD@@.
-- The halfbands and the frame assembler were not made smaller, and spreading boxes failed run
-  U29 (`runs/pnr-eleventh.md`, `runs/ooc-filterbank.md`, row 23).
+- The halfbands and the frame assembler were not made smaller (`runs/pnr-eleventh.md`,
+  `runs/ooc-filterbank.md`, row 23).
 - The timebase alone missed clk_ts on seed 3, 329.38 MHz against 330 (`runs/ooc-timebase.md`).
   Release 2.3: @@TBD@@.
 
@@ -212,5 +210,5 @@ are described at length in Release history.
   with late delays (`timing_paths.py --early-hold` repeats it). It reports one path per clock
   pair, so the arming levels and the DAC edge clock stop are bound by the scripts (row 22).
 - All eight global nets are used, so the filterbank resets stay on the fabric.
-- Icarus warns in the frame assembler's loop, and Verilator saw a continuous assign differ
-  between a posedge and a negedge check, not traced.
+- Icarus warns in the frame assembler's loop, and Verilator saw an assign differ between a
+  posedge and a negedge check.
