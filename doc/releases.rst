@@ -354,9 +354,8 @@ What release 1.1 left open:
   the link runs from power-up therefore no longer aligns before the first commit. A LANE_DELAY
   write after a board reset still waits for the next restart of the link domain, because the
   link clock runs meanwhile (design review row 40, and Resets and clock-domain crossings, What
-  a reset of one domain does).
-  ``reset_control`` forces the supervisor's board reset input, so ``rst_n`` and the PLL lock
-  are not moved in mid-traffic.
+  a reset of one domain does). ``reset_control`` forces the supervisor's board reset input, so
+  ``rst_n`` and the PLL lock are not moved in mid-traffic.
 - A commit that switches before the first update of an alignment restarts the controller's run
   of that update when the run has begun (row 41). With 52 enabled slots the latest restart
   leaves 7,456 cycles for a run of about 7,150. The commit cases at the pins have 9 slots, and
@@ -372,15 +371,6 @@ What release 1.1 left open:
   register testbenches pass with both, and the read-back time in the interface counts the
   later select. The GAIN_MIN, GAIN_MAX and margin timing was not read again against the
   specification.
-- The coverage figures of commits 5d1fa98 (2,153 lines) and 30ef51b (1,603 lines) counted only
-  lines whose count had at most six digits, because the coverage script matched a six-digit
-  pattern while verilator_coverage writes a count of a million or more in full. The counts of
-  every instance and run are summed, so most clocked logic passes a million, and each run added
-  since 5d1fa98 (24 runs and 50 coverage files there, 49 runs and 79 files at 30ef51b) pushed
-  more lines out of the count. On the data of commit 9aa5d83 the old reading gives 1,513 of
-  1,620 lines (93.4%) and the fixed one 3,361 of 3,468 (96.9%), and each of the 1,848 lines
-  that the old reading dropped has a count of seven digits or more. The figure of 30ef51b was
-  not measured again with the fixed script.
 
 Release 1.0 (commit 30ef51b)
 ----------------------------
@@ -391,8 +381,18 @@ Release 1.0 met every clock with hold on the committed seed 1 (clk_dp 84.28 MHz)
 26, 36, 40 and 41, so its output differs from that of release 1.1 after a board reset and at a
 commit before the first gain update. In ``agc_commit_early_last`` the two differ on 65,891 ticks
 (row 50). It does not hold the loss toggle gate, so FRAMING_LOSSES reads xxxxxxxx in the
-four-state run of its RTL. Its coverage figure of 93.5% of 1,603 lines undercounted (see
-Release 1.1).
+four-state run of its RTL.
+
+Its coverage figure of 93.5% of 1,603 lines undercounted, and the script was fixed in commit
+a0f7c04 for release 1.1. The coverage figures of commits 5d1fa98 (2,153 lines) and 30ef51b
+(1,603 lines) counted only lines whose count had at most six digits, because the coverage script
+matched a six-digit pattern while verilator_coverage writes a count of a million or more in
+full. The counts of every instance and run are summed, so most clocked logic passes a million,
+and each run added since 5d1fa98 (24 runs and 50 coverage files there, 49 runs and 79 files at
+30ef51b) pushed more lines out of the count. On the data of commit 9aa5d83 the old reading gives
+1,513 of 1,620 lines (93.4%) and the fixed one 3,361 of 3,468 (96.9%), and each of the 1,848
+lines that the old reading dropped has a count of seven digits or more. The figure of 30ef51b
+was not measured again with the fixed script.
 
 What release 1.0 left open:
 
