@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Bit identity of the DAC output with the release 2.0 candidate"""
+"""Bit identity of the DAC output with release 2.1"""
 
 import argparse
 import hashlib
@@ -21,12 +21,10 @@ WORK = os.path.join(ROOT, "build", "identity")
 RUNNER = os.path.join(ROOT, "tb", "top", "run_top.py")
 CASES = os.path.join(ROOT, "tests", "cases")
 
-# The release is taken by its commit. Its name labels the runs and the worktree, and a tag of
-# that name, where a clone has one, must point at the commit.
-RELEASE_COMMIT = "9cc31aee7a7191bf8ce036e2f62d9e92d4acf036"
-RELEASE_NAME = "release-2.0-candidate"
+RELEASE_COMMIT = "2594f8d4444adc4644233f6be55b4fbd26b87c4e"
+RELEASE_TAG = RELEASE_COMMIT[:7]
 RELEASE_SLOTS = 52
-RELEASE_TREE = os.path.join(ROOT, "build", RELEASE_NAME)
+RELEASE_TREE = os.path.join(ROOT, "build", f"release-{RELEASE_TAG}")
 
 SLOT_CONFIG = 0x0100
 DUMP_LINE = re.compile(r"(-?\d+) ([0-9a-f]{4}) (\d+)")
@@ -74,14 +72,10 @@ def git(*args, cwd=ROOT):
 # release commit and worktree
 
 def release_commit():
-    """The release commit written above, checked against a tag of the release name if any."""
+    """The release commit, which a clone of this repository always holds."""
     if git("cat-file", "-e", RELEASE_COMMIT + "^{commit}").returncode != 0:
         raise SystemExit(f"FAIL: commit {RELEASE_COMMIT} is not in this clone")
-    tagged = git("rev-parse", "--verify", "-q", RELEASE_NAME + "^{commit}")
-    if tagged.returncode == 0 and tagged.stdout.strip() != RELEASE_COMMIT:
-        raise SystemExit(f"FAIL: tag {RELEASE_NAME} points at {tagged.stdout.strip()}, "
-                         f"not at {RELEASE_COMMIT}")
-    say(f"release: {RELEASE_NAME} at commit {RELEASE_COMMIT}")
+    say(f"release: commit {RELEASE_COMMIT}")
     return RELEASE_COMMIT
 
 
@@ -129,43 +123,25 @@ def planted_copy(rtl, folder):
 
 # cases
 
-# Cases that fail on this tree, listed as known misses, and are not compared.
-KNOWN_MISSES = {
-    "agc_commit_loss_apply": "a known miss of this tree (design review row 54)",
-}
+# Cases that fail on this tree, listed as known misses, and are not compared
+KNOWN_MISSES = {}
 
-# Cases in which the release 2.0 candidate is wrong against the model and this release is not.
-# Each must differ or stop early on the release side, with the release run failing its own
-# checks and this tree's run passing.
-MODE_SWITCH = ("a commit waiting for its block end switches inside a period when CONTROL selects "
-               "manual gain mode, and the 2.0 candidate stops on the slot map assertion "
-               "(design review row 52)")
+# Cases in which release 2.1 is wrong and this tree is not. Each must differ or stop early on
+# the release side, with the release run failing its own checks and this tree's run passing.
 KNOWN_DIFFERENCES = {
-    "agc_commit_mode_switch": MODE_SWITCH,
+    "agc_commit_loss_apply": ("a commit in automatic gain mode that has passed its block end "
+                              "waits through a whole loss in release 2.1 and switches in the "
+                              "outage here (design review row 54)"),
 }
 
 # Cases whose DAC output moves with a change of this release that both trees make correctly
-# against the model. Each must differ, with both runs passing their own checks.
-ACCEPTED_DIFFERENCES = {
-    "reset_control": ("the commit acknowledge waits for the filterbank's map load, about 6 clk_dp "
-                      "cycles later, so after a control reset the lanes start their hunt later and "
-                      "come into frame 7 frames later (design review row 61)"),
-}
+# against their own model. Each must differ, with both runs passing their own checks.
+ACCEPTED_DIFFERENCES = {}
 
-# Checks of the testbench that the release 2.0 candidate fails while its DAC output stays that
+# Checks that a release 2.1 run fails on this tree's testbench while its DAC output stays that
 # of this tree. A release run whose failed checks all match one of these counts as passing the
 # rest; any other failed check of the release side fails the comparison.
-RELEASE_CHECK_FAILURES = [
-    (re.compile(r"status\[3\] alarm as the interface says"),
-     "the alarm pin of the 2.0 candidate does not follow the interface (design review row 51)"),
-    (re.compile(r"ERROR register"),
-     "ERROR of the 2.0 candidate has no fault bits and no read-back time-out fix"),
-    (re.compile(r"SLOT_GAIN|SLOT_POWER|read-back"),
-     "a manual gain mode read of the 2.0 candidate can take 25 clk_dp cycles against 21"),
-    (re.compile(r"commit in the outage"),
-     "a commit of the 2.0 candidate that has passed its block end waits through a whole loss "
-     "(design review row 54)"),
-]
+RELEASE_CHECK_FAILURES = []
 
 
 def release_failures(log_path):
@@ -229,7 +205,7 @@ def select(names, tree):
             skipped.append((name, KNOWN_MISSES[name]))
         elif high:
             skipped.append((name, f"enables {'slots' if len(high) > 1 else 'slot'} "
-                                  f"{', '.join(str(s) for s in high)}, which {RELEASE_NAME} cannot "
+                                  f"{', '.join(str(s) for s in high)}, which {RELEASE_TAG} cannot "
                                   f"enable"))
         else:
             chosen.append((name, expected_seconds(case)))
@@ -239,21 +215,40 @@ def select(names, tree):
 
 # runs
 
-def run_case(name, side, rtl, build_slots, timeout):
-    """One run of run_top.py with a DAC dump; returns its outcome."""
-    outdir = os.path.join(run_top.BUILD, f"{name}-{side}")
+def own_testbench(name, tree):
+    """The release tree itself when it holds this case unchanged, so that its run is judged
+    against its own model and testbench; otherwise this tree."""
+    if tree is None:
+        return ROOT
+    ours = os.path.join(CASES, name)
+    theirs = os.path.join(tree, "tests", "cases", name)
+    if not os.path.isdir(theirs) or sorted(os.listdir(ours)) != sorted(os.listdir(theirs)):
+        return ROOT
+    for item in os.listdir(ours):
+        first, second = os.path.join(ours, item), os.path.join(theirs, item)
+        if not (os.path.isfile(first) and os.path.isfile(second)):
+            return ROOT
+        if open(first, "rb").read() != open(second, "rb").read():
+            return ROOT
+    return tree
+
+
+def run_case(name, side, rtl, build_slots, timeout, root=ROOT):
+    """One run of run_top.py of the tree at root with a DAC dump; returns its outcome."""
+    outdir = os.path.join(root, "build", "tbtop", f"{name}-{side}")
     dump = os.path.join(outdir, "dac.txt")
     if os.path.exists(dump):
         os.remove(dump)
     log_path = os.path.join(WORK, f"{name}-{side}.log")
-    command = [sys.executable, RUNNER, name, "--rtl", rtl, "--build", str(build_slots),
-               "--tag", side, "--dump-dac", "--timeout", str(timeout)]
-    say(f"[start] {name} {side}: rtl {os.path.relpath(rtl, ROOT)}, BUILD {build_slots}")
+    command = [sys.executable, os.path.join(root, "tb", "top", "run_top.py"), name, "--rtl", rtl,
+               "--build", str(build_slots), "--tag", side, "--dump-dac", "--timeout", str(timeout)]
+    bench = "its own testbench and model" if root != ROOT else "this tree's testbench and model"
+    say(f"[start] {name} {side}: rtl {os.path.relpath(rtl, ROOT)}, BUILD {build_slots}, {bench}")
     started = time.time()
     with open(log_path, "w") as handle:
         try:
             # run_top.py holds its own wall-clock limit; this one only catches a hang around it
-            result = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT,
+            result = subprocess.run(command, cwd=root, stdout=handle, stderr=subprocess.STDOUT,
                                     timeout=timeout + 3600)
             code = result.returncode
         except subprocess.TimeoutExpired:
@@ -271,7 +266,8 @@ def run_case(name, side, rtl, build_slots, timeout):
         summary = re.findall(r"^(\d+) passed, (\d+) failed$", text, re.M)
         verdict = f"FAIL ({summary[-1][1]} checks failed)" if summary else f"FAIL (exit {code})"
     say(f"[done] {name} {side}: {verdict}, {seconds:.0f} s, log {os.path.relpath(log_path, ROOT)}")
-    return {"verdict": verdict, "seconds": seconds, "dump": dump, "outdir": outdir, "log": log_path}
+    return {"verdict": verdict, "seconds": seconds, "dump": dump, "outdir": outdir, "log": log_path,
+            "own": root != ROOT}
 
 
 class DumpError(Exception):
@@ -380,12 +376,14 @@ def judge(name, runs, limit=1):
     return record
 
 
-def run_pairs(names, sides, jobs, timeout, limit=1):
-    """Run both sides of every case side by side and judge each case as its pair ends."""
+def run_pairs(names, sides, jobs, timeout, limit=1, tree=None):
+    """Run both sides of every case side by side and judge each case as its pair ends. The
+    release side runs on the release tree's own testbench wherever that holds the case."""
     records = {}
     with ThreadPoolExecutor(max_workers=jobs) as pool:
-        pairs = {name: [(side, pool.submit(run_case, name, side, rtl, slots, timeout))
-                        for side, rtl, slots in sides] for name in names}
+        pairs = {name: [(side, pool.submit(run_case, name, side, rtl, slots, timeout,
+                                           own_testbench(name, tree) if index == 0 else ROOT))
+                        for index, (side, rtl, slots) in enumerate(sides)] for name in names}
         owner = {future: name for name, pair in pairs.items() for _, future in pair}
         for future in as_completed(owner):
             name = owner[future]
@@ -406,7 +404,8 @@ def table(records, skipped, sides, commit, release):
         runs = dict(r["runs"])
         result = r["status"] if r["status"] == "identical" else f"{r['status']}: {r['reason']}"
         wall = max(runs[side_a]["seconds"], runs[side_b]["seconds"])
-        lines.append(f"| {r['case']} | {result} | {r['equal']} | {runs[side_a]['verdict']} | "
+        bench = "" if runs[side_a].get("own") else " (this tree's testbench)"
+        lines.append(f"| {r['case']} | {result} | {r['equal']} | {runs[side_a]['verdict']}{bench} | "
                      f"{runs[side_b]['verdict']} | {wall:.0f} |")
     for name, reason in skipped:
         lines.append(f"| {name} | not run: {reason} | | | | |")
@@ -483,14 +482,14 @@ def main():
     release_rtl = os.path.join(tree, "rtl")
     if args.plant_release:
         release_rtl = planted_copy(release_rtl, os.path.join(WORK, "release-planted", "rtl"))
-    sides = [(RELEASE_NAME, release_rtl, RELEASE_SLOTS), ("head", rtl, run_top.BUILD_SLOTS)]
+    sides = [(RELEASE_TAG, release_rtl, RELEASE_SLOTS), ("head", rtl, run_top.BUILD_SLOTS)]
     chosen, skipped = select(args.cases or top_level_cases(), tree)
     for name, reason in skipped:
         say(f"not run: {name}, {reason}")
     if not skipped:
         say("not run: none, every top-level case keeps slots 48 to 51 off")
     say(f"identity: {len(chosen)} cases, {args.jobs} runs at a time")
-    records = run_pairs(chosen, sides, args.jobs, args.timeout)
+    records = run_pairs(chosen, sides, args.jobs, args.timeout, tree=tree)
 
     for r in records:
         if r["case"] in KNOWN_DIFFERENCES:
@@ -498,10 +497,10 @@ def main():
             if (r["status"] in ("differing", "incomplete") and verdicts[0].startswith("FAIL")
                     and verdicts[1] == "pass"):
                 say(f"known difference: {r['case']}: {KNOWN_DIFFERENCES[r['case']]}; "
-                    f"{r['reason']}, {RELEASE_NAME} fails against the model and this tree passes")
+                    f"{r['reason']}, {RELEASE_TAG} fails against the model and this tree passes")
                 r["status"] = "known difference"
             else:
-                say(f"FAIL: {r['case']}: expected a difference with {RELEASE_NAME} failing and this "
+                say(f"FAIL: {r['case']}: expected a difference with {RELEASE_TAG} failing and this "
                     f"tree passing, got {r['status']} with runs {', '.join(verdicts)}")
                 r["reason"] = f"expected a known difference, got {r['status']}"
                 r["status"] = "differing"
@@ -510,7 +509,7 @@ def main():
     explained = 0
     for r in records:
         runs = dict(r["runs"])
-        run = runs[RELEASE_NAME]
+        run = runs[RELEASE_TAG]
         if r["status"] not in ("identical", "differing") or not run["verdict"].startswith("FAIL ("):
             continue
         if r["status"] == "differing" and r["case"] not in ACCEPTED_DIFFERENCES:
@@ -522,10 +521,10 @@ def main():
             run["verdict"] = f"pass but for fixed faults ({len(failed)} checks)"
             run["explained"] = True
             explained += 1
-            say(f"fixed faults: {r['case']}: {RELEASE_NAME} fails only {len(failed)} checks of "
+            say(f"fixed faults: {r['case']}: {RELEASE_TAG} fails only {len(failed)} checks of "
                 f"faults fixed here: {'; '.join(reasons)}")
         else:
-            say(f"FAIL: {r['case']}: {RELEASE_NAME} fails checks that no fixed fault explains: "
+            say(f"FAIL: {r['case']}: {RELEASE_TAG} fails checks that no fixed fault explains: "
                 f"{'; '.join(unexplained[:3])}")
 
     for r in records:
@@ -554,14 +553,14 @@ def main():
                              "incomplete")}
     failed_runs = sum(1 for r in records for side, run in r["runs"]
                       if run["verdict"] != "pass" and not run.get("explained")
-                      and not (r["status"] == "known difference" and side == RELEASE_NAME))
+                      and not (r["status"] == "known difference" and side == RELEASE_TAG))
     for r in records:
         if r["status"] not in ("identical", "known difference", "accepted difference"):
             say(f"FAIL: {r['case']}: {r['status']}, {r['reason']}")
     required = sum(1 for r in records if r["status"] == "known difference")
     say(f"runs: {2 * len(records) - failed_runs - required - explained} of {2 * len(records)} "
-        f"passed their own checks, {explained} {RELEASE_NAME} runs failed only checks of faults "
-        f"fixed here, and {required} {RELEASE_NAME} runs of known differences failed as required")
+        f"passed their own checks, {explained} {RELEASE_TAG} runs failed only checks of faults "
+        f"fixed here, and {required} {RELEASE_TAG} runs of known differences failed as required")
     say(f"identity: {counts['identical']} identical, {counts['known difference']} known "
         f"differences, {counts['accepted difference']} accepted differences, "
         f"{counts['differing']} differing, {counts['incomplete']} incomplete, "
