@@ -53,7 +53,7 @@ top-long:
 capture-full:
 	$(PYTHON) tb/top/run_top.py capture_full --timeout 7200
 
-# DAC output of every top-level case against the 2.0 candidate (commit 9cc31ae), outside CI
+# DAC output of every top-level case against release 2.1 (commit 2594f8d), outside CI
 IDENTITY_JOBS ?= 4
 
 .PHONY: identity

@@ -45,7 +45,16 @@ Release 2.3
 Release 2.3 goes back to the arithmetic of release 2.1. Both cancellation stages detect with
 the output halfband ``hb`` again, with ``T1`` at 31000 and ``T2`` at 32000 and stages of 60
 clk_dp cycles, so ``LATENCY_MIN`` is 1,936 ticks and the ramp hold after a manual commit 343
-cycles. The release also fixes the open faults of the image. That work is in progress:
+cycles. Design review rows 62 to 67, which read the interpolator, are closed by its withdrawal,
+and ``detector-margin-cases`` left CI with it. ``make runs`` on commit e18651f gives the model
+figures of release 2.1: no full-scale sample in 1.22e8 at 48 and 52 slots (bound 2.45e-8), a
+largest cancellation error of 0.83% and 0.74%, settling in 0.933 ms with 0 of 3,504 and 3,796
+steady updates off, the hot carrier with 0 clipped and other slots at most 0.77% and 0.75%, and a
+mirror rejection of 75.4 dB. ``make identity`` now compares the DAC output with release 2.1
+(commit 2594f8d) instead of the 2.0 candidate (Top-level testbench, Bit identity with release
+2.1).
+
+The release also fixes the open faults of the image. That work is in progress:
 
 - the fix of design review row 54 lands again, with a floorplan box for the capture buffer,
   whose write enable limited seed 2 of run U40 (@@TBD@@)

@@ -41,7 +41,7 @@ Release runs, made outside CI from a clean checkout:
 | `scripts/pnr_report.py <run>`, `scripts/timing_paths.py <run> --list <file>` | clocks, crossings, hold and utilization of a routed run, failing endpoints by unit (`--early-hold` with the least delays) |
 | `make full`, `make top-long`, `make capture-full` | full-length cases at 48 and 52 slots, full-size automatic gain cases, a capture of 24,576 samples (30 minutes) |
 | `make coverage`, `make netlist`, `make fourstate` | line coverage into `runs/coverage.md`, the smoke case on the netlist, the four-state run (Top-level testbench) |
-| `make identity` | every case on the RTL of the 2.0 candidate (commit 9cc31ae) and of this tree, DAC outputs compared (Top-level testbench, Bit identity) |
+| `make identity` | every case on the RTL of release 2.1 (commit 2594f8d) and of this tree, DAC outputs compared (Top-level testbench, Bit identity with release 2.1) |
 | `make runs` | the model target runs at 48 and 52 slots |
 
 Build stages rerun only when the content of their inputs changes.
@@ -89,18 +89,19 @@ limit (the limits lie in the output chain's ramp, the gain controller's fetch, t
 flag and stage 2's allocation), and its threshold margin failed in three worked cases (design
 review rows 62 to 64). The detector study and run U41 stay in `runs/` as its record.
 
-Figures of release 2.1 (commit 2594f8d) hold for the arithmetic that release 2.3 takes back.
+The model runs of release 2.3 (commit e18651f) give the figures of release 2.1 (commit 2594f8d),
+whose other figures hold until release 2.3 is run.
 
 | Target | Figure | Run or commit | Status |
 |---|---|---|---|
-| Clipping below 1e-6 (model, 48 and 52 slots) | 0 in 1.22e8, bound 2.5e-8 | `runs/clipping-52.md`, 2.3 @@TBD@@ | met |
-| Cancellation error at most 3% (model) | 0.83% (48), 0.74% (52) | `runs/model-cancellation-error.md` at 2594f8d, 2.3 @@TBD@@ | met |
-| Settling within 0.5 dB in 1 ms (model) | 0.933 ms, no steady backoff | `runs/model-gain-settling.md` | met |
-| Hot carrier, others at most 3% (model) | 0.77%, 0 clipped | `runs/model-hot-carrier.md` | met |
-| Mirror rejection 70.5 dB (derived) | 75.4 dB | `runs/model-mirror-rejection.md` | met |
+| Clipping below 1e-6 (model, 48 and 52 slots) | 0 in 1.22e8, bound 2.5e-8 | `runs/model-clipping.md`, e18651f | met |
+| Cancellation error at most 3% (model) | 0.83% (48), 0.74% (52) | `runs/model-cancellation-error.md`, e18651f | met |
+| Settling within 0.5 dB in 1 ms (model) | 0.933 ms, no steady backoff | `runs/model-gain-settling.md`, e18651f | met |
+| Hot carrier, others at most 3% (model) | 0.77% (48), 0.75% (52), 0 clipped | `runs/model-hot-carrier.md`, e18651f | met |
+| Mirror rejection 70.5 dB (derived) | 75.4 dB | `runs/model-mirror-rejection.md`, e18651f | met |
 | RTL equals the model | @@TBD@@ passed, 2 known misses | `make test` at @@TBD@@ | @@TBD@@ |
 | Full-size runs | @@TBD@@ | `runs/full-length.md` | @@TBD@@ |
-| Output of the first release, slots 48 to 51 off | 2.1: 66 identical, 2 explained | `runs/identity.md`, 2.3 @@TBD@@ | @@TBD@@ |
+| Output of the first release, slots 48 to 51 off | 2.1: 66 identical, 2 explained | `runs/identity.md`, 2.3 against 2594f8d @@TBD@@ | @@TBD@@ |
 | Latency 2,300 ticks (4.68 us), to one tick after every reset | 2,300 | `latency_sweep`, `resets`, 2.3 @@TBD@@ | met to one tick |
 | Output at zero within 2 us (983 ticks) of a loss | 846 (lane), 528 (all), 276 (clock) | loss cases, 2.3 @@TBD@@ | open, row 19 |
 | No corrupt sample after a loss | none | loss cases | met |
@@ -187,8 +188,8 @@ are described at length in Release history.
 - No case resets in automatic gain mode, holds a reset across the link's return, or resets the
   datapath in a loss. The link testbench resets only at its start. Release 2.3: link
   testbench resets, @@TBD@@.
-- `make identity` compares DAC pins in RTL simulation only and forgives candidate failures by
-  their text (`runs/identity.md`).
+- `make identity` compares DAC pins in RTL simulation only and forgives release-side failures
+  by their text (`runs/identity.md`).
 - Statistics are compared in single-alignment cases only, and the clip counters' saturation,
   the capture's clip trigger and a second arm in unit benches only. No case reaches the
   polyphase saturation. Release 2.3: a saturation case, @@TBD@@.
