@@ -166,9 +166,9 @@ are described at length in Release history.
 
 - The clock margin is small. U39 seed 4 kept 0.22 ns on clk_dp and 0.17 ns on clk_link, and
   U40, one LUT4 more for row 54, missed on seeds 1 and 2 (`runs/pnr-thirteenth.md`). Release 2.3 place and route: @@TBD@@.
-- The image is larger than the customer's estimates. In release 2.1 the filterbank takes 16,800
-  LUTs against 14,700, each cancellation stage about 7,800 and each of the three halfband copies
-  about 4,200 (Specification, RTL structure). Release 2.3: @@TBD@@.
+- The image is larger than the customer's estimates. The filterbank takes 16,800 LUTs against
+  14,700, each cancellation stage about 7,800 and each of the three halfband copies about 4,200
+  (`runs/ooc-filterbank.md`, `runs/pnr-eleventh.md`). Release 2.3: @@TBD@@.
 - The halfbands and the frame assembler were not made smaller (`runs/pnr-eleventh.md`,
   `runs/ooc-filterbank.md`, row 23).
 - The timebase alone missed clk_ts on seed 3, 329.38 MHz against 330 (`runs/ooc-timebase.md`).
