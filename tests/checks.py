@@ -167,6 +167,30 @@ CHECKS = [
      "known_miss": "a commit in automatic gain mode that has passed its block end waits through a "
                    "whole loss in WAIT_APPLY and switches 268 us after the next alignment, instead "
                    "of in the outage (design review row 54)"},
+    {"name": "top-abort-after-dp-start", "command": "python3 tb/top/run_top.py abort_after_dp_start",
+     "timeout": 900,
+     "known_miss": "the read start window of the timebase is taken after a datapath reset has "
+                   "aborted the alignment after the dp_start hand-over, because only the dp_start "
+                   "window is gated by the clk_dp state"},
+    {"name": "top-lane-random-chance-pass",
+     "command": "python3 tb/top/run_top.py lane_random_chance_pass", "timeout": 900,
+     "known_miss": "a lane of random data whose first frame passes its CRC-4 and the next "
+                   "alignment word is declared lost a frame late, so the output reaches zero "
+                   "1,164 ticks after the first random bit against the budget of 983"},
+    {"name": "top-seq-error-rearm", "command": "python3 tb/top/run_top.py seq_error_rearm",
+     "timeout": 900,
+     "known_miss": "the slot gain's word order flag is held until a datapath reset, so after the "
+                   "host clears ERROR[6] a second slot FIFO underflow does not set it again"},
+    {"name": "top-fifo-overflow-error", "command": "python3 tb/top/run_top.py fifo_overflow_error",
+     "timeout": 900,
+     "known_miss": "a slot FIFO write overflow sets no ERROR bit (ERROR[7] does not exist yet)"},
+    {"name": "top-alarm-first-rampup-loss",
+     "command": "python3 tb/top/run_top.py alarm_first_rampup_loss", "timeout": 900,
+     "known_miss": "the alarm pin counts a ramp-down only after the output has once been at "
+                   "full scale, so a loss during the first ramp-up after the board reset leaves "
+                   "status[3] low"},
+    {"name": "top-midperiod-start", "command": "python3 tb/top/run_top.py midperiod_start",
+     "timeout": 900},
     {"name": "timebase-aborts", "command": "python3 tb/out/run.py --aborts", "timeout": 300,
      "known_miss": "the read start window of the timebase is still taken up to 28.7 ns after "
                    "the clk_dp state has left SCHEDULE on a dropped request or a datapath reset, "

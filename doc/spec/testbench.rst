@@ -188,6 +188,33 @@ settings below, which a case can override under the ``testbench`` key of its ``c
      - none
      - Slots that the mid-traffic commit enables and whose manual gain from that commit is
        written with the first configuration already (see Commit map timing)
+   * - ``drift_restart_frames``
+     - none
+     - Frame from which ``drift_ppm`` acts again after the first slot FIFO fault, until a
+       second fault of the same kind (see Drift beyond 2D)
+   * - ``error_reads``
+     - none
+     - ERROR reads in mid-traffic, each with ``frame``, ``bit`` and the bits that must read
+       ``set`` and ``clear``
+   * - ``error_end``
+     - none
+     - Bits of ERROR that must read ``set`` and ``clear`` at the end of the run
+   * - ``alarm_from_ramp_up``
+     - false
+     - Judge the alarm after a ramp-down once the output has started its first ramp-up, not
+       only once ``status[2]`` has risen (see Status pins)
+   * - ``align_frames``
+     - from the model
+     - Range of alignment frames that every segment's reference holds, within frames 0 to 5,
+       for a case whose ramp-up runs into the first live sample
+   * - ``abort_check``
+     - false
+     - Fail a read start that follows an abort of the alignment (see Aborted alignments)
+   * - ``word_order_probe``
+     - false
+     - Note every word out of order at the slot gain and filterbank inputs (see Word order)
+
+``realign_frames`` can also hold a list of such ranges, one for each realignment.
 
 With the defaults the link swings by about ``2D`` (100 ns) after an alignment at ``+D`` in a case
 of 50 frames, which the slot FIFO must absorb. The wander is far faster than a real one so that a
@@ -360,7 +387,9 @@ the read that sets ERROR[2].
      - 1
 
 A ramp-down counts only when ``status[2]`` rose before it, because the interface raises the
-alarm only after the link had been running. The check also fails when ``status[2]`` never rises
+alarm only after the link had been running. With ``alarm_from_ramp_up`` set it also counts once
+the first non-zero DAC sample has reached the pins, which is the earliest sign of the first
+ramp-up that the pins give. The check also fails when ``status[2]`` never rises
 or when the pins were watched for less than 5 us after the ramp-down at the end of the stream.
 The testbench waits for that time before it evaluates the pins. A domain reset leaves every pin
 free from its RESET write until the output is active again, and a control reset also frees
@@ -370,7 +399,7 @@ windows that held.
 
 The alarm window expects the pin high while ERROR[2] is set by a read-back time-out, while the
 drift alarm is raised, and from the first slot FIFO underflow, which sets ERROR[4], until the
-host clears that bit. ERROR[5] and ERROR[6] have no probe in the testbench, so a case that sets
+host clears that bit, and again from the first underflow after that write. ERROR[5] and ERROR[6] have no probe in the testbench, so a case that sets
 them without an underflow fails the window. On the release 2.0 candidate, whose alarm follows
 the drift alarm and the datapath's error flags only (design review row 51), every top-level
 case fails the check, at the latest after the end of the stream.
@@ -623,6 +652,12 @@ after it follow a link reset: ``envelope`` for 983 ticks, ``zero`` until the rea
    * - Framing losses
      - FRAMING_LOSSES reads 1
 
+With ``drift_restart_frames`` the offset acts again from that frame, after the realignment, and
+stops at the next fault of the planned kind. The windows of the first fault then end at the
+second, which has windows of its own, the second fault must come at a link delay of 2D or
+more against the realignment with a second rise of the drift alarm, and FRAMING_LOSSES must
+read 2. The drift alarm is not required to be clear at the end.
+
 The offset of 1% or more is far larger than a real one, so that a short run reaches the limits
 of the FIFO. The clock monitor checks the rate only when the clock returns, so it does not see
 the offset.
@@ -652,6 +687,35 @@ and the overflow comes when the 512 words of the FIFO are full.
      - 46 ns
      - 200 ticks
      - 2,300 and 2,300
+
+Aborted alignments
+------------------
+
+With ``abort_check`` set, the testbench watches the clk_dp state of the timebase. An abort is
+the clk_dp edge at which the state reads ``IDLE`` after ``SCHEDULE``, ``ALIGNED`` or
+``RESTART``, and the testbench prints how long after the ``dp_start`` hand-over it came. A rise
+of the timebase's ``rd_start`` after that edge and before the state next enters ``SCHEDULE``
+fails the check, and a rise at the abort edge itself is counted apart and not judged, as in
+``tb_timebase``. The case must also abort at least one alignment after its hand-over. An
+alignment that was aborted before any read start of its own has no output, so its latency is
+not measured. The stand-in image and the netlist have no such probe, and there the check
+fails.
+
+``abort_after_dp_start`` holds the datapath in reset through RESET from frame 4, bit 112.
+The reset takes hold 2,259 ns after the ``dp_start`` hand-over of the first alignment, and the
+read start window fires 12.3 ns after that abort. The case fixes ``link_phase_ps``, because the
+phase that the case name gives would move the abort against the window. Bits 110 and 114 gave
+the same abort edge, and bit 118 put the abort 12 ns after the read start.
+
+Word order
+----------
+
+With ``word_order_probe`` set, the testbench follows the word numbers at the slot gain input
+and at the filterbank input, from each datapath start, and notes every word that breaks the
+order and the rise of the slot gain's word order flag. It prints where the breaks at the
+filterbank input fall against the last slot FIFO fault and the tick from which the pins are
+at zero after it, and it fails when no period reaches the filterbank in mid-period, because
+the case then does not exercise what it is for.
 
 Link divider phase
 ------------------
@@ -1016,6 +1080,29 @@ Cases
        requested at frame 428, after the ramp has opened, that changes only the bin of
        disabled slot 40. Its builder ends at frame 568, so it waits for the block end 3,072
        when the link is lost (see Commit through a loss)
+   * - ``abort_after_dp_start``
+     - A datapath reset that aborts the first alignment after its ``dp_start`` hand-over and
+       just before its read start window. No read start may follow the abort, the output
+       must match the model and the next alignment must give the target latency (see
+       Aborted alignments)
+   * - ``lane_random_chance_pass``
+     - Lane 7 sends random data from bit 4 of frame 20. The seed, found by
+       ``scripts/chance_pass_case.py``, makes frame 20 pass its CRC-4 and the next alignment
+       word, so the model declares the loss 960 ticks after the first random bit. The output
+       must be at zero within 983 ticks of that bit, and the run prints the tick from which it
+       stays zero
+   * - ``seq_error_rearm``
+     - As ``drift_underflow``, with the host clearing ERROR[4] and ERROR[6] after the
+       realignment, an ERROR read that finds both clear, and the drift restarted at frame 215
+       until a second underflow, after which both bits must read 1
+   * - ``fifo_overflow_error``
+     - As ``drift_overflow``, with ERROR[7] (slot FIFO write overflow) required at the end
+   * - ``alarm_first_rampup_loss``
+     - RAMP_STEP 8, so the first ramp-up takes 8,192 ticks, and every lane lost from frame 24
+       while it runs, link back at frame 44. The alarm must be high after the ramp-down
+       (``alarm_from_ramp_up``), and both segments hold their references on frames 0 to 5
+   * - ``midperiod_start``
+     - As ``drift_underflow`` with the word order probe (see Word order)
 
 The full-size versions run outside CI with ``make top-long``: ``agc_auto_long``,
 ``agc_step_long``, ``agc_hot_long``, ``agc_loss_long`` and ``agc_commit_long`` use 48 slots and

@@ -24,6 +24,8 @@ module link_driver #(
   int  hold_ticks = 0;
   longint drift_start_ticks = 0;
   longint drift_stop_ticks = -1;
+  longint restart_drift_ticks = -1;
+  longint restart_stop_ticks = -1;
   real lane_skew_ps [LANES];
   real restart_shift_ps = 0.0;
   longint restart_tick = -1;
@@ -50,17 +52,26 @@ module link_driver #(
 
   // Phase of the link against the local clocks at time t. Until hold_ticks after tick 0 the
   // phase is held at its value there, so that the alignment happens at a chosen point. The
-  // frequency offset acts from drift_start_ticks to drift_stop_ticks (-1 for no end).
-  function automatic real wander(input real t);
-    real at, hold_end, drift_from, drift_to;
-    hold_end = origin_ps + hold_ticks * TICK_PS;
-    at = t < hold_end ? hold_end : t;
-    drift_from = origin_ps + drift_start_ticks * TICK_PS;
-    drift_to = drift_stop_ticks < 0 ? at : origin_ps + drift_stop_ticks * TICK_PS;
+  // frequency offset acts from drift_start_ticks to drift_stop_ticks (-1 for no end), and
+  // again from restart_drift_ticks to restart_stop_ticks if the plan restarts it.
+  function automatic real drift_span(input real at, input longint from_tick, input longint to_tick);
+    real drift_from, drift_to;
+    drift_from = origin_ps + from_tick * TICK_PS;
+    drift_to = to_tick < 0 ? at : origin_ps + to_tick * TICK_PS;
     if (drift_to > at) drift_to = at;
     if (drift_to < drift_from) drift_to = drift_from;
+    return drift_to - drift_from;
+  endfunction
+
+  function automatic real wander(input real t);
+    real at, hold_end, drifting;
+    hold_end = origin_ps + hold_ticks * TICK_PS;
+    at = t < hold_end ? hold_end : t;
+    drifting = drift_span(at, drift_start_ticks, drift_stop_ticks);
+    if (restart_drift_ticks >= 0)
+      drifting += drift_span(at, restart_drift_ticks, restart_stop_ticks);
     return wander_amplitude_ps * $sin(TWO_PI * (at - origin_ps) / wander_period_ps + wander_phase)
-           + drift_ppm * 1.0e-6 * (drift_to - drift_from);
+           + drift_ppm * 1.0e-6 * drifting;
   endfunction
 
   // time without the wander of the link tick that is at the pins at time t

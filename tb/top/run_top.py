@@ -70,6 +70,13 @@ TB_DEFAULTS = {
     "gains_before_commit": [],
     "reads": [],
     "commit_in_outage": False,
+    "drift_restart_frames": None,
+    "error_reads": [],
+    "error_end": None,
+    "alarm_from_ramp_up": False,
+    "abort_check": False,
+    "word_order_probe": False,
+    "align_frames": None,
 }
 
 FIFO_FAULTS = ("underflow", "overflow")
@@ -366,6 +373,10 @@ def write_plan(outdir, meta, config, settings, case_folder, link_path, link_cycl
                      f"{-1 if stop is None else FRAME_TICKS * int(stop)}")
     if settings["fifo_fault"] is not None:
         lines.append(f"fifo_fault {settings['fifo_fault']}")
+    if settings["drift_restart_frames"] is not None:
+        if settings["fifo_fault"] is None:
+            raise SystemExit("drift_restart_frames needs a fifo_fault")
+        lines.append(f"drift_restart {FRAME_TICKS * int(settings['drift_restart_frames'])}")
     if settings["divider_phase"] is not None:
         lines.append(f"divider_phase {int(settings['divider_phase'])}")
     for lane, skew in enumerate(settings["lane_skew_ps"]):
@@ -377,6 +388,13 @@ def write_plan(outdir, meta, config, settings, case_folder, link_path, link_cycl
 
     for segment in meta["segments"]:
         low, high = segment["align_frames"]
+
+        # The phase file of an alignment on frames 0 to 5 is computed from that very frame, so
+        # it holds there even when the ramp-up runs into the first live sample.
+        if settings["align_frames"] is not None:
+            low, high = (int(v) for v in settings["align_frames"])
+            if not 0 <= low <= high <= 5:
+                raise SystemExit("align_frames must lie within frames 0 to 5")
         lines.append(f"segment {segment['index']} {segment['first_bit_tick']} "
                      f"{segment['dac0_pin_tick']} {segment['dac_samples']} {low} {high}")
         for phase in range(6):
@@ -402,8 +420,11 @@ def write_plan(outdir, meta, config, settings, case_folder, link_path, link_cycl
     # realignments after a slot FIFO fault, at frames that the drift settings decide
     if settings["realign_frames"] is not None:
         total = meta["segments"][0]["frames"]
-        low, high = (int(v) for v in settings["realign_frames"])
-        frames += [(0, frame, total + 16) for frame in range(low, min(high + 1, total))]
+        ranges = settings["realign_frames"]
+        if not isinstance(ranges[0], list):
+            ranges = [ranges]
+        for low, high in ranges:
+            frames += [(0, frame, total + 16) for frame in range(int(low), min(int(high) + 1, total))]
     if frames:
         log(f"  realignment references for {len(frames)} frames")
         references = realign_references(case_folder, outdir, frames)
@@ -436,6 +457,24 @@ def write_plan(outdir, meta, config, settings, case_folder, link_path, link_cycl
             lines.append(f"mode_write {at_tick} {address:04x} {data:08x} {int(manual_period)}")
         else:
             lines.append(f"write {at_tick} {address:04x} {data:08x}")
+
+    for item in settings["error_reads"]:
+        unknown = set(item) - {"frame", "bit", "set", "clear"}
+        if unknown:
+            raise SystemExit(f"unknown error read keys: {', '.join(sorted(unknown))}")
+        at_tick = meta["segments"][0]["first_bit_tick"] + FRAME_TICKS * int(item["frame"]) + \
+            int(item.get("bit", 0))
+        lines.append(f"error_read {at_tick} {bit_mask(item.get('set', [])):08x} "
+                     f"{bit_mask(item.get('clear', [])):08x}")
+    if settings["error_end"] is not None:
+        item = settings["error_end"]
+        lines.append(f"error_end {bit_mask(item.get('set', [])):08x} {bit_mask(item.get('clear', [])):08x}")
+    if settings["alarm_from_ramp_up"]:
+        lines.append("alarm_from_ramp_up 1")
+    if settings["abort_check"]:
+        lines.append("abort_check 1")
+    if settings["word_order_probe"]:
+        lines.append("word_order_probe 1")
 
     for item in settings["reads"]:
         unknown = set(item) - {"frame", "bit", "slot", "count"}
@@ -470,6 +509,13 @@ def write_plan(outdir, meta, config, settings, case_folder, link_path, link_cycl
     with open(os.path.join(outdir, "lane_errors.txt"), "w") as handle:
         handle.write(" ".join(str(v) for v in lane_errors(meta, settings)) + "\n")
     return path, len(spi_lines)
+
+
+def bit_mask(bits):
+    mask = 0
+    for bit in bits:
+        mask |= 1 << int(bit)
+    return mask
 
 
 def lane_errors(meta, settings):

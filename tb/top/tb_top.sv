@@ -149,6 +149,12 @@ module tb_top;
   plan_write_t plan_writes [$];
 
   typedef struct {
+    longint      at_tick;
+    logic [31:0] set_mask;
+    logic [31:0] clear_mask;
+  } error_read_t;
+
+  typedef struct {
     longint at_tick;
     int     address;
     int     count;
@@ -270,6 +276,19 @@ module tb_top;
           u_link.runt = on != 0;
         end
         "drift_window": code = $fscanf(fd, "%d %d", u_link.drift_start_ticks, u_link.drift_stop_ticks);
+        "drift_restart": code = $fscanf(fd, "%d", u_link.restart_drift_ticks);
+        "error_read": begin
+          error_read_t item;
+          code = $fscanf(fd, "%d %h %h", item.at_tick, item.set_mask, item.clear_mask);
+          error_reads.push_back(item);
+        end
+        "error_end": begin
+          code = $fscanf(fd, "%h %h", error_end_set, error_end_clear);
+          error_end_planned = 1'b1;
+        end
+        "alarm_from_ramp_up": code = $fscanf(fd, "%d", alarm_from_ramp_up);
+        "abort_check": code = $fscanf(fd, "%d", abort_check);
+        "word_order_probe": code = $fscanf(fd, "%d", word_order_probe);
         "fifo_fault": code = $fscanf(fd, "%s", fifo_fault_expected);
         "divider_phase": code = $fscanf(fd, "%d", divider_phase_expected);
         "write": begin
@@ -442,6 +461,7 @@ module tb_top;
   int  closed_nonzero = 0;
   int  duplicates = 0;
   int  nonzero = 0;
+  real first_live_ps = -1.0;
   int  pre_link_nonzero = 0;
 
   initial begin
@@ -478,6 +498,7 @@ module tb_top;
       dump_sample(tick, value);
       current = alignments.size() - 1;
       if (value != 0) nonzero++;
+      if (value != 0 && link_started && first_live_ps < 0.0) first_live_ps = edge_time;
       if (pins_closed) begin
         if (value != 0) closed_nonzero++;
       end else if (!link_started || tick < 0) begin
@@ -595,9 +616,13 @@ module tb_top;
   // underflow fails the alarm check.
   real underflow_ps = -1.0;
   real underflow_clear_ps = -1.0;
+  real underflow_again_ps = -1.0;
 
   always @(posedge u_dut.clk_dp)
-    if (u_dut.fifo_rd_underflow === 1'b1 && underflow_ps < 0.0) underflow_ps = $realtime;
+    if (u_dut.fifo_rd_underflow === 1'b1) begin
+      if (underflow_ps < 0.0) underflow_ps = $realtime;
+      else if (underflow_clear_ps > underflow_ps && underflow_again_ps < 0.0) underflow_again_ps = $realtime;
+    end
 
   task automatic write_register(input logic [14:0] address, input logic [31:0] data);
     u_host.write(address, data);
@@ -1304,6 +1329,208 @@ module tb_top;
   end
 
   // ---------------------------------------------------------------------------
+  // ERROR reads in mid-traffic and at the end, each with the bits that must be set and clear
+
+  error_read_t error_reads [$];
+  bit          error_end_planned = 1'b0;
+  logic [31:0] error_end_set = '0;
+  logic [31:0] error_end_clear = '0;
+  int          alarm_from_ramp_up = 0;
+
+  initial begin
+    logic [31:0] value;
+    wait (link_started);
+    foreach (error_reads[index]) begin
+      if (u_link.tick_time(error_reads[index].at_tick) > $realtime)
+        #(u_link.tick_time(error_reads[index].at_tick) - $realtime);
+      claim_spi();
+      read_register(15'h0010, value);
+      release_spi();
+      note($sformatf("host reads ERROR 0x%0h", value));
+      check((value & error_reads[index].set_mask) == error_reads[index].set_mask
+            && (value & error_reads[index].clear_mask) == 0,
+            $sformatf("ERROR reads 0x%0h at tick %0d: bits 0x%0h must be set and bits 0x%0h clear", value,
+                      error_reads[index].at_tick, error_reads[index].set_mask,
+                      error_reads[index].clear_mask));
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // start windows after an abort of the alignment
+  // The alignment is aborted at the clk_dp edge at which the timebase state reads IDLE after
+  // SCHEDULE, ALIGNED or RESTART. No read start may follow that edge before the state next
+  // enters SCHEDULE. A read start taken at that edge itself is counted apart and not judged,
+  // as in the timebase testbench.
+
+  int  abort_check = 0;
+  int  aborts = 0;
+  int  aborts_after_start = 0;
+  int  read_starts_late = 0;
+  int  read_starts_at_edge = 0;
+  real abort_ps = -1.0;
+  real abort_times [$];
+  real read_start_times [$];
+  real schedule_ps = -1.0;
+  real dp_handover_ps = -1.0;
+  int  state_before = 0;
+
+  // the stand-in image and the netlist have no timebase state to probe
+`ifdef RESET_MONITOR
+  always @(`DUT_TIMEBASE.state) begin
+    int now;
+    now = int'(`DUT_TIMEBASE.state);
+    if (now == 3) schedule_ps = $realtime;
+    if (now == 0 && state_before >= 3) begin
+      abort_ps = $realtime;
+      abort_times.push_back($realtime);
+      aborts++;
+      if (dp_handover_ps > schedule_ps) aborts_after_start++;
+      if (abort_check)
+        note($sformatf("alignment aborted, state %0d to IDLE, %s", state_before,
+                       dp_handover_ps > schedule_ps
+                       ? $sformatf("%.1f ns after the dp_start hand-over", ($realtime - dp_handover_ps) / 1000.0)
+                       : "before the dp_start hand-over"));
+    end
+    state_before = now;
+  end
+
+  always @(posedge `DUT_TIMEBASE.dp_start_early) dp_handover_ps = $realtime;
+
+  always @(posedge `DUT_TIMEBASE.rd_start) begin
+    read_start_times.push_back($realtime);
+    if (abort_check)
+      note(abort_ps >= 0.0 ? $sformatf("DAC read start, %.1f ns after the last abort", ($realtime - abort_ps) / 1000.0)
+                           : "DAC read start");
+  end
+
+  always @(posedge `DUT_TIMEBASE.rd_start)
+    if (abort_ps >= 0.0 && abort_ps > schedule_ps) begin
+      if ($realtime > abort_ps) begin
+        read_starts_late++;
+        if (abort_check) note($sformatf("read start taken %.1f ns after the abort", ($realtime - abort_ps) / 1000.0));
+      end else begin
+        read_starts_at_edge++;
+      end
+    end
+`endif
+
+  // An alignment of a case with the abort check that was aborted before any read start of its
+  // own has no output to measure.
+  function automatic bit aborted_before_read(input int alignment);
+    real from, to, abort_at;
+    if (!abort_check) return 1'b0;
+    from = alignments[alignment].time_ps;
+    to = alignment + 1 < alignments.size() ? alignments[alignment + 1].time_ps : $realtime;
+    abort_at = -1.0;
+    foreach (abort_times[index])
+      if (abort_at < 0.0 && abort_times[index] > from && abort_times[index] < to) abort_at = abort_times[index];
+    if (abort_at < 0.0) return 1'b0;
+    foreach (read_start_times[index])
+      if (read_start_times[index] > from && read_start_times[index] < abort_at) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic report_aborts();
+    if (!abort_check) return;
+`ifndef RESET_MONITOR
+    check(1'b0, "aborts not checked: this build has no probe of the timebase state");
+    return;
+`endif
+    $display("  %0d aborts of an alignment, %0d after the dp_start hand-over, %0d read starts at the abort edge",
+             aborts, aborts_after_start, read_starts_at_edge);
+    check(aborts_after_start > 0, $sformatf("an alignment aborted after the dp_start hand-over (%0d aborts)", aborts));
+    check(read_starts_late == 0, $sformatf("no read start taken after an abort (%0d taken)", read_starts_late));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // word order at the filterbank input
+  // The frame assembler keeps one set of bin records, cleared by word 0, so a period that
+  // starts in mid-period without a reset takes the records of the period before. The model has
+  // no rule for it. The probe notes every word that breaks the order, so that a case can show
+  // where such a period falls against the output.
+
+  int     word_order_probe = 0;
+  int     word_breaks = 0;
+  real    word_break_ps [$];
+  int     word_break_seen [$];
+  int     word_break_expected [$];
+  int     word_expected = -1;
+  int     input_breaks = 0;
+  int     input_expected = -1;
+  real    sequence_error_ps = -1.0;
+
+`ifdef RESET_MONITOR
+  always @(posedge u_dut.clk_dp)
+    if (u_dut.rst_dp === 1'b1 || u_dut.dp_start_filterbank === 1'b1) begin
+      word_expected = -1;
+    end else if (u_dut.bin_valid === 1'b1) begin
+      if (word_expected >= 0 && int'(u_dut.bin_word) != word_expected) begin
+        word_breaks++;
+        word_break_ps.push_back($realtime);
+        word_break_seen.push_back(int'(u_dut.bin_word));
+        word_break_expected.push_back(word_expected);
+        if (word_order_probe && word_breaks <= 5)
+          note($sformatf("filterbank input: word %0d where word %0d was due", u_dut.bin_word, word_expected));
+      end
+      word_expected = u_dut.bin_period_last === 1'b1 ? 0 : int'(u_dut.bin_word) + 1;
+    end
+
+  // the same at the slot gain input, where the word order flag is raised
+  always @(posedge u_dut.clk_dp) begin
+    if (u_dut.rst_dp === 1'b1 || u_dut.dp_start_gain === 1'b1) begin
+      input_expected = -1;
+    end else if (u_dut.u_slot_gain.in_valid === 1'b1) begin
+      if (input_expected >= 0 && int'(u_dut.u_slot_gain.in_word.word) != input_expected) begin
+        input_breaks++;
+        if (word_order_probe && input_breaks <= 5)
+          note($sformatf("slot gain input: word %0d where word %0d was due", u_dut.u_slot_gain.in_word.word,
+                         input_expected));
+      end
+      input_expected = u_dut.u_slot_gain.in_word.word == 4'd8 ? 0 : int'(u_dut.u_slot_gain.in_word.word) + 1;
+    end
+    if (u_dut.sequence_error === 1'b1 && sequence_error_ps < 0.0) begin
+      sequence_error_ps = $realtime;
+      if (word_order_probe) note("word order flag of the slot gain raised");
+    end
+  end
+`endif
+
+  // Each break, on the pin axis of the alignment in force, against the last fault before it
+  // and the tick from which the pins stayed at zero after that fault.
+  task automatic report_word_order();
+    if (!word_order_probe) return;
+`ifndef RESET_MONITOR
+    check(1'b0, "word order not probed: this build has no filterbank input to probe");
+    return;
+`endif
+    $display("  %0d words out of order at the slot gain input, %0d at the filterbank input, word order flag %s",
+             input_breaks, word_breaks, sequence_error_ps >= 0.0 ? $sformatf("raised at %s", us(sequence_error_ps))
+                                                                  : "not raised");
+    foreach (word_break_ps[index]) begin
+      int alignment;
+      real fault_ps;
+      longint tick, fault_tick, zero_tick;
+      if (index >= 5) break;
+      alignment = -1;
+      foreach (alignments[a]) if (alignments[a].time_ps < word_break_ps[index]) alignment = a;
+      fault_ps = fifo_fault_ps >= 0.0 && fifo_fault_ps <= word_break_ps[index] ? fifo_fault_ps : -1.0;
+      tick = pin_tick(word_break_ps[index], alignment);
+      if (fault_ps < 0.0) begin
+        $display("    word %0d where word %0d was due at tick %0d, with no slot FIFO fault before it",
+                 word_break_seen[index], word_break_expected[index], tick);
+        continue;
+      end
+      fault_tick = pin_tick(fault_ps, fifo_fault_alignment);
+      zero_tick = fault_tick + ticks_to_zero(fault_ps, fifo_fault_alignment);
+      $display("    word %0d where word %0d was due at tick %0d, %0d ticks after the slot FIFO %s; the pins are at zero from tick %0d",
+               word_break_seen[index], word_break_expected[index], tick, tick - fault_tick,
+               fifo_fault_kind, zero_tick);
+    end
+    check(word_breaks > 0, $sformatf("a period starting in mid-period reached the filterbank (%0d words out of order)",
+                                     word_breaks));
+  endtask
+
+  // ---------------------------------------------------------------------------
   // change to manual gain mode aimed at a datapath period
   // The gain mode reaches clk_dp through the settings bundle, which the commit request does not
   // use. Both leave clk_ctl in the same cycle of a CONTROL write, so the request delay measured
@@ -1502,6 +1729,14 @@ module tb_top;
   int    drift_alarm_rises = 0;
   real   loss_of_framing_ps = -1.0;
   bit    loss_by_fifo = 1'b0;
+
+  // A drift that the plan restarts after the first realignment causes a second fault, which
+  // stops the drift again. Its windows follow those of the first.
+  string second_fault_kind = "";
+  real   second_fault_ps = -1.0;
+  int    second_fault_alignment = -1;
+  real   second_loss_ps = -1.0;
+  bit    second_loss_by_fifo = 1'b0;
   logic [31:0] alarm_status = '0;
   bit    alarm_status_read = 1'b0;
   bit    alarm_pin = 1'b0;
@@ -1517,7 +1752,20 @@ module tb_top;
   endfunction
 
   function automatic void note_fifo_fault(input string kind);
-    if (fifo_fault_expected == "" || fifo_fault_ps >= 0.0 || alignments.size() == 0) return;
+    if (fifo_fault_expected == "" || alignments.size() == 0) return;
+    if (fifo_fault_ps >= 0.0) begin
+      if (u_link.restart_drift_ticks < 0 || second_fault_ps >= 0.0
+          || alignments.size() - 1 <= fifo_fault_alignment
+          || u_link.link_tick($realtime) < u_link.restart_drift_ticks)
+        return;
+      second_fault_ps = $realtime;
+      second_fault_kind = kind;
+      second_fault_alignment = alignments.size() - 1;
+      if (u_link.restart_stop_ticks < 0) u_link.restart_stop_ticks = u_link.link_tick($realtime);
+      note($sformatf("second slot FIFO %s, the link %.1f ticks late against the alignment", kind,
+                     link_delay_ticks($realtime, second_fault_alignment)));
+      return;
+    end
     fifo_fault_ps = $realtime;
     fifo_fault_kind = kind;
     fifo_fault_alignment = alignments.size() - 1;
@@ -1542,7 +1790,11 @@ module tb_top;
   end
 
   always @(posedge u_dut.dp_framing_lost)
-    if (fifo_fault_ps >= 0.0 && loss_of_framing_ps < 0.0) begin
+    if (second_fault_ps >= 0.0 && second_loss_ps < 0.0) begin
+      second_loss_ps = $realtime;
+      second_loss_by_fifo = u_dut.u_link_rx.loss_cause[3];
+      note($sformatf("loss of framing, cause 0x%02h", u_dut.u_link_rx.loss_cause));
+    end else if (fifo_fault_ps >= 0.0 && loss_of_framing_ps < 0.0) begin
       loss_of_framing_ps = $realtime;
       loss_by_fifo = u_dut.u_link_rx.loss_cause[3];
       note($sformatf("loss of framing, cause 0x%02h", u_dut.u_link_rx.loss_cause));
@@ -1558,34 +1810,61 @@ module tb_top;
     note($sformatf("STATUS 0x%08h after the drift alarm, status[3] %b", alarm_status, alarm_pin));
   endtask
 
-  // envelope for 983 ticks from the fault, zero until the realigned output, then exact
-  function automatic void fifo_fault_windows();
+  // envelope for 983 ticks from the fault, zero until the realigned output, then exact up to
+  // stop
+  function automatic void fault_windows(input real fault_ps, input int alignment, input string name,
+                                        input longint stop);
     int later;
-    longint start, zero_from, live_from, stop;
-    if (fifo_fault_ps < 0.0) return;
+    longint start, zero_from, live_from;
     later = -1;
     foreach (alignments[index])
-      if (later < 0 && alignments[index].time_ps > fifo_fault_ps) later = index;
-    start = fifo_fault_tick();
+      if (later < 0 && alignments[index].time_ps > fault_ps) later = index;
+    start = pin_tick(fault_ps, alignment);
     zero_from = start + LOSS_BUDGET_TICKS;
-    stop = intervals[intervals.size() - 1].to_tick;
-    add_window("envelope", start, zero_from, fifo_fault_alignment,
-               $sformatf("slot FIFO %s: envelope for 983 ticks", fifo_fault_kind));
+    add_window("envelope", start, zero_from, alignment, $sformatf("%s: envelope for 983 ticks", name));
     if (later < 0) begin
-      add_window("zero", zero_from, stop, fifo_fault_alignment,
-                 $sformatf("slot FIFO %s: zero, no realignment seen", fifo_fault_kind));
+      add_window("zero", zero_from, stop, alignment, $sformatf("%s: zero, no realignment seen", name));
       return;
     end
     live_from = segments[alignments[later].segment].dac0 + FRAME_TICKS * alignments[later].frame;
-    add_window("zero", zero_from, live_from, later,
-               $sformatf("slot FIFO %s: zero until the realigned output", fifo_fault_kind));
-    add_window("exact", live_from, stop, later,
-               $sformatf("slot FIFO %s: exact from the realigned frame", fifo_fault_kind));
+    add_window("zero", zero_from, live_from, later, $sformatf("%s: zero until the realigned output", name));
+    add_window("exact", live_from, stop, later, $sformatf("%s: exact from the realigned frame", name));
+  endfunction
+
+  function automatic void fifo_fault_windows();
+    longint stop;
+    if (fifo_fault_ps < 0.0) return;
+    stop = intervals[intervals.size() - 1].to_tick;
+    if (second_fault_ps < 0.0) begin
+      fault_windows(fifo_fault_ps, fifo_fault_alignment, $sformatf("slot FIFO %s", fifo_fault_kind), stop);
+      return;
+    end
+    fault_windows(fifo_fault_ps, fifo_fault_alignment, $sformatf("slot FIFO %s", fifo_fault_kind),
+                  pin_tick(second_fault_ps, second_fault_alignment));
+    fault_windows(second_fault_ps, second_fault_alignment,
+                  $sformatf("second slot FIFO %s", second_fault_kind), stop);
+  endfunction
+
+  // ticks from a fault to the start of the first 983 ticks of zero output, so that the zero
+  // window alone judges any sample near the realignment
+  function automatic longint ticks_to_zero(input real fault_ps, input int alignment);
+    longint start, last_live, limit;
+    int later;
+    start = pin_tick(fault_ps, alignment);
+    later = -1;
+    foreach (alignments[index])
+      if (later < 0 && alignments[index].time_ps > fault_ps) later = index;
+    limit = later >= 0 ? segments[alignments[later].segment].dac0 + FRAME_TICKS * alignments[later].frame
+                       : start + 4096;
+    last_live = start - 1;
+    for (longint tick = start; tick < limit && tick < MAX_PINS && tick <= last_live + LOSS_BUDGET_TICKS; tick++)
+      if (tick >= 0 && pins[tick] > 0) last_live = tick;
+    return last_live + 1 - start;
   endfunction
 
   task automatic report_drift();
     real alarm_delay, earlier_delay, fault_delay;
-    longint start, last_live, limit;
+    longint start;
     int later;
     logic [31:0] value;
 
@@ -1623,30 +1902,49 @@ module tb_top;
       check(loss_by_fifo, $sformatf("loss of framing with the FIFO cause %.0f ns after the fault",
                                     (loss_of_framing_ps - fifo_fault_ps) / 1000.0));
 
-    // time from the fault to the start of the first 983 ticks of zero output, so that the
-    // zero window alone judges any sample near the realignment
-    start = fifo_fault_tick();
+    // time from the fault to zero output, and the realignment after it
+    start = ticks_to_zero(fifo_fault_ps, fifo_fault_alignment);
     later = -1;
     foreach (alignments[index])
       if (later < 0 && alignments[index].time_ps > fifo_fault_ps) later = index;
-    limit = later >= 0 ? segments[alignments[later].segment].dac0 + FRAME_TICKS * alignments[later].frame
-                       : start + 4096;
-    last_live = start - 1;
-    for (longint tick = start; tick < limit && tick < MAX_PINS && tick <= last_live + LOSS_BUDGET_TICKS; tick++)
-      if (tick >= 0 && pins[tick] > 0) last_live = tick;
-    check(last_live + 1 - start <= LOSS_BUDGET_TICKS,
+    check(start <= LOSS_BUDGET_TICKS,
           $sformatf("output at zero %0d ticks after the slot FIFO %s, budget %0d",
-                    last_live + 1 - start, fifo_fault_kind, LOSS_BUDGET_TICKS));
+                    start, fifo_fault_kind, LOSS_BUDGET_TICKS));
     check(later >= 0, $sformatf("realignment after the slot FIFO %s (%0d alignments)", fifo_fault_kind,
                                 alignments.size()));
 
     // the realignment clears the alarm, and the drift stays within 2D after it
-    read_register(15'h0003, value);
-    check(!value[7] && u_dut.ts_drift_alarm === 1'b0 && drift_alarm_rises == 1,
-          $sformatf("drift alarm clear at the end (STATUS 0x%08h), %0d rises in the run", value,
-                    drift_alarm_rises));
+    if (u_link.restart_drift_ticks < 0) begin
+      read_register(15'h0003, value);
+      check(!value[7] && u_dut.ts_drift_alarm === 1'b0 && drift_alarm_rises == 1,
+            $sformatf("drift alarm clear at the end (STATUS 0x%08h), %0d rises in the run", value,
+                      drift_alarm_rises));
+      read_register(15'h0308, value);
+      check(value == 32'd1, $sformatf("FRAMING_LOSSES reads %0d, one loss expected", value));
+      return;
+    end
+
+    // the restarted drift causes a second fault of the planned kind on the realigned link
+    if (second_fault_ps < 0.0) begin
+      check(1'b0, $sformatf("no second slot FIFO fault after the drift restarts at tick %0d",
+                            u_link.restart_drift_ticks));
+      return;
+    end
+    fault_delay = link_delay_ticks(second_fault_ps, second_fault_alignment);
+    check(second_fault_kind == fifo_fault_expected && drift_alarm_rises == 2
+          && (fault_delay >= TWO_D_TICKS || fault_delay <= -TWO_D_TICKS),
+          $sformatf("second slot FIFO %s (planned %s) at a link delay of %.1f ticks against the realignment, %0d drift alarm rises",
+                    second_fault_kind, fifo_fault_expected, fault_delay, drift_alarm_rises));
+    check(second_loss_ps >= 0.0 && second_loss_by_fifo,
+          $sformatf("loss of framing with the FIFO cause after the second fault (%s)",
+                    second_loss_ps < 0.0 ? "none" : $sformatf("%.0f ns after it",
+                                                             (second_loss_ps - second_fault_ps) / 1000.0)));
+    start = ticks_to_zero(second_fault_ps, second_fault_alignment);
+    check(start <= LOSS_BUDGET_TICKS,
+          $sformatf("output at zero %0d ticks after the second slot FIFO %s, budget %0d",
+                    start, second_fault_kind, LOSS_BUDGET_TICKS));
     read_register(15'h0308, value);
-    check(value == 32'd1, $sformatf("FRAMING_LOSSES reads %0d, one loss expected", value));
+    check(value == 32'd2, $sformatf("FRAMING_LOSSES reads %0d, two losses expected", value));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2004,6 +2302,11 @@ module tb_top;
         best_shift = shift;
       end
     end
+    if (tried == 0 && aborted_before_read(alignment)) begin
+      $display("  alignment %0d (segment %0d frame %0d): aborted before its read start, latency not measured",
+               alignment, entry.segment, entry.frame);
+      return;
+    end
     if (tried == 0) begin
       check(1'b0, $sformatf("alignment %0d (segment %0d frame %0d): no live DAC samples of it at the pins in an exact interval, latency not measured",
                             alignment, entry.segment, entry.frame));
@@ -2145,6 +2448,10 @@ module tb_top;
     read_register(15'h0010, value);
     check(value[3:0] == 4'b0000, $sformatf("ERROR register 0x%0h: no refused write and no read-back time-out",
                                            value));
+    if (error_end_planned)
+      check((value & error_end_set) == error_end_set && (value & error_end_clear) == 0,
+            $sformatf("ERROR reads 0x%0h at the end: bits 0x%0h must be set and bits 0x%0h clear", value,
+                      error_end_set, error_end_clear));
   endtask
 
   task automatic check_lane_errors(input string path);
@@ -2575,6 +2882,7 @@ module tb_top;
     if (underflow_ps >= 0.0 && t >= underflow_ps
         && !(underflow_clear_ps > underflow_ps && t >= underflow_clear_ps))
       return 1'b1;
+    if (underflow_again_ps >= 0.0 && t >= underflow_again_ps) return 1'b1;
     return error_set_ps >= 0.0 && t >= error_set_ps
            && !(error_clear_ps > error_set_ps && t >= error_clear_ps);
   endfunction
@@ -2603,6 +2911,11 @@ module tb_top;
     if (underflow_ps >= 0.0) begin
       entry.lo = underflow_ps;
       entry.hi = underflow_ps + STATUS_SYNC_PS;
+      frees.push_back(entry);
+    end
+    if (underflow_again_ps >= 0.0) begin
+      entry.lo = underflow_again_ps;
+      entry.hi = underflow_again_ps + STATUS_SYNC_PS;
       frees.push_back(entry);
     end
     if (underflow_clear_ps > underflow_ps && underflow_ps >= 0.0) begin
@@ -2654,6 +2967,7 @@ module tb_top;
     disturbances.delete();
     foreach (losses[index]) add_disturbance(u_link.tick_time(losses[index].fault), "loss", -1.0);
     if (fifo_fault_ps >= 0.0) add_disturbance(fifo_fault_ps, "slot FIFO fault", -1.0);
+    if (second_fault_ps >= 0.0) add_disturbance(second_fault_ps, "slot FIFO fault", -1.0);
     if (drift_alarm_ps >= 0.0) add_disturbance(drift_alarm_ps, "drift alarm", -1.0);
     foreach (reset_records[index])
       add_disturbance(u_link.tick_time(reset_records[index].start_tick),
@@ -2703,6 +3017,11 @@ module tb_top;
         if (pin_edges[edge_index].pin == 2 && pin_edges[edge_index].level
             && pin_edges[edge_index].time_ps < item.time_ps)
           ran = 1'b1;
+      if (alarm_from_ramp_up && first_live_ps >= 0.0 && first_live_ps < item.time_ps && !ran) begin
+        $display("    %s at %s: the output had started its first ramp-up at %s, so the alarm is judged",
+                 item.kind, us(item.time_ps), us(first_live_ps));
+        ran = 1'b1;
+      end
       if (!ran) begin
         $display("    %s at %s: the output had not been active, so the alarm is not judged", item.kind,
                  us(item.time_ps));
@@ -2906,6 +3225,8 @@ module tb_top;
                       gain_rounds.size() * gain_slots.size(), gain_log_path));
     report_planned_commit();
     report_mode_write();
+    report_aborts();
+    report_word_order();
     read_statistics();
     if (stats_planned) check_statistics();
     check_status_pins();
