@@ -189,8 +189,16 @@ CHECKS = [
      "known_miss": "the alarm pin counts a ramp-down only after the output has once been at "
                    "full scale, so a loss during the first ramp-up after the board reset leaves "
                    "status[3] low"},
+    {"name": "top-lap-mask-after-abort", "command": "python3 tb/top/run_top.py lap_mask_after_abort",
+     "timeout": 900,
+     "known_miss": "after a realignment that a loss aborts after its dp_start hand-over, the DAC "
+                   "FIFO reads the new run's rows out of place until the next read start, and "
+                   "the run check masks every one of them, so ERROR[5] stays clear"},
     {"name": "top-midperiod-start", "command": "python3 tb/top/run_top.py midperiod_start",
-     "timeout": 900},
+     "timeout": 900,
+     "known_miss": "no period reaches the filterbank in mid-period: the slot FIFO underflow "
+                   "raises the word order flag with word 0 right after word 8 and every period "
+                   "still starts at word 0, so the case does not exercise the shared bin records"},
     {"name": "timebase-aborts", "command": "python3 tb/out/run.py --aborts", "timeout": 300,
      "known_miss": "the read start window of the timebase is still taken up to 28.7 ns after "
                    "the clk_dp state has left SCHEDULE on a dropped request or a datapath reset, "

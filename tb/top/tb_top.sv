@@ -1369,6 +1369,8 @@ module tb_top;
   int  read_starts_at_edge = 0;
   real abort_ps = -1.0;
   real abort_times [$];
+  int  masked_reads = 0;
+  int  reported_reads = 0;
   real read_start_times [$];
   real schedule_ps = -1.0;
   real dp_handover_ps = -1.0;
@@ -1394,7 +1396,18 @@ module tb_top;
     state_before = now;
   end
 
-  always @(posedge `DUT_TIMEBASE.dp_start_early) dp_handover_ps = $realtime;
+  // DAC FIFO reads whose lap tag mismatches inside the old run or against a new run, after
+  // an abort that no read start has followed yet
+  always @(posedge u_dut.clk_dac)
+    if (abort_ps >= 0.0 && abort_ps > schedule_ps && u_dut.u_dac_fifo.check_mismatch === 1'b1) begin
+      if (u_dut.u_dac_fifo.check_foreign === 1'b1) masked_reads++;
+      else reported_reads++;
+    end
+
+  always @(posedge `DUT_TIMEBASE.dp_start_early) begin
+    dp_handover_ps = $realtime;
+    if (abort_check) note("dp_start hand-over");
+  end
 
   always @(posedge `DUT_TIMEBASE.rd_start) begin
     read_start_times.push_back($realtime);
@@ -1438,6 +1451,8 @@ module tb_top;
 `endif
     $display("  %0d aborts of an alignment, %0d after the dp_start hand-over, %0d read starts at the abort edge",
              aborts, aborts_after_start, read_starts_at_edge);
+    $display("  DAC FIFO reads with a lap mismatch after an abort: %0d against a new run, %0d inside one run",
+             masked_reads, reported_reads);
     check(aborts_after_start > 0, $sformatf("an alignment aborted after the dp_start hand-over (%0d aborts)", aborts));
     check(read_starts_late == 0, $sformatf("no read start taken after an abort (%0d taken)", read_starts_late));
   endtask
@@ -1458,6 +1473,7 @@ module tb_top;
   int     input_breaks = 0;
   int     input_expected = -1;
   real    sequence_error_ps = -1.0;
+  string  input_history = "";
 
 `ifdef RESET_MONITOR
   always @(posedge u_dut.clk_dp)
@@ -1490,8 +1506,14 @@ module tb_top;
     end
     if (u_dut.sequence_error === 1'b1 && sequence_error_ps < 0.0) begin
       sequence_error_ps = $realtime;
-      if (word_order_probe) note("word order flag of the slot gain raised");
+      if (word_order_probe)
+        note($sformatf("word order flag of the slot gain raised, input words before it: %s", input_history));
     end
+    if (u_dut.u_slot_gain.in_valid === 1'b1)
+      input_history = $sformatf("%s %0d%s", input_history.len() > 40 ? input_history.substr(input_history.len() - 40, input_history.len() - 1) : input_history,
+                                u_dut.u_slot_gain.in_word.word, u_dut.u_slot_gain.in_word.period_start ? "s" : "");
+    else
+      input_history = $sformatf("%s -", input_history.len() > 40 ? input_history.substr(input_history.len() - 40, input_history.len() - 1) : input_history);
   end
 `endif
 
@@ -2324,6 +2346,16 @@ module tb_top;
                             alignment, tried, best_matches, latency + best_shift));
   endtask
 
+  // reset whose span holds the output at zero at this tick, or -1
+  function automatic int held_by_reset(input longint tick);
+    foreach (reset_records[r]) begin
+      reset_span_t span;
+      span = reset_span(r);
+      if (span.start <= tick && tick < span.recovered) return r;
+    end
+    return -1;
+  endfunction
+
   // time from each loss at the pins to a zero output, once the output was live before it
   task automatic report_losses();
     foreach (losses[index]) begin
@@ -2339,7 +2371,10 @@ module tb_top;
       $display("  loss %0d (%s): fault at tick %0d, model declared at %0d, output zero from tick %0d, %0d non-zero samples in the 2048 ticks before the fault",
                index, losses[index].kind, losses[index].fault, losses[index].declared, last_live + 1,
                live_before);
-      if (live_before == 0)
+      if (live_before == 0 && held_by_reset(losses[index].fault) >= 0)
+        $display("  loss %0d: the output is held at zero by the %s reset, time to zero not measured",
+                 index, domain_names[reset_records[held_by_reset(losses[index].fault)].domain]);
+      else if (live_before == 0)
         check(1'b0, $sformatf("loss %0d: the output was not live before the fault, time to zero not measured",
                               index));
       else
