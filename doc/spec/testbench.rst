@@ -411,7 +411,8 @@ A case with a fault carries the intervals of ``meta.json``: ``exact`` up to the 
 ``envelope`` for 983 ticks, ``zero`` until the next segment's reference begins and ``exact``
 again for the next segment, which has its own alignment. The time from the fault to the last
 non-zero sample is printed with the model's declaration tick. The image declares the loss later
-than the model by its own pipeline, so only the 983-tick budget is judged.
+than the model by its own pipeline, so only the 983-tick budget is judged. A loss whose fault
+tick lies in the span of a domain reset while the output is at zero is not timed.
 
 Domain resets
 -------------
@@ -706,6 +707,15 @@ The reset takes hold 2,259 ns after the ``dp_start`` hand-over of the first alig
 read start window fires 12.3 ns after that abort. The case fixes ``link_phase_ps``, because the
 phase that the case name gives would move the abort against the window. Bits 110 and 114 gave
 the same abort edge, and bit 118 put the abort 12 ns after the read start.
+
+The check also prints the DAC FIFO reads whose lap tag mismatches after an abort that no read
+start has followed, split into those against a new run, which the DAC FIFO does not report, and
+those inside one run. ``lap_mask_after_abort`` realigns after a timebase reset on frame 45 and
+loses every lane from bit 140 of frame 48, so the loss aborts that realignment 818 ns after its
+``dp_start`` hand-over. The read side then stays on the old schedule while the write side has
+started the new run, and 956 reads mismatch against the new run before the read start of the
+next segment. An ERROR read from frame 55 must find ERROR[5] set, and the host clears the bit
+at frame 61, before the output of the next segment is active.
 
 Word order
 ----------
@@ -1103,6 +1113,10 @@ Cases
        (``alarm_from_ramp_up``), and both segments hold their references on frames 0 to 5
    * - ``midperiod_start``
      - As ``drift_underflow`` with the word order probe (see Word order)
+   * - ``lap_mask_after_abort``
+     - A timebase reset whose realignment a loss of every lane aborts after its ``dp_start``
+       hand-over, link back at frame 60. ERROR[5] must be set before the next read start
+       (see Aborted alignments)
 
 The full-size versions run outside CI with ``make top-long``: ``agc_auto_long``,
 ``agc_step_long``, ``agc_hot_long``, ``agc_loss_long`` and ``agc_commit_long`` use 48 slots and

@@ -1477,7 +1477,7 @@ module tb_top;
 
 `ifdef RESET_MONITOR
   always @(posedge u_dut.clk_dp)
-    if (u_dut.rst_dp === 1'b1 || u_dut.dp_start_filterbank === 1'b1) begin
+    if (u_dut.filterbank_rst[0] === 1'b1) begin
       word_expected = -1;
     end else if (u_dut.bin_valid === 1'b1) begin
       if (word_expected >= 0 && int'(u_dut.bin_word) != word_expected) begin
