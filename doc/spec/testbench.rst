@@ -703,7 +703,7 @@ not measured. The stand-in image and the netlist have no such probe, and there t
 fails.
 
 ``abort_after_dp_start`` holds the datapath in reset through RESET from frame 4, bit 112.
-The reset takes hold 2,259 ns after the ``dp_start`` hand-over of the first alignment, and the
+The reset takes hold 2,380 ns after the ``dp_start`` hand-over of the first alignment, and the
 read start window fires 12.3 ns after that abort. The case fixes ``link_phase_ps``, because the
 phase that the case name gives would move the abort against the window. Bits 110 and 114 gave
 the same abort edge, and bit 118 put the abort 12 ns after the read start.
@@ -711,7 +711,7 @@ the same abort edge, and bit 118 put the abort 12 ns after the read start.
 The check also prints the DAC FIFO reads whose lap tag mismatches after an abort that no read
 start has followed, split into those against a new run, which the DAC FIFO does not report, and
 those inside one run. ``lap_mask_after_abort`` realigns after a timebase reset on frame 45 and
-loses every lane from bit 140 of frame 48, so the loss aborts that realignment 818 ns after its
+loses every lane from bit 140 of frame 48, so the loss aborts that realignment 940 ns after its
 ``dp_start`` hand-over. The read side then stays on the old schedule while the write side has
 started the new run, and 956 reads mismatch against the new run before the read start of the
 next segment. An ERROR read from frame 55 must find ERROR[5] set, and the host clears the bit
