@@ -721,11 +721,20 @@ Word order
 ----------
 
 With ``word_order_probe`` set, the testbench follows the word numbers at the slot gain input
-and at the filterbank input, from each datapath start, and notes every word that breaks the
-order and the rise of the slot gain's word order flag. It prints where the breaks at the
-filterbank input fall against the last slot FIFO fault and the tick from which the pins are
-at zero after it, and it fails when no period reaches the filterbank in mid-period, because
-the case then does not exercise what it is for.
+from each datapath start and at the filterbank input from each release of the filterbank's
+reset, and notes every word that breaks the order and the rise of the slot gain's word order
+flag with the input words before it. It prints where the breaks at the filterbank input fall
+against the last slot FIFO fault and the tick from which the pins are at zero after it, and it
+fails when no period reaches the filterbank in mid-period, because the case then does not
+exercise what it is for. The model has no rule for such a period, so only the windows of
+``drift_underflow`` compare it.
+
+``midperiod_start`` fails that check. The underflow raises the flag 122 ns after the fault,
+because word 0 follows word 8 without the idle cycle between them, and every period still
+reaches the filterbank from word 0. The same probe found no break in ``drift_overflow``,
+``resets``, ``reset_datapath``, ``clock_loss``, ``latency_sweep``, ``reset_control``,
+``reset_second_segment``, ``lane_delay_midtraffic`` or ``dac_reset_schedule``, so no top-level
+stimulus of this testbench starts a period in mid-period.
 
 Link divider phase
 ------------------
