@@ -729,7 +729,7 @@ fails when no period reaches the filterbank in mid-period, because the case then
 exercise what it is for. The model has no rule for such a period, so only the windows of
 ``drift_underflow`` compare it.
 
-``midperiod_start`` fails that check. The underflow raises the flag 122 ns after the fault,
+``midperiod_start`` fails that check. The underflow raises the flag 73 ns after the fault,
 because word 0 follows word 8 without the idle cycle between them, and every period still
 reaches the filterbank from word 0. The same probe found no break in ``drift_overflow``,
 ``resets``, ``reset_datapath``, ``clock_loss``, ``latency_sweep``, ``reset_control``,
