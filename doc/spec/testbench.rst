@@ -209,7 +209,9 @@ settings below, which a case can override under the ``testbench`` key of its ``c
        for a case whose ramp-up runs into the first live sample
    * - ``abort_check``
      - false
-     - Fail a read start that follows an abort of the alignment (see Aborted alignments)
+     - Fail a read start that follows an abort of the alignment, and with ``read_window``
+       also a case whose aborts all miss the read start window's reach (see Aborted
+       alignments)
    * - ``word_order_probe``
      - false
      - Note every word out of order at the slot gain and filterbank inputs (see Word order)
@@ -697,14 +699,18 @@ the clk_dp edge at which the state reads ``IDLE`` after ``SCHEDULE``, ``ALIGNED`
 ``RESTART``, and the testbench prints how long after the ``dp_start`` hand-over it came. A rise
 of the timebase's ``rd_start`` after that edge and before the state next enters ``SCHEDULE``
 fails the check, and a rise at the abort edge itself is counted apart and not judged, as in
-``tb_timebase``. The case must also abort at least one alignment after its hand-over. An
+``tb_timebase``. The case must also abort at least one alignment after its hand-over, and with
+``read_window`` at least one of those aborts must find the late count of the timebase from 16
+clk_ts cycles before the read match to 4 after it, the range that ``tb_timebase`` sweeps, so
+that a change of the image's timing cannot move the abort out of the window's reach unseen. An
 alignment that was aborted before any read start of its own has no output, so its latency is
 not measured. The stand-in image and the netlist have no such probe, and there the check
 fails.
 
 ``abort_after_dp_start`` holds the datapath in reset through RESET from frame 4, bit 112.
-The reset takes hold 2,380 ns after the ``dp_start`` hand-over of the first alignment, and the
-read start window fires 12.3 ns after that abort. The case fixes ``link_phase_ps``, because the
+The reset takes hold 2,380 ns after the ``dp_start`` hand-over of the first alignment, with the
+late count 3 clk_ts cycles past the read match, and the read start window fires 12.3 ns after
+that abort. The case fixes ``link_phase_ps``, because the
 phase that the case name gives would move the abort against the window. Bits 110 and 114 gave
 the same abort edge, and bit 118 put the abort 12 ns after the read start.
 

@@ -472,7 +472,8 @@ def write_plan(outdir, meta, config, settings, case_folder, link_path, link_cycl
     if settings["alarm_from_ramp_up"]:
         lines.append("alarm_from_ramp_up 1")
     if settings["abort_check"]:
-        lines.append("abort_check 1")
+        near_read = settings["abort_check"] == "read_window"
+        lines.append(f"abort_check {2 if near_read else 1}")
     if settings["word_order_probe"]:
         lines.append("word_order_probe 1")
 

@@ -1363,6 +1363,12 @@ module tb_top;
   // as in the timebase testbench.
 
   int  abort_check = 0;
+  int  aborts_near_read = 0;
+
+  // An abort can reach the read start window from 16 clk_ts cycles before its match to 4
+  // after it, the range that tb_timebase sweeps.
+  localparam int READ_REACH_BEFORE = 16;
+  localparam int READ_REACH_AFTER = 4;
   int  aborts = 0;
   int  aborts_after_start = 0;
   int  read_starts_late = 0;
@@ -1383,15 +1389,21 @@ module tb_top;
     now = int'(`DUT_TIMEBASE.state);
     if (now == 3) schedule_ps = $realtime;
     if (now == 0 && state_before >= 3) begin
+      int ahead;
+      ahead = int'(15'(`DUT_TIMEBASE.read_match - `DUT_TIMEBASE.count_late));
+      if (ahead >= 1 << 14) ahead -= 1 << 15;
       abort_ps = $realtime;
       abort_times.push_back($realtime);
       aborts++;
-      if (dp_handover_ps > schedule_ps) aborts_after_start++;
+      if (dp_handover_ps > schedule_ps) begin
+        aborts_after_start++;
+        if (ahead >= -READ_REACH_AFTER && ahead <= READ_REACH_BEFORE) aborts_near_read++;
+      end
       if (abort_check)
-        note($sformatf("alignment aborted, state %0d to IDLE, %s", state_before,
-                       dp_handover_ps > schedule_ps
+        note($sformatf("alignment aborted, state %0d to IDLE, %s, the late count %0d clk_ts cycles before the read match",
+                       state_before, dp_handover_ps > schedule_ps
                        ? $sformatf("%.1f ns after the dp_start hand-over", ($realtime - dp_handover_ps) / 1000.0)
-                       : "before the dp_start hand-over"));
+                       : "before the dp_start hand-over", ahead));
     end
     state_before = now;
   end
@@ -1454,6 +1466,10 @@ module tb_top;
     $display("  DAC FIFO reads with a lap mismatch after an abort: %0d against a new run, %0d inside one run",
              masked_reads, reported_reads);
     check(aborts_after_start > 0, $sformatf("an alignment aborted after the dp_start hand-over (%0d aborts)", aborts));
+    if (abort_check > 1)
+      check(aborts_near_read > 0,
+            $sformatf("an abort after the hand-over within %0d clk_ts cycles before to %0d after the read match (%0d)",
+                      READ_REACH_BEFORE, READ_REACH_AFTER, aborts_near_read));
     check(read_starts_late == 0, $sformatf("no read start taken after an abort (%0d taken)", read_starts_late));
   endtask
 
