@@ -342,7 +342,8 @@ class Receiver:
 
             # lane in frame: decide the frame that starts at word
             word_ok = self._word_ok(lane, word + FRAME_BITS)
-            good = self._crc_ok(lane, word) and word_ok
+            crc_ok = self._crc_ok(lane, word)
+            good = crc_ok and word_ok
             since = None if framed_line[0] is None else self.line(tick) - framed_line[0]
             if not word_ok and (since is None or since < self.HOLD_LINES):
                 # a lane drops its alignment: before the last lane is in, or in the line after,
@@ -379,6 +380,11 @@ class Receiver:
                 bads = [l for l, v in entry.items() if not v[0]]
                 if len(bads) >= 2:
                     loss(tick, "lanes", lanes=sorted(bads), index=int(index))
+                    continue
+                # A frame that fails both checks is as bad as two bad frames, so a lane of
+                # random bits is caught a frame earlier.
+                if not crc_ok and not word_ok:
+                    loss(tick, "both_checks", lane=lane, index=int(index))
                     continue
                 if bad_history.get((lane, index - 1)):
                     loss(tick, "consecutive", lane=lane, index=int(index))

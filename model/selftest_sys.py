@@ -115,11 +115,16 @@ def crc_error():
     assert np.array_equal(frame["samples"], link.periods_from_frames(expected[None]))
 
 
-@check("loss of framing at 644, 324 and 96 ticks for one lane, all lanes and the clock")
+@check("loss of framing at 324 and 644 ticks for one lane at 1 and 0, 324 for all lanes, 96 for the clock")
 def loss_ticks():
     samples = random_periods(30, 6)
     wire = wire_for(samples)
     wire.stuck(3, 20 * 320 + 4, value=1)
+    loss = [e for e in link.Receiver(wire).run().events if e["kind"] == "loss"]
+    assert loss[0]["tick"] == 20 * 320 + 324 and loss[0]["reason"] == "both_checks"
+
+    wire = wire_for(samples)
+    wire.stuck(3, 20 * 320 + 4, value=0)
     loss = [e for e in link.Receiver(wire).run().events if e["kind"] == "loss"]
     assert loss[0]["tick"] == 20 * 320 + 644 and loss[0]["reason"] == "consecutive"
 

@@ -240,14 +240,18 @@ module lane_aligner
 
   assign framed = in_frame;
 
-  // bad frames while counting, and two in a row
+  // bad frames while counting, and loss from one lane
+  // A frame that fails both its CRC and the next alignment word counts as two bad frames, so
+  // that a lane of random bits is still lost within two frames when one of them passes by chance.
   logic counted;
+  logic both_failed;
 
-  assign counted = decide && counting && !restart;
+  assign counted     = decide && counting && !restart;
+  assign both_failed = !crc_ok && !word_ok;
 
   always_ff @(posedge clk) begin
     failed <= counted && bad;
-    lost   <= counted && bad && prev_bad;
+    lost   <= counted && ((bad && prev_bad) || both_failed);
 
     if (counted) prev_bad <= bad;
     if (!counting || restart) prev_bad <= 1'b0;

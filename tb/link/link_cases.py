@@ -95,6 +95,55 @@ def case_lane_loss():
     return wire, "lane 7 fails just after its alignment word for five frames"
 
 
+def random_checks(length, seed):
+    """Pass or fail of the CRC and the next alignment word of each frame of a lane that sends
+    random bits from bit 4 of a frame, as Wire.stuck draws them."""
+    bits = np.random.default_rng(seed).integers(0, 2, length, dtype=np.uint8)
+    checks = []
+    for f in range(length // FRAME_BITS):
+        frame = bits[f * FRAME_BITS: (f + 1) * FRAME_BITS]
+        checks.append(bool(np.array_equal(link.crc4(frame[:312]), frame[312:316])))
+        checks.append(bool(np.array_equal(frame[316:320], link.ALIGN_WORD)))
+    return checks
+
+
+def chance_lane(name, wanted, late):
+    """Lane 11 sends random bits from bit 4 of a frame, with the first seed whose checks pass
+    and fail as wanted (CRC, next alignment word, frame by frame)."""
+    start, skews = 459, lane_skews(31, 16)
+    wire = clean(name, start, 60, skews, 32, 33)
+    first = up_frame(wire, start)
+    fail = start + skews[11] + (first + 5) * FRAME_BITS + 4
+    length = 5 * FRAME_BITS
+    seed = next(s for s in range(100000) if random_checks(length, s)[:len(wanted)] == wanted)
+    wire.stuck(11, fail, fail + length, value="random", seed=seed)
+    wire.faults[-1]["late"] = late
+    return wire, seed
+
+
+def case_lane_chance():
+    wire, seed = chance_lane("lane_chance", [True, True, False, False], False)
+    return wire, ("lane 11 sends random bits (seed %d) whose first frame passes both checks by "
+                  "chance and whose second fails both" % seed)
+
+
+def case_lane_chance_late():
+    wire, seed = chance_lane("lane_chance_late", [True, True, False, True, False, False], True)
+    return wire, ("lane 11 sends random bits (seed %d) that pass three of the first four checks, "
+                  "so the loss falls in the third frame" % seed)
+
+
+def case_both_checks():
+    start, skews = 275, lane_skews(34, 12)
+    wire = clean("both_checks", start, 50, skews, 35, 36)
+    first = up_frame(wire, start)
+    frame = lambda f, lane: start + skews[lane] + (first + f) * FRAME_BITS  # noqa: E731
+    # a burst over the CRC of one frame and the alignment word of the next
+    wire.flip(14, frame(6, 14) + 318)
+    wire.flip(14, frame(7, 14) + 2)
+    return wire, "one burst on lane 14 breaks both checks of a frame: loss at that frame's verdict"
+
+
 def case_lane_zero():
     start, skews = 161, lane_skews(11, 8)
     wire = clean("lane_zero", start, 90, skews, 10, 15)
@@ -181,6 +230,9 @@ CASES = {
     "two_lanes": case_two_lanes,
     "lane_loss": case_lane_loss,
     "lane_zero": case_lane_zero,
+    "lane_chance": case_lane_chance,
+    "lane_chance_late": case_lane_chance_late,
+    "both_checks": case_both_checks,
     "skew_edges": case_skew_edges,
     "skew_beyond": case_skew_beyond,
     "drop_1": lambda: drop_case("drop_1", 1),
@@ -208,7 +260,7 @@ def model_check(name, wire, reference):
     mismatched += len(theirs)
     if not np.array_equal(model.lane_errors, reference.errors):
         mismatched += 1
-    causes = {"consecutive": "repeat"}
+    causes = {"consecutive": "repeat", "both_checks": "repeat"}
     ours = [(e[1], e[2]) for e in reference.events if e[0] == "loss"]
     other_losses = [(link.Receiver.line(e["tick"]) + LOSS_DELAY,
                      [causes.get(e["reason"], e["reason"])])
@@ -236,10 +288,12 @@ def write_case(name, folder):
             elif event[0] == "loss":
                 cause = sum(CAUSE_BITS[c] for c in event[2])
                 handle.write("loss %d %d\n" % (event[1], cause))
-        # a lane that fails just after its alignment word: the tick of its first bad bit
+        # a lane that fails just after its alignment word: the tick of its first bad bit, and
+        # "late" when its random bits pass three of the first four checks
         for fault in wire.faults:
             if fault["kind"] == "stuck":
-                handle.write("fail %d %d\n" % (fault["tick"], fault["lane"]))
+                kind = "late" if fault.get("late") else "fail"
+                handle.write("%s %d %d\n" % (kind, fault["tick"], fault["lane"]))
     with open(os.path.join(folder, name + ".errors"), "w") as handle:
         handle.write("".join("%d\n" % n for n in reference.errors))
     compared, mismatched = model_check(name, wire, reference)

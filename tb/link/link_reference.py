@@ -199,7 +199,8 @@ class Reference:
                         floor[lane] = s + 1
                         take(lane, c, s + 1)
                     continue
-                good = good_word and self.crc_ok(lane, s - FRAME_BITS)
+                crc_good = self.crc_ok(lane, s - FRAME_BITS)
+                good = good_word and crc_good
                 holding = all_framed_line is not None and c >= all_framed_line + HOLD_DELAY
                 if not good_word and not holding:
                     dropped = True
@@ -211,7 +212,7 @@ class Reference:
                 frame_line[lane] = c
                 if lane == 0:
                     lane0_start[0] = s
-                verdicts.append((lane, good, s - FRAME_BITS))
+                verdicts.append((lane, good, good_word or crc_good, s - FRAME_BITS))
 
             # lane 0 frame starts give the master timing
             if state[0] != HUNT and lane0_start[0] is not None and (lane0_start[0] + 3) // 4 == c:
@@ -230,7 +231,7 @@ class Reference:
                     causes.append("dropped")
 
             # counted verdicts and the loss rules
-            for lane, good, start in verdicts:
+            for lane, good, one_check_ok, start in verdicts:
                 reference = self.lane0_frame(start, lane0_start[0])
                 frame_starts.setdefault(reference, {})[lane] = start
                 if running_cycle is None or c + 2 < running_cycle:
@@ -244,7 +245,7 @@ class Reference:
                 bads.add(lane)
                 if len(bads) >= 2:
                     causes.append("lanes")
-                if prev_bad[lane]:
+                if prev_bad[lane] or not one_check_ok:
                     causes.append("repeat")
                 prev_bad[lane] = True
 

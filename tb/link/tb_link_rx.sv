@@ -427,16 +427,20 @@ module tb_link_rx;
       $display("  loss of framing reaches clk_dp at most %.1f ns after the clk_link pulse",
                crossing_most / 1000.0);
 
-    // A lane failing just after its alignment word is declared with the verdict of its
-    // second bad frame: 640 ticks, the next alignment word and 12 to 15 ticks of pipeline.
+    // A lane failing just after its alignment word is declared with the verdict of its first
+    // frame (320 ticks and the next alignment word) or its second (640), and 12 to 15 ticks of
+    // pipeline. Random bits that pass three of the first four checks reach the third (960).
     for (int i = 0; i < event_count; i++)
-      if (event_kind[i] == "fail") begin
+      if (event_kind[i] == "fail" || event_kind[i] == "late") begin
         int declared;
+        bit in_time;
         declared = -1;
         for (int j = 0; j < event_count; j++)
           if (event_kind[j] == "loss" && declared < 0 && 4 * event_cycle[j] > event_cycle[i])
             declared = 4 * event_cycle[j] - event_cycle[i];
-        check(declared >= 652 && declared <= 655,
+        if (event_kind[i] == "late") in_time = declared >= 972 && declared <= 975;
+        else in_time = (declared >= 332 && declared <= 335) || (declared >= 652 && declared <= 655);
+        check(in_time,
               $sformatf("lane %0d failing at tick %0d: loss declared %0d ticks later at lane_bits",
                         event_value[i], event_cycle[i], declared));
         $display("  lane %0d failing at tick %0d: loss declared %0d ticks later at lane_bits",
