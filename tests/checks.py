@@ -41,6 +41,8 @@ CHECKS = [
     {"name": "top-skew", "command": "python3 tb/top/run_top.py skew", "timeout": 900},
     {"name": "top-crc-error", "command": "python3 tb/top/run_top.py crc_error", "timeout": 900},
     {"name": "top-lane-loss", "command": "python3 tb/top/run_top.py lane_loss", "timeout": 900},
+    {"name": "top-lane-loss-zero", "command": "python3 tb/top/run_top.py lane_loss_zero",
+     "timeout": 900},
     {"name": "top-all-lane-loss", "command": "python3 tb/top/run_top.py all_lane_loss",
      "timeout": 900},
     {"name": "top-clock-loss", "command": "python3 tb/top/run_top.py clock_loss", "timeout": 900},

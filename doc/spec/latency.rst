@@ -304,33 +304,61 @@ FIFO holds 512.
 Link loss
 ---------
 
-The latency must exceed the time from a link failure to a closed ramp plus the precursor of
-the impulse response, so that no sample of a frame after the failure reaches the pins before
-the ramp is at zero. With one lane failing just after its alignment word:
+After a link failure the output must be at zero within 2 us (983 ticks), and the latency must
+exceed that time plus the precursor of the impulse response, so that no sample of a frame
+after the failure reaches the pins before the ramp is closed. The slowest case that the
+receiver rules bound is one lane failing just after its alignment word at pin tick ``t``, with
+a check of its first frame passing by chance, so that the verdict of its second frame declares
+the loss (Link receiver, Loss with random bits). A lane stuck at zero takes the same path,
+because its CRC always passes. Each step below is taken at its worst:
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Ticks
-   * - Loss of framing declared at the end of the second bad frame
-     - 640
-   * - Crossing of the loss into clk_dp
-     - 18, *estimated*
-   * - Output chain to the pins, first sample with a lower gain
-     - 60
-   * - Ramp from 1 to 0
-     - 128
-   * - Time to zero at the pins
-     - 846 (1.72 us, below 2 us)
+     - Ticks after ``t``
+   * - Fault to the last bit of the second frame's verdict (the alignment word after it) at the
+       pin
+     - 639
+     - 639
+   * - ``link_io``, the place of that bit in its line and the receiver's four cycles to
+       ``framing_lost`` (Link receiver)
+     - 24.5
+     - 663.5
+   * - ``link_up`` falls a clk_link cycle later
+     - 4
+     - 667.5
+   * - Two-flop synchronizer into clk_dp, with a whole clk_dp cycle for the first flop to see
+       the change and one more for a flop that resolves to the old level
+     - 18
+     - 685.5
+   * - ``ramp_down`` registered in the output chain, then the ramp gain, product and rounding
+       registers and the DAC FIFO write (5 clk_dp cycles)
+     - 30
+     - 715.5
+   * - DAC FIFO (``FIFO_TICKS``, at most 10), ``dac_tx`` and ``dac_io`` (``OUT_TICKS``, 16) to
+       the pin, first sample with a lower gain
+     - 26
+     - 741.5
+   * - Ramp from 1 to 0, which reaches 0 on the 128th lowered sample
+     - 127
+     - 868.5
    * - Precursor, samples before the centre
      - 223
-   * - Least latency for a clean close
-     - 1,069
+     - 1,091.5
 
-Both ``LATENCY_MIN`` (1,876) and the default target (2,400) exceed 1,069 ticks. The top-level
-lane loss case measured 846 ticks from the loss at the pins to a zero output, the all-lane loss
-case 528 and the clock loss case 276.
+The output is at zero 868.5 ticks (1.767 us) after the fault, 114.5 ticks inside the budget.
+Both ``LATENCY_MIN`` and the default target exceed the 1,092 ticks that a clean close needs.
+Only the first row depends on the failing lane's bits. When both checks of its first frame
+fail, as they do for a lane stuck at one, it is 320 ticks shorter and the output is at zero by
+548.5 ticks. When three of the four checks pass by chance, it is 320 ticks longer (1,188.5)
+and the budget is missed. A loss of every lane is declared with the first frame too, and a
+clock loss 96 ticks after the stop.
+
+The top-level cases of commit c9db153 measured, from the fault at the pins to a zero output,
+528 ticks for one lane stuck at one (``lane_loss``) and 840 ticks for one lane stuck at zero
+(``lane_loss_zero``).
 
 Drift and status
 ----------------

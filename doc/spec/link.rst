@@ -101,8 +101,9 @@ From that frame on, every verdict counts. A bad frame is counted for its lane, a
 verdict is counted up to and including the line that declares a loss, even several in that
 line. Loss of framing is declared in the line of the verdict that makes it:
 
-- a second bad frame among the lanes' frames that belong to one lane 0 frame, or
-- a lane's second bad frame in a row.
+- a second bad frame among the lanes' frames that belong to one lane 0 frame,
+- a lane's second bad frame in a row, or
+- a lane frame whose CRC and next alignment word are both wrong.
 
 A slot FIFO overflow or underflow while the link is up is loss of framing as well, at a time
 set by the FIFO. A frame with a loss declared among its own verdicts is not written.
@@ -112,11 +113,51 @@ lane hunts again with its floor at tick ``4c + 13``, so that the words ending in
 the first it looks at. The lane 0 frame that was being written when the loss came is written to
 its end.
 
-A lane that fails just after its alignment word, say from tick ``t``, has its second bad frame
-decided in the line that holds tick ``t + 639``. ``framing_lost`` then rises 652 to 655 ticks
-after ``t`` at ``lane_bits``, or 660.5 to 663.5 ticks (1.344 to 1.350 µs) after the failing bit
-reached the pin, with the 8.5 ticks of ``link_io``. ``dp_framing_lost`` follows within four
-clk_dp cycles (49 ns).
+A lane that fails just after its alignment word, say from tick ``t``, has its first frame
+decided in the line that holds tick ``t + 319`` and its second in the line that holds tick
+``t + 639``. When the first verdict declares the loss, ``framing_lost`` rises 332 to 335 ticks
+after ``t`` at ``lane_bits``. When the second does, it rises 652 to 655 ticks after ``t``, or
+660.5 to 663.5 ticks (1.344 to 1.350 µs) after the failing bit reached the pin, with the 8.5
+ticks of ``link_io``. ``dp_framing_lost`` follows within four clk_dp cycles (49 ns). Fixed
+latency (Link loss) carries the second case on to the pins.
+
+Loss with random bits
+~~~~~~~~~~~~~~~~~~~~~
+
+A lane that fails and sends random bits from then on passes each check by chance with a probability of 1/16, the CRC because x^4 + x + 1 maps any four or more
+random bits onto every remainder equally, and the alignment word because it is four random
+bits. With the fault at bit 4, the checks of its first two frames are all that the 2 us budget
+can wait for. The CRC of the third frame is complete 956 ticks after the fault, and the 27
+ticks left could not hold the crossing, the ramp and the path to the pins. The rules above
+declare the loss from any two failures among those four checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Checks of the first two frames
+     - Loss declared (ticks after the frame's first bit)
+     - Probability
+   * - Both checks of the first frame fail
+     - 324
+     - 225/256 (87.9%)
+   * - Two or more of the four fail, but not both of the first frame
+     - 644
+     - 7,875/65,536 (12.0%)
+   * - Three or four of the four checks pass by chance
+     - 964 or later
+     - 61/65,536 (9.3e-4)
+
+Only the last row misses the 2 us of the requirement. It is a limit of the link format, whose
+two 4-bit checks cannot tell a random lane from a good one more surely within two frames, and
+no rule that keeps a single failed check from taking the link down can do better. Before the
+third rule the first frame alone never declared a loss, and a first or second frame that passed
+both checks (1 - (255/256)^2, 0.78%) put the loss at 964 or 1,284 ticks.
+
+The fault phase of the table is the worst. A fault in the last 114 ticks of a frame, or in its
+alignment word, leaves time for a fifth or sixth check. Taken evenly over the 320 phases, with
+the chain of Fixed latency (Link loss) after the deciding bit, 6.2e-4 of random-bit failures
+miss the 2 us, against 6.4e-3 before the third rule. A frame that passes both checks by chance
+is released as good with its random payload, as before.
 
 Link-up time
 ~~~~~~~~~~~~
@@ -296,7 +337,8 @@ Ports
    * - ``link_up``, ``framing_lost``, ``loss_cause[4:0]``, ``lane_in_frame[19:0]``
      - clk_link
      - link up from the first frame written to a loss; loss pulse and its cause: two lanes,
-       a lane twice in a row, skew, FIFO, a lane dropped while coming up (bits 0 to 4)
+       one lane (two bad frames in a row, or both checks of one frame), skew, FIFO, a lane
+       dropped while coming up (bits 0 to 4)
    * - ``dp_link_up``, ``dp_all_in_frame``, ``dp_lane_in_frame[19:0]``, ``dp_loss_cause[4:0]``
      - clk_dp
      - the levels above; use the fall of ``dp_link_up`` to hold the datapath

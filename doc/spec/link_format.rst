@@ -45,7 +45,13 @@ check is released as zeros and counted. The following events are loss of framing
 
 - a bad frame on two or more lanes in the same frame;
 - two consecutive bad frames on one lane;
+- a lane frame that fails both checks;
 - a slot FIFO overflow or underflow.
 
 A single bad frame on one lane is counted, and the AGC block that contains it is not used for a
 gain update. After loss of framing every lane hunts again from scratch.
+
+The third rule asks nothing new of the transmitter. A single bit error fails only one of the two
+checks, so it still costs one bad frame and no loss. A lane that sends random bits usually fails
+both checks of its first frame, and is then lost a frame earlier than the second rule would
+find it (Link receiver, Loss with random bits).

@@ -836,6 +836,8 @@ Cases
      - One bad lane frame released as zeros, no loss, LANE_ERRORS[5] of 1
    * - ``lane_loss``
      - Loss by a stuck lane, time to zero, no recovery
+   * - ``lane_loss_zero``
+     - As ``lane_loss`` with the lane at zero, declared with the second frame's verdict
    * - ``all_lane_loss``
      - Loss of every lane and recovery on a second segment
    * - ``clock_loss``

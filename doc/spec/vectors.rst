@@ -352,7 +352,8 @@ the RTL must share for the event ticks to match:
   itself. In the line after, it hunts again and the link does not come up. Two or three lines
   after, that is loss of framing. Later, a wrong word only makes the frame bad.
 - Loss of framing is declared at the decision that completes a rule: the second bad lane of one
-  frame, or the second of two consecutive bad frames of one lane. Lanes deciding in the same
+  frame, the second of two consecutive bad frames of one lane, or a frame that fails both its
+  CRC and the next alignment word. Lanes deciding in the same
   line are still counted. Every lane then hunts for words that start at tick ``4c + 13`` or
   later, ``c`` being the line of the loss.
 - Loss of the link clock is declared 96 ticks (16 clk_dp cycles) after the last clock edge.
@@ -370,12 +371,15 @@ fault starts. The fault is at bit 4, just after the alignment word, which is the
    * - Fault
      - Declared
      - Left of the 983-tick budget after the fault
-   * - One lane stuck at 0 or 1
+   * - One lane stuck at 1
+     - 324
+     - 663
+   * - One lane stuck at 0
      - 644
      - 343
    * - One lane with random bits
-     - 644 in 99% of faults, 964 or 1284 otherwise
-     - 343, or 23 or none
+     - 324, 644, or 964 and later in 9.3e-4 of faults (Link receiver, Loss with random bits)
+     - 663, 343, or 23 and less
    * - Every lane stuck
      - 324
      - 663
@@ -384,10 +388,10 @@ fault starts. The fault is at bit 4, just after the alignment word, which is the
      - 887
 
 The remainder must hold the RTL's decision pipeline, the crossing into clk_dp, the 128-tick
-ramp and the path to the pins. With random bits on a failing lane, the CRC and the next
-alignment word of a frame both pass by chance in one frame in 256, and that frame is released
-as good. Loss is then declared one or two frames later, beyond the 2 us budget. The top-level
-cases use stuck lanes, which are deterministic.
+ramp and the path to the pins, which Fixed latency (Link loss) adds up. The model run
+``python3 model/runs_sys.py loss --trials 20000`` repeats the table with the random lane over
+20,000 seeds (run record, Model loss timing). The top-level cases use stuck lanes, which are
+deterministic.
 
 Cases
 -----
@@ -404,7 +408,11 @@ Cases
    * - ``crc_error``
      - One bit of lane 5 inverted in frame 20: one bad frame, released as zeros, no loss
    * - ``lane_loss``
-     - Lane 7 stuck at 1 from bit 4 of frame 20: loss at 644 ticks, output zero after 2 us
+     - Lane 7 stuck at 1 from bit 4 of frame 20: both checks of frame 20 fail, loss at 324
+       ticks, output zero within 2 us
+   * - ``lane_loss_zero``
+     - Lane 7 stuck at 0 from bit 4 of frame 20: every CRC passes and the alignment words of
+       frames 21 and 22 fail, loss at 644 ticks, the slowest path that the rules bound
    * - ``all_lane_loss``
      - Every lane stuck at 0 from bit 4 of frame 20, back at frame 40 with a new preamble
    * - ``clock_loss``

@@ -261,3 +261,28 @@ The lane aligner forms its later match from registered compares again (design re
 `flow/ooc/link_rx.sh` on clones of commit 2594f8d, seeds 1 and 2 side by side, after routing:
 clk_link 176.77 and 180.90 MHz against 165, clk_dp 195.54 and 185.43 MHz against 110, with
 3,140 `TRELLIS_COMB` and 3,467 flip-flops. Seeds 3 and 4 were not run.
+
+## Commit c9db153
+
+A lane frame that fails both its CRC and the next alignment word is loss of framing (Link
+receiver, Link up and loss of framing). The lane aligner's `lost` flop takes the two check
+flags beside the bad frame pair, with the same seven inputs as before. `flow/ooc/link_rx.sh` on
+clones of commit c9db153, seeds 1 and 2 side by side, after routing:
+
+| Seed | clk_link (target 165) | clk_dp (target 110) | TRELLIS_COMB | TRELLIS_FF |
+|---|---|---|---|---|
+| 1 | 182.18 MHz | 173.13 MHz | 3,132 | 3,467 |
+| 2 | 179.21 MHz | 194.93 MHz | 3,132 | 3,467 |
+| 2594f8d, seeds 1 and 2 | 176.77 and 180.90 MHz | 195.54 and 185.43 MHz | 3,140 | 3,467 |
+
+```
+Info: Max frequency for clock 'clk_link': 182.18 MHz (PASS at 165.02 MHz)
+Info: Max frequency for clock   'clk_dp': 173.13 MHz (PASS at 110.01 MHz)
+```
+
+The worst clk_link path of both seeds is the link-up flag (`in_frame` of lane 13 or 14 to the
+clock enable of `linked`, 5.49 and 5.58 ns, 4.20 and 4.29 ns of it routing). The worst clk_dp
+paths are the slot FIFO's synchronized write pointer into the read enable of a sample EBR
+(seed 1, 5.78 ns) and the clock monitor's edge count into `clock_present` (seed 2, 5.13 ns).
+None of them touches the changed flop. Seeds 3 and 4 were not run, and the receiver was not placed in the
+whole image.
