@@ -48,9 +48,10 @@ covering check exists and what it showed.
      - high
      - Lane frames are held until the CRC and the next alignment word are checked, and bad
        frames are released as zeros. The ramp is 128 ticks.
-     - Top-level cases ``lane_loss`` and ``all_lane_loss``: time from the loss at the pins to a
-       zero DAC output, against 2 us
-     - met: 846 ticks for one lane and 528 for all lanes, against 983
+     - Top-level cases ``lane_loss``, ``lane_loss_zero`` and ``all_lane_loss``: time from the
+       loss at the pins to a zero DAC output, against 2 us
+     - met: 528 ticks for one lane at one, 840 for one lane at zero and 528 for all lanes,
+       against 983 (846 for one lane at one before row 19's fix)
    * - 2
      - Before loss is declared, corrupt samples reach the power detectors (a -40 dBFS slot returns
        4 to 7 dB low) and, through the filter precursor, the DAC pins.
@@ -213,10 +214,15 @@ covering check exists and what it showed.
        so loss is declared a frame late in about 0.7% of such failures and the 2 us ramp is
        missed.
      - medium
-     - None within the frame format. A longer check word would need a format change at both
-       ends of the link.
-     - Model loss timing
-     - open, listed
+     - A lane frame that fails both its CRC and the next alignment word is loss of framing
+       (commit c9db153). Any two failed checks in a lane's first two frames then declare the
+       loss by 644 ticks, and the output is at zero 868.5 ticks after the fault at worst. The
+       format is unchanged. Three or four of the four checks passing by chance is still late,
+       which its 4-bit checks allow no rule to avoid.
+     - Link cases ``lane_chance``, ``both_checks`` and ``lane_chance_late``; top-level cases
+       ``lane_loss`` and ``lane_loss_zero``; model run "loss timing"
+     - met for one chance pass; 9.3e-4 of random-bit lane failures at the worst phase (6.2e-4
+       over all phases) still miss the 2 us, listed
    * - 20
      - The output depends on the alignment frame modulo 6 (the odd-bin sign and the three-lane
        cycle grouping), so a testbench that assumes frame 0 compares against the wrong

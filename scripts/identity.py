@@ -142,8 +142,14 @@ KNOWN_MISSES = {
 MODE_SWITCH = ("a commit waiting for its block end switches inside a period when CONTROL selects "
                "manual gain mode, and the 2.0 candidate stops on the slot map assertion "
                "(design review row 52)")
+LANE_LOST_EARLIER = ("a lane frame that fails both its CRC and the next alignment word is loss "
+                     "of framing, so the lane stuck at one is lost with its first frame, the ramp "
+                     "closes 320 ticks earlier, and the 2.0 candidate counts one bad frame more "
+                     "than the model (design review row 19)")
 KNOWN_DIFFERENCES = {
     "agc_commit_mode_switch": MODE_SWITCH,
+    "lane_loss": LANE_LOST_EARLIER,
+    "lane_loss52": LANE_LOST_EARLIER,
 }
 
 # Cases whose DAC output moves with a change of this release that both trees make correctly

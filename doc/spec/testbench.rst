@@ -1551,9 +1551,11 @@ candidate's tree does not hold is compared as well.
 
 A case in which the candidate is wrong against the model must differ, or stop early on the
 candidate's side: ``agc_commit_mode_switch``, where the candidate switches inside a period and
-stops on the slot map assertion (design review row 52). It counts as a known difference only
-when the candidate's run fails its own checks and the run of this tree passes, and any other
-outcome fails the target.
+stops on the slot map assertion (design review row 52), and ``lane_loss`` and ``lane_loss52``,
+where the stuck lane fails both checks of its first frame and the candidate declares the loss a
+frame later than the model, with one bad frame more in LANE_ERRORS (design review row 19). A
+case counts as a known difference only when the candidate's run fails its own checks and the
+run of this tree passes, and any other outcome fails the target.
 
 The candidate also fails checks of this testbench whose faults it has while its DAC output is
 that of this tree: the alarm pin (design review row 51), the fault bits of ERROR, and a manual
