@@ -349,7 +349,11 @@ def stimuli_digest(outdir):
             return None
         text = open(path).read().replace(outdir, "<out>")
         if name == "plan.txt":
-            text = "\n".join(line for line in text.splitlines() if not line.startswith("build "))
+            # Drop the model's declared tick of each loss, which the testbench only prints, so
+            # that a receiver rule changed since the release still compares the same stimuli.
+            lines = [" ".join(line.split()[:4]) if line.startswith("loss ") else line
+                     for line in text.splitlines() if not line.startswith("build ")]
+            text = "\n".join(lines)
         digest.update(text.encode())
     return digest.hexdigest()
 

@@ -1570,7 +1570,8 @@ before the forwarded clock starts they count from time 0.
        values), or the sample counts differ
    * - incomplete
      - A dump is missing, empty, unreadable or lacks its closing line, or the two runs did not
-       play the same link vectors, register script and plan
+       play the same link vectors, register script and plan (the model's declared tick of a
+       loss, which the testbench only prints, is left out of the plan's compare)
 
 Each run's own verdict is reported as well. The target passes only when every case it runs is
 identical or a known difference and every other run passes its own checks, or fails only the
