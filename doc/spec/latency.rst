@@ -355,10 +355,10 @@ fail, as they do for a lane stuck at one, it is 320 ticks shorter and the output
 and the budget is missed. A loss of every lane is declared with the first frame too, and a
 clock loss 96 ticks after the stop.
 
-The top-level cases of commit 1a7715a measured, from the fault at the pins to a zero output,
-528 ticks for one lane stuck at one (``lane_loss``), 840 ticks for one lane stuck at zero
-(``lane_loss_zero``), 528 ticks for every lane stuck (``all_lane_loss``) and 276 ticks for the
-clock (``clock_loss``).
+The top-level cases measured in the CI run of commit 3f71422, from the fault at the pins to a
+zero output, 528 ticks for one lane stuck at one (``lane_loss``), 840 ticks for one lane stuck
+at zero (``lane_loss_zero``), 528 ticks for every lane stuck (``all_lane_loss``) and 276 ticks
+for the clock (``clock_loss``).
 
 Drift and status
 ----------------
