@@ -196,3 +196,31 @@ case as an accepted difference, which must differ with both runs passing. Listin
 `smoke` as an accepted difference in a scratch copy of the script made it fail.
 With the alarm pin's pattern taken out of `RELEASE_CHECK_FAILURES` in a scratch copy, `smoke`
 failed on "release-2.0-candidate fails checks that no fixed fault explains", exit 1.
+
+## Commit 96dd4a6 against release 2.1
+
+A lane frame that fails both its CRC and the next alignment word is now loss of framing (design
+review row 19). `make identity IDENTITY_JOBS=4` at commit 96dd4a6 ran the 70 top-level cases
+against commit 2594f8d, each side on its own testbench and model where the release tree holds
+the case unchanged:
+
+```
+identity: 67 identical, 0 known differences, 2 accepted differences, 1 differing, 0 incomplete, 0 not run, in 1166 s
+```
+
+`lane_loss` and `lane_loss52` differ as accepted. Their lane is stuck at one, fails both checks
+of its first frame and is lost 320 ticks earlier, so the outputs agree up to 401 and 395 ticks
+after the fault (ticks 6805 and 6799) and differ only on the ramp down until the release side
+reaches zero 846 ticks after the fault. Both runs pass against their own models.
+`lane_loss_zero`, which the release tree does not hold, is identical on this tree's testbench,
+because a lane stuck at zero passes every CRC and is lost with its second frame in both trees.
+
+The one failure is `agc_commit_loss_apply`, which `KNOWN_DIFFERENCES` lists for the fault of
+design review row 54. This tree still has that fault (a known miss of CI), so both runs fail
+their own checks with identical output, and the target fails. The loss rule does not touch it.
+
+Before this run the stimulus compare took the model's declared tick of each loss from
+`plan.txt`. The testbench only prints that tick, but it moves with the receiver rule, so
+`lane_loss` ended incomplete. The compare now leaves that field out. On copies of the
+`lane_loss` vectors, a changed declared tick gives the same digest and a fault tick one later
+gives another.
