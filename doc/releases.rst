@@ -63,7 +63,7 @@ The release also fixes the open faults of the image. That work is in progress:
 - a lane frame that fails both its CRC and the next alignment word is loss of framing, so that
   a lane of random bits with one chance pass in its first two frames is declared at 644 ticks
   and the output is at zero 868.5 ticks after the fault at worst (commit c9db153, design review
-  row 19); 9.3e-4 of random-bit lane failures at the worst phase are still late
+  row 19). Still late are 9.3e-4 of random-bit lane failures at the worst phase.
 - ERROR[6] is re-armed by the write-back, and a new ERROR[7] reports a slot FIFO write overflow
   (@@TBD@@)
 - the alarm rises for a loss during the first ramp-up, and the DAC FIFO's lap faults are
