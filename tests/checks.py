@@ -37,6 +37,8 @@ CHECKS = [
     {"name": "top-skew", "command": "python3 tb/top/run_top.py skew", "timeout": 900},
     {"name": "top-crc-error", "command": "python3 tb/top/run_top.py crc_error", "timeout": 900},
     {"name": "top-lane-loss", "command": "python3 tb/top/run_top.py lane_loss", "timeout": 900},
+    {"name": "top-lane-loss-zero", "command": "python3 tb/top/run_top.py lane_loss_zero",
+     "timeout": 900},
     {"name": "top-all-lane-loss", "command": "python3 tb/top/run_top.py all_lane_loss",
      "timeout": 900},
     {"name": "top-clock-loss", "command": "python3 tb/top/run_top.py clock_loss", "timeout": 900},
@@ -169,10 +171,7 @@ CHECKS = [
                    "aborted the alignment after the dp_start hand-over, because only the dp_start "
                    "window is gated by the clk_dp state"},
     {"name": "top-lane-random-chance-pass",
-     "command": "python3 tb/top/run_top.py lane_random_chance_pass", "timeout": 900,
-     "known_miss": "a lane of random data whose first frame passes its CRC-4 and the next "
-                   "alignment word is declared lost a frame late, so the output reaches zero "
-                   "1,164 ticks after the first random bit against the budget of 983"},
+     "command": "python3 tb/top/run_top.py lane_random_chance_pass", "timeout": 900},
     {"name": "top-seq-error-rearm", "command": "python3 tb/top/run_top.py seq_error_rearm",
      "timeout": 900,
      "known_miss": "the slot gain's word order flag is held until a datapath reset, so after the "

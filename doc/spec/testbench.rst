@@ -925,6 +925,8 @@ Cases
      - One bad lane frame released as zeros, no loss, LANE_ERRORS[5] of 1
    * - ``lane_loss``
      - Loss by a stuck lane, time to zero, no recovery
+   * - ``lane_loss_zero``
+     - As ``lane_loss`` with the lane at zero, declared with the second frame's verdict
    * - ``all_lane_loss``
      - Loss of every lane and recovery on a second segment
    * - ``clock_loss``
@@ -1735,7 +1737,8 @@ before the forwarded clock starts they count from time 0.
        values), or the sample counts differ
    * - incomplete
      - A dump is missing, empty, unreadable or lacks its closing line, or the two runs did not
-       play the same link vectors, register script and plan
+       play the same link vectors, register script and plan (the model's declared tick of a
+       loss, which the testbench only prints, is left out of the plan's compare)
 
 Each run's own verdict is reported as well. The target passes only when every case it runs is
 identical or a known difference and every other run passes its own checks, or fails only the
