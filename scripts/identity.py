@@ -136,7 +136,13 @@ KNOWN_DIFFERENCES = {
 
 # Cases whose DAC output moves with a change of this release that both trees make correctly
 # against their own model. Each must differ, with both runs passing their own checks.
-ACCEPTED_DIFFERENCES = {}
+LANE_LOST_EARLIER = ("a lane frame that fails both its CRC and the next alignment word is loss "
+                     "of framing here, so the lane stuck at one is lost with its first frame and "
+                     "the ramp closes 320 ticks earlier (design review row 19)")
+ACCEPTED_DIFFERENCES = {
+    "lane_loss": LANE_LOST_EARLIER,
+    "lane_loss52": LANE_LOST_EARLIER,
+}
 
 # Checks that a release 2.1 run fails on this tree's testbench while its DAC output stays that
 # of this tree. A release run whose failed checks all match one of these counts as passing the
@@ -343,7 +349,11 @@ def stimuli_digest(outdir):
             return None
         text = open(path).read().replace(outdir, "<out>")
         if name == "plan.txt":
-            text = "\n".join(line for line in text.splitlines() if not line.startswith("build "))
+            # Drop the model's declared tick of each loss, which the testbench only prints, so
+            # that a receiver rule changed since the release still compares the same stimuli.
+            lines = [" ".join(line.split()[:4]) if line.startswith("loss ") else line
+                     for line in text.splitlines() if not line.startswith("build ")]
+            text = "\n".join(lines)
         digest.update(text.encode())
     return digest.hexdigest()
 
