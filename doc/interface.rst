@@ -476,6 +476,16 @@ Outcomes of colliding requests
        update's gains are dropped and the gains in force stay.
    * - Read of a shadow register while a commit is pending
      - Returns the shadow value being committed.
+   * - GAIN_MIN, GAIN_MAX or FB_CONFIG write while the gain controller computes an update, or
+       the hot thresholds of manual gains
+     - These registers are not shadow registers. A write is in use in the datapath at most
+       0.2 us after its 48th bit is sampled (Slot power detectors and gain, Limits and margin).
+       The controller clamps each slot's gain with GAIN_MIN and GAIN_MAX of one instant and
+       computes its threshold with the margin of one instant, so the slots that it reaches
+       before the new value use the old one and the rest the new one. Every update from a block
+       that ends after the write, and every threshold of a commit that you request after it,
+       uses the new value for all slots. The backoff shift acts on every sample of a
+       backed-off slot from its arrival on.
    * - Read of SLOT_GAIN during a gain update
      - Returns either the old or the new gain of that slot, never a mix of the two.
    * - Capture read while a capture is running or triggered

@@ -26,6 +26,8 @@ CHECKS = [
     {"name": "gain-developer", "command": "python3 tb/gain/run.py", "timeout": 900},
     {"name": "gain-restart", "command": "python3 tb/gain/run.py --restart-step 7", "timeout": 900},
     {"name": "gain-commit-loss", "command": "sh tb/gain/commit_loss.sh", "timeout": 300},
+    {"name": "gain-limit-timing", "command": "python3 tb/gain/limit_timing.py --planted",
+     "timeout": 600},
     {"name": "filterbank-developer", "command": "sh tb/fb/run.sh", "timeout": 900},
     {"name": "assembler-lockstep", "command": "python3 tb/fb/run_assembler.py", "timeout": 300},
     {"name": "registers", "command": "sh tb/ctl/run.sh", "timeout": 600},

@@ -44,6 +44,11 @@ periods later (7,168 periods, 0.933 ms, at ``BL = 3``), because the block that h
 gives a mixed estimate and the next block is the first clean one. ``BL = 4`` would take
 9,216 periods (1.2 ms) and miss the 1 ms settling target.
 
+GAIN_MIN, GAIN_MAX and the margin are not part of a commit. A write of one of them is used for
+every slot of each update from a block that ends after the write, and an update whose run is
+under way when the write arrives can use it for some slots only (Interface, Outcomes of
+colliding requests). The model takes them as fixed for a whole case.
+
 Rules for cases that the arithmetic leaves open
 ------------------------------------------------
 

@@ -139,11 +139,9 @@ it reads ``A_s`` and ``T_s``, forms ``T_s * BL`` and runs three serial steps on 
   ``2**17`` and above every ``g_max``. It is held there, and ``A_s = 0`` lands in the same case;
 - ``isqrt(q)`` two bits per step, then ``clamp`` as ``max(g_min, min(g_max, root))``, with
   ``gain_min`` and ``gain_max`` taken from registers beside the clamp. The clamp's two compares
-  are registered with the limits they used in a cycle of their own after the last root step,
-  so a new limit acts two cycles after it arrives;
+  are registered with the limits they used in a cycle of their own after the last root step;
 - ``g * g`` by shift and add, then ``H_s = (T_s << (22 + margin)) // (g * g)``, 30 quotient
-  bits, held to ``2**30 - 1``. The margin is registered beside the divider, so a new margin
-  acts one cycle after it arrives.
+  bits, held to ``2**30 - 1``, with the margin taken from a register beside the divider.
 
 For every slot, enabled or not, it then applies the hold rule: the backoff stays at the update
 when ``A_s >= H_s * 16 BL + 1``, with the new ``H_s`` of an enabled slot and the ``H_s`` in force
@@ -178,6 +176,49 @@ the one before, up to the latest restart that ``dp_control`` can ask for. The ta
 enables stay the same, so every update must equal that of the undisturbed run. This shows that
 a restart in any controller state gives a complete update in time, but it cannot show a stale
 slot mark, because every slot is written again by the new run.
+
+Limits and margin
+~~~~~~~~~~~~~~~~~
+
+``gain_min``, ``gain_max`` and the margin in ``fb_config[1:0]`` come from GAIN_MIN, GAIN_MAX
+and FB_CONFIG, which are not shadow registers. They reach the unit through the settings
+crossing whenever the host writes them, and the controller samples them once per slot:
+
+- A slot's clamp, in the cycle in which it selects the gain, uses the values that ``gain_min``
+  and ``gain_max`` held two cycles before. Both limits and both compares come from that one
+  cycle.
+- A slot's threshold uses the margin that ``fb_config[1:0]`` held one cycle before the cycle in
+  which the dividend ``T_s << margin`` is formed.
+
+The two registers on the limits and the one on the margin are there because the routes from the
+crossing into the clamp compares and into the dividend shift set the clk_dp limit of run U20
+seed 6. The delay they add is harmless, because no rule ties a write of these registers to a
+cycle of the controller:
+
+- The crossing places the arrival of a write only to within several clk_ctl cycles. After the
+  clk_ctl edge that samples the 48th bit of the write, the held copy takes the value within 7
+  clk_ctl edges (a load that just missed it, then one handshake of at most 3 clk_dp and 3
+  clk_ctl cycles), and it reaches the port within 3 clk_dp cycles more. With the two cycles
+  above, a value is in use at most 7 x 16.28 + 5 x 12.21 = 175 ns after the write.
+- The controller starts a block's update only once the scan of the block's last window is done,
+  27 periods after the block ends. So a value that reaches the unit by the end of a block is
+  used for every slot of that block's update. A value that arrives while the controller runs,
+  for an update or for threshold work, is used for the slots that it reaches in time and not
+  for those before, and the cycles above only move that boundary within the run.
+- Threshold work for staged manual gains starts after ``gain_write``, which ``dp_control``
+  sends only after a commit request. A FB_CONFIG write that the host completes before the
+  CONTROL write of the commit has therefore been in use for at least the 3.2 us of that SPI
+  transaction.
+
+``tb/gain/limit_timing.py`` (CI check ``gain-limit-timing``) pins this timing. Its testbench
+runs the unit in automatic gain mode with ``BL = 1`` and all 52 slots enabled, on small inputs
+whose roots lie between 150 and 400, and draws new limits from that range and a new margin from 0
+to 3 in every cycle. Every clamped gain must equal the clamp of its root with the limits of two
+cycles before, and every threshold the formula above with the margin of one cycle before. Of the
+249 clamps and 249 thresholds of the run, 218 and 139 would come out differently with a cycle
+more or less, and the first limit sample of each of the 5 runs came at least 338 cycles after
+``block_end``. ``--planted`` builds two copies of the controller, one with the limits a cycle
+later and one with the margin a cycle earlier, and each must fail (231 and 188 of 249 wrong).
 
 Manual gain mode
 ----------------
