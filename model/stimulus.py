@@ -87,6 +87,9 @@ def slot_plan(case, tables):
     share = 10 ** (levels / 10)
     y_rms = FULL_SCALE * 10 ** (case["composite_dbfs"] / 20)
     targets = np.round(2 * y_rms ** 2 * share / share.sum()).astype(np.int64)
+    if np.any(targets >= 1 << 31):
+        raise ValueError(f"a target of {int(targets.max())} does not fit SLOT_TARGET; lower "
+                         "composite_dbfs or spread_db, or use more slots")
 
     low, high = case["input_dbfs"]
     input_dbfs = rng.uniform(low, high, slots)

@@ -86,6 +86,8 @@ CHECKS = [
     {"name": "top-capture-register", "command": "python3 tb/top/run_top.py capture_register",
      "timeout": 900},
     {"name": "top-stats-clip", "command": "python3 tb/top/run_top.py stats_clip", "timeout": 900},
+    {"name": "top-polyphase-saturation",
+     "command": "python3 tb/top/run_top.py polyphase_saturation", "timeout": 900},
     {"name": "top-selftest", "command": "python3 tb/top/selftest.py", "timeout": 900},
     {"name": "identity-planted", "command": "python3 scripts/identity.py --planted",
      "timeout": 900},

@@ -905,6 +905,10 @@ Cases
    * - ``stats_clip``
      - A composite at -8 dBFS with thresholds that leave clipped DAC samples and dropped peaks
        in both stages, every statistic against the model and CANCEL_ENERGY in mid-traffic
+   * - ``polyphase_saturation``
+     - 48 slots in manual gain mode with a composite 6 dB above DAC full scale, so that the
+       polyphase branch sums pass 18 bits in both directions and the filter's saturation runs
+       (Files below the coverage target, in the run records)
    * - ``agc_auto``
      - Automatic gain mode, 8 slots over 30 dB, ``BL = 1``: pins and read-back across the
        updates at periods 2,048 and 3,072
