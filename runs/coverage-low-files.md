@@ -18,8 +18,39 @@ file's run-time logic is covered, so no case is missing.
 ## rtl/fb/polyphase.sv, 51 of 62 lines
 
 Lines 43 to 51, 53 and 55 are the body of `sum_width`, which sizes the branch sum for the
-`SUM_W` parameter at elaboration. Lines 163 and 164 are partly covered: the saturating returns of
-`finish` at plus and minus `LIMIT` never run, because no case drives a composite that fills the
-18-bit branch output. This is the only logic of the file that no case reaches. A case that
-saturates the filterbank would need slot levels far above the gain targets, which the slot gain
-holds down, so it was not added.
+`SUM_W` parameter at elaboration.
+
+The saturation of `finish` (lines 164 and 165 from commit 71cbaa9, 163 and 164 before) is
+reached by the top-level case `polyphase_saturation`, in which 48 slots in manual gain mode
+make a composite 6 dB above DAC full scale. The case passes bit for bit against the model.
+`python3 scripts/coverage.py --only top-polyphase_saturation` on the tree of commit 71cbaa9
+counted these branches:
+
+| Lane | Upper limit | Lower limit |
+|---|---|---|
+| 0 | 27 | 28 |
+| 1 | 32 | 19 |
+| 2 | 35 | 28 |
+| Total | 94 | 75 |
+
+The totals equal the I and Q values beyond the limits in the model's reference of the case for
+an alignment on frame 3, the frame on which the run aligned (counted by hand with a wrapper
+around `model.dsp.polyphase`, which is not in the repository). With the same case and the
+upper limit planted one LSB low in a copy of the RTL, the case fails at the DAC pins with 11
+of 10,560 samples off (21 passed, 2 failed, the second failure being the latency check,
+which needs 2,048 equal samples).
+
+The earlier reading above, that no case reaches the saturation, could not have been made with
+this instrument. `finish` returned each limit from inside an `if`, and the line coverage of
+Verilator 5.046 never counts an `if` branch whose only statement is a `return`: in a small test module such a
+branch, taken 38 times, read 0, while its `else` counted every other call. Lines 163 and 164
+would therefore have read as partly covered whatever the cases did. `finish` now assigns the
+limit and returns once. A Yosys SAT proof of the old and new bodies at the image's widths
+(a 23-bit sum) found no input on which they differ, and the same proof fails when one limit
+is moved by one LSB. The saturation in `rtl/gain/gain_lane.sv` (lines 132 and 133) and the
+full-scale square in `rtl/gain/power_detector.sv` (line 73) have the same form, so their
+coverage does not show whether a case reaches them.
+
+Only the one case was run with coverage. The release figure in `runs/coverage.md` was not
+measured again, and the file still counts 51 of 62 lines, because a partly covered line
+counted as covered before as well.
