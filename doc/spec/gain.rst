@@ -195,11 +195,12 @@ crossing into the clamp compares and into the dividend shift set the clk_dp limi
 seed 6. The delay they add is harmless, because no rule ties a write of these registers to a
 cycle of the controller:
 
-- The crossing places the arrival of a write only to within several clk_ctl cycles. After the
-  clk_ctl edge that samples the 48th bit of the write, the held copy takes the value within 7
-  clk_ctl edges (a load that just missed it, then one handshake of at most 3 clk_dp and 3
-  clk_ctl cycles), and it reaches the port within 3 clk_dp cycles more. With the two cycles
-  above, a value is in use at most 7 x 16.28 + 5 x 12.21 = 175 ns after the write.
+- The crossing places the arrival of a write only to within several clk_ctl cycles. The
+  register takes the write one clk_ctl edge after the edge that samples its 48th bit, and the
+  crossing's source register one edge later. The crossing reloads its held copy every 4 or 5
+  edges, so the copy holds the value at most 7 edges after the sampling edge, and the port
+  within 3 clk_dp cycles more. With the two cycles above, a value is in use at most
+  7 x 16.28 + 5 x 12.21 = 175 ns after the write.
 - The controller starts a block's update only once the scan of the block's last window is done,
   27 periods after the block ends. So a value that reaches the unit by the end of a block is
   used for every slot of that block's update. A value that arrives while the controller runs,
