@@ -156,14 +156,13 @@ module polyphase
     sum_q <= (SUM_W-12)'((part_q[0] + part_q[1]) >>> 12);
   end
 
-  // Round and saturate to 18 bits. The limits are assigned rather than returned, because the
-  // line coverage of the simulator never counts an if branch that only returns.
+  // Round and saturate to 18 bits, with no early return, which line coverage would not count
   function automatic logic signed [COMP_W-1:0] finish(input logic signed [SUM_W-13:0] upper);
     logic signed [SUM_W-12:0] rounded;
     rounded = ((SUM_W-11)'(upper) + (SUM_W-11)'(1)) >>> 1;
-    if (rounded > (SUM_W-11)'(LIMIT)) rounded = (SUM_W-11)'(LIMIT);
-    if (rounded < (SUM_W-11)'(-LIMIT)) rounded = (SUM_W-11)'(-LIMIT);
-    return COMP_W'(rounded);
+    if (rounded > (SUM_W-11)'(LIMIT)) finish = COMP_W'(LIMIT);
+    else if (rounded < (SUM_W-11)'(-LIMIT)) finish = COMP_W'(-LIMIT);
+    else finish = COMP_W'(rounded);
   endfunction
 
   always_ff @(posedge clk_dp) begin
