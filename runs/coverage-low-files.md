@@ -20,13 +20,13 @@ file's run-time logic is covered, so no case is missing.
 Lines 43 to 51, 53 and 55 are the body of `sum_width`, which sizes the branch sum for the
 `SUM_W` parameter at elaboration.
 
-The saturation of `finish` (lines 164 and 165 from commit 71cbaa9, 163 and 164 before) is
-reached by the top-level case `polyphase_saturation`, in which 48 slots in manual gain mode
-make a composite 6 dB above DAC full scale. The case passes bit for bit against the model.
-`python3 scripts/coverage.py --only top-polyphase_saturation` on the tree of commit 71cbaa9
+The saturation of `finish` (lines 163 and 164) is reached by the top-level case
+`polyphase_saturation`, in which 48 slots in manual gain mode make a composite 6 dB above DAC
+full scale. The case passes bit for bit against the model.
+`python3 scripts/coverage.py --only top-polyphase_saturation` on the RTL of commit ade5c0b
 counted these branches:
 
-| Lane | Upper limit | Lower limit |
+| Lane | Upper limit (line 163) | Lower limit (line 164) |
 |---|---|---|
 | 0 | 27 | 28 |
 | 1 | 32 | 19 |
@@ -35,21 +35,25 @@ counted these branches:
 
 The totals equal the I and Q values beyond the limits in the model's reference of the case for
 an alignment on frame 3, the frame on which the run aligned (counted by hand with a wrapper
-around `model.dsp.polyphase`, which is not in the repository). With the same case and the
-upper limit planted one LSB low in a copy of the RTL, the case fails at the DAC pins with 11
-of 10,560 samples off (21 passed, 2 failed, the second failure being the latency check,
-which needs 2,048 equal samples).
+around `model.dsp.polyphase`, which is not in the repository). With the upper limit planted one
+LSB low in a copy of the RTL, the case fails at the DAC pins with 11 of 10,560 samples off
+(21 passed, 2 failed, the second failure being the latency check, which needs 2,048 equal
+samples).
 
 The earlier reading above, that no case reaches the saturation, could not have been made with
 this instrument. `finish` returned each limit from inside an `if`, and the line coverage of
-Verilator 5.046 never counts an `if` branch whose only statement is a `return`: in a small test module such a
-branch, taken 38 times, read 0, while its `else` counted every other call. Lines 163 and 164
-would therefore have read as partly covered whatever the cases did. `finish` now assigns the
-limit and returns once. A Yosys SAT proof of the old and new bodies at the image's widths
-(a 23-bit sum) found no input on which they differ, and the same proof fails when one limit
-is moved by one LSB. The saturation in `rtl/gain/gain_lane.sv` (lines 132 and 133) and the
-full-scale square in `rtl/gain/power_detector.sv` (line 73) have the same form, so their
-coverage does not show whether a case reaches them.
+Verilator 5.046 never counts a branch whose statement is a `return`: in a small test module
+such a branch, taken 38 times, read 0, and so did the same branch written with `begin` and
+`end` or as an `else if`. Lines 163 and 164 would therefore have read as partly covered
+whatever the cases did. `finish` now assigns its result in one `if`, `else if`, `else` chain,
+whose branches the coverage counts. A Yosys SAT proof of the old and new bodies at the image's
+widths (a 23-bit sum) found no input on which they differ, and the same proof fails when one
+limit is moved by one LSB. The synthesized image is not the same netlist, though: `synth_ecp5`
+of the whole image gives 25,222 LUT4 and 8,876 CCU2C against 25,276 and 8,881 at commit
+6962959 (71,985 cells against 72,044, `build/synth/stat.txt`), so the change needs the place
+and route of the next release. The saturation in `rtl/gain/gain_lane.sv` (lines 132 and 133)
+and the full-scale square in `rtl/gain/power_detector.sv` (line 73) use early returns as well,
+so their coverage does not show whether a case reaches them.
 
 Only the one case was run with coverage. The release figure in `runs/coverage.md` was not
 measured again, and the file still counts 51 of 62 lines, because a partly covered line
