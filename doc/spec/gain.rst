@@ -208,13 +208,13 @@ cycle of the controller:
   for those before, and the cycles above only move that boundary within the run.
 - Threshold work for staged manual gains starts after ``gain_write``, which ``dp_control``
   sends only after a commit request. A FB_CONFIG write that the host completes before the
-  CONTROL write of the commit has therefore been in use for at least the 3.2 us of that SPI
-  transaction.
+  CONTROL write of the commit is therefore in use before the request, because the 48 bits of
+  the CONTROL write take at least 3.2 us.
 
 ``tb/gain/limit_timing.py`` (CI check ``gain-limit-timing``) pins this timing. Its testbench
 runs the unit in automatic gain mode with ``BL = 1`` and all 52 slots enabled, on small inputs
-whose roots lie between 150 and 400, and draws new limits from that range and a new margin from 0
-to 3 in every cycle. Every clamped gain must equal the clamp of its root with the limits of two
+whose roots lie from 218 to 317, and draws new limits from 150 to 400 and a new margin from 0 to
+3 in every cycle. Every clamped gain must equal the clamp of its root with the limits of two
 cycles before, and every threshold the formula above with the margin of one cycle before. Of the
 249 clamps and 249 thresholds of the run, 218 and 139 would come out differently with a cycle
 more or less, and the first limit sample of each of the 5 runs came at least 338 cycles after

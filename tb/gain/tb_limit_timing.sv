@@ -158,6 +158,7 @@ module tb_limit_timing;
   int thresholds = 0, thresholds_wrong = 0, thresholds_telling = 0;
   int expected_gain = -1;
   int clamp_root = 0;
+  int root_least = 1 << 30, root_most = 0;
   int clamp_cycle = 0;
   longint expected_hot = -1;
   longint hot_at_offset [0:3];
@@ -181,6 +182,8 @@ module tb_limit_timing;
       int root;
       root          = int'(dut.controller.root);
       clamp_root    = root;
+      if (root < root_least) root_least = root;
+      if (root > root_most) root_most = root;
       clamp_cycle   = cycle;
       clamp_slot    = int'(dut.controller.slot);
       expected_gain = clamp_of(root, min_at[cycle - LIMIT_DELAY], max_at[cycle - LIMIT_DELAY]);
@@ -264,8 +267,8 @@ module tb_limit_timing;
     while (cycle < CYCLES - 10) @(negedge clk);
     running = 1'b0;
 
-    $display("clamps: %0d checked, %0d wrong, %0d where one cycle either way gives another gain",
-             clamps, clamps_wrong, clamps_telling);
+    $display("clamps: %0d checked, %0d wrong, %0d where one cycle either way gives another gain, roots %0d to %0d",
+             clamps, clamps_wrong, clamps_telling, root_least, root_most);
     $display("clamps: gains equal to a clamp with the limits of 1, 2, 3 and 4 cycles before: %0d, %0d, %0d, %0d",
              clamps_at_offset[1], clamps_at_offset[2], clamps_at_offset[3], clamps_at_offset[4]);
     $display("thresholds: %0d checked, %0d wrong, %0d where one cycle either way gives another threshold",
