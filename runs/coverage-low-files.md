@@ -23,8 +23,8 @@ Lines 43 to 51, 53 and 55 are the body of `sum_width`, which sizes the branch su
 The saturation of `finish` (lines 163 and 164) is reached by the top-level case
 `polyphase_saturation`, in which 48 slots in manual gain mode make a composite 6 dB above DAC
 full scale. The case passes bit for bit against the model.
-`python3 scripts/coverage.py --only top-polyphase_saturation` on the RTL of commit ade5c0b
-counted these branches:
+`python3 scripts/coverage.py --only top-polyphase_saturation` on the RTL of commit ade5c0b,
+and again after the merge at commit c5c0829, counted these branches:
 
 | Lane | Upper limit (line 163) | Lower limit (line 164) |
 |---|---|---|
@@ -38,7 +38,8 @@ an alignment on frame 3, the frame on which the run aligned (counted by hand wit
 around `model.dsp.polyphase`, which is not in the repository). With the upper limit planted one
 LSB low in a copy of the RTL, the case fails at the DAC pins with 11 of 10,560 samples off
 (21 passed, 2 failed, the second failure being the latency check, which needs 2,048 equal
-samples).
+samples). After the merge of the release 2.1 arithmetic (commit c5c0829) the same plant gives
+8 samples off and the same two failures.
 
 The earlier reading above, that no case reaches the saturation, could not have been made with
 this instrument. `finish` returned each limit from inside an `if`, and the line coverage of
@@ -48,10 +49,15 @@ such a branch, taken 38 times, read 0, and so did the same branch written with `
 whatever the cases did. `finish` now assigns its result in one `if`, `else if`, `else` chain,
 whose branches the coverage counts. A Yosys SAT proof of the old and new bodies at the image's
 widths (a 23-bit sum) found no input on which they differ, and the same proof fails when one
-limit is moved by one LSB. The synthesized image is not the same netlist, though: `synth_ecp5`
-of the whole image gives 25,222 LUT4 and 8,876 CCU2C against 25,276 and 8,881 at commit
-6962959 (71,985 cells against 72,044, `build/synth/stat.txt`), so the change needs the place
-and route of the next release. The saturation in `rtl/gain/gain_lane.sv` (lines 132 and 133)
+limit is moved by one LSB. The synthesized image is not the same netlist, though, so the change
+needs the place and route of the next release:
+
+| Synthesis of the whole image (`build/synth/stat.txt`) | LUT4 | CCU2C | Cells |
+|---|---|---|---|
+| commit 6962959, early returns | 25,276 | 8,881 | 72,044 |
+| the same with the `if`, `else if`, `else` chain | 25,222 | 8,876 | 71,985 |
+| main at commit 229ce03 (release 2.1 arithmetic), early returns | 25,363 | 11,909 | 82,751 |
+| commit c5c0829, that main with the chain | 25,304 | 11,908 | 82,691 | The saturation in `rtl/gain/gain_lane.sv` (lines 132 and 133)
 and the full-scale square in `rtl/gain/power_detector.sv` (line 73) use early returns as well,
 so their coverage does not show whether a case reaches them.
 
