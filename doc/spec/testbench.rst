@@ -188,6 +188,35 @@ settings below, which a case can override under the ``testbench`` key of its ``c
      - none
      - Slots that the mid-traffic commit enables and whose manual gain from that commit is
        written with the first configuration already (see Commit map timing)
+   * - ``drift_restart_frames``
+     - none
+     - Frame from which ``drift_ppm`` acts again after the first slot FIFO fault, until a
+       second fault of the same kind (see Drift beyond 2D)
+   * - ``error_reads``
+     - none
+     - ERROR reads in mid-traffic, each with ``frame``, ``bit`` and the bits that must read
+       ``set`` and ``clear``
+   * - ``error_end``
+     - none
+     - Bits of ERROR that must read ``set`` and ``clear`` at the end of the run
+   * - ``alarm_from_ramp_up``
+     - false
+     - Judge the alarm after a ramp-down once the output has started its first ramp-up, not
+       only once ``status[2]`` has risen (see Status pins)
+   * - ``align_frames``
+     - from the model
+     - Range of alignment frames that every segment's reference holds, within frames 0 to 5,
+       for a case whose ramp-up runs into the first live sample
+   * - ``abort_check``
+     - false
+     - Fail a read start that follows an abort of the alignment, and with ``read_window``
+       also a case whose aborts all miss the read start window's reach (see Aborted
+       alignments)
+   * - ``word_order_probe``
+     - false
+     - Note every word out of order at the slot gain and filterbank inputs (see Word order)
+
+``realign_frames`` can also hold a list of such ranges, one for each realignment.
 
 With the defaults the link swings by about ``2D`` (100 ns) after an alignment at ``+D`` in a case
 of 50 frames, which the slot FIFO must absorb. The wander is far faster than a real one so that a
@@ -360,7 +389,9 @@ the read that sets ERROR[2].
      - 1
 
 A ramp-down counts only when ``status[2]`` rose before it, because the interface raises the
-alarm only after the link had been running. The check also fails when ``status[2]`` never rises
+alarm only after the link had been running. With ``alarm_from_ramp_up`` set it also counts once
+the first non-zero DAC sample has reached the pins, which is the earliest sign of the first
+ramp-up that the pins give. The check also fails when ``status[2]`` never rises
 or when the pins were watched for less than 5 us after the ramp-down at the end of the stream.
 The testbench waits for that time before it evaluates the pins. A domain reset leaves every pin
 free from its RESET write until the output is active again, and a control reset also frees
@@ -370,7 +401,7 @@ windows that held.
 
 The alarm window expects the pin high while ERROR[2] is set by a read-back time-out, while the
 drift alarm is raised, and from the first slot FIFO underflow, which sets ERROR[4], until the
-host clears that bit. ERROR[5] and ERROR[6] have no probe in the testbench, so a case that sets
+host clears that bit, and again from the first underflow after that write. ERROR[5] and ERROR[6] have no probe in the testbench, so a case that sets
 them without an underflow fails the window. On the release 2.0 candidate, whose alarm follows
 the drift alarm and the datapath's error flags only (design review row 51), every top-level
 case fails the check, at the latest after the end of the stream.
@@ -382,7 +413,8 @@ A case with a fault carries the intervals of ``meta.json``: ``exact`` up to the 
 ``envelope`` for 983 ticks, ``zero`` until the next segment's reference begins and ``exact``
 again for the next segment, which has its own alignment. The time from the fault to the last
 non-zero sample is printed with the model's declaration tick. The image declares the loss later
-than the model by its own pipeline, so only the 983-tick budget is judged.
+than the model by its own pipeline, so only the 983-tick budget is judged. A loss whose fault
+tick lies in the span of a domain reset while the output is at zero is not timed.
 
 Domain resets
 -------------
@@ -623,6 +655,12 @@ after it follow a link reset: ``envelope`` for 983 ticks, ``zero`` until the rea
    * - Framing losses
      - FRAMING_LOSSES reads 1
 
+With ``drift_restart_frames`` the offset acts again from that frame, after the realignment, and
+stops at the next fault of the planned kind. The windows of the first fault then end at the
+second, which has windows of its own, the second fault must come at a link delay of 2D or
+more against the realignment with a second rise of the drift alarm, and FRAMING_LOSSES must
+read 2. The drift alarm is not required to be clear at the end.
+
 The offset of 1% or more is far larger than a real one, so that a short run reaches the limits
 of the FIFO. The clock monitor checks the rate only when the clock returns, so it does not see
 the offset.
@@ -652,6 +690,57 @@ and the overflow comes when the 512 words of the FIFO are full.
      - 46 ns
      - 200 ticks
      - 2,300 and 2,300
+
+Aborted alignments
+------------------
+
+With ``abort_check`` set, the testbench watches the clk_dp state of the timebase. An abort is
+the clk_dp edge at which the state reads ``IDLE`` after ``SCHEDULE``, ``ALIGNED`` or
+``RESTART``, and the testbench prints how long after the ``dp_start`` hand-over it came. A rise
+of the timebase's ``rd_start`` after that edge and before the state next enters ``SCHEDULE``
+fails the check, and a rise at the abort edge itself is counted apart and not judged, as in
+``tb_timebase``. The case must also abort at least one alignment after its hand-over, and with
+``read_window`` at least one of those aborts must find the late count of the timebase from 16
+clk_ts cycles before the read match to 4 after it, the range that ``tb_timebase`` sweeps, so
+that a change of the image's timing cannot move the abort out of the window's reach unseen. An
+alignment that was aborted before any read start of its own has no output, so its latency is
+not measured. The stand-in image and the netlist have no such probe, and there the check
+fails.
+
+``abort_after_dp_start`` holds the datapath in reset through RESET from frame 4, bit 112.
+The reset takes hold 2,380 ns after the ``dp_start`` hand-over of the first alignment, with the
+late count 3 clk_ts cycles past the read match, and the read start window fires 12.3 ns after
+that abort. The case fixes ``link_phase_ps``, because the
+phase that the case name gives would move the abort against the window. Bits 110 and 114 gave
+the same abort edge, and bit 118 put the abort 12 ns after the read start.
+
+The check also prints the DAC FIFO reads whose lap tag mismatches after an abort that no read
+start has followed, split into those against a new run, which the DAC FIFO does not report, and
+those inside one run. ``lap_mask_after_abort`` realigns after a timebase reset on frame 45 and
+loses every lane from bit 140 of frame 48, so the loss aborts that realignment 940 ns after its
+``dp_start`` hand-over. The read side then stays on the old schedule while the write side has
+started the new run, and 956 reads mismatch against the new run before the read start of the
+next segment. An ERROR read from frame 55 must find ERROR[5] set, and the host clears the bit
+at frame 61, before the output of the next segment is active.
+
+Word order
+----------
+
+With ``word_order_probe`` set, the testbench follows the word numbers at the slot gain input
+from each datapath start and at the filterbank input from each release of the filterbank's
+reset, and notes every word that breaks the order and the rise of the slot gain's word order
+flag with the input words before it. It prints where the breaks at the filterbank input fall
+against the last slot FIFO fault and the tick from which the pins are at zero after it, and it
+fails when no period reaches the filterbank in mid-period, because the case then does not
+exercise what it is for. The model has no rule for such a period, so only the windows of
+``drift_underflow`` compare it.
+
+``midperiod_start`` fails that check. The underflow raises the flag 73 ns after the fault,
+because word 0 follows word 8 without the idle cycle between them, and every period still
+reaches the filterbank from word 0. The same probe found no break in ``drift_overflow``,
+``resets``, ``reset_datapath``, ``clock_loss``, ``latency_sweep``, ``reset_control``,
+``reset_second_segment``, ``lane_delay_midtraffic`` or ``dac_reset_schedule``, so no top-level
+stimulus of this testbench starts a period in mid-period.
 
 Link divider phase
 ------------------
@@ -836,6 +925,8 @@ Cases
      - One bad lane frame released as zeros, no loss, LANE_ERRORS[5] of 1
    * - ``lane_loss``
      - Loss by a stuck lane, time to zero, no recovery
+   * - ``lane_loss_zero``
+     - As ``lane_loss`` with the lane at zero, declared with the second frame's verdict
    * - ``all_lane_loss``
      - Loss of every lane and recovery on a second segment
    * - ``clock_loss``
@@ -1020,6 +1111,33 @@ Cases
        requested at frame 428, after the ramp has opened, that changes only the bin of
        disabled slot 40. Its builder ends at frame 568, so it waits for the block end 3,072
        when the link is lost (see Commit through a loss)
+   * - ``abort_after_dp_start``
+     - A datapath reset that aborts the first alignment after its ``dp_start`` hand-over and
+       just before its read start window. No read start may follow the abort, the output
+       must match the model and the next alignment must give the target latency (see
+       Aborted alignments)
+   * - ``lane_random_chance_pass``
+     - Lane 7 sends random data from bit 4 of frame 20. The seed, found by
+       ``scripts/chance_pass_case.py``, makes frame 20 pass its CRC-4 and the next alignment
+       word, so the model declares the loss 960 ticks after the first random bit. The output
+       must be at zero within 983 ticks of that bit, and the run prints the tick from which it
+       stays zero
+   * - ``seq_error_rearm``
+     - As ``drift_underflow``, with the host clearing ERROR[4] and ERROR[6] after the
+       realignment, an ERROR read that finds both clear, and the drift restarted at frame 215
+       until a second underflow, after which both bits must read 1
+   * - ``fifo_overflow_error``
+     - As ``drift_overflow``, with ERROR[7] (slot FIFO write overflow) required at the end
+   * - ``alarm_first_rampup_loss``
+     - RAMP_STEP 8, so the first ramp-up takes 8,192 ticks, and every lane lost from frame 24
+       while it runs, link back at frame 44. The alarm must be high after the ramp-down
+       (``alarm_from_ramp_up``), and both segments hold their references on frames 0 to 5
+   * - ``midperiod_start``
+     - As ``drift_underflow`` with the word order probe (see Word order)
+   * - ``lap_mask_after_abort``
+     - A timebase reset whose realignment a loss of every lane aborts after its ``dp_start``
+       hand-over, link back at frame 60. ERROR[5] must be set before the next read start
+       (see Aborted alignments)
 
 The full-size versions run outside CI with ``make top-long``: ``agc_auto_long``,
 ``agc_step_long``, ``agc_hot_long``, ``agc_loss_long`` and ``agc_commit_long`` use 48 slots and
@@ -1157,6 +1275,57 @@ clk_dp cycles from the request, and 2 reads returned 0xDEAD0000 and set ERROR[2]
 one commit and 36 reads had 9 answers during threshold work, none longer than 21 cycles, and
 twelve start offsets of 1 to 233 ticks gave the same result, so the case needs the nine
 commits to meet the slow answers. It stays in CI as a known miss.
+
+Link receiver testbench
+-----------------------
+
+``tb/link/run.py`` (CI check ``link-developer``) builds ``tb_link_rx``, ``tb_slot_fifo`` and
+``tb_link_monitor`` in Verilator. ``tb/link/link_cases.py`` writes the receiver cases from the
+transmitter of ``model/link.py``, with the slot words, frame toggles, link-ups, losses and bad
+frame counts that the cycle reference ``tb/link/link_reference.py`` expects, and compares that
+reference with the receiver of ``model/link.py``. ``tb_link_rx`` drives each case into
+``link_rx`` and ``slot_fifo`` and compares every slot FIFO write, cycle and data, and every
+event.
+
+The case ``resets`` holds the link domain alone in reset twice while ``rst_dp`` stays low: for
+65 clk_link cycles while the lanes hunt and confirm, and for 3 cycles in frame while the words
+of a frame are being written. Lane 0's alignment word lies wholly in the first line after each
+reset, and lanes 1 and 3 have theirs across the reset's end. In the reference nothing that the
+receiver shows from the cycle after the first reset edge survives, no word written from the
+first reset cycle on is accepted, the bad frame counts start again from zero, and the lanes
+hunt from the first line after the reset, where only an alignment word that lies wholly in that
+line can be taken because the bits before it read as zeros. The receiver of ``model/link.py``
+has no reset, so this case is judged by the reference alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - Nothing passes in reset
+     - The slot FIFO accepts no write at a reset edge and its write pointer stays still. From
+       the cycle after the first reset edge there is no slot FIFO write, link-up, loss, open
+       FIFO, frame toggle or positioned lane word, and from a cycle later no lane is in frame.
+   * - Lane word after the reset
+     - No lane takes a candidate in the first cycle after the reset. In the second, exactly
+       the lanes that the reference lists take one: lanes 0 and 2 after both resets, and lanes
+       12 and 19, on payload words, after the second.
+   * - Slot FIFO read after the reset
+     - The testbench holds its reads from the reset until the read side sees it, reads in
+       every cycle while it does, and reads once in the first cycle after. The reads in reset
+       are refused, and the read after takes the oldest word left from before the reset when
+       one is left, which it is after the reset in frame.
+   * - Return
+     - The link comes up again after each reset at the reference's cycle (2,488 and 5,608),
+       with the reference's slot words after it. A bad frame of lane 5 before the second reset
+       is cleared from the count, and one of lane 9 after it is counted.
+   * - Drop check
+     - The aligners' check of a drop against a stale later match takes a reset edge as an
+       offset change, as it does a take or a kill. The first reset meets two armed checks.
+
+Copies of the RTL in which the slot FIFO accepts a write in reset, an aligner keeps its last
+three bits through a reset, the read side ignores the link reset, or the receiver's run flop
+ignores the reset each fail the case.
 
 Output section benches
 ----------------------
@@ -1572,7 +1741,8 @@ before the forwarded clock starts they count from time 0.
        values), or the sample counts differ
    * - incomplete
      - A dump is missing, empty, unreadable or lacks its closing line, or the two runs did not
-       play the same link vectors, register script and plan
+       play the same link vectors, register script and plan (the model's declared tick of a
+       loss, which the testbench only prints, is left out of the plan's compare)
 
 Each run's own verdict is reported as well. The target passes only when every case it runs is
 identical or a known difference and every other run passes its own checks, or fails only the
@@ -1621,8 +1791,10 @@ exercised either. The control domain has no reset of its own, so ``reset_control
 supervisor's board reset input and moves neither ``rst_n`` nor the PLL lock. No case has
 LANE_DELAY taps across a board reset, where the taps wait for the next link restart, and none
 writes RESET before the first commit after a board reset. The link
-testbench resets only at its start, so the reset leg of the lane aligner's proof is not
-exercised. Lane 0 taps of 123 or more (two UIs in the timebase's rounding) are not exercised,
+testbench's resets last 3 and 65 clk_link cycles, so the cycle after the first reset edge is
+always still in reset and no drop is judged there. The clear of ``armed`` by the reset, which
+matters only for a one-cycle reset because the run flop's kill clears ``armed`` a cycle later,
+is therefore not exercised. Lane 0 taps of 123 or more (two UIs in the timebase's rounding) are not exercised,
 and the CLKDIVF phase is forced and checked only in the two ``lane_delay_phase`` cases. The
 drift cases use frequency offsets of 1% and 1.5%, far beyond a real link, and the drift alarm's
 fall is not judged. The resets and the loss recovery are checked against the model only where
