@@ -21,6 +21,7 @@ CROSSINGS = {
     ("clk_link", "clk_dp"): 12.2,
     ("clk_dp", "clk_link"): 8.14,
     ("clk_link", "clk_ts"): 8.14,
+    # DAC FIFO store and tags; the timebase's read gate has a bound of its own below
     ("clk_dp", "clk_dac"): 8.14,
     ("clk_dac", "clk_dp"): 24.4,
     # the timebase's clk_dp levels, bundle and static match values; the
@@ -44,9 +45,12 @@ CROSSINGS = {
 }
 
 # crossings held to a bound of their own, by capture cell name pattern, in ns: the arming
-# levels into clk_dp (Resets and clock-domain crossings: below one destination period)
+# levels into clk_dp (Resets and clock-domain crossings: below one destination period), and
+# the read start and rotation registers of the timebase, which take the read window from
+# clk_ts and its gate from clk_dp (one clk_ts period, no synchronizer)
 ENDPOINT_BOUNDS = {
     r"^u_align_inputs\.meta": 12.2,
+    r"^u_timebase\.(rd_start|rotation)_TRELLIS_FF": 4.07,
 }
 
 # nets of the synchronous capture of the cycle boundaries (Resets and clock-domain crossings:

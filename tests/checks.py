@@ -167,8 +167,5 @@ CHECKS = [
      "known_miss": "a commit in automatic gain mode that has passed its block end waits through a "
                    "whole loss in WAIT_APPLY and switches 268 us after the next alignment, instead "
                    "of in the outage (design review row 54)"},
-    {"name": "timebase-aborts", "command": "python3 tb/out/run.py --aborts", "timeout": 300,
-     "known_miss": "the read start window of the timebase is still taken up to 28.7 ns after "
-                   "the clk_dp state has left SCHEDULE on a dropped request or a datapath reset, "
-                   "in 17 of 84 aborts; the dp_start window is gated"},
+    {"name": "timebase-aborts", "command": "python3 tb/out/run.py --aborts", "timeout": 300},
 ]

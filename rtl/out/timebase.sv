@@ -536,8 +536,9 @@ module timebase #(
 
   // The windows clear through the synchronized active level, up to about ten clk_ts cycles
   // after the state has left SCHEDULE. in_schedule is set and cleared with that state and
-  // gates dp_start_early, so that no datapath start follows an abort.
-  logic in_schedule;
+  // gates dp_start_early, so that no datapath start follows an abort. read_open is set with
+  // SCHEDULE and cleared with every return to IDLE, and gates the read start in clk_dac.
+  logic in_schedule, read_open;
 
   assign leave = !request || dp_slip || (dac_slip && !restart_ok);
   assign fail  = fire_error_dp && (state == SCHEDULE || state == ALIGNED || state == RESTART);
@@ -546,6 +547,7 @@ module timebase #(
     if (calc_reset) begin
       state           <= IDLE;
       in_schedule     <= 1'b0;
+      read_open       <= 1'b0;
       step            <= '0;
       align_error_dp  <= 1'b0;
       target_low_dp   <= 1'b0;
@@ -554,6 +556,7 @@ module timebase #(
     end else if (state != IDLE && (leave || fail)) begin
       state          <= IDLE;
       in_schedule    <= 1'b0;
+      read_open      <= 1'b0;
       restart_ok     <= 1'b0;
       align_error_dp <= fail || dp_slip || dac_slip;
     end else begin
@@ -578,6 +581,7 @@ module timebase #(
             end else begin
               state       <= SCHEDULE;
               in_schedule <= 1'b1;
+              read_open   <= 1'b1;
             end
           end
         SCHEDULE:
@@ -607,6 +611,7 @@ module timebase #(
         default: begin
           state       <= IDLE;
           in_schedule <= 1'b0;
+          read_open   <= 1'b0;
           restart_ok  <= 1'b0;
         end
       endcase
@@ -736,13 +741,20 @@ module timebase #(
 
   assign dp_start_early = dp_window_seen && in_schedule;
 
+  // Take the window only while read_open is high, so that no read start follows an abort.
+  // read_open crosses from clk_dp on a timed path of one clk_ts period and no synchronizer,
+  // because a synchronizer would let the window through for two more clk_dac cycles.
+  logic read_taken;
+
+  assign read_taken = read_window != '0 && read_open;
+
   always_ff @(posedge clk_dac) begin
     if (rst_dac) begin
       rd_start <= 1'b0;
       rotation <= '0;
     end else begin
-      rd_start <= read_window != '0;
-      if (read_window != '0)
+      rd_start <= read_taken;
+      if (read_taken)
         rotation <= rotation_ts;
     end
   end
