@@ -210,12 +210,40 @@ before to 8 cycles after the ``dp_start`` match and counts the cycles in which
 ``dp_start_early`` is high outside ``SCHEDULE``. Without the gate 9 of the 33 drops gave such a
 cycle, and with it none.
 
-The read start window is not gated, because a gate in clk_dac would need a new crossing from
-clk_dp. Its match lies about 1,180 ticks after the ``dp_start`` match, so an abort that it can
-outlast comes after the hand-over, when the datapath already writes the DAC FIFO on this
-schedule. The late read start places the read side on that same schedule while the output ramp
-closes (a loss), or the write side is in reset and the read sends zeros (a datapath reset). The
-next alignment places the read start again. This was argued from the RTL and not run as a case.
+The read start is gated the same way. ``read_open`` is a clk_dp flip-flop that is set with
+``SCHEDULE``, stays set through ``ALIGNED`` and ``RESTART``, so that a restart's read start
+passes, and is cleared at every return to ``IDLE``. The clk_dac register of ``rd_start`` takes the
+read window only while ``read_open`` is high, and the rotation loads under the same condition.
+``read_open`` reaches clk_dac on a timed path of one clk_ts period with no synchronizer
+(Resets and clock-domain crossings), because a synchronizer would let the window through for
+two more clk_dac cycles.
+
+The gate acts at the first clk_dac edge after the clk_dp edge at which the state leaves, which
+is 2 or 4 ticks (4.07 or 8.14 ns) later. A clk_dac edge that falls on that clk_dp edge itself
+still samples ``read_open`` high and can take a window, as the far copies can take
+``dp_start_early`` on that edge. The gate adds no latency to an alignment that is not aborted.
+``read_open`` rises with ``SCHEDULE``, 32 or more clk_ts cycles before the read match (the check
+before scheduling), and falls only at an abort, so the read start, the rotation and the
+latency are those of the ungated window. ``tb_timebase`` checks both gates on 84 aborts around
+the two matches (Testbench, Start windows after an abort).
+
+An abort between the ``dp_start`` hand-over and the read start leaves the datapath running on
+the aborted schedule, and no read start follows. Unless the abort is a datapath reset, the
+output chain writes samples 0 to 5 of the aborted run into the DAC FIFO ``WRITE_CYCLES`` after
+``dp_start``, with the other run bit. The read side is then in one of two states:
+
+- If no read start has come since the last board or DAC reset, it has not started and sends
+  zeros.
+- Otherwise it still follows the schedule of the last alignment that reached its read start. It
+  meets the aborted run's rows (or, after a datapath reset, the cleared rows) as another run,
+  stops and sends zeros without setting the DAC FIFO ``error`` (Output section, DAC FIFO).
+
+No sample of the aborted run reaches the pins, and the read side waits for the read start of the
+next alignment, which places it on that alignment's schedule. Before the read gate, a late read
+start put the read side on the aborted schedule instead, and before the stop, the next run's
+first rows could meet the old schedule with the old run bit. ``tb_timebase`` runs this case at
+the unit level (Output section, DAC FIFO). The top-level case of an abort after the hand-over
+was not run with this tree.
 
 Crossings inside the timebase
 -----------------------------
@@ -224,16 +252,24 @@ clk_ts values reach clk_dp through plain registers on timed paths of one clk_ts 
 frame-start tick and its flag (which change on the same clk_ts edge and are held for a frame;
 the tick is used a clk_dp cycle after its flag, so a slow tick bus cannot pair a new flag with
 an old tick), the free count, the lock levels, the clk_dac parity, the fire flags, the restart
-acknowledge and ``LATENCY_TARGET``. The arming logic that raises ``align_request`` runs on clk_dp
-beside the alignment state and is reset with the timebase. Nothing on clk_ts depends on the cycle
-in which clk_dp
-results arrive, so the levels back to clk_ts (active, restart request, ``armed``, ``aligned``,
-``align_error``, ``target_low``, ``drift_alarm``) pass two-flop synchronizers, and the drift and
-the measured latency pass a request and acknowledge bundle. The match values and the rotation
-are written four or more clk_dp cycles before the level that arms the compare and hold until the next
-alignment, so clk_ts reads them as they are. The timebase reset reaches clk_dp through a
-two-flop synchronizer. Neither the datapath reset nor the DAC reset touches the clk_dp state: a
-datapath reset stops the clk_dp toggle and ends the alignment as a slip, as before.
+acknowledge and ``LATENCY_TARGET``. The arming logic that raises ``align_request`` runs on
+clk_dp beside the alignment state and is reset with the timebase. Nothing on clk_ts depends on
+the cycle in which clk_dp results arrive, so the levels back to clk_ts (active, restart request,
+``armed``, ``aligned``, ``align_error``, ``target_low``, ``drift_alarm``) pass two-flop
+synchronizers, and the drift and the measured latency pass a request and acknowledge bundle. The
+match values and the rotation are written four or more clk_dp cycles before the level that arms
+the compare and hold until the next alignment, so clk_ts reads them as they are. The timebase
+reset reaches clk_dp through a two-flop synchronizer. Neither the datapath reset nor the DAC
+reset touches the clk_dp state: a datapath reset stops the clk_dp toggle and ends the alignment
+as a slip, as before.
+
+The read window and the rotation reach clk_dac through plain registers on timed paths of one
+clk_ts period, and so does the read gate ``read_open`` from clk_dp. The next clk_dac edge after
+a clk_dp edge lies 2 or 4 ticks later, so the gate's bound is one clk_ts period (4.07 ns) as
+well. Where the edges of both clocks fall together, the path must also meet hold against the
+skew between the two clock trees, which nextpnr does not check (Reading routed timing, Hold).
+``read_open`` changes only at an abort, so a hold failure can only move a window taken at the
+abort edge itself, where either outcome is allowed.
 
 Latency budget
 --------------

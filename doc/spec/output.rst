@@ -153,11 +153,22 @@ until the next ``rd_start``. Two mismatches are expected and leave it clear: a w
 reset (row 0 holds lap 0) and a write side on a newer run than the read side (row 0 holds the
 other run bit). The second happens at every realignment, for the one clk_dac cycle between the
 new run's first write and the new ``rd_start``. The mismatch and the run check are registered
-apart and joined one cycle later, so the check adds no logic level behind the tag compare. The
+apart and joined one cycle later, so the check adds no logic level behind the tag compare.
+
+At either of the two expected mismatches the read side also stops (``rd_active`` falls) and
+sends zeros until the next ``rd_start``. This matters after an alignment that is aborted after
+its ``dp_start`` hand-over (Fixed latency, Alignment). Its run is written with the other run bit
+and no read start follows, so without the stop the next run would flip the run bit back to the
+one that the old read side still holds. In the clk_dac cycle before the new ``rd_start`` the old
+read side could then match the new run's row 0 and send its first samples ahead of sample 0. The
 top level takes ``error`` into ERROR[5] (Interface). ``tb_timebase`` realigns 24 times without
 a reset (three placements of the clk_dp and clk_dac edges, eight link phases) and requires that
 ``error`` never rises, which the check without the run test failed 6 times. It also plants a
-read start nine clk_dac cycles off the schedule, which must set ``error``.
+read start nine clk_dac cycles off the schedule, which must set ``error``. With ``+aborts`` it also
+runs an aligned run, an alignment aborted after its hand-over and a third alignment 54 times, with
+the third schedule moved by 0 to 17 clk_dac cycles over three placements of the clock edges, and
+requires that no sample of the third run reaches the pins ahead of sample 0 and that ``error``
+stays clear. Without the stop 6 of the 54 runs sent early samples, and with it none did.
 
 .. list-table::
    :header-rows: 1

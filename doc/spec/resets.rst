@@ -212,6 +212,19 @@ Crossings
        from four clk_dp cycles before the level that arms the compare; a request and
        acknowledge bundle for drift and latency
      - below two clk_ts periods (8.1 ns)
+   * - clk_ts
+     - clk_dac (timebase)
+     - read start window and rotation
+     - plain registers on timed paths; the window rises one clk_ts cycle before the clk_dac
+       edge that takes it and falls one cycle after, and the rotation is static from four
+       clk_dp cycles before the level that arms the compare
+     - one clk_ts period (4.07 ns)
+   * - clk_dp (timebase)
+     - clk_dac (timebase)
+     - read gate ``read_open``, set with ``SCHEDULE`` and cleared at an abort
+     - plain register on a timed path, no synchronizer; the next clk_dac edge lies 2 or 4 ticks
+       after the clk_dp edge that launches it (Fixed latency, Crossings inside the timebase)
+     - one clk_ts period (4.07 ns), checked at the ``rd_start`` and ``rotation`` registers
    * - clk_link
      - clk_dp
      - lane status, error counts, loss of framing

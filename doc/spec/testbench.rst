@@ -1199,17 +1199,31 @@ printed and counted apart, because the clk_ts side cannot learn of the abort bef
      - Aborts with a window taken after the abort
      - Taken at the abort edge
      - Latest window after the abort
-   * - this tree
+   * - neither window gated (an earlier run, not repeated)
      - 21 of 84
      - 7
      - 28.7 ns
-   * - a copy that gates the ``dp_start`` window with the clk_dp state
+   * - ``dp_start`` window gated (commit 6962959)
      - 17 of 84, all of them the read window
      - 2
      - 28.7 ns
+   * - both windows gated (``read_open``, this tree)
+     - 0 of 84
+     - 2, both the read window
+     - none
 
-That copy is not committed. Its read window is still taken up to 28.7 ns after the abort, so
-the check fails until the abort closes both windows.
+The two windows taken at the abort edge in this tree are read windows whose clk_dac edge falls
+on the clk_dp edge at which the state leaves, so they sample the gate before it closes.
+
+The ``+aborts`` run then aborts an alignment after its ``dp_start`` hand-over between two
+alignments, 54 times (Output section, DAC FIFO). The first alignment leaves the read side on its
+schedule, the second is dropped 10 to 94 clk_ts cycles after its ``dp_start`` and its run is
+written with no read start, and the third is moved by 0 to 17 clk_dac cycles against the first.
+The check fails when a sample of the aborted run reaches the pins, when a sample of the third
+run comes ahead of its sample 0 or out of order, when the DAC FIFO ``error`` rises, or when the
+third latency is off. This tree passes all 54 runs. Commit 6962959, and this tree without the
+read side's stop at a row of another run, each failed 6, where the old schedule sent the third
+run's first samples once ahead of sample 0.
 
 Netlist smoke test
 ------------------

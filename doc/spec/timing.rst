@@ -67,8 +67,10 @@ Each register input is held to a requirement:
    * - two clocks
      - the crossing's bound in ``pnr_report.py`` (Resets and clock-domain crossings), or a
        bound of its own for the capture cells in ``ENDPOINT_BOUNDS``: one clk_dp period for
-       the arming levels into ``u_align_inputs``, shown in a table of their own and failing
-       when no such endpoint is found
+       the arming levels into ``u_align_inputs``, and one clk_ts period for the timebase's
+       ``rd_start`` and ``rotation`` registers, which take the read window from clk_ts and its
+       gate from clk_dp. Each pattern is shown in a table of its own and fails when no such
+       endpoint is found
    * - a pin or an asynchronous end
      - none, counted as not timed
 

@@ -47,6 +47,7 @@ module dac_fifo (
   logic       rd_run;
   logic       rd_first;
   logic       tag_mismatch;
+  logic       check_mismatch, check_foreign;
 
   // write six samples per clk_dp cycle, laps count 1 to 3 so that 0 marks a stale row
   always_ff @(posedge clk_dp) begin
@@ -123,6 +124,11 @@ module dac_fifo (
       rd_lap    <= 2'd1;
       rd_first  <= 1'b1;
     end else if (rd_active) begin
+      // Stop at a row of another run or of a write side in reset. A run written without a read
+      // start, after an abort, would otherwise hand the old schedule its run bit back at the
+      // next write start.
+      if (check_mismatch && check_foreign)
+        rd_active <= 1'b0;
       rd_first <= 1'b0;
       if (rd_first) rd_run <= tag[0][0][2];
       rd_phase <= (rd_phase == 2'd2) ? 2'd0 : rd_phase + 2'd1;
@@ -164,8 +170,6 @@ module dac_fifo (
   // started on a new run (other run bit in row 0) is expected to mismatch until the next read
   // start, which comes one clk_dac cycle after the new run's first write at a realignment.
   // The mismatch and the run check are registered apart and joined a cycle later.
-  logic check_mismatch, check_foreign;
-
   always_ff @(posedge clk_dac) begin
     if (rst_read) begin
       check_mismatch <= 1'b0;

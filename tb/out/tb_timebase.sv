@@ -392,6 +392,103 @@ module tb_timebase;
     check(late_runs == 0, $sformatf("no start window taken after an abort (%0d of %0d runs)", late_runs, runs));
   endtask
 
+  // ---------------------------------------------------------------------------
+  // an alignment aborted after the dp_start hand-over, between two alignments
+  // The first alignment leaves the read side on its schedule. The second is aborted after its
+  // dp_start, so its run is written without a read start. The third must place its read side
+  // with no sample of its run ahead of sample 0 at the pins and no DAC FIFO error.
+
+  int read_starts = 0;
+
+  always @(posedge rd_start) read_starts++;
+
+  task automatic handover_abort_run(input int target, input int shift, input int after, output bit ok);
+    longint first_error, error_ps;
+    bit     first_ok, handed;
+    int     starts, reads, rises, leaked;
+
+    align_once(target, first_error, first_ok);
+
+    // realign and drop the request after dp_start, before the read match
+    align_request = 0;
+    wait_ts(10);
+    link_running = 0;
+    link_epoch++;
+    align_request = 1;
+    wait (armed);
+    wait_ts(2);
+    frame_zero = ($time + 40 * TICK - link_phase) / (320 * TICK) + 1;
+    link_running = 1;
+    starts = dp_starts;
+    for (int i = 0; i < 4000 && dp_starts == starts; i++)
+      @(posedge clk_ts);
+    handed = dp_starts != starts;
+    reads = read_starts;
+    clear_records();
+    wait_ts(after);
+    align_request = 0;
+    wait_ts(200);
+    link_running = 0;
+    link_epoch++;
+    handed = handed && read_starts == reads && dp_cycle > WRITE_CYCLES;
+
+    // no sample of the aborted run may reach the pins
+    leaked = 0;
+    for (int m = 0; m < SAMPLES; m++)
+      if (pin_time[m] >= 0) leaked++;
+
+    // Move the third schedule by whole clk_dac cycles, so that the old read side meets the
+    // third run's first rows at another row, phase and lap.
+    clear_records();
+    rises = fifo_error_rises;
+    latency_target = 12'(target + 4 * shift);
+    align_request = 1;
+    wait (armed);
+    wait_ts(2);
+    frame_zero = ($time + 40 * TICK - link_phase) / (320 * TICK) + 1;
+    link_running = 1;
+    fork : wait_third
+      begin wait (aligned); end
+      begin wait (align_error); end
+      begin wait_ts(3000); end
+    join_any
+    disable wait_third;
+    #(longint'(SAMPLES + 64) * TICK);
+    error_ps = pin_time[223] - first_bit_time(frame_zero) - longint'(timebase.latency_used) * TICK;
+    ok = first_ok && handed && leaked == 0 && aligned && !align_error && !fifo_error && fifo_error_rises == rises &&
+         order_errors == 0 && pin_time[223] >= 0 &&
+         error_ps >= -LINK_SHORT - META_WINDOW && error_ps <= TICK - LINK_SHORT + META_WINDOW;
+    if (!ok || debug)
+      $display("  abort %0d clk_ts cycles after the hand-over, target %0d and %0d: first %0s, aborted run %0s with %0d samples at the pins, third %0s, %0d order errors, %0d DAC FIFO error rises, latency error %0d ps",
+               after, target, target + 4 * shift, first_ok ? "aligned" : "not aligned",
+               handed ? "written without a read start" : "not as planned", leaked,
+               aligned && !align_error ? "aligned" : "not aligned", order_errors,
+               fifo_error_rises - rises, error_ps);
+  endtask
+
+  // Keep the counts at module level. A count local to this task read 0 after its loop in
+  // the Verilator 5.046 build.
+  int handover_runs = 0, handover_bad = 0;
+
+  task automatic handover_sweep();
+    bit clean;
+    for (int build = 0; build < 3; build++) begin
+      dp_offset  = build;
+      dac_offset = build % 2;
+      for (int k = 0; k < 18; k++) begin
+        link_phase = longint'(k % 4) * TICK + 515;
+        handover_abort_run(LATENCY_MIN + 150 + build, k, 10 + (7 * k) % 90, clean);
+        handover_runs++;
+        if (!clean) handover_bad++;
+      end
+    end
+    $display("aborts after the hand-over: %0d runs, %0d with a sample of the aborted run at the pins, an early sample, an error or a misplaced third alignment",
+             handover_runs, handover_bad);
+    check(handover_runs == 54 && handover_bad == 0,
+          $sformatf("third alignment clean after an abort after the hand-over (%0d of %0d runs not)",
+                    handover_bad, handover_runs));
+  endtask
+
   // align as align_once, but drop the request ahead clk_ts cycles before the late count reaches
   // the dp_start match
   task automatic abort_at(input int ahead);
@@ -439,6 +536,7 @@ module tb_timebase;
       dac_offset = 1;
       link_phase = 777;
       abort_sweep();
+      handover_sweep();
       $display("%0d passed, %0d failed", passed, failed);
       $finish;
     end
