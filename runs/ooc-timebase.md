@@ -122,6 +122,50 @@ On 7b2d6a5 the crossings route in 1.66 to 1.87 ns (clk_dp to clk_ts) and 1.57 to
 (clk_ts to clk_dp), below one clk_ts period less the skew. The whole image was not placed and
 routed with the gate.
 
+## Read gate, commit bc2d79e
+
+The read start window could still be taken up to 28.7 ns after an abort, because only the
+`dp_start` window was gated. Commit bc2d79e adds `read_open`, a clk_dp flip-flop set with
+`SCHEDULE` and cleared at every abort, and the clk_dac registers of `rd_start` and the rotation
+take the window only while it is high. The clk_ts logic is unchanged. `flow/ooc/timebase.sh` now
+places and routes the seeds named in `SEEDS` side by side after one synthesis, and writes each
+seed's log and report apart (`nextpnr-<seed>.log`, `report-<seed>.json`). The baseline is commit
+6962959, run from an extracted copy with the same script:
+
+```
+SEEDS="1 2 3 4" bash flow/ooc/timebase.sh
+```
+
+| Version | Seed 1 | Seed 2 | Seed 3 | Seed 4 | LUT4 (logic + carry) | FF |
+|---|---|---|---|---|---|---|
+| 6962959, `dp_start` window gated | 370.92 | 365.63 | **329.38** | 337.27 | 419 (181 + 238) | 648 |
+| bc2d79e, both windows gated | 333.44 | 361.79 | 370.10 | 365.23 | 421 (183 + 238) | 649 |
+
+clk_ts after routing in MHz against 330; bold is a failure. The baseline gives the figures of
+commit 7b2d6a5 again to the hundredth. On bc2d79e clk_dp reaches 200.44, 211.15, 204.96 and
+224.37 MHz against 110, and clk_dac 1,009.08 MHz against 165 on every seed. The gate costs two
+LUT4 and one flip-flop. Seed 1 lost 37 MHz on a clk_ts path that the gate does not touch, and
+seed 3 gained 41 MHz, so the figures move with the placement as before:
+
+```
+bc2d79e seed 1: dp_change -> two LUTs -> dp_distance reset, 3.00 ns (1.23 logic, 1.77 routing)
+```
+
+The worst path of each crossing after routing, seeds 1 to 4:
+
+```
+Max delay posedge clk_dp  -> posedge clk_dac: 2.21, 1.94, 1.91, 2.11 ns
+Max delay posedge clk_ts  -> posedge clk_dac: 2.60, 1.79, 1.78, 1.64 ns
+Max delay posedge clk_dp  -> posedge clk_ts : 1.89, 1.79, 1.79, 1.82 ns
+Max delay posedge clk_ts  -> posedge clk_dp : 1.58, 1.57, 1.54, 1.55 ns
+```
+
+The clk_dp to clk_dac path is the new gate, `read_open` through one LUT4 into the clock enable
+of the rotation or the input of `rd_start` (seed 1: 0.67 ns logic, 1.54 ns routing). Every
+crossing is below one clk_ts period (4.07 ns). nextpnr does not hold these paths to a bound out
+of context; they were read from the logs. In the whole image `pnr_report.py` holds the
+`rd_start` and rotation registers to 4.07 ns (`ENDPOINT_BOUNDS`).
+
 ## Not checked
 
 - The whole image was placed and routed once, on the netlist of commit 352cb8c, before the
