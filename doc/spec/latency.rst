@@ -480,9 +480,9 @@ change after ``armed`` belongs to frame 0.
 Resources and timing
 --------------------
 
-The timebase takes 405 LUT4 (167 logic, 238 in carry chains) and 606 flip-flops, of which 210
-are on clk_ts, 392 on clk_dp and 4 on clk_dac. Placed and routed alone with clk_ts at 330 MHz
-and clk_dp at 110 MHz (run record, Timebase out of context), clk_ts reaches 344.0, 366.4,
-350.1 and 370.8 MHz on seeds 1 to 4. The crossings between clk_ts and clk_dp route in 2.1 ns or
-less, and those between clk_ts and clk_dac in 2.5 ns or less, against the bound of one clk_ts
-period less the clock skew.
+The timebase takes 421 LUT4 (183 logic, 238 in carry chains) and 649 flip-flops in the
+synthesis of the out-of-context run. Placed and routed alone with clk_ts at 330 MHz, clk_dp at
+110 MHz and clk_dac at 165 MHz (run record, Timebase out of context, read gate), clk_ts reaches
+333.4, 361.8, 370.1 and 365.2 MHz on seeds 1 to 4. The crossings between clk_ts and clk_dp route
+in 1.89 ns or less, those from clk_ts to clk_dac in 2.60 ns or less and the read gate from clk_dp
+to clk_dac in 2.21 ns or less, against the bound of one clk_ts period less the clock skew.
