@@ -4,7 +4,9 @@
 For each case this writes into the output folder:
   <case>.lines   one hex line per clk_link cycle, lane 19 first, bit 3 of a digit the earliest
   <case>.words   expected slot FIFO writes, "cycle hex" per line
-  <case>.events  expected events, "kind cycle value" per line (toggle, up, loss, offset)
+  <case>.events  expected events, "kind cycle value" per line (toggle, up, loss, fail, and for a
+                 link reset the reset with its length and each lane taking an alignment word
+                 in the first line after it)
   <case>.errors  expected bad-frame count per lane after the run
 """
 import argparse
@@ -95,6 +97,55 @@ def case_lane_loss():
     return wire, "lane 7 fails just after its alignment word for five frames"
 
 
+def random_checks(length, seed):
+    """Pass or fail of the CRC and the next alignment word of each frame of a lane that sends
+    random bits from bit 4 of a frame, as Wire.stuck draws them."""
+    bits = np.random.default_rng(seed).integers(0, 2, length, dtype=np.uint8)
+    checks = []
+    for f in range(length // FRAME_BITS):
+        frame = bits[f * FRAME_BITS: (f + 1) * FRAME_BITS]
+        checks.append(bool(np.array_equal(link.crc4(frame[:312]), frame[312:316])))
+        checks.append(bool(np.array_equal(frame[316:320], link.ALIGN_WORD)))
+    return checks
+
+
+def chance_lane(name, wanted, late):
+    """Lane 11 sends random bits from bit 4 of a frame, with the first seed whose checks pass
+    and fail as wanted (CRC, next alignment word, frame by frame)."""
+    start, skews = 459, lane_skews(31, 16)
+    wire = clean(name, start, 60, skews, 32, 33)
+    first = up_frame(wire, start)
+    fail = start + skews[11] + (first + 5) * FRAME_BITS + 4
+    length = 5 * FRAME_BITS
+    seed = next(s for s in range(100000) if random_checks(length, s)[:len(wanted)] == wanted)
+    wire.stuck(11, fail, fail + length, value="random", seed=seed)
+    wire.faults[-1]["late"] = late
+    return wire, seed
+
+
+def case_lane_chance():
+    wire, seed = chance_lane("lane_chance", [True, True, False, False], False)
+    return wire, ("lane 11 sends random bits (seed %d) whose first frame passes both checks by "
+                  "chance and whose second fails both" % seed)
+
+
+def case_lane_chance_late():
+    wire, seed = chance_lane("lane_chance_late", [True, True, False, True, False, False], True)
+    return wire, ("lane 11 sends random bits (seed %d) that pass three of the first four checks, "
+                  "so the loss falls in the third frame" % seed)
+
+
+def case_both_checks():
+    start, skews = 275, lane_skews(34, 12)
+    wire = clean("both_checks", start, 50, skews, 35, 36)
+    first = up_frame(wire, start)
+    frame = lambda f, lane: start + skews[lane] + (first + f) * FRAME_BITS  # noqa: E731
+    # a burst over the CRC of one frame and the alignment word of the next
+    wire.flip(14, frame(6, 14) + 318)
+    wire.flip(14, frame(7, 14) + 2)
+    return wire, "one burst on lane 14 breaks both checks of a frame: loss at that frame's verdict"
+
+
 def case_lane_zero():
     start, skews = 161, lane_skews(11, 8)
     wire = clean("lane_zero", start, 90, skews, 10, 15)
@@ -175,12 +226,50 @@ def case_loss_writing():
     return wire, "loss of framing from two lanes, then from one lane twice, while frames are written"
 
 
+def case_resets():
+    """Two link resets: one while the lanes hunt and confirm, one in frame with words being
+    written. Lane 0's alignment word lies wholly in the first line after each, and lanes 1 and
+    3 have theirs across the reset's end, so they must wait for their next one."""
+    start, frames = 300, 120
+    skews = lane_skews(31, 20)
+    skews[1], skews[2], skews[3] = -2, 0, -1
+    wire = clean("resets", start, frames, skews, 32, 33)
+    frame = lambda f, lane: start + skews[lane] + f * FRAME_BITS  # noqa: E731
+
+    def reset_before(f, length):
+        last = frame(f, 0) // 4 - 1
+        return (last - length + 1, last)
+
+    def up_after(resets):
+        """Lane 0 frame of the link-up after the last reset."""
+        ups = [e[1] for e in Reference(wire, resets).run().events
+               if e[0] == "link_up" and e[1] > resets[-1][1]]
+        if not ups:
+            raise RuntimeError("the link does not come up after the reset")
+        return (4 * ups[0] - start) // FRAME_BITS + 1
+
+    # one bad frame before the second reset, which clears its count, and one after
+    resets = [reset_before(3, 65)]
+    up = up_after(resets)
+    wire.flip(5, frame(up + 3, 5) + 150)
+    resets.append(reset_before(up + 6, 3))
+    up = up_after(resets)
+    if up + 5 > frames:
+        raise RuntimeError("the link comes up too late after the second reset")
+    wire.flip(9, frame(up + 3, 9) + 150)
+    return wire, ("link resets while the lanes hunt (65 cycles) and in frame (3 cycles), lane 0's "
+                  "alignment word in the first line after each"), resets
+
+
 CASES = {
     "basic": case_basic,
     "errors": case_errors,
     "two_lanes": case_two_lanes,
     "lane_loss": case_lane_loss,
     "lane_zero": case_lane_zero,
+    "lane_chance": case_lane_chance,
+    "lane_chance_late": case_lane_chance_late,
+    "both_checks": case_both_checks,
     "skew_edges": case_skew_edges,
     "skew_beyond": case_skew_beyond,
     "drop_1": lambda: drop_case("drop_1", 1),
@@ -190,6 +279,7 @@ CASES = {
     "every_lane": case_every_lane,
     "spanning_lanes": case_spanning_lanes,
     "loss_writing": case_loss_writing,
+    "resets": case_resets,
 }
 
 
@@ -208,7 +298,7 @@ def model_check(name, wire, reference):
     mismatched += len(theirs)
     if not np.array_equal(model.lane_errors, reference.errors):
         mismatched += 1
-    causes = {"consecutive": "repeat"}
+    causes = {"consecutive": "repeat", "both_checks": "repeat"}
     ours = [(e[1], e[2]) for e in reference.events if e[0] == "loss"]
     other_losses = [(link.Receiver.line(e["tick"]) + LOSS_DELAY,
                      [causes.get(e["reason"], e["reason"])])
@@ -219,8 +309,9 @@ def model_check(name, wire, reference):
 
 
 def write_case(name, folder):
-    wire, note = CASES[name]()
-    reference = Reference(wire).run()
+    wire, note, *more = CASES[name]()
+    resets = more[0] if more else []
+    reference = Reference(wire, resets).run()
     lines = wire.hex_lines()
     with open(os.path.join(folder, name + ".lines"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -236,18 +327,31 @@ def write_case(name, folder):
             elif event[0] == "loss":
                 cause = sum(CAUSE_BITS[c] for c in event[2])
                 handle.write("loss %d %d\n" % (event[1], cause))
-        # a lane that fails just after its alignment word: the tick of its first bad bit
+            elif event[0] == "first_take":
+                handle.write("first_take %d %d\n" % (event[1], event[2]))
+        for first, last in resets:
+            handle.write("reset %d %d\n" % (first, last - first + 1))
+        # a lane that fails just after its alignment word: the tick of its first bad bit, and
+        # "late" when its random bits pass three of the first four checks
         for fault in wire.faults:
             if fault["kind"] == "stuck":
-                handle.write("fail %d %d\n" % (fault["tick"], fault["lane"]))
+                kind = "late" if fault.get("late") else "fail"
+                handle.write("%s %d %d\n" % (kind, fault["tick"], fault["lane"]))
     with open(os.path.join(folder, name + ".errors"), "w") as handle:
         handle.write("".join("%d\n" % n for n in reference.errors))
-    compared, mismatched = model_check(name, wire, reference)
     losses = [e for e in reference.events if e[0] == "loss"]
     print("%s: %s" % (name, note))
     print("  %d lines, %d frames released, %d words, losses at %s, errors %s"
           % (len(lines), len(reference.frames), len(reference.words),
              [(e[1], e[2]) for e in losses], reference.errors.tolist()))
+    if resets:
+        # The model's receiver has no reset, so only the reference judges this case.
+        takes = [(e[1], e[2]) for e in reference.events if e[0] == "first_take"]
+        print("  link resets in cycles %s, lanes taking a word in the first line after: %s"
+              % (["%d to %d" % r for r in resets], takes))
+        print("  model/link.py receiver: not compared, it has no link reset")
+        return 0
+    compared, mismatched = model_check(name, wire, reference)
     print("  model/link.py receiver: %d frames compared, %d differ" % (compared, mismatched))
     return mismatched
 
