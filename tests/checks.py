@@ -166,10 +166,7 @@ CHECKS = [
                    "whole loss in WAIT_APPLY and switches 268 us after the next alignment, instead "
                    "of in the outage (design review row 54)"},
     {"name": "top-abort-after-dp-start", "command": "python3 tb/top/run_top.py abort_after_dp_start",
-     "timeout": 900,
-     "known_miss": "the read start window of the timebase is taken after a datapath reset has "
-                   "aborted the alignment after the dp_start hand-over, because only the dp_start "
-                   "window is gated by the clk_dp state"},
+     "timeout": 900},
     {"name": "top-lane-random-chance-pass",
      "command": "python3 tb/top/run_top.py lane_random_chance_pass", "timeout": 900},
     {"name": "top-seq-error-rearm", "command": "python3 tb/top/run_top.py seq_error_rearm",
@@ -187,8 +184,9 @@ CHECKS = [
     {"name": "top-lap-mask-after-abort", "command": "python3 tb/top/run_top.py lap_mask_after_abort",
      "timeout": 900,
      "known_miss": "after a realignment that a loss aborts after its dp_start hand-over, the DAC "
-                   "FIFO reads the new run's rows out of place until the next read start, and "
-                   "the run check masks every one of them, so ERROR[5] stays clear"},
+                   "FIFO read side stops at the first row of the new run, which the run check "
+                   "takes as expected, so ERROR[5] stays clear; the output after the next read "
+                   "start differs from the model in 13,182 samples"},
     {"name": "top-midperiod-start", "command": "python3 tb/top/run_top.py midperiod_start",
      "timeout": 900,
      "known_miss": "no period reaches the filterbank in mid-period: the slot FIFO underflow "

@@ -242,8 +242,10 @@ No sample of the aborted run reaches the pins, and the read side waits for the r
 next alignment, which places it on that alignment's schedule. Before the read gate, a late read
 start put the read side on the aborted schedule instead, and before the stop, the next run's
 first rows could meet the old schedule with the old run bit. ``tb_timebase`` runs this case at
-the unit level (Output section, DAC FIFO). The top-level case of an abort after the hand-over
-was not run with this tree.
+the unit level (Output section, DAC FIFO). At the top level ``abort_after_dp_start`` (a
+datapath reset just after the read match) takes no read start after the abort, and in
+``lap_mask_after_abort`` (a loss after a realignment) the read side stops at the aborted run's
+first row (Testbench, Aborted alignments).
 
 Crossings inside the timebase
 -----------------------------

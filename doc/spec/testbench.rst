@@ -709,8 +709,9 @@ fails.
 
 ``abort_after_dp_start`` holds the datapath in reset through RESET from frame 4, bit 112.
 The reset takes hold 2,380 ns after the ``dp_start`` hand-over of the first alignment, with the
-late count 3 clk_ts cycles past the read match, and the read start window fires 12.3 ns after
-that abort. The case fixes ``link_phase_ps``, because the
+late count 3 clk_ts cycles past the read match. Before the read gate (commit b31d431) the read
+start window fired 12.3 ns after that abort, and with the gate no read start follows it. The case
+fixes ``link_phase_ps``, because the
 phase that the case name gives would move the abort against the window. Bits 110 and 114 gave
 the same abort edge, and bit 118 put the abort 12 ns after the read start.
 
@@ -719,9 +720,12 @@ start has followed, split into those against a new run, which the DAC FIFO does 
 those inside one run. ``lap_mask_after_abort`` realigns after a timebase reset on frame 45 and
 loses every lane from bit 140 of frame 48, so the loss aborts that realignment 940 ns after its
 ``dp_start`` hand-over. The read side then stays on the old schedule while the write side has
-started the new run, and 956 reads mismatch against the new run before the read start of the
-next segment. An ERROR read from frame 55 must find ERROR[5] set, and the host clears the bit
-at frame 61, before the output of the next segment is active.
+started the new run. At commit b31d431, 956 reads mismatched against the new run before the
+read start of the next segment. The read side now stops at the first of them (Output section,
+DAC FIFO), and 2 reads mismatch. An ERROR read from frame 55 must find ERROR[5] set, and the
+host clears the bit at frame 61, before the output of the next segment is active. Neither tree
+sets ERROR[5] there, and both give 13,182 samples that differ from the model between ticks
+21,277 and 40,797, after the read start of the next segment.
 
 Word order
 ----------
