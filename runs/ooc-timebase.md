@@ -166,6 +166,42 @@ crossing is below one clk_ts period (4.07 ns). nextpnr does not hold these paths
 of context; they were read from the logs. In the whole image `pnr_report.py` holds the
 `rd_start` and rotation registers to 4.07 ns (`ENDPOINT_BOUNDS`).
 
+### Whole image
+
+The merge of the gate and the DAC FIFO read stop with the release 2.1 RTL of main (commit
+4af8385, netlist MD5 1ad4940748d3c19f5d221b0d428540f8, 59,874 logic cells and 44,211 flip-flops
+after packing, against 59,809 and 44,210 in run U39) was placed and routed on seeds 1 and 2
+with `python3 flow/build.py pnr --seed N --threads 3`, one after the other. Both missed clk_dp:
+
+| Seed | Router2 iterations | clk_ts | clk_link | clk_dac | clk_dp | clk_ctl |
+|---|---|---|---|---|---|---|
+| 1 | 117 | 288.10 | **112.93** | 157.78 | **72.40** | 76.49 |
+| 2 | 98 | 310.27 | 137.19 | 149.34 | **79.69** | 76.62 |
+
+MHz after routing; bold is a failure. No failing path touches the timebase or the DAC FIFO:
+
+```
+seed 1: clk_dp   -1.60 ns  u_filterbank.g_polyphase[1].z_valid -> u_capture.write_enable -> g_lane[1].g_slice[10] WEA
+        clk_link -0.72 ns  u_link_rx.g_lane[12].u_aligner.later_after -> hunting
+seed 2: clk_dp            g_stage[1].u_stage.peak2 -> take -> dropped -> overflow, 12.55 ns (10.84 routing)
+```
+
+The release 2.1 netlist met every clock on all four seeds in run U39, so a change of 65 logic
+cells and one flip-flop moved both seeds, as the one LUT4 of run U40 did. Seed 1's capture write enable is
+the path that limited seed 2 of U40. On seed 1 `timing_paths.py` (through the analysis that
+`pnr_report.py` calls) finds the gate's endpoints within their own bound of 4.07 ns:
+
+```
+u_timebase.rotation CE  from clk_dp 2.78 ns, from clk_ts 2.26 ns
+u_timebase.rd_start DI  from clk_dp 2.35 ns, from clk_ts 1.82 ns
+```
+
+and 0 hold violations (least hold slack 0.24 ns). With the bound set to 1.50 ns in a copy of the
+table, the same analysis fails the five endpoints above 1.50 ns and the row of the gate. The worst
+clk_dp to clk_dac path is a DAC FIFO tag compare, 5.41 ns (seed 1) and 7.07 ns (seed 2) against
+8.14 ns. Seeds 3 and 4 were started but stopped before routing, and the merge with commit
+b31d431, which changes the lane aligner, was not placed and routed.
+
 ## Not checked
 
 - The whole image was placed and routed once, on the netlist of commit 352cb8c, before the
