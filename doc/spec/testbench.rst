@@ -709,8 +709,9 @@ fails.
 
 ``abort_after_dp_start`` holds the datapath in reset through RESET from frame 4, bit 112.
 The reset takes hold 2,380 ns after the ``dp_start`` hand-over of the first alignment, with the
-late count 3 clk_ts cycles past the read match, and the read start window fires 12.3 ns after
-that abort. The case fixes ``link_phase_ps``, because the
+late count 3 clk_ts cycles past the read match. Before the read gate (commit b31d431) the read
+start window fired 12.3 ns after that abort, and with the gate no read start follows it. The case
+fixes ``link_phase_ps``, because the
 phase that the case name gives would move the abort against the window. Bits 110 and 114 gave
 the same abort edge, and bit 118 put the abort 12 ns after the read start.
 
@@ -719,9 +720,12 @@ start has followed, split into those against a new run, which the DAC FIFO does 
 those inside one run. ``lap_mask_after_abort`` realigns after a timebase reset on frame 45 and
 loses every lane from bit 140 of frame 48, so the loss aborts that realignment 940 ns after its
 ``dp_start`` hand-over. The read side then stays on the old schedule while the write side has
-started the new run, and 956 reads mismatch against the new run before the read start of the
-next segment. An ERROR read from frame 55 must find ERROR[5] set, and the host clears the bit
-at frame 61, before the output of the next segment is active.
+started the new run. At commit b31d431, 956 reads mismatched against the new run before the
+read start of the next segment. The read side now stops at the first of them (Output section,
+DAC FIFO), and 2 reads mismatch. An ERROR read from frame 55 must find ERROR[5] set, and the
+host clears the bit at frame 61, before the output of the next segment is active. Neither tree
+sets ERROR[5] there, and both give 13,182 samples that differ from the model between ticks
+21,277 and 40,797, after the read start of the next segment.
 
 Word order
 ----------
@@ -996,6 +1000,10 @@ Cases
    * - ``stats_clip``
      - A composite at -8 dBFS with thresholds that leave clipped DAC samples and dropped peaks
        in both stages, every statistic against the model and CANCEL_ENERGY in mid-traffic
+   * - ``polyphase_saturation``
+     - 48 slots in manual gain mode with a composite 6 dB above DAC full scale, so that the
+       polyphase branch sums pass 18 bits in both directions and the filter's saturation runs
+       (Files below the coverage target, in the run records)
    * - ``agc_auto``
      - Automatic gain mode, 8 slots over 30 dB, ``BL = 1``: pins and read-back across the
        updates at periods 2,048 and 3,072
@@ -1368,17 +1376,31 @@ printed and counted apart, because the clk_ts side cannot learn of the abort bef
      - Aborts with a window taken after the abort
      - Taken at the abort edge
      - Latest window after the abort
-   * - this tree
+   * - neither window gated (an earlier run, not repeated)
      - 21 of 84
      - 7
      - 28.7 ns
-   * - a copy that gates the ``dp_start`` window with the clk_dp state
+   * - ``dp_start`` window gated (commit 6962959)
      - 17 of 84, all of them the read window
      - 2
      - 28.7 ns
+   * - both windows gated (``read_open``, this tree)
+     - 0 of 84
+     - 2, both the read window
+     - none
 
-That copy is not committed. Its read window is still taken up to 28.7 ns after the abort, so
-the check fails until the abort closes both windows.
+The two windows taken at the abort edge in this tree are read windows whose clk_dac edge falls
+on the clk_dp edge at which the state leaves, so they sample the gate before it closes.
+
+The ``+aborts`` run then aborts an alignment after its ``dp_start`` hand-over between two
+alignments, 54 times (Output section, DAC FIFO). The first alignment leaves the read side on its
+schedule, the second is dropped 10 to 94 clk_ts cycles after its ``dp_start`` and its run is
+written with no read start, and the third is moved by 0 to 17 clk_dac cycles against the first.
+The check fails when a sample of the aborted run reaches the pins, when a sample of the third
+run comes ahead of its sample 0 or out of order, when the DAC FIFO ``error`` rises, or when the
+third latency is off. This tree passes all 54 runs. Commit 6962959, and this tree without the
+read side's stop at a row of another run, each failed 6, where the old schedule sent the third
+run's first samples once ahead of sample 0.
 
 Netlist smoke test
 ------------------
