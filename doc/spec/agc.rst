@@ -149,7 +149,7 @@ cycle of ``dp_start`` is not such a period end.
 The ramp-up never starts while a commit is pending. If a commit is pending at the ramp-up
 start, the ramp-up starts at the period at which the commit takes effect. In automatic gain
 mode that is exactly the period of the gain update, counted at the output ramp like the first
-update. In manual gain mode the ramp waits a further 321 clk_dp cycles after the switch, so
+update. In manual gain mode the ramp waits a further 343 clk_dp cycles after the switch (Resets and clock-domain crossings, Ramp hold), so
 that the histories of the filters hold samples with the committed gains only.
 
 The map and enables apply to frames from the effective period ``P`` on. The new pulse bank is
