@@ -57,13 +57,15 @@ Ports
      - DAC data clock, 245.76 MHz, one edge per sample
 
 ``status[3]`` (alarm) is high while any bit of the ERROR register is set, while the drift alarm
-(STATUS[7]) is raised, or while the output is below full scale (STATUS[4] low) after it has been
-active once since the board reset. The pin therefore rises when the output starts to ramp down
-for a loss of the link clock or of framing, a slot FIFO fault, a realignment or a RESET write,
-and falls when the output is back at full scale, unless an ERROR bit or the drift alarm still
-holds it. After the board reset it stays low until the output has first been active, unless
-an ERROR bit is set, and a loss during that first ramp-up does not raise it. It follows the STATUS bits one clk_ctl cycle
-later.
+(STATUS[7]) is raised, or while the output is below full scale (STATUS[4] low) once its first
+ramp-up since the board reset has ended. That first ramp-up starts when the ramp leaves zero
+(STATUS[5] rises) and ends when the output reaches full scale, starts to ramp down, or drops to
+zero for a RESET write. The pin therefore rises when the output starts to ramp down for a loss
+of the link clock or of framing, a slot FIFO fault, a realignment or a RESET write, also during
+the first ramp-up, and falls when the output is back at full scale, unless an ERROR bit or the
+drift alarm still holds it. It stays low after the board reset, through the wait for the first
+commit and through a first ramp-up that reaches full scale, unless an ERROR bit or the drift
+alarm raises it. It follows the STATUS bits one clk_ctl cycle later.
 
 SPI protocol
 ------------
@@ -281,7 +283,8 @@ ignored on write. RO registers ignore writes. A shadow register only takes effec
      - 0
      - [0] shadow write refused during a commit, [1] slot bin out of range refused,
        [2] read-back time-out, [3] value out of range refused, [4] slot FIFO read underflow,
-       [5] DAC FIFO read out of place, [6] datapath step late or out of order
+       [5] DAC FIFO read out of place, [6] datapath step late or out of order, [7] slot FIFO
+       write overflow
 
 .. list-table:: Per-slot and per-lane registers
    :header-rows: 1
@@ -402,11 +405,11 @@ write of CAPTURE_PRETRIGGER, or of CAPTURE_CONTROL without bit 0, applies to the
 only. Rows are counted in samples of the selected tap, so the first row written after the arm
 already holds a sample of the new tap.
 
-ERROR[6:4] report faults of the image itself. Of the top-level cases only ``drift_underflow``,
-whose link drifts beyond the slot FIFO's margin, sets any of them. A slot FIFO overflow has no
-bit, and shows as a loss of framing and in FRAMING_LOSSES. Each bit is set when its fault flag rises and
-stays set until you write 1 to it. A flag that stays raised sets its bit only once, so the bit
-can be cleared while the flag is still up, and it is set again only by the next rise.
+ERROR[7:4] report faults of the image itself. Of the top-level cases only ``drift_underflow``
+and ``drift_overflow``, whose links drift beyond the slot FIFO's margin, set any of them. Each
+bit is set when one of its fault flags rises and stays set until you write 1 to it. A flag that
+stays raised sets its bit only once, so the bit can be cleared while the flag is still up, and it
+is set again only by the next rise of that flag or of another flag of the same bit.
 
 .. list-table:: Fault bits of ERROR
    :header-rows: 1
@@ -424,13 +427,27 @@ can be cleared while the flag is still up, and it is set again only by the next 
        reset send zeros and do not set it
      - the next DAC read start
    * - 6
+     - a slot word out of order at the slot gain input
+     - eight clk_dp cycles after the last such word
+   * - 6
      - the output chain not finding sample 0 where the schedule puts it, a commit whose pulse
-       bank was not ready at its switch, a gain controller or gain feedback run that missed its
-       deadline, or a slot word out of order at the slot gain input
+       bank was not ready at its switch, a gain controller run or a gain feedback run that
+       missed its deadline (four flags)
      - the next datapath reset, and for the output chain's check also the next datapath start
+   * - 7
+     - a write into the full slot FIFO while it is open, which drops the word and, while the
+       link is up, ends the alignment as a loss of framing
+     - eight clk_link cycles after the last such write
 
 A slot FIFO underflow sets ERROR[4] and, about 120 ns later, ERROR[6], because the missing words
-break the word order at the slot gain input (``drift_underflow`` ends with ERROR at 0x50).
+break the word order at the slot gain input (``drift_underflow`` ends with ERROR at 0x50). A
+slot FIFO overflow sets ERROR[7] (``drift_overflow`` ends with ERROR at 0x80).
+
+The DAC FIFO's read side follows the run of the write side on which its last read start placed
+it. When the write side has shown no row of that run for eight clk_dac cycles, the read side
+stops and sends zeros until the next read start. This happens after a datapath reset and after
+an alignment that ends after the datapath start with no read start to follow. The next read
+start checks every read again, so a read that it places off the schedule sets ERROR[5].
 
 Configuration commit
 --------------------

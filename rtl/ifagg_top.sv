@@ -151,7 +151,7 @@ module ifagg_top
   logic [GAIN_W-1:0]            load_gain;
   logic                         commit_toggle, commit_done_toggle, commit_pending_ctl;
   logic [15:0]                  status_ctl;
-  logic [2:0]                   error_fault;
+  logic [3:0]                   error_fault;
   logic                         error_any;
   logic [14:0]                  remote_addr;
   logic [3:0]                   remote_tag, remote_done_tag;
@@ -330,7 +330,7 @@ module ifagg_top
   /* verilator lint_on PINCONNECTEMPTY */
 
   logic                   link_enable_link;
-  logic                   fifo_open, fifo_wr_en, fifo_overflow, fifo_underflow;
+  logic                   fifo_open, fifo_wr_en, fifo_overflow, fifo_full_drop, fifo_underflow;
   slot_word_t             fifo_wr_word;
   logic                   frame_toggle;
   logic [1:0]             lane0_offset;
@@ -410,6 +410,7 @@ module ifagg_top
     .wr_en        (fifo_wr_en),
     .wr_word      (fifo_wr_word),
     .wr_overflow  (fifo_overflow),
+    .wr_full_drop (fifo_full_drop),
     .wr_underflow (fifo_underflow),
     .clk_dp       (clk_dp),
     .rst_dp       (rst_dp),
@@ -1162,30 +1163,51 @@ module ifagg_top
   // status
 
   logic [8:0] status_sync;
+  logic       ramp_falling, ramp_falling_ctl;
+
+  // Mark a ramp-down from its first cycle until the ramp is back at full scale. The alarm pin
+  // needs the direction, which STATUS[5] does not give, and a ramp-down from a small gain can
+  // end within one clk_ctl cycle.
+  always_ff @(posedge clk_dp) begin
+    if (rst_dp)
+      ramp_falling <= 1'b0;
+    else if (ramp_down && !ramp_zero)
+      ramp_falling <= 1'b1;
+    else if (ramp_full)
+      ramp_falling <= 1'b0;
+  end
 
   // The receiver's levels freeze while the link domain is in reset without a clock, and are
   // unknown after power-up until the forwarded clock runs, so in frame reads 0 in that reset.
-  sync_level #(.WIDTH(9)) u_status (
+  sync_level #(.WIDTH(10)) u_status (
     .clk (clk_ctl),
     .rst (rst_ctl),
-    .d   ({gains_valid, ts_drift_alarm, commit_pending_dp, !ramp_zero && !ramp_full, ramp_full,
-           ts_aligned, dp_all_in_frame && !link_reset_dp, clock_present, pll_lock}),
-    .q   (status_sync)
+    .d   ({ramp_falling, gains_valid, ts_drift_alarm, commit_pending_dp, !ramp_zero && !ramp_full,
+           ramp_full, ts_aligned, dp_all_in_frame && !link_reset_dp, clock_present, pll_lock}),
+    .q   ({ramp_falling_ctl, status_sync})
   );
 
   assign status_ctl = {7'd0, status_sync};
 
-  // fault flags into ERROR[6:4]
+  // fault flags into ERROR[7:4]
+
+  // Take each late flag by its rise, because the flags hold until a datapath reset and one
+  // raised flag would otherwise hide the rise of another. The word order flag is already one
+  // cycle per word.
+  logic [3:0] late_flags, late_last;
+  logic       datapath_fault;
+
+  assign late_flags = {schedule_error, commit_late, controller_late, feedback_late};
+
+  always_ff @(posedge clk_dp) late_last <= rst_dp ? '0 : late_flags;
+
+  assign datapath_fault = sequence_error || (late_flags & ~late_last) != '0;
 
   // Stretch each fault to eight cycles of its own clock, so that a one-cycle slot FIFO
-  // underflow or a DAC FIFO error that a read start clears at once still spans two clk_ctl
-  // edges at the synchronizer.
-  logic       datapath_late;
-  logic [2:0] underflow_stretch, datapath_stretch, dac_stretch;
-  logic       fault_underflow_dp, fault_datapath_dp, fault_dac;
-
-  assign datapath_late = schedule_error || commit_late || controller_late || feedback_late
-                         || sequence_error;
+  // underflow or overflow, or a DAC FIFO error that a read start clears at once, still spans
+  // two clk_ctl edges at the synchronizer.
+  logic [2:0] underflow_stretch, datapath_stretch, dac_stretch, overflow_stretch;
+  logic       fault_underflow_dp, fault_datapath_dp, fault_dac, fault_overflow_link;
 
   always_ff @(posedge clk_dp) begin
     if (rst_dp) begin
@@ -1193,7 +1215,7 @@ module ifagg_top
       datapath_stretch  <= '0;
     end else begin
       underflow_stretch <= fifo_rd_underflow ? 3'd7 : underflow_stretch - 3'(underflow_stretch != '0);
-      datapath_stretch  <= datapath_late ? 3'd7 : datapath_stretch - 3'(datapath_stretch != '0);
+      datapath_stretch  <= datapath_fault ? 3'd7 : datapath_stretch - 3'(datapath_stretch != '0);
     end
   end
 
@@ -1204,29 +1226,43 @@ module ifagg_top
       dac_stretch <= dac_fifo_error ? 3'd7 : dac_stretch - 3'(dac_stretch != '0);
   end
 
-  assign fault_underflow_dp = fifo_rd_underflow || underflow_stretch != '0;
-  assign fault_datapath_dp  = datapath_late || datapath_stretch != '0;
-  // clk_dac stops while the DAC domain is in reset, so its flag is taken only outside it
-  assign fault_dac          = (dac_fifo_error || dac_stretch != '0) && !rst_dac;
+  always_ff @(posedge clk_link) begin
+    if (rst_link)
+      overflow_stretch <= '0;
+    else
+      overflow_stretch <= fifo_full_drop ? 3'd7 : overflow_stretch - 3'(overflow_stretch != '0);
+  end
 
-  sync_level #(.WIDTH(3)) u_faults (
+  assign fault_underflow_dp = fifo_rd_underflow || underflow_stretch != '0;
+  assign fault_datapath_dp  = datapath_fault || datapath_stretch != '0;
+  // clk_dac and clk_link stop in their domain's reset, so their flags are taken only outside it
+  assign fault_dac           = (dac_fifo_error || dac_stretch != '0) && !rst_dac;
+  assign fault_overflow_link = (fifo_full_drop || overflow_stretch != '0) && !rst_link;
+
+  sync_level #(.WIDTH(4)) u_faults (
     .clk (clk_ctl),
     .rst (rst_ctl),
-    .d   ({fault_datapath_dp, fault_dac, fault_underflow_dp}),
+    .d   ({fault_overflow_link, fault_datapath_dp, fault_dac, fault_underflow_dp}),
     .q   (error_fault)
   );
 
   // alarm pin
 
   // Raise the alarm while an ERROR bit is set, while the drift alarm is raised, and while the
-  // output is below full scale after it has once been active since the board reset.
-  logic output_seen, alarm_ctl;
+  // output is below full scale once its first ramp-up has ended. That ramp-up ends at full
+  // scale, at a ramp-down, or when the output drops to zero, which a RESET write of the
+  // datapath does without a ramp-down.
+  logic ramp_started, output_seen, alarm_ctl;
 
   always_ff @(posedge clk_ctl) begin
-    if (rst_ctl)
-      output_seen <= 1'b0;
-    else if (status_sync[4])
-      output_seen <= 1'b1;
+    if (rst_ctl) begin
+      ramp_started <= 1'b0;
+      output_seen  <= 1'b0;
+    end else begin
+      if (status_sync[5] || status_sync[4]) ramp_started <= 1'b1;
+      if (status_sync[4] || ramp_falling_ctl || (ramp_started && !status_sync[5]))
+        output_seen <= 1'b1;
+    end
   end
 
   assign alarm_ctl = error_any || status_sync[7] || (output_seen && !status_sync[4]);

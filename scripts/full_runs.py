@@ -96,11 +96,11 @@ def run_case(folder, timeout, rtl):
         problems.append("no end of the stream in the log")
     elif clean and (not alarm_after or alarm_after[-1] != "1"):
         problems.append("status[3] alarm not high after the end of the stream")
-    # ERROR[6:4] holds the DAC FIFO's lap tag error, a slot FIFO underflow and a late or
-    # out-of-order datapath step, none of which a clean case may leave
-    faults = (error[0] >> 4) & 0x7 if error else 0
+    # ERROR[7:4] holds a slot FIFO overflow, a late or out-of-order datapath step, the DAC
+    # FIFO's lap tag error and a slot FIFO underflow, none of which a clean case may leave
+    faults = (error[0] >> 4) & 0xF if error else 0
     if clean and faults:
-        problems.append(f"ERROR[6:4] reads {faults:03b}")
+        problems.append(f"ERROR[7:4] reads {faults:04b}")
     record = {
         "case": case,
         "result": "pass" if not problems else "FAIL: " + ", ".join(problems),

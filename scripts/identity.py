@@ -162,6 +162,8 @@ RELEASE_CHECK_FAILURES = [
      "the alarm pin of the 2.0 candidate does not follow the interface (design review row 51)"),
     (re.compile(r"ERROR register"),
      "ERROR of the 2.0 candidate has no fault bits and no read-back time-out fix"),
+    (re.compile(r"fault bits of ERROR"),
+     "ERROR of the 2.0 candidate has no slot FIFO overflow bit"),
     (re.compile(r"SLOT_GAIN|SLOT_POWER|read-back"),
      "a manual gain mode read of the 2.0 candidate can take 25 clk_dp cycles against 21"),
     (re.compile(r"commit in the outage"),

@@ -36,6 +36,7 @@ CROSSINGS = {
     ("clk_ctl", "clk_dac"): 16.3,
     ("clk_ctl", "clk_ts"): 8.14,
     ("clk_ts", "clk_link"): 8.14,
+    # status levels and the stretched fault flags of ERROR[7:4] into their synchronizers
     ("clk_dp", "clk_ctl"): 32.6,
     ("clk_ts", "clk_ctl"): 32.6,
     ("clk_link", "clk_ctl"): 32.6,

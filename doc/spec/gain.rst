@@ -51,7 +51,7 @@ datapath reset. Positions 52 and 53 of word 8 hold no slot and always give 0.
 The bank bits, backoffs and flags change one cycle after the last word of a period has passed
 stage 0. The superframe schedule leaves at least one cycle between word 8 of a period and word 0
 of the next, so the next word always sees the new state. A word 0 that follows word 8 directly
-sets ``sequence_error``.
+raises ``sequence_error`` for one cycle, as does every word out of order.
 
 Power detector
 --------------
@@ -356,8 +356,8 @@ Ports
      - slots newly backed off since reset
    * - ``controller_late``, ``feedback_late``, ``sequence_error``
      - out
-     - sticky until reset: an update, scan or commit missed its time; a feedback decision was
-       skipped; the word order broke
+     - the first two sticky until reset: an update, scan or commit missed its time; a feedback
+       decision was skipped. ``sequence_error`` is high for one cycle per word out of order
 
 The parameter ``SLOTS_ACTIVE`` (52 from release 2.0, 48 in release 1) forces the enables of
 the slots at or above it to 0. Every table and schedule is laid out for 52 slots either way.

@@ -321,6 +321,10 @@ Ports
    * - ``wr_overflow``, ``wr_underflow``
      - clk_link
      - a write refused, an underflow seen by the read side
+   * - ``wr_full_drop``
+     - clk_link
+     - a write refused because the FIFO is full while it is open and neither side is in reset,
+       for ERROR[7]
    * - ``rd_en``
      - clk_dp
      - read one word

@@ -285,13 +285,14 @@ Crossings
      - clip counts
      - request and response bundle
      - below two clk_dp periods
-   * - clk_dp, clk_ts, clk_dac
+   * - clk_dp, clk_ts, clk_dac, clk_link
      - clk_ctl
-     - STATUS levels, and the fault flags of ERROR[6:4] (slot FIFO underflow and the datapath's
-       late flags from clk_dp, the DAC FIFO error from clk_dac)
+     - STATUS levels and the ramp-down level of the alarm pin, and the fault flags of ERROR[7:4]
+       (slot FIFO underflow and the datapath's faults from clk_dp, the DAC FIFO error from
+       clk_dac, the slot FIFO overflow from clk_link)
      - two-flop synchronizers. Each fault flag is first stretched to eight cycles of its own
-       clock, so that it spans two clk_ctl edges, and the DAC FIFO flag is taken only outside the
-       DAC reset, because clk_dac stops in it
+       clock, so that it spans two clk_ctl edges. The DAC FIFO flag and the overflow flag are
+       taken only outside their domain's reset, because clk_dac and clk_link stop in it
      - below two destination periods (32.6 ns)
    * - pins
      - clk_ctl, clk_dp

@@ -359,9 +359,13 @@ the read that sets ERROR[2].
      - 0
      - 1
 
-A ramp-down counts only when ``status[2]`` rose before it, because the interface raises the
-alarm only after the link had been running. The check also fails when ``status[2]`` never rises
-or when the pins were watched for less than 5 us after the ramp-down at the end of the stream.
+A ramp-down counts only when the output ramp left zero before it (a probe of
+``u_dut.ramp_zero``) with no board reset between, because the interface raises the alarm only
+once the first ramp-up since the board reset has started. From the first time the ramp leaves
+zero until ``status[2]`` rises or the next fault, reset or end of the stream, the alarm window
+expects the pin low unless an ERROR bit or the drift alarm holds it, so a pin that rises during
+a clean first ramp-up fails. The check also fails when ``status[2]`` never rises or when the
+pins were watched for less than 5 us after the ramp-down at the end of the stream.
 The testbench waits for that time before it evaluates the pins. A domain reset leaves every pin
 free from its RESET write until the output is active again, and a control reset also frees
 ``status[0]``, because the forced board reset input clears the status register. The check
@@ -369,9 +373,13 @@ prints the first five windows of each pin that fail and one line per pin with th
 windows that held.
 
 The alarm window expects the pin high while ERROR[2] is set by a read-back time-out, while the
-drift alarm is raised, and from the first slot FIFO underflow, which sets ERROR[4], until the
-host clears that bit. ERROR[5] and ERROR[6] have no probe in the testbench, so a case that sets
-them without an underflow fails the window. On the release 2.0 candidate, whose alarm follows
+drift alarm is raised, and from the first slot FIFO underflow, which sets ERROR[4], or the first
+write into the full slot FIFO while it is open (decoded from the slot FIFO's write enable,
+open level, full flag and resets), which sets ERROR[7],
+until the host clears that bit. ERROR[5] and ERROR[6] have no probe in the testbench, so a case
+that sets them without an underflow or an overflow fails the window. The ERROR register read at
+the end of every case must hold bit 4 and bit 7 exactly when these probes fired after the last
+board reset and the host did not clear the bit. On the release 2.0 candidate, whose alarm follows
 the drift alarm and the datapath's error flags only (design review row 51), every top-level
 case fails the check, at the latest after the end of the stream.
 
@@ -1078,8 +1086,8 @@ behavioural stand-ins for the commit echo and the read-back path of the datapath
 with ``tb/ctl/run.sh``. It checks the reset value of every register of the interface register
 map, write and read-back of every writable register with their unused bits, that the values
 reach the module's ports, the refused writes and the ERROR flags they set, RW1C clearing, the
-fault bits ERROR[6:4] set on the rise of a one-cycle or lasting fault level and cleared while it
-lasts, that read-only registers ignore writes, the slot enables above the BUILD count, the commit handshake
+fault bits ERROR[7:4] set on the rise of a one-cycle or lasting fault level and cleared while it
+lasts, ERROR[7] cleared apart from ERROR[4] and set again by the next overflow, that read-only registers ignore writes, the slot enables above the BUILD count, the commit handshake
 with its refused shadow writes and ignored second request, read-back answers, missing answers
 and late answers, the capture index stepping, cut-short and over-long transactions, and a
 control reset during a transaction followed by a transaction in the first cycle after it.
@@ -1361,10 +1369,11 @@ checks, and the script adds these of its own:
        so the interface wants the pin high from then on. While the stream runs, only the drift alarm or
        an ERROR bit raises the pin, and either fails the case.
    * - Fault bits
-     - in a case without faults or resets, ERROR[6:4] read at the end of the run is not zero,
+     - in a case without faults or resets, ERROR[7:4] read at the end of the run is not zero,
        or the log holds no ``ERROR register`` line. The DAC FIFO has no probe of its own, but
        an overflow or underflow breaks its lap tags within one run, which sets ERROR[5]. A slot
-       FIFO underflow sets ERROR[4], and the datapath's late and sequence flags set ERROR[6].
+       FIFO underflow sets ERROR[4], a slot FIFO overflow ERROR[7], and the datapath's late and
+       sequence flags set ERROR[6].
    * - Clip counters
      - a case with ``testbench.statistics`` shows no comparison of CLIP_EVEN and CLIP_ODD with
        the model

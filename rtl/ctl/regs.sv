@@ -56,8 +56,8 @@ module regs
 
   // status, already synchronized to clk
   input  logic [15:0]              status,
-  // fault levels for ERROR[6:4], already synchronized to clk, and any ERROR bit set
-  input  logic [2:0]               fault = '0,
+  // fault levels for ERROR[7:4], already synchronized to clk, and any ERROR bit set
+  input  logic [3:0]               fault = '0,
   output logic                     error_any,
 
   // capture
@@ -109,8 +109,8 @@ module regs
   localparam int ERROR_BAD_VALUE     = 3;
   localparam int ERROR_FAULT         = 4;
 
-  logic [6:0]  error_flags;
-  logic [2:0]  fault_last;
+  logic [7:0]  error_flags;
+  logic [3:0]  fault_last;
   logic        commit_done_seen;
   logic        remote_busy;
   logic        remote_timeout;
@@ -218,7 +218,7 @@ module regs
           ADDR_THRESHOLD2:     shadow_threshold2 <= wr_data[16:0];
           ADDR_LATENCY_TARGET: latency_target <= wr_data[11:0];
           ADDR_RAMP_STEP:      ramp_step <= wr_data[16:0];
-          ADDR_ERROR:          error_flags <= error_flags & ~wr_data[6:0];
+          ADDR_ERROR:          error_flags <= error_flags & ~wr_data[7:0];
           ADDR_CAPTURE_CONTROL: begin
             capture_arm       <= wr_data[0];
             capture_force     <= wr_data[1];
@@ -245,11 +245,11 @@ module regs
 
       if (remote_timeout) error_flags[ERROR_REMOTE] <= 1'b1;
 
-      // Set a fault bit when its level rises, also in the cycle of a clear. The slot gain's
-      // word order flag holds until a datapath reset, and a bit set on the level could not be
-      // cleared without one.
+      // Set a fault bit when its level rises, also in the cycle of a clear. The datapath's late
+      // flags hold until a datapath reset, and a bit set on the level could not be cleared
+      // without one.
       fault_last <= fault;
-      for (int k = 0; k < 3; k++)
+      for (int k = 0; k < 4; k++)
         if (fault[k] && !fault_last[k]) error_flags[ERROR_FAULT + k] <= 1'b1;
 
       // datapath restart through RESET[1]
@@ -362,7 +362,7 @@ module regs
       ADDR_THRESHOLD2:     local_value = 32'(shadow_threshold2);
       ADDR_LATENCY_TARGET: local_value = 32'(latency_target);
       ADDR_RAMP_STEP:      local_value = 32'(ramp_step);
-      ADDR_ERROR:          local_value = {25'd0, error_flags};
+      ADDR_ERROR:          local_value = {24'd0, error_flags};
       ADDR_CAPTURE_CONTROL:    local_value = {27'd0, capture_tap_after, capture_source, 2'd0};
       ADDR_CAPTURE_PRETRIGGER: local_value = {19'd0, capture_pretrigger};
       ADDR_CAPTURE_STATUS:     local_value = {3'd0, capture_trigger_row, 14'd0, capture_done,

@@ -115,11 +115,14 @@ module slot_gain
   // Check the word order. The per-slot state changes one cycle after a
   // period's last word, so the next period's first word must not follow it
   // directly. The superframe schedule always leaves a cycle between them.
+  // The flag is one cycle per word out of order, so that the ERROR bit can rise again after
+  // its write-back.
   logic [3:0] expected_word;
   logic       after_last;
 
   always_ff @(posedge clk) begin
-    after_last <= s0_valid && s0_word.word == 4'd8;
+    after_last     <= s0_valid && s0_word.word == 4'd8;
+    sequence_error <= 1'b0;
     if (s0_valid) begin
       expected_word <= s0_word.word == 4'd8 ? 4'd0 : s0_word.word + 1'b1;
       if (s0_word.word != expected_word || s0_word.period_start != (s0_word.word == 4'd0)

@@ -12,6 +12,7 @@ module slot_fifo
   input  logic            wr_en,
   input  slot_word_t      wr_word,
   output logic            wr_overflow,
+  output logic            wr_full_drop,
   output logic            wr_underflow,
 
   // read side, clk_dp
@@ -129,10 +130,12 @@ module slot_fifo
     end
     wr_gray <= to_gray(wr_ptr);
 
-    wr_overflow <= wr_en && !accept && !rst_link;
+    wr_overflow  <= wr_en && !accept && !rst_link;
+    wr_full_drop <= wr_en && wr_open && full && !rst_link && !rd_reset_link;
     if (rst_link) begin
-      wr_overflow <= 1'b0;
-      mem_write   <= 1'b0;
+      wr_overflow  <= 1'b0;
+      wr_full_drop <= 1'b0;
+      mem_write    <= 1'b0;
     end
   end
 

@@ -47,6 +47,7 @@ module dac_fifo (
   logic       rd_run;
   logic       rd_first;
   logic       tag_mismatch;
+  logic       rd_stale;
 
   // write six samples per clk_dp cycle, laps count 1 to 3 so that 0 marks a stale row
   always_ff @(posedge clk_dp) begin
@@ -122,6 +123,9 @@ module dac_fifo (
       rd_row    <= 1'b0;
       rd_lap    <= 2'd1;
       rd_first  <= 1'b1;
+    end else if (rd_stale) begin
+      rd_active <= 1'b0;
+      rd_first  <= 1'b0;
     end else if (rd_active) begin
       rd_first <= 1'b0;
       if (rd_first) rd_run <= tag[0][0][2];
@@ -164,7 +168,8 @@ module dac_fifo (
   // started on a new run (other run bit in row 0) is expected to mismatch until the next read
   // start, which comes one clk_dac cycle after the new run's first write at a realignment.
   // The mismatch and the run check are registered apart and joined a cycle later.
-  logic check_mismatch, check_foreign;
+  logic       check_mismatch, check_foreign;
+  logic [2:0] foreign_count;
 
   always_ff @(posedge clk_dac) begin
     if (rst_read) begin
@@ -180,6 +185,19 @@ module dac_fifo (
         error <= 1'b1;
     end
   end
+
+  // Stop the read side after eight cycles without a row of its own run, as after a datapath
+  // reset or an alignment aborted between the datapath start and the read start. The run bit
+  // has two values, so the next run after an aborted one carries the stale side's bit again,
+  // and its reads would be checked against a schedule that no longer exists.
+  always_ff @(posedge clk_dac) begin
+    if (rst_read || rd_start || !rd_active || !check_foreign)
+      foreign_count <= '0;
+    else if (foreign_count != 3'd7)
+      foreign_count <= foreign_count + 3'd1;
+  end
+
+  assign rd_stale = rd_active && check_foreign && foreign_count == 3'd7;
 
   always_ff @(posedge clk_dac) begin
     for (int i = 0; i < 4; i++)

@@ -111,7 +111,7 @@ module tb_ctl
   logic [3:0]                   remote_tag;
   logic [31:0]                  remote_data = '0;
   logic [3:0]                   remote_done_tag = '0;
-  logic [2:0]                   fault = '0;
+  logic [3:0]                   fault = '0;
   logic                         error_any;
 
   regs #(.SLOTS_ACTIVE(SLOTS_ACTIVE)) u_regs (
@@ -252,7 +252,7 @@ module tb_ctl
   endtask
 
   task automatic clear_errors();
-    wr(15'h0010, 32'h7F);
+    wr(15'h0010, 32'hFF);
   endtask
 
   task automatic ctl_cycles(input int count);
@@ -459,28 +459,40 @@ module tb_ctl
     clear_errors();
   endtask
 
-  // fault levels set ERROR[6:4] as they rise, and a write of 1 clears them
+  // fault levels set ERROR[7:4] as they rise, and a write of 1 clears them
   task automatic test_fault_bits();
     check(!error_any, "no ERROR bit before the faults");
-    for (int k = 0; k < 3; k++) begin
-      @(posedge clk_ctl) fault <= 3'(1 << k);
+    for (int k = 0; k < 4; k++) begin
+      @(posedge clk_ctl) fault <= 4'(1 << k);
       @(posedge clk_ctl) fault <= '0;
       expect_read(15'h0010, 32'(1 << (4 + k)), $sformatf("ERROR[%0d] set by a one-cycle fault", 4 + k));
       check(error_any, $sformatf("ERROR[%0d] counts as an ERROR bit", 4 + k));
       wr(15'h0010, 32'(1 << (4 + k)));
       expect_read(15'h0010, 32'h0, $sformatf("ERROR[%0d] cleared by writing 1", 4 + k));
     end
-    @(posedge clk_ctl) fault <= 3'b100;
+    @(posedge clk_ctl) fault <= 4'b0100;
     expect_read(15'h0010, 32'h40, "ERROR[6] set by a lasting fault");
     wr(15'h0010, 32'h40);
     expect_read(15'h0010, 32'h0, "ERROR[6] cleared while its fault lasts");
     @(posedge clk_ctl) fault <= '0;
     ctl_cycles(3);
-    @(posedge clk_ctl) fault <= 3'b100;
+    @(posedge clk_ctl) fault <= 4'b0100;
     expect_read(15'h0010, 32'h40, "ERROR[6] set again by the next rise");
     @(posedge clk_ctl) fault <= '0;
     wr(15'h0010, 32'h40);
     check(!error_any, "no ERROR bit after the clears");
+
+    // ERROR[7] beside ERROR[4]: each write-back clears only its own bit
+    @(posedge clk_ctl) fault <= 4'b1001;
+    @(posedge clk_ctl) fault <= '0;
+    expect_read(15'h0010, 32'h90, "ERROR[7] and ERROR[4] set together");
+    wr(15'h0010, 32'h80);
+    expect_read(15'h0010, 32'h10, "writing 1 to ERROR[7] leaves ERROR[4]");
+    @(posedge clk_ctl) fault <= 4'b1000;
+    @(posedge clk_ctl) fault <= '0;
+    expect_read(15'h0010, 32'h90, "ERROR[7] set again by the next overflow");
+    wr(15'h0010, 32'h90);
+    check(!error_any, "no ERROR bit after clearing ERROR[7] and ERROR[4]");
   endtask
 
   task automatic test_commit();

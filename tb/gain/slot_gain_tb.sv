@@ -77,13 +77,18 @@ module slot_gain_tb
   int cycle = 0;
   int entered [$];
 
+  // words driven after the vectors to probe the word order check are not compared
+  bit order_probe = 1'b0;
+  int sequence_cycles = 0;
+
   always @(posedge clk) begin
     cycle++;
-    if (!rst && in_valid) entered.push_back(cycle);
+    if (!rst && in_valid && !order_probe) entered.push_back(cycle);
+    if (!rst && sequence_error && !order_probe) sequence_cycles++;
   end
 
   always @(negedge clk)
-    if (!rst && valid) begin
+    if (!rst && valid && !order_probe) begin
       if (entered.size() == 0 || cycle - entered[0] != 5)
         fail($sformatf("output word %0d after %0d cycles", words_seen,
                        entered.size() == 0 ? -1 : cycle - entered[0] + 1));
@@ -92,7 +97,7 @@ module slot_gain_tb
 
   // compare every output word with the reference
   always @(negedge clk) begin
-    if (!rst && valid) begin
+    if (!rst && valid && !order_probe) begin
       int n;
       logic [31:0] expected [18];
       logic ok;
@@ -356,9 +361,39 @@ module slot_gain_tb
     end
     if (backoff_events == expected_events) passed++;
     else fail($sformatf("backoff events %0d, expected %0d", backoff_events, expected_events));
-    if (!controller_late && !feedback_late && !sequence_error) passed++;
-    else fail($sformatf("status: controller_late %0d feedback_late %0d sequence_error %0d",
-                        controller_late, feedback_late, sequence_error));
+    if (!controller_late && !feedback_late && sequence_cycles == 0) passed++;
+    else fail($sformatf("status: controller_late %0d feedback_late %0d sequence_error in %0d cycles",
+                        controller_late, feedback_late, sequence_cycles));
+
+    // Drive words 0 to 2, 5, 6 and 2 after a dp_start. Each word out of order must raise the
+    // flag for one cycle, so that its ERROR bit can rise again after a write-back.
+    begin
+      int       order [6] = '{0, 1, 2, 5, 6, 2};
+      bit [5:0] seen;
+      order_probe = 1'b1;
+      @(negedge clk);
+      dp_start = 1;
+      @(negedge clk);
+      dp_start = 0;
+      repeat (4) @(negedge clk);
+      foreach (order[k]) begin
+        in_word              = '0;
+        in_word.word         = 4'(order[k]);
+        in_word.period_start = order[k] == 0;
+        in_valid             = 1;
+        @(negedge clk);
+        in_valid = 0;
+        // the flag follows the input register, two edges after the word is driven
+        @(negedge clk);
+        seen[k] = sequence_error;
+        @(negedge clk);
+        if (sequence_error) fail($sformatf("word order flag still high two cycles after word %0d of the probe", k));
+      end
+      if (seen == 6'b101000) passed++;
+      else fail($sformatf("word order flag after the probe words 0 1 2 5 6 2: %b, expected 000101",
+                          {<<{seen}}));
+      order_probe = 1'b0;
+    end
 
     $display("slot_gain_tb: %0d cycles, %0d words, %0d read-backs, %0d threshold checks, longest controller run %0d cycles",
              cycles, words_seen, readbacks_seen, instants_seen, run_longest);

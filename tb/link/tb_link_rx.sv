@@ -95,6 +95,7 @@ module tb_link_rx;
     .wr_en        (fifo_wr_en),
     .wr_word      (fifo_wr_word),
     .wr_overflow  (fifo_overflow),
+    .wr_full_drop (),
     .wr_underflow (fifo_underflow),
     .clk_dp       (clk_dp),
     .rst_dp       (rst_dp),

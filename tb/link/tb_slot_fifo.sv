@@ -49,7 +49,7 @@ module tb_slot_fifo;
   logic       wr_open  = 1'b0;
   logic       wr_en    = 1'b0;
   slot_word_t wr_word  = '0;
-  logic       wr_overflow, wr_underflow;
+  logic       wr_overflow, wr_full_drop, wr_underflow;
   logic       rd_en = 1'b0;
   logic       rd_valid, rd_underflow;
   slot_word_t rd_word;
@@ -65,6 +65,7 @@ module tb_slot_fifo;
   int  write_word = 0;
   bit  writing = 1'b0;
   int  overflows = 0;
+  int  full_drops = 0;
   int  link_underflows = 0;
   int  accepted = 0;
   realtime first_write = 0;
@@ -82,6 +83,7 @@ module tb_slot_fifo;
   always @(posedge clk_link) begin
     wr_en <= 1'b0;
     if (wr_overflow && !rst_link) overflows++;
+    if (wr_full_drop) full_drops++;
     if (wr_underflow && !rst_link) link_underflows++;
     if (u_fifo.accept) accepted++;
     if (writing) begin
@@ -138,6 +140,7 @@ module tb_slot_fifo;
     reads = 0;
     underflows = 0;
     overflows = 0;
+    full_drops = 0;
     link_underflows = 0;
     @(posedge clk_link);
     wr_open <= 1'b1;
@@ -222,7 +225,25 @@ module tb_slot_fifo;
     run(2, -1.0);
     stop();
     check(overflows == 90 - 32, $sformatf("%0d writes refused as overflow", overflows));
+    check(full_drops == overflows, $sformatf("%0d of them flagged as writes into the full FIFO",
+                                             full_drops));
     check(fill == 6'd32, $sformatf("fill at %0d", fill));
+
+    // a write into the full FIFO after it has closed is refused without the flag
+    begin
+      bit refused;
+      full_drops = 0;
+      @(negedge clk_link);
+      wr_word = numbered(90);
+      wr_en   = 1'b1;
+      @(posedge clk_link);
+      #1;
+      wr_en   = 1'b0;
+      refused = wr_overflow;
+      @(posedge clk_link);
+      #1;
+      check(refused && full_drops == 0, "write into the full FIFO while closed not flagged");
+    end
 
     // a new run empties what the last one left
     $display("run: leftover words, then a new run");
@@ -280,8 +301,9 @@ module tb_slot_fifo;
         rst_dp = 1'b0;
       end
     join
-    check(overflows > 0, $sformatf("%0d writes refused while the datapath side is in reset",
-                                   overflows));
+    check(overflows > 0 && full_drops == 0,
+          $sformatf("%0d writes refused while the datapath side is in reset, %0d flagged as full",
+                    overflows, full_drops));
     begin
       int reads_before;
       reading = 1'b0;

@@ -598,6 +598,64 @@ module tb_timebase;
       check(fifo_error_rises == rises, "no DAC FIFO error while a new run replaces the old");
     end
 
+    // An alignment aborted between the dp_start and the read start leaves the read side on the
+    // old schedule while the write side starts a new run. The read side must stop, and the next
+    // alignment, whose run carries the stale side's run bit again, must not report a lap error.
+    begin
+      int rises, stopped, realigned;
+      rises = fifo_error_rises;
+      stopped = 0;
+      realigned = 0;
+      for (int build = 0; build < 3; build++) begin
+        dp_offset  = build;
+        dac_offset = build % 2;
+        for (int p = 0; p < 4; p++) begin
+          link_phase = longint'(p) * TICK + 523;
+          align_once(LATENCY_MIN + 120 + 5 * p, error_ps, ok);
+
+          // realign, and drop the request 20 clk_dp cycles after the dp_start
+          align_request = 0;
+          wait_ts(10);
+          link_running = 0;
+          link_epoch++;
+          align_request = 1;
+          wait (armed);
+          wait_ts(2);
+          frame_zero = ($time + 40 * TICK - link_phase) / (320 * TICK) + 1;
+          link_running = 1;
+          dp_starts = 0;
+          fork : wait_start
+            begin wait (dp_starts == 1); end
+            begin wait_ts(6000); end
+          join_any
+          disable wait_start;
+          repeat (20) @(posedge clk_dp);
+          align_request = 0;
+          wait_ts(10);
+          link_running = 0;
+          link_epoch++;
+          wait_ts(2 * 6 * WRITE_CYCLES);
+          if (dp_starts == 1 && !rd_active) stopped++;
+
+          // align again on the same link
+          clear_records();
+          align_request = 1;
+          wait (armed);
+          wait_ts(2);
+          frame_zero = ($time + 40 * TICK - link_phase) / (320 * TICK) + 1;
+          link_running = 1;
+          wait_ts(3000);
+          if (aligned && !align_error && pin_time[223] >= 0) realigned++;
+        end
+      end
+      $display("abort after the dp_start: %0d of 12 read sides stopped, %0d of 12 realigned, %0d DAC FIFO error rises",
+               stopped, realigned, fifo_error_rises - rises);
+      check(stopped == 12, "read side stopped after an alignment aborted between dp_start and read start");
+      check(realigned == 12, "aligned again after the aborted alignment");
+      check(fifo_error_rises == rises && !fifo_error,
+            "no DAC FIFO error at the alignment after an aborted one");
+    end
+
     // an off-schedule read start breaks the lap tags and sets the error
     begin
       int rises;

@@ -590,19 +590,31 @@ module tb_top;
     end
   endtask
 
-  // A slot FIFO underflow sets ERROR[4] (Interface, ERROR), which holds the alarm until the host
-  // clears the bit. ERROR[5] and ERROR[6] have no probe, so a case that sets them without an
-  // underflow fails the alarm check.
+  // A slot FIFO underflow sets ERROR[4] and a write into the full slot FIFO while it is open
+  // sets ERROR[7] (Interface, ERROR), and either holds the alarm until the host clears the bit.
+  // ERROR[5] and ERROR[6] have no probe, so a case that sets them without an underflow or an
+  // overflow fails the alarm check.
   real underflow_ps = -1.0;
   real underflow_clear_ps = -1.0;
+  real overflow_ps = -1.0;
+  real overflow_clear_ps = -1.0;
 
   always @(posedge u_dut.clk_dp)
     if (u_dut.fifo_rd_underflow === 1'b1 && underflow_ps < 0.0) underflow_ps = $realtime;
+
+  // The overflow probe decodes the write from the slot FIFO's own signals, so that it follows
+  // the interface's rule and not the flag under test.
+  always @(posedge u_dut.clk_link)
+    if (u_dut.u_slot_fifo.wr_en === 1'b1 && u_dut.u_slot_fifo.wr_open === 1'b1
+        && u_dut.u_slot_fifo.full === 1'b1 && u_dut.u_slot_fifo.rst_link === 1'b0
+        && u_dut.u_slot_fifo.rd_reset_link === 1'b0 && overflow_ps < 0.0)
+      overflow_ps = $realtime;
 
   task automatic write_register(input logic [14:0] address, input logic [31:0] data);
     u_host.write(address, data);
     if (address == 15'h0010 && data[2] && error_set_ps >= 0.0) error_clear_ps = $realtime;
     if (address == 15'h0010 && data[4] && underflow_ps >= 0.0) underflow_clear_ps = $realtime;
+    if (address == 15'h0010 && data[7] && overflow_ps >= 0.0) overflow_clear_ps = $realtime;
   endtask
 
   // run the register script: w address data, c address control (commit and wait)
@@ -2145,6 +2157,15 @@ module tb_top;
     read_register(15'h0010, value);
     check(value[3:0] == 4'b0000, $sformatf("ERROR register 0x%0h: no refused write and no read-back time-out",
                                            value));
+    begin
+      string underflow_text, overflow_text;
+      underflow_text = underflow_ps > ctl_reset_fall ? "after an underflow" : "without an underflow";
+      overflow_text = overflow_ps > ctl_reset_fall ? "after an overflow" : "without an overflow";
+      check(value[4] == (underflow_ps > ctl_reset_fall && !(underflow_clear_ps > underflow_ps))
+            && value[7] == (overflow_ps > ctl_reset_fall && !(overflow_clear_ps > overflow_ps)),
+            $sformatf("fault bits of ERROR 0x%0h: bit 4 %s and bit 7 %s, as the slot FIFO probes give",
+                      value, underflow_text, overflow_text));
+    end
   endtask
 
   task automatic check_lane_errors(input string path);
@@ -2567,6 +2588,26 @@ module tb_top;
       note("drift alarm of the timebase falls");
     end
 
+  // The ramp leaving zero starts a ramp-up. The alarm rises on a ramp-down once the first
+  // ramp-up since the board reset has started, and stays low through that ramp-up otherwise.
+  real ramp_starts [$];
+
+  always @(negedge u_dut.ramp_zero) if (link_started) ramp_starts.push_back($realtime);
+
+  function automatic bit ramp_started_before(input real t);
+    foreach (ramp_starts[index]) begin
+      bit board_reset;
+      if (ramp_starts[index] >= t) continue;
+      board_reset = 1'b0;
+      foreach (reset_records[other])
+        if (reset_records[other].domain == 4 && reset_records[other].asserted > ramp_starts[index]
+            && reset_records[other].asserted < t)
+          board_reset = 1'b1;
+      if (!board_reset) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   // alarm level that the interface gives while the output runs
   function automatic bit alarm_expected(input real t);
     foreach (drift_high[index])
@@ -2575,12 +2616,15 @@ module tb_top;
     if (underflow_ps >= 0.0 && t >= underflow_ps
         && !(underflow_clear_ps > underflow_ps && t >= underflow_clear_ps))
       return 1'b1;
+    if (overflow_ps >= 0.0 && t >= overflow_ps
+        && !(overflow_clear_ps > overflow_ps && t >= overflow_clear_ps))
+      return 1'b1;
     return error_set_ps >= 0.0 && t >= error_set_ps
            && !(error_clear_ps > error_set_ps && t >= error_clear_ps);
   endfunction
 
   // Judge the alarm between from and to, free for the synchronizers after each change of the
-  // drift alarm, ERROR[2] and ERROR[4], and during the read that sets ERROR[2].
+  // drift alarm, ERROR[2], ERROR[4] and ERROR[7], and during the read that sets ERROR[2].
   function automatic void judge_alarm(input real from, input real to);
     span_t frees [$];
     span_t entry;
@@ -2610,6 +2654,16 @@ module tb_top;
       entry.hi = underflow_clear_ps + STATUS_SYNC_PS;
       frees.push_back(entry);
     end
+    if (overflow_ps >= 0.0) begin
+      entry.lo = overflow_ps;
+      entry.hi = overflow_ps + STATUS_SYNC_PS;
+      frees.push_back(entry);
+    end
+    if (overflow_clear_ps > overflow_ps && overflow_ps >= 0.0) begin
+      entry.lo = overflow_clear_ps - 4.0e6;
+      entry.hi = overflow_clear_ps + STATUS_SYNC_PS;
+      frees.push_back(entry);
+    end
     if (error_clear_ps > error_set_ps && error_set_ps >= 0.0) begin
       entry.lo = error_clear_ps - 4.0e6;
       entry.hi = error_clear_ps + STATUS_SYNC_PS;
@@ -2633,8 +2687,8 @@ module tb_top;
       stop = to;
       foreach (frees[index]) if (frees[index].lo > start && frees[index].lo < stop) stop = frees[index].lo;
       judge_pin(3, alarm_expected((start + stop) / 2.0), start, stop,
-                alarm_expected((start + stop) / 2.0) ? "output running, ERROR[2], ERROR[4] or the drift alarm set"
-                                                     : "output running");
+                alarm_expected((start + stop) / 2.0) ? "ERROR[2], ERROR[4], ERROR[7] or the drift alarm set"
+                                                     : "no ERROR bit and no drift alarm");
       start = stop;
     end
   endfunction
@@ -2678,6 +2732,21 @@ module tb_top;
     judge_pin(2, 1'b0, lock_ps + 1.0e6, link_start_ps, "no link yet");
     judge_pin(3, 1'b0, lock_ps + 1.0e6, link_start_ps, "no link yet");
 
+    // first ramp-up: alarm only for an ERROR bit or drift until full scale or a disturbance
+    if (ramp_starts.size() > 0) begin
+      from = ramp_starts[0];
+      to = next_disturbance(from, stop);
+      foreach (disturbances[index])
+        if (disturbances[index].until_ps >= 0.0 && disturbances[index].time_ps <= from
+            && disturbances[index].until_ps > from)
+          to = from;
+      foreach (pin_edges[index])
+        if (pin_edges[index].pin == 2 && pin_edges[index].level && pin_edges[index].time_ps > from
+            && pin_edges[index].time_ps < to)
+          to = pin_edges[index].time_ps;
+      judge_alarm(from + STATUS_SYNC_PS, to);
+    end
+
     // output running: every lane in frame, ramp at 1, alarm only for ERROR[2] or drift
     running = 0;
     foreach (pin_edges[index])
@@ -2691,21 +2760,15 @@ module tb_top;
       end
     check(running > 0, $sformatf("status[2] output active rose %0d times", running));
 
-    // Ramped down after running: alarm high and nothing active until the next alignment.
-    // A reset leaves the pins free until its recovery.
+    // Ramped down after running or during the first ramp-up: alarm high and nothing active
+    // until the next alignment. A reset leaves the pins free until its recovery.
     foreach (disturbances[index]) begin
       disturbance_t item;
-      bit ran;
       item = disturbances[index];
       if (item.until_ps >= 0.0 || item.kind == "drift alarm") continue;
-      ran = 1'b0;
-      foreach (pin_edges[edge_index])
-        if (pin_edges[edge_index].pin == 2 && pin_edges[edge_index].level
-            && pin_edges[edge_index].time_ps < item.time_ps)
-          ran = 1'b1;
-      if (!ran) begin
-        $display("    %s at %s: the output had not been active, so the alarm is not judged", item.kind,
-                 us(item.time_ps));
+      if (!ramp_started_before(item.time_ps)) begin
+        $display("    %s at %s: the output had not started to ramp up, so the alarm is not judged",
+                 item.kind, us(item.time_ps));
         continue;
       end
       from = item.time_ps + real'(LOSS_BUDGET_TICKS) * TICK_PS + STATUS_SYNC_PS;
