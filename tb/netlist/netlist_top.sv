@@ -30,12 +30,21 @@ module ifagg_top (
   wire rst_ts   = u_netlist.rst_ts;
   wire rst_ctl  = u_netlist.rst_ctl;
 
-  // slot FIFO errors
+  // slot FIFO errors, and the write side's levels from which the testbench decodes an overflow
   wire fifo_overflow     = u_netlist.fifo_overflow;
   wire fifo_rd_underflow = u_netlist.fifo_rd_underflow;
 
+  if (1) begin : u_slot_fifo
+    wire wr_en         = u_netlist.\u_slot_fifo.wr_en ;
+    wire wr_open       = u_netlist.fifo_open;
+    wire full          = u_netlist.\u_slot_fifo.full ;
+    wire rst_link      = u_netlist.rst_link_fifo;
+    wire rd_reset_link = u_netlist.\u_slot_fifo.rd_reset_link ;
+  end
+
   // loss, drift, ramp and commit checks
   wire       dp_start_ramp     = u_netlist.dp_start_ramp;
+  wire       ramp_zero         = u_netlist.ramp_zero;
   wire       ts_drift_alarm    = u_netlist.ts_drift_alarm;
   wire       dp_framing_lost   = u_netlist.dp_framing_lost;
   wire [2:0] comp_valid        = u_netlist.comp_valid;

@@ -165,6 +165,7 @@ module ifagg_top (
   logic dp_framing_lost = 1'b0;
   stub_link_io u_link_io ();
   stub_link_rx u_link_rx ();
+  stub_slot_fifo u_slot_fifo ();
 
   // capture tap probes, idle because the stand-in plays cases without a capture
   logic comp_valid [3] = '{1'b0, 1'b0, 1'b0};
@@ -271,8 +272,12 @@ module ifagg_top (
   // active from the first sample while in frame, and the alarm once that has ended
   logic output_ran, output_active;
 
+  // the ramp probe leaves zero with the first sample, at full scale at once
+  logic ramp_zero;
+
   assign output_ran    = dac0_tick >= 0 && tick_now >= dac0_tick;
   assign output_active = output_ran && in_frame;
+  assign ramp_zero     = !output_ran;
   assign status        = {output_ran && !output_active, output_active, in_frame, pll_lock};
 endmodule
 
@@ -290,6 +295,14 @@ endmodule
 module stub_dp_control;
   logic commit_request = 1'b0;
   logic bank_swap = 1'b0;
+endmodule
+
+module stub_slot_fifo;
+  logic wr_en = 1'b0;
+  logic wr_open = 1'b0;
+  logic full = 1'b0;
+  logic rst_link = 1'b0;
+  logic rd_reset_link = 1'b0;
 endmodule
 
 module stub_link_io;

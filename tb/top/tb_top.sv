@@ -2744,7 +2744,7 @@ module tb_top;
         if (pin_edges[index].pin == 2 && pin_edges[index].level && pin_edges[index].time_ps > from
             && pin_edges[index].time_ps < to)
           to = pin_edges[index].time_ps;
-      judge_alarm(from + STATUS_SYNC_PS, to);
+      judge_alarm(from, to);
     end
 
     // output running: every lane in frame, ramp at 1, alarm only for ERROR[2] or drift
