@@ -51,7 +51,11 @@ datapath reset. Positions 52 and 53 of word 8 hold no slot and always give 0.
 The bank bits, backoffs and flags change one cycle after the last word of a period has passed
 stage 0. The superframe schedule leaves at least one cycle between word 8 of a period and word 0
 of the next, so the next word always sees the new state. A word 0 that follows word 8 directly
-raises ``sequence_error`` for one cycle, as does every word out of order.
+raises ``sequence_error`` for one cycle, as does every word out of order. The flag is not held,
+so that the top level can set ERROR[6] again for a later fault after the host has cleared it.
+The slot gain testbench counts the cycles in which the flag is high over every scenario, which
+must be none, and then drives words 0, 1, 2, 5, 6 and 2 after a ``dp_start``. The flag must be
+high for exactly one cycle after word 5 and after the second word 2.
 
 Power detector
 --------------

@@ -185,7 +185,11 @@ about 7 words, so with the drift margin of the Fixed latency section (D = 50 ns,
 pre-fill is 2D (100 ns) and the fill reaches 21 words at a wander of +2D. To that the fill adds
 the excess of the latency target over the least latency (up to 327 words at the largest target)
 and the start quantization of the timebase, within the 512 words. A read that finds the FIFO empty while the link is
-open is an underflow, and a write that finds it full is an overflow.
+open is an underflow, and a write that finds it full is an overflow. A write that finds it full
+while it is open and neither side is in reset also raises ``wr_full_drop``, which the top level
+takes into ERROR[7]. ``tb_slot_fifo`` requires it for each of the 58 refused writes of its run
+without reads, not for a write into the full FIFO after it has closed, and not for the writes
+refused during a datapath reset.
 
 Before its first write the receiver opens the FIFO one frame ahead, and the read side then
 empties itself, so that the first word of a run is word 0 of period 0 of its first frame. The

@@ -392,6 +392,7 @@ module slot_gain_tb
       if (seen == 6'b101000) passed++;
       else fail($sformatf("word order flag after the probe words 0 1 2 5 6 2: %b, expected 000101",
                           {<<{seen}}));
+      repeat (10) @(negedge clk);
       order_probe = 1'b0;
     end
 
