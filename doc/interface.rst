@@ -423,8 +423,9 @@ is set again only by the next rise of that flag or of another flag of the same b
      - eight clk_dp cycles after the last such read
    * - 5
      - a DAC FIFO read whose lap tag does not match within one run, as a read start off the
-       schedule gives. The expected mismatches at a realignment and while the datapath is in
-       reset send zeros and do not set it
+       schedule gives, or a read on the schedule of an alignment that has been replaced by a new
+       run with no read start of its own. The expected mismatches at a realignment and while
+       the datapath is in reset send zeros and do not set it
      - the next DAC read start
    * - 6
      - a slot word out of order at the slot gain input
@@ -444,10 +445,12 @@ break the word order at the slot gain input (``drift_underflow`` ends with ERROR
 slot FIFO overflow sets ERROR[7] (``drift_overflow`` ends with ERROR at 0x80).
 
 The DAC FIFO's read side follows the run of the write side on which its last read start placed
-it. When the write side has shown no row of that run for eight clk_dac cycles, the read side
-stops and sends zeros until the next read start. This happens after a datapath reset and after
-an alignment that ends after the datapath start with no read start to follow. The next read
-start checks every read again, so a read that it places off the schedule sets ERROR[5].
+it. At a realignment the write side starts a new run about one clk_dac cycle before the new read
+start, and the reads in between are not checked. When the write side has held another run for
+eight clk_dac cycles with no read start, as after an alignment that ends after the datapath
+start with no read start to follow, the read side takes that run for its check. Its reads on
+the old schedule are then out of place and set ERROR[5], and it sends zeros until the next read
+start. While the datapath is in reset the reads are not checked.
 
 Configuration commit
 --------------------

@@ -159,18 +159,20 @@ a reset (three placements of the clk_dp and clk_dac edges, eight link phases) an
 ``error`` never rises, which the check without the run test failed 6 times. It also plants a
 read start nine clk_dac cycles off the schedule, which must set ``error``.
 
-The read side stops when row 0 has shown no row of its own run for eight clk_dac cycles, and
-sends zeros until the next ``rd_start``. This happens after a datapath reset (lap 0) and after
-an alignment that ends between its ``dp_start`` and its ``rd_start`` (the write side has begun
-a new run that no read start follows). A stale read side would otherwise keep its lap check
-masked by the run test until the next ``rd_start``, and because the run bit has two values, the
-run of the alignment after an aborted one carries the stale side's bit again and would unmask
-it before that ``rd_start``. The normal gap from a new run's first write to its ``rd_start`` is
-about one clk_dac cycle. ``tb_timebase`` aborts 12 alignments 20 clk_dp cycles after their
-``dp_start`` (three edge placements, four link phases), requires that each read side has
-stopped, that the next alignment on the same link completes, and that ``error`` never rises.
-On the form before the stop, every read side stayed active, and ``error`` did not rise in
-those runs either.
+When row 0 has held a row of another run for eight clk_dac cycles and no ``rd_start`` has
+come, the read side takes that run as its own (``rd_adopt``), so that its reads on the old
+schedule are compared with it, and ``rd_stale`` makes it send zeros until the next
+``rd_start``. This happens after an alignment that ends between its ``dp_start`` and its
+``rd_start``, when the write side has begun a run that no read start follows. Without it the
+stale reads stayed masked by the run test until the next ``rd_start``, and because the run bit
+has two values, the alignment after an aborted one carries the stale side's bit again and
+unmasks them just before that ``rd_start``. A write side in reset (lap 0) is not taken. The
+normal gap from a new run's first write to its ``rd_start`` is about one clk_dac cycle.
+``tb_timebase`` aborts 12 alignments 20 clk_dp cycles after their ``dp_start`` (three edge
+placements, four link phases) and requires that ``error`` is set exactly when the reads on the
+old schedule mismatch, that they send zeros, and that the next alignment on the same link
+clears ``error`` and does not raise it again. The reads mismatched in all 12 runs. On the form
+without ``rd_adopt`` the error stayed clear in all 12, and the check failed.
 
 .. list-table::
    :header-rows: 1

@@ -373,13 +373,13 @@ prints the first five windows of each pin that fail and one line per pin with th
 windows that held.
 
 The alarm window expects the pin high while ERROR[2] is set by a read-back time-out, while the
-drift alarm is raised, and from the first slot FIFO underflow, which sets ERROR[4], or the first
-write into the full slot FIFO while it is open (decoded from the slot FIFO's write enable,
-open level, full flag and resets), which sets ERROR[7],
-until the host clears that bit. ERROR[5] and ERROR[6] have no probe in the testbench, so a case
-that sets them without an underflow or an overflow fails the window. The ERROR register read at
-the end of every case must hold bit 4 and bit 7 exactly when these probes fired after the last
-board reset and the host did not clear the bit. On the release 2.0 candidate, whose alarm follows
+drift alarm is raised, and from the first slot FIFO underflow, which sets ERROR[4], the first
+DAC FIFO lap error (``u_dut.dac_fifo_error``), which sets ERROR[5], or the first write into the
+full slot FIFO while it is open (decoded from the slot FIFO's write enable, open level, full
+flag and resets), which sets ERROR[7], until the host clears that bit. ERROR[6] has no probe in
+the testbench, so a case that sets it without an underflow or an overflow fails the window. The
+ERROR register read at the end of every case must hold bits 4, 5 and 7 exactly when these probes
+fired after the last board reset and the host did not clear the bit. On the release 2.0 candidate, whose alarm follows
 the drift alarm and the datapath's error flags only (design review row 51), every top-level
 case fails the check, at the latest after the end of the stream.
 

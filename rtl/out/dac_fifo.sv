@@ -48,6 +48,7 @@ module dac_fifo (
   logic       rd_first;
   logic       tag_mismatch;
   logic       rd_stale;
+  logic       rd_adopt;
 
   // write six samples per clk_dp cycle, laps count 1 to 3 so that 0 marks a stale row
   always_ff @(posedge clk_dp) begin
@@ -123,12 +124,9 @@ module dac_fifo (
       rd_row    <= 1'b0;
       rd_lap    <= 2'd1;
       rd_first  <= 1'b1;
-    end else if (rd_stale) begin
-      rd_active <= 1'b0;
-      rd_first  <= 1'b0;
     end else if (rd_active) begin
       rd_first <= 1'b0;
-      if (rd_first) rd_run <= tag[0][0][2];
+      if (rd_first || rd_adopt) rd_run <= tag[0][0][2];
       rd_phase <= (rd_phase == 2'd2) ? 2'd0 : rd_phase + 2'd1;
       if (rd_phase == 2'd2) begin
         rd_row <= !rd_row;
@@ -161,24 +159,26 @@ module dac_fifo (
       rd_zero <= 1'b1;
     else
       // send zeros for a stale row, so that a stopped write side never replays old samples
-      rd_zero <= !rd_active || tag_mismatch;
+      rd_zero <= !rd_active || tag_mismatch || rd_stale;
   end
 
   // Report only a mismatch inside one run. A write side held in reset (lap 0 in row 0) or
   // started on a new run (other run bit in row 0) is expected to mismatch until the next read
   // start, which comes one clk_dac cycle after the new run's first write at a realignment.
   // The mismatch and the run check are registered apart and joined a cycle later.
-  logic       check_mismatch, check_foreign;
+  logic       check_mismatch, check_foreign, check_other;
   logic [2:0] foreign_count;
 
   always_ff @(posedge clk_dac) begin
     if (rst_read) begin
       check_mismatch <= 1'b0;
       check_foreign  <= 1'b0;
+      check_other    <= 1'b0;
       error          <= 1'b0;
     end else begin
       check_mismatch <= rd_active && !rd_start && tag_mismatch;
       check_foreign  <= tag[0][0][1:0] == 2'd0 || tag[0][0][2] != rd_tag[2];
+      check_other    <= tag[0][0][1:0] != 2'd0 && tag[0][0][2] != rd_tag[2];
       if (rd_start)
         error <= 1'b0;
       else if (check_mismatch && !check_foreign)
@@ -186,18 +186,24 @@ module dac_fifo (
     end
   end
 
-  // Stop the read side after eight cycles without a row of its own run, as after a datapath
-  // reset or an alignment aborted between the datapath start and the read start. The run bit
-  // has two values, so the next run after an aborted one carries the stale side's bit again,
-  // and its reads would be checked against a schedule that no longer exists.
-  always_ff @(posedge clk_dac) begin
-    if (rst_read || rd_start || !rd_active || !check_foreign)
-      foreign_count <= '0;
-    else if (foreign_count != 3'd7)
-      foreign_count <= foreign_count + 3'd1;
-  end
+  // Take the write side's run after eight cycles in which row 0 has held a row of another run
+  // and no read start has come, as after an alignment aborted between its dp_start and its read
+  // start. The reads on the old schedule are then checked against that run and set the error,
+  // and the read side sends zeros until the next read start, because its schedule is not the
+  // run's.
+  assign rd_adopt = rd_active && check_other && foreign_count == 3'd7;
 
-  assign rd_stale = rd_active && check_foreign && foreign_count == 3'd7;
+  always_ff @(posedge clk_dac) begin
+    if (rst_read || rd_start) begin
+      foreign_count <= '0;
+      rd_stale      <= 1'b0;
+    end else if (rd_active && check_other) begin
+      foreign_count <= rd_adopt ? 3'd0 : foreign_count + 3'd1;
+      if (rd_adopt) rd_stale <= 1'b1;
+    end else begin
+      foreign_count <= '0;
+    end
+  end
 
   always_ff @(posedge clk_dac) begin
     for (int i = 0; i < 4; i++)

@@ -33,6 +33,7 @@ module ifagg_top (
   // slot FIFO errors, and the write side's levels from which the testbench decodes an overflow
   wire fifo_overflow     = u_netlist.fifo_overflow;
   wire fifo_rd_underflow = u_netlist.fifo_rd_underflow;
+  wire dac_fifo_error    = u_netlist.dac_fifo_error;
 
   if (1) begin : u_slot_fifo
     wire wr_en         = u_netlist.\u_slot_fifo.wr_en ;

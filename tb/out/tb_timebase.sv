@@ -599,17 +599,20 @@ module tb_timebase;
     end
 
     // An alignment aborted between the dp_start and the read start leaves the read side on the
-    // old schedule while the write side starts a new run. The read side must stop, and the next
-    // alignment, whose run carries the stale side's run bit again, must not report a lap error.
+    // old schedule while the write side starts a new run. The read side must take that run
+    // for its lap check, report its reads out of place and send zeros, and the next read start
+    // must clear the error.
     begin
-      int rises, stopped, realigned;
-      rises = fifo_error_rises;
-      stopped = 0;
+      int errors, reported, realigned, nonzero_stale;
+      errors = 0;
+      reported = 0;
       realigned = 0;
+      nonzero_stale = 0;
       for (int build = 0; build < 3; build++) begin
         dp_offset  = build;
         dac_offset = build % 2;
         for (int p = 0; p < 4; p++) begin
+          int rises, mismatches;
           link_phase = longint'(p) * TICK + 523;
           align_once(LATENCY_MIN + 120 + 5 * p, error_ps, ok);
 
@@ -634,10 +637,20 @@ module tb_timebase;
           wait_ts(10);
           link_running = 0;
           link_epoch++;
-          wait_ts(2 * 6 * WRITE_CYCLES);
-          if (dp_starts == 1 && !rd_active) stopped++;
 
-          // align again on the same link
+          // count the reads out of place from the new run's first write on
+          wait_ts(6 * WRITE_CYCLES);
+          mismatches = 0;
+          repeat (200) begin
+            @(negedge clk_dac);
+            if (dac_fifo.rd_active && dac_fifo.tag_mismatch) mismatches++;
+            for (int i = 0; i < 4; i++) if (rd_dac[i] != 0) nonzero_stale++;
+          end
+          if (fifo_error) errors++;
+          if (fifo_error == (mismatches > 0)) reported++;
+
+          // align again on the same link; its read start clears the error
+          rises = fifo_error_rises;
           clear_records();
           align_request = 1;
           wait (armed);
@@ -645,15 +658,16 @@ module tb_timebase;
           frame_zero = ($time + 40 * TICK - link_phase) / (320 * TICK) + 1;
           link_running = 1;
           wait_ts(3000);
-          if (aligned && !align_error && pin_time[223] >= 0) realigned++;
+          if (aligned && !align_error && pin_time[223] >= 0 && !fifo_error
+              && fifo_error_rises == rises)
+            realigned++;
         end
       end
-      $display("abort after the dp_start: %0d of 12 read sides stopped, %0d of 12 realigned, %0d DAC FIFO error rises",
-               stopped, realigned, fifo_error_rises - rises);
-      check(stopped == 12, "read side stopped after an alignment aborted between dp_start and read start");
-      check(realigned == 12, "aligned again after the aborted alignment");
-      check(fifo_error_rises == rises && !fifo_error,
-            "no DAC FIFO error at the alignment after an aborted one");
+      $display("abort after the dp_start: error set in %0d of 12, %0d of 12 as the reads out of place give, %0d non-zero samples from them, %0d of 12 realigned with the error clear",
+               errors, reported, nonzero_stale, realigned);
+      check(reported == 12, "DAC FIFO error set exactly when the reads on the old schedule are out of place");
+      check(nonzero_stale == 0, "zeros from the read side on the old schedule");
+      check(realigned == 12, "aligned again after the aborted alignment, with the error cleared and not raised again");
     end
 
     // an off-schedule read start breaks the lap tags and sets the error

@@ -162,6 +162,7 @@ module ifagg_top (
   logic ts_drift_alarm = 1'b0;
   logic fifo_rd_underflow = 1'b0;
   logic fifo_overflow = 1'b0;
+  logic dac_fifo_error = 1'b0;
   logic dp_framing_lost = 1'b0;
   stub_link_io u_link_io ();
   stub_link_rx u_link_rx ();

@@ -590,14 +590,22 @@ module tb_top;
     end
   endtask
 
-  // A slot FIFO underflow sets ERROR[4] and a write into the full slot FIFO while it is open
-  // sets ERROR[7] (Interface, ERROR), and either holds the alarm until the host clears the bit.
-  // ERROR[5] and ERROR[6] have no probe, so a case that sets them without an underflow or an
-  // overflow fails the alarm check.
+  // A slot FIFO underflow sets ERROR[4], a DAC FIFO lap error ERROR[5] and a write into the
+  // full slot FIFO while it is open ERROR[7] (Interface, ERROR), and each holds the alarm until
+  // the host clears the bit. ERROR[6] has no probe, so a case that sets it without an underflow
+  // or an overflow fails the alarm check.
   real underflow_ps = -1.0;
   real underflow_clear_ps = -1.0;
   real overflow_ps = -1.0;
   real overflow_clear_ps = -1.0;
+  real dac_error_ps = -1.0;
+  real dac_error_clear_ps = -1.0;
+
+  always @(posedge u_dut.dac_fifo_error)
+    if (dac_error_ps < 0.0) begin
+      dac_error_ps = $realtime;
+      note("DAC FIFO lap error");
+    end
 
   always @(posedge u_dut.clk_dp)
     if (u_dut.fifo_rd_underflow === 1'b1 && underflow_ps < 0.0) underflow_ps = $realtime;
@@ -615,6 +623,7 @@ module tb_top;
     if (address == 15'h0010 && data[2] && error_set_ps >= 0.0) error_clear_ps = $realtime;
     if (address == 15'h0010 && data[4] && underflow_ps >= 0.0) underflow_clear_ps = $realtime;
     if (address == 15'h0010 && data[7] && overflow_ps >= 0.0) overflow_clear_ps = $realtime;
+    if (address == 15'h0010 && data[5] && dac_error_ps >= 0.0) dac_error_clear_ps = $realtime;
   endtask
 
   // run the register script: w address data, c address control (commit and wait)
@@ -2158,13 +2167,15 @@ module tb_top;
     check(value[3:0] == 4'b0000, $sformatf("ERROR register 0x%0h: no refused write and no read-back time-out",
                                            value));
     begin
-      string underflow_text, overflow_text;
+      string underflow_text, dac_text, overflow_text;
       underflow_text = underflow_ps > ctl_reset_fall ? "after an underflow" : "without an underflow";
+      dac_text = dac_error_ps > ctl_reset_fall ? "after a lap error" : "without a lap error";
       overflow_text = overflow_ps > ctl_reset_fall ? "after an overflow" : "without an overflow";
       check(value[4] == (underflow_ps > ctl_reset_fall && !(underflow_clear_ps > underflow_ps))
+            && value[5] == (dac_error_ps > ctl_reset_fall && !(dac_error_clear_ps > dac_error_ps))
             && value[7] == (overflow_ps > ctl_reset_fall && !(overflow_clear_ps > overflow_ps)),
-            $sformatf("fault bits of ERROR 0x%0h: bit 4 %s and bit 7 %s, as the slot FIFO probes give",
-                      value, underflow_text, overflow_text));
+            $sformatf("fault bits of ERROR 0x%0h: bit 4 %s, bit 5 %s and bit 7 %s, as the FIFO probes give",
+                      value, underflow_text, dac_text, overflow_text));
     end
   endtask
 
@@ -2619,12 +2630,16 @@ module tb_top;
     if (overflow_ps >= 0.0 && t >= overflow_ps
         && !(overflow_clear_ps > overflow_ps && t >= overflow_clear_ps))
       return 1'b1;
+    if (dac_error_ps >= 0.0 && t >= dac_error_ps
+        && !(dac_error_clear_ps > dac_error_ps && t >= dac_error_clear_ps))
+      return 1'b1;
     return error_set_ps >= 0.0 && t >= error_set_ps
            && !(error_clear_ps > error_set_ps && t >= error_clear_ps);
   endfunction
 
   // Judge the alarm between from and to, free for the synchronizers after each change of the
-  // drift alarm, ERROR[2], ERROR[4] and ERROR[7], and during the read that sets ERROR[2].
+  // drift alarm, ERROR[2], ERROR[4], ERROR[5] and ERROR[7], and during the read that sets
+  // ERROR[2].
   function automatic void judge_alarm(input real from, input real to);
     span_t frees [$];
     span_t entry;
@@ -2664,6 +2679,16 @@ module tb_top;
       entry.hi = overflow_clear_ps + STATUS_SYNC_PS;
       frees.push_back(entry);
     end
+    if (dac_error_ps >= 0.0) begin
+      entry.lo = dac_error_ps;
+      entry.hi = dac_error_ps + STATUS_SYNC_PS;
+      frees.push_back(entry);
+    end
+    if (dac_error_clear_ps > dac_error_ps && dac_error_ps >= 0.0) begin
+      entry.lo = dac_error_clear_ps - 4.0e6;
+      entry.hi = dac_error_clear_ps + STATUS_SYNC_PS;
+      frees.push_back(entry);
+    end
     if (error_clear_ps > error_set_ps && error_set_ps >= 0.0) begin
       entry.lo = error_clear_ps - 4.0e6;
       entry.hi = error_clear_ps + STATUS_SYNC_PS;
@@ -2687,7 +2712,7 @@ module tb_top;
       stop = to;
       foreach (frees[index]) if (frees[index].lo > start && frees[index].lo < stop) stop = frees[index].lo;
       judge_pin(3, alarm_expected((start + stop) / 2.0), start, stop,
-                alarm_expected((start + stop) / 2.0) ? "ERROR[2], ERROR[4], ERROR[7] or the drift alarm set"
+                alarm_expected((start + stop) / 2.0) ? "ERROR[2], ERROR[4], ERROR[5], ERROR[7] or the drift alarm set"
                                                      : "no ERROR bit and no drift alarm");
       start = stop;
     end
