@@ -423,9 +423,9 @@ is set again only by the next rise of that flag or of another flag of the same b
      - eight clk_dp cycles after the last such read
    * - 5
      - a DAC FIFO read whose lap tag does not match within one run, as a read start off the
-       schedule gives, or a read on the schedule of an alignment that has been replaced by a new
-       run with no read start of its own. The expected mismatches at a realignment and while
-       the datapath is in reset send zeros and do not set it
+       schedule gives, also a read on the old schedule against a new run that no read start
+       follows. The expected mismatches at a realignment and while the datapath is in reset
+       send zeros and do not set it
      - the next DAC read start
    * - 6
      - a slot word out of order at the slot gain input
@@ -448,9 +448,10 @@ The DAC FIFO's read side follows the run of the write side on which its last rea
 it. At a realignment the write side starts a new run about one clk_dac cycle before the new read
 start, and the reads in between are not checked. When the write side has held another run for
 eight clk_dac cycles with no read start, as after an alignment that ends after the datapath
-start with no read start to follow, the read side takes that run for its check. Its reads on
-the old schedule are then out of place and set ERROR[5], and it sends zeros until the next read
-start. While the datapath is in reset the reads are not checked.
+start with no read start to follow, the read side takes that run for its check. A read on the
+old schedule that does not match the new run's lap tag then sets ERROR[5]. The read side sends
+zeros until the next read start, whether its reads match or not. While the datapath is in reset
+the reads are not checked.
 
 Configuration commit
 --------------------

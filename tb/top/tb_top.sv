@@ -594,36 +594,62 @@ module tb_top;
   // full slot FIFO while it is open ERROR[7] (Interface, ERROR), and each holds the alarm until
   // the host clears the bit. ERROR[6] has no probe, so a case that sets it without an underflow
   // or an overflow fails the alarm check.
-  real underflow_ps = -1.0;
-  real underflow_clear_ps = -1.0;
-  real overflow_ps = -1.0;
-  real overflow_clear_ps = -1.0;
-  real dac_error_ps = -1.0;
-  real dac_error_clear_ps = -1.0;
+  // Each source keeps the times of its events, a burst counting once per microsecond, and the
+  // times of the host's writes of its bit.
+  localparam int UNDERFLOW = 0;
+  localparam int LAP_ERROR = 1;
+  localparam int OVERFLOW  = 2;
 
-  always @(posedge u_dut.dac_fifo_error)
-    if (dac_error_ps < 0.0) begin
-      dac_error_ps = $realtime;
-      note("DAC FIFO lap error");
+  string fault_names [3] = '{"slot FIFO underflow", "DAC FIFO lap error", "slot FIFO overflow"};
+  int    fault_bits [3] = '{4, 5, 7};
+  real   fault_events [3][$];
+  real   fault_clears [3][$];
+
+  function automatic void note_fault(input int source);
+    int last;
+    last = fault_events[source].size() - 1;
+    if (last < 0 || $realtime - fault_events[source][last] > 1.0e6) begin
+      fault_events[source].push_back($realtime);
+      note($sformatf("%s, ERROR[%0d]", fault_names[source], fault_bits[source]));
     end
+  endfunction
+
+  // the bit of a source at time t: an event after the last write of the bit, and after since
+  function automatic bit fault_bit(input int source, input real t, input real since);
+    real last_event, last_clear;
+    last_event = -1.0;
+    last_clear = -1.0;
+    foreach (fault_events[source][index])
+      if (fault_events[source][index] <= t && fault_events[source][index] > since)
+        last_event = fault_events[source][index];
+    foreach (fault_clears[source][index])
+      if (fault_clears[source][index] <= t) last_clear = fault_clears[source][index];
+    return last_event >= 0.0 && last_event > last_clear;
+  endfunction
+
+  real underflow_ps = -1.0;
+
+  always @(posedge u_dut.dac_fifo_error) note_fault(LAP_ERROR);
 
   always @(posedge u_dut.clk_dp)
-    if (u_dut.fifo_rd_underflow === 1'b1 && underflow_ps < 0.0) underflow_ps = $realtime;
+    if (u_dut.fifo_rd_underflow === 1'b1) begin
+      if (underflow_ps < 0.0) underflow_ps = $realtime;
+      note_fault(UNDERFLOW);
+    end
 
   // The overflow probe decodes the write from the slot FIFO's own signals, so that it follows
   // the interface's rule and not the flag under test.
   always @(posedge u_dut.clk_link)
     if (u_dut.u_slot_fifo.wr_en === 1'b1 && u_dut.u_slot_fifo.wr_open === 1'b1
         && u_dut.u_slot_fifo.full === 1'b1 && u_dut.u_slot_fifo.rst_link === 1'b0
-        && u_dut.u_slot_fifo.rd_reset_link === 1'b0 && overflow_ps < 0.0)
-      overflow_ps = $realtime;
+        && u_dut.u_slot_fifo.rd_reset_link === 1'b0)
+      note_fault(OVERFLOW);
 
   task automatic write_register(input logic [14:0] address, input logic [31:0] data);
     u_host.write(address, data);
     if (address == 15'h0010 && data[2] && error_set_ps >= 0.0) error_clear_ps = $realtime;
-    if (address == 15'h0010 && data[4] && underflow_ps >= 0.0) underflow_clear_ps = $realtime;
-    if (address == 15'h0010 && data[7] && overflow_ps >= 0.0) overflow_clear_ps = $realtime;
-    if (address == 15'h0010 && data[5] && dac_error_ps >= 0.0) dac_error_clear_ps = $realtime;
+    foreach (fault_bits[source])
+      if (address == 15'h0010 && data[fault_bits[source]]) fault_clears[source].push_back($realtime);
   endtask
 
   // run the register script: w address data, c address control (commit and wait)
@@ -2167,15 +2193,15 @@ module tb_top;
     check(value[3:0] == 4'b0000, $sformatf("ERROR register 0x%0h: no refused write and no read-back time-out",
                                            value));
     begin
-      string underflow_text, dac_text, overflow_text;
-      underflow_text = underflow_ps > ctl_reset_fall ? "after an underflow" : "without an underflow";
-      dac_text = dac_error_ps > ctl_reset_fall ? "after a lap error" : "without a lap error";
-      overflow_text = overflow_ps > ctl_reset_fall ? "after an overflow" : "without an overflow";
-      check(value[4] == (underflow_ps > ctl_reset_fall && !(underflow_clear_ps > underflow_ps))
-            && value[5] == (dac_error_ps > ctl_reset_fall && !(dac_error_clear_ps > dac_error_ps))
-            && value[7] == (overflow_ps > ctl_reset_fall && !(overflow_clear_ps > overflow_ps)),
-            $sformatf("fault bits of ERROR 0x%0h: bit 4 %s, bit 5 %s and bit 7 %s, as the FIFO probes give",
-                      value, underflow_text, dac_text, overflow_text));
+      bit [2:0] expected;
+      bit [2:0] found;
+      foreach (fault_bits[source]) begin
+        expected[source] = fault_bit(source, $realtime, ctl_reset_fall);
+        found[source] = value[fault_bits[source]];
+      end
+      check(found == expected,
+            $sformatf("fault bits of ERROR 0x%0h: bits 7, 5 and 4 read %b, the FIFO probes give %b",
+                      value, {found[2], found[1], found[0]}, {expected[2], expected[1], expected[0]}));
     end
   endtask
 
@@ -2619,20 +2645,23 @@ module tb_top;
     return 1'b0;
   endfunction
 
+  // the last board reset before t, which clears every ERROR bit
+  function automatic real last_board_reset(input real t);
+    real last;
+    last = -1.0;
+    foreach (reset_records[index])
+      if (reset_records[index].domain == 4 && reset_records[index].asserted <= t)
+        last = reset_records[index].asserted;
+    return last;
+  endfunction
+
   // alarm level that the interface gives while the output runs
   function automatic bit alarm_expected(input real t);
     foreach (drift_high[index])
       if (t >= drift_high[index].lo && (drift_high[index].hi < 0.0 || t < drift_high[index].hi))
         return 1'b1;
-    if (underflow_ps >= 0.0 && t >= underflow_ps
-        && !(underflow_clear_ps > underflow_ps && t >= underflow_clear_ps))
-      return 1'b1;
-    if (overflow_ps >= 0.0 && t >= overflow_ps
-        && !(overflow_clear_ps > overflow_ps && t >= overflow_clear_ps))
-      return 1'b1;
-    if (dac_error_ps >= 0.0 && t >= dac_error_ps
-        && !(dac_error_clear_ps > dac_error_ps && t >= dac_error_clear_ps))
-      return 1'b1;
+    foreach (fault_bits[source])
+      if (fault_bit(source, t, last_board_reset(t))) return 1'b1;
     return error_set_ps >= 0.0 && t >= error_set_ps
            && !(error_clear_ps > error_set_ps && t >= error_clear_ps);
   endfunction
@@ -2659,35 +2688,17 @@ module tb_top;
       entry.hi = error_seen_ps + STATUS_SYNC_PS;
       frees.push_back(entry);
     end
-    if (underflow_ps >= 0.0) begin
-      entry.lo = underflow_ps;
-      entry.hi = underflow_ps + STATUS_SYNC_PS;
-      frees.push_back(entry);
-    end
-    if (underflow_clear_ps > underflow_ps && underflow_ps >= 0.0) begin
-      entry.lo = underflow_clear_ps - 4.0e6;
-      entry.hi = underflow_clear_ps + STATUS_SYNC_PS;
-      frees.push_back(entry);
-    end
-    if (overflow_ps >= 0.0) begin
-      entry.lo = overflow_ps;
-      entry.hi = overflow_ps + STATUS_SYNC_PS;
-      frees.push_back(entry);
-    end
-    if (overflow_clear_ps > overflow_ps && overflow_ps >= 0.0) begin
-      entry.lo = overflow_clear_ps - 4.0e6;
-      entry.hi = overflow_clear_ps + STATUS_SYNC_PS;
-      frees.push_back(entry);
-    end
-    if (dac_error_ps >= 0.0) begin
-      entry.lo = dac_error_ps;
-      entry.hi = dac_error_ps + STATUS_SYNC_PS;
-      frees.push_back(entry);
-    end
-    if (dac_error_clear_ps > dac_error_ps && dac_error_ps >= 0.0) begin
-      entry.lo = dac_error_clear_ps - 4.0e6;
-      entry.hi = dac_error_clear_ps + STATUS_SYNC_PS;
-      frees.push_back(entry);
+    foreach (fault_bits[source]) begin
+      foreach (fault_events[source][index]) begin
+        entry.lo = fault_events[source][index];
+        entry.hi = fault_events[source][index] + STATUS_SYNC_PS;
+        frees.push_back(entry);
+      end
+      foreach (fault_clears[source][index]) begin
+        entry.lo = fault_clears[source][index] - 4.0e6;
+        entry.hi = fault_clears[source][index] + STATUS_SYNC_PS;
+        frees.push_back(entry);
+      end
     end
     if (error_clear_ps > error_set_ps && error_set_ps >= 0.0) begin
       entry.lo = error_clear_ps - 4.0e6;
