@@ -602,16 +602,25 @@ module tb_top;
 
   string fault_names [3] = '{"slot FIFO underflow", "DAC FIFO lap error", "slot FIFO overflow"};
   int    fault_bits [3] = '{4, 5, 7};
-  real   fault_events [3][$];
-  real   fault_clears [3][$];
+
+  typedef struct {
+    int  source;
+    real time_ps;
+  } fault_record_t;
+
+  fault_record_t fault_events [$];
+  fault_record_t fault_clears [$];
+  real           fault_last [3] = '{-1.0, -1.0, -1.0};
 
   function automatic void note_fault(input int source);
-    int last;
-    last = fault_events[source].size() - 1;
-    if (last < 0 || $realtime - fault_events[source][last] > 1.0e6) begin
-      fault_events[source].push_back($realtime);
+    fault_record_t entry;
+    if (fault_last[source] < 0.0 || $realtime - fault_last[source] > 1.0e6) begin
+      entry.source = source;
+      entry.time_ps = $realtime;
+      fault_events.push_back(entry);
       note($sformatf("%s, ERROR[%0d]", fault_names[source], fault_bits[source]));
     end
+    fault_last[source] = $realtime;
   endfunction
 
   // the bit of a source at time t: an event after the last write of the bit, and after since
@@ -619,11 +628,13 @@ module tb_top;
     real last_event, last_clear;
     last_event = -1.0;
     last_clear = -1.0;
-    foreach (fault_events[source][index])
-      if (fault_events[source][index] <= t && fault_events[source][index] > since)
-        last_event = fault_events[source][index];
-    foreach (fault_clears[source][index])
-      if (fault_clears[source][index] <= t) last_clear = fault_clears[source][index];
+    foreach (fault_events[index])
+      if (fault_events[index].source == source && fault_events[index].time_ps <= t
+          && fault_events[index].time_ps > since)
+        last_event = fault_events[index].time_ps;
+    foreach (fault_clears[index])
+      if (fault_clears[index].source == source && fault_clears[index].time_ps <= t)
+        last_clear = fault_clears[index].time_ps;
     return last_event >= 0.0 && last_event > last_clear;
   endfunction
 
@@ -649,7 +660,12 @@ module tb_top;
     u_host.write(address, data);
     if (address == 15'h0010 && data[2] && error_set_ps >= 0.0) error_clear_ps = $realtime;
     foreach (fault_bits[source])
-      if (address == 15'h0010 && data[fault_bits[source]]) fault_clears[source].push_back($realtime);
+      if (address == 15'h0010 && data[fault_bits[source]]) begin
+        fault_record_t entry;
+        entry.source = source;
+        entry.time_ps = $realtime;
+        fault_clears.push_back(entry);
+      end
   endtask
 
   // run the register script: w address data, c address control (commit and wait)
@@ -2688,17 +2704,15 @@ module tb_top;
       entry.hi = error_seen_ps + STATUS_SYNC_PS;
       frees.push_back(entry);
     end
-    foreach (fault_bits[source]) begin
-      foreach (fault_events[source][index]) begin
-        entry.lo = fault_events[source][index];
-        entry.hi = fault_events[source][index] + STATUS_SYNC_PS;
-        frees.push_back(entry);
-      end
-      foreach (fault_clears[source][index]) begin
-        entry.lo = fault_clears[source][index] - 4.0e6;
-        entry.hi = fault_clears[source][index] + STATUS_SYNC_PS;
-        frees.push_back(entry);
-      end
+    foreach (fault_events[index]) begin
+      entry.lo = fault_events[index].time_ps;
+      entry.hi = fault_events[index].time_ps + STATUS_SYNC_PS;
+      frees.push_back(entry);
+    end
+    foreach (fault_clears[index]) begin
+      entry.lo = fault_clears[index].time_ps - 4.0e6;
+      entry.hi = fault_clears[index].time_ps + STATUS_SYNC_PS;
+      frees.push_back(entry);
     end
     if (error_clear_ps > error_set_ps && error_set_ps >= 0.0) begin
       entry.lo = error_clear_ps - 4.0e6;
