@@ -405,8 +405,9 @@ write of CAPTURE_PRETRIGGER, or of CAPTURE_CONTROL without bit 0, applies to the
 only. Rows are counted in samples of the selected tap, so the first row written after the arm
 already holds a sample of the new tap.
 
-ERROR[7:4] report faults of the image itself. Of the top-level cases only ``drift_underflow``
-and ``drift_overflow``, whose links drift beyond the slot FIFO's margin, set any of them. Each
+ERROR[7:4] report faults of the image itself. Of the top-level cases only those whose link
+drifts beyond the slot FIFO's margin, such as ``drift_underflow`` and ``drift_overflow``, set
+any of them. Each
 bit is set when one of its fault flags rises and stays set until you write 1 to it. A flag that
 stays raised sets its bit only once, so the bit can be cleared while the flag is still up, and it
 is set again only by the next rise of that flag or of another flag of the same bit.
@@ -452,6 +453,21 @@ start with no read start to follow, the read side takes that run for its check. 
 old schedule that does not match the new run's lap tag then sets ERROR[5]. The read side sends
 zeros until the next read start, whether its reads match or not. While the datapath is in reset
 the reads are not checked.
+
+A period that starts after word 0 without a datapath reset before it, because its first words
+never reached the slot gain, sets ERROR[6] through the same word order check. The output is not
+ramped down for it. The filterbank builds that period's frame from the words that arrived, and
+those bins are exact. A bin that only the missing words feed keeps its record from the period
+before. It then takes the last sample written for that bin into the frame buffer of this
+period's parity by a slot in the same word position (the same ``s mod 6``) as the slot that won
+the bin in the period before. With an unchanged slot map that is the winning slot's own sample
+of two periods before. A bin that no slot fed in the period before reads as
+zero. The next period starts at word 0 and its frame is exact again. Because the polyphase
+filter keeps every frame for seven periods, the DAC output carries the old samples in the
+composite of that period and of the six periods after it, and in whatever the cancellation
+stages derive from those samples. The frames are checked in the frame assembler's lockstep
+testbench (Synthesis filterbank, Frame assembler lockstep testbench), and the DAC output
+follows from them through the filterbank.
 
 Configuration commit
 --------------------
