@@ -173,22 +173,18 @@ CHECKS = [
     {"name": "top-lane-random-chance-pass",
      "command": "python3 tb/top/run_top.py lane_random_chance_pass", "timeout": 900},
     {"name": "top-seq-error-rearm", "command": "python3 tb/top/run_top.py seq_error_rearm",
-     "timeout": 900,
-     "known_miss": "the slot gain's word order flag is held until a datapath reset, so after the "
-                   "host clears ERROR[6] a second slot FIFO underflow does not set it again"},
+     "timeout": 900},
     {"name": "top-fifo-overflow-error", "command": "python3 tb/top/run_top.py fifo_overflow_error",
-     "timeout": 900,
-     "known_miss": "a slot FIFO write overflow sets no ERROR bit (ERROR[7] does not exist yet)"},
+     "timeout": 900},
     {"name": "top-alarm-first-rampup-loss",
-     "command": "python3 tb/top/run_top.py alarm_first_rampup_loss", "timeout": 900,
-     "known_miss": "the alarm pin counts a ramp-down only after the output has once been at "
-                   "full scale, so a loss during the first ramp-up after the board reset leaves "
-                   "status[3] low"},
+     "command": "python3 tb/top/run_top.py alarm_first_rampup_loss", "timeout": 900},
     {"name": "top-lap-mask-after-abort", "command": "python3 tb/top/run_top.py lap_mask_after_abort",
      "timeout": 900,
-     "known_miss": "after a realignment that a loss aborts after its dp_start hand-over, the DAC "
-                   "FIFO reads the new run's rows out of place until the next read start, and "
-                   "the run check masks every one of them, so ERROR[5] stays clear"},
+     "known_miss": "after the realignment that a loss aborts after its dp_start hand-over, the "
+                   "DAC FIFO read side takes the new run, and its reads on the old schedule then "
+                   "match that run's lap tags, so no read is out of place and ERROR[5] stays "
+                   "clear, which the case requires set; the exact window of the next segment "
+                   "also mismatches in 13,182 of 19,520 samples, as on main at commit b31d431"},
     {"name": "top-midperiod-start", "command": "python3 tb/top/run_top.py midperiod_start",
      "timeout": 900,
      "known_miss": "no period reaches the filterbank in mid-period: the slot FIFO underflow "
