@@ -728,7 +728,11 @@ loses every lane from bit 140 of frame 48, so the loss aborts that realignment 9
 ``dp_start`` hand-over. The read side then stays on the old schedule while the write side has
 started the new run, and 956 reads mismatch against the new run before the read start of the
 next segment. An ERROR read from frame 55 must find ERROR[5] set, and the host clears the bit
-at frame 61, before the output of the next segment is active.
+at frame 61, before the output of the next segment is active. That count is of the form before the read
+side took a new run that no read start follows. With it, 9 reads mismatch against the new run
+before the read side takes it, and none inside one run after, because in this case the old
+schedule matches the new run's lap tags. ERROR[5] then stays clear and the case fails, so it
+stays a known miss until its realignment is moved off the old schedule.
 
 Word order
 ----------
