@@ -118,6 +118,7 @@ module dac_fifo (
       rd_row    <= 1'b0;
       rd_lap    <= 2'd1;
       rd_first  <= 1'b0;
+      rd_run    <= 1'b0;
     end else if (rd_start) begin
       rd_active <= 1'b1;
       rd_phase  <= 2'd0;
