@@ -424,9 +424,8 @@ is set again only by the next rise of that flag or of another flag of the same b
      - eight clk_dp cycles after the last such read
    * - 5
      - a DAC FIFO read whose lap tag does not match within one run, as a read start off the
-       schedule gives, also a read on the old schedule against a new run that no read start
-       follows. The expected mismatches at a realignment and while the datapath is in reset
-       send zeros and do not set it
+       schedule gives. The expected mismatches at a realignment and while the datapath is in
+       reset send zeros and do not set it
      - the next DAC read start
    * - 6
      - a slot word out of order at the slot gain input
@@ -446,13 +445,11 @@ break the word order at the slot gain input (``drift_underflow`` ends with ERROR
 slot FIFO overflow sets ERROR[7] (``drift_overflow`` ends with ERROR at 0x80).
 
 The DAC FIFO's read side follows the run of the write side on which its last read start placed
-it. At a realignment the write side starts a new run about one clk_dac cycle before the new read
-start, and the reads in between are not checked. When the write side has held another run for
-eight clk_dac cycles with no read start, as after an alignment that ends after the datapath
-start with no read start to follow, the read side takes that run for its check. A read on the
-old schedule that does not match the new run's lap tag then sets ERROR[5]. The read side sends
-zeros until the next read start, whether its reads match or not. While the datapath is in reset
-the reads are not checked.
+it. At the first read that meets a row of another run, or of a write side in reset, the read
+side stops and sends zeros until the next read start. This happens at every realignment, after
+a datapath reset and after an alignment that ends after the datapath start with no read start
+to follow. No read is then left unchecked, and the next read start checks every read again, so
+a read that it places off the schedule sets ERROR[5].
 
 A period that starts after word 0 without a datapath reset before it, because its first words
 never reached the slot gain, sets ERROR[6] through the same word order check. The output is not
@@ -513,6 +510,16 @@ Outcomes of colliding requests
        update's gains are dropped and the gains in force stay.
    * - Read of a shadow register while a commit is pending
      - Returns the shadow value being committed.
+   * - GAIN_MIN, GAIN_MAX or FB_CONFIG write while the gain controller computes an update, or
+       the hot thresholds of manual gains
+     - These registers are not shadow registers. A write is in use in the datapath at most
+       0.2 us after its 48th bit is sampled (Slot power detectors and gain, Limits and margin).
+       The controller clamps each slot's gain with GAIN_MIN and GAIN_MAX of one instant and
+       computes its threshold with the margin of one instant, so the slots that it reaches
+       before the new value use the old one and the rest the new one. Every update from a block
+       that ends after the write, and every threshold of a commit that you request after it,
+       uses the new value for all slots. The backoff shift acts on every sample of a
+       backed-off slot from its arrival on.
    * - Read of SLOT_GAIN during a gain update
      - Returns either the old or the new gain of that slot, never a mix of the two.
    * - Capture read while a capture is running or triggered

@@ -22,6 +22,8 @@ CHECKS = [
     {"name": "gain-developer", "command": "python3 tb/gain/run.py", "timeout": 900},
     {"name": "gain-restart", "command": "python3 tb/gain/run.py --restart-step 7", "timeout": 900},
     {"name": "gain-commit-loss", "command": "sh tb/gain/commit_loss.sh", "timeout": 300},
+    {"name": "gain-limit-timing", "command": "python3 tb/gain/limit_timing.py --planted",
+     "timeout": 600},
     {"name": "filterbank-developer", "command": "sh tb/fb/run.sh", "timeout": 900},
     {"name": "assembler-lockstep", "command": "python3 tb/fb/run_assembler.py", "timeout": 300},
     {"name": "registers", "command": "sh tb/ctl/run.sh", "timeout": 600},
@@ -82,6 +84,8 @@ CHECKS = [
     {"name": "top-capture-register", "command": "python3 tb/top/run_top.py capture_register",
      "timeout": 900},
     {"name": "top-stats-clip", "command": "python3 tb/top/run_top.py stats_clip", "timeout": 900},
+    {"name": "top-polyphase-saturation",
+     "command": "python3 tb/top/run_top.py polyphase_saturation", "timeout": 900},
     {"name": "top-selftest", "command": "python3 tb/top/selftest.py", "timeout": 900},
     {"name": "identity-planted", "command": "python3 scripts/identity.py --planted",
      "timeout": 900},
@@ -166,10 +170,7 @@ CHECKS = [
                    "whole loss in WAIT_APPLY and switches 268 us after the next alignment, instead "
                    "of in the outage (design review row 54)"},
     {"name": "top-abort-after-dp-start", "command": "python3 tb/top/run_top.py abort_after_dp_start",
-     "timeout": 900,
-     "known_miss": "the read start window of the timebase is taken after a datapath reset has "
-                   "aborted the alignment after the dp_start hand-over, because only the dp_start "
-                   "window is gated by the clk_dp state"},
+     "timeout": 900},
     {"name": "top-lane-random-chance-pass",
      "command": "python3 tb/top/run_top.py lane_random_chance_pass", "timeout": 900},
     {"name": "top-seq-error-rearm", "command": "python3 tb/top/run_top.py seq_error_rearm",
@@ -180,18 +181,14 @@ CHECKS = [
      "command": "python3 tb/top/run_top.py alarm_first_rampup_loss", "timeout": 900},
     {"name": "top-lap-mask-after-abort", "command": "python3 tb/top/run_top.py lap_mask_after_abort",
      "timeout": 900,
-     "known_miss": "after the realignment that a loss aborts after its dp_start hand-over, the "
-                   "DAC FIFO read side takes the new run, and its reads on the old schedule then "
-                   "match that run's lap tags, so no read is out of place and ERROR[5] stays "
-                   "clear, which the case requires set; the exact window of the next segment "
-                   "also mismatches in 13,182 of 19,520 samples, as on main at commit b31d431"},
+     "known_miss": "after a realignment that a loss aborts after its dp_start hand-over, the DAC "
+                   "FIFO read side stops at the first row of the new run, which the run check "
+                   "takes as expected, so ERROR[5] stays clear; the output after the next read "
+                   "start differs from the model in 13,182 samples"},
     {"name": "top-midperiod-start", "command": "python3 tb/top/run_top.py midperiod_start",
      "timeout": 900,
      "known_miss": "no period reaches the filterbank in mid-period: the slot FIFO underflow "
                    "raises the word order flag with word 0 right after word 8 and every period "
                    "still starts at word 0, so the case does not exercise the shared bin records"},
-    {"name": "timebase-aborts", "command": "python3 tb/out/run.py --aborts", "timeout": 300,
-     "known_miss": "the read start window of the timebase is still taken up to 28.7 ns after "
-                   "the clk_dp state has left SCHEDULE on a dropped request or a datapath reset, "
-                   "in 17 of 84 aborts; the dp_start window is gated"},
+    {"name": "timebase-aborts", "command": "python3 tb/out/run.py --aborts", "timeout": 300},
 ]

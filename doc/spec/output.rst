@@ -153,26 +153,27 @@ until the next ``rd_start``. Two mismatches are expected and leave it clear: a w
 reset (row 0 holds lap 0) and a write side on a newer run than the read side (row 0 holds the
 other run bit). The second happens at every realignment, for the one clk_dac cycle between the
 new run's first write and the new ``rd_start``. The mismatch and the run check are registered
-apart and joined one cycle later, so the check adds no logic level behind the tag compare. The
+apart and joined one cycle later, so the check adds no logic level behind the tag compare.
+
+At either of the two expected mismatches the read side also stops (``rd_active`` falls) and
+sends zeros until the next ``rd_start``. This matters after an alignment that is aborted after
+its ``dp_start`` hand-over (Fixed latency, Alignment). Its run is written with the other run bit
+and no read start follows, so without the stop the next run would flip the run bit back to the
+one that the old read side still holds. In the clk_dac cycle before the new ``rd_start`` the old
+read side could then match the new run's row 0 and send its first samples ahead of sample 0. The
 top level takes ``error`` into ERROR[5] (Interface). ``tb_timebase`` realigns 24 times without
 a reset (three placements of the clk_dp and clk_dac edges, eight link phases) and requires that
 ``error`` never rises, which the check without the run test failed 6 times. It also plants a
-read start nine clk_dac cycles off the schedule, which must set ``error``.
+read start nine clk_dac cycles off the schedule, which must set ``error``. With ``+aborts`` it also
+runs an aligned run, an alignment aborted after its hand-over and a third alignment 54 times, with
+the third schedule moved by 0 to 17 clk_dac cycles over three placements of the clock edges, and
+requires that no sample of the third run reaches the pins ahead of sample 0 and that ``error``
+stays clear. Without the stop 6 of the 54 runs sent early samples, and with it none did.
 
-When row 0 has held a row of another run for eight clk_dac cycles and no ``rd_start`` has
-come, the read side takes that run as its own (``rd_adopt``), so that its reads on the old
-schedule are compared with it, and ``rd_stale`` makes it send zeros until the next
-``rd_start``. This happens after an alignment that ends between its ``dp_start`` and its
-``rd_start``, when the write side has begun a run that no read start follows. Without it the
-stale reads stayed masked by the run test until the next ``rd_start``, and because the run bit
-has two values, the alignment after an aborted one carries the stale side's bit again and
-unmasks them just before that ``rd_start``. A write side in reset (lap 0) is not taken. The
-normal gap from a new run's first write to its ``rd_start`` is about one clk_dac cycle.
-``tb_timebase`` aborts 12 alignments 20 clk_dp cycles after their ``dp_start`` (three edge
-placements, four link phases) and requires that ``error`` is set exactly when the reads on the
-old schedule mismatch, that they send zeros, and that the next alignment on the same link
-clears ``error`` and does not raise it again. The reads mismatched in all 12 runs. On the form
-without ``rd_adopt`` the error stayed clear in all 12, and the check failed.
+``tb_timebase`` also aborts 12 alignments 20 clk_dp cycles after their ``dp_start`` (three edge
+placements, four link phases) and requires that the read side has stopped, that no sample of it
+reaches ``rd_dac``, and that the next alignment on the same link completes with ``error``
+clear and never raised.
 
 .. list-table::
    :header-rows: 1
