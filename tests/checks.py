@@ -171,17 +171,11 @@ CHECKS = [
     {"name": "top-lane-random-chance-pass",
      "command": "python3 tb/top/run_top.py lane_random_chance_pass", "timeout": 900},
     {"name": "top-seq-error-rearm", "command": "python3 tb/top/run_top.py seq_error_rearm",
-     "timeout": 900,
-     "known_miss": "the slot gain's word order flag is held until a datapath reset, so after the "
-                   "host clears ERROR[6] a second slot FIFO underflow does not set it again"},
+     "timeout": 900},
     {"name": "top-fifo-overflow-error", "command": "python3 tb/top/run_top.py fifo_overflow_error",
-     "timeout": 900,
-     "known_miss": "a slot FIFO write overflow sets no ERROR bit (ERROR[7] does not exist yet)"},
+     "timeout": 900},
     {"name": "top-alarm-first-rampup-loss",
-     "command": "python3 tb/top/run_top.py alarm_first_rampup_loss", "timeout": 900,
-     "known_miss": "the alarm pin counts a ramp-down only after the output has once been at "
-                   "full scale, so a loss during the first ramp-up after the board reset leaves "
-                   "status[3] low"},
+     "command": "python3 tb/top/run_top.py alarm_first_rampup_loss", "timeout": 900},
     {"name": "top-lap-mask-after-abort", "command": "python3 tb/top/run_top.py lap_mask_after_abort",
      "timeout": 900,
      "known_miss": "after a realignment that a loss aborts after its dp_start hand-over, the DAC "
