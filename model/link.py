@@ -285,9 +285,11 @@ class Receiver:
             heapq.heappush(heap, (stop + CLOCK_LOSS_TICKS, 0, -1, stop, -1))
             heapq.heappush(heap, (restart, 0, -2, restart, -1))
 
+        # Restart after a loss even when no decision is left to pop. A loss from both checks
+        # on the first lane to decide leaves no lane frame queued behind it.
         restart_all(0)
-        while heap:
-            if lost and self.line(heap[0][0]) > self.line(lost[0]):
+        while heap or lost:
+            if lost and (not heap or self.line(heap[0][0]) > self.line(lost[0])):
                 restart_all(TICKS_PER_CYCLE * self.line(lost.pop()) + self.RESTART_TICKS)
                 continue
             tick, _, lane, word, gen = heapq.heappop(heap)

@@ -156,6 +156,22 @@ def clock_restart():
                          for f in later)
 
 
+@check("receiver hunts again after a loss that lane 0 declares from both checks of every lane")
+def both_checks_restart():
+    samples = random_periods(40, 8)
+    stream = link.transmit(samples)
+    wire = link.Wire(stream.shape[1] + 6000)
+    wire.place(stream[:, :20 * 320 + 140], 0, [0] * link.LANES, 0)
+    wire.place(stream, 8000 + 131, [0] * link.LANES, 1)
+    receiver = link.Receiver(wire).run()
+    loss = [e for e in receiver.events if e["kind"] == "loss"]
+    assert len(loss) == 1 and loss[0]["reason"] == "both_checks" and loss[0]["lane"] == 0
+    ups = [e for e in receiver.events if e["kind"] == "link_in_frame"]
+    assert len(ups) == 2 and ups[1]["start"] == 8000 + 131 + 3 * 320, ups
+    later = [f for f in receiver.frames if f["source"][0] == 1]
+    assert len(later) >= 30
+
+
 # AGC
 @check("AGC settles on a constant-power slot and holds its gain")
 def agc_constant():

@@ -731,8 +731,9 @@ started the new run. At commit b31d431, 956 reads mismatched against the new run
 read start of the next segment. The read side now stops at the first of them (Output section,
 DAC FIFO), and 2 reads mismatch. An ERROR read from frame 55 must find ERROR[5] set, and the
 host clears the bit at frame 61, before the output of the next segment is active. Neither tree
-sets ERROR[5] there, and both give 13,182 samples that differ from the model between ticks
-21,277 and 40,797, after the read start of the next segment.
+sets ERROR[5] there. The output of the next segment (ticks 21,277 to 40,797) matches the model.
+The model receiver once gave zeros there, because the loss came from both checks on lane 0, the
+first lane to decide, and left no lane decision queued to start the hunt again.
 
 Word order
 ----------
