@@ -5,7 +5,7 @@ Every release is named by its commit, because a clone of the repository holds no
 Release 1 enables 48 slots and reads 48 in BUILD. From the 2.0 candidate on, the image enables
 52 slots and reads 52, and the field upgrade loads it on units that ran release 1. The pins,
 clocks, constraints and floorplan of releases 2.0 to 2.2 are those of commit 5e69071, and those
-of release 2.3 are @@TBD@@.
+of release 2.3 are those of commit 5e69071 with one box added for the capture buffer.
 
 .. list-table::
    :header-rows: 1
@@ -54,26 +54,37 @@ mirror rejection of 75.4 dB. ``make identity`` now compares the DAC output with 
 (commit 2594f8d) instead of the 2.0 candidate (Top-level testbench, Bit identity with release
 2.1).
 
-The release also fixes the open faults of the image. That work is in progress:
+The release also fixes the open faults of the image:
 
-- the fix of design review row 54 lands again, with a floorplan box for the capture buffer,
-  whose write enable limited seed 2 of run U40 (@@TBD@@)
-- the timebase's read start window is gated from the clk_dp state through a new crossing
-  (@@TBD@@)
-- a lane frame that fails both its CRC and the next alignment word is loss of framing, so that
+- A commit in automatic gain mode that has passed its block end switches in an outage again
+  (design review row 54, commits bee7a22 and e26e627), and the capture buffer, whose write
+  enable limited seed 2 of run U40, has a floorplan box (commit a702691).
+- The timebase's read start window and rotation are taken only while the clk_dp level
+  ``read_open`` is high, a path bounded to 4.07 ns in the routed delays (commit bc2d79e), and
+  the DAC FIFO read side stops at a row of another run until the next read start (commit
+  90b8748). ``timebase-aborts`` passes, and ``abort_after_dp_start`` runs an abort after the
+  ``dp_start`` hand-over at the top level.
+- A lane frame that fails both its CRC and the next alignment word is loss of framing, so that
   a lane of random bits with one chance pass in its first two frames is declared at 644 ticks
   and the output is at zero 868.5 ticks after the fault at worst (commit c9db153, design review
-  row 19). Still late are 9.3e-4 of random-bit lane failures at the worst phase.
-- ERROR[6] is re-armed by the write-back, and a new ERROR[7] reports a slot FIFO write overflow
-  (@@TBD@@)
-- the alarm rises for a loss during the first ramp-up, and the DAC FIFO's lap faults are
-  unmasked after an abort (@@TBD@@)
-- the commit waits for the builder's ``bank_ready`` (@@TBD@@)
-- the outcome of a period that starts in mid-period is stated (@@TBD@@)
-- the timing of GAIN_MIN, GAIN_MAX and the margin is brought into line with the specification
-  (@@TBD@@)
-- the link testbench resets the lane aligner in mid-traffic (@@TBD@@)
-- a case reaches the polyphase filter's saturation (@@TBD@@)
+  row 19). ``lane_random_chance_pass`` reaches zero 840 ticks after the fault, against 1,164
+  before. Still late are 9.3e-4 of random-bit lane failures at the worst phase.
+- ERROR[6] rises again after its write-back, a new ERROR[7] reports a slot FIFO write
+  overflow, and the alarm rises for a loss during the first ramp-up after a board reset
+  (commit 14736a9).
+- A commit whose builder has not finished when its 700 build periods end waits for
+  ``bank_ready`` and sets ERROR[6] (commits dde33ce and a67098d). The builder's budget in Gain
+  control and feedback was corrected from 6,656 to 2,897 + 16 cycles per claimed bin (commit
+  d9ed77e).
+- The outcome of a period that starts after word 0 without a reset is stated in the interface
+  and driven in the frame assembler's lockstep testbench (commit f0aecd6).
+- The timing of GAIN_MIN, GAIN_MAX and the margin is stated in the specification and checked by
+  ``gain-limit-timing`` (commit 71a3263).
+- The link testbench resets the link domain in mid-hunt and in frame, with an access in the
+  first cycle after each reset (commit 19f51fa).
+- ``polyphase_saturation`` reaches the polyphase filter's saturation, whose code was written as
+  one if / else-if / else chain so that the line coverage can count it (commits 71cbaa9 and
+  ade5c0b).
 
 Release 2.2 was withdrawn for three reasons. It changed the DAC output, so with slots 48 to 51
 off the image no longer gave the output of the first release bit for bit, which the field

@@ -115,35 +115,25 @@ whose other figures hold until release 2.3 is run.
 
 ## Known issues
 
-Items marked "release 2.3" are being worked on. Items without a design review row or run record
-are described at length in Release history.
+Each item names its design review row or run record, and `doc/releases.rst` says which release
+fixed the items that are gone from this list.
 
 ### Faults of the image
 
-- A commit in automatic gain mode past its block end waits through a whole loss and switches
-  268 us after the return, refusing shadow writes meanwhile (`top-agc-commit-loss-apply`,
-  design review row 54). Release 2.3: the fix again, with a capture buffer floorplan box,
-  @@TBD@@.
-- The timebase's read start window is still taken up to 28.7 ns after an abort (17 of 84
-  aborts), because only `dp_start` is gated by the clk_dp state (`timebase-aborts`, Fixed
-  latency, Alignment). Release 2.3: read start gated from the clk_dp state through a new
-  crossing, @@TBD@@.
-- A lane of random data passes CRC-4 and the next alignment word once in 256 frames. Loss then
-  comes a frame late (964 or 1,284 ticks, not 644) and misses 2 us in about 0.7% of random-data
-  failures (row 19). Release 2.3: loss reaction within a frame, @@TBD@@.
-- ERROR[6] cannot rise again after a write-back until a datapath reset, and a slot FIFO
-  overflow has no ERROR bit (Interface, Fault bits of ERROR). Release 2.3: ERROR[6] re-armed by
-  the write-back, ERROR[7] for a slot FIFO write overflow, @@TBD@@.
-- The alarm stays low for a loss during the first ramp-up after a board reset, and an alignment
-  that aborts after `dp_start` masks the DAC FIFO's lap faults until the next read start
-  (row 59). Release 2.3: @@TBD@@.
-- A period that starts in mid-period without a reset takes the bin records of the period before,
-  where release 2.0 took those of two periods before (row 58). Release 2.3: stated, @@TBD@@.
-- The commit does not wait for the builder's `bank_ready`. The 700-period budget against builds
-  of at most 3,781 cycles keeps a swap out of a write (row 29), and the builder's 6,656 cycles
-  in Gain control and feedback were not traced. Release 2.3: commit waits for `bank_ready`, @@TBD@@.
-- GAIN_MIN and GAIN_MAX act two clk_dp cycles after they arrive and the margin three, which was
-  not read against the specification (row 37). Release 2.3: GAIN limit timing, @@TBD@@.
+- A lane of random bits that passes three or four of the four checks of its first two frames
+  by chance is declared lost at 964 ticks or later and misses the 2 us ramp: 61 in 65,536 such
+  failures at the worst phase, 6.2e-4 over all phases. The link format's two 4-bit checks allow
+  no better rule that keeps a single bit error from dropping the link (row 19,
+  `runs/model-loss-timing.md`).
+- A burst that breaks both checks of one lane frame now takes the link down, and a random lane's
+  frame that passes both checks by chance enters the slot FIFO as good (@@R:burst@@, @@R:garbage@@).
+- @@LAPITEM@@
+- The late flags of ERROR[6] (schedule, commit bank, gain controller, gain feedback) hold until
+  a datapath reset and set the bit once each, and the controller's three overruns share one
+  flag (@@R:late@@).
+- Hold between the clk_dp gate `read_open` and the timebase's read start in clk_dac is not
+  analysed at coincident edges, so an abort on the window's capture edge could leave the read
+  start metastable (@@R:hold@@).
 - CONTROL[0] falls about 6 clk_dp cycles later than in release 2.0, and no check looks at it.
   `reset_control` comes into frame 7 frames later than on the 2.0 candidate (row 61).
 - In automatic gain mode a SLOT_GAIN or SLOT_POWER read answers in up to 21 clk_dp cycles, all
@@ -169,16 +159,19 @@ are described at length in Release history.
 - The image is larger than the customer's estimates. The filterbank takes 16,800 LUTs against
   14,700, each cancellation stage about 7,800 and each of the three halfband copies about 4,200
   (`runs/ooc-filterbank.md`, `runs/pnr-eleventh.md`). Release 2.3: @@TBD@@.
+- The field upgrade keeps the pins, clocks and constraints of release 1.1 (commit 5e69071), but
+  its floorplan adds one box for the capture buffer, which the requirements' "same floorplan"
+  does not allow. Without it the fix of row 54 missed clk_dp in the capture buffer's write
+  enable (run U40, `runs/pnr-thirteenth.md`). Every other box is unchanged.
 - The halfbands and the frame assembler were not made smaller (`runs/pnr-eleventh.md`,
   `runs/ooc-filterbank.md`, row 23).
-- The timebase alone missed clk_ts on seed 3, 329.38 MHz against 330 (`runs/ooc-timebase.md`).
-  Release 2.3: @@TBD@@.
 
 ### Limits of the checks
 
 - The status pins are not judged from a RESET write until the output is active, `status[1]`
-  not after a slot FIFO fault, and ERROR[5] and ERROR[6] have no probe. Abort windows at the
-  abort edge (2 of 84) are not judged.
+  not after a slot FIFO fault, and ERROR[6] has no probe. Abort windows at the abort edge (2 of
+  84) are not judged. No case raises a late flag of ERROR[6] or ends the first ramp-up by a
+  RESET write.
 - No 52-slot case runs `BL = 1`, whose read-back round (210 us) exceeds the block.
 - The commit request check passes a request with no slack left, the mode write aim rests on a
   window derived by hand (row 52), and a manual commit up to about 540 us late passes.
@@ -186,13 +179,23 @@ are described at length in Release history.
   switches), follows a mode change during a commit in the first segment only, and restarts the
   hot thresholds after a loss. Automatic gain cases hold for alignment frames 0 to 5.
 - No case resets in automatic gain mode, holds a reset across the link's return, or resets the
-  datapath in a loss. The link testbench resets only at its start. Release 2.3: link
-  testbench resets, @@TBD@@.
+  datapath in a loss. The link testbench resets the link domain in mid-hunt and in frame
+  (`resets`), but no reset there lasts one cycle, and its reference was written from the
+  receiver's rules (@@R:onecycle@@).
 - `make identity` compares DAC pins in RTL simulation only and forgives release-side failures
   by their text (`runs/identity.md`).
 - Statistics are compared in single-alignment cases only, and the clip counters' saturation,
-  the capture's clip trigger and a second arm in unit benches only. No case reaches the
-  polyphase saturation. Release 2.3: a saturation case, @@TBD@@.
+  the capture's clip trigger and a second arm in unit benches only. `polyphase_saturation`
+  reaches the polyphase limits 94 times upward and 75 downward in one 48-slot manual gain case,
+  and the slot gain's and power detector's saturations are written as early returns, which the
+  line coverage does not count (@@R:returns@@, `runs/coverage-low-files.md`).
+- No top-level stimulus starts a period after word 0 at the filterbank input, so the frame
+  assembler's shared bin records are checked in its lockstep testbench only (2,810 such
+  periods at seed 3), and `top-midperiod-start` stays a known miss (@@R:midperiod@@).
+- The commit's wait for `bank_ready` and ERROR[6] from it are exercised in the `dp_control`
+  unit testbench only, because no configuration builds longer than its 700 periods
+  (@@R:bankwait@@). GAIN_MIN, GAIN_MAX and the margin are checked at the slot gain unit
+  (`gain-limit-timing`), and no case writes them in mid-traffic (@@R:limits@@).
 - The slot FIFO faults need frequency offsets of 1% and 1.5%, and `make full` runs manual gain
   only.
 - The four-state run starts the squarer state and `backoff_hold` unknown (`runs/fourstate.md`),
