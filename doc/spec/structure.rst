@@ -470,6 +470,146 @@ cancellation stages) come from synthesis.
      - 125
      - 114
 
+Changes in release 2.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.3 keeps the arithmetic of release 2.1 and fixes faults of the image. The register
+block takes 83 LUT4 more for ERROR[7] and for taking each late flag of ERROR[6] by its rise,
+and the datapath control 24 more for the commit's wait for ``bank_ready`` and the return from
+``WAIT_APPLY``. The lane aligner's loss rule for a frame that fails both checks adds 7 LUT4 to
+the link receiver, and the slot gain's word order flag becomes one cycle per word. The top level grows by the rise detection of the fault flags and the ramp-down
+level of the alarm, and the timebase by the clk_dp gate ``read_open`` of its read start. The
+slot FIFO gains the overflow flag and still comes out 21 LUT4 smaller, and the capture buffer
+and the supervisor, whose RTL did not change, come out smaller from synthesis. The polyphase
+filter's saturation,
+rewritten as one chain, moves the filterbank by 20 LUT4. The block RAM and multiplier counts do
+not change. The image is 1 LUT4 smaller and has 19 flip-flops more. The after figures come from
+the netlist of commit adaeea1 packed alone (``scripts/unit_resources.py``), whose place and route
+is run U42.
+
+.. list-table:: Resources per unit in the image, release 2.1 (commit 2594f8d, run U39) and release 2.3 (commit adaeea1), packed
+   :header-rows: 1
+
+   * - Unit
+     - LUT4, 2.1
+     - LUT4, 2.3
+     - Flip-flops, 2.1
+     - Flip-flops, 2.3
+     - DP16KD
+     - MULT18X18D
+   * - ``u_filterbank``
+     - 18,363
+     - 18,383
+     - 7,904
+     - 7,904
+     - 30
+     - 70
+   * - ``g_stage[0]``
+     - 8,635
+     - 8,630
+     - 8,094
+     - 8,094
+     - 9
+     - 12
+   * - ``g_stage[1]``
+     - 8,734
+     - 8,738
+     - 8,051
+     - 8,051
+     - 9
+     - 12
+   * - ``u_output_chain``
+     - 6,416
+     - 6,401
+     - 6,464
+     - 6,464
+     - 0
+     - 6
+   * - ``u_slot_gain``
+     - 6,879
+     - 6,857
+     - 4,480
+     - 4,480
+     - 12
+     - 12
+   * - ``u_link_rx``
+     - 2,885
+     - 2,892
+     - 3,166
+     - 3,166
+     - 3
+     - 0
+   * - ``u_regs``
+     - 2,081
+     - 2,164
+     - 757
+     - 759
+     - 0
+     - 0
+   * - ``u_pulse_builder``
+     - 1,468
+     - 1,475
+     - 679
+     - 679
+     - 3
+     - 2
+   * - ``u_dp_control``
+     - 692
+     - 716
+     - 555
+     - 557
+     - 0
+     - 0
+   * - ``u_timebase``
+     - 456
+     - 463
+     - 534
+     - 535
+     - 0
+     - 0
+   * - ``u_dac_fifo``
+     - 308
+     - 310
+     - 482
+     - 482
+     - 0
+     - 0
+   * - ``u_capture``
+     - 480
+     - 400
+     - 165
+     - 165
+     - 54
+     - 0
+   * - ``u_slot_fifo``
+     - 216
+     - 195
+     - 305
+     - 306
+     - 5
+     - 0
+   * - ``u_supervisor``
+     - 82
+     - 48
+     - 31
+     - 31
+     - 0
+     - 0
+   * - top level
+     - 319
+     - 371
+     - 604
+     - 614
+     - 0
+     - 0
+   * - total
+     - 59,809
+     - 59,808
+     - 44,210
+     - 44,229
+     - 125
+     - 114
+
 Floorplan
 ---------
 
