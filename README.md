@@ -63,9 +63,9 @@ make in mid-traffic.
    reads 0. Map, enables and targets take effect together at a gain update (Interface,
    Configuration commit).
 4. Read ERROR (0x0010) and clear it by writing the bits back. Bit 0 is a shadow write refused
-   during the commit, bit 1 a bin out of range, bits 4 to 6 a slot FIFO underflow, a DAC FIFO
-   fault and a late or out-of-order datapath step, and release 2.3 adds bit 7 @@TBD@@. The alarm
-   pin `status[3]` is high while any bit is set.
+   during the commit, bit 1 a bin out of range, and bits 4 to 7 a slot FIFO underflow, a DAC
+   FIFO fault, a late or out-of-order datapath step and a slot FIFO overflow. The alarm pin
+   `status[3]` is high while any bit is set.
 5. Read SLOT_CONFIG[48] to SLOT_CONFIG[51] back (bit 31 and your bin). SLOT_POWER[s]
    (0x01C0 + s) gives the input power over the last block and SLOT_GAIN[s] the gain in force.
 
@@ -127,7 +127,10 @@ fixed the items that are gone from this list.
   `runs/model-loss-timing.md`).
 - A burst that breaks both checks of one lane frame now takes the link down, and a random lane's
   frame that passes both checks by chance enters the slot FIFO as good (@@R:burst@@, @@R:garbage@@).
-- @@LAPITEM@@
+- `top-lap-mask-after-abort` stays a known miss. It was written for a rule in which the DAC
+  FIFO's reads of an aborted run set ERROR[5], but the image stops the read side at the first
+  row of another run and sends zeros until the next read start, so ERROR[5] stays clear. Every
+  other check of the case passes (@@R:lap@@).
 - The late flags of ERROR[6] (schedule, commit bank, gain controller, gain feedback) hold until
   a datapath reset and set the bit once each, and the controller's three overruns share one
   flag (@@R:late@@).

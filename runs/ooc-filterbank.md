@@ -287,3 +287,16 @@ which is the same 52 slots against 64 bins per period that the per-word tracking
 slot-ordered buffer would have to give eight slots of any word and lane in one cycle, which
 takes eight copies of six lane memories of 18 entries each (two words of nine), more RAM than
 the present 48 memories of 16 entries.
+
+## Release 2.3: polyphase saturation as one chain
+
+The polyphase filter's saturation was rewritten as one if / else-if / else chain (commit
+ade5c0b), which a Yosys SAT proof found equal to the old form. The filterbank was run alone
+again on commit 814bb4f with `SEEDS="1 2" bash flow/ooc/filterbank.sh`.
+
+| Seed | clk_dp (target 110 MHz) | LUT4 | Flip-flops |
+|---|---|---|---|
+| 1 | 132.26 MHz | 18,406 | 7,904 |
+| 2 | 127.63 MHz | | |
+
+Both seeds keep a third above the 81.92 MHz clock. Seeds 3 and 4 were not run.

@@ -286,3 +286,15 @@ paths are the slot FIFO's synchronized write pointer into the read enable of a s
 (seed 1, 5.78 ns) and the clock monitor's edge count into `clock_present` (seed 2, 5.13 ns).
 None of them touches the changed flop. Seeds 3 and 4 were not run, and the receiver was not placed in the
 whole image.
+
+## Commit 814bb4f
+
+The slot FIFO gained its write overflow flag for ERROR[7] (commit 14736a9). The receiver was
+run alone again on clones of commit 814bb4f, seeds 1 and 2 side by side.
+
+| Seed | clk_link (target 165) | clk_dp (target 110) | TRELLIS_COMB | TRELLIS_FF |
+|---|---|---|---|---|
+| 1 | 184.33 MHz | 192.12 MHz | 3,132 | 3,467 |
+| 2 | 184.98 MHz | 173.34 MHz | | |
+
+Seeds 3 and 4 were not run.

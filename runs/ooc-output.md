@@ -169,3 +169,10 @@ the tag compare. `flow/ooc/dac_tx.sh` on clones of commit 2594f8d, seeds 1 and 2
 after routing: clk_dac 205.13 and 187.09 MHz against 165, clk_dp 250.88 and 214.45 MHz against
 110. The worst clk_dac path of seed 1 runs from the write half flag through the lap enable into
 a row's clock enable. Seeds 3 and 4 were not run.
+
+## DAC FIFO read stop and timebase read gate (commit 814bb4f)
+
+The DAC FIFO read side stops at a row of another run (commit 90b8748). `flow/ooc/dac_tx.sh` on
+clones of commit 814bb4f, seeds 1 and 2 side by side, gave clk_dac 203.67 and 202.80 MHz
+against 165, and clk_dp 254.07 and 214.50 MHz against 110. Seeds 3 and 4 and the output chain
+alone were not run, because the output chain did not change.

@@ -292,3 +292,16 @@ in `tb/gain/run.py` went from 6,016 to 6,081 cycles, and with `--restart-step 7`
 Seeds 3 and 4 were not run, hold timing is not reported out of context, and the change has not
 been placed and routed in the full image, so whether the controller's limits of runs U34 to U38
 are gone is not shown.
+
+## Release 2.3: word order flag per word
+
+The slot gain's `sequence_error` is now high for one cycle per out-of-order word (commit
+14736a9). The unit was run alone again on commit 814bb4f with `SEED=1` and `SEED=2 bash
+flow/ooc/slot_gain.sh`, in two clones side by side.
+
+| Seed | clk (target 110 MHz) | TRELLIS_COMB | TRELLIS_FF | Operand source check |
+|---|---|---|---|---|
+| 1 | 128.32 MHz | 6,939 | 4,486 | 8 passed, 0 failed |
+| 2 | 136.28 MHz | | | 8 passed, 0 failed |
+
+Seeds 3 and 4 were not run.
