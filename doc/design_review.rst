@@ -30,7 +30,9 @@ step flags, the frame assembler's shared records, the alarm pin and the fault bi
 and the re-applied lane aligner and pulse builder forms). Rows 62 to 67 come from a separate
 reading of the detection interpolator change (commits fe8fc43 to 111766a) of release 2.2. Release
 2.3 withdrew that interpolator, and both stages detect with ``hb`` again, so rows 62 to 67
-describe code that is no longer in the image, and the checks they name left with it. The "Status" column says whether the
+describe code that is no longer in the image, and the checks they name left with it. Rows 68 to
+70 come from a separate reading of the release 2.3 changes to loss detection, the read start
+gate and the commit wait. The "Status" column says whether the
 covering check exists and what it showed.
 
 .. list-table::
@@ -1061,3 +1063,68 @@ covering check exists and what it showed.
      - top-level cases ``slots48``, ``slots52``, ``agc_commit_hold``, ``commit_midtraffic`` and
        ``latency_sweep`` (all pass), ``tests/model`` (190 tests pass)
      - passes
+   * - 68
+     - The loss rule for a lane frame that fails both its CRC and the next alignment word (commit
+       c9db153), worked through the lane aligner, ``link_rx`` and the model receiver. The
+       aligner pairs the CRC of frame ``k`` (``crc_ok``, written at position 79) with the
+       alignment word of frame ``k + 1`` (``word_ok`` in the position 0 cycle), as the model does.
+       Counting starts at the first release decision, 13 lines after lane 0's alignment word of
+       the first written frame, so every lane's verdict on that frame is counted and none of the
+       frame before it. The first frame after a take is never counted, because the lane
+       confirms for three more frames, and a link reset clears ``crc_ok`` while the lanes hunt
+       again for at least three frames. A lane that was never in frame keeps the link down.
+       The table of Loss with random bits was recomputed (225/256, 7,875/65,536, 61/65,536),
+       and so was its average over the 320 fault phases with the 229.5-tick chain after the
+       deciding bit: 6.28e-4 with the rule and 6.43e-3 without it, as stated. The Link loss
+       chain adds up to 868.5 ticks. A single bit error fails one check only. A burst of two or
+       more bits across the CRC field and the next alignment word fails both and takes the
+       link down, which the link case ``both_checks`` tests on purpose, but Link and frame
+       format names single bit errors only. No fault was found
+     - none
+     - None needed in the RTL. Link and frame format can add that a burst across the CRC field
+       and the next alignment word is loss of framing, because no rule that catches a random
+       lane in its first frame can tell the two apart
+     - ``link-developer`` (209 passed), ``top-lane-loss`` and ``top-lane-loss-zero`` pass
+     - no fault found
+   * - 69
+     - The read start gate ``read_open`` and the DAC FIFO read stop (commits bc2d79e and
+       90b8748). clk_dp and clk_dac come from one PLL, and their edges meet every 6 clk_ts
+       cycles. Every clk_dp edge falls on a clk_dac edge or 2 ticks before one, for either
+       clk_dac parity, so the bound of one clk_ts period (4.07 ns) on the gate's path holds. At a
+       coincident abort edge the clk_dac register still takes the window, which the 84 aborts
+       of ``timebase-aborts`` show twice, and the read side then stops at the next run's row
+       0 or at a write side in reset. Every way out of ``SCHEDULE``, ``ALIGNED`` and
+       ``RESTART`` that does not return to ``IDLE`` keeps ``read_open`` high, and every return
+       to ``IDLE`` passes through a branch that clears it, so an alignment that is not aborted
+       always has the gate open at its read start and at its restarts. At a realignment the
+       first write (6 to 10 ticks before ``R0``) comes before the read side takes ``rd_start``
+       (4 ticks before ``R0``), and where a stop raised by the old schedule falls on that edge,
+       the read start takes precedence in the read side's register. Fixed latency (Alignment) says that ``read_open`` rises 32 or
+       more clk_ts cycles before the read match, but the check before scheduling samples the
+       count three clk_dp cycles before ``SCHEDULE``, so it rises 22 or more cycles before the
+       match and 29 or more before the clk_dac edge that takes the window. No fault was found
+     - none
+     - None needed in the RTL. Fixed latency (Alignment) can give 22 clk_ts cycles in place of
+       32. The hold of the gate at coincident edges is not checked by nextpnr, as the
+       specification says
+     - ``timebase-aborts`` (84 aborts, none with a window taken after the abort),
+       ``top-abort-after-dp-start`` and ``output-developer`` pass
+     - no fault found
+   * - 70
+     - The commit wait for ``bank_ready`` and the return from ``WAIT_APPLY`` (the commit wait
+       change, not yet merged when this was read). The count holds at period 699 while the
+       builder's ``bank_ready`` is low, and nothing else clears ``bank_ready`` except the
+       builder's own start, a swap and the datapath reset, which resets the builder and the
+       datapath control together. Every builder pass ends in a fixed number of cycles, and its
+       guard waits at most 1024 cycles after a swap, so no commit waits forever. A loss or
+       manual gain mode in ``WAIT_APPLY`` returns to ``BUILD`` with the count at 700, where it
+       switches at the next period end. The first switch after the bank is ready comes 5 or
+       more cycles after ``bank_ready`` rises and reaches the builder 55 cycles later, after
+       the builder's last write has landed. A build that a queued commit starts meanwhile is
+       still in its slot pass (260 cycles or more). The pass sums were recomputed from the
+       builder's states: 52 (``c`` + 4) + 16 ``n`` + 487 + 1,755 + 385 + 10, so 2,897 to 3,729
+       cycles in the image against 7,466. No fault was found
+     - none
+     - None needed
+     - ``unit-dp-control`` on that change (50 passed and the planted write caught)
+     - no fault found
