@@ -1119,7 +1119,7 @@ covering check exists and what it showed.
        guard waits at most 1024 cycles after a swap, so no commit waits forever. A loss or
        manual gain mode in ``WAIT_APPLY`` returns to ``BUILD`` with the count at 700, where it
        switches at the next period end. The first switch after the bank is ready comes 5 or
-       more cycles after ``bank_ready`` rises and reaches the builder 55 cycles later, after
+       more cycles after ``bank_ready`` rises and reaches the builder 49 or 55 cycles later, after
        the builder's last write has landed. A build that a queued commit starts meanwhile is
        still in its slot pass (260 cycles or more). The pass sums were recomputed from the
        builder's states: 52 (``c`` + 4) + 16 ``n`` + 487 + 1,755 + 385 + 10, so 2,897 to 3,729
