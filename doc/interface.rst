@@ -57,13 +57,15 @@ Ports
      - DAC data clock, 245.76 MHz, one edge per sample
 
 ``status[3]`` (alarm) is high while any bit of the ERROR register is set, while the drift alarm
-(STATUS[7]) is raised, or while the output is below full scale (STATUS[4] low) after it has been
-active once since the board reset. The pin therefore rises when the output starts to ramp down
-for a loss of the link clock or of framing, a slot FIFO fault, a realignment or a RESET write,
-and falls when the output is back at full scale, unless an ERROR bit or the drift alarm still
-holds it. After the board reset it stays low until the output has first been active, unless
-an ERROR bit is set, and a loss during that first ramp-up does not raise it. It follows the STATUS bits one clk_ctl cycle
-later.
+(STATUS[7]) is raised, or while the output is below full scale (STATUS[4] low) once its first
+ramp-up since the board reset has ended. That first ramp-up starts when the ramp leaves zero
+(STATUS[5] rises) and ends when the output reaches full scale, starts to ramp down, or drops to
+zero for a RESET write. The pin therefore rises when the output starts to ramp down for a loss
+of the link clock or of framing, a slot FIFO fault, a realignment or a RESET write, also during
+the first ramp-up, and falls when the output is back at full scale, unless an ERROR bit or the
+drift alarm still holds it. It stays low after the board reset, through the wait for the first
+commit and through a first ramp-up that reaches full scale, unless an ERROR bit or the drift
+alarm raises it. It follows the STATUS bits one clk_ctl cycle later.
 
 SPI protocol
 ------------
@@ -281,7 +283,8 @@ ignored on write. RO registers ignore writes. A shadow register only takes effec
      - 0
      - [0] shadow write refused during a commit, [1] slot bin out of range refused,
        [2] read-back time-out, [3] value out of range refused, [4] slot FIFO read underflow,
-       [5] DAC FIFO read out of place, [6] datapath step late or out of order
+       [5] DAC FIFO read out of place, [6] datapath step late or out of order, [7] slot FIFO
+       write overflow
 
 .. list-table:: Per-slot and per-lane registers
    :header-rows: 1
@@ -402,11 +405,12 @@ write of CAPTURE_PRETRIGGER, or of CAPTURE_CONTROL without bit 0, applies to the
 only. Rows are counted in samples of the selected tap, so the first row written after the arm
 already holds a sample of the new tap.
 
-ERROR[6:4] report faults of the image itself. Of the top-level cases only ``drift_underflow``,
-whose link drifts beyond the slot FIFO's margin, sets any of them. A slot FIFO overflow has no
-bit, and shows as a loss of framing and in FRAMING_LOSSES. Each bit is set when its fault flag rises and
-stays set until you write 1 to it. A flag that stays raised sets its bit only once, so the bit
-can be cleared while the flag is still up, and it is set again only by the next rise.
+ERROR[7:4] report faults of the image itself. Of the top-level cases only those whose link
+drifts beyond the slot FIFO's margin, such as ``drift_underflow`` and ``drift_overflow``, set
+any of them. Each
+bit is set when one of its fault flags rises and stays set until you write 1 to it. A flag that
+stays raised sets its bit only once, so the bit can be cleared while the flag is still up, and it
+is set again only by the next rise of that flag or of another flag of the same bit.
 
 .. list-table:: Fault bits of ERROR
    :header-rows: 1
@@ -424,13 +428,28 @@ can be cleared while the flag is still up, and it is set again only by the next 
        reset send zeros and do not set it
      - the next DAC read start
    * - 6
+     - a slot word out of order at the slot gain input
+     - eight clk_dp cycles after the last such word
+   * - 6
      - the output chain not finding sample 0 where the schedule puts it, a commit whose pulse
-       bank was not ready at its switch, a gain controller or gain feedback run that missed its
-       deadline, or a slot word out of order at the slot gain input
+       builder had not finished when its 700 build periods ended, a gain controller run or a
+       gain feedback run that missed its deadline (four flags)
      - the next datapath reset, and for the output chain's check also the next datapath start
+   * - 7
+     - a write into the full slot FIFO while it is open, which drops the word and, while the
+       link is up, ends the alignment as a loss of framing
+     - eight clk_link cycles after the last such write
 
 A slot FIFO underflow sets ERROR[4] and, about 120 ns later, ERROR[6], because the missing words
-break the word order at the slot gain input (``drift_underflow`` ends with ERROR at 0x50).
+break the word order at the slot gain input (``drift_underflow`` ends with ERROR at 0x50). A
+slot FIFO overflow sets ERROR[7] (``drift_overflow`` ends with ERROR at 0x80).
+
+The DAC FIFO's read side follows the run of the write side on which its last read start placed
+it. At the first read that meets a row of another run, or of a write side in reset, the read
+side stops and sends zeros until the next read start. This happens at every realignment, after
+a datapath reset and after an alignment that ends after the datapath start with no read start
+to follow. No read is then left unchecked, and the next read start checks every read again, so
+a read that it places off the schedule sets ERROR[5].
 
 A period that starts after word 0 without a datapath reset before it, because its first words
 never reached the slot gain, sets ERROR[6] through the same word order check. The output is not
@@ -455,14 +474,17 @@ You write them in any order and then write CONTROL with bit 0 set. The pulse bui
 computes the pulse from the shadow values, which takes about 90 us. The new map, enables,
 targets, thresholds and pulse bank take effect together at the next gain update after the
 builder has finished, and the gains computed at that update already use the new targets.
-CONTROL[0] reads 1 until then.
+CONTROL[0] reads 1 until then. A commit never takes effect before the builder has finished.
+Its build ends within 46 us, so the 700-period wait covers it, and a build that ran longer
+would hold the commit and set ERROR[6].
 
 In manual gain mode, while the link is down and the output is at zero, and after an alignment
 when the builder finishes by the first gain update, the commit takes effect as soon as the
 builder finishes. In the last case the first update already uses the new targets. A commit
 whose builder finishes after a lost link has returned, but before the datapath has restarted,
-takes effect after the first period of the restart. The output never starts to ramp up while a
-commit is pending.
+takes effect after the first period of the restart. A commit that already waits for its gain
+update when the link is lost takes effect once the output has reached zero, because the loss
+drops that update. The output never starts to ramp up while a commit is pending.
 
 After the board reset (``rst_n``) or a loss of PLL lock, every register holds its reset value
 and the image waits for your configuration. It neither hunts the link nor aligns, and the DAC
@@ -485,10 +507,9 @@ Outcomes of colliding requests
    * - Commit request while a commit is pending
      - Ignored. The pending commit completes as requested first.
    * - CONTROL write selecting manual gain mode while a commit waits for its gain update
-     - Until the block before that update has ended, the commit takes effect at the end of the
-       period in which the new mode reaches the datapath, or when the builder finishes if that
-       is later. After that block end it takes effect at the update as planned. Either way the
-       update's gains are dropped and the gains in force stay.
+     - The commit takes effect at the end of the period in which the new mode reaches the
+       datapath, or when the builder finishes if that is later. The update's gains are dropped
+       and the gains in force stay.
    * - Read of a shadow register while a commit is pending
      - Returns the shadow value being committed.
    * - GAIN_MIN, GAIN_MAX or FB_CONFIG write while the gain controller computes an update, or

@@ -126,16 +126,20 @@ A commit that takes effect by the first update of an alignment is in force for t
 the gain from block 0 is computed with the new targets and enables. This holds even when the
 request comes after block 0 has ended, up to ``Pc = N_b + 324``.
 
-A commit that waits for its block end in automatic gain mode stops waiting when the mode
-changes to manual. It then takes effect at ``Pm``, the period after the first period end
-that comes at or after the cycle in which manual gain mode reaches the commit control, or at
-``Pc + 700`` if that is later. Its gains and thresholds are not staged, because the build
+A commit that waits for its block end or its update in automatic gain mode stops waiting when
+the mode changes to manual. It then takes effect at ``Pm``, the period after the first period
+end that comes at or after the cycle in which manual gain mode reaches the commit control, or
+at ``Pc + 700`` if that is later. Its gains and thresholds are not staged, because the build
 started in automatic gain mode, so the gains in force stay. The block end reaches the commit
-control a few cycles into period ``(k+1) N_b``, so a change of mode in that period can find the
-commit on either side of it. After the block end the commit keeps its period
-``(k+1) N_b + 1024``. A commit that waits through a loss of the link, and whose build ends after
-the link has returned but before the datapath has started, takes effect at period 1 of the new
-alignment.
+control a few cycles into period ``(k+1) N_b``, and the update a few cycles into period
+``(k+1) N_b + 1024``. A change of mode in either of these periods can find the commit on both
+sides of the event, so the reference model refuses a case with ``Pm`` one period after
+either. A change of mode after the update leaves the commit at ``(k+1) N_b + 1024``.
+
+A loss of the link drops the update that a commit waits for, so a commit that has passed its
+block end also takes effect in the outage, at the first idle tick after the output has reached
+zero. A commit that waits through a loss of the link, and whose build ends after the link has
+returned but before the datapath has started, takes effect at period 1 of the new alignment.
 
 A switch at once always follows a period end by one cycle, whether it comes at ``Pc + 700`` or
 after one of these waits, so that the map reaches the filterbank between two periods
@@ -145,7 +149,7 @@ cycle of ``dp_start`` is not such a period end.
 The ramp-up never starts while a commit is pending. If a commit is pending at the ramp-up
 start, the ramp-up starts at the period at which the commit takes effect. In automatic gain
 mode that is exactly the period of the gain update, counted at the output ramp like the first
-update. In manual gain mode the ramp waits a further 321 clk_dp cycles after the switch, so
+update. In manual gain mode the ramp waits a further 343 clk_dp cycles after the switch (Resets and clock-domain crossings, Ramp hold), so
 that the histories of the filters hold samples with the committed gains only.
 
 The map and enables apply to frames from the effective period ``P`` on. The new pulse bank is
@@ -158,10 +162,33 @@ block end, not on any period, because the gain that matches the new target only 
 update. A block that ended before the builder finished was measured while the new values were
 not yet known to the controller, so it is not used for the commit.
 
-The figure of 700 periods (7,466 clk_dp cycles, 91 us) is the builder's budget. The two sums
-over 128 phases and up to 52 bins alone take 6,656 cycles on two multipliers, and the window
-takes 482 more, so the square roots and divisions of the weights must overlap with them. If
-the builder cannot meet the budget, this constant and the model change together.
+The figure of 700 periods (7,466 clk_dp cycles, 91 us) is the builder's budget. Summed over
+128 phases and 52 bins, the pulse would take 6,656 cycles on two multipliers. The builder folds
+bins ``j`` and ``-j`` into 27 pairs and takes phases 65 to 127 from the sums of phases 63 to 1,
+so its sums take 65 x 27 = 1,755 cycles. With a configuration read latency of ``c`` cycles a
+build of ``n`` claimed bins takes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Cycles
+   * - Slots
+     - 52 (``c`` + 4) + 16 ``n``
+   * - Divide
+     - 28 + 27 x 17 = 487
+   * - Sums
+     - 65 x 27 = 1,755
+   * - Window
+     - 4L + 1 = 385
+   * - Pass changes and pipeline drain
+     - 10
+
+The image reads with ``c`` = 1, so a build takes 2,897 + 16 ``n`` cycles, at most 3,729 with
+52 claimed bins. The builder testbench reads with ``c`` = 2 and measures 2,949 cycles with no
+bin claimed and 3,781 with 52, as the sum gives. If a build ever ended after the budget, the
+commit would hold its last build period until the builder raises ``bank_ready``, and set
+ERROR[6]. No configuration reaches that wait, and the model does not include it.
 
 Default settings
 ----------------

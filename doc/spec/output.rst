@@ -170,6 +170,11 @@ the third schedule moved by 0 to 17 clk_dac cycles over three placements of the 
 requires that no sample of the third run reaches the pins ahead of sample 0 and that ``error``
 stays clear. Without the stop 6 of the 54 runs sent early samples, and with it none did.
 
+``tb_timebase`` also aborts 12 alignments 20 clk_dp cycles after their ``dp_start`` (three edge
+placements, four link phases) and requires that the read side has stopped, that no sample of it
+reaches ``rd_dac``, and that the next alignment on the same link completes with ``error``
+clear and never raised.
+
 .. list-table::
    :header-rows: 1
 

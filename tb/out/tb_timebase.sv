@@ -696,6 +696,75 @@ module tb_timebase;
       check(fifo_error_rises == rises, "no DAC FIFO error while a new run replaces the old");
     end
 
+    // An alignment aborted between the dp_start and the read start leaves the read side on the
+    // old schedule while the write side starts a new run. The read side must stop and send
+    // zeros, and the next alignment must complete with the error clear.
+    begin
+      int errors, stopped, realigned, nonzero_stale;
+      errors = 0;
+      stopped = 0;
+      realigned = 0;
+      nonzero_stale = 0;
+      for (int build = 0; build < 3; build++) begin
+        dp_offset  = build;
+        dac_offset = build % 2;
+        for (int p = 0; p < 4; p++) begin
+          int rises;
+          link_phase = longint'(p) * TICK + 523;
+          align_once(LATENCY_MIN + 120 + 5 * p, error_ps, ok);
+
+          // realign, and drop the request 20 clk_dp cycles after the dp_start
+          align_request = 0;
+          wait_ts(10);
+          link_running = 0;
+          link_epoch++;
+          align_request = 1;
+          wait (armed);
+          wait_ts(2);
+          frame_zero = ($time + 40 * TICK - link_phase) / (320 * TICK) + 1;
+          link_running = 1;
+          dp_starts = 0;
+          fork : wait_start
+            begin wait (dp_starts == 1); end
+            begin wait_ts(6000); end
+          join_any
+          disable wait_start;
+          repeat (20) @(posedge clk_dp);
+          align_request = 0;
+          wait_ts(10);
+          link_running = 0;
+          link_epoch++;
+
+          // from the new run's first write on, the read side must be stopped
+          wait_ts(6 * WRITE_CYCLES);
+          if (!rd_active) stopped++;
+          repeat (200) begin
+            @(negedge clk_dac);
+            for (int i = 0; i < 4; i++) if (rd_dac[i] != 0) nonzero_stale++;
+          end
+          if (fifo_error) errors++;
+
+          // align again on the same link; its read start clears the error
+          rises = fifo_error_rises;
+          clear_records();
+          align_request = 1;
+          wait (armed);
+          wait_ts(2);
+          frame_zero = ($time + 40 * TICK - link_phase) / (320 * TICK) + 1;
+          link_running = 1;
+          wait_ts(3000);
+          if (aligned && !align_error && pin_time[223] >= 0 && !fifo_error
+              && fifo_error_rises == rises)
+            realigned++;
+        end
+      end
+      $display("abort after the dp_start: %0d of 12 read sides stopped, error set in %0d, %0d non-zero samples from them, %0d of 12 realigned with the error clear",
+               stopped, errors, nonzero_stale, realigned);
+      check(stopped == 12 && errors == 0, "read side stopped without an error after an alignment aborted between dp_start and read start");
+      check(nonzero_stale == 0, "zeros from the read side on the old schedule");
+      check(realigned == 12, "aligned again after the aborted alignment, with the error cleared and not raised again");
+    end
+
     // an off-schedule read start breaks the lap tags and sets the error
     begin
       int rises;

@@ -611,23 +611,82 @@ module tb_top;
     end
   endtask
 
-  // A slot FIFO underflow sets ERROR[4] (Interface, ERROR), which holds the alarm until the host
-  // clears the bit. ERROR[5] and ERROR[6] have no probe, so a case that sets them without an
-  // underflow fails the alarm check.
+  // A slot FIFO underflow sets ERROR[4], a DAC FIFO lap error ERROR[5] and a write into the
+  // full slot FIFO while it is open ERROR[7] (Interface, ERROR), and each holds the alarm until
+  // the host clears the bit. ERROR[6] has no probe, so a case that sets it without an underflow
+  // or an overflow fails the alarm check.
+  // Each source keeps the times of its events, a burst counting once per microsecond, and the
+  // times of the host's writes of its bit.
+  localparam int UNDERFLOW = 0;
+  localparam int LAP_ERROR = 1;
+  localparam int OVERFLOW  = 2;
+
+  string fault_names [3] = '{"slot FIFO underflow", "DAC FIFO lap error", "slot FIFO overflow"};
+  int    fault_bits [3] = '{4, 5, 7};
+
+  typedef struct {
+    int  source;
+    real time_ps;
+  } fault_record_t;
+
+  fault_record_t fault_events [$];
+  fault_record_t fault_clears [$];
+  real           fault_last [3] = '{-1.0, -1.0, -1.0};
+
+  function automatic void note_fault(input int source);
+    fault_record_t entry;
+    if (fault_last[source] < 0.0 || $realtime - fault_last[source] > 1.0e6) begin
+      entry.source = source;
+      entry.time_ps = $realtime;
+      fault_events.push_back(entry);
+      note($sformatf("%s, ERROR[%0d]", fault_names[source], fault_bits[source]));
+    end
+    fault_last[source] = $realtime;
+  endfunction
+
+  // the bit of a source at time t: an event after the last write of the bit, and after since
+  function automatic bit fault_bit(input int source, input real t, input real since);
+    real last_event, last_clear;
+    last_event = -1.0;
+    last_clear = -1.0;
+    foreach (fault_events[index])
+      if (fault_events[index].source == source && fault_events[index].time_ps <= t
+          && fault_events[index].time_ps > since)
+        last_event = fault_events[index].time_ps;
+    foreach (fault_clears[index])
+      if (fault_clears[index].source == source && fault_clears[index].time_ps <= t)
+        last_clear = fault_clears[index].time_ps;
+    return last_event >= 0.0 && last_event > last_clear;
+  endfunction
+
   real underflow_ps = -1.0;
-  real underflow_clear_ps = -1.0;
-  real underflow_again_ps = -1.0;
+
+  always @(posedge u_dut.dac_fifo_error) note_fault(LAP_ERROR);
 
   always @(posedge u_dut.clk_dp)
     if (u_dut.fifo_rd_underflow === 1'b1) begin
       if (underflow_ps < 0.0) underflow_ps = $realtime;
-      else if (underflow_clear_ps > underflow_ps && underflow_again_ps < 0.0) underflow_again_ps = $realtime;
+      note_fault(UNDERFLOW);
     end
+
+  // The overflow probe decodes the write from the slot FIFO's own signals, so that it follows
+  // the interface's rule and not the flag under test.
+  always @(posedge u_dut.clk_link)
+    if (u_dut.u_slot_fifo.wr_en === 1'b1 && u_dut.u_slot_fifo.wr_open === 1'b1
+        && u_dut.u_slot_fifo.full === 1'b1 && u_dut.u_slot_fifo.rst_link === 1'b0
+        && u_dut.u_slot_fifo.rd_reset_link === 1'b0)
+      note_fault(OVERFLOW);
 
   task automatic write_register(input logic [14:0] address, input logic [31:0] data);
     u_host.write(address, data);
     if (address == 15'h0010 && data[2] && error_set_ps >= 0.0) error_clear_ps = $realtime;
-    if (address == 15'h0010 && data[4] && underflow_ps >= 0.0) underflow_clear_ps = $realtime;
+    foreach (fault_bits[source])
+      if (address == 15'h0010 && data[fault_bits[source]]) begin
+        fault_record_t entry;
+        entry.source = source;
+        entry.time_ps = $realtime;
+        fault_clears.push_back(entry);
+      end
   endtask
 
   // run the register script: w address data, c address control (commit and wait)
@@ -2499,6 +2558,17 @@ module tb_top;
     read_register(15'h0010, value);
     check(value[3:0] == 4'b0000, $sformatf("ERROR register 0x%0h: no refused write and no read-back time-out",
                                            value));
+    begin
+      bit [2:0] expected;
+      bit [2:0] found;
+      foreach (fault_bits[source]) begin
+        expected[source] = fault_bit(source, $realtime, ctl_reset_fall);
+        found[source] = value[fault_bits[source]];
+      end
+      check(found == expected,
+            $sformatf("fault bits of ERROR 0x%0h: bits 7, 5 and 4 read %b, the FIFO probes give %b",
+                      value, {found[2], found[1], found[0]}, {expected[2], expected[1], expected[0]}));
+    end
     if (error_end_planned)
       check((value & error_end_set) == error_end_set && (value & error_end_clear) == 0,
             $sformatf("ERROR reads 0x%0h at the end: bits 0x%0h must be set and bits 0x%0h clear", value,
@@ -2925,21 +2995,50 @@ module tb_top;
       note("drift alarm of the timebase falls");
     end
 
+  // The ramp leaving zero starts a ramp-up. The alarm rises on a ramp-down once the first
+  // ramp-up since the board reset has started, and stays low through that ramp-up otherwise.
+  real ramp_starts [$];
+
+  always @(negedge u_dut.ramp_zero) if (link_started) ramp_starts.push_back($realtime);
+
+  function automatic bit ramp_started_before(input real t);
+    foreach (ramp_starts[index]) begin
+      bit board_reset;
+      if (ramp_starts[index] >= t) continue;
+      board_reset = 1'b0;
+      foreach (reset_records[other])
+        if (reset_records[other].domain == 4 && reset_records[other].asserted > ramp_starts[index]
+            && reset_records[other].asserted < t)
+          board_reset = 1'b1;
+      if (!board_reset) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // the last board reset before t, which clears every ERROR bit
+  function automatic real last_board_reset(input real t);
+    real last;
+    last = -1.0;
+    foreach (reset_records[index])
+      if (reset_records[index].domain == 4 && reset_records[index].asserted <= t)
+        last = reset_records[index].asserted;
+    return last;
+  endfunction
+
   // alarm level that the interface gives while the output runs
   function automatic bit alarm_expected(input real t);
     foreach (drift_high[index])
       if (t >= drift_high[index].lo && (drift_high[index].hi < 0.0 || t < drift_high[index].hi))
         return 1'b1;
-    if (underflow_ps >= 0.0 && t >= underflow_ps
-        && !(underflow_clear_ps > underflow_ps && t >= underflow_clear_ps))
-      return 1'b1;
-    if (underflow_again_ps >= 0.0 && t >= underflow_again_ps) return 1'b1;
+    foreach (fault_bits[source])
+      if (fault_bit(source, t, last_board_reset(t))) return 1'b1;
     return error_set_ps >= 0.0 && t >= error_set_ps
            && !(error_clear_ps > error_set_ps && t >= error_clear_ps);
   endfunction
 
   // Judge the alarm between from and to, free for the synchronizers after each change of the
-  // drift alarm, ERROR[2] and ERROR[4], and during the read that sets ERROR[2].
+  // drift alarm, ERROR[2], ERROR[4], ERROR[5] and ERROR[7], and during the read that sets
+  // ERROR[2].
   function automatic void judge_alarm(input real from, input real to);
     span_t frees [$];
     span_t entry;
@@ -2959,19 +3058,14 @@ module tb_top;
       entry.hi = error_seen_ps + STATUS_SYNC_PS;
       frees.push_back(entry);
     end
-    if (underflow_ps >= 0.0) begin
-      entry.lo = underflow_ps;
-      entry.hi = underflow_ps + STATUS_SYNC_PS;
+    foreach (fault_events[index]) begin
+      entry.lo = fault_events[index].time_ps;
+      entry.hi = fault_events[index].time_ps + STATUS_SYNC_PS;
       frees.push_back(entry);
     end
-    if (underflow_again_ps >= 0.0) begin
-      entry.lo = underflow_again_ps;
-      entry.hi = underflow_again_ps + STATUS_SYNC_PS;
-      frees.push_back(entry);
-    end
-    if (underflow_clear_ps > underflow_ps && underflow_ps >= 0.0) begin
-      entry.lo = underflow_clear_ps - 4.0e6;
-      entry.hi = underflow_clear_ps + STATUS_SYNC_PS;
+    foreach (fault_clears[index]) begin
+      entry.lo = fault_clears[index].time_ps - 4.0e6;
+      entry.hi = fault_clears[index].time_ps + STATUS_SYNC_PS;
       frees.push_back(entry);
     end
     if (error_clear_ps > error_set_ps && error_set_ps >= 0.0) begin
@@ -2997,8 +3091,8 @@ module tb_top;
       stop = to;
       foreach (frees[index]) if (frees[index].lo > start && frees[index].lo < stop) stop = frees[index].lo;
       judge_pin(3, alarm_expected((start + stop) / 2.0), start, stop,
-                alarm_expected((start + stop) / 2.0) ? "output running, ERROR[2], ERROR[4] or the drift alarm set"
-                                                     : "output running");
+                alarm_expected((start + stop) / 2.0) ? "ERROR[2], ERROR[4], ERROR[5], ERROR[7] or the drift alarm set"
+                                                     : "no ERROR bit and no drift alarm");
       start = stop;
     end
   endfunction
@@ -3043,6 +3137,21 @@ module tb_top;
     judge_pin(2, 1'b0, lock_ps + 1.0e6, link_start_ps, "no link yet");
     judge_pin(3, 1'b0, lock_ps + 1.0e6, link_start_ps, "no link yet");
 
+    // first ramp-up: alarm only for an ERROR bit or drift until full scale or a disturbance
+    if (ramp_starts.size() > 0) begin
+      from = ramp_starts[0];
+      to = next_disturbance(from, stop);
+      foreach (disturbances[index])
+        if (disturbances[index].until_ps >= 0.0 && disturbances[index].time_ps <= from
+            && disturbances[index].until_ps > from)
+          to = from;
+      foreach (pin_edges[index])
+        if (pin_edges[index].pin == 2 && pin_edges[index].level && pin_edges[index].time_ps > from
+            && pin_edges[index].time_ps < to)
+          to = pin_edges[index].time_ps;
+      judge_alarm(from, to);
+    end
+
     // output running: every lane in frame, ramp at 1, alarm only for ERROR[2] or drift
     running = 0;
     foreach (pin_edges[index])
@@ -3056,26 +3165,15 @@ module tb_top;
       end
     check(running > 0, $sformatf("status[2] output active rose %0d times", running));
 
-    // Ramped down after running: alarm high and nothing active until the next alignment.
-    // A reset leaves the pins free until its recovery.
+    // Ramped down after running or during the first ramp-up: alarm high and nothing active
+    // until the next alignment. A reset leaves the pins free until its recovery.
     foreach (disturbances[index]) begin
       disturbance_t item;
-      bit ran;
       item = disturbances[index];
       if (item.until_ps >= 0.0 || item.kind == "drift alarm") continue;
-      ran = 1'b0;
-      foreach (pin_edges[edge_index])
-        if (pin_edges[edge_index].pin == 2 && pin_edges[edge_index].level
-            && pin_edges[edge_index].time_ps < item.time_ps)
-          ran = 1'b1;
-      if (alarm_from_ramp_up && first_live_ps >= 0.0 && first_live_ps < item.time_ps && !ran) begin
-        $display("    %s at %s: the output had started its first ramp-up at %s, so the alarm is judged",
-                 item.kind, us(item.time_ps), us(first_live_ps));
-        ran = 1'b1;
-      end
-      if (!ran) begin
-        $display("    %s at %s: the output had not been active, so the alarm is not judged", item.kind,
-                 us(item.time_ps));
+      if (!ramp_started_before(item.time_ps)) begin
+        $display("    %s at %s: the output had not started to ramp up, so the alarm is not judged",
+                 item.kind, us(item.time_ps));
         continue;
       end
       from = item.time_ps + real'(LOSS_BUDGET_TICKS) * TICK_PS + STATUS_SYNC_PS;

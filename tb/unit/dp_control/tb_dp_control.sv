@@ -122,8 +122,44 @@ module tb_dp_control;
           $sformatf("%s: acknowledge with the map load", name));
   endtask
 
+  // wait a bounded time for the next switch
+  task automatic wait_switch(input string name, input int earlier, input int limit,
+                             output bit seen);
+    int waited = 0;
+    while (switches <= earlier && waited < limit) begin
+      @(posedge clk_dp);
+      waited++;
+    end
+    seen = switches > earlier;
+    check(seen, $sformatf("%s: switch within %0d cycles", name, limit));
+  endtask
+
+  // bring a commit in automatic gain mode to its wait for the gain update
+  task automatic reach_apply_wait(input string name, input int bin_base);
+    request(bin_base);
+    wait (u_dut.state == 2'd2);
+    @(negedge clk_dp) block_end = 1'b1;
+    @(negedge clk_dp) block_end = 1'b0;
+    check(u_dut.state == 2'd3 && use_shadow,
+          $sformatf("%s: waits for the gain update with the shadow targets", name));
+  endtask
+
+  // wait a bounded time for the last build period of a commit
+  task automatic wait_periods_done(input string name, output bit seen);
+    int waited = 0;
+    while (!(u_dut.state == 2'd1 && u_dut.periods == 10'(BUILD - 1)) && waited < 200) begin
+      @(posedge clk_dp);
+      waited++;
+    end
+    seen = waited < 200;
+    check(seen, $sformatf("%s: last build period reached", name));
+  endtask
+
   int earlier;
   longint mode_cycle;
+  longint ready_cycle;
+  bit seen;
+  int late_switches;
 
   initial begin
     bit early_write;
@@ -189,6 +225,105 @@ module tb_dp_control;
     wait_cycles(3);
     check(switch_at_apply && map_cycle == switch_cycle + 1 && done_cycle == map_cycle,
           "gain update: map and acknowledge in the cycle after the switch");
+
+    // The builder still running at the end of the budget holds the switch until bank_ready,
+    // so that no swap can meet a builder write.
+    $display("manual gain mode, the builder not finished when the build periods end");
+    check(!commit_late, "late bank: commit_late low while every bank was ready");
+    immediate = 1'b1;
+    bank_ready = 1'b0;
+    earlier = switches;
+    request(31);
+    wait_periods_done("late bank", seen);
+    wait_cycles(5 * 11);
+    check(switches == earlier && commit_pending,
+          "late bank: no switch at once while bank_ready is low");
+    @(negedge clk_dp) bank_ready = 1'b1;
+    ready_cycle = cycle;
+    wait_switch("late bank", earlier, 40, seen);
+    if (seen) begin
+      check_commit("late bank", earlier);
+      check(switch_cycle > ready_cycle && switch_cycle <= ready_cycle + 14,
+            $sformatf("late bank: switch %0d cycles after bank_ready rose, at the next period end",
+                      switch_cycle - ready_cycle));
+    end
+    check(commit_late, "late bank: commit_late set");
+
+    $display("automatic gain mode, the builder not finished when the build periods end");
+    immediate = 1'b0;
+    bank_ready = 1'b0;
+    earlier = switches;
+    request(43);
+    wait_periods_done("late bank at the update", seen);
+    wait_cycles(5 * 11);
+    @(negedge clk_dp) block_end = 1'b1;
+    @(negedge clk_dp) block_end = 1'b0;
+    wait_cycles(20);
+    @(negedge clk_dp) gain_apply = 1'b1;
+    @(negedge clk_dp) gain_apply = 1'b0;
+    wait_cycles(MAP_DELAY + 4);
+    check(switches == earlier && commit_pending && !use_shadow,
+          "late bank at the update: no switch and no shadow targets while bank_ready is low");
+    @(negedge clk_dp) bank_ready = 1'b1;
+    wait_cycles(14);
+    check(u_dut.state == 2'd2, "late bank at the update: waits for its block once bank_ready rose");
+    @(negedge clk_dp) block_end = 1'b1;
+    @(negedge clk_dp) block_end = 1'b0;
+    wait_cycles(20);
+    @(negedge clk_dp) gain_apply = 1'b1;
+    @(negedge clk_dp) gain_apply = 1'b0;
+    wait_switch("late bank at the update", earlier, 4, seen);
+    wait_cycles(3);
+    check(seen && switch_at_apply && map_cycle == switch_cycle + 1 && done_cycle == map_cycle,
+          "late bank at the update: map and acknowledge in the cycle after the switch");
+
+    // A change to manual gain mode after the block end drops the update. The commit must
+    // switch at the end of the period instead of waiting for a gain update.
+    $display("automatic gain mode, then manual gain mode while the commit waits for its update");
+    immediate = 1'b0;
+    earlier = switches;
+    reach_apply_wait("mode change after block end", 29);
+    wait_cycles(40);
+    while (u_dut.cycle != 5'd13) @(negedge clk_dp);
+    immediate = 1'b1;
+    mode_cycle = cycle;
+    wait_switch("mode change after block end", earlier, 40, seen);
+    if (seen) begin
+      check_commit("mode change after block end", earlier);
+      check(switch_cycle == mode_cycle + 7,
+            $sformatf("mode change after block end: switch %0d cycles after immediate rose in cycle 13",
+                      switch_cycle - mode_cycle));
+      check(!use_shadow, "mode change after block end: committed targets in use after the switch");
+    end
+
+    // a late gain update of the dropped block switches nothing
+    late_switches = switches;
+    @(negedge clk_dp) gain_apply = 1'b1;
+    @(negedge clk_dp) gain_apply = 1'b0;
+    wait_cycles(MAP_DELAY + 4);
+    check(switches == late_switches && !commit_pending,
+          "late gain update: no switch without a pending commit");
+
+    // A loss after the block end drops the update too, and the commit must switch at an idle
+    // tick of the outage instead of at the first update of the next alignment.
+    $display("automatic gain mode, a loss while the commit waits for its update");
+    immediate = 1'b0;
+    earlier = switches;
+    reach_apply_wait("loss after block end", 37);
+    wait_cycles(30);
+    hold = 1'b1;
+    wait_cycles(40);
+    @(negedge clk_dp) immediate = 1'b1;
+    mode_cycle = cycle;
+    wait_switch("loss after block end", earlier, 40, seen);
+    if (seen) begin
+      check_commit("loss after block end", earlier);
+      check(switch_cycle - mode_cycle <= 13,
+            $sformatf("loss after block end: switch %0d cycles after immediate rose, at an idle tick",
+                      switch_cycle - mode_cycle));
+      check(!use_shadow && !commit_pending,
+            "loss after block end: commit complete with the committed targets in use");
+    end
 
     // an ordinary switch whose last build tick is an idle tick in the dp_start cycle
     $display("manual gain mode, the build ends on an idle tick in the dp_start cycle");
