@@ -1121,8 +1121,8 @@ covering check exists and what it showed.
        ``top-abort-after-dp-start`` and ``output-developer`` pass
      - no fault found
    * - 70
-     - The commit wait for ``bank_ready`` and the return from ``WAIT_APPLY`` (the commit wait
-       change, not yet merged when this was read). The count holds at period 699 while the
+     - The commit wait for ``bank_ready`` and the return from ``WAIT_APPLY`` (commits
+       bee7a22, dde33ce and a67098d). The count holds at period 699 while the
        builder's ``bank_ready`` is low, and nothing else clears ``bank_ready`` except the
        builder's own start, a swap and the datapath reset, which resets the builder and the
        datapath control together. Every builder pass ends in a fixed number of cycles, and its
