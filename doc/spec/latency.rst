@@ -222,8 +222,8 @@ The gate acts at the first clk_dac edge after the clk_dp edge at which the state
 is 2 or 4 ticks (4.07 or 8.14 ns) later. A clk_dac edge that falls on that clk_dp edge itself
 still samples ``read_open`` high and can take a window, as the far copies can take
 ``dp_start_early`` on that edge. The gate adds no latency to an alignment that is not aborted.
-``read_open`` rises with ``SCHEDULE``, 32 or more clk_ts cycles before the read match (the check
-before scheduling), and falls only at an abort, so the read start, the rotation and the
+``read_open`` rises with ``SCHEDULE``, 22 or more clk_ts cycles before the read match (the check
+before scheduling samples the count three clk_dp cycles ahead of ``SCHEDULE``), and falls only at an abort, so the read start, the rotation and the
 latency are those of the ungated window. ``tb_timebase`` checks both gates on 84 aborts around
 the two matches (Testbench, Start windows after an abort).
 

@@ -52,6 +52,7 @@ A single bad frame on one lane is counted, and the AGC block that contains it is
 gain update. After loss of framing every lane hunts again from scratch.
 
 The third rule asks nothing new of the transmitter. A single bit error fails only one of the two
-checks, so it still costs one bad frame and no loss. A lane that sends random bits usually fails
+checks, so it still costs one bad frame and no loss. A burst of two or more bits across the
+CRC field and the next alignment word can fail both checks, and is then loss of framing. A lane that sends random bits usually fails
 both checks of its first frame, and is then lost a frame earlier than the second rule would
 find it (Link receiver, Loss with random bits).
