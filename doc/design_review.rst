@@ -32,7 +32,8 @@ reading of the detection interpolator change (commits fe8fc43 to 111766a) of rel
 2.3 withdrew that interpolator, and both stages detect with ``hb`` again, so rows 62 to 67
 describe code that is no longer in the image, and the checks they name left with it. Rows 68 to
 70 come from a separate reading of the release 2.3 changes to loss detection, the read start
-gate and the commit wait. The "Status" column says whether the
+gate and the commit wait. Rows 71 to 89 are faults and limits that the work on release 2.3
+found in its own changes, in the model and in the checks. The "Status" column says whether the
 covering check exists and what it showed.
 
 .. list-table::
@@ -224,6 +225,7 @@ covering check exists and what it showed.
        format is unchanged. Three or four of the four checks passing by chance is still late,
        which its 4-bit checks allow no rule to avoid.
      - Link cases ``lane_chance``, ``both_checks`` and ``lane_chance_late``; top-level cases
+       ``lane_random_chance_pass`` (zero 840 ticks after the fault, 1,164 before the fix),
        ``lane_loss`` and ``lane_loss_zero``; model run "loss timing"
      - met for one chance pass; 9.3e-4 of random-bit lane failures at the worst phase (6.2e-4
        over all phases) still miss the 2 us, listed
@@ -1138,3 +1140,184 @@ covering check exists and what it showed.
      - None needed
      - ``unit-dp-control`` on that change (50 passed and the planted write caught)
      - no fault found
+   * - 71
+     - ``tb_timebase +aborts``: a dropped request or a datapath reset from 16 clk_ts cycles
+       before the read match to 4 after it takes the read start window up to 28.7 ns after the
+       abort in 17 of 84 runs, and ``abort_after_dp_start`` (a datapath reset 2,380 ns after
+       the ``dp_start`` hand-over) takes it 12.3 ns after the abort, because only the
+       ``dp_start`` window was gated by the clk_dp state
+     - medium
+     - The read start window and the rotation are taken only while the clk_dp level
+       ``read_open`` is high, which is set with SCHEDULE and cleared at every return to IDLE.
+       The path is timed between the two related clocks and bounded to 4.07 ns in the routed
+       delays (``ENDPOINT_BOUNDS`` in ``scripts/pnr_report.py``), which a planted bound of
+       1.50 ns fails (commit bc2d79e)
+     - ``timebase-aborts``, ``top-abort-after-dp-start``
+     - fixed, both pass in CI
+   * - 72
+     - An aligned run, a realignment aborted after its hand-over and a third alignment moved by
+       11 or 12 clk_dac cycles: the DAC FIFO's run bit flips back to the old read side's value,
+       and the read side sends the third run's first samples once ahead of sample 0, with no
+       ERROR bit, in 6 of 54 runs of ``tb_timebase``
+     - medium
+     - The read side stops at a row of another run or at a write side in reset and sends zeros
+       until the next read start (commit 90b8748). The interface states that no read is then
+       out of place, so ERROR[5] stays clear
+     - the hand-over sweep of ``timebase-aborts`` (0 of 54)
+     - fixed. ``lap_mask_after_abort``, written for a rule in which those reads set ERROR[5],
+       stays a known miss
+   * - 73
+     - The crossing table of the specification did not list the read window and the rotation
+       from clk_ts into clk_dac, although ``pnr_report.py`` bounded that pair
+     - low
+     - Rows added for clk_ts to clk_dac and for the new clk_dp to clk_dac gate
+     - ``pnr_report.py`` crossing check of every release run
+     - fixed
+   * - 74
+     - Hold between ``read_open`` in clk_dp and ``rd_start`` in clk_dac at coincident edges is
+       not analysed, because nextpnr-ecp5 checks hold only within one clock edge or driver. An
+       abort that lands on the window's capture edge could leave ``rd_start`` metastable
+     - low
+     - None. In an alignment that is not aborted ``read_open`` rises 22 or more clk_ts cycles before
+       the read match, so only an abort on that edge is exposed
+     - none
+     - open
+   * - 75
+     - ``seq_error_rearm``: a slot FIFO underflow sets ERROR[4] and ERROR[6], the host writes
+       them back, the drift restarts and a second underflow leaves ERROR[6] clear, because the
+       slot gain's word order flag was held until a datapath reset
+     - medium
+     - The word order flag is one cycle per out-of-order word and held eight clk_dp cycles
+       after the last, and the top level takes each late flag of ERROR[6] by its rise
+     - ``top-seq-error-rearm``, the slot gain testbench probe
+     - fixed
+   * - 76
+     - ``fifo_overflow_error`` and ``drift_overflow``: a slot FIFO write overflow ended with
+       ERROR at 0 and showed only as a loss of framing
+     - medium
+     - ERROR[7] from the slot FIFO's ``wr_full_drop``, held eight clk_link cycles and
+       synchronized into clk_ctl
+     - ``top-fifo-overflow-error``, ``tb_slot_fifo``, ``registers``
+     - fixed
+   * - 77
+     - ``alarm_first_rampup_loss``: every lane lost during the first ramp-up after a board
+       reset (RAMP_STEP 8) leaves ``status[3]`` low from 661.9 us to 674.5 us while the output
+       ramps down, because the alarm counted a ramp-down only after the output had been at
+       full scale once
+     - medium
+     - A clk_dp level ``ramp_falling`` marks a ramp-down, and the first ramp-up ends at full
+       scale, at a ramp-down or when the output drops to zero
+     - ``top-alarm-first-rampup-loss`` and the first ramp-up window of every case
+     - fixed
+   * - 78
+     - ``lap_mask_after_abort``: a timebase reset whose realignment a loss of every lane aborts
+       after its hand-over, with no read start to follow. The case expects the DAC FIFO's reads
+       of the aborted run to set ERROR[5], but with the read side's stop (second row above) no
+       read is out of place, and ERROR[5] stays clear
+     - low
+     - None in the image. The interface states the stop, and the case keeps the rule it was
+       written for. Every other check of the case passes, with no read start after the three
+       aborts and the next segment exact against the model
+     - ``top-lap-mask-after-abort``
+     - open, a known miss
+   * - 79
+     - ``lap_mask_after_abort``: the model's receiver declared the loss from both checks of lane 0
+       and then never hunted again, because no lane decision was left queued, so the reference
+       after the link's return was all zero and 13,182 of 19,520 samples differed from the image,
+       which realigned on segment 1 frame 3 as the link specification says
+     - medium
+     - The model restarts the hunt on a pending loss when its queue is empty (commit f5a0a0d).
+       Of the 18 top-level cases with link faults only this one changes
+     - ``model-selftest-sys`` (a check that fails on the old model), ``top-lap-mask-after-abort``
+     - fixed
+   * - 80
+     - A segment whose model reference stays zero only prints "the reference is zero, latency
+       not measured", so a model that never brings the link back passed unnoticed until the
+       comparison of the next segment
+     - low
+     - None in this release. The stimulus could fail a segment with payload frames and no
+       link-up
+     - none
+     - open
+   * - 81
+     - The late flags of ERROR[6] (schedule, commit bank, gain controller, gain feedback) hold
+       until a datapath reset, and the controller's three overruns share one flag, so after one
+       overrun another kind does not set ERROR[6] again before a datapath reset
+     - low
+     - None in this release. No case raises a late flag, and ERROR[6] has no testbench probe
+     - none
+     - open
+   * - 82
+     - A burst of 5 bits or more across a lane's CRC and the next alignment word, or two errors
+       that hit both checks of one lane frame, is now loss of framing (about 20 us to come back
+       into frame) where it was one bad frame
+     - low
+     - None. It is the cost of declaring a random lane a frame earlier (row 19), and a single bit
+       error still costs one bad frame
+     - link case ``both_checks``
+     - accepted
+   * - 83
+     - A frame of a random lane that passes both checks by chance (1 in 256) is released as
+       good, so random samples enter the slot FIFO. Whether the gain hold comes before the
+       datapath reads that frame depends on the latency target
+     - low
+     - None within the link format
+     - none
+     - open
+   * - 84
+     - The capture buffer's write enable is one LUT that drives 54 RAM write enables from an
+       unregistered valid that starts in the filterbank and stage logic. It set the clk_dp
+       limit of seed 1 at 0.2 ns slack in a run of commit 43f16cb, and its box does not shorten
+       the fan-out
+     - medium
+     - The write enable, row and samples are registered a clk_dp cycle ahead of the RAMs, and
+       every row lands one cycle later (commit 814bb4f)
+     - ``capture``, ``top-capture-pin``, ``top-capture-register``, ``capture_full``, run U43
+     - @@CAPSTATUS@@
+   * - 85
+     - A commit whose builder has not finished when its 700 build periods end now waits for
+       ``bank_ready`` in whole periods and sets ERROR[6]. Builds take 2,897 + 16 cycles per
+       claimed bin, at most 3,729 of 7,466, so no configuration reaches the wait, and the model
+       leaves it out
+     - low
+     - None needed
+     - ``unit-dp-control`` (two cases hold ``bank_ready`` low in manual and automatic gain mode)
+     - covered at unit level only
+   * - 86
+     - GAIN_MIN, GAIN_MAX and the margin are not shadow registers. A write during a 52-slot
+       update reaches only the slots clamped after it, and the interface did not say when a
+       write takes effect
+     - low
+     - Specification only: the clamp uses the limits from two clk_dp cycles before it and the
+       margin one cycle after it arrives, at most 175 ns after the write's last SPI bit
+       (derived), and an update starts 27 periods after its block ends (Slot power detectors
+       and gain, Limits and margin)
+     - ``gain-limit-timing``, which a limit one cycle late and a margin one cycle early fail
+     - fixed in the specification
+   * - 87
+     - Verilator's line coverage does not count an ``if`` branch whose statement is a
+       ``return``, so the polyphase filter's saturation read as not covered whatever the cases
+       did. The same form is in ``gain_lane.sv`` and ``power_detector.sv``
+     - low
+     - The polyphase saturation is written as one if / else-if / else chain, proved equal to the
+       old form with a Yosys SAT proof at the image's widths. The other two are open
+     - ``top-polyphase-saturation`` with ``make coverage``
+     - fixed for the polyphase filter
+   * - 88
+     - A period that starts after word 0 without a reset, after a full period: the frame
+       assembler's shared bin records give the bins fed by the missing words samples of the
+       period before. Probes of ``drift_underflow``, ``drift_overflow`` and eight reset and
+       loss cases found no such period at the filterbank input
+     - low
+     - None. The interface states the outcome, the slot gain reports it as ERROR[6], and the
+       lockstep testbench drives 2,810 such periods at seed 3 (``+headless``)
+     - ``assembler-lockstep``; ``top-midperiod-start`` cannot reach the case and stays a
+       known miss
+     - stated, not reached at the top level
+   * - 89
+     - A one-cycle ``rst_link`` while a lane is armed: the lane aligner's reset clear of
+       ``armed`` is not exercised, because the link testbench's resets last 3 and 65 cycles
+     - low
+     - None. The run flop's kill clears ``armed`` one cycle later
+     - link case ``resets`` (longer resets only)
+     - open

@@ -126,17 +126,17 @@ fixed the items that are gone from this list.
   no better rule that keeps a single bit error from dropping the link (row 19,
   `runs/model-loss-timing.md`).
 - A burst that breaks both checks of one lane frame now takes the link down, and a random lane's
-  frame that passes both checks by chance enters the slot FIFO as good (@@R:burst@@, @@R:garbage@@).
+  frame that passes both checks by chance enters the slot FIFO as good (rows 82 and 83).
 - `top-lap-mask-after-abort` stays a known miss. It was written for a rule in which the DAC
   FIFO's reads of an aborted run set ERROR[5], but the image stops the read side at the first
   row of another run and sends zeros until the next read start, so ERROR[5] stays clear. Every
-  other check of the case passes (@@R:lap@@).
+  other check of the case passes (row 78).
 - The late flags of ERROR[6] (schedule, commit bank, gain controller, gain feedback) hold until
   a datapath reset and set the bit once each, and the controller's three overruns share one
-  flag (@@R:late@@).
+  flag (row 81).
 - Hold between the clk_dp gate `read_open` and the timebase's read start in clk_dac is not
   analysed at coincident edges, so an abort on the window's capture edge could leave the read
-  start metastable (@@R:hold@@).
+  start metastable (row 74).
 - CONTROL[0] falls about 6 clk_dp cycles later than in release 2.0, and no check looks at it.
   `reset_control` comes into frame 7 frames later than on the 2.0 candidate (row 61).
 - In automatic gain mode a SLOT_GAIN or SLOT_POWER read answers in up to 21 clk_dp cycles, all
@@ -184,21 +184,21 @@ fixed the items that are gone from this list.
 - No case resets in automatic gain mode, holds a reset across the link's return, or resets the
   datapath in a loss. The link testbench resets the link domain in mid-hunt and in frame
   (`resets`), but no reset there lasts one cycle, and its reference was written from the
-  receiver's rules (@@R:onecycle@@).
+  receiver's rules (row 89).
 - `make identity` compares DAC pins in RTL simulation only and forgives release-side failures
   by their text (`runs/identity.md`).
 - Statistics are compared in single-alignment cases only, and the clip counters' saturation,
   the capture's clip trigger and a second arm in unit benches only. `polyphase_saturation`
   reaches the polyphase limits 94 times upward and 75 downward in one 48-slot manual gain case,
   and the slot gain's and power detector's saturations are written as early returns, which the
-  line coverage does not count (@@R:returns@@, `runs/coverage-low-files.md`).
+  line coverage does not count (row 87, `runs/coverage-low-files.md`).
 - No top-level stimulus starts a period after word 0 at the filterbank input, so the frame
   assembler's shared bin records are checked in its lockstep testbench only (2,810 such
-  periods at seed 3), and `top-midperiod-start` stays a known miss (@@R:midperiod@@).
+  periods at seed 3), and `top-midperiod-start` stays a known miss (row 88).
 - The commit's wait for `bank_ready` and ERROR[6] from it are exercised in the `dp_control`
   unit testbench only, because no configuration builds longer than its 700 periods
-  (@@R:bankwait@@). GAIN_MIN, GAIN_MAX and the margin are checked at the slot gain unit
-  (`gain-limit-timing`), and no case writes them in mid-traffic (@@R:limits@@).
+  (row 85). GAIN_MIN, GAIN_MAX and the margin are checked at the slot gain unit
+  (`gain-limit-timing`), and no case writes them in mid-traffic (row 86).
 - The slot FIFO faults need frequency offsets of 1% and 1.5%, and `make full` runs manual gain
   only.
 - The four-state run starts the squarer state and `backoff_hold` unknown (`runs/fourstate.md`),
