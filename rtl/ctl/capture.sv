@@ -190,23 +190,12 @@ module capture
   end
 
   // three lanes of 8192 x 36 in dual-clock block RAM
+  wire write_enable = running && tap_valid;
+
   comp_t tap [COMP_LANES];
 
   always_comb begin
     for (int l = 0; l < COMP_LANES; l++) tap[l] = tap_after_dp ? after_pc[l] : before_pc[l];
-  end
-
-  // Register the write a cycle ahead of the RAMs, because the valid comes from the datapath
-  // and its enable fans out to 54 block RAMs. Every row lands one clk_dp cycle later.
-  logic        write_enable;
-  logic [12:0] write_address;
-  comp_t       write_tap [COMP_LANES];
-
-  always_ff @(posedge clk_dp) begin
-    if (rst_dp) write_enable <= 1'b0;
-    else        write_enable <= running && tap_valid;
-    write_address <= write_row;
-    write_tap     <= tap;
   end
 
   // read side: the index holds the row counted from the oldest, then the lane
@@ -229,7 +218,7 @@ module capture
       logic [1:0] slice_word;
 
       always_ff @(posedge clk_dp) begin
-        if (write_enable) memory[write_address] <= write_tap[l][2*b +: 2];
+        if (write_enable) memory[write_row] <= tap[l][2*b +: 2];
       end
 
       always_ff @(posedge clk_ctl) slice_word <= memory[read_row];
