@@ -1270,10 +1270,12 @@ covering check exists and what it showed.
        limit of seed 1 at 0.2 ns slack in a run of commit 43f16cb, and its box does not shorten
        the fan-out
      - medium
-     - The write enable, row and samples are registered a clk_dp cycle ahead of the RAMs, and
-       every row lands one cycle later (commit 814bb4f)
-     - ``capture``, ``top-capture-pin``, ``top-capture-register``, ``capture_full``, run U43
-     - @@CAPSTATUS@@
+     - Registering the write enable, row and samples a clk_dp cycle ahead of the RAMs was tried
+       (commit 814bb4f) and passed the capture checks, but run U43 of that netlist missed clk_dp
+       on seeds 1 and 2 on paths elsewhere (a 9.52 ns route into the slot gain controller), so it
+       was taken back (commit bf0b2a9). The capture buffer's box keeps the fan-out short
+     - ``capture``, ``top-capture-pin``, ``top-capture-register``, runs U43 and U44
+     - open
    * - 85
      - A commit whose builder has not finished when its 700 build periods end now waits for
        ``bank_ready`` in whole periods and sets ERROR[6]. Builds take 2,897 + 16 cycles per
