@@ -217,3 +217,8 @@ passed, 0 failed in 713 s, with other runs on the machine.
 `make fourstate` on a clean clone of commit 5310ff7: `fourstate: pass, 223 s`, 9 passed,
 0 failed, among them "no unknown value on status, spi_miso or dac_dci after reset (0 seen)" and
 "no unknown value on dac_d after the DAC reset (0 seen)".
+
+## Release 2.3 (commit bf0b2a9)
+
+`make fourstate` on a clean clone of commit bf0b2a9: `fourstate: pass, 342 s`, 9 passed,
+0 failed, among them "no unknown value on dac_d after the DAC reset (0 seen)".

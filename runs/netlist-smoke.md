@@ -114,3 +114,9 @@ and the time the pins were watched after the end of the stream.
 `make netlist` on a clean clone of commit 5310ff7: the synthesized netlist (MD5 1df8ac97…, that
 of run U41) passes `smoke` against the release 2.2 model, 21 passed, 0 failed, 26 s of
 simulation and 673 s in all.
+
+## Release 2.3 (commit bf0b2a9)
+
+`make netlist` on a clean clone of commit bf0b2a9: the synthesized netlist (MD5 2897abff…, that
+of run U44) passes `smoke` against the release 2.3 model, 22 passed, 0 failed, 29 s of
+simulation and 1,018 s in all.
