@@ -26,10 +26,11 @@ tools, installs numpy and pytest if needed, and calls `make test`.
 
 `make test` runs the checks of `tests/checks.py` five at a time (`CI_JOBS`), logs each to
 `build/ci/` and ends with `N passed, N failed in S s`. They cover the model, lint, the unit
-testbenches, every top-level case bit for bit against the model at 48 and 52 slots with the
+testbenches (among them the link receiver's resets in mid-hunt and in frame, the frame
+assembler with periods that start after word 0, and the slot gain's limit timing), every top-level case bit for bit against the model at 48 and 52 slots with the
 status pins judged against the interface, synthesis and pack, the floorplan, the timing reader,
 a planted difference for the identity comparison and three planted bugs. The known misses
-`top-agc-commit-loss-apply` and `timebase-aborts` are listed under Known issues.
+`top-lap-mask-after-abort` and `top-midperiod-start` are listed under Known issues.
 
 Release runs, made outside CI from a clean checkout:
 
@@ -100,18 +101,18 @@ whose other figures hold until release 2.3 is run.
 | Hot carrier, others at most 3% (model) | 0.77% (48), 0.75% (52), 0 clipped | `runs/model-hot-carrier.md`, e18651f | met |
 | Mirror rejection 70.5 dB (derived) | 75.4 dB | `runs/model-mirror-rejection.md`, e18651f | met |
 | RTL equals the model | @@TBD@@ passed, 2 known misses | `make test` at @@TBD@@ | @@TBD@@ |
-| Full-size runs | @@TBD@@ | `runs/full-length.md` | @@TBD@@ |
+| Full-size runs | 48 and 52 slots, 6 automatic gain cases, full capture: all pass | `runs/full-length.md`, bf0b2a9 | met |
 | Output of the first release, slots 48 to 51 off | 2.1: 66 identical, 2 explained | `runs/identity.md`, 2.3 against 2594f8d @@TBD@@ | @@TBD@@ |
-| Latency 2,300 ticks (4.68 us), to one tick after every reset | 2,300 | `latency_sweep`, `resets`, 2.3 @@TBD@@ | met to one tick |
-| Output at zero within 2 us (983 ticks) of a loss | 846 (lane), 528 (all), 276 (clock) | loss cases, 2.3 @@TBD@@ | open, row 19 |
-| No corrupt sample after a loss | none | loss cases | met |
+| Latency 2,300 ticks (4.68 us), to one tick after every reset | 2,300 | `latency_sweep`, `resets` in CI | met to one tick |
+| Output at zero within 2 us (983 ticks) of a loss | 528 (lane at one), 840 (lane at zero, random lane with a chance pass), 528 (all lanes), 276 (clock), 868.5 derived worst | loss cases in CI, `runs/model-loss-timing.md` | met for one chance pass, 9.3e-4 of random-lane failures late (row 19) |
+| No corrupt sample after a loss | none in the cases | loss cases | met, except a random frame that passes both checks (row 83) |
 | Line coverage 90% | 2.1: 97.2% | `runs/coverage.md`, 2.3 @@TBD@@ | @@TBD@@ |
-| Netlist smoke, four-state run | @@TBD@@ | `runs/netlist-smoke.md`, `runs/fourstate.md` | @@TBD@@ |
+| Netlist smoke, four-state run | 22 passed, 9 passed, 0 failed | `runs/netlist-smoke.md`, `runs/fourstate.md`, bf0b2a9 | met |
 | Every clock and hold, seed 1 and one other | 2.1: four seeds, clk_dp 83.42 to 88.05 MHz | U39, `runs/pnr-thirteenth.md`, 2.3 @@TBD@@ | @@TBD@@ |
 | Crossings within their routed bounds | 2.1: all | U39, 2.3 @@TBD@@ | @@TBD@@ |
-| Units a third above their clock | all but the timebase | `runs/ooc-*.md` | open |
+| Units a third above their clock | every changed unit on seeds 1 and 2, the timebase on four seeds | `runs/ooc-*.md`, 814bb4f and bc2d79e | met on the seeds run |
 | Upgrade growth under a tenth | slot gain 0.4%, registers 2.5% | Specification, RTL structure | met |
-| Pins, clocks, floorplan of release 1.1 | 2.1: `git diff 5e69071 -- constraints flow/floorplan.py` empty | 2.3 @@TBD@@ | @@TBD@@ |
+| Pins, clocks, floorplan of release 1.1 | `git diff 5e69071 -- constraints` empty, `flow/floorplan.py` adds a capture buffer box | missed targets | pins and clocks met, floorplan missed |
 
 ## Known issues
 
@@ -159,9 +160,10 @@ fixed the items that are gone from this list.
 
 - The clock margin is small. U39 seed 4 kept 0.22 ns on clk_dp and 0.17 ns on clk_link, and
   U40, one LUT4 more for row 54, missed on seeds 1 and 2 (`runs/pnr-thirteenth.md`). Release 2.3 place and route: @@TBD@@.
-- The image is larger than the customer's estimates. The filterbank takes 16,800 LUTs against
-  14,700, each cancellation stage about 7,800 and each of the three halfband copies about 4,200
-  (`runs/ooc-filterbank.md`, `runs/pnr-eleventh.md`). Release 2.3: @@TBD@@.
+- The image is larger than the customer's estimates: 59,808 LUT4 and 44,229 flip-flops packed
+  against about 45,300 LUTs (Specification, RTL structure, Changes in release 2.3). The
+  filterbank takes 18,383 LUT4 against 14,700, each cancellation stage about 8,700 and each of
+  the three halfband copies about 4,200 (`runs/ooc-filterbank.md`, `runs/pnr-eleventh.md`).
 - The field upgrade keeps the pins, clocks and constraints of release 1.1 (commit 5e69071), but
   its floorplan adds one box for the capture buffer, which the requirements' "same floorplan"
   does not allow. Without it the fix of row 54 missed clk_dp in the capture buffer's write
