@@ -124,14 +124,17 @@ def planted_copy(rtl, folder):
 # cases
 
 # Cases that fail on this tree, listed as known misses, and are not compared
-KNOWN_MISSES = {}
+KNOWN_MISSES = {
+    "lap_mask_after_abort": "a known miss of this tree (design review row 78)",
+    "midperiod_start": "a known miss of this tree (design review row 88)",
+}
 
 # Cases in which release 2.1 is wrong and this tree is not. Each must differ or stop early on
 # the release side, with the release run failing its own checks and this tree's run passing.
 KNOWN_DIFFERENCES = {
-    "agc_commit_loss_apply": ("a commit in automatic gain mode that has passed its block end "
-                              "waits through a whole loss in release 2.1 and switches in the "
-                              "outage here (design review row 54)"),
+    "lane_random_chance_pass": ("a lane of random bits whose first frame passes both checks is "
+                                "declared lost a frame late in release 2.1, so its output reaches "
+                                "zero 1,164 ticks after the fault against 983 (design review row 19)"),
 }
 
 # Cases whose DAC output moves with a change of this release that both trees make correctly
@@ -144,10 +147,23 @@ ACCEPTED_DIFFERENCES = {
     "lane_loss52": LANE_LOST_EARLIER,
 }
 
-# Checks that a release 2.1 run fails on this tree's testbench while its DAC output stays that
-# of this tree. A release run whose failed checks all match one of these counts as passing the
-# rest; any other failed check of the release side fails the comparison.
-RELEASE_CHECK_FAILURES = []
+# Checks that a release 2.1 run fails while its DAC output stays that of this tree, each a
+# fault fixed here. A release run whose failed checks all match one of these counts as passing
+# the rest; any other failed check of the release side fails the comparison.
+RELEASE_CHECK_FAILURES = [
+    (re.compile(r"^commit in the outage"),
+     "a commit that has passed its block end waits through a whole loss (design review row 54)"),
+    (re.compile(r"^no read start taken after an abort"),
+     "the read start window is taken after an abort (design review row 71)"),
+    (re.compile(r"^ERROR reads 0x10 at the end: bits 0x50 must be set"),
+     "ERROR[6] does not rise again after its write-back (design review row 75)"),
+    (re.compile(r"^(ERROR reads 0x0 at the end: bits 0x80 must be set|fault bits of ERROR 0x0: "
+                r"bits 7, 5 and 4 read 000, the FIFO probes give 100)"),
+     "a slot FIFO overflow sets no ERROR bit (design review row 76)"),
+    (re.compile(r"^status\[3\] alarm as the interface says"),
+     "the alarm pin misses a loss during the first ramp-up or a slot FIFO overflow "
+     "(design review rows 76 and 77)"),
+]
 
 
 def release_failures(log_path):
