@@ -224,3 +224,37 @@ Before this run the stimulus compare took the model's declared tick of each loss
 `lane_loss` ended incomplete. The compare now leaves that field out. On copies of the
 `lane_loss` vectors, a changed declared tick gives the same digest and a fault tick one later
 gives another.
+
+## Release 2.3 (commit bf0b2a9) against release 2.1
+
+`make identity IDENTITY_JOBS=3` on a clean clone of commit bf0b2a9, whose netlist is that of
+runs U44 and U45, played the 78 top-level cases on the RTL of commit 2594f8d and of this tree,
+each side on its own testbench and model where the release tree holds the case unchanged, in
+1,489 s:
+
+```
+identity: 74 identical, 0 known differences, 2 accepted differences, 2 differing, 0 incomplete, 0 not run, in 1489 s
+```
+
+The two differing cases and six failing runs were the new cases of the faults fixed since
+release 2.1, whose judgement the script did not yet hold. With `KNOWN_DIFFERENCES`,
+`RELEASE_CHECK_FAILURES` and `KNOWN_MISSES` set for them (commit 7a61ff6), those ten cases were
+run again on a clone at that commit, with the same RTL:
+
+```
+identity: 5 identical, 1 known differences, 2 accepted differences, 0 differing, 0 incomplete, 2 not run, in 35 s
+```
+
+| Case | Outcome |
+|---|---|
+| `lane_loss`, `lane_loss52` | accepted difference: the lane stuck at one is lost with its first frame and the ramp closes 320 ticks earlier, both sides pass against their own model (row 19) |
+| `lane_random_chance_pass` | known difference: release 2.1 reaches zero 1,164 ticks after the fault against 983 (row 19) |
+| `agc_commit_loss_apply` | identical at the DAC pins; release 2.1 fails only "commit in the outage" (row 54) |
+| `fifo_overflow_error`, `seq_error_rearm`, `alarm_first_rampup_loss`, `abort_after_dp_start` | identical at the DAC pins; release 2.1 fails only the ERROR, alarm and abort checks of the faults fixed since (rows 71, 75, 76 and 77) |
+| `lap_mask_after_abort`, `midperiod_start` | not compared, known misses of this tree (rows 78 and 88); both were identical in the first run |
+
+Every other case is identical, with both runs passing, so with slots 48 to 51 off the DAC
+output of release 2.3 is that of release 2.1 except where the receiver's loss rule closes the
+ramp earlier. The patterns of `RELEASE_CHECK_FAILURES` name the failing lines in full, so a
+release run that fails another way still fails the target. The planted difference was not put
+into the release side in this run (`--plant-release`); `identity-planted` passes in CI.
