@@ -48,10 +48,6 @@ REGIONS = [
                                        "u_dac_fifo.rd_lap", "u_dac_fifo.rd_zero"]),
     ("dac", (110, 10, 124, 84), ["u_dac_fifo.", "u_dac_tx."]),
     ("output", (90, 2, 124, 93), ["u_output_chain.", "dp_start_output", "ramp_step_output"]),
-    # The frame start sampling flops and the tick they capture sit together, because one LUT
-    # between them has a quarter of the 4.07 ns clk_ts period, and in the timebase box they
-    # spread over 8 rows (run U44 seed 1, -0.65 ns on clk_ts).
-    ("timebase_sample", (102, 42, 110, 50), ["u_timebase.fs_"]),
     # The status synchronizers' last flops take the top-level names of their outputs.
     ("timebase", (96, 36, 124, 62), ["u_timebase.", "u_rst_ts.", "rst_ts", "u_ts_settings.",
                                      "ts_aligned", "ts_drift_alarm"]),
