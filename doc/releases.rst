@@ -15,8 +15,8 @@ of release 2.3 are those of commit 5e69071 with one box added for the capture bu
      - Place and route
      - State
    * - 2.3
-     - @@TBD@@
-     - @@TBD@@
+     - bf0b2a9
+     - run U44, seeds 2, 3 and 4, committed seed 1 misses clk_ts
      - current image and field upgrade image
    * - 2.2
      - fe8fc43
@@ -85,6 +85,16 @@ The release also fixes the open faults of the image:
 - ``polyphase_saturation`` reaches the polyphase filter's saturation, whose code was written as
   one if / else-if / else chain so that the line coverage can count it (commits 71cbaa9 and
   ade5c0b).
+
+The release is commit bf0b2a9 (netlist MD5 2897abff…). On clean clones of it, ``make full``,
+``make top-long``, ``make capture-full``, ``make fourstate`` and ``make netlist`` passed, the line
+coverage is 97.2%, and ``make identity`` gives the output of release 2.1 except in the two
+cases whose lane is lost a frame earlier and the new chance pass case (``runs/identity.md``).
+``.ci/run`` with an empty HOME on a clean clone of bec91c1 gave 107 passed, 0 failed in 454 s.
+Run U44 met every clock with hold on seeds 2, 3 and 4, but the committed seed 1 missed clk_ts
+by 0.65 ns, so the release rule is not met (``runs/pnr-fifteenth.md``). The capture buffer's
+registered write (run U43) and a box for the timebase's sampling flops (run U45) were tried and
+taken back.
 
 Release 2.2 was withdrawn for three reasons. It changed the DAC output, so with slots 48 to 51
 off the image no longer gave the output of the first release bit for bit, which the field

@@ -76,11 +76,14 @@ With slots 48 to 51 off the output must equal that of the first release bit for 
 2.1 gave the output of the 2.0 candidate except where it fixes a fault (design review rows 52
 and 61), and the candidate that of release 1.1 except where 1.1 is wrong against the model
 (row 48). Release 1.0 differs from 1.1 after a board reset and at a commit before the first
-gain update (rows 40, 41 and 50). Release 2.3 against 2.1: @@TBD@@.
+gain update (rows 40, 41 and 50). Release 2.3 gives the output of release 2.1 in every case
+except `lane_loss` and `lane_loss52`, whose lane is lost a frame earlier (row 19), and the new
+case `lane_random_chance_pass`, in which release 2.1 misses the 2 us ramp (`runs/identity.md`).
 
 ## Status
 
-Release 2.3 is the current image and the field upgrade image (commit @@TBD@@, BUILD 52). It goes
+Release 2.3 is the current image and the field upgrade image (commit bf0b2a9, netlist MD5
+2897abff…, run U44, BUILD 52). It goes
 back to the arithmetic of release 2.1, in which both cancellation stages detect with the output
 halfband, and fixes the image's open faults. Release 2.2 (commit fe8fc43, run U41) gave both
 stages a shorter detection interpolator with a lowered threshold. It closed on all four seeds,
@@ -100,16 +103,16 @@ whose other figures hold until release 2.3 is run.
 | Settling within 0.5 dB in 1 ms (model) | 0.933 ms, no steady backoff | `runs/model-gain-settling.md`, e18651f | met |
 | Hot carrier, others at most 3% (model) | 0.77% (48), 0.75% (52), 0 clipped | `runs/model-hot-carrier.md`, e18651f | met |
 | Mirror rejection 70.5 dB (derived) | 75.4 dB | `runs/model-mirror-rejection.md`, e18651f | met |
-| RTL equals the model | @@TBD@@ passed, 2 known misses | `make test` at @@TBD@@ | @@TBD@@ |
+| RTL equals the model | 107 passed, 0 failed, 2 known misses, 454 s | `.ci/run`, empty HOME, clean clone of bec91c1 | met, except the known misses |
 | Full-size runs | 48 and 52 slots, 6 automatic gain cases, full capture: all pass | `runs/full-length.md`, bf0b2a9 | met |
-| Output of the first release, slots 48 to 51 off | 2.1: 66 identical, 2 explained | `runs/identity.md`, 2.3 against 2594f8d @@TBD@@ | @@TBD@@ |
+| Output of the first release, slots 48 to 51 off | 73 identical, 2 accepted and 1 known difference, 2 known misses not compared | `runs/identity.md`, bf0b2a9 against 2594f8d | met, except where row 19's fix changes the loss ramp |
 | Latency 2,300 ticks (4.68 us), to one tick after every reset | 2,300 | `latency_sweep`, `resets` in CI | met to one tick |
 | Output at zero within 2 us (983 ticks) of a loss | 528 (lane at one), 840 (lane at zero, random lane with a chance pass), 528 (all lanes), 276 (clock), 868.5 derived worst | loss cases in CI, `runs/model-loss-timing.md` | met for one chance pass, 9.3e-4 of random-lane failures late (row 19) |
 | No corrupt sample after a loss | none in the cases | loss cases | met, except a random frame that passes both checks (row 83) |
-| Line coverage 90% | 2.1: 97.2% | `runs/coverage.md`, 2.3 @@TBD@@ | @@TBD@@ |
+| Line coverage 90% | 97.2% (3,516 of 3,619 lines) | `runs/coverage.md`, bf0b2a9 | met |
 | Netlist smoke, four-state run | 22 passed, 9 passed, 0 failed | `runs/netlist-smoke.md`, `runs/fourstate.md`, bf0b2a9 | met |
-| Every clock and hold, seed 1 and one other | 2.1: four seeds, clk_dp 83.42 to 88.05 MHz | U39, `runs/pnr-thirteenth.md`, 2.3 @@TBD@@ | @@TBD@@ |
-| Crossings within their routed bounds | 2.1: all | U39, 2.3 @@TBD@@ | @@TBD@@ |
+| Every clock and hold, seed 1 and one other | seeds 2, 3, 4 meet every clock with hold, seed 1 misses clk_ts (211.82 MHz) | U44, `runs/pnr-fifteenth.md` | missed |
+| Crossings within their routed bounds | all, the read start gate at 2.84 ns or less against 4.07 | U44 | met |
 | Units a third above their clock | every changed unit on seeds 1 and 2, the timebase on four seeds | `runs/ooc-*.md`, 814bb4f and bc2d79e | met on the seeds run |
 | Upgrade growth under a tenth | slot gain 0.4%, registers 2.5% | Specification, RTL structure | met |
 | Pins, clocks, floorplan of release 1.1 | `git diff 5e69071 -- constraints` empty, `flow/floorplan.py` adds a capture buffer box | missed targets | pins and clocks met, floorplan missed |
@@ -158,8 +161,11 @@ fixed the items that are gone from this list.
 
 ### Missed targets
 
-- The clock margin is small. U39 seed 4 kept 0.22 ns on clk_dp and 0.17 ns on clk_link, and
-  U40, one LUT4 more for row 54, missed on seeds 1 and 2 (`runs/pnr-thirteenth.md`). Release 2.3 place and route: @@TBD@@.
+- The release rule is not met. In run U44 (commit bf0b2a9) seeds 2, 3 and 4 meet every clock
+  with hold, but the committed seed 1 misses clk_ts at 211.82 MHz against 245.76, by 0.65 ns in
+  the timebase's frame start sampling. Three attempts did not close it: the capture buffer's
+  registered write (U43) and a box for the sampling flops (U45) both did worse, and were taken
+  back (`runs/pnr-fifteenth.md`, row 84). The clk_dp margin stays small (82.32 MHz on seed 2).
 - The image is larger than the customer's estimates: 59,808 LUT4 and 44,229 flip-flops packed
   against about 45,300 LUTs (Specification, RTL structure, Changes in release 2.3). The
   filterbank takes 18,383 LUT4 against 14,700, each cancellation stage about 8,700 and each of
