@@ -103,7 +103,7 @@ whose other figures hold until release 2.3 is run.
 | Settling within 0.5 dB in 1 ms (model) | 0.933 ms, no steady backoff | `runs/model-gain-settling.md`, e18651f | met |
 | Hot carrier, others at most 3% (model) | 0.77% (48), 0.75% (52), 0 clipped | `runs/model-hot-carrier.md`, e18651f | met |
 | Mirror rejection 70.5 dB (derived) | 75.4 dB | `runs/model-mirror-rejection.md`, e18651f | met |
-| RTL equals the model | 107 passed, 0 failed, 2 known misses, 454 s | `.ci/run`, empty HOME, clean clone of bec91c1 | met, except the known misses |
+| RTL equals the model | 107 passed, 0 failed, 2 known misses, 429 s | `.ci/run`, empty HOME, clean clone of 4d5065f | met, except the known misses |
 | Full-size runs | 48 and 52 slots, 6 automatic gain cases, full capture: all pass | `runs/full-length.md`, bf0b2a9 | met |
 | Output of the first release, slots 48 to 51 off | 73 identical, 2 accepted and 1 known difference, 2 known misses not compared | `runs/identity.md`, bf0b2a9 against 2594f8d | met, except where row 19's fix changes the loss ramp |
 | Latency 2,300 ticks (4.68 us), to one tick after every reset | 2,300 | `latency_sweep`, `resets` in CI | met to one tick |
