@@ -255,6 +255,19 @@ module tb_timebase;
     repeat (cycles) @(posedge clk_ts);
   endtask
 
+  // drop the request, stop the link and start it again on the next frame
+  task automatic realign_link();
+    align_request = 0;
+    wait_ts(10);
+    link_running = 0;
+    link_epoch++;
+    align_request = 1;
+    wait (armed);
+    wait_ts(2);
+    frame_zero = ($time + 40 * TICK - link_phase) / (320 * TICK) + 1;
+    link_running = 1;
+  endtask
+
   // reset every domain, release in a random order, arm and start the link
   task automatic arm_alignment(input int target);
     longint t_ready;
@@ -410,15 +423,7 @@ module tb_timebase;
     align_once(target, first_error, first_ok);
 
     // realign and drop the request after dp_start, before the read match
-    align_request = 0;
-    wait_ts(10);
-    link_running = 0;
-    link_epoch++;
-    align_request = 1;
-    wait (armed);
-    wait_ts(2);
-    frame_zero = ($time + 40 * TICK - link_phase) / (320 * TICK) + 1;
-    link_running = 1;
+    realign_link();
     starts = dp_starts;
     for (int i = 0; i < 4000 && dp_starts == starts; i++)
       @(posedge clk_ts);
@@ -714,15 +719,7 @@ module tb_timebase;
           align_once(LATENCY_MIN + 120 + 5 * p, error_ps, ok);
 
           // realign, and drop the request 20 clk_dp cycles after the dp_start
-          align_request = 0;
-          wait_ts(10);
-          link_running = 0;
-          link_epoch++;
-          align_request = 1;
-          wait (armed);
-          wait_ts(2);
-          frame_zero = ($time + 40 * TICK - link_phase) / (320 * TICK) + 1;
-          link_running = 1;
+          realign_link();
           dp_starts = 0;
           fork : wait_start
             begin wait (dp_starts == 1); end
