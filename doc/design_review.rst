@@ -36,7 +36,8 @@ gate and the commit wait. Rows 71 to 89 are faults and limits that the work on r
 found in its own changes, in the model and in the checks. Rows 90 to 98 are faults of release 2.3 that
 cases at its ports showed, and rows 99 and 100 crossing checks that the specification claimed
 and no script made. Rows 101 to 104 come from a separate reading of the release 2.4 changes
-(commits 548084d to 4b12164) and from the work on them. The "Status" column says whether the
+(commits 548084d to 4b12164) and from the work on them. Row 105 is a limit that stops of the
+link clock at low latency targets showed against the interface. The "Status" column says whether the
 covering check exists and what it showed.
 
 .. list-table::
@@ -1483,3 +1484,15 @@ covering check exists and what it showed.
      - None needed at the specified SPI rates
      - none
      - open
+   * - 105
+     - A stop of the link clock at a ``LATENCY_TARGET`` near ``LATENCY_MIN`` sets ERROR[4],
+       because the datapath reads the slot FIFO past its last word before the loss closes it.
+       The interface said that only a drift beyond the FIFO's margin sets ERROR[7:4], and the
+       clock monitor was said to declare the loss 16 to 19 clk_dp cycles (96 ticks) after the
+       stop, where the RTL takes 100 to 120 ticks
+     - low
+     - Stated in the interface with the bound derived in Fixed latency, Clock stop: a target of
+       2,094 ticks or less. The stop counts in CLOCK_LOSSES only, and the output ramps down and
+       returns as for any clock loss
+     - none in CI. No committed case stops the clock at a target below the bound
+     - stated

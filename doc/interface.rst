@@ -30,7 +30,8 @@ Ports
    * - ``spi_miso``
      - out
      - LVCMOS33
-     - host SPI read data, driven low while ``spi_cs_n`` is high
+     - host SPI read data, low from at most three clk_ctl cycles after ``spi_cs_n`` rises
+       until the next read presents its data
    * - ``trig_in``
      - in
      - LVCMOS33
@@ -105,8 +106,11 @@ A write takes effect when its 48th bit is sampled, and a read needs 56 bits. A t
 ends early is discarded. Extra clocks after the last bit are ignored until ``spi_cs_n`` rises.
 
 The pins are sampled in clk_ctl (61.44 MHz, 16.28 ns) through two-flop synchronizers. The image
-presents each MISO bit after it has seen the preceding rising edge, so MISO changes between
-33 and 65 ns after a rising SCK edge (two to four clk_ctl cycles including the output delay).
+presents each MISO bit after it has seen the preceding rising edge. MISO changes on the third
+clk_ctl edge after SCK rises at the synchronizer, which is more than two and at most three
+clk_ctl cycles (32.6 to 48.8 ns) after the edge. The registers testbench measures 32.6 to
+48.8 ns at the RTL ports. The pin figures of the table below add the SCK input path and the
+MISO output path, which together must take at least 0.5 ns and at most 16.1 ns.
 
 .. list-table:: SPI timing
    :header-rows: 1
@@ -199,7 +203,10 @@ Registers
 ---------
 
 Registers are 32 bits wide at 15-bit word addresses. Bits not listed read as zero and are
-ignored on write. RO registers ignore writes. A shadow register only takes effect at a commit.
+ignored on write, except in BLOCK_LENGTH, which is compared as a whole word. A BLOCK_LENGTH
+write outside 1 to 4 and a CAPTURE_INDEX write with lane 3 are refused and set ERROR[3], and
+a SLOT_CONFIG write with a bin outside -26 to 25 is refused and sets ERROR[1]. RO registers
+ignore writes. A shadow register only takes effect at a commit.
 
 .. list-table:: Global registers
    :header-rows: 1
@@ -242,7 +249,9 @@ ignored on write. RO registers ignore writes. A shadow register only takes effec
      - BLOCK_LENGTH
      - RW
      - 3
-     - [2:0] BL, the AGC block is 1024 BL slot periods; 1 to 4, other values are refused
+     - [2:0] BL, the AGC block is 1024 BL slot periods; 1 to 4. A write takes effect at the
+       next block end, and the first block of an alignment takes the value in force at the
+       datapath start.
    * - 0x0006
      - GAIN_MIN
      - RW
@@ -282,7 +291,9 @@ ignored on write. RO registers ignore writes. A shadow register only takes effec
      - RAMP_STEP
      - RW
      - 64
-     - [16:0] ramp-up step per tick; 65536 is one step (immediate), 64 takes 1,024 ticks
+     - [16:0] ramp-up step per tick; 65536 is one step (immediate), 64 takes 1,024 ticks.
+       A write is in use at most 0.2 us after its 48th bit is sampled, also by a ramp-up in
+       progress. The ramp-down does not use it.
    * - 0x0010
      - ERROR
      - RW1C
@@ -298,34 +309,42 @@ ignored on write. RO registers ignore writes. A shadow register only takes effec
    * - Address
      - Name
      - Access
+     - Reset
      - Fields
    * - 0x0100 + s
      - SLOT_CONFIG[s]
      - RW, shadow
+     - 0
      - [31] enable, [5:0] bin, signed, -26 to 25. A write with another bin is refused. The
        enable of a slot at or above the BUILD count always reads 0.
    * - 0x0140 + s
      - SLOT_TARGET[s]
      - RW, shadow
+     - 0
      - [30:0] target output power ``T_s`` in LSB^2 of the 16-bit bin value
    * - 0x0180 + s
      - SLOT_GAIN[s]
      - RW, shadow on write
+     - 0
      - [16:0] a write sets the manual gain used in manual gain mode; a read returns the gain
        in force, [20] backed off
    * - 0x01C0 + s
      - SLOT_POWER[s]
      - RO
+     - 0
      - [31:0] input power sum of the last complete block, ``A_s >> 4``; divide by the block
        length in periods for the mean
    * - 0x0200 + L
      - LANE_DELAY[L]
      - RW
+     - 0
      - [6:0] input delay taps of lane L (0 to 19), applied while the link domain is in reset
    * - 0x0220 + L
      - LANE_ERRORS[L]
      - RO
-     - [15:0] bad lane frames since reset (saturating) and [16] in frame.
+     - 0
+     - [15:0] bad lane frames since reset (saturating) and [16] in frame. Frames are counted
+       while the link is up (Link receiver, Link up and loss of framing).
        The counts are kept while the link domain is held in reset for a missing or disabled
        link clock, so that you can read them after a loss. A RESET write clears them. [16]
        reads 0 while the link domain is in reset.
@@ -366,7 +385,8 @@ ignored on write. RO registers ignore writes. A shadow register only takes effec
      - losses of framing since reset
    * - 0x0309
      - CLOCK_LOSSES
-     - link clock losses since reset
+     - link clock losses since reset. A clock loss counts here only, not in FRAMING_LOSSES.
+       A link clock that has not run since the reset counts no loss.
 
 .. list-table:: Capture registers
    :header-rows: 1
@@ -374,32 +394,39 @@ ignored on write. RO registers ignore writes. A shadow register only takes effec
    * - Address
      - Name
      - Access
+     - Reset
      - Fields
    * - 0x0400
      - CAPTURE_CONTROL
      - RW
+     - 0
      - [0] arm (write 1), [1] trigger now (write 1), [3:2] source (0 register, 1 clip,
        2 ``trig_in``), [4] tap after peak cancellation
    * - 0x0401
      - CAPTURE_PRETRIGGER
      - RW
+     - 0
      - [12:0] rows kept before the trigger
    * - 0x0402
      - CAPTURE_STATUS
      - RO
+     -
      - [0] armed, [1] done, [28:16] row of the trigger, counted from the oldest as in
        CAPTURE_INDEX
    * - 0x0403
      - CAPTURE_INDEX
      - RW
-     - [14:2] row counted from the oldest, [1:0] lane 0 to 2
+     - 0
+     - [14:2] row counted from the oldest, [1:0] lane 0 to 2 (3 is refused)
    * - 0x0404
      - CAPTURE_DATA_I
      - RO
+     -
      - I of the sample at CAPTURE_INDEX, 18 bits sign-extended
    * - 0x0405
      - CAPTURE_DATA_Q
      - RO
+     -
      - Q of that sample; a whole read (56 bits) advances CAPTURE_INDEX to the next sample
 
 A capture holds 8,192 rows of three consecutive composite samples (24,576 samples, 100 us).
@@ -413,10 +440,10 @@ already holds a sample of the new tap.
 
 ERROR[7:4] report faults of the image itself. Of the top-level cases only those whose link
 drifts beyond the slot FIFO's margin, such as ``drift_underflow`` and ``drift_overflow``, set
-any of them. Each
-bit is set when one of its fault flags rises and stays set until you write 1 to it. A flag that
-stays raised sets its bit only once, so the bit can be cleared while the flag is still up, and it
-is set again only by the next rise of that flag or of another flag of the same bit.
+any of them. Each bit is set when one of its fault flags rises and stays set until you write 1
+to it. A flag that stays raised sets its bit only once, so the bit can be cleared while the flag
+is still up, and it is set again only by the next rise of that flag or of another flag of the
+same bit.
 
 .. list-table:: Fault bits of ERROR
    :header-rows: 1
@@ -426,7 +453,7 @@ is set again only by the next rise of that flag or of another flag of the same b
      - Flag held until
    * - 4
      - a read of the empty slot FIFO while it is open, which also ends the alignment as a loss
-       of framing
+       of framing while the link clock runs
      - eight clk_dp cycles after the last such read
    * - 5
      - a DAC FIFO read whose lap tag does not match within one run, as a read start off the
@@ -451,6 +478,12 @@ A RESET write sets no bit of ERROR[7:4].
 A slot FIFO underflow sets ERROR[4] and, about 120 ns later, ERROR[6], because the missing words
 break the word order at the slot gain input (``drift_underflow`` ends with ERROR at 0x50). A
 slot FIFO overflow sets ERROR[7] (``drift_overflow`` ends with ERROR at 0x80).
+
+A stop of the link clock at a LATENCY_TARGET of 2,094 ticks or less can also set ERROR[4],
+because the datapath can go on reading the slot FIFO for up to 184 ticks after the last edge of
+the clock, past the last word that the FIFO holds (Fixed latency, Clock stop). Such a stop is
+no loss of framing. It counts in CLOCK_LOSSES only, and the output ramps down and returns as
+for any clock loss.
 
 The DAC FIFO's read side follows the run of the write side on which its last read start placed
 it. At the first read that meets a row of another run, or of a write side in reset, the read

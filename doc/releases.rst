@@ -487,8 +487,10 @@ What release 1.0 left open:
   Spread). The first alignment of ``latency_sweep`` read 2,301 ticks at commits 713f564 and
   4550d6e, and the third of ``resets`` at 5623ee5. At bd4c90b and 01a247d every alignment read
   2,300.
-- The link takes a median of 13 us and at most 27 us to come into frame, because each lane
-  hunts on its own (Link, Link-up time).
+- Each lane hunts on its own, so the link takes time to come into frame: a median of 12.8 us,
+  21.0 us at the 90th percentile and 26.8 us at the worst of 100 random streams of the
+  reference model (Link, Link-up time). These are no bound, because a link-up that fails adds
+  another hunt of every lane.
 
 Limits of the checks and tools
 ------------------------------

@@ -80,6 +80,14 @@ Manual gain mode
   gain mode drops every update not yet applied, so the gains in force stay until manual gains
   are committed.
 
+Change to automatic gain mode
+  An update is made only from a block that ends in automatic gain mode. After a change from
+  manual to automatic gain mode the gains in force therefore stay until the update from the
+  first block that ends after the new mode has reached the datapath, at ``(k+1) N_b + 1024``.
+  A block that ends in manual gain mode gives no update, also when the change comes before its
+  controller run would have started. STATUS[8] follows the rule of Gains valid from the change
+  on.
+
 Gain of zero
   A slot whose gain is 0 has no hot threshold and is never backed off (the formula divides by
   zero).

@@ -370,6 +370,7 @@ the RTL must share for the event ticks to match:
   line are still counted. Every lane then hunts for words that start at tick ``4c + 13`` or
   later, ``c`` being the line of the loss.
 - Loss of the link clock is declared 96 ticks (16 clk_dp cycles) after the last clock edge.
+  The image takes 100 to 120 ticks (Fixed latency, Clock stop).
   The receiver hunts from scratch when the clock returns.
 
 Loss timing

@@ -155,11 +155,17 @@ fixed the items that are gone from this list.
   leaves 7,456 cycles for about 7,150, which no case with 52 slots runs (row 41).
 - The ramp hold after a commit (343 clk_dp cycles) and the settle wait after a datapath reset
   (31) apply in manual gain mode only (Resets and clock-domain crossings).
-- The link takes a median of 12.8 us and at most 26.8 us to come into frame from a clean
-  stream, as each lane hunts alone (Link, Link-up time). With 48 slots of noise on the wire a
-  link reset took about 28 us to come back on release 2.3 (commit 548084d, a testbench probe
+- Each lane hunts alone, so the link takes time to come into frame. Over the 100 random streams
+  of the reference model in Link, Link-up time it came up a median of 12.8 us after the hunt
+  began, 21.0 us at the 90th percentile and 26.8 us at the worst of the 100. These are no
+  bound, because a link-up that fails adds another hunt of every lane. With 48 slots of noise
+  on the wire a link reset took about 28 us to come back on release 2.3 (commit 548084d, a testbench probe
   that no committed case repeats), as every chance `1101` costs its lane a frame. It was not
   measured on release 2.4.
+- A stop of the link clock at a `LATENCY_TARGET` of 2,094 ticks or less can set ERROR[4],
+  because the datapath can read the slot FIFO for up to 184 ticks after the last clock edge
+  (Fixed latency, Clock stop). The default target of 2,400 ticks lies above it. No committed
+  case runs such a stop (row 105).
 - A payload word that passes the CRC in every frame and lies inside the deskew window brings
   the link up with its lane shifted by up to 32 ticks, and on lane 0 the latency moves with it.
   It needs a lane whose whole payload is static, such as one constant slot with the lane's
