@@ -36,9 +36,9 @@ gate and the commit wait. Rows 71 to 89 are faults and limits that the work on r
 found in its own changes, in the model and in the checks. Rows 90 to 98 are faults of release 2.3 that
 cases at its ports showed, and rows 99 and 100 crossing checks that the specification claimed
 and no script made. Rows 101 to 104 come from a separate reading of the release 2.4 changes
-(commits 548084d to 4b12164) and from the work on them. Row 105 is a limit that stops of the
-link clock at low latency targets showed against the interface. The "Status" column says whether the
-covering check exists and what it showed.
+(commits 548084d to 4b12164) and from the work on them. Row 105 is a limit that the interface
+did not state, shown by stops of the link clock at low latency targets. The "Status" column says
+whether the covering check exists and what it showed.
 
 .. list-table::
    :header-rows: 1
@@ -1492,7 +1492,7 @@ covering check exists and what it showed.
        stop, where the RTL takes 100 to 120 ticks
      - low
      - Stated in the interface with the bound derived in Fixed latency, Clock stop: a target of
-       2,094 ticks or less. The stop counts in CLOCK_LOSSES only, and the output ramps down and
+       2,076 ticks or less. The stop counts in CLOCK_LOSSES only, and the output ramps down and
        returns as for any clock loss
      - none in CI. No committed case stops the clock at a target below the bound
      - stated

@@ -108,9 +108,9 @@ ends early is discarded. Extra clocks after the last bit are ignored until ``spi
 The pins are sampled in clk_ctl (61.44 MHz, 16.28 ns) through two-flop synchronizers. The image
 presents each MISO bit after it has seen the preceding rising edge. MISO changes on the third
 clk_ctl edge after SCK rises at the synchronizer, which is more than two and at most three
-clk_ctl cycles (32.6 to 48.8 ns) after the edge. The registers testbench measures 32.6 to
-48.8 ns at the RTL ports. The pin figures of the table below add the SCK input path and the
-MISO output path, which together must take at least 0.5 ns and at most 16.1 ns.
+clk_ctl cycles after the edge (32.6 to 48.8 ns at the RTL ports, as the registers testbench
+measures). The pin figures of the table below add the SCK input path and the MISO output path,
+which together must take at least 0.5 ns and at most 16.1 ns.
 
 .. list-table:: SPI timing
    :header-rows: 1
@@ -205,8 +205,9 @@ Registers
 Registers are 32 bits wide at 15-bit word addresses. Bits not listed read as zero and are
 ignored on write, except in BLOCK_LENGTH, which is compared as a whole word. A BLOCK_LENGTH
 write outside 1 to 4 and a CAPTURE_INDEX write with lane 3 are refused and set ERROR[3], and
-a SLOT_CONFIG write with a bin outside -26 to 25 is refused and sets ERROR[1]. RO registers
-ignore writes. A shadow register only takes effect at a commit.
+a SLOT_CONFIG write with a bin outside -26 to 25 is refused and sets ERROR[1]. A shadow write
+while a commit is pending is refused and sets ERROR[0] only (Outcomes of colliding requests).
+RO registers ignore writes. A shadow register only takes effect at a commit.
 
 .. list-table:: Global registers
    :header-rows: 1
@@ -249,8 +250,9 @@ ignore writes. A shadow register only takes effect at a commit.
      - BLOCK_LENGTH
      - RW
      - 3
-     - [2:0] BL, the AGC block is 1024 BL slot periods; 1 to 4. A write takes effect at the
-       next block end, and the first block of an alignment takes the value in force at the
+     - [2:0] BL, the AGC block is 1024 BL slot periods; 1 to 4. A write reaches the datapath
+       at most 0.25 us after the rising SCK edge of its 48th bit and takes effect at the next
+       block end after that. The first block of an alignment takes the value in force at the
        datapath start.
    * - 0x0006
      - GAIN_MIN
@@ -292,8 +294,8 @@ ignore writes. A shadow register only takes effect at a commit.
      - RW
      - 64
      - [16:0] ramp-up step per tick; 65536 is one step (immediate), 64 takes 1,024 ticks.
-       A write is in use at most 0.2 us after its 48th bit is sampled, also by a ramp-up in
-       progress. The ramp-down does not use it.
+       A write is in use at most 0.25 us after the rising SCK edge of its 48th bit, also by a
+       ramp-up in progress. The ramp-down does not use it.
    * - 0x0010
      - ERROR
      - RW1C
@@ -332,8 +334,9 @@ ignore writes. A shadow register only takes effect at a commit.
      - SLOT_POWER[s]
      - RO
      - 0
-     - [31:0] input power sum of the last complete block, ``A_s >> 4``; divide by the block
-       length in periods for the mean
+     - [31:0] input power sum of the last usable block of the alignment, ``A_s >> 4``, and 0
+       until the first (Gain control, Blocks and link loss); divide by the block length in
+       periods for the mean
    * - 0x0200 + L
      - LANE_DELAY[L]
      - RW
@@ -346,8 +349,9 @@ ignore writes. A shadow register only takes effect at a commit.
      - [15:0] bad lane frames since reset (saturating) and [16] in frame. Frames are counted
        while the link is up (Link receiver, Link up and loss of framing).
        The counts are kept while the link domain is held in reset for a missing or disabled
-       link clock, so that you can read them after a loss. A RESET write clears them. [16]
-       reads 0 while the link domain is in reset.
+       link clock, so that you can read them after a loss, and return to 0 when the link domain
+       leaves reset. A RESET write clears them. [16] reads 0 while the link domain is in
+       reset.
 
 .. list-table:: Statistics (read-only)
    :header-rows: 1
@@ -479,11 +483,11 @@ A slot FIFO underflow sets ERROR[4] and, about 120 ns later, ERROR[6], because t
 break the word order at the slot gain input (``drift_underflow`` ends with ERROR at 0x50). A
 slot FIFO overflow sets ERROR[7] (``drift_overflow`` ends with ERROR at 0x80).
 
-A stop of the link clock at a LATENCY_TARGET of 2,094 ticks or less can also set ERROR[4],
-because the datapath can go on reading the slot FIFO for up to 184 ticks after the last edge of
-the clock, past the last word that the FIFO holds (Fixed latency, Clock stop). Such a stop is
-no loss of framing. It counts in CLOCK_LOSSES only, and the output ramps down and returns as
-for any clock loss.
+A stop of the link clock at a LATENCY_TARGET of 2,076 ticks or less can also set ERROR[4],
+because the datapath can go on reading the slot FIFO for up to 166 ticks after the last clk_link
+edge, past the last word that the FIFO holds (Fixed latency, Clock stop). Such a stop is not a
+loss of framing. It counts in CLOCK_LOSSES only, and the output ramps down and returns as for
+any clock loss. ERROR[4] then holds the alarm pin until you clear it.
 
 The DAC FIFO's read side follows the run of the write side on which its last read start placed
 it. At the first read that meets a row of another run, or of a write side in reset, the read

@@ -489,8 +489,8 @@ What release 1.0 left open:
   2,300.
 - Each lane hunts on its own, so the link takes time to come into frame: a median of 12.8 us,
   21.0 us at the 90th percentile and 26.8 us at the worst of 100 random streams of the
-  reference model (Link, Link-up time). These are no bound, because a link-up that fails adds
-  another hunt of every lane.
+  reference model (Link, Link-up time). These figures are not a bound, because a lane in frame
+  on a false candidate makes the link-up fail and costs another hunt.
 
 Limits of the checks and tools
 ------------------------------

@@ -83,10 +83,9 @@ Manual gain mode
 Change to automatic gain mode
   An update is made only from a block that ends in automatic gain mode. After a change from
   manual to automatic gain mode the gains in force therefore stay until the update from the
-  first block that ends after the new mode has reached the datapath, at ``(k+1) N_b + 1024``.
-  A block that ends in manual gain mode gives no update, also when the change comes before its
-  controller run would have started. STATUS[8] follows the rule of Gains valid from the change
-  on.
+  first usable block that ends after the new mode has reached the datapath, at
+  ``(k+1) N_b + 1024``. A block that ends in manual gain mode gives no update, also when the
+  change comes before its controller run would have started.
 
 Gain of zero
   A slot whose gain is 0 has no hot threshold and is never backed off (the formula divides by
@@ -110,13 +109,14 @@ Slots after an alignment
 
 Gains valid
   ``gains_valid`` (STATUS[8]) is high in automatic gain mode once an update of the current
-  alignment has been applied and every enabled slot has a gain from a block of that
-  alignment. In manual gain mode it is high from the first commit of manual gains after a
-  datapath reset or after the mode was last switched to manual, and it stays high across
-  alignments. A commit of manual gains is one written in manual gain mode. One written in
-  automatic gain mode stages no gains and leaves ``gains_valid`` low, even when it takes effect
-  in manual gain mode. The ramp-up start requires it in both modes, so in manual gain mode the
-  ramp waits for the first commit.
+  alignment has been applied and every enabled slot has taken a gain from an update of that
+  alignment. Updates applied before a period in manual gain mode still count after the change
+  back, so STATUS[8] can then read 1 while manual gains are in force. In manual gain mode it is
+  high from the first commit of manual gains after a datapath reset or after the mode was last
+  switched to manual, and it stays high across alignments. A commit of manual gains is one
+  written in manual gain mode. One written in automatic gain mode stages no gains and leaves
+  ``gains_valid`` low, even when it takes effect in manual gain mode. The ramp-up start requires
+  it in both modes, so in manual gain mode the ramp waits for the first commit.
 
 Configuration commit
 --------------------

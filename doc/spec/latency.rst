@@ -411,7 +411,7 @@ Only the first row depends on the failing lane's bits. When both checks of its f
 fail, as they do for a lane stuck at one, it is 320 ticks shorter and the output is at zero by
 548.5 ticks. When three of the four checks pass by chance, it is 320 ticks longer (1,188.5)
 and the budget is missed. A loss of every lane is declared with the first frame too, and a
-clock loss 100 to 126 ticks after the last edge of the clock (Clock stop).
+clock loss 100 to 120 ticks after the last edge of the clock (Clock stop).
 
 The top-level cases measured in the CI run of commit 3f71422, from the fault at the pins to a
 zero output, 528 ticks for one lane stuck at one (``lane_loss``), 840 ticks for one lane stuck
@@ -424,55 +424,54 @@ Clock stop
 When the link clock stops, the words still in the receiver never reach the slot FIFO, while the
 datapath goes on reading the FIFO until the loss closes it. A read that finds the FIFO empty
 is an underflow and sets ERROR[4]. The table gives the latest read that can still find it
-open, counted from the last edge of the link clock. It allows one extra cycle for each
-synchronizer whose flop resolves to the old level.
+open, counted from the last clk_link edge.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Ticks
-     - Ticks after the last edge
-   * - Last change of the clock divided by 16, at the latest on the last edge
-     - 0
-     - 0
-   * - ``link_monitor``'s two-flop synchronizer with one extra cycle, and the register that
-       restarts its gap count
-     - 24
-     - 24
+     - Ticks after the last clk_link edge
+   * - Last edge of the forwarded clock, and on it at the latest the last change of the clock
+       divided by 16
+     - 2
+     - 2
+   * - ``link_monitor``'s two-flop synchronizer, and the register that restarts its gap count
+     - 18
+     - 20
    * - 16 clk_dp cycles without a change, and ``clock_present`` falls a cycle later
      - 102
-     - 126
-   * - Two-flop synchronizer into clk_ctl with one extra cycle, the supervisor's link state and
-       ``rst_link_req``
-     - 40
+     - 122
+   * - Two-flop synchronizer into clk_ctl, the supervisor's link state and ``rst_link_req``
+     - 32
+     - 154
+   * - ``rst_link`` asserts at once, and the slot FIFO's copy of it in clk_dp takes two flops.
+       A read on the edge that takes it still counts.
+     - 12
      - 166
-   * - ``rst_link`` asserts at once, and the slot FIFO's copy of it in clk_dp takes two flops
-       with one extra cycle. A read on the edge that takes it still counts.
-     - 18
-     - 184
 
-The datapath stops reading at the first period end under ``hold``, up to 66 ticks after
-``clock_present`` falls, so in the worst case the FIFO's copy of the reset ends the reads.
-Without the extra cycles the last read can come 164 ticks after the last edge. The last change
-of the divided clock comes up to 14 ticks before the last edge, so ``clock_present`` falls 100
-to 120 ticks after it in the RTL.
+Each synchronizer step allows a whole cycle for its first flop to take the change. That also
+covers a first flop that resolves to the old level, because this needs the change to come just
+before an edge. The datapath stops reading at the first period end under ``hold``, up to 66
+ticks after ``clock_present`` falls, so in the worst case the FIFO's copy of the reset ends the
+reads. The last change of the divided clock comes up to 14 ticks before the last edge of the
+forwarded clock, so ``clock_present`` falls 100 to 120 ticks after that edge.
 
-At the phase of the alignment, every word is read at least ``LATENCY_TARGET - LATENCY_MIN``
-plus 2D plus 26 ticks after the clk_link edge that writes it. The 26 ticks are the crossing
-allowance of 44.8 ns (22 ticks) and the 4 ticks of margin of the word schedule (Link receiver,
-Timebase outputs and latency). With the link up to 2D later than at the alignment, the 2D drops
-out. The write pointer of a word taken on the last edge is never passed on, so the first
-missing word is read at least ``LATENCY_TARGET - LATENCY_MIN + 26`` ticks after the last edge.
-That read can fall inside the 184 ticks while ``LATENCY_TARGET`` is at most
-``LATENCY_MIN + 158``, which is 2,094 ticks, or 2,044 ticks with the link at the phase of the
-alignment. Above 2,094 ticks a stop of the link clock cannot set ERROR[4]. The default target
-and the 2,300 ticks of the testbench cases lie above it, and no committed case stops the clock
-at a target below it.
+At the phase of the alignment, every word is read at least ``LATENCY_TARGET - LATENCY_MIN`` plus
+2D plus 26 ticks after the clk_link edge that writes it. The 26 ticks are the crossing allowance
+of 44.8 ns (22 ticks) and the 4 ticks of margin of the word schedule (Link receiver, Timebase
+outputs and latency). With the link up to 2D later than at the alignment, the 2D drops out. The
+write pointer of a word taken on the last clk_link edge is never passed on, so the first missing
+word is read at least ``LATENCY_TARGET - LATENCY_MIN + 26`` ticks after that edge. That read can
+fall inside the 166 ticks while ``LATENCY_TARGET`` is at most ``LATENCY_MIN + 140``, which is
+2,076 ticks, or 2,026 ticks with the link at the phase of the alignment. Above 2,076 ticks, and
+with the link within 2D of its phase at the alignment, a stop of the link clock cannot set
+ERROR[4]. The default target and the 2,300 ticks of the testbench cases lie above it, and no
+committed case stops the clock at a target below it.
 
-Such an underflow is no loss of framing. It reaches the receiver through clk_link, which is
+Such an underflow is not a loss of framing. It reaches the receiver through clk_link, which is
 stopped and then held in reset, so only CLOCK_LOSSES counts the stop. The output ramps down and
-returns as for any clock loss.
+returns as for any clock loss, and ERROR[4] holds the alarm pin until you clear it.
 
 Drift and status
 ----------------

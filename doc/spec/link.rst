@@ -116,10 +116,10 @@ Let line ``c`` hold the fourth alignment word of the last lane to come into fram
 
 From that frame on, every verdict counts. A bad frame is counted for its lane, and every bad
 verdict is counted up to and including the line that declares a loss, even several in that
-line. A link-up that fails counts the same verdicts, so a lane that came into frame on a false
-candidate counts its bad verdicts until the loss, although the wire carried no bad frame.
-Verdicts before the link is up are not counted, so a rejected lane counts none. Loss of framing
-is declared in the line of the verdict that makes it:
+line. When the link has come up with a lane in frame on a false candidate, that lane counts its
+bad verdicts until the loss, although the wire carried no bad frame. Verdicts before the link
+is up are not counted, so a rejected lane counts none. Loss of framing is declared in the line
+of the verdict that makes it:
 
 - a second bad frame among the lanes' frames that belong to one lane 0 frame,
 - a lane's second bad frame in a row, or
@@ -195,8 +195,10 @@ only if it passes three alignment words and two CRCs by chance, which happens fo
 candidates in random payload. Over 100 random streams of the reference in
 ``tb/link/lock_time.py`` the link came up a median of 19.7 frames after the hunt began,
 32.3 frames at the 90th percentile and 41.2 frames at the worst of the 100 (12.8, 21.0 and
-26.8 µs). These are figures of that sample and no bound. A link-up that fails, because a lane
-came into frame on a false candidate, is a loss of framing, and every lane then hunts again.
+26.8 µs). These figures describe that sample and are not a bound. A lane in frame on a false
+candidate makes the link-up fail. It hunts again alone when it drops its alignment in the line
+after the last lane came into frame, and every lane hunts again when the failure comes later,
+as a loss of framing (Link up and loss of framing).
 
 A constant sample whose payload word fails the CRC costs its lanes two frames, as they drop the
 word at its third alignment word. One that passes the CRC costs the rejected lane the frames
@@ -283,11 +285,10 @@ Clock monitor
 touches, and ``link_monitor`` samples the divided clock in clk_dp. Its level changes every 8
 forwarded clock cycles, 2.67 clk_dp cycles. The clock is lost when 16 clk_dp cycles pass without
 a change, which ``clock_present`` shows 100 to 120 ticks (16.7 to 20 clk_dp cycles) after the
-last edge of the clock, or up to 126 ticks with a synchronizer flop that resolves late (Fixed
-latency, Clock stop). It has returned when, for 256 clk_dp cycles (3.1 us) from the first change
-after a loss, no such gap occurs and 94 to 98 changes are counted (96 nominal).
-``clock_present`` is low from a reset until the first return, so a link clock that has not run
-since the reset counts no loss.
+last edge of the clock (Fixed latency, Clock stop). It has returned when, for 256 clk_dp cycles
+(3.1 us) from the first change after a loss, no such gap occurs and 94 to 98 changes are counted
+(96 nominal). ``clock_present`` is low from a reset until the first return, so a link clock that
+has not run since the reset counts no loss.
 
 Resets
 ------

@@ -255,7 +255,7 @@ Crossings
    * - forwarded clock
      - clk_dp
      - clock activity
-     - divide-by-4 toggle counter clocked by the forwarded clock ahead of ECLKSYNCB, outside
+     - divide-by-16 counter clocked by the forwarded clock ahead of ECLKSYNCB, outside
        the link reset, sampled by two flops
      - below one destination period (12.2 ns)
    * - clk_dp

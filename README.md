@@ -102,7 +102,7 @@ ramp hold for a commit.
 | Settling within 0.5 dB in 1 ms (model) | 0.933 ms, no steady backoff | `runs/model-gain-settling.md`, e18651f | met |
 | Hot carrier, others at most 3% (model) | 0.77% (48), 0.75% (52), 0 clipped | `runs/model-hot-carrier.md`, e18651f | met |
 | Mirror rejection 70.5 dB (derived) | 75.4 dB | `runs/model-mirror-rejection.md`, e18651f | met |
-| RTL equals the model | 122 passed, 0 failed, 3 known misses, 413 s | `.ci/run`, empty HOME, clean clone of 22f9086 | met, except the known misses |
+| RTL equals the model | 122 passed, 0 failed, 3 known misses, 464 s | `.ci/run`, empty HOME, clean clone of 3febd87 | met, except the known misses |
 | Full-size runs | 48 and 52 slots, 6 automatic gain cases, full capture: all pass | `runs/full-length.md`, 73c1878 | met |
 | Output of the first release, slots 48 to 51 off | 75 identical, 4 accepted and 11 known differences, 3 known misses not compared | `runs/identity.md`, 73c1878 against 2594f8d | met, except where a fix changes the output |
 | Latency 2,300 ticks (4.68 us), to one tick after every reset | 2,300 in simulation | `latency_sweep`, `resets` and the new reset cases in CI | met to one tick in simulation, see the spread and row 101 |
@@ -157,13 +157,14 @@ fixed the items that are gone from this list.
   (31) apply in manual gain mode only (Resets and clock-domain crossings).
 - Each lane hunts alone, so the link takes time to come into frame. Over the 100 random streams
   of the reference model in Link, Link-up time it came up a median of 12.8 us after the hunt
-  began, 21.0 us at the 90th percentile and 26.8 us at the worst of the 100. These are no
-  bound, because a link-up that fails adds another hunt of every lane. With 48 slots of noise
-  on the wire a link reset took about 28 us to come back on release 2.3 (commit 548084d, a testbench probe
-  that no committed case repeats), as every chance `1101` costs its lane a frame. It was not
-  measured on release 2.4.
-- A stop of the link clock at a `LATENCY_TARGET` of 2,094 ticks or less can set ERROR[4],
-  because the datapath can read the slot FIFO for up to 184 ticks after the last clock edge
+  began, 21.0 us at the 90th percentile and 26.8 us at the worst of the 100. These figures are
+  not a bound, because a lane in frame on a false candidate makes the link-up fail and costs
+  another hunt, of every lane when the failure is a loss of framing. With 48 slots of noise on
+  the wire a link reset took about 28 us to come back on release 2.3 (commit 548084d, a
+  testbench probe that no committed case repeats), as every chance `1101` costs its lane a
+  frame. It was not measured on release 2.4.
+- A stop of the link clock at a `LATENCY_TARGET` of 2,076 ticks or less can set ERROR[4],
+  because the datapath can read the slot FIFO for up to 166 ticks after the last clock edge
   (Fixed latency, Clock stop). The default target of 2,400 ticks lies above it. No committed
   case runs such a stop (row 105).
 - A payload word that passes the CRC in every frame and lies inside the deskew window brings
