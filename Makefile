@@ -53,6 +53,11 @@ top-long:
 capture-full:
 	$(PYTHON) tb/top/run_top.py capture_full --timeout 7200
 
+# clock stops at low latency targets against their bound, outside CI
+.PHONY: clock-stop
+clock-stop:
+	$(PYTHON) scripts/clock_stop_sweep.py
+
 # DAC output of every top-level case against release 2.1 (commit 2594f8d), outside CI
 IDENTITY_JOBS ?= 4
 

@@ -1494,5 +1494,5 @@ whether the covering check exists and what it showed.
      - Stated in the interface with the bound derived in Fixed latency, Clock stop: a target of
        2,076 ticks or less. The stop counts in CLOCK_LOSSES only, and the output ramps down and
        returns as for any clock loss
-     - none in CI. No committed case stops the clock at a target below the bound
+     - ``make clock-stop``, outside CI (``runs/clock-stop-sweep.md``)
      - stated

@@ -466,8 +466,9 @@ word is read at least ``LATENCY_TARGET - LATENCY_MIN + 26`` ticks after that edg
 fall inside the 166 ticks while ``LATENCY_TARGET`` is at most ``LATENCY_MIN + 140``, which is
 2,076 ticks, or 2,026 ticks with the link at the phase of the alignment. Above 2,076 ticks, and
 with the link within 2D of its phase at the alignment, a stop of the link clock cannot set
-ERROR[4]. The default target and the 2,300 ticks of the testbench cases lie above it, and no
-committed case stops the clock at a target below it.
+ERROR[4]. The default target and the 2,300 ticks of the testbench cases lie above it. No CI
+case stops the clock at a target below it, and ``make clock-stop`` runs such stops outside CI
+(Top-level testbench, Clock stops at low targets).
 
 Such an underflow is not a loss of framing. It reaches the receiver through clk_link, which is
 stopped and then held in reset, so only CLOCK_LOSSES counts the stop. The output ramps down and

@@ -1718,6 +1718,20 @@ one with a planted bug.
      - 52 slots over 30 dB at full load, manual gains, 1,536 payload frames (1.0 ms), with the
        statistics against the model
 
+Clock stops at low targets
+--------------------------
+
+``make clock-stop`` runs ``scripts/clock_stop_sweep.py``, which copies ``clock_loss`` into
+``build/clock-stop/cases/`` with other latency targets, stop bits and link phases and runs each
+copy through ``run_top.py``. Group ``aligned`` has no wander (targets 1,936 to 2,160 ticks, 8
+stop bits, 4 link phases), and group ``drift`` moves the link about 44 ticks late between the
+alignment and the stop (targets 1,992 to 2,104 ticks, 4 stop bits, 2 link phases). Each run
+has the case's own stop and the stop at the end of the stream. The script fails when a run
+fails or its log cannot be read, when a run counts a loss of framing or other than two clock
+losses, when ERROR[4] disagrees with the testbench's underflow count, or when ERROR[4] is set
+above the bound of Fixed latency (Clock stop), 2,026 ticks for ``aligned`` and 2,076 for
+``drift``. ``--bound-aligned`` and ``--bound-drift`` set other bounds.
+
 The DAC pin buffer of ``tb_top`` holds 2^21 ticks (4.3 ms), which bounds the length of a case.
 
 Commit map timing

@@ -45,6 +45,7 @@ Release runs, made outside CI from a clean checkout:
 | `make coverage`, `make netlist`, `make fourstate` | line coverage into `runs/coverage.md`, the smoke case on the netlist, the four-state run (Top-level testbench) |
 | `make identity` | every case on the RTL of release 2.1 (commit 2594f8d) and of this tree, DAC outputs compared (Top-level testbench, Bit identity with release 2.1) |
 | `make runs` | the model target runs at 48 and 52 slots |
+| `make clock-stop` | 1,048 stops of the link clock at low latency targets against their bound (Top-level testbench, Clock stops at low targets) |
 
 Build stages rerun only when the content of their inputs changes.
 
@@ -165,8 +166,8 @@ fixed the items that are gone from this list.
   frame. It was not measured on release 2.4.
 - A stop of the link clock at a `LATENCY_TARGET` of 2,076 ticks or less can set ERROR[4],
   because the datapath can read the slot FIFO for up to 166 ticks after the last clock edge
-  (Fixed latency, Clock stop). The default target of 2,400 ticks lies above it. No committed
-  case runs such a stop (row 105).
+  (Fixed latency, Clock stop). The default target of 2,400 ticks lies above it. CI runs no
+  such stop, and `make clock-stop` runs them outside CI (`runs/clock-stop-sweep.md`, row 105).
 - A payload word that passes the CRC in every frame and lies inside the deskew window brings
   the link up with its lane shifted by up to 32 ticks, and on lane 0 the latency moves with it.
   It needs a lane whose whole payload is static, such as one constant slot with the lane's
@@ -253,7 +254,16 @@ fixed the items that are gone from this list.
 - The filterbank alone meets 110 MHz only with its sites bound (`runs/ooc-filterbank.md`).
 - The DELAYF step, the I/O cell latencies and the board and DAC figures are assumed, and so
   are the clk_dac tree lag of 0 to 1.5 ns, the clk_ts duty-cycle error of 100 ps and the
-  behaviour in reset of ODDRX2F, CLKDIVF, ECLKSYNCB and EHXPLLL (I/O timing).
+  behaviour in reset of ODDRX2F, CLKDIVF, ECLKSYNCB and EHXPLLL (I/O timing). The SPI timing
+  at the pins assumes 0.5 to 16.1 ns of SCK input and MISO output path together, which no run
+  times, because nextpnr does not time I/O (Interface, SPI protocol).
+- The reference model declares a clock loss 96 ticks after the last clock edge, the RTL 100
+  to 120 ticks (Testbench vectors). The output is judged from the model's zero deadline, which
+  the difference does not move.
+- A change from manual to automatic gain mode runs in the slot gain unit testbench only, at
+  period 3200 of its second alignment. The rule that a block ending in manual gain mode gives
+  no update, also within the 27 periods before its controller run would start, comes from
+  the RTL and is not simulated there (Gain control and feedback, Rules).
 - The pins in a board reset are judged from 100 ns after it rises, which the specification does
   not state, MISO is not judged, no minimum low time of rst_n is stated, and the PLL model locks
   again 16 reference periods after its reset. The DAC FIFO read side's clear in a board reset has
