@@ -123,7 +123,7 @@ passes ECLKBRIDGECS, ECLKSYNCB and CLKDIVF before it reaches its primary clock (
 clock gearing), so its tree lags the others. The Trellis timing database has no entry for these
 cells, and the figures below are *assumed* for the checks of the routed delays.
 
-==================================================  ============  ===================
+==================================================  ============  ==========================
 Item                                                ps            Basis
 ==================================================  ============  ==========================
 clk_dac lag behind clk_ts, clk_dp and clk_ctl       0 to 1500     *assumed*, up to 500 each
@@ -142,7 +142,7 @@ the least lag and the other two with the most lag on their capture edge. No cros
 from the lag, because its least value is zero. The
 duty-cycle error enters the spread of the frame-start samplers (Fixed latency, Spread). Both
 figures must be replaced by the vendor's when they are known.
-=======
+
 Primitives in reset
 -------------------
 
