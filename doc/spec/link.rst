@@ -18,10 +18,11 @@ it needs.
 Lane alignment
 --------------
 
-Each lane has its own ``lane_aligner``. While hunting it compares the alignment word ``1101``
-with the four words that end in the current line and takes the earliest that matches, provided
-it starts at or after the lane's hunt floor. It then expects the alignment word 320 ticks
-later at the same bit offset, and checks the CRC of every frame after the first. The lane is
+Each lane has its own ``lane_aligner``. While hunting it compares both alignment words,
+``1101`` and ``0010``, with the four words that end in the current line and takes the earliest
+that matches either, provided it starts at or after the lane's hunt floor. It then expects the
+complement of that word 320 ticks later at the same bit offset, and from then on the complement
+of the word before at every frame. It checks the CRC of every frame after the first. The lane is
 in frame after four correct alignment words, the first one included, with a correct CRC in the
 second and third frames. A wrong word or CRC while confirming sends the lane back to hunting
 from the bit after the start of the alignment word that ends the failed frame, which can
@@ -35,13 +36,10 @@ hunting like a failed confirmation. Once the link is up a lane never leaves its 
 its own.
 
 A constant sample in a slot, which a carrier at the slot's centre or a DC offset gives, can put
-``1101`` at the same bit of every frame of the five lanes that carry the slot. Such a payload
-word fails the CRC of the frame that it starts unless the payload happens to match, so most
-are dropped two frames after they are taken. When the other slots of the lane are zero, a word
-that passes the CRC once passes it in every frame, and only the deskew check below can reject
-it. A word that passes the CRC and lies inside the deskew window cannot be told from a skewed
-lane, so the link can come up on it with that lane's frames shifted by up to 32 ticks, and with
-the latency shifted as much when the lane is lane 0.
+either alignment word at the same bit of every frame of the five lanes that carry the slot. A
+lane that takes such a payload word finds the same word again 320 ticks later where it expects
+the complement, so it drops the word at its first check, one frame after taking it, whether or
+not the payload passes the CRC.
 
 The aligners see the reset and ``link_enable`` through one run flop, so a lane leaves its
 alignment a cycle after either. The link-up state takes ``link_enable`` through the same flop.
