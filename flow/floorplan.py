@@ -169,6 +169,31 @@ unbound = [n for n in ip_cells if n not in ip_bound]
 if unbound:
     raise RuntimeError("floorplan: %d multipliers or block RAMs without a group, e.g. %s" % (len(unbound), unbound[0]))
 
+# The two frame-start samplers take one column of neighbouring tiles, so that the toggle's
+# route from the link box shares its path up to them and their arrivals stay within the spread
+# limit (Fixed latency, Spread). A sampler pair cannot share a tile, because nextpnr keeps one
+# clock polarity per tile, and a box of 2 by 2 tiles left the route and the legaliser free
+# (run U46). Binding them leaves the legaliser nothing to search.
+SAMPLER_SITES = [
+    ("u_timebase.fs_pos_meta_TRELLIS_FF_Q", "X110/Y48/SLICEA.FF0"),
+    ("u_timebase.fs_neg_meta_TRELLIS_FF_Q", "X110/Y49/SLICEA.FF0"),
+]
+
+sampler_bound = set()
+if UNIT is None:
+    for name, site in SAMPLER_SITES:
+        sampler = None
+        for cell_name, cell in ctx.cells:
+            if cell_name == name:
+                sampler = cell
+        if sampler is None:
+            raise RuntimeError("floorplan: frame-start sampler %s not found" % name)
+        ctx.bindBel(site, sampler, STRENGTH_USER)
+        if not ctx.isBelLocationValid(site, False):
+            raise RuntimeError("floorplan: frame-start sampler %s not legal at %s" % (name, site))
+        sampler_bound.add(name)
+        print("floorplan: %-55s bound at %s" % (name, site))
+
 if UNIT is None:
     for region, (x0, y0, x1, y1), _ in REGIONS:
         ctx.createRectangularRegion(region, x0, y0, x1, y1)
@@ -257,7 +282,7 @@ if UNIT is None:
 
     counts = {region: 0 for region, _, _ in REGIONS}
     for name, cell in cells.items():
-        if cell.type in FIXED_TYPES or name in ip_bound:
+        if cell.type in FIXED_TYPES or name in ip_bound or name in sampler_bound:
             continue
         region = assigned[name] if name in assigned else region_of(name)
         if region is not None:
