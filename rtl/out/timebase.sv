@@ -180,19 +180,25 @@ module timebase #(
 
   // track the distance to the next clk_dp edge in clk_ts cycles, modulo 3,
   // and to the next clk_dac edge, modulo 2
+  logic dp_count_on;
+
+  assign dp_count_on = !rst_track && !dp_change;
+
+  // Write dp_distance as gates rather than as a reset and a decrement. Synthesis turned those
+  // into a two-LUT term in front of the LSR input, which set the clk_ts limit. As gates, each
+  // bit takes one LUT in front of its data input.
+  always_ff @(posedge clk_ts)
+    dp_distance <= {dp_count_on && dp_distance[1] == dp_distance[0],
+                    dp_count_on && dp_distance[1] && !dp_distance[0]};
+
   always_ff @(posedge clk_ts) begin
     if (rst_track) begin
-      dp_distance  <= 2'd0;
       dac_distance <= 1'b0;
       dp_error     <= 1'b1;
       dac_error    <= 1'b1;
       dp_seen      <= 1'b0;
       dac_seen     <= 1'b0;
     end else begin
-      if (dp_change)
-        dp_distance <= 2'd0;
-      else
-        dp_distance <= (dp_distance == 2'd0) ? 2'd2 : dp_distance - 2'd1;
       dac_distance <= dac_change || !dac_distance;
 
       dp_error  <= dp_change != (dp_distance == 2'd1);
@@ -393,17 +399,26 @@ module timebase #(
   // Raise each window one clk_ts cycle before the clk_dp or clk_dac edge that must take it,
   // and drop it one cycle after, so that exactly one edge of the slower clock samples it with
   // a full clk_ts period of setup and hold.
+  // Decide read_done and dp_done (fired flag set, window closed) a cycle ahead from the next
+  // value of each window, so that fired takes one LUT. dp_window is set only while dp_fired is
+  // low, so dp_done needs no term for the set.
+  logic read_done, dp_done;
+
   always_ff @(posedge clk_ts) begin
     if (quiet) begin
       read_fired  <= 1'b0;
       dp_fired    <= 1'b0;
+      read_done   <= 1'b0;
+      dp_done     <= 1'b0;
       fired       <= 1'b0;
       read_window <= '0;
       dp_window   <= '0;
     end else begin
       read_window <= {read_window[0], 1'b0};
       dp_window   <= {dp_window[1:0], 1'b0};
-      fired       <= read_fired && dp_fired && read_window == '0 && dp_window == '0;
+      read_done   <= read_fired && !read_window[0] && !read_fire;
+      dp_done     <= dp_fired && dp_window[1:0] == '0;
+      fired       <= read_done && dp_done;
       if (read_fire) begin
         read_fired     <= 1'b1;
         read_window[0] <= 1'b1;
