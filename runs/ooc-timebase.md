@@ -225,3 +225,51 @@ enables from a registered change flag and reads its late count without a reset.
 Seed 1 misses 330 MHz, a third above clk_ts. The tree of the restart withdrawal alone (commit
 c7aa6e8) reached 367.4, 363.1, 341.4 and 363.0 MHz, and commit 548084d 346.7, 301.8, 327.4 and
 345.5 MHz, so the figure moves by more between seeds than between these trees.
+
+## Fired flag and clk_dp tracker, commit c057b1c
+
+Release 2.4 lost the 330 MHz target on seed 1 in two LUT levels in front of `fired`, which
+decoded seven window and flag bits. Seeds 2 to 4 passed by 1% to 2% on the clk_dp phase
+tracker, where synthesis had folded the change and the reset into an LSR term of two LUTs:
+
+```
+b406fd0 seed 1: dp_window[1] -> two LUTs -> fired, 3.11 ns (0.88 logic, 2.23 routing)
+b406fd0 seed 2: dp_distance -> two LUTs -> dp_distance LSR, 2.96 ns (1.23 logic, 1.73 routing)
+```
+
+Commit c057b1c decides two flags a cycle ahead, `read_done` and `dp_done` (fired flag set and
+window closed), from the next value of each window, so that `fired` is one LUT of two
+registers. It writes `dp_distance` as one gate per bit in front of the data input. Every
+output keeps its cycle. Baseline b406fd0 has the timebase RTL of 73c1878.
+`SEEDS="1 2 3 4" bash flow/ooc/timebase.sh` on both:
+
+| Version | Seed 1 | Seed 2 | Seed 3 | Seed 4 | LUT4 (logic + carry) | FF |
+|---|---|---|---|---|---|---|
+| b406fd0 | **321.75** | 337.72 | 336.59 | 334.34 | 421 (183 + 238) | 648 |
+| c057b1c | 378.07 | 385.65 | 365.10 | 385.65 | 419 (181 + 238) | 650 |
+
+clk_ts after routing in MHz against 330; bold is a failure. The baseline gives the figures of
+release 2.4 to the hundredth. On c057b1c clk_dp reaches 214.92, 217.30, 221.83 and 207.94 MHz
+against 110, and clk_dac 1,009.08 MHz on every seed. The worst clk_ts paths are now the free
+count and the ring:
+
+```
+c057b1c seed 1: read_fire -> one LUT -> read_phase LSR, 2.64 ns (1.02 logic, 1.62 routing)
+c057b1c seed 3: free count carry chain, 2.74 ns (1.62 logic, 1.12 routing)
+```
+
+The worst path of each crossing after routing, seeds 1 to 4, is below one clk_ts period
+(4.07 ns):
+
+```
+Max delay posedge clk_dp  -> posedge clk_ts : 1.82, 2.17, 2.05, 2.45 ns
+Max delay posedge clk_ts  -> posedge clk_dp : 1.57, 1.59, 1.78, 1.68 ns
+Max delay posedge clk_ts  -> posedge clk_dac: 2.03, 2.34, 2.13, 1.86 ns
+Max delay posedge clk_dp  -> posedge clk_dac: 1.67, 2.19, 2.02, 2.03 ns
+Max delay posedge clk_dac -> posedge clk_ts : 1.06, 0.90, 1.30, 0.88 ns
+```
+
+A lockstep simulation of both versions with random requests, targets, clock slips, DAC stops
+and domain resets compared every output at every tick over eight seeds of 20 million ticks
+and found no difference. That bench is not part of the tree. The whole image was not placed
+and routed with this commit, and hold is not analysed out of context.
