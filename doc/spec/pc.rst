@@ -124,6 +124,12 @@ read, except during reset, when the stage loads it. The stage passes the swap on
 ``bank_swap_out``, aligned with its output, so stage 2 switches at the same composite sample.
 Writes from the builder always go to the bank that is not in force at the time of the write.
 
+A reset puts bank 0 in force and leaves the taps of both banks. The stage keeps a flag per bank,
+cleared by the reset and set by the first tap write into that bank. A generator loaded for a
+span in a bank without the flag plays the span with a coefficient of 0, so the stale taps never
+reach the output. The peak still counts in ``energy`` with its own ``c``, as in the model, where
+the cleared configuration has an all-zero pulse.
+
 Timing
 ~~~~~~
 
@@ -302,6 +308,11 @@ first stream is also cut off halfway, so that the next reset falls with the pipe
 and checks the build time, then repeats one with a swap just before the window pass and with a
 restart. Neither testbench covers gaps in ``valid_in``. The RTL also compiles in Icarus, but the
 testbenches run in Verilator only.
+
+The stage bench of ``tb/unit/pc`` (CI check ``unit-pc``) ends with a noise stream that starts
+straight after a reset, with no bank write and no swap before it. Bank 0 is in force then and
+still holds the second pulse of the stream before, and the model expects an all-zero pulse for
+every span up to the swap.
 
 ``tb/unit/pc/run.py --power-up`` (CI check ``unit-pc-power-up``) runs the stage bench of
 ``tb/unit/pc`` from two kinds of start. In the first, every reset begins with a tap write to row 0

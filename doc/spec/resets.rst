@@ -61,7 +61,12 @@ What a reset of one domain does
        as after any link recovery.
    * - datapath (clk_dp)
      - Gains cleared to zero, filter histories and delay lines flushed, ramp at zero, committed
-       configuration cleared. The slot FIFO read side accepts no read.
+       configuration cleared. The slot FIFO read side accepts no read. Until the datapath's own
+       commit takes effect, both cancellation stages run with a threshold of 0 and bank 0 in
+       force. They still find peaks and take generators, and a taken peak adds its ``c * c`` to
+       the cancellation energy. The reset leaves the taps of both banks, but a span in a bank
+       that the builder has not written since the reset plays an all-zero pulse, as for a
+       configuration with no enabled slot.
      - The DAC receives zeros. After the release of a RESET write the image requests a commit
        of the shadow registers by itself, and the output ramps up once the datapath is aligned
        and the gains are valid. In manual gain mode a commit that completes while the datapath runs holds

@@ -10,6 +10,7 @@ module pc_generator (
   input  logic [16:0]                   load_magnitude,
   input  logic                          load_negative,
   input  logic                          load_bank,
+  input  logic                          load_silent,
 
   // pulse bank writes, one sub-bank per lane residue
   input  logic [2:0]                    wr_en,
@@ -49,6 +50,7 @@ module pc_generator (
   logic [16:0]             pending_magnitude;
   logic                    pending_negative;
   logic                    pending_bank;
+  logic                    pending_silent;
   logic                    fire;
 
   // Register the start one cycle ahead, since it enables every span register
@@ -66,6 +68,7 @@ module pc_generator (
       pending_magnitude <= load_magnitude;
       pending_negative  <= load_negative;
       pending_bank      <= load_bank;
+      pending_silent    <= load_silent;
     end else if (fire) begin
       pending <= 1'b0;
       fire    <= 1'b0;
@@ -86,12 +89,14 @@ module pc_generator (
   logic                    odd        = 1'b0;
   logic                    bank       = 1'b0;
   /* verilator lint_on PROCASSINIT */
+  logic                    silent;
   logic signed [17:0]      c_a;
   logic signed [17:0]      c_b;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       active <= 1'b0;
+      silent <= 1'b0;
       c_a    <= '0;
       c_b    <= '0;
     end else if (fire) begin
@@ -101,6 +106,7 @@ module pc_generator (
       first_lane <= pending_lane;
       odd        <= pending_odd;
       bank       <= pending_bank;
+      silent     <= pending_silent;
       c_a        <= (pending_negative ^ pending_odd) ? -18'(pending_magnitude) : 18'(pending_magnitude);
       c_b        <= pending_negative ? -18'(pending_magnitude) : 18'(pending_magnitude);
     end else if (active) begin
@@ -134,14 +140,15 @@ module pc_generator (
     );
   end
 
-  // Carry the coefficients and span layout alongside the read
+  // Carry the coefficients and span layout alongside the read. A silent span plays with a
+  // coefficient of 0. It is cleared here, behind the negation, to keep the gate off the load path.
   logic signed [17:0] c_a1, c_b1;
   logic               odd1, odd2, odd3;
   logic [1:0]         lane1, lane2, lane3, lane4;
 
   always_ff @(posedge clk) begin
-    c_a1  <= c_a;
-    c_b1  <= c_b;
+    c_a1  <= silent ? 18'sd0 : c_a;
+    c_b1  <= silent ? 18'sd0 : c_b;
     odd1  <= odd;
     lane1 <= first_lane;
     odd2  <= odd1;

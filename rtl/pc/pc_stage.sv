@@ -390,15 +390,28 @@ module pc_stage
 
   assign tap_write = rst ? 3'b0 : wr_lane;
 
+  // Mark the banks written since the reset. The reset leaves the taps of both banks, so a span
+  // in a bank that the builder has not written since then plays silent (an all-zero pulse).
+  logic [1:0] bank_written;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      bank_written <= '0;
+    else if (wr_lane != 3'b0)
+      bank_written[wr_word[ROW_W+1]] <= 1'b1;
+  end
+
   for (genvar i = 0; i < G; i++) begin : g_generator
     logic [16:0]        c_magnitude;
     logic               c_negative;
     logic               new_frame;
+    logic               span_bank;
 
     always_comb begin
       c_magnitude = excess3[alloc_position[i]];
       c_negative  = negative3[alloc_position[i]];
       new_frame   = start_here && alloc_position[i][2:1] >= start_lane;
+      span_bank   = bank_history[HIST_W'(BANK_AGE[8*alloc_position[i] +: 8])][FIRST_LANE[8*alloc_position[i] +: 2]];
     end
 
     pc_generator u_generator (
@@ -408,7 +421,8 @@ module pc_stage
       .load_position  (alloc_position[i]),
       .load_magnitude (c_magnitude),
       .load_negative  (c_negative),
-      .load_bank      (bank_history[HIST_W'(BANK_AGE[8*alloc_position[i] +: 8])][FIRST_LANE[8*alloc_position[i] +: 2]]),
+      .load_bank      (span_bank),
+      .load_silent    (!bank_written[span_bank]),
       .wr_en          (tap_write),
       .wr_word        (wr_word),
       .wr_data        (wr_word_data),

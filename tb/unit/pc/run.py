@@ -56,7 +56,7 @@ def odd_amplitude(value):
 class Stream:
     """One stage input stream with its swap, bank writes and thresholds."""
 
-    def __init__(self, name, zi, zq, first, second, thresholds, swap, stop_at=-1):
+    def __init__(self, name, zi, zq, first, second, thresholds, swap, stop_at=-1, written=True):
         self.name = name
         self.zi = np.clip(np.asarray(zi, dtype=np.int64), -LIMIT, LIMIT)
         self.zq = np.clip(np.asarray(zq, dtype=np.int64), -LIMIT, LIMIT)
@@ -65,6 +65,7 @@ class Stream:
         self.thresholds = thresholds
         self.swap = swap
         self.stop_at = stop_at
+        self.written = written
         if len(self.zi) % 3 or np.any(self.zi[-QUIET_TAIL:]) or np.any(self.zq[-QUIET_TAIL:]):
             raise ValueError(f"{name}: the stream must fill whole cycles and end quiet")
         if swap % 32 and swap % 3:
@@ -163,6 +164,16 @@ def streams(rng):
                          (29000, 31500), 3 * 1500))
 
     result.append(constructed(rng, pulse_a, pulse_b))
+
+    # Noise straight after a reset. Bank 0 is in force and still holds the second pulse of the
+    # stream before, which no span may play until the builder has written the bank again.
+    n = 3 * 3100
+    zi, zq = noise(rng, n, 12000)
+    zi[-QUIET_TAIL:] = 0
+    zq[-QUIET_TAIL:] = 0
+    silent = np.zeros((2, TAPS), dtype=np.int64)
+    result.append(Stream("noise on the bank left from before the reset", zi, zq, silent, pulse_a,
+                         (30000, 30000), 32 * 130, written=False))
     return result
 
 
@@ -317,10 +328,11 @@ def write_stage(folder, rng):
                              + f" {int(dropped[t])}\n")
         with open(base + ".bank", "w") as handle:
             handle.writelines(f"{word:09x}\n" for word in pulse_words(stream.first))
-        listing.append(f"{base} {cycles} {stream.thresholds[0]} {frames} {stream.stop_at}\n")
+        listing.append(f"{base} {cycles} {stream.thresholds[0]} {frames} {stream.stop_at} {int(stream.written)}\n")
         common.say(f"  stream {index}: {stream.name}, {cycles} cycles, {len(peaks)} peaks "
                    f"({int(np.count_nonzero(peaks['m'] & 1))} odd), {int(np.count_nonzero(~taken))} dropped"
-                   + (f", reset at cycle {stream.stop_at}" if stream.stop_at >= 0 else ""))
+                   + (f", reset at cycle {stream.stop_at}" if stream.stop_at >= 0 else "")
+                   + ("" if stream.written else ", first bank not written after the reset"))
     with open(os.path.join(folder, "streams.txt"), "w") as handle:
         handle.writelines(listing)
     common.say("vectors: {peaks} peaks, {odd} odd, {dropped} dropped, {three} cycles with three peaks, "

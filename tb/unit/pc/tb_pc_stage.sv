@@ -123,7 +123,7 @@ module tb_pc_stage;
   endtask
 
   task automatic run_stream(input string base, input int cycles, input logic [16:0] first_threshold,
-                            input int frames, input int stop_at);
+                            input int frames, input int stop_at, input bit written);
     int samples_bad;
     int samples_seen;
     int flags_bad;
@@ -155,18 +155,20 @@ module tb_pc_stage;
     repeat (3) @(negedge clk);
     rst = 1'b0;
 
-    // Put the first bank in force before the stream
-    for (int j = 0; j < TAPS; j++) begin
-      idle(17'($urandom));
-      wr_en   = 1'b1;
-      wr_addr = ADDR_W'(j);
-      wr_data = first_bank[j];
+    // Put the first bank in force before the stream, or leave bank 0 as the reset found it
+    if (written) begin
+      for (int j = 0; j < TAPS; j++) begin
+        idle(17'($urandom));
+        wr_en   = 1'b1;
+        wr_addr = ADDR_W'(j);
+        wr_data = first_bank[j];
+        @(negedge clk);
+        expect_quiet("bank write");
+      end
+      idle(first_threshold);
+      bank_swap_in = 1'b1;
       @(negedge clk);
-      expect_quiet("bank write");
     end
-    idle(first_threshold);
-    bank_swap_in = 1'b1;
-    @(negedge clk);
     for (int j = 0; j < 80; j++) begin
       idle(17'($urandom));
       @(negedge clk);
@@ -284,6 +286,7 @@ module tb_pc_stage;
     int    first_threshold;
     int    frames;
     int    stop_at;
+    int    written;
     int    count;
 
     if (!$value$plusargs("vectors=%s", folder)) $fatal(1, "no +vectors= given");
@@ -300,12 +303,14 @@ module tb_pc_stage;
     fd = $fopen({folder, "/streams.txt"}, "r");
     if (fd == 0) $fatal(1, "cannot open %s/streams.txt", folder);
     count = 0;
-    while ($fscanf(fd, "%s %d %d %d %d\n", base, cycles, first_threshold, frames, stop_at) == 5) begin
+    while ($fscanf(fd, "%s %d %d %d %d %d\n", base, cycles, first_threshold, frames, stop_at, written) == 6) begin
       if (cycles > MAX_CYCLES || frames > MAX_FRAMES) $fatal(1, "%s: stream too long", base);
-      $display("  stream %s: %0d cycles, threshold %0d", base, cycles, first_threshold);
-      run_stream(base, cycles, 17'(first_threshold), frames, stop_at);
+      $display("  stream %s: %0d cycles, threshold %0d%s", base, cycles, first_threshold,
+               written != 0 ? "" : ", first bank not written after the reset");
+      run_stream(base, cycles, 17'(first_threshold), frames, stop_at, written != 0);
       count++;
     end
+    check($feof(fd) != 0, "streams.txt: a line that does not parse");
     $fclose(fd);
     check(count > 0, "no streams");
     $display("%0d passed, %0d failed", passed, failed);

@@ -9,7 +9,7 @@ non-zero status on any mismatch, a build failure or a missing result line.
 |---|---|---|---|
 | `ifft/` | `ifft64` | `model.dsp.ifft64` | random and full-scale frames, every single bin, frames at cycles 0, 11 and 22 and at 0, 8 and 16 of each 32 |
 | `polyphase/` | `stream_reorder` and three `polyphase` units, wired as in `filterbank` | `model.dsp.polyphase` | random 18-bit frames, a reset in mid-stream followed by a start from zero history, single-bin tones, saturating frames |
-| `pc/` | `pc_stage` and `pulse_builder` | `model.dsp.pc_stage`, `model.chain.StageStream`, `model.dsp.pulse_build` | filterbank composite, noise, dense clusters, placed events at the threshold, bank and threshold swaps, seven builder configurations |
+| `pc/` | `pc_stage` and `pulse_builder` | `model.dsp.pc_stage`, `model.chain.StageStream`, `model.dsp.pulse_build` | filterbank composite, noise, dense clusters, placed events at the threshold, bank and threshold swaps, a stream on the bank left from before a reset, seven builder configurations |
 | `halfband/` | `halfband_odd` with the `hb` table | `model.dsp.halfband_odd` | random 18-bit streams, samples at the saturation limits, impulses on each lane, impulses that round on a tie at every tap, resets in mid-stream followed by a start from zero history |
 | `dp_control/` | `dp_control` | none (cycle checks) | switches at once after a build end, after a change to manual gain mode in the block or update wait, after a loss in the update wait, after a restart and on an idle tick in the `dp_start` cycle, a switch at a gain update, and a pulse bank still not ready at the end of the build periods in both gain modes; a second run writes a shadow bin between a switch and its map load |
 
