@@ -287,6 +287,7 @@ module tb_pc_stage;
     int    frames;
     int    stop_at;
     int    written;
+    string line;
     int    count;
 
     if (!$value$plusargs("vectors=%s", folder)) $fatal(1, "no +vectors= given");
@@ -303,14 +304,15 @@ module tb_pc_stage;
     fd = $fopen({folder, "/streams.txt"}, "r");
     if (fd == 0) $fatal(1, "cannot open %s/streams.txt", folder);
     count = 0;
-    while ($fscanf(fd, "%s %d %d %d %d %d\n", base, cycles, first_threshold, frames, stop_at, written) == 6) begin
+    while ($fgets(line, fd) != 0) begin
+      if ($sscanf(line, "%s %d %d %d %d %d", base, cycles, first_threshold, frames, stop_at, written) != 6)
+        $fatal(1, "%s/streams.txt: bad line %s", folder, line);
       if (cycles > MAX_CYCLES || frames > MAX_FRAMES) $fatal(1, "%s: stream too long", base);
       $display("  stream %s: %0d cycles, threshold %0d%s", base, cycles, first_threshold,
                written != 0 ? "" : ", first bank not written after the reset");
       run_stream(base, cycles, 17'(first_threshold), frames, stop_at, written != 0);
       count++;
     end
-    check($feof(fd) != 0, "streams.txt: a line that does not parse");
     $fclose(fd);
     check(count > 0, "no streams");
     $display("%0d passed, %0d failed", passed, failed);
