@@ -368,19 +368,50 @@ module pc_stage
       $error("pc_stage: bank swap in the cycle of a builder write");
 `endif
 
+  // Split the tap index as j = 16 a + b. Since 16 mod 3 = 1, j / 3 = 16 a / 3 + (a mod 3 + b) / 3
+  // and j mod 3 = (a mod 3 + b) mod 3, so the lane comes from two small tables and the row from
+  // the same tables and one adder. Keep the lane decode free of carry chains, because synthesis
+  // folds it into the clear of wr_lane.
+  localparam int HIGH_W = PULSE_ADDR_W - 5;
+
+  function automatic logic [ROW_W*2**HIGH_W-1:0] high_rows();
+    logic [ROW_W*2**HIGH_W-1:0] rows;
+    for (int a = 0; a < 2**HIGH_W; a++) rows[ROW_W*a +: ROW_W] = ROW_W'(16 * a / 3 + 1);
+    return rows;
+  endfunction
+
+  function automatic logic [2*2**HIGH_W-1:0] high_residues();
+    logic [2*2**HIGH_W-1:0] residues;
+    for (int a = 0; a < 2**HIGH_W; a++) residues[2*a +: 2] = 2'(a % 3);
+    return residues;
+  endfunction
+
+  function automatic logic [3*64-1:0] low_rows();
+    logic [3*64-1:0] rows;
+    for (int r = 0; r < 4; r++)
+      for (int b = 0; b < 16; b++) rows[3*(16*r+b) +: 3] = 3'((r + b) / 3);
+    return rows;
+  endfunction
+
+  function automatic logic [3*64-1:0] low_lanes();
+    logic [3*64-1:0] lanes;
+    for (int r = 0; r < 4; r++)
+      for (int b = 0; b < 16; b++) lanes[3*(16*r+b) +: 3] = r < 3 ? 3'b1 << ((r + b) % 3) : 3'b0;
+    return lanes;
+  endfunction
+
+  localparam logic [ROW_W*2**HIGH_W-1:0] HIGH_ROW     = high_rows();
+  localparam logic [2*2**HIGH_W-1:0]     HIGH_RESIDUE = high_residues();
+  localparam logic [3*64-1:0]            LOW_ROW      = low_rows();
+  localparam logic [3*64-1:0]            LOW_LANE     = low_lanes();
+
   always_ff @(posedge clk) begin
-    logic [PULSE_ADDR_W-2:0] j;
-    logic [PULSE_ADDR_W+7:0] scaled;
-    logic [PULSE_ADDR_W-2:0] third;
-    logic [1:0]              residue;
-    j       = wr_addr_in[PULSE_ADDR_W-1:1];
-    // Divide by 3 as j * 171 >> 9, exact for j < 512
-    scaled  = (PULSE_ADDR_W+8)'(j) + ((PULSE_ADDR_W+8)'(j) << 1) + ((PULSE_ADDR_W+8)'(j) << 3)
-            + ((PULSE_ADDR_W+8)'(j) << 5) + ((PULSE_ADDR_W+8)'(j) << 7);
-    third   = (PULSE_ADDR_W-1)'(scaled >> 9);
-    residue = 2'(j - third - (third << 1));
-    wr_lane <= (rst || !wr_en_in) ? 3'b0 : 3'b1 << residue;
-    wr_word <= {~bank_now, wr_addr_in[0], ROW_W'(third) + ROW_W'(1)};
+    logic [HIGH_W-1:0] high;
+    logic [5:0]        low;
+    high = wr_addr_in[PULSE_ADDR_W-1:5];
+    low  = {HIGH_RESIDUE[2*high +: 2], wr_addr_in[4:1]};
+    wr_lane <= (rst || !wr_en_in) ? 3'b0 : LOW_LANE[3*low +: 3];
+    wr_word <= {~bank_now, wr_addr_in[0], HIGH_ROW[ROW_W*high +: ROW_W] + ROW_W'(LOW_ROW[3*low +: 3])};
     wr_word_data <= wr_addr_in[0] ? {wr_data_in[17:0], wr_data_in[35:18]} : wr_data_in;
   end
 
