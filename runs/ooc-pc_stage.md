@@ -151,7 +151,7 @@ commit 73c1878, seeds 1 and 2 one after the other, and seed 1 of commit 548084d 
 
 | Commit | Seed 1 | Seed 2 | Target |
 |---|---|---|---|
-| 73c1878 | 101.25 MHz | 114.90 MHz | 110 |
+| 73c1878 | 101.25 MHz | 122.28 MHz | 110 |
 | 548084d | 121.36 MHz | | 110 |
 
 Seed 1 misses 110 MHz by 0.79 ns. Its path runs from the builder's tap address through the
@@ -159,3 +159,51 @@ divide by three, a carry chain and the lane decode into the clear of `wr_lane`, 
 6.46 ns of routing, and ends in the flip-flops' clear (LSR). The gate comes after `wr_lane` and
 is not on the path. The run of commit 548084d was not read path by path. The script stops after a failing stage,
 so the pulse builder was run for seed 2 only (it did not change). Seeds 3 and 4 were not run.
+
+## Commit a66cd42
+
+The stage decodes the builder's tap address with table look-ups instead of a multiply by 171,
+and a span in a bank not written since the reset plays with a coefficient of 0.
+`flow/ooc/pc_stage.sh` was run on two clones of commit a66cd42, seeds 1 and 2 side by side.
+Seeds 3 and 4 were placed and routed with the same nextpnr command on a synthesis of the same
+commit. Commit 548084d (release 2.3) and commit b406fd0, whose `rtl/pc` is that of release 2.4,
+were run the same way on all four seeds.
+
+| Commit | Seed 1 | Seed 2 | Seed 3 | Seed 4 | TRELLIS_COMB | FF |
+|---|---|---|---|---|---|---|
+| 548084d | 121.36 MHz | 120.02 MHz | 123.49 MHz | 117.44 MHz | 8,550 | 8,094 |
+| b406fd0 | 101.25 MHz | 122.28 MHz | 123.72 MHz | 110.04 MHz | 8,565 | 8,094 |
+| a66cd42 | 131.77 MHz | 134.97 MHz | 129.23 MHz | 122.49 MHz | 8,601 | 8,108 |
+
+The target is 110 MHz. Every seed of commit a66cd42 meets it by 11% or more and lies above
+the same seed of release 2.3. The counts are nextpnr's packed cells of seed 1.
+
+In both releases the worst path of most seeds runs from the registered tap address
+`wr_addr_in` through the divide by three (three carry chains), the residue subtraction and the
+lane decode, which synthesis folds into a synchronous clear. In release 2.3 that clear belongs
+to the tap RAMs' write enable flip-flops (8.24 ns on seed 1). The reset gate of release 2.4 put
+a LUT between `wr_lane` and the RAMs, so the clear moved to `wr_lane`, and on seed 1 the path
+took 9.88 ns, 6.46 ns of it routing:
+
+```
+b406fd0, seed 1   wr_addr_in -> carry chains -> lane decode -> wr_lane LSR, 9.88 ns
+```
+
+Because 16 mod 3 = 1, the stage now splits the tap index as j = 16 a + b and takes the lane
+and the quotient from small tables of a and of (a mod 3, b). The lane decode has no carry
+chain left, and the row takes one 7-bit adder. The RAM layout and the write cycle are those of
+before. The worst paths now lie in other parts of the stage:
+
+```
+seed 1  tap RAM DOA1 -> u_multiply_b B1, 7.59 ns
+seed 2  halfband level 6 -> qodd LSR, 7.41 ns
+seed 3  z_late -> z_result LSR (output subtraction and saturation), 7.74 ns
+seed 4  tap RAM DOB16 -> u_multiply_a B16, 8.16 ns
+```
+
+The `rtl/pc` of commit b406fd0 and the packages it reads are those of commit 73c1878, and its
+seed 1 repeats the 101.25 MHz of release 2.4. The seed 2 entry of that section is taken from
+this run, because the pulse builder's 114.90 MHz had been entered there for the stage.
+
+The pulse builder did not change and gives 114.52 and 114.90 MHz on seeds 1 and 2. Hold time
+is not reported by these runs, and the image was not placed and routed with this change.
