@@ -169,14 +169,18 @@ unbound = [n for n in ip_cells if n not in ip_bound]
 if unbound:
     raise RuntimeError("floorplan: %d multipliers or block RAMs without a group, e.g. %s" % (len(unbound), unbound[0]))
 
-# The two frame-start samplers take one column of neighbouring tiles, so that the toggle's
-# route from the link box shares its path up to them and their arrivals stay within the spread
-# limit (Fixed latency, Spread). A sampler pair cannot share a tile, because nextpnr keeps one
-# clock polarity per tile, and a box of 2 by 2 tiles left the route and the legaliser free
-# (run U46). Binding them leaves the legaliser nothing to search.
+# The frame-start toggle and its two samplers take one row, the samplers neighbouring tiles,
+# so that the toggle's route runs along the row and reaches both samplers from its last wire.
+# Their arrivals then stay within the spread limit (Fixed latency, Spread). The samplers cannot
+# share a tile, because nextpnr keeps one clock polarity per tile. A box of 2 by 2 tiles left
+# the route and the legaliser free (run U46), and neighbouring tiles of one column took an
+# extra vertical hop to the second sampler. Binding the cells leaves the legaliser nothing to
+# search. The toggle's flip-flop takes its next-state LUT with it.
 SAMPLER_SITES = [
-    ("u_timebase.fs_pos_meta_TRELLIS_FF_Q", "X110/Y48/SLICEA.FF0"),
-    ("u_timebase.fs_neg_meta_TRELLIS_FF_Q", "X110/Y49/SLICEA.FF0"),
+    ("u_link_rx.toggle_TRELLIS_FF_Q", "X30/Y49/SLICEA.FF0"),
+    ("u_link_rx.toggle_TRELLIS_FF_Q_DI_LUT4_Z", "X30/Y49/SLICEA.K0"),
+    ("u_timebase.fs_pos_meta_TRELLIS_FF_Q", "X110/Y49/SLICEA.FF0"),
+    ("u_timebase.fs_neg_meta_TRELLIS_FF_Q", "X111/Y49/SLICEA.FF0"),
 ]
 
 sampler_bound = set()
@@ -187,10 +191,10 @@ if UNIT is None:
             if cell_name == name:
                 sampler = cell
         if sampler is None:
-            raise RuntimeError("floorplan: frame-start sampler %s not found" % name)
+            raise RuntimeError("floorplan: frame-start cell %s not found" % name)
         ctx.bindBel(site, sampler, STRENGTH_USER)
         if not ctx.isBelLocationValid(site, False):
-            raise RuntimeError("floorplan: frame-start sampler %s not legal at %s" % (name, site))
+            raise RuntimeError("floorplan: frame-start cell %s not legal at %s" % (name, site))
         sampler_bound.add(name)
         print("floorplan: %-55s bound at %s" % (name, site))
 

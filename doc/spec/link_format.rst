@@ -15,15 +15,18 @@ A lane frame is 320 bits long (651.04 ns) and is sent most significant bit first
    * - Bits
      - Field
    * - 0 to 3
-     - Frame alignment word, ``1101`` (0xD) and ``0010`` (0x2) in alternate frames
+     - Frame alignment word, ``1101`` (0xD) or ``0010`` (0x2) by the alignment pattern
    * - 4 to 315
      - 13 samples of 24 bits. Each sample is 12-bit I then 12-bit Q, two's complement, MSB first
    * - 316 to 319
      - CRC-4 over bits 4 to 315
 
-The alignment word alternates between ``1101`` and its complement ``0010`` from frame to frame.
-A static payload repeats its bits in every frame, so it can never show the two words in turn at
-one position, and no static lane can come into frame on a payload word.
+The alignment words of eight frames in a row follow the alignment pattern ``1101``, ``1101``,
+``1101``, ``0010``, ``0010``, ``0010``, ``1101``, ``0010``, which then repeats. Each run of three
+words occurs once in the pattern, so any three words in a row fix the place in it. No static
+payload, and no single tone whose samples repeat after a whole number of frames, can follow the
+pattern at a payload position, so neither can bring a lane into frame on a payload word (Link
+receiver, Lane alignment).
 
 The CRC uses the polynomial x^4 + x + 1. The register starts at zero, takes the payload bits in
 wire order without reflection, and is sent as it is, MSB first, with no final inversion. The CRC
@@ -37,16 +40,15 @@ belongs to slot ``g mod 52`` and period ``g // 52`` (0 to 4) of the frame. All l
 frames at the same instant at the transmitter. A slot that is not in use is sent as zero.
 
 To write a transmitter, fill the 260 samples of frame ``F`` from slot periods ``5F`` to ``5F + 4``,
-serialise each lane as above with ``1101`` as the alignment word when ``F`` is even and ``0010``
-when it is odd, and send bit ``b`` of lane
+serialise each lane as above with word ``F mod 8`` of the alignment pattern, and send bit ``b`` of lane
 ``L`` of frame ``F`` at tick ``320 F + b`` on the lane's pair, with the forwarded clock toggling
 at every tick.
 
 Receiver rules
 --------------
 
-A lane is in frame after four correct alignment words at 320-bit spacing, each the complement
-of the one before, with the CRC checks
+A lane is in frame after four alignment words at 320-bit spacing that follow the alignment
+pattern, with the CRC checks
 that Link receiver (Lane alignment) adds before the link is up. A lane frame is held
 until its CRC and the next frame's alignment word have been checked. A frame that fails either
 check is released as zeros and counted. The following events are loss of framing:
