@@ -169,18 +169,19 @@ unbound = [n for n in ip_cells if n not in ip_bound]
 if unbound:
     raise RuntimeError("floorplan: %d multipliers or block RAMs without a group, e.g. %s" % (len(unbound), unbound[0]))
 
-# The frame-start toggle and its two samplers take one row, the samplers neighbouring tiles,
-# so that the toggle's route runs along the row and reaches both samplers from its last wire.
-# Their arrivals then stay within the spread limit (Fixed latency, Spread). The samplers cannot
-# share a tile, because nextpnr keeps one clock polarity per tile. A box of 2 by 2 tiles left
-# the route and the legaliser free (run U46), and neighbouring tiles of one column took an
-# extra vertical hop to the second sampler. Binding the cells leaves the legaliser nothing to
-# search. The toggle's flip-flop takes its next-state LUT with it.
+# The frame-start toggle and its two samplers take one row, so that the toggle's route reaches
+# both samplers from one wire and their arrivals stay within the spread limit (Fixed latency,
+# Spread). From column 30 the route's six-tile wires end at column 108, whose two-tile wire
+# feeds columns 109 and 110 alike. The samplers cannot share a tile, because nextpnr keeps one
+# clock polarity per tile. A box of 2 by 2 tiles left the route and the legaliser free (run
+# U46), and samplers one column or three tiles apart took an extra hop to one of them. Binding
+# the cells leaves the legaliser nothing to search. The toggle's flip-flop takes its next-state
+# LUT with it.
 SAMPLER_SITES = [
     ("u_link_rx.toggle_TRELLIS_FF_Q", "X30/Y49/SLICEA.FF0"),
     ("u_link_rx.toggle_TRELLIS_FF_Q_DI_LUT4_Z", "X30/Y49/SLICEA.K0"),
-    ("u_timebase.fs_pos_meta_TRELLIS_FF_Q", "X110/Y49/SLICEA.FF0"),
-    ("u_timebase.fs_neg_meta_TRELLIS_FF_Q", "X111/Y49/SLICEA.FF0"),
+    ("u_timebase.fs_pos_meta_TRELLIS_FF_Q", "X109/Y49/SLICEA.FF0"),
+    ("u_timebase.fs_neg_meta_TRELLIS_FF_Q", "X110/Y49/SLICEA.FF0"),
 ]
 
 sampler_bound = set()
