@@ -2,7 +2,6 @@
 """Bit identity of the DAC output with release 2.1"""
 
 import argparse
-import hashlib
 import json
 import os
 import re
@@ -384,31 +383,151 @@ def compare_dumps(first_path, second_path, limit=1):
     return equal, differences, first_count, second_count
 
 
-def stimuli_digest(outdir):
-    """Digest of what a run plays, with its own folder and the BUILD value taken out."""
-    digest = hashlib.sha256()
-    for name in ("link_tb.hex", "spi.txt", "plan.txt"):
-        path = os.path.join(outdir, name)
+# stimuli
+
+# Release 2.1 sends 1101 in every frame, and this tree's alignment pattern sends 0010 in some
+RELEASE_WORD = "1101"
+PATTERN_WORD = "0010"
+LINK_LINE = re.compile(r"[01][0-9a-f]{%d}" % run_top.LANES)
+
+
+def normalized(outdir, name):
+    """A stimulus file of a run as text, with its own folder and the BUILD value taken out."""
+    path = os.path.join(outdir, name)
+    if not os.path.exists(path):
+        return None
+    text = open(path).read().replace(outdir, "<out>")
+    if name == "plan.txt":
+        # Drop the model's declared tick of each loss, which the testbench only prints, so
+        # that a receiver rule changed since the release still compares the same stimuli.
+        lines = [" ".join(line.split()[:4]) if line.startswith("loss ") else line
+                 for line in text.splitlines() if not line.startswith("build ")]
+        text = "\n".join(lines)
+    return text
+
+
+def frame_starts(meta):
+    """First tick of every transmitted frame of each lane, from a run's meta.json."""
+    skews = [int(skew) for skew in meta["skews"]]
+    starts = [set() for _ in skews]
+    for segment in meta["segments"]:
+        start = int(segment["first_bit_tick"]) - skews[meta.get("reference_lane", 0)]
+        length = run_top.FRAME_TICKS * int(segment["frames"])
+        for lane, skew in enumerate(skews):
+            starts[lane].update(range(start + skew, start + skew + length, run_top.FRAME_TICKS))
+    return starts
+
+
+def lane_bits(line, lane):
+    """The four ticks of a lane in one link_tb.hex line, "." where the clock is stopped."""
+    if line[0] == "1":
+        return "...."
+    return format(int(line[run_top.LANES - lane], 16), "04b")
+
+
+def link_word(lines, lane, tick):
+    """The four bits of a lane from a tick on, "." for a tick with no bit sent."""
+    bits = ""
+    for at in range(tick, tick + 4):
+        cycle = at // 4
+        bits += lane_bits(lines[cycle], lane)[at % 4] if 0 <= cycle < len(lines) else "."
+    return bits
+
+
+def link_difference(first, second, starts, sides):
+    """Compare two link_tb.hex files given as lists of lines. They may differ only in alignment
+    words at the lane's frame starts that the first side sends as 1101 and the second as 0010.
+    Returns the first other difference or None, and the number of words that differ."""
+    for side, lines in zip(sides, (first, second)):
+        for cycle, line in enumerate(lines):
+            if not LINK_LINE.fullmatch(line):
+                return f"{side}: link_tb.hex line {cycle + 1}: cannot parse {line!r}", 0
+    if len(first) != len(second):
+        return (f"the link vectors hold {len(first)} cycles on {sides[0]} and {len(second)} on "
+                f"{sides[1]}"), 0
+    for cycle, (line_a, line_b) in enumerate(zip(first, second)):
+        if line_a[0] != line_b[0]:
+            stopped = sides[0] if line_a[0] == "1" else sides[1]
+            return f"cycle {cycle} (tick {4 * cycle}): the link clock stops on {stopped} only", 0
+
+    words = set()
+    for cycle, (line_a, line_b) in enumerate(zip(first, second)):
+        if line_a == line_b:
+            continue
+        for lane in range(run_top.LANES):
+            bits_a, bits_b = lane_bits(line_a, lane), lane_bits(line_b, lane)
+            for offset in range(4):
+                if bits_a[offset] == bits_b[offset]:
+                    continue
+                tick = 4 * cycle + offset
+                start = next((tick - i for i in range(4) if tick - i in starts[lane]), None)
+                if start is None:
+                    return (f"lane {lane}, tick {tick}: a bit outside the alignment words "
+                            f"differs ({sides[0]} {bits_a[offset]}, {sides[1]} "
+                            f"{bits_b[offset]})"), len(words)
+                if (lane, start) in words:
+                    continue
+
+                # every tick sent must hold 1101 on the first side and 0010 on the second
+                word_a, word_b = link_word(first, lane, start), link_word(second, lane, start)
+                sent = [i for i in range(4) if word_a[i] != "."]
+                if any(word_a[i] != RELEASE_WORD[i] or word_b[i] != PATTERN_WORD[i] for i in sent):
+                    return (f"lane {lane}, tick {start}: alignment word {word_a} on {sides[0]} "
+                            f"and {word_b} on {sides[1]}, where only {RELEASE_WORD} against "
+                            f"{PATTERN_WORD} may differ"), len(words)
+                words.add((lane, start))
+    return None, len(words)
+
+
+def stimuli_difference(first, second, sides):
+    """The first difference between what two runs played, from their output folders, or None,
+    and the number of alignment words that differ as link_difference allows."""
+    for name in ("spi.txt", "plan.txt"):
+        texts = [normalized(outdir, name) for outdir in (first, second)]
+        for side, text in zip(sides, texts):
+            if text is None:
+                return f"{side} wrote no {name}", 0
+        if texts[0] != texts[1]:
+            lines = [text.splitlines() for text in texts]
+            number = next((i for i, (a, b) in enumerate(zip(*lines)) if a != b),
+                          min(len(lines[0]), len(lines[1])))
+            return f"{name} differs from line {number + 1} on", 0
+
+    starts = []
+    for side, outdir in zip(sides, (first, second)):
+        path = os.path.join(outdir, "meta.json")
         if not os.path.exists(path):
-            return None
-        text = open(path).read().replace(outdir, "<out>")
-        if name == "plan.txt":
-            # Drop the model's declared tick of each loss, which the testbench only prints, so
-            # that a receiver rule changed since the release still compares the same stimuli.
-            lines = [" ".join(line.split()[:4]) if line.startswith("loss ") else line
-                     for line in text.splitlines() if not line.startswith("build ")]
-            text = "\n".join(lines)
-        digest.update(text.encode())
-    return digest.hexdigest()
+            return f"{side} wrote no meta.json", 0
+        starts.append(frame_starts(json.load(open(path))))
+    if len(starts[0]) != len(starts[1]):
+        return (f"meta.json lists {len(starts[0])} lanes on {sides[0]} and {len(starts[1])} on "
+                f"{sides[1]}"), 0
+    for lane, (starts_a, starts_b) in enumerate(zip(*starts)):
+        if starts_a != starts_b:
+            tick = min(starts_a ^ starts_b)
+            return (f"lane {lane}: a frame starts at tick {tick} on "
+                    f"{sides[0] if tick in starts_a else sides[1]} only"), 0
+
+    lines = []
+    for side, outdir in zip(sides, (first, second)):
+        path = os.path.join(outdir, "link_tb.hex")
+        if not os.path.exists(path):
+            return f"{side} wrote no link_tb.hex", 0
+        lines.append(open(path).read().lower().split())
+    return link_difference(lines[0], lines[1], starts[0], sides)
 
 
 def judge(name, runs, limit=1):
     """Compare the dumps of a case's two runs; returns a record for the table."""
     (side_a, a), (side_b, b) = runs
     record = {"case": name, "runs": runs, "equal": 0, "differences": [], "status": "incomplete"}
-    if stimuli_digest(a["outdir"]) is None or stimuli_digest(a["outdir"]) != stimuli_digest(b["outdir"]):
-        record["reason"] = "the two runs did not play the same stimuli"
+    difference, words = stimuli_difference(a["outdir"], b["outdir"], (side_a, side_b))
+    if difference:
+        record["reason"] = f"the two runs did not play the same stimuli: {difference}"
         return record
+    if words:
+        say(f"[stimuli] {name}: the same stimuli but for {words} alignment words, "
+            f"{RELEASE_WORD} on {side_a} and {PATTERN_WORD} on {side_b}")
     try:
         equal, differences, count_a, count_b = compare_dumps(a["dump"], b["dump"], limit)
     except DumpError as error:

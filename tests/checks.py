@@ -89,6 +89,8 @@ CHECKS = [
     {"name": "top-selftest", "command": "python3 tb/top/selftest.py", "timeout": 900},
     {"name": "identity-planted", "command": "python3 scripts/identity.py --planted",
      "timeout": 900},
+    {"name": "identity-stimuli",
+     "command": "python3 -m pytest -q -p no:cacheprovider tests/identity", "timeout": 120},
     {"name": "netlist-primitives", "command": "python3 tb/netlist/primitives.py --plants",
      "timeout": 600},
     {"name": "synth-pack", "command": "python3 flow/build.py pack && python3 scripts/check_constraints.py --log build/pack/nextpnr.log",

@@ -1916,8 +1916,19 @@ before the forwarded clock starts they count from time 0.
        values), or the sample counts differ
    * - incomplete
      - A dump is missing, empty, unreadable or lacks its closing line, or the two runs did not
-       play the same link vectors, register script and plan (the model's declared tick of a
-       loss, which the testbench only prints, is left out of the plan's compare)
+       play the same stimuli (see below)
+
+Two runs play the same stimuli when their register scripts (``spi.txt``) and plans
+(``plan.txt``) are equal and their link vectors (``link_tb.hex``) differ only in alignment
+words. The model's declared tick of a loss, which the testbench only prints, is left out of the
+plan's compare. Release 2.1 sends ``1101`` in every frame, and this tree follows the alignment
+pattern (Link and frame format, Lane frame), so a word may read ``1101`` on the release side and
+``0010`` on this tree's side. It must start at one of the lane's frame starts, which are taken
+from the segments and skews of each run's ``meta.json`` and must agree between the two runs.
+Ticks with the link clock stopped are left out of a word. Any other difference, such as a
+payload or CRC bit, another word, a skew or a clock stop on one side only, makes the case
+incomplete, and the reason names the lane and tick. The tests in ``tests/identity`` (CI check
+``identity-stimuli``) plant each kind of difference in a generated pair of link vectors.
 
 Each run's own verdict is reported as well. The target passes only when every case it runs is
 identical or a known difference and every other run passes its own checks, or fails only the
