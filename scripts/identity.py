@@ -282,8 +282,9 @@ def own_testbench(name, tree):
     return tree
 
 
-def run_case(name, side, rtl, build_slots, timeout, root=ROOT):
-    """One run of run_top.py of the tree at root with a DAC dump; returns its outcome."""
+def run_case(name, side, rtl, build_slots, timeout, root=ROOT, release_words=False):
+    """One run of run_top.py of the tree at root with a DAC dump; returns its outcome.
+    release_words sends 1101 in every frame of this tree's link vectors."""
     outdir = os.path.join(root, "build", "tbtop", f"{name}-{side}")
     dump = os.path.join(outdir, "dac.txt")
     if os.path.exists(dump):
@@ -292,6 +293,9 @@ def run_case(name, side, rtl, build_slots, timeout, root=ROOT):
     command = [sys.executable, os.path.join(root, "tb", "top", "run_top.py"), name, "--rtl", rtl,
                "--build", str(build_slots), "--tag", side, "--dump-dac", "--timeout", str(timeout)]
     bench = "its own testbench and model" if root != ROOT else "this tree's testbench and model"
+    if release_words:
+        command.append("--release-words")
+        bench += ", 1101 in every frame"
     say(f"[start] {name} {side}: rtl {os.path.relpath(rtl, ROOT)}, BUILD {build_slots}, {bench}")
     started = time.time()
     with open(log_path, "w") as handle:
@@ -551,12 +555,18 @@ def judge(name, runs, limit=1):
 
 def run_pairs(names, sides, jobs, timeout, limit=1, tree=None):
     """Run both sides of every case side by side and judge each case as its pair ends. The
-    release side runs on the release tree's own testbench wherever that holds the case."""
+    release side runs on the release tree's own testbench wherever that holds the case, and
+    otherwise on this tree's with the alignment word of release 2.1 in every frame."""
     records = {}
     with ThreadPoolExecutor(max_workers=jobs) as pool:
-        pairs = {name: [(side, pool.submit(run_case, name, side, rtl, slots, timeout,
-                                           own_testbench(name, tree) if index == 0 else ROOT))
-                        for index, (side, rtl, slots) in enumerate(sides)] for name in names}
+        pairs = {}
+        for name in names:
+            root = own_testbench(name, tree)
+            release_words = tree is not None and root == ROOT
+            pairs[name] = [(side, pool.submit(run_case, name, side, rtl, slots, timeout,
+                                              root if index == 0 else ROOT,
+                                              release_words and index == 0))
+                           for index, (side, rtl, slots) in enumerate(sides)]
         owner = {future: name for name, pair in pairs.items() for _, future in pair}
         for future in as_completed(owner):
             name = owner[future]

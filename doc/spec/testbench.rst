@@ -64,7 +64,10 @@ again. Runs started together wait for one build. A build takes about 40 s on fou
      - Value that BUILD must read (52, the slot count of this release)
    * - ``--dump-dac``
      - Writes every DAC sample with its tick to ``dac.txt`` in the output folder (see Bit
-       identity with release 2.0)
+       identity with release 2.1)
+   * - ``--release-words``
+     - Sends ``1101`` in every frame of ``link_tb.hex``, as release 2.1 expects, and keeps the
+       payload, faults and references of this tree's link format
    * - ``--tag NAME``
      - Adds ``-NAME`` to the output folder, so that two runs of one case can go side by side
 
@@ -1886,7 +1889,8 @@ twice with ``--dump-dac`` and ``--build 52``, once with ``--tag 2594f8d`` and on
 head``. Where the release tree holds the case folder unchanged, its run uses the release
 tree's own ``run_top.py``, testbench and model, so that each tree is judged against its own
 model. A case that the release tree does not hold, or holds in another form, runs on this
-tree's testbench and vectors with the release RTL, and the table marks it.
+tree's testbench and vectors with the release RTL and ``--release-words``, because the release
+RTL frames on ``1101`` in every frame only. The table marks these cases.
 
 A case in which release 2.1 is wrong must differ, or stop early on the release side, with the
 release run failing its own checks and this tree's run passing. ``KNOWN_DIFFERENCES`` in the
@@ -1928,7 +1932,9 @@ from the segments and skews of each run's ``meta.json`` and must agree between t
 Ticks with the link clock stopped are left out of a word. Any other difference, such as a
 payload or CRC bit, another word, a skew or a clock stop on one side only, makes the case
 incomplete, and the reason names the lane and tick. The tests in ``tests/identity`` (CI check
-``identity-stimuli``) plant each kind of difference in a generated pair of link vectors.
+``identity-stimuli``) plant each kind of difference in a generated pair of link vectors, and
+check that ``--release-words`` changes nothing but alignment words in ``lane_loss`` and
+``clock_loss``.
 
 Each run's own verdict is reported as well. The target passes only when every case it runs is
 identical or a known difference and every other run passes its own checks, or fails only the

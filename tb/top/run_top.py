@@ -219,13 +219,39 @@ def generate(case_folder, outdir):
     return meta, config
 
 
-def convert_link(outdir, meta):
-    """link.hex to one 84-bit word per cycle, bit 80 marking a stopped clock."""
-    source = os.path.join(outdir, "link.hex")
+def release_word_link(case_folder):
+    """link.hex lines of the case's wire with 1101 in every frame, the word of release 2.1.
+    Payload, faults, skews and clock stops are those of this tree's vectors."""
+    import numpy as np
+    from model import dsp, link, stimulus
+
+    case = stimulus.load_case(case_folder)
+    tables = dsp.default_tables()
+    plan = stimulus.slot_plan(case, tables)
+
+    # The transmitter takes each frame's word from align_words, so it is replaced for this one
+    # build of the wire. A model without it sends 1101 in every frame already.
+    pattern = getattr(link, "align_words", None)
+    if pattern is not None:
+        link.align_words = lambda first_frame, frames: np.tile(link.ALIGN_WORD, (frames, 1))
+    try:
+        _, wire = stimulus.build_segments(case, plan, tables)
+    finally:
+        if pattern is not None:
+            link.align_words = pattern
+    return wire.hex_lines()
+
+
+def convert_link(outdir, meta, lines=None):
+    """link.hex, or the given lines in its format, to one 84-bit word per cycle, bit 80 marking
+    a stopped clock."""
     target = os.path.join(outdir, "link_tb.hex")
+    if lines is None:
+        with open(os.path.join(outdir, "link.hex")) as handle:
+            lines = handle.readlines()
     count = 0
-    with open(source) as inp, open(target, "w") as out:
-        for line in inp:
+    with open(target, "w") as out:
+        for line in lines:
             line = line.strip()
             if not line:
                 continue
@@ -708,6 +734,9 @@ def main():
                         help=f"value that BUILD must read ({BUILD_SLOTS} in this release)")
     parser.add_argument("--dump-dac", action="store_true",
                         help="write every DAC sample with its tick to dac.txt in the output folder")
+    parser.add_argument("--release-words", action="store_true",
+                        help="send 1101 in every frame of link_tb.hex, as release 2.1 does, with "
+                             "the references of this tree's link format")
     parser.add_argument("--tag", help="suffix of the output folder, so two runs of a case can go "
                                       "side by side")
     args = parser.parse_args()
@@ -752,7 +781,11 @@ def main():
             os.remove(stale)
     log(f"{name}: vectors into {os.path.relpath(outdir, ROOT)}")
     meta, config = generate(case_folder, outdir)
-    link_path, link_cycles = convert_link(outdir, meta)
+    link_lines = None
+    if args.release_words:
+        log("  link_tb.hex: 1101 in every frame, as release 2.1 sends it")
+        link_lines = release_word_link(case_folder)
+    link_path, link_cycles = convert_link(outdir, meta, link_lines)
     plan, writes = write_plan(outdir, meta, config, settings, case_folder, link_path, link_cycles,
                               args.build)
     extra = list(args.plusarg)

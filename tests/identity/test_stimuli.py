@@ -171,3 +171,21 @@ def test_register_script_difference_fails(pair, tmp_path):
     second = write_run(tmp_path / "head", pair[1], "w 0001 00000001\nc\n")
     assert identity.stimuli_difference(first, second, SIDES) == \
         ("spi.txt differs from line 1 on", 0)
+
+
+@pytest.mark.parametrize("case", ["lane_loss", "clock_loss"])
+def test_release_words_keep_the_wire(case, tmp_path):
+    # a stuck lane, and a clock stop with a second segment, must come out of both builds alike
+    import run_top
+
+    folder = f"{run_top.ROOT}/tests/cases/{case}"
+    ours, release = tmp_path / "head", tmp_path / "release"
+    release.mkdir()
+    meta, _ = run_top.generate(folder, str(ours))
+    run_top.convert_link(str(ours), meta)
+    run_top.convert_link(str(release), meta, run_top.release_word_link(folder))
+    lines = [open(path / "link_tb.hex").read().split() for path in (release, ours)]
+    reason, words = identity.link_difference(*lines, identity.frame_starts(meta), SIDES)
+    assert reason is None
+    if hasattr(link, "align_words"):
+        assert words > 0
