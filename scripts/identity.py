@@ -491,11 +491,18 @@ def stimuli_difference(first, second, sides):
         for side, text in zip(sides, texts):
             if text is None:
                 return f"{side} wrote no {name}", 0
+
+        # This tree's testbench may write realignment references for more frames after a reset,
+        # because its hunt can take longer. They are references, not stimuli, so the second
+        # side may hold realign lines that the first lacks, and never the other way round.
+        if name == "plan.txt":
+            kept = set(texts[0].splitlines())
+            texts[1] = "\n".join(line for line in texts[1].splitlines()
+                                 if not line.startswith("realign ") or line in kept)
         if texts[0] != texts[1]:
-            lines = [text.splitlines() for text in texts]
-            number = next((i for i, (a, b) in enumerate(zip(*lines)) if a != b),
-                          min(len(lines[0]), len(lines[1])))
-            return f"{name} differs from line {number + 1} on", 0
+            lines = [text.splitlines() + ["(end)"] for text in texts]
+            line_a, line_b = next((a, b) for a, b in zip(*lines) if a != b)
+            return f"{name} differs: {line_a!r} on {sides[0]}, {line_b!r} on {sides[1]}", 0
 
     starts = []
     for side, outdir in zip(sides, (first, second)):

@@ -1925,7 +1925,9 @@ before the forwarded clock starts they count from time 0.
 Two runs play the same stimuli when their register scripts (``spi.txt``) and plans
 (``plan.txt``) are equal and their link vectors (``link_tb.hex``) differ only in alignment
 words. The model's declared tick of a loss, which the testbench only prints, is left out of the
-plan's compare. Release 2.1 sends ``1101`` in every frame, and this tree follows the alignment
+plan's compare. This tree's plan may hold realignment references (``realign`` lines) for more
+frames after a reset than the release's, because its hunt can take longer, and the extra lines
+are left out too. A ``realign`` line of the release side that this side lacks is a difference. Release 2.1 sends ``1101`` in every frame, and this tree follows the alignment
 pattern (Link and frame format, Lane frame), so a word may read ``1101`` on the release side and
 ``0010`` on this tree's side. It must start at one of the lane's frame starts, which are taken
 from the segments and skews of each run's ``meta.json`` and must agree between the two runs.

@@ -151,11 +151,13 @@ def test_unparsed_line_fails(pair):
     assert reason.startswith("head: link_tb.hex line 6: cannot parse")
 
 
-def write_run(folder, source, spi):
+def write_run(folder, source, spi, realign=(20,)):
     folder.mkdir()
     (folder / "link_tb.hex").write_text("\n".join(tb_lines(source)) + "\n")
     (folder / "spi.txt").write_text(spi)
-    (folder / "plan.txt").write_text(f"link {folder}/link_tb.hex 1 4\nbuild 52\nend\n")
+    references = "".join(f"realign 0 {frame} {320 * frame} 320 {folder}/realign_s0_f{frame}.hex\n"
+                         for frame in realign)
+    (folder / "plan.txt").write_text(f"link {folder}/link_tb.hex 1 4\nbuild 52\n{references}end\n")
     (folder / "meta.json").write_text(json.dumps(meta()))
     return str(folder)
 
@@ -170,7 +172,7 @@ def test_register_script_difference_fails(pair, tmp_path):
     first = write_run(tmp_path / "release", pair[0], "w 0001 00000000\nc\n")
     second = write_run(tmp_path / "head", pair[1], "w 0001 00000001\nc\n")
     assert identity.stimuli_difference(first, second, SIDES) == \
-        ("spi.txt differs from line 1 on", 0)
+        ("spi.txt differs: 'w 0001 00000000' on release, 'w 0001 00000001' on head", 0)
 
 
 @pytest.mark.parametrize("case", ["lane_loss", "clock_loss"])
@@ -189,3 +191,16 @@ def test_release_words_keep_the_wire(case, tmp_path):
     assert reason is None
     if hasattr(link, "align_words"):
         assert words > 0
+
+
+@pytest.mark.parametrize("release, head, expected", [
+    ((20,), (20, 21), None),
+    ((20, 21), (20,), "plan.txt differs: 'realign 0 21 6720 320 <out>/realign_s0_f21.hex' on "
+                      "release, 'end' on head"),
+    ((20,), (22,), "plan.txt differs: 'realign 0 20 6400 320 <out>/realign_s0_f20.hex' on "
+                   "release, 'end' on head"),
+])
+def test_realignment_references(pair, tmp_path, release, head, expected):
+    first = write_run(tmp_path / "release", pair[0], "c\n", release)
+    second = write_run(tmp_path / "head", pair[1], "c\n", head)
+    assert identity.stimuli_difference(first, second, SIDES)[0] == expected
