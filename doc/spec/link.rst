@@ -22,13 +22,15 @@ Each lane has its own ``lane_aligner``. While hunting it compares both alignment
 ``1101`` and ``0010``, with the four words that end in the current line and takes the earliest
 that matches either, provided it starts at or after the lane's hunt floor. It then expects an
 alignment word 320 ticks later at the same bit offset, and checks the CRC of every frame after
-the first. The second and third words may be either word, and with the first they fix the
-lane's place in the alignment pattern. From the fourth word on, the lane expects the word that
-the pattern gives, whatever the wire held. The lane is in frame after four correct alignment
-words, the first one included, with a correct CRC in the second and third frames. A wrong word
-or CRC while confirming sends the lane back to hunting from the bit after the start of the alignment word that ends the failed frame, which can
-already end in the same line. The CRC of the first frame is not checked, because the aligner
-starts it before the new bit offset takes effect.
+the first. The second and third words may be either word. With the first they must be a run of
+the alignment pattern (``1101 0010 0010``, ``0010 0010 0010``, ``0010 0010 1101`` or
+``0010 1101 0010``), which fixes the lane's place in the pattern, and any other run fails the
+third check. From the fourth word on, the lane expects the word that the pattern gives, whatever
+the wire held. The lane is in frame after four correct alignment words, the first one included,
+with a correct CRC in the second and third frames. A wrong word or CRC while confirming sends
+the lane back to hunting from the bit after the start of the alignment word that ends the
+failed frame, which can already end in the same line. The CRC of the first frame is not
+checked, because the aligner starts it before the new bit offset takes effect.
 
 A lane in frame checks the CRC of every frame and the alignment word that follows it. The
 frame is good when both are right. This verdict falls in the line that holds the last bit of
@@ -38,18 +40,23 @@ its own.
 
 A constant sample in a slot, which a carrier at the slot's centre or a DC offset gives, can put
 either alignment word at the same bit of every frame of the five lanes that carry the slot. A
-lane that takes such a payload word reads the same word at its next two checks and expects the
-other word at the fourth, because the pattern holds no run of four equal words. It drops the
-word at that check, three frames after taking it, whether or not the payload passes the CRC.
+lane that takes such a payload word drops it within three frames whether or not the payload
+passes the CRC: three ``1101`` words are no run of the pattern, and after three ``0010`` words
+the pattern gives ``1101``.
 
-The same holds for a lane whose only changing sample is a tone that repeats after ``P`` whole
-frames. Its words repeat after the greatest common divisor of ``P`` and 8 frames, and the
-pattern repeats after no fewer than 8, so ``P`` must be a multiple of 8. The tone negates its
-samples after ``P / 2`` frames. Negation complements the bits of a two's complement value above
-its lowest set bit, and a word that reaches below that bit shows no alignment word after it, so
-the word of frame ``F + P / 2`` must be the complement of that of frame ``F``.
-The pattern allows that neither when ``P / 2`` is a multiple of 8 nor when it is 4 more than a
-multiple of 8, since its third and seventh words are both ``1101``.
+A tone whose samples repeat after ``P`` whole frames cannot follow the pattern either. On a
+lane whose other samples are static, its words would repeat after the greatest common divisor
+of ``P`` and 4 frames, and the pattern repeats after no fewer than 4, so ``P`` would be a
+multiple of 4. The tone negates its samples after ``P / 2`` frames. Negation complements the
+bits of a two's complement value above its lowest set bit, and a word that reaches below that
+bit shows no alignment word after it, so the word of frame ``F + P / 2`` would be the
+complement of that of frame ``F``. With ``P / 2`` a multiple of 4 a word would be its own
+complement, and with ``P / 2`` two more than a multiple of 4 the pattern breaks the rule at its
+second and fourth words, which are both ``0010``. A tone that changes sign every frame or every
+second frame shows runs of four words that the pattern does not hold, and is dropped at its
+third or fourth word. A tone at another period can match four words of the pattern by chance,
+as random data can (Link-up time), but it cannot keep matching, so the lane leaves its
+alignment before the link comes up, or the link is lost at the checks that it fails.
 
 The aligners see the reset and ``link_enable`` through one run flop, so a lane leaves its
 alignment a cycle after either. The link-up state takes ``link_enable`` through the same flop.

@@ -21,12 +21,12 @@ A lane frame is 320 bits long (651.04 ns) and is sent most significant bit first
    * - 316 to 319
      - CRC-4 over bits 4 to 315
 
-The alignment words of eight frames in a row follow the alignment pattern ``1101``, ``1101``,
-``1101``, ``0010``, ``0010``, ``0010``, ``1101``, ``0010``, which then repeats. Each run of three
-words occurs once in the pattern, so any three words in a row fix the place in it. No static
-payload, and no single tone whose samples repeat after a whole number of frames, can follow the
-pattern at a payload position, so neither can bring a lane into frame on a payload word (Link
-receiver, Lane alignment).
+The alignment words of four frames in a row follow the alignment pattern ``1101``, ``0010``,
+``0010``, ``0010``, which then repeats. Only four of the eight runs of three words occur in the
+pattern, and each of them once, so three words in a row either fix the place in the pattern or
+show that the lane is not on alignment words. No static payload, and no single tone whose
+samples repeat after a whole number of frames, can follow the pattern at a payload position
+(Link receiver, Lane alignment).
 
 The CRC uses the polynomial x^4 + x + 1. The register starts at zero, takes the payload bits in
 wire order without reflection, and is sent as it is, MSB first, with no final inversion. The CRC
@@ -40,7 +40,7 @@ belongs to slot ``g mod 52`` and period ``g // 52`` (0 to 4) of the frame. All l
 frames at the same instant at the transmitter. A slot that is not in use is sent as zero.
 
 To write a transmitter, fill the 260 samples of frame ``F`` from slot periods ``5F`` to ``5F + 4``,
-serialise each lane as above with word ``F mod 8`` of the alignment pattern, and send bit ``b`` of lane
+serialise each lane as above with word ``F mod 4`` of the alignment pattern, and send bit ``b`` of lane
 ``L`` of frame ``F`` at tick ``320 F + b`` on the lane's pair, with the forwarded clock toggling
 at every tick.
 
