@@ -9,6 +9,7 @@ COLUMNS = 13
 FRAME_BITS = 320
 PAYLOAD_BITS = 312
 PERIODS_PER_FRAME = 5
+# alignment word of even frames, odd frames send its complement
 ALIGN_WORD = np.array([1, 1, 0, 1], dtype=np.uint8)
 TICKS_PER_CYCLE = 4
 
@@ -80,17 +81,25 @@ def periods_from_frames(lane_samples):
     return grouped.reshape(frames * PERIODS_PER_FRAME, SLOTS, 2)
 
 
-def lane_frames(lane_samples):
-    """Lane samples (frames, 20, 13, 2) to lane frame bits (frames, 20, 320)."""
+def align_words(first_frame, frames):
+    """Alignment words (frames, 4) of transmitter frames first_frame onwards."""
+    odd = (first_frame + np.arange(frames)) % 2
+    return (ALIGN_WORD[None, :] ^ odd[:, None]).astype(np.uint8)
+
+
+def lane_frames(lane_samples, first_frame=0):
+    """Lane samples (frames, 20, 13, 2) to lane frame bits (frames, 20, 320), the first frame
+    being transmitter frame first_frame."""
     frames = lane_samples.shape[0]
     payload = sample_bits(lane_samples).reshape(frames, LANES, PAYLOAD_BITS)
-    word = np.broadcast_to(ALIGN_WORD, (frames, LANES, 4))
+    word = np.broadcast_to(align_words(first_frame, frames)[:, None, :], (frames, LANES, 4))
     return np.concatenate([word, payload, crc4(payload)], axis=-1)
 
 
-def transmit(samples):
-    """Slot samples (periods, 52, 2) to lane bit streams (20, frames * 320)."""
-    bits = lane_frames(frames_from_periods(samples))
+def transmit(samples, first_frame=0):
+    """Slot samples (periods, 52, 2) to lane bit streams (20, frames * 320), the first frame
+    being transmitter frame first_frame."""
+    bits = lane_frames(frames_from_periods(samples), first_frame)
     return bits.transpose(1, 0, 2).reshape(LANES, -1)
 
 

@@ -287,7 +287,8 @@ def build_segments(case, plan, tables):
     skews = np.asarray(case["skews"], dtype=np.int64)
     start = int(case["start_tick"])
     frames = case["preamble_frames"] + case["payload_frames"] + case["tail_frames"]
-    segments = [{"start": start, "frames": frames, "seed": case["seed"], "index": 0}]
+    segments = [{"start": start, "frames": frames, "seed": case["seed"], "index": 0,
+                 "first_frame": 0}]
     stops = []
     stuck = []
     flips = []
@@ -312,12 +313,16 @@ def build_segments(case, plan, tables):
             raise ValueError(f"unknown fault kind {kind}")
 
         # a later segment after a restore or a clock restart
+        # The transmitter runs on through a restore, so its frame count continues. After a clock
+        # stop it starts again from frame 0.
         restart = fault.get("restart")
         if restart:
             if kind == "clock_loss":
                 begin = stops[-1][1] + int(restart.get("phase_bits", 0))
+                first_frame = 0
             else:
-                begin = segments[0]["start"] + link.FRAME_BITS * int(restart["frame"])
+                first_frame = int(restart["frame"])
+                begin = segments[0]["start"] + link.FRAME_BITS * first_frame
             segments.append({"start": begin,
                              "frames": restart["preamble_frames"] + restart["payload_frames"]
                              + case["tail_frames"],
@@ -325,7 +330,7 @@ def build_segments(case, plan, tables):
                              "payload_frames": restart["payload_frames"],
                              "input_db": restart.get("input_db", {}),
                              "seed": case["seed"] + 1000 * len(segments),
-                             "index": len(segments)})
+                             "index": len(segments), "first_frame": first_frame})
     segments[0]["preamble_frames"] = case["preamble_frames"]
     segments[0]["payload_frames"] = case["payload_frames"]
 
@@ -363,7 +368,7 @@ def build_segments(case, plan, tables):
     ticks -= ticks % link.TICKS_PER_CYCLE
     wire = link.Wire(ticks)
     for index, segment in enumerate(segments):
-        stream = link.transmit(segment["samples"])
+        stream = link.transmit(segment["samples"], segment["first_frame"])
         stream = stream[:, : max(0, segment["end"] - segment["start"])]
         wire.place(stream, segment["start"], skews, index)
     for lane, tick, value in stuck:

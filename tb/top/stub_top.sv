@@ -207,7 +207,8 @@ module ifagg_top (
       frames++;
       in_frame = frames >= 4;
       if (frames == ALIGN_FRAME + 1) begin
-        start_tick = tick_now + longint'((bit_start - tick_time) / TICK_PS);
+        // an odd frame's word 0010 has its first one at bit 2
+        start_tick = tick_now + longint'((bit_start - tick_time) / TICK_PS) - 2 * (ALIGN_FRAME % 2);
         fork
           align(start_tick);
         join_none

@@ -110,6 +110,15 @@ def test_transmit_tick_order():
             assert np.array_equal(stream[L, 320 * F: 320 * F + 320], frames[F, L])
 
 
+def test_alignment_word_alternates_with_the_transmitter_frame():
+    samples = period_samples(15)
+    for first_frame in (0, 7):
+        stream = link.transmit(samples, first_frame).reshape(20, 3, 320)
+        for f in range(3):
+            word = [1, 1, 0, 1] if (first_frame + f) % 2 == 0 else [0, 0, 1, 0]
+            assert np.all(stream[:, f, :4] == word)
+
+
 def test_receiver_releases_clean_frames_and_zeroes_a_bad_one():
     rng = np.random.default_rng(5)
     samples = rng.integers(-2047, 2048, (5 * 12, 52, 2))
