@@ -35,9 +35,10 @@ module lane_aligner
   logic       crc_ok;
   logic       prev_bad;
   logic [2:0] held;
+  logic       polarity;
 
-  // Register the pins' word and, beside it, where the alignment word ends in it. The compare
-  // is done a cycle early so that the hunt decision starts from flops.
+  // Register the pins' word and, beside it, where either alignment word ends in it. The
+  // compare is done a cycle early so that the hunt decision starts from flops.
   logic [6:0] window_next;
   logic [3:0] match;
   logic [3:0] match_next;
@@ -55,7 +56,8 @@ module lane_aligner
   assign window_next = {held[2:0], bits};
 
   always_comb begin
-    for (int o = 0; o < 4; o++) match_next[o] = window_next[6-o -: 4] == ALIGN_WORD;
+    for (int o = 0; o < 4; o++)
+      match_next[o] = window_next[6-o -: 4] == ALIGN_WORD || window_next[6-o -: 4] == ~ALIGN_WORD;
     later_next = match_next & {after, 1'b0};
   end
 
@@ -67,11 +69,41 @@ module lane_aligner
     return found;
   endfunction
 
-  // The check at the current offset is registered too. A new offset only takes effect at
-  // the next alignment word, 80 cycles after it is set.
-  logic       word_ok;
+  // The polarity is the first bit of the alignment word expected next, 1 for 1101 and 0 for
+  // 0010. It is set in the taken cycle to the complement of the taken word, and every frame
+  // start flips it.
+  logic [3:0] expected;
 
-  // The later match, an alignment word that ends after the current offset, is registered
+  assign expected = polarity ? ALIGN_WORD : ~ALIGN_WORD;
+
+  // The check at the current offset and polarity is registered too. A new offset or polarity
+  // only takes effect at the next alignment word, 80 cycles after it is set. The word is
+  // checked in two parts, so that word_ok is two LUT levels from flops: the bits that the
+  // window will hold in the next cycle are checked a cycle early, into one flag for each value
+  // that the first bit of the pins' word must have. The head flags therefore follow the offset
+  // and the polarity a cycle late. No check sees this, because neither changes in the two
+  // cycles before an alignment word.
+  logic       word_ok;
+  logic       head_match;
+  logic       head_one;
+  logic       head_zero;
+  logic [2:0] tail_ok;
+
+  always_comb begin
+    head_match = 1'b1;
+    for (int b = 1; b < 4; b++)
+      if (b > int'(offset)) head_match = head_match && bits[b - int'(offset) - 1] == expected[b];
+    for (int i = 0; i < 3; i++)
+      tail_ok[i] = i + int'(offset) < 3 || bits[i] == expected[2'(i + int'(offset) + 1)];
+  end
+
+  always_ff @(posedge clk) begin
+    head_one  <= head_match && expected[offset];
+    head_zero <= head_match && !expected[offset];
+    word_ok   <= (bits[3] ? head_one : head_zero) && &tail_ok;
+  end
+
+  // The later match, either alignment word ending after the current offset, is registered
   // from this cycle's offset, so it is stale in the cycle after the offset changes. Only a
   // drop reads it, and no drop falls in that cycle. The offset changes on a take or a reset.
   // A take while hunting leaves armed clear, because armed needs the lane confirming or in
@@ -117,7 +149,6 @@ module lane_aligner
 
   always_ff @(posedge clk) begin
     held         <= bits[2:0];
-    word_ok      <= window_next[6-offset -: 4] == ALIGN_WORD;
     match        <= match_next;
     first_offset <= earliest(match_next);
     if (rst) begin
@@ -172,14 +203,27 @@ module lane_aligner
   // Until the link is up a wrong CRC fails the check as well, except in the first frame
   // after a take, whose CRC starts from the stale word. A lane that the deskew check rejects
   // fails its next check, so that it hunts on past its candidate.
+  //
+  // The CRC and reject terms are registered apart, each two LUT levels from flops. Neither
+  // needs the taken flag, because a lane in frame is never in its taken cycle, and a lane
+  // confirming there is in its first frame. Only a lane in frame can be rejected.
   logic rejected;
+  logic first_frame;
+  logic crc_failed;
+  logic reject_failed;
   logic check_failed;
 
   always_ff @(posedge clk) begin
-    check_failed <= checking && ((crc != current && !(confirming && count == 2'd1))
-                                 || rejected || (reject && in_frame));
-    if (kill || rst) check_failed <= 1'b0;
+    crc_failed    <= pos_crc && ((confirming && !first_frame) || (in_frame && !linked))
+                     && crc != current;
+    reject_failed <= pos_crc && in_frame && !linked && (rejected || reject);
+    if (kill || rst) begin
+      crc_failed    <= 1'b0;
+      reject_failed <= 1'b0;
+    end
   end
+
+  assign check_failed = crc_failed || reject_failed;
 
   // A lane that drops its alignment hunts on from the next bit, which may end in this cycle.
   logic drop;
@@ -205,11 +249,13 @@ module lane_aligner
     in_frame   <= (in_frame && !drop) || becomes_framed;
 
     if (take) begin
-      offset <= take_offset;
-      after  <= later_than(take_offset);
-      count  <= 2'd1;
+      offset      <= take_offset;
+      after       <= later_than(take_offset);
+      count       <= 2'd1;
+      first_frame <= 1'b1;
     end else if (confirming && pos_start) begin
-      count <= count + 2'd1;
+      count       <= count + 2'd1;
+      first_frame <= 1'b0;
     end
 
     taken <= take;
@@ -238,6 +284,51 @@ module lane_aligner
       after  <= 3'b111;
     end
   end
+
+  // Take the polarity from the first bits of the line that the take read, kept for a cycle
+  // so that the taken offset can pick them.
+  logic [3:0] lead;
+  logic [3:0] taken_lead;
+
+  always_ff @(posedge clk) begin
+    for (int o = 0; o < 4; o++) lead[o] <= window_next[6-o];
+    taken_lead <= lead;
+    if (taken) polarity <= !taken_lead[offset];
+    else if (pos_start) polarity <= !polarity;
+  end
+
+`ifndef SYNTHESIS
+  // the word check, the polarity and the check verdict in their plain forms, to compare with
+  logic word_ok_whole;
+  logic polarity_at_take;
+  logic check_failed_whole;
+
+  always_ff @(posedge clk) begin
+    word_ok_whole <= window_next[6-offset -: 4] == expected;
+    if (take) polarity_at_take <= !lead[take_offset];
+    else if (pos_start) polarity_at_take <= !polarity_at_take;
+    check_failed_whole <= checking && ((crc != current && !(confirming && count == 2'd1))
+                                       || rejected || (reject && in_frame));
+    if (kill || rst) check_failed_whole <= 1'b0;
+  end
+
+  // The state is random until the first kill clears it, so compare only after one.
+  /* verilator lint_off PROCASSINIT */
+  bit cleared = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) if (kill) cleared <= 1'b1;
+
+  always @(negedge clk) begin
+    if (cleared && pos_start && (confirming || in_frame) && word_ok !== word_ok_whole)
+      $error("lane_aligner: word_ok %b, plain form %b at offset %0d polarity %b",
+             word_ok, word_ok_whole, offset, polarity);
+    if (cleared && !taken && (confirming || in_frame) && polarity !== polarity_at_take)
+      $error("lane_aligner: polarity %b, set at the take %b", polarity, polarity_at_take);
+    if (cleared && !rst && check_failed !== check_failed_whole)
+      $error("lane_aligner: check failed %b, plain form %b", check_failed, check_failed_whole);
+  end
+`endif
 
   // payload CRC
   always_ff @(posedge clk) begin
