@@ -207,17 +207,21 @@ class Receiver:
         valid = np.repeat(wire.clock, TICKS_PER_CYCLE)
         ticks = wire.ticks
 
-        # alignment word matches, all four bits with the clock running
-        match = np.ones((LANES, ticks), dtype=bool)
+        # alignment words by start tick, all four bits with the clock running
+        # word[lane, tick] is 0 for 1101, 1 for 0010 and -1 for neither.
+        even = np.ones((LANES, ticks), dtype=bool)
+        odd = np.ones((LANES, ticks), dtype=bool)
         live = np.ones(ticks, dtype=bool)
         for i in range(4):
-            shifted = np.zeros((LANES, ticks), dtype=bool)
-            shifted[:, : ticks - i] = wire.bits[:, i:] == ALIGN_WORD[i]
-            match &= shifted
+            shifted = np.zeros((LANES, ticks), dtype=np.uint8)
+            shifted[:, : ticks - i] = wire.bits[:, i:]
+            even &= shifted == ALIGN_WORD[i]
+            odd &= shifted != ALIGN_WORD[i]
             ok = np.zeros(ticks, dtype=bool)
             ok[: ticks - i] = valid[i:]
             live &= ok
-        self.match = match & live[None, :]
+        word = np.where(even, 0, np.where(odd, 1, -1)).astype(np.int8)
+        self.word = np.where(live[None, :], word, -1)
         self.stops = wire.clock_runs()
         self.events = []
         self.frames = []
@@ -229,8 +233,8 @@ class Receiver:
         return (tick - 1) // TICKS_PER_CYCLE
 
     # alignment and CRC checks
-    def _word_ok(self, lane, tick):
-        return tick + 4 <= self.wire.ticks and bool(self.match[lane, tick])
+    def _word_ok(self, lane, tick, expected):
+        return tick + 4 <= self.wire.ticks and int(self.word[lane, tick]) == expected
 
     def _crc_ok(self, lane, start):
         if start + FRAME_BITS > self.wire.ticks:
@@ -239,7 +243,7 @@ class Receiver:
         return bool(np.array_equal(crc4(frame[4:316]), frame[316:320]))
 
     def _hunt(self, lane, start):
-        hits = np.flatnonzero(self.match[lane, start:])
+        hits = np.flatnonzero(self.word[lane, start:] >= 0)
         return None if hits.size == 0 else start + int(hits[0])
 
     def _clock_alive(self, tick):
@@ -255,6 +259,8 @@ class Receiver:
         state = [self.HUNT] * LANES
         count = [0] * LANES
         offset = [None] * LANES
+        # word expected at each lane's next check, 0 for 1101 and 1 for 0010
+        expected = [0] * LANES
         link_up = False
         framed_line = [None]
         reference = {}
@@ -345,13 +351,15 @@ class Receiver:
             if state[lane] == self.HUNT:
                 state[lane] = self.CONFIRM
                 count[lane] = 1
+                expected[lane] = 1 - int(self.word[lane, word])
                 heapq.heappush(heap, (word + FRAME_BITS + 4, 1, lane, word + FRAME_BITS, gen))
                 continue
             if state[lane] == self.CONFIRM:
                 # the CRC of the first frame after the take is not checked
-                if self._word_ok(lane, word) and (count[lane] == 1
-                                                  or self._crc_ok(lane, word - FRAME_BITS)):
+                if self._word_ok(lane, word, expected[lane]) and (
+                        count[lane] == 1 or self._crc_ok(lane, word - FRAME_BITS)):
                     count[lane] += 1
+                    expected[lane] ^= 1
                     if count[lane] == 4:
                         state[lane] = self.FRAMED
                         offset[lane] = word
@@ -367,7 +375,9 @@ class Receiver:
                 continue
 
             # lane in frame: decide the frame that starts at word
-            word_ok = self._word_ok(lane, word + FRAME_BITS)
+            # The expected word alternates at every check, whatever the wire held.
+            word_ok = self._word_ok(lane, word + FRAME_BITS, expected[lane])
+            expected[lane] ^= 1
             crc_ok = self._crc_ok(lane, word)
             good = crc_ok and word_ok
             since = None if framed_line[0] is None else self.line(tick) - framed_line[0]

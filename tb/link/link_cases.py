@@ -97,15 +97,16 @@ def case_lane_loss():
     return wire, "lane 7 fails just after its alignment word for five frames"
 
 
-def random_checks(length, seed):
+def random_checks(length, seed, first_frame):
     """Pass or fail of the CRC and the next alignment word of each frame of a lane that sends
-    random bits from bit 4 of a frame, as Wire.stuck draws them."""
+    random bits from bit 4 of transmitter frame first_frame, as Wire.stuck draws them."""
     bits = np.random.default_rng(seed).integers(0, 2, length, dtype=np.uint8)
+    words = link.align_words(first_frame + 1, length // FRAME_BITS)
     checks = []
     for f in range(length // FRAME_BITS):
         frame = bits[f * FRAME_BITS: (f + 1) * FRAME_BITS]
         checks.append(bool(np.array_equal(link.crc4(frame[:312]), frame[312:316])))
-        checks.append(bool(np.array_equal(frame[316:320], link.ALIGN_WORD)))
+        checks.append(bool(np.array_equal(frame[316:320], words[f])))
     return checks
 
 
@@ -117,7 +118,8 @@ def chance_lane(name, wanted, late):
     first = up_frame(wire, start)
     fail = start + skews[11] + (first + 5) * FRAME_BITS + 4
     length = 5 * FRAME_BITS
-    seed = next(s for s in range(100000) if random_checks(length, s)[:len(wanted)] == wanted)
+    seed = next(s for s in range(100000)
+                if random_checks(length, s, first + 5)[:len(wanted)] == wanted)
     wire.stuck(11, fail, fail + length, value="random", seed=seed)
     wire.faults[-1]["late"] = late
     return wire, seed

@@ -104,10 +104,13 @@ class Reference:
         bits = wire.bits
         ticks = bits.shape[1]
         self.lines = ticks // 4
-        match = np.zeros((LANES, ticks + 4), dtype=bool)
+        # alignment word by start tick: 0 for 1101, 1 for 0010, -1 for neither
+        word = np.full((LANES, ticks + 4), -1, dtype=np.int8)
         for s in range(ticks - 3):
-            match[:, s] = np.all(bits[:, s:s + 4] == link.ALIGN_WORD[None, :], axis=1)
-        self.match = match
+            window = bits[:, s:s + 4]
+            word[np.all(window == link.ALIGN_WORD[None, :], axis=1), s] = 0
+            word[np.all(window != link.ALIGN_WORD[None, :], axis=1), s] = 1
+        self.word = word
         self.events = []
         self.words = []
         self.errors = np.zeros(LANES, dtype=np.int64)
@@ -119,8 +122,8 @@ class Reference:
             return False
         return bool(np.array_equal(link.crc4(frame[4:316]), frame[316:320]))
 
-    def ok(self, lane, start):
-        return start >= 0 and bool(self.match[lane, start])
+    def ok(self, lane, start, expected):
+        return start >= 0 and int(self.word[lane, start]) == expected
 
     def run(self):
         state = [HUNT] * LANES
@@ -128,6 +131,7 @@ class Reference:
         expect = [0] * LANES
         count = [0] * LANES
         offset = [0] * LANES
+        expected = [0] * LANES          # word at the lane's next check, 0 for 1101, 1 for 0010
         frame_line = [None] * LANES     # last-bit line of the lane's latest alignment word
         prev_bad = [False] * LANES
         rejected = [None] * LANES       # first line whose check a deskew reject fails
@@ -146,10 +150,11 @@ class Reference:
         def take(lane, c, low):
             for o in range(4):
                 s = 4 * c + o - 3
-                if s >= low and self.ok(lane, s):
+                if s >= max(low, 0) and self.word[lane, s] >= 0:
                     if c in reset_ends:
                         self.events.append(("first_take", c, lane))
                     state[lane] = CONFIRM
+                    expected[lane] = 1 - int(self.word[lane, s])
                     expect[lane] = s + FRAME_BITS
                     count[lane] = 1
                     offset[lane] = o
@@ -221,7 +226,9 @@ class Reference:
                 s = expect[lane]
                 if (s + 3) // 4 != c:
                     continue
-                good_word = self.ok(lane, s)
+                # the expected word alternates at every check, whatever the wire held
+                good_word = self.ok(lane, s, expected[lane])
+                expected[lane] ^= 1
                 crc_good = self.crc_ok(lane, s - FRAME_BITS)
                 if state[lane] == CONFIRM:
                     # the CRC of the first frame after the take is not checked

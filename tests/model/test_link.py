@@ -157,3 +157,21 @@ def test_receiver_loss_of_framing(flips, reason):
     receiver = link.Receiver(wire).run()
     losses = [e for e in receiver.events if e["kind"] == "loss"]
     assert losses and losses[0]["reason"] == reason
+
+
+def test_receiver_drops_a_static_payload_word_that_passes_the_crc():
+    # slot 32 at I = 1247, Q = 256 puts 1101 at bit 296 of every lane 0 frame
+    samples = np.zeros((5 * 12, 52, 2), dtype=np.int64)
+    samples[:, 32] = (1247, 256)
+    stream = link.transmit(samples)
+    assert stream[0, 296:300].tolist() == [1, 1, 0, 1]
+    assert stream[0, 616:620].tolist() == [1, 1, 0, 1]
+    # that framing passes the CRC where the frame after holds 1101
+    assert link.crc4(stream[0, 620:932]).tolist() == stream[0, 932:936].tolist()
+
+    # hunt from bit 100, so the payload word is the first candidate
+    wire = link.Wire(stream.shape[1] - 100)
+    wire.place(stream[:, 100:], 0, [0] * 20, 0)
+    receiver = link.Receiver(wire).run()
+    starts = [e["start"] for e in receiver.events if e["kind"] == "lane_in_frame" and e["lane"] == 0]
+    assert starts and all(start % 320 == 220 for start in starts)
