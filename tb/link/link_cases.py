@@ -61,7 +61,7 @@ def clean(name, start, frames, skews, noise_seed, data_seed):
 
 # each case returns a wire and a note of what it covers
 def case_basic():
-    wire = clean("basic", 137, 40, lane_skews(2, 24), 1, 11)
+    wire = clean("basic", 137, 60, lane_skews(2, 24), 1, 11)
     return wire, "random skew within 24 ticks, noise before the stream, lane 0 start tick 137"
 
 
@@ -80,7 +80,7 @@ def case_errors():
 
 def case_two_lanes():
     start, skews = 83, lane_skews(6, 16)
-    wire = clean("two_lanes", start, 90, skews, 5, 13)
+    wire = clean("two_lanes", start, 130, skews, 5, 13)
     first = up_frame(wire, start)
     frame = lambda f, lane: start + skews[lane] + (first + f) * FRAME_BITS  # noqa: E731
     wire.flip(2, frame(4, 2) + 40)
@@ -90,7 +90,7 @@ def case_two_lanes():
 
 def case_lane_loss():
     start, skews = 640, lane_skews(8, 20)
-    wire = clean("lane_loss", start, 100, skews, 7, 14)
+    wire = clean("lane_loss", start, 160, skews, 7, 14)
     first = up_frame(wire, start)
     fail = start + skews[7] + (first + 4) * FRAME_BITS + 4
     wire.stuck(7, fail, fail + 5 * FRAME_BITS, value="random", seed=9)
@@ -139,7 +139,7 @@ def case_lane_chance_late():
 
 def case_both_checks():
     start, skews = 275, lane_skews(34, 12)
-    wire = clean("both_checks", start, 50, skews, 35, 36)
+    wire = clean("both_checks", start, 90, skews, 35, 36)
     first = up_frame(wire, start)
     frame = lambda f, lane: start + skews[lane] + (first + f) * FRAME_BITS  # noqa: E731
     # a burst over the CRC of one frame and the alignment word of the next
@@ -150,7 +150,7 @@ def case_both_checks():
 
 def case_lane_zero():
     start, skews = 161, lane_skews(11, 8)
-    wire = clean("lane_zero", start, 90, skews, 10, 15)
+    wire = clean("lane_zero", start, 130, skews, 10, 15)
     first = up_frame(wire, start)
     fail = start + (first + 3) * FRAME_BITS + 4
     wire.stuck(0, fail, fail + 3 * FRAME_BITS, value=0)
@@ -161,15 +161,15 @@ def case_skew_edges():
     skews = lane_skews(13, 6)
     skews[3] = -32
     skews[4] = 28
-    wire = clean("skew_edges", 514, 60, skews, 12, 16)
+    wire = clean("skew_edges", 514, 80, skews, 12, 16)
     return wire, "lanes at the deskew window edges: 8 cycles ahead of lane 0 and 7 behind"
 
 
 def case_skew_beyond():
     skews = lane_skews(15, 6)
     skews[4] = 32
-    wire = clean("skew_beyond", 514, 60, skews, 14, 17)
-    return wire, "one lane 8 cycles behind lane 0: loss of framing at every link-up"
+    wire = clean("skew_beyond", 514, 100, skews, 14, 17)
+    return wire, "one lane 8 cycles behind lane 0: the deskew check rejects it at every link-up"
 
 
 def quiet_stream(frames, seed, noise, constants=None, tone=None):
@@ -198,25 +198,25 @@ def constant_case(name, slot, sample, noise):
 
 def case_constant():
     wire = constant_case("constant", 20, (565, 0), (1, 6, 11))
-    return wire, ("slot 20 constant at I = 565, Q = 0: an alignment word in the payload of lanes 0, "
-                  "4, 8, 12 and 16 that fails the CRC")
+    return wire, ("slot 20 constant at I = 565, Q = 0: lanes 4, 8, 12 and 16 take static payload "
+                  "words and drop each at its first alignment check")
 
 
 def case_constant_lane():
     wire = constant_case("constant_lane", 25, (-1539, -191), (0, 2, 3))
-    return wire, ("slot 25 constant at I = -1539, Q = -191: lane 1 confirms a payload word that "
-                  "passes the CRC, outside the deskew window")
+    return wire, ("slot 25 constant at I = -1539, Q = -191: lane 1 takes five static payload words "
+                  "in turn and drops each at its first alignment check")
 
 
 def case_constant_lane0():
     wire = constant_case("constant_lane0", 4, (1654, -1215), (1, 6, 11))
-    return wire, ("slot 4 constant at I = 1654, Q = -1215: lane 0 has two payload words that pass "
-                  "the CRC, outside the window of the others")
+    return wire, ("slot 4 constant at I = 1654, Q = -1215: lane 0 takes four static payload words "
+                  "in turn and drops each at its first alignment check")
 
 
 def case_tone_skew():
-    wire = noisy_wire(44 * FRAME_BITS, 2, 211)
-    wire.place(quiet_stream(40, 2, (), tone=(0.399, 600)), 211, lane_skews(2, 32).clip(-32, 28),
+    wire = noisy_wire(64 * FRAME_BITS, 2, 211)
+    wire.place(quiet_stream(60, 2, (), tone=(0.399, 600)), 211, lane_skews(2, 32).clip(-32, 28),
                "tone_skew")
     return wire, "a tone of 0.399 cycles per sample in every slot, lanes skewed by -32 to +28 ticks"
 
@@ -224,16 +224,16 @@ def case_tone_skew():
 def drop_case(name, step):
     """A lane in frame sees a wrong alignment word `step` lines after the line in which the last
     lane came into frame. The first seed that puts some lane's word in that line is used."""
-    start = 300
+    start, frames = 300, 160
     skews = np.array([4 * ((7 * lane) % 15 - 7) for lane in range(LANES)])
     skews[0] = 0
     for seed in range(20):
-        wire = clean(name, start, 60, skews, 40 + seed, 60 + seed)
+        wire = clean(name, start, frames, skews, 40 + seed, 60 + seed)
         reference = Reference(wire).run()
         linked = [e for e in reference.events if e[0] == "linked"][0]
         target = linked[1] + step
         for lane in range(1, LANES):
-            for frame in range(60):
+            for frame in range(frames):
                 word = start + skews[lane] + frame * FRAME_BITS
                 if (word + 3) // 4 == target:
                     wire.flip(lane, word + 1)
@@ -244,7 +244,7 @@ def drop_case(name, step):
 
 def case_every_lane():
     start, skews = 517, lane_skews(21, 16)
-    wire = clean("every_lane", start, 70, skews, 22, 23)
+    wire = clean("every_lane", start, 110, skews, 22, 23)
     first = up_frame(wire, start)
     frame = lambda f, lane: start + skews[lane] + (first + f) * FRAME_BITS  # noqa: E731
     for lane in range(LANES):
@@ -256,7 +256,7 @@ def case_every_lane():
 
 def case_spanning_lanes():
     start, skews = 211, lane_skews(24, 10)
-    wire = clean("spanning_lanes", start, 40, skews, 25, 26)
+    wire = clean("spanning_lanes", start, 80, skews, 25, 26)
     first = up_frame(wire, start)
     frame = lambda f, lane: start + skews[lane] + (first + f) * FRAME_BITS  # noqa: E731
     for i, lane in enumerate((16, 17, 18, 19, 0, 1, 2, 3)):
@@ -266,7 +266,7 @@ def case_spanning_lanes():
 
 def case_loss_writing():
     start, skews = 333, lane_skews(27, 12)
-    wire = clean("loss_writing", start, 60, skews, 28, 29)
+    wire = clean("loss_writing", start, 100, skews, 28, 29)
     first = up_frame(wire, start)
     frame = lambda f, lane: start + skews[lane] + (first + f) * FRAME_BITS  # noqa: E731
     # two lanes bad in one frame, a loss while the frame before is being written
@@ -281,7 +281,7 @@ def case_resets():
     """Two link resets: one while the lanes hunt and confirm, one in frame with words being
     written. Lane 0's alignment word lies wholly in the first line after each, and lanes 1 and
     3 have theirs across the reset's end, so they must wait for their next one."""
-    start, frames = 300, 120
+    start, frames = 300, 200
     skews = lane_skews(31, 20)
     skews[1], skews[2], skews[3] = -2, 0, -1
     wire = clean("resets", start, frames, skews, 32, 33)
