@@ -147,10 +147,21 @@ module lane_aligner
   end
 `endif
 
+  // In the first line after a reset the hunt floor is the line's first bit, so only offset 3
+  // may match there. The held bits are from before the reset, and no value of them keeps
+  // 0010 out of offsets 1 and 2, so those matches are cleared. The clear and the forced
+  // offset are synchronous resets, which keep them off the compare's LUTs.
+  logic after_reset;
+
   always_ff @(posedge clk) begin
+    after_reset  <= rst;
     held         <= bits[2:0];
     match        <= match_next;
     first_offset <= earliest(match_next);
+    if (after_reset) begin
+      match[2:0]   <= 3'd0;
+      first_offset <= 2'd3;
+    end
     if (rst) begin
       held  <= 3'd0;
       match <= 4'd0;
