@@ -514,12 +514,13 @@ module tb_link_rx;
              line_count, word_count, event_count);
 
     // Release the resets and give line 0 between edges, so that every simulator takes them at
-    // the same clk_link edge.
+    // the same clk_link edge. The link reset falls with line 0, so that line 0 is the first
+    // line after the reset and the hunt floor is its first bit, as the reference has it.
     repeat (19) @(posedge clk_link);
     @(negedge clk_link);
-    rst_link = 1'b0;
     rst_dp   = 1'b0;
     @(negedge clk_link);
+    rst_link = 1'b0;
     lane_bits = lines[0];
     cycle = 0;
     running_lines = 1'b1;
