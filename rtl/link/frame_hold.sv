@@ -201,6 +201,19 @@ module frame_hold
   logic [LANES-1:0] bad_now;
   logic             release_now;
 
+  // Increment the count in LUTs. Synthesis takes a bit of a carry chain's sum into the table
+  // lookups, which puts the chain on their paths.
+  function automatic logic [6:0] increment(input logic [6:0] count);
+    logic [6:0] sum;
+    logic       carry;
+    carry = 1'b1;
+    for (int b = 0; b < 7; b++) begin
+      sum[b] = count[b] ^ carry;
+      carry  = carry & count[b];
+    end
+    return sum;
+  endfunction
+
   always_ff @(posedge clk) begin
     if (release_frame) begin
       cycle         <= 7'd0;
@@ -212,7 +225,7 @@ module frame_hold
       bad_next      <= release_bad;
     end else begin
       cycle         <= ahead;
-      ahead         <= ahead == 7'(FRAME_CYCLES - 1) ? 7'd0 : ahead + 7'd1;
+      ahead         <= ahead == 7'(FRAME_CYCLES - 1) ? 7'd0 : increment(ahead);
       slot_now      <= WRITE_SLOTS[ahead];
       at_first_slot <= ahead == 7'(FIRST_SLOT);
       at_mask       <= ahead == 7'd1;
