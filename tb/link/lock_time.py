@@ -35,7 +35,7 @@ def trial(seed, frames):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--trials", type=int, default=100)
-    parser.add_argument("--frames", type=int, default=60)
+    parser.add_argument("--frames", type=int, default=150)
     args = parser.parse_args()
     times = []
     for seed in range(args.trials):
