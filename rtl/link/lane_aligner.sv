@@ -217,7 +217,8 @@ module lane_aligner
   //
   // The CRC and reject terms are registered apart, each two LUT levels from flops. Neither
   // needs the taken flag, because a lane in frame is never in its taken cycle, and a lane
-  // confirming there is in its first frame. Only a lane in frame can be rejected.
+  // confirming there is in its first frame. Only a lane in frame can be rejected, so the
+  // decision to become framed reads the CRC term alone.
   logic rejected;
   logic first_frame;
   logic crc_failed;
@@ -245,7 +246,7 @@ module lane_aligner
   assign drop           = (armed && !word_ok) || check_failed;
   assign take           = (hunting && |match) || (drop && later_match);
   assign take_offset    = hunting ? first_offset : later_offset;
-  assign becomes_framed = confirming && pos_start && word_ok && !check_failed && count == 2'd3;
+  assign becomes_framed = confirming && pos_start && word_ok && !crc_failed && count == 2'd3;
 
   // hold a deskew reject until the lane drops
   always_ff @(posedge clk) begin
@@ -338,6 +339,8 @@ module lane_aligner
       $error("lane_aligner: polarity %b, set at the take %b", polarity, polarity_at_take);
     if (cleared && !rst && check_failed !== check_failed_whole)
       $error("lane_aligner: check failed %b, plain form %b", check_failed, check_failed_whole);
+    if (cleared && reject_failed && confirming)
+      $error("lane_aligner: reject_failed while confirming");
   end
 `endif
 
