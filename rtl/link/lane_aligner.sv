@@ -148,9 +148,9 @@ module lane_aligner
 `endif
 
   // In the first line after a reset the hunt floor is the line's first bit, so only offset 3
-  // may match there. The held bits are from before the reset, and no value of them keeps
-  // 0010 out of offsets 1 and 2, so those matches are cleared. The clear and the forced
-  // offset are synchronous resets, which keep them off the compare's LUTs.
+  // may match there. Offsets 0 to 2 also read the held bits, and no value of them keeps both
+  // words out of offset 2, so their matches are cleared in that line. The clear and the
+  // forced offset are synchronous resets, which keep them off the compare's LUTs.
   logic after_reset;
 
   always_ff @(posedge clk) begin
