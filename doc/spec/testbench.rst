@@ -547,7 +547,7 @@ reset's windows alone, and an interval that begins after the recovery keeps its 
 reset's windows end at the start of the next reset's windows or at the end of the last
 interval that the span overlaps, whichever comes first, and each of its windows is cut there.
 ``F'`` is the first alignment after the reset. Because the image restarts its datapath at
-period 0 on that frame, ``run_top.py`` writes a realignment reference for each of the 48 frames
+period 0 on that frame, ``run_top.py`` writes a realignment reference for each of the 96 frames
 after every reset with ``model.stimulus.reference_dac``, the same function that writes the
 phase files, started at that frame of the reset's segment. A control reset takes its references
 from ``realign_frames`` instead, because its alignment waits for the host's commit. A DAC reset

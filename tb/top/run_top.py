@@ -37,7 +37,7 @@ LANES = 20
 KEEP_BUILDS = 4
 
 # frames after a reset for which a realignment reference is written
-REALIGN_FRAMES = 48
+REALIGN_FRAMES = 96
 
 # The model code is compiled at -O1 and the Verilator runtime at -O2. Verilator's default of -Os
 # took ten minutes to compile on a loaded machine and ran no faster.
