@@ -35,7 +35,6 @@ module lane_aligner
   logic       crc_ok;
   logic       prev_bad;
   logic [2:0] held;
-  logic       polarity;
 
   // Register the pins' word and, beside it, where either alignment word ends in it. The
   // compare is done a cycle early so that the hunt decision starts from flops.
@@ -69,37 +68,55 @@ module lane_aligner
     return found;
   endfunction
 
-  // The polarity is the first bit of the alignment word expected next, 1 for 1101 and 0 for
-  // 0010. It is set in the taken cycle to the complement of the taken word, and every frame
-  // start flips it.
-  logic [3:0] expected;
+  // The lane's place in the alignment pattern is the run of its last three pattern bits
+  // (recent, newest at bit 0, 1 for 1101 and 0 for 0010). The second and third words after a
+  // take may be either word, which either_word marks. The word check reads the place through
+  // allow_one and allow_zero, the words that the next check accepts, a cycle after it.
+  logic [2:0] recent;
+  logic       either_word;
+  logic       allow_one;
+  logic       allow_zero;
 
-  assign expected = polarity ? ALIGN_WORD : ~ALIGN_WORD;
+  always_ff @(posedge clk) begin
+    allow_one  <= either_word || PATTERN_FOLLOWS[recent];
+    allow_zero <= either_word || !PATTERN_FOLLOWS[recent];
+  end
 
-  // The check at the current offset and polarity is registered too. A new offset or polarity
-  // only takes effect at the next alignment word, 80 cycles after it is set. The word is
-  // checked in two parts, so that word_ok is two LUT levels from flops: the bits that the
-  // window will hold in the next cycle are checked a cycle early, into one flag for each value
-  // that the first bit of the pins' word must have. The head flags therefore follow the offset
-  // and the polarity a cycle late. No check sees this, because neither changes in the two
-  // cycles before an alignment word.
+  // The check at the current offset and place is registered too. A new offset or place only
+  // takes effect at the next alignment word, 80 cycles after it is set. The word is checked in
+  // two parts, so that word_ok is three LUT levels from flops. The bits that the window will hold
+  // in the next cycle are checked a cycle early against both words, into one flag for each
+  // value of the first bit of the pins' word, and a flag is cleared when the place does not
+  // accept its word. The pins' word is then checked against its own first bit, which picks the
+  // word. The head flags therefore follow the offset and the place up to three cycles late. No
+  // check sees this, because neither changes in the three cycles before an alignment word.
   logic       word_ok;
-  logic       head_match;
+  logic [3:0] word_one;
+  logic       head_match_one;
+  logic       head_match_zero;
   logic       head_one;
   logic       head_zero;
   logic [2:0] tail_ok;
 
+  // the alignment word whose bit at the offset is 1
+  assign word_one = ALIGN_WORD[offset] ? ALIGN_WORD : ~ALIGN_WORD;
+
   always_comb begin
-    head_match = 1'b1;
+    head_match_one  = 1'b1;
+    head_match_zero = 1'b1;
     for (int b = 1; b < 4; b++)
-      if (b > int'(offset)) head_match = head_match && bits[b - int'(offset) - 1] == expected[b];
+      if (b > int'(offset)) begin
+        head_match_one  = head_match_one && bits[b - int'(offset) - 1] == word_one[b];
+        head_match_zero = head_match_zero && bits[b - int'(offset) - 1] != word_one[b];
+      end
     for (int i = 0; i < 3; i++)
-      tail_ok[i] = i + int'(offset) < 3 || bits[i] == expected[2'(i + int'(offset) + 1)];
+      tail_ok[i] = i + int'(offset) < 3
+                   || (bits[i] == bits[3]) == word_one[(i + int'(offset) + 1) % 4];
   end
 
   always_ff @(posedge clk) begin
-    head_one  <= head_match && expected[offset];
-    head_zero <= head_match && !expected[offset];
+    head_one  <= head_match_one && (ALIGN_WORD[offset] ? allow_one : allow_zero);
+    head_zero <= head_match_zero && (ALIGN_WORD[offset] ? allow_zero : allow_one);
     word_ok   <= (bits[3] ? head_one : head_zero) && &tail_ok;
   end
 
@@ -297,28 +314,57 @@ module lane_aligner
     end
   end
 
-  // Take the polarity from the first bits of the line that the take read, kept for a cycle
-  // so that the taken offset can pick them.
+  // Fill the run with the taken word and the next two words, whichever they are, and from
+  // the fourth word on with the bit that the pattern gives. The taken word's first bit comes
+  // from the line that the take read, kept for a cycle so that the taken offset can pick it.
   logic [3:0] lead;
   logic [3:0] taken_lead;
 
   always_ff @(posedge clk) begin
     for (int o = 0; o < 4; o++) lead[o] <= window_next[6-o];
     taken_lead <= lead;
-    if (taken) polarity <= !taken_lead[offset];
-    else if (pos_start) polarity <= !polarity;
+    if (taken) begin
+      recent      <= {recent[1:0], taken_lead[offset]};
+      either_word <= 1'b1;
+    end else if (pos_start) begin
+      recent <= {recent[1:0], either_word ? current[3] : PATTERN_FOLLOWS[recent]};
+      if (count == 2'd2) either_word <= 1'b0;
+    end
   end
 
 `ifndef SYNTHESIS
-  // the word check, the polarity and the check verdict in their plain forms, to compare with
-  logic word_ok_whole;
-  logic polarity_at_take;
-  logic check_failed_whole;
+  // the pattern place, the word check and the check verdict in their plain forms, to compare with
+  int         words_seen;
+  int         place;
+  logic [1:0] first_bits;
+  logic       word_ok_whole;
+  logic       check_failed_whole;
+
+  function automatic logic pattern_bit(input int at);
+    return ALIGN_PATTERN[7 - at % 8];
+  endfunction
+
+  // the place of the last of three words in a row
+  function automatic int place_of(input logic [2:0] words);
+    for (int at = 0; at < 8; at++)
+      if ({pattern_bit(at + 6), pattern_bit(at + 7), pattern_bit(at)} == words) return at;
+    return -1;
+  endfunction
 
   always_ff @(posedge clk) begin
-    word_ok_whole <= window_next[6-offset -: 4] == expected;
-    if (take) polarity_at_take <= !lead[take_offset];
-    else if (pos_start) polarity_at_take <= !polarity_at_take;
+    if (take) begin
+      words_seen <= 1;
+      first_bits <= {1'b0, lead[take_offset]};
+    end else if (pos_start) begin
+      words_seen <= words_seen + 1;
+      first_bits <= {first_bits[0], current[3]};
+      place      <= words_seen == 2 ? place_of({first_bits, current[3]}) : (place + 1) % 8;
+    end
+    if (words_seen < 3)
+      word_ok_whole <= window_next[6-offset -: 4] == ALIGN_WORD
+                       || window_next[6-offset -: 4] == ~ALIGN_WORD;
+    else
+      word_ok_whole <= window_next[6-offset -: 4] == (pattern_bit(place + 1) ? ALIGN_WORD : ~ALIGN_WORD);
     check_failed_whole <= checking && ((crc != current && !(confirming && count == 2'd1))
                                        || rejected || (reject && in_frame));
     if (kill || rst) check_failed_whole <= 1'b0;
@@ -333,10 +379,14 @@ module lane_aligner
 
   always @(negedge clk) begin
     if (cleared && pos_start && (confirming || in_frame) && word_ok !== word_ok_whole)
-      $error("lane_aligner: word_ok %b, plain form %b at offset %0d polarity %b",
-             word_ok, word_ok_whole, offset, polarity);
-    if (cleared && !taken && (confirming || in_frame) && polarity !== polarity_at_take)
-      $error("lane_aligner: polarity %b, set at the take %b", polarity, polarity_at_take);
+      $error("lane_aligner: word_ok %b, plain form %b at offset %0d run %b either %b",
+             word_ok, word_ok_whole, offset, recent, either_word);
+    if (cleared && !taken && (confirming || in_frame) && either_word !== (words_seen < 3))
+      $error("lane_aligner: either_word %b after %0d words", either_word, words_seen);
+    if (cleared && !taken && (confirming || in_frame) && words_seen >= 3
+        && PATTERN_FOLLOWS[recent] !== pattern_bit(place + 1))
+      $error("lane_aligner: run %b expects %b, plain form %b at place %0d", recent,
+             PATTERN_FOLLOWS[recent], pattern_bit(place + 1), place);
     if (cleared && !rst && check_failed !== check_failed_whole)
       $error("lane_aligner: check failed %b, plain form %b", check_failed, check_failed_whole);
     if (cleared && reject_failed && confirming)
