@@ -9,8 +9,9 @@ COLUMNS = 13
 FRAME_BITS = 320
 PAYLOAD_BITS = 312
 PERIODS_PER_FRAME = 5
-# alignment word of even frames, odd frames send its complement
 ALIGN_WORD = np.array([1, 1, 0, 1], dtype=np.uint8)
+# alignment pattern, 0 where a frame sends 1101 and 1 where it sends the complement 0010
+ALIGN_PATTERN = np.array([0, 0, 0, 1, 1, 1, 0, 1], dtype=np.uint8)
 TICKS_PER_CYCLE = 4
 
 # 16 clk_dp cycles of 6 ticks without clk_link activity
@@ -83,8 +84,8 @@ def periods_from_frames(lane_samples):
 
 def align_words(first_frame, frames):
     """Alignment words (frames, 4) of transmitter frames first_frame onwards."""
-    odd = (first_frame + np.arange(frames)) % 2
-    return (ALIGN_WORD[None, :] ^ odd[:, None]).astype(np.uint8)
+    inverted = ALIGN_PATTERN[(first_frame + np.arange(frames)) % len(ALIGN_PATTERN)]
+    return (ALIGN_WORD[None, :] ^ inverted[:, None]).astype(np.uint8)
 
 
 def lane_frames(lane_samples, first_frame=0):

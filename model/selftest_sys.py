@@ -70,13 +70,16 @@ def crc():
         assert link.crc4(bits).tolist() == link.crc4_serial(bits)
 
 
-@check("transmitted frames start with 1101 and 0010 in turn and carry their own CRC")
+@check("transmitted frames follow the alignment pattern and carry their own CRC")
 def frame_layout():
-    bits = link.transmit(random_periods(4, 2, preamble=0)).reshape(link.LANES, 4, 320)
-    assert np.all(bits[:, 0::2, :4] == [1, 1, 0, 1])
-    assert np.all(bits[:, 1::2, :4] == [0, 0, 1, 0])
-    later = link.transmit(random_periods(2, 2, preamble=0), first_frame=5)
-    assert np.all(later[:, :4] == [0, 0, 1, 0]) and np.all(later[:, 320:324] == [1, 1, 0, 1])
+    pattern = [[1, 1, 0, 1], [1, 1, 0, 1], [1, 1, 0, 1], [0, 0, 1, 0],
+               [0, 0, 1, 0], [0, 0, 1, 0], [1, 1, 0, 1], [0, 0, 1, 0]]
+    bits = link.transmit(random_periods(16, 2, preamble=0)).reshape(link.LANES, 16, 320)
+    for frame in range(16):
+        assert np.all(bits[:, frame, :4] == pattern[frame % 8]), frame
+    later = link.transmit(random_periods(3, 2, preamble=0), first_frame=13).reshape(link.LANES, 3, 320)
+    for frame in range(3):
+        assert np.all(later[:, frame, :4] == pattern[(13 + frame) % 8]), frame
     assert np.array_equal(link.crc4(bits[:, :, 4:316]), bits[:, :, 316:])
 
 

@@ -110,13 +110,16 @@ def test_transmit_tick_order():
             assert np.array_equal(stream[L, 320 * F: 320 * F + 320], frames[F, L])
 
 
-def test_alignment_word_alternates_with_the_transmitter_frame():
-    samples = period_samples(15)
-    for first_frame in (0, 7):
-        stream = link.transmit(samples, first_frame).reshape(20, 3, 320)
-        for f in range(3):
-            word = [1, 1, 0, 1] if (first_frame + f) % 2 == 0 else [0, 0, 1, 0]
-            assert np.all(stream[:, f, :4] == word)
+ALIGN_PATTERN = ["1101", "1101", "1101", "0010", "0010", "0010", "1101", "0010"]
+
+
+def test_alignment_word_follows_the_pattern_of_the_transmitter_frame():
+    samples = period_samples(50)
+    for first_frame in (0, 5, 7):
+        stream = link.transmit(samples, first_frame).reshape(20, 10, 320)
+        for f in range(10):
+            word = [int(b) for b in ALIGN_PATTERN[(first_frame + f) % 8]]
+            assert np.all(stream[:, f, :4] == word), (first_frame, f)
 
 
 def test_receiver_releases_clean_frames_and_zeroes_a_bad_one():
