@@ -88,6 +88,36 @@ def align_words(first_frame, frames):
     return (ALIGN_WORD[None, :] ^ inverted[:, None]).astype(np.uint8)
 
 
+# place in the pattern of the last word of each run of three
+PATTERN_PLACE = {tuple(int(ALIGN_PATTERN[(place + k) % len(ALIGN_PATTERN)]) for k in (-2, -1, 0)): place
+                 for place in range(len(ALIGN_PATTERN))}
+if len(PATTERN_PLACE) != len(ALIGN_PATTERN):
+    raise ValueError("a run of three alignment words occurs twice in the pattern")
+
+
+class PatternFlywheel:
+    """Alignment word checks of one lane from its take, 0 for 1101, 1 for 0010, -1 for neither.
+
+    The second and third words may be either word and fix the place in the pattern. From the
+    fourth on, the expected word follows the pattern whatever the wire held.
+    """
+
+    def __init__(self, first):
+        self.words = [first]
+        self.place = None
+
+    def check(self, seen):
+        if self.place is None:
+            if seen < 0:
+                return False
+            self.words.append(seen)
+            if len(self.words) == 3:
+                self.place = PATTERN_PLACE[tuple(self.words)]
+            return True
+        self.place = (self.place + 1) % len(ALIGN_PATTERN)
+        return seen == int(ALIGN_PATTERN[self.place])
+
+
 def lane_frames(lane_samples, first_frame=0):
     """Lane samples (frames, 20, 13, 2) to lane frame bits (frames, 20, 320), the first frame
     being transmitter frame first_frame."""
@@ -234,8 +264,8 @@ class Receiver:
         return (tick - 1) // TICKS_PER_CYCLE
 
     # alignment and CRC checks
-    def _word_ok(self, lane, tick, expected):
-        return tick + 4 <= self.wire.ticks and int(self.word[lane, tick]) == expected
+    def _seen(self, lane, tick):
+        return int(self.word[lane, tick]) if tick + 4 <= self.wire.ticks else -1
 
     def _crc_ok(self, lane, start):
         if start + FRAME_BITS > self.wire.ticks:
@@ -260,8 +290,7 @@ class Receiver:
         state = [self.HUNT] * LANES
         count = [0] * LANES
         offset = [None] * LANES
-        # word expected at each lane's next check, 0 for 1101 and 1 for 0010
-        expected = [0] * LANES
+        flywheel = [None] * LANES
         link_up = False
         framed_line = [None]
         reference = {}
@@ -352,15 +381,14 @@ class Receiver:
             if state[lane] == self.HUNT:
                 state[lane] = self.CONFIRM
                 count[lane] = 1
-                expected[lane] = 1 - int(self.word[lane, word])
+                flywheel[lane] = PatternFlywheel(int(self.word[lane, word]))
                 heapq.heappush(heap, (word + FRAME_BITS + 4, 1, lane, word + FRAME_BITS, gen))
                 continue
             if state[lane] == self.CONFIRM:
                 # the CRC of the first frame after the take is not checked
-                if self._word_ok(lane, word, expected[lane]) and (
-                        count[lane] == 1 or self._crc_ok(lane, word - FRAME_BITS)):
+                word_ok = flywheel[lane].check(self._seen(lane, word))
+                if word_ok and (count[lane] == 1 or self._crc_ok(lane, word - FRAME_BITS)):
                     count[lane] += 1
-                    expected[lane] ^= 1
                     if count[lane] == 4:
                         state[lane] = self.FRAMED
                         offset[lane] = word
@@ -376,9 +404,7 @@ class Receiver:
                 continue
 
             # lane in frame: decide the frame that starts at word
-            # The expected word alternates at every check, whatever the wire held.
-            word_ok = self._word_ok(lane, word + FRAME_BITS, expected[lane])
-            expected[lane] ^= 1
+            word_ok = flywheel[lane].check(self._seen(lane, word + FRAME_BITS))
             crc_ok = self._crc_ok(lane, word)
             good = crc_ok and word_ok
             since = None if framed_line[0] is None else self.line(tick) - framed_line[0]

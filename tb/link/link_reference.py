@@ -122,8 +122,8 @@ class Reference:
             return False
         return bool(np.array_equal(link.crc4(frame[4:316]), frame[316:320]))
 
-    def ok(self, lane, start, expected):
-        return start >= 0 and int(self.word[lane, start]) == expected
+    def seen(self, lane, start):
+        return int(self.word[lane, start]) if start >= 0 else -1
 
     def run(self):
         state = [HUNT] * LANES
@@ -131,7 +131,7 @@ class Reference:
         expect = [0] * LANES
         count = [0] * LANES
         offset = [0] * LANES
-        expected = [0] * LANES          # word at the lane's next check, 0 for 1101, 1 for 0010
+        flywheel = [None] * LANES       # alignment word checks since the lane's take
         frame_line = [None] * LANES     # last-bit line of the lane's latest alignment word
         prev_bad = [False] * LANES
         rejected = [None] * LANES       # first line whose check a deskew reject fails
@@ -154,7 +154,7 @@ class Reference:
                     if c in reset_ends:
                         self.events.append(("first_take", c, lane))
                     state[lane] = CONFIRM
-                    expected[lane] = 1 - int(self.word[lane, s])
+                    flywheel[lane] = link.PatternFlywheel(int(self.word[lane, s]))
                     expect[lane] = s + FRAME_BITS
                     count[lane] = 1
                     offset[lane] = o
@@ -226,9 +226,7 @@ class Reference:
                 s = expect[lane]
                 if (s + 3) // 4 != c:
                     continue
-                # the expected word alternates at every check, whatever the wire held
-                good_word = self.ok(lane, s, expected[lane])
-                expected[lane] ^= 1
+                good_word = flywheel[lane].check(self.seen(lane, s))
                 crc_good = self.crc_ok(lane, s - FRAME_BITS)
                 if state[lane] == CONFIRM:
                     # the CRC of the first frame after the take is not checked

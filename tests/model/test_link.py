@@ -162,19 +162,64 @@ def test_receiver_loss_of_framing(flips, reason):
     assert losses and losses[0]["reason"] == reason
 
 
+def hunt_from(stream, bit):
+    """A wire that starts at a bit of the stream, so the hunt begins there."""
+    wire = link.Wire(stream.shape[1] - bit)
+    wire.place(stream[:, bit:], 0, [0] * 20, 0)
+    return wire
+
+
+def false_takes(receiver, bit):
+    """Lanes in frame at a start that is not a frame start of the stream."""
+    return [(e["lane"], e["start"]) for e in receiver.events
+            if e["kind"] == "lane_in_frame" and (e["start"] + bit) % 320]
+
+
 def test_receiver_drops_a_static_payload_word_that_passes_the_crc():
     # slot 32 at I = 1247, Q = 256 puts 1101 at bit 296 of every lane 0 frame
-    samples = np.zeros((5 * 12, 52, 2), dtype=np.int64)
+    samples = np.zeros((5 * 30, 52, 2), dtype=np.int64)
     samples[:, 32] = (1247, 256)
     stream = link.transmit(samples)
     assert stream[0, 296:300].tolist() == [1, 1, 0, 1]
     assert stream[0, 616:620].tolist() == [1, 1, 0, 1]
-    # that framing passes the CRC where the frame after holds 1101
-    assert link.crc4(stream[0, 620:932]).tolist() == stream[0, 932:936].tolist()
+    # that framing passes the CRC where the frame after holds 1101, as frames 8 and 9 do
+    for frame in (7, 8):
+        start = 320 * frame + 300
+        assert link.crc4(stream[0, start: start + 312]).tolist() == \
+            stream[0, start + 312: start + 316].tolist()
 
-    # hunt from bit 100, so the payload word is the first candidate
-    wire = link.Wire(stream.shape[1] - 100)
-    wire.place(stream[:, 100:], 0, [0] * 20, 0)
-    receiver = link.Receiver(wire).run()
+    # take the payload word in frame 6, so that only the fourth word can reject it
+    receiver = link.Receiver(hunt_from(stream, 320 * 6 + 292)).run()
     starts = [e["start"] for e in receiver.events if e["kind"] == "lane_in_frame" and e["lane"] == 0]
-    assert starts and all(start % 320 == 220 for start in starts)
+    assert starts and not false_takes(receiver, 320 * 6 + 292)
+
+
+@pytest.mark.parametrize("first_frame", range(8))
+def test_receiver_takes_the_pattern_at_every_place(first_frame):
+    rng = np.random.default_rng(20 + first_frame)
+    samples = rng.integers(-2047, 2048, (5 * 16, 52, 2))
+    samples[:10] = 0
+    stream = link.transmit(samples, first_frame)
+    wire = link.Wire(stream.shape[1])
+    wire.place(stream, 0, [0] * 20, 0, first_frame)
+    receiver = link.Receiver(wire).run()
+    assert not [e for e in receiver.events if e["kind"] in ("loss", "bad_frame")]
+    assert receiver.frames and receiver.frames[0]["source"] == (0, first_frame + 3)
+    for frame in receiver.frames:
+        f = frame["source"][1] - first_frame
+        assert np.array_equal(frame["samples"], samples[5 * f: 5 * f + 5])
+
+
+def test_receiver_keeps_its_place_in_the_pattern_over_a_wrong_word():
+    rng = np.random.default_rng(9)
+    samples = rng.integers(-2047, 2048, (5 * 24, 52, 2))
+    stream = link.transmit(samples)
+    # frame 12 of lane 5 sends the other alignment word, a valid word at the wrong place
+    stream[5, 320 * 12: 320 * 12 + 4] ^= 1
+    wire = link.Wire(stream.shape[1])
+    wire.place(stream, 0, [0] * 20, 0)
+    receiver = link.Receiver(wire).run()
+    assert not [e for e in receiver.events if e["kind"] == "loss"]
+    bad = [(e["lane"], e["start"]) for e in receiver.events if e["kind"] == "bad_frame"]
+    assert bad == [(5, 320 * 11)]
+    assert receiver.lane_errors.tolist() == [1 if lane == 5 else 0 for lane in range(20)]
