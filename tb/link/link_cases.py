@@ -199,24 +199,24 @@ def constant_case(name, slot, sample, noise):
 def case_constant():
     wire = constant_case("constant", 20, (565, 0), (1, 6, 11))
     return wire, ("slot 20 constant at I = 565, Q = 0: lanes 4, 8, 12 and 16 take static payload "
-                  "words and drop each at its first alignment check")
+                  "words and drop each within three frames")
 
 
 def case_constant_lane():
     wire = constant_case("constant_lane", 25, (-1539, -191), (0, 2, 3))
-    return wire, ("slot 25 constant at I = -1539, Q = -191: lane 1 takes five static payload words "
-                  "in turn and drops each at its first alignment check")
+    return wire, ("slot 25 constant at I = -1539, Q = -191: lane 1 takes static payload words in "
+                  "turn and drops each within three frames")
 
 
 def case_constant_lane0():
     wire = constant_case("constant_lane0", 4, (1654, -1215), (1, 6, 11))
-    return wire, ("slot 4 constant at I = 1654, Q = -1215: lane 0 takes four static payload words "
-                  "in turn and drops each at its first alignment check")
+    return wire, ("slot 4 constant at I = 1654, Q = -1215: lane 0 takes static payload words in "
+                  "turn and drops each within three frames")
 
 
 def case_tone_skew():
-    wire = noisy_wire(64 * FRAME_BITS, 2, 211)
-    wire.place(quiet_stream(60, 2, (), tone=(0.399, 600)), 211, lane_skews(2, 32).clip(-32, 28),
+    wire = noisy_wire(104 * FRAME_BITS, 2, 211)
+    wire.place(quiet_stream(100, 2, (), tone=(0.399, 600)), 211, lane_skews(2, 32).clip(-32, 28),
                "tone_skew")
     return wire, "a tone of 0.399 cycles per sample in every slot, lanes skewed by -32 to +28 ticks"
 
