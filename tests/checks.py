@@ -203,6 +203,8 @@ CHECKS = [
      "command": "python3 tb/top/run_top.py constant_slot_disabled", "timeout": 900},
     {"name": "top-tone-slot-skew", "command": "python3 tb/top/run_top.py tone_slot_skew",
      "timeout": 900},
+    {"name": "top-tone-slot-sign", "command": "python3 tb/top/run_top.py tone_slot_sign",
+     "timeout": 900},
     {"name": "unit-pc-power-up", "command": "python3 tb/unit/pc/run.py --power-up", "timeout": 600},
     {"name": "top-board-reset", "command": "python3 tb/top/run_top.py board_reset", "timeout": 900},
     {"name": "top-reset-link-dac-link-last",

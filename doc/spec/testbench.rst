@@ -1208,6 +1208,11 @@ Cases
      - 8 slots of noise, disabled slot 49 with a tone of amplitude 800 at 0.399 cycles per
        sample, lanes skewed by -31 to +26 bits against lane 0, and four link resets. Every
        realignment must be exact
+   * - ``tone_slot_sign``
+     - Enabled slot 32 with a tone of amplitude 1004 at 0.1 cycles per sample, whose samples
+       change sign from frame to frame, every other slot zero, and four link resets at frames
+       20, 71, 122 and 173, which fall at different places of the alignment pattern. Every
+       realignment must be exact, with FRAMING_LOSSES 0 at the end
    * - ``seq_error_rearm``
      - As ``drift_underflow``, with the host clearing ERROR[4] and ERROR[6] after the
        realignment, an ERROR read that finds both clear, and the drift restarted at frame 215
