@@ -1195,7 +1195,7 @@ Cases
    * - ``lane_random_chance_pass``
      - Lane 7 sends random data from bit 4 of frame 20. The seed, found by
        ``scripts/chance_pass_case.py``, makes frame 20 pass its CRC-4 and the next alignment
-       word, so the model declares the loss 960 ticks after the first random bit. The output
+       word, so the model declares the loss 640 ticks after the first random bit. The output
        must be at zero within 983 ticks of that bit, and the run prints the tick from which it
        stays zero
    * - ``constant_slot``
@@ -1208,6 +1208,11 @@ Cases
      - 8 slots of noise, disabled slot 49 with a tone of amplitude 800 at 0.399 cycles per
        sample, lanes skewed by -31 to +26 bits against lane 0, and four link resets. Every
        realignment must be exact
+   * - ``tone_slot_sign``
+     - Enabled slot 32 with a tone of amplitude 1004 at 0.1 cycles per sample, whose samples
+       change sign from frame to frame, every other slot zero, and four link resets at frames
+       20, 71, 122 and 173, which fall at different places of the alignment pattern. Every
+       realignment must be exact, with FRAMING_LOSSES 0 at the end
    * - ``seq_error_rearm``
      - As ``drift_underflow``, with the host clearing ERROR[4] and ERROR[6] after the
        realignment, an ERROR read that finds both clear, and the drift restarted at frame 215
