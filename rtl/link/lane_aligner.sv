@@ -36,8 +36,8 @@ module lane_aligner
   logic       prev_bad;
   logic [2:0] held;
 
-  // Register the pins' word and, beside it, where the alignment word ends in it. The compare
-  // is done a cycle early so that the hunt decision starts from flops.
+  // Register the pins' word and, beside it, where either alignment word ends in it. The
+  // compare is done a cycle early so that the hunt decision starts from flops.
   logic [6:0] window_next;
   logic [3:0] match;
   logic [3:0] match_next;
@@ -55,7 +55,8 @@ module lane_aligner
   assign window_next = {held[2:0], bits};
 
   always_comb begin
-    for (int o = 0; o < 4; o++) match_next[o] = window_next[6-o -: 4] == ALIGN_WORD;
+    for (int o = 0; o < 4; o++)
+      match_next[o] = window_next[6-o -: 4] == ALIGN_WORD || window_next[6-o -: 4] == ~ALIGN_WORD;
     later_next = match_next & {after, 1'b0};
   end
 
@@ -67,11 +68,59 @@ module lane_aligner
     return found;
   endfunction
 
-  // The check at the current offset is registered too. A new offset only takes effect at
-  // the next alignment word, 80 cycles after it is set.
-  logic       word_ok;
+  // The lane's place in the alignment pattern is the run of its last three pattern bits
+  // (recent, newest at bit 0, 1 for 1101 and 0 for 0010). The second and third words after a
+  // take may be either word, which either_word marks. The word check reads the place through
+  // allow_one and allow_zero, the words that the next check accepts, a cycle after it.
+  logic [2:0] recent;
+  logic       either_word;
+  logic       allow_one;
+  logic       allow_zero;
 
-  // The later match, an alignment word that ends after the current offset, is registered
+  always_ff @(posedge clk) begin
+    allow_one  <= either_word || PATTERN_FOLLOWS[recent];
+    allow_zero <= either_word || !PATTERN_FOLLOWS[recent];
+  end
+
+  // The check at the current offset and place is registered too. A new offset or place only
+  // takes effect at the next alignment word, 80 cycles after it is set. The word is checked in
+  // two parts, so that word_ok is three LUT levels from flops. The bits that the window will hold
+  // in the next cycle are checked a cycle early against both words, into one flag for each
+  // value of the first bit of the pins' word, and a flag is cleared when the place does not
+  // accept its word. The pins' word is then checked against its own first bit, which picks the
+  // word. The head flags therefore follow the offset and the place up to three cycles late. No
+  // check sees this, because neither changes in the three cycles before an alignment word.
+  logic       word_ok;
+  logic [3:0] word_one;
+  logic       head_match_one;
+  logic       head_match_zero;
+  logic       head_one;
+  logic       head_zero;
+  logic [2:0] tail_ok;
+
+  // the alignment word whose bit at the offset is 1
+  assign word_one = ALIGN_WORD[offset] ? ALIGN_WORD : ~ALIGN_WORD;
+
+  always_comb begin
+    head_match_one  = 1'b1;
+    head_match_zero = 1'b1;
+    for (int b = 1; b < 4; b++)
+      if (b > int'(offset)) begin
+        head_match_one  = head_match_one && bits[b - int'(offset) - 1] == word_one[b];
+        head_match_zero = head_match_zero && bits[b - int'(offset) - 1] != word_one[b];
+      end
+    for (int i = 0; i < 3; i++)
+      tail_ok[i] = i + int'(offset) < 3
+                   || (bits[i] == bits[3]) == word_one[(i + int'(offset) + 1) % 4];
+  end
+
+  always_ff @(posedge clk) begin
+    head_one  <= head_match_one && (ALIGN_WORD[offset] ? allow_one : allow_zero);
+    head_zero <= head_match_zero && (ALIGN_WORD[offset] ? allow_zero : allow_one);
+    word_ok   <= (bits[3] ? head_one : head_zero) && &tail_ok;
+  end
+
+  // The later match, either alignment word ending after the current offset, is registered
   // from this cycle's offset, so it is stale in the cycle after the offset changes. Only a
   // drop reads it, and no drop falls in that cycle. The offset changes on a take or a reset.
   // A take while hunting leaves armed clear, because armed needs the lane confirming or in
@@ -115,11 +164,21 @@ module lane_aligner
   end
 `endif
 
+  // In the first line after a reset the hunt floor is the line's first bit, so only offset 3
+  // may match there. Offsets 0 to 2 also read the held bits, and no value of them keeps both
+  // words out of offset 2, so their matches are cleared in that line. The clear and the
+  // forced offset are synchronous resets, which keep them off the compare's LUTs.
+  logic after_reset;
+
   always_ff @(posedge clk) begin
+    after_reset  <= rst;
     held         <= bits[2:0];
-    word_ok      <= window_next[6-offset -: 4] == ALIGN_WORD;
     match        <= match_next;
     first_offset <= earliest(match_next);
+    if (after_reset) begin
+      match[2:0]   <= 3'd0;
+      first_offset <= 2'd3;
+    end
     if (rst) begin
       held  <= 3'd0;
       match <= 4'd0;
@@ -172,14 +231,28 @@ module lane_aligner
   // Until the link is up a wrong CRC fails the check as well, except in the first frame
   // after a take, whose CRC starts from the stale word. A lane that the deskew check rejects
   // fails its next check, so that it hunts on past its candidate.
+  //
+  // The CRC and reject terms are registered apart, each two LUT levels from flops. Neither
+  // needs the taken flag, because a lane in frame is never in its taken cycle, and a lane
+  // confirming there is in its first frame. Only a lane in frame can be rejected, so the
+  // decision to become framed reads the CRC term alone.
   logic rejected;
+  logic first_frame;
+  logic crc_failed;
+  logic reject_failed;
   logic check_failed;
 
   always_ff @(posedge clk) begin
-    check_failed <= checking && ((crc != current && !(confirming && count == 2'd1))
-                                 || rejected || (reject && in_frame));
-    if (kill || rst) check_failed <= 1'b0;
+    crc_failed    <= pos_crc && ((confirming && !first_frame) || (in_frame && !linked))
+                     && crc != current;
+    reject_failed <= pos_crc && in_frame && !linked && (rejected || reject);
+    if (kill || rst) begin
+      crc_failed    <= 1'b0;
+      reject_failed <= 1'b0;
+    end
   end
+
+  assign check_failed = crc_failed || reject_failed;
 
   // A lane that drops its alignment hunts on from the next bit, which may end in this cycle.
   logic drop;
@@ -190,7 +263,7 @@ module lane_aligner
   assign drop           = (armed && !word_ok) || check_failed;
   assign take           = (hunting && |match) || (drop && later_match);
   assign take_offset    = hunting ? first_offset : later_offset;
-  assign becomes_framed = confirming && pos_start && word_ok && !check_failed && count == 2'd3;
+  assign becomes_framed = confirming && pos_start && word_ok && !crc_failed && count == 2'd3;
 
   // hold a deskew reject until the lane drops
   always_ff @(posedge clk) begin
@@ -205,11 +278,13 @@ module lane_aligner
     in_frame   <= (in_frame && !drop) || becomes_framed;
 
     if (take) begin
-      offset <= take_offset;
-      after  <= later_than(take_offset);
-      count  <= 2'd1;
+      offset      <= take_offset;
+      after       <= later_than(take_offset);
+      count       <= 2'd1;
+      first_frame <= 1'b1;
     end else if (confirming && pos_start) begin
-      count <= count + 2'd1;
+      count       <= count + 2'd1;
+      first_frame <= 1'b0;
     end
 
     taken <= take;
@@ -238,6 +313,86 @@ module lane_aligner
       after  <= 3'b111;
     end
   end
+
+  // Fill the run with the taken word and the next two words, whichever they are, and from
+  // the fourth word on with the bit that the pattern gives. The taken word's first bit comes
+  // from the line that the take read, kept for a cycle so that the taken offset can pick it.
+  logic [3:0] lead;
+  logic [3:0] taken_lead;
+
+  always_ff @(posedge clk) begin
+    for (int o = 0; o < 4; o++) lead[o] <= window_next[6-o];
+    taken_lead <= lead;
+    if (taken) begin
+      recent      <= {recent[1:0], taken_lead[offset]};
+      either_word <= 1'b1;
+    end else if (pos_start) begin
+      recent <= {recent[1:0], either_word ? current[3] : PATTERN_FOLLOWS[recent]};
+      if (count == 2'd2) either_word <= 1'b0;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // the pattern place, the word check and the check verdict in their plain forms, to compare with
+  int         words_seen;
+  int         place;
+  logic [1:0] first_bits;
+  logic       word_ok_whole;
+  logic       check_failed_whole;
+
+  function automatic logic pattern_bit(input int at);
+    return ALIGN_PATTERN[7 - at % 8];
+  endfunction
+
+  // the place of the last of three words in a row
+  function automatic int place_of(input logic [2:0] words);
+    for (int at = 0; at < 8; at++)
+      if ({pattern_bit(at + 6), pattern_bit(at + 7), pattern_bit(at)} == words) return at;
+    return -1;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      words_seen <= 1;
+      first_bits <= {1'b0, lead[take_offset]};
+    end else if (pos_start) begin
+      words_seen <= words_seen + 1;
+      first_bits <= {first_bits[0], current[3]};
+      place      <= words_seen == 2 ? place_of({first_bits, current[3]}) : (place + 1) % 8;
+    end
+    if (words_seen < 3)
+      word_ok_whole <= window_next[6-offset -: 4] == ALIGN_WORD
+                       || window_next[6-offset -: 4] == ~ALIGN_WORD;
+    else
+      word_ok_whole <= window_next[6-offset -: 4] == (pattern_bit(place + 1) ? ALIGN_WORD : ~ALIGN_WORD);
+    check_failed_whole <= checking && ((crc != current && !(confirming && count == 2'd1))
+                                       || rejected || (reject && in_frame));
+    if (kill || rst) check_failed_whole <= 1'b0;
+  end
+
+  // The state is random until the first kill clears it, so compare only after one.
+  /* verilator lint_off PROCASSINIT */
+  bit cleared = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) if (kill) cleared <= 1'b1;
+
+  always @(negedge clk) begin
+    if (cleared && pos_start && (confirming || in_frame) && word_ok !== word_ok_whole)
+      $error("lane_aligner: word_ok %b, plain form %b at offset %0d run %b either %b",
+             word_ok, word_ok_whole, offset, recent, either_word);
+    if (cleared && !taken && (confirming || in_frame) && either_word !== (words_seen < 3))
+      $error("lane_aligner: either_word %b after %0d words", either_word, words_seen);
+    if (cleared && !taken && (confirming || in_frame) && words_seen >= 3
+        && PATTERN_FOLLOWS[recent] !== pattern_bit(place + 1))
+      $error("lane_aligner: run %b expects %b, plain form %b at place %0d", recent,
+             PATTERN_FOLLOWS[recent], pattern_bit(place + 1), place);
+    if (cleared && !rst && check_failed !== check_failed_whole)
+      $error("lane_aligner: check failed %b, plain form %b", check_failed, check_failed_whole);
+    if (cleared && reject_failed && confirming)
+      $error("lane_aligner: reject_failed while confirming");
+  end
+`endif
 
   // payload CRC
   always_ff @(posedge clk) begin
