@@ -1,0 +1,198 @@
+#!/usr/bin/env python3
+# Tone scan of the lane alignment
+import argparse
+import multiprocessing
+import os
+import sys
+
+import numpy as np
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, HERE)
+sys.path.insert(0, os.path.join(HERE, "..", ".."))
+
+from model import link  # noqa: E402
+
+FRAME_BITS = link.FRAME_BITS
+# 400 periods of every tone at k / 400 cycles per sample, and four frames for the last framing
+SCAN_FRAMES = 84
+MODEL_FRAMES = 48
+NARROW_CYCLES = (0.1, 0.3, 0.05, 0.025, 0.0125)
+
+
+class AlternatingFlywheel:
+    """The earlier rule, for the check seen failing: the complement of the word before."""
+
+    def __init__(self, first):
+        self.expected = first
+
+    def check(self, seen):
+        self.expected ^= 1
+        return seen == self.expected
+
+
+def use_rule(rule):
+    if rule == "alternating":
+        link.ALIGN_PATTERN = np.array([0, 1], dtype=np.uint8)
+        link.PatternFlywheel = AlternatingFlywheel
+
+
+def tone_stream(slot, amplitude, cycles, frames):
+    """Lane streams of a tone in one slot, in the tone_slots form of the stimulus, others zero."""
+    periods = np.zeros((frames * link.PERIODS_PER_FRAME, link.SLOTS, 2), dtype=np.int64)
+    angle = 2 * np.pi * float(cycles) * np.arange(periods.shape[0])
+    periods[:, slot, 0] = np.round(float(amplitude) * np.cos(angle))
+    periods[:, slot, 1] = np.round(float(amplitude) * np.sin(angle))
+    return link.transmit(periods)
+
+
+def slot_lanes(slot):
+    return sorted({int(lane) for lane in np.nonzero(link.LANE_SLOT == slot)[0]})
+
+
+def word_codes(bits):
+    """Alignment word by start bit, 0 for 1101, 1 for 0010 and -1 for neither."""
+    value = (bits[:-3] << 3) | (bits[1:-2] << 2) | (bits[2:-1] << 1) | bits[3:]
+    return np.where(value == 0b1101, 0, np.where(value == 0b0010, 1, -1))
+
+
+def fourth_words(rule):
+    """Word that the fourth check expects, by the first three words as 4 w1 + 2 w2 + w3."""
+    table = np.full(8, -2)
+    for first in range(2):
+        if rule == "alternating":
+            table[4 * first + 2 * (1 - first) + first] = 1 - first
+            continue
+        for second in range(2):
+            for third in range(2):
+                place = link.PATTERN_PLACE[(first, second, third)]
+                table[4 * first + 2 * second + third] = \
+                    link.ALIGN_PATTERN[(place + 1) % len(link.ALIGN_PATTERN)]
+    return table
+
+
+def false_framings(stream, lanes, rule):
+    """Every start off the frame grid at which four words and two CRCs would bring a lane into
+    frame, whatever bit the hunt began at."""
+    table = fourth_words(rule)
+    found = []
+    for lane in lanes:
+        words = word_codes(stream[lane])
+        starts = np.arange(words.size - 3 * FRAME_BITS)
+        w1, w2, w3, w4 = (words[starts + k * FRAME_BITS] for k in range(4))
+        valid = (w1 >= 0) & (w2 >= 0) & (w3 >= 0) & (starts % FRAME_BITS != 0)
+        index = np.where(valid, 4 * w1 + 2 * w2 + w3, 0)
+        candidates = starts[valid & (w4 == table[index])]
+        for start in candidates.tolist():
+            frames = [stream[lane, start + k * FRAME_BITS: start + (k + 1) * FRAME_BITS]
+                      for k in (1, 2)]
+            if all(frame.size == FRAME_BITS and
+                   np.array_equal(link.crc4(frame[4:316]), frame[316:320]) for frame in frames):
+                found.append((lane, start))
+    return found
+
+
+def hunt_starts(count):
+    """One start in each of the first count frames, at a different bit of each."""
+    return [frame * FRAME_BITS + 1 + (frame * 40) % FRAME_BITS for frame in range(count)]
+
+
+def model_takes(stream, starts):
+    """Receiver model runs from each hunt start: false lane takes, false link-ups, and lanes
+    that never came into frame."""
+    takes, ups, missing = 0, 0, 0
+    for start in starts:
+        piece = stream[:, start: start + MODEL_FRAMES * FRAME_BITS]
+        wire = link.Wire(piece.shape[1])
+        wire.place(piece, 0, [0] * link.LANES, 0)
+        receiver = link.Receiver(wire).run()
+        events = receiver.events
+        in_frame = [e for e in events if e["kind"] == "lane_in_frame"]
+        takes += sum(1 for e in in_frame if (e["start"] + start) % FRAME_BITS)
+        for e in events:
+            if e["kind"] == "link_in_frame" and any(
+                    (e["start"] + skew + start) % FRAME_BITS for skew in e["skew"]):
+                ups += 1
+        missing += link.LANES - len({e["lane"] for e in in_frame})
+    return takes, ups, missing
+
+
+def scan_tone(job):
+    rule, slot, cycles, amplitudes, starts = job
+    rows = []
+    for amplitude in amplitudes:
+        stream = tone_stream(slot, amplitude, cycles, SCAN_FRAMES)
+        framings = false_framings(stream, slot_lanes(slot), rule)
+        model = model_takes(stream, starts) if starts else (0, 0, 0)
+        rows.append((slot, cycles, amplitude, len(framings), framings[:1]) + model)
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser(description="scan single tones for payload framings that "
+                                                 "come into frame")
+    parser.add_argument("--rule", choices=("pattern", "alternating"), default="pattern")
+    parser.add_argument("--form", choices=("narrow", "wide"), default="narrow",
+                        help="narrow: 0.1, 0.3, 0.05, 0.025 and 0.0125 cycles per sample, with "
+                             "receiver model runs; wide: every multiple of 1/400 cycles per sample")
+    parser.add_argument("--slots", default="32", help="tone slots, comma separated")
+    parser.add_argument("--amplitude-step", type=int, default=1)
+    parser.add_argument("--hunts", type=int, default=8, help="receiver model runs per pair")
+    parser.add_argument("--jobs", type=int, default=max(1, (os.cpu_count() or 2) - 2))
+    args = parser.parse_args()
+    use_rule(args.rule)
+
+    # tone grid
+    amplitudes = list(range(1, 2048, args.amplitude_step))
+    if args.form == "narrow":
+        cycles = list(NARROW_CYCLES)
+        starts = hunt_starts(args.hunts)
+    else:
+        cycles = sorted(set([k / 400 for k in range(400)] + list(NARROW_CYCLES)))
+        starts = []
+    slots = [int(slot) for slot in args.slots.split(",")]
+    split = 16 if starts else 2
+    jobs = [(args.rule, slot, c, amplitudes[i::split], starts) for slot in slots for c in cycles
+            for i in range(split)]
+    print("tone scan, %s rule: slots %s, %d frequencies, %d amplitudes, %d model runs per pair"
+          % (args.rule, slots, len(cycles), len(amplitudes), len(starts)), flush=True)
+
+    # scan
+    pairs = framed = taken = linked = missing = 0
+    hits = []
+    with multiprocessing.Pool(args.jobs, initializer=use_rule, initargs=(args.rule,)) as pool:
+        for done, rows in enumerate(pool.imap_unordered(scan_tone, jobs), 1):
+            for slot, c, amplitude, framings, first, takes, ups, lost in rows:
+                pairs += 1
+                missing += lost > 0
+                if framings or takes or ups:
+                    framed += framings > 0
+                    taken += takes > 0
+                    linked += ups > 0
+                    hits.append((slot, c, amplitude, framings, first, takes, ups))
+            if done % max(1, len(jobs) // 20) == 0 or done == len(jobs):
+                print("  %d of %d groups, %d pairs, %d with a false framing" %
+                      (done, len(jobs), pairs, len(hits)), flush=True)
+
+    # report
+    by_tone = {}
+    for slot, c, amplitude, framings, first, takes, ups in hits:
+        entry = by_tone.setdefault((slot, c), [0, 0, 0, amplitude])
+        entry[0] += framings > 0
+        entry[1] += takes > 0
+        entry[2] += ups > 0
+    ranked = sorted(by_tone.items(), key=lambda item: -item[1][0])
+    for (slot, c), (framed_pairs, taken_pairs, linked_pairs, amplitude) in ranked[:30]:
+        print("  slot %d, %.4f cycles per sample: %d amplitudes with a false framing (e.g. %d), "
+              "%d with a false take, %d with a false link-up"
+              % (slot, c, framed_pairs, amplitude, taken_pairs, linked_pairs))
+    if len(ranked) > 30:
+        print("  and %d more tones" % (len(ranked) - 30))
+    print("%d pairs: %d with a false framing, %d with a false take in the model runs, %d with a "
+          "false link-up, %d with a lane that never came into frame"
+          % (pairs, framed, taken, linked, missing))
+    return 1 if hits or missing else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
