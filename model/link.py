@@ -11,7 +11,7 @@ PAYLOAD_BITS = 312
 PERIODS_PER_FRAME = 5
 ALIGN_WORD = np.array([1, 1, 0, 1], dtype=np.uint8)
 # alignment pattern, 0 where a frame sends 1101 and 1 where it sends the complement 0010
-ALIGN_PATTERN = np.array([0, 0, 0, 1, 1, 1, 0, 1], dtype=np.uint8)
+ALIGN_PATTERN = np.array([0, 1, 1, 1], dtype=np.uint8)
 TICKS_PER_CYCLE = 4
 
 # 16 clk_dp cycles of 6 ticks without clk_link activity

@@ -72,14 +72,13 @@ def crc():
 
 @check("transmitted frames follow the alignment pattern and carry their own CRC")
 def frame_layout():
-    pattern = [[1, 1, 0, 1], [1, 1, 0, 1], [1, 1, 0, 1], [0, 0, 1, 0],
-               [0, 0, 1, 0], [0, 0, 1, 0], [1, 1, 0, 1], [0, 0, 1, 0]]
+    pattern = [[1, 1, 0, 1], [0, 0, 1, 0], [0, 0, 1, 0], [0, 0, 1, 0]]
     bits = link.transmit(random_periods(16, 2, preamble=0)).reshape(link.LANES, 16, 320)
     for frame in range(16):
-        assert np.all(bits[:, frame, :4] == pattern[frame % 8]), frame
+        assert np.all(bits[:, frame, :4] == pattern[frame % 4]), frame
     later = link.transmit(random_periods(3, 2, preamble=0), first_frame=13).reshape(link.LANES, 3, 320)
     for frame in range(3):
-        assert np.all(later[:, frame, :4] == pattern[(13 + frame) % 8]), frame
+        assert np.all(later[:, frame, :4] == pattern[(13 + frame) % 4]), frame
     assert np.array_equal(link.crc4(bits[:, :, 4:316]), bits[:, :, 316:])
 
 

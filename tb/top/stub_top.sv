@@ -27,8 +27,8 @@ module ifagg_top (
 
   localparam real TICK_PS = 1.0e6 / 491.52;
   localparam int  ALIGN_FRAME = 3;
-  // frames of the alignment pattern that send 0010, bit F for frame F mod 8
-  localparam bit [7:0] PATTERN_0010 = 8'b1011_1000;
+  // frames of the alignment pattern that send 0010, bit F for frame F mod 4
+  localparam bit [3:0] PATTERN_0010 = 4'b1110;
   localparam int  TOGGLE_TICKS = 360;
 
   // clocks and resets
@@ -211,7 +211,7 @@ module ifagg_top (
       if (frames == ALIGN_FRAME + 1) begin
         // the word 0010 has its first one at bit 2
         start_tick = tick_now + longint'((bit_start - tick_time) / TICK_PS)
-                     - 2 * longint'(PATTERN_0010[ALIGN_FRAME % 8]);
+                     - 2 * longint'(PATTERN_0010[ALIGN_FRAME % 4]);
         fork
           align(start_tick);
         join_none

@@ -12,7 +12,7 @@ FRAMES = 8
 START = 64
 # skews off the 4-tick grid put words across two link_tb.hex lines
 SKEWS = [0, 1, 2, 3, 5, -2, 7, 9, -3, 6, 0, 11, 4, -1, 2, 13, 8, 3, -4, 10]
-PATTERN = ["1101", "1101", "1101", "0010", "0010", "0010", "1101", "0010"]
+PATTERN = ["1101", "0010", "0010", "0010"] * 2
 
 
 def meta():
@@ -61,7 +61,7 @@ def test_frame_starts_of_two_segments():
 
 
 def test_true_pair_passes(pair):
-    assert compare(*pair) == (None, 4 * link.LANES)
+    assert compare(*pair) == (None, 6 * link.LANES)
 
 
 def test_same_files_pass(pair):
@@ -97,9 +97,9 @@ def test_planted_wrong_word_fails(pair, lane, frame, word):
 def test_word_off_the_pattern_passes(pair):
     # the place in the pattern is the model's to check, this compare takes 0010 in any frame
     release, head = pair
-    first = frame_start(1, 1)
+    first = frame_start(1, 4)
     head.bits[1, first: first + 4] = [0, 0, 1, 0]
-    assert compare(release, head) == (None, 4 * link.LANES + 1)
+    assert compare(release, head) == (None, 6 * link.LANES + 1)
 
 
 def test_reversed_word_fails(pair):
@@ -165,7 +165,7 @@ def write_run(folder, source, spi, realign=(20,)):
 def test_run_folders_compare(pair, tmp_path):
     first = write_run(tmp_path / "release", pair[0], "w 0001 00000000\nc\n")
     second = write_run(tmp_path / "head", pair[1], "w 0001 00000000\nc\n")
-    assert identity.stimuli_difference(first, second, SIDES) == (None, 4 * link.LANES)
+    assert identity.stimuli_difference(first, second, SIDES) == (None, 6 * link.LANES)
 
 
 def test_register_script_difference_fails(pair, tmp_path):

@@ -110,15 +110,15 @@ def test_transmit_tick_order():
             assert np.array_equal(stream[L, 320 * F: 320 * F + 320], frames[F, L])
 
 
-ALIGN_PATTERN = ["1101", "1101", "1101", "0010", "0010", "0010", "1101", "0010"]
+ALIGN_PATTERN = ["1101", "0010", "0010", "0010"]
 
 
 def test_alignment_word_follows_the_pattern_of_the_transmitter_frame():
     samples = period_samples(50)
-    for first_frame in (0, 5, 7):
+    for first_frame in (0, 1, 2, 3, 5):
         stream = link.transmit(samples, first_frame).reshape(20, 10, 320)
         for f in range(10):
-            word = [int(b) for b in ALIGN_PATTERN[(first_frame + f) % 8]]
+            word = [int(b) for b in ALIGN_PATTERN[(first_frame + f) % 4]]
             assert np.all(stream[:, f, :4] == word), (first_frame, f)
 
 
