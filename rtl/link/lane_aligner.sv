@@ -69,17 +69,21 @@ module lane_aligner
   endfunction
 
   // The lane's place in the alignment pattern is the run of its last three pattern bits
-  // (recent, newest at bit 0, 1 for 1101 and 0 for 0010). The second and third words after a
-  // take may be either word, which either_word marks. The word check reads the place through
-  // allow_one and allow_zero, the words that the next check accepts, a cycle after it.
+  // (recent, newest at bit 0, 1 for 1101 and 0 for 0010). The second check after a take
+  // accepts either word, and the third either word that makes a run of the pattern with the
+  // first two. The word check reads the place through allow_one and allow_zero, the words that
+  // the next check accepts, a cycle after it.
   logic [2:0] recent;
-  logic       either_word;
+  logic       second_check;
+  logic       third_check;
   logic       allow_one;
   logic       allow_zero;
 
   always_ff @(posedge clk) begin
-    allow_one  <= either_word || PATTERN_FOLLOWS[recent];
-    allow_zero <= either_word || !PATTERN_FOLLOWS[recent];
+    allow_one  <= second_check
+                  || (third_check ? PATTERN_RUNS[{recent[1:0], 1'b1}] : PATTERN_FOLLOWS[recent]);
+    allow_zero <= second_check
+                  || (third_check ? PATTERN_RUNS[{recent[1:0], 1'b0}] : !PATTERN_FOLLOWS[recent]);
   end
 
   // The check at the current offset and place is registered too. A new offset or place only
@@ -324,11 +328,13 @@ module lane_aligner
     for (int o = 0; o < 4; o++) lead[o] <= window_next[6-o];
     taken_lead <= lead;
     if (taken) begin
-      recent      <= {recent[1:0], taken_lead[offset]};
-      either_word <= 1'b1;
+      recent       <= {recent[1:0], taken_lead[offset]};
+      second_check <= 1'b1;
+      third_check  <= 1'b0;
     end else if (pos_start) begin
-      recent <= {recent[1:0], either_word ? current[3] : PATTERN_FOLLOWS[recent]};
-      if (count == 2'd2) either_word <= 1'b0;
+      recent       <= {recent[1:0], second_check || third_check ? current[3] : PATTERN_FOLLOWS[recent]};
+      second_check <= 1'b0;
+      third_check  <= second_check;
     end
   end
 
@@ -340,15 +346,17 @@ module lane_aligner
   logic       word_ok_whole;
   logic       check_failed_whole;
 
-  function automatic logic pattern_bit(input int at);
-    return ALIGN_PATTERN[7 - at % 8];
+  // the place of the last of three words in a row, or -1 for a run that is not in the pattern
+  function automatic int place_of(input logic [2:0] words);
+    for (int at = 0; at < PATTERN_FRAMES; at++)
+      if ({pattern_bit(at + PATTERN_FRAMES - 2), pattern_bit(at + PATTERN_FRAMES - 1),
+           pattern_bit(at)} == words)
+        return at;
+    return -1;
   endfunction
 
-  // the place of the last of three words in a row
-  function automatic int place_of(input logic [2:0] words);
-    for (int at = 0; at < 8; at++)
-      if ({pattern_bit(at + 6), pattern_bit(at + 7), pattern_bit(at)} == words) return at;
-    return -1;
+  function automatic logic either_word(input logic [3:0] seen);
+    return seen == ALIGN_WORD || seen == ~ALIGN_WORD;
   endfunction
 
   always_ff @(posedge clk) begin
@@ -358,11 +366,14 @@ module lane_aligner
     end else if (pos_start) begin
       words_seen <= words_seen + 1;
       first_bits <= {first_bits[0], current[3]};
-      place      <= words_seen == 2 ? place_of({first_bits, current[3]}) : (place + 1) % 8;
+      if (words_seen == 2)  place <= place_of({first_bits, current[3]});
+      else if (place >= 0)  place <= (place + 1) % PATTERN_FRAMES;
     end
-    if (words_seen < 3)
-      word_ok_whole <= window_next[6-offset -: 4] == ALIGN_WORD
-                       || window_next[6-offset -: 4] == ~ALIGN_WORD;
+    if (words_seen < 2)
+      word_ok_whole <= either_word(window_next[6-offset -: 4]);
+    else if (words_seen == 2)
+      word_ok_whole <= either_word(window_next[6-offset -: 4])
+                       && place_of({first_bits, window_next[6-offset]}) >= 0;
     else
       word_ok_whole <= window_next[6-offset -: 4] == (pattern_bit(place + 1) ? ALIGN_WORD : ~ALIGN_WORD);
     check_failed_whole <= checking && ((crc != current && !(confirming && count == 2'd1))
@@ -379,10 +390,15 @@ module lane_aligner
 
   always @(negedge clk) begin
     if (cleared && pos_start && (confirming || in_frame) && word_ok !== word_ok_whole)
-      $error("lane_aligner: word_ok %b, plain form %b at offset %0d run %b either %b",
-             word_ok, word_ok_whole, offset, recent, either_word);
-    if (cleared && !taken && (confirming || in_frame) && either_word !== (words_seen < 3))
-      $error("lane_aligner: either_word %b after %0d words", either_word, words_seen);
+      $error("lane_aligner: word_ok %b, plain form %b at offset %0d run %b checks %b%b",
+             word_ok, word_ok_whole, offset, recent, second_check, third_check);
+    if (cleared && !taken && (confirming || in_frame)
+        && {second_check, third_check} !== {words_seen == 1, words_seen == 2})
+      $error("lane_aligner: second_check %b third_check %b after %0d words", second_check,
+             third_check, words_seen);
+    if (cleared && !taken && (confirming || in_frame) && words_seen >= 3 && place < 0)
+      $error("lane_aligner: aligned past the third check on run %b, which the pattern does not hold",
+             recent);
     if (cleared && !taken && (confirming || in_frame) && words_seen >= 3
         && PATTERN_FOLLOWS[recent] !== pattern_bit(place + 1))
       $error("lane_aligner: run %b expects %b, plain form %b at place %0d", recent,

@@ -10,23 +10,29 @@ package link_pkg;
   localparam int FRAME_WORDS   = 45;
   localparam logic [3:0] ALIGN_WORD = 4'b1101;
 
-  // Alignment pattern, the first bit of word F mod 8 at bit 7 - F (1 for 1101, 0 for 0010)
-  localparam logic [7:0] ALIGN_PATTERN = 8'b1110_0010;
+  // Alignment pattern, the first bit of word F mod 4 at bit 3 - F (1 for 1101, 0 for 0010)
+  localparam int         PATTERN_FRAMES = 4;
+  localparam logic [3:0] ALIGN_PATTERN  = 4'b1000;
 
-  // Bit r of the table is the pattern bit that follows the run of three bits r, oldest at bit 2.
-  function automatic logic [7:0] pattern_follows();
+  function automatic logic pattern_bit(input int place);
+    return ALIGN_PATTERN[PATTERN_FRAMES - 1 - place % PATTERN_FRAMES];
+  endfunction
+
+  // Bit r of the runs table is set when the run of three bits r (oldest at bit 2) occurs in
+  // the pattern, and bit r of the follows table is the pattern bit after it.
+  function automatic logic [7:0] pattern_table(input bit follows);
     logic [7:0] table_bits;
     logic [2:0] run;
     table_bits = '0;
-    for (int place = 0; place < 8; place++) begin
-      run = {ALIGN_PATTERN[7 - place], ALIGN_PATTERN[7 - (place + 1) % 8],
-             ALIGN_PATTERN[7 - (place + 2) % 8]};
-      table_bits[run] = ALIGN_PATTERN[7 - (place + 3) % 8];
+    for (int place = 0; place < PATTERN_FRAMES; place++) begin
+      run = {pattern_bit(place), pattern_bit(place + 1), pattern_bit(place + 2)};
+      table_bits[run] = follows ? pattern_bit(place + 3) : 1'b1;
     end
     return table_bits;
   endfunction
 
-  localparam logic [7:0] PATTERN_FOLLOWS = pattern_follows();
+  localparam logic [7:0] PATTERN_RUNS    = pattern_table(1'b0);
+  localparam logic [7:0] PATTERN_FOLLOWS = pattern_table(1'b1);
 
   // The master frame position trails lane 0 by this many cycles. A lane's deskew buffer
   // holds 16 words, so a lane may lead lane 0 by up to LEAD and trail it by up to 15 - LEAD.
