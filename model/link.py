@@ -98,8 +98,9 @@ if len(PATTERN_PLACE) != len(ALIGN_PATTERN):
 class PatternFlywheel:
     """Alignment word checks of one lane from its take, 0 for 1101, 1 for 0010, -1 for neither.
 
-    The second and third words may be either word and fix the place in the pattern. From the
-    fourth on, the expected word follows the pattern whatever the wire held.
+    The second and third words may be either word, and with the first they must be a run of
+    the pattern, which fixes the place. From the fourth on, the expected word follows the pattern
+    whatever the wire held.
     """
 
     def __init__(self, first):
@@ -111,9 +112,12 @@ class PatternFlywheel:
             if seen < 0:
                 return False
             self.words.append(seen)
-            if len(self.words) == 3:
-                self.place = PATTERN_PLACE[tuple(self.words)]
-            return True
+            if len(self.words) < 3:
+                return True
+
+            # three words that are no run of the pattern fail the third check
+            self.place = PATTERN_PLACE.get(tuple(self.words))
+            return self.place is not None
         self.place = (self.place + 1) % len(ALIGN_PATTERN)
         return seen == int(ALIGN_PATTERN[self.place])
 

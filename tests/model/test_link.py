@@ -182,19 +182,53 @@ def test_receiver_drops_a_static_payload_word_that_passes_the_crc():
     stream = link.transmit(samples)
     assert stream[0, 296:300].tolist() == [1, 1, 0, 1]
     assert stream[0, 616:620].tolist() == [1, 1, 0, 1]
-    # that framing passes the CRC where the frame after holds 1101, as frames 8 and 9 do
-    for frame in (7, 8):
+
+    # that framing passes the CRC where the frame after holds 1101, as frame 4 does
+    for frame in range(8):
         start = 320 * frame + 300
-        assert link.crc4(stream[0, start: start + 312]).tolist() == \
+        passes = link.crc4(stream[0, start: start + 312]).tolist() == \
             stream[0, start + 312: start + 316].tolist()
+        assert passes == (frame % 4 == 3), frame
 
-    # take the payload word in frame 6, so that only the fourth word can reject it
-    receiver = link.Receiver(hunt_from(stream, 320 * 6 + 292)).run()
+    # take the payload word in frame 2, so that only the run of three can reject it
+    receiver = link.Receiver(hunt_from(stream, 320 * 2 + 292)).run()
     starts = [e["start"] for e in receiver.events if e["kind"] == "lane_in_frame" and e["lane"] == 0]
-    assert starts and not false_takes(receiver, 320 * 6 + 292)
+    assert starts and not false_takes(receiver, 320 * 2 + 292)
 
 
-@pytest.mark.parametrize("first_frame", range(8))
+RUNS = {(0, 1, 1): 2, (1, 1, 1): 3, (1, 1, 0): 0, (1, 0, 1): 1}
+
+
+@pytest.mark.parametrize("run", [(a, b, c) for a in (0, 1) for b in (0, 1) for c in (0, 1)])
+def test_third_check_passes_only_a_run_of_the_pattern(run):
+    flywheel = link.PatternFlywheel(run[0])
+    assert flywheel.check(run[1])
+    assert flywheel.check(run[2]) == (run in RUNS)
+    if run in RUNS:
+        place = RUNS[run]
+        for step in range(1, 6):
+            assert flywheel.check(int(link.ALIGN_PATTERN[(place + step) % 4]))
+
+
+def test_receiver_hunts_on_after_a_third_word_that_is_no_run():
+    rng = np.random.default_rng(12)
+    samples = rng.integers(-2047, 2048, (5 * 120, 52, 2))
+    stream = link.transmit(samples)
+    # lane 3 reads 1101, 0010, 1101 in frames 0 to 2
+    stream[3, 320 * 2: 320 * 2 + 4] ^= 1
+    wire = link.Wire(stream.shape[1])
+    wire.place(stream, 0, [0] * 20, 0)
+    receiver = link.Receiver(wire).run()
+    first = {}
+    for e in receiver.events:
+        if e["kind"] == "lane_in_frame":
+            first.setdefault(e["lane"], e["start"])
+    assert set(first) == set(range(20))
+    assert all(start % 320 == 0 for start in first.values())
+    assert first[3] > 320 * 3 and first[0] == 320 * 3
+
+
+@pytest.mark.parametrize("first_frame", range(4))
 def test_receiver_takes_the_pattern_at_every_place(first_frame):
     rng = np.random.default_rng(20 + first_frame)
     samples = rng.integers(-2047, 2048, (5 * 16, 52, 2))
@@ -210,16 +244,17 @@ def test_receiver_takes_the_pattern_at_every_place(first_frame):
         assert np.array_equal(frame["samples"], samples[5 * f: 5 * f + 5])
 
 
-def test_receiver_keeps_its_place_in_the_pattern_over_a_wrong_word():
+@pytest.mark.parametrize("frame", [12, 13])
+def test_receiver_keeps_its_place_in_the_pattern_over_a_wrong_word(frame):
     rng = np.random.default_rng(9)
     samples = rng.integers(-2047, 2048, (5 * 24, 52, 2))
     stream = link.transmit(samples)
-    # frame 12 of lane 5 sends the other alignment word, a valid word at the wrong place
-    stream[5, 320 * 12: 320 * 12 + 4] ^= 1
+    # lane 5 sends the other alignment word, a valid word at the wrong place
+    stream[5, 320 * frame: 320 * frame + 4] ^= 1
     wire = link.Wire(stream.shape[1])
     wire.place(stream, 0, [0] * 20, 0)
     receiver = link.Receiver(wire).run()
     assert not [e for e in receiver.events if e["kind"] == "loss"]
     bad = [(e["lane"], e["start"]) for e in receiver.events if e["kind"] == "bad_frame"]
-    assert bad == [(5, 320 * 11)]
+    assert bad == [(5, 320 * (frame - 1))]
     assert receiver.lane_errors.tolist() == [1 if lane == 5 else 0 for lane in range(20)]
