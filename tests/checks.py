@@ -9,11 +9,7 @@ CHECKS = [
     {"name": "model-unit-tests", "command": "python3 -m pytest -q -p no:cacheprovider tests/model",
      "timeout": 600},
     {"name": "link-tone-frame",
-     "command": "python3 -m pytest -q -p no:cacheprovider tests/link", "timeout": 300,
-     "known_miss": "slot 32 at 0.1 cycles per sample and amplitude 1004 shows 0010 and 1101 in "
-                   "turn at bit 304 of lane 0, which words 5, 6, 7 and 0 of the alignment pattern "
-                   "match, so lane 0 comes into frame there on hunts from bits 300, 721 and 2161; "
-                   "from bit 2161 the link comes up with it and loses framing a frame later"},
+     "command": "python3 -m pytest -q -p no:cacheprovider tests/link", "timeout": 300},
     {"name": "lint", "command": "python3 scripts/lint.py", "timeout": 300},
     {"name": "unit-ifft", "command": "python3 tb/unit/ifft/run.py", "timeout": 600},
     {"name": "unit-polyphase", "command": "python3 tb/unit/polyphase/run.py", "timeout": 600},

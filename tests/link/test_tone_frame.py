@@ -28,8 +28,9 @@ def hunt_from(stream, bit):
 
 
 # Slot 32 at 0.1 cycles per sample changes the sign of its samples from frame to frame. At
-# amplitude 1004 its lane 0 words at bit 304 read 0010 and 1101 in turn, as words 5 to 0 of the
-# pattern do, and both framings there pass the CRC. From bit 2161 lane 0 is the last lane in.
+# amplitude 1004 its lane 0 words at bit 304 read 0010 and 1101 in turn, and both framings there
+# pass the CRC. No four words of the pattern alternate, so lane 0 must drop that framing at its
+# third or fourth word. From bit 2161 lane 0 is the last lane in.
 @pytest.mark.parametrize("bit", [1, 100, 200, 300, 721, 2161])
 def test_no_lane_comes_into_frame_on_a_tone_that_changes_sign_every_frame(bit):
     stream = tone_stream(0.1, 1004, 48)
