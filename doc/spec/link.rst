@@ -204,23 +204,24 @@ is released as good with its random payload, as before.
 Link-up time
 ~~~~~~~~~~~~
 
-Each lane hunts alone, and a false candidate in random payload costs one frame, because its
-next alignment word is wrong in 15 of 16 cases. A false candidate reaches the link-up check
-only if it passes three alignment words and two CRCs by chance, which happens for 1 in 2^20
+Each lane hunts alone. A false candidate in random payload costs one frame in 7 of 8 cases,
+because its second word is one of the two alignment words for 2 of 16 bit patterns. It reaches
+the link-up check only if its second word is an alignment word (1/8), its third is an alignment
+word that makes the first three a run of the pattern (1/16 on average, because two random words
+leave two, one, one or no such words), its fourth is the word that the pattern gives after them
+(1/16), and the CRCs of its second and third frames pass (1/16 each). This happens for 1 in 2^19
 candidates in random payload. Over 100 random streams of the reference in
-``tb/link/lock_time.py`` the link came up a median of 19.7 frames after the hunt began,
-32.3 frames at the 90th percentile and 41.2 frames at the worst of the 100 (12.8, 21.0 and
-26.8 µs). These figures describe that sample and are not a bound. A lane in frame on a false
+``tb/link/lock_time.py`` the link came up a median of 44.7 frames after the hunt began,
+72.2 frames at the 90th percentile and 86.3 frames at the worst of the 100 (29.1, 47.0 and
+56.2 µs). These figures describe that sample and are not a bound. A lane in frame on a false
 candidate makes the link-up fail. It hunts again alone when it drops its alignment in the line
 after the last lane came into frame, and every lane hunts again when the failure comes later,
 as a loss of framing (Link up and loss of framing).
 
-A constant sample whose payload word fails the CRC costs its lanes two frames, as they drop the
-word at its third alignment word. One that passes the CRC costs the rejected lane the frames
-from its payload word to its alignment word, and a hunt for four new words. In the link
-testbench the cases ``constant``, ``constant_lane`` and ``constant_lane0`` (one payload word
-that fails the CRC, one that passes it, and two that pass it on lane 0) come into frame 8.0,
-14.0 and 18.0 frames after the stream begins, against 8.0 without the constant sample.
+A constant sample costs its lanes at most three frames for each payload word that they take,
+as they drop it at the third check or the fourth. In the link testbench the cases
+``constant``, ``constant_lane`` and ``constant_lane0`` link up 15.0 frames after the stream
+begins, as the same stream without the constant sample does.
 
 Timebase outputs and latency
 ----------------------------
