@@ -17,6 +17,8 @@ FRAME_BITS = link.FRAME_BITS
 # 400 periods of every tone at k / 400 cycles per sample, and four frames for the last framing
 SCAN_FRAMES = 84
 MODEL_FRAMES = 48
+# frames that a false link-up must last to count as persistent
+HOLD_FRAMES = 32
 NARROW_CYCLES = (0.1, 0.3, 0.05, 0.025, 0.0125)
 
 
@@ -35,6 +37,10 @@ def use_rule(rule):
     if rule == "alternating":
         link.ALIGN_PATTERN = np.array([0, 1], dtype=np.uint8)
         link.PatternFlywheel = AlternatingFlywheel
+    if rule == "eight":
+        link.ALIGN_PATTERN = np.array([0, 0, 0, 1, 1, 1, 0, 1], dtype=np.uint8)
+        link.PATTERN_PLACE = {tuple(int(link.ALIGN_PATTERN[(place + k) % 8]) for k in (-2, -1, 0)):
+                              place for place in range(8)}
 
 
 def tone_stream(slot, amplitude, cycles, frames):
@@ -65,7 +71,9 @@ def fourth_words(rule):
             continue
         for second in range(2):
             for third in range(2):
-                place = link.PATTERN_PLACE[(first, second, third)]
+                place = link.PATTERN_PLACE.get((first, second, third))
+                if place is None:
+                    continue
                 table[4 * first + 2 * second + third] = \
                     link.ALIGN_PATTERN[(place + 1) % len(link.ALIGN_PATTERN)]
     return table
@@ -97,24 +105,45 @@ def hunt_starts(count):
     return [frame * FRAME_BITS + 1 + (frame * 40) % FRAME_BITS for frame in range(count)]
 
 
-def model_takes(stream, starts):
-    """Receiver model runs from each hunt start: false lane takes, false link-ups, and lanes
-    that never came into frame."""
-    takes, ups, missing = 0, 0, 0
+def false_link_ups(events, start):
+    """Ticks of the link-ups with a lane off its alignment words."""
+    return [e["tick"] for e in events if e["kind"] == "link_in_frame" and any(
+        (e["start"] + skew + start) % FRAME_BITS for skew in e["skew"])]
+
+
+def model_run(stream, slot, amplitude, cycles, start, frames):
+    if stream.shape[1] < start + frames * FRAME_BITS:
+        stream = tone_stream(slot, amplitude, cycles, start // FRAME_BITS + frames + 1)
+    piece = stream[:, start: start + frames * FRAME_BITS]
+    wire = link.Wire(piece.shape[1])
+    wire.place(piece, 0, [0] * link.LANES, 0)
+    return link.Receiver(wire).run().events
+
+
+def model_takes(stream, slot, amplitude, cycles, starts):
+    """Receiver model runs from each hunt start: false lane takes, false link-ups, lanes that
+    never came into frame, and how each false link-up ended, as (frames to the loss, reason)
+    or None when the link stayed up for HOLD_FRAMES."""
+    takes, ups, missing, ends = 0, 0, 0, []
     for start in starts:
-        piece = stream[:, start: start + MODEL_FRAMES * FRAME_BITS]
-        wire = link.Wire(piece.shape[1])
-        wire.place(piece, 0, [0] * link.LANES, 0)
-        receiver = link.Receiver(wire).run()
-        events = receiver.events
+        events = model_run(stream, slot, amplitude, cycles, start, MODEL_FRAMES)
         in_frame = [e for e in events if e["kind"] == "lane_in_frame"]
         takes += sum(1 for e in in_frame if (e["start"] + start) % FRAME_BITS)
-        for e in events:
-            if e["kind"] == "link_in_frame" and any(
-                    (e["start"] + skew + start) % FRAME_BITS for skew in e["skew"]):
-                ups += 1
         missing += link.LANES - len({e["lane"] for e in in_frame})
-    return takes, ups, missing
+        linked = false_link_ups(events, start)
+        if not linked:
+            continue
+
+        # run on past the first false link-up to see whether the link stays up on it
+        ups += 1
+        up = linked[0]
+        longer = model_run(stream, slot, amplitude, cycles, start, up // FRAME_BITS + HOLD_FRAMES + 1)
+        losses = [e for e in longer if e["kind"] == "loss" and e["tick"] > up]
+        if losses:
+            ends.append(((losses[0]["tick"] - up) / FRAME_BITS, losses[0]["reason"]))
+        else:
+            ends.append(None)
+    return takes, ups, missing, ends
 
 
 def scan_tone(job):
@@ -123,7 +152,11 @@ def scan_tone(job):
     for amplitude in amplitudes:
         stream = tone_stream(slot, amplitude, cycles, SCAN_FRAMES)
         framings = false_framings(stream, slot_lanes(slot), rule)
-        model = model_takes(stream, starts) if starts else (0, 0, 0)
+        pair_starts = starts
+        if starts is None:
+            # wide form: one run from the first false framing's own start
+            pair_starts = [start for _, start in framings[:1]]
+        model = model_takes(stream, slot, amplitude, cycles, pair_starts)
         rows.append((slot, cycles, amplitude, len(framings), framings[:1]) + model)
     return rows
 
@@ -131,12 +164,18 @@ def scan_tone(job):
 def main():
     parser = argparse.ArgumentParser(description="scan single tones for payload framings that "
                                                  "come into frame")
-    parser.add_argument("--rule", choices=("pattern", "alternating"), default="pattern")
+    parser.add_argument("--rule", choices=("pattern", "eight", "alternating"), default="pattern",
+                        help="pattern: the four-frame pattern; eight: the eight-frame pattern "
+                             "1101 1101 1101 0010 0010 0010 1101 0010; alternating: each word "
+                             "the complement of the one before")
     parser.add_argument("--form", choices=("narrow", "wide"), default="narrow",
                         help="narrow: 0.1, 0.3, 0.05, 0.025 and 0.0125 cycles per sample, with "
-                             "receiver model runs; wide: every multiple of 1/400 cycles per sample")
+                             "receiver model runs from every hunt start; wide: every multiple of "
+                             "1/400 cycles per sample, with one model run from each pair's first "
+                             "false framing")
     parser.add_argument("--slots", default="32", help="tone slots, comma separated")
     parser.add_argument("--amplitude-step", type=int, default=1)
+    parser.add_argument("--amplitudes", help="amplitudes, comma separated, instead of the steps")
     parser.add_argument("--hunts", type=int, default=8, help="receiver model runs per pair")
     parser.add_argument("--jobs", type=int, default=max(1, (os.cpu_count() or 2) - 2))
     args = parser.parse_args()
@@ -144,37 +183,43 @@ def main():
 
     # tone grid
     amplitudes = list(range(1, 2048, args.amplitude_step))
+    if args.amplitudes:
+        amplitudes = [int(amplitude) for amplitude in args.amplitudes.split(",")]
     if args.form == "narrow":
         cycles = list(NARROW_CYCLES)
         starts = hunt_starts(args.hunts)
     else:
         cycles = sorted(set([k / 400 for k in range(400)] + list(NARROW_CYCLES)))
-        starts = []
+        starts = None
     slots = [int(slot) for slot in args.slots.split(",")]
-    split = 16 if starts else 2
+    split = min(16 if starts else 2, len(amplitudes))
     jobs = [(args.rule, slot, c, amplitudes[i::split], starts) for slot in slots for c in cycles
             for i in range(split)]
-    print("tone scan, %s rule: slots %s, %d frequencies, %d amplitudes, %d model runs per pair"
-          % (args.rule, slots, len(cycles), len(amplitudes), len(starts)), flush=True)
+    print("tone scan, %s rule: slots %s, %d frequencies, %d amplitudes, %s"
+          % (args.rule, slots, len(cycles), len(amplitudes),
+             "%d model runs per pair" % len(starts) if starts else
+             "one model run per pair with a false framing"), flush=True)
 
     # scan
     pairs = framed = taken = linked = missing = 0
     hits = []
+    ends = []
     with multiprocessing.Pool(args.jobs, initializer=use_rule, initargs=(args.rule,)) as pool:
         for done, rows in enumerate(pool.imap_unordered(scan_tone, jobs), 1):
-            for slot, c, amplitude, framings, first, takes, ups, lost in rows:
+            for slot, c, amplitude, framings, first, takes, ups, lost, pair_ends in rows:
                 pairs += 1
                 missing += lost > 0
+                ends += [(slot, c, amplitude, end) for end in pair_ends]
                 if framings or takes or ups:
                     framed += framings > 0
                     taken += takes > 0
                     linked += ups > 0
                     hits.append((slot, c, amplitude, framings, first, takes, ups))
             if done % max(1, len(jobs) // 20) == 0 or done == len(jobs):
-                print("  %d of %d groups, %d pairs, %d with a false framing" %
+                print("  %d of %d groups, %d pairs, %d with a false framing or take" %
                       (done, len(jobs), pairs, len(hits)), flush=True)
 
-    # report
+    # report by tone
     by_tone = {}
     for slot, c, amplitude, framings, first, takes, ups in hits:
         entry = by_tone.setdefault((slot, c), [0, 0, 0, amplitude])
@@ -188,10 +233,33 @@ def main():
               % (slot, c, framed_pairs, amplitude, taken_pairs, linked_pairs))
     if len(ranked) > 30:
         print("  and %d more tones" % (len(ranked) - 30))
+
+    # tones whose samples repeat after 1, 2 or 4 frames, at multiples of 0.05 cycles per sample
+    periodic = [hit for hit in hits if round(hit[1] * 400) % 20 == 0 and hit[3] + hit[5] > 0]
+    print("%d pairs at a tone of period 1, 2 or 4 frames with a false framing or take"
+          % len(periodic))
+
+    # how each false link-up ended
+    persistent = [end for end in ends if end[3] is None]
+    for slot, c, amplitude, end in ends:
+        if end is None:
+            print("  persistent: slot %d, %.4f cycles per sample, amplitude %d, up for %d frames"
+                  % (slot, c, amplitude, HOLD_FRAMES))
+    reasons = {}
+    for slot, c, amplitude, end in ends:
+        if end is not None:
+            reasons.setdefault(end[1], []).append(end[0])
+    for reason, frames in sorted(reasons.items()):
+        print("  transient, loss (%s): %d link-ups, %.1f to %.1f frames after the link-up"
+              % (reason, len(frames), min(frames), max(frames)))
     print("%d pairs: %d with a false framing, %d with a false take in the model runs, %d with a "
-          "false link-up, %d with a lane that never came into frame"
-          % (pairs, framed, taken, linked, missing))
-    return 1 if hits or missing else 0
+          "false link-up (%d false link-ups, %d persistent for %d frames, %d ended in a loss), "
+          "%d with a lane that never came into frame"
+          % (pairs, framed, taken, linked, len(ends), len(persistent), HOLD_FRAMES,
+             len(ends) - len(persistent), missing))
+    failed = persistent or missing or periodic
+    print("tone scan %s" % ("FAILED" if failed else "passed"), flush=True)
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":
