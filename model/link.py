@@ -10,6 +10,8 @@ FRAME_BITS = 320
 PAYLOAD_BITS = 312
 PERIODS_PER_FRAME = 5
 ALIGN_WORD = np.array([1, 1, 0, 1], dtype=np.uint8)
+# alignment pattern, 0 where a frame sends 1101 and 1 where it sends the complement 0010
+ALIGN_PATTERN = np.array([0, 1, 1, 1], dtype=np.uint8)
 TICKS_PER_CYCLE = 4
 
 # 16 clk_dp cycles of 6 ticks without clk_link activity
@@ -80,17 +82,59 @@ def periods_from_frames(lane_samples):
     return grouped.reshape(frames * PERIODS_PER_FRAME, SLOTS, 2)
 
 
-def lane_frames(lane_samples):
-    """Lane samples (frames, 20, 13, 2) to lane frame bits (frames, 20, 320)."""
+def align_words(first_frame, frames):
+    """Alignment words (frames, 4) of transmitter frames first_frame onwards."""
+    inverted = ALIGN_PATTERN[(first_frame + np.arange(frames)) % len(ALIGN_PATTERN)]
+    return (ALIGN_WORD[None, :] ^ inverted[:, None]).astype(np.uint8)
+
+
+# place in the pattern of the last word of each run of three
+PATTERN_PLACE = {tuple(int(ALIGN_PATTERN[(place + k) % len(ALIGN_PATTERN)]) for k in (-2, -1, 0)): place
+                 for place in range(len(ALIGN_PATTERN))}
+if len(PATTERN_PLACE) != len(ALIGN_PATTERN):
+    raise ValueError("a run of three alignment words occurs twice in the pattern")
+
+
+class PatternFlywheel:
+    """Alignment word checks of one lane from its take, 0 for 1101, 1 for 0010, -1 for neither.
+
+    The second and third words may be either word, and with the first they must be a run of
+    the pattern, which fixes the place. From the fourth on, the expected word follows the pattern
+    whatever the wire held.
+    """
+
+    def __init__(self, first):
+        self.words = [first]
+        self.place = None
+
+    def check(self, seen):
+        if self.place is None:
+            if seen < 0:
+                return False
+            self.words.append(seen)
+            if len(self.words) < 3:
+                return True
+
+            # three words that are no run of the pattern fail the third check
+            self.place = PATTERN_PLACE.get(tuple(self.words))
+            return self.place is not None
+        self.place = (self.place + 1) % len(ALIGN_PATTERN)
+        return seen == int(ALIGN_PATTERN[self.place])
+
+
+def lane_frames(lane_samples, first_frame=0):
+    """Lane samples (frames, 20, 13, 2) to lane frame bits (frames, 20, 320), the first frame
+    being transmitter frame first_frame."""
     frames = lane_samples.shape[0]
     payload = sample_bits(lane_samples).reshape(frames, LANES, PAYLOAD_BITS)
-    word = np.broadcast_to(ALIGN_WORD, (frames, LANES, 4))
+    word = np.broadcast_to(align_words(first_frame, frames)[:, None, :], (frames, LANES, 4))
     return np.concatenate([word, payload, crc4(payload)], axis=-1)
 
 
-def transmit(samples):
-    """Slot samples (periods, 52, 2) to lane bit streams (20, frames * 320)."""
-    bits = lane_frames(frames_from_periods(samples))
+def transmit(samples, first_frame=0):
+    """Slot samples (periods, 52, 2) to lane bit streams (20, frames * 320), the first frame
+    being transmitter frame first_frame."""
+    bits = lane_frames(frames_from_periods(samples), first_frame)
     return bits.transpose(1, 0, 2).reshape(LANES, -1)
 
 
@@ -198,17 +242,21 @@ class Receiver:
         valid = np.repeat(wire.clock, TICKS_PER_CYCLE)
         ticks = wire.ticks
 
-        # alignment word matches, all four bits with the clock running
-        match = np.ones((LANES, ticks), dtype=bool)
+        # alignment words by start tick, all four bits with the clock running
+        # word[lane, tick] is 0 for 1101, 1 for 0010 and -1 for neither.
+        even = np.ones((LANES, ticks), dtype=bool)
+        odd = np.ones((LANES, ticks), dtype=bool)
         live = np.ones(ticks, dtype=bool)
         for i in range(4):
-            shifted = np.zeros((LANES, ticks), dtype=bool)
-            shifted[:, : ticks - i] = wire.bits[:, i:] == ALIGN_WORD[i]
-            match &= shifted
+            shifted = np.zeros((LANES, ticks), dtype=np.uint8)
+            shifted[:, : ticks - i] = wire.bits[:, i:]
+            even &= shifted == ALIGN_WORD[i]
+            odd &= shifted != ALIGN_WORD[i]
             ok = np.zeros(ticks, dtype=bool)
             ok[: ticks - i] = valid[i:]
             live &= ok
-        self.match = match & live[None, :]
+        word = np.where(even, 0, np.where(odd, 1, -1)).astype(np.int8)
+        self.word = np.where(live[None, :], word, -1)
         self.stops = wire.clock_runs()
         self.events = []
         self.frames = []
@@ -220,8 +268,8 @@ class Receiver:
         return (tick - 1) // TICKS_PER_CYCLE
 
     # alignment and CRC checks
-    def _word_ok(self, lane, tick):
-        return tick + 4 <= self.wire.ticks and bool(self.match[lane, tick])
+    def _seen(self, lane, tick):
+        return int(self.word[lane, tick]) if tick + 4 <= self.wire.ticks else -1
 
     def _crc_ok(self, lane, start):
         if start + FRAME_BITS > self.wire.ticks:
@@ -230,7 +278,7 @@ class Receiver:
         return bool(np.array_equal(crc4(frame[4:316]), frame[316:320]))
 
     def _hunt(self, lane, start):
-        hits = np.flatnonzero(self.match[lane, start:])
+        hits = np.flatnonzero(self.word[lane, start:] >= 0)
         return None if hits.size == 0 else start + int(hits[0])
 
     def _clock_alive(self, tick):
@@ -246,6 +294,7 @@ class Receiver:
         state = [self.HUNT] * LANES
         count = [0] * LANES
         offset = [None] * LANES
+        flywheel = [None] * LANES
         link_up = False
         framed_line = [None]
         reference = {}
@@ -336,12 +385,13 @@ class Receiver:
             if state[lane] == self.HUNT:
                 state[lane] = self.CONFIRM
                 count[lane] = 1
+                flywheel[lane] = PatternFlywheel(int(self.word[lane, word]))
                 heapq.heappush(heap, (word + FRAME_BITS + 4, 1, lane, word + FRAME_BITS, gen))
                 continue
             if state[lane] == self.CONFIRM:
                 # the CRC of the first frame after the take is not checked
-                if self._word_ok(lane, word) and (count[lane] == 1
-                                                  or self._crc_ok(lane, word - FRAME_BITS)):
+                word_ok = flywheel[lane].check(self._seen(lane, word))
+                if word_ok and (count[lane] == 1 or self._crc_ok(lane, word - FRAME_BITS)):
                     count[lane] += 1
                     if count[lane] == 4:
                         state[lane] = self.FRAMED
@@ -358,7 +408,7 @@ class Receiver:
                 continue
 
             # lane in frame: decide the frame that starts at word
-            word_ok = self._word_ok(lane, word + FRAME_BITS)
+            word_ok = flywheel[lane].check(self._seen(lane, word + FRAME_BITS))
             crc_ok = self._crc_ok(lane, word)
             good = crc_ok and word_ok
             since = None if framed_line[0] is None else self.line(tick) - framed_line[0]
