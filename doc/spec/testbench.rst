@@ -1208,6 +1208,19 @@ Cases
      - 8 slots of noise, disabled slot 49 with a tone of amplitude 800 at 0.399 cycles per
        sample, lanes skewed by -31 to +26 bits against lane 0, and four link resets. Every
        realignment must be exact
+   * - ``static_lane0_first_commit``
+     - 48 slots, of which only slot 32 is enabled and carries a signal, the constant sample
+       I = 1247, Q = 256. Every other slot is sent as zero, so every lane 0 frame is the same
+       and holds ``1101`` at bit 296, where a frame read from that bit passes the CRC. A board
+       reset through ``rst_n`` at frame 20 makes the lanes hunt from the first commit after it,
+       which falls between bits 0 and 296 of a lane 0 frame. The realignment (references for
+       frames 726 to 749) must be exact at the target latency
+   * - ``static_lane0_link_reset``
+     - As ``static_lane0_first_commit``, with a link reset at frame 20 in place of the board
+       reset
+   * - ``static_lane5_link_reset``
+     - As ``static_lane0_link_reset``, with slot 37 alone at I = -1081, Q = 372, which puts
+       ``1101`` at bit 310 of every lane 5 frame
    * - ``seq_error_rearm``
      - As ``drift_underflow``, with the host clearing ERROR[4] and ERROR[6] after the
        realignment, an ERROR read that finds both clear, and the drift restarted at frame 215
@@ -1457,6 +1470,14 @@ slot words and events of every case, ``tb_link_rx`` compares each rise of the re
 vector with the reference's cycle and lanes. A copy of ``link_rx`` that rejects the lanes
 outside lane 0's window without counting them fails ``constant_lane0``, with five rejects of
 lanes 1 to 19 and no link-up.
+
+The cases ``static_lane0`` and ``static_lane5`` send every slot as zero except one constant slot,
+slot 32 at I = 1247, Q = 256 or slot 37 at I = -1081, Q = 372. Lane 0 then holds ``1101`` at bit
+296 of every frame, or lane 5 at bit 310, and a frame read from that word passes the CRC in
+every frame. A link reset makes the lanes hunt from bit 97 of frame 10, ahead of that word.
+Before it writes either case, ``link_cases.py`` checks the reference against the stream sent.
+Every frame released after the reset must start on each lane's own alignment word and carry the
+slot samples sent, or the case generation fails.
 
 Output section benches
 ----------------------

@@ -310,6 +310,42 @@ def case_resets():
                   "alignment word in the first line after each"), resets
 
 
+def static_case(name, slot, sample):
+    """Every slot zero but one constant slot, lanes without skew, and a link reset from which the
+    lanes hunt at bit 97 of a frame, ahead of the payload word of the slot's lane."""
+    start = 211
+    wire = link.Wire(64 * FRAME_BITS)
+    wire.place(quiet_stream(60, 1, (), {slot: sample}), start, np.zeros(LANES, dtype=int), name)
+    hunt = (start + 10 * FRAME_BITS + 100) // 4
+    resets = [(hunt - 8, hunt - 1)]
+
+    # every frame after the reset must come from the lanes' own alignment words
+    sent = np.zeros((link.PERIODS_PER_FRAME, link.SLOTS, 2), dtype=np.int64)
+    sent[:, slot] = sample
+    last = start + 58 * FRAME_BITS
+    frames = [f for f in Reference(wire, resets).run().frames
+              if f["decision"] > hunt and f["start"] <= last]
+    shifted = sorted({l for f in frames for l, s in f["starts"].items() if (s - start) % FRAME_BITS})
+    wrong = sum(1 for f in frames if not np.array_equal(f["periods"], sent))
+    if not frames or shifted or wrong:
+        raise RuntimeError("%s: after the link reset %d frames are released, %d of them differ from "
+                           "the frames sent, and lanes %s are in frame off their alignment words"
+                           % (name, len(frames), wrong, shifted))
+    return wire, resets
+
+
+def case_static_lane0():
+    wire, resets = static_case("static_lane0", 32, (1247, 256))
+    return wire, ("slot 32 constant at I = 1247, Q = 256 and every other slot zero: lane 0 holds "
+                  "1101 at bit 296 of every frame, where the CRC passes too"), resets
+
+
+def case_static_lane5():
+    wire, resets = static_case("static_lane5", 37, (-1081, 372))
+    return wire, ("slot 37 constant at I = -1081, Q = 372 and every other slot zero: lane 5 holds "
+                  "1101 at bit 310 of every frame, where the CRC passes too"), resets
+
+
 CASES = {
     "basic": case_basic,
     "errors": case_errors,
@@ -333,6 +369,8 @@ CASES = {
     "constant_lane": case_constant_lane,
     "constant_lane0": case_constant_lane0,
     "tone_skew": case_tone_skew,
+    "static_lane0": case_static_lane0,
+    "static_lane5": case_static_lane5,
 }
 
 
