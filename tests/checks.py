@@ -215,6 +215,15 @@ CHECKS = [
      "command": "python3 tb/top/run_top.py reset_datapath_dac_datapath_last", "timeout": 900},
     {"name": "top-reset-datapath-dac-dac-last",
      "command": "python3 tb/top/run_top.py reset_datapath_dac_dac_last", "timeout": 900},
+    {"name": "top-reset-datapath-stale-pulse",
+     "command": "python3 tb/top/run_top.py reset_datapath_stale_pulse", "timeout": 900,
+     "known_miss": "the realignment reference runs the configuration from period 0 of the "
+                   "restart, while the image runs the cleared configuration until its own commit "
+                   "near period 545; with the generators saturated across that switch the two "
+                   "do not converge, so the image that plays unwritten banks silent misses as "
+                   "much as release 2.4 (about 52,500 of 56,000 samples after the recovery), "
+                   "although it changes 27,126 DAC samples against release 2.4 from the first "
+                   "ramp sample on"},
     {"name": "top-reset-link-after-dp-start",
      "command": "python3 tb/top/run_top.py reset_link_after_dp_start", "timeout": 900},
     {"name": "top-reset-timebase-after-dp-start",

@@ -1254,6 +1254,16 @@ Cases
    * - ``reset_datapath_dac_dac_last``
      - RESET 0x6, then 0x4 about 9 us later, which releases the datapath, and 0 about 5 us
        after that
+   * - ``reset_datapath_stale_pulse``
+     - Manual gain mode, 13 enabled slots of tones and noise at -3 dBFS, and thresholds of
+       18,685 and 24,806, so that most peaks find every generator busy. Two commits of the same
+       configuration at frames 20 and 200 leave a pulse in bank 0, then RESET = 0x2 is held
+       4 us from frame 380. Stage 1 finds peaks just before the datapath's own commit switches,
+       whose spans read bank 0. From the first ramp sample on the output must be that of the
+       configuration alone. The realignment references cover frames 433 to 437 and 457 to 467,
+       where the link comes up again. It is a known miss, because the reference runs the
+       configuration from period 0 of the restart and does not converge with the image's
+       output while the generators stay saturated
    * - ``reset_link_after_dp_start``
      - A link reset from frame 20, then a second link reset that takes hold 0.1 to 0.4 us after
        the ``dp_start`` hand-over of the realignment (``after_dp_start_us``), before composite
