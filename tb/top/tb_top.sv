@@ -17,7 +17,7 @@ module tb_top;
   localparam int  LOSS_BUDGET_TICKS = 983;
   localparam int  RAMP_SETTLE_TICKS = 256;
   localparam int  MAX_PINS = 1 << 21;
-  localparam int  REF_WORDS = 1 << 23;
+  localparam int  REF_WORDS = 1 << 24;
   localparam int  MAX_ALIGN = 32;
 
   int passed = 0;
