@@ -1216,6 +1216,19 @@ Cases
        change sign from frame to frame, every other slot zero, and four link resets at frames
        20, 71, 122 and 173, which fall at different places of the alignment pattern. Every
        realignment must be exact, with FRAMING_LOSSES 0 at the end
+   * - ``static_lane0_first_commit``
+     - 48 slots, of which only slot 32 is enabled and carries a signal, the constant sample
+       I = 1247, Q = 256. Every other slot is sent as zero, so every lane 0 frame is the same
+       and holds ``1101`` at bit 296, where a frame read from that bit passes the CRC. A board
+       reset through ``rst_n`` at frame 20 makes the lanes hunt from the first commit after it,
+       which falls between bits 0 and 296 of a lane 0 frame. The realignment (references for
+       frames 726 to 749) must be exact at the target latency
+   * - ``static_lane0_link_reset``
+     - As ``static_lane0_first_commit``, with a link reset at frame 20 in place of the board
+       reset
+   * - ``static_lane5_link_reset``
+     - As ``static_lane0_link_reset``, with slot 37 alone at I = -1081, Q = 372, which puts
+       ``1101`` at bit 310 of every lane 5 frame
    * - ``seq_error_rearm``
      - As ``drift_underflow``, with the host clearing ERROR[4] and ERROR[6] after the
        realignment, an ERROR read that finds both clear, and the drift restarted at frame 215
@@ -1249,6 +1262,16 @@ Cases
    * - ``reset_datapath_dac_dac_last``
      - RESET 0x6, then 0x4 about 9 us later, which releases the datapath, and 0 about 5 us
        after that
+   * - ``reset_datapath_stale_pulse``
+     - Manual gain mode, 13 enabled slots of tones and noise at -3 dBFS, and thresholds of
+       18,685 and 24,806, so that most peaks find every generator busy. Two commits of the same
+       configuration at frames 20 and 200 leave a pulse in bank 0, then RESET = 0x2 is held
+       4 us from frame 380. Stage 1 finds peaks just before the datapath's own commit switches,
+       whose spans read bank 0. From the first ramp sample on the output must be that of the
+       configuration alone. The realignment references cover frames 433 to 437 and 457 to 467,
+       where the link comes up again. It is a known miss, because the reference runs the
+       configuration from period 0 of the restart and does not converge with the image's
+       output while the generators stay saturated
    * - ``reset_link_after_dp_start``
      - A link reset from frame 20, then a second link reset that takes hold 0.1 to 0.4 us after
        the ``dp_start`` hand-over of the realignment (``after_dp_start_us``), before composite
@@ -1465,6 +1488,14 @@ slot words and events of every case, ``tb_link_rx`` compares each rise of the re
 vector with the reference's cycle and lanes. A copy of ``link_rx`` that rejects the lanes
 outside lane 0's window without counting them fails ``constant_lane0``, with five rejects of
 lanes 1 to 19 and no link-up.
+
+The cases ``static_lane0`` and ``static_lane5`` send every slot as zero except one constant slot,
+slot 32 at I = 1247, Q = 256 or slot 37 at I = -1081, Q = 372. Lane 0 then holds ``1101`` at bit
+296 of every frame, or lane 5 at bit 310, and a frame read from that word passes the CRC in
+every frame. A link reset makes the lanes hunt from bit 97 of frame 10, ahead of that word.
+Before it writes either case, ``link_cases.py`` checks the reference against the stream sent.
+Every frame released after the reset must start on each lane's own alignment word and carry the
+slot samples sent, or the case generation fails.
 
 Output section benches
 ----------------------
