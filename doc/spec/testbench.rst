@@ -1198,7 +1198,7 @@ Cases
    * - ``lane_random_chance_pass``
      - Lane 7 sends random data from bit 4 of frame 20. The seed, found by
        ``scripts/chance_pass_case.py``, makes frame 20 pass its CRC-4 and the next alignment
-       word, so the model declares the loss 960 ticks after the first random bit. The output
+       word, so the model declares the loss 640 ticks after the first random bit. The output
        must be at zero within 983 ticks of that bit, and the run prints the tick from which it
        stays zero
    * - ``constant_slot``
