@@ -2,88 +2,88 @@
 
 Commands:
 `python3 tb/link/tone_scan.py` (narrow form, the default),
-`python3 tb/link/tone_scan.py --rule alternating`,
+`python3 tb/link/tone_scan.py --rule eight` and `--rule alternating`,
 `python3 tb/link/tone_scan.py --form wide --slots 32` and
 `python3 tb/link/tone_scan.py --form wide --slots 0,7,37,51 --amplitude-step 32`  
-Models: model/link.py and tb/link/link_reference.py with the eight-frame alignment pattern.
-The alternating rule is the earlier one, in which each word is the complement of the one
-before, applied by the script to the same models.  
-Run on: 2026-12-25, the narrow forms in 6 processes each and the wide forms in 8 and 4. The
-wide form of slot 32 took about 26 minutes on a shared machine.
+Models: model/link.py and tb/link/link_reference.py with the four-frame alignment pattern
+`1101 0010 0010 0010` and its third-check rule. The eight-frame rule
+(`1101 1101 1101 0010 0010 0010 1101 0010`, any run of three accepted) and the alternating rule
+(each word the complement of the one before) are applied by the script to the same models.  
+Run on: 2026-12-25, on a shared machine, the narrow forms in 6 and 3 processes, the wide form of
+slot 32 in 8 and that of the other slots in 2.
 
 Each pair puts one tone in the tone_slots form of the stimulus (I = A cos 2πfn,
 Q = A sin 2πfn, n the slot period) into one slot and zero into every other slot, from
-transmitter frame 0 on. The scan looks for every start off the frame grid at which the lanes
-that carry the slot would come into frame: three words that are each 1101 or 0010, a fourth
-that the pattern gives after them, and a correct CRC in the second and third frames. With 84
-frames this covers every start at every time for a tone at a multiple of 1/400 cycles per
-sample, whose samples repeat after 400 periods at most, so it holds for every hunt start. The
-narrow form also runs the receiver model from 8 hunt starts per pair, one in each of frames 0
-to 7 at bits 1, 41, ..., 281, for 48 frames each. It counts the lanes that come into frame off
-the grid, and the link-ups with such a lane. A lane that never comes into frame in a run fails
-the scan. The script exits with 1 when any pair has a false framing.
+transmitter frame 0 on. The scan looks for every start off the frame grid at which a lane that
+carries the slot would come into frame: three words that are each `1101` or `0010` and form a
+run of the pattern, a fourth that the pattern gives after them, and a correct CRC in the second
+and third frames. With 84 frames this covers every start of a tone at a multiple of 1/400
+cycles per sample. The narrow form also runs the receiver model from 8 hunt starts per pair (bits
+1, 41, ..., 281 of frames 0 to 7) for 48 frames, and the wide form runs it once from each pair's
+first false framing. A run with a link-up on a lane off its alignment words is run on for 32
+frames past that link-up. The link-up is persistent when the link is still up then, and
+transient when a loss of framing ends it.
+
+The scan exits with 1 when a pair gives a persistent false link-up, when a lane never comes into
+frame in a model run, or when a tone whose samples repeat after 1, 2 or 4 frames (a multiple of
+0.05 cycles per sample) gives any false framing or take. Transient link-ups are counted and do
+not fail it.
 
 ## Results
 
-The pattern does not keep a tone from bringing a lane into frame. It keeps a tone from
-following it for ever, but a lane is in frame after four words, and several tones show four
-words in a row that occur in the pattern. The four-word runs of the pattern are 0001, 0011,
-0111, 1110, 1101, 1010, 0100 and 1000 (1 for 0010). A tone at 0.1 cycles per sample changes
-the sign of its samples every frame, and where negation complements a word, it shows
-0010, 1101, 0010, 1101, which are words 5, 6, 7 and 0 of the pattern. A tone at 0.05 cycles
-per sample changes sign every second frame and shows runs such as 1101, 1101, 0010, 0010,
-which are words 1 to 4.
+No tone of period 1, 2 or 4 frames brings a lane into frame under the four-frame pattern, and
+no pair of any form brings the link up for good. Tones at other frequencies can still show four
+words of the pattern at some start, as random data can, and a few of them bring the link up
+with a false lane, which the next one or two frames lose.
 
 Narrow form, slot 32, 10,235 pairs (every amplitude 1 to 2047 at 0.1, 0.3, 0.05, 0.025 and
-0.0125 cycles per sample):
+0.0125 cycles per sample), 8 model runs per pair, under the four-frame pattern: no pair shows a
+false framing at any start, no model run takes a lane off the grid or links up with one, and
+every lane came into frame in every run. The scan exited with 0 after 313 s.
 
-| Pairs | Alternating rule | Pattern |
+The same narrow form on the earlier rules, for the check seen failing, was run at 128
+amplitudes (1 to 2033 in steps of 16, 640 pairs) and at amplitudes 1004 and 577 alone:
+
+| Pairs | Eight-frame pattern | Alternating rule |
 |---|---|---|
-| with a false framing at some start | 88 | 347 |
-| with a false take in the 8 model runs | 88 | 195 |
-| with a false link-up in the 8 model runs | 7 | 17 |
-| with a lane that never came into frame | 0 | 0 |
+| with a false framing, steps of 16 | 16 (8 at 0.1, 8 at 0.3) | 4 (2 at 0.1, 2 at 0.3) |
+| with a false take, steps of 16 | 11 | 4 |
+| false link-ups, steps of 16 | 3, all lost 1 or 2 frames later | 0 |
+| false link-ups at amplitude 1004 and 577 | 1, lost a frame later | 8, all persistent |
+| exit code | 1 | 1 |
 
-Under the alternating rule the false framings lie at 0.1 cycles per sample (48 amplitudes) and
-0.3 (40), the two tones that change sign every frame, and at amplitude 1004 every one of the 8
-runs took lane 0 at bit 304 and linked up on it. Under the pattern they lie at 0.1 (170
-amplitudes), 0.3 (167) and 0.05 (10), and none at 0.025 or 0.0125. Amplitude 1004 gives 2 false
-takes and 1 false link-up in the 8 runs. A sweep of 640 hunt starts on that tone, every fourth
-bit of frames 0 to 7, gave these counts:
+The alternating rule keeps the link up on lane 0's payload word at bit 304 of the 0.1 cycles
+per sample tone at amplitude 1004 in every one of the 8 runs, which is the persistent false
+link-up that the scan must catch. The eight-frame pattern fails the scan on its false framings
+at tones of period 2 frames, and its false link-ups end in a loss of framing (both checks of
+the next frame, or two bad frames in a row).
 
-| Hunt starts of 640 | Alternating rule | Pattern |
-|---|---|---|
-| with a false take | 608 | 152 |
-| with a false link-up | 608 | 28 |
+Wide form, every multiple of 1/400 cycles per sample, one model run per pair with a false
+framing (839 s):
 
-In the run with a false link-up from bit 2161 (tests/link, check link-tone-frame), lane 0 was
-the last lane to come into frame, at bit 304, the reference linked up with it 4 lines ahead of
-the other lanes, and both checks of its next frame failed, which is a loss of framing. The link
-came up again on the true words about three frames later. Over 64-frame runs from the same 8
-hunt starts at 0.1, 0.3 and 0.05 cycles per sample, the receiver model linked up 20 times with a
-false lane. Every one ended in a loss of framing, 15 from both checks of the first frame after
-the link-up and 5 from two bad frames in a row, so none stayed up, but each costs a loss.
+| Slots | Amplitudes | Pairs | With a false framing | Tones with one | False link-ups | Persistent |
+|---|---|---|---|---|---|---|
+| 32 | 1 to 2047 | 818,800 | 622 (0.076%) | 264 of 400 | 15 | 0 |
+| 0, 7, 37 and 51 | 1 to 2017 in steps of 32 | 102,400 | 46 (0.045%) | 46 of 1,600 | 0 | 0 |
 
-Wide form, the framing rule alone:
+The earlier run of the same two scans under the eight-frame pattern gave 5,781 and 624 pairs
+with a false framing. None of the 622 pairs of slot 32 lies at a tone of period 1, 2 or 4 frames. The most frequent
+tones are 0.0175 cycles per sample and the tones 0.2 apart from it (7 amplitudes each), and
+0.015, 0.185 and 0.215 (6 each). Each of the 622 model runs took the lane off the grid. Of the
+15 false link-ups, 14 ended in a loss of framing at both checks of a frame 0.9 to 2.0 frames
+after the link-up, and one at two bad frames in a row 2.0 frames after it. None stays up, but
+each one costs a loss of framing. Whether the link then came up on the true words was not
+checked by the scan.
 
-| Slots | Amplitudes | Pairs | With a false framing | Tones with one |
-|---|---|---|---|---|
-| 32 | 1 to 2047 | 818,800 | 5,781 (0.71%) | 354 of 400 |
-| 0, 7, 37 and 51 | 1 to 2017 in steps of 32 | 102,400 | 624 (0.61%) | 309 of 1,600 |
-
-The worst tones of slot 32 lie near a sign change every frame, at 0.0975 and 0.1025 cycles per
-sample (219 and 186 amplitudes) and at 0.1 plus multiples of 0.2, which give the same sign
-pattern from frame to frame. Those repeat after 80 frames, so the argument of Link receiver
-(Lane alignment) keeps them from following the pattern, but four words in a row are enough to
-bring a lane into frame. Slots 0, 7, 37 and 51 show their false framings near the same
-frequencies.
+In slots 0, 7, 37 and 51 every one of the 46 model runs took the lane and dropped it before the
+link came up. Both wide scans exited with 0.
 
 ## Not run
 
-The sweep of 640 hunt starts and the 64-frame runs were driven from the script's functions
-(tone_stream, false_framings, model_takes) by a one-off loop that is not in the tree.
-
 The scan covers single tones in the tone_slots form only, with no noise in other slots, no
-lane skew and no link reset. The wide form checks the framing rule alone and does not run the
-receiver model, so it gives no link-up counts. Frequencies that are not a multiple of 1/400
-cycles per sample, two or more tones, and tones with a DC offset were not scanned.
+lane skew and no link reset. The wide form runs the model from one hunt start per pair with a
+false framing, and no other hunt start. Frequencies that are not a multiple of 1/400 cycles per
+sample, two or more tones, and tones with a DC offset were not scanned. A persistent false
+link-up is judged over 32 frames after the link-up and not longer. The narrow forms of the
+eight-frame and alternating rules at every amplitude were started and stopped before the end,
+so only their runs at steps of 16 and at amplitudes 1004 and 577 are given.
