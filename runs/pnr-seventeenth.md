@@ -55,3 +55,36 @@ assembler (`lane_bin` to `track_enable`, -0.76 ns, one route of 8.57 ns) and see
 read-back's address into the slot gain's read-back select (-0.26 ns). Seed 2 also missed
 clk_link by 0.31 ns into a frame hold clock enable, in the receiver that the next run replaces.
 No seed had a hold violation. The placement of seed 1 is in `pnr-seventeenth-x2s1.png`.
+
+## Run U50 (netlist MD5 bd6caff0…)
+
+The RTL of release 2.5: the lane aligner of the four-frame alignment pattern, the frame hold's
+readout count in LUTs, the cancellation stage's silent spans and table decode, and the
+timebase's early fired flag, with the T3 sites. It ran on a clean clone of main with the lane
+aligner branch merged (commit 364ef3e, whose `rtl/`, `constraints/` and `flow/` are those of
+main at 6d400d3). 60,666 LUT4 and 44,727 flip-flops packed, against 59,860 and 44,305 in U48.
+Against U49 the link receiver grows by 482 LUT4 and 401 flip-flops (about 24 and 20 per lane),
+stage 2 by 125 LUT4, and the timebase and stage 1 stay within 10 LUT4
+(`scripts/unit_resources.py` on seed 1 of both runs).
+
+| Seed | clk_dp | clk_link | clk_dac | clk_ctl | clk_ts | Least hold | Early hold | Spread (ns) | router2 iterations |
+|---|---|---|---|---|---|---|---|---|---|
+| 1 | 84.75 | 124.86 | 160.77 | 63.70 | 278.78 | 0.46 ns | 0.39 ns | 0.005 | 104 |
+| 2 | 82.42 | 126.82 | 164.58 | 76.59 | 339.56 | 0.24 ns | 0.23 ns | 0.000 | 78 |
+| 3 | 88.04 | 135.10 | 132.22 | 75.36 | 320.20 | 0.37 ns | 0.36 ns | 0.001 | 110 |
+| 4 | 83.64 | 136.67 | 141.74 | 75.13 | 299.31 | 0.47 ns | 0.39 ns | 0.000 | 72 |
+
+Every seed meets every clock with hold, every crossing bound, the spread and the lag windows,
+so `pnr_report.py` exits 0 on all four. `timing_paths.py --early-hold` finds 0 hold
+violations on each. The capture windows with the lag, above hold and below setup:
+
+| Seed | clk_dac toggle capture (ns) | DAC FIFO store (ns) | read start window (ns) |
+|---|---|---|---|
+| 1 | 0.93, 1.29 | 19.88, 2.69 | 3.65, 1.70 |
+| 2 | 0.71, 1.51 | 19.90, 2.05 | 3.27, 2.01 |
+| 3 | 0.81, 1.41 | 19.73, 3.61 | 3.40, 2.28 |
+| 4 | 0.71, 1.51 | 19.89, 1.62 | 3.43, 1.99 |
+
+clk_link lies at 124.86 to 136.67 MHz against 112.87 to 129.84 in U48 and 125.36 to 136.24 in
+the three passing seeds of U44. The placement of seed 1 is in `pnr-seventeenth-u50s1.png`.
+The release run on a clean clone of 6d400d3 is recorded below.
