@@ -37,7 +37,9 @@ found in its own changes, in the model and in the checks. Rows 90 to 98 are faul
 cases at its ports showed, and rows 99 and 100 crossing checks that the specification claimed
 and no script made. Rows 101 to 104 come from a separate reading of the release 2.4 changes
 (commits 548084d to 4b12164) and from the work on them. Row 105 is a limit that the interface
-did not state, shown by stops of the link clock at low latency targets. The "Status" column says
+did not state, shown by stops of the link clock at low latency targets. Rows 106 and 107 are a
+fault and lost timing of release 2.4 that cases at its ports and its run records showed, and
+rows 108 to 110 limits that the work on release 2.5 found in its own changes and checks. The "Status" column says
 whether the covering check exists and what it showed.
 
 .. list-table::
@@ -1375,14 +1377,21 @@ whether the covering check exists and what it showed.
      - fixed
    * - 94
      - A payload word that passes the CRC in every frame and lies inside the deskew window
-       brings the link up with its lane shifted by up to 32 ticks. On lane 0 the latency moves
-       by the same amount, and no check fails. It needs a lane whose whole payload is static
-       (for example one constant slot with the lane's other slots zero). How often a constant
-       sample gives such a word was estimated outside the tree only
+       brought the link up with its lane shifted by up to 32 ticks. On lane 0 the latency moved
+       by the same amount, and no check failed. It needs a lane whose whole payload is static,
+       for example slot 32 alone at I = 1247, Q = 256, which puts ``1101`` at bit 296 of every
+       lane 0 frame
      - high
-     - None within the link format and the specification's deskew window
-     - link case ``constant_lane`` (a passing word outside the window only)
-     - open
+     - The alignment words follow the four-frame pattern ``1101``, ``0010``, ``0010``,
+       ``0010`` (Link and frame format, Lane frame). A lane takes either word, its first three
+       words must be a run of the pattern, and from the fourth it expects the pattern's word,
+       so a static payload word is dropped within three frames, and so is a tone whose samples
+       repeat after 1, 2 or 4 frames (Link receiver, Lane alignment)
+     - ``top-static-lane0-first-commit``, ``top-static-lane0-link-reset``,
+       ``top-static-lane5-link-reset``, ``top-tone-slot-sign``, link cases ``static_lane0``
+       and ``static_lane5``, ``link-tone-frame``, and ``tb/link/tone_scan.py`` outside CI
+       (``runs/link-tone-scan.md``)
+     - fixed
    * - 95
      - A read of CAPTURE_DATA_Q cut short advanced CAPTURE_INDEX, and an unanswered read-back
        cut short set ERROR[2], against "a transaction that ends early is discarded"
@@ -1427,11 +1436,11 @@ whether the covering check exists and what it showed.
        toggle routes
      - medium
      - ``pnr_report.py`` reads both arrivals and fails a spread above 0.10 ns (Fixed latency,
-       Spread, with an assumed duty-cycle error). A floorplan box of 2 by 2 tiles for both
-       samplers was tried and taken back (run U46)
+       Spread, with an assumed duty-cycle error). The toggle and both samplers are bound to
+       sites of row 49 where the toggle's route ends on one wire that feeds both samplers
+       (``flow/floorplan.py``, trials T1 to T4 in ``runs/pnr-seventeenth.md``)
      - ``pnr_report.py`` on every seed, ``timing-reader`` (planted spread)
-     - checked, not met: 0.171 to 0.414 ns on the four seeds of run U48. The box gave 0.374 ns
-       and kept three seeds in the legaliser
+     - checked, met: 0.000 to 0.005 ns on the four seeds of run U50
    * - 100
      - The clk_dac captures were bounded with zero clock tree lag, though clk_dac passes
        ECLKBRIDGECS, ECLKSYNCB and CLKDIVF and clk_ts does not
@@ -1496,3 +1505,63 @@ whether the covering check exists and what it showed.
        returns as for any clock loss
      - ``make clock-stop``, outside CI (``runs/clock-stop-sweep.md``)
      - stated
+   * - 106
+     - After a datapath RESET, peaks that the stages found before the datapath's own commit
+       took effect were cancelled with the pulse that the reset had left in bank 0. The reset
+       cleared the bank in force to 0 but kept its taps, and both thresholds read 0 until the
+       commit, so two peaks at the switch took generators whose spans read that bank. Their
+       residues changed stage 2's choices, and with the generators saturated the DAC output
+       differed from that of the new configuration from the first ramp sample on
+     - medium
+     - Each stage keeps a flag per bank, cleared by the reset and set by the bank's first tap
+       write. A span in a bank without the flag plays with a coefficient of 0, so a peak before
+       the datapath's own commit is cancelled with an all-zero pulse, as for a configuration
+       with no enabled slot (Resets and clock-domain crossings, What a reset of one domain
+       does; Peak cancellation)
+     - ``unit-pc`` (a stream that starts after a reset on a bank that holds the pulse of the
+       stream before), ``top-reset-datapath-stale-pulse`` (a known miss, row 110)
+     - fixed
+   * - 107
+     - Release 2.4 lost timing that release 2.3 had met. In run U48 seeds 2, 3 and 4 missed
+       clk_link in the lane aligners and the frame hold, out of context the cancellation stage
+       reached 101.25 MHz against 110 and the timebase 321.75 MHz against 330 on seed 1
+     - medium
+     - The lane aligner checks the alignment word in parts registered a cycle ahead and splits
+       its check verdict into a CRC and a reject term, the frame hold increments its readout
+       count in LUTs, the stage decodes the tap address by table look-ups, and the timebase
+       decides its fired flag a cycle ahead and writes its clk_dp phase tracker as gates
+     - run U50 (``runs/pnr-seventeenth.md``), ``runs/ooc-pc_stage.md``,
+       ``runs/ooc-timebase.md``
+     - fixed: every clock with hold on four seeds of U50 (clk_link 124.86 to 136.67 MHz), the
+       stage 122.49 to 134.97 MHz and the timebase 365.10 to 385.65 MHz alone on four seeds
+   * - 108
+     - A tone at another period than 1, 2 or 4 frames can show four words of the alignment
+       pattern at a payload position, as random data can by chance. Of 818,800 tones in slot 32
+       (every amplitude, every multiple of 1/400 cycles per sample), 622 bring a lane into
+       frame off its alignment words at some hunt start, and 15 bring the link up on it
+     - low
+     - None within the link format's 8 bits of overhead per frame. Such a tone cannot keep
+       matching, and every false link-up seen ended in a loss of framing 0.9 to 2.0 frames
+       later, which FRAMING_LOSSES counts
+     - ``tb/link/tone_scan.py`` outside CI (``runs/link-tone-scan.md``)
+     - open
+   * - 109
+     - A hunting lane takes either alignment word, so it meets twice as many false candidates
+       in noise as it did with one word. Over 100 random streams the link came up a median of
+       44.7 frames after the hunt began (19.7 before), 72.2 at the 90th percentile and 86.3 at
+       the worst, and a relink in traffic comes later by up to 4,168 ticks in the cases of
+       ``make identity``, whose outputs then differ from release 2.1 from the relink on
+     - low
+     - Stated (Link receiver, Link-up time). No bound is claimed
+     - ``tb/link/lock_time.py``, ``make identity`` (``runs/identity.md``)
+     - stated
+   * - 110
+     - The top-level testbench cannot judge a datapath restart while the generators are
+       saturated. Its realignment reference runs the new configuration from period 0 of the
+       restart, while the image runs the cleared configuration until its own commit near period
+       545, and with saturated generators the two never converge
+     - low
+     - None yet. The reference would have to follow the cleared configuration until the period
+       at which the image switches
+     - ``top-reset-datapath-stale-pulse`` (a known miss)
+     - open

@@ -1481,13 +1481,12 @@ ignores the reset each fail the case.
 The cases ``constant``, ``constant_lane`` and ``constant_lane0`` carry noise in three slots and a
 constant sample in one, with no lane skew. The constant sample puts ``1101`` at the same bit of
 every frame of its lanes. That payload word fails the CRC in ``constant``, passes it on lane 1
-in ``constant_lane``, and passes it twice on lane 0 in ``constant_lane0``, where lane 0 is
-rejected twice (Link receiver, Link up and loss of framing). The case ``tone_skew`` carries a
-tone of 0.399 cycles per sample in every slot, with lane skews of -32 to +28 ticks. Besides the
-slot words and events of every case, ``tb_link_rx`` compares each rise of the receiver's reject
-vector with the reference's cycle and lanes. A copy of ``link_rx`` that rejects the lanes
-outside lane 0's window without counting them fails ``constant_lane0``, with five rejects of
-lanes 1 to 19 and no link-up.
+in ``constant_lane``, and passes it twice on lane 0 in ``constant_lane0``. Each lane drops it
+within three frames (Link receiver, Lane alignment), before the deskew check, so these cases
+reject no lane, and ``skew_beyond`` is the case that reaches the deskew reject. The case
+``tone_skew`` carries a tone of 0.399 cycles per sample in every slot, with lane skews of -32 to
++28 ticks. Besides the slot words and events of every case, ``tb_link_rx`` compares each rise
+of the receiver's reject vector with the reference's cycle and lanes.
 
 The cases ``static_lane0`` and ``static_lane5`` send every slot as zero except one constant slot,
 slot 32 at I = 1247, Q = 256 or slot 37 at I = -1081, Q = 372. Lane 0 then holds ``1101`` at bit

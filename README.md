@@ -5,7 +5,7 @@ grade 7, package CABGA554. It receives up to 52 slot streams over a 20-lane LVDS
 slot's gain from its own power detector, combines the slots in a 64-channel polyphase synthesis
 filterbank, cancels composite peaks with pulses held in RAM and feeds the cancellation error
 back into the slot gains, interpolates to a real IF and drives a 16-bit LVDS DAC at
-491.52 MS/s. Release 1 enables 48 slots. Release 2.4, the field upgrade image, enables all 52.
+491.52 MS/s. Release 1 enables 48 slots. Release 2.5, the field upgrade image, enables all 52.
 
 | Path | Contents |
 |---|---|
@@ -111,11 +111,11 @@ ramp hold for a commit.
 | No corrupt sample after a loss | none in the cases | loss cases | met, except a random frame that passes both checks (row 83) |
 | Line coverage 90% | 97.2% (3,565 of 3,667 lines) | `runs/coverage.md`, 73c1878 | met |
 | Netlist smoke, four-state run | 22 passed, 9 passed, 0 failed | `runs/netlist-smoke.md`, `runs/fourstate.md`, 73c1878 | met |
-| Every clock and hold, seed 1 and one other | seed 1 meets every clock with hold, seeds 2, 3 and 4 miss clk_link (117.79, 112.87 and 120.66 MHz) and seed 3 clk_dp (79.99 MHz) | U48, `runs/pnr-sixteenth.md` | missed |
-| Crossings within their routed bounds | every bound and the clk_dac lag windows met on all four seeds, the frame-start spread 0.171 to 0.414 ns against 0.10 ns | U48 | missed for the spread |
-| Units a third above their clock | timebase 321.75 to 337.72 MHz (clk_ts, 330), DAC path 205.89 and 197.01 MHz (clk_dac, 165), output chain 138.45 and 113.48 MHz, link receiver 177.09 and 182.22 MHz (clk_link, 165), cancellation stage 101.25 and 114.90 MHz (110) | `runs/ooc-*.md`, 73c1878 and 8ed6035 | missed on seed 1 for the cancellation stage and the timebase |
+| Every clock and hold, seed 1 and one other | every seed meets every clock with hold: clk_dp 82.42 to 88.04, clk_link 124.86 to 136.67, clk_ts 278.78 to 339.56 MHz, least hold 0.24 ns | U50, `runs/pnr-seventeenth.md` | met on all four seeds |
+| Crossings within their routed bounds | every bound and the clk_dac lag windows met on all four seeds, the frame-start spread 0.000 to 0.005 ns against 0.10 ns | U50 | met |
+| Units a third above their clock | timebase 365.10 to 385.65 MHz (clk_ts, 330), link receiver 191.13 and 178.03 MHz (clk_link, 165), cancellation stage 131.77, 134.97, 129.23 and 122.49 MHz (clk_dp, 110), DAC path 205.89 and 197.01 MHz (clk_dac, 165), output chain 138.45 and 113.48 MHz | `runs/ooc-*.md`; the DAC path and the output chain at 73c1878, whose RTL of them is unchanged | met on every seed run |
 | Upgrade growth under a tenth | slot gain 0.4%, registers 2.5% | Specification, RTL structure | met |
-| Pins, clocks, floorplan of release 1.1 | `git diff 5e69071 -- constraints` adds two comment lines, `flow/floorplan.py` adds a capture buffer box | missed targets | pins and clocks met, floorplan missed |
+| Pins, clocks, floorplan of release 1.1 | `git diff 5e69071 -- constraints` adds two comment lines, `flow/floorplan.py` adds a capture buffer box and binds the frame-start toggle and samplers | missed targets | pins and clocks met, floorplan missed |
 
 ## Known issues
 
@@ -131,6 +131,11 @@ fixed the items that are gone from this list.
   `runs/model-loss-timing.md`).
 - A burst that breaks both checks of one lane frame now takes the link down, and a random lane's
   frame that passes both checks by chance enters the slot FIFO as good (rows 82 and 83).
+- `top-reset-datapath-stale-pulse` stays a known miss. Its realignment reference runs the new
+  configuration from period 0 of the restart, while the image runs the cleared configuration
+  until its own commit near period 545, and with the generators saturated the two never
+  converge. The fix it was written for changes 27,126 DAC samples against release 2.4 from the
+  first ramp sample on, and `unit-pc` checks the fix at the stage (rows 106 and 110).
 - `top-lap-mask-after-abort` stays a known miss. It was written for a rule in which the DAC
   FIFO's reads of an aborted run set ERROR[5], but the image stops the read side at the first
   row of another run and sends zeros until the next read start, so ERROR[5] stays clear. Every
@@ -156,23 +161,23 @@ fixed the items that are gone from this list.
   leaves 7,456 cycles for about 7,150, which no case with 52 slots runs (row 41).
 - The ramp hold after a commit (343 clk_dp cycles) and the settle wait after a datapath reset
   (31) apply in manual gain mode only (Resets and clock-domain crossings).
-- Each lane hunts alone, so the link takes time to come into frame. Over the 100 random streams
-  of the reference model in Link, Link-up time it came up a median of 12.8 us after the hunt
-  began, 21.0 us at the 90th percentile and 26.8 us at the worst of the 100. These figures are
-  not a bound, because a lane in frame on a false candidate makes the link-up fail and costs
-  another hunt, of every lane when the failure is a loss of framing. With 48 slots of noise on
-  the wire a link reset took about 28 us to come back on release 2.3 (commit 548084d, a
-  testbench probe that no committed case repeats), as every chance `1101` costs its lane a
-  frame. It was not measured on release 2.4.
+- Each lane hunts alone and takes either alignment word, so in noise the link takes time to
+  come into frame. Over the 100 random streams of the reference model in Link, Link-up time it
+  came up a median of 44.7 frames (29.1 us) after the hunt began, 72.2 frames (47.0 us) at the
+  90th percentile and 86.3 frames (56.2 us) at the worst, against 19.7, 32.3 and 41.2 frames
+  with one alignment word. These figures are not a bound, because a lane in frame on a false
+  candidate makes the link-up fail and costs another hunt. A relink in traffic therefore comes
+  later than on release 2.4, which moves the DAC output of the cases that relink against
+  release 2.1 (row 109, `runs/identity.md`).
+- A tone at another period than 1, 2 or 4 frames can show four words of the alignment pattern
+  at a payload position. In a scan of 818,800 tones in slot 32, 622 brought a lane into frame
+  off its alignment words at some hunt start and 15 brought the link up on it. Each such
+  link-up ended in a loss of framing 0.9 to 2.0 frames later, counted in FRAMING_LOSSES, and
+  none stayed up (row 108, `runs/link-tone-scan.md`).
 - A stop of the link clock at a `LATENCY_TARGET` of 2,076 ticks or less can set ERROR[4],
   because the datapath can read the slot FIFO for up to 166 ticks after the last clock edge
   (Fixed latency, Clock stop). The default target of 2,400 ticks lies above it. CI runs no
   such stop, and `make clock-stop` runs them outside CI (`runs/clock-stop-sweep.md`, row 105).
-- A payload word that passes the CRC in every frame and lies inside the deskew window brings
-  the link up with its lane shifted by up to 32 ticks, and on lane 0 the latency moves with it.
-  It needs a lane whose whole payload is static, such as one constant slot with the lane's
-  other slots at zero. If ten or more lanes held such words, lane 0 would be rejected instead of
-  them (row 94).
 - The toggle's routed arrival at the frame-start samplers is about two ticks, while the latency
   arithmetic takes about 0.03 tick, so the latency at the pins would be a constant of about two
   ticks above `LATENCY_TARGET` (row 101).
@@ -189,35 +194,31 @@ fixed the items that are gone from this list.
 
 ### Missed targets
 
-- The release rule is not met. In run U48 (commit c39084d) the committed seed 1 meets every
-  clock with hold, but seeds 2, 3 and 4 miss clk_link by 0.35, 0.72 and 0.15 ns in the lane
-  aligners and the frame hold, mostly in single routes of 3.3 to 4.6 ns, and seed 3 misses
-  clk_dp by 0.29 ns. In run U47 (commit a10995e, the same RTL with the late count's reset)
-  seed 4 met every check, but seed 1 missed clk_ts by 0.11 ns. clk_link reached 112.87 to
-  129.84 MHz in U48 against 125.36 to 136.24 in U44 (`runs/pnr-sixteenth.md`).
-- The frame-start spread is above its limit of 0.10 ns on every seed of U48 (0.171 to
-  0.414 ns), so the latency can take a third whole-sample value for some toggle routes. A box
-  for the two samplers gave 0.374 ns and held three seeds in the legaliser (run U46), and a box
-  for all the frame start logic made router2 diverge (run U45). Only seed 4 of U47 met it
-  (row 99).
-- Out of context, the cancellation stage reached 101.25 MHz on seed 1 against 110, a third
-  above clk_dp (114.90 on seed 2, 121.36 on seed 1 of commit 548084d). Its path runs from the
-  builder's tap address through the divide by three into `wr_lane`'s clear
-  (`runs/ooc-pc_stage.md`). The timebase reached 321.75 MHz on seed 1 against 330 and 334 to
-  338 on seeds 2 to 4 (`runs/ooc-timebase.md`).
-- The image is larger than the customer's estimates: 59,860 LUT4 and 44,305 flip-flops packed
-  against about 45,300 LUTs (Specification, RTL structure, Changes in release 2.4). The
+- The image is larger than the customer's estimates: 60,666 LUT4 and 44,727 flip-flops packed
+  against about 45,300 LUTs (Specification, RTL structure, Changes in release 2.5). The
   filterbank takes 18,383 LUT4 against 14,700, each cancellation stage about 8,700 and each of
   the three halfband copies about 4,200 (`runs/ooc-filterbank.md`, `runs/pnr-eleventh.md`).
 - The field upgrade keeps the pins, clocks and constraints of release 1.1 (commit 5e69071), but
-  its floorplan adds one box for the capture buffer, which the requirements' "same floorplan"
-  does not allow. Without it the fix of row 54 missed clk_dp in the capture buffer's write
-  enable (run U40, `runs/pnr-thirteenth.md`). Every other box is unchanged.
+  its floorplan adds one box for the capture buffer and binds the frame-start toggle and its two
+  samplers to sites of row 49, which the requirements' "same floorplan" does not allow. Without
+  the box the fix of row 54 missed clk_dp in the capture buffer's write enable (run U40,
+  `runs/pnr-thirteenth.md`), and without the sites every seed of run U48 missed the frame-start
+  spread (row 99, `runs/pnr-seventeenth.md`). Every other box is unchanged.
 - The halfbands and the frame assembler were not made smaller (`runs/pnr-eleventh.md`,
   `runs/ooc-filterbank.md`, row 23).
 
 ### Limits of the checks
 
+- The tone scan puts one tone into one slot with every other slot at zero. It runs no noise, no
+  lane skew, no DC offset and no second tone, and did not check that the link came up on the
+  true words after each of its transient false link-ups (`runs/link-tone-scan.md`). The model
+  and the link testbench's reference share one class for the alignment pattern, so they are
+  not independent of each other there.
+- No link case rejects a lane for a constant sample any more, because each lane drops such a
+  word within three frames, so `skew_beyond` alone reaches the deskew reject. A copy of
+  `link_rx` that rejects lanes without counting them was not run against it.
+- `tb/link/run.py --icarus` counts the testbenches' summary lines only, so an `$error` line that
+  Icarus prints without stopping is no failure there. Verilator, which CI runs, stops on one.
 - The status pins are not judged from a RESET write until the output is active, `status[1]`
   not after a slot FIFO fault, and ERROR[6] has no probe. Abort windows at the abort edge (2 of
   84) are not judged. No case raises a late flag of ERROR[6] or ends the first ramp-up by a

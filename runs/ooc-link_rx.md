@@ -312,3 +312,26 @@ lane 0's window in two registered steps. `flow/ooc/link_rx.sh`, seeds 1 and 2:
 Neither worst path runs through the new logic. A first form with the count and the 20-lane
 AND in one cycle reached 131.44 MHz. Seeds 3 and 4 were not run. In the whole image the link
 receiver missed clk_link on three seeds of run U48 (`runs/pnr-sixteenth.md`).
+
+## Release 2.5
+
+The lane aligners take either alignment word and follow the four-frame alignment pattern, the
+word check is split into parts registered a cycle ahead, the check verdict into a CRC and a
+reject term, and the frame hold increments its readout count in LUTs (Link receiver, Lane
+alignment). `flow/ooc/link_rx.sh`, seeds 1 and 2 side by side, on the branches that made the
+changes in turn (the alternating word, the eight-frame pattern, then the four-frame pattern of
+the release, whose RTL is that of main at 6d400d3):
+
+| RTL | clk_link seed 1 | clk_link seed 2 | Worst clk_link path |
+|---|---|---|---|
+| release 2.4 (b406fd0) | 177.09 MHz | 182.22 MHz | frame hold `ahead` through a carry chain into `slot_now` (seed 1) |
+| alternating word | 185.08 MHz | 184.16 MHz | `in_window` into the `linked` enable, `add_write` into the error count RAM |
+| eight-frame pattern | 180.51 MHz | 176.43 MHz | `add_write` and `count_full` through `count_next` into the `counts` RAM |
+| four-frame pattern | 191.13 MHz | 178.03 MHz | `add_write` into the `counts` RAM (seed 1), a lane's `in_frame` into the `linked` enable (seed 2) |
+
+No worst path of the last three lies in the aligners or the frame hold. The two eight-frame
+rows of the same logic moved by about 5 MHz between placements. At 200 MHz, seeds 1 and 2 of
+the four-frame aligner failed only at `head_one`, by 0.042 ns, and no take-path endpoint. The
+take path keeps 4 LUT levels into `pos_start`, `hunting` and `confirming` and 3 into the count's
+reset, as in release 2.4. Seeds 3 and 4 were not run. In the whole image every seed of run U50
+met clk_link (`runs/pnr-seventeenth.md`).
