@@ -332,6 +332,8 @@ the release, whose RTL is that of main at 6d400d3):
 No worst path of the last three lies in the aligners or the frame hold. The two eight-frame
 rows of the same logic moved by about 5 MHz between placements. At 200 MHz, seeds 1 and 2 of
 the four-frame aligner failed only at `head_one`, by 0.042 ns, and no take-path endpoint. The
-take path keeps 4 LUT levels into `pos_start`, `hunting` and `confirming` and 3 into the count's
-reset, as in release 2.4. Seeds 3 and 4 were not run. In the whole image every seed of run U50
+take path has 4 LUT levels into `pos_start`, `hunting` and `confirming` and 3 into the count's
+reset in all three forms. In a run of the alternating form with every cell in the link box at
+250 MHz its endpoints came out 1.0 to 1.19 ns short, against 0.67 to 0.83 ns for release 2.4.
+Seeds 3 and 4 were not run. In the whole image every seed of run U50
 met clk_link (`runs/pnr-seventeenth.md`).
