@@ -610,19 +610,17 @@ is run U42.
      - 125
      - 114
 
-Changes in release 2.4
+Changes in release 2.5
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.4 packs to 59,860 LUT4 and 44,305 flip-flops, against 59,868 and 44,229 for release
-2.3 with its registered frame-start change flag (commit 548084d), with the same block RAM and
-multiplier counts. The link receiver grows most, by 164 LUT4 and 74 flip-flops for the CRC check
-while confirming and the registered count of lanes outside the deskew window. The commit's gain
-mode, the ramp-up period register, the tap write gate, the sample 0 check's alignment copy and
-the asynchronous clears of the board reset add a few cells each, and taking the reset off the
-timebase's late count saves its reset copy. The counts per unit move by up to 115 LUT4 in units
-whose RTL did not change, because the packer draws the unit boundaries differently, so only the
-totals and the link receiver are given here (``scripts/unit_resources.py`` on the placement of
-run U48 seed 1 against a run of commit 548084d).
+Release 2.5 packs to 60,666 LUT4 and 44,727 flip-flops, against 59,860 and 44,305 for release
+2.4, with the same block RAM and multiplier counts. The link receiver grows most, by 482 LUT4
+and 401 flip-flops, about 24 and 20 per lane, for the alignment pattern's place and the word
+check registered a cycle ahead (``scripts/unit_resources.py`` on the placement of run U50 seed
+1 against run U49 seed 1, which differs only in the receiver). Out of context, the cancellation
+stage's bank flags and table decode add 36 LUT4 and 14 flip-flops to each stage, and the
+timebase's fired flag and phase tracker save 2 LUT4 and add 2 flip-flops
+(``runs/ooc-pc_stage.md``, ``runs/ooc-timebase.md``).
 
 Floorplan
 ---------
