@@ -780,14 +780,14 @@ the same abort edge, and bit 118 put the abort 12 ns after the read start.
 
 The check also prints the DAC FIFO reads whose lap tag mismatches after an abort that no read
 start has followed, split into those against a new run, which the DAC FIFO does not report, and
-those inside one run. ``lap_mask_after_abort`` realigns after a timebase reset on frame 45 and
-loses every lane from bit 140 of frame 48, so the loss aborts that realignment 940 ns after its
+those inside one run. ``lap_mask_after_abort`` realigns after a timebase reset on frame 52 and
+loses every lane from bit 140 of frame 55, so the loss aborts that realignment 940 ns after its
 ``dp_start`` hand-over. The read side then stays on the old schedule while the write side has
 started the new run. At commit b31d431, 956 reads mismatched against the new run before the
 read start of the next segment. The read side now stops at the first of them (Output section,
-DAC FIFO), and 2 reads mismatch. An ERROR read from frame 55 must find ERROR[5] set, and the
-host clears the bit at frame 61, before the output of the next segment is active. Neither tree
-sets ERROR[5] there. The output of the next segment (ticks 21,277 to 40,797) matches the model.
+DAC FIFO), and 2 reads mismatch. An ERROR read from frame 62 must find ERROR[5] set, and the
+host clears the bit at frame 68, before the output of the next segment is active. Neither tree
+sets ERROR[5] there. The output of the next segment (ticks 23,517 to 43,037) matches the model.
 The model receiver once gave zeros there, because the loss came from both checks on lane 0, the
 first lane to decide, and left no lane decision queued to start the hunt again.
 
@@ -1243,7 +1243,7 @@ Cases
      - As ``drift_underflow`` with the word order probe (see Word order)
    * - ``lap_mask_after_abort``
      - A timebase reset whose realignment a loss of every lane aborts after its ``dp_start``
-       hand-over, link back at frame 60. ERROR[5] must be set before the next read start
+       hand-over, link back at frame 67. ERROR[5] must be set before the next read start
        (see Aborted alignments)
    * - ``reset_link_dac_link_last``
      - RESET 0x5 (link and DAC) from frame 20, then 0x1 about 9 us later, which releases the
