@@ -229,3 +229,10 @@ passed, 0 failed in 713 s, with other runs on the machine.
 0 failed. The new asynchronous clears of the board reset and the late count without a reset
 left no unknown control output. The same run on the fix branch of the board reset (before the
 late count change) also passed 9 of 9.
+
+## Release 2.5 (commit 6d400d3)
+
+`make fourstate` on a clean clone of commit 6d400d3: `fourstate: pass, 242 s`, 9 passed,
+0 failed, among them "no unknown value on status, spi_miso or dac_dci after reset (0 seen)" and
+"no unknown value on dac_d after the DAC reset (0 seen)". The lane aligner's pattern registers
+and the stages' bank flags left no unknown control output.

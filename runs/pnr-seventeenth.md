@@ -88,3 +88,18 @@ violations on each. The capture windows with the lag, above hold and below setup
 clk_link lies at 124.86 to 136.67 MHz against 112.87 to 129.84 in U48 and 125.36 to 136.24 in
 the three passing seeds of U44. The placement of seed 1 is in `pnr-seventeenth-u50s1.png`.
 The release run on a clean clone of 6d400d3 is recorded below.
+
+## Release run (commit 6d400d3)
+
+`make release` on a clean clone of commit 6d400d3 with an empty build folder synthesized the
+same netlist (MD5 bd6caff0…) and gave every figure of U50 again, seed by seed (the capture
+windows to the hundredth). Its summary:
+
+```
+| 1 | exit 0 | exit 0, build/release/seed1.txt | 0.005 (limit 0.10) | 0.93, 1.29 | 19.88, 2.69 | 3.65, 1.70 | pass |
+| 2 | exit 0 | exit 0, build/release/seed2.txt | 0.000 (limit 0.10) | 0.71, 1.51 | 19.90, 2.05 | 3.27, 2.01 | pass |
+| 3 | exit 0 | exit 0, build/release/seed3.txt | 0.001 (limit 0.10) | 0.81, 1.41 | 19.73, 3.61 | 3.40, 2.28 | pass |
+| 4 | exit 0 | exit 0, build/release/seed4.txt | 0.000 (limit 0.10) | 0.71, 1.51 | 19.89, 1.62 | 3.43, 1.99 | pass |
+
+Committed seed 1: pass. Other seeds passing: 2, 3, 4. Release rule: met.
+```
