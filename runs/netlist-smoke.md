@@ -126,3 +126,9 @@ simulation and 1,018 s in all.
 `make netlist` on a clean clone of commit 73c1878: the synthesized netlist (MD5 d27cf69b…, that
 of run U48) passes `smoke` against the release 2.4 model, 22 passed, 0 failed, 26 s of
 simulation and 758 s in all.
+
+## Release 2.5 (commit 6d400d3)
+
+`make netlist` on a clean clone of commit 6d400d3: the synthesized netlist (MD5 bd6caff0…, that
+of run U50) passes `smoke` against the release 2.5 model, 22 passed, 0 failed, 24 s of
+simulation and 475 s in all.
