@@ -127,14 +127,12 @@ KNOWN_MISSES = {
     "lap_mask_after_abort": "a known miss of this tree (design review row 78)",
     "midperiod_start": "a known miss of this tree (design review row 88)",
     "mode_switch_dac_reset": "a known miss of this tree (design review row 103)",
+    "reset_datapath_stale_pulse": "a known miss of this tree (design review row 110)",
 }
 
 # Cases in which release 2.1 is wrong and this tree is not. Each must differ or stop early on
 # the release side, with the release run failing its own checks and this tree's run passing.
 KNOWN_DIFFERENCES = {
-    "lane_random_chance_pass": ("a lane of random bits whose first frame passes both checks is "
-                                "declared lost a frame late in release 2.1, so its output reaches "
-                                "zero 1,164 ticks after the fault against 983 (design review row 19)"),
     "agc_block0_error": ("release 2.1 opens the ramp at N_b + 1024 when block 0 gave no update, so "
                          "the first gained period reaches the pins at full gain (design review "
                          "row 91)"),
@@ -153,6 +151,16 @@ for _case in ("constant_slot", "constant_slot_disabled", "tone_slot_skew"):
     KNOWN_DIFFERENCES[_case] = ("release 2.1 takes an alignment word repeated in a slot's payload "
                                 "in every hunt and never brings the link up, or brings it up "
                                 "shifted (design review row 93)")
+STATIC_WORD_TAKEN = ("release 2.1 takes the 1101 that the static slot puts at one bit of every "
+                     "frame of its lane, where the CRC passes too, so after the reset its link "
+                     "stays up for at most a frame at a time and the output does not return "
+                     "(design review row 94)")
+KNOWN_DIFFERENCES["static_lane0_link_reset"] = STATIC_WORD_TAKEN
+KNOWN_DIFFERENCES["static_lane5_link_reset"] = STATIC_WORD_TAKEN
+KNOWN_DIFFERENCES["static_lane0_first_commit"] = (
+    "release 2.1 holds the last DAC sample while rst_n is low (design review row 96), and after "
+    "the board reset it takes the 1101 of the static slot on lane 0, so its link is lost within "
+    "a frame of every link-up and the output does not return (design review row 94)")
 
 # Cases whose DAC output moves with a change of this release that both trees make correctly
 # against their own model. Each must differ, with both runs passing their own checks.
@@ -164,16 +172,54 @@ ACCEPTED_DIFFERENCES = {
     "lane_loss52": LANE_LOST_EARLIER,
     "reset_control": ("a board reset forced at the supervisor clears the DAC pins and stops DCI at "
                       "once, so the 9 samples that release 2.1 sends until the next clk_ctl edge "
-                      "are gone (design review row 96)"),
-    "reset_commit": ("a lane that takes an alignment word repeated in the payload fails the CRC "
-                     "of its second frame and hunts on a frame earlier, so after the datapath "
-                     "reset the link comes up and the timebase aligns a frame earlier (design "
-                     "review row 93)"),
+                      "are gone (design review row 96), and the link comes up again at tick "
+                      "122,310 against 119,758 (design review row 109)"),
+    "reset_commit": ("the hunt checks the CRC and takes either alignment word, so after the "
+                     "datapath reset the link comes up at tick 21,471 against 20,511 and the "
+                     "timebase aligns on frame 67 against 64 (design review rows 93 and 109)"),
 }
 
-# Checks that a release 2.1 run fails while its DAC output stays that of this tree, each a
-# fault fixed here. A release run whose failed checks all match one of these counts as passing
-# the rest; any other failed check of the release side fails the comparison.
+# Relinks that come later here because a hunting lane takes either alignment word (design review
+# row 109). The ticks are those at which all lanes are in frame again, release 2.1's first. The
+# datapath numbers its periods from the alignment, so where the two alignments lie an odd number
+# of frames apart the odd-bin sign differs (design review row 20) and the outputs differ to the
+# next reset or loss. An even number apart, they agree again once both ramps are done.
+LATER_RELINKS = {
+    "abort_after_dp_start": ("11,255 against 11,567 after the datapath reset, frame 35 against "
+                             "36, so the output differs from its first live sample, 43,494 ticks "
+                             "after the relink, once the datapath's own commit has switched"),
+    "drift_overflow": "216,742 against 218,974 after the loss, frame 687 against 694",
+    "drift_underflow": "53,614 against 55,214 after the loss, frame 166 against 171",
+    "fifo_overflow_error": "216,742 against 218,974 after the loss, frame 687 against 694",
+    "lane_delay_midtraffic": ("22,436 against 26,604 after the timebase reset and 38,804 against "
+                              "40,724 after the link reset"),
+    "latency_sweep": ("15,095 against 17,975, 29,495 against 31,415, 43,895 against 45,815, "
+                      "58,615 against 59,575, 73,015 on both and 89,335 against 90,935 after the "
+                      "six timebase resets"),
+    "reset_datapath": "16,991 against 19,543 after the datapath reset, frame 53 against 61",
+    "reset_datapath_dac_datapath_last": ("20,183 against 22,111 after the datapath reset, frame 63 "
+                                         "against 69"),
+    "reset_link_after_dp_start": ("16,351 against 18,263 after the first link reset and 24,671 "
+                                  "against 26,927 after the second"),
+    "reset_second_segment": ("15,390 against 15,710 after the timebase reset, and 44,542 against "
+                             "44,230 after the link reset of the second segment"),
+    "reset_timebase_after_dp_start": ("16,351 against 18,263 after the link reset and 24,359 "
+                                      "against 26,927 after the timebase reset"),
+    "resets": ("16,349 against 18,589 after the link reset and 32,381 against 34,629 after the "
+               "timebase reset"),
+    "seq_error_rearm": ("53,294 against 54,254 after the first loss, frame 165 against 168, and "
+                        "114,526 on both after the second"),
+    "tone_slot_sign": ("15,079 against 16,991, 31,095 against 33,023, 47,743 against 50,287 and "
+                       "64,351 against 66,279 after the four link resets"),
+}
+for _case, _ticks in LATER_RELINKS.items():
+    ACCEPTED_DIFFERENCES[_case] = f"the link comes up later here, at tick {_ticks} (design review row 109)"
+
+# Checks that a release 2.1 run fails while its DAC output stays that of this tree or differs as
+# accepted, each a fault fixed here or a check that this tree's testbench times for this tree.
+# A release run whose failed checks all match one of these counts as passing the rest; any other
+# failed check of the release side fails the comparison. An entry with a third field holds for
+# those cases only, and it is taken before the others.
 RELEASE_CHECK_FAILURES = [
     (re.compile(r"^commit in the outage"),
      "a commit that has passed its block end waits through a whole loss (design review row 54)"),
@@ -190,17 +236,33 @@ RELEASE_CHECK_FAILURES = [
     (re.compile(r"^status\[3\] alarm as the interface says"),
      "the alarm pin misses a loss during the first ramp-up or a slot FIFO overflow, or follows "
      "an ERROR[6] set by a RESET (design review rows 76, 77 and 97)"),
+    (re.compile(r"^((link|timebase) reset took hold 0\.100 us to 0\.400 us after the dp_start "
+                r"hand-over|alignment 1 \(segment 0 frame 51\): no live DAC samples of it at the "
+                r"pins in an exact interval, latency not measured|status\[[123]\] [a-z ]+ as the "
+                r"interface says in [45] of [56] windows)$"),
+     "the second RESET is timed 0.3 us after this tree's dp_start hand-over, which comes 1,912 "
+     "ticks after release 2.1's, so there it takes hold 4.2 us after the hand-over with the "
+     "output active, and the status windows are those of this tree (design review row 109)",
+     {"reset_link_after_dp_start", "reset_timebase_after_dp_start"}),
+    (re.compile(r"^LANE_ERRORS of every lane equal the model's bad frame counts \(1 differ\)$"),
+     "the random word after frame 20 of lane 7 reads 0010, the pattern's word here, so frame 20 "
+     "is bad for release 2.1, which expects 1101, and frame 21 declares the loss as a second bad "
+     "frame in a row in the line of this tree's loss, with LANE_ERRORS[7] at 2 against the "
+     "model's 1 (design review row 19)",
+     {"lane_random_chance_pass"}),
 ]
 
 
-def release_failures(log_path):
+def release_failures(log_path, case):
     """Failed check lines of a release run that none of RELEASE_CHECK_FAILURES explains,
     and the reasons of those it does explain."""
     text = open(log_path, errors="replace").read()
     failed = re.findall(r"^\s*FAIL: (.*)$", text, re.M)
+    entries = sorted((entry for entry in RELEASE_CHECK_FAILURES
+                      if len(entry) == 2 or case in entry[2]), key=len, reverse=True)
     unexplained, reasons = [], set()
     for line in failed:
-        matches = [reason for pattern, reason in RELEASE_CHECK_FAILURES if pattern.search(line)]
+        matches = [entry[1] for entry in entries if entry[0].search(line)]
         if matches:
             reasons.add(matches[0])
         else:
@@ -695,7 +757,7 @@ def main():
                 r["reason"] = f"expected a known difference, got {r['status']}"
                 r["status"] = "differing"
 
-    # release runs that fail only checks of the faults that this tree fixes
+    # release runs whose failed checks RELEASE_CHECK_FAILURES explains
     explained = 0
     for r in records:
         runs = dict(r["runs"])
@@ -706,15 +768,15 @@ def main():
             continue
         if not run["verdict"].endswith("checks failed)"):
             continue
-        failed, unexplained, reasons = release_failures(run["log"])
+        failed, unexplained, reasons = release_failures(run["log"], r["case"])
         if failed and not unexplained:
-            run["verdict"] = f"pass but for fixed faults ({len(failed)} checks)"
+            run["verdict"] = f"pass but for explained checks ({len(failed)} checks)"
             run["explained"] = True
             explained += 1
-            say(f"fixed faults: {r['case']}: {RELEASE_TAG} fails only {len(failed)} checks of "
-                f"faults fixed here: {'; '.join(reasons)}")
+            say(f"explained: {r['case']}: {RELEASE_TAG} fails only {len(failed)} checks, each "
+                f"explained: {'; '.join(reasons)}")
         else:
-            say(f"FAIL: {r['case']}: {RELEASE_TAG} fails checks that no fixed fault explains: "
+            say(f"FAIL: {r['case']}: {RELEASE_TAG} fails checks that no entry explains: "
                 f"{'; '.join(unexplained[:3])}")
 
     for r in records:
@@ -749,8 +811,8 @@ def main():
             say(f"FAIL: {r['case']}: {r['status']}, {r['reason']}")
     required = sum(1 for r in records if r["status"] == "known difference")
     say(f"runs: {2 * len(records) - failed_runs - required - explained} of {2 * len(records)} "
-        f"passed their own checks, {explained} {RELEASE_TAG} runs failed only checks of faults "
-        f"fixed here, and {required} {RELEASE_TAG} runs of known differences failed as required")
+        f"passed their own checks, {explained} {RELEASE_TAG} runs failed only explained checks, "
+        f"and {required} {RELEASE_TAG} runs of known differences failed as required")
     say(f"identity: {counts['identical']} identical, {counts['known difference']} known "
         f"differences, {counts['accepted difference']} accepted differences, "
         f"{counts['differing']} differing, {counts['incomplete']} incomplete, "
