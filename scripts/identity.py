@@ -159,8 +159,8 @@ KNOWN_DIFFERENCES["static_lane0_link_reset"] = STATIC_WORD_TAKEN
 KNOWN_DIFFERENCES["static_lane5_link_reset"] = STATIC_WORD_TAKEN
 KNOWN_DIFFERENCES["static_lane0_first_commit"] = (
     "release 2.1 holds the last DAC sample while rst_n is low (design review row 96), and after "
-    "the board reset it takes the 1101 of the static slot on lane 0, so its link is lost within "
-    "a frame of every link-up and the output does not return (design review row 94)")
+    "the board reset it takes the 1101 of the static slot on lane 0, so its link is lost about "
+    "a frame after each link-up and the output does not return (design review row 94)")
 
 # Cases whose DAC output moves with a change of this release that both trees make correctly
 # against their own model. Each must differ, with both runs passing their own checks.
@@ -172,48 +172,51 @@ ACCEPTED_DIFFERENCES = {
     "lane_loss52": LANE_LOST_EARLIER,
     "reset_control": ("a board reset forced at the supervisor clears the DAC pins and stops DCI at "
                       "once, so the 9 samples that release 2.1 sends until the next clk_ctl edge "
-                      "are gone (design review row 96), and the link comes up again at tick "
-                      "122,310 against 119,758 (design review row 109)"),
+                      "are gone (design review row 96), and release 2.1's link and this "
+                      "tree's come up again at ticks 119,758 and 122,310 (design review row "
+                      "109)"),
     "reset_commit": ("the hunt checks the CRC and takes either alignment word, so after the "
-                     "datapath reset the link comes up at tick 21,471 against 20,511 and the "
-                     "timebase aligns on frame 67 against 64 (design review rows 93 and 109)"),
+                     "datapath reset release 2.1's link and this tree's come up at ticks 20,511 "
+                     "and 21,471 and the timebases align on frames 64 and 67 (design review rows "
+                     "93 and 109)"),
 }
 
 # Relinks that come later here because a hunting lane takes either alignment word (design review
 # row 109). The ticks are those at which all lanes are in frame again, release 2.1's first. The
 # datapath numbers its periods from the alignment, so where the two alignments lie an odd number
-# of frames apart the odd-bin sign differs (design review row 20) and the outputs differ to the
-# next reset or loss. An even number apart, they agree again once both ramps are done.
+# of frames apart the odd-bin sign differs (design review row 20) and the outputs differ up to the
+# next realignment.
 LATER_RELINKS = {
-    "abort_after_dp_start": ("11,255 against 11,567 after the datapath reset, frame 35 against "
+    "abort_after_dp_start": ("11,255 and 11,567 after the datapath reset, frames 35 and "
                              "36, so the output differs from its first live sample, 43,494 ticks "
                              "after the relink, once the datapath's own commit has switched"),
-    "drift_overflow": "216,742 against 218,974 after the loss, frame 687 against 694",
-    "drift_underflow": "53,614 against 55,214 after the loss, frame 166 against 171",
-    "fifo_overflow_error": "216,742 against 218,974 after the loss, frame 687 against 694",
-    "lane_delay_midtraffic": ("22,436 against 26,604 after the timebase reset and 38,804 against "
+    "drift_overflow": "216,742 and 218,974 after the loss, frames 687 and 694",
+    "drift_underflow": "53,614 and 55,214 after the loss, frames 166 and 171",
+    "fifo_overflow_error": "216,742 and 218,974 after the loss, frames 687 and 694",
+    "lane_delay_midtraffic": ("22,436 and 26,604 after the timebase reset and 38,804 and "
                               "40,724 after the link reset"),
-    "latency_sweep": ("15,095 against 17,975, 29,495 against 31,415, 43,895 against 45,815, "
-                      "58,615 against 59,575, 73,015 on both and 89,335 against 90,935 after the "
-                      "six timebase resets"),
-    "reset_datapath": "16,991 against 19,543 after the datapath reset, frame 53 against 61",
-    "reset_datapath_dac_datapath_last": ("20,183 against 22,111 after the datapath reset, frame 63 "
-                                         "against 69"),
-    "reset_link_after_dp_start": ("16,351 against 18,263 after the first link reset and 24,671 "
-                                  "against 26,927 after the second"),
-    "reset_second_segment": ("15,390 against 15,710 after the timebase reset, and 44,542 against "
+    "latency_sweep": ("(15,095, 17,975), (29,495, 31,415), (43,895, 45,815), (58,615, "
+                      "59,575), (73,015, 73,015) and (89,335, 90,935) after the six timebase "
+                      "resets"),
+    "reset_datapath": "16,991 and 19,543 after the datapath reset, frames 53 and 61",
+    "reset_datapath_dac_datapath_last": ("20,183 and 22,111 after the datapath reset, frames 63 "
+                                         "and 69"),
+    "reset_link_after_dp_start": ("16,351 and 18,263 after the first link reset and 24,671 "
+                                  "and 26,927 after the second"),
+    "reset_second_segment": ("15,390 and 15,710 after the timebase reset, and 44,542 and "
                              "44,230 after the link reset of the second segment"),
-    "reset_timebase_after_dp_start": ("16,351 against 18,263 after the link reset and 24,359 "
-                                      "against 26,927 after the timebase reset"),
-    "resets": ("16,349 against 18,589 after the link reset and 32,381 against 34,629 after the "
+    "reset_timebase_after_dp_start": ("16,351 and 18,263 after the link reset and 24,359 "
+                                      "and 26,927 after the timebase reset"),
+    "resets": ("16,349 and 18,589 after the link reset and 32,381 and 34,629 after the "
                "timebase reset"),
-    "seq_error_rearm": ("53,294 against 54,254 after the first loss, frame 165 against 168, and "
-                        "114,526 on both after the second"),
-    "tone_slot_sign": ("15,079 against 16,991, 31,095 against 33,023, 47,743 against 50,287 and "
-                       "64,351 against 66,279 after the four link resets"),
+    "seq_error_rearm": ("53,294 and 54,254 after the first loss, frames 165 and 168, and "
+                        "114,526 and 114,526 after the second"),
+    "tone_slot_sign": ("(15,079, 16,991), (31,095, 33,023), (47,743, 50,287) and (64,351, "
+                       "66,279) after the four link resets"),
 }
 for _case, _ticks in LATER_RELINKS.items():
-    ACCEPTED_DIFFERENCES[_case] = f"the link comes up later here, at tick {_ticks} (design review row 109)"
+    ACCEPTED_DIFFERENCES[_case] = (f"release 2.1's link and this tree's come up again at ticks "
+                                   f"{_ticks} (design review row 109)")
 
 # Checks that a release 2.1 run fails while its DAC output stays that of this tree or differs as
 # accepted, each a fault fixed here or a check that this tree's testbench times for this tree.

@@ -1929,13 +1929,61 @@ RTL frames on ``1101`` in every frame only. The table marks these cases.
 
 A case in which release 2.1 is wrong must differ, or stop early on the release side, with the
 release run failing its own checks and this tree's run passing. ``KNOWN_DIFFERENCES`` in the
-script names each with its fault (``agc_commit_loss_apply``, design review row 54, and the
-cases of the faults fixed in release 2.3), and any other outcome fails the target. A case whose
-output moves with a change that both trees make correctly against their own models is listed
-in ``ACCEPTED_DIFFERENCES`` and must differ with both runs passing. A release run on this
-tree's testbench whose failed checks all match ``RELEASE_CHECK_FAILURES`` (by the check's text)
-counts as passing the rest, and the script prints the reasons. A failed check of any other kind
-fails the target.
+script names each with its fault, and any other outcome fails the target. A case whose output
+moves with a change that both trees make correctly against their own models is listed in
+``ACCEPTED_DIFFERENCES`` and must differ with both runs passing. A release run on this tree's
+testbench whose failed checks all match ``RELEASE_CHECK_FAILURES`` (by the check's text) counts
+as passing the rest, and the script prints the reasons. An entry can be bound to named cases.
+Such entries explain the checks that this tree's testbench times for its own relink, and the
+LANE_ERRORS check of ``lane_random_chance_pass``. A failed check of any other kind fails the
+target. A known miss of this tree (``KNOWN_MISSES``)
+is not compared.
+
+.. list-table:: Differences from release 2.1
+   :header-rows: 1
+
+   * - Cases
+     - Kind
+     - Cause
+   * - ``lane_loss``, ``lane_loss52``
+     - accepted
+     - A frame that fails both checks is loss of framing, so the ramp closes 320 ticks
+       earlier (design review row 19)
+   * - ``abort_after_dp_start``, ``drift_overflow``, ``drift_underflow``,
+       ``fifo_overflow_error``, ``lane_delay_midtraffic``, ``latency_sweep``,
+       ``reset_commit``, ``reset_control``, ``reset_datapath``,
+       ``reset_datapath_dac_datapath_last``, ``reset_link_after_dp_start``,
+       ``reset_second_segment``, ``reset_timebase_after_dp_start``, ``resets``,
+       ``seq_error_rearm``, ``tone_slot_sign``
+     - accepted
+     - After a reset or loss the link comes up at another tick, at most 4,168 ticks later,
+       because a hunting lane takes either alignment word (design review row 109).
+       ``reset_control`` also loses the 9 samples after a forced board reset (row 96)
+   * - ``agc_block0_error``, ``board_reset``, ``control_commit_manual``
+     - known
+     - Release 2.1 steps to full gain, holds the pins in reset, or commits no gains (design
+       review rows 91, 96 and 92)
+   * - ``reset_datapath_dac``, ``reset_datapath_dac_dac_last``, ``reset_link_dac_dac_last``,
+       ``reset_link_dac_link_last``
+     - known
+     - Release 2.1 sends zeros after the realignment (design review row 90)
+   * - ``constant_slot``, ``constant_slot_disabled``, ``tone_slot_skew``
+     - known
+     - Release 2.1 takes a payload word in every hunt (design review row 93)
+   * - ``static_lane0_first_commit``, ``static_lane0_link_reset``, ``static_lane5_link_reset``
+     - known
+     - Release 2.1 takes the static payload word, so its link does not stay up after the
+       reset (design review row 94, and row 96 for the board reset)
+   * - ``lap_mask_after_abort``, ``midperiod_start``, ``mode_switch_dac_reset``,
+       ``reset_datapath_stale_pulse``
+     - not run
+     - Known misses of this tree (design review rows 78, 88, 103 and 110)
+
+Where the two alignments after a relink lie an odd number of frames apart, the outputs differ
+up to the next realignment, because the datapath numbers its periods from the alignment and
+the odd-bin sign follows (design review row 20).
+``lane_random_chance_pass`` is identical. Its release run fails only LANE_ERRORS, because the
+word after frame 20 reads ``0010`` and release 2.1 expects ``1101`` there.
 
 The dump holds one line per run of equal samples on consecutive ticks, with the first tick, the
 value in hex and the number of samples, and ends with the line ``end N`` of the sample count.
@@ -1974,8 +2022,8 @@ check that ``--release-words`` changes nothing but alignment words in ``lane_los
 ``clock_loss``.
 
 Each run's own verdict is reported as well. The target passes only when every case it runs is
-identical or a known difference and every other run passes its own checks, or fails only the
-checks of fixed faults on the release side, and it ends with the line ``identity: N
+identical, a known difference or an accepted difference and every other run passes its own
+checks, or fails only explained checks on the release side, and it ends with the line ``identity: N
 identical, N known differences, N accepted differences, N differing, N incomplete, N not run``. The table goes to
 ``build/identity/summary.md``. You can name cases on the command line to run only those.
 

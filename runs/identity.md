@@ -290,3 +290,83 @@ differences in older cases were traced by putting single files of commit 548084d
 supervisor of 548084d `reset_control` gives the release 2.1 dump, and with the link receiver of
 548084d (or only the CRC term taken out of the aligner's check) `reset_commit` does. The
 identity target holds with slots 48 to 51 off except where a fix moves the output.
+
+## Release 2.5 (commit 6d400d3) against release 2.1
+
+A hunting lane now takes either alignment word (Link and frame format, Lane frame; Link
+receiver, Lane alignment), so after a reset or a loss in traffic the link comes up at another
+tick than on release 2.1, mostly later (design review row 109). `make identity` on a clean
+clone of commit 6d400d3, 4 runs at a time, with the tables of release 2.4:
+
+```
+runs: 167 of 190 passed their own checks, 2 2594f8d runs failed only checks of faults fixed here, and 10 2594f8d runs of known differences failed as required
+identity: 62 identical, 10 known differences, 4 accepted differences, 19 differing, 0 incomplete, 3 not run, in 1060 s
+```
+
+The 19 differing cases were sorted from the two logs of each run, by the tick at which all
+lanes were in frame again after each reset or loss, the frame on which the timebase aligned,
+and the checks that each side failed.
+
+| Cases | Cause | New entry |
+|---|---|---|
+| `drift_overflow`, `drift_underflow`, `latency_sweep`, `lane_delay_midtraffic`, `reset_datapath`, `reset_datapath_dac_datapath_last`, `reset_second_segment`, `resets`, `tone_slot_sign` | The link comes up again up to 4,168 ticks later, at the same tick after one reset of `latency_sweep` and 312 ticks earlier after the link reset in the second segment of `reset_second_segment`. Both runs pass | accepted difference, with the relink ticks of both sides (row 109) |
+| `fifo_overflow_error`, `seq_error_rearm`, `abort_after_dp_start` | The same, with release 2.1 failing only the ERROR, alarm and abort checks of rows 71, 75 and 76 | accepted difference |
+| `reset_link_after_dp_start`, `reset_timebase_after_dp_start` | The second RESET is timed 0.3 us after this tree's dp_start hand-over, which comes 1,912 ticks after release 2.1's. On release 2.1 it takes hold 4.2 us after the hand-over, with the output active, and the hand-over, status window and alignment 1 latency checks fail | accepted difference, and a `RELEASE_CHECK_FAILURES` entry bound to the two cases |
+| `static_lane0_link_reset`, `static_lane5_link_reset` | Release 2.1 takes the static payload word, and after the link reset its link is up for 8 to 16 ticks at a time until frame 216 (3 checks failed on each) | known difference (row 94) |
+| `static_lane0_first_commit` | Release 2.1 holds the last sample in the board reset (first difference at tick 7,245), then its link is lost 320 to 336 ticks after 21 of its 22 link-ups, and the output does not return (27 checks failed) | known difference (rows 96 and 94) |
+| `lane_random_chance_pass` | Identical, 391,645 samples. The word after frame 20 of lane 7 reads `0010` on both sides, which is the pattern's word here but not release 2.1's `1101`. Release 2.1 takes frame 20 as bad and frame 21 as the second bad frame in a row, which declares the loss in the line of this tree's loss, so LANE_ERRORS[7] reads 2 against the model's 1 | identical, the check explained by a `RELEASE_CHECK_FAILURES` entry bound to the case (row 19), in place of the known difference |
+| `reset_datapath_stale_pulse` | Both runs fail the same three checks (the reference cannot follow the cleared configuration, row 110). The link comes up 8,344 ticks later (frame 461 against 435), and release 2.1 also plays the stale pulse of row 106 | not run, a known miss of this tree |
+
+`abort_after_dp_start` first differs at tick 54,749, in value (`0019` against `ffe1`), 43,494
+ticks after release 2.1's relink. The link came up at ticks 11,255 and 11,567, the timebase
+aligned on frames 35 and 36, and each side matched its own model's realignment reference of
+that frame exactly (9,678 and 9,686 samples after the recovery). The output stays at zero until
+the datapath's own commit after the reset has switched, so the first live sample is the first
+difference. Where two alignments lie an odd number of frames apart the datapath numbers its
+periods with the other parity and the odd-bin sign follows (row 20), so the outputs differ up
+to the next realignment. In `reset_datapath`, 8 frames apart, the outputs differ only on 255
+ticks of the ramp-up.
+
+`reset_commit` and `reset_control` stay accepted differences, but their relink moved as well
+(ticks 20,511 against 21,471 and 119,758 against 122,310), and their entries now say so.
+
+With the tables updated, `scripts/identity.py --jobs 4` on the 21 cases whose entries changed
+(the 19, `reset_commit` and `reset_control`), in this clone with the release worktree made
+again, gave:
+
+```
+not run: reset_datapath_stale_pulse, a known miss of this tree (design review row 110)
+identity: 20 cases, 4 runs at a time
+explained: reset_link_after_dp_start: 2594f8d fails only 5 checks, each explained: the second RESET is timed 0.3 us after this tree's dp_start hand-over, ...
+explained: lane_random_chance_pass: 2594f8d fails only 1 checks, each explained: the random word after frame 20 of lane 7 reads 0010, ...
+runs: 31 of 40 passed their own checks, 6 2594f8d runs failed only explained checks, and 3 2594f8d runs of known differences failed as required
+identity: 1 identical, 3 known differences, 16 accepted differences, 0 differing, 0 incomplete, 1 not run, in 136 s
+```
+
+Every case came out as its entry says, and the first difference of each is that of the full
+run. The full run was not repeated. Taken together with the 77 cases whose verdict it left
+unchanged, the full table would now read:
+
+```
+runs: 167 of 188 passed their own checks, 8 2594f8d runs failed only explained checks, and 13 2594f8d runs of known differences failed as required
+identity: 63 identical, 13 known differences, 18 accepted differences, 0 differing, 0 incomplete, 4 not run
+```
+
+| Result | Full run at 6d400d3 | With the updated tables |
+|---|---|---|
+| identical | 62 | 63 |
+| known differences | 10 | 13 |
+| accepted differences | 4 | 18 |
+| differing | 19 | 0 |
+| not run | 3 | 4 |
+
+The script's printouts now say "explained checks" in place of "checks of faults fixed here",
+because two of the entries of `RELEASE_CHECK_FAILURES` are checks that this tree's testbench
+times for this tree and no fault. Those two entries are bound to their cases, so the same text
+in another case's release run still fails the target. The planted difference was not put into
+the release side (`--plant-release`). `identity-planted` and `identity-stimuli` were run on
+this tree.
+
+The row 97 entry of `RELEASE_CHECK_FAILURES` (ERROR reads 0x40) matched no release run in
+these runs, because the timed second reset of the two reset cases now lands late on release
+2.1. It is kept for that fault.
