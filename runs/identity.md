@@ -344,7 +344,8 @@ identity: 1 identical, 3 known differences, 16 accepted differences, 0 differing
 ```
 
 Every case came out as its entry says, and the first difference of each is that of the full
-run. The full run was not repeated. Taken together with the 77 cases whose verdict it left
+run. Run again after the reasons of the later relinks were reworded, with the worktree
+reused, the same cases gave the same counts and first differences in 115 s. The full run was not repeated. Taken together with the 77 cases whose verdict it left
 unchanged, the full table would now read:
 
 ```
