@@ -1936,8 +1936,7 @@ testbench whose failed checks all match ``RELEASE_CHECK_FAILURES`` (by the check
 as passing the rest, and the script prints the reasons. An entry can be bound to named cases.
 Such entries explain the checks that this tree's testbench times for its own relink, and the
 LANE_ERRORS check of ``lane_random_chance_pass``. A failed check of any other kind fails the
-target. A known miss of this tree (``KNOWN_MISSES``)
-is not compared.
+target. A known miss of this tree (``KNOWN_MISSES``) is not compared.
 
 .. list-table:: Differences from release 2.1
    :header-rows: 1
@@ -1981,8 +1980,7 @@ is not compared.
 
 Where the two alignments after a relink lie an odd number of frames apart, the outputs differ
 up to the next realignment, because the datapath numbers its periods from the alignment and
-the odd-bin sign follows (design review row 20).
-``lane_random_chance_pass`` is identical. Its release run fails only LANE_ERRORS, because the
+the odd-bin sign follows (design review row 20). ``lane_random_chance_pass`` is identical. Its release run fails only LANE_ERRORS, because the
 word after frame 20 reads ``0010`` and release 2.1 expects ``1101`` there.
 
 The dump holds one line per run of equal samples on consecutive ticks, with the first tick, the
