@@ -231,7 +231,8 @@ whether the covering check exists and what it showed.
        format is unchanged. Three or four of the four checks passing by chance is still late,
        which its 4-bit checks allow no rule to avoid.
      - Link cases ``lane_chance``, ``both_checks`` and ``lane_chance_late``; top-level cases
-       ``lane_random_chance_pass`` (zero 840 ticks after the fault, 1,164 before the fix),
+       ``lane_random_chance_pass`` (zero 840 ticks after the fault, at a seed chosen again for
+       the alignment pattern),
        ``lane_loss`` and ``lane_loss_zero``; model run "loss timing"
      - met for one chance pass; 9.3e-4 of random-bit lane failures at the worst phase (6.2e-4
        over all phases) still miss the 2 us, listed
@@ -1549,8 +1550,10 @@ whether the covering check exists and what it showed.
      - A hunting lane takes either alignment word, so it meets twice as many false candidates
        in noise as it did with one word. Over 100 random streams the link came up a median of
        44.7 frames after the hunt began (19.7 before), 72.2 at the 90th percentile and 86.3 at
-       the worst, and a relink in traffic comes later by up to 4,168 ticks in the cases of
-       ``make identity``, whose outputs then differ from release 2.1 from the relink on
+       the worst. A relink in traffic comes up to 4,168 ticks later than on release 2.1 in the
+       cases that ``make identity`` compares, and 8,344 ticks later in
+       ``reset_datapath_stale_pulse``, and their outputs differ from release 2.1 from the relink
+       on
      - low
      - Stated (Link receiver, Link-up time). No bound is claimed
      - ``tb/link/lock_time.py``, ``make identity`` (``runs/identity.md``)

@@ -5,8 +5,10 @@ Every release is named by its commit, because a clone of the repository holds no
 Release 1 enables 48 slots and reads 48 in BUILD. From the 2.0 candidate on, the image enables
 52 slots and reads 52, and the field upgrade loads it on units that ran release 1. The pins,
 clocks, constraints and floorplan of releases 2.0 to 2.2 are those of commit 5e69071, and those
-of releases 2.3 and 2.4 are those of commit 5e69071 with one box added for the capture buffer
-(and, in release 2.4, two comment lines in the constraints).
+of releases 2.3 to 2.5 are those of commit 5e69071 with one box added for the capture buffer
+(and, from release 2.4 on, two comment lines in the constraints, and in release 2.5 the sites
+of the frame-start toggle and samplers). Release 2.5 changes the link format's alignment word,
+so it needs a receive card that sends the alignment pattern (Link and frame format).
 
 .. list-table::
    :header-rows: 1
@@ -15,10 +17,14 @@ of releases 2.3 and 2.4 are those of commit 5e69071 with one box added for the c
      - Commit
      - Place and route
      - State
+   * - 2.5
+     - 6d400d3
+     - run U50, every check on four seeds
+     - current image and field upgrade image
    * - 2.4
      - 73c1878
      - run U48 of c39084d, committed seed 1 only, every seed misses the frame-start spread
-     - current image and field upgrade image
+     - replaced by release 2.5
    * - 2.3
      - bf0b2a9
      - run U44, seeds 2, 3 and 4, committed seed 1 misses clk_ts
@@ -44,8 +50,45 @@ of releases 2.3 and 2.4 are those of commit 5e69071 with one box added for the c
      - runs U24b and U25, seeds 1 and 4
      - replaced by release 1.1
 
-Release 2.4
+Release 2.5
 -----------
+
+Release 2.5 fixes a fault of release 2.4 at its link pins and one after a datapath reset, each
+with a case that fails on release 2.4 and passes now, and recovers the timing that release 2.4
+had lost.
+
+- The frame alignment words follow a four-frame pattern of ``1101`` and ``0010``. A lane takes
+  either word, its first three words must be a run of the pattern, and from the fourth it
+  expects the pattern's word. A lane whose payload is static, or whose only changing sample is
+  a tone that repeats after 1, 2 or 4 frames, can no longer come into frame on a payload word,
+  which had brought the link up with the lane shifted and, on lane 0, the latency with it
+  (design review row 94, ``static_lane0_first_commit``, ``static_lane0_link_reset``,
+  ``static_lane5_link_reset``, link cases ``static_lane0`` and ``static_lane5``). A lane now
+  meets twice as many false candidates in noise, so the link comes up later (row 109).
+- A span in a bank that the builder has not written since a datapath reset plays an all-zero
+  pulse, so peaks before the datapath's own commit no longer take the pulse left from before
+  the reset (row 106, ``unit-pc``). The top-level case ``reset_datapath_stale_pulse`` stays a
+  known miss, because its reference cannot follow the cleared configuration (row 110).
+- The lane aligners, the frame hold, the cancellation stages' tap decode and the timebase's
+  fired flag and phase tracker were restructured for timing, and the frame-start toggle and
+  samplers are bound to sites where the toggle's route feeds both samplers from one wire
+  (rows 99 and 107).
+
+The release is commit 6d400d3 (netlist MD5 bd6caff0…). Run U50 met every clock with hold,
+every crossing bound, the frame-start spread and the clk_dac lag windows on all four seeds, so
+the release rule is met (``runs/pnr-seventeenth.md``).
+
+On clean clones of commit 6d400d3, ``make full``, ``make top-long``, ``make capture-full``,
+``make fourstate`` and ``make netlist`` passed, and the line coverage is 96.8%. ``make
+identity`` gave 62 identical cases, 10 known and 4 accepted differences and 19 differing cases
+with the tables of release 2.4. The 19 are relinks at another tick (row 109), the static-lane
+cases, which release 2.1 fails, and one case that both trees fail, and with the tables of
+release 2.5 a rerun of the 21 changed cases gave each the verdict of its entry
+(``runs/identity.md``). ``make release`` on the clean clone gave the figures of run U50
+again.
+
+Release 2.4 (commit 73c1878)
+----------------------------
 
 Release 2.4 fixes eight faults that cases at the ports of release 2.3 showed, each with a case
 that fails on release 2.3 and passes now, and adds two crossing checks that the specification

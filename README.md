@@ -53,7 +53,9 @@ Build stages rerun only when the content of their inputs changes.
 
 The upgrade enables slots 48 to 51, which the link frame has always carried. You load the
 bitstream, configure the image as before, and add the four slots with one commit, which you can
-make in mid-traffic.
+make in mid-traffic. The receive card must send the four-frame alignment pattern of release
+2.5 (Link and frame format, Lane frame), which an image of release 2.4 or earlier does not come
+into frame on.
 
 1. Read ID (0x0000) and BUILD (0x0001). The upgrade image reads 0x1FA90001 and 52. An image of
    release 1 reads 48 and keeps the enables of slots 48 to 51 at 0 whatever you write.
@@ -78,23 +80,25 @@ With slots 48 to 51 off the output must equal that of the first release bit for 
 2.1 gave the output of the 2.0 candidate except where it fixes a fault (design review rows 52
 and 61), and the candidate that of release 1.1 except where 1.1 is wrong against the model
 (row 48). Release 1.0 differs from 1.1 after a board reset and at a commit before the first
-gain update (rows 40, 41 and 50). Release 2.4 gives the output of release 2.1 in every case
-except `lane_loss` and `lane_loss52`, whose lane is lost a frame earlier (row 19),
-`reset_control`, whose forced board reset now clears the DAC pins at once (row 96),
-`reset_commit`, whose link comes up a frame earlier after the datapath reset (row 93), and the
-cases of faults fixed since, in which release 2.1 fails its own checks (`runs/identity.md`).
+gain update (rows 40, 41 and 50). Release 2.5 gives the output of release 2.1 in every case except `lane_loss` and `lane_loss52`,
+whose lane is lost a frame earlier (row 19), `reset_control`, whose forced board reset now
+clears the DAC pins at once (row 96), the cases whose link comes up again after a reset or a
+loss in traffic at another tick, because a hunting lane now meets twice as many false
+candidates (row 109), and the cases of faults fixed since, in which release 2.1 fails its own
+checks (`runs/identity.md`).
 
 ## Status
 
-Release 2.4 is the current image and the field upgrade image (commit 73c1878, netlist MD5
-d27cf69b…, run U48 of commit c39084d, whose RTL it holds, BUILD 52). Later commits change
-documents, run records and checks, not `rtl/`. It fixes eight faults that
-cases at the ports of release 2.3 showed, each with a case that fails on release 2.3 (design
-review rows 90 to 98), and checks two crossings that the specification claimed and no script
-read (rows 99 and 100). `doc/releases.rst` lists the changes. The arithmetic is that of release
-2.1, and the figures of the model runs are those of commit e18651f. `make runs` was not run
-again for release 2.4, whose model changes are the link receiver's hunt before link-up and the
-ramp hold for a commit.
+Release 2.5 is the current image and the field upgrade image (commit 6d400d3, netlist MD5
+bd6caff0…, run U50, BUILD 52). Later commits change documents, run records and one case
+(`lap_mask_after_abort`, re-timed for the slower hunt), not `rtl/`, `constraints/` or `flow/`.
+It fixes a fault at the link pins and one after a datapath reset, each with a case that fails
+on release 2.4 (design review rows 94 and 106), and recovers the timing that release 2.4 had
+lost (row 107). The frame alignment word now follows a four-frame pattern, so the receive card
+must send it (Link and frame format). `doc/releases.rst` lists the changes. The arithmetic is
+that of release 2.1, and the figures of the model runs are those of commit e18651f. `make runs`
+was not run again for release 2.5, whose model changes are the link format and the receiver's
+alignment rules.
 
 | Target | Figure | Run or commit | Status |
 |---|---|---|---|
@@ -104,13 +108,13 @@ ramp hold for a commit.
 | Hot carrier, others at most 3% (model) | 0.77% (48), 0.75% (52), 0 clipped | `runs/model-hot-carrier.md`, e18651f | met |
 | Mirror rejection 70.5 dB (derived) | 75.4 dB | `runs/model-mirror-rejection.md`, e18651f | met |
 | RTL equals the model | 122 passed, 0 failed, 3 known misses, 464 s | `.ci/run`, empty HOME, clean clone of 3febd87 | met, except the known misses |
-| Full-size runs | 48 and 52 slots, 6 automatic gain cases, full capture: all pass | `runs/full-length.md`, 73c1878 | met |
-| Output of the first release, slots 48 to 51 off | 75 identical, 4 accepted and 11 known differences, 3 known misses not compared | `runs/identity.md`, 73c1878 against 2594f8d | met, except where a fix changes the output |
+| Full-size runs | 48 and 52 slots, 6 automatic gain cases, full capture: all pass | `runs/full-length.md`, 6d400d3 | met |
+| Output of the first release, slots 48 to 51 off | 63 identical, 18 accepted and 13 known differences, 4 known misses not compared (the full run at 6d400d3 with the tables of release 2.4, and 21 cases again with the tables of release 2.5) | `runs/identity.md`, 6d400d3 against 2594f8d | met, except where a fix or the later relink changes the output |
 | Latency 2,300 ticks (4.68 us), to one tick after every reset | 2,300 in simulation | `latency_sweep`, `resets` and the new reset cases in CI | met to one tick in simulation, see the spread and row 101 |
 | Output at zero within 2 us (983 ticks) of a loss | 528 (lane at one), 840 (lane at zero, random lane with a chance pass), 528 (all lanes), 276 (clock), 868.5 derived worst | loss cases in CI, `runs/model-loss-timing.md` | met for one chance pass, 9.3e-4 of random-lane failures late (row 19) |
 | No corrupt sample after a loss | none in the cases | loss cases | met, except a random frame that passes both checks (row 83) |
-| Line coverage 90% | 97.2% (3,565 of 3,667 lines) | `runs/coverage.md`, 73c1878 | met |
-| Netlist smoke, four-state run | 22 passed, 9 passed, 0 failed | `runs/netlist-smoke.md`, `runs/fourstate.md`, 73c1878 | met |
+| Line coverage 90% | 96.8% (3,653 of 3,774 lines) | `runs/coverage.md`, 6d400d3 | met |
+| Netlist smoke, four-state run | 22 passed, 9 passed, 0 failed | `runs/netlist-smoke.md`, `runs/fourstate.md`, 6d400d3 | met |
 | Every clock and hold, seed 1 and one other | every seed meets every clock with hold: clk_dp 82.42 to 88.04, clk_link 124.86 to 136.67, clk_ts 278.78 to 339.56 MHz, least hold 0.24 ns | U50, `runs/pnr-seventeenth.md` | met on all four seeds |
 | Crossings within their routed bounds | every bound and the clk_dac lag windows met on all four seeds, the frame-start spread 0.000 to 0.005 ns against 0.10 ns | U50 | met |
 | Units a third above their clock | timebase 365.10 to 385.65 MHz (clk_ts, 330), link receiver 191.13 and 178.03 MHz (clk_link, 165), cancellation stage 131.77, 134.97, 129.23 and 122.49 MHz (clk_dp, 110), DAC path 205.89 and 197.01 MHz (clk_dac, 165), output chain 138.45 and 113.48 MHz | `runs/ooc-*.md`; the DAC path and the output chain at 73c1878, whose RTL of them is unchanged | met on every seed run |

@@ -315,7 +315,7 @@ and the checks that each side failed.
 | `static_lane0_link_reset`, `static_lane5_link_reset` | Release 2.1 takes the static payload word, and after the link reset its link is up for 8 to 16 ticks at a time until frame 216 (3 checks failed on each) | known difference (row 94) |
 | `static_lane0_first_commit` | Release 2.1 holds the last sample in the board reset (first difference at tick 7,245), then its link is lost 320 to 336 ticks after 21 of its 22 link-ups, and the output does not return (27 checks failed) | known difference (rows 96 and 94) |
 | `lane_random_chance_pass` | Identical, 391,645 samples. The word after frame 20 of lane 7 reads `0010` on both sides, which is the pattern's word here but not release 2.1's `1101`. Release 2.1 takes frame 20 as bad and frame 21 as the second bad frame in a row, which declares the loss in the line of this tree's loss, so LANE_ERRORS[7] reads 2 against the model's 1 | identical, the check explained by a `RELEASE_CHECK_FAILURES` entry bound to the case (row 19), in place of the known difference |
-| `reset_datapath_stale_pulse` | Both runs fail the same three checks (the reference cannot follow the cleared configuration, row 110). The link comes up 8,344 ticks later (frame 461 against 435), and release 2.1 also plays the stale pulse of row 106 | not run, a known miss of this tree |
+| `reset_datapath_stale_pulse` | Both runs fail the same three checks (the reference cannot follow the cleared configuration, row 110). The link comes up 8,344 ticks later (frame 461 against 435). Release 2.1 fails with the mismatch counts of release 2.4 (58, 132 and 52,507), which suggests that it plays the stale pulse of row 106 too, but no run traced it | not run, a known miss of this tree |
 
 `abort_after_dp_start` first differs at tick 54,749, in value (`0019` against `ffe1`), 43,494
 ticks after release 2.1's relink. The link came up at ticks 11,255 and 11,567, the timebase
