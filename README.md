@@ -28,10 +28,11 @@ tools, installs numpy and pytest if needed, and calls `make test`.
 `build/ci/` and ends with `N passed, N failed in S s`. They cover the model, lint, the unit
 testbenches (among them the link receiver's resets in mid-hunt and in frame, the frame
 assembler with periods that start after word 0, and the slot gain's limit timing), every top-level case bit for bit against the model at 48 and 52 slots with the
-status pins judged against the interface, synthesis and pack, the floorplan, the timing reader,
-a planted difference for the identity comparison and three planted bugs. The known misses
-`top-lap-mask-after-abort`, `top-midperiod-start` and `top-mode-switch-dac-reset` are listed
-under Known issues.
+status pins judged against the interface, the link receiver's alignment pattern against
+static and tone payloads, synthesis and pack, the floorplan, the timing reader, a planted
+difference and the stimulus comparison of the identity run, and three planted bugs. The known
+misses `top-lap-mask-after-abort`, `top-midperiod-start`, `top-mode-switch-dac-reset` and
+`top-reset-datapath-stale-pulse` are listed under Known issues.
 
 Release runs, made outside CI from a clean checkout:
 
@@ -46,6 +47,7 @@ Release runs, made outside CI from a clean checkout:
 | `make identity` | every case on the RTL of release 2.1 (commit 2594f8d) and of this tree, DAC outputs compared (Top-level testbench, Bit identity with release 2.1) |
 | `make runs` | the model target runs at 48 and 52 slots |
 | `make clock-stop` | 1,048 stops of the link clock at low latency targets against their bound (Top-level testbench, Clock stops at low targets) |
+| `python3 tb/link/tone_scan.py` | single tones in one slot against the alignment pattern, failing on a persistent false link-up (`--form wide` for every multiple of 1/400 cycles per sample, `runs/link-tone-scan.md`) |
 
 Build stages rerun only when the content of their inputs changes.
 
