@@ -109,7 +109,7 @@ alignment rules.
 | Settling within 0.5 dB in 1 ms (model) | 0.933 ms, no steady backoff | `runs/model-gain-settling.md`, e18651f | met |
 | Hot carrier, others at most 3% (model) | 0.77% (48), 0.75% (52), 0 clipped | `runs/model-hot-carrier.md`, e18651f | met |
 | Mirror rejection 70.5 dB (derived) | 75.4 dB | `runs/model-mirror-rejection.md`, e18651f | met |
-| RTL equals the model | 122 passed, 0 failed, 3 known misses, 464 s | `.ci/run`, empty HOME, clean clone of 3febd87 | met, except the known misses |
+| RTL equals the model | 128 passed, 0 failed, 4 known misses, 390 s | `.ci/run`, empty HOME, clean clone of 4627a32 | met, except the known misses |
 | Full-size runs | 48 and 52 slots, 6 automatic gain cases, full capture: all pass | `runs/full-length.md`, 6d400d3 | met |
 | Output of the first release, slots 48 to 51 off | 63 identical, 18 accepted and 13 known differences, 4 known misses not compared (the full run at 6d400d3 with the tables of release 2.4, and 21 cases again with the tables of release 2.5) | `runs/identity.md`, 6d400d3 against 2594f8d | met, except where a fix or the later relink changes the output |
 | Latency 2,300 ticks (4.68 us), to one tick after every reset | 2,300 in simulation | `latency_sweep`, `resets` and the new reset cases in CI | met to one tick in simulation, see the spread and row 101 |
