@@ -44,19 +44,22 @@ lane that takes such a payload word drops it within three frames whether or not 
 passes the CRC: three ``1101`` words are no run of the pattern, and after three ``0010`` words
 the pattern gives ``1101``.
 
-A tone whose samples repeat after ``P`` whole frames cannot follow the pattern either. On a
-lane whose other samples are static, its words would repeat after the greatest common divisor
-of ``P`` and 4 frames, and the pattern repeats after no fewer than 4, so ``P`` would be a
-multiple of 4. The tone negates its samples after ``P / 2`` frames. Negation complements the
-bits of a two's complement value above its lowest set bit, and a word that reaches below that
+A tone whose samples repeat after ``P`` whole frames cannot follow the pattern at a payload
+position either. On a lane whose other samples are static, its words would repeat after the
+greatest common divisor of ``P`` and 4 frames, and the pattern repeats after no fewer than 4,
+so ``P`` would be a multiple of 4. The tone negates its samples after ``P / 2`` frames. Negation complements the
+bits of a two's complement value above its lowest set bit, and a word that reaches down to that
 bit shows no alignment word after it, so the word of frame ``F + P / 2`` would be the
 complement of that of frame ``F``. With ``P / 2`` a multiple of 4 a word would be its own
 complement, and with ``P / 2`` two more than a multiple of 4 the pattern breaks the rule at its
 second and fourth words, which are both ``0010``. A tone that changes sign every frame or every
 second frame shows runs of four words that the pattern does not hold, and is dropped at its
 third or fourth word. A tone at another period can match four words of the pattern by chance,
-as random data can (Link-up time), but it cannot keep matching, so the lane leaves its
-alignment before the link comes up, or the link is lost at the checks that it fails.
+as random data can (Link-up time). When its samples repeat after whole frames it cannot follow
+the pattern for good, so the lane leaves its alignment before the link comes up, or the link is
+lost at the checks that it fails. The argument assumes that the samples negate exactly after
+half the period. It does not cover a word that overlaps the CRC field, nor a tone whose samples
+do not repeat after whole frames.
 
 The aligners see the reset and ``link_enable`` through one run flop, so a lane leaves its
 alignment a cycle after either. The link-up state takes ``link_enable`` through the same flop.

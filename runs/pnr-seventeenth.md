@@ -62,7 +62,9 @@ The RTL of release 2.5: the lane aligner of the four-frame alignment pattern, th
 readout count in LUTs, the cancellation stage's silent spans and table decode, and the
 timebase's early fired flag, with the T3 sites. It ran on a clean clone of main with the lane
 aligner branch merged (commit 364ef3e, whose `rtl/`, `constraints/` and `flow/` are those of
-main at 6d400d3). 60,666 LUT4 and 44,727 flip-flops packed, against 59,860 and 44,305 in U48.
+main at 6d400d3). That merge commit is not in the repository's history, and the release run
+below synthesized the same netlist from 6d400d3. 60,666 LUT4 and 44,727 flip-flops packed,
+against 59,860 and 44,305 in U48.
 Against U49 the link receiver grows by 482 LUT4 and 401 flip-flops (about 24 and 20 per lane),
 stage 2 by 125 LUT4, and the timebase and stage 1 stay within 10 LUT4
 (`scripts/unit_resources.py` on seed 1 of both runs).
