@@ -82,9 +82,12 @@ On clean clones of commit 6d400d3, ``make full``, ``make top-long``, ``make capt
 ``make fourstate`` and ``make netlist`` passed, and the line coverage is 96.8%. ``make
 identity`` gave 62 identical cases, 10 known and 4 accepted differences and 19 differing cases
 with the tables of release 2.4. The 19 are relinks at another tick (row 109), the static-lane
-cases, which release 2.1 fails, and one case that both trees fail, and with the tables of
-release 2.5 a rerun of the 21 changed cases gave each the verdict of its entry
-(``runs/identity.md``). ``make release`` on the clean clone gave the figures of run U50
+cases, which release 2.1 fails, ``lane_random_chance_pass``, whose output is identical and whose
+release run fails one explained check, and one case that both trees fail. With the tables of
+release 2.5 a rerun of 20 of the 21 changed cases (``reset_datapath_stale_pulse``, a known miss,
+not run) gave each the verdict of its entry (``runs/identity.md``). ``.ci/run`` with an empty
+HOME on a clean clone of 4627a32, whose later commits change documents and run records, gave
+128 passed, 0 failed in 390 s, with four known misses. ``make release`` on the clean clone gave the figures of run U50
 again.
 
 Release 2.4 (commit 73c1878)

@@ -226,10 +226,10 @@ CHECKS = [
      "known_miss": "the realignment reference runs the configuration from period 0 of the "
                    "restart, while the image runs the cleared configuration until its own commit "
                    "near period 545; with the generators saturated across that switch the two "
-                   "do not converge, so the image that plays unwritten banks silent misses as "
-                   "much as release 2.4 (about 52,500 of 56,000 samples after the recovery), "
-                   "although it changes 27,126 DAC samples against release 2.4 from the first "
-                   "ramp sample on"},
+                   "do not converge, so the image that plays unwritten banks silent misses "
+                   "53,446 of 55,955 samples after the recovery, against 52,507 of 56,155 on "
+                   "release 2.4, although it changes 27,126 DAC samples against release 2.4 "
+                   "from the first ramp sample on"},
     {"name": "top-reset-link-after-dp-start",
      "command": "python3 tb/top/run_top.py reset_link_after_dp_start", "timeout": 900},
     {"name": "top-reset-timebase-after-dp-start",

@@ -92,8 +92,9 @@ checks (`runs/identity.md`).
 ## Status
 
 Release 2.5 is the current image and the field upgrade image (commit 6d400d3, netlist MD5
-bd6caff0…, run U50, BUILD 52). Later commits change documents, run records and one case
-(`lap_mask_after_abort`, re-timed for the slower hunt), not `rtl/`, `constraints/` or `flow/`.
+bd6caff0…, run U50, BUILD 52). Later commits change documents, run records, the tables of
+`scripts/identity.py` and one case (`lap_mask_after_abort`, re-timed for the slower hunt), not
+`rtl/`, `constraints/` or `flow/`.
 It fixes a fault at the link pins and one after a datapath reset, each with a case that fails
 on release 2.4 (design review rows 94 and 106), and recovers the timing that release 2.4 had
 lost (row 107). The frame alignment word now follows a four-frame pattern, so the receive card
@@ -111,7 +112,7 @@ alignment rules.
 | Mirror rejection 70.5 dB (derived) | 75.4 dB | `runs/model-mirror-rejection.md`, e18651f | met |
 | RTL equals the model | 128 passed, 0 failed, 4 known misses, 390 s | `.ci/run`, empty HOME, clean clone of 4627a32 | met, except the known misses |
 | Full-size runs | 48 and 52 slots, 6 automatic gain cases, full capture: all pass | `runs/full-length.md`, 6d400d3 | met |
-| Output of the first release, slots 48 to 51 off | 63 identical, 18 accepted and 13 known differences, 4 known misses not compared (the full run at 6d400d3 with the tables of release 2.4, and 21 cases again with the tables of release 2.5) | `runs/identity.md`, 6d400d3 against 2594f8d | met, except where a fix or the later relink changes the output |
+| Output of the first release, slots 48 to 51 off | 63 identical, 18 accepted and 13 known differences, 4 known misses not compared (the full run at 6d400d3 with the tables of release 2.4, and 20 of the 21 changed cases again with the tables of release 2.5) | `runs/identity.md`, 6d400d3 against 2594f8d | met, except where a fix or the later relink changes the output |
 | Latency 2,300 ticks (4.68 us), to one tick after every reset | 2,300 in simulation | `latency_sweep`, `resets` and the new reset cases in CI | met to one tick in simulation, see the spread and row 101 |
 | Output at zero within 2 us (983 ticks) of a loss | 528 (lane at one), 840 (lane at zero, random lane with a chance pass), 528 (all lanes), 276 (clock), 868.5 derived worst | loss cases in CI, `runs/model-loss-timing.md` | met for one chance pass, 9.3e-4 of random-lane failures late (row 19) |
 | No corrupt sample after a loss | none in the cases | loss cases | met, except a random frame that passes both checks (row 83) |
@@ -172,9 +173,9 @@ fixed the items that are gone from this list.
   came up a median of 44.7 frames (29.1 us) after the hunt began, 72.2 frames (47.0 us) at the
   90th percentile and 86.3 frames (56.2 us) at the worst, against 19.7, 32.3 and 41.2 frames
   with one alignment word. These figures are not a bound, because a lane in frame on a false
-  candidate makes the link-up fail and costs another hunt. A relink in traffic therefore comes
-  later than on release 2.4, which moves the DAC output of the cases that relink against
-  release 2.1 (row 109, `runs/identity.md`).
+  candidate makes the link-up fail and costs another hunt. A relink in traffic therefore mostly
+  comes later than on release 2.1, which moves the DAC output of the cases that relink against
+  it (row 109, `runs/identity.md`).
 - A tone at another period than 1, 2 or 4 frames can show four words of the alignment pattern
   at a payload position. In a scan of 818,800 tones in slot 32, 622 brought a lane into frame
   off its alignment words at some hunt start and 15 brought the link up on it. Each such
