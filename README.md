@@ -199,6 +199,17 @@ fixed the items that are gone from this list.
 - The datapath control's switch does not wait for a manual commit's staging, which a CONTROL
   write within 0.7 us of the commit could cut short. No SPI host can write that fast (row 104).
 
+- A span of a cancellation stage plays silent only while its bank has had no tap write since
+  the datapath reset. The stage relies on the commit control never swapping to a bank that the
+  builder is still writing (it waits for `bank_ready`), and no assertion checks that. A span that
+  starts before the first swap after a reset but is loaded after the builder has begun writing
+  bank 0 again would play the new taps, which the history depth makes practically unreachable
+  (row 106).
+- Out of context, the lane aligner's take path (a drop into `pos_start`, `hunting`,
+  `confirming` and the count's reset) came out 1.0 to 1.19 ns short in a run at 250 MHz with
+  every cell in the link box, against 0.67 to 0.83 ns for release 2.4. It meets 165 MHz alone
+  and clk_link in the image on every seed of U50 (`runs/ooc-link_rx.md`).
+
 ### Missed targets
 
 - The image is larger than the customer's estimates: 60,666 LUT4 and 44,727 flip-flops packed
@@ -216,6 +227,14 @@ fixed the items that are gone from this list.
 
 ### Limits of the checks
 
+- `reset_datapath_stale_pulse` reports 3 slot FIFO overflows, while ERROR[7] reads 0 at the
+  end. This was not traced. It may be the rule that a RESET write sets no bit of ERROR[7:4]
+  (row 97).
+- The reasons of the row 90 known differences of `make identity` were not derived again for
+  release 2.5. Release 2.1 fails `reset_datapath_dac` and `reset_datapath_dac_dac_last` on their
+  latency (2,308 ticks) rather than by sending zeros as the reason says. In `tone_slot_sign` two
+  relinks six frames apart do not give the same output again after the ramp, which was not
+  traced (`runs/identity.md`).
 - The tone scan puts one tone into one slot with every other slot at zero. It runs no noise, no
   lane skew, no DC offset and no second tone, and did not check that the link came up on the
   true words after each of its transient false link-ups (`runs/link-tone-scan.md`). The model

@@ -9,7 +9,7 @@ Models: model/link.py and tb/link/link_reference.py with the four-frame alignmen
 `1101 0010 0010 0010` and its third-check rule. The eight-frame rule
 (`1101 1101 1101 0010 0010 0010 1101 0010`, any run of three accepted) and the alternating rule
 (each word the complement of the one before) are applied by the script to the same models.  
-Run on: 2026-12-25, on a shared machine, the narrow forms in 6 and 3 processes, the wide form of
+Run on: 2026-12-25 at commit 585f8dc (models and script as on main at 6d400d3), on a shared machine, the narrow forms in 6 and 3 processes, the wide form of
 slot 32 in 8 and that of the other slots in 2.
 
 Each pair puts one tone in the tone_slots form of the stimulus (I = A cos 2πfn,

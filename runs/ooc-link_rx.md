@@ -325,9 +325,9 @@ the release, whose RTL is that of main at 6d400d3):
 | RTL | clk_link seed 1 | clk_link seed 2 | Worst clk_link path |
 |---|---|---|---|
 | release 2.4 (b406fd0) | 177.09 MHz | 182.22 MHz | frame hold `ahead` through a carry chain into `slot_now` (seed 1) |
-| alternating word | 185.08 MHz | 184.16 MHz | `in_window` into the `linked` enable, `add_write` into the error count RAM |
-| eight-frame pattern | 180.51 MHz | 176.43 MHz | `add_write` and `count_full` through `count_next` into the `counts` RAM |
-| four-frame pattern | 191.13 MHz | 178.03 MHz | `add_write` into the `counts` RAM (seed 1), a lane's `in_frame` into the `linked` enable (seed 2) |
+| alternating word (c893720) | 185.08 MHz | 184.16 MHz | `in_window` into the `linked` enable, `add_write` into the error count RAM |
+| eight-frame pattern (b48146e) | 180.51 MHz | 176.43 MHz | `add_write` and `count_full` through `count_next` into the `counts` RAM |
+| four-frame pattern (46d5f71) | 191.13 MHz | 178.03 MHz | `add_write` into the `counts` RAM (seed 1), a lane's `in_frame` into the `linked` enable (seed 2) |
 
 No worst path of the last three lies in the aligners or the frame hold. The two eight-frame
 rows of the same logic moved by about 5 MHz between placements. At 200 MHz, seeds 1 and 2 of

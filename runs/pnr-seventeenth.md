@@ -36,6 +36,13 @@ T3 met every clock (clk_dp 84.75, clk_link 126.12, clk_ts 297.97 MHz) and every 
 share a tile, because nextpnr keeps one clock polarity per tile (a trial binding both in
 X100/Y48 failed the validity check). The placement of T3 is in `pnr-seventeenth-v1s1.png`.
 
+The binding fails the floorplan stage when it cannot be made. `flow/build.py floorplan` on
+copies of commit 558d6d9 with release 2.5's netlist stopped with "frame-start cell
+u_timebase.fs_neg_meta_RENAMED not found" when the falling sampler's name was changed, and with
+"frame-start cell u_timebase.fs_neg_meta_TRELLIS_FF_Q not legal at X109/Y49/SLICEB.FF0" when it
+was given the rising sampler's tile, each with exit 1. The unchanged file applies (CI check
+`floorplan`).
+
 ## Run U49 (commit abf5ade, netlist MD5 9ef415b2…)
 
 The cancellation stage and timebase changes of release 2.5 and the T3 sites, with the link
