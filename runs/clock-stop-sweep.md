@@ -35,3 +35,10 @@ otherwise.
 
 Not run: wander together with the stop, drift of a full 2D, and stops in the first segment's
 preamble.
+
+## Release 2.5 (commit 558d6d9, the RTL of 6d400d3)
+
+`make clock-stop` on a clean clone of commit 558d6d9, with the four-frame alignment pattern in
+the model and the lane aligner: 1,048 runs, 0 problems, exit 0. The highest target with
+ERROR[4] is again 1,992 ticks without wander (bound 2,026) and 2,040 ticks with drift (bound
+2,076), so the slower hunt after the stop moved none of them.
