@@ -230,15 +230,13 @@ def release_word_link(case_folder):
     plan = stimulus.slot_plan(case, tables)
 
     # The transmitter takes each frame's word from align_words, so it is replaced for this one
-    # build of the wire. A model without it sends 1101 in every frame already.
-    pattern = getattr(link, "align_words", None)
-    if pattern is not None:
-        link.align_words = lambda first_frame, frames: np.tile(link.ALIGN_WORD, (frames, 1))
+    # build of the wire.
+    pattern = link.align_words
+    link.align_words = lambda first_frame, frames: np.tile(link.ALIGN_WORD, (frames, 1))
     try:
         _, wire = stimulus.build_segments(case, plan, tables)
     finally:
-        if pattern is not None:
-            link.align_words = pattern
+        link.align_words = pattern
     return wire.hex_lines()
 
 
