@@ -82,7 +82,9 @@ def region_of(name):
 # first, then the nearest free sites anywhere. Multipliers sit in rows 10, 34 and 58, block RAMs
 # in rows 22, 46, 70 and 82. The capture buffer, which only taps the datapath, takes row 82 and
 # the rest of row 70, away from the filterbank and the cancellation stages, nearest to column
-# 72 first, so that its box lies over them.
+# 72 first, so that its box lies over them. The link receiver's delay line takes row 70 below
+# the frame hold, because row 82 left of the capture buffer holds the frame hold and the slot
+# FIFO alone.
 IP_GROUPS = [
     ("u_slot_gain.g_unit[0].", "MULT18X18D", [34], 4, 22),
     ("u_slot_gain.g_unit[0].", "DP16KD", [46], 4, 22),
@@ -90,6 +92,7 @@ IP_GROUPS = [
     ("u_slot_gain.g_unit[1].", "DP16KD", [46], 4, 22),
     ("u_slot_gain.g_unit[2].", "MULT18X18D", [10], 4, 22),
     ("u_slot_gain.g_unit[2].", "DP16KD", [22], 4, 22),
+    ("u_link_rx.u_past", "DP16KD", [70], 4, 14),
     ("u_link_rx.", "DP16KD", [82], 4, 12),
     ("u_slot_fifo.", "DP16KD", [82], 12, 22),
     ("u_filterbank.u_ifft.", "MULT18X18D", [10], 24, 84),

@@ -94,32 +94,50 @@ PATTERN_PLACE = {tuple(int(ALIGN_PATTERN[(place + k) % len(ALIGN_PATTERN)]) for 
 if len(PATTERN_PLACE) != len(ALIGN_PATTERN):
     raise ValueError("a run of three alignment words occurs twice in the pattern")
 
+# pairs of words that follow each other in the pattern, as (earlier, later)
+PATTERN_PAIRS = {(int(ALIGN_PATTERN[place]), int(ALIGN_PATTERN[(place + 1) % len(ALIGN_PATTERN)]))
+                 for place in range(len(ALIGN_PATTERN))}
+
 
 class PatternFlywheel:
     """Alignment word checks of one lane from its take, 0 for 1101, 1 for 0010, -1 for neither.
 
-    The second and third words may be either word, and with the first they must be a run of
-    the pattern, which fixes the place. From the fourth on, the expected word follows the pattern
-    whatever the wire held.
+    A take holds two words a frame apart that follow each other in the pattern. The third word
+    may be either word, and with the first two it must be a run of the pattern, which fixes the
+    place. From the fourth on, the expected word follows the pattern whatever the wire held.
     """
 
-    def __init__(self, first):
-        self.words = [first]
+    def __init__(self, first, second):
+        if (first, second) not in PATTERN_PAIRS:
+            raise ValueError("a take on words %d, %d, which do not follow each other in the "
+                             "pattern" % (first, second))
+        self.words = [first, second]
         self.place = None
 
     def check(self, seen):
         if self.place is None:
             if seen < 0:
                 return False
-            self.words.append(seen)
-            if len(self.words) < 3:
-                return True
 
-            # three words that are no run of the pattern fail the third check
-            self.place = PATTERN_PLACE.get(tuple(self.words))
+            # three words that are no run of the pattern fail the first check after the take
+            self.place = PATTERN_PLACE.get(tuple(self.words + [seen]))
             return self.place is not None
         self.place = (self.place + 1) % len(ALIGN_PATTERN)
         return seen == int(ALIGN_PATTERN[self.place])
+
+
+def pair_starts(word, floor=0):
+    """Start ticks (lanes, ticks) of an alignment word that follows, 320 ticks after it, the
+    alignment word before it in the pattern, the earlier word starting at floor or later.
+    word holds 0 for 1101, 1 for 0010 and -1 for neither by start tick."""
+    ticks = word.shape[1]
+    earlier = np.full_like(word, -1)
+    earlier[:, FRAME_BITS:] = word[:, : ticks - FRAME_BITS]
+    earlier[:, : min(ticks, max(floor, 0) + FRAME_BITS)] = -1
+    ok = np.zeros(word.shape, dtype=bool)
+    for first, second in PATTERN_PAIRS:
+        ok |= (earlier == first) & (word == second)
+    return ok
 
 
 def lane_frames(lane_samples, first_frame=0):
@@ -258,6 +276,12 @@ class Receiver:
         word = np.where(even, 0, np.where(odd, 1, -1)).astype(np.int8)
         self.word = np.where(live[None, :], word, -1)
         self.stops = wire.clock_runs()
+
+        # A take needs the alignment word a frame earlier too, received since the clock
+        # last started.
+        self.takeable = pair_starts(self.word)
+        for _, restart in self.stops:
+            self.takeable[:, restart: restart + FRAME_BITS] = False
         self.events = []
         self.frames = []
         self.lane_errors = np.zeros(LANES, dtype=np.int64)
@@ -278,7 +302,7 @@ class Receiver:
         return bool(np.array_equal(crc4(frame[4:316]), frame[316:320]))
 
     def _hunt(self, lane, start):
-        hits = np.flatnonzero(self.word[lane, start:] >= 0)
+        hits = np.flatnonzero(self.takeable[lane, start:])
         return None if hits.size == 0 else start + int(hits[0])
 
     def _clock_alive(self, tick):
@@ -384,14 +408,14 @@ class Receiver:
             # aligner
             if state[lane] == self.HUNT:
                 state[lane] = self.CONFIRM
-                count[lane] = 1
-                flywheel[lane] = PatternFlywheel(int(self.word[lane, word]))
+                count[lane] = 2
+                flywheel[lane] = PatternFlywheel(int(self.word[lane, word - FRAME_BITS]),
+                                                 int(self.word[lane, word]))
                 heapq.heappush(heap, (word + FRAME_BITS + 4, 1, lane, word + FRAME_BITS, gen))
                 continue
             if state[lane] == self.CONFIRM:
-                # the CRC of the first frame after the take is not checked
                 word_ok = flywheel[lane].check(self._seen(lane, word))
-                if word_ok and (count[lane] == 1 or self._crc_ok(lane, word - FRAME_BITS)):
+                if word_ok and self._crc_ok(lane, word - FRAME_BITS):
                     count[lane] += 1
                     if count[lane] == 4:
                         state[lane] = self.FRAMED
@@ -404,7 +428,8 @@ class Receiver:
                         continue
                     heapq.heappush(heap, (word + FRAME_BITS + 4, 1, lane, word + FRAME_BITS, gen))
                 else:
-                    start_hunt(lane, word + 1)
+                    # hunt on from the words that end in the line after the failed word
+                    start_hunt(lane, TICKS_PER_CYCLE * self.line(word + 4) + 1)
                 continue
 
             # lane in frame: decide the frame that starts at word
@@ -424,7 +449,7 @@ class Receiver:
                     framed_line[0] = None
                     reference.clear()
                 rejected.pop(lane, None)
-                start_hunt(lane, word + FRAME_BITS + 1)
+                start_hunt(lane, TICKS_PER_CYCLE * self.line(word + FRAME_BITS + 4) + 1)
                 continue
             if not link_up:
                 heapq.heappush(heap, (word + FRAME_BITS + DECISION_TICKS, 1, lane,

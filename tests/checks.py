@@ -21,6 +21,7 @@ CHECKS = [
     {"name": "pc-swap-write", "command": "sh tb/pc/swap_check.sh", "timeout": 300},
     {"name": "output-developer", "command": "python3 tb/out/run.py", "timeout": 900},
     {"name": "link-developer", "command": "python3 tb/link/run.py", "timeout": 900},
+    {"name": "link-lock-time", "command": "python3 tb/link/lock_time.py", "timeout": 300},
     {"name": "gain-developer", "command": "python3 tb/gain/run.py", "timeout": 900},
     {"name": "gain-restart", "command": "python3 tb/gain/run.py --restart-step 7", "timeout": 900},
     {"name": "gain-commit-loss", "command": "sh tb/gain/commit_loss.sh", "timeout": 300},

@@ -6,6 +6,9 @@ module lane_aligner
   input  logic        clk,
   input  logic        rst,
   input  logic [3:0]  bits,
+  input  logic [3:0]  past_bits,
+  input  logic        past_any,
+  input  logic        past_all,
   input  logic        run,
   input  logic        restart,
   input  logic        linked,
@@ -35,29 +38,56 @@ module lane_aligner
   logic       crc_ok;
   logic       prev_bad;
   logic [2:0] held;
+  logic [3:0] lead;
 
-  // Register the pins' word and, beside it, where either alignment word ends in it. The
+  // Register the pins' word and, beside it, where a candidate ends in it: an alignment word
+  // whose line a frame back held, at the same bit, the word before it in the pattern. The
   // compare is done a cycle early so that the hunt decision starts from flops.
   logic [6:0] window_next;
   logic [3:0] match;
   logic [3:0] match_next;
-  logic [3:0] later_next;
   logic [1:0] first_offset;
 
-  // The offsets after the current one are kept as flags beside it, so that the later match
-  // does not decode the offset.
-  logic [3:1] after;
+  // The line a frame back comes from the receiver's delay line a cycle early. Its words are
+  // classed a cycle ahead into a flag for each word and offset, past_one where it holds 1101 and
+  // past_zero where it holds 0010. The flags are cleared while their line lies before the first
+  // line after a reset (past_any), and those of offsets 0 to 2, which reach into the line
+  // before, while that line does (past_all).
+  logic [2:0] past_held;
+  logic [6:0] past_window;
+  logic [3:0] past_one;
+  logic [3:0] past_zero;
+  logic [3:0] past_to_one;
+  logic [3:0] past_to_zero;
 
-  function automatic logic [3:1] later_than(input logic [1:0] found);
-    return {found != 2'd3, found < 2'd2, found == 2'd0};
-  endfunction
+  assign past_window = {past_held, past_bits};
+
+  always_ff @(posedge clk) begin
+    past_held <= past_bits[2:0];
+    for (int o = 0; o < 4; o++) begin
+      past_one[o]  <= past_window[6-o -: 4] == ALIGN_WORD;
+      past_zero[o] <= past_window[6-o -: 4] == ~ALIGN_WORD;
+    end
+    if (!past_all) begin
+      past_one[2:0]  <= 3'd0;
+      past_zero[2:0] <= 3'd0;
+    end
+    if (!past_any) begin
+      past_one[3]  <= 1'b0;
+      past_zero[3] <= 1'b0;
+    end
+  end
+
+  // where the word a frame back is one that 1101 or 0010 follows in the pattern
+  assign past_to_one  = (PATTERN_PAIRS[2'b11] ? past_one : '0) | (PATTERN_PAIRS[2'b01] ? past_zero : '0);
+  assign past_to_zero = (PATTERN_PAIRS[2'b10] ? past_one : '0) | (PATTERN_PAIRS[2'b00] ? past_zero : '0);
 
   assign window_next = {held[2:0], bits};
 
   always_comb begin
     for (int o = 0; o < 4; o++)
-      match_next[o] = window_next[6-o -: 4] == ALIGN_WORD || window_next[6-o -: 4] == ~ALIGN_WORD;
-    later_next = match_next & {after, 1'b0};
+      match_next[o] = (window_next[6-o -: 4] == ALIGN_WORD && past_to_one[o])
+                      || (window_next[6-o -: 4] == ~ALIGN_WORD && past_to_zero[o]);
   end
 
   function automatic logic [1:0] earliest(input logic [3:0] flags);
@@ -69,21 +99,18 @@ module lane_aligner
   endfunction
 
   // The lane's place in the alignment pattern is the run of its last three pattern bits
-  // (recent, newest at bit 0, 1 for 1101 and 0 for 0010). The second check after a take
-  // accepts either word, and the third either word that makes a run of the pattern with the
-  // first two. The word check reads the place through allow_one and allow_zero, the words that
-  // the next check accepts, a cycle after it.
+  // (recent, newest at bit 0, 1 for 1101 and 0 for 0010). A take holds two words, and the first
+  // check after it accepts either word that makes a run of the pattern with them. The word
+  // check reads the place through allow_one and allow_zero, the words that the next check
+  // accepts, a cycle after it.
   logic [2:0] recent;
-  logic       second_check;
-  logic       third_check;
+  logic       run_check;
   logic       allow_one;
   logic       allow_zero;
 
   always_ff @(posedge clk) begin
-    allow_one  <= second_check
-                  || (third_check ? PATTERN_RUNS[{recent[1:0], 1'b1}] : PATTERN_FOLLOWS[recent]);
-    allow_zero <= second_check
-                  || (third_check ? PATTERN_RUNS[{recent[1:0], 1'b0}] : !PATTERN_FOLLOWS[recent]);
+    allow_one  <= run_check ? PATTERN_RUNS[{recent[1:0], 1'b1}] : PATTERN_FOLLOWS[recent];
+    allow_zero <= run_check ? PATTERN_RUNS[{recent[1:0], 1'b0}] : !PATTERN_FOLLOWS[recent];
   end
 
   // The check at the current offset and place is registered too. A new offset or place only
@@ -124,70 +151,16 @@ module lane_aligner
     word_ok   <= (bits[3] ? head_one : head_zero) && &tail_ok;
   end
 
-  // The later match, either alignment word ending after the current offset, is registered
-  // from this cycle's offset, so it is stale in the cycle after the offset changes. Only a
-  // drop reads it, and no drop falls in that cycle. The offset changes on a take or a reset.
-  // A take while hunting leaves armed clear, because armed needs the lane confirming or in
-  // frame. A take on a drop comes a cycle after pos_crc, which is never set in two cycles in
-  // a row, so armed is clear again. A reset clears armed. tb_link_rx checks this for every
-  // lane.
-  logic       later_match;
-  logic [1:0] later_offset;
-
-  // Register the later offsets' compares and the flags after the offset, and form the later
-  // match from them. The match and the offset come out as before, where the compares, the
-  // flags and the priority formed three to four LUT levels after the pins' word (clk_link
-  // limit of runs U19, U20, U23, U34 seed 2 and U36 seeds 2 and 3).
-  logic [3:1] later_compare;
-  logic [3:1] later_after;
-  logic [3:1] later_flags;
-
+  // compare registers
   always_ff @(posedge clk) begin
-    later_compare <= match_next[3:1];
-    later_after   <= after;
+    held  <= bits[2:0];
+    match <= match_next;
+    if (rst) match <= 4'd0;
   end
 
-  assign later_flags  = later_compare & later_after;
-  assign later_match  = |later_flags;
-  assign later_offset = earliest({later_flags, 1'b0});
-
-`ifndef SYNTHESIS
-  // the registered form of the later match, to compare with
-  logic       later_match_registered;
-  logic [1:0] later_offset_registered;
-
-  always_ff @(posedge clk) begin
-    later_match_registered  <= |later_next;
-    later_offset_registered <= earliest(later_next);
-  end
-
-  always @(negedge clk) begin
-    if (later_match !== later_match_registered || later_offset !== later_offset_registered)
-      $error("lane_aligner: later match %b offset %0d, registered form %b offset %0d compare %b after %b",
-             later_match, later_offset, later_match_registered, later_offset_registered, later_compare, later_after);
-  end
-`endif
-
-  // In the first line after a reset the hunt floor is the line's first bit, so only offset 3
-  // may match there. Offsets 0 to 2 also read the held bits, and no value of them keeps both
-  // words out of offset 2, so their matches are cleared in that line. The clear and the
-  // forced offset are synchronous resets, which keep them off the compare's LUTs.
-  logic after_reset;
-
-  always_ff @(posedge clk) begin
-    after_reset  <= rst;
-    held         <= bits[2:0];
-    match        <= match_next;
-    first_offset <= earliest(match_next);
-    if (after_reset) begin
-      match[2:0]   <= 3'd0;
-      first_offset <= 2'd3;
-    end
-    if (rst) begin
-      held  <= 3'd0;
-      match <= 4'd0;
-    end
-  end
+  // The earliest match is decoded from the registered flags, so that the compare with the line a
+  // frame back stays two LUT levels from flops.
+  assign first_offset = earliest(match);
 
   // The position count restarts a cycle after a candidate is taken, with the word of that
   // cycle at position 1, which keeps the take decision off the counter. A stray CRC position
@@ -198,16 +171,15 @@ module lane_aligner
   assign pos_now  = taken ? 7'd1 : pos;
   assign at_first = pos_first || taken;
 
-  // The word at the offset is registered from the next window too, so it is stale in the
-  // taken cycle, where it starts the CRC and is word 1 of the lane's first frame after the
-  // take. That frame is never used. The confirmation skips its CRC, and it is not released:
-  // before the link is up no frame is, and a take on a drop takes the link down before the
-  // next release decision.
+  // The word at the offset is registered from the next window too. A take picks it at the
+  // offset taken, so that the CRC of the lane's first frame after the take starts from its
+  // word 1.
   logic [3:0] current;
+  logic [1:0] current_offset;
   logic       decide;
   logic       bad;
 
-  always_ff @(posedge clk) current <= window_next[6-offset -: 4];
+  always_ff @(posedge clk) current <= window_next[6-current_offset -: 4];
 
   // check the expected alignment word
   assign decide  = in_frame && pos_start;
@@ -232,23 +204,20 @@ module lane_aligner
     if (kill || rst) armed <= 1'b0;
   end
 
-  // Until the link is up a wrong CRC fails the check as well, except in the first frame
-  // after a take, whose CRC starts from the stale word. A lane that the deskew check rejects
-  // fails its next check, so that it hunts on past its candidate.
+  // Until the link is up a wrong CRC fails the check as well. A lane that the deskew check
+  // rejects fails its next check, so that it hunts on past its candidate.
   //
-  // The CRC and reject terms are registered apart, each two LUT levels from flops. Neither
-  // needs the taken flag, because a lane in frame is never in its taken cycle, and a lane
-  // confirming there is in its first frame. Only a lane in frame can be rejected, so the
+  // The CRC and reject terms are registered apart, each two LUT levels from flops. A stray CRC
+  // position in the taken cycle must not fail a check, so the CRC term reads the taken flag.
+  // Only a lane in frame can be rejected, and a lane in frame is never in its taken cycle. The
   // decision to become framed reads the CRC term alone.
   logic rejected;
-  logic first_frame;
   logic crc_failed;
   logic reject_failed;
   logic check_failed;
 
   always_ff @(posedge clk) begin
-    crc_failed    <= pos_crc && ((confirming && !first_frame) || (in_frame && !linked))
-                     && crc != current;
+    crc_failed    <= pos_crc && !taken && (confirming || (in_frame && !linked)) && crc != current;
     reject_failed <= pos_crc && in_frame && !linked && (rejected || reject);
     if (kill || rst) begin
       crc_failed    <= 1'b0;
@@ -258,15 +227,14 @@ module lane_aligner
 
   assign check_failed = crc_failed || reject_failed;
 
-  // A lane that drops its alignment hunts on from the next bit, which may end in this cycle.
+  // A lane that drops its alignment hunts on from the next line.
   logic drop;
   logic take;
-  logic [1:0] take_offset;
   logic becomes_framed;
 
   assign drop           = (armed && !word_ok) || check_failed;
-  assign take           = (hunting && |match) || (drop && later_match);
-  assign take_offset    = hunting ? first_offset : later_offset;
+  assign take           = hunting && |match;
+  assign current_offset = take ? first_offset : offset;
   assign becomes_framed = confirming && pos_start && word_ok && !crc_failed && count == 2'd3;
 
   // hold a deskew reject until the lane drops
@@ -281,14 +249,12 @@ module lane_aligner
     confirming <= take || (confirming && !drop && !becomes_framed);
     in_frame   <= (in_frame && !drop) || becomes_framed;
 
+    // A take holds two words, so the lane is in frame after two more.
     if (take) begin
-      offset      <= take_offset;
-      after       <= later_than(take_offset);
-      count       <= 2'd1;
-      first_frame <= 1'b1;
+      offset <= first_offset;
+      count  <= 2'd2;
     end else if (confirming && pos_start) begin
-      count       <= count + 2'd1;
-      first_frame <= 1'b0;
+      count  <= count + 2'd1;
     end
 
     taken <= take;
@@ -312,29 +278,28 @@ module lane_aligner
     end
 
     // Only the offset, which leaves the aligner, is cleared; the rest is read while aligned.
-    if (rst) begin
-      offset <= 2'd0;
-      after  <= 3'b111;
-    end
+    if (rst) offset <= 2'd0;
   end
 
-  // Fill the run with the taken word and the next two words, whichever they are, and from
-  // the fourth word on with the bit that the pattern gives. The taken word's first bit comes
-  // from the line that the take read, kept for a cycle so that the taken offset can pick it.
-  logic [3:0] lead;
+  // Fill the run with the two taken words and the next word, whichever it is, and from the
+  // fourth word on with the bit that the pattern gives. The taken words' first bits come from
+  // the line that the take read and the flags of the line a frame back, kept for a cycle so
+  // that the taken offset can pick them.
+  logic [3:0] past_lead;
   logic [3:0] taken_lead;
+  logic [3:0] taken_past_lead;
 
   always_ff @(posedge clk) begin
     for (int o = 0; o < 4; o++) lead[o] <= window_next[6-o];
-    taken_lead <= lead;
+    past_lead       <= past_one;
+    taken_lead      <= lead;
+    taken_past_lead <= past_lead;
     if (taken) begin
-      recent       <= {recent[1:0], taken_lead[offset]};
-      second_check <= 1'b1;
-      third_check  <= 1'b0;
+      recent    <= {recent[0], taken_past_lead[offset], taken_lead[offset]};
+      run_check <= 1'b1;
     end else if (pos_start) begin
-      recent       <= {recent[1:0], second_check || third_check ? current[3] : PATTERN_FOLLOWS[recent]};
-      second_check <= 1'b0;
-      third_check  <= second_check;
+      recent    <= {recent[1:0], run_check ? current[3] : PATTERN_FOLLOWS[recent]};
+      run_check <= 1'b0;
     end
   end
 
@@ -361,23 +326,20 @@ module lane_aligner
 
   always_ff @(posedge clk) begin
     if (take) begin
-      words_seen <= 1;
-      first_bits <= {1'b0, lead[take_offset]};
+      words_seen <= 2;
+      first_bits <= {past_lead[first_offset], lead[first_offset]};
     end else if (pos_start) begin
       words_seen <= words_seen + 1;
       first_bits <= {first_bits[0], current[3]};
       if (words_seen == 2)  place <= place_of({first_bits, current[3]});
       else if (place >= 0)  place <= (place + 1) % PATTERN_FRAMES;
     end
-    if (words_seen < 2)
-      word_ok_whole <= either_word(window_next[6-offset -: 4]);
-    else if (words_seen == 2)
+    if (words_seen == 2)
       word_ok_whole <= either_word(window_next[6-offset -: 4])
                        && place_of({first_bits, window_next[6-offset]}) >= 0;
     else
       word_ok_whole <= window_next[6-offset -: 4] == (pattern_bit(place + 1) ? ALIGN_WORD : ~ALIGN_WORD);
-    check_failed_whole <= checking && ((crc != current && !(confirming && count == 2'd1))
-                                       || rejected || (reject && in_frame));
+    check_failed_whole <= checking && (crc != current || rejected || (reject && in_frame));
     if (kill || rst) check_failed_whole <= 1'b0;
   end
 
@@ -388,16 +350,38 @@ module lane_aligner
 
   always_ff @(posedge clk) if (kill) cleared <= 1'b1;
 
+  // A take in its plain form: the word that the take read and the word at the same bit a frame
+  // back, both alignment words, one that follows the other in the pattern, and the earlier
+  // one wholly in the lines since the reset. lines_after counts the lines since the first line
+  // after the reset, and window_line[k] holds the window of the line k + 1 cycles back.
+  logic [6:0] window_line [FRAME_CYCLES + 1];
+  int         lines_after;
+
+  always_ff @(posedge clk) begin
+    window_line[0] <= window_next;
+    for (int k = 1; k <= FRAME_CYCLES; k++) window_line[k] <= window_line[k-1];
+    lines_after <= rst ? 0 : lines_after + 1;
+  end
+
+  function automatic bit pair_whole(input logic [3:0] earlier, input logic [3:0] later);
+    return either_word(earlier) && either_word(later)
+           && PATTERN_PAIRS[{earlier == ALIGN_WORD, later == ALIGN_WORD}];
+  endfunction
+
   always @(negedge clk) begin
+    if (cleared && !rst && take
+        && (!pair_whole(window_line[FRAME_CYCLES][6-first_offset -: 4], window_line[0][6-first_offset -: 4])
+            || lines_after < FRAME_CYCLES + (first_offset == 2'd3 ? 1 : 2)))
+      $error("lane_aligner: take at offset %0d of %h after %h a frame back, %0d lines after the reset",
+             first_offset, window_line[0][6-first_offset -: 4],
+             window_line[FRAME_CYCLES][6-first_offset -: 4], lines_after);
     if (cleared && pos_start && (confirming || in_frame) && word_ok !== word_ok_whole)
-      $error("lane_aligner: word_ok %b, plain form %b at offset %0d run %b checks %b%b",
-             word_ok, word_ok_whole, offset, recent, second_check, third_check);
-    if (cleared && !taken && (confirming || in_frame)
-        && {second_check, third_check} !== {words_seen == 1, words_seen == 2})
-      $error("lane_aligner: second_check %b third_check %b after %0d words", second_check,
-             third_check, words_seen);
+      $error("lane_aligner: word_ok %b, plain form %b at offset %0d run %b run check %b",
+             word_ok, word_ok_whole, offset, recent, run_check);
+    if (cleared && !taken && (confirming || in_frame) && run_check !== (words_seen == 2))
+      $error("lane_aligner: run_check %b after %0d words", run_check, words_seen);
     if (cleared && !taken && (confirming || in_frame) && words_seen >= 3 && place < 0)
-      $error("lane_aligner: aligned past the third check on run %b, which the pattern does not hold",
+      $error("lane_aligner: aligned past the run check on run %b, which the pattern does not hold",
              recent);
     if (cleared && !taken && (confirming || in_frame) && words_seen >= 3
         && PATTERN_FOLLOWS[recent] !== pattern_bit(place + 1))

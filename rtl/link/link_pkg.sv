@@ -34,6 +34,17 @@ package link_pkg;
   localparam logic [7:0] PATTERN_RUNS    = pattern_table(1'b0);
   localparam logic [7:0] PATTERN_FOLLOWS = pattern_table(1'b1);
 
+  // Bit {e, l} of the pairs table is set when pattern bit l follows pattern bit e.
+  function automatic logic [3:0] pair_table();
+    logic [3:0] table_bits;
+    table_bits = '0;
+    for (int place = 0; place < PATTERN_FRAMES; place++)
+      table_bits[{pattern_bit(place), pattern_bit(place + 1)}] = 1'b1;
+    return table_bits;
+  endfunction
+
+  localparam logic [3:0] PATTERN_PAIRS = pair_table();
+
   // The master frame position trails lane 0 by this many cycles. A lane's deskew buffer
   // holds 16 words, so a lane may lead lane 0 by up to LEAD and trail it by up to 15 - LEAD.
   localparam int LEAD = 8;

@@ -76,11 +76,69 @@ module link_rx
   logic [LANES-1:0]       lost;
   logic [LANES-1:0]       reject;
 
+  // Delay line of the lanes' words, so that each aligner sees the line a frame back beside the
+  // current one. The EBRs read two cycles after their address, and the aligner registers the
+  // word once more, so the read address leads the write address by PAST_LEAD rows to give a
+  // word that is FRAME_CYCLES - 1 lines old where it leaves the RAM.
+  localparam int PAST_LEAD = 3;
+
+  logic [6:0]            past_write;
+  logic [6:0]            past_read;
+  logic [LANES*4-1:0]    past_data;
+  logic [LANES-1:0][3:0] past_bits;
+  logic [6:0]            since_reset;
+  logic                  past_any;
+  logic                  past_all;
+
+  always_ff @(posedge clk_link) begin
+    past_write <= past_write == 7'(FRAME_CYCLES - 1) ? 7'd0 : past_write + 7'd1;
+    past_read  <= past_read == 7'(FRAME_CYCLES - 1) ? 7'd0 : past_read + 7'd1;
+    if (rst_link) begin
+      past_write <= 7'd0;
+      past_read  <= 7'(PAST_LEAD);
+    end
+  end
+
+  hold_ram #(.WIDTH(36)) u_past_early (
+    .clk (clk_link), .write (1'b1), .write_address ({1'b0, past_write}),
+    .write_data (bits[8:0]), .read_address ({1'b0, past_read}), .read_data (past_data[35:0])
+  );
+
+  hold_ram #(.WIDTH(36)) u_past_late (
+    .clk (clk_link), .write (1'b1), .write_address ({1'b0, past_write}),
+    .write_data (bits[17:9]), .read_address ({1'b0, past_read}), .read_data (past_data[71:36])
+  );
+
+  hold_ram #(.WIDTH(8)) u_past_last (
+    .clk (clk_link), .write (1'b1), .write_address ({1'b0, past_write}),
+    .write_data (bits[LANES-1:18]), .read_address ({1'b0, past_read}),
+    .read_data (past_data[79:72])
+  );
+
+  assign past_bits = past_data;
+
+  // The aligners load their flags of line c - FRAME_CYCLES + 1 in cycle c. past_any is set when
+  // that line is the first after the reset or later, and past_all when the line before it is
+  // too, which the words at offsets 0 to 2 reach into.
+  always_ff @(posedge clk_link) begin
+    if (since_reset != 7'h7F) since_reset <= since_reset + 7'd1;
+    past_any <= since_reset >= 7'(FRAME_CYCLES - 2);
+    past_all <= since_reset >= 7'(FRAME_CYCLES - 1);
+    if (rst_link) begin
+      since_reset <= 7'd0;
+      past_any    <= 1'b0;
+      past_all    <= 1'b0;
+    end
+  end
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     lane_aligner u_aligner (
       .clk         (clk_link),
       .rst         (rst_link),
       .bits        (bits[lane]),
+      .past_bits   (past_bits[lane]),
+      .past_any    (past_any),
+      .past_all    (past_all),
       .run         (run),
       .restart     (restart),
       .linked      (linked),
@@ -101,23 +159,30 @@ module link_rx
   assign lane0_offset  = offset[0];
 
   // master frame position, LEAD cycles behind lane 0, set again at each of lane 0's frame starts
+  // and at its take
   logic [6:0] master;
   logic       master_end;
   logic       master_decide;
   logic       master_clear;
   logic       master_parity;
   logic       master_set;
+  logic       master_take;
+  logic       lane0_positioned;
 
   // Lane 0's start flag is its position compare, registered beside the count: the compare
-  // after a route across the lanes set the clk_link limit of run U17 seed 5.
-  assign master_set = positioned[0] && at_start[0];
+  // after a route across the lanes set the clk_link limit of run U17 seed 5. A lane is in frame
+  // two frames after its take, so the master is also set from lane 0's first positioned word
+  // (position 1), and the other lanes' window flags are right from their first frame start.
+  assign master_set  = positioned[0] && at_start[0];
+  assign master_take = positioned[0] && !lane0_positioned;
 
   always_ff @(posedge clk_link) begin
-    if (master_set) begin
-      master        <= 7'(FRAME_CYCLES - LEAD + 1);
+    lane0_positioned <= positioned[0];
+    if (master_set || master_take) begin
+      master        <= master_set ? 7'(FRAME_CYCLES - LEAD + 1) : 7'(FRAME_CYCLES - LEAD + 2);
       master_end    <= 1'b0;
       master_decide <= 1'b0;
-      master_clear  <= 7'(FRAME_CYCLES - LEAD + 1) == 7'd40;
+      master_clear  <= 1'b0;
     end else begin
       master        <= master_end ? 7'd0 : master + 7'd1;
       master_end    <= master == 7'(FRAME_CYCLES - 2);
@@ -203,9 +268,9 @@ module link_rx
   // deskew check
   // The lanes outside lane 0's window are rejected, or lane 0 alone when they are half of the
   // others or more. A lane rewrites its window flag at each of its frame starts, with the same
-  // value once lane 0 has held its candidate for a frame. Every lane has been in frame for
-  // three frames at the check, so the flags' AND and the count of the lanes outside may lag
-  // the flags by one and two cycles.
+  // value once lane 0 has taken its candidate. Every lane has held its candidate for two frames
+  // at the check, so the flags' AND and the count of the lanes outside may lag the flags by one
+  // and two cycles.
   localparam int GROUPS = (LANES + 3) / 5;
 
   function automatic logic [2:0] outside_of(input logic [LANES-1:0] window, input int first);

@@ -6,7 +6,8 @@ For each case this writes into the output folder:
   <case>.words   expected slot FIFO writes, "cycle hex" per line
   <case>.events  expected events, "kind cycle value" per line (toggle, up, loss, fail, and for a
                  link reset the reset with its length and each lane taking an alignment word
-                 in the first line after it)
+                 in the first line after it), and "relock_limit percentile lines" for a limit
+                 on the link-up time after the resets
   <case>.errors  expected bad-frame count per lane after the run
 """
 import argparse
@@ -19,7 +20,9 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
 sys.path.insert(0, os.path.join(HERE, "..", ".."))
 
-from link_reference import LANES, FRAME_BITS, LOSS_DELAY, Reference, word_hex  # noqa: E402
+from link_reference import (LANES, FRAME_BITS, FRAME_LINES, LOSS_DELAY, Reference,  # noqa: E402
+                            word_hex)
+from lock_time import LIMITS  # noqa: E402
 from model import link  # noqa: E402
 
 CAUSE_BITS = {"lanes": 1, "repeat": 2, "fifo": 8, "dropped": 16}
@@ -198,20 +201,19 @@ def constant_case(name, slot, sample, noise):
 
 def case_constant():
     wire = constant_case("constant", 20, (565, 0), (1, 6, 11))
-    return wire, ("slot 20 constant at I = 565, Q = 0: lanes 4, 8, 12 and 16 take static payload "
-                  "words and drop each within three frames")
+    return wire, "slot 20 constant at I = 565, Q = 0: static payload words on lanes 4, 8, 12 and 16"
 
 
 def case_constant_lane():
     wire = constant_case("constant_lane", 25, (-1539, -191), (0, 2, 3))
-    return wire, ("slot 25 constant at I = -1539, Q = -191: lane 1 takes static payload words in "
-                  "turn and drops each within three frames")
+    return wire, ("slot 25 constant at I = -1539, Q = -191: static payload words on lane 1, where "
+                  "the 1101 passes the CRC")
 
 
 def case_constant_lane0():
     wire = constant_case("constant_lane0", 4, (1654, -1215), (1, 6, 11))
-    return wire, ("slot 4 constant at I = 1654, Q = -1215: lane 0 takes static payload words in "
-                  "turn and drops each within three frames")
+    return wire, ("slot 4 constant at I = 1654, Q = -1215: static payload words on lane 0, where "
+                  "the 1101 passes the CRC twice")
 
 
 def case_tone_skew():
@@ -300,7 +302,7 @@ def case_resets():
         return (4 * ups[0] - start) // FRAME_BITS + 1
 
     # one bad frame before the second reset, which clears its count, and one after
-    resets = [reset_before(3, 65)]
+    resets = [reset_before(3, 79)]
     up = up_after(resets)
     wire.flip(5, frame(up + 3, 5) + 150)
     resets.append(reset_before(up + 6, 3))
@@ -308,7 +310,7 @@ def case_resets():
     if up + 5 > frames:
         raise RuntimeError("the link comes up too late after the second reset")
     wire.flip(9, frame(up + 3, 9) + 150)
-    return wire, ("link resets while the lanes hunt (65 cycles) and in frame (3 cycles), lane 0's "
+    return wire, ("link resets while the lanes hunt (79 cycles) and in frame (3 cycles), lane 0's "
                   "alignment word in the first line after each"), resets
 
 
@@ -348,6 +350,48 @@ def case_static_lane5():
                   "1101 at bit 310 of every frame, where the CRC passes too"), resets
 
 
+def first_up(wire, line, frames):
+    """Line of the first link-up when every lane hunts from the given line, from the reference on
+    the next frames of the wire. A link reset leaves nothing of what came before it."""
+    part = link.Wire(frames * FRAME_BITS)
+    length = min(part.ticks, wire.ticks - 4 * line)
+    part.bits[:, :length] = wire.bits[:, 4 * line: 4 * line + length]
+    ups = [e[1] for e in Reference(part).run().events if e[0] == "link_up"]
+    return line + ups[0] if ups else None
+
+
+def case_relock_time():
+    rng = np.random.default_rng(81)
+    skews = rng.integers(-32, 29, size=LANES)
+    skews[0] = 0
+    start, frames = 89, 3000
+    wire = clean("relock_time", start, frames, skews, 82, 83)
+
+    # place each reset 2 to 4 frames after the link is up again
+    resets = []
+    up = first_up(wire, 0, 60)
+    for _ in range(100):
+        first = up + int(rng.integers(2 * FRAME_LINES, 4 * FRAME_LINES))
+        last = first + int(rng.integers(8, 301)) - 1
+        resets.append((first, last))
+        up = first_up(wire, last + 1, 30) or first_up(wire, last + 1, 60)
+        if up is None:
+            raise RuntimeError("relock_time: no link-up within 60 frames of line %d" % (last + 1))
+
+    # end the stream two frames after the last link-up, then four frames of zeros
+    lines = up + 2 * FRAME_LINES
+    if 4 * lines > wire.ticks:
+        raise RuntimeError("relock_time: the stream ends before the last link-up")
+    cut = link.Wire(4 * lines + 4 * FRAME_BITS)
+    cut.bits[:, :4 * lines] = wire.bits[:, :4 * lines]
+
+    # a limit line for each figure, in lines
+    limits = [("relock_limit", percent, int(round(limit * FRAME_LINES)))
+              for percent, _, limit in LIMITS]
+    return cut, ("100 link resets of 8 to 300 cycles, each 2 to 4 frames after the link is up "
+                 "again, random payload, lane skews of -32 to +28 ticks"), resets, limits
+
+
 CASES = {
     "basic": case_basic,
     "errors": case_errors,
@@ -373,6 +417,7 @@ CASES = {
     "tone_skew": case_tone_skew,
     "static_lane0": case_static_lane0,
     "static_lane5": case_static_lane5,
+    "relock_time": case_relock_time,
 }
 
 
@@ -406,9 +451,22 @@ def model_check(name, wire, reference):
     return compared, mismatched
 
 
+def relock_lines(reference, resets):
+    """Lines from the first line after each reset to the next link-up, None where there is none
+    before the next reset."""
+    ups = [e[1] for e in reference.events if e[0] == "link_up"]
+    ends = [first for first, _ in resets[1:]] + [reference.lines]
+    times = []
+    for (first, last), end in zip(resets, ends):
+        after = [u for u in ups if last < u < end]
+        times.append(after[0] - last - 1 if after else None)
+    return times
+
+
 def write_case(name, folder):
     wire, note, *more = CASES[name]()
     resets = more[0] if more else []
+    limits = more[1] if len(more) > 1 else []
     reference = Reference(wire, resets).run()
     lines = wire.hex_lines()
     with open(os.path.join(folder, name + ".lines"), "w") as handle:
@@ -431,6 +489,8 @@ def write_case(name, folder):
                 handle.write("reject %d %d\n" % (event[1], event[2]))
         for first, last in resets:
             handle.write("reset %d %d\n" % (first, last - first + 1))
+        for limit in limits:
+            handle.write("%s %d %d\n" % limit)
         # a lane that fails just after its alignment word: the tick of its first bad bit, and
         # "late" when its random bits pass three of the first four checks
         for fault in wire.faults:
@@ -447,9 +507,21 @@ def write_case(name, folder):
     if resets:
         # The model's receiver has no reset, so only the reference judges this case.
         takes = [(e[1], e[2]) for e in reference.events if e[0] == "first_take"]
-        print("  link resets in cycles %s, lanes taking a word in the first line after: %s"
-              % (["%d to %d" % r for r in resets], takes))
+        if len(resets) > 4:
+            print("  %d link resets from cycle %d to %d, %d lanes taking a candidate in the first "
+                  "line that can" % (len(resets), resets[0][0], resets[-1][1], len(takes)))
+        else:
+            print("  link resets in cycles %s, lanes taking a candidate in the first line that "
+                  "can: %s" % (["%d to %d" % r for r in resets], takes))
         print("  model/link.py receiver: not compared, it has no link reset")
+        if limits:
+            times = relock_lines(reference, resets)
+            if None in times:
+                raise RuntimeError("%s: the link is not up again between reset %d and the next"
+                                   % (name, times.index(None)))
+            frames = np.array(times) / FRAME_LINES
+            print("  reference link-up after the resets: %.1f frames median, %.1f at 90%%, "
+                  "%.1f worst" % (np.median(frames), np.percentile(frames, 90), frames.max()))
         return 0
     compared, mismatched = model_check(name, wire, reference)
     print("  model/link.py receiver: %d frames compared, %d differ" % (compared, mismatched))

@@ -106,11 +106,15 @@ class Reference:
         self.lines = ticks // 4
         # alignment word by start tick: 0 for 1101, 1 for 0010, -1 for neither
         word = np.full((LANES, ticks + 4), -1, dtype=np.int8)
-        for s in range(ticks - 3):
-            window = bits[:, s:s + 4]
-            word[np.all(window == link.ALIGN_WORD[None, :], axis=1), s] = 0
-            word[np.all(window != link.ALIGN_WORD[None, :], axis=1), s] = 1
+        window = np.lib.stride_tricks.sliding_window_view(bits, 4, axis=1)
+        word[:, :ticks - 3][np.all(window == link.ALIGN_WORD, axis=2)] = 0
+        word[:, :ticks - 3][np.all(window != link.ALIGN_WORD, axis=2)] = 1
         self.word = word
+        # A take needs the alignment word a frame earlier too. The aligners see the earlier word
+        # from a delay line that starts again with every reset, so it must lie wholly in the lines
+        # since the reset ended (or since line 0).
+        self.pairs = np.zeros_like(word, dtype=bool)
+        self.pairs[:, :ticks] = link.pair_starts(word[:, :ticks])
         self.events = []
         self.words = []
         self.errors = np.zeros(LANES, dtype=np.int64)
@@ -150,13 +154,14 @@ class Reference:
         def take(lane, c, low):
             for o in range(4):
                 s = 4 * c + o - 3
-                if s >= max(low, 0) and self.word[lane, s] >= 0:
-                    if c in reset_ends:
+                if s >= max(low, 0) and s >= history[0] + FRAME_BITS and self.pairs[lane, s]:
+                    if c in history_ends:
                         self.events.append(("first_take", c, lane))
                     state[lane] = CONFIRM
-                    flywheel[lane] = link.PatternFlywheel(int(self.word[lane, s]))
+                    flywheel[lane] = link.PatternFlywheel(int(self.word[lane, s - FRAME_BITS]),
+                                                          int(self.word[lane, s]))
                     expect[lane] = s + FRAME_BITS
-                    count[lane] = 1
+                    count[lane] = 2
                     offset[lane] = o
                     if lane == 0:
                         lane0_start[0] = s
@@ -166,6 +171,10 @@ class Reference:
         loss_line = None
         reset_starts = {first: last for first, last in self.resets}
         reset_ends = {last + 1 for first, last in self.resets}
+        # first tick of the delay line's words, and the lines in which the first takes after a
+        # reset can come
+        history = [0]
+        history_ends = {last + 1 + FRAME_LINES for first, last in self.resets}
 
         for c in range(self.lines):
             # link domain reset
@@ -187,6 +196,7 @@ class Reference:
                 lane0_start[0] = None
                 skip_until = reset_starts[c]
             if c in reset_ends:
+                history[0] = 4 * c
                 for lane in range(LANES):
                     floor[lane] = 4 * c
 
@@ -229,8 +239,7 @@ class Reference:
                 good_word = flywheel[lane].check(self.seen(lane, s))
                 crc_good = self.crc_ok(lane, s - FRAME_BITS)
                 if state[lane] == CONFIRM:
-                    # the CRC of the first frame after the take is not checked
-                    if good_word and (count[lane] == 1 or crc_good):
+                    if good_word and crc_good:
                         count[lane] += 1
                         expect[lane] += FRAME_BITS
                         frame_line[lane] = c
@@ -239,9 +248,9 @@ class Reference:
                         if count[lane] == 4:
                             state[lane] = FRAMED
                     else:
+                        # hunt on from the words that end in the next line
                         state[lane] = HUNT
-                        floor[lane] = s + 1
-                        take(lane, c, s + 1)
+                        floor[lane] = 4 * c + 1
                     continue
                 good = good_word and crc_good
                 holding = all_framed_line is not None and c >= all_framed_line + HOLD_DELAY
@@ -250,8 +259,7 @@ class Reference:
                     dropped = True
                     rejected[lane] = None
                     state[lane] = HUNT
-                    floor[lane] = s + 1
-                    take(lane, c, s + 1)
+                    floor[lane] = 4 * c + 1
                     continue
                 expect[lane] += FRAME_BITS
                 frame_line[lane] = c

@@ -17,6 +17,9 @@ sys.path.insert(0, os.path.join(HERE, "..", ".."))
 from link_reference import FRAME_BITS, LANES, Reference  # noqa: E402
 from model import link  # noqa: E402
 
+# the specification's link-up limit in frames, by percentile of 100 hunts (Link-up time)
+LIMITS = ((50, "median", 19.7), (90, "90th percentile", 32.3), (100, "worst", 41.2))
+
 
 def trial(seed, frames):
     rng = np.random.default_rng(seed)
@@ -48,6 +51,17 @@ def main():
           % (np.median(times), np.percentile(times, 90), times.max(), np.isinf(times).sum(),
              len(times)))
 
+    # judge each figure against the limit
+    failed = 0
+    for percent, label, limit in LIMITS:
+        figure = np.percentile(times, percent)
+        ok = figure <= limit
+        failed += not ok
+        print("  %s: link-up %.1f frames at the %s, limit %.1f"
+              % ("pass" if ok else "FAIL", figure, label, limit))
+    print("link-up time %s the limit" % ("within" if not failed else "beyond"))
+    return 1 if failed else 0
+
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

@@ -3,7 +3,7 @@
 
 The receiver cases are written by link_cases.py. Verilator runs every testbench; with
 --icarus every testbench and receiver case also runs in Icarus, where unknown values show
-(about ten minutes more).
+(about ten minutes more, and seven more for relock_time).
 """
 import argparse
 import os

@@ -4,9 +4,10 @@
 module tb_link_rx;
   import ifagg_pkg::*;
 
-  localparam int MAX_LINES  = 20000;
-  localparam int MAX_WORDS  = 8000;
+  localparam int MAX_LINES  = 160000;
+  localparam int MAX_WORDS  = 16000;
   localparam int MAX_EVENTS = 2000;
+  localparam real FRAME_LINES = 80.0;
 
   // clk_link 122.88 MHz and clk_dp 81.92 MHz, with a fixed phase between them
   localparam time LINK_HALF = 4069;
@@ -123,6 +124,8 @@ module tb_link_rx;
   int           expect_errors [LANES];
   int           reset_first [$];
   int           reset_last [$];
+  int           limit_percent [$];
+  int           limit_lines [$];
 
   task automatic load_case();
     int    fd;
@@ -136,9 +139,11 @@ module tb_link_rx;
     fd = $fopen({case_path, ".lines"}, "r");
     if (fd == 0) $fatal(1, "cannot open %s.lines", case_path);
     line_count = 0;
-    while (!$feof(fd) && line_count < MAX_LINES) begin
+    while (!$feof(fd)) begin
       code = $fscanf(fd, "%s\n", text);
       if (code != 1) break;
+      if (line_count == MAX_LINES)
+        $fatal(1, "%s.lines holds more than %0d lines", case_path, MAX_LINES);
       if (text == "-") $fatal(1, "a stopped clock is not handled by this testbench");
       code = $sscanf(text, "%h", lines[line_count]);
       line_count++;
@@ -149,16 +154,21 @@ module tb_link_rx;
     if (fd == 0) $fatal(1, "cannot open %s.words", case_path);
     word_count = 0;
     while ($fscanf(fd, "%d %h\n", cycle, data) == 2) begin
+      if (word_count == MAX_WORDS)
+        $fatal(1, "%s.words holds more than %0d words", case_path, MAX_WORDS);
       word_cycle[word_count] = cycle;
       word_value[word_count] = data;
       word_count++;
     end
+    if (!$feof(fd)) $fatal(1, "%s.words: unparsed line after word %0d", case_path, word_count);
     $fclose(fd);
 
     fd = $fopen({case_path, ".events"}, "r");
     if (fd == 0) $fatal(1, "cannot open %s.events", case_path);
     event_count = 0;
     while ($fscanf(fd, "%s %d %d\n", kind, cycle, value) == 3) begin
+      if (event_count == MAX_EVENTS)
+        $fatal(1, "%s.events holds more than %0d events", case_path, MAX_EVENTS);
       event_kind[event_count]  = kind;
       event_cycle[event_count] = cycle;
       event_value[event_count] = value;
@@ -167,7 +177,13 @@ module tb_link_rx;
         reset_first.push_back(cycle);
         reset_last.push_back(cycle + value - 1);
       end
+      if (kind == "relock_limit") begin
+        if (cycle < 0 || cycle > 100) $fatal(1, "relock_limit at percentile %0d", cycle);
+        limit_percent.push_back(cycle);
+        limit_lines.push_back(value);
+      end
     end
+    if (!$feof(fd)) $fatal(1, "%s.events: unparsed line after event %0d", case_path, event_count);
     $fclose(fd);
 
     fd = $fopen({case_path, ".errors"}, "r");
@@ -196,37 +212,20 @@ module tb_link_rx;
 
   always @(negedge clk_link) if (running_lines) rst_link = in_reset(cycle);
 
-  // Each aligner registers its later match from the offset of the cycle before, so a drop
-  // must never come in the cycle after a take, a kill or a reset, and must read the later
-  // match and its offset as the present offset gives them.
+  // A lane that drops its alignment hunts on from the next line, so no take falls in the cycle
+  // of a drop.
   int drops_seen  = 0;
   int drop_takes  = 0;
-  int stale_drops = 0;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_drop_check
-    logic       changed = 1'b0;
-    logic [3:0] later;
-    logic [1:0] earliest;
-    string      note;
-
     always @(posedge clk_link) begin
-      later = u_rx.g_lane[lane].u_aligner.match & (4'b1110 << u_rx.g_lane[lane].u_aligner.offset);
-      earliest = 2'd0;
-      for (int o = 3; o >= 0; o--) if (later[o]) earliest = 2'(o);
-
       if (!rst_link && u_rx.g_lane[lane].u_aligner.drop) begin
         drops_seen++;
-        if (u_rx.g_lane[lane].u_aligner.take) drop_takes++;
-        note = changed ? " a cycle after a take, a kill or a reset" : "";
-        if (changed || u_rx.g_lane[lane].u_aligner.later_match !== |later
-            || (|later && u_rx.g_lane[lane].u_aligner.later_offset !== earliest)) begin
-          stale_drops++;
-          miss($sformatf("lane %0d drop at cycle %0d%s: later match %b at %0d, present offset gives %b at %0d",
-                         lane, cycle, note, u_rx.g_lane[lane].u_aligner.later_match,
-                         u_rx.g_lane[lane].u_aligner.later_offset, |later, earliest));
+        if (u_rx.g_lane[lane].u_aligner.take) begin
+          drop_takes++;
+          miss($sformatf("lane %0d takes a candidate in the cycle of its drop, cycle %0d", lane, cycle));
         end
       end
-      changed <= u_rx.g_lane[lane].u_aligner.take || u_rx.g_lane[lane].u_aligner.kill || rst_link;
     end
   end
 
@@ -376,17 +375,14 @@ module tb_link_rx;
   // Nothing may pass while the link domain is in reset. The registered outputs are judged
   // from the cycle after the first reset edge, and the lanes' in-frame flags a cycle later,
   // because the aligners are cleared through the receiver's run flop.
-  logic [LANES-1:0] armed_now;
   logic [LANES-1:0] take_now;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_reset_probe
-    assign armed_now[lane] = u_rx.g_lane[lane].u_aligner.armed;
     assign take_now[lane]  = u_rx.g_lane[lane].u_aligner.take;
   end
 
   int reset_cycles = 0;
   int reset_faults = 0;
-  int armed_at_reset = 0;
   int first_take_misses = 0;
   int first_takes_seen = 0;
   logic [1:0] reset_before = 2'b00;
@@ -407,7 +403,6 @@ module tb_link_rx;
         reset_faults++;
         miss($sformatf("slot FIFO accepts a write at cycle %0d in reset", cycle));
       end
-      for (int lane = 0; lane < LANES; lane++) if (armed_now[lane]) armed_at_reset++;
     end
     if (reset_before[0]) begin
       if (fifo_wr_en || link_up || framing_lost || fifo_open || frame_toggle != toggle_before
@@ -423,15 +418,16 @@ module tb_link_rx;
       end
     end
 
-    // Only lanes whose alignment word lies wholly in the first line after a reset take it,
-    // in the second cycle after, and none takes one in the first.
+    // A take needs the word a frame back, received since the reset. No lane takes a candidate
+    // until line 80 after the first line after a reset, and then only the lanes whose two
+    // words lie wholly in lines 0 and 80 after it, in the cycle after line 80.
     foreach (reset_last[r]) begin
-      if (cycle == reset_last[r] + 1 || cycle == reset_last[r] + 2)
+      if (cycle > reset_last[r] && cycle <= reset_last[r] + 82)
         for (int lane = 0; lane < LANES; lane++) begin
           bit seen;
           bit wanted;
           seen   = take_now[lane];
-          wanted = cycle == reset_last[r] + 2 && take_expected(reset_last[r] + 1, lane);
+          wanted = cycle == reset_last[r] + 82 && take_expected(reset_last[r] + 81, lane);
           if (seen) first_takes_seen++;
           if (seen != wanted) begin
             first_take_misses++;
@@ -500,6 +496,67 @@ module tb_link_rx;
       if (probe_word) words_after++;
     end
   end
+
+  // Link-up time after the resets, in lines from the first line after each reset to the rise
+  // of link_up, against the case's limits. A reset with no link-up before the next reset counts
+  // as NEVER, beyond any limit.
+  localparam int NEVER = 32'h7fff_ffff;
+  int relock [$];
+
+  function automatic real percentile(input int percent);
+    real rank;
+    int  low;
+    rank = percent / 100.0 * (relock.size() - 1);
+    low  = int'($floor(rank));
+    if (low + 1 >= relock.size()) return relock[low];
+    return relock[low] + (rank - low) * (relock[low + 1] - relock[low]);
+  endfunction
+
+  task automatic judge_relock();
+    int    value;
+    int    j;
+    int    cut;
+    real   figure;
+    bit    ok;
+    string label;
+    string shown;
+
+    if (relock.size() == 0) begin
+      check(1'b0, "link-up time: the case has limits but no link reset");
+      return;
+    end
+
+    // sort the link-up times
+    for (int i = 1; i < relock.size(); i++) begin
+      value = relock[i];
+      j = i - 1;
+      while (j >= 0 && relock[j] > value) begin
+        relock[j + 1] = relock[j];
+        j--;
+      end
+      relock[j + 1] = value;
+    end
+
+    cut = 0;
+    foreach (relock[i]) if (relock[i] == NEVER) cut++;
+    if (cut != 0)
+      $display("  link resets: %0d of %0d resets without a link-up before the next reset", cut,
+               relock.size());
+
+    foreach (limit_percent[i]) begin
+      figure = percentile(limit_percent[i]);
+      ok = figure <= limit_lines[i];
+      if (limit_percent[i] == 50) label = "the median";
+      else if (limit_percent[i] == 100) label = "the worst";
+      else label = $sformatf("the %0dth percentile", limit_percent[i]);
+      if (figure >= line_count) shown = "no link-up";
+      else shown = $sformatf("link-up %.1f frames after the reset", figure / FRAME_LINES);
+      $display("  link resets: %s: %s at %s of %0d, limit %.1f", ok ? "pass" : "FAIL", shown,
+               label, relock.size(), limit_lines[i] / FRAME_LINES);
+      if (ok) passed++;
+      else failed++;
+    end
+  endtask
 
   int toggles;
   int losses;
@@ -583,9 +640,9 @@ module tb_link_rx;
     check(read_misses == 0 && (read_count > 0) == (word_count > 0),
           $sformatf("slot FIFO: %0d words read in write order", read_count));
     check(overflows == 0, $sformatf("slot FIFO: %0d overflows", overflows));
-    check(stale_drops == 0,
-          $sformatf("lane aligners: %0d drops, %0d taking a later match, %0d reading a stale one",
-                    drops_seen, drop_takes, stale_drops));
+    check(drop_takes == 0,
+          $sformatf("lane aligners: %0d drops, %0d taking a candidate in the cycle of the drop",
+                    drops_seen, drop_takes));
     check(unknown_cycles == 0, $sformatf("%0d cycles with an unknown control output",
                                          unknown_cycles));
     if (reset_first.size() != 0) begin
@@ -605,14 +662,17 @@ module tb_link_rx;
         foreach (up_cycles[u]) if (back < 0 && up_cycles[u] > reset_last[r]) back = up_cycles[u];
         check(back > 0, $sformatf("link resets: link up again after the reset in cycles %0d to %0d",
                                   reset_first[r], reset_last[r]));
-        $display("  link resets: reset in cycles %0d to %0d, link up again at cycle %0d",
-                 reset_first[r], reset_last[r], back);
+        $display("  link resets: reset in cycles %0d to %0d, link up again at cycle %0d, %.1f frames after the reset",
+                 reset_first[r], reset_last[r], back, (back - reset_last[r] - 1) / FRAME_LINES);
+        if (back < 0 || (r + 1 < reset_first.size() && back >= reset_first[r + 1]))
+          relock.push_back(NEVER);
+        else relock.push_back(back - reset_last[r] - 1);
       end
-      $display("  link resets: %0d slot FIFO reads refused, %0d of %0d reads after taking a word, %0d lanes taking a candidate in the first line after, %0d armed lane checks met",
-               refused_reads, words_after, reads_after, first_takes_seen, armed_at_reset);
+      $display("  link resets: %0d slot FIFO reads refused, %0d of %0d reads after taking a word, %0d lanes taking a candidate in the first line that can",
+               refused_reads, words_after, reads_after, first_takes_seen);
     end
-    $display("  lane aligners: %0d drops, %0d of them taking a later match", drops_seen,
-             drop_takes);
+    if (limit_percent.size() != 0) judge_relock();
+    $display("  lane aligners: %0d drops", drops_seen);
     $display("  slot FIFO fill %0d to %0d words while reading, %0d underflows after losses",
              fill_min, fill_max, underflows);
     if (losses_seen > 0)

@@ -20,27 +20,21 @@ MODEL_FRAMES = 48
 # frames that a false link-up must last to count as persistent
 HOLD_FRAMES = 32
 NARROW_CYCLES = (0.1, 0.3, 0.05, 0.025, 0.0125)
-
-
-class AlternatingFlywheel:
-    """The earlier rule, for the check seen failing: the complement of the word before."""
-
-    def __init__(self, first):
-        self.expected = first
-
-    def check(self, seen):
-        self.expected ^= 1
-        return seen == self.expected
+RULE_PATTERNS = {"eight": (0, 0, 0, 1, 1, 1, 0, 1), "alternating": (0, 1)}
 
 
 def use_rule(rule):
-    if rule == "alternating":
-        link.ALIGN_PATTERN = np.array([0, 1], dtype=np.uint8)
-        link.PatternFlywheel = AlternatingFlywheel
-    if rule == "eight":
-        link.ALIGN_PATTERN = np.array([0, 0, 0, 1, 1, 1, 0, 1], dtype=np.uint8)
-        link.PATTERN_PLACE = {tuple(int(link.ALIGN_PATTERN[(place + k) % 8]) for k in (-2, -1, 0)):
-                              place for place in range(8)}
+    """Put the rule's pattern into the models, with its runs of three and its pairs."""
+    if rule not in RULE_PATTERNS:
+        return
+    pattern = RULE_PATTERNS[rule]
+    size = len(pattern)
+    runs = [tuple(pattern[(place + k) % size] for k in (-2, -1, 0)) for place in range(size)]
+    link.ALIGN_PATTERN = np.array(pattern, dtype=np.uint8)
+    link.PATTERN_PLACE = {run: place for place, run in enumerate(runs)}
+    link.PATTERN_PAIRS = {run[1:] for run in runs}
+    if len(link.PATTERN_PLACE) != size:
+        raise ValueError("a run of three words occurs twice in the %s pattern" % rule)
 
 
 def tone_stream(slot, amplitude, cycles, frames):
@@ -62,34 +56,36 @@ def word_codes(bits):
     return np.where(value == 0b1101, 0, np.where(value == 0b0010, 1, -1))
 
 
-def fourth_words(rule):
-    """Word that the fourth check expects, by the first three words as 4 w1 + 2 w2 + w3."""
+def fourth_words():
+    """Fourth word that the pattern gives after a run of three, by the run as 4 w1 + 2 w2 + w3,
+    and -2 for three words that are no run of the pattern."""
     table = np.full(8, -2)
-    for first in range(2):
-        if rule == "alternating":
-            table[4 * first + 2 * (1 - first) + first] = 1 - first
-            continue
-        for second in range(2):
-            for third in range(2):
-                place = link.PATTERN_PLACE.get((first, second, third))
-                if place is None:
-                    continue
-                table[4 * first + 2 * second + third] = \
-                    link.ALIGN_PATTERN[(place + 1) % len(link.ALIGN_PATTERN)]
+    size = len(link.ALIGN_PATTERN)
+    for (first, second, third), place in link.PATTERN_PLACE.items():
+        table[4 * first + 2 * second + third] = link.ALIGN_PATTERN[(place + 1) % size]
     return table
 
 
-def false_framings(stream, lanes, rule):
-    """Every start off the frame grid at which four words and two CRCs would bring a lane into
-    frame, whatever bit the hunt began at."""
-    table = fourth_words(rule)
+def false_framings(stream, lanes):
+    """Every start off the frame grid at which a lane would come into frame, whatever bit the
+    hunt began at: a take of two words that follow each other in the pattern, a third that makes
+    a run of the pattern with them, a fourth as the pattern gives, and a correct CRC in the
+    frames that start with the second and the third word."""
+    table = fourth_words()
     found = []
     for lane in lanes:
         words = word_codes(stream[lane])
         starts = np.arange(words.size - 3 * FRAME_BITS)
         w1, w2, w3, w4 = (words[starts + k * FRAME_BITS] for k in range(4))
-        valid = (w1 >= 0) & (w2 >= 0) & (w3 >= 0) & (starts % FRAME_BITS != 0)
+
+        # take and run check
+        taken = np.zeros(starts.size, dtype=bool)
+        for first, second in link.PATTERN_PAIRS:
+            taken |= (w1 == first) & (w2 == second)
+        valid = taken & (w3 >= 0) & (starts % FRAME_BITS != 0)
         index = np.where(valid, 4 * w1 + 2 * w2 + w3, 0)
+
+        # words from the place in the pattern, then the CRCs
         candidates = starts[valid & (w4 == table[index])]
         for start in candidates.tolist():
             frames = [stream[lane, start + k * FRAME_BITS: start + (k + 1) * FRAME_BITS]
@@ -147,11 +143,11 @@ def model_takes(stream, slot, amplitude, cycles, starts):
 
 
 def scan_tone(job):
-    rule, slot, cycles, amplitudes, starts = job
+    slot, cycles, amplitudes, starts = job
     rows = []
     for amplitude in amplitudes:
         stream = tone_stream(slot, amplitude, cycles, SCAN_FRAMES)
-        framings = false_framings(stream, slot_lanes(slot), rule)
+        framings = false_framings(stream, slot_lanes(slot))
         pair_starts = starts
         if starts is None:
             # wide form: one run from the first false framing's own start
@@ -193,7 +189,7 @@ def main():
         starts = None
     slots = [int(slot) for slot in args.slots.split(",")]
     split = min(16 if starts else 2, len(amplitudes))
-    jobs = [(args.rule, slot, c, amplitudes[i::split], starts) for slot in slots for c in cycles
+    jobs = [(slot, c, amplitudes[i::split], starts) for slot in slots for c in cycles
             for i in range(split)]
     print("tone scan, %s rule: slots %s, %d frequencies, %d amplitudes, %s"
           % (args.rule, slots, len(cycles), len(amplitudes),

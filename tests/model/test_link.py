@@ -190,19 +190,30 @@ def test_receiver_drops_a_static_payload_word_that_passes_the_crc():
             stream[0, start + 312: start + 316].tolist()
         assert passes == (frame % 4 == 3), frame
 
-    # take the payload word in frame 2, so that only the run of three can reject it
+    # hunt from just ahead of the payload word, which 1101 a frame back never makes a candidate
     receiver = link.Receiver(hunt_from(stream, 320 * 2 + 292)).run()
     starts = [e["start"] for e in receiver.events if e["kind"] == "lane_in_frame" and e["lane"] == 0]
     assert starts and not false_takes(receiver, 320 * 2 + 292)
+    assert not link.pair_starts(receiver.word)[0, 296::320].any()
+
+
+def test_static_0010_fails_the_second_check_after_the_take():
+    flywheel = link.PatternFlywheel(1, 1)
+    assert flywheel.check(1)
+    assert not flywheel.check(1)
 
 
 RUNS = {(0, 1, 1): 2, (1, 1, 1): 3, (1, 1, 0): 0, (1, 0, 1): 1}
 
 
 @pytest.mark.parametrize("run", [(a, b, c) for a in (0, 1) for b in (0, 1) for c in (0, 1)])
-def test_third_check_passes_only_a_run_of_the_pattern(run):
-    flywheel = link.PatternFlywheel(run[0])
-    assert flywheel.check(run[1])
+def test_first_check_after_the_take_passes_only_a_run_of_the_pattern(run):
+    if run[:2] == (0, 0):
+        # 1101 never follows 1101, so no take holds that pair
+        with pytest.raises(ValueError):
+            link.PatternFlywheel(run[0], run[1])
+        return
+    flywheel = link.PatternFlywheel(run[0], run[1])
     assert flywheel.check(run[2]) == (run in RUNS)
     if run in RUNS:
         place = RUNS[run]
