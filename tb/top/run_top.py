@@ -557,9 +557,9 @@ def reset_sequence(number, item):
     bit = 1 << DOMAINS[item["domain"]]
     value = int(item.get("value", bit))
     if item["domain"] == "control" and set(item) & {"value", "steps", "read_in_reset", "error_read",
-                                                    "after_dp_start_us"}:
+                                                    "release_read", "after_dp_start_us"}:
         raise SystemExit("the control domain has no RESET bit, so its reset takes none of value, "
-                         "steps, read_in_reset, error_read and after_dp_start_us")
+                         "steps, read_in_reset, error_read, release_read and after_dp_start_us")
     if value != bit and (not value & bit or not 0 < value < 16):
         raise SystemExit(f"reset value 0x{value:x} must lie in 0x1 to 0xF and hold the bit of the "
                          f"{item['domain']} domain")
@@ -571,9 +571,9 @@ def reset_sequence(number, item):
             raise SystemExit(f"reset step 0x{step:x} must keep some of the bits of 0x{value:x} and add none")
         value = step
         lines.append(f"reset_step {number} {step} {int(round(float(hold_us) * 1000 / TICK_NS))}")
-    read_in_reset, error_read = bool(item.get("read_in_reset", True)), bool(item.get("error_read", True))
-    if not read_in_reset or not error_read:
-        lines.append(f"reset_accesses {number} {int(read_in_reset)} {int(error_read)}")
+    accesses = [bool(item.get(key, True)) for key in ("read_in_reset", "error_read", "release_read")]
+    if not all(accesses):
+        lines.append(f"reset_accesses {number} " + " ".join(str(int(flag)) for flag in accesses))
     if "after_dp_start_us" in item:
         low, high = (int(round(float(v) * 1000)) for v in item["after_dp_start_us"])
         lines.append(f"reset_after_start {number} {low} {high}")
@@ -762,7 +762,7 @@ def main():
         if item.get("domain") not in DOMAINS:
             raise SystemExit(f"reset of unknown domain {item.get('domain')!r}")
         unknown = set(item) - {"domain", "segment", "frame", "bit", "hold_us", "commit", "pin",
-                               "value", "steps", "read_in_reset", "error_read",
+                               "value", "steps", "read_in_reset", "error_read", "release_read",
                                "after_dp_start_us"}
         if unknown:
             raise SystemExit(f"unknown reset keys: {', '.join(sorted(unknown))}")

@@ -148,6 +148,7 @@ module tb_top;
     int     steps;
     bit     read_in_reset;
     bit     error_read;
+    bit     release_read;
     real    after_start_low_ps;
     real    after_start_high_ps;
   } reset_t;
@@ -344,6 +345,7 @@ module tb_top;
           item.steps = 1;
           item.read_in_reset = 1'b1;
           item.error_read = 1'b1;
+          item.release_read = 1'b1;
           item.after_start_low_ps = 0.0;
           item.after_start_high_ps = -1.0;
           resets.push_back(item);
@@ -363,10 +365,11 @@ module tb_top;
           resets[index].steps++;
         end
         "reset_accesses": begin
-          int index, read_in_reset, error_read;
-          code = $fscanf(fd, "%d %d %d", index, read_in_reset, error_read);
+          int index, read_in_reset, error_read, release_read;
+          code = $fscanf(fd, "%d %d %d %d", index, read_in_reset, error_read, release_read);
           resets[index].read_in_reset = read_in_reset != 0;
           resets[index].error_read = error_read != 0;
+          resets[index].release_read = release_read != 0;
         end
         "reset_after_start": begin
           int index, low_ns, high_ns;
@@ -1489,14 +1492,17 @@ module tb_top;
     active_again.push_back(-1.0);
 
     // an access starting in the first clk_ctl cycle after the reset ends
-    @(posedge u_dut.clk_ctl);
-    read_register(15'(item.address), value);
-    note($sformatf("%s reset released; read of 0x%04h starting %.1f ns after the release returns 0x%08h",
-                   domain_names[domain], item.address,
-                   ($realtime - u_host.transfer_ps - record.released) / 1000.0, value));
-    check(value !== 32'hDEAD_0000,
-          $sformatf("read 0x%04h in the first cycle after the %s reset is answered (0x%08h)",
-                    item.address, domain_names[domain], value));
+    if (item.release_read) begin
+      @(posedge u_dut.clk_ctl);
+      read_register(15'(item.address), value);
+      note($sformatf("%s reset released; read of 0x%04h starting %.1f ns after the release returns 0x%08h",
+                     domain_names[domain], item.address,
+                     ($realtime - u_host.transfer_ps - record.released) / 1000.0, value));
+      check(value !== 32'hDEAD_0000,
+            $sformatf("read 0x%04h in the first cycle after the %s reset is answered (0x%08h)",
+                      item.address, domain_names[domain], value));
+    end else
+      note($sformatf("%s reset released", domain_names[domain]));
 
     // Skip the ERROR read to leave the host free for a reset that follows at once. The ERROR
     // read at the end still finds a time-out.
