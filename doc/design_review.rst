@@ -1384,10 +1384,11 @@ whether the covering check exists and what it showed.
        lane 0 frame
      - high
      - The alignment words follow the four-frame pattern ``1101``, ``0010``, ``0010``,
-       ``0010`` (Link and frame format, Lane frame). A lane takes either word, its first three
-       words must be a run of the pattern, and from the fourth it expects the pattern's word,
-       so a static payload word is dropped within three frames, and so is a tone whose samples
-       repeat after 1, 2 or 4 frames (Link receiver, Lane alignment)
+       ``0010`` (Link and frame format, Lane frame). A lane takes a word only where the word a
+       frame back is the one before it in the pattern, its third word must make a run of the
+       pattern with them, and from the fourth it expects the pattern's word. A static ``1101``
+       is never taken, a static ``0010`` is dropped within two frames, and so is a tone whose
+       samples repeat after 1, 2 or 4 frames (Link receiver, Lane alignment)
      - ``top-static-lane0-first-commit``, ``top-static-lane0-link-reset``,
        ``top-static-lane5-link-reset``, ``top-tone-slot-sign``, link cases ``static_lane0``
        and ``static_lane5``, ``link-tone-frame``, and ``tb/link/tone_scan.py`` outside CI
@@ -1536,28 +1537,34 @@ whether the covering check exists and what it showed.
      - fixed: every clock with hold on four seeds of U50 (clk_link 124.86 to 136.67 MHz), the
        stage 122.49 to 134.97 MHz and the timebase 365.10 to 385.65 MHz alone on four seeds
    * - 108
-     - A tone at another period than 1, 2 or 4 frames can show four words of the alignment
+     - A tone at another period than 1, 2 or 4 frames can show five words of the alignment
        pattern at a payload position, as random data can by chance. Of 818,800 tones in slot 32
-       (every amplitude, every multiple of 1/400 cycles per sample), 622 bring a lane into
-       frame off its alignment words at some hunt start, and 15 bring the link up on it
+       (every amplitude, every multiple of 1/400 cycles per sample), 66 bring a lane into frame
+       off its alignment words at some hunt start, and 18 bring the link up on it
      - low
      - None within the link format's 8 bits of overhead per frame. Such a tone cannot keep
-       matching, and every false link-up seen ended in a loss of framing 0.9 to 2.0 frames
+       matching, and every false link-up seen ended in a loss of framing 1.0 to 2.0 frames
        later, which FRAMING_LOSSES counts
      - ``tb/link/tone_scan.py`` outside CI (``runs/link-tone-scan.md``)
      - open
    * - 109
-     - A hunting lane takes either alignment word, so it meets twice as many false candidates
-       in noise as it did with one word. Over 100 random streams the link came up a median of
-       44.7 frames after the hunt began (19.7 before), 72.2 at the 90th percentile and 86.3 at
-       the worst. A relink in traffic comes up to 4,168 ticks later than on release 2.1 in the
-       cases that ``make identity`` compares, and 8,344 ticks later in
-       ``reset_datapath_stale_pulse``, and their outputs differ from release 2.1 from the relink
-       on
-     - low
-     - Stated (Link receiver, Link-up time). No bound is claimed
-     - ``tb/link/lock_time.py``, ``make identity`` (``runs/identity.md``)
-     - stated
+     - A hunting lane took either alignment word, so it met twice as many false candidates in
+       noise as with one word, and each cost it a frame. Over 100 random streams the link came
+       up a median of 44.7 frames after the hunt began, 72.2 at the 90th percentile and 86.3 at
+       the worst, against 19.7, 32.3 and 41.2 before, and every link reset, loss of framing and
+       clock return waited that long
+     - medium
+     - A hunting lane takes an alignment word only where the word 320 ticks earlier at the
+       same bit, read from an 80-line delay line, is the word before it in the pattern, so a
+       position of random payload is a candidate for 3 of 256 values. The take holds two words,
+       and the lane is in frame after four with the CRCs of the second and third frames, as
+       before. The link must come into frame within 19.7, 32.3 and 41.2 frames at the median,
+       90th percentile and worst, and came up after 8.7, 12.0 and 15.0 frames over the 100
+       streams (Link receiver, Lane alignment and Link-up time). Relinks in traffic come at
+       other ticks than on release 2.1, and those outputs differ from the relink on
+     - link case ``relock_time``, which fails on release 2.5, ``tb/link/lock_time.py``,
+       ``make identity`` (``runs/identity.md``)
+     - fixed
    * - 110
      - The top-level testbench cannot judge a datapath restart while the generators are
        saturated. Its realignment reference runs the new configuration from period 0 of the
@@ -1567,4 +1574,17 @@ whether the covering check exists and what it showed.
      - None yet. The reference would have to follow the cleared configuration until the period
        at which the image switches
      - ``top-reset-datapath-stale-pulse`` (a known miss)
+     - open
+   * - 111
+     - An alignment that the image makes while the DAC domain alone is still held in reset is
+       dropped about 0.2 us later, and the image aligns again each time the link comes up,
+       until the DAC is released. Interface and Resets (DAC row) have the DAC restart take the
+       read start from the last link alignment. ``reset_link_dac_dac_last`` with its 0x4 held
+       2.0 us aligned on frame 47 during the DAC reset and again on frame 54 after the release,
+       and its exact window against frame 47's reference failed (24,372 of 26,876 samples).
+       Release 2.5 does the same with the 0x4 held 30 us (alignments on frames 59, 75 and 94)
+     - low
+     - None yet. The case writes 0 0.5 us after 0x4, so that the DAC is released before the
+       link is up, and the longer hold is not in CI
+     - ``top-reset-link-dac-dac-last`` (the scenario before the release only)
      - open

@@ -18,19 +18,26 @@ it needs.
 Lane alignment
 --------------
 
-Each lane has its own ``lane_aligner``. While hunting it compares both alignment words,
-``1101`` and ``0010``, with the four words that end in the current line and takes the earliest
-that matches either, provided it starts at or after the lane's hunt floor. It then expects an
-alignment word 320 ticks later at the same bit offset, and checks the CRC of every frame after
-the first. The second and third words may be either word. With the first they must be a run of
-the alignment pattern (``1101 0010 0010``, ``0010 0010 0010``, ``0010 0010 1101`` or
+Each lane has its own ``lane_aligner``. While hunting it looks at the four words that end in
+the current line and takes the earliest candidate that starts at or after the lane's hunt
+floor. A candidate is an alignment word whose bit 320 ticks earlier starts the word before it in
+the alignment pattern: ``0010`` before ``1101``, and either word before ``0010``. The earlier
+word must lie wholly in the lines since the link domain left reset. Counting the first line
+after a reset as line 0, the first candidates therefore end in line 80, and only where the
+earlier word lies wholly in line 0. ``link_rx`` keeps the last 80 lines of every lane in a
+delay line of three EBRs, from which each aligner reads the line a frame back beside the
+current one.
+
+A take holds two words of the pattern. The lane then expects an alignment word 320 ticks later
+at the same bit offset, and checks the CRC of every frame from the one that starts with the
+second word of the take. The third word may be either word, but with the two of the take it must
+be a run of the pattern (``1101 0010 0010``, ``0010 0010 0010``, ``0010 0010 1101`` or
 ``0010 1101 0010``), which fixes the lane's place in the pattern, and any other run fails the
-third check. From the fourth word on, the lane expects the word that the pattern gives, whatever
-the wire held. The lane is in frame after four correct alignment words, the first one included,
-with a correct CRC in the second and third frames. A wrong word or CRC while confirming sends
-the lane back to hunting from the bit after the start of the alignment word that ends the
-failed frame, which can already end in the same line. The CRC of the first frame is not
-checked, because the aligner starts it before the new bit offset takes effect.
+check. From the fourth word on, the lane expects the word that the pattern gives, whatever the
+wire held. The lane is in frame after four correct alignment words, the two of the take
+included, with a correct CRC in the second and third frames. A wrong word or CRC while
+confirming sends the lane back to hunting from the words that end in the line after the one
+that holds the failed alignment word.
 
 A lane in frame checks the CRC of every frame and the alignment word that follows it. The
 frame is good when both are right. This verdict falls in the line that holds the last bit of
@@ -40,9 +47,9 @@ its own.
 
 A constant sample in a slot, which a carrier at the slot's centre or a DC offset gives, can put
 either alignment word at the same bit of every frame of the five lanes that carry the slot. A
-lane that takes such a payload word drops it within three frames whether or not the payload
-passes the CRC: three ``1101`` words are no run of the pattern, and after three ``0010`` words
-the pattern gives ``1101``.
+repeated ``1101`` is never taken, because ``1101`` never follows itself in the pattern. A lane
+that takes a repeated ``0010`` drops it at the second check after the take, whether or not the
+payload passes the CRC, because after three ``0010`` words the pattern gives ``1101``.
 
 A tone whose samples repeat after ``P`` whole frames cannot follow the pattern at a payload
 position either. On a lane whose other samples are static, its words would repeat after the
@@ -54,12 +61,12 @@ complement of that of frame ``F``. With ``P / 2`` a multiple of 4 a word would b
 complement, and with ``P / 2`` two more than a multiple of 4 the pattern breaks the rule at its
 second and fourth words, which are both ``0010``. A tone that changes sign every frame or every
 second frame shows runs of four words that the pattern does not hold, and is dropped at its
-third or fourth word. A tone at another period can match four words of the pattern by chance,
-as random data can (Link-up time). When its samples repeat after whole frames it cannot follow
-the pattern for good, so the lane leaves its alignment before the link comes up, or the link is
-lost at the checks that it fails. The argument assumes that the samples negate exactly after
-half the period. It does not cover a word that overlaps the CRC field, nor a tone whose samples
-do not repeat after whole frames.
+third or fourth word, counted from the first of the take. A tone at another period can match
+four words of the pattern by chance, as random data can (Link-up time). When its samples repeat
+after whole frames it cannot follow the pattern for good, so the lane leaves its alignment
+before the link comes up, or the link is lost at the checks that it fails. The argument assumes
+that the samples negate exactly after half the period. It does not cover a word that overlaps
+the CRC field, nor a tone whose samples do not repeat after whole frames.
 
 The aligners see the reset and ``link_enable`` through one run flop, so a lane leaves its
 alignment a cycle after either. The link-up state takes ``link_enable`` through the same flop.
@@ -72,10 +79,11 @@ Deskew and frame hold
 ---------------------
 
 Every lane writes its aligned words into a 16-word deskew buffer at its own frame position,
-and all lanes are read back at a common master position that trails lane 0 by 8 cycles. A lane
-is inside the deskew window when its alignment word ends at most 8 lines before and at most 7
-lines after lane 0's, which is about 32 ticks ahead to 28 ticks behind it. The window is checked
-when the last lane comes into frame.
+and all lanes are read back at a common master position that trails lane 0 by 8 cycles. The
+master is set at lane 0's take and again at each of its frame starts. A lane is inside the
+deskew window when its alignment word ends at most 8 lines before and at most 7 lines after
+lane 0's, which is about 32 ticks ahead to 28 ticks behind it. The window is checked when the
+last lane comes into frame, from a flag that each lane sets at its frame starts.
 
 The deskewed rows, 20 lanes of 4 bits, are written into three EBRs that hold two frames. A frame
 stays there until its verdicts are in. At master position 2 of the next frame (12 cycles after
@@ -122,7 +130,7 @@ Let line ``c`` hold the fourth alignment word of the last lane to come into fram
 - If any lane is outside the deskew window, the link does not come up, and the lanes at fault
   are rejected in cycle ``c + 4``. They are the lanes outside lane 0's window, or lane 0 alone
   when 10 or more of the other 19 lanes are outside it. A rejected lane fails its first check
-  in line ``c + 4`` or later and hunts on from the bit after the start of that alignment word,
+  in line ``c + 4`` or later and hunts on from the words that end in the line after it,
   unless it has left its alignment before. The other lanes stay in frame. This is not loss of
   framing.
 - A lane that drops its alignment in line ``c + 1`` stops the link coming up, and the lanes go
@@ -207,24 +215,34 @@ is released as good with its random payload, as before.
 Link-up time
 ~~~~~~~~~~~~
 
-Each lane hunts alone. A false candidate in random payload costs one frame in 7 of 8 cases,
-because its second word is one of the two alignment words for 2 of 16 bit patterns. It reaches
-the link-up check only if its second word is an alignment word (1/8), its third is an alignment
-word that makes the first three a run of the pattern (1/16 on average, because two random words
-leave two, one, one or no such words), its fourth is the word that the pattern gives after them
-(1/16), and the CRCs of its second and third frames pass (1/16 each). This happens for 1 in 2^19
-candidates in random payload. Over 100 random streams of the reference in
-``tb/link/lock_time.py`` the link came up a median of 44.7 frames after the hunt began,
-72.2 frames at the 90th percentile and 86.3 frames at the worst of the 100 (29.1, 47.0 and
-56.2 µs). These figures describe that sample and are not a bound. A lane in frame on a false
-candidate makes the link-up fail. It hunts again alone when it drops its alignment in the line
-after the last lane came into frame, and every lane hunts again when the failure comes later,
-as a loss of framing (Link up and loss of framing).
+Each lane hunts alone. In random payload a bit position is a candidate for 3 of the 256 values
+of its two words a frame apart. A false candidate costs its lane one frame in 11 of 12 cases,
+because its third word makes a run of the pattern with the two taken for 1 in 12 random words
+on average (1/16 after ``1101 0010`` or ``0010 1101``, 2/16 after ``0010 0010``). It reaches the
+link-up check only if its third word makes such a run (1/12), its fourth is the word that the
+pattern gives (1/16), and the CRCs of its second and third frames pass (1/16 each). This happens
+for 1 in 49,152 candidates (about 2^-15.6), so for 1 in 2^22 bit positions of random payload.
+The first take after a reset has the first word after the reset as its word a frame back, so
+the delay line adds no time to a link-up on clean words.
 
-A constant sample costs its lanes at most three frames for each payload word that they take,
-as they drop it at the third check or the fourth. In the link testbench the cases
-``constant``, ``constant_lane`` and ``constant_lane0`` link up 15.0 frames after the stream
-begins, as the same stream without the constant sample does.
+The link must come into frame within 19.7 frames of the start of the hunt at the median,
+32.3 frames at the 90th percentile and 41.2 frames at the worst of 100 hunts in random payload
+(12.8, 21.0 and 26.8 µs). Over the 100 random streams of the reference in
+``tb/link/lock_time.py`` the link came up a median of 8.7 frames after the hunt began,
+12.0 frames at the 90th percentile and 15.0 frames at the worst (5.7, 7.8 and 9.8 µs). Over the
+100 link resets of the link testbench case ``relock_time`` the receiver RTL came up a median of
+8.7 frames after the first line of the hunt, 11.2 frames at the 90th percentile and 15.0 frames
+at the worst (5.7, 7.3 and 9.8 µs). A lane in frame on a false candidate makes the link-up
+fail. It hunts again alone when it drops its alignment in the line after the last lane came
+into frame, and every lane hunts again when the failure comes later, as a loss of framing
+(Link up and loss of framing).
+
+A constant sample costs its lanes at most two frames for each payload word that they take,
+as they drop it at the first check after the take or the second. In the link testbench the case
+``constant`` links up 4.2 frames after the first bit of the stream, as the same stream without
+the constant sample does. In ``constant_lane`` and ``constant_lane0`` lanes take static ``0010``
+words, and the link comes up 7.2 and 5.2 frames after the first bit, 3 and 1 frames later than
+without the constant sample.
 
 Timebase outputs and latency
 ----------------------------

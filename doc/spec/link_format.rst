@@ -48,8 +48,7 @@ Receiver rules
 --------------
 
 A lane is in frame after four alignment words at 320-bit spacing that follow the alignment
-pattern, with the CRC checks
-that Link receiver (Lane alignment) adds before the link is up. A lane frame is held
+pattern, with the CRC checks that Link receiver (Lane alignment) adds before the link is up. A lane frame is held
 until its CRC and the next frame's alignment word have been checked. A frame that fails either
 check is released as zeros and counted. The following events are loss of framing:
 

@@ -482,6 +482,10 @@ DAC bit as well, the windows allow missing samples as after a DAC reset.
      - true
      - The ERROR read and clear of step 4, two transactions. A case leaves them out for a reset
        that another one follows at once, and the ERROR read at the end still finds a time-out.
+   * - ``release_read``
+     - true
+     - The register read of step 4. Without it the host is free at the release, so that a
+       reset can follow the realignment that the release starts.
    * - ``after_dp_start_us``
      - none
      - ``[low, high]``, the window after the last ``dp_start`` hand-over in which the domain's
@@ -780,14 +784,14 @@ the same abort edge, and bit 118 put the abort 12 ns after the read start.
 
 The check also prints the DAC FIFO reads whose lap tag mismatches after an abort that no read
 start has followed, split into those against a new run, which the DAC FIFO does not report, and
-those inside one run. ``lap_mask_after_abort`` realigns after a timebase reset on frame 52 and
-loses every lane from bit 140 of frame 55, so the loss aborts that realignment 940 ns after its
+those inside one run. ``lap_mask_after_abort`` realigns after a timebase reset on frame 42 and
+loses every lane from bit 140 of frame 45, so the loss aborts that realignment 928 ns after its
 ``dp_start`` hand-over. The read side then stays on the old schedule while the write side has
 started the new run. At commit b31d431, 956 reads mismatched against the new run before the
 read start of the next segment. The read side now stops at the first of them (Output section,
-DAC FIFO), and 2 reads mismatch. An ERROR read from frame 62 must find ERROR[5] set, and the
-host clears the bit at frame 68, before the output of the next segment is active. Neither tree
-sets ERROR[5] there. The output of the next segment (ticks 23,517 to 43,037) matches the model.
+DAC FIFO), and 2 reads mismatch. An ERROR read from frame 52 must find ERROR[5] set, and the
+host clears the bit at frame 58, before the output of the next segment is active. Neither tree
+sets ERROR[5] there. The output of the next segment (ticks 20,317 to 39,837) matches the model.
 The model receiver once gave zeros there, because the loss came from both checks on lane 0, the
 first lane to decide, and left no lane decision queued to start the hunt again.
 
@@ -1243,14 +1247,16 @@ Cases
      - As ``drift_underflow`` with the word order probe (see Word order)
    * - ``lap_mask_after_abort``
      - A timebase reset whose realignment a loss of every lane aborts after its ``dp_start``
-       hand-over, link back at frame 67. ERROR[5] must be set before the next read start
+       hand-over, link back at frame 57. ERROR[5] must be set before the next read start
        (see Aborted alignments)
    * - ``reset_link_dac_link_last``
      - RESET 0x5 (link and DAC) from frame 20, then 0x1 about 9 us later, which releases the
        DAC, and 0 about 5 us after that. The output must ramp up again from the realigned frame
        at the target latency.
    * - ``reset_link_dac_dac_last``
-     - As ``reset_link_dac_link_last`` with 0x4, so the link is released first
+     - As ``reset_link_dac_link_last`` with 0x4, so the link is released first, and with 0
+       written 0.5 us after the 0x4 write, so that the DAC is released before the link is up
+       again. A DAC released after that ends the realignment (design review row 111)
    * - ``reset_datapath_dac``
      - RESET 0x6 (datapath and DAC) from frame 20, released at once. The output must ramp up
        again after the datapath's own commit. The case fixes ``link_phase_ps``, because the
@@ -1277,7 +1283,9 @@ Cases
        the ``dp_start`` hand-over of the realignment (``after_dp_start_us``), before composite
        sample 0 has left the filterbank, with its RESET bit set for about 3.9 us. ERROR[7:4]
        must read 0 at the end, and the alarm must stay low once the output is active again.
-       The case fixes ``link_phase_ps`` and aborts the realignment (``abort_check``).
+       The first reset leaves out the read after its release (``release_read``), so that the
+       host is free for the second. The case fixes ``link_phase_ps`` and aborts the
+       realignment (``abort_check``).
    * - ``reset_timebase_after_dp_start``
      - As ``reset_link_after_dp_start`` with a timebase reset as the second one
    * - ``agc_block0_error``
@@ -1439,14 +1447,15 @@ reference with the receiver of ``model/link.py``. ``tb_link_rx`` drives each cas
 event.
 
 The case ``resets`` holds the link domain alone in reset twice while ``rst_dp`` stays low: for
-65 clk_link cycles while the lanes hunt and confirm, and for 3 cycles in frame while the words
+79 clk_link cycles while the lanes hunt and confirm, and for 3 cycles in frame while the words
 of a frame are being written. Lane 0's alignment word lies wholly in the first line after each
 reset, and lanes 1 and 3 have theirs across the reset's end. In the reference nothing that the
 receiver shows from the cycle after the first reset edge survives, no word written from the
 first reset cycle on is accepted, the bad frame counts start again from zero, and the lanes
-hunt from the first line after the reset, where only an alignment word that lies wholly in that
-line can be taken because the bits before it read as zeros. The receiver of ``model/link.py``
-has no reset, so this case is judged by the reference alone.
+hunt from the first line after the reset. A take needs the word a frame back from the lines
+after the reset, so the first candidates end in line 80 after the first line, and only where
+the earlier word lies wholly in the first line. The receiver of ``model/link.py`` has no reset,
+so this case is judged by the reference alone.
 
 .. list-table::
    :header-rows: 1
@@ -1458,32 +1467,33 @@ has no reset, so this case is judged by the reference alone.
        the cycle after the first reset edge there is no slot FIFO write, link-up, loss, open
        FIFO, frame toggle or positioned lane word, and from a cycle later no lane is in frame.
    * - Lane word after the reset
-     - No lane takes a candidate in the first cycle after the reset. In the second, exactly
-       the lanes that the reference lists take one: lanes 0 and 2 after both resets, and lanes
-       12 and 19, on payload words, after the second.
+     - No lane takes a candidate in the 81 cycles after the reset. In the 82nd, exactly the
+       lanes that the reference lists take one: lanes 0 and 2 after both resets, and on payload
+       words lane 16 after the first and lane 5 after the second.
    * - Slot FIFO read after the reset
      - The testbench holds its reads from the reset until the read side sees it, reads in
        every cycle while it does, and reads once in the first cycle after. The reads in reset
        are refused, and the read after takes the oldest word left from before the reset when
        one is left, which it is after the reset in frame.
    * - Return
-     - The link comes up again after each reset at the reference's cycle (2,488 and 5,608),
+     - The link comes up again after each reset at the reference's cycle (1,288 and 2,648),
        with the reference's slot words after it. A bad frame of lane 5 before the second reset
        is cleared from the count, and one of lane 9 after it is counted.
    * - Drop check
-     - The aligners' check of a drop against a stale later match takes a reset edge as an
-       offset change, as it does a take or a kill. The first reset meets two armed checks.
+     - No lane takes a candidate in the cycle in which it drops its alignment, in this case or
+       any other.
 
-Copies of the RTL in which the slot FIFO accepts a write in reset, an aligner keeps its last
-three bits through a reset, the read side ignores the link reset, or the receiver's run flop
-ignores the reset each fail the case.
+Copies of the RTL in which the slot FIFO accepts a write in reset, the aligners' flags of the
+line a frame back ignore the reset, the read side ignores the link reset, or the receiver's run
+flop ignores the reset each fail the case.
 
 The cases ``constant``, ``constant_lane`` and ``constant_lane0`` carry noise in three slots and a
 constant sample in one, with no lane skew. The constant sample puts ``1101`` at the same bit of
 every frame of its lanes. That payload word fails the CRC in ``constant``, passes it on lane 1
-in ``constant_lane``, and passes it twice on lane 0 in ``constant_lane0``. Each lane drops it
-within three frames (Link receiver, Lane alignment), before the deskew check, so these cases
-reject no lane, and ``skew_beyond`` is the case that reaches the deskew reject. The case
+in ``constant_lane``, and passes it twice on lane 0 in ``constant_lane0``. No lane takes it,
+because ``1101`` never follows itself in the pattern, and a lane that takes a static ``0010``
+drops it within two frames (Link receiver, Lane alignment), before the deskew check, so these
+cases reject no lane, and ``skew_beyond`` is the case that reaches the deskew reject. The case
 ``tone_skew`` carries a tone of 0.399 cycles per sample in every slot, with lane skews of -32 to
 +28 ticks. Besides the slot words and events of every case, ``tb_link_rx`` compares each rise
 of the receiver's reject vector with the reference's cycle and lanes.
@@ -1495,6 +1505,24 @@ every frame. A link reset makes the lanes hunt from bit 97 of frame 10, ahead of
 Before it writes either case, ``link_cases.py`` checks the reference against the stream sent.
 Every frame released after the reset must start on each lane's own alignment word and carry the
 slot samples sent, or the case generation fails.
+
+The case ``relock_time`` measures how long the receiver takes to come up after a link reset. It
+plays random slot samples with lane skews of -32 to +28 ticks and holds the link domain in reset
+100 times, for 8 to 300 cycles each. Each reset starts 2 to 4 frames after the link-up that the
+reference gives after the reset before it, or after the start of the case. For every reset,
+``tb_link_rx`` counts the cycles on the RTL from the first line after the reset to the rise of
+``link_up``. It then compares the median, the 90th percentile and the largest of the 100 counts
+with the limit of Link receiver, Link-up time, and prints a pass or fail line for each. The
+limit reaches the testbench as three ``relock_limit`` lines in the events file, each with a
+percentile and its limit in lines. A reset with no link-up before the next one counts as beyond
+every limit. The checks of the other cases, and the reset checks of the case ``resets``, apply
+to this case as well. The case adds about 15 s to ``tb/link/run.py``, 9 s to write it and 6 s to simulate it in Verilator,
+and about 7 minutes in Icarus.
+
+The receiver of release 2.5 (commit 6d400d3) fails the case. Its link does not come up before
+the next reset after any of the 100 resets. With the resets placed from the reference of that
+release instead, it comes up a median of 53.3 frames after a reset, 74.3 frames at the 90th
+percentile and 86.2 frames at the worst, and all three limit checks fail.
 
 Output section benches
 ----------------------

@@ -347,10 +347,13 @@ Receiver reference
 The model receiver follows Link and frame format (Receiver rules) with these choices, which
 the RTL must share for the event ticks to match:
 
-- A lane hunts for the first bit position at which the alignment word appears, then checks it
-  at 320-bit spacing, with the CRC of every frame but the first. A failed check restarts the
-  hunt one bit after the first bit of the alignment word that ends the failed frame. The
-  fourth correct word puts the lane in frame.
+- A lane hunts for the first bit position at which an alignment word follows, 320 bits after
+  it, the word before it in the alignment pattern, the earlier word received since the link
+  clock last started. It then checks the words at 320-bit spacing, the first against the runs
+  of the pattern and the later ones against the pattern, with the CRC of every frame from the
+  one that the take's second word starts. A failed check restarts the hunt from the words that
+  end in the line after the last bit of the alignment word that ends the failed frame. The
+  fourth correct word, the two of the take included, puts the lane in frame.
 - A lane frame is decided 324 ticks after its first bit, when the next alignment word is in.
   It is bad if its CRC or the next alignment word is wrong. Its own alignment word is not
   checked again.
