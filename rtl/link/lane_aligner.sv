@@ -44,9 +44,9 @@ module lane_aligner
   // whose line a frame back held, at the same bit, the word before it in the pattern. The
   // compare is done a cycle early so that the hunt decision starts from flops.
   logic [6:0] window_next;
-  logic [3:0] match;
   logic [3:0] match_next;
   logic [1:0] first_offset;
+  logic       any_match;
 
   // The line a frame back comes from the receiver's delay line a cycle early. Its words are
   // classed a cycle ahead into a flag for each word and offset, past_one where it holds 1101 and
@@ -151,16 +151,15 @@ module lane_aligner
     word_ok   <= (bits[3] ? head_one : head_zero) && &tail_ok;
   end
 
-  // compare registers
+  // Register the earliest match and whether there is one, so that a take and the word that it
+  // picks are one LUT level from flops. The word select after a decode of the registered flags
+  // limited clk_link in run U51 (8.49 ns on seed 1).
   always_ff @(posedge clk) begin
-    held  <= bits[2:0];
-    match <= match_next;
-    if (rst) match <= 4'd0;
+    held         <= bits[2:0];
+    any_match    <= |match_next;
+    first_offset <= earliest(match_next);
+    if (rst) any_match <= 1'b0;
   end
-
-  // The earliest match is decoded from the registered flags, so that the compare with the line a
-  // frame back stays two LUT levels from flops.
-  assign first_offset = earliest(match);
 
   // The position count restarts a cycle after a candidate is taken, with the word of that
   // cycle at position 1, which keeps the take decision off the counter. A stray CRC position
@@ -233,7 +232,7 @@ module lane_aligner
   logic becomes_framed;
 
   assign drop           = (armed && !word_ok) || check_failed;
-  assign take           = hunting && |match;
+  assign take           = hunting && any_match;
   assign current_offset = take ? first_offset : offset;
   assign becomes_framed = confirming && pos_start && word_ok && !crc_failed && count == 2'd3;
 
