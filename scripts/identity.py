@@ -172,51 +172,50 @@ ACCEPTED_DIFFERENCES = {
     "lane_loss52": LANE_LOST_EARLIER,
     "reset_control": ("a board reset forced at the supervisor clears the DAC pins and stops DCI at "
                       "once, so the 9 samples that release 2.1 sends until the next clk_ctl edge "
-                      "are gone (design review row 96), and release 2.1's link and this "
-                      "tree's come up again at ticks 119,758 and 122,310 (design review row "
-                      "109)"),
-    "reset_commit": ("the hunt checks the CRC and takes either alignment word, so after the "
-                     "datapath reset release 2.1's link and this tree's come up at ticks 20,511 "
-                     "and 21,471 and the timebases align on frames 64 and 67 (design review rows "
-                     "93 and 109)"),
+                      "are gone (design review row 96)"),
 }
 
-# Relinks that come later here because a hunting lane takes either alignment word (design review
-# row 109). The ticks are those at which all lanes are in frame again, release 2.1's first. The
-# datapath numbers its periods from the alignment, so where the two alignments lie an odd number
-# of frames apart the odd-bin sign differs (design review row 20) and the outputs differ up to the
-# next realignment.
-LATER_RELINKS = {
-    "abort_after_dp_start": ("11,255 and 11,567 after the datapath reset, frames 35 and "
-                             "36, so the output differs from its first live sample, 43,494 ticks "
-                             "after the relink, once the datapath's own commit has switched"),
-    "drift_overflow": "216,742 and 218,974 after the loss, frames 687 and 694",
-    "drift_underflow": "53,614 and 55,214 after the loss, frames 166 and 171",
-    "fifo_overflow_error": "216,742 and 218,974 after the loss, frames 687 and 694",
-    "lane_delay_midtraffic": ("22,436 and 26,604 after the timebase reset and 38,804 and "
-                              "40,724 after the link reset"),
-    "latency_sweep": ("(15,095, 17,975), (29,495, 31,415), (43,895, 45,815), (58,615, "
-                      "59,575), (73,015, 73,015) and (89,335, 90,935) after the six timebase "
+# Relinks at other ticks, because a hunting lane takes a candidate only where the word a frame
+# back is the word before it in the pattern (design review row 109). The ticks are those at which
+# all lanes are in frame again, release 2.1's first. The datapath numbers its periods from the
+# alignment, so where the two alignments lie an odd number of frames apart the odd-bin sign
+# differs (design review row 20) and the outputs differ up to the next realignment.
+RELINKS = {
+    "abort_after_dp_start": ("11,255 and 10,935 after the datapath reset, frames 35 and 34, so "
+                             "the output differs from its first live sample, 43,494 ticks after "
+                             "release 2.1's relink, once the datapath's own commit has switched"),
+    "drift_overflow": "216,742 and 215,454 after the loss, frames 687 and 683",
+    "drift_underflow": "53,614 and 52,334 after the loss, frames 166 and 162",
+    "fifo_overflow_error": "216,742 and 215,454 after the loss, frames 687 and 683",
+    "lane_delay_midtraffic": ("22,436 and 20,508 after the timebase reset and 38,804 and "
+                              "37,196 after the link reset"),
+    "latency_sweep": ("(15,095, 13,815), (29,495, 28,535), (43,895, 42,935), (58,615, "
+                      "57,655), (73,015, 72,055) and (89,335, 87,735) after the six timebase "
                       "resets"),
-    "reset_datapath": "16,991 and 19,543 after the datapath reset, frames 53 and 61",
-    "reset_datapath_dac_datapath_last": ("20,183 and 22,111 after the datapath reset, frames 63 "
-                                         "and 69"),
-    "reset_link_after_dp_start": ("16,351 and 18,263 after the first link reset and 24,671 "
-                                  "and 26,927 after the second"),
-    "reset_second_segment": ("15,390 and 15,710 after the timebase reset, and 44,542 and "
-                             "44,230 after the link reset of the second segment"),
-    "reset_timebase_after_dp_start": ("16,351 and 18,263 after the link reset and 24,359 "
-                                      "and 26,927 after the timebase reset"),
-    "resets": ("16,349 and 18,589 after the link reset and 32,381 and 34,629 after the "
+    "reset_commit": "20,511 and 19,551 after the datapath reset, frames 64 and 61",
+    "reset_control": "119,758 and 117,838 after the board reset, frames 374 and 368",
+    "reset_datapath": "16,991 and 16,671 after the datapath reset, frames 53 and 52",
+    "reset_link_after_dp_start": ("21,143 after both link resets on release 2.1, and 14,111 "
+                                  "after the first and 19,551 after the second on this tree"),
+    "reset_second_segment": ("15,390 and 13,798 after the timebase reset, 27,238 on both at "
+                             "the start of the second segment, and 44,542 and 43,910 after its "
+                             "link reset"),
+    "reset_timebase_after_dp_start": ("21,143 after the link and timebase resets on release "
+                                      "2.1, and 14,111 after the link reset and 18,591 after "
+                                      "the timebase reset on this tree"),
+    "resets": ("16,349 and 15,069 after the link reset and 32,381 and 30,453 after the "
                "timebase reset"),
-    "seq_error_rearm": ("53,294 and 54,254 after the first loss, frames 165 and 168, and "
-                        "114,526 and 114,526 after the second"),
-    "tone_slot_sign": ("(15,079, 16,991), (31,095, 33,023), (47,743, 50,287) and (64,351, "
-                       "66,279) after the four link resets"),
+    "seq_error_rearm": ("53,294 and 52,334 after the first loss, frames 165 and 162, and "
+                        "114,526 and 114,206 after the second, frames 355 and 354"),
+    "tone_slot_sign": ("(15,079, 15,079), (31,095, 31,423), (47,743, 48,375) and (64,351, "
+                       "64,671) after the four link resets"),
 }
-for _case, _ticks in LATER_RELINKS.items():
-    ACCEPTED_DIFFERENCES[_case] = (f"release 2.1's link and this tree's come up again at ticks "
-                                   f"{_ticks} (design review row 109)")
+for _case, _ticks in RELINKS.items():
+    _reason = (f"the hunt takes a candidate only where the word a frame back is the word before "
+               f"it in the pattern, so release 2.1's link and this tree's come up again at ticks "
+               f"{_ticks} (design review row 109)")
+    ACCEPTED_DIFFERENCES[_case] = (f"{ACCEPTED_DIFFERENCES[_case]}, and {_reason}"
+                                   if _case in ACCEPTED_DIFFERENCES else _reason)
 
 # Checks that a release 2.1 run fails while its DAC output stays that of this tree or differs as
 # accepted, each a fault fixed here or a check that this tree's testbench times for this tree.
@@ -239,13 +238,11 @@ RELEASE_CHECK_FAILURES = [
     (re.compile(r"^status\[3\] alarm as the interface says"),
      "the alarm pin misses a loss during the first ramp-up or a slot FIFO overflow, or follows "
      "an ERROR[6] set by a RESET (design review rows 76, 77 and 97)"),
-    (re.compile(r"^((link|timebase) reset took hold 0\.100 us to 0\.400 us after the dp_start "
-                r"hand-over|alignment 1 \(segment 0 frame 51\): no live DAC samples of it at the "
-                r"pins in an exact interval, latency not measured|status\[[123]\] [a-z ]+ as the "
-                r"interface says in [45] of [56] windows)$"),
-     "the second RESET is timed 0.3 us after this tree's dp_start hand-over, which comes 1,912 "
-     "ticks after release 2.1's, so there it takes hold 4.2 us after the hand-over with the "
-     "output active, and the status windows are those of this tree (design review row 109)",
+    (re.compile(r"^(link|timebase) reset took hold 0\.100 us to 0\.400 us after the dp_start "
+                r"hand-over$"),
+     "the second RESET is timed 0.3 us after this tree's second dp_start hand-over, while "
+     "release 2.1 is still hunting after the first reset, so there it takes hold 26.9 us after "
+     "the only hand-over before it (design review row 109)",
      {"reset_link_after_dp_start", "reset_timebase_after_dp_start"}),
     (re.compile(r"^LANE_ERRORS of every lane equal the model's bad frame counts \(1 differ\)$"),
      "the random word after frame 20 of lane 7 reads 0010, the pattern's word here, so frame 20 "

@@ -1978,14 +1978,14 @@ target. A known miss of this tree (``KNOWN_MISSES``) is not compared.
        earlier (design review row 19)
    * - ``abort_after_dp_start``, ``drift_overflow``, ``drift_underflow``,
        ``fifo_overflow_error``, ``lane_delay_midtraffic``, ``latency_sweep``,
-       ``reset_commit``, ``reset_control``, ``reset_datapath``,
-       ``reset_datapath_dac_datapath_last``, ``reset_link_after_dp_start``,
+       ``reset_commit``, ``reset_control``, ``reset_datapath``, ``reset_link_after_dp_start``,
        ``reset_second_segment``, ``reset_timebase_after_dp_start``, ``resets``,
        ``seq_error_rearm``, ``tone_slot_sign``
      - accepted
-     - After a reset or loss the link comes up at another tick, at most 4,168 ticks later,
-       because a hunting lane takes either alignment word (design review row 109).
-       ``reset_control`` also loses the 9 samples after a forced board reset (row 96)
+     - After a reset or loss the link comes up at another tick, from 1,928 ticks earlier to 632
+       ticks later, because the hunt takes a candidate only where the word a frame back is the
+       word before it in the pattern (design review row 109). ``reset_control`` also loses
+       the 9 samples after a forced board reset (row 96)
    * - ``agc_block0_error``, ``board_reset``, ``control_commit_manual``
      - known
      - Release 2.1 steps to full gain, holds the pins in reset, or commits no gains (design
@@ -2006,10 +2006,22 @@ target. A known miss of this tree (``KNOWN_MISSES``) is not compared.
      - not run
      - Known misses of this tree (design review rows 78, 88, 103 and 110)
 
-Where the two alignments after a relink lie an odd number of frames apart, the outputs differ
-up to the next realignment, because the datapath numbers its periods from the alignment and
-the odd-bin sign follows (design review row 20). ``lane_random_chance_pass`` is identical. Its release run fails only LANE_ERRORS, because the
-word after frame 20 reads ``0010`` and release 2.1 expects ``1101`` there.
+The first link-up of every case comes on frame 3 on both trees, and every case that the table
+does not list is identical. The relinks of the accepted cases come mostly earlier than
+release 2.1's. In ``tone_slot_sign`` the first relink comes at the same tick and the other three
+up to 632 ticks later. Where the two alignments after a relink lie an odd number of frames apart,
+the outputs differ up to the next realignment, because the datapath numbers its periods from the
+alignment and the odd-bin sign follows (design review row 20). The entries in the script give
+the relink ticks of both trees as read from the logs, and the script does not check them.
+
+In ``reset_link_after_dp_start`` and ``reset_timebase_after_dp_start`` the second RESET is timed
+0.3 us after this tree's second ``dp_start`` hand-over. Release 2.1 is still hunting after the
+first reset at that time, so on its side the reset takes hold 26.9 us after its only hand-over
+and the hand-over check fails. A ``RELEASE_CHECK_FAILURES`` entry bound to the two cases
+explains that check alone. ``reset_datapath_dac_datapath_last`` is identical, because both
+trees come up again at tick 20,183 on frame 63. ``lane_random_chance_pass`` is identical as
+well. Its release run fails only LANE_ERRORS, because the word after frame 20 reads ``0010``
+and release 2.1 expects ``1101`` there.
 
 The dump holds one line per run of equal samples on consecutive ticks, with the first tick, the
 value in hex and the number of samples, and ends with the line ``end N`` of the sample count.
