@@ -1537,13 +1537,14 @@ whether the covering check exists and what it showed.
      - fixed: every clock with hold on four seeds of U50 (clk_link 124.86 to 136.67 MHz), the
        stage 122.49 to 134.97 MHz and the timebase 365.10 to 385.65 MHz alone on four seeds
    * - 108
-     - A tone at another period than 1, 2 or 4 frames can show five words of the alignment
+     - A tone at another period than 1, 2 or 4 frames can show four words of the alignment
        pattern at a payload position, as random data can by chance. Of 818,800 tones in slot 32
-       (every amplitude, every multiple of 1/400 cycles per sample), 66 bring a lane into frame
-       off its alignment words at some hunt start, and 18 bring the link up on it
+       (every amplitude, every multiple of 1/400 cycles per sample), 622 bring a lane into
+       frame off its alignment words at some hunt start, and 136 bring the link up on it, 15
+       under release 2.5's slower hunt
      - low
      - None within the link format's 8 bits of overhead per frame. Such a tone cannot keep
-       matching, and every false link-up seen ended in a loss of framing 1.0 to 2.0 frames
+       matching, and every false link-up seen ended in a loss of framing 0.9 to 2.0 frames
        later, which FRAMING_LOSSES counts
      - ``tb/link/tone_scan.py`` outside CI (``runs/link-tone-scan.md``)
      - open
