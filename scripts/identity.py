@@ -194,16 +194,15 @@ RELINKS = {
                       "resets"),
     "reset_commit": "20,511 and 19,551 after the datapath reset, frames 64 and 61",
     "reset_control": "119,758 and 117,838 after the board reset, frames 374 and 368",
-    "reset_datapath": "16,991 and 16,671 after the datapath reset, frames 53 and 52",
     "reset_link_after_dp_start": ("21,143 after both link resets on release 2.1, and 14,111 "
                                   "after the first and 19,551 after the second on this tree"),
     "reset_second_segment": ("15,390 and 13,798 after the timebase reset, 27,238 on both at "
-                             "the start of the second segment, and 44,542 and 43,910 after its "
+                             "the start of the second segment, and 44,542 and 44,230 after its "
                              "link reset"),
     "reset_timebase_after_dp_start": ("21,143 after the link and timebase resets on release "
                                       "2.1, and 14,111 after the link reset and 18,591 after "
                                       "the timebase reset on this tree"),
-    "resets": ("16,349 and 15,069 after the link reset and 32,381 and 30,453 after the "
+    "resets": ("16,349 and 15,069 after the link reset and 32,381 and 30,773 after the "
                "timebase reset"),
     "seq_error_rearm": ("53,294 and 52,334 after the first loss, frames 165 and 162, and "
                         "114,526 and 114,206 after the second, frames 355 and 354"),

@@ -1978,7 +1978,7 @@ target. A known miss of this tree (``KNOWN_MISSES``) is not compared.
        earlier (design review row 19)
    * - ``abort_after_dp_start``, ``drift_overflow``, ``drift_underflow``,
        ``fifo_overflow_error``, ``lane_delay_midtraffic``, ``latency_sweep``,
-       ``reset_commit``, ``reset_control``, ``reset_datapath``, ``reset_link_after_dp_start``,
+       ``reset_commit``, ``reset_control``, ``reset_link_after_dp_start``,
        ``reset_second_segment``, ``reset_timebase_after_dp_start``, ``resets``,
        ``seq_error_rearm``, ``tone_slot_sign``
      - accepted
@@ -2047,8 +2047,8 @@ Two runs play the same stimuli when their register scripts (``spi.txt``) and pla
 (``plan.txt``) are equal and their link vectors (``link_tb.hex``) differ only in alignment
 words. The model's declared tick of a loss, which the testbench only prints, is left out of the
 plan's compare. This tree's plan may hold realignment references (``realign`` lines) for more
-frames after a reset than the release's, because its hunt can take longer, and the extra lines
-are left out too. A ``realign`` line of the release side that this side lacks is a difference. Release 2.1 sends ``1101`` in every frame, and this tree follows the alignment
+frames after a reset than the release's, because its realignment ranges are set for its own
+hunt, and the extra lines are left out too. A ``realign`` line of the release side that this side lacks is a difference. Release 2.1 sends ``1101`` in every frame, and this tree follows the alignment
 pattern (Link and frame format, Lane frame), so a word may read ``1101`` on the release side and
 ``0010`` on this tree's side. It must start at one of the lane's frame starts, which are taken
 from the segments and skews of each run's ``meta.json`` and must agree between the two runs.

@@ -1,199 +1,170 @@
 # Bit identity with release 2.1
 
-## New hunt (commit 5bfea79)
+## Release 2.6 (commit c74d82b)
 
-A hunting lane now takes an alignment word only where the word 320 ticks earlier at the same bit
-is the word before it in the pattern and was received since the link domain left reset (Link
-receiver, Lane alignment). The first link-up of a case comes on the same frame as before, and
-relinks after a reset or a loss in traffic mostly come sooner. `make identity IDENTITY_JOBS=6`
-was run twice in a clone of this branch, with other runs on the machine, and the changed cases
-once between the two:
+A hunting lane takes an alignment word only where the word 320 ticks earlier at the same bit
+is the word before it in the pattern and was received since the link domain left reset, and a
+lane that fails a check hunts on from the next line (Link receiver, Lane alignment). The first
+link-up of a case comes on the same frame as before, and relinks after a reset or a loss in
+traffic mostly come sooner. Commit c74d82b holds the release's RTL, testbench and vectors, with
+the tables of a trial of the hunt that still took a candidate in the line of a failed check.
+`make identity IDENTITY_JOBS=4` ran once on a clean clone of it, with other runs on the
+machine, and the three cases whose entries then changed once more with the new tables:
 
-| Run | Commit | Tables | Result | Wall |
-|---|---|---|---|---|
-| full | b2b8200 | those of release 2.5 | 63 identical, 13 known, 17 accepted, 1 differing, 0 incomplete, 4 not run, exit 2 | 773 s |
-| 16 changed cases, `scripts/identity.py --jobs 6` | b2b8200 | the tables of 5bfea79, not yet committed | 1 identical, 0 known, 15 accepted, 0 differing, exit 0 | 89 s |
-| full | 5bfea79 | the tables of 5bfea79 | 64 identical, 13 known, 17 accepted, 0 differing, 0 incomplete, 4 not run, exit 0 | 728 s |
+| Run | Tables | Result | Wall |
+|---|---|---|---|
+| full, `make identity IDENTITY_JOBS=4` | those of c74d82b | 64 identical, 13 known, 16 accepted, 1 differing, 0 incomplete, 4 not run, exit 2 | 1,097 s |
+| `scripts/identity.py --jobs 3 reset_datapath resets reset_second_segment` | those of the commit that adds this record | 1 identical, 2 accepted, 0 differing, exit 0 | 20 s |
 
-Commit 5bfea79 changes only the tables of `scripts/identity.py` and the specification, so all
-three runs played the same RTL, testbench and vectors. The commit after it changes only this
-record. The second full run ended with:
+With the new tables the full table reads 65 identical, 13 known, 16 accepted, 0 differing and 4
+not run. The full run was not repeated with them. It ended with:
 
 ```
-not run: lap_mask_after_abort, a known miss of this tree (design review row 78)
-not run: midperiod_start, a known miss of this tree (design review row 88)
-not run: mode_switch_dac_reset, a known miss of this tree (design review row 103)
-not run: reset_datapath_stale_pulse, a known miss of this tree (design review row 110)
-identity: 94 cases, 6 runs at a time
-...
 runs: 167 of 188 passed their own checks, 8 2594f8d runs failed only explained checks, and 13 2594f8d runs of known differences failed as required
-identity: 64 identical, 13 known differences, 17 accepted differences, 0 differing, 0 incomplete, 4 not run, in 728 s
+identity: 64 identical, 13 known differences, 16 accepted differences, 1 differing, 0 incomplete, 4 not run, in 1097 s
 ```
 
 ### Cause
 
-In the first full run every case linked up on frame 3 of the first segment on both trees (in
-`smoke` at tick 1,029 on both sides), and every case that no table lists was identical. In those
-with a loss or a clock stop the link came up again at the same tick on both trees, on the first
-frames of the next segment (`all_lane_loss` at tick 13,800, `clock_loss` at tick 19,730 on frame
-10). These ticks are from the logs of the second run, whose first differences and counts match
-the first run case by case. The one differing case was `reset_datapath_dac_datapath_last`,
-which the tables of release 2.5 listed as a later relink. Its output was identical (257,673
-samples), because both trees came up again at tick 20,183 and the timebases aligned on frame
-63. Its release run passed on this tree's testbench.
+Every case linked up on frame 3 of the first segment on both trees, and every case that no
+table lists was identical. In those with a loss or a clock stop the link came up again at the
+same tick on both trees on the first frames of the next segment. The differing case was
+`reset_datapath`, whose entry listed a relink of the trial at tick 16,671. This tree comes up
+again at tick 16,991, as release 2.1 does, and its output was identical (246,381 samples). Its
+entry is gone. In `resets` and `reset_second_segment` the entries' ticks after the timebase
+reset and the second segment's link reset were those of the trial (30,453 and 43,910). This tree
+comes up at 30,773 and 44,230, and the entries say so.
 
-Every other listed case came out as its entry says, but the relink ticks in the entries were
-those of release 2.5. The ticks of this tree were read from the two logs of each case in the
-first run, as the tick of `status[1] all lanes in frame 1` and the frame of the `timebase
-aligned` line after each reset or loss. Of the 26 pairs of ticks, 21 are earlier than release 2.1's (by up to 1,928
-ticks, in `lane_delay_midtraffic` and `resets`), 2 are the same (the first relink of
-`tone_slot_sign`, and the start of the second segment of `reset_second_segment`) and 3 are later
+The ticks are read from the two logs of each case, as the tick of `status[1] all lanes in frame
+1` after each reset or loss. Of the 25 pairs of the relink table, 20 are earlier than release
+2.1's, by up to 1,928 ticks (`lane_delay_midtraffic`), 2 are the same (the first relink of
+`tone_slot_sign` and the start of the second segment of `reset_second_segment`) and 3 are later
 (the other relinks of `tone_slot_sign`, by 328, 632 and 320 ticks). In
 `reset_link_after_dp_start` and `reset_timebase_after_dp_start` release 2.1 is still hunting after
 the first link reset when the second RESET takes hold, so it comes up once (tick 21,143) where
-this tree comes up twice (ticks 14,111 and 19,551, or 18,591 after the timebase reset). In each
-accepted case the first difference lies after the first reset or loss, and in
-`abort_after_dp_start` both outputs are zero from the relink up to the first live sample at tick
-54,749 (`0019` against `ffe1`), 43,494 ticks after release 2.1's relink on frame 35 against this
-tree's on frame 34.
+this tree comes up twice (ticks 14,111 and 19,551, or 18,591 after the timebase reset). Release
+2.1 fails only the hand-over window check there, which a bound entry explains. In
+`abort_after_dp_start`, whose timing is that of release 2.5 again, both outputs are zero from
+the relink on frames 35 and 34 up to the first live sample at tick 54,749, and release 2.1 fails
+only the row 71 check. No known difference changed, and `lane_loss` and `lane_loss52` keep their
+row 19 entry.
 
-### Entries changed
+### Cases at c74d82b
 
-| Case | Run at b2b8200 | Entry now |
-|---|---|---|
-| `reset_datapath_dac_datapath_last` | differing, an accepted difference expected but identical | no entry, identical |
-| `abort_after_dp_start`, `drift_overflow`, `drift_underflow`, `fifo_overflow_error`, `lane_delay_midtraffic`, `latency_sweep`, `reset_datapath`, `reset_link_after_dp_start`, `reset_second_segment`, `reset_timebase_after_dp_start`, `resets`, `seq_error_rearm`, `tone_slot_sign` | accepted, with the ticks of release 2.5 and the reason that a hunting lane takes either alignment word | accepted (table `RELINKS`), with the ticks of this run and the reason that the hunt takes a candidate only where the word a frame back is the word before it in the pattern (row 109) |
-| `reset_control` | accepted, relink at ticks 119,758 and 122,310 | in `RELINKS`, ticks 119,758 and 117,838, frames 374 and 368, with the 9 samples of the forced board reset (row 96) kept |
-| `reset_commit` | accepted, relink at ticks 20,511 and 21,471, and the reason that the hunt takes either alignment word (rows 93 and 109) | in `RELINKS`, ticks 20,511 and 19,551, frames 64 and 61 |
-| `reset_link_after_dp_start`, `reset_timebase_after_dp_start` | release 2.1 fails only "link (timebase) reset took hold 0.100 us to 0.400 us after the dp_start hand-over", explained by an entry that also matched the alignment 1 and status window checks and spoke of a hand-over 1,912 ticks later | the bound `RELEASE_CHECK_FAILURES` entry matches the hand-over check only, and says that release 2.1 is still hunting, so the reset takes hold 26.9 us after its only hand-over (26.912 and 26.896 us in the logs) |
-
-`abort_after_dp_start` has its old timing again, and its release run fails only "no read start
-taken after an abort (1 taken)", which the general entry of row 71 explains. `fifo_overflow_error`
-and `seq_error_rearm` fail only the checks of rows 75, 76 and 77, as before. `lane_loss` and
-`lane_loss52` keep their entry (row 19) and first differ at ticks 6,805 and 6,799 as before. No
-known difference changed. Given the release log of `reset_link_after_dp_start` under the name
-`smoke`, `release_failures` left the hand-over check unexplained, so the bound entry holds for
-its two cases only.
-
-### Cases at 5bfea79
-
-The table is `build/identity/summary.md` of the second full run. Wall times are the longer of a
-case's two runs, with up to six runs side by side.
+The table is that of the full run. Wall times are the longer of a case's two runs, with up to
+four runs side by side.
 
 | Case | Result | Identical samples | 2594f8d | head | Wall (s) |
 |---|---|---|---|---|---|
-| capture_full | identical | 92,868,590 | pass | pass | 728 |
-| capture_pin | identical | 1,435,679 | pass | pass | 16 |
-| capture_register | identical | 1,437,254 | pass | pass | 17 |
-| agc_step_long | identical | 1,049,701 | pass | pass | 45 |
-| agc_commit_late | identical | 849,698 | pass | pass | 34 |
-| agc_auto52_long | identical | 883,337 | pass | pass | 34 |
+| capture_full | identical | 92,868,590 | pass | pass | 840 |
+| capture_pin | identical | 1,435,679 | pass | pass | 77 |
+| capture_register | identical | 1,437,254 | pass | pass | 15 |
+| agc_step_long | identical | 1,049,701 | pass | pass | 42 |
+| agc_commit_late | identical | 849,698 | pass | pass | 35 |
+| agc_auto52_long | identical | 883,337 | pass | pass | 36 |
 | agc_commit_long | identical | 854,400 | pass | pass | 34 |
 | agc_auto_long | identical | 853,092 | pass | pass | 32 |
-| agc_hot_long | identical | 853,093 | pass | pass | 30 |
+| agc_hot_long | identical | 853,093 | pass | pass | 34 |
 | slots48_long | identical | 875,272 | pass | pass | 30 |
-| slots52_long | identical | 909,811 | pass | pass | 39 |
-| agc_auto52 | identical | 761,736 | pass | pass | 28 |
-| agc_hot52 | identical | 783,953 | pass | pass | 33 |
-| readback_threshold52 | identical | 847,966 | pass | pass | 29 |
-| agc_loss_long | identical | 1,114,543 | pass | pass | 45 |
-| agc_commit | identical | 465,441 | pass | pass | 16 |
-| agc_commit_after_update | identical | 465,442 | pass (this tree's testbench) | pass | 17 |
-| agc_commit_early | identical | 465,440 | pass | pass | 17 |
+| slots52_long | identical | 909,811 | pass | pass | 40 |
+| agc_auto52 | identical | 761,736 | pass | pass | 35 |
+| agc_hot52 | identical | 783,953 | pass | pass | 38 |
+| readback_threshold52 | identical | 847,966 | pass | pass | 34 |
+| agc_loss_long | identical | 1,114,543 | pass | pass | 55 |
+| agc_commit | identical | 465,441 | pass | pass | 20 |
+| agc_commit_after_update | identical | 465,442 | pass (this tree's testbench) | pass | 63 |
+| agc_commit_early | identical | 465,440 | pass | pass | 22 |
 | agc_commit_early_last | identical | 465,443 | pass | pass | 17 |
-| agc_commit_early_next | identical | 465,441 | pass | pass | 18 |
-| agc_commit_hold | identical | 465,440 | pass | pass | 16 |
-| agc_commit_mode_switch | identical | 465,441 | pass (this tree's testbench) | pass | 17 |
+| agc_commit_early_next | identical | 465,441 | pass | pass | 16 |
+| agc_commit_hold | identical | 465,440 | pass | pass | 15 |
+| agc_commit_mode_switch | identical | 465,441 | pass (this tree's testbench) | pass | 16 |
 | agc_commit_restart | identical | 465,441 | pass | pass | 16 |
-| agc_step | identical | 455,812 | pass | pass | 15 |
-| static_lane0_first_commit | known difference: sample 244852: 2594f8d tick 7245 value fbd7, head tick 7245 value 0000 | 244,852 | FAIL (27 checks failed) (this tree's testbench) | pass | 17 |
-| agc_commit_loss_apply | identical | 595,312 | pass but for explained checks (1 checks) (this tree's testbench) | pass | 24 |
-| drift_overflow | accepted difference: sample 336349: 2594f8d tick 215555 value 0000, head tick 218710 value 0000 | 336,349 | pass | pass | 18 |
-| fifo_overflow_error | accepted difference: sample 336349: 2594f8d tick 215555 value 0000, head tick 218710 value 0000 | 336,349 | pass but for explained checks (3 checks) (this tree's testbench) | pass | 19 |
-| agc_off52 | identical | 544,181 | pass | pass | 17 |
-| agc_block0_error | known difference: sample 307487: 2594f8d tick 199645 value 0001, head tick 199645 value 0000 | 307,487 | FAIL (2 checks failed) (this tree's testbench) | pass | 14 |
-| agc_auto | identical | 388,602 | pass | pass | 16 |
-| agc_hot | identical | 388,599 | pass | pass | 14 |
-| agc_commit_loss | identical | 553,703 | pass | pass | 21 |
-| agc_hot_loss | identical | 510,213 | pass | pass | 18 |
-| agc_loss | identical | 532,618 | pass | pass | 20 |
-| board_reset | known difference: sample 128065: 2594f8d tick 8629 value 0000, head tick 9109 value 0000 | 128,065 | FAIL (1 checks failed) (this tree's testbench) | pass | 18 |
-| reset_control | accepted difference: sample 128064: 2594f8d tick 7245 value 24c9, head tick 7245 value 0000 | 128,064 | pass | pass | 16 |
-| seq_error_rearm | accepted difference: sample 173225: 2594f8d tick 52431 value 0000, head tick 51991 value 0000 | 173,225 | pass but for explained checks (1 checks) (this tree's testbench) | pass | 19 |
-| commit_bin_swap | identical | 492,585 | pass | pass | 11 |
+| agc_step | identical | 455,812 | pass | pass | 16 |
+| static_lane0_first_commit | known difference: sample 244852: 2594f8d tick 7245 value fbd7, head tick 7245 value 0000 | 244,852 | FAIL (27 checks failed) (this tree's testbench) | pass | 18 |
+| agc_commit_loss_apply | identical | 595,312 | pass but for explained checks (1 checks) (this tree's testbench) | pass | 20 |
+| drift_overflow | accepted difference: sample 336349: 2594f8d tick 215555 value 0000, head tick 218710 value 0000 | 336,349 | pass | pass | 15 |
+| fifo_overflow_error | accepted difference: sample 336349: 2594f8d tick 215555 value 0000, head tick 218710 value 0000 | 336,349 | pass but for explained checks (3 checks) (this tree's testbench) | pass | 15 |
+| agc_off52 | identical | 544,181 | pass | pass | 14 |
+| agc_block0_error | known difference: sample 307487: 2594f8d tick 199645 value 0001, head tick 199645 value 0000 | 307,487 | FAIL (2 checks failed) (this tree's testbench) | pass | 11 |
+| agc_auto | identical | 388,602 | pass | pass | 13 |
+| agc_hot | identical | 388,599 | pass | pass | 12 |
+| agc_commit_loss | identical | 553,703 | pass | pass | 18 |
+| agc_hot_loss | identical | 510,213 | pass | pass | 17 |
+| agc_loss | identical | 532,618 | pass | pass | 21 |
+| board_reset | known difference: sample 128065: 2594f8d tick 8629 value 0000, head tick 9109 value 0000 | 128,065 | FAIL (1 checks failed) (this tree's testbench) | pass | 16 |
+| reset_control | accepted difference: sample 128064: 2594f8d tick 7245 value 24c9, head tick 7245 value 0000 | 128,064 | pass | pass | 19 |
+| seq_error_rearm | accepted difference: sample 173225: 2594f8d tick 52431 value 0000, head tick 51991 value 0000 | 173,225 | pass but for explained checks (1 checks) (this tree's testbench) | pass | 17 |
+| commit_bin_swap | identical | 492,585 | pass | pass | 10 |
 | commit_bin_swap_period0 | identical | 492,586 | pass | pass | 11 |
-| commit_bin_swap_period2 | identical | 492,584 | pass | pass | 11 |
-| commit_disable17 | identical | 512,051 | pass | pass | 11 |
+| commit_bin_swap_period2 | identical | 492,584 | pass | pass | 12 |
+| commit_disable17 | identical | 512,051 | pass | pass | 14 |
 | commit_disable18 | identical | 512,048 | pass | pass | 11 |
 | commit_disable49 | identical | 512,050 | pass | pass | 11 |
-| commit_disable52 | identical | 512,050 | pass | pass | 11 |
+| commit_disable52 | identical | 512,050 | pass | pass | 10 |
 | commit_disable52_period0 | identical | 512,048 | pass | pass | 12 |
-| commit_disable52_period2 | identical | 512,049 | pass | pass | 10 |
+| commit_disable52_period2 | identical | 512,049 | pass | pass | 11 |
 | commit_enable52 | identical | 505,560 | pass | pass | 11 |
-| commit_enable52_gain | identical | 512,050 | pass | pass | 10 |
-| commit_midtraffic | identical | 297,941 | pass | pass | 9 |
-| latency_sweep | accepted difference: sample 136638: 2594f8d tick 15845 value 0000, head tick 15845 value 0001 | 136,638 | pass | pass | 26 |
-| reset_datapath_dac | known difference: sample 131734: 2594f8d tick 15785 value 0000, head tick 15829 value 0000 | 131,734 | FAIL (2 checks failed) (this tree's testbench) | pass | 15 |
-| reset_datapath_dac_dac_last | known difference: sample 129134: 2594f8d tick 15785 value 0000, head tick 15830 value 0000 | 129,134 | FAIL (2 checks failed) (this tree's testbench) | pass | 13 |
-| reset_datapath_dac_datapath_last | identical | 257,673 | pass (this tree's testbench) | pass | 13 |
+| commit_enable52_gain | identical | 512,050 | pass | pass | 11 |
+| commit_midtraffic | identical | 297,941 | pass | pass | 8 |
+| latency_sweep | accepted difference: sample 136638: 2594f8d tick 15845 value 0000, head tick 15845 value 0001 | 136,638 | pass | pass | 23 |
+| reset_datapath_dac | known difference: sample 131734: 2594f8d tick 15785 value 0000, head tick 15829 value 0000 | 131,734 | FAIL (2 checks failed) (this tree's testbench) | pass | 13 |
+| reset_datapath_dac_dac_last | known difference: sample 129134: 2594f8d tick 15785 value 0000, head tick 15830 value 0000 | 129,134 | FAIL (2 checks failed) (this tree's testbench) | pass | 14 |
+| reset_datapath_dac_datapath_last | identical | 257,673 | pass (this tree's testbench) | pass | 14 |
 | tone_slot_sign | accepted difference: sample 220115: 2594f8d tick 31188 value 0000, head tick 31213 value 0000 | 220,115 | pass (this tree's testbench) | pass | 16 |
-| reset_commit | accepted difference: sample 140439: 2594f8d tick 19621 value 0000, head tick 19670 value 0000 | 140,439 | pass | pass | 13 |
-| constant_slot | known difference: sample 264773: 2594f8d tick 14191 value 0000, head tick 14231 value 0000 | 264,773 | FAIL (4 checks failed) (this tree's testbench) | pass | 26 |
-| constant_slot_disabled | known difference: sample 137243: 2594f8d tick 16425 value 0000, head tick 16470 value 0000 | 137,243 | FAIL (3 checks failed) (this tree's testbench) | pass | 23 |
-| static_lane0_link_reset | known difference: sample 251797: 2594f8d tick 14190 value 0000, head tick 14230 value 0000 | 251,797 | FAIL (3 checks failed) (this tree's testbench) | pass | 13 |
-| static_lane5_link_reset | known difference: sample 253711: 2594f8d tick 16105 value 0000, head tick 16150 value 0000 | 253,711 | FAIL (3 checks failed) (this tree's testbench) | pass | 14 |
+| reset_commit | accepted difference: sample 140439: 2594f8d tick 19621 value 0000, head tick 19670 value 0000 | 140,439 | pass | pass | 14 |
+| constant_slot | known difference: sample 264773: 2594f8d tick 14191 value 0000, head tick 14231 value 0000 | 264,773 | FAIL (4 checks failed) (this tree's testbench) | pass | 21 |
+| constant_slot_disabled | known difference: sample 137243: 2594f8d tick 16425 value 0000, head tick 16470 value 0000 | 137,243 | FAIL (3 checks failed) (this tree's testbench) | pass | 20 |
+| static_lane0_link_reset | known difference: sample 251797: 2594f8d tick 14190 value 0000, head tick 14230 value 0000 | 251,797 | FAIL (3 checks failed) (this tree's testbench) | pass | 12 |
+| static_lane5_link_reset | known difference: sample 253711: 2594f8d tick 16105 value 0000, head tick 16150 value 0000 | 253,711 | FAIL (3 checks failed) (this tree's testbench) | pass | 13 |
 | tone_slot_skew | known difference: sample 135997: 2594f8d tick 15180 value 0000, head tick 15223 value 0000 | 135,997 | FAIL (12 checks failed) (this tree's testbench) | pass | 14 |
 | drift_underflow | accepted difference: sample 173225: 2594f8d tick 52431 value 0000, head tick 51991 value 0000 | 173,225 | pass | pass | 7 |
-| abort_after_dp_start | accepted difference: sample 175542: 2594f8d tick 54749 value 0019, head tick 54749 value ffe1 | 175,542 | pass but for explained checks (1 checks) (this tree's testbench) | pass | 13 |
+| abort_after_dp_start | accepted difference: sample 175542: 2594f8d tick 54749 value 0019, head tick 54749 value ffe1 | 175,542 | pass but for explained checks (1 checks) (this tree's testbench) | pass | 12 |
 | dac_reset_schedule | identical | 241,503 | pass | pass | 5 |
-| reset_datapath | accepted difference: sample 137559: 2594f8d tick 16742 value 0000, head tick 16788 value 0000 | 137,559 | pass | pass | 11 |
-| resets | accepted difference: sample 135965: 2594f8d tick 15146 value 0000, head tick 15188 value 0000 | 135,965 | pass | pass | 11 |
-| lane_delay_midtraffic | accepted difference: sample 180331: 2594f8d tick 20583 value 0000, head tick 20631 value 0000 | 180,331 | pass | pass | 9 |
-| reset_during_loss | identical | 238,626 | pass | pass | 8 |
+| reset_datapath | identical (differing under the entry of the run, see above) | 246,381 | pass | pass | 12 |
+| resets | accepted difference: sample 135965: 2594f8d tick 15146 value 0000, head tick 15188 value 0000 | 135,965 | pass | pass | 12 |
+| lane_delay_midtraffic | accepted difference: sample 180331: 2594f8d tick 20583 value 0000, head tick 20631 value 0000 | 180,331 | pass | pass | 10 |
+| reset_during_loss | identical | 238,626 | pass | pass | 9 |
 | reset_link_after_dp_start | accepted difference: sample 135007: 2594f8d tick 14190 value 0000, head tick 14229 value 0000 | 135,007 | pass but for explained checks (1 checks) (this tree's testbench) | pass | 9 |
-| reset_timebase_after_dp_start | accepted difference: sample 135007: 2594f8d tick 14190 value 0000, head tick 14229 value 0000 | 135,007 | pass but for explained checks (1 checks) (this tree's testbench) | pass | 11 |
-| stats_clip | identical | 243,880 | pass | pass | 7 |
-| stats_clip52 | identical | 457,986 | pass | pass | 8 |
-| reset_link_dac_dac_last | known difference: sample 129222: 2594f8d tick 15146 value 0000, head tick 15189 value 0000 | 129,222 | FAIL (2 checks failed) (this tree's testbench) | pass | 8 |
+| reset_timebase_after_dp_start | accepted difference: sample 135007: 2594f8d tick 14190 value 0000, head tick 14229 value 0000 | 135,007 | pass but for explained checks (1 checks) (this tree's testbench) | pass | 9 |
+| stats_clip | identical | 243,880 | pass | pass | 6 |
+| stats_clip52 | identical | 457,986 | pass | pass | 9 |
+| reset_link_dac_dac_last | known difference: sample 129860: 2594f8d tick 15784 value 0000, head tick 15828 value 0000 | 129,860 | FAIL (2 checks failed) (this tree's testbench) | pass | 9 |
 | reset_link_dac_link_last | known difference: sample 133970: 2594f8d tick 18021 value 0000, head tick 18069 value 0000 | 133,970 | FAIL (2 checks failed) (this tree's testbench) | pass | 10 |
-| reset_second_segment | accepted difference: sample 134689: 2594f8d tick 13870 value 0000, head tick 13909 value 0000 | 134,689 | pass | pass | 11 |
-| control_commit_manual | known difference: sample 126997: 2594f8d tick 5917 value 0000, head tick 5917 value ffff | 126,997 | FAIL (3 checks failed) (this tree's testbench) | pass | 3 |
-| slots48 | identical | 396,536 | pass | pass | 5 |
+| reset_second_segment | accepted difference: sample 134689: 2594f8d tick 13870 value 0000, head tick 13909 value 0000 | 134,689 | pass | pass | 10 |
+| control_commit_manual | known difference: sample 126997: 2594f8d tick 5917 value 0000, head tick 5917 value ffff | 126,997 | FAIL (3 checks failed) (this tree's testbench) | pass | 4 |
+| slots48 | identical | 396,536 | pass | pass | 6 |
 | slots52 | identical | 416,001 | pass | pass | 6 |
-| slots52_off | identical | 409,514 | pass | pass | 5 |
+| slots52_off | identical | 409,514 | pass | pass | 6 |
 | alarm_first_rampup_loss | identical | 408,733 | pass but for explained checks (1 checks) (this tree's testbench) | pass | 6 |
 | all_lane_loss | identical | 401,668 | pass | pass | 5 |
-| all_lane_loss52 | identical | 421,131 | pass | pass | 7 |
-| clock_loss | identical | 405,382 | pass | pass | 5 |
-| clock_loss52 | identical | 424,849 | pass | pass | 6 |
-| crc_error | identical | 391,421 | pass | pass | 5 |
-| lane_delay_phase0 | identical | 423,867 | pass | pass | 5 |
-| lane_delay_phase1 | identical | 423,865 | pass | pass | 6 |
-| lane_loss | accepted difference: sample 322269: 2594f8d tick 6805 value 32b9, head tick 6805 value 3254 | 322,269 | pass | pass | 6 |
+| all_lane_loss52 | identical | 421,131 | pass | pass | 5 |
+| clock_loss | identical | 405,382 | pass | pass | 7 |
+| clock_loss52 | identical | 424,849 | pass | pass | 10 |
+| crc_error | identical | 391,421 | pass | pass | 6 |
+| lane_delay_phase0 | identical | 423,867 | pass | pass | 6 |
+| lane_delay_phase1 | identical | 423,865 | pass | pass | 7 |
+| lane_loss | accepted difference: sample 322269: 2594f8d tick 6805 value 32b9, head tick 6805 value 3254 | 322,269 | pass | pass | 8 |
 | lane_loss52 | accepted difference: sample 341726: 2594f8d tick 6799 value e671, head tick 6799 value e6a4 | 341,726 | pass | pass | 6 |
 | lane_loss_zero | identical | 391,645 | pass (this tree's testbench) | pass | 5 |
-| lane_random_chance_pass | identical | 391,645 | pass but for explained checks (1 checks) (this tree's testbench) | pass | 5 |
-| skew | identical | 391,421 | pass | pass | 6 |
-| polyphase_saturation | identical | 388,870 | pass (this tree's testbench) | pass | 5 |
+| lane_random_chance_pass | identical | 391,645 | pass but for explained checks (1 checks) (this tree's testbench) | pass | 7 |
+| skew | identical | 391,421 | pass | pass | 7 |
+| polyphase_saturation | identical | 388,870 | pass (this tree's testbench) | pass | 7 |
 | smoke | identical | 194,227 | pass | pass | 3 |
-| lap_mask_after_abort | not run: a known miss of this tree (design review row 78) | | | | |
-| midperiod_start | not run: a known miss of this tree (design review row 88) | | | | |
-| mode_switch_dac_reset | not run: a known miss of this tree (design review row 103) | | | | |
-| reset_datapath_stale_pulse | not run: a known miss of this tree (design review row 110) | | | | |
+| lap_mask_after_abort | not run: a known miss of this tree (design review row 78) |  |  |  |  |
+| midperiod_start | not run: a known miss of this tree (design review row 88) |  |  |  |  |
+| mode_switch_dac_reset | not run: a known miss of this tree (design review row 103) |  |  |  |  |
+| reset_datapath_stale_pulse | not run: a known miss of this tree (design review row 110) |  |  |  |  |
 
 ### Other checks and what was not run
 
-At 5bfea79, `python3 scripts/identity.py --planted` found the planted difference at sample
-129,540, tick 8721, where the planted run's testbench reports its one mismatch (34 s), and
-`python3 -m pytest -q -p no:cacheprovider tests/identity` gave 22 passed. `make test` at
-5bfea79, run after the second full run, gave `129 passed, 0 failed in 461 s` with the 4 known
-misses. `--plant-release` was not run.
-
-The relink ticks were read from the logs. Which false candidates or CRC checks set each relink
-was not traced, nor why three relinks of `tone_slot_sign` come later on this tree while every
-other relink comes earlier or at the same tick. The mechanism of `reset_commit`, which release
-2.4 traced to a payload word taken after the datapath reset and its CRC (row 93), was not traced
-for this hunt.
+`python3 scripts/identity.py --planted` and `python3 -m pytest -q -p no:cacheprovider
+tests/identity` are CI checks and pass in the CI run of the release (README). `--plant-release`
+was not run. Which false candidates or CRC checks set each relink was not traced, nor why three
+relinks of `tone_slot_sign` come later on this tree while every other relink comes earlier or at
+the same tick, nor the mechanism of `reset_commit` under this hunt (release 2.4 traced it to a
+payload word taken after the datapath reset and its CRC, row 93). The relink ticks in the
+entries are text. An accepted case passes whenever it differs with both runs passing, wherever
+the difference falls.
 
 ## Earlier runs
 
