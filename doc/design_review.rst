@@ -1589,3 +1589,15 @@ whether the covering check exists and what it showed.
        link is up, and the longer hold is not in CI
      - ``top-reset-link-dac-dac-last`` (the scenario before the release only)
      - open
+   * - 112
+     - The lane aligners of the hunt of row 109 do not close in the image. In run U53 router2
+       converged on seeds 2 and 4 only, which reach clk_link at 113.20 and 116.56 MHz (122.88
+       needed) on 4 and 3 endpoints of the registered earliest offset, and seed 1 did not
+       converge. Run U51, without that register, missed clk_link on every routed seed on the
+       take into the word select
+     - high
+     - None yet. The compare with the line a frame back and the decode of the earliest offset
+       take 4 LUT levels after a route from the lane's word, and the 300 cells that the hunt
+       adds put router2 past the point at which it converges on every seed
+     - ``make release`` (``runs/pnr-eighteenth.md``)
+     - open

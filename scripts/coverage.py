@@ -44,6 +44,9 @@ FULL_LENGTH = {"agc_auto_long", "agc_hot_long", "agc_step_long", "agc_auto52_lon
 LEFT_OUT = {"capture_full": "about 30 minutes at full length, and its read-out of the whole "
                             "buffer fails when cut"}
 
+# CI checks under tb/ that simulate no RTL
+NO_RTL = {"link-lock-time": "the reference model's link-up time alone"}
+
 
 def runs():
     """Every CI testbench except the top-level ones, then every case folder.
@@ -54,6 +57,9 @@ def runs():
     for check in CHECKS:
         command = check["command"]
         if "tb/" not in command or "run_top.py" in command or "selftest" in command:
+            continue
+        if check["name"] in NO_RTL:
+            say("left out: %s (%s)" % (check["name"], NO_RTL[check["name"]]))
             continue
         selected.append((check["name"], command, check.get("timeout", 900),
                          check.get("known_miss")))

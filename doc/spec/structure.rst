@@ -642,7 +642,7 @@ moves all blocks to legal sites at the end, far from their logic.
    * - link receiver, slot FIFO
      - 2 to 30, rows 30 to 93
      - none
-     - 82: 4 to 22
+     - 82: 4 to 22, and 70: 4 to 14 for the receiver's delay line
    * - slot gain (three units)
      - 2 to 45, rows 2 to 66
      - 34, 58 and 10: 4 to 22, one row per unit

@@ -26,10 +26,12 @@ tools, installs numpy and pytest if needed, and calls `make test`.
 
 `make test` runs the checks of `tests/checks.py` five at a time (`CI_JOBS`), logs each to
 `build/ci/` and ends with `N passed, N failed in S s`. They cover the model, lint, the unit
-testbenches (among them the link receiver's resets in mid-hunt and in frame, the frame
-assembler with periods that start after word 0, and the slot gain's limit timing), every top-level case bit for bit against the model at 48 and 52 slots with the
-status pins judged against the interface, the link receiver's alignment pattern against
-static and tone payloads, synthesis and pack, the floorplan, the timing reader, a planted
+testbenches (among them the link receiver's resets in mid-hunt and in frame, its link-up time
+after 100 link resets against the limit, the frame assembler with periods that start after
+word 0, and the slot gain's limit timing), every top-level case bit for bit against the model
+at 48 and 52 slots with the status pins judged against the interface, the link receiver's
+alignment pattern against static and tone payloads, the reference's link-up time against the
+limit, synthesis and pack, the floorplan, the timing reader, a planted
 difference and the stimulus comparison of the identity run, and three planted bugs. The known
 misses `top-lap-mask-after-abort`, `top-midperiod-start`, `top-mode-switch-dac-reset` and
 `top-reset-datapath-stale-pulse` are listed under Known issues.
@@ -82,26 +84,27 @@ With slots 48 to 51 off the output must equal that of the first release bit for 
 2.1 gave the output of the 2.0 candidate except where it fixes a fault (design review rows 52
 and 61), and the candidate that of release 1.1 except where 1.1 is wrong against the model
 (row 48). Release 1.0 differs from 1.1 after a board reset and at a commit before the first
-gain update (rows 40, 41 and 50). Release 2.5 gives the output of release 2.1 in every case except `lane_loss` and `lane_loss52`,
-whose lane is lost a frame earlier (row 19), `reset_control`, whose forced board reset now
-clears the DAC pins at once (row 96), the cases whose link comes up again after a reset or a
-loss in traffic at another tick, because a hunting lane now meets twice as many false
-candidates (row 109), and the cases of faults fixed since, in which release 2.1 fails its own
-checks (`runs/identity.md`).
+gain update (rows 40, 41 and 50). This tree gives the output of release 2.1 in every case
+except `lane_loss` and `lane_loss52`, whose lane is lost a frame earlier (row 19),
+`reset_control`, whose forced board reset now clears the DAC pins at once (row 96), the cases
+whose link comes up again after a reset or a loss in traffic at another tick, because the hunt
+now takes a candidate only where the line a frame back holds the word before it in the pattern
+(row 109), and the cases of faults fixed since, in which release 2.1 fails its own checks
+(`runs/identity.md`). The first link-up of every case comes on the same frame as on release
+2.1.
 
 ## Status
 
 Release 2.5 is the current image and the field upgrade image (commit 6d400d3, netlist MD5
-bd6caff0…, run U50, BUILD 52). Later commits change documents, run records, the tables of
-`scripts/identity.py` and one case (`lap_mask_after_abort`, re-timed for the slower hunt), not
-`rtl/`, `constraints/` or `flow/`.
-It fixes a fault at the link pins and one after a datapath reset, each with a case that fails
-on release 2.4 (design review rows 94 and 106), and recovers the timing that release 2.4 had
-lost (row 107). The frame alignment word now follows a four-frame pattern, so the receive card
-must send it (Link and frame format). `doc/releases.rst` lists the changes. The arithmetic is
-that of release 2.1, and the figures of the model runs are those of commit e18651f. `make runs`
-was not run again for release 2.5, whose model changes are the link format and the receiver's
-alignment rules.
+bd6caff0…, run U50, BUILD 52). `doc/releases.rst` lists its changes. This tree holds the
+receiver's new hunt, which brings the link into frame within the limit again (design review
+row 109, link case `relock_time`, which fails on release 2.5). Its layout does not close yet:
+no place and route run of it met the release rule (row 112, runs U51 to U53,
+`runs/pnr-eighteenth.md`), so it is not a release. The rows below that name U50 or 6d400d3
+describe release 2.5, and the others this tree (commit 3df146e for the RTL, b5dd31e for the
+floorplan). The arithmetic is that of release 2.1, and the figures of the model runs are those
+of commit e18651f. `make runs` was not run again, because the model changes of releases 2.5 and
+this tree are the link format and the receiver's rules.
 
 | Target | Figure | Run or commit | Status |
 |---|---|---|---|
@@ -110,19 +113,21 @@ alignment rules.
 | Settling within 0.5 dB in 1 ms (model) | 0.933 ms, no steady backoff | `runs/model-gain-settling.md`, e18651f | met |
 | Hot carrier, others at most 3% (model) | 0.77% (48), 0.75% (52), 0 clipped | `runs/model-hot-carrier.md`, e18651f | met |
 | Mirror rejection 70.5 dB (derived) | 75.4 dB | `runs/model-mirror-rejection.md`, e18651f | met |
-| RTL equals the model | 128 passed, 0 failed, 4 known misses, 390 s | `.ci/run`, empty HOME, clean clone of 4627a32 | met, except the known misses |
-| Full-size runs | 48 and 52 slots, 6 automatic gain cases, full capture: all pass | `runs/full-length.md`, 6d400d3 | met |
-| Output of the first release, slots 48 to 51 off | 63 identical, 18 accepted and 13 known differences, 4 known misses not compared (the full run at 6d400d3 with the tables of release 2.4, and 20 of the 21 changed cases again with the tables of release 2.5) | `runs/identity.md`, 6d400d3 against 2594f8d | met, except where a fix or the later relink changes the output |
+| RTL equals the model | 129 passed, 0 failed, 4 known misses, 806 s (`make test`) | clean clone of the tree of 3df146e | met, except the known misses |
+| Link-up time within 19.7, 32.3 and 41.2 frames (median, 90th percentile, worst of 100 hunts) | reference 8.7, 12.0 and 15.0 frames, RTL after 100 link resets 8.7, 11.2 and 15.0 | `tb/link/lock_time.py`, `relock_time`, in CI | met in simulation |
+| Full-size runs | 48 and 52 slots, 6 automatic gain cases, full capture: all pass | `runs/full-length.md`, 3df146e | met |
+| Output of the first release, slots 48 to 51 off | 64 identical, 16 accepted and 13 known differences, 1 differing case whose entry was then removed (identical), 4 known misses not compared | `runs/identity.md`, c74d82b against 2594f8d | met, except where a fix or a relink at another tick changes the output |
 | Latency 2,300 ticks (4.68 us), to one tick after every reset | 2,300 in simulation | `latency_sweep`, `resets` and the new reset cases in CI | met to one tick in simulation, see the spread and row 101 |
 | Output at zero within 2 us (983 ticks) of a loss | 528 (lane at one), 840 (lane at zero, random lane with a chance pass), 528 (all lanes), 276 (clock), 868.5 derived worst | loss cases in CI, `runs/model-loss-timing.md` | met for one chance pass, 9.3e-4 of random-lane failures late (row 19) |
 | No corrupt sample after a loss | none in the cases | loss cases | met, except a random frame that passes both checks (row 83) |
-| Line coverage 90% | 96.8% (3,653 of 3,774 lines) | `runs/coverage.md`, 6d400d3 | met |
-| Netlist smoke, four-state run | 22 passed, 9 passed, 0 failed | `runs/netlist-smoke.md`, `runs/fourstate.md`, 6d400d3 | met |
-| Every clock and hold, seed 1 and one other | every seed meets every clock with hold: clk_dp 82.42 to 88.04, clk_link 124.86 to 136.67, clk_ts 278.78 to 339.56 MHz, least hold 0.24 ns | U50, `runs/pnr-seventeenth.md` | met on all four seeds |
-| Crossings within their routed bounds | every bound and the clk_dac lag windows met on all four seeds, the frame-start spread 0.000 to 0.005 ns against 0.10 ns | U50 | met |
-| Units a third above their clock | timebase 365.10 to 385.65 MHz (clk_ts, 330), link receiver 191.13 and 178.03 MHz (clk_link, 165), cancellation stage 131.77, 134.97, 129.23 and 122.49 MHz (clk_dp, 110), DAC path 205.89 and 197.01 MHz (clk_dac, 165), output chain 138.45 and 113.48 MHz | `runs/ooc-*.md`; the DAC path and the output chain at 73c1878, whose RTL of them is unchanged | met on every seed run |
+| Line coverage 90% | 96.8% (3,661 of 3,782 lines) | `runs/coverage.md`, 3df146e | met |
+| Netlist smoke, four-state run | 22 passed, 9 passed, 0 failed | `runs/netlist-smoke.md`, `runs/fourstate.md`, 3df146e | met in simulation |
+| Every clock and hold, seed 1 and one other (release 2.5) | every seed meets every clock with hold: clk_dp 82.42 to 88.04, clk_link 124.86 to 136.67, clk_ts 278.78 to 339.56 MHz, least hold 0.24 ns | U50, `runs/pnr-seventeenth.md` | met on all four seeds |
+| Every clock and hold, seed 1 and one other (this tree) | seeds 2 and 4 routed, clk_link 113.20 and 116.56 MHz, seed 4 also clk_dp 81.42 MHz and the frame-start spread 0.180 ns; seeds 1 and 3 did not converge | U53, `runs/pnr-eighteenth.md` | not met (row 112) |
+| Crossings within their routed bounds | every bound and the clk_dac lag windows met on all four seeds of U50, and on the two routed seeds of U53 | U50, U53 | met where routed |
+| Units a third above their clock | timebase 365.10 to 385.65 MHz (clk_ts, 330), link receiver 168.01 and 184.95 MHz (clk_link, 165, at 3df146e), cancellation stage 131.77, 134.97, 129.23 and 122.49 MHz (clk_dp, 110), DAC path 205.89 and 197.01 MHz (clk_dac, 165), output chain 138.45 and 113.48 MHz | `runs/ooc-*.md`; the DAC path and the output chain at 73c1878, whose RTL of them is unchanged | met on every seed run |
 | Upgrade growth under a tenth | slot gain 0.4%, registers 2.5% | Specification, RTL structure | met |
-| Pins, clocks, floorplan of release 1.1 | `git diff 5e69071 -- constraints` adds two comment lines, `flow/floorplan.py` adds a capture buffer box and binds the frame-start toggle and samplers | missed targets | pins and clocks met, floorplan missed |
+| Pins, clocks, floorplan of release 1.1 | `git diff 5e69071 -- constraints` adds two comment lines, `flow/floorplan.py` adds a capture buffer box and binds the frame-start toggle and samplers, and this tree places the receiver's delay line in block RAM row 70 and widens the link box to column 36 | missed targets | pins and clocks met, floorplan missed |
 
 ## Known issues
 
@@ -168,19 +173,20 @@ fixed the items that are gone from this list.
   leaves 7,456 cycles for about 7,150, which no case with 52 slots runs (row 41).
 - The ramp hold after a commit (343 clk_dp cycles) and the settle wait after a datapath reset
   (31) apply in manual gain mode only (Resets and clock-domain crossings).
-- Each lane hunts alone and takes either alignment word, so in noise the link takes time to
-  come into frame. Over the 100 random streams of the reference model in Link, Link-up time it
-  came up a median of 44.7 frames (29.1 us) after the hunt began, 72.2 frames (47.0 us) at the
-  90th percentile and 86.3 frames (56.2 us) at the worst, against 19.7, 32.3 and 41.2 frames
-  with one alignment word. These figures are not a bound, because a lane in frame on a false
-  candidate makes the link-up fail and costs another hunt. A relink in traffic therefore mostly
-  comes later than on release 2.1, which moves the DAC output of the cases that relink against
-  it (row 109, `runs/identity.md`).
+- A relink in traffic comes at another tick than on release 2.1, mostly earlier, because the
+  hunt now takes a candidate only where the line a frame back holds the word before it in the
+  alignment pattern. That moves the DAC output of the cases that relink against release 2.1
+  (row 109, `runs/identity.md`).
 - A tone at another period than 1, 2 or 4 frames can show four words of the alignment pattern
   at a payload position. In a scan of 818,800 tones in slot 32, 622 brought a lane into frame
-  off its alignment words at some hunt start and 15 brought the link up on it. Each such
-  link-up ended in a loss of framing 0.9 to 2.0 frames later, counted in FRAMING_LOSSES, and
-  none stayed up (row 108, `runs/link-tone-scan.md`).
+  off its alignment words at some hunt start and 136 brought the link up on it, against 15 under
+  release 2.5's slower hunt. Each such link-up ended in a loss of framing 0.9 to 2.0 frames
+  later, counted in FRAMING_LOSSES, and none stayed up (row 108, `runs/link-tone-scan.md`).
+- An alignment that the image makes while the DAC domain alone is still held in reset is
+  dropped about 0.2 us later, and the image aligns again until the DAC is released, where the
+  interface has the DAC restart take the read start from the last alignment.
+  `reset_link_dac_dac_last` now releases the DAC before the link is up, and no CI case holds the
+  DAC longer (row 111).
 - A stop of the link clock at a `LATENCY_TARGET` of 2,076 ticks or less can set ERROR[4],
   because the datapath can read the slot FIFO for up to 166 ticks after the last clock edge
   (Fixed latency, Clock stop). The default target of 2,400 ticks lies above it. CI runs no
@@ -205,15 +211,22 @@ fixed the items that are gone from this list.
   starts before the first swap after a reset but is loaded after the builder has begun writing
   bank 0 again would play the new taps, which the history depth makes practically unreachable
   (row 106).
-- Out of context, the lane aligner's take path (a drop into `pos_start`, `hunting`,
-  `confirming` and the count's reset) came out 1.0 to 1.19 ns short in a run at 250 MHz with
-  every cell in the link box, against 0.67 to 0.83 ns for release 2.4. It meets 165 MHz alone
-  and clk_link in the image on every seed of U50 (`runs/ooc-link_rx.md`).
+- Out of context the link receiver reaches 168.01 MHz on seed 1, just above its target of
+  165 MHz, with the limit in its error-count RAM write (`runs/ooc-link_rx.md`). A first form of
+  the new hunt, 44 cells a lane larger than release 2.5's aligner, did not route, and the
+  release's form adds 15 a lane (`runs/pnr-eighteenth.md`).
 
 ### Missed targets
 
-- The image is larger than the customer's estimates: 60,666 LUT4 and 44,727 flip-flops packed
-  against about 45,300 LUTs (Specification, RTL structure, Changes in release 2.5). The
+- The receiver's new hunt does not close in the image. In run U53 router2 converged on seeds 2
+  and 4 only, at clk_link 113.20 and 116.56 MHz against 122.88 on 4 and 3 endpoints of the
+  aligners' registered earliest offset, and seed 4 also missed clk_dp by 0.07 ns and the
+  frame-start spread (0.180 ns). Seed 1 did not converge, so the release rule is not met and
+  the field keeps release 2.5, whose link-up time is the slow one (row 112,
+  `runs/pnr-eighteenth.md`).
+- The image is larger than the customer's estimates: release 2.5 packs to 60,666 LUT4 and
+  44,727 flip-flops against about 45,300 LUTs (Specification, RTL structure, Changes in release
+  2.5), and the new hunt adds about 15 cells a lane. The
   filterbank takes 18,383 LUT4 against 14,700, each cancellation stage about 8,700 and each of
   the three halfband copies about 4,200 (`runs/ooc-filterbank.md`, `runs/pnr-eleventh.md`).
 - The field upgrade keeps the pins, clocks and constraints of release 1.1 (commit 5e69071), but
@@ -231,18 +244,20 @@ fixed the items that are gone from this list.
   end. This was not traced. It may be the rule that a RESET write sets no bit of ERROR[7:4]
   (row 97).
 - The reasons of the row 90 known differences of `make identity` were not derived again for
-  release 2.5. Release 2.1 fails `reset_datapath_dac` and `reset_datapath_dac_dac_last` on their
-  latency (2,308 ticks) rather than by sending zeros as the reason says. In `tone_slot_sign` two
-  relinks six frames apart do not give the same output again after the ramp, which was not
-  traced (`runs/identity.md`).
+  releases 2.5 and 2.6. Release 2.1 fails `reset_datapath_dac` and `reset_datapath_dac_dac_last`
+  on their latency (2,308 ticks) rather than by sending zeros as the reason says. Three relinks
+  of `tone_slot_sign` come later than on release 2.1 while every other relink comes earlier or
+  at the same tick, and the relink of `reset_commit` under the new hunt was not traced. The
+  relink ticks in the accepted entries are text that no check compares (`runs/identity.md`).
 - The tone scan puts one tone into one slot with every other slot at zero. It runs no noise, no
   lane skew, no DC offset and no second tone, and did not check that the link came up on the
   true words after each of its transient false link-ups (`runs/link-tone-scan.md`). The model
   and the link testbench's reference share one class for the alignment pattern, so they are
   not independent of each other there.
-- No link case rejects a lane for a constant sample any more, because each lane drops such a
-  word within three frames, so `skew_beyond` alone reaches the deskew reject. A copy of
-  `link_rx` that rejects lanes without counting them was not run against it.
+- No link case rejects a lane for a constant sample any more, because a lane never takes a
+  static `1101` and drops a static `0010` within two frames, so `skew_beyond` alone reaches the
+  deskew reject. A copy of `link_rx` that rejects lanes without counting them was not run
+  against it.
 - `tb/link/run.py --icarus` counts the testbenches' summary lines only, so an `$error` line that
   Icarus prints without stopping is no failure there. Verilator, which CI runs, stops on one.
 - The status pins are not judged from a RESET write until the output is active, `status[1]`

@@ -42,3 +42,10 @@ preamble.
 the model and the lane aligner: 1,048 runs, 0 problems, exit 0. The highest target with
 ERROR[4] is again 1,992 ticks without wander (bound 2,026) and 2,040 ticks with drift (bound
 2,076), so the slower hunt after the stop moved none of them.
+
+## Commit 95b5dd6 (the RTL of 3df146e)
+
+`make clock-stop` on a clean clone of commit 95b5dd6, with the receiver's new hunt: 1,048 runs,
+0 problems, exit 0. The highest target with ERROR[4] is again 1,992 ticks without wander (bound
+2,026) and 2,040 ticks with drift (bound 2,076), so the faster hunt after the stop moved none of
+them.

@@ -132,3 +132,10 @@ simulation and 758 s in all.
 `make netlist` on a clean clone of commit 6d400d3: the synthesized netlist (MD5 bd6caff0…, that
 of run U50) passes `smoke` against the release 2.5 model, 22 passed, 0 failed, 24 s of
 simulation and 475 s in all.
+
+## Commit 95b5dd6 (the RTL of 3df146e)
+
+`make netlist` on a clean clone of commit 95b5dd6: the synthesized netlist (MD5 487cf6bf…, that
+of runs U52 and U53) passes `smoke` against the model, 22 passed, 0 failed, 34 s of simulation
+and 1,063 s in all. No place and route run of this netlist met the release rule
+(`runs/pnr-eighteenth.md`).

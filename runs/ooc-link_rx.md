@@ -337,3 +337,25 @@ reset in all three forms. In a run of the alternating form with every cell in th
 250 MHz its endpoints came out 1.0 to 1.19 ns short, against 0.67 to 0.83 ns for release 2.4.
 Seeds 3 and 4 were not run. In the whole image every seed of run U50
 met clk_link (`runs/pnr-seventeenth.md`).
+
+## Release 2.6
+
+The lane aligners take a candidate only where the line a frame back, from a delay line of three
+EBRs in `link_rx`, holds the word before it in the pattern, a failed check hunts on from the
+next line, and the take picks the first payload word at its new offset (Link receiver, Lane
+alignment). `flow/ooc/link_rx.sh`, seeds 1 and 2 side by side, on the forms tried in turn (the
+eighteenth place and route record gives their sizes):
+
+| RTL | clk_link seed 1 | clk_link seed 2 | Worst clk_link path |
+|---|---|---|---|
+| first form, in frame after five words | 178.51 MHz | 178.67 MHz | |
+| one flag per word and offset | 173.91 MHz | 185.46 MHz | |
+| in frame after four words, word picked at every take | **152.30 MHz** | **156.96 MHz** | `match` through the drop, the take and the offset into `current`, 6 levels |
+| the same, the take on a drop unchecked | 174.19 MHz | 177.46 MHz | |
+| no take on a drop (fffd665) | 185.56 MHz | 174.76 MHz | |
+| earliest match registered (3df146e, the release) | 168.01 MHz | 184.95 MHz | `add_write` into the `counts` RAM (seed 1), the frame hold's `ahead` into the slot FIFO read enable (seed 2) |
+
+The release's aligner alone packs to 122 LUT4 and 90 flip-flops (release 2.5: 111 and 86), and
+the unit to 4,148 `TRELLIS_COMB` and 4,062 `TRELLIS_FF`. Seeds 3 and 4 were
+not run. In the whole image fffd665 missed clk_link on the word select (run U51), which the
+release registers a step earlier (`runs/pnr-eighteenth.md`).
