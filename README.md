@@ -116,7 +116,7 @@ this tree are the link format and the receiver's rules.
 | RTL equals the model | 129 passed, 0 failed, 4 known misses, 523 s | `.ci/run`, empty HOME, clean clone of d88d72a | met, except the known misses |
 | Link-up time within 19.7, 32.3 and 41.2 frames (median, 90th percentile, worst of 100 hunts) | reference 8.7, 12.0 and 15.0 frames, RTL after 100 link resets 8.7, 11.2 and 15.0 | `tb/link/lock_time.py`, `relock_time`, in CI | met in simulation |
 | Full-size runs | 48 and 52 slots, 6 automatic gain cases, full capture: all pass | `runs/full-length.md`, 3df146e | met |
-| Output of the first release, slots 48 to 51 off | 64 identical, 16 accepted and 13 known differences, 1 differing case whose entry was then removed (identical), 4 known misses not compared | `runs/identity.md`, c74d82b against 2594f8d | met, except where a fix or a relink at another tick changes the output |
+| Output of the first release, slots 48 to 51 off | 65 identical, 16 accepted and 13 known differences, 4 known misses not compared (the full run at c74d82b, in which `reset_datapath` came out identical against an entry that expected a relink; that entry was removed and the case run again) | `runs/identity.md`, c74d82b against 2594f8d | met, except where a fix or a relink at another tick changes the output |
 | Latency 2,300 ticks (4.68 us), to one tick after every reset | 2,300 in simulation | `latency_sweep`, `resets` and the new reset cases in CI | met to one tick in simulation, see the spread and row 101 |
 | Output at zero within 2 us (983 ticks) of a loss | 528 (lane at one), 840 (lane at zero, random lane with a chance pass), 528 (all lanes), 276 (clock), 868.5 derived worst | loss cases in CI, `runs/model-loss-timing.md` | met for one chance pass, 9.3e-4 of random-lane failures late (row 19) |
 | No corrupt sample after a loss | none in the cases | loss cases | met, except a random frame that passes both checks (row 83) |
