@@ -99,8 +99,8 @@ Release 2.5 is the current image and the field upgrade image (commit 6d400d3, ne
 bd6caff0…, run U50, BUILD 52). `doc/releases.rst` lists its changes. This tree holds the
 receiver's new hunt, which brings the link into frame within the limit again (design review
 row 109, link case `relock_time`, which fails on release 2.5). Its layout does not close yet:
-no place and route run of it met the release rule (row 112, runs U51 to U53,
-`runs/pnr-eighteenth.md`), so it is not a release. The rows below that name U50 or 6d400d3
+no place and route run of it met the release rule (row 112, runs U51 to U53 and the link box
+trials V1 to V3, `runs/pnr-eighteenth.md`), so it is not a release. The rows below that name U50 or 6d400d3
 describe release 2.5, and the others this tree (commit 3df146e for the RTL, b5dd31e for the
 floorplan). The arithmetic is that of release 2.1, and the figures of the model runs are those
 of commit e18651f. `make runs` was not run again, because the model changes of releases 2.5 and

@@ -116,16 +116,17 @@ met, so this tree is not a release. Placement of seed 2: `pnr-eighteenth-u53s2.p
 
 ## Link box trials on the netlist of U53
 
-`make release` on clones of commit 95b5dd6 with only the link box of `flow/floorplan.py`
+`make release` on clones of commit 95b5dd6 (V1, V2) and d88d72a (V3) with only the link box of `flow/floorplan.py`
 changed, the synthesis of U52 copied in (the same netlist, MD5 487cf6bf…):
 
 | Trial | Link box | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Release rule |
 |---|---|---|---|---|---|---|
 | V1 | columns 2 to 40, rows 30 to 93 | **clk_link 113.86** (-0.65 ns, a lane's `any_match` from `lane_bits`), **clk_ts 238.04** | pass, clk_link 131.06, clk_dp 82.34 | pass, clk_link 132.38, clk_dp 85.83 | **clk_link 122.09** (-0.05 ns), **spread 0.267 ns** | not met |
 | V2 | columns 2 to 36, rows 40 to 93 | pass, clk_link 124.27, clk_dp 84.04, clk_ts 288.52 | **clk_link 119.66** (4 endpoints, -0.22 ns) | 86 overused at iteration 356, stopped by the limit | **clk_link 120.76** (-0.14 ns), **spread 0.221 ns** | not met |
+| V3 | columns 2 to 40, rows 40 to 93 (clone of d88d72a) | **clk_dp 79.76** (3 filterbank IFFT endpoints, -0.33 ns) | **clk_link 118.55** (-0.30 ns, `any_match` from `lane_bits`), **clk_ts 241.72** | **clk_link 120.35** (10 endpoints, -0.17 ns, the link reset's copy to `crc_failed`) | **clk_link 115.59** (-0.51 ns, `held` to `first_offset`) | not met |
 
 "Pass" is `scripts/pnr_report.py` with 0 problems: every clock with hold, every crossing bound,
-the frame-start spread and the clk_dac lag windows. Every routed seed's limit lies in the
+the frame-start spread and the clk_dac lag windows. Apart from V3 seeds 1 and 3, every routed seed's clk_link limit lies in the
 aligners' compare with the line a frame back, so the seeds differ by where the placer puts a
 lane's word against its compare.
 
