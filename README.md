@@ -187,6 +187,10 @@ fixed the items that are gone from this list.
   interface has the DAC restart take the read start from the last alignment.
   `reset_link_dac_dac_last` now releases the DAC before the link is up, and no CI case holds the
   DAC longer (row 111).
+- `tb/link/lock_time.py` prints the median and 90th percentile as `nan` where two or more
+  hunts have no link-up, because the interpolation meets two infinite times. Such a figure fails
+  its check, so the run still exits 1, but the printed figure is not a number
+  (`runs/ooc-link_rx.md`).
 - A stop of the link clock at a `LATENCY_TARGET` of 2,076 ticks or less can set ERROR[4],
   because the datapath can read the slot FIFO for up to 166 ticks after the last clock edge
   (Fixed latency, Clock stop). The default target of 2,400 ticks lies above it. CI runs no

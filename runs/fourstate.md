@@ -237,7 +237,7 @@ late count change) also passed 9 of 9.
 "no unknown value on dac_d after the DAC reset (0 seen)". The lane aligner's pattern registers
 and the stages' bank flags left no unknown control output.
 
-## Release 2.6 (commit 3df146e)
+## The new hunt (commit 3df146e)
 
 `make fourstate` on a clean clone of commit 3df146e: `fourstate: pass, 296 s`, 9 passed,
 0 failed. The delay line's RAM reads unknown until it is written, and the aligners' flags of the

@@ -1,12 +1,12 @@
 # Bit identity with release 2.1
 
-## Release 2.6 (commit c74d82b)
+## The new hunt (commit c74d82b)
 
 A hunting lane takes an alignment word only where the word 320 ticks earlier at the same bit
 is the word before it in the pattern and was received since the link domain left reset, and a
 lane that fails a check hunts on from the next line (Link receiver, Lane alignment). The first
 link-up of a case comes on the same frame as before, and relinks after a reset or a loss in
-traffic mostly come sooner. Commit c74d82b holds the release's RTL, testbench and vectors, with
+traffic mostly come sooner. Commit c74d82b holds the RTL of the new hunt, testbench and vectors, with
 the tables of a trial of the hunt that still took a candidate in the line of a failed check.
 `make identity IDENTITY_JOBS=4` ran once on a clean clone of it, with other runs on the
 machine, and the three cases whose entries then changed once more with the new tables:

@@ -6,7 +6,7 @@ Commands:
 `python3 tb/link/tone_scan.py --form wide --slots 0,7,37,51 --amplitude-step 32 --jobs 4` and
 `python3 tb/link/tone_scan.py --rule alternating --amplitudes 1004,577 --jobs 2`  
 Models: model/link.py and tb/link/link_reference.py at commit 664a868, whose models are those of
-the release. A lane takes an alignment word only where the word a frame earlier at the same bit
+the new hunt. A lane takes an alignment word only where the word a frame earlier at the same bit
 is the word before it in the four-frame pattern, so a take holds two words. The third word
 must make a run of the pattern with them, the fourth must be the word that the pattern gives,
 and the frames that start with the second and third words must pass the CRC (Link receiver,

@@ -338,7 +338,7 @@ reset in all three forms. In a run of the alternating form with every cell in th
 Seeds 3 and 4 were not run. In the whole image every seed of run U50
 met clk_link (`runs/pnr-seventeenth.md`).
 
-## Release 2.6
+## The new hunt
 
 The lane aligners take a candidate only where the line a frame back, from a delay line of three
 EBRs in `link_rx`, holds the word before it in the pattern, a failed check hunts on from the
@@ -353,9 +353,26 @@ eighteenth place and route record gives their sizes):
 | in frame after four words, word picked at every take | **152.30 MHz** | **156.96 MHz** | `match` through the drop, the take and the offset into `current`, 6 levels |
 | the same, the take on a drop unchecked | 174.19 MHz | 177.46 MHz | |
 | no take on a drop (fffd665) | 185.56 MHz | 174.76 MHz | |
-| earliest match registered (3df146e, the release) | 168.01 MHz | 184.95 MHz | `add_write` into the `counts` RAM (seed 1), the frame hold's `ahead` into the slot FIFO read enable (seed 2) |
+| earliest match registered (3df146e, this tree) | 168.01 MHz | 184.95 MHz | `add_write` into the `counts` RAM (seed 1), the frame hold's `ahead` into the slot FIFO read enable (seed 2) |
 
-The release's aligner alone packs to 122 LUT4 and 90 flip-flops (release 2.5: 111 and 86), and
+This tree's aligner alone packs to 122 LUT4 and 90 flip-flops (release 2.5: 111 and 86), and
 the unit to 4,148 `TRELLIS_COMB` and 4,062 `TRELLIS_FF`. Seeds 3 and 4 were
-not run. In the whole image fffd665 missed clk_link on the word select (run U51), which the
-release registers a step earlier (`runs/pnr-eighteenth.md`).
+not run. In the whole image fffd665 missed clk_link on the word select (run U51), which
+commit 3df146e registers a step earlier (`runs/pnr-eighteenth.md`).
+
+The new hunt's checks were seen to fail on planted faults, on clones of commit 2576d82 with
+`python3 tb/link/run.py resets`:
+
+- `past_any` held at 1 in `link_rx`, so that a lane may take against a line a frame back from
+  before the reset: the aligner's own take assertion stops `tb_link_rx` at the first take, on
+  lane 18, 3 lines after a reset (`take at offset 3 of d after b a frame back`), and the case
+  fails without its summary line.
+- The same fault with the take assertion switched off: the bench's first-take check gives 12
+  misses (lanes taking before line 80 after a reset, and lane 0 not taking where the reference
+  does), `link resets: 27 lanes take a candidate in the first line after a reset, 27 differ from
+  the reference`, and 5 of 16 checks of the case fail.
+
+`python3 tb/link/lock_time.py --trials 10 --frames 10`, a stream too short for some hunts, gives
+6 of 10 trials without link-up and fails all three limit checks, exit 1. The median and 90th
+percentile then print as `nan`, because the linear interpolation meets two infinite times; a
+`nan` fails its check, so the judgement stands, but the figure printed is not a number.
