@@ -428,8 +428,8 @@ class Receiver:
                         continue
                     heapq.heappush(heap, (word + FRAME_BITS + 4, 1, lane, word + FRAME_BITS, gen))
                 else:
-                    # hunt on from the words that end in the line after the failed word
-                    start_hunt(lane, TICKS_PER_CYCLE * self.line(word + 4) + 1)
+                    # hunt on from the word a bit after the failed one
+                    start_hunt(lane, word + 1)
                 continue
 
             # lane in frame: decide the frame that starts at word
@@ -449,7 +449,7 @@ class Receiver:
                     framed_line[0] = None
                     reference.clear()
                 rejected.pop(lane, None)
-                start_hunt(lane, TICKS_PER_CYCLE * self.line(word + FRAME_BITS + 4) + 1)
+                start_hunt(lane, word + FRAME_BITS + 1)
                 continue
             if not link_up:
                 heapq.heappush(heap, (word + FRAME_BITS + DECISION_TICKS, 1, lane,

@@ -290,6 +290,7 @@ module ifagg_top
   // link
 
   logic [LANES-1:0][3:0] lane_bits;
+  logic [LANES-1:0][3:0] lane_bits_next;
   logic                  link_clk_div16;
   logic                  tap_busy;
   logic                  tap_load;
@@ -321,6 +322,7 @@ module ifagg_top
     .tap_busy       (tap_busy),
     .clk_link       (clk_link),
     .lane_bits      (lane_bits),
+    .lane_bits_next (lane_bits_next),
     .link_clk_raw   (),
     .link_clk_div16 (link_clk_div16)
   );
@@ -368,6 +370,7 @@ module ifagg_top
     .clk_link          (clk_link),
     .rst_link          (rst_link),
     .lane_bits         (lane_bits),
+    .lane_bits_next    (lane_bits_next),
     .link_enable       (link_enable_link),
     .fifo_open         (fifo_open),
     .fifo_wr_en        (fifo_wr_en),

@@ -5,7 +5,7 @@ module link_receive
 (
   input  logic                   clk_link,
   input  logic                   rst_link,
-  input  logic [LANES-1:0][3:0]  lane_bits,
+  input  logic [LANES-1:0][3:0]  gear_word,
   input  logic                   link_enable,
   output logic                   frame_toggle,
   output logic [1:0]             lane0_offset,
@@ -37,14 +37,18 @@ module link_receive
   output logic                   clock_returned
 );
 
+  logic [LANES-1:0][3:0] lane_bits;
   logic       fifo_open;
   logic       fifo_wr_en;
   slot_word_t fifo_wr_word;
   logic       fifo_overflow;
   logic       fifo_underflow;
 
+  // the gearbox word register of the link pins
+  always_ff @(posedge clk_link) lane_bits <= gear_word;
+
   link_rx u_rx (
-    .clk_link, .rst_link, .lane_bits, .link_enable,
+    .clk_link, .rst_link, .lane_bits, .lane_bits_next (gear_word), .link_enable,
     .fifo_open, .fifo_wr_en, .fifo_wr_word, .fifo_overflow, .fifo_underflow,
     .frame_toggle, .lane0_offset, .link_up, .framing_lost, .loss_cause, .lane_in_frame,
     .clk_dp, .rst_dp, .dp_link_up, .dp_all_in_frame, .dp_framing_lost, .dp_loss_cause,

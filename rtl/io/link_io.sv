@@ -21,6 +21,7 @@ module link_io #(
   // captured lanes, clk_link domain, bit 3 earliest on the wire
   output logic                  clk_link,
   output logic [LANES-1:0][3:0] lane_bits,
+  output logic [LANES-1:0][3:0] lane_bits_next,
 
   // forwarded clock ahead of the edge clock gate, for the activity monitor
   output logic                  link_clk_raw,
@@ -152,4 +153,6 @@ module link_io #(
   end
 
   always_ff @(posedge clk_link) lane_bits <= gear_word;
+
+  assign lane_bits_next = gear_word;
 endmodule

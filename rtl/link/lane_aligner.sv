@@ -6,6 +6,7 @@ module lane_aligner
   input  logic        clk,
   input  logic        rst,
   input  logic [3:0]  bits,
+  input  logic [3:0]  bits_next,
   input  logic [3:0]  past_bits,
   input  logic        past_any,
   input  logic        past_all,
@@ -40,13 +41,32 @@ module lane_aligner
   logic [2:0] held;
   logic [3:0] lead;
 
+  // The receiver's run flop follows reset and enable a cycle late, so the alignment state
+  // is cleared a cycle after them.
+  logic kill;
+
+  assign kill = !run || restart;
+
   // Register the pins' word and, beside it, where a candidate ends in it: an alignment word
-  // whose line a frame back held, at the same bit, the word before it in the pattern. The
-  // compare is done a cycle early so that the hunt decision starts from flops.
+  // whose line a frame back held, at the same bit, the word before it in the pattern. Each
+  // word of the pins' next line is classed a cycle ahead from bits_next, and the pair compare
+  // is done a cycle early, so that the hunt decision is two LUT levels from flops.
   logic [6:0] window_next;
+  logic [6:0] window_ahead;
+  logic [3:0] is_one;
+  logic [3:0] is_zero;
   logic [3:0] match_next;
   logic [1:0] first_offset;
   logic       any_match;
+
+  assign window_ahead = {bits[2:0], bits_next};
+
+  always_ff @(posedge clk) begin
+    for (int o = 0; o < 4; o++) begin
+      is_one[o]  <= window_ahead[6-o -: 4] == ALIGN_WORD;
+      is_zero[o] <= window_ahead[6-o -: 4] == ~ALIGN_WORD;
+    end
+  end
 
   // The line a frame back comes from the receiver's delay line a cycle early. Its words are
   // classed a cycle ahead into a flag for each word and offset, past_one where it holds 1101 and
@@ -86,8 +106,7 @@ module lane_aligner
 
   always_comb begin
     for (int o = 0; o < 4; o++)
-      match_next[o] = (window_next[6-o -: 4] == ALIGN_WORD && past_to_one[o])
-                      || (window_next[6-o -: 4] == ~ALIGN_WORD && past_to_zero[o]);
+      match_next[o] = (is_one[o] && past_to_one[o]) || (is_zero[o] && past_to_zero[o]);
   end
 
   function automatic logic [1:0] earliest(input logic [3:0] flags);
@@ -153,12 +172,26 @@ module lane_aligner
 
   // Register the earliest match and whether there is one, so that a take and the word that it
   // picks are one LUT level from flops. The word select after a decode of the registered flags
-  // limited clk_link in run U51 (8.49 ns on seed 1).
+  // limited clk_link in run U51 (8.49 ns on seed 1). A lane that fails a check hunts on from
+  // the word a bit after the failed one, so the matches after the offset are registered apart
+  // for a take in the cycle of a drop.
+  logic [3:0] match_after;
+  logic [1:0] later_offset;
+  logic       later_match;
+
+  always_comb
+    for (int o = 0; o < 4; o++) match_after[o] = match_next[o] && o > int'(offset);
+
   always_ff @(posedge clk) begin
     held         <= bits[2:0];
     any_match    <= |match_next;
     first_offset <= earliest(match_next);
-    if (rst) any_match <= 1'b0;
+    later_match  <= |match_after;
+    later_offset <= earliest(match_after);
+    if (rst) begin
+      any_match   <= 1'b0;
+      later_match <= 1'b0;
+    end
   end
 
   // The position count restarts a cycle after a candidate is taken, with the word of that
@@ -170,25 +203,30 @@ module lane_aligner
   assign pos_now  = taken ? 7'd1 : pos;
   assign at_first = pos_first || taken;
 
-  // The word at the offset is registered from the next window too. A take picks it at the
-  // offset taken, so that the CRC of the lane's first frame after the take starts from its
-  // word 1.
+  // The word at the offset is registered from the next window too, and beside it the word at
+  // the candidate's offset. The cycle after a take reads the second, so that the CRC of the
+  // lane's first frame after the take starts from its word 1 and the take stays out of the
+  // word select.
   logic [3:0] current;
-  logic [1:0] current_offset;
+  logic [3:0] kept_word;
+  logic [3:0] taken_word;
+  logic [1:0] take_offset;
   logic       decide;
   logic       bad;
 
-  always_ff @(posedge clk) current <= window_next[6-current_offset -: 4];
+  assign take_offset = hunting ? first_offset : later_offset;
+
+  always_ff @(posedge clk) begin
+    kept_word  <= window_next[6-offset -: 4];
+    taken_word <= window_next[6-take_offset -: 4];
+  end
+
+  assign current = taken ? taken_word : kept_word;
 
   // check the expected alignment word
   assign decide  = in_frame && pos_start;
   assign bad     = !(crc_ok && word_ok);
 
-  // The receiver's run flop follows reset and enable a cycle late, so the alignment state
-  // is cleared a cycle after them.
-  logic kill;
-
-  assign kill = !run || restart;
 
   // Arm the check of the next alignment word a cycle ahead, from the state at position 79,
   // which keeps the global link state out of the hunt decision. The count is stale in the
@@ -226,14 +264,13 @@ module lane_aligner
 
   assign check_failed = crc_failed || reject_failed;
 
-  // A lane that drops its alignment hunts on from the next line.
+  // A lane that drops its alignment may take a later word of the same line at once.
   logic drop;
   logic take;
   logic becomes_framed;
 
   assign drop           = (armed && !word_ok) || check_failed;
-  assign take           = hunting && any_match;
-  assign current_offset = take ? first_offset : offset;
+  assign take           = (hunting && any_match) || (drop && later_match);
   assign becomes_framed = confirming && pos_start && word_ok && !crc_failed && count == 2'd3;
 
   // hold a deskew reject until the lane drops
@@ -250,7 +287,7 @@ module lane_aligner
 
     // A take holds two words, so the lane is in frame after two more.
     if (take) begin
-      offset <= first_offset;
+      offset <= take_offset;
       count  <= 2'd2;
     end else if (confirming && pos_start) begin
       count  <= count + 2'd1;
@@ -326,7 +363,7 @@ module lane_aligner
   always_ff @(posedge clk) begin
     if (take) begin
       words_seen <= 2;
-      first_bits <= {past_lead[first_offset], lead[first_offset]};
+      first_bits <= {past_lead[take_offset], lead[take_offset]};
     end else if (pos_start) begin
       words_seen <= words_seen + 1;
       first_bits <= {first_bits[0], current[3]};
@@ -367,13 +404,21 @@ module lane_aligner
            && PATTERN_PAIRS[{earlier == ALIGN_WORD, later == ALIGN_WORD}];
   endfunction
 
+  // the candidates of the line that a take reads, after the failed offset for a drop
+  logic [3:0] candidates_open;
+
+  always_comb
+    for (int o = 0; o < 4; o++)
+      candidates_open[o] = pair_whole(window_line[FRAME_CYCLES][6-o -: 4], window_line[0][6-o -: 4])
+                           && (hunting || o > int'(offset));
+
   always @(negedge clk) begin
     if (cleared && !rst && take
-        && (!pair_whole(window_line[FRAME_CYCLES][6-first_offset -: 4], window_line[0][6-first_offset -: 4])
-            || lines_after < FRAME_CYCLES + (first_offset == 2'd3 ? 1 : 2)))
+        && (!pair_whole(window_line[FRAME_CYCLES][6-take_offset -: 4], window_line[0][6-take_offset -: 4])
+            || lines_after < FRAME_CYCLES + (take_offset == 2'd3 ? 1 : 2)))
       $error("lane_aligner: take at offset %0d of %h after %h a frame back, %0d lines after the reset",
-             first_offset, window_line[0][6-first_offset -: 4],
-             window_line[FRAME_CYCLES][6-first_offset -: 4], lines_after);
+             take_offset, window_line[0][6-take_offset -: 4],
+             window_line[FRAME_CYCLES][6-take_offset -: 4], lines_after);
     if (cleared && pos_start && (confirming || in_frame) && word_ok !== word_ok_whole)
       $error("lane_aligner: word_ok %b, plain form %b at offset %0d run %b run check %b",
              word_ok, word_ok_whole, offset, recent, run_check);
@@ -388,6 +433,11 @@ module lane_aligner
              PATTERN_FOLLOWS[recent], pattern_bit(place + 1), place);
     if (cleared && !rst && check_failed !== check_failed_whole)
       $error("lane_aligner: check failed %b, plain form %b", check_failed, check_failed_whole);
+    if (cleared && !rst && lines_after >= FRAME_CYCLES + 2 && (hunting || drop)
+        && (take !== |candidates_open
+            || (take && take_offset !== earliest(candidates_open))))
+      $error("lane_aligner: take %b at offset %0d, plain form %b (%s, offset %0d)", take,
+             take_offset, candidates_open, hunting ? "hunting" : "drop", offset);
     if (cleared && reject_failed && confirming)
       $error("lane_aligner: reject_failed while confirming");
   end

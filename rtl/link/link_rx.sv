@@ -10,6 +10,8 @@ module link_rx
   input  logic                    clk_link,
   input  logic                    rst_link,
   input  logic [LANES-1:0][3:0]   lane_bits,
+  // the word that lane_bits takes at the next edge
+  input  logic [LANES-1:0][3:0]   lane_bits_next,
   input  logic                    link_enable,
 
   // slot FIFO write side
@@ -43,10 +45,13 @@ module link_rx
 
   // put each lane's word in wire order, bit 3 the earliest
   logic [LANES-1:0][3:0] bits;
+  logic [LANES-1:0][3:0] bits_next;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_bits
     for (genvar b = 0; b < 4; b++) begin : g_bit
-      assign bits[lane][b] = FIRST_BIT_HIGH ? lane_bits[lane][b] : lane_bits[lane][3-b];
+      assign bits[lane][b]      = FIRST_BIT_HIGH ? lane_bits[lane][b] : lane_bits[lane][3-b];
+      assign bits_next[lane][b] = FIRST_BIT_HIGH ? lane_bits_next[lane][b]
+                                                 : lane_bits_next[lane][3-b];
     end
   end
 
@@ -136,6 +141,7 @@ module link_rx
       .clk         (clk_link),
       .rst         (rst_link),
       .bits        (bits[lane]),
+      .bits_next   (bits_next[lane]),
       .past_bits   (past_bits[lane]),
       .past_any    (past_any),
       .past_all    (past_all),

@@ -88,6 +88,7 @@ module io_cap_top (
     .tap_busy       (tap_busy),
     .clk_link       (clk_link),
     .lane_bits      (lane_bits),
+    .lane_bits_next (),
     .link_clk_raw   (link_clk_raw),
     .link_clk_div16 (link_clk_div16)
   );

@@ -90,6 +90,7 @@ module tb_io;
     .tap_busy       (tap_busy),
     .clk_link       (clk_link),
     .lane_bits      (lane_bits),
+    .lane_bits_next (),
     .link_clk_raw   (link_clk_raw),
     .link_clk_div16 (link_clk_div16)
   );

@@ -248,9 +248,10 @@ class Reference:
                         if count[lane] == 4:
                             state[lane] = FRAMED
                     else:
-                        # hunt on from the words that end in the next line
+                        # hunt on from the word a bit after the failed one
                         state[lane] = HUNT
-                        floor[lane] = 4 * c + 1
+                        floor[lane] = s + 1
+                        take(lane, c, floor[lane])
                     continue
                 good = good_word and crc_good
                 holding = all_framed_line is not None and c >= all_framed_line + HOLD_DELAY
@@ -259,7 +260,8 @@ class Reference:
                     dropped = True
                     rejected[lane] = None
                     state[lane] = HUNT
-                    floor[lane] = 4 * c + 1
+                    floor[lane] = s + 1
+                    take(lane, c, floor[lane])
                     continue
                 expect[lane] += FRAME_BITS
                 frame_line[lane] = c

@@ -49,6 +49,7 @@ module tb_link_rx;
 
   // device under test: receiver and slot FIFO
   logic [LANES-1:0][3:0]  lane_bits = '0;
+  logic [LANES-1:0][3:0]  lane_bits_next;
   logic                   fifo_open, fifo_wr_en, fifo_overflow, fifo_underflow;
   slot_word_t             fifo_wr_word;
   logic                   frame_toggle, link_up, framing_lost;
@@ -66,6 +67,7 @@ module tb_link_rx;
     .clk_link          (clk_link),
     .rst_link          (rst_link),
     .lane_bits         (lane_bits),
+    .lane_bits_next    (lane_bits_next),
     .link_enable       (1'b1),
     .fifo_open         (fifo_open),
     .fifo_wr_en        (fifo_wr_en),
@@ -196,6 +198,10 @@ module tb_link_rx;
   int  cycle = -1;
   bit  running_lines = 1'b0;
 
+  // the line that lane_bits takes at the next edge
+  assign lane_bits_next = (running_lines && cycle + 1 < line_count) ? lines[cycle + 1]
+                          : running_lines ? '0 : lane_bits;
+
   always @(posedge clk_link) begin
     if (running_lines) begin
       cycle <= cycle + 1;
@@ -212,10 +218,11 @@ module tb_link_rx;
 
   always @(negedge clk_link) if (running_lines) rst_link = in_reset(cycle);
 
-  // A lane that drops its alignment hunts on from the next line, so no take falls in the cycle
-  // of a drop.
+  // A lane that drops its alignment hunts on from the word a bit after the failed one, so a
+  // take in the cycle of a drop lies at a later offset of the same line.
   int drops_seen  = 0;
   int drop_takes  = 0;
+  int early_takes = 0;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_drop_check
     always @(posedge clk_link) begin
@@ -223,7 +230,12 @@ module tb_link_rx;
         drops_seen++;
         if (u_rx.g_lane[lane].u_aligner.take) begin
           drop_takes++;
-          miss($sformatf("lane %0d takes a candidate in the cycle of its drop, cycle %0d", lane, cycle));
+          if (u_rx.g_lane[lane].u_aligner.take_offset <= u_rx.g_lane[lane].u_aligner.offset) begin
+            early_takes++;
+            miss($sformatf("lane %0d takes offset %0d in the cycle of its drop at offset %0d, cycle %0d",
+                           lane, u_rx.g_lane[lane].u_aligner.take_offset,
+                           u_rx.g_lane[lane].u_aligner.offset, cycle));
+          end
         end
       end
     end
@@ -640,9 +652,9 @@ module tb_link_rx;
     check(read_misses == 0 && (read_count > 0) == (word_count > 0),
           $sformatf("slot FIFO: %0d words read in write order", read_count));
     check(overflows == 0, $sformatf("slot FIFO: %0d overflows", overflows));
-    check(drop_takes == 0,
-          $sformatf("lane aligners: %0d drops, %0d taking a candidate in the cycle of the drop",
-                    drops_seen, drop_takes));
+    check(early_takes == 0,
+          $sformatf("lane aligners: %0d drops, %0d taking a later word of the line, %0d an earlier one",
+                    drops_seen, drop_takes, early_takes));
     check(unknown_cycles == 0, $sformatf("%0d cycles with an unknown control output",
                                          unknown_cycles));
     if (reset_first.size() != 0) begin
@@ -672,7 +684,8 @@ module tb_link_rx;
                refused_reads, words_after, reads_after, first_takes_seen);
     end
     if (limit_percent.size() != 0) judge_relock();
-    $display("  lane aligners: %0d drops", drops_seen);
+    $display("  lane aligners: %0d drops, %0d taking a later word of the same line", drops_seen,
+             drop_takes);
     $display("  slot FIFO fill %0d to %0d words while reading, %0d underflows after losses",
              fill_min, fill_max, underflows);
     if (losses_seen > 0)
