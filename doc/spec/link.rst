@@ -36,8 +36,11 @@ be a run of the pattern (``1101 0010 0010``, ``0010 0010 0010``, ``0010 0010 110
 check. From the fourth word on, the lane expects the word that the pattern gives, whatever the
 wire held. The lane is in frame after four correct alignment words, the two of the take
 included, with a correct CRC in the second and third frames. A wrong word or CRC while
-confirming sends the lane back to hunting from the words that end in the line after the one
-that holds the failed alignment word.
+confirming sends the lane back to hunting from the word that starts one bit after the failed
+alignment word, so a candidate later in the same line is taken in the cycle of the failure. The
+true alignment word is a candidate in every frame, so the hunt passes it before it can come
+back to a false bit position that it has dropped, and no false position is taken twice before
+the true word.
 
 A lane in frame checks the CRC of every frame and the alignment word that follows it. The
 frame is good when both are right. This verdict falls in the line that holds the last bit of
@@ -130,8 +133,8 @@ Let line ``c`` hold the fourth alignment word of the last lane to come into fram
 - If any lane is outside the deskew window, the link does not come up, and the lanes at fault
   are rejected in cycle ``c + 4``. They are the lanes outside lane 0's window, or lane 0 alone
   when 10 or more of the other 19 lanes are outside it. A rejected lane fails its first check
-  in line ``c + 4`` or later and hunts on from the words that end in the line after it,
-  unless it has left its alignment before. The other lanes stay in frame. This is not loss of
+  in line ``c + 4`` or later and hunts on from the word one bit after its failed alignment
+  word, unless it has left its alignment before. The other lanes stay in frame. This is not loss of
   framing.
 - A lane that drops its alignment in line ``c + 1`` stops the link coming up, and the lanes go
   on as before.

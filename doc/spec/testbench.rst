@@ -1480,8 +1480,9 @@ so this case is judged by the reference alone.
        with the reference's slot words after it. A bad frame of lane 5 before the second reset
        is cleared from the count, and one of lane 9 after it is counted.
    * - Drop check
-     - No lane takes a candidate in the cycle in which it drops its alignment, in this case or
-       any other.
+     - A lane that takes a candidate in the cycle in which it drops its alignment takes it at a
+       later offset than the failed word, in this case or any other. The aligner's own assertion
+       checks every take of a hunting or dropping lane against the candidates of its line.
 
 Copies of the RTL in which the slot FIFO accepts a write in reset, the aligners' flags of the
 line a frame back ignore the reset, the read side ignores the link reset, or the receiver's run

@@ -351,9 +351,8 @@ the RTL must share for the event ticks to match:
   it, the word before it in the alignment pattern, the earlier word received since the link
   clock last started. It then checks the words at 320-bit spacing, the first against the runs
   of the pattern and the later ones against the pattern, with the CRC of every frame from the
-  one that the take's second word starts. A failed check restarts the hunt from the words that
-  end in the line after the last bit of the alignment word that ends the failed frame. The
-  fourth correct word, the two of the take included, puts the lane in frame.
+  one that the take's second word starts. A failed check restarts the hunt from the bit
+  after the first bit of the alignment word that ends the failed frame. The fourth correct word, the two of the take included, puts the lane in frame.
 - A lane frame is decided 324 ticks after its first bit, when the next alignment word is in.
   It is bad if its CRC or the next alignment word is wrong. Its own alignment word is not
   checked again.
