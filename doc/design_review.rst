@@ -1585,10 +1585,16 @@ whether the covering check exists and what it showed.
        and its exact window against frame 47's reference failed (24,372 of 26,876 samples).
        Release 2.5 does the same with the 0x4 held 30 us (alignments on frames 59, 75 and 94)
      - low
-     - None yet. The case writes 0 0.5 us after 0x4, so that the DAC is released before the
-       link is up, and the longer hold is not in CI
-     - ``top-reset-link-dac-dac-last`` (the scenario before the release only)
-     - open
+     - The phase tracker keeps the clk_dac parity while clk_dac is stopped, so an alignment
+       made with clk_dac not locked is no alignment error once clk_dac has locked since the
+       timebase reset. It goes to ``SCHEDULE`` as after a slip kept there, the datapath starts
+       on its schedule, and the DAC restart takes the read start from it after the release
+       (Fixed latency, DAC restart). A timebase released while the DAC domain is held still
+       cannot align before the DAC release
+     - ``output-developer`` (``tb_timebase``, 36 alignments with the DAC domain held and the
+       refusal after a timebase reset), ``top-reset-link-dac-dac-last`` (the DAC released
+       before the link is up)
+     - fixed. No top-level case in CI holds the DAC domain past the link-up
    * - 112
      - The lane aligners of the hunt of row 109 do not close in the image. In run U53 router2
        converged on seeds 2 and 4 only, which reach clk_link at 113.20 and 116.56 MHz (122.88

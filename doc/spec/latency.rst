@@ -135,11 +135,11 @@ window waits from its match for the clk_dp phase. The rotation is captured with 
 ``dp_start`` hand-over (DAC restart below).
 
 Before it schedules, the clk_dp side checks that both match values lie 32 to 8,191 clk_ts
-cycles ahead of the late copy of the count, which it samples, and that both clocks are locked,
-and it sets
-``align_error`` otherwise. A match 15 or more cycles ahead of the sampled count is always taken
-(calculation steps, state register, synchronizer and compare), so 32 leaves 17 cycles of
-margin.
+cycles ahead of the late copy of the count, which it samples, and that clk_dp is locked. clk_dac
+must be locked too, unless its phase is known while it is stopped (DAC restart below). The
+clk_dp side sets ``align_error`` when a check fails. A match 15 or more cycles ahead of the
+sampled count is always taken (calculation steps, state register, synchronizer and compare), so
+32 leaves 17 cycles of margin.
 
 The toggle must therefore reach the timebase early enough. The sampled count is at most 46
 ticks after the toggle: detection 8 (two sampler stages, the registered change and the tick),
@@ -205,11 +205,11 @@ the first two with ``align_error``. A clk_dac slip acts as the last column gives
      - to ``IDLE`` with ``align_error``
    * - ``CALC``
      - to ``SCHEDULE`` after the last step, or to ``IDLE`` with ``align_error`` when a match
-       is too close or a clock is not locked
+       is too close, clk_dp is not locked, or clk_dac is neither locked nor of known phase
      - to ``IDLE`` with ``align_error``
    * - ``SCHEDULE``
      - to ``ALIGNED`` when both windows have passed, or to ``RESTART`` if clk_dac slipped after
-       the ``dp_start`` hand-over
+       the ``dp_start`` hand-over or was not locked at the check
      - to ``IDLE`` with ``align_error`` before the ``dp_start`` hand-over, kept after it
    * - ``ALIGNED`` (``aligned``)
      - to ``RESTART`` on a clk_dac slip
@@ -504,6 +504,27 @@ first read start is taken as scheduled and the restart repeats it on the grid, w
 side already stands at the same row, phase and lap, so no sample changes. A slip in
 ``SCHEDULE`` before the hand-over still ends the alignment.
 
+An alignment can also be made while the DAC domain is held in reset, for example when RESET
+0x5 is followed by 0x4 and the link comes into frame before the DAC domain is released. clk_dac
+is then stopped and not locked, but its phase is still known. While clk_dac is stopped, the
+clk_ts phase tracker keeps alternating on the phase at which it last locked, and the gearbox
+start brings clk_dac back on that phase (Clocks, Divider phase). The check before scheduling
+therefore accepts a clk_dac that is not locked, provided clk_dac has locked since the timebase
+reset. The state goes to ``SCHEDULE`` as after a slip kept there, and the datapath starts on the
+schedule. The read window fires on its match and places the restart phase ring. It fires on
+the parity that the tracker holds, so while clk_dac is stopped it is never taken for a read
+start on the other parity. When both windows have passed, the state goes to ``RESTART`` and waits
+for the DAC release, after which clk_ts places the read start on the 72-tick grid as above. The
+link stays up throughout, and the output ramps up after the restart at the latency of that
+alignment. ``tb_timebase`` makes 36 such alignments and releases the DAC domain from the start
+of ``SCHEDULE`` to 2,500 clk_ts cycles after it (Top-level testbench, Alignment while the DAC
+domain is held).
+
+After a timebase reset the clk_dac phase is not known until clk_dac has locked. An alignment
+made while the DAC domain is still held after a timebase reset therefore ends in
+``align_error``. The arming logic then takes the link down and arms again each time the link
+comes into frame, until the DAC domain is released.
+
 An alignment can end while a restart request is still pending, for example when a link or
 datapath reset comes while the DAC domain is held in reset. Between alignments the restart
 acknowledge on clk_ts follows the request, so that request is withdrawn. Served in the next
@@ -520,8 +541,9 @@ phase).
 
 The top level opens the output ramp at ``dp_start`` and closes it when an alignment that
 reached ``ALIGNED`` is lost, and also while the read side waits for a DAC restart. The timebase
-raises ``dp_dac_wait`` from a slip kept in ``SCHEDULE`` until the state leaves ``RESTART``, and the
-top level adds it to ``ramp_down``. A DAC reset between ``dp_start`` and the first read start
+raises ``dp_dac_wait`` from a slip kept in ``SCHEDULE``, or from the start of ``SCHEDULE`` for an
+alignment made with clk_dac not locked, until the state leaves ``RESTART``, and the top level
+adds it to ``ramp_down``. A DAC reset between ``dp_start`` and the first read start
 therefore ramps the output down and up again, as a DAC reset in ``ALIGNED`` does (Design review,
 row 26).
 
@@ -566,8 +588,9 @@ change after ``armed`` belongs to frame 0.
        the read-back
    * - ``dp_dac_wait``
      - clk_dp
-     - high from a clk_dac slip kept in ``SCHEDULE`` until the restart acknowledge, and in
-       ``RESTART``; the top level closes the output ramp with it (DAC restart)
+     - high in ``SCHEDULE`` after a clk_dac slip kept there or an alignment made with clk_dac
+       not locked, and in ``RESTART``; the top level closes the output ramp with it (DAC
+       restart)
    * - ``dp_active``
      - clk_dp
      - high in ``SCHEDULE``, ``ALIGNED`` and ``RESTART``; the output chain drops its check of

@@ -78,8 +78,11 @@ What a reset of one domain does
      - The datapath ramps the output down. After the release the timebase sets the DAC read
        start again from the last link alignment, and the output ramps up. A reset that takes
        hold after ``dp_start`` and before the first read start of an alignment keeps that
-       alignment as well. The ramp closes while the read side waits for the restart and opens
-       again after it (Fixed latency, DAC restart).
+       alignment as well. So does an alignment made while the DAC domain is held, such as the
+       one after a link reset that is released first, and the link stays up. The ramp closes
+       while the read side waits for the restart and opens again after it (Fixed latency, DAC
+       restart). A timebase released while the DAC domain is still held cannot align before
+       the DAC release, so the link is taken down again each time it comes into frame.
    * - timebase (clk_ts)
      - Alignment lost. The timebase's clk_dp part is reset with it through a synchronizer; the
        datapath and DAC resets leave that part alone.

@@ -1256,7 +1256,7 @@ Cases
    * - ``reset_link_dac_dac_last``
      - As ``reset_link_dac_link_last`` with 0x4, so the link is released first, and with 0
        written 0.5 us after the 0x4 write, so that the DAC is released before the link is up
-       again. A DAC released after that ends the realignment (design review row 111)
+       again
    * - ``reset_datapath_dac``
      - RESET 0x6 (datapath and DAC) from frame 20, released at once. The output must ramp up
        again after the datapath's own commit. The case fixes ``link_phase_ps``, because the
@@ -1609,6 +1609,29 @@ is ended by a dropped ``align_request``, a datapath reset or a timebase reset, 1
 The DAC domain is released before the other reset in half of the runs and after it in the
 rest. The next alignment must then reach ``ALIGNED`` with sample 223 at the pins at the target
 latency, every sample in order and no rise of the DAC FIFO ``error``. This tree passes all 36.
+
+Alignment while the DAC domain is held
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The timebase bench makes 36 alignments while the DAC domain is held in reset, 12 for each
+placement of the clk_dp and clk_dac edges. Each starts from an alignment that has reached
+``ALIGNED``. The bench resets the DAC domain, drops ``align_request`` and stops the link as a
+link reset does, and then requests the next alignment with the DAC domain still held. It
+releases the DAC domain 0 to 216 clk_ts cycles (in steps of 24) after the state has reached
+``SCHEDULE``, or 700 or 2,500 cycles after it, so the release falls before the ``dp_start``
+match, between the two matches or after the read window. The check fails when the state does
+not reach ``SCHEDULE``, when ``armed`` rises more than once, when ``align_error``, ``fire_error``
+or the DAC FIFO ``error`` rises, when the state is not ``ALIGNED`` after the release, when two
+samples leave the pins at different offsets from their sample numbers, or when sample 223
+leaves outside the range that the link constant gives. This tree passes all 36. The timebase of
+release 2.5 fails all 36, each with 24 to 40 alignments that end in ``align_error`` before the
+DAC release.
+
+A second run resets the timebase, the datapath and the DAC domain together, releases the first
+two and requests an alignment with the DAC domain still held. The clk_dac phase is then not
+known, so that alignment must end in ``align_error``, and the alignment after the DAC release
+must reach ``ALIGNED`` with sample 223 at the target latency. A copy of the timebase that
+accepts any clk_dac that is not locked (not committed) fails the first check.
 
 Netlist smoke test
 ------------------
@@ -2096,9 +2119,11 @@ again after a loss, would release it at the first update while the image keeps i
 still hot. The commit cases before the first update use ``BL = 1`` and 9 slots only, so the
 restart of a run with 52 enabled slots, whose time budget is derived in Slot power detectors and
 gain (Gain controller), is not exercised at the pins. The DAC reset of ``dac_reset_schedule`` is
-released after the read match, and ``tb_timebase`` resets the DAC domain only in ``ALIGNED``, so
-a DAC reset that takes hold after ``dp_start`` and ends before the read match, where the first
-read start is taken as scheduled and the restart repeats it on the grid, is not exercised. The
+released after the read match, and ``tb_timebase`` resets the DAC domain in ``ALIGNED`` only, so
+a DAC reset that takes hold after ``dp_start`` and ends before the read match is not exercised.
+The restart that repeats a read start taken as scheduled is exercised by the timebase bench's
+alignments made while the DAC domain is held and released before the read match (Alignment
+while the DAC domain is held). No top-level case holds the DAC domain past the link-up. The
 resets during a loss are released before the link returns, so a reset held across the return is
 not exercised, nor is a datapath reset during a loss or in a second segment. The references
 after a reset are computed without the lost periods, so a reset in automatic gain mode is not

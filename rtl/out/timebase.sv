@@ -549,13 +549,30 @@ module timebase #(
   // handed over, since the datapath already runs on the schedule. The read window still fires
   // on its match and places the restart phase ring, so a slip kept in SCHEDULE is served once
   // both windows have passed. restart_ok is set with the state, so that leave need not decode it.
+  // An alignment made while clk_dac is stopped enters SCHEDULE with dac_lost set, as if clk_dac
+  // had slipped there, and the restart takes the read start from it after the DAC release.
   logic restart_ok, dac_lost;
+  logic calc_dac_unlocked;
 
   always_ff @(posedge clk_dp) begin
-    if (state != SCHEDULE)
+    if (state == CALC && step[7])
+      dac_lost <= calc_dac_unlocked && !calc_bad;
+    else if (state != SCHEDULE)
       dac_lost <= 1'b0;
     else if (dac_slip)
       dac_lost <= 1'b1;
+  end
+
+  // While clk_dac is stopped the clk_ts phase tracker keeps alternating on the phase at which it
+  // last locked, and the gearbox start brings clk_dac back on that phase. Its parity is
+  // therefore good for a schedule in a DAC reset once clk_dac has locked since the timebase reset.
+  logic dac_phase_known;
+
+  always_ff @(posedge clk_dp) begin
+    if (calc_reset)
+      dac_phase_known <= 1'b0;
+    else if (dac_locked_dp)
+      dac_phase_known <= 1'b1;
   end
 
   // The windows clear through the synchronized active level, up to about ten clk_ts cycles
@@ -692,13 +709,15 @@ module timebase #(
                                          2 * (MATCH_LEAD + 2))) >> 1);
     end
 
-    // both matches must lie WAIT_MIN or more clk_ts cycles ahead, and both clocks must be
-    // locked; steps 5 to 7 carry this check
-    read_wait <= read_match - count_dp;
-    dp_wait   <= dp_match - count_dp;
-    calc_bad  <= read_wait[14:13] != 2'b00 || read_wait[12:0] < 13'(WAIT_MIN) ||
-                 dp_wait[14:13] != 2'b00 || dp_wait[12:0] < 13'(WAIT_MIN) ||
-                 !dp_locked_dp || !dac_locked_dp;
+    // Both matches must lie WAIT_MIN or more clk_ts cycles ahead, and clk_dp must be locked.
+    // clk_dac must be locked as well, or stopped with its phase known. Steps 5 to 7 carry this
+    // check.
+    read_wait         <= read_match - count_dp;
+    dp_wait           <= dp_match - count_dp;
+    calc_dac_unlocked <= !dac_locked_dp;
+    calc_bad          <= read_wait[14:13] != 2'b00 || read_wait[12:0] < 13'(WAIT_MIN) ||
+                         dp_wait[14:13] != 2'b00 || dp_wait[12:0] < 13'(WAIT_MIN) ||
+                         !dp_locked_dp || (!dac_locked_dp && !dac_phase_known);
   end
 
   // ---------------------------------------------------------------------------

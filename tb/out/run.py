@@ -93,7 +93,8 @@ def main():
     result = run([binary], os.path.join(BUILD, "tb_timebase", "run.log"))
     passed, failed = tally(result.stdout, "tb_timebase")
     for line in result.stdout.splitlines():
-        if line.startswith(("build ", "latency error", "low target", "drift ", "realignment", "abort sweep", "abort after")):
+        if line.startswith(("build ", "latency error", "low target", "drift ", "realignment", "abort sweep", "abort after",
+                                "alignments while", "timebase reset with")):
             print("  " + line, flush=True)
     total_passed += passed
     total_failed += failed + (result.returncode != 0)

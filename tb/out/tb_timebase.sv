@@ -587,6 +587,137 @@ module tb_timebase;
                     restart_abort_bad, restart_abort_runs));
   endtask
 
+  // ---------------------------------------------------------------------------
+  // an alignment made while the DAC domain is held in reset
+  // The DAC domain is reset in ALIGNED, the alignment ends as a link reset ends it, and the link
+  // realigns with the DAC domain still held. That alignment must schedule the datapath with no
+  // error, and the DAC release, from before the dp_start match to well after the read window,
+  // must place the read side on its schedule. No second alignment and no fire error may follow.
+
+  int armed_rises = 0, align_error_rises = 0, fire_error_rises = 0;
+
+  always @(posedge armed) armed_rises++;
+  always @(posedge align_error) align_error_rises++;
+  always @(posedge timebase.fire_error) fire_error_rises++;
+
+  task automatic held_dac_run(input int target, input int release_after, output bit ok);
+    longint first_error, error_ps;
+    bit     first_ok, scheduled;
+    int     arms, errors, fires, rises;
+
+    align_once(target, first_error, first_ok);
+
+    // hold the DAC domain, then drop the request and stop the link
+    @(posedge clk_dac);
+    rst_dac = 1;
+    wait_ts(40 + $urandom % 40);
+    align_request = 0;
+    wait_ts(10);
+    link_running = 0;
+    link_epoch++;
+    wait_ts(20);
+
+    // realign on the next frame with the DAC domain still held
+    arms = armed_rises;
+    errors = align_error_rises;
+    fires = fire_error_rises;
+    rises = fifo_error_rises;
+    align_request = 1;
+    wait (armed);
+    wait_ts(2);
+    frame_zero = ($time + 40 * TICK - link_phase) / (320 * TICK) + 1;
+    link_running = 1;
+    fork : wait_held_schedule
+      begin wait (int'(timebase.state) == SCHEDULE); end
+      begin wait_ts(4000); end
+    join_any
+    disable wait_held_schedule;
+    scheduled = int'(timebase.state) == SCHEDULE;
+
+    // release the DAC domain and judge the read side once it has restarted
+    wait_ts(release_after);
+    @(posedge clk_dac);
+    rst_dac = 0;
+    fork : wait_held_aligned
+      begin wait (aligned); end
+      begin wait (align_error); end
+      begin wait_ts(4000); end
+    join_any
+    disable wait_held_aligned;
+    clear_records();
+    wait_ts(800);
+    error_ps = pin_offset_min + 223 * TICK - first_bit_time(frame_zero) -
+               longint'(timebase.latency_used) * TICK;
+    ok = first_ok && scheduled && aligned && !align_error && !fifo_error &&
+         armed_rises == arms + 1 && align_error_rises == errors && fire_error_rises == fires &&
+         fifo_error_rises == rises && pin_offset_min == pin_offset_max &&
+         error_ps >= -LINK_SHORT - META_WINDOW && error_ps <= TICK - LINK_SHORT + META_WINDOW;
+    if (!ok || debug)
+      $display("  DAC released %0d clk_ts cycles after SCHEDULE: first %0s, schedule %0s, %0s, %0d alignments, %0d align errors, %0d fire errors, %0d DAC FIFO error rises, pin offsets %0d..%0d ps, latency error %0d ps",
+               release_after, first_ok ? "aligned" : "not aligned",
+               scheduled ? "reached" : "not reached",
+               aligned && !align_error ? "aligned" : "not aligned", armed_rises - arms,
+               align_error_rises - errors, fire_error_rises - fires, fifo_error_rises - rises,
+               pin_offset_min, pin_offset_max, error_ps);
+  endtask
+
+  int held_runs = 0, held_bad = 0;
+
+  task automatic held_dac_sweep();
+    bit clean;
+    for (int build = 0; build < 3; build++) begin
+      dp_offset  = build;
+      dac_offset = build % 2;
+      for (int k = 0; k < 12; k++) begin
+        link_phase = longint'(k % 4) * TICK + 613;
+        held_dac_run(LATENCY_MIN + 130 + 3 * k, k < 10 ? 24 * k : 700 + 1800 * (k - 10), clean);
+        held_runs++;
+        if (!clean) held_bad++;
+      end
+    end
+    $display("alignments while the DAC domain is held: %0d runs, %0d with an error, a second alignment or a misplaced read side",
+             held_runs, held_bad);
+    check(held_runs == 36 && held_bad == 0,
+          $sformatf("alignment while the DAC domain is held, read side placed at its release (%0d of %0d runs not)",
+                    held_bad, held_runs));
+  endtask
+
+  // After a timebase reset with the DAC domain held, the clk_dac parity is not known, so the
+  // alignment still ends in align_error. Once the DAC domain is released the next one aligns.
+  task automatic held_dac_unknown_phase(output bit refused, output bit ok);
+    longint error_ps;
+    int     rises;
+    link_running = 0;
+    link_epoch++;
+    align_request = 0;
+    rst_ts = 1; rst_dp = 1; rst_dac = 1;
+    latency_target = 12'(LATENCY_MIN + 140);
+    wait_ts(40);
+    @(posedge clk_ts); rst_ts = 0;
+    @(posedge clk_dp); rst_dp = 0;
+    wait_ts(30);
+    align_request = 1;
+    wait (armed);
+    wait_ts(2);
+    frame_zero = ($time + 40 * TICK - link_phase) / (320 * TICK) + 1;
+    link_running = 1;
+    fork : wait_refused
+      begin wait (aligned); end
+      begin wait (align_error); end
+      begin wait_ts(4000); end
+    join_any
+    disable wait_refused;
+    refused = align_error && !aligned;
+    align_request = 0;
+    wait_ts(10);
+    link_running = 0;
+    link_epoch++;
+    @(posedge clk_dac); rst_dac = 0;
+    wait_ts(40);
+    clear_records();
+    align_next(ok, rises, error_ps);
+  endtask
+
   // align as align_once, but drop the request ahead clk_ts cycles before the late count reaches
   // the dp_start match
   task automatic abort_at(input int ahead);
@@ -757,6 +888,19 @@ module tb_timebase;
             $sformatf("pin offset after the DAC restart %0d..%0d against %0d", pin_offset_min,
                       pin_offset_max, offset_before));
       check(!fifo_error, "no DAC FIFO error after the restart");
+    end
+
+    // alignments while the DAC domain is held in reset
+    held_dac_sweep();
+    begin
+      bit refused, realigned;
+      dp_offset = 2; dac_offset = 1;
+      link_phase = 901;
+      held_dac_unknown_phase(refused, realigned);
+      check(refused, "alignment refused after a timebase reset with the DAC domain held");
+      check(realigned, "aligned after the DAC release that follows");
+      $display("timebase reset with the DAC domain held: alignment %0s, then %0s after the release",
+               refused ? "refused" : "not refused", realigned ? "aligned" : "not aligned");
     end
 
     // a second alignment without a reset takes the next armed frame, and the old read side
