@@ -22,6 +22,10 @@ CHECKS = [
     {"name": "output-developer", "command": "python3 tb/out/run.py", "timeout": 900},
     {"name": "link-developer", "command": "python3 tb/link/run.py", "timeout": 900},
     {"name": "link-lock-time", "command": "python3 tb/link/lock_time.py", "timeout": 300},
+    {"name": "link-hunt",
+     "command": "python3 tb/link/run.py --build build/link/hunt "
+                "hunt_constant hunt_tone hunt_random",
+     "timeout": 900},
     {"name": "gain-developer", "command": "python3 tb/gain/run.py", "timeout": 900},
     {"name": "gain-restart", "command": "python3 tb/gain/run.py --restart-step 7", "timeout": 900},
     {"name": "gain-commit-loss", "command": "sh tb/gain/commit_loss.sh", "timeout": 300},

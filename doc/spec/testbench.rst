@@ -1524,6 +1524,73 @@ the next reset after any of the 100 resets. With the resets placed from the refe
 release instead, it comes up a median of 53.3 frames after a reset, 74.3 frames at the 90th
 percentile and 86.2 frames at the worst, and all three limit checks fail.
 
+Hunt over a repeating payload
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cases ``hunt_constant``, ``hunt_tone`` and ``hunt_random`` send payload that comes back to
+the same bits of every frame and hold the link domain in reset 320 times, for 8 to 40 cycles
+each. The hunts are a whole number of frames and one line apart, so together they start once
+at every line of the four frames of the alignment pattern. The lanes have no skew, and every
+alignment word lies wholly in one line (bit offset 3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Slot samples
+     - False offsets (K)
+     - Limit
+   * - ``hunt_constant``
+     - Slot 32 at I = 41, Q = -1083 and every other slot zero. Lane 4 holds ``0010`` at bits
+       104 and 119 of every frame, and its CRC ``0001`` reads ``0010`` with the first bit of
+       the next frame before every ``0010`` alignment word.
+     - 3 (lanes 4 and 8)
+     - 821 lines (10.3 frames)
+   * - ``hunt_tone``
+     - A tone of 0.3 cycles per sample, amplitude 498 and phase 289.1 degrees at period 0, in
+       slot 32, every other slot zero. Lane 4's CRC reads ``1001`` in every frame.
+     - 4 (lane 4, bits 113, 116, 314 and 317)
+     - 981 lines (12.3 frames)
+   * - ``hunt_random``
+     - Ten sets of 20 random constant samples, one in a random column of each lane with every
+       other sample zero, each set over 32 of the resets.
+     - up to 6
+     - 1,301 lines (16.3 frames)
+
+Every hunt must bring the link up within 341 + 160 K lines of its first line. K is the
+largest number of bit offsets, other than the alignment word's, at which a frame of one lane
+holds a candidate. The limit adds up as follows:
+
+- The first candidate on a lane's own alignment word ends in line 160 at the latest, because
+  the word a frame back must lie wholly in the lines after the reset.
+- A lane takes each false offset at most once before its own word, which is a candidate in
+  every frame, and it drops it at the first or second check after the take (Link receiver,
+  Link-up time). That costs 160 lines for each.
+- Two more words bring the lane into frame, another 160 lines.
+- ``link_up`` rises 13 cycles after lane 0's alignment word, which ends at most 8 lines after
+  the fourth word of the last lane (Link up and loss of framing, Timebase outputs and
+  latency), another 21 lines.
+
+``link_cases.py`` counts K from the stream, and it fails if a false candidate passes both
+checks after its take, because the limit would not hold for it. The limit reaches the
+testbench as a fourth ``relock_limit`` line, for the worst of the 320 resets, beside the three
+figures of Link-up time. Each hunt has its limit and two frames more before the next reset,
+so that a frame is written after a link-up at the limit.
+``link_cases.py`` prints the reference's link-up times for these cases and leaves the judgement
+to the testbench.
+
+These cases also write the frames sent as slot words into a ``.sent`` file, which a ``sent``
+line of the events file announces. ``tb_link_rx`` then compares every frame that the receiver
+writes, word by word, with those frames, so a lane in frame off its own alignment word fails
+the case even where the reference has it there too.
+
+A receiver whose lanes hunt on from the words that end in the line after a failed alignment
+word fails all three cases. Its link does not come up before the next reset after 218 of the
+320 resets of ``hunt_constant``, 158 of ``hunt_tone`` and 115 of ``hunt_random``, because a lane
+drops a false candidate in the line that holds its own alignment word and so skips that word
+every four frames. ``tb/link/run.py`` plays the three cases only when they are named, as the CI
+check ``link-hunt`` does. That check takes about 3 minutes, of which about 35 s write the cases.
+
 Output section benches
 ----------------------
 

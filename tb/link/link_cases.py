@@ -6,9 +6,11 @@ For each case this writes into the output folder:
   <case>.words   expected slot FIFO writes, "cycle hex" per line
   <case>.events  expected events, "kind cycle value" per line (toggle, up, loss, fail, and for a
                  link reset the reset with its length and each lane taking an alignment word
-                 in the first line after it), and "relock_limit percentile lines" for a limit
-                 on the link-up time after the resets
+                 in the first line after it), "relock_limit percentile lines" for a limit
+                 on the link-up time after the resets, and "sent frames words" for a case
+                 that lists the frames sent
   <case>.errors  expected bad-frame count per lane after the run
+  <case>.sent    the frames sent, one slot word in hex per line, where the case lists them
 """
 import argparse
 import os
@@ -20,8 +22,8 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
 sys.path.insert(0, os.path.join(HERE, "..", ".."))
 
-from link_reference import (LANES, FRAME_BITS, FRAME_LINES, LOSS_DELAY, Reference,  # noqa: E402
-                            word_hex)
+from link_reference import (LANES, FRAME_BITS, FRAME_LINES, LOSS_DELAY, WORD_TIMES,  # noqa: E402
+                            Reference, slot_words, word_hex)
 from lock_time import LIMITS  # noqa: E402
 from model import link  # noqa: E402
 
@@ -392,6 +394,170 @@ def case_relock_time():
                  "again, random payload, lane skews of -32 to +28 ticks"), resets, limits
 
 
+# Lane 4's alignment word lies wholly in one line, and so does every other lane's.
+HUNT_START = 212
+HUNTS = 320
+
+
+def word_kind(bits, start):
+    """0 for 1101, 1 for 0010 and -1 for neither at a start tick."""
+    word = bits[start:start + 4]
+    if np.array_equal(word, link.ALIGN_WORD):
+        return 0
+    if np.array_equal(word, 1 - link.ALIGN_WORD):
+        return 1
+    return -1
+
+
+def false_offsets(wire, lane, first):
+    """Bit offsets 1 to 319 of the lane's frames where a candidate starts, over the four frames
+    from tick first. Fails when a candidate passes both checks after its take (Link receiver,
+    Lane alignment), which would bring the lane into frame off its alignment word."""
+    bits = wire.bits[lane]
+    offsets = set()
+    for frame in range(4):
+        for offset in range(1, FRAME_BITS):
+            start = first + frame * FRAME_BITS + offset
+            pair = (word_kind(bits, start - FRAME_BITS), word_kind(bits, start))
+            if pair not in link.PATTERN_PAIRS:
+                continue
+            offsets.add(offset)
+
+            # the third and fourth words, and the CRC of the frames that they end
+            flywheel = link.PatternFlywheel(*pair)
+            passed = 0
+            for k in (1, 2):
+                payload = bits[start + (k - 1) * FRAME_BITS: start + k * FRAME_BITS]
+                crc_ok = np.array_equal(link.crc4(payload[4:316]), payload[316:320])
+                if not (flywheel.check(word_kind(bits, start + k * FRAME_BITS)) and crc_ok):
+                    break
+                passed += 1
+            if passed == 2:
+                raise RuntimeError("lane %d: the candidate at bit %d of frame %d passes both "
+                                   "checks after its take" % (lane, offset, frame))
+    return sorted(offsets)
+
+
+def hunt_limit(false_count):
+    """Link-up limit in lines after the first line of a hunt, for a lane with false_count false
+    candidate offsets, from Link receiver, Lane alignment and Link-up time."""
+    # the earlier word of the first take on the lane's own word lies wholly after the reset
+    first_true = 2 * FRAME_LINES
+
+    # each false offset is taken once at most and dropped at the first or second check
+    false_takes = 2 * FRAME_LINES * false_count
+
+    # two more words, and link_up 13 cycles after lane 0's word, 8 lines after the last lane's
+    confirm = 2 * FRAME_LINES
+    link_up = 8 + 13
+    return first_true + false_takes + confirm + link_up
+
+
+def hunt_case(name, blocks, seed):
+    """Blocks of four frames of slot samples, each repeated over an equal share of 320 link
+    resets whose hunts start at every line of the four frames once. Returns the wire, the link
+    resets, the limits and the frames sent."""
+    rng = np.random.default_rng(seed)
+    first = HUNT_START + 4 * FRAME_BITS
+
+    # false candidate offsets of each block, from its own stream
+    counts = []
+    found = []
+    for block in blocks:
+        part = link.Wire(20 * FRAME_BITS)
+        part.place(link.transmit(np.tile(block, (4, 1, 1))), HUNT_START,
+                   np.zeros(LANES, dtype=int), name)
+        offsets = [false_offsets(part, lane, first) for lane in range(LANES)]
+        counts.append(max(len(o) for o in offsets))
+        found.append(", ".join("%d at %s" % (lane, o) for lane, o in enumerate(offsets) if o))
+    limit = hunt_limit(max(counts))
+
+    # Space the hunts by a whole number of frames and one line, so that they start at every
+    # line of the four-frame pattern once, and leave a frame written after the limit.
+    longest_reset = 40
+    spacing = -(-(limit + longest_reset + 2 * FRAME_LINES + 8) // FRAME_LINES) * FRAME_LINES + 1
+    share = HUNTS // len(blocks)
+    hunts = [first // 4 + FRAME_LINES + longest_reset + k * spacing for k in range(HUNTS)]
+    if len({(hunt - first // 4) % (4 * FRAME_LINES) for hunt in hunts}) != HUNTS:
+        raise RuntimeError("%s: the hunts miss some lines of the pattern" % name)
+    resets = []
+    for hunt in hunts:
+        length = int(rng.integers(8, longest_reset + 1))
+        resets.append((hunt - length, hunt - 1))
+
+    # Each block starts a frame before the first reset of its share.
+    frames = (hunts[-1] + spacing) // FRAME_LINES + 1
+    periods = np.zeros((frames * 5, link.SLOTS, 2), dtype=np.int64)
+    for frame in range(frames):
+        line = (HUNT_START // 4) + frame * FRAME_LINES
+        index = 0
+        while index + 1 < len(blocks) and line >= resets[(index + 1) * share][0] - FRAME_LINES:
+            index += 1
+        periods[5 * frame: 5 * frame + 5] = blocks[index][5 * (frame % 4): 5 * (frame % 4) + 5]
+    wire = link.Wire((frames + 4) * FRAME_BITS + HUNT_START)
+    wire.place(link.transmit(periods), HUNT_START, np.zeros(LANES, dtype=int), name)
+
+    limits = [("relock_limit", percent, int(round(figure * FRAME_LINES)))
+              for percent, _, figure in LIMITS]
+    limits.append(("relock_limit", 100, limit))
+    sent = [block[5 * f: 5 * f + 5] for block in blocks for f in range(4)]
+    detail = ("\n  false candidate offsets by lane: %s\n  at most %d in a lane, so link-up within "
+              "%d lines (%.2f frames) of each hunt's first line, hunts %d lines apart"
+              % ("; ".join(found) if len(found) == 1 else "up to %d" % max(counts), max(counts),
+                 limit, limit / FRAME_LINES, spacing))
+    return wire, detail, resets, limits, sent
+
+
+def slot_block(samples):
+    """Four frames (20 periods) of slot samples, from a function of the period index."""
+    block = np.zeros((4 * link.PERIODS_PER_FRAME, link.SLOTS, 2), dtype=np.int64)
+    samples(block, np.arange(4 * link.PERIODS_PER_FRAME))
+    return block
+
+
+def case_hunt_constant():
+    def constant(block, period):
+        block[:, 32] = (41, -1083)
+
+    wire, detail, resets, limits, sent = hunt_case("hunt_constant", [slot_block(constant)], 91)
+    note = ("slot 32 constant at I = 41, Q = -1083 and every other slot zero, 320 link resets, "
+            "the hunts starting at every line of four frames")
+    return wire, note + detail, resets, limits, sent
+
+
+def case_hunt_tone():
+    def tone(block, period):
+        phase = 2 * np.pi * 0.3 * period + np.radians(289.1)
+        block[:, 32, 0] = np.round(498 * np.cos(phase))
+        block[:, 32, 1] = np.round(498 * np.sin(phase))
+
+    wire, detail, resets, limits, sent = hunt_case("hunt_tone", [slot_block(tone)], 92)
+    note = ("a tone of 0.3 cycles per sample, amplitude 498 and phase 289.1 degrees, in slot 32 "
+            "and every other slot zero, 320 link resets, the hunts starting at every line of four "
+            "frames")
+    return wire, note + detail, resets, limits, sent
+
+
+def case_hunt_random():
+    rng = np.random.default_rng(93)
+    blocks = []
+    for _ in range(10):
+        values = rng.integers(-2048, 2048, size=(LANES, 2))
+        columns = rng.integers(0, link.COLUMNS, size=LANES)
+
+        def constants(block, period):
+            for lane in range(LANES):
+                index = 20 * int(columns[lane]) + lane
+                period, slot = divmod(index, link.SLOTS)
+                block[period::link.PERIODS_PER_FRAME, slot] = values[lane]
+
+        blocks.append(slot_block(constants))
+    wire, detail, resets, limits, sent = hunt_case("hunt_random", blocks, 94)
+    note = ("200 random constant samples, one in a random column of each lane and every other "
+            "sample zero, ten sets of 20 over 32 link resets each")
+    return wire, note + detail, resets, limits, sent
+
+
 CASES = {
     "basic": case_basic,
     "errors": case_errors,
@@ -418,7 +584,13 @@ CASES = {
     "static_lane0": case_static_lane0,
     "static_lane5": case_static_lane5,
     "relock_time": case_relock_time,
+    "hunt_constant": case_hunt_constant,
+    "hunt_tone": case_hunt_tone,
+    "hunt_random": case_hunt_random,
 }
+
+# cases that tb/link/run.py plays only when they are named, for their length
+LONG_CASES = ("hunt_constant", "hunt_tone", "hunt_random")
 
 
 def model_check(name, wire, reference):
@@ -467,8 +639,16 @@ def write_case(name, folder):
     wire, note, *more = CASES[name]()
     resets = more[0] if more else []
     limits = more[1] if len(more) > 1 else []
+    sent = more[2] if len(more) > 2 else []
     reference = Reference(wire, resets).run()
     lines = wire.hex_lines()
+
+    # the distinct frames sent, as the slot words that carry them
+    frames_sent = []
+    for periods in sent:
+        frame = [word_hex(w) for w in slot_words(periods, np.zeros(LANES, dtype=bool))]
+        if frame not in frames_sent:
+            frames_sent.append(frame)
     with open(os.path.join(folder, name + ".lines"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
     with open(os.path.join(folder, name + ".words"), "w") as handle:
@@ -491,6 +671,8 @@ def write_case(name, folder):
             handle.write("reset %d %d\n" % (first, last - first + 1))
         for limit in limits:
             handle.write("%s %d %d\n" % limit)
+        if sent:
+            handle.write("sent %d %d\n" % (len(frames_sent), len(WORD_TIMES)))
         # a lane that fails just after its alignment word: the tick of its first bad bit, and
         # "late" when its random bits pass three of the first four checks
         for fault in wire.faults:
@@ -499,6 +681,10 @@ def write_case(name, folder):
                 handle.write("%s %d %d\n" % (kind, fault["tick"], fault["lane"]))
     with open(os.path.join(folder, name + ".errors"), "w") as handle:
         handle.write("".join("%d\n" % n for n in reference.errors))
+    if sent:
+        with open(os.path.join(folder, name + ".sent"), "w") as handle:
+            for frame in frames_sent:
+                handle.write("".join(word + "\n" for word in frame))
     losses = [e for e in reference.events if e[0] == "loss"]
     print("%s: %s" % (name, note))
     print("  %d lines, %d frames released, %d words, losses at %s, errors %s"
@@ -515,13 +701,15 @@ def write_case(name, folder):
                   "can: %s" % (["%d to %d" % r for r in resets], takes))
         print("  model/link.py receiver: not compared, it has no link reset")
         if limits:
+            # The testbench judges the RTL against the limits; the reference is only shown.
             times = relock_lines(reference, resets)
+            frames = np.array([t for t in times if t is not None]) / FRAME_LINES
+            if frames.size:
+                print("  reference link-up after the resets: %.1f frames median, %.1f at 90%%, "
+                      "%.1f worst" % (np.median(frames), np.percentile(frames, 90), frames.max()))
             if None in times:
-                raise RuntimeError("%s: the link is not up again between reset %d and the next"
-                                   % (name, times.index(None)))
-            frames = np.array(times) / FRAME_LINES
-            print("  reference link-up after the resets: %.1f frames median, %.1f at 90%%, "
-                  "%.1f worst" % (np.median(frames), np.percentile(frames, 90), frames.max()))
+                print("  reference: no link-up before the next reset after %d of %d resets"
+                      % (times.count(None), len(times)))
         return 0
     compared, mismatched = model_check(name, wire, reference)
     print("  model/link.py receiver: %d frames compared, %d differ" % (compared, mismatched))

@@ -3,7 +3,8 @@
 
 The receiver cases are written by link_cases.py. Verilator runs every testbench; with
 --icarus every testbench and receiver case also runs in Icarus, where unknown values show
-(about ten minutes more, and seven more for relock_time).
+(about ten minutes more, and seven more for relock_time). The hunt cases of 320 link resets
+each run only when named.
 """
 import argparse
 import os
@@ -83,7 +84,7 @@ def main():
     cases_folder = os.path.join(args.build, "cases")
     sys.path.insert(0, HERE)
     import link_cases
-    names = args.cases or list(link_cases.CASES)
+    names = args.cases or [name for name in link_cases.CASES if name not in link_cases.LONG_CASES]
     generate = subprocess.run([sys.executable, os.path.join(HERE, "link_cases.py"),
                                cases_folder] + names)
     total_passed, total_failed = 0, 0

@@ -4,9 +4,11 @@
 module tb_link_rx;
   import ifagg_pkg::*;
 
-  localparam int MAX_LINES  = 160000;
-  localparam int MAX_WORDS  = 16000;
-  localparam int MAX_EVENTS = 2000;
+  localparam int MAX_LINES  = 600000;
+  localparam int MAX_WORDS  = 250000;
+  localparam int MAX_EVENTS = 12000;
+  localparam int MAX_SENT   = 64;
+  localparam int FRAME_WORDS = link_pkg::FRAME_WORDS;
   localparam real FRAME_LINES = 80.0;
 
   // clk_link 122.88 MHz and clk_dp 81.92 MHz, with a fixed phase between them
@@ -126,6 +128,8 @@ module tb_link_rx;
   int           reset_last [$];
   int           limit_percent [$];
   int           limit_lines [$];
+  int           sent_frames = 0;
+  logic [149:0] sent_word [MAX_SENT][FRAME_WORDS];
 
   task automatic load_case();
     int    fd;
@@ -182,9 +186,26 @@ module tb_link_rx;
         limit_percent.push_back(cycle);
         limit_lines.push_back(value);
       end
+      if (kind == "sent") begin
+        if (cycle < 1 || cycle > MAX_SENT || value != FRAME_WORDS)
+          $fatal(1, "sent: %0d frames of %0d words", cycle, value);
+        sent_frames = cycle;
+      end
     end
     if (!$feof(fd)) $fatal(1, "%s.events: unparsed line after event %0d", case_path, event_count);
     $fclose(fd);
+
+    if (sent_frames != 0) begin
+      fd = $fopen({case_path, ".sent"}, "r");
+      if (fd == 0) $fatal(1, "cannot open %s.sent", case_path);
+      for (int f = 0; f < sent_frames; f++)
+        for (int k = 0; k < FRAME_WORDS; k++) begin
+          if ($fscanf(fd, "%h\n", data) != 1)
+            $fatal(1, "%s.sent: word %0d of frame %0d missing", case_path, k, f);
+          sent_word[f][k] = data;
+        end
+      $fclose(fd);
+    end
 
     fd = $fopen({case_path, ".errors"}, "r");
     if (fd == 0) $fatal(1, "cannot open %s.errors", case_path);
@@ -322,6 +343,43 @@ module tb_link_rx;
     toggle_before <= frame_toggle;
     up_before     <= link_up;
     reject_before <= u_rx.reject;
+  end
+
+  // Every frame written must be one of the frames sent, word for word. A lane in frame off its
+  // alignment word shows here even where the reference puts it there too.
+  int                  sent_position = 0;
+  logic [MAX_SENT-1:0] sent_match;
+  bit                  sent_differs = 1'b0;
+  int                  sent_checked = 0;
+  int                  sent_misses = 0;
+
+  always @(posedge clk_link) begin
+    if (sent_frames != 0 && running_lines && cycle >= 0) begin
+      if (rst_link || (link_up && !up_before)) begin
+        sent_position = 0;
+      end else if (fifo_wr_en) begin
+        if (sent_position == 0) begin
+          for (int f = 0; f < MAX_SENT; f++) sent_match[f] = f < sent_frames;
+          sent_differs = 1'b0;
+        end
+        for (int f = 0; f < sent_frames; f++)
+          if (fifo_wr_word != sent_word[f][sent_position]) sent_match[f] = 1'b0;
+
+        // count a frame once, at its first word that no frame sent holds
+        if (sent_match == '0 && !sent_differs) begin
+          sent_differs = 1'b1;
+          sent_misses++;
+          miss($sformatf("slot word %0d of a frame at cycle %0d is not in any frame sent: %h",
+                         sent_position, cycle, fifo_wr_word));
+        end
+        if (sent_position == FRAME_WORDS - 1) begin
+          if (!sent_differs) sent_checked++;
+          sent_position = 0;
+        end else begin
+          sent_position++;
+        end
+      end
+    end
   end
 
   // read the slot FIFO on the datapath schedule: nine words per period, three periods per
@@ -502,6 +560,7 @@ module tb_link_rx;
   // as NEVER, beyond any limit.
   localparam int NEVER = 32'h7fff_ffff;
   int relock [$];
+  int relock_missing = 0;
 
   function automatic real percentile(input int percent);
     real rank;
@@ -645,6 +704,13 @@ module tb_link_rx;
                     drops_seen, drop_takes));
     check(unknown_cycles == 0, $sformatf("%0d cycles with an unknown control output",
                                          unknown_cycles));
+    if (sent_frames != 0) begin
+      check(sent_misses == 0 && sent_checked > 0,
+            $sformatf("frames sent: %0d frames written as one of the %0d frames sent, %0d not",
+                      sent_checked, sent_frames, sent_misses));
+      $display("  frames sent: %0d frames written, %0d of them none of the %0d frames sent",
+               sent_checked + sent_misses, sent_misses, sent_frames);
+    end
     if (reset_first.size() != 0) begin
       check(reset_faults == 0,
             $sformatf("link resets: %0d cycles in reset, %0d outputs or writes passed",
@@ -658,15 +724,25 @@ module tb_link_rx;
                       refused_reads, reads_after, words_after, probe_faults));
       foreach (reset_last[r]) begin
         int back;
+        bit before_next;
         back = -1;
         foreach (up_cycles[u]) if (back < 0 && up_cycles[u] > reset_last[r]) back = up_cycles[u];
+        before_next = back > 0 && (r + 1 == reset_first.size() || back < reset_first[r + 1]);
         check(back > 0, $sformatf("link resets: link up again after the reset in cycles %0d to %0d",
                                   reset_first[r], reset_last[r]));
-        $display("  link resets: reset in cycles %0d to %0d, link up again at cycle %0d, %.1f frames after the reset",
-                 reset_first[r], reset_last[r], back, (back - reset_last[r] - 1) / FRAME_LINES);
-        if (back < 0 || (r + 1 < reset_first.size() && back >= reset_first[r + 1]))
+
+        // show every reset of a short list, and the first few without a link-up of a long one
+        if (before_next && reset_last.size() <= 100)
+          $display("  link resets: reset in cycles %0d to %0d, link up again at cycle %0d, %.1f frames after the reset",
+                   reset_first[r], reset_last[r], back, (back - reset_last[r] - 1) / FRAME_LINES);
+        else if (!before_next && (reset_last.size() <= 100 || relock_missing < 12))
+          $display("  link resets: reset in cycles %0d to %0d, no link-up before the next reset",
+                   reset_first[r], reset_last[r]);
+        if (before_next) relock.push_back(back - reset_last[r] - 1);
+        else begin
           relock.push_back(NEVER);
-        else relock.push_back(back - reset_last[r] - 1);
+          relock_missing++;
+        end
       end
       $display("  link resets: %0d slot FIFO reads refused, %0d of %0d reads after taking a word, %0d lanes taking a candidate in the first line that can",
                refused_reads, words_after, reads_after, first_takes_seen);
