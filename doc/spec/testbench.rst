@@ -492,6 +492,15 @@ DAC bit as well, the windows allow missing samples as after a DAC reset.
        reset must rise, so that a change of the image's timing cannot move the reset away from
        the datapath start unseen. The run prints the time from the hand-over and from the last
        rise of ``status[1]``.
+   * - ``link_up_once``
+     - false
+     - For a ``value`` with the link bit and a step that releases the link while another
+       domain stays held. From the link's release to the next fault or the end of the stream,
+       ``status[1]`` must rise exactly once and never fall. While the other domains are held
+       after the link's release, the testbench reads STATUS back to back (about every 3.8 us)
+       instead of waiting, and every read that starts 500 ns or more after that rise must
+       return STATUS[2] (all lanes in frame) set. At least one read must start after the rise,
+       so the link must come up before the last release.
 
 The control domain has no RESET bit. For ``control`` the testbench starts a write of RAMP_STEP
 at the planned time, holds the supervisor's board reset input (``board_rst``) high from 1.5 us
@@ -1257,6 +1266,12 @@ Cases
      - As ``reset_link_dac_link_last`` with 0x4, so the link is released first, and with 0
        written 0.5 us after the 0x4 write, so that the DAC is released before the link is up
        again. A DAC released after that ends the realignment (design review row 111)
+   * - ``reset_link_dac_dac_held``
+     - As ``reset_link_dac_dac_last`` with 0x4 written about 8 us after 0x5 and held 30 us,
+       and 140 payload frames, so that the link comes up while the DAC is still held. The link
+       must come up once and stay up (``link_up_once``), the DAC's release must take its read
+       start from that alignment, and the output must be exact from the realigned frame at the
+       target latency
    * - ``reset_datapath_dac``
      - RESET 0x6 (datapath and DAC) from frame 20, released at once. The output must ramp up
        again after the datapath's own commit. The case fixes ``link_phase_ps``, because the

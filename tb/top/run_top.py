@@ -557,9 +557,11 @@ def reset_sequence(number, item):
     bit = 1 << DOMAINS[item["domain"]]
     value = int(item.get("value", bit))
     if item["domain"] == "control" and set(item) & {"value", "steps", "read_in_reset", "error_read",
-                                                    "release_read", "after_dp_start_us"}:
+                                                    "release_read", "after_dp_start_us",
+                                                    "link_up_once"}:
         raise SystemExit("the control domain has no RESET bit, so its reset takes none of value, "
-                         "steps, read_in_reset, error_read, release_read and after_dp_start_us")
+                         "steps, read_in_reset, error_read, release_read, after_dp_start_us and "
+                         "link_up_once")
     if value != bit and (not value & bit or not 0 < value < 16):
         raise SystemExit(f"reset value 0x{value:x} must lie in 0x1 to 0xF and hold the bit of the "
                          f"{item['domain']} domain")
@@ -577,6 +579,14 @@ def reset_sequence(number, item):
     if "after_dp_start_us" in item:
         low, high = (int(round(float(v) * 1000)) for v in item["after_dp_start_us"])
         lines.append(f"reset_after_start {number} {low} {high}")
+
+    # the link must be released by a step while another domain stays held
+    if item.get("link_up_once"):
+        values = [int(item.get("value", bit))] + [int(step) for step, _ in item.get("steps", [])]
+        if not values[0] & 1 or all(v & 1 for v in values):
+            raise SystemExit("link_up_once needs a RESET value with the link bit and a step that "
+                             "releases the link while another domain is held")
+        lines.append(f"reset_link_once {number}")
     return lines
 
 
@@ -763,7 +773,7 @@ def main():
             raise SystemExit(f"reset of unknown domain {item.get('domain')!r}")
         unknown = set(item) - {"domain", "segment", "frame", "bit", "hold_us", "commit", "pin",
                                "value", "steps", "read_in_reset", "error_read", "release_read",
-                               "after_dp_start_us"}
+                               "after_dp_start_us", "link_up_once"}
         if unknown:
             raise SystemExit(f"unknown reset keys: {', '.join(sorted(unknown))}")
         if item.get("pin") and item["domain"] != "control":

@@ -151,6 +151,7 @@ module tb_top;
     bit     release_read;
     real    after_start_low_ps;
     real    after_start_high_ps;
+    bit     link_once;
   } reset_t;
 
   typedef struct {
@@ -348,6 +349,7 @@ module tb_top;
           item.release_read = 1'b1;
           item.after_start_low_ps = 0.0;
           item.after_start_high_ps = -1.0;
+          item.link_once = 1'b0;
           resets.push_back(item);
         end
         "reset_write": begin
@@ -370,6 +372,11 @@ module tb_top;
           resets[index].read_in_reset = read_in_reset != 0;
           resets[index].error_read = error_read != 0;
           resets[index].release_read = release_read != 0;
+        end
+        "reset_link_once": begin
+          int index;
+          code = $fscanf(fd, "%d", index);
+          resets[index].link_once = 1'b1;
         end
         "reset_after_start": begin
           int index, low_ns, high_ns;
@@ -1432,11 +1439,35 @@ module tb_top;
                     us(item.after_start_low_ps), us(item.after_start_high_ps)));
   endtask
 
+  // STATUS read back to back while the link is free and another domain is still held
+  // (link_up_once), with the time at which each read started
+  localparam real STATUS_READ_PS = 4.0e6;
+
+  real once_release [$];
+  real once_read_ps [$];
+  bit  once_read_set [$];
+  int  once_read_reset [$];
+
+  task automatic hold_with_status_reads(input longint hold_ticks, input int index);
+    real end_ps, start;
+    logic [31:0] value;
+    end_ps = $realtime + real'(hold_ticks) * TICK_PS;
+    while ($realtime + STATUS_READ_PS < end_ps) begin
+      start = $realtime;
+      read_register(15'h0003, value);
+      once_read_ps.push_back(start);
+      once_read_set.push_back(value[2] === 1'b1);
+      once_read_reset.push_back(index);
+    end
+    if (end_ps > $realtime) #(end_ps - $realtime);
+  endtask
+
   // Write RESET, hold, release in steps and check each domain of the first write
   task automatic domain_reset(input reset_t item);
     reset_record_t record;
     logic [31:0] value;
     real hold_start;
+    bit link_free;
     int domain, mask;
     domain = item.domain;
     mask = item.values[0];
@@ -1475,11 +1506,20 @@ module tb_top;
 
     // release, a step at a time
     hold_start = $realtime;
+    link_free = 1'b0;
     for (int step = 0; step < item.steps; step++) begin
-      #(real'(item.holds[step]) * TICK_PS);
+      if (link_free) hold_with_status_reads(item.holds[step], once_release.size() - 1);
+      else #(real'(item.holds[step]) * TICK_PS);
       value = step + 1 < item.steps ? 32'(item.values[step + 1]) : 32'h0;
       if (step + 1 < item.steps) note($sformatf("RESET written with 0x%0h", value));
       write_register(15'h0004, value);
+
+      // note the link's release while the other domains stay held
+      if (item.link_once && !link_free && !value[0] && value != 0) begin
+        wait (reset_fall[0] > hold_start);
+        once_release.push_back(reset_fall[0]);
+        link_free = 1'b1;
+      end
     end
     record.released = -1.0;
     for (int other = 0; other < 4; other++)
@@ -3365,6 +3405,45 @@ module tb_top;
       check(status_wrong[pin] == 0,
             $sformatf("status[%0d] %s as the interface says in %0d of %0d windows", pin, names[pin],
                       status_windows[pin] - status_wrong[pin], status_windows[pin]));
+    check_link_once(stop);
+  endtask
+
+  // After a link release with another domain still held, status[1] rises once and stays high
+  // to the next fault or the end of the stream, and STATUS[2] reads 1 from that rise on.
+  task automatic check_link_once(input real stop);
+    foreach (once_release[index]) begin
+      real from, to, rise;
+      int  rises, falls, judged, cleared;
+      from = once_release[index];
+      to = next_disturbance(from, stop);
+      rise = -1.0;
+      rises = 0;
+      falls = 0;
+      foreach (pin_edges[edge_index])
+        if (pin_edges[edge_index].pin == 1 && pin_edges[edge_index].time_ps > from
+            && pin_edges[edge_index].time_ps < to) begin
+          if (!pin_edges[edge_index].level) falls++;
+          else begin
+            rises++;
+            if (rise < 0.0) rise = pin_edges[edge_index].time_ps;
+          end
+        end
+      check(rises == 1 && falls == 0,
+            $sformatf("status[1] rises %0d times and falls %0d times from the link's release at %s to %s, once and never expected",
+                      rises, falls, us(from), us(to)));
+
+      // the reads that started after the rise had reached the register
+      judged = 0;
+      cleared = 0;
+      foreach (once_read_ps[read])
+        if (once_read_reset[read] == index && rise >= 0.0 && once_read_ps[read] > rise + STATUS_SYNC_PS) begin
+          judged++;
+          if (!once_read_set[read]) cleared++;
+        end
+      check(judged > 0 && cleared == 0,
+            $sformatf("STATUS[2] reads 1 in %0d of %0d reads from the rise of status[1] at %s while another domain is held",
+                      judged - cleared, judged, rise >= 0.0 ? us(rise) : "none"));
+    end
   endtask
 
   // ---------------------------------------------------------------------------
