@@ -55,11 +55,19 @@ module link_rx
     end
   end
 
-  // Reset and enable reach the lanes and the link state through one run flop, so that their
-  // logic stays out of the routes to the 20 lanes.
-  logic run;
+  // Reset and enable reach the link state through one run flop and each lane through a copy of
+  // its own, so that their logic stays out of the routes to the 20 lanes. With one flop for
+  // all, synthesis shared each lane's clear between the lanes, and its route from the link
+  // reset to the far lanes' reset inputs set the clk_link limit of run U55 seed 1. keep stops
+  // synthesis from merging the copies.
+  logic             run;
+  logic [LANES-1:0] run_lane;
 
   always_ff @(posedge clk_link) run <= link_enable && !rst_link;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_run
+    (* keep *) always_ff @(posedge clk_link) run_lane[lane] <= link_enable && !rst_link;
+  end
 
   // lane aligners
   logic                   restart;
@@ -145,7 +153,7 @@ module link_rx
       .past_bits   (past_bits[lane]),
       .past_any    (past_any),
       .past_all    (past_all),
-      .run         (run),
+      .run         (run_lane[lane]),
       .restart     (restart),
       .linked      (linked),
       .reject      (reject[lane]),
