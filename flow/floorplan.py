@@ -17,10 +17,10 @@
 # (IP_GROUPS), and the placer spreads the logic around them.
 # (first column, first row, last column, last row) in tile coordinates
 REGIONS = [
-    # The link box reaches six columns into the sparse control and commit boxes, which hold
+    # The link box reaches ten columns into the sparse control and commit boxes, which hold
     # about 2.8 and 1.1 cells per tile, for the lane aligners' look a frame back. Without them
     # router2 did not converge on the release netlist (run U52).
-    ("link", (2, 30, 36, 93), ["u_link_rx.", "u_link_io.", "u_slot_fifo.", "u_link_monitor.",
+    ("link", (2, 30, 40, 93), ["u_link_rx.", "u_link_io.", "u_slot_fifo.", "u_link_monitor.",
                                "u_rst_link.", "rst_link", "u_link_enable.", "dp_start_fifo"]),
     # The slot gain stays above the link's corner (rows 67 to 93 of columns 2 to 30), where the
     # frame hold's sample selection needed the routing before it shifted its columns: router2's
