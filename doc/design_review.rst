@@ -39,8 +39,10 @@ and no script made. Rows 101 to 104 come from a separate reading of the release 
 (commits 548084d to 4b12164) and from the work on them. Row 105 is a limit that the interface
 did not state, shown by stops of the link clock at low latency targets. Rows 106 and 107 are a
 fault and lost timing of release 2.4 that cases at its ports and its run records showed, and
-rows 108 to 110 limits that the work on release 2.5 found in its own changes and checks. The "Status" column says
-whether the covering check exists and what it showed.
+rows 108 to 110 limits that the work on release 2.5 found in its own changes and checks. Rows
+111 to 113 are faults of the receiver's new hunt and of a DAC domain held in reset that cases at
+the ports and the place and route runs showed. The "Status" column says whether the covering
+check exists and what it showed.
 
 .. list-table::
    :header-rows: 1
@@ -1607,3 +1609,19 @@ whether the covering check exists and what it showed.
        adds put router2 past the point at which it converges on every seed
      - ``make release`` (``runs/pnr-eighteenth.md``)
      - open
+   * - 113
+     - After a failed check a lane hunted on from the words that end in the line after the failed
+       word, so a true alignment word later in that line was skipped. A payload that comes back
+       to the same place every four frames skipped it every time. With slot 32 at I = 41,
+       Q = -1083 and every other slot zero, lane 4 took and dropped a payload word every frame
+       from 158 of the 320 lines of four frames in which the hunt can begin, and the link never
+       came up
+     - high
+     - A lane that fails a check hunts on from the word that starts a bit after the failed one.
+       The matches after the lane's offset are registered beside the earliest match, and a drop
+       takes the earliest of them in the same cycle. The true word is a candidate in every
+       frame, so no false position is taken twice before it (Link receiver, Lane alignment)
+     - link cases ``hunt_constant``, ``hunt_tone`` and ``hunt_random`` (``link-hunt``), which
+       fail on the hunt of row 109 alone, the receiver testbench's drop check and the aligner's
+       plain-form take assertion
+     - fixed

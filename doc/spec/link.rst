@@ -231,8 +231,8 @@ the delay line adds no time to a link-up on clean words.
 The link must come into frame within 19.7 frames of the start of the hunt at the median,
 32.3 frames at the 90th percentile and 41.2 frames at the worst of 100 hunts in random payload
 (12.8, 21.0 and 26.8 µs). Over the 100 random streams of the reference in
-``tb/link/lock_time.py`` the link came up a median of 8.7 frames after the hunt began,
-12.0 frames at the 90th percentile and 15.0 frames at the worst (5.7, 7.8 and 9.8 µs). Over the
+``tb/link/lock_time.py`` the link came up a median of 8.6 frames after the hunt began,
+12.0 frames at the 90th percentile and 13.1 frames at the worst (5.6, 7.8 and 8.5 µs). Over the
 100 link resets of the link testbench case ``relock_time`` the receiver RTL came up a median of
 8.7 frames after the first line of the hunt, 11.2 frames at the 90th percentile and 15.0 frames
 at the worst (5.7, 7.3 and 9.8 µs). A lane in frame on a false candidate makes the link-up
@@ -241,7 +241,14 @@ into frame, and every lane hunts again when the failure comes later, as a loss o
 (Link up and loss of framing).
 
 A constant sample costs its lanes at most two frames for each payload word that they take,
-as they drop it at the first check after the take or the second. In the link testbench the case
+as they drop it at the first check after the take or the second. A payload that comes back to the same bits of
+every frame cannot hold a lane off its own word, because the lane hunts on from the bit after
+each failed word and meets its own word before a dropped position comes round again. Over 320
+hunts that start at every line of the pattern's four frames, the receiver RTL came up at worst
+7.2 frames after the first line of the hunt with slot 32 at a constant sample, 8.2 frames with
+a tone in slot 32, and 11.2 frames with a random constant in one column of every lane (link
+cases ``hunt_constant``, ``hunt_tone`` and ``hunt_random``, Link receiver testbench, Hunt
+over a repeating payload). In the link testbench the case
 ``constant`` links up 4.2 frames after the first bit of the stream, as the same stream without
 the constant sample does. In ``constant_lane`` and ``constant_lane0`` lanes take static ``0010``
 words, and the link comes up 7.2 and 5.2 frames after the first bit, 3 and 1 frames later than
