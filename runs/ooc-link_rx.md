@@ -376,3 +376,29 @@ The new hunt's checks were seen to fail on planted faults, on clones of commit 2
 6 of 10 trials without link-up and fails all three limit checks, exit 1. The median and 90th
 percentile then print as `nan`, because the linear interpolation meets two infinite times; a
 `nan` fails its check, so the judgement stands, but the figure printed is not a number.
+
+## The hunt after a failed check, and the compare a cycle ahead
+
+A lane that fails a check now hunts on from the word a bit after the failed one, so the
+matches after the lane's offset are registered beside the earliest match for a take in the
+cycle of the drop. Each word of the pins' next line is classed a cycle ahead from the gearbox
+word, so the compare with the line a frame back is one LUT from flops, and the word at the
+candidate's offset is registered apart from the word at the lane's offset, so the take no
+longer drives the word select (Link receiver, Lane alignment). The wrapper registers the
+gearbox word as `link_io` does. `flow/ooc/link_rx.sh` and its nextpnr line with seeds 2 to 4:
+
+| RTL | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Worst clk_link path |
+|---|---|---|---|---|---|
+| 3df146e | 168.01 MHz | 184.95 MHz | not run | not run | see above |
+| first try, the check line's flags cleared two cycles ahead with the receiver's next kill | **146.78 MHz** | not run | not run | not run | the receiver's loss logic through the next kill into every lane's flags, 6 levels |
+| matches after the offset registered apart (30f4ed7) | 177.49 MHz | 167.64 MHz | 174.70 MHz | 188.47 MHz | the deskew vote (seeds 1 and 2), the frame hold's `ahead` (seed 3) |
+| a run flop for each lane (3fba395, this tree) | 182.45 MHz | 168.01 MHz | 165.59 MHz | 182.98 MHz | `taken_word` through the word mux into `crc_failed` (seed 2), the lanes' in-frame AND into `linked` (seed 3) |
+
+No seed of the last two forms is limited by the hunt decision. The aligner alone packs to 143
+LUT4 and 105 flip-flops (`synth_ecp5 -nowidelut`, against 122 and 90 at 3df146e), and the unit
+to 4,584 `TRELLIS_COMB` and 4,461 `TRELLIS_FF`.
+
+The take on a drop was seen to fail its checks once: with the take reduced to
+`hunting && any_match`, `python3 tb/link/run.py drop_2` stops at the aligner's plain-form take
+assertion (`take 0 at offset 3, plain form 1000 (drop, offset 0)`, lane 19) and the case ends
+without its summary line.
