@@ -1589,12 +1589,16 @@ whether the covering check exists and what it showed.
        made with clk_dac not locked is no alignment error once clk_dac has locked since the
        timebase reset. It goes to ``SCHEDULE`` as after a slip kept there, the datapath starts
        on its schedule, and the DAC restart takes the read start from it after the release
-       (Fixed latency, DAC restart). A timebase released while the DAC domain is held still
-       cannot align before the DAC release
-     - ``output-developer`` (``tb_timebase``, 36 alignments with the DAC domain held and the
-       refusal after a timebase reset), ``top-reset-link-dac-dac-last`` (the DAC released
-       before the link is up)
-     - fixed. No top-level case in CI holds the DAC domain past the link-up
+       (Fixed latency, DAC restart). After a timebase reset the clk_dac phase is not known
+       until clk_dac has locked, so the timebase exports that state (``dp_dac_phase_known``)
+       and the arming logic waits for it. With the DAC domain held after a timebase reset the
+       link is therefore not opened before the DAC release
+     - ``output-developer`` (``tb_timebase``, 36 alignments with the DAC domain held, and
+       ``dp_dac_phase_known`` low after a timebase reset with the DAC domain held and high
+       after the clk_dac lock), ``top-reset-link-dac-dac-held`` (the link up once while the
+       DAC domain is held), ``top-reset-link-dac-dac-last`` (the DAC released before the link
+       is up)
+     - fixed. No top-level case in CI resets the timebase while the DAC domain is held
    * - 112
      - The lane aligners of the hunt of row 109 do not close in the image. In run U53 router2
        converged on seeds 2 and 4 only, which reach clk_link at 113.20 and 116.56 MHz (122.88

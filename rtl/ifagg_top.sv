@@ -455,11 +455,15 @@ module ifagg_top
   // every loss of framing, clock loss, alignment error or timebase reset. Each new alignment
   // waits until the link is down and the output ramp has closed, because the slot FIFO must
   // be empty when the receiver opens it and the stream jumps at the next dp_start.
+  // The request also waits until clk_dac has locked since the timebase reset, because until
+  // then the timebase refuses every alignment and an opened link would only be closed again.
+  // That level falls only at a timebase reset, which clears this logic as well, so it gates
+  // the request at the end of the settle count and does not restart the count.
   // This runs on clk_dp beside the timebase's alignment state and is reset with the timebase.
   logic       arm_reset;
   logic       link_enable_dp, clock_present_arm, link_up_arm, ramp_zero_arm, tap_busy_dp;
   logic       configured_dp;
-  logic       dp_armed, dp_align_error;
+  logic       dp_armed, dp_align_error, dp_dac_phase_known;
   logic       link_seen_up;
   logic [4:0] settle;
 
@@ -489,7 +493,7 @@ module ifagg_top
         settle <= '0;
       else if (settle != '1)
         settle <= settle + 5'd1;
-      else
+      else if (dp_dac_phase_known)
         align_request <= 1'b1;
     end else begin
       if (dp_armed) link_open_dp <= 1'b1;
@@ -551,6 +555,7 @@ module ifagg_top
     .dp_latency_measured (dp_latency),
     .dp_dac_wait      (dac_wait_dp),
     .dp_active        (alignment_dp),
+    .dp_dac_phase_known (dp_dac_phase_known),
     .rd_start         (dac_rd_start),
     .rotation         (dac_rotation)
   );

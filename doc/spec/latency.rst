@@ -520,10 +520,17 @@ alignment. ``tb_timebase`` makes 36 such alignments and releases the DAC domain 
 of ``SCHEDULE`` to 2,500 clk_ts cycles after it (Top-level testbench, Alignment while the DAC
 domain is held).
 
-After a timebase reset the clk_dac phase is not known until clk_dac has locked. An alignment
-made while the DAC domain is still held after a timebase reset therefore ends in
-``align_error``. The arming logic then takes the link down and arms again each time the link
-comes into frame, until the DAC domain is released.
+After a timebase reset the clk_dac phase is not known until clk_dac has locked, and an
+alignment made before then would end in ``align_error``. The timebase gives this state to the
+arming logic as ``dp_dac_phase_known``, and the arming logic does not raise ``align_request``
+while it is low. When the DAC domain is still held after a timebase reset (RESET 0xC and then
+0x4, for example), the receiver therefore does not hunt and ``status[1]`` stays low until
+clk_dac has locked after the DAC release. The link then comes up once, and the output returns
+at the target latency. The level gates only the end of the arming logic's 31-cycle settle
+count. After a timebase reset alone, ``dp_dac_phase_known`` rises 3 clk_dp cycles after the
+arming logic leaves its reset, long before that count ends, so the request rises in the same
+cycle as it would without the wait. At power-up it rises once the DAC gearbox has started, long
+before the first commit, which the arming logic waits for as well.
 
 An alignment can end while a restart request is still pending, for example when a link or
 datapath reset comes while the DAC domain is held in reset. Between alignments the restart
@@ -595,6 +602,9 @@ change after ``armed`` belongs to frame 0.
      - clk_dp
      - high in ``SCHEDULE``, ``ALIGNED`` and ``RESTART``; the output chain drops its check of
        sample 0 when it falls
+   * - ``dp_dac_phase_known``
+     - clk_dp
+     - clk_dac has locked since the timebase reset; the arming logic waits for it (DAC restart)
    * - ``rd_start``, ``rotation[1:0]``
      - clk_dac
      - DAC FIFO read start and the rotation for ``dac_tx``

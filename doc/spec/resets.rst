@@ -81,8 +81,9 @@ What a reset of one domain does
        alignment as well. So does an alignment made while the DAC domain is held, such as the
        one after a link reset that is released first, and the link stays up. The ramp closes
        while the read side waits for the restart and opens again after it (Fixed latency, DAC
-       restart). A timebase released while the DAC domain is still held cannot align before
-       the DAC release, so the link is taken down again each time it comes into frame.
+       restart). After a timebase reset the timebase is armed only once clk_dac has locked, so
+       with the DAC domain still held the receiver does not hunt before the DAC release, and
+       the link comes up once after it.
    * - timebase (clk_ts)
      - Alignment lost. The timebase's clk_dp part is reset with it through a synchronizer; the
        datapath and DAC resets leave that part alone.
@@ -277,7 +278,8 @@ Crossings
        since the board reset (clk_ctl), link up (clk_link); forwarded clock present and output
        ramp closed come from clk_dp itself
      - two-flop synchronizers; the timebase arms only after 31 clk_dp cycles in which all of
-       them stayed in the arming state
+       them stayed in the arming state, and only while the timebase's clk_dp level
+       ``dp_dac_phase_known`` is high (Fixed latency, DAC restart)
      - below one destination period (12.2 ns)
    * - clk_dp (arming)
      - clk_link

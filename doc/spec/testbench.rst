@@ -1704,17 +1704,22 @@ releases the DAC domain 0 to 216 clk_ts cycles (in steps of 24) after the state 
 ``SCHEDULE``, or 700 or 2,500 cycles after it, so the release falls before the ``dp_start``
 match, between the two matches or after the read window. The check fails when the state does
 not reach ``SCHEDULE``, when ``armed`` rises more than once, when ``align_error``, ``fire_error``
-or the DAC FIFO ``error`` rises, when the state is not ``ALIGNED`` after the release, when two
-samples leave the pins at different offsets from their sample numbers, or when sample 223
-leaves outside the range that the link constant gives. This tree passes all 36. The timebase of
-release 2.5 fails all 36, each with 24 to 40 alignments that end in ``align_error`` before the
-DAC release.
+or the DAC FIFO ``error`` rises, when ``dp_dac_phase_known`` is low in any clk_dp cycle, when
+the state is not ``ALIGNED`` after the release, when two samples leave the pins at different
+offsets from their sample numbers, or when sample 223 leaves outside the range that the link
+constant gives. This tree passes all 36. The timebase of release 2.5 fails all 36, each with 24
+to 40 alignments that end in ``align_error`` before the DAC release. A copy of the timebase
+whose ``dp_dac_phase_known`` gives the present clk_dac lock (not committed) fails all 36 as
+well.
 
 A second run resets the timebase, the datapath and the DAC domain together, releases the first
 two and requests an alignment with the DAC domain still held. The clk_dac phase is then not
 known, so that alignment must end in ``align_error``, and the alignment after the DAC release
-must reach ``ALIGNED`` with sample 223 at the target latency. A copy of the timebase that
-accepts any clk_dac that is not locked (not committed) fails the first check.
+must reach ``ALIGNED`` with sample 223 at the target latency. ``dp_dac_phase_known`` must be
+low in every clk_dp cycle from the timebase release to the DAC release, and must rise within 40
+clk_ts cycles of the DAC release, with ``dac_locked`` already high. This tree gives 17 cycles.
+A copy of the timebase that accepts any clk_dac that is not locked (not committed) fails the
+first check, and a copy that ties ``dp_dac_phase_known`` high fails both of these checks.
 
 Netlist smoke test
 ------------------
@@ -2206,7 +2211,8 @@ released after the read match, and ``tb_timebase`` resets the DAC domain in ``AL
 a DAC reset that takes hold after ``dp_start`` and ends before the read match is not exercised.
 The restart that repeats a read start taken as scheduled is exercised by the timebase bench's
 alignments made while the DAC domain is held and released before the read match (Alignment
-while the DAC domain is held). No top-level case holds the DAC domain past the link-up. The
+while the DAC domain is held). No top-level case resets the timebase while the DAC domain is
+held. The
 resets during a loss are released before the link returns, so a reset held across the return is
 not exercised, nor is a datapath reset during a loss or in a second segment. The references
 after a reset are computed without the lost periods, so a reset in automatic gain mode is not

@@ -54,6 +54,8 @@ module timebase #(
   output logic        dp_dac_wait,
   // clk_dp, high from SCHEDULE until the alignment ends
   output logic        dp_active,
+  // clk_dp, clk_dac has locked since the timebase reset
+  output logic        dp_dac_phase_known,
 
   // clk_dac
   output logic        rd_start,
@@ -574,6 +576,8 @@ module timebase #(
     else if (dac_locked_dp)
       dac_phase_known <= 1'b1;
   end
+
+  assign dp_dac_phase_known = dac_phase_known;
 
   // The windows clear through the synchronized active level, up to about ten clk_ts cycles
   // after the state has left SCHEDULE. in_schedule is set and cleared with that state and

@@ -37,6 +37,7 @@ module tb_timebase;
   logic [15:0] latency_measured;
   logic        dp_start_early, dp_start, rd_start;
   logic [1:0]  rotation;
+  logic        dp_dac_phase_known;
 
   logic               wr_first;
   logic signed [15:0] wr_dac [6];
@@ -52,7 +53,7 @@ module tb_timebase;
     .clk_ts, .rst_ts, .clk_dp, .rst_dp, .clk_dac, .rst_dac,
     .fs_toggle, .bit_offset, .delay_ui, .align_request, .latency_target,
     .armed, .aligned, .drift_alarm, .target_low, .align_error, .drift, .latency_measured,
-    .dp_start_early, .rd_start, .rotation
+    .dp_start_early, .dp_dac_phase_known, .rd_start, .rotation
   );
 
   // registered copy, as each datapath unit takes it
@@ -592,20 +593,27 @@ module tb_timebase;
   // The DAC domain is reset in ALIGNED, the alignment ends as a link reset ends it, and the link
   // realigns with the DAC domain still held. That alignment must schedule the datapath with no
   // error, and the DAC release, from before the dp_start match to well after the read window,
-  // must place the read side on its schedule. No second alignment and no fire error may follow.
+  // must place the read side on its schedule. No second alignment and no fire error may follow,
+  // and dp_dac_phase_known must stay high throughout.
 
   int armed_rises = 0, align_error_rises = 0, fire_error_rises = 0;
+  int phase_unknown_cycles = 0, phase_known_cycles = 0;
 
   always @(posedge armed) armed_rises++;
   always @(posedge align_error) align_error_rises++;
   always @(posedge timebase.fire_error) fire_error_rises++;
+  always @(posedge clk_dp) begin
+    if (dp_dac_phase_known) phase_known_cycles++;
+    else phase_unknown_cycles++;
+  end
 
   task automatic held_dac_run(input int target, input int release_after, output bit ok);
     longint first_error, error_ps;
     bit     first_ok, scheduled;
-    int     arms, errors, fires, rises;
+    int     arms, errors, fires, rises, unknown;
 
     align_once(target, first_error, first_ok);
+    unknown = phase_unknown_cycles;
 
     // hold the DAC domain, then drop the request and stop the link
     @(posedge clk_dac);
@@ -650,15 +658,16 @@ module tb_timebase;
                longint'(timebase.latency_used) * TICK;
     ok = first_ok && scheduled && aligned && !align_error && !fifo_error &&
          armed_rises == arms + 1 && align_error_rises == errors && fire_error_rises == fires &&
-         fifo_error_rises == rises && pin_offset_min == pin_offset_max &&
+         fifo_error_rises == rises && phase_unknown_cycles == unknown &&
+         pin_offset_min == pin_offset_max &&
          error_ps >= -LINK_SHORT - META_WINDOW && error_ps <= TICK - LINK_SHORT + META_WINDOW;
     if (!ok || debug)
-      $display("  DAC released %0d clk_ts cycles after SCHEDULE: first %0s, schedule %0s, %0s, %0d alignments, %0d align errors, %0d fire errors, %0d DAC FIFO error rises, pin offsets %0d..%0d ps, latency error %0d ps",
+      $display("  DAC released %0d clk_ts cycles after SCHEDULE: first %0s, schedule %0s, %0s, %0d alignments, %0d align errors, %0d fire errors, %0d DAC FIFO error rises, clk_dac phase unknown for %0d clk_dp cycles, pin offsets %0d..%0d ps, latency error %0d ps",
                release_after, first_ok ? "aligned" : "not aligned",
                scheduled ? "reached" : "not reached",
                aligned && !align_error ? "aligned" : "not aligned", armed_rises - arms,
                align_error_rises - errors, fire_error_rises - fires, fifo_error_rises - rises,
-               pin_offset_min, pin_offset_max, error_ps);
+               phase_unknown_cycles - unknown, pin_offset_min, pin_offset_max, error_ps);
   endtask
 
   int held_runs = 0, held_bad = 0;
@@ -683,10 +692,12 @@ module tb_timebase;
   endtask
 
   // After a timebase reset with the DAC domain held, the clk_dac parity is not known, so the
-  // alignment still ends in align_error. Once the DAC domain is released the next one aligns.
-  task automatic held_dac_unknown_phase(output bit refused, output bit ok);
+  // alignment still ends in align_error and dp_dac_phase_known stays low. Once the DAC domain
+  // is released, dp_dac_phase_known rises after the clk_dac lock and the next alignment aligns.
+  task automatic held_dac_unknown_phase(output bit refused, output int known_early,
+                                        output int known_after, output bit ok);
     longint error_ps;
-    int     rises;
+    int     rises, known;
     link_running = 0;
     link_epoch++;
     align_request = 0;
@@ -694,6 +705,7 @@ module tb_timebase;
     latency_target = 12'(LATENCY_MIN + 140);
     wait_ts(40);
     @(posedge clk_ts); rst_ts = 0;
+    known = phase_known_cycles;
     @(posedge clk_dp); rst_dp = 0;
     wait_ts(30);
     align_request = 1;
@@ -712,7 +724,18 @@ module tb_timebase;
     wait_ts(10);
     link_running = 0;
     link_epoch++;
-    @(posedge clk_dac); rst_dac = 0;
+
+    // count the clk_dp cycles from the timebase release with the phase taken as known
+    @(posedge clk_dac);
+    known_early = phase_known_cycles - known;
+    rst_dac = 0;
+
+    // measure the rise after the DAC release, which must follow the clk_dac lock
+    known_after = -1;
+    for (int k = 0; k < 200 && known_after == -1; k++) begin
+      @(posedge clk_ts);
+      if (dp_dac_phase_known) known_after = timebase.dac_locked ? k : -2;
+    end
     wait_ts(40);
     clear_records();
     align_next(ok, rises, error_ps);
@@ -894,13 +917,23 @@ module tb_timebase;
     held_dac_sweep();
     begin
       bit refused, realigned;
+      int known_early, known_after;
       dp_offset = 2; dac_offset = 1;
       link_phase = 901;
-      held_dac_unknown_phase(refused, realigned);
+      held_dac_unknown_phase(refused, known_early, known_after, realigned);
       check(refused, "alignment refused after a timebase reset with the DAC domain held");
+      check(known_early == 0,
+            $sformatf("clk_dac phase unknown from the timebase release to the DAC release (known in %0d clk_dp cycles)",
+                      known_early));
+      check(known_after >= 0 && known_after <= 40,
+            $sformatf("clk_dac phase known 0 to 40 clk_ts cycles after the DAC release, and after the lock (%0d)",
+                      known_after));
       check(realigned, "aligned after the DAC release that follows");
-      $display("timebase reset with the DAC domain held: alignment %0s, then %0s after the release",
-               refused ? "refused" : "not refused", realigned ? "aligned" : "not aligned");
+      $display("timebase reset with the DAC domain held: alignment %0s, clk_dac phase known in %0d clk_dp cycles before the DAC release and %0s after it, then %0s",
+               refused ? "refused" : "not refused", known_early,
+               known_after >= 0 ? $sformatf("%0d clk_ts cycles", known_after) :
+               known_after == -1 ? "not within 200 clk_ts cycles" : "before the clk_dac lock",
+               realigned ? "aligned" : "not aligned");
     end
 
     // a second alignment without a reset takes the next armed frame, and the old read side

@@ -182,10 +182,6 @@ fixed the items that are gone from this list.
   off its alignment words at some hunt start and 136 brought the link up on it, against 15 under
   release 2.5's slower hunt. Each such link-up ended in a loss of framing 0.9 to 2.0 frames
   later, counted in FRAMING_LOSSES, and none stayed up (row 108, `runs/link-tone-scan.md`).
-- A timebase released while the DAC domain is still held cannot align before the DAC release,
-  because the clk_dac phase is not known until clk_dac has locked, so the link is taken down
-  again each time it comes into frame (row 111). No top-level case in CI holds the DAC domain
-  past the link-up.
 - `tb/link/lock_time.py` prints the median and 90th percentile as `nan` where two or more
   hunts have no link-up, because the interpolation meets two infinite times. Such a figure fails
   its check, so the run still exits 1, but the printed figure is not a number
