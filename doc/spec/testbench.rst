@@ -345,7 +345,7 @@ request and of the commit's end. The two SPI transactions are the CONTROL write 
 that sees bit 0 fall. ``run_top.py`` passes ``BL`` in the plan. Manual gain mode and a commit
 while the output is at zero take 700 periods, but the same limit applies to them.
 
-Two plusargs plant errors in these checks:
+Three plusargs plant errors in these checks:
 
 .. list-table::
    :header-rows: 1
@@ -359,6 +359,12 @@ Two plusargs plant errors in these checks:
    * - ``+idle_gap=N``
      - ticks ``N`` to ``N + 64`` cut out of the window that holds them
      - Idle output, when the pins there are not zero
+   * - ``+restart_shift=N``
+     - every DAC restart after a realignment made while the DAC domain is held moved by ``N``
+       ticks
+     - In ``reset_link_dac_dac_held``, the zero window until the DAC restart for ``N`` of 144,
+       and for ``N`` of -144 the exact window from the end of the ramp and the latency of the
+       realignment, whose first exact samples then lie in the ramp
 
 Status pins
 -----------
@@ -455,7 +461,8 @@ For each reset the testbench:
 
 An entry can also set the keys below. The domain named in ``domain`` gives the register that is
 read and the windows after the reset, and ``value`` must hold its bit. When ``value`` holds the
-DAC bit as well, the windows allow missing samples as after a DAC reset.
+DAC bit as well, the windows allow missing samples as after a DAC reset, and a realignment
+before the DAC release changes them (see Realignment while the DAC domain is held).
 
 .. list-table::
    :header-rows: 1
@@ -585,6 +592,63 @@ before the output is active again recovers like a link reset, with missing sampl
 until the realigned output because its clock stops. A link reset clears LANE_ERRORS, so the
 Lane errors check counts only the model's bad frames after the start of the case's last link
 reset, and a case must keep its bad frames clear of the link resets.
+
+Realignment while the DAC domain is held
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When ``value`` holds the DAC bit and the image realigns before the DAC domain is released, the
+datapath starts on that alignment while the DAC clock is stopped. The output then stays at zero
+until the DAC restart and ramps up after it at the latency of that alignment (Fixed latency, DAC
+restart). The testbench notes each alignment that the timebase takes while ``rst_dac`` is high.
+If the datapath started on it (a ``dp_start`` hand-over before the next alignment) and the DAC
+domain was released after it, the reset's windows follow the restart instead of the realigned
+frame:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Ticks
+     - Alignment
+   * - envelope, missing samples allowed
+     - 983 from the reset, as for the link
+     - the earlier one
+   * - zero, missing samples allowed
+     - from there to the DAC restart
+     - the realignment
+   * - envelope
+     - from the DAC restart for 128 ticks plus the ramp
+     - the realignment
+   * - exact
+     - from the end of that ramp to the next reset or the end of the intervals
+     - the realignment
+
+The DAC restart is the pin tick of the first sample that the restarted read side sends. The
+testbench takes the last read start (``rd_start`` of the timebase) before the state leaves
+``RESTART``, with the rotation that loads with it. The read of its first four samples follows
+two clk_dac cycles (8 ticks) later, and its first sample leaves the pins ``OUT_TICKS`` (16) plus
+the rotation after that read. That time less ``T0 + L - 223``, in ticks, is the number of the
+sample. It must lie within half a tick of a multiple ``72 k``, and the read start must come
+after the DAC release. The check prints the sample and its distance from the grid. The DAC
+restart is then tick ``72 k`` after the realigned frame's first sample on the pin axis, because
+every sample ``m`` leaves the pins at ``T0 + L - 223 + m``. No restart after the release leaves
+the whole recovery as a zero window and fails.
+
+The ramp takes ``ceil(65536 / RAMP_STEP)`` samples (128 at the RAMP_STEP of 512 that the cases
+use), and the 128 ticks before it cover the start of the ramp-up. The timebase acknowledges the
+restart on the clk_ts edge that fires the read start, 4 ticks before the clk_dac edge that takes
+it. The acknowledge reaches clk_dp at the next clk_dp edge, at most 2 ticks after that clk_dac
+edge, the state leaves ``RESTART`` a cycle later and ``dp_dac_wait`` falls the cycle after, so
+``ramp_down`` falls at most 14 ticks after the read start. The first sample that the fall
+reaches is at the pins at most 56 ticks after it (Fixed latency, Link loss), and a ramp-up
+starts only with the first sample of a period, up to 63 samples later. The restart's first
+sample leaves the pins at least 24 ticks after the read start, so the ramp starts at most
+14 + 56 + 63 - 24 = 109 ticks after the DAC restart. In ``reset_link_dac_dac_held`` it started
+80 ticks after it.
+
+The ticks at which the stopped DAC clock sent no sample count as missing, and the realignment
+inside that gap does not mark them as skipped by a realignment. The latency of the realignment
+is measured in its exact window, so on the output after the restart.
 
 Reset monitor
 -------------
@@ -1269,9 +1333,10 @@ Cases
    * - ``reset_link_dac_dac_held``
      - As ``reset_link_dac_dac_last`` with 0x4 written about 8 us after 0x5 and held 30 us,
        and 140 payload frames, so that the link comes up while the DAC is still held. The link
-       must come up once and stay up (``link_up_once``), the DAC's release must take its read
-       start from that alignment, and the output must be exact from the realigned frame at the
-       target latency
+       must come up once and stay up (``link_up_once``), and the DAC's release must take its
+       read start from that alignment on its 72-tick grid. The output must stay at zero until
+       the DAC restart, ramp up after it and be exact from the end of the ramp at the target
+       latency (see Realignment while the DAC domain is held)
    * - ``reset_datapath_dac``
      - RESET 0x6 (datapath and DAC) from frame 20, released at once. The output must ramp up
        again after the datapath's own commit. The case fixes ``link_phase_ps``, because the

@@ -384,6 +384,7 @@ def write_plan(outdir, meta, config, settings, case_folder, link_path, link_cycl
             f"{config['COMMIT']['write_frame']}, request at period "
             f"{meta['commit']['request_period']}")
     lines.append(f"latency {meta['latency_ticks']}")
+    lines.append(f"ramp_samples {meta['ramp_up_samples']}")
     lines.append(f"block_length {int(config['BLOCK_LENGTH'])}")
     if meta.get("gain_reads"):
         lines += [f"gainslot {slot}" for slot in meta["gain_reads"]["slots"]]

@@ -16,6 +16,7 @@ module tb_top;
   localparam int  FRAME_TICKS = 320;
   localparam int  LOSS_BUDGET_TICKS = 983;
   localparam int  RAMP_SETTLE_TICKS = 256;
+  localparam int  RESTART_RAMP_TICKS = 128;
   localparam int  MAX_PINS = 1 << 21;
   localparam int  REF_WORDS = 1 << 24;
   localparam int  MAX_ALIGN = 32;
@@ -107,6 +108,7 @@ module tb_top;
   int     link_cycles = 0;
   longint link_ticks = 0;
   int     latency = 0;
+  int     ramp_samples = 0;
   real    link_phase_ps = 0.0;
   int     build_expected = -1;
 
@@ -219,6 +221,7 @@ module tb_top;
         "link": code = $fscanf(fd, "%s %d %d", link_path, link_cycles, link_ticks);
         "spi": code = $fscanf(fd, "%s", spi_path);
         "latency": code = $fscanf(fd, "%d", latency);
+        "ramp_samples": code = $fscanf(fd, "%d", ramp_samples);
         "build": code = $fscanf(fd, "%d", build_expected);
         "block_length": code = $fscanf(fd, "%d", block_length);
         "link_phase": begin
@@ -446,6 +449,8 @@ module tb_top;
     int     first;
     int     count;
     string  source;
+    real    first_ps;
+    bit     dac_held;
   } alignment_t;
 
   alignment_t alignments [$];
@@ -466,6 +471,8 @@ module tb_top;
     int segment, frame;
     logic [15:0] first_bit, tick_now;
     real t_first;
+    bit dac_held;
+    dac_held = u_dut.rst_dac === 1'b1;
 
     // read T0 once the timebase has computed it on clk_dp, and place it in time
     repeat (40) @(negedge u_dut.clk_ts);
@@ -490,6 +497,8 @@ module tb_top;
     entry.first = 0;
     entry.count = segments[segment].samples;
     entry.source = "none";
+    entry.first_ps = t_first;
+    entry.dac_held = dac_held;
 
     // the first alignment of a segment uses the model's file of its phase
     if (frame >= segments[segment].align_low && frame <= segments[segment].align_high
@@ -504,8 +513,9 @@ module tb_top;
     end
     axis_origin = entry.origin_ps;
     alignments.push_back(entry);
-    $display("[%s] timebase aligned on segment %0d frame %0d: its T0 is %.2f ticks from the frame's first bit, the toggle came %.1f ticks after it; reference: %s",
-             us(t_seen), segment, frame, entry.error_ticks, entry.toggle_ticks, entry.source);
+    $display("[%s] timebase aligned on segment %0d frame %0d: its T0 is %.2f ticks from the frame's first bit, the toggle came %.1f ticks after it; reference: %s%s",
+             us(t_seen), segment, frame, entry.error_ticks, entry.toggle_ticks, entry.source,
+             dac_held ? "; the DAC domain is held in reset" : "");
   endtask
 
   function automatic bit segment_aligned(input int segment);
@@ -575,7 +585,11 @@ module tb_top;
         if (value != 0) overlap_nonzero++;
       end else begin
         if (pins[tick] >= 0) duplicates++;
-        if (last_pin_tick >= 0 && tick > last_pin_tick + 1 && pin_alignment[last_pin_tick] != current)
+
+        // An alignment made while the DAC domain was held lies inside the gap of the stopped
+        // DAC clock, so that gap stays missing and is not taken for a skip of the axis.
+        if (last_pin_tick >= 0 && tick > last_pin_tick + 1 && pin_alignment[last_pin_tick] != current
+            && !(current >= 0 && alignments[current].dac_held))
           for (longint gap = last_pin_tick + 1; gap < tick; gap++) begin
             pins[gap] = SKIPPED;
             skipped++;
@@ -1197,6 +1211,7 @@ module tb_top;
     longint start_tick;
     real    asserted;
     real    released;
+    real    dac_released;
     real    configured;
     string  recovery;
   } reset_record_t;
@@ -1354,6 +1369,7 @@ module tb_top;
     end
     wait (reset_fall[4] > hold_start);
     record.released = reset_fall[4];
+    record.dac_released = -1.0;
     record.configured = -1.0;
     reset_records.push_back(record);
     active_again.push_back(-1.0);
@@ -1527,6 +1543,7 @@ module tb_top;
         wait (reset_fall[other] > hold_start);
         if (reset_fall[other] > record.released) record.released = reset_fall[other];
       end
+    record.dac_released = mask[2] ? reset_fall[2] : -1.0;
     record.configured = -1.0;
     reset_records.push_back(record);
     active_again.push_back(-1.0);
@@ -1644,8 +1661,12 @@ module tb_top;
   int  masked_reads = 0;
   int  reported_reads = 0;
   real read_start_times [$];
+  int  read_rotations [$];
+  real restart_done_times [$];
+  int  restart_reads [$];
   real schedule_ps = -1.0;
   real dp_handover_ps = -1.0;
+  real handover_times [$];
   int  state_before = 0;
 
   // the stand-in image and the netlist have no timebase state to probe
@@ -1654,6 +1675,12 @@ module tb_top;
     int now;
     now = int'(`DUT_TIMEBASE.state);
     if (now == 3) schedule_ps = $realtime;
+
+    // the read start that served a DAC restart, the last one before the state leaves RESTART
+    if (now == 4 && state_before == 5) begin
+      restart_done_times.push_back($realtime);
+      restart_reads.push_back(read_start_times.size() - 1);
+    end
     if (now == 0 && state_before >= 3) begin
       int ahead;
       ahead = int'(15'(`DUT_TIMEBASE.read_match - `DUT_TIMEBASE.count_late));
@@ -1684,6 +1711,7 @@ module tb_top;
 
   always @(posedge `DUT_TIMEBASE.dp_start_early) begin
     dp_handover_ps = $realtime;
+    handover_times.push_back($realtime);
     if (abort_check) note("dp_start hand-over");
   end
 
@@ -1693,6 +1721,10 @@ module tb_top;
       note(abort_ps >= 0.0 ? $sformatf("DAC read start, %.1f ns after the last abort", ($realtime - abort_ps) / 1000.0)
                            : "DAC read start");
   end
+
+  // rd_start is high for one clk_dac cycle, and the rotation loads with it
+  always @(negedge u_dut.clk_dac)
+    if (`DUT_TIMEBASE.rd_start === 1'b1) read_rotations.push_back(int'(`DUT_TIMEBASE.rotation));
 
   always @(posedge `DUT_TIMEBASE.rd_start)
     if (abort_ps >= 0.0 && abort_ps > schedule_ps) begin
@@ -2302,6 +2334,7 @@ module tb_top;
 
   window_t windows [$];
   longint  idle_gap = -1;
+  int      restart_shift = 0;
 
   function automatic void add_window(input string rule, input longint from_tick,
                                      input longint to_tick, input int alignment,
@@ -2335,7 +2368,37 @@ module tb_top;
     longint settled;
     longint recovered;
     string  recovery;
+    int     restart_read;
+    int     restart_sample;
+    real    grid_offset;
+    longint restart;
   } reset_span_t;
+
+  // DAC FIFO read start to the read of its first samples (READ_CYCLES), and that read to the
+  // first sample at the pins with rotation 0 (OUT_TICKS), in ticks
+  localparam int READ_TICKS = 8;
+  localparam int OUT_TICKS = 16;
+
+  // the datapath started on an alignment before the next one was noted
+  function automatic bit alignment_started(input int alignment);
+    real to;
+    to = alignment + 1 < alignments.size() ? alignments[alignment + 1].time_ps : $realtime;
+    foreach (handover_times[index])
+      if (handover_times[index] > alignments[alignment].time_ps && handover_times[index] < to)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // the read start that ended the DAC restart of an alignment, or -1
+  function automatic int restart_read_of(input int alignment);
+    real to;
+    to = alignment + 1 < alignments.size() ? alignments[alignment + 1].time_ps : $realtime;
+    foreach (restart_done_times[index])
+      if (restart_done_times[index] > alignments[alignment].time_ps && restart_done_times[index] < to
+          && restart_reads[index] >= 0 && restart_reads[index] < read_rotations.size())
+        return restart_reads[index];
+    return -1;
+  endfunction
 
   function automatic reset_span_t reset_span(input int r);
     reset_span_t span;
@@ -2370,6 +2433,30 @@ module tb_top;
         && (active_again[r] < 0.0 || alignments[span.later].time_ps < active_again[r]))
       span.recovery = "realign";
     span.recovered = span.recovery == "realign" ? span.realigned : span.settled;
+
+    // A realignment made while the DAC domain is still held starts the datapath at once, and
+    // its output leaves the pins from the DAC restart on. The restart's read start reads
+    // samples 72 k to 72 k + 3 of the alignment, which leave the pins at T0 + L - 223 + 72 k.
+    span.restart_read = -1;
+    span.restart_sample = -1;
+    span.grid_offset = 0.0;
+    span.restart = MAX_PINS;
+    if (span.recovery == "realign" && record.mask[2] && span.later >= 0
+        && alignments[span.later].dac_held && record.dac_released > alignments[span.later].time_ps
+        && alignment_started(span.later)) begin
+      span.recovery = "restart";
+      span.restart_read = restart_read_of(span.later);
+      span.recovered = MAX_PINS;
+      if (span.restart_read >= 0) begin
+        real position;
+        position = (read_start_times[span.restart_read] - alignments[span.later].first_ps) / TICK_PS
+                   + real'(READ_TICKS + OUT_TICKS + read_rotations[span.restart_read] - latency + 223);
+        span.restart_sample = 72 * int'(position / 72.0);
+        span.grid_offset = position - real'(span.restart_sample);
+        span.restart = span.realigned + span.restart_sample;
+        span.recovered = span.restart + RESTART_RAMP_TICKS + ramp_samples;
+      end
+    end
     return span;
   endfunction
 
@@ -2388,6 +2475,10 @@ module tb_top;
 
   function automatic void build_windows();
     windows.delete();
+
+    // move every DAC restart by this many ticks (+restart_shift, a planted error)
+    if ($value$plusargs("restart_shift=%d", restart_shift))
+      $display("  planted error: DAC restarts moved by %0d ticks (+restart_shift)", restart_shift);
 
     // intervals of the model, each cut where the first reset that overlaps it begins
     foreach (intervals[index]) begin
@@ -2456,6 +2547,26 @@ module tb_top;
                      $sformatf("%s reset: zero, no realignment seen", name));
           continue;
         end
+        if (span.recovery == "restart") begin
+          longint restart_from, ramp_end;
+          if (span.restart_read < 0) begin
+            add_window("zero", zero_from, stop, later,
+                       $sformatf("%s reset: zero, no DAC restart seen", name), 1'b1);
+            continue;
+          end
+          restart_from = span.restart + restart_shift;
+          if (restart_from < zero_from) restart_from = zero_from;
+          if (restart_from > stop) restart_from = stop;
+          ramp_end = restart_from + RESTART_RAMP_TICKS + ramp_samples;
+          if (ramp_end > stop) ramp_end = stop;
+          add_window("zero", zero_from, restart_from, later,
+                     $sformatf("%s reset: zero until the DAC restart", name), 1'b1);
+          add_window("envelope", restart_from, ramp_end, later,
+                     $sformatf("%s reset: envelope over the ramp after the DAC restart", name));
+          add_window("exact", ramp_end, stop, later,
+                     $sformatf("%s reset: exact from the end of that ramp", name));
+          continue;
+        end
         live_from = span.realigned;
         if (live_from < start) live_from = start;
         if (live_from > stop) live_from = stop;
@@ -2489,6 +2600,35 @@ module tb_top;
           break;
         end
   endfunction
+
+  // the read start of each DAC restart that follows a realignment made while the DAC was held
+  task automatic report_restarts();
+    foreach (reset_records[r]) begin
+      reset_span_t span;
+      reset_record_t record;
+      alignment_t entry;
+      string name;
+      real read_ps;
+      span = reset_span(r);
+      if (span.recovery != "restart") continue;
+      record = reset_records[r];
+      name = domain_names[record.domain];
+      entry = alignments[span.later];
+      if (span.restart_read < 0) begin
+        check(1'b0, $sformatf("%s reset: no DAC restart served the alignment on frame %0d, which the DAC release at %s must restart",
+                              name, entry.frame, us(record.dac_released)));
+        continue;
+      end
+      read_ps = read_start_times[span.restart_read];
+      $display("  %s reset: the alignment on frame %0d was made with the DAC domain held, the DAC was released %s after it and its read start came %s after the release, rotation %0d",
+               name, entry.frame, us(record.dac_released - entry.time_ps), us(read_ps - record.dac_released),
+               read_rotations[span.restart_read]);
+      check(read_ps > record.dac_released && span.grid_offset > -0.5 && span.grid_offset < 0.5,
+            $sformatf("%s reset: the DAC restart reads sample %0d (72 x %0d) of the alignment on frame %0d first, %.2f ticks from the grid of its T0, at pin tick %0d",
+                      name, span.restart_sample, span.restart_sample / 72, entry.frame, span.grid_offset,
+                      span.restart));
+    end
+  endtask
 
   task automatic evaluate_window(input window_t window);
     int compared, mismatches, missing, shown, gaps, shift;
@@ -3542,6 +3682,7 @@ module tb_top;
     // results
     $display("results");
     build_windows();
+    report_restarts();
     check(alignments.size() > 0, $sformatf("%0d timebase alignments seen", alignments.size()));
     foreach (alignments[index]) begin
       alignment_t entry;
