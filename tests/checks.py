@@ -222,6 +222,8 @@ CHECKS = [
      "command": "python3 tb/top/run_top.py reset_link_dac_dac_last", "timeout": 900},
     {"name": "top-reset-link-dac-dac-held",
      "command": "python3 tb/top/run_top.py reset_link_dac_dac_held", "timeout": 900},
+    {"name": "top-reset-timebase-dac-dac-held",
+     "command": "python3 tb/top/run_top.py reset_timebase_dac_dac_held", "timeout": 900},
     {"name": "top-reset-datapath-dac", "command": "python3 tb/top/run_top.py reset_datapath_dac",
      "timeout": 900},
     {"name": "top-reset-datapath-dac-datapath-last",

@@ -507,7 +507,10 @@ before the DAC release changes them (see Realignment while the DAC domain is hel
        after the link's release, the testbench reads STATUS back to back (about every 3.8 us)
        instead of waiting, and every read that starts 500 ns or more after that rise must
        return STATUS[2] (all lanes in frame) set. At least one read must start after the rise,
-       so the link must come up before the last release.
+       so the link must come up before the last release. A ``value`` with the timebase bit and
+       no link bit is judged the same way from the timebase's release, because the timebase
+       opens the link when it arms. There the rise may also come after the last release, and
+       no read is then required.
 
 The control domain has no RESET bit. For ``control`` the testbench starts a write of RAMP_STEP
 at the planned time, holds the supervisor's board reset input (``board_rst``) high from 1.5 us
@@ -1337,6 +1340,14 @@ Cases
        read start from that alignment on its 72-tick grid. The output must stay at zero until
        the DAC restart, ramp up after it and be exact from the end of the ramp at the target
        latency (see Realignment while the DAC domain is held)
+   * - ``reset_timebase_dac_dac_held``
+     - RESET 0xC (timebase and DAC) from frame 20, then 0x4 about 8 us later, which releases the
+       timebase, and 0 about 34 us after that. No alignment can be made while the DAC domain is
+       held, because the clk_dac phase is not known after a timebase reset (Fixed latency, DAC
+       restart). ``status[1]`` must rise once from the timebase's release, at the latest after
+       the DAC release, and stay high (``link_up_once``), and the output must return from the
+       realigned frame at the target latency. The image of this tree takes the link down each
+       time it comes into frame during the hold, so the case fails
    * - ``reset_datapath_dac``
      - RESET 0x6 (datapath and DAC) from frame 20, released at once. The output must ramp up
        again after the datapath's own commit. The case fixes ``link_phase_ps``, because the

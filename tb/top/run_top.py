@@ -581,12 +581,13 @@ def reset_sequence(number, item):
         low, high = (int(round(float(v) * 1000)) for v in item["after_dp_start_us"])
         lines.append(f"reset_after_start {number} {low} {high}")
 
-    # the link must be released by a step while another domain stays held
+    # the link, or else the timebase, must be released by a step while another domain stays held
     if item.get("link_up_once"):
         values = [int(item.get("value", bit))] + [int(step) for step, _ in item.get("steps", [])]
-        if not values[0] & 1 or all(v & 1 for v in values):
-            raise SystemExit("link_up_once needs a RESET value with the link bit and a step that "
-                             "releases the link while another domain is held")
+        opener = 1 if values[0] & 1 else 8
+        if not values[0] & 9 or all(v & opener for v in values):
+            raise SystemExit("link_up_once needs a RESET value with the link or the timebase bit and "
+                             "a step that releases it while another domain is held")
         lines.append(f"reset_link_once {number}")
     return lines
 

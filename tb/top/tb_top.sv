@@ -1460,6 +1460,7 @@ module tb_top;
   localparam real STATUS_READ_PS = 4.0e6;
 
   real once_release [$];
+  int  once_domain [$];
   real once_read_ps [$];
   bit  once_read_set [$];
   int  once_read_reset [$];
@@ -1484,9 +1485,10 @@ module tb_top;
     logic [31:0] value;
     real hold_start;
     bit link_free;
-    int domain, mask;
+    int domain, mask, once;
     domain = item.domain;
     mask = item.values[0];
+    once = mask[0] ? 0 : 3;
     wait_reset_start(item, record.start_tick);
     if (mask == 1 << domain)
       note($sformatf("RESET[%0d] written, %s domain held in reset", domain, domain_names[domain]));
@@ -1530,10 +1532,12 @@ module tb_top;
       if (step + 1 < item.steps) note($sformatf("RESET written with 0x%0h", value));
       write_register(15'h0004, value);
 
-      // note the link's release while the other domains stay held
-      if (item.link_once && !link_free && !value[0] && value != 0) begin
-        wait (reset_fall[0] > hold_start);
-        once_release.push_back(reset_fall[0]);
+      // note the release of the link, or of the timebase that opens it, while the other
+      // domains stay held
+      if (item.link_once && !link_free && !value[once] && value != 0) begin
+        wait (reset_fall[once] > hold_start);
+        once_release.push_back(reset_fall[once]);
+        once_domain.push_back(once);
         link_free = 1'b1;
       end
     end
@@ -3549,7 +3553,9 @@ module tb_top;
   endtask
 
   // After a link release with another domain still held, status[1] rises once and stays high
-  // to the next fault or the end of the stream, and STATUS[2] reads 1 from that rise on.
+  // to the next fault or the end of the stream, and STATUS[2] reads 1 from that rise on. After
+  // a timebase release the link may come up only after the last release, where no read is left
+  // to judge it.
   task automatic check_link_once(input real stop);
     foreach (once_release[index]) begin
       real from, to, rise;
@@ -3569,8 +3575,8 @@ module tb_top;
           end
         end
       check(rises == 1 && falls == 0,
-            $sformatf("status[1] rises %0d times and falls %0d times from the link's release at %s to %s, once and never expected",
-                      rises, falls, us(from), us(to)));
+            $sformatf("status[1] rises %0d times and falls %0d times from the %s's release at %s to %s, once and never expected",
+                      rises, falls, domain_names[once_domain[index]], us(from), us(to)));
 
       // the reads that started after the rise had reached the register
       judged = 0;
@@ -3580,7 +3586,7 @@ module tb_top;
           judged++;
           if (!once_read_set[read]) cleared++;
         end
-      check(judged > 0 && cleared == 0,
+      check((judged > 0 || once_domain[index] == 3) && cleared == 0,
             $sformatf("STATUS[2] reads 1 in %0d of %0d reads from the rise of status[1] at %s while another domain is held",
                       judged - cleared, judged, rise >= 0.0 ? us(rise) : "none"));
     end
