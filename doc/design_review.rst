@@ -1598,9 +1598,10 @@ check exists and what it showed.
      - ``output-developer`` (``tb_timebase``, 36 alignments with the DAC domain held, and
        ``dp_dac_phase_known`` low after a timebase reset with the DAC domain held and high
        after the clk_dac lock), ``top-reset-link-dac-dac-held`` (the link up once while the
-       DAC domain is held), ``top-reset-link-dac-dac-last`` (the DAC released before the link
-       is up)
-     - fixed. No top-level case in CI resets the timebase while the DAC domain is held
+       DAC domain is held), ``top-reset-timebase-dac-dac-held`` (the link opened once, after the
+       DAC release), ``top-reset-link-dac-dac-last`` (the DAC released before the link is up).
+       Both held cases fail on the image without the fix
+     - fixed
    * - 112
      - The lane aligners of the hunt of row 109 do not close in the image. In run U53 router2
        converged on seeds 2 and 4 only, which reach clk_link at 113.20 and 116.56 MHz (122.88

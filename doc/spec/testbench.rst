@@ -1346,8 +1346,8 @@ Cases
        held, because the clk_dac phase is not known after a timebase reset (Fixed latency, DAC
        restart). ``status[1]`` must rise once from the timebase's release, at the latest after
        the DAC release, and stay high (``link_up_once``), and the output must return from the
-       realigned frame at the target latency. The image of this tree takes the link down each
-       time it comes into frame during the hold, so the case fails
+       realigned frame at the target latency. The arming logic waits for the clk_dac phase, so
+       the link is opened only after the DAC release
    * - ``reset_datapath_dac``
      - RESET 0x6 (datapath and DAC) from frame 20, released at once. The output must ramp up
        again after the datapath's own commit. The case fixes ``link_phase_ps``, because the
