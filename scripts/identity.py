@@ -464,9 +464,11 @@ def normalized(outdir, name):
     text = open(path).read().replace(outdir, "<out>")
     if name == "plan.txt":
         # Drop the model's declared tick of each loss, which the testbench only prints, so
-        # that a receiver rule changed since the release still compares the same stimuli.
+        # that a receiver rule changed since the release still compares the same stimuli. The
+        # ramp length is a window of this tree's testbench, which older testbenches lack.
         lines = [" ".join(line.split()[:4]) if line.startswith("loss ") else line
-                 for line in text.splitlines() if not line.startswith("build ")]
+                 for line in text.splitlines()
+                 if not line.startswith(("build ", "ramp_samples "))]
         text = "\n".join(lines)
     return text
 
