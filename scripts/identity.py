@@ -151,6 +151,10 @@ for _case in ("constant_slot", "constant_slot_disabled", "tone_slot_skew"):
     KNOWN_DIFFERENCES[_case] = ("release 2.1 takes an alignment word repeated in a slot's payload "
                                 "in every hunt and never brings the link up, or brings it up "
                                 "shifted (design review row 93)")
+for _case in ("reset_link_dac_dac_held", "reset_timebase_dac_dac_held"):
+    KNOWN_DIFFERENCES[_case] = ("release 2.1 ends every alignment made while the DAC domain is held "
+                                "in reset with an alignment error and takes the link down again "
+                                "at each link-up until the DAC release (design review row 111)")
 STATIC_WORD_TAKEN = ("release 2.1 takes the 1101 that the static slot puts at one bit of every "
                      "frame of its lane, where the CRC passes too, so after the reset its link "
                      "stays up for at most a frame at a time and the output does not return "
@@ -176,7 +180,8 @@ ACCEPTED_DIFFERENCES = {
 }
 
 # Relinks at other ticks, because a hunting lane takes a candidate only where the word a frame
-# back is the word before it in the pattern (design review row 109). The ticks are those at which
+# back is the word before it in the pattern and hunts on from the bit after a failed word
+# (design review rows 109 and 113). The ticks are those at which
 # all lanes are in frame again, release 2.1's first. The datapath numbers its periods from the
 # alignment, so where the two alignments lie an odd number of frames apart the odd-bin sign
 # differs (design review row 20) and the outputs differ up to the next realignment.
@@ -193,16 +198,17 @@ RELINKS = {
                       "57,655), (73,015, 72,055) and (89,335, 87,735) after the six timebase "
                       "resets"),
     "reset_commit": "20,511 and 19,551 after the datapath reset, frames 64 and 61",
+    "reset_datapath": "16,991 and 16,671 after the datapath reset, frames 53 and 52",
     "reset_control": "119,758 and 117,838 after the board reset, frames 374 and 368",
     "reset_link_after_dp_start": ("21,143 after both link resets on release 2.1, and 14,111 "
                                   "after the first and 19,551 after the second on this tree"),
     "reset_second_segment": ("15,390 and 13,798 after the timebase reset, 27,238 on both at "
-                             "the start of the second segment, and 44,542 and 44,230 after its "
+                             "the start of the second segment, and 44,542 and 43,910 after its "
                              "link reset"),
     "reset_timebase_after_dp_start": ("21,143 after the link and timebase resets on release "
                                       "2.1, and 14,111 after the link reset and 18,591 after "
                                       "the timebase reset on this tree"),
-    "resets": ("16,349 and 15,069 after the link reset and 32,381 and 30,773 after the "
+    "resets": ("16,349 and 15,069 after the link reset and 32,381 and 30,453 after the "
                "timebase reset"),
     "seq_error_rearm": ("53,294 and 52,334 after the first loss, frames 165 and 162, and "
                         "114,526 and 114,206 after the second, frames 355 and 354"),
@@ -211,8 +217,9 @@ RELINKS = {
 }
 for _case, _ticks in RELINKS.items():
     _reason = (f"the hunt takes a candidate only where the word a frame back is the word before "
-               f"it in the pattern, so release 2.1's link and this tree's come up again at ticks "
-               f"{_ticks} (design review row 109)")
+               f"it in the pattern and hunts on from the bit after a failed word, so release "
+               f"2.1's link and this tree's come up again at ticks {_ticks} (design review rows "
+               f"109 and 113)")
     ACCEPTED_DIFFERENCES[_case] = (f"{ACCEPTED_DIFFERENCES[_case]}, and {_reason}"
                                    if _case in ACCEPTED_DIFFERENCES else _reason)
 
