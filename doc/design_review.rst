@@ -1603,16 +1603,18 @@ check exists and what it showed.
        Both held cases fail on the image without the fix
      - fixed
    * - 112
-     - The lane aligners of the hunt of row 109 do not close in the image. In run U53 router2
-       converged on seeds 2 and 4 only, which reach clk_link at 113.20 and 116.56 MHz (122.88
-       needed) on 4 and 3 endpoints of the registered earliest offset, and seed 1 did not
-       converge. Run U51, without that register, missed clk_link on every routed seed on the
-       take into the word select
+     - The image with the hunt of rows 109 and 113 does not close. In run U57 seed 1 meets every
+       clock with hold, and seeds 2 to 4 miss clk_link (110.95 to 119.89 MHz, 122.88 needed)
+       and clk_dp (77.44 to 80.75 MHz, 81.92 needed). The clk_link limits are routes of 2 to 7 ns
+       inside one lane, from the link reset and through the slot FIFO's pointer compare, and the
+       clk_dp limits routes of 4 to 7 ns in the datapath units beside the link box
      - high
-     - None yet. The compare with the line a frame back and the decode of the earliest offset
-       take 4 LUT levels after a route from the lane's word, and the 300 cells that the hunt
-       adds put router2 past the point at which it converges on every seed
-     - ``make release`` (``runs/pnr-eighteenth.md``)
+     - Partly. Each word of the pins' next line is classed a cycle ahead, so the hunt decision
+       is two LUT levels from flops and no seed is limited by it, and the link box reaches column
+       40, on which every seed of run U55 routed. Neither the slot FIFO's compare without an
+       adder, the link reset on copies or on a primary clock line, nor a box for each lane
+       aligner gave a run that meets the release rule (runs U58 to U62)
+     - ``make release`` (``runs/pnr-nineteenth.md``)
      - open
    * - 113
      - After a failed check a lane hunted on from the words that end in the line after the failed

@@ -640,7 +640,7 @@ moves all blocks to legal sites at the end, far from their logic.
      - Multipliers (row: columns)
      - Block RAM (row: columns)
    * - link receiver, slot FIFO
-     - 2 to 30, rows 30 to 93
+     - 2 to 40, rows 30 to 93
      - none
      - 82: 4 to 22, and 70: 4 to 14 for the receiver's delay line
    * - slot gain (three units)

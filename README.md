@@ -89,22 +89,33 @@ except `lane_loss` and `lane_loss52`, whose lane is lost a frame earlier (row 19
 `reset_control`, whose forced board reset now clears the DAC pins at once (row 96), the cases
 whose link comes up again after a reset or a loss in traffic at another tick, because the hunt
 now takes a candidate only where the line a frame back holds the word before it in the pattern
-(row 109), and the cases of faults fixed since, in which release 2.1 fails its own checks
+and hunts on from the bit after a failed word (rows 109 and 113), and the cases of faults fixed since, in which release 2.1 fails its own checks
 (`runs/identity.md`). The first link-up of every case comes on the same frame as on release
 2.1.
 
 ## Status
 
 Release 2.5 is the current image and the field upgrade image (commit 6d400d3, netlist MD5
-bd6caff0…, run U50, BUILD 52). `doc/releases.rst` lists its changes. This tree holds the
-receiver's new hunt, which brings the link into frame within the limit again (design review
-row 109, link case `relock_time`, which fails on release 2.5). Its layout does not close yet:
-no place and route run of it met the release rule (row 112, runs U51 to U53 and the link box
-trials V1 to V3, `runs/pnr-eighteenth.md`), so it is not a release. The rows below that name U50 or 6d400d3
-describe release 2.5, and the others this tree (commit 3df146e for the RTL, b5dd31e for the
-floorplan). The arithmetic is that of release 2.1, and the figures of the model runs are those
-of commit e18651f. `make runs` was not run again, because the model changes of releases 2.5 and
-this tree are the link format and the receiver's rules.
+bd6caff0…, run U50, BUILD 52). `doc/releases.rst` lists its changes. This tree holds three
+repairs on top of it, each with a case that fails without it:
+
+- The receiver's new hunt brings the link into frame within the limit again (design review
+  row 109, link case `relock_time`, which fails on release 2.5).
+- A lane that fails a check hunts on from the bit after the failed word, so a payload that comes
+  back to the same bits of every frame can no longer hold a lane off its own word (row 113, link
+  cases `hunt_constant`, `hunt_tone` and `hunt_random`, which fail on the new hunt alone).
+- An alignment made while the DAC domain is held in reset is kept, and after a timebase reset
+  the arming waits for the clk_dac phase, so the link no longer comes up and goes down again
+  until the DAC release (row 111, top cases `reset_link_dac_dac_held`, which fails on release
+  2.5 too, and `reset_timebase_dac_dac_held`).
+
+Its layout does not close. No place and route run of this RTL met the release rule (row 112,
+runs U54 to U62, `runs/pnr-nineteenth.md`), so it is not a release, and the field keeps release
+2.5, with its slow link-up and both faults. The rows below that name U50 or 6d400d3 describe
+release 2.5, and the others this tree (the RTL of commit 2aeff5f, netlist MD5 54a9a96a…, the
+floorplan of commit 301cddd). The arithmetic is that of release 2.1, and the figures of the model
+runs are those of commit e18651f. `make runs` was not run again, because the model changes of
+releases 2.5 and this tree are the link format and the receiver's rules.
 
 | Target | Figure | Run or commit | Status |
 |---|---|---|---|
@@ -114,20 +125,21 @@ this tree are the link format and the receiver's rules.
 | Hot carrier, others at most 3% (model) | 0.77% (48), 0.75% (52), 0 clipped | `runs/model-hot-carrier.md`, e18651f | met |
 | Mirror rejection 70.5 dB (derived) | 75.4 dB | `runs/model-mirror-rejection.md`, e18651f | met |
 | RTL equals the model | 129 passed, 0 failed, 4 known misses, 400 s | `.ci/run`, empty HOME, clean clone of 5a035f0 | met, except the known misses |
-| Link-up time within 19.7, 32.3 and 41.2 frames (median, 90th percentile, worst of 100 hunts) | reference 8.7, 12.0 and 15.0 frames, RTL after 100 link resets 8.7, 11.2 and 15.0 | `tb/link/lock_time.py`, `relock_time`, in CI | met in simulation |
-| Full-size runs | 48 and 52 slots, 6 automatic gain cases, full capture: all pass | `runs/full-length.md`, 3df146e | met |
-| Output of the first release, slots 48 to 51 off | 65 identical, 16 accepted and 13 known differences, 4 known misses not compared (the full run at c74d82b, in which `reset_datapath` came out identical against an entry that expected a relink; that entry was removed and the case run again) | `runs/identity.md`, c74d82b against 2594f8d | met, except where a fix or a relink at another tick changes the output |
+| Link-up time within 19.7, 32.3 and 41.2 frames (median, 90th percentile, worst of 100 hunts) | reference 8.6, 12.0 and 13.1 frames, RTL after 100 link resets 8.7, 11.2 and 15.0, and at worst 7.2, 8.2 and 11.2 frames over 320 hunts of each repeating payload (limits 10.3, 12.3 and 16.3) | `tb/link/lock_time.py`, `relock_time`, `link-hunt`, in CI | met in simulation |
+| Full-size runs | 48 and 52 slots, 6 automatic gain cases, full capture: all pass | `runs/full-length.md`, 91da269 (the RTL of 2aeff5f) | met |
+| Output of the first release, slots 48 to 51 off | 64 identical, 17 accepted and 15 known differences, 4 known misses not compared | `runs/identity.md`, 3040dd2 against 2594f8d | met, except where a fix or a relink at another tick changes the output |
 | Latency 2,300 ticks (4.68 us), to one tick after every reset | 2,300 in simulation | `latency_sweep`, `resets` and the new reset cases in CI | met to one tick in simulation, see the spread and row 101 |
 | Output at zero within 2 us (983 ticks) of a loss | 528 (lane at one), 840 (lane at zero, random lane with a chance pass), 528 (all lanes), 276 (clock), 868.5 derived worst | loss cases in CI, `runs/model-loss-timing.md` | met for one chance pass, 9.3e-4 of random-lane failures late (row 19) |
 | No corrupt sample after a loss | none in the cases | loss cases | met, except a random frame that passes both checks (row 83) |
-| Line coverage 90% | 96.8% (3,661 of 3,782 lines) | `runs/coverage.md`, 3df146e | met |
-| Netlist smoke, four-state run | 22 passed, 9 passed, 0 failed | `runs/netlist-smoke.md`, `runs/fourstate.md`, 3df146e | met in simulation |
+| Line coverage 90% | 96.8% (3,690 of 3,812 lines) | `runs/coverage.md`, 20342c9 (the RTL of 2aeff5f) | met |
+| Netlist smoke, four-state run | 22 passed, 9 passed, 0 failed | `runs/netlist-smoke.md`, `runs/fourstate.md`, 91da269 | met in simulation |
+| Clock stops at low latency targets | 1,048 runs, 0 problems, highest targets with ERROR[4] 1,992 and 2,040 ticks | `make clock-stop`, 91da269 | met |
 | Every clock and hold, seed 1 and one other (release 2.5) | every seed meets every clock with hold: clk_dp 82.42 to 88.04, clk_link 124.86 to 136.67, clk_ts 278.78 to 339.56 MHz, least hold 0.24 ns | U50, `runs/pnr-seventeenth.md` | met on all four seeds |
-| Every clock and hold, seed 1 and one other (this tree) | seeds 2 and 4 routed, clk_link 113.20 and 116.56 MHz, seed 4 also clk_dp 81.42 MHz and the frame-start spread 0.180 ns; seeds 1 and 3 did not converge | U53, `runs/pnr-eighteenth.md` | not met (row 112) |
-| Crossings within their routed bounds | every bound and the clk_dac lag windows met on all four seeds of U50, and on the two routed seeds of U53 | U50, U53 | met where routed |
-| Units a third above their clock | timebase 365.10 to 385.65 MHz (clk_ts, 330), link receiver 168.01 and 184.95 MHz (clk_link, 165, at 3df146e), cancellation stage 131.77, 134.97, 129.23 and 122.49 MHz (clk_dp, 110), DAC path 205.89 and 197.01 MHz (clk_dac, 165), output chain 138.45 and 113.48 MHz | `runs/ooc-*.md`; the DAC path and the output chain at 73c1878, whose RTL of them is unchanged | met on every seed run |
+| Every clock and hold, seed 1 and one other (this tree) | seed 1 meets every clock with hold (clk_link 130.24, clk_dp 83.72, clk_ts 260.76 MHz); seeds 2 to 4 miss clk_link (110.95, 119.89, 117.01 MHz) and clk_dp (80.66, 77.44, 80.75 MHz) | U57, `runs/pnr-nineteenth.md` | not met (row 112) |
+| Crossings within their routed bounds | every bound and the clk_dac lag windows met on all four seeds of U50 and of U57 | U50, U57 | met |
+| Units a third above their clock | timebase 365.10 to 385.65 MHz (clk_ts, 330), link receiver 182.45, 168.01, 165.59 and 182.98 MHz (clk_link, 165, at 3fba395), cancellation stage 131.77, 134.97, 129.23 and 122.49 MHz (clk_dp, 110), DAC path 205.89 and 197.01 MHz (clk_dac, 165), output chain 138.45 and 113.48 MHz | `runs/ooc-*.md`; the DAC path and the output chain at 73c1878, whose RTL of them is unchanged | met on every seed run |
 | Upgrade growth under a tenth | slot gain 0.4%, registers 2.5% | Specification, RTL structure | met |
-| Pins, clocks, floorplan of release 1.1 | `git diff 5e69071 -- constraints` adds two comment lines, `flow/floorplan.py` adds a capture buffer box and binds the frame-start toggle and samplers, and this tree places the receiver's delay line in block RAM row 70 and widens the link box to column 36 | missed targets | pins and clocks met, floorplan missed |
+| Pins, clocks, floorplan of release 1.1 | `git diff 5e69071 -- constraints` adds two comment lines, `flow/floorplan.py` adds a capture buffer box and binds the frame-start toggle and samplers, and this tree places the receiver's delay line in block RAM row 70 and widens the link box to column 40 | missed targets | pins and clocks met, floorplan missed |
 
 ## Known issues
 
@@ -175,8 +187,8 @@ fixed the items that are gone from this list.
   (31) apply in manual gain mode only (Resets and clock-domain crossings).
 - A relink in traffic comes at another tick than on release 2.1, mostly earlier, because the
   hunt now takes a candidate only where the line a frame back holds the word before it in the
-  alignment pattern. That moves the DAC output of the cases that relink against release 2.1
-  (row 109, `runs/identity.md`).
+  alignment pattern and hunts on from the bit after a failed word. That moves the DAC output of
+  the cases that relink against release 2.1 (rows 109 and 113, `runs/identity.md`).
 - A tone at another period than 1, 2 or 4 frames can show four words of the alignment pattern
   at a payload position. In a scan of 818,800 tones in slot 32, 622 brought a lane into frame
   off its alignment words at some hunt start and 136 brought the link up on it, against 15 under
@@ -210,22 +222,23 @@ fixed the items that are gone from this list.
   starts before the first swap after a reset but is loaded after the builder has begun writing
   bank 0 again would play the new taps, which the history depth makes practically unreachable
   (row 106).
-- Out of context the link receiver reaches 168.01 MHz on seed 1, just above its target of
-  165 MHz, with the limit in its error-count RAM write (`runs/ooc-link_rx.md`). A first form of
-  the new hunt, 44 cells a lane larger than release 2.5's aligner, did not route, and the
-  release's form adds 15 a lane (`runs/pnr-eighteenth.md`).
+- Out of context the link receiver reaches 165.59 MHz on seed 3, just above its target of
+  165 MHz, with the limit in the lanes' in-frame AND into `linked` (`runs/ooc-link_rx.md`). Each
+  lane aligner packs to 143 LUT4 and 105 flip-flops, against 111 and 86 in release 2.5.
 
 ### Missed targets
 
-- The receiver's new hunt does not close in the image. In run U53 router2 converged on seeds 2
-  and 4 only, at clk_link 113.20 and 116.56 MHz against 122.88 on 4 and 3 endpoints of the
-  aligners' registered earliest offset, and seed 4 also missed clk_dp by 0.07 ns and the
-  frame-start spread (0.180 ns). Seed 1 did not converge, so the release rule is not met and
-  the field keeps release 2.5, whose link-up time is the slow one (row 112,
-  `runs/pnr-eighteenth.md`).
+- This tree does not close in the image. Run U57 of its RTL meets every clock with hold on seed
+  1 only. Seeds 2 to 4 miss clk_link (110.95 to 119.89 MHz against 122.88) and clk_dp (77.44 to
+  80.75 MHz against 81.92), on routes of 2 to 7 ns inside one lane, from the link reset, through
+  the slot FIFO's pointer compare and in the datapath units beside the link box. Runs U54 to U62
+  tried the link box, the slot FIFO's compare, the link reset on copies and on a primary clock
+  line, and a box for each lane aligner, and none met the release rule, so the field keeps
+  release 2.5, whose link-up time is the slow one and which has the faults of rows 111 and 113
+  (row 112, `runs/pnr-nineteenth.md`).
 - The image is larger than the customer's estimates: release 2.5 packs to 60,666 LUT4 and
   44,727 flip-flops against about 45,300 LUTs (Specification, RTL structure, Changes in release
-  2.5), and the new hunt adds about 15 cells a lane. The
+  2.5), and the aligners of this tree add about 50 cells a lane. The
   filterbank takes 18,383 LUT4 against 14,700, each cancellation stage about 8,700 and each of
   the three halfband copies about 4,200 (`runs/ooc-filterbank.md`, `runs/pnr-eleventh.md`).
 - The field upgrade keeps the pins, clocks and constraints of release 1.1 (commit 5e69071), but
@@ -243,11 +256,12 @@ fixed the items that are gone from this list.
   end. This was not traced. It may be the rule that a RESET write sets no bit of ERROR[7:4]
   (row 97).
 - The reasons of the row 90 known differences of `make identity` were not derived again for
-  releases 2.5 and 2.6. Release 2.1 fails `reset_datapath_dac` and `reset_datapath_dac_dac_last`
+  release 2.5 and this tree. Release 2.1 fails `reset_datapath_dac` and `reset_datapath_dac_dac_last`
   on their latency (2,308 ticks) rather than by sending zeros as the reason says. Three relinks
   of `tone_slot_sign` come later than on release 2.1 while every other relink comes earlier or
   at the same tick, and the relink of `reset_commit` under the new hunt was not traced. The
-  relink ticks in the accepted entries are text that no check compares (`runs/identity.md`).
+  relink ticks in the accepted entries are text that no check compares. They were read against
+  both logs of the run at 91da269 by hand (`runs/identity.md`).
 - The tone scan puts one tone into one slot with every other slot at zero. It runs no noise, no
   lane skew, no DC offset and no second tone, and did not check that the link came up on the
   true words after each of its transient false link-ups (`runs/link-tone-scan.md`). The model
@@ -328,6 +342,9 @@ fixed the items that are gone from this list.
   CI does not route (`runs/pnr-ninth.md`, `runs/pnr-fifth.md`).
 - The placer's legaliser has no bound on a slice group split between boxes. The floorplan gives
   each group one region, and nothing else checks it (`runs/pnr-sixth.md`).
+- With a box for each lane aligner (runs U58 and U62), the static placer's strict legalisation
+  ran for 8 to 13 minutes on every seed without finishing, and the cause was not traced
+  (`runs/pnr-nineteenth.md`).
 - nextpnr-ecp5 0.11 checks hold only within an edge or a common driver, without global skew and
   with late delays (`timing_paths.py --early-hold` repeats it). It reports one path per clock
   pair, so the arming levels and the DAC edge clock stop are bound by the scripts (row 22).

@@ -243,3 +243,10 @@ and the stages' bank flags left no unknown control output.
 0 failed. The delay line's RAM reads unknown until it is written, and the aligners' flags of the
 line a frame back are cleared over it until the line lies after the reset, so no unknown
 reached a control output.
+
+## The hunt after a failed check and the alignment with the DAC held (commit 91da269)
+
+`make fourstate` on a clean clone of commit 91da269 (the RTL of 2aeff5f): `fourstate: pass,
+376 s`, 9 passed, 0 failed. The classed words of the pins' next line start unknown and the
+aligners' matches are cleared until the line a frame back lies after the reset, so no unknown
+reached a control output.

@@ -1,5 +1,39 @@
 # Bit identity with release 2.1
 
+## The hunt after a failed check and the DAC held in reset (commit 3040dd2)
+
+A lane that fails a check now hunts on from the bit after the failed word, so a take can fall in
+the cycle of the drop (Link receiver, Lane alignment), and an alignment made while the DAC domain
+is held in reset is kept (Fixed latency, DAC restart). `make identity IDENTITY_JOBS=4` ran on
+clean clones, with other runs on the machine:
+
+| Run | Commit | Result | Wall |
+|---|---|---|---|
+| full | 91da269 | 64 identical, 13 known, 16 accepted, 3 differing, 0 incomplete, 4 not run, exit 2 | 1,310 s |
+| full | 3040dd2 | 64 identical, 15 known, 17 accepted, 0 differing, 0 incomplete, 4 not run, exit 0 | 1,096 s |
+
+A first run at commit 20342c9 was stopped by hand after its first comparisons came out
+incomplete, because this tree's plan names its ramp length (`ramp_samples`), a window of its
+testbench that release 2.1's testbench does not write. `scripts/identity.py` leaves that line
+out from commit 91da269 on. The three differing
+cases of the run at 91da269 are now listed:
+
+- `reset_datapath` relinks at tick 16,671 (frame 52) against release 2.1's 16,991 (frame 53),
+  both runs passing their own checks, an accepted relink.
+- `reset_link_dac_dac_held` and `reset_timebase_dac_dac_held` fail 10 checks each on release
+  2.1, whose link comes up and goes down again while the DAC domain is held, known differences
+  of design review row 111.
+
+The relink ticks of `resets` (30,453 after the timebase reset) and `reset_second_segment`
+(43,910 after its link reset) moved with the hunt after a failed check and were corrected in
+their entries. Every other relink tick of the accepted entries was read from both logs of the
+run at 91da269 and matches its entry. The run at 3040dd2 ended with:
+
+```
+runs: 169 of 192 passed their own checks, 8 2594f8d runs failed only explained checks, and 15 2594f8d runs of known differences failed as required
+identity: 64 identical, 15 known differences, 17 accepted differences, 0 differing, 0 incomplete, 4 not run, in 1096 s
+```
+
 ## The new hunt (commit c74d82b)
 
 A hunting lane takes an alignment word only where the word 320 ticks earlier at the same bit

@@ -60,6 +60,16 @@ run check accept every pair and run of that pattern, so it was not run again. It
 results and those of the alternating rule under release 2.5's hunt are in the version of this
 record at commit 66d3a92.
 
+## The hunt after a failed check (commit f82e086)
+
+The model and the reference of commit f82e086 hunt on from the bit after a failed word. The
+three scans of the table above, run again on a clean clone of it with the same commands, gave
+the same figures: the narrow form 10,235 pairs with no false framing, the wide form of slot 32
+818,800 pairs with 622 false framings and 136 false link-ups, each ended in a loss of framing
+and none persistent, and the wide form of slots 0, 7, 37 and 51 102,400 pairs with 46 false
+framings and no link-up. No run had a lane that never came into frame, and no tone of period 1,
+2 or 4 frames showed a false framing or take. All three exit 0 (about 4, 24 and 3 minutes).
+
 ## Not run
 
 The scan covers single tones in the tone_slots form only, with no noise in other slots, no

@@ -139,3 +139,10 @@ simulation and 475 s in all.
 of runs U52 and U53) passes `smoke` against the model, 22 passed, 0 failed, 34 s of simulation
 and 1,063 s in all. No place and route run of this netlist met the release rule
 (`runs/pnr-eighteenth.md`).
+
+## Commit 91da269 (the RTL of 2aeff5f)
+
+`make netlist` on a clean clone of commit 91da269: the synthesized netlist (MD5 54a9a96a…, that
+of run U57) passes `smoke` against the model, 22 passed, 0 failed, 33 s of simulation and
+1,019 s in all. No place and route run of this RTL met the release rule
+(`runs/pnr-nineteenth.md`).
