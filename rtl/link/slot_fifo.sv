@@ -56,6 +56,7 @@ module slot_fifo
   // Gray code crossing never sees a multi-bit step while it matters.
   /* verilator lint_off PROCASSINIT */
   logic [ADDR_W:0] wr_ptr  = '0;
+  logic [ADDR_W:0] wr_next = (ADDR_W + 1)'(1);
   logic [ADDR_W:0] wr_gray = '0;
   logic [ADDR_W:0] rd_ptr  = '0;
   logic [ADDR_W:0] rd_gray = '0;
@@ -94,9 +95,10 @@ module slot_fifo
   // The read pointer is converted a cycle ahead and the memory written a cycle after the
   // write is accepted. The full flag is a flop, which compares the next write pointer with
   // the read pointer of its own cycle, so the pointer compare stays off the write enable.
-  // These delays only make the FIFO look fuller or emptier for a cycle.
+  // These delays only make the FIFO look fuller or emptier for a cycle. wr_next is wr_ptr + 1,
+  // kept as a count of its own, so that the near-full compare needs no adder after the
+  // pointer's conversion from Gray code.
   logic [ADDR_W:0]      rd_ptr_link;
-  logic [ADDR_W:0]      rd_ptr_near;
   logic                 at_full;
   logic                 near_full;
   logic                 accept;
@@ -110,19 +112,21 @@ module slot_fifo
   /* verilator lint_on PROCASSINIT */
 
   assign at_full   = wr_ptr == {!rd_ptr_link[ADDR_W], rd_ptr_link[ADDR_W-1:0]};
-  assign near_full = wr_ptr == rd_ptr_near;
+  assign near_full = wr_next == {!rd_ptr_link[ADDR_W], rd_ptr_link[ADDR_W-1:0]};
   assign accept    = wr_en && !rst_link && !rd_reset_link && !full;
 
   always_ff @(posedge clk_link) begin
     rd_ptr_link <= from_gray(rd_gray_link);
-    rd_ptr_near <= from_gray(rd_gray_link) + (ADDR_W + 1)'(DEPTH - 1);
     full        <= accept ? near_full : at_full;
 
     mem_write   <= accept;
     mem_address <= wr_ptr[ADDR_W-1:0];
     mem_samples <= wr_word.sample;
     mem_flags   <= wr_word[$bits(wr_word)-1 -: FLAGS_W];
-    if (accept) wr_ptr <= wr_ptr + 1'b1;
+    if (accept) begin
+      wr_ptr  <= wr_ptr + 1'b1;
+      wr_next <= wr_next + 1'b1;
+    end
 
     if (mem_write) begin
       sample_mem[mem_address] <= mem_samples;
