@@ -104,13 +104,17 @@ module ifagg_top
   );
 
   reset_sync u_rst_ts   (.clk(clk_ts),   .rst_in(board_rst || rst_ts_req),   .rst_out(rst_ts));
-  // The slot FIFO's write side takes a copy of the link reset of its own, equal to rst_link in
-  // every cycle, so that the reset's route across the link band ends at a flip-flop beside the
-  // FIFO and not in its full flag's compare.
-  logic rst_link_fifo;
+  // The slot FIFO's write side, the frame hold and each lane aligner take a copy of the link
+  // reset of their own, equal to rst_link in every cycle, so that the reset's route across the
+  // link band ends at a flip-flop beside each of them. With one copy for the receiver, its
+  // routes of 3.5 to 7.5 ns to the far lanes set the clk_link limit of runs U55 seed 1 and U59
+  // seeds 1 and 2.
+  logic             rst_link_fifo, rst_link_hold;
+  logic [LANES-1:0] rst_link_lanes;
 
-  reset_sync #(.COPIES(2)) u_rst_link (
-    .clk(clk_link), .rst_in(board_rst || rst_link_req), .rst_out({rst_link_fifo, rst_link})
+  reset_sync #(.COPIES(LANES + 3)) u_rst_link (
+    .clk(clk_link), .rst_in(board_rst || rst_link_req),
+    .rst_out({rst_link_fifo, rst_link_hold, rst_link_lanes, rst_link})
   );
 
   // The clk_dp and clk_ctl resets reach about 9,000 and 3,700 flip-flops across the die. A
@@ -369,6 +373,8 @@ module ifagg_top
   link_rx u_link_rx (
     .clk_link          (clk_link),
     .rst_link          (rst_link),
+    .rst_lanes         (rst_link_lanes),
+    .rst_hold          (rst_link_hold),
     .lane_bits         (lane_bits),
     .lane_bits_next    (lane_bits_next),
     .link_enable       (link_enable_link),

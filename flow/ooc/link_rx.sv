@@ -48,7 +48,7 @@ module link_receive
   always_ff @(posedge clk_link) lane_bits <= gear_word;
 
   link_rx u_rx (
-    .clk_link, .rst_link, .lane_bits, .lane_bits_next (gear_word), .link_enable,
+    .clk_link, .rst_link, .rst_lanes ({LANES{rst_link}}), .rst_hold (rst_link), .lane_bits, .lane_bits_next (gear_word), .link_enable,
     .fifo_open, .fifo_wr_en, .fifo_wr_word, .fifo_overflow, .fifo_underflow,
     .frame_toggle, .lane0_offset, .link_up, .framing_lost, .loss_cause, .lane_in_frame,
     .clk_dp, .rst_dp, .dp_link_up, .dp_all_in_frame, .dp_framing_lost, .dp_loss_cause,

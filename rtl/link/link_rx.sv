@@ -9,6 +9,9 @@ module link_rx
 ) (
   input  logic                    clk_link,
   input  logic                    rst_link,
+  // copies of rst_link, equal in every cycle, for each lane aligner and the frame hold
+  input  logic [LANES-1:0]        rst_lanes,
+  input  logic                    rst_hold,
   input  logic [LANES-1:0][3:0]   lane_bits,
   // the word that lane_bits takes at the next edge
   input  logic [LANES-1:0][3:0]   lane_bits_next,
@@ -66,7 +69,7 @@ module link_rx
   always_ff @(posedge clk_link) run <= link_enable && !rst_link;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_run
-    (* keep *) always_ff @(posedge clk_link) run_lane[lane] <= link_enable && !rst_link;
+    (* keep *) always_ff @(posedge clk_link) run_lane[lane] <= link_enable && !rst_lanes[lane];
   end
 
   // lane aligners
@@ -147,7 +150,7 @@ module link_rx
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     lane_aligner u_aligner (
       .clk         (clk_link),
-      .rst         (rst_link),
+      .rst         (rst_lanes[lane]),
       .bits        (bits[lane]),
       .bits_next   (bits_next[lane]),
       .past_bits   (past_bits[lane]),
@@ -390,7 +393,7 @@ module link_rx
   // deskew, hold and slot words
   frame_hold u_hold (
     .clk           (clk_link),
-    .rst           (rst_link),
+    .rst           (rst_hold),
     .word          (word),
     .position      (position),
     .positioned    (positioned),

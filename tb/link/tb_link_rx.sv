@@ -68,6 +68,8 @@ module tb_link_rx;
   link_rx u_rx (
     .clk_link          (clk_link),
     .rst_link          (rst_link),
+    .rst_lanes         ({LANES{rst_link}}),
+    .rst_hold          (rst_link),
     .lane_bits         (lane_bits),
     .lane_bits_next    (lane_bits_next),
     .link_enable       (1'b1),
