@@ -107,16 +107,20 @@ module ifagg_top
   // The slot FIFO's write side takes a copy of the link reset of its own, equal to rst_link in
   // every cycle, so that the reset's route across the link band ends at a flip-flop beside the
   // FIFO and not in its full flag's compare.
-  logic rst_link_fifo;
+  logic rst_link_fifo, rst_link_local;
 
   reset_sync #(.COPIES(2)) u_rst_link (
-    .clk(clk_link), .rst_in(board_rst || rst_link_req), .rst_out({rst_link_fifo, rst_link})
+    .clk(clk_link), .rst_in(board_rst || rst_link_req), .rst_out({rst_link_fifo, rst_link_local})
   );
 
-  // The clk_dp and clk_ctl resets reach about 9,000 and 3,700 flip-flops across the die. A
-  // primary clock buffer carries each on a global line instead of the general routing.
-  DCCA u_rst_dp_buffer  (.CLKI(rst_dp_local),  .CE(1'b1), .CLKO(rst_dp));
-  DCCA u_rst_ctl_buffer (.CLKI(rst_ctl_local), .CE(1'b1), .CLKO(rst_ctl));
+  // The clk_dp and clk_ctl resets reach about 9,000 and 3,700 flip-flops across the die, and the
+  // clk_link reset about 4,400 across the link box. A primary clock buffer carries each on a
+  // global line instead of the general routing. The link reset's routes of 3.5 to 7.5 ns from
+  // its flip-flop to the far lanes set the clk_link limit of runs U55 seed 1 and U59 seeds 1
+  // and 2.
+  DCCA u_rst_dp_buffer   (.CLKI(rst_dp_local),   .CE(1'b1), .CLKO(rst_dp));
+  DCCA u_rst_ctl_buffer  (.CLKI(rst_ctl_local),  .CE(1'b1), .CLKO(rst_ctl));
+  DCCA u_rst_link_buffer (.CLKI(rst_link_local), .CE(1'b1), .CLKO(rst_link));
 
   // ---------------------------------------------------------------------------
   // control registers
