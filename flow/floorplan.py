@@ -15,8 +15,19 @@
 # place and route record. So the
 # multipliers and block RAMs are bound here, before placement, in groups that follow the bands
 # (IP_GROUPS), and the placer spreads the logic around them.
+# Each lane aligner keeps to a box of columns 2 to 26 and 25 rows around the row that the
+# placer gave most of its cells in run U57 seed 1. Left free, a lane's cells spread over about
+# 30 columns and 25 to 45 rows, and routes inside one lane of 2 to 6 ns set the clk_link limit
+# of seeds 2 and 3 of runs U56, U57 and U61. The boxes overlap, and each holds about ten times
+# a lane's logic.
+LANE_ROWS = [68, 65, 60, 67, 68, 64, 66, 71, 75, 74, 77, 75, 74, 80, 80, 84, 89, 91, 91, 91]
+LANE_REGIONS = [("lane%d" % lane, (2, max(30, row - 12), 26, min(93, row + 12)),
+                 ["u_link_rx.g_lane[%d].u_aligner." % lane])
+                for lane, row in enumerate(LANE_ROWS)]
+
 # (first column, first row, last column, last row) in tile coordinates
 REGIONS = [
+    *LANE_REGIONS,
     # The link box reaches ten columns into the sparse control and commit boxes, which hold
     # about 2.8 and 1.1 cells per tile, for the lane aligners' look a frame back. Without them
     # router2 did not converge on the release netlist (run U52).

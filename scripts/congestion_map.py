@@ -21,8 +21,8 @@ def regions():
     path = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "flow",
                         "floorplan.py")
     source = open(path).read()
-    start = source.index("REGIONS = [")
-    end = source.index("\n]\n", start) + 3
+    start = source.index("LANE_ROWS = [")
+    end = source.index("\n]\n", source.index("REGIONS = [")) + 3
     scope = {}
     exec(source[start:end], scope)
     return scope["REGIONS"]
