@@ -124,7 +124,7 @@ releases 2.5 and this tree are the link format and the receiver's rules.
 | Settling within 0.5 dB in 1 ms (model) | 0.933 ms, no steady backoff | `runs/model-gain-settling.md`, e18651f | met |
 | Hot carrier, others at most 3% (model) | 0.77% (48), 0.75% (52), 0 clipped | `runs/model-hot-carrier.md`, e18651f | met |
 | Mirror rejection 70.5 dB (derived) | 75.4 dB | `runs/model-mirror-rejection.md`, e18651f | met |
-| RTL equals the model | 129 passed, 0 failed, 4 known misses, 400 s | `.ci/run`, empty HOME, clean clone of 5a035f0 | met, except the known misses |
+| RTL equals the model | 132 passed, 0 failed, 4 known misses, 499 s | `.ci/run`, empty HOME, clean clone of b1ed66d | met, except the known misses |
 | Link-up time within 19.7, 32.3 and 41.2 frames (median, 90th percentile, worst of 100 hunts) | reference 8.6, 12.0 and 13.1 frames, RTL after 100 link resets 8.7, 11.2 and 15.0, and at worst 7.2, 8.2 and 11.2 frames over 320 hunts of each repeating payload (limits 10.3, 12.3 and 16.3) | `tb/link/lock_time.py`, `relock_time`, `link-hunt`, in CI | met in simulation |
 | Full-size runs | 48 and 52 slots, 6 automatic gain cases, full capture: all pass | `runs/full-length.md`, 91da269 (the RTL of 2aeff5f) | met |
 | Output of the first release, slots 48 to 51 off | 64 identical, 17 accepted and 15 known differences, 4 known misses not compared | `runs/identity.md`, 3040dd2 against 2594f8d | met, except where a fix or a relink at another tick changes the output |
