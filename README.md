@@ -111,7 +111,7 @@ repairs on top of it, each with a case that fails without it:
 
 Its layout does not close. No place and route run of this RTL met the release rule (row 112,
 runs U54 to U62, `runs/pnr-nineteenth.md`), so it is not a release, and the field keeps release
-2.5, with its slow link-up and both faults. The rows below that name U50 or 6d400d3 describe
+2.5, with its slow link-up and the fault of row 111. The rows below that name U50 or 6d400d3 describe
 release 2.5, and the others this tree (the RTL of commit 2aeff5f, netlist MD5 54a9a96a…, the
 floorplan of commit 301cddd). The arithmetic is that of release 2.1, and the figures of the model
 runs are those of commit e18651f. `make runs` was not run again, because the model changes of
@@ -234,7 +234,7 @@ fixed the items that are gone from this list.
   the slot FIFO's pointer compare and in the datapath units beside the link box. Runs U54 to U62
   tried the link box, the slot FIFO's compare, the link reset on copies and on a primary clock
   line, and a box for each lane aligner, and none met the release rule, so the field keeps
-  release 2.5, whose link-up time is the slow one and which has the faults of rows 111 and 113
+  release 2.5, whose link-up time is the slow one and which has the fault of row 111
   (row 112, `runs/pnr-nineteenth.md`).
 - The image is larger than the customer's estimates: release 2.5 packs to 60,666 LUT4 and
   44,727 flip-flops against about 45,300 LUTs (Specification, RTL structure, Changes in release
