@@ -236,9 +236,9 @@ CHECKS = [
                    "restart, while the image runs the cleared configuration until its own commit "
                    "near period 545; with the generators saturated across that switch the two "
                    "do not converge, so the image that plays unwritten banks silent misses "
-                   "53,446 of 55,955 samples after the recovery, against 52,507 of 56,155 on "
-                   "release 2.4, although it changes 27,126 DAC samples against release 2.4 "
-                   "from the first ramp sample on"},
+                   "52,754 of 56,342 samples after the recovery (CI at b1ed66d), against 52,507 "
+                   "of 56,155 on release 2.4, although it changes 27,126 DAC samples against "
+                   "release 2.4 from the first ramp sample on"},
     {"name": "top-reset-link-after-dp-start",
      "command": "python3 tb/top/run_top.py reset_link_after_dp_start", "timeout": 900},
     {"name": "top-reset-timebase-after-dp-start",

@@ -630,10 +630,9 @@ change after ``armed`` belongs to frame 0.
 Resources and timing
 --------------------
 
-The timebase takes 421 LUT4 (183 logic, 238 in carry chains) and 649 flip-flops in the
+The timebase takes 420 LUT4 (182 logic, 238 in carry chains) and 652 flip-flops in the
 synthesis of the out-of-context run. Placed and routed alone with clk_ts at 330 MHz, clk_dp at
-110 MHz and clk_dac at 165 MHz (run record, Timebase out of context, read gate), clk_ts reaches
-333.4, 361.8, 370.1 and 365.2 MHz on seeds 1 to 4. The crossings between clk_ts and clk_dp route
-in 1.89 ns or less, those from clk_ts to clk_dac in 2.60 ns or less and the read gate from clk_dp
-to clk_dac in 2.21 ns or less, against the bound of one clk_ts period. The lag of the clk_dac
+110 MHz and clk_dac at 165 MHz (run record, Timebase out of context, alignment while the DAC
+domain is held), clk_ts reaches 385.65, 332.01, 385.65 and 385.65 MHz on seeds 1 to 4. Its
+crossings route in 2.59 ns or less, against the bound of one clk_ts period. The lag of the clk_dac
 tree (I/O timing, Clock trees) gives these captures no room, because its least value is zero.

@@ -170,11 +170,11 @@ module lane_aligner
     word_ok   <= (bits[3] ? head_one : head_zero) && &tail_ok;
   end
 
-  // Register the earliest match and whether there is one, so that a take and the word that it
-  // picks are one LUT level from flops. The word select after a decode of the registered flags
-  // limited clk_link in run U51 (8.49 ns on seed 1). A lane that fails a check hunts on from
-  // the word a bit after the failed one, so the matches after the offset are registered apart
-  // for a take in the cycle of a drop.
+  // Register the earliest match and whether there is one, so that a take starts from flops. The
+  // word select after a decode of the flags limited clk_link in run U51 (8.49 ns on seed 1), so
+  // the word at the candidate's offset is registered apart below. A lane that fails a check
+  // hunts on from the word a bit after the failed one, so the matches after the offset are
+  // registered apart for a take in the cycle of a drop.
   logic [3:0] match_after;
   logic [1:0] later_offset;
   logic       later_match;

@@ -137,7 +137,7 @@ releases 2.5 and this tree are the link format and the receiver's rules.
 | Every clock and hold, seed 1 and one other (release 2.5) | every seed meets every clock with hold: clk_dp 82.42 to 88.04, clk_link 124.86 to 136.67, clk_ts 278.78 to 339.56 MHz, least hold 0.24 ns | U50, `runs/pnr-seventeenth.md` | met on all four seeds |
 | Every clock and hold, seed 1 and one other (this tree) | seed 1 meets every clock with hold (clk_link 130.24, clk_dp 83.72, clk_ts 260.76 MHz); seeds 2 to 4 miss clk_link (110.95, 119.89, 117.01 MHz) and clk_dp (80.66, 77.44, 80.75 MHz) | U57, `runs/pnr-nineteenth.md` | not met (row 112) |
 | Crossings within their routed bounds | every bound and the clk_dac lag windows met on all four seeds of U50 and of U57 | U50, U57 | met |
-| Units a third above their clock | timebase 365.10 to 385.65 MHz (clk_ts, 330), link receiver 182.45, 168.01, 165.59 and 182.98 MHz (clk_link, 165, at 3fba395), cancellation stage 131.77, 134.97, 129.23 and 122.49 MHz (clk_dp, 110), DAC path 205.89 and 197.01 MHz (clk_dac, 165), output chain 138.45 and 113.48 MHz | `runs/ooc-*.md`; the DAC path and the output chain at 73c1878, whose RTL of them is unchanged | met on every seed run |
+| Units a third above their clock | timebase 332.01 to 385.65 MHz (clk_ts, 330, at 89fb499), link receiver 182.45, 168.01, 165.59 and 182.98 MHz (clk_link, 165, at 3fba395), cancellation stage 131.77, 134.97, 129.23 and 122.49 MHz (clk_dp, 110), DAC path 205.89 and 197.01 MHz (clk_dac, 165), output chain 138.45 and 113.48 MHz | `runs/ooc-*.md`; the DAC path and the output chain at 73c1878, whose RTL of them is unchanged | met on every seed run |
 | Upgrade growth under a tenth | slot gain 0.4%, registers 2.5% | Specification, RTL structure | met |
 | Pins, clocks, floorplan of release 1.1 | `git diff 5e69071 -- constraints` adds two comment lines, `flow/floorplan.py` adds a capture buffer box and binds the frame-start toggle and samplers, and this tree places the receiver's delay line in block RAM row 70 and widens the link box to column 40 | missed targets | pins and clocks met, floorplan missed |
 
@@ -222,7 +222,7 @@ fixed the items that are gone from this list.
   starts before the first swap after a reset but is loaded after the builder has begun writing
   bank 0 again would play the new taps, which the history depth makes practically unreachable
   (row 106).
-- Out of context the link receiver reaches 165.59 MHz on seed 3, just above its target of
+- Out of context the link receiver reaches 165.59 MHz on seed 3 (commit 3fba395), just above its target of
   165 MHz, with the limit in the lanes' in-frame AND into `linked` (`runs/ooc-link_rx.md`). Each
   lane aligner packs to 143 LUT4 and 105 flip-flops, against 111 and 86 in release 2.5.
 
@@ -252,6 +252,15 @@ fixed the items that are gone from this list.
 
 ### Limits of the checks
 
+- The windows for a DAC restart after the link-up (`reset_link_dac_dac_held`) allow 128 ticks
+  before the ramp. That figure counts a clk_dp register in front of `ramp_down` (`dp_dac_wait`)
+  that the specification does not state and that was taken from the RTL. The window that
+  checks that no DAC restart was served where none is due was never seen to fail on a bad input
+  (Top-level testbench, Realignment while the DAC domain is held).
+- The hunt cases judge each hunt against 341 + 160 K lines, where K, the number of false
+  candidate offsets of the worst lane, is counted by `tb/link/link_cases.py` from the stream.
+  That count and the reference share the model's pattern class, so they are not independent of
+  each other (Link receiver testbench, Hunt over a repeating payload).
 - `reset_datapath_stale_pulse` reports 3 slot FIFO overflows, while ERROR[7] reads 0 at the
   end. This was not traced. It may be the rule that a RESET write sets no bit of ERROR[7:4]
   (row 97).

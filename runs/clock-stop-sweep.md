@@ -49,3 +49,10 @@ ERROR[4] is again 1,992 ticks without wander (bound 2,026) and 2,040 ticks with 
 0 problems, exit 0. The highest target with ERROR[4] is again 1,992 ticks without wander (bound
 2,026) and 2,040 ticks with drift (bound 2,076), so the faster hunt after the stop moved none of
 them.
+
+## Commit 91da269 (the RTL of 2aeff5f)
+
+`make clock-stop` on a clean clone of commit 91da269, with the hunt after a failed check and the
+alignment with the DAC held: 1,048 runs, 0 problems, exit 0, in about 12 minutes. The highest
+target with ERROR[4] is again 1,992 ticks without wander (bound 2,026) and 2,040 ticks with
+drift (bound 2,076).

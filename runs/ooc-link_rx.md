@@ -402,3 +402,9 @@ The take on a drop was seen to fail its checks once: with the take reduced to
 `hunting && any_match`, `python3 tb/link/run.py drop_2` stops at the aligner's plain-form take
 assertion (`take 0 at offset 3, plain form 1000 (drop, offset 0)`, lane 19) and the case ends
 without its summary line.
+
+The testbench's drop check was seen to fail on its own: in a copy of the RTL whose matches after
+the offset also take the failed offset (`o >= offset`) and whose aligner checks are compiled out,
+`drop_2` gives `lane aligners: 96 drops, 13 taking a later word of the line, 11 an earlier one`
+and `relock_time` `4142 drops, 432 taking a later word of the line, 414 an earlier one`, both as
+FAIL lines.

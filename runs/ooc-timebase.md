@@ -273,3 +273,19 @@ A lockstep simulation of both versions with random requests, targets, clock slip
 and domain resets compared every output at every tick over eight seeds of 20 million ticks
 and found no difference. That bench is not part of the tree. The whole image was not placed
 and routed with this commit, and hold is not analysed out of context.
+
+## Alignment while the DAC domain is held, commits ca9b170 and 9d8e4f1
+
+The timebase keeps an alignment made while clk_dac is stopped once clk_dac has locked since the
+timebase reset, and exports that state to the arming logic. Both add clk_dp logic only (two
+flip-flops and one output). `SEEDS="1 2 3 4" bash flow/ooc/timebase.sh` on the checkout of
+commit 89fb499, whose timebase is that of 9d8e4f1:
+
+| Version | Seed 1 | Seed 2 | Seed 3 | Seed 4 | LUT4 (logic + carry) | FF |
+|---|---|---|---|---|---|---|
+| 89fb499 | 385.65 | 332.01 | 385.65 | 385.65 | 420 (182 + 238) | 652 |
+
+clk_ts after routing in MHz against 330. clk_dp reaches 208.03, 212.63, 214.68 and 210.70 MHz
+against 110, and clk_dac 1,009.08 MHz on every seed. The crossings route in 2.59 ns or less,
+against one clk_ts period. Seed 2, the lowest, passes by 0.6%, on the free count's carry
+chain.
