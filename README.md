@@ -113,7 +113,8 @@ Its layout does not close. No place and route run of this RTL met the release ru
 runs U54 to U62, `runs/pnr-nineteenth.md`), so it is not a release, and the field keeps release
 2.5, with its slow link-up and the fault of row 111. The rows below that name U50 or 6d400d3 describe
 release 2.5, and the others this tree (the RTL of commit 2aeff5f, netlist MD5 54a9a96a…, the
-floorplan of commit 301cddd). The arithmetic is that of release 2.1, and the figures of the model
+floorplan of commit 301cddd). Later commits change only comments of the RTL, and the netlist
+keeps its MD5. The arithmetic is that of release 2.1, and the figures of the model
 runs are those of commit e18651f. `make runs` was not run again, because the model changes of
 releases 2.5 and this tree are the link format and the receiver's rules.
 
@@ -124,7 +125,7 @@ releases 2.5 and this tree are the link format and the receiver's rules.
 | Settling within 0.5 dB in 1 ms (model) | 0.933 ms, no steady backoff | `runs/model-gain-settling.md`, e18651f | met |
 | Hot carrier, others at most 3% (model) | 0.77% (48), 0.75% (52), 0 clipped | `runs/model-hot-carrier.md`, e18651f | met |
 | Mirror rejection 70.5 dB (derived) | 75.4 dB | `runs/model-mirror-rejection.md`, e18651f | met |
-| RTL equals the model | 132 passed, 0 failed, 4 known misses, 499 s | `.ci/run`, empty HOME, clean clone of b1ed66d | met, except the known misses |
+| RTL equals the model | 132 passed, 0 failed, 4 known misses, 536 s | `.ci/run`, empty HOME, clean clone of 70ad3cc | met, except the known misses |
 | Link-up time within 19.7, 32.3 and 41.2 frames (median, 90th percentile, worst of 100 hunts) | reference 8.6, 12.0 and 13.1 frames, RTL after 100 link resets 8.7, 11.2 and 15.0, and at worst 7.2, 8.2 and 11.2 frames over 320 hunts of each repeating payload (limits 10.3, 12.3 and 16.3) | `tb/link/lock_time.py`, `relock_time`, `link-hunt`, in CI | met in simulation |
 | Full-size runs | 48 and 52 slots, 6 automatic gain cases, full capture: all pass | `runs/full-length.md`, 91da269 (the RTL of 2aeff5f) | met |
 | Output of the first release, slots 48 to 51 off | 64 identical, 17 accepted and 15 known differences, 4 known misses not compared | `runs/identity.md`, 3040dd2 against 2594f8d | met, except where a fix or a relink at another tick changes the output |
